@@ -1,0 +1,261 @@
+.. ============================================================================
+.. design_review.rst : review findings and their covering tests
+.. ============================================================================
+
+=====================================
+khardung-ice Volume-Encryption Engine
+=====================================
+
+-------------
+Design Review
+-------------
+
+1 Review
+========
+
+The plan was reviewed before any design work, by reading it against the
+requirements. The review worked concrete cases through the plan step by step,
+recomputed its budgets and kept only faults that it could show with a failing
+case. Nothing was run. The plan was then fixed, and the Specification contains
+every fix. The lane, GHASH and link rates (4.11, 3.96, 3.81 and 4.27 Gb/s),
+the PLL and edge-clock choices, the LVDS output pairs, the key-store and SRAM
+port loads and the SRAM I/O timing were recomputed and held.
+
+A second review then read the corrected plan in the same way and found six
+more cases, given in section 3. Their fixes are also in the Specification.
+
+None of the top-level testbench cases exists yet, and the Murphi models
+``models/murphi/messages.m`` and ``models/murphi/lock_client.m`` are being
+written, so no covering test in either table has been run.
+
+2 Findings
+==========
+
+The findings of the review are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 24 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - Stripes 1000 to 1007 and 1008 to 1015 are in flight, and every sector
+       of the second is acknowledged while 1003 is late. Releasing the second
+       lock at that point lets a host write to 1010 through. Being above the
+       watermark, 1010 is encrypted under the old key. When 1003 is
+       acknowledged the watermark jumps to 1016 and leaves 1010 under the old
+       key, never swept. X then decrypts it with the wrong key once the slot
+       number is reused.
+     - high
+     - A lock is released only after the watermark has passed the stripe's
+       last sector. A write takes its key when it is sent to the lane. Reads
+       check the slot and its generation.
+     - messages.m, sweep_ooo_ack
+     - not yet run
+   * - 2
+     - W1 to LBA 17 is in flight. W2 to LBA 17 passes the lookup while the
+       stripe is unlocked and waits behind W1. The sweep locks the stripe and
+       drains only W1, W2 then writes while the sweep reads, and the sweep
+       writes W1's data back over W2. An unlocked answer still crossing from
+       the SRAM domain at the insert has the same effect.
+     - high
+     - The drain set is all commands that passed the lock check before the
+       insert in the client's order, and a member leaves it only when its
+       media access has ended.
+     - messages.m, lock_client.m, sweep_drain_two_writes
+     - not yet run
+   * - 3
+     - G: read R covers 8 to 15. R.12 waits behind an in-flight write and the
+       other seven sectors are admitted. The sweep locks the stripe and
+       waits for R. The write finishes, R.12 is then held by the lock, and
+       R's seven checked sectors can never be sent.
+     - high
+     - Each command passes the lock check once for all its stripes, and a
+       command that has passed is never held by a later lock.
+     - messages.m, sweep_partial_read_lock (G)
+     - not yet run
+   * - 4
+     - G: three 8-sector reads admitted sector by sector take 6 host slots
+       each, all 18. No command is complete, so nothing is sent and no slot
+       is freed. The next sector at the head of the media RX FIFO then blocks
+       sweep data and acknowledgements. Overlapping writes holding slots
+       lock up the same way.
+     - high
+     - A read reserves all its slots at once, oldest first, before the read
+       data is granted. The bridge sends read data only against the grant,
+       with separate classes for host and sweep data. Host reservations are
+       served in arrival order, so a waiting read holds back younger writes.
+     - read_slot_reservation, rate_host_3g6, rate_mixed
+     - not yet run
+   * - 5
+     - G: with read slots held from the request, an 80 us media read gives a
+       slot hold of about 183 us, and 3.6 Gb/s of reads needs about 24
+       slots against 18. 36 slots would need 74 RAMs, which do not fit
+       beside the G cipher region.
+     - medium
+     - Read slots are taken at READ_READY and write slots freed when the
+       frame has been passed to the link, so media latency leaves the slot
+       budget. The media latencies are marked assumed and size the in-flight
+       table of 32 commands.
+     - rate_host_3g6, rate_mixed, with the bridge model at its latency limits
+     - not yet run
+   * - 6
+     - The sweep holds a stripe and has read part of it when the SRAM domain
+       resets alone. The entries are lost while the core side goes on. A
+       host write to the stripe passes the lookup and is acknowledged, and
+       the sweep's old copy is written over it.
+     - high
+     - After an SRAM-domain reset the client writes the sweep's held locks
+       back from the sweep context, under the new stamp, and serves no
+       lookup until it has.
+     - sweep_sram_reset
+     - not yet run
+   * - 7
+     - G: the sweep read of 2003 fails its tag and the sweep halts. The lock
+       waits for a write that never comes, host reads of 2003 wait indefinitely
+       instead of failing, and waiting host writes then take all host
+       slots. Key parity and double-bit ECC errors on sweep sectors do the
+       same in both variants.
+     - high
+     - A double-bit ECC error reads the sector again once. Any other failure
+       finishes the stripe's other sectors, releases all locks, holds the
+       watermark at the failed LBA and reports it.
+     - sweep_fail_parity, sweep_fail_ecc (X and G). A G case with a tag
+       failure on a sweep read is not in the case list yet.
+     - not yet run
+   * - 8
+     - G: LBA 1000 was never written through the engine, so it has no valid
+       tag. The sweep halts there, and no rotation of a partly written
+       volume can finish.
+     - medium
+     - All-zero metadata marks a sector never written. The sweep skips it and
+       a host read returns UNWRITTEN without data.
+     - sweep_unwritten (X and G)
+     - not yet run
+   * - 9
+     - The host writes a 512-bit key as 16 words and the core resets half
+       way. The expand command then installs a partly zero key and nothing
+       is reported. A CS_N glitch that cuts one word does the same.
+     - high
+     - Expansion needs a full written-word mask. A write that cannot be
+       delivered is dropped whole and sets STATUS[0].
+     - key_load_core_reset, key_load_cs_cut
+     - not yet run
+   * - 10
+     - Bank 4 has no clock pin, so SCK reaches the clock network through
+       fabric. Launching read data on the falling edge leaves a 10 ns half
+       cycle for 7.2 to 9.2 ns of FPGA path plus board delay and host setup,
+       10.2 to 14.2 ns in all.
+     - medium
+     - Read data is launched on the rising edge a full cycle ahead of the
+       host's sampling edge. The host figures are marked assumed.
+     - QSPI read budget (Specification, section 9.2) filled from the routed
+       delays of the release place-and-route runs
+     - not yet run
+   * - 11
+     - With the shell synthesized as one netlist, a change in
+       ``sweep_engine`` renames cells across the shell. The placement map no
+       longer applies, and the link and SRAM placements move after their
+       budgets were qualified.
+     - medium
+     - Each shell unit is synthesized separately with stable names and has
+       its own placement map. The I/O registers sit in the I/O cells. A
+       second sweep context re-places only ``sweep_engine`` inside its
+       region.
+     - per-unit map hashes recorded by each place-and-route run and
+       compared with the variant X run
+     - not yet run
+   * - 12
+     - Keying the decrypt lane from the metadata header puts the key fetch
+       and the tweak before each sector's first block, which lowers the X
+       decrypt lane to about 3.78 Gb/s if they do not overlap. Without a FIFO
+       ahead of GHASH, G falls to about 3.67 Gb/s.
+     - low
+     - The key fetch and tweak overlap the previous sector, and GHASH has a
+       FIFO of about 8 blocks.
+     - rate_host_3g6, rate_mixed (X and G)
+     - not yet run
+
+3 Second review
+===============
+
+The cases of the second review are given below. Each held for the plan as it
+then stood, and nothing was run to find them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 24 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - Write data credit was given ahead of the checks. Writes to a range
+       being read then wait behind the read by the overlap rule while holding
+       all 18 host slots, and the read needs 8. Host I/O hangs. Writes held
+       by a sweep lock, with a read in that lock's drain set, hang the same
+       way.
+     - high
+     - WRITE_GRANT is sent per command only after the command has passed the
+       overlap and lock checks and all its slots are reserved.
+     - write_credit_blocked, messages.m
+     - not yet run
+   * - 2
+     - After a core reset, a host write under the old key can still be
+       pending at the bridge for up to 50 us. It can land after the sweep has
+       re-encrypted that sector and passed it, which leaves an old-key sector
+       below the watermark.
+     - high
+     - The media session restarts after a core reset or a media link loss.
+       No media access is made until SESSION_READY, and older messages are
+       discarded.
+     - session_core_reset, messages.m
+     - not yet run
+   * - 3
+     - Draining every admitted host command, whatever its address, limits the
+       sweep to about 0.25 Gb/s. A full table of 16 reads and 16 writes of 8
+       sectors at 2.0 Gb/s each way moves 262,144 bits per command in 131 us
+       each and takes 2.1 ms to drain, so two stripes of 262,144 bits pass
+       per 2.1 ms, against 1.2 Gb/s required.
+     - high
+     - A lock's drain set holds only the admitted commands that overlap the
+       locked stripe. The Specification, section 8.11, recomputes the sweep
+       at 1.49 Gb/s with two stripes in flight.
+     - rate_mixed
+     - not yet run
+   * - 4
+     - A write that fails part-way, from a double-bit staging error at word
+       200 after 199 words were sent or from a key parity error, cannot be
+       cancelled at the bridge. The corrupt data replaces the only good copy
+       under valid metadata.
+     - high
+     - Every write frame ends with commit or abort. The bridge stores nothing
+       until commit and discards aborted or truncated frames.
+     - write_abort_ecc
+     - not yet run
+   * - 5
+     - The key's install generation had no source that survives a power
+       loss. If the engine counts installs, a reloaded key gets a different
+       generation and every sector written under it fails.
+     - high
+     - The generation is a host-supplied field of each key load
+       (KEY_GENERATION) and is stored with the slot.
+     - key_reload_generation
+     - not yet run
+   * - 6
+     - A sweep halt released the second stripe's lock while its writes were
+       outstanding. A waiting host write was then admitted and overwritten by
+       the older sweep write.
+     - high
+     - On a halt, sweep writes stop, and each stripe's lock is released only
+       after every write already sent to it is acknowledged.
+     - sweep_halt_two_stripes, messages.m
+     - not yet run

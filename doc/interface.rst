@@ -1,0 +1,697 @@
+.. ============================================================================
+.. interface.rst : behaviour at the engine's ports and registers
+.. ============================================================================
+
+=====================================
+khardung-ice Volume-Encryption Engine
+=====================================
+
+---------
+Interface
+---------
+
+1 Ports
+=======
+
+The engine has one set of top-level ports for both variants. The field
+formats, the derivations and the internal rules behind the behaviour below
+are in the Specification, and the pin numbers are in the Pinout document. The
+ports are listed below. Each link signal is an LVDS pair and only its positive
+pin appears in the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 16 32
+
+   * - Port
+     - Dir
+     - Width
+     - Standard
+     - Side
+     - Use
+   * - clk_osc
+     - in
+     - 1
+     - LVCMOS33
+     - top (B3, bank 0)
+     - 100 MHz oscillator
+   * - rst_n
+     - in
+     - 1
+     - LVCMOS33
+     - bottom
+     - board reset, active low
+   * - host_rx_clk
+     - in
+     - 1
+     - LVDS
+     - left
+     - forwarded 300 MHz clock from the host
+   * - host_rx_data
+     - in
+     - 8
+     - LVDS
+     - left
+     - lanes from the host
+   * - host_tx_clk
+     - out
+     - 1
+     - LVDS
+     - left
+     - forwarded 300 MHz clock to the host
+   * - host_tx_data
+     - out
+     - 8
+     - LVDS
+     - left
+     - lanes to the host
+   * - media_rx_clk
+     - in
+     - 1
+     - LVDS
+     - right
+     - forwarded clock from the bridge
+   * - media_rx_data
+     - in
+     - 8
+     - LVDS
+     - right
+     - lanes from the bridge
+   * - media_tx_clk
+     - out
+     - 1
+     - LVDS
+     - right
+     - forwarded clock to the bridge
+   * - media_tx_data
+     - out
+     - 8
+     - LVDS
+     - right
+     - lanes to the bridge
+   * - sram_clk
+     - out
+     - 1
+     - LVCMOS33
+     - top
+     - SRAM clock, 150 MHz
+   * - sram_addr
+     - out
+     - 20
+     - LVCMOS33
+     - top
+     - word address
+   * - sram_dq
+     - inout
+     - 36
+     - LVCMOS33
+     - top
+     - data
+   * - sram_ce_n
+     - out
+     - 1
+     - LVCMOS33
+     - top
+     - chip enable, low for an access
+   * - sram_we_n
+     - out
+     - 1
+     - LVCMOS33
+     - top
+     - low for a write
+   * - sram_oe_n
+     - out
+     - 1
+     - LVCMOS33
+     - top
+     - held low
+   * - sram_adv_ld
+     - out
+     - 1
+     - LVCMOS33
+     - top
+     - low for each access (no bursts)
+   * - sram_bw_n
+     - out
+     - 4
+     - LVCMOS33
+     - top
+     - byte writes, all low on a write
+   * - qspi_sck
+     - in
+     - 1
+     - LVCMOS33
+     - bottom
+     - management clock, up to 50 MHz
+   * - qspi_cs_n
+     - in
+     - 1
+     - LVCMOS33
+     - bottom
+     - frame select, active low
+   * - qspi_io
+     - inout
+     - 4
+     - LVCMOS33
+     - bottom
+     - command, address and data
+   * - irq_n
+     - out
+     - 1
+     - LVCMOS33
+     - bottom
+     - low while an enabled STATUS bit is set
+
+The links run at 2.5 V and the SRAM and management port at 3.3 V.
+
+2 Host link
+===========
+
+2.1 Physical layer and training
+-------------------------------
+
+The host sees eight lanes and a forwarded clock in each direction at
+600 Mb/s a lane, with the clock edge aligned to the data. Word bit 4L+3 of a
+32-bit word goes first on lane L. Training, the training pattern and the state
+machine are those of the Specification, section 2.2. The host must follow the
+same state machine. In particular, the host must send at least four complete
+TP sequences with status C before it goes up, and must send only IDLE blocks
+after going up until it has received one good block from the engine.
+
+The engine leaves UP, and starts sending TP with status A, after four
+consecutive blocks with a bad sync byte, after 64 core cycles (0.71 us)
+without a host clock, and while its core or host RX domain is in reset. While
+its host TX domain is in reset, the engine holds the host lanes and forwarded
+clock low. The host can therefore detect each engine-side loss at its
+receiver.
+
+2.2 Blocks, acknowledgement and credits
+---------------------------------------
+
+Blocks, sequence numbers, acknowledgement, nak and replay follow the
+Specification, sections 2.3 and 2.4. The engine replays on nak and after
+27.3 us without ack progress, and keeps at most 64 blocks unacknowledged. The
+host must do the same. The engine's receive capacities are given below. The
+engine advertises them from UP on, and the host may send a DATA block of a
+class only within its credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Class
+     - Content
+     - Engine capacity
+   * - 0
+     - control (commands)
+     - 16 blocks
+   * - 1
+     - write data
+     - 72 blocks (two sector frames)
+
+The host advertises the capacities for the classes it receives (control,
+read data), and the engine sends within them. The engine sends control blocks
+ahead of read data blocks, so a completion is not held up by another
+command's data. A completion is never sent ahead of its own command's read
+data.
+
+2.3 Commands
+------------
+
+Each message takes 4 words in a control block, and the engine packs 1 to 7
+per block. The host may do the same. The message fields as the host uses them
+are given below. Field w3 is zero in all messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 16 16 18
+
+   * - Message
+     - w0 [31:24] op, [23:16] id
+     - w0 [15:8] a
+     - w0 [7:0] b
+     - w1
+     - w2
+   * - CMD_READ
+     - 8'h01, tag
+     - count-1
+     - 0
+     - first LBA
+     - {volume, 16'h0}
+   * - CMD_WRITE
+     - 8'h02, tag
+     - count-1
+     - 0
+     - first LBA
+     - {volume, 16'h0}
+   * - WRITE_GRANT
+     - 8'h11, tag
+     - count-1
+     - 0
+     - first LBA
+     - {volume, 16'h0}
+   * - COMPLETION
+     - 8'h12, tag
+     - failing index, 0 on OK
+     - status
+     - first LBA
+     - {volume, 16'h0}
+   * - WRITE_DATA header
+     - 8'h21, tag
+     - sector index
+     - 0
+     - LBA of the sector
+     - {volume, 16'h0}
+   * - READ_DATA header
+     - 8'h22, tag
+     - sector index
+     - 0
+     - LBA of the sector
+     - {volume, 16'h0}
+
+A read proceeds as follows. The host sends CMD_READ. When the command
+succeeds, the engine sends one READ_DATA frame per sector in index order and
+then the COMPLETION with status OK. When any sector fails, the engine sends
+only the COMPLETION, with the lowest failing index and its status, and no
+data.
+
+A write proceeds as follows. The host sends CMD_WRITE and waits for
+WRITE_GRANT. It then sends one WRITE_DATA frame per sector, each index once,
+in any order. The engine sends the COMPLETION when each sector has been
+stored or has failed. A data frame is 4 header words, 1,024 data words and 16
+zero words, in 36 blocks with start of frame on the first and end of frame on
+the last. Data word i holds sector bytes 4i to 4i+3, byte 4i in bits 31:24.
+The engine identifies a WRITE_DATA frame by tag and index only.
+
+The host must keep tags unique among its commands in flight. Completions of
+different commands come in any order, and the engine has no command timeout.
+The status codes are those of the Specification, section 3.2.
+
+2.4 Host protocol errors
+------------------------
+
+The engine's reaction to each host error is given below. A discarded frame or
+message is counted in counter 10 (host protocol errors) and changes nothing
+else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Host error
+     - Engine reaction
+   * - WRITE_DATA for a tag without an open grant (data before grant)
+     - frame discarded and counted
+   * - WRITE_DATA for an index already received, or above count-1
+     - frame discarded and counted
+   * - WRITE_DATA frame not 36 blocks long
+     - frame discarded and counted. The grant stays open, so the host may
+       send the frame again.
+   * - a message on class 1, or a data frame on class 0
+     - discarded and counted
+   * - a control frame of more than one block
+     - discarded and counted
+   * - an unknown opcode in a control block
+     - that message discarded and counted, the others of the block taken
+   * - tag above 31 or in use, count field above 7, bad volume, range past
+       the volume size
+     - COMPLETION with INVALID for that tag, nothing else changes
+   * - a DATA block beyond the advertised credit
+     - the block is dropped at the full FIFO, nak is set, and the host's
+       replay sends it again once credit is back
+
+3 Media link
+============
+
+3.1 Session
+-----------
+
+The media link has the physical layer, training, blocks and credits of the
+host link. The classes the bridge receives are control (class 0) and write
+data (class 1). The engine's receive capacities are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Class
+     - Content
+     - Engine capacity
+   * - 0
+     - control
+     - 16 blocks
+   * - 1
+     - host read data
+     - 48 blocks
+   * - 2
+     - sweep read data
+     - 48 blocks
+
+Each time the media link comes up, once the SRAM client is ready, the engine
+sends SESSION_OPEN with a new epoch in w2[15:0]. A core reset always takes the
+link down, so it is always followed by a new session. The bridge must then
+finish or cancel each write it received before, send the WRITE_ACK of each,
+drop each read request it received before, and answer SESSION_READY with the
+same epoch. The engine sends no other media message until that SESSION_READY.
+Each later message and data frame header in both directions carries the
+epoch in w2[15:0]. The engine discards, without counting, all messages and
+frames from the bridge with another epoch or from before SESSION_READY.
+
+3.2 Reads
+---------
+
+The engine sends READ_REQ with the request id, count-1 in a, the class in b
+(1 host, 2 sweep), the first LBA in w1 and the volume in w2[31:16]. Request
+ids 0 to 31 are host tags and 64 to 67 belong to the sweep. The bridge must
+answer READ_READY (id in w0) only when it can stream all sectors of the
+request. The engine then sends READ_GRANT with the first sector index in a and
+the number of sectors minus one in b. A host read is granted whole, and a
+sweep read may be granted in several runs. For each granted sector, in index
+order, the bridge sends one MEDIA_READ frame on the class of the request. Its
+header is {8'h52, id, index, status} with status 0 (ok) or 1 (media error), w1
+holds the sector's LBA and w2 holds {volume, epoch}. The 16 metadata words and
+the 1,024 data words follow, 36 blocks without padding. The bridge may
+interleave the blocks of a class 1 frame and a class 2 frame, and may answer
+READ_READYs in any order.
+
+3.3 Writes
+----------
+
+The engine sends one MEDIA_WRITE frame per sector. Its header is {8'h51, id,
+index, class} with class 1 (host) or 2 (sweep), w1 holds the sector's LBA and
+w2 holds {volume, epoch}. The 1,024 data words and the 16 metadata words
+follow, 36 blocks without padding. The last block has end of frame and either
+commit or abort set. The bridge must store the sector only when the last
+block carries commit. It must discard a frame
+that ends with abort or that is cut by a link loss. It answers one WRITE_ACK
+per sector, {8'h43, id, index, status}, with status 0 stored, 1 media error or
+2 discarded. WRITE_ACKs may come in any order, and the engine takes each as
+the end of that sector's media access.
+
+3.4 Media protocol errors
+-------------------------
+
+A message or frame of the current epoch that the engine does not expect is
+discarded and counted in counter 11. This covers a READ_READY or WRITE_ACK for
+an id with nothing outstanding, a MEDIA_READ without a grant, on the wrong
+class or for an index outside the grant, a frame not 36 blocks long, and an
+unknown opcode. A MEDIA_READ whose metadata fails its checks is not a protocol
+error. It fails the sector with the status of the Specification, section 3.2.
+
+4 SRAM
+======
+
+The SRAM pins carry 1M x 36 pipelined no-turnaround accesses at 150 MHz, one
+access per cycle at most. The engine only makes single-word accesses, with
+``sram_adv_ld`` low. An access is selected with ``sram_ce_n`` low at a rising
+edge n of ``sram_clk``, with ``sram_we_n`` low for a write. The SRAM drives
+read data after edge n+2, and the engine drives write data for edge n+2. The
+engine places two deselect cycles between a read and a following write, and
+none between a write and a following read. ``sram_oe_n`` is held low. While
+the SRAM domain is in reset, ``sram_ce_n`` and ``sram_we_n`` are high and
+``sram_dq`` is not driven, except that a write already started is completed
+with its data. The word layout is in the Specification, section 5.4, and the
+timing budget in section 9.1. The SRAM contents are not reset by the engine,
+except for the lock-table clear after a board reset or a stamp wrap.
+
+5 QSPI frame
+============
+
+The management port is a QSPI target in SPI mode 0 (SCK low when idle, data
+sampled on the rising edge). A frame starts when CS_N falls and ends when it
+rises. Each field is sent 4 bits per rising edge on IO0 to IO3, most
+significant nibble first, with IO3 carrying the nibble's top bit. The rising
+edges of a frame are used as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edges
+     - Write frame (command 8'h02)
+     - Read frame (command 8'h0B)
+   * - 1 to 2
+     - command byte from the host
+     - command byte from the host
+   * - 3 to 6
+     - 16-bit byte address from the host
+     - 16-bit byte address from the host
+   * - 7 to 14
+     - 32-bit data from the host
+     - dummy clocks. The host releases IO0 to IO3.
+   * - 15 to 22
+     - not used
+     - 32-bit data sampled by the host. Nibble k is launched by the engine on
+       edge 14+k.
+
+The write is delivered to the register bus after edge 14. The engine drives
+IO0 to IO3 from edge 14 of a read frame until CS_N rises. The outcomes of
+incomplete or unusual frames are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Frame
+     - Outcome
+   * - write frame cut by CS_N after the command byte and before edge 14
+     - write dropped whole, STATUS[0] set
+   * - write frame delivered while the core is in reset
+     - write dropped, STATUS[0] set when the core leaves reset
+   * - frame cut during the command byte
+     - ignored
+   * - read frame cut at any point
+     - no effect
+   * - read frame while the core is in reset
+     - returns 32'hFFFF_FFFF
+   * - unknown command byte
+     - the frame is ignored until CS_N rises
+   * - extra SCK edges after edge 14 (write) or 22 (read)
+     - ignored, no second access in one frame
+   * - QSPI domain reset during a frame
+     - frame lost, no sticky bit
+
+CS_N high resets the frame state. Between frames CS_N must be high for at
+least one SCK period. The read timing is budgeted at 50 MHz in the
+Specification, section 9.2.
+
+6 Registers
+===========
+
+6.1 Access types
+----------------
+
+The register map is given in the Specification, section 7, and the G cipher
+window in section 4.4. Each access type behaves as follows:
+
+* RO: writes are ignored.
+* WO: reads return zero. No key word can be read back by any path.
+* RW: reads return the last value written, or the value in use where the
+  Specification says a write is ignored.
+* RW1C (STATUS): writing 1 clears a bit, writing 0 leaves it. An event in the
+  same cycle as the clear leaves the bit set.
+* Unmapped addresses read as zero and ignore writes.
+
+irq_n is low while STATUS AND IRQ_ENABLE is not zero. The counters saturate,
+ignore writes and are cleared only by a core reset.
+
+6.2 Key loading
+---------------
+
+A key is loaded into a slot by the sequence below.
+
+1. Write KEY_GENERATION and KEY_WORD[0..7] (G, 256-bit) or KEY_WORD[0..15]
+   (X, 512-bit), in any order.
+2. Read KEY_MASK. It reads 32'h0001_00FF (256-bit) or 32'h0001_FFFF
+   (512-bit) when all words have arrived.
+3. Write KEY_COMMAND with op 1, the slot and the length.
+4. Read KEY_STATUS until bit 0 is clear. Bit 1 set means the command was
+   refused, and STATUS[1] or STATUS[2] gives the reason.
+5. Select the slot in KEY_SLOT_INFO and read back its generation and loaded
+   flag.
+
+A refused expansion leaves the slot, the key words and the mask as they were.
+A completed expansion clears the key words and the mask. KEY_COMMAND op 2
+clears them without an expansion. The expansion copies the key words when it
+starts, so words written while it is busy belong to the next key. A
+KEY_COMMAND written while an expansion is busy is ignored and sets
+KEY_STATUS[1].
+
+6.3 Sweep control
+-----------------
+
+SWEEP_STATUS moves between the states given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - State
+     - SWEEP_STATUS
+     - Left by
+   * - idle
+     - 4'b0000
+     - start
+   * - running
+     - 4'b0001
+     - halt (to halted, once all locks are released), the end reached (to
+       done), a failed sector (to failed)
+   * - halted
+     - 4'b0010
+     - resume (to running), start (to running from the current watermark)
+   * - done
+     - 4'b0100
+     - start
+   * - failed
+     - 4'b1010
+     - resume or start
+
+A write to SWEEP_CONTROL acts only when exactly one bit is set and the state
+allows it, and is ignored otherwise. A refused start enters failed with
+SWEEP_FAILED_LBA set to the watermark. STATUS[8] is set on each entry into
+halted or failed.
+
+7 Outcomes where requests meet
+==============================
+
+The outcome of each case in which two requests can meet on one address or
+resource is given below. Where the order is free, any order may be seen, and
+the testbench must accept each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Two host reads of one LBA
+     - order free, both return the media data
+   * - Two host writes of one LBA
+     - in arrival order. The second waits until the first's media access has
+       ended, so the media ends with the second's data and the completions
+       come in arrival order.
+   * - Host read and host write of one LBA
+     - in arrival order. A read that arrived first returns the old data, and
+       a read that arrived after the write returns the written data when the
+       write completed OK.
+   * - Host commands with partly overlapping ranges
+     - as above, taken per command over its whole range
+   * - Host commands that do not overlap
+     - order free, including their completions
+   * - Two completions
+     - order free
+   * - Host command that passed the lock check before a sweep insert on its
+       stripe
+     - the command goes on, and the sweep reads the stripe only after the
+       command's media access has ended
+   * - Host command that reaches the lock check after a sweep insert on its
+       stripe
+     - waits for the release. The stripe is then below the watermark, so a
+       write takes the new key and a read returns the rewritten data. After a
+       halt or a failure the release can come first, and the write then takes
+       the key of its side of the watermark.
+   * - Host write at or above the watermark, outside a locked stripe
+     - encrypted under VOLUME_OLD_KEY, and rewritten by the sweep when it
+       reaches the sector
+   * - Host write below the watermark
+     - encrypted under VOLUME_NEW_KEY
+   * - Host read on either side of the watermark
+     - decrypted under the key named in the sector's metadata
+   * - Key expand into a slot named by a valid volume register, or used by an
+       admitted command or a sweep sector
+     - refused, STATUS[2] and KEY_STATUS[1] set, the slot unchanged
+   * - Key expand with the mask not full
+     - refused, STATUS[1] and KEY_STATUS[1] set
+   * - Write to VOLUME_OLD_KEY, VOLUME_NEW_KEY, VOLUME_SIZE or
+       VOLUME_WATERMARK of the swept volume while the sweep is running
+     - ignored. The register keeps the value in use.
+   * - The same writes for another volume, or for the swept volume while it
+       is halted
+     - take effect for each sector sent to a lane, and each read key check,
+       after the write
+   * - SWEEP_CONTROL start while running, or SWEEP_VOLUME and SWEEP_END
+       written while running
+     - ignored
+   * - SWEEP_CONTROL halt while writes of two stripes are outstanding
+     - no further sweep writes. Each stripe's lock is released when each
+       write already sent to it is acknowledged, and the state is then
+       halted.
+   * - G counter or limit load while writes run under the slot
+     - applies to each sector sent to the lane after the load. The engine
+       does not check that a counter only moves forward.
+   * - DEBUG_INJECT with both staging write ports active
+     - applies to the first word written, the host write port when both
+       write in one cycle
+   * - Write data before grant
+     - protocol error. The frame is discarded and counted in counter 10.
+   * - QSPI frame cut by CS_N
+     - a write is dropped whole with STATUS[0] set, and a read has no effect
+       (section 5)
+   * - Host link lost with commands in flight
+     - no completion is sent for them. Their media accesses run to the end
+       with their data discarded. New commands after the next UP wait until
+       then (at most about 144 us with the assumed media latencies).
+   * - Media link lost or session restarted with commands in flight
+     - each host command in flight completes LINK_LOST. A granted write
+       completes after all its data frames have arrived. Commands that
+       arrive before the next SESSION_READY complete LINK_LOST at once. The
+       sweep keeps its locks and goes on after SESSION_READY.
+   * - A write that fails part-way (staging error, key parity, counter)
+     - its frame ends with abort, the bridge keeps the old sector, and the
+       command completes with the failing sector's status
+   * - Reset of a domain during traffic
+     - section 8
+
+8 Resets at the ports
+=====================
+
+The effect of a reset of one domain, as seen at the ports, is given below. In
+each case no port accepts a transfer while the logic behind it is in reset,
+and the first access after the reset ends sees the state in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Domain
+     - During the reset
+     - First access after it ends
+   * - core
+     - Both links send TP with status A. QSPI writes are dropped and reads
+       return all ones. SRAM accesses stop after the client has finished the
+       access in progress.
+     - Both links train again. Registers, keys and counters hold their reset
+       values. Once LINK_STATE[3] reads 1, the sweep registers hold the
+       restored record. A QSPI access is served. Host commands complete
+       LINK_LOST until the media session is open.
+   * - SRAM
+     - No SRAM access starts. Host commands wait at the lock check and the
+       sweep waits. LINK_STATE[3] reads 0. Both links stay up.
+     - The client restarts (new stamp, sweep locks written back) before it
+       answers a lookup. Then LINK_STATE[3] reads 1 and STATUS[10] is set.
+       The locks held by the sweep keep holding host commands back.
+   * - host RX
+     - The host link is down and the engine sends TP with status A. The host
+       commands in flight are abandoned.
+     - The host link trains. Host commands are taken once the abandoned ones
+       have ended.
+   * - host TX
+     - The host lanes and forwarded clock are held low. The host commands in
+       flight are abandoned.
+     - The engine sends TP with status A and the host link trains.
+   * - media RX
+     - The media link is down. Host commands complete LINK_LOST. The sweep
+       keeps its locks.
+     - The media link trains, then the engine sends SESSION_OPEN with a new
+       epoch.
+   * - media TX
+     - The media lanes and forwarded clock are held low. Otherwise as media
+       RX.
+     - As media RX.
+   * - QSPI
+     - IO0 to IO3 are released and a frame in progress is lost.
+     - A frame that starts in the first SCK cycle is served in full.
+   * - board
+     - All of the above.
+     - As core, and the SRAM client first clears the lock table, which takes
+       1.75 ms before LINK_STATE[3] reads 1.

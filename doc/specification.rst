@@ -1,0 +1,2451 @@
+.. ============================================================================
+.. specification.rst : volume-encryption engine specification
+.. ============================================================================
+
+=====================================
+khardung-ice Volume-Encryption Engine
+=====================================
+
+-------------
+Specification
+-------------
+
+1 Design
+========
+
+The engine is an inline volume-encryption engine on an LFE5U-85F-8 in
+CABGA756. It sits between the storage port of the DPU (the host link) and the
+drive-side bridge (the media link). Sectors are plaintext on the host link and
+ciphertext with 64 bytes of metadata on the media link. Each volume has an old
+and a new key slot and a watermark. Sectors below the watermark are written
+under the new key and sectors at or above it under the old key. A sweep reads
+the volume above the watermark, decrypts it under the old key, encrypts it
+under the new one and writes it back while host I/O continues. A lock table in
+an external SRAM holds back host commands that would meet a stripe that the
+sweep is rewriting.
+
+The design is split into a shell and a cipher unit. The shell contains both
+link endpoints, sector staging, the command scheduler, the sweep engine with
+its SRAM client, the key store and the management port. It is synthesized and
+placed once and is the same in both variants. The cipher unit is variant X
+(AES-256-XTS, IEEE Std 1619) or variant G (AES-256-GCM, NIST SP 800-38D).
+Both cipher units have the port list of section 1.3.
+
+1.1 Units
+---------
+
+The units are listed below with the LUT and block RAM estimates of the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 8 8 8
+
+   * - Unit
+     - Module
+     - Clocks
+     - Count
+     - LUTs each
+     - RAMs each
+   * - Link endpoint (geared LVDS, deskew, framing, CRC, replay buffer)
+     - ``link_endpoint``
+     - link RX, link TX, core
+     - 2
+     - 3,000
+     - 8
+   * - Sector staging, 24 sectors with metadata and ECC
+     - ``sector_staging``
+     - core
+     - 1
+     - 1,800
+     - 50
+   * - Command scheduler and collision ordering
+     - ``command_scheduler``
+     - core
+     - 1
+     - 2,000
+     - 8
+   * - Sweep engine, watermarks, SRAM lock-table client
+     - ``sweep_engine``
+     - core, SRAM
+     - 1
+     - 2,500
+     - 4
+   * - Key store, 128 slots of expanded keys with parity
+     - ``key_store``
+     - core
+     - 1
+     - 2,500
+     - 32
+   * - Management port, registers, counters
+     - ``management_port``
+     - QSPI, core
+     - 1
+     - 1,200
+     - 2
+   * - X only: AES-256 forward and inverse lanes, tweak engine
+     - ``cipher_xts``
+     - core
+     - 1
+     - 27,500
+     - 0
+   * - G only: AES-256 counter-mode lane
+     - ``cipher_gcm``
+     - core
+     - 2
+     - 12,000
+     - 0
+   * - G only: GHASH and tag check
+     - ``cipher_gcm``
+     - core
+     - 2
+     - 5,000
+     - 2
+
+The shell totals 16,000 LUTs and 112 RAMs. Variant X totals 43,500 LUTs and
+112 RAMs, and variant G totals 50,000 LUTs and 116 RAMs. No multipliers are
+used. The sums and the device fill are checked in section 8.1.
+
+1.2 Sector paths
+----------------
+
+A sector passes the engine once in each direction of its path. The four
+paths are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Operation
+     - Path
+   * - Host write
+     - Host RX, staging (plaintext), encrypt lane, media TX. The staging slots
+       are reserved before the write grant and each is freed when its media
+       frame has been passed to the link.
+   * - Host read
+     - Media RX, decrypt lane, staging (plaintext), host TX. Read data is sent
+       by the bridge only against a grant, and to the host only when all
+       sectors of the command have passed their checks.
+   * - Sweep
+     - Media RX, decrypt lane (old slot), staging, encrypt lane (new slot),
+       media TX. The watermark advances on the media acknowledgement.
+   * - Management
+     - QSPI, register bus in the core clock. Key words reach only the key
+       store.
+
+1.3 Cipher unit ports
+---------------------
+
+The cipher unit (``cipher_xts`` or ``cipher_gcm``) runs entirely on clk_core
+and has an active-low synchronous ``rst_n``. While ``rst_n`` is asserted all
+valid and ready outputs are low. The unit has an encrypt lane (staging to media
+TX framer), a decrypt lane (media RX to staging), one round-key read port and
+a register window. The encrypt lane ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``enc_job_valid`` / ``enc_job_ready``
+     - in / out
+     - 1
+     - one job is one sector
+   * - ``enc_job_slot``
+     - in
+     - 7
+     - key slot
+   * - ``enc_job_generation``
+     - in
+     - 16
+     - install generation of the slot
+   * - ``enc_job_volume``
+     - in
+     - 16
+     - volume
+   * - ``enc_job_lba``
+     - in
+     - 32
+     - volume-relative LBA
+   * - ``enc_job_tag``
+     - in
+     - 8
+     - shell job id, returned with the status
+   * - ``enc_in_valid`` / ``enc_in_ready``
+     - in / out
+     - 1
+     - plaintext words, 256 per job, in order
+   * - ``enc_in_data``
+     - in
+     - 128
+     - plaintext word
+   * - ``enc_in_error``
+     - in
+     - 1
+     - staging double-bit error on this word
+   * - ``enc_out_valid`` / ``enc_out_ready``
+     - out / in
+     - 1
+     - ciphertext words, 256 per job, in job order
+   * - ``enc_out_data``
+     - out
+     - 128
+     - ciphertext word
+   * - ``enc_sts_valid`` / ``enc_sts_ready``
+     - out / in
+     - 1
+     - one status per job, after its last output word
+   * - ``enc_sts_tag``
+     - out
+     - 8
+     - job id
+   * - ``enc_sts_code``
+     - out
+     - 3
+     - status code (table below)
+   * - ``enc_sts_nonce``
+     - out
+     - 96
+     - G nonce used, zero in X
+   * - ``enc_sts_auth``
+     - out
+     - 128
+     - G tag, zero in X
+
+The decrypt lane has the same ports with the prefix ``dec_``, without
+``dec_in_error``, and with two more job inputs, ``dec_job_nonce[95:0]`` and
+``dec_job_auth[127:0]``, taken from the sector's metadata and ignored in X.
+A 128-bit word j holds sector bytes 16j to 16j+15 with byte 16j in bits
+127:120. The status codes of both lanes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 64
+
+   * - Code
+     - Meaning
+     - Output words
+   * - 0
+     - done
+     - 256 result words
+   * - 1
+     - tag failure (decrypt lane only)
+     - 256 words, which the shell discards
+   * - 2
+     - key parity error
+     - 256 words, the shell aborts the frame
+   * - 3
+     - nonce exhausted (encrypt lane, G)
+     - 256 zero words, the shell aborts the frame
+   * - 4
+     - data error (``enc_in_error`` seen)
+     - 256 words, the shell aborts the frame
+
+Each job produces 256 output words and one status, so the shell's flow does
+not depend on the outcome. The lane may accept the next job and fetch its round
+keys while the previous job is running. The round-key read port is listed
+below. Both lanes and the X tweak engine use it, and the cipher unit
+arbitrates between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 10 48
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rk_req_valid`` / ``rk_req_ready``
+     - out / in
+     - 1
+     - request handshake
+   * - ``rk_req_slot``
+     - out
+     - 7
+     - key slot
+   * - ``rk_req_index``
+     - out
+     - 5
+     - X: 0 to 14 round keys of K1, 16 to 30 of K2. G: 0 to 14.
+   * - ``rk_rsp_valid``
+     - in
+     - 1
+     - three cycles after the accepted request, in request order
+   * - ``rk_rsp_data``
+     - in
+     - 128
+     - round key
+   * - ``rk_rsp_parity_error``
+     - in
+     - 1
+     - byte parity of this round key is wrong
+
+The register window covers addresses 0x800 to 0x8FF of the register map. Its
+ports are listed below. ``cipher_event[7:0]`` carries one-cycle pulses for the
+counters and sticky bits. Bit 0 is nonce exhausted and the other bits are zero
+in X.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``creg_valid``
+     - in
+     - 1
+     - one-cycle request
+   * - ``creg_write``
+     - in
+     - 1
+     - write when high
+   * - ``creg_addr``
+     - in
+     - 8
+     - byte address within the window, word aligned
+   * - ``creg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``creg_ack``
+     - out
+     - 1
+     - within 8 cycles of ``creg_valid``
+   * - ``creg_rdata``
+     - out
+     - 32
+     - read data, valid with ``creg_ack``
+   * - ``cipher_event``
+     - out
+     - 8
+     - event pulses
+
+2 Link protocol
+===============
+
+The host link and the media link use the same protocol. Each runs eight LVDS
+data lanes and one forwarded clock in each direction at 2.5 V. The host link
+uses the left banks and the media link the right banks.
+
+2.1 Lanes and gearing
+---------------------
+
+Each lane carries 600 Mb/s, double data rate on a forwarded 300 MHz clock. The
+clock is edge aligned, so a rising or falling clock edge coincides with the
+start of each bit. With 4:1 gearing a lane delivers 4 bits per 150 MHz cycle
+and the link delivers one 32-bit word. Lane L carries word bits 4L+3 to 4L,
+with bit 4L+3 first in time and bit 4L last. The rising clock edges are at the
+start of bits 4L+3 and 4L+1.
+
+2.2 Training
+------------
+
+A side that is not up sends the training pattern (TP), a sequence of 32 words
+that repeats. The words of the TP are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Word
+     - Value
+     - Use
+   * - 0 to 27
+     - 32'hAAAA_AAAA
+     - transitions for delay centring (nibble A on all lanes)
+   * - 28
+     - status word
+     - all nibbles 4'hC when the sender's receiver is aligned, 4'hA when not
+   * - 29
+     - 32'h0000_0000
+     - alignment marker, first half
+   * - 30
+     - 32'hFFFF_FFFF
+     - alignment marker, second half
+   * - 31
+     - 32'hAAAA_AAAA
+     - transitions
+
+The nibble 0 followed by the nibble F in the next word occurs at exactly one
+bit alignment of a lane. The receiver uses it for bit alignment per lane and
+for cycle alignment across lanes. The receiver aligns in three steps:
+
+1. Each lane's DELAYF is set to the middle of its passing window, found while
+   the TP is received. The link RTL documents its search method.
+2. Each lane is bit aligned (IDDRX2F ALIGNWD or a fabric shifter) until the
+   marker nibbles appear at one position.
+3. Each lane is delayed by 0 to 3 word cycles so that all lanes show the
+   marker in the same word.
+
+The receiver must tolerate 3.0 ns of lane-to-lane skew (assumed board figure)
+and any static phase between clock and data. The receiver is aligned when all
+lanes show the marker in the same word of two consecutive TP sequences.
+
+Each side runs the training state machine given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 46 16
+
+   * - State
+     - Sends
+     - Leaves when
+     - Next
+   * - TRAIN
+     - TP with status A
+     - own receiver aligned
+     - READY
+   * - READY
+     - TP with status C
+     - own receiver aligned, a TP with status C received, and at least four
+       complete TP sequences with status C sent
+     - UP
+   * - UP
+     - blocks
+     - four consecutive blocks with a bad sync byte, no toggle of the RX
+       activity flop for 64 clk_core cycles, or a reset of the RX, TX or core
+       domain of this endpoint
+     - TRAIN
+
+A side switches from TP to blocks at the end of a TP sequence. A receiver in
+UP ignores TP words until the first word whose bits 31:24 are 8'hB5, and
+frames blocks from that word on. No TP word has 8'hB5 in its top byte. After
+UP a side sends only IDLE blocks until it has received one block with a good
+CRC, because the partner may still be in READY and would drop DATA blocks.
+At UP all link-layer counters (sequence, acknowledgement, credits) start from
+zero. An endpoint empties its RX class FIFOs, its TX queue and its
+replay buffer when it leaves UP, so nothing from before a link loss is
+delivered or sent after the next UP.
+
+The four-sequence rule is needed because a side whose receiver aligns last
+would otherwise see the partner's status C at once and go up before its own
+status C has been sent, and the partner would then wait in READY
+indefinitely.
+
+2.3 Blocks
+----------
+
+A block is 32 words (128 bytes), sent word 0 first. The block format is given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:24
+     - sync 8'hB5
+   * - 0
+     - 23:20
+     - block type, 0 IDLE, 1 DATA
+   * - 0
+     - 19:18
+     - class (DATA only, zero in IDLE)
+   * - 0
+     - 17:16
+     - reserved, zero
+   * - 0
+     - 15:8
+     - sequence number. DATA: this block's. IDLE: the next DATA block's, not
+       consumed.
+   * - 0
+     - 7:0
+     - frame flags: [0] start of frame, [1] end of frame, [2] commit,
+       [3] abort, others zero
+   * - 1
+     - 31:24
+     - ack: sequence number of the last DATA block received in order
+   * - 1
+     - 23
+     - ack valid, zero until the first DATA block has been received after UP
+   * - 1
+     - 22
+     - nak: resend from ack+1
+   * - 1
+     - 21:20
+     - credit class
+   * - 1
+     - 19:8
+     - credit limit of that class, cumulative, mod 4096, in blocks
+   * - 1
+     - 7:0
+     - reserved, zero
+   * - 2 to 30
+     -
+     - 29 payload words (zero in IDLE)
+   * - 31
+     -
+     - CRC-32 (zlib.crc32) over words 0 to 30, each word as 4 bytes
+       big-endian, bits 31:24 first
+
+2.4 Acknowledgement and replay
+------------------------------
+
+Sequence numbers count DATA blocks mod 256. At most 64 DATA blocks are
+unacknowledged, and the replay buffer holds 64 blocks. The receiver follows
+these rules:
+
+* A DATA block with a good CRC and the expected sequence number goes to its
+  class FIFO, and the expected number is incremented.
+* A DATA block with a good CRC and any other sequence number is dropped
+  (duplicate or gap). On a gap the receiver sets nak in its outgoing headers
+  until the expected block arrives.
+* A block with a bad CRC is dropped whole, its header ignored, and nak is set
+  in the same way.
+* A DATA block that finds its class FIFO full (a credit violation) is dropped
+  in the same way, without advancing the expected number.
+* The ack, nak and credit fields are taken from each block with a good CRC,
+  IDLE or DATA, whatever its sequence number.
+
+The transmitter follows these rules:
+
+* On nak it resends from ack+1. It ignores further naks until the resent block
+  ack+1 has been sent, so each nak episode causes one replay.
+* When blocks are outstanding and the ack has not moved for 4,096 TX cycles
+  (27.3 us), it resends from ack+1.
+* It sends IDLE blocks when nothing else is ready, so that acks and credits
+  always flow.
+* Control blocks (class 0) go ahead of data blocks. Blocks of different
+  classes may interleave. Within one class the blocks of a frame are
+  consecutive.
+* A replayed block carries the current ack and credit fields and keeps its
+  sequence number, class, flags and payload.
+
+2.5 Credits and classes
+-----------------------
+
+Each receive class c has a FIFO of CAP_c blocks. The receiver advertises
+limit_c = (blocks of class c freed + CAP_c) mod 4096, one class per header,
+with the class field cycling 0, 1 to NC-1 over the classes that it receives.
+The transmitter counts sent_c, the first transmissions of class c. It may send
+a new DATA block of class c only when (limit_c - sent_c) mod 4096 is in 1 to
+2047. Before the first advertisement the limit is zero. Replays take no
+credit. The classes are assigned as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 24 24
+
+   * - Link
+     - Direction
+     - Class 0
+     - Class 1
+     - Class 2
+   * - host
+     - host to engine
+     - control
+     - write data
+     -
+   * - host
+     - engine to host
+     - control
+     - read data
+     -
+   * - media
+     - engine to bridge
+     - control
+     - write data
+     -
+   * - media
+     - bridge to engine
+     - control
+     - host read data
+     - sweep read data
+
+The engine's RX FIFO capacities are given below. The link RTL may make them
+larger, and this table then changes with it. Section 8.7 derives the minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Link
+     - NC
+     - Class 0
+     - Class 1
+     - Class 2
+   * - host
+     - 2
+     - 16 blocks
+     - 72 blocks
+     -
+   * - media
+     - 3
+     - 16 blocks
+     - 48 blocks
+     - 48 blocks
+
+Host read data and sweep read data have separate classes on the media link,
+so a sweep sector never waits behind a host sector for FIFO space, and
+neither reaches the decrypt lane without a staging slot.
+
+2.6 Frames and messages
+-----------------------
+
+A frame is one or more DATA blocks of one class, the first with start of frame
+and the last with end of frame. Its payload words are the frame's words in
+order, and the last block is padded with zero words. Control frames are single
+blocks. Their 29 payload words hold up to 7 messages of 4 words in words 0 to
+27, and word 28 is unused. A message with opcode 0 is empty and skipped. A
+sender may pack 1 to 7 messages in a block. The engine sends a control block
+as soon as it has a message and a class 0 credit. The message words are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Fields
+   * - w0
+     - opcode [31:24], id [23:16], a [15:8], b [7:0]
+   * - w1
+     - LBA [31:0], the first LBA of the command or request (zero in session
+       messages)
+   * - w2
+     - volume [31:16], epoch [15:0] (media link, zero on the host link)
+   * - w3
+     - zero
+
+The messages are listed below. A message from the bridge names its request by
+id, and the engine does not use its w1 and w2[31:16].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 14 14 16 16 18
+
+   * - Op
+     - Name
+     - Link, direction
+     - id
+     - a
+     - b
+     - Meaning
+   * - 01
+     - CMD_READ
+     - host, to engine
+     - tag 0 to 31
+     - count-1
+     - 0
+     - read count sectors
+   * - 02
+     - CMD_WRITE
+     - host, to engine
+     - tag
+     - count-1
+     - 0
+     - write, data only after WRITE_GRANT
+   * - 11
+     - WRITE_GRANT
+     - host, to host
+     - tag
+     - count-1
+     - 0
+     - the host may send the write's data frames
+   * - 12
+     - COMPLETION
+     - host, to host
+     - tag
+     - failing sector index
+     - status
+     - command done (section 3.2)
+   * - 31
+     - SESSION_OPEN
+     - media, to bridge
+     - 0
+     - 0
+     - 0
+     - new session, epoch in w2
+   * - 32
+     - READ_REQ
+     - media, to bridge
+     - request id
+     - count-1
+     - class (1 host, 2 sweep)
+     - read count sectors
+   * - 33
+     - READ_GRANT
+     - media, to bridge
+     - request id
+     - first sector
+     - number-1
+     - send these sectors now
+   * - 41
+     - SESSION_READY
+     - media, to engine
+     - 0
+     - 0
+     - 0
+     - epoch echoed in w2
+   * - 42
+     - READ_READY
+     - media, to engine
+     - request id
+     - 0
+     - 0
+     - all sectors of the request can be streamed
+   * - 43
+     - WRITE_ACK
+     - media, to engine
+     - request id
+     - sector index
+     - 0 ok, 1 media error, 2 discarded
+     - write stored or discarded
+
+Request ids on the media link are the host tag (0 to 31) for host commands and
+64+n for the sweep, where n (0 to 3) is the stripe slot of the stripe, the
+value also held in its lock entries. A sector index counts from the first LBA
+of its request. A sweep write and its WRITE_ACK use the index of the sector in
+the stripe's first READ_REQ.
+
+A data frame begins with a 4-word header in the message layout, except that
+w1 holds the LBA of the frame's sector. The data frames are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 20 12 12 12 24
+
+   * - Op
+     - Name
+     - Link, class
+     - id
+     - a
+     - b
+     - Then
+   * - 21
+     - WRITE_DATA
+     - host to engine, 1
+     - tag
+     - sector index
+     - 0
+     - 1,024 data words, 36 blocks with 16 pad words
+   * - 22
+     - READ_DATA
+     - engine to host, 1
+     - tag
+     - sector index
+     - 0
+     - 1,024 data words, 36 blocks with 16 pad words
+   * - 51
+     - MEDIA_WRITE
+     - engine to bridge, 1
+     - request id
+     - sector index
+     - class (1 host, 2 sweep)
+     - 1,024 data words, then 16 metadata words, 36 blocks without
+       padding. The last block has commit or abort set.
+   * - 52
+     - MEDIA_READ
+     - bridge to engine, 1 or 2
+     - request id
+     - sector index
+     - 0 ok, 1 media error
+     - 16 metadata words, then 1,024 data words, 36 blocks without padding
+
+Sector data word i holds sector bytes 4i to 4i+3 with byte 4i in bits 31:24.
+
+2.7 Media session
+-----------------
+
+The engine opens a media session after a core reset (including a board reset)
+and after each media link loss, once the link is up and the SRAM client is
+ready. It reads the epoch word of the SRAM (section 5.4), increments it mod
+65,536, writes it back and sends SESSION_OPEN with that epoch. The bridge must
+then finish or cancel all earlier writes, send the WRITE_ACKs of those
+writes, drop all earlier read requests, and answer SESSION_READY with the
+same epoch.
+
+Each media message and data frame header carries the current epoch in
+w2[15:0]. The engine discards all messages and frames from the bridge whose
+epoch is not current, and everything that arrives before the SESSION_READY of
+the current epoch. No media access is made before that SESSION_READY. There is
+no session timeout.
+
+2.8 Media reads and writes
+--------------------------
+
+A read goes through the steps below.
+
+1. The engine sends READ_REQ with the request id, count and class.
+2. The bridge answers READ_READY when it can stream all sectors of the
+   request. READ_READYs may come in any order.
+3. The engine reserves staging slots (section 5.1) and sends READ_GRANT for a
+   run of sectors. A host read is granted whole. A sweep read may be granted
+   in several runs, as sweep slots become free.
+4. The bridge sends one MEDIA_READ frame for each granted sector, in index
+   order, on the class of the request and against the engine's credits.
+
+A write goes through the steps below.
+
+1. The engine sends one MEDIA_WRITE frame per sector, with commit set in its
+   last block when the lane status and all staging words of the sector were
+   good, and abort set otherwise.
+2. The bridge stores the sector only when the frame ends with commit. A frame
+   that ends with abort, or that is cut by a link loss, is discarded.
+3. The bridge answers one WRITE_ACK per sector, status 0 when stored, 1 on a
+   media error and 2 when discarded. WRITE_ACKs may come in any order.
+
+3 Host commands
+===============
+
+3.1 Command flow
+----------------
+
+A host command reads or writes 1 to 8 consecutive sectors of one volume,
+starting at a volume-relative LBA. Its tag (0 to 31) is unique among the
+host's commands in flight. The engine first checks the command. It completes
+at once with INVALID, without entering the in-flight table, when the tag is
+above 31 or in use, the count field is above 7, the volume is 64 or more, or
+LBA + count is above VOLUME_SIZE or past 2^32. A volume whose size has not
+been written has size zero, so all commands to it are INVALID. A command
+that passes enters the in-flight table and the ordering rules of section
+5.2.
+
+A write is granted when it has passed the lock and overlap checks and all its
+staging slots are reserved. The engine then sends WRITE_GRANT and the host
+sends count WRITE_DATA frames, each sector index once, in any order. When
+all sectors have their WRITE_ACKs, the engine sends COMPLETION.
+
+A read is sent to the bridge when it has passed the lock and overlap checks.
+When all sectors have arrived and passed their checks, the engine sends the
+READ_DATA frames in index order and then the COMPLETION, in a block with a
+higher sequence number than the command's last READ_DATA block. When any
+sector fails, the engine sends only the COMPLETION.
+
+Completions of different commands come in any order. The engine has no
+command timeout.
+
+3.2 Completion status
+---------------------
+
+The status codes in field b of COMPLETION are given below. For a failed
+command, field a holds the lowest failing sector index and b the status of
+that sector. For OK, a is zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 74
+
+   * - Code
+     - Name
+     - When
+   * - 0
+     - OK
+     - all sectors read and checked, or written and stored
+   * - 1
+     - TAG_FAIL
+     - G: a sector's tag failed. No data is sent.
+   * - 2
+     - KEY_ERROR
+     - the metadata names a slot and generation that is neither the volume's
+       old nor its new key, the metadata CRC, version, volume or LBA is wrong,
+       a round key has a parity error, or the key register that a write needs
+       is not valid
+   * - 3
+     - UNWRITTEN
+     - a sector's metadata is all zero. No data is sent.
+   * - 4
+     - LINK_LOST
+     - the media link was lost or the session restarted while the command was
+       in flight, or no media session was open when the command arrived
+   * - 5
+     - NONCE_EXHAUSTED
+     - G: the write counter of the slot had reached its reservation limit
+   * - 6
+     - MEDIA_ERROR
+     - bridge media error, double-bit staging ECC error, or write discarded
+   * - 7
+     - INVALID
+     - bad volume, range past the volume's size, tag in use, count above 8
+
+A read sector is checked in this order, and the first failing check gives its
+status: MEDIA_READ status, all-zero metadata (UNWRITTEN), metadata CRC,
+version, volume, LBA and key (KEY_ERROR), round-key parity (KEY_ERROR),
+staging ECC (MEDIA_ERROR), tag (TAG_FAIL). A write sector is checked in the
+order key register (KEY_ERROR), counter (NONCE_EXHAUSTED), round-key parity
+(KEY_ERROR), staging ECC (MEDIA_ERROR), WRITE_ACK status (MEDIA_ERROR).
+When a write completes with an error, its other sectors may have been stored.
+
+4 Sector format and cipher modes
+================================
+
+4.1 Media sector and metadata
+-----------------------------
+
+A media sector is 4,096 bytes of ciphertext and 64 bytes of metadata. The
+metadata layout is given below. Multi-byte fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bytes
+     - Field
+   * - 0
+     - format version, 8'h01
+   * - 1
+     - key slot, bits 6:0 (bit 7 zero)
+   * - 2 to 3
+     - install generation of the slot, host supplied at key load
+   * - 4 to 5
+     - volume (volumes 0 to 63 are implemented)
+   * - 6 to 7
+     - reserved, zero
+   * - 8 to 11
+     - LBA, volume relative
+   * - 12 to 15
+     - reserved, zero
+   * - 16 to 27
+     - nonce (G), zero in X
+   * - 28 to 43
+     - tag (G), zero in X
+   * - 44 to 59
+     - reserved, zero
+   * - 60 to 63
+     - CRC-32 (zlib.crc32) of bytes 0 to 59
+
+All 64 bytes zero marks a sector never written through the engine. On a read
+the engine checks, in order, the all-zero case, the CRC, the version, that the
+volume and LBA match the requested sector, and that the slot and generation
+are the volume's old or new key with that slot loaded under that generation.
+A failure other than all-zero is a KEY_ERROR.
+
+4.2 Variant X
+-------------
+
+Variant X uses AES-256-XTS (IEEE Std 1619) with a 512-bit key, K1 in key words
+0 to 7 (data key) and K2 in key words 8 to 15 (tweak key). The data unit is
+the 4,096-byte sector, so no ciphertext stealing occurs. The tweak is the
+volume-relative LBA as a 128-bit little-endian integer
+(``lba.to_bytes(16, 'little')``). A slot expanded from a 256-bit key has no
+valid K2 round keys (section 5.7), so an X job on it fails with KEY_ERROR.
+
+4.3 Variant G
+-------------
+
+Variant G uses AES-256-GCM with a 256-bit key in key words 0 to 7, a 96-bit
+nonce, 16 bytes of AAD, the 4,096-byte sector as plaintext and a 16-byte tag.
+The nonce and the AAD are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Field
+     - Bytes
+     - Content
+   * - Nonce
+     - 0
+     - key slot (bit 7 zero)
+   * -
+     - 1
+     - 8'h00
+   * -
+     - 2 to 3
+     - install generation
+   * -
+     - 4 to 11
+     - write counter of the slot, 64 bits big-endian
+   * - AAD
+     - 0 to 1
+     - volume
+   * -
+     - 2
+     - key slot
+   * -
+     - 3
+     - 8'h00
+   * -
+     - 4 to 5
+     - install generation
+   * -
+     - 6 to 7
+     - 16'h0000
+   * -
+     - 8 to 11
+     - LBA
+   * -
+     - 12 to 15
+     - zero
+
+The nonce goes into metadata bytes 16 to 27 and the tag into bytes 28 to 43.
+A read whose tag fails returns TAG_FAIL and none of the command's data.
+
+Key word k (register KEY_WORD[k]) holds key bytes 4k to 4k+3 with byte 4k in
+bits 31:24, in both variants.
+
+4.4 G write counters and reservations
+-------------------------------------
+
+Each key slot has a 64-bit write counter and a 64-bit reservation limit.
+After a core reset all counters are invalid and all limits are zero. The
+counter value is taken for a sector when the sector is sent to the encrypt
+lane, and the counter is incremented once per encrypted sector,
+including sectors whose frame is later aborted. The lane refuses the sector
+(status 3, completion NONCE_EXHAUSTED) when the counter is invalid or not
+below the limit. A load replaces the counter or the limit at once and applies
+to the sectors sent to the lane after it. The engine does not check a load,
+so the host must never move a counter back. The window registers are given
+below. In X the window is unmapped and reads return zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 10 58
+
+   * - Address
+     - Name
+     - Access
+     - Meaning
+   * - 0x800
+     - GCM_SLOT
+     - RW
+     - [6:0] slot selected for the registers below
+   * - 0x804
+     - GCM_COUNTER_HIGH
+     - RW
+     - write: counter bits 63:32, held until GCM_COUNTER_LOW is written.
+       Read: bits 63:32 of the live counter.
+   * - 0x808
+     - GCM_COUNTER_LOW
+     - RW
+     - write: loads {HIGH, LOW} into the counter and marks it valid.
+       Read: bits 31:0 of the live counter.
+   * - 0x80C
+     - GCM_LIMIT_HIGH
+     - RW
+     - limit bits 63:32, held until GCM_LIMIT_LOW is written
+   * - 0x810
+     - GCM_LIMIT_LOW
+     - RW
+     - write: loads {HIGH, LOW} into the limit
+   * - 0x814
+     - GCM_SLOT_STATUS
+     - RO
+     - [0] counter valid
+
+The two halves of a counter read are consistent only while no write runs
+under the slot. The host keeps, for each slot, a durable checkpoint of the
+highest limit it has ever written. Each counter value used is below a limit
+that was checkpointed before it was written, so restarting the counter at the
+checkpoint never repeats a nonce. The host raises the limit before the
+counter reaches it, checkpointing the new limit before writing it.
+
+4.5 Host recovery after a reset or power loss
+---------------------------------------------
+
+A core reset or board reset clears all slots, the key staging registers, the
+volume registers and the G counters, and a power loss also clears the SRAM.
+Before host I/O resumes, the host must do the following:
+
+1. Wait for LINK_STATE[3] (SRAM client ready), then read STATUS and
+   SWEEP_STATUS.
+2. Reload each key that a volume uses, with the generation under which it was
+   first loaded (KEY_WORD, KEY_GENERATION, KEY_COMMAND), and check KEY_STATUS
+   and STATUS. A key that is new to a slot gets a new generation.
+3. In G, for each slot that will encrypt, load the counter with the slot's
+   checkpointed limit, checkpoint a new limit above it, then write that
+   limit.
+4. Write VOLUME_OLD_KEY, VOLUME_NEW_KEY, VOLUME_SIZE and VOLUME_WATERMARK of
+   each volume in use. After a reset the swept volume's watermark has been
+   restored from the sweep record and can be kept. After a power loss the host
+   writes its last recorded watermark. Any value at or below the true
+   watermark is safe, because the sweep skips sectors already under the new
+   key and reads take the key from the metadata.
+5. After a reset with a sweep halted, write SWEEP_CONTROL resume. After a
+   power loss, write SWEEP_VOLUME and SWEEP_END, then start.
+
+5 Scheduling, locks and sweep
+=============================
+
+5.1 Staging slots
+-----------------
+
+Staging holds 24 sector slots with metadata. Each 128-bit word is stored with
+two SECDED check bytes. A single-bit error is corrected and counted. A
+double-bit error fails a host sector (MEDIA_ERROR, write frame aborted) and
+makes the sweep read its sector once more. Slots 0 to 17 form the host pool
+and slots 18 to 23 the sweep pool, so host commands cannot take the slots
+that the sweep needs to release a lock. The slots are reserved and freed at
+the points given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Use
+     - Reserved
+     - Freed
+   * - Host write
+     - all count slots at once, before WRITE_GRANT
+     - each when its MEDIA_WRITE frame has been passed to the link
+   * - Host read
+     - all count slots at once, when READ_READY arrives, before READ_GRANT
+     - each when its READ_DATA frame has been passed to the link, or all
+       when the command fails
+   * - Sweep
+     - one slot per sector, before the READ_GRANT that covers it
+     - when its MEDIA_WRITE frame has been passed to the link, or when the
+       sector needs no write
+
+A frame that has been passed to the link is held by the replay buffer, so
+staging needs no copy of it. Host pool reservations are served in command
+arrival order among the commands that are ready to reserve. A command that
+cannot get all its slots holds back all younger ones, so a large read is
+not starved by smaller writes. No command waits for another command while
+it holds slots. A granted write waits only for the host's data, and a granted
+read only for the bridge's data.
+
+5.2 In-flight table and ordering
+--------------------------------
+
+The scheduler holds up to 32 host commands by tag. A command goes through the
+lock check (section 5.3) and then the overlap check. It waits in the overlap
+check while an older command in the table overlaps its range in the same
+volume and at least one of the two is a write. An older command stops holding
+it back when its media access has ended (all its WRITE_ACKs or all its
+MEDIA_READ frames received). Commands that do not conflict reorder
+freely. The resulting orders are as follows:
+
+* Two reads of one LBA complete in any order.
+* Two writes of one LBA reach the media in arrival order.
+* A read and a write of one LBA are served in arrival order, so a read after
+  a write returns the written data and a read before it returns the old data.
+
+A write takes its key for each sector when the sector is sent to the encrypt
+lane. A sector below the volume's watermark takes VOLUME_NEW_KEY and a sector
+at or above it VOLUME_OLD_KEY. A read takes the key named in each sector's
+metadata.
+
+5.3 Lock check and drain sets
+-----------------------------
+
+All lock-table operations (host lookups, sweep inserts and releases, record
+writes) go through one client in one order, and that order defines the drain
+sets. The rules are these:
+
+* Each command passes the lock check once, for all its stripes (one or two),
+  in arrival order at the client. A command that finds a stripe locked waits
+  for the release and is checked again before any younger command that waits
+  for the same lock.
+* A command that has passed is admitted and is never held by a later lock.
+* The drain set of a lock is the set of admitted commands that overlap the
+  locked stripe and passed before the insert in the client's order.
+* The sweep reads the stripe only when its drain set is empty, that is when
+  the media access of each member has ended.
+
+5.4 Lock table
+--------------
+
+The SRAM is a 1M x 36 synchronous pipelined part at 150 MHz (section 9.1).
+Its contents are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Address
+     - Content
+   * - 0x00000 to 0x3FFFF
+     - lock table, 65,536 buckets of 4 ways
+   * - 0x40000
+     - current stamp, bits 13:0
+   * - 0x40004
+     - media session epoch, bits 15:0
+   * - 0x40010 to 0x40013
+     - sweep record (section 5.5)
+
+Other words are unused. A stripe is 8 sectors, stripe = LBA >> 3. The bucket
+of a stripe is stripe[15:0] ^ {volume[5:0], 10'b0}, and way w of a bucket is
+at word bucket*4 + w. The entry format is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 35
+     - valid
+   * - 34:29
+     - volume
+   * - 28:16
+     - stripe[28:16] (stripe[15:0] follows from the bucket and volume)
+   * - 15:14
+     - sweep stripe slot
+   * - 13:0
+     - stamp
+
+An entry is live only when it is valid and its stamp equals the current stamp.
+A stale entry neither blocks a lookup nor occupies a way, so entries from
+before a reset never block or admit an access. An insert takes the lowest way
+that is not live. A bucket holds at most four live entries, two stripes of
+each of two sweep contexts, so an insert always finds a way. A release writes
+the entry with valid cleared.
+
+The client increments the stamp mod 16,384 each time it starts, which is after
+each reset of the SRAM or core domain. It clears the whole table first
+(262,144 writes, 1.75 ms) after a board reset and when the new stamp is zero.
+A lookup reads the 4 ways of each stripe's bucket. An operation that reads a
+bucket while a write to that bucket is still in the client's SRAM pipeline
+waits until the write has reached the SRAM. No bypass is used.
+
+5.5 Sweep record
+----------------
+
+The sweep record keeps the sweep context in the SRAM so that it survives a
+core reset. Its words are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Address
+     - Content
+   * - 0x40010
+     - [35:28] 8'h5A when the record is valid, [11:8] state (SWEEP_STATUS
+       bits 3:0), [5:0] volume
+   * - 0x40011
+     - watermark
+   * - 0x40012
+     - end (exclusive)
+   * - 0x40013
+     - failed LBA
+
+The watermark word is written each time the watermark advances, before the
+lock of a stripe that it has passed is released, in the client's order.
+
+5.6 Sweep
+---------
+
+The sweep engine runs one sweep context over the LBA range from the volume's
+watermark to SWEEP_END. SWEEP_CONTROL start takes SWEEP_VOLUME, SWEEP_END and
+the volume's VOLUME_WATERMARK and sets running. Start is refused, with the
+state set to failed and SWEEP_FAILED_LBA set to the watermark, when the volume
+has no valid old or new key or when SWEEP_END is above VOLUME_SIZE. A start
+with the watermark at or above the end goes straight to done.
+
+The sweep works on aligned stripes of 8 sectors, at most 2 stripes at a time,
+in LBA order. The first stripe starts at the watermark, which need not be
+aligned. Each stripe goes through these steps:
+
+1. Insert a lock for the stripe through the client.
+2. Wait until the lock's drain set is empty.
+3. Send READ_REQ (id 64+n, class 2) for the stripe's sectors from the
+   watermark or the stripe start to the stripe end or SWEEP_END.
+4. After READ_READY, grant runs of sectors as sweep slots become free.
+5. For each sector: all-zero metadata is skipped, and metadata naming the new
+   key is skipped, both acknowledged without a write. Metadata naming the old
+   key is decrypted under the old slot and encrypted under the new one, and
+   written with MEDIA_WRITE (class 2). Anything else fails the sector.
+6. On WRITE_ACK with status 0 the sector is acknowledged.
+7. The watermark advances in LBA order over acknowledged sectors, and the
+   watermark word of the record is written.
+8. The lock is released once the watermark has passed the stripe's last
+   sector.
+
+A sector whose staging word has a double-bit error is read again once, with a
+new READ_REQ of one sector under the same request id, after the stripe's
+first request has delivered all its sectors. A second double-bit
+error, a tag failure, a key parity error, a KEY_ERROR in the metadata, a media
+error, a discarded write or an exhausted counter fails the sweep. The other
+sectors of the in-flight stripes are finished and acknowledged, all locks are
+released, the watermark stays at the failed LBA, SWEEP_FAILED_LBA is set and
+the state becomes halted and failed.
+
+SWEEP_CONTROL halt stops the sending of sweep writes. Sweep reads already
+requested are granted and their data is discarded, so the bridge holds no
+request of the halted sweep. Each stripe's lock is released only after all
+writes already sent to that stripe have their WRITE_ACKs. The watermark advances
+over the sectors acknowledged so far. The state becomes halted when all
+locks are released. Resume re-locks from the watermark and processes the range
+again. Sectors already written under the new key are skipped, so no sector is
+encrypted twice.
+
+On a media link loss the sweep keeps its locks, stops, and waits for the next
+SESSION_READY. It then processes its in-flight stripes again from the
+watermark without host action. A core reset clears the sweep context. When the
+SRAM client is ready, the sweep engine reads the record. If the record is
+valid, SWEEP_VOLUME, SWEEP_END, SWEEP_FAILED_LBA and the volume's watermark
+are restored from it, and a record that shows running is entered as halted.
+The host then reloads the keys and volume registers and resumes. After a
+reset of the SRAM domain alone, the client writes the locks that the sweep
+holds back from the sweep context, with the new stamp, before it serves any
+lookup.
+
+5.7 Key store
+-------------
+
+The key store holds 128 slots. Each slot holds 32 round keys of 128 bits with
+byte parity (K1 round keys at index 0 to 14, K2 round keys at 16 to 30, the
+others unused), 4,096 x 144 bits in 32 RAMs, with the slot's generation and a
+loaded flag. A key is written into write-only staging registers (KEY_WORD and
+KEY_GENERATION) and expanded into a slot by KEY_COMMAND. KEY_MASK records the
+words written since the last clear. The expansion is refused with STATUS[1]
+unless the mask holds the generation and key words 0 to 7 (256-bit) or 0 to 15
+(512-bit). It is refused with STATUS[2] when the slot is bound, which is while
+a valid volume register names it or while an admitted command or a sweep
+sector uses it. The staging registers and the mask are cleared by a completed
+expansion, by the clear command and by a core reset. A refused expansion
+leaves them as they were. A 256-bit expansion writes round keys 16 to 30 with
+inverted parity, so a job that reads them fails. No read path from the key
+RAMs reaches the register bus. A parity error fails the sector and sets
+STATUS[5].
+
+5.8 Link loss
+-------------
+
+When the host link goes down, all host commands in the in-flight table are
+abandoned and no completion is sent for them. Their media accesses run to the
+end with their data discarded. A write sends no further sector and ends a
+MEDIA_WRITE frame in progress with abort. A read still waiting at the bridge
+is granted when READ_READY comes, and its data is dropped. The
+scheduler takes no new command from the host until all abandoned commands have
+left the table, so a request id is not in use twice at the bridge. New host
+commands wait in the host class 0 FIFO meanwhile, for at most about 144 us
+with the assumed media latencies (an 8-sector read).
+
+When the media link goes down or the session restarts, each host command in
+the table completes LINK_LOST. A granted write completes only after all its
+WRITE_DATA frames have arrived, and they are discarded, so a late frame cannot
+be taken for a new command with the same tag. A command that arrives
+while no session is open completes LINK_LOST after its validity checks. The
+bridge settles all earlier writes before SESSION_READY, so no write from
+before the loss can land after the sweep has passed its sector.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+The clocks are given below. The 100 MHz oscillator enters on pin B3
+(ULC_GPLL1T_IN, bank 0) and reaches the other PLLs through a primary clock.
+90 MHz and 300 MHz share no VCO between 400 and 800 MHz, so the core clock
+has a separate PLL. No PLL is reset by rst_n, and each domain's reset request
+is held until its PLL has locked, so all clocks run through a board reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Clock
+     - Frequency
+     - Period
+     - Source
+   * - clk_core
+     - 90 MHz
+     - 11.11 ns
+     - lower-left PLL, VCO 630 MHz
+   * - clk_sram
+     - 150 MHz
+     - 6.67 ns
+     - upper-left PLL, VCO 600 MHz
+   * - host_tx_eclk
+     - 300 MHz
+     - 3.33 ns
+     - upper-left PLL, ECLKSYNCB in the endpoint
+   * - host_tx_sclk
+     - 150 MHz
+     - 6.67 ns
+     - CLKDIVF /2 of host_tx_eclk
+   * - media_tx_eclk
+     - 300 MHz
+     - 3.33 ns
+     - upper-right PLL, ECLKSYNCB in the endpoint
+   * - media_tx_sclk
+     - 150 MHz
+     - 6.67 ns
+     - CLKDIVF /2 of media_tx_eclk
+   * - host_rx_sclk
+     - 150 MHz
+     - 6.67 ns
+     - forwarded 300 MHz clock on a PCLK pin, ECLKSYNCB, CLKDIVF /2
+   * - media_rx_sclk
+     - 150 MHz
+     - 6.67 ns
+     - the same on the media side
+   * - qspi_sck
+     - up to 50 MHz
+     - 20.0 ns
+     - pin through fabric to a primary clock
+
+The edge clock and system clock of one link direction are related through
+CLKDIVF and are handled by the gearing primitives, so they are not crossings.
+Clocks from different PLLs and the forwarded clocks are treated as unrelated.
+clk_sram and the host TX clocks come from one PLL, but no signal passes
+between them.
+
+6.2 Clock crossings
+-------------------
+
+Each clock crossing is one of four kinds. A Gray-pointer FIFO
+(``async_fifo``) needs the skew between its pointer bits to stay below one
+destination period. A 2-flop level synchronizer (``sync_bit``, and
+``pulse_sync`` built on it) needs the path into its first flop to stay below
+one destination period. A handshake (``bus_handshake``) needs its data bus to
+settle before the synchronized request, so the bus delay must stay below two
+destination periods, and each toggle path below one destination period. A
+reset synchronizer (``reset_sync``) asserts asynchronously, and its released
+output must reach all flops of its domain within one period of that clock.
+The crossings are listed below. Each routed delay is read from the release
+place-and-route runs and checked against its bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 34
+
+   * - Crossing
+     - From, to
+     - Kind
+     - Bound on routed delay
+   * - Host RX class FIFOs (0, 1)
+     - host_rx_sclk, clk_core
+     - async_fifo
+     - write-pointer skew below 11.11 ns, read-pointer skew below 6.67 ns
+   * - Media RX class FIFOs (0, 1, 2)
+     - media_rx_sclk, clk_core
+     - async_fifo
+     - the same
+   * - Host TX FIFO
+     - clk_core, host_tx_sclk
+     - async_fifo
+     - write-pointer skew below 6.67 ns, read-pointer skew below 11.11 ns
+   * - Media TX FIFO
+     - clk_core, media_tx_sclk
+     - async_fifo
+     - the same
+   * - Host RX to TX: ack, ack valid, nak, partner credit limits
+     - host_rx_sclk, host_tx_sclk
+     - bus_handshake
+     - bus below 13.33 ns, toggles below 6.67 ns
+   * - Media RX to TX: the same
+     - media_rx_sclk, media_tx_sclk
+     - bus_handshake
+     - the same
+   * - Host core to TX credits: freed blocks per class, Gray coded
+     - clk_core, host_tx_sclk
+     - sync_bit
+     - bit skew below 6.67 ns
+   * - Media core to TX credits
+     - clk_core, media_tx_sclk
+     - sync_bit
+     - the same
+   * - Link state levels (RX aligned, status C seen, up) between RX, TX and
+       core, both links
+     - each pair
+     - sync_bit
+     - below one destination period
+   * - Link events (CRC error, replay, sync loss, nak, link lost), both links
+     - link RX or TX, clk_core
+     - pulse_sync
+     - below 11.11 ns
+   * - Clock-activity monitor, both links
+     - RX toggle flop, clk_core
+     - sync_bit
+     - below 11.11 ns
+   * - SRAM client request FIFO
+     - clk_core, clk_sram
+     - async_fifo
+     - write-pointer skew below 6.67 ns, read-pointer skew below 11.11 ns
+   * - SRAM client response FIFO
+     - clk_sram, clk_core
+     - async_fifo
+     - write-pointer skew below 11.11 ns, read-pointer skew below 6.67 ns
+   * - SRAM client status (ready, restarted)
+     - clk_sram, clk_core
+     - sync_bit, pulse_sync
+     - below 11.11 ns
+   * - QSPI register request (address, data, write)
+     - qspi_sck, clk_core
+     - bus_handshake
+     - bus below 22.2 ns, request toggle below 11.11 ns, acknowledge toggle
+       below 20.0 ns
+   * - QSPI read response
+     - clk_core, qspi_sck
+     - held register, no synchronizer
+     - request toggle plus response bus below 14.4 ns in all (section 8.10)
+   * - QSPI write dropped
+     - qspi_sck, clk_core
+     - pulse_sync
+     - below 11.11 ns
+   * - Reset synchronizers, each domain of each unit
+     - raw request, each clock
+     - reset_sync
+     - raw request not timed, released reset below one period of its clock
+
+Where a FIFO keeps its storage in fabric (flops or LUT RAM) read by the
+destination clock, the path from the storage to the first destination
+register must also stay below two destination periods. Storage in a DP16KD
+is clocked by each side's clock at its port and adds no crossing. The RX
+activity flop toggles at most once in 4 RX cycles (a square wave of 18.75 MHz
+at most), below half the core clock, so it cannot alias to a steady level in
+the core.
+
+The QSPI read response crosses without a synchronizer. The core loads the
+answer into a register whose reset value is all ones, and the SCK domain loads
+its output shifter from that register on the launch edge of the first data
+nibble. Section 8.10 shows that the register has settled by then when the
+core is running. When the core is in reset the host reads 32'hFFFF_FFFF. A
+read that overlaps the start of a core reset can return any value.
+
+6.3 Resets
+----------
+
+The board reset pin (``rst_n``, active low) and the testbench hook of each
+domain form one raw reset request per domain in ``clock_reset``. Each unit
+synchronizes the request of each clock it uses with ``reset_sync``. A domain
+in reset drops all ready and valid signals that it drives. ``async_fifo`` and
+``bus_handshake`` reset both of their sides on a reset of either side and
+release both only when both have left reset, so no port accepts a transfer
+while the logic behind it is in reset. The effect of a reset of one domain
+alone is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Domain
+     - Inside the domain
+     - Neighbours
+     - First cycle after the reset ends
+   * - core
+     - In-flight table, staging contents, key slots, key staging registers
+       and mask, volume registers, G counters, registers, counters and the
+       sweep context are cleared.
+     - Both links are held in TRAIN, so the host and the bridge see a link
+       loss. All core FIFOs of the endpoints and the SRAM client are emptied
+       on both sides. The SRAM client restarts with a new stamp. The QSPI
+       target drops writes (STATUS[0] is set once the core is back) and reads
+       return all ones.
+     - The core starts from reset values. The links train again. When the
+       SRAM client is ready the sweep record is read back and a media session
+       is opened. A host command that arrives before SESSION_READY completes
+       LINK_LOST. A QSPI access whose delivery edge comes after the handshake
+       has left reset is served.
+   * - SRAM
+     - The client pipeline and pin stage are reset. No new SRAM access
+       starts, and a write already started completes with its data, so no
+       word is written with undriven data.
+     - The core half of the client keeps the requests not yet answered.
+       LINK_STATE[3] is low. No command passes the lock check and the sweep
+       waits.
+     - The client increments the stamp (clearing the table when it becomes
+       zero), writes back the sweep's held locks, sends the unanswered
+       requests again in their first order, then sets LINK_STATE[3] and
+       STATUS[10]. A lookup in the first cycle waits until then.
+   * - host RX
+     - Alignment, block receiver and sequence state are reset.
+     - The host link goes down and the host TX sends TP with status A. The
+       host RX FIFOs are emptied. The host commands in flight are abandoned
+       (section 5.8). STATUS[6] and counter 8 count the loss.
+     - The receiver starts training. Blocks before UP are ignored.
+   * - host TX
+     - Framer, replay buffer and sequence state are reset. The data lanes
+       and the forwarded clock are held low.
+     - The host link goes down and the host sees its RX clock stop. The host
+       TX FIFO is emptied. Host commands are abandoned as above.
+     - The transmitter sends TP with status A and the link trains again.
+   * - media RX
+     - As host RX, for the media link.
+     - The media link goes down. Host commands complete LINK_LOST
+       (section 5.8) and the sweep keeps its locks and stops. STATUS[7] and
+       counter 9 count the loss.
+     - The receiver starts training. After UP a new session is opened.
+   * - media TX
+     - As host TX, for the media link.
+     - As media RX.
+     - As media RX.
+   * - QSPI
+     - Frame state and the SCK side of the register handshake are reset.
+       IO0 to IO3 are released. A frame in progress is lost and no sticky bit
+       is set.
+     - The core half of the handshake is reset with it. Nothing else changes.
+     - The frame logic is held in reset by CS_N high and leaves it when CS_N
+       falls, so a frame that starts in the first cycle is served in full.
+   * - board
+     - All domains are reset together.
+     - Not applicable.
+     - As a core reset, and the SRAM client clears the whole table before it
+       is ready (1.75 ms).
+
+The QSPI frame logic leaves reset at the falling edge of CS_N without a
+synchronizer. This is safe because SCK is low in mode 0 from the CS_N fall to
+the first rising edge. The SCK side of the handshake needs three SCK edges to
+leave reset, and the first request of a frame comes at the sixth edge.
+
+7 Register map
+==============
+
+The register bus runs on clk_core. The management port sends a one-cycle
+``reg_valid`` with ``reg_write``, ``reg_addr[15:0]`` (byte address) and
+``reg_wdata[31:0]``, and each target answers ``reg_ack`` with ``reg_rdata``
+within 8 cycles. An unmapped address is answered with zero. The low two
+address bits are ignored. The map is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Meaning
+   * - 0x000
+     - ID
+     - RO
+     - 32'h4B49_4358 ('KICX') in X, 32'h4B49_4347 ('KICG') in G
+   * - 0x004
+     - STATUS
+     - RW1C
+     - sticky event bits (table below)
+   * - 0x008
+     - LINK_STATE
+     - RO
+     - [0] host up, [1] media up, [2] media session open, [3] SRAM client
+       ready
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - STATUS bits that drive irq_n low
+   * - 0x010
+     - KEY_COMMAND
+     - WO
+     - [31:28] op (1 expand, 2 clear staging), [8] length (0 256-bit,
+       1 512-bit), [6:0] slot
+   * - 0x014
+     - KEY_GENERATION
+     - WO
+     - [15:0] generation of the key being loaded
+   * - 0x018
+     - KEY_MASK
+     - RO
+     - [15:0] key words written since the last clear, [16] generation
+       written
+   * - 0x01C
+     - KEY_STATUS
+     - RO
+     - [0] expansion busy, [1] last command refused
+   * - 0x020
+     - DEBUG_INJECT
+     - RW
+     - [0] flip one bit of the next staging word written, [1] flip two bits,
+       [2] corrupt the parity of the next round key read. Each bit clears
+       itself when used.
+   * - 0x030
+     - KEY_SLOT_INFO
+     - RW
+     - write [6:0] selects a slot. Read [15:0] generation, [16] loaded.
+   * - 0x040 to 0x07C
+     - KEY_WORD[0..15]
+     - WO
+     - key words, reads return zero
+   * - 0x100
+     - VOLUME_SELECT
+     - RW
+     - [5:0] volume for the registers below
+   * - 0x104
+     - VOLUME_OLD_KEY
+     - RW
+     - [31] valid, [6:0] slot
+   * - 0x108
+     - VOLUME_NEW_KEY
+     - RW
+     - [31] valid, [6:0] slot
+   * - 0x10C
+     - VOLUME_SIZE
+     - RW
+     - size in sectors
+   * - 0x110
+     - VOLUME_WATERMARK
+     - RW
+     - LBA below which the new key applies
+   * - 0x200
+     - SWEEP_VOLUME
+     - RW
+     - [5:0] volume to sweep
+   * - 0x204
+     - SWEEP_END
+     - RW
+     - LBA at which the sweep stops (exclusive)
+   * - 0x208
+     - SWEEP_CONTROL
+     - WO
+     - [0] start, [1] halt, [2] resume
+   * - 0x20C
+     - SWEEP_STATUS
+     - RO
+     - [0] running, [1] halted, [2] done, [3] failed
+   * - 0x210
+     - SWEEP_FAILED_LBA
+     - RO
+     - LBA of the failed sector
+   * - 0x300 to 0x32C
+     - counters
+     - RO
+     - 32-bit saturating counters (table below)
+   * - 0x800 to 0x8FF
+     - cipher window
+     - cipher
+     - G write counters and limits (section 4.4)
+
+The generation of a volume's key is that of the slot, held by the key store. The
+VOLUME registers of the swept volume and SWEEP_VOLUME and SWEEP_END ignore
+writes while the sweep is running. SWEEP_CONTROL acts only when one bit is
+set. Start acts when the sweep is not running, halt when it is running and
+resume when it is halted. The STATUS bits are given below. An event in the
+same cycle as a write that clears its bit leaves the bit set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Bit
+     - Set when
+   * - 0
+     - a QSPI write was dropped (core in reset, or CS_N cut)
+   * - 1
+     - an expansion was refused because the mask was not full
+   * - 2
+     - an expansion was refused because the slot was bound
+   * - 3
+     - a staging ECC error was corrected
+   * - 4
+     - a staging ECC error could not be corrected
+   * - 5
+     - a round key had a parity error
+   * - 6
+     - the host link was lost
+   * - 7
+     - the media link was lost
+   * - 8
+     - the sweep entered halted
+   * - 9
+     - a G write counter was exhausted
+   * - 10
+     - the SRAM client restarted
+
+The counters are listed below. Counter k is at 0x300 + 4k. They saturate at
+2^32-1, ignore writes and are cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - k
+     - Counts
+   * - 0
+     - host read sectors sent (READ_DATA frames)
+   * - 1
+     - host write sectors stored (WRITE_ACK status 0)
+   * - 2
+     - sweep sectors acknowledged
+   * - 3
+     - staging ECC errors corrected
+   * - 4
+     - host link blocks received with a bad CRC
+   * - 5
+     - host link replays started
+   * - 6
+     - media link blocks received with a bad CRC
+   * - 7
+     - media link replays started
+   * - 8
+     - host link losses
+   * - 9
+     - media link losses
+   * - 10
+     - host protocol errors (frames or messages discarded)
+   * - 11
+     - media protocol errors (frames or messages discarded)
+
+8 Sizes and margins
+===================
+
+This section derives the main sizes and margins. Figures marked assumed are
+external and are not guaranteed by the engine. The common time units are a
+block on a link, 32 cycles at 150 MHz or 0.213 us, and a sector frame, 36
+blocks or 7.68 us.
+
+8.1 Device and unit totals
+--------------------------
+
+nextpnr-ecp5 reports 83,640 LUT4s (TRELLIS_COMB) and 208 DP16KD for the
+LFE5U-85F in CABGA756, the same as the Trellis database (10,455 PLC2 tiles of
+8 LUT4s). The unit table adds up. The shell is 2 x 3,000 + 1,800 + 2,000 +
+2,500 + 2,500 + 1,200 = 16,000 LUTs and 2 x 8 + 50 + 8 + 4 + 32 + 2 = 112
+RAMs. X adds 27,500 LUTs for 43,500. G adds 2 x 12,000 + 2 x 5,000 = 34,000
+LUTs and 4 RAMs for 50,000 LUTs and 116 RAMs. The device fill is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Variant
+     - LUT fill
+     - RAM fill
+     - Stated in the requirements
+   * - X
+     - 43,500 / 83,640 = 52.0 %
+     - 112 / 208 = 53.8 %
+     - 54 %
+   * - G
+     - 50,000 / 83,640 = 59.8 %
+     - 116 / 208 = 55.8 %
+     - 56 %
+
+The stated percentages match the RAM fill and not the LUT fill. The LUT and
+RAM totals of the requirements are kept, and the LUT fill used for the
+floorplan is the figure computed here from the device size.
+
+The RAM estimates hold for staging and the key store. Staging data is 24 x 256
+words of 144 bits, 884,736 bits, which is 48 RAMs of 512 x 36. The metadata
+is 24 x 512 bits and takes 2 more. The key store is 4,096 x 144 bits in 32
+RAMs. The link endpoint estimate of 8 RAMs is below what the capacities of
+section 2.5 need when a FIFO word is one 36-bit RAM word (29 words a block).
+The host endpoint needs 1 + 5 RAMs for its RX FIFOs and the media endpoint
+1 + 3 + 3. With 4 RAMs for a replay buffer of 64 blocks, that is 10 and 11.
+Variant G then uses 121 of 208 RAMs. The final counts come from synthesis.
+
+8.2 Link payload rate
+---------------------
+
+The raw rate of a link direction is 8 x 600 Mb/s = 4.8 Gb/s, or 32 bits per
+150 MHz cycle. A block carries 29 payload words in 32, an efficiency of
+90.6 %. A media sector frame is 4 header + 1,024 data + 16 metadata = 1,044
+words, which is 36 x 29 and fills exactly 36 blocks. A host sector frame is
+1,028 words and also takes 36 blocks. The sector payload rate is
+4,096 x 8 bits / (36 x 32 cycles at 150 MHz) = 32,768 bits / 7.68 us =
+4.27 Gb/s on both links, against 3.6 Gb/s required, a margin of 15.6 %.
+
+The block load of each direction at 3.6 Gb/s with 1-sector commands is given
+below, counting one message per control block. A link carries 4.69 M blocks/s,
+and 3.6 Gb/s of sectors take 109,863 frames/s or 3.96 M blocks/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - Direction
+     - Control messages per second
+     - Blocks/s
+     - Load
+   * - host to engine
+     - 219,726 commands
+     - 4.17 M
+     - 89 %
+   * - engine to host
+     - 219,726 completions + 109,863 grants
+     - 4.28 M
+     - 91 %
+   * - engine to bridge
+     - 109,863 READ_REQ + 109,863 READ_GRANT
+     - 4.17 M
+     - 89 %
+   * - bridge to engine
+     - 109,863 READ_READY + 109,863 WRITE_ACK
+     - 4.17 M
+     - 89 %
+
+The rest is left for replays. Packing several messages per block or larger
+commands lowers the control load.
+
+8.3 Lane throughput of X
+------------------------
+
+The AES-256 round is split into two pipeline stages, SubBytes, then ShiftRows,
+MixColumns and AddRoundKey. Each round unit interleaves two independent
+blocks, so a block pair takes 14 x 2 = 28 cycles. A lane has 5 round units.
+The throughput figures at 90 MHz are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - Bits per cycle
+     - Rate
+   * - Peak, 5 x 2 x 128 / 28
+     - 45.7
+     - 4.11 Gb/s
+   * - Sector of 256 blocks (717 cycles) plus a 28-cycle drain
+     - 32,768 / 745 = 44.0
+     - 3.96 Gb/s
+   * - Required
+     - 40.0
+     - 3.6 Gb/s
+
+A lane therefore takes 745 cycles or 8.28 us per sector, with 10 % margin.
+Loading and unloading of the round units must overlap the rounds, and the key
+fetch and tweak of the next sector must overlap the current one. The tweak
+engine is one forward round unit with K2 and computes one initial tweak per
+sector per lane.
+
+8.4 GHASH throughput of G
+-------------------------
+
+GHASH is a digit-serial multiply with a 43-bit digit, so a 128-bit block takes
+3 cycles. A sector needs 1 AAD block, 256 data blocks and the length block,
+258 x 3 = 774 cycles or 8.60 us. That is 32,768 / 774 = 42.3 bits per cycle,
+3.81 Gb/s at 90 MHz, against 3.6 Gb/s, a margin of 5.8 %. The counter-mode
+path must deliver 258 blocks in 774 cycles (H and E(K, J0) add 2 blocks to the
+256). With 5 round units it takes 258 x 28 / 10 = 722 cycles, so GHASH sets
+the pace. A FIFO of about 8 ciphertext blocks ahead of GHASH keeps the
+counter-mode path from waiting for it.
+
+8.5 Staging slots
+-----------------
+
+The slot count follows from Little's law, N = rate x hold time. A rate of
+3.6 Gb/s is 109,863 sectors/s, 2.0 Gb/s is 61,035 and 1.2 Gb/s is 36,621. The
+hold times are built from the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Symbol
+     - Meaning
+     - Value
+   * - t_g
+     - a grant waits for a block and is sent
+     - 0.43 us
+   * - t_t
+     - partner turnaround, from a received block to the first block it
+       causes
+     - at most 2.0 us (assumed)
+   * - t_f
+     - sector frame on a link
+     - 7.68 us
+   * - t_l
+     - sector through a lane
+     - 8.28 us (X), 8.60 us (G)
+   * - t_b
+     - one block
+     - 0.21 us
+
+Sector i (0 to n-1) of an n-sector write is held from the grant until its
+frame has been passed to the link, t_g + t_t + t_f + (i+1) t_l + t_b, because
+the lane is slower than the link. Averaged over the command this is
+t_g + t_t + t_f + (n+1)/2 t_l + t_b. A read is held from READ_READY, and its
+data goes to the host only when all its sectors have been decrypted. Sector i is
+freed at t_g + t_t + t_b + n t_l + (i+1) t_f, which averages
+t_g + t_t + t_b + n t_l + (n+1)/2 t_f. The decrypt lane takes words straight
+from the media RX FIFO, so a read sector is not stored before decryption. A
+sweep sector is held for t_g + t_t + t_b + 2 t_l + t_b = 19.4 us, or 36.0 us
+when it waits for a host sector in each lane. The results without queueing
+are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Case
+     - Write hold
+     - Read hold
+     - Host slots
+     - Sweep slots
+     - Pool
+   * - 3.6 Gb/s each way, 1-sector, X
+     - 18.6 us
+     - 18.6 us
+     - 4.1
+     -
+     - 18
+   * - 3.6 Gb/s each way, 8-sector, X
+     - 47.6 us
+     - 103.4 us
+     - 16.6
+     -
+     - 18
+   * - 3.6 Gb/s each way, 8-sector, G
+     - 49.0 us
+     - 106.0 us
+     - 17.0
+     -
+     - 18
+   * - 2.0 Gb/s each way, 8-sector, and 1.2 Gb/s sweep, X
+     - 47.6 us
+     - 103.4 us
+     - 9.2
+     - 0.7 to 1.3
+     - 18 + 6
+   * - 2.0 Gb/s each way, 8-sector, and 1.2 Gb/s sweep, G
+     - 49.0 us
+     - 106.0 us
+     - 9.5
+     - 0.7 to 1.4
+     - 18 + 6
+
+Media latency does not enter the slot budget, because read slots are taken on
+READ_READY and write slots are freed when the frame is passed to the link.
+The tightest case is 3.6 Gb/s of 8-sector commands in both directions at once,
+where the host pool has 8 % (X) and 6 % (G) left before any queueing. The
+release rate runs must use 8-sector commands to measure this case. The sweep
+pool has more than four times what the sweep needs.
+
+8.6 In-flight table
+-------------------
+
+The in-flight table is sized from the media latencies, which are assumed: a
+read takes at most 80 us from READ_REQ to READ_READY, and a write
+acknowledgement at most 50 us from the frame's last block to WRITE_ACK. A
+command also spends about 1 us in the lock check and 0.43 us sending its
+completion. A read of n sectors is in flight for
+1 + 80 + t_g + t_t + t_b + n t_l + n t_f + 0.43 us, and a write for
+1 + t_g + t_t + t_f + n t_l + t_b + 50 + 0.43 us. The results in X are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 18 16
+
+   * - Case
+     - Read
+     - Write
+     - Commands
+     - Table
+   * - 3.6 Gb/s each way, 1-sector
+     - 100.0 us
+     - 70.0 us
+     - 11.0 + 7.7 = 18.7
+     - 32
+   * - 3.6 Gb/s each way, 8-sector
+     - 211.7 us
+     - 128.0 us
+     - 2.9 + 1.8 = 4.7
+     - 32
+   * - 2.0 Gb/s each way, 1-sector
+     - 100.0 us
+     - 70.0 us
+     - 10.4
+     - 32
+
+The worst case uses 18.7 of 32 entries, a margin of 42 %. Commands that wait
+in the overlap check or for a lock also take entries, and the margin covers
+them.
+
+8.7 RX FIFOs and replay buffer
+------------------------------
+
+A class streams at the full link rate when its FIFO covers the credit round
+trip. A freed block crosses to the TX domain (3 TX cycles, 0.02 us), waits for
+the header of its class (NC blocks, 0.43 us on the host link and 0.64 us on
+the media link), and is sent (0.21 us). The partner turns the credit into a
+block within 2.0 us (assumed, including its wire and PHY delay), which takes
+0.21 us to arrive and 0.05 us to cross into the FIFO. The round trip is
+2.92 us or 13.7 blocks on the host link, and 3.14 us or 14.7 blocks on the
+media link. The capacities of section 2.5 are compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - FIFO
+     - Needed
+     - Capacity
+     - Margin
+   * - host class 0
+     - 14 blocks
+     - 16 blocks
+     - control only, at most 7 messages a block
+   * - host class 1
+     - 14 blocks
+     - 72 blocks
+     - two sector frames
+   * - media class 0
+     - 15 blocks
+     - 16 blocks
+     - control only
+   * - media class 1
+     - 15 blocks
+     - 48 blocks
+     - 1.3 sector frames
+   * - media class 2
+     - 15 blocks
+     - 48 blocks
+     - 1.3 sector frames
+
+A block is acknowledged after it has been sent (0.21 us), the partner has
+turned it round (2.0 us, assumed), the partner's next header has come
+(0.21 us) and been received (0.21 us plus 0.05 us). This is 2.69 us or 12.6
+blocks at the full rate. The replay buffer of 64 blocks covers 13.7 us, five
+times the round trip, and 64 is at most half of the 256 sequence numbers, so
+old and new blocks cannot be confused.
+
+8.8 SRAM port load
+------------------
+
+The SRAM takes one access per 150 MHz cycle, 150 M accesses/s. A host command
+of up to 8 sectors covers one or two stripes, and each stripe lookup reads the
+4 ways of its bucket, so a command needs at most 8 reads. A stripe of the sweep
+needs an insert (4 reads and a write), a release (a write) and up to 8
+watermark writes. The loads are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - Accesses/s
+     - Port load
+   * - 3.6 Gb/s each way, 1-sector commands (219,726 lookups of 4 reads)
+     - 0.88 M
+     - 0.59 %
+   * - 2.0 Gb/s each way, 1-sector, and 1.2 Gb/s sweep (4,578 stripes/s)
+     - 0.55 M
+     - 0.37 %
+
+A full clear is 262,144 writes, 1.75 ms. The port has ample spare capacity,
+so the client can stall on a bucket conflict and insert two deselect cycles
+between a read and a following write (section 9.1) without a rate cost.
+
+8.9 Key-store read port
+-----------------------
+
+The read port answers one round key per cycle. An X sector needs 15 round keys
+of K1 for its lane and 15 of K2 for its tweak, 30 in all. A G sector needs 15.
+With both lanes busy, X reads 60 round keys per 745 cycles (8.1 % of the
+port) and G reads 30 per 774 cycles (3.9 %). A sector's 15 reads take 15
+cycles plus 3 of latency, far less than the 745 cycles of the sector before
+it, so the fetch overlaps easily.
+
+8.10 QSPI dummy cycles
+----------------------
+
+A read frame has 2 command and 4 address clocks. The SCK domain forms the
+request at the sixth rising edge, and the first data nibble is launched at the
+fourteenth, 8 clocks or 160 ns later at 50 MHz. The worst case in core cycles
+of 11.11 ns is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Core cycles
+     - Total
+   * - Request toggle through the 2-flop synchronizer, with one cycle of phase
+     - 3
+     - 3
+   * - bus_handshake registers the data and asserts reg_valid
+     - 1
+     - 4
+   * - Target answers with reg_ack (at most 8 cycles)
+     - 8
+     - 12
+   * - Management port loads the answer register
+     - 1
+     - 13
+
+This is 13 x 11.11 = 144.4 ns, which leaves 160 - 144.4 = 15.6 ns for the
+routed request toggle, the routed answer bus, one clock-to-out and one setup.
+The routed request toggle and answer bus together must stay below 14.4 ns.
+Seven dummy clocks (140 ns) would not be enough, so 8 is the minimum at
+50 MHz. A following frame cannot catch up with a write still in progress,
+because a write is delivered at the fourteenth edge of its frame and the next
+read's request comes at least 6 SCK periods (120 ns) later, and crosses in 44
+ns more, while the write needs at most 12 core cycles (133 ns).
+
+8.11 Sweep rate
+---------------
+
+If the drain set held all admitted host commands, a full in-flight table of
+16 reads and 16 writes of 8 sectors at 2.0 Gb/s each way would be drained
+before each lock. Each command moves 262,144 bits in 131 us, so the drain
+takes 16 x 131 us = 2.1 ms, and two stripes of 262,144 bits each would pass
+per 2.1 ms. That is 0.25 Gb/s against the required 1.2 Gb/s. The drain set
+therefore holds only the admitted commands that overlap the locked stripe.
+
+With that rule, and no host command overlapping the stripe, a stripe is held
+for the times given below, at the required sweep rate of 1.2 Gb/s and the
+assumed media latencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Step
+     - Time
+   * - Insert through the client
+     - about 1 us
+   * - Drain
+     - 0 us
+   * - READ_REQ to READ_READY
+     - at most 80 us (assumed)
+   * - Grant and turnaround, t_g + t_t
+     - 2.4 us
+   * - 8 sectors at 1.2 Gb/s, 262,144 bits
+     - 218 us
+   * - Last WRITE_ACK
+     - at most 50 us (assumed)
+   * - Watermark write and release
+     - about 1 us
+   * - Stripe time T
+     - 353 us
+
+At 1.2 Gb/s the sweep needs 1.2 Gb/s x 353 us / 262,144 bits = 1.62 stripes
+in flight, and the window allows 2, so two stripes sustain
+2 x 262,144 bits / 353 us = 1.49 Gb/s, a margin of 24 %. The lanes have
+3.96 - 2.0 = 1.96 Gb/s to spare beside 2.0 Gb/s of host traffic, so they do
+not limit the sweep either. A stripe may take up to
+2 x 262,144 bits / 1.2 Gb/s = 437 us, which leaves 84 us per stripe for
+draining. One overlapping 8-sector read costs up to 80 + 2.6 + 8 x 7.68 =
+144 us, and one 8-sector write up to 127 us. The sweep therefore keeps
+1.2 Gb/s as long as fewer than about 58 % of the stripes meet an overlapping
+host command while locked. Host traffic spread over a volume meets far fewer.
+
+9 External timing budgets
+=========================
+
+Each external interface has a budget below. Figures marked assumed come from
+the part or the board and are not yet confirmed. Figures marked routed are
+read from the release place-and-route runs and are pending until those runs
+exist.
+
+9.1 SRAM
+--------
+
+The SRAM is a pipelined no-turnaround (ZBT-style) part. Address and control
+are taken at its rising edge n, read data appears after edge n+2, and write
+data is taken at edge n+2. Address, control and write data leave from output
+registers in the I/O cells on the rising edge of clk_sram, the write data of
+an access two cycles after its address. ``sram_clk`` is
+forwarded from an output DDR register in an I/O cell on clk_sram with
+inverted data, so it rises half a period (3.33 ns) after the address changes,
+through a matching output path. Read data is captured by input registers in
+the I/O cells on the rising edge of clk_sram four cycles after the address was
+launched. The assumed part and board figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Symbol
+     - Meaning
+     - Value (assumed)
+   * - t_S
+     - SRAM setup of address, control and data
+     - 1.5 ns
+   * - t_H
+     - SRAM hold
+     - 0.5 ns
+   * - t_KQ
+     - SRAM clock to data out, max
+     - 3.5 ns
+   * - t_KQX
+     - SRAM data out hold, min
+     - 1.5 ns
+   * - t_KQHZ
+     - SRAM clock to data high impedance, max
+     - 3.0 ns
+   * - t_BD
+     - board trace, each way, min to max
+     - 0.3 to 0.8 ns
+   * - t_BS
+     - board skew between sram_clk and any other SRAM line
+     - 0.2 ns
+
+The budget is given below, with T = 6.67 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Path
+     - Requirement
+     - Routed
+   * - Address, control and write data setup at the SRAM
+     - T/2 - t_OS - t_BS = 3.13 ns - t_OS must exceed t_S (1.5 ns)
+     - t_OS, output skew, pending
+   * - Address, control and write data hold at the SRAM
+     - T/2 - t_OS - t_BS = 3.13 ns - t_OS must exceed t_H (0.5 ns)
+     - t_OS pending
+   * - Read data setup at the FPGA, edge n+4
+     - T/2 + t_O + t_BD + 2T + t_KQ + t_BD + t_I + t_SU must stay below 4T.
+       With the assumed figures t_O + t_I + t_SU must stay below 4.9 ns.
+     - t_O (clock to pin), t_I (pin to register), t_SU pending
+   * - Read data hold at the FPGA
+     - T/2 + t_O,min + t_BD,min + 3T + t_KQX + t_BD,min + t_I,min must exceed
+       4T + t_HD. t_O,min + t_I,min must exceed 1.2 ns + t_HD.
+     - t_O,min, t_I,min, t_HD pending
+   * - Read to write bus turnaround
+     - With two deselect cycles between a read and a write, the SRAM stops
+       driving 3.5T + t_KQHZ after the read's address and the FPGA starts 5T
+       after it, a gap of 1.5T - t_KQHZ = 7.0 ns. One deselect cycle would
+       leave 0.33 ns.
+     - output spread pending
+   * - Write to read bus turnaround
+     - The FPGA releases the bus at edge n+3 of a write at n, and a read at
+       n+1 drives it from at least T/2 later, so no idle cycle is needed
+     - output spread pending
+
+The PLL gives the forwarded clock in steps of 90 degrees (one VCO period,
+1.67 ns), so its phase or the capture clock can be moved by one step if the
+routed figures leave too little margin. ``sram_oe_n`` is held low,
+``sram_adv_ld`` is low for each access (no bursts), and ``sram_bw_n`` is all
+low on writes.
+
+9.2 QSPI read
+-------------
+
+SCK reaches the primary clock network through fabric routing, because bank 4
+has no clock pin. Read data is therefore launched on the rising SCK edge a
+full cycle ahead of the host's sampling edge. The assumed host and board
+figures and the budget at 50 MHz are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Term
+     - Max
+     - Min
+   * - Period
+     - 20.0 ns
+     -
+   * - SCK board trace (assumed)
+     - 0.5 ns
+     - 0.2 ns
+   * - FPGA path, SCK pin to fabric clock to output register to IO pin
+       (routed)
+     - pending
+     - pending
+   * - Data board trace (assumed)
+     - 0.5 ns
+     - 0.2 ns
+   * - Host setup (assumed)
+     - 4.0 ns
+     -
+   * - Host hold (assumed)
+     -
+     - 1.0 ns
+
+Setup holds when the FPGA path stays below 20.0 - 0.5 - 0.5 - 4.0 = 15.0 ns.
+Hold holds when the FPGA path exceeds 1.0 - 0.2 - 0.2 = 0.6 ns. The design
+review estimated 7.2 to 9.2 ns for the FPGA path, which would leave at least
+5.8 ns of setup margin.
+
+The host drives command, address and write data on the falling SCK edge and
+the FPGA samples on the rising edge, in SPI mode 0. The host's clock to output
+is assumed to be 0 to 3.0 ns. The fabric clock path makes the sampling clock
+reach the input registers later than the data, by the clock path less the
+data path (routed, pending). For hold, the clock path less the minimum data
+path must stay below 10.0 + 0 + 0.2 - 0.5 = 9.7 ns less the register hold
+time. For setup, the data path less the minimum clock path must stay below
+10.0 - 3.0 - 0.5 + 0.2 = 6.7 ns less the register setup time.
+
+9.3 Link lanes
+--------------
+
+The link receivers have no fixed budget, because each lane's sampling point is
+set by DELAYF during training. The DELAYF range must exceed one unit interval
+(1,667 ps) so that a passing window can be found, and bit alignment with 0 to
+3 words of deskew covers far more than the assumed 3.0 ns of lane-to-lane
+skew. The transmitters send data and the forwarded clock from ODDRX2F
+registers in the I/O cells of one bank. Their lane-to-lane skew at the pins
+is routed (pending) and must stay within the partner's tolerance, assumed to
+be the same 3.0 ns.
+
+10 Model checking
+=================
+
+The ordering rules of sections 2.7, 5.2, 5.3, 5.6 and 5.8 are checked in two
+Murphi models before the scheduler and sweep RTL is written.
+``models/murphi/messages.m`` models the messages between host, scheduler,
+lock client, sweep and bridge, at the smallest size at which requests collide,
+and treats a message that a state does not expect as an error.
+``models/murphi/lock_client.m`` models the lock-table client pipeline cycle
+by cycle with its tables and the stall of section 5.4. Both check ownership,
+data, order and deadlock. The models have not been run yet, so no findings or
+reductions are recorded here.
+
+Appendix A Verification formats
+===============================
+
+The testbench and the reference model exchange scenario files, optional media
+images and log files. All numbers are hexadecimal unless marked decimal.
+
+A.1 Scenario file
+-----------------
+
+A scenario file ``tests/cases/<name>.scn`` is text with one event per line.
+A ``#`` starts a comment. The lines are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Line
+     - Meaning
+   * - ``T <ns decimal>``
+     - wait until this absolute simulation time
+   * - ``W <addr> <data>``
+     - QSPI register write
+   * - ``R <addr> <expect> <mask>``
+     - QSPI register read, logged and checked by the model
+   * - ``K <addr> <data> <cut_after_nibbles decimal>``
+     - QSPI write cut by CS_N after that many data nibbles
+   * - ``C <tag> <R or W> <volume> <lba> <count decimal> <seed>``
+     - host command. Write data of sector i is the pattern of seed+i.
+   * - ``E <host or media> <crc or drop> <count decimal>``
+     - corrupt the CRC of, or drop, the next count DATA blocks sent by the
+       partner
+   * - ``X <domain> <ns decimal>``
+     - hold that domain's reset for ns. Domains are core, sram, host_rx,
+       host_tx, media_rx, media_tx, qspi and board.
+   * - ``L <host or media> <ns decimal>``
+     - stop the partner's forwarded clock for ns (link loss)
+   * - ``P <host or media> <ppm decimal>``
+     - set the partner's clock offset in ppm (signed)
+   * - ``G <lba> <delay_ns decimal>``
+     - media bridge latency for the next access of that LBA
+   * - ``D``
+     - wait until all host commands have completed and the sweep is idle or
+       halted
+
+The pattern of seed s (32 bits, not zero) is x0 = s and
+x(n+1) = xorshift32(x(n)), where xorshift32 applies x ^= x << 13, x ^= x >> 17
+and x ^= x << 5 mod 2^32. Data word i (0 to 1,023) is x(i+1).
+
+A.2 Media image
+---------------
+
+An optional initial media image ``tests/cases/<name>.media`` has one line per
+sector, ``S <volume> <lba> <128 hex characters of metadata> <8192 hex
+characters of data>``. Sectors not listed are all zero, that is never
+written.
+
+A.3 Log file
+------------
+
+The testbench writes one line per event, with the time t in ns decimal. The
+lines are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Line
+     - Meaning
+   * - ``CPL <t> <tag> <status> <failidx>``
+     - host completion
+   * - ``RDATA <t> <tag> <sector index> <8192 hex>``
+     - host read data frame
+   * - ``GRANT <t> <tag>``
+     - write grant received by the host
+   * - ``REG <t> <addr> <data>``
+     - QSPI read result
+   * - ``MWRITE <t> <volume> <lba> <status>``
+     - the bridge stored (0) or discarded (2) a media write
+   * - ``END <t>``
+     - end of the scenario
+   * - ``MEDIA <volume> <lba> <128 hex metadata> <8192 hex data>``
+     - final media image, each sector ever written, after END
