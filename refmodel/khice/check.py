@@ -1,0 +1,355 @@
+# ============================================================================
+# check.py : compare a testbench log with the reference model
+# ============================================================================
+import argparse
+import collections
+import os
+import sys
+
+from . import crypto
+from . import formats
+from . import logfile
+from .engine import Engine, Image, Observation, Observer
+from .formats import OK, LINK_LOST, INVALID, status_name
+from .scenario import ScenarioError, describe, media_path_for, read_media, read_scenario
+
+
+class CheckFailure(Exception):
+    pass
+
+
+class Episode:
+    def __init__(self):
+        self.grants = []
+        self.data = {}
+        self.completion = None
+
+
+def group_episodes(log):
+    lines = sorted(log.completions + log.read_data + log.grants, key=lambda record: record.line)
+    episodes = collections.defaultdict(list)
+    open_episodes = {}
+    for record in lines:
+        episode = open_episodes.setdefault(record.tag, Episode())
+        if isinstance(record, logfile.Grant):
+            episode.grants.append(record)
+        elif isinstance(record, logfile.ReadData):
+            if record.index in episode.data:
+                raise CheckFailure("log line %d: RDATA tag %x sector %d appears twice before its CPL"
+                                   % (record.line, record.tag, record.index))
+            episode.data[record.index] = record
+        else:
+            episode.completion = record
+            episodes[record.tag].append(open_episodes.pop(record.tag))
+    for tag, episode in open_episodes.items():
+        episodes[tag].append(episode)
+    return {tag: collections.deque(items) for tag, items in episodes.items()}
+
+
+def first_difference(got, expected):
+    for offset in range(0, len(expected), 4):
+        if got[offset:offset + 4] != expected[offset:offset + 4]:
+            return offset // 4, got[offset:offset + 4].hex(), expected[offset:offset + 4].hex()
+    return None
+
+
+# ----------------------------------------------------------------------------
+# One command against its prediction
+# ----------------------------------------------------------------------------
+def expected_text(prediction):
+    if prediction.invalid:
+        return "INVALID"
+    for index, options in enumerate(prediction.options):
+        statuses = {option[0] for option in options} if not prediction.command.write else set(options)
+        if OK not in statuses:
+            return "%s at sector %d" % ("/".join(status_name(s) for s in sorted(statuses)), index)
+    return "OK"
+
+
+def observe(prediction, episode):
+    command = prediction.command
+    where = describe(command)
+    exposed = prediction.may_lose_link or prediction.may_vanish
+    completion = episode.completion if episode else None
+    data = {index: record.data for index, record in (episode.data.items() if episode else [])}
+    grants = len(episode.grants) if episode else 0
+
+    # completion present
+    if completion is None:
+        if not prediction.may_vanish:
+            raise CheckFailure("%s: no completion in the log, model expects %s" % (where, expected_text(prediction)))
+        observation = Observation(False, data=data, grant=grants > 0)
+    else:
+        observation = Observation(True, completion.status, completion.failed_index, data, grants > 0)
+
+    # grants
+    if command.write:
+        if prediction.invalid and grants:
+            raise CheckFailure("%s: GRANT sent for an INVALID write" % where)
+        if not prediction.invalid and grants > 1:
+            raise CheckFailure("%s: %d GRANTs before its completion" % (where, grants))
+        if not prediction.invalid and not exposed and grants == 0:
+            raise CheckFailure("%s: completed without a GRANT" % where)
+        if data:
+            raise CheckFailure("%s: RDATA sent for a write" % where)
+    elif grants:
+        raise CheckFailure("%s: GRANT sent for a read" % where)
+    for index in data:
+        if index >= command.count:
+            raise CheckFailure("%s: RDATA for sector %d of a %d-sector read" % (where, index, command.count))
+
+    # status
+    if observation.present:
+        status, failed = observation.status, observation.failed_index
+        if prediction.invalid:
+            if status != INVALID or failed != 0:
+                raise CheckFailure("%s: completion %s at sector %d, model expects INVALID"
+                                   % (where, status_name(status), failed))
+            if data:
+                raise CheckFailure("%s: RDATA sent for an INVALID read" % where)
+            return observation
+        if status == INVALID or status > INVALID:
+            raise CheckFailure("%s: completion %s, model expects %s" % (where, status_name(status), expected_text(prediction)))
+        if status == LINK_LOST:
+            if not prediction.may_lose_link:
+                raise CheckFailure("%s: completion LINK_LOST, but no link loss or reset can reach it" % where)
+            if failed >= command.count:
+                raise CheckFailure("%s: LINK_LOST at sector %d of %d" % (where, failed, command.count))
+        elif status == OK:
+            if failed != 0:
+                raise CheckFailure("%s: OK completion names failing sector %d" % (where, failed))
+            check_sectors_ok(prediction, range(command.count), where)
+        else:
+            if failed >= command.count:
+                raise CheckFailure("%s: completion names sector %d of %d" % (where, failed, command.count))
+            check_sectors_ok(prediction, range(failed), where, status, failed)
+            if not sector_allows(prediction, failed, status):
+                raise CheckFailure("%s: completion %s at sector %d, model expects %s"
+                                   % (where, status_name(status), failed, expected_text(prediction)))
+            if data and not exposed:
+                raise CheckFailure("%s: RDATA sent for a read that failed with %s" % (where, status_name(status)))
+
+    # read data
+    if not command.write:
+        if observation.present and observation.status == OK:
+            missing = [index for index in range(command.count) if index not in data]
+            if missing:
+                raise CheckFailure("%s: OK completion without RDATA of sector %s before it"
+                                   % (where, ",".join(str(index) for index in missing)))
+        for index, plain in sorted(data.items()):
+            check_read_data(prediction, index, plain, episode.data[index].line, where)
+    return observation
+
+
+def sector_allows(prediction, index, status):
+    options = prediction.options[index]
+    if prediction.command.write:
+        return status in options
+    return status in {option[0] for option in options}
+
+
+def check_sectors_ok(prediction, indices, where, status=OK, failed=None):
+    for index in indices:
+        if not sector_allows(prediction, index, OK):
+            got = "OK" if failed is None else "%s at sector %d" % (status_name(status), failed)
+            raise CheckFailure("%s: completion %s, model expects %s" % (where, got, expected_text(prediction)))
+
+
+def check_read_data(prediction, index, plain, line, where):
+    candidates = sorted(option[1] for option in prediction.options[index] if option[0] == OK)
+    if plain in candidates:
+        return
+    if not candidates:
+        raise CheckFailure("%s: RDATA of sector %d (log line %d), model expects no data (%s)"
+                           % (where, index, line, expected_text(prediction)))
+    word, got, expected = first_difference(plain, candidates[0])
+    raise CheckFailure("%s: RDATA of sector %d (log line %d) differs from the model at word %d: got %s, expected %s"
+                       % (where, index, line, word, got, expected))
+
+
+# ----------------------------------------------------------------------------
+# Observer fed by the log
+# ----------------------------------------------------------------------------
+class LogChecker(Observer):
+    def __init__(self, log):
+        self.log = log
+        self.episodes = group_episodes(log)
+        self.registers = collections.deque(log.registers)
+        self.commands = 0
+        self.register_reads = 0
+
+    def command(self, engine, command, prediction):
+        self.commands += 1
+        queue = self.episodes.get(command.tag, collections.deque())
+        episode = queue[0] if queue else None
+        if prediction.may_vanish and episode is not None and episode.completion is not None:
+            try:
+                observation = observe(prediction, episode)
+            except CheckFailure:
+                return observe(prediction, None)
+            queue.popleft()
+            return observation
+        if episode is not None:
+            queue.popleft()
+        return observe(prediction, episode)
+
+    def register(self, engine, event, value, known):
+        self.register_reads += 1
+        where = describe(event)
+        if not self.registers:
+            raise CheckFailure("%s: no REG line left in the log" % where)
+        record = self.registers.popleft()
+        if record.address != event.address:
+            raise CheckFailure("%s: log line %d reads register %03x instead"
+                               % (where, record.line, record.address))
+        if (record.data ^ event.expect) & event.mask:
+            raise CheckFailure("%s: log line %d reads %08x, expected %08x under mask %08x"
+                               % (where, record.line, record.data, event.expect, event.mask))
+        disagree = (value ^ event.expect) & event.mask & known
+        if disagree:
+            raise ScenarioError("%s: scenario expects %08x but the model gives %08x under mask %08x; "
+                                "regenerate the scenario" % (where, event.expect, value, event.mask & known))
+
+    def finish(self, engine):
+        for tag, queue in sorted(self.episodes.items()):
+            if queue:
+                episode = queue[0]
+                line = (episode.completion.line if episode.completion else
+                        min(record.line for record in episode.grants + list(episode.data.values())))
+                raise CheckFailure("log line %d: completion or data for tag %x that no command explains"
+                                   % (line, tag))
+        if self.registers:
+            raise CheckFailure("log line %d: REG line that no R event explains" % self.registers[0].line)
+        check_media(engine, self.log)
+
+
+# ----------------------------------------------------------------------------
+# Final media image
+# ----------------------------------------------------------------------------
+def check_media(engine, log):
+    stored = collections.Counter()
+    for record in log.media_writes:
+        if record.status not in (0, 2):
+            raise CheckFailure("log line %d: MWRITE status %x is neither 0 nor 2" % (record.line, record.status))
+        if record.status == 0:
+            stored[(record.volume, record.lba)] += 1
+    nonces = {}
+    for key in sorted(set(log.media) | set(stored)):
+        if key not in engine.tracks:
+            line = log.media[key].line if key in log.media else "?"
+            raise CheckFailure("log line %s: sector %x:%x was written, but no command or sweep writes it"
+                               % (line, key[0], key[1]))
+    for key, track in sorted(engine.tracks.items()):
+        logged = log.media.get(key)
+        count = stored.get(key, 0)
+        matched = [branch for branch in track.base if content_matches(engine, branch.content, logged)]
+        if not matched:
+            raise CheckFailure(media_mismatch(engine, key, track, logged))
+        if not any(branch.stored == count for branch in matched):
+            raise CheckFailure("sector %x:%x was stored %d times (MWRITE status 0), model expects %s"
+                               % (key[0], key[1], count,
+                                  " or ".join(str(n) for n in sorted({b.stored for b in matched}))))
+        if engine.variant == "g" and logged is not None:
+            check_nonce(engine, key, logged, nonces)
+
+
+def content_matches(engine, content, logged):
+    if isinstance(content, Image):
+        if not content.written:
+            return logged is None or formats.is_unwritten(logged.meta)
+        return logged is not None and (logged.meta, logged.data) == (content.meta, content.data)
+    if logged is None:
+        return False
+    meta = formats.decode_metadata(logged.meta)
+    ref = content.key
+    if not meta.valid or (meta.slot, meta.generation, meta.volume, meta.lba) != (
+            ref.slot, ref.generation, content.volume, content.lba):
+        return False
+    if meta.nonce[:4] != crypto.gcm_fixed_field(ref.slot, ref.generation):
+        return False
+    aad = crypto.gcm_aad(content.volume, ref.slot, ref.generation, content.lba)
+    return crypto.gcm_decrypt(ref.key, meta.nonce, aad, logged.data, meta.tag) == content.plain
+
+
+def media_mismatch(engine, key, track, logged):
+    written = [branch.content for branch in track.base
+               if not (isinstance(branch.content, Image) and not branch.content.written)]
+    name = "%x:%x" % key
+    if logged is None:
+        return "sector %s is missing from the final media image" % name
+    if not written:
+        return "log line %d: sector %s is in the final media image, model expects it never written" % (logged.line, name)
+    content = written[0]
+    if isinstance(content, Image):
+        if logged.meta != content.meta:
+            return ("log line %d: metadata of sector %s differs: got %s, expected %s"
+                    % (logged.line, name, logged.meta.hex(), content.meta.hex()))
+        word, got, expected = first_difference(logged.data, content.data)
+        return ("log line %d: ciphertext of sector %s differs at word %d: got %s, expected %s"
+                % (logged.line, name, word, got, expected))
+    return ("log line %d: sector %s does not decrypt under slot %d generation %x to the model's data"
+            % (logged.line, name, content.key.slot, content.key.generation))
+
+
+def check_nonce(engine, key, logged, nonces):
+    meta = formats.decode_metadata(logged.meta)
+    slot_key = (meta.slot, meta.generation)
+    identity = (slot_key, meta.nonce)
+    if identity in nonces:
+        raise CheckFailure("log line %d: sector %x:%x reuses the nonce of sector %x:%x"
+                           % (logged.line, key[0], key[1], nonces[identity][0], nonces[identity][1]))
+    nonces[identity] = key
+    initial = engine.media.get(key)
+    if initial is None or initial[0] != logged.meta:
+        counter = crypto.gcm_counter(meta.nonce)
+        floor = engine.counter_floor.get(meta.slot)
+        limit = engine.limit_ceiling.get(meta.slot, 0)
+        if floor is None or counter < floor or counter >= limit:
+            raise CheckFailure("log line %d: sector %x:%x nonce counter %x is outside slot %d's loaded "
+                               "range %s..%x" % (logged.line, key[0], key[1], counter, meta.slot,
+                                                 "?" if floor is None else "%x" % floor, limit))
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+def load(scenario_path, media_path=None):
+    events = read_scenario(scenario_path)
+    if media_path is None:
+        candidate = media_path_for(scenario_path)
+        media_path = candidate if os.path.exists(candidate) else None
+    media = read_media(media_path) if media_path else {}
+    return events, media
+
+
+def check(scenario_path, log_path, variant, media_path=None):
+    events, media = load(scenario_path, media_path)
+    log = logfile.read_log(log_path)
+    checker = LogChecker(log)
+    Engine(variant, events, media).run(checker)
+    return checker
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="khice.check", description="check a testbench log against the model")
+    parser.add_argument("--scenario", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--variant", required=True, choices=("x", "g"))
+    parser.add_argument("--media", help="initial media image (default: the scenario's .media file if present)")
+    arguments = parser.parse_args(argv)
+    name = os.path.splitext(os.path.basename(arguments.scenario))[0]
+    try:
+        checker = check(arguments.scenario, arguments.log, arguments.variant, arguments.media)
+    except (CheckFailure, logfile.LogError) as error:
+        print("FAIL %s: %s" % (name, error))
+        return 1
+    except (ScenarioError, OSError) as error:
+        print("ERROR %s: %s" % (name, error))
+        return 2
+    print("PASS %s: %d commands, %d register reads, %d media sectors"
+          % (name, checker.commands, checker.register_reads, len(checker.log.media)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

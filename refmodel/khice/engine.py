@@ -1,0 +1,1165 @@
+# ============================================================================
+# engine.py : engine behaviour at its host, media and register ports
+# ============================================================================
+import dataclasses
+
+from . import crypto
+from . import formats
+from .formats import OK, TAG_FAIL, KEY_ERROR, UNWRITTEN, LINK_LOST, NONCE_EXHAUSTED, MEDIA_ERROR
+from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Reset, LinkLoss, Drift,
+                       Latency, Drain, ScenarioError)
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+REG_ID               = 0x000
+REG_STATUS           = 0x004
+REG_LINK_STATE       = 0x008
+REG_IRQ_ENABLE       = 0x00C
+REG_KEY_COMMAND      = 0x010
+REG_KEY_GENERATION   = 0x014
+REG_KEY_MASK         = 0x018
+REG_KEY_STATUS       = 0x01C
+REG_DEBUG_INJECT     = 0x020
+REG_KEY_SLOT_INFO    = 0x030
+REG_KEY_WORD         = 0x040
+REG_VOLUME_SELECT    = 0x100
+REG_VOLUME_OLD_KEY   = 0x104
+REG_VOLUME_NEW_KEY   = 0x108
+REG_VOLUME_SIZE      = 0x10C
+REG_VOLUME_WATERMARK = 0x110
+REG_SWEEP_VOLUME     = 0x200
+REG_SWEEP_END        = 0x204
+REG_SWEEP_CONTROL    = 0x208
+REG_SWEEP_STATUS     = 0x20C
+REG_SWEEP_FAILED_LBA = 0x210
+REG_COUNTERS         = 0x300
+COUNTER_COUNT        = 10
+REG_CIPHER_WINDOW    = 0x800
+
+# G write-counter window, offsets inside the cipher window
+REG_GCM_SLOT         = 0x800
+REG_GCM_COUNTER_HIGH = 0x804
+REG_GCM_COUNTER_LOW  = 0x808
+REG_GCM_LIMIT_HIGH   = 0x80C
+REG_GCM_LIMIT_LOW    = 0x810
+REG_GCM_SLOT_STATUS  = 0x814
+
+ID_X = 0x4B494358
+ID_G = 0x4B494347
+
+# STATUS bits
+ST_WRITE_DROPPED     = 1 << 0
+ST_REFUSED_MASK      = 1 << 1
+ST_REFUSED_BOUND     = 1 << 2
+ST_ECC_CORRECTED     = 1 << 3
+ST_ECC_UNCORRECTABLE = 1 << 4
+ST_KEY_PARITY        = 1 << 5
+ST_HOST_LINK_LOST    = 1 << 6
+ST_MEDIA_LINK_LOST   = 1 << 7
+ST_SWEEP_HALTED      = 1 << 8
+ST_NONCE_EXHAUSTED   = 1 << 9
+ST_SRAM_RESTARTED    = 1 << 10
+STATUS_BITS          = 0x7FF
+
+# DEBUG_INJECT bits
+INJECT_SINGLE = 1 << 0
+INJECT_DOUBLE = 1 << 1
+INJECT_PARITY = 1 << 2
+
+# SWEEP_CONTROL and SWEEP_STATUS bits
+SWEEP_START  = 1 << 0
+SWEEP_HALT   = 1 << 1
+SWEEP_RESUME = 1 << 2
+SWEEP_RUNNING = 1 << 0
+SWEEP_HALTED  = 1 << 1
+SWEEP_DONE    = 1 << 2
+SWEEP_FAILED  = 1 << 3
+
+# Model timing floors. Every QSPI access takes at least its SCK cycles at 50 MHz, and the key
+# store must finish an expansion within EXPAND_NS. Only these floors count towards the wait after
+# an expansion, because a T line may already have passed when a slow QSPI master reaches it.
+QSPI_WRITE_NS = 280
+QSPI_READ_NS = 440
+EXPAND_NS = 2000
+
+FULL = 0xFFFFFFFF
+
+
+class Unpredictable(ScenarioError):
+    """The scenario needs an outcome that the ordering rules leave open."""
+
+
+# ----------------------------------------------------------------------------
+# Sector contents
+# ----------------------------------------------------------------------------
+@dataclasses.dataclass(frozen=True)
+class KeyRef:
+    slot: int
+    generation: int
+    key: bytes
+
+
+@dataclasses.dataclass(frozen=True)
+class Image:
+    meta: bytes
+    data: bytes
+
+    @property
+    def written(self):
+        return not formats.is_unwritten(self.meta)
+
+
+NEVER_WRITTEN = Image(bytes(formats.META_BYTES), bytes(formats.SECTOR_BYTES))
+
+
+@dataclasses.dataclass(frozen=True)
+class Sealed:
+    """A G sector whose nonce depends on the order of encryption."""
+    plain: bytes
+    key: KeyRef
+    volume: int
+    lba: int
+    written = True
+
+
+@dataclasses.dataclass(frozen=True)
+class Branch:
+    content: object
+    stored: int
+
+
+def open_sector(variant, content, old, new, volume, lba):
+    """Return (status, plaintext, 'old'|'new'|None) for a host read or a sweep read."""
+    if isinstance(content, Sealed):
+        for which, ref in (("old", old), ("new", new)):
+            if ref is not None and (content.key.slot, content.key.generation) == (ref.slot, ref.generation):
+                if content.key.key == ref.key and (content.volume, content.lba) == (volume, lba):
+                    return OK, content.plain, which
+                return TAG_FAIL, None, which
+        return KEY_ERROR, None, None
+
+    if not content.written:
+        return UNWRITTEN, None, None
+    meta = formats.decode_metadata(content.meta)
+    if not meta.valid or (meta.volume, meta.lba) != (volume, lba):
+        return KEY_ERROR, None, None
+    for which, ref in (("old", old), ("new", new)):
+        if ref is None or (meta.slot, meta.generation) != (ref.slot, ref.generation):
+            continue
+        if variant == "x":
+            return OK, crypto.xts_decrypt(ref.key, lba, content.data), which
+        aad = crypto.gcm_aad(volume, meta.slot, meta.generation, lba)
+        plain = crypto.gcm_decrypt(ref.key, meta.nonce, aad, content.data, meta.tag)
+        if plain is None:
+            return TAG_FAIL, None, which
+        return OK, plain, which
+    return KEY_ERROR, None, None
+
+
+def seal(variant, plain, ref, volume, lba):
+    if variant == "x":
+        return Image(*crypto.x_sector(ref.key, ref.slot, ref.generation, volume, lba, plain))
+    return Sealed(plain, ref, volume, lba)
+
+
+# ----------------------------------------------------------------------------
+# Per-sector history
+# ----------------------------------------------------------------------------
+@dataclasses.dataclass
+class WriteOp:
+    plain: bytes
+    old: object
+    new: object
+    rule: str
+    fate: str
+
+
+@dataclasses.dataclass
+class ReadOp:
+    old: object
+    new: object
+    expect: object
+
+
+class Track:
+    def __init__(self, content):
+        self.base = frozenset([Branch(content, 0)])
+        self.current = set(self.base)
+        self.ops = []
+
+
+@dataclasses.dataclass
+class Prediction:
+    command: Command
+    invalid: bool
+    options: list
+    may_lose_link: bool
+    may_vanish: bool
+
+
+@dataclasses.dataclass
+class Observation:
+    present: bool
+    status: int = OK
+    failed_index: int = 0
+    data: dict = dataclasses.field(default_factory=dict)
+    grant: bool = False
+
+
+@dataclasses.dataclass
+class SweepPass:
+    volume: int
+    low: int
+    high: int
+    old: KeyRef
+    new: KeyRef
+    inject: int
+    events: list = dataclasses.field(default_factory=list)
+
+
+class Slot:
+    def __init__(self):
+        self.loaded = False
+        self.generation = 0
+        self.key = b""
+
+
+class Volume:
+    def __init__(self):
+        self.old_key = 0
+        self.new_key = 0
+        self.size = 0
+        self.watermark = (0, 0)
+
+
+class Counter:
+    def __init__(self):
+        self.valid = False
+        self.low = 0
+        self.high = 0
+        self.limit = 0
+        self.staged_high = 0
+        self.staged_limit_high = 0
+
+
+class Observer:
+    """Prior observer: no log, every legal outcome stays open."""
+
+    def command(self, engine, command, prediction):
+        return None
+
+    def register(self, engine, event, value, known):
+        pass
+
+    def drain(self, engine):
+        pass
+
+    def finish(self, engine):
+        pass
+
+
+# ----------------------------------------------------------------------------
+# Engine
+# ----------------------------------------------------------------------------
+class Engine:
+    def __init__(self, variant, events, media=None, collapse=False):
+        if variant not in ("x", "g"):
+            raise ScenarioError("variant must be x or g")
+        self.variant = variant
+        self.events = events
+        self.collapse = collapse
+        self.media = dict(media or {})
+
+        # key store
+        self.slots = [Slot() for _ in range(formats.KEY_SLOTS)]
+        self.staging_words = [0] * 16
+        self.staging_mask = 0
+        self.staging_generation = 0
+        self.generation_written = False
+        self.last_refused = False
+        self.expansions = {}
+        self.slot_select = 0
+
+        # volumes and sweep
+        self.volumes = [Volume() for _ in range(formats.VOLUMES)]
+        self.volume_select = 0
+        self.sweep_volume = 0
+        self.sweep_end = 0
+        self.sweep_status = (0, FULL)
+        self.sweep_failed_lba = (0, FULL)
+        self.passes = []
+
+        # management registers
+        self.status_set = 0
+        self.status_maybe = ST_HOST_LINK_LOST | ST_MEDIA_LINK_LOST | ST_SRAM_RESTARTED
+        self.status_pending = 0
+        self.irq_enable = 0
+        self.inject = 0
+        self.inject_consumer = None
+        self.inject_known = True
+        self.link_state_known = False
+
+        # G write counters
+        self.counters = [Counter() for _ in range(formats.KEY_SLOTS)]
+        self.gcm_slot = 0
+        self.counter_floor = {}
+        self.limit_ceiling = {}
+
+        # sectors
+        self.tracks = {}
+        for (volume, lba), (meta, data) in self.media.items():
+            self.tracks[(volume, lba)] = Track(Image(meta, data))
+
+        self.time_floor = 0
+        self.elapsed = 0
+        self.index = 0
+        self.segment = 0
+        self.segment_commands = 0
+        self.segment_good_command = False
+        self.segment_disrupted = False
+        self._prescan()
+
+    # ------------------------------------------------------------------------
+    # Scenario look-ahead
+    # ------------------------------------------------------------------------
+    def _prescan(self):
+        if not isinstance(self.events[-1], Drain):
+            raise ScenarioError("a scenario must end with D, so every outcome is settled")
+        self.segment_of = []
+        self.segment_info = []
+        info = {"sweeps": set(), "disruptions": [], "tags": []}
+        sweep_volume = 0
+        for index, event in enumerate(self.events):
+            self.segment_of.append(len(self.segment_info))
+            if isinstance(event, RegWrite) and event.address == REG_SWEEP_VOLUME:
+                sweep_volume = event.data & 0x3F
+            if isinstance(event, RegWrite) and event.address == REG_SWEEP_CONTROL \
+                    and event.data & (SWEEP_START | SWEEP_RESUME):
+                info["sweeps"].add(sweep_volume)
+            kind = disruption_kind(event)
+            if kind:
+                info["disruptions"].append((index, kind))
+            if kind == "core":
+                sweep_volume = 0
+            if isinstance(event, Command):
+                info["tags"].append(event.tag)
+            if isinstance(event, Drain):
+                self.segment_info.append(info)
+                info = {"sweeps": set(), "disruptions": [], "tags": []}
+        for number, info in enumerate(self.segment_info):
+            lossy = any(kind in ("core", "host") for _, kind in info["disruptions"])
+            if lossy and len(set(info["tags"])) != len(info["tags"]):
+                raise Unpredictable("segment %d reuses a tag across a reset or host link loss, "
+                                    "so completions cannot be matched to commands" % number)
+
+    def _exposure(self):
+        info = self.segment_info[self.segment_of[self.index]]
+        kinds = {kind for index, kind in info["disruptions"] if index > self.index}
+        return kinds
+
+    # ------------------------------------------------------------------------
+    # Main loop
+    # ------------------------------------------------------------------------
+    def run(self, observer):
+        self.observer = observer
+        for self.index, event in enumerate(self.events):
+            self.step(event)
+        observer.finish(self)
+
+    def step(self, event):
+        if isinstance(event, Wait):
+            self.time_floor = max(self.time_floor, event.time)
+        elif isinstance(event, RegWrite):
+            self.pass_time(QSPI_WRITE_NS)
+            self.write_register(event.address, event.data)
+        elif isinstance(event, RegCut):
+            self.pass_time(QSPI_WRITE_NS)
+            if event.nibbles < 8:
+                self.status_set |= ST_WRITE_DROPPED
+                self.status_maybe &= ~ST_WRITE_DROPPED
+            else:
+                self.write_register(event.address, event.data)
+        elif isinstance(event, RegRead):
+            self.pass_time(QSPI_READ_NS)
+            value, known = self.read_register(event.address)
+            self.observer.register(self, event, value & FULL, known & FULL)
+        elif isinstance(event, Command):
+            self.command(event)
+        elif isinstance(event, Reset):
+            self.pass_time(event.duration)
+            self.reset(event.domain)
+        elif isinstance(event, LinkLoss):
+            self.pass_time(event.duration)
+            self.disrupt("host" if event.link == "host" else "media")
+        elif isinstance(event, (BlockError, Drift, Latency)):
+            pass
+        elif isinstance(event, Drain):
+            self.drain()
+        else:
+            raise ScenarioError("unknown event %r" % (event,))
+
+    def pass_time(self, duration):
+        self.time_floor += duration
+        self.elapsed += duration
+
+    # ------------------------------------------------------------------------
+    # Resets and link loss
+    # ------------------------------------------------------------------------
+    def reset(self, domain):
+        if domain in ("core", "board"):
+            self.disrupt("core")
+            self.core_reset()
+        elif domain in ("host_rx", "host_tx"):
+            self.disrupt("host")
+        elif domain in ("media_rx", "media_tx"):
+            self.disrupt("media")
+        elif domain == "sram":
+            self.status_pending |= ST_SRAM_RESTARTED
+            self.segment_disrupted = True
+        elif domain == "qspi":
+            pass
+
+    def active_passes(self):
+        return [sweep for sweep in self.passes if "core" not in sweep.events]
+
+    def disrupt(self, kind):
+        self.segment_disrupted = True
+        if kind == "host":
+            self.status_pending |= ST_HOST_LINK_LOST
+        elif kind == "media":
+            self.status_pending |= ST_MEDIA_LINK_LOST
+        for sweep in self.active_passes():
+            sweep.events.append(kind)
+
+    def core_reset(self):
+        if self.inject and self.inject_consumer is None:
+            raise Unpredictable("core reset with a DEBUG_INJECT still pending")
+        self.status_maybe |= self.status_set | self.status_pending | ST_SRAM_RESTARTED
+        self.status_set = 0
+        self.status_pending = 0
+        self.irq_enable = 0
+        self.inject = 0
+        self.inject_consumer = None
+        self.inject_known = True
+        self.slots = [Slot() for _ in range(formats.KEY_SLOTS)]
+        self.clear_staging()
+        self.last_refused = False
+        self.expansions = {}
+        self.slot_select = 0
+        self.volumes = [Volume() for _ in range(formats.VOLUMES)]
+        self.volume_select = 0
+        self.sweep_volume = 0
+        self.sweep_end = 0
+        self.sweep_status = (0, FULL)
+        self.sweep_failed_lba = (0, FULL)
+        self.counters = [Counter() for _ in range(formats.KEY_SLOTS)]
+        self.gcm_slot = 0
+
+        # Commands in flight are gone with the core, so configuration may follow at once.
+        self.segment_commands = 0
+
+    # ------------------------------------------------------------------------
+    # Key store
+    # ------------------------------------------------------------------------
+    def clear_staging(self):
+        self.staging_words = [0] * 16
+        self.staging_mask = 0
+        self.staging_generation = 0
+        self.generation_written = False
+
+    def settle(self):
+        for slot, start in list(self.expansions.items()):
+            if self.elapsed >= start + EXPAND_NS:
+                del self.expansions[slot]
+
+    def slot_bound(self, slot):
+        for volume in self.volumes:
+            for register in (volume.old_key, volume.new_key):
+                if register >> 31 and register & 0x7F == slot:
+                    return True
+        return False
+
+    def key_command(self, data):
+        operation = data >> 28
+        slot = data & 0x7F
+        long_key = (data >> 8) & 1
+        if operation == 2:
+            self.clear_staging()
+            self.last_refused = False
+            return
+        if operation != 1:
+            raise ScenarioError("KEY_COMMAND op %d is not defined" % operation)
+        self.config_change("KEY_COMMAND")
+        needed = 0xFFFF if long_key else 0x00FF
+        if (self.staging_mask & needed) != needed or not self.generation_written:
+            self.last_refused = True
+            self.status_set |= ST_REFUSED_MASK
+            self.status_maybe &= ~ST_REFUSED_MASK
+            return
+        if self.slot_bound(slot):
+            self.last_refused = True
+            self.status_set |= ST_REFUSED_BOUND
+            self.status_maybe &= ~ST_REFUSED_BOUND
+            return
+        if self.variant == "x" and not long_key:
+            raise ScenarioError("variant X keys are 512-bit (KEY_COMMAND bit 8)")
+        if self.variant == "g" and long_key:
+            raise ScenarioError("variant G keys are 256-bit (KEY_COMMAND bit 8 clear)")
+        words = self.staging_words[:16 if long_key else 8]
+        key = formats.words_to_bytes(words)
+        if self.variant == "x" and key[:32] == key[32:]:
+            raise ScenarioError("XTS key halves K1 and K2 must differ")
+        entry = self.slots[slot]
+        entry.loaded = True
+        entry.generation = self.staging_generation
+        entry.key = key
+        self.expansions[slot] = self.elapsed
+        self.clear_staging()
+        self.last_refused = False
+
+    def key_ref(self, register):
+        if not register >> 31:
+            return None
+        slot = register & 0x7F
+        self.settle()
+        if slot in self.expansions:
+            raise Unpredictable("key slot %d is used before its expansion can have finished" % slot)
+        entry = self.slots[slot]
+        if not entry.loaded:
+            return None
+        return KeyRef(slot, entry.generation, entry.key)
+
+    def volume_keys(self, volume):
+        entry = self.volumes[volume]
+        return self.key_ref(entry.old_key), self.key_ref(entry.new_key)
+
+    def config_change(self, name):
+        if self.segment_commands:
+            raise Unpredictable("%s written while host commands may be in flight; put D before it" % name)
+
+    # ------------------------------------------------------------------------
+    # Register writes
+    # ------------------------------------------------------------------------
+    def write_register(self, address, data):
+        if address == REG_STATUS:
+            cleared = data & STATUS_BITS
+            self.status_set &= ~cleared
+            self.status_maybe = (self.status_maybe & ~cleared) | (self.status_pending & cleared)
+            self.status_pending &= ~cleared
+        elif address == REG_IRQ_ENABLE:
+            self.irq_enable = data & STATUS_BITS
+        elif address == REG_KEY_COMMAND:
+            self.key_command(data)
+        elif address == REG_KEY_GENERATION:
+            self.staging_generation = data & 0xFFFF
+            self.generation_written = True
+        elif address == REG_DEBUG_INJECT:
+            self.write_inject(data & 7)
+        elif address == REG_KEY_SLOT_INFO:
+            self.slot_select = data & 0x7F
+        elif REG_KEY_WORD <= address < REG_KEY_WORD + 64 and address % 4 == 0:
+            word = (address - REG_KEY_WORD) // 4
+            self.staging_words[word] = data
+            self.staging_mask |= 1 << word
+        elif address == REG_VOLUME_SELECT:
+            self.volume_select = data & 0x3F
+        elif address in (REG_VOLUME_OLD_KEY, REG_VOLUME_NEW_KEY, REG_VOLUME_SIZE):
+            self.config_change("volume register %03x" % address)
+            volume = self.volumes[self.volume_select]
+            if address == REG_VOLUME_OLD_KEY:
+                volume.old_key = data & 0x8000007F
+            elif address == REG_VOLUME_NEW_KEY:
+                volume.new_key = data & 0x8000007F
+            else:
+                volume.size = data
+        elif address == REG_VOLUME_WATERMARK:
+            self.config_change("VOLUME_WATERMARK")
+            if any(sweep.volume == self.volume_select for sweep in self.active_passes()):
+                raise Unpredictable("VOLUME_WATERMARK written while its sweep may be running")
+            self.volumes[self.volume_select].watermark = (data, data)
+        elif address == REG_SWEEP_VOLUME:
+            self.sweep_volume = data & 0x3F
+        elif address == REG_SWEEP_END:
+            self.sweep_end = data
+        elif address == REG_SWEEP_CONTROL:
+            self.sweep_control(data)
+        elif self.variant == "g" and REG_CIPHER_WINDOW <= address < REG_CIPHER_WINDOW + 0x100:
+            self.write_counter_window(address, data)
+
+    def write_inject(self, bits):
+        if bits and (self.segment_commands or self.active_passes()):
+            raise Unpredictable("DEBUG_INJECT armed while other traffic may take the injected error; "
+                                "put D before it")
+        if self.inject and self.inject_consumer is None and not bits:
+            self.inject = 0
+            return
+        if self.inject and self.inject_consumer is None:
+            raise Unpredictable("DEBUG_INJECT armed twice before use")
+        self.inject = bits
+        self.inject_consumer = None
+        self.inject_known = True
+
+    def take_inject(self, consumer):
+        if not self.inject:
+            return 0
+        if self.inject_consumer is not None:
+            raise Unpredictable("a second operation may take the injected error; put D before it")
+        self.inject_consumer = consumer
+        self.inject_known = False
+        return self.inject
+
+    def write_counter_window(self, address, data):
+        counter = self.counters[self.gcm_slot]
+        if address == REG_GCM_SLOT:
+            self.gcm_slot = data & 0x7F
+        elif address == REG_GCM_COUNTER_HIGH:
+            counter.staged_high = data
+        elif address == REG_GCM_COUNTER_LOW:
+            self.config_change("GCM_COUNTER_LOW")
+            value = (counter.staged_high << 32) | data
+            counter.valid = True
+            counter.low = counter.high = value
+            self.counter_floor[self.gcm_slot] = min(self.counter_floor.get(self.gcm_slot, value), value)
+        elif address == REG_GCM_LIMIT_HIGH:
+            counter.staged_limit_high = data
+        elif address == REG_GCM_LIMIT_LOW:
+            self.config_change("GCM_LIMIT_LOW")
+            counter.limit = (counter.staged_limit_high << 32) | data
+            self.limit_ceiling[self.gcm_slot] = max(self.limit_ceiling.get(self.gcm_slot, 0), counter.limit)
+
+    # ------------------------------------------------------------------------
+    # Register reads: (value, mask of bits the model can vouch for)
+    # ------------------------------------------------------------------------
+    def read_register(self, address):
+        self.settle()
+        if address == REG_ID:
+            return (ID_X if self.variant == "x" else ID_G), FULL
+        if address == REG_STATUS:
+            unknown = self.status_maybe | self.status_pending
+            return self.status_set, FULL & ~unknown
+        if address == REG_LINK_STATE:
+            return 0xF, (FULL if self.link_state_known else ~0xF)
+        if address == REG_IRQ_ENABLE:
+            return self.irq_enable, FULL
+        if address == REG_KEY_MASK:
+            return self.staging_mask | (self.generation_written << 16), FULL
+        if address == REG_KEY_STATUS:
+            busy_known = 0 if self.expansions else 1
+            return self.last_refused << 1, FULL & ~(0 if busy_known else 1)
+        if address == REG_DEBUG_INJECT:
+            if self.inject_known:
+                return self.inject, FULL
+            return 0, ~7
+        if address == REG_KEY_SLOT_INFO:
+            entry = self.slots[self.slot_select]
+            if self.slot_select in self.expansions:
+                return 0, ~0x1FFFF
+            return entry.generation | (entry.loaded << 16), FULL
+        if REG_KEY_WORD <= address < REG_KEY_WORD + 64 or address in (REG_KEY_COMMAND, REG_KEY_GENERATION):
+            return 0, FULL
+        if address == REG_VOLUME_SELECT:
+            return self.volume_select, FULL
+        volume = self.volumes[self.volume_select]
+        if address == REG_VOLUME_OLD_KEY:
+            return volume.old_key, FULL
+        if address == REG_VOLUME_NEW_KEY:
+            return volume.new_key, FULL
+        if address == REG_VOLUME_SIZE:
+            return volume.size, FULL
+        if address == REG_VOLUME_WATERMARK:
+            low, high = volume.watermark
+            if low != high or any(sweep.volume == self.volume_select for sweep in self.active_passes()):
+                return low, 0
+            return low, FULL
+        if address == REG_SWEEP_VOLUME:
+            return self.sweep_volume, FULL
+        if address == REG_SWEEP_END:
+            return self.sweep_end, FULL
+        if address == REG_SWEEP_CONTROL:
+            return 0, FULL
+        if address == REG_SWEEP_STATUS:
+            if self.active_passes():
+                return 0, ~0xF
+            return self.sweep_status
+        if address == REG_SWEEP_FAILED_LBA:
+            if self.active_passes():
+                return 0, 0
+            return self.sweep_failed_lba
+        if REG_COUNTERS <= address < REG_COUNTERS + 4 * COUNTER_COUNT:
+            return 0, 0
+        if REG_CIPHER_WINDOW <= address < REG_CIPHER_WINDOW + 0x100:
+            if self.variant == "x":
+                return 0, FULL
+            return self.read_counter_window(address)
+        return 0, FULL
+
+    def read_counter_window(self, address):
+        counter = self.counters[self.gcm_slot]
+        quiet = not self.segment_commands and not self.active_passes()
+        exact = quiet and counter.low == counter.high
+        if address == REG_GCM_SLOT:
+            return self.gcm_slot, FULL
+        if address == REG_GCM_COUNTER_HIGH:
+            return counter.low >> 32, (FULL if exact else 0)
+        if address == REG_GCM_COUNTER_LOW:
+            return counter.low & FULL, (FULL if exact else 0)
+        if address == REG_GCM_LIMIT_HIGH:
+            return counter.limit >> 32, FULL
+        if address == REG_GCM_LIMIT_LOW:
+            return counter.limit & FULL, FULL
+        if address == REG_GCM_SLOT_STATUS:
+            return int(counter.valid), FULL
+        return 0, FULL
+
+    # ------------------------------------------------------------------------
+    # Sweep control
+    # ------------------------------------------------------------------------
+    def sweep_control(self, data):
+        if data & (SWEEP_START | SWEEP_RESUME):
+            if self.active_passes():
+                raise Unpredictable("sweep started again before D settled the last pass")
+            volume = self.sweep_volume
+            old, new = self.volume_keys(volume)
+            if old is None or new is None:
+                raise ScenarioError("the sweep of volume %d needs loaded old and new keys" % volume)
+            if self.sweep_end > self.volumes[volume].size:
+                raise ScenarioError("SWEEP_END %x is past the size of volume %d" % (self.sweep_end, volume))
+            low = self.volumes[volume].watermark[0]
+            inject = self.take_inject("sweep")
+            self.passes.append(SweepPass(volume, low, max(low, self.sweep_end), old, new, inject))
+        elif data & SWEEP_HALT:
+            for sweep in self.active_passes():
+                sweep.events.append("halt")
+
+    # ------------------------------------------------------------------------
+    # Host commands
+    # ------------------------------------------------------------------------
+    def track(self, volume, lba):
+        key = (volume, lba)
+        if key not in self.tracks:
+            self.tracks[key] = Track(NEVER_WRITTEN)
+        return self.tracks[key]
+
+    def write_rule(self, volume, lba):
+        low, high = self.volumes[volume].watermark
+        if lba < low:
+            return "new"
+        if lba >= high:
+            info = self.segment_info[self.segment_of[self.index]]
+            return "sweep" if volume in info["sweeps"] else "old"
+        return "both"
+
+    def command(self, command):
+        self.segment_commands += 1
+        exposure = self._exposure()
+        prediction = self.predict(command, exposure)
+        observation = self.observer.command(self, command, prediction)
+        self.apply(command, prediction, observation)
+
+    def predict(self, command, exposure):
+        volume = command.volume
+        invalid = (volume >= formats.VOLUMES or command.count > formats.MAX_COUNT
+                   or command.tag > formats.MAX_TAG
+                   or command.lba + command.count > self.volumes[volume].size)
+        may_lose_link = bool(exposure)
+        may_vanish = bool(exposure & {"core", "host"})
+        if invalid:
+            if self.inject and self.inject_consumer is None:
+                raise Unpredictable("an INVALID command cannot take the pending DEBUG_INJECT")
+            return Prediction(command, True, [], may_lose_link, may_vanish)
+
+        inject = self.take_inject(command)
+        old, new = self.volume_keys(volume)
+        options = []
+        for index in range(command.count):
+            lba = command.lba + index
+            if command.write:
+                choices = self.possible_keys(self.write_rule(volume, lba), old, new)
+                if all(ref is None for ref in choices):
+                    statuses = {KEY_ERROR}
+                elif any(ref is None for ref in choices):
+                    raise Unpredictable("write to %x:%x may pick a key slot that is not valid" % (volume, lba))
+                else:
+                    statuses = {self.nonce_status(ref) for ref in choices}
+                    if len(statuses) > 1:
+                        raise Unpredictable("write to %x:%x may or may not exhaust its nonces" % (volume, lba))
+                outcome = statuses
+            else:
+                track = self.track(volume, lba)
+                outcome = {open_sector(self.variant, branch.content, old, new, volume, lba)[:2]
+                           for branch in track.current}
+            if index == 0 and inject:
+                outcome = self.inject_outcome(command, inject, outcome)
+            options.append(outcome)
+        return Prediction(command, False, options, may_lose_link, may_vanish)
+
+    def inject_outcome(self, command, inject, outcome):
+        if inject & INJECT_SINGLE:
+            self.status_pending |= ST_ECC_CORRECTED
+        failure = None
+        if inject & INJECT_PARITY:
+            failure = KEY_ERROR
+            self.status_pending |= ST_KEY_PARITY
+        if inject & INJECT_DOUBLE:
+            failure = failure or MEDIA_ERROR
+            self.status_pending |= ST_ECC_UNCORRECTABLE
+        if failure is None:
+            return outcome
+        if command.write:
+            if outcome != {OK}:
+                raise Unpredictable("the injected error meets a write that fails anyway")
+            return {failure}
+        if {status for status, _ in outcome} != {OK}:
+            raise Unpredictable("the injected error meets a read sector that would not reach staging")
+        return {(failure, None)}
+
+    @staticmethod
+    def rule_keys(rule, old, new):
+        if rule == "new":
+            return [new]
+        if rule in ("old", "sweep"):
+            return [old]
+        return [old, new]
+
+    @staticmethod
+    def possible_keys(rule, old, new):
+        if rule in ("sweep", "both"):
+            return [old, new]
+        return Engine.rule_keys(rule, old, new)
+
+    def nonce_status(self, ref):
+        if self.variant == "x":
+            return OK
+        counter = self.counters[ref.slot]
+        if not counter.valid or counter.low >= counter.limit:
+            return NONCE_EXHAUSTED
+        if counter.high >= counter.limit:
+            raise Unpredictable("slot %d may reach its nonce reservation" % ref.slot)
+        return OK
+
+    def apply(self, command, prediction, observation):
+        if prediction.invalid:
+            return
+        volume = command.volume
+        old, new = self.volume_keys(volume)
+        exposed = prediction.may_lose_link or prediction.may_vanish
+        good = True
+        for index in range(command.count):
+            lba = command.lba + index
+            track = self.track(volume, lba)
+            options = prediction.options[index]
+            if command.write:
+                fate = write_fate(index, options, exposed, observation)
+                if fate == "lost":
+                    good = False
+                    continue
+                if fate == "maybe":
+                    good = False
+                op = WriteOp(command.plain(index), old, new, self.write_rule(volume, lba), fate)
+                self.count_nonce(op, fate)
+            else:
+                op = ReadOp(old, new, read_expect(index, observation))
+            track.ops.append(op)
+            track.current = self.apply_op(track.current, op, volume, lba)
+            if not track.current:
+                raise ScenarioError("model lost every candidate of sector %x:%x" % (volume, lba))
+        if observation is not None and (not observation.present or observation.status != OK):
+            good = False
+        if good and not exposed:
+            self.segment_good_command = True
+
+    def count_nonce(self, op, fate):
+        if self.variant != "g":
+            return
+        refs = {ref.slot: ref for ref in self.possible_keys(op.rule, op.old, op.new) if ref is not None}
+        for slot in refs:
+            counter = self.counters[slot]
+            if fate == "stored" and len(refs) == 1:
+                counter.low += 1
+            counter.high += 1
+
+    # ------------------------------------------------------------------------
+    # Candidate replay
+    # ------------------------------------------------------------------------
+    def apply_op(self, branches, op, volume, lba):
+        result = set()
+        for branch in branches:
+            result |= self.apply_op_branch(branch, op, volume, lba, False, "none")
+        return result
+
+    def apply_op_branch(self, branch, op, volume, lba, visited, mode):
+        if isinstance(op, ReadOp):
+            if op.expect is None:
+                return {branch}
+            status, plain, _ = open_sector(self.variant, branch.content, op.old, op.new, volume, lba)
+            kind = op.expect[0]
+            if kind == "plain" and (status, plain) == (OK, op.expect[1]):
+                return {branch}
+            if kind == "ok" and status == OK:
+                return {branch}
+            if kind == "status" and status == op.expect[1]:
+                return {branch}
+            return set()
+        if op.rule == "sweep" and visited:
+            keys = [op.new] if mode == "required" else [op.old, op.new]
+        else:
+            keys = self.rule_keys(op.rule, op.old, op.new)
+        result = {Branch(seal(self.variant, op.plain, ref, volume, lba), branch.stored + 1) for ref in keys}
+        if op.fate == "maybe":
+            result.add(branch)
+        return result
+
+    def visit(self, content, sweep, volume, lba):
+        """Sweep action on one sector: (content, rewritten)."""
+        status, plain, which = open_sector(self.variant, content, sweep.old, sweep.new, volume, lba)
+        if status == UNWRITTEN or (status == OK and which == "new"):
+            return content, False
+        if status == OK and which == "old":
+            return seal(self.variant, plain, sweep.new, volume, lba), True
+        return content, False
+
+    def visit_kind(self, content, sweep, volume, lba):
+        status, _, which = open_sector(self.variant, content, sweep.old, sweep.new, volume, lba)
+        if status == UNWRITTEN:
+            return "skip"
+        if status != OK:
+            return "fail"
+        return "cipher" if which == "old" else "skip"
+
+    def replay(self, track, volume, lba, mode, sweep):
+        states = {(branch, False) for branch in track.base}
+
+        def visit_all(states):
+            extra = set()
+            for branch, visited in states:
+                if not visited:
+                    content, rewritten = self.visit(branch.content, sweep, volume, lba)
+                    extra.add((Branch(content, branch.stored + rewritten), True))
+            return extra
+
+        visiting = mode in ("required", "optional")
+        for op in track.ops:
+            if visiting:
+                states |= visit_all(states)
+            next_states = set()
+            for branch, visited in states:
+                for result in self.apply_op_branch(branch, op, volume, lba, visited, mode):
+                    next_states.add((result, visited))
+            states = next_states
+        if mode == "required":
+            states = {state for state in states if state[1]} | visit_all(states)
+        elif mode == "optional":
+            states |= visit_all(states)
+        branches = {branch for branch, _ in states}
+        if not branches:
+            raise ScenarioError("model lost every candidate of sector %x:%x" % (volume, lba))
+        return branches
+
+    def seen_contents(self, track, volume, lba):
+        seen = set()
+        states = set(track.base)
+        seen |= {branch.content for branch in states}
+        for op in track.ops:
+            states = self.apply_op(states, op, volume, lba)
+            seen |= {branch.content for branch in states}
+        return seen
+
+    # ------------------------------------------------------------------------
+    # D: settle the segment
+    # ------------------------------------------------------------------------
+    def drain(self):
+        modes = {}
+        sweep = None
+        if self.passes:
+            sweep, modes = self.settle_passes()
+        for (volume, lba), track in self.tracks.items():
+            mode = modes.get((volume, lba), "none")
+            if not track.ops and mode == "none":
+                continue
+            branches = self.replay(track, volume, lba, mode, sweep)
+            if self.collapse:
+                branches = {min(branches, key=branch_order)}
+            if self.variant == "g" and sweep is not None and mode != "none":
+                self.count_sweep_nonces(track, branches, sweep)
+            track.base = frozenset(branches)
+            track.current = set(track.base)
+            track.ops = []
+
+        self.status_set |= self.status_pending
+        self.status_maybe &= ~self.status_pending
+        self.status_pending = 0
+        if self.inject_consumer is not None:
+            self.inject = 0
+            self.inject_consumer = None
+            self.inject_known = True
+        if self.segment_disrupted:
+            self.link_state_known = False
+        elif self.segment_good_command:
+            self.link_state_known = True
+
+        self.passes = []
+        self.segment += 1
+        self.segment_commands = 0
+        self.segment_good_command = False
+        self.segment_disrupted = False
+        self.observer.drain(self)
+
+    def count_sweep_nonces(self, track, branches, sweep):
+        counter = self.counters[sweep.new.slot]
+        before = min(branch.stored for branch in track.base)
+        rewritten = {branch.stored - before for branch in branches}
+        counter.high += max(rewritten)
+
+    def settle_passes(self):
+        sweeps = self.passes
+        volumes = {sweep.volume for sweep in sweeps}
+        if len(volumes) > 1:
+            raise Unpredictable("two volumes swept in one segment")
+        last = sweeps[-1]
+        for sweep in sweeps[:-1]:
+            if (sweep.old, sweep.new) != (last.old, last.new):
+                raise Unpredictable("sweep keys changed inside one segment")
+
+        # first failing sector and the sector that takes an injected error
+        lbas = sorted(lba for (volume, lba) in self.tracks if volume == last.volume and last.low <= lba < last.high)
+        failed = None
+        target = None
+        for lba in lbas:
+            track = self.tracks[(last.volume, lba)]
+            kinds = {self.visit_kind(content, last, last.volume, lba)
+                     for content in self.seen_contents(track, last.volume, lba)}
+            if "fail" in kinds and kinds != {"fail"}:
+                raise Unpredictable("sweep may or may not fail at %x" % lba)
+            if target is None and "cipher" in kinds:
+                if last.inject and kinds != {"cipher"}:
+                    raise Unpredictable("the sector that takes the injected error (%x) is not fixed" % lba)
+                target = lba
+                if last.inject & INJECT_PARITY:
+                    failed = lba
+                    break
+            if kinds == {"fail"}:
+                failed = lba
+                break
+        if last.inject:
+            if target is None or (last.inject & INJECT_PARITY and failed != target):
+                raise Unpredictable("no sweep sector takes the injected error")
+            if last.inject & INJECT_SINGLE:
+                self.status_pending |= ST_ECC_CORRECTED
+            if last.inject & INJECT_DOUBLE:
+                self.status_pending |= ST_ECC_UNCORRECTABLE
+            if last.inject & INJECT_PARITY:
+                self.status_pending |= ST_KEY_PARITY
+        if failed is not None and len(sweeps) > 1:
+            raise Unpredictable("sweep failure in a segment with more than one pass")
+
+        # visit modes
+        settled = not last.events
+        modes = {}
+        for sweep in sweeps[:-1]:
+            for lba in range(sweep.low, sweep.high):
+                modes[(sweep.volume, lba)] = "optional"
+        stripe_limit = None
+        if failed is not None:
+            stripe_limit = min(last.high, ((failed // formats.STRIPE_SECTORS) + 2) * formats.STRIPE_SECTORS)
+        for lba in range(last.low, last.high):
+            if failed is None or lba < failed:
+                mode = "required" if settled else "optional"
+            elif lba == failed:
+                mode = "failed"
+            elif lba < stripe_limit:
+                mode = "optional"
+            else:
+                mode = "none"
+            previous = modes.get((last.volume, lba), "none")
+            modes[(last.volume, lba)] = max(previous, mode, key=MODE_RANK.get)
+        for key in list(modes):
+            if modes[key] in ("none", "failed"):
+                del modes[key]
+
+        # registers after D
+        volume = self.volumes[last.volume]
+        core_reset = "core" in last.events
+        if core_reset:
+            self.sweep_status = (0, FULL)
+            self.sweep_failed_lba = (0, FULL)
+        elif settled and failed is None:
+            self.sweep_status = (SWEEP_DONE, FULL)
+            volume.watermark = (last.high, last.high)
+        elif settled:
+            self.sweep_status = (SWEEP_HALTED | SWEEP_FAILED, FULL)
+            self.sweep_failed_lba = (failed, FULL)
+            volume.watermark = (failed, failed)
+            self.status_pending |= ST_SWEEP_HALTED
+        else:
+            # D waits for the sweep to stop, so only running is known.
+            self.sweep_status = (0, ~(SWEEP_HALTED | SWEEP_DONE | SWEEP_FAILED) & FULL)
+            self.sweep_failed_lba = (0, 0)
+            top = last.high if failed is None else failed
+            volume.watermark = (min(sweep.low for sweep in sweeps), top)
+            self.status_maybe |= ST_SWEEP_HALTED
+        return last, modes
+
+
+MODE_RANK = {"none": 0, "failed": 1, "optional": 2, "required": 3}
+
+
+def branch_order(branch):
+    content = branch.content
+    if isinstance(content, Image):
+        return (-branch.stored, content.meta, content.data)
+    return (-branch.stored, content.key.slot, content.plain)
+
+
+def disruption_kind(event):
+    if isinstance(event, Reset):
+        if event.domain in ("core", "board"):
+            return "core"
+        if event.domain in ("host_rx", "host_tx"):
+            return "host"
+        if event.domain in ("media_rx", "media_tx"):
+            return "media"
+        return None
+    if isinstance(event, LinkLoss):
+        return "host" if event.link == "host" else "media"
+    return None
+
+
+def write_fate(index, options, exposed, observation):
+    possible = OK in options
+    only = options == {OK}
+
+    def prior():
+        if not possible:
+            return "lost"
+        return "stored" if only and not exposed else "maybe"
+
+    if observation is None:
+        return prior()
+    if not observation.present:
+        return "maybe" if possible else "lost"
+    if observation.status == OK:
+        return "stored"
+    if index < observation.failed_index:
+        return "stored"
+    if observation.status == LINK_LOST:
+        return "maybe" if possible else "lost"
+    if index == observation.failed_index:
+        return "lost"
+    return prior()
+
+
+def read_expect(index, observation):
+    if observation is None:
+        return None
+    if not observation.present or observation.status == LINK_LOST:
+        if index in observation.data:
+            return ("plain", observation.data[index])
+        return None
+    if observation.status == OK:
+        return ("plain", observation.data[index])
+    if index < observation.failed_index:
+        return ("ok",)
+    if index == observation.failed_index:
+        return ("status", observation.status)
+    return None

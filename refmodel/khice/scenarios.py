@@ -1,0 +1,863 @@
+# ============================================================================
+# scenarios.py : writes the top-level testbench cases
+# ============================================================================
+import argparse
+import os
+import sys
+
+from . import crypto
+from . import formats
+from . import scenario as sc
+from .engine import (Engine, Observer, REG_DEBUG_INJECT, REG_ID, REG_IRQ_ENABLE, REG_KEY_COMMAND,
+                     REG_KEY_GENERATION, REG_KEY_MASK, REG_KEY_SLOT_INFO, REG_KEY_STATUS, REG_KEY_WORD,
+                     REG_LINK_STATE, REG_STATUS, REG_SWEEP_CONTROL, REG_SWEEP_END, REG_SWEEP_FAILED_LBA,
+                     REG_SWEEP_STATUS, REG_SWEEP_VOLUME, REG_GCM_SLOT, REG_GCM_COUNTER_HIGH,
+                     REG_GCM_COUNTER_LOW, REG_GCM_LIMIT_HIGH, REG_GCM_LIMIT_LOW, REG_VOLUME_NEW_KEY, REG_VOLUME_OLD_KEY,
+                     REG_VOLUME_SELECT, REG_VOLUME_SIZE, REG_VOLUME_WATERMARK, FULL, INJECT_DOUBLE,
+                     INJECT_PARITY, SWEEP_HALT, SWEEP_RESUME, SWEEP_START, ST_ECC_UNCORRECTABLE,
+                     ST_HOST_LINK_LOST, ST_KEY_PARITY, ST_MEDIA_LINK_LOST, ST_REFUSED_BOUND,
+                     ST_REFUSED_MASK, ST_SRAM_RESTARTED, ST_SWEEP_HALTED, ST_WRITE_DROPPED)
+
+GENERATOR = "python3 -m khice.scenarios"
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+DEFAULT_OUT = os.path.join(REPOSITORY, "tests", "cases")
+
+# Rough traffic time, used only to place T lines; no outcome depends on it.
+SECTOR_NS = 7700
+QSPI_WRITE_NS = 320
+QSPI_READ_NS = 480
+SETTLE_NS = 5000
+
+
+class GeneratorError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Keys and volumes used by the cases
+# ----------------------------------------------------------------------------
+class Key:
+    def __init__(self, slot, generation, seed, variant="x"):
+        self.slot = slot
+        self.generation = generation
+        self.bytes = formats.pattern(seed)[:64 if variant == "x" else 32]
+
+    @property
+    def words(self):
+        return formats.bytes_to_words(self.bytes)
+
+
+KEY_A = Key(1, 0x0011, 0x4B455941)
+KEY_B = Key(2, 0x0022, 0x4B455942)
+KEY_C = Key(3, 0x0033, 0x4B455943)
+KEY_D = Key(1, 0x0012, 0x4B455944)
+GCM_KEY_A = Key(1, 0x0011, 0x4B455941, "g")
+GCM_KEY_B = Key(2, 0x0022, 0x4B455942, "g")
+GCM_COUNTER_BASE = 0x1000
+GCM_RESERVATION = 0x1000
+
+VALID = 1 << 31
+EXPAND = 1 << 28
+LONG_KEY = 1 << 8
+CLEAR_STAGING = 2 << 28
+
+
+# ----------------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------------
+class Case:
+    def __init__(self, name, title, release=False, variant="x"):
+        self.name = name
+        self.title = title
+        self.release = release
+        self.variant = variant
+        self.events = []
+        self.media = {}
+        self.clock = 0
+        self.host_in = 0
+        self.host_out = 0
+        self.media_busy = 0
+        self.watermarks = {}
+
+    # events
+    def add(self, event):
+        self.events.append(event)
+        return event
+
+    def write(self, address, data):
+        self.clock += QSPI_WRITE_NS
+        self.add(sc.RegWrite(address, data))
+
+    def read(self, address, mask=FULL):
+        self.clock += QSPI_READ_NS
+        self.add(sc.RegRead(address, 0, mask))
+
+    def cut(self, address, data, nibbles):
+        self.clock += QSPI_WRITE_NS
+        self.add(sc.RegCut(address, data, nibbles))
+
+    def at(self, time):
+        time = int(time)
+        if time > self.clock:
+            self.clock = time
+            self.add(sc.Wait(time))
+
+    def after(self, delay):
+        self.at(self.clock + delay)
+
+    def command(self, tag, write, volume, lba, count, seed=0):
+        if write and not seed:
+            raise GeneratorError("%s: a write needs a pattern seed" % self.name)
+        self.add(sc.Command(tag, write, volume, lba, count, seed))
+        sectors = count if count <= formats.MAX_COUNT else 0
+        if write:
+            self.host_in = max(self.host_in, self.clock) + sectors * SECTOR_NS
+            self.media_busy = max(self.media_busy, self.host_in)
+        else:
+            self.host_out = max(self.host_out, self.clock) + sectors * SECTOR_NS
+            self.media_busy = max(self.media_busy, self.clock) + sectors * SECTOR_NS // 2
+
+    def drain(self):
+        self.add(sc.Drain())
+        self.clock = max(self.clock, self.host_in, self.host_out, self.media_busy) + 2000
+
+    def reset(self, domain, duration):
+        self.add(sc.Reset(domain, duration))
+        self.clock += duration
+
+    def link_loss(self, link, duration):
+        self.add(sc.LinkLoss(link, duration))
+        self.clock += duration
+
+    def error(self, link, mode, count):
+        self.add(sc.BlockError(link, mode, count))
+
+    def drift(self, link, ppm):
+        self.add(sc.Drift(link, ppm))
+
+    def latency(self, lba, delay):
+        self.add(sc.Latency(lba, delay))
+
+    # host set-up
+    def load_key(self, key):
+        for word, value in enumerate(key.words):
+            self.write(REG_KEY_WORD + 4 * word, value)
+        self.write(REG_KEY_GENERATION, key.generation)
+        self.write(REG_KEY_COMMAND, EXPAND | (LONG_KEY if len(key.bytes) == 64 else 0) | key.slot)
+
+    def nonce_counter(self, slot, counter, limit):
+        self.write(REG_GCM_SLOT, slot)
+        self.write(REG_GCM_COUNTER_HIGH, counter >> 32)
+        self.write(REG_GCM_COUNTER_LOW, counter & FULL)
+        self.write(REG_GCM_LIMIT_HIGH, limit >> 32)
+        self.write(REG_GCM_LIMIT_LOW, limit & FULL)
+
+    def volume(self, volume, old, new, size, watermark=0):
+        self.write(REG_VOLUME_SELECT, volume)
+        self.write(REG_VOLUME_OLD_KEY, VALID | old.slot if old else 0)
+        self.write(REG_VOLUME_NEW_KEY, VALID | new.slot if new else 0)
+        self.write(REG_VOLUME_SIZE, size)
+        self.write(REG_VOLUME_WATERMARK, watermark)
+        self.watermarks[volume] = watermark
+
+    def standard_setup(self, size=0x40, watermark=0):
+        old, new = (KEY_A, KEY_B) if self.variant == "x" else (GCM_KEY_A, GCM_KEY_B)
+        for key in (old, new):
+            self.load_key(key)
+        self.volume(0, old, new, size, watermark)
+        if self.variant == "g":
+            for key in (old, new):
+                self.nonce_counter(key.slot, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
+        self.settle()
+
+    def settle(self):
+        # These reads also give the key store the time an expansion needs at any QSPI clock rate.
+        self.read(REG_ID)
+        self.read(REG_KEY_MASK)
+        self.read(REG_KEY_STATUS, 0x2)
+        self.after(SETTLE_NS)
+
+    def sweep(self, volume, end, control=SWEEP_START):
+        self.write(REG_SWEEP_VOLUME, volume)
+        self.write(REG_SWEEP_END, end)
+        self.write(REG_SWEEP_CONTROL, control)
+        sectors = max(0, end - self.watermarks.get(volume, 0))
+        self.media_busy = max(self.media_busy, self.clock) + sectors * SECTOR_NS
+
+    def select_volume(self, volume):
+        self.write(REG_VOLUME_SELECT, volume)
+
+    # initial media image
+    def written(self, volume, lbas, key, seed_base):
+        for lba in lbas:
+            plain = formats.pattern(seed_base + lba)
+            if self.variant == "x":
+                self.media[(volume, lba)] = crypto.x_sector(key.bytes, key.slot, key.generation, volume, lba, plain)
+            else:
+                # Counters below GCM_COUNTER_BASE stand for writes made before the scenario.
+                counter = len(self.media)
+                self.media[(volume, lba)] = crypto.g_sector(key.bytes, key.slot, key.generation, volume, lba,
+                                                            counter, plain)
+
+    # reading back a range in commands of up to eight sectors
+    def read_back(self, volume, first, last, tag=0x18):
+        lba = first
+        while lba <= last:
+            count = min(formats.MAX_COUNT, last - lba + 1)
+            self.command(tag, False, volume, lba, count)
+            tag += 1
+            lba += count
+
+
+class Recorder(Observer):
+    """Fills each R line with the model's value, refusing bits the model cannot vouch for."""
+
+    def __init__(self, case):
+        self.case = case
+
+    def register(self, engine, event, value, known):
+        if event.mask & ~known:
+            raise GeneratorError("%s: R %03x asks for bits %08x that the ordering rules leave open"
+                                 % (self.case.name, event.address, event.mask & ~known))
+        event.expect = value & event.mask
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+def case_host_rw_sizes():
+    case = Case("host_rw_sizes", "host writes and reads of every size 1..8, unaligned")
+    for key in (KEY_A, KEY_B, KEY_C):
+        case.load_key(key)
+    case.volume(0, KEY_A, KEY_B, 0x40)
+    case.volume(5, KEY_C, KEY_A, 0x20, 0x10)
+    case.settle()
+    for key in (KEY_A, KEY_C):
+        case.write(REG_KEY_SLOT_INFO, key.slot)
+        case.read(REG_KEY_SLOT_INFO)
+    case.read(REG_KEY_WORD)
+    case.select_volume(5)
+    case.read(REG_VOLUME_OLD_KEY)
+    case.read(REG_VOLUME_WATERMARK)
+
+    lba = 1
+    for size in range(1, 9):
+        case.command(size - 1, True, 0, lba, size, 0x1000 * size)
+        lba += size
+    case.command(8, True, 5, 0x0E, 4, 0x9000)
+    case.drain()
+
+    layout = [(1, 8), (9, 7), (16, 6), (22, 5), (27, 4), (31, 3), (34, 2), (36, 1)]
+    for tag, (lba, count) in enumerate(layout):
+        case.command(tag, False, 0, lba, count)
+    case.command(8, False, 5, 0x0E, 4)
+    case.command(9, False, 5, 0x0D, 6)
+    case.command(10, False, 0, 0x30, 1)
+    case.command(11, False, 0, 0x3E, 4)
+    case.command(12, True, 0x40, 0, 1, 0xA000)
+    case.command(13, False, 0, 0, 9)
+    case.command(14, True, 0, 0x3F, 2, 0xB000)
+    case.drain()
+    case.read(REG_LINK_STATE, 0xF)
+    case.read(REG_STATUS, ST_REFUSED_MASK | ST_REFUSED_BOUND)
+    case.drain()
+    return case
+
+
+def case_link_crc_replay():
+    case = Case("link_crc_replay", "CRC errors and dropped blocks on both links, replay")
+    case.standard_setup()
+    case.error("host", "crc", 2)
+    case.command(0, True, 0, 0, 8, 0x2000)
+    case.error("host", "drop", 2)
+    case.command(1, True, 0, 8, 8, 0x2100)
+    case.error("host", "crc", 1)
+    case.command(2, True, 0, 0x10, 1, 0x2200)
+    case.drain()
+    case.error("media", "crc", 3)
+    case.command(3, False, 0, 0, 8)
+    case.error("media", "drop", 2)
+    case.command(4, False, 0, 8, 8)
+    case.error("media", "crc", 1)
+    case.error("host", "drop", 1)
+    case.command(5, False, 0, 0x10, 1)
+    case.drain()
+    return case
+
+
+def case_link_stall():
+    case = Case("link_stall", "slow bridge with many short single-sector commands")
+    case.standard_setup()
+    case.written(0, range(0, 8), KEY_A, 0x3000)
+    for lba in (1, 4, 6):
+        case.latency(lba, 20000)
+    for tag in range(8):
+        case.command(tag, False, 0, tag, 1)
+    for tag in range(8, 16):
+        case.command(tag, True, 0, tag, 1, 0x3100 + tag)
+    case.latency(0x0A, 15000)
+    case.command(16, False, 0, 0x0A, 1)
+    case.command(17, True, 0, 0x0A, 1, 0x3200)
+    case.command(18, False, 0, 0x0A, 1)
+    case.drain()
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
+def case_clock_drift():
+    case = Case("clock_drift", "partner clocks offset by +-100 ppm during traffic")
+    case.drift("host", 100)
+    case.drift("media", -100)
+    case.standard_setup()
+    case.command(0, True, 0, 0, 8, 0x4000)
+    case.command(1, True, 0, 8, 8, 0x4100)
+    case.drain()
+    case.drift("host", -100)
+    case.drift("media", 100)
+    case.read_back(0, 0, 0x0F, tag=2)
+    case.command(4, True, 0, 4, 4, 0x4200)
+    case.drain()
+    case.drift("host", 0)
+    case.drift("media", 0)
+    case.read_back(0, 0, 0x0F, tag=5)
+    case.drain()
+    return case
+
+
+def reset_case(domain, title):
+    case = Case("reset_" + domain, title)
+    case.standard_setup()
+    case.written(0, range(0, 8), KEY_A, 0x5000)
+    case.command(0, True, 0, 8, 4, 0x5100)
+    case.drain()
+    case.write(REG_STATUS, FULL)
+    case.command(1, False, 0, 0, 8)
+    case.command(2, True, 0, 0x0C, 4, 0x5200)
+    case.command(3, False, 0, 8, 4)
+    case.after(2 * SECTOR_NS)
+    case.reset(domain, 2000)
+    if domain == "core":
+        case.write(REG_STATUS, FULL)
+        case.standard_setup()
+    elif domain == "qspi":
+        case.write(REG_IRQ_ENABLE, 0x3C0)
+        case.read(REG_IRQ_ENABLE)
+    case.command(4, False, 0, 8, 8)
+    case.drain()
+    bits = {"sram": ST_SRAM_RESTARTED, "host_rx": ST_HOST_LINK_LOST, "host_tx": ST_HOST_LINK_LOST,
+            "media_rx": ST_MEDIA_LINK_LOST, "media_tx": ST_MEDIA_LINK_LOST}.get(domain)
+    if bits:
+        case.read(REG_STATUS, bits)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
+def case_key_load_core_reset():
+    case = Case("key_load_core_reset", "core reset inside a key load refuses the expand")
+    for word, value in enumerate(KEY_A.words[:8]):
+        case.write(REG_KEY_WORD + 4 * word, value)
+    case.read(REG_KEY_MASK)
+    case.reset("core", 2000)
+    for word, value in enumerate(KEY_A.words[8:], 8):
+        case.write(REG_KEY_WORD + 4 * word, value)
+    case.write(REG_KEY_GENERATION, KEY_A.generation)
+    case.read(REG_KEY_MASK)
+    case.write(REG_KEY_COMMAND, EXPAND | LONG_KEY | KEY_A.slot)
+    case.read(REG_KEY_STATUS, 0x2)
+    case.read(REG_STATUS, ST_REFUSED_MASK)
+    case.write(REG_KEY_SLOT_INFO, KEY_A.slot)
+    case.read(REG_KEY_SLOT_INFO)
+
+    case.write(REG_KEY_COMMAND, CLEAR_STAGING)
+    case.read(REG_KEY_MASK)
+    case.standard_setup()
+    case.write(REG_KEY_SLOT_INFO, KEY_A.slot)
+    case.read(REG_KEY_SLOT_INFO)
+    case.read(REG_KEY_STATUS, 0x2)
+    case.command(0, True, 0, 0, 2, 0x6000)
+    case.drain()
+    case.command(1, False, 0, 0, 2)
+    case.drain()
+    return case
+
+
+def case_key_load_cs_cut():
+    case = Case("key_load_cs_cut", "CS_N cut inside a key word refuses the expand")
+    case.write(REG_STATUS, ST_WRITE_DROPPED | ST_REFUSED_MASK)
+    for word, value in enumerate(KEY_A.words):
+        if word == 5:
+            case.cut(REG_KEY_WORD + 4 * word, value, 3)
+        else:
+            case.write(REG_KEY_WORD + 4 * word, value)
+    case.write(REG_KEY_GENERATION, KEY_A.generation)
+    case.read(REG_STATUS, ST_WRITE_DROPPED)
+    case.read(REG_KEY_MASK)
+    case.write(REG_KEY_COMMAND, EXPAND | LONG_KEY | KEY_A.slot)
+    case.read(REG_KEY_STATUS, 0x2)
+    case.read(REG_STATUS, ST_WRITE_DROPPED | ST_REFUSED_MASK)
+    case.write(REG_KEY_SLOT_INFO, KEY_A.slot)
+    case.read(REG_KEY_SLOT_INFO)
+
+    case.write(REG_KEY_WORD + 4 * 5, KEY_A.words[5])
+    case.read(REG_KEY_MASK)
+    case.write(REG_KEY_COMMAND, EXPAND | LONG_KEY | KEY_A.slot)
+    case.read(REG_KEY_STATUS, 0x2)
+    case.load_key(KEY_B)
+    case.volume(0, KEY_A, KEY_B, 0x40)
+    case.settle()
+    case.write(REG_KEY_SLOT_INFO, KEY_A.slot)
+    case.read(REG_KEY_SLOT_INFO)
+    case.command(0, True, 0, 3, 2, 0x6100)
+    case.drain()
+    case.command(1, False, 0, 3, 2)
+    case.drain()
+    return case
+
+
+def case_read_slot_reservation():
+    case = Case("read_slot_reservation", "three 8-sector reads, two overlapping 8-sector writes")
+    case.standard_setup()
+    case.written(0, range(0, 24), KEY_A, 0x7000)
+    case.command(0, False, 0, 0, 8)
+    case.command(1, False, 0, 8, 8)
+    case.command(2, False, 0, 16, 8)
+    case.command(3, True, 0, 4, 8, 0x7100)
+    case.command(4, True, 0, 12, 8, 0x7200)
+    case.drain()
+    case.read_back(0, 0, 0x17)
+    case.drain()
+    return case
+
+
+def case_write_credit_blocked():
+    case = Case("write_credit_blocked", "read held at the bridge, then three writes")
+    case.standard_setup()
+    case.written(0, range(0, 8), KEY_A, 0x7800)
+    case.latency(0, 30000)
+    case.command(0, False, 0, 0, 8)
+    case.command(1, True, 0, 0, 8, 0x7900)
+    case.command(2, True, 0, 0, 8, 0x7A00)
+    case.command(3, True, 0, 0, 2, 0x7B00)
+    case.drain()
+    case.read_back(0, 0, 7)
+    case.drain()
+    return case
+
+
+def case_session_core_reset():
+    case = Case("session_core_reset", "write held in the bridge, core reset, then sweep")
+    case.standard_setup()
+    case.written(0, range(0, 16), KEY_A, 0x7C00)
+    case.latency(0x0C, 40000)
+    case.command(0, True, 0, 0x0C, 1, 0x7D00)
+    case.after(3 * SECTOR_NS)
+    case.reset("core", 2000)
+    case.write(REG_STATUS, FULL)
+    case.standard_setup()
+    case.sweep(0, 0x10)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
+def case_write_abort_ecc():
+    case = Case("write_abort_ecc", "double-bit staging error in a write aborts its frame")
+    case.standard_setup()
+    case.written(0, range(4, 8), KEY_A, 0x7E00)
+    case.write(REG_STATUS, ST_ECC_UNCORRECTABLE)
+    case.write(REG_DEBUG_INJECT, INJECT_DOUBLE)
+    case.read(REG_DEBUG_INJECT)
+    case.command(0, True, 0, 5, 1, 0x7F00)
+    case.drain()
+    case.read(REG_STATUS, ST_ECC_UNCORRECTABLE)
+    case.read(REG_DEBUG_INJECT)
+    case.write(REG_DEBUG_INJECT, INJECT_DOUBLE)
+    case.command(1, True, 0, 6, 2, 0x7F10)
+    case.drain()
+    case.command(2, False, 0, 4, 4)
+    case.drain()
+    return case
+
+
+def case_key_reload_generation():
+    case = Case("key_reload_generation", "key reloaded after reset, then replaced under new generation")
+    case.standard_setup()
+    case.command(0, True, 0, 0, 4, 0x8000)
+    case.drain()
+    case.reset("core", 2000)
+    case.write(REG_STATUS, FULL)
+    case.standard_setup()
+    case.command(1, False, 0, 0, 4)
+    case.drain()
+    case.select_volume(0)
+    case.write(REG_VOLUME_OLD_KEY, 0)
+    case.load_key(KEY_D)
+    case.read(REG_KEY_STATUS, 0x2)
+    case.write(REG_VOLUME_OLD_KEY, VALID | KEY_D.slot)
+    case.load_key(KEY_B)
+    case.read(REG_KEY_STATUS, 0x2)
+    case.read(REG_STATUS, ST_REFUSED_BOUND)
+    case.settle()
+    case.write(REG_KEY_SLOT_INFO, KEY_D.slot)
+    case.read(REG_KEY_SLOT_INFO)
+    case.command(2, False, 0, 0, 4)
+    case.command(3, True, 0, 8, 2, 0x8100)
+    case.drain()
+    case.command(4, False, 0, 8, 2)
+    case.drain()
+    return case
+
+
+def sweep_case(name, title, lbas=range(0, 16), watermark=0):
+    case = Case(name, title)
+    case.standard_setup(watermark=watermark)
+    case.written(0, lbas, KEY_A, 0xC000)
+    return case
+
+
+def sweep_done_checks(case):
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.select_volume(0)
+    case.read(REG_VOLUME_WATERMARK)
+
+
+def case_sweep_basic():
+    case = sweep_case("sweep_basic", "sweep of a written volume beside host traffic", range(0, 24))
+    case.sweep(0, 0x18)
+    case.command(0, False, 0, 2, 4)
+    case.command(1, True, 0, 9, 2, 0xC100)
+    case.command(2, False, 0, 12, 8)
+    case.command(3, True, 0, 20, 3, 0xC200)
+    case.command(4, False, 0, 9, 2)
+    case.command(5, True, 0, 0x20, 2, 0xC300)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x21)
+    case.drain()
+    return case
+
+
+def case_sweep_ooo_ack():
+    case = sweep_case("sweep_ooo_ack", "late first stripe, host write to the later stripe")
+    case.latency(3, 25000)
+    case.sweep(0, 0x10)
+    case.after(10 * SECTOR_NS)
+    case.command(0, True, 0, 0x0A, 1, 0xC400)
+    case.command(1, True, 0, 0x0F, 1, 0xC500)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
+def case_sweep_drain_two_writes():
+    case = sweep_case("sweep_drain_two_writes", "two same-LBA writes, sweep lock between their lookups",
+                      range(0x10, 0x18), watermark=0x10)
+    case.latency(0x11, 20000)
+    case.write(REG_SWEEP_VOLUME, 0)
+    case.write(REG_SWEEP_END, 0x18)
+    case.command(0, True, 0, 0x11, 1, 0xC600)
+    case.command(1, True, 0, 0x11, 1, 0xC700)
+    case.write(REG_SWEEP_CONTROL, SWEEP_START)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0x10, 0x17)
+    case.drain()
+    return case
+
+
+def case_sweep_partial_read_lock():
+    case = sweep_case("sweep_partial_read_lock", "read partly behind a write when the lock lands",
+                      range(8, 16), watermark=8)
+    case.latency(0x0C, 20000)
+    case.write(REG_SWEEP_VOLUME, 0)
+    case.write(REG_SWEEP_END, 0x10)
+    case.command(0, True, 0, 0x0C, 1, 0xC800)
+    case.command(1, False, 0, 8, 8)
+    case.write(REG_SWEEP_CONTROL, SWEEP_START)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 8, 0x0F)
+    case.drain()
+    return case
+
+
+def case_sweep_sram_reset():
+    case = sweep_case("sweep_sram_reset", "SRAM reset mid-sweep, host write to the locked stripe")
+    case.sweep(0, 0x10)
+    case.after(6 * SECTOR_NS)
+    case.reset("sram", 2000)
+    case.command(0, True, 0, 0x06, 2, 0xC900)
+    case.command(1, True, 0, 0x0D, 1, 0xCA00)
+    case.drain()
+    sweep_done_checks(case)
+    case.read(REG_STATUS, ST_SRAM_RESTARTED)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
+def case_sweep_fail_parity():
+    case = sweep_case("sweep_fail_parity", "key parity error on a sweep sector halts it")
+    case.write(REG_STATUS, ST_KEY_PARITY | ST_SWEEP_HALTED)
+    case.write(REG_DEBUG_INJECT, INJECT_PARITY)
+    case.sweep(0, 0x10)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.read(REG_SWEEP_FAILED_LBA)
+    case.select_volume(0)
+    case.read(REG_VOLUME_WATERMARK)
+    case.read(REG_STATUS, ST_KEY_PARITY | ST_SWEEP_HALTED)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x0F, tag=0x1A)
+    case.drain()
+    return case
+
+
+def case_sweep_fail_ecc():
+    case = sweep_case("sweep_fail_ecc", "double-bit staging error on a sweep sector, read again")
+    case.write(REG_STATUS, ST_ECC_UNCORRECTABLE | ST_SWEEP_HALTED)
+    case.write(REG_DEBUG_INJECT, INJECT_DOUBLE)
+    case.sweep(0, 0x10)
+    case.drain()
+    sweep_done_checks(case)
+    case.read(REG_STATUS, ST_ECC_UNCORRECTABLE | ST_SWEEP_HALTED)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
+def case_sweep_halt_two_stripes():
+    case = sweep_case("sweep_halt_two_stripes", "halt with two stripes in flight, then host writes", range(0, 24))
+    case.sweep(0, 0x18)
+    case.after(6 * SECTOR_NS)
+    case.write(REG_SWEEP_CONTROL, SWEEP_HALT)
+    case.command(0, True, 0, 0x0A, 2, 0xCB00)
+    case.command(1, True, 0, 0x0F, 2, 0xCC00)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0x1)
+    case.read_back(0, 8, 0x11)
+    case.drain()
+    case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x17, tag=0x1A)
+    case.drain()
+    return case
+
+
+def case_sweep_unwritten():
+    case = sweep_case("sweep_unwritten", "sweep over a partly written volume",
+                      [0, 1, 2, 5, 9, 10, 11, 12, 15])
+    case.sweep(0, 0x10)
+    case.command(0, False, 0, 3, 1)
+    case.command(1, False, 0, 13, 2)
+    case.drain()
+    sweep_done_checks(case)
+    case.command(2, False, 0, 3, 2)
+    for tag, lba in enumerate((0, 5, 9, 15), 3):
+        case.command(tag, False, 0, lba, 1)
+    case.command(7, False, 0, 9, 4)
+    case.drain()
+    return case
+
+
+def case_sweep_resume_core_reset():
+    case = sweep_case("sweep_resume_core_reset", "core reset mid-sweep, resume from the watermark")
+    case.sweep(0, 0x10)
+    case.after(6 * SECTOR_NS)
+    case.reset("core", 2000)
+    case.write(REG_STATUS, FULL)
+    case.standard_setup()
+    case.sweep(0, 0x10, SWEEP_RESUME)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
+def case_sweep_link_loss():
+    case = sweep_case("sweep_link_loss", "media link loss mid-sweep, resume from the watermark")
+    case.sweep(0, 0x10)
+    case.after(6 * SECTOR_NS)
+    case.link_loss("media", 3000)
+    case.drain()
+    case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
+    case.drain()
+    sweep_done_checks(case)
+    case.read(REG_STATUS, ST_MEDIA_LINK_LOST)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
+def case_rate_host_3g6():
+    case = Case("rate_host_3g6", "host traffic at the full 3.6 Gb/s each way", release=True)
+    case.standard_setup(size=0x400)
+    for number in range(128):
+        case.command(number % 32, True, 0, 8 * number, 8, 0x10000 + 8 * number)
+    case.drain()
+    for number in range(128):
+        case.command(number % 32, False, 0, 8 * number, 8)
+    for number in range(64):
+        case.command(number % 32, True, 0, 8 * number + 4, 8, 0x20000 + 8 * number)
+        case.command((number + 16) % 32, False, 0, 0x200 + 8 * number, 8)
+    case.drain()
+    return case
+
+
+def case_rate_mixed():
+    case = Case("rate_mixed", "2.0 Gb/s host traffic beside a 1.2 Gb/s sweep", release=True)
+    case.standard_setup(size=0x200)
+    case.load_key(KEY_C)
+    case.volume(1, KEY_C, None, 0x200)
+    case.settle()
+    for number in range(32):
+        case.command(number, True, 0, 8 * number, 8, 0x30000 + 8 * number)
+    case.drain()
+    for number in range(32):
+        case.command(number, True, 1, 8 * number, 8, 0x40000 + 8 * number)
+    case.drain()
+    case.sweep(0, 0x100)
+    start = case.clock
+    period = 8 * 4096 * 8 / 2.0
+    for number in range(48):
+        case.at(start + number * period)
+        case.command(number % 16, False, 1, (8 * number) % 0x100, 8)
+        case.command(16 + number % 16, True, 1, 0x100 + (8 * number) % 0x100, 8, 0x50000 + 8 * number)
+    case.drain()
+    sweep_done_checks(case)
+    case.drain()
+    return case
+
+
+CASES = [
+    case_host_rw_sizes,
+    case_link_crc_replay,
+    case_link_stall,
+    case_clock_drift,
+    lambda: reset_case("core", "core domain reset alone in mid-traffic"),
+    lambda: reset_case("sram", "SRAM domain reset alone in mid-traffic"),
+    lambda: reset_case("host_rx", "host RX domain reset alone in mid-traffic"),
+    lambda: reset_case("host_tx", "host TX domain reset alone in mid-traffic"),
+    lambda: reset_case("media_rx", "media RX domain reset alone in mid-traffic"),
+    lambda: reset_case("media_tx", "media TX domain reset alone in mid-traffic"),
+    lambda: reset_case("qspi", "QSPI domain reset alone in mid-traffic"),
+    case_key_load_core_reset,
+    case_key_load_cs_cut,
+    case_read_slot_reservation,
+    case_write_credit_blocked,
+    case_session_core_reset,
+    case_write_abort_ecc,
+    case_key_reload_generation,
+    case_sweep_basic,
+    case_sweep_ooo_ack,
+    case_sweep_drain_two_writes,
+    case_sweep_partial_read_lock,
+    case_sweep_sram_reset,
+    case_sweep_fail_parity,
+    case_sweep_fail_ecc,
+    case_sweep_halt_two_stripes,
+    case_sweep_unwritten,
+    case_sweep_resume_core_reset,
+    case_sweep_link_loss,
+    case_rate_host_3g6,
+    case_rate_mixed,
+]
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+def header(name, suffix, title):
+    rule = "=" * 76
+    return [rule, "%s.%s : %s" % (name, suffix, title), rule,
+            "Generated by %s; change the generator, not this file." % GENERATOR]
+
+
+def build(case):
+    Engine(case.variant, case.events, case.media).run(Recorder(case))
+    files = {case.name + ".scn": sc.format_scenario(case.events, header(case.name, "scn", case.title))}
+    if case.media:
+        files[case.name + ".media"] = sc.format_media(case.media, header(case.name, "media", "initial media image"))
+    return files
+
+
+def generate(release=True):
+    files = {}
+    for make in CASES:
+        case = make()
+        if case.release and not release:
+            continue
+        files.update(build(case))
+    return files
+
+
+def generated_by_us(path):
+    try:
+        with open(path) as handle:
+            head = [handle.readline() for _ in range(4)]
+    except OSError:
+        return False
+    return any(GENERATOR in line for line in head)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="khice.scenarios", description="write the testbench scenario files")
+    parser.add_argument("--out", default=DEFAULT_OUT)
+    parser.add_argument("--check", action="store_true", help="fail unless the files in --out are up to date")
+    parser.add_argument("--list", action="store_true")
+    arguments = parser.parse_args(argv)
+    try:
+        files = generate()
+    except (GeneratorError, sc.ScenarioError) as error:
+        print("ERROR: %s" % error)
+        return 2
+    if arguments.list:
+        for make in CASES:
+            case = make()
+            print("%-26s %-8s about %5.0f us%s" % (case.name, "+media" if case.media else "",
+                                                 case.clock / 1000.0, "  release" if case.release else ""))
+        return 0
+    if arguments.check:
+        stale = []
+        for name, text in sorted(files.items()):
+            path = os.path.join(arguments.out, name)
+            try:
+                with open(path) as handle:
+                    current = handle.read()
+            except OSError:
+                current = None
+            if current != text:
+                stale.append(name + (" (missing)" if current is None else " (differs)"))
+        if os.path.isdir(arguments.out):
+            for name in sorted(os.listdir(arguments.out)):
+                if name not in files and generated_by_us(os.path.join(arguments.out, name)):
+                    stale.append(name + " (no longer generated)")
+        if stale:
+            print("FAIL: scenario files out of date in %s:" % arguments.out)
+            for name in stale:
+                print("  " + name)
+            return 1
+        print("PASS: %d scenario files up to date" % len(files))
+        return 0
+    os.makedirs(arguments.out, exist_ok=True)
+    for name, text in sorted(files.items()):
+        with open(os.path.join(arguments.out, name), "w") as handle:
+            handle.write(text)
+    print("wrote %d files to %s" % (len(files), arguments.out))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,117 @@
+# ============================================================================
+# simulate.py : log that a correct engine would write
+# ============================================================================
+import argparse
+import os
+import sys
+
+from . import crypto
+from . import logfile
+from .check import load
+from .engine import Engine, Image, Observation, Observer
+from .formats import OK, INVALID
+from .scenario import ScenarioError
+
+
+def canonical_read(options):
+    good = sorted(plain for status, plain in options if status == OK)
+    if good:
+        return OK, good[0]
+    return min(status for status, _ in options), None
+
+
+def canonical_observation(prediction):
+    command = prediction.command
+    if prediction.invalid:
+        return Observation(True, INVALID, 0)
+    if command.write:
+        statuses = [OK if OK in options else min(options) for options in prediction.options]
+        data = {}
+    else:
+        chosen = [canonical_read(options) for options in prediction.options]
+        statuses = [status for status, _ in chosen]
+        data = {index: plain for index, (status, plain) in enumerate(chosen)}
+    for index, status in enumerate(statuses):
+        if status != OK:
+            return Observation(True, status, index, {}, command.write)
+    return Observation(True, OK, 0, data, command.write)
+
+
+class IdealLog(Observer):
+    """Writes, in one legal order, the log that the model accepts."""
+
+    def __init__(self):
+        self.writer = logfile.LogWriter()
+        self.time = 0
+        self.stored = {}
+
+    def tick(self, engine):
+        self.time = max(self.time + 10, engine.time_floor)
+        return self.time
+
+    def command(self, engine, command, prediction):
+        observation = canonical_observation(prediction)
+        if observation.grant:
+            self.writer.grant(self.tick(engine), command.tag)
+        for index, plain in sorted(observation.data.items()):
+            self.writer.read_data(self.tick(engine), command.tag, index, plain)
+        self.writer.completion(self.tick(engine), command.tag, observation.status, observation.failed_index)
+        return observation
+
+    def register(self, engine, event, value, known):
+        data = (event.expect & event.mask) | (value & ~event.mask & 0xFFFFFFFF)
+        self.writer.register(self.tick(engine), event.address, data)
+
+    def drain(self, engine):
+        for (volume, lba), track in sorted(engine.tracks.items()):
+            (branch,) = track.base
+            for _ in range(branch.stored - self.stored.get((volume, lba), 0)):
+                self.writer.media_write(self.tick(engine), volume, lba, 0)
+            self.stored[(volume, lba)] = branch.stored
+
+    def finish(self, engine):
+        self.writer.end(self.tick(engine))
+        counters = dict(engine.counter_floor)
+        for (volume, lba), track in sorted(engine.tracks.items()):
+            (branch,) = track.base
+            content = branch.content
+            if isinstance(content, Image):
+                if content.written:
+                    self.writer.media(volume, lba, content.meta, content.data)
+                continue
+            ref = content.key
+            counter = counters.get(ref.slot, 0)
+            counters[ref.slot] = counter + 1
+            meta, data = crypto.g_sector(ref.key, ref.slot, ref.generation, volume, lba, counter, content.plain)
+            self.writer.media(volume, lba, meta, data)
+
+
+def simulate(scenario_path, variant, media_path=None):
+    events, media = load(scenario_path, media_path)
+    ideal = IdealLog()
+    Engine(variant, events, media, collapse=True).run(ideal)
+    return ideal.writer.text()
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="khice.simulate", description="write the log of a correct engine")
+    parser.add_argument("--scenario", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--variant", required=True, choices=("x", "g"))
+    parser.add_argument("--media")
+    arguments = parser.parse_args(argv)
+    try:
+        text = simulate(arguments.scenario, arguments.variant, arguments.media)
+    except (ScenarioError, OSError) as error:
+        print("ERROR %s: %s" % (arguments.scenario, error))
+        return 2
+    directory = os.path.dirname(arguments.log)
+    if directory:
+        os.makedirs(directory, exist_ok=True)
+    with open(arguments.log, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

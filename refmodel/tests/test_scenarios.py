@@ -1,0 +1,86 @@
+# ============================================================================
+# test_scenarios.py : committed scenario files match their generator
+# ============================================================================
+import contextlib
+import io
+import os
+import shutil
+import tempfile
+import unittest
+
+from khice import scenarios
+from khice.scenario import parse_scenario, format_scenario, parse_media, ScenarioError
+
+CASES = scenarios.DEFAULT_OUT
+
+
+def run_check(directory):
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        status = scenarios.main(["--check", "--out", directory])
+    return status, output.getvalue()
+
+
+class Generator(unittest.TestCase):
+    def test_committed_files_are_current(self):
+        status, output = run_check(CASES)
+        self.assertEqual(status, 0, output)
+
+    def test_check_fails_on_stale_files(self):
+        with tempfile.TemporaryDirectory() as directory:
+            for name in os.listdir(CASES):
+                if name.endswith((".scn", ".media")):
+                    shutil.copy(os.path.join(CASES, name), directory)
+            self.assertEqual(run_check(directory)[0], 0)
+
+            path = os.path.join(directory, "sweep_basic.scn")
+            with open(path, "a") as handle:
+                handle.write("D\n")
+            status, output = run_check(directory)
+            self.assertEqual(status, 1)
+            self.assertIn("sweep_basic.scn (differs)", output)
+
+            os.unlink(os.path.join(directory, "host_rw_sizes.scn"))
+            shutil.copy(os.path.join(CASES, "link_stall.media"), os.path.join(directory, "retired.media"))
+            status, output = run_check(directory)
+            self.assertIn("host_rw_sizes.scn (missing)", output)
+            self.assertIn("retired.media (no longer generated)", output)
+
+    def test_every_case_name_is_generated(self):
+        names = {name.rsplit(".", 1)[0] for name in scenarios.generate()}
+        expected = {"host_rw_sizes", "link_crc_replay", "link_stall", "clock_drift", "reset_core", "reset_sram",
+                    "reset_host_rx", "reset_host_tx", "reset_media_rx", "reset_media_tx", "reset_qspi",
+                    "key_load_core_reset", "key_load_cs_cut", "read_slot_reservation", "write_credit_blocked",
+                    "session_core_reset", "write_abort_ecc", "key_reload_generation", "sweep_basic",
+                    "sweep_ooo_ack", "sweep_drain_two_writes", "sweep_partial_read_lock", "sweep_sram_reset",
+                    "sweep_fail_parity", "sweep_fail_ecc", "sweep_halt_two_stripes", "sweep_unwritten",
+                    "sweep_resume_core_reset", "sweep_link_loss", "rate_host_3g6", "rate_mixed"}
+        self.assertEqual(names, expected)
+
+
+class ScenarioFormat(unittest.TestCase):
+    def test_round_trip(self):
+        text = ("T 100\nW 010 10000101\nR 004 00000002 00000002\nK 054 ad83dd46 3\nC 1f W 3 a 8 1234\n"
+                "E media crc 2\nX media_rx 2000\nL host 3000\nP media -100\nG 3 25000\nD\n")
+        events = parse_scenario(text)
+        self.assertEqual(format_scenario(events), text)
+
+    def test_rejects(self):
+        for line in ("Q 1", "T x", "W 10", "C 1 W 0 0 0 1", "C 1 W 0 0 1 0", "X cpu 10", "E host bad 1",
+                     "R 004 1 2 3", "P host 1.5"):
+            with self.subTest(line=line):
+                with self.assertRaises(ScenarioError):
+                    parse_scenario(line + "\n")
+        with self.assertRaises(ScenarioError):
+            parse_scenario("# nothing\n")
+
+    def test_media_lines(self):
+        line = "S 0 5 %s %s\n" % ("00" * 64, "11" * 4096)
+        self.assertEqual(parse_media(line)[(0, 5)][1], b"\x11" * 4096)
+        for bad in ("S 0 5 00 11", "X 0 5 %s %s" % ("00" * 64, "11" * 4096), line + line):
+            with self.assertRaises(ScenarioError):
+                parse_media(bad)
+
+
+if __name__ == "__main__":
+    unittest.main()
