@@ -1,0 +1,152 @@
+# ============================================================================
+# flow.mk : unit synthesis, stitching, place and route, packing
+# ============================================================================
+
+VARIANT    ?= x
+SEED       ?= 1
+SEEDS      ?= 1 2 3 4
+UNITS_FILE ?= flow/units.mk
+CLOCKS     ?= flow/clocks.tbl
+LPF        ?= constraints/khardung.lpf
+FLOW_DIR   ?= build/flow/$(VARIANT)
+
+include $(UNITS_FILE)
+
+UNITS   := $(SHELL_UNITS) $(CIPHER_UNITS_$(VARIANT))
+STAMP   := python3 flow/stamp.py
+YOSYS   := yosys
+NEXTPNR := nextpnr-ecp5
+ECPPACK := ecppack
+DEVICE  := --85k --package CABGA756 --speed 8
+PLACER  := --placer static
+
+YOSYS_VERSION   := $(shell $(YOSYS) -V 2>&1)
+NEXTPNR_VERSION := $(shell $(NEXTPNR) --version 2>&1)
+ECPPACK_VERSION := $(shell $(ECPPACK) --help 2>&1 | head -n 1)
+
+UNIT_JSONS := $(foreach unit,$(UNITS),$(FLOW_DIR)/units/$(unit).json)
+PORT_STUBS := $(foreach unit,$(UNITS),$(FLOW_DIR)/units/$(unit).stub.v)
+TOP_JSON   := $(FLOW_DIR)/top.json
+
+UNIT_STAMPS := $(foreach unit,$(UNITS),$(FLOW_DIR)/units/$(unit).inputs $(FLOW_DIR)/units/$(unit).ooc.json \
+                 $(FLOW_DIR)/ooc/$(unit).inputs)
+SEED_STAMPS := $(foreach seed,$(SEEDS) $(SEED),$(FLOW_DIR)/seed$(seed)/pnr.inputs $(FLOW_DIR)/seed$(seed)/bit.inputs)
+
+.DELETE_ON_ERROR:
+.SECONDARY: $(UNIT_STAMPS) $(SEED_STAMPS)
+.PHONY: flow-synth flow-stitch flow-ooc flow-pack-only flow-pnr flow-seeds flow-bit flow-report FORCE
+
+# ----------------------------------------------------------------------------
+# Unit synthesis
+# ----------------------------------------------------------------------------
+# Every stage depends on a stamp holding the hash of its inputs, and the stamp
+# is rewritten only when that hash changes, so dates alone never rerun a stage.
+$(FLOW_DIR)/units/%.inputs: FORCE
+	@$(STAMP) $@ --text "$(YOSYS_VERSION)" --text "$($*.module) $($*.params)" flow/synth_unit.tcl $($*.sources)
+
+$(FLOW_DIR)/units/%.json $(FLOW_DIR)/units/%.stub.v $(FLOW_DIR)/units/%.ooc.json: $(FLOW_DIR)/units/%.inputs
+	UNIT_NAME=$* UNIT_MODULE='$($*.module)' UNIT_PARAMS='$($*.params)' UNIT_SOURCES='$($*.sources)' \
+	UNIT_JSON=$(FLOW_DIR)/units/$*.json UNIT_STUB=$(FLOW_DIR)/units/$*.stub.v \
+	UNIT_OOC_JSON=$(FLOW_DIR)/units/$*.ooc.json \
+	$(YOSYS) -q -l $(FLOW_DIR)/units/$*.log -c flow/synth_unit.tcl
+
+flow-synth: $(UNIT_JSONS)
+
+# ----------------------------------------------------------------------------
+# Glue and stitching
+# ----------------------------------------------------------------------------
+GLUE_STUBS   := $(sort $(foreach unit,$(UNITS),$($(unit).stub)))
+GLUE_BINDING := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).module) '$($(unit).instance)' '$($(unit).params)')
+GLUE_DEFINES := $(GLUE_DEFINES_$(VARIANT))
+
+$(FLOW_DIR)/glue.inputs: FORCE
+	@$(STAMP) $@ --text "$(YOSYS_VERSION)" --text "$(TOP_MODULE) $(GLUE_BINDING) $(GLUE_DEFINES)" \
+	    flow/elaborate_glue.tcl flow/bind_units.py $(GLUE_SOURCES) $(GLUE_STUBS)
+
+$(FLOW_DIR)/glue.bound.json: $(FLOW_DIR)/glue.inputs
+	TOP_MODULE=$(TOP_MODULE) GLUE_SOURCES='$(GLUE_SOURCES)' UNIT_STUBS='$(GLUE_STUBS)' \
+	GLUE_DEFINES='$(GLUE_DEFINES)' ELAB_JSON=$(FLOW_DIR)/glue.elab.json \
+	$(YOSYS) -q -l $(FLOW_DIR)/glue.elab.log -c flow/elaborate_glue.tcl
+	python3 flow/bind_units.py --top $(TOP_MODULE) $(GLUE_BINDING) $(FLOW_DIR)/glue.elab.json $@
+
+$(FLOW_DIR)/glue.synth.inputs: $(FLOW_DIR)/glue.bound.json $(PORT_STUBS) FORCE
+	@$(STAMP) $@ --text "$(YOSYS_VERSION)" flow/synth_glue.tcl $(FLOW_DIR)/glue.bound.json $(PORT_STUBS)
+
+$(FLOW_DIR)/glue.json: $(FLOW_DIR)/glue.synth.inputs
+	TOP_MODULE=$(TOP_MODULE) BOUND_JSON=$(FLOW_DIR)/glue.bound.json PORT_STUBS='$(PORT_STUBS)' GLUE_JSON=$@ \
+	$(YOSYS) -q -l $(@:.json=.log) -c flow/synth_glue.tcl
+
+$(FLOW_DIR)/top.inputs: $(UNIT_JSONS) $(FLOW_DIR)/glue.json FORCE
+	@$(STAMP) $@ --text "$(YOSYS_VERSION)" flow/stitch.tcl $(FLOW_DIR)/glue.json $(UNIT_JSONS)
+
+$(TOP_JSON): $(FLOW_DIR)/top.inputs
+	TOP_MODULE=$(TOP_MODULE) UNIT_JSONS='$(UNIT_JSONS)' GLUE_JSON=$(FLOW_DIR)/glue.json TOP_JSON=$@ \
+	$(YOSYS) -q -l $(@:.json=.log) -c flow/stitch.tcl
+	python3 scripts/check_pins.py $(LPF) --netlist $@
+
+flow-stitch: $(TOP_JSON)
+
+# ----------------------------------------------------------------------------
+# Out-of-context place and route per unit
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/ooc/%.inputs: $(FLOW_DIR)/units/%.ooc.json FORCE
+	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) $($*.mhz) $(SEED)" $<
+
+$(FLOW_DIR)/ooc/%.routed.json: $(FLOW_DIR)/ooc/%.inputs
+	$(NEXTPNR) $(DEVICE) --out-of-context $(PLACER) --seed $(SEED) --freq $($*.mhz) \
+	    --json $(FLOW_DIR)/units/$*.ooc.json --report $(@D)/$*.report.json \
+	    --write $@ -l $(@D)/$*.log -q \
+	    || { python3 flow/report.py --ooc $($*.mhz) $(@D)/$*.log $(@D)/$*.report.json; exit 1; }
+	python3 flow/report.py --ooc $($*.mhz) $(@D)/$*.log $(@D)/$*.report.json > $(@D)/$*.txt
+
+# Link endpoints hold I/O primitives, which nextpnr places only against
+# top-level pins, so only the units of OOC_UNITS have an out-of-context run.
+flow-ooc: $(foreach unit,$(filter $(OOC_UNITS),$(UNITS)),$(FLOW_DIR)/ooc/$(unit).routed.json)
+
+# ----------------------------------------------------------------------------
+# Pack only, for CI
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/pack.inputs: $(TOP_JSON) FORCE
+	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE)" $(TOP_JSON) $(LPF) $(CLOCKS) flow/clocks.py
+
+$(FLOW_DIR)/pack.log: $(FLOW_DIR)/pack.inputs
+	KHICE_CLOCKS=$(CLOCKS) $(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
+	    --pre-pack flow/clocks.py --pack-only -l $@.tmp -q
+	mv $@.tmp $@
+
+flow-pack-only: $(FLOW_DIR)/pack.log
+
+# ----------------------------------------------------------------------------
+# Full place and route
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
+	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) seed $*" \
+	    $(TOP_JSON) $(LPF) $(CLOCKS) flow/clocks.py
+
+$(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
+	KHICE_CLOCKS=$(CLOCKS) $(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
+	    --pre-pack flow/clocks.py $(PLACER) --seed $* \
+	    --report $(@D)/report.json --placed-svg $(@D)/placed.svg --textcfg $@ -l $(@D)/pnr.log -q \
+	    || { python3 flow/report.py --clocks $(CLOCKS) $(@D)/pnr.log $(@D)/report.json; exit 1; }
+	python3 flow/report.py --clocks $(CLOCKS) --picture $(@D)/placed.svg $(@D)/pnr.log $(@D)/report.json \
+	    > $(@D)/report.txt
+
+flow-pnr: $(FLOW_DIR)/seed$(SEED)/top.config
+
+flow-seeds: $(foreach seed,$(SEEDS),$(FLOW_DIR)/seed$(seed)/top.config)
+
+flow-report: $(FLOW_DIR)/seed$(SEED)/top.config
+	cat $(FLOW_DIR)/seed$(SEED)/report.txt
+
+# ----------------------------------------------------------------------------
+# Bitstream
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/seed%/bit.inputs: $(FLOW_DIR)/seed%/top.config FORCE
+	@$(STAMP) $@ --text "$(ECPPACK_VERSION) --compress" $<
+
+$(FLOW_DIR)/seed%/khardung.bit: $(FLOW_DIR)/seed%/bit.inputs
+	$(ECPPACK) --compress $(@D)/top.config $@
+
+flow-bit: $(FLOW_DIR)/seed$(SEED)/khardung.bit
+
+FORCE:

@@ -1,0 +1,91 @@
+# ============================================================================
+# units.mk : synthesis units, their modules and sources
+# ============================================================================
+# Each unit is synthesized alone to its own netlist. The instance is its
+# flattened name in the top level, and params must list exactly the
+# parameters that the instance sets, because the glue is checked against them.
+
+TOP_MODULE     := khardung_top
+COMMON_SOURCES := $(sort $(wildcard rtl/common/*.v))
+GLUE_SOURCES   := $(sort $(wildcard rtl/top/*.v)) $(COMMON_SOURCES)
+GLUE_DEFINES_x := -DVARIANT_X
+GLUE_DEFINES_g := -DVARIANT_G
+
+SHELL_UNITS    := link_host link_media staging scheduler sweep keystore mgmt
+CIPHER_UNITS_x := cipher_xts
+CIPHER_UNITS_g := cipher_gcm
+
+# Link endpoints hold I/O primitives and are placed only in the full run.
+OOC_UNITS      := staging scheduler sweep keystore mgmt cipher_xts cipher_gcm
+
+# ----------------------------------------------------------------------------
+# Link endpoints
+# ----------------------------------------------------------------------------
+link_host.module    := link_endpoint
+link_host.stub      := rtl/link/link_endpoint.v
+link_host.instance  := u_shell.u_link_host
+link_host.params    := NUM_RX_CLASSES=2 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=72
+link_host.mhz       := 150
+link_host.sources   := $(sort $(wildcard rtl/link/*.v)) $(COMMON_SOURCES)
+
+link_media.module   := link_endpoint
+link_media.stub     := rtl/link/link_endpoint.v
+link_media.instance := u_shell.u_link_media
+link_media.params   := NUM_RX_CLASSES=3 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=48 RX_CAP_2=48
+link_media.mhz      := 150
+link_media.sources  := $(sort $(wildcard rtl/link/*.v)) $(COMMON_SOURCES)
+
+# ----------------------------------------------------------------------------
+# Core-clock shell units
+# ----------------------------------------------------------------------------
+staging.module      := sector_staging
+staging.stub        := rtl/staging/sector_staging.v
+staging.instance    := u_shell.u_staging
+staging.params      :=
+staging.mhz         := 90
+staging.sources     := $(sort $(wildcard rtl/staging/*.v)) $(COMMON_SOURCES)
+
+scheduler.module    := command_scheduler
+scheduler.stub      := rtl/sched/command_scheduler.v
+scheduler.instance  := u_shell.u_scheduler
+scheduler.params    :=
+scheduler.mhz       := 90
+scheduler.sources   := $(sort $(wildcard rtl/sched/*.v)) $(COMMON_SOURCES)
+
+sweep.module        := sweep_engine
+sweep.stub          := rtl/sweep/sweep_engine.v
+sweep.instance      := u_shell.u_sweep
+sweep.params        :=
+sweep.mhz           := 150
+sweep.sources       := $(sort $(wildcard rtl/sweep/*.v)) $(COMMON_SOURCES)
+
+keystore.module     := key_store
+keystore.stub       := rtl/keystore/key_store.v
+keystore.instance   := u_shell.u_key_store
+keystore.params     :=
+keystore.mhz        := 90
+keystore.sources    := $(sort $(wildcard rtl/keystore/*.v)) $(COMMON_SOURCES)
+
+mgmt.module         := management_port
+mgmt.stub           := rtl/mgmt/management_port.v
+mgmt.instance       := u_shell.u_management
+mgmt.params         :=
+mgmt.mhz            := 90
+mgmt.sources        := $(sort $(wildcard rtl/mgmt/*.v)) $(COMMON_SOURCES)
+
+# ----------------------------------------------------------------------------
+# Cipher units
+# ----------------------------------------------------------------------------
+cipher_xts.module   := cipher_xts
+cipher_xts.stub     := rtl/cipher_xts/cipher_xts.v
+cipher_xts.instance := u_cipher
+cipher_xts.params   :=
+cipher_xts.mhz      := 90
+cipher_xts.sources  := $(sort $(wildcard rtl/cipher_xts/*.v)) $(COMMON_SOURCES)
+
+cipher_gcm.module   := cipher_gcm
+cipher_gcm.stub     := rtl/cipher_gcm/cipher_gcm.v
+cipher_gcm.instance := u_cipher
+cipher_gcm.params   :=
+cipher_gcm.mhz      := 90
+cipher_gcm.sources  := $(sort $(wildcard rtl/cipher_gcm/*.v)) $(COMMON_SOURCES)
