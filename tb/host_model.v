@@ -1,0 +1,526 @@
+// ============================================================================
+// host_model.v : DPU storage port model on the host link partner
+// ============================================================================
+`timescale 1ns/1ps
+
+module host_model (
+    input  wire        clk,
+    input  wire [31:0] log_fd,
+
+    // Commands from the scenario, taken on each change of push
+    input  wire        push,
+    input  wire [7:0]  push_tag,
+    input  wire        push_write,
+    input  wire [15:0] push_volume,
+    input  wire [31:0] push_lba,
+    input  wire [15:0] push_count,
+    input  wire [31:0] push_seed,
+
+    // Engine resets that lose its commands, and host link disruptions
+    input  wire        core_lost,
+    input  wire [31:0] link_downs,
+
+    // Drain request and answer, by toggles
+    input  wire        drain,
+    output reg         drained,
+
+    // Partner frame ports
+    output reg         txf_valid,
+    input  wire        txf_ready,
+    output reg  [1:0]  txf_class,
+    output reg  [31:0] txf_data,
+    output reg         txf_last,
+    output wire [7:0]  txf_flags,
+    input  wire [2:0]  rxf_valid,
+    output wire [2:0]  rxf_ready,
+    input  wire [95:0] rxf_data,
+    input  wire [2:0]  rxf_last,
+    input  wire [2:0]  rxf_cut,
+    input  wire [23:0] rxf_flags,
+
+    output reg  [31:0] frames_received
+);
+
+    localparam [7:0] OP_CMD_READ    = 8'h01;
+    localparam [7:0] OP_CMD_WRITE   = 8'h02;
+    localparam [7:0] OP_WRITE_GRANT = 8'h11;
+    localparam [7:0] OP_COMPLETION  = 8'h12;
+    localparam [7:0] OP_WRITE_DATA  = 8'h21;
+    localparam [7:0] OP_READ_DATA   = 8'h22;
+
+    localparam QUEUE   = 256;
+    localparam SECTORS = 256;
+
+    assign txf_flags = 8'd0;
+    assign rxf_ready = 3'b011;
+
+    integer quiet_ns;
+
+    initial begin
+        quiet_ns = 100000;
+        if ($value$plusargs("drain_quiet_ns=%d", quiet_ns)) ;
+    end
+
+    task violation;
+        input string message;
+        begin
+            $display("%0d ns host: protocol violation: %0s", $time, message);
+            $fatal(1, "host model stopped the run");
+        end
+    endtask
+
+    // ========================================================================
+    // Scenario commands
+    // ========================================================================
+    reg  [7:0]  queue_tag    [0:QUEUE-1];
+    reg         queue_write  [0:QUEUE-1];
+    reg  [15:0] queue_volume [0:QUEUE-1];
+    reg  [31:0] queue_lba    [0:QUEUE-1];
+    reg  [15:0] queue_count  [0:QUEUE-1];
+    reg  [31:0] queue_seed   [0:QUEUE-1];
+    integer     queue_in;
+    integer     queue_out;
+
+    // Requests come as toggles. Each block compares against its own copy,
+    // because Verilator may wake a change-sensitive block at time 0.
+    reg push_seen;
+    reg drain_seen;
+
+    initial begin
+        queue_in   = 0;
+        queue_out  = 0;
+        push_seen  = 1'b0;
+        drain_seen = 1'b0;
+    end
+
+    always @(push) if (push != push_seen) begin
+        push_seen = push;
+        if (queue_in - queue_out >= QUEUE)
+            $fatal(1, "host: more than %0d commands waiting for tags", QUEUE);
+        queue_tag[queue_in % QUEUE]    = push_tag;
+        queue_write[queue_in % QUEUE]  = push_write;
+        queue_volume[queue_in % QUEUE] = push_volume;
+        queue_lba[queue_in % QUEUE]    = push_lba;
+        queue_count[queue_in % QUEUE]  = push_count;
+        queue_seed[queue_in % QUEUE]   = push_seed;
+        queue_in = queue_in + 1;
+    end
+
+    // ========================================================================
+    // Commands in flight, by tag
+    // ========================================================================
+    reg             busy       [0:255];
+    reg             is_write   [0:255];
+    reg  [15:0]     volume_of  [0:255];
+    reg  [31:0]     lba_of     [0:255];
+    reg  [15:0]     count_of   [0:255];
+    reg  [31:0]     seed_of    [0:255];
+    reg             granted    [0:255];
+    reg             completed  [0:255];
+    reg             failed_read [0:255];
+    reg  [7:0]      cpl_status [0:255];
+    reg  [7:0]      cpl_index  [0:255];
+    integer         received   [0:255];
+    integer         downs_at_start [0:255];
+    reg  [SECTORS-1:0] sector_seen [0:255];
+    integer         t;
+
+    initial begin
+        for (t = 0; t < 256; t = t + 1) begin
+            busy[t]        = 1'b0;
+            completed[t]   = 1'b0;
+            failed_read[t] = 1'b0;
+        end
+    end
+
+    task release_tag;
+        input integer tag;
+        begin
+            busy[tag] = 1'b0;
+        end
+    endtask
+
+    // A core reset loses every command in flight, and a drain gives up the
+    // commands that met a link disruption
+    reg core_lost_seen;
+    reg give_up;
+    reg give_up_seen;
+
+    initial begin
+        core_lost_seen = 1'b0;
+        give_up        = 1'b0;
+        give_up_seen   = 1'b0;
+    end
+
+    task take_losses;
+        begin
+            if (core_lost != core_lost_seen) begin
+                core_lost_seen = core_lost;
+                for (t = 0; t < 256; t = t + 1)
+                    if (busy[t]) begin
+                        $display("%0d ns host: tag %0h given up, lost with the core", $time, t);
+                        release_tag(t);
+                    end
+            end
+            if (give_up != give_up_seen) begin
+                give_up_seen = give_up;
+                for (t = 0; t < 256; t = t + 1)
+                    if (busy[t] && downs_at_start[t] != link_downs) begin
+                        $display("%0d ns host: tag %0h given up after a host link disruption", $time, t);
+                        release_tag(t);
+                    end
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Transmit frames
+    // ========================================================================
+    // Control messages go ahead of write data at every frame boundary.
+    reg  [31:0] message_queue [0:4*QUEUE-1];
+    integer     messages_in;
+    integer     messages_out;
+    reg  [7:0]  data_queue_tag   [0:QUEUE-1];
+    reg  [15:0] data_queue_index [0:QUEUE-1];
+    integer     data_in;
+    integer     data_out;
+
+    integer     send_kind;
+    integer     send_index;
+    reg  [7:0]  send_tag;
+    reg  [15:0] send_sector;
+    reg  [31:0] pattern_state;
+
+    initial begin
+        messages_in  = 0;
+        messages_out = 0;
+        data_in      = 0;
+        data_out     = 0;
+        send_kind    = 0;
+        send_index   = 0;
+        txf_valid    = 1'b0;
+        txf_class    = 2'd0;
+        txf_data     = 32'd0;
+        txf_last     = 1'b0;
+    end
+
+    task queue_message;
+        input [31:0] w0;
+        input [31:0] w1;
+        input [31:0] w2;
+        input [31:0] w3;
+        begin
+            message_queue[(4 * messages_in + 0) % (4 * QUEUE)] = w0;
+            message_queue[(4 * messages_in + 1) % (4 * QUEUE)] = w1;
+            message_queue[(4 * messages_in + 2) % (4 * QUEUE)] = w2;
+            message_queue[(4 * messages_in + 3) % (4 * QUEUE)] = w3;
+            messages_in = messages_in + 1;
+        end
+    endtask
+
+    function [31:0] xorshift32;
+        input [31:0] x_in;
+        reg   [31:0] x;
+        begin
+            x = x_in;
+            x = x ^ (x << 13);
+            x = x ^ (x >> 17);
+            x = x ^ (x << 5);
+            xorshift32 = x;
+        end
+    endfunction
+
+    // Word of the frame being sent, send_kind 1 control and 2 write data
+    task present_word;
+        begin
+            if (send_kind == 1) begin
+                txf_class <= 2'd0;
+                txf_data  <= (send_index < 4) ? message_queue[(4 * messages_out + send_index) % (4 * QUEUE)] : 32'd0;
+                txf_last  <= (send_index == 28);
+            end else begin
+                txf_class <= 2'd1;
+                case (send_index)
+                    0: txf_data <= {OP_WRITE_DATA, send_tag, send_sector[7:0], 8'd0};
+                    1: txf_data <= lba_of[send_tag] + send_sector;
+                    2: txf_data <= {volume_of[send_tag], 16'd0};
+                    3: txf_data <= 32'd0;
+                    default: begin
+                        pattern_state = xorshift32(pattern_state);
+                        txf_data <= pattern_state;
+                    end
+                endcase
+                txf_last <= (send_index == 1027);
+            end
+            txf_valid <= 1'b1;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (txf_valid && txf_ready) begin
+            if (txf_last) begin
+                if (send_kind == 1)
+                    messages_out = messages_out + 1;
+                else
+                    data_out = data_out + 1;
+                send_kind = 0;
+            end else begin
+                send_index = send_index + 1;
+            end
+        end
+
+        if (send_kind == 0) begin
+            send_index = 0;
+            if (messages_out != messages_in) begin
+                send_kind = 1;
+            end else begin
+                // Data of commands given up meanwhile is not sent
+                while (data_out != data_in && !busy[data_queue_tag[data_out % QUEUE]])
+                    data_out = data_out + 1;
+                if (data_out != data_in) begin
+                    send_kind     = 2;
+                    send_tag      = data_queue_tag[data_out % QUEUE];
+                    send_sector   = data_queue_index[data_out % QUEUE];
+                    pattern_state = seed_of[send_tag] + send_sector;
+                end
+            end
+        end
+
+        if (send_kind == 0)
+            txf_valid <= 1'b0;
+        else if (!txf_valid || txf_ready)
+            present_word;
+    end
+
+    // ========================================================================
+    // Command start
+    // ========================================================================
+    integer head;
+    reg [15:0] count_field;
+
+    task start_command;
+        begin
+        if (queue_out != queue_in) begin
+            head = queue_out % QUEUE;
+            if (!busy[queue_tag[head]]) begin
+                t = queue_tag[head];
+                busy[t]       = 1'b1;
+                is_write[t]   = queue_write[head];
+                volume_of[t]  = queue_volume[head];
+                lba_of[t]     = queue_lba[head];
+                count_of[t]   = queue_count[head];
+                seed_of[t]    = queue_seed[head];
+                granted[t]    = 1'b0;
+                completed[t]  = 1'b0;
+                received[t]   = 0;
+                sector_seen[t] = {SECTORS{1'b0}};
+                downs_at_start[t] = link_downs;
+                count_field = queue_count[head] - 16'd1;
+                failed_read[t] = 1'b0;
+                queue_message({queue_write[head] ? OP_CMD_WRITE : OP_CMD_READ, queue_tag[head],
+                               count_field[7:0], 8'd0},
+                              queue_lba[head], {queue_volume[head], 16'd0}, 32'd0);
+                queue_out = queue_out + 1;
+            end
+        end
+        end
+    endtask
+
+    // ========================================================================
+    // Receive frames
+    // ========================================================================
+    reg  [31:0] control_frame [0:28];
+    integer     control_index;
+    reg  [31:0] data_header [0:3];
+    reg  [31:0] sector_words [0:1023];
+    integer     data_index;
+    reg  [31:0] word;
+    integer     m;
+    reg  [7:0]  opcode;
+    reg  [7:0]  tag;
+    integer     sector;
+
+    initial begin
+        control_index   = 0;
+        data_index      = 0;
+        frames_received = 32'd0;
+    end
+
+    task finish_command;
+        input integer tag_in;
+        begin
+            $fdisplay(log_fd, "CPL %0d %0h %0h %0h", $time, tag_in, cpl_status[tag_in], cpl_index[tag_in]);
+            release_tag(tag_in);
+        end
+    endtask
+
+    task take_message;
+        input [31:0] w0;
+        begin
+            opcode = w0[31:24];
+            tag    = w0[23:16];
+            if (opcode == OP_WRITE_GRANT) begin
+                if (!busy[tag])
+                    $display("%0d ns host: WRITE_GRANT for tag %0h, which is not in flight, ignored", $time, tag);
+                else if (!is_write[tag] || granted[tag] || completed[tag])
+                    violation($sformatf("WRITE_GRANT for tag %0h, which is not a write waiting for its grant", tag));
+                else begin
+                    count_field = count_of[tag] - 16'd1;
+                    if (w0[15:8] != count_field[7:0])
+                        violation($sformatf("WRITE_GRANT for tag %0h names %0d sectors, the command %0d",
+                                            tag, w0[15:8] + 1, count_of[tag]));
+                    granted[tag] = 1'b1;
+                    $fdisplay(log_fd, "GRANT %0d %0h", $time, tag);
+                    for (m = 0; m < count_of[tag]; m = m + 1) begin
+                        data_queue_tag[data_in % QUEUE]   = tag;
+                        data_queue_index[data_in % QUEUE] = m;
+                        data_in = data_in + 1;
+                    end
+                end
+            end else if (opcode == OP_COMPLETION) begin
+                if (!busy[tag])
+                    $display("%0d ns host: COMPLETION for tag %0h, which is not in flight, ignored", $time, tag);
+                else if (!is_write[tag] && w0[7:0] != 8'd0 && received[tag] != 0 && w0[7:0] != 8'd4)
+                    violation($sformatf("read tag %0h fails with status %0h after %0d of its data frames",
+                                        tag, w0[7:0], received[tag]));
+                else if (completed[tag])
+                    violation($sformatf("second COMPLETION for tag %0h", tag));
+                else begin
+                    completed[tag]  = 1'b1;
+                    cpl_status[tag] = w0[7:0];
+                    cpl_index[tag]  = w0[15:8];
+                    // A good read completes only after all its data, which
+                    // may still sit in the class 1 queue of the partner
+                    if (!is_write[tag] && w0[7:0] != 8'd0)
+                        failed_read[tag] = 1'b1;
+                    if (is_write[tag] || w0[7:0] != 8'd0 || received[tag] == count_of[tag])
+                        finish_command(tag);
+                end
+            end else begin
+                violation($sformatf("opcode %02h in a control frame to the host", opcode));
+            end
+        end
+    endtask
+
+    task take_read_data;
+        begin
+            opcode = data_header[0][31:24];
+            tag    = data_header[0][23:16];
+            sector = data_header[0][15:8];
+            if (opcode != OP_READ_DATA)
+                violation($sformatf("data frame with opcode %02h to the host", opcode));
+            if (failed_read[tag]) begin
+                violation($sformatf("READ_DATA for tag %0h after its failing COMPLETION", tag));
+            end else if (!busy[tag]) begin
+                $display("%0d ns host: READ_DATA for tag %0h, which is not in flight, ignored", $time, tag);
+            end else begin
+                if (is_write[tag])
+                    violation($sformatf("READ_DATA for write tag %0h", tag));
+                if (sector >= count_of[tag] || sector_seen[tag][sector])
+                    violation($sformatf("READ_DATA for tag %0h sector %0d of %0d, repeated or out of range",
+                                        tag, sector, count_of[tag]));
+                sector_seen[tag][sector] = 1'b1;
+                received[tag] = received[tag] + 1;
+                $fwrite(log_fd, "RDATA %0d %0h %0h ", $time, tag, sector);
+                for (m = 0; m < 1024; m = m + 1)
+                    $fwrite(log_fd, "%08h", sector_words[m]);
+                $fwrite(log_fd, "\n");
+                if (completed[tag] && received[tag] == count_of[tag])
+                    finish_command(tag);
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        take_losses;
+        start_command;
+
+        // Control frames, up to 7 messages each
+        if (rxf_valid[0]) begin
+            word = rxf_data[31:0];
+            if (rxf_cut[0]) begin
+                if (rxf_last[0])
+                    control_index = 0;
+            end else begin
+                control_frame[control_index] = word;
+                control_index = control_index + 1;
+                if (rxf_last[0]) begin
+                    if (control_index != 29)
+                        violation($sformatf("control frame of %0d words", control_index));
+                    frames_received = frames_received + 1;
+                    for (m = 0; m < 7; m = m + 1)
+                        if (control_frame[4 * m][31:24] != 8'd0)
+                            take_message(control_frame[4 * m]);
+                    control_index = 0;
+                end else if (control_index == 29) begin
+                    violation("control frame longer than one block");
+                end
+            end
+        end
+
+        // Read data frames
+        if (rxf_valid[1]) begin
+            word = rxf_data[63:32];
+            if (rxf_cut[1]) begin
+                if (rxf_last[1])
+                    data_index = 0;
+            end else begin
+                if (data_index < 4)
+                    data_header[data_index] = word;
+                else if (data_index < 1028)
+                    sector_words[data_index - 4] = word;
+                data_index = data_index + 1;
+                if (rxf_last[1]) begin
+                    if (data_index != 36 * 29)
+                        violation($sformatf("read data frame of %0d words", data_index));
+                    frames_received = frames_received + 1;
+                    take_read_data;
+                    data_index = 0;
+                end
+            end
+        end
+    end
+
+    // ========================================================================
+    // Drain
+    // ========================================================================
+    // Every command must complete, except that a command which met a host
+    // link disruption or a core reset may have been lost; such a command is
+    // given up once the host link has been quiet for quiet_ns.
+    real    last_activity;
+    real    last_give_up;
+    integer seen_frames;
+    integer pending;
+
+    initial begin
+        drained       = 1'b0;
+        last_activity = 0.0;
+        last_give_up  = 0.0;
+        seen_frames   = 0;
+    end
+
+    always @(posedge clk) begin
+        if (frames_received != seen_frames || txf_valid) begin
+            seen_frames   = frames_received;
+            last_activity = $realtime;
+        end
+    end
+
+    always @(drain) if (drain != drain_seen) begin
+        drain_seen = drain;
+        forever begin
+            pending = (queue_in != queue_out) ? 1 : 0;
+            for (t = 0; t < 256; t = t + 1)
+                if (busy[t])
+                    pending = pending + 1;
+            if (pending == 0)
+                break;
+            if ($realtime - last_activity > quiet_ns && $realtime - last_give_up > quiet_ns) begin
+                give_up      = ~give_up;
+                last_give_up = $realtime;
+            end
+            #100;
+        end
+        drained = drain;
+    end
+
+endmodule

@@ -1,0 +1,176 @@
+// ============================================================================
+// sram_model.v : 1M x 36 pipelined no-turnaround SRAM model
+// ============================================================================
+`timescale 1ns/1ps
+
+module sram_model #(
+    parameter SEED = 32'h5EED_0001
+) (
+    input  wire        sram_clk,
+    input  wire [19:0] sram_addr,
+    inout  wire [35:0] sram_dq,
+    input  wire        sram_ce_n,
+    input  wire        sram_we_n,
+    input  wire        sram_oe_n,
+    input  wire        sram_adv_ld,
+    input  wire [3:0]  sram_bw_n,
+    output reg  [31:0] errors
+);
+
+    // Output timing from the rising clock edge, assumed figures of a 150 MHz
+    // part: data is held 1.0 ns and the next word is valid 2.5 ns after it.
+    localparam real T_HOLD  = 1.0;
+    localparam real T_VALID = 2.5;
+
+    reg [35:0] memory [0:(1 << 20) - 1];
+
+    // ------------------------------------------------------------------------
+    // Power-up contents
+    // ------------------------------------------------------------------------
+    integer     index;
+    reg  [31:0] random_state;
+
+    initial begin
+        errors       = 32'd0;
+        random_state = SEED;
+        for (index = 0; index < (1 << 20); index = index + 1) begin
+            random_state = random_state ^ (random_state << 13);
+            random_state = random_state ^ (random_state >> 17);
+            random_state = random_state ^ (random_state << 5);
+            memory[index] = {random_state[3:0], random_state ^ index};
+        end
+    end
+
+    // $isunknown misreads expressions wider than 32 bits in Icarus 13, so
+    // unknown bits are found with a reduction XOR instead
+    function unknown;
+        input [35:0] value;
+        begin
+            unknown = ((^value) === 1'bx);
+        end
+    endfunction
+
+    task report;
+        input string message;
+        begin
+            errors = errors + 1;
+            $display("%0d ns SRAM: %0s", $time, message);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Command pipeline
+    // ------------------------------------------------------------------------
+    // An access taken at edge n is in stage 1 after that edge and in stage 2
+    // after edge n+1. Its write data is taken from the bus at edge n+2, and
+    // its read data is driven after edge n+1 so that it is valid at edge n+2.
+    reg         stage1_valid, stage2_valid;
+    reg         burst_valid;
+    reg         stage1_write, stage2_write;
+    reg  [19:0] stage1_addr,  stage2_addr;
+    reg  [3:0]  stage1_bw_n,  stage2_bw_n;
+    reg  [19:0] burst_addr;
+    reg         burst_write;
+    reg  [35:0] drive_value;
+    reg         drive_enable;
+    reg  [35:0] byte_mask;
+    integer     lane;
+    integer     read_edge;
+
+    assign sram_dq = (drive_enable && !sram_oe_n) ? drive_value : 36'bz;
+
+    initial begin
+        stage1_valid = 1'b0;
+        stage2_valid = 1'b0;
+        stage1_write = 1'b0;
+        stage2_write = 1'b0;
+        stage1_addr  = 20'd0;
+        stage2_addr  = 20'd0;
+        stage1_bw_n  = 4'hF;
+        stage2_bw_n  = 4'hF;
+        burst_addr   = 20'd0;
+        burst_write  = 1'b0;
+        burst_valid  = 1'b0;
+        drive_value  = 36'd0;
+        drive_enable = 1'b0;
+    end
+
+    always @(posedge sram_clk) begin
+        // Control must be known at every edge, address and byte writes only
+        // with an access
+        if (unknown(sram_ce_n) || unknown(sram_adv_ld) || unknown(sram_oe_n))
+            report($sformatf("unknown control ce_n=%b adv_ld=%b oe_n=%b", sram_ce_n, sram_adv_ld, sram_oe_n));
+        if (!sram_ce_n && !sram_adv_ld && (unknown(sram_we_n) || unknown(sram_addr) ||
+                                           (!sram_we_n && unknown(sram_bw_n))))
+            report($sformatf("unknown access we_n=%b addr=%h bw_n=%b", sram_we_n, sram_addr, sram_bw_n));
+
+        // Write data of the access two edges back
+        if (stage2_valid && stage2_write) begin
+            for (lane = 0; lane < 4; lane = lane + 1)
+                byte_mask[9 * lane +: 9] = stage2_bw_n[lane] ? 9'h000 : 9'h1FF;
+            if (unknown(sram_dq & byte_mask))
+                report($sformatf("unknown write data %h at address %h", sram_dq, stage2_addr));
+            memory[stage2_addr] = (memory[stage2_addr] & ~byte_mask) | (sram_dq & byte_mask);
+        end
+
+        // Advance the pipeline
+        stage2_valid = stage1_valid;
+        stage2_write = stage1_write;
+        stage2_addr  = stage1_addr;
+        stage2_bw_n  = stage1_bw_n;
+
+        stage1_valid = 1'b0;
+        if (!sram_ce_n && !sram_adv_ld) begin
+            stage1_valid = 1'b1;
+            stage1_write = !sram_we_n;
+            stage1_addr  = sram_addr;
+            stage1_bw_n  = sram_bw_n;
+            burst_addr   = sram_addr;
+            burst_write  = !sram_we_n;
+        end else if (sram_adv_ld && burst_valid) begin
+            // Linear burst continues the previous access in its low two bits
+            burst_addr   = {burst_addr[19:2], burst_addr[1:0] + 2'd1};
+            stage1_valid = 1'b1;
+            stage1_write = burst_write;
+            stage1_addr  = burst_addr;
+            stage1_bw_n  = sram_bw_n;
+        end
+        burst_valid = stage1_valid;
+
+        // Read data of the access two edges back is driven for the next edge
+        fork
+            drive_next(stage2_valid && !stage2_write, memory[stage2_addr]);
+        join_none
+    end
+
+    // Bus contention: the SRAM drives a known word and the bus differs,
+    // checked when the word is driven and whenever the bus changes after
+    task check_bus;
+        begin
+            if (drive_enable && !sram_oe_n && !unknown(drive_value) && sram_dq !== drive_value)
+                report($sformatf("bus contention, SRAM drives %h and the bus is %h", drive_value, sram_dq));
+        end
+    endtask
+
+    always @(sram_dq)
+        check_bus;
+
+    task automatic drive_next;
+        input        reading;
+        input [35:0] value;
+        begin
+            #(T_HOLD);
+            if (reading) begin
+                drive_enable = 1'b1;
+                drive_value  = 36'hx_xxxx_xxxx;
+                #(T_VALID - T_HOLD);
+                drive_value  = value;
+                #0.01;
+                check_bus;
+            end else begin
+                drive_enable = 1'b0;
+            end
+        end
+    endtask
+
+endmodule

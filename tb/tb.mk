@@ -1,0 +1,73 @@
+# ============================================================================
+# tb.mk : top-level testbench and link unit test builds
+# ============================================================================
+# Included by the top Makefile and run from the repository root.
+
+TB_OUT     ?= build/tb
+VARIANT    ?= x
+CASE       ?= host_rw_sizes
+TB_PLUSARGS ?=
+
+TB_PRIMITIVES := $(wildcard tb/primitives/*.v)
+TB_PARTNER    := tb/link_phy_partner.v tb/link_partner.v
+TB_MODELS     := $(TB_PARTNER) tb/host_model.v tb/bridge_model.v tb/sram_model.v tb/qspi_master.v
+TB_RTL        ?= $(filter-out rtl/cipher_%,$(wildcard rtl/*/*.v)) $(wildcard rtl/cipher_$(VARIANT)*/*.v)
+LINK_RTL      := $(wildcard rtl/common/*.v) $(wildcard rtl/link/*.v)
+LINK_TESTS    := tests/unit/link/frame_source.v tests/unit/link/frame_sink.v \
+                 tests/unit/link/core_source.v tests/unit/link/core_sink.v
+
+# Testbench code mixes integer and vector widths freely, and RTL lint has a
+# target of its own, so width warnings are off and no warning stops a build.
+TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-WIDTH
+TB_ICARUS    := iverilog -g2012
+
+CASE_MEDIA = $(if $(wildcard tests/cases/$(CASE).media),+media=tests/cases/$(CASE).media)
+
+.PHONY: tb-verilator tb-icarus tb-run tb-run-icarus tb-check link-unit link-unit-icarus partner-loop
+
+# ----------------------------------------------------------------------------
+# Top-level testbench
+# ----------------------------------------------------------------------------
+tb-verilator: $(TB_OUT)/verilator_$(VARIANT)/tb_top
+
+$(TB_OUT)/verilator_$(VARIANT)/tb_top: $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v $(TB_RTL)
+	$(TB_VERILATOR) --top-module tb_top --Mdir $(TB_OUT)/verilator_$(VARIANT) -o tb_top $^
+
+tb-icarus: $(TB_OUT)/icarus_$(VARIANT)/tb_top.vvp
+
+$(TB_OUT)/icarus_$(VARIANT)/tb_top.vvp: $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v $(TB_RTL)
+	mkdir -p $(dir $@)
+	$(TB_ICARUS) -s tb_top -o $@ $^
+
+tb-run: $(TB_OUT)/verilator_$(VARIANT)/tb_top
+	mkdir -p $(TB_OUT)/logs_$(VARIANT)
+	$< +scenario=tests/cases/$(CASE).scn +log=$(TB_OUT)/logs_$(VARIANT)/$(CASE).log $(CASE_MEDIA) $(TB_PLUSARGS)
+
+tb-run-icarus: $(TB_OUT)/icarus_$(VARIANT)/tb_top.vvp
+	mkdir -p $(TB_OUT)/logs_$(VARIANT)
+	vvp -n $< +scenario=tests/cases/$(CASE).scn +log=$(TB_OUT)/logs_$(VARIANT)/$(CASE)_icarus.log $(CASE_MEDIA) $(TB_PLUSARGS)
+
+tb-check: tb-run
+	PYTHONPATH=refmodel python3 -m khice.check --variant $(VARIANT) \
+	    --scenario tests/cases/$(CASE).scn --log $(TB_OUT)/logs_$(VARIANT)/$(CASE).log
+
+# ----------------------------------------------------------------------------
+# Link endpoint against the partner model
+# ----------------------------------------------------------------------------
+link-unit: $(TB_OUT)/link_unit/link_endpoint_tb
+	$<
+
+$(TB_OUT)/link_unit/link_endpoint_tb: $(LINK_RTL) $(TB_PRIMITIVES) $(TB_PARTNER) $(LINK_TESTS) tests/unit/link/link_endpoint_tb.v
+	$(TB_VERILATOR) -Itests/unit/link --top-module link_endpoint_tb --Mdir $(TB_OUT)/link_unit -o link_endpoint_tb $^
+
+link-unit-icarus: $(LINK_RTL) $(TB_PRIMITIVES) $(TB_PARTNER) $(LINK_TESTS) tests/unit/link/link_endpoint_tb.v
+	mkdir -p $(TB_OUT)/link_unit
+	$(TB_ICARUS) -Itests/unit/link -s link_endpoint_tb -o $(TB_OUT)/link_unit/link_endpoint_tb.vvp $^
+	vvp -n $(TB_OUT)/link_unit/link_endpoint_tb.vvp
+
+# The partner model against itself, so that its own faults are found apart
+# from those of the endpoint
+partner-loop: $(TB_PARTNER) $(LINK_TESTS) tests/unit/link/partner_loop_tb.v
+	$(TB_VERILATOR) -Itests/unit/link --top-module partner_loop_tb --Mdir $(TB_OUT)/partner_loop -o partner_loop_tb \
+	    $(TB_PARTNER) tests/unit/link/frame_source.v tests/unit/link/frame_sink.v tests/unit/link/partner_loop_tb.v
+	$(TB_OUT)/partner_loop/partner_loop_tb

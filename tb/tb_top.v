@@ -1,0 +1,694 @@
+// ============================================================================
+// tb_top.v : top-level testbench driven by a scenario file
+// ============================================================================
+`timescale 1ns/1ps
+
+module tb_top;
+
+    // ========================================================================
+    // Board clock and reset
+    // ========================================================================
+    reg clk_osc = 1'b0;
+    reg rst_n   = 1'b0;
+
+    always #5.0 clk_osc = ~clk_osc;
+
+    // ========================================================================
+    // Engine
+    // ========================================================================
+    wire        host_rx_clk, host_tx_clk, media_rx_clk, media_tx_clk;
+    wire [7:0]  host_rx_data, host_tx_data, media_rx_data, media_tx_data;
+    wire        sram_clk, sram_ce_n, sram_we_n, sram_oe_n, sram_adv_ld;
+    wire [19:0] sram_addr;
+    wire [35:0] sram_dq;
+    wire [3:0]  sram_bw_n;
+    wire        qspi_sck, qspi_cs_n, irq_n;
+    wire [3:0]  qspi_io;
+
+    khardung_top u_dut (
+        .clk_osc       (clk_osc),
+        .rst_n         (rst_n),
+        .host_rx_clk   (host_rx_clk),
+        .host_rx_data  (host_rx_data),
+        .host_tx_clk   (host_tx_clk),
+        .host_tx_data  (host_tx_data),
+        .media_rx_clk  (media_rx_clk),
+        .media_rx_data (media_rx_data),
+        .media_tx_clk  (media_tx_clk),
+        .media_tx_data (media_tx_data),
+        .sram_clk      (sram_clk),
+        .sram_addr     (sram_addr),
+        .sram_dq       (sram_dq),
+        .sram_ce_n     (sram_ce_n),
+        .sram_we_n     (sram_we_n),
+        .sram_oe_n     (sram_oe_n),
+        .sram_adv_ld   (sram_adv_ld),
+        .sram_bw_n     (sram_bw_n),
+        .qspi_sck      (qspi_sck),
+        .qspi_cs_n     (qspi_cs_n),
+        .qspi_io       (qspi_io),
+        .irq_n         (irq_n)
+    );
+
+    // ========================================================================
+    // Scenario controls of the partners
+    // ========================================================================
+    reg signed [31:0] host_ppm        = 0;
+    reg signed [31:0] media_ppm       = 0;
+    reg               host_stop       = 1'b0;
+    reg               media_stop      = 1'b0;
+    reg        [31:0] host_crc_budget  = 0;
+    reg        [31:0] host_drop_budget = 0;
+    reg        [31:0] media_crc_budget = 0;
+    reg        [31:0] media_drop_budget = 0;
+    integer           host_disruptions = 0;
+    reg               host_hold       = 1'b0;
+    reg               media_hold      = 1'b0;
+    integer           log_fd;
+
+    // ========================================================================
+    // Host link partner
+    // ========================================================================
+    wire        host_word_clk, host_rx_word_clk;
+    wire [31:0] host_tx_word, host_rx_word;
+    wire        host_aligned, host_clock_lost, host_check, host_realign;
+    wire        host_txf_valid, host_txf_ready, host_txf_last;
+    wire [1:0]  host_txf_class;
+    wire [31:0] host_txf_data;
+    wire [7:0]  host_txf_flags;
+    wire [2:0]  host_rxf_valid, host_rxf_ready, host_rxf_last, host_rxf_cut;
+    wire [95:0] host_rxf_data, host_rxf_order;
+    wire [23:0] host_rxf_flags;
+    wire        host_up;
+    wire [31:0] host_ups, host_downs, host_dropped;
+
+    link_phy_partner_tx #(.NAME("host"), .SEED(11)) u_host_phy_tx (
+        .tx_word(host_tx_word), .ppm(host_ppm), .clock_stop(host_stop),
+        .word_clk(host_word_clk), .clk_pin(host_rx_clk), .data_pin(host_rx_data));
+
+    link_phy_partner_rx #(.NAME("host")) u_host_phy_rx (
+        .clk_pin(host_tx_clk), .data_pin(host_tx_data), .check_markers(host_check), .realign(host_realign),
+        .word_clk(host_rx_word_clk), .word(host_rx_word), .aligned(host_aligned), .clock_lost(host_clock_lost));
+
+    link_partner #(.NAME("host"), .NUM_TX_CLASSES(2), .NUM_RX_CLASSES(2),
+                   .RX_CAP_0(16), .RX_CAP_1(72)) u_host_link (
+        .tx_clk(host_word_clk), .tx_word(host_tx_word),
+        .rx_clk(host_rx_word_clk), .rx_word(host_rx_word), .rx_aligned(host_aligned),
+        .rx_clock_lost(host_clock_lost), .rx_check_markers(host_check), .rx_realign(host_realign),
+        .txf_valid(host_txf_valid), .txf_ready(host_txf_ready), .txf_class(host_txf_class),
+        .txf_data(host_txf_data), .txf_last(host_txf_last), .txf_flags(host_txf_flags),
+        .rxf_valid(host_rxf_valid), .rxf_ready(host_rxf_ready), .rxf_data(host_rxf_data),
+        .rxf_last(host_rxf_last), .rxf_cut(host_rxf_cut), .rxf_flags(host_rxf_flags),
+        .rxf_order(host_rxf_order),
+        .crc_budget(host_crc_budget), .drop_budget(host_drop_budget),
+        .rx_crc_budget(32'd0), .rx_drop_budget(32'd0),
+        .tx_hold(host_hold), .credit_hold(host_hold),
+        .link_up(host_up), .up_count(host_ups), .down_count(host_downs), .dropped_frames(host_dropped));
+
+    reg         command_push = 1'b0;
+    reg  [7:0]  command_tag;
+    reg         command_write;
+    reg  [15:0] command_volume;
+    reg  [31:0] command_lba;
+    reg  [15:0] command_count;
+    reg  [31:0] command_seed;
+    reg         core_lost = 1'b0;
+    reg         drain_request = 1'b0;
+    wire        drain_done;
+    wire [31:0] host_frames;
+
+    host_model u_host (
+        .clk(host_word_clk), .log_fd(log_fd),
+        .push(command_push), .push_tag(command_tag), .push_write(command_write),
+        .push_volume(command_volume), .push_lba(command_lba), .push_count(command_count),
+        .push_seed(command_seed),
+        .core_lost(core_lost), .link_downs(host_downs + host_disruptions),
+        .drain(drain_request), .drained(drain_done),
+        .txf_valid(host_txf_valid), .txf_ready(host_txf_ready), .txf_class(host_txf_class),
+        .txf_data(host_txf_data), .txf_last(host_txf_last), .txf_flags(host_txf_flags),
+        .rxf_valid(host_rxf_valid), .rxf_ready(host_rxf_ready), .rxf_data(host_rxf_data),
+        .rxf_last(host_rxf_last), .rxf_cut(host_rxf_cut), .rxf_flags(host_rxf_flags),
+        .frames_received(host_frames));
+
+    // ========================================================================
+    // Media link partner
+    // ========================================================================
+    wire        media_word_clk, media_rx_word_clk;
+    wire [31:0] media_tx_word, media_rx_word;
+    wire        media_aligned, media_clock_lost, media_check, media_realign;
+    wire        media_txf_valid, media_txf_ready, media_txf_last;
+    wire [1:0]  media_txf_class;
+    wire [31:0] media_txf_data;
+    wire [7:0]  media_txf_flags;
+    wire [2:0]  media_rxf_valid, media_rxf_ready, media_rxf_last, media_rxf_cut;
+    wire [95:0] media_rxf_data, media_rxf_order;
+    wire [23:0] media_rxf_flags;
+    wire        media_up;
+    wire [31:0] media_ups, media_downs, media_dropped;
+
+    link_phy_partner_tx #(.NAME("media"), .SEED(23),
+                          .SKEW_PS({16'd1300, 16'd2950, 16'd0, 16'd640,
+                                    16'd2210, 16'd170, 16'd1750, 16'd980})) u_media_phy_tx (
+        .tx_word(media_tx_word), .ppm(media_ppm), .clock_stop(media_stop),
+        .word_clk(media_word_clk), .clk_pin(media_rx_clk), .data_pin(media_rx_data));
+
+    link_phy_partner_rx #(.NAME("media")) u_media_phy_rx (
+        .clk_pin(media_tx_clk), .data_pin(media_tx_data), .check_markers(media_check), .realign(media_realign),
+        .word_clk(media_rx_word_clk), .word(media_rx_word), .aligned(media_aligned), .clock_lost(media_clock_lost));
+
+    link_partner #(.NAME("media"), .NUM_TX_CLASSES(3), .NUM_RX_CLASSES(2),
+                   .RX_CAP_0(16), .RX_CAP_1(72)) u_media_link (
+        .tx_clk(media_word_clk), .tx_word(media_tx_word),
+        .rx_clk(media_rx_word_clk), .rx_word(media_rx_word), .rx_aligned(media_aligned),
+        .rx_clock_lost(media_clock_lost), .rx_check_markers(media_check), .rx_realign(media_realign),
+        .txf_valid(media_txf_valid), .txf_ready(media_txf_ready), .txf_class(media_txf_class),
+        .txf_data(media_txf_data), .txf_last(media_txf_last), .txf_flags(media_txf_flags),
+        .rxf_valid(media_rxf_valid), .rxf_ready(media_rxf_ready), .rxf_data(media_rxf_data),
+        .rxf_last(media_rxf_last), .rxf_cut(media_rxf_cut), .rxf_flags(media_rxf_flags),
+        .rxf_order(media_rxf_order),
+        .crc_budget(media_crc_budget), .drop_budget(media_drop_budget),
+        .rx_crc_budget(32'd0), .rx_drop_budget(32'd0),
+        .tx_hold(media_hold), .credit_hold(media_hold),
+        .link_up(media_up), .up_count(media_ups), .down_count(media_downs), .dropped_frames(media_dropped));
+
+    reg         latency_push = 1'b0;
+    reg  [31:0] latency_lba;
+    reg  [31:0] latency_ns;
+    reg         dump_request = 1'b0;
+    wire        dump_done;
+    wire [31:0] media_frames;
+
+    bridge_model u_bridge (
+        .clk(media_word_clk), .log_fd(log_fd),
+        .push(latency_push), .push_lba(latency_lba), .push_delay_ns(latency_ns),
+        .dump(dump_request), .dumped(dump_done),
+        .txf_valid(media_txf_valid), .txf_ready(media_txf_ready), .txf_class(media_txf_class),
+        .txf_data(media_txf_data), .txf_last(media_txf_last), .txf_flags(media_txf_flags),
+        .rxf_valid(media_rxf_valid), .rxf_ready(media_rxf_ready), .rxf_data(media_rxf_data),
+        .rxf_last(media_rxf_last), .rxf_cut(media_rxf_cut), .rxf_flags(media_rxf_flags),
+        .rxf_order(media_rxf_order), .frames_received(media_frames));
+
+    // ========================================================================
+    // SRAM and management port
+    // ========================================================================
+    wire [31:0] sram_errors;
+
+    sram_model u_sram (
+        .sram_clk(sram_clk), .sram_addr(sram_addr), .sram_dq(sram_dq), .sram_ce_n(sram_ce_n),
+        .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n), .sram_adv_ld(sram_adv_ld),
+        .sram_bw_n(sram_bw_n), .errors(sram_errors));
+
+    reg         qspi_start = 1'b0;
+    reg  [1:0]  qspi_kind;
+    reg  [15:0] qspi_address;
+    reg  [31:0] qspi_data;
+    reg  [7:0]  qspi_cut;
+    wire        qspi_done;
+    wire [31:0] qspi_read_data;
+    wire        qspi_read_unknown;
+
+    qspi_master u_qspi (
+        .start(qspi_start), .kind(qspi_kind), .address(qspi_address), .write_data(qspi_data),
+        .cut_nibbles(qspi_cut), .done(qspi_done), .read_data(qspi_read_data),
+        .read_unknown(qspi_read_unknown),
+        .qspi_sck(qspi_sck), .qspi_cs_n(qspi_cs_n), .qspi_io(qspi_io));
+
+    // ========================================================================
+    // Partner stalls
+    // ========================================================================
+    // +host_stall and +media_stall give the percentage of 1 us windows in
+    // which that partner sends no DATA block and freezes its credits.
+    integer host_stall_percent  = 0;
+    integer media_stall_percent = 0;
+    reg [31:0] stall_random = 32'h57A1_1000;
+
+    initial begin
+        if ($value$plusargs("host_stall=%d", host_stall_percent)) ;
+        if ($value$plusargs("media_stall=%d", media_stall_percent)) ;
+        if (host_stall_percent > 0 || media_stall_percent > 0) begin
+            forever begin
+                #1000.0;
+                stall_random = stall_random ^ (stall_random << 13);
+                stall_random = stall_random ^ (stall_random >> 17);
+                stall_random = stall_random ^ (stall_random << 5);
+                host_hold  = (stall_random[15:0] % 100) < host_stall_percent;
+                media_hold = (stall_random[31:16] % 100) < media_stall_percent;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Run limits
+    // ========================================================================
+    integer line_number   = 0;
+    integer timeout_ns    = 50000000;
+    integer stall_ns      = 2000000;
+    reg     in_drain      = 1'b0;
+    integer progress_mark = 0;
+    real    progress_time = 0.0;
+    integer progress_now;
+
+    initial begin
+        if ($value$plusargs("timeout_ns=%d", timeout_ns)) ;
+        if ($value$plusargs("stall_ns=%d", stall_ns)) ;
+        #(1.0 * timeout_ns);
+        $display("%0d ns FAIL: run time-out after %0d ns at scenario line %0d", $time, timeout_ns, line_number);
+        $fatal(1, "time-out");
+    end
+
+    // A drain that moves no frame on either link for stall_ns has hung
+    always #1000.0 begin
+        progress_now = host_frames + media_frames + u_host_link.rx_blocks + u_media_link.rx_blocks;
+        if (!in_drain || progress_now != progress_mark) begin
+            progress_mark = progress_now;
+            progress_time = $realtime;
+        end else if ($realtime - progress_time > stall_ns) begin
+            $display("%0d ns FAIL: no progress for %0d ns in the drain at scenario line %0d",
+                     $time, stall_ns, line_number);
+            $fatal(1, "no progress");
+        end
+    end
+
+    // ========================================================================
+    // Scenario tokens
+    // ========================================================================
+    localparam TOKENS = 8;
+
+    reg [8*512-1:0] line_text;
+    reg [8*40-1:0]  token [0:TOKENS-1];
+    integer         tokens;
+    integer         scenario_fd;
+    integer         read_count;
+
+    task split_line;
+        integer position;
+        integer in_token;
+        reg [7:0] ch;
+        begin
+            tokens   = 0;
+            in_token = 0;
+            for (position = 0; position < TOKENS; position = position + 1)
+                token[position] = 0;
+            // $fgets leaves the text right-aligned, first character highest
+            for (position = 511; position >= 0; position = position - 1) begin
+                ch = line_text[8 * position +: 8];
+                if (ch == "#")
+                    position = -1;
+                else if (ch == " " || ch == 8'd9 || ch == "\n" || ch == 8'd13 || ch == 8'd0) begin
+                    if (in_token)
+                        tokens = tokens + 1;
+                    in_token = 0;
+                end else begin
+                    if (tokens >= TOKENS)
+                        unparsed("too many fields");
+                    token[tokens] = {token[tokens][8*39-1:0], ch};
+                    in_token = 1;
+                end
+            end
+            if (in_token)
+                tokens = tokens + 1;
+        end
+    endtask
+
+    task unparsed;
+        input string reason;
+        begin
+            $display("FAIL: scenario line %0d: %0s (%0d fields: %0s %0s %0s %0s)", line_number, reason,
+                     tokens, token[0], token[1], token[2], token[3]);
+            $fatal(1, "unparsed scenario line");
+        end
+    endtask
+
+    function integer digit_value;
+        input [7:0] ch;
+        input integer base;
+        begin
+            if (ch >= "0" && ch <= "9")
+                digit_value = ch - "0";
+            else if (base == 16 && ch >= "a" && ch <= "f")
+                digit_value = ch - "a" + 10;
+            else if (base == 16 && ch >= "A" && ch <= "F")
+                digit_value = ch - "A" + 10;
+            else
+                digit_value = -1;
+        end
+    endfunction
+
+    // number in token index, base 10 or 16, negative allowed when signed_ok
+    function [63:0] number;
+        input integer index;
+        input integer base;
+        input integer signed_ok;
+        integer position;
+        integer value;
+        integer started;
+        reg     negative;
+        reg [7:0] ch;
+        reg [63:0] result;
+        begin
+            result   = 64'd0;
+            started  = 0;
+            negative = 1'b0;
+            if (index >= tokens)
+                $fatal(1, "FAIL: scenario line %0d: missing field", line_number);
+            for (position = 39; position >= 0; position = position - 1) begin
+                ch = token[index][8 * position +: 8];
+                if (ch != 8'd0) begin
+                    if (!started && ch == "-" && signed_ok) begin
+                        negative = 1'b1;
+                    end else begin
+                        value = digit_value(ch, base);
+                        if (value < 0)
+                            $fatal(1, "FAIL: scenario line %0d: bad number in field %0d", line_number, index);
+                        result  = result * base + value;
+                        started = 1;
+                    end
+                end
+            end
+            if (!started)
+                $fatal(1, "FAIL: scenario line %0d: bad number in field %0d", line_number, index);
+            number = negative ? -result : result;
+        end
+    endfunction
+
+    // ========================================================================
+    // Scenario actions
+    // ========================================================================
+    task qspi_access;
+        input [1:0]  kind;
+        input [15:0] address;
+        input [31:0] data;
+        input [7:0]  cut;
+        begin
+            qspi_kind    = kind;
+            qspi_address = address;
+            qspi_data    = data;
+            qspi_cut     = cut;
+            qspi_start   = ~qspi_start;
+            wait (qspi_done == qspi_start);
+        end
+    endtask
+
+    task hold_reset;
+        input integer duration;
+        begin
+            if (token[1] == "board") begin
+                rst_n = 1'b0;
+                core_lost = ~core_lost;
+                #(1.0 * duration);
+                rst_n = 1'b1;
+            end else if (token[1] == "core") begin
+                force u_dut.u_clock_reset.arst_core_n = 1'b0;
+                core_lost = ~core_lost;
+                #(1.0 * duration);
+                release u_dut.u_clock_reset.arst_core_n;
+            end else if (token[1] == "sram") begin
+                force u_dut.u_clock_reset.arst_sram_n = 1'b0;
+                #(1.0 * duration);
+                release u_dut.u_clock_reset.arst_sram_n;
+            end else if (token[1] == "host_rx") begin
+                host_disruptions = host_disruptions + 1;
+                force u_dut.u_clock_reset.arst_host_rx_n = 1'b0;
+                #(1.0 * duration);
+                release u_dut.u_clock_reset.arst_host_rx_n;
+            end else if (token[1] == "host_tx") begin
+                host_disruptions = host_disruptions + 1;
+                force u_dut.u_clock_reset.arst_host_tx_n = 1'b0;
+                #(1.0 * duration);
+                release u_dut.u_clock_reset.arst_host_tx_n;
+            end else if (token[1] == "media_rx") begin
+                force u_dut.u_clock_reset.arst_media_rx_n = 1'b0;
+                #(1.0 * duration);
+                release u_dut.u_clock_reset.arst_media_rx_n;
+            end else if (token[1] == "media_tx") begin
+                force u_dut.u_clock_reset.arst_media_tx_n = 1'b0;
+                #(1.0 * duration);
+                release u_dut.u_clock_reset.arst_media_tx_n;
+            end else if (token[1] == "qspi") begin
+                force u_dut.u_clock_reset.arst_qspi_n = 1'b0;
+                #(1.0 * duration);
+                release u_dut.u_clock_reset.arst_qspi_n;
+            end else begin
+                unparsed("unknown reset domain");
+            end
+        end
+    endtask
+
+    // Drain: the host's commands, then the sweep idle or halted
+    reg [31:0] sweep_status;
+
+    task drain_all;
+        begin
+            in_drain      = 1'b1;
+            drain_request = ~drain_request;
+            wait (drain_done == drain_request);
+            sweep_status = 32'h1;
+            while (sweep_status[0] && !sweep_status[1]) begin
+                qspi_access(2'd1, 16'h020C, 32'd0, 8'd0);
+                if (qspi_read_unknown)
+                    fail_run("SWEEP_STATUS read returned unknown bits in a drain");
+                sweep_status = qspi_read_data;
+                if (sweep_status[0] && !sweep_status[1])
+                    #2000.0;
+            end
+            in_drain = 1'b0;
+        end
+    endtask
+
+    function [31:0] known_bits;
+        input [31:0] bits;
+        integer b;
+        begin
+            for (b = 0; b < 32; b = b + 1)
+                known_bits[b] = (bits[b] === 1'b1);
+        end
+    endfunction
+
+    task fail_run;
+        input string reason;
+        begin
+            $display("%0d ns FAIL: scenario line %0d: %0s", $time, line_number, reason);
+            $fatal(1, "run failed");
+        end
+    endtask
+
+    reg [63:0] value;
+    reg [31:0] register_unknowns = 0;
+
+    // A dry run parses every line and checks its fields, but waits for
+    // nothing and drives nothing
+    reg dry_run = 1'b0;
+
+    task run_line;
+        begin
+            if (dry_run)
+                check_line;
+            else
+                dispatch_line;
+        end
+    endtask
+
+    task check_line;
+        begin
+            case (token[0])
+                "T", "D": value = (tokens > 1) ? number(1, 10, 0) : 0;
+                "W":      value = number(1, 16, 0) + number(2, 16, 0);
+                "R":      value = number(1, 16, 0) + number(2, 16, 0) + number(3, 16, 0);
+                "K":      value = number(1, 16, 0) + number(2, 16, 0) + number(3, 10, 0);
+                "C":      value = number(1, 16, 0) + number(3, 16, 0) + number(4, 16, 0) + number(5, 10, 0) + number(6, 16, 0);
+                "E", "X", "L", "P": value = number(tokens - 1, 10, 1);
+                "G":      value = number(1, 16, 0) + number(2, 10, 0);
+                default:  unparsed("unknown event");
+            endcase
+            if ((token[0] == "T" && tokens != 2) || (token[0] == "W" && tokens != 3) ||
+                (token[0] == "R" && tokens != 4) || (token[0] == "K" && tokens != 4) ||
+                (token[0] == "C" && tokens != 7) || (token[0] == "E" && tokens != 4) ||
+                (token[0] == "X" && tokens != 3) || (token[0] == "L" && tokens != 3) ||
+                (token[0] == "P" && tokens != 3) || (token[0] == "G" && tokens != 3) ||
+                (token[0] == "D" && tokens != 1))
+                unparsed("wrong number of fields");
+            if (token[0] == "C" && token[2] != "R" && token[2] != "W")
+                unparsed("C needs R or W");
+            if (token[0] == "E" && !((token[1] == "host" || token[1] == "media") &&
+                                     (token[2] == "crc" || token[2] == "drop")))
+                unparsed("E needs host or media, then crc or drop");
+            if ((token[0] == "L" || token[0] == "P") && token[1] != "host" && token[1] != "media")
+                unparsed("link must be host or media");
+            if (token[0] == "X" && token[1] != "core" && token[1] != "sram" && token[1] != "host_rx" &&
+                token[1] != "host_tx" && token[1] != "media_rx" && token[1] != "media_tx" &&
+                token[1] != "qspi" && token[1] != "board")
+                unparsed("unknown reset domain");
+        end
+    endtask
+
+    task dispatch_line;
+        begin
+            case (token[0])
+                "T": begin
+                    if (tokens != 2) unparsed("T takes 1 field");
+                    value = number(1, 10, 0);
+                    if (value > $time)
+                        #(1.0 * (value - $time));
+                end
+                "W": begin
+                    if (tokens != 3) unparsed("W takes 2 fields");
+                    qspi_access(2'd0, number(1, 16, 0), number(2, 16, 0), 8'd8);
+                end
+                "R": begin
+                    if (tokens != 4) unparsed("R takes 3 fields");
+                    // expect and mask are the model's to check, and are
+                    // parsed here only to reject a malformed line
+                    value = number(2, 16, 0) | number(3, 16, 0);
+                    qspi_access(2'd1, number(1, 16, 0), 32'd0, 8'd0);
+                    // Unknown bits are logged as 0 so the log stays readable,
+                    // and they fail the run at its end
+                    if (qspi_read_unknown) begin
+                        register_unknowns = register_unknowns + 1;
+                        $display("%0d ns ERROR: register %0h read returned unknown bits %h",
+                                 $time, qspi_address, qspi_read_data);
+                    end
+                    $fdisplay(log_fd, "REG %0d %0h %08h", $time, qspi_address, known_bits(qspi_read_data));
+                end
+                "K": begin
+                    if (tokens != 4) unparsed("K takes 3 fields");
+                    value = number(3, 10, 0);
+                    if (value > 8) unparsed("K cuts after at most 8 nibbles");
+                    qspi_access((value == 8) ? 2'd0 : 2'd2, number(1, 16, 0), number(2, 16, 0), value);
+                end
+                "C": begin
+                    if (tokens != 7) unparsed("C takes 6 fields");
+                    if (token[2] != "R" && token[2] != "W") unparsed("C needs R or W");
+                    command_tag    = number(1, 16, 0);
+                    command_write  = (token[2] == "W");
+                    command_volume = number(3, 16, 0);
+                    command_lba    = number(4, 16, 0);
+                    value          = number(5, 10, 0);
+                    if (value < 1 || value > 256) unparsed("C count out of range");
+                    command_count  = value;
+                    command_seed   = number(6, 16, 0);
+                    command_push   = ~command_push;
+                end
+                "E": begin
+                    if (tokens != 4) unparsed("E takes 3 fields");
+                    value = number(3, 10, 0);
+                    if (token[1] == "host" && token[2] == "crc")
+                        host_crc_budget = host_crc_budget + value;
+                    else if (token[1] == "host" && token[2] == "drop")
+                        host_drop_budget = host_drop_budget + value;
+                    else if (token[1] == "media" && token[2] == "crc")
+                        media_crc_budget = media_crc_budget + value;
+                    else if (token[1] == "media" && token[2] == "drop")
+                        media_drop_budget = media_drop_budget + value;
+                    else
+                        unparsed("E needs host or media, then crc or drop");
+                end
+                "X": begin
+                    if (tokens != 3) unparsed("X takes 2 fields");
+                    hold_reset(number(2, 10, 0));
+                end
+                "L": begin
+                    if (tokens != 3) unparsed("L takes 2 fields");
+                    value = number(2, 10, 0);
+                    if (token[1] == "host") begin
+                        host_disruptions = host_disruptions + 1;
+                        host_stop = 1'b1;
+                        #(1.0 * value);
+                        host_stop = 1'b0;
+                    end else if (token[1] == "media") begin
+                        media_stop = 1'b1;
+                        #(1.0 * value);
+                        media_stop = 1'b0;
+                    end else begin
+                        unparsed("L needs host or media");
+                    end
+                end
+                "P": begin
+                    if (tokens != 3) unparsed("P takes 2 fields");
+                    value = number(2, 10, 1);
+                    if (token[1] == "host")
+                        host_ppm = value;
+                    else if (token[1] == "media")
+                        media_ppm = value;
+                    else
+                        unparsed("P needs host or media");
+                end
+                "G": begin
+                    if (tokens != 3) unparsed("G takes 2 fields");
+                    latency_lba  = number(1, 16, 0);
+                    latency_ns   = number(2, 10, 0);
+                    latency_push = ~latency_push;
+                end
+                "D": begin
+                    if (tokens != 1) unparsed("D takes no field");
+                    drain_all;
+                end
+                default:
+                    unparsed("unknown event");
+            endcase
+        end
+    endtask
+
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+    reg [8*256-1:0] scenario_path;
+    reg [8*256-1:0] log_path;
+    integer         board_reset_ns = 200;
+
+    initial begin
+        line_number = 0;
+        if (!$value$plusargs("scenario=%s", scenario_path))
+            $fatal(1, "FAIL: +scenario=<file> is required");
+        if ($test$plusargs("dry_run"))
+            dry_run = 1'b1;
+        if (!$value$plusargs("log=%s", log_path))
+            $fatal(1, "FAIL: +log=<file> is required");
+        scenario_fd = $fopen(scenario_path, "r");
+        if (scenario_fd == 0)
+            $fatal(1, "FAIL: cannot open scenario %0s", scenario_path);
+        log_fd = $fopen(log_path, "w");
+        if (log_fd == 0)
+            $fatal(1, "FAIL: cannot open log %0s", log_path);
+
+        #(1.0 * board_reset_ns);
+        rst_n = 1'b1;
+
+        while (!$feof(scenario_fd)) begin
+            line_text  = 0;
+            read_count = $fgets(line_text, scenario_fd);
+            if (read_count > 0) begin
+                line_number = line_number + 1;
+                if (read_count >= 511)
+                    unparsed("line longer than 510 characters");
+                split_line;
+                if (tokens > 0)
+                    run_line;
+            end
+        end
+        $fclose(scenario_fd);
+
+        if (dry_run) begin
+            $fclose(log_fd);
+            $display("PASS: %0d scenario lines parsed", line_number);
+        end else begin
+            $fdisplay(log_fd, "END %0d", $time);
+            dump_request = ~dump_request;
+            wait (dump_done == dump_request);
+            $fclose(log_fd);
+
+            $display("%0d ns scenario done: host link up %0d times, media link up %0d times", $time, host_ups, media_ups);
+            $display("    host partner: %0d blocks in, %0d CRC errors, %0d replays, %0d time-outs, %0d frames dropped",
+                     u_host_link.rx_blocks, u_host_link.rx_crc_errors, u_host_link.replays, u_host_link.timeouts,
+                     host_dropped);
+            $display("    media partner: %0d blocks in, %0d CRC errors, %0d replays, %0d time-outs, %0d frames dropped",
+                     u_media_link.rx_blocks, u_media_link.rx_crc_errors, u_media_link.replays, u_media_link.timeouts,
+                     media_dropped);
+            if (sram_errors != 0 || register_unknowns != 0)
+                $fatal(1, "FAIL: %0d SRAM interface errors, %0d register reads with unknown bits",
+                       sram_errors, register_unknowns);
+            $display("PASS: scenario ran to its end, log written to %0s", log_path);
+        end
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,390 @@
+// ============================================================================
+// link_endpoint_tb.v : link endpoint against the partner model
+// ============================================================================
+`timescale 1ns/1ps
+
+// One endpoint with its partner, core traffic and checks. Two of these run
+// side by side, in the host and media class configurations.
+module link_endpoint_bench #(
+    parameter NAME           = "host",
+    parameter NUM_RX_CLASSES = 2,
+    parameter NUM_TX_CLASSES = 2,
+    parameter RX_CAP_0       = 16,
+    parameter RX_CAP_1       = 72,
+    parameter RX_CAP_2       = 16,
+    parameter SEED           = 1
+) (
+    input  wire        clk_core,
+    input  wire        tx_eclk,
+    input  wire        arst_rx_n,
+    input  wire        arst_tx_n,
+    input  wire        arst_core_n,
+    input  wire        traffic,
+    input  wire signed [31:0] ppm,
+    input  wire        clock_stop,
+    input  wire [31:0] crc_budget,
+    input  wire [31:0] drop_budget,
+    input  wire [31:0] rx_crc_budget,
+    input  wire [31:0] rx_drop_budget,
+    input  wire        credit_hold,
+    input  wire [7:0]  partner_stall,
+    input  wire [7:0]  core_stall,
+    input  wire [31:0] reset_events,
+
+    output wire        endpoint_up,
+    output wire        partner_up,
+    output reg  [31:0] lost_pulses,
+    output reg  [31:0] crc_events,
+    output reg  [31:0] replay_events,
+    output reg  [31:0] sync_events,
+    output reg  [31:0] nak_events,
+    output wire [31:0] to_partner_checked,
+    output wire [31:0] to_core_checked,
+    output wire [31:0] to_partner_lost,
+    output wire [31:0] to_core_lost,
+    output wire [31:0] partner_downs
+);
+
+    // ------------------------------------------------------------------------
+    // Endpoint
+    // ------------------------------------------------------------------------
+    wire        rx_clk_pin, tx_clk_pin;
+    wire [7:0]  rx_data_pin, tx_data_pin;
+    wire        tx_valid, tx_ready, tx_last;
+    wire [1:0]  tx_class;
+    wire [7:0]  tx_flags;
+    wire [63:0] tx_data;
+    wire [NUM_TX_CLASSES-1:0]    tx_credit_ok;
+    wire [NUM_RX_CLASSES-1:0]    rx_valid, rx_ready, rx_last;
+    wire [NUM_RX_CLASSES*64-1:0] rx_data;
+    wire [NUM_RX_CLASSES*8-1:0]  rx_flags;
+    wire        link_lost;
+    wire [7:0]  link_event;
+
+    link_endpoint #(
+        .NUM_RX_CLASSES (NUM_RX_CLASSES),
+        .NUM_TX_CLASSES (NUM_TX_CLASSES),
+        .RX_CAP_0       (RX_CAP_0),
+        .RX_CAP_1       (RX_CAP_1),
+        .RX_CAP_2       (RX_CAP_2)
+    ) u_endpoint (
+        .rx_clk_pin   (rx_clk_pin),
+        .rx_data_pin  (rx_data_pin),
+        .tx_clk_pin   (tx_clk_pin),
+        .tx_data_pin  (tx_data_pin),
+        .tx_eclk_in   (tx_eclk),
+        .arst_rx_n    (arst_rx_n),
+        .arst_tx_n    (arst_tx_n),
+        .clk_core     (clk_core),
+        .arst_core_n  (arst_core_n),
+        .tx_valid     (tx_valid),
+        .tx_ready     (tx_ready),
+        .tx_class     (tx_class),
+        .tx_flags     (tx_flags),
+        .tx_data      (tx_data),
+        .tx_last      (tx_last),
+        .tx_credit_ok (tx_credit_ok),
+        .rx_valid     (rx_valid),
+        .rx_ready     (rx_ready),
+        .rx_data      (rx_data),
+        .rx_last      (rx_last),
+        .rx_flags     (rx_flags),
+        .link_up      (endpoint_up),
+        .link_lost    (link_lost),
+        .link_event   (link_event)
+    );
+
+    // ------------------------------------------------------------------------
+    // Partner
+    // ------------------------------------------------------------------------
+    wire        word_clk, rx_word_clk;
+    wire [31:0] tx_word, rx_word;
+    wire        aligned, clock_lost, check_markers, realign;
+    wire        txf_valid, txf_ready, txf_last;
+    wire [1:0]  txf_class;
+    wire [31:0] txf_data;
+    wire [7:0]  txf_flags;
+    wire [2:0]  rxf_valid, rxf_ready, rxf_last, rxf_cut;
+    wire [95:0] rxf_data;
+    wire [23:0] rxf_flags;
+    wire [31:0] partner_ups, partner_dropped;
+
+    link_phy_partner_tx #(.NAME(NAME), .SEED(SEED)) u_phy_tx (
+        .tx_word(tx_word), .ppm(ppm), .clock_stop(clock_stop),
+        .word_clk(word_clk), .clk_pin(rx_clk_pin), .data_pin(rx_data_pin));
+
+    link_phy_partner_rx #(.NAME(NAME)) u_phy_rx (
+        .clk_pin(tx_clk_pin), .data_pin(tx_data_pin), .check_markers(check_markers), .realign(realign),
+        .word_clk(rx_word_clk), .word(rx_word), .aligned(aligned), .clock_lost(clock_lost));
+
+    link_partner #(.NAME(NAME), .NUM_TX_CLASSES(NUM_RX_CLASSES), .NUM_RX_CLASSES(NUM_TX_CLASSES),
+                   .RX_CAP_0(16), .RX_CAP_1(40), .RX_CAP_2(40)) u_partner (
+        .tx_clk(word_clk), .tx_word(tx_word),
+        .rx_clk(rx_word_clk), .rx_word(rx_word), .rx_aligned(aligned), .rx_clock_lost(clock_lost),
+        .rx_check_markers(check_markers), .rx_realign(realign),
+        .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_class(txf_class),
+        .txf_data(txf_data), .txf_last(txf_last), .txf_flags(txf_flags),
+        .rxf_valid(rxf_valid), .rxf_ready(rxf_ready), .rxf_data(rxf_data),
+        .rxf_last(rxf_last), .rxf_cut(rxf_cut), .rxf_flags(rxf_flags), .rxf_order(),
+        .crc_budget(crc_budget), .drop_budget(drop_budget),
+        .rx_crc_budget(rx_crc_budget), .rx_drop_budget(rx_drop_budget),
+        .tx_hold(1'b0), .credit_hold(credit_hold),
+        .link_up(partner_up), .up_count(partner_ups), .down_count(partner_downs),
+        .dropped_frames(partner_dropped));
+
+    // ------------------------------------------------------------------------
+    // Traffic and checks
+    // ------------------------------------------------------------------------
+    // Frames may go missing only across a link loss or a reset; the sinks
+    // see both as loss events.
+    wire [31:0] losses = lost_pulses + partner_downs + reset_events;
+    wire [31:0] partner_frames_sent, core_frames_sent, core_blocks_sent;
+
+    frame_source #(.NAME({NAME, " partner source"}), .NUM_CLASSES(NUM_RX_CLASSES)) u_partner_source (
+        .clk(word_clk), .enable(traffic),
+        .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_class(txf_class),
+        .txf_data(txf_data), .txf_last(txf_last), .txf_flags(txf_flags), .frames_sent(partner_frames_sent));
+
+    frame_sink #(.NAME({NAME, " partner sink"}), .NUM_CLASSES(NUM_TX_CLASSES), .SEED(SEED + 100)) u_partner_sink (
+        .clk(word_clk), .loss_events(losses), .stall_percent(partner_stall),
+        .rxf_valid(rxf_valid), .rxf_ready(rxf_ready), .rxf_data(rxf_data),
+        .rxf_last(rxf_last), .rxf_cut(rxf_cut), .rxf_flags(rxf_flags),
+        .frames_checked(to_partner_checked), .frames_lost(to_partner_lost));
+
+    core_source #(.NAME({NAME, " core source"}), .NUM_CLASSES(NUM_TX_CLASSES)) u_core_source (
+        .clk(clk_core), .rst_n(arst_core_n), .enable(traffic),
+        .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_class(tx_class), .tx_flags(tx_flags),
+        .tx_data(tx_data), .tx_last(tx_last), .tx_credit_ok(tx_credit_ok),
+        .blocks_sent(core_blocks_sent), .frames_sent(core_frames_sent));
+
+    core_sink #(.NAME({NAME, " core sink"}), .NUM_CLASSES(NUM_RX_CLASSES), .SEED(SEED + 200)) u_core_sink (
+        .clk(clk_core), .in_reset(!arst_core_n), .loss_events(losses), .stall_percent(core_stall),
+        .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_last(rx_last), .rx_flags(rx_flags),
+        .frames_checked(to_core_checked), .frames_lost(to_core_lost));
+
+    // ------------------------------------------------------------------------
+    // Status pulses
+    // ------------------------------------------------------------------------
+    initial begin
+        lost_pulses   = 32'd0;
+        crc_events    = 32'd0;
+        replay_events = 32'd0;
+        sync_events   = 32'd0;
+        nak_events    = 32'd0;
+    end
+
+    always @(posedge clk_core) begin
+        if (link_lost)     lost_pulses   <= lost_pulses + 1;
+        if (link_event[0]) crc_events    <= crc_events + 1;
+        if (link_event[1]) replay_events <= replay_events + 1;
+        if (link_event[2]) sync_events   <= sync_events + 1;
+        if (link_event[3]) nak_events    <= nak_events + 1;
+        if (!arst_core_n && tx_ready)
+            $fatal(1, "%0d ns %0s: tx_ready high while the core domain is in reset", $time, NAME);
+    end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Test sequence
+// ----------------------------------------------------------------------------
+module link_endpoint_tb;
+
+    reg clk_core = 1'b0;
+    reg tx_eclk  = 1'b0;
+
+    always #(1000.0 / 90.0 / 2.0)  clk_core = ~clk_core;
+    always #(1000.0 / 300.0 / 2.0) tx_eclk  = ~tx_eclk;
+
+    reg         arst_rx_n   = 1'b0;
+    reg         arst_tx_n   = 1'b0;
+    reg         arst_core_n = 1'b0;
+    reg         traffic     = 1'b0;
+    reg signed [31:0] ppm   = 0;
+    reg         clock_stop  = 1'b0;
+    reg  [31:0] crc_budget = 0, drop_budget = 0, rx_crc_budget = 0, rx_drop_budget = 0;
+    reg         credit_hold = 1'b0;
+    reg  [7:0]  partner_stall = 0;
+    reg  [7:0]  core_stall = 0;
+    reg  [31:0] reset_events = 0;
+
+    wire        host_up, host_partner_up, media_up, media_partner_up;
+    wire [31:0] host_lost, host_crc, host_replay, host_sync, host_nak;
+    wire [31:0] media_lost, media_crc, media_replay, media_sync, media_nak;
+    wire [31:0] host_to_partner, host_to_core, host_partner_lost, host_core_lost, host_partner_downs;
+    wire [31:0] media_to_partner, media_to_core, media_partner_lost, media_core_lost, media_partner_downs;
+
+    link_endpoint_bench #(.NAME("host"), .NUM_RX_CLASSES(2), .NUM_TX_CLASSES(2),
+                          .RX_CAP_0(16), .RX_CAP_1(72), .RX_CAP_2(16), .SEED(3)) u_host (
+        .clk_core(clk_core), .tx_eclk(tx_eclk), .arst_rx_n(arst_rx_n), .arst_tx_n(arst_tx_n),
+        .arst_core_n(arst_core_n), .traffic(traffic), .ppm(ppm), .clock_stop(clock_stop),
+        .crc_budget(crc_budget), .drop_budget(drop_budget), .rx_crc_budget(rx_crc_budget),
+        .rx_drop_budget(rx_drop_budget), .credit_hold(credit_hold), .partner_stall(partner_stall),
+        .core_stall(core_stall), .reset_events(reset_events),
+        .endpoint_up(host_up), .partner_up(host_partner_up), .lost_pulses(host_lost),
+        .crc_events(host_crc), .replay_events(host_replay), .sync_events(host_sync), .nak_events(host_nak),
+        .to_partner_checked(host_to_partner), .to_core_checked(host_to_core),
+        .to_partner_lost(host_partner_lost), .to_core_lost(host_core_lost), .partner_downs(host_partner_downs));
+
+    link_endpoint_bench #(.NAME("media"), .NUM_RX_CLASSES(3), .NUM_TX_CLASSES(2),
+                          .RX_CAP_0(16), .RX_CAP_1(48), .RX_CAP_2(48), .SEED(7)) u_media (
+        .clk_core(clk_core), .tx_eclk(tx_eclk), .arst_rx_n(arst_rx_n), .arst_tx_n(arst_tx_n),
+        .arst_core_n(arst_core_n), .traffic(traffic), .ppm(-ppm), .clock_stop(clock_stop),
+        .crc_budget(crc_budget), .drop_budget(drop_budget), .rx_crc_budget(rx_crc_budget),
+        .rx_drop_budget(rx_drop_budget), .credit_hold(credit_hold), .partner_stall(partner_stall),
+        .core_stall(core_stall), .reset_events(reset_events),
+        .endpoint_up(media_up), .partner_up(media_partner_up), .lost_pulses(media_lost),
+        .crc_events(media_crc), .replay_events(media_replay), .sync_events(media_sync), .nak_events(media_nak),
+        .to_partner_checked(media_to_partner), .to_core_checked(media_to_core),
+        .to_partner_lost(media_partner_lost), .to_core_lost(media_core_lost), .partner_downs(media_partner_downs));
+
+    // ------------------------------------------------------------------------
+    // Phase checks
+    // ------------------------------------------------------------------------
+    integer up_limit_ns = 400000;
+
+    task wait_up;
+        input string phase;
+        real start;
+        begin
+            start = $realtime;
+            while (!(host_up && host_partner_up && media_up && media_partner_up)) begin
+                #200.0;
+                if ($realtime - start > up_limit_ns) begin
+                    $display("%0d ns FAIL %0s: link not up within %0d ns (host %b/%b, media %b/%b)", $time, phase,
+                             up_limit_ns, host_up, host_partner_up, media_up, media_partner_up);
+                    $fatal(1, "link_endpoint_tb failed");
+                end
+            end
+            $display("%0d ns %0s: both links up after %0.0f ns", $time, phase, $realtime - start);
+        end
+    endtask
+
+    reg [31:0] mark [0:3];
+
+    task mark_progress;
+        begin
+            mark[0] = host_to_partner;
+            mark[1] = host_to_core;
+            mark[2] = media_to_partner;
+            mark[3] = media_to_core;
+        end
+    endtask
+
+    task expect_progress;
+        input string phase;
+        begin
+            $display("%0d ns %-12s frames checked: host %0d to partner, %0d to core | media %0d to partner, %0d to core | lost %0d %0d %0d %0d",
+                     $time, phase, host_to_partner, host_to_core, media_to_partner, media_to_core,
+                     host_partner_lost, host_core_lost, media_partner_lost, media_core_lost);
+            if (host_to_partner <= mark[0] || host_to_core <= mark[1] ||
+                media_to_partner <= mark[2] || media_to_core <= mark[3]) begin
+                $display("%0d ns FAIL %0s: a direction checked no frame in this phase", $time, phase);
+                $fatal(1, "link_endpoint_tb failed");
+            end
+            mark_progress;
+        end
+    endtask
+
+    task expect_count;
+        input string what;
+        input [31:0] count;
+        begin
+            if (count == 0) begin
+                $display("%0d ns FAIL: no %0s seen", $time, what);
+                $fatal(1, "link_endpoint_tb failed");
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+    initial begin
+        if ($value$plusargs("up_limit_ns=%d", up_limit_ns)) ;
+        #100.0;
+        arst_rx_n = 1'b1; arst_tx_n = 1'b1; arst_core_n = 1'b1;
+        wait_up("training");
+        mark_progress;
+
+        traffic = 1'b1;
+        #40000.0;
+        expect_progress("clean");
+
+        // partner sends bad and missing blocks, and loses the engine's
+        crc_budget = 6; drop_budget = 3;
+        #30000.0;
+        rx_crc_budget = 4; rx_drop_budget = 2;
+        #40000.0;
+        expect_progress("errors");
+        expect_count("host CRC error event", host_crc);
+        expect_count("media CRC error event", media_crc);
+        expect_count("host replay event", host_replay);
+        expect_count("media replay event", media_replay);
+
+        // slow consumers on both sides and withheld partner credits
+        partner_stall = 90; core_stall = 90; credit_hold = 1'b1;
+        #20000.0;
+        credit_hold = 1'b0;
+        #30000.0;
+        partner_stall = 0; core_stall = 0;
+        #30000.0;
+        expect_progress("credits");
+
+        // partner clock offsets of opposite sign on the two links
+        ppm = 200;
+        #60000.0;
+        ppm = -250;
+        #60000.0;
+        ppm = 0;
+        expect_progress("drift");
+
+        // each endpoint domain reset alone in mid-traffic
+        reset_events = reset_events + 1;
+        arst_rx_n = 1'b0;
+        #1000.0;
+        arst_rx_n = 1'b1;
+        wait_up("rx reset");
+        #30000.0;
+        expect_progress("rx reset");
+
+        reset_events = reset_events + 1;
+        arst_tx_n = 1'b0;
+        #1000.0;
+        arst_tx_n = 1'b1;
+        wait_up("tx reset");
+        #30000.0;
+        expect_progress("tx reset");
+
+        reset_events = reset_events + 1;
+        arst_core_n = 1'b0;
+        #1000.0;
+        arst_core_n = 1'b1;
+        wait_up("core reset");
+        #30000.0;
+        expect_progress("core reset");
+
+        // loss of the forwarded clock
+        clock_stop = 1'b1;
+        #3000.0;
+        clock_stop = 1'b0;
+        wait_up("clock loss");
+        #30000.0;
+        expect_progress("clock loss");
+        expect_count("host link_lost pulse", host_lost);
+        expect_count("media link_lost pulse", media_lost);
+
+        $display("events: host crc %0d replay %0d sync %0d nak %0d lost %0d | media crc %0d replay %0d sync %0d nak %0d lost %0d",
+                 host_crc, host_replay, host_sync, host_nak, host_lost,
+                 media_crc, media_replay, media_sync, media_nak, media_lost);
+        $display("PASS link_endpoint_tb");
+        $finish;
+    end
+
+    initial begin
+        #5000000.0;
+        $display("FAIL: time-out");
+        $fatal(1, "link_endpoint_tb failed");
+    end
+
+endmodule
