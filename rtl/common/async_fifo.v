@@ -34,9 +34,11 @@ module async_fifo #(
 
     reg [WIDTH-1:0] mem [0:DEPTH-1];
 
+    reg [ADDR_BITS:0] wr_gray;
+    reg [ADDR_BITS:0] rd_gray;
+
     // write side
     reg  [ADDR_BITS:0] wr_bin;
-    reg  [ADDR_BITS:0] wr_gray;
     wire [ADDR_BITS:0] rd_gray_sync;
     wire [ADDR_BITS:0] wr_bin_next  = wr_bin + 1'b1;
     wire [ADDR_BITS:0] rd_bin_at_wr = gray_to_bin(rd_gray_sync);
@@ -64,7 +66,6 @@ module async_fifo #(
 
     // read side
     reg  [ADDR_BITS:0] rd_bin;
-    reg  [ADDR_BITS:0] rd_gray;
     wire [ADDR_BITS:0] wr_gray_sync;
     wire [ADDR_BITS:0] rd_bin_next  = rd_bin + 1'b1;
     wire [ADDR_BITS:0] wr_bin_at_rd = gray_to_bin(wr_gray_sync);

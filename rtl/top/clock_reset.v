@@ -8,7 +8,9 @@ module clock_reset (
     output wire clk_core,
     output wire clk_sram,
     output wire host_tx_eclk,
+    output wire host_tx_sclk,
     output wire media_tx_eclk,
+    output wire media_tx_sclk,
 
     output wire arst_core_n,
     output wire arst_sram_n,
@@ -21,13 +23,61 @@ module clock_reset (
 );
 
     // ------------------------------------------------------------------------
-    // Upper-left PLL: host TX edge clock and SRAM clock, VCO 600 MHz
+    // Upper-left PLL: host TX edge and word clocks, SRAM clock, VCO 600 MHz
     // ------------------------------------------------------------------------
+    // The TX word clocks come from the PLLs, not from CLKDIVF, because
+    // nextpnr puts both dividers of one side on the same CLKDIV site. PLLs
+    // that share one input are bound to their sites by BEL, since nextpnr
+    // otherwise assigns them in netlist order.
     wire ul_lock;
 
     (* FREQUENCY_PIN_CLKI="100" *)
     (* FREQUENCY_PIN_CLKOP="300" *)
     (* FREQUENCY_PIN_CLKOS="150" *)
+    (* FREQUENCY_PIN_CLKOS2="150" *)
+    (* BEL="X1/Y4/EHXPLL_UL" *)
+    (* ICP_CURRENT="12" *) (* LPF_RESISTOR="8" *) (* MFG_ENABLE_FILTEROPAMP="1" *) (* MFG_GMCREF_SEL="2" *)
+    EHXPLLL #(
+        .PLLRST_ENA       ("DISABLED"),
+        .INTFB_WAKE       ("DISABLED"),
+        .STDBY_ENABLE     ("DISABLED"),
+        .DPHASE_SOURCE    ("DISABLED"),
+        .OUTDIVIDER_MUXA  ("DIVA"),
+        .OUTDIVIDER_MUXB  ("DIVB"),
+        .OUTDIVIDER_MUXC  ("DIVC"),
+        .OUTDIVIDER_MUXD  ("DIVD"),
+        .CLKI_DIV         (1),
+        .CLKFB_DIV        (3),
+        .FEEDBK_PATH      ("CLKOP"),
+        .CLKOP_ENABLE     ("ENABLED"),
+        .CLKOP_DIV        (2),
+        .CLKOP_CPHASE     (1),
+        .CLKOP_FPHASE     (0),
+        .CLKOS_ENABLE     ("ENABLED"),
+        .CLKOS_DIV        (4),
+        .CLKOS_CPHASE     (1),
+        .CLKOS_FPHASE     (0),
+        .CLKOS2_ENABLE    ("ENABLED"),
+        .CLKOS2_DIV       (4),
+        .CLKOS2_CPHASE    (1),
+        .CLKOS2_FPHASE    (0)
+    ) u_pll_upper_left (
+        .RST(1'b0), .STDBY(1'b0), .CLKI(clk_osc), .CLKFB(host_tx_eclk),
+        .CLKOP(host_tx_eclk), .CLKOS(clk_sram), .CLKOS2(host_tx_sclk),
+        .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
+        .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
+        .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(ul_lock)
+    );
+
+    // ------------------------------------------------------------------------
+    // Upper-right PLL: media TX edge and word clocks
+    // ------------------------------------------------------------------------
+    wire ur_lock;
+
+    (* FREQUENCY_PIN_CLKI="100" *)
+    (* FREQUENCY_PIN_CLKOP="300" *)
+    (* FREQUENCY_PIN_CLKOS="150" *)
+    (* BEL="X125/Y4/EHXPLL_UR" *)
     (* ICP_CURRENT="12" *) (* LPF_RESISTOR="8" *) (* MFG_ENABLE_FILTEROPAMP="1" *) (* MFG_GMCREF_SEL="2" *)
     EHXPLLL #(
         .PLLRST_ENA       ("DISABLED"),
@@ -49,44 +99,12 @@ module clock_reset (
         .CLKOS_DIV        (4),
         .CLKOS_CPHASE     (1),
         .CLKOS_FPHASE     (0)
-    ) u_pll_upper_left (
-        .RST(1'b0), .STDBY(1'b0), .CLKI(clk_osc), .CLKFB(host_tx_eclk),
-        .CLKOP(host_tx_eclk), .CLKOS(clk_sram), .CLKOS2(), .CLKOS3(), .CLKINTFB(),
-        .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
-        .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
-        .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(ul_lock), .INTLOCK(), .REFCLK()
-    );
-
-    // ------------------------------------------------------------------------
-    // Upper-right PLL: media TX edge clock
-    // ------------------------------------------------------------------------
-    wire ur_lock;
-
-    (* FREQUENCY_PIN_CLKI="100" *)
-    (* FREQUENCY_PIN_CLKOP="300" *)
-    (* ICP_CURRENT="12" *) (* LPF_RESISTOR="8" *) (* MFG_ENABLE_FILTEROPAMP="1" *) (* MFG_GMCREF_SEL="2" *)
-    EHXPLLL #(
-        .PLLRST_ENA       ("DISABLED"),
-        .INTFB_WAKE       ("DISABLED"),
-        .STDBY_ENABLE     ("DISABLED"),
-        .DPHASE_SOURCE    ("DISABLED"),
-        .OUTDIVIDER_MUXA  ("DIVA"),
-        .OUTDIVIDER_MUXB  ("DIVB"),
-        .OUTDIVIDER_MUXC  ("DIVC"),
-        .OUTDIVIDER_MUXD  ("DIVD"),
-        .CLKI_DIV         (1),
-        .CLKFB_DIV        (3),
-        .FEEDBK_PATH      ("CLKOP"),
-        .CLKOP_ENABLE     ("ENABLED"),
-        .CLKOP_DIV        (2),
-        .CLKOP_CPHASE     (1),
-        .CLKOP_FPHASE     (0)
     ) u_pll_upper_right (
         .RST(1'b0), .STDBY(1'b0), .CLKI(clk_osc), .CLKFB(media_tx_eclk),
-        .CLKOP(media_tx_eclk), .CLKOS(), .CLKOS2(), .CLKOS3(), .CLKINTFB(),
+        .CLKOP(media_tx_eclk), .CLKOS(media_tx_sclk),
         .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
         .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
-        .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(ur_lock), .INTLOCK(), .REFCLK()
+        .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(ur_lock)
     );
 
     // ------------------------------------------------------------------------
@@ -98,6 +116,7 @@ module clock_reset (
 
     (* FREQUENCY_PIN_CLKI="100" *)
     (* FREQUENCY_PIN_CLKOP="90" *)
+    (* BEL="X2/Y94/EHXPLL_LL" *)
     (* ICP_CURRENT="12" *) (* LPF_RESISTOR="8" *) (* MFG_ENABLE_FILTEROPAMP="1" *) (* MFG_GMCREF_SEL="2" *)
     EHXPLLL #(
         .PLLRST_ENA       ("DISABLED"),
@@ -117,10 +136,10 @@ module clock_reset (
         .CLKOP_FPHASE     (0)
     ) u_pll_lower_left (
         .RST(1'b0), .STDBY(1'b0), .CLKI(clk_osc), .CLKFB(clk_core),
-        .CLKOP(clk_core), .CLKOS(), .CLKOS2(), .CLKOS3(), .CLKINTFB(),
+        .CLKOP(clk_core),
         .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
         .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
-        .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(ll_lock), .INTLOCK(), .REFCLK()
+        .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(ll_lock)
     );
 
     // ------------------------------------------------------------------------
