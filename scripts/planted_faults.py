@@ -1,0 +1,303 @@
+#!/usr/bin/env python3
+# ============================================================================
+# planted_faults.py : draw planted faults and check they are caught
+# ============================================================================
+import argparse
+import difflib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "tests", "planted_faults.tsv")
+COLUMNS = ["id", "file", "line", "operator", "original", "faulty", "check", "state"]
+
+# ----------------------------------------------------------------------------
+# Operators
+# ----------------------------------------------------------------------------
+# Each operator maps one source line to one faulty line, or None where it
+# does not apply. The list is fixed; a draw picks the first that applies in
+# an order shuffled by the draw's seed.
+
+
+def op_equal_swap(line):
+    if "==" in line:
+        return line.replace("==", "!=", 1)
+    if "!=" in line:
+        return line.replace("!=", "==", 1)
+    return None
+
+
+def op_logic_swap(line):
+    if "&&" in line:
+        return line.replace("&&", "||", 1)
+    if "||" in line:
+        return line.replace("||", "&&", 1)
+    return None
+
+
+def op_bit_swap(line):
+    if "1'b1" in line:
+        return line.replace("1'b1", "1'b0", 1)
+    if "1'b0" in line:
+        return line.replace("1'b0", "1'b1", 1)
+    return None
+
+
+def op_constant_step(line):
+    # Widths and indices inside brackets are left alone, because a wider
+    # declaration is usually an equivalent fault.
+    for match in re.finditer(r"(?<![\w'.])(\d+)(?![\w'.])", line):
+        if line[:match.start(1)].count("[") > line[:match.start(1)].count("]"):
+            continue
+        value = int(match.group(1))
+        return line[:match.start(1)] + str(value + 1) + line[match.end(1):]
+    return None
+
+
+def op_hex_flip(line):
+    match = re.search(r"'h([0-9a-fA-F_]+)", line)
+    if not match:
+        return None
+    digits = match.group(1)
+    last = digits.rstrip("_")[-1]
+    flipped = format(int(last, 16) ^ 1, "x")
+    position = match.start(1) + len(digits.rstrip("_")) - 1
+    return line[:position] + flipped + line[position + 1:]
+
+
+def op_condition_invert(line):
+    match = re.search(r"\bif\s*\((.*)\)\s*(begin)?\s*$", line)
+    if not match:
+        return None
+    return line[:match.start(1)] + "!(" + match.group(1) + ")" + line[match.end(1):]
+
+
+def op_site_move(line):
+    match = re.search(r'SITE\s+"([A-Z]+)(\d+)"', line)
+    if not match:
+        return None
+    return line[:match.start(2)] + str(int(match.group(2)) + 1) + line[match.end(2):]
+
+
+def op_io_type(line):
+    for old, new in (("IO_TYPE=LVDS", "IO_TYPE=LVCMOS25"),
+                     ("IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25"),
+                     ("IO_TYPE=LVCMOS25", "IO_TYPE=LVCMOS33")):
+        if old in line:
+            return line.replace(old, new, 1)
+    return None
+
+
+def op_frequency_halve(line):
+    match = re.search(r"(\d+(\.\d+)?)\s*MHZ", line, re.IGNORECASE)
+    if not match:
+        return None
+    value = float(match.group(1)) / 2
+    return line[:match.start(1)] + ("%g" % value) + line[match.end(1):]
+
+
+OPERATORS = {
+    "equal-swap": op_equal_swap,
+    "logic-swap": op_logic_swap,
+    "bit-swap": op_bit_swap,
+    "constant-step": op_constant_step,
+    "hex-flip": op_hex_flip,
+    "condition-invert": op_condition_invert,
+    "site-move": op_site_move,
+    "io-type": op_io_type,
+    "frequency-halve": op_frequency_halve,
+}
+
+DESIGN_OPERATORS = ["equal-swap", "logic-swap", "bit-swap", "constant-step",
+                    "hex-flip", "condition-invert"]
+CONSTRAINT_OPERATORS = ["site-move", "io-type", "frequency-halve"]
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+
+def read_table():
+    rows = []
+    if not os.path.exists(TABLE):
+        return rows
+    with open(TABLE) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.rstrip("\n")
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split("\t")
+            if len(fields) != len(COLUMNS):
+                sys.exit("%s:%d: expected %d fields, found %d"
+                         % (TABLE, number, len(COLUMNS), len(fields)))
+            rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+
+def write_table(rows):
+    with open(TABLE, "w") as handle:
+        handle.write("# Planted faults, written by scripts/planted_faults.py draw. Rows are\n")
+        handle.write("# only added; state is active or equivalent (kept, not run).\n")
+        handle.write("#" + "\t".join(COLUMNS) + "\n")
+        for row in rows:
+            handle.write("\t".join(row[column] for column in COLUMNS) + "\n")
+
+
+def locate(lines, row):
+    """Find the row's line again after edits: exact text first, then the
+    closest line of the file, so a moved or lightly rewritten line keeps its
+    fault."""
+    wanted = row["original"].strip()
+    exact = [index for index, text in enumerate(lines) if text.strip() == wanted]
+    if exact:
+        hint = int(row["line"]) - 1
+        return min(exact, key=lambda index: abs(index - hint))
+    scores = [(difflib.SequenceMatcher(None, text.strip(), wanted).ratio(), index)
+              for index, text in enumerate(lines)]
+    best = max(scores) if scores else (0.0, -1)
+    if best[0] < 0.75:
+        return None
+    return best[1]
+
+# ----------------------------------------------------------------------------
+# Draw
+# ----------------------------------------------------------------------------
+
+
+DECLARATION = re.compile(r"(input|output|inout|wire|reg|integer|parameter|localparam|genvar)\b")
+
+
+def candidate_lines(path, operators):
+    lines = open(os.path.join(ROOT, path)).read().split("\n")
+    found = []
+    for index, text in enumerate(lines):
+        stripped = text.strip()
+        if not stripped or stripped.startswith(("//", "#", "`", "*")):
+            continue
+        if DECLARATION.match(stripped) and "=" not in stripped:
+            continue
+        for name in operators:
+            faulty = OPERATORS[name](text)
+            if faulty is not None and faulty != text:
+                found.append((index, name, text, faulty))
+    return found
+
+
+def draw(arguments):
+    rows = read_table()
+    generator = random.Random(arguments.seed)
+    files = arguments.files
+    operators = CONSTRAINT_OPERATORS if arguments.constraints else DESIGN_OPERATORS
+    pool = []
+    for path in files:
+        pool.extend((path,) + item for item in candidate_lines(path, operators))
+    if not pool:
+        sys.exit("no line of %s takes an operator" % " ".join(files))
+    taken = {(row["file"], row["original"].strip(), row["operator"]) for row in rows}
+    next_id = max([int(row["id"]) for row in rows] + [0]) + 1
+    added = 0
+    generator.shuffle(pool)
+    for path, index, name, text, faulty in pool:
+        if added == arguments.count:
+            break
+        if (path, text.strip(), name) in taken:
+            continue
+        rows.append({"id": str(next_id), "file": path, "line": str(index + 1),
+                     "operator": name, "original": text.strip(), "faulty": faulty.strip(),
+                     "check": arguments.check, "state": "active"})
+        taken.add((path, text.strip(), name))
+        next_id += 1
+        added += 1
+    write_table(rows)
+    print("added %d rows to %s" % (added, os.path.relpath(TABLE, ROOT)))
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+
+def copy_tree(destination):
+    listing = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
+                             capture_output=True, text=True)
+    if listing.returncode != 0:
+        sys.exit("git ls-files failed: " + listing.stderr.strip())
+    for path in listing.stdout.split("\n"):
+        if not path or path.startswith("build/") or not os.path.isfile(os.path.join(ROOT, path)):
+            continue
+        target = os.path.join(destination, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(os.path.join(ROOT, path), target)
+
+
+def run(arguments):
+    rows = [row for row in read_table() if row["state"] == "active"]
+    if arguments.only:
+        rows = [row for row in rows if row["id"] in arguments.only.split(",")]
+    if len(rows) < 3:
+        sys.exit("the table holds %d active faults; at least 3 are needed" % len(rows))
+    if not any(row["file"].startswith(("constraints/", "flow/")) for row in rows):
+        sys.exit("no active fault lies in the constraints or flow settings")
+    missed = []
+    for row in rows:
+        work = tempfile.mkdtemp(prefix="fault%s_" % row["id"], dir=arguments.scratch)
+        copy_tree(work)
+        path = os.path.join(work, row["file"])
+        if not os.path.exists(path):
+            sys.exit("fault %s: %s no longer exists" % (row["id"], row["file"]))
+        lines = open(path).read().split("\n")
+        index = locate(lines, row)
+        if index is None:
+            sys.exit("fault %s: line '%s' not found in %s" % (row["id"], row["original"], row["file"]))
+        faulty = OPERATORS[row["operator"]](lines[index])
+        if faulty is None or faulty == lines[index]:
+            sys.exit("fault %s: operator %s no longer applies to line %d of %s"
+                     % (row["id"], row["operator"], index + 1, row["file"]))
+        lines[index] = faulty
+        open(path, "w").write("\n".join(lines))
+        print("fault %s: %s:%d %s" % (row["id"], row["file"], index + 1, row["operator"]), flush=True)
+        try:
+            result = subprocess.run(row["check"], shell=True, cwd=work, capture_output=True,
+                                    text=True, timeout=arguments.timeout)
+            caught = result.returncode != 0
+            tail = (result.stdout + result.stderr).strip().split("\n")[-3:]
+        except subprocess.TimeoutExpired:
+            caught = False
+            tail = ["time-out after %d s" % arguments.timeout]
+        print("  %s by '%s'" % ("caught" if caught else "MISSED", row["check"]))
+        for text in tail:
+            print("    " + text)
+        if not caught:
+            missed.append(row["id"])
+        shutil.rmtree(work, ignore_errors=True)
+    if missed:
+        sys.exit("planted faults not caught: " + ", ".join(missed))
+    print("all %d planted faults caught" % len(rows))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    draw_parser = commands.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--count", type=int, default=1)
+    draw_parser.add_argument("--check", required=True)
+    draw_parser.add_argument("--constraints", action="store_true")
+    draw_parser.add_argument("files", nargs="+")
+    run_parser = commands.add_parser("run")
+    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--scratch", default=None)
+    run_parser.add_argument("--only", default="")
+    arguments = parser.parse_args()
+    if arguments.command == "draw":
+        draw(arguments)
+    else:
+        run(arguments)
+
+
+if __name__ == "__main__":
+    main()
