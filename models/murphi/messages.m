@@ -1,0 +1,1437 @@
+-- ============================================================================
+-- messages.m : scheduler, sweep, lock client and bridge messages
+-- ============================================================================
+
+-- ============================================================================
+-- Fix switches and sizes
+-- ============================================================================
+
+const
+  FIX_RELEASE_AFTER_WATERMARK : true;
+  FIX_DRAIN_IN_CLIENT_ORDER   : true;
+  FIX_LOCK_CHECK_ONCE         : true;
+  FIX_ADMIT_IN_ARRIVAL_ORDER  : true;
+  FIX_SRAM_WRITEBACK          : true;
+  FIX_SESSION                 : true;
+  FIX_HALT_RELEASE_AFTER_ACK  : true;
+  FIX_HALT_WATERMARK_HOLD     : true;
+  DROP_UNKNOWN_RESPONSES      : false;
+
+  EVENT_CORE_RESET : true;
+  EVENT_SRAM_RESET : true;
+  EVENT_LINK_LOSS  : true;
+  EVENT_HALT       : true;
+  CHECK_LIVENESS   : true;
+
+  NUM_CMDS       : 2;
+  NUM_LBAS       : 4;
+  STRIPE_SECTORS : 2;
+  NUM_STRIPES    : NUM_LBAS / STRIPE_SECTORS;
+  MAX_COUNT      : 2;
+  MAX_EVENTS     : 0;
+  QUEUE_DEPTH    : 8;
+  BRIDGE_DEPTH   : 6;
+  UNKNOWN        : NUM_CMDS + 1;
+  MENU_LAST_LBA  : 2;
+
+-- ============================================================================
+-- Types
+-- ============================================================================
+
+type
+  tag_t       : 0..NUM_CMDS-1;
+  lba_t       : 0..NUM_LBAS-1;
+  stripe_t    : 0..NUM_STRIPES-1;
+  index_t     : 0..MAX_COUNT-1;
+  slot_t      : 0..STRIPE_SECTORS-1;
+  count_t     : 1..MAX_COUNT;
+  data_t      : 0..UNKNOWN;
+  epoch_t     : 0..MAX_EVENTS;
+  watermark_t : 0..NUM_LBAS;
+  events_t    : 0..MAX_EVENTS;
+  key_t       : enum { OLD_KEY, NEW_KEY };
+  src_t       : enum { SRC_HOST, SRC_SWEEP };
+  opcode_t    : enum { RD, WR };
+  status_t    : enum { ST_OK, ST_LINK_LOST };
+
+  op_t : enum {
+    COMPLETION,
+    LOOKUP, INSERT, RELEASE, WB_LOCK, WB_END,
+    LOOKUP_RSP, INSERT_RSP, RESTARTED,
+    SESSION_OPEN, READ_REQ, MEDIA_WRITE,
+    SESSION_READY, WRITE_ACK, MEDIA_READ
+  };
+
+  msg_t : record
+    op        : op_t;
+    src       : src_t;
+    tag       : tag_t;
+    stripe    : stripe_t;
+    first     : index_t;
+    last      : index_t;
+    key       : array [index_t] of key_t;
+    data      : array [index_t] of data_t;
+    status    : status_t;
+    ack       : 0..2;
+    epoch     : epoch_t;
+    locked    : boolean;
+    watermark : watermark_t;
+  end;
+
+  queue_t : record
+    n : 0..QUEUE_DEPTH;
+    m : array [0..QUEUE_DEPTH-1] of msg_t;
+  end;
+
+  host_state_t   : enum { H_IDLE, H_SENT, H_DONE };
+  adm_t          : enum { A_NONE, A_LOOKING, A_LOCKED, A_PASSED };
+  access_t       : enum { O_WAIT, O_ISSUED, O_DONE };
+  phase_t        : enum { S_FREE, S_INSERTING, S_DRAINING, S_READING, S_ACTIVE };
+  sweep_sector_t : enum { X_REQ, X_OLD, X_ISSUED, X_ACKED };
+  client_state_t : enum { C_READY, C_RESTARTING, C_WRITEBACK };
+
+  cmd_t : record
+    op    : opcode_t;
+    lba   : lba_t;
+    count : count_t;
+  end;
+
+  entry_t : record
+    admit     : array [index_t] of adm_t;
+    access    : array [index_t] of access_t;
+    read_data : array [index_t] of data_t;
+    started   : boolean;
+  end;
+
+  stripe_state_t : record
+    phase : phase_t;
+    drain : array [tag_t] of boolean;
+  end;
+
+  sector_t : record
+    key : key_t;
+    val : data_t;
+  end;
+
+  pending_t : record
+    src    : src_t;
+    tag    : tag_t;
+    stripe : stripe_t;
+    idx    : index_t;
+    key    : key_t;
+    val    : data_t;
+    epoch  : epoch_t;
+  end;
+
+-- ============================================================================
+-- State
+-- ============================================================================
+
+var
+  -- host
+  host     : array [tag_t] of host_state_t;
+  cmd      : array [tag_t] of cmd_t;
+  expect   : array [tag_t] of array [index_t] of data_t;
+  shadow   : array [lba_t] of data_t;
+  next_tag : 0..NUM_CMDS;
+
+  -- channels
+  client_requests   : queue_t;
+  client_responses  : queue_t;
+  to_bridge_control : queue_t;
+  to_bridge_data    : queue_t;
+  from_bridge       : queue_t;
+
+  -- scheduler
+  live         : array [tag_t] of boolean;
+  entry        : array [tag_t] of entry_t;
+  awaiting     : queue_t;
+  client_ready : boolean;
+  session_open : boolean;
+  epoch        : epoch_t;
+
+  -- sweep context
+  halted       : boolean;
+  next_stripe  : 0..NUM_STRIPES;
+  watermark    : watermark_t;
+  stripe_state : array [stripe_t] of stripe_state_t;
+  sweep_sector : array [lba_t] of sweep_sector_t;
+  sweep_data   : array [lba_t] of data_t;
+
+  -- lock client and SRAM
+  client_state     : client_state_t;
+  table            : array [stripe_t] of boolean;
+  record_watermark : watermark_t;
+  record_halted    : boolean;
+
+  -- bridge
+  bridge_epoch    : epoch_t;
+  bridge_settling : boolean;
+  bridge_count    : 0..BRIDGE_DEPTH;
+  bridge_writes   : array [0..BRIDGE_DEPTH-1] of pending_t;
+  media           : array [lba_t] of sector_t;
+
+  -- environment and reference
+  events_left : events_t;
+  ref_held    : array [stripe_t] of boolean;
+  ref_drain   : array [stripe_t] of array [tag_t] of boolean;
+
+-- ============================================================================
+-- Queues
+-- ============================================================================
+
+procedure push(var q : queue_t; m : msg_t);
+begin
+  if q.n = QUEUE_DEPTH then
+    error "queue overflow";
+  endif;
+  q.m[q.n] := m;
+  q.n := q.n + 1;
+end;
+
+procedure pop(var q : queue_t);
+begin
+  for i := 0 to QUEUE_DEPTH - 2 do
+    if i + 1 < q.n then
+      q.m[i] := q.m[i + 1];
+    endif;
+  endfor;
+  q.n := q.n - 1;
+  undefine q.m[q.n];
+end;
+
+function room(q : queue_t; k : 0..QUEUE_DEPTH) : boolean;
+begin
+  return q.n + k <= QUEUE_DEPTH;
+end;
+
+procedure flush(var q : queue_t);
+begin
+  q.n := 0;
+  undefine q.m;
+end;
+
+function blank(op : op_t) : msg_t;
+var m : msg_t;
+begin
+  undefine m;
+  m.op := op;
+  return m;
+end;
+
+function host_message(op : op_t; t : tag_t) : msg_t;
+var m : msg_t;
+begin
+  m := blank(op);
+  m.tag := t;
+  return m;
+end;
+
+function stripe_message(op : op_t; s : stripe_t) : msg_t;
+var m : msg_t;
+begin
+  m := blank(op);
+  m.stripe := s;
+  return m;
+end;
+
+-- ============================================================================
+-- Command functions
+-- ============================================================================
+
+function stripe_of(l : lba_t) : stripe_t;
+begin
+  return l / STRIPE_SECTORS;
+end;
+
+function covers(t : tag_t; j : index_t) : boolean;
+begin
+  return j < cmd[t].count;
+end;
+
+function overlaps(t : tag_t; s : stripe_t) : boolean;
+begin
+  return exists j : index_t do
+    covers(t, j) & stripe_of(cmd[t].lba + j) = s
+  endexists;
+end;
+
+function media_done(t : tag_t) : boolean;
+begin
+  return forall j : index_t do
+    !covers(t, j) | entry[t].access[j] = O_DONE
+  endforall;
+end;
+
+function passed_any(t : tag_t) : boolean;
+begin
+  return exists j : index_t do
+    covers(t, j) & entry[t].admit[j] = A_PASSED
+  endexists;
+end;
+
+function waiting(t : tag_t) : boolean;
+begin
+  return exists j : index_t do
+    covers(t, j) & (entry[t].admit[j] = A_LOCKED | entry[t].admit[j] = A_LOOKING)
+  endexists;
+end;
+
+-- Two commands are ordered on a sector they share when either writes.
+function ordered(u : tag_t; t : tag_t) : boolean;
+begin
+  return (cmd[u].op = WR | cmd[t].op = WR) &
+    exists j : index_t do
+      exists k : index_t do
+        covers(t, j) & covers(u, k) & cmd[u].lba + k = cmd[t].lba + j
+      endexists
+    endexists;
+end;
+
+function conflict(t : tag_t; j : index_t) : boolean;
+begin
+  return exists u : tag_t do
+    u < t & live[u] &
+    exists k : index_t do
+      covers(u, k) & cmd[u].lba + k = cmd[t].lba + j &
+      entry[u].access[k] != O_DONE &
+      (cmd[u].op = WR | cmd[t].op = WR)
+    endexists
+  endexists;
+end;
+
+function behind_waiter(t : tag_t) : boolean;
+begin
+  return exists u : tag_t do
+    u < t & live[u] & ordered(u, t) & waiting(u)
+  endexists;
+end;
+
+function stripe_held(s : stripe_t) : boolean;
+begin
+  return stripe_state[s].phase != S_FREE;
+end;
+
+-- A write whose outcome the host cannot know leaves its sectors undecided
+-- for every later read, so those reads are not compared.
+procedure forget_write(t : tag_t);
+begin
+  for l : lba_t do
+    if shadow[l] = t + 1 then
+      shadow[l] := UNKNOWN;
+    endif;
+  endfor;
+  for r : tag_t do
+    if host[r] = H_SENT & cmd[r].op = RD then
+      for j : index_t do
+        if covers(r, j) & expect[r][j] = t + 1 then
+          expect[r][j] := UNKNOWN;
+        endif;
+      endfor;
+    endif;
+  endfor;
+end;
+
+procedure host_finish(t : tag_t);
+begin
+  host[t] := H_DONE;
+  undefine expect[t];
+end;
+
+procedure retire(t : tag_t);
+begin
+  live[t] := false;
+  undefine entry[t];
+  for s : stripe_t do
+    ref_drain[s][t] := false;
+    stripe_state[s].drain[t] := false;
+  endfor;
+end;
+
+-- Completions reach the host at once, because the host link has no
+-- ordering of its own to check.
+procedure host_complete(m : msg_t);
+var t : tag_t;
+begin
+  t := m.tag;
+  if m.op != COMPLETION | host[t] != H_SENT then
+    error "unexpected message at host";
+  endif;
+  if m.status = ST_OK then
+    if cmd[t].op = RD then
+      for j : index_t do
+        if covers(t, j) & expect[t][j] != UNKNOWN then
+          assert m.data[j] = expect[t][j]
+            "read returns the last write in arrival order";
+        endif;
+      endfor;
+    endif;
+  elsif cmd[t].op = WR then
+    forget_write(t);
+  endif;
+  host_finish(t);
+end;
+
+procedure check_complete(t : tag_t);
+var m : msg_t;
+begin
+  if media_done(t) then
+    m := host_message(COMPLETION, t);
+    m.status := ST_OK;
+    if cmd[t].op = RD then
+      for j : index_t do
+        if covers(t, j) then
+          m.data[j] := entry[t].read_data[j];
+        endif;
+      endfor;
+    endif;
+    host_complete(m);
+    retire(t);
+  endif;
+end;
+
+-- ============================================================================
+-- Lock client requests
+-- ============================================================================
+
+procedure send_request(m : msg_t);
+begin
+  push(client_requests, m);
+  if m.op = LOOKUP | m.op = INSERT then
+    push(awaiting, m);
+  endif;
+end;
+
+procedure send_lookup(t : tag_t; first : index_t; last : index_t);
+var m : msg_t;
+begin
+  m := host_message(LOOKUP, t);
+  m.first := first;
+  m.last := last;
+  send_request(m);
+  for j := first to last do
+    entry[t].admit[j] := A_LOOKING;
+  endfor;
+end;
+
+-- ============================================================================
+-- Watermark and release
+-- ============================================================================
+
+function is_sector(l : lba_t; x : sweep_sector_t) : boolean;
+begin
+  return !isundefined(sweep_sector[l]) & sweep_sector[l] = x;
+end;
+
+function sector_done(l : lba_t) : boolean;
+begin
+  return l < watermark | is_sector(l, X_ACKED);
+end;
+
+function stripe_has(s : stripe_t; x : sweep_sector_t) : boolean;
+begin
+  return exists j : slot_t do is_sector(s * STRIPE_SECTORS + j, x) endexists;
+end;
+
+function releasable(s : stripe_t) : boolean;
+begin
+  return !halted & client_ready & room(client_requests, 1) &
+    stripe_state[s].phase = S_ACTIVE &
+    (FIX_RELEASE_AFTER_WATERMARK
+       ? watermark >= (s + 1) * STRIPE_SECTORS
+       : forall j : slot_t do sector_done(s * STRIPE_SECTORS + j) endforall);
+end;
+
+procedure release_stripe(s : stripe_t);
+var m : msg_t;
+begin
+  m := stripe_message(RELEASE, s);
+  m.watermark := watermark;
+  send_request(m);
+  stripe_state[s].phase := S_FREE;
+  for t : tag_t do
+    stripe_state[s].drain[t] := false;
+    ref_drain[s][t] := false;
+  endfor;
+  ref_held[s] := false;
+end;
+
+procedure advance_watermark();
+begin
+  if !(halted & FIX_HALT_WATERMARK_HOLD) then
+    while watermark < NUM_LBAS & is_sector(watermark, X_ACKED) do
+      undefine sweep_sector[watermark];
+      undefine sweep_data[watermark];
+      watermark := watermark + 1;
+    endwhile;
+  endif;
+  for s : stripe_t do
+    if releasable(s) then
+      release_stripe(s);
+    endif;
+  endfor;
+end;
+
+-- ============================================================================
+-- Bridge functions
+-- ============================================================================
+
+function pending_rank(p : pending_t) : 0..127;
+var r : 0..127;
+begin
+  r := p.epoch * 32 + p.idx;
+  if p.src = SRC_SWEEP then
+    r := r + 16 + p.stripe * 2;
+  else
+    r := r + p.tag * 2;
+  endif;
+  return r;
+end;
+
+-- The bridge holds a set of writes, kept sorted so that one set is one state.
+procedure bridge_insert(p : pending_t);
+var i : 0..BRIDGE_DEPTH;
+begin
+  if bridge_count = BRIDGE_DEPTH then
+    error "bridge overflow";
+  endif;
+  i := bridge_count;
+  while i > 0 & pending_rank(bridge_writes[i - 1]) > pending_rank(p) do
+    bridge_writes[i] := bridge_writes[i - 1];
+    i := i - 1;
+  endwhile;
+  bridge_writes[i] := p;
+  bridge_count := bridge_count + 1;
+end;
+
+procedure bridge_remove(k : 0..BRIDGE_DEPTH-1);
+begin
+  for i := 0 to BRIDGE_DEPTH - 2 do
+    if i >= k & i + 1 < bridge_count then
+      bridge_writes[i] := bridge_writes[i + 1];
+    endif;
+  endfor;
+  bridge_count := bridge_count - 1;
+  undefine bridge_writes[bridge_count];
+end;
+
+function write_ack(p : pending_t; code : 0..2) : msg_t;
+var m : msg_t;
+begin
+  m := blank(WRITE_ACK);
+  m.src := p.src;
+  if p.src = SRC_HOST then
+    m.tag := p.tag;
+  else
+    m.stripe := p.stripe;
+  endif;
+  m.first := p.idx;
+  m.ack := code;
+  m.epoch := p.epoch;
+  return m;
+end;
+
+function pending_lba(p : pending_t) : lba_t;
+begin
+  if p.src = SRC_HOST then
+    return cmd[p.tag].lba + p.idx;
+  else
+    return p.stripe * STRIPE_SECTORS + p.idx;
+  endif;
+end;
+
+function message_lba(m : msg_t) : lba_t;
+begin
+  if m.src = SRC_HOST then
+    return cmd[m.tag].lba + m.first;
+  else
+    return m.stripe * STRIPE_SECTORS + m.first;
+  endif;
+end;
+
+-- A write can still reach the media if the bridge holds it, or if it is in
+-- transit and not older than the bridge's session.
+function landable(src : src_t; l : lba_t; k : key_t; any_key : boolean) : boolean;
+begin
+  return
+    (exists i : 0..BRIDGE_DEPTH-1 do
+       i < bridge_count & bridge_writes[i].src = src &
+       pending_lba(bridge_writes[i]) = l &
+       (any_key | bridge_writes[i].key = k)
+     endexists)
+  |
+    (exists i : 0..QUEUE_DEPTH-1 do
+       i < to_bridge_data.n & to_bridge_data.m[i].src = src &
+       to_bridge_data.m[i].epoch >= bridge_epoch &
+       message_lba(to_bridge_data.m[i]) = l &
+       (any_key | to_bridge_data.m[i].key[0] = k)
+     endexists);
+end;
+
+-- ============================================================================
+-- Resets
+-- ============================================================================
+
+procedure client_restart();
+begin
+  for s : stripe_t do
+    table[s] := false;
+  endfor;
+  flush(client_requests);
+  flush(client_responses);
+  client_state := C_RESTARTING;
+  client_ready := false;
+end;
+
+procedure open_session();
+var m : msg_t;
+begin
+  if FIX_SESSION then
+    epoch := epoch + 1;
+    m := blank(SESSION_OPEN);
+    m.epoch := epoch;
+    push(to_bridge_control, m);
+    session_open := false;
+  endif;
+end;
+
+-- ============================================================================
+-- Start state
+-- ============================================================================
+
+ruleset e : events_t do
+  startstate "start"
+  begin
+    for t : tag_t do
+      host[t] := H_IDLE;
+      undefine cmd[t];
+      undefine expect[t];
+      live[t] := false;
+      undefine entry[t];
+    endfor;
+    for l : lba_t do
+      shadow[l] := 0;
+      media[l].key := OLD_KEY;
+      media[l].val := 0;
+      undefine sweep_sector[l];
+      undefine sweep_data[l];
+    endfor;
+    next_tag := 0;
+
+    flush(client_requests);
+    flush(client_responses);
+    flush(to_bridge_control);
+    flush(to_bridge_data);
+    flush(from_bridge);
+    flush(awaiting);
+
+    client_ready := true;
+    session_open := true;
+    epoch := 0;
+
+    halted := false;
+    next_stripe := 0;
+    watermark := 0;
+    for s : stripe_t do
+      stripe_state[s].phase := S_FREE;
+      table[s] := false;
+      ref_held[s] := false;
+      for t : tag_t do
+        stripe_state[s].drain[t] := false;
+        ref_drain[s][t] := false;
+      endfor;
+    endfor;
+
+    client_state := C_READY;
+    record_watermark := 0;
+    record_halted := false;
+
+    bridge_epoch := 0;
+    bridge_settling := false;
+    bridge_count := 0;
+    undefine bridge_writes;
+
+    events_left := e;
+  end;
+endruleset;
+
+-- ============================================================================
+-- Host
+-- ============================================================================
+
+-- Single sectors and one command across the stripe boundary.
+function in_menu(l : lba_t; c : count_t) : boolean;
+begin
+  return (c = 1 & l <= MENU_LAST_LBA) | (c = 2 & l = STRIPE_SECTORS - 1);
+end;
+
+-- Arrival at the scheduler is the host's send, because the command channel
+-- has no ordering of its own to check.
+ruleset o : opcode_t; l : lba_t; c : count_t do
+  rule "command arrives"
+    next_tag < NUM_CMDS & in_menu(l, c) &
+    (!FIX_LOCK_CHECK_ONCE | (client_ready & room(client_requests, 1)))
+  ==>
+  var t : tag_t;
+  begin
+    t := next_tag;
+    next_tag := next_tag + 1;
+    cmd[t].op := o;
+    cmd[t].lba := l;
+    cmd[t].count := c;
+    for j : index_t do
+      if j < c then
+        if o = RD then
+          expect[t][j] := shadow[l + j];
+        else
+          shadow[l + j] := t + 1;
+        endif;
+      endif;
+    endfor;
+    host[t] := H_SENT;
+
+    live[t] := true;
+    for j : index_t do
+      if j < c then
+        entry[t].admit[j] := A_NONE;
+        entry[t].access[j] := O_WAIT;
+      endif;
+    endfor;
+    entry[t].started := false;
+    if FIX_LOCK_CHECK_ONCE then
+      send_lookup(t, 0, c - 1);
+    endif;
+  end;
+endruleset;
+
+-- ============================================================================
+-- Scheduler: lock check and issue
+-- ============================================================================
+
+-- Without the single lock check, each read sector is looked up once it is
+-- clear of older operations, and a write once all its sectors are.
+ruleset t : tag_t; j : index_t do
+  rule "scheduler looks up read sector"
+    !FIX_LOCK_CHECK_ONCE & client_ready & room(client_requests, 1) &
+    live[t] & cmd[t].op = RD &
+    covers(t, j) & entry[t].admit[j] = A_NONE & !conflict(t, j)
+  ==>
+  begin
+    send_lookup(t, j, j);
+  end;
+endruleset;
+
+ruleset t : tag_t do
+  rule "scheduler looks up write"
+    !FIX_LOCK_CHECK_ONCE & client_ready & room(client_requests, 1) &
+    live[t] & cmd[t].op = WR &
+    entry[t].admit[0] = A_NONE &
+    forall j : index_t do !covers(t, j) | !conflict(t, j) endforall
+  ==>
+  begin
+    send_lookup(t, 0, cmd[t].count - 1);
+  end;
+endruleset;
+
+ruleset t : tag_t do
+  rule "scheduler repeats lookup"
+    client_ready & room(client_requests, 1) & live[t] &
+    (exists j : index_t do covers(t, j) & entry[t].admit[j] = A_LOCKED endexists) &
+    !(FIX_ADMIT_IN_ARRIVAL_ORDER & behind_waiter(t)) &
+    !(exists j : index_t do
+        covers(t, j) & entry[t].admit[j] = A_LOCKED &
+        stripe_held(stripe_of(cmd[t].lba + j))
+      endexists)
+  ==>
+  var first : index_t; last : index_t; found : boolean;
+  begin
+    found := false;
+    for j : index_t do
+      if covers(t, j) & entry[t].admit[j] = A_LOCKED then
+        if !found then
+          first := j;
+          found := true;
+        endif;
+        last := j;
+      endif;
+    endfor;
+    send_lookup(t, first, last);
+  end;
+endruleset;
+
+ruleset t : tag_t; j : index_t do
+  rule "scheduler issues read sector"
+    live[t] & cmd[t].op = RD & covers(t, j) &
+    session_open & room(to_bridge_control, 1) &
+    entry[t].admit[j] = A_PASSED & entry[t].access[j] = O_WAIT & !conflict(t, j)
+  ==>
+  var m : msg_t;
+  begin
+    m := host_message(READ_REQ, t);
+    m.src := SRC_HOST;
+    m.first := j;
+    m.epoch := epoch;
+    push(to_bridge_control, m);
+    entry[t].access[j] := O_ISSUED;
+    entry[t].started := true;
+  end;
+endruleset;
+
+-- The key is chosen from the watermark when the sector goes to the lane.
+ruleset t : tag_t do
+  rule "scheduler issues write"
+    live[t] & cmd[t].op = WR & session_open & room(to_bridge_data, cmd[t].count) &
+    entry[t].access[0] = O_WAIT &
+    forall j : index_t do
+      !covers(t, j) | (entry[t].admit[j] = A_PASSED & !conflict(t, j))
+    endforall
+  ==>
+  var m : msg_t; l : lba_t;
+  begin
+    for j : index_t do
+      if covers(t, j) then
+        l := cmd[t].lba + j;
+        m := host_message(MEDIA_WRITE, t);
+        m.src := SRC_HOST;
+        m.first := j;
+        m.key[0] := (l < watermark ? NEW_KEY : OLD_KEY);
+        m.data[0] := t + 1;
+        m.epoch := epoch;
+        push(to_bridge_data, m);
+        entry[t].access[j] := O_ISSUED;
+      endif;
+    endfor;
+    entry[t].started := true;
+  end;
+endruleset;
+
+-- ============================================================================
+-- Scheduler: lock client responses
+-- ============================================================================
+
+procedure take_restart();
+begin
+  if client_ready then
+    error "unexpected RESTARTED";
+  endif;
+  client_ready := true;
+  if FIX_SRAM_WRITEBACK then
+    for r : stripe_t do
+      if stripe_state[r].phase != S_FREE & stripe_state[r].phase != S_INSERTING then
+        push(client_requests, stripe_message(WB_LOCK, r));
+      endif;
+    endfor;
+    push(client_requests, blank(WB_END));
+    client_requests.m[client_requests.n - 1].watermark := watermark;
+  endif;
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < awaiting.n then
+      push(client_requests, awaiting.m[i]);
+    endif;
+  endfor;
+end;
+
+procedure take_lookup(m : msg_t; head : msg_t);
+var t : tag_t; pass : boolean;
+begin
+  if head.op != LOOKUP | head.tag != m.tag | head.first != m.first |
+     head.last != m.last then
+    error "client response out of request order";
+  endif;
+  t := m.tag;
+  if !live[t] then
+    error "lookup response for a retired command";
+  endif;
+  -- A passing command still waits behind an older one that it is ordered
+  -- after and that waits for a lock.
+  pass := !m.locked & !(FIX_ADMIT_IN_ARRIVAL_ORDER & behind_waiter(t));
+  for j := m.first to m.last do
+    if entry[t].admit[j] != A_LOOKING then
+      error "lookup response without lookup";
+    endif;
+    entry[t].admit[j] := (pass ? A_PASSED : A_LOCKED);
+  endfor;
+end;
+
+procedure take_insert(m : msg_t; head : msg_t);
+var s : stripe_t;
+begin
+  if head.op != INSERT | head.stripe != m.stripe then
+    error "client response out of request order";
+  endif;
+  s := m.stripe;
+  if stripe_state[s].phase != S_INSERTING then
+    error "unexpected INSERT_RSP";
+  endif;
+  stripe_state[s].phase := S_DRAINING;
+  ref_held[s] := true;
+  for u : tag_t do
+    ref_drain[s][u] := live[u] & passed_any(u) & overlaps(u, s) & !media_done(u);
+    if FIX_DRAIN_IN_CLIENT_ORDER then
+      stripe_state[s].drain[u] := ref_drain[s][u];
+    endif;
+  endfor;
+end;
+
+rule "scheduler takes client response"
+  client_responses.n > 0
+==>
+var m : msg_t; head : msg_t;
+begin
+  m := client_responses.m[0];
+  pop(client_responses);
+  if m.op = RESTARTED then
+    take_restart();
+  else
+    if !client_ready | awaiting.n = 0 then
+      error "client response with nothing outstanding";
+    endif;
+    head := awaiting.m[0];
+    pop(awaiting);
+    switch m.op
+    case LOOKUP_RSP:
+      take_lookup(m, head);
+    case INSERT_RSP:
+      take_insert(m, head);
+    else
+      error "unexpected client response";
+    endswitch;
+  endif;
+end;
+
+-- ============================================================================
+-- Sweep
+-- ============================================================================
+
+rule "sweep inserts lock"
+  !halted & next_stripe < NUM_STRIPES & client_ready & room(client_requests, 1) &
+  watermark < NUM_LBAS
+==>
+var s : stripe_t;
+begin
+  s := next_stripe;
+  next_stripe := next_stripe + 1;
+  if stripe_state[s].phase != S_FREE then
+    error "sweep stripe busy";
+  endif;
+  send_request(stripe_message(INSERT, s));
+  stripe_state[s].phase := S_INSERTING;
+  -- Without the fix the drain set is what is at the media when the lock is sent.
+  if !FIX_DRAIN_IN_CLIENT_ORDER then
+    for u : tag_t do
+      stripe_state[s].drain[u] :=
+        live[u] & entry[u].started & overlaps(u, s) & !media_done(u);
+    endfor;
+  endif;
+end;
+
+ruleset s : stripe_t do
+  rule "sweep reads stripe"
+    !halted & session_open & room(to_bridge_control, 1) &
+    stripe_state[s].phase = S_DRAINING &
+    forall u : tag_t do
+      !stripe_state[s].drain[u] | (live[u] & media_done(u))
+    endforall
+  ==>
+  var m : msg_t; l : lba_t;
+  begin
+    assert forall u : tag_t do
+      !ref_drain[s][u] | (live[u] & media_done(u))
+    endforall "drain set empty at sweep read";
+    m := stripe_message(READ_REQ, s);
+    m.src := SRC_SWEEP;
+    m.epoch := epoch;
+    push(to_bridge_control, m);
+    stripe_state[s].phase := S_READING;
+    for j : slot_t do
+      l := s * STRIPE_SECTORS + j;
+      if l >= watermark then
+        sweep_sector[l] := X_REQ;
+      endif;
+    endfor;
+  end;
+endruleset;
+
+ruleset s : stripe_t do
+  rule "sweep writes stripe"
+    !halted & session_open & room(to_bridge_data, STRIPE_SECTORS) &
+    stripe_state[s].phase = S_ACTIVE &
+    stripe_has(s, X_OLD)
+  ==>
+  var m : msg_t; l : lba_t;
+  begin
+    for j : slot_t do
+      l := s * STRIPE_SECTORS + j;
+      if is_sector(l, X_OLD) then
+        m := stripe_message(MEDIA_WRITE, s);
+        m.src := SRC_SWEEP;
+        m.first := j;
+        m.key[0] := NEW_KEY;
+        m.data[0] := sweep_data[l];
+        m.epoch := epoch;
+        push(to_bridge_data, m);
+        sweep_sector[l] := X_ISSUED;
+        undefine sweep_data[l];
+      endif;
+    endfor;
+  end;
+endruleset;
+
+ruleset s : stripe_t do
+  rule "sweep releases lock"
+    releasable(s)
+  ==>
+  begin
+    release_stripe(s);
+  end;
+endruleset;
+
+-- After a halt a stripe is released once its issued writes are acknowledged.
+ruleset s : stripe_t do
+  rule "sweep releases lock on halt"
+    halted & client_ready & room(client_requests, 1) &
+    (stripe_state[s].phase = S_DRAINING | stripe_state[s].phase = S_ACTIVE) &
+    (!FIX_HALT_RELEASE_AFTER_ACK | !stripe_has(s, X_ISSUED))
+  ==>
+  var l : lba_t;
+  begin
+    release_stripe(s);
+    for j : slot_t do
+      l := s * STRIPE_SECTORS + j;
+      if !isundefined(sweep_sector[l]) & sweep_sector[l] != X_ISSUED &
+         (FIX_HALT_WATERMARK_HOLD | sweep_sector[l] != X_ACKED) then
+        undefine sweep_sector[l];
+        undefine sweep_data[l];
+      endif;
+    endfor;
+  end;
+endruleset;
+
+-- ============================================================================
+-- Scheduler and sweep: media responses
+-- ============================================================================
+
+function known_response(m : msg_t) : boolean;
+var t : tag_t;
+begin
+  if m.src = SRC_HOST then
+    t := m.tag;
+    return live[t] & covers(t, m.first) &
+      entry[t].access[m.first] = O_ISSUED &
+      cmd[t].op = (m.op = WRITE_ACK ? WR : RD);
+  elsif m.op = WRITE_ACK then
+    return is_sector(m.stripe * STRIPE_SECTORS + m.first, X_ISSUED);
+  else
+    return stripe_state[m.stripe].phase = S_READING &
+      forall j : slot_t do
+        m.stripe * STRIPE_SECTORS + j < watermark |
+        is_sector(m.stripe * STRIPE_SECTORS + j, X_REQ)
+      endforall;
+  endif;
+end;
+
+procedure take_write_ack(m : msg_t);
+var t : tag_t;
+begin
+  if m.ack != 0 then
+    error "unexpected discard in the current session";
+  endif;
+  if m.src = SRC_HOST then
+    t := m.tag;
+    entry[t].access[m.first] := O_DONE;
+    check_complete(t);
+  else
+    sweep_sector[m.stripe * STRIPE_SECTORS + m.first] := X_ACKED;
+    advance_watermark();
+  endif;
+end;
+
+procedure take_media_read(m : msg_t);
+var t : tag_t; l : lba_t;
+begin
+  if m.src = SRC_HOST then
+    t := m.tag;
+    entry[t].access[m.first] := O_DONE;
+    entry[t].read_data[m.first] := m.data[0];
+    check_complete(t);
+  else
+    for j : slot_t do
+      l := m.stripe * STRIPE_SECTORS + j;
+      -- A sector already under the new key is passed without a rewrite.
+      if l >= watermark then
+        if m.key[j] = NEW_KEY then
+          sweep_sector[l] := X_ACKED;
+        else
+          sweep_sector[l] := X_OLD;
+          sweep_data[l] := m.data[j];
+        endif;
+      endif;
+    endfor;
+    stripe_state[m.stripe].phase := S_ACTIVE;
+    advance_watermark();
+  endif;
+end;
+
+rule "engine takes media message"
+  from_bridge.n > 0
+==>
+var m : msg_t;
+begin
+  m := from_bridge.m[0];
+  pop(from_bridge);
+  if FIX_SESSION & m.epoch != epoch then
+    -- older session, dropped
+  elsif !session_open then
+    if m.op != SESSION_READY then
+      error "media message before SESSION_READY";
+    endif;
+    session_open := true;
+  elsif m.op != WRITE_ACK & m.op != MEDIA_READ then
+    error "unexpected media message";
+  elsif !known_response(m) then
+    if !DROP_UNKNOWN_RESPONSES then
+      error "media response for no outstanding request";
+    endif;
+  elsif m.op = WRITE_ACK then
+    take_write_ack(m);
+  else
+    take_media_read(m);
+  endif;
+end;
+
+-- ============================================================================
+-- Lock client
+-- ============================================================================
+
+rule "client comes out of reset"
+  client_state = C_RESTARTING & room(client_responses, 1)
+==>
+begin
+  push(client_responses, blank(RESTARTED));
+  client_state := (FIX_SRAM_WRITEBACK ? C_WRITEBACK : C_READY);
+end;
+
+procedure serve_writeback(m : msg_t);
+begin
+  switch m.op
+  case WB_LOCK:
+    table[m.stripe] := true;
+  case WB_END:
+    record_watermark := m.watermark;
+    client_state := C_READY;
+  else
+    error "request served before lock write-back";
+  endswitch;
+end;
+
+procedure serve(m : msg_t);
+var r : msg_t; t : tag_t; hit : boolean;
+begin
+  switch m.op
+  case LOOKUP:
+    t := m.tag;
+    hit := false;
+    for j := m.first to m.last do
+      if table[stripe_of(cmd[t].lba + j)] then
+        hit := true;
+      endif;
+    endfor;
+    r := host_message(LOOKUP_RSP, t);
+    r.first := m.first;
+    r.last := m.last;
+    r.locked := hit;
+    push(client_responses, r);
+  case INSERT:
+    if table[m.stripe] then
+      error "insert over a live lock";
+    endif;
+    table[m.stripe] := true;
+    push(client_responses, stripe_message(INSERT_RSP, m.stripe));
+  case RELEASE:
+    table[m.stripe] := false;
+    record_watermark := m.watermark;
+  else
+    error "unexpected client request";
+  endswitch;
+end;
+
+rule "client serves request"
+  client_requests.n > 0 & client_state != C_RESTARTING & room(client_responses, 1)
+==>
+var m : msg_t;
+begin
+  m := client_requests.m[0];
+  pop(client_requests);
+  if client_state = C_WRITEBACK then
+    serve_writeback(m);
+  else
+    serve(m);
+  endif;
+end;
+
+-- ============================================================================
+-- Bridge
+-- ============================================================================
+
+rule "bridge takes control"
+  to_bridge_control.n > 0 & !bridge_settling & room(from_bridge, 1)
+==>
+var m : msg_t; r : msg_t; l : lba_t;
+begin
+  m := to_bridge_control.m[0];
+  pop(to_bridge_control);
+  switch m.op
+  case SESSION_OPEN:
+    if m.epoch <= bridge_epoch then
+      error "stale SESSION_OPEN";
+    endif;
+    bridge_epoch := m.epoch;
+    bridge_settling := true;
+  case READ_REQ:
+    if m.epoch != bridge_epoch then
+      error "READ_REQ outside the session";
+    endif;
+    if m.src = SRC_HOST then
+      l := cmd[m.tag].lba + m.first;
+      r := host_message(MEDIA_READ, m.tag);
+      r.first := m.first;
+      r.key[0] := media[l].key;
+      r.data[0] := media[l].val;
+    else
+      r := stripe_message(MEDIA_READ, m.stripe);
+      for j : slot_t do
+        l := m.stripe * STRIPE_SECTORS + j;
+        r.key[j] := media[l].key;
+        r.data[j] := media[l].val;
+      endfor;
+    endif;
+    r.src := m.src;
+    r.epoch := m.epoch;
+    push(from_bridge, r);
+  else
+    error "unexpected message at bridge";
+  endswitch;
+end;
+
+rule "bridge takes write frame"
+  to_bridge_data.n > 0 & room(from_bridge, 1)
+==>
+var m : msg_t; p : pending_t;
+begin
+  m := to_bridge_data.m[0];
+  pop(to_bridge_data);
+  if m.op != MEDIA_WRITE then
+    error "unexpected frame at bridge";
+  endif;
+  undefine p;
+  p.src := m.src;
+  if m.src = SRC_HOST then
+    p.tag := m.tag;
+  else
+    p.stripe := m.stripe;
+  endif;
+  p.idx := m.first;
+  p.key := m.key[0];
+  p.val := m.data[0];
+  p.epoch := m.epoch;
+  if m.epoch < bridge_epoch then
+    push(from_bridge, write_ack(p, 2));
+  elsif m.epoch = bridge_epoch & !bridge_settling then
+    bridge_insert(p);
+  else
+    error "write frame outside the session";
+  endif;
+end;
+
+ruleset k : 0..BRIDGE_DEPTH-1 do
+  rule "bridge stores write"
+    k < bridge_count & room(from_bridge, 1)
+  ==>
+  var p : pending_t; l : lba_t;
+  begin
+    p := bridge_writes[k];
+    l := pending_lba(p);
+    if p.src = SRC_SWEEP then
+      assert media[l].key = OLD_KEY "sweep rewrites only a sector under the old key";
+      assert media[l].val = p.val "sweep write lands over the data it read";
+    endif;
+    media[l].key := p.key;
+    media[l].val := p.val;
+    push(from_bridge, write_ack(p, 0));
+    bridge_remove(k);
+  end;
+endruleset;
+
+ruleset k : 0..BRIDGE_DEPTH-1 do
+  rule "bridge discards earlier write"
+    k < bridge_count & bridge_settling & bridge_writes[k].epoch < bridge_epoch &
+    room(from_bridge, 1)
+  ==>
+  begin
+    push(from_bridge, write_ack(bridge_writes[k], 2));
+    bridge_remove(k);
+  end;
+endruleset;
+
+rule "bridge sends SESSION_READY"
+  bridge_settling & room(from_bridge, 1) &
+  !(exists k : 0..BRIDGE_DEPTH-1 do
+      k < bridge_count & bridge_writes[k].epoch < bridge_epoch
+    endexists)
+==>
+var m : msg_t;
+begin
+  m := blank(SESSION_READY);
+  m.epoch := bridge_epoch;
+  push(from_bridge, m);
+  bridge_settling := false;
+end;
+
+-- ============================================================================
+-- Environment: resets, link loss, halt and resume
+-- ============================================================================
+
+rule "core reset"
+  EVENT_CORE_RESET & events_left > 0
+==>
+begin
+  events_left := events_left - 1;
+
+  for t : tag_t do
+    if host[t] = H_SENT then
+      if cmd[t].op = WR then
+        forget_write(t);
+      endif;
+      host_finish(t);
+    endif;
+    if live[t] then
+      retire(t);
+    endif;
+  endfor;
+  flush(awaiting);
+
+  watermark := record_watermark;
+  halted := record_halted;
+  next_stripe := watermark / STRIPE_SECTORS;
+  for s : stripe_t do
+    stripe_state[s].phase := S_FREE;
+    ref_held[s] := false;
+  endfor;
+  undefine sweep_sector;
+  undefine sweep_data;
+
+  client_restart();
+  open_session();
+end;
+
+rule "SRAM domain reset"
+  EVENT_SRAM_RESET & events_left > 0
+==>
+begin
+  events_left := events_left - 1;
+  client_restart();
+end;
+
+rule "media link lost"
+  EVENT_LINK_LOSS & events_left > 0
+==>
+var l : lba_t; m : msg_t;
+begin
+  events_left := events_left - 1;
+  flush(to_bridge_control);
+  flush(to_bridge_data);
+  flush(from_bridge);
+
+  for t : tag_t do
+    if live[t] then
+      if entry[t].started then
+        m := host_message(COMPLETION, t);
+        m.status := ST_LINK_LOST;
+        host_complete(m);
+        retire(t);
+      endif;
+    endif;
+  endfor;
+
+  for s : stripe_t do
+    if stripe_state[s].phase = S_READING | stripe_state[s].phase = S_ACTIVE then
+      stripe_state[s].phase := S_DRAINING;
+      for j : slot_t do
+        l := s * STRIPE_SECTORS + j;
+        if !isundefined(sweep_sector[l]) & sweep_sector[l] != X_ACKED then
+          undefine sweep_sector[l];
+          undefine sweep_data[l];
+        endif;
+      endfor;
+    endif;
+  endfor;
+
+  open_session();
+end;
+
+rule "host halts sweep"
+  EVENT_HALT & events_left > 0 & !halted & watermark < NUM_LBAS
+==>
+begin
+  events_left := events_left - 1;
+  halted := true;
+  record_halted := true;
+end;
+
+rule "host resumes sweep"
+  halted &
+  forall s : stripe_t do stripe_state[s].phase = S_FREE endforall &
+  forall l : lba_t do !is_sector(l, X_ISSUED) endforall
+==>
+begin
+  halted := false;
+  record_halted := false;
+  next_stripe := watermark / STRIPE_SECTORS;
+  undefine sweep_sector;
+  undefine sweep_data;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+function quiescent() : boolean;
+begin
+  return (forall t : tag_t do host[t] != H_SENT endforall) &
+         (watermark = NUM_LBAS | halted) &
+         (forall s : stripe_t do stripe_state[s].phase = S_FREE endforall);
+end;
+
+rule "idle when quiescent"
+  quiescent()
+==>
+begin
+end;
+
+invariant "host and sweep never write one sector in the bridge together"
+  forall l : lba_t do
+    !(landable(SRC_HOST, l, OLD_KEY, true) & landable(SRC_SWEEP, l, NEW_KEY, true))
+  endforall;
+
+invariant "no host access to a locked stripe outside its drain set"
+  forall s : stripe_t do
+    forall t : tag_t do
+      !(ref_held[s] & live[t] &
+        exists j : index_t do
+          covers(t, j) & stripe_of(cmd[t].lba + j) = s & entry[t].access[j] = O_ISSUED
+        endexists)
+      | ref_drain[s][t]
+    endforall
+  endforall;
+
+invariant "sectors below the watermark are under the new key"
+  forall l : lba_t do
+    l >= watermark |
+    (media[l].key = NEW_KEY & !landable(SRC_HOST, l, OLD_KEY, false))
+  endforall;
+
+invariant "record watermark never ahead of the sweep"
+  record_watermark <= watermark;
+
+liveness "every command completes and the sweep finishes or halts"
+  !CHECK_LIVENESS | quiescent();

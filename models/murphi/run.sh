@@ -1,0 +1,214 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : model-check the Murphi models and their broken variants
+# ============================================================================
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=$root/build/murphi
+limit=${MURPHI_TIME_LIMIT:-300}
+only=${MURPHI_ONLY:-}
+
+for tool in rumur cc timeout sed grep; do
+  if ! command -v "$tool" >/dev/null 2>&1; then
+    echo "run.sh: $tool not found" >&2
+    exit 2
+  fi
+done
+mkdir -p "$out"
+
+summary=$out/summary.txt
+printf '%-34s %-9s %-10s %12s %12s %7s\n' run expected result states rules seconds > "$summary"
+passed=0
+failed=0
+
+# ============================================================================
+# One run: name, model, deadlock mode, threads, expected outcome, overrides
+# ============================================================================
+
+# The expected outcome is "pass" or the exact error line that rumur prints
+# for the counterexample. Overrides are NAME=VALUE pairs for the constants.
+check() {
+  local name=$1 model=$2 deadlock=$3 threads=$4 expect=$5
+  shift 5
+  if [ -n "$only" ] && [[ ! $name =~ $only ]]; then
+    return
+  fi
+
+  local src=$out/$name.m
+  cp "$here/$model" "$src"
+  local pair key value
+  for pair in "$@"; do
+    key=${pair%%=*}
+    value=${pair#*=}
+    if [ "$(grep -c "^  $key  *: .*;$" "$src")" != 1 ]; then
+      record "$name" "$expect" "BADCONST" - - -
+      echo "run.sh: $name: constant $key not found once in $model" >&2
+      return
+    fi
+    sed -i "s/^\(  $key  *: \).*;$/\1$value;/" "$src"
+  done
+
+  local log=$out/$name.log
+  if ! rumur --deadlock-detection "$deadlock" --threads "$threads" \
+        --colour off "$src" --output "$out/$name.c" > "$log" 2>&1; then
+    record "$name" "$expect" "NOGEN" - - -
+    return
+  fi
+  if ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread >> "$log" 2>&1; then
+    record "$name" "$expect" "NOBUILD" - - -
+    return
+  fi
+
+  local start=$SECONDS
+  timeout "$limit" "$out/$name" > "$log" 2>&1
+  local rc=$?
+  local took=$((SECONDS - start))
+
+  local counts states rules message result
+  counts=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1)
+  states=$(echo "$counts" | awk '{print $1}')
+  rules=$(echo "$counts" | awk '{print $3}')
+  message=$(grep -A2 'The following is the error trace for the error:' "$log" \
+            | sed -n 3p | sed 's/^[[:space:]]*//')
+
+  if [ "$rc" = 124 ]; then
+    result=TIMEOUT
+  elif [ -z "$counts" ]; then
+    result=CRASH
+  elif [ "$expect" = pass ]; then
+    if [ "$rc" = 0 ] && grep -q 'No error found' "$log"; then
+      result=PASS
+    else
+      result=FAIL
+    fi
+  elif [ "$rc" = 0 ]; then
+    result=MISSED
+  elif [[ $message == *"$expect"* ]]; then
+    result=FOUND
+  else
+    result=OTHER
+  fi
+
+  if [ -n "$message" ]; then
+    grep -E '^(Startstate|Rule) ' "$log" > "$out/$name.trace"
+  fi
+  if [ "$result" = OTHER ] || [ "$result" = FAIL ]; then
+    echo "run.sh: $name: $message" >&2
+  fi
+  record "$name" "$expect" "$result" "${states:--}" "${rules:--}" "$took"
+}
+
+record() {
+  local kind=pass
+  if [ "$2" != pass ]; then
+    kind=cex
+  fi
+  printf '%-34s %-9s %-10s %12s %12s %7s\n' "$1" "$kind" "$3" "$4" "$5" "$6" | tee -a "$summary"
+  if [ "$3" = PASS ] || [ "$3" = FOUND ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+# ============================================================================
+# Message model
+# ============================================================================
+
+WIDE="NUM_LBAS=4 STRIPE_SECTORS=2 MENU_LAST_LBA=2"
+NARROW="NUM_LBAS=2 STRIPE_SECTORS=1 MENU_LAST_LBA=1"
+NOLIVE="CHECK_LIVENESS=false"
+ONLY_HALT="EVENT_CORE_RESET=false EVENT_SRAM_RESET=false EVENT_LINK_LOSS=false"
+ONLY_SRAM="EVENT_CORE_RESET=false EVENT_LINK_LOSS=false EVENT_HALT=false"
+ONLY_LINK="EVENT_CORE_RESET=false EVENT_SRAM_RESET=false EVENT_HALT=false"
+ONLY_CORE="EVENT_SRAM_RESET=false EVENT_LINK_LOSS=false EVENT_HALT=false"
+M=messages.m
+
+# fixed model
+check messages_liveness    $M stuck 4 pass $WIDE NUM_CMDS=2 MAX_EVENTS=0
+check messages_three_cmds  $M stuck 4 pass $WIDE NUM_CMDS=3 MAX_EVENTS=0 $NOLIVE
+check messages_halt        $M stuck 4 pass $WIDE NUM_CMDS=2 MAX_EVENTS=1 $ONLY_HALT $NOLIVE
+check messages_sram_reset  $M stuck 4 pass $WIDE NUM_CMDS=2 MAX_EVENTS=1 $ONLY_SRAM $NOLIVE
+check messages_link_loss   $M stuck 4 pass $WIDE NUM_CMDS=2 MAX_EVENTS=1 $ONLY_LINK $NOLIVE
+check messages_core_reset  $M stuck 4 pass $WIDE NUM_CMDS=1 MAX_EVENTS=1 $ONLY_CORE $NOLIVE
+check messages_narrow      $M stuck 4 pass $NARROW NUM_CMDS=2 MAX_EVENTS=1 $NOLIVE
+
+# one fix removed
+BASE="$WIDE NUM_CMDS=2 $NOLIVE"
+check messages_no_release_after_wm $M stuck 1 \
+  'invariant "sectors below the watermark are under the new key" failed' \
+  $BASE MAX_EVENTS=0 FIX_RELEASE_AFTER_WATERMARK=false
+check messages_no_drain_order $M stuck 1 \
+  'drain set empty at sweep read' \
+  $BASE MAX_EVENTS=0 FIX_DRAIN_IN_CLIENT_ORDER=false
+check messages_no_check_once $M stuck 1 \
+  'deadlock' \
+  $BASE MAX_EVENTS=0 FIX_LOCK_CHECK_ONCE=false
+check messages_no_admit_order $M stuck 1 \
+  'deadlock' \
+  $BASE MAX_EVENTS=0 FIX_ADMIT_IN_ARRIVAL_ORDER=false
+check messages_no_writeback $M stuck 1 \
+  'invariant "no host access to a locked stripe outside its drain set" failed' \
+  $BASE MAX_EVENTS=1 $ONLY_SRAM FIX_SRAM_WRITEBACK=false
+check messages_no_session $M stuck 1 \
+  'media response for no outstanding request' \
+  $WIDE NUM_CMDS=1 $NOLIVE MAX_EVENTS=1 $ONLY_CORE FIX_SESSION=false
+check messages_no_session_dropping $M stuck 1 \
+  'invariant "host and sweep never write one sector in the bridge together" failed' \
+  $WIDE NUM_CMDS=1 $NOLIVE MAX_EVENTS=1 $ONLY_CORE FIX_SESSION=false DROP_UNKNOWN_RESPONSES=true
+check messages_no_session_link $M stuck 1 \
+  'invariant "host and sweep never write one sector in the bridge together" failed' \
+  $WIDE NUM_CMDS=1 $NOLIVE MAX_EVENTS=1 $ONLY_LINK FIX_SESSION=false DROP_UNKNOWN_RESPONSES=true
+check messages_no_halt_release_after_ack $M stuck 1 \
+  'invariant "host and sweep never write one sector in the bridge together" failed' \
+  $BASE MAX_EVENTS=1 $ONLY_HALT FIX_HALT_RELEASE_AFTER_ACK=false
+check messages_no_halt_wm_hold $M stuck 1 \
+  'invariant "sectors below the watermark are under the new key" failed' \
+  $BASE MAX_EVENTS=1 $ONLY_HALT FIX_HALT_WATERMARK_HOLD=false
+
+# ============================================================================
+# Lock-table client pipeline
+# ============================================================================
+
+L=lock_client.m
+LNOLIVE="CHECK_LIVENESS=false"
+
+# fixed model
+check lock_client              $L stuttering 4 pass MAX_EVENTS=2
+
+# one fix removed
+check lock_client_no_release_after_wm $L stuttering 1 \
+  'invariant "stripes below the watermark are under the new key" failed' \
+  MAX_EVENTS=1 $LNOLIVE FIX_RELEASE_AFTER_WATERMARK=false
+check lock_client_no_drain_order $L stuttering 1 \
+  'drain set empty at sweep read' \
+  MAX_EVENTS=1 $LNOLIVE FIX_DRAIN_IN_CLIENT_ORDER=false
+check lock_client_no_check_once $L stuttering 1 \
+  'deadlock' \
+  MAX_EVENTS=1 $LNOLIVE FIX_LOCK_CHECK_ONCE=false
+check lock_client_no_writeback $L stuttering 1 \
+  'lookup sees the table as the request order leaves it' \
+  MAX_EVENTS=1 $LNOLIVE FIX_SRAM_WRITEBACK=false
+check lock_client_no_pending_stall $L stuttering 1 \
+  'lookup sees the table as the request order leaves it' \
+  MAX_EVENTS=1 $LNOLIVE FIX_PENDING_STALL=false
+check lock_client_no_stamp $L stuttering 1 \
+  'insert over a live lock' \
+  MAX_EVENTS=1 $LNOLIVE FIX_STAMP=false
+check lock_client_no_stamp_after_clear $L stuttering 1 \
+  'insert over a live lock' \
+  MAX_EVENTS=2 $LNOLIVE FIX_STAMP_AFTER_CLEAR=false
+
+# ============================================================================
+# Result
+# ============================================================================
+
+echo "murphi: $passed passed, $failed failed"
+if [ $((passed + failed)) = 0 ]; then
+  echo "run.sh: no run matched '$only'" >&2
+  exit 1
+fi
+[ "$failed" = 0 ]

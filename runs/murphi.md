@@ -1,0 +1,215 @@
+# Murphi models of the lock table, scheduler and sweep
+
+## 1 Models
+
+Two models check the ordering rules of the lock table, the command scheduler and the sweep before their RTL is written. Both are written for rumur 2025.02.02 (Debian package `rumur`), whose C output is compiled with `cc -O2 -mcx16 -lpthread`. `models/murphi/run.sh` builds and runs every configuration below from the repository root with `bash models/murphi/run.sh`, writes its products under `build/murphi/` and exits non-zero when any run misbehaves.
+
+`models/murphi/messages.m` is the message model. It holds the host commands and their arrival order, the in-flight table with the overlap rule, the scheduler's lock check, the lock client as one ordered request queue with in-order answers, the sweep context with two stripes in flight, the watermark and its SRAM record, the media bridge with writes stored in any order, the media session with epochs, and four faults: core reset, SRAM-domain reset with the lock write-back, media link loss, and halt with resume. Every link between these parts is a FIFO of messages, and a message that the receiving state does not expect stops the check with an error.
+
+`models/murphi/lock_client.m` is the cycle-level model of the lock-table client in the SRAM clock domain. It holds the request FIFO from the core, the issue stage, a 4-stage read pipe and a 3-stage write pipe, the 4-way buckets in the SRAM, the stamp word, the restart sequence, the response FIFO to the core, and an abstract core with host commands and a two-stripe sweep. One rule advances the client by one SRAM clock, and the core acts between clocks.
+
+The model sizes are listed below. The wide geometry has 2 sectors a stripe and 4 sectors in all, the narrow one has 1 sector a stripe and 2 in all.
+
+| Model | Geometry | Host commands | Command menu |
+|---|---|---|---|
+| messages.m, wide | 2 stripes of 2 sectors | 1 to 3 | single sectors 0, 1, 2, and sectors 1 to 2 |
+| messages.m, narrow | 2 stripes of 1 sector | 2 | single sectors 0, 1, and sectors 0 to 1 |
+| lock_client.m | 3 stripes in 2 buckets of 4 ways, stripes 0 and 1 swept | 2 writes | stripe 0, 1 or 2, and stripes 0 to 1 |
+
+The pipeline depths of the client are given below. They follow from an address register and an input register in the I/O cells around an SRAM with a read latency of 2 and late write data.
+
+| Path | Cycles | Made of |
+|---|---|---|
+| Address driven to read word at the evaluate stage | 4 | output register, 2 SRAM cycles, input register |
+| Address driven to write data sampled by the SRAM | 3 | output register, then write data 2 cycles after the address |
+| Stall of a request behind a write to its bucket | up to 3 | the write's stay in the write pipe |
+| Bucket read | 4 | one way a cycle, 8 for a command across two stripes |
+
+## 2 Properties
+
+Each property below is an invariant, an assertion at the step named, or rumur's own check.
+
+| Property | Model | Kind |
+|---|---|---|
+| A host write and a sweep write to one sector are never in the bridge together | messages | invariant |
+| A host access to a locked stripe is a member of that lock's drain set | both | invariant |
+| Every drain set member has finished its media access when the sweep reads the stripe | both | assertion |
+| A host read returns the last write before it in arrival order | messages | assertion |
+| Every sector below the watermark is under the new key, and no old-key host write to it can still land | both | invariant |
+| A sweep write lands only on the old-key data it read, so no sector is encrypted twice | both | assertion |
+| The SRAM record of the watermark never runs ahead of the sweep | messages | invariant |
+| Client answers come back in request order | both | assertion |
+| A lookup sees the table as the request order leaves it | lock_client | assertion |
+| No request other than the write-back is served after a restart until the write-back ends | both | assertion |
+| No state without a move, other than the finished state | both | rumur deadlock check (`stuck` for messages, `stuttering` for lock_client) |
+| From every state a finished state can be reached | both | rumur liveness, where stated |
+
+## 3 Results
+
+The runs of the fixed models and of the variants with one fix removed are listed below, as printed by `run.sh` on this machine with a limit of 300 s each. Fixed models ran on 4 threads, variants on 1 thread, so their counterexamples are the shortest and repeat from run to run.
+
+| Run | Configuration | Expected | Result | States | Rules fired | Time (s) |
+|---|---|---|---|---|---|---|
+| messages_liveness | wide, 2 commands, no fault, liveness | pass | pass | 515,269 | 1,558,120 | 34 |
+| messages_three_cmds | wide, 3 commands, no fault | pass | pass | 13,294,584 | 43,475,296 | 221 |
+| messages_halt | wide, 2 commands, halt and resume | pass | pass | 3,364,591 | 10,287,281 | 40 |
+| messages_sram_reset | wide, 2 commands, SRAM-domain reset | pass | pass | 2,932,538 | 9,414,651 | 38 |
+| messages_link_loss | wide, 2 commands, media link loss | pass | pass | 7,117,926 | 22,178,869 | 90 |
+| messages_core_reset | wide, 1 command, core reset | pass | pass | 3,218,605 | 11,452,831 | 34 |
+| messages_narrow | narrow, 2 commands, any one of the four faults | pass | pass | 4,572,011 | 15,222,373 | 43 |
+| messages_no_release_after_wm | FIX_RELEASE_AFTER_WATERMARK off | counterexample | found | 475,205 | 1,443,264 | 23 |
+| messages_no_drain_order | FIX_DRAIN_IN_CLIENT_ORDER off | counterexample | found | 4,246 | 7,376 | 0 |
+| messages_no_check_once | FIX_LOCK_CHECK_ONCE off | counterexample | found | 368,816 | 1,084,292 | 18 |
+| messages_no_admit_order | FIX_ADMIT_IN_ARRIVAL_ORDER off | counterexample | found | 255,875 | 762,639 | 12 |
+| messages_no_writeback | FIX_SRAM_WRITEBACK off, SRAM-domain reset | counterexample | found | 52,160 | 122,336 | 1 |
+| messages_no_session | FIX_SESSION off, core reset | counterexample | found | 1,095 | 2,067 | 0 |
+| messages_no_session_dropping | as above, unknown answers dropped | counterexample | found | 11,195 | 27,540 | 0 |
+| messages_no_session_link | FIX_SESSION off, link loss, unknown answers dropped | counterexample | found | 5,451 | 13,576 | 0 |
+| messages_no_halt_release_after_ack | FIX_HALT_RELEASE_AFTER_ACK off, halt | counterexample | found | 228,110 | 610,012 | 9 |
+| messages_no_halt_wm_hold | FIX_HALT_WATERMARK_HOLD off, halt | counterexample | found | 1,976,885 | 6,377,835 | 97 |
+| lock_client | up to 2 SRAM-domain resets, either start stamp, liveness | pass | pass | 3,604,757 | 10,997,797 | 120 |
+| lock_client_no_release_after_wm | FIX_RELEASE_AFTER_WATERMARK off | counterexample | found | 915,355 | 2,530,149 | 10 |
+| lock_client_no_drain_order | FIX_DRAIN_IN_CLIENT_ORDER off | counterexample | found | 72,361 | 170,580 | 0 |
+| lock_client_no_check_once | FIX_LOCK_CHECK_ONCE off | counterexample | found | 7,122,971 | 19,912,840 | 90 |
+| lock_client_no_writeback | FIX_SRAM_WRITEBACK off | counterexample | found | 232,728 | 602,492 | 2 |
+| lock_client_no_pending_stall | FIX_PENDING_STALL off | counterexample | found | 50,477 | 115,447 | 1 |
+| lock_client_no_stamp | FIX_STAMP off | counterexample | found | 275,542 | 719,104 | 3 |
+| lock_client_no_stamp_after_clear | FIX_STAMP_AFTER_CLEAR off, 2 resets | counterexample | found | 1,127,045 | 3,236,445 | 14 |
+
+The whole set took 19 min 55 s and ended with the line below.
+
+```
+murphi: 25 passed, 0 failed
+```
+
+The slowest run (messages_three_cmds, 221 s) has about 25 % margin to the limit. The runner counts as a failure a time-out, a crash, a model that does not generate or compile, a constant that does not exist, a pass where a counterexample is expected and a counterexample with another message. All but the crash and the build failures were shown once on purpose: `MURPHI_TIME_LIMIT=3` gave TIMEOUT, a misspelt fix name gave BADCONST, a variant left with its fix on gave MISSED, a wrong expected message gave OTHER, and a PATH without rumur stopped the runner with exit status 2.
+
+## 4 Counterexamples
+
+Each trace is summarized in model terms, and finding numbers are those of the Design Review of the Architecture. In the wide geometry stripe 0 holds sectors 0 and 1 and stripe 1 holds sectors 2 and 3. The steps count the rules fired, SRAM clocks included.
+
+**messages_no_release_after_wm** (finding 1, 31 steps). Both stripes are locked, read and rewritten. The bridge stores sector 0, then 2 and 3, so stripe 1 is complete while sector 1 is still out and the watermark stands at 1. Stripe 1 is released, a host write to sector 2 passes the lookup and goes to the lane under the old key because 2 is above the watermark. Then sector 1 is acknowledged and the watermark jumps to 4 over sector 2, which still holds the old key.
+
+**messages_no_drain_order** (finding 2, 7 steps). A host read of sector 0 sends its lookup. The sweep then sends the insert for stripe 0, taking as its drain set the commands that are at the media, which is none. The client answers the lookup (pass) and then the insert, the sweep reads stripe 0, and the read, which passed before the insert in the client's order, has not reached the media yet.
+
+**messages_no_check_once** (finding 3, 17 steps). A read of sectors 1 and 2 is looked up sector by sector. Its sector 2 passes before stripe 0 is locked, and its sector 1 is looked up after the lock and is held. The read is in the drain set of stripe 0, because part of it has passed, and stripe 0 waits for it forever. Rumur reports the deadlock.
+
+**messages_no_admit_order** (new, 23 steps). Stripe 0 is locked first. A read of sectors 1 and 2 is then held by that lock. A write to sector 2 arrives after the read, passes its lookup because stripe 1 is not yet locked, and waits behind the read on sector 2. Stripe 1 is then locked with the write in its drain set. Stripe 0 finishes and is released, but the read cannot look again while stripe 1 is held, the write waits for the read, and stripe 1 waits for the write.
+
+**messages_no_writeback** (finding 6, 10 steps). The sweep holds stripe 0. A host read of sector 0 has its lookup in the request FIFO when the SRAM domain resets. The client restarts with a new stamp and no write-back, the scheduler sends the lookup again, it passes, and the read reaches the media on a locked stripe outside the drain set.
+
+**messages_no_session** (7 steps). A host read of sector 0 is at the bridge, and the bridge answers. The core resets. Without a new session the engine accepts the old answer and finds no request for it.
+
+**messages_no_session_dropping** (15 steps). The same variant with unknown answers dropped instead of stopped. A host write to sector 0 is in transit to the bridge when the core resets. The sweep restarts at once, locks stripe 0 with an empty drain set, reads it and sends its own write of sector 0, so both writes can land and the host write can be overwritten or land under the old key behind the watermark.
+
+**messages_no_session_link** (13 steps). A host write to sector 0 is held by the bridge and is in the drain set of stripe 0 when the media link drops. The engine fails the write with LINK_LOST, which takes it out of the drain set. Without a new session the sweep reads and rewrites stripe 0 while the bridge may still store the old write.
+
+**messages_no_halt_release_after_ack** (14 steps). Stripe 0 is read and its two sweep writes are sent. The host halts the sweep, and the halt releases stripe 0 at once. A host write to sector 0 passes and is sent, so a host write and a sweep write to sector 0 are in the bridge together.
+
+**messages_no_halt_wm_hold** (new, 33 steps). Both stripes are rewritten and the bridge stores all four sectors, but the acknowledgement of sector 1 is still in flight, so the watermark is 1. The host halts the sweep. Stripe 1 has all its writes acknowledged and is released, and a host write to sector 2 goes out under the old key. Then the acknowledgement of sector 1 arrives and the watermark, still advancing after the halt, passes sector 2.
+
+**lock_client_no_release_after_wm** (finding 1, 49 steps). The cycle-level form of the first trace. Stripe 1 is acknowledged first and released, a write to stripe 1 passes its lookup and is issued under the old key, and the acknowledgement of stripe 0 moves the watermark past stripe 1.
+
+**lock_client_no_drain_order** (finding 2, 22 steps). A lookup of stripe 0 is evaluated (pass), and its answer is still in the response FIFO when the core sends the insert of stripe 0 and takes its drain set from the answers it has. The sweep then rewrites stripe 0 with the passed command not yet done.
+
+**lock_client_no_check_once** (finding 3, 53 steps). A command across stripes 0 and 1 is looked up stripe by stripe. Its stripe-0 part passes before the insert of stripe 0, and its stripe-1 part is looked up after the insert of stripe 1 and is held. Stripe 0 waits for the command, the command waits for stripe 1, and stripe 1 is released only after the watermark has passed it, which needs stripe 0. Rumur reports the deadlock.
+
+**lock_client_no_writeback** (finding 6, 31 steps). The sweep holds stripe 0. The SRAM domain resets, the client takes stamp 1 and serves requests at once. A lookup of stripe 0 finds no live entry although the stripe is locked.
+
+**lock_client_no_pending_stall** (19 steps). The insert of stripe 0 is evaluated and its entry write enters the write pipe. A lookup of stripe 0 is fetched in the same clock and issues its first read in the next, so the SRAM samples that address before the entry write lands and the lookup answers pass.
+
+**lock_client_no_stamp** (33 steps). The sweep holds stripe 0 with an entry of stamp 0. After an SRAM-domain reset the write-back inserts stripe 0 again and finds the old entry live, because stamps are not compared.
+
+**lock_client_no_stamp_after_clear** (42 steps). The start stamp is 1 and the sweep holds stripe 0 with an entry of stamp 1. A reset wraps the stamp to 0, the client writes stamp 0 and starts clearing the table, and a second reset cuts the clear before the entry is reached. The next restart reads 0, takes stamp 1 and finds the old entry live again.
+
+## 5 Decisions for the specification
+
+These rules were needed to write the models, and the fixed models pass with them. The three marked new were found by the models, each with its own switch and counterexample.
+
+1. A command is looked up once, at arrival, for all its stripes, and lookups are sent in arrival order. A command that is held keeps its place in the in-flight table.
+2. New. A command whose lookup passes is still held, as if locked, while an older command that it is ordered after (they share a sector and one of them writes) waits for a lock or for its lookup answer. Held commands look up again in arrival order among commands that are ordered, and only once the core holds none of the stripes that held them (FIX_ADMIT_IN_ARRIVAL_ORDER).
+3. The overlap rule counts every older command from its arrival, whether it has passed the lock check or not. Reads are split into sector operations, each issued when clear of older writes. A write is issued only when all its sectors are clear, and it takes its key from the watermark at that moment.
+4. The drain set of a lock is taken when the insert's answer reaches the core. It holds every admitted command that overlaps the stripe and has not finished its media access. A member leaves when its writes are acknowledged or its read data has arrived, or when it fails.
+5. The watermark advances over acknowledged sectors in LBA order. A stripe is released when the watermark has passed its last sector. The sweep record's watermark is written through the client queue with each release and at the end of each write-back, so it may lag the acknowledged watermark but never runs ahead of it, and a core reset resumes from it. A sector whose read shows the new key is passed without a rewrite.
+6. New. From a halt on, the watermark no longer moves (FIX_HALT_WATERMARK_HOLD). Sweep writes stop, reads in flight are waited for, and each stripe is released once every write already issued to it is acknowledged. Resume is accepted once every stripe is released and locks again from the stripe that holds the watermark. A halt after a failed sweep sector therefore leaves the watermark at or below the failed LBA, and SWEEP_FAILED_LBA reports the sector.
+7. After a core reset or a media link loss the engine increments the epoch, sends SESSION_OPEN, issues no media access until SESSION_READY with that epoch, and drops every media message with another epoch. The bridge discards, with WRITE_ACK status 2 and the old epoch, any write frame whose epoch is older than its session, because a write frame on class 1 can arrive after SESSION_OPEN on class 0. A discard in the current session is an error.
+8. On a media link loss, every command that has started its media access completes with LINK_LOST, and commands that have not started wait for the new session. Stripes in flight keep their locks and return to draining, and their sectors without an acknowledgement are read again.
+9. On a core reset every in-flight host command is lost. The models take the host's view that the outcome of each is unknown. The specification must state how the host learns of it, for example by the core reset taking the host link down.
+10. On an SRAM-domain reset both crossing FIFOs are flushed. The core sends nothing until the client reports the restart. It then sends the write-back (one entry for each stripe whose insert answer it holds, then an end marker with the watermark), then sends again every LOOKUP and INSERT without an answer in their first order, and only then anything new. RELEASE has no answer, and a release lost in the flush leaves only a stale entry.
+11. The client serves one request at a time. The next request's reads may start while the previous update's write is in the write pipe.
+12. Stall, not bypass. A request issues no read of a bucket while any write to that bucket is in the 3-stage write pipe (FIX_PENDING_STALL). This covers lookups after updates and updates after updates, at a cost of at most 3 cycles.
+13. An insert takes the first way that is not live. An insert that finds a live entry of its own stripe is an error. A release with no live entry writes nothing.
+14. A request is fetched only when its answer has room in the response FIFO, so the evaluate stage never waits.
+15. New. On a restart the client reads the stamp word and adds one. On a wrap to 0 it clears the whole table first and writes the new stamp only afterwards (FIX_STAMP_AFTER_CLEAR), so a reset during the clear finds the old stamp and clears again. It serves nothing until those writes have reached the SRAM, and then only the write-back until its end marker.
+
+## 6 What the models leave out
+
+The message model leaves out the following.
+
+* More than one volume and one sweep context, more than 4 sectors, tag reuse and commands of more than 2 sectors.
+* The host link. Arrival is the host's send, WRITE_GRANT and WRITE_DATA are folded into the write issue, completions reach the host at once with their read data, and the host link never drops.
+* READ_READY, READ_GRANT and staging slots (the pools are taken as large enough), per-sector media read frames (one answer for each request), and bridge read latency (the bridge reads the media when it takes READ_REQ).
+* Class order from the bridge. Acknowledgements, read data and SESSION_READY share one FIFO. In the other direction control and write data are separate queues.
+* Key slots, generations, GCM tags, media and ECC errors, never-written sectors and the sweep failure halt of review finding 7. Keys are only old and new, data is the identity of the last write.
+* Two faults in one run. A run with two faults in the narrow geometry passed 34.6 million states in 300 s without finishing, and the wide geometry with a core reset and two commands passed 42 million states in 400 s. The core reset is therefore checked with one command in the wide geometry and with two in the narrow one.
+* Liveness on the larger runs. The liveness proof takes about three times as long as the search, so it runs on messages_liveness only, and the other runs rely on rumur's deadlock check.
+
+The lock-client model leaves out the following.
+
+* The real hash. Stripe s is in bucket s mod 2, and stripe 2 shares bucket 0 with stripe 0 without being swept.
+* Host command order. Commands are writes with no overlap rule between them, and a command's media access is one step.
+* Core reset, the media session, the sweep record and the epoch word. Only the stamp word is kept in the SRAM.
+* Synchronizer latency in the crossing FIFOs. An entry is visible to the other side at once.
+* The board-reset clear of 262,144 words. The start state is a cleared table with either stamp.
+* More than 2 resets and stamps wider than one bit.
+* A reset that cuts a late write. The model drops such a write, but the SRAM samples whatever is on the data bus two cycles after the address, which can leave a word that looks live under the next stamp. Not checked. The SRAM domain's reset must let an issued write finish, or the restart must not trust that word.
+
+## 7 Testbench cases
+
+Each counterexample becomes the top-level case below. Model sector k of the wide geometry maps to LBA 6 + k of volume 0, so model stripe 0 falls in LBAs 0 to 7 and model stripe 1 in LBAs 8 to 15. Every case writes volume 0 LBAs 0 to 15 under the old key first, or loads them from a media image, sets SWEEP_END to 16 and starts the sweep at watermark 0 unless it says otherwise. Each case ends with `D`, and the reference model checks every read, the final watermark and the final media image. A case that hangs fails on the testbench's time limit. Where a case needs an event to fall in a window of a few cycles, it is run at a series of offsets given with it.
+
+| Case | From |
+|---|---|
+| murphi_release_after_watermark | messages_no_release_after_wm, lock_client_no_release_after_wm |
+| murphi_drain_crossing | messages_no_drain_order, lock_client_no_drain_order |
+| murphi_partial_lock_check | messages_no_check_once, lock_client_no_check_once |
+| murphi_admit_behind_waiter | messages_no_admit_order |
+| murphi_sram_reset_lookup | messages_no_writeback, lock_client_no_writeback |
+| murphi_stale_read_after_core_reset | messages_no_session |
+| murphi_write_in_bridge_core_reset | messages_no_session_dropping |
+| murphi_write_in_bridge_link_loss | messages_no_session_link |
+| murphi_halt_issued_writes | messages_no_halt_release_after_ack |
+| murphi_halt_watermark_hold | messages_no_halt_wm_hold |
+| murphi_lookup_behind_insert | lock_client_no_pending_stall |
+| murphi_sram_reset_stale_entry | lock_client_no_stamp |
+| murphi_sram_reset_during_clear | lock_client_no_stamp_after_clear |
+
+**murphi_release_after_watermark.** Set the bridge latency of LBA 7 to 40 us for its second access (the sweep write) and 1 us for every other access. Start the sweep. When the bridge has stored the sweep writes of LBAs 8 to 15, send a 1-sector write to LBA 8. The write must wait until the watermark has passed 15. It must be encrypted under the new key, LBA 8 must read back its data, and the final image must hold all 16 sectors under the new key.
+
+**murphi_drain_crossing.** Send a 1-sector write to LBA 6, then start the sweep after a delay swept from 0 to 400 ns in steps of one core cycle, so that the sweep's insert of stripe 0 to 7 lands before, during and after the crossing of the write's lookup answer. Repeat with a 1-sector read of LBA 6. In every run the sweep must read stripe 0 to 7 only after the command's media access has ended. A read returns the old data, and the written sector ends under the new key with the write's data.
+
+**murphi_partial_lock_check.** Send a 2-sector write to LBA 7 (LBAs 7 and 8) with the sweep start swept over a window of 0 to 2 us around it in steps of one core cycle, so that the command's lookup falls between the inserts of the two stripes. Give LBA 7's bridge latency 20 us so that the write stays in flight. The command must be admitted for both stripes or held for both. The sweep must finish, and both sectors must end under the new key with the write's data.
+
+**murphi_admit_behind_waiter.** Start the sweep with a bridge latency of 20 us on LBA 6 so that stripe 0 to 7 stays locked. While it is locked, send a 2-sector read of LBA 7, then a 1-sector write to LBA 8, both before the sweep locks stripe 8 to 15. The write must wait behind the read, the read must return the old data of LBAs 7 and 8, the write must land after it, and the sweep must finish.
+
+**murphi_sram_reset_lookup.** Start the sweep with a bridge latency of 20 us on LBA 6 so that stripe 0 to 7 stays locked. Send a 1-sector read of LBA 6 and reset the SRAM domain for 200 ns in the same core cycle, then repeat the pair with the reset delayed by 1 to 8 core cycles, so that the lookup is lost in the flushed FIFO. The scheduler must send the lookup again after the lock write-back, and the read must wait for the release and return the new-key data.
+
+**murphi_stale_read_after_core_reset.** Set the bridge latency of LBA 6 to 5 us. Send a 1-sector read of LBA 6, and 2 us later reset the core domain for 500 ns, so that the read data arrives after the reset. The engine must drop that data and open a new session, and the host sees the lost tag as section 5, item 9 states. A read of LBA 6 sent after the reset returns the correct data.
+
+**murphi_write_in_bridge_core_reset.** Set the bridge latency of LBA 6 to 30 us. Send a 1-sector write to LBA 6, and when the bridge has taken the frame, reset the core domain for 500 ns with the sweep running. The sweep must not read stripe 0 to 7 before SESSION_READY. The bridge finishes or discards the old write before it sends SESSION_READY, and the final image holds LBA 6 under the new key with the data that the bridge kept.
+
+**murphi_write_in_bridge_link_loss.** As above with a media link loss of 2 us (`L media`) in place of the core reset, while the sweep holds stripe 0 to 7 with the write in its drain set. The write completes with LINK_LOST, and the sweep reads stripe 0 to 7 again only after SESSION_READY of the new session.
+
+**murphi_halt_issued_writes.** Set the bridge latency of LBAs 6 and 7 to 20 us for their second access. Start the sweep, and when the sweep writes of stripe 0 to 7 are in the bridge, halt it (SWEEP_CONTROL bit 1) and send a 1-sector write to LBA 6 at once. The host write must wait until the sweep writes of stripe 0 to 7 are acknowledged. Resume the sweep after D and check that it finishes with every sector under the new key.
+
+**murphi_halt_watermark_hold.** Set the bridge latency of LBA 7 to 30 us for its sweep write and 1 us elsewhere. Start the sweep, and when the writes of LBAs 8 to 15 are acknowledged while LBA 7's is still out, halt the sweep and send a 1-sector write to LBA 8. After LBA 7's acknowledgement the watermark must not pass 7 while the sweep is halted. Resume, and the sweep must rewrite LBA 8 so that every sector ends under the new key.
+
+**murphi_lookup_behind_insert.** Start the sweep and send a 1-sector write to LBA 6 delayed from the start by 0 to 40 SRAM cycles in steps of one cycle, so that its lookup reaches the client right behind the insert of stripe 0 to 7. In every run the write must be held until the release, and LBA 6 must end under the new key with the write's data.
+
+**murphi_sram_reset_stale_entry.** Start the sweep with a bridge latency of 20 us on LBA 6. While stripe 0 to 7 is locked, reset the SRAM domain for 200 ns. The write-back must insert the lock again beside the stale entry, without an error. Send a read of LBA 6 in the first cycle after the reset ends. It must wait for the release and return the new-key data.
+
+**murphi_sram_reset_during_clear.** Preset the SRAM with stamp word 0x40000 at 0x3FFF and one valid entry of stamp 1 for the stripe of LBA 6. Reset the SRAM domain for 200 ns, and reset it again 500 us later, while the client is clearing the table. After the second restart a write and a read of LBA 6 must both complete, and the sweep must finish. The scenario format of the khardung-ice interface contract, section 10, has no line that presets an SRAM word, so this case needs one added.
+
+## 8 Not run
+
+No RTL exists yet, so none of the testbench cases above has been written or run. The runs were made once on this machine. The two-fault configurations and the wide core-reset run with two commands were tried and stopped at the limits given in section 6.
