@@ -1073,8 +1073,10 @@ two SECDED check bytes. A single-bit error is corrected and counted. A
 double-bit error fails a host sector (MEDIA_ERROR, write frame aborted) and
 makes the sweep read its sector once more. Slots 0 to 17 form the host pool
 and slots 18 to 23 the sweep pool, so host commands cannot take the slots
-that the sweep needs to release a lock. The slots are reserved and freed at
-the points given below.
+that the sweep needs to release a lock. The slot field is 5 bits wide, and
+slot numbers 24 to 31 address no storage: a write to them is dropped and a
+read returns zero without an error. The slots are reserved and freed at the
+points given below.
 
 .. list-table::
    :header-rows: 1

@@ -107,6 +107,10 @@ unit-sector_staging:
 	    tests/unit/sector_staging/sector_staging_tb.v rtl/staging/*.v $(UNIT_COMMON)
 	$(UNIT_RUN) unit-sector_staging-four-state $(UNIT_STAGING)/four_state.log $(UNIT_TIMEOUT) \
 	    vvp -n $(UNIT_STAGING)/sector_staging_tb.vvp +smoke
+	$(UNIT_ICARUS) -o $(UNIT_STAGING)/slot_range_tb.vvp -s slot_range_tb \
+	    tests/unit/sector_staging/slot_range_tb.v rtl/staging/*.v $(UNIT_COMMON)
+	$(UNIT_RUN) unit-sector_staging-slot-range $(UNIT_STAGING)/slot_range.log $(UNIT_TIMEOUT) \
+	    vvp -n $(UNIT_STAGING)/slot_range_tb.vvp
 
 # ----------------------------------------------------------------------------
 # common
