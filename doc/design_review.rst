@@ -22,11 +22,18 @@ the PLL and edge-clock choices, the LVDS output pairs, the key-store and SRAM
 port loads and the SRAM I/O timing were recomputed and held.
 
 A second review then read the corrected plan in the same way and found six
-more cases, given in section 3. Their fixes are also in the Specification.
+more cases, given in section 3. The Murphi models of the lock table,
+scheduler and sweep found three more, given in section 4. All fixes are in
+the Specification.
 
-None of the top-level testbench cases exists yet, and the Murphi models
-``models/murphi/messages.m`` and ``models/murphi/lock_client.m`` are being
-written, so no covering test in either table has been run.
+Each row names its tests and runs. A Murphi run is named by its
+configuration in the run record Murphi Models of the Lock Table, Scheduler
+and Sweep, where a run named ``..._no_...`` is the variant without a fix,
+which must give a counterexample. Every Murphi run listed has been run and
+gave its expected result (section 3 of that record). A top-level case is
+named by its file in ``tests/cases`` and a unit test by its make target.
+Neither has a pass recorded in the run records yet, so the Status column
+reads not yet run for them, to be filled in from the CI run.
 
 2 Findings
 ==========
@@ -41,8 +48,8 @@ The findings of the review are given below.
      - Failing case
      - Severity
      - Fix
-     - Covered by
-     - State
+     - Test or run
+     - Status
    * - 1
      - Stripes 1000 to 1007 and 1008 to 1015 are in flight, and every sector
        of the second is acknowledged while 1003 is late. Releasing the second
@@ -55,8 +62,10 @@ The findings of the review are given below.
      - A lock is released only after the watermark has passed the stripe's
        last sector. A write takes its key when it is sent to the lane. Reads
        check the slot and its generation.
-     - messages.m, sweep_ooo_ack
-     - not yet run
+     - Murphi: messages_three_cmds, lock_client,
+       messages_no_release_after_wm, lock_client_no_release_after_wm.
+       Cases: murphi_release_after_watermark, sweep_ooo_ack.
+     - Murphi passed. Cases not yet run.
    * - 2
      - W1 to LBA 17 is in flight. W2 to LBA 17 passes the lookup while the
        stripe is unlocked and waits behind W1. The sweep locks the stripe and
@@ -67,8 +76,10 @@ The findings of the review are given below.
      - The drain set is all commands that passed the lock check before the
        insert in the client's order, and a member leaves it only when its
        media access has ended.
-     - messages.m, lock_client.m, sweep_drain_two_writes
-     - not yet run
+     - Murphi: messages_three_cmds, lock_client, messages_no_drain_order,
+       lock_client_no_drain_order. Cases: murphi_drain_crossing,
+       sweep_drain_two_writes.
+     - Murphi passed. Cases not yet run.
    * - 3
      - G: read R covers 8 to 15. R.12 waits behind an in-flight write and the
        other seven sectors are admitted. The sweep locks the stripe and
@@ -77,8 +88,10 @@ The findings of the review are given below.
      - high
      - Each command passes the lock check once for all its stripes, and a
        command that has passed is never held by a later lock.
-     - messages.m, sweep_partial_read_lock (G)
-     - not yet run
+     - Murphi: messages_three_cmds, lock_client, messages_no_check_once,
+       lock_client_no_check_once. Cases: murphi_partial_lock_check,
+       sweep_partial_read_lock (X only, variant G is not built).
+     - Murphi passed. Cases not yet run.
    * - 4
      - G: three 8-sector reads admitted sector by sector take 6 host slots
        each, all 18. No command is complete, so nothing is sent and no slot
@@ -90,7 +103,8 @@ The findings of the review are given below.
        data is granted. The bridge sends read data only against the grant,
        with separate classes for host and sweep data. Host reservations are
        served in arrival order, so a waiting read holds back younger writes.
-     - read_slot_reservation, rate_host_3g6, rate_mixed
+     - read_slot_reservation, rate_host_3g6, rate_mixed. The Murphi models
+       leave out staging slots.
      - not yet run
    * - 5
      - G: with read slots held from the request, an 80 us media read gives a
@@ -113,8 +127,10 @@ The findings of the review are given below.
      - After an SRAM-domain reset the client writes the sweep's held locks
        back from the sweep context, under the new stamp, and serves no
        lookup until it has.
-     - sweep_sram_reset
-     - not yet run
+     - Murphi: messages_sram_reset, messages_narrow, lock_client,
+       messages_no_writeback, lock_client_no_writeback. Cases:
+       murphi_sram_reset_lookup, sweep_sram_reset, reset_sram.
+     - Murphi passed. Cases not yet run.
    * - 7
      - G: the sweep read of 2003 fails its tag and the sweep halts. The lock
        waits for a write that never comes, host reads of 2003 wait indefinitely
@@ -125,8 +141,9 @@ The findings of the review are given below.
      - A double-bit ECC error reads the sector again once. Any other failure
        finishes the stripe's other sectors, releases all locks, holds the
        watermark at the failed LBA and reports it.
-     - sweep_fail_parity, sweep_fail_ecc (X and G). A G case with a tag
-       failure on a sweep read is not in the case list yet.
+     - sweep_fail_parity, sweep_fail_ecc. A G case with a tag failure on a
+       sweep read does not exist yet. The Murphi models leave out sweep
+       failures.
      - not yet run
    * - 8
      - G: LBA 1000 was never written through the engine, so it has no valid
@@ -135,7 +152,7 @@ The findings of the review are given below.
      - medium
      - All-zero metadata marks a sector never written. The sweep skips it and
        a host read returns UNWRITTEN without data.
-     - sweep_unwritten (X and G)
+     - sweep_unwritten (X only)
      - not yet run
    * - 9
      - The host writes a 512-bit key as 16 words and the core resets half
@@ -144,7 +161,9 @@ The findings of the review are given below.
      - high
      - Expansion needs a full written-word mask. A write that cannot be
        delivered is dropped whole and sets STATUS[0].
-     - key_load_core_reset, key_load_cs_cut
+     - key_load_core_reset, key_load_cs_cut, unit-key_store,
+       unit-management_port. A write cut in the first frame after a QSPI
+       domain reset sets no STATUS bit (Specification, section 6.3).
      - not yet run
    * - 10
      - Bank 4 has no clock pin, so SCK reaches the clock network through
@@ -156,7 +175,7 @@ The findings of the review are given below.
        host's sampling edge. The host figures are marked assumed.
      - QSPI read budget (Specification, section 9.2) filled from the routed
        delays of the release place-and-route runs
-     - not yet run
+     - not yet run, no release run exists
    * - 11
      - With the shell synthesized as one netlist, a change in
        ``sweep_engine`` renames cells across the shell. The placement map no
@@ -169,7 +188,7 @@ The findings of the review are given below.
        region.
      - per-unit map hashes recorded by each place-and-route run and
        compared with the variant X run
-     - not yet run
+     - not yet run, no release run exists
    * - 12
      - Keying the decrypt lane from the metadata header puts the key fetch
        and the tweak before each sector's first block, which lowers the X
@@ -178,7 +197,9 @@ The findings of the review are given below.
      - low
      - The key fetch and tweak overlap the previous sector, and GHASH has a
        FIFO of about 8 blocks.
-     - rate_host_3g6, rate_mixed (X and G)
+     - rate_host_3g6, rate_mixed (X only). unit-cipher_xts measured 716.8
+       cycles per sector per lane with back-to-back jobs (cipher_xts
+       description, section 3).
      - not yet run
 
 3 Second review
@@ -195,8 +216,8 @@ then stood, and nothing was run to find them.
      - Failing case
      - Severity
      - Fix
-     - Covered by
-     - State
+     - Test or run
+     - Status
    * - 1
      - Write data credit was given ahead of the checks. Writes to a range
        being read then wait behind the read by the overlap rule while holding
@@ -206,7 +227,8 @@ then stood, and nothing was run to find them.
      - high
      - WRITE_GRANT is sent per command only after the command has passed the
        overlap and lock checks and all its slots are reserved.
-     - write_credit_blocked, messages.m
+     - write_credit_blocked. The Murphi models fold the grant into the
+       write issue and leave out slots, so they do not reach this case.
      - not yet run
    * - 2
      - After a core reset, a host write under the old key can still be
@@ -217,8 +239,12 @@ then stood, and nothing was run to find them.
      - The media session restarts after a core reset or a media link loss.
        No media access is made until SESSION_READY, and older messages are
        discarded.
-     - session_core_reset, messages.m
-     - not yet run
+     - Murphi: messages_core_reset, messages_narrow, messages_link_loss,
+       messages_no_session, messages_no_session_dropping,
+       messages_no_session_link. Cases: session_core_reset,
+       murphi_stale_read_after_core_reset, murphi_write_in_bridge_core_reset,
+       murphi_write_in_bridge_link_loss.
+     - Murphi passed. Cases not yet run.
    * - 3
      - Draining every admitted host command, whatever its address, limits the
        sweep to about 0.25 Gb/s. A full table of 16 reads and 16 writes of 8
@@ -248,7 +274,7 @@ then stood, and nothing was run to find them.
      - high
      - The generation is a host-supplied field of each key load
        (KEY_GENERATION) and is stored with the slot.
-     - key_reload_generation
+     - key_reload_generation, unit-key_store
      - not yet run
    * - 6
      - A sweep halt released the second stripe's lock while its writes were
@@ -257,5 +283,63 @@ then stood, and nothing was run to find them.
      - high
      - On a halt, sweep writes stop, and each stripe's lock is released only
        after every write already sent to it is acknowledged.
-     - sweep_halt_two_stripes, messages.m
-     - not yet run
+     - Murphi: messages_halt, messages_no_halt_release_after_ack. Cases:
+       sweep_halt_two_stripes, murphi_halt_issued_writes.
+     - Murphi passed. Cases not yet run.
+
+4 Model findings
+================
+
+The Murphi models found the cases below. Each was shown by a counterexample
+of the model without its fix, and the fixed models pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 24 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - Stripe 0 is locked, and a read of sectors 1 and 2 is held by it. A
+       write to sector 2 arrives later, passes its lookup because stripe 1
+       is not locked yet, and waits behind the read. Stripe 1 is then locked
+       with the write in its drain set. After stripe 0 is released the read
+       cannot look again while stripe 1 is held, the write waits for the
+       read, and stripe 1 waits for the write.
+     - high
+     - A command whose lookup passed is still held while an older command
+       that it is ordered after is held or waits for its answer. Held
+       commands look up again in arrival order (Specification, section 5.3,
+       rule 2).
+     - Murphi: messages_three_cmds, messages_no_admit_order. Case:
+       murphi_admit_behind_waiter.
+     - Murphi passed. Case not yet run.
+   * - 2
+     - All four sectors are stored, but the acknowledgement of sector 1 is
+       still in flight when the sweep is halted. Stripe 1 is released, and a
+       host write to sector 2 goes out under the old key. The late
+       acknowledgement then moves the watermark past sector 2, which is left
+       under the old key below the watermark.
+     - high
+     - The watermark does not move from a halt on. Resume locks again from
+       the stripe that holds the watermark (Specification, section 5.6).
+     - Murphi: messages_halt, messages_no_halt_wm_hold. Case:
+       murphi_halt_watermark_hold.
+     - Murphi passed. Case not yet run.
+   * - 3
+     - The stamp wraps to 0 on a restart, the client writes stamp 0 and
+       starts the table clear, and a second SRAM-domain reset cuts the clear
+       before an entry of stamp 1 is reached. The next restart reads 0,
+       takes stamp 1 and finds that old entry live again.
+     - high
+     - On a wrap, and after a board reset, the new stamp is written only
+       after the clear, so a cut clear is run again (Specification,
+       section 5.4).
+     - Murphi: lock_client, lock_client_no_stamp_after_clear. Case:
+       murphi_sram_reset_during_clear, which cuts the board-reset clear
+       because the scenario format cannot preset the stamp.
+     - Murphi passed. Case not yet run.

@@ -174,9 +174,12 @@ The host sees eight lanes and a forwarded clock in each direction at
 600 Mb/s a lane, with the clock edge aligned to the data. Word bit 4L+3 of a
 32-bit word goes first on lane L. Training, the training pattern and the state
 machine are those of the Specification, section 2.2. The host must follow the
-same state machine. In particular, the host must send at least four complete
-TP sequences with status C before it goes up, and must send only IDLE blocks
-after going up until it has received one good block from the engine.
+same state machine. In particular, after the first TP with status C that it
+receives from the engine, the host must send at least two more complete TP
+sequences with status C before it goes up, and must send only IDLE blocks
+after going up until it has received one good block from the engine. The
+engine follows the same rule. Training takes about 150 us, most of it in the
+engine's DELAYF search.
 
 The engine leaves UP, and starts sending TP with status A, after four
 consecutive blocks with a bad sync byte, after 64 core cycles (0.71 us)
@@ -352,7 +355,10 @@ sends SESSION_OPEN with a new epoch in w2[15:0]. A core reset always takes the
 link down, so it is always followed by a new session. The bridge must then
 finish or cancel each write it received before, send the WRITE_ACK of each,
 drop each read request it received before, and answer SESSION_READY with the
-same epoch. The engine sends no other media message until that SESSION_READY.
+same epoch. A write frame whose epoch is older than the bridge's current
+session must be discarded and answered with WRITE_ACK status 2 under its own
+epoch, because a class 1 frame can arrive after a SESSION_OPEN on class 0.
+The engine sends no other media message until that SESSION_READY.
 Each later message and data frame header in both directions carries the
 epoch in w2[15:0]. The engine discards, without counting, all messages and
 frames from the bridge with another epoch or from before SESSION_READY.
@@ -456,6 +462,12 @@ incomplete or unusual frames are given below.
      - Outcome
    * - write frame cut by CS_N after the command byte and before edge 14
      - write dropped whole, STATUS[0] set
+   * - the same in the first frame after a QSPI domain reset
+     - write dropped whole, no STATUS bit set (known limitation, the frame
+       toggle is still in reset at edge 2)
+   * - frame whose request comes before the previous request has been taken
+       by the core
+     - a read returns 32'hFFFF_FFFF, a write is dropped with STATUS[0] set
    * - write frame delivered while the core is in reset
      - write dropped, STATUS[0] set when the core leaves reset
    * - frame cut during the command byte
@@ -491,6 +503,9 @@ window in section 4.4. Each access type behaves as follows:
 * RW1C (STATUS): writing 1 clears a bit, writing 0 leaves it. An event in the
   same cycle as the clear leaves the bit set.
 * Unmapped addresses read as zero and ignore writes.
+* A register read whose target answers more than 8 core cycles after the
+  request returns zero. A target that has not answered after 16 cycles is
+  given up, and the access ends with zero.
 
 irq_n is low while STATUS AND IRQ_ENABLE is not zero. The counters saturate,
 ignore writes and are cleared only by a core reset.
@@ -511,11 +526,15 @@ A key is loaded into a slot by the sequence below.
    flag.
 
 A refused expansion leaves the slot, the key words and the mask as they were.
-A completed expansion clears the key words and the mask. KEY_COMMAND op 2
-clears them without an expansion. The expansion copies the key words when it
-starts, so words written while it is busy belong to the next key. A
-KEY_COMMAND written while an expansion is busy is ignored and sets
-KEY_STATUS[1].
+An accepted expansion copies the key words and clears them and the mask when
+it starts, so words written while it is busy belong to the next key.
+KEY_COMMAND op 2 clears them without an expansion. A KEY_COMMAND written while
+an expansion is busy is ignored, sets KEY_STATUS[1] and sets no STATUS bit.
+The command is decided 2 core cycles after its write, so the next register
+access already sees its result. An expansion takes 229 core cycles (2.54 us)
+for a 512-bit key and about 131 cycles for a 256-bit key. The slot reads as
+not loaded in KEY_SLOT_INFO from the acceptance until its last round key has
+been written.
 
 6.3 Sweep control
 -----------------
@@ -615,18 +634,29 @@ the testbench must accept each.
    * - SWEEP_CONTROL halt while writes of two stripes are outstanding
      - no further sweep writes. Each stripe's lock is released when each
        write already sent to it is acknowledged, and the state is then
-       halted.
+       halted. The watermark does not move from the halt on, even when
+       acknowledgements arrive. Resume restarts from the stripe that holds
+       the watermark.
    * - G counter or limit load while writes run under the slot
      - applies to each sector sent to the lane after the load. The engine
        does not check that a counter only moves forward.
    * - DEBUG_INJECT with both staging write ports active
-     - applies to the first word written, the host write port when both
-       write in one cycle
+     - applies to the next data word written on either port, which in a
+       collision is the winner of the round-robin arbitration. Metadata words
+       are never changed.
+   * - KEY_COMMAND while an expansion is busy
+     - ignored, KEY_STATUS[1] set, no STATUS bit
+   * - Host command ordered after an older command that is held by a lock
+     - held as well, even when its own lookup passed, and looked up again
+       after the older command, in arrival order
    * - Write data before grant
      - protocol error. The frame is discarded and counted in counter 10.
    * - QSPI frame cut by CS_N
      - a write is dropped whole with STATUS[0] set, and a read has no effect
        (section 5)
+   * - Core reset with host commands in flight
+     - no completion is sent for them. The host link goes down, and the host
+       must treat each of them as of unknown outcome.
    * - Host link lost with commands in flight
      - no completion is sent for them. Their media accesses run to the end
        with their data discarded. New commands after the next UP wait until
@@ -657,9 +687,10 @@ and the first access after the reset ends sees the state in the last column.
      - During the reset
      - First access after it ends
    * - core
-     - Both links send TP with status A. QSPI writes are dropped and reads
-       return all ones. SRAM accesses stop after the client has finished the
-       access in progress.
+     - Both links send TP with status A. No completion is sent for the host
+       commands in flight. QSPI writes are dropped and reads return all
+       ones. SRAM accesses stop after the client has finished the access in
+       progress.
      - Both links train again. Registers, keys and counters hold their reset
        values. Once LINK_STATE[3] reads 1, the sweep registers hold the
        restored record. A QSPI access is served. Host commands complete
@@ -690,7 +721,8 @@ and the first access after the reset ends sees the state in the last column.
      - As media RX.
    * - QSPI
      - IO0 to IO3 are released and a frame in progress is lost.
-     - A frame that starts in the first SCK cycle is served in full.
+     - A frame that starts in the first SCK cycle is served in full. A write
+       cut in that frame is dropped without a STATUS bit.
    * - board
      - All of the above.
      - As core, and the SRAM client first clears the lock table, which takes

@@ -325,6 +325,63 @@ in X.
      - 8
      - event pulses
 
+1.4 Variant X cipher unit
+-------------------------
+
+``cipher_xts`` has an encrypt lane and a decrypt lane of five round units
+each and one tweak engine shared by both. The AES state inside a round unit is
+held in a tower basis, GF((2^4)^2), so one loop stage holds only the byte
+inversion and the other every linear step. Round keys are mapped into that
+basis when they are loaded. The points that the port list leaves open are
+fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Behaviour
+   * - Job acceptance
+     - ``job_ready`` is high when the next of the lane's two sector contexts
+       is free and no other job of the lane is being prepared. A context is
+       freed when its last block enters the output FIFO.
+   * - Input words
+     - may arrive before their job is accepted. ``in_ready`` depends only on
+       the input FIFO (16 words encrypt, 32 words decrypt).
+   * - Round-key fetch
+     - K2 first (indices 16 to 30), then K1 (0 to 14). The arbiter alternates
+       between the lanes when both request, and each response is taken
+       exactly three cycles after its request was accepted.
+   * - Keys before data
+     - a job's blocks enter the round units only after all 30 of its round
+       keys have arrived and been checked, so a parity error cannot arrive
+       after its data has started.
+   * - Missing response
+     - ``rk_rsp_valid`` low in the cycle a response is due gives status 2.
+   * - Status precedence
+     - code 2 wins over code 4. The 256 output words are produced in every
+       case.
+   * - Status timing
+     - the status is valid in the cycle after the job's last output word was
+       accepted. The last word of the next job is held until that status has
+       been accepted.
+   * - Round-key word
+     - byte 0 of the round key in bits 127:120, as in the data words.
+   * - Unused inputs
+     - the job generation and volume of both lanes, ``dec_job_nonce``,
+       ``dec_job_auth``, ``creg_write``, ``creg_addr`` and ``creg_wdata`` are
+       ignored and may be X.
+   * - Register window
+     - every access is acknowledged one cycle after ``creg_valid`` with read
+       data 0, and ``cipher_event`` is 0.
+
+A lane accepts 10 blocks in every 28 cycles, and sector boundaries cost no
+cycles. With back-to-back jobs on both lanes the unit testbench measured a
+mean of 716.8 cycles per sector per lane (716 to 718), as recorded in the
+unit's description (cipher_xts, section 3). An
+isolated sector takes 836 cycles (encrypt) or 837 cycles (decrypt) from its
+first input word to its last output word.
+
 2 Link protocol
 ===============
 
@@ -402,8 +459,8 @@ Each side runs the training state machine given below.
      - READY
    * - READY
      - TP with status C
-     - own receiver aligned, a TP with status C received, and at least four
-       complete TP sequences with status C sent
+     - own receiver aligned, a TP with status C received, and then at least
+       two complete TP sequences with status C sent
      - UP
    * - UP
      - blocks
@@ -422,10 +479,18 @@ zero. An endpoint empties its RX class FIFOs, its TX queue and its
 replay buffer when it leaves UP, so nothing from before a link loss is
 delivered or sent after the next UP.
 
-The four-sequence rule is needed because a side whose receiver aligns last
-would otherwise see the partner's status C at once and go up before its own
-status C has been sent, and the partner would then wait in READY
-indefinitely.
+The two sequences are counted from the first status C received, and both
+sides follow the rule. Without it a side whose receiver aligns last would see
+the partner's status C at once and go up before its own status C had been
+sent, and the partner would then wait in READY indefinitely. The endpoint
+counts the two sequences at word 28 of its own TP and returns to TRAIN if its
+receiver loses alignment meanwhile.
+
+The eye search steps all eight DELAYF together through 128 taps and spends
+173 word cycles on each (40 to settle, 128 compared, 5 to evaluate and step),
+so centring takes 128 x 173 / 150 MHz = 148 us. Training after a link loss
+therefore takes about 150 us, and the testbench scenarios allow 200 us
+before they rely on a retrained link.
 
 2.3 Blocks
 ----------
@@ -769,6 +834,12 @@ epoch is not current, and everything that arrives before the SESSION_READY of
 the current epoch. No media access is made before that SESSION_READY. There is
 no session timeout.
 
+A MEDIA_WRITE on class 1 can reach the bridge after a SESSION_OPEN on class 0.
+The bridge must therefore discard any write frame whose epoch is older than
+its current session and answer it with WRITE_ACK status 2 under the old
+epoch, which the engine drops. A discard of a frame of the current session is
+an error and fails the sector (MEDIA_ERROR).
+
 2.8 Media reads and writes
 --------------------------
 
@@ -1097,6 +1168,36 @@ points given below.
      - when its MEDIA_WRITE frame has been passed to the link, or when the
        sector needs no write
 
+The storage is built as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Behaviour
+   * - Data paths
+     - Both data write ports share one write path and both data read ports
+       share one read path. Each path arbitrates round-robin, and the loser
+       of a collision wins the next one, so a port waits at most one cycle
+       per collision.
+   * - Read after write
+     - a read of the word written in the previous cycle waits one cycle,
+       because its RAM write lands at the same edge.
+   * - Metadata
+     - own write and read ports. The metadata response comes 3 cycles after
+       the request with ``mr_rsp_error`` for an uncorrectable word.
+   * - ECC decode
+     - Hsiao (72,64) on each half word. A syndrome of odd weight is
+       corrected, a nonzero syndrome of even weight is uncorrectable. Three
+       or more errors in one half can be miscorrected.
+   * - Error injection
+     - DEBUG_INJECT bit 0 flips bit 0, and bit 1 flips bits 0 and 1, of the
+       low half of the next data word written on either data port. Metadata
+       words are never changed.
+   * - RAMs
+     - 48 DP16KD for data and 4 for metadata, 52 in all (section 8.1)
+
 A frame that has been passed to the link is held by the replay buffer, so
 staging needs no copy of it. Host pool reservations are served in command
 arrival order among the commands that are ready to reserve. A command that
@@ -1109,39 +1210,53 @@ read only for the bridge's data.
 --------------------------------
 
 The scheduler holds up to 32 host commands by tag. A command goes through the
-lock check (section 5.3) and then the overlap check. It waits in the overlap
-check while an older command in the table overlaps its range in the same
-volume and at least one of the two is a write. An older command stops holding
-it back when its media access has ended (all its WRITE_ACKs or all its
-MEDIA_READ frames received). Commands that do not conflict reorder
-freely. The resulting orders are as follows:
+lock check (section 5.3) and then the overlap check. Two commands are ordered
+when they are in the same volume, their ranges overlap and at least one of
+them is a write. A command waits in the overlap check while an older command
+that it is ordered after has not ended its media access (all its WRITE_ACKs
+or all its MEDIA_READ frames received). Every older command counts from its
+arrival, whether it has passed the lock check or not. Commands that are not
+ordered reorder freely. The resulting orders are as follows:
 
 * Two reads of one LBA complete in any order.
 * Two writes of one LBA reach the media in arrival order.
 * A read and a write of one LBA are served in arrival order, so a read after
   a write returns the written data and a read before it returns the old data.
 
-A write takes its key for each sector when the sector is sent to the encrypt
-lane. A sector below the volume's watermark takes VOLUME_NEW_KEY and a sector
-at or above it VOLUME_OLD_KEY. A read takes the key named in each sector's
-metadata.
+A read is split into sector operations, each issued when it is clear of older
+writes. A write is issued only when all its sectors are clear. It takes its
+key for each sector when the sector is sent to the encrypt lane. A sector
+below the volume's watermark takes VOLUME_NEW_KEY and a sector at or above it
+VOLUME_OLD_KEY. A read takes the key named in each sector's metadata.
 
 5.3 Lock check and drain sets
 -----------------------------
 
 All lock-table operations (host lookups, sweep inserts and releases, record
-writes) go through one client in one order, and that order defines the drain
-sets. The rules are these:
+writes) leave the sweep engine through one request port to one client, and
+that order defines the drain sets. The rules below were fixed with the
+models of section 10.
 
-* Each command passes the lock check once, for all its stripes (one or two),
-  in arrival order at the client. A command that finds a stripe locked waits
-  for the release and is checked again before any younger command that waits
-  for the same lock.
-* A command that has passed is admitted and is never held by a later lock.
-* The drain set of a lock is the set of admitted commands that overlap the
-  locked stripe and passed before the insert in the client's order.
-* The sweep reads the stripe only when its drain set is empty, that is when
-  the media access of each member has ended.
+1. A command is looked up once, at arrival, for all its stripes (one or two),
+   and lookups are sent in arrival order. A command that finds a stripe
+   locked is held and keeps its place in the in-flight table.
+2. A command whose lookup passes is still held, as if locked, while an older
+   command that it is ordered after is held by a lock or waits for its lookup
+   answer. Held commands look up again in arrival order among the commands
+   that are ordered, and only once the core holds none of the stripes that
+   held them.
+3. A command that has been admitted is never held by a later lock.
+4. The drain set of a lock is taken when the insert's answer reaches the
+   core. It holds every admitted command that overlaps the stripe and has not
+   ended its media access. A member leaves when all its writes are
+   acknowledged or all its read data has arrived, or when it fails.
+5. The sweep reads the stripe only when its drain set is empty.
+
+Rule 2 was found by the models. Without it a read across two stripes, held
+by the first lock, and a later write to the second stripe, admitted before
+the second insert, deadlock: the write waits for the read, the second lock
+waits for the write, and the read cannot look again while the second stripe
+is held.
 
 5.4 Lock table
 --------------
@@ -1189,15 +1304,45 @@ An entry is live only when it is valid and its stamp equals the current stamp.
 A stale entry neither blocks a lookup nor occupies a way, so entries from
 before a reset never block or admit an access. An insert takes the lowest way
 that is not live. A bucket holds at most four live entries, two stripes of
-each of two sweep contexts, so an insert always finds a way. A release writes
-the entry with valid cleared.
+each of two sweep contexts, so an insert always finds a way. An insert that
+finds a live entry of its own stripe is an error. A release writes the entry
+with valid cleared, and a release that finds no live entry writes nothing.
 
-The client increments the stamp mod 16,384 each time it starts, which is after
-each reset of the SRAM or core domain. It clears the whole table first
-(262,144 writes, 1.75 ms) after a board reset and when the new stamp is zero.
-A lookup reads the 4 ways of each stripe's bucket. An operation that reads a
-bucket while a write to that bucket is still in the client's SRAM pipeline
-waits until the write has reached the SRAM. No bypass is used.
+The client serves one request at a time, in request order, and fetches a
+request only when its answer has room in the response FIFO. A lookup reads
+the 4 ways of each stripe's bucket. No read is issued until 3 cycles after
+the last write, so a read never meets a write of its bucket in the SRAM
+pipeline. No bypass is used. The pipeline depths are given below, with the
+capture latency of section 9.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - Path
+     - Cycles
+     - Made of
+   * - Address driven to read word at the evaluate stage
+     - 4
+     - output register, 2 SRAM cycles, input register
+   * - Address driven to write data sampled by the SRAM
+     - 3
+     - output register, write data 2 cycles after the address
+   * - Read held back after a write
+     - up to 3
+     - the write's stay in the write pipe
+   * - Bucket read
+     - 4
+     - one way a cycle, 8 for a command across two stripes
+
+The client restarts after each reset of the SRAM or core domain. It reads the
+stamp word and adds one, mod 16,384. After a board reset, and when the new
+stamp is zero, it clears the whole table (262,144 writes, 1.75 ms) and writes
+the new stamp only after the clear, so a reset that cuts the clear finds the
+old stamp and clears again. It serves nothing until the stamp write has
+reached the SRAM, and then only the write-back of section 5.6 until that has
+ended. Writing the stamp before the clear was found by the models to let a
+second reset revive an entry of the old stamp.
 
 5.5 Sweep record
 ----------------
@@ -1221,8 +1366,10 @@ core reset. Its words are given below.
    * - 0x40013
      - failed LBA
 
-The watermark word is written each time the watermark advances, before the
-lock of a stripe that it has passed is released, in the client's order.
+The watermark word is written through the client queue ahead of each
+release and at the end of each write-back after an SRAM-domain reset. The
+record can therefore lag the acknowledged watermark but never runs ahead of
+it, and a core reset resumes from it.
 
 5.6 Sweep
 ---------
@@ -1248,10 +1395,10 @@ aligned. Each stripe goes through these steps:
    key is decrypted under the old slot and encrypted under the new one, and
    written with MEDIA_WRITE (class 2). Anything else fails the sector.
 6. On WRITE_ACK with status 0 the sector is acknowledged.
-7. The watermark advances in LBA order over acknowledged sectors, and the
-   watermark word of the record is written.
+7. The watermark advances in LBA order over acknowledged sectors.
 8. The lock is released once the watermark has passed the stripe's last
-   sector.
+   sector, after the watermark word of the record has been sent to the
+   client.
 
 A sector whose staging word has a double-bit error is read again once, with a
 new READ_REQ of one sector under the same request id, after the stripe's
@@ -1265,11 +1412,15 @@ the state becomes halted and failed.
 SWEEP_CONTROL halt stops the sending of sweep writes. Sweep reads already
 requested are granted and their data is discarded, so the bridge holds no
 request of the halted sweep. Each stripe's lock is released only after all
-writes already sent to that stripe have their WRITE_ACKs. The watermark advances
-over the sectors acknowledged so far. The state becomes halted when all
-locks are released. Resume re-locks from the watermark and processes the range
-again. Sectors already written under the new key are skipped, so no sector is
-encrypted twice.
+writes already sent to that stripe have their WRITE_ACKs. From the halt on
+the watermark no longer moves, because a stripe released during the halt may
+already hold host writes under the old key. The state becomes halted when all
+locks are released. Resume is accepted only then, and locks again from the
+stripe that holds the watermark. Sectors already written under the new key
+are skipped, so no sector is encrypted twice. A halt after a failed sweep
+sector leaves the watermark at or below the failed LBA, and SWEEP_FAILED_LBA
+names the sector. The models found that a watermark still advancing after
+the halt could pass a host write of the old key.
 
 On a media link loss the sweep keeps its locks, stops, and waits for the next
 SESSION_READY. It then processes its in-flight stripes again from the
@@ -1277,29 +1428,77 @@ watermark without host action. A core reset clears the sweep context. When the
 SRAM client is ready, the sweep engine reads the record. If the record is
 valid, SWEEP_VOLUME, SWEEP_END, SWEEP_FAILED_LBA and the volume's watermark
 are restored from it, and a record that shows running is entered as halted.
-The host then reloads the keys and volume registers and resumes. After a
-reset of the SRAM domain alone, the client writes the locks that the sweep
-holds back from the sweep context, with the new stamp, before it serves any
-lookup.
+The host then reloads the keys and volume registers and resumes.
+
+A reset of the SRAM domain alone flushes both crossing FIFOs of the client.
+The core side keeps every request until its answer has arrived and sends
+nothing until the SRAM side reports its restart (section 5.4). It then runs
+the steps below.
+
+1. The write-back sends one insert under the new stamp for each stripe whose
+   insert answer the sweep holds, and ends when all of them have been
+   answered.
+2. The sweep record's watermark word is written.
+3. LINK_STATE[3] and STATUS[10] are set, and every LOOKUP and INSERT without
+   an answer is sent again in its first order, ahead of any new request.
+
+RELEASE has no answer. A release lost in the flush leaves only a stale entry,
+which the new stamp makes harmless. Note that the sweep engine does not yet
+write the watermark word of step 2. The record then stays at its last
+written value until the next release, which is behind the true watermark and
+therefore safe.
 
 5.7 Key store
 -------------
 
 The key store holds 128 slots. Each slot holds 32 round keys of 128 bits with
-byte parity (K1 round keys at index 0 to 14, K2 round keys at 16 to 30, the
-others unused), 4,096 x 144 bits in 32 RAMs, with the slot's generation and a
-loaded flag. A key is written into write-only staging registers (KEY_WORD and
-KEY_GENERATION) and expanded into a slot by KEY_COMMAND. KEY_MASK records the
-words written since the last clear. The expansion is refused with STATUS[1]
-unless the mask holds the generation and key words 0 to 7 (256-bit) or 0 to 15
-(512-bit). It is refused with STATUS[2] when the slot is bound, which is while
-a valid volume register names it or while an admitted command or a sweep
-sector uses it. The staging registers and the mask are cleared by a completed
-expansion, by the clear command and by a core reset. A refused expansion
-leaves them as they were. A 256-bit expansion writes round keys 16 to 30 with
-inverted parity, so a job that reads them fails. No read path from the key
-RAMs reaches the register bus. A parity error fails the sector and sets
-STATUS[5].
+odd parity per byte (K1 round keys at index 0 to 14, K2 round keys at 16 to
+30, the others unused), 4,096 x 144 bits in 32 RAMs, with the slot's
+generation and a loaded flag. A key is written into write-only staging
+registers (KEY_WORD and KEY_GENERATION) and expanded into a slot by
+KEY_COMMAND. KEY_MASK records the words written since the last clear. No read
+path from the key RAMs, the staging registers or the expansion engine reaches
+the register bus. The key store behaves as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Behaviour
+   * - Command decision
+     - KEY_COMMAND is decided 2 cycles after its write and acknowledged in
+       the cycle after that.
+   * - Refusal
+     - an expand is refused with STATUS[1] unless the mask holds the
+       generation and key words 0 to 7 (256-bit) or 0 to 15 (512-bit), and
+       with STATUS[2] when the slot is bound, which is while a valid volume
+       register names it or while an admitted command or a sweep sector uses
+       it. KEY_STATUS[1] is set in both cases. A refused expansion leaves the
+       slot, the staging registers and the mask as they were.
+   * - Command while busy
+     - ignored. KEY_STATUS[1] is set and no STATUS bit.
+   * - Start of expansion
+     - the key and generation are copied at the start, and the staging
+       registers and mask are cleared in the same cycle. Words written while
+       the expansion runs belong to the next key.
+   * - Expansion time
+     - 229 cycles for a 512-bit key (2.54 us), about 131 cycles for a
+       256-bit key
+   * - Loaded flag
+     - cleared when an expansion is accepted and set after its last round
+       key has been written. A core reset unloads every slot and clears the
+       staging registers and mask. The generation reads 0 for a slot that
+       is not loaded.
+   * - 256-bit key
+     - indices 16 to 30 are written with zero data and zero parity, so a
+       read of them reports a parity error
+   * - Register reads
+     - KEY_COMMAND, KEY_GENERATION, KEY_WORD and unmapped key-store
+       addresses read 0
+   * - Parity error
+     - fails the sector and sets STATUS[5]. DEBUG_INJECT bit 2 flips the
+       parity bit of byte 0 of the next round key read.
 
 5.8 Link loss
 -------------
@@ -1314,8 +1513,20 @@ left the table, so a request id is not in use twice at the bridge. New host
 commands wait in the host class 0 FIFO meanwhile, for at most about 144 us
 with the assumed media latencies (an 8-sector read).
 
+A core reset clears the in-flight table, and nothing is completed for the
+commands that were in it. The core reset also takes both links down, so the
+host sees a host link loss and must treat every command in flight before it
+as of unknown outcome, as for a host link loss. The testbench host gives such
+commands up once the host link has been quiet for a set time
+(``+drain_quiet_ns``, 100 us by default).
+
 When the media link goes down or the session restarts, each host command in
-the table completes LINK_LOST. A granted write completes only after all its
+the table completes LINK_LOST, whether or not it has started its media
+access. The message model lets a command that has not started wait for the
+new session instead. The scheduler completes it as well, which only removes
+more commands from the drain sets. Stripes in flight keep their locks and
+return to draining, and their sectors without an acknowledgement are read
+again after SESSION_READY. A granted write completes only after all its
 WRITE_DATA frames have arrived, and they are discarded, so a late frame cannot
 be taken for a new command with the same tag. A command that arrives
 while no session is open completes LINK_LOST after its validity checks. The
@@ -1331,12 +1542,13 @@ before the loss can land after the sweep has passed its sector.
 The clocks are given below. The 100 MHz oscillator enters on pin B3
 (ULC_GPLL1T_IN, bank 0) and reaches the other PLLs through a primary clock.
 90 MHz and 300 MHz share no VCO between 400 and 800 MHz, so the core clock
-has a separate PLL. No PLL is reset by rst_n, and each domain's reset request
-is held until its PLL has locked, so all clocks run through a board reset.
+has a PLL of its own (100 MHz / 10 x 9 = 90 MHz, VCO 630 MHz). No PLL is
+reset by rst_n, and each domain's reset request is held until every PLL has
+locked, so all clocks run through a board reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 12 50
+   :widths: 22 12 12 54
 
    * - Clock
      - Frequency
@@ -1345,27 +1557,27 @@ is held until its PLL has locked, so all clocks run through a board reset.
    * - clk_core
      - 90 MHz
      - 11.11 ns
-     - lower-left PLL, VCO 630 MHz
+     - lower-left PLL CLKOP, VCO 630 MHz
    * - clk_sram
      - 150 MHz
      - 6.67 ns
-     - upper-left PLL, VCO 600 MHz
+     - upper-left PLL CLKOS, VCO 600 MHz
    * - host_tx_eclk
      - 300 MHz
      - 3.33 ns
-     - upper-left PLL, ECLKSYNCB in the endpoint
+     - upper-left PLL CLKOP, ECLKSYNCB in the endpoint
    * - host_tx_sclk
      - 150 MHz
      - 6.67 ns
-     - CLKDIVF /2 of host_tx_eclk
+     - upper-left PLL CLKOS2
    * - media_tx_eclk
      - 300 MHz
      - 3.33 ns
-     - upper-right PLL, ECLKSYNCB in the endpoint
+     - upper-right PLL CLKOP, ECLKSYNCB in the endpoint
    * - media_tx_sclk
      - 150 MHz
      - 6.67 ns
-     - CLKDIVF /2 of media_tx_eclk
+     - upper-right PLL CLKOS
    * - host_rx_sclk
      - 150 MHz
      - 6.67 ns
@@ -1379,24 +1591,38 @@ is held until its PLL has locked, so all clocks run through a board reset.
      - 20.0 ns
      - pin through fabric to a primary clock
 
-The edge clock and system clock of one link direction are related through
-CLKDIVF and are handled by the gearing primitives, so they are not crossings.
-Clocks from different PLLs and the forwarded clocks are treated as unrelated.
-clk_sram and the host TX clocks come from one PLL, but no signal passes
-between them.
+The TX word clocks come from PLL outputs and not from CLKDIVF, because
+nextpnr-ecp5 0.11 gives the first edge clock of every bank ECLK0 and then
+places both CLKDIVF of one chip side on CLKDIV0, which fails to route. The RX
+word clocks keep their CLKDIVF. The PLLs share one input and are bound to
+their sites by BEL attribute (X1/Y4/EHXPLL_UL, X125/Y4/EHXPLL_UR and
+X2/Y94/EHXPLL_LL), because nextpnr otherwise assigns them in netlist order.
+
+Note that no tool checks the phase of a PLL word clock against its edge
+clock, and whether ODDRX2F keeps its gearing with a word clock from the PLL
+rather than from CLKDIVF has not been checked on hardware.
+
+The edge clock and word clock of one link direction are related, through
+CLKDIVF on the RX side and through one VCO on the TX side, and are handled by
+the gearing primitives, so they are not crossings. Clocks from different
+PLLs and the forwarded clocks are treated as unrelated. clk_sram and the host
+TX clocks come from one PLL, but no signal passes between them.
 
 6.2 Clock crossings
 -------------------
 
-Each clock crossing is one of four kinds. A Gray-pointer FIFO
-(``async_fifo``) needs the skew between its pointer bits to stay below one
-destination period. A 2-flop level synchronizer (``sync_bit``, and
-``pulse_sync`` built on it) needs the path into its first flop to stay below
-one destination period. A handshake (``bus_handshake``) needs its data bus to
-settle before the synchronized request, so the bus delay must stay below two
-destination periods, and each toggle path below one destination period. A
-reset synchronizer (``reset_sync``) asserts asynchronously, and its released
-output must reach all flops of its domain within one period of that clock.
+Each clock crossing is one of four kinds. A Gray-pointer FIFO (``async_fifo``)
+needs the skew between its pointer bits to stay below one destination period.
+A 2-flop level synchronizer (``sync_bit``, and ``pulse_sync`` built on it)
+needs the path into its first flop to stay below one destination period. A
+handshake (``bus_handshake``) needs its data bus to settle before the
+synchronized request, so the bus delay must stay below two destination
+periods, and each toggle path below one destination period. A reset
+synchronizer (``reset_sync``) asserts asynchronously, and its released output
+must reach all flops of its domain within one period of that clock. The
+management port also uses held registers, which the destination samples only
+while a synchronized toggle shows them stable, or, for the read answer, at a
+launch edge that the timing of section 8.10 places after they have settled.
 The crossings are listed below. Each routed delay is read from the release
 place-and-route runs and checked against its bound.
 
@@ -1465,18 +1691,29 @@ place-and-route runs and checked against its bound.
      - clk_sram, clk_core
      - sync_bit, pulse_sync
      - below 11.11 ns
-   * - QSPI register request (address, data, write)
+   * - QSPI request toggle
      - qspi_sck, clk_core
-     - bus_handshake
-     - bus below 22.2 ns, request toggle below 11.11 ns, acknowledge toggle
-       below 20.0 ns
-   * - QSPI read response
+     - sync_bit
+     - below 11.11 ns
+   * - QSPI request registers (address, data, write)
+     - qspi_sck, clk_core
+     - held register, sampled after the synchronized toggle
+     - below 22.2 ns
+   * - QSPI taken toggle
+     - clk_core, qspi_sck
+     - sync_bit
+     - below 20.0 ns
+   * - QSPI read answer register
      - clk_core, qspi_sck
      - held register, no synchronizer
-     - request toggle plus response bus below 14.4 ns in all (section 8.10)
-   * - QSPI write dropped
+     - toggle and answer paths within the 160 ns of section 8.10
+   * - QSPI frame toggle and frame kind
      - qspi_sck, clk_core
-     - pulse_sync
+     - sync_bit, kind held from the toggle
+     - toggle below 11.11 ns, kind below 22.2 ns
+   * - qspi_cs_n to the dropped-write tracker
+     - pin, clk_core
+     - sync_bit, reset value 1
      - below 11.11 ns
    * - Reset synchronizers, each domain of each unit
      - raw request, each clock
@@ -1491,12 +1728,23 @@ activity flop toggles at most once in 4 RX cycles (a square wave of 18.75 MHz
 at most), below half the core clock, so it cannot alias to a steady level in
 the core.
 
-The QSPI read response crosses without a synchronizer. The core loads the
-answer into a register whose reset value is all ones, and the SCK domain loads
-its output shifter from that register on the launch edge of the first data
-nibble. Section 8.10 shows that the register has settled by then when the
-core is running. When the core is in reset the host reads 32'hFFFF_FFFF. A
-read that overlaps the start of a core reset can return any value.
+The management port uses a toggle handshake of its own. The SCK side flips
+the request toggle with the request registers at edge 6 (read) or edge 14
+(write) and holds the registers until the taken toggle comes back. The core
+samples the registers directly once the synchronized toggle differs from the
+last one taken. A new request is sent only when the previous one has been
+taken.
+
+The read answer crosses without a synchronizer. The core clears the answer
+register when a request arrives and loads it only with an answer that comes
+within 9 cycles of the arrival, and the SCK side loads its output shifter
+from it on the launch edge of the first data nibble. Section 8.10 shows that
+the register has settled by then. The answer register resets to all ones, and
+a read that could not be sent returns all ones as well, so the host reads
+32'hFFFF_FFFF while the core is in reset. A read that overlaps the start of a
+core reset can return any value. The out-of-context runs of the management
+port routed at most 4.09 ns from qspi_sck to clk_core and 2.28 ns from
+clk_core to qspi_sck over four seeds (run record Shell Units, section 3).
 
 6.3 Resets
 ----------
@@ -1504,11 +1752,11 @@ read that overlaps the start of a core reset can return any value.
 The board reset pin (``rst_n``, active low) and the testbench hook of each
 domain form one raw reset request per domain in ``clock_reset``. Each unit
 synchronizes the request of each clock it uses with ``reset_sync``. A domain
-in reset drops all ready and valid signals that it drives. ``async_fifo`` and
-``bus_handshake`` reset both of their sides on a reset of either side and
-release both only when both have left reset, so no port accepts a transfer
-while the logic behind it is in reset. The effect of a reset of one domain
-alone is given below.
+in reset drops all ready and valid signals that it drives. ``async_fifo``,
+``bus_handshake`` and the request handshake of the management port reset
+both of their sides on a reset of either side and release both only when
+both have left reset, so no port accepts a transfer while the logic behind it
+is in reset. The effect of a reset of one domain alone is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1539,10 +1787,10 @@ alone is given below.
      - The core half of the client keeps the requests not yet answered.
        LINK_STATE[3] is low. No command passes the lock check and the sweep
        waits.
-     - The client increments the stamp (clearing the table when it becomes
-       zero), writes back the sweep's held locks, sends the unanswered
-       requests again in their first order, then sets LINK_STATE[3] and
-       STATUS[10]. A lookup in the first cycle waits until then.
+     - The client takes a new stamp (clearing the table when it becomes
+       zero), writes back the sweep's held locks, then sets LINK_STATE[3] and
+       STATUS[10] and sends the unanswered requests again in their first
+       order (section 5.6). A lookup in the first cycle waits until then.
    * - host RX
      - Alignment, block receiver and sequence state are reset.
      - The host link goes down and the host TX sends TP with status A. The
@@ -1569,9 +1817,12 @@ alone is given below.
      - Frame state and the SCK side of the register handshake are reset.
        IO0 to IO3 are released. A frame in progress is lost and no sticky bit
        is set.
-     - The core half of the handshake is reset with it. Nothing else changes.
+     - The core half of the handshake and the dropped-write tracker are
+       reset with it. Nothing else changes.
      - The frame logic is held in reset by CS_N high and leaves it when CS_N
        falls, so a frame that starts in the first cycle is served in full.
+       In that first frame the frame toggle is still in reset, so a write cut
+       in it is dropped without setting STATUS[0].
    * - board
      - All domains are reset together.
      - Not applicable.
@@ -1580,8 +1831,10 @@ alone is given below.
 
 The QSPI frame logic leaves reset at the falling edge of CS_N without a
 synchronizer. This is safe because SCK is low in mode 0 from the CS_N fall to
-the first rising edge. The SCK side of the handshake needs three SCK edges to
-leave reset, and the first request of a frame comes at the sixth edge.
+the first rising edge. The SCK side of the handshake and the frame toggle
+need three SCK edges to leave reset. The first request of a frame comes at
+the sixth edge, but the frame toggle moves at the second, which gives the
+known limitation above.
 
 7 Register map
 ==============
@@ -1589,8 +1842,11 @@ leave reset, and the first request of a frame comes at the sixth edge.
 The register bus runs on clk_core. The management port sends a one-cycle
 ``reg_valid`` with ``reg_write``, ``reg_addr[15:0]`` (byte address) and
 ``reg_wdata[31:0]``, and each target answers ``reg_ack`` with ``reg_rdata``
-within 8 cycles. An unmapped address is answered with zero. The low two
-address bits are ignored. The map is given below.
+within 8 cycles. An answer that comes later is not returned, and the read
+gives zero. A target that has not answered after 16 cycles is given up, and
+the port ends the access with zero. An unmapped address is answered with zero
+by the management port. The low two address bits are ignored. The map is
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -1637,10 +1893,10 @@ address bits are ignored. The map is given below.
      - [0] expansion busy, [1] last command refused
    * - 0x020
      - DEBUG_INJECT
-     - RW
-     - [0] flip one bit of the next staging word written, [1] flip two bits,
-       [2] corrupt the parity of the next round key read. Each bit clears
-       itself when used.
+     - WO
+     - [0] flip one bit of the next staging data word written, [1] flip two
+       bits, [2] corrupt the parity of the next round key read (sections 5.1
+       and 5.7). Each request is held until used, and reads return zero.
    * - 0x030
      - KEY_SLOT_INFO
      - RW
@@ -1712,7 +1968,8 @@ same cycle as a write that clears its bit leaves the bit set.
    * - Bit
      - Set when
    * - 0
-     - a QSPI write was dropped (core in reset, or CS_N cut)
+     - a QSPI write was dropped (core in reset, CS_N cut, or the previous
+       request not yet taken)
    * - 1
      - an expansion was refused because the mask was not full
    * - 2
@@ -1734,8 +1991,13 @@ same cycle as a write that clears its bit leaves the bit set.
    * - 10
      - the SRAM client restarted
 
-The counters are listed below. Counter k is at 0x300 + 4k. They saturate at
-2^32-1, ignore writes and are cleared by a core reset.
+A write frame is counted as dropped when it has passed edge 2 and its request
+has not been taken by the core when the next frame starts or when CS_N has
+been seen high for four core cycles. The tracker resets with the QSPI domain
+alone, so a write lost to a core reset is reported once the core is back.
+
+The twelve counters are listed below. Counter k is at 0x300 + 4k. They
+saturate at 2^32-1, ignore writes and are cleared by a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -1807,14 +2069,84 @@ The stated percentages match the RAM fill and not the LUT fill. The LUT and
 RAM totals of the requirements are kept, and the LUT fill used for the
 floorplan is the figure computed here from the device size.
 
-The RAM estimates hold for staging and the key store. Staging data is 24 x 256
-words of 144 bits, 884,736 bits, which is 48 RAMs of 512 x 36. The metadata
-is 24 x 512 bits and takes 2 more. The key store is 4,096 x 144 bits in 32
-RAMs. The link endpoint estimate of 8 RAMs is below what the capacities of
-section 2.5 need when a FIFO word is one 36-bit RAM word (29 words a block).
-The host endpoint needs 1 + 5 RAMs for its RX FIFOs and the media endpoint
-1 + 3 + 3. With 4 RAMs for a replay buffer of 64 blocks, that is 10 and 11.
-Variant G then uses 121 of 208 RAMs. The final counts come from synthesis.
+Staging data is 24 x 256 words of 144 bits, 884,736 bits, which is 48 RAMs
+of 512 x 36. The metadata is 24 x 512 bits and would fit in 2 RAMs, but a
+72-bit read would deliver the second half of a 144-bit word one cycle before
+the 3-cycle response with a SECDED decode still to go. The metadata RAM is
+therefore as wide as a bank, and staging takes 52 RAMs. The key store is
+4,096 x 144 bits in 32 RAMs. A link endpoint stores a block as 16 entries of
+72 bits. The replay buffer of 64 blocks is 4 RAMs, the host RX FIFOs
+(88 blocks, 1,408 entries) round up to 1,536 entries in 6 RAMs and the media
+RX FIFOs (112 blocks, 1,792 entries) to 2,048 entries in 8 RAMs, so the
+endpoints take 10 and 12 RAMs against the estimate of 8. The management
+port keeps its counters in registers and needs no RAM.
+
+The synthesis figures of the units built so far (Yosys 0.69,
+``synth_ecp5 -nowidelut``) are given below. A CCU2C occupies two LUT
+positions and a DPR16X4 six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 10 10 10 10 20
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - DP16KD
+     - Estimate (LUTs, RAMs)
+   * - ``link_endpoint``, host
+     - 2,800
+     - 258
+     - 16
+     - 2,312
+     - 10
+     - 3,000, 8
+   * - ``link_endpoint``, media
+     - 2,889
+     - 293
+     - 16
+     - 2,646
+     - 12
+     - 3,000, 8
+   * - ``sector_staging``
+     - 1,851
+     - 0
+     - 0
+     - 876
+     - 52
+     - 1,800, 50
+   * - ``key_store``
+     - 2,087
+     - 3
+     - 64
+     - 1,936
+     - 32
+     - 2,500, 32
+   * - ``management_port``
+     - 858
+     - 207
+     - 0
+     - 728
+     - 0
+     - 1,200, 2
+   * - ``cipher_xts``
+     - 22,694
+     - 118
+     - 933
+     - 11,017
+     - 0
+     - 27,500, 0
+
+The endpoint figures were taken with RX class 0 raised to 24 blocks (host)
+and 32 blocks (media), which costs no RAM. The shell instantiates the
+capacities of section 2.5. The built units take 10 + 12 + 52 + 32 + 0 = 106
+RAMs against 8 + 8 + 50 + 32 + 2 = 100 in the estimate. With the estimates
+kept for the scheduler and the sweep engine, the shell takes 118 RAMs, so
+variant X takes 118 and variant G 122 of the 208 RAMs. The figures are
+recorded in the run records Link Endpoint Runs, Shell Units and cipher_xts
+Out-of-Context Runs.
 
 8.2 Link payload rate
 ---------------------
@@ -1884,11 +2216,20 @@ The throughput figures at 90 MHz are given below.
      - 40.0
      - 3.6 Gb/s
 
-A lane therefore takes 745 cycles or 8.28 us per sector, with 10 % margin.
-Loading and unloading of the round units must overlap the rounds, and the key
-fetch and tweak of the next sector must overlap the current one. The tweak
-engine is one forward round unit with K2 and computes one initial tweak per
-sector per lane.
+A lane therefore takes at most 745 cycles or 8.28 us per sector, with 10 %
+margin. Loading and unloading of the round units must overlap the rounds, and
+the key fetch and tweak of the next sector must overlap the current one. The
+tweak engine is one forward round unit with K2 and computes one initial tweak
+per sector per lane.
+
+The built unit loads each round unit in the cycle in which its previous block
+leaves, so no drain is paid at a sector boundary. Its measured rate is 716.8
+cycles or 7.96 us per sector per lane (section 1.4), 4.11 Gb/s, a margin of
+14 % over 3.6 Gb/s. An isolated sector takes 836 cycles (9.29 us) from its
+first word to its last. The budgets below keep t_l = 8.28 us. For an
+8-sector command the measured figures give a mean hold within 0.2 us of that
+figure, and for a 1-sector command a hold 1.0 us longer, which adds 0.2 of a
+slot in section 8.5.
 
 8.4 GHASH throughput of G
 -------------------------
@@ -2122,39 +2463,49 @@ it, so the fetch overlaps easily.
 8.10 QSPI dummy cycles
 ----------------------
 
-A read frame has 2 command and 4 address clocks. The SCK domain forms the
-request at the sixth rising edge, and the first data nibble is launched at the
-fourteenth, 8 clocks or 160 ns later at 50 MHz. The worst case in core cycles
-of 11.11 ns is given below.
+A read frame has 2 command and 4 address clocks. The SCK domain flips the
+request toggle at the sixth rising edge, and the first data nibble is
+launched at the fourteenth, 8 clocks or 160 ns later at 50 MHz. The worst
+case is given below, with the largest routed crossing delays of the
+out-of-context runs (section 6.2) and core cycles of 11.11 ns.
 
 .. list-table::
    :header-rows: 1
    :widths: 64 18 18
 
    * - Step
-     - Core cycles
-     - Total
-   * - Request toggle through the 2-flop synchronizer, with one cycle of phase
-     - 3
-     - 3
-   * - bus_handshake registers the data and asserts reg_valid
-     - 1
-     - 4
-   * - Target answers with reg_ack (at most 8 cycles)
-     - 8
-     - 12
-   * - Management port loads the answer register
-     - 1
-     - 13
+     - Time (ns)
+     - Total (ns)
+   * - Request toggle to the first synchronizer flop (routed)
+     - 4.09
+     - 4.09
+   * - First core edge, second flop, take and bus request (3 cycles)
+     - 33.33
+     - 37.42
+   * - Target answer, at most 8 cycles after the request
+     - 88.89
+     - 126.31
+   * - Answer register loaded at the next edge
+     - 11.11
+     - 137.42
+   * - Answer register to the output shifter (routed)
+     - 2.28
+     - 139.70
 
-This is 13 x 11.11 = 144.4 ns, which leaves 160 - 144.4 = 15.6 ns for the
-routed request toggle, the routed answer bus, one clock-to-out and one setup.
-The routed request toggle and answer bus together must stay below 14.4 ns.
-Seven dummy clocks (140 ns) would not be enough, so 8 is the minimum at
-50 MHz. A following frame cannot catch up with a write still in progress,
-because a write is delivered at the fourteenth edge of its frame and the next
-read's request comes at least 6 SCK periods (120 ns) later, and crosses in 44
-ns more, while the write needs at most 12 core cycles (133 ns).
+This leaves 20.3 ns before the launch edge at 160 ns. Seven dummy clocks
+(140 ns) would leave 0.3 ns, so 8 is the minimum at 50 MHz. In simulation
+without routing delays, 8 dummy clocks passed with targets answering in 8
+cycles and failed with 9. The answer register is cleared at the arrival of a
+request and loaded only within 9 cycles of it, 12 cycles (133 ns) after the
+toggle at the latest, so it never changes near the launch edge. A later
+answer reads as zero.
+
+A following frame cannot catch up with a write still in progress. A write is
+delivered at the fourteenth edge of its frame, the next read's request comes
+at least 6 SCK periods (120 ns) later and is taken 37.4 ns after that, while
+the write needs at most 12 core cycles (133 ns). A request that finds the
+previous one not yet taken is not sent, so such a read returns all ones and
+such a write is dropped with STATUS[0].
 
 8.11 Sweep rate
 ---------------
@@ -2219,12 +2570,21 @@ The SRAM is a pipelined no-turnaround (ZBT-style) part. Address and control
 are taken at its rising edge n, read data appears after edge n+2, and write
 data is taken at edge n+2. Address, control and write data leave from output
 registers in the I/O cells on the rising edge of clk_sram, the write data of
-an access two cycles after its address. ``sram_clk`` is
-forwarded from an output DDR register in an I/O cell on clk_sram with
-inverted data, so it rises half a period (3.33 ns) after the address changes,
-through a matching output path. Read data is captured by input registers in
-the I/O cells on the rising edge of clk_sram four cycles after the address was
-launched. The assumed part and board figures are listed below.
+an access two cycles after its address. ``sram_clk`` is forwarded from an
+ODDRX1F on clk_sram with D0 = 0 and D1 = 1, so it is inverted and rises half
+a period (3.33 ns) after the address changes, through a matching output
+path. ``sram_ce_n`` and ``sram_we_n`` are preset high during reset. The write
+data pipeline has no reset, so a write whose address has left before a reset
+of the SRAM domain still gets its data on the bus, and no word is written
+with undriven or stale data.
+
+Read data is captured by input registers in the I/O cells on the rising edge
+of clk_sram. ``sram_phy`` sets the capture latency (``CAPTURE_LATENCY`` = 4).
+The address leaves its register at edge 1 and the captured word is returned
+to the client with the capture at edge 5, four cycles after the address was
+launched. This latency was set against the testbench SRAM model. The routed
+figures of the budget below decide it, and it may move by one cycle. The
+assumed part and board figures are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2349,25 +2709,328 @@ time. For setup, the data path less the minimum clock path must stay below
 
 The link receivers have no fixed budget, because each lane's sampling point is
 set by DELAYF during training. The DELAYF range must exceed one unit interval
-(1,667 ps) so that a passing window can be found, and bit alignment with 0 to
-3 words of deskew covers far more than the assumed 3.0 ns of lane-to-lane
-skew. The transmitters send data and the forwarded clock from ODDRX2F
-registers in the I/O cells of one bank. Their lane-to-lane skew at the pins
-is routed (pending) and must stay within the partner's tolerance, assumed to
-be the same 3.0 ns.
+(1,667 ps) so that a passing window can be found. With 128 taps of 25 ps
+(assumed, the step of the vendor simulation library, and the step used by the
+testbench) the range is 3,200 ps, almost two unit intervals. Bit alignment
+with 0 to 3 words of deskew covers far more than the assumed 3.0 ns of
+lane-to-lane skew. The testbench partners apply static lane skews of up to
+2,950 ps and 120 ps of uniform data edge jitter. The transmitters send data
+and the forwarded clock from ODDRX2F registers in the I/O cells of one bank.
+Their lane-to-lane skew at the pins is routed (pending) and must stay within
+the partner's tolerance, assumed to be the same 3.0 ns.
 
 10 Model checking
 =================
 
-The ordering rules of sections 2.7, 5.2, 5.3, 5.6 and 5.8 are checked in two
-Murphi models before the scheduler and sweep RTL is written.
-``models/murphi/messages.m`` models the messages between host, scheduler,
-lock client, sweep and bridge, at the smallest size at which requests collide,
-and treats a message that a state does not expect as an error.
-``models/murphi/lock_client.m`` models the lock-table client pipeline cycle
-by cycle with its tables and the stall of section 5.4. Both check ownership,
-data, order and deadlock. The models have not been run yet, so no findings or
-reductions are recorded here.
+10.1 Models
+-----------
+
+The ordering rules of sections 2.7, 5.2 to 5.6 and 5.8 were checked in two
+Murphi models before the scheduler and sweep RTL was written. Both run under
+rumur 2025.02.02, with the generated C compiled with ``-O2 -mcx16``, and
+``make model`` runs every configuration outside CI. A run that takes more
+than 300 s fails. The models are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Model
+     - Contents
+   * - ``models/murphi/messages.m``
+     - host commands in arrival order, the in-flight table with the overlap
+       rule, the lock check, the lock client as one ordered queue with
+       in-order answers, a sweep context with two stripes in flight, the
+       watermark and its SRAM record, a bridge that stores writes in any
+       order, the media session with epochs, and four faults (core reset,
+       SRAM-domain reset with the write-back, media link loss, halt with
+       resume). Every link is a FIFO of messages, and a message that the
+       receiving state does not expect is an error.
+   * - ``models/murphi/lock_client.m``
+     - the lock client in the SRAM clock, one rule per cycle: request FIFO,
+       issue stage, 4-stage read pipe, 3-stage write pipe, 4-way buckets,
+       stamp word, restart sequence and response FIFO, with an abstract core
+       of host commands and a two-stripe sweep
+
+The model sizes are given below. They are the smallest at which requests
+collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 14 26
+
+   * - Model
+     - Geometry
+     - Commands
+     - Command menu
+   * - messages, wide
+     - 2 stripes of 2 sectors
+     - 1 to 3
+     - sectors 0, 1, 2, and 1 to 2
+   * - messages, narrow
+     - 2 stripes of 1 sector
+     - 2
+     - sectors 0, 1, and 0 to 1
+   * - lock_client
+     - 3 stripes in 2 buckets of 4 ways, stripes 0 and 1 swept
+     - 2 writes
+     - stripe 0, 1 or 2, and 0 to 1
+
+Both models check that a host write and a sweep write to one sector are
+never in the bridge together, that a host access to a locked stripe is in
+that lock's drain set, that every drain set member has ended its media access
+when the sweep reads the stripe, that every sector below the watermark is
+under the new key with no old-key write still able to land, that no sector is
+encrypted twice, that client answers come back in request order and that
+nothing but the write-back is served after a restart until it ends. The
+message model also checks that a host read returns the last write before it
+in arrival order and that the SRAM record never runs ahead of the sweep. The
+client model checks that a lookup sees the table as the request order leaves
+it. rumur's deadlock check runs on every configuration, and liveness on
+messages_liveness and lock_client only.
+
+10.2 What the models leave out
+------------------------------
+
+The message model leaves out more than one volume or sweep context, more
+than 4 sectors, commands of more than 2 sectors, tag reuse, the host link
+(arrival is the host's send, grants are folded into the write issue and the
+host link never drops), READ_READY, READ_GRANT and staging slots, per-sector
+read frames, class order from the bridge, key slots and generations, GCM
+tags, media and ECC errors, never-written sectors and the sweep failure halt.
+It never injects two faults in one run, because such runs did not finish
+within the limit. The core reset is therefore checked with one command in
+the wide geometry and two in the narrow one.
+
+The client model uses stripe s in bucket s mod 2 in place of the hash, has
+no ordering between host commands and no core reset, session, sweep record
+or epoch word, makes crossing FIFO entries visible at once, starts from a
+cleared table instead of the 262,144-word clear, and allows at most 2 resets
+with a 1-bit stamp. It drops a write cut by a reset. The RTL completes such
+a write instead (section 9.1), which the model does not check.
+
+10.3 Results
+------------
+
+Every configuration gave its expected result, and the whole set ended with
+``murphi: 25 passed, 0 failed`` after 19 min 55 s. The fixed models passed as
+below, and each variant with one fix removed gave a counterexample. The
+figures are those of the run record Murphi Models of the Lock Table,
+Scheduler and Sweep, section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 16 14
+
+   * - Run
+     - Configuration
+     - States
+     - Time (s)
+   * - messages_liveness
+     - wide, 2 commands, no fault, liveness
+     - 515,269
+     - 34
+   * - messages_three_cmds
+     - wide, 3 commands, no fault
+     - 13,294,584
+     - 221
+   * - messages_halt
+     - wide, 2 commands, halt and resume
+     - 3,364,591
+     - 40
+   * - messages_sram_reset
+     - wide, 2 commands, SRAM-domain reset
+     - 2,932,538
+     - 38
+   * - messages_link_loss
+     - wide, 2 commands, media link loss
+     - 7,117,926
+     - 90
+   * - messages_core_reset
+     - wide, 1 command, core reset
+     - 3,218,605
+     - 34
+   * - messages_narrow
+     - narrow, 2 commands, each of the four faults
+     - 4,572,011
+     - 43
+   * - lock_client
+     - up to 2 SRAM-domain resets, either start stamp, liveness
+     - 3,604,757
+     - 120
+
+The fixes that the variants remove are listed below with the counterexample
+each gave. Three of them were found by the models and are marked new, and
+their rules are now in section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Fix
+     - Rule
+     - Counterexample without it
+   * - FIX_RELEASE_AFTER_WATERMARK
+     - section 5.6, step 8
+     - a stripe acknowledged early is released, a host write passes under
+       the old key, and the watermark then jumps over it
+   * - FIX_DRAIN_IN_CLIENT_ORDER
+     - section 5.3, rule 4
+     - a lookup answer still crossing at the insert leaves a passed command
+       out of the drain set
+   * - FIX_LOCK_CHECK_ONCE
+     - section 5.3, rule 1
+     - a command checked stripe by stripe is half admitted and deadlocks
+       with the sweep
+   * - FIX_ADMIT_IN_ARRIVAL_ORDER (new)
+     - section 5.3, rule 2
+     - a write admitted behind a held read deadlocks with the second lock
+   * - FIX_SRAM_WRITEBACK
+     - section 5.6, SRAM-domain reset
+     - after a restart a lookup finds no entry for a locked stripe
+   * - FIX_SESSION
+     - section 2.7
+     - an answer or a write of the old session lands after a core reset or
+       a link loss
+   * - FIX_HALT_RELEASE_AFTER_ACK
+     - section 5.6, halt
+     - a halt releases a stripe with sweep writes still in the bridge
+   * - FIX_HALT_WATERMARK_HOLD (new)
+     - section 5.6, halt
+     - the watermark still advances after the halt and passes a host write
+       of the old key
+   * - FIX_PENDING_STALL
+     - section 5.4
+     - a lookup reads its bucket before the insert's write has landed
+   * - FIX_STAMP
+     - section 5.4
+     - the write-back finds the stripe's entry of the old stamp live
+   * - FIX_STAMP_AFTER_CLEAR (new)
+     - section 5.4
+     - the stamp written before the clear lets a second reset revive an old
+       entry
+
+10.4 Decisions
+--------------
+
+The models needed the decisions below, and the fixed models pass with them.
+Each is stated where it applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Decision
+     - Section
+   * - Lookup once at arrival for all stripes, lookups in arrival order
+     - 5.3, rule 1
+   * - Held commands look up again in arrival order, once the stripes that
+       held them are released
+     - 5.3, rule 2
+   * - Overlap counts every older command from its arrival, reads issued per
+       sector, a write when all its sectors are clear
+     - 5.2
+   * - Drain set taken when the insert's answer reaches the core
+     - 5.3, rule 4
+   * - Watermark word written with each release and after each write-back
+     - 5.5
+   * - No watermark movement from a halt on, resume from the stripe that
+       holds the watermark
+     - 5.6
+   * - Bridge discards write frames older than its session
+     - 2.7
+   * - Every command completes LINK_LOST at a media link loss, and stripes
+       keep their locks and are read again
+     - 5.8
+   * - Nothing is completed at a core reset, and the host sees a host link
+       loss
+     - 5.8
+   * - Flush, write-back and resend of unanswered requests in their first
+       order after an SRAM-domain reset
+     - 5.6
+   * - One request at a time in the client, stall and no bypass, answer room
+       before fetch
+     - 5.4
+   * - Insert takes the first way not live, release of no entry writes
+       nothing
+     - 5.4
+   * - Stamp written after the clear on a wrap
+     - 5.4
+   * - Pipeline depths of the client
+     - 5.4
+
+10.5 Testbench cases
+--------------------
+
+Each counterexample became a top-level case in ``tests/cases``, written by
+the scenario generator of the reference model. The cases keep the wide
+geometry of the message model. Volume 0 holds LBAs 6 to 9 under the old key,
+the watermark is 6 and SWEEP_END is 10, so model sector k is LBA 6 + k and
+the swept parts of stripes 0 and 1 are LBAs 6 and 7 and LBAs 8 and 9. Bridge
+latencies fix the order of the acknowledgements. Where a race window is
+narrower than the spread of the link timing, a case runs five or six trials
+at different offsets, each on a fresh stripe. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - From
+   * - murphi_release_after_watermark
+     - messages_no_release_after_wm, lock_client_no_release_after_wm
+   * - murphi_drain_crossing
+     - messages_no_drain_order, lock_client_no_drain_order
+   * - murphi_partial_lock_check
+     - messages_no_check_once, lock_client_no_check_once
+   * - murphi_admit_behind_waiter
+     - messages_no_admit_order, with model stripes 0 and 1 as stripes 8 to
+       15 and 16 to 23, because a third stripe is needed to delay the
+       second insert
+   * - murphi_sram_reset_lookup
+     - messages_no_writeback, lock_client_no_writeback
+   * - murphi_stale_read_after_core_reset
+     - messages_no_session
+   * - murphi_write_in_bridge_core_reset
+     - messages_no_session_dropping
+   * - murphi_write_in_bridge_link_loss
+     - messages_no_session_link
+   * - murphi_halt_issued_writes
+     - messages_no_halt_release_after_ack
+   * - murphi_halt_watermark_hold
+     - messages_no_halt_wm_hold
+   * - murphi_lookup_behind_insert
+     - lock_client_no_pending_stall
+   * - murphi_sram_reset_stale_entry
+     - lock_client_no_stamp
+   * - murphi_sram_reset_during_clear
+     - lock_client_no_stamp_after_clear. The scenario format cannot preset
+       an SRAM word, so the case resets the SRAM domain during the
+       board-reset clear instead of presetting a wrapped stamp.
+
+The cases pass the reference model against its own simulated log and the
+testbench's ``+dry_run`` parse. None of them is in the CI case list yet, and
+none has a recorded run on the RTL.
+
+11 Known limitations
+====================
+
+The limitations below are known in the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Limitation
+     - Effect
+   * - A QSPI write cut by CS_N in the first frame after a QSPI-domain reset
+     - dropped without setting STATUS[0], because the frame toggle is still
+       in reset at edge 2 (section 6.3)
+   * - TX word clocks from PLL outputs
+     - the phase against the edge clock and the ODDRX2F gearing are not
+       checked by any tool or on hardware (section 6.1)
+   * - No watermark write after an SRAM-domain write-back
+     - the sweep record can lag until the next release (section 5.6)
 
 Appendix A Verification formats
 ===============================
@@ -2413,6 +3076,12 @@ A ``#`` starts a comment. The lines are given below.
      - wait until all host commands have completed and the sweep is idle or
        halted
 
+A line starts when the line before it has finished. ``X`` and ``L`` lines
+block until the reset or the clock stop has ended, so the next line starts in
+the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
+frame has ended. ``C``, ``E``, ``P`` and ``G`` lines do not block, and ``D``
+blocks until the drain is complete.
+
 The pattern of seed s (32 bits, not zero) is x0 = s and
 x(n+1) = xorshift32(x(n)), where xorshift32 applies x ^= x << 13, x ^= x >> 17
 and x ^= x << 5 mod 2^32. Data word i (0 to 1,023) is x(i+1).
@@ -2428,8 +3097,9 @@ written.
 A.3 Log file
 ------------
 
-The testbench writes one line per event, with the time t in ns decimal. The
-lines are given below.
+The testbench writes one line per event. The time t is in ns decimal, and
+every other number is hexadecimal, as in the scenario file. The lines are
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -2451,3 +3121,35 @@ lines are given below.
      - end of the scenario
    * - ``MEDIA <volume> <lba> <128 hex metadata> <8192 hex data>``
      - final media image, each sector ever written, after END
+
+A.4 Testbench figures
+---------------------
+
+The link partners, the SRAM model and the QSPI host of the testbench use the
+figures below where the formats leave them open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - DELAYF step
+     - 25 ps, 128 taps
+   * - Partner lane skew, host
+     - 0, 410, 1230, 2900, 760, 1980, 90, 2470 ps (lanes 0 to 7)
+   * - Partner lane skew, media
+     - 980, 1750, 170, 2210, 640, 0, 2950, 1300 ps
+   * - Partner data jitter
+     - uniform within 120 ps of the ideal edge
+   * - Partner receive FIFOs
+     - 16 blocks class 0 and 72 blocks class 1, on both links
+   * - Training
+     - about 150 us of simulated time after each link loss (section 2.2)
+   * - SRAM model timing
+     - old word held 1.0 ns, next word valid 2.5 ns after the clock
+   * - QSPI host
+     - SCK period 20 ns, 8 dummy clocks, 22 clocks a read
+   * - Host at a core reset or host link loss
+     - gives up every command in flight once the host link has been quiet
+       for 100 us (section 5.8)

@@ -11,27 +11,29 @@ GLUE_SOURCES   := $(sort $(wildcard rtl/top/*.v)) $(COMMON_SOURCES)
 GLUE_DEFINES_x := -DVARIANT_X
 GLUE_DEFINES_g := -DVARIANT_G
 
-SHELL_UNITS    := link_host link_media staging scheduler sweep keystore mgmt
+SHELL_UNITS    := link_host link_media staging scheduler host_transport media_transport \
+                  sweep lock_client keystore mgmt
 CIPHER_UNITS_x := cipher_xts
 CIPHER_UNITS_g := cipher_gcm
 
 # Link endpoints hold I/O primitives and are placed only in the full run.
-OOC_UNITS      := staging scheduler sweep keystore mgmt cipher_xts cipher_gcm
+OOC_UNITS      := staging scheduler host_transport media_transport sweep lock_client keystore mgmt \
+                  cipher_xts cipher_gcm
 
 # ----------------------------------------------------------------------------
 # Link endpoints
 # ----------------------------------------------------------------------------
 link_host.module    := link_endpoint
 link_host.stub      := rtl/link/link_endpoint.v
-link_host.instance  := u_shell.u_link_host
-link_host.params    := NUM_RX_CLASSES=2 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=72
+link_host.instance  := u_shell.u_host_link
+link_host.params    := NUM_RX_CLASSES=2 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=72 TX_ECLK_BRIDGE=0 TX_SCLK_PLL=1
 link_host.mhz       := 150
 link_host.sources   := $(sort $(wildcard rtl/link/*.v)) $(COMMON_SOURCES)
 
 link_media.module   := link_endpoint
 link_media.stub     := rtl/link/link_endpoint.v
-link_media.instance := u_shell.u_link_media
-link_media.params   := NUM_RX_CLASSES=3 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=48 RX_CAP_2=48
+link_media.instance := u_shell.u_media_link
+link_media.params   := NUM_RX_CLASSES=3 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=48 RX_CAP_2=48 TX_ECLK_BRIDGE=0 TX_SCLK_PLL=1
 link_media.mhz      := 150
 link_media.sources  := $(sort $(wildcard rtl/link/*.v)) $(COMMON_SOURCES)
 
@@ -50,14 +52,35 @@ scheduler.stub      := rtl/sched/command_scheduler.v
 scheduler.instance  := u_shell.u_scheduler
 scheduler.params    :=
 scheduler.mhz       := 90
-scheduler.sources   := $(sort $(wildcard rtl/sched/*.v)) $(COMMON_SOURCES)
+scheduler.sources   := rtl/sched/command_scheduler.v rtl/sched/sched_fifo.v $(COMMON_SOURCES)
+
+host_transport.module   := host_transport
+host_transport.stub     := rtl/sched/host_transport.v
+host_transport.instance := u_shell.u_host_transport
+host_transport.params   :=
+host_transport.mhz      := 90
+host_transport.sources  := $(sort $(wildcard rtl/sched/*.v)) $(COMMON_SOURCES)
+
+media_transport.module   := media_transport
+media_transport.stub     := rtl/sched/media_transport.v
+media_transport.instance := u_shell.u_media_transport
+media_transport.params   :=
+media_transport.mhz      := 90
+media_transport.sources  := $(sort $(wildcard rtl/sched/*.v)) $(COMMON_SOURCES)
 
 sweep.module        := sweep_engine
 sweep.stub          := rtl/sweep/sweep_engine.v
 sweep.instance      := u_shell.u_sweep
 sweep.params        :=
-sweep.mhz           := 150
-sweep.sources       := $(sort $(wildcard rtl/sweep/*.v)) $(COMMON_SOURCES)
+sweep.mhz           := 90
+sweep.sources       := $(sort $(wildcard rtl/sweep/*.v)) rtl/sched/sched_fifo.v $(COMMON_SOURCES)
+
+lock_client.module   := lock_client
+lock_client.stub     := rtl/sweep/lock_client.v
+lock_client.instance := u_shell.u_lock_client
+lock_client.params   :=
+lock_client.mhz      := 150
+lock_client.sources  := $(sort $(wildcard rtl/sweep/*.v)) rtl/sched/sched_fifo.v $(COMMON_SOURCES)
 
 keystore.module     := key_store
 keystore.stub       := rtl/keystore/key_store.v

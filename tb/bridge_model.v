@@ -290,6 +290,7 @@ module bridge_model #(
     reg  [15:0] read_volume [0:255];
     reg  [31:0] read_lba    [0:255];
     reg  [15:0] read_epoch  [0:255];
+    integer     read_sent_count [0:255];
     integer     read_count  [0:255];
     reg  [1:0]  read_class  [0:255];
     reg  [7:0]  read_granted [0:255];
@@ -457,6 +458,7 @@ module bridge_model #(
                     if (field_a > 8'd7)
                         violation($sformatf("READ_REQ id %0h for %0d sectors", id, field_a + 1));
                     read_busy[id]    = 1'b1;
+                    read_sent_count[id] = 0;
                     read_ready[id]   = 1'b0;
                     read_volume[id]  = message_volume;
                     read_lba[id]     = w1;
@@ -669,8 +671,14 @@ module bridge_model #(
             if (txf_last) begin
                 if (send_kind == 1)
                     messages_out = messages_out + 1;
-                else
+                else begin
                     frames_out = frames_out + 1;
+                    read_sent_count[send_id] = read_sent_count[send_id] + 1;
+                    if (read_sent_count[send_id] == read_count[send_id]) begin
+                        read_busy[send_id] = 1'b0;
+                        read_sent_count[send_id] = 0;
+                    end
+                end
                 send_kind = 0;
             end else begin
                 send_index = send_index + 1;

@@ -335,6 +335,7 @@ module host_model (
     integer     data_index;
     reg  [31:0] word;
     integer     m;
+    integer     grant_index;
     reg  [7:0]  opcode;
     reg  [7:0]  tag;
     integer     sector;
@@ -370,9 +371,9 @@ module host_model (
                                             tag, w0[15:8] + 1, count_of[tag]));
                     granted[tag] = 1'b1;
                     $fdisplay(log_fd, "GRANT %0d %0h", $time, tag);
-                    for (m = 0; m < count_of[tag]; m = m + 1) begin
+                    for (grant_index = 0; grant_index < count_of[tag]; grant_index = grant_index + 1) begin
                         data_queue_tag[data_in % QUEUE]   = tag;
-                        data_queue_index[data_in % QUEUE] = m;
+                        data_queue_index[data_in % QUEUE] = grant_index;
                         data_in = data_in + 1;
                     end
                 end

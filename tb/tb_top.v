@@ -474,6 +474,9 @@ module tb_top;
 
     reg [63:0] value;
     reg [31:0] register_unknowns = 0;
+    reg [63:0] scenario_origin = 0;
+    integer    ready_wait;
+    integer    ready_limit_ns = 4000000;
 
     // A dry run parses every line and checks its fields, but waits for
     // nothing and drives nothing
@@ -526,7 +529,7 @@ module tb_top;
             case (token[0])
                 "T": begin
                     if (tokens != 2) unparsed("T takes 1 field");
-                    value = number(1, 10, 0);
+                    value = number(1, 10, 0) + scenario_origin;
                     if (value > $time)
                         #(1.0 * (value - $time));
                 end
@@ -567,6 +570,9 @@ module tb_top;
                     command_count  = value;
                     command_seed   = number(6, 16, 0);
                     command_push   = ~command_push;
+                    // one command per time step, because the host model wakes on
+                    // a change of command_push
+                    #1;
                 end
                 "E": begin
                     if (tokens != 4) unparsed("E takes 3 fields");
@@ -617,6 +623,7 @@ module tb_top;
                     latency_lba  = number(1, 16, 0);
                     latency_ns   = number(2, 10, 0);
                     latency_push = ~latency_push;
+                    #1;
                 end
                 "D": begin
                     if (tokens != 1) unparsed("D takes no field");
@@ -652,6 +659,23 @@ module tb_top;
 
         #(1.0 * board_reset_ns);
         rst_n = 1'b1;
+
+        // Scenario times count from the moment the engine is ready (both
+        // links up, media session open, SRAM client ready), because link
+        // training and the lock-table clear after a board reset take about
+        // 2 ms of simulated time that no scenario should have to know.
+        if (!dry_run) begin
+            ready_wait = 0;
+            while (u_dut.u_shell.link_state !== 4'hF && ready_wait < ready_limit_ns) begin
+                #1000;
+                ready_wait = ready_wait + 1000;
+            end
+            if (u_dut.u_shell.link_state !== 4'hF)
+                $fatal(1, "FAIL: engine not ready after %0d ns (link state %b)", ready_limit_ns,
+                       u_dut.u_shell.link_state);
+            scenario_origin = $time;
+            $display("%0d ns engine ready, scenario starts", $time);
+        end
 
         while (!$feof(scenario_fd)) begin
             line_text  = 0;

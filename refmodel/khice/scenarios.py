@@ -741,6 +741,342 @@ def case_rate_mixed():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Murphi counterexamples
+# ----------------------------------------------------------------------------
+# Model sector k of the wide geometry is LBA 6 + k of volume 0, so the swept
+# part of stripe 0 is LBAs 6 and 7 and that of stripe 1 is LBAs 8 and 9.
+MURPHI_SEED     = 0xD000
+
+# The first media session opens only after the board-reset table clear
+# (262,144 SRAM writes, 1.75 ms), so every case sets up after it.
+ENGINE_READY_NS = 1000
+SETUP_NS        = 40000
+TABLE_CLEAR_NS  = 1750000
+RETRAIN_NS      = 200000
+BRIDGE_READ_NS  = 2000
+LANE_NS         = 8280
+SWEEP_FILL_NS   = 30000
+TRIAL_NS        = 80000
+SPLIT_TRIAL_NS  = 95000
+
+# Trial offsets in ns, of SWEEP_CONTROL start after the host write (drain)
+# or of the host command after SWEEP_CONTROL start (behind, split). The first
+# lock insert follows the start by about 0.8 us.
+DRAIN_OFFSETS   = (0, 200, 400, 700, 1500, 6000)
+BEHIND_OFFSETS  = (300, 450, 600, 750, 900, 1100)
+SPLIT_OFFSETS   = (200, 500, 800, 1100, 1400)
+
+
+def murphi_case(name, title, lbas=range(6, 10), size=0x40):
+    case = Case(name, title)
+    case.written(0, lbas, KEY_A, MURPHI_SEED)
+    set_up(case, ENGINE_READY_NS, lbas[0], size)
+    return case
+
+
+def set_up(case, ready, watermark, size=0x40):
+    wait_until(case, ready)
+    case.standard_setup(size=size, watermark=watermark)
+
+
+def wait_until(case, time):
+    # Offsets are counted from this T line, so a slot that the estimate
+    # overruns is refused rather than dropped.
+    if time <= case.clock:
+        raise GeneratorError("%s: T %d is not after the estimated time %d" % (case.name, time, case.clock))
+    case.at(time)
+
+
+def bridge_latency(case, lba, delay):
+    # A register read separates G lines, because the testbench loses both of
+    # two latency pushes made in one time step.
+    if isinstance(case.events[-1], sc.Latency):
+        case.read(REG_ID)
+    case.latency(lba, delay)
+
+
+def late_write_ack(case, lba, delay):
+    bridge_latency(case, lba, BRIDGE_READ_NS)
+    bridge_latency(case, lba, delay)
+
+
+def arm_sweep(case, end, watermark=None):
+    if watermark is not None:
+        case.select_volume(0)
+        case.write(REG_VOLUME_WATERMARK, watermark)
+        case.watermarks[0] = watermark
+    case.write(REG_SWEEP_VOLUME, 0)
+    case.write(REG_SWEEP_END, end)
+
+
+def start_sweep(case, end, control=SWEEP_START):
+    # A sweep sector passes both lanes, so the lane sets the pace.
+    case.write(REG_SWEEP_CONTROL, control)
+    sectors = max(0, end - case.watermarks.get(0, 0))
+    case.media_busy = max(case.media_busy, case.clock) + SWEEP_FILL_NS + sectors * LANE_NS
+    return case.clock
+
+
+def halt_then_resume(case, end):
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0x1)
+    start_sweep(case, end, SWEEP_RESUME)
+    case.drain()
+    sweep_done_checks(case)
+
+
+def one_sector_trials(name, title, offsets, write_first):
+    lbas = [8 * trial + 6 for trial in range(len(offsets))]
+    case = murphi_case(name, title, lbas)
+    for trial, (lba, offset) in enumerate(zip(lbas, offsets)):
+        arm_sweep(case, lba + 1, lba if trial else None)
+        begin = ENGINE_READY_NS + SETUP_NS + trial * TRIAL_NS
+        wait_until(case, begin)
+        if write_first:
+            case.command(trial, True, 0, lba, 1, MURPHI_SEED + 0x100 + trial)
+            case.at(begin + offset)
+            start_sweep(case, lba + 1)
+        else:
+            start_sweep(case, lba + 1)
+            case.at(begin + offset)
+            case.command(trial, True, 0, lba, 1, MURPHI_SEED + 0x100 + trial)
+        case.drain()
+    return case
+
+
+def case_murphi_release_after_watermark():
+    case = murphi_case("murphi_release_after_watermark", "host write to stripe 1 while stripe 0 waits for an ack")
+    late_write_ack(case, 7, 120000)
+    arm_sweep(case, 10)
+    start = start_sweep(case, 10)
+
+    # Stripe 1 is acknowledged about 60 us after the start and LBA 7 about
+    # 160 us after it, so the write arrives in between.
+    wait_until(case, start + 85000)
+    case.command(0, True, 0, 8, 1, MURPHI_SEED + 0x200)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 6, 9)
+    case.drain()
+    return case
+
+
+def case_murphi_drain_crossing():
+    return one_sector_trials("murphi_drain_crossing", "host write admitted just before the sweep insert",
+                             DRAIN_OFFSETS, write_first=True)
+
+
+def case_murphi_lookup_behind_insert():
+    return one_sector_trials("murphi_lookup_behind_insert", "host write looked up right behind the sweep insert",
+                             BEHIND_OFFSETS, write_first=False)
+
+
+def case_murphi_partial_lock_check():
+    lbas = sorted(16 * trial + 7 + side for trial in range(len(SPLIT_OFFSETS)) for side in (0, 1))
+    case = murphi_case("murphi_partial_lock_check", "two-stripe command between the two sweep inserts",
+                       lbas, size=0x80)
+    for trial, offset in enumerate(SPLIT_OFFSETS):
+        lba = 16 * trial + 7
+        arm_sweep(case, lba + 2, lba if trial else None)
+        begin = ENGINE_READY_NS + SETUP_NS + trial * SPLIT_TRIAL_NS
+        wait_until(case, begin)
+        start_sweep(case, lba + 2)
+        case.at(begin + offset)
+        if trial % 2:
+            case.command(trial, True, 0, lba, 2, MURPHI_SEED + 0x300 + 2 * trial)
+        else:
+            case.command(trial, False, 0, lba, 2)
+        case.drain()
+    return case
+
+
+def case_murphi_admit_behind_waiter():
+    case = murphi_case("murphi_admit_behind_waiter", "write admitted behind a read held by a lock", range(6, 18))
+    late_write_ack(case, 7, 50000)
+    late_write_ack(case, 15, 100000)
+    arm_sweep(case, 18)
+    start = start_sweep(case, 18)
+
+    # Stripes 0 to 7 and 8 to 15 are locked, and 16 to 23 is locked only
+    # when the first is released, about 90 us after the start.
+    wait_until(case, start + 15000)
+    case.command(0, False, 0, 15, 2)
+    case.command(1, True, 0, 16, 1, MURPHI_SEED + 0x400)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 14, 17)
+    case.drain()
+    return case
+
+
+def case_murphi_sram_reset_lookup():
+    case = murphi_case("murphi_sram_reset_lookup", "SRAM reset with host lookups to a locked stripe")
+    late_write_ack(case, 6, 80000)
+    case.write(REG_STATUS, ST_SRAM_RESTARTED)
+    arm_sweep(case, 10)
+    start = start_sweep(case, 10)
+
+    # lookup sent during the reset
+    wait_until(case, start + 15000)
+    case.command(0, True, 0, 6, 1, MURPHI_SEED + 0x500)
+    case.reset("sram", 2000)
+
+    # lookup in the client when the reset starts
+    wait_until(case, start + 25000)
+    case.command(1, True, 0, 7, 1, MURPHI_SEED + 0x501)
+    case.at(start + 25400)
+    case.reset("sram", 200)
+    case.command(2, False, 0, 6, 2)
+    case.drain()
+    sweep_done_checks(case)
+    case.read(REG_STATUS, ST_SRAM_RESTARTED)
+    case.read_back(0, 6, 9)
+    case.drain()
+    return case
+
+
+def case_murphi_stale_read_after_core_reset():
+    case = murphi_case("murphi_stale_read_after_core_reset", "READ_READY of a read lost in a core reset")
+    bridge_latency(case, 6, 6000)
+    case.command(0, False, 0, 6, 1)
+    case.after(3000)
+    case.reset("core", 500)
+    trained = case.clock + RETRAIN_NS
+    case.write(REG_STATUS, FULL)
+    case.standard_setup(watermark=6)
+    wait_until(case, trained)
+    case.command(1, False, 0, 6, 2)
+    case.drain()
+    return case
+
+
+def write_in_bridge(name, title, disrupt):
+    case = murphi_case(name, title)
+    bridge_latency(case, 6, 300000)
+    arm_sweep(case, 10)
+    case.command(0, True, 0, 6, 1, MURPHI_SEED + 0x600)
+
+    # The write passes before the insert and is held by the bridge when the
+    # engine loses it.
+    case.after(3000)
+    start = start_sweep(case, 10)
+    wait_until(case, start + 40000)
+    disrupt(case)
+    case.drain()
+    return case
+
+
+def case_murphi_write_in_bridge_core_reset():
+    def disrupt(case):
+        case.reset("core", 500)
+        case.write(REG_STATUS, FULL)
+        case.standard_setup(watermark=6)
+        arm_sweep(case, 10)
+        start_sweep(case, 10, SWEEP_RESUME)
+
+    case = write_in_bridge("murphi_write_in_bridge_core_reset", "core reset while the bridge holds a host write",
+                           disrupt)
+    sweep_done_checks(case)
+    case.read_back(0, 6, 9)
+    case.drain()
+    return case
+
+
+def case_murphi_write_in_bridge_link_loss():
+    def disrupt(case):
+        case.link_loss("media", 2000)
+
+    case = write_in_bridge("murphi_write_in_bridge_link_loss", "media link loss while the bridge holds a host write",
+                           disrupt)
+    start_sweep(case, 10, SWEEP_RESUME)
+    case.drain()
+    sweep_done_checks(case)
+    case.read(REG_STATUS, ST_MEDIA_LINK_LOST)
+    case.read_back(0, 6, 9)
+    case.drain()
+    return case
+
+
+def case_murphi_halt_issued_writes():
+    case = murphi_case("murphi_halt_issued_writes", "halt with sweep writes of stripe 0 in the bridge")
+    late_write_ack(case, 6, 80000)
+    bridge_latency(case, 6, 500)
+    arm_sweep(case, 10)
+    start = start_sweep(case, 10)
+
+    # Both sweep writes of stripe 0 are out by about 40 us, and LBA 6 is
+    # acknowledged about 110 us after the start.
+    wait_until(case, start + 55000)
+    case.write(REG_SWEEP_CONTROL, SWEEP_HALT)
+    case.command(0, True, 0, 6, 1, MURPHI_SEED + 0x700)
+    halt_then_resume(case, 10)
+    case.read_back(0, 6, 9)
+    case.drain()
+    return case
+
+
+def case_murphi_halt_watermark_hold():
+    case = murphi_case("murphi_halt_watermark_hold", "halt with stripe 1 done and LBA 7 unacknowledged")
+    late_write_ack(case, 7, 120000)
+    arm_sweep(case, 10)
+    start = start_sweep(case, 10)
+
+    # Stripe 1 is acknowledged by about 60 us and LBA 7 about 160 us after
+    # the start.
+    wait_until(case, start + 85000)
+    case.write(REG_SWEEP_CONTROL, SWEEP_HALT)
+    case.command(0, True, 0, 8, 1, MURPHI_SEED + 0x800)
+    halt_then_resume(case, 10)
+    case.read_back(0, 6, 9)
+    case.drain()
+    return case
+
+
+def case_murphi_sram_reset_stale_entry():
+    case = murphi_case("murphi_sram_reset_stale_entry", "SRAM reset while the sweep holds stripe 0")
+    late_write_ack(case, 6, 80000)
+    arm_sweep(case, 10)
+    start = start_sweep(case, 10)
+    wait_until(case, start + 15000)
+    case.reset("sram", 200)
+    case.command(0, False, 0, 6, 1)
+    case.drain()
+    sweep_done_checks(case)
+
+    # stripe free again
+    case.command(1, True, 0, 6, 1, MURPHI_SEED + 0x900)
+    case.command(2, False, 0, 6, 4)
+    case.drain()
+    return case
+
+
+def case_murphi_sram_reset_during_clear():
+    case = Case("murphi_sram_reset_during_clear", "SRAM reset cuts the board-reset table clear")
+    case.written(0, range(6, 10), KEY_A, MURPHI_SEED)
+    case.at(100000)
+    case.write(REG_STATUS, FULL)
+
+    # The board reset restarts the table clear, and the SRAM reset cuts it.
+    case.reset("board", 200)
+    cut = 400000
+    wait_until(case, cut)
+    case.reset("sram", 200)
+    set_up(case, cut + TABLE_CLEAR_NS + 100000, 6)
+    late_write_ack(case, 6, 60000)
+    arm_sweep(case, 10)
+    start = start_sweep(case, 10)
+    wait_until(case, start + 15000)
+    case.command(0, True, 0, 6, 1, MURPHI_SEED + 0xA00)
+    case.command(1, False, 0, 6, 1)
+    case.drain()
+    sweep_done_checks(case)
+    case.read(REG_STATUS, ST_SRAM_RESTARTED)
+    case.read_back(0, 6, 9)
+    case.drain()
+    return case
+
+
 CASES = [
     case_host_rw_sizes,
     case_link_crc_replay,
@@ -773,6 +1109,19 @@ CASES = [
     case_sweep_link_loss,
     case_rate_host_3g6,
     case_rate_mixed,
+    case_murphi_release_after_watermark,
+    case_murphi_drain_crossing,
+    case_murphi_partial_lock_check,
+    case_murphi_admit_behind_waiter,
+    case_murphi_sram_reset_lookup,
+    case_murphi_stale_read_after_core_reset,
+    case_murphi_write_in_bridge_core_reset,
+    case_murphi_write_in_bridge_link_loss,
+    case_murphi_halt_issued_writes,
+    case_murphi_halt_watermark_hold,
+    case_murphi_lookup_behind_insert,
+    case_murphi_sram_reset_stale_entry,
+    case_murphi_sram_reset_during_clear,
 ]
 
 

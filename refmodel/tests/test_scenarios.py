@@ -54,7 +54,13 @@ class Generator(unittest.TestCase):
                     "session_core_reset", "write_abort_ecc", "key_reload_generation", "sweep_basic",
                     "sweep_ooo_ack", "sweep_drain_two_writes", "sweep_partial_read_lock", "sweep_sram_reset",
                     "sweep_fail_parity", "sweep_fail_ecc", "sweep_halt_two_stripes", "sweep_unwritten",
-                    "sweep_resume_core_reset", "sweep_link_loss", "rate_host_3g6", "rate_mixed"}
+                    "sweep_resume_core_reset", "sweep_link_loss", "rate_host_3g6", "rate_mixed",
+                    "murphi_release_after_watermark", "murphi_drain_crossing", "murphi_partial_lock_check",
+                    "murphi_admit_behind_waiter", "murphi_sram_reset_lookup",
+                    "murphi_stale_read_after_core_reset", "murphi_write_in_bridge_core_reset",
+                    "murphi_write_in_bridge_link_loss", "murphi_halt_issued_writes",
+                    "murphi_halt_watermark_hold", "murphi_lookup_behind_insert",
+                    "murphi_sram_reset_stale_entry", "murphi_sram_reset_during_clear"}
         self.assertEqual(names, expected)
 
 
