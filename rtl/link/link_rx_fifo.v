@@ -1,0 +1,270 @@
+// ============================================================================
+// link_rx_fifo.v : per-class receive block FIFOs into the core clock
+// ============================================================================
+// Block slots of all classes share one block RAM of 16 entries a block, each
+// entry two payload words and the frame flags. The receive side writes a
+// block into its class's next free slot as it arrives and commits it only
+// after its CRC has passed. Committed and freed block counts cross as Gray
+// codes. Both sides are reset by the core reset only, so blocks committed
+// before a reset of the receive clock domain are still delivered.
+module link_rx_fifo #(
+    parameter NUM_CLASSES = 2,
+    parameter CAP_0       = 24,
+    parameter CAP_1       = 72,
+    parameter CAP_2       = 48
+) (
+    input  wire                        rx_clk,
+    input  wire                        rx_rst_n,
+    input  wire                        write,
+    input  wire [1:0]                  write_class,
+    input  wire [3:0]                  write_beat,
+    input  wire [71:0]                 write_data,
+    input  wire                        commit,
+    input  wire                        up_entry,
+    output wire [NUM_CLASSES-1:0]      class_space,
+    output wire [12*NUM_CLASSES-1:0]   class_limit,
+
+    input  wire                        clk_core,
+    input  wire                        rst_core_n,
+    output wire [NUM_CLASSES-1:0]      rx_valid,
+    input  wire [NUM_CLASSES-1:0]      rx_ready,
+    output wire [64*NUM_CLASSES-1:0]   rx_data,
+    output wire [NUM_CLASSES-1:0]      rx_last,
+    output wire [8*NUM_CLASSES-1:0]    rx_flags
+);
+
+    localparam BASE_1     = CAP_0;
+    localparam BASE_2     = CAP_0 + CAP_1;
+    localparam TOTAL      = (NUM_CLASSES == 1) ? CAP_0 :
+                            (NUM_CLASSES == 2) ? CAP_0 + CAP_1 : CAP_0 + CAP_1 + CAP_2;
+    localparam SLOT_BITS  = $clog2(TOTAL);
+    localparam ADDR_BITS  = SLOT_BITS + 4;
+
+    // ------------------------------------------------------------------------
+    // Block RAM
+    // ------------------------------------------------------------------------
+    reg  [71:0]          memory [0:16*TOTAL-1];
+    wire [SLOT_BITS-1:0] write_slot;
+    wire [ADDR_BITS-1:0] read_address;
+    reg  [71:0]          read_data;
+
+    always @(posedge rx_clk) begin
+        if (write)
+            memory[{write_slot, write_beat}] <= write_data;
+    end
+
+    always @(posedge clk_core)
+        read_data <= memory[read_address];
+
+    // ------------------------------------------------------------------------
+    // Per-class pointers and output buffers
+    // ------------------------------------------------------------------------
+    wire [SLOT_BITS*NUM_CLASSES-1:0] write_slots;
+    wire [SLOT_BITS*NUM_CLASSES-1:0] read_slots;
+    wire [4*NUM_CLASSES-1:0]         read_beats;
+    wire [NUM_CLASSES-1:0]           can_read;
+
+    reg  [1:0] grant;
+    reg        grant_valid;
+    reg  [1:0] round_robin;
+    reg  [1:0] return_class;
+    reg        return_valid;
+    reg        return_last;
+
+    assign write_slot = write_slots[SLOT_BITS*write_class +: SLOT_BITS];
+
+    genvar c;
+    generate
+        for (c = 0; c < NUM_CLASSES; c = c + 1) begin : g_class
+            localparam integer         CAP_VALUE  = (c == 0) ? CAP_0 : (c == 1) ? CAP_1 : CAP_2;
+            localparam integer         BASE_VALUE = (c == 0) ? 0 : (c == 1) ? BASE_1 : BASE_2;
+            localparam integer         LAST_VALUE = BASE_VALUE + CAP_VALUE - 1;
+            localparam [11:0]          CAP        = CAP_VALUE[11:0];
+            localparam [SLOT_BITS-1:0] BASE       = BASE_VALUE[SLOT_BITS-1:0];
+            localparam [SLOT_BITS-1:0] LAST       = LAST_VALUE[SLOT_BITS-1:0];
+
+            reg  [11:0]          freed;
+            reg  [11:0]          freed_gray;
+
+            // receive side
+            reg  [11:0]          committed;
+            reg  [11:0]          committed_gray;
+            reg  [11:0]          committed_at_up;
+            reg  [SLOT_BITS-1:0] write_slot_class;
+            reg  [11:0]          freed_rx;
+            reg                  space;
+            reg  [11:0]          limit;
+            wire [11:0]          freed_gray_rx;
+            wire [11:0]          committed_next = committed + 12'd1;
+            wire [11:0]          occupancy = committed - freed_rx;
+
+            // the decoded count, room and limit are registered, which makes
+            // them one cycle older and so only more cautious
+            assign class_space[c]           = space;
+            assign class_limit[12*c +: 12]  = limit;
+            assign write_slots[SLOT_BITS*c +: SLOT_BITS] = write_slot_class;
+
+            always @(posedge rx_clk or negedge rx_rst_n) begin
+                if (!rx_rst_n) begin
+                    committed        <= 12'd0;
+                    committed_gray   <= 12'd0;
+                    committed_at_up  <= 12'd0;
+                    write_slot_class <= BASE;
+                    freed_rx         <= 12'd0;
+                    space            <= 1'b0;
+                    limit            <= 12'd0;
+                end else begin
+                    freed_rx <= gray_to_binary(freed_gray_rx);
+                    space    <= (occupancy < CAP) && !(commit && write_class == c);
+                    limit    <= freed_rx + CAP - committed_at_up;
+                    if (up_entry)
+                        committed_at_up <= committed;
+                    if (commit && write_class == c) begin
+                        committed        <= committed_next;
+                        committed_gray   <= committed_next ^ (committed_next >> 1);
+                        write_slot_class <= (write_slot_class == LAST) ? BASE : write_slot_class + 1'b1;
+                    end
+                end
+            end
+
+            sync_bit #(.WIDTH(12)) u_freed_sync (
+                .clk   (rx_clk),
+                .rst_n (rx_rst_n),
+                .d     (freed_gray),
+                .q     (freed_gray_rx)
+            );
+
+            // core side
+            wire [11:0]          committed_gray_core;
+            reg  [11:0]          committed_core;
+            reg  [SLOT_BITS-1:0] read_slot;
+            reg  [3:0]           read_beat;
+            wire [11:0]          freed_next = freed + 12'd1;
+
+            sync_bit #(.WIDTH(12)) u_committed_sync (
+                .clk   (clk_core),
+                .rst_n (rst_core_n),
+                .d     (committed_gray),
+                .q     (committed_gray_core)
+            );
+
+            // Two-entry output buffer. The read test counts this cycle's
+            // pop, so that one class alone can take a beat every cycle.
+            reg  [72:0] entry_0;
+            reg  [72:0] entry_1;
+            reg         head;
+            reg         tail;
+            reg  [1:0]  count;
+            reg         in_flight;
+            wire        pop  = (count != 2'd0) && rx_ready[c];
+            wire        push = return_valid && (return_class == c);
+            wire [72:0] head_entry = head ? entry_1 : entry_0;
+            wire [2:0]  after_pop  = {1'b0, count} + {2'b00, in_flight} - {2'b00, pop};
+
+            assign can_read[c]                         = (committed_core != freed) && (after_pop <= 3'd1);
+            assign read_slots[SLOT_BITS*c +: SLOT_BITS] = read_slot;
+            assign read_beats[4*c +: 4]                 = read_beat;
+            assign rx_valid[c]                          = (count != 2'd0);
+            assign rx_data[64*c +: 64]                  = head_entry[63:0];
+            assign rx_flags[8*c +: 8]                   = head_entry[71:64];
+            assign rx_last[c]                           = head_entry[72];
+
+            always @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n) begin
+                    freed      <= 12'd0;
+                    freed_gray <= 12'd0;
+                    read_slot  <= BASE;
+                    read_beat  <= 4'd0;
+                    in_flight  <= 1'b0;
+                    head       <= 1'b0;
+                    tail       <= 1'b0;
+                    count      <= 2'd0;
+                    entry_0    <= 73'd0;
+                    entry_1    <= 73'd0;
+                    committed_core <= 12'd0;
+                end else begin
+                    committed_core <= gray_to_binary(committed_gray_core);
+                    in_flight <= grant_valid && (grant == c);
+
+                    if (grant_valid && grant == c) begin
+                        if (read_beat == 4'd14) begin
+                            read_beat  <= 4'd0;
+                            read_slot  <= (read_slot == LAST) ? BASE : read_slot + 1'b1;
+                            freed      <= freed_next;
+                            freed_gray <= freed_next ^ (freed_next >> 1);
+                        end else begin
+                            read_beat <= read_beat + 4'd1;
+                        end
+                    end
+
+                    if (push) begin
+                        if (tail)
+                            entry_1 <= {return_last, read_data};
+                        else
+                            entry_0 <= {return_last, read_data};
+                        tail <= ~tail;
+                    end
+                    if (pop)
+                        head <= ~head;
+                    count <= count + {1'b0, push} - {1'b0, pop};
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Read arbiter
+    // ------------------------------------------------------------------------
+    localparam integer CLASS_COUNT = NUM_CLASSES;
+    localparam [2:0]   CLASSES     = CLASS_COUNT[2:0];
+
+    wire [3:0] can_read_padded = {{(4-NUM_CLASSES){1'b0}}, can_read};
+
+    integer    k;
+    reg [2:0]  candidate;
+
+    // The read address is not registered, so the data returns one cycle
+    // after the grant, in step with the buffer accounting above.
+    assign read_address = {read_slots[SLOT_BITS*grant +: SLOT_BITS], read_beats[4*grant +: 4]};
+
+    always @(*) begin
+        grant       = 2'd0;
+        grant_valid = 1'b0;
+        for (k = 0; k < NUM_CLASSES; k = k + 1) begin
+            candidate = {1'b0, round_robin} + k[2:0];
+            if (candidate >= CLASSES)
+                candidate = candidate - CLASSES;
+            if (!grant_valid && can_read_padded[candidate[1:0]]) begin
+                grant_valid = 1'b1;
+                grant       = candidate[1:0];
+            end
+        end
+    end
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            round_robin  <= 2'd0;
+            return_class <= 2'd0;
+            return_valid <= 1'b0;
+            return_last  <= 1'b0;
+        end else begin
+            return_valid <= grant_valid;
+            return_class <= grant;
+            return_last  <= (read_beats[4*grant +: 4] == 4'd14);
+            if (grant_valid)
+                round_robin <= (grant == CLASSES[1:0] - 2'd1) ? 2'd0 : grant + 2'd1;
+        end
+    end
+
+    // each bit is the parity of the Gray bits at and above it, written flat
+    // so that it maps to a tree and not to a chain
+    function [11:0] gray_to_binary;
+        input [11:0] gray;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1)
+                gray_to_binary[bit_index] = ^(gray >> bit_index);
+        end
+    endfunction
+
+endmodule

@@ -1,0 +1,379 @@
+// ============================================================================
+// link_tx.v : link state, block transmitter with replay, training pattern
+// ============================================================================
+module link_tx #(
+    parameter NUM_RX_CLASSES = 2
+) (
+    input  wire                          clk,
+    input  wire                          rst_n,
+    input  wire                          buffer_ready,
+
+    input  wire                          rx_trained,
+    input  wire                          rx_partner_ready,
+    input  wire                          rx_clock_ok,
+
+    input  wire [7:0]                    ack_seq,
+    input  wire                          ack_valid,
+    input  wire                          nak,
+    input  wire [12*NUM_RX_CLASSES-1:0]  rx_limit,
+    input  wire [7:0]                    partner_ack_seq,
+    input  wire                          partner_ack_valid,
+    input  wire                          partner_nak,
+
+    input  wire [7:0]                    write_pointer,
+    input  wire [7:0]                    ack_pointer,
+    output wire                          ack_advance,
+    output reg  [9:0]                    read_address,
+    input  wire [71:0]                   read_data,
+
+    output reg  [31:0]                   tx_word,
+    output reg                           link_up,
+    output reg                           retrain_request,
+    output reg                           replay_started,
+    output reg                           nak_sent
+);
+
+    localparam integer LAST_VALUE   = NUM_RX_CLASSES - 1;
+    localparam [1:0]   LAST_CLASS   = LAST_VALUE[1:0];
+    localparam [7:0]   SYNC         = 8'hB5;
+    localparam [12:0]  REPLAY_IDLE  = 13'd4095;
+    localparam [6:0]   DOWN_MINIMUM = 7'd127;
+    localparam [1:0]   TAIL_PERIODS = 2'd2;
+
+    // ------------------------------------------------------------------------
+    // Link state
+    // ------------------------------------------------------------------------
+    // After UP the training pattern runs for two more whole periods with
+    // status C, so a partner that has just become aligned still sees C.
+    localparam [1:0] L_DOWN  = 2'd0,
+                     L_TRAIN = 2'd1,
+                     L_TAIL  = 2'd2,
+                     L_UP    = 2'd3;
+
+    reg  [1:0] link_state;
+    reg  [6:0] down_timer;
+    reg  [1:0] tail_count;
+    reg  [4:0] word_index;
+    reg        decision;
+
+    wire drained     = (ack_pointer == write_pointer);
+    wire fault       = !rx_clock_ok || !buffer_ready;
+    wire go_up       = (link_state == L_TAIL) && decision && (tail_count == TAIL_PERIODS);
+    wire link_active = (link_state == L_TAIL) || (link_state == L_UP);
+
+    // ------------------------------------------------------------------------
+    // Sequence pointers
+    // ------------------------------------------------------------------------
+    reg  [7:0]  base;
+    reg  [7:0]  send_pointer;
+    reg  [7:0]  high_pointer;
+    reg  [7:0]  ack_target;
+    reg         replay_pending;
+    reg         nak_ignore;
+    reg         mark_armed;
+    reg  [7:0]  replay_mark;
+    reg  [12:0] idle_timer;
+
+    // An acknowledgement is taken in four steps (pointer, distances, test,
+    // update), which is quick against the eight cycles between header
+    // copies. A test made against the pointer that the previous update has
+    // just replaced only repeats that update.
+    reg  [7:0] ack_candidate;
+    reg  [7:0] ack_step;
+    reg  [7:0] outstanding;
+    reg        ack_step_valid;
+    reg  [7:0] ack_stepped;
+    reg  [7:0] ack_accepted;
+    reg        ack_progress;
+    wire       all_acked     = (high_pointer == ack_target);
+    wire       ack_fits      = ack_step_valid && (ack_step != 8'd0) && (ack_step <= outstanding);
+    wire [7:0] mark_passed   = ack_target - replay_mark;
+
+    // The next block is planned in the cycle before the decision. A replay
+    // planned from an acknowledgement that moves on in that cycle only sends
+    // the partner a duplicate, which it drops.
+    reg        plan_replay;
+    reg  [7:0] plan_from;
+    reg        plan_data;
+
+    assign ack_advance = link_active ? (ack_pointer != ack_target) : !drained;
+
+    // ------------------------------------------------------------------------
+    // Block being sent and the next one
+    // ------------------------------------------------------------------------
+    reg        block_mode;
+    reg        current_data;
+    reg  [5:0] current_slot;
+    reg        current_mark;
+    reg        next_mode;
+    reg        next_data;
+    reg  [7:0] next_seq;
+    reg  [5:0] next_slot;
+    reg        next_mark;
+    reg        next_replay;
+    reg  [1:0] credit_class;
+    reg        header_nak;
+
+    // ------------------------------------------------------------------------
+    // Word generation
+    // ------------------------------------------------------------------------
+    reg  [31:0] crc;
+    wire [31:0] crc_next;
+    reg  [31:0] word_next;
+
+    link_crc32 u_crc (
+        .crc_in  (crc),
+        .data    (tx_word),
+        .crc_out (crc_next)
+    );
+
+    wire [11:0] advertised = rx_limit[12*credit_class +: 12];
+
+    // The source of every word and its fixed part are chosen a cycle ahead,
+    // so only the RAM data and the CRC pass through the last multiplexer.
+    localparam [2:0] SOURCE_PREPARED = 3'd0,
+                     SOURCE_HEADER   = 3'd1,
+                     SOURCE_HIGH     = 3'd2,
+                     SOURCE_LOW      = 3'd3,
+                     SOURCE_CRC      = 3'd4;
+
+    reg  [2:0]  source;
+    reg  [31:0] prepared;
+    wire [4:0]  index_ahead = word_index + 5'd1;
+    wire        mode_ahead  = (word_index == 5'd31) ? next_mode : block_mode;
+    wire        data_ahead  = (word_index == 5'd31) ? next_data : current_data;
+    reg  [2:0]  source_ahead;
+    reg  [31:0] prepared_ahead;
+
+    always @(*) begin
+        source_ahead   = SOURCE_PREPARED;
+        prepared_ahead = 32'h0000_0000;
+        if (!mode_ahead) begin
+            case (index_ahead)
+                5'd28:   prepared_ahead = (rx_trained && link_state != L_DOWN) ? 32'hCCCC_CCCC : 32'hAAAA_AAAA;
+                5'd29:   prepared_ahead = 32'h0000_0000;
+                5'd30:   prepared_ahead = 32'hFFFF_FFFF;
+                default: prepared_ahead = 32'hAAAA_AAAA;
+            endcase
+        end else begin
+            case (index_ahead)
+                5'd0: begin
+                    source_ahead   = data_ahead ? SOURCE_HEADER : SOURCE_PREPARED;
+                    prepared_ahead = {SYNC, 3'd0, data_ahead, 4'b0000, next_seq, 8'h00};
+                end
+                5'd1:    prepared_ahead = {ack_seq, ack_valid, nak, credit_class, advertised, 8'h00};
+                5'd31:   source_ahead   = SOURCE_CRC;
+                default: source_ahead   = !data_ahead     ? SOURCE_PREPARED :
+                                          index_ahead[0]  ? SOURCE_LOW : SOURCE_HIGH;
+            endcase
+        end
+    end
+
+    always @(*) begin
+        case (source)
+            SOURCE_HEADER: word_next = {prepared[31:20], read_data[71:70], prepared[17:8], 2'b00, read_data[69:64]};
+            SOURCE_HIGH:   word_next = read_data[63:32];
+            SOURCE_LOW:    word_next = read_data[31:0];
+            SOURCE_CRC:    word_next = ~crc_next;
+            default:       word_next = prepared;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_state      <= L_DOWN;
+            link_up         <= 1'b0;
+            retrain_request <= 1'b1;
+            decision        <= 1'b0;
+            down_timer      <= 7'd0;
+            tail_count      <= 2'd0;
+            word_index      <= 5'd0;
+            base            <= 8'd0;
+            send_pointer    <= 8'd0;
+            high_pointer    <= 8'd0;
+            ack_target      <= 8'd0;
+            replay_pending  <= 1'b0;
+            nak_ignore      <= 1'b0;
+            mark_armed      <= 1'b0;
+            replay_mark     <= 8'd0;
+            idle_timer      <= 13'd0;
+            ack_candidate   <= 8'd0;
+            ack_step        <= 8'd0;
+            outstanding     <= 8'd0;
+            ack_step_valid  <= 1'b0;
+            ack_stepped     <= 8'd0;
+            plan_replay     <= 1'b0;
+            plan_from       <= 8'd0;
+            plan_data       <= 1'b0;
+            ack_accepted    <= 8'd0;
+            ack_progress    <= 1'b0;
+            block_mode      <= 1'b0;
+            current_data    <= 1'b0;
+            current_slot    <= 6'd0;
+            current_mark    <= 1'b0;
+            next_mode       <= 1'b0;
+            next_data       <= 1'b0;
+            next_seq        <= 8'd0;
+            next_slot       <= 6'd0;
+            next_mark       <= 1'b0;
+            next_replay     <= 1'b0;
+            credit_class    <= 2'd0;
+            header_nak      <= 1'b0;
+            crc             <= 32'd0;
+            tx_word         <= 32'd0;
+            source          <= SOURCE_PREPARED;
+            prepared        <= 32'd0;
+            read_address    <= 10'd0;
+            replay_started  <= 1'b0;
+            nak_sent        <= 1'b0;
+        end else begin
+            word_index      <= word_index + 5'd1;
+            decision        <= (word_index == 5'd28);
+
+            // both levels leave through synchronizers, so they come from flops
+            link_up         <= link_active;
+            retrain_request <= (link_state == L_DOWN);
+            tx_word         <= word_next;
+            source          <= source_ahead;
+            prepared        <= prepared_ahead;
+            crc             <= (word_index == 5'd0) ? 32'hFFFF_FFFF : crc_next;
+            replay_started  <= 1'b0;
+            nak_sent        <= 1'b0;
+
+            // state
+            case (link_state)
+                L_DOWN: begin
+                    if (down_timer != DOWN_MINIMUM)
+                        down_timer <= down_timer + 7'd1;
+                    else if (!rx_trained && !fault && drained)
+                        link_state <= L_TRAIN;
+                end
+                L_TRAIN: begin
+                    if (fault) begin
+                        link_state <= L_DOWN;
+                    end else if (rx_trained && rx_partner_ready && drained) begin
+                        link_state <= L_TAIL;
+                        tail_count <= 2'd0;
+                    end
+                end
+                L_TAIL: begin
+                    if (fault || !rx_trained)
+                        link_state <= L_DOWN;
+                    else if (go_up)
+                        link_state <= L_UP;
+                    else if (decision)
+                        tail_count <= tail_count + 2'd1;
+                end
+                default: begin
+                    if (fault || !rx_trained)
+                        link_state <= L_DOWN;
+                end
+            endcase
+            if (link_state != L_DOWN)
+                down_timer <= 7'd0;
+
+            ack_candidate  <= base + partner_ack_seq + 8'd1;
+            ack_step       <= ack_candidate - ack_target;
+            outstanding    <= high_pointer - ack_target;
+            ack_step_valid <= partner_ack_valid;
+            ack_stepped    <= ack_candidate;
+            plan_replay   <= replay_pending;
+            plan_from     <= replay_pending ? ack_target : send_pointer;
+            plan_data     <= replay_pending ? (ack_target != write_pointer) : (send_pointer != write_pointer);
+
+            // pointers
+            if (!link_active) begin
+                base           <= ack_pointer;
+                send_pointer   <= ack_pointer;
+                high_pointer   <= ack_pointer;
+                ack_target     <= ack_pointer;
+                replay_pending <= 1'b0;
+                nak_ignore     <= 1'b0;
+                mark_armed     <= 1'b0;
+                idle_timer     <= 13'd0;
+                credit_class   <= 2'd0;
+                header_nak     <= 1'b0;
+                ack_progress   <= 1'b0;
+            end else begin
+                ack_progress <= ack_fits;
+                ack_accepted <= ack_stepped;
+                if (ack_progress)
+                    ack_target <= ack_accepted;
+
+                if (all_acked || ack_progress)
+                    idle_timer <= 13'd0;
+                else if (idle_timer == REPLAY_IDLE) begin
+                    idle_timer     <= 13'd0;
+                    replay_pending <= 1'b1;
+                end else
+                    idle_timer <= idle_timer + 13'd1;
+
+                if (partner_nak && !nak_ignore && link_state == L_UP) begin
+                    replay_pending <= 1'b1;
+                    nak_ignore     <= 1'b1;
+                end
+
+                // the marked block was acknowledged by its first send
+                if (mark_armed && mark_passed != 8'd0 && !mark_passed[7]) begin
+                    mark_armed <= 1'b0;
+                    nak_ignore <= 1'b0;
+                end
+            end
+
+            // next block, decided three cycles ahead, the read latency of
+            // the replay buffer, so its first entry is ready at word 0
+            if (decision) begin
+                next_mode   <= (link_state == L_UP) || go_up;
+                next_data   <= 1'b0;
+                next_mark   <= 1'b0;
+                next_replay <= plan_replay;
+                next_seq    <= plan_from - base;
+                next_slot   <= plan_from[5:0];
+                if ((link_state == L_UP) || go_up) begin
+                    send_pointer <= plan_from;
+                    if (plan_replay) begin
+                        replay_pending <= 1'b0;
+                        mark_armed     <= 1'b1;
+                        replay_mark    <= plan_from;
+                        if (!all_acked)
+                            replay_started <= 1'b1;
+                    end
+                    if (plan_data) begin
+                        next_data    <= 1'b1;
+                        next_mark    <= plan_replay || (mark_armed && plan_from == replay_mark);
+                        send_pointer <= plan_from + 8'd1;
+                        if (plan_from == high_pointer)
+                            high_pointer <= plan_from + 8'd1;
+                    end
+                end
+                read_address <= {plan_from[5:0], 4'd0};
+            end else if (word_index <= 5'd27) begin
+                read_address <= {current_slot, word_index[4:1] + {3'd0, word_index[0]}};
+            end
+
+            // period boundary, where a replay decided in this period keeps
+            // its own episode open
+            if (word_index == 5'd31) begin
+                if (current_mark && !next_replay) begin
+                    nak_ignore <= 1'b0;
+                    mark_armed <= 1'b0;
+                end
+                block_mode   <= next_mode;
+                current_data <= next_data;
+                current_slot <= next_slot;
+                current_mark <= next_mark;
+            end
+
+            if (block_mode && word_index == 5'd1) begin
+                credit_class <= (credit_class == LAST_CLASS) ? 2'd0 : credit_class + 2'd1;
+                header_nak   <= nak;
+                if (nak && !header_nak)
+                    nak_sent <= 1'b1;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,194 @@
+// ============================================================================
+// link_tx_buffer.v : core block interface, credits and replay buffer
+// ============================================================================
+// The replay buffer is also the crossing into the transmit clock. The core
+// writes each block into the slot of its future sequence number, and the
+// transmit side reads it for the first send and for every replay. Written
+// and acknowledged block counts cross as Gray codes, and both sides are reset
+// by the core reset only.
+module link_tx_buffer #(
+    parameter NUM_CLASSES = 2
+) (
+    input  wire                       clk_core,
+    input  wire                       rst_core_n,
+    input  wire                       link_up,
+    input  wire [12*NUM_CLASSES-1:0]  partner_limit,
+    input  wire                       partner_limit_update,
+
+    input  wire                       tx_valid,
+    output wire                       tx_ready,
+    input  wire [1:0]                 tx_class,
+    input  wire [7:0]                 tx_flags,
+    input  wire [63:0]                tx_data,
+    input  wire                       tx_last,
+    output wire [NUM_CLASSES-1:0]     tx_credit_ok,
+
+    input  wire                       tx_clk,
+    input  wire                       tx_rst_n,
+    input  wire                       ack_advance,
+    output wire [7:0]                 ack_pointer,
+    output wire [7:0]                 write_pointer,
+    input  wire [9:0]                 read_address,
+    output reg  [71:0]                read_data
+);
+
+    // ------------------------------------------------------------------------
+    // Block RAM, 64 slots of 16 entries
+    // ------------------------------------------------------------------------
+    // The RAM output is registered once more in the fabric, because the
+    // unregistered DP16KD output alone takes most of a 150 MHz cycle.
+    reg [71:0] memory [0:1023];
+    reg [71:0] memory_data;
+
+    always @(posedge tx_clk) begin
+        memory_data <= memory[read_address];
+        read_data   <= memory_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Core side
+    // ------------------------------------------------------------------------
+    reg  [7:0] written;
+    reg  [7:0] written_gray;
+    reg  [7:0] acked;
+    reg  [7:0] acked_gray;
+    reg  [3:0] beat;
+    reg        block_live;
+    reg  [1:0] block_class;
+    reg  [5:0] block_flags;
+    wire [7:0] acked_gray_core;
+    reg  [7:0] acked_core;
+    wire [7:0] in_buffer    = written - acked_core;
+    wire [7:0] written_next = written + 8'd1;
+    wire       first_beat   = (beat == 4'd0);
+    wire       accept       = tx_valid && tx_ready;
+
+    // The spare byte of every entry holds the class and flags 5:0. Flags
+    // 7:6 are reserved and sent as zero, and the beat count, not tx_last,
+    // ends a block.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       unused_inputs = tx_last ^ (^tx_flags[7:6]);
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [7:0] spare = first_beat ? {tx_class, tx_flags[5:0]} : {block_class, block_flags};
+
+    assign tx_ready = !first_beat || (link_up && in_buffer < 8'd64);
+
+    always @(posedge clk_core) begin
+        if (accept)
+            memory[{written[5:0], beat}] <= {spare, tx_data};
+    end
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            written      <= 8'd0;
+            written_gray <= 8'd0;
+            beat         <= 4'd0;
+            block_live   <= 1'b0;
+            block_class  <= 2'd0;
+            block_flags  <= 6'd0;
+            acked_core   <= 8'd0;
+        end else begin
+            acked_core <= gray_to_binary(acked_gray_core);
+            if (accept) begin
+                if (first_beat) begin
+                    block_class <= tx_class;
+                    block_flags <= tx_flags[5:0];
+                    block_live  <= 1'b1;
+                end
+                if (beat == 4'd14) begin
+                    beat <= 4'd0;
+                    if (block_live && link_up) begin
+                        written      <= written_next;
+                        written_gray <= written_next ^ (written_next >> 1);
+                    end
+                end else begin
+                    beat <= beat + 4'd1;
+                end
+            end
+
+            // a block begun before a link loss is taken in full and dropped
+            if (!link_up)
+                block_live <= 1'b0;
+        end
+    end
+
+    sync_bit #(.WIDTH(8)) u_acked_sync (
+        .clk   (clk_core),
+        .rst_n (rst_core_n),
+        .d     (acked_gray),
+        .q     (acked_gray_core)
+    );
+
+    // ------------------------------------------------------------------------
+    // Credits
+    // ------------------------------------------------------------------------
+    genvar c;
+    generate
+        for (c = 0; c < NUM_CLASSES; c = c + 1) begin : g_credit
+            reg  [11:0] limit;
+            reg  [11:0] sent;
+            wire [11:0] room = limit - sent;
+
+            assign tx_credit_ok[c] = link_up && (room != 12'd0) && !room[11];
+
+            always @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n) begin
+                    limit <= 12'd0;
+                    sent  <= 12'd0;
+                end else if (!link_up) begin
+                    limit <= 12'd0;
+                    sent  <= 12'd0;
+                end else begin
+                    if (partner_limit_update)
+                        limit <= partner_limit[12*c +: 12];
+                    if (accept && first_beat && tx_class == c)
+                        sent <= sent + 12'd1;
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Transmit side
+    // ------------------------------------------------------------------------
+    wire [7:0] written_gray_tx;
+    reg  [7:0] written_tx;
+    wire [7:0] acked_next = acked + 8'd1;
+
+    assign ack_pointer   = acked;
+    assign write_pointer = written_tx;
+
+    always @(posedge tx_clk or negedge tx_rst_n) begin
+        if (!tx_rst_n) begin
+            acked      <= 8'd0;
+            acked_gray <= 8'd0;
+            written_tx <= 8'd0;
+        end else begin
+            written_tx <= gray_to_binary(written_gray_tx);
+            if (ack_advance) begin
+                acked      <= acked_next;
+                acked_gray <= acked_next ^ (acked_next >> 1);
+            end
+        end
+    end
+
+    sync_bit #(.WIDTH(8)) u_written_sync (
+        .clk   (tx_clk),
+        .rst_n (tx_rst_n),
+        .d     (written_gray),
+        .q     (written_gray_tx)
+    );
+
+    // each bit is the parity of the Gray bits at and above it, written flat
+    // so that it maps to a tree and not to a chain
+    function [7:0] gray_to_binary;
+        input [7:0] gray;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                gray_to_binary[bit_index] = ^(gray >> bit_index);
+        end
+    endfunction
+
+endmodule
