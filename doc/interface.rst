@@ -664,8 +664,8 @@ the testbench must accept each.
    * - Media link lost or session restarted with commands in flight
      - each host command in flight completes LINK_LOST. A granted write
        completes after all its data frames have arrived. Commands that
-       arrive before the next SESSION_READY complete LINK_LOST at once. The
-       sweep keeps its locks and goes on after SESSION_READY.
+       arrive before the next SESSION_READY wait for it and then run
+       normally. The sweep keeps its locks and goes on after SESSION_READY.
    * - A write that fails part-way (staging error, key parity, counter)
      - its frame ends with abort, the bridge keeps the old sector, and the
        command completes with the failing sector's status

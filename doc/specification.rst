@@ -1529,7 +1529,9 @@ return to draining, and their sectors without an acknowledgement are read
 again after SESSION_READY. A granted write completes only after all its
 WRITE_DATA frames have arrived, and they are discarded, so a late frame cannot
 be taken for a new command with the same tag. A command that arrives
-while no session is open completes LINK_LOST after its validity checks. The
+while no session is open passes its validity checks and then waits, ahead of
+every later command, until the next SESSION_READY, because the media link is
+usually only retraining. The
 bridge settles all earlier writes before SESSION_READY, so no write from
 before the loss can land after the sweep has passed its sector.
 

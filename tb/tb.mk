@@ -18,7 +18,7 @@ LINK_TESTS    := tests/unit/link/frame_source.v tests/unit/link/frame_sink.v \
 
 # Testbench code mixes integer and vector widths freely, and RTL lint has a
 # target of its own, so width warnings are off and no warning stops a build.
-TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-WIDTH
+TB_VERILATOR := verilator --binary -j 8 --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-WIDTH
 TB_ICARUS    := iverilog -g2012
 
 CASE_MEDIA = $(if $(wildcard tests/cases/$(CASE).media),+media=tests/cases/$(CASE).media)

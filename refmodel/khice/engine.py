@@ -648,9 +648,8 @@ class Engine:
             busy_known = 0 if self.expansions else 1
             return self.last_refused << 1, FULL & ~(0 if busy_known else 1)
         if address == REG_DEBUG_INJECT:
-            if self.inject_known:
-                return self.inject, FULL
-            return 0, ~7
+            # write-only: the pending injection is not visible
+            return 0, FULL
         if address == REG_KEY_SLOT_INFO:
             entry = self.slots[self.slot_select]
             if self.slot_select in self.expansions:

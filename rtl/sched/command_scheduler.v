@@ -617,6 +617,7 @@ module command_scheduler #(
     localparam [2:0] ENTRY_CHECK  = 3'd2;
     localparam [2:0] ENTRY_ENTER  = 3'd3;
     localparam [2:0] ENTRY_REJECT = 3'd4;
+    localparam [2:0] ENTRY_HOLD   = 3'd5;
 
     reg  [2:0]  entry_state;
     reg         new_write;
@@ -1312,12 +1313,20 @@ module command_scheduler #(
                             entry_status <= ST_INVALID;
                             entry_state  <= ENTRY_REJECT;
                         end else if (!session_open) begin
-                            entry_status <= ST_LINK_LOST;
-                            entry_state  <= ENTRY_REJECT;
+                            entry_state  <= ENTRY_HOLD;
                         end else begin
                             entry_state <= ENTRY_ENTER;
                         end
                     end
+                end
+                // A command that arrives while the media session is closed
+                // waits for the next session rather than failing, because
+                // the media link is usually only retraining.
+                ENTRY_HOLD: begin
+                    if (host_link_lost)
+                        entry_state <= ENTRY_IDLE;
+                    else if (session_open)
+                        entry_state <= ENTRY_ENTER;
                 end
                 ENTRY_ENTER: begin
                     if (enter_now) begin

@@ -2,7 +2,7 @@
 // sram_phy.v : SRAM pin registers in the I/O cells
 // ============================================================================
 module sram_phy #(
-    parameter CAPTURE_LATENCY = 4
+    parameter CAPTURE_LATENCY = 3
 ) (
     input  wire        clk_sram,
     input  wire        rst_n,
@@ -111,9 +111,11 @@ module sram_phy #(
     // ------------------------------------------------------------------------
     // Read response after the capture latency
     // ------------------------------------------------------------------------
-    // The address leaves its register at edge 1 and is sampled by the SRAM at
-    // edge 2, so read data reaches the pins after edge 4 and is captured at
-    // edge 5 of clk_sram.
+    // The address leaves its register at edge 1 and is sampled by the SRAM
+    // half a period later. Its read word is driven after the next SRAM edge
+    // and, with about 5.5 ns of output, board and input delay, is captured at
+    // edge 4 of clk_sram. The routed figures of the SRAM budget decide this
+    // latency.
     reg [CAPTURE_LATENCY:0] read_pipe;
 
     always @(posedge clk_sram or negedge rst_n) begin
