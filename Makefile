@@ -8,6 +8,7 @@
 PYTHON  := python3
 VARIANT ?= x
 JOBS    ?= 4
+TB_JOBS ?= 10
 
 include flow/flow.mk
 include tb/tb.mk
@@ -59,8 +60,9 @@ lint:
 # Top-level testbench cases
 # ----------------------------------------------------------------------------
 tb-ci: $(TB_OUT)/verilator_$(VARIANT)/tb_top
-	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(JOBS) \
-	    --cases tests/ci_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/ci_$(VARIANT)
+	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(TB_JOBS) --timeout 600 \
+	    --cases tests/ci_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/ci_$(VARIANT) \
+	    +timeout_ns=3500000
 
 # ----------------------------------------------------------------------------
 # Synthesis and packing of the full design
@@ -69,7 +71,7 @@ synth:
 	$(MAKE) VARIANT=$(VARIANT) flow-stitch
 
 pack:
-	$(MAKE) VARIANT=$(VARIANT) flow-pack-only
+	$(MAKE) -j$(JOBS) VARIANT=$(VARIANT) flow-pack-only
 
 # ----------------------------------------------------------------------------
 # Planted faults

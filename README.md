@@ -21,11 +21,11 @@ review of the plan in `doc/design_review.rst`.
 
 The test command is:
 
-    make ci
+    make -j4 ci
 
 It needs Yosys, nextpnr-ecp5 with ecppack and the Trellis database, Verilator,
 Icarus Verilog and Python 3 with the `cryptography` package. `.ci/run`
-installs what is missing and calls `make ci`. Everything is built under
+installs what is missing and calls `make -j4 ci`. Everything is built under
 `build/`, and each stage is redone when the content of its inputs changes.
 
 | Target | What it does |
@@ -47,8 +47,88 @@ installs what is missing and calls `make ci`. Everything is built under
 
 ## Status
 
-STATUS_PLACEHOLDER
+The figures below name the run that made them. Unit figures come from the
+out-of-context runs recorded in `runs/`, the full-design figures from the
+place and route of commit d6cefb9 (`runs/pnr-x.md`), and the testbench results
+from `make tb-ci`.
+
+What is met:
+
+| Item | Result | Source |
+|---|---|---|
+| Pin and bank plan | every port on its pin, bank and I/O standard, checked against the Trellis database; 10 bad LPFs rejected | `make pins` |
+| Murphi models | both pass with every fix; every fix-removed variant reaches its counterexample (review findings 1, 2, 3, 6 and five more) | `runs/murphi.md` |
+| Reference model | 82 unit tests, IEEE Std 1619 and GCM vectors, checker fails on corrupted logs | `make refmodel-test` |
+| cipher_xts | full width, 716.8 cycles per sector per lane (limit 819), 120 MHz out of context on every seed | `runs/cipher_xts.md` |
+| Unit testbenches | cipher_xts, key_store, management_port, sector_staging, crossing library with a Gray-pointer proof | `make unit` |
+| Link endpoint | trains, replays and survives domain resets, drift and clock loss against the independent partner | `make link-unit` |
+| Top level | host writes and reads of 1 to 8 sectors end to end at full width, checked bit-exactly by the model, and the sweep | `make tb-ci` |
+| Full design | synthesized per unit, stitched, packed, placed and routed once | `runs/pnr-x.md` |
+| Planted faults | four faults, one in the LPF, all caught | `make faults` |
+
+What is open:
+
+| Item | State |
+|---|---|
+| Core clock of the full design | 32.9 MHz of 90 (runs/pnr-x.md); SRAM clock 126.3 of 150; media RX word clock 140.3 of 150 |
+| Out-of-context margin | key_store, staging and the link RX clocks are below a third faster than their clocks; scheduler, transports, sweep engine and lock client were never timed alone |
+| Floorplan | no shell regions and no placement maps yet |
+| Variant G | not built |
+| Release runs | rate runs, coverage, netlist smoke test, four-state top-level run and seeds 2 to 4 not run |
+| Top-level cases | the cases of `tests/ci_cases.txt` run in CI; the sweep and Murphi cases outside that list have not been run on the current RTL |
 
 ## Known issues
 
-KNOWN_ISSUES_PLACEHOLDER
+Each item below is a failing test, a missed target or a weakness found by a
+probe, a model or by reasoning.
+
+1. `reset_host_rx` fails (listed in `tests/known_misses.txt`). After a host
+   RX reset, a write granted before the link went down waits for data that
+   the host has given up, so the scheduler takes no new command and the run
+   times out.
+2. The link endpoint keeps its RX FIFOs and TX queue across an RX or TX
+   domain reset, so blocks built before a host link loss (a grant, read
+   data, a completion) are sent after the link comes back. The
+   specification says leaving UP empties them.
+3. The core clock misses 90 MHz by a factor of 2.7 in the full design: a
+   combinational valid/ready path runs from the media RX FIFO through the
+   media transport into the scheduler's table scan (runs/pnr-x.md).
+4. The SRAM clock (126.3 MHz) and the media RX word clock (140.3 MHz) miss
+   150 MHz in the full design.
+5. nextpnr-ecp5 0.11 prints hold only when it finds a violation, so no hold
+   figure exists for any run.
+6. The TX word clocks come from PLL outputs instead of CLKDIVF, because
+   nextpnr places both dividers of one side on one site. Whether ODDRX2F
+   keeps its gearing with such a word clock is not checked on hardware.
+7. The SRAM capture latency (edge 4 of clk_sram) was set against the
+   testbench SRAM model with an assumed 5.5 ns round trip. The routed
+   figures of the SRAM budget (Specification, section 9.1) are not filled in.
+8. The 512-bit key expansion takes 229 core cycles (2.5 us); the reference
+   model and the scenarios assume at most 2 us after the expand command.
+   The scenarios leave more time in practice through their QSPI accesses.
+9. The command scheduler with both transports is 10,550 LUT4 against the
+   requirements' estimate of 2,000, and the sweep engine with its lock
+   client 3,731 against 2,500. The whole design uses 60,374 TRELLIS_COMB
+   against the 43,500 LUTs estimated for variant X.
+10. The link endpoints use 10 and 12 block RAMs against the estimate of 8;
+    the built shell uses about 118 against 112.
+11. Staging has one shared read path, whose load is estimated at about 94 %
+    at 3.6 Gb/s each way because each decrypted host sector is read back
+    once before it is sent. No rate run measured it.
+12. A QSPI write cut in the first frame after a QSPI-domain reset sets no
+    STATUS bit.
+13. The sweep engine does not write the watermark record word after a lock
+    write-back, which the specification asks for.
+14. On a media link loss every command in flight completes LINK_LOST; the
+    message model lets a command whose media access has not started wait
+    for the new session.
+15. Counters saturate after about 11 hours at full rate, and only a core
+    reset clears them.
+16. The Murphi message model was not run with two faults in one run, nor
+    with a core reset and two commands on the wide layout: both exceed the
+    five-minute limit (runs/murphi.md).
+17. Scenario files cannot preset an SRAM word, so the stamp wrap-around
+    counterexample is reached only through a clear cut by an SRAM reset.
+18. The planted-fault table holds four faults; the scheduler, transports,
+    sweep engine, lock client and link endpoint have none yet, because their
+    only covering checks are the top-level cases.

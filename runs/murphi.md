@@ -166,50 +166,37 @@ The lock-client model leaves out the following.
 
 ## 7 Testbench cases
 
-Each counterexample becomes the top-level case below. Model sector k of the wide geometry maps to LBA 6 + k of volume 0, so model stripe 0 falls in LBAs 0 to 7 and model stripe 1 in LBAs 8 to 15. Every case writes volume 0 LBAs 0 to 15 under the old key first, or loads them from a media image, sets SWEEP_END to 16 and starts the sweep at watermark 0 unless it says otherwise. Each case ends with `D`, and the reference model checks every read, the final watermark and the final media image. A case that hangs fails on the testbench's time limit. Where a case needs an event to fall in a window of a few cycles, it is run at a series of offsets given with it.
+Each counterexample is a top-level testbench case, written into `tests/cases/` with its media image by `python3 -m khice.scenarios`. The cases keep the wide geometry of the message model. Volume 0 holds LBAs 6 to 9 under the old key, the watermark is 6 and SWEEP_END is 10, so model sector k is LBA 6 + k, the swept part of stripe 0 is LBAs 6 and 7 and that of stripe 1 is LBAs 8 and 9. A case that needs more stripes says so. Bridge latencies (`G` lines, the first for the sweep read of an LBA and the second for its write) fix the order of the acknowledgements, and `T` lines place host commands, halts, resets and link losses against them. Each case ends with `D`. The reference model checks every completion and read, the register reads, the number of stores of each sector and the final media image, so a host write that is lost or left under the old key fails the case. A deadlock stops the run at the testbench's stall limit.
 
-| Case | From |
-|---|---|
-| murphi_release_after_watermark | messages_no_release_after_wm, lock_client_no_release_after_wm |
-| murphi_drain_crossing | messages_no_drain_order, lock_client_no_drain_order |
-| murphi_partial_lock_check | messages_no_check_once, lock_client_no_check_once |
-| murphi_admit_behind_waiter | messages_no_admit_order |
-| murphi_sram_reset_lookup | messages_no_writeback, lock_client_no_writeback |
-| murphi_stale_read_after_core_reset | messages_no_session |
-| murphi_write_in_bridge_core_reset | messages_no_session_dropping |
-| murphi_write_in_bridge_link_loss | messages_no_session_link |
-| murphi_halt_issued_writes | messages_no_halt_release_after_ack |
-| murphi_halt_watermark_hold | messages_no_halt_wm_hold |
-| murphi_lookup_behind_insert | lock_client_no_pending_stall |
-| murphi_sram_reset_stale_entry | lock_client_no_stamp |
-| murphi_sram_reset_during_clear | lock_client_no_stamp_after_clear |
+The first media session opens only after the board-reset table clear of 1.75 ms, so every case sets up at 1.8 ms (`ENGINE_READY_NS` in the generator) and counts its timed events from there. The traffic of a case then takes 180 to 480 us, and a run simulates 2.0 to 2.4 ms in all. If the testbench shortens the clear, the constant can be lowered with it.
 
-**murphi_release_after_watermark.** Set the bridge latency of LBA 7 to 40 us for its second access (the sweep write) and 1 us for every other access. Start the sweep. When the bridge has stored the sweep writes of LBAs 8 to 15, send a 1-sector write to LBA 8. The write must wait until the watermark has passed 15. It must be encrypted under the new key, LBA 8 must read back its data, and the final image must hold all 16 sectors under the new key.
+Where a race window is narrower than the spread of the link timing, the case runs five or six trials, each on a fresh stripe and in a slot of its own (80 us, or 95 us for two-stripe trials), with the host command at a different offset from SWEEP_CONTROL start. The offsets assume that the first insert follows the start by about 0.8 us, because the current sweep engine writes the four sweep-record words first. The log does not show whether a trial hit its window.
 
-**murphi_drain_crossing.** Send a 1-sector write to LBA 6, then start the sweep after a delay swept from 0 to 400 ns in steps of one core cycle, so that the sweep's insert of stripe 0 to 7 lands before, during and after the crossing of the write's lookup answer. Repeat with a 1-sector read of LBA 6. In every run the sweep must read stripe 0 to 7 only after the command's media access has ended. A read returns the old data, and the written sector ends under the new key with the write's data.
+The cases are listed below with what each checks and what it cannot reach.
 
-**murphi_partial_lock_check.** Send a 2-sector write to LBA 7 (LBAs 7 and 8) with the sweep start swept over a window of 0 to 2 us around it in steps of one core cycle, so that the command's lookup falls between the inserts of the two stripes. Give LBA 7's bridge latency 20 us so that the write stays in flight. The command must be admitted for both stripes or held for both. The sweep must finish, and both sectors must end under the new key with the write's data.
+| Counterexample | Case | Checks | Not reached |
+|---|---|---|---|
+| messages_no_release_after_wm, lock_client_no_release_after_wm | murphi_release_after_watermark | LBA 7's sweep write is acknowledged 120 us late. A host write to LBA 8 sent after stripe 1 is done must wait for the release and end under the new key. | The client's order of requests, which is seen only through LBA 8. |
+| messages_no_drain_order | murphi_drain_crossing | Six one-sector trials start the sweep 0 to 6 us after a host write to the swept sector, so the write has passed but is not yet at the media. It must be stored before the sweep reads the sector. | The read form, because a read returns the same plaintext under either key. |
+| lock_client_no_drain_order | murphi_drain_crossing | The trials at 0 to 0.7 us put the lookup answer in the response FIFO when the insert is sent. | Whether the answer is in the FIFO at that moment. |
+| messages_no_check_once, lock_client_no_check_once | murphi_partial_lock_check | Five trials send a command over LBAs 7 and 8 in two stripes, reads and writes in turn, 0.2 to 1.4 us after the start, so that its lookup can fall between the two inserts. A split lock check deadlocks. | Whether the lookup fell between the inserts. |
+| messages_no_admit_order | murphi_admit_behind_waiter | The sweep covers LBAs 6 to 17. Late acknowledgements of LBAs 7 and 15 hold stripe 8 to 15 and delay the lock of 16 to 23, while a read of LBAs 15 and 16 is held and a write to LBA 16 passes its lookup. The write must not join the drain set of the later lock. | Model stripes 0 and 1 are stripes 8 to 15 and 16 to 23, because a third stripe is needed to delay the second insert. |
+| messages_no_writeback, lock_client_no_writeback | murphi_sram_reset_lookup | With stripe 0 locked, a write to LBA 6 arrives during a 2 us SRAM reset, a write to LBA 7 is followed 400 ns later by a 200 ns reset, and a read comes in the first cycle after it. All three must wait for the release. | The place of the lookup in the flushed FIFO. |
+| messages_no_session | murphi_stale_read_after_core_reset | A read of LBA 6 gets READ_READY 6 us late, after a 500 ns core reset, so the bridge sends it before SESSION_READY. A read sent after the links have trained again returns the right data. | A stale answer taken without a request. It would show only in counter 11, which the model does not predict. |
+| messages_no_session_dropping | murphi_write_in_bridge_core_reset | The bridge holds a host write to LBA 6 for 300 us in the drain set of stripe 0, the core resets and the host resumes the sweep at once. LBA 6 must end under the new key with the write's data, or with the old data and one store if the write was cancelled. | The cancel branch, because the testbench bridge stores every held write at SESSION_OPEN. |
+| messages_no_session_link | murphi_write_in_bridge_link_loss | The same with a 2 us media link loss, after which the write completes LINK_LOST. | As above. |
+| messages_no_halt_release_after_ack | murphi_halt_issued_writes | LBA 6's sweep write is acknowledged 80 us late. The halt comes with both sweep writes of stripe 0 in the bridge, followed by a host write to LBA 6 with a latency of 500 ns. An early release lets the sweep write land over it. | Nothing at the ports, provided both sweep writes are out 55 us after the start. |
+| messages_no_halt_wm_hold | murphi_halt_watermark_hold | LBA 7's sweep write is acknowledged 120 us late. The halt comes after stripe 1 is done, and a host write to LBA 8 goes out under the old key. After the resume LBA 8 must be under the new key. | The watermark during the halt, which the model does not predict. |
+| lock_client_no_pending_stall | murphi_lookup_behind_insert | Six trials send a host write to the swept sector 0.3 to 1.1 us after the start, so that its lookup reaches the client right behind the insert. | The one SRAM clock between the insert's entry write and the lookup's first read, which only the client's own timing sets. |
+| lock_client_no_stamp | murphi_sram_reset_stale_entry | The SRAM domain resets while the sweep holds stripe 0, and a read of LBA 6 comes in the first cycle after. After the sweep a write and a read of the stripe must complete. | A stale entry taken as live is seen only as a stall. |
+| lock_client_no_stamp_after_clear | murphi_sram_reset_during_clear | An SRAM reset 400 us into the board-reset table clear. The client must clear again before it serves, and a sweep with a colliding write and read then runs normally. | The stamp wrap. The scenario format cannot preset the stamp word, and the testbench SRAM powers up with stamp 0x2907, so about 5,900 restarts would be needed. |
 
-**murphi_admit_behind_waiter.** Start the sweep with a bridge latency of 20 us on LBA 6 so that stripe 0 to 7 stays locked. While it is locked, send a 2-sector read of LBA 7, then a 1-sector write to LBA 8, both before the sweep locks stripe 8 to 15. The write must wait behind the read, the read must return the old data of LBAs 7 and 8, the write must land after it, and the sweep must finish.
+Two cases rely on decisions of section 5 that the specification does not state yet. murphi_admit_behind_waiter deadlocks on an engine that admits every command whose lookup passes, as section 5.3 of the specification reads now, and murphi_halt_watermark_hold fails on an engine whose watermark still advances after a halt, as section 5.6 reads now.
 
-**murphi_sram_reset_lookup.** Start the sweep with a bridge latency of 20 us on LBA 6 so that stripe 0 to 7 stays locked. Send a 1-sector read of LBA 6 and reset the SRAM domain for 200 ns in the same core cycle, then repeat the pair with the reset delayed by 1 to 8 core cycles, so that the lookup is lost in the flushed FIFO. The scheduler must send the lookup again after the lock write-back, and the read must wait for the release and return the new-key data.
-
-**murphi_stale_read_after_core_reset.** Set the bridge latency of LBA 6 to 5 us. Send a 1-sector read of LBA 6, and 2 us later reset the core domain for 500 ns, so that the read data arrives after the reset. The engine must drop that data and open a new session, and the host sees the lost tag as section 5, item 9 states. A read of LBA 6 sent after the reset returns the correct data.
-
-**murphi_write_in_bridge_core_reset.** Set the bridge latency of LBA 6 to 30 us. Send a 1-sector write to LBA 6, and when the bridge has taken the frame, reset the core domain for 500 ns with the sweep running. The sweep must not read stripe 0 to 7 before SESSION_READY. The bridge finishes or discards the old write before it sends SESSION_READY, and the final image holds LBA 6 under the new key with the data that the bridge kept.
-
-**murphi_write_in_bridge_link_loss.** As above with a media link loss of 2 us (`L media`) in place of the core reset, while the sweep holds stripe 0 to 7 with the write in its drain set. The write completes with LINK_LOST, and the sweep reads stripe 0 to 7 again only after SESSION_READY of the new session.
-
-**murphi_halt_issued_writes.** Set the bridge latency of LBAs 6 and 7 to 20 us for their second access. Start the sweep, and when the sweep writes of stripe 0 to 7 are in the bridge, halt it (SWEEP_CONTROL bit 1) and send a 1-sector write to LBA 6 at once. The host write must wait until the sweep writes of stripe 0 to 7 are acknowledged. Resume the sweep after D and check that it finishes with every sector under the new key.
-
-**murphi_halt_watermark_hold.** Set the bridge latency of LBA 7 to 30 us for its sweep write and 1 us elsewhere. Start the sweep, and when the writes of LBAs 8 to 15 are acknowledged while LBA 7's is still out, halt the sweep and send a 1-sector write to LBA 8. After LBA 7's acknowledgement the watermark must not pass 7 while the sweep is halted. Resume, and the sweep must rewrite LBA 8 so that every sector ends under the new key.
-
-**murphi_lookup_behind_insert.** Start the sweep and send a 1-sector write to LBA 6 delayed from the start by 0 to 40 SRAM cycles in steps of one cycle, so that its lookup reaches the client right behind the insert of stripe 0 to 7. In every run the write must be held until the release, and LBA 6 must end under the new key with the write's data.
-
-**murphi_sram_reset_stale_entry.** Start the sweep with a bridge latency of 20 us on LBA 6. While stripe 0 to 7 is locked, reset the SRAM domain for 200 ns. The write-back must insert the lock again beside the stale entry, without an error. Send a read of LBA 6 in the first cycle after the reset ends. It must wait for the release and return the new-key data.
-
-**murphi_sram_reset_during_clear.** Preset the SRAM with stamp word 0x40000 at 0x3FFF and one valid entry of stamp 1 for the stripe of LBA 6. Reset the SRAM domain for 200 ns, and reset it again 500 us later, while the client is clearing the table. After the second restart a write and a read of LBA 6 must both complete, and the sweep must finish. The scenario format of the khardung-ice interface contract, section 10, has no line that presets an SRAM word, so this case needs one added.
+`refmodel/tests/test_murphi_cases.py` checks that the model passes the ideal log of each case and fails the log that the engine of each counterexample would write.
 
 ## 8 Not run
 
-No RTL exists yet, so none of the testbench cases above has been written or run. The runs were made once on this machine. The two-fault configurations and the wide core-reset run with two commands were tried and stopped at the limits given in section 6.
+The Murphi runs were made once on this machine. The two-fault configurations and the wide core-reset run with two commands were tried and stopped at the limits given in section 6.
+
+The testbench cases pass the reference model (`khice.simulate`, then `khice.check`) and the testbench's `+dry_run` parse. Their runs on the RTL are not recorded here, and none of them has passed on the RTL yet.
