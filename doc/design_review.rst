@@ -32,8 +32,8 @@ and Sweep, where a run named ``..._no_...`` is the variant without a fix,
 which must give a counterexample. Every Murphi run listed has been run and
 gave its expected result (section 3 of that record). A top-level case is
 named by its file in ``tests/cases`` and a unit test by its make target.
-Neither has a pass recorded in the run records yet, so the Status column
-reads not yet run for them, to be filled in from the CI run.
+The Status column names the run that gave each result, and "not yet run"
+means that the case exists but has not been run on the current RTL.
 
 2 Findings
 ==========
@@ -105,7 +105,7 @@ The findings of the review are given below.
        served in arrival order, so a waiting read holds back younger writes.
      - read_slot_reservation, rate_host_3g6, rate_mixed. The Murphi models
        leave out staging slots.
-     - not yet run
+     - read_slot_reservation passed (make tb-ci, commit dce4c12). Rate runs not yet run.
    * - 5
      - G: with read slots held from the request, an 80 us media read gives a
        slot hold of about 183 us, and 3.6 Gb/s of reads needs about 24
@@ -164,7 +164,7 @@ The findings of the review are given below.
      - key_load_core_reset, key_load_cs_cut, unit-key_store,
        unit-management_port. A write cut in the first frame after a QSPI
        domain reset sets no STATUS bit (Specification, section 6.3).
-     - not yet run
+     - key_load_core_reset and key_load_cs_cut passed (make tb-ci, commit dce4c12); unit-key_store and unit-management_port passed.
    * - 10
      - Bank 4 has no clock pin, so SCK reaches the clock network through
        fabric. Launching read data on the falling edge leaves a 10 ns half
@@ -229,7 +229,7 @@ then stood, and nothing was run to find them.
        overlap and lock checks and all its slots are reserved.
      - write_credit_blocked. The Murphi models fold the grant into the
        write issue and leave out slots, so they do not reach this case.
-     - not yet run
+     - write_credit_blocked passed (make tb-ci, commit dce4c12).
    * - 2
      - After a core reset, a host write under the old key can still be
        pending at the bridge for up to 50 us. It can land after the sweep has
@@ -244,7 +244,7 @@ then stood, and nothing was run to find them.
        messages_no_session_link. Cases: session_core_reset,
        murphi_stale_read_after_core_reset, murphi_write_in_bridge_core_reset,
        murphi_write_in_bridge_link_loss.
-     - Murphi passed. Cases not yet run.
+     - Murphi passed. session_core_reset passed (make tb-ci, commit dce4c12). The murphi_* cases not yet run.
    * - 3
      - Draining every admitted host command, whatever its address, limits the
        sweep to about 0.25 Gb/s. A full table of 16 reads and 16 writes of 8
@@ -266,7 +266,7 @@ then stood, and nothing was run to find them.
      - Every write frame ends with commit or abort. The bridge stores nothing
        until commit and discards aborted or truncated frames.
      - write_abort_ecc
-     - not yet run
+     - write_abort_ecc passed (make tb-ci, commit dce4c12).
    * - 5
      - The key's install generation had no source that survives a power
        loss. If the engine counts installs, a reloaded key gets a different
@@ -275,7 +275,7 @@ then stood, and nothing was run to find them.
      - The generation is a host-supplied field of each key load
        (KEY_GENERATION) and is stored with the slot.
      - key_reload_generation, unit-key_store
-     - not yet run
+     - key_reload_generation passed (make tb-ci, commit dce4c12); unit-key_store passed.
    * - 6
      - A sweep halt released the second stripe's lock while its writes were
        outstanding. A waiting host write was then admitted and overwritten by

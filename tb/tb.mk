@@ -31,6 +31,7 @@ CASE_MEDIA = $(if $(wildcard tests/cases/$(CASE).media),+media=tests/cases/$(CAS
 tb-verilator: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 
 $(TB_OUT)/verilator_$(VARIANT)/tb_top: $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v $(TB_RTL)
+	mkdir -p $(TB_OUT)/verilator_$(VARIANT)
 	$(TB_VERILATOR) --top-module tb_top --Mdir $(TB_OUT)/verilator_$(VARIANT) -o tb_top $^
 
 tb-icarus: $(TB_OUT)/icarus_$(VARIANT)/tb_top.vvp
@@ -58,6 +59,7 @@ link-unit: $(TB_OUT)/link_unit/link_endpoint_tb
 	$<
 
 $(TB_OUT)/link_unit/link_endpoint_tb: $(LINK_RTL) $(TB_PRIMITIVES) $(TB_PARTNER) $(LINK_TESTS) tests/unit/link/link_endpoint_tb.v
+	mkdir -p $(TB_OUT)/link_unit
 	$(TB_VERILATOR) -Itests/unit/link --top-module link_endpoint_tb --Mdir $(TB_OUT)/link_unit -o link_endpoint_tb $^
 
 link-unit-icarus: $(LINK_RTL) $(TB_PRIMITIVES) $(TB_PARTNER) $(LINK_TESTS) tests/unit/link/link_endpoint_tb.v
@@ -68,6 +70,7 @@ link-unit-icarus: $(LINK_RTL) $(TB_PRIMITIVES) $(TB_PARTNER) $(LINK_TESTS) tests
 # The partner model against itself, so that its own faults are found apart
 # from those of the endpoint
 partner-loop: $(TB_PARTNER) $(LINK_TESTS) tests/unit/link/partner_loop_tb.v
+	mkdir -p $(TB_OUT)/partner_loop
 	$(TB_VERILATOR) -Itests/unit/link --top-module partner_loop_tb --Mdir $(TB_OUT)/partner_loop -o partner_loop_tb \
 	    $(TB_PARTNER) tests/unit/link/frame_source.v tests/unit/link/frame_sink.v tests/unit/link/partner_loop_tb.v
 	$(TB_OUT)/partner_loop/partner_loop_tb

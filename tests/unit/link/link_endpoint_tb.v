@@ -61,18 +61,27 @@ module link_endpoint_bench #(
     wire        link_lost;
     wire [7:0]  link_event;
 
+    // TX word clock as the PLL gives it, in phase with the edge clock
+    reg tx_sclk = 1'b0;
+
+    always @(posedge tx_eclk)
+        tx_sclk <= ~tx_sclk;
+
     link_endpoint #(
         .NUM_RX_CLASSES (NUM_RX_CLASSES),
         .NUM_TX_CLASSES (NUM_TX_CLASSES),
         .RX_CAP_0       (RX_CAP_0),
         .RX_CAP_1       (RX_CAP_1),
-        .RX_CAP_2       (RX_CAP_2)
+        .RX_CAP_2       (RX_CAP_2),
+        .TX_ECLK_BRIDGE (0),
+        .TX_SCLK_PLL    (1)
     ) u_endpoint (
         .rx_clk_pin   (rx_clk_pin),
         .rx_data_pin  (rx_data_pin),
         .tx_clk_pin   (tx_clk_pin),
         .tx_data_pin  (tx_data_pin),
         .tx_eclk_in   (tx_eclk),
+        .tx_sclk_in   (tx_sclk),
         .arst_rx_n    (arst_rx_n),
         .arst_tx_n    (arst_tx_n),
         .clk_core     (clk_core),

@@ -82,53 +82,54 @@ What is open:
 Each item below is a failing test, a missed target or a weakness found by a
 probe, a model or by reasoning.
 
-1. `reset_host_rx` fails (listed in `tests/known_misses.txt`). After a host
-   RX reset, a write granted before the link went down waits for data that
-   the host has given up, so the scheduler takes no new command and the run
-   times out.
-2. The link endpoint keeps its RX FIFOs and TX queue across an RX or TX
-   domain reset, so blocks built before a host link loss (a grant, read
-   data, a completion) are sent after the link comes back. The
-   specification says leaving UP empties them.
-3. The core clock misses 90 MHz by a factor of 2.7 in the full design: a
+1. `reset_host_rx` fails (listed in `tests/known_misses.txt`). The link
+   endpoint keeps its RX FIFOs and TX queue across a reset of its RX or TX
+   domain, although the specification says that leaving UP empties them.
+   Commands that reached the RX FIFO before the host link went down are
+   therefore delivered after the loss, are not marked abandoned, and get a
+   grant that the host, which has given them up, never answers. A read that
+   overlaps such a write then waits for it, and the run times out. Blocks
+   built before the loss (grants, read data, completions) are also sent
+   after the link comes back.
+2. The core clock misses 90 MHz by a factor of 2.7 in the full design: a
    combinational valid/ready path runs from the media RX FIFO through the
    media transport into the scheduler's table scan (runs/pnr-x.md).
-4. The SRAM clock (126.3 MHz) and the media RX word clock (140.3 MHz) miss
+3. The SRAM clock (126.3 MHz) and the media RX word clock (140.3 MHz) miss
    150 MHz in the full design.
-5. nextpnr-ecp5 0.11 prints hold only when it finds a violation, so no hold
+4. nextpnr-ecp5 0.11 prints hold only when it finds a violation, so no hold
    figure exists for any run.
-6. The TX word clocks come from PLL outputs instead of CLKDIVF, because
+5. The TX word clocks come from PLL outputs instead of CLKDIVF, because
    nextpnr places both dividers of one side on one site. Whether ODDRX2F
    keeps its gearing with such a word clock is not checked on hardware.
-7. The SRAM capture latency (edge 4 of clk_sram) was set against the
+6. The SRAM capture latency (edge 4 of clk_sram) was set against the
    testbench SRAM model with an assumed 5.5 ns round trip. The routed
    figures of the SRAM budget (Specification, section 9.1) are not filled in.
-8. The 512-bit key expansion takes 229 core cycles (2.5 us); the reference
+7. The 512-bit key expansion takes 229 core cycles (2.5 us); the reference
    model and the scenarios assume at most 2 us after the expand command.
    The scenarios leave more time in practice through their QSPI accesses.
-9. The command scheduler with both transports is 10,550 LUT4 against the
+8. The command scheduler with both transports is 10,550 LUT4 against the
    requirements' estimate of 2,000, and the sweep engine with its lock
    client 3,731 against 2,500. The whole design uses 60,374 TRELLIS_COMB
    against the 43,500 LUTs estimated for variant X.
-10. The link endpoints use 10 and 12 block RAMs against the estimate of 8;
+9. The link endpoints use 10 and 12 block RAMs against the estimate of 8;
     the built shell uses about 118 against 112.
-11. Staging has one shared read path, whose load is estimated at about 94 %
+10. Staging has one shared read path, whose load is estimated at about 94 %
     at 3.6 Gb/s each way because each decrypted host sector is read back
     once before it is sent. No rate run measured it.
-12. A QSPI write cut in the first frame after a QSPI-domain reset sets no
+11. A QSPI write cut in the first frame after a QSPI-domain reset sets no
     STATUS bit.
-13. The sweep engine does not write the watermark record word after a lock
+12. The sweep engine does not write the watermark record word after a lock
     write-back, which the specification asks for.
-14. On a media link loss every command in flight completes LINK_LOST; the
+13. On a media link loss every command in flight completes LINK_LOST; the
     message model lets a command whose media access has not started wait
     for the new session.
-15. Counters saturate after about 11 hours at full rate, and only a core
+14. Counters saturate after about 11 hours at full rate, and only a core
     reset clears them.
-16. The Murphi message model was not run with two faults in one run, nor
+15. The Murphi message model was not run with two faults in one run, nor
     with a core reset and two commands on the wide layout: both exceed the
     five-minute limit (runs/murphi.md).
-17. Scenario files cannot preset an SRAM word, so the stamp wrap-around
+16. Scenario files cannot preset an SRAM word, so the stamp wrap-around
     counterexample is reached only through a clear cut by an SRAM reset.
-18. The planted-fault table holds four faults; the scheduler, transports,
+17. The planted-fault table holds four faults; the scheduler, transports,
     sweep engine, lock client and link endpoint have none yet, because their
     only covering checks are the top-level cases.
