@@ -8,7 +8,7 @@
 PYTHON  := python3
 VARIANT ?= x
 JOBS    ?= 4
-TB_JOBS ?= 10
+TB_JOBS ?= 12
 
 include flow/flow.mk
 include tb/tb.mk
@@ -89,7 +89,7 @@ ci: docs-check refmodel-test pins test-flow lint unit link-unit tb-ci pack fault
 # Outside CI
 # ----------------------------------------------------------------------------
 model:
-	models/murphi/run.sh
+	bash models/murphi/run.sh
 
 ooc:
 	$(MAKE) -j$(JOBS) VARIANT=$(VARIANT) flow-ooc

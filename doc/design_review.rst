@@ -65,7 +65,7 @@ The findings of the review are given below.
      - Murphi: messages_three_cmds, lock_client,
        messages_no_release_after_wm, lock_client_no_release_after_wm.
        Cases: murphi_release_after_watermark, sweep_ooo_ack.
-     - Murphi passed. Cases not yet run.
+     - Murphi passed. Cases passed (runs/tb-cases.md).
    * - 2
      - W1 to LBA 17 is in flight. W2 to LBA 17 passes the lookup while the
        stripe is unlocked and waits behind W1. The sweep locks the stripe and
@@ -79,7 +79,7 @@ The findings of the review are given below.
      - Murphi: messages_three_cmds, lock_client, messages_no_drain_order,
        lock_client_no_drain_order. Cases: murphi_drain_crossing,
        sweep_drain_two_writes.
-     - Murphi passed. Cases not yet run.
+     - Murphi passed. Cases passed (runs/tb-cases.md).
    * - 3
      - G: read R covers 8 to 15. R.12 waits behind an in-flight write and the
        other seven sectors are admitted. The sweep locks the stripe and
@@ -91,7 +91,7 @@ The findings of the review are given below.
      - Murphi: messages_three_cmds, lock_client, messages_no_check_once,
        lock_client_no_check_once. Cases: murphi_partial_lock_check,
        sweep_partial_read_lock (X only, variant G is not built).
-     - Murphi passed. Cases not yet run.
+     - Murphi passed. Cases passed (runs/tb-cases.md).
    * - 4
      - G: three 8-sector reads admitted sector by sector take 6 host slots
        each, all 18. No command is complete, so nothing is sent and no slot
@@ -105,7 +105,7 @@ The findings of the review are given below.
        served in arrival order, so a waiting read holds back younger writes.
      - read_slot_reservation, rate_host_3g6, rate_mixed. The Murphi models
        leave out staging slots.
-     - read_slot_reservation passed (make tb-ci, commit dce4c12). Rate runs not yet run.
+     - read_slot_reservation passed (CI run of commit 5f887aa). Rate runs not yet run.
    * - 5
      - G: with read slots held from the request, an 80 us media read gives a
        slot hold of about 183 us, and 3.6 Gb/s of reads needs about 24
@@ -130,7 +130,7 @@ The findings of the review are given below.
      - Murphi: messages_sram_reset, messages_narrow, lock_client,
        messages_no_writeback, lock_client_no_writeback. Cases:
        murphi_sram_reset_lookup, sweep_sram_reset, reset_sram.
-     - Murphi passed. Cases not yet run.
+     - Murphi passed. Cases passed (runs/tb-cases.md).
    * - 7
      - G: the sweep read of 2003 fails its tag and the sweep halts. The lock
        waits for a write that never comes, host reads of 2003 wait indefinitely
@@ -144,7 +144,7 @@ The findings of the review are given below.
      - sweep_fail_parity, sweep_fail_ecc. A G case with a tag failure on a
        sweep read does not exist yet. The Murphi models leave out sweep
        failures.
-     - not yet run
+     - sweep_fail_parity and sweep_fail_ecc passed (runs/tb-cases.md); the G case is not written.
    * - 8
      - G: LBA 1000 was never written through the engine, so it has no valid
        tag. The sweep halts there, and no rotation of a partly written
@@ -153,7 +153,7 @@ The findings of the review are given below.
      - All-zero metadata marks a sector never written. The sweep skips it and
        a host read returns UNWRITTEN without data.
      - sweep_unwritten (X only)
-     - not yet run
+     - sweep_unwritten passed (runs/tb-cases.md).
    * - 9
      - The host writes a 512-bit key as 16 words and the core resets half
        way. The expand command then installs a partly zero key and nothing
@@ -164,7 +164,7 @@ The findings of the review are given below.
      - key_load_core_reset, key_load_cs_cut, unit-key_store,
        unit-management_port. A write cut in the first frame after a QSPI
        domain reset sets no STATUS bit (Specification, section 6.3).
-     - key_load_core_reset and key_load_cs_cut passed (make tb-ci, commit dce4c12); unit-key_store and unit-management_port passed.
+     - key_load_core_reset and key_load_cs_cut passed (CI run of commit 5f887aa); unit-key_store and unit-management_port passed.
    * - 10
      - Bank 4 has no clock pin, so SCK reaches the clock network through
        fabric. Launching read data on the falling edge leaves a 10 ns half
@@ -229,7 +229,7 @@ then stood, and nothing was run to find them.
        overlap and lock checks and all its slots are reserved.
      - write_credit_blocked. The Murphi models fold the grant into the
        write issue and leave out slots, so they do not reach this case.
-     - write_credit_blocked passed (make tb-ci, commit dce4c12).
+     - write_credit_blocked passed (CI run of commit 5f887aa).
    * - 2
      - After a core reset, a host write under the old key can still be
        pending at the bridge for up to 50 us. It can land after the sweep has
@@ -244,7 +244,7 @@ then stood, and nothing was run to find them.
        messages_no_session_link. Cases: session_core_reset,
        murphi_stale_read_after_core_reset, murphi_write_in_bridge_core_reset,
        murphi_write_in_bridge_link_loss.
-     - Murphi passed. session_core_reset passed (make tb-ci, commit dce4c12). The murphi_* cases not yet run.
+     - Murphi passed. session_core_reset passed (CI run of commit 5f887aa); the murphi_* cases passed (runs/tb-cases.md).
    * - 3
      - Draining every admitted host command, whatever its address, limits the
        sweep to about 0.25 Gb/s. A full table of 16 reads and 16 writes of 8
@@ -266,7 +266,7 @@ then stood, and nothing was run to find them.
      - Every write frame ends with commit or abort. The bridge stores nothing
        until commit and discards aborted or truncated frames.
      - write_abort_ecc
-     - write_abort_ecc passed (make tb-ci, commit dce4c12).
+     - write_abort_ecc passed (CI run of commit 5f887aa).
    * - 5
      - The key's install generation had no source that survives a power
        loss. If the engine counts installs, a reloaded key gets a different
@@ -275,7 +275,7 @@ then stood, and nothing was run to find them.
      - The generation is a host-supplied field of each key load
        (KEY_GENERATION) and is stored with the slot.
      - key_reload_generation, unit-key_store
-     - key_reload_generation passed (make tb-ci, commit dce4c12); unit-key_store passed.
+     - key_reload_generation passed (CI run of commit 5f887aa); unit-key_store passed.
    * - 6
      - A sweep halt released the second stripe's lock while its writes were
        outstanding. A waiting host write was then admitted and overwritten by
@@ -285,7 +285,7 @@ then stood, and nothing was run to find them.
        after every write already sent to it is acknowledged.
      - Murphi: messages_halt, messages_no_halt_release_after_ack. Cases:
        sweep_halt_two_stripes, murphi_halt_issued_writes.
-     - Murphi passed. Cases not yet run.
+     - Murphi passed. Cases passed (runs/tb-cases.md).
 
 4 Model findings
 ================
@@ -317,7 +317,7 @@ of the model without its fix, and the fixed models pass.
        rule 2).
      - Murphi: messages_three_cmds, messages_no_admit_order. Case:
        murphi_admit_behind_waiter.
-     - Murphi passed. Case not yet run.
+     - Murphi passed. Case passed (runs/tb-cases.md).
    * - 2
      - All four sectors are stored, but the acknowledgement of sector 1 is
        still in flight when the sweep is halted. Stripe 1 is released, and a
@@ -329,7 +329,7 @@ of the model without its fix, and the fixed models pass.
        the stripe that holds the watermark (Specification, section 5.6).
      - Murphi: messages_halt, messages_no_halt_wm_hold. Case:
        murphi_halt_watermark_hold.
-     - Murphi passed. Case not yet run.
+     - Murphi passed. Case passed (runs/tb-cases.md).
    * - 3
      - The stamp wraps to 0 on a restart, the client writes stamp 0 and
        starts the table clear, and a second SRAM-domain reset cuts the clear
@@ -342,4 +342,4 @@ of the model without its fix, and the fixed models pass.
      - Murphi: lock_client, lock_client_no_stamp_after_clear. Case:
        murphi_sram_reset_during_clear, which cuts the board-reset clear
        because the scenario format cannot preset the stamp.
-     - Murphi passed. Case not yet run.
+     - Murphi passed. Case passed (runs/tb-cases.md).

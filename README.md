@@ -50,7 +50,7 @@ installs what is missing and calls `make -j4 ci`. Everything is built under
 The figures below name the run that made them. Unit figures come from the
 out-of-context runs recorded in `runs/`, the full-design figures from the
 place and route of commit d6cefb9 (`runs/pnr-x.md`), and the testbench results
-from `make tb-ci`.
+from the runs of commit 5f887aa recorded in `runs/tb-cases.md`.
 
 What is met:
 
@@ -62,9 +62,10 @@ What is met:
 | cipher_xts | full width, 716.8 cycles per sector per lane (limit 819), 120 MHz out of context on every seed | `runs/cipher_xts.md` |
 | Unit testbenches | cipher_xts, key_store, management_port, sector_staging, crossing library with a Gray-pointer proof | `make unit` |
 | Link endpoint | trains, replays and survives domain resets, drift and clock loss against the independent partner | `make link-unit` |
-| Top level | host writes and reads of 1 to 8 sectors end to end at full width, checked bit-exactly by the model, and the sweep | `make tb-ci` |
+| Top level | 41 of 42 cases pass, checked bit-exactly by the model: host writes and reads of 1 to 8 sectors at full width, CRC errors with replay, stalls, drifting clocks, a reset of each domain, key loads, the sweep with its failures, halt and resume, and every Murphi counterexample | `make tb-ci`, runs/tb-cases.md |
 | Full design | synthesized per unit, stitched, packed, placed and routed once | `runs/pnr-x.md` |
-| Planted faults | four faults, one in the LPF, all caught | `make faults` |
+| Planted faults | four faults, one in the LPF, all caught | `make faults`, runs/planted-faults.md |
+| CI | `.ci/run` passed from a clean checkout with an empty HOME at commit 5f887aa in 9 min 46 s, before the last 23 cases joined the CI list | `make -j4 ci` |
 
 What is open:
 
@@ -75,7 +76,7 @@ What is open:
 | Floorplan | no shell regions and no placement maps yet |
 | Variant G | not built |
 | Release runs | rate runs, coverage, netlist smoke test, four-state top-level run and seeds 2 to 4 not run |
-| Top-level cases | the cases of `tests/ci_cases.txt` run in CI; the sweep and Murphi cases outside that list have not been run on the current RTL |
+| Top-level cases | `reset_host_rx` fails (known issue 1); `rate_host_3g6` and `rate_mixed` are release runs and were not run |
 
 ## Known issues
 

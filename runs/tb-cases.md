@@ -1,0 +1,65 @@
+# Top-level testbench cases on variant X
+
+Every case of `tests/ci_cases.txt` was simulated in Verilator with the real
+top level, the partners' PHY and link models, the bridge, host, SRAM and QSPI
+models, and its log was checked by the reference model. The first 19 ran in
+the CI run of commit 5f887aa from a clean checkout with an empty HOME
+(`.ci/run`, 9 min 46 s in all); the other 23 ran on the same testbench binary
+outside CI and were then added to the CI list. Each case waits for the engine
+to be ready (both links trained, session open, lock table cleared), which
+takes 1.75 ms of simulated time, before its scenario starts.
+
+| Case | Result | Wall time (s) | Checker |
+|---|---|---|---|
+| clock_drift | PASS | 167.7 | PASS clock_drift: 7 commands, 3 register reads, 16 media sectors |
+| host_rw_sizes | PASS | 187.6 | PASS host_rw_sizes: 24 commands, 10 register reads, 40 media sectors |
+| key_load_core_reset | PASS | 142.1 | PASS key_load_core_reset: 2 commands, 11 register reads, 2 media sectors |
+| key_load_cs_cut | PASS | 123.7 | PASS key_load_cs_cut: 2 commands, 11 register reads, 2 media sectors |
+| key_reload_generation | PASS | 148.2 | PASS key_reload_generation: 5 commands, 13 register reads, 6 media sectors |
+| link_crc_replay | PASS | 153.5 | PASS link_crc_replay: 6 commands, 3 register reads, 17 media sectors |
+| link_stall | PASS | 159.5 | PASS link_stall: 21 commands, 3 register reads, 16 media sectors |
+| read_slot_reservation | PASS | 164.1 | PASS read_slot_reservation: 8 commands, 3 register reads, 24 media sectors |
+| reset_core | PASS | 164.6 | PASS reset_core: 7 commands, 6 register reads, 12 media sectors |
+| reset_host_rx | MISS (listed) | 237.0 | simulation exit 1: %Error: tb/tb_top.v:256: Verilog $stop / Aborting... |
+| reset_host_tx | PASS | 159.9 | PASS reset_host_tx: 7 commands, 4 register reads, 12 media sectors |
+| reset_media_rx | PASS | 183.3 | PASS reset_media_rx: 7 commands, 4 register reads, 16 media sectors |
+| reset_media_tx | PASS | 177.1 | PASS reset_media_tx: 7 commands, 4 register reads, 16 media sectors |
+| reset_qspi | PASS | 156.3 | PASS reset_qspi: 7 commands, 4 register reads, 16 media sectors |
+| reset_sram | PASS | 159.1 | PASS reset_sram: 7 commands, 4 register reads, 16 media sectors |
+| session_core_reset | PASS | 155.2 | PASS session_core_reset: 3 commands, 7 register reads, 16 media sectors |
+| sweep_basic | PASS | 161.3 | PASS sweep_basic: 11 commands, 5 register reads, 26 media sectors |
+| write_abort_ecc | PASS | 123.1 | PASS write_abort_ecc: 3 commands, 6 register reads, 4 media sectors |
+| write_credit_blocked | PASS | 145.2 | PASS write_credit_blocked: 5 commands, 3 register reads, 8 media sectors |
+| murphi_admit_behind_waiter | PASS | 146.4 | PASS murphi_admit_behind_waiter: 3 commands, 8 register reads, 12 media sectors |
+| murphi_drain_crossing | PASS | 148.7 | PASS murphi_drain_crossing: 6 commands, 3 register reads, 6 media sectors |
+| murphi_halt_issued_writes | PASS | 131.3 | PASS murphi_halt_issued_writes: 2 commands, 8 register reads, 4 media sectors |
+| murphi_halt_watermark_hold | PASS | 129.1 | PASS murphi_halt_watermark_hold: 2 commands, 7 register reads, 4 media sectors |
+| murphi_lookup_behind_insert | PASS | 141.3 | PASS murphi_lookup_behind_insert: 6 commands, 3 register reads, 6 media sectors |
+| murphi_partial_lock_check | PASS | 152.7 | PASS murphi_partial_lock_check: 5 commands, 3 register reads, 10 media sectors |
+| murphi_release_after_watermark | PASS | 139.7 | PASS murphi_release_after_watermark: 2 commands, 6 register reads, 4 media sectors |
+| murphi_sram_reset_during_clear | PASS | 244.5 | PASS murphi_sram_reset_during_clear: 3 commands, 7 register reads, 4 media sectors |
+| murphi_sram_reset_lookup | PASS | 139.0 | PASS murphi_sram_reset_lookup: 4 commands, 7 register reads, 4 media sectors |
+| murphi_sram_reset_stale_entry | PASS | 121.6 | PASS murphi_sram_reset_stale_entry: 3 commands, 6 register reads, 4 media sectors |
+| murphi_stale_read_after_core_reset | PASS | 140.9 | PASS murphi_stale_read_after_core_reset: 2 commands, 6 register reads, 4 media sectors |
+| murphi_write_in_bridge_core_reset | PASS | 143.1 | PASS murphi_write_in_bridge_core_reset: 2 commands, 8 register reads, 4 media sectors |
+| murphi_write_in_bridge_link_loss | PASS | 139.6 | PASS murphi_write_in_bridge_link_loss: 2 commands, 6 register reads, 4 media sectors |
+| sweep_drain_two_writes | PASS | 134.7 | PASS sweep_drain_two_writes: 3 commands, 5 register reads, 8 media sectors |
+| sweep_fail_ecc | PASS | 150.8 | PASS sweep_fail_ecc: 2 commands, 6 register reads, 16 media sectors |
+| sweep_fail_parity | PASS | 164.3 | PASS sweep_fail_parity: 4 commands, 9 register reads, 16 media sectors |
+| sweep_halt_two_stripes | PASS | 187.4 | PASS sweep_halt_two_stripes: 7 commands, 6 register reads, 24 media sectors |
+| sweep_link_loss | PASS | 170.5 | PASS sweep_link_loss: 2 commands, 6 register reads, 16 media sectors |
+| sweep_ooo_ack | PASS | 133.6 | PASS sweep_ooo_ack: 4 commands, 5 register reads, 16 media sectors |
+| sweep_partial_read_lock | PASS | 138.3 | PASS sweep_partial_read_lock: 3 commands, 5 register reads, 8 media sectors |
+| sweep_resume_core_reset | PASS | 173.0 | PASS sweep_resume_core_reset: 2 commands, 8 register reads, 16 media sectors |
+| sweep_sram_reset | PASS | 145.6 | PASS sweep_sram_reset: 4 commands, 6 register reads, 16 media sectors |
+| sweep_unwritten | PASS | 141.8 | PASS sweep_unwritten: 8 commands, 5 register reads, 9 media sectors |
+
+`reset_host_rx` is a listed miss. After the host RX reset the endpoint
+delivers commands that reached its RX FIFO before the link went down. They
+are not marked abandoned, one of them is a write that gets a grant the host
+has given up, and a read overlapping it then waits for ever. The simulation
+stops at its time-out. The fix is to empty the RX FIFOs and the TX queue when
+the link leaves UP, as the specification says.
+
+Not run: the release-only rate cases `rate_host_3g6` and `rate_mixed`, and
+any case in Icarus (four-state) or on the synthesized netlist.
