@@ -345,7 +345,7 @@ module sector_staging_tb;
     end
 
     // ------------------------------------------------------------------------
-    // Sequence helpers
+    // Sequence tasks
     // ------------------------------------------------------------------------
     task automatic wait_quiet;
         integer waited, p;

@@ -76,7 +76,7 @@ What is open:
 | Floorplan | no shell regions and no placement maps yet |
 | Variant G | not built |
 | Release runs | rate runs, coverage, netlist smoke test, four-state top-level run and seeds 2 to 4 not run |
-| Top-level cases | `reset_host_rx` fails (known issue 1); `rate_host_3g6` and `rate_mixed` are release runs and were not run |
+| Top-level cases | `reset_host_rx` fails (first item of the known issues); `rate_host_3g6` and `rate_mixed` are release runs and were not run |
 
 ## Known issues
 
