@@ -57,7 +57,7 @@ What is met:
 | Item | Result | Source |
 |---|---|---|
 | Pin and bank plan | every port on its pin, bank and I/O standard, checked against the Trellis database; 10 bad LPFs rejected | `make pins` |
-| Murphi models | both pass with every fix; every fix-removed variant reaches its counterexample (review findings 1, 2, 3, 6 and five more) | `runs/murphi.md` |
+| Murphi models | both pass with every fix; every fix-removed variant reaches its counterexample (review findings 1, 2, 3 and 6, and the further fixes listed there) | `runs/murphi.md` |
 | Reference model | 82 unit tests, IEEE Std 1619 and GCM vectors, checker fails on corrupted logs | `make refmodel-test` |
 | cipher_xts | full width, 716.8 cycles per sector per lane (limit 819), 120 MHz out of context on every seed | `runs/cipher_xts.md` |
 | Unit testbenches | cipher_xts, key_store, management_port, sector_staging, crossing library with a Gray-pointer proof | `make unit` |
@@ -72,7 +72,7 @@ What is open:
 | Item | State |
 |---|---|
 | Core clock of the full design | 32.9 MHz of 90 (runs/pnr-x.md); SRAM clock 126.3 of 150; media RX word clock 140.3 of 150 |
-| Out-of-context margin | key_store, staging and the link RX clocks are below a third faster than their clocks; scheduler, transports, sweep engine and lock client were never timed alone |
+| Out-of-context margin | staging (115 to 124 MHz) and the link clocks (media RX 151.7 MHz on its worst seed) are below a third faster than their clocks; scheduler, transports, sweep engine and lock client were never timed alone |
 | Floorplan | no shell regions and no placement maps yet |
 | Variant G | not built |
 | Release runs | rate runs, coverage, netlist smoke test, four-state top-level run and seeds 2 to 4 not run |
