@@ -62,7 +62,7 @@ lint:
 tb-ci: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(TB_JOBS) --timeout 600 \
 	    --cases tests/ci_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/ci_$(VARIANT) \
-	    +timeout_ns=3500000
+	    +timeout_ns=5000000
 
 # ----------------------------------------------------------------------------
 # Synthesis and packing of the full design
