@@ -50,7 +50,7 @@ installs what is missing and calls `make -j4 ci`. Everything is built under
 The figures below name the run that made them. Unit figures come from the
 out-of-context runs recorded in `runs/`, the full-design figures from the
 place and route of commit d6cefb9 (`runs/pnr-x.md`), and the testbench results
-from the runs of commit 5f887aa recorded in `runs/tb-cases.md`.
+from the runs of commits 5f887aa and 4c25d0e recorded in `runs/tb-cases.md`.
 
 What is met:
 
@@ -65,7 +65,7 @@ What is met:
 | Top level | 41 of 42 cases pass, checked bit-exactly by the model: host writes and reads of 1 to 8 sectors at full width, CRC errors with replay, stalls, drifting clocks, a reset of each domain, key loads, the sweep with its failures, halt and resume, and every Murphi counterexample | `make tb-ci`, runs/tb-cases.md |
 | Full design | synthesized per unit, stitched, packed, placed and routed once | `runs/pnr-x.md` |
 | Planted faults | four faults, one in the LPF, all caught | `make faults`, runs/planted-faults.md |
-| CI | `.ci/run` passed from a clean checkout with an empty HOME at commit 5f887aa in 9 min 46 s, before the last 23 cases joined the CI list | `make -j4 ci` |
+| CI | `.ci/run` passed from a clean checkout with an empty HOME at commit 4c25d0e in 13 min 49 s, with all 42 cases | `make -j4 ci` |
 
 What is open:
 

@@ -61,5 +61,12 @@ has given up, and a read overlapping it then waits for ever. The simulation
 stops at its time-out. The fix is to empty the RX FIFOs and the TX queue when
 the link leaves UP, as the specification says.
 
+All 42 cases then ran together in the CI run of commit 4c25d0e (`.ci/run`
+from a clean checkout with an empty HOME, 13 min 49 s in all): 41 passed and
+`reset_host_rx` missed as listed. The run before it, at commit f411fe5,
+failed on `murphi_sram_reset_during_clear`, which restarts the board reset,
+waits out a second lock-table clear and ends near 4 ms of simulated time,
+past the testbench limit of 3.5 ms that CI then set. The limit is now 5 ms.
+
 Not run: the release-only rate cases `rate_host_3g6` and `rate_mixed`, and
 any case in Icarus (four-state) or on the synthesized netlist.
