@@ -28,13 +28,13 @@ UNIT_JSONS := $(foreach unit,$(UNITS),$(FLOW_DIR)/units/$(unit).json)
 PORT_STUBS := $(foreach unit,$(UNITS),$(FLOW_DIR)/units/$(unit).stub.v)
 TOP_JSON   := $(FLOW_DIR)/top.json
 
-UNIT_STAMPS := $(foreach unit,$(UNITS),$(FLOW_DIR)/units/$(unit).inputs $(FLOW_DIR)/units/$(unit).ooc.json \
+UNIT_STAMPS := $(foreach unit,$(UNITS),$(FLOW_DIR)/units/$(unit).inputs \
                  $(FLOW_DIR)/ooc/$(unit).inputs)
 SEED_STAMPS := $(foreach seed,$(SEEDS) $(SEED),$(FLOW_DIR)/seed$(seed)/pnr.inputs $(FLOW_DIR)/seed$(seed)/bit.inputs)
 
 .DELETE_ON_ERROR:
 .SECONDARY: $(UNIT_STAMPS) $(SEED_STAMPS)
-.PHONY: flow-synth flow-stitch flow-ooc flow-pack-only flow-pnr flow-seeds flow-bit flow-report FORCE
+.PHONY: flow-synth flow-boundaries flow-stitch flow-ooc flow-pack-only flow-pnr flow-seeds flow-bit flow-report FORCE
 
 # ----------------------------------------------------------------------------
 # Unit synthesis
@@ -44,13 +44,16 @@ SEED_STAMPS := $(foreach seed,$(SEEDS) $(SEED),$(FLOW_DIR)/seed$(seed)/pnr.input
 $(FLOW_DIR)/units/%.inputs: FORCE
 	@$(STAMP) $@ --text "$(YOSYS_VERSION)" --text "$($*.module) $($*.params)" flow/synth_unit.tcl $($*.sources)
 
-$(FLOW_DIR)/units/%.json $(FLOW_DIR)/units/%.stub.v $(FLOW_DIR)/units/%.ooc.json: $(FLOW_DIR)/units/%.inputs
+$(FLOW_DIR)/units/%.json $(FLOW_DIR)/units/%.stub.v: $(FLOW_DIR)/units/%.inputs
 	UNIT_NAME=$* UNIT_MODULE='$($*.module)' UNIT_PARAMS='$($*.params)' UNIT_SOURCES='$($*.sources)' \
 	UNIT_JSON=$(FLOW_DIR)/units/$*.json UNIT_STUB=$(FLOW_DIR)/units/$*.stub.v \
-	UNIT_OOC_JSON=$(FLOW_DIR)/units/$*.ooc.json \
 	$(YOSYS) -q -l $(FLOW_DIR)/units/$*.log -c flow/synth_unit.tcl
 
 flow-synth: $(UNIT_JSONS)
+
+# Unit outputs must come from registers, so no path runs through two units.
+flow-boundaries: $(UNIT_JSONS)
+	@status=0; $(foreach unit,$(UNITS),python3 flow/check_boundaries.py $(FLOW_DIR)/units/$(unit).json $($(unit).boundary) || status=1;) exit $$status
 
 # ----------------------------------------------------------------------------
 # Glue and stitching
@@ -89,15 +92,24 @@ flow-stitch: $(TOP_JSON)
 # ----------------------------------------------------------------------------
 # Out-of-context place and route per unit
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/ooc/%.inputs: $(FLOW_DIR)/units/%.ooc.json FORCE
-	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) $($*.mhz) $(SEED)" $<
+$(FLOW_DIR)/ooc/%.inputs: $(FLOW_DIR)/units/%.json $(FLOW_DIR)/units/%.stub.v FORCE
+	@$(STAMP) $@ --text "$(YOSYS_VERSION) $(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) $(SEED) $($*.ooc)" \
+	    flow/ooc_harness.py flow/ooc_harness.tcl flow/ooc_fold.v flow/clocks.py flow/report.py \
+	    $(FLOW_DIR)/units/$*.json $(FLOW_DIR)/units/$*.stub.v
 
+# The harness registers every port of the unit, so its port paths are timed
+# against registered neighbours at the unit's out-of-context frequencies.
 $(FLOW_DIR)/ooc/%.routed.json: $(FLOW_DIR)/ooc/%.inputs
-	$(NEXTPNR) $(DEVICE) --out-of-context $(PLACER) --seed $(SEED) --freq $($*.mhz) \
-	    --json $(FLOW_DIR)/units/$*.ooc.json --report $(@D)/$*.report.json \
+	python3 flow/ooc_harness.py --stub $(FLOW_DIR)/units/$*.stub.v --module unit_$* \
+	    --harness $(@D)/$*.harness.v --clocks $(@D)/$*.clocks $($*.ooc)
+	UNIT_JSON=$(FLOW_DIR)/units/$*.json UNIT_STUB=$(FLOW_DIR)/units/$*.stub.v \
+	HARNESS=$(@D)/$*.harness.v HARNESS_JSON=$(@D)/$*.harnessed.json \
+	$(YOSYS) -q -l $(@D)/$*.yosys.log -c flow/ooc_harness.tcl
+	KHICE_CLOCKS=$(@D)/$*.clocks $(NEXTPNR) $(DEVICE) --out-of-context $(PLACER) --seed $(SEED) \
+	    --pre-pack flow/clocks.py --json $(@D)/$*.harnessed.json --report $(@D)/$*.report.json \
 	    --write $@ -l $(@D)/$*.log -q \
-	    || { python3 flow/report.py --ooc $($*.mhz) $(@D)/$*.log $(@D)/$*.report.json; exit 1; }
-	python3 flow/report.py --ooc $($*.mhz) $(@D)/$*.log $(@D)/$*.report.json > $(@D)/$*.txt
+	    || { python3 flow/report.py --clocks $(@D)/$*.clocks $(@D)/$*.log $(@D)/$*.report.json | tee $(@D)/$*.txt; exit 1; }
+	python3 flow/report.py --clocks $(@D)/$*.clocks $(@D)/$*.log $(@D)/$*.report.json > $(@D)/$*.txt
 
 # Link endpoints hold I/O primitives, which nextpnr places only against
 # top-level pins, so only the units of OOC_UNITS have an out-of-context run.

@@ -10,7 +10,6 @@ set params  $::env(UNIT_PARAMS)
 set sources $::env(UNIT_SOURCES)
 set output  $::env(UNIT_JSON)
 set stub    $::env(UNIT_STUB)
-set ooc     $::env(UNIT_OOC_JSON)
 
 # ----------------------------------------------------------------------------
 # Read and elaborate
@@ -36,11 +35,8 @@ yosys rename $module unit_$unit
 # ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
-# The out-of-context netlist keeps the cell library for nextpnr. The netlist
-# for stitching drops it, because every unit would define it again.
+# The netlist drops the cell library, because every unit would define it again.
 yosys tee -o [file rootname $output].stat stat
-yosys write_json $ooc
-
 yosys setattr -mod -unset top unit_$unit
 yosys delete =A:blackbox =A:whitebox
 yosys write_json $output

@@ -4,6 +4,10 @@
 # Each unit is synthesized alone to its own netlist. The instance is its
 # flattened name in the top level, and params must list exactly the
 # parameters that the instance sets, because the glue is checked against them.
+# ooc gives the out-of-context clocks, a third faster than mhz, with the
+# port patterns of every clock but the one that takes the remaining ports.
+# boundary lists the inputs that come straight from a flip-flop in the glue
+# and the outputs allowed to be combinational (flow/check_boundaries.py).
 
 TOP_MODULE     := khardung_top
 COMMON_SOURCES := $(sort $(wildcard rtl/common/*.v))
@@ -28,6 +32,7 @@ link_host.stub      := rtl/link/link_endpoint.v
 link_host.instance  := u_shell.u_host_link
 link_host.params    := NUM_RX_CLASSES=2 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=72 TX_ECLK_BRIDGE=0 TX_SCLK_PLL=1
 link_host.mhz       := 150
+link_host.boundary  := --registered "arst_rx_n arst_tx_n arst_core_n"
 link_host.sources   := $(sort $(wildcard rtl/link/*.v)) $(COMMON_SOURCES)
 
 link_media.module   := link_endpoint
@@ -35,6 +40,7 @@ link_media.stub     := rtl/link/link_endpoint.v
 link_media.instance := u_shell.u_media_link
 link_media.params   := NUM_RX_CLASSES=3 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=48 RX_CAP_2=48 TX_ECLK_BRIDGE=0 TX_SCLK_PLL=1
 link_media.mhz      := 150
+link_media.boundary := --registered "arst_rx_n arst_tx_n arst_core_n"
 link_media.sources  := $(sort $(wildcard rtl/link/*.v)) $(COMMON_SOURCES)
 
 # ----------------------------------------------------------------------------
@@ -45,6 +51,10 @@ staging.stub        := rtl/staging/sector_staging.v
 staging.instance    := u_shell.u_staging
 staging.params      :=
 staging.mhz         := 90
+# The staging write and read ports are arbitrated, so each ready depends on
+# the other port's valid, three to five levels deep.
+staging.boundary    := --registered arst_core_n --allow "wa_ready wb_ready ra_req_ready rb_req_ready mr_req_ready"
+staging.ooc         := clk_core=120
 staging.sources     := $(sort $(wildcard rtl/staging/*.v)) $(COMMON_SOURCES)
 
 scheduler.module    := command_scheduler
@@ -52,6 +62,8 @@ scheduler.stub      := rtl/sched/command_scheduler.v
 scheduler.instance  := u_shell.u_scheduler
 scheduler.params    :=
 scheduler.mhz       := 90
+scheduler.boundary  := --registered arst_core_n
+scheduler.ooc       := clk_core=120
 scheduler.sources   := rtl/sched/command_scheduler.v rtl/sched/sched_fifo.v $(COMMON_SOURCES)
 
 host_transport.module   := host_transport
@@ -59,6 +71,8 @@ host_transport.stub     := rtl/sched/host_transport.v
 host_transport.instance := u_shell.u_host_transport
 host_transport.params   :=
 host_transport.mhz      := 90
+host_transport.boundary := --registered arst_core_n
+host_transport.ooc      := clk_core=120
 host_transport.sources  := $(sort $(wildcard rtl/sched/*.v)) $(COMMON_SOURCES)
 
 media_transport.module   := media_transport
@@ -66,6 +80,8 @@ media_transport.stub     := rtl/sched/media_transport.v
 media_transport.instance := u_shell.u_media_transport
 media_transport.params   :=
 media_transport.mhz      := 90
+media_transport.boundary := --registered arst_core_n
+media_transport.ooc      := clk_core=120
 media_transport.sources  := $(sort $(wildcard rtl/sched/*.v)) $(COMMON_SOURCES)
 
 sweep.module        := sweep_engine
@@ -73,6 +89,8 @@ sweep.stub          := rtl/sweep/sweep_engine.v
 sweep.instance      := u_shell.u_sweep
 sweep.params        :=
 sweep.mhz           := 90
+sweep.boundary      := --registered arst_core_n
+sweep.ooc           := clk_core=120
 sweep.sources       := $(sort $(wildcard rtl/sweep/*.v)) rtl/sched/sched_fifo.v $(COMMON_SOURCES)
 
 lock_client.module   := lock_client
@@ -80,6 +98,8 @@ lock_client.stub     := rtl/sweep/lock_client.v
 lock_client.instance := u_shell.u_lock_client
 lock_client.params   :=
 lock_client.mhz      := 150
+lock_client.boundary := --registered "arst_core_n arst_sram_n board_rst_n"
+lock_client.ooc      := clk_sram=200:sram_*,rst_sram_n,arst_sram_n,board_rst_n clk_core=120
 lock_client.sources  := $(sort $(wildcard rtl/sweep/*.v)) rtl/sched/sched_fifo.v $(COMMON_SOURCES)
 
 keystore.module     := key_store
@@ -87,6 +107,8 @@ keystore.stub       := rtl/keystore/key_store.v
 keystore.instance   := u_shell.u_key_store
 keystore.params     :=
 keystore.mhz        := 90
+keystore.boundary   := --registered arst_core_n
+keystore.ooc        := clk_core=120
 keystore.sources    := $(sort $(wildcard rtl/keystore/*.v)) $(COMMON_SOURCES)
 
 mgmt.module         := management_port
@@ -94,6 +116,8 @@ mgmt.stub           := rtl/mgmt/management_port.v
 mgmt.instance       := u_shell.u_management
 mgmt.params         :=
 mgmt.mhz            := 90
+mgmt.boundary       := --registered "arst_core_n arst_qspi_n"
+mgmt.ooc            := qspi_sck=67:qspi_*,arst_qspi_n clk_core=120
 mgmt.sources        := $(sort $(wildcard rtl/mgmt/*.v)) $(COMMON_SOURCES)
 
 # ----------------------------------------------------------------------------
@@ -104,6 +128,8 @@ cipher_xts.stub     := rtl/cipher_xts/cipher_xts.v
 cipher_xts.instance := u_cipher
 cipher_xts.params   :=
 cipher_xts.mhz      := 90
+cipher_xts.boundary := --registered rst_n
+cipher_xts.ooc      := clk_core=120
 cipher_xts.sources  := $(sort $(wildcard rtl/cipher_xts/*.v)) $(COMMON_SOURCES)
 
 cipher_gcm.module   := cipher_gcm
@@ -111,4 +137,6 @@ cipher_gcm.stub     := rtl/cipher_gcm/cipher_gcm.v
 cipher_gcm.instance := u_cipher
 cipher_gcm.params   :=
 cipher_gcm.mhz      := 90
+cipher_gcm.boundary := --registered rst_n
+cipher_gcm.ooc      := clk_core=120
 cipher_gcm.sources  := $(sort $(wildcard rtl/cipher_gcm/*.v)) $(COMMON_SOURCES)

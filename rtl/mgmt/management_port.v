@@ -129,6 +129,9 @@ module management_port #(
     reg         waiting;
     reg  [4:0]  wait_count;
     reg         bus_valid;
+    reg         key_valid;
+    reg         control_valid;
+    reg         cipher_valid;
     reg         bus_write;
     reg  [15:0] bus_addr;
     reg  [31:0] bus_wdata;
@@ -179,13 +182,19 @@ module management_port #(
             waiting       <= 1'b0;
             wait_count    <= 5'd0;
             bus_valid     <= 1'b0;
+            key_valid     <= 1'b0;
+            control_valid <= 1'b0;
+            cipher_valid  <= 1'b0;
             bus_write     <= 1'b0;
             bus_addr      <= 16'd0;
             bus_wdata     <= 32'd0;
             bus_target    <= TARGET_NONE;
         end else begin
-            request_last <= request_sync;
-            bus_valid    <= take;
+            request_last  <= request_sync;
+            bus_valid     <= take;
+            key_valid     <= take && (decode(request_addr[15:2]) == TARGET_KEY);
+            control_valid <= take && (decode(request_addr[15:2]) == TARGET_CTL);
+            cipher_valid  <= take && (decode(request_addr[15:2]) == TARGET_CIPHER);
 
             if (arrived)
                 request_age <= 5'd1;
@@ -220,17 +229,17 @@ module management_port #(
     // ------------------------------------------------------------------------
     // Target ports
     // ------------------------------------------------------------------------
-    assign kreg_valid = bus_valid && (bus_target == TARGET_KEY);
+    assign kreg_valid = key_valid;
     assign kreg_write = bus_write;
     assign kreg_addr  = bus_addr[7:0];
     assign kreg_wdata = bus_wdata;
 
-    assign ctl_valid  = bus_valid && (bus_target == TARGET_CTL);
+    assign ctl_valid  = control_valid;
     assign ctl_write  = bus_write;
     assign ctl_addr   = bus_addr;
     assign ctl_wdata  = bus_wdata;
 
-    assign creg_valid = bus_valid && (bus_target == TARGET_CIPHER);
+    assign creg_valid = cipher_valid;
     assign creg_write = bus_write;
     assign creg_addr  = bus_addr[7:0];
     assign creg_wdata = bus_wdata;

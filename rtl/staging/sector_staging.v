@@ -212,7 +212,8 @@ module sector_staging (
     reg         pipe2_port_b;
     reg [143:0] pipe2_code;
     reg         pipe3_valid;
-    reg         pipe3_port_b;
+    reg         pipe3_valid_a;
+    reg         pipe3_valid_b;
     reg [127:0] pipe3_data;
     reg         pipe3_flagged;
     reg         pipe3_error;
@@ -231,13 +232,17 @@ module sector_staging (
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            pipe1_valid <= 1'b0;
-            pipe2_valid <= 1'b0;
-            pipe3_valid <= 1'b0;
+            pipe1_valid   <= 1'b0;
+            pipe2_valid   <= 1'b0;
+            pipe3_valid   <= 1'b0;
+            pipe3_valid_a <= 1'b0;
+            pipe3_valid_b <= 1'b0;
         end else begin
-            pipe1_valid <= read_take;
-            pipe2_valid <= pipe1_valid;
-            pipe3_valid <= pipe2_valid;
+            pipe1_valid   <= read_take;
+            pipe2_valid   <= pipe1_valid;
+            pipe3_valid   <= pipe2_valid;
+            pipe3_valid_a <= pipe2_valid && !pipe2_port_b;
+            pipe3_valid_b <= pipe2_valid &&  pipe2_port_b;
         end
     end
 
@@ -245,14 +250,13 @@ module sector_staging (
         pipe1_port_b    <= !read_win_a;
         pipe2_port_b    <= pipe1_port_b;
         pipe2_code      <= bank_merge;
-        pipe3_port_b    <= pipe2_port_b;
         pipe3_data      <= {decoded_high, decoded_low};
         pipe3_flagged   <= (syndrome_high != 8'd0) || (syndrome_low != 8'd0);
         pipe3_error     <= failed_high || failed_low;
     end
 
-    assign ra_rsp_valid = pipe3_valid && !pipe3_port_b;
-    assign rb_rsp_valid = pipe3_valid &&  pipe3_port_b;
+    assign ra_rsp_valid = pipe3_valid_a;
+    assign rb_rsp_valid = pipe3_valid_b;
     assign ra_rsp_data  = pipe3_data;
     assign rb_rsp_data  = pipe3_data;
     assign ra_rsp_error = pipe3_error;

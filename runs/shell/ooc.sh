@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 out=build/shell-a/ooc
 mkdir -p "$out"
 
-common="rtl/common/reset_sync.v rtl/common/sync_bit.v rtl/common/secded_72.v runs/shell/ooc_fold.v"
+common="rtl/common/reset_sync.v rtl/common/sync_bit.v rtl/common/secded_72.v flow/ooc_fold.v"
 staging="rtl/staging/staging_bank.v rtl/staging/staging_meta.v rtl/staging/sector_staging.v"
 keystore="rtl/keystore/aes_key_expand.v rtl/keystore/key_store.v"
 mgmt="rtl/mgmt/qspi_target.v rtl/mgmt/management_port.v"

@@ -92,6 +92,22 @@ expect_failure clocks_missing_net "clock nets missing from the netlist" \
     --lpf "$cases/flow_tiny.lpf" --pre-pack flow/clocks.py --pack-only -q
 
 # ----------------------------------------------------------------------------
+# Boundary check
+# ----------------------------------------------------------------------------
+yosys -q -p "read_verilog $cases/flow_boundary.v; synth_ecp5 -nowidelut -top flow_boundary; \
+    rename flow_boundary unit_boundary; write_json $work/boundary.json"
+python3 flow/check_boundaries.py "$work/boundary.json" --registered rst_n --allow "through deep" \
+    > "$work/boundary_good.out" 2>&1 || { cat "$work/boundary_good.out" >&2; fail "boundary check rejected allowed ports"; }
+expect_failure boundary_through "output through depends combinationally on an input port" \
+    python3 flow/check_boundaries.py "$work/boundary.json" --registered rst_n --allow deep
+expect_failure boundary_deep "output deep lies" \
+    python3 flow/check_boundaries.py "$work/boundary.json" --registered rst_n --allow through
+expect_failure boundary_reset "output gated depends combinationally on an input port" \
+    python3 flow/check_boundaries.py "$work/boundary.json" --allow "through deep"
+expect_failure boundary_unknown_port "listed port ghost does not exist" \
+    python3 flow/check_boundaries.py "$work/boundary.json" --registered rst_n --allow "through deep ghost"
+
+# ----------------------------------------------------------------------------
 # Stamps follow content, not dates
 # ----------------------------------------------------------------------------
 echo one > "$work/input.txt"
