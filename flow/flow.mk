@@ -135,11 +135,18 @@ $(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
 	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) seed $*" \
 	    $(TOP_JSON) $(LPF) $(CLOCKS) flow/clocks.py
 
+# Every run writes the cell-to-site map of each unit with its hash, so an
+# unchanged shell placement can be shown by comparing hashes.
+MAP_UNITS := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).instance))
+
 $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
 	KHICE_CLOCKS=$(CLOCKS) $(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
 	    --pre-pack flow/clocks.py $(PLACER) --seed $* \
-	    --report $(@D)/report.json --placed-svg $(@D)/placed.svg --textcfg $@ -l $(@D)/pnr.log -q \
-	    || { python3 flow/report.py --clocks $(CLOCKS) $(@D)/pnr.log $(@D)/report.json; exit 1; }
+	    --report $(@D)/report.json --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --textcfg $@ \
+	    -l $(@D)/pnr.log -q \
+	    || { python3 flow/report.py --clocks $(CLOCKS) $(@D)/pnr.log $(@D)/report.json | tee $(@D)/report.txt; \
+	         python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt; exit 1; }
+	python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt
 	python3 flow/report.py --clocks $(CLOCKS) --picture $(@D)/placed.svg $(@D)/pnr.log $(@D)/report.json \
 	    > $(@D)/report.txt
 

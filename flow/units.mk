@@ -129,7 +129,7 @@ cipher_xts.instance := u_cipher
 cipher_xts.params   :=
 cipher_xts.mhz      := 90
 cipher_xts.boundary := --registered rst_n
-cipher_xts.ooc      := clk_core=120
+cipher_xts.ooc      := clk=120
 cipher_xts.sources  := $(sort $(wildcard rtl/cipher_xts/*.v)) $(COMMON_SOURCES)
 
 cipher_gcm.module   := cipher_gcm
@@ -138,5 +138,5 @@ cipher_gcm.instance := u_cipher
 cipher_gcm.params   :=
 cipher_gcm.mhz      := 90
 cipher_gcm.boundary := --registered rst_n
-cipher_gcm.ooc      := clk_core=120
+cipher_gcm.ooc      := clk=120
 cipher_gcm.sources  := $(sort $(wildcard rtl/cipher_gcm/*.v)) $(COMMON_SOURCES)

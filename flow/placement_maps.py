@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+# ============================================================================
+# placement_maps.py : cell-to-site map of every unit after routing
+# ============================================================================
+"""Write one map per unit from a routed nextpnr netlist, each line a cell and
+its site, and print the SHA-256 of every map. Cells outside every unit go to
+the glue map."""
+
+import argparse
+import hashlib
+import json
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("routed")
+    parser.add_argument("--unit", nargs=2, action="append", metavar=("NAME", "INSTANCE"), default=[])
+    parser.add_argument("--out", required=True, type=Path)
+    args = parser.parse_args()
+
+    try:
+        with open(args.routed) as handle:
+            design = json.load(handle)
+        top = [module for module in design["modules"].values()
+               if module.get("attributes", {}).get("top") not in (None, "0", "00000000000000000000000000000000")]
+    except (OSError, ValueError, KeyError) as error:
+        print(f"placement_maps: cannot read {args.routed}: {error}", file=sys.stderr)
+        return 1
+    if len(top) != 1:
+        print(f"placement_maps: {args.routed}: expected one top module, found {len(top)}", file=sys.stderr)
+        return 1
+
+    prefixes = sorted(((instance + ".", name) for name, instance in args.unit), key=lambda item: -len(item[0]))
+    maps = {name: [] for name, _ in args.unit}
+    maps["glue"] = []
+    unplaced = []
+    for cell, body in top[0]["cells"].items():
+        site = body.get("attributes", {}).get("NEXTPNR_BEL")
+        if not site:
+            unplaced.append(cell)
+            continue
+        owner = next((name for prefix, name in prefixes if cell.startswith(prefix)), "glue")
+        maps[owner].append(f"{cell} {site}")
+
+    if unplaced:
+        print(f"placement_maps: {len(unplaced)} cells without a site, first {unplaced[0]}", file=sys.stderr)
+        return 1
+    empty = [name for name, lines in maps.items() if not lines and name != "glue"]
+    if empty:
+        print(f"placement_maps: no cells placed for {', '.join(empty)}", file=sys.stderr)
+        return 1
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    print(f"{'Unit':<16}  {'Cells':>6}  SHA-256")
+    for name, lines in maps.items():
+        text = "\n".join(sorted(lines)) + "\n"
+        (args.out / f"{name}.map").write_text(text)
+        print(f"{name:<16}  {len(lines):>6}  {hashlib.sha256(text.encode()).hexdigest()}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
