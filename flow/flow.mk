@@ -93,7 +93,7 @@ flow-stitch: $(TOP_JSON)
 # Out-of-context place and route per unit
 # ----------------------------------------------------------------------------
 $(FLOW_DIR)/ooc/%.inputs: $(FLOW_DIR)/units/%.json $(FLOW_DIR)/units/%.stub.v FORCE
-	@$(STAMP) $@ --text "$(YOSYS_VERSION) $(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) $(SEED) $($*.ooc)" \
+	@$(STAMP) $@ --text "$(YOSYS_VERSION) $(NEXTPNR_VERSION)" --text "$(DEVICE) $(or $($*.placer),$(PLACER)) $(SEED) $($*.ooc)" \
 	    flow/ooc_harness.py flow/ooc_harness.tcl flow/ooc_fold.v flow/clocks.py flow/report.py \
 	    $(FLOW_DIR)/units/$*.json $(FLOW_DIR)/units/$*.stub.v
 
@@ -105,7 +105,7 @@ $(FLOW_DIR)/ooc/%.routed.json: $(FLOW_DIR)/ooc/%.inputs
 	UNIT_JSON=$(FLOW_DIR)/units/$*.json UNIT_STUB=$(FLOW_DIR)/units/$*.stub.v \
 	HARNESS=$(@D)/$*.harness.v HARNESS_JSON=$(@D)/$*.harnessed.json \
 	$(YOSYS) -q -l $(@D)/$*.yosys.log -c flow/ooc_harness.tcl
-	KHICE_CLOCKS=$(@D)/$*.clocks $(NEXTPNR) $(DEVICE) --out-of-context $(PLACER) --seed $(SEED) \
+	KHICE_CLOCKS=$(@D)/$*.clocks $(NEXTPNR) $(DEVICE) --out-of-context $(or $($*.placer),$(PLACER)) --seed $(SEED) \
 	    --pre-pack flow/clocks.py --json $(@D)/$*.harnessed.json --report $(@D)/$*.report.json \
 	    --write $@ -l $(@D)/$*.log -q \
 	    || { python3 flow/report.py --clocks $(@D)/$*.clocks $(@D)/$*.log $(@D)/$*.report.json | tee $(@D)/$*.txt; exit 1; }

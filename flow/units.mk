@@ -108,6 +108,9 @@ keystore.instance   := u_shell.u_key_store
 keystore.params     :=
 keystore.mhz        := 90
 keystore.boundary   := --registered arst_core_n
+# The static placer leaves half of the key store's block RAMs overlapping
+# after 15,000 iterations out of context, so this run uses the analytic one.
+keystore.placer     := --placer heap
 keystore.ooc        := clk_core=120
 keystore.sources    := $(sort $(wildcard rtl/keystore/*.v)) $(COMMON_SOURCES)
 
