@@ -26,7 +26,7 @@ const
   STAMP_MAX         : 1;
   MAX_PARTS         : 2;
   MAX_WORDS         : MAX_PARTS * WAYS;
-  READ_DEPTH        : 4;
+  READ_DEPTH        : 6;
   WRITE_DEPTH       : 3;
   REQUEST_DEPTH     : 3;
   RESPONSE_DEPTH    : 2;

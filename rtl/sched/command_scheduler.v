@@ -1,7 +1,7 @@
 // ============================================================================
 // command_scheduler.v : in-flight table, ordering, slots and lane feed
 // ============================================================================
-// The table holds 32 host commands by tag. Each cycle one action changes
+// The table holds 32 host commands by tag. One action at a time changes
 // one entry, so the per-entry state can live in LUT RAM. Ordering checks
 // that compare a command with every other one run in a scanner that visits
 // one entry per cycle.
@@ -18,7 +18,7 @@ module command_scheduler #(
 
     // host commands and write data
     input  wire         cmd_valid,
-    output wire         cmd_ready,
+    output reg          cmd_ready,
     input  wire         cmd_write,
     input  wire [7:0]   cmd_tag,
     input  wire [7:0]   cmd_count,
@@ -26,8 +26,8 @@ module command_scheduler #(
     input  wire [15:0]  cmd_volume,
     input  wire [4:0]   wd_query_tag,
     input  wire [2:0]   wd_query_index,
-    output wire         wd_query_ok,
-    output wire [4:0]   wd_query_slot,
+    output reg          wd_query_ok,
+    output reg  [4:0]   wd_query_slot,
     input  wire         wd_done_valid,
     output wire         wd_done_ready,
     input  wire [4:0]   wd_done_tag,
@@ -45,7 +45,7 @@ module command_scheduler #(
     output reg  [5:0]   rs_volume,
     input  wire [4:0]   rs_query_tag,
     input  wire [2:0]   rs_query_index,
-    output wire [4:0]   rs_query_slot,
+    output reg  [4:0]   rs_query_slot,
     input  wire         sent_valid,
     output wire         sent_ready,
     input  wire [4:0]   sent_tag,
@@ -61,8 +61,8 @@ module command_scheduler #(
     input  wire         vf_rsp_error,
 
     // media session and messages
-    output wire         session_open,
-    output wire         session_opening,
+    output reg          session_open,
+    output reg          session_opening,
     output reg  [15:0]  session_epoch,
     input  wire         session_ready,
     output reg          mmsg_valid,
@@ -76,16 +76,16 @@ module command_scheduler #(
     input  wire [1:0]   ctl_status,
 
     // write jobs and their frame outcomes
-    output wire         wj_valid,
+    output reg          wj_valid,
     input  wire         wj_ready,
-    output wire [7:0]   wj_id,
-    output wire [2:0]   wj_index,
-    output wire [5:0]   wj_volume,
-    output wire [31:0]  wj_lba,
-    output wire [6:0]   wj_key_slot,
-    output wire [15:0]  wj_generation,
-    output wire [15:0]  wj_epoch,
-    output wire [4:0]   wj_slot,
+    output reg  [7:0]   wj_id,
+    output reg  [2:0]   wj_index,
+    output reg  [5:0]   wj_volume,
+    output reg  [31:0]  wj_lba,
+    output reg  [6:0]   wj_key_slot,
+    output reg  [15:0]  wj_generation,
+    output reg  [15:0]  wj_epoch,
+    output reg  [4:0]   wj_slot,
     output wire [31:0]  host_abandon,
     input  wire         hf_valid,
     output wire         hf_ready,
@@ -100,20 +100,20 @@ module command_scheduler #(
     // read frames
     input  wire [7:0]   rq_id,
     input  wire [2:0]   rq_index,
-    output wire         hq_ok,
-    output wire [4:0]   hq_slot,
-    output wire [31:0]  hq_lba,
-    output wire [5:0]   hq_volume,
+    output reg          hq_ok,
+    output reg  [4:0]   hq_slot,
+    output reg  [31:0]  hq_lba,
+    output reg  [5:0]   hq_volume,
     input  wire         kc_valid,
-    output wire         kc_ready,
+    output reg          kc_ready,
     input  wire [5:0]   kc_volume,
     input  wire [6:0]   kc_slot,
     input  wire [4:0]   kc_stage_slot,
     output reg          kc_rsp_valid,
-    output wire [7:0]   kc_old_key,
-    output wire [7:0]   kc_new_key,
-    output wire [15:0]  kc_generation,
-    output wire         kc_loaded,
+    output reg  [7:0]   kc_old_key,
+    output reg  [7:0]   kc_new_key,
+    output reg  [15:0]  kc_generation,
+    output reg          kc_loaded,
     input  wire         hr_valid,
     output wire         hr_ready,
     input  wire         sr_valid,
@@ -133,20 +133,20 @@ module command_scheduler #(
     output reg  [15:0]  enc_job_volume,
     output reg  [31:0]  enc_job_lba,
     output reg  [7:0]   enc_job_tag,
-    output wire         enc_in_valid,
+    output reg          enc_in_valid,
     input  wire         enc_in_ready,
-    output wire [127:0] enc_in_data,
-    output wire         enc_in_error,
-    output wire         ra_req_valid,
+    output reg  [127:0] enc_in_data,
+    output reg          enc_in_error,
+    output reg          ra_req_valid,
     input  wire         ra_req_ready,
-    output wire [4:0]   ra_req_slot,
-    output wire [7:0]   ra_req_index,
+    output reg  [4:0]   ra_req_slot,
+    output reg  [7:0]   ra_req_index,
     input  wire         ra_rsp_valid,
     input  wire [127:0] ra_rsp_data,
     input  wire         ra_rsp_error,
 
     // key store
-    output wire [6:0]   gq_slot,
+    output reg  [6:0]   gq_slot,
     input  wire [15:0]  gq_generation,
     input  wire         gq_loaded,
     output wire [127:0] slot_bound,
@@ -170,13 +170,13 @@ module command_scheduler #(
     input  wire [31:0]  se_lba,
     input  wire [6:0]   se_key_slot,
     input  wire         sv_valid,
-    output wire         sv_ready,
+    output reg          sv_ready,
     input  wire [5:0]   sv_volume,
     output reg          sv_rsp_valid,
-    output wire [7:0]   sv_old_key,
-    output wire [7:0]   sv_new_key,
-    output wire [31:0]  sv_size,
-    output wire [31:0]  sv_watermark,
+    output reg  [7:0]   sv_old_key,
+    output reg  [7:0]   sv_new_key,
+    output reg  [31:0]  sv_size,
+    output reg  [31:0]  sv_watermark,
     input  wire         wm_valid,
     output wire         wm_ready,
     input  wire [5:0]   wm_volume,
@@ -202,7 +202,7 @@ module command_scheduler #(
     input  wire [3:0]   held_valid,
     input  wire [23:0]  held_volume,
     input  wire [115:0] held_stripe,
-    output wire [3:0]   drain_empty,
+    output reg  [3:0]   drain_empty,
     output reg          epoch_request,
     input  wire         epoch_valid,
     input  wire [15:0]  epoch_value,
@@ -240,14 +240,164 @@ module command_scheduler #(
     reset_sync u_reset (.clk(clk_core), .arst_n(arst_core_n), .rst_n(rst_n));
 
     integer i;
+    integer j;
+    integer r;
+    integer m;
+    integer p;
+    integer q;
     integer n;
+    integer t;
+
+    // ========================================================================
+    // Input streams
+    // ========================================================================
+    // Every stream into the table passes a two-entry skid buffer, so its
+    // ready comes from a flop and its head stays put until the action that
+    // takes it has been applied.
+    wire        data_head_valid;
+    wire [4:0]  data_head_tag;
+    wire [2:0]  data_head_index;
+    wire        sent_head_valid;
+    wire [4:0]  sent_head_tag;
+    wire [2:0]  sent_head_index;
+    wire        sent_head_last;
+    wire        sent_head_dropped;
+    wire        check_head_valid;
+    wire [4:0]  check_head_slot;
+    wire        check_head_error;
+    wire        outcome_head_valid;
+    wire [4:0]  outcome_head_tag;
+    wire [2:0]  outcome_head_index;
+    wire [4:0]  outcome_head_slot;
+    wire [1:0]  outcome_head_kind;
+    wire [2:0]  outcome_head_code;
+    wire        control_head_valid;
+    wire        control_head_ack;
+    wire [4:0]  control_head_tag;
+    wire [2:0]  control_head_index;
+    wire [1:0]  control_head_status;
+    wire        result_head_valid;
+    wire [4:0]  result_head_tag;
+    wire [2:0]  result_head_index;
+    wire [4:0]  result_head_slot;
+    wire [2:0]  result_head_status;
+    wire        lock_head_valid;
+    wire        lock_head_insert;
+    wire [4:0]  lock_head_tag;
+    wire        lock_head_locked;
+    wire [1:0]  lock_head_lock;
+    wire [5:0]  lock_head_volume;
+    wire [28:0] lock_head_stripe;
+    wire        mark_head_valid;
+    wire [5:0]  mark_head_volume;
+    wire [31:0] mark_head_value;
+
+    reg data_head_pop;
+    reg sent_head_pop;
+    reg check_head_pop;
+    reg outcome_head_pop;
+    reg control_head_pop;
+    reg result_head_pop;
+    reg lock_head_pop;
+    reg mark_head_pop;
+
+    scheduler_skid #(.WIDTH(8)) u_data_skid (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .in_valid  (wd_done_valid),
+        .in_ready  (wd_done_ready),
+        .in_data   ({wd_done_tag, wd_done_index}),
+        .out_valid (data_head_valid),
+        .out_pop   (data_head_pop),
+        .out_data  ({data_head_tag, data_head_index})
+    );
+
+    scheduler_skid #(.WIDTH(10)) u_sent_skid (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .in_valid  (sent_valid),
+        .in_ready  (sent_ready),
+        .in_data   ({sent_tag, sent_index, sent_last, sent_dropped}),
+        .out_valid (sent_head_valid),
+        .out_pop   (sent_head_pop),
+        .out_data  ({sent_head_tag, sent_head_index, sent_head_last, sent_head_dropped})
+    );
+
+    scheduler_skid #(.WIDTH(6)) u_check_skid (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .in_valid  (vf_rsp_valid),
+        .in_ready  (vf_rsp_ready),
+        .in_data   ({vf_rsp_slot, vf_rsp_error}),
+        .out_valid (check_head_valid),
+        .out_pop   (check_head_pop),
+        .out_data  ({check_head_slot, check_head_error})
+    );
+
+    scheduler_skid #(.WIDTH(18)) u_outcome_skid (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .in_valid  (hf_valid),
+        .in_ready  (hf_ready),
+        .in_data   ({wf_id[4:0], wf_index, wf_slot, wf_outcome, wf_code}),
+        .out_valid (outcome_head_valid),
+        .out_pop   (outcome_head_pop),
+        .out_data  ({outcome_head_tag, outcome_head_index, outcome_head_slot, outcome_head_kind,
+                     outcome_head_code})
+    );
+
+    scheduler_skid #(.WIDTH(11)) u_control_skid (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .in_valid  (hc_valid),
+        .in_ready  (hc_ready),
+        .in_data   ({ctl_write_ack, ctl_id[4:0], ctl_index, ctl_status}),
+        .out_valid (control_head_valid),
+        .out_pop   (control_head_pop),
+        .out_data  ({control_head_ack, control_head_tag, control_head_index, control_head_status})
+    );
+
+    scheduler_skid #(.WIDTH(16)) u_result_skid (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .in_valid  (hr_valid),
+        .in_ready  (hr_ready),
+        .in_data   ({rr_id[4:0], rr_index, rr_slot, rr_status}),
+        .out_valid (result_head_valid),
+        .out_pop   (result_head_pop),
+        .out_data  ({result_head_tag, result_head_index, result_head_slot, result_head_status})
+    );
+
+    scheduler_skid #(.WIDTH(44)) u_lock_skid (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .in_valid  (lr_valid),
+        .in_ready  (lr_ready),
+        .in_data   ({lr_insert, lr_tag, lr_locked, lr_lock, lr_volume, lr_stripe}),
+        .out_valid (lock_head_valid),
+        .out_pop   (lock_head_pop),
+        .out_data  ({lock_head_insert, lock_head_tag, lock_head_locked, lock_head_lock, lock_head_volume,
+                     lock_head_stripe})
+    );
+
+    scheduler_skid #(.WIDTH(38)) u_mark_skid (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .in_valid  (wm_valid),
+        .in_ready  (wm_ready),
+        .in_data   ({wm_volume, wm_value}),
+        .out_valid (mark_head_valid),
+        .out_pop   (mark_head_pop),
+        .out_data  ({mark_head_volume, mark_head_value})
+    );
 
     // ========================================================================
     // Volume registers
     // ========================================================================
     // One read port serves, in this priority: key checks of read frames,
     // register reads, write issue, command checks, the sweep and the binding
-    // scan. Read data comes one cycle after the grant.
+    // scan. Read data comes two cycles after the grant. The second register
+    // keeps the slow block RAM output off the paths that use the data.
     reg [7:0]  volume_old  [0:63];
     reg [7:0]  volume_new  [0:63];
     reg [31:0] volume_size [0:63];
@@ -255,10 +405,15 @@ module command_scheduler #(
 
     localparam RD_KC = 0, RD_CTL = 1, RD_ISSUE = 2, RD_CMD = 3, RD_SWEEP = 4, RD_BIND = 5;
 
-    wire [5:0] read_request;
-    reg  [5:0] read_grant;
-    reg  [5:0] read_done;
-    reg  [5:0] read_address;
+    wire [5:0]  read_request;
+    reg  [5:0]  read_grant;
+    reg  [5:0]  read_flight;
+    reg  [5:0]  read_done;
+    reg  [5:0]  read_address;
+    reg  [7:0]  raw_old;
+    reg  [7:0]  raw_new;
+    reg  [31:0] raw_size;
+    reg  [31:0] raw_mark;
     reg  [7:0]  read_old;
     reg  [7:0]  read_new;
     reg  [31:0] read_size;
@@ -293,10 +448,14 @@ module command_scheduler #(
     reg  [31:0] write_value;
 
     always @(posedge clk_core) begin
-        read_old  <= volume_old[read_address];
-        read_new  <= volume_new[read_address];
-        read_size <= volume_size[read_address];
-        read_mark <= volume_mark[read_address];
+        raw_old   <= volume_old[read_address];
+        raw_new   <= volume_new[read_address];
+        raw_size  <= volume_size[read_address];
+        raw_mark  <= volume_mark[read_address];
+        read_old  <= raw_old;
+        read_new  <= raw_new;
+        read_size <= raw_size;
+        read_mark <= raw_mark;
         if (write_old)
             volume_old[write_volume] <= {write_value[31], write_value[6:0]};
         if (write_new)
@@ -308,10 +467,13 @@ module command_scheduler #(
     end
 
     always @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n)
-            read_done <= 6'd0;
-        else
-            read_done <= read_grant;
+        if (!rst_n) begin
+            read_flight <= 6'd0;
+            read_done   <= 6'd0;
+        end else begin
+            read_flight <= read_grant;
+            read_done   <= read_flight;
+        end
     end
 
     // A core reset clears the volume registers. The RAM has no reset, so
@@ -332,12 +494,13 @@ module command_scheduler #(
     assign ctl_read_volume = volume_select;
 
     always @* begin
-        write_old    = 1'b0;
-        write_new    = 1'b0;
-        write_size   = 1'b0;
-        write_mark   = 1'b0;
-        write_volume = volume_select;
-        write_value  = ctl_wdata;
+        write_old     = 1'b0;
+        write_new     = 1'b0;
+        write_size    = 1'b0;
+        write_mark    = 1'b0;
+        write_volume  = volume_select;
+        write_value   = ctl_wdata;
+        mark_head_pop = 1'b0;
         if (volume_clearing) begin
             write_old    = 1'b1;
             write_new    = 1'b1;
@@ -350,14 +513,13 @@ module command_scheduler #(
             write_new  = (ctl_addr[4:2] == 3'd2);
             write_size = (ctl_addr[4:2] == 3'd3);
             write_mark = (ctl_addr[4:2] == 3'd4);
-        end else if (wm_valid) begin
-            write_mark   = 1'b1;
-            write_volume = wm_volume;
-            write_value  = wm_value;
+        end else if (mark_head_valid) begin
+            write_mark    = 1'b1;
+            write_volume  = mark_head_volume;
+            write_value   = mark_head_value;
+            mark_head_pop = 1'b1;
         end
     end
-
-    assign wm_ready = rst_n && !volume_clearing && !ctl_to_field;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -408,29 +570,50 @@ module command_scheduler #(
     // ------------------------------------------------------------------------
     // Key checks of read frames and sweep volume queries
     // ------------------------------------------------------------------------
-    assign kc_ready      = rst_n && !volume_clearing;
-    assign kc_old_key    = read_old;
-    assign kc_new_key    = read_new;
-    assign kc_generation = gq_generation;
-    assign kc_loaded     = gq_loaded;
-
-    wire kc_take = kc_valid && kc_ready;
+    // A key check is answered three cycles after it is taken, once both the
+    // volume read and the key store answer to the registered slot are in.
+    wire      kc_take = kc_valid && kc_ready;
+    reg [1:0] kc_pipe;
+    reg       sv_taken;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            kc_rsp_valid <= 1'b0;
-            sv_rsp_valid <= 1'b0;
+            kc_ready      <= 1'b0;
+            kc_pipe       <= 2'd0;
+            kc_rsp_valid  <= 1'b0;
+            kc_old_key    <= 8'd0;
+            kc_new_key    <= 8'd0;
+            kc_generation <= 16'd0;
+            kc_loaded     <= 1'b0;
+            sv_ready      <= 1'b0;
+            sv_taken      <= 1'b0;
+            sv_rsp_valid  <= 1'b0;
+            sv_old_key    <= 8'd0;
+            sv_new_key    <= 8'd0;
+            sv_size       <= 32'd0;
+            sv_watermark  <= 32'd0;
         end else begin
-            kc_rsp_valid <= kc_take;
-            sv_rsp_valid <= read_grant[RD_SWEEP];
+            kc_ready     <= !volume_clearing;
+            kc_pipe      <= {kc_pipe[0], kc_take};
+            kc_rsp_valid <= kc_pipe[1];
+            if (kc_pipe[1]) begin
+                kc_old_key    <= read_old;
+                kc_new_key    <= read_new;
+                kc_generation <= gq_generation;
+                kc_loaded     <= gq_loaded;
+            end
+
+            sv_ready     <= read_grant[RD_SWEEP];
+            sv_taken     <= sv_ready;
+            sv_rsp_valid <= sv_taken;
+            if (sv_taken) begin
+                sv_old_key   <= read_old;
+                sv_new_key   <= read_new;
+                sv_size      <= read_size;
+                sv_watermark <= read_mark;
+            end
         end
     end
-
-    assign sv_ready     = rst_n && read_grant[RD_SWEEP];
-    assign sv_old_key   = read_old;
-    assign sv_new_key   = read_new;
-    assign sv_size      = read_size;
-    assign sv_watermark = read_mark;
 
     // ========================================================================
     // Command table
@@ -478,6 +661,13 @@ module command_scheduler #(
         end
     endfunction
 
+    function [7:0] bit_of;
+        input [2:0] index;
+        begin
+            bit_of = 8'h80 >> index;
+        end
+    endfunction
+
     reg  [31:0] in_class [0:CLASSES-1];
 
     wire [31:0] live          = in_class[CL_LIVE];
@@ -502,45 +692,60 @@ module command_scheduler #(
     reg  [4:0]            owner_tag   [0:HOST_SLOTS-1];
     reg  [2:0]            owner_index [0:HOST_SLOTS-1];
 
+    // A slot is owned by one sector, so at most one owner matches and the
+    // slot number is the OR of the matching numbers rather than a priority
+    // chain.
     function [5:0] find_slot;
         input [4:0] tag;
         input [2:0] index;
         integer k;
         begin
             find_slot = 6'd0;
-            for (k = HOST_SLOTS - 1; k >= 0; k = k - 1)
-                if (owned[k] && owner_tag[k] == tag && owner_index[k] == index)
-                    find_slot = {1'b1, k[4:0]};
+            for (k = 0; k < HOST_SLOTS; k = k + 1)
+                find_slot = find_slot | ({6{owned[k] && owner_tag[k] == tag && owner_index[k] == index}} &
+                                         {1'b1, k[4:0]});
         end
     endfunction
 
     // ------------------------------------------------------------------------
     // Queries of the transports
     // ------------------------------------------------------------------------
-    wire [7:0]  wd_state  = sector_first[wd_query_tag];
-    wire [5:0]  wd_found  = find_slot(wd_query_tag, wd_query_index);
+    // The open bits of an entry mark the sectors that may still take write
+    // data or a read frame, so a query reads one bit instead of comparing
+    // the count and the received bits.
+    reg  [7:0]  open_bits [0:31];
+    reg  [31:0] write_entries;
 
-    assign wd_query_ok   = in_class[CL_ACTIVE][wd_query_tag] && op_write[wd_query_tag] &&
-                           (wd_query_index <= count_less[wd_query_tag]) &&
-                           ((wd_state & bit_of(wd_query_index)) == 8'd0) && !abandoned[wd_query_tag] &&
-                           wd_found[5];
-    assign wd_query_slot = wd_found[4:0];
+    wire [31:0] write_open = in_class[CL_ACTIVE] & write_entries & ~abandoned;
+    wire [31:0] read_open  = in_class[CL_ACTIVE] & ~write_entries & ~lost;
+    wire [7:0]  wd_open    = open_bits[wd_query_tag];
+    wire [5:0]  wd_found   = find_slot(wd_query_tag, wd_query_index);
+    wire [4:0]  hq_tag     = rq_id[4:0];
+    wire [7:0]  hq_open    = open_bits[hq_tag];
+    wire [5:0]  hq_found   = find_slot(hq_tag, rq_index);
+    wire [5:0]  rs_found   = find_slot(rs_query_tag, rs_query_index);
 
-    wire [4:0]  hq_tag   = rq_id[4:0];
-    wire [7:0]  hq_state = sector_first[hq_tag];
-    wire [5:0]  hq_found = find_slot(hq_tag, rq_index);
-
-    assign hq_ok     = (rq_id[7:5] == 3'd0) && in_class[CL_ACTIVE][hq_tag] && !op_write[hq_tag] &&
-                       (rq_index <= count_less[hq_tag]) && ((hq_state & bit_of(rq_index)) == 8'd0) &&
-                       !lost[hq_tag] &&
-                       hq_found[5];
-    assign hq_slot   = hq_found[4:0];
-    assign hq_lba    = entry_first[hq_tag] + {29'd0, rq_index};
-    assign hq_volume = entry_volume[hq_tag];
-
-    wire [5:0] rs_found = find_slot(rs_query_tag, rs_query_index);
-
-    assign rs_query_slot = rs_found[4:0];
+    // Each answer is registered, so it belongs to the request of the cycle
+    // before. The transports hold a request for two cycles.
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            wd_query_ok   <= 1'b0;
+            wd_query_slot <= 5'd0;
+            hq_ok         <= 1'b0;
+            hq_slot       <= 5'd0;
+            hq_lba        <= 32'd0;
+            hq_volume     <= 6'd0;
+            rs_query_slot <= 5'd0;
+        end else begin
+            wd_query_ok   <= write_open[wd_query_tag] && wd_open[3'd7 - wd_query_index] && wd_found[5];
+            wd_query_slot <= wd_found[4:0];
+            hq_ok         <= (rq_id[7:5] == 3'd0) && read_open[hq_tag] && hq_open[3'd7 - rq_index] && hq_found[5];
+            hq_slot       <= hq_found[4:0];
+            hq_lba        <= entry_first[hq_tag] + {29'd0, rq_index};
+            hq_volume     <= entry_volume[hq_tag];
+            rs_query_slot <= rs_found[4:0];
+        end
+    end
 
     // ========================================================================
     // Media session
@@ -552,47 +757,40 @@ module command_scheduler #(
     localparam [2:0] SESSION_OPEN    = 3'd4;
 
     reg [2:0] session_state;
+    reg [2:0] session_next;
     reg       session_sent;
-
-    assign session_open    = (session_state == SESSION_OPEN);
-    assign session_opening = (session_state == SESSION_OPENING);
 
     wire media_loss = media_link_lost;
 
+    always @* begin
+        session_next = session_state;
+        if (media_loss) begin
+            session_next = SESSION_CLOSED;
+        end else begin
+            case (session_state)
+                SESSION_CLOSED:  if (media_link_up && client_ready) session_next = SESSION_EPOCH;
+                SESSION_EPOCH:   if (epoch_valid) session_next = SESSION_SEND;
+                SESSION_SEND:    if (session_sent) session_next = SESSION_OPENING;
+                SESSION_OPENING: if (session_ready) session_next = SESSION_OPEN;
+                default:         ;
+            endcase
+        end
+    end
+
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            session_state <= SESSION_CLOSED;
-            session_epoch <= 16'd0;
-            epoch_request <= 1'b0;
+            session_state   <= SESSION_CLOSED;
+            session_open    <= 1'b0;
+            session_opening <= 1'b0;
+            session_epoch   <= 16'd0;
+            epoch_request   <= 1'b0;
         end else begin
-            epoch_request <= 1'b0;
-            if (media_loss) begin
-                session_state <= SESSION_CLOSED;
-            end else begin
-                case (session_state)
-                    SESSION_CLOSED: begin
-                        if (media_link_up && client_ready) begin
-                            session_state <= SESSION_EPOCH;
-                            epoch_request <= 1'b1;
-                        end
-                    end
-                    SESSION_EPOCH: begin
-                        if (epoch_valid) begin
-                            session_epoch <= epoch_value;
-                            session_state <= SESSION_SEND;
-                        end
-                    end
-                    SESSION_SEND: begin
-                        if (session_sent)
-                            session_state <= SESSION_OPENING;
-                    end
-                    SESSION_OPENING: begin
-                        if (session_ready)
-                            session_state <= SESSION_OPEN;
-                    end
-                    default: ;
-                endcase
-            end
+            session_state   <= session_next;
+            session_open    <= (session_next == SESSION_OPEN);
+            session_opening <= (session_next == SESSION_OPENING);
+            epoch_request   <= (session_state == SESSION_CLOSED) && (session_next == SESSION_EPOCH);
+            if (session_state == SESSION_EPOCH && session_next == SESSION_SEND)
+                session_epoch <= epoch_value;
         end
     end
 
@@ -620,11 +818,15 @@ module command_scheduler #(
     localparam [2:0] ENTRY_HOLD   = 3'd5;
 
     reg  [2:0]  entry_state;
+    reg  [2:0]  entry_next;
     reg         new_write;
     reg  [7:0]  new_tag;
     reg  [7:0]  new_count;
     reg  [31:0] new_lba;
     reg  [15:0] new_volume;
+    reg  [32:0] new_end;
+    reg  [31:0] new_last;
+    reg         new_malformed;
     reg  [31:0] stamp;
     reg         immediate_valid;
     reg  [95:0] immediate_message;
@@ -632,29 +834,26 @@ module command_scheduler #(
     wire any_abandoned = |(abandoned & live);
     wire entry_take    = cmd_valid && cmd_ready;
 
-    assign cmd_ready       = rst_n && (entry_state == ENTRY_IDLE) && !any_abandoned && !volume_clearing;
     assign cmd_read_volume = new_volume[5:0];
 
-    wire [32:0] new_end     = {1'b0, new_lba} + {30'd0, new_count[2:0]} + 33'd1;
-    wire        new_invalid = (new_tag[7:5] != 3'd0) || (new_count[7:3] != 5'd0) ||
-                              (new_volume[15:6] != 10'd0) || live[new_tag[4:0]] ||
-                              new_end[32] || (new_end[31:0] > read_size);
-
-    reg enter_now;
+    wire new_invalid = new_malformed || live[new_tag[4:0]] || new_end[32] || (new_end[31:0] > read_size);
 
     // ========================================================================
     // Scanner
     // ========================================================================
+    // The scan reads one entry per cycle, compares it with the subject in
+    // the next cycle and collects the result in the cycle after that.
     localparam [1:0] SCAN_RESPONSE = 2'd0;
     localparam [1:0] SCAN_DRAIN    = 2'd1;
     localparam [1:0] SCAN_OVERLAP  = 2'd2;
     localparam [1:0] SCAN_RELOOK   = 2'd3;
 
     reg         scan_busy;
+    reg         scan_walk;
     reg         scan_done;
     reg  [1:0]  scan_purpose;
     reg  [4:0]  scan_subject;
-    reg  [5:0]  scan_index;
+    reg  [4:0]  scan_index;
     reg         scan_loaded;
     reg         subject_write;
     reg  [5:0]  subject_volume;
@@ -668,81 +867,162 @@ module command_scheduler #(
     reg  [31:0] found_drain;
     reg  [4:0]  background_next;
 
-    wire [4:0]  scan_read_tag = scan_loaded ? scan_index[4:0] : scan_subject;
-    wire [5:0]  peer_volume   = entry_volume[scan_read_tag];
-    wire [31:0] peer_first    = entry_first[scan_read_tag];
-    wire [31:0] peer_last     = entry_last[scan_read_tag];
-    wire [31:0] peer_stamp    = entry_stamp[scan_read_tag];
-    wire        peer_write    = op_write[scan_read_tag];
+    // table read
+    wire [4:0]  scan_read_tag = scan_loaded ? scan_index : scan_subject;
+    reg         peer_valid;
+    reg         peer_subject;
+    reg         peer_final;
+    reg  [4:0]  peer_tag;
+    reg  [5:0]  peer_volume;
+    reg  [31:0] peer_first;
+    reg  [31:0] peer_last;
+    reg  [31:0] peer_stamp;
+    reg         peer_write;
+    reg         peer_live;
+    reg         peer_waiting;
+    reg         peer_admitted;
+    reg         peer_ended;
+
+    always @(posedge clk_core) begin
+        peer_tag      <= scan_read_tag;
+        peer_volume   <= entry_volume[scan_read_tag];
+        peer_first    <= entry_first[scan_read_tag];
+        peer_last     <= entry_last[scan_read_tag];
+        peer_stamp    <= entry_stamp[scan_read_tag];
+        peer_write    <= op_write[scan_read_tag];
+        peer_live     <= live[scan_read_tag];
+        peer_waiting  <= in_class[CL_WAITING][scan_read_tag];
+        peer_admitted <= in_class[CL_ADMITTED][scan_read_tag];
+        peer_ended    <= media_ended[scan_read_tag];
+    end
+
+    // compare
     // arrival stamps compare by the sign of their difference
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0] stamp_gap     = peer_stamp - subject_stamp;
+    wire [31:0] stamp_gap = peer_stamp - subject_stamp;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire peer_older    = live[scan_read_tag] && (scan_read_tag != scan_subject) && stamp_gap[31];
-    wire peer_same     = (peer_volume == subject_volume);
-    wire peer_overlap  = (peer_first <= subject_last) && (subject_first <= peer_last);
-    wire peer_ordered  = peer_older && peer_same && peer_overlap && (peer_write || subject_write);
-    wire peer_conflict = peer_ordered && !media_ended[scan_read_tag];
-    wire peer_waiter   = peer_ordered && in_class[CL_WAITING][scan_read_tag];
-    wire peer_member   = live[scan_read_tag] && in_class[CL_ADMITTED][scan_read_tag] && peer_same &&
-                         (peer_first[31:3] <= subject_stripe) && (subject_stripe <= peer_last[31:3]) &&
-                         !media_ended[scan_read_tag];
+    reg         compare_valid;
+    reg         compare_final;
+    reg  [4:0]  compare_tag;
+    reg         compare_older;
+    reg         compare_same;
+    reg         compare_overlap;
+    reg         compare_write;
+    reg         compare_span;
+    reg         compare_admitted;
+    reg         compare_waiting;
+    reg         compare_ended;
 
-    // a subject that meets a stripe the sweep holds may not look again yet
+    always @(posedge clk_core) begin
+        compare_tag      <= peer_tag;
+        compare_older    <= peer_live && (peer_tag != scan_subject) && stamp_gap[31];
+        compare_same     <= (peer_volume == subject_volume);
+        compare_overlap  <= (peer_first <= subject_last) && (subject_first <= peer_last);
+        compare_write    <= peer_write || subject_write;
+        compare_span     <= (peer_first[31:3] <= subject_stripe) && (subject_stripe <= peer_last[31:3]);
+        compare_admitted <= peer_live && peer_admitted;
+        compare_waiting  <= peer_waiting;
+        compare_ended    <= peer_ended;
+    end
+
+    wire peer_ordered  = compare_older && compare_same && compare_overlap && compare_write;
+    wire peer_conflict = peer_ordered && !compare_ended;
+    wire peer_waiter   = peer_ordered && compare_waiting;
+    wire peer_member   = compare_admitted && compare_same && compare_span && !compare_ended;
+
+    // A subject that meets a stripe the sweep holds may not look again yet.
+    // The flag is registered, as if the decision were taken a cycle earlier.
     reg held_meet;
 
-    always @* begin
-        held_meet = 1'b0;
-        for (i = 0; i < 4; i = i + 1)
-            if (held_valid[i] && held_volume[6*i +: 6] == subject_volume &&
-                (held_stripe[29*i +: 29] == subject_first[31:3] ||
-                 held_stripe[29*i +: 29] == subject_last[31:3]))
-                held_meet = 1'b1;
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            held_meet <= 1'b0;
+        end else begin
+            held_meet <= 1'b0;
+            for (j = 0; j < 4; j = j + 1)
+                if (held_valid[j] && held_volume[6*j +: 6] == subject_volume &&
+                    (held_stripe[29*j +: 29] == subject_first[31:3] ||
+                     held_stripe[29*j +: 29] == subject_last[31:3]))
+                    held_meet <= 1'b1;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Drain sets of the sweep locks
     // ------------------------------------------------------------------------
-    reg [31:0] drain_mask  [0:3];
-    reg [3:0]  drain_valid;
+    wire [31:0] dropped     = media_ended | ~live;
+    wire        drain_taken = scan_done && (scan_purpose == SCAN_DRAIN);
+
+    reg  [31:0] drain_mask  [0:3];
+    reg  [3:0]  drain_valid;
+    wire [31:0] drain_next  [0:3];
+    wire [3:0]  drain_valid_next;
 
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_drain
-            assign drain_empty[g] = drain_valid[g] && (drain_mask[g] == 32'd0);
+            wire taken = drain_taken && (subject_lock == g);
+
+            assign drain_next[g]       = (taken ? found_drain : drain_mask[g]) & ~dropped;
+            assign drain_valid_next[g] = held_valid[g] && (taken || drain_valid[g]);
         end
     endgenerate
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_valid <= 4'd0;
+            drain_empty <= 4'd0;
+            for (r = 0; r < 4; r = r + 1)
+                drain_mask[r] <= 32'd0;
+        end else begin
+            drain_valid <= drain_valid_next;
+            for (r = 0; r < 4; r = r + 1) begin
+                drain_mask[r]  <= drain_next[r];
+                drain_empty[r] <= drain_valid_next[r] && (drain_next[r] == 32'd0);
+            end
+        end
+    end
 
     // ========================================================================
     // Reservation of host slots, oldest command first
     // ========================================================================
-    reg         find_busy;
-    reg  [5:0]  find_index;
+    localparam [2:0] FIND_IDLE   = 3'd0;
+    localparam [2:0] FIND_WALK   = 3'd1;
+    localparam [2:0] FIND_TAIL   = 3'd2;
+    localparam [2:0] FIND_CHECK  = 3'd3;
+    localparam [2:0] FIND_DECIDE = 3'd4;
+
+    reg  [2:0]  find_state;
+    reg  [4:0]  find_index;
     reg         find_have;
     reg  [4:0]  find_best;
     reg  [31:0] find_stamp;
+    reg         candidate_valid;
+    reg  [4:0]  candidate_tag;
+    reg  [31:0] candidate_stamp;
+    reg         best_ready;
+    reg  [2:0]  best_less;
     reg         alloc_busy;
     reg  [4:0]  alloc_tag;
     reg  [2:0]  alloc_index;
     reg  [2:0]  alloc_last;
     reg         reserved_valid;
 
-    wire [31:0] find_read_stamp = entry_stamp[find_index[4:0]];
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0] find_gap        = find_read_stamp - find_stamp;
+    wire [31:0] find_gap = candidate_stamp - find_stamp;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg [4:0] free_count;
-    reg [4:0] lowest_free;
+    // free slots counted in three groups of six, then summed a cycle later
+    reg  [2:0]            free_group [0:2];
+    reg  [4:0]            free_count;
+    reg  [HOST_SLOTS-1:0] first_free;
 
     always @* begin
-        free_count  = 5'd0;
-        lowest_free = 5'd0;
-        for (i = HOST_SLOTS - 1; i >= 0; i = i - 1) begin
-            free_count = free_count + {4'd0, !owned[i]};
-            if (!owned[i])
-                lowest_free = i[4:0];
+        for (i = 0; i < HOST_SLOTS; i = i + 1) begin
+            first_free[i] = !owned[i];
+            for (n = 0; n < i; n = n + 1)
+                first_free[i] = first_free[i] && owned[n];
         end
     end
 
@@ -750,11 +1030,13 @@ module command_scheduler #(
     // Encrypt issue
     // ========================================================================
     localparam [2:0] ISSUE_IDLE   = 3'd0;
-    localparam [2:0] ISSUE_VOLUME = 3'd1;
-    localparam [2:0] ISSUE_CHOOSE = 3'd2;
-    localparam [2:0] ISSUE_KEY    = 3'd3;
-    localparam [2:0] ISSUE_JOB    = 3'd4;
-    localparam [2:0] ISSUE_DONE   = 3'd5;
+    localparam [2:0] ISSUE_FIRST  = 3'd1;
+    localparam [2:0] ISSUE_VOLUME = 3'd2;
+    localparam [2:0] ISSUE_CHOOSE = 3'd3;
+    localparam [2:0] ISSUE_PICK   = 3'd4;
+    localparam [2:0] ISSUE_KEY    = 3'd5;
+    localparam [2:0] ISSUE_JOB    = 3'd6;
+    localparam [2:0] ISSUE_DONE   = 3'd7;
 
     reg  [2:0]  issue_state;
     reg         issue_sweep;
@@ -768,12 +1050,15 @@ module command_scheduler #(
     reg  [2:0]  issue_fail;
     reg  [1:0]  host_run;
     reg  [4:0]  issue_next;
-    reg         issue_gq;
+    reg  [1:0]  issue_gq;
+    reg         issue_below;
+    reg  [7:0]  issue_old;
+    reg  [7:0]  issue_new;
 
     wire [38:0] issue_state_word = {sector_first[issue_tag], sector_rest[issue_tag]};
     wire [7:0]  issue_open       = issue_state_word[38:31] & ~issue_state_word[30:23];
 
-    assign issue_read_volume = entry_volume[issue_tag];
+    assign issue_read_volume = issue_volume;
 
     reg [2:0] issue_first;
 
@@ -788,7 +1073,7 @@ module command_scheduler #(
     wire       feed_full;
     wire       feed_empty;
     wire [4:0] feed_head;
-    reg        feed_pop;
+    wire       feed_pop;
 
     // ========================================================================
     // Message builder
@@ -802,6 +1087,11 @@ module command_scheduler #(
     // ========================================================================
     // Actions
     // ========================================================================
+    // An action takes six cycles: select, read the entry, decode the event,
+    // merge it into the sector bits, settle the phase, apply. The next
+    // action is selected only after the apply, so an entry is never read
+    // while a write to it is pending, and every source keeps its request up
+    // until its action is applied.
     localparam [3:0] ACT_ENTER    = 4'd1;
     localparam [3:0] ACT_LOCKED   = 4'd2;
     localparam [3:0] ACT_DECIDE   = 4'd3;
@@ -817,121 +1107,264 @@ module command_scheduler #(
     localparam [3:0] ACT_DATA     = 4'd13;
     localparam [3:0] ACT_SETTLE   = 4'd14;
 
+    localparam [2:0] STEP_SELECT = 3'd0;
+    localparam [2:0] STEP_READ   = 3'd1;
+    localparam [2:0] STEP_DECODE = 3'd2;
+    localparam [2:0] STEP_MERGE  = 3'd3;
+    localparam [2:0] STEP_SETTLE = 3'd4;
+    localparam [2:0] STEP_APPLY  = 3'd5;
+
+    reg  [2:0]  act_step;
     reg  [3:0]  action;
     reg  [4:0]  act_tag;
+    reg  [3:0]  pick;
+    reg  [4:0]  pick_tag;
     reg  [4:0]  settle_next;
-
-    wire        lookup_locked  = lr_valid && !lr_insert && lr_locked;
-    wire        decide_ready   = scan_done && (scan_purpose != SCAN_DRAIN);
-    wire        lookup_free    = !lk_valid || lk_ready;
-    wire        relook_blocked = scan_done && scan_purpose == SCAN_RELOOK && !lookup_free;
-    wire [4:0]  vf_tag         = owner_tag[vf_rsp_slot];
-    wire [2:0]  vf_index       = owner_index[vf_rsp_slot];
     reg         send_accepted;
 
-    always @* begin
-        action  = ACT_SETTLE;
-        act_tag = settle_next;
-        if (enter_now) begin
-            action  = ACT_ENTER;
-            act_tag = new_tag[4:0];
-        end else if (lookup_locked) begin
-            action  = ACT_LOCKED;
-            act_tag = lr_tag;
-        end else if (decide_ready && !relook_blocked) begin
-            action  = ACT_DECIDE;
-            act_tag = scan_subject;
-        end else if (issue_state == ISSUE_DONE) begin
-            action  = ACT_ISSUED;
-            act_tag = issue_tag;
-        end else if (hf_valid) begin
-            action  = ACT_OUTCOME;
-            act_tag = wf_id[4:0];
-        end else if (hc_valid) begin
-            action  = ACT_CONTROL;
-            act_tag = ctl_id[4:0];
-        end else if (hr_valid) begin
-            action  = ACT_RESULT;
-            act_tag = rr_id[4:0];
-        end else if (vf_rsp_valid) begin
-            action  = ACT_CHECKED;
-            act_tag = vf_tag;
-        end else if (sent_valid) begin
-            action  = ACT_SENT;
-            act_tag = sent_tag;
-        end else if (reserved_valid) begin
-            action  = ACT_RESERVED;
-            act_tag = alloc_tag;
-        end else if (message_done) begin
-            action  = ACT_MESSAGE;
-            act_tag = build_tag;
-        end else if (send_accepted) begin
-            action  = ACT_SEND;
-            act_tag = rs_tag;
-        end else if (wd_done_valid) begin
-            action  = ACT_DATA;
-            act_tag = wd_done_tag;
+    wire selecting = (act_step == STEP_SELECT);
+    wire reading   = (act_step == STEP_READ);
+    wire decoding  = (act_step == STEP_DECODE);
+    wire merging   = (act_step == STEP_MERGE);
+    wire settling  = (act_step == STEP_SETTLE);
+    wire applying  = (act_step == STEP_APPLY);
+
+    wire        lookup_free    = !lk_valid;
+    wire        enter_now      = (entry_state == ENTRY_ENTER) && lookup_free && !host_link_lost;
+    wire        lookup_locked  = lock_head_valid && !lock_head_insert && lock_head_locked;
+    wire        decide_ready   = scan_done && (scan_purpose != SCAN_DRAIN);
+    wire        relook_blocked = scan_done && scan_purpose == SCAN_RELOOK && !lookup_free;
+
+    // The owner of a checked slot is looked up a cycle ahead, so a check
+    // result competes only once its head has been in place for a cycle.
+    reg [4:0] check_tag;
+    reg       check_stable;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            check_tag    <= 5'd0;
+            check_stable <= 1'b0;
+        end else begin
+            check_tag    <= owner_tag[check_head_slot];
+            check_stable <= check_head_valid && !check_head_pop;
         end
     end
 
-    assign hf_ready      = rst_n && (action == ACT_OUTCOME);
-    assign hc_ready      = rst_n && (action == ACT_CONTROL);
-    assign hr_ready      = rst_n && (action == ACT_RESULT);
-    assign vf_rsp_ready  = rst_n && (action == ACT_CHECKED);
-    assign sent_ready    = rst_n && (action == ACT_SENT);
-    assign wd_done_ready = rst_n && (action == ACT_DATA);
-    assign lr_ready      = rst_n && ((action == ACT_LOCKED) ||
-                                     (action == ACT_DECIDE && scan_purpose == SCAN_RESPONSE) ||
-                                     (scan_done && scan_purpose == SCAN_DRAIN));
+    // The select is built as one-hot winners and an AND-OR tree rather than
+    // a chain of muxes, to keep its path short. The first source wins.
+    localparam SOURCES = 13;
+
+    wire [SOURCES-1:0] want = {
+        data_head_valid,
+        send_accepted,
+        message_done,
+        reserved_valid,
+        sent_head_valid,
+        check_head_valid && check_stable,
+        result_head_valid,
+        control_head_valid,
+        outcome_head_valid,
+        issue_state == ISSUE_DONE,
+        decide_ready && !relook_blocked,
+        lookup_locked,
+        enter_now
+    };
+
+    wire [4*SOURCES-1:0] want_action = {
+        ACT_DATA, ACT_SEND, ACT_MESSAGE, ACT_RESERVED, ACT_SENT, ACT_CHECKED, ACT_RESULT,
+        ACT_CONTROL, ACT_OUTCOME, ACT_ISSUED, ACT_DECIDE, ACT_LOCKED, ACT_ENTER
+    };
+
+    wire [5*SOURCES-1:0] want_tag = {
+        data_head_tag, rs_tag, build_tag, alloc_tag, sent_head_tag, check_tag, result_head_tag,
+        control_head_tag, outcome_head_tag, issue_tag, scan_subject, lock_head_tag, new_tag[4:0]
+    };
+
+    reg [SOURCES-1:0] winner;
+
+    always @* begin
+        pick     = (want == {SOURCES{1'b0}}) ? ACT_SETTLE : 4'd0;
+        pick_tag = (want == {SOURCES{1'b0}}) ? settle_next : 5'd0;
+        for (i = 0; i < SOURCES; i = i + 1) begin
+            winner[i] = want[i];
+            for (n = 0; n < i; n = n + 1)
+                winner[i] = winner[i] && !want[n];
+            pick     = pick | ({4{winner[i]}} & want_action[4*i +: 4]);
+            pick_tag = pick_tag | ({5{winner[i]}} & want_tag[5*i +: 5]);
+        end
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            act_step <= STEP_SELECT;
+            action   <= ACT_SETTLE;
+            act_tag  <= 5'd0;
+        end else begin
+            case (act_step)
+                STEP_SELECT: begin
+                    action   <= pick;
+                    act_tag  <= pick_tag;
+                    act_step <= STEP_READ;
+                end
+                STEP_READ:   act_step <= STEP_DECODE;
+                STEP_DECODE: act_step <= STEP_MERGE;
+                STEP_MERGE:  act_step <= STEP_SETTLE;
+                STEP_SETTLE: act_step <= STEP_APPLY;
+                default:     act_step <= STEP_SELECT;
+            endcase
+        end
+    end
+
+    wire act_apply_enter = applying && (action == ACT_ENTER);
+
+    always @* begin
+        outcome_head_pop = applying && (action == ACT_OUTCOME);
+        control_head_pop = applying && (action == ACT_CONTROL);
+        result_head_pop  = applying && (action == ACT_RESULT);
+        check_head_pop   = applying && (action == ACT_CHECKED);
+        sent_head_pop    = applying && (action == ACT_SENT);
+        data_head_pop    = applying && (action == ACT_DATA);
+        lock_head_pop    = (applying && ((action == ACT_LOCKED) ||
+                                         (action == ACT_DECIDE && scan_purpose == SCAN_RESPONSE))) ||
+                           drain_taken;
+    end
 
     // ------------------------------------------------------------------------
     // State of the acted-on entry
     // ------------------------------------------------------------------------
-    wire [38:0] old_state  = {sector_first[act_tag], sector_rest[act_tag]};
-    wire [3:0]  old_phase  = phase_at(act_tag);
-    wire        act_write  = op_write[act_tag];
-    wire [2:0]  act_less   = count_less[act_tag];
-    wire        act_gone   = abandoned[act_tag];
-    wire        act_lost   = lost[act_tag];
-    wire [7:0]  act_mask   = 8'hFF << (3'd7 - act_less);
+    reg  [38:0] old_state;
+    reg  [3:0]  old_phase;
+    reg         act_write;
+    reg  [7:0]  act_mask;
+    reg         act_gone;
+    reg         act_lost;
+    reg         act_ended;
+    reg  [31:0] act_bit;
+    reg         check_owned;
+    reg  [2:0]  act_index;
+    reg         enter_abandon;
+    reg         enter_lost;
 
-    reg  [7:0]  vec_a;
-    reg  [7:0]  vec_b;
-    reg  [7:0]  vec_c;
-    reg  [7:0]  vec_d;
-    reg         fail_valid;
-    reg  [2:0]  fail_index;
-    reg  [2:0]  fail_status;
-    reg  [3:0]  new_phase;
-    reg         free_all;
-    reg         free_one;
-    reg  [4:0]  free_slot;
-    reg         free_pair;
-    reg  [2:0]  free_index;
-    reg         ended_now;
-    reg         lookup_now;
-    reg         check_request;
-    reg         stored_now;
-    reg         unexpected;
-
-    task note_failure;
-        input [2:0] index;
-        input [2:0] status;
-        begin
-            if (!fail_valid || index < fail_index) begin
-                fail_valid  = 1'b1;
-                fail_index  = index;
-                fail_status = status;
-            end
+    always @(posedge clk_core) begin
+        if (reading) begin
+            old_state   <= {sector_first[act_tag], sector_rest[act_tag]};
+            old_phase   <= phase_at(act_tag);
+            act_write   <= op_write[act_tag];
+            act_mask    <= 8'hFF << (3'd7 - count_less[act_tag]);
+            act_gone    <= abandoned[act_tag];
+            act_lost    <= lost[act_tag];
+            act_ended   <= media_ended[act_tag];
+            act_bit     <= 32'd1 << act_tag;
+            check_owned <= owned[check_head_slot];
+            case (action)
+                ACT_ISSUED:  act_index <= issue_index;
+                ACT_OUTCOME: act_index <= outcome_head_index;
+                ACT_CONTROL: act_index <= control_head_index;
+                ACT_RESULT:  act_index <= result_head_index;
+                ACT_CHECKED: act_index <= owner_index[check_head_slot];
+                ACT_SENT:    act_index <= sent_head_index;
+                default:     act_index <= data_head_index;
+            endcase
         end
-    endtask
+    end
 
-    function [7:0] bit_of;
-        input [2:0] index;
-        begin
-            bit_of = 8'h80 >> index;
+    // A link lost while an entering command is in flight marks it as the
+    // loss would have marked it once entered.
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            enter_abandon <= 1'b0;
+            enter_lost    <= 1'b0;
+        end else if (selecting) begin
+            enter_abandon <= 1'b0;
+            enter_lost    <= media_loss && (pick == ACT_ENTER);
+        end else if (!applying) begin
+            enter_abandon <= enter_abandon || host_link_lost;
+            enter_lost    <= enter_lost || media_loss;
         end
-    endfunction
+    end
+
+
+    // event of the action, as the bits and failure it sets
+    wire [7:0] act_sel = bit_of(act_index);
+
+    reg        set_a;
+    reg        set_b;
+    reg        set_c;
+    reg        set_d;
+    reg        note;
+    reg  [2:0] note_status;
+    reg        link_fail;
+    reg  [3:0] new_phase;
+    reg        free_all;
+    reg        free_one;
+    reg  [4:0] free_slot;
+    reg        free_pair;
+    reg  [2:0] free_index;
+    reg        lookup_now;
+    reg        check_request;
+    reg        stored_now;
+    reg        unexpected;
+
+    reg        intent_clear;
+    reg        intent_a;
+    reg        intent_b;
+    reg        intent_c;
+    reg        intent_d;
+    reg        intent_note;
+    reg  [2:0] intent_status;
+    reg        intent_link;
+    reg  [3:0] intent_phase;
+    reg        intent_free_all;
+    reg        intent_ended;
+
+    reg  [7:0]  event_a;
+    reg  [7:0]  event_b;
+    reg  [7:0]  event_c;
+    reg  [7:0]  event_d;
+    reg         event_fail;
+    reg  [2:0]  event_index;
+    reg  [2:0]  event_status;
+    reg  [3:0]  event_phase;
+    reg         event_free_all;
+    reg         event_ended;
+    reg         event_all_a;
+    reg         event_all_b;
+    reg         event_all_d;
+    reg         event_a_open;
+    reg         event_b_open;
+    reg         event_b_unacked;
+
+    // settled result
+    reg  [7:0]  settle_a;
+    reg  [7:0]  settle_b;
+    reg  [7:0]  settle_c;
+    reg  [7:0]  settle_d;
+    reg         settle_fail;
+    reg  [2:0]  settle_index;
+    reg  [2:0]  settle_status;
+    reg  [3:0]  settle_phase;
+    reg         settle_free_all;
+    reg         settle_ended;
+
+    reg  [7:0]  done_a;
+    reg  [7:0]  done_b;
+    reg  [7:0]  done_c;
+    reg  [7:0]  done_d;
+    reg         done_fail;
+    reg  [2:0]  done_index;
+    reg  [2:0]  done_status;
+    reg  [3:0]  done_phase;
+    reg         done_free_all;
+    reg         done_free_one;
+    reg  [4:0]  done_free_slot;
+    reg         done_free_pair;
+    reg  [2:0]  done_free_index;
+    reg         done_ended;
+    reg         done_issue;
+    reg         done_lookup;
+    reg         done_check;
+    reg         done_stored;
+    reg         done_unexpected;
 
     function [2:0] lane_status;
         input [2:0] code;
@@ -945,21 +1378,28 @@ module command_scheduler #(
         end
     endfunction
 
+    wire [7:0] old_a      = old_state[38:31];
+    wire [7:0] old_b      = old_state[30:23];
+    wire [7:0] old_c      = old_state[22:15];
+    wire [7:0] old_d      = old_state[14:7];
+    wire       old_fail   = old_state[6];
+    wire [2:0] old_index  = old_state[5:3];
+    wire [2:0] old_status = old_state[2:0];
+
     always @* begin
-        vec_a         = old_state[38:31];
-        vec_b         = old_state[30:23];
-        vec_c         = old_state[22:15];
-        vec_d         = old_state[14:7];
-        fail_valid    = old_state[6];
-        fail_index    = old_state[5:3];
-        fail_status   = old_state[2:0];
+        set_a         = 1'b0;
+        set_b         = 1'b0;
+        set_c         = 1'b0;
+        set_d         = 1'b0;
+        note          = 1'b0;
+        note_status   = ST_OK;
+        link_fail     = 1'b0;
         new_phase     = old_phase;
         free_all      = 1'b0;
         free_one      = 1'b0;
-        free_slot     = wf_slot;
+        free_slot     = outcome_head_slot;
         free_pair     = 1'b0;
-        free_index    = sent_index;
-        ended_now     = media_ended[act_tag];
+        free_index    = sent_head_index;
         lookup_now    = 1'b0;
         check_request = 1'b0;
         stored_now    = 1'b0;
@@ -967,16 +1407,8 @@ module command_scheduler #(
 
         case (action)
             ACT_ENTER: begin
-                vec_a       = 8'd0;
-                vec_b       = 8'd0;
-                vec_c       = 8'd0;
-                vec_d       = 8'd0;
-                fail_valid  = 1'b0;
-                fail_index  = 3'd0;
-                fail_status = ST_OK;
-                new_phase   = PH_LOOKING;
-                ended_now   = 1'b0;
-                lookup_now  = 1'b1;
+                new_phase  = PH_LOOKING;
+                lookup_now = 1'b1;
             end
 
             ACT_LOCKED: begin
@@ -1006,79 +1438,84 @@ module command_scheduler #(
             end
 
             ACT_ISSUED: begin
-                vec_b = vec_b | bit_of(issue_index);
+                set_b = 1'b1;
                 if (issue_fail != ST_OK) begin
-                    vec_c    = vec_c | bit_of(issue_index);
-                    vec_d    = vec_d | bit_of(issue_index);
-                    free_one = 1'b1;
-                    free_slot = issue_slot;
-                    note_failure(issue_index, issue_fail);
+                    set_c       = 1'b1;
+                    set_d       = 1'b1;
+                    free_one    = 1'b1;
+                    free_slot   = issue_slot;
+                    note        = 1'b1;
+                    note_status = issue_fail;
                 end
             end
 
             ACT_OUTCOME: begin
                 free_one = 1'b1;
-                if (act_write && old_phase == PH_ACTIVE && (vec_b & ~vec_c & bit_of(wf_index)) != 8'd0) begin
-                    vec_c = vec_c | bit_of(wf_index);
-                    if (wf_outcome == 2'd2)
-                        vec_d = vec_d | bit_of(wf_index);
-                    else if (wf_outcome == 2'd1)
-                        note_failure(wf_index, lane_status(wf_code));
+                if (act_write && old_phase == PH_ACTIVE && (old_b & ~old_c & act_sel) != 8'd0) begin
+                    set_c = 1'b1;
+                    if (outcome_head_kind == 2'd2) begin
+                        set_d = 1'b1;
+                    end else if (outcome_head_kind == 2'd1) begin
+                        note        = 1'b1;
+                        note_status = lane_status(outcome_head_code);
+                    end
                 end
             end
 
             ACT_CONTROL: begin
-                if (!ctl_write_ack) begin
+                if (!control_head_ack) begin
                     if (old_phase == PH_READY && !act_write)
                         new_phase = PH_RESERVE;
                     else
                         unexpected = 1'b1;
                 end else if (act_write && old_phase == PH_ACTIVE &&
-                             (vec_c & ~vec_d & bit_of(ctl_index) & act_mask) != 8'd0) begin
-                    vec_d = vec_d | bit_of(ctl_index);
-                    if (ctl_status != 2'd0)
-                        note_failure(ctl_index, ST_MEDIA_ERROR);
-                    else
+                             (old_c & ~old_d & act_sel & act_mask) != 8'd0) begin
+                    set_d = 1'b1;
+                    if (control_head_status != 2'd0) begin
+                        note        = 1'b1;
+                        note_status = ST_MEDIA_ERROR;
+                    end else begin
                         stored_now = 1'b1;
+                    end
                 end else begin
                     unexpected = 1'b1;
                 end
             end
 
             ACT_RESULT: begin
-                if (!act_write && old_phase == PH_ACTIVE && (vec_a & bit_of(rr_index)) == 8'd0) begin
-                    vec_a = vec_a | bit_of(rr_index);
-                    if (rr_status == ST_OK && !act_lost) begin
+                if (!act_write && old_phase == PH_ACTIVE && (old_a & act_sel) == 8'd0) begin
+                    set_a = 1'b1;
+                    if (result_head_status == ST_OK && !act_lost) begin
                         check_request = 1'b1;
                     end else begin
-                        vec_b = vec_b | bit_of(rr_index);
-                        if (rr_status != ST_OK)
-                            note_failure(rr_index, rr_status);
+                        set_b = 1'b1;
+                        if (result_head_status != ST_OK) begin
+                            note        = 1'b1;
+                            note_status = result_head_status;
+                        end
                     end
                 end
             end
 
             ACT_CHECKED: begin
-                if (!act_write && old_phase == PH_ACTIVE && owned[vf_rsp_slot]) begin
-                    vec_b = vec_b | bit_of(vf_index);
-                    if (vf_rsp_error)
-                        note_failure(vf_index, ST_MEDIA_ERROR);
+                if (!act_write && old_phase == PH_ACTIVE && check_owned) begin
+                    set_b = 1'b1;
+                    if (check_head_error) begin
+                        note        = 1'b1;
+                        note_status = ST_MEDIA_ERROR;
+                    end
                 end
             end
 
             ACT_SENT: begin
-                if (sent_dropped) begin
+                if (sent_head_dropped) begin
                     free_all  = 1'b1;
                     new_phase = act_gone ? PH_FREE : PH_COMPLETE;
-                    if (!act_gone) begin
-                        fail_valid  = 1'b1;
-                        fail_index  = 3'd0;
-                        fail_status = ST_LINK_LOST;
-                    end
+                    link_fail = !act_gone;
                 end else begin
                     free_pair = 1'b1;
-                    vec_c     = vec_c | bit_of(sent_index);
-                    if (sent_last)
+                    set_c     = 1'b1;
+                    if (sent_head_last)
                         new_phase = act_gone ? PH_FREE : PH_COMPLETE;
                 end
             end
@@ -1102,87 +1539,167 @@ module command_scheduler #(
 
             ACT_SEND: new_phase = PH_SENDING;
 
-            ACT_DATA: vec_a = vec_a | bit_of(wd_done_index);
+            ACT_DATA: set_a = 1'b1;
 
             default: ;
         endcase
+    end
 
-        // --------------------------------------------------------------------
-        // Settle: completion, lost and abandoned commands
-        // --------------------------------------------------------------------
-        if (action != ACT_ENTER && new_phase != PH_FREE) begin
+    always @(posedge clk_core) begin
+        if (decoding) begin
+            intent_clear    <= (action == ACT_ENTER);
+            intent_a        <= set_a;
+            intent_b        <= set_b;
+            intent_c        <= set_c;
+            intent_d        <= set_d;
+            intent_note     <= note;
+            intent_status   <= note_status;
+            intent_link     <= link_fail;
+            intent_phase    <= new_phase;
+            intent_free_all <= free_all;
+            intent_ended    <= (action != ACT_ENTER) && act_ended;
+
+            done_free_one   <= free_one;
+            done_free_slot  <= free_slot;
+            done_free_pair  <= free_pair;
+            done_free_index <= free_index;
+            done_lookup     <= lookup_now;
+            done_check      <= check_request;
+            done_stored     <= stored_now;
+            done_unexpected <= unexpected;
+        end
+    end
+
+    // the event applied to the sector bits, keeping the lowest failure, and
+    // the tests of the settle step taken on the new bits
+    wire [7:0] merge_a = intent_clear ? 8'd0 : old_a | (intent_a ? act_sel : 8'd0);
+    wire [7:0] merge_b = intent_clear ? 8'd0 : old_b | (intent_b ? act_sel : 8'd0);
+    wire [7:0] merge_c = intent_clear ? 8'd0 : old_c | (intent_c ? act_sel : 8'd0);
+    wire [7:0] merge_d = intent_clear ? 8'd0 : old_d | (intent_d ? act_sel : 8'd0);
+
+    always @(posedge clk_core) begin
+        if (merging) begin
+            event_a         <= merge_a;
+            event_b         <= merge_b;
+            event_c         <= merge_c;
+            event_d         <= merge_d;
+            event_all_a     <= (merge_a & act_mask) == act_mask;
+            event_all_b     <= (merge_b & act_mask) == act_mask;
+            event_all_d     <= (merge_d & act_mask) == act_mask;
+            event_a_open    <= (merge_a & ~merge_b) != 8'd0;
+            event_b_open    <= (merge_b & ~merge_c) != 8'd0;
+            event_b_unacked <= (merge_b & ~merge_d & act_mask) != 8'd0;
+            event_phase     <= intent_phase;
+            event_free_all  <= intent_free_all;
+            event_ended     <= intent_ended;
+            if (intent_clear) begin
+                event_fail   <= 1'b0;
+                event_index  <= 3'd0;
+                event_status <= ST_OK;
+            end else if (intent_link) begin
+                event_fail   <= 1'b1;
+                event_index  <= 3'd0;
+                event_status <= ST_LINK_LOST;
+            end else if (intent_note && (!old_fail || act_index < old_index)) begin
+                event_fail   <= 1'b1;
+                event_index  <= act_index;
+                event_status <= intent_status;
+            end else begin
+                event_fail   <= old_fail;
+                event_index  <= old_index;
+                event_status <= old_status;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Settle: completion, lost and abandoned commands
+    // ------------------------------------------------------------------------
+    always @* begin
+        settle_a        = event_a;
+        settle_b        = event_b;
+        settle_c        = event_c;
+        settle_d        = event_d;
+        settle_fail     = event_fail;
+        settle_index    = event_index;
+        settle_status   = event_status;
+        settle_phase    = event_phase;
+        settle_free_all = event_free_all;
+        settle_ended    = event_ended;
+
+        if (action != ACT_ENTER && settle_phase != PH_FREE) begin
             if (act_write) begin
-                case (new_phase)
+                case (settle_phase)
                     PH_LOCKED, PH_OVERLAP, PH_RESERVE: begin
                         if (act_gone)
-                            new_phase = PH_FREE;
+                            settle_phase = PH_FREE;
                         else if (act_lost)
-                            new_phase = PH_COMPLETE;
+                            settle_phase = PH_COMPLETE;
                     end
                     PH_GRANT: begin
                         if (act_gone || act_lost) begin
-                            free_all  = 1'b1;
-                            new_phase = act_gone ? PH_FREE : PH_COMPLETE;
+                            settle_free_all = 1'b1;
+                            settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                         end
                     end
                     PH_ACTIVE: begin
                         if (act_lost) begin
-                            if ((act_gone || (vec_a & act_mask) == act_mask) && (vec_b & ~vec_c) == 8'd0) begin
-                                free_all  = 1'b1;
-                                new_phase = act_gone ? PH_FREE : PH_COMPLETE;
+                            if ((act_gone || event_all_a) && !event_b_open) begin
+                                settle_free_all = 1'b1;
+                                settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                             end
                         end else if (act_gone) begin
-                            if ((vec_b & ~vec_d & act_mask) == 8'd0) begin
-                                free_all  = 1'b1;
-                                new_phase = PH_FREE;
+                            if (!event_b_unacked) begin
+                                settle_free_all = 1'b1;
+                                settle_phase    = PH_FREE;
                             end
-                        end else if ((vec_d & act_mask) == act_mask) begin
-                            new_phase = PH_COMPLETE;
+                        end else if (event_all_d) begin
+                            settle_phase = PH_COMPLETE;
                         end
-                        if ((vec_d & act_mask) == act_mask)
-                            ended_now = 1'b1;
+                        if (event_all_d)
+                            settle_ended = 1'b1;
                     end
                     default: ;
                 endcase
             end else begin
-                case (new_phase)
+                case (settle_phase)
                     PH_LOCKED, PH_OVERLAP, PH_REQUEST: begin
                         if (act_gone)
-                            new_phase = PH_FREE;
+                            settle_phase = PH_FREE;
                         else if (act_lost)
-                            new_phase = PH_COMPLETE;
+                            settle_phase = PH_COMPLETE;
                     end
                     PH_READY, PH_RESERVE: begin
                         if (act_lost)
-                            new_phase = act_gone ? PH_FREE : PH_COMPLETE;
+                            settle_phase = act_gone ? PH_FREE : PH_COMPLETE;
                     end
                     PH_GRANT: begin
                         if (act_lost) begin
-                            free_all  = 1'b1;
-                            new_phase = act_gone ? PH_FREE : PH_COMPLETE;
+                            settle_free_all = 1'b1;
+                            settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                         end
                     end
                     PH_ACTIVE: begin
-                        if ((vec_a & act_mask) == act_mask)
-                            ended_now = 1'b1;
+                        if (event_all_a)
+                            settle_ended = 1'b1;
                         if (act_lost) begin
-                            if (rx_drained && (vec_a & ~vec_b) == 8'd0) begin
-                                free_all  = 1'b1;
-                                new_phase = act_gone ? PH_FREE : PH_COMPLETE;
+                            if (rx_drained && !event_a_open) begin
+                                settle_free_all = 1'b1;
+                                settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                             end
-                        end else if ((vec_b & act_mask) == act_mask) begin
-                            if (fail_valid || act_gone) begin
-                                free_all  = 1'b1;
-                                new_phase = act_gone ? PH_FREE : PH_COMPLETE;
+                        end else if (event_all_b) begin
+                            if (settle_fail || act_gone) begin
+                                settle_free_all = 1'b1;
+                                settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                             end else begin
-                                new_phase = PH_SEND;
+                                settle_phase = PH_SEND;
                             end
                         end
                     end
                     PH_SEND: begin
                         if (act_gone) begin
-                            free_all  = 1'b1;
-                            new_phase = PH_FREE;
+                            settle_free_all = 1'b1;
+                            settle_phase    = PH_FREE;
                         end
                     end
                     default: ;
@@ -1190,46 +1707,63 @@ module command_scheduler #(
             end
 
             // a lost command completes with LINK_LOST, whatever failed before
-            if (act_lost && !act_gone && new_phase == PH_COMPLETE && old_phase != PH_COMPLETE &&
+            if (act_lost && !act_gone && settle_phase == PH_COMPLETE && old_phase != PH_COMPLETE &&
                 !(old_phase == PH_SENDING)) begin
-                fail_valid  = 1'b1;
-                fail_index  = 3'd0;
-                fail_status = ST_LINK_LOST;
+                settle_fail   = 1'b1;
+                settle_index  = 3'd0;
+                settle_status = ST_LINK_LOST;
             end
         end
 
-        if (new_phase == PH_COMPLETE && act_gone)
-            new_phase = PH_FREE;
+        if (settle_phase == PH_COMPLETE && act_gone)
+            settle_phase = PH_FREE;
+    end
+
+    always @(posedge clk_core) begin
+        if (settling) begin
+            done_a        <= settle_a;
+            done_b        <= settle_b;
+            done_c        <= settle_c;
+            done_d        <= settle_d;
+            done_fail     <= settle_fail;
+            done_index    <= settle_index;
+            done_status   <= settle_status;
+            done_phase    <= settle_phase;
+            done_free_all <= settle_free_all;
+            done_ended    <= settle_ended;
+            done_issue    <= act_write && settle_phase == PH_ACTIVE && !act_gone && !act_lost && event_a_open;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Apply the action
     // ------------------------------------------------------------------------
-    wire [31:0]        act_bit     = 32'd1 << act_tag;
-    wire [CLASSES-1:0] new_classes = classes_of(new_phase);
+    wire [CLASSES-1:0] new_classes = classes_of(done_phase);
 
     always @(posedge clk_core) begin
-        phase_store[act_tag]  <= new_phase;
-        if (action == ACT_ENTER) begin
-            op_write[act_tag]   <= new_write;
-            count_less[act_tag] <= new_count[2:0];
+        if (applying) begin
+            phase_store[act_tag]  <= done_phase;
+            sector_first[act_tag] <= done_a;
+            sector_rest[act_tag]  <= {done_b, done_c, done_d, done_fail, done_index, done_status};
+            open_bits[act_tag]    <= (action == ACT_ENTER) ? 8'hFF << (3'd7 - new_count[2:0]) : act_mask & ~done_a;
         end
-        sector_first[act_tag] <= vec_a;
-        sector_rest[act_tag]  <= {vec_b, vec_c, vec_d, fail_valid, fail_index, fail_status};
-        if (action == ACT_ENTER) begin
+        if (act_apply_enter) begin
+            op_write[act_tag]     <= new_write;
+            count_less[act_tag]   <= new_count[2:0];
             entry_volume[act_tag] <= new_volume[5:0];
             entry_first[act_tag]  <= new_lba;
-            entry_last[act_tag]   <= entry_last_lba;
+            entry_last[act_tag]   <= new_last;
             entry_stamp[act_tag]  <= stamp;
         end
     end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            for (n = 0; n < CLASSES; n = n + 1)
-                in_class[n] <= 32'd0;
+            for (m = 0; m < CLASSES; m = m + 1)
+                in_class[m] <= 32'd0;
             abandoned          <= 32'd0;
             lost               <= 32'd0;
+            write_entries      <= 32'd0;
             media_ended        <= 32'd0;
             issue_pending      <= 32'd0;
             settle_next        <= 5'd0;
@@ -1242,35 +1776,35 @@ module command_scheduler #(
             host_writes_stored <= 1'b0;
             media_error        <= 1'b0;
 
-            if (action == ACT_SETTLE)
-                settle_next <= settle_next + 5'd1;
+            if (applying) begin
+                if (action == ACT_SETTLE)
+                    settle_next <= settle_next + 5'd1;
 
-            for (n = 0; n < CLASSES; n = n + 1)
-                in_class[n] <= (in_class[n] & ~act_bit) | (new_classes[n] ? act_bit : 32'd0);
-            media_ended <= (media_ended & ~act_bit) | (ended_now ? act_bit : 32'd0);
+                for (m = 0; m < CLASSES; m = m + 1)
+                    in_class[m] <= (in_class[m] & ~act_bit) | (new_classes[m] ? act_bit : 32'd0);
+                media_ended   <= (media_ended & ~act_bit) | (done_ended ? act_bit : 32'd0);
+                issue_pending <= (issue_pending & ~act_bit) | (done_issue ? act_bit : 32'd0);
 
-            if (act_write && new_phase == PH_ACTIVE && !act_gone && !act_lost &&
-                (vec_a & ~vec_b) != 8'd0)
-                issue_pending <= issue_pending | act_bit;
-            else
-                issue_pending <= issue_pending & ~act_bit;
-
-            if (check_request) begin
-                vf_req_valid <= 1'b1;
-                vf_req_slot  <= rr_slot;
+                if (done_check) begin
+                    vf_req_valid <= 1'b1;
+                    vf_req_slot  <= result_head_slot;
+                end
+                host_writes_stored <= done_stored;
+                media_error        <= done_unexpected;
             end
-            host_writes_stored <= stored_now;
-            media_error        <= unexpected;
+
+            if (act_apply_enter)
+                write_entries <= (write_entries & ~act_bit) | (new_write ? act_bit : 32'd0);
 
             // link losses mark every command in the table
-            if (action == ACT_ENTER) begin
-                abandoned <= abandoned & ~act_bit;
-                lost      <= lost & ~act_bit;
+            if (act_apply_enter) begin
+                abandoned <= (abandoned & ~act_bit) | (enter_abandon ? act_bit : 32'd0);
+                lost      <= (lost & ~act_bit) | (enter_lost ? act_bit : 32'd0);
             end
             if (host_link_lost)
-                abandoned <= abandoned | live | (action == ACT_ENTER ? act_bit : 32'd0);
+                abandoned <= abandoned | live | (act_apply_enter ? act_bit : 32'd0);
             if (media_loss)
-                lost <= lost | live | (action == ACT_ENTER ? act_bit : 32'd0);
+                lost <= lost | live | (act_apply_enter ? act_bit : 32'd0);
         end
     end
 
@@ -1279,68 +1813,76 @@ module command_scheduler #(
     // ========================================================================
     reg [2:0] entry_status;
 
-    always @* enter_now = (entry_state == ENTRY_ENTER) && lookup_free && !host_link_lost;
+    wire enter_in_flight = !selecting && (action == ACT_ENTER);
+
+    always @* begin
+        entry_next = entry_state;
+        case (entry_state)
+            ENTRY_IDLE: begin
+                if (entry_take)
+                    entry_next = ENTRY_READ;
+            end
+            ENTRY_READ: begin
+                if (read_grant[RD_CMD])
+                    entry_next = ENTRY_CHECK;
+            end
+            ENTRY_CHECK: begin
+                if (read_done[RD_CMD])
+                    entry_next = new_invalid ? ENTRY_REJECT : !session_open ? ENTRY_HOLD : ENTRY_ENTER;
+            end
+            // A command that arrives while the media session is closed
+            // waits for the next session rather than failing, because
+            // the media link is usually only retraining.
+            ENTRY_HOLD: begin
+                if (host_link_lost)
+                    entry_next = ENTRY_IDLE;
+                else if (session_open)
+                    entry_next = ENTRY_ENTER;
+            end
+            ENTRY_ENTER: begin
+                if (act_apply_enter || (host_link_lost && !enter_in_flight))
+                    entry_next = ENTRY_IDLE;
+            end
+            default: begin
+                if (!immediate_valid || host_link_lost)
+                    entry_next = ENTRY_IDLE;
+            end
+        endcase
+    end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            entry_state       <= ENTRY_IDLE;
-            new_write         <= 1'b0;
-            new_tag           <= 8'd0;
-            new_count         <= 8'd0;
-            new_lba           <= 32'd0;
-            new_volume        <= 16'd0;
-            entry_status      <= ST_OK;
-            stamp             <= 32'd0;
+            entry_state   <= ENTRY_IDLE;
+            cmd_ready     <= 1'b0;
+            new_write     <= 1'b0;
+            new_tag       <= 8'd0;
+            new_count     <= 8'd0;
+            new_lba       <= 32'd0;
+            new_volume    <= 16'd0;
+            new_end       <= 33'd0;
+            new_last      <= 32'd0;
+            new_malformed <= 1'b0;
+            entry_status  <= ST_OK;
+            stamp         <= 32'd0;
         end else begin
-            case (entry_state)
-                ENTRY_IDLE: begin
-                    if (entry_take) begin
-                        new_write   <= cmd_write;
-                        new_tag     <= cmd_tag;
-                        new_count   <= cmd_count;
-                        new_lba     <= cmd_lba;
-                        new_volume  <= cmd_volume;
-                        entry_state <= ENTRY_READ;
-                    end
-                end
-                ENTRY_READ: begin
-                    if (read_grant[RD_CMD])
-                        entry_state <= ENTRY_CHECK;
-                end
-                ENTRY_CHECK: begin
-                    if (read_done[RD_CMD]) begin
-                        if (new_invalid) begin
-                            entry_status <= ST_INVALID;
-                            entry_state  <= ENTRY_REJECT;
-                        end else if (!session_open) begin
-                            entry_state  <= ENTRY_HOLD;
-                        end else begin
-                            entry_state <= ENTRY_ENTER;
-                        end
-                    end
-                end
-                // A command that arrives while the media session is closed
-                // waits for the next session rather than failing, because
-                // the media link is usually only retraining.
-                ENTRY_HOLD: begin
-                    if (host_link_lost)
-                        entry_state <= ENTRY_IDLE;
-                    else if (session_open)
-                        entry_state <= ENTRY_ENTER;
-                end
-                ENTRY_ENTER: begin
-                    if (enter_now) begin
-                        entry_state <= ENTRY_IDLE;
-                        stamp       <= stamp + 32'd1;
-                    end else if (host_link_lost) begin
-                        entry_state <= ENTRY_IDLE;
-                    end
-                end
-                default: begin
-                    if (!immediate_valid || host_link_lost)
-                        entry_state <= ENTRY_IDLE;
-                end
-            endcase
+            entry_state <= entry_next;
+            cmd_ready   <= (entry_next == ENTRY_IDLE) && !any_abandoned && !host_link_lost && !volume_clearing;
+
+            if (entry_take) begin
+                new_write  <= cmd_write;
+                new_tag    <= cmd_tag;
+                new_count  <= cmd_count;
+                new_lba    <= cmd_lba;
+                new_volume <= cmd_volume;
+            end
+            new_end       <= {1'b0, new_lba} + {30'd0, new_count[2:0]} + 33'd1;
+            new_last      <= new_lba + {29'd0, new_count[2:0]};
+            new_malformed <= (new_tag[7:5] != 3'd0) || (new_count[7:3] != 5'd0) || (new_volume[15:6] != 10'd0);
+
+            if (entry_state == ENTRY_CHECK && entry_next == ENTRY_REJECT)
+                entry_status <= ST_INVALID;
+            if (act_apply_enter)
+                stamp <= stamp + 32'd1;
         end
     end
 
@@ -1359,13 +1901,13 @@ module command_scheduler #(
         end else begin
             if (lk_valid && lk_ready)
                 lk_valid <= 1'b0;
-            if (action == ACT_ENTER) begin
+            if (act_apply_enter) begin
                 lk_valid        <= 1'b1;
                 lk_tag          <= new_tag[4:0];
                 lk_volume       <= new_volume[5:0];
                 lk_stripe_first <= new_lba[31:3];
-                lk_stripe_last  <= entry_end_stripe;
-            end else if (action == ACT_DECIDE && lookup_now) begin
+                lk_stripe_last  <= new_last[31:3];
+            end else if (applying && action == ACT_DECIDE && done_lookup) begin
                 lk_valid        <= 1'b1;
                 lk_tag          <= scan_subject;
                 lk_volume       <= subject_volume;
@@ -1378,19 +1920,19 @@ module command_scheduler #(
     // ========================================================================
     // Scanner sequence
     // ========================================================================
-    wire response_waits = lr_valid && !lr_insert && !lr_locked;
-    wire insert_waits   = lr_valid && lr_insert;
+    wire response_waits = lock_head_valid && !lock_head_insert && !lock_head_locked;
+    wire insert_waits   = lock_head_valid && lock_head_insert;
     wire scan_idle      = !scan_busy && !scan_done;
-    wire scan_consumed  = (action == ACT_DECIDE) || (scan_done && scan_purpose == SCAN_DRAIN);
-    wire [31:0] dropped = media_ended | ~live;
+    wire scan_consumed  = (applying && action == ACT_DECIDE) || drain_taken;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             scan_busy       <= 1'b0;
+            scan_walk       <= 1'b0;
             scan_done       <= 1'b0;
             scan_purpose    <= SCAN_RESPONSE;
             scan_subject    <= 5'd0;
-            scan_index      <= 6'd0;
+            scan_index      <= 5'd0;
             scan_loaded     <= 1'b0;
             subject_write   <= 1'b0;
             subject_volume  <= 6'd0;
@@ -1403,67 +1945,77 @@ module command_scheduler #(
             found_waiter    <= 1'b0;
             found_drain     <= 32'd0;
             background_next <= 5'd0;
-            drain_valid     <= 4'd0;
-            for (n = 0; n < 4; n = n + 1)
-                drain_mask[n] <= 32'd0;
+            peer_valid      <= 1'b0;
+            peer_subject    <= 1'b0;
+            peer_final      <= 1'b0;
+            compare_valid   <= 1'b0;
+            compare_final   <= 1'b0;
         end else begin
-            for (n = 0; n < 4; n = n + 1) begin
-                drain_mask[n] <= drain_mask[n] & ~dropped;
-                if (!held_valid[n])
-                    drain_valid[n] <= 1'b0;
-            end
+            peer_valid    <= scan_walk;
+            peer_subject  <= !scan_loaded;
+            peer_final    <= scan_loaded && (scan_index == 5'd31);
+            compare_valid <= peer_valid && !peer_subject;
+            compare_final <= peer_valid && peer_final;
 
-            if (scan_consumed) begin
+            if (scan_consumed)
                 scan_done <= 1'b0;
-                if (scan_purpose == SCAN_DRAIN) begin
-                    drain_mask[subject_lock]  <= found_drain & ~dropped;
-                    drain_valid[subject_lock] <= held_valid[subject_lock];
-                end
-            end
 
             if (scan_idle) begin
                 found_conflict <= 1'b0;
                 found_waiter   <= 1'b0;
                 found_drain    <= 32'd0;
-                scan_index     <= 6'd0;
+                scan_index     <= 5'd0;
                 if (insert_waits) begin
                     scan_busy      <= 1'b1;
+                    scan_walk      <= 1'b1;
                     scan_purpose   <= SCAN_DRAIN;
                     scan_loaded    <= 1'b1;
-                    subject_volume <= lr_volume;
-                    subject_stripe <= lr_stripe;
-                    subject_lock   <= lr_lock;
+                    subject_volume <= lock_head_volume;
+                    subject_stripe <= lock_head_stripe;
+                    subject_lock   <= lock_head_lock;
                     scan_subject   <= 5'd0;
                 end else if (response_waits) begin
                     scan_busy    <= 1'b1;
+                    scan_walk    <= 1'b1;
                     scan_purpose <= SCAN_RESPONSE;
                     scan_loaded  <= 1'b0;
-                    scan_subject <= lr_tag;
+                    scan_subject <= lock_head_tag;
                 end else begin
                     background_next <= background_next + 5'd1;
                     if (background[background_next]) begin
                         scan_busy    <= 1'b1;
+                        scan_walk    <= 1'b1;
                         scan_purpose <= in_class[CL_OVERLAP][background_next] ? SCAN_OVERLAP : SCAN_RELOOK;
                         scan_loaded  <= 1'b0;
                         scan_subject <= background_next;
                     end
                 end
             end else if (scan_busy) begin
-                if (!scan_loaded) begin
-                    scan_loaded    <= 1'b1;
+                if (scan_walk) begin
+                    if (!scan_loaded) begin
+                        scan_loaded <= 1'b1;
+                    end else begin
+                        scan_index <= scan_index + 5'd1;
+                        if (scan_index == 5'd31)
+                            scan_walk <= 1'b0;
+                    end
+                end
+
+                if (peer_valid && peer_subject) begin
                     subject_write  <= peer_write;
                     subject_volume <= peer_volume;
                     subject_first  <= peer_first;
                     subject_last   <= peer_last;
                     subject_stamp  <= peer_stamp;
-                end else begin
+                end
+
+                if (compare_valid) begin
                     if (peer_conflict)
                         found_conflict <= 1'b1;
                     if (peer_waiter)
                         found_waiter <= 1'b1;
-                    found_drain <= (found_drain | (peer_member ? (32'd1 << scan_index[4:0]) : 32'd0)) & ~dropped;
-                    scan_index <= scan_index + 6'd1;
-                    if (scan_index == 6'd31) begin
+                    found_drain <= (found_drain | (peer_member ? (32'd1 << compare_tag) : 32'd0)) & ~dropped;
+                    if (compare_final) begin
                         scan_busy <= 1'b0;
                         scan_done <= 1'b1;
                     end
@@ -1475,43 +2027,76 @@ module command_scheduler #(
     // ========================================================================
     // Reservation sequence and slot owners
     // ========================================================================
+    always @(posedge clk_core) begin
+        candidate_tag   <= find_index;
+        candidate_stamp <= entry_stamp[find_index];
+    end
+
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            find_busy      <= 1'b0;
-            find_index     <= 6'd0;
-            find_have      <= 1'b0;
-            find_best      <= 5'd0;
-            find_stamp     <= 32'd0;
-            alloc_busy     <= 1'b0;
-            alloc_tag      <= 5'd0;
-            alloc_index    <= 3'd0;
-            alloc_last     <= 3'd0;
-            reserved_valid <= 1'b0;
+            find_state      <= FIND_IDLE;
+            find_index      <= 5'd0;
+            find_have       <= 1'b0;
+            find_best       <= 5'd0;
+            find_stamp      <= 32'd0;
+            candidate_valid <= 1'b0;
+            best_ready      <= 1'b0;
+            best_less       <= 3'd0;
+            free_count      <= 5'd0;
+            for (t = 0; t < 3; t = t + 1)
+                free_group[t] <= 3'd0;
+            alloc_busy      <= 1'b0;
+            alloc_tag       <= 5'd0;
+            alloc_index     <= 3'd0;
+            alloc_last      <= 3'd0;
+            reserved_valid  <= 1'b0;
         end else begin
-            if (action == ACT_RESERVED)
+            for (t = 0; t < 3; t = t + 1)
+                free_group[t] <= {2'd0, !owned[6*t]} + {2'd0, !owned[6*t+1]} + {2'd0, !owned[6*t+2]} +
+                                 {2'd0, !owned[6*t+3]} + {2'd0, !owned[6*t+4]} + {2'd0, !owned[6*t+5]};
+            free_count      <= {2'd0, free_group[0]} + {2'd0, free_group[1]} + {2'd0, free_group[2]};
+            candidate_valid <= (find_state == FIND_WALK) && in_reserve[find_index] && !lost[find_index];
+
+            if (applying && action == ACT_RESERVED)
                 reserved_valid <= 1'b0;
 
-            if (!find_busy && !alloc_busy && !reserved_valid) begin
-                find_busy  <= 1'b1;
-                find_index <= 6'd0;
-                find_have  <= 1'b0;
-            end else if (find_busy) begin
-                if (in_reserve[find_index[4:0]] && !lost[find_index[4:0]] && (!find_have || find_gap[31])) begin
-                    find_have  <= 1'b1;
-                    find_best  <= find_index[4:0];
-                    find_stamp <= find_read_stamp;
+            if (candidate_valid && (!find_have || find_gap[31])) begin
+                find_have  <= 1'b1;
+                find_best  <= candidate_tag;
+                find_stamp <= candidate_stamp;
+            end
+
+            case (find_state)
+                FIND_IDLE: begin
+                    if (!alloc_busy && !reserved_valid) begin
+                        find_state <= FIND_WALK;
+                        find_index <= 5'd0;
+                        find_have  <= 1'b0;
+                    end
                 end
-                find_index <= find_index + 6'd1;
-                if (find_index == 6'd31) begin
-                    find_busy <= 1'b0;
-                    if (find_have && in_reserve[find_best] && free_count > {2'd0, count_less[find_best]}) begin
+                FIND_WALK: begin
+                    find_index <= find_index + 5'd1;
+                    if (find_index == 5'd31)
+                        find_state <= FIND_TAIL;
+                end
+                FIND_TAIL: find_state <= FIND_CHECK;
+                FIND_CHECK: begin
+                    best_ready <= find_have && in_reserve[find_best];
+                    best_less  <= count_less[find_best];
+                    find_state <= FIND_DECIDE;
+                end
+                default: begin
+                    find_state <= FIND_IDLE;
+                    if (best_ready && free_count > {2'd0, best_less}) begin
                         alloc_busy  <= 1'b1;
                         alloc_tag   <= find_best;
                         alloc_index <= 3'd0;
-                        alloc_last  <= count_less[find_best];
+                        alloc_last  <= best_less;
                     end
                 end
-            end else if (alloc_busy) begin
+            endcase
+
+            if (alloc_busy) begin
                 alloc_index <= alloc_index + 3'd1;
                 if (alloc_index == alloc_last) begin
                     alloc_busy     <= 1'b0;
@@ -1524,22 +2109,24 @@ module command_scheduler #(
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             owned <= {HOST_SLOTS{1'b0}};
-            for (n = 0; n < HOST_SLOTS; n = n + 1) begin
-                owner_tag[n]   <= 5'd0;
-                owner_index[n] <= 3'd0;
+            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+                owner_tag[p]   <= 5'd0;
+                owner_index[p] <= 3'd0;
             end
         end else begin
-            for (n = 0; n < HOST_SLOTS; n = n + 1) begin
-                if (owned[n] && owner_tag[n] == act_tag &&
-                    (free_all || (free_pair && owner_index[n] == free_index)))
-                    owned[n] <= 1'b0;
-                if (free_one && free_slot == n[4:0])
-                    owned[n] <= 1'b0;
+            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+                if (applying && owned[p] && owner_tag[p] == act_tag &&
+                    (done_free_all || (done_free_pair && owner_index[p] == done_free_index)))
+                    owned[p] <= 1'b0;
+                if (applying && done_free_one && done_free_slot == p[4:0])
+                    owned[p] <= 1'b0;
             end
-            if (alloc_busy) begin
-                owned[lowest_free]       <= 1'b1;
-                owner_tag[lowest_free]   <= alloc_tag;
-                owner_index[lowest_free] <= alloc_index;
+            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+                if (alloc_busy && first_free[p]) begin
+                    owned[p]       <= 1'b1;
+                    owner_tag[p]   <= alloc_tag;
+                    owner_index[p] <= alloc_index;
+                end
             end
         end
     end
@@ -1547,13 +2134,21 @@ module command_scheduler #(
     // ========================================================================
     // Encrypt issue sequence
     // ========================================================================
+    // The key store answers the slot on gq_slot one cycle after it was
+    // registered, so a key lookup waits two cycles for its answer.
     wire       issue_ready_now = session_open && !feed_full && wj_ready;
-    wire [5:0] issue_found     = find_slot(issue_tag, issue_first);
+    wire [5:0] issue_found     = find_slot(issue_tag, issue_index);
     wire       job_taken       = enc_job_valid && enc_job_ready;
     wire       sweep_choice    = se_valid && (!issue_pending[issue_next] || host_run >= HOST_ISSUES);
-    wire [7:0] chosen_key      = (issue_lba < read_mark) ? read_new : read_old;
+    wire [7:0] chosen_key      = issue_below ? issue_new : issue_old;
+    wire       issue_ask       = (issue_state == ISSUE_KEY) && (issue_gq == 2'd0) && !kc_take;
 
-    assign gq_slot = kc_valid ? kc_slot : issue_key;
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            gq_slot <= 7'd0;
+        else
+            gq_slot <= kc_take ? kc_slot : issue_key;
+    end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -1569,7 +2164,10 @@ module command_scheduler #(
             issue_fail         <= ST_OK;
             host_run           <= 2'd0;
             issue_next         <= 5'd0;
-            issue_gq           <= 1'b0;
+            issue_gq           <= 2'd0;
+            issue_below        <= 1'b0;
+            issue_old          <= 8'd0;
+            issue_new          <= 8'd0;
             enc_job_valid      <= 1'b0;
             enc_job_slot       <= 7'd0;
             enc_job_generation <= 16'd0;
@@ -1581,7 +2179,7 @@ module command_scheduler #(
         end else begin
             se_ready   <= 1'b0;
             se_refused <= 1'b0;
-            issue_gq   <= 1'b0;
+            issue_gq   <= {issue_gq[0], issue_ask};
 
             case (issue_state)
                 ISSUE_IDLE: begin
@@ -1599,7 +2197,7 @@ module command_scheduler #(
                         end else if (issue_pending[issue_next]) begin
                             issue_sweep <= 1'b0;
                             issue_tag   <= issue_next;
-                            issue_state <= ISSUE_VOLUME;
+                            issue_state <= ISSUE_FIRST;
                             if (se_valid && host_run != 2'd3)
                                 host_run <= host_run + 2'd1;
                         end else begin
@@ -1607,28 +2205,37 @@ module command_scheduler #(
                         end
                     end
                 end
+                ISSUE_FIRST: begin
+                    issue_index  <= issue_first;
+                    issue_volume <= entry_volume[issue_tag];
+                    issue_state  <= ISSUE_VOLUME;
+                end
                 ISSUE_VOLUME: begin
                     if (read_grant[RD_ISSUE]) begin
-                        issue_index  <= issue_first;
-                        issue_slot   <= issue_found[4:0];
-                        issue_volume <= entry_volume[issue_tag];
-                        issue_lba    <= entry_first[issue_tag] + {29'd0, issue_first};
-                        issue_state  <= ISSUE_CHOOSE;
+                        issue_slot  <= issue_found[4:0];
+                        issue_lba   <= entry_first[issue_tag] + {29'd0, issue_index};
+                        issue_state <= ISSUE_CHOOSE;
                     end
                 end
                 ISSUE_CHOOSE: begin
                     if (read_done[RD_ISSUE]) begin
-                        issue_key <= chosen_key[6:0];
-                        if (!chosen_key[7]) begin
-                            issue_fail  <= ST_KEY_ERROR;
-                            issue_state <= ISSUE_DONE;
-                        end else begin
-                            issue_state <= ISSUE_KEY;
-                        end
+                        issue_below <= (issue_lba < read_mark);
+                        issue_old   <= read_old;
+                        issue_new   <= read_new;
+                        issue_state <= ISSUE_PICK;
+                    end
+                end
+                ISSUE_PICK: begin
+                    issue_key <= chosen_key[6:0];
+                    if (!chosen_key[7]) begin
+                        issue_fail  <= ST_KEY_ERROR;
+                        issue_state <= ISSUE_DONE;
+                    end else begin
+                        issue_state <= ISSUE_KEY;
                     end
                 end
                 ISSUE_KEY: begin
-                    if (issue_gq) begin
+                    if (issue_gq[1]) begin
                         if (!gq_loaded) begin
                             if (issue_sweep) begin
                                 se_ready    <= 1'b1;
@@ -1647,8 +2254,6 @@ module command_scheduler #(
                             enc_job_tag        <= {3'd0, issue_slot};
                             issue_state        <= ISSUE_JOB;
                         end
-                    end else if (!kc_valid) begin
-                        issue_gq <= 1'b1;
                     end
                 end
                 ISSUE_JOB: begin
@@ -1664,7 +2269,7 @@ module command_scheduler #(
                     end
                 end
                 default: begin
-                    if (action == ACT_ISSUED) begin
+                    if (applying && action == ACT_ISSUED) begin
                         issue_state <= ISSUE_IDLE;
                         issue_fail  <= ST_OK;
                         issue_next  <= issue_next + 5'd1;
@@ -1674,15 +2279,32 @@ module command_scheduler #(
         end
     end
 
-    assign wj_valid      = job_taken;
-    assign wj_id         = issue_sweep ? {6'b010000, issue_stripe} : {3'd0, issue_tag};
-    assign wj_index      = issue_index;
-    assign wj_volume     = issue_volume;
-    assign wj_lba        = issue_lba;
-    assign wj_key_slot   = issue_key;
-    assign wj_generation = enc_job_generation;
-    assign wj_epoch      = session_epoch;
-    assign wj_slot       = issue_slot;
+    // write job notice, one cycle after the lane took the job
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            wj_valid      <= 1'b0;
+            wj_id         <= 8'd0;
+            wj_index      <= 3'd0;
+            wj_volume     <= 6'd0;
+            wj_lba        <= 32'd0;
+            wj_key_slot   <= 7'd0;
+            wj_generation <= 16'd0;
+            wj_epoch      <= 16'd0;
+            wj_slot       <= 5'd0;
+        end else begin
+            wj_valid <= job_taken;
+            if (job_taken) begin
+                wj_id         <= issue_sweep ? {6'b010000, issue_stripe} : {3'd0, issue_tag};
+                wj_index      <= issue_index;
+                wj_volume     <= issue_volume;
+                wj_lba        <= issue_lba;
+                wj_key_slot   <= issue_key;
+                wj_generation <= enc_job_generation;
+                wj_epoch      <= session_epoch;
+                wj_slot       <= issue_slot;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Lane feed from staging read port a
@@ -1702,12 +2324,23 @@ module command_scheduler #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    reg          feed_busy;
+    reg  [4:0]   feed_slot;
     reg  [7:0]   feed_word;
-    reg  [1:0]   feed_in_flight;
+    reg  [2:0]   feed_in_flight;
     reg  [2:0]   feed_pipe;
     wire [128:0] skid_head;
     wire         skid_empty;
     wire [2:0]   skid_count;
+
+    // A word is requested only when the skid FIFO has room for it and for
+    // every word already requested, counting the one taken this cycle.
+    wire       feed_take = ra_req_valid && ra_req_ready;
+    wire [3:0] feed_load = {1'b0, skid_count} + {1'b0, feed_in_flight} + {3'd0, feed_take};
+    wire       feed_room = (feed_load < 4'd4);
+    wire       enc_load  = !skid_empty && (!enc_in_valid || enc_in_ready);
+
+    assign feed_pop = !feed_busy && !feed_empty;
 
     /* verilator lint_off PINCONNECTEMPTY */
     sched_fifo #(.WIDTH(129), .ADDR_BITS(2)) u_skid (
@@ -1717,34 +2350,56 @@ module command_scheduler #(
         .push      (ra_rsp_valid && feed_pipe[2]),
         .push_data ({ra_rsp_error, ra_rsp_data}),
         .full      (),
-        .pop       (enc_in_ready),
+        .pop       (enc_load),
         .head      (skid_head),
         .empty     (skid_empty),
         .count     (skid_count)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign ra_req_valid = rst_n && !feed_empty && ({1'b0, skid_count} + {2'd0, feed_in_flight} < 4'd4);
-    assign ra_req_slot  = feed_head;
-    assign ra_req_index = feed_word;
-    assign enc_in_valid = rst_n && !skid_empty;
-    assign enc_in_data  = skid_head[127:0];
-    assign enc_in_error = skid_head[128];
-
-    wire feed_take = ra_req_valid && ra_req_ready;
-
-    always @* feed_pop = feed_take && (feed_word == 8'd255);
-
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
+            feed_busy      <= 1'b0;
+            feed_slot      <= 5'd0;
             feed_word      <= 8'd0;
-            feed_in_flight <= 2'd0;
+            feed_in_flight <= 3'd0;
             feed_pipe      <= 3'd0;
+            ra_req_valid   <= 1'b0;
+            ra_req_slot    <= 5'd0;
+            ra_req_index   <= 8'd0;
+            enc_in_valid   <= 1'b0;
+            enc_in_data    <= 128'd0;
+            enc_in_error   <= 1'b0;
         end else begin
             feed_pipe      <= {feed_pipe[1:0], feed_take};
-            feed_in_flight <= feed_in_flight + {1'b0, feed_take} - {1'b0, feed_pipe[2]};
-            if (feed_take)
-                feed_word <= feed_word + 8'd1;
+            feed_in_flight <= feed_in_flight + {2'd0, feed_take} - {2'd0, feed_pipe[2]};
+
+            if (feed_pop) begin
+                feed_busy <= 1'b1;
+                feed_slot <= feed_head;
+                feed_word <= 8'd0;
+            end
+
+            if (!ra_req_valid || feed_take) begin
+                if (feed_busy && feed_room) begin
+                    ra_req_valid <= 1'b1;
+                    ra_req_slot  <= feed_slot;
+                    ra_req_index <= feed_word;
+                    feed_word    <= feed_word + 8'd1;
+                    if (feed_word == 8'd255)
+                        feed_busy <= 1'b0;
+                end else begin
+                    ra_req_valid <= 1'b0;
+                end
+            end
+
+            if (enc_load) begin
+                enc_in_valid <= 1'b1;
+                enc_in_data  <= skid_head[127:0];
+                enc_in_error <= skid_head[128];
+            end else if (enc_in_ready) begin
+                enc_in_valid <= 1'b0;
+            end
         end
     end
 
@@ -1762,7 +2417,7 @@ module command_scheduler #(
     reg         hmsg_from_build;
     reg         mmsg_from_build;
 
-    wire host_kind  = (build_phase == PH_COMPLETE) || (build_phase == PH_GRANT && build_write);
+    wire host_kind = (build_phase == PH_COMPLETE) || (build_phase == PH_GRANT && build_write);
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -1783,7 +2438,7 @@ module command_scheduler #(
             immediate_message <= 96'd0;
         end else begin
             session_sent <= 1'b0;
-            if (action == ACT_MESSAGE) begin
+            if (applying && action == ACT_MESSAGE) begin
                 message_done <= 1'b0;
                 build_busy   <= 1'b0;
             end
@@ -1855,7 +2510,14 @@ module command_scheduler #(
     // ========================================================================
     // Read data to the host
     // ========================================================================
-    reg [4:0] send_next;
+    // The search tests one entry a cycle and loads the hit a cycle later.
+    // A host link loss in either cycle cancels the hit.
+    reg  [4:0]  send_next;
+    reg         send_hit;
+    reg  [4:0]  send_hit_tag;
+
+    wire [31:0] send_wanted = needs_send & ~abandoned;
+    wire        searching  = !rs_valid && !send_accepted;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -1865,9 +2527,16 @@ module command_scheduler #(
             rs_lba        <= 32'd0;
             rs_volume     <= 6'd0;
             send_next     <= 5'd0;
+            send_hit      <= 1'b0;
+            send_hit_tag  <= 5'd0;
             send_accepted <= 1'b0;
         end else begin
-            if (action == ACT_SEND)
+            send_hit     <= searching && send_wanted[send_next] && !host_link_lost;
+            send_hit_tag <= send_next;
+            if (searching)
+                send_next <= send_next + 5'd1;
+
+            if (applying && action == ACT_SEND)
                 send_accepted <= 1'b0;
             if (rs_valid) begin
                 if (rs_ready) begin
@@ -1876,15 +2545,12 @@ module command_scheduler #(
                 end else if (host_link_lost) begin
                     rs_valid <= 1'b0;
                 end
-            end else if (!send_accepted) begin
-                send_next <= send_next + 5'd1;
-                if (needs_send[send_next] && !abandoned[send_next] && !host_link_lost) begin
-                    rs_valid  <= 1'b1;
-                    rs_tag    <= send_next;
-                    rs_count  <= count_less[send_next];
-                    rs_lba    <= entry_first[send_next];
-                    rs_volume <= entry_volume[send_next];
-                end
+            end else if (searching && send_hit && !host_link_lost) begin
+                rs_valid  <= 1'b1;
+                rs_tag    <= send_hit_tag;
+                rs_count  <= count_less[send_hit_tag];
+                rs_lba    <= entry_first[send_hit_tag];
+                rs_volume <= entry_volume[send_hit_tag];
             end
         end
     end
@@ -1932,24 +2598,32 @@ module command_scheduler #(
             name_valid = 1'b0;
     end
 
-    // scanned names
+    // scanned names, registered before they are decoded
     reg        scan_name_valid;
     reg  [6:0] scan_name_slot;
+    reg        scan_end;
     wire [4:0] use_index = bind_step[4:0];
+    wire       bind_end  = bind_step[6] && (bind_step[5:0] == 6'd23);
 
-    always @* begin
-        scan_name_valid = 1'b0;
-        scan_name_slot  = 7'd0;
-        if (bind_step[6] && bind_step[5:0] < 6'd24) begin
-            scan_name_valid = key_use_valid[use_index];
-            scan_name_slot  = key_use_slot[use_index];
-        end else if (!bind_step[6] && bind_have) begin
-            scan_name_valid = bind_half ? bind_new[7] : bind_old[7];
-            scan_name_slot  = bind_half ? bind_new[6:0] : bind_old[6:0];
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_name_valid <= 1'b0;
+            scan_name_slot  <= 7'd0;
+            scan_end        <= 1'b0;
+        end else begin
+            scan_name_valid <= 1'b0;
+            scan_name_slot  <= 7'd0;
+            scan_end        <= bind_end;
+            if (bind_step[6] && bind_step[5:0] < 6'd24) begin
+                scan_name_valid <= key_use_valid[use_index];
+                scan_name_slot  <= key_use_slot[use_index];
+            end else if (!bind_step[6] && bind_have) begin
+                scan_name_valid <= bind_half ? bind_new[7] : bind_old[7];
+                scan_name_slot  <= bind_half ? bind_new[6:0] : bind_old[6:0];
+            end
         end
     end
 
-    wire        bind_end = bind_step[6] && (bind_step[5:0] == 6'd23);
     wire [7:0]  name_high;
     wire [15:0] name_low;
     wire [7:0]  scan_high;
@@ -1977,9 +2651,9 @@ module command_scheduler #(
             bind_ctl       <= 8'd0;
             bind_issue     <= 8'd0;
             bind_requested <= 1'b0;
-            for (n = 0; n < 24; n = n + 1) begin
-                key_use_valid[n] <= 1'b0;
-                key_use_slot[n]  <= 7'd0;
+            for (q = 0; q < 24; q = q + 1) begin
+                key_use_valid[q] <= 1'b0;
+                key_use_slot[q]  <= 7'd0;
             end
         end else begin
             if (job_taken)
@@ -1996,16 +2670,16 @@ module command_scheduler #(
             if (read_done[RD_BIND])
                 bind_requested <= 1'b0;
 
-            for (n = 0; n < 128; n = n + 1) begin
-                if (name_high[n / 16] && name_low[n % 16])
-                    bound_now[n] <= 1'b1;
-                if (bind_end)
-                    bound_now[n] <= bound_next[n] || (name_high[n / 16] && name_low[n % 16]) ||
-                                    (scan_high[n / 16] && scan_low[n % 16]);
-                if (bind_end)
-                    bound_next[n] <= 1'b0;
-                else if ((name_high[n / 16] && name_low[n % 16]) || (scan_high[n / 16] && scan_low[n % 16]))
-                    bound_next[n] <= 1'b1;
+            for (q = 0; q < 128; q = q + 1) begin
+                if (name_high[q / 16] && name_low[q % 16])
+                    bound_now[q] <= 1'b1;
+                if (scan_end)
+                    bound_now[q] <= bound_next[q] || (name_high[q / 16] && name_low[q % 16]) ||
+                                    (scan_high[q / 16] && scan_low[q % 16]);
+                if (scan_end)
+                    bound_next[q] <= 1'b0;
+                else if ((name_high[q / 16] && name_low[q % 16]) || (scan_high[q / 16] && scan_low[q % 16]))
+                    bound_next[q] <= 1'b1;
             end
 
             // volume registers two names each, then the staging slots
@@ -2045,16 +2719,74 @@ module command_scheduler #(
     // ========================================================================
     // Volume read requests
     // ========================================================================
-    assign read_request[RD_KC]    = kc_valid && !volume_clearing;
-    assign read_request[RD_CTL]   = ctl_read_pending && !read_done[RD_CTL];
+    assign read_request[RD_KC]    = kc_take;
+    assign read_request[RD_CTL]   = ctl_read_pending && !read_flight[RD_CTL] && !read_done[RD_CTL];
     assign read_request[RD_ISSUE] = (issue_state == ISSUE_VOLUME);
     assign read_request[RD_CMD]   = (entry_state == ENTRY_READ);
-    assign read_request[RD_SWEEP] = sv_valid;
-
-    wire [28:0] entry_end_stripe = entry_last_lba[31:3];
-    wire [31:0] entry_last_lba   = new_lba + {29'd0, new_count[2:0]};
+    assign read_request[RD_SWEEP] = sv_valid && !sv_ready;
 
     wire unused = &{1'b0, host_link_up, vf_req_ready, rr_kind, issue_state_word[22:0], issue_found[5], held_volume,
                     rs_found[5], wf_id[7:5], rr_id[7:5], ctl_id[7:5]};
+
+endmodule
+
+// ============================================================================
+// scheduler_skid : two-entry skid buffer with a registered ready
+// ============================================================================
+module scheduler_skid #(
+    parameter WIDTH = 8
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+
+    input  wire             in_valid,
+    output reg              in_ready,
+    input  wire [WIDTH-1:0] in_data,
+
+    output reg              out_valid,
+    input  wire             out_pop,
+    output reg  [WIDTH-1:0] out_data
+);
+
+    reg             spare_valid;
+    reg [WIDTH-1:0] spare_data;
+
+    wire push = in_valid && in_ready;
+    wire pop  = out_pop && out_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_ready    <= 1'b0;
+            out_valid   <= 1'b0;
+            out_data    <= {WIDTH{1'b0}};
+            spare_valid <= 1'b0;
+            spare_data  <= {WIDTH{1'b0}};
+        end else begin
+            if (pop) begin
+                if (spare_valid) begin
+                    out_data <= spare_data;
+                    if (push)
+                        spare_data <= in_data;
+                    else
+                        spare_valid <= 1'b0;
+                end else if (push) begin
+                    out_data <= in_data;
+                end else begin
+                    out_valid <= 1'b0;
+                end
+            end else if (push) begin
+                if (out_valid) begin
+                    spare_valid <= 1'b1;
+                    spare_data  <= in_data;
+                end else begin
+                    out_valid <= 1'b1;
+                    out_data  <= in_data;
+                end
+            end
+
+            // ready one cycle ahead: low once the spare entry fills
+            in_ready <= !(spare_valid ? !(pop && !push) : (push && out_valid && !pop));
+        end
+    end
 
 endmodule

@@ -11,7 +11,7 @@ module control_packer #(
     input  wire         flush,
 
     input  wire         msg_valid,
-    output wire         msg_ready,
+    output reg          msg_ready,
     input  wire [95:0]  msg_data,
 
     output wire         block_ready,
@@ -19,32 +19,45 @@ module control_packer #(
     output wire [63:0]  beat_data
 );
 
-    wire [95:0] head;
-    wire        empty;
-    wire        full;
-    reg         slot_used;
-    reg  [3:0]  beat;
+    localparam DEPTH = 1 << ADDR_BITS;
+
+    wire [95:0]        head;
+    wire               empty;
+    wire [ADDR_BITS:0] count;
+    reg                slot_used;
+    reg  [3:0]         beat;
 
     wire take       = beat_ready;
     wire first_half = !beat[0] && (beat != 4'd14);
     wire pop        = take && beat[0] && slot_used;
+
+    wire push = msg_valid && msg_ready;
 
     /* verilator lint_off PINCONNECTEMPTY */
     sched_fifo #(.WIDTH(96), .ADDR_BITS(ADDR_BITS)) u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
         .flush     (flush),
-        .push      (msg_valid),
+        .push      (push),
         .push_data (msg_data),
-        .full      (full),
+        .full      (),
         .pop       (pop),
         .head      (head),
         .empty     (empty),
-        .count     ()
+        .count     (count)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign msg_ready   = !full;
+    // ready from the count of the next cycle
+    wire [ADDR_BITS:0] count_next = count + {{ADDR_BITS{1'b0}}, push} - {{ADDR_BITS{1'b0}}, pop && !empty};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            msg_ready <= 1'b0;
+        else
+            msg_ready <= flush || (count_next != DEPTH[ADDR_BITS:0]);
+    end
+
     assign block_ready = !empty && (beat == 4'd0);
     wire   beat_last   = (beat == 4'd14);
 

@@ -65,7 +65,11 @@ module frame_packer #(
     wire       short_beat   = (beat == 4'd14);
     wire [3:0] need         = short_beat ? 4'd1 : 4'd2;
 
-    assign block_ready = (beat == 4'd0) && (available >= 9'd29);
+    // Words only leave the window by a beat, so a block found ready in a
+    // cycle without a beat is still ready in the next one.
+    reg block_found;
+
+    assign block_ready = block_found && (beat == 4'd0);
     assign beat_valid  = (window_words >= need);
     assign beat_last   = short_beat;
 
@@ -116,16 +120,19 @@ module frame_packer #(
             offset      <= 2'd0;
             beat        <= 4'd0;
             frame_block <= 6'd0;
+            block_found <= 1'b0;
         end else if (flush) begin
             valid_0     <= 1'b0;
             valid_1     <= 1'b0;
             offset      <= 2'd0;
             beat        <= 4'd0;
             frame_block <= 6'd0;
+            block_found <= 1'b0;
         end else begin
-            valid_0 <= next_valid_0;
-            valid_1 <= next_valid_1;
-            offset  <= moved[1:0];
+            valid_0     <= next_valid_0;
+            valid_1     <= next_valid_1;
+            offset      <= moved[1:0];
+            block_found <= (available >= 9'd29) && !take;
             if (take) begin
                 beat <= short_beat ? 4'd0 : beat + 4'd1;
                 if (short_beat)
@@ -141,5 +148,73 @@ module frame_packer #(
             word_of = entry[127 - 32*position -: 32];
         end
     endfunction
+
+endmodule
+
+// ============================================================================
+// Stream register of the transports
+// ============================================================================
+// Valid and data leave from flops. With SPARE set a second entry catches the
+// transfer that arrives while the output stalls, so in_ready is a flop too.
+// Without it in_ready follows out_ready. WAYS splits valid among one-hot
+// destinations that share the data, and out_ready must hold the ready of
+// each.
+module skid_buffer #(
+    parameter WIDTH = 8,
+    parameter WAYS  = 1,
+    parameter SPARE = 1
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire             flush,
+
+    input  wire             in_valid,
+    output wire             in_ready,
+    input  wire [WAYS-1:0]  in_way,
+    input  wire [WIDTH-1:0] in_data,
+
+    output reg  [WAYS-1:0]  out_valid,
+    input  wire [WAYS-1:0]  out_ready,
+    output reg  [WIDTH-1:0] out_data
+);
+
+    reg              spare_valid;
+    reg  [WAYS-1:0]  spare_way;
+    reg  [WIDTH-1:0] spare_data;
+    reg              ready_flop;
+
+    wire out_free = (out_valid & ~out_ready) == {WAYS{1'b0}};
+
+    assign in_ready = SPARE ? ready_flop : out_free;
+
+    wire in_take = in_valid && in_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid   <= {WAYS{1'b0}};
+            out_data    <= {WIDTH{1'b0}};
+            spare_valid <= 1'b0;
+            ready_flop  <= 1'b0;
+        end else if (flush) begin
+            out_valid   <= {WAYS{1'b0}};
+            spare_valid <= 1'b0;
+            ready_flop  <= 1'b1;
+        end else if (out_free) begin
+            out_valid   <= spare_valid ? spare_way : (in_take ? in_way : {WAYS{1'b0}});
+            out_data    <= spare_valid ? spare_data : in_data;
+            spare_valid <= 1'b0;
+            ready_flop  <= 1'b1;
+        end else begin
+            spare_valid <= SPARE && (spare_valid || in_take);
+            ready_flop  <= !(spare_valid || in_take);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!spare_valid) begin
+            spare_way  <= in_way;
+            spare_data <= in_data;
+        end
+    end
 
 endmodule

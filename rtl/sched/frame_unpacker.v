@@ -17,16 +17,25 @@ module frame_unpacker (
     input  wire         beat_last,
     input  wire [1:0]   beat_flags,
 
-    output reg          item_valid,
+    output wire         item_valid,
     input  wire         item_ready,
-    output reg  [127:0] item_data,
-    output reg  [8:0]   item_index,
-    output reg          item_entry,
-    output reg          item_end_ok,
-    output reg          item_end_bad,
+    output wire [127:0] item_data,
+    output wire [8:0]   item_index,
+    output wire         item_entry,
+    output wire         item_end_ok,
+    output wire         item_end_bad,
 
-    output reg          error
+    output reg          error,
+    output wire         busy
 );
+
+    reg         form_valid;
+    wire        form_ready;
+    reg [127:0] form_data;
+    reg [8:0]   form_index;
+    reg         form_entry;
+    reg         form_end_ok;
+    reg         form_end_bad;
 
     reg        in_frame;
     reg        dropping;
@@ -46,7 +55,7 @@ module frame_unpacker (
     wire [31:0] word_low  = beat_data[31:0];
     wire [2:0]  total     = {1'b0, held_count} + (short_beat ? 3'd1 : 3'd2);
     wire        forms     = total[2];
-    wire        item_free = !item_valid || item_ready;
+    wire        item_free = !form_valid || form_ready;
 
     // a start of frame inside a frame closes the old one first
     wire cut_by_start = start_beat && sof && in_frame;
@@ -95,30 +104,33 @@ module frame_unpacker (
             entries      <= 9'd0;
             held         <= 96'd0;
             held_count   <= 2'd0;
-            item_valid   <= 1'b0;
-            item_data    <= 128'd0;
-            item_index   <= 9'd0;
-            item_entry   <= 1'b0;
-            item_end_ok  <= 1'b0;
-            item_end_bad <= 1'b0;
+            form_valid   <= 1'b0;
+            form_data    <= 128'd0;
+            form_index   <= 9'd0;
+            form_entry   <= 1'b0;
+            form_end_ok  <= 1'b0;
+            form_end_bad <= 1'b0;
             error        <= 1'b0;
         end else begin
             error <= 1'b0;
 
-            if (item_valid && item_ready)
-                item_valid <= 1'b0;
+            if (form_valid && form_ready)
+                form_valid <= 1'b0;
 
+            // the endpoint empties its FIFO on a link loss, so the next beat
+            // starts a block
             if (flush) begin
                 pending_bad <= in_frame || pending_bad;
                 in_frame    <= 1'b0;
                 dropping    <= 1'b0;
+                start_beat  <= 1'b1;
                 held_count  <= 2'd0;
             end else if (pending_bad) begin
                 if (item_free) begin
-                    item_valid   <= 1'b1;
-                    item_entry   <= 1'b0;
-                    item_end_ok  <= 1'b0;
-                    item_end_bad <= 1'b1;
+                    form_valid   <= 1'b1;
+                    form_entry   <= 1'b0;
+                    form_end_ok  <= 1'b0;
+                    form_end_bad <= 1'b1;
                     error        <= 1'b1;
                     pending_bad  <= 1'b0;
                 end
@@ -148,12 +160,12 @@ module frame_unpacker (
                     held_count <= next_count;
 
                     if (forms) begin
-                        item_valid   <= 1'b1;
-                        item_data    <= formed;
-                        item_index   <= open_frame ? 9'd0 : entries;
-                        item_entry   <= 1'b1;
-                        item_end_ok  <= short_beat && last_block && eof;
-                        item_end_bad <= short_beat && last_block && !eof;
+                        form_valid   <= 1'b1;
+                        form_data    <= formed;
+                        form_index   <= open_frame ? 9'd0 : entries;
+                        form_entry   <= 1'b1;
+                        form_end_ok  <= short_beat && last_block && eof;
+                        form_end_bad <= short_beat && last_block && !eof;
                         error        <= short_beat && last_block && !eof;
                         entries      <= (open_frame ? 9'd0 : entries) + 9'd1;
                     end
@@ -171,5 +183,22 @@ module frame_unpacker (
             end
         end
     end
+
+    assign busy = form_valid;
+
+    // The items leave through a skid buffer, so the consumer's ready does
+    // not reach back into the beat path.
+    skid_buffer #(.WIDTH(140)) u_items (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (form_valid),
+        .in_ready  (form_ready),
+        .in_way    (1'b1),
+        .in_data   ({form_data, form_index, form_entry, form_end_ok, form_end_bad}),
+        .out_valid (item_valid),
+        .out_ready (item_ready),
+        .out_data  ({item_data, item_index, item_entry, item_end_ok, item_end_bad})
+    );
 
 endmodule

@@ -6,11 +6,11 @@ module host_transport (
     input  wire         arst_core_n,
 
     // host link endpoint
-    output reg          tx_valid,
+    output wire         tx_valid,
     input  wire         tx_ready,
-    output reg  [1:0]   tx_class,
-    output reg  [7:0]   tx_flags,
-    output reg  [63:0]  tx_data,
+    output wire [1:0]   tx_class,
+    output wire [7:0]   tx_flags,
+    output wire [63:0]  tx_data,
     output wire         tx_last,
     input  wire [1:0]   tx_credit_ok,
 
@@ -35,8 +35,8 @@ module host_transport (
     output wire [15:0]  cmd_volume,
 
     // write data
-    output wire [4:0]   wd_query_tag,
-    output wire [2:0]   wd_query_index,
+    output reg  [4:0]   wd_query_tag,
+    output reg  [2:0]   wd_query_index,
     input  wire         wd_query_ok,
     input  wire [4:0]   wd_query_slot,
     output reg          wd_done_valid,
@@ -57,7 +57,7 @@ module host_transport (
 
     // read data
     input  wire         rs_valid,
-    output wire         rs_ready,
+    output reg          rs_ready,
     input  wire [4:0]   rs_tag,
     input  wire [2:0]   rs_count,
     input  wire [31:0]  rs_lba,
@@ -74,17 +74,17 @@ module host_transport (
 
     // staging check of decrypted sectors
     input  wire         vf_req_valid,
-    output wire         vf_req_ready,
+    output reg          vf_req_ready,
     input  wire [4:0]   vf_req_slot,
     output reg          vf_rsp_valid,
     input  wire         vf_rsp_ready,
     output reg  [4:0]   vf_rsp_slot,
     output reg          vf_rsp_error,
 
-    output wire         rb_req_valid,
+    output reg          rb_req_valid,
     input  wire         rb_req_ready,
-    output wire [4:0]   rb_req_slot,
-    output wire [7:0]   rb_req_index,
+    output reg  [4:0]   rb_req_slot,
+    output reg  [7:0]   rb_req_index,
     input  wire         rb_rsp_valid,
     input  wire [127:0] rb_rsp_data,
     input  wire         rb_rsp_error,
@@ -108,11 +108,27 @@ module host_transport (
     // ========================================================================
     // Class 0 receive: control blocks
     // ========================================================================
+    wire        control_valid;
+    wire        control_ready;
+    wire        control_last;
+    wire [1:0]  control_flags;
     // field b of a command and word w3 are not used
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [63:0] control_beat = rx_data[63:0];
+    wire [63:0] control_beat;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [1:0]  control_flags = rx_flags[1:0];
+
+    skid_buffer #(.WIDTH(67)) u_control_input (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (link_lost),
+        .in_valid  (rx_valid[0]),
+        .in_ready  (rx_ready[0]),
+        .in_way    (1'b1),
+        .in_data   ({rx_last[0], rx_flags[1:0], rx_data[63:0]}),
+        .out_valid (control_valid),
+        .out_ready (control_ready),
+        .out_data  ({control_last, control_flags, control_beat})
+    );
 
     reg        control_first;
     reg        control_skip;
@@ -125,18 +141,26 @@ module host_transport (
     wire control_second = control_beat_index[0];
     wire [7:0] opcode   = control_words[55:48];
     wire is_command     = (opcode == OP_CMD_READ) || (opcode == OP_CMD_WRITE);
-    wire offer_command  = rx_valid[0] && !control_drop && control_second && is_command;
+    wire offer_command  = control_valid && !control_drop && control_second && is_command;
+    wire command_ready;
 
-    assign cmd_valid  = offer_command && rst_n;
-    assign cmd_write  = (opcode == OP_CMD_WRITE);
-    assign cmd_tag    = control_words[47:40];
-    assign cmd_count  = control_words[39:32];
-    assign cmd_lba    = control_words[31:0];
-    assign cmd_volume = control_beat[63:48];
+    // commands taken before a link loss are dropped with it
+    skid_buffer #(.WIDTH(65)) u_command_output (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (link_lost),
+        .in_valid  (offer_command),
+        .in_ready  (command_ready),
+        .in_way    (1'b1),
+        .in_data   ({opcode == OP_CMD_WRITE, control_words[47:0], control_beat[63:48]}),
+        .out_valid (cmd_valid),
+        .out_ready (cmd_ready),
+        .out_data  ({cmd_write, cmd_tag, cmd_count, cmd_lba, cmd_volume})
+    );
 
-    assign rx_ready[0] = rst_n && (!offer_command || cmd_ready);
+    assign control_ready = !offer_command || command_ready;
 
-    wire control_take = rx_valid[0] && rx_ready[0];
+    wire control_take = control_valid && control_ready;
     reg  control_error;
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -147,11 +171,17 @@ module host_transport (
             control_beat_index <= 4'd0;
             control_words      <= 56'd0;
             control_error      <= 1'b0;
+        end else if (link_lost) begin
+            control_first      <= 1'b1;
+            control_skip       <= 1'b0;
+            control_run        <= 1'b0;
+            control_beat_index <= 4'd0;
+            control_error      <= 1'b0;
         end else begin
             control_error <= 1'b0;
             if (control_take) begin
-                control_first      <= rx_last[0];
-                control_beat_index <= rx_last[0] ? 4'd0 : control_beat_index + 4'd1;
+                control_first      <= control_last;
+                control_beat_index <= control_last ? 4'd0 : control_beat_index + 4'd1;
 
                 // one count per discarded frame
                 if (control_first) begin
@@ -184,19 +214,35 @@ module host_transport (
     wire         item_end_bad;
     wire         unpack_error;
 
-    wire write_beat_ready;
+    wire        write_beat_valid;
+    wire        write_beat_ready;
+    wire [63:0] write_beat;
+    wire        write_beat_last;
+    wire [1:0]  write_beat_flags;
 
-    assign rx_ready[1] = write_beat_ready && rst_n;
+    skid_buffer #(.WIDTH(67)) u_write_input (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (link_lost),
+        .in_valid  (rx_valid[1]),
+        .in_ready  (rx_ready[1]),
+        .in_way    (1'b1),
+        .in_data   ({rx_last[1], rx_flags[9:8], rx_data[127:64]}),
+        .out_valid (write_beat_valid),
+        .out_ready (write_beat_ready),
+        .out_data  ({write_beat_last, write_beat_flags, write_beat})
+    );
 
+    /* verilator lint_off PINCONNECTEMPTY */
     frame_unpacker u_write_unpacker (
         .clk          (clk_core),
         .rst_n        (rst_n),
         .flush        (link_lost),
-        .beat_valid   (rx_valid[1]),
+        .beat_valid   (write_beat_valid),
         .beat_ready   (write_beat_ready),
-        .beat_data    (rx_data[127:64]),
-        .beat_last    (rx_last[1]),
-        .beat_flags   (rx_flags[9:8]),
+        .beat_data    (write_beat),
+        .beat_last    (write_beat_last),
+        .beat_flags   (write_beat_flags),
         .item_valid   (item_valid),
         .item_ready   (item_ready),
         .item_data    (item_data),
@@ -204,8 +250,10 @@ module host_transport (
         .item_entry   (item_entry),
         .item_end_ok  (item_end_ok),
         .item_end_bad (item_end_bad),
-        .error        (unpack_error)
+        .error        (unpack_error),
+        .busy         ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     localparam [1:0] WRITE_IDLE    = 2'd0;
     localparam [1:0] WRITE_STORE   = 2'd1;
@@ -219,23 +267,55 @@ module host_transport (
     wire header_ok = (item_data[127:120] == OP_WRITE_DATA) && (item_data[119:117] == 3'd0) &&
                      (item_data[111:107] == 5'd0) && wd_query_ok;
 
-    assign wd_query_tag   = item_data[116:112];
-    assign wd_query_index = item_data[106:104];
+    // The query is held for two cycles and its answer taken in the second,
+    // which suits both a same-cycle and a registered answer.
+    reg  [1:0] wd_query_age;
+    wire       header_here  = (write_state == WRITE_IDLE) && item_valid && item_entry &&
+                              !item_end_ok && !item_end_bad;
+    wire       header_ready = wd_query_age[1];
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            wd_query_tag   <= 5'd0;
+            wd_query_index <= 3'd0;
+            wd_query_age   <= 2'd0;
+        end else begin
+            wd_query_tag   <= item_data[116:112];
+            wd_query_index <= item_data[106:104];
+            if (!header_here || header_ready)
+                wd_query_age <= 2'd0;
+            else
+                wd_query_age <= wd_query_age + 2'd1;
+        end
+    end
 
     wire is_data  = item_entry && (item_index != 9'd0) && (item_index <= 9'd256);
     wire storing  = (write_state == WRITE_STORE);
+    wire wa_push  = item_valid && storing && is_data;
+    wire wa_free;
 
-    assign wa_valid = item_valid && storing && is_data && rst_n;
-    assign wa_slot  = write_slot;
-    assign wa_index = item_index[7:0] - 8'd1;
-    assign wa_data  = item_data;
+    skid_buffer #(.WIDTH(141), .SPARE(0)) u_staging_write (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (wa_push),
+        .in_ready  (wa_free),
+        .in_way    (1'b1),
+        .in_data   ({write_slot, item_index[7:0] - 8'd1, item_data}),
+        .out_valid (wa_valid),
+        .out_ready (wa_ready),
+        .out_data  ({wa_slot, wa_index, wa_data})
+    );
 
+    // the sector is reported only after its last word has left
     always @* begin
         item_ready = 1'b1;
-        if (wa_valid)
-            item_ready = wa_ready;
+        if (wa_push)
+            item_ready = wa_free;
         else if (storing && item_end_ok)
-            item_ready = !wd_done_valid || wd_done_ready;
+            item_ready = (!wd_done_valid || wd_done_ready) && !wa_valid;
+        else if (header_here)
+            item_ready = header_ready;
     end
 
     wire item_take = item_valid && item_ready;
@@ -319,25 +399,31 @@ module host_transport (
     reg [2:0]  send_sector;
     reg [8:0]  send_issued;
     reg [2:0]  send_pad;
-    reg [1:0]  tx_in_flight;
+    reg        send_settled;
+    reg [4:0]  send_slot;
+    reg [2:0]  tx_in_flight;
     reg [2:0]  purpose_tx;
     reg [2:0]  purpose_check;
+    reg        abort_pending;
 
-    reg abort_pending;
-
-    assign rs_ready       = rst_n && (send_state == SEND_IDLE) && !link_lost && !abort_pending;
     assign rs_query_tag   = send_tag;
     assign rs_query_index = send_sector;
 
-    wire tx_response = rb_rsp_valid && purpose_tx[2];
+    wire rs_take      = rs_valid && rs_ready;
+    wire tx_response  = rb_rsp_valid && purpose_tx[2];
+    wire request_free = !rb_req_valid || rb_req_ready;
     wire want_tx_read = (send_state == SEND_DATA) && !send_issued[8] &&
-                        ({3'd0, tx_in_flight} < packer_space);
+                        ({2'd0, tx_in_flight} < packer_space);
+    wire tx_read_load = want_tx_read && request_free;
 
     // frames handed to the packer, waiting for their last block
     wire        record_full;
     wire        record_empty;
     wire [8:0]  record_head;
-    wire        record_push = (send_state == SEND_HEADER) && packer_in_valid && packer_in_ready;
+    wire        header_push = (send_state == SEND_HEADER) && send_settled && !record_full;
+    wire        pad_push    = (send_state == SEND_PAD) && (tx_in_flight == 3'd0) && !purpose_tx[2];
+    wire        record_push = header_push && !tx_response && packer_in_ready;
+    wire        pad_take    = pad_push && packer_in_ready;
 
     /* verilator lint_off PINCONNECTEMPTY */
     sched_fifo #(.WIDTH(9), .ADDR_BITS(1)) u_records (
@@ -359,112 +445,141 @@ module host_transport (
         packer_in_data  = rb_rsp_data;
         if (tx_response) begin
             packer_in_valid = 1'b1;
-        end else if (send_state == SEND_HEADER && !record_full) begin
+        end else if (header_push) begin
             packer_in_valid = 1'b1;
             packer_in_data  = {OP_READ_DATA, 3'd0, send_tag, 5'd0, send_sector, 8'd0,
                                send_lba + {29'd0, send_sector}, 10'd0, send_volume, 16'd0, 32'd0};
-        end else if (send_state == SEND_PAD && tx_in_flight == 2'd0 && !purpose_tx[2]) begin
+        end else if (pad_push) begin
             packer_in_valid = 1'b1;
             packer_in_data  = 128'd0;
         end
     end
 
-    wire tx_read_take = want_tx_read && rb_req_ready;
-
     // sent events, one per frame and one for a job cut by a link loss
     wire       event_full;
     wire       event_empty;
     wire [9:0] event_head;
+    wire       event_free;
     wire       frame_finished = data_beat_valid && data_beat_ready && data_beat_last &&
                                 (data_frame_block == 6'd35) && !record_empty;
-    wire       abort_event    = abort_pending && !frame_finished && !event_full;
+    reg        frame_event;
+    reg  [8:0] frame_record;
+    wire       abort_event    = abort_pending && !frame_event && !event_full;
+
+    // the frame event waits a cycle, so the beat path stops at a flop
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_event  <= 1'b0;
+            frame_record <= 9'd0;
+        end else begin
+            frame_event  <= frame_finished;
+            frame_record <= record_head;
+        end
+    end
 
     /* verilator lint_off PINCONNECTEMPTY */
     sched_fifo #(.WIDTH(10), .ADDR_BITS(2)) u_events (
         .clk       (clk_core),
         .rst_n     (rst_n),
         .flush     (1'b0),
-        .push      (frame_finished || abort_event),
-        .push_data (abort_event ? {send_tag, 3'd0, 2'b11} : {record_head, 1'b0}),
+        .push      (frame_event || abort_event),
+        .push_data (abort_event ? {send_tag, 3'd0, 2'b11} : {frame_record, 1'b0}),
         .full      (event_full),
-        .pop       (sent_ready),
+        .pop       (event_free),
         .head      (event_head),
         .empty     (event_empty),
         .count     ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign sent_valid   = !event_empty && rst_n;
-    assign sent_tag     = event_head[9:5];
-    assign sent_index   = event_head[4:2];
-    assign sent_last    = event_head[1];
-    assign sent_dropped = event_head[0];
+    skid_buffer #(.WIDTH(10), .SPARE(0)) u_sent_output (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (!event_empty),
+        .in_ready  (event_free),
+        .in_way    (1'b1),
+        .in_data   (event_head),
+        .out_valid (sent_valid),
+        .out_ready (sent_ready),
+        .out_data  ({sent_tag, sent_index, sent_last, sent_dropped})
+    );
+
+    // A job taken in the cycle of a link loss is reported cut at once.
+    reg [1:0] send_state_next;
+    reg       abort_next;
+
+    always @* begin
+        send_state_next = send_state;
+        abort_next      = abort_pending && !abort_event;
+        if (link_lost && (send_state != SEND_IDLE || rs_take)) begin
+            send_state_next = SEND_IDLE;
+            abort_next      = 1'b1;
+        end else begin
+            case (send_state)
+                SEND_IDLE:   if (rs_take)         send_state_next = SEND_HEADER;
+                SEND_HEADER: if (record_push)     send_state_next = SEND_DATA;
+                SEND_DATA:   if (send_issued[8])  send_state_next = SEND_PAD;
+                default: begin
+                    if (pad_take && send_pad == 3'd3)
+                        send_state_next = (send_sector == send_count) ? SEND_IDLE : SEND_HEADER;
+                end
+            endcase
+        end
+    end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            send_state   <= SEND_IDLE;
-            send_tag     <= 5'd0;
-            send_count   <= 3'd0;
-            send_lba     <= 32'd0;
-            send_volume  <= 6'd0;
-            send_sector  <= 3'd0;
-            send_issued  <= 9'd0;
-            send_pad     <= 3'd0;
-            tx_in_flight  <= 2'd0;
+            send_state    <= SEND_IDLE;
             abort_pending <= 1'b0;
+            rs_ready      <= 1'b0;
+            send_tag      <= 5'd0;
+            send_count    <= 3'd0;
+            send_lba      <= 32'd0;
+            send_volume   <= 6'd0;
+            send_sector   <= 3'd0;
+            send_settled  <= 1'b0;
+            send_slot     <= 5'd0;
+            send_issued   <= 9'd0;
+            send_pad      <= 3'd0;
         end else begin
-            if (link_lost)
-                tx_in_flight <= 2'd0;
-            else
-                tx_in_flight <= tx_in_flight + {1'b0, tx_read_take} - {1'b0, tx_response};
+            send_state    <= send_state_next;
+            abort_pending <= abort_next;
+            rs_ready      <= (send_state_next == SEND_IDLE) && !abort_next;
 
-            if (abort_event)
-                abort_pending <= 1'b0;
-
-            if (link_lost && send_state != SEND_IDLE) begin
-                send_state    <= SEND_IDLE;
-                abort_pending <= 1'b1;
-            end else begin
-                case (send_state)
-                    SEND_IDLE: begin
-                        if (rs_valid) begin
-                            send_state  <= SEND_HEADER;
-                            send_tag    <= rs_tag;
-                            send_count  <= rs_count;
-                            send_lba    <= rs_lba;
-                            send_volume <= rs_volume;
-                            send_sector <= 3'd0;
-                        end
-                    end
-                    SEND_HEADER: begin
-                        if (!tx_response && !record_full && packer_in_ready) begin
-                            send_state  <= SEND_DATA;
-                            send_issued <= 9'd0;
-                        end
-                    end
-                    SEND_DATA: begin
-                        if (tx_read_take)
-                            send_issued <= send_issued + 9'd1;
-                        if (send_issued[8]) begin
-                            send_state <= SEND_PAD;
-                            send_pad   <= 3'd0;
-                        end
-                    end
-                    default: begin
-                        if (packer_in_valid && !tx_response && packer_in_ready) begin
-                            send_pad <= send_pad + 3'd1;
-                            if (send_pad == 3'd3) begin
-                                if (send_sector == send_count) begin
-                                    send_state <= SEND_IDLE;
-                                end else begin
-                                    send_state  <= SEND_HEADER;
-                                    send_sector <= send_sector + 3'd1;
-                                end
-                            end
-                        end
-                    end
-                endcase
+            if (rs_take) begin
+                send_tag     <= rs_tag;
+                send_count   <= rs_count;
+                send_lba     <= rs_lba;
+                send_volume  <= rs_volume;
+                send_sector  <= 3'd0;
+                send_settled <= 1'b0;
             end
+
+            case (send_state)
+                SEND_HEADER: begin
+                    send_settled <= 1'b1;
+                    if (record_push) begin
+                        send_slot   <= rs_query_slot;
+                        send_issued <= 9'd0;
+                    end
+                end
+                SEND_DATA: begin
+                    if (tx_read_load)
+                        send_issued <= send_issued + 9'd1;
+                    send_pad <= 3'd0;
+                end
+                SEND_PAD: begin
+                    if (pad_take) begin
+                        send_pad <= send_pad + 3'd1;
+                        if (send_pad == 3'd3) begin
+                            send_sector  <= send_sector + 3'd1;
+                            send_settled <= 1'b0;
+                        end
+                    end
+                end
+                default: ;
+            endcase
         end
     end
 
@@ -477,23 +592,25 @@ module host_transport (
     reg         check_busy;
     reg  [4:0]  check_slot;
     reg  [8:0]  check_issued;
-    reg  [1:0]  check_in_flight;
+    reg  [2:0]  check_in_flight;
     reg         check_failed;
-
-    assign vf_req_ready = rst_n;
 
     wire check_response = rb_rsp_valid && purpose_check[2];
     wire want_check     = check_busy && !check_issued[8] && !want_tx_read;
-    wire check_take     = want_check && rb_req_ready;
+    wire check_load     = want_check && request_free;
 
+    // The lowest pending slot is registered. It can miss a request of the
+    // cycle before, which only changes the order of the checks.
+    reg [4:0] lowest_found;
     reg [4:0] lowest_pending;
+    reg       any_pending;
     integer   p;
 
     always @* begin
-        lowest_pending = 5'd0;
+        lowest_found = 5'd0;
         for (p = 23; p >= 0; p = p - 1)
             if (check_pending[p])
-                lowest_pending = p[4:0];
+                lowest_found = p[4:0];
     end
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -502,29 +619,35 @@ module host_transport (
             check_busy      <= 1'b0;
             check_slot      <= 5'd0;
             check_issued    <= 9'd0;
-            check_in_flight <= 2'd0;
+            check_in_flight <= 3'd0;
             check_failed    <= 1'b0;
+            vf_req_ready    <= 1'b0;
+            lowest_pending  <= 5'd0;
+            any_pending     <= 1'b0;
             vf_rsp_valid    <= 1'b0;
             vf_rsp_slot     <= 5'd0;
             vf_rsp_error    <= 1'b0;
         end else begin
+            vf_req_ready   <= 1'b1;
+            lowest_pending <= lowest_found;
+            any_pending    <= (check_pending != 24'd0);
             if (vf_rsp_valid && vf_rsp_ready)
                 vf_rsp_valid <= 1'b0;
 
-            check_in_flight <= check_in_flight + {1'b0, check_take} - {1'b0, check_response};
+            check_in_flight <= check_in_flight + {2'd0, check_load} - {2'd0, check_response};
             if (check_response && rb_rsp_error)
                 check_failed <= 1'b1;
 
-            if (!check_busy && check_pending != 24'd0) begin
+            if (!check_busy && any_pending) begin
                 check_busy    <= 1'b1;
                 check_slot    <= lowest_pending;
                 check_issued  <= 9'd0;
                 check_failed  <= 1'b0;
                 check_pending[lowest_pending] <= 1'b0;
             end else if (check_busy) begin
-                if (check_take)
+                if (check_load)
                     check_issued <= check_issued + 9'd1;
-                if (check_issued[8] && check_in_flight == 2'd0 && !check_response && !vf_rsp_valid) begin
+                if (check_issued[8] && check_in_flight == 3'd0 && !check_response && !vf_rsp_valid) begin
                     check_busy   <= 1'b0;
                     vf_rsp_valid <= 1'b1;
                     vf_rsp_slot  <= check_slot;
@@ -532,7 +655,7 @@ module host_transport (
                 end
             end
 
-            if (vf_req_valid)
+            if (vf_req_valid && vf_req_ready)
                 check_pending[vf_req_slot] <= 1'b1;
         end
     end
@@ -540,19 +663,42 @@ module host_transport (
     // ------------------------------------------------------------------------
     // Staging read port b
     // ------------------------------------------------------------------------
-    assign rb_req_valid = (want_tx_read || want_check) && rst_n;
-    assign rb_req_slot  = want_tx_read ? rs_query_slot : check_slot;
-    assign rb_req_index = want_tx_read ? send_issued[7:0] : check_issued[7:0];
+    // Responses come exactly three cycles after the request is taken. A link
+    // loss clears the transmit marks, so late words of a cut frame are
+    // dropped, and so is a transmit request still waiting at the port.
+    reg request_tx;
+    reg request_check;
 
-    // Responses come exactly three cycles after their request. A link loss
-    // clears the transmit marks, so late words of a cut frame are dropped.
+    wire request_take = rb_req_valid && rb_req_ready;
+
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
+            rb_req_valid  <= 1'b0;
+            rb_req_slot   <= 5'd0;
+            rb_req_index  <= 8'd0;
+            request_tx    <= 1'b0;
+            request_check <= 1'b0;
+            tx_in_flight  <= 3'd0;
             purpose_tx    <= 3'd0;
             purpose_check <= 3'd0;
         end else begin
-            purpose_tx    <= {purpose_tx[1:0], tx_read_take} & (link_lost ? 3'd0 : 3'b111);
-            purpose_check <= {purpose_check[1:0], check_take};
+            if (request_free) begin
+                rb_req_valid  <= tx_read_load || check_load;
+                rb_req_slot   <= want_tx_read ? send_slot : check_slot;
+                rb_req_index  <= want_tx_read ? send_issued[7:0] : check_issued[7:0];
+                request_tx    <= tx_read_load && !link_lost;
+                request_check <= check_load;
+            end else if (link_lost) begin
+                request_tx <= 1'b0;
+            end
+
+            if (link_lost)
+                tx_in_flight <= 3'd0;
+            else
+                tx_in_flight <= tx_in_flight + {2'd0, tx_read_load} - {2'd0, tx_response};
+
+            purpose_tx    <= {purpose_tx[1:0], request_take && request_tx} & (link_lost ? 3'd0 : 3'b111);
+            purpose_check <= {purpose_check[1:0], request_take && request_check};
         end
     end
 
@@ -563,16 +709,12 @@ module host_transport (
     wire        control_beat_ready;
     wire [63:0] control_beat_data;
 
-    wire control_msg_ready;
-
-    assign msg_ready = control_msg_ready && rst_n;
-
     control_packer u_control_packer (
         .clk         (clk_core),
         .rst_n       (rst_n),
         .flush       (link_lost),
         .msg_valid   (msg_valid),
-        .msg_ready   (control_msg_ready),
+        .msg_ready   (msg_ready),
         .msg_data    (msg_data),
         .block_ready (control_block_ready),
         .beat_ready  (control_beat_ready),
@@ -584,70 +726,79 @@ module host_transport (
     localparam [1:0] OWNER_DATA    = 2'd2;
     localparam [1:0] OWNER_PAD     = 2'd3;
 
-    reg  [1:0] owner;
-    reg  [3:0] tx_beat;
+    reg  [1:0]  owner;
+    reg  [3:0]  tx_beat;
+    reg         beat_valid;
+    reg  [1:0]  beat_class;
+    reg  [7:0]  beat_flags;
+    reg  [63:0] beat_data;
+    wire        beat_last = (tx_beat == 4'd14);
+    wire        beat_ready;
 
     wire start_control = control_block_ready && tx_credit_ok[0];
     wire start_data    = data_block_ready && tx_credit_ok[1] && !event_full;
 
     always @* begin
-        tx_valid = 1'b0;
-        tx_class = 2'd0;
-        tx_flags = 8'd0;
-        tx_data  = 64'd0;
+        beat_valid = 1'b0;
+        beat_class = 2'd0;
+        beat_flags = 8'd0;
+        beat_data  = 64'd0;
         case (owner)
-            OWNER_NONE: begin
-                if (start_control) begin
-                    tx_valid = 1'b1;
-                    tx_flags = FLAG_SOF | FLAG_EOF;
-                    tx_data  = control_beat_data;
-                end else if (start_data && data_beat_valid) begin
-                    tx_valid = 1'b1;
-                    tx_class = 2'd1;
-                    tx_flags = (data_frame_block == 6'd0)  ? FLAG_SOF :
-                               (data_frame_block == 6'd35) ? FLAG_EOF : 8'd0;
-                    tx_data  = data_beat_data;
-                end
-            end
             OWNER_CONTROL: begin
-                tx_valid = 1'b1;
-                tx_data  = control_beat_data;
+                beat_valid = 1'b1;
+                beat_flags = (tx_beat == 4'd0) ? FLAG_SOF | FLAG_EOF : 8'd0;
+                beat_data  = control_beat_data;
             end
             OWNER_DATA: begin
-                tx_valid = data_beat_valid;
-                tx_class = 2'd1;
-                tx_data  = data_beat_data;
+                beat_valid = data_beat_valid;
+                beat_class = 2'd1;
+                if (tx_beat == 4'd0)
+                    beat_flags = (data_frame_block == 6'd0)  ? FLAG_SOF :
+                                 (data_frame_block == 6'd35) ? FLAG_EOF : 8'd0;
+                beat_data  = data_beat_data;
             end
-            default: tx_valid = 1'b1;
+            OWNER_PAD: beat_valid = 1'b1;
+            default: ;
         endcase
-        if (!rst_n)
-            tx_valid = 1'b0;
     end
 
-    assign tx_last = (tx_beat == 4'd14);
+    skid_buffer #(.WIDTH(75)) u_tx_output (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (beat_valid),
+        .in_ready  (beat_ready),
+        .in_way    (1'b1),
+        .in_data   ({beat_class, beat_flags, beat_data, beat_last}),
+        .out_valid (tx_valid),
+        .out_ready (tx_ready),
+        .out_data  ({tx_class, tx_flags, tx_data, tx_last})
+    );
 
-    wire tx_take = tx_valid && tx_ready;
+    wire beat_take = beat_valid && beat_ready;
 
-    assign control_beat_ready = tx_take && (owner == OWNER_CONTROL || (owner == OWNER_NONE && start_control));
-    assign data_beat_ready    = tx_take && (owner == OWNER_DATA ||
-                                            (owner == OWNER_NONE && !start_control && start_data));
+    assign control_beat_ready = beat_take && (owner == OWNER_CONTROL);
+    assign data_beat_ready    = beat_take && (owner == OWNER_DATA);
 
-    // A block that has begun must be completed, because the endpoint counts
-    // beats; after a flush the rest of the block is sent as zeros.
+    // The owner of the next block is chosen in a cycle of its own. A block
+    // that has begun must be completed, because the endpoint counts beats,
+    // so after a flush the rest of the block is sent as zeros.
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             owner   <= OWNER_NONE;
             tx_beat <= 4'd0;
         end else begin
-            if (tx_take) begin
-                tx_beat <= tx_last ? 4'd0 : tx_beat + 4'd1;
-                if (tx_last)
+            if (beat_take) begin
+                tx_beat <= beat_last ? 4'd0 : tx_beat + 4'd1;
+                if (beat_last)
                     owner <= OWNER_NONE;
-                else if (owner == OWNER_NONE)
-                    owner <= start_control ? OWNER_CONTROL : OWNER_DATA;
             end
-            if (link_lost && owner != OWNER_NONE && !(tx_take && tx_last))
-                owner <= OWNER_PAD;
+
+            if (owner == OWNER_NONE && !link_lost)
+                owner <= start_control ? OWNER_CONTROL : start_data ? OWNER_DATA : OWNER_NONE;
+
+            if (link_lost && owner != OWNER_NONE && !(beat_take && beat_last))
+                owner <= (tx_beat == 4'd0 && !beat_take) ? OWNER_NONE : OWNER_PAD;
         end
     end
 
@@ -660,7 +811,7 @@ module host_transport (
             read_frame_sent <= 1'b0;
         end else begin
             protocol_error  <= control_error || header_error || unpack_error;
-            read_frame_sent <= frame_finished;
+            read_frame_sent <= frame_event;
         end
     end
 

@@ -8,11 +8,11 @@ module media_transport #(
     input  wire         arst_core_n,
 
     // media link endpoint
-    output reg          tx_valid,
+    output wire         tx_valid,
     input  wire         tx_ready,
-    output reg  [1:0]   tx_class,
-    output reg  [7:0]   tx_flags,
-    output reg  [63:0]  tx_data,
+    output wire [1:0]   tx_class,
+    output wire [7:0]   tx_flags,
+    output wire [63:0]  tx_data,
     output wire         tx_last,
     input  wire [1:0]   tx_credit_ok,
 
@@ -36,10 +36,10 @@ module media_transport #(
 
     // messages to the bridge
     input  wire         hm_valid,
-    output wire         hm_ready,
+    output reg          hm_ready,
     input  wire [95:0]  hm_data,
     input  wire         sm_valid,
-    output wire         sm_ready,
+    output reg          sm_ready,
     input  wire [95:0]  sm_data,
 
     // control messages from the bridge, host ids and sweep ids
@@ -54,7 +54,7 @@ module media_transport #(
 
     // write jobs, one per sector sent to the encrypt lane
     input  wire         wj_valid,
-    output wire         wj_ready,
+    output reg          wj_ready,
     input  wire [7:0]   wj_id,
     input  wire [2:0]   wj_index,
     input  wire [5:0]   wj_volume,
@@ -69,7 +69,7 @@ module media_transport #(
     output wire         enc_out_ready,
     input  wire [127:0] enc_out_data,
     input  wire         enc_sts_valid,
-    output wire         enc_sts_ready,
+    output reg          enc_sts_ready,
     input  wire [2:0]   enc_sts_code,
     input  wire [95:0]  enc_sts_nonce,
     input  wire [127:0] enc_sts_auth,
@@ -86,8 +86,8 @@ module media_transport #(
     output wire [2:0]   wf_code,
 
     // read frames: grant check and key check
-    output wire [7:0]   rq_id,
-    output wire [2:0]   rq_index,
+    output reg  [7:0]   rq_id,
+    output reg  [2:0]   rq_index,
     input  wire         hq_ok,
     input  wire [4:0]   hq_slot,
     input  wire [31:0]  hq_lba,
@@ -137,9 +137,9 @@ module media_transport #(
 
     // read sector results: kind 0 decrypted, 1 unwritten, 2 under the new
     // key, 3 failed with the status code
-    output wire         hr_valid,
+    output reg          hr_valid,
     input  wire         hr_ready,
-    output wire         sr_valid,
+    output reg          sr_valid,
     input  wire         sr_ready,
     output reg  [7:0]   rr_id,
     output reg  [2:0]   rr_index,
@@ -147,7 +147,7 @@ module media_transport #(
     output reg  [1:0]   rr_kind,
     output reg  [2:0]   rr_status,
 
-    output wire         rx_idle,
+    output reg          rx_idle,
     output reg          protocol_error
 );
 
@@ -181,7 +181,10 @@ module media_transport #(
     // ========================================================================
     // Class 0 receive: control messages
     // ========================================================================
-    wire [1:0]  control_flags = rx_flags[1:0];
+    wire        control_valid;
+    wire        control_ready;
+    wire        control_last;
+    wire [1:0]  control_flags;
 
     reg        control_first;
     reg        control_skip;
@@ -190,9 +193,22 @@ module media_transport #(
 
     // words w1 and w3 of a bridge message and the top of field b are unused
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [63:0] control_beat = rx_data[63:0];
+    wire [63:0] control_beat;
     reg  [31:0] control_words;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    skid_buffer #(.WIDTH(67)) u_control_input (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (link_lost),
+        .in_valid  (rx_valid[0]),
+        .in_ready  (rx_ready[0]),
+        .in_way    (1'b1),
+        .in_data   ({rx_last[0], rx_flags[1:0], rx_data[63:0]}),
+        .out_valid (control_valid),
+        .out_ready (control_ready),
+        .out_data  ({control_last, control_flags, control_beat})
+    );
 
     wire control_whole  = (control_flags == 2'b11);
     wire control_drop   = control_first ? !control_whole : control_skip;
@@ -201,7 +217,7 @@ module media_transport #(
     wire [7:0]  msg_id  = control_words[23:16];
     wire [7:0]  msg_a   = control_words[15:8];
     wire [15:0] msg_epoch = control_beat[47:32];
-    wire        msg_here  = rx_valid[0] && !control_drop && control_second;
+    wire        msg_here  = control_valid && !control_drop && control_second;
     wire        current   = session_open && (msg_epoch == session_epoch);
 
     wire bridge_request = (opcode == OP_READ_READY) || (opcode == OP_WRITE_ACK);
@@ -210,16 +226,24 @@ module media_transport #(
     wire index_ok       = (opcode == OP_READ_READY) || (msg_a[7:3] == 5'd0);
     wire deliver        = msg_here && current && bridge_request && index_ok && (host_id || sweep_id);
 
-    assign hc_valid      = deliver && host_id && rst_n;
-    assign sc_valid      = deliver && sweep_id && rst_n;
-    assign ctl_write_ack = (opcode == OP_WRITE_ACK);
-    assign ctl_id        = msg_id;
-    assign ctl_index     = msg_a[2:0];
-    assign ctl_status    = control_words[1:0];
+    wire deliver_ready;
 
-    assign rx_ready[0] = rst_n && (!deliver || (host_id ? hc_ready : sc_ready));
+    skid_buffer #(.WIDTH(14), .WAYS(2)) u_control_output (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (link_lost),
+        .in_valid  (deliver),
+        .in_ready  (deliver_ready),
+        .in_way    ({sweep_id, !sweep_id}),
+        .in_data   ({opcode == OP_WRITE_ACK, msg_id, msg_a[2:0], control_words[1:0]}),
+        .out_valid ({sc_valid, hc_valid}),
+        .out_ready ({sc_ready, hc_ready}),
+        .out_data  ({ctl_write_ack, ctl_id, ctl_index, ctl_status})
+    );
 
-    wire control_take = rx_valid[0] && rx_ready[0];
+    assign control_ready = !deliver || deliver_ready;
+
+    wire control_take = control_valid && control_ready;
     reg  control_error;
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -231,12 +255,19 @@ module media_transport #(
             control_words      <= 32'd0;
             control_error      <= 1'b0;
             session_ready      <= 1'b0;
+        end else if (link_lost) begin
+            control_first      <= 1'b1;
+            control_skip       <= 1'b0;
+            control_run        <= 1'b0;
+            control_beat_index <= 4'd0;
+            control_error      <= 1'b0;
+            session_ready      <= 1'b0;
         end else begin
             control_error <= 1'b0;
             session_ready <= 1'b0;
             if (control_take) begin
-                control_first      <= rx_last[0];
-                control_beat_index <= rx_last[0] ? 4'd0 : control_beat_index + 4'd1;
+                control_first      <= control_last;
+                control_beat_index <= control_last ? 4'd0 : control_beat_index + 4'd1;
 
                 if (control_first) begin
                     control_skip <= !control_whole;
@@ -278,15 +309,50 @@ module media_transport #(
     wire         item_end_bad;
     wire         unpack_error;
     wire         unpack_ready;
+    wire         unpack_busy;
     reg          read_class;
     reg          at_boundary;
     reg          turn_started;
     reg  [1:0]   host_turns;
 
-    wire [63:0] class_beat  = read_class ? rx_data[191:128] : rx_data[127:64];
-    wire        class_valid = read_class ? rx_valid[2] : rx_valid[1];
-    wire        class_last  = read_class ? rx_last[2] : rx_last[1];
-    wire [1:0]  class_flags = read_class ? rx_flags[17:16] : rx_flags[9:8];
+    wire [1:0]  read_valid;
+    wire [1:0]  read_ready;
+    wire [63:0] host_beat;
+    wire [63:0] sweep_beat;
+    wire [1:0]  read_last;
+    wire [1:0]  host_flags;
+    wire [1:0]  sweep_flags;
+
+    skid_buffer #(.WIDTH(67)) u_host_input (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (link_lost),
+        .in_valid  (rx_valid[1]),
+        .in_ready  (rx_ready[1]),
+        .in_way    (1'b1),
+        .in_data   ({rx_last[1], rx_flags[9:8], rx_data[127:64]}),
+        .out_valid (read_valid[0]),
+        .out_ready (read_ready[0]),
+        .out_data  ({read_last[0], host_flags, host_beat})
+    );
+
+    skid_buffer #(.WIDTH(67)) u_sweep_input (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (link_lost),
+        .in_valid  (rx_valid[2]),
+        .in_ready  (rx_ready[2]),
+        .in_way    (1'b1),
+        .in_data   ({rx_last[2], rx_flags[17:16], rx_data[191:128]}),
+        .out_valid (read_valid[1]),
+        .out_ready (read_ready[1]),
+        .out_data  ({read_last[1], sweep_flags, sweep_beat})
+    );
+
+    wire [63:0] class_beat  = read_class ? sweep_beat : host_beat;
+    wire        class_valid = read_valid[read_class];
+    wire        class_last  = read_last[read_class];
+    wire [1:0]  class_flags = read_class ? sweep_flags : host_flags;
 
     frame_unpacker u_read_unpacker (
         .clk          (clk_core),
@@ -304,11 +370,11 @@ module media_transport #(
         .item_entry   (item_entry),
         .item_end_ok  (item_end_ok),
         .item_end_bad (item_end_bad),
-        .error        (unpack_error)
+        .error        (unpack_error),
+        .busy         (unpack_busy)
     );
 
-    assign rx_ready[1] = rst_n && !read_class && unpack_ready;
-    assign rx_ready[2] = rst_n &&  read_class && unpack_ready;
+    assign read_ready = {read_class && unpack_ready, !read_class && unpack_ready};
 
     // frame consumer
     localparam [2:0] READ_IDLE    = 3'd0;
@@ -330,6 +396,8 @@ module media_transport #(
     reg          read_media_error;
     reg  [1:0]   meta_word;
     reg  [31:0]  meta_crc;
+    reg  [31:0]  crc_held;
+    reg          crc_due;
     reg  [31:0]  meta_head;
     reg  [15:0]  meta_volume;
     reg  [31:0]  meta_lba;
@@ -349,8 +417,27 @@ module media_transport #(
     wire [7:0]  header_status = item_data[103:96];
     wire [15:0] header_epoch  = item_data[47:32];
 
-    assign rq_id    = header_id;
-    assign rq_index = header_index[2:0];
+    // The query is held for two cycles and its answer taken in the second,
+    // which suits both a same-cycle and a registered answer.
+    reg  [1:0] rq_age;
+    wire       header_here  = (read_state == READ_IDLE) && item_valid && item_entry &&
+                              !item_end_ok && !item_end_bad;
+    wire       header_ready = rq_age[1];
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            rq_id    <= 8'd0;
+            rq_index <= 3'd0;
+            rq_age   <= 2'd0;
+        end else begin
+            rq_id    <= header_id;
+            rq_index <= header_index[2:0];
+            if (!header_here || header_ready)
+                rq_age <= 2'd0;
+            else
+                rq_age <= rq_age + 2'd1;
+        end
+    end
 
     wire header_host  = (header_id[7:5] == 3'b000) && !read_class;
     wire header_sweep = (header_id[7:2] == 6'b010000) && read_class;
@@ -406,21 +493,34 @@ module media_transport #(
 
     assign kc_stage_slot = read_slot;
 
-    wire lane_input_take = dec_in_valid && dec_in_ready;
-    wire read_data_item  = item_valid && item_entry && (item_index >= 9'd5);
+    wire past_metadata   = (item_index[8:3] != 6'd0) || (item_index[2] && item_index[1:0] != 2'd0);
+    wire read_data_item  = item_valid && item_entry && past_metadata;
     wire item_is_end     = item_valid && (item_end_ok || item_end_bad);
+    wire lane_push       = (read_state == READ_DATA && read_data_item) || (read_state == READ_PAD);
+    wire lane_free;
+    wire lane_input_take = lane_push && lane_free;
     wire result_free;
     wire drain_result;
 
-    assign dec_in_valid = rst_n && ((read_state == READ_DATA && read_data_item) || (read_state == READ_PAD));
-    assign dec_in_data  = (read_state == READ_PAD) ? 128'd0 : item_data;
+    skid_buffer #(.WIDTH(128), .SPARE(0)) u_lane_input (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (lane_push),
+        .in_ready  (lane_free),
+        .in_way    (1'b1),
+        .in_data   ((read_state == READ_PAD) ? 128'd0 : item_data),
+        .out_valid (dec_in_valid),
+        .out_ready (dec_in_ready),
+        .out_data  (dec_in_data)
+    );
 
     always @* begin
         item_ready = 1'b0;
         case (read_state)
-            READ_IDLE:   item_ready = 1'b1;
+            READ_IDLE:   item_ready = !header_here || header_ready;
             READ_META:   item_ready = !item_entry || meta_word == 2'd3;
-            READ_DATA:   item_ready = read_data_item ? dec_in_ready : 1'b1;
+            READ_DATA:   item_ready = read_data_item ? lane_free : 1'b1;
             READ_DRAIN:  item_ready = 1'b1;
             default:     item_ready = 1'b0;
         endcase
@@ -441,6 +541,8 @@ module media_transport #(
             read_media_error <= 1'b0;
             meta_word        <= 2'd0;
             meta_crc         <= 32'hFFFF_FFFF;
+            crc_held         <= 32'd0;
+            crc_due          <= 1'b0;
             meta_head        <= 32'd0;
             meta_volume      <= 16'd0;
             meta_lba         <= 32'd0;
@@ -460,6 +562,11 @@ module media_transport #(
             dec_job_valid    <= 1'b0;
         end else begin
             header_error <= 1'b0;
+
+            // each metadata word enters the CRC a cycle after it arrives
+            crc_due <= 1'b0;
+            if (crc_due)
+                meta_crc <= crc32_word(meta_crc, crc_held);
 
             case (read_state)
                 READ_IDLE: begin
@@ -487,8 +594,8 @@ module media_transport #(
                         read_state <= READ_REPORT;
                     end else if (item_valid) begin
                         meta_word <= meta_word + 2'd1;
-                        if (meta_position != 4'd15)
-                            meta_crc <= crc32_word(meta_crc, meta_input);
+                        crc_held  <= meta_input;
+                        crc_due   <= (meta_position != 4'd15);
                         if (meta_input != 32'd0)
                             meta_nonzero <= 1'b1;
                         case (meta_position)
@@ -591,7 +698,9 @@ module media_transport #(
             turn_started <= 1'b0;
             host_turns   <= 2'd0;
         end else begin
-            if (class_valid && unpack_ready)
+            if (link_lost)
+                at_boundary <= 1'b1;
+            else if (class_valid && unpack_ready)
                 at_boundary <= class_last;
 
             if (header_taken) begin
@@ -601,10 +710,10 @@ module media_transport #(
             end
 
             if (can_switch) begin
-                if (!read_class && rx_valid[2] && (host_turns >= HOST_FRAMES || !rx_valid[1])) begin
+                if (!read_class && read_valid[1] && (host_turns >= HOST_FRAMES || !read_valid[0])) begin
                     read_class   <= 1'b1;
                     turn_started <= 1'b0;
-                end else if (read_class && rx_valid[1] && (turn_started || !rx_valid[2])) begin
+                end else if (read_class && read_valid[0] && (turn_started || !read_valid[1])) begin
                     read_class   <= 1'b0;
                     turn_started <= 1'b0;
                     host_turns   <= 2'd0;
@@ -634,20 +743,68 @@ module media_transport #(
     wire job_push  = (read_state == READ_JOB) && dec_job_valid && dec_job_ready;
     wire frame_end = (read_state == READ_REPORT) && (read_kind == KIND_DECRYPTED);
 
-    assign wb_valid      = dec_out_valid && (job_count != 3'd0) && rst_n;
-    assign wb_slot       = job_slot[job_read];
-    assign wb_index      = lane_out_words;
-    assign wb_data       = dec_out_data;
-    assign dec_out_ready = wb_ready && (job_count != 3'd0) && rst_n;
+    // lane output into staging
+    wire         lane_out_valid;
+    wire         lane_out_ready;
+    wire [127:0] lane_out_data;
+    wire         staging_free;
+    reg          lane_words_done;
 
-    // the lane status takes the head job once its frame has ended
-    reg        result_valid;
-    reg        result_sweep;
+    skid_buffer #(.WIDTH(128)) u_lane_output (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (dec_out_valid),
+        .in_ready  (dec_out_ready),
+        .in_way    (1'b1),
+        .in_data   (dec_out_data),
+        .out_valid (lane_out_valid),
+        .out_ready (lane_out_ready),
+        .out_data  (lane_out_data)
+    );
 
-    assign result_free   = !result_valid;
-    assign dec_sts_ready = (job_count != 3'd0) && job_framed[job_read] && result_free && rst_n;
+    assign lane_out_ready = staging_free && (job_count != 3'd0) && !lane_words_done;
 
-    wire lane_result = dec_sts_valid && dec_sts_ready;
+    wire lane_out_take = lane_out_valid && lane_out_ready;
+
+    skid_buffer #(.WIDTH(141), .SPARE(0)) u_staging_write (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (lane_out_valid && (job_count != 3'd0) && !lane_words_done),
+        .in_ready  (staging_free),
+        .in_way    (1'b1),
+        .in_data   ({job_slot[job_read], lane_out_words, lane_out_data}),
+        .out_valid (wb_valid),
+        .out_ready (wb_ready),
+        .out_data  ({wb_slot, wb_index, wb_data})
+    );
+
+    // lane status
+    wire       status_valid;
+    wire       status_ready;
+    wire [2:0] status_code;
+
+    skid_buffer #(.WIDTH(3)) u_lane_status (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (dec_sts_valid),
+        .in_ready  (dec_sts_ready),
+        .in_way    (1'b1),
+        .in_data   (dec_sts_code),
+        .out_valid (status_valid),
+        .out_ready (status_ready),
+        .out_data  (status_code)
+    );
+
+    // The status takes the head job once its frame has ended and its last
+    // word has been written, so the result never overtakes its data.
+    assign result_free  = !hr_valid && !sr_valid;
+    assign status_ready = (job_count != 3'd0) && job_framed[job_read] && result_free &&
+                          lane_words_done && !wb_valid;
+
+    wire lane_result = status_valid && status_ready;
 
     assign drain_result = (read_state == READ_REPORT) && (read_kind != KIND_DECRYPTED) &&
                           result_free && !lane_result;
@@ -655,7 +812,7 @@ module media_transport #(
     reg [2:0] lane_status;
 
     always @* begin
-        case (dec_sts_code)
+        case (status_code)
             3'd0:    lane_status = STATUS_OK;
             3'd1:    lane_status = STATUS_TAG_FAIL;
             3'd2:    lane_status = STATUS_KEY_ERROR;
@@ -669,28 +826,32 @@ module media_transport #(
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            job_framed     <= 4'd0;
-            job_bad        <= 4'd0;
-            job_write      <= 2'd0;
-            job_read       <= 2'd0;
-            job_count      <= 3'd0;
-            job_current    <= 2'd0;
-            lane_out_words <= 8'd0;
-            result_valid   <= 1'b0;
-            result_sweep   <= 1'b0;
-            rr_id          <= 8'd0;
-            rr_index       <= 3'd0;
-            rr_slot        <= 5'd0;
-            rr_kind        <= KIND_DECRYPTED;
-            rr_status      <= STATUS_OK;
+            job_framed      <= 4'd0;
+            job_bad         <= 4'd0;
+            job_write       <= 2'd0;
+            job_read        <= 2'd0;
+            job_count       <= 3'd0;
+            job_current     <= 2'd0;
+            lane_out_words  <= 8'd0;
+            lane_words_done <= 1'b0;
+            hr_valid        <= 1'b0;
+            sr_valid        <= 1'b0;
+            rr_id           <= 8'd0;
+            rr_index        <= 3'd0;
+            rr_slot         <= 5'd0;
+            rr_kind         <= KIND_DECRYPTED;
+            rr_status       <= STATUS_OK;
+            rx_idle         <= 1'b1;
             for (j = 0; j < 4; j = j + 1) begin
                 job_id[j]    <= 8'd0;
                 job_index[j] <= 3'd0;
                 job_slot[j]  <= 5'd0;
             end
         end else begin
-            if (result_valid && (result_sweep ? sr_ready : hr_ready))
-                result_valid <= 1'b0;
+            if (hr_ready)
+                hr_valid <= 1'b0;
+            if (sr_ready)
+                sr_valid <= 1'b0;
 
             if (job_push) begin
                 job_id[job_write]     <= read_id;
@@ -707,37 +868,37 @@ module media_transport #(
                 job_bad[job_current]    <= frame_bad;
             end
 
-            if (dec_out_valid && dec_out_ready)
+            if (lane_out_take) begin
                 lane_out_words <= lane_out_words + 8'd1;
+                if (lane_out_words == 8'd255)
+                    lane_words_done <= 1'b1;
+            end
 
             if (lane_result) begin
-                job_read       <= job_read + 2'd1;
-                lane_out_words <= 8'd0;
-                result_valid   <= 1'b1;
-                result_sweep   <= job_id[job_read][6];
-                rr_id          <= job_id[job_read];
-                rr_index       <= job_index[job_read];
-                rr_slot        <= job_slot[job_read];
-                rr_kind        <= (lane_status == STATUS_OK) ? KIND_DECRYPTED : KIND_FAILED;
-                rr_status      <= lane_status;
+                job_read        <= job_read + 2'd1;
+                lane_words_done <= 1'b0;
+                hr_valid        <= !job_id[job_read][6];
+                sr_valid        <=  job_id[job_read][6];
+                rr_id           <= job_id[job_read];
+                rr_index        <= job_index[job_read];
+                rr_slot         <= job_slot[job_read];
+                rr_kind         <= (lane_status == STATUS_OK) ? KIND_DECRYPTED : KIND_FAILED;
+                rr_status       <= lane_status;
             end else if (drain_result) begin
-                result_valid   <= 1'b1;
-                result_sweep   <= is_sweep_read;
-                rr_id          <= read_id;
-                rr_index       <= read_index;
-                rr_slot        <= read_slot;
-                rr_kind        <= frame_bad ? KIND_FAILED : read_kind;
-                rr_status      <= frame_bad ? STATUS_MEDIA_ERROR : read_status;
+                hr_valid        <= !is_sweep_read;
+                sr_valid        <=  is_sweep_read;
+                rr_id           <= read_id;
+                rr_index        <= read_index;
+                rr_slot         <= read_slot;
+                rr_kind         <= frame_bad ? KIND_FAILED : read_kind;
+                rr_status       <= frame_bad ? STATUS_MEDIA_ERROR : read_status;
             end
 
             job_count <= job_count + {2'd0, job_push} - {2'd0, lane_result};
+            rx_idle   <= (read_state == READ_IDLE) && !item_valid && !unpack_busy && (job_count == 3'd0) &&
+                         result_free;
         end
     end
-
-    assign hr_valid = result_valid && !result_sweep && rst_n;
-    assign sr_valid = result_valid &&  result_sweep && rst_n;
-
-    assign rx_idle = (read_state == READ_IDLE) && !item_valid && (job_count == 3'd0) && !result_valid;
 
     // ========================================================================
     // Class 1 transmit: MEDIA_WRITE frames
@@ -775,34 +936,46 @@ module media_transport #(
 
     wire [JOB_BITS-1:0] job_head;
     wire                jobs_empty;
-    wire                jobs_full;
+    wire [2:0]          jobs_count;
     reg                 job_pop;
+    wire                job_take = wj_valid && wj_ready;
 
     /* verilator lint_off PINCONNECTEMPTY */
     sched_fifo #(.WIDTH(JOB_BITS), .ADDR_BITS(2)) u_jobs (
         .clk       (clk_core),
         .rst_n     (rst_n),
         .flush     (1'b0),
-        .push      (wj_valid),
+        .push      (job_take),
         .push_data ({wj_id, wj_index, wj_volume, wj_lba, wj_key_slot, wj_generation, wj_epoch, wj_slot}),
-        .full      (jobs_full),
+        .full      (),
         .pop       (job_pop),
         .head      (job_head),
         .empty     (jobs_empty),
-        .count     ()
+        .count     (jobs_count)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign wj_ready = !jobs_full && rst_n;
+    // ready from the count of the next cycle
+    wire [2:0] jobs_next = jobs_count + {2'd0, job_take} - {2'd0, job_pop && !jobs_empty};
 
-    wire [7:0]  fill_id         = job_head[JOB_BITS-1 -: 8];
-    wire [2:0]  fill_index      = job_head[JOB_BITS-9 -: 3];
-    wire [5:0]  fill_volume     = job_head[JOB_BITS-12 -: 6];
-    wire [31:0] fill_lba        = job_head[JOB_BITS-18 -: 32];
-    wire [6:0]  fill_key_slot   = job_head[JOB_BITS-50 -: 7];
-    wire [15:0] fill_generation = job_head[JOB_BITS-57 -: 16];
-    wire [15:0] fill_epoch      = job_head[20:5];
-    wire [4:0]  fill_slot       = job_head[4:0];
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            wj_ready <= 1'b0;
+        else
+            wj_ready <= (jobs_next != 3'd4);
+    end
+
+    // the job is copied out of the queue when its frame starts
+    reg  [JOB_BITS-1:0] fill_job;
+
+    wire [7:0]  fill_id         = fill_job[JOB_BITS-1 -: 8];
+    wire [2:0]  fill_index      = fill_job[JOB_BITS-9 -: 3];
+    wire [5:0]  fill_volume     = fill_job[JOB_BITS-12 -: 6];
+    wire [31:0] fill_lba        = fill_job[JOB_BITS-18 -: 32];
+    wire [6:0]  fill_key_slot   = fill_job[JOB_BITS-50 -: 7];
+    wire [15:0] fill_generation = fill_job[JOB_BITS-57 -: 16];
+    wire [15:0] fill_epoch      = fill_job[20:5];
+    wire [4:0]  fill_slot       = fill_job[4:0];
 
     localparam [2:0] FILL_IDLE   = 3'd0;
     localparam [2:0] FILL_HEADER = 3'd1;
@@ -820,15 +993,18 @@ module media_transport #(
     reg  [95:0]  fill_nonce;
     reg  [127:0] fill_auth;
     reg  [31:0]  fill_crc;
+    reg  [31:0]  crc_word;
 
     // metadata of the frame being filled
     wire [31:0] meta_out_0 = {8'h01, 1'b0, fill_key_slot, fill_generation};
     wire [31:0] meta_out_1 = {10'd0, fill_volume, 16'd0};
 
+    // The CRC takes each word from a register loaded a step ahead.
+    wire [3:0] crc_step = fill_step + 4'd1;
     reg [31:0] crc_input;
 
     always @* begin
-        case (fill_step)
+        case (crc_step)
             4'd0:    crc_input = meta_out_0;
             4'd1:    crc_input = meta_out_1;
             4'd2:    crc_input = fill_lba;
@@ -846,19 +1022,37 @@ module media_transport #(
     wire fill_sweep = fill_id[6];
     wire fill_abort = (fill_code != 3'd0) || (!fill_sweep && host_abandon[fill_id[4:0]]);
 
-    assign enc_out_ready = rst_n && (fill_state == FILL_DATA) && (fill_discard || packer_in_ready);
-    assign enc_sts_ready = rst_n && (fill_state == FILL_STATUS);
+    wire         cipher_valid;
+    wire         cipher_ready;
+    wire [127:0] cipher_data;
+
+    skid_buffer #(.WIDTH(128)) u_cipher_output (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (enc_out_valid),
+        .in_ready  (enc_out_ready),
+        .in_way    (1'b1),
+        .in_data   (enc_out_data),
+        .out_valid (cipher_valid),
+        .out_ready (cipher_ready),
+        .out_data  (cipher_data)
+    );
+
+    assign cipher_ready = (fill_state == FILL_DATA) && (fill_discard || packer_in_ready);
+
+    wire cipher_take = cipher_valid && cipher_ready;
 
     always @* begin
         packer_in_valid = 1'b0;
-        packer_in_data  = enc_out_data;
+        packer_in_data  = cipher_data;
         case (fill_state)
             FILL_HEADER: begin
                 packer_in_valid = !fill_discard;
                 packer_in_data  = {OP_MEDIA_WRITE, fill_id, 5'd0, fill_index, 6'd0, fill_sweep, !fill_sweep,
                                    fill_lba, 10'd0, fill_volume, fill_epoch, 32'd0};
             end
-            FILL_DATA: packer_in_valid = enc_out_valid && !fill_discard;
+            FILL_DATA: packer_in_valid = cipher_valid && !fill_discard;
             FILL_META: begin
                 packer_in_valid = !fill_discard;
                 case (fill_step[1:0])
@@ -894,7 +1088,7 @@ module media_transport #(
         .count     (record_count)
     );
 
-    wire sendable = session_open && link_up && (fill_epoch == session_epoch);
+    wire sendable = session_open && link_up && (job_head[20:5] == session_epoch);
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -906,16 +1100,25 @@ module media_transport #(
             fill_nonce   <= 96'd0;
             fill_auth    <= 128'd0;
             fill_crc     <= 32'hFFFF_FFFF;
+            crc_word     <= 32'd0;
+            fill_job     <= {JOB_BITS{1'b0}};
             job_pop      <= 1'b0;
+            enc_sts_ready <= 1'b0;
         end else begin
             job_pop <= 1'b0;
             if (link_lost)
                 fill_discard <= 1'b1;
 
+            // ready in FILL_STATUS, set as the last word is taken
+            enc_sts_ready <= (fill_state == FILL_DATA && cipher_take && fill_words == 8'd255) ||
+                             (fill_state == FILL_STATUS && !(enc_sts_valid && enc_sts_ready));
+
             case (fill_state)
                 FILL_IDLE: begin
                     if (!jobs_empty && !job_pop) begin
                         fill_state   <= FILL_HEADER;
+                        fill_job     <= job_head;
+                        job_pop      <= 1'b1;
                         fill_discard <= !sendable || link_lost;
                         fill_words   <= 8'd0;
                     end
@@ -925,24 +1128,26 @@ module media_transport #(
                         fill_state <= FILL_DATA;
                 end
                 FILL_DATA: begin
-                    if (enc_out_valid && enc_out_ready) begin
+                    if (cipher_take) begin
                         fill_words <= fill_words + 8'd1;
                         if (fill_words == 8'd255)
                             fill_state <= FILL_STATUS;
                     end
                 end
                 FILL_STATUS: begin
-                    if (enc_sts_valid) begin
+                    if (enc_sts_valid && enc_sts_ready) begin
                         fill_code  <= enc_sts_code;
                         fill_nonce <= enc_sts_nonce;
                         fill_auth  <= enc_sts_auth;
                         fill_crc   <= 32'hFFFF_FFFF;
+                        crc_word   <= meta_out_0;
                         fill_step  <= 4'd0;
                         fill_state <= FILL_CRC;
                     end
                 end
                 FILL_CRC: begin
-                    fill_crc  <= crc32_word(fill_crc, crc_input);
+                    fill_crc  <= crc32_word(fill_crc, crc_word);
+                    crc_word  <= crc_input;
                     fill_step <= fill_step + 4'd1;
                     if (fill_step == 4'd14) begin
                         fill_step  <= 4'd0;
@@ -957,10 +1162,8 @@ module media_transport #(
                     end
                 end
                 default: begin
-                    if (record_push) begin
+                    if (record_push)
                         fill_state <= FILL_IDLE;
-                        job_pop    <= 1'b1;
-                    end
                 end
             endcase
         end
@@ -971,9 +1174,10 @@ module media_transport #(
     reg  [1:0] records_lost;
     wire       record_discarded = (record_head[4:3] == 2'd2) || (records_lost != 2'd0);
     wire       frame_sent;
-    wire       outcome_full;
-    wire       outcome_empty;
+    wire        outcome_full;
+    wire        outcome_empty;
     wire [20:0] outcome_head;
+    wire        outcome_free;
 
     always @* begin
         record_pop = 1'b0;
@@ -998,42 +1202,65 @@ module media_transport #(
         .push      (record_pop),
         .push_data ({record_head[20:5], record_discarded ? 2'd2 : record_head[4:3], record_head[2:0]}),
         .full      (outcome_full),
-        .pop       (outcome_head[19] ? sf_ready : hf_ready),
+        .pop       (outcome_free),
         .head      (outcome_head),
         .empty     (outcome_empty),
         .count     ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign hf_valid   = !outcome_empty && !outcome_head[19] && rst_n;
-    assign sf_valid   = !outcome_empty &&  outcome_head[19] && rst_n;
-    assign wf_id      = outcome_head[20:13];
-    assign wf_index   = outcome_head[12:10];
-    assign wf_slot    = outcome_head[9:5];
-    assign wf_outcome = outcome_head[4:3];
-    assign wf_code    = outcome_head[2:0];
+    skid_buffer #(.WIDTH(21), .WAYS(2), .SPARE(0)) u_outcome_output (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (!outcome_empty),
+        .in_ready  (outcome_free),
+        .in_way    ({outcome_head[19], !outcome_head[19]}),
+        .in_data   (outcome_head),
+        .out_valid ({sf_valid, hf_valid}),
+        .out_ready ({sf_ready, hf_ready}),
+        .out_data  ({wf_id, wf_index, wf_slot, wf_outcome, wf_code})
+    );
 
     // ========================================================================
     // Class 0 transmit: messages to the bridge
     // ========================================================================
-    // A message of a session that has ended is dropped here, so nothing
+    // One message is held at a time and the two sources take turns. A
+    // message of a session that has ended is dropped here, so nothing
     // queued before a link loss reaches the next session.
+    reg         message_valid;
+    reg  [95:0] message_data;
     reg         prefer_sweep;
-    wire        pick_sweep = sm_valid && (!hm_valid || prefer_sweep);
-    wire [95:0] pick_data  = pick_sweep ? sm_data : hm_data;
-    wire        pick_valid = hm_valid || sm_valid;
-    wire        pick_live  = (pick_data[95:88] == OP_SESSION_OPEN) ||
-                             (session_open && pick_data[15:0] == session_epoch);
     wire        queue_ready;
 
-    assign hm_ready = rst_n && !pick_sweep && (queue_ready || !pick_live);
-    assign sm_ready = rst_n &&  pick_sweep && (queue_ready || !pick_live);
+    wire message_live  = (message_data[95:88] == OP_SESSION_OPEN) ||
+                         (session_open && message_data[15:0] == session_epoch);
+    wire message_out   = message_valid && (queue_ready || !message_live);
+    wire host_take     = hm_valid && hm_ready;
+    wire sweep_take    = sm_valid && sm_ready;
+    wire message_next  = (message_valid && !message_out) || host_take || sweep_take;
+    wire host_waiting  = hm_valid && !host_take;
+    wire sweep_waiting = sm_valid && !sweep_take;
+    wire give_sweep    = sweep_waiting && (!host_waiting || prefer_sweep);
 
     always @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n)
-            prefer_sweep <= 1'b0;
-        else if (pick_valid && (queue_ready || !pick_live))
-            prefer_sweep <= !pick_sweep;
+        if (!rst_n) begin
+            message_valid <= 1'b0;
+            message_data  <= 96'd0;
+            prefer_sweep  <= 1'b0;
+            hm_ready      <= 1'b0;
+            sm_ready      <= 1'b0;
+        end else begin
+            if (host_take || sweep_take) begin
+                message_valid <= 1'b1;
+                message_data  <= sweep_take ? sm_data : hm_data;
+                prefer_sweep  <= host_take;
+            end else if (message_out) begin
+                message_valid <= 1'b0;
+            end
+            hm_ready <= !message_next && !give_sweep;
+            sm_ready <= !message_next &&  give_sweep;
+        end
     end
 
     wire        control_block_ready;
@@ -1044,9 +1271,9 @@ module media_transport #(
         .clk         (clk_core),
         .rst_n       (rst_n),
         .flush       (link_lost),
-        .msg_valid   (pick_valid && pick_live),
+        .msg_valid   (message_valid && message_live),
         .msg_ready   (queue_ready),
-        .msg_data    (pick_data),
+        .msg_data    (message_data),
         .block_ready (control_block_ready),
         .beat_ready  (control_beat_ready),
         .beat_data   (control_beat_data)
@@ -1060,8 +1287,14 @@ module media_transport #(
     localparam [1:0] OWNER_DATA    = 2'd2;
     localparam [1:0] OWNER_PAD     = 2'd3;
 
-    reg  [1:0] owner;
-    reg  [3:0] tx_beat;
+    reg  [1:0]  owner;
+    reg  [3:0]  tx_beat;
+    reg         beat_valid;
+    reg  [1:0]  beat_class;
+    reg  [7:0]  beat_flags;
+    reg  [63:0] beat_data;
+    wire        beat_last = (tx_beat == 4'd14);
+    wire        beat_ready;
 
     wire closing_block = (data_frame_block == 6'd35);
     wire head_is_frame = !record_empty && !record_discarded;
@@ -1071,62 +1304,67 @@ module media_transport #(
     wire [7:0] closing_flags = FLAG_EOF | (record_head[3] ? FLAG_ABORT : FLAG_COMMIT);
 
     always @* begin
-        tx_valid = 1'b0;
-        tx_class = 2'd0;
-        tx_flags = 8'd0;
-        tx_data  = 64'd0;
+        beat_valid = 1'b0;
+        beat_class = 2'd0;
+        beat_flags = 8'd0;
+        beat_data  = 64'd0;
         case (owner)
-            OWNER_NONE: begin
-                if (start_control) begin
-                    tx_valid = 1'b1;
-                    tx_flags = FLAG_SOF | FLAG_EOF;
-                    tx_data  = control_beat_data;
-                end else if (start_data && data_beat_valid) begin
-                    tx_valid = 1'b1;
-                    tx_class = 2'd1;
-                    tx_flags = (data_frame_block == 6'd0) ? FLAG_SOF :
-                               closing_block              ? closing_flags : 8'd0;
-                    tx_data  = data_beat_data;
-                end
-            end
             OWNER_CONTROL: begin
-                tx_valid = 1'b1;
-                tx_data  = control_beat_data;
+                beat_valid = 1'b1;
+                beat_flags = (tx_beat == 4'd0) ? FLAG_SOF | FLAG_EOF : 8'd0;
+                beat_data  = control_beat_data;
             end
             OWNER_DATA: begin
-                tx_valid = data_beat_valid;
-                tx_class = 2'd1;
-                tx_data  = data_beat_data;
+                beat_valid = data_beat_valid;
+                beat_class = 2'd1;
+                if (tx_beat == 4'd0)
+                    beat_flags = (data_frame_block == 6'd0) ? FLAG_SOF :
+                                 closing_block              ? closing_flags : 8'd0;
+                beat_data  = data_beat_data;
             end
-            default: tx_valid = 1'b1;
+            OWNER_PAD: beat_valid = 1'b1;
+            default: ;
         endcase
-        if (!rst_n)
-            tx_valid = 1'b0;
     end
 
-    assign tx_last = (tx_beat == 4'd14);
+    skid_buffer #(.WIDTH(75)) u_tx_output (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .flush     (1'b0),
+        .in_valid  (beat_valid),
+        .in_ready  (beat_ready),
+        .in_way    (1'b1),
+        .in_data   ({beat_class, beat_flags, beat_data, beat_last}),
+        .out_valid (tx_valid),
+        .out_ready (tx_ready),
+        .out_data  ({tx_class, tx_flags, tx_data, tx_last})
+    );
 
-    wire tx_take = tx_valid && tx_ready;
+    wire beat_take = beat_valid && beat_ready;
 
-    assign control_beat_ready = tx_take && (owner == OWNER_CONTROL || (owner == OWNER_NONE && start_control));
-    assign data_beat_ready    = tx_take && (owner == OWNER_DATA ||
-                                            (owner == OWNER_NONE && !start_control && start_data));
+    assign control_beat_ready = beat_take && (owner == OWNER_CONTROL);
+    assign data_beat_ready    = beat_take && (owner == OWNER_DATA);
     assign frame_sent         = data_beat_ready && data_beat_last && closing_block;
 
+    // The owner of the next block is chosen in a cycle of its own. A block
+    // that has begun must be completed, because the endpoint counts beats,
+    // so after a flush the rest of the block is sent as zeros.
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             owner   <= OWNER_NONE;
             tx_beat <= 4'd0;
         end else begin
-            if (tx_take) begin
-                tx_beat <= tx_last ? 4'd0 : tx_beat + 4'd1;
-                if (tx_last)
+            if (beat_take) begin
+                tx_beat <= beat_last ? 4'd0 : tx_beat + 4'd1;
+                if (beat_last)
                     owner <= OWNER_NONE;
-                else if (owner == OWNER_NONE)
-                    owner <= start_control ? OWNER_CONTROL : OWNER_DATA;
             end
-            if (link_lost && owner != OWNER_NONE && !(tx_take && tx_last))
-                owner <= OWNER_PAD;
+
+            if (owner == OWNER_NONE && !link_lost)
+                owner <= start_control ? OWNER_CONTROL : start_data ? OWNER_DATA : OWNER_NONE;
+
+            if (link_lost && owner != OWNER_NONE && !(beat_take && beat_last))
+                owner <= (tx_beat == 4'd0 && !beat_take) ? OWNER_NONE : OWNER_PAD;
         end
     end
 

@@ -1,10 +1,6 @@
 // ============================================================================
 // lock_client.v : lock table, stamp, epoch and record in the SRAM
 // ============================================================================
-// Operations are served one at a time in request order, each with its
-// reads, its writes and a settling gap, so a read never meets a write of
-// its bucket in the SRAM pipeline. The core side keeps every request until
-// its answer has arrived and sends them again after the SRAM side restarts.
 module lock_client #(
     parameter CLEAR_WORDS = 262144
 ) (
@@ -16,23 +12,23 @@ module lock_client #(
 
     // core side
     input  wire         req_valid,
-    output wire         req_ready,
+    output reg          req_ready,
     input  wire [2:0]   req_op,
     input  wire [4:0]   req_id,
     input  wire [5:0]   req_volume,
     input  wire [28:0]  req_stripe_first,
     input  wire [28:0]  req_stripe_last,
     input  wire [35:0]  req_data,
-    output wire         rsp_valid,
-    output wire [2:0]   rsp_op,
-    output wire [4:0]   rsp_id,
-    output wire         rsp_locked,
-    output wire [1:0]   rsp_lock,
-    output wire [35:0]  rsp_data,
+    output reg          rsp_valid,
+    output reg  [2:0]   rsp_op,
+    output reg  [4:0]   rsp_id,
+    output reg          rsp_locked,
+    output reg  [1:0]   rsp_lock,
+    output reg  [35:0]  rsp_data,
     input  wire [3:0]   held_valid,
     input  wire [23:0]  held_volume,
     input  wire [115:0] held_stripe,
-    output wire         client_ready,
+    output reg          client_ready,
     output reg          restarted,
 
     // SRAM side
@@ -77,13 +73,22 @@ module lock_client #(
     reg  [3:0]              send;
     reg  [3:0]              tail;
 
-    wire pending_full = (tail - head) == 4'd8;
-
-    assign req_ready = rst_core_n && !pending_full;
+    wire request_take = req_valid && req_ready;
 
     always @(posedge clk_core) begin
-        if (req_valid && req_ready)
+        if (request_take)
             pending[tail[2:0]] <= {req_op, req_id, req_volume, req_stripe_first, req_stripe_last, req_data};
+    end
+
+    // ready one cycle ahead, from the occupancy after this cycle
+    wire [3:0] tail_next = tail + {3'd0, request_take};
+    wire [3:0] head_next = head + {3'd0, rsp_valid};
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            req_ready <= 1'b0;
+        else
+            req_ready <= (tail_next - head_next) != 4'd8;
     end
 
     // request and response crossings
@@ -113,17 +118,18 @@ module lock_client #(
 
     reg                       answer_push;
     reg  [RESPONSE_BITS-1:0]  answer_data;
+    wire [2:0]                answer_level;
     wire [RESPONSE_BITS-1:0]  core_answer;
     wire                      core_answer_empty;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(RESPONSE_BITS), .ADDR_BITS(3)) u_answers (
+    async_fifo #(.WIDTH(RESPONSE_BITS), .ADDR_BITS(2)) u_answers (
         .wr_clk   (clk_sram),
         .wr_rst_n (arst_sram_n),
         .wr_en    (answer_push),
         .wr_data  (answer_data),
         .wr_full  (),
-        .wr_level (),
+        .wr_level (answer_level),
         .rd_clk   (clk_core),
         .rd_rst_n (arst_core_n),
         .rd_en    (!core_answer_empty),
@@ -140,33 +146,47 @@ module lock_client #(
     sync_bit u_serving (.clk(clk_core), .rst_n(rst_core_n), .d(serving), .q(serving_core));
 
     // ------------------------------------------------------------------------
-    // Core sequence: write-back of held locks, replay, then ready
+    // Answers, registered on their way out
     // ------------------------------------------------------------------------
     localparam [1:0] CORE_DOWN      = 2'd0;
     localparam [1:0] CORE_WRITEBACK = 2'd1;
     localparam [1:0] CORE_UP        = 2'd2;
 
     reg  [1:0] core_state;
+    reg        writeback_answer;
+
+    wire answer_take     = !core_answer_empty;
+    wire answer_internal = core_answer[RESPONSE_BITS-1];
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            rsp_valid        <= 1'b0;
+            rsp_op           <= 3'd0;
+            rsp_id           <= 5'd0;
+            rsp_locked       <= 1'b0;
+            rsp_lock         <= 2'd0;
+            rsp_data         <= 36'd0;
+            writeback_answer <= 1'b0;
+        end else begin
+            rsp_valid        <= answer_take && !answer_internal && (core_state == CORE_UP);
+            writeback_answer <= answer_take && answer_internal;
+            rsp_op           <= core_answer[RESPONSE_BITS-2 -: 3];
+            rsp_id           <= core_answer[RESPONSE_BITS-5 -: 5];
+            rsp_locked       <= core_answer[38];
+            rsp_lock         <= core_answer[37:36];
+            rsp_data         <= core_answer[35:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Core sequence: write-back of held locks, replay, then ready
+    // ------------------------------------------------------------------------
     reg  [3:0] held_sent;
     reg  [3:0] writeback_left;
     reg  [2:0] writeback_answers;
-
-    assign client_ready = (core_state == CORE_UP);
-
-    wire answer_internal = core_answer[RESPONSE_BITS-1];
-    wire answer_take     = !core_answer_empty;
-
-    assign rsp_valid  = rst_core_n && answer_take && !answer_internal && (core_state == CORE_UP);
-    assign rsp_op     = core_answer[RESPONSE_BITS-2 -: 3];
-    assign rsp_id     = core_answer[RESPONSE_BITS-5 -: 5];
-    assign rsp_locked = core_answer[38];
-    assign rsp_lock   = core_answer[37:36];
-    assign rsp_data   = core_answer[35:0];
-
-    reg [1:0] writeback_lock;
+    reg  [1:0] writeback_lock;
 
     always @* begin
-        writeback_lock = 2'd0;
         if (writeback_left[0])
             writeback_lock = 2'd0;
         else if (writeback_left[1])
@@ -195,13 +215,14 @@ module lock_client #(
             send              <= 4'd0;
             tail              <= 4'd0;
             core_state        <= CORE_DOWN;
+            client_ready      <= 1'b0;
             writeback_left    <= 4'd0;
             writeback_answers <= 3'd0;
             restarted         <= 1'b0;
         end else begin
             restarted <= 1'b0;
 
-            if (req_valid && req_ready)
+            if (request_take)
                 tail <= tail + 4'd1;
             if (rsp_valid)
                 head <= head + 4'd1;
@@ -217,23 +238,26 @@ module lock_client #(
                 CORE_WRITEBACK: begin
                     if (cross_push)
                         writeback_left[writeback_lock] <= 1'b0;
-                    if (answer_take && answer_internal)
+                    if (writeback_answer)
                         writeback_answers <= writeback_answers + 3'd1;
-                    if (writeback_left == 4'd0 &&
-                        writeback_answers + {2'd0, answer_take && answer_internal} == count_of(held_sent)) begin
-                        core_state <= CORE_UP;
-                        send       <= head;
-                        restarted  <= 1'b1;
+                    if (writeback_left == 4'd0 && writeback_answers == count_of(held_sent)) begin
+                        core_state   <= CORE_UP;
+                        client_ready <= 1'b1;
+                        send         <= head;
+                        restarted    <= 1'b1;
                     end
-                    if (!serving_core)
-                        core_state <= CORE_DOWN;
+                    if (!serving_core) begin
+                        core_state   <= CORE_DOWN;
+                        client_ready <= 1'b0;
+                    end
                 end
                 default: begin
                     if (cross_push)
                         send <= send + 4'd1;
                     if (!serving_core) begin
-                        core_state <= CORE_DOWN;
-                        send       <= head;
+                        core_state   <= CORE_DOWN;
+                        client_ready <= 1'b0;
+                        send         <= head;
                     end
                 end
             endcase
@@ -272,34 +296,48 @@ module lock_client #(
     localparam [3:0] SRAM_RESTAMP  = 4'd2;
     localparam [3:0] SRAM_CLEAR    = 4'd3;
     localparam [3:0] SRAM_IDLE     = 4'd4;
-    localparam [3:0] SRAM_READ     = 4'd5;
-    localparam [3:0] SRAM_WAIT     = 4'd6;
-    localparam [3:0] SRAM_DECIDE   = 4'd7;
-    localparam [3:0] SRAM_WRITE    = 4'd8;
-    localparam [3:0] SRAM_ANSWER   = 4'd9;
-    localparam [3:0] SRAM_SETTLE   = 4'd10;
-
-    localparam GAP_AFTER_READ  = 3;
-    localparam GAP_AFTER_WRITE = 3;
+    localparam [3:0] SRAM_PREPARE  = 4'd5;
+    localparam [3:0] SRAM_READ     = 4'd6;
+    localparam [3:0] SRAM_WAIT     = 4'd7;
+    localparam [3:0] SRAM_DECIDE   = 4'd8;
+    localparam [3:0] SRAM_WRITE    = 4'd9;
+    localparam [3:0] SRAM_ANSWER   = 4'd10;
+    localparam [3:0] SRAM_SETTLE   = 4'd11;
+    localparam [3:0] SRAM_COUNT    = 4'd12;
 
     reg  [3:0]  sram_state;
     reg  [13:0] current_stamp;
     reg  [18:0] clear_address;
-    reg  [2:0]  since_read;
-    reg  [2:0]  since_write;
-    reg  [2:0]  reads_issued;
-    reg  [2:0]  reads_back;
-    reg  [2:0]  reads_wanted;
-    reg  [35:0] way_word [0:3];
+    reg  [19:0] clear_left;
+    reg  [1:0]  read_recent;
+    reg  [1:0]  write_recent;
+    reg         read_quiet;
+    reg         write_quiet;
+    reg         answer_room;
+
+    // current request
+    reg         cur_internal;
+    reg  [2:0]  cur_op;
+    reg  [4:0]  cur_id;
+    reg  [5:0]  cur_volume;
+    reg  [28:0] cur_first;
+    reg  [28:0] cur_last;
+    reg  [35:0] cur_data;
+
+    // addresses and word counts of the current request
+    reg  [19:0] base_first;
+    reg  [19:0] base_second;
+    reg  [3:0]  words_wanted;
+    reg  [3:0]  words_issued;
+    reg  [3:0]  words_back;
+    reg  [3:0]  words_done;
+
+    // writes of the current request
     reg  [3:0]  write_ways;
     reg  [35:0] write_word;
     reg  [1:0]  write_way;
-    reg         second_stripe;
-    reg         found_locked;
-    reg  [1:0]  found_lock;
-    reg  [35:0] read_word;
 
-    // request fields
+    // request fields at the FIFO head
     wire        op_internal = sram_request[REQUEST_BITS-1];
     wire [2:0]  op_code     = sram_request[REQUEST_BITS-2 -: 3];
     wire [4:0]  op_id       = sram_request[REQUEST_BITS-5 -: 5];
@@ -308,193 +346,285 @@ module lock_client #(
     wire [28:0] op_last     = sram_request[REQUEST_BITS-45 -: 29];
     wire [35:0] op_data     = sram_request[35:0];
 
-    wire [28:0] op_stripe   = second_stripe ? op_last : op_first;
-    wire [15:0] op_bucket   = op_stripe[15:0] ^ {op_volume, 10'd0};
-    wire        op_table    = (op_code == OP_LOOKUP) || (op_code == OP_INSERT) || (op_code == OP_RELEASE);
-    wire        op_record   = (op_code == OP_READ) || (op_code == OP_WRITE);
-    wire [19:0] op_address  = op_table  ? {2'd0, op_bucket, 2'd0} :
-                              op_record ? ADDR_RECORD + {18'd0, op_id[1:0]} : ADDR_EPOCH;
+    wire        cur_table   = (cur_op == OP_LOOKUP) || (cur_op == OP_INSERT) || (cur_op == OP_RELEASE);
+    wire        cur_record  = (cur_op == OP_READ) || (cur_op == OP_WRITE);
+    wire [15:0] bucket_first  = cur_first[15:0] ^ {cur_volume, 10'd0};
+    wire [15:0] bucket_second = cur_last[15:0] ^ {cur_volume, 10'd0};
 
     integer w;
-    integer v;
 
-    // ways of the bucket just read
-    reg [3:0] way_live;
-    reg [3:0] way_match;
+    // ------------------------------------------------------------------------
+    // Read words: capture, compare, evaluate
+    // ------------------------------------------------------------------------
+    // The word leaves the I/O register far from the fabric, so it is first
+    // registered with no logic, then compared, then evaluated.
+    reg         word_valid;
+    reg  [35:0] word;
+    reg         compare_valid;
+    reg  [2:0]  compare_index;
+    reg         compare_entry;
+    reg         compare_stamp;
+    reg         compare_first;
+    reg         compare_second;
+    reg  [1:0]  compare_lock;
+    reg  [35:0] read_word;
 
-    always @* begin
-        for (w = 0; w < 4; w = w + 1) begin
-            way_live[w]  = way_word[w][35] && (way_word[w][13:0] == current_stamp);
-            way_match[w] = way_live[w] && (way_word[w][34:29] == op_volume) &&
-                           (way_word[w][28:16] == op_stripe[28:16]);
+    wire compare_live  = compare_entry && compare_stamp;
+    wire compare_match = compare_live && (compare_index[2] ? compare_second : compare_first);
+
+    reg        free_found;
+    reg  [1:0] free_way;
+    reg  [3:0] match_ways;
+    reg        found_locked;
+    reg  [1:0] found_lock;
+    reg  [1:0] found_way;
+
+    always @(posedge clk_sram or negedge rst_sram_n) begin
+        if (!rst_sram_n) begin
+            word_valid     <= 1'b0;
+            word           <= 36'd0;
+            compare_valid  <= 1'b0;
+            compare_index  <= 3'd0;
+            compare_entry  <= 1'b0;
+            compare_stamp  <= 1'b0;
+            compare_first  <= 1'b0;
+            compare_second <= 1'b0;
+            compare_lock   <= 2'd0;
+            read_word      <= 36'd0;
+        end else begin
+            word_valid <= sram_rsp_valid;
+            word       <= sram_rsp_rdata;
+
+            compare_valid  <= word_valid;
+            compare_index  <= words_back[2:0];
+            compare_entry  <= word[35];
+            compare_stamp  <= (word[13:0] == current_stamp);
+            compare_first  <= (word[34:29] == cur_volume) && (word[28:16] == cur_first[28:16]);
+            compare_second <= (word[34:29] == cur_volume) && (word[28:16] == cur_last[28:16]);
+            compare_lock   <= word[15:14];
+            if (word_valid)
+                read_word <= word;
         end
     end
 
-    reg [1:0] free_way;
-    reg [1:0] match_way;
-    reg [1:0] match_lock;
+    // ------------------------------------------------------------------------
+    // Commands
+    // ------------------------------------------------------------------------
+    reg         clear_wanted;
+    reg         request_waiting;
+    reg  [3:0]  words_left;
+    reg         two_stripes;
 
-    always @* begin
-        free_way   = 2'd0;
-        match_way  = 2'd0;
-        match_lock = 2'd0;
-        for (w = 3; w >= 0; w = w - 1) begin
-            if (!way_live[w])
-                free_way = w[1:0];
-            if (way_match[w]) begin
-                match_way  = w[1:0];
-                match_lock = way_word[w][15:14];
-            end
+    wire issue_stamp_read = (sram_state == SRAM_START);
+    wire issue_stamp      = ((sram_state == SRAM_RESTAMP) && read_quiet && !clear_wanted) ||
+                            ((sram_state == SRAM_CLEAR) && clear_left[19]);
+    wire issue_clear      = (sram_state == SRAM_CLEAR) && !clear_left[19];
+    wire issue_read       = (sram_state == SRAM_READ) && write_quiet;
+    wire issue_write      = (sram_state == SRAM_WRITE) && (write_ways != 4'd0) && read_quiet;
+
+    always @(posedge clk_sram or negedge rst_sram_n) begin
+        if (!rst_sram_n) begin
+            sram_cmd_valid <= 1'b0;
+            sram_cmd_write <= 1'b0;
+            sram_cmd_addr  <= 20'd0;
+            sram_cmd_wdata <= 36'd0;
+        end else begin
+            sram_cmd_valid <= issue_stamp_read || issue_stamp || issue_clear || issue_read || issue_write;
+            sram_cmd_write <= issue_stamp || issue_clear || issue_write;
+
+            if (issue_clear)
+                sram_cmd_addr <= {1'b0, clear_address};
+            else if (issue_read)
+                sram_cmd_addr <= (words_issued[2] ? base_second : base_first) | {18'd0, words_issued[1:0]};
+            else if (issue_write)
+                sram_cmd_addr <= base_first | {18'd0, write_way};
+            else
+                sram_cmd_addr <= ADDR_STAMP;
+
+            if (issue_write)
+                sram_cmd_wdata <= write_word;
+            else if (issue_stamp)
+                sram_cmd_wdata <= {22'd0, current_stamp};
+            else
+                sram_cmd_wdata <= 36'd0;
         end
     end
 
-    wire [35:0] insert_entry = {1'b1, op_volume, op_stripe[28:16], op_id[1:0], current_stamp};
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+    wire [35:0] insert_entry = {1'b1, cur_volume, cur_first[28:16], cur_id[1:0], current_stamp};
 
     always @(posedge clk_sram or negedge rst_sram_n) begin
         if (!rst_sram_n) begin
             sram_state       <= SRAM_START;
             serving          <= 1'b0;
             current_stamp    <= 14'd0;
+            clear_wanted     <= 1'b0;
             clear_address    <= 19'd0;
-            since_read       <= 3'd7;
-            since_write      <= 3'd7;
-            reads_issued     <= 3'd0;
-            reads_back       <= 3'd0;
-            reads_wanted     <= 3'd0;
+            clear_left       <= 20'd0;
+            read_recent      <= 2'd0;
+            write_recent     <= 2'd0;
+            read_quiet       <= 1'b1;
+            write_quiet      <= 1'b1;
+            answer_room      <= 1'b0;
+            request_waiting  <= 1'b0;
+            cur_internal     <= 1'b0;
+            cur_op           <= OP_LOOKUP;
+            cur_id           <= 5'd0;
+            cur_volume       <= 6'd0;
+            cur_first        <= 29'd0;
+            cur_last         <= 29'd0;
+            cur_data         <= 36'd0;
+            base_first       <= 20'd0;
+            base_second      <= 20'd0;
+            words_wanted     <= 4'd0;
+            words_issued     <= 4'd0;
+            words_left       <= 4'd0;
+            two_stripes      <= 1'b0;
+            words_back       <= 4'd0;
+            words_done       <= 4'd0;
             write_ways       <= 4'd0;
             write_word       <= 36'd0;
-            second_stripe    <= 1'b0;
+            free_found       <= 1'b0;
+            free_way         <= 2'd0;
+            match_ways       <= 4'd0;
             found_locked     <= 1'b0;
             found_lock       <= 2'd0;
-            read_word        <= 36'd0;
-            sram_cmd_valid   <= 1'b0;
-            sram_cmd_write   <= 1'b0;
-            sram_cmd_addr    <= 20'd0;
-            sram_cmd_wdata   <= 36'd0;
+            found_way        <= 2'd0;
             sram_request_pop <= 1'b0;
             answer_push      <= 1'b0;
             answer_data      <= {RESPONSE_BITS{1'b0}};
-            for (v = 0; v < 4; v = v + 1)
-                way_word[v] <= 36'd0;
         end else begin
-            sram_cmd_valid   <= 1'b0;
-            sram_cmd_write   <= 1'b0;
             sram_request_pop <= 1'b0;
             answer_push      <= 1'b0;
 
-            if (sram_cmd_valid && !sram_cmd_write)
-                since_read <= 3'd0;
-            else if (since_read != 3'd7)
-                since_read <= since_read + 3'd1;
-            if (sram_cmd_valid && sram_cmd_write)
-                since_write <= 3'd0;
-            else if (since_write != 3'd7)
-                since_write <= since_write + 3'd1;
+            // Bus turnaround and bucket settling: a write waits for 3 idle
+            // cycles after a read, and a read for 3 after a write.
+            read_recent  <= {read_recent[0], sram_cmd_valid && !sram_cmd_write};
+            write_recent <= {write_recent[0], sram_cmd_valid && sram_cmd_write};
+            read_quiet   <= (read_recent == 2'd0) && !(sram_cmd_valid && !sram_cmd_write);
+            write_quiet  <= (write_recent == 2'd0) && !(sram_cmd_valid && sram_cmd_write);
 
-            if (sram_rsp_valid) begin
-                way_word[reads_back[1:0]] <= sram_rsp_rdata;
-                read_word                 <= sram_rsp_rdata;
-                reads_back                <= reads_back + 3'd1;
+            // One answer may still be on its way into the FIFO, and a popped
+            // request leaves the FIFO head two cycles later, long before the
+            // next fetch.
+            answer_room     <= (answer_level < 3'd3);
+            request_waiting <= !sram_request_empty;
+
+            if (word_valid)
+                words_back <= words_back + 4'd1;
+
+            // evaluate: first way not live, first match, every match
+            if (compare_valid) begin
+                words_done <= words_done + 4'd1;
+                if (!compare_live && !free_found && !compare_index[2]) begin
+                    free_found <= 1'b1;
+                    free_way   <= compare_index[1:0];
+                end
+                if (compare_match) begin
+                    if (!compare_index[2])
+                        match_ways[compare_index[1:0]] <= 1'b1;
+                    if (!found_locked) begin
+                        found_locked <= 1'b1;
+                        found_lock   <= compare_lock;
+                        found_way    <= compare_index[1:0];
+                    end
+                end
             end
 
             case (sram_state)
                 // new stamp, and the table clear after a board reset or a wrap
                 SRAM_START: begin
-                    sram_cmd_valid <= 1'b1;
-                    sram_cmd_addr  <= ADDR_STAMP;
-                    reads_back     <= 3'd0;
-                    sram_state     <= SRAM_STAMP;
+                    sram_state <= SRAM_STAMP;
                 end
                 SRAM_STAMP: begin
-                    if (reads_back != 3'd0 || sram_rsp_valid) begin
-                        current_stamp <= (sram_rsp_valid ? sram_rsp_rdata[13:0] : read_word[13:0]) + 14'd1;
+                    if (word_valid) begin
+                        current_stamp <= word[13:0] + 14'd1;
+                        clear_wanted  <= clear_needed || (word[13:0] == 14'h3FFF);
                         clear_address <= 19'd0;
+                        clear_left    <= CLEAR_WORDS - 1;
                         sram_state    <= SRAM_RESTAMP;
                     end
                 end
                 // The stamp is written after the clear, so a reset that cuts
                 // the clear finds the old stamp and clears again.
                 SRAM_RESTAMP: begin
-                    if (since_read >= GAP_AFTER_READ) begin
-                        if (clear_needed || current_stamp == 14'd0) begin
-                            sram_state <= SRAM_CLEAR;
-                        end else begin
-                            sram_cmd_valid <= 1'b1;
-                            sram_cmd_write <= 1'b1;
-                            sram_cmd_addr  <= ADDR_STAMP;
-                            sram_cmd_wdata <= {22'd0, current_stamp};
-                            sram_state     <= SRAM_SETTLE;
-                        end
-                    end
+                    if (read_quiet)
+                        sram_state <= clear_wanted ? SRAM_CLEAR : SRAM_SETTLE;
                 end
                 SRAM_CLEAR: begin
-                    sram_cmd_valid <= 1'b1;
-                    sram_cmd_write <= 1'b1;
-                    if (clear_address == CLEAR_WORDS) begin
-                        sram_cmd_addr  <= ADDR_STAMP;
-                        sram_cmd_wdata <= {22'd0, current_stamp};
-                        sram_state     <= SRAM_SETTLE;
+                    if (clear_left[19]) begin
+                        sram_state <= SRAM_SETTLE;
                     end else begin
-                        sram_cmd_addr  <= {1'b0, clear_address};
-                        sram_cmd_wdata <= 36'd0;
-                        clear_address  <= clear_address + 19'd1;
+                        clear_address <= clear_address + 19'd1;
+                        clear_left    <= clear_left - 20'd1;
                     end
                 end
 
                 // operations
                 SRAM_IDLE: begin
-                    serving <= 1'b1;
-                    if (!sram_request_empty && !sram_request_pop) begin
-                        second_stripe <= 1'b0;
-                        found_locked  <= 1'b0;
-                        found_lock    <= 2'd0;
-                        reads_issued  <= 3'd0;
-                        reads_back    <= 3'd0;
-                        case (op_code)
-                            OP_WRITE: sram_state <= SRAM_WRITE;
-                            default:  sram_state <= SRAM_READ;
-                        endcase
-                        reads_wanted <= op_table ? 3'd4 : 3'd1;
-                        write_ways   <= (op_code == OP_WRITE) ? 4'b0001 : 4'b0000;
-                        write_word   <= op_data;
+                    serving      <= 1'b1;
+                    cur_internal <= op_internal;
+                    cur_op       <= op_code;
+                    cur_id       <= op_id;
+                    cur_volume   <= op_volume;
+                    cur_first    <= op_first;
+                    cur_last     <= op_last;
+                    cur_data     <= op_data;
+                    if (request_waiting && answer_room) begin
+                        sram_request_pop <= 1'b1;
+                        sram_state       <= SRAM_PREPARE;
+                    end
+                end
+                SRAM_PREPARE: begin
+                    words_issued <= 4'd0;
+                    words_back   <= 4'd0;
+                    words_done   <= 4'd0;
+                    free_found   <= 1'b0;
+                    free_way     <= 2'd0;
+                    match_ways   <= 4'd0;
+                    found_locked <= 1'b0;
+                    found_lock   <= 2'd0;
+                    found_way    <= 2'd0;
+                    base_first   <= cur_table  ? {2'd0, bucket_first, 2'd0} :
+                                    cur_record ? ADDR_RECORD | {18'd0, cur_id[1:0]} : ADDR_EPOCH;
+                    base_second  <= {2'd0, bucket_second, 2'd0};
+                    two_stripes  <= (cur_op == OP_LOOKUP) && (cur_first != cur_last);
+                    words_wanted <= !cur_table ? 4'd1 : 4'd4;
+                    sram_state   <= SRAM_COUNT;
+                end
+                SRAM_COUNT: begin
+                    if (cur_op == OP_WRITE) begin
+                        words_wanted <= 4'd0;
+                        sram_state   <= SRAM_DECIDE;
+                    end else begin
+                        words_wanted <= two_stripes ? 4'd8 : words_wanted;
+                        words_left   <= two_stripes ? 4'd8 : words_wanted;
+                        sram_state   <= SRAM_READ;
                     end
                 end
                 SRAM_READ: begin
-                    if (since_write >= GAP_AFTER_WRITE) begin
-                        sram_cmd_valid <= 1'b1;
-                        sram_cmd_addr  <= op_address | {18'd0, reads_issued[1:0]};
-                        reads_issued   <= reads_issued + 3'd1;
-                        if (reads_issued + 3'd1 == reads_wanted)
+                    if (write_quiet) begin
+                        words_issued <= words_issued + 4'd1;
+                        words_left   <= words_left - 4'd1;
+                        if (words_left == 4'd1)
                             sram_state <= SRAM_WAIT;
                     end
                 end
                 SRAM_WAIT: begin
-                    if (reads_back + {2'd0, sram_rsp_valid} == reads_wanted)
+                    if (words_done == words_wanted)
                         sram_state <= SRAM_DECIDE;
                 end
                 SRAM_DECIDE: begin
-                    case (op_code)
-                        OP_LOOKUP: begin
-                            if (|way_match && !found_locked) begin
-                                found_locked <= 1'b1;
-                                found_lock   <= match_lock;
-                            end
-                            if (!second_stripe && op_last != op_first) begin
-                                second_stripe <= 1'b1;
-                                reads_issued  <= 3'd0;
-                                reads_back    <= 3'd0;
-                                sram_state    <= SRAM_READ;
-                            end else begin
-                                sram_state <= SRAM_ANSWER;
-                            end
-                        end
+                    case (cur_op)
                         OP_INSERT: begin
-                            write_ways <= 4'b0001 << (|way_match ? match_way : free_way);
+                            write_ways <= 4'b0001 << (found_locked ? found_way : free_way);
                             write_word <= insert_entry;
                             sram_state <= SRAM_WRITE;
                         end
                         OP_RELEASE: begin
-                            write_ways <= way_match;
+                            write_ways <= match_ways;
                             write_word <= {1'b0, insert_entry[34:0]};
                             sram_state <= SRAM_WRITE;
                         end
@@ -503,29 +633,29 @@ module lock_client #(
                             write_word <= {20'd0, read_word[15:0] + 16'd1};
                             sram_state <= SRAM_WRITE;
                         end
+                        OP_WRITE: begin
+                            write_ways <= 4'b0001;
+                            write_word <= cur_data;
+                            sram_state <= SRAM_WRITE;
+                        end
                         default: sram_state <= SRAM_ANSWER;
                     endcase
                 end
                 SRAM_WRITE: begin
-                    if (write_ways == 4'd0) begin
+                    if (write_ways == 4'd0)
                         sram_state <= SRAM_ANSWER;
-                    end else if (since_read >= GAP_AFTER_READ) begin
-                        sram_cmd_valid <= 1'b1;
-                        sram_cmd_write <= 1'b1;
-                        sram_cmd_wdata <= write_word;
-                        sram_cmd_addr  <= op_address | {18'd0, write_way};
+                    else if (read_quiet)
                         write_ways[write_way] <= 1'b0;
-                    end
                 end
                 SRAM_ANSWER: begin
-                    answer_push      <= 1'b1;
-                    answer_data      <= {op_internal, op_code, op_id, found_locked, found_lock,
-                                         (op_code == OP_EPOCH) ? write_word : read_word};
-                    sram_request_pop <= 1'b1;
-                    sram_state       <= SRAM_SETTLE;
+                    answer_push <= 1'b1;
+                    answer_data <= {cur_internal, cur_op, cur_id, found_locked && (cur_op == OP_LOOKUP),
+                                    (cur_op == OP_LOOKUP) ? found_lock : 2'd0,
+                                    (cur_op == OP_EPOCH) ? write_word : read_word};
+                    sram_state  <= SRAM_SETTLE;
                 end
                 default: begin
-                    if (since_write >= GAP_AFTER_WRITE && !sram_request_pop)
+                    if (write_quiet && !sram_cmd_valid)
                         sram_state <= SRAM_IDLE;
                 end
             endcase

@@ -1,9 +1,6 @@
 // ============================================================================
 // sweep_engine.v : key rotation sweep and the lock-table request order
 // ============================================================================
-// Every lock-table operation, host lookups included, leaves through the
-// single request port below, so the client order is the order in which
-// this unit issues them.
 module sweep_engine (
     input  wire         clk_core,
     input  wire         arst_core_n,
@@ -37,7 +34,7 @@ module sweep_engine (
     input  wire         wm_ready,
     output wire [5:0]   wm_volume,
     output wire [31:0]  wm_value,
-    output wire         sweep_running,
+    output reg          sweep_running,
     output wire [5:0]   sweep_volume,
 
     // sweep sectors to the encrypt lane
@@ -53,19 +50,19 @@ module sweep_engine (
 
     // host lock checks and their answers
     input  wire         lk_valid,
-    output wire         lk_ready,
+    output reg          lk_ready,
     input  wire [4:0]   lk_tag,
     input  wire [5:0]   lk_volume,
     input  wire [28:0]  lk_stripe_first,
     input  wire [28:0]  lk_stripe_last,
-    output wire         lr_valid,
+    output reg          lr_valid,
     input  wire         lr_ready,
-    output wire         lr_insert,
-    output wire [4:0]   lr_tag,
-    output wire         lr_locked,
-    output wire [1:0]   lr_lock,
-    output wire [5:0]   lr_volume,
-    output wire [28:0]  lr_stripe,
+    output reg          lr_insert,
+    output reg  [4:0]   lr_tag,
+    output reg          lr_locked,
+    output reg  [1:0]   lr_lock,
+    output reg  [5:0]   lr_volume,
+    output reg  [28:0]  lr_stripe,
     output wire [3:0]   held_valid,
     output wire [23:0]  held_volume,
     output wire [115:0] held_stripe,
@@ -96,9 +93,9 @@ module sweep_engine (
     input  wire [2:0]   wf_code,
     input  wire [7:0]   rq_id,
     input  wire [2:0]   rq_index,
-    output wire         sq_ok,
-    output wire [4:0]   sq_slot,
-    output wire [31:0]  sq_lba,
+    output reg          sq_ok,
+    output reg  [4:0]   sq_slot,
+    output reg  [31:0]  sq_lba,
     output wire [5:0]   sq_volume,
     input  wire         sr_valid,
     output wire         sr_ready,
@@ -195,7 +192,6 @@ module sweep_engine (
     reg         record_valid;
     reg  [3:0]  se_entry;
 
-    assign sweep_running = (state == STATE_RUNNING);
     assign sweep_volume  = volume;
     assign se_volume     = volume;
     assign se_key_slot   = new_slot;
@@ -212,12 +208,13 @@ module sweep_engine (
     reg         recovering   [0:1];
     reg  [2:0]  sector       [0:15];
     reg  [7:0]  reread       [0:1];
+    reg  [1:0]  stripe_held;
 
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_held
             if (g < 2) begin : g_used
-                assign held_valid[g]          = (stripe_phase[g] != STRIPE_FREE);
+                assign held_valid[g]          = stripe_held[g];
                 assign held_volume[6*g +: 6]  = volume;
                 assign held_stripe[29*g +: 29] = stripe_number[g];
             end else begin : g_spare
@@ -275,24 +272,68 @@ module sweep_engine (
     // Sectors are kept by their place in the aligned stripe. A read frame
     // counts from its request, a write and its acknowledgement from the
     // first sector of the stripe's first request.
-    wire        query_stripe = rq_id[0];
-    wire [2:0]  query_sector = request_lba[query_stripe][2:0] + rq_index;
-    wire [3:0]  query_entry  = {query_stripe, query_sector};
-
-    reg [5:0] query_slot_hit;
+    reg [15:0] entry_ok;
+    reg [47:0] entry_slot;
 
     always @* begin
-        query_slot_hit = 6'd0;
-        for (i = 5; i >= 0; i = i - 1)
-            if (slot_owned[i] && slot_stripe[i] == query_stripe && slot_index[i] == query_sector)
-                query_slot_hit = {1'b1, i[4:0]};
+        for (k = 0; k < 16; k = k + 1) begin
+            entry_ok[k]         = 1'b0;
+            entry_slot[3*k +: 3] = 3'd0;
+            for (i = 5; i >= 0; i = i - 1)
+                if (slot_owned[i] && slot_stripe[i] == k[3] && slot_index[i] == k[2:0]) begin
+                    entry_ok[k]          = 1'b1;
+                    entry_slot[3*k +: 3] = i[2:0];
+                end
+            entry_ok[k] = entry_ok[k] && (stripe_phase[k / 8] == STRIPE_WORK) && (request[k / 8] == REQ_OPEN) &&
+                          (sector[k] == SEC_GRANT) && !recovering[k / 8];
+        end
     end
 
-    assign sq_ok     = (rq_id[7:1] == 7'b0100000) && (stripe_phase[query_stripe] == STRIPE_WORK) &&
-                       (request[query_stripe] == REQ_OPEN) && (sector[query_entry] == SEC_GRANT) &&
-                       !recovering[query_stripe] && query_slot_hit[5];
-    assign sq_slot   = FIRST_SWEEP_SLOT + query_slot_hit[4:0];
-    assign sq_lba    = {stripe_number[query_stripe], query_sector};
+    // The answers are kept by frame index, one cycle behind the sector
+    // states, so a query is one level of selection deep. A sector is
+    // granted long before its frame can arrive, and after a link loss the
+    // transport drops the old session's frames by their epoch.
+    reg  [3:0]  frame_entry;
+    reg  [15:0] frame_ok_next;
+    reg  [47:0] frame_slot_next;
+    reg  [15:0] frame_ok;
+    reg  [47:0] frame_slot;
+
+    always @* begin
+        for (k = 0; k < 16; k = k + 1) begin
+            frame_entry                = {k[3], request_lba[k / 8][2:0] + k[2:0]};
+            frame_ok_next[k]           = entry_ok[frame_entry];
+            frame_slot_next[3*k +: 3]  = entry_slot[3*frame_entry +: 3];
+        end
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_ok   <= 16'd0;
+            frame_slot <= 48'd0;
+        end else begin
+            frame_ok   <= frame_ok_next;
+            frame_slot <= frame_slot_next;
+        end
+    end
+
+    // the answer in cycle n+1 belongs to the query of cycle n
+    wire        query_stripe = rq_id[0];
+    wire [2:0]  query_sector = request_lba[query_stripe][2:0] + rq_index;
+    wire [2:0]  query_slot   = frame_slot[3*{query_stripe, rq_index} +: 3];
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            sq_ok   <= 1'b0;
+            sq_slot <= 5'd0;
+            sq_lba  <= 32'd0;
+        end else begin
+            sq_ok   <= (rq_id[7:1] == 7'b0100000) && frame_ok[{query_stripe, rq_index}];
+            sq_slot <= FIRST_SWEEP_SLOT + {2'd0, query_slot};
+            sq_lba  <= {stripe_number[query_stripe], query_sector};
+        end
+    end
+
     assign sq_volume = volume;
 
     // ========================================================================
@@ -307,12 +348,43 @@ module sweep_engine (
     reg        prefer_host;
     reg        epoch_pending;
 
-    wire own_take   = !lc_req_valid && !epoch_pending && own_valid && (!lk_valid || !prefer_host);
-    wire host_take  = !lc_req_valid && !epoch_pending && lk_valid && (!own_valid || prefer_host) &&
+    // host lookups wait in two entries, so that lk_ready comes from a flop
+    reg  [68:0] lookup_entry [0:1];
+    reg  [1:0]  lookup_count;
+    reg         lookup_read;
+    reg         lookup_write;
+
+    wire        lookup_valid = (lookup_count != 2'd0);
+    wire [68:0] lookup_head  = lookup_entry[lookup_read];
+    wire        lookup_push  = lk_valid && lk_ready;
+
+    wire own_take   = !lc_req_valid && !epoch_pending && own_valid && (!lookup_valid || !prefer_host);
+    wire host_take  = !lc_req_valid && !epoch_pending && lookup_valid && (!own_valid || prefer_host) &&
                       lr_room;
     wire lr_room;
 
-    assign lk_ready = rst_n && host_take;
+    wire [1:0] lookup_count_next = lookup_count + {1'b0, lookup_push} - {1'b0, host_take};
+
+    always @(posedge clk_core) begin
+        if (lookup_push)
+            lookup_entry[lookup_write] <= {lk_tag, lk_volume, lk_stripe_first, lk_stripe_last};
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            lookup_count <= 2'd0;
+            lookup_read  <= 1'b0;
+            lookup_write <= 1'b0;
+            lk_ready     <= 1'b0;
+        end else begin
+            lookup_count <= lookup_count_next;
+            if (lookup_push)
+                lookup_write <= !lookup_write;
+            if (host_take)
+                lookup_read <= !lookup_read;
+            lk_ready <= (lookup_count_next != 2'd2);
+        end
+    end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -339,10 +411,10 @@ module sweep_engine (
                 end else if (host_take) begin
                     lc_req_valid        <= 1'b1;
                     lc_req_op           <= OP_LOOKUP;
-                    lc_req_id           <= lk_tag;
-                    lc_req_volume       <= lk_volume;
-                    lc_req_stripe_first <= lk_stripe_first;
-                    lc_req_stripe_last  <= lk_stripe_last;
+                    lc_req_id           <= lookup_head[68:64];
+                    lc_req_volume       <= lookup_head[63:58];
+                    lc_req_stripe_first <= lookup_head[57:29];
+                    lc_req_stripe_last  <= lookup_head[28:0];
                     prefer_host         <= 1'b0;
                 end else if (own_take) begin
                     lc_req_valid        <= 1'b1;
@@ -365,6 +437,8 @@ module sweep_engine (
     wire        answer_for_scheduler = lc_rsp_valid && (lc_rsp_op == OP_LOOKUP || lc_rsp_op == OP_INSERT);
     wire        answer_insert        = (lc_rsp_op == OP_INSERT);
 
+    wire answer_load = !answer_empty && (!lr_valid || lr_ready);
+
     /* verilator lint_off PINCONNECTEMPTY */
     sched_fifo #(.WIDTH(44), .ADDR_BITS(3)) u_answers (
         .clk       (clk_core),
@@ -374,7 +448,7 @@ module sweep_engine (
         .push_data ({answer_insert, lc_rsp_id, lc_rsp_locked, answer_insert ? lc_rsp_id[1:0] : lc_rsp_lock,
                      volume, answer_insert ? stripe_number[lc_rsp_id[0]] : 29'd0}),
         .full      (),
-        .pop       (lr_ready),
+        .pop       (answer_load),
         .head      (answer_head),
         .empty     (answer_empty),
         .count     (answer_count)
@@ -385,13 +459,27 @@ module sweep_engine (
     // that may be on its way
     assign lr_room = (answer_count < 4'd6);
 
-    assign lr_valid  = rst_n && !answer_empty;
-    assign lr_insert = answer_head[43];
-    assign lr_tag    = answer_head[42:38];
-    assign lr_locked = answer_head[37];
-    assign lr_lock   = answer_head[36:35];
-    assign lr_volume = answer_head[34:29];
-    assign lr_stripe = answer_head[28:0];
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            lr_valid  <= 1'b0;
+            lr_insert <= 1'b0;
+            lr_tag    <= 5'd0;
+            lr_locked <= 1'b0;
+            lr_lock   <= 2'd0;
+            lr_volume <= 6'd0;
+            lr_stripe <= 29'd0;
+        end else if (answer_load) begin
+            lr_valid  <= 1'b1;
+            lr_insert <= answer_head[43];
+            lr_tag    <= answer_head[42:38];
+            lr_locked <= answer_head[37];
+            lr_lock   <= answer_head[36:35];
+            lr_volume <= answer_head[34:29];
+            lr_stripe <= answer_head[28:0];
+        end else if (lr_ready) begin
+            lr_valid  <= 1'b0;
+        end
+    end
 
     wire insert_delivered = lr_valid && lr_ready && lr_insert;
 
@@ -416,6 +504,7 @@ module sweep_engine (
     reg        mark_dirty;
     reg  [1:0] start_step;
     reg        start_request;
+    reg        client_was_ready;
 
     wire [35:0] record_word_0 = {8'h5A, 16'd0, state, 2'd0, volume};
 
@@ -428,9 +517,6 @@ module sweep_engine (
     // ========================================================================
     // Per-cycle work: one event from the transports
     // ========================================================================
-    wire event_read_ready = sc_valid && !ctl_write_ack;
-    wire event_write_ack  = sc_valid && ctl_write_ack;
-
     // events are always taken, except in reset
     reg alive;
 
@@ -445,14 +531,62 @@ module sweep_engine (
     assign sf_ready = alive;
     assign sr_ready = alive;
 
-    wire        sc_stripe  = ctl_id[0];
-    wire [2:0]  sc_sector  = ctl_index + stripe_first[sc_stripe][2:0];
-    wire        sf_stripe  = wf_id[0];
-    wire [2:0]  sf_sector  = wf_index + stripe_first[sf_stripe][2:0];
-    wire        sr_stripe  = rr_id[0];
-    wire [2:0]  sr_sector  = request_lba[sr_stripe][2:0] + rr_index;
-    wire [2:0]  sf_slot    = wf_slot[2:0] - FIRST_SWEEP_SLOT[2:0];
-    wire [2:0]  rr_slot_at = rr_slot[2:0] - FIRST_SWEEP_SLOT[2:0];
+    // Events are registered with their sector on arrival and take effect
+    // in the next cycle, as if the transport had sent them one cycle later.
+    reg        event_read_ready;
+    reg        event_write_ack;
+    reg        sc_stripe;
+    reg  [2:0] sc_sector;
+    reg  [1:0] sc_status;
+    reg        event_read;
+    reg        sr_stripe;
+    reg  [2:0] sr_sector;
+    reg  [2:0] rr_slot_at;
+    reg  [1:0] sr_kind;
+    reg        event_write;
+    reg        sf_stripe;
+    reg  [2:0] sf_sector;
+    reg  [2:0] sf_slot;
+    reg  [1:0] sf_outcome;
+    reg  [2:0] sf_code;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            event_read_ready <= 1'b0;
+            event_write_ack  <= 1'b0;
+            sc_stripe        <= 1'b0;
+            sc_sector        <= 3'd0;
+            sc_status        <= 2'd0;
+            event_read       <= 1'b0;
+            sr_stripe        <= 1'b0;
+            sr_sector        <= 3'd0;
+            rr_slot_at       <= 3'd0;
+            sr_kind          <= 2'd0;
+            event_write      <= 1'b0;
+            sf_stripe        <= 1'b0;
+            sf_sector        <= 3'd0;
+            sf_slot          <= 3'd0;
+            sf_outcome       <= 2'd0;
+            sf_code          <= 3'd0;
+        end else begin
+            event_read_ready <= sc_valid && alive && !ctl_write_ack;
+            event_write_ack  <= sc_valid && alive && ctl_write_ack;
+            sc_stripe        <= ctl_id[0];
+            sc_sector        <= ctl_index + stripe_first[ctl_id[0]][2:0];
+            sc_status        <= ctl_status;
+            event_read       <= sr_valid && alive;
+            sr_stripe        <= rr_id[0];
+            sr_sector        <= request_lba[rr_id[0]][2:0] + rr_index;
+            rr_slot_at       <= rr_slot[2:0] - FIRST_SWEEP_SLOT[2:0];
+            sr_kind          <= rr_kind;
+            event_write      <= sf_valid && alive;
+            sf_stripe        <= wf_id[0];
+            sf_sector        <= wf_index + stripe_first[wf_id[0]][2:0];
+            sf_slot          <= wf_slot[2:0] - FIRST_SWEEP_SLOT[2:0];
+            sf_outcome       <= wf_outcome;
+            sf_code          <= wf_code;
+        end
+    end
 
     // frames of the old session finish in the transport after a link loss
     reg rx_drained;
@@ -469,80 +603,163 @@ module sweep_engine (
     // ------------------------------------------------------------------------
     // Choices of the cycle
     // ------------------------------------------------------------------------
-    wire active   = (state == STATE_RUNNING);
+    wire active   = sweep_running;
     wire writing  = active && !halting;
     wire reading  = active && !halting && !failing;
 
-    // lowest decrypted sector to encrypt
-    reg       plain_found;
-    reg [3:0] plain_entry;
+    // The lowest decrypted sector to encrypt, with its slot, and the lowest
+    // requested sector to grant, each as a one-hot first bit.
+    wire [15:0] grant_bits  = is_req & {{8{request[1] == REQ_OPEN && !recovering[1]}},
+                                        {8{request[0] == REQ_OPEN && !recovering[0]}}};
+    wire        plain_found = |is_plain;
+    wire        grant_found = |grant_bits;
+
+    reg [15:0] plain_first;
+    reg [15:0] grant_first;
+    reg [3:0]  plain_entry;
+    reg [2:0]  plain_slot_at;
+    reg [3:0]  grant_entry;
 
     always @* begin
-        plain_found = 1'b0;
-        plain_entry = 4'd0;
-        for (i = 15; i >= 0; i = i - 1)
-            if (is_plain[i]) begin
-                plain_found = 1'b1;
-                plain_entry = i[3:0];
+        plain_entry   = 4'd0;
+        plain_slot_at = 3'd0;
+        grant_entry   = 4'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            plain_first[i] = is_plain[i];
+            grant_first[i] = grant_bits[i];
+            for (k = 0; k < i; k = k + 1) begin
+                if (is_plain[k])
+                    plain_first[i] = 1'b0;
+                if (grant_bits[k])
+                    grant_first[i] = 1'b0;
             end
+            plain_entry   = plain_entry | (plain_first[i] ? i[3:0] : 4'd0);
+            plain_slot_at = plain_slot_at | (plain_first[i] ? entry_slot[3*i +: 3] : 3'd0);
+            grant_entry   = grant_entry | (grant_first[i] ? i[3:0] : 4'd0);
+        end
     end
 
-    // read requests and grants, one message at a time
-    reg       grant_found;
-    reg [3:0] grant_entry;
+    // The run of each stripe for its next read request: its lowest wanted
+    // sector and the wanted sectors right above it, without a gap.
+    reg [7:0] want_bits [0:1];
+    reg [7:0] run_mask  [0:1];
+    reg [2:0] run_low   [0:1];
+    reg [2:0] run_high  [0:1];
+    reg [1:0] run_ready;
+    reg       run_seen;
+    reg       run_gap;
 
     always @* begin
-        grant_found = 1'b0;
-        grant_entry = 4'd0;
-        for (i = 15; i >= 0; i = i - 1)
-            if (is_req[i] && request[i / 8] == REQ_OPEN && !recovering[i / 8]) begin
-                grant_found = 1'b1;
-                grant_entry = i[3:0];
+        for (k = 0; k < 2; k = k + 1) begin
+            want_bits[k] = is_want[8*k +: 8];
+            run_seen     = 1'b0;
+            run_gap      = 1'b0;
+            for (i = 0; i < 8; i = i + 1) begin
+                run_mask[k][i] = want_bits[k][i] && !run_gap;
+                if (want_bits[k][i])
+                    run_seen = 1'b1;
+                else if (run_seen)
+                    run_gap = 1'b1;
             end
+            run_low[k]  = 3'd0;
+            run_high[k] = 3'd0;
+            for (i = 7; i >= 0; i = i - 1)
+                if (want_bits[k][i])
+                    run_low[k] = i[2:0];
+            for (i = 0; i < 8; i = i + 1)
+                if (run_mask[k][i])
+                    run_high[k] = i[2:0];
+            run_ready[k] = (stripe_phase[k] == STRIPE_WORK) && (request[k] == REQ_NONE) && any_want[k] &&
+                           !reads_busy[k] && !recovering[k];
+        end
     end
 
-    // a run of wanted sectors of one stripe for its next read request
-    reg       run_found;
-    reg       run_stripe;
-    reg [2:0] run_first;
-    reg [2:0] run_count;
-    reg       run_open;
+    // The choices above are registered and used in the next cycle. A
+    // message is never sent in the cycle after another, because smsg_valid
+    // is still set, so a planned grant or run never repeats the message of
+    // that cycle. A sector leaves SEC_REQ otherwise only through a link
+    // loss, which closes the request, and SEC_WANT only through a read
+    // request. A planned encryption is checked against its sector state.
+    reg       plain_plan;
+    reg [3:0] plain_plan_entry;
+    reg [2:0] plain_plan_slot;
+    reg       grant_plan;
+    reg [3:0] grant_plan_entry;
+    reg       run_plan;
+    reg       run_plan_stripe;
+    reg [2:0] run_plan_first;
+    reg [2:0] run_plan_count;
+    reg [7:0] run_plan_mask;
 
-    always @* begin
-        run_found  = 1'b0;
-        run_stripe = 1'b0;
-        run_first  = 3'd0;
-        run_count  = 3'd0;
-        for (k = 1; k >= 0; k = k - 1)
-            if (stripe_phase[k] == STRIPE_WORK && request[k] == REQ_NONE && any_want[k] &&
-                !reads_busy[k] && !recovering[k]) begin
-                run_found  = 1'b1;
-                run_stripe = k[0];
-            end
-        for (i = 7; i >= 0; i = i - 1)
-            if (is_want[{run_stripe, i[2:0]}])
-                run_first = i[2:0];
-        run_open = 1'b1;
-        for (i = 0; i < 8; i = i + 1)
-            if (i[2:0] > run_first) begin
-                if (run_open && is_want[{run_stripe, i[2:0]}])
-                    run_count = run_count + 3'd1;
-                else
-                    run_open = 1'b0;
-            end
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            plain_plan       <= 1'b0;
+            plain_plan_entry <= 4'd0;
+            plain_plan_slot  <= 3'd0;
+            grant_plan       <= 1'b0;
+            grant_plan_entry <= 4'd0;
+            run_plan         <= 1'b0;
+            run_plan_stripe  <= 1'b0;
+            run_plan_first   <= 3'd0;
+            run_plan_count   <= 3'd0;
+            run_plan_mask    <= 8'd0;
+        end else begin
+            plain_plan       <= plain_found;
+            plain_plan_entry <= plain_entry;
+            plain_plan_slot  <= plain_slot_at;
+            grant_plan       <= grant_found;
+            grant_plan_entry <= grant_entry;
+            run_plan         <= |run_ready;
+            run_plan_stripe  <= !run_ready[0];
+            run_plan_first   <= run_ready[0] ? run_low[0]  : run_low[1];
+            run_plan_count   <= run_ready[0] ? run_high[0] - run_low[0] : run_high[1] - run_low[1];
+            run_plan_mask    <= run_ready[0] ? run_mask[0] : run_mask[1];
+        end
     end
 
-    // the stripe that holds the watermark
+    wire message_free = !smsg_valid && session_open;
+    wire plain_ok     = plain_plan && (sector[plain_plan_entry] == SEC_PLAIN);
+    wire grant_go     = message_free && grant_plan && slot_free && (request[grant_plan_entry[3]] == REQ_OPEN) &&
+                        !recovering[grant_plan_entry[3]];
+    wire run_go       = message_free && !grant_go && run_plan && reading &&
+                        (stripe_phase[run_plan_stripe] == STRIPE_WORK) && (request[run_plan_stripe] == REQ_NONE) &&
+                        !recovering[run_plan_stripe];
+
+    // The stripe that holds the watermark. Sectors outside a stripe's range
+    // stay in SEC_NONE, so the stripe number alone decides.
     wire [1:0] mark_here;
 
-    assign mark_here[0] = (stripe_phase[0] == STRIPE_WORK) && (mark >= stripe_first[0]) && (mark <= stripe_last[0]);
-    assign mark_here[1] = (stripe_phase[1] == STRIPE_WORK) && (mark >= stripe_first[1]) && (mark <= stripe_last[1]);
+    assign mark_here[0] = (stripe_phase[0] == STRIPE_WORK) && (mark[31:3] == stripe_number[0]);
+    assign mark_here[1] = (stripe_phase[1] == STRIPE_WORK) && (mark[31:3] == stripe_number[1]);
+
+    // Compares against the watermark and the sweep end, one cycle behind.
+    // A stripe is released only in STRIPE_WORK, which it reaches many
+    // cycles after its range was set.
+    reg  [1:0]  mark_past;
+    reg         next_more;
+    reg  [31:0] next_last;
+    reg         next_settled;
 
     // The watermark stands still from a halt on, because a stripe released
-    // during the halt may already carry host writes under the old key.
-    wire mark_step = active && !halting && !restoring &&
-                     ((mark_here[0] && sector[{1'b0, mark[2:0]}] == SEC_DONE) ||
-                      (mark_here[1] && sector[{1'b1, mark[2:0]}] == SEC_DONE));
+    // during the halt may already carry host writes under the old key. The
+    // step is found one cycle ahead and taken at most every other cycle, so
+    // it never acts on a watermark that has just moved. A sector in
+    // SEC_DONE stays there until its stripe is released behind the mark.
+    reg  mark_found;
+    reg  mark_moved;
+
+    wire mark_step = mark_found && !mark_moved && active && !halting && !restoring;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            mark_found <= 1'b0;
+            mark_moved <= 1'b0;
+        end else begin
+            mark_found <= (mark_here[0] && sector[{1'b0, mark[2:0]}] == SEC_DONE) ||
+                          (mark_here[1] && sector[{1'b1, mark[2:0]}] == SEC_DONE);
+            mark_moved <= mark_step;
+        end
+    end
 
     // a stripe is released when the watermark has passed it, or when a
     // halted or failing sweep has nothing of it outstanding
@@ -551,34 +768,236 @@ module sweep_engine (
     always @* begin
         for (k = 0; k < 2; k = k + 1) begin
             releasable[k] = (stripe_phase[k] == STRIPE_WORK) && !mark_dirty && !record_dirty[1] && !recovering[k] &&
-                            ((mark > stripe_last[k]) ||
+                            (mark_past[k] ||
                              ((halting || failing || !active) && request[k] == REQ_NONE && !reads_busy[k] &&
-                              !writes_busy[k] && (halting || !(|(is_plain[8*k +: 8])))));
+                              !writes_busy[k] && !(se_valid && se_entry[3] == k[0]) &&
+                              (halting || !(|(is_plain[8*k +: 8])))));
         end
     end
 
     wire restoring = (restore_step != 3'd5);
 
+    // ------------------------------------------------------------------------
+    // Failures and sweep slots
+    // ------------------------------------------------------------------------
+    wire ack_here   = (sector[{sc_stripe, sc_sector}] == SEC_ACK);
+    wire read_here  = (sector[{sr_stripe, sr_sector}] == SEC_GRANT);
+    wire write_here = (sector[{sf_stripe, sf_sector}] == SEC_WRITE);
+    wire retry_ecc  = (sf_code == 3'd4) && !reread[sf_stripe][sf_sector];
+
+    wire fail_ack     = event_write_ack && ack_here && (sc_status != 2'd0);
+    wire fail_read    = event_read && read_here && (sr_kind == 2'd3);
+    wire fail_write   = event_write && write_here && sf_outcome[0] && !retry_ecc;
+    wire fail_encrypt = se_valid && se_ready && se_refused;
+    wire fail_any     = fail_ack || fail_read || fail_write || fail_encrypt;
+
+    reg        fail_noted;
+    reg  [3:0] fail_sector;
+
+    wire [3:0] fail_place = fail_encrypt ? se_entry :
+                            fail_write   ? {sf_stripe, sf_sector} :
+                            fail_read    ? {sr_stripe, sr_sector} : {sc_stripe, sc_sector};
+
+    // A slot is taken by a grant and kept by a decrypted read. Every other
+    // use ends it, and the later uses in a cycle take priority as listed.
+    wire [2:0] refused_slot = se_slot[2:0] - FIRST_SWEEP_SLOT[2:0];
+    wire       read_keeps   = read_here && (sr_kind == 2'd0) && writing;
+
+    reg [5:0] slot_done;
+    reg [3:0] slot_entry;
+
+    always @* begin
+        for (q = 0; q < 6; q = q + 1) begin
+            slot_entry   = {slot_stripe[q], slot_index[q]};
+            slot_done[q] = (event_write && sf_slot == q[2:0]) ||
+                           (fail_encrypt && refused_slot == q[2:0]) ||
+                           (!writing && is_plain[slot_entry] && !(se_valid && se_entry == slot_entry)) ||
+                           recover[slot_stripe[q]];
+        end
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_owned <= 6'd0;
+        end else begin
+            for (q = 0; q < 6; q = q + 1) begin
+                if (slot_done[q])
+                    slot_owned[q] <= 1'b0;
+                else if (event_read && rr_slot_at == q[2:0])
+                    slot_owned[q] <= read_keeps;
+                else if (grant_go && free_slot == q[2:0])
+                    slot_owned[q] <= 1'b1;
+            end
+        end
+    end
+
     // ========================================================================
     // Main sequence
     // ========================================================================
-    reg [1:0] free_stripe;
+    reg       free_stripe;
     reg       have_free_stripe;
 
     always @* begin
         have_free_stripe = 1'b0;
-        free_stripe      = 2'd0;
+        free_stripe      = 1'b0;
         for (k = 1; k >= 0; k = k - 1)
             if (stripe_phase[k] == STRIPE_FREE) begin
                 have_free_stripe = 1'b1;
-                free_stripe      = k[1:0];
+                free_stripe      = k[0];
             end
     end
 
     wire stripes_idle = (stripe_phase[0] == STRIPE_FREE) && (stripe_phase[1] == STRIPE_FREE);
 
+    // ------------------------------------------------------------------------
+    // Releases and inserts, planned one cycle ahead
+    // ------------------------------------------------------------------------
+    // A plan is taken only when the own register is empty and neither the
+    // restore nor the record needs it, and never in the cycle after another
+    // release or insert, whose effects the plan has not yet seen.
+    wire restore_wants = (restore_step < 3'd4) && client_ready;
+    wire record_wants  = !restoring && (record_dirty != 4'd0) && !mark_step;
+
+    reg        plan_release;
+    reg        plan_insert;
+    reg        plan_stripe;
+    reg  [7:0] plan_mask;
+    reg        own_moved;
+
+    wire own_turn   = !own_valid && !own_moved && !restoring && !restore_wants && (record_dirty == 4'd0);
+    wire release_go = own_turn && plan_release && !mark_dirty && !recovering[plan_stripe];
+    wire insert_go  = own_turn && !plan_release && plan_insert && reading && !start_request && next_settled;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            plan_release <= 1'b0;
+            plan_insert  <= 1'b0;
+            plan_stripe  <= 1'b0;
+            plan_mask    <= 8'd0;
+            own_moved    <= 1'b0;
+        end else begin
+            plan_release <= (releasable != 2'b00);
+            plan_insert  <= reading && have_free_stripe && next_settled && next_more && !start_request &&
+                            (stripe_phase[!free_stripe] != STRIPE_INSERT);
+            plan_stripe  <= (releasable != 2'b00) ? !releasable[0] : free_stripe;
+            for (p = 0; p < 8; p = p + 1)
+                plan_mask[p] <= (p[2:0] >= next_lba[2:0]) && (p[2:0] <= next_last[2:0]);
+            own_moved    <= release_go || insert_go;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sector states
+    // ------------------------------------------------------------------------
+    // The writes of the low group each start from a different state, apart
+    // from the encryption handshake, which comes first. The recovery and
+    // then the own release or insert override them.
+    wire [1:0] recover;
+
+    assign recover[0] = recovering[0] && rx_drained && !(|is_write[7:0]) && !media_link_lost;
+    assign recover[1] = recovering[1] && rx_drained && !(|is_write[15:8]) && !media_link_lost;
+
+    reg [47:0] sector_next;
+    reg        hit_own;
+    reg        hit_recover;
+    reg        hit_encrypt;
+    reg        hit_other;
+    reg [2:0]  value_own;
+    reg [2:0]  value_encrypt;
+    reg [2:0]  value_other;
+    reg [3:0]  here;
+
+    always @* begin
+        for (k = 0; k < 16; k = k + 1) begin
+            here       = k[3:0];
+            hit_own     = (release_go || insert_go) && (plan_stripe == here[3]);
+            value_own   = (insert_go && plan_mask[here[2:0]]) ? SEC_WANT : SEC_NONE;
+            hit_recover = recover[here[3]] && (is_req[k] || is_grant[k] || is_plain[k] || is_ack[k]);
+
+            hit_encrypt   = se_valid && se_ready && (se_entry == here);
+            value_encrypt = se_refused ? SEC_WANT : SEC_WRITE;
+
+            hit_other   = 1'b0;
+            value_other = 3'd0;
+            if (grant_go && grant_plan_entry == here) begin
+                hit_other   = 1'b1;
+                value_other = value_other | SEC_GRANT;
+            end
+            if (run_go && run_plan_stripe == here[3] && run_plan_mask[here[2:0]]) begin
+                hit_other   = 1'b1;
+                value_other = value_other | SEC_REQ;
+            end
+            if (event_write_ack && {sc_stripe, sc_sector} == here && is_ack[k]) begin
+                hit_other   = 1'b1;
+                value_other = value_other | ((sc_status == 2'd0) ? SEC_DONE : SEC_WANT);
+            end
+            if (event_read && {sr_stripe, sr_sector} == here && is_grant[k]) begin
+                hit_other   = 1'b1;
+                value_other = value_other | ((sr_kind == 2'd0) ? (writing ? SEC_PLAIN : SEC_WANT) :
+                                             (sr_kind == 2'd3) ? SEC_WANT : SEC_DONE);
+            end
+            if (event_write && {sf_stripe, sf_sector} == here && is_write[k]) begin
+                hit_other   = 1'b1;
+                value_other = value_other | ((sf_outcome == 2'd0) ? SEC_ACK : SEC_WANT);
+            end
+            if (!writing && is_plain[k] && !(se_valid && se_entry == here)) begin
+                hit_other   = 1'b1;
+                value_other = value_other | SEC_WANT;
+            end
+
+            if (hit_own)
+                sector_next[3*k +: 3] = value_own;
+            else if (hit_recover)
+                sector_next[3*k +: 3] = SEC_WANT;
+            else if (hit_encrypt)
+                sector_next[3*k +: 3] = value_encrypt;
+            else if (hit_other)
+                sector_next[3*k +: 3] = value_other;
+            else
+                sector_next[3*k +: 3] = sector[k];
+        end
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            for (p = 0; p < 16; p = p + 1)
+                sector[p] <= SEC_NONE;
+        end else begin
+            for (p = 0; p < 16; p = p + 1)
+                sector[p] <= sector_next[3*p +: 3];
+        end
+    end
+
     wire [31:0] start_mark = (start_step == 2'd1) ? sv_watermark : mark;
     wire [31:0] start_end  = (start_step == 2'd1) ? set_end : end_lba;
+
+    // the volume answer of a start or resume, checked in the next cycle
+    reg        start_answer;
+    reg        start_keys_ok;
+    reg        start_too_far;
+    reg        start_empty;
+    reg [31:0] start_from;
+    reg [6:0]  start_slot;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            start_answer  <= 1'b0;
+            start_keys_ok <= 1'b0;
+            start_too_far <= 1'b0;
+            start_empty   <= 1'b0;
+            start_from    <= 32'd0;
+            start_slot    <= 7'd0;
+        end else begin
+            start_answer <= start_request && sv_rsp_valid && !start_answer;
+            if (start_request && sv_rsp_valid) begin
+                start_keys_ok <= sv_old_key[7] && sv_new_key[7];
+                start_too_far <= (start_step == 2'd1) && (set_end > sv_size);
+                start_empty   <= (start_mark >= start_end);
+                start_from    <= start_mark;
+                start_slot    <= sv_new_key[6:0];
+            end
+        end
+    end
 
     wire [28:0] new_stripe      = next_lba[31:3];
     wire [31:0] new_stripe_end  = {next_lba[31:3], 3'b111};
@@ -586,10 +1005,29 @@ module sweep_engine (
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
+            mark_past <= 2'b00;
+            next_more <= 1'b0;
+            next_last <= 32'd0;
+        end else begin
+            mark_past[0] <= (mark > stripe_last[0]);
+            mark_past[1] <= (mark > stripe_last[1]);
+            next_more    <= (next_lba < end_lba);
+            next_last    <= new_last;
+        end
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
             state          <= STATE_IDLE;
+            sweep_running  <= 1'b0;
+            next_settled   <= 1'b0;
+            stripe_held    <= 2'b00;
+            client_was_ready <= 1'b0;
             volume         <= 6'd0;
             end_lba        <= 32'd0;
             failed_lba     <= 32'd0;
+            fail_noted     <= 1'b0;
+            fail_sector    <= 4'd0;
             mark           <= 32'd0;
             next_lba       <= 32'd0;
             new_slot       <= 7'd0;
@@ -618,7 +1056,6 @@ module sweep_engine (
             se_lba         <= 32'd0;
             smsg_valid     <= 1'b0;
             smsg_data      <= 96'd0;
-            slot_owned     <= 6'd0;
             sector_acked   <= 1'b0;
             halted         <= 1'b0;
             protocol_error <= 1'b0;
@@ -634,16 +1071,16 @@ module sweep_engine (
                 recovering[q]    <= 1'b0;
                 reread[q]        <= 8'd0;
             end
-            for (p = 0; p < 16; p = p + 1)
-                sector[p] <= SEC_NONE;
             for (p = 0; p < 6; p = p + 1) begin
                 slot_stripe[p] <= 1'b0;
                 slot_index[p]  <= 3'd0;
             end
         end else begin
-            sector_acked   <= 1'b0;
-            halted         <= 1'b0;
-            protocol_error <= 1'b0;
+            sector_acked     <= 1'b0;
+            halted           <= 1'b0;
+            protocol_error   <= 1'b0;
+            next_settled     <= 1'b1;
+            client_was_ready <= client_ready;
 
             if (own_take)
                 own_valid <= 1'b0;
@@ -689,8 +1126,9 @@ module sweep_engine (
                     2'd1: if (record_valid) mark <= lc_rsp_data[31:0];
                     2'd2: begin
                         if (record_valid) begin
-                            end_lba <= lc_rsp_data[31:0];
-                            set_end <= lc_rsp_data[31:0];
+                            end_lba      <= lc_rsp_data[31:0];
+                            set_end      <= lc_rsp_data[31:0];
+                            next_settled <= 1'b0;
                         end
                     end
                     default: begin
@@ -715,26 +1153,28 @@ module sweep_engine (
             if (want_halt)
                 halting <= 1'b1;
 
-            if (start_request && sv_rsp_valid) begin
+            if (start_answer) begin
                 start_request <= 1'b0;
                 if (start_step == 2'd1) begin
                     volume  <= sv_volume;
                     end_lba <= set_end;
-                    mark    <= sv_watermark;
+                    mark    <= start_from;
                 end
-                new_slot <= sv_new_key[6:0];
-                halting  <= 1'b0;
-                failing  <= 1'b0;
+                new_slot     <= start_slot;
+                halting      <= 1'b0;
+                failing      <= 1'b0;
                 record_dirty <= 4'b1111;
-                if (!sv_old_key[7] || !sv_new_key[7] || (start_step == 2'd1 && set_end > sv_size)) begin
+                next_settled <= 1'b0;
+                if (!start_keys_ok || start_too_far) begin
                     state      <= STATE_FAILED;
-                    failed_lba <= start_mark;
+                    failed_lba <= start_from;
                     halted     <= 1'b1;
-                end else if (start_mark >= start_end) begin
+                end else if (start_empty) begin
                     state <= STATE_DONE;
                 end else begin
-                    state    <= STATE_RUNNING;
-                    next_lba <= start_mark;
+                    state         <= STATE_RUNNING;
+                    sweep_running <= 1'b1;
+                    next_lba      <= start_from;
                 end
             end
 
@@ -750,26 +1190,19 @@ module sweep_engine (
             // ----------------------------------------------------------------
             if (smsg_valid && smsg_ready)
                 smsg_valid <= 1'b0;
-            if (!smsg_valid && session_open) begin
-                if (grant_found && slot_free) begin
-                    smsg_valid <= 1'b1;
-                    smsg_data  <= {8'h33, 7'b0100000, grant_entry[3], 5'd0,
-                                   grant_entry[2:0] - request_lba[grant_entry[3]][2:0], 8'd0,
-                                   request_lba[grant_entry[3]], 10'd0, volume, session_epoch};
-                    sector[grant_entry]    <= SEC_GRANT;
-                    slot_owned[free_slot]  <= 1'b1;
-                    slot_stripe[free_slot] <= grant_entry[3];
-                    slot_index[free_slot]  <= grant_entry[2:0];
-                end else if (run_found && reading) begin
-                    smsg_valid <= 1'b1;
-                    smsg_data  <= {8'h32, 7'b0100000, run_stripe, 5'd0, run_count, 8'd2,
-                                   stripe_number[run_stripe], run_first, 10'd0, volume, session_epoch};
-                    request[run_stripe]     <= REQ_SENT;
-                    request_lba[run_stripe] <= {stripe_number[run_stripe], run_first};
-                    for (p = 0; p < 8; p = p + 1)
-                        if (p[2:0] >= run_first && p[2:0] <= run_first + run_count)
-                            sector[{run_stripe, p[2:0]}] <= SEC_REQ;
-                end
+            if (grant_go) begin
+                smsg_valid <= 1'b1;
+                smsg_data  <= {8'h33, 7'b0100000, grant_plan_entry[3], 5'd0,
+                               grant_plan_entry[2:0] - request_lba[grant_plan_entry[3]][2:0], 8'd0,
+                               request_lba[grant_plan_entry[3]], 10'd0, volume, session_epoch};
+                slot_stripe[free_slot] <= grant_plan_entry[3];
+                slot_index[free_slot]  <= grant_plan_entry[2:0];
+            end else if (run_go) begin
+                smsg_valid <= 1'b1;
+                smsg_data  <= {8'h32, 7'b0100000, run_plan_stripe, 5'd0, run_plan_count, 8'd2,
+                               stripe_number[run_plan_stripe], run_plan_first, 10'd0, volume, session_epoch};
+                request[run_plan_stripe]     <= REQ_SENT;
+                request_lba[run_plan_stripe] <= {stripe_number[run_plan_stripe], run_plan_first};
             end
             for (q = 0; q < 2; q = q + 1)
                 if (request[q] == REQ_OPEN && !reads_busy[q])
@@ -784,92 +1217,39 @@ module sweep_engine (
                 else
                     protocol_error <= 1'b1;
             end
-            if (event_write_ack) begin
-                if (sector[{sc_stripe, sc_sector}] == SEC_ACK) begin
-                    if (ctl_status == 2'd0) begin
-                        sector[{sc_stripe, sc_sector}] <= SEC_DONE;
-                        sector_acked                   <= 1'b1;
-                    end else begin
-                        sector[{sc_stripe, sc_sector}] <= SEC_WANT;
-                        fail_at(sc_stripe, sc_sector);
-                    end
-                end else begin
-                    protocol_error <= 1'b1;
-                end
-            end
+            if (event_write_ack && !ack_here)
+                protocol_error <= 1'b1;
+            if ((event_write_ack && ack_here && sc_status == 2'd0) ||
+                (event_read && read_here && (sr_kind == 2'd1 || sr_kind == 2'd2)))
+                sector_acked <= 1'b1;
 
-            if (sr_valid) begin
-                slot_owned[rr_slot_at] <= 1'b0;
-                if (sector[{sr_stripe, sr_sector}] == SEC_GRANT) begin
-                    case (rr_kind)
-                        2'd0: begin
-                            if (writing) begin
-                                sector[{sr_stripe, sr_sector}] <= SEC_PLAIN;
-                                slot_owned[rr_slot_at]         <= 1'b1;
-                            end else begin
-                                sector[{sr_stripe, sr_sector}] <= SEC_WANT;
-                            end
-                        end
-                        2'd1, 2'd2: begin
-                            sector[{sr_stripe, sr_sector}] <= SEC_DONE;
-                            sector_acked                   <= 1'b1;
-                        end
-                        default: begin
-                            sector[{sr_stripe, sr_sector}] <= SEC_WANT;
-                            fail_at(sr_stripe, sr_sector);
-                        end
-                    endcase
-                end
-            end
+            // one more read after a double-bit error in staging
+            if (event_write && write_here && sf_outcome[0] && retry_ecc)
+                reread[sf_stripe][sf_sector] <= 1'b1;
 
-            if (sf_valid) begin
-                slot_owned[sf_slot] <= 1'b0;
-                if (sector[{sf_stripe, sf_sector}] == SEC_WRITE) begin
-                    case (wf_outcome)
-                        2'd0: sector[{sf_stripe, sf_sector}] <= SEC_ACK;
-                        2'd2: sector[{sf_stripe, sf_sector}] <= SEC_WANT;
-                        default: begin
-                            // one more read after a double-bit error in staging
-                            sector[{sf_stripe, sf_sector}] <= SEC_WANT;
-                            if (wf_code == 3'd4 && !reread[sf_stripe][sf_sector])
-                                reread[sf_stripe][sf_sector] <= 1'b1;
-                            else
-                                fail_at(sf_stripe, sf_sector);
-                        end
-                    endcase
-                end
+            // the failed LBA is formed one cycle after the failure
+            fail_noted <= 1'b0;
+            if (fail_any && !failing) begin
+                failing     <= 1'b1;
+                fail_noted  <= 1'b1;
+                fail_sector <= fail_place;
             end
+            if (fail_noted)
+                failed_lba <= {stripe_number[fail_sector[3]], fail_sector[2:0]};
 
             // ----------------------------------------------------------------
             // Encrypt under the new key
             // ----------------------------------------------------------------
             if (se_valid && se_ready) begin
                 se_valid <= 1'b0;
-                if (se_refused) begin
-                    sector[se_entry]    <= SEC_WANT;
-                    slot_owned[se_slot[2:0] - FIRST_SWEEP_SLOT[2:0]] <= 1'b0;
-                    fail_at(se_entry[3], se_entry[2:0]);
-                end else begin
-                    sector[se_entry] <= SEC_WRITE;
-                end
-            end else if (!se_valid && writing && plain_found && session_open) begin
+            end else if (!se_valid && writing && plain_ok && session_open) begin
                 se_valid  <= 1'b1;
-                se_entry  <= plain_entry;
-                se_stripe <= {1'b0, plain_entry[3]};
-                se_index  <= plain_entry[2:0] - stripe_first[plain_entry[3]][2:0];
-                se_slot   <= FIRST_SWEEP_SLOT + plain_slot(plain_entry);
-                se_lba    <= {stripe_number[plain_entry[3]], plain_entry[2:0]};
+                se_entry  <= plain_plan_entry;
+                se_stripe <= {1'b0, plain_plan_entry[3]};
+                se_index  <= plain_plan_entry[2:0] - stripe_first[plain_plan_entry[3]][2:0];
+                se_slot   <= FIRST_SWEEP_SLOT + {2'd0, plain_plan_slot};
+                se_lba    <= {stripe_number[plain_plan_entry[3]], plain_plan_entry[2:0]};
             end
-
-            // a halt discards decrypted data
-            if (!writing)
-                for (p = 0; p < 16; p = p + 1)
-                    if (is_plain[p] && !(se_valid && se_entry == p[3:0])) begin
-                        sector[p] <= SEC_WANT;
-                        for (q = 0; q < 6; q = q + 1)
-                            if (slot_owned[q] && slot_stripe[q] == p[3] && slot_index[q] == p[2:0])
-                                slot_owned[q] <= 1'b0;
-                    end
 
             // ----------------------------------------------------------------
             // Link loss and recovery
@@ -882,16 +1262,8 @@ module sweep_engine (
                     recovering[q] <= 1'b1;
                     request[q]    <= REQ_NONE;
                 end
-                if (recovering[q] && rx_drained && !(|(is_write[8*q +: 8])) && !media_link_lost) begin
+                if (recover[q])
                     recovering[q] <= 1'b0;
-                    for (p = 0; p < 8; p = p + 1)
-                        if (sector[8*q + p] == SEC_REQ || sector[8*q + p] == SEC_GRANT ||
-                            sector[8*q + p] == SEC_PLAIN || sector[8*q + p] == SEC_ACK)
-                            sector[8*q + p] <= SEC_WANT;
-                    for (p = 0; p < 6; p = p + 1)
-                        if (slot_stripe[p] == q[0])
-                            slot_owned[p] <= 1'b0;
-                end
             end
 
             // ----------------------------------------------------------------
@@ -906,16 +1278,22 @@ module sweep_engine (
                 mark_dirty <= 1'b0;
             end
 
+            // The record's watermark word is written again once the client
+            // is back from a restart of its SRAM side. After a core reset the
+            // record is read first, so nothing is written while restoring.
+            if (client_ready && !client_was_ready && !restoring && (state != STATE_IDLE || record_valid))
+                record_dirty[1] <= 1'b1;
+
             // ----------------------------------------------------------------
             // Own lock-table operations, one at a time
             // ----------------------------------------------------------------
             if (!own_valid || own_take) begin
-                if (restore_step < 3'd4 && client_ready) begin
+                if (restore_wants) begin
                     own_valid    <= 1'b1;
                     own_op       <= OP_READ;
                     own_id       <= restore_step[1:0];
                     restore_step <= restore_step + 3'd1;
-                end else if (!restoring && record_dirty != 4'd0 && !mark_step) begin
+                end else if (record_wants) begin
                     own_valid <= 1'b1;
                     own_op    <= OP_WRITE;
                     if (record_dirty[0]) begin
@@ -935,30 +1313,31 @@ module sweep_engine (
                         own_data        <= {4'd0, failed_lba};
                         record_dirty[3] <= 1'b0;
                     end
-                end else if (!restoring && releasable != 2'b00) begin
-                    own_valid <= 1'b1;
-                    own_op    <= OP_RELEASE;
-                    own_id    <= {1'b0, !releasable[0]};
-                    stripe_phase[!releasable[0]] <= STRIPE_FREE;
-                    for (p = 0; p < 8; p = p + 1)
-                        sector[{!releasable[0], p[2:0]}] <= SEC_NONE;
-                end else if (reading && !restoring && have_free_stripe && next_lba < end_lba &&
-                             !start_request && stripe_phase[!free_stripe[0]] != STRIPE_INSERT) begin
-                    own_valid <= 1'b1;
-                    own_op    <= OP_INSERT;
-                    own_id    <= free_stripe;
-                    stripe_phase[free_stripe[0]]  <= STRIPE_INSERT;
-                    stripe_number[free_stripe[0]] <= new_stripe;
-                    stripe_first[free_stripe[0]]  <= next_lba;
-                    stripe_last[free_stripe[0]]   <= new_last;
-                    request[free_stripe[0]]       <= REQ_NONE;
-                    recovering[free_stripe[0]]    <= 1'b0;
-                    reread[free_stripe[0]]        <= 8'd0;
-                    for (p = 0; p < 8; p = p + 1)
-                        sector[{free_stripe[0], p[2:0]}] <=
-                            ({new_stripe, p[2:0]} >= next_lba && {new_stripe, p[2:0]} <= new_last) ? SEC_WANT : SEC_NONE;
-                    next_lba <= {new_stripe + 29'd1, 3'b000};
                 end
+            end
+
+            // planned releases and inserts, behind the restore and the record
+            if (release_go) begin
+                own_valid <= 1'b1;
+                own_op    <= OP_RELEASE;
+                own_id    <= {1'b0, plan_stripe};
+                stripe_phase[plan_stripe] <= STRIPE_FREE;
+                stripe_held[plan_stripe]  <= 1'b0;
+            end
+            if (insert_go) begin
+                own_valid <= 1'b1;
+                own_op    <= OP_INSERT;
+                own_id    <= {1'b0, plan_stripe};
+                stripe_phase[plan_stripe]  <= STRIPE_INSERT;
+                stripe_held[plan_stripe]   <= 1'b1;
+                stripe_number[plan_stripe] <= new_stripe;
+                stripe_first[plan_stripe]  <= next_lba;
+                stripe_last[plan_stripe]   <= next_last;
+                request[plan_stripe]       <= REQ_NONE;
+                recovering[plan_stripe]    <= 1'b0;
+                reread[plan_stripe]        <= 8'd0;
+                next_lba                   <= {new_stripe + 29'd1, 3'b000};
+                next_settled               <= 1'b0;
             end
 
             // ----------------------------------------------------------------
@@ -966,47 +1345,25 @@ module sweep_engine (
             // ----------------------------------------------------------------
             if (active && stripes_idle && !own_valid && record_dirty == 4'd0 && !start_request && !mark_dirty) begin
                 if (failing) begin
-                    state        <= STATE_FAILED;
-                    failing      <= 1'b0;
-                    halting      <= 1'b0;
-                    halted       <= 1'b1;
-                    record_dirty <= 4'b1001;
+                    state         <= STATE_FAILED;
+                    sweep_running <= 1'b0;
+                    failing       <= 1'b0;
+                    halting       <= 1'b0;
+                    halted        <= 1'b1;
+                    record_dirty  <= 4'b1001;
                 end else if (halting) begin
-                    state        <= STATE_HALTED;
-                    halting      <= 1'b0;
-                    halted       <= 1'b1;
-                    record_dirty <= 4'b0001;
-                end else if (next_lba >= end_lba) begin
-                    state        <= STATE_DONE;
-                    record_dirty <= 4'b0011;
+                    state         <= STATE_HALTED;
+                    sweep_running <= 1'b0;
+                    halting       <= 1'b0;
+                    halted        <= 1'b1;
+                    record_dirty  <= 4'b0001;
+                end else if (next_settled && !next_more) begin
+                    state         <= STATE_DONE;
+                    sweep_running <= 1'b0;
+                    record_dirty  <= 4'b0011;
                 end
             end
         end
     end
-
-    // ------------------------------------------------------------------------
-    // Failure record and slot lookup
-    // ------------------------------------------------------------------------
-    task fail_at;
-        input       stripe_index;
-        input [2:0] place;
-        begin
-            if (!failing) begin
-                failing    <= 1'b1;
-                failed_lba <= {stripe_number[stripe_index], place};
-            end
-        end
-    endtask
-
-    function [4:0] plain_slot;
-        input [3:0] entry;
-        integer s;
-        begin
-            plain_slot = 5'd0;
-            for (s = 5; s >= 0; s = s - 1)
-                if (slot_owned[s] && slot_stripe[s] == entry[3] && slot_index[s] == entry[2:0])
-                    plain_slot = s[4:0];
-        end
-    endfunction
 
 endmodule
