@@ -7,34 +7,54 @@
 // inverse. The update is linear, so each output bit is the parity of a
 // fixed set of state and data bits. The sets are worked out at elaboration
 // from the bit-serial definition, because the flat parities map to a
-// three-level LUT4 tree where the serial form nests eight deep.
-module link_crc32 (
+// three-level LUT4 tree where the serial form nests eight deep. With WORDS
+// set to 2 the update covers data and then data_next, again as one flat
+// parity per bit, because two chained updates map to twice the depth.
+module link_crc32 #(
+    parameter WORDS = 1
+) (
     input  wire [31:0] crc_in,
     input  wire [31:0] data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0] data_next,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [31:0] crc_out
 );
 
-    localparam [1023:0] STATE_TAPS = tap_table(1'b0);
-    localparam [1023:0] DATA_TAPS  = tap_table(1'b1);
+    localparam [1023:0] STATE_TAPS = tap_table(2'd0);
+    localparam [1023:0] DATA_TAPS  = tap_table(2'd1);
+    localparam [1023:0] NEXT_TAPS  = tap_table(2'd2);
 
     genvar i;
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_bit
-            assign crc_out[i] = ^(crc_in & STATE_TAPS[32*i +: 32]) ^ ^(data & DATA_TAPS[32*i +: 32]);
+            if (WORDS == 2) begin : g_pair
+                assign crc_out[i] = ^(crc_in & STATE_TAPS[32*i +: 32]) ^ ^(data & DATA_TAPS[32*i +: 32]) ^
+                                    ^(data_next & NEXT_TAPS[32*i +: 32]);
+            end else begin : g_single
+                assign crc_out[i] = ^(crc_in & STATE_TAPS[32*i +: 32]) ^ ^(data & DATA_TAPS[32*i +: 32]);
+            end
         end
     endgenerate
 
-    // taps[32*i + j]: output bit i depends on state or data bit j
+    // taps[32*i + j]: output bit i depends on state, data or next data bit j
     function [1023:0] tap_table;
-        input from_data;
+        input [1:0] source;
         integer bit_in;
         integer bit_out;
         reg [31:0] response;
         begin
             tap_table = 1024'd0;
             for (bit_in = 0; bit_in < 32; bit_in = bit_in + 1) begin
-                response = from_data ? serial_update(32'd0, 32'd1 << bit_in)
-                                     : serial_update(32'd1 << bit_in, 32'd0);
+                case (source)
+                    2'd0:    response = serial_update(32'd1 << bit_in, 32'd0);
+                    2'd1:    response = serial_update(32'd0, 32'd1 << bit_in);
+                    default: response = 32'd0;
+                endcase
+                if (WORDS == 2 && source == 2'd2)
+                    response = serial_update(32'd0, 32'd1 << bit_in);
+                else if (WORDS == 2)
+                    response = serial_update(response, 32'd0);
                 for (bit_out = 0; bit_out < 32; bit_out = bit_out + 1)
                     tap_table[32*bit_out + bit_in] = response[bit_out];
             end

@@ -52,24 +52,37 @@ module link_endpoint #(
     wire retrain_request_tx;
     wire rx_clock_ok_tx;
 
-    wire rst_rx_n;
-    // the receive link layer also reads the buffer reset as a level, and
-    // writes nothing while the buffers are held in reset
+    // the link layer resets are retimed, and the receive link layer also
+    // reads the buffer reset as a level
     /* verilator lint_off SYNCASYNCNET */
+    wire rst_rx_n;
     wire rst_rx_buffer_n;
-    /* verilator lint_on SYNCASYNCNET */
     wire rst_tx_n;
+    /* verilator lint_on SYNCASYNCNET */
     wire rst_tx_buffer_n;
     wire rst_core_n;
 
     // The block buffers belong to the core, so their two halves in the link
-    // clocks are reset by the core reset and keep their state across a
-    // reset of the receive or transmit domain.
+    // clocks are reset by the core reset. A reset of the receive or transmit
+    // domain empties them through the flush that follows the link loss.
     reset_sync u_rst_rx        (.clk(rx_sclk),  .arst_n(arst_rx_n),   .rst_n(rst_rx_n));
     reset_sync u_rst_rx_buffer (.clk(rx_sclk),  .arst_n(arst_core_n), .rst_n(rst_rx_buffer_n));
     reset_sync u_rst_tx        (.clk(tx_sclk),  .arst_n(arst_tx_n),   .rst_n(rst_tx_n));
     reset_sync u_rst_tx_buffer (.clk(tx_sclk),  .arst_n(arst_core_n), .rst_n(rst_tx_buffer_n));
     reset_sync u_rst_core      (.clk(clk_core), .arst_n(arst_core_n), .rst_n(rst_core_n));
+
+    // The link layer drives the write, commit and acknowledge strobes of the
+    // buffers, whose flops stay out of its reset. Its reset is therefore
+    // taken on a clock edge, so that an asynchronous reset cannot change a
+    // strobe just before an edge and leave the buffer counts inconsistent.
+    reg rst_rx_link_n;
+    reg rst_tx_link_n;
+
+    always @(posedge rx_sclk)
+        rst_rx_link_n <= rst_rx_n;
+
+    always @(posedge tx_sclk)
+        rst_tx_link_n <= rst_tx_n;
 
     // ========================================================================
     // Receive path
@@ -108,6 +121,7 @@ module link_endpoint #(
     );
 
     wire [31:0] rx_word;
+    wire [31:0] rx_word_ahead;
     wire        rx_word_sync;
     wire        rx_word_valid;
     wire        rx_trained;
@@ -119,7 +133,7 @@ module link_endpoint #(
         .CENTRE_DWELL (CENTRE_DWELL)
     ) u_rx_train (
         .clk             (rx_sclk),
-        .rst_n           (rst_rx_n),
+        .rst_n           (rst_rx_link_n),
         .rx_nibbles      (rx_nibbles),
         .delay_loadn     (delay_loadn),
         .delay_move      (delay_move),
@@ -128,6 +142,7 @@ module link_endpoint #(
         .link_up         (link_up_rx),
         .sync_lost       (rx_sync_lost),
         .word            (rx_word),
+        .word_ahead      (rx_word_ahead),
         .word_sync       (rx_word_sync),
         .word_valid      (rx_word_valid),
         .trained         (rx_trained),
@@ -156,9 +171,10 @@ module link_endpoint #(
         .NUM_TX_CLASSES (NUM_TX_CLASSES)
     ) u_rx (
         .clk               (rx_sclk),
-        .rst_n             (rst_rx_n),
+        .rst_n             (rst_rx_link_n),
         .buffer_ready      (rst_rx_buffer_n),
         .word              (rx_word),
+        .word_ahead        (rx_word_ahead),
         .word_sync         (rx_word_sync),
         .word_valid        (rx_word_valid),
         .class_space       (class_space),
@@ -178,6 +194,10 @@ module link_endpoint #(
         .sync_lost         (rx_sync_lost)
     );
 
+    wire link_up_core;
+    wire rx_flush_ready;
+    wire rx_flushed;
+
     link_rx_fifo #(
         .NUM_CLASSES (NUM_RX_CLASSES),
         .CAP_0       (RX_CAP_0),
@@ -191,11 +211,15 @@ module link_endpoint #(
         .write_beat  (fifo_beat),
         .write_data  (fifo_data),
         .commit      (fifo_commit),
+        .receiving   (rx_word_valid),
         .up_entry    (rx_up_entry),
         .class_space (class_space),
         .class_limit (class_limit),
         .clk_core    (clk_core),
         .rst_core_n  (rst_core_n),
+        .link_up     (link_up_core),
+        .flush_ready (rx_flush_ready),
+        .flushed     (rx_flushed),
         .rx_valid    (rx_valid),
         .rx_ready    (rx_ready),
         .rx_data     (rx_data),
@@ -229,6 +253,14 @@ module link_endpoint #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     wire [1:0] rx_status_tx;
+    wire       rx_flushed_tx;
+
+    sync_bit u_flushed_tx (
+        .clk   (tx_sclk),
+        .rst_n (rst_tx_n),
+        .d     (rx_flush_ready),
+        .q     (rx_flushed_tx)
+    );
 
     sync_bit #(.WIDTH(2)) u_rx_status_tx (
         .clk   (tx_sclk),
@@ -253,8 +285,9 @@ module link_endpoint #(
         .NUM_RX_CLASSES (NUM_RX_CLASSES)
     ) u_tx (
         .clk               (tx_sclk),
-        .rst_n             (rst_tx_n),
+        .rst_n             (rst_tx_link_n),
         .buffer_ready      (rst_tx_buffer_n),
+        .rx_flushed        (rx_flushed_tx),
         .rx_trained        (rx_status_tx[1]),
         .rx_partner_ready  (rx_status_tx[0]),
         .rx_clock_ok       (rx_clock_ok_tx),
@@ -292,7 +325,6 @@ module link_endpoint #(
     // ========================================================================
     // Core side
     // ========================================================================
-    wire                          link_up_core;
     wire [12*NUM_TX_CLASSES-1:0]  partner_limit_core;
     wire                          partner_limit_update;
 
@@ -302,6 +334,17 @@ module link_endpoint #(
         .d     (link_up_tx),
         .q     (link_up_core)
     );
+
+    // The core sees the link up only once the receive FIFOs hold nothing
+    // from before the last loss.
+    reg link_up_open;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            link_up_open <= 1'b0;
+        else
+            link_up_open <= link_up_core && rx_flushed;
+    end
 
     /* verilator lint_off PINCONNECTEMPTY */
     bus_handshake #(.WIDTH(12*NUM_TX_CLASSES)) u_limit_to_core (
@@ -322,7 +365,7 @@ module link_endpoint #(
     ) u_tx_buffer (
         .clk_core             (clk_core),
         .rst_core_n           (rst_core_n),
-        .link_up              (link_up_core),
+        .link_up              (link_up_open),
         .partner_limit        (partner_limit_core),
         .partner_limit_update (partner_limit_update),
         .tx_valid             (tx_valid),
@@ -444,7 +487,7 @@ module link_endpoint #(
         .dst_pulse (nak_core)
     );
 
-    assign link_up = link_up_core;
+    assign link_up = link_up_open;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -452,8 +495,8 @@ module link_endpoint #(
             link_lost    <= 1'b0;
             link_event   <= 8'd0;
         end else begin
-            link_up_last <= link_up_core;
-            link_lost    <= link_up_last && !link_up_core;
+            link_up_last <= link_up_open;
+            link_lost    <= link_up_last && !link_up_open;
             link_event   <= {4'd0, nak_core, sync_lost_core, replay_core, crc_error_core};
         end
     end

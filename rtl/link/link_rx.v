@@ -10,6 +10,7 @@ module link_rx #(
     input  wire                          buffer_ready,
 
     input  wire [31:0]                   word,
+    input  wire [31:0]                   word_ahead,
     input  wire                          word_sync,
     input  wire                          word_valid,
 
@@ -50,20 +51,73 @@ module link_rx #(
     wire       in_block  = word_valid && (framed || sync_byte);
     wire [4:0] position  = framed ? index : 5'd0;
 
+    // The word positions that the block logic tests are decoded a cycle
+    // ahead, from the position that follows this one.
+    reg at_first;
+    reg at_link;
+    reg at_room;
+    reg at_tail;
+    reg at_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            at_first <= 1'b1;
+            seq_distance <= 8'd0;
+            at_link  <= 1'b0;
+            at_room  <= 1'b0;
+            at_tail  <= 1'b0;
+            at_last  <= 1'b0;
+        end else begin
+            at_first <= !in_block || (position == 5'd31);
+            at_link  <= in_block && (position == 5'd0);
+            at_room  <= in_block && (position == 5'd1);
+            at_tail  <= in_block && (position == 5'd29);
+            at_last  <= in_block && (position == 5'd30);
+
+            // the sequence test at word 30 takes this distance from word 29,
+            // and both operands are settled from word 1 on
+            seq_distance <= header_seq - expected;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // CRC
     // ------------------------------------------------------------------------
+    // The update is split into its state and data parts, and the data part
+    // is taken from the word of the next cycle, which the training block
+    // offers a cycle early.
     reg  [31:0] crc;
-    wire [31:0] crc_next;
+    reg  [31:0] crc_data;
+    wire [31:0] crc_state;
+    wire [31:0] crc_data_next;
+    wire [31:0] crc_next = crc_state ^ crc_data;
 
     // the register holds 32'hFFFF_FFFF whenever a block may start
-    link_crc32 u_crc (
-        .crc_in  (crc),
-        .data    (word),
-        .crc_out (crc_next)
+    link_crc32 u_crc_state (
+        .crc_in    (crc),
+        .data      (32'd0),
+        .data_next (32'd0),
+        .crc_out   (crc_state)
     );
 
-    wire crc_good = (word == ~crc);
+    link_crc32 u_crc_data (
+        .crc_in    (32'd0),
+        .data      (word_ahead),
+        .data_next (32'd0),
+        .crc_out   (crc_data_next)
+    );
+
+    always @(posedge clk)
+        crc_data <= crc_data_next;
+
+    // Word 31 is compared with the CRC a cycle early, from the word offered
+    // ahead, and only the registered bit matches are combined on word 31.
+    reg  [31:0] crc_match;
+
+    always @(posedge clk)
+        crc_match <= crc_next ^ word_ahead;
+
+    wire crc_good = &crc_match;
 
     // ------------------------------------------------------------------------
     // Header
@@ -86,7 +140,7 @@ module link_rx #(
     reg        header_data;
 
     // the sequence tests settle by word 30, so word 31 adds only the CRC test
-    wire [7:0] seq_distance = header_seq - expected;
+    reg  [7:0] seq_distance;
     reg        in_order;
     reg        ahead;
     reg        block_end;
@@ -114,7 +168,6 @@ module link_rx #(
             ahead             <= 1'b0;
             block_end         <= 1'b0;
             block_ok          <= 1'b0;
-            payload_high      <= 32'd0;
             expected          <= 8'd0;
             ack_seq           <= 8'd0;
             ack_valid         <= 1'b0;
@@ -124,9 +177,6 @@ module link_rx #(
             partner_nak       <= 1'b0;
             partner_limit     <= {12*NUM_TX_CLASSES{1'b0}};
             fifo_write        <= 1'b0;
-            fifo_class        <= 2'd0;
-            fifo_beat         <= 4'd0;
-            fifo_data         <= 72'd0;
             fifo_commit       <= 1'b0;
             crc_error         <= 1'b0;
             sync_lost         <= 1'b0;
@@ -194,72 +244,69 @@ module link_rx #(
                     index <= index + 5'd1;
                 end
 
-                if (!in_block || position == 5'd31)
+                if (!in_block || at_last)
                     crc <= 32'hFFFF_FFFF;
                 else
                     crc <= crc_next;
 
                 if (in_block) begin
-                    case (position)
-                        5'd0: begin
-                            header_sync  <= sync_byte;
-                            header_type  <= word[23:20];
-                            header_class <= word[19:18];
-                            header_seq   <= word[15:8];
-                            header_flags <= word[7:0];
-                            header_data  <= sync_byte && (word[23:20] == TYPE_DATA) &&
-                                            class_known[word[19:18]];
-                            block_write  <= 1'b0;
-                            if (framed) begin
-                                if (sync_byte) begin
-                                    bad_syncs <= 2'd0;
-                                end else begin
-                                    bad_syncs <= bad_syncs + 2'd1;
-                                    if (bad_syncs == 2'd3)
-                                        sync_lost <= 1'b1;
-                                end
-                            end
-                        end
-
-                        5'd1: header_link <= word[31:8];
-
-                        // Only the commit is decided on word 31 itself. The
-                        // rest of the outcome follows a cycle later, while
-                        // the header registers still hold this block.
-                        5'd31: begin
-                            block_end   <= 1'b1;
-                            block_ok    <= block_good;
-                            crc_error   <= !crc_good;
-                            fifo_commit <= block_good && in_order && block_write && buffer_ready;
-                            fifo_class  <= header_class;
-                        end
-
-                        default: begin
-                            if (position == 5'd2)
-                                block_write <= header_data && space_padded[header_class] && buffer_ready;
-                            if (position == 5'd30) begin
-                                in_order <= (header_type == TYPE_DATA) && (seq_distance == 8'd0);
-                                ahead    <= (header_type == TYPE_DATA) && (seq_distance != 8'd0) && !seq_distance[7];
-                            end
-                            if (!position[0]) begin
-                                payload_high <= word;
-                                if (position == 5'd30) begin
-                                    fifo_write <= block_write && buffer_ready;
-                                    fifo_class <= header_class;
-                                    fifo_beat  <= 4'd14;
-                                    fifo_data  <= {header_flags, word, 32'd0};
-                                end
+                    if (at_first) begin
+                        header_sync  <= sync_byte;
+                        header_type  <= word[23:20];
+                        header_class <= word[19:18];
+                        header_seq   <= word[15:8];
+                        header_flags <= word[7:0];
+                        header_data  <= sync_byte && (word[23:20] == TYPE_DATA) &&
+                                        class_known[word[19:18]];
+                        block_write  <= 1'b0;
+                        if (framed) begin
+                            if (sync_byte) begin
+                                bad_syncs <= 2'd0;
                             end else begin
-                                fifo_write <= block_write && buffer_ready;
-                                fifo_class <= header_class;
-                                fifo_beat  <= position[4:1] - 4'd1;
-                                fifo_data  <= {header_flags, payload_high, word};
+                                bad_syncs <= bad_syncs + 2'd1;
+                                if (bad_syncs == 2'd3)
+                                    sync_lost <= 1'b1;
                             end
                         end
-                    endcase
+                    end else if (at_link) begin
+                        header_link <= word[31:8];
+                    end else if (!at_last) begin
+                        if (at_room)
+                            block_write <= header_data && space_padded[header_class] && buffer_ready;
+                        if (at_tail) begin
+                            in_order <= (header_type == TYPE_DATA) && (seq_distance == 8'd0);
+                            ahead    <= (header_type == TYPE_DATA) && (seq_distance != 8'd0) && !seq_distance[7];
+                        end
+                        if (index[0] || at_tail)
+                            fifo_write <= block_write && buffer_ready;
+                    end
+                end
+
+                // Only the commit is decided on word 31 itself. The rest of
+                // the outcome follows a cycle later, while the header
+                // registers still hold this block. Word 31 is always inside
+                // a block, so the position alone selects it.
+                if (at_last) begin
+                    block_end   <= 1'b1;
+                    block_ok    <= block_good;
+                    crc_error   <= !crc_good;
+                    fifo_commit <= block_good && in_order && block_write && buffer_ready;
                 end
             end
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Payload beats
+    // ------------------------------------------------------------------------
+    // The beat fields are loaded in every cycle and only fifo_write and
+    // fifo_commit qualify them, which keeps the framing logic off their
+    // enables.
+    always @(posedge clk) begin
+        payload_high <= word;
+        fifo_class   <= header_class;
+        fifo_beat    <= at_tail ? 4'd14 : index[4:1] - 4'd1;
+        fifo_data    <= at_tail ? {header_flags, word, 32'd0} : {header_flags, payload_high, word};
     end
 
 endmodule

@@ -5,8 +5,13 @@
 // entry two payload words and the frame flags. The receive side writes a
 // block into its class's next free slot as it arrives and commits it only
 // after its CRC has passed. Committed and freed block counts cross as Gray
-// codes. Both sides are reset by the core reset only, so blocks committed
-// before a reset of the receive clock domain are still delivered.
+// codes, and both sides are reset by the core reset only.
+//
+// When the link leaves UP the core side starts no new block. A block it has
+// begun to read is read to its end, and every other block committed before
+// the loss is freed unread. The number of blocks to free is taken once the
+// receive side has stopped committing, and flush_ready holds the link out
+// of UP until then, so no block of the next session is counted with them.
 module link_rx_fifo #(
     parameter NUM_CLASSES = 2,
     parameter CAP_0       = 24,
@@ -20,12 +25,16 @@ module link_rx_fifo #(
     input  wire [3:0]                  write_beat,
     input  wire [71:0]                 write_data,
     input  wire                        commit,
+    input  wire                        receiving,
     input  wire                        up_entry,
     output wire [NUM_CLASSES-1:0]      class_space,
     output wire [12*NUM_CLASSES-1:0]   class_limit,
 
     input  wire                        clk_core,
     input  wire                        rst_core_n,
+    input  wire                        link_up,
+    output reg                         flush_ready,
+    output wire                        flushed,
     output wire [NUM_CLASSES-1:0]      rx_valid,
     input  wire [NUM_CLASSES-1:0]      rx_ready,
     output wire [64*NUM_CLASSES-1:0]   rx_data,
@@ -55,6 +64,54 @@ module link_rx_fifo #(
 
     always @(posedge clk_core)
         read_data <= memory[read_address];
+
+    // ------------------------------------------------------------------------
+    // Flush after a link loss
+    // ------------------------------------------------------------------------
+    // The receive side counts as open one cycle past its last commit, so the
+    // committed counts have settled when the open flag falls. The counts take
+    // one cycle more than the flag to reach the core, and the core waits four.
+    reg        rx_open;
+    wire       rx_open_core;
+    reg  [1:0] quiet_cycles;
+    reg        flush_take;
+    wire [NUM_CLASSES-1:0] flushing;
+
+    assign flushed = (flushing == {NUM_CLASSES{1'b0}});
+
+    always @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n)
+            rx_open <= 1'b0;
+        else
+            rx_open <= receiving || commit;
+    end
+
+    sync_bit u_open_sync (
+        .clk   (clk_core),
+        .rst_n (rst_core_n),
+        .d     (rx_open),
+        .q     (rx_open_core)
+    );
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            quiet_cycles <= 2'd0;
+            flush_take   <= 1'b0;
+            flush_ready  <= 1'b0;
+        end else begin
+            flush_take <= 1'b0;
+            if (link_up || rx_open_core) begin
+                quiet_cycles <= 2'd0;
+                flush_ready  <= 1'b0;
+            end else if (!flush_ready) begin
+                quiet_cycles <= quiet_cycles + 2'd1;
+                if (quiet_cycles == 2'd3) begin
+                    flush_take  <= 1'b1;
+                    flush_ready <= 1'b1;
+                end
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Per-class pointers and output buffers
@@ -92,6 +149,7 @@ module link_rx_fifo #(
             reg  [11:0]          committed_at_up;
             reg  [SLOT_BITS-1:0] write_slot_class;
             reg  [11:0]          freed_rx;
+            reg  [14:0]          freed_parity;
             reg                  space;
             reg  [11:0]          limit;
             wire [11:0]          freed_gray_rx;
@@ -111,10 +169,12 @@ module link_rx_fifo #(
                     committed_at_up  <= 12'd0;
                     write_slot_class <= BASE;
                     freed_rx         <= 12'd0;
+                    freed_parity     <= 15'd0;
                     space            <= 1'b0;
                     limit            <= 12'd0;
                 end else begin
-                    freed_rx <= gray_to_binary(freed_gray_rx);
+                    freed_parity <= gray_parity(freed_gray_rx);
+                    freed_rx     <= parity_to_binary(freed_parity);
                     space    <= (occupancy < CAP) && !(commit && write_class == c);
                     limit    <= freed_rx + CAP - committed_at_up;
                     if (up_entry)
@@ -161,7 +221,17 @@ module link_rx_fifo #(
             wire [72:0] head_entry = head ? entry_1 : entry_0;
             wire [2:0]  after_pop  = {1'b0, count} + {2'b00, in_flight} - {2'b00, pop};
 
-            assign can_read[c]                         = (committed_core != freed) && (after_pop <= 3'd1);
+            // flush state
+            reg  [11:0] flush_end;
+            reg         flush_active;
+            wire        started = (read_beat != 4'd0);
+            wire        held    = !link_up || flush_active || flush_take;
+            wire        skip    = flush_active && !started && (freed != flush_end);
+
+            assign flushing[c] = flush_active;
+
+            assign can_read[c]                         = (committed_core != freed) && (after_pop <= 3'd1) &&
+                                                         (started || !held);
             assign read_slots[SLOT_BITS*c +: SLOT_BITS] = read_slot;
             assign read_beats[4*c +: 4]                 = read_beat;
             assign rx_valid[c]                          = (count != 2'd0);
@@ -182,9 +252,28 @@ module link_rx_fifo #(
                     entry_0    <= 73'd0;
                     entry_1    <= 73'd0;
                     committed_core <= 12'd0;
+                    flush_end    <= 12'd0;
+                    flush_active <= 1'b0;
                 end else begin
                     committed_core <= gray_to_binary(committed_gray_core);
                     in_flight <= grant_valid && (grant == c);
+
+                    // A flush ends when every block counted at its start is
+                    // freed and the last beats of a block begun before it
+                    // have left the output buffer.
+                    if (flush_take) begin
+                        flush_end    <= committed_core;
+                        flush_active <= 1'b1;
+                    end else if (flush_active && !started && freed == flush_end &&
+                                 count == 2'd0 && !in_flight) begin
+                        flush_active <= 1'b0;
+                    end
+
+                    if (skip) begin
+                        read_slot  <= (read_slot == LAST) ? BASE : read_slot + 1'b1;
+                        freed      <= freed_next;
+                        freed_gray <= freed_next ^ (freed_next >> 1);
+                    end
 
                     if (grant_valid && grant == c) begin
                         if (read_beat == 4'd14) begin
@@ -256,8 +345,31 @@ module link_rx_fifo #(
         end
     end
 
-    // each bit is the parity of the Gray bits at and above it, written flat
-    // so that it maps to a tree and not to a chain
+    // Each bit is the parity of the Gray bits at and above it, written flat
+    // so that it maps to a tree and not to a chain. The receive side splits
+    // it over two cycles, parities within each nibble first, because the
+    // mapper shares the flat form back into a chain.
+    function [14:0] gray_parity;
+        input [11:0] gray;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1)
+                gray_parity[bit_index] = ^(((gray >> (4 * (bit_index / 4))) & 12'h00F) >> (bit_index % 4));
+            gray_parity[12] = ^gray[11:4];
+            gray_parity[13] = ^gray[11:8];
+            gray_parity[14] = 1'b0;
+        end
+    endfunction
+
+    function [11:0] parity_to_binary;
+        input [14:0] parity;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1)
+                parity_to_binary[bit_index] = parity[bit_index] ^ parity[12 + bit_index / 4];
+        end
+    endfunction
+
     function [11:0] gray_to_binary;
         input [11:0] gray;
         integer bit_index;

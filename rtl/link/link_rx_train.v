@@ -29,6 +29,7 @@ module link_rx_train #(
     input  wire        sync_lost,
 
     output reg  [31:0] word,
+    output wire [31:0] word_ahead,
     output reg         word_sync,
     output reg         word_valid,
     output reg         trained,
@@ -64,18 +65,7 @@ module link_rx_train #(
                        I_UP      = 10,
                        I_DESKEW  = 11;
 
-    localparam [11:0] S_HOLD    = 12'd1 << I_HOLD,
-                      S_SETTLE  = 12'd1 << I_SETTLE,
-                      S_DWELL   = 12'd1 << I_DWELL,
-                      S_EVAL    = 12'd1 << I_EVAL,
-                      S_STEP    = 12'd1 << I_STEP,
-                      S_CENTRE  = 12'd1 << I_CENTRE,
-                      S_PLACE   = 12'd1 << I_PLACE,
-                      S_ALIGN   = 12'd1 << I_ALIGN,
-                      S_VERIFY  = 12'd1 << I_VERIFY,
-                      S_TRAINED = 12'd1 << I_TRAINED,
-                      S_UP      = 12'd1 << I_UP,
-                      S_DESKEW  = 12'd1 << I_DESKEW;
+    localparam [11:0] S_HOLD = 12'd1 << I_HOLD;
 
     reg [11:0] state;
     reg [9:0] timer;
@@ -88,18 +78,26 @@ module link_rx_train #(
     // ------------------------------------------------------------------------
     // Comparison memory, one training pattern deep
     // ------------------------------------------------------------------------
+    // The read is registered, from the address that the write reaches in
+    // the next cycle, so the word is still exactly 32 cycles old.
     reg  [31:0] history [0:31];
     reg  [4:0]  history_addr;
-    wire [31:0] history_word = history[history_addr];
+    reg  [4:0]  history_read;
+    reg  [31:0] history_word;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         history[history_addr] <= rx_nibbles;
+        history_word          <= history[history_read];
+    end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             history_addr <= 5'd0;
-        else
+            history_read <= 5'd1;
+        end else begin
             history_addr <= history_addr + 5'd1;
+            history_read <= history_read + 5'd1;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -117,14 +115,15 @@ module link_rx_train #(
     wire [31:0] deskewed;
 
     reg  lane_got_all;
-    wire eyes_ok       = &lane_eye_ok;
-    wire skews_ok      = &lane_skew_ok;
+    reg  eyes_ok;
+    reg  skews_ok;
     reg  align_active;
     reg  place_end;
 
+    // the stamp of lane t-1 is picked at timer t, from a register loaded in
+    // the cycle before
     reg  [2:0] latest;
-    wire [2:0] deskew_lane   = timer[2:0] - 3'd1;
-    wire [2:0] relative_lane = lane_relative[3 * deskew_lane +: 3];
+    reg  [2:0] relative_lane;
 
     // ------------------------------------------------------------------------
     // Lanes
@@ -149,8 +148,15 @@ module link_rx_train #(
             wire       good     = (errors <= MAX_ERRORS);
             wire       long_run = run_count[3];
 
+            reg    move;
+
             assign lane_eye_ok[lane] = found || long_run || first_ok;
-            assign place_mask[lane]  = !reached && (step != target);
+            assign place_mask[lane]  = move;
+
+            // the mask is registered, so the move of each place step goes
+            // out at timer 1
+            always @(posedge clk)
+                move <= !reached && (step != target);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -333,25 +339,127 @@ module link_rx_train #(
     reg  tp_error;
 
     always @(posedge clk) begin
-        tp_error     <= !word_ok;
-        lane_got_all <= &lane_got;
-        align_active <= state[I_ALIGN] && (timer >= ALIGN_SETTLE);
-        place_end    <= state[I_PLACE] && (timer == 10'd2);
+        tp_error      <= !word_ok;
+        lane_got_all  <= &lane_got;
+        eyes_ok       <= &lane_eye_ok;
+        skews_ok      <= &lane_skew_ok;
+        relative_lane <= lane_relative[3 * timer[2:0] +: 3];
+        align_active  <= state[I_ALIGN] && (timer >= ALIGN_SETTLE);
+        place_end     <= state[I_PLACE] && (timer == 10'd2);
     end
 
+    // The deskewed word is registered once before it is compared, which
+    // delays the whole receive stream by one cycle.
+    reg [31:0] deskewed_word;
+
+    assign word_ahead = deskewed_word;
+
     always @(posedge clk) begin
-        word          <= deskewed;
-        word_sync     <= (deskewed[31:24] == 8'hB5);
-        word_idle     <= (deskewed == TP_IDLE);
-        word_ready    <= (deskewed == TP_READY);
-        word_zero     <= (deskewed == TP_ZERO);
-        word_ones     <= (deskewed == TP_ONES);
+        deskewed_word <= deskewed;
+        word          <= deskewed_word;
+        word_sync     <= (deskewed_word[31:24] == 8'hB5);
+        word_idle     <= (deskewed_word == TP_IDLE);
+        word_ready    <= (deskewed_word == TP_READY);
+        word_zero     <= (deskewed_word == TP_ZERO);
+        word_ones     <= (deskewed_word == TP_ONES);
         previous_zero <= word_zero;
+    end
+
+    // ------------------------------------------------------------------------
+    // Timer ends
+    // ------------------------------------------------------------------------
+    // Each end is decoded a cycle early with its state. No state clears the
+    // timer while it stays in that state, except HOLD on a retrain request
+    // and PLACE after its own end, so a decode is valid in the next cycle.
+    reg hold_end;
+    reg settle_end;
+    reg dwell_end;
+    reg last_tap;
+    reg step_end;
+    reg centre_end;
+    reg last_step;
+    reg align_end;
+    reg deskew_first;
+    reg deskew_scan;
+    reg deskew_end;
+    reg verify_end;
+    reg all_good;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_end     <= 1'b0;
+            settle_end   <= 1'b0;
+            dwell_end    <= 1'b0;
+            last_tap     <= 1'b0;
+            step_end     <= 1'b0;
+            centre_end   <= 1'b0;
+            last_step    <= 1'b0;
+            align_end    <= 1'b0;
+            deskew_first <= 1'b0;
+            deskew_scan  <= 1'b0;
+            deskew_end   <= 1'b0;
+            verify_end   <= 1'b0;
+            all_good     <= 1'b0;
+        end else begin
+            hold_end     <= state[I_HOLD] && !retrain_request && (timer >= 10'd14);
+            settle_end   <= state[I_SETTLE] && (timer == SETTLE_LAST - 10'd1);
+            dwell_end    <= state[I_DWELL] && (timer == DWELL_LAST - 10'd1);
+            last_tap     <= (tap == 7'd127);
+            step_end     <= state[I_STEP] && (timer == 10'd2);
+            centre_end   <= state[I_CENTRE] && (timer == 10'd2);
+            last_step    <= (step == 7'd127);
+            align_end    <= state[I_ALIGN] && (timer == ALIGN_SETTLE + 10'd63);
+            deskew_first <= !state[I_DESKEW];
+            deskew_scan  <= state[I_DESKEW] && (timer <= 10'd7);
+            deskew_end   <= state[I_DESKEW] && (timer == 10'd9);
+            verify_end   <= state[I_VERIFY] && (timer == 10'd254);
+            all_good     <= (good_words == 6'd62) && state[I_VERIFY] && locked && !skip && !tp_error;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
+    // Each state bit is written as a sum of its transitions, which maps to
+    // fewer levels than a case over the one-hot state.
+    wire retrain      = retrain_request;
+    wire no_state     = (state == 12'd0);
+    wire eyes_bad     = state[I_CENTRE] && centre_end && !eyes_ok;
+    wire align_bad    = state[I_ALIGN] && !lane_got_all && align_end;
+    wire skews_bad    = state[I_DESKEW] && deskew_end && !skews_ok;
+    wire marker_seen  = state[I_VERIFY] && !locked && marker_word;
+    wire verify_bad   = state[I_VERIFY] && (locked ? (!skip && tp_error) : (!marker_word && verify_end));
+    wire verify_good  = state[I_VERIFY] && locked && !skip && !tp_error && all_good;
+    wire trained_bad  = state[I_TRAINED] && tp_error;
+    wire go_up        = state[I_TRAINED] && !tp_error && link_up;
+    wire up_lost      = state[I_UP] && (sync_lost || !link_up);
+    wire placed       = state[I_PLACE] && place_end && last_step;
+
+    wire [11:0] state_next;
+
+    assign state_next[I_HOLD]    = retrain || no_state || (state[I_HOLD] && !hold_end) || eyes_bad || align_bad ||
+                                   skews_bad || verify_bad || trained_bad || up_lost;
+    assign state_next[I_SETTLE]  = !retrain && ((state[I_HOLD] && hold_end) || (state[I_SETTLE] && !settle_end) ||
+                                                (state[I_STEP] && step_end));
+    assign state_next[I_DWELL]   = !retrain && ((state[I_SETTLE] && settle_end) || (state[I_DWELL] && !dwell_end));
+    assign state_next[I_EVAL]    = !retrain && state[I_DWELL] && dwell_end;
+    assign state_next[I_STEP]    = !retrain && ((state[I_EVAL] && !last_tap) || (state[I_STEP] && !step_end));
+    assign state_next[I_CENTRE]  = !retrain && ((state[I_EVAL] && last_tap) || (state[I_CENTRE] && !centre_end));
+    assign state_next[I_PLACE]   = !retrain && ((state[I_CENTRE] && centre_end && eyes_ok) ||
+                                                (state[I_PLACE] && !(place_end && last_step)));
+    assign state_next[I_ALIGN]   = !retrain && (placed || (state[I_ALIGN] && !lane_got_all && !align_end));
+    assign state_next[I_VERIFY]  = !retrain && ((state[I_DESKEW] && deskew_end && skews_ok) ||
+                                                (state[I_VERIFY] && !verify_bad && !verify_good));
+    assign state_next[I_TRAINED] = !retrain && (verify_good || (state[I_TRAINED] && !tp_error && !link_up));
+    assign state_next[I_UP]      = !retrain && (go_up || (state[I_UP] && !sync_lost && link_up));
+    assign state_next[I_DESKEW]  = !retrain && ((state[I_ALIGN] && lane_got_all) || (state[I_DESKEW] && !deskew_end));
+
+    // the timer restarts with every state and with every place step
+    wire timer_clear = retrain || no_state || (state[I_HOLD] && hold_end) || (state[I_SETTLE] && settle_end) ||
+                       state[I_EVAL] || (state[I_STEP] && step_end) || (state[I_CENTRE] && centre_end) ||
+                       (state[I_PLACE] && place_end) || (state[I_ALIGN] && (lane_got_all || align_end)) ||
+                       (state[I_DESKEW] && deskew_end) || verify_bad || trained_bad || up_lost;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= S_HOLD;
@@ -370,152 +478,58 @@ module link_rx_train #(
             delay_loadn   <= 1'b0;
             delay_move    <= 8'd0;
         end else begin
-            timer      <= timer + 10'd1;
-            word_index <= word_index + 5'd1;
-            up_entry   <= 1'b0;
+            state      <= state_next;
+            timer      <= timer_clear ? 10'd0 : timer + 10'd1;
+            word_index <= marker_seen ? 5'd31 : word_index + 5'd1;
+            up_entry   <= go_up;
             trained    <= state[I_TRAINED] || state[I_UP];
             word_valid <= state[I_UP];
 
             delay_loadn <= !(state[I_HOLD] || (state[I_CENTRE] && timer < 10'd2));
             delay_move  <= (state[I_STEP]  && timer == 10'd0) ? 8'hFF :
-                           (state[I_PLACE] && timer == 10'd0) ? place_mask : 8'h00;
+                           (state[I_PLACE] && timer == 10'd1) ? place_mask : 8'h00;
 
-            (* parallel_case *)
-            case (1'b1)
-                state[I_HOLD]: begin
-                    partner_ready <= 1'b0;
-                    locked        <= 1'b0;
-                    tap           <= 7'd0;
-                    if (retrain_request)
-                        timer <= 10'd0;
-                    else if (timer >= 10'd15) begin
-                        state <= S_SETTLE;
-                        timer <= 10'd0;
-                    end
-                end
+            // eye search
+            if (state[I_HOLD])
+                tap <= 7'd0;
+            else if (state[I_STEP] && step_end)
+                tap <= tap + 7'd1;
 
-                state[I_SETTLE]: begin
-                    if (timer == SETTLE_LAST) begin
-                        state <= S_DWELL;
-                        timer <= 10'd0;
-                    end
-                end
+            if (state[I_CENTRE] && centre_end)
+                step <= 7'd0;
+            else if (state[I_PLACE] && place_end)
+                step <= step + 7'd1;
 
-                state[I_DWELL]: begin
-                    if (timer == DWELL_LAST)
-                        state <= S_EVAL;
-                end
-
-                state[I_EVAL]: begin
-                    timer <= 10'd0;
-                    state <= (tap == 7'd127) ? S_CENTRE : S_STEP;
-                end
-
-                state[I_STEP]: begin
-                    if (timer == 10'd3) begin
-                        tap   <= tap + 7'd1;
-                        state <= S_SETTLE;
-                        timer <= 10'd0;
-                    end
-                end
-
-                state[I_CENTRE]: begin
-                    if (!eyes_ok) begin
-                        state <= S_HOLD;
-                        timer <= 10'd0;
-                    end else if (timer == 10'd3) begin
-                        state <= S_PLACE;
-                        step  <= 7'd0;
-                        timer <= 10'd0;
-                    end
-                end
-
-                state[I_PLACE]: begin
-                    if (timer == 10'd3) begin
-                        timer <= 10'd0;
-                        step  <= step + 7'd1;
-                        if (step == 7'd127)
-                            state <= S_ALIGN;
-                    end
-                end
-
-                state[I_ALIGN]: begin
-                    if (lane_got_all) begin
-                        state <= S_DESKEW;
-                        timer <= 10'd0;
-                    end else if (timer == ALIGN_SETTLE + 10'd64) begin
-                        state <= S_HOLD;
-                        timer <= 10'd0;
-                    end
-                end
-
-                // the largest relative stamp is found one lane a cycle, after
-                // the stamps have settled, and the waits are checked last
-                state[I_DESKEW]: begin
-                    if (timer == 10'd0)
-                        latest <= 3'd0;
-                    else if (timer <= 10'd8 && relative_lane > latest)
-                        latest <= relative_lane;
-                    if (timer == 10'd9) begin
-                        timer <= 10'd0;
-                        state <= skews_ok ? S_VERIFY : S_HOLD;
-                    end
-                end
-
-                state[I_VERIFY]: begin
-                    if (!locked) begin
-                        good_words <= 6'd0;
-                        skip       <= 1'b1;
-                        if (marker_word) begin
-                            locked     <= 1'b1;
-                            word_index <= 5'd31;
-                        end else if (timer == 10'd255) begin
-                            state <= S_HOLD;
-                            timer <= 10'd0;
-                        end
-                    end else if (skip) begin
-                        skip <= 1'b0;
-                    end else if (tp_error) begin
-                        state <= S_HOLD;
-                        timer <= 10'd0;
-                    end else begin
-                        good_words <= good_words + 6'd1;
-                        if (good_words == 6'd63)
-                            state <= S_TRAINED;
-                    end
-                end
-
-                state[I_TRAINED]: begin
-                    if (tp_error) begin
-                        state <= S_HOLD;
-                        timer <= 10'd0;
-                    end else begin
-                        if (word_index == 5'd28)
-                            partner_ready <= word_ready;
-                        if (link_up) begin
-                            state    <= S_UP;
-                            up_entry <= 1'b1;
-                        end
-                    end
-                end
-
-                state[I_UP]: begin
-                    if (sync_lost || !link_up) begin
-                        state <= S_HOLD;
-                        timer <= 10'd0;
-                    end
-                end
-
-                default: begin
-                    state <= S_HOLD;
-                    timer <= 10'd0;
-                end
-            endcase
-
-            if (retrain_request && !state[I_HOLD]) begin
-                state <= S_HOLD;
-                timer <= 10'd0;
+            // The largest relative stamp is found one lane a cycle, after the
+            // stamps have settled, and the registered waits are checked last.
+            if (state[I_DESKEW]) begin
+                if (deskew_first)
+                    latest <= 3'd0;
+                else if (deskew_scan && relative_lane > latest)
+                    latest <= relative_lane;
             end
+
+            // training pattern check
+            if (state[I_HOLD])
+                locked <= 1'b0;
+            else if (marker_seen)
+                locked <= 1'b1;
+
+            if (state[I_VERIFY]) begin
+                if (!locked) begin
+                    good_words <= 6'd0;
+                    skip       <= 1'b1;
+                end else if (skip) begin
+                    skip <= 1'b0;
+                end else if (!tp_error) begin
+                    good_words <= good_words + 6'd1;
+                end
+            end
+
+            if (state[I_HOLD])
+                partner_ready <= 1'b0;
+            else if (state[I_TRAINED] && !tp_error && word_index == 5'd28)
+                partner_ready <= word_ready;
         end
     end
 

@@ -7,6 +7,7 @@ module link_tx #(
     input  wire                          clk,
     input  wire                          rst_n,
     input  wire                          buffer_ready,
+    input  wire                          rx_flushed,
 
     input  wire                          rx_trained,
     input  wire                          rx_partner_ready,
@@ -36,7 +37,6 @@ module link_tx #(
     localparam integer LAST_VALUE   = NUM_RX_CLASSES - 1;
     localparam [1:0]   LAST_CLASS   = LAST_VALUE[1:0];
     localparam [7:0]   SYNC         = 8'hB5;
-    localparam [12:0]  REPLAY_IDLE  = 13'd4095;
     localparam [6:0]   DOWN_MINIMUM = 7'd127;
     localparam [1:0]   TAIL_PERIODS = 2'd2;
 
@@ -54,6 +54,10 @@ module link_tx #(
     reg  [6:0] down_timer;
     reg  [1:0] tail_count;
     reg  [4:0] word_index;
+    reg  [4:0] index_ahead;
+    reg        word_first;
+    reg        word_second;
+    reg        word_last;
     reg        decision;
 
     wire drained     = (ack_pointer == write_pointer);
@@ -86,8 +90,18 @@ module link_tx #(
     reg  [7:0] ack_accepted;
     reg        ack_progress;
     wire       all_acked     = (high_pointer == ack_target);
+
+    // Registered copies for the state changes and the idle timer, which can
+    // act a cycle late. The acknowledge strobe keeps the exact compare.
+    reg        drained_seen;
+    reg        acked_seen;
     wire       ack_fits      = ack_step_valid && (ack_step != 8'd0) && (ack_step <= outstanding);
     wire [7:0] mark_passed   = ack_target - replay_mark;
+
+    // The mark test is registered. It is ignored for one cycle after a new
+    // mark is set, when it still compares against the old mark.
+    reg        mark_acked;
+    reg        mark_moved;
 
     // The next block is planned in the cycle before the decision. A replay
     // planned from an acknowledgement that moves on in that cycle only sends
@@ -117,17 +131,34 @@ module link_tx #(
     // ------------------------------------------------------------------------
     // Word generation
     // ------------------------------------------------------------------------
+    // The CRC word is worked out a cycle before it is sent, while word 30
+    // is still at the replay buffer output, by one update over the word
+    // being sent and word 30. Word 30 is zero in an IDLE block.
     reg  [31:0] crc;
     wire [31:0] crc_next;
+    wire [31:0] crc_last;
+    reg  [31:0] crc_word;
+    reg  [31:0] word_data;
     reg  [31:0] word_next;
+    reg         source_crc;
 
     link_crc32 u_crc (
-        .crc_in  (crc),
-        .data    (tx_word),
-        .crc_out (crc_next)
+        .crc_in    (crc),
+        .data      (tx_word),
+        .data_next (32'd0),
+        .crc_out   (crc_next)
     );
 
-    wire [11:0] advertised = rx_limit[12*credit_class +: 12];
+    link_crc32 #(.WORDS(2)) u_crc_last (
+        .crc_in    (crc),
+        .data      (tx_word),
+        .data_next (current_data ? read_data[63:32] : 32'd0),
+        .crc_out   (crc_last)
+    );
+
+    // the class changes at word 1 and is read again at word 0 of the next
+    // block, so the limit can be picked a cycle early
+    reg  [11:0] advertised;
 
     // The source of every word and its fixed part are chosen a cycle ahead,
     // so only the RAM data and the CRC pass through the last multiplexer.
@@ -137,11 +168,9 @@ module link_tx #(
                      SOURCE_LOW      = 3'd3,
                      SOURCE_CRC      = 3'd4;
 
-    reg  [2:0]  source;
     reg  [31:0] prepared;
-    wire [4:0]  index_ahead = word_index + 5'd1;
-    wire        mode_ahead  = (word_index == 5'd31) ? next_mode : block_mode;
-    wire        data_ahead  = (word_index == 5'd31) ? next_data : current_data;
+    wire        mode_ahead  = word_last ? next_mode : block_mode;
+    wire        data_ahead  = word_last ? next_data : current_data;
     reg  [2:0]  source_ahead;
     reg  [31:0] prepared_ahead;
 
@@ -169,14 +198,16 @@ module link_tx #(
         end
     end
 
+    // The sources are selected one-hot, and the CRC enters through the last
+    // 2:1 multiplexer only.
+    reg  [3:0] source_hot;
+
     always @(*) begin
-        case (source)
-            SOURCE_HEADER: word_next = {prepared[31:20], read_data[71:70], prepared[17:8], 2'b00, read_data[69:64]};
-            SOURCE_HIGH:   word_next = read_data[63:32];
-            SOURCE_LOW:    word_next = read_data[31:0];
-            SOURCE_CRC:    word_next = ~crc_next;
-            default:       word_next = prepared;
-        endcase
+        word_data = ({32{source_hot[0]}} & prepared) |
+                    ({32{source_hot[1]}} & {prepared[31:20], read_data[71:70], prepared[17:8], 2'b00, read_data[69:64]}) |
+                    ({32{source_hot[2]}} & read_data[63:32]) |
+                    ({32{source_hot[3]}} & read_data[31:0]);
+        word_next = source_crc ? ~crc_word : word_data;
     end
 
     // ------------------------------------------------------------------------
@@ -191,6 +222,11 @@ module link_tx #(
             down_timer      <= 7'd0;
             tail_count      <= 2'd0;
             word_index      <= 5'd0;
+            index_ahead     <= 5'd1;
+            word_first      <= 1'b1;
+            word_second     <= 1'b0;
+            word_last       <= 1'b0;
+            advertised      <= 12'd0;
             base            <= 8'd0;
             send_pointer    <= 8'd0;
             high_pointer    <= 8'd0;
@@ -223,23 +259,41 @@ module link_tx #(
             credit_class    <= 2'd0;
             header_nak      <= 1'b0;
             crc             <= 32'd0;
+            crc_word        <= 32'd0;
             tx_word         <= 32'd0;
-            source          <= SOURCE_PREPARED;
+            source_hot      <= 4'b0001;
+            source_crc      <= 1'b0;
+            mark_acked      <= 1'b0;
+            mark_moved      <= 1'b0;
+            drained_seen    <= 1'b0;
+            acked_seen      <= 1'b1;
             prepared        <= 32'd0;
             read_address    <= 10'd0;
             replay_started  <= 1'b0;
             nak_sent        <= 1'b0;
         end else begin
             word_index      <= word_index + 5'd1;
+            index_ahead     <= index_ahead + 5'd1;
+            word_first      <= word_last;
+            word_second     <= word_first;
+            word_last       <= (word_index == 5'd30);
+            advertised      <= rx_limit[12*credit_class +: 12];
             decision        <= (word_index == 5'd28);
 
             // both levels leave through synchronizers, so they come from flops
             link_up         <= link_active;
             retrain_request <= (link_state == L_DOWN);
             tx_word         <= word_next;
-            source          <= source_ahead;
+            source_hot      <= {source_ahead == SOURCE_LOW, source_ahead == SOURCE_HIGH,
+                                source_ahead == SOURCE_HEADER, source_ahead == SOURCE_PREPARED};
+            source_crc      <= (source_ahead == SOURCE_CRC);
+            mark_acked      <= (mark_passed != 8'd0) && !mark_passed[7];
+            mark_moved      <= 1'b0;
+            drained_seen    <= drained;
+            acked_seen      <= all_acked;
             prepared        <= prepared_ahead;
-            crc             <= (word_index == 5'd0) ? 32'hFFFF_FFFF : crc_next;
+            crc             <= word_first ? 32'hFFFF_FFFF : crc_next;
+            crc_word        <= crc_last;
             replay_started  <= 1'b0;
             nak_sent        <= 1'b0;
 
@@ -248,13 +302,15 @@ module link_tx #(
                 L_DOWN: begin
                     if (down_timer != DOWN_MINIMUM)
                         down_timer <= down_timer + 7'd1;
-                    else if (!rx_trained && !fault && drained)
+                    else if (!rx_trained && !fault && drained_seen)
                         link_state <= L_TRAIN;
                 end
                 L_TRAIN: begin
                     if (fault) begin
                         link_state <= L_DOWN;
-                    end else if (rx_trained && rx_partner_ready && drained) begin
+                    // The receive FIFOs must have counted the blocks to drop
+                    // before the partner can send new ones.
+                    end else if (rx_trained && rx_partner_ready && drained_seen && rx_flushed) begin
                         link_state <= L_TAIL;
                         tail_count <= 2'd0;
                     end
@@ -303,9 +359,9 @@ module link_tx #(
                 if (ack_progress)
                     ack_target <= ack_accepted;
 
-                if (all_acked || ack_progress)
+                if (acked_seen || ack_progress)
                     idle_timer <= 13'd0;
-                else if (idle_timer == REPLAY_IDLE) begin
+                else if (idle_timer[12]) begin
                     idle_timer     <= 13'd0;
                     replay_pending <= 1'b1;
                 end else
@@ -317,7 +373,7 @@ module link_tx #(
                 end
 
                 // the marked block was acknowledged by its first send
-                if (mark_armed && mark_passed != 8'd0 && !mark_passed[7]) begin
+                if (mark_armed && mark_acked && !mark_moved) begin
                     mark_armed <= 1'b0;
                     nak_ignore <= 1'b0;
                 end
@@ -337,8 +393,9 @@ module link_tx #(
                     if (plan_replay) begin
                         replay_pending <= 1'b0;
                         mark_armed     <= 1'b1;
+                        mark_moved     <= 1'b1;
                         replay_mark    <= plan_from;
-                        if (!all_acked)
+                        if (!acked_seen)
                             replay_started <= 1'b1;
                     end
                     if (plan_data) begin
@@ -356,7 +413,7 @@ module link_tx #(
 
             // period boundary, where a replay decided in this period keeps
             // its own episode open
-            if (word_index == 5'd31) begin
+            if (word_last) begin
                 if (current_mark && !next_replay) begin
                     nak_ignore <= 1'b0;
                     mark_armed <= 1'b0;
@@ -367,7 +424,7 @@ module link_tx #(
                 current_mark <= next_mark;
             end
 
-            if (block_mode && word_index == 5'd1) begin
+            if (block_mode && word_second) begin
                 credit_class <= (credit_class == LAST_CLASS) ? 2'd0 : credit_class + 2'd1;
                 header_nak   <= nak;
                 if (nak && !header_nak)

@@ -5,7 +5,10 @@
 // writes each block into the slot of its future sequence number, and the
 // transmit side reads it for the first send and for every replay. Written
 // and acknowledged block counts cross as Gray codes, and both sides are reset
-// by the core reset only.
+// by the core reset only. When the link leaves UP the core side takes no new
+// block and drops the one it is taking, and the transmit side moves the
+// acknowledged count up to the written count before the link may train
+// again, so the buffer is empty on both sides at the next UP.
 module link_tx_buffer #(
     parameter NUM_CLASSES = 2
 ) (
@@ -153,6 +156,7 @@ module link_tx_buffer #(
     // Transmit side
     // ------------------------------------------------------------------------
     wire [7:0] written_gray_tx;
+    reg  [8:0] written_parity;
     reg  [7:0] written_tx;
     wire [7:0] acked_next = acked + 8'd1;
 
@@ -163,9 +167,11 @@ module link_tx_buffer #(
         if (!tx_rst_n) begin
             acked      <= 8'd0;
             acked_gray <= 8'd0;
-            written_tx <= 8'd0;
+            written_parity <= 9'd0;
+            written_tx     <= 8'd0;
         end else begin
-            written_tx <= gray_to_binary(written_gray_tx);
+            written_parity <= gray_parity(written_gray_tx);
+            written_tx     <= parity_to_binary(written_parity);
             if (ack_advance) begin
                 acked      <= acked_next;
                 acked_gray <= acked_next ^ (acked_next >> 1);
@@ -180,8 +186,29 @@ module link_tx_buffer #(
         .q     (written_gray_tx)
     );
 
-    // each bit is the parity of the Gray bits at and above it, written flat
-    // so that it maps to a tree and not to a chain
+    // Each bit is the parity of the Gray bits at and above it, written flat
+    // so that it maps to a tree and not to a chain. The transmit side splits
+    // it over two cycles, parities within each nibble first, because the
+    // mapper shares the flat form back into a chain.
+    function [8:0] gray_parity;
+        input [7:0] gray;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                gray_parity[bit_index] = ^(((gray >> (4 * (bit_index / 4))) & 8'h0F) >> (bit_index % 4));
+            gray_parity[8] = ^gray[7:4];
+        end
+    endfunction
+
+    function [7:0] parity_to_binary;
+        input [8:0] parity;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                parity_to_binary[bit_index] = parity[bit_index] ^ (parity[8] && bit_index < 4);
+        end
+    endfunction
+
     function [7:0] gray_to_binary;
         input [7:0] gray;
         integer bit_index;

@@ -42,7 +42,9 @@ module link_endpoint_bench #(
     output wire [31:0] to_core_checked,
     output wire [31:0] to_partner_lost,
     output wire [31:0] to_core_lost,
-    output wire [31:0] partner_downs
+    output wire [31:0] partner_downs,
+    output reg  [31:0] rx_flush_checks,
+    output reg  [31:0] tx_flush_checks
 );
 
     // ------------------------------------------------------------------------
@@ -182,6 +184,185 @@ module link_endpoint_bench #(
         nak_events    = 32'd0;
     end
 
+    // ------------------------------------------------------------------------
+    // Flush on leaving UP
+    // ------------------------------------------------------------------------
+    // Each side empties its queues when it leaves UP, so a frame begun on the
+    // link before a loss must not reach the other side after the next UP.
+    // Frame word 0 carries the frame number, which rises in each class, so
+    // the first frame number not yet begun at the loss is a boundary.
+    integer partner_position;
+    reg     partner_block_data;
+    reg     partner_block_start;
+    reg [1:0] partner_block_class;
+    reg     partner_was_up;
+    integer partner_begun [0:2];
+    integer rx_boundary [0:2];
+
+    integer core_beat [0:2];
+    reg     core_was_up;
+    reg     core_checking;
+    reg     late_head [0:2];
+
+    integer tx_beat;
+    integer core_begun [0:2];
+    integer tx_boundary [0:2];
+    reg     tx_armed;
+    reg     tx_checking;
+    reg     partner_first [0:2];
+    reg     core_was_tx_up;
+    reg     partner_was_up_tx;
+
+    integer k;
+    integer j;
+    integer frame_number;
+    integer partner_frame;
+
+    initial begin
+        partner_position = 0;
+        partner_block_data = 1'b0;
+        partner_block_start = 1'b0;
+        partner_block_class = 2'd0;
+        partner_was_up = 1'b0;
+        core_was_up = 1'b0;
+        core_checking = 1'b0;
+        tx_beat = 0;
+        tx_armed = 1'b0;
+        tx_checking = 1'b0;
+        rx_flush_checks = 32'd0;
+        tx_flush_checks = 32'd0;
+        core_was_tx_up = 1'b0;
+        partner_was_up_tx = 1'b0;
+        for (k = 0; k < 3; k = k + 1) begin
+            partner_begun[k] = 0;
+            rx_boundary[k] = 0;
+            core_beat[k] = 0;
+            late_head[k] = 1'b0;
+            core_begun[k] = 0;
+            tx_boundary[k] = 0;
+            partner_first[k] = 1'b1;
+        end
+    end
+
+    task flush_fail;
+        input string message;
+        begin
+            $display("%0d ns FAIL %0s flush: %0s", $time, NAME, message);
+            $fatal(1, "link_endpoint_tb failed");
+        end
+    endtask
+
+    // frames begun by the partner, read from its transmitted words
+    always @(posedge word_clk) begin
+        if (partner_position == 0) begin
+            if (tx_word[31:24] == 8'hB5) begin
+                partner_block_data  = (tx_word[23:20] == 4'd1);
+                partner_block_class = tx_word[19:18];
+                partner_block_start = tx_word[0];
+                partner_position    = 1;
+            end
+        end else begin
+            if (partner_position == 2 && partner_block_data && partner_block_start &&
+                tx_word[31:24] == {6'd0, partner_block_class}) begin
+                partner_frame = {8'd0, tx_word[23:0]};
+                if (partner_frame + 1 > partner_begun[partner_block_class])
+                    partner_begun[partner_block_class] = partner_frame + 1;
+            end
+            partner_position = (partner_position + 1) % 32;
+        end
+
+        if (partner_was_up && !partner_up)
+            for (j = 0; j < 3; j = j + 1)
+                rx_boundary[j] = partner_begun[j];
+        partner_was_up = partner_up;
+    end
+
+    // Core receive side. A block already read out of the FIFO RAM when the
+    // link goes down is delivered whole, so each class may begin one more
+    // block after the loss. No frame begun by the partner before its loss
+    // may begin after the next UP.
+    always @(posedge clk_core) begin
+        for (k = 0; k < NUM_RX_CLASSES; k = k + 1) begin
+            if (!endpoint_up && core_was_up)
+                late_head[k] = 1'b1;
+            if (!arst_core_n) begin
+                core_beat[k] = 0;
+                late_head[k] = 1'b0;
+            end else if (rx_valid[k] && rx_ready[k]) begin
+                if (core_beat[k] == 0) begin
+                    if (!endpoint_up) begin
+                        if (!late_head[k])
+                            flush_fail($sformatf("class %0d block begins while the link is down", k));
+                        late_head[k] = 1'b0;
+                    end
+                    frame_number = {8'd0, rx_data[64 * k + 32 +: 24]};
+                    if (core_checking && rx_flags[8 * k] && rx_boundary[k] > 0) begin
+                        rx_flush_checks = rx_flush_checks + 1;
+                        if (frame_number < rx_boundary[k])
+                            flush_fail($sformatf("class %0d frame %0d, begun before the loss, delivered after the next UP",
+                                                 k, frame_number));
+                    end
+                end
+                core_beat[k] = rx_last[k] ? 0 : core_beat[k] + 1;
+            end
+        end
+
+        if (endpoint_up && !core_was_up) begin
+            if (rx_valid != {NUM_RX_CLASSES{1'b0}})
+                flush_fail($sformatf("rx_valid %b as link_up rises", rx_valid));
+            core_checking = 1'b1;
+            for (k = 0; k < 3; k = k + 1)
+                late_head[k] = 1'b0;
+        end
+        core_was_up = endpoint_up;
+    end
+
+    // Core transmit side: frames begun at the port before the loss
+    always @(posedge clk_core) begin
+        if (!arst_core_n) begin
+            tx_beat = 0;
+        end else if (tx_valid && tx_ready) begin
+            if (tx_beat == 0 && tx_flags[0] && tx_data[63:56] == {6'd0, tx_class}) begin
+                frame_number = {8'd0, tx_data[55:32]};
+                if (frame_number + 1 > core_begun[tx_class])
+                    core_begun[tx_class] = frame_number + 1;
+            end
+            tx_beat = (tx_beat == 14) ? 0 : tx_beat + 1;
+        end
+
+        if (core_was_tx_up && !endpoint_up) begin
+            for (k = 0; k < 3; k = k + 1)
+                tx_boundary[k] = core_begun[k];
+            tx_armed    = 1'b1;
+            tx_checking = 1'b0;
+        end
+        core_was_tx_up = endpoint_up;
+    end
+
+    // partner receive side, checked once the partner is up after the loss
+    always @(posedge word_clk) begin
+        if (tx_armed && partner_up && !partner_was_up_tx)
+            tx_checking = 1'b1;
+        partner_was_up_tx = partner_up;
+
+        for (j = 0; j < NUM_TX_CLASSES; j = j + 1) begin
+            if (rxf_valid[j] && rxf_ready[j]) begin
+                if (rxf_cut[j]) begin
+                    if (rxf_last[j])
+                        partner_first[j] = 1'b1;
+                end else begin
+                    if (partner_first[j] && tx_checking && rxf_data[32 * j +: 32] >> 24 == j) begin
+                        tx_flush_checks = tx_flush_checks + 1;
+                        if ({8'd0, rxf_data[32 * j +: 24]} < tx_boundary[j])
+                            flush_fail($sformatf("class %0d frame %0d, begun at the core before the loss, reached the partner after the next UP",
+                                                 j, rxf_data[32 * j +: 24]));
+                    end
+                    partner_first[j] = rxf_last[j];
+                end
+            end
+        end
+    end
+
     always @(posedge clk_core) begin
         if (link_lost)     lost_pulses   <= lost_pulses + 1;
         if (link_event[0]) crc_events    <= crc_events + 1;
@@ -222,6 +403,7 @@ module link_endpoint_tb;
     wire [31:0] media_lost, media_crc, media_replay, media_sync, media_nak;
     wire [31:0] host_to_partner, host_to_core, host_partner_lost, host_core_lost, host_partner_downs;
     wire [31:0] media_to_partner, media_to_core, media_partner_lost, media_core_lost, media_partner_downs;
+    wire [31:0] host_rx_flush, host_tx_flush, media_rx_flush, media_tx_flush;
 
     link_endpoint_bench #(.NAME("host"), .NUM_RX_CLASSES(2), .NUM_TX_CLASSES(2),
                           .RX_CAP_0(16), .RX_CAP_1(72), .RX_CAP_2(16), .SEED(3)) u_host (
@@ -233,7 +415,8 @@ module link_endpoint_tb;
         .endpoint_up(host_up), .partner_up(host_partner_up), .lost_pulses(host_lost),
         .crc_events(host_crc), .replay_events(host_replay), .sync_events(host_sync), .nak_events(host_nak),
         .to_partner_checked(host_to_partner), .to_core_checked(host_to_core),
-        .to_partner_lost(host_partner_lost), .to_core_lost(host_core_lost), .partner_downs(host_partner_downs));
+        .to_partner_lost(host_partner_lost), .to_core_lost(host_core_lost), .partner_downs(host_partner_downs),
+        .rx_flush_checks(host_rx_flush), .tx_flush_checks(host_tx_flush));
 
     link_endpoint_bench #(.NAME("media"), .NUM_RX_CLASSES(3), .NUM_TX_CLASSES(2),
                           .RX_CAP_0(16), .RX_CAP_1(48), .RX_CAP_2(48), .SEED(7)) u_media (
@@ -245,7 +428,8 @@ module link_endpoint_tb;
         .endpoint_up(media_up), .partner_up(media_partner_up), .lost_pulses(media_lost),
         .crc_events(media_crc), .replay_events(media_replay), .sync_events(media_sync), .nak_events(media_nak),
         .to_partner_checked(media_to_partner), .to_core_checked(media_to_core),
-        .to_partner_lost(media_partner_lost), .to_core_lost(media_core_lost), .partner_downs(media_partner_downs));
+        .to_partner_lost(media_partner_lost), .to_core_lost(media_core_lost), .partner_downs(media_partner_downs),
+        .rx_flush_checks(media_rx_flush), .tx_flush_checks(media_tx_flush));
 
     // ------------------------------------------------------------------------
     // Phase checks
@@ -347,6 +531,36 @@ module link_endpoint_tb;
         #60000.0;
         ppm = 0;
         expect_progress("drift");
+
+        // Losses with full receive FIFOs. The core takes a beat now and then,
+        // so a block is usually half read when the link goes down.
+        core_stall = 95;
+        #20000.0;
+        reset_events = reset_events + 1;
+        arst_rx_n = 1'b0;
+        #1000.0;
+        arst_rx_n = 1'b1;
+        wait_up("flush, rx reset");
+        #10000.0;
+        core_stall = 0;
+        #30000.0;
+        expect_progress("flush, rx");
+
+        core_stall = 95;
+        #20000.0;
+        reset_events = reset_events + 1;
+        arst_tx_n = 1'b0;
+        #1000.0;
+        arst_tx_n = 1'b1;
+        wait_up("flush, tx reset");
+        #10000.0;
+        core_stall = 0;
+        #30000.0;
+        expect_progress("flush, tx");
+        expect_count("host frame checked against a loss boundary at the core", host_rx_flush);
+        expect_count("host frame checked against a loss boundary at the partner", host_tx_flush);
+        expect_count("media frame checked against a loss boundary at the core", media_rx_flush);
+        expect_count("media frame checked against a loss boundary at the partner", media_tx_flush);
 
         // each endpoint domain reset alone in mid-traffic
         reset_events = reset_events + 1;
