@@ -448,7 +448,9 @@ module link_partner #(
     integer     queue_lasts_written [0:2];
     integer     queue_lasts_read [0:2];
     reg         frame_started [0:2];
-    reg         drop_rest [0:2];
+    reg         tail_open [0:2];
+    integer     drop_frames [0:2];
+    integer     queued;
 
     assign txf_ready = (txf_class < NUM_TX_CLASSES) &&
                        (queue_wr[txf_class] - queue_rd[txf_class] < QUEUE_WORDS);
@@ -456,7 +458,8 @@ module link_partner #(
     always @(posedge tx_clk) begin
         if (txf_valid && txf_ready) begin
             tx_queue[txf_class * QUEUE_WORDS + (queue_wr[txf_class] % QUEUE_WORDS)] <= {txf_flags, txf_last, txf_data};
-            queue_wr[txf_class] <= queue_wr[txf_class] + 1;
+            queue_wr[txf_class]  <= queue_wr[txf_class] + 1;
+            tail_open[txf_class] <= !txf_last;
             if (txf_last)
                 queue_lasts_written[txf_class] <= queue_lasts_written[txf_class] + 1;
         end
@@ -539,7 +542,8 @@ module link_partner #(
             queue_lasts_written[c] = 0;
             queue_lasts_read[c]    = 0;
             frame_started[c]       = 1'b0;
-            drop_rest[c]           = 1'b0;
+            tail_open[c]           = 1'b0;
+            drop_frames[c]         = 0;
             advertised[c]          = 12'd0;
         end
     end
@@ -604,12 +608,13 @@ module link_partner #(
             if (outstanding > 0)
                 $display("%0d ns %0s partner: link down with %0d blocks unacknowledged, dropped",
                          $time, NAME, outstanding);
+            // Leaving UP empties the queues, so every frame queued before the
+            // loss is dropped, a partly queued one included
             for (c = 0; c < NUM_TX_CLASSES; c = c + 1) begin
-                if (frame_started[c]) begin
-                    drop_rest[c]     = 1'b1;
-                    frame_started[c] = 1'b0;
-                    dropped_frames   = dropped_frames + 1;
-                end
+                queued           = queue_lasts_written[c] - queue_lasts_read[c] + (tail_open[c] ? 1 : 0);
+                dropped_frames   = dropped_frames + queued - drop_frames[c];
+                drop_frames[c]   = queued;
+                frame_started[c] = 1'b0;
             end
             reset_counters;
         end
@@ -646,12 +651,12 @@ module link_partner #(
     task discard_dropped_frames;
         begin
             for (c = 0; c < NUM_TX_CLASSES; c = c + 1) begin
-                while (drop_rest[c] && queue_rd[c] != queue_wr[c]) begin
+                while (drop_frames[c] > 0 && queue_rd[c] != queue_wr[c]) begin
                     entry = tx_queue[c * QUEUE_WORDS + (queue_rd[c] % QUEUE_WORDS)];
                     queue_rd[c] = queue_rd[c] + 1;
                     if (entry[32]) begin
                         queue_lasts_read[c] = queue_lasts_read[c] + 1;
-                        drop_rest[c] = 1'b0;
+                        drop_frames[c]      = drop_frames[c] - 1;
                     end
                 end
             end
