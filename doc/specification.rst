@@ -106,6 +106,20 @@ The shell totals 16,000 LUTs and 112 RAMs. Variant X totals 43,500 LUTs and
 112 RAMs, and variant G totals 50,000 LUTs and 116 RAMs. No multipliers are
 used. The sums and the device fill are checked in section 8.1.
 
+Every output of a core-clock unit comes from a flip-flop or lies at most two
+LUT levels behind flip-flops, and no output depends combinationally on an
+input of its unit, so no timing path runs through two units. The ready of an
+input stream comes from a skid buffer or from state computed one cycle
+ahead. A query port (``wd_query``, ``rs_query`` and ``rq``/``hq`` of the
+scheduler, ``sq`` of the sweep engine, ``gq`` of the key store) answers in
+the cycle after its request, and the requester holds each request for two
+cycles and takes the answer in the second. The staging readies are the only
+listed exception, because its read and write ports are arbitrated and each
+ready depends on the other port's valid. ``flow/check_boundaries.py`` checks
+every unit netlist against these rules (``make flow-boundaries``), and each
+unit is timed out of context at 120 MHz in a harness that registers every
+port.
+
 1.2 Sector paths
 ----------------
 
@@ -1309,7 +1323,8 @@ finds a live entry of its own stripe is an error. A release writes the entry
 with valid cleared, and a release that finds no live entry writes nothing.
 
 The client serves one request at a time, in request order, and fetches a
-request only when its answer has room in the response FIFO. A lookup reads
+request only while fewer than 3 of the 4 entries of the response FIFO are
+filled. A lookup reads
 the 4 ways of each stripe's bucket. No read is issued until 3 cycles after
 the last write, so a read never meets a write of its bucket in the SRAM
 pipeline. No bypass is used. The pipeline depths are given below, with the
@@ -1323,8 +1338,9 @@ capture latency of section 9.1.
      - Cycles
      - Made of
    * - Address driven to read word at the evaluate stage
-     - 4
-     - output register, 2 SRAM cycles, input register
+     - 6
+     - output register, 2 SRAM cycles, input register, word register,
+       compare register
    * - Address driven to write data sampled by the SRAM
      - 3
      - output register, write data 2 cycles after the address
@@ -2377,6 +2393,14 @@ The worst case uses 18.7 of 32 entries, a margin of 42 %. Commands that wait
 in the overlap check or for a lock also take entries, and the margin covers
 them.
 
+The scheduler changes one entry per action, and an action takes 6 core
+cycles (select, read, decode, merge, settle and apply) without overlap, so it
+applies 15 million actions per second at 90 MHz. An entry is never read while
+a write to it is pending, and every source holds its request until its
+action is applied. The full rates of section 8.5 are estimated to need about
+2.5 million actions per second. The rate runs, which would measure the
+load, have not been run.
+
 8.7 RX FIFOs and replay buffer
 ------------------------------
 
@@ -2569,8 +2593,9 @@ exist.
 --------
 
 The SRAM is a pipelined no-turnaround (ZBT-style) part. Address and control
-are taken at its rising edge n, read data appears after edge n+2, and write
-data is taken at edge n+2. Address, control and write data leave from output
+are taken at its rising edge n, and the data of the access is on the bus at
+edge n+2 in both directions. Read data is driven t_KQ after edge n+1 and
+held t_KQX after edge n+2, and write data is taken at edge n+2. Address, control and write data leave from output
 registers in the I/O cells on the rising edge of clk_sram, the write data of
 an access two cycles after its address. ``sram_clk`` is forwarded from an
 ODDRX1F on clk_sram with D0 = 0 and D1 = 1, so it is inverted and rises half
@@ -2581,12 +2606,14 @@ of the SRAM domain still gets its data on the bus, and no word is written
 with undriven or stale data.
 
 Read data is captured by input registers in the I/O cells on the rising edge
-of clk_sram. ``sram_phy`` sets the capture latency (``CAPTURE_LATENCY`` = 4).
-The address leaves its register at edge 1 and the captured word is returned
-to the client with the capture at edge 5, four cycles after the address was
-launched. This latency was set against the testbench SRAM model. The routed
-figures of the budget below decide it, and it may move by one cycle. The
-assumed part and board figures are listed below.
+of clk_sram. ``sram_phy`` sets the capture latency (``CAPTURE_LATENCY`` = 3).
+The address leaves its register at edge 1, the SRAM takes it half a period
+later, and the word that the SRAM drives after its next edge is captured at
+edge 4, three cycles after the address was launched. The routed figures of
+the budget below decide this latency, and it may move by one cycle. The
+assumed part and board figures are listed below. The testbench SRAM model
+uses the same t_KQ and t_KQX and adds one assumed round trip of 5.5 ns for
+t_O, the board both ways and t_I.
 
 .. list-table::
    :header-rows: 1
@@ -2632,23 +2659,26 @@ The budget is given below, with T = 6.67 ns.
    * - Address, control and write data hold at the SRAM
      - T/2 - t_OS - t_BS = 3.13 ns - t_OS must exceed t_H (0.5 ns)
      - t_OS pending
-   * - Read data setup at the FPGA, edge n+4
-     - T/2 + t_O + t_BD + 2T + t_KQ + t_BD + t_I + t_SU must stay below 4T.
+   * - Read data setup at the FPGA, edge 4
+     - T/2 + t_O + t_BD + T + t_KQ + t_BD + t_I + t_SU must stay below 3T.
        With the assumed figures t_O + t_I + t_SU must stay below 4.9 ns.
      - t_O (clock to pin), t_I (pin to register), t_SU pending
    * - Read data hold at the FPGA
-     - T/2 + t_O,min + t_BD,min + 3T + t_KQX + t_BD,min + t_I,min must exceed
-       4T + t_HD. t_O,min + t_I,min must exceed 1.2 ns + t_HD.
+     - T/2 + t_O,min + t_BD,min + 2T + t_KQX + t_BD,min + t_I,min must exceed
+       3T + t_HD. t_O,min + t_I,min must exceed 1.2 ns + t_HD.
      - t_O,min, t_I,min, t_HD pending
    * - Read to write bus turnaround
-     - With two deselect cycles between a read and a write, the SRAM stops
-       driving 3.5T + t_KQHZ after the read's address and the FPGA starts 5T
-       after it, a gap of 1.5T - t_KQHZ = 7.0 ns. One deselect cycle would
-       leave 0.33 ns.
+     - The lock client leaves three idle cycles after a read. The SRAM stops
+       driving 2.5T + t_KQHZ after the read's address and the FPGA starts 6T
+       after it, a gap of 3.5T - t_KQHZ = 20.3 ns. With no idle cycle the gap
+       would be 0.5T - t_KQHZ = 0.33 ns.
      - output spread pending
    * - Write to read bus turnaround
-     - The FPGA releases the bus at edge n+3 of a write at n, and a read at
-       n+1 drives it from at least T/2 later, so no idle cycle is needed
+     - The lock client leaves three idle cycles after a write. The FPGA
+       releases the bus at edge n+3 of a write at n, and a read at n+4 is
+       driven from 5.5T after the write's address, 2.5T later. A read
+       at n+1 would be driven T/2 before the FPGA releases the bus, so reads
+       and writes never follow each other without idle cycles.
      - output spread pending
 
 The PLL gives the forwarded clock in steps of 90 degrees (one VCO period,
@@ -2750,7 +2780,7 @@ than 300 s fails. The models are listed below.
        receiving state does not expect is an error.
    * - ``models/murphi/lock_client.m``
      - the lock client in the SRAM clock, one rule per cycle: request FIFO,
-       issue stage, 4-stage read pipe, 3-stage write pipe, 4-way buckets,
+       issue stage, 6-stage read pipe, 3-stage write pipe, 4-way buckets,
        stamp word, restart sequence and response FIFO, with an abstract core
        of host commands and a two-stripe sweep
 

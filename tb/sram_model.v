@@ -18,19 +18,19 @@ module sram_model #(
 );
 
     // Output timing from the rising clock edge, assumed figures of a 150 MHz
-    // part: data is held 1.0 ns and the next word is valid 2.5 ns after it.
-    // The round trip adds what the bus sees at the FPGA's input registers:
-    // the clock's output delay, the board both ways and the input delay
-    // (assumed 5.5 ns in all, +sram_round_trip_ps to change it).
-    real T_HOLD  = 1.0;
-    real T_VALID = 2.5;
+    // part: data is held 1.5 ns (t_KQX) and the next word is valid 3.5 ns
+    // (t_KQ) after it. The round trip adds what the bus sees at the FPGA's
+    // input registers: the clock's output delay, the board both ways and the
+    // input delay (assumed 5.5 ns in all, +sram_round_trip_ps to change it).
+    real T_HOLD  = 1.5;
+    real T_VALID = 3.5;
     integer round_trip_ps = 5500;
 
     initial begin
         if ($value$plusargs("sram_round_trip_ps=%d", round_trip_ps))
             $display("SRAM: round trip %0d ps", round_trip_ps);
-        T_HOLD  = 1.0 + round_trip_ps / 1000.0;
-        T_VALID = 2.5 + round_trip_ps / 1000.0;
+        T_HOLD  = 1.5 + round_trip_ps / 1000.0;
+        T_VALID = 3.5 + round_trip_ps / 1000.0;
     end
 
     reg [35:0] memory [0:(1 << 20) - 1];

@@ -358,10 +358,10 @@ module sweep_engine (
     wire [68:0] lookup_head  = lookup_entry[lookup_read];
     wire        lookup_push  = lk_valid && lk_ready;
 
+    wire lr_room;
     wire own_take   = !lc_req_valid && !epoch_pending && own_valid && (!lookup_valid || !prefer_host);
     wire host_take  = !lc_req_valid && !epoch_pending && lookup_valid && (!own_valid || prefer_host) &&
                       lr_room;
-    wire lr_room;
 
     wire [1:0] lookup_count_next = lookup_count + {1'b0, lookup_push} - {1'b0, host_take};
 
@@ -507,6 +507,8 @@ module sweep_engine (
     reg        client_was_ready;
 
     wire [35:0] record_word_0 = {8'h5A, 16'd0, state, 2'd0, volume};
+    wire        restoring;
+    wire [1:0]  recover;
 
     wire control_write  = ctl_valid && ctl_write && (ctl_addr == 8'h08);
     wire one_bit        = (ctl_wdata[2:0] == 3'b001) || (ctl_wdata[2:0] == 3'b010) || (ctl_wdata[2:0] == 3'b100);
@@ -775,7 +777,7 @@ module sweep_engine (
         end
     end
 
-    wire restoring = (restore_step != 3'd5);
+    assign restoring = (restore_step != 3'd5);
 
     // ------------------------------------------------------------------------
     // Failures and sweep slots
@@ -892,7 +894,6 @@ module sweep_engine (
     // The writes of the low group each start from a different state, apart
     // from the encryption handshake, which comes first. The recovery and
     // then the own release or insert override them.
-    wire [1:0] recover;
 
     assign recover[0] = recovering[0] && rx_drained && !(|is_write[7:0]) && !media_link_lost;
     assign recover[1] = recovering[1] && rx_drained && !(|is_write[15:8]) && !media_link_lost;
