@@ -147,6 +147,7 @@ $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
 	    || { python3 flow/report.py --clocks $(CLOCKS) $(@D)/pnr.log $(@D)/report.json | tee $(@D)/report.txt; \
 	         python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt; exit 1; }
 	python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt
+	python3 flow/placement_picture.py $(@D)/maps $(@D)/units.png > $(@D)/units.txt
 	python3 flow/report.py --clocks $(CLOCKS) --picture $(@D)/placed.svg $(@D)/pnr.log $(@D)/report.json \
 	    > $(@D)/report.txt
 

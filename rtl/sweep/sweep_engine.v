@@ -174,6 +174,10 @@ module sweep_engine (
     integer k;
     integer p;
     integer q;
+    integer r;
+    integer t;
+    integer u;
+    integer v;
 
     // ========================================================================
     // Sweep context
@@ -822,13 +826,13 @@ module sweep_engine (
         if (!rst_n) begin
             slot_owned <= 6'd0;
         end else begin
-            for (q = 0; q < 6; q = q + 1) begin
-                if (slot_done[q])
-                    slot_owned[q] <= 1'b0;
-                else if (event_read && rr_slot_at == q[2:0])
-                    slot_owned[q] <= read_keeps;
-                else if (grant_go && free_slot == q[2:0])
-                    slot_owned[q] <= 1'b1;
+            for (u = 0; u < 6; u = u + 1) begin
+                if (slot_done[u])
+                    slot_owned[u] <= 1'b0;
+                else if (event_read && rr_slot_at == u[2:0])
+                    slot_owned[u] <= read_keeps;
+                else if (grant_go && free_slot == u[2:0])
+                    slot_owned[u] <= 1'b1;
             end
         end
     end
@@ -882,8 +886,8 @@ module sweep_engine (
             plan_insert  <= reading && have_free_stripe && next_settled && next_more && !start_request &&
                             (stripe_phase[!free_stripe] != STRIPE_INSERT);
             plan_stripe  <= (releasable != 2'b00) ? !releasable[0] : free_stripe;
-            for (p = 0; p < 8; p = p + 1)
-                plan_mask[p] <= (p[2:0] >= next_lba[2:0]) && (p[2:0] <= next_last[2:0]);
+            for (r = 0; r < 8; r = r + 1)
+                plan_mask[r] <= (r[2:0] >= next_lba[2:0]) && (r[2:0] <= next_last[2:0]);
             own_moved    <= release_go || insert_go;
         end
     end
@@ -961,11 +965,11 @@ module sweep_engine (
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            for (p = 0; p < 16; p = p + 1)
-                sector[p] <= SEC_NONE;
+            for (t = 0; t < 16; t = t + 1)
+                sector[t] <= SEC_NONE;
         end else begin
-            for (p = 0; p < 16; p = p + 1)
-                sector[p] <= sector_next[3*p +: 3];
+            for (t = 0; t < 16; t = t + 1)
+                sector[t] <= sector_next[3*t +: 3];
         end
     end
 
@@ -1062,15 +1066,15 @@ module sweep_engine (
             protocol_error <= 1'b0;
             ctl_ack        <= 1'b0;
             ctl_rdata      <= 32'd0;
-            for (q = 0; q < 2; q = q + 1) begin
-                stripe_phase[q]  <= STRIPE_FREE;
-                stripe_number[q] <= 29'd0;
-                stripe_first[q]  <= 32'd0;
-                stripe_last[q]   <= 32'd0;
-                request[q]       <= REQ_NONE;
-                request_lba[q]   <= 32'd0;
-                recovering[q]    <= 1'b0;
-                reread[q]        <= 8'd0;
+            for (v = 0; v < 2; v = v + 1) begin
+                stripe_phase[v]  <= STRIPE_FREE;
+                stripe_number[v] <= 29'd0;
+                stripe_first[v]  <= 32'd0;
+                stripe_last[v]   <= 32'd0;
+                request[v]       <= REQ_NONE;
+                request_lba[v]   <= 32'd0;
+                recovering[v]    <= 1'b0;
+                reread[v]        <= 8'd0;
             end
             for (p = 0; p < 6; p = p + 1) begin
                 slot_stripe[p] <= 1'b0;
@@ -1179,11 +1183,11 @@ module sweep_engine (
                 end
             end
 
-            for (q = 0; q < 2; q = q + 1) begin
-                if (stripe_phase[q] == STRIPE_INSERT && insert_delivered && lr_lock[0] == q[0])
-                    stripe_phase[q] <= STRIPE_DRAIN;
-                if (stripe_phase[q] == STRIPE_DRAIN && drain_empty[q])
-                    stripe_phase[q] <= STRIPE_WORK;
+            for (v = 0; v < 2; v = v + 1) begin
+                if (stripe_phase[v] == STRIPE_INSERT && insert_delivered && lr_lock[0] == v[0])
+                    stripe_phase[v] <= STRIPE_DRAIN;
+                if (stripe_phase[v] == STRIPE_DRAIN && drain_empty[v])
+                    stripe_phase[v] <= STRIPE_WORK;
             end
 
             // ----------------------------------------------------------------
@@ -1205,9 +1209,9 @@ module sweep_engine (
                 request[run_plan_stripe]     <= REQ_SENT;
                 request_lba[run_plan_stripe] <= {stripe_number[run_plan_stripe], run_plan_first};
             end
-            for (q = 0; q < 2; q = q + 1)
-                if (request[q] == REQ_OPEN && !reads_busy[q])
-                    request[q] <= REQ_NONE;
+            for (v = 0; v < 2; v = v + 1)
+                if (request[v] == REQ_OPEN && !reads_busy[v])
+                    request[v] <= REQ_NONE;
 
             // ----------------------------------------------------------------
             // Events from the bridge and the transport
@@ -1258,13 +1262,13 @@ module sweep_engine (
             // Stripes keep their locks. Once the old session's frames have
             // left the transport, every sector not yet acknowledged is read
             // again, and one already rewritten is then seen under the new key.
-            for (q = 0; q < 2; q = q + 1) begin
-                if (media_link_lost && stripe_phase[q] == STRIPE_WORK) begin
-                    recovering[q] <= 1'b1;
-                    request[q]    <= REQ_NONE;
+            for (v = 0; v < 2; v = v + 1) begin
+                if (media_link_lost && stripe_phase[v] == STRIPE_WORK) begin
+                    recovering[v] <= 1'b1;
+                    request[v]    <= REQ_NONE;
                 end
-                if (recover[q])
-                    recovering[q] <= 1'b0;
+                if (recover[v])
+                    recovering[v] <= 1'b0;
             end
 
             // ----------------------------------------------------------------

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# ============================================================================
+# placement_picture.py : placement picture coloured by unit
+# ============================================================================
+"""Draw each tile in the colour of the unit with the most cells in it, from
+the maps that placement_maps.py writes, and convert the picture to PNG."""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+WIDTH, HEIGHT, SCALE = 126, 95, 5
+
+COLOURS = [
+    (31, 119, 180), (255, 127, 14), (44, 160, 44), (214, 39, 40), (148, 103, 189),
+    (140, 86, 75), (227, 119, 194), (127, 127, 127), (188, 189, 34), (23, 190, 207),
+    (255, 187, 120), (152, 223, 138), (174, 199, 232),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("maps", type=Path)
+    parser.add_argument("png", type=Path)
+    args = parser.parse_args()
+
+    maps = sorted(args.maps.glob("*.map"))
+    if not maps:
+        print(f"placement_picture: no maps in {args.maps}", file=sys.stderr)
+        return 1
+    if not shutil.which("magick"):
+        print("placement_picture: magick not found", file=sys.stderr)
+        return 1
+
+    tiles = defaultdict(Counter)
+    units = []
+    for path in maps:
+        unit = path.stem
+        units.append(unit)
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            match = re.search(r" X(\d+)/Y(\d+)/", line)
+            if not match:
+                print(f"placement_picture: {path}:{number}: no site in '{line}'", file=sys.stderr)
+                return 1
+            tiles[(int(match.group(1)), int(match.group(2)))][unit] += 1
+
+    colour = {unit: COLOURS[index % len(COLOURS)] for index, unit in enumerate(units)}
+    pixels = bytearray([255] * (WIDTH * SCALE * HEIGHT * SCALE * 3))
+    for (x, y), counts in tiles.items():
+        red, green, blue = colour[counts.most_common(1)[0][0]]
+        for row in range(y * SCALE, y * SCALE + SCALE - 1):
+            start = (row * WIDTH * SCALE + x * SCALE) * 3
+            pixels[start:start + (SCALE - 1) * 3] = bytes([red, green, blue]) * (SCALE - 1)
+
+    raw = args.png.with_suffix(".ppm")
+    raw.write_bytes(f"P6 {WIDTH * SCALE} {HEIGHT * SCALE} 255\n".encode() + bytes(pixels))
+    result = subprocess.run(["magick", str(raw), f"PNG8:{args.png}"], capture_output=True, text=True, timeout=120)
+    if result.returncode != 0 or not args.png.is_file():
+        print(f"placement_picture: magick failed: {result.stderr.strip()[:200]}", file=sys.stderr)
+        return 1
+    raw.unlink()
+
+    print(f"{'Unit':<16}  Colour")
+    for unit in units:
+        print(f"{unit:<16}  #{''.join(f'{value:02x}' for value in colour[unit])}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
