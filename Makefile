@@ -13,9 +13,10 @@ TB_JOBS ?= 12
 include flow/flow.mk
 include tb/tb.mk
 include tests/unit/unit.mk
+include tests/release.mk
 
 .PHONY: ci lint docs-check refmodel-test pins test-flow tb-ci synth pack faults model ooc \
-        release release-x
+        release release-x four-state
 
 # ----------------------------------------------------------------------------
 # Documents
@@ -94,7 +95,23 @@ model:
 ooc:
 	$(MAKE) -j$(JOBS) VARIANT=$(VARIANT) flow-ooc
 
+# Icarus run of one case with every control output checked for X after reset
+FOUR_STATE_CASE ?= host_rw_sizes
+FOUR_STATE_NS   ?= 60000
+
+$(TB_OUT)/four_state_$(VARIANT)/tb_top.vvp: $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v $(TB_RTL) \
+        tests/four_state/four_state_monitor.v
+	mkdir -p $(dir $@)
+	$(TB_ICARUS) -s tb_top -s four_state_monitor -o $@ $^
+
+four-state: $(TB_OUT)/four_state_$(VARIANT)/tb_top.vvp
+	vvp -n $< +scenario=tests/cases/$(FOUR_STATE_CASE).scn +log=$(<D)/$(FOUR_STATE_CASE).log \
+	    $(if $(wildcard tests/cases/$(FOUR_STATE_CASE).media),+media=tests/cases/$(FOUR_STATE_CASE).media) \
+	    +four_state_end_ns=$(FOUR_STATE_NS) > $(<D)/run.log 2>&1 || true
+	@tail -n 3 $(<D)/run.log
+	@grep -q "four-state: PASS" $(<D)/run.log
+
 release-x:
 	$(MAKE) -j$(JOBS) VARIANT=x SEEDS="1 2 3 4" flow-seeds flow-bit
 
-release: release-x
+release: release-x four-state coverage netlist-smoke

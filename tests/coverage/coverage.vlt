@@ -1,0 +1,6 @@
+// ============================================================================
+// coverage.vlt : coverage points only in the RTL
+// ============================================================================
+`verilator_config
+
+coverage_off -file "tb/*"

@@ -1,0 +1,84 @@
+# ============================================================================
+# release.mk : line coverage and netlist smoke test
+# ============================================================================
+
+COVERAGE_JOBS  ?= 4
+COVERAGE_OUT   := build/coverage
+COVERAGE_LIMIT := 90
+
+.PHONY: coverage coverage-build netlist-smoke netlist-build netlist-ram-check
+
+# ----------------------------------------------------------------------------
+# Line coverage of the top-level cases
+# ----------------------------------------------------------------------------
+# Only the RTL is instrumented. coverage_main.cpp writes the coverage of a
+# case that ends in $fatal too, so a listed miss still counts.
+COVERAGE_VERILATOR := verilator --cc --exe --build -j $(COVERAGE_JOBS) --timing --timescale 1ns/1ps \
+                      -Wno-fatal -Wno-ZERODLY -Wno-WIDTH --coverage-line
+
+$(COVERAGE_OUT)/obj/tb_top: tests/coverage/coverage.vlt tests/coverage/coverage_main.cpp \
+        $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v $(TB_RTL)
+	mkdir -p $(@D)
+	$(COVERAGE_VERILATOR) --top-module tb_top --Mdir $(@D) -o tb_top $(abspath tests/coverage/coverage_main.cpp) \
+	    $(filter-out %.cpp,$^)
+
+coverage-build: $(COVERAGE_OUT)/obj/tb_top
+
+coverage: $(COVERAGE_OUT)/obj/tb_top
+	$(PYTHON) scripts/line_coverage.py --binary $< --variant $(VARIANT) --jobs $(COVERAGE_JOBS) \
+	    --cases tests/ci_cases.txt --misses tests/known_misses.txt --out $(COVERAGE_OUT) \
+	    --limit $(COVERAGE_LIMIT) --rtl "$(TB_RTL)" +timeout_ns=5000000
+
+# ----------------------------------------------------------------------------
+# Netlist smoke test
+# ----------------------------------------------------------------------------
+# The stitched variant X netlist runs in the top-level testbench in place of
+# the RTL. The flow is called with a folder of its own, and its stamps decide
+# whether top.json is rewritten, so an unchanged netlist is not rebuilt.
+NETLIST_OUT     := build/netlist
+NETLIST_FLOW    := $(NETLIST_OUT)/flow
+NETLIST_SIM     := $(NETLIST_OUT)/sim
+NETLIST_TIMEOUT := 1800
+
+NETLIST_VERILATOR := verilator --binary -j 4 --timing --timescale 1ns/1ps \
+                     -Wno-fatal -Wno-ZERODLY -Wno-WIDTH -Wno-PINMISSING
+
+# Inside that call flow.mk owns the rule for top.json.
+ifneq ($(FLOW_DIR),$(NETLIST_FLOW))
+$(NETLIST_FLOW)/top.json: FORCE
+	$(MAKE) VARIANT=x FLOW_DIR=$(NETLIST_FLOW) flow-stitch
+endif
+
+$(NETLIST_SIM)/netlist.v: $(NETLIST_FLOW)/top.json tests/netlist/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_JSON=$< NETLIST_VERILOG=$@ $(YOSYS) -q -l $(@D)/write_netlist.log -c tests/netlist/write_netlist.tcl
+
+$(NETLIST_SIM)/ecp5_cells.v: tests/netlist/extract_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/netlist/extract_cells.py $@
+
+$(NETLIST_SIM)/obj/tb_top: $(NETLIST_SIM)/ecp5_cells.v tests/netlist/trellis_io.v tests/netlist/dp16kd.v \
+        $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v tests/netlist/netlist_top.v $(NETLIST_SIM)/netlist.v
+	mkdir -p $(@D)
+	$(NETLIST_VERILATOR) --top-module tb_top --Mdir $(@D) -o tb_top $^
+
+netlist-build: $(NETLIST_SIM)/obj/tb_top
+
+# The DP16KD model is first compared with inferred memories in every mode
+# that the netlist uses, because the Yosys library has no model of its own.
+$(NETLIST_SIM)/ram/ram_netlist.v: tests/netlist/ram_modes.v tests/netlist/ram_check.tcl
+	mkdir -p $(@D)
+	RAM_NETLIST=$@ $(YOSYS) -q -l $(@D)/yosys.log -c tests/netlist/ram_check.tcl
+
+$(NETLIST_SIM)/ram/obj/ram_check: $(NETLIST_SIM)/ecp5_cells.v tests/netlist/dp16kd.v tests/netlist/ram_modes.v \
+        $(NETLIST_SIM)/ram/ram_netlist.v tests/netlist/ram_check_tb.v
+	mkdir -p $(@D)
+	$(NETLIST_VERILATOR) --top-module ram_check_tb --Mdir $(@D) -o ram_check $^
+
+netlist-ram-check: $(NETLIST_SIM)/ram/obj/ram_check
+	$<
+
+netlist-smoke: netlist-ram-check $(NETLIST_SIM)/obj/tb_top
+	$(PYTHON) scripts/run_cases.py --binary $(NETLIST_SIM)/obj/tb_top --variant x --jobs 1 --timeout $(NETLIST_TIMEOUT) \
+	    --cases tests/netlist/smoke_cases.txt --misses /dev/null --out $(NETLIST_SIM)/run \
+	    +timeout_ns=5000000
