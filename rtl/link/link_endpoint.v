@@ -195,6 +195,7 @@ module link_endpoint #(
     );
 
     wire link_up_core;
+    wire link_up_next;
     wire rx_flush_ready;
     wire rx_flushed;
 
@@ -218,6 +219,7 @@ module link_endpoint #(
         .clk_core    (clk_core),
         .rst_core_n  (rst_core_n),
         .link_up     (link_up_core),
+        .open_next   (link_up_next),
         .flush_ready (rx_flush_ready),
         .flushed     (rx_flushed),
         .rx_valid    (rx_valid),
@@ -339,11 +341,13 @@ module link_endpoint #(
     // from before the last loss.
     reg link_up_open;
 
+    assign link_up_next = link_up_core && rx_flushed;
+
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n)
             link_up_open <= 1'b0;
         else
-            link_up_open <= link_up_core && rx_flushed;
+            link_up_open <= link_up_next;
     end
 
     /* verilator lint_off PINCONNECTEMPTY */
@@ -366,6 +370,7 @@ module link_endpoint #(
         .clk_core             (clk_core),
         .rst_core_n           (rst_core_n),
         .link_up              (link_up_open),
+        .link_up_next         (link_up_next),
         .partner_limit        (partner_limit_core),
         .partner_limit_update (partner_limit_update),
         .tx_valid             (tx_valid),

@@ -33,6 +33,7 @@ module link_rx_fifo #(
     input  wire                        clk_core,
     input  wire                        rst_core_n,
     input  wire                        link_up,
+    input  wire                        open_next,
     output reg                         flush_ready,
     output wire                        flushed,
     output wire [NUM_CLASSES-1:0]      rx_valid,
@@ -93,22 +94,22 @@ module link_rx_fifo #(
         .q     (rx_open_core)
     );
 
+    wire flush_take_next = !link_up && !rx_open_core && !flush_ready && quiet_cycles == 2'd3;
+
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             quiet_cycles <= 2'd0;
             flush_take   <= 1'b0;
             flush_ready  <= 1'b0;
         end else begin
-            flush_take <= 1'b0;
+            flush_take <= flush_take_next;
             if (link_up || rx_open_core) begin
                 quiet_cycles <= 2'd0;
                 flush_ready  <= 1'b0;
             end else if (!flush_ready) begin
                 quiet_cycles <= quiet_cycles + 2'd1;
-                if (quiet_cycles == 2'd3) begin
-                    flush_take  <= 1'b1;
+                if (quiet_cycles == 2'd3)
                     flush_ready <= 1'b1;
-                end
             end
         end
     end
@@ -124,6 +125,9 @@ module link_rx_fifo #(
     reg  [1:0] grant;
     reg        grant_valid;
     reg  [1:0] round_robin;
+    reg  [1:0] fetch_class;
+    reg        fetch_valid;
+    reg        fetch_last;
     reg  [1:0] return_class;
     reg        return_valid;
     reg        return_last;
@@ -199,7 +203,8 @@ module link_rx_fifo #(
             reg  [11:0]          committed_core;
             reg  [SLOT_BITS-1:0] read_slot;
             reg  [3:0]           read_beat;
-            wire [11:0]          freed_next = freed + 12'd1;
+            reg  [11:0]          freed_ahead;
+            reg                  has_block;
 
             sync_bit #(.WIDTH(12)) u_committed_sync (
                 .clk   (clk_core),
@@ -208,94 +213,118 @@ module link_rx_fifo #(
                 .q     (committed_gray_core)
             );
 
-            // Two-entry output buffer. The read test counts this cycle's
-            // pop, so that one class alone can take a beat every cycle.
+            // Four-entry output buffer, written in place from the RAM output.
+            // Four entries cover the two-cycle read and the beat being taken,
+            // so one class alone streams a beat every cycle without the read
+            // test looking at rx_ready. The pending count holds the beats
+            // granted and not yet taken, whether in the read or the buffer.
             reg  [72:0] entry_0;
             reg  [72:0] entry_1;
-            reg         head;
-            reg         tail;
-            reg  [1:0]  count;
-            reg         in_flight;
-            wire        pop  = (count != 2'd0) && rx_ready[c];
-            wire        push = return_valid && (return_class == c);
-            wire [72:0] head_entry = head ? entry_1 : entry_0;
-            wire [2:0]  after_pop  = {1'b0, count} + {2'b00, in_flight} - {2'b00, pop};
+            reg  [72:0] entry_2;
+            reg  [72:0] entry_3;
+            reg  [1:0]  head;
+            reg  [1:0]  tail;
+            reg  [2:0]  count;
+            reg  [2:0]  pending;
+            reg         valid;
+            wire        pop        = valid && rx_ready[c];
+            wire        push       = return_valid && (return_class == c);
+            wire [2:0]  count_next = count + {2'b00, push} - {2'b00, pop};
+            wire [72:0] returned   = {return_last, read_data};
+            wire [72:0] head_entry = head[1] ? (head[0] ? entry_3 : entry_2) : (head[0] ? entry_1 : entry_0);
+            wire        granted    = grant_valid && (grant == c);
+            wire        read_end   = granted && (read_beat == 4'd14);
 
             // flush state
             reg  [11:0] flush_end;
             reg         flush_active;
-            wire        started = (read_beat != 4'd0);
-            wire        held    = !link_up || flush_active || flush_take;
-            wire        skip    = flush_active && !started && (freed != flush_end);
+            reg         flush_left;
+            reg         skip_blocked;
+            reg         held;
+            wire        started    = (read_beat != 4'd0);
+            wire        skip       = flush_active && !started && flush_left && !skip_blocked;
+            wire        free       = skip || read_end;
+            wire        flush_done = flush_active && !started && !flush_left && !skip_blocked &&
+                                     pending == 3'd0;
+            wire        flush_active_next = flush_take || (flush_active && !flush_done);
 
             assign flushing[c] = flush_active;
 
-            assign can_read[c]                         = (committed_core != freed) && (after_pop <= 3'd1) &&
-                                                         (started || !held);
+            assign can_read[c]                         = has_block && !pending[2] && (started || !held);
             assign read_slots[SLOT_BITS*c +: SLOT_BITS] = read_slot;
             assign read_beats[4*c +: 4]                 = read_beat;
-            assign rx_valid[c]                          = (count != 2'd0);
+            assign rx_valid[c]                          = valid;
             assign rx_data[64*c +: 64]                  = head_entry[63:0];
             assign rx_flags[8*c +: 8]                   = head_entry[71:64];
             assign rx_last[c]                           = head_entry[72];
 
             always @(posedge clk_core or negedge rst_core_n) begin
                 if (!rst_core_n) begin
-                    freed      <= 12'd0;
-                    freed_gray <= 12'd0;
-                    read_slot  <= BASE;
-                    read_beat  <= 4'd0;
-                    in_flight  <= 1'b0;
-                    head       <= 1'b0;
-                    tail       <= 1'b0;
-                    count      <= 2'd0;
-                    entry_0    <= 73'd0;
-                    entry_1    <= 73'd0;
+                    freed          <= 12'd0;
+                    freed_ahead    <= 12'd1;
+                    freed_gray     <= 12'd0;
+                    has_block      <= 1'b0;
+                    read_slot      <= BASE;
+                    read_beat      <= 4'd0;
+                    pending        <= 3'd0;
+                    head           <= 2'd0;
+                    tail           <= 2'd0;
+                    count          <= 3'd0;
+                    valid          <= 1'b0;
+                    entry_0        <= 73'd0;
+                    entry_1        <= 73'd0;
+                    entry_2        <= 73'd0;
+                    entry_3        <= 73'd0;
                     committed_core <= 12'd0;
-                    flush_end    <= 12'd0;
-                    flush_active <= 1'b0;
+                    flush_end      <= 12'd0;
+                    flush_active   <= 1'b0;
+                    flush_left     <= 1'b0;
+                    skip_blocked   <= 1'b0;
+                    held           <= 1'b1;
                 end else begin
                     committed_core <= gray_to_binary(committed_gray_core);
-                    in_flight <= grant_valid && (grant == c);
+                    pending        <= pending + {2'b00, granted} - {2'b00, pop};
+
+                    // The block test compares the committed count of the
+                    // last cycle, which lags by one and can only hold a new
+                    // block back for a cycle.
+                    has_block <= free ? (committed_core != freed_ahead) : (committed_core != freed);
 
                     // A flush ends when every block counted at its start is
                     // freed and the last beats of a block begun before it
-                    // have left the output buffer.
-                    if (flush_take) begin
-                        flush_end    <= committed_core;
-                        flush_active <= 1'b1;
-                    end else if (flush_active && !started && freed == flush_end &&
-                                 count == 2'd0 && !in_flight) begin
-                        flush_active <= 1'b0;
+                    // have left the output buffer. The remaining-block test
+                    // is registered, so a skip waits one cycle after each
+                    // free and after the count is taken.
+                    if (flush_take)
+                        flush_end <= committed_core;
+                    flush_active <= flush_active_next;
+                    flush_left   <= (freed != flush_end);
+                    skip_blocked <= free || flush_take;
+                    held         <= !open_next || flush_active_next || flush_take_next;
+
+                    if (free) begin
+                        freed       <= freed_ahead;
+                        freed_ahead <= freed_ahead + 12'd1;
+                        freed_gray  <= freed_ahead ^ (freed_ahead >> 1);
+                        read_slot   <= (read_slot == LAST) ? BASE : read_slot + 1'b1;
                     end
 
-                    if (skip) begin
-                        read_slot  <= (read_slot == LAST) ? BASE : read_slot + 1'b1;
-                        freed      <= freed_next;
-                        freed_gray <= freed_next ^ (freed_next >> 1);
-                    end
-
-                    if (grant_valid && grant == c) begin
-                        if (read_beat == 4'd14) begin
-                            read_beat  <= 4'd0;
-                            read_slot  <= (read_slot == LAST) ? BASE : read_slot + 1'b1;
-                            freed      <= freed_next;
-                            freed_gray <= freed_next ^ (freed_next >> 1);
-                        end else begin
-                            read_beat <= read_beat + 4'd1;
-                        end
-                    end
+                    if (granted)
+                        read_beat <= (read_beat == 4'd14) ? 4'd0 : read_beat + 4'd1;
 
                     if (push) begin
-                        if (tail)
-                            entry_1 <= {return_last, read_data};
-                        else
-                            entry_0 <= {return_last, read_data};
-                        tail <= ~tail;
+                        case (tail)
+                            2'd0:    entry_0 <= returned;
+                            2'd1:    entry_1 <= returned;
+                            2'd2:    entry_2 <= returned;
+                            default: entry_3 <= returned;
+                        endcase
+                        tail <= tail + 2'd1;
                     end
                     if (pop)
-                        head <= ~head;
-                    count <= count + {1'b0, push} - {1'b0, pop};
+                        head <= head + 2'd1;
+                    count       <= count_next;
+                    valid       <= (count_next != 3'd0);
                 end
             end
         end
@@ -312,9 +341,11 @@ module link_rx_fifo #(
     integer    k;
     reg [2:0]  candidate;
 
-    // The read address is not registered, so the data returns one cycle
-    // after the grant, in step with the buffer accounting above.
-    assign read_address = {read_slots[SLOT_BITS*grant +: SLOT_BITS], read_beats[4*grant +: 4]};
+    // The read address is registered, so the data returns two cycles after
+    // the grant.
+    reg [ADDR_BITS-1:0] fetch_address;
+
+    assign read_address = fetch_address;
 
     always @(*) begin
         grant       = 2'd0;
@@ -330,16 +361,25 @@ module link_rx_fifo #(
         end
     end
 
+    always @(posedge clk_core)
+        fetch_address <= {read_slots[SLOT_BITS*grant +: SLOT_BITS], read_beats[4*grant +: 4]};
+
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             round_robin  <= 2'd0;
+            fetch_class  <= 2'd0;
+            fetch_valid  <= 1'b0;
+            fetch_last   <= 1'b0;
             return_class <= 2'd0;
             return_valid <= 1'b0;
             return_last  <= 1'b0;
         end else begin
-            return_valid <= grant_valid;
-            return_class <= grant;
-            return_last  <= (read_beats[4*grant +: 4] == 4'd14);
+            fetch_valid  <= grant_valid;
+            fetch_class  <= grant;
+            fetch_last   <= (read_beats[4*grant +: 4] == 4'd14);
+            return_valid <= fetch_valid;
+            return_class <= fetch_class;
+            return_last  <= fetch_last;
             if (grant_valid)
                 round_robin <= (grant == CLASSES[1:0] - 2'd1) ? 2'd0 : grant + 2'd1;
         end

@@ -133,11 +133,16 @@ module link_tx #(
     // ------------------------------------------------------------------------
     // The CRC word is worked out a cycle before it is sent, while word 30
     // is still at the replay buffer output, by one update over the word
-    // being sent and word 30. Word 30 is zero in an IDLE block.
+    // being sent and word 30. Word 30 is zero in an IDLE block. The update
+    // is linear, so the part of the state and current word and the part of
+    // word 30 are registered apart and joined in the output multiplexer,
+    // which keeps each parity tree to three levels.
     reg  [31:0] crc;
     wire [31:0] crc_next;
-    wire [31:0] crc_last;
-    reg  [31:0] crc_word;
+    wire [31:0] crc_last_state;
+    wire [31:0] crc_last_data;
+    reg  [31:0] crc_word_state;
+    reg  [31:0] crc_word_data;
     reg  [31:0] word_data;
     reg  [31:0] word_next;
     reg         source_crc;
@@ -149,11 +154,18 @@ module link_tx #(
         .crc_out   (crc_next)
     );
 
-    link_crc32 #(.WORDS(2)) u_crc_last (
+    link_crc32 #(.WORDS(2)) u_crc_last_state (
         .crc_in    (crc),
         .data      (tx_word),
+        .data_next (32'd0),
+        .crc_out   (crc_last_state)
+    );
+
+    link_crc32 #(.WORDS(2)) u_crc_last_data (
+        .crc_in    (32'd0),
+        .data      (32'd0),
         .data_next (current_data ? read_data[63:32] : 32'd0),
-        .crc_out   (crc_last)
+        .crc_out   (crc_last_data)
     );
 
     // the class changes at word 1 and is read again at word 0 of the next
@@ -207,7 +219,7 @@ module link_tx #(
                     ({32{source_hot[1]}} & {prepared[31:20], read_data[71:70], prepared[17:8], 2'b00, read_data[69:64]}) |
                     ({32{source_hot[2]}} & read_data[63:32]) |
                     ({32{source_hot[3]}} & read_data[31:0]);
-        word_next = source_crc ? ~crc_word : word_data;
+        word_next = source_crc ? ~(crc_word_state ^ crc_word_data) : word_data;
     end
 
     // ------------------------------------------------------------------------
@@ -259,7 +271,8 @@ module link_tx #(
             credit_class    <= 2'd0;
             header_nak      <= 1'b0;
             crc             <= 32'd0;
-            crc_word        <= 32'd0;
+            crc_word_state  <= 32'd0;
+            crc_word_data   <= 32'd0;
             tx_word         <= 32'd0;
             source_hot      <= 4'b0001;
             source_crc      <= 1'b0;
@@ -293,7 +306,8 @@ module link_tx #(
             acked_seen      <= all_acked;
             prepared        <= prepared_ahead;
             crc             <= word_first ? 32'hFFFF_FFFF : crc_next;
-            crc_word        <= crc_last;
+            crc_word_state  <= crc_last_state;
+            crc_word_data   <= crc_last_data;
             replay_started  <= 1'b0;
             nak_sent        <= 1'b0;
 

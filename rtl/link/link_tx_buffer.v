@@ -15,16 +15,17 @@ module link_tx_buffer #(
     input  wire                       clk_core,
     input  wire                       rst_core_n,
     input  wire                       link_up,
+    input  wire                       link_up_next,
     input  wire [12*NUM_CLASSES-1:0]  partner_limit,
     input  wire                       partner_limit_update,
 
     input  wire                       tx_valid,
-    output wire                       tx_ready,
+    output reg                        tx_ready,
     input  wire [1:0]                 tx_class,
     input  wire [7:0]                 tx_flags,
     input  wire [63:0]                tx_data,
     input  wire                       tx_last,
-    output wire [NUM_CLASSES-1:0]     tx_credit_ok,
+    output reg  [NUM_CLASSES-1:0]     tx_credit_ok,
 
     input  wire                       tx_clk,
     input  wire                       tx_rst_n,
@@ -64,7 +65,9 @@ module link_tx_buffer #(
     wire [7:0] in_buffer    = written - acked_core;
     wire [7:0] written_next = written + 8'd1;
     wire       first_beat   = (beat == 4'd0);
+    wire       last_beat    = (beat == 4'd14);
     wire       accept       = tx_valid && tx_ready;
+    wire       block_done   = accept && last_beat && block_live && link_up;
 
     // The spare byte of every entry holds the class and flags 5:0. Flags
     // 7:6 are reserved and sent as zero, and the beat count, not tx_last,
@@ -75,7 +78,11 @@ module link_tx_buffer #(
 
     wire [7:0] spare = first_beat ? {tx_class, tx_flags[5:0]} : {block_class, block_flags};
 
-    assign tx_ready = !first_beat || (link_up && in_buffer < 8'd64);
+    // tx_ready is a flop set from the next beat count and link state. The
+    // room test uses the acknowledged count one cycle old, which can only
+    // hold a full buffer closed one cycle longer.
+    wire next_first = accept ? last_beat : first_beat;
+    wire next_room  = block_done ? (in_buffer < 8'd63) : (in_buffer < 8'd64);
 
     always @(posedge clk_core) begin
         if (accept)
@@ -91,23 +98,24 @@ module link_tx_buffer #(
             block_class  <= 2'd0;
             block_flags  <= 6'd0;
             acked_core   <= 8'd0;
+            tx_ready     <= 1'b0;
         end else begin
             acked_core <= gray_to_binary(acked_gray_core);
+            tx_ready   <= !next_first || (link_up_next && next_room);
             if (accept) begin
                 if (first_beat) begin
                     block_class <= tx_class;
                     block_flags <= tx_flags[5:0];
                     block_live  <= 1'b1;
                 end
-                if (beat == 4'd14) begin
+                if (last_beat)
                     beat <= 4'd0;
-                    if (block_live && link_up) begin
-                        written      <= written_next;
-                        written_gray <= written_next ^ (written_next >> 1);
-                    end
-                end else begin
+                else
                     beat <= beat + 4'd1;
-                end
+            end
+            if (block_done) begin
+                written      <= written_next;
+                written_gray <= written_next ^ (written_next >> 1);
             end
 
             // a block begun before a link loss is taken in full and dropped
@@ -126,26 +134,34 @@ module link_tx_buffer #(
     // ------------------------------------------------------------------------
     // Credits
     // ------------------------------------------------------------------------
+    // Each credit flag is a flop loaded with the test on the next limit and
+    // sent count. Both candidate limits are tested against the sent count and
+    // against one more, so the count and update strobes only select a result.
     genvar c;
     generate
         for (c = 0; c < NUM_CLASSES; c = c + 1) begin : g_credit
             reg  [11:0] limit;
             reg  [11:0] sent;
-            wire [11:0] room = limit - sent;
-
-            assign tx_credit_ok[c] = link_up && (room != 12'd0) && !room[11];
+            wire [11:0] limit_next = partner_limit_update ? partner_limit[12*c +: 12] : limit;
+            wire [11:0] room_kept  = limit - sent;
+            wire [11:0] room_new   = partner_limit[12*c +: 12] - sent;
+            wire        take       = accept && first_beat && tx_class == c;
+            wire        room       = partner_limit_update ? credit_test(room_new, take)
+                                                          : credit_test(room_kept, take);
 
             always @(posedge clk_core or negedge rst_core_n) begin
                 if (!rst_core_n) begin
-                    limit <= 12'd0;
-                    sent  <= 12'd0;
+                    limit           <= 12'd0;
+                    sent            <= 12'd0;
+                    tx_credit_ok[c] <= 1'b0;
                 end else if (!link_up) begin
-                    limit <= 12'd0;
-                    sent  <= 12'd0;
+                    limit           <= 12'd0;
+                    sent            <= 12'd0;
+                    tx_credit_ok[c] <= 1'b0;
                 end else begin
-                    if (partner_limit_update)
-                        limit <= partner_limit[12*c +: 12];
-                    if (accept && first_beat && tx_class == c)
+                    limit           <= limit_next;
+                    tx_credit_ok[c] <= link_up_next && room;
+                    if (take)
                         sent <= sent + 12'd1;
                 end
             end
@@ -185,6 +201,18 @@ module link_tx_buffer #(
         .d     (written_gray),
         .q     (written_gray_tx)
     );
+
+    // room after this cycle's send lies in 1 to 2047
+    function credit_test;
+        input [11:0] room;
+        input        take;
+        begin
+            if (take)
+                credit_test = (room != 12'd1) && (room != 12'd0) && (!room[11] || room == 12'd2048);
+            else
+                credit_test = (room != 12'd0) && !room[11];
+        end
+    endfunction
 
     // Each bit is the parity of the Gray bits at and above it, written flat
     // so that it maps to a tree and not to a chain. The transmit side splits

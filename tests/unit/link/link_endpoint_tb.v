@@ -363,6 +363,46 @@ module link_endpoint_bench #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Registered core flags against their rules
+    // ------------------------------------------------------------------------
+    // tx_credit_ok must equal the credit rule on the current limit and sent
+    // count. tx_ready may lag the room test by the acknowledged count of one
+    // cycle, so it must never be high where the rule is low, and must be
+    // high inside a block.
+    integer flag_checks = 0;
+
+    wire [7:0] replay_in_buffer = u_endpoint.u_tx_buffer.written - u_endpoint.u_tx_buffer.acked_core;
+    wire       ready_rule       = !u_endpoint.u_tx_buffer.first_beat ||
+                                  (u_endpoint.u_tx_buffer.link_up && replay_in_buffer < 8'd64);
+
+    genvar t;
+    generate
+        for (t = 0; t < NUM_TX_CLASSES; t = t + 1) begin : g_flag_check
+            wire [11:0] room = u_endpoint.u_tx_buffer.g_credit[t].limit - u_endpoint.u_tx_buffer.g_credit[t].sent;
+            wire        rule = u_endpoint.u_tx_buffer.link_up && room != 12'd0 && !room[11];
+
+            always @(posedge clk_core) begin
+                if (arst_core_n && u_endpoint.rst_core_n && tx_credit_ok[t] !== rule) begin
+                    $display("%0d ns FAIL %0s: tx_credit_ok[%0d] is %b, the credit rule gives %b", $time, NAME, t,
+                             tx_credit_ok[t], rule);
+                    $fatal(1, "link_endpoint_tb failed");
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk_core) begin
+        if (arst_core_n && u_endpoint.rst_core_n) begin
+            flag_checks <= flag_checks + 1;
+            if (tx_ready === 1'bx || (tx_ready && !ready_rule) ||
+                (!tx_ready && !u_endpoint.u_tx_buffer.first_beat)) begin
+                $display("%0d ns FAIL %0s: tx_ready is %b, the ready rule gives %b", $time, NAME, tx_ready, ready_rule);
+                $fatal(1, "link_endpoint_tb failed");
+            end
+        end
+    end
+
     always @(posedge clk_core) begin
         if (link_lost)     lost_pulses   <= lost_pulses + 1;
         if (link_event[0]) crc_events    <= crc_events + 1;
@@ -600,6 +640,11 @@ module link_endpoint_tb;
         $display("events: host crc %0d replay %0d sync %0d nak %0d lost %0d | media crc %0d replay %0d sync %0d nak %0d lost %0d",
                  host_crc, host_replay, host_sync, host_nak, host_lost,
                  media_crc, media_replay, media_sync, media_nak, media_lost);
+        if (u_host.flag_checks == 0 || u_media.flag_checks == 0) begin
+            $display("FAIL: the core flag rules were never checked");
+            $fatal(1, "link_endpoint_tb failed");
+        end
+        $display("core flag checks: host %0d, media %0d cycles", u_host.flag_checks, u_media.flag_checks);
         $display("PASS link_endpoint_tb");
         $finish;
     end
