@@ -62,7 +62,6 @@ module link_rx #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             at_first <= 1'b1;
-            seq_distance <= 8'd0;
             at_link  <= 1'b0;
             at_room  <= 1'b0;
             at_tail  <= 1'b0;
@@ -73,10 +72,6 @@ module link_rx #(
             at_room  <= in_block && (position == 5'd1);
             at_tail  <= in_block && (position == 5'd29);
             at_last  <= in_block && (position == 5'd30);
-
-            // the sequence test at word 30 takes this distance from word 29,
-            // and both operands are settled from word 1 on
-            seq_distance <= header_seq - expected;
         end
     end
 
@@ -146,6 +141,15 @@ module link_rx #(
     reg        block_end;
     reg        block_ok;
     wire       block_good   = header_sync && crc_good;
+
+    // the sequence test at word 30 takes this distance from word 29, and
+    // both operands are settled from word 1 on
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            seq_distance <= 8'd0;
+        else
+            seq_distance <= header_seq - expected;
+    end
 
     integer c;
 

@@ -5,8 +5,8 @@
 // writes each block into the slot of its future sequence number, and the
 // transmit side reads it for the first send and for every replay. Written
 // and acknowledged block counts cross as Gray codes, and both sides are reset
-// by the core reset only. When the link leaves UP the core side takes no new
-// block and drops the one it is taking, and the transmit side moves the
+// by the core reset only. When the link leaves UP the core side drops every
+// beat until the next UP, and the transmit side moves the
 // acknowledged count up to the written count before the link may train
 // again, so the buffer is empty on both sides at the next UP.
 module link_tx_buffer #(
@@ -80,7 +80,9 @@ module link_tx_buffer #(
 
     // tx_ready is a flop set from the next beat count and link state. The
     // room test uses the acknowledged count one cycle old, which can only
-    // hold a full buffer closed one cycle longer.
+    // hold a full buffer closed one cycle longer. While the link is not up
+    // every beat is taken and dropped, so a block that a transport began
+    // before a loss drains whole and never reaches the next session.
     wire next_first = accept ? last_beat : first_beat;
     wire next_room  = block_done ? (in_buffer < 8'd63) : (in_buffer < 8'd64);
 
@@ -101,7 +103,7 @@ module link_tx_buffer #(
             tx_ready     <= 1'b0;
         end else begin
             acked_core <= gray_to_binary(acked_gray_core);
-            tx_ready   <= !next_first || (link_up_next && next_room);
+            tx_ready   <= !next_first || !link_up_next || next_room;
             if (accept) begin
                 if (first_beat) begin
                     block_class <= tx_class;

@@ -716,17 +716,35 @@ module command_scheduler #(
     reg  [7:0]  open_bits [0:31];
     reg  [31:0] write_entries;
 
+    // Requests are registered before the lookup, because the transports sit
+    // across the device from the table and the lookup is eight levels deep.
+    reg  [4:0]  wd_tag_q;
+    reg  [2:0]  wd_index_q;
+    reg  [7:0]  rq_id_q;
+    reg  [2:0]  rq_index_q;
+    reg  [4:0]  rs_tag_q;
+    reg  [2:0]  rs_index_q;
+
+    always @(posedge clk_core) begin
+        wd_tag_q   <= wd_query_tag;
+        wd_index_q <= wd_query_index;
+        rq_id_q    <= rq_id;
+        rq_index_q <= rq_index;
+        rs_tag_q   <= rs_query_tag;
+        rs_index_q <= rs_query_index;
+    end
+
     wire [31:0] write_open = in_class[CL_ACTIVE] & write_entries & ~abandoned;
     wire [31:0] read_open  = in_class[CL_ACTIVE] & ~write_entries & ~lost;
-    wire [7:0]  wd_open    = open_bits[wd_query_tag];
-    wire [5:0]  wd_found   = find_slot(wd_query_tag, wd_query_index);
-    wire [4:0]  hq_tag     = rq_id[4:0];
+    wire [7:0]  wd_open    = open_bits[wd_tag_q];
+    wire [5:0]  wd_found   = find_slot(wd_tag_q, wd_index_q);
+    wire [4:0]  hq_tag     = rq_id_q[4:0];
     wire [7:0]  hq_open    = open_bits[hq_tag];
-    wire [5:0]  hq_found   = find_slot(hq_tag, rq_index);
-    wire [5:0]  rs_found   = find_slot(rs_query_tag, rs_query_index);
+    wire [5:0]  hq_found   = find_slot(hq_tag, rq_index_q);
+    wire [5:0]  rs_found   = find_slot(rs_tag_q, rs_index_q);
 
-    // Each answer is registered, so it belongs to the request of the cycle
-    // before. The transports hold a request for two cycles.
+    // Each answer is registered, so it belongs to the request of two cycles
+    // before. The transports hold a request for three cycles.
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             wd_query_ok   <= 1'b0;
@@ -737,11 +755,11 @@ module command_scheduler #(
             hq_volume     <= 6'd0;
             rs_query_slot <= 5'd0;
         end else begin
-            wd_query_ok   <= write_open[wd_query_tag] && wd_open[3'd7 - wd_query_index] && wd_found[5];
+            wd_query_ok   <= write_open[wd_tag_q] && wd_open[3'd7 - wd_index_q] && wd_found[5];
             wd_query_slot <= wd_found[4:0];
-            hq_ok         <= (rq_id[7:5] == 3'd0) && read_open[hq_tag] && hq_open[3'd7 - rq_index] && hq_found[5];
+            hq_ok         <= (rq_id_q[7:5] == 3'd0) && read_open[hq_tag] && hq_open[3'd7 - rq_index_q] && hq_found[5];
             hq_slot       <= hq_found[4:0];
-            hq_lba        <= entry_first[hq_tag] + {29'd0, rq_index};
+            hq_lba        <= entry_first[hq_tag] + {29'd0, rq_index_q};
             hq_volume     <= entry_volume[hq_tag];
             rs_query_slot <= rs_found[4:0];
         end

@@ -267,12 +267,12 @@ module host_transport (
     wire header_ok = (item_data[127:120] == OP_WRITE_DATA) && (item_data[119:117] == 3'd0) &&
                      (item_data[111:107] == 5'd0) && wd_query_ok;
 
-    // The query is held for two cycles and its answer taken in the second,
-    // which suits both a same-cycle and a registered answer.
+    // The query is held for three cycles and its answer taken in the third,
+    // because the scheduler registers both the request and the answer.
     reg  [1:0] wd_query_age;
     wire       header_here  = (write_state == WRITE_IDLE) && item_valid && item_entry &&
                               !item_end_ok && !item_end_bad;
-    wire       header_ready = wd_query_age[1];
+    wire       header_ready = (wd_query_age == 2'd3);
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -400,6 +400,7 @@ module host_transport (
     reg [8:0]  send_issued;
     reg [2:0]  send_pad;
     reg        send_settled;
+    reg        send_answered;
     reg [4:0]  send_slot;
     reg [2:0]  tx_in_flight;
     reg [2:0]  purpose_tx;
@@ -420,7 +421,7 @@ module host_transport (
     wire        record_full;
     wire        record_empty;
     wire [8:0]  record_head;
-    wire        header_push = (send_state == SEND_HEADER) && send_settled && !record_full;
+    wire        header_push = (send_state == SEND_HEADER) && send_answered && !record_full;
     wire        pad_push    = (send_state == SEND_PAD) && (tx_in_flight == 3'd0) && !purpose_tx[2];
     wire        record_push = header_push && !tx_response && packer_in_ready;
     wire        pad_take    = pad_push && packer_in_ready;
@@ -539,6 +540,7 @@ module host_transport (
             send_volume   <= 6'd0;
             send_sector   <= 3'd0;
             send_settled  <= 1'b0;
+            send_answered <= 1'b0;
             send_slot     <= 5'd0;
             send_issued   <= 9'd0;
             send_pad      <= 3'd0;
@@ -548,17 +550,21 @@ module host_transport (
             rs_ready      <= (send_state_next == SEND_IDLE) && !abort_next;
 
             if (rs_take) begin
-                send_tag     <= rs_tag;
-                send_count   <= rs_count;
-                send_lba     <= rs_lba;
-                send_volume  <= rs_volume;
-                send_sector  <= 3'd0;
-                send_settled <= 1'b0;
+                send_tag      <= rs_tag;
+                send_count    <= rs_count;
+                send_lba      <= rs_lba;
+                send_volume   <= rs_volume;
+                send_sector   <= 3'd0;
+                send_settled  <= 1'b0;
+                send_answered <= 1'b0;
             end
 
+            // The slot query is answered two cycles after the header's tag
+            // and sector settle.
             case (send_state)
                 SEND_HEADER: begin
-                    send_settled <= 1'b1;
+                    send_settled  <= 1'b1;
+                    send_answered <= send_settled;
                     if (record_push) begin
                         send_slot   <= rs_query_slot;
                         send_issued <= 9'd0;
@@ -573,8 +579,9 @@ module host_transport (
                     if (pad_take) begin
                         send_pad <= send_pad + 3'd1;
                         if (send_pad == 3'd3) begin
-                            send_sector  <= send_sector + 3'd1;
-                            send_settled <= 1'b0;
+                            send_sector   <= send_sector + 3'd1;
+                            send_settled  <= 1'b0;
+                            send_answered <= 1'b0;
                         end
                     end
                 end

@@ -417,12 +417,13 @@ module media_transport #(
     wire [7:0]  header_status = item_data[103:96];
     wire [15:0] header_epoch  = item_data[47:32];
 
-    // The query is held for two cycles and its answer taken in the second,
-    // which suits both a same-cycle and a registered answer.
+    // The query is held for three cycles and its answer taken in the third,
+    // because the scheduler registers both the request and the answer. The
+    // sweep engine answers one cycle earlier, and its answer stays.
     reg  [1:0] rq_age;
     wire       header_here  = (read_state == READ_IDLE) && item_valid && item_entry &&
                               !item_end_ok && !item_end_bad;
-    wire       header_ready = rq_age[1];
+    wire       header_ready = (rq_age == 2'd3);
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin

@@ -369,12 +369,12 @@ module link_endpoint_bench #(
     // tx_credit_ok must equal the credit rule on the current limit and sent
     // count. tx_ready may lag the room test by the acknowledged count of one
     // cycle, so it must never be high where the rule is low, and must be
-    // high inside a block.
+    // high inside a block. While the link is not up every beat is taken.
     integer flag_checks = 0;
 
     wire [7:0] replay_in_buffer = u_endpoint.u_tx_buffer.written - u_endpoint.u_tx_buffer.acked_core;
-    wire       ready_rule       = !u_endpoint.u_tx_buffer.first_beat ||
-                                  (u_endpoint.u_tx_buffer.link_up && replay_in_buffer < 8'd64);
+    wire       ready_rule       = !u_endpoint.u_tx_buffer.first_beat || !u_endpoint.u_tx_buffer.link_up ||
+                                  replay_in_buffer < 8'd64;
 
     genvar t;
     generate
