@@ -72,7 +72,7 @@ synth:
 	$(MAKE) VARIANT=$(VARIANT) flow-stitch
 
 pack:
-	$(MAKE) -j$(JOBS) VARIANT=$(VARIANT) flow-pack-only
+	$(MAKE) -j$(JOBS) VARIANT=$(VARIANT) flow-boundaries flow-pack-only
 
 # ----------------------------------------------------------------------------
 # Planted faults

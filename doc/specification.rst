@@ -110,10 +110,11 @@ Every output of a core-clock unit comes from a flip-flop or lies at most two
 LUT levels behind flip-flops, and no output depends combinationally on an
 input of its unit, so no timing path runs through two units. The ready of an
 input stream comes from a skid buffer or from state computed one cycle
-ahead. A query port (``wd_query``, ``rs_query`` and ``rq``/``hq`` of the
-scheduler, ``sq`` of the sweep engine, ``gq`` of the key store) answers in
-the cycle after its request, and the requester holds each request for two
-cycles and takes the answer in the second. The staging readies are the only
+ahead. The query ports of the scheduler (``wd_query``, ``rs_query`` and
+``rq``/``hq``) register the request and the answer, so the answer comes two
+cycles after the request, and the transports hold each request for three
+cycles and take the answer in the third. The ``sq`` port of the sweep engine
+and the ``gq`` port of the key store answer in the cycle after the request. The staging readies are the only
 listed exception, because its read and write ports are arbitrated and each
 ready depends on the other port's valid. ``flow/check_boundaries.py`` checks
 every unit netlist against these rules (``make flow-boundaries``), and each
@@ -1454,15 +1455,16 @@ the steps below.
 1. The write-back sends one insert under the new stamp for each stripe whose
    insert answer the sweep holds, and ends when all of them have been
    answered.
-2. The sweep record's watermark word is written.
-3. LINK_STATE[3] and STATUS[10] are set, and every LOOKUP and INSERT without
+2. LINK_STATE[3] and STATUS[10] are set, and every LOOKUP and INSERT without
    an answer is sent again in its first order, ahead of any new request.
+3. The sweep engine writes the sweep record's watermark word as its first
+   own request, when the sweep context is live (not idle, or a valid record
+   was restored) and no core-reset restore is running.
 
 RELEASE has no answer. A release lost in the flush leaves only a stale entry,
-which the new stamp makes harmless. Note that the sweep engine does not yet
-write the watermark word of step 2. The record then stays at its last
-written value until the next release, which is behind the true watermark and
-therefore safe.
+which the new stamp makes harmless. Until step 3 the record keeps its last
+written watermark, which is behind the true watermark and therefore safe,
+and the record never runs ahead of the acknowledged watermark.
 
 5.7 Key store
 -------------
@@ -2845,7 +2847,9 @@ a write instead (section 9.1), which the model does not check.
 ------------
 
 Every configuration gave its expected result, and the whole set ended with
-``murphi: 25 passed, 0 failed`` after 19 min 55 s. The fixed models passed as
+``murphi: 25 passed, 0 failed`` after 19 min 55 s. The eight lock-client
+runs were repeated after the read pipe grew to six stages, again with every
+expected result, and the lock_client row below is from that run. The fixed models passed as
 below, and each variant with one fix removed gave a counterexample. The
 figures are those of the run record Murphi Models of the Lock Table,
 Scheduler and Sweep, section 3.
@@ -2888,8 +2892,8 @@ Scheduler and Sweep, section 3.
      - 43
    * - lock_client
      - up to 2 SRAM-domain resets, either start stamp, liveness
-     - 3,604,757
-     - 120
+     - 4,187,355
+     - 160
 
 The fixes that the variants remove are listed below with the counterexample
 each gave. Three of them were found by the models and are marked new, and
@@ -3061,8 +3065,10 @@ The limitations below are known in the design as built.
    * - TX word clocks from PLL outputs
      - the phase against the edge clock and the ODDRX2F gearing are not
        checked by any tool or on hardware (section 6.1)
-   * - No watermark write after an SRAM-domain write-back
-     - the sweep record can lag until the next release (section 5.6)
+   * - Scheduler state read and written six cycles apart
+     - the scanner, the queries and the message builder see an entry's
+       update up to five cycles late. No Murphi model of that pipeline
+       exists (section 8.6)
 
 Appendix A Verification formats
 ===============================

@@ -11,7 +11,7 @@ module four_state_monitor;
     integer checks    = 0;
     integer unknowns  = 0;
     real    released  = -1.0;
-    integer bit;
+    integer lane;
 
     // Outputs that control the board, sampled when the DUT drives them
     wire [57:0] controls = {
@@ -44,11 +44,11 @@ module four_state_monitor;
                     $display("%0t four-state: unknown control output %b", $realtime, controls);
             end
             // a floating QSPI line is Z, while X shows a contention or an unknown drive
-            for (bit = 0; bit < 4; bit = bit + 1)
-                if (tb_top.qspi_io[bit] === 1'bx) begin
+            for (lane = 0; lane < 4; lane = lane + 1)
+                if (tb_top.qspi_io[lane] === 1'bx) begin
                     unknowns = unknowns + 1;
                     if (unknowns <= 10)
-                        $display("%0t four-state: unknown on qspi_io[%0d]", $realtime, bit);
+                        $display("%0t four-state: unknown on qspi_io[%0d]", $realtime, lane);
                 end
         end
         if ($realtime >= end_ns) begin

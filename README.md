@@ -39,98 +39,117 @@ installs what is missing and calls `make -j4 ci`. Everything is built under
 | `make unit` | unit testbenches |
 | `make link-unit` | link endpoint against the independent partner model |
 | `make tb-ci` | top-level testbench cases, each checked by the reference model |
-| `make pack` | per-unit synthesis, stitching and nextpnr packing of variant X |
+| `make pack` | per-unit synthesis, boundary check of every unit netlist, stitching and nextpnr packing of variant X |
 | `make faults` | planted-fault table: every planted fault must be caught |
 | `make model` | both Murphi models (outside CI; needs the `rumur` package) |
-| `make ooc` | out-of-context place and route of every unit |
-| `make release` | place and route of variant X on seeds 1 to 4, and the bitstream |
+| `make ooc` | out-of-context place and route of every unit in its registered harness |
+| `make release` | place and route of variant X on seeds 1 to 4 with the bitstream, and the three checks below |
+| `make four-state` | one case in Icarus, failing on any unknown control output after reset |
+| `make coverage` | every CI case on a line-coverage build, failing below 90 % of the RTL's lines |
+| `make netlist-smoke` | host_rw_sizes on the synthesized netlist of variant X |
 
 ## Status
 
-The figures below name the run that made them. Unit figures come from the
-out-of-context runs recorded in `runs/`, the full-design figures from the
-place and route of commit d6cefb9 (`runs/pnr-x.md`), and the testbench results
-from the runs of commits 5f887aa and 4c25d0e recorded in `runs/tb-cases.md`.
+The figures below name the run that made them. The full-design figures come
+from run 2 of `runs/pnr-x.md` (commit 119da1f, seeds 1 to 4), the unit
+figures from `runs/ooc-units.md` (commit 119da1f) and the link endpoint
+records, and the testbench results from `runs/tb-cases.md`.
 
 What is met:
 
 | Item | Result | Source |
 |---|---|---|
+| Every clock of the full design | met on seeds 1, 3 and 4: core 103.0, 93.8 and 95.6 MHz of 90; SRAM 213 to 216 of 150; link word clocks 175.6 to 213.9 of 150; QSPI 159 to 181 of 50 | `runs/pnr-x.md`, run 2 |
 | Pin and bank plan | every port on its pin, bank and I/O standard, checked against the Trellis database; 10 bad LPFs rejected | `make pins` |
-| Murphi models | both pass with every fix; every fix-removed variant reaches its counterexample (review findings 1, 2, 3 and 6, and the further fixes listed there) | `runs/murphi.md` |
+| Unit boundaries | every core unit's outputs come from flip-flops or at most two levels behind them, checked on every unit netlist in CI; staging's arbitrated readies are the one listed exception | `make pack` |
+| Core units out of context | every core unit meets 120 MHz (90 plus a third) in a harness that registers its ports, the lock client 200 MHz on the SRAM clock | `runs/ooc-units.md` |
+| Murphi models | both pass with every fix; every fix-removed variant reaches its counterexample; the lock-client model follows the six-stage read pipe | `runs/murphi.md` |
 | Reference model | 82 unit tests, IEEE Std 1619 and GCM vectors, checker fails on corrupted logs | `make refmodel-test` |
-| cipher_xts | full width, 716.8 cycles per sector per lane (limit 819), 120 MHz out of context on every seed | `runs/cipher_xts.md` |
+| cipher_xts | full width, 716.8 cycles per sector per lane (limit 819), 147.8 MHz in its harness | `runs/cipher_xts.md`, `runs/ooc-units.md` |
 | Unit testbenches | cipher_xts, key_store, management_port, sector_staging, crossing library with a Gray-pointer proof | `make unit` |
-| Link endpoint | trains, replays and survives domain resets, drift and clock loss against the independent partner | `make link-unit` |
-| Top level | 41 of 42 cases pass, checked bit-exactly by the model: host writes and reads of 1 to 8 sectors at full width, CRC errors with replay, stalls, drifting clocks, a reset of each domain, key loads, the sweep with its failures, halt and resume, and every Murphi counterexample | `make tb-ci`, runs/tb-cases.md |
-| Full design | synthesized per unit, stitched, packed, placed and routed once | `runs/pnr-x.md` |
-| Planted faults | four faults, one in the LPF, all caught | `make faults`, runs/planted-faults.md |
-| CI | `.ci/run` passed from a clean checkout with an empty HOME at commit 4c25d0e in 13 min 49 s, with all 42 cases | `make -j4 ci` |
+| Link endpoint | trains, replays, empties its queues on a loss and survives domain resets, drift and clock loss against the independent partner; core flags checked every cycle | `make link-unit` |
+| Top level | all 42 cases pass, checked bit-exactly by the model: host writes and reads of 1 to 8 sectors at full width, CRC errors with replay, stalls, drifting clocks, a reset of each domain with an access in the first cycle after it, key loads, the sweep with its failures, halt and resume, and every Murphi counterexample | `make tb-ci`, `runs/tb-cases.md` |
+| Planted faults | four faults, one in the LPF, all caught | `make faults`, `runs/planted-faults.md` |
+| CI | see `runs/tb-cases.md` for the last CI run | `make -j4 ci` |
 
 What is open:
 
 | Item | State |
 |---|---|
-| Core clock of the full design | 32.9 MHz of 90 (runs/pnr-x.md); SRAM clock 126.3 of 150; media RX word clock 140.3 of 150 |
-| Out-of-context margin | staging (115 to 124 MHz) and the link clocks (media RX 151.7 MHz on its worst seed) are below a third faster than their clocks; scheduler, transports, sweep engine and lock client were never timed alone |
-| Floorplan | no shell regions and no placement maps yet |
+| Seed 2 of the full design | core clock 82.5 MHz of 90 on commit 119da1f, limited by a query path between units placed far apart; the request is now registered at the scheduler, not yet placed again |
+| Floorplan | no shell regions; the unit maps and their hashes are written by every run, but nothing locks them yet (known issue 18) |
 | Variant G | not built |
-| Release runs | rate runs, coverage, netlist smoke test, four-state top-level run and seeds 2 to 4 not run |
-| Top-level cases | `reset_host_rx` fails (first item of the known issues); `rate_host_3g6` and `rate_mixed` are release runs and were not run |
+| Release runs | rate runs not run; coverage and the netlist smoke test ran on earlier RTL of this session only (known issue 19); hold has no figure |
 
 ## Known issues
 
 Each item below is a failing test, a missed target or a weakness found by a
 probe, a model or by reasoning.
 
-1. `reset_host_rx` fails (listed in `tests/known_misses.txt`). The link
-   endpoint keeps its RX FIFOs and TX queue across a reset of its RX or TX
-   domain, although the specification says that leaving UP empties them.
-   Commands that reached the RX FIFO before the host link went down are
-   therefore delivered after the loss, are not marked abandoned, and get a
-   grant that the host, which has given them up, never answers. A read that
-   overlaps such a write then waits for it, and the run times out. Blocks
-   built before the loss (grants, read data, completions) are also sent
-   after the link comes back.
-2. The core clock misses 90 MHz by a factor of 2.7 in the full design: a
-   combinational valid/ready path runs from the media RX FIFO through the
-   media transport into the scheduler's table scan (runs/pnr-x.md).
-3. The SRAM clock (126.3 MHz) and the media RX word clock (140.3 MHz) miss
-   150 MHz in the full design.
-4. nextpnr-ecp5 0.11 prints hold only when it finds a violation, so no hold
+1. Seed 2 of commit 119da1f misses the core clock (82.5 MHz). The limit was
+   the write-data query from the host transport into the scheduler's slot
+   lookup, 10.47 ns of it routing between units placed apart. The scheduler
+   now registers each query request, but the change has not been placed.
+2. The link TX word clocks reach 177.9 to 183.0 MHz out of context at the
+   fast corner, against 200 MHz (150 plus a third), limited by the replay
+   RAM's 4.26 ns clock-to-out. The RAM's output register would need an
+   instantiated DP16KD, which the netlist smoke test's RAM model does not
+   cover yet. In the full design the TX word clocks reach 172.7 to 190.8 MHz.
+3. nextpnr-ecp5 0.11 prints hold only when it finds a violation, so no hold
    figure exists for any run.
-5. The TX word clocks come from PLL outputs instead of CLKDIVF, because
+4. The TX word clocks come from PLL outputs instead of CLKDIVF, because
    nextpnr places both dividers of one side on one site. Whether ODDRX2F
    keeps its gearing with such a word clock is not checked on hardware.
-6. The SRAM capture latency (edge 4 of clk_sram) was set against the
-   testbench SRAM model with an assumed 5.5 ns round trip. The routed
-   figures of the SRAM budget (Specification, section 9.1) are not filled in.
-7. The 512-bit key expansion takes 229 core cycles (2.5 us); the reference
+5. The SRAM budget (Specification, section 9.1) has no routed figures yet.
+   The capture at edge 4 was derived for a pipelined ZBT part with the
+   assumed t_KQ of 3.5 ns and a 5.5 ns round trip, and the testbench model
+   fails the sweep cases when its round trip is raised to 7.0 ns.
+6. The 512-bit key expansion takes 229 core cycles (2.5 us); the reference
    model and the scenarios assume at most 2 us after the expand command.
    The scenarios leave more time in practice through their QSPI accesses.
-8. The command scheduler with both transports is 10,550 LUT4 against the
-   requirements' estimate of 2,000, and the sweep engine with its lock
-   client 3,731 against 2,500. The whole design uses 60,374 TRELLIS_COMB
-   against the 43,500 LUTs estimated for variant X.
-9. The link endpoints use 10 and 12 block RAMs against the estimate of 8;
-    the built shell uses about 118 against 112.
-10. Staging has one shared read path, whose load is estimated at about 94 %
-    at 3.6 Gb/s each way because each decrypted host sector is read back
-    once before it is sent. No rate run measured it.
-11. A QSPI write cut in the first frame after a QSPI-domain reset sets no
+7. The design is larger than the requirements estimate. Unit figures of
+   commit 119da1f (LUT4): scheduler 6,639, host transport 1,668, media
+   transport 3,595 (together 11,902 against 2,000), sweep engine and lock
+   client 3,736 against 2,500, link endpoints 3,618 and 3,890 against 3,000.
+   The whole design takes 62,534 TRELLIS_COMB and 30,350 flip-flops against
+   43,500 LUTs. The skid buffers and registered outputs of the re-timing
+   added about 1,700 LUT4 and 6,000 flip-flops.
+8. The link endpoints use 10 and 12 block RAMs against the estimate of 8;
+   the built shell uses about 118 against 112.
+9. Staging has one shared read path, whose load is estimated at about 94 %
+   at 3.6 Gb/s each way because each decrypted host sector is read back
+   once before it is sent. No rate run measured it.
+10. A QSPI write cut in the first frame after a QSPI-domain reset sets no
     STATUS bit.
-12. The sweep engine does not write the watermark record word after a lock
-    write-back, which the specification asks for.
-13. On a media link loss every command in flight completes LINK_LOST; the
+11. On a media link loss every command in flight completes LINK_LOST; the
     message model lets a command whose media access has not started wait
     for the new session.
-14. Counters saturate after about 11 hours at full rate, and only a core
+12. Counters saturate after about 11 hours at full rate, and only a core
     reset clears them.
-15. The Murphi message model was not run with two faults in one run, nor
+13. The Murphi message model was not run with two faults in one run, nor
     with a core reset and two commands on the wide layout: both exceed the
     five-minute limit (runs/murphi.md).
-16. Scenario files cannot preset an SRAM word, so the stamp wrap-around
+14. Scenario files cannot preset an SRAM word, so the stamp wrap-around
     counterexample is reached only through a clear cut by an SRAM reset.
-17. The planted-fault table holds four faults; the scheduler, transports,
+15. The planted-fault table holds four faults; the scheduler, transports,
     sweep engine, lock client and link endpoint have none yet, because their
     only covering checks are the top-level cases.
+16. The scheduler reads an entry's state and writes it six cycles later.
+    The scanner, the queries and the message builder can see an update up
+    to five cycles late. This was argued safe but has no Murphi model of the
+    pipeline, and the action rate (15 million per second against an
+    estimated 2.5 million needed) was not measured by a rate run.
+17. The sweep record's watermark word after an SRAM-domain restart is
+    written after LINK_STATE[3] is set and after the resent requests
+    (Specification, section 5.6). No case checks the record's contents.
+18. No floorplan. With the shell at about 33,000 LUT positions against the
+    16,000 of the estimate, a central cipher region sized for variant G at
+    75 % fill (about 45,000 positions) leaves a ring of about 38,000 for the
+    shell, over 85 % full once split into unit regions. The shell must
+    shrink, or the G region run fuller, before the regions are drawn.
+19. Coverage (96.3 % of 4,722 RTL line points, all 42 cases) and the
+    netlist smoke test (host_rw_sizes passed) ran on the RTL of this
+    session before the last re-timing commits, not on the figures' commit.
+    The netlist run cannot apply a single domain reset, because synthesis
+    merges the domain resets into the board reset.
+20. The four-state run covers only the first 60 us of one case.

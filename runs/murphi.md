@@ -6,7 +6,7 @@ Two models check the ordering rules of the lock table, the command scheduler and
 
 `models/murphi/messages.m` is the message model. It holds the host commands and their arrival order, the in-flight table with the overlap rule, the scheduler's lock check, the lock client as one ordered request queue with in-order answers, the sweep context with two stripes in flight, the watermark and its SRAM record, the media bridge with writes stored in any order, the media session with epochs, and four faults: core reset, SRAM-domain reset with the lock write-back, media link loss, and halt with resume. Every link between these parts is a FIFO of messages, and a message that the receiving state does not expect stops the check with an error.
 
-`models/murphi/lock_client.m` is the cycle-level model of the lock-table client in the SRAM clock domain. It holds the request FIFO from the core, the issue stage, a 4-stage read pipe and a 3-stage write pipe, the 4-way buckets in the SRAM, the stamp word, the restart sequence, the response FIFO to the core, and an abstract core with host commands and a two-stripe sweep. One rule advances the client by one SRAM clock, and the core acts between clocks.
+`models/murphi/lock_client.m` is the cycle-level model of the lock-table client in the SRAM clock domain. It holds the request FIFO from the core, the issue stage, a 6-stage read pipe and a 3-stage write pipe, the 4-way buckets in the SRAM, the stamp word, the restart sequence, the response FIFO to the core, and an abstract core with host commands and a two-stripe sweep. One rule advances the client by one SRAM clock, and the core acts between clocks.
 
 The model sizes are listed below. The wide geometry has 2 sectors a stripe and 4 sectors in all, the narrow one has 1 sector a stripe and 2 in all.
 
@@ -67,14 +67,14 @@ The runs of the fixed models and of the variants with one fix removed are listed
 | messages_no_session_link | FIX_SESSION off, link loss, unknown answers dropped | counterexample | found | 5,451 | 13,576 | 0 |
 | messages_no_halt_release_after_ack | FIX_HALT_RELEASE_AFTER_ACK off, halt | counterexample | found | 228,110 | 610,012 | 9 |
 | messages_no_halt_wm_hold | FIX_HALT_WATERMARK_HOLD off, halt | counterexample | found | 1,976,885 | 6,377,835 | 97 |
-| lock_client | up to 2 SRAM-domain resets, either start stamp, liveness | pass | pass | 3,604,757 | 10,997,797 | 120 |
-| lock_client_no_release_after_wm | FIX_RELEASE_AFTER_WATERMARK off | counterexample | found | 915,355 | 2,530,149 | 10 |
-| lock_client_no_drain_order | FIX_DRAIN_IN_CLIENT_ORDER off | counterexample | found | 72,361 | 170,580 | 0 |
-| lock_client_no_check_once | FIX_LOCK_CHECK_ONCE off | counterexample | found | 7,122,971 | 19,912,840 | 90 |
-| lock_client_no_writeback | FIX_SRAM_WRITEBACK off | counterexample | found | 232,728 | 602,492 | 2 |
-| lock_client_no_pending_stall | FIX_PENDING_STALL off | counterexample | found | 50,477 | 115,447 | 1 |
-| lock_client_no_stamp | FIX_STAMP off | counterexample | found | 275,542 | 719,104 | 3 |
-| lock_client_no_stamp_after_clear | FIX_STAMP_AFTER_CLEAR off, 2 resets | counterexample | found | 1,127,045 | 3,236,445 | 14 |
+| lock_client | up to 2 SRAM-domain resets, either start stamp, liveness | pass | pass | 4,187,355 | 12,715,825 | 160 |
+| lock_client_no_release_after_wm | FIX_RELEASE_AFTER_WATERMARK off | counterexample | found | 1,051,407 | 2,905,226 | 12 |
+| lock_client_no_drain_order | FIX_DRAIN_IN_CLIENT_ORDER off | counterexample | found | 89,901 | 211,971 | 0 |
+| lock_client_no_check_once | FIX_LOCK_CHECK_ONCE off | counterexample | found | 8,581,650 | 24,053,211 | 111 |
+| lock_client_no_writeback | FIX_SRAM_WRITEBACK off | counterexample | found | 294,553 | 766,637 | 3 |
+| lock_client_no_pending_stall | FIX_PENDING_STALL off | counterexample | found | 71,738 | 168,971 | 1 |
+| lock_client_no_stamp | FIX_STAMP off | counterexample | found | 333,775 | 871,900 | 4 |
+| lock_client_no_stamp_after_clear | FIX_STAMP_AFTER_CLEAR off, 2 resets | counterexample | found | 1,385,009 | 3,994,262 | 17 |
 
 The whole set took 19 min 55 s and ended with the line below.
 
@@ -200,3 +200,14 @@ Two cases rely on decisions of section 5 that the specification does not state y
 The Murphi runs were made once on this machine. The two-fault configurations and the wide core-reset run with two commands were tried and stopped at the limits given in section 6.
 
 The testbench cases pass the reference model (`khice.simulate`, then `khice.check`) and the testbench's `+dry_run` parse. Their runs on the RTL are not recorded here, and none of them has passed on the RTL yet.
+
+## Lock-client model with the six-stage read pipe
+
+The lock client now registers its fetch, read word and compare, so its read
+pipe to the evaluate stage is six cycles deep, and the model's READ_DEPTH
+went from 4 to 6. The eight lock-client runs were repeated with
+`MURPHI_ONLY='^lock_client' make model`. All eight gave their expected
+result (`murphi: 8 passed, 0 failed`), and the lock_client rows above are
+the figures of that run. The message-model runs were not repeated, because
+that model has no pipeline stage that changed.
+

@@ -54,12 +54,8 @@ takes 1.75 ms of simulated time, before its scenario starts.
 | sweep_sram_reset | PASS | 145.6 | PASS sweep_sram_reset: 4 commands, 6 register reads, 16 media sectors |
 | sweep_unwritten | PASS | 141.8 | PASS sweep_unwritten: 8 commands, 5 register reads, 9 media sectors |
 
-`reset_host_rx` is a listed miss. After the host RX reset the endpoint
-delivers commands that reached its RX FIFO before the link went down. They
-are not marked abandoned, one of them is a write that gets a grant the host
-has given up, and a read overlapping it then waits for ever. The simulation
-stops at its time-out. The fix is to empty the RX FIFOs and the TX queue when
-the link leaves UP, as the specification says.
+`reset_host_rx` was then a listed miss: commands that reached the endpoint's
+RX FIFO before the host link went down were delivered after it.
 
 All 42 cases then ran together in the CI run of commit 4c25d0e (`.ci/run`
 from a clean checkout with an empty HOME, 13 min 49 s in all): 41 passed and
@@ -68,5 +64,74 @@ failed on `murphi_sram_reset_during_clear`, which restarts the board reset,
 waits out a second lock-table clear and ends near 4 ms of simulated time,
 past the testbench limit of 3.5 ms that CI then set. The limit is now 5 ms.
 
-Not run: the release-only rate cases `rate_host_3g6` and `rate_mixed`, and
-any case in Icarus (four-state) or on the synthesized netlist.
+## Runs after the re-timing
+
+The endpoint now empties its RX FIFOs when the link leaves UP. The case
+still failed after that, because the host partner model kept the frames it
+had queued but not begun at the loss and sent them after the next UP,
+although the host had given those commands up. The partner now drops them,
+as the link protocol asks of both ends, and `reset_host_rx` passed in the
+first full run after that (commit f8808b3, `make TB_OUT=build/tb-int TB_JOBS=8
+tb-ci`), together with the other 41 cases. The known-miss list is empty.
+
+The last full run before landing used the RTL of commit 997eab2 (query
+requests registered in the scheduler, link endpoint dropping beats while
+the link is down), with `make TB_OUT=build/tb-fin TB_JOBS=10 tb-ci`. All 42
+passed:
+
+| Case | Result | Wall time (s) | Checker |
+|---|---|---|---|
+| clock_drift | PASS | 151.2 | PASS clock_drift: 7 commands, 3 register reads, 16 media sectors |
+| host_rw_sizes | PASS | 168.7 | PASS host_rw_sizes: 24 commands, 10 register reads, 40 media sectors |
+| key_load_core_reset | PASS | 130.8 | PASS key_load_core_reset: 2 commands, 11 register reads, 2 media sectors |
+| key_load_cs_cut | PASS | 118.6 | PASS key_load_cs_cut: 2 commands, 11 register reads, 2 media sectors |
+| key_reload_generation | PASS | 153.6 | PASS key_reload_generation: 5 commands, 13 register reads, 6 media sectors |
+| link_crc_replay | PASS | 142.6 | PASS link_crc_replay: 6 commands, 3 register reads, 17 media sectors |
+| link_stall | PASS | 143.2 | PASS link_stall: 21 commands, 3 register reads, 16 media sectors |
+| murphi_admit_behind_waiter | PASS | 133.3 | PASS murphi_admit_behind_waiter: 3 commands, 8 register reads, 12 media sectors |
+| murphi_drain_crossing | PASS | 149.1 | PASS murphi_drain_crossing: 6 commands, 3 register reads, 6 media sectors |
+| murphi_halt_issued_writes | PASS | 131.1 | PASS murphi_halt_issued_writes: 2 commands, 8 register reads, 4 media sectors |
+| murphi_halt_watermark_hold | PASS | 133.7 | PASS murphi_halt_watermark_hold: 2 commands, 7 register reads, 4 media sectors |
+| murphi_lookup_behind_insert | PASS | 139.1 | PASS murphi_lookup_behind_insert: 6 commands, 3 register reads, 6 media sectors |
+| murphi_partial_lock_check | PASS | 147.4 | PASS murphi_partial_lock_check: 5 commands, 3 register reads, 10 media sectors |
+| murphi_release_after_watermark | PASS | 140.4 | PASS murphi_release_after_watermark: 2 commands, 6 register reads, 4 media sectors |
+| murphi_sram_reset_during_clear | PASS | 260.2 | PASS murphi_sram_reset_during_clear: 3 commands, 7 register reads, 4 media sectors |
+| murphi_sram_reset_lookup | PASS | 131.2 | PASS murphi_sram_reset_lookup: 4 commands, 7 register reads, 4 media sectors |
+| murphi_sram_reset_stale_entry | PASS | 114.1 | PASS murphi_sram_reset_stale_entry: 3 commands, 6 register reads, 4 media sectors |
+| murphi_stale_read_after_core_reset | PASS | 138.6 | PASS murphi_stale_read_after_core_reset: 2 commands, 6 register reads, 4 media sectors |
+| murphi_write_in_bridge_core_reset | PASS | 142.4 | PASS murphi_write_in_bridge_core_reset: 2 commands, 8 register reads, 4 media sectors |
+| murphi_write_in_bridge_link_loss | PASS | 133.0 | PASS murphi_write_in_bridge_link_loss: 2 commands, 6 register reads, 4 media sectors |
+| read_slot_reservation | PASS | 167.0 | PASS read_slot_reservation: 8 commands, 3 register reads, 24 media sectors |
+| reset_core | PASS | 145.2 | PASS reset_core: 7 commands, 6 register reads, 12 media sectors |
+| reset_host_rx | PASS | 134.2 | PASS reset_host_rx: 7 commands, 4 register reads, 12 media sectors |
+| reset_host_tx | PASS | 139.8 | PASS reset_host_tx: 7 commands, 4 register reads, 12 media sectors |
+| reset_media_rx | PASS | 162.3 | PASS reset_media_rx: 7 commands, 4 register reads, 16 media sectors |
+| reset_media_tx | PASS | 161.9 | PASS reset_media_tx: 7 commands, 4 register reads, 16 media sectors |
+| reset_qspi | PASS | 149.6 | PASS reset_qspi: 7 commands, 4 register reads, 16 media sectors |
+| reset_sram | PASS | 138.5 | PASS reset_sram: 7 commands, 4 register reads, 16 media sectors |
+| session_core_reset | PASS | 166.1 | PASS session_core_reset: 3 commands, 7 register reads, 16 media sectors |
+| sweep_basic | PASS | 166.1 | PASS sweep_basic: 11 commands, 5 register reads, 26 media sectors |
+| sweep_drain_two_writes | PASS | 140.5 | PASS sweep_drain_two_writes: 3 commands, 5 register reads, 8 media sectors |
+| sweep_fail_ecc | PASS | 156.0 | PASS sweep_fail_ecc: 2 commands, 6 register reads, 16 media sectors |
+| sweep_fail_parity | PASS | 172.9 | PASS sweep_fail_parity: 4 commands, 9 register reads, 16 media sectors |
+| sweep_halt_two_stripes | PASS | 179.1 | PASS sweep_halt_two_stripes: 7 commands, 6 register reads, 24 media sectors |
+| sweep_link_loss | PASS | 161.7 | PASS sweep_link_loss: 2 commands, 6 register reads, 16 media sectors |
+| sweep_ooo_ack | PASS | 136.2 | PASS sweep_ooo_ack: 4 commands, 5 register reads, 16 media sectors |
+| sweep_partial_read_lock | PASS | 151.2 | PASS sweep_partial_read_lock: 3 commands, 5 register reads, 8 media sectors |
+| sweep_resume_core_reset | PASS | 170.6 | PASS sweep_resume_core_reset: 2 commands, 8 register reads, 16 media sectors |
+| sweep_sram_reset | PASS | 153.1 | PASS sweep_sram_reset: 4 commands, 6 register reads, 16 media sectors |
+| sweep_unwritten | PASS | 148.4 | PASS sweep_unwritten: 8 commands, 5 register reads, 9 media sectors |
+| write_abort_ecc | PASS | 128.3 | PASS write_abort_ecc: 3 commands, 6 register reads, 4 media sectors |
+| write_credit_blocked | PASS | 154.9 | PASS write_credit_blocked: 5 commands, 3 register reads, 8 media sectors |
+
+The SRAM model's t_KQ and t_KQX were raised to the assumed 3.5 and 1.5 ns of
+the SRAM budget in that run. The same model with its round trip raised from
+5.5 to 7.0 ns makes `sweep_basic` fail its check (completion UNWRITTEN at
+sector 0), which shows that the capture timing is exercised.
+
+`make four-state` ran `host_rw_sizes` in Icarus for 60 us: 54,801 samples
+after the board reset showed no unknown control output. The SRAM model
+reported `ce_n` unknown once, at 22 ns, inside the board reset, before the
+first clk_sram edge loads the I/O register.
+
+Not run: the release-only rate cases `rate_host_3g6` and `rate_mixed`.
