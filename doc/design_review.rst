@@ -188,7 +188,9 @@ The findings of the review are given below.
        region.
      - per-unit map hashes recorded by each place-and-route run and
        compared with the variant X run
-     - not yet run, no release run exists
+     - Maps and hashes are written by every full run since commit 441450d
+       (run 2 of the place-and-route record). No run of variant G exists to
+       compare them with, and no run locks them yet.
    * - 12
      - Keying the decrypt lane from the metadata header puts the key fetch
        and the tweak before each sector's first block, which lowers the X

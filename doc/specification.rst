@@ -2101,9 +2101,11 @@ RX FIFOs (112 blocks, 1,792 entries) to 2,048 entries in 8 RAMs, so the
 endpoints take 10 and 12 RAMs against the estimate of 8. The management
 port keeps its counters in registers and needs no RAM.
 
-The synthesis figures of the units built so far (Yosys 0.69,
-``synth_ecp5 -nowidelut``) are given below. A CCU2C occupies two LUT
-positions and a DPR16X4 six.
+The synthesis figures of the units of commit 997eab2 (Yosys 0.69,
+``synth_ecp5 -nowidelut``, one netlist per unit) are given below. A CCU2C
+occupies two LUT positions and a DPR16X4 six. The transports are counted
+against the scheduler's estimate and the lock client against the sweep
+engine's.
 
 .. list-table::
    :header-rows: 1
@@ -2117,26 +2119,61 @@ positions and a DPR16X4 six.
      - DP16KD
      - Estimate (LUTs, RAMs)
    * - ``link_endpoint``, host
-     - 2,800
-     - 258
+     - 3,621
+     - 277
      - 16
-     - 2,312
+     - 3,048
      - 10
      - 3,000, 8
    * - ``link_endpoint``, media
-     - 2,889
-     - 293
+     - 3,892
+     - 312
      - 16
-     - 2,646
+     - 3,576
      - 12
      - 3,000, 8
    * - ``sector_staging``
-     - 1,851
+     - 1,846
      - 0
      - 0
-     - 876
+     - 877
      - 52
      - 1,800, 50
+   * - ``command_scheduler``
+     - 6,666
+     - 242
+     - 253
+     - 3,740
+     - 2
+     - 2,000, 8
+   * - ``host_transport``
+     - 1,669
+     - 62
+     - 62
+     - 1,825
+     - 0
+     - (scheduler)
+   * - ``media_transport``
+     - 3,602
+     - 39
+     - 92
+     - 3,692
+     - 0
+     - (scheduler)
+   * - ``sweep_engine``
+     - 3,024
+     - 141
+     - 29
+     - 1,132
+     - 0
+     - 2,500, 4
+   * - ``lock_client``
+     - 720
+     - 35
+     - 67
+     - 615
+     - 0
+     - (sweep engine)
    * - ``key_store``
      - 2,087
      - 3
@@ -2145,28 +2182,27 @@ positions and a DPR16X4 six.
      - 32
      - 2,500, 32
    * - ``management_port``
-     - 858
+     - 866
      - 207
      - 0
-     - 728
+     - 731
      - 0
      - 1,200, 2
    * - ``cipher_xts``
-     - 22,694
+     - 22,706
      - 118
      - 933
      - 11,017
      - 0
      - 27,500, 0
 
-The endpoint figures were taken with RX class 0 raised to 24 blocks (host)
-and 32 blocks (media), which costs no RAM. The shell instantiates the
-capacities of section 2.5. The built units take 10 + 12 + 52 + 32 + 0 = 106
-RAMs against 8 + 8 + 50 + 32 + 2 = 100 in the estimate. With the estimates
-kept for the scheduler and the sweep engine, the shell takes 118 RAMs, so
-variant X takes 118 and variant G 122 of the 208 RAMs. The figures are
-recorded in the run records Link Endpoint Runs, Shell Units and cipher_xts
-Out-of-Context Runs.
+The scheduler with both transports takes 11,937 LUT4 against 2,000, the
+sweep engine with its lock client 3,744 against 2,500, and both link
+endpoints exceed 3,000. The built units take 10 + 12 + 52 + 2 + 32 = 108
+RAMs against 112 in the estimate. The placed design of run 2 in the
+place-and-route record takes 62,534 LUT positions (TRELLIS_COMB) and 108
+RAMs. The unit boundaries of section 1.1 cost about 1,700 LUT4 and 6,000
+flip-flops in skid buffers and registered outputs.
 
 8.2 Link payload rate
 ---------------------

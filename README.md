@@ -69,8 +69,8 @@ What is met:
 | Unit testbenches | cipher_xts, key_store, management_port, sector_staging, crossing library with a Gray-pointer proof | `make unit` |
 | Link endpoint | trains, replays, empties its queues on a loss and survives domain resets, drift and clock loss against the independent partner; core flags checked every cycle | `make link-unit` |
 | Top level | all 42 cases pass, checked bit-exactly by the model: host writes and reads of 1 to 8 sectors at full width, CRC errors with replay, stalls, drifting clocks, a reset of each domain with an access in the first cycle after it, key loads, the sweep with its failures, halt and resume, and every Murphi counterexample | `make tb-ci`, `runs/tb-cases.md` |
-| Planted faults | four faults, one in the LPF, all caught | `make faults`, `runs/planted-faults.md` |
-| CI | see `runs/tb-cases.md` for the last CI run | `make -j4 ci` |
+| Planted faults | five faults, one in the LPF and one in the link endpoint, all caught | `make faults`, `runs/planted-faults.md` |
+| CI | `.ci/run` passed from a clean checkout with an empty HOME at commit 87d6610 in 15 min 34 s, with all 42 cases and the planted faults caught | `make -j4 ci` |
 
 What is open:
 
@@ -108,14 +108,15 @@ probe, a model or by reasoning.
    model and the scenarios assume at most 2 us after the expand command.
    The scenarios leave more time in practice through their QSPI accesses.
 7. The design is larger than the requirements estimate. Unit figures of
-   commit 119da1f (LUT4): scheduler 6,639, host transport 1,668, media
-   transport 3,595 (together 11,902 against 2,000), sweep engine and lock
-   client 3,736 against 2,500, link endpoints 3,618 and 3,890 against 3,000.
-   The whole design takes 62,534 TRELLIS_COMB and 30,350 flip-flops against
-   43,500 LUTs. The skid buffers and registered outputs of the re-timing
-   added about 1,700 LUT4 and 6,000 flip-flops.
-8. The link endpoints use 10 and 12 block RAMs against the estimate of 8;
-   the built shell uses about 118 against 112.
+   commit 997eab2 (LUT4): scheduler 6,666, host transport 1,669, media
+   transport 3,602 (together 11,937 against 2,000), sweep engine and lock
+   client 3,744 against 2,500, link endpoints 3,621 and 3,892 against 3,000
+   (Specification, section 8.1). The placed design of run 2 takes 62,534
+   TRELLIS_COMB and 30,350 flip-flops against 43,500 LUTs. The skid buffers
+   and registered outputs of the re-timing added about 1,700 LUT4 and 6,000
+   flip-flops.
+8. The link endpoints use 10 and 12 block RAMs against the estimate of 8
+   each; the shell as built uses 108 against 112.
 9. Staging has one shared read path, whose load is estimated at about 94 %
    at 3.6 Gb/s each way because each decrypted host sector is read back
    once before it is sent. No rate run measured it.
@@ -131,9 +132,10 @@ probe, a model or by reasoning.
     five-minute limit (runs/murphi.md).
 14. Scenario files cannot preset an SRAM word, so the stamp wrap-around
     counterexample is reached only through a clear cut by an SRAM reset.
-15. The planted-fault table holds four faults; the scheduler, transports,
-    sweep engine, lock client and link endpoint have none yet, because their
-    only covering checks are the top-level cases.
+15. The planted-fault table holds five faults, one in the LPF and one in the
+    link endpoint; the scheduler, transports, sweep engine and lock client
+    have none yet, because their only covering checks are the top-level
+    cases.
 16. The scheduler reads an entry's state and writes it six cycles later.
     The scanner, the queries and the message builder can see an update up
     to five cycles late. This was argued safe but has no Murphi model of the

@@ -129,9 +129,13 @@ the SRAM budget in that run. The same model with its round trip raised from
 5.5 to 7.0 ns makes `sweep_basic` fail its check (completion UNWRITTEN at
 sector 0), which shows that the capture timing is exercised.
 
-`make four-state` ran `host_rw_sizes` in Icarus for 60 us: 54,801 samples
+`make four-state` ran `host_rw_sizes` in Icarus for 60 us at commit 87d6610: 54,801 samples
 after the board reset showed no unknown control output. The SRAM model
 reported `ce_n` unknown once, at 22 ns, inside the board reset, before the
 first clk_sram edge loads the I/O register.
+
+The CI run of commit 87d6610 (`.ci/run` from a clean checkout with an empty
+HOME, 15 min 34 s in all) passed every check, with all 42 cases and the four
+planted faults of the table at that commit caught.
 
 Not run: the release-only rate cases `rate_host_3g6` and `rate_mixed`.
