@@ -2199,8 +2199,8 @@ engine's.
 The scheduler with both transports takes 11,937 LUT4 against 2,000, the
 sweep engine with its lock client 3,744 against 2,500, and both link
 endpoints exceed 3,000. The built units take 10 + 12 + 52 + 2 + 32 = 108
-RAMs against 112 in the estimate. The placed design of run 2 in the
-place-and-route record takes 62,534 LUT positions (TRELLIS_COMB) and 108
+RAMs against 112 in the estimate. The placed design of run 3 in the
+place-and-route record takes 63,291 LUT positions (TRELLIS_COMB) and 108
 RAMs. The unit boundaries of section 1.1 cost about 1,700 LUT4 and 6,000
 flip-flops in skid buffers and registered outputs.
 

@@ -51,7 +51,7 @@ installs what is missing and calls `make -j4 ci`. Everything is built under
 ## Status
 
 The figures below name the run that made them. The full-design figures come
-from run 2 of `runs/pnr-x.md` (commit 119da1f, seeds 1 to 4), the unit
+from run 3 of `runs/pnr-x.md` (commit 997eab2, seeds 1 to 4), the unit
 figures from `runs/ooc-units.md` (commit 119da1f) and the link endpoint
 records, and the testbench results from `runs/tb-cases.md`.
 
@@ -59,7 +59,7 @@ What is met:
 
 | Item | Result | Source |
 |---|---|---|
-| Every clock of the full design | met on seeds 1, 3 and 4: core 103.0, 93.8 and 95.6 MHz of 90; SRAM 213 to 216 of 150; link word clocks 175.6 to 213.9 of 150; QSPI 159 to 181 of 50 | `runs/pnr-x.md`, run 2 |
+| Every clock of the full design | met on all four seeds: core 102.2, 93.9, 109.4 and 97.8 MHz of 90; SRAM 195.7 to 223.3 of 150; link word clocks 164.6 to 215.8 of 150; QSPI 157.9 to 175.8 of 50; the bitstream packs | `runs/pnr-x.md`, run 3 |
 | Pin and bank plan | every port on its pin, bank and I/O standard, checked against the Trellis database; 10 bad LPFs rejected | `make pins` |
 | Unit boundaries | every core unit's outputs come from flip-flops or at most two levels behind them, checked on every unit netlist in CI; staging's arbitrated readies are the one listed exception | `make pack` |
 | Core units out of context | every core unit meets 120 MHz (90 plus a third) in a harness that registers its ports, the lock client 200 MHz on the SRAM clock | `runs/ooc-units.md` |
@@ -76,82 +76,77 @@ What is open:
 
 | Item | State |
 |---|---|
-| Seed 2 of the full design | core clock 82.5 MHz of 90 on commit 119da1f, limited by a query path between units placed far apart; the request is now registered at the scheduler, not yet placed again |
-| Floorplan | no shell regions; the unit maps and their hashes are written by every run, but nothing locks them yet (known issue 18) |
+| Floorplan | no shell regions; the unit maps and their hashes are written by every run, but nothing locks them yet (known issue 17) |
 | Variant G | not built |
-| Release runs | rate runs not run; coverage and the netlist smoke test ran on earlier RTL of this session only (known issue 19); hold has no figure |
+| Release runs | rate runs not run; coverage and the netlist smoke test ran on earlier RTL of this session only (known issue 18); hold has no figure |
 
 ## Known issues
 
 Each item below is a failing test, a missed target or a weakness found by a
 probe, a model or by reasoning.
 
-1. Seed 2 of commit 119da1f misses the core clock (82.5 MHz). The limit was
-   the write-data query from the host transport into the scheduler's slot
-   lookup, 10.47 ns of it routing between units placed apart. The scheduler
-   now registers each query request, but the change has not been placed.
-2. The link TX word clocks reach 177.9 to 183.0 MHz out of context at the
+1. The link TX word clocks reach 177.9 to 183.0 MHz out of context at the
    fast corner, against 200 MHz (150 plus a third), limited by the replay
    RAM's 4.26 ns clock-to-out. The RAM's output register would need an
    instantiated DP16KD, which the netlist smoke test's RAM model does not
    cover yet. In the full design the TX word clocks reach 172.7 to 190.8 MHz.
-3. nextpnr-ecp5 0.11 prints hold only when it finds a violation, so no hold
+2. nextpnr-ecp5 0.11 prints hold only when it finds a violation, so no hold
    figure exists for any run.
-4. The TX word clocks come from PLL outputs instead of CLKDIVF, because
+3. The TX word clocks come from PLL outputs instead of CLKDIVF, because
    nextpnr places both dividers of one side on one site. Whether ODDRX2F
    keeps its gearing with such a word clock is not checked on hardware.
-5. The SRAM budget (Specification, section 9.1) has no routed figures yet.
+4. The SRAM budget (Specification, section 9.1) has no routed figures yet.
    The capture at edge 4 was derived for a pipelined ZBT part with the
    assumed t_KQ of 3.5 ns and a 5.5 ns round trip, and the testbench model
    fails the sweep cases when its round trip is raised to 7.0 ns.
-6. The 512-bit key expansion takes 229 core cycles (2.5 us); the reference
+5. The 512-bit key expansion takes 229 core cycles (2.5 us); the reference
    model and the scenarios assume at most 2 us after the expand command.
    The scenarios leave more time in practice through their QSPI accesses.
-7. The design is larger than the requirements estimate. Unit figures of
+6. The design is larger than the requirements estimate. Unit figures of
    commit 997eab2 (LUT4): scheduler 6,666, host transport 1,669, media
    transport 3,602 (together 11,937 against 2,000), sweep engine and lock
    client 3,744 against 2,500, link endpoints 3,621 and 3,892 against 3,000
-   (Specification, section 8.1). The placed design of run 2 takes 62,534
-   TRELLIS_COMB and 30,350 flip-flops against 43,500 LUTs. The skid buffers
+   (Specification, section 8.1). The placed design of run 3 takes 63,291
+   TRELLIS_COMB and 31,173 flip-flops against 43,500 LUTs. The skid buffers
    and registered outputs of the re-timing added about 1,700 LUT4 and 6,000
    flip-flops.
-8. The link endpoints use 10 and 12 block RAMs against the estimate of 8
+7. The link endpoints use 10 and 12 block RAMs against the estimate of 8
    each; the shell as built uses 108 against 112.
-9. Staging has one shared read path, whose load is estimated at about 94 %
+8. Staging has one shared read path, whose load is estimated at about 94 %
    at 3.6 Gb/s each way because each decrypted host sector is read back
    once before it is sent. No rate run measured it.
-10. A QSPI write cut in the first frame after a QSPI-domain reset sets no
+9. A QSPI write cut in the first frame after a QSPI-domain reset sets no
     STATUS bit.
-11. On a media link loss every command in flight completes LINK_LOST; the
+10. On a media link loss every command in flight completes LINK_LOST; the
     message model lets a command whose media access has not started wait
     for the new session.
-12. Counters saturate after about 11 hours at full rate, and only a core
+11. Counters saturate after about 11 hours at full rate, and only a core
     reset clears them.
-13. The Murphi message model was not run with two faults in one run, nor
+12. The Murphi message model was not run with two faults in one run, nor
     with a core reset and two commands on the wide layout: both exceed the
     five-minute limit (runs/murphi.md).
-14. Scenario files cannot preset an SRAM word, so the stamp wrap-around
+13. Scenario files cannot preset an SRAM word, so the stamp wrap-around
     counterexample is reached only through a clear cut by an SRAM reset.
-15. The planted-fault table holds five faults, one in the LPF and one in the
+14. The planted-fault table holds five faults, one in the LPF and one in the
     link endpoint; the scheduler, transports, sweep engine and lock client
     have none yet, because their only covering checks are the top-level
     cases.
-16. The scheduler reads an entry's state and writes it six cycles later.
+15. The scheduler reads an entry's state and writes it six cycles later.
     The scanner, the queries and the message builder can see an update up
     to five cycles late. This was argued safe but has no Murphi model of the
     pipeline, and the action rate (15 million per second against an
     estimated 2.5 million needed) was not measured by a rate run.
-17. The sweep record's watermark word after an SRAM-domain restart is
+16. The sweep record's watermark word after an SRAM-domain restart is
     written after LINK_STATE[3] is set and after the resent requests
     (Specification, section 5.6). No case checks the record's contents.
-18. No floorplan. With the shell at about 33,000 LUT positions against the
+17. No floorplan. With the shell at about 33,000 LUT positions against the
     16,000 of the estimate, a central cipher region sized for variant G at
     75 % fill (about 45,000 positions) leaves a ring of about 38,000 for the
     shell, over 85 % full once split into unit regions. The shell must
     shrink, or the G region run fuller, before the regions are drawn.
-19. Coverage (96.3 % of 4,722 RTL line points, all 42 cases) and the
+18. Coverage (96.3 % of 4,722 RTL line points, all 42 cases) and the
     netlist smoke test (host_rw_sizes passed) ran on the RTL of this
     session before the last re-timing commits, not on the figures' commit.
     The netlist run cannot apply a single domain reset, because synthesis
     merges the domain resets into the board reset.
-20. The four-state run covers only the first 60 us of one case.
+19. The four-state run covers only the first 60 us of one case.

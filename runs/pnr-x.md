@@ -109,3 +109,62 @@ the unit with most cells in it (flow/placement_picture.py): the cipher unit
 fills the lower half, the links sit at the left and right edges beside their
 banks, and the scheduler spreads across the top between the transports. No
 region constraints were used.
+
+## Run 3: commit 997eab2
+
+The scheduler now registers each query request, the link endpoint's core
+side is registered (run record of the link endpoint runs), and the endpoint
+drops every beat while its link is down. The inputs were those of commit
+997eab2, placed and routed on seeds 1 to 4, and seed 1 was packed into a
+bitstream (`make VARIANT=x SEED=1 flow-bit`, 1.5 MB).
+
+| Cell         | Used   | Available | %    |
+|--------------|--------|-----------|------|
+| LUT4         | 62,255 | 83,640    | 74.4 |
+| TRELLIS_COMB | 63,291 | 83,640    | 75.7 |
+| TRELLIS_FF   | 31,173 | 83,640    | 37.3 |
+| DP16KD       | 108    | 208       | 51.9 |
+
+| Clock (MHz)                  | Required | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|------------------------------|----------|--------|--------|--------|--------|
+| clk_core                     | 90       | 102.19 | 93.87  | 109.43 | 97.79  |
+| clk_sram                     | 150      | 214.27 | 219.30 | 195.69 | 223.26 |
+| u_shell.u_host_link.rx_sclk  | 150      | 199.88 | 206.87 | 215.75 | 210.08 |
+| host_tx_sclk                 | 150      | 168.18 | 185.12 | 182.05 | 184.20 |
+| u_shell.u_media_link.rx_sclk | 150      | 180.25 | 199.96 | 183.82 | 174.43 |
+| media_tx_sclk                | 150      | 182.52 | 182.72 | 188.47 | 164.64 |
+| qspi_sck                     | 50       | 157.93 | 175.78 | 166.92 | 171.56 |
+
+Every clock is met on all four seeds, and no run printed a hold violation
+(no hold figure exists, as above). The core paths are three quarters wire:
+the worst, on seed 2, runs from the decrypt lane's input FIFO level in the
+cipher unit to the media transport's key-check response, 2.41 ns of logic
+and 8.24 ns of routing.
+
+    Info:   clk-to-q  0.40  0.40 Source u_cipher.u_dec.u_in_fifo.level_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  10.65 Source u_shell.u_media_transport.kc_rsp_valid_LUT4_D_1_Z_LUT4_D_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.DI
+    Info: 2.41 ns logic, 8.24 ns routing
+
+The longest routed crossing into the core clock is 1.40 ns (media TX word
+clock), and out of it 1.54 ns (to qspi_sck). The unit maps of seed 1 and
+their hashes are below; the picture `pnr-x-run3-seed1-units.png` colours
+each tile by unit.
+
+| Unit            | Cells  | SHA-256 (first 16 digits) |
+|-----------------|--------|---------------------------|
+| link_host       | 7,180  | 32d138e80c37dd78 |
+| link_media      | 7,853  | ba97ae24d464e1a4 |
+| staging         | 2,467  | 4ff90ebd8f3aac88 |
+| scheduler       | 12,487 | 46037a2f2e3cc1d2 |
+| host_transport  | 4,043  | d93751f4fefb9e26 |
+| media_transport | 7,480  | 5911bf4b8a702f66 |
+| sweep           | 4,641  | 40cf6e44183877dc |
+| lock_client     | 1,874  | 52ef000301aaab61 |
+| keystore        | 4,509  | 9c124c4d6e7c0cdc |
+| mgmt            | 2,005  | 147b56a8c9367b2e |
+| cipher_xts      | 40,410 | 888fff6eda99455b |
+| glue            | 1,382  | e6bdfbf30ecad180 |
+
+Not run: region constraints, so nothing yet shows that a later run keeps
+these maps.
+
