@@ -16,7 +16,7 @@ include tests/unit/unit.mk
 include tests/release.mk
 
 .PHONY: ci lint docs-check refmodel-test pins test-flow tb-ci synth pack faults model ooc \
-        release release-x four-state
+        release release-x four-state rates
 
 # ----------------------------------------------------------------------------
 # Documents
@@ -111,7 +111,14 @@ four-state: $(TB_OUT)/four_state_$(VARIANT)/tb_top.vvp
 	@tail -n 3 $(<D)/run.log
 	@grep -q "four-state: PASS" $(<D)/run.log
 
+# Full-length rate cases, checked by the model and then for their rates
+rates: $(TB_OUT)/verilator_$(VARIANT)/tb_top
+	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs 2 --timeout 3600 \
+	    --cases tests/rate_cases.txt --misses /dev/null --out $(TB_OUT)/rates_$(VARIANT) +timeout_ns=50000000
+	$(PYTHON) scripts/rate_check.py rate_host_3g6 $(TB_OUT)/rates_$(VARIANT)/rate_host_3g6.log
+	$(PYTHON) scripts/rate_check.py rate_mixed $(TB_OUT)/rates_$(VARIANT)/rate_mixed.log
+
 release-x:
 	$(MAKE) -j$(JOBS) VARIANT=x SEEDS="1 2 3 4" flow-seeds flow-bit
 
-release: release-x four-state coverage netlist-smoke
+release: release-x four-state coverage netlist-smoke rates

@@ -105,7 +105,9 @@ The findings of the review are given below.
        served in arrival order, so a waiting read holds back younger writes.
      - read_slot_reservation, rate_host_3g6, rate_mixed. The Murphi models
        leave out staging slots.
-     - read_slot_reservation passed (CI run of commit 5f887aa). Rate runs not yet run.
+     - read_slot_reservation passed (CI run of commit 5f887aa). rate_host_3g6
+       and rate_mixed ran to their end without a lock-up and passed the
+       model check (RTL of commit 997eab2, run record Rate Runs).
    * - 5
      - G: with read slots held from the request, an 80 us media read gives a
        slot hold of about 183 us, and 3.6 Gb/s of reads needs about 24
@@ -117,7 +119,9 @@ The findings of the review are given below.
        budget. The media latencies are marked assumed and size the in-flight
        table of 32 commands.
      - rate_host_3g6, rate_mixed, with the bridge model at its latency limits
-     - not yet run
+     - Run with the bridge model at its default latency, not at its limits
+       (run record Rate Runs). rate_host_3g6 misses 3.6 Gb/s with both
+       directions at once (3.07 Gb/s each way); the cause is not found.
    * - 6
      - The sweep holds a stripe and has read part of it when the SRAM domain
        resets alone. The entries are lost while the core side goes on. A
@@ -202,7 +206,9 @@ The findings of the review are given below.
      - rate_host_3g6, rate_mixed (X only). unit-cipher_xts measured 716.8
        cycles per sector per lane with back-to-back jobs (cipher_xts
        description, section 3).
-     - not yet run
+     - Each lane alone reached 4.08 (encrypt) and 4.05 Gb/s (decrypt) in
+       rate_host_3g6, but both together 3.07 Gb/s each (run record Rate
+       Runs).
 
 3 Second review
 ===============
@@ -258,7 +264,9 @@ then stood, and nothing was run to find them.
        locked stripe. The Specification, section 8.11, recomputes the sweep
        at 1.49 Gb/s with two stripes in flight.
      - rate_mixed
-     - not yet run
+     - The sweep sustained 1.89 Gb/s beside host traffic of 2.09 Gb/s
+       written and 2.21 Gb/s read (RTL of commit 997eab2, run record Rate
+       Runs).
    * - 4
      - A write that fails part-way, from a double-bit staging error at word
        200 after 199 words were sent or from a key parity error, cannot be

@@ -1644,7 +1644,12 @@ management port also uses held registers, which the destination samples only
 while a synchronized toggle shows them stable, or, for the read answer, at a
 launch edge that the timing of section 8.10 places after they have settled.
 The crossings are listed below. Each routed delay is read from the release
-place-and-route runs and checked against its bound.
+place-and-route runs and checked against its bound. In run 3 of the
+place-and-route record (commit 997eab2, seeds 1 to 4) the longest routed
+path between two clocks was 4.16 ns (qspi_sck to clk_core, seed 1), and every
+other was at most 1.69 ns. The smallest bound of the table is 6.67 ns, so
+every crossing is within its bound in that run. The flow reports the
+longest path of each pair of clocks, not of each crossing.
 
 .. list-table::
    :header-rows: 1

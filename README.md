@@ -47,6 +47,7 @@ installs what is missing and calls `make -j4 ci`. Everything is built under
 | `make four-state` | one case in Icarus, failing on any unknown control output after reset |
 | `make coverage` | every CI case on a line-coverage build, failing below 90 % of the RTL's lines |
 | `make netlist-smoke` | host_rw_sizes on the synthesized netlist of variant X |
+| `make rates` | the two full-length rate cases, checked by the model and for their sector rates |
 
 ## Status
 
@@ -68,7 +69,10 @@ What is met:
 | cipher_xts | full width, 716.8 cycles per sector per lane (limit 819), 147.8 MHz in its harness | `runs/cipher_xts.md`, `runs/ooc-units.md` |
 | Unit testbenches | cipher_xts, key_store, management_port, sector_staging, crossing library with a Gray-pointer proof | `make unit` |
 | Link endpoint | trains, replays, empties its queues on a loss and survives domain resets, drift and clock loss against the independent partner; core flags checked every cycle | `make link-unit` |
+| Sweep beside host traffic | the sweep sustains 1.89 Gb/s (1.2 needed) beside 2.09 Gb/s of host writes and 2.21 Gb/s of host reads | `make rates`, `runs/rates.md` |
 | Top level | all 42 cases pass, checked bit-exactly by the model: host writes and reads of 1 to 8 sectors at full width, CRC errors with replay, stalls, drifting clocks, a reset of each domain with an access in the first cycle after it, key loads, the sweep with its failures, halt and resume, and every Murphi counterexample | `make tb-ci`, `runs/tb-cases.md` |
+| Line coverage | 96.3 % of 4,813 RTL line points over the 42 CI cases, limit 90 %, at commit 87d6610 | `make coverage`, `runs/coverage.md` |
+| Four-state run | no unknown control output in 60 us of host_rw_sizes after reset, in Icarus, at commit 87d6610 | `make four-state`, `runs/tb-cases.md` |
 | Planted faults | five faults, one in the LPF and one in the link endpoint, all caught | `make faults`, `runs/planted-faults.md` |
 | CI | `.ci/run` passed from a clean checkout with an empty HOME at commit 87d6610 in 15 min 34 s, with all 42 cases and the planted faults caught | `make -j4 ci` |
 
@@ -76,33 +80,41 @@ What is open:
 
 | Item | State |
 |---|---|
-| Floorplan | no shell regions; the unit maps and their hashes are written by every run, but nothing locks them yet (known issue 17) |
+| Floorplan | no shell regions; the unit maps and their hashes are written by every run, but nothing locks them yet (known issue 18) |
 | Variant G | not built |
-| Release runs | rate runs not run; coverage and the netlist smoke test ran on earlier RTL of this session only (known issue 18); hold has no figure |
+| Host rate both ways | 3.07 Gb/s each way with both directions at once against 3.6; each direction alone 4.08 and 4.05 Gb/s (`runs/rates.md`, known issue 1) |
+| Release runs | the netlist smoke test ran on earlier RTL of this session only (known issue 19); hold has no figure |
 
 ## Known issues
 
 Each item below is a failing test, a missed target or a weakness found by a
 probe, a model or by reasoning.
 
-1. The link TX word clocks reach 177.9 to 183.0 MHz out of context at the
+1. `rate_host_3g6` fails its rate check (`make rates`, `runs/rates.md`):
+   with host writes and reads at once, each direction moves 3.07 Gb/s
+   against the required 3.6, although each alone reaches 4.08 and 4.05.
+   That is 960 core cycles per sector per lane against the lane's 716.8.
+   The shared staging read port, the scheduler's six-cycle action, the
+   round-key port and tweak engine of the two lanes and the transports'
+   block scheduling are the candidates; which one limits was not measured.
+2. The link TX word clocks reach 177.9 to 183.0 MHz out of context at the
    fast corner, against 200 MHz (150 plus a third), limited by the replay
    RAM's 4.26 ns clock-to-out. The RAM's output register would need an
    instantiated DP16KD, which the netlist smoke test's RAM model does not
    cover yet. In the full design the TX word clocks reach 172.7 to 190.8 MHz.
-2. nextpnr-ecp5 0.11 prints hold only when it finds a violation, so no hold
+3. nextpnr-ecp5 0.11 prints hold only when it finds a violation, so no hold
    figure exists for any run.
-3. The TX word clocks come from PLL outputs instead of CLKDIVF, because
+4. The TX word clocks come from PLL outputs instead of CLKDIVF, because
    nextpnr places both dividers of one side on one site. Whether ODDRX2F
    keeps its gearing with such a word clock is not checked on hardware.
-4. The SRAM budget (Specification, section 9.1) has no routed figures yet.
+5. The SRAM budget (Specification, section 9.1) has no routed figures yet.
    The capture at edge 4 was derived for a pipelined ZBT part with the
    assumed t_KQ of 3.5 ns and a 5.5 ns round trip, and the testbench model
    fails the sweep cases when its round trip is raised to 7.0 ns.
-5. The 512-bit key expansion takes 229 core cycles (2.5 us); the reference
+6. The 512-bit key expansion takes 229 core cycles (2.5 us); the reference
    model and the scenarios assume at most 2 us after the expand command.
    The scenarios leave more time in practice through their QSPI accesses.
-6. The design is larger than the requirements estimate. Unit figures of
+7. The design is larger than the requirements estimate. Unit figures of
    commit 997eab2 (LUT4): scheduler 6,666, host transport 1,669, media
    transport 3,602 (together 11,937 against 2,000), sweep engine and lock
    client 3,744 against 2,500, link endpoints 3,621 and 3,892 against 3,000
@@ -110,43 +122,43 @@ probe, a model or by reasoning.
    TRELLIS_COMB and 31,173 flip-flops against 43,500 LUTs. The skid buffers
    and registered outputs of the re-timing added about 1,700 LUT4 and 6,000
    flip-flops.
-7. The link endpoints use 10 and 12 block RAMs against the estimate of 8
+8. The link endpoints use 10 and 12 block RAMs against the estimate of 8
    each; the shell as built uses 108 against 112.
-8. Staging has one shared read path, whose load is estimated at about 94 %
+9. Staging has one shared read path, whose load is estimated at about 94 %
    at 3.6 Gb/s each way because each decrypted host sector is read back
-   once before it is sent. No rate run measured it.
-9. A QSPI write cut in the first frame after a QSPI-domain reset sets no
+   once before it is sent. The rate run (item 1) did not isolate its load.
+10. A QSPI write cut in the first frame after a QSPI-domain reset sets no
     STATUS bit.
-10. On a media link loss every command in flight completes LINK_LOST; the
+11. On a media link loss every command in flight completes LINK_LOST; the
     message model lets a command whose media access has not started wait
     for the new session.
-11. Counters saturate after about 11 hours at full rate, and only a core
+12. Counters saturate after about 11 hours at full rate, and only a core
     reset clears them.
-12. The Murphi message model was not run with two faults in one run, nor
+13. The Murphi message model was not run with two faults in one run, nor
     with a core reset and two commands on the wide layout: both exceed the
     five-minute limit (runs/murphi.md).
-13. Scenario files cannot preset an SRAM word, so the stamp wrap-around
+14. Scenario files cannot preset an SRAM word, so the stamp wrap-around
     counterexample is reached only through a clear cut by an SRAM reset.
-14. The planted-fault table holds five faults, one in the LPF and one in the
+15. The planted-fault table holds five faults, one in the LPF and one in the
     link endpoint; the scheduler, transports, sweep engine and lock client
     have none yet, because their only covering checks are the top-level
     cases.
-15. The scheduler reads an entry's state and writes it six cycles later.
+16. The scheduler reads an entry's state and writes it six cycles later.
     The scanner, the queries and the message builder can see an update up
     to five cycles late. This was argued safe but has no Murphi model of the
     pipeline, and the action rate (15 million per second against an
-    estimated 2.5 million needed) was not measured by a rate run.
-16. The sweep record's watermark word after an SRAM-domain restart is
+    estimated 2.5 million needed) was not measured, so it is one of the
+    candidates of item 1.
+17. The sweep record's watermark word after an SRAM-domain restart is
     written after LINK_STATE[3] is set and after the resent requests
     (Specification, section 5.6). No case checks the record's contents.
-17. No floorplan. With the shell at about 33,000 LUT positions against the
+18. No floorplan. With the shell at about 33,000 LUT positions against the
     16,000 of the estimate, a central cipher region sized for variant G at
     75 % fill (about 45,000 positions) leaves a ring of about 38,000 for the
     shell, over 85 % full once split into unit regions. The shell must
     shrink, or the G region run fuller, before the regions are drawn.
-18. Coverage (96.3 % of 4,722 RTL line points, all 42 cases) and the
-    netlist smoke test (host_rw_sizes passed) ran on the RTL of this
-    session before the last re-timing commits, not on the figures' commit.
-    The netlist run cannot apply a single domain reset, because synthesis
-    merges the domain resets into the board reset.
-19. The four-state run covers only the first 60 us of one case.
+19. The netlist smoke test (host_rw_sizes passed) ran on the RTL of this
+    session before the last re-timing commits. It cannot apply a single
+    domain reset, because synthesis merges the domain resets into the board
+    reset.
+20. The four-state run covers only the first 60 us of one case.
