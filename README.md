@@ -94,9 +94,12 @@ probe, a model or by reasoning.
    with host writes and reads at once, each direction moves 3.07 Gb/s
    against the required 3.6, although each alone reaches 4.08 and 4.05.
    That is 960 core cycles per sector per lane against the lane's 716.8.
-   The shared staging read port, the scheduler's six-cycle action, the
-   round-key port and tweak engine of the two lanes and the transports'
-   block scheduling are the candidates; which one limits was not measured.
+   The host slot pool is the likeliest limit by reasoning: section 8.5 of
+   the specification budgets 16.6 of its 18 slots for this case before
+   queueing, and an 8-sector command reserves 8 slots at once, so at most
+   two host commands hold slots at a time. The shared staging read port,
+   the scheduler's six-cycle action and the lanes' shared round-key port
+   and tweak engine are the other candidates; none was measured.
 2. The link TX word clocks reach 177.9 to 183.0 MHz out of context at the
    fast corner, against 200 MHz (150 plus a third), limited by the replay
    RAM's 4.26 ns clock-to-out. The RAM's output register would need an

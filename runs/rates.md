@@ -36,8 +36,12 @@ Each direction alone runs at the rate of its cipher lane (4.11 Gb/s at
 3.6 Gb/s each way is therefore not met. The shared resources on that path
 are the staging read port (the encrypt feed and the host send alternate on
 it), the scheduler's action pipeline (one action every six cycles), the
-round-key port and the tweak engine that both lanes share, and the
-transports' block scheduling. Which of them limits was not measured.
+round-key port and the tweak engine that both lanes share, the transports'
+block scheduling, and the host slot pool. Which of them limits was not
+measured. The slot pool is the likeliest by reasoning: the Specification,
+section 8.5, budgets 16.6 of the 18 host slots for exactly this case before
+any queueing, and an 8-sector command reserves its 8 slots at once, so at
+most two host commands hold slots at a time.
 
 ## rate_mixed
 
