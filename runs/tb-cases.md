@@ -132,7 +132,9 @@ sector 0), which shows that the capture timing is exercised.
 `make four-state` ran `host_rw_sizes` in Icarus for 60 us at commit 87d6610: 54,801 samples
 after the board reset showed no unknown control output. The SRAM model
 reported `ce_n` unknown once, at 22 ns, inside the board reset, before the
-first clk_sram edge loads the I/O register.
+first clk_sram edge loads the I/O register. In a copy whose `sram_we_n`
+register was fed an unknown value, the same target failed with every one of
+its 54,801 samples unknown.
 
 The CI run of commit 87d6610 (`.ci/run` from a clean checkout with an empty
 HOME, 15 min 34 s in all) passed every check, with all 42 cases and the four
