@@ -73,8 +73,9 @@ What is met:
 | Top level | all 42 cases pass, checked bit-exactly by the model: host writes and reads of 1 to 8 sectors at full width, CRC errors with replay, stalls, drifting clocks, a reset of each domain with an access in the first cycle after it, key loads, the sweep with its failures, halt and resume, and every Murphi counterexample | `make tb-ci`, `runs/tb-cases.md` |
 | Line coverage | 96.3 % of 4,813 RTL line points over the 42 CI cases, limit 90 %, at commit 87d6610 | `make coverage`, `runs/coverage.md` |
 | Four-state run | no unknown control output in 60 us of host_rw_sizes after reset, in Icarus, at commit 87d6610 | `make four-state`, `runs/tb-cases.md` |
+| Netlist smoke test | host_rw_sizes passed on the synthesized netlist of commit 87d6610 in 380 s | `make netlist-smoke` |
 | Planted faults | five faults, one in the LPF and one in the link endpoint, all caught | `make faults`, `runs/planted-faults.md` |
-| CI | `.ci/run` passed from a clean checkout with an empty HOME at commit 87d6610 in 15 min 34 s, with all 42 cases and the planted faults caught | `make -j4 ci` |
+| CI | `.ci/run` passed from a clean checkout with an empty HOME at commit 2fb4fd9 in 15 min 44 s, with all 42 cases and all five planted faults caught | `make -j4 ci` |
 
 What is open:
 
@@ -83,7 +84,7 @@ What is open:
 | Floorplan | no shell regions; the unit maps and their hashes are written by every run, but nothing locks them yet (known issue 18) |
 | Variant G | not built |
 | Host rate both ways | 3.07 Gb/s each way with both directions at once against 3.6; each direction alone 4.08 and 4.05 Gb/s (`runs/rates.md`, known issue 1) |
-| Release runs | the netlist smoke test ran on earlier RTL of this session only (known issue 19); hold has no figure |
+| Hold | nextpnr prints no hold figure (known issue 3) |
 
 ## Known issues
 
@@ -160,8 +161,7 @@ probe, a model or by reasoning.
     75 % fill (about 45,000 positions) leaves a ring of about 38,000 for the
     shell, over 85 % full once split into unit regions. The shell must
     shrink, or the G region run fuller, before the regions are drawn.
-19. The netlist smoke test (host_rw_sizes passed) ran on the RTL of this
-    session before the last re-timing commits. It cannot apply a single
-    domain reset, because synthesis merges the domain resets into the board
-    reset.
+19. The netlist smoke test cannot apply a single domain reset, because
+    synthesis merges the domain resets into the board reset, and it runs
+    zero-delay and two-state.
 20. The four-state run covers only the first 60 us of one case.

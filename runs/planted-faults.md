@@ -10,7 +10,7 @@ tree and its named check must fail.
 | 2 | `rtl/staging/sector_staging.v`, `BANKS = 12` | constant-step | `make unit-sector_staging` | missed | caught |
 | 3 | `rtl/keystore/key_store.v`, `ADDR_GENERATION` | hex-flip | `make unit-key_store` | caught | caught |
 | 4 | `constraints/khardung.lpf`, oscillator frequency | frequency-halve | `make pins` | caught | caught |
-| 5 | `rtl/link/link_rx.v`, `sync_lost` cleared on reset | bit-swap | `make link-unit` | caught | |
+| 5 | `rtl/link/link_rx.v`, `sync_lost` cleared on reset | bit-swap | `make link-unit` | caught | caught in CI of 2fb4fd9 |
 
 Fault 2 widened staging to 13 banks. It changes only what slot numbers 24
 and 25 do, which neither the specification nor any test stated, so it was

@@ -138,6 +138,11 @@ its 54,801 samples unknown.
 
 The CI run of commit 87d6610 (`.ci/run` from a clean checkout with an empty
 HOME, 15 min 34 s in all) passed every check, with all 42 cases and the four
-planted faults of the table at that commit caught.
+planted faults of the table at that commit caught. The CI run of commit
+2fb4fd9 passed too (15 min 44 s), with all five faults caught.
+
+`make netlist-smoke` at commit 87d6610 simulated `host_rw_sizes` on the
+stitched variant X netlist, and the model check passed (24 commands, 40
+media sectors, 380 s of wall time after a Verilator build of about 40 min).
 
 Not run: the release-only rate cases `rate_host_3g6` and `rate_mixed`.
