@@ -41,7 +41,16 @@ block scheduling, and the host slot pool. Which of them limits was not
 measured. The slot pool is the likeliest by reasoning: the Specification,
 section 8.5, budgets 16.6 of the 18 host slots for exactly this case before
 any queueing, and an 8-sector command reserves its 8 slots at once, so at
-most two host commands hold slots at a time.
+most two host commands hold slots at a time. The log agrees with it: in the
+last phase each command's sectors arrive at the link or lane rate (read data
+every 7.68 us, media writes every 8.17 us), and consecutive commands of one
+direction are separated by gaps of 27 to 34 us, 63 of them among the reads
+and 62 among the writes, while the write grants come every 85.8 us (median).
+Each direction then waits for its one command's slots to free before the
+next command starts, so the grant, turnaround and first-sector time of
+every command is paid in full. Letting host commands use the sweep's six
+slots while no sweep runs, or reserving write slots sector by sector,
+would remove the gaps; neither is built.
 
 ## rate_mixed
 
