@@ -152,7 +152,9 @@ probe, a model or by reasoning.
     to five cycles late. This was argued safe but has no Murphi model of the
     pipeline, and the action rate (15 million per second against an
     estimated 2.5 million needed) was not measured, so it is one of the
-    candidates of item 1.
+    candidates of item 1. The slot lookup of the queries takes the OR of
+    the matching slot numbers, which is right only while each sector of a
+    command owns at most one slot; nothing checks that invariant.
 17. The sweep record's watermark word after an SRAM-domain restart is
     written after LINK_STATE[3] is set and after the resent requests
     (Specification, section 5.6). No case checks the record's contents.
@@ -163,5 +165,7 @@ probe, a model or by reasoning.
     shrink, or the G region run fuller, before the regions are drawn.
 19. The netlist smoke test cannot apply a single domain reset, because
     synthesis merges the domain resets into the board reset, and it runs
-    zero-delay and two-state.
+    zero-delay and two-state. A netlist build from a working-tree snapshot
+    taken during the re-timing, not from a commit, failed host_rw_sizes
+    (writes stored, no completion returned) and was not traced.
 20. The four-state run covers only the first 60 us of one case.
