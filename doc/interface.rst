@@ -531,8 +531,8 @@ it starts, so words written while it is busy belong to the next key.
 KEY_COMMAND op 2 clears them without an expansion. A KEY_COMMAND written while
 an expansion is busy is ignored, sets KEY_STATUS[1] and sets no STATUS bit.
 The command is decided 2 core cycles after its write, so the next register
-access already sees its result. An expansion takes 229 core cycles (2.54 us)
-for a 512-bit key and about 131 cycles for a 256-bit key. The slot reads as
+access already sees its result. An expansion ends at most 180 core cycles
+(2.0 us) after the KEY_COMMAND write, for either key length. The slot reads as
 not loaded in KEY_SLOT_INFO from the acceptance until its last round key has
 been written.
 

@@ -1501,8 +1501,9 @@ the register bus. The key store behaves as below.
        registers and mask are cleared in the same cycle. Words written while
        the expansion runs belong to the next key.
    * - Expansion time
-     - 229 cycles for a 512-bit key (2.54 us), about 131 cycles for a
-       256-bit key
+     - at most 180 cycles (2.0 us) from the KEY_COMMAND write to the loaded
+       flag. As built, 152 cycles (1.69 us) for a 512-bit key and 93 cycles
+       for a 256-bit key (derivation below).
    * - Loaded flag
      - cleared when an expansion is accepted and set after its last round
        key has been written. A core reset unloads every slot and clears the
@@ -1517,6 +1518,16 @@ the register bus. The key store behaves as below.
    * - Parity error
      - fails the sector and sets STATUS[5]. DEBUG_INJECT bit 2 flips the
        parity bit of byte 0 of the next round key read.
+
+The expansion engine makes one key word per cycle, except that SubWord
+takes its two S-boxes twice, so each of the 13 words with SubWord in a
+256-bit half takes 2 cycles. A half of 60 words therefore takes 73 cycles.
+A 512-bit key expands its two halves one after the other (146 cycles), and
+the decision 2 cycles after the write, the start, the hand-over between
+the halves and the loaded flag add 6 cycles, 152 in all. A 256-bit key takes
+one half, 15 cycles to write the unused rows and the same overhead less the
+hand-over, 93 cycles. The ``key_store`` unit testbench measures every
+expansion against the 180-cycle limit.
 
 5.8 Link loss
 -------------

@@ -1,9 +1,9 @@
 // ============================================================================
-// aes_key_expand.v : iterative AES-256 key expansion, one S-box
+// aes_key_expand.v : iterative AES-256 key expansion, two S-boxes
 // ============================================================================
 // Key expansion of FIPS 197, 5.2 with Nk = 8. The window holds w[i-8] in its
-// top word and w[i-1] in its bottom word. SubWord runs one byte a cycle into
-// a register, so a word with SubWord takes 5 cycles and any other word 1.
+// top word and w[i-1] in its bottom word. SubWord runs two bytes a cycle, so
+// a word with SubWord takes 2 cycles and any other word 1.
 
 module aes_key_expand (
     input  wire         clk,
@@ -49,26 +49,35 @@ module aes_key_expand (
     // next word, rotated when that word needs RotWord.
     reg [255:0] window;
     reg [5:0]   word;
-    reg [2:0]   sub_count;
+    reg         sub_first;
     reg [31:0]  sub_input;
-    reg [31:0]  sub_word;
+    reg [15:0]  sub_high;
     reg [7:0]   rcon;
+
+    function [7:0] sbox;
+        input [7:0] value;
+        begin
+            sbox = SBOX[(8'd255 - value) * 8 +: 8];
+        end
+    endfunction
 
     wire        loading  = (word[5:3] == 3'd0);
     wire        with_rot = !loading && (word[2:0] == 3'd0);
     wire        with_sub = !loading && (word[1:0] == 2'd0);
     wire        next_rot = (word[2:0] == 3'd7);
 
-    wire [7:0]  sbox_out = SBOX[(8'd255 - sub_input[31:24]) * 8 +: 8];
+    // The high half of SubWord is registered in the first cycle, and the low
+    // half, shifted up by then, goes through the same two S-boxes in the step.
+    wire [15:0] sub_pair = {sbox(sub_input[31:24]), sbox(sub_input[23:16])};
+    wire [31:0] sub_word = {sub_high, sub_pair};
     wire [31:0] temp     = loading   ? 32'd0 :
                            !with_sub ? window[31:0] :
                            with_rot  ? sub_word ^ {rcon, 24'd0} : sub_word;
     wire [31:0] new_word = window[255:224] ^ temp;
 
-    wire word_ready = !with_sub || (sub_count == 3'd4);
-    wire step       = busy && word_ready;
-    wire emit       = step && (word[1:0] == 2'd3);
-    wire last_word  = step && (word == 6'd59);
+    wire step      = busy && !(with_sub && sub_first);
+    wire emit      = step && (word[1:0] == 2'd3);
+    wire last_word = step && (word == 6'd59);
 
     // ------------------------------------------------------------------------
     // Sequencer
@@ -77,7 +86,7 @@ module aes_key_expand (
         if (!rst_n) begin
             busy            <= 1'b0;
             word            <= 6'd0;
-            sub_count       <= 3'd0;
+            sub_first       <= 1'b1;
             rcon            <= 8'h01;
             round_key_valid <= 1'b0;
             round_key_index <= 4'd0;
@@ -88,17 +97,17 @@ module aes_key_expand (
             if (start) begin
                 busy      <= 1'b1;
                 word      <= 6'd0;
-                sub_count <= 3'd0;
+                sub_first <= 1'b1;
                 rcon      <= 8'h01;
             end else if (step) begin
-                sub_count <= 3'd0;
+                sub_first <= 1'b1;
                 word      <= word + 6'd1;
                 if (with_rot)
                     rcon <= {rcon[6:0], 1'b0};
                 if (last_word)
                     busy <= 1'b0;
             end else if (busy) begin
-                sub_count <= sub_count + 3'd1;
+                sub_first <= 1'b0;
             end
         end
     end
@@ -109,19 +118,19 @@ module aes_key_expand (
         if (!rst_n) begin
             window    <= 256'd0;
             sub_input <= 32'd0;
-            sub_word  <= 32'd0;
+            sub_high  <= 16'd0;
         end else if (last_word) begin
             window    <= 256'd0;
             sub_input <= 32'd0;
-            sub_word  <= 32'd0;
+            sub_high  <= 16'd0;
         end else if (start) begin
             window <= key;
         end else if (step) begin
             window    <= {window[223:0], new_word};
             sub_input <= next_rot ? {new_word[23:0], new_word[31:24]} : new_word;
         end else if (busy) begin
-            sub_input <= {sub_input[23:0], 8'd0};
-            sub_word  <= {sub_word[23:0], sbox_out};
+            sub_input <= {sub_input[15:0], 16'd0};
+            sub_high  <= sub_pair;
         end
     end
 

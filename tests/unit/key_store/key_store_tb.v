@@ -154,6 +154,37 @@ module key_store_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Expansion time
+    // ------------------------------------------------------------------------
+    // Counted from the cycle of the KEY_COMMAND write to the first cycle in
+    // which KEY_STATUS reads idle with the slot loaded. A command written
+    // while busy is ignored by the unit, so it does not restart the count.
+    localparam EXPAND_LIMIT = 180;
+
+    reg [31:0] command_cycle;
+    reg        expand_was_busy  = 1'b0;
+    integer    expand_long_worst  = 0;
+    integer    expand_short_worst = 0;
+    integer    expand_timed       = 0;
+
+    always @(posedge clk) begin
+        expand_was_busy <= arst_core_n && dut.busy;
+        if (kreg_valid && kreg_write && kreg_addr == KEY_COMMAND && !dut.busy)
+            command_cycle <= cycle;
+        if (arst_core_n && expand_was_busy && !dut.busy && dut.slot_loaded[dut.expand_slot]) begin
+            if (cycle - command_cycle > EXPAND_LIMIT)
+                fail($sformatf("%0s expansion of slot %0d took %0d cycles, limit %0d",
+                               dut.long_key ? "512-bit" : "256-bit", dut.expand_slot,
+                               cycle - command_cycle, EXPAND_LIMIT));
+            if (dut.long_key && cycle - command_cycle > expand_long_worst)
+                expand_long_worst <= cycle - command_cycle;
+            if (!dut.long_key && cycle - command_cycle > expand_short_worst)
+                expand_short_worst <= cycle - command_cycle;
+            expand_timed <= expand_timed + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Register bus
     // ------------------------------------------------------------------------
     reg        bus_waiting  = 1'b0;
@@ -775,8 +806,12 @@ module key_store_tb;
         scan_registers(7'd127);
 
         repeat (20) @(negedge clk);
+        if (expand_long_worst == 0 || expand_short_worst == 0)
+            fail($sformatf("expansion time not measured (%0d expansions timed)", expand_timed));
         $display("key_store: %0d round-key reads, longest expansion %0d KEY_STATUS polls, %0d cycles",
                  rk_responses, busy_cycles_worst, cycle);
+        $display("key_store: %0d expansions timed, longest 512-bit %0d cycles, 256-bit %0d cycles, limit %0d",
+                 expand_timed, expand_long_worst, expand_short_worst, EXPAND_LIMIT);
         $display("PASS key_store");
         $finish;
     end
