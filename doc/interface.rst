@@ -462,9 +462,6 @@ incomplete or unusual frames are given below.
      - Outcome
    * - write frame cut by CS_N after the command byte and before edge 14
      - write dropped whole, STATUS[0] set
-   * - the same in the first frame after a QSPI domain reset
-     - write dropped whole, no STATUS bit set (known limitation, the frame
-       toggle is still in reset at edge 2)
    * - frame whose request comes before the previous request has been taken
        by the core
      - a read returns 32'hFFFF_FFFF, a write is dropped with STATUS[0] set
@@ -722,7 +719,7 @@ and the first access after the reset ends sees the state in the last column.
    * - QSPI
      - IO0 to IO3 are released and a frame in progress is lost.
      - A frame that starts in the first SCK cycle is served in full. A write
-       cut in that frame is dropped without a STATUS bit.
+       cut in that frame is dropped with STATUS[0] set.
    * - board
      - All of the above.
      - As core, and the SRAM client first clears the lock table, which takes

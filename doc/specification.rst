@@ -1755,6 +1755,10 @@ longest path of each pair of clocks, not of each crossing.
      - raw request, each clock
      - reset_sync
      - raw request not timed, released reset below one period of its clock
+   * - QSPI reset of the frame toggle and frame kind
+     - raw request, qspi_sck
+     - none, released while SCK is idle (section 6.3)
+     - not timed
 
 Where a FIFO keeps its storage in fabric (flops or LUT RAM) read by the
 destination clock, the path from the storage to the first destination
@@ -1857,8 +1861,7 @@ is in reset. The effect of a reset of one domain alone is given below.
        reset with it. Nothing else changes.
      - The frame logic is held in reset by CS_N high and leaves it when CS_N
        falls, so a frame that starts in the first cycle is served in full.
-       In that first frame the frame toggle is still in reset, so a write cut
-       in it is dropped without setting STATUS[0].
+       A write cut in that frame sets STATUS[0], as in any other frame.
    * - board
      - All domains are reset together.
      - Not applicable.
@@ -1867,10 +1870,15 @@ is in reset. The effect of a reset of one domain alone is given below.
 
 The QSPI frame logic leaves reset at the falling edge of CS_N without a
 synchronizer. This is safe because SCK is low in mode 0 from the CS_N fall to
-the first rising edge. The SCK side of the handshake and the frame toggle
-need three SCK edges to leave reset. The first request of a frame comes at
-the sixth edge, but the frame toggle moves at the second, which gives the
-known limitation above.
+the first rising edge. The SCK side of the handshake needs three SCK edges to
+leave reset, and the first request of a frame comes at the sixth edge. The
+frame toggle moves at the second edge, so it is reset directly by the QSPI
+domain reset and leaves it without a synchronizer. SCK does not run between
+frames, and the toggle changes only at edge 2, so the release can meet its
+active edge only in a frame that began during the reset. The toggle and
+``frame_is_write`` then settle to either value within the SCK period, before
+the core's two-stage synchronizer uses them, and that frame is reported as
+cut or not.
 
 7 Register map
 ==============
@@ -3111,9 +3119,6 @@ The limitations below are known in the design as built.
 
    * - Limitation
      - Effect
-   * - A QSPI write cut by CS_N in the first frame after a QSPI-domain reset
-     - dropped without setting STATUS[0], because the frame toggle is still
-       in reset at edge 2 (section 6.3)
    * - TX word clocks from PLL outputs
      - the phase against the edge clock and the ODDRX2F gearing are not
        checked by any tool or on hardware (section 6.1)

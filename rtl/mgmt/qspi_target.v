@@ -43,9 +43,7 @@ module qspi_target #(
     // Resets
     // ------------------------------------------------------------------------
     // Both release on edge 3 of the first frame after a reset, and the
-    // request registers are first used on edge 6. The frame toggle moves on
-    // edge 2, so in that first frame it stays in reset, and a write cut in
-    // that frame is dropped without a report.
+    // request registers are first used on edge 6.
     wire rst_frame_n;
     wire rst_link_n;
 
@@ -136,8 +134,13 @@ module qspi_target #(
     // ------------------------------------------------------------------------
     // Frame toggle
     // ------------------------------------------------------------------------
-    always @(posedge qspi_sck or negedge rst_frame_n) begin
-        if (!rst_frame_n) begin
+    // The toggle resets from arst_qspi_n without a synchronizer, so that it
+    // can move on edge 2 of the first frame after a reset and a write cut in
+    // that frame is reported. SCK is idle between frames and the toggle moves
+    // only on edge 2, so a release can meet that edge only in a frame begun
+    // during the reset, and either outcome is then allowed.
+    always @(posedge qspi_sck or negedge arst_qspi_n) begin
+        if (!arst_qspi_n) begin
             frame_toggle   <= 1'b0;
             frame_is_write <= 1'b0;
         end else if (this_edge == EDGE_FRAME) begin

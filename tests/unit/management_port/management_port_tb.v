@@ -754,6 +754,23 @@ module management_port_tb;
         expect_read(16'h0114, data, 32'hFFFF_FFFF, "read after a QSPI reset");
         check_status("STATUS after QSPI resets");
 
+        // write cut in the first frame after a QSPI reset
+        test_name = "qspi reset cut";
+        for (n = 2; n <= 13; n = n + 1) begin
+            arst_qspi_n = 1'b0;
+            #(4 * sck_half);
+            arst_qspi_n = 1'b1;
+            #1;
+            snapshot;
+            qspi_frame(WRITE_COMMAND, 16'h0118, $urandom, n, value);
+            settle;
+            expect_forward(0, 1'b1, 16'h0118, 0, $sformatf("first frame cut after %0d edges", n));
+            status_model[0] = 1'b1;
+            check_status($sformatf("STATUS after a first frame cut after %0d edges", n));
+            clear_status(11'h001);
+        end
+        check_status("STATUS after the cut first frames");
+
         $display("management_port: %0d kreg, %0d ctl, %0d creg requests, %0d core cycles",
                  kreg_requests, ctl_requests, creg_requests, core_cycle);
         $display("PASS management_port");
