@@ -659,10 +659,11 @@ the testbench must accept each.
        with their data discarded. New commands after the next UP wait until
        then (at most about 144 us with the assumed media latencies).
    * - Media link lost or session restarted with commands in flight
-     - each host command in flight completes LINK_LOST. A granted write
-       completes after all its data frames have arrived. Commands that
-       arrive before the next SESSION_READY wait for it and then run
-       normally. The sweep keeps its locks and goes on after SESSION_READY.
+     - each host command in the in-flight table completes LINK_LOST, whether
+       or not its media access has started. A granted write completes after
+       all its data frames have arrived. Commands that arrive before the
+       next SESSION_READY wait for it and then run normally. The sweep keeps
+       its locks and goes on after SESSION_READY.
    * - A write that fails part-way (staging error, key parity, counter)
      - its frame ends with abort, the bridge keeps the old sector, and the
        command completes with the failing sector's status
@@ -690,8 +691,8 @@ and the first access after the reset ends sees the state in the last column.
        progress.
      - Both links train again. Registers, keys and counters hold their reset
        values. Once LINK_STATE[3] reads 1, the sweep registers hold the
-       restored record. A QSPI access is served. Host commands complete
-       LINK_LOST until the media session is open.
+       restored record. A QSPI access is served. Host commands that arrive
+       before the media session is open wait for it.
    * - SRAM
      - No SRAM access starts. Host commands wait at the lock check and the
        sweep waits. LINK_STATE[3] reads 0. Both links stay up.

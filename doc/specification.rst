@@ -941,7 +941,7 @@ that sector. For OK, a is zero.
    * - 4
      - LINK_LOST
      - the media link was lost or the session restarted while the command was
-       in flight, or no media session was open when the command arrived
+       in the in-flight table
    * - 5
      - NONCE_EXHAUSTED
      - G: the write counter of the slot had reached its reservation limit
@@ -1549,20 +1549,25 @@ as of unknown outcome, as for a host link loss. The testbench host gives such
 commands up once the host link has been quiet for a set time
 (``+drain_quiet_ns``, 100 us by default).
 
-When the media link goes down or the session restarts, each host command in
-the table completes LINK_LOST, whether or not it has started its media
-access. The message model lets a command that has not started wait for the
-new session instead. The scheduler completes it as well, which only removes
-more commands from the drain sets. Stripes in flight keep their locks and
-return to draining, and their sectors without an acknowledgement are read
-again after SESSION_READY. A granted write completes only after all its
-WRITE_DATA frames have arrived, and they are discarded, so a late frame cannot
-be taken for a new command with the same tag. A command that arrives
-while no session is open passes its validity checks and then waits, ahead of
-every later command, until the next SESSION_READY, because the media link is
-usually only retraining. The
-bridge settles all earlier writes before SESSION_READY, so no write from
-before the loss can land after the sweep has passed its sector.
+When the media link goes down or the session restarts, every host command
+in the in-flight table completes LINK_LOST, whether or not its media access
+has started. The host cannot tell which of its commands had reached the
+bridge, so it must retry every command that was in flight at the loss, and
+one rule for all of them keeps that simple. A command whose media access had
+not started holds no write that can land and no read data, so completing it
+only removes it from the drain sets and the overlap check. A write that
+completes LINK_LOST may have had some of its sectors stored. A granted write
+completes only after all its WRITE_DATA frames have arrived, and they are
+discarded, so a late frame cannot be taken for a new command with the same
+tag. Stripes in flight keep their locks and return to draining, and their
+sectors without an acknowledgement are read again after SESSION_READY.
+
+A command that arrives while no session is open, after a link loss or a core
+reset, passes its validity checks and then waits, ahead of every later
+command, until the next SESSION_READY. It then runs normally, because the
+media link is usually only retraining. The bridge settles all earlier writes
+before SESSION_READY, so no write from before the loss can land after the
+sweep has passed its sector.
 
 6 Clocks and resets
 ===================
@@ -1817,9 +1822,9 @@ is in reset. The effect of a reset of one domain alone is given below.
        return all ones.
      - The core starts from reset values. The links train again. When the
        SRAM client is ready the sweep record is read back and a media session
-       is opened. A host command that arrives before SESSION_READY completes
-       LINK_LOST. A QSPI access whose delivery edge comes after the handshake
-       has left reset is served.
+       is opened. A host command that arrives before SESSION_READY waits for
+       it (section 5.8). A QSPI access whose delivery edge comes after the
+       handshake has left reset is served.
    * - SRAM
      - The client pipeline and pin stage are reset. No new SRAM access
        starts, and a write already started completes with its data, so no
@@ -2896,6 +2901,13 @@ It never injects two faults in one run, because such runs did not finish
 within the limit. The core reset is therefore checked with one command in
 the wide geometry and two in the narrow one.
 
+At a media link loss the message model completes with LINK_LOST only the
+commands whose media access has started, and lets the others wait for the
+new session. The RTL completes every command in the table (section 5.8),
+which the model does not check. The difference only takes out of the drain
+sets and the overlap check commands that have made no media access, and
+such a command holds no write that can land and no read data.
+
 The client model uses stripe s in bucket s mod 2 in place of the hash, has
 no ordering between host commands and no core reset, session, sweep record
 or epoch word, makes crossing FIFO entries visible at once, starts from a
@@ -3035,8 +3047,9 @@ Each is stated where it applies.
      - 5.6
    * - Bridge discards write frames older than its session
      - 2.7
-   * - Every command completes LINK_LOST at a media link loss, and stripes
-       keep their locks and are read again
+   * - Commands whose media access has started complete LINK_LOST at a
+       media link loss (the RTL completes every command in the table), and
+       stripes keep their locks and are read again
      - 5.8
    * - Nothing is completed at a core reset, and the host sees a host link
        loss
