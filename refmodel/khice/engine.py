@@ -83,6 +83,13 @@ QSPI_WRITE_NS = 280
 QSPI_READ_NS = 440
 EXPAND_NS = 2000
 
+# Every command in the in-flight table at a media link loss completes LINK_LOST. The model holds a
+# command to that only where the scenario fixes the timing: the command reaches the table within
+# ARRIVAL_NS of its C line while the links are up and its tag is free, and the engine sees the loss
+# within DETECT_NS of the line that causes it.
+ARRIVAL_NS = 20000
+DETECT_NS = 1000
+
 FULL = 0xFFFFFFFF
 
 
@@ -314,6 +321,7 @@ class Engine:
         self.time_floor = 0
         self.elapsed = 0
         self.index = 0
+        self.sent = {}
         self.segment = 0
         self.segment_commands = 0
         self.segment_good_command = False
@@ -753,8 +761,103 @@ class Engine:
         self.segment_commands += 1
         exposure = self._exposure()
         prediction = self.predict(command, exposure)
+        if not prediction.invalid and not self.inject and self.held_at_media_loss(command):
+            lost = {LINK_LOST} if command.write else {(LINK_LOST, None)}
+            prediction.options = [lost] * command.count
+        self.sent[self.index] = (self.time_floor, prediction)
         observation = self.observer.command(self, command, prediction)
         self.apply(command, prediction, observation)
+
+    def held_at_media_loss(self, command):
+        """True when the command is certainly in the table, behind an older command's media access,
+        when the media link goes down later in its segment."""
+        loss = None
+        for index in range(self.index + 1, len(self.events)):
+            event = self.events[index]
+            if isinstance(event, Drain):
+                return False
+            if disruption_kind(event):
+                loss = index
+                break
+        if loss is None or disruption_kind(self.events[loss]) != "media":
+            return False
+        if self.segment_disrupted or not (self.segment == 0 or self.link_state_known):
+            return False
+        if self.active_passes():
+            return False
+
+        first = self.index
+        while first > 0 and self.segment_of[first - 1] == self.segment_of[self.index]:
+            first -= 1
+        tags = [event.tag for event in self.events[first:self.index + 1] if isinstance(event, Command)]
+        if len(set(tags)) != len(tags):
+            return False
+
+        low, _ = self.gap_to(self.index, loss, self.time_floor)
+        if low is None or low < ARRIVAL_NS:
+            return False
+
+        # An older command that this one is ordered after, whose bridge latency outlasts the loss
+        for index in range(first, self.index):
+            event = self.events[index]
+            if not isinstance(event, Command) or not self.ordered(event, command):
+                continue
+            floor, older = self.sent[index]
+            if older.invalid or not all(self.sector_ok(event, options) for options in older.options):
+                continue
+            delay = self.latency_before(first, index)
+            _, high = self.gap_to(index, loss, floor)
+            if delay is not None and high is not None and high + DETECT_NS < delay:
+                return True
+        return False
+
+    def gap_to(self, start, loss, floor):
+        """Bounds of the time from line start to line loss, or (None, None) when the lines between
+        do not fix it. floor is a lower bound of the time of line start."""
+        low = high = 0
+        for event in self.events[start + 1:loss]:
+            if isinstance(event, Reset) and event.domain == "qspi":
+                low += event.duration
+                high += event.duration
+            elif isinstance(event, Wait):
+                high = max(high, event.time - floor)
+            elif not isinstance(event, (Command, Latency)):
+                return None, None
+        return low, high
+
+    def latency_before(self, first, index):
+        """Bridge latency that the command at index certainly takes on one of its sectors. The
+        bridge gives an access the first unused G line of its LBA, so each LBA counts with the
+        shortest G line before the command, and only when one of them is certainly unused."""
+        older = self.events[index]
+        if any(isinstance(event, RegWrite) and event.address == REG_SWEEP_CONTROL
+               for event in self.events[first:index]):
+            return None
+        best = None
+        for lba in range(older.lba, older.lba + older.count):
+            delays = [event.delay for event in self.events[:index]
+                      if isinstance(event, Latency) and event.lba == lba]
+            fresh = False
+            for position in range(first, index):
+                event = self.events[position]
+                if isinstance(event, Latency) and event.lba == lba:
+                    fresh = True
+                elif isinstance(event, Command) and event.lba <= lba < event.lba + event.count:
+                    fresh = False
+            if fresh:
+                best = max(best or 0, min(delays))
+        return best
+
+    @staticmethod
+    def sector_ok(command, options):
+        if command.write:
+            return options == {OK}
+        return {status for status, _ in options} == {OK}
+
+    @staticmethod
+    def ordered(older, newer):
+        return (older.volume == newer.volume and (older.write or newer.write)
+                and older.lba < newer.lba + newer.count and newer.lba < older.lba + older.count)
 
     def predict(self, command, exposure):
         volume = command.volume
