@@ -1388,6 +1388,10 @@ release and at the end of each write-back after an SRAM-domain reset. The
 record can therefore lag the acknowledged watermark but never runs ahead of
 it, and a core reset resumes from it.
 
+A case can list the record words it expects at its end in a record file
+(Appendix A.5), and ``sweep_sram_reset`` does so after an SRAM-domain restart
+in the middle of its sweep.
+
 5.6 Sweep
 ---------
 
@@ -3261,3 +3265,16 @@ figures below where the formats leave them open.
    * - Host at a core reset or host link loss
      - gives up every command in flight once the host link has been quiet
        for 100 us (section 5.8)
+
+A.5 Record file
+---------------
+
+An optional file ``tests/cases/<name>.record`` lists the sweep record words
+that a case expects at its end, one ``<address> <expect> <mask>`` line in hex
+per word, for addresses 0x40010 to 0x40013 (section 5.5). Lines that start
+with ``#`` are comments. The SRAM model compares the listed words after every
+write to the record and counts each word that differs under its mask as an
+SRAM error, so the words left at the end of the run must match, and a record
+that is never written fails against the power-up contents. A run that ends
+without a fatal error prints the final words. A line that cannot be read, or
+a file that lists no word, is an error.

@@ -36,20 +36,34 @@ module sram_model #(
     reg [35:0] memory [0:(1 << 20) - 1];
 
     // ------------------------------------------------------------------------
+    // Error count
+    // ------------------------------------------------------------------------
+    // Interface errors add up. Record misses are those of the record as it
+    // stands, so the count at the end of a run holds its final contents.
+    integer interface_errors;
+    integer record_misses;
+
+    always @(interface_errors or record_misses)
+        errors = interface_errors + record_misses;
+
+    // ------------------------------------------------------------------------
     // Power-up contents
     // ------------------------------------------------------------------------
     integer     index;
     reg  [31:0] random_state;
 
     initial begin
-        errors       = 32'd0;
-        random_state = SEED;
+        interface_errors = 0;
+        record_misses    = 0;
+        random_state     = SEED;
         for (index = 0; index < (1 << 20); index = index + 1) begin
             random_state = random_state ^ (random_state << 13);
             random_state = random_state ^ (random_state >> 17);
             random_state = random_state ^ (random_state << 5);
             memory[index] = {random_state[3:0], random_state ^ index};
         end
+        read_record_file;
+        check_record;
     end
 
     // $isunknown misreads expressions wider than 32 bits in Icarus 13, so
@@ -64,10 +78,81 @@ module sram_model #(
     task report;
         input string message;
         begin
-            errors = errors + 1;
+            interface_errors = interface_errors + 1;
             $display("%0d ns SRAM: %0s", $time, message);
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // Sweep record
+    // ------------------------------------------------------------------------
+    // A case may list the record words that it expects at its end in a file
+    // beside its scenario, <name>.record, one "<address> <expect> <mask>" line
+    // per word in hex. The words are compared after each write to the record.
+    localparam [19:0] RECORD_BASE  = 20'h40010;
+    localparam        RECORD_WORDS = 4;
+
+    reg [35:0] record_expect [0:RECORD_WORDS-1];
+    reg [35:0] record_mask   [0:RECORD_WORDS-1];
+    string     record_path;
+    integer    record_lines = 0;
+
+    task read_record_file;
+        string     scenario_path, line;
+        integer    fd, fields, word;
+        reg [35:0] address, expected, mask;
+        begin
+            record_lines = 0;
+            for (word = 0; word < RECORD_WORDS; word = word + 1) begin
+                record_expect[word] = 36'd0;
+                record_mask[word]   = 36'd0;
+            end
+            if ($value$plusargs("scenario=%s", scenario_path) && scenario_path.len() > 4 &&
+                    scenario_path.substr(scenario_path.len() - 4, scenario_path.len() - 1) == ".scn") begin
+                record_path = {scenario_path.substr(0, scenario_path.len() - 5), ".record"};
+                fd = $fopen(record_path, "r");
+                if (fd != 0) begin
+                    while (!$feof(fd)) begin
+                        line = "";
+                        if ($fgets(line, fd) > 0 && line.len() > 0 && line[0] != "#" && line[0] != "\n") begin
+                            fields = $sscanf(line, "%h %h %h", address, expected, mask);
+                            if (fields != 3 || address < RECORD_BASE || address >= RECORD_BASE + RECORD_WORDS) begin
+                                report($sformatf("%0s: cannot use line %0s", record_path, line));
+                            end else begin
+                                record_expect[address - RECORD_BASE] = expected;
+                                record_mask[address - RECORD_BASE]   = mask;
+                                record_lines = record_lines + 1;
+                            end
+                        end
+                    end
+                    $fclose(fd);
+                    if (record_lines == 0)
+                        report($sformatf("%0s lists no record word", record_path));
+                end
+            end
+        end
+    endtask
+
+    task check_record;
+        integer word;
+        begin
+            record_misses = 0;
+            if (record_lines > 0)
+                for (word = 0; word < RECORD_WORDS; word = word + 1)
+                    if (((memory[RECORD_BASE + word] ^ record_expect[word]) & record_mask[word]) != 36'd0)
+                        record_misses = record_misses + 1;
+        end
+    endtask
+
+    final begin
+        if (record_lines > 0) begin
+            for (index = 0; index < RECORD_WORDS; index = index + 1)
+                $display("SRAM record word %h: %h, expected %h under mask %h%0s", RECORD_BASE + index,
+                         memory[RECORD_BASE + index], record_expect[index], record_mask[index],
+                         ((memory[RECORD_BASE + index] ^ record_expect[index]) & record_mask[index]) != 36'd0
+                             ? " (miss)" : "");
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Command pipeline
@@ -122,6 +207,8 @@ module sram_model #(
             if (unknown(sram_dq & byte_mask))
                 report($sformatf("unknown write data %h at address %h", sram_dq, stage2_addr));
             memory[stage2_addr] = (memory[stage2_addr] & ~byte_mask) | (sram_dq & byte_mask);
+            if (stage2_addr >= RECORD_BASE && stage2_addr < RECORD_BASE + RECORD_WORDS)
+                check_record;
         end
 
         // Advance the pipeline
