@@ -462,9 +462,6 @@ incomplete or unusual frames are given below.
      - Outcome
    * - write frame cut by CS_N after the command byte and before edge 14
      - write dropped whole, STATUS[0] set
-   * - the same in the first frame after a QSPI domain reset
-     - write dropped whole, no STATUS bit set (known limitation, the frame
-       toggle is still in reset at edge 2)
    * - frame whose request comes before the previous request has been taken
        by the core
      - a read returns 32'hFFFF_FFFF, a write is dropped with STATUS[0] set
@@ -531,8 +528,8 @@ it starts, so words written while it is busy belong to the next key.
 KEY_COMMAND op 2 clears them without an expansion. A KEY_COMMAND written while
 an expansion is busy is ignored, sets KEY_STATUS[1] and sets no STATUS bit.
 The command is decided 2 core cycles after its write, so the next register
-access already sees its result. An expansion takes 229 core cycles (2.54 us)
-for a 512-bit key and about 131 cycles for a 256-bit key. The slot reads as
+access already sees its result. An expansion ends at most 180 core cycles
+(2.0 us) after the KEY_COMMAND write, for either key length. The slot reads as
 not loaded in KEY_SLOT_INFO from the acceptance until its last round key has
 been written.
 
@@ -662,10 +659,11 @@ the testbench must accept each.
        with their data discarded. New commands after the next UP wait until
        then (at most about 144 us with the assumed media latencies).
    * - Media link lost or session restarted with commands in flight
-     - each host command in flight completes LINK_LOST. A granted write
-       completes after all its data frames have arrived. Commands that
-       arrive before the next SESSION_READY wait for it and then run
-       normally. The sweep keeps its locks and goes on after SESSION_READY.
+     - each host command in the in-flight table completes LINK_LOST, whether
+       or not its media access has started. A granted write completes after
+       all its data frames have arrived. Commands that arrive before the
+       next SESSION_READY wait for it and then run normally. The sweep keeps
+       its locks and goes on after SESSION_READY.
    * - A write that fails part-way (staging error, key parity, counter)
      - its frame ends with abort, the bridge keeps the old sector, and the
        command completes with the failing sector's status
@@ -693,8 +691,8 @@ and the first access after the reset ends sees the state in the last column.
        progress.
      - Both links train again. Registers, keys and counters hold their reset
        values. Once LINK_STATE[3] reads 1, the sweep registers hold the
-       restored record. A QSPI access is served. Host commands complete
-       LINK_LOST until the media session is open.
+       restored record. A QSPI access is served. Host commands that arrive
+       before the media session is open wait for it.
    * - SRAM
      - No SRAM access starts. Host commands wait at the lock check and the
        sweep waits. LINK_STATE[3] reads 0. Both links stay up.
@@ -722,7 +720,7 @@ and the first access after the reset ends sees the state in the last column.
    * - QSPI
      - IO0 to IO3 are released and a frame in progress is lost.
      - A frame that starts in the first SCK cycle is served in full. A write
-       cut in that frame is dropped without a STATUS bit.
+       cut in that frame is dropped with STATUS[0] set.
    * - board
      - All of the above.
      - As core, and the SRAM client first clears the lock table, which takes

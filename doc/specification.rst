@@ -941,7 +941,7 @@ that sector. For OK, a is zero.
    * - 4
      - LINK_LOST
      - the media link was lost or the session restarted while the command was
-       in flight, or no media session was open when the command arrived
+       in the in-flight table
    * - 5
      - NONCE_EXHAUSTED
      - G: the write counter of the slot had reached its reservation limit
@@ -1388,6 +1388,10 @@ release and at the end of each write-back after an SRAM-domain reset. The
 record can therefore lag the acknowledged watermark but never runs ahead of
 it, and a core reset resumes from it.
 
+A case can list the record words it expects at its end in a record file
+(Appendix A.5), and ``sweep_sram_reset`` does so after an SRAM-domain restart
+in the middle of its sweep.
+
 5.6 Sweep
 ---------
 
@@ -1501,8 +1505,9 @@ the register bus. The key store behaves as below.
        registers and mask are cleared in the same cycle. Words written while
        the expansion runs belong to the next key.
    * - Expansion time
-     - 229 cycles for a 512-bit key (2.54 us), about 131 cycles for a
-       256-bit key
+     - at most 180 cycles (2.0 us) from the KEY_COMMAND write to the loaded
+       flag. As built, 152 cycles (1.69 us) for a 512-bit key and 93 cycles
+       for a 256-bit key (derivation below).
    * - Loaded flag
      - cleared when an expansion is accepted and set after its last round
        key has been written. A core reset unloads every slot and clears the
@@ -1517,6 +1522,16 @@ the register bus. The key store behaves as below.
    * - Parity error
      - fails the sector and sets STATUS[5]. DEBUG_INJECT bit 2 flips the
        parity bit of byte 0 of the next round key read.
+
+The expansion engine makes one key word per cycle, except that SubWord
+takes its two S-boxes twice, so each of the 13 words with SubWord in a
+256-bit half takes 2 cycles. A half of 60 words therefore takes 73 cycles.
+A 512-bit key expands its two halves one after the other (146 cycles), and
+the decision 2 cycles after the write, the start, the hand-over between
+the halves and the loaded flag add 6 cycles, 152 in all. A 256-bit key takes
+one half, 15 cycles to write the unused rows and the same overhead less the
+hand-over, 93 cycles. The ``key_store`` unit testbench measures every
+expansion against the 180-cycle limit.
 
 5.8 Link loss
 -------------
@@ -1538,20 +1553,25 @@ as of unknown outcome, as for a host link loss. The testbench host gives such
 commands up once the host link has been quiet for a set time
 (``+drain_quiet_ns``, 100 us by default).
 
-When the media link goes down or the session restarts, each host command in
-the table completes LINK_LOST, whether or not it has started its media
-access. The message model lets a command that has not started wait for the
-new session instead. The scheduler completes it as well, which only removes
-more commands from the drain sets. Stripes in flight keep their locks and
-return to draining, and their sectors without an acknowledgement are read
-again after SESSION_READY. A granted write completes only after all its
-WRITE_DATA frames have arrived, and they are discarded, so a late frame cannot
-be taken for a new command with the same tag. A command that arrives
-while no session is open passes its validity checks and then waits, ahead of
-every later command, until the next SESSION_READY, because the media link is
-usually only retraining. The
-bridge settles all earlier writes before SESSION_READY, so no write from
-before the loss can land after the sweep has passed its sector.
+When the media link goes down or the session restarts, every host command
+in the in-flight table completes LINK_LOST, whether or not its media access
+has started. The host cannot tell which of its commands had reached the
+bridge, so it must retry every command that was in flight at the loss, and
+one rule for all of them keeps that simple. A command whose media access had
+not started holds no write that can land and no read data, so completing it
+only removes it from the drain sets and the overlap check. A write that
+completes LINK_LOST may have had some of its sectors stored. A granted write
+completes only after all its WRITE_DATA frames have arrived, and they are
+discarded, so a late frame cannot be taken for a new command with the same
+tag. Stripes in flight keep their locks and return to draining, and their
+sectors without an acknowledgement are read again after SESSION_READY.
+
+A command that arrives while no session is open, after a link loss or a core
+reset, passes its validity checks and then waits, ahead of every later
+command, until the next SESSION_READY. It then runs normally, because the
+media link is usually only retraining. The bridge settles all earlier writes
+before SESSION_READY, so no write from before the loss can land after the
+sweep has passed its sector.
 
 6 Clocks and resets
 ===================
@@ -1744,6 +1764,10 @@ longest path of each pair of clocks, not of each crossing.
      - raw request, each clock
      - reset_sync
      - raw request not timed, released reset below one period of its clock
+   * - QSPI reset of the frame toggle and frame kind
+     - raw request, qspi_sck
+     - none, released while SCK is idle (section 6.3)
+     - not timed
 
 Where a FIFO keeps its storage in fabric (flops or LUT RAM) read by the
 destination clock, the path from the storage to the first destination
@@ -1802,9 +1826,9 @@ is in reset. The effect of a reset of one domain alone is given below.
        return all ones.
      - The core starts from reset values. The links train again. When the
        SRAM client is ready the sweep record is read back and a media session
-       is opened. A host command that arrives before SESSION_READY completes
-       LINK_LOST. A QSPI access whose delivery edge comes after the handshake
-       has left reset is served.
+       is opened. A host command that arrives before SESSION_READY waits for
+       it (section 5.8). A QSPI access whose delivery edge comes after the
+       handshake has left reset is served.
    * - SRAM
      - The client pipeline and pin stage are reset. No new SRAM access
        starts, and a write already started completes with its data, so no
@@ -1846,8 +1870,7 @@ is in reset. The effect of a reset of one domain alone is given below.
        reset with it. Nothing else changes.
      - The frame logic is held in reset by CS_N high and leaves it when CS_N
        falls, so a frame that starts in the first cycle is served in full.
-       In that first frame the frame toggle is still in reset, so a write cut
-       in it is dropped without setting STATUS[0].
+       A write cut in that frame sets STATUS[0], as in any other frame.
    * - board
      - All domains are reset together.
      - Not applicable.
@@ -1856,10 +1879,15 @@ is in reset. The effect of a reset of one domain alone is given below.
 
 The QSPI frame logic leaves reset at the falling edge of CS_N without a
 synchronizer. This is safe because SCK is low in mode 0 from the CS_N fall to
-the first rising edge. The SCK side of the handshake and the frame toggle
-need three SCK edges to leave reset. The first request of a frame comes at
-the sixth edge, but the frame toggle moves at the second, which gives the
-known limitation above.
+the first rising edge. The SCK side of the handshake needs three SCK edges to
+leave reset, and the first request of a frame comes at the sixth edge. The
+frame toggle moves at the second edge, so it is reset directly by the QSPI
+domain reset and leaves it without a synchronizer. SCK does not run between
+frames, and the toggle changes only at edge 2, so the release can meet its
+active edge only in a frame that began during the reset. The toggle and
+``frame_is_write`` then settle to either value within the SCK period, before
+the core's two-stage synchronizer uses them, and that frame is reported as
+cut or not.
 
 7 Register map
 ==============
@@ -2877,6 +2905,13 @@ It never injects two faults in one run, because such runs did not finish
 within the limit. The core reset is therefore checked with one command in
 the wide geometry and two in the narrow one.
 
+At a media link loss the message model completes with LINK_LOST only the
+commands whose media access has started, and lets the others wait for the
+new session. The RTL completes every command in the table (section 5.8),
+which the model does not check. The difference only takes out of the drain
+sets and the overlap check commands that have made no media access, and
+such a command holds no write that can land and no read data.
+
 The client model uses stripe s in bucket s mod 2 in place of the hash, has
 no ordering between host commands and no core reset, session, sweep record
 or epoch word, makes crossing FIFO entries visible at once, starts from a
@@ -3016,8 +3051,9 @@ Each is stated where it applies.
      - 5.6
    * - Bridge discards write frames older than its session
      - 2.7
-   * - Every command completes LINK_LOST at a media link loss, and stripes
-       keep their locks and are read again
+   * - Commands whose media access has started complete LINK_LOST at a
+       media link loss (the RTL completes every command in the table), and
+       stripes keep their locks and are read again
      - 5.8
    * - Nothing is completed at a core reset, and the host sees a host link
        loss
@@ -3100,9 +3136,6 @@ The limitations below are known in the design as built.
 
    * - Limitation
      - Effect
-   * - A QSPI write cut by CS_N in the first frame after a QSPI-domain reset
-     - dropped without setting STATUS[0], because the frame toggle is still
-       in reset at edge 2 (section 6.3)
    * - TX word clocks from PLL outputs
      - the phase against the edge clock and the ODDRX2F gearing are not
        checked by any tool or on hardware (section 6.1)
@@ -3232,3 +3265,16 @@ figures below where the formats leave them open.
    * - Host at a core reset or host link loss
      - gives up every command in flight once the host link has been quiet
        for 100 us (section 5.8)
+
+A.5 Record file
+---------------
+
+An optional file ``tests/cases/<name>.record`` lists the sweep record words
+that a case expects at its end, one ``<address> <expect> <mask>`` line in hex
+per word, for addresses 0x40010 to 0x40013 (section 5.5). Lines that start
+with ``#`` are comments. The SRAM model compares the listed words after every
+write to the record and counts each word that differs under its mask as an
+SRAM error, so the words left at the end of the run must match, and a record
+that is never written fails against the power-up contents. A run that ends
+without a fatal error prints the final words. A line that cannot be read, or
+a file that lists no word, is an error.
