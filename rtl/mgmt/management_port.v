@@ -2,9 +2,12 @@
 // management_port.v : QSPI register bus, decoder and management registers
 // ============================================================================
 module management_port #(
-    parameter [31:0] ID_VALUE     = 32'h4B49_4358,
     parameter        DUMMY_CLOCKS = 8
 ) (
+    // The variant letter is a port, so the unit netlist is the same in both
+    // variants.
+    input  wire [7:0]   variant_code,
+
     input  wire         qspi_sck,
     // CS_N clears the frame state asynchronously and is also sampled by the
     // dropped write tracker.
@@ -357,7 +360,7 @@ module management_port #(
                 own_read = counter[bus_addr[5:2]];
         end else if (bus_target == TARGET_OWN) begin
             case (bus_addr[6:2])
-                5'h00:   own_read = ID_VALUE;
+                5'h00:   own_read = {24'h4B_4943, variant_code};
                 5'h01:   own_read = {16'd0, status};
                 5'h02:   own_read = {28'd0, link_state};
                 5'h03:   own_read = {16'd0, irq_enable};

@@ -3,10 +3,8 @@
 // ============================================================================
 module shell (
     // The variant code is taken at the boundary, so the shell netlist is
-    // the same in both variants. The management port does not use it yet.
-    /* verilator lint_off UNUSEDSIGNAL */
+    // the same in both variants.
     input  wire [7:0]   variant_code,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // clocks and reset requests
     input  wire         clk_core,
@@ -377,6 +375,7 @@ module shell (
     wire [3:0]  link_state;
 
     management_port u_management (
+        .variant_code  (variant_code),
         .qspi_sck      (qspi_sck),
         .qspi_cs_n     (qspi_cs_n),
         .qspi_io_in    (qspi_io_in),

@@ -65,6 +65,7 @@ module management_port_tb;
     wire         inject_single, inject_double, inject_parity, irq_n;
 
     management_port dut (
+        .variant_code("X"),
         .qspi_sck(qspi_sck), .qspi_cs_n(qspi_cs_n), .qspi_io_in(qspi_io_in),
         .qspi_io_out(qspi_io_out), .qspi_io_oe(qspi_io_oe), .arst_qspi_n(arst_qspi_n),
         .clk_core(clk_core), .arst_core_n(arst_core_n),
