@@ -16,7 +16,7 @@ UNIT_XRANDOM   := +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED)
 UNIT_ICARUS    := iverilog -g2012
 UNIT_TARGETS   := unit-cipher_xts unit-key_store unit-management_port unit-sector_staging unit-common
 
-.PHONY: unit $(UNIT_TARGETS) unit-cipher_xts-four-state unit-management_port-saturation
+.PHONY: unit $(UNIT_TARGETS) unit-cipher_gcm unit-cipher_xts-four-state unit-management_port-saturation
 
 # The units run one after the other, and a failure does not stop the rest.
 unit:
@@ -50,6 +50,20 @@ unit-cipher_xts-four-state:
 	$(UNIT_ICARUS) -o $(UNIT_XTS)/cipher_xts_tb.vvp -I$(UNIT_XTS) -s cipher_xts_tb \
 	    tests/unit/cipher_xts/*.v rtl/cipher_xts/*.v
 	$(UNIT_RUN) unit-cipher_xts-four-state $(UNIT_XTS)/four_state.log 900 vvp -n $(UNIT_XTS)/cipher_xts_tb.vvp +smoke
+
+# ----------------------------------------------------------------------------
+# cipher_gcm
+# ----------------------------------------------------------------------------
+UNIT_GCM := $(UNIT_BUILD)/cipher_gcm
+
+unit-cipher_gcm:
+	@test -f rtl/cipher_gcm/cipher_gcm.v || { echo "unit-cipher_gcm: FAIL: rtl/cipher_gcm/cipher_gcm.v missing"; exit 1; }
+	@mkdir -p $(UNIT_GCM)
+	$(PYTHON) tests/unit/cipher_gcm/gen_cipher_gcm.py --out $(UNIT_GCM)
+	$(UNIT_VERILATOR) --top-module cipher_gcm_tb -I$(UNIT_GCM) -Mdir $(UNIT_GCM)/obj -o cipher_gcm_tb \
+	    tests/unit/cipher_gcm/*.v rtl/cipher_gcm/*.v > $(UNIT_GCM)/build.log 2>&1 \
+	    || { tail -n 30 $(UNIT_GCM)/build.log; echo "unit-cipher_gcm: FAIL: build"; exit 1; }
+	$(UNIT_RUN) unit-cipher_gcm $(UNIT_GCM)/run.log $(UNIT_TIMEOUT) $(UNIT_GCM)/obj/cipher_gcm_tb $(UNIT_XRANDOM)
 
 # ----------------------------------------------------------------------------
 # key_store
