@@ -351,6 +351,47 @@ module cipher_gcm_tb;
         end
     endtask
 
+    // A window write from a one-access stage, timed against the next
+    // encrypt job acceptance. The acceptance is seen at the negative edge
+    // before the clock edge that takes it.
+    task automatic fire_after_acceptance(input integer stage, input integer delay);
+        integer waited;
+        begin
+            waited = 0;
+            while (!(enc_job_valid && enc_job_ready)) begin
+                @(negedge clk);
+                waited = waited + 1;
+                if (waited == 5000) begin
+                    $display("FAIL cipher_gcm: %0s: no encrypt job accepted for 5000 cycles", test_name);
+                    $fatal(1);
+                end
+            end
+            repeat (delay) @(negedge clk);
+            window_stage(stage);
+        end
+    endtask
+
+    // The same while the last job of three waits for job_ready.
+    task automatic fire_while_waiting(input integer stage);
+        integer    waited;
+        reg [31:0] accepted_before;
+        begin
+            waited = 0;
+            while (!(enc_accepted == 2 && enc_job_valid && !enc_job_ready)) begin
+                @(negedge clk);
+                waited = waited + 1;
+                if (waited == 5000) begin
+                    $display("FAIL cipher_gcm: %0s: third job never waited for job_ready", test_name);
+                    $fatal(1);
+                end
+            end
+            accepted_before = enc_accepted;
+            window_stage(stage);
+            if (enc_accepted != accepted_before)
+                fail("third job was accepted before its counter load ended, so the race did not run");
+        end
+    endtask
+
     task automatic set_traffic(input [7:0] jobs, input [7:0] inputs, input [7:0] outputs,
                                input [7:0] statuses, input [7:0] keys, input ahead);
         begin
@@ -426,6 +467,33 @@ module cipher_gcm_tb;
         finish_phase;
         window_stage(STAGE_RAISE_CHECK);
 
+        // loads timed against acceptances
+        test_name = "race";
+        set_traffic(0, 0, 0, 0, 0, 0);
+        window_stage(STAGE_RACE_PRE_0);
+        launch(ENC_RACE_FIRST, 1, DEC_RACE_FIRST, 0);
+        fire_after_acceptance(STAGE_RACE_FIRE_0, 0);
+        finish_phase;
+        window_stage(STAGE_RACE_PRE_1);
+        launch(ENC_RACE_FIRST + 1, 1, DEC_RACE_FIRST, 0);
+        fire_after_acceptance(STAGE_RACE_FIRE_1, 1);
+        finish_phase;
+        window_stage(STAGE_RACE_PRE_2);
+        launch(ENC_RACE_FIRST + 2, 1, DEC_RACE_FIRST, 0);
+        fire_after_acceptance(STAGE_RACE_FIRE_2, 3);
+        finish_phase;
+        window_stage(STAGE_RACE_PRE_3);
+        launch(ENC_RACE_FIRST + 3, 3, DEC_RACE_FIRST, 0);
+        fire_while_waiting(STAGE_RACE_FIRE_3);
+        finish_phase;
+        window_stage(STAGE_RACE_PRE_4);
+        launch(ENC_RACE_FIRST + 6, 1, DEC_RACE_FIRST, 0);
+        fire_after_acceptance(STAGE_RACE_FIRE_4, 0);
+        finish_phase;
+        launch(ENC_RACE_FIRST + 7, 1, DEC_RACE_FIRST, 0);
+        finish_phase;
+        window_stage(STAGE_RACE_CHECK);
+
         // back-to-back jobs on both lanes
         test_name = "throughput";
         set_traffic(0, 0, 0, 0, 0, 0);
@@ -449,7 +517,10 @@ module cipher_gcm_tb;
                 launch(ENC_STRESS_FIRST, ENC_STRESS_COUNT, DEC_STRESS_FIRST, DEC_STRESS_COUNT);
                 finish_phase;
             end
-            window_unmapped(200);
+            begin
+                window_stage(STAGE_STRESS_LOADS);
+                window_unmapped(100);
+            end
         join
         window_stage(STAGE_STRESS_CHECK);
 
@@ -498,8 +569,11 @@ module cipher_gcm_tb;
         // summary
         repeat (100) @(negedge clk);
         mismatches = mismatches + u_enc.mismatches + u_dec.mismatches;
-        $display("cipher_gcm: %0d encrypt and %0d decrypt jobs, %0d refused, %0d round-key reads, %0d window accesses, %0d cycles",
-                 ENC_JOBS, DEC_JOBS, enc_refused, key_reads, creg_acks, cycle);
+        $display("cipher_gcm: encrypt statuses by code 0 to 4: %0d %0d %0d %0d %0d, decrypt: %0d %0d %0d %0d %0d",
+                 u_enc.codes[0], u_enc.codes[1], u_enc.codes[2], u_enc.codes[3], u_enc.codes[4],
+                 u_dec.codes[0], u_dec.codes[1], u_dec.codes[2], u_dec.codes[3], u_dec.codes[4]);
+        $display("cipher_gcm: %0d encrypt and %0d decrypt jobs, %0d round-key reads, %0d window accesses, %0d cycles",
+                 ENC_JOBS, DEC_JOBS, key_reads, creg_acks, cycle);
         if (mismatches != 0) begin
             $display("FAIL cipher_gcm: %0d mismatches", mismatches);
             $fatal(1);

@@ -93,6 +93,11 @@ module gcm_lane_driver #(
 
         // Deliberately wrong expectations show that the checks can fail.
         if ($value$plusargs({PLUSARG, "_corrupt_word=%d"}, corrupt_word)) begin
+            if (!jobs[corrupt_word / WORDS][48]) begin
+                $display("FAIL cipher_gcm: %0s word %0d belongs to job %0d, whose words are not compared",
+                         NAME, corrupt_word, corrupt_word / WORDS);
+                $fatal(1);
+            end
             data_out[corrupt_word] = data_out[corrupt_word] ^ 128'd1;
             $display("cipher_gcm: %0s lane expects word %0d with bit 0 flipped", NAME, corrupt_word);
         end
@@ -142,6 +147,7 @@ module gcm_lane_driver #(
     reg [31:0]  out_now;
     reg [31:0]  word;
     reg [511:0] job;
+    reg [31:0]  codes [0:7];
     reg [31:0]  statuses_now;
     reg         status_due;
 
@@ -156,6 +162,8 @@ module gcm_lane_driver #(
         refused   = 0;
         refused_started = 0;
         status_due      = 1'b0;
+        for (i = 0; i < 8; i = i + 1)
+            codes[i] = 0;
     end
 
     task automatic offer(input [511:0] next);
@@ -296,6 +304,7 @@ module gcm_lane_driver #(
                                    field_code(job), field_auth(job), sts_auth));
                 if (field_code(job) == 3'd3)
                     refused <= refused + 1;
+                codes[sts_code] <= codes[sts_code] + 1;
                 done_cycle[base + statuses] <= cycle;
                 statuses_now = statuses + 1;
                 statuses <= statuses_now;

@@ -58,6 +58,7 @@ PHASES = [
     ("vectors",    2,  2),
     ("limits",     12, 6),
     ("raise",      4,  2),
+    ("race",       8,  0),
     ("throughput", 12, 12),
     ("stress",     48, 48),
     ("reset",      3,  3),
@@ -66,8 +67,10 @@ PHASES = [
 ]
 
 # window stages, each run at its own point of the sequence
-STAGES = ["setup", "limits_check", "raise", "raise_check", "stress_check",
-          "reset_check", "reload", "final_check"]
+STAGES = ["setup", "limits_check", "raise", "raise_check",
+          "race_pre_0", "race_fire_0", "race_pre_1", "race_fire_1", "race_pre_2", "race_fire_2",
+          "race_pre_3", "race_fire_3", "race_pre_4", "race_fire_4", "race_check",
+          "stress_loads", "stress_check", "reset_check", "reload", "final_check"]
 
 
 # ----------------------------------------------------------------------------
@@ -345,10 +348,12 @@ def build(rng):
     slots.load_key(parity_last, random_bytes(rng, 32), bad_indices=(14,))
     parity_any = free.pop()
     slots.load_key(parity_any, random_bytes(rng, 32), bad_indices=(rng.randrange(1, 14),))
+    race = free.pop()
+    slots.load_key(race, random_bytes(rng, 32))
     silent = free.pop()
     slots.load_key(silent, random_bytes(rng, 32), silent_indices=(rng.randrange(15),))
     parity_slots = [parity_first, parity_last, parity_any]
-    counted = good + [0, vector_slot, tight, carry, top, sign, unloaded, silent] + parity_slots
+    counted = good + [0, vector_slot, tight, carry, top, sign, unloaded, race, silent] + parity_slots
 
     # setup counters and limits
     window.stage = STAGES.index("setup")
@@ -368,6 +373,7 @@ def build(rng):
     window.load(slots, parity_last, counter=rng.getrandbits(40), limit=MASK64)
     window.load(slots, parity_any, counter=3, limit=4)
     window.load(slots, silent, counter=rng.randrange(MASK64 - 100), limit=MASK64)
+    window.load(slots, race, counter=rng.getrandbits(63), limit=MASK64)
 
     # COUNTER_HIGH reads the live counter, and a held LIMIT_HIGH loads nothing
     window.write(GCM_SLOT, carry)
@@ -443,6 +449,40 @@ def build(rng):
             raise AssertionError("reference GCM disagrees with GCM test case 15")
         decrypt_job(slots, job, cipher, nonce, auth)
 
+    def race_jobs(phase):
+        # Each load is split so that only its low half is timed against an
+        # acceptance. Races 0 to 2 load after the acceptance (0, 1 and 3
+        # cycles), race 3 while the third of three jobs waits for job_ready,
+        # and race 4 lowers the limit to the counter in the acceptance cycle.
+        loads = [rng.getrandbits(63) for _ in range(4)]
+        for group in range(3):
+            encrypt_job(slots, new_job("enc", phase, race), random_bytes(rng, 4096))
+            window.stage = STAGES.index("race_pre_%d" % group)
+            window.write(GCM_SLOT, race)
+            window.write(COUNTER_HIGH, loads[group] >> 32)
+            window.stage = STAGES.index("race_fire_%d" % group)
+            window.write(COUNTER_LOW, loads[group])
+            slots.counter[race] = loads[group]
+        encrypt_job(slots, new_job("enc", phase, race), random_bytes(rng, 4096))
+        encrypt_job(slots, new_job("enc", phase, race), random_bytes(rng, 4096))
+        window.stage = STAGES.index("race_pre_3")
+        window.write(GCM_SLOT, race)
+        window.write(COUNTER_HIGH, loads[3] >> 32)
+        window.stage = STAGES.index("race_fire_3")
+        window.write(COUNTER_LOW, loads[3])
+        slots.counter[race] = loads[3]
+        encrypt_job(slots, new_job("enc", phase, race), random_bytes(rng, 4096))
+        taken = slots.counter[race]
+        encrypt_job(slots, new_job("enc", phase, race), random_bytes(rng, 4096))
+        window.stage = STAGES.index("race_pre_4")
+        window.write(GCM_SLOT, race)
+        window.write(LIMIT_HIGH, taken >> 32)
+        window.stage = STAGES.index("race_fire_4")
+        window.write(LIMIT_LOW, taken)
+        slots.limit[race] = taken
+        encrypt_job(slots, new_job("enc", phase, race), random_bytes(rng, 4096))
+        check_all("race_check")
+
     def encrypt_plan(name, count):
         if name == "limits":
             return [(slot, NO_ERROR_WORD) for slot in [carry] * 4 + [top] * 3 + [sign] * 3 + [unloaded, tight]]
@@ -503,9 +543,20 @@ def build(rng):
         if name == "restart":
             # every counter invalid and every limit zero after the reset
             slots.reset()
+        if name == "stress":
+            # Loads of slots that the phase does not use run beside its
+            # counter updates.
+            window.stage = STAGES.index("stress_loads")
+            for _ in range(40):
+                slot = rng.choice([carry, top, sign, unloaded])
+                counter = rng.getrandbits(64)
+                window.load(slots, slot, counter=counter, limit=rng.choice([counter, rng.getrandbits(64)]))
+                window.check(slots, slot)
 
         if name == "vectors":
             vector_jobs(phase)
+        elif name == "race":
+            race_jobs(phase)
         else:
             for slot, error_word in encrypt_plan(name, enc_count):
                 encrypt_job(slots, new_job("enc", phase, slot), random_bytes(rng, 4096), error_word)
