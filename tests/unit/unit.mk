@@ -16,7 +16,7 @@ UNIT_XRANDOM   := +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED)
 UNIT_ICARUS    := iverilog -g2012
 UNIT_TARGETS   := unit-cipher_xts unit-key_store unit-management_port unit-sector_staging unit-common
 
-.PHONY: unit $(UNIT_TARGETS) unit-cipher_gcm unit-cipher_xts-four-state unit-management_port-saturation
+.PHONY: unit $(UNIT_TARGETS) unit-cipher_gcm unit-cipher_gcm-four-state unit-cipher_xts-four-state unit-management_port-saturation
 
 # The units run one after the other, and a failure does not stop the rest.
 unit:
@@ -64,6 +64,15 @@ unit-cipher_gcm:
 	    tests/unit/cipher_gcm/*.v rtl/cipher_gcm/*.v > $(UNIT_GCM)/build.log 2>&1 \
 	    || { tail -n 30 $(UNIT_GCM)/build.log; echo "unit-cipher_gcm: FAIL: build"; exit 1; }
 	$(UNIT_RUN) unit-cipher_gcm $(UNIT_GCM)/run.log $(UNIT_TIMEOUT) $(UNIT_GCM)/obj/cipher_gcm_tb $(UNIT_XRANDOM)
+
+# The four-state smoke run takes about 6 minutes, so it is kept out of the CI set.
+unit-cipher_gcm-four-state:
+	@test -f rtl/cipher_gcm/cipher_gcm.v || { echo "unit-cipher_gcm-four-state: FAIL: rtl/cipher_gcm/cipher_gcm.v missing"; exit 1; }
+	@mkdir -p $(UNIT_GCM)
+	$(PYTHON) tests/unit/cipher_gcm/gen_cipher_gcm.py --out $(UNIT_GCM)
+	$(UNIT_ICARUS) -o $(UNIT_GCM)/cipher_gcm_tb.vvp -I$(UNIT_GCM) -s cipher_gcm_tb \
+	    tests/unit/cipher_gcm/*.v rtl/cipher_gcm/*.v
+	$(UNIT_RUN) unit-cipher_gcm-four-state $(UNIT_GCM)/four_state.log 900 vvp -n $(UNIT_GCM)/cipher_gcm_tb.vvp +smoke
 
 # ----------------------------------------------------------------------------
 # key_store

@@ -10,14 +10,12 @@ module cipher_gcm_tb;
     localparam WORDS        = 256;
     localparam STALL_CYCLES = 20000;
     localparam RESET_CYCLES = 16;
+    localparam SHORT_RESET_CYCLES = 3;
 
     // GHASH takes 258 blocks of 3 cycles per sector (Specification, section
     // 8.4), and every other step of a sector is specified to overlap it.
     localparam MAX_CADENCE  = 774;
     localparam REQUIRED     = 819;
-
-    localparam [7:0] GCM_SLOT    = 8'h00;
-    localparam [7:0] SLOT_STATUS = 8'h14;
 
     // ------------------------------------------------------------------------
     // Clock and reset
@@ -404,6 +402,8 @@ module cipher_gcm_tb;
         end
     endtask
 
+    localparam THROUGHPUT = ENC_THROUGHPUT_COUNT < DEC_THROUGHPUT_COUNT ? ENC_THROUGHPUT_COUNT : DEC_THROUGHPUT_COUNT;
+
     // Mean cycles per sector in tenths, from status to status, leaving out
     // the first three jobs of the phase.
     task automatic cadence(input integer lane, output integer mean, output integer fastest, output integer slowest);
@@ -430,15 +430,30 @@ module cipher_gcm_tb;
         end
     endtask
 
-    localparam THROUGHPUT = ENC_THROUGHPUT_COUNT < DEC_THROUGHPUT_COUNT ? ENC_THROUGHPUT_COUNT : DEC_THROUGHPUT_COUNT;
-
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
-    integer    enc_mean, enc_fastest, enc_slowest, dec_mean, dec_fastest, dec_slowest;
-    reg [31:0] started, first_read;
+    integer    enc_mean, enc_fastest, enc_slowest, dec_mean, dec_fastest, dec_slowest, smoke;
+    reg [31:0] started;
 
+    task automatic restart_phase;
+        begin
+            test_name = "restart";
+            set_traffic(0, 10, 10, 10, 10, 1);
+            launch(ENC_RESTART_FIRST, ENC_RESTART_COUNT, DEC_RESTART_FIRST, DEC_RESTART_COUNT);
+            rst_n = 1'b1;
+            fork
+                finish_phase;
+                window_stage(STAGE_RESTART_PROBE);
+            join
+            window_stage(STAGE_RESET_CHECK);
+        end
+    endtask
+
+    // A smoke run keeps the setup, the vectors and one reset, with the
+    // decrypt vectors in flight, because four-state simulators run slowly.
     initial begin
+        smoke   = $test$plusargs("smoke");
         started = 0;
         repeat (RESET_CYCLES) @(negedge clk);
         rst_n = 1'b1;
@@ -452,6 +467,20 @@ module cipher_gcm_tb;
         set_traffic(0, 0, 0, 0, 0, 0);
         launch(ENC_VECTORS_FIRST, ENC_VECTORS_COUNT, DEC_VECTORS_FIRST, DEC_VECTORS_COUNT);
         finish_phase;
+
+        if (smoke) begin
+            test_name = "reset";
+            launch(ENC_VECTORS_FIRST, 0, DEC_VECTORS_FIRST, DEC_VECTORS_COUNT);
+            while (dec_words_out < WORDS + WORDS / 2)
+                @(negedge clk);
+            rst_n = 1'b0;
+            repeat (RESET_CYCLES - 1) @(negedge clk);
+            restart_phase;
+            repeat (100) @(negedge clk);
+            $display("cipher_gcm: smoke run of %0d cycles, every phase after the vectors left out but one reset", cycle);
+            $display("PASS cipher_gcm");
+            $finish;
+        end
 
         // carry, top and sign of the 64-bit counter, an unloaded slot
         test_name = "limits";
@@ -540,19 +569,7 @@ module cipher_gcm_tb;
         repeat (RESET_CYCLES - 1) @(negedge clk);
 
         // first cycle after reset, with every counter invalid
-        test_name = "restart";
-        set_traffic(0, 10, 10, 10, 10, 1);
-        launch(ENC_RESTART_FIRST, ENC_RESTART_COUNT, DEC_RESTART_FIRST, DEC_RESTART_COUNT);
-        rst_n = 1'b1;
-        fork
-            finish_phase;
-            begin
-                window_access(1'b0, SLOT_STATUS, 32'd0, first_read);
-                if (first_read !== 32'd0)
-                    fail($sformatf("SLOT_STATUS read in the first cycle after reset returned %h", first_read));
-            end
-        join
-        window_stage(STAGE_RESET_CHECK);
+        restart_phase;
         window_stage(STAGE_RELOAD);
 
         test_name = "recovery";
@@ -564,7 +581,32 @@ module cipher_gcm_tb;
             end
             window_unmapped(20);
         join
-        window_stage(STAGE_FINAL_CHECK);
+        window_stage(STAGE_RECOVERY_CHECK);
+
+        // reset as short as the reset synchronizer gives
+        test_name = "short";
+        set_traffic(0, 10, 10, 0, 0, 1);
+        launch(ENC_SHORT_FIRST, ENC_SHORT_COUNT, DEC_SHORT_FIRST, DEC_SHORT_COUNT);
+        started = cycle;
+        while (enc_words_out < WORDS + 40 || dec_words_out < WORDS + 200) begin
+            @(negedge clk);
+            if (cycle - started > 50000) begin
+                $display("FAIL cipher_gcm: short: lanes did not reach their second job");
+                $fatal(1);
+            end
+        end
+        rst_n = 1'b0;
+        repeat (SHORT_RESET_CYCLES - 1) @(negedge clk);
+
+        test_name = "short_restart";
+        set_traffic(0, 0, 0, 0, 0, 1);
+        launch(ENC_SHORT_RESTART_FIRST, ENC_SHORT_RESTART_COUNT, DEC_SHORT_RESTART_FIRST, DEC_SHORT_RESTART_COUNT);
+        rst_n = 1'b1;
+        fork
+            finish_phase;
+            window_stage(STAGE_SHORT_PROBE);
+        join
+        window_stage(STAGE_SHORT_CHECK);
 
         // summary
         repeat (100) @(negedge clk);

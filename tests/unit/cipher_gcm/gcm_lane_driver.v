@@ -93,7 +93,7 @@ module gcm_lane_driver #(
 
         // Deliberately wrong expectations show that the checks can fail.
         if ($value$plusargs({PLUSARG, "_corrupt_word=%d"}, corrupt_word)) begin
-            if (!jobs[corrupt_word / WORDS][48]) begin
+            if (!checked(jobs[corrupt_word / WORDS], CHECK_WORDS)) begin
                 $display("FAIL cipher_gcm: %0s word %0d belongs to job %0d, whose words are not compared",
                          NAME, corrupt_word, corrupt_word / WORDS);
                 $fatal(1);
@@ -118,7 +118,7 @@ module gcm_lane_driver #(
     function [2:0] field_code(input [511:0] job);         field_code       = job[78:76];   endfunction
     function [11:0] field_error_word(input [511:0] job);  field_error_word = job[75:64];   endfunction
     function [7:0] field_phase(input [511:0] job);        field_phase      = job[63:56];   endfunction
-    function [7:0] field_checks(input [511:0] job);       field_checks     = job[55:48];   endfunction
+    function checked(input [511:0] job, input integer which); checked = job[48 + which]; endfunction
 
     // With +keep_going every mismatch is counted and the first 20 are shown.
     integer mismatches = 0;
@@ -294,11 +294,11 @@ module gcm_lane_driver #(
                     fail($sformatf("job %0d (phase %0d, slot %0d, error word %0d): expected tag %h code %0d, got tag %h code %0d",
                                    base + statuses, field_phase(job), field_slot(job), field_error_word(job),
                                    field_tag(job), field_code(job), sts_tag, sts_code));
-                if (field_checks(job)[CHECK_NONCE] && sts_nonce !== field_nonce(job))
+                if (checked(job, CHECK_NONCE) && sts_nonce !== field_nonce(job))
                     fail($sformatf("job %0d (phase %0d, slot %0d, code %0d): expected nonce %h, got %h",
                                    base + statuses, field_phase(job), field_slot(job), field_code(job),
                                    field_nonce(job), sts_nonce));
-                if (field_checks(job)[CHECK_AUTH] && sts_auth !== field_auth(job))
+                if (checked(job, CHECK_AUTH) && sts_auth !== field_auth(job))
                     fail($sformatf("job %0d (phase %0d, slot %0d, lba %h, code %0d): expected tag %h, got %h",
                                    base + statuses, field_phase(job), field_slot(job), field_lba(job),
                                    field_code(job), field_auth(job), sts_auth));
@@ -322,7 +322,7 @@ module gcm_lane_driver #(
                 job = jobs[base + words_out / WORDS];
                 if ((^(out_data) === 1'bx))
                     fail($sformatf("X in output word %0d of job %0d", words_out % WORDS, base + words_out / WORDS));
-                if (field_checks(job)[CHECK_WORDS] && out_data !== data_out[base * WORDS + words_out])
+                if (checked(job, CHECK_WORDS) && out_data !== data_out[base * WORDS + words_out])
                     fail($sformatf("job %0d (phase %0d, slot %0d, lba %h, code %0d) word %0d: expected %h, got %h",
                                    base + words_out / WORDS, field_phase(job), field_slot(job), field_lba(job),
                                    field_code(job), words_out % WORDS, data_out[base * WORDS + words_out], out_data));

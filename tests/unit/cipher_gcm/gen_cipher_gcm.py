@@ -64,13 +64,16 @@ PHASES = [
     ("reset",      3,  3),
     ("restart",    2,  2),
     ("recovery",   8,  8),
+    ("short",      3,  3),
+    ("short_restart", 2, 2),
 ]
 
 # window stages, each run at its own point of the sequence
 STAGES = ["setup", "limits_check", "raise", "raise_check",
           "race_pre_0", "race_fire_0", "race_pre_1", "race_fire_1", "race_pre_2", "race_fire_2",
           "race_pre_3", "race_fire_3", "race_pre_4", "race_fire_4", "race_check",
-          "stress_loads", "stress_check", "reset_check", "reload", "final_check"]
+          "stress_loads", "stress_check", "restart_probe", "reset_check", "reload", "recovery_check",
+          "short_probe", "short_check"]
 
 
 # ----------------------------------------------------------------------------
@@ -484,6 +487,8 @@ def build(rng):
         check_all("race_check")
 
     def encrypt_plan(name, count):
+        if name in ("restart", "short_restart"):
+            return [(probe, NO_ERROR_WORD), (rng.choice(good), NO_ERROR_WORD)]
         if name == "limits":
             return [(slot, NO_ERROR_WORD) for slot in [carry] * 4 + [top] * 3 + [sign] * 3 + [unloaded, tight]]
         if name == "raise":
@@ -535,14 +540,20 @@ def build(rng):
         for slot in counted:
             window.check(slots, slot)
 
+    probe = None
     for phase, (name, enc_count, dec_count) in enumerate(PHASES):
         if name == "raise":
             window.stage = STAGES.index("raise")
             window.load(slots, carry, limit=0x1_00000003)
             window.load(slots, tight, limit=slots.limit[tight] + 1)
-        if name == "restart":
-            # every counter invalid and every limit zero after the reset
+        if name in ("restart", "short_restart"):
+            # Every counter is invalid and every limit zero after a reset.
+            # The first job and a window read in the first cycle go to the
+            # highest slot that was valid.
+            probe = max(slots.counter)
             slots.reset()
+            window.stage = STAGES.index("restart_probe" if name == "restart" else "short_probe")
+            window.check(slots, probe)
         if name == "stress":
             # Loads of slots that the phase does not use run beside its
             # counter updates.
@@ -579,7 +590,9 @@ def build(rng):
             for slot in counted:
                 window.check(slots, slot)
         elif name == "recovery":
-            check_all("final_check")
+            check_all("recovery_check")
+        elif name == "short_restart":
+            check_all("short_check")
 
         count = sum(1 for job in lanes["enc"] if job.phase == phase), sum(1 for job in lanes["dec"] if job.phase == phase)
         if count != (enc_count, dec_count):
