@@ -14,7 +14,7 @@ UNIT_VERILATOR := verilator --binary --timing -O3 -j $(UNIT_JOBS) -Wno-fatal -Wn
                   --x-assign unique --x-initial unique
 UNIT_XRANDOM   := +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED)
 UNIT_ICARUS    := iverilog -g2012
-UNIT_TARGETS   := unit-cipher_xts unit-key_store unit-management_port unit-sector_staging unit-common
+UNIT_TARGETS   := unit-cipher_xts unit-cipher_gcm unit-key_store unit-management_port unit-sector_staging unit-common
 
 .PHONY: unit $(UNIT_TARGETS) unit-cipher_gcm unit-cipher_gcm-four-state unit-cipher_xts-four-state unit-management_port-saturation
 
