@@ -131,6 +131,39 @@ module gcm_nonce #(
     end
 
     // ------------------------------------------------------------------------
+    // Valid flags of the selected slots
+    // ------------------------------------------------------------------------
+    // A 128-way select is too deep for one cycle, so groups of eight flags
+    // are registered first. Every flag is read at least two cycles after its
+    // slot number and its last change, so the group registers are current.
+
+    localparam LOW_BITS = (SLOT_BITS > 3) ? 3 : SLOT_BITS;
+    localparam GROUP    = 1 << LOW_BITS;
+
+    reg [GROUP-1:0] select_counter_group;
+    reg [GROUP-1:0] select_limit_group;
+    reg [GROUP-1:0] job_counter_group;
+    reg [GROUP-1:0] job_limit_group;
+
+    wire [SLOT_BITS-1:0] select_base = (slot_select >> LOW_BITS) << LOW_BITS;
+    wire [SLOT_BITS-1:0] job_base    = (job_slot >> LOW_BITS) << LOW_BITS;
+
+    always @(posedge clk) begin
+        select_counter_group <= counter_valid[select_base +: GROUP];
+        select_limit_group   <= limit_valid[select_base +: GROUP];
+        job_counter_group    <= counter_valid[job_base +: GROUP];
+        job_limit_group      <= limit_valid[job_base +: GROUP];
+    end
+
+    wire [LOW_BITS-1:0] select_low = slot_select[LOW_BITS-1:0];
+    wire [LOW_BITS-1:0] job_low    = job_slot[LOW_BITS-1:0];
+
+    wire select_counter_valid = select_counter_group[select_low];
+    wire select_limit_valid   = select_limit_group[select_low];
+    wire job_counter_valid    = job_counter_group[job_low];
+    wire job_limit_valid      = job_limit_group[job_low];
+
+    // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
 
@@ -144,6 +177,8 @@ module gcm_nonce #(
             counter_valid <= {SLOTS{1'b0}};
             limit_valid   <= {SLOTS{1'b0}};
             slot_select   <= {SLOT_BITS{1'b0}};
+            counter_high  <= 32'd0;
+            limit_high    <= 32'd0;
             take_done     <= 1'b0;
             creg_ack_q    <= 1'b0;
         end else begin
@@ -163,15 +198,13 @@ module gcm_nonce #(
                                 default: ;
                             endcase
                         end
-                        if (!reg_write && reg_mapped && (reg_index != REG_SLOT) && (reg_index != REG_SLOT_STATUS)) begin
+                        if (!reg_write && reg_mapped && (reg_index != REG_SLOT)) begin
                             state <= REG_READ;
                         end else begin
                             creg_ack_q <= 1'b1;
                             creg_rdata <= 32'd0;
-                            if (!reg_write && reg_mapped && (reg_index == REG_SLOT))
+                            if (!reg_write && reg_mapped)
                                 creg_rdata <= {{(32-SLOT_BITS){1'b0}}, slot_select};
-                            if (!reg_write && reg_mapped && (reg_index == REG_SLOT_STATUS))
-                                creg_rdata <= {31'd0, counter_valid[slot_select]};
                         end
                     end else if (serve_job) begin
                         state <= JOB_LOAD;
@@ -181,10 +214,11 @@ module gcm_nonce #(
                 REG_READ: begin
                     creg_ack_q <= 1'b1;
                     case (reg_index)
-                        REG_COUNTER_HIGH: creg_rdata <= counter_valid[slot_select] ? counter_read[63:32] : 32'd0;
-                        REG_COUNTER_LOW:  creg_rdata <= counter_valid[slot_select] ? counter_read[31:0] : 32'd0;
-                        REG_LIMIT_HIGH:   creg_rdata <= limit_valid[slot_select] ? limit_read[63:32] : 32'd0;
-                        default:          creg_rdata <= limit_valid[slot_select] ? limit_read[31:0] : 32'd0;
+                        REG_COUNTER_HIGH: creg_rdata <= select_counter_valid ? counter_read[63:32] : 32'd0;
+                        REG_COUNTER_LOW:  creg_rdata <= select_counter_valid ? counter_read[31:0] : 32'd0;
+                        REG_LIMIT_HIGH:   creg_rdata <= select_limit_valid ? limit_read[63:32] : 32'd0;
+                        REG_LIMIT_LOW:    creg_rdata <= select_limit_valid ? limit_read[31:0] : 32'd0;
+                        default:          creg_rdata <= {31'd0, select_counter_valid};
                     endcase
                     state <= IDLE;
                 end
@@ -204,8 +238,8 @@ module gcm_nonce #(
     always @(posedge clk) begin
         if (state == JOB_LOAD) begin
             current       <= counter_read;
-            limit         <= limit_valid[job_slot] ? limit_read : 64'd0;
-            current_valid <= counter_valid[job_slot];
+            limit         <= job_limit_valid ? limit_read : 64'd0;
+            current_valid <= job_counter_valid;
         end
         if (state == JOB_DECIDE) begin
             take_ok      <= increment;
