@@ -434,6 +434,7 @@ module cipher_gcm_tb;
     // Sequence
     // ------------------------------------------------------------------------
     integer    enc_mean, enc_fastest, enc_slowest, dec_mean, dec_fastest, dec_slowest, smoke;
+    integer    race_delay [0:1];
     reg [31:0] started;
 
     task automatic restart_phase;
@@ -496,8 +497,12 @@ module cipher_gcm_tb;
         finish_phase;
         window_stage(STAGE_RAISE_CHECK);
 
-        // loads timed against acceptances
+        // loads timed against acceptances, the later two at random delays
+        // that may fall before or after the counter is taken
         test_name = "race";
+        race_delay[0] = 1 + $urandom % 20;
+        race_delay[1] = 21 + $urandom % 40;
+        $display("cipher_gcm: counter loads 0, %0d and %0d cycles after acceptance", race_delay[0], race_delay[1]);
         set_traffic(0, 0, 0, 0, 0, 0);
         window_stage(STAGE_RACE_PRE_0);
         launch(ENC_RACE_FIRST, 1, DEC_RACE_FIRST, 0);
@@ -505,11 +510,11 @@ module cipher_gcm_tb;
         finish_phase;
         window_stage(STAGE_RACE_PRE_1);
         launch(ENC_RACE_FIRST + 1, 1, DEC_RACE_FIRST, 0);
-        fire_after_acceptance(STAGE_RACE_FIRE_1, 1);
+        fire_after_acceptance(STAGE_RACE_FIRE_1, race_delay[0]);
         finish_phase;
         window_stage(STAGE_RACE_PRE_2);
         launch(ENC_RACE_FIRST + 2, 1, DEC_RACE_FIRST, 0);
-        fire_after_acceptance(STAGE_RACE_FIRE_2, 3);
+        fire_after_acceptance(STAGE_RACE_FIRE_2, race_delay[1]);
         finish_phase;
         window_stage(STAGE_RACE_PRE_3);
         launch(ENC_RACE_FIRST + 3, 3, DEC_RACE_FIRST, 0);
