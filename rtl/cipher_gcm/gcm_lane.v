@@ -453,8 +453,10 @@ module gcm_lane #(
     assign sts_nonce = sts_nonce_q;
     assign sts_auth  = sts_auth_q;
 
+    // The status fields follow the waiting job until its status is raised,
+    // which keeps the output handshake off their enables.
     always @(posedge clk) begin
-        if (out_end) begin
+        if (!sts_valid_q) begin
             sts_tag_q   <= ctx_tag[out_ctx];
             sts_code_q  <= result_code;
             sts_nonce_q <= ctx_nonce[out_ctx];

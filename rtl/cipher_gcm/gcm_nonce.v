@@ -33,10 +33,12 @@ module gcm_nonce #(
     localparam [3:0] REG_LIMIT_LOW     = 4'd4;
     localparam [3:0] REG_SLOT_STATUS   = 4'd5;
 
-    localparam [1:0] IDLE        = 2'd0;
-    localparam [1:0] REG_READ    = 2'd1;
-    localparam [1:0] JOB_LOAD    = 2'd2;
-    localparam [1:0] JOB_DECIDE  = 2'd3;
+    localparam [2:0] IDLE        = 3'd0;
+    localparam [2:0] REG_READ    = 3'd1;
+    localparam [2:0] JOB_LOAD    = 3'd2;
+    localparam [2:0] JOB_DECIDE  = 3'd3;
+    localparam [2:0] REG_WRITE   = 3'd4;
+    localparam [2:0] REG_SELECT  = 3'd5;
 
     // ------------------------------------------------------------------------
     // Requests
@@ -52,7 +54,7 @@ module gcm_nonce #(
     reg [3:0]           reg_index;
     reg                 reg_mapped;
     reg [31:0]          reg_wdata;
-    reg [1:0]           state;
+    reg [2:0]           state;
 
     wire idle      = (state == IDLE);
     wire serve_reg = idle && reg_pending && (reg_older || !job_pending);
@@ -113,8 +115,10 @@ module gcm_nonce #(
     wire [SLOT_BITS-1:0] read_slot = serve_reg ? slot_select : job_slot;
     wire                 increment = (state == JOB_DECIDE) && current_valid && (current < limit);
 
-    wire load_counter = serve_reg && reg_write && reg_mapped && (reg_index == REG_COUNTER_LOW);
-    wire load_limit   = serve_reg && reg_write && reg_mapped && (reg_index == REG_LIMIT_LOW);
+    // Table loads take a cycle of their own, so the write ports are driven
+    // from registers and never from the request choice.
+    wire load_counter = (state == REG_WRITE) && (reg_index == REG_COUNTER_LOW);
+    wire load_limit   = (state == REG_WRITE) && (reg_index == REG_LIMIT_LOW);
 
     always @(posedge clk) begin
         counter_read <= counter_table[read_slot];
@@ -192,13 +196,13 @@ module gcm_nonce #(
                             case (reg_index)
                                 REG_SLOT:         slot_select  <= reg_wdata[SLOT_BITS-1:0];
                                 REG_COUNTER_HIGH: counter_high <= reg_wdata;
-                                REG_COUNTER_LOW:  counter_valid[slot_select] <= 1'b1;
                                 REG_LIMIT_HIGH:   limit_high   <= reg_wdata;
-                                REG_LIMIT_LOW:    limit_valid[slot_select] <= 1'b1;
                                 default: ;
                             endcase
                         end
-                        if (!reg_write && reg_mapped && (reg_index != REG_SLOT)) begin
+                        if (reg_write && reg_mapped && (reg_index == REG_COUNTER_LOW || reg_index == REG_LIMIT_LOW)) begin
+                            state <= REG_WRITE;
+                        end else if (!reg_write && reg_mapped && (reg_index != REG_SLOT)) begin
                             state <= REG_READ;
                         end else begin
                             creg_ack_q <= 1'b1;
@@ -212,14 +216,28 @@ module gcm_nonce #(
                 end
 
                 REG_READ: begin
+                    state <= REG_SELECT;
+                end
+
+                REG_SELECT: begin
                     creg_ack_q <= 1'b1;
                     case (reg_index)
-                        REG_COUNTER_HIGH: creg_rdata <= select_counter_valid ? counter_read[63:32] : 32'd0;
-                        REG_COUNTER_LOW:  creg_rdata <= select_counter_valid ? counter_read[31:0] : 32'd0;
-                        REG_LIMIT_HIGH:   creg_rdata <= select_limit_valid ? limit_read[63:32] : 32'd0;
-                        REG_LIMIT_LOW:    creg_rdata <= select_limit_valid ? limit_read[31:0] : 32'd0;
-                        default:          creg_rdata <= {31'd0, select_counter_valid};
+                        REG_COUNTER_HIGH: creg_rdata <= current_valid ? current[63:32] : 32'd0;
+                        REG_COUNTER_LOW:  creg_rdata <= current_valid ? current[31:0] : 32'd0;
+                        REG_LIMIT_HIGH:   creg_rdata <= limit[63:32];
+                        REG_LIMIT_LOW:    creg_rdata <= limit[31:0];
+                        default:          creg_rdata <= {31'd0, current_valid};
                     endcase
+                    state <= IDLE;
+                end
+
+                REG_WRITE: begin
+                    creg_ack_q <= 1'b1;
+                    creg_rdata <= 32'd0;
+                    if (reg_index == REG_COUNTER_LOW)
+                        counter_valid[slot_select] <= 1'b1;
+                    else
+                        limit_valid[slot_select] <= 1'b1;
                     state <= IDLE;
                 end
 
@@ -227,19 +245,30 @@ module gcm_nonce #(
                     state <= JOB_DECIDE;
                 end
 
-                default: begin
+                JOB_DECIDE: begin
                     take_done <= 1'b1;
                     state     <= IDLE;
+                end
+
+                default: begin
+                    state <= IDLE;
                 end
             endcase
         end
     end
 
+    // The table outputs are registered before any select, for a window read
+    // as for a job, because the block RAM outputs are slow.
     always @(posedge clk) begin
         if (state == JOB_LOAD) begin
             current       <= counter_read;
             limit         <= job_limit_valid ? limit_read : 64'd0;
             current_valid <= job_counter_valid;
+        end
+        if (state == REG_READ) begin
+            current       <= counter_read;
+            limit         <= select_limit_valid ? limit_read : 64'd0;
+            current_valid <= select_counter_valid;
         end
         if (state == JOB_DECIDE) begin
             take_ok      <= increment;

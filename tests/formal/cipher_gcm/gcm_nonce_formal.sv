@@ -23,7 +23,7 @@ module gcm_nonce_checker #(
     input wire                 creg_ack,
     input wire [31:0]          creg_rdata,
 
-    input wire [1:0]           state,
+    input wire [2:0]           state,
     input wire                 job_pending,
     input wire [SLOT_BITS-1:0] job_slot,
     input wire                 reg_pending,
@@ -212,8 +212,8 @@ module gcm_nonce_checker #(
             if (creg_ack && !env_write)
                 assert (creg_rdata == expected_read);
 
-            // the window answers within 6 cycles, a job within 6
-            assert (!reg_open || reg_age <= 4'd5);
+            // the window answers within 7 cycles, a job within 6
+            assert (!reg_open || reg_age <= 4'd6);
             assert (!job_open || job_age <= 4'd5);
         end
     end
@@ -235,10 +235,12 @@ module gcm_nonce_checker #(
     // Invariants for the induction
     // ------------------------------------------------------------------------
 
-    localparam [1:0] IDLE       = 2'd0;
-    localparam [1:0] REG_READ   = 2'd1;
-    localparam [1:0] JOB_LOAD   = 2'd2;
-    localparam [1:0] JOB_DECIDE = 2'd3;
+    localparam [2:0] IDLE       = 3'd0;
+    localparam [2:0] REG_READ   = 3'd1;
+    localparam [2:0] JOB_LOAD   = 3'd2;
+    localparam [2:0] JOB_DECIDE = 3'd3;
+    localparam [2:0] REG_WRITE  = 3'd4;
+    localparam [2:0] REG_SELECT = 3'd5;
 
     function automatic ack_of(input [3:0] index);
         ack_of = creg_ack && env_write && env_mapped && (env_index == index);
@@ -255,10 +257,16 @@ module gcm_nonce_checker #(
     always @(*) begin
         if (started && rst_n) begin
             assert ((job_open && !take_done) == (job_pending || state == JOB_LOAD || state == JOB_DECIDE));
-            assert ((reg_open && !creg_ack) == (reg_pending || state == REG_READ));
+            assert ((reg_open && !creg_ack) == (reg_pending || state == REG_READ || state == REG_WRITE ||
+                                               state == REG_SELECT));
+            assert (state <= REG_SELECT);
+            if (state == REG_WRITE)
+                assert (!reg_pending && env_write && env_mapped && (env_index == 4'd2 || env_index == 4'd4));
             assert (!take_done || (state == IDLE && !job_pending));
             assert (!creg_ack || (state == IDLE && !reg_pending));
-            assert (!(state == REG_READ && reg_pending));
+            assert (!((state == REG_READ || state == REG_WRITE || state == REG_SELECT) && reg_pending));
+            if (state == REG_READ || state == REG_SELECT)
+                assert (!env_write && env_mapped && env_index != 4'd0);
             assert (!((state == JOB_LOAD || state == JOB_DECIDE) && job_pending));
             if (job_open)
                 assert (job_slot == env_slot);
@@ -298,6 +306,12 @@ module gcm_nonce_checker #(
             if (state == REG_READ)
                 assert (counter_read == counter_entry[slot_select] && limit_read == limit_entry[slot_select] &&
                         select_counter_group == counter_valid && select_limit_group == limit_valid);
+            if (state == REG_SELECT) begin
+                assert (current_valid == counter_valid[slot_select]);
+                if (current_valid)
+                    assert (current == counter_entry[slot_select]);
+                assert (limit == (limit_valid[slot_select] ? limit_entry[slot_select] : 64'd0));
+            end
         end
     end
 endmodule

@@ -164,6 +164,7 @@ module cipher_gcm_smoke_tb;
 
     integer enc_end [0:JOBS-1];
     integer dec_end [0:JOBS-1];
+    integer enc_first = -1, dec_first = -1, enc_first_last = 0, dec_first_last = 0;
 
     always @(posedge clk) begin
         if (started) begin
@@ -171,6 +172,10 @@ module cipher_gcm_smoke_tb;
             if (dec_job < JOBS && dec_job_ready) dec_job <= dec_job + 1;
             if (enc_word < JOBS*WORDS && enc_in_ready) enc_word <= enc_word + 1;
             if (dec_word < JOBS*WORDS && dec_in_ready) dec_word <= dec_word + 1;
+            if (enc_word == 0 && enc_in_ready) enc_first = cycle;
+            if (dec_word == 0 && dec_in_ready) dec_first = cycle;
+            if (enc_out_valid && enc_out == WORDS-1) enc_first_last = cycle;
+            if (dec_out_valid && dec_out == WORDS-1) dec_first_last = cycle;
         end
         if (cipher_event[0])
             events = events + 1;
@@ -317,6 +322,8 @@ module cipher_gcm_smoke_tb;
         end
         rate("enc", 3);
         rate("dec", 3);
+        $display("latency: first sector on an idle lane, first input word to last output word: enc %0d, dec %0d cycles",
+                 enc_first_last - enc_first, dec_first_last - dec_first);
         $display("creg: worst acknowledgement %0d cycles", worst_ack);
         if (errors == 0)
             $display("PASS cipher_gcm smoke: %0d jobs per lane", JOBS);
