@@ -12,7 +12,8 @@ formal: formal-cipher_gcm
 # cipher_gcm write counters
 # ----------------------------------------------------------------------------
 # The proof and the cover run on the RTL. Each broken copy of mutants.txt
-# must then fail the proof, so a proof that checks nothing cannot pass.
+# must then fail the bounded check, so a proof that checks nothing cannot
+# pass.
 FORMAL_GCM     := $(FORMAL_BUILD)/cipher_gcm
 FORMAL_GCM_DIR := tests/formal/cipher_gcm
 
@@ -38,11 +39,11 @@ formal-cipher_gcm:
 	    sed -e "s#^\.\./\.\./\.\./rtl/cipher_gcm/gcm_nonce\.v#$$mutant/gcm_nonce.v#" \
 	        -e "s#^gcm_nonce_formal\.sv#$(abspath $(FORMAL_GCM_DIR))/gcm_nonce_formal.sv#" \
 	        $(FORMAL_GCM_DIR)/gcm_nonce.sby > $$mutant/gcm_nonce.sby; \
-	    (cd $$mutant && timeout 900 sby -f -d $$mutant/prove gcm_nonce.sby prove) > $$mutant/prove.log 2>&1; \
-	    if grep -q "DONE (FAIL" $$mutant/prove.log; then \
+	    (cd $$mutant && timeout 1800 sby -f -d $$mutant/bmc gcm_nonce.sby bmc) > $$mutant/bmc.log 2>&1; \
+	    if grep -q "DONE (FAIL" $$mutant/bmc.log; then \
 	        echo "formal-cipher_gcm: mutant $$name caught"; \
 	    else \
-	        grep "summary\|DONE\|ERROR" $$mutant/prove.log | tail -n 6; \
+	        grep "summary\|DONE\|ERROR" $$mutant/bmc.log | tail -n 6; \
 	        echo "formal-cipher_gcm: FAIL: mutant $$name was not caught"; exit 1; \
 	    fi; \
 	done
