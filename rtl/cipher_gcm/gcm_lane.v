@@ -77,6 +77,16 @@ module gcm_lane #(
     reg  [127:0] ctx_entry_key [0:1];
     reg  [127:0] ctx_exit_key  [0:1];
 
+    reg          accept_open;
+    reg          take_q;
+    reg  [6:0]   hold_slot;
+    reg  [15:0]  hold_generation;
+    reg  [15:0]  hold_volume;
+    reg  [31:0]  hold_lba;
+    reg  [7:0]   hold_tag;
+    reg  [95:0]  hold_nonce;
+    reg  [127:0] hold_auth;
+
     reg          alloc_ctx;
     reg          prep_busy;
     reg          prep_ctx;
@@ -88,7 +98,10 @@ module gcm_lane #(
 
     wire job_take = job_valid && job_ready;
 
-    assign job_ready    = rst_n && !prep_busy && ctx_free[alloc_ctx];
+    // The acceptance is a register, and the job fields are held while it is
+    // open, so that the handshake drives only the write-counter request and
+    // the cycle after it does the rest.
+    assign job_ready    = rst_n && accept_open;
     assign fetch_valid  = prep_busy && (fetch_count != 5'd15);
     assign fetch_slot   = prep_slot;
     assign fetch_index  = fetch_count;
@@ -132,11 +145,20 @@ module gcm_lane #(
 
     // Job fields
     always @(posedge clk) begin
-        if (job_take) begin
-            ctx_tag[alloc_ctx] <= job_tag;
-            ctx_aad[alloc_ctx] <= {job_volume, 1'b0, job_slot, 8'h00, job_generation, 16'h0000, job_lba, 32'd0};
-            prep_slot          <= job_slot;
-            prep_generation    <= job_generation;
+        if (accept_open) begin
+            hold_slot       <= job_slot;
+            hold_generation <= job_generation;
+            hold_volume     <= job_volume;
+            hold_lba        <= job_lba;
+            hold_tag        <= job_tag;
+            hold_nonce      <= job_nonce;
+            hold_auth       <= job_auth;
+        end
+        if (take_q) begin
+            ctx_tag[alloc_ctx] <= hold_tag;
+            ctx_aad[alloc_ctx] <= {hold_volume, 1'b0, hold_slot, 8'h00, hold_generation, 16'h0000, hold_lba, 32'd0};
+            prep_slot          <= hold_slot;
+            prep_generation    <= hold_generation;
         end
     end
 
@@ -151,9 +173,9 @@ module gcm_lane #(
             reg [127:0] ctx_auth [0:1];
 
             always @(posedge clk) begin
-                if (job_take) begin
-                    ctx_nonce[alloc_ctx] <= job_nonce;
-                    ctx_auth[alloc_ctx]  <= job_auth;
+                if (take_q) begin
+                    ctx_nonce[alloc_ctx] <= hold_nonce;
+                    ctx_auth[alloc_ctx]  <= hold_auth;
                 end
             end
 
@@ -168,7 +190,7 @@ module gcm_lane #(
 
             assign tag_mismatch = 1'b0;
 
-            wire unused = &{1'b0, job_nonce, job_auth};
+            wire unused = &{1'b0, hold_nonce, hold_auth};
         end
     endgenerate
 
@@ -489,6 +511,19 @@ module gcm_lane #(
     // Context control
     // ------------------------------------------------------------------------
 
+    wire prep_done = prep_busy && counter_back && (key_count == 4'd15);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            accept_open <= 1'b1;
+            take_q      <= 1'b0;
+        end else begin
+            accept_open <= !job_take && !take_q && (!prep_busy || prep_done) &&
+                           (ctx_free[alloc_ctx] || (out_end && out_ctx == alloc_ctx));
+            take_q      <= job_take;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             ctx_free     <= 2'b11;
@@ -500,7 +535,7 @@ module gcm_lane #(
             key_count    <= 4'd0;
             counter_back <= 1'b0;
         end else begin
-            if (job_take) begin
+            if (take_q) begin
                 ctx_free[alloc_ctx]       <= 1'b0;
                 ctx_key_error[alloc_ctx]  <= 1'b0;
                 ctx_data_error[alloc_ctx] <= 1'b0;
@@ -528,7 +563,7 @@ module gcm_lane #(
                     ctx_refused[prep_ctx] <= 1'b1;
             end
 
-            if (prep_busy && counter_back && key_count == 4'd15) begin
+            if (prep_done) begin
                 ctx_ready[prep_ctx] <= 1'b1;
                 prep_busy           <= 1'b0;
             end
