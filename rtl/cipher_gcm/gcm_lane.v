@@ -221,27 +221,42 @@ module gcm_lane #(
     assign in_ready = rst_n && !in_full;
 
     wire [4:0] phase_next  = (phase == 5'd27) ? 5'd0 : phase + 5'd1;
-    wire       issue_data  = (issue_index[8:1] != 8'd0);
-    wire       issue_last  = (issue_index == 9'd257);
-    wire       room        = (in_spare != 6'd0) && (out_pending != OUT_CREDITS[4:0]) &&
-                             (ghash_pending != GHASH_CREDITS[4:0]);
-    wire       issue       = issue_slot && ctx_ready[issue_ctx] && (!issue_data || room);
-    wire       issue_claim = issue && issue_data;
+    // The block kind and the room are kept as flags next to their counters,
+    // so the issue decision is two levels deep.
+    reg        issue_first;
+    reg        issue_second;
+    reg        issue_data;
+    reg        issue_last;
+    reg        spare_any;
+    reg        out_room;
+    reg        ghash_room;
 
-    wire [95:0]  nonce_now  = ctx_nonce[issue_ctx];
-    wire [127:0] block_now  = (issue_index == 9'd0) ? 128'd0 : {nonce_now, 23'd0, issue_index};
+    wire room        = spare_any && out_room && ghash_room;
+    wire issue       = issue_slot && ctx_ready[issue_ctx] && (!issue_data || room);
+    wire issue_claim = issue && issue_data;
+
+    wire [95:0]  nonce_now = ctx_nonce[issue_ctx];
+    wire [127:0] block_now = issue_first ? 128'd0 : {nonce_now, 23'd0, issue_index};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             phase       <= 5'd0;
             issue_slot  <= ISSUE_MASK[0];
             issue_ctx   <= 1'b0;
-            issue_index <= 9'd0;
+            issue_index  <= 9'd0;
+            issue_first  <= 1'b1;
+            issue_second <= 1'b0;
+            issue_data   <= 1'b0;
+            issue_last   <= 1'b0;
         end else begin
             phase      <= phase_next;
             issue_slot <= ISSUE_MASK[phase_next];
             if (issue) begin
-                issue_index <= issue_last ? 9'd0 : issue_index + 9'd1;
+                issue_index  <= issue_last ? 9'd0 : issue_index + 9'd1;
+                issue_first  <= issue_last;
+                issue_second <= issue_first;
+                issue_data   <= !issue_last && !issue_first;
+                issue_last   <= (issue_index == 9'd256);
                 if (issue_last)
                     issue_ctx <= ~issue_ctx;
             end
@@ -279,8 +294,8 @@ module gcm_lane #(
             meta_valid <= 33'd0;
         else
             meta_valid <= {meta_valid[31:0], issue};
-        meta_hash_key <= {meta_hash_key[31:0], issue_index == 9'd0};
-        meta_j0       <= {meta_j0[31:0], issue_index == 9'd1};
+        meta_hash_key <= {meta_hash_key[31:0], issue_first};
+        meta_j0       <= {meta_j0[31:0], issue_second};
         meta_last     <= {meta_last[31:0], issue_last};
         meta_ctx      <= {meta_ctx[31:0], issue_ctx};
     end
@@ -396,10 +411,29 @@ module gcm_lane #(
             in_spare      <= 6'd0;
             out_pending   <= 5'd0;
             ghash_pending <= 5'd0;
+            spare_any     <= 1'b0;
+            out_room      <= 1'b1;
+            ghash_room    <= 1'b1;
         end else begin
             in_spare      <= in_spare + {5'd0, in_push} - {5'd0, issue_claim};
             out_pending   <= out_pending + {4'd0, issue_claim} - {4'd0, out_pop};
             ghash_pending <= ghash_pending + {4'd0, issue_claim} - {4'd0, ghash_take};
+
+            case ({in_push, issue_claim})
+                2'b10:   spare_any <= 1'b1;
+                2'b01:   spare_any <= (in_spare != 6'd1);
+                default: ;
+            endcase
+            case ({issue_claim, out_pop})
+                2'b10:   out_room <= (out_pending != OUT_CREDITS[4:0] - 5'd1);
+                2'b01:   out_room <= 1'b1;
+                default: ;
+            endcase
+            case ({issue_claim, ghash_take})
+                2'b10:   ghash_room <= (ghash_pending != GHASH_CREDITS[4:0] - 5'd1);
+                2'b01:   ghash_room <= 1'b1;
+                default: ;
+            endcase
         end
     end
 
