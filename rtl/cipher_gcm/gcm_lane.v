@@ -491,6 +491,7 @@ module gcm_lane #(
     // the cycle after that word was accepted.
 
     reg          out_ctx;
+    reg          last_held;
     reg          sts_valid_q;
     reg  [7:0]   sts_tag_q;
     reg  [2:0]   sts_code_q;
@@ -500,7 +501,9 @@ module gcm_lane #(
     wire out_last = out_head[128];
     wire out_end  = out_pop && out_last;
 
-    assign out_valid = rst_n && out_head_valid && !(out_last && (sts_valid_q || !result_valid));
+    // The hold of the last word is a register of its own, so out_valid is one
+    // level behind the FIFO head.
+    assign out_valid = rst_n && out_head_valid && !(out_last && last_held);
     assign out_pop   = out_valid && out_ready;
     assign out_data  = out_head[127:0];
     assign sts_valid = rst_n && sts_valid_q;
@@ -520,24 +523,23 @@ module gcm_lane #(
         end
     end
 
+    wire result_valid_next = tag_pending || (result_valid && !out_end);
+    wire sts_valid_next    = out_end || (sts_valid_q && !sts_ready);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             tag_pending  <= 1'b0;
             result_valid <= 1'b0;
             out_ctx      <= 1'b0;
+            last_held    <= 1'b1;
             sts_valid_q  <= 1'b0;
         end else begin
-            tag_pending <= ghash_done;
-            if (tag_pending)
-                result_valid <= 1'b1;
-            else if (out_end)
-                result_valid <= 1'b0;
+            tag_pending  <= ghash_done;
+            result_valid <= result_valid_next;
+            last_held    <= sts_valid_next || !result_valid_next;
+            sts_valid_q  <= sts_valid_next;
             if (out_end)
                 out_ctx <= ~out_ctx;
-            if (out_end)
-                sts_valid_q <= 1'b1;
-            else if (sts_ready)
-                sts_valid_q <= 1'b0;
         end
     end
 
