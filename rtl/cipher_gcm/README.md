@@ -34,7 +34,7 @@ The GHASH unit takes one block every three cycles, so a sector of 258 blocks tak
 
 Blocks alternate between two chains that each multiply by H^2. Block k of a sector (k = 0 for the AAD block) goes to chain k mod 2, and the length block, the last block of chain 1, is multiplied by H. The sum of the two chain values is then GHASH. A chain value is ready one slot before the chain's next block starts, so the addition of the next block is registered outside the loop. H^2 is formed by a squaring network when H arrives, and each context keeps its own H and H^2, so the next sector starts in the slot after the current length block.
 
-The GHASH FIFO holds 16 blocks. A credit freed by GHASH returns as a block at the FIFO head at most 41 cycles later (up to 5 cycles to the next issue slot, 34 through the round units and the registered writes, 2 to the next GHASH choice), in which GHASH takes 13.7 blocks. The FIFO is therefore deeper than the eight blocks of the specification's estimate.
+The GHASH FIFO holds 16 blocks. A credit freed by GHASH returns as a block at the FIFO head at most 42 cycles later (up to 5 cycles to the next issue slot, 35 through the round units and the registered writes, 2 to the next GHASH choice), in which GHASH takes 14 blocks. The FIFO is therefore deeper than the eight blocks of the specification's estimate.
 
 ### 2.3 Jobs, round keys and write counters
 
@@ -48,7 +48,7 @@ The arbiter alternates between the lanes when both request, and a three-stage pi
 | rk1 to rk13 | key RAM of every round unit, mapped into the tower basis |
 | rk14 | added to the exit of the last round |
 
-The encrypt lane takes the counter in the cycle the job is accepted. `gcm_nonce` serves counter requests and window accesses one at a time in arrival order, with a job first when both arrive in the same cycle. A job reads the counter and the limit, and if the counter is valid and below the limit it writes back the counter plus one. The nonce is the slot, 8'h00, the generation and the counter, as the Specification, section 4.3 gives. A refused job (status 3) leaves the counter unchanged, gives zero words and pulses `cipher_event[0]`. The decrypt lane takes the nonce and the expected tag from the job.
+The encrypt lane requests the counter in the cycle the job is accepted, and `gcm_nonce` serves counter requests and window accesses one at a time in arrival order, with a job first when both arrive in the same cycle. A job reads the counter and the limit, and if the counter is valid and below the limit it writes back the counter plus one. The nonce is the slot, 8'h00, the generation and the counter, as the Specification, section 4.3 gives. A refused job (status 3) leaves the counter unchanged, gives zero words and pulses `cipher_event[0]`. The decrypt lane takes the nonce and the expected tag from the job.
 
 ### 2.4 Status
 
@@ -97,5 +97,6 @@ The figures below were measured by the smoke bench (`tests/unit/cipher_gcm_smoke
 | GHASH bound | 258 blocks x 3 cycles = 774 cycles per sector, 42.3 bits per cycle, 3.81 Gb/s at 90 MHz |
 | Counter-mode bound | 258 blocks x 28 / 10 = 722.4 cycles per sector |
 | Steady state, both lanes, jobs 3 to 15 | 774 cycles per sector on every job of both lanes |
+| First sector on an idle lane, first input word to last output word | 858 cycles (encrypt), 855 cycles (decrypt) |
 
-Resources and the out-of-context timing of each run are recorded in `runs/cipher_gcm.md`.
+GHASH sets the pace, so a lane gives 3.81 Gb/s against the 3.6 Gb/s of the requirements, a margin of 5.8 %. Resources and the out-of-context timing of each run are recorded in `runs/cipher_gcm.md`.
