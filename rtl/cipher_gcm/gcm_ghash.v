@@ -1,10 +1,6 @@
 // ============================================================================
 // gcm_ghash.v : GHASH of one sector, two chains, 43-bit digits
 // ============================================================================
-// Blocks alternate between two chains that multiply by H^2, so each chain
-// has a free slot between its products and the chain value never feeds the
-// multiplier in the cycle it is formed. The last block (the length block)
-// is multiplied by H, which leaves the sum of the two chains equal to GHASH.
 // Vectors named *_poly hold the coefficient of x^d in bit d. A data word
 // holds the coefficient of x^0 in bit 127, so the two are bit-reversed.
 
@@ -110,8 +106,10 @@ module gcm_ghash (
     // ------------------------------------------------------------------------
     // Slot sequence
     // ------------------------------------------------------------------------
-    // Every slot is three cycles. The next block is chosen in the last cycle
-    // of a slot; a slot without a block leaves its product unused.
+    // Blocks alternate between two chains that multiply by H^2, so a chain
+    // value never feeds the multiplier in the slot it is formed. The length
+    // block is multiplied by H, which leaves the sum of the chains equal to
+    // GHASH. The next block is chosen in the last cycle of a slot.
 
     reg  [1:0]   step;
     reg          active;

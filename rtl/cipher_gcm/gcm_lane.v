@@ -62,8 +62,6 @@ module gcm_lane #(
     // ------------------------------------------------------------------------
     // Sector contexts
     // ------------------------------------------------------------------------
-    // Context c owns key bank c in every round unit. It is freed when the
-    // last word of its job leaves the lane, which is after its tag is known.
 
     reg  [1:0]   ctx_free;
     reg  [1:0]   ctx_ready;
@@ -162,8 +160,7 @@ module gcm_lane #(
         end
     end
 
-    // The decrypt lane takes the nonce and the tag from the job, and the
-    // encrypt lane builds the nonce from the slot's write counter.
+    // Nonce and expected tag
     reg  tag_ctx;
     reg  [127:0] tag_value;
     wire tag_mismatch;
@@ -197,11 +194,10 @@ module gcm_lane #(
     // ------------------------------------------------------------------------
     // Counter blocks
     // ------------------------------------------------------------------------
-    // Block 0 of a job is the zero block (H), block 1 is J0 and block i + 1
-    // is inc32^i(J0), so the low word of every block after the first is its
-    // index. A keystream block is issued only with its input word already
-    // in the input FIFO and room for its result in both output FIFOs, so
-    // the round units never stall.
+    // The low word of every block after the zero block is its index, because
+    // block i + 1 is inc32^i(J0). A keystream block is issued only with its
+    // input word in the input FIFO and room in both output FIFOs, so the
+    // round units never stall.
 
     wire [128:0] in_head;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -487,8 +483,6 @@ module gcm_lane #(
     // ------------------------------------------------------------------------
     // Output and status
     // ------------------------------------------------------------------------
-    // The last word of a job waits for its result, and the status follows in
-    // the cycle after that word was accepted.
 
     reg          out_ctx;
     reg          last_held;
