@@ -374,8 +374,11 @@ module bridge_model #(
                 for (k = 0; k < 16; k = k + 1)
                     store_meta[entry * 16 + k] = write_words[slot_in * 1040 + 1024 + k];
             end
-            $fdisplay(log_fd, "MWRITE %0d %0h %0h %0h", $time, write_volume[slot_in], write_lba[slot_in],
-                      write_status[slot_in]);
+            $fwrite(log_fd, "MWRITE %0d %0h %0h %0h ", $time, write_volume[slot_in], write_lba[slot_in],
+                    write_status[slot_in]);
+            for (k = 0; k < 16; k = k + 1)
+                $fwrite(log_fd, "%08h", write_words[slot_in * 1040 + 1024 + k]);
+            $fwrite(log_fd, "\n");
             queue_message({OP_WRITE_ACK, write_id[slot_in], write_index[slot_in], write_status[slot_in]},
                           write_lba[slot_in], {write_volume[slot_in], write_epoch[slot_in]});
             write_busy[slot_in] = 1'b0;
@@ -504,8 +507,9 @@ module bridge_model #(
     task discard_open_write;
         begin
             if (write_word >= 4) begin
-                $fdisplay(log_fd, "MWRITE %0d %0h %0h %0h", $time, write_header[2][31:16], write_header[1],
-                          STATUS_DISCARDED);
+                // A cut frame may end before its metadata, so none is logged
+                $fdisplay(log_fd, "MWRITE %0d %0h %0h %0h %h", $time, write_header[2][31:16], write_header[1],
+                          STATUS_DISCARDED, 512'd0);
                 queue_message({OP_WRITE_ACK, write_header[0][23:16], write_header[0][15:8], STATUS_DISCARDED},
                               write_header[1], write_header[2]);
             end

@@ -14,6 +14,7 @@ module sram_model #(
     input  wire        sram_oe_n,
     input  wire        sram_adv_ld,
     input  wire [3:0]  sram_bw_n,
+    input  wire [7:0]  power_cycles,
     output reg  [31:0] errors
 );
 
@@ -41,16 +42,28 @@ module sram_model #(
     integer     index;
     reg  [31:0] random_state;
 
-    initial begin
-        errors       = 32'd0;
-        random_state = SEED;
-        for (index = 0; index < (1 << 20); index = index + 1) begin
-            random_state = random_state ^ (random_state << 13);
-            random_state = random_state ^ (random_state >> 17);
-            random_state = random_state ^ (random_state << 5);
-            memory[index] = {random_state[3:0], random_state ^ index};
+    task power_up;
+        input [31:0] seed;
+        begin
+            random_state = seed;
+            for (index = 0; index < (1 << 20); index = index + 1) begin
+                random_state = random_state ^ (random_state << 13);
+                random_state = random_state ^ (random_state >> 17);
+                random_state = random_state ^ (random_state << 5);
+                memory[index] = {random_state[3:0], random_state ^ index};
+            end
         end
+    endtask
+
+    initial begin
+        errors = 32'd0;
+        power_up(SEED);
     end
+
+    // A power loss leaves new random contents, the sweep record included
+    always @(power_cycles)
+        if (power_cycles != 8'd0)
+            power_up(SEED ^ {power_cycles, 24'h5A_C0DE});
 
     // $isunknown misreads expressions wider than 32 bits in Icarus 13, so
     // unknown bits are found with a reduction XOR instead

@@ -20,6 +20,7 @@ LINK_TESTS    := tests/unit/link/frame_source.v tests/unit/link/frame_sink.v \
 # target of its own, so width warnings are off and no warning stops a build.
 TB_VERILATOR := verilator --binary -j 8 --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-WIDTH
 TB_ICARUS    := iverilog -g2012
+TB_DEFINES   := $(if $(filter g,$(VARIANT)),-DVARIANT_G,-DVARIANT_X)
 
 CASE_MEDIA = $(if $(wildcard tests/cases/$(CASE).media),+media=tests/cases/$(CASE).media)
 
@@ -32,13 +33,13 @@ tb-verilator: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 
 $(TB_OUT)/verilator_$(VARIANT)/tb_top: $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v $(TB_RTL)
 	mkdir -p $(TB_OUT)/verilator_$(VARIANT)
-	$(TB_VERILATOR) --top-module tb_top --Mdir $(TB_OUT)/verilator_$(VARIANT) -o tb_top $^
+	$(TB_VERILATOR) $(TB_DEFINES) --top-module tb_top --Mdir $(TB_OUT)/verilator_$(VARIANT) -o tb_top $^
 
 tb-icarus: $(TB_OUT)/icarus_$(VARIANT)/tb_top.vvp
 
 $(TB_OUT)/icarus_$(VARIANT)/tb_top.vvp: $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v $(TB_RTL)
 	mkdir -p $(dir $@)
-	$(TB_ICARUS) -s tb_top -o $@ $^
+	$(TB_ICARUS) $(TB_DEFINES) -s tb_top -o $@ $^
 
 tb-run: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	mkdir -p $(TB_OUT)/logs_$(VARIANT)

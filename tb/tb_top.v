@@ -192,11 +192,12 @@ module tb_top;
     // SRAM and management port
     // ========================================================================
     wire [31:0] sram_errors;
+    reg  [7:0]  power_cycles = 8'd0;
 
     sram_model u_sram (
         .sram_clk(sram_clk), .sram_addr(sram_addr), .sram_dq(sram_dq), .sram_ce_n(sram_ce_n),
         .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n), .sram_adv_ld(sram_adv_ld),
-        .sram_bw_n(sram_bw_n), .errors(sram_errors));
+        .sram_bw_n(sram_bw_n), .power_cycles(power_cycles), .errors(sram_errors));
 
     reg         qspi_start = 1'b0;
     reg  [1:0]  qspi_kind;
@@ -392,9 +393,11 @@ module tb_top;
     task hold_reset;
         input integer duration;
         begin
-            if (token[1] == "board") begin
+            if (token[1] == "board" || token[1] == "power") begin
                 rst_n = 1'b0;
                 core_lost = ~core_lost;
+                if (token[1] == "power")
+                    power_cycles = power_cycles + 8'd1;
                 #(1.0 * duration);
                 rst_n = 1'b1;
             end else if (token[1] == "core") begin
@@ -519,7 +522,7 @@ module tb_top;
                 unparsed("link must be host or media");
             if (token[0] == "X" && token[1] != "core" && token[1] != "sram" && token[1] != "host_rx" &&
                 token[1] != "host_tx" && token[1] != "media_rx" && token[1] != "media_tx" &&
-                token[1] != "qspi" && token[1] != "board")
+                token[1] != "qspi" && token[1] != "board" && token[1] != "power")
                 unparsed("unknown reset domain");
         end
     endtask
