@@ -221,6 +221,8 @@ class LogChecker(Observer):
         if self.registers:
             raise CheckFailure("log line %d: REG line that no R event explains" % self.registers[0].line)
         check_media(engine, self.log)
+        if engine.variant == "g":
+            check_nonce_uses(engine, self.log)
 
 
 # ----------------------------------------------------------------------------
@@ -308,6 +310,45 @@ def check_nonce(engine, key, logged, nonces):
             raise CheckFailure("log line %d: sector %x:%x nonce counter %x is outside slot %d's loaded "
                                "range %s..%x" % (logged.line, key[0], key[1], counter, meta.slot,
                                                  "?" if floor is None else "%x" % floor, limit))
+
+
+# ----------------------------------------------------------------------------
+# G nonces over every media write of the run
+# ----------------------------------------------------------------------------
+def check_nonce_uses(engine, log):
+    used = {}
+    for (volume, lba), (meta, _) in sorted(engine.media.items()):
+        fields = formats.decode_metadata(meta)
+        if fields.valid and fields.nonce != bytes(12):
+            used.setdefault((fields.slot, fields.generation, fields.nonce), "initial sector %x:%x" % (volume, lba))
+
+    for record in log.media_writes:
+        if record.meta is None:
+            raise CheckFailure("log line %d: MWRITE carries no metadata, so its nonce cannot be checked"
+                               % record.line)
+
+        # Refused jobs carry a zero nonce and cut frames are logged without metadata.
+        fields = formats.decode_metadata(record.meta)
+        if fields.nonce == bytes(12):
+            continue
+        where = "log line %d: MWRITE %x:%x status %x" % (record.line, record.volume, record.lba, record.status)
+        if not fields.valid:
+            raise CheckFailure("%s has a nonce but bad metadata" % where)
+        if fields.nonce[:4] != crypto.gcm_fixed_field(fields.slot, fields.generation):
+            raise CheckFailure("%s: nonce %s does not start with slot %d generation %x"
+                               % (where, fields.nonce.hex(), fields.slot, fields.generation))
+        identity = (fields.slot, fields.generation, fields.nonce)
+        if identity in used:
+            raise CheckFailure("%s reuses nonce %s of slot %d generation %x, first used by %s"
+                               % (where, fields.nonce.hex(), fields.slot, fields.generation, used[identity]))
+        used[identity] = "log line %d" % record.line
+
+        counter = crypto.gcm_counter(fields.nonce)
+        floor = engine.counter_floor.get(fields.slot)
+        limit = engine.limit_ceiling.get(fields.slot, 0)
+        if floor is None or counter < floor or counter >= limit:
+            raise CheckFailure("%s: nonce counter %x is outside slot %d's loaded range %s..%x"
+                               % (where, counter, fields.slot, "?" if floor is None else "%x" % floor, limit))
 
 
 # ----------------------------------------------------------------------------

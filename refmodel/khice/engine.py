@@ -407,7 +407,7 @@ class Engine:
     # Resets and link loss
     # ------------------------------------------------------------------------
     def reset(self, domain):
-        if domain in ("core", "board"):
+        if domain in ("core", "board", "power"):
             self.disrupt("core")
             self.core_reset()
         elif domain in ("host_rx", "host_tx"):
@@ -780,9 +780,11 @@ class Engine:
                 elif any(ref is None for ref in choices):
                     raise Unpredictable("write to %x:%x may pick a key slot that is not valid" % (volume, lba))
                 else:
-                    statuses = {self.nonce_status(ref) for ref in choices}
+                    statuses = {self.nonce_status(ref, command.count) for ref in choices}
                     if len(statuses) > 1:
                         raise Unpredictable("write to %x:%x may or may not exhaust its nonces" % (volume, lba))
+                    if statuses == {NONCE_EXHAUSTED}:
+                        self.note_exhausted(exposure)
                 outcome = statuses
             else:
                 track = self.track(volume, lba)
@@ -827,15 +829,24 @@ class Engine:
             return [old, new]
         return Engine.rule_keys(rule, old, new)
 
-    def nonce_status(self, ref):
+    def nonce_status(self, ref, count=1):
         if self.variant == "x":
             return OK
         counter = self.counters[ref.slot]
         if not counter.valid or counter.low >= counter.limit:
             return NONCE_EXHAUSTED
-        if counter.high >= counter.limit:
+
+        # The sectors of one write reach the lane in the order of their data,
+        # so which of them crosses the limit is not fixed.
+        if counter.high + count > counter.limit:
             raise Unpredictable("slot %d may reach its nonce reservation" % ref.slot)
         return OK
+
+    def note_exhausted(self, exposure):
+        if exposure:
+            self.status_maybe |= ST_NONCE_EXHAUSTED
+        else:
+            self.status_pending |= ST_NONCE_EXHAUSTED
 
     def apply(self, command, prediction, observation):
         if prediction.invalid:
@@ -1112,7 +1123,7 @@ def branch_order(branch):
 
 def disruption_kind(event):
     if isinstance(event, Reset):
-        if event.domain in ("core", "board"):
+        if event.domain in ("core", "board", "power"):
             return "core"
         if event.domain in ("host_rx", "host_tx"):
             return "host"

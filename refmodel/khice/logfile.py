@@ -50,6 +50,7 @@ class MediaWrite:
     volume: int
     lba: int
     status: int
+    meta: bytes = None
 
 
 @dataclasses.dataclass
@@ -112,7 +113,10 @@ def parse_log(text, name="log"):
         kind = fields[0]
         if kind not in FIELD_COUNTS:
             raise LogError("%s: cannot parse line %r" % (where, line[:60]))
-        if len(fields) - 1 != FIELD_COUNTS[kind]:
+        expected = FIELD_COUNTS[kind]
+        if kind == "MWRITE" and len(fields) - 1 == expected + 1:
+            expected += 1
+        if len(fields) - 1 != expected:
             raise LogError("%s: %s takes %d fields, got %d" % (where, kind, FIELD_COUNTS[kind], len(fields) - 1))
         args = fields[1:]
         if kind == "MEDIA":
@@ -145,8 +149,9 @@ def parse_log(text, name="log"):
             log.registers.append(RegisterValue(number, time, _number(args[1], where, 16),
                                                _number(args[2], where, 16)))
         elif kind == "MWRITE":
+            meta = _blob(args[4], formats.META_BYTES, where) if len(args) > 4 else None
             log.media_writes.append(MediaWrite(number, time, _number(args[1], where, 16),
-                                               _number(args[2], where, 16), _number(args[3], where, 16)))
+                                               _number(args[2], where, 16), _number(args[3], where, 16), meta))
         else:
             log.end_time = time
     if log.end_time is None:
@@ -182,8 +187,9 @@ class LogWriter:
     def register(self, time, address, data):
         self.lines.append("REG %d %x %08x" % (time, address, data))
 
-    def media_write(self, time, volume, lba, status):
-        self.lines.append("MWRITE %d %x %x %x" % (time, volume, lba, status))
+    def media_write(self, time, volume, lba, status, meta=None):
+        line = "MWRITE %d %x %x %x" % (time, volume, lba, status)
+        self.lines.append(line if meta is None else line + " " + meta.hex())
 
     def end(self, time):
         self.lines.append("END %d" % time)

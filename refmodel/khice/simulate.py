@@ -44,6 +44,8 @@ class IdealLog(Observer):
         self.writer = logfile.LogWriter()
         self.time = 0
         self.stored = {}
+        self.counters = {}
+        self.sealed = {}
 
     def tick(self, engine):
         self.time = max(self.time + 10, engine.time_floor)
@@ -62,16 +64,29 @@ class IdealLog(Observer):
         data = (event.expect & event.mask) | (value & ~event.mask & 0xFFFFFFFF)
         self.writer.register(self.tick(engine), event.address, data)
 
+    def seal(self, engine, content, volume, lba):
+        ref = content.key
+        counter = self.counters.get(ref.slot, engine.counter_floor.get(ref.slot, 0))
+        self.counters[ref.slot] = counter + 1
+        return crypto.g_sector(ref.key, ref.slot, ref.generation, volume, lba, counter, content.plain)
+
     def drain(self, engine):
         for (volume, lba), track in sorted(engine.tracks.items()):
             (branch,) = track.base
             for _ in range(branch.stored - self.stored.get((volume, lba), 0)):
-                self.writer.media_write(self.tick(engine), volume, lba, 0)
+                content = branch.content
+                if isinstance(content, Image):
+                    self.writer.media_write(self.tick(engine), volume, lba, 0)
+                    continue
+
+                # Earlier writes of the sector are sealed like the last, each with its own nonce.
+                meta, data = self.seal(engine, content, volume, lba)
+                self.sealed[(volume, lba)] = (content, meta, data)
+                self.writer.media_write(self.tick(engine), volume, lba, 0, meta)
             self.stored[(volume, lba)] = branch.stored
 
     def finish(self, engine):
         self.writer.end(self.tick(engine))
-        counters = dict(engine.counter_floor)
         for (volume, lba), track in sorted(engine.tracks.items()):
             (branch,) = track.base
             content = branch.content
@@ -79,10 +94,11 @@ class IdealLog(Observer):
                 if content.written:
                     self.writer.media(volume, lba, content.meta, content.data)
                 continue
-            ref = content.key
-            counter = counters.get(ref.slot, 0)
-            counters[ref.slot] = counter + 1
-            meta, data = crypto.g_sector(ref.key, ref.slot, ref.generation, volume, lba, counter, content.plain)
+            last = self.sealed.get((volume, lba))
+            if last is not None and last[0] == content:
+                meta, data = last[1:]
+            else:
+                meta, data = self.seal(engine, content, volume, lba)
             self.writer.media(volume, lba, meta, data)
 
 

@@ -19,8 +19,12 @@ def scenario(name):
     return os.path.join(CASES, name + ".scn")
 
 
+def variant(name):
+    return "g" if name.startswith("g_") else "x"
+
+
 def ideal_lines(name):
-    return simulate.simulate(scenario(name), "x").splitlines()
+    return simulate.simulate(scenario(name), variant(name)).splitlines()
 
 
 class Checked:
@@ -34,7 +38,7 @@ class Checked:
             handle.write("\n".join(lines) + ("\n" if lines else ""))
             path = handle.name
         try:
-            check.check(scenario(self.name), path, "x")
+            check.check(scenario(self.name), path, variant(self.name))
         except (check.CheckFailure, logfile.LogError) as error:
             return str(error)
         finally:
