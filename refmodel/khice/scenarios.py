@@ -1077,6 +1077,362 @@ def case_murphi_sram_reset_during_clear():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Variant G cases
+# ----------------------------------------------------------------------------
+from .engine import REG_GCM_SLOT_STATUS, ST_NONCE_EXHAUSTED
+
+GCM_KEY_C = Key(3, 0x0033, 0x4B455943, "g")
+G_SEED    = 0xE000
+
+# Figures of the host's write-counter reservations, per slot
+G_SMALL_RESERVATION = 0x10
+
+
+class GCase(Case):
+    def __init__(self, name, title):
+        super().__init__(name, title, variant="g")
+        self.checkpoints = {}
+
+    # The host checkpoints the limit before writing it.
+    def reserve(self, key, counter, limit):
+        self.checkpoints[key.slot] = limit
+        self.nonce_counter(key.slot, counter, limit)
+
+    def setup(self, keys=(GCM_KEY_A, GCM_KEY_B), size=0x40, watermark=0, reservation=GCM_RESERVATION):
+        for key in keys:
+            self.load_key(key)
+        self.volume(0, keys[0], keys[1], size, watermark)
+        for key in keys:
+            self.reserve(key, GCM_COUNTER_BASE, GCM_COUNTER_BASE + reservation)
+        self.settle()
+
+    def recover(self, keys=(GCM_KEY_A, GCM_KEY_B), size=0x40, watermark=0, restart=None):
+        self.write(REG_STATUS, FULL)
+        self.read(REG_SWEEP_STATUS, 0xF)
+        for key in keys:
+            self.load_key(key)
+        for key in keys:
+            checkpoint = self.checkpoints[key.slot] if restart is None else restart
+            self.reserve(key, checkpoint, self.checkpoints[key.slot] + GCM_RESERVATION)
+        self.volume(0, keys[0], keys[1], size, watermark)
+        self.settle()
+
+    # Only g_host_rw_sizes reads ID, so that a wrong ID fails one case.
+    def settle(self):
+        self.read(REG_IRQ_ENABLE)
+        self.read(REG_KEY_MASK)
+        self.read(REG_KEY_STATUS, 0x2)
+        self.after(SETTLE_NS)
+
+    def read_counter(self, key, loaded=True):
+        self.write(REG_GCM_SLOT, key.slot)
+        self.read(REG_GCM_SLOT_STATUS)
+        if loaded:
+            self.read(REG_GCM_COUNTER_HIGH)
+            self.read(REG_GCM_COUNTER_LOW)
+            self.read(REG_GCM_LIMIT_LOW)
+
+    def sealed(self, volume, lba, key, counter, plain):
+        self.media[(volume, lba)] = crypto.g_sector(key.bytes, key.slot, key.generation, volume, lba, counter, plain)
+
+    def corrupt(self, volume, lba, meta_byte=None, data_byte=None, fix_crc=True):
+        meta, data = (bytearray(part) for part in self.media[(volume, lba)])
+        if meta_byte is not None:
+            meta[meta_byte] ^= 0x01
+        if data_byte is not None:
+            data[data_byte] ^= 0x80
+        if fix_crc:
+            meta[60:64] = formats.metadata_crc(bytes(meta[:60])).to_bytes(4, "big")
+        self.media[(volume, lba)] = (bytes(meta), bytes(data))
+
+
+def case_g_host_rw_sizes():
+    case = GCase("g_host_rw_sizes", "G host writes and reads of every size 1..8, unaligned")
+    for key in (GCM_KEY_A, GCM_KEY_B, GCM_KEY_C):
+        case.load_key(key)
+    case.volume(0, GCM_KEY_A, GCM_KEY_B, 0x40)
+    case.volume(5, GCM_KEY_C, GCM_KEY_A, 0x20, 0x10)
+    for key in (GCM_KEY_A, GCM_KEY_B, GCM_KEY_C):
+        case.reserve(key, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
+    case.settle()
+    case.read(REG_ID)
+    case.read_counter(GCM_KEY_C)
+    case.write(REG_GCM_SLOT, 5)
+    case.read(REG_GCM_SLOT_STATUS)
+
+    lba = 1
+    for size in range(1, 9):
+        case.command(size - 1, True, 0, lba, size, G_SEED + 0x1000 * size)
+        lba += size
+    case.command(8, True, 5, 0x0E, 4, G_SEED + 0x9000)
+    case.drain()
+
+    # 38 sectors under slot 1 and two under slot 3
+    case.read_counter(GCM_KEY_A)
+    case.read_counter(GCM_KEY_C)
+    layout = [(1, 8), (9, 7), (16, 6), (22, 5), (27, 4), (31, 3), (34, 2), (36, 1)]
+    for tag, (lba, count) in enumerate(layout):
+        case.command(tag, False, 0, lba, count)
+    case.command(8, False, 5, 0x0E, 4)
+    case.command(9, False, 5, 0x0D, 6)
+    case.command(10, False, 0, 0x30, 1)
+    case.command(11, False, 0, 0x3E, 4)
+    case.command(12, True, 0x40, 0, 1, G_SEED + 0xA000)
+    case.command(13, False, 0, 0, 9)
+    case.command(14, True, 0, 0x3F, 2, G_SEED + 0xB000)
+    case.drain()
+    case.read(REG_LINK_STATE, 0xF)
+    case.read_counter(GCM_KEY_A)
+    case.drain()
+    return case
+
+
+def case_g_tag_fail():
+    case = GCase("g_tag_fail", "G reads that fail their tag beside good traffic")
+    case.setup()
+    case.written(0, range(0, 0x18), GCM_KEY_A, G_SEED + 0x100)
+    case.corrupt(0, 0x03, data_byte=100)
+    case.corrupt(0, 0x0A, meta_byte=33)
+    case.corrupt(0, 0x12, meta_byte=24)
+    case.corrupt(0, 0x16, meta_byte=30, fix_crc=False)
+
+    # one bad sector alone, one inside an 8-sector read, and reads that
+    # meet two failures, beside good reads and a write
+    case.command(0, False, 0, 0x03, 1)
+    case.command(1, False, 0, 0x08, 8)
+    case.command(2, False, 0, 0x10, 2)
+    case.command(3, True, 0, 0x1C, 2, G_SEED + 0x200)
+    case.command(4, False, 0, 0x11, 2)
+    case.command(5, False, 0, 0x00, 3)
+    case.command(6, False, 0, 0x12, 5)
+    case.command(7, False, 0, 0x16, 1)
+    case.command(8, False, 0, 0x04, 4)
+    case.drain()
+
+    case.command(0, True, 0, 0x03, 1, G_SEED + 0x300)
+    case.command(1, True, 0, 0x0A, 1, G_SEED + 0x301)
+    case.drain()
+    case.read_back(0, 0x00, 0x0F)
+    case.command(2, False, 0, 0x1C, 2)
+    case.drain()
+    return case
+
+
+def case_g_read_slot_reservation():
+    case = GCase("g_read_slot_reservation", "G three 8-sector reads, two overlapping 8-sector writes")
+    case.setup()
+    case.written(0, range(0, 24), GCM_KEY_A, G_SEED + 0x700)
+    case.command(0, False, 0, 0, 8)
+    case.command(1, False, 0, 8, 8)
+    case.command(2, False, 0, 16, 8)
+    case.command(3, True, 0, 4, 8, G_SEED + 0x7100)
+    case.command(4, True, 0, 12, 8, G_SEED + 0x7200)
+    case.drain()
+    case.read_back(0, 0, 0x17)
+    case.drain()
+    return case
+
+
+def case_g_sweep_collide():
+    case = GCase("g_sweep_collide", "G sweeps with colliding host writes and reads")
+    case.setup(watermark=0x10)
+    case.volume(1, GCM_KEY_A, GCM_KEY_B, 0x40, 8)
+    case.volume(2, GCM_KEY_A, GCM_KEY_B, 0x40)
+    case.settle()
+    case.written(0, range(0x10, 0x18), GCM_KEY_A, G_SEED + 0xC000)
+    case.written(1, range(8, 16), GCM_KEY_A, G_SEED + 0xC100)
+    case.written(2, range(0, 24), GCM_KEY_A, G_SEED + 0xC200)
+
+    # two same-LBA writes with the sweep lock between their lookups
+    case.latency(0x11, 20000)
+    case.write(REG_SWEEP_VOLUME, 0)
+    case.write(REG_SWEEP_END, 0x18)
+    case.command(0, True, 0, 0x11, 1, G_SEED + 0xC600)
+    case.command(1, True, 0, 0x11, 1, G_SEED + 0xC700)
+    case.write(REG_SWEEP_CONTROL, SWEEP_START)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0x10, 0x17)
+    case.drain()
+
+    # read partly behind a write when the lock lands
+    case.latency(0x0C, 20000)
+    case.write(REG_SWEEP_VOLUME, 1)
+    case.write(REG_SWEEP_END, 0x10)
+    case.command(0, True, 1, 0x0C, 1, G_SEED + 0xC800)
+    case.command(1, False, 1, 8, 8)
+    case.write(REG_SWEEP_CONTROL, SWEEP_START)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.select_volume(1)
+    case.read(REG_VOLUME_WATERMARK)
+    case.read_back(1, 8, 0x0F)
+    case.drain()
+
+    # whole sweep beside reads and writes
+    case.sweep(2, 0x18)
+    case.command(0, False, 2, 2, 4)
+    case.command(1, True, 2, 9, 2, G_SEED + 0xC900)
+    case.command(2, False, 2, 12, 8)
+    case.command(3, True, 2, 20, 3, G_SEED + 0xCA00)
+    case.command(4, False, 2, 9, 2)
+    case.command(5, True, 2, 0x20, 2, G_SEED + 0xCB00)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.select_volume(2)
+    case.read(REG_VOLUME_WATERMARK)
+    case.read_back(2, 0, 0x21)
+    case.drain()
+    return case
+
+
+def case_g_unwritten():
+    case = GCase("g_unwritten", "G sweep and host reads over a partly written volume")
+    case.setup()
+    case.written(0, [0, 1, 2, 5, 9, 10, 11, 12, 15], GCM_KEY_A, G_SEED + 0xD000)
+    case.command(0, False, 0, 3, 1)
+    case.drain()
+    case.sweep(0, 0x10)
+    case.command(1, False, 0, 3, 1)
+    case.command(2, False, 0, 13, 2)
+    case.drain()
+    sweep_done_checks(case)
+    case.command(3, False, 0, 3, 2)
+    for tag, lba in enumerate((0, 5, 9, 15), 4):
+        case.command(tag, False, 0, lba, 1)
+    case.command(8, False, 0, 9, 4)
+    case.command(9, True, 0, 4, 1, G_SEED + 0xD100)
+    case.drain()
+    case.command(10, False, 0, 3, 2)
+    case.drain()
+    return case
+
+
+def power_loss_case(name, title, restart=None):
+    case = GCase(name, title)
+    case.setup(reservation=G_SMALL_RESERVATION)
+    case.written(0, range(0x10, 0x14), GCM_KEY_A, G_SEED + 0xF000)
+    case.command(0, True, 0, 0, 8, G_SEED + 0xF100)
+    case.drain()
+    case.command(1, True, 0, 2, 4, G_SEED + 0xF200)
+    case.drain()
+    case.read_counter(GCM_KEY_A)
+
+    # power lost with a write in flight
+    case.command(2, True, 0, 6, 4, G_SEED + 0xF300)
+    case.after(SECTOR_NS)
+    case.reset("power", 200)
+    wait_until(case, case.clock + TABLE_CLEAR_NS + RETRAIN_NS)
+    case.recover(restart=restart)
+    case.read_counter(GCM_KEY_A)
+
+    # rewrites of the same LBAs under the restored counter
+    case.command(3, True, 0, 0, 8, G_SEED + 0xF400)
+    case.command(4, True, 0, 8, 4, G_SEED + 0xF500)
+    case.command(5, True, 0, 0x10, 2, G_SEED + 0xF600)
+    case.drain()
+    case.read_back(0, 0, 0x13)
+    case.drain()
+    return case
+
+
+def case_g_nonce_power_loss():
+    return power_loss_case("g_nonce_power_loss", "G counter restored from its checkpoint after a power loss")
+
+
+def case_g_nonce_below_checkpoint():
+    # The host breaks the recovery rule on purpose, so the checker must fail this case.
+    return power_loss_case("g_nonce_below_checkpoint", "G counter restored below its checkpoint, nonces reused",
+                           restart=GCM_COUNTER_BASE)
+
+
+def case_g_nonce_limit():
+    case = GCase("g_nonce_limit", "G writes refused at the reservation limit, then the limit raised")
+    for key in (GCM_KEY_A, GCM_KEY_B, GCM_KEY_C):
+        case.load_key(key)
+    case.volume(0, GCM_KEY_A, GCM_KEY_B, 0x40)
+    case.volume(1, GCM_KEY_C, None, 0x20)
+    case.reserve(GCM_KEY_A, GCM_COUNTER_BASE, GCM_COUNTER_BASE + 3)
+    case.reserve(GCM_KEY_B, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
+    case.settle()
+    case.write(REG_STATUS, ST_NONCE_EXHAUSTED)
+    case.read_counter(GCM_KEY_C, loaded=False)
+
+    case.command(0, True, 0, 0, 2, G_SEED + 0xE100)
+    case.drain()
+    case.command(1, True, 0, 2, 1, G_SEED + 0xE200)
+    case.drain()
+    case.read(REG_STATUS, ST_NONCE_EXHAUSTED)
+    case.read_counter(GCM_KEY_A)
+
+    # at the limit, and under a counter never loaded
+    case.command(2, True, 0, 3, 1, G_SEED + 0xE300)
+    case.command(3, True, 1, 0, 1, G_SEED + 0xE400)
+    case.drain()
+    case.read(REG_STATUS, ST_NONCE_EXHAUSTED)
+    case.read_counter(GCM_KEY_A)
+    case.command(4, True, 0, 4, 3, G_SEED + 0xE500)
+    case.command(5, False, 0, 0, 3)
+    case.drain()
+
+    # the host raises both limits and loads the missing counter
+    case.write(REG_STATUS, ST_NONCE_EXHAUSTED)
+    case.reserve(GCM_KEY_C, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
+    case.write(REG_GCM_SLOT, GCM_KEY_A.slot)
+    case.write(REG_GCM_LIMIT_HIGH, 0)
+    case.write(REG_GCM_LIMIT_LOW, GCM_COUNTER_BASE + G_SMALL_RESERVATION)
+    case.checkpoints[GCM_KEY_A.slot] = GCM_COUNTER_BASE + G_SMALL_RESERVATION
+    case.read_counter(GCM_KEY_A)
+    case.command(6, True, 0, 3, 2, G_SEED + 0xE600)
+    case.command(7, True, 0, 5, 1, G_SEED + 0xE700)
+    case.command(8, True, 1, 0, 1, G_SEED + 0xE800)
+    case.drain()
+    case.read(REG_STATUS, ST_NONCE_EXHAUSTED)
+    case.read_counter(GCM_KEY_A)
+    case.read_counter(GCM_KEY_C)
+    case.command(9, False, 0, 0, 6)
+    case.command(10, False, 0, 6, 1)
+    case.command(11, False, 1, 0, 1)
+    case.drain()
+    return case
+
+
+def case_g_reset_core():
+    case = GCase("g_reset_core", "G core reset in mid-traffic, host recovery")
+    case.setup()
+    case.written(0, range(0, 8), GCM_KEY_A, G_SEED + 0x5000)
+    case.command(0, True, 0, 8, 4, G_SEED + 0x5100)
+    case.drain()
+    case.write(REG_STATUS, FULL)
+    case.command(1, False, 0, 0, 8)
+    case.command(2, True, 0, 0x0C, 4, G_SEED + 0x5200)
+    case.command(3, False, 0, 8, 4)
+    case.after(2 * SECTOR_NS)
+    case.reset("core", 2000)
+    case.recover()
+    case.read_counter(GCM_KEY_A)
+    case.command(4, False, 0, 8, 8)
+    case.command(5, True, 0, 0x10, 2, G_SEED + 0x5300)
+    case.drain()
+    case.read_back(0, 0, 0x11)
+    case.drain()
+    return case
+
+
+G_CASES = [
+    case_g_host_rw_sizes,
+    case_g_tag_fail,
+    case_g_read_slot_reservation,
+    case_g_sweep_collide,
+    case_g_unwritten,
+    case_g_nonce_power_loss,
+    case_g_nonce_below_checkpoint,
+    case_g_nonce_limit,
+    case_g_reset_core,
+]
+
+
 CASES = [
     case_host_rw_sizes,
     case_link_crc_replay,
@@ -1122,7 +1478,7 @@ CASES = [
     case_murphi_lookup_behind_insert,
     case_murphi_sram_reset_stale_entry,
     case_murphi_sram_reset_during_clear,
-]
+] + G_CASES
 
 
 # ----------------------------------------------------------------------------
