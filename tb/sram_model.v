@@ -14,7 +14,7 @@ module sram_model #(
     input  wire        sram_oe_n,
     input  wire        sram_adv_ld,
     input  wire [3:0]  sram_bw_n,
-    input  wire [7:0]  power_cycles,
+    input  wire        power_loss,
     output reg  [31:0] errors
 );
 
@@ -60,10 +60,16 @@ module sram_model #(
         power_up(SEED);
     end
 
-    // A power loss leaves new random contents, the sweep record included
-    always @(power_cycles)
-        if (power_cycles != 8'd0)
-            power_up(SEED ^ {power_cycles, 24'h5A_C0DE});
+    // A power loss leaves new random contents, the sweep record included.
+    // The block is edge triggered, because Verilator scheduled a
+    // level-sensitive form as combinational logic and refilled the memory on
+    // every pass, which stalled the run.
+    reg [7:0] power_cycles = 8'd0;
+
+    always @(posedge power_loss) begin
+        power_cycles = power_cycles + 8'd1;
+        power_up(SEED ^ {power_cycles, 24'h5A_C0DE});
+    end
 
     // $isunknown misreads expressions wider than 32 bits in Icarus 13, so
     // unknown bits are found with a reduction XOR instead

@@ -192,12 +192,12 @@ module tb_top;
     // SRAM and management port
     // ========================================================================
     wire [31:0] sram_errors;
-    reg  [7:0]  power_cycles = 8'd0;
+    reg         power_loss = 1'b0;
 
     sram_model u_sram (
         .sram_clk(sram_clk), .sram_addr(sram_addr), .sram_dq(sram_dq), .sram_ce_n(sram_ce_n),
         .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n), .sram_adv_ld(sram_adv_ld),
-        .sram_bw_n(sram_bw_n), .power_cycles(power_cycles), .errors(sram_errors));
+        .sram_bw_n(sram_bw_n), .power_loss(power_loss), .errors(sram_errors));
 
     reg         qspi_start = 1'b0;
     reg  [1:0]  qspi_kind;
@@ -396,10 +396,10 @@ module tb_top;
             if (token[1] == "board" || token[1] == "power") begin
                 rst_n = 1'b0;
                 core_lost = ~core_lost;
-                if (token[1] == "power")
-                    power_cycles = power_cycles + 8'd1;
+                power_loss = (token[1] == "power");
                 #(1.0 * duration);
                 rst_n = 1'b1;
+                power_loss = 1'b0;
             end else if (token[1] == "core") begin
                 force u_dut.u_clock_reset.arst_core_n = 1'b0;
                 core_lost = ~core_lost;
