@@ -1309,6 +1309,33 @@ def case_g_unwritten():
     return case
 
 
+def case_g_sweep_tag_fail():
+    case = GCase("g_sweep_tag_fail", "G sweep read that fails its tag halts the sweep")
+    case.setup()
+    case.written(0, range(0, 0x10), GCM_KEY_A, G_SEED + 0x400)
+    case.corrupt(0, 0x0A, data_byte=4000)
+    case.write(REG_STATUS, ST_SWEEP_HALTED)
+    case.sweep(0, 0x10)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.read(REG_SWEEP_FAILED_LBA)
+    case.select_volume(0)
+    case.read(REG_VOLUME_WATERMARK)
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+
+    # the host rewrites the failed sector and resumes
+    case.command(0, True, 0, 0x0A, 1, G_SEED + 0x500)
+    case.drain()
+    case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x0F, tag=0x1A)
+    case.drain()
+    return case
+
+
 def power_loss_case(name, title, restart=None):
     case = GCase(name, title)
     case.setup(reservation=G_SMALL_RESERVATION)
@@ -1425,6 +1452,7 @@ G_CASES = [
     case_g_tag_fail,
     case_g_read_slot_reservation,
     case_g_sweep_collide,
+    case_g_sweep_tag_fail,
     case_g_unwritten,
     case_g_nonce_power_loss,
     case_g_nonce_below_checkpoint,

@@ -62,6 +62,7 @@ class Generator(unittest.TestCase):
                     "murphi_halt_watermark_hold", "murphi_lookup_behind_insert",
                     "murphi_sram_reset_stale_entry", "murphi_sram_reset_during_clear"}
         expected |= {"g_host_rw_sizes", "g_tag_fail", "g_read_slot_reservation", "g_sweep_collide", "g_unwritten",
+                     "g_sweep_tag_fail",
                      "g_nonce_power_loss", "g_nonce_below_checkpoint", "g_nonce_limit", "g_reset_core"}
         self.assertEqual(names, expected)
 
