@@ -15,7 +15,7 @@ include tb/tb.mk
 include tests/unit/unit.mk
 include tests/release.mk
 
-.PHONY: ci lint docs-check refmodel-test pins test-flow tb-ci synth pack faults model ooc \
+.PHONY: ci lint docs-check refmodel-test pins test-flow tb-ci tb-ci-g synth pack faults model ooc \
         release release-x four-state rates
 
 # ----------------------------------------------------------------------------
@@ -65,6 +65,13 @@ tb-ci: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	    --cases tests/ci_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/ci_$(VARIANT) \
 	    +timeout_ns=5000000
 
+# Variant G has its own testbench build, made by a second make run
+tb-ci-g:
+	$(MAKE) VARIANT=g tb-verilator
+	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_g/tb_top --variant g --jobs $(TB_JOBS) --timeout 600 \
+	    --cases tests/ci_cases_g.txt --misses tests/known_misses_g.txt --out $(TB_OUT)/ci_g \
+	    +timeout_ns=5000000
+
 # ----------------------------------------------------------------------------
 # Synthesis and packing of the full design
 # ----------------------------------------------------------------------------
@@ -83,7 +90,7 @@ faults:
 # ----------------------------------------------------------------------------
 # Everything CI runs
 # ----------------------------------------------------------------------------
-ci: docs-check refmodel-test pins test-flow lint unit link-unit tb-ci pack faults
+ci: docs-check refmodel-test pins test-flow lint unit link-unit tb-ci tb-ci-g pack faults
 	@echo "ci: all checks passed"
 
 # ----------------------------------------------------------------------------
