@@ -159,7 +159,8 @@ The machine was shared with other simulations, so the wall times below
 include waiting for a core.
 
 The results are given below. The binary column names the testbench commit
-that the binary was built from, and every case used its committed scenario.
+that the binary was built from (for 8b9ade0, its tree before the commit's
+comment change), and every case used its committed scenario.
 
 | Case | Result | Wall time (s) | Binary | Checker |
 |---|---|---|---|---|
@@ -192,12 +193,12 @@ so the fault does not hide the other G checks.
 
 ### Nonce reuse across a power loss
 
-`g_nonce_power_loss` writes under slot 1 with the counter at 1000 and a
-checkpointed limit of 1010, loses power with a write in flight, and then
+`g_nonce_power_loss` writes under slot 1 with the counter at 0x1000 and a
+checkpointed limit of 0x1010, loses power with a write in flight, and then
 follows the host recovery of the specification, section 4.5: keys reloaded,
 the counter loaded with the checkpoint, a new limit, then rewrites of the
 same LBAs. `g_nonce_below_checkpoint` is the same case with the counter
-restored to 1000 instead. The engine uses the counter as loaded, so the
+restored to 0x1000 instead. The engine uses the counter as loaded, so the
 rewrites reuse the nonces of the first writes, and the whole-run check fails
 it. The final-image check alone could not see this, because every reused
 nonce belongs to a sector that was written again. The table below gives the
