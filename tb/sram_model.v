@@ -14,6 +14,7 @@ module sram_model #(
     input  wire        sram_oe_n,
     input  wire        sram_adv_ld,
     input  wire [3:0]  sram_bw_n,
+    input  wire        power_loss,
     output reg  [31:0] errors
 );
 
@@ -52,17 +53,36 @@ module sram_model #(
     integer     index;
     reg  [31:0] random_state;
 
+    task power_up;
+        input [31:0] seed;
+        begin
+            random_state = seed;
+            for (index = 0; index < (1 << 20); index = index + 1) begin
+                random_state = random_state ^ (random_state << 13);
+                random_state = random_state ^ (random_state >> 17);
+                random_state = random_state ^ (random_state << 5);
+                memory[index] = {random_state[3:0], random_state ^ index};
+            end
+        end
+    endtask
+
     initial begin
         interface_errors = 0;
         record_misses    = 0;
-        random_state     = SEED;
-        for (index = 0; index < (1 << 20); index = index + 1) begin
-            random_state = random_state ^ (random_state << 13);
-            random_state = random_state ^ (random_state >> 17);
-            random_state = random_state ^ (random_state << 5);
-            memory[index] = {random_state[3:0], random_state ^ index};
-        end
+        power_up(SEED);
         read_record_file;
+        check_record;
+    end
+
+    // A power loss leaves new random contents, the sweep record included.
+    // The block is edge triggered, because Verilator scheduled a
+    // level-sensitive form as combinational logic and refilled the memory on
+    // every pass, which stalled the run.
+    reg [7:0] power_cycles = 8'd0;
+
+    always @(posedge power_loss) begin
+        power_cycles = power_cycles + 8'd1;
+        power_up(SEED ^ {power_cycles, 24'h5A_C0DE});
         check_record;
     end
 
