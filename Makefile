@@ -14,6 +14,8 @@ include flow/flow.mk
 include tb/tb.mk
 include tests/unit/unit.mk
 include tests/release.mk
+include tests/formal/formal.mk
+include tests/unit/cipher_gcm_smoke/smoke.mk
 
 .PHONY: ci lint docs-check refmodel-test pins test-flow tb-ci tb-ci-g synth pack faults model ooc \
         release release-x four-state rates
@@ -49,13 +51,14 @@ test-flow:
 # ----------------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------------
-LINT_RTL := $(sort $(wildcard rtl/common/*.v rtl/link/*.v rtl/staging/*.v rtl/keystore/*.v \
-                              rtl/mgmt/*.v rtl/sched/*.v rtl/sweep/*.v rtl/top/*.v rtl/cipher_xts/*.v))
+LINT_SHELL := $(sort $(wildcard rtl/common/*.v rtl/link/*.v rtl/staging/*.v rtl/keystore/*.v \
+                                rtl/mgmt/*.v rtl/sched/*.v rtl/sweep/*.v rtl/top/*.v))
+LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module khardung_top flow/lint.vlt
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -DVARIANT_X --top-module khardung_top flow/lint.vlt \
-	    tb/primitives/*.v $(LINT_RTL)
-	@echo "lint: clean"
+	verilator $(LINT_FLAGS) -DVARIANT_X tb/primitives/*.v $(LINT_SHELL) $(sort $(wildcard rtl/cipher_xts/*.v))
+	verilator $(LINT_FLAGS) -DVARIANT_G tb/primitives/*.v $(LINT_SHELL) $(sort $(wildcard rtl/cipher_gcm/*.v))
+	@echo "lint: clean in both variants"
 
 # ----------------------------------------------------------------------------
 # Top-level testbench cases
