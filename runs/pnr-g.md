@@ -1,0 +1,43 @@
+# Variant G, full design, synthesis and packing
+
+## Pack 1: commit 5bf45fa
+
+The whole variant G design was synthesized unit by unit, stitched and packed
+for the device with the shell units unchanged from variant X. Every unit
+netlist passed the boundary check. No placement was run.
+
+    make VARIANT=g JOBS=4 pack
+
+| Cell           | Used   | Available | %  |
+|----------------|--------|-----------|----|
+| LUT4           | 72,633 | 83,640    | 86 |
+| TRELLIS_COMB   | 73,707 | 83,640    | 88 |
+| TRELLIS_FF     | 32,733 | 83,640    | 39 |
+| TRELLIS_RAMW   | 1,915  | 10,455    | 18 |
+| DP16KD         | 112    | 208       | 53 |
+| EHXPLLL        | 3      | 4         | 75 |
+| TRELLIS_IO     | 110    | 365       | 30 |
+
+The unit netlists are listed below (LUT4, distributed RAM, flip-flops and
+block RAM, from each unit's synthesis report).
+
+| Unit            | LUT4   | DPR16X4 | FF     | DP16KD |
+|-----------------|--------|---------|--------|--------|
+| link_host       | 3,621  | 16      | 3,048  | 10     |
+| link_media      | 3,892  | 16      | 3,576  | 12     |
+| staging         | 1,846  | 0       | 877    | 52     |
+| scheduler       | 6,666  | 253     | 3,740  | 2      |
+| host_transport  | 1,669  | 62      | 1,825  | 0      |
+| media_transport | 3,602  | 92      | 3,692  | 0      |
+| sweep           | 3,024  | 29      | 1,132  | 0      |
+| lock_client     | 720    | 67      | 615    | 0      |
+| keystore        | 2,406  | 64      | 1,918  | 32     |
+| mgmt            | 860    | 0       | 731    | 0      |
+| cipher_gcm      | 30,338 | 1,322   | 12,439 | 4      |
+
+At 88 % of the device's logic positions, variant G is 38,000 positions above
+the requirements' estimate of 50,000 LUTs, and the shell accounts for most
+of the excess (about 42,000 LUT4 and distributed-RAM positions against
+16,000). Placement and routing of G is not attempted yet: at this fill the
+floorplan has no room left for unit regions with working margins, so the
+shell must shrink first.
