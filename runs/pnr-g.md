@@ -35,9 +35,9 @@ block RAM, from each unit's synthesis report).
 | mgmt            | 860    | 0       | 731    | 0      |
 | cipher_gcm      | 30,338 | 1,322   | 12,439 | 4      |
 
-At 88 % of the device's logic positions, variant G is 38,000 positions above
-the requirements' estimate of 50,000 LUTs, and the shell accounts for most
-of the excess (about 42,000 LUT4 and distributed-RAM positions against
-16,000). Placement and routing of G is not attempted yet: at this fill the
-floorplan has no room left for unit regions with working margins, so the
-shell must shrink first.
+The shell units add up to 28,306 LUT4 against the requirements' estimate of
+16,000, and the G cipher unit to 30,338 LUT4 against 34,000 (two counter-mode
+paths and two GHASH units), so the shell carries the excess of the whole
+design over the 50,000 of the estimate. Distributed RAM and the logic that
+serves it bring the packed design to 88 % of the logic positions. Placement
+and routing of G was not run here.
