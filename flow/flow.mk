@@ -133,7 +133,7 @@ flow-pack-only: $(FLOW_DIR)/pack.log
 # ----------------------------------------------------------------------------
 $(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
 	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) seed $*" \
-	    $(TOP_JSON) $(LPF) $(CLOCKS) flow/clocks.py
+	    $(TOP_JSON) $(LPF) $(CLOCKS) flow/clocks.py flow/report.py flow/hold_slack.py
 
 # Every run writes the cell-to-site map of each unit with its hash, so an
 # unchanged shell placement can be shown by comparing hashes.
@@ -142,14 +142,16 @@ MAP_UNITS := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).instance))
 $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
 	KHICE_CLOCKS=$(CLOCKS) $(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
 	    --pre-pack flow/clocks.py $(PLACER) --seed $* \
-	    --report $(@D)/report.json --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --textcfg $@ \
+	    --report $(@D)/report.json --detailed-timing-report --sdf $(@D)/top.sdf \
+	    --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --textcfg $@ \
 	    -l $(@D)/pnr.log -q \
-	    || { python3 flow/report.py --clocks $(CLOCKS) $(@D)/pnr.log $(@D)/report.json | tee $(@D)/report.txt; \
+	    || { python3 flow/report.py --clocks $(CLOCKS) --sdf $(@D)/top.sdf $(@D)/pnr.log $(@D)/report.json \
+	             | tee $(@D)/report.txt; \
 	         python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt; exit 1; }
 	python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt
 	python3 flow/placement_picture.py $(@D)/maps $(@D)/units.png > $(@D)/units.txt
-	python3 flow/report.py --clocks $(CLOCKS) --picture $(@D)/placed.svg $(@D)/pnr.log $(@D)/report.json \
-	    > $(@D)/report.txt
+	python3 flow/report.py --clocks $(CLOCKS) --sdf $(@D)/top.sdf --picture $(@D)/placed.svg \
+	    $(@D)/pnr.log $(@D)/report.json > $(@D)/report.txt
 
 flow-pnr: $(FLOW_DIR)/seed$(SEED)/top.config
 

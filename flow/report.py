@@ -11,6 +11,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from hold_slack import HoldError, hold_slacks
+
 UTILISATION = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "EHXPLLL", "TRELLIS_IO")
 TOLERANCE = 0.002
 
@@ -23,6 +25,7 @@ DERIVED_LINE = re.compile(r"Info:\s+Derived frequency constraint of ([0-9.]+) MH
 CONSTRAIN_LINE = re.compile(r"Info: constraining clock net '([^']+)' to ([0-9.]+) MHz")
 HOLD_COUNT = re.compile(r"Info: (\d+) Hold/min time violations \(showing \d+ worst paths\):")
 HOLD_PATH = re.compile(r"(?:ERROR|Warning): Hold/min time violation for (?:clock|path) '([^']+)'(?: -> '([^']+)')?:")
+HOLD_TOTAL = re.compile(r"Info:\s+hold\s+(-?[0-9.]+)\s+(-?[0-9.]+) Source (\S+)$")
 UTIL_LINE = re.compile(r"Info:\s+([A-Z0-9_]+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 LUT_LINE = re.compile(r"Info:\s+Total LUT4s:\s+(\d+)/\s*(\d+)\s+\d+%")
 
@@ -79,7 +82,7 @@ def read_log(path):
     final = lines[routed[-1]:]
 
     log = {"luts": None, "utilisation": {}, "fmax": {}, "cross": [], "delays": [], "derived": {}, "constrained": {},
-           "hold_count": 0, "hold_paths": [], "warnings": []}
+           "hold_count": 0, "hold_paths": [], "hold_totals": [], "warnings": []}
 
     for line in lines:
         match = LUT_LINE.match(line)
@@ -136,6 +139,9 @@ def read_log(path):
                 log["hold_paths"].append(match.group(1) if not match.group(2) else f"{match.group(1)} -> {match.group(2)}")
                 continue
             raise ReportError(f"{path}: cannot parse hold line '{line}'")
+        match = HOLD_TOTAL.match(line)
+        if match:
+            log["hold_totals"].append((float(match.group(2)), match.group(3)))
     if not log["fmax"]:
         raise ReportError(f"{path}: no clock frequency after routing")
     return log
@@ -212,6 +218,47 @@ def check_clocks(log, report, table, ooc_mhz, problems):
     return rows
 
 
+def setup_slack(row):
+    """Setup slack of a clock row: its period less its critical path."""
+    if row[3] == "-":
+        return "-"
+    return f"{1000.0 / float(row[3]) - 1000.0 / float(row[4]):.3f}"
+
+
+def hold_figure(hold, net):
+    if hold is None:
+        return "not run"
+    slacks = [slack for clock, _, slack, _, _, _ in hold["rows"] if clock_net(clock) == net]
+    return f"{min(slacks):.3f}" if slacks else "none"
+
+
+def check_hold(hold, log, clock_rows, problems):
+    """Fail on a hold violation, on an arrival that differs from nextpnr's
+    analyser, on a timed clock without registered inputs, and when the
+    computed worst slack disagrees with the violations that nextpnr printed."""
+    for clock, edge, slack, endpoint, origin, _ in hold["rows"]:
+        if slack <= 0:
+            problems.append(f"hold slack of {clock_net(clock)} ({edge}) is {slack:.3f} ns at {endpoint}")
+    if hold["differences"]:
+        (cell, port), theirs, ours = hold["differences"][0]
+        problems.append(f"{len(hold['differences'])} of {hold['checked']} arrivals differ from nextpnr's analyser, "
+                        f"first {cell}.{port}: {theirs:.0f} ps against {ours} ps")
+    if log["cross"]:
+        problems.append("nextpnr relates clocks " + ", ".join(f"{a} -> {b}" for a, b, *_ in log["cross"])
+                        + ", and hold between related clocks is not computed")
+    timed = {clock_net(clock) for clock, *_ in hold["rows"]}
+    for row in clock_rows:
+        if row[3] != "-" and row[1] not in timed:
+            problems.append(f"clock {row[0]} has no hold-checked input")
+
+    worst = min((row[2] for row in hold["rows"]), default=None)
+    printed = min((total for total, _ in log["hold_totals"]), default=None)
+    if printed is None and worst is not None and worst <= 0:
+        problems.append(f"computed hold slack {worst:.3f} ns, but nextpnr printed no violation")
+    if printed is not None and (worst is None or abs(printed - worst) > 0.006):
+        problems.append(f"nextpnr printed a worst hold slack of {printed:.2f} ns, computed {worst}")
+
+
 # ----------------------------------------------------------------------------
 # Placement picture
 # ----------------------------------------------------------------------------
@@ -276,7 +323,10 @@ def main():
     mode.add_argument("--clocks", help="clock table of the full design")
     mode.add_argument("--ooc", type=float, metavar="MHZ", help="out-of-context run at this frequency")
     parser.add_argument("--picture", type=Path, help="placement SVG to convert")
+    parser.add_argument("--sdf", help="SDF of the run, for the hold slack (the report needs detailed timing)")
     args = parser.parse_args()
+    if args.clocks and not args.sdf:
+        parser.error("a full-design report needs --sdf for the hold slack")
 
     problems = []
     try:
@@ -295,8 +345,19 @@ def main():
         [(name, count, total, f"{100.0 * count / total:.1f}") for name, count, total in rows])]
 
     clock_rows = check_clocks(log, report, clocks, args.ooc, problems)
+    hold = None
+    if args.sdf:
+        try:
+            hold = hold_slacks(args.sdf, report)
+        except HoldError as error:
+            print(f"report: FAIL: hold: {error}", file=sys.stderr)
+            return 2
+        check_hold(hold, log, clock_rows, problems)
+    clock_rows = [row + (setup_slack(row),
+                         hold_figure(hold, row[1]) if row[3] != "-" else "-") for row in clock_rows]
     out += ["", "Clocks"] + ["  " + line for line in table(
-        ("Clock", "Net", "Required MHz", "Constraint MHz", "Achieved MHz", "Result"), clock_rows)]
+        ("Clock", "Net", "Required MHz", "Constraint MHz", "Achieved MHz", "Result", "Setup ns", "Hold ns"),
+        clock_rows)]
 
     if log["cross"]:
         out += ["", "Cross-domain paths"] + ["  " + line for line in table(
@@ -311,12 +372,21 @@ def main():
 
     out += ["", "Hold"]
     if log["hold_count"]:
-        out.append(f"  {log['hold_count']} hold violations after routing:")
+        out.append(f"  nextpnr printed {log['hold_count']} hold violations after routing:")
         out += [f"    {path}" for path in log["hold_paths"]]
         problems.append(f"{log['hold_count']} hold violations")
     else:
-        out.append("  no hold violations after routing (nextpnr-ecp5 prints its hold check only")
-        out.append("  when it finds a violation, so a clean run has no hold line)")
+        out.append("  nextpnr printed no hold violation after routing")
+    if hold:
+        out += ["", "Hold slack per clock (nextpnr analyser rules, from its SDF)"] + ["  " + line for line in table(
+            ("Clock", "Edge", "Inputs", "Hold ns", "Worst endpoint", "Launched by"),
+            [(clock_net(clock), edge, count, f"{slack:.3f}", endpoint, origin)
+             for clock, edge, slack, endpoint, origin, count in hold["rows"]])]
+        out.append(f"  {hold['checked']} arrivals compared with the analyser's report, "
+                   f"{len(hold['differences'])} differ")
+        if hold["opposite_edge"]:
+            out.append(f"  {hold['opposite_edge']} paths between opposite edges of one clock are not "
+                       "hold-checked by nextpnr")
 
     if args.picture:
         try:

@@ -38,9 +38,12 @@ device=(--85k --package CABGA756 --speed 8)
 # ----------------------------------------------------------------------------
 yosys -q -p "read_verilog $cases/flow_tiny.v; synth_ecp5 -nowidelut -top flow_tiny -json $work/tiny.json"
 nextpnr-ecp5 "${device[@]}" --json "$work/tiny.json" --lpf "$cases/flow_tiny.lpf" --placer static \
-    --report "$work/good.json" --placed-svg "$work/good.svg" -l "$work/good.log" -q
-python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --picture "$work/good.svg" \
+    --report "$work/good.json" --detailed-timing-report --sdf "$work/good.sdf" \
+    --placed-svg "$work/good.svg" -l "$work/good.log" -q
+python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/good.sdf" --picture "$work/good.svg" \
     "$work/good.log" "$work/good.json" > "$work/good.txt" || fail "report rejected the reference run"
+grep -qE "^  fast +clk_fast .* pass +[0-9.]+ +0\.[0-9]{3}$" "$work/good.txt" \
+    || fail "reference report gives no positive hold slack for clk_fast"
 
 # ----------------------------------------------------------------------------
 # Report parser rejects bad input
@@ -48,40 +51,85 @@ python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --picture "$work/g
 nextpnr-ecp5 "${device[@]}" --json "$work/tiny.json" --lpf "$cases/flow_tiny.lpf" --pack-only \
     -l "$work/pack.log" -q
 expect_failure report_unrouted "no routing section" \
-    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" "$work/pack.log" "$work/good.json"
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/good.sdf" "$work/pack.log" "$work/good.json"
 
 sed '$d' "$work/good.log" | grep -v "Program finished normally" > "$work/truncated.log"
 expect_failure report_truncated "did not finish" \
-    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" "$work/truncated.log" "$work/good.json"
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/good.sdf" "$work/truncated.log" "$work/good.json"
 
 sed 's/MHz (PASS at/MHz PASS at/' "$work/good.log" > "$work/garbled.log"
 expect_failure report_garbled "cannot parse timing line" \
-    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" "$work/garbled.log" "$work/good.json"
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/good.sdf" "$work/garbled.log" "$work/good.json"
 
 python3 -c "import json, sys; r = json.load(open(sys.argv[1])); del r['fmax']; json.dump(r, open(sys.argv[2], 'w'))" \
     "$work/good.json" "$work/nofmax.json"
 expect_failure report_no_fmax "no 'fmax' section" \
-    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" "$work/good.log" "$work/nofmax.json"
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/good.sdf" "$work/good.log" "$work/nofmax.json"
 
 { cat "$cases/flow_tiny_clocks.tbl"; echo "ghost     clk_ghost  10    lpf      fmax"; } > "$work/ghost.tbl"
 expect_failure report_missing_clock "clock ghost (clk_ghost) missing from the report" \
-    python3 flow/report.py --clocks "$work/ghost.tbl" "$work/good.log" "$work/good.json"
+    python3 flow/report.py --clocks "$work/ghost.tbl" --sdf "$work/good.sdf" "$work/good.log" "$work/good.json"
 
 grep -v "^slow" "$cases/flow_tiny_clocks.tbl" > "$work/unlisted.tbl"
 expect_failure report_unlisted_clock "not in the clock table" \
-    python3 flow/report.py --clocks "$work/unlisted.tbl" "$work/good.log" "$work/good.json"
+    python3 flow/report.py --clocks "$work/unlisted.tbl" --sdf "$work/good.sdf" "$work/good.log" "$work/good.json"
 
 sed 's/^fast      clk_fast   200/fast      clk_fast   250/' "$cases/flow_tiny_clocks.tbl" > "$work/wrong.tbl"
 expect_failure report_wrong_frequency "table says 250" \
-    python3 flow/report.py --clocks "$work/wrong.tbl" "$work/good.log" "$work/good.json"
+    python3 flow/report.py --clocks "$work/wrong.tbl" --sdf "$work/good.sdf" "$work/good.log" "$work/good.json"
+
+# ----------------------------------------------------------------------------
+# Hold slack
+# ----------------------------------------------------------------------------
+expect_failure report_no_sdf "needs --sdf" \
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" "$work/good.log" "$work/good.json"
 
 # A clock left on fabric routing skews the shift register enough for hold to fail.
 if nextpnr-ecp5 "${device[@]}" --json "$work/tiny.json" --lpf "$cases/flow_tiny.lpf" --placer static \
-        --no-promote-globals --report "$work/hold.json" -l "$work/hold.log" -q > /dev/null 2>&1; then
+        --no-promote-globals --report "$work/hold.json" --detailed-timing-report --sdf "$work/hold.sdf" \
+        -l "$work/hold.log" -q > /dev/null 2>&1; then
     fail "nextpnr passed a run that should violate hold"
 fi
-expect_failure report_hold "hold violations" \
-    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" "$work/hold.log" "$work/hold.json"
+expect_failure report_hold "hold slack of clk_fast (posedge) is -" \
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/hold.sdf" \
+    "$work/hold.log" "$work/hold.json"
+
+# The computed worst slack must be the one nextpnr printed for its worst violation.
+printed=$(grep -m1 -E "^Info: +hold " "$work/hold.log" | awk '{print $4}')
+computed=$(sed -n 's/^  clk_fast  posedge  [0-9]*  *\(-[0-9.]*\) .*/\1/p' "$work/report_hold.out")
+python3 -c "import sys; sys.exit(abs(float('$printed') - float('$computed')) > 0.006)" 2>/dev/null \
+    || fail "computed hold slack '$computed' is not nextpnr's printed '$printed'"
+
+python3 -c "import json, sys; r = json.load(open(sys.argv[1])); del r['detailed_net_timings']; json.dump(r, open(sys.argv[2], 'w'))" \
+    "$work/good.json" "$work/nodetail.json"
+expect_failure report_no_detail "no detailed_net_timings" \
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/good.sdf" \
+    "$work/good.log" "$work/nodetail.json"
+
+# An SDF that is not the one of the run gives arrivals unlike the analyser's.
+python3 - "$work/good.sdf" "$work/foreign.sdf" <<'EOF'
+import re, sys
+lines = open(sys.argv[1]).read().split("\n")
+index = next(i for i, line in enumerate(lines) if re.search(r"INTERCONNECT shift_TRELLIS_FF_Q_\d+/Q ", line))
+lines[index] = re.sub(r":(\d+)\)", lambda match: f":{int(match.group(1)) + 900})", lines[index])
+open(sys.argv[2], "w").write("\n".join(lines))
+EOF
+cmp -s "$work/good.sdf" "$work/foreign.sdf" && fail "foreign SDF not changed"
+expect_failure report_foreign_sdf "differ from nextpnr's analyser" \
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/foreign.sdf" \
+    "$work/good.log" "$work/good.json"
+
+sed 's/(TIMESCALE 1ps)/(TIMESCALE 1ns)/' "$work/good.sdf" > "$work/timescale.sdf"
+expect_failure report_sdf_timescale "expected TIMESCALE 1ps" \
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/timescale.sdf" \
+    "$work/good.log" "$work/good.json"
+
+# A printed violation that the computation does not find is a failure too.
+sed 's/^\(Info: Max frequency for clock *.clk_slow.*\)$/\1\nInfo: 1 Hold\/min time violations (showing 10 worst paths):\nERROR: Hold\/min time violation for clock '"'"'posedge clk_slow'"'"':\nInfo:       hold -0.23 -0.50 Source sync_TRELLIS_FF_Q_1.M/' \
+    "$work/good.log" > "$work/printed.log"
+expect_failure report_hold_disagrees "nextpnr printed a worst hold slack of -0.50 ns" \
+    python3 flow/report.py --clocks "$cases/flow_tiny_clocks.tbl" --sdf "$work/good.sdf" \
+    "$work/printed.log" "$work/good.json"
 
 # ----------------------------------------------------------------------------
 # Clock script fails on a missing net
