@@ -37,3 +37,24 @@ with open(table) as handle:
 
 if missing:
     raise RuntimeError("clocks.py: clock nets missing from the netlist: " + ", ".join(missing))
+
+# ----------------------------------------------------------------------------
+# Clock primitive sites
+# ----------------------------------------------------------------------------
+sites = os.environ.get("KHICE_CLOCK_SITES")
+if sites:
+    cells = set()
+    for item in ctx.cells:
+        cells.add(item.first)
+    with open(sites) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) != 2:
+                raise RuntimeError(f"clocks.py: {sites}:{number}: expected a cell and a site, got '{line}'")
+            cell, site = fields
+            if cell not in cells:
+                raise RuntimeError(f"clocks.py: {sites}:{number}: no cell {cell} in the netlist")
+            ctx.cells[cell].setAttr("BEL", site)

@@ -7,6 +7,7 @@ SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 UNITS_FILE ?= flow/units.mk
 CLOCKS     ?= flow/clocks.tbl
+CLOCK_SITES ?= flow/clock_sites.tbl
 LPF        ?= constraints/khardung.lpf
 FLOW_DIR   ?= build/flow/$(VARIANT)
 
@@ -119,10 +120,10 @@ flow-ooc: $(foreach unit,$(filter $(OOC_UNITS),$(UNITS)),$(FLOW_DIR)/ooc/$(unit)
 # Pack only, for CI
 # ----------------------------------------------------------------------------
 $(FLOW_DIR)/pack.inputs: $(TOP_JSON) FORCE
-	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE)" $(TOP_JSON) $(LPF) $(CLOCKS) flow/clocks.py
+	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE)" $(TOP_JSON) $(LPF) $(CLOCKS) $(CLOCK_SITES) flow/clocks.py
 
 $(FLOW_DIR)/pack.log: $(FLOW_DIR)/pack.inputs
-	KHICE_CLOCKS=$(CLOCKS) $(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
+	KHICE_CLOCKS=$(CLOCKS) KHICE_CLOCK_SITES=$(CLOCK_SITES) $(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
 	    --pre-pack flow/clocks.py --pack-only -l $@.tmp -q
 	mv $@.tmp $@
 
@@ -133,14 +134,14 @@ flow-pack-only: $(FLOW_DIR)/pack.log
 # ----------------------------------------------------------------------------
 $(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
 	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) seed $*" \
-	    $(TOP_JSON) $(LPF) $(CLOCKS) flow/clocks.py flow/report.py flow/hold_slack.py
+	    $(TOP_JSON) $(LPF) $(CLOCKS) $(CLOCK_SITES) flow/clocks.py flow/report.py flow/hold_slack.py
 
 # Every run writes the cell-to-site map of each unit with its hash, so an
 # unchanged shell placement can be shown by comparing hashes.
 MAP_UNITS := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).instance))
 
 $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
-	KHICE_CLOCKS=$(CLOCKS) $(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
+	KHICE_CLOCKS=$(CLOCKS) KHICE_CLOCK_SITES=$(CLOCK_SITES) $(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
 	    --pre-pack flow/clocks.py $(PLACER) --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --sdf $(@D)/top.sdf \
 	    --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --textcfg $@ \

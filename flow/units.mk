@@ -30,7 +30,7 @@ OOC_UNITS      := staging scheduler host_transport media_transport sweep lock_cl
 link_host.module    := link_endpoint
 link_host.stub      := rtl/link/link_endpoint.v
 link_host.instance  := u_shell.u_host_link
-link_host.params    := NUM_RX_CLASSES=2 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=72 TX_ECLK_BRIDGE=0 TX_SCLK_PLL=1
+link_host.params    := NUM_RX_CLASSES=2 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=72 TX_ECLK_BRIDGE=0 TX_SCLK_PLL=0
 link_host.mhz       := 150
 link_host.boundary  := --registered "arst_rx_n arst_tx_n arst_core_n"
 link_host.sources   := $(sort $(wildcard rtl/link/*.v)) $(COMMON_SOURCES)
@@ -38,7 +38,7 @@ link_host.sources   := $(sort $(wildcard rtl/link/*.v)) $(COMMON_SOURCES)
 link_media.module   := link_endpoint
 link_media.stub     := rtl/link/link_endpoint.v
 link_media.instance := u_shell.u_media_link
-link_media.params   := NUM_RX_CLASSES=3 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=48 RX_CAP_2=48 TX_ECLK_BRIDGE=0 TX_SCLK_PLL=1
+link_media.params   := NUM_RX_CLASSES=3 NUM_TX_CLASSES=2 RX_CAP_0=16 RX_CAP_1=48 RX_CAP_2=48 TX_ECLK_BRIDGE=0 TX_SCLK_PLL=0
 link_media.mhz      := 150
 link_media.boundary := --registered "arst_rx_n arst_tx_n arst_core_n"
 link_media.sources  := $(sort $(wildcard rtl/link/*.v)) $(COMMON_SOURCES)

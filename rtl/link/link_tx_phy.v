@@ -18,12 +18,14 @@ module link_tx_phy #(
     // ------------------------------------------------------------------------
     // Edge clock and divided clock
     // ------------------------------------------------------------------------
-    // nextpnr gives the first edge clock of every bank ECLK0, and both
-    // CLKDIVF of a chip side then want CLKDIV0. Passing the transmit clock
-    // through ECLKBRIDGECS makes nextpnr take ECLK1 for it, which frees
-    // CLKDIV0 for the receive side, but only on the left side of the chip.
-    // With SCLK_FROM_PLL the word clock comes from the PLL (tx_sclk_in) and
-    // fits either side, but no tool checks its phase against the edge clock.
+    // nextpnr gives the first edge clock of every bank ECLK0 and then binds
+    // each CLKDIVF fed by a bank edge clock to CLKDIV0, whatever its BEL
+    // attribute says, so the receive and transmit dividers of one side
+    // collide. The transmit divider therefore has an ECLKSYNCB of its own on
+    // the same PLL output, which nextpnr does not promote, and the flow binds
+    // that pair to ECLKSYNC1 and CLKDIV1 of the side (flow/clock_sites.tbl).
+    // ECLK_BRIDGE keeps the older left-side workaround through ECLKBRIDGECS,
+    // and SCLK_FROM_PLL takes the word clock from the PLL (tx_sclk_in).
     wire eclk_source;
     wire tx_eclk;
 
@@ -50,10 +52,22 @@ module link_tx_phy #(
         if (SCLK_FROM_PLL != 0) begin : g_pll_sclk
             assign tx_sclk = tx_sclk_in;
         end else begin : g_divider
+            wire divider_eclk;
+
+            if (ECLK_BRIDGE != 0) begin : g_shared_sync
+                assign divider_eclk = tx_eclk;
+            end else begin : g_own_sync
+                ECLKSYNCB u_divider_sync (
+                    .ECLKI (eclk_source),
+                    .STOP  (1'b0),
+                    .ECLKO (divider_eclk)
+                );
+            end
+
             CLKDIVF #(
                 .DIV ("2.0")
             ) u_clock_divider (
-                .CLKI    (tx_eclk),
+                .CLKI    (divider_eclk),
                 .RST     (1'b0),
                 .ALIGNWD (1'b0),
                 .CDIVX   (tx_sclk)

@@ -152,7 +152,7 @@ module shell (
         .RX_CAP_0       (16),
         .RX_CAP_1       (72),
         .TX_ECLK_BRIDGE (0),
-        .TX_SCLK_PLL    (1)
+        .TX_SCLK_PLL    (0)
     ) u_host_link (
         .rx_clk_pin   (host_rx_clk),
         .rx_data_pin  (host_rx_data),
@@ -204,7 +204,7 @@ module shell (
         .RX_CAP_1       (48),
         .RX_CAP_2       (48),
         .TX_ECLK_BRIDGE (0),
-        .TX_SCLK_PLL    (1)
+        .TX_SCLK_PLL    (0)
     ) u_media_link (
         .rx_clk_pin   (media_rx_clk),
         .rx_data_pin  (media_rx_data),
