@@ -8,6 +8,8 @@ SEEDS      ?= 1 2 3 4
 UNITS_FILE ?= flow/units.mk
 CLOCKS     ?= flow/clocks.tbl
 CLOCK_SITES ?= flow/clock_sites.tbl
+REGIONS    ?= flow/regions.tbl
+LOCK       ?=
 LPF        ?= constraints/khardung.lpf
 FLOW_DIR   ?= build/flow/$(VARIANT)
 
@@ -133,16 +135,24 @@ flow-pack-only: $(FLOW_DIR)/pack.log
 # Full place and route
 # ----------------------------------------------------------------------------
 $(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
-	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) seed $*" \
-	    $(TOP_JSON) $(LPF) $(CLOCKS) $(CLOCK_SITES) flow/clocks.py flow/report.py flow/hold_slack.py
+	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) seed $* lock $(LOCK)" \
+	    $(TOP_JSON) $(LPF) $(CLOCKS) $(CLOCK_SITES) $(REGIONS) $(LOCK_MAPS) \
+	    flow/clocks.py flow/floorplan.py flow/report.py flow/hold_slack.py
 
 # Every run writes the cell-to-site map of each unit with its hash, so an
 # unchanged shell placement can be shown by comparing hashes.
 MAP_UNITS := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).instance))
 
+# Every unit is placed in its region. LOCK names the map folder of a
+# reference run, whose shell sites are then kept (flow/floorplan.py).
+FLOORPLAN := KHICE_REGIONS=$(REGIONS) KHICE_UNITS='$(foreach unit,$(UNITS),$(unit)=$($(unit).instance))' \
+             $(if $(LOCK),KHICE_LOCK=$(LOCK))
+LOCK_MAPS := $(if $(LOCK),$(sort $(wildcard $(LOCK)/*.map)))
+
 $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
-	KHICE_CLOCKS=$(CLOCKS) KHICE_CLOCK_SITES=$(CLOCK_SITES) $(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
-	    --pre-pack flow/clocks.py $(PLACER) --seed $* \
+	KHICE_CLOCKS=$(CLOCKS) KHICE_CLOCK_SITES=$(CLOCK_SITES) $(FLOORPLAN) KHICE_FLOORPLAN=$(@D)/floorplan.txt \
+	$(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
+	    --pre-pack flow/clocks.py --pre-place flow/floorplan.py $(PLACER) --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --sdf $(@D)/top.sdf \
 	    --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --textcfg $@ \
 	    -l $(@D)/pnr.log -q \
@@ -150,7 +160,7 @@ $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
 	             | tee $(@D)/report.txt; \
 	         python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt; exit 1; }
 	python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt
-	python3 flow/placement_picture.py $(@D)/maps $(@D)/units.png > $(@D)/units.txt
+	python3 flow/placement_picture.py --regions $(REGIONS) $(@D)/maps $(@D)/units.png > $(@D)/units.txt
 	python3 flow/report.py --clocks $(CLOCKS) --sdf $(@D)/top.sdf --picture $(@D)/placed.svg \
 	    $(@D)/pnr.log $(@D)/report.json > $(@D)/report.txt
 

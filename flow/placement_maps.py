@@ -33,16 +33,41 @@ def main():
         return 1
 
     prefixes = sorted(((instance + ".", name) for name, instance in args.unit), key=lambda item: -len(item[0]))
+    cells = top[0]["cells"]
+    owners = {cell: next((name for prefix, name in prefixes if cell.startswith(prefix)), "glue") for cell in cells}
+
+    # Carry-chain cells that the packer names itself belong to their chain's
+    # unit, as in flow/floorplan.py.
+    carry_in = {}
+    carry_out = {}
+    for cell, body in cells.items():
+        for bit in body.get("connections", {}).get("FCI", []):
+            carry_in.setdefault(bit, []).append(cell)
+        for bit in body.get("connections", {}).get("FCO", []):
+            carry_out.setdefault(bit, []).append(cell)
+    changed = True
+    while changed:
+        changed = False
+        for cell, body in cells.items():
+            if owners[cell] != "glue" or body.get("type") != "TRELLIS_COMB":
+                continue
+            connections = body.get("connections", {})
+            neighbours = [other for bit in connections.get("FCI", []) for other in carry_out.get(bit, [])]
+            neighbours += [other for bit in connections.get("FCO", []) for other in carry_in.get(bit, [])]
+            owner = next((owners[other] for other in neighbours if owners[other] != "glue"), None)
+            if owner:
+                owners[cell] = owner
+                changed = True
+
     maps = {name: [] for name, _ in args.unit}
     maps["glue"] = []
     unplaced = []
-    for cell, body in top[0]["cells"].items():
+    for cell, body in cells.items():
         site = body.get("attributes", {}).get("NEXTPNR_BEL")
         if not site:
             unplaced.append(cell)
             continue
-        owner = next((name for prefix, name in prefixes if cell.startswith(prefix)), "glue")
-        maps[owner].append(f"{cell} {site}")
+        maps[owners[cell]].append(f"{cell} {site}")
 
     if unplaced:
         print(f"placement_maps: {len(unplaced)} cells without a site, first {unplaced[0]}", file=sys.stderr)

@@ -3,7 +3,8 @@
 # placement_picture.py : placement picture coloured by unit
 # ============================================================================
 """Draw each tile in the colour of the unit with the most cells in it, from
-the maps that placement_maps.py writes, and convert the picture to PNG."""
+the maps that placement_maps.py writes, and convert the picture to PNG. With
+a region table the region borders are drawn in black."""
 
 import argparse
 import re
@@ -22,10 +23,27 @@ COLOURS = [
 ]
 
 
+def read_regions(path):
+    """Region of every tile of the region table."""
+    owner = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 5:
+            raise ValueError(f"{path}:{number}: expected a region and x0 y0 x1 y1")
+        x0, y0, x1, y1 = (int(value) for value in fields[1:])
+        for x in range(x0, x1 + 1):
+            for y in range(y0, y1 + 1):
+                owner[(x, y)] = fields[0]
+    return owner
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("maps", type=Path)
     parser.add_argument("png", type=Path)
+    parser.add_argument("--regions", type=Path, help="region table (flow/regions.tbl)")
     args = parser.parse_args()
 
     maps = sorted(args.maps.glob("*.map"))
@@ -55,6 +73,22 @@ def main():
         for row in range(y * SCALE, y * SCALE + SCALE - 1):
             start = (row * WIDTH * SCALE + x * SCALE) * 3
             pixels[start:start + (SCALE - 1) * 3] = bytes([red, green, blue]) * (SCALE - 1)
+
+    # region borders
+    if args.regions:
+        try:
+            owner = read_regions(args.regions)
+        except (OSError, ValueError) as error:
+            print(f"placement_picture: {error}", file=sys.stderr)
+            return 1
+        for (x, y), region in owner.items():
+            if owner.get((x + 1, y)) != region:
+                for row in range(y * SCALE, y * SCALE + SCALE):
+                    start = (row * WIDTH * SCALE + x * SCALE + SCALE - 1) * 3
+                    pixels[start:start + 3] = bytes(3)
+            if owner.get((x, y + 1)) != region:
+                start = ((y * SCALE + SCALE - 1) * WIDTH * SCALE + x * SCALE) * 3
+                pixels[start:start + SCALE * 3] = bytes(3 * SCALE)
 
     raw = args.png.with_suffix(".ppm")
     raw.write_bytes(f"P6 {WIDTH * SCALE} {HEIGHT * SCALE} 255\n".encode() + bytes(pixels))

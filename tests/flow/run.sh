@@ -132,6 +132,69 @@ expect_failure report_hold_disagrees "nextpnr printed a worst hold slack of -0.5
     "$work/printed.log" "$work/good.json"
 
 # ----------------------------------------------------------------------------
+# Regions and locked shell sites
+# ----------------------------------------------------------------------------
+yosys -q -p "read_verilog $cases/flow_units.v; synth_ecp5 -nowidelut -top flow_units -json $work/units.json"
+units=(--unit left u_left --unit right u_right --unit cipher_test u_crypt)
+floorplan() {
+    local name=$1 regions=$2 seed=$3
+    shift 3
+    env KHICE_REGIONS="$regions" KHICE_UNITS="left=u_left right=u_right cipher_test=u_crypt" \
+        KHICE_FLOORPLAN="$work/$name.floorplan" "$@" \
+        nextpnr-ecp5 "${device[@]}" --json "$work/units.json" --lpf "$cases/flow_units.lpf" --placer static \
+        --seed "$seed" --pre-place flow/floorplan.py --write "$work/$name.json" -l "$work/$name.log" -q
+}
+
+floorplan reference "$cases/flow_units_regions.tbl" 1 > "$work/reference.out" 2>&1 \
+    || { cat "$work/reference.out" >&2; fail "floorplan rejected the reference regions"; }
+python3 flow/placement_maps.py "$work/reference.json" "${units[@]}" --out "$work/reference.maps" \
+    > "$work/reference.hashes" || fail "no maps of the reference run"
+python3 - "$cases/flow_units_regions.tbl" "$work/reference.maps" <<'EOF' || fail "a unit cell lies outside its region"
+import re, sys
+boxes = {}
+for line in open(sys.argv[1]):
+    fields = line.split("#", 1)[0].split()
+    if fields:
+        boxes.setdefault(fields[0], []).append([int(value) for value in fields[1:]])
+regions = {"left": boxes["left"], "right": boxes["right"], "cipher_test": boxes["cipher"],
+           "glue": boxes["left"] + boxes["right"]}
+outside = 0
+for unit, rects in regions.items():
+    for line in open(f"{sys.argv[2]}/{unit}.map"):
+        cell, site = line.split()
+        x, y, kind = re.match(r"X(\d+)/Y(\d+)/(\w+)", site).groups()
+        if kind.startswith("SLICE"):
+            if not any(x0 <= int(x) <= x1 and y0 <= int(y) <= y1 for x0, y0, x1, y1 in rects):
+                outside += 1
+sys.exit(outside != 0)
+EOF
+
+floorplan locked "$cases/flow_units_regions.tbl" 9 KHICE_LOCK="$work/reference.maps" > "$work/locked.out" 2>&1 \
+    || { cat "$work/locked.out" >&2; fail "locked run failed"; }
+python3 flow/placement_maps.py "$work/locked.json" "${units[@]}" --out "$work/locked.maps" > "$work/locked.hashes" \
+    || fail "no maps of the locked run"
+for unit in left right glue; do
+    [ "$(grep "^$unit " "$work/reference.hashes")" = "$(grep "^$unit " "$work/locked.hashes")" ] \
+        || fail "locked run moved shell unit $unit"
+done
+[ "$(grep "^cipher_test " "$work/reference.hashes")" != "$(grep "^cipher_test " "$work/locked.hashes")" ] \
+    || fail "the cipher did not move under another seed, so the lock shows nothing"
+
+{ cat "$cases/flow_units_regions.tbl"; echo "right  19  19  30  30"; } > "$work/overlap.tbl"
+expect_failure floorplan_overlap "overlap at X19/Y19" floorplan overlap "$work/overlap.tbl" 1
+
+sed 's/^left .*/left       10   10   12   12/' "$cases/flow_units_regions.tbl" > "$work/small.tbl"
+expect_failure floorplan_full "left needs" floorplan small "$work/small.tbl" 1
+
+grep -v "^right" "$cases/flow_units_regions.tbl" > "$work/missing.tbl"
+expect_failure floorplan_missing "units without a region: right" floorplan missing "$work/missing.tbl" 1
+
+cp -r "$work/reference.maps" "$work/changed.maps"
+sed -i '1d' "$work/changed.maps/left.map"
+expect_failure floorplan_changed "the shell unit left has changed" \
+    floorplan changed "$cases/flow_units_regions.tbl" 9 KHICE_LOCK="$work/changed.maps"
+
+# ----------------------------------------------------------------------------
 # Clock script fails on a missing net
 # ----------------------------------------------------------------------------
 { cat "$cases/flow_tiny_clocks.tbl"; echo "ghost     clk_ghost  10    script   fmax"; } > "$work/script.tbl"

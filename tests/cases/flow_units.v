@@ -1,0 +1,38 @@
+// ============================================================================
+// flow_units.v : two shell units and a cipher for the floorplan tests
+// ============================================================================
+module flow_units (
+    input  wire       clk,
+    input  wire [7:0] data_in,
+    output wire [7:0] data_out
+);
+
+    wire [7:0] left_out;
+    wire [7:0] right_out;
+
+    flow_unit_chain #(.DEPTH(24)) u_left  (.clk(clk), .data_in(data_in),   .data_out(left_out));
+    flow_unit_chain #(.DEPTH(48)) u_crypt (.clk(clk), .data_in(left_out),  .data_out(right_out));
+    flow_unit_chain #(.DEPTH(24)) u_right (.clk(clk), .data_in(right_out), .data_out(data_out));
+
+endmodule
+
+module flow_unit_chain #(
+    parameter DEPTH = 8
+) (
+    input  wire       clk,
+    input  wire [7:0] data_in,
+    output wire [7:0] data_out
+);
+
+    reg [7:0] stage [0:DEPTH-1];
+    integer index;
+
+    always @(posedge clk) begin
+        stage[0] <= data_in ^ {stage[DEPTH-1][6:0], stage[DEPTH-1][7]};
+        for (index = 1; index < DEPTH; index = index + 1)
+            stage[index] <= stage[index - 1] + {stage[index - 1][3:0], stage[index - 1][7:4]};
+    end
+
+    assign data_out = stage[DEPTH-1];
+
+endmodule
