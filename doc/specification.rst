@@ -1589,7 +1589,7 @@ locked, so all clocks run through a board reset.
    * - host_tx_sclk
      - 150 MHz
      - 6.67 ns
-     - upper-left PLL CLKOS2
+     - upper-left PLL CLKOP, a second ECLKSYNCB, CLKDIVF /2
    * - media_tx_eclk
      - 300 MHz
      - 3.33 ns
@@ -1597,7 +1597,7 @@ locked, so all clocks run through a board reset.
    * - media_tx_sclk
      - 150 MHz
      - 6.67 ns
-     - upper-right PLL CLKOS
+     - upper-right PLL CLKOP, a second ECLKSYNCB, CLKDIVF /2
    * - host_rx_sclk
      - 150 MHz
      - 6.67 ns
@@ -1611,22 +1611,68 @@ locked, so all clocks run through a board reset.
      - 20.0 ns
      - pin through fabric to a primary clock
 
-The TX word clocks come from PLL outputs and not from CLKDIVF, because
-nextpnr-ecp5 0.11 gives the first edge clock of every bank ECLK0 and then
-places both CLKDIVF of one chip side on CLKDIV0, which fails to route. The RX
-word clocks keep their CLKDIVF. The PLLs share one input and are bound to
-their sites by BEL attribute (X1/Y4/EHXPLL_UL, X125/Y4/EHXPLL_UR and
+Every word clock is divided from its edge clock by a CLKDIVF. Each chip side
+has two dividers, CLKDIV0 fed by ECLK0 and CLKDIV1 fed by ECLK1 of either bank
+of the side. nextpnr-ecp5 0.11 gives the first edge clock of every bank ECLK0
+and binds every CLKDIVF behind a bank edge clock to CLKDIV0, ignoring a BEL
+attribute or LOCATE preference, so the RX and TX dividers of one side would
+both need CLKDIV0 (``failed to route bank 3 ECLK0 to X126/Y46/CLKDIV0.CLKI``).
+The TX divider therefore takes its input from a second ECLKSYNCB on the same
+PLL output, which drives no gearing primitive and is not promoted, and the
+pre-pack script binds that ECLKSYNCB and the divider to ECLKSYNC1 and CLKDIV1
+of the side (``flow/clock_sites.tbl``). The table below gives the sites of
+run 4 of the place-and-route record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Link direction
+     - Gearing edge clock
+     - Divider ECLKSYNCB
+     - CLKDIVF
+   * - Host RX (bank 6)
+     - ECLKSYNC0_BK6, ECLK0
+     - the same
+     - X0/Y46/CLKDIV0
+   * - Host TX (bank 7)
+     - ECLKSYNC0_BK7, ECLK0
+     - X0/Y46/ECLKSYNC1_BK7
+     - X0/Y46/CLKDIV1
+   * - Media RX (bank 3)
+     - ECLKSYNC0_BK3, ECLK0
+     - the same
+     - X126/Y46/CLKDIV0
+   * - Media TX (bank 2)
+     - ECLKSYNC0_BK2, ECLK0
+     - X126/Y46/ECLKSYNC1_BK2
+     - X126/Y46/CLKDIV1
+
+The PLL outputs that fed the TX word clocks before (upper-left CLKOS2,
+upper-right CLKOS) stay configured for the ``TX_SCLK_PLL`` setting of the
+endpoint and drive nothing in this build. The PLLs share one input and are
+bound to their sites by BEL attribute (X1/Y4/EHXPLL_UL, X125/Y4/EHXPLL_UR and
 X2/Y94/EHXPLL_LL), because nextpnr otherwise assigns them in netlist order.
 
-Note that no tool checks the phase of a PLL word clock against its edge
-clock, and whether ODDRX2F keeps its gearing with a word clock from the PLL
-rather than from CLKDIVF has not been checked on hardware.
+Note that on the TX side the gearing primitives and the divider see the same
+PLL output through two edge-clock buffers of one bank. No tool checks the
+skew between the two at the ODDRX2F, and the gearing with this clocking has
+not been checked on hardware.
 
-The edge clock and word clock of one link direction are related, through
-CLKDIVF on the RX side and through one VCO on the TX side, and are handled by
-the gearing primitives, so they are not crossings. Clocks from different
+The edge clock and word clock of one link direction are related through
+CLKDIVF and are handled by the gearing primitives, so they are not
+crossings. nextpnr checks hold within each clock, with the routed clock
+delay to every register, and between clocks that it finds related. It
+relates no two clocks of this design, so it checks no crossing for hold,
+which none of the synchronizers of section 6.2 needs. Clocks from different
 PLLs and the forwarded clocks are treated as unrelated. clk_sram and the host
 TX clocks come from one PLL, but no signal passes between them.
+
+nextpnr-ecp5 0.11 prints hold slack only for a violation. The flow computes
+the worst hold slack of every clock from the SDF that nextpnr writes after
+routing, with the rules of nextpnr's own analyser (``flow/hold_slack.py``),
+compares every arrival time with the analyser's detailed report, and fails
+the run on a slack of zero or less or on any difference.
 
 6.2 Clock crossings
 -------------------
@@ -2623,6 +2669,170 @@ draining. One overlapping 8-sector read costs up to 80 + 2.6 + 8 x 7.68 =
 144 us, and one 8-sector write up to 127 us. The sweep therefore keeps
 1.2 Gb/s as long as fewer than about 58 % of the stripes meet an overlapping
 host command while locked. Host traffic spread over a volume meets far fewer.
+
+8.12 Floorplan
+--------------
+
+Every unit is placed in a region of its own, and the cipher unit takes the
+rest of the die. The link endpoints sit at the left and right edges beside
+their banks, the SRAM client under the top banks, the sweep engine beside
+it, and the management port over bank 4. The scheduler and the transports
+fill the upper band. Staging and the key store are stripes on the block RAM
+rows Y70 and Y82, between and below the two parts of the cipher region.
+Glue cells may be placed in any shell region. The regions are given in
+``flow/regions.tbl`` and applied before placement by ``flow/floorplan.py``,
+and the sizes are placeholders until the G cipher is measured. The
+rectangles are given below in tile coordinates, inclusive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Rectangles (X0, Y0 to X1, Y1)
+   * - link_host
+     - 2, 2 to 12, 71
+   * - link_media
+     - 114, 2 to 124, 71
+   * - lock_client
+     - 13, 2 to 44, 9
+   * - sweep
+     - 45, 2 to 113, 9
+   * - host_transport
+     - 13, 11 to 26, 37
+   * - scheduler
+     - 27, 11 to 84, 37
+   * - media_transport
+     - 85, 11 to 113, 37
+   * - staging
+     - 13, 68 to 113, 72 and the RAM row 13, 82 to 30, 82
+   * - keystore
+     - 31, 80 to 113, 85
+   * - mgmt
+     - 88, 86 to 113, 93
+   * - cipher
+     - 13, 38 to 113, 67; 13, 73 to 113, 79; 13, 80 to 30, 81; 13, 83 to
+       30, 85; 13, 86 to 87, 93; and below the links 2, 72 to 12, 93 and
+       114, 72 to 124, 93
+
+A region holds 8 LUT sites in each logic tile, and the logic tiles are X2
+to X124 and Y2 to Y93 except the rows Y10, Y22, Y34, Y46, Y58, Y70 and Y82.
+A unit takes one LUT site for each TRELLIS_COMB and two for each
+TRELLIS_RAMW, because the RAMW of a DPR16X4 blocks the two LUTs of its slice.
+The script counts the sites of the region in the device and the cells of the
+packed unit, writes the fill of every region to ``floorplan.txt`` of the run
+and stops the run when a unit needs more LUT, flip-flop or DP16KD sites than
+its region has. The fill of the variant X netlist of run 4 of the
+place-and-route record (commit 1fa1437) is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 13 12 12 26
+
+   * - Region
+     - LUT sites
+     - LUTs
+     - Fill
+     - FF fill
+     - DP16KD used / in region
+   * - link_host
+     - 5,632
+     - 4,493
+     - 79.8 %
+     - 52.5 %
+     - 10 / 12
+   * - link_media
+     - 5,632
+     - 4,787
+     - 85.0 %
+     - 59.7 %
+     - 12 / 12
+   * - lock_client
+     - 2,048
+     - 1,342
+     - 65.5 %
+     - 30.0 %
+     - 0 / 0
+   * - sweep
+     - 4,416
+     - 3,574
+     - 80.9 %
+     - 25.6 %
+     - 0 / 0
+   * - host_transport
+     - 2,800
+     - 2,342
+     - 83.6 %
+     - 65.0 %
+     - 0 / 7
+   * - scheduler
+     - 11,600
+     - 9,184
+     - 79.2 %
+     - 31.5 %
+     - 2 / 25
+   * - media_transport
+     - 5,800
+     - 4,421
+     - 76.2 %
+     - 55.0 %
+     - 0 / 12
+   * - staging
+     - 3,232
+     - 1,666
+     - 51.5 %
+     - 23.2 %
+     - 52 / 52
+   * - keystore
+     - 3,320
+     - 2,609
+     - 78.6 %
+     - 58.3 %
+     - 32 / 36
+   * - mgmt
+     - 1,664
+     - 1,352
+     - 81.2 %
+     - 43.6 %
+     - 0 / 0
+   * - shell with glue
+     - 46,144
+     - 35,818
+     - 77.6 %
+     - 43.8 %
+     - 108 / 156
+   * - cipher (X)
+     - 37,496
+     - 30,548
+     - 81.5 %
+     - 29.2 %
+     - 0 / 52
+
+The LUT counts include the packer's carry-chain cells, which the script
+gives to the unit of their chain. Staging is bound by its 52 block RAMs and
+not by its logic. The shell and cipher regions together are the 83,640 LUT
+sites of the device. The architecture asks for the cipher region to be sized
+for G at no more than 75 % fill, which is 28,122 LUT sites in this cipher
+region. X already takes 30,548 (81.5 %), so the region sizes must be set
+again once the G cipher is measured.
+
+The shell is placed once. A reference run writes the cell-to-site map of
+every unit (``flow/placement_maps.py``), and a later run with
+``LOCK=<map folder>`` binds every cell of the shell units and the glue to
+its mapped site before placement, so only the cipher is placed. The maps are
+keyed by the cell names of the placed netlist. Every shell unit is
+synthesized on its own, so its names do not change with the cipher. When a
+shell unit's cells and its map no longer match, the script stops the run and
+names the unit, and the reference run must be repeated. The packer names
+some carry-chain cells by a design-wide count (``$nextpnr_CCU2C_n``), so a
+cipher netlist with a different number of such chains can renumber shell
+cells, and a locked G run would then stop. The flow self-test places a small
+design with two shell units and a cipher, locks the shell and places again on
+another seed, and every shell map keeps its SHA-256 while the cipher map
+changes. A locked run of the full design has not been made yet.
+
+The picture ``runs/pnr-x-run4-floorplan.png`` shows the regions, drawn by
+``flow/placement_picture.py --plan``.
 
 9 External timing budgets
 =========================

@@ -4,7 +4,8 @@
 # ============================================================================
 """Draw each tile in the colour of the unit with the most cells in it, from
 the maps that placement_maps.py writes, and convert the picture to PNG. With
-a region table the region borders are drawn in black."""
+a region table the region borders are drawn in black, and with --plan every
+logic tile takes the colour of its region instead of its cells."""
 
 import argparse
 import re
@@ -44,10 +45,14 @@ def main():
     parser.add_argument("maps", type=Path)
     parser.add_argument("png", type=Path)
     parser.add_argument("--regions", type=Path, help="region table (flow/regions.tbl)")
+    parser.add_argument("--plan", action="store_true", help="colour the regions, not the placed cells")
     args = parser.parse_args()
 
     maps = sorted(args.maps.glob("*.map"))
-    if not maps:
+    if args.plan and not args.regions:
+        print("placement_picture: --plan needs --regions", file=sys.stderr)
+        return 1
+    if not maps and not args.plan:
         print(f"placement_picture: no maps in {args.maps}", file=sys.stderr)
         return 1
     if not shutil.which("magick"):
@@ -65,6 +70,19 @@ def main():
                 print(f"placement_picture: {path}:{number}: no site in '{line}'", file=sys.stderr)
                 return 1
             tiles[(int(match.group(1)), int(match.group(2)))][unit] += 1
+
+    # logic tiles of each region
+    if args.plan:
+        try:
+            owner = read_regions(args.regions)
+        except (OSError, ValueError) as error:
+            print(f"placement_picture: {error}", file=sys.stderr)
+            return 1
+        tiles = defaultdict(Counter)
+        units = sorted(set(owner.values()))
+        for (x, y), region in owner.items():
+            if 2 <= x <= 124 and 2 <= y <= 93 and y % 12 != 10:
+                tiles[(x, y)][region] += 1
 
     colour = {unit: COLOURS[index % len(COLOURS)] for index, unit in enumerate(units)}
     pixels = bytearray([255] * (WIDTH * SCALE * HEIGHT * SCALE * 3))
