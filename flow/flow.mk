@@ -143,16 +143,18 @@ $(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
 # unchanged shell placement can be shown by comparing hashes.
 MAP_UNITS := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).instance))
 
-# Every unit is placed in its region. LOCK names the map folder of a
-# reference run, whose shell sites are then kept (flow/floorplan.py).
+# Every unit is placed in its region, unless REGIONS is set empty. LOCK
+# names the map folder of a reference run, whose shell sites are then kept
+# (flow/floorplan.py).
 FLOORPLAN := KHICE_REGIONS=$(REGIONS) KHICE_UNITS='$(foreach unit,$(UNITS),$(unit)=$($(unit).instance))' \
              $(if $(LOCK),KHICE_LOCK=$(LOCK))
+PRE_PLACE := $(if $(REGIONS),--pre-place flow/floorplan.py)
 LOCK_MAPS := $(if $(LOCK),$(sort $(wildcard $(LOCK)/*.map)))
 
 $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
 	KHICE_CLOCKS=$(CLOCKS) KHICE_CLOCK_SITES=$(CLOCK_SITES) $(FLOORPLAN) KHICE_FLOORPLAN=$(@D)/floorplan.txt \
 	$(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
-	    --pre-pack flow/clocks.py --pre-place flow/floorplan.py $(PLACER) --seed $* \
+	    --pre-pack flow/clocks.py $(PRE_PLACE) $(PLACER) --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --sdf $(@D)/top.sdf \
 	    --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --textcfg $@ \
 	    -l $(@D)/pnr.log -q \
@@ -160,7 +162,7 @@ $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
 	             | tee $(@D)/report.txt; \
 	         python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt; exit 1; }
 	python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt
-	python3 flow/placement_picture.py --regions $(REGIONS) $(@D)/maps $(@D)/units.png > $(@D)/units.txt
+	python3 flow/placement_picture.py $(if $(REGIONS),--regions $(REGIONS)) $(@D)/maps $(@D)/units.png > $(@D)/units.txt
 	python3 flow/report.py --clocks $(CLOCKS) --sdf $(@D)/top.sdf --picture $(@D)/placed.svg \
 	    $(@D)/pnr.log $(@D)/report.json > $(@D)/report.txt
 
