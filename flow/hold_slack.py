@@ -173,11 +173,22 @@ def analyse(sdf):
     fanout = defaultdict(list)
     for sink, (source, delay) in wires.items():
         fanout[source].append((sink, delay))
+    # A read port clock without registered inputs of its own (the CLKB of a
+    # DP16KD in pseudo dual-port mode) is known by its net, which clocks
+    # checked inputs elsewhere, and takes the edge of those.
+    clock_nets = defaultdict(set)
+    for (cell, clock), edge in clock_edge.items():
+        clock_nets[wires[(cell, clock)][0]].add(edge)
+
     starts = defaultdict(list)
     for cell, source, target, low in sdf["arcs"]:
-        if (cell, source) in clock_edge:
-            driver, latency = wires[(cell, source)]
-            starts[(driver, clock_edge[(cell, source)])].append(((cell, target), latency + low, (cell, source)))
+        wire = wires.get((cell, source))
+        edge = clock_edge.get((cell, source))
+        if edge is None and wire is not None and len(clock_nets.get(wire[0], ())) == 1:
+            edge = next(iter(clock_nets[wire[0]]))
+        if edge is not None:
+            driver, latency = wire
+            starts[(driver, edge)].append(((cell, target), latency + low, (cell, source)))
         else:
             fanout[(cell, source)].append(((cell, target), low))
 
