@@ -1620,8 +1620,8 @@ both need CLKDIV0 (``failed to route bank 3 ECLK0 to X126/Y46/CLKDIV0.CLKI``).
 The TX divider therefore takes its input from a second ECLKSYNCB on the same
 PLL output, which drives no gearing primitive and is not promoted, and the
 pre-pack script binds that ECLKSYNCB and the divider to ECLKSYNC1 and CLKDIV1
-of the side (``flow/clock_sites.tbl``). The table below gives the sites of
-run 4 of the place-and-route record.
+of the side (``flow/clock_sites.tbl``). The table below gives the sites
+that nextpnr assigns when it packs the full design of commit 1fa1437.
 
 .. list-table::
    :header-rows: 1

@@ -168,3 +168,189 @@ each tile by unit.
 Not run: region constraints, so nothing yet shows that a later run keeps
 these maps.
 
+
+## Run 4: commit 1fa1437
+
+Three changes were placed together. The flow now reads a hold slack for every
+clock, the TX word clocks come from CLKDIVF, and every unit is placed in a
+region of `flow/regions.tbl`.
+
+### Hold reading
+
+nextpnr-ecp5 0.11 computes hold slack in its analyser, but prints it only
+for a violation (`Hold/min time violation`, ten worst paths) and writes none
+to its JSON report. The Python bindings of 0.11 give the analyser's result
+only as `ctx.timing_result.clock_fmax`, and the SDC reader knows only
+`create_clock` and `set_false_path`, so no margin can be added to the hold
+check to make a clean path print. The JSON report with
+`--detailed-timing-report` gives the least and greatest arrival time at every
+registered input, but not the requirement it is checked against. The SDF that
+nextpnr writes after routing (`--sdf`) holds every cell arc, every routed
+net delay and the hold time of every registered input, from the same delay
+model as the analyser. `flow/hold_slack.py` walks the least arrival of each
+launch clock through the SDF and subtracts the capture clock's routed delay
+and the hold time, as the analyser does, and `flow/report.py` compares every
+arrival with the analyser's detailed report. The analyser takes one routed
+delay per net arc, which the SDF writes as the maximum of its triple, so the
+script uses that maximum for data and clock nets alike.
+
+On the flow test design with its clock left on fabric routing
+(`tests/flow/run.sh`, case `report_hold`) the reading gives -0.222 ns at
+`shift_TRELLIS_FF_Q_93.M`, the path that nextpnr prints as its worst
+violation with a total of -0.22 ns, and all 137 arrivals equal the
+analyser's. The self-test also checks that the report fails on an SDF of
+another run, on a report without detailed timing, and on a printed violation
+that the reading does not find.
+
+### TX clocking
+
+A test design with both links' gearing and clocking only (not committed)
+reproduced the failure of the link endpoint runs with CLKDIVF on both
+sides:
+
+    Info: Promoted 'u_mtx.tx_eclk' to bank 2 ECLK0.
+    Info: Promoted 'u_mrx.rx_eclk' to bank 3 ECLK0.
+    ERROR: failed to route bank 3 ECLK0 to X126/Y46/CLKDIV0.CLKI
+
+The packer binds every CLKDIVF behind a promoted edge clock to the divider
+of the same index as the edge clock and overwrites the cell's BEL attribute,
+so a BEL attribute on the TX CLKDIVF (set by a pre-pack script) and a
+`LOCATE COMP` preference in the LPF both gave the same error. With a second
+ECLKSYNCB that feeds only the TX divider, the packer leaves the divider to
+the cell's BEL attribute. Without one it stacked both TX dividers on one
+site:
+
+    Info: Constraining ECLKSYNCB 'u_mtx.g_divider.u_divider_sync' to bel 'X0/Y46/ECLKSYNC1_BK7'
+    Info: Constraining ECLKSYNCB 'u_htx.g_divider.u_divider_sync' to bel 'X0/Y46/ECLKSYNC1_BK7'
+
+With both bound by `flow/clock_sites.tbl` the test design packed, placed and
+routed (all four word clocks above 350 MHz), and so did the full design
+(`make flow-pack-only`, four CLKDIVF of four).
+
+### Failed first placement
+
+The first placement with regions (the floorplan script before its carry-chain
+rule, seeds 1 to 4) stalled in the static placer's legaliser for more than
+25 minutes on seeds 1 to 3 and was stopped:
+
+    Info: overlap: COMB=14.1%, FF=6.2%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 65924 cells...
+
+The packer adds the first and last CCU2C of some carry chains under its own
+names (`$nextpnr_CCU2C_185$CCU2_COMB0`), which carry no unit prefix, so the
+script had put them in the glue region while the rest of their chain was
+bound to a unit region. The flow test design showed the same stall. Such
+cells now take the unit of their chain, in `flow/floorplan.py` and in
+`flow/placement_maps.py`.
+
+### Placement with regions, stopped in routing
+
+With the carry-chain rule the static placer legalised and refined all four
+seeds (`make -j4 VARIANT=x SEEDS="1 2 3 4" flow-seeds`), in 40 to 55 minutes
+each. The region fill is that of the Specification, section 8.12. The
+estimates after placement already missed the core clock on every seed:
+
+| Seed | clk_core after placement (MHz) | Arcs left after about 30 min of routing |
+|------|--------------------------------|-----------------------------------------|
+| 1    | 67.83                          | 161,595 of 288,475                      |
+| 2    | 68.35                          | 191,816 of 288,483                      |
+| 3    | 70.13                          | 195,840 of 288,502                      |
+| 4    | 65.04                          | 144,496 of 288,567                      |
+
+    Info: Max frequency for clock                     '$glbnet$clk_core': 65.04 MHz (FAIL at 90.00 MHz)
+    Info:     271000 |    51759     219158 |  340   660 |    144496|      13.67    1923.95|
+
+router1 routed about 600 arcs a minute at that point, while a whole run
+without regions takes about 20 minutes (run 1), so the four runs were
+stopped with no routed result. The regions hold the units at 76 to 85 % of
+their LUT sites (staging 51.5 %, lock client 65.5 %), against 75.7 % for the
+whole die in run 3, and the placeholder layout puts the key store 13 to 47
+rows from the main part of the cipher. No hold or setup figure exists for
+this layout, and no picture of its placement.
+
+## Run 5: commit 54fbd0f, without regions
+
+To have hold and setup figures of the TX clocking in time, the same netlist
+was placed and routed without regions (`REGIONS` set empty), on seeds 1 to 4.
+
+    make -j4 VARIANT=x REGIONS= SEEDS="1 2 3 4" flow-seeds
+
+The first reading failed on all seeds, because 144 of 104,021 arrivals had
+no counterpart in the SDF walk:
+
+    report: FAIL: 144 of 104021 arrivals differ from nextpnr's analyser, first u_shell.u_staging.meta_code2_TRELLIS_FF_Q.M: 5291 ps against None ps
+
+The staging metadata RAM is a DP16KD in pseudo dual-port mode, whose read
+clock CLKB launches the DOA outputs but clocks no checked input of the cell,
+so the walk had not taken CLKB as a clock. A pin is now also taken as a clock
+when its net clocks checked inputs elsewhere (commit 698aca2), and the
+reports below were written again with that fix from the same SDF and JSON
+files. Every arrival then equals the analyser's.
+
+| Cell         | Used   | Available | %    |
+|--------------|--------|-----------|------|
+| LUT4         | 62,270 | 83,640    | 74.5 |
+| TRELLIS_COMB | 63,306 | 83,640    | 75.7 |
+| TRELLIS_FF   | 31,173 | 83,640    | 37.3 |
+| DP16KD       | 108    | 208       | 51.9 |
+
+Each cell gives the achieved frequency, the setup slack and the hold slack.
+Seed 3 was still routing when this record was written (17,938 arcs left
+after 28 minutes of routing, the count no longer falling) and has no figure.
+
+| Clock (MHz; ns; ns)          | Required | Seed 1                | Seed 2                | Seed 3 | Seed 4                 |
+|------------------------------|----------|-----------------------|-----------------------|--------|------------------------|
+| clk_core                     | 90       | 99.53; 1.064; 0.408   | 110.38; 2.051; 0.408  | - | 84.55; -0.716; 0.408 |
+| clk_sram                     | 150      | 196.27; 1.571; 0.408  | 217.20; 2.062; 0.408  | - | 217.68; 2.072; 0.408 |
+| u_shell.u_host_link.rx_sclk  | 150      | 210.17; 1.908; 0.408  | 209.12; 1.884; 0.408  | - | 208.20; 1.863; 0.408 |
+| u_shell.u_host_link.tx_sclk  | 150      | 185.08; 1.263; 0.408  | 185.46; 1.274; 0.408  | - | 170.04; 0.785; 0.408 |
+| u_shell.u_media_link.rx_sclk | 150      | 187.62; 1.336; 0.408  | 196.73; 1.583; 0.408  | - | 145.65; -0.200; 0.408 |
+| u_shell.u_media_link.tx_sclk | 150      | 189.36; 1.385; 0.408  | 186.53; 1.305; 0.408  | - | 167.84; 0.708; 0.408 |
+| qspi_sck                     | 50       | 168.24; 14.056; 0.408 | 175.59; 14.305; 0.408 | - | 169.43; 14.098; 0.408 |
+
+nextpnr printed no hold violation on any seed. The worst hold slack of every
+clock is 0.408 ns, a flip-flop driving the M input of a flip-flop in its own
+tile (0.329 ns clock to output, 0.310 ns routing, 0.231 ns hold), as in the
+flow test design.
+
+    clk_core  posedge  91656  0.408  u_shell.u_key_store.rk_rsp_data_TRELLIS_FF_Q_69.M  u_shell.u_key_store.read_code2_TRELLIS_FF_Q_98
+    104021 arrivals compared with the analyser's report, 0 differ
+
+Seed 4 misses the core clock and the media RX word clock, both inside the
+media endpoint, whose cells the free placement spread widely:
+
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_media_link.u_rx_fifo.g_class[1].free_..._TRELLIS_FF_Q.Q
+    Info: 1.65 ns logic, 10.17 ns routing
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_media_link.u_rx.header_class_TRELLIS_FF_Q_1.Q
+    Info: 1.12 ns logic, 5.75 ns routing
+
+The TX word clocks, now from CLKDIVF, reach 167.84 to 189.36 MHz on seeds 1,
+2 and 4, against 164.64 to 188.47 MHz from the PLL in run 3. The picture
+`pnr-x-run5-seed1-units.png` colours each tile of seed 1 by unit, with the
+placeholder regions drawn over it. The free placement already puts the links
+at the edges and the cipher in the lower half, but the scheduler and sweep
+engine cross into each other's regions and the key store sits on row Y46,
+not on row Y82 as in the plan.
+
+| Seed | Report, written again | Reason |
+|------|-----------------------|--------|
+| 1    | pass             | every clock met, hold met, arrivals equal |
+| 2    | pass             | the same |
+| 3    | not finished     | routing did not converge in the time of this record |
+| 4    | fail             | clk_core and media RX word clock miss setup |
+
+The unit maps now give the packer's carry-chain cells to their unit, so the
+glue map of seed 1 holds 348 cells against 1,382 in run 3, and the hashes are
+not comparable with those of run 3.
+
+The link endpoint testbench (`make link-unit`) passed, but it takes the TX
+word clock from its own divider model with `TX_SCLK_PLL` set, so it does not
+run the new clocking. The top-level cases (`make tb-ci`, two jobs, on the
+shell with CLKDIVF clocking) passed 42 of 43. `host_rw_sizes` stopped at the
+600 s wall-clock limit of the case runner while the machine was loaded; it
+was started again alone with a longer limit, and its result is not in this
+record.
+
+Not run or not checked: a routed result with regions, a locked run of the
+full design, a bitstream of run 5, and hold between the edge clock and the
+word clock inside the gearing primitives, which nextpnr does not time.
