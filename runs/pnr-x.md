@@ -295,18 +295,18 @@ files. Every arrival then equals the analyser's.
 | DP16KD       | 108    | 208       | 51.9 |
 
 Each cell gives the achieved frequency, the setup slack and the hold slack.
-Seed 3 was still routing when this record was written (17,938 arcs left
-after 28 minutes of routing, the count no longer falling) and has no figure.
+Seed 3 routed last (about 50 minutes of routing, with some 18,000 arcs left
+for a while) and was reported by the fixed reading directly.
 
 | Clock (MHz; ns; ns)          | Required | Seed 1                | Seed 2                | Seed 3 | Seed 4                 |
 |------------------------------|----------|-----------------------|-----------------------|--------|------------------------|
-| clk_core                     | 90       | 99.53; 1.064; 0.408   | 110.38; 2.051; 0.408  | - | 84.55; -0.716; 0.408 |
-| clk_sram                     | 150      | 196.27; 1.571; 0.408  | 217.20; 2.062; 0.408  | - | 217.68; 2.072; 0.408 |
-| u_shell.u_host_link.rx_sclk  | 150      | 210.17; 1.908; 0.408  | 209.12; 1.884; 0.408  | - | 208.20; 1.863; 0.408 |
-| u_shell.u_host_link.tx_sclk  | 150      | 185.08; 1.263; 0.408  | 185.46; 1.274; 0.408  | - | 170.04; 0.785; 0.408 |
-| u_shell.u_media_link.rx_sclk | 150      | 187.62; 1.336; 0.408  | 196.73; 1.583; 0.408  | - | 145.65; -0.200; 0.408 |
-| u_shell.u_media_link.tx_sclk | 150      | 189.36; 1.385; 0.408  | 186.53; 1.305; 0.408  | - | 167.84; 0.708; 0.408 |
-| qspi_sck                     | 50       | 168.24; 14.056; 0.408 | 175.59; 14.305; 0.408 | - | 169.43; 14.098; 0.408 |
+| clk_core                     | 90       | 99.53; 1.064; 0.408   | 110.38; 2.051; 0.408  | 103.20; 1.421; 0.408 | 84.55; -0.716; 0.408 |
+| clk_sram                     | 150      | 196.27; 1.571; 0.408  | 217.20; 2.062; 0.408  | 236.63; 2.440; 0.408 | 217.68; 2.072; 0.408 |
+| u_shell.u_host_link.rx_sclk  | 150      | 210.17; 1.908; 0.408  | 209.12; 1.884; 0.408  | 195.05; 1.539; 0.408 | 208.20; 1.863; 0.408 |
+| u_shell.u_host_link.tx_sclk  | 150      | 185.08; 1.263; 0.408  | 185.46; 1.274; 0.408  | 186.36; 1.300; 0.408 | 170.04; 0.785; 0.408 |
+| u_shell.u_media_link.rx_sclk | 150      | 187.62; 1.336; 0.408  | 196.73; 1.583; 0.408  | 180.41; 1.123; 0.408 | 145.65; -0.200; 0.408 |
+| u_shell.u_media_link.tx_sclk | 150      | 189.36; 1.385; 0.408  | 186.53; 1.305; 0.408  | 186.39; 1.301; 0.408 | 167.84; 0.708; 0.408 |
+| qspi_sck                     | 50       | 168.24; 14.056; 0.408 | 175.59; 14.305; 0.408 | 167.64; 14.035; 0.408 | 169.43; 14.098; 0.408 |
 
 nextpnr printed no hold violation on any seed. The worst hold slack of every
 clock is 0.408 ns, a flip-flop driving the M input of a flip-flop in its own
@@ -324,8 +324,8 @@ media endpoint, whose cells the free placement spread widely:
     Info:   clk-to-q  0.40  0.40 Source u_shell.u_media_link.u_rx.header_class_TRELLIS_FF_Q_1.Q
     Info: 1.12 ns logic, 5.75 ns routing
 
-The TX word clocks, now from CLKDIVF, reach 167.84 to 189.36 MHz on seeds 1,
-2 and 4, against 164.64 to 188.47 MHz from the PLL in run 3. The picture
+The TX word clocks, now from CLKDIVF, reach 167.84 to 189.36 MHz, against
+164.64 to 188.47 MHz from the PLL in run 3. The picture
 `pnr-x-run5-seed1-units.png` colours each tile of seed 1 by unit, with the
 placeholder regions drawn over it. The free placement already puts the links
 at the edges and the cipher in the lower half, but the scheduler and sweep
@@ -334,10 +334,10 @@ not on row Y82 as in the plan.
 
 | Seed | Report, written again | Reason |
 |------|-----------------------|--------|
-| 1    | pass             | every clock met, hold met, arrivals equal |
-| 2    | pass             | the same |
-| 3    | not finished     | routing did not converge in the time of this record |
-| 4    | fail             | clk_core and media RX word clock miss setup |
+| 1    | pass                  | every clock met, hold met, arrivals equal |
+| 2    | pass                  | the same |
+| 3    | pass                  | every clock met, hold met, arrivals equal |
+| 4    | fail                  | clk_core and media RX word clock miss setup |
 
 The unit maps now give the packer's carry-chain cells to their unit, so the
 glue map of seed 1 holds 348 cells against 1,382 in run 3, and the hashes are
@@ -347,9 +347,9 @@ The link endpoint testbench (`make link-unit`) passed, but it takes the TX
 word clock from its own divider model with `TX_SCLK_PLL` set, so it does not
 run the new clocking. The top-level cases (`make tb-ci`, two jobs, on the
 shell with CLKDIVF clocking) passed 42 of 43. `host_rw_sizes` stopped at the
-600 s wall-clock limit of the case runner while the machine was loaded; it
-was started again alone with a longer limit, and its result is not in this
-record.
+600 s wall-clock limit of the case runner while the machine was loaded, and
+passed when run again alone with the same binary and a limit of 1,800 s
+(209.6 s, 24 commands, 40 media sectors).
 
 Not run or not checked: a routed result with regions, a locked run of the
 full design, a bitstream of run 5, and hold between the edge clock and the
