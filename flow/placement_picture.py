@@ -3,7 +3,9 @@
 # placement_picture.py : placement picture coloured by unit
 # ============================================================================
 """Draw each tile in the colour of the unit with the most cells in it, from
-the maps that placement_maps.py writes, and convert the picture to PNG."""
+the maps that placement_maps.py writes, and convert the picture to PNG. With
+a region table the region borders are drawn in black, and with --plan every
+logic tile takes the colour of its region instead of its cells."""
 
 import argparse
 import re
@@ -22,14 +24,35 @@ COLOURS = [
 ]
 
 
+def read_regions(path):
+    """Region of every tile of the region table."""
+    owner = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 5:
+            raise ValueError(f"{path}:{number}: expected a region and x0 y0 x1 y1")
+        x0, y0, x1, y1 = (int(value) for value in fields[1:])
+        for x in range(x0, x1 + 1):
+            for y in range(y0, y1 + 1):
+                owner[(x, y)] = fields[0]
+    return owner
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("maps", type=Path)
     parser.add_argument("png", type=Path)
+    parser.add_argument("--regions", type=Path, help="region table (flow/regions.tbl)")
+    parser.add_argument("--plan", action="store_true", help="colour the regions, not the placed cells")
     args = parser.parse_args()
 
     maps = sorted(args.maps.glob("*.map"))
-    if not maps:
+    if args.plan and not args.regions:
+        print("placement_picture: --plan needs --regions", file=sys.stderr)
+        return 1
+    if not maps and not args.plan:
         print(f"placement_picture: no maps in {args.maps}", file=sys.stderr)
         return 1
     if not shutil.which("magick"):
@@ -48,6 +71,19 @@ def main():
                 return 1
             tiles[(int(match.group(1)), int(match.group(2)))][unit] += 1
 
+    # logic tiles of each region
+    if args.plan:
+        try:
+            owner = read_regions(args.regions)
+        except (OSError, ValueError) as error:
+            print(f"placement_picture: {error}", file=sys.stderr)
+            return 1
+        tiles = defaultdict(Counter)
+        units = sorted(set(owner.values()))
+        for (x, y), region in owner.items():
+            if 2 <= x <= 124 and 2 <= y <= 93 and y % 12 != 10:
+                tiles[(x, y)][region] += 1
+
     colour = {unit: COLOURS[index % len(COLOURS)] for index, unit in enumerate(units)}
     pixels = bytearray([255] * (WIDTH * SCALE * HEIGHT * SCALE * 3))
     for (x, y), counts in tiles.items():
@@ -55,6 +91,22 @@ def main():
         for row in range(y * SCALE, y * SCALE + SCALE - 1):
             start = (row * WIDTH * SCALE + x * SCALE) * 3
             pixels[start:start + (SCALE - 1) * 3] = bytes([red, green, blue]) * (SCALE - 1)
+
+    # region borders
+    if args.regions:
+        try:
+            owner = read_regions(args.regions)
+        except (OSError, ValueError) as error:
+            print(f"placement_picture: {error}", file=sys.stderr)
+            return 1
+        for (x, y), region in owner.items():
+            if owner.get((x + 1, y)) != region:
+                for row in range(y * SCALE, y * SCALE + SCALE):
+                    start = (row * WIDTH * SCALE + x * SCALE + SCALE - 1) * 3
+                    pixels[start:start + 3] = bytes(3)
+            if owner.get((x, y + 1)) != region:
+                start = ((y * SCALE + SCALE - 1) * WIDTH * SCALE + x * SCALE) * 3
+                pixels[start:start + SCALE * 3] = bytes(3 * SCALE)
 
     raw = args.png.with_suffix(".ppm")
     raw.write_bytes(f"P6 {WIDTH * SCALE} {HEIGHT * SCALE} 255\n".encode() + bytes(pixels))
