@@ -8,7 +8,7 @@ SEEDS      ?= 1 2 3 4
 UNITS_FILE ?= flow/units.mk
 CLOCKS     ?= flow/clocks.tbl
 CLOCK_SITES ?= flow/clock_sites.tbl
-REGIONS    ?= flow/regions.tbl
+REGIONS    ?=
 LOCK       ?=
 LPF        ?= constraints/khardung.lpf
 FLOW_DIR   ?= build/flow/$(VARIANT)
@@ -143,9 +143,10 @@ $(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
 # unchanged shell placement can be shown by comparing hashes.
 MAP_UNITS := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).instance))
 
-# Every unit is placed in its region, unless REGIONS is set empty. LOCK
-# names the map folder of a reference run, whose shell sites are then kept
-# (flow/floorplan.py).
+# With REGIONS=flow/regions.tbl every unit is placed in its region. The
+# table does not route yet (run 4 of runs/pnr-x.md), so the default placement
+# is free. LOCK names the map folder of a reference run, whose shell sites are
+# then kept (flow/floorplan.py).
 FLOORPLAN := KHICE_REGIONS=$(REGIONS) KHICE_UNITS='$(foreach unit,$(UNITS),$(unit)=$($(unit).instance))' \
              $(if $(LOCK),KHICE_LOCK=$(LOCK))
 PRE_PLACE := $(if $(REGIONS),--pre-place flow/floorplan.py)
