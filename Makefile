@@ -111,12 +111,21 @@ four-state: $(TB_OUT)/four_state_$(VARIANT)/tb_top.vvp
 	@tail -n 3 $(<D)/run.log
 	@grep -q "four-state: PASS" $(<D)/run.log
 
-# Full-length rate cases, checked by the model and then for their rates
-rates: $(TB_OUT)/verilator_$(VARIANT)/tb_top
+# Full-length rate cases, checked by the model and then for their rates. The
+# binary carries the rate probe, whose summary rate_check.py prints.
+RATE_BINARY := $(TB_OUT)/rates_probe_$(VARIANT)/tb_top
+RATE_CASES  := $(shell sed -e 's/\#.*//' tests/rate_cases.txt | awk 'NF { print $$1 }')
+
+$(RATE_BINARY): $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v tb/rate_probe.v $(TB_RTL)
+	mkdir -p $(@D)
+	$(TB_VERILATOR) +define+RATE_PROBE --top-module tb_top --Mdir $(@D) -o tb_top $(filter-out tb/rate_probe.v,$^)
+
+rates: $(RATE_BINARY)
 	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs 2 --timeout 3600 \
 	    --cases tests/rate_cases.txt --misses /dev/null --out $(TB_OUT)/rates_$(VARIANT) +timeout_ns=50000000
-	$(PYTHON) scripts/rate_check.py rate_host_3g6 $(TB_OUT)/rates_$(VARIANT)/rate_host_3g6.log
-	$(PYTHON) scripts/rate_check.py rate_mixed $(TB_OUT)/rates_$(VARIANT)/rate_mixed.log
+	status=0; for case in $(RATE_CASES); do \
+	    $(PYTHON) scripts/rate_check.py $$case $(TB_OUT)/rates_$(VARIANT)/$$case.log || status=1; \
+	done; exit $$status
 
 release-x:
 	$(MAKE) -j$(JOBS) VARIANT=x SEEDS="1 2 3 4" flow-seeds flow-bit

@@ -5,12 +5,16 @@
 """Measure the sector payload rates in the log of a rate case and fail when
 one is below the requirement. A rate is taken over the events of one stream
 inside one phase, as (events - 1) x 32,768 bits over the time from the first
-to the last event, so the fill and drain of the phase do not count."""
+to the last event, so the fill and drain of the phase do not count. When the
+run was made with the rate probe, the probe file beside the log is summed
+over the same phases, to show what limits each rate."""
 
 import argparse
+import os
 import sys
 
 SECTOR_BITS = 4096 * 8
+CORE_MHZ = 90.0
 
 
 class RateError(Exception):
@@ -62,16 +66,36 @@ def phase_bounds(events, sizes):
     return bounds
 
 
-def check_host_3g6(events):
-    first, second, _ = phase_bounds(events, (128, 128, 128))
+def host_3g6(events, sizes):
+    first, second, _ = phase_bounds(events, sizes)
     writes = [time for kind, time, fields in events if kind == "MWRITE" and fields[0] == "0"]
     reads = [time for kind, time, _ in events if kind == "RDATA"]
-    return [
-        ("host writes alone", rate([t for t in writes if t <= first], "writes alone"), 3.6),
-        ("host reads alone", rate([t for t in reads if first < t <= second], "reads alone"), 3.6),
-        ("host writes beside reads", rate([t for t in writes if t > second], "writes beside reads"), 3.6),
-        ("host reads beside writes", rate([t for t in reads if t > second], "reads beside writes"), 3.6),
+    alone_writes = rate([t for t in writes if t <= first], "writes alone")
+    alone_reads = rate([t for t in reads if first < t <= second], "reads alone")
+    both_writes = rate([t for t in writes if t > second], "writes beside reads")
+    both_reads = rate([t for t in reads if t > second], "reads beside writes")
+    results = [
+        ("host writes alone", alone_writes, 3.6),
+        ("host reads alone", alone_reads, 3.6),
+        ("host writes beside reads", both_writes, 3.6),
+        ("host reads beside writes", both_reads, 3.6),
     ]
+    # spans of the probe summary, each with its commands in arrival order
+    spans = [
+        ("writes alone", alone_writes[2], alone_writes[3], 0, sizes[0]),
+        ("reads alone", alone_reads[2], alone_reads[3], sizes[0], sizes[0] + sizes[1]),
+        ("both ways", min(both_writes[2], both_reads[2]), max(both_writes[3], both_reads[3]),
+         sizes[0] + sizes[1], sum(sizes)),
+    ]
+    return results, spans
+
+
+def check_host_3g6(events):
+    return host_3g6(events, (128, 128, 128))
+
+
+def check_host_3g6_1s(events):
+    return host_3g6(events, (512, 512, 512))
 
 
 def check_mixed(events):
@@ -88,23 +112,194 @@ def check_mixed(events):
     if min(sweep) < min(host_writes) or max(sweep) > max(host_writes):
         raise RateError("the sweep ran outside the host traffic, from %.1f to %.1f us"
                         % (min(sweep) / 1000, max(sweep) / 1000))
-    return [
-        ("sweep", rate(sweep, "sweep"), 1.2),
+    sweep_rate = rate(sweep, "sweep")
+    results = [
+        ("sweep", sweep_rate, 1.2),
         ("host writes beside the sweep", rate(host_writes, "host writes"), 2.0),
         ("host reads beside the sweep", rate(host_reads, "host reads"), 2.0),
     ]
+    return results, [("sweep", sweep_rate[2], sweep_rate[3], 64, 160)]
 
 
-CASES = {"rate_host_3g6": check_host_3g6, "rate_mixed": check_mixed}
+# A case at the latency limits is checked as its base case.
+CASES = {
+    "rate_host_3g6": check_host_3g6,
+    "rate_host_3g6_limits": check_host_3g6,
+    "rate_host_3g6_1s": check_host_3g6_1s,
+    "rate_host_3g6_1s_limits": check_host_3g6_1s,
+    "rate_mixed": check_mixed,
+    "rate_mixed_limits": check_mixed,
+}
+
+
+# ----------------------------------------------------------------------------
+# Probe file
+# ----------------------------------------------------------------------------
+PHASES = ["free", "looking", "locked", "overlap", "request", "ready", "reserve", "grant", "active",
+          "send", "sending", "complete"]
+
+# Phases summed into one timeline column, in command order
+TIMELINE = [
+    ("lock check", ("looking", "locked", "overlap")),
+    ("READ_REQ to READY", ("request", "ready")),
+    ("slot wait", ("reserve",)),
+    ("grant", ("grant",)),
+    ("active", ("active",)),
+    ("to host", ("send", "sending")),
+    ("completion", ("complete",)),
+]
+
+
+def read_probe(path):
+    fields = None
+    windows = []
+    changes = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise RateError(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        parts = line.split()
+        if not parts:
+            continue
+        try:
+            if parts[0] == "F":
+                fields = parts[1:]
+            elif parts[0] == "W":
+                if fields is None or len(parts) != len(fields) + 2:
+                    raise ValueError("window line does not match the field line")
+                windows.append((int(parts[1]), dict(zip(fields, map(int, parts[2:])))))
+            elif parts[0] == "P":
+                time, tag, old, new, write, count = map(int, parts[1:])
+                if old >= len(PHASES) or new >= len(PHASES):
+                    raise ValueError("unknown phase")
+                changes.append((time, tag, PHASES[old], PHASES[new], write, count))
+            else:
+                raise ValueError("unknown line")
+        except ValueError as error:
+            raise RateError(f"{path}:{number}: {error}: '{line[:60]}'")
+    if not windows:
+        raise RateError(f"{path}: no window lines")
+    return windows, changes
+
+
+def command_timelines(changes):
+    """One record per command in arrival order: entry time, write, count and
+    time per phase."""
+    open_commands = {}
+    entered = []
+    for time, tag, old, new, write, count in changes:
+        if old == "free":
+            open_commands[tag] = {"enter": time, "write": write, "count": count, "at": time, "phase": new,
+                                  "spent": {}}
+            entered.append(open_commands[tag])
+            continue
+        command = open_commands.get(tag)
+        if command is None:
+            continue
+        command["spent"][old] = command["spent"].get(old, 0) + time - command["at"]
+        command["at"] = time
+        command["phase"] = new
+        if new == "free":
+            open_commands.pop(tag)
+    return entered
+
+
+def window_sums(windows, start, end):
+    sums = {}
+    for time, values in windows:
+        if start < time <= end:
+            for name, value in values.items():
+                if name.endswith("_max"):
+                    sums[name] = max(sums.get(name, 0), value)
+                else:
+                    sums[name] = sums.get(name, 0) + value
+    return sums
+
+
+def probe_rows(sums):
+    cycles = sums.get("cycles", 0)
+    if cycles == 0:
+        return None
+    microseconds = cycles / CORE_MHZ
+    per_cycle = lambda name: sums[name] / cycles
+    share = lambda name, of: 100.0 * sums[name] / max(1, sums[of])
+    rows = [
+        ("host slots held, mean", f"{per_cycle('host_slots'):.1f}"),
+        ("host slots held, max", f"{sums['host_slots_max']}"),
+        ("sweep slots held, mean", f"{per_cycle('sweep_slots'):.1f}"),
+        ("sweep slots lent to the host, mean", f"{per_cycle('lent_slots'):.1f}" if "lent_slots" in sums else "-"),
+        ("commands waiting for slots, mean", f"{per_cycle('reserving'):.2f}"),
+        ("commands in the table, mean", f"{per_cycle('live'):.1f}"),
+        ("read port a, encrypt feed (%)", f"{100 * per_cycle('ra_take'):.1f}"),
+        ("read port b, host send (%)", f"{100 * per_cycle('rb_tx'):.1f}"),
+        ("read port b, check (%)", f"{100 * per_cycle('rb_check'):.1f}"),
+        ("read path busy (%)", f"{100 * (sums['ra_take'] + sums['rb_tx'] + sums['rb_check']) / cycles:.1f}"),
+        ("read port a waiting (%)", f"{100 * per_cycle('ra_stall'):.1f}"),
+        ("read port b waiting (%)", f"{100 * per_cycle('rb_stall'):.1f}"),
+        ("write path busy (%)", f"{100 * (sums['wa_take'] + sums['wb_take']) / cycles:.1f}"),
+        ("actions per us", f"{sums['actions'] / microseconds:.2f}"),
+        ("action pipe busy (%)", f"{100 * 6 * sums['actions'] / cycles:.1f}"),
+        ("selects with a request (%)", f"{100 * sums['action_demand'] / max(1, sums['actions'] + sums['settles']):.1f}"),
+        ("write issue pending (%)", f"{100 * per_cycle('issue_ready'):.1f}"),
+    ]
+    for lane in ("enc", "dec"):
+        slots = f"{lane}_slots"
+        rows += [
+            (f"{lane} lane slots used (%)", f"{share(lane + '_pop', slots):.1f}"),
+            (f"{lane} idle, no job (%)", f"{share(lane + '_no_job', slots):.1f}"),
+            (f"{lane} idle, key fetch (%)", f"{share(lane + '_key', slots):.1f}"),
+            (f"{lane} idle, no input word (%)", f"{share(lane + '_no_input', slots):.1f}"),
+            (f"{lane} idle, output backpressure (%)", f"{share(lane + '_backpressure', slots):.1f}"),
+        ]
+    rows += [
+        ("host data beats (Gb/s)", f"{64 * sums['host_data_beats'] / microseconds / 1000:.2f}"),
+        ("media data beats (Gb/s)", f"{64 * sums['media_data_beats'] / microseconds / 1000:.2f}"),
+    ]
+    return rows
+
+
+def print_probe(path, spans):
+    windows, changes = read_probe(path)
+    columns = []
+    for label, start, end, _, _ in spans:
+        rows = probe_rows(window_sums(windows, start, end))
+        if rows is None:
+            raise RateError(f"{path}: no probe window inside {label}")
+        columns.append(rows)
+    print()
+    print(f"Probe summary of {path}")
+    print(f"{'Figure':<38}" + "".join(f"  {span[0]:>14}" for span in spans))
+    for index, (name, _) in enumerate(columns[0]):
+        print(f"{name:<38}" + "".join(f"  {column[index][1]:>14}" for column in columns))
+
+    commands = command_timelines(changes)
+    print()
+    print("Mean time per command phase (us)")
+    print(f"{'Span':<14} {'Kind':<6} {'Cmds':>5}" + "".join(f"  {name:>17}" for name, _ in TIMELINE)
+          + f"  {'total':>8}")
+    for label, _, _, first, last in spans:
+        for write, kind in ((1, "write"), (0, "read")):
+            chosen = [c for c in commands[first:last] if c["write"] == write]
+            if not chosen:
+                continue
+            cells = []
+            for _, phases in TIMELINE:
+                spent = sum(sum(c["spent"].get(p, 0) for p in phases) for c in chosen) / len(chosen)
+                cells.append(f"{spent / 1000:>17.1f}")
+            total = sum(sum(c["spent"].values()) for c in chosen) / len(chosen)
+            print(f"{label:<14} {kind:<6} {len(chosen):>5}" + "".join(f"  {cell}" for cell in cells)
+                  + f"  {total / 1000:>8.1f}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", choices=sorted(CASES))
     parser.add_argument("log")
+    parser.add_argument("--probe", help="probe file, by default the log's name with .probe added if it exists")
     args = parser.parse_args()
     try:
-        results = CASES[args.case](read_log(args.log))
+        results, spans = CASES[args.case](read_log(args.log))
     except RateError as error:
         print(f"rate_check: {args.case}: FAIL, {error}", file=sys.stderr)
         return 1
@@ -116,6 +311,13 @@ def main():
         failed += not ok
         print(f"{name:<28}  {count:>7}  {first / 1000:>10.1f}  {last / 1000:>10.1f}  {bits_per_ns:>6.2f}  "
               f"{needed:>6.1f}  {'pass' if ok else 'FAIL'}")
+    probe = args.probe or (args.log + ".probe" if os.path.exists(args.log + ".probe") else None)
+    if probe:
+        try:
+            print_probe(probe, spans)
+        except RateError as error:
+            print(f"rate_check: {args.case}: FAIL, {error}", file=sys.stderr)
+            return 1
     if failed:
         print(f"rate_check: {args.case}: FAIL, {failed} rates below the requirement", file=sys.stderr)
         return 1

@@ -22,6 +22,21 @@ def read_list(path):
     return names
 
 
+def read_entries(path):
+    """Case names, each with the plusargs that follow it on its line."""
+    entries = []
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            fields = text.split("#", 1)[0].split()
+            if not fields:
+                continue
+            for field in fields[1:]:
+                if not field.startswith("+"):
+                    sys.exit("%s:%d: '%s' is not a plusarg" % (path, number, field))
+            entries.append((fields[0], fields[1:]))
+    return entries
+
+
 def run_case(binary, name, variant, out_dir, timeout, plusargs):
     scenario = os.path.join(ROOT, "tests", "cases", name + ".scn")
     media = os.path.join(ROOT, "tests", "cases", name + ".media")
@@ -63,7 +78,8 @@ def main():
 
     if not os.access(arguments.binary, os.X_OK):
         sys.exit("testbench binary %s missing" % arguments.binary)
-    cases = read_list(arguments.cases)
+    entries = read_entries(arguments.cases)
+    cases = [name for name, _ in entries]
     misses = set(read_list(arguments.misses))
     if not cases:
         sys.exit("no cases listed in %s" % arguments.cases)
@@ -72,7 +88,7 @@ def main():
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = [pool.submit(run_case, arguments.binary, name, arguments.variant, arguments.out,
-                               arguments.timeout, arguments.plusargs) for name in cases]
+                               arguments.timeout, arguments.plusargs + own) for name, own in entries]
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())
 

@@ -198,6 +198,10 @@ module tb_top;
         .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n), .sram_adv_ld(sram_adv_ld),
         .sram_bw_n(sram_bw_n), .errors(sram_errors));
 
+`ifdef RATE_PROBE
+    rate_probe u_rate_probe ();
+`endif
+
     reg         qspi_start = 1'b0;
     reg  [1:0]  qspi_kind;
     reg  [15:0] qspi_address;
@@ -716,3 +720,7 @@ module tb_top;
     end
 
 endmodule
+
+`ifdef RATE_PROBE
+`include "tb/rate_probe.v"
+`endif

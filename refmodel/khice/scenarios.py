@@ -716,6 +716,57 @@ def case_rate_host_3g6():
     return case
 
 
+# Commands are offered at the link's sector rate, so the host queue of 256
+# commands stays short even when the engine runs well below it.
+LINK_SECTOR_NS = 7680
+
+
+def case_rate_host_3g6_1s():
+    case = Case("rate_host_3g6_1s", "host traffic at the full 3.6 Gb/s each way, 1-sector commands",
+                release=True)
+    case.standard_setup(size=0x400)
+    start = case.clock
+    for number in range(512):
+        case.at(start + number * LINK_SECTOR_NS)
+        case.command(number % 32, True, 0, number, 1, 0x60000 + number)
+    case.drain()
+    start = case.clock
+    for number in range(512):
+        case.at(start + number * LINK_SECTOR_NS)
+        case.command(number % 32, False, 0, number, 1)
+    case.drain()
+    start = case.clock
+    for number in range(256):
+        case.at(start + number * LINK_SECTOR_NS)
+        case.command((2 * number) % 32, True, 0, 0x200 + number, 1, 0x70000 + number)
+        case.command((2 * number + 1) % 32, False, 0, number, 1)
+    case.drain()
+    return case
+
+
+# The bridge latencies are plusargs of the testbench, so these cases repeat
+# the traffic of their base case under a name of their own, and
+# tests/rate_cases.txt gives them the latencies of the Specification,
+# section 8.6.
+def at_latency_limits(make):
+    case = make()
+    case.name += "_limits"
+    case.title += ", media latency limits"
+    return case
+
+
+def case_rate_host_3g6_limits():
+    return at_latency_limits(case_rate_host_3g6)
+
+
+def case_rate_host_3g6_1s_limits():
+    return at_latency_limits(case_rate_host_3g6_1s)
+
+
+def case_rate_mixed_limits():
+    return at_latency_limits(case_rate_mixed)
+
+
 def case_rate_mixed():
     case = Case("rate_mixed", "2.0 Gb/s host traffic beside a 1.2 Gb/s sweep", release=True)
     case.standard_setup(size=0x200)
@@ -1108,7 +1159,11 @@ CASES = [
     case_sweep_resume_core_reset,
     case_sweep_link_loss,
     case_rate_host_3g6,
+    case_rate_host_3g6_limits,
+    case_rate_host_3g6_1s,
+    case_rate_host_3g6_1s_limits,
     case_rate_mixed,
+    case_rate_mixed_limits,
     case_murphi_release_after_watermark,
     case_murphi_drain_crossing,
     case_murphi_partial_lock_check,
