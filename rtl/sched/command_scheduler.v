@@ -233,7 +233,10 @@ module command_scheduler #(
     localparam [2:0] ST_MEDIA_ERROR = 3'd6;
     localparam [2:0] ST_INVALID     = 3'd7;
 
+    // The host pool is slots 0 to 17. Slots 18 to 23 are the sweep pool,
+    // which host commands borrow while the sweep is idle.
     localparam HOST_SLOTS = 18;
+    localparam POOL_SLOTS = 24;
 
     wire rst_n;
 
@@ -686,11 +689,11 @@ module command_scheduler #(
     assign host_abandon = abandoned;
 
     // ------------------------------------------------------------------------
-    // Staging slot owners of the host pool
+    // Staging slot owners of the host pool and of borrowed sweep slots
     // ------------------------------------------------------------------------
-    reg  [HOST_SLOTS-1:0] owned;
-    reg  [4:0]            owner_tag   [0:HOST_SLOTS-1];
-    reg  [2:0]            owner_index [0:HOST_SLOTS-1];
+    reg  [POOL_SLOTS-1:0] owned;
+    reg  [4:0]            owner_tag   [0:POOL_SLOTS-1];
+    reg  [2:0]            owner_index [0:POOL_SLOTS-1];
 
     // A slot is owned by one sector, so at most one owner matches and the
     // slot number is the OR of the matching numbers rather than a priority
@@ -701,7 +704,7 @@ module command_scheduler #(
         integer k;
         begin
             find_slot = 6'd0;
-            for (k = 0; k < HOST_SLOTS; k = k + 1)
+            for (k = 0; k < POOL_SLOTS; k = k + 1)
                 find_slot = find_slot | ({6{owned[k] && owner_tag[k] == tag && owner_index[k] == index}} &
                                          {1'b1, k[4:0]});
         end
@@ -1031,16 +1034,23 @@ module command_scheduler #(
     wire [31:0] find_gap = candidate_stamp - find_stamp;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // free slots counted in three groups of six, then summed a cycle later
-    reg  [2:0]            free_group [0:2];
+    // Sweep slots are lent only while lend_open is set. It changes only
+    // between two reservation decisions, so a decision and its allocation
+    // see one pool.
+    reg                   lend_open;
+    wire [POOL_SLOTS-1:0] usable = {{POOL_SLOTS-HOST_SLOTS{lend_open}}, {HOST_SLOTS{1'b1}}};
+    wire [POOL_SLOTS-1:0] vacant = ~owned & usable;
+
+    // free slots counted in four groups of six, then summed a cycle later
+    reg  [2:0]            free_group [0:3];
     reg  [4:0]            free_count;
-    reg  [HOST_SLOTS-1:0] first_free;
+    reg  [POOL_SLOTS-1:0] first_free;
 
     always @* begin
-        for (i = 0; i < HOST_SLOTS; i = i + 1) begin
-            first_free[i] = !owned[i];
+        for (i = 0; i < POOL_SLOTS; i = i + 1) begin
+            first_free[i] = vacant[i];
             for (n = 0; n < i; n = n + 1)
-                first_free[i] = first_free[i] && owned[n];
+                first_free[i] = first_free[i] && !vacant[n];
         end
     end
 
@@ -2061,7 +2071,7 @@ module command_scheduler #(
             best_ready      <= 1'b0;
             best_less       <= 3'd0;
             free_count      <= 5'd0;
-            for (t = 0; t < 3; t = t + 1)
+            for (t = 0; t < 4; t = t + 1)
                 free_group[t] <= 3'd0;
             alloc_busy      <= 1'b0;
             alloc_tag       <= 5'd0;
@@ -2069,10 +2079,11 @@ module command_scheduler #(
             alloc_last      <= 3'd0;
             reserved_valid  <= 1'b0;
         end else begin
-            for (t = 0; t < 3; t = t + 1)
-                free_group[t] <= {2'd0, !owned[6*t]} + {2'd0, !owned[6*t+1]} + {2'd0, !owned[6*t+2]} +
-                                 {2'd0, !owned[6*t+3]} + {2'd0, !owned[6*t+4]} + {2'd0, !owned[6*t+5]};
-            free_count      <= {2'd0, free_group[0]} + {2'd0, free_group[1]} + {2'd0, free_group[2]};
+            for (t = 0; t < 4; t = t + 1)
+                free_group[t] <= {2'd0, vacant[6*t]} + {2'd0, vacant[6*t+1]} + {2'd0, vacant[6*t+2]} +
+                                 {2'd0, vacant[6*t+3]} + {2'd0, vacant[6*t+4]} + {2'd0, vacant[6*t+5]};
+            free_count      <= {2'd0, free_group[0]} + {2'd0, free_group[1]} + {2'd0, free_group[2]} +
+                               {2'd0, free_group[3]};
             candidate_valid <= (find_state == FIND_WALK) && in_reserve[find_index] && !lost[find_index];
 
             if (applying && action == ACT_RESERVED)
@@ -2124,22 +2135,48 @@ module command_scheduler #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Lending of the sweep pool
+    // ------------------------------------------------------------------------
+    // A sweep start or resume asks for its volume first, and that answer
+    // waits until no borrowed slot is held, so the sweep finds its pool
+    // empty before it takes a lock. Lending stays shut from the question
+    // until 31 cycles after the answer, which covers the few cycles the
+    // sweep engine takes to raise sweep_running.
+    reg  [4:0] start_guard;
+    wire       lent_held = |owned[POOL_SLOTS-1:HOST_SLOTS];
+
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            owned <= {HOST_SLOTS{1'b0}};
-            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+            lend_open   <= 1'b0;
+            start_guard <= 5'd0;
+        end else begin
+            if (read_grant[RD_SWEEP])
+                start_guard <= 5'd31;
+            else if (start_guard != 5'd0)
+                start_guard <= start_guard - 5'd1;
+
+            if (find_state == FIND_IDLE && !alloc_busy && !reserved_valid)
+                lend_open <= !sweep_running && !sv_valid && (start_guard == 5'd0);
+        end
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            owned <= {POOL_SLOTS{1'b0}};
+            for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 owner_tag[p]   <= 5'd0;
                 owner_index[p] <= 3'd0;
             end
         end else begin
-            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+            for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 if (applying && owned[p] && owner_tag[p] == act_tag &&
                     (done_free_all || (done_free_pair && owner_index[p] == done_free_index)))
                     owned[p] <= 1'b0;
                 if (applying && done_free_one && done_free_slot == p[4:0])
                     owned[p] <= 1'b0;
             end
-            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+            for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 if (alloc_busy && first_free[p]) begin
                     owned[p]       <= 1'b1;
                     owner_tag[p]   <= alloc_tag;
@@ -2741,7 +2778,7 @@ module command_scheduler #(
     assign read_request[RD_CTL]   = ctl_read_pending && !read_flight[RD_CTL] && !read_done[RD_CTL];
     assign read_request[RD_ISSUE] = (issue_state == ISSUE_VOLUME);
     assign read_request[RD_CMD]   = (entry_state == ENTRY_READ);
-    assign read_request[RD_SWEEP] = sv_valid && !sv_ready;
+    assign read_request[RD_SWEEP] = sv_valid && !sv_ready && !lend_open && !lent_held;
 
     wire unused = &{1'b0, host_link_up, vf_req_ready, rr_kind, issue_state_word[22:0], issue_found[5], held_volume,
                     rs_found[5], wf_id[7:5], rr_id[7:5], ctl_id[7:5]};

@@ -1,9 +1,9 @@
 // ============================================================================
 // sector_staging.v : 24-slot sector buffer with SECDED and metadata
 // ============================================================================
-// Both write ports share one path into the banks and both read ports share
-// one path out, so two requests of one kind in the same cycle are served one
-// after the other. The loser of a collision wins the next one.
+// Both write ports share one path into the banks, and each half of the
+// banks has one path out, so two requests that meet on one path are served
+// one after the other. The loser of a collision wins the next one.
 
 module sector_staging (
     input  wire         clk_core,
@@ -142,46 +142,67 @@ module sector_staging (
     // ------------------------------------------------------------------------
     // Read arbitration
     // ------------------------------------------------------------------------
-    // The RAM reads for the arbitration winner even when the winner must
+    // Banks 0 to 5 (slots 0 to 11) and banks 6 to 11 (slots 12 to 31) have a
+    // read path each, so the two ports read at once unless they want the
+    // same half. The RAM reads for the winner even when the winner must
     // wait, so the hazard compare stays out of the RAM control path. A read
     // of the word held in the write stage waits one cycle, because its RAM
     // write lands at the same edge.
     reg read_prefer_a;
 
+    wire half_a = (ra_req_slot[4:1] >= 4'd6);
+    wire half_b = (rb_req_slot[4:1] >= 4'd6);
+    wire clash  = ra_req_valid && rb_req_valid && (half_a == half_b);
+
     wire read_hazard_a = stage_valid && (ra_req_slot == stage_slot) && (ra_req_index == stage_index);
     wire read_hazard_b = stage_valid && (rb_req_slot == stage_slot) && (rb_req_index == stage_index);
 
-    wire read_win_a = ra_req_valid && (!rb_req_valid || read_prefer_a);
-    wire read_any = ra_req_valid || rb_req_valid;
+    wire read_win_a = ra_req_valid && (!clash || read_prefer_a);
+    wire read_win_b = rb_req_valid && (!clash || !read_prefer_a);
 
-    assign ra_req_ready = rst_n && !(rb_req_valid && !read_prefer_a) && !read_hazard_a;
-    assign rb_req_ready = rst_n && !(ra_req_valid &&  read_prefer_a) && !read_hazard_b;
+    assign ra_req_ready = rst_n && !(clash && !read_prefer_a) && !read_hazard_a;
+    assign rb_req_ready = rst_n && !(clash &&  read_prefer_a) && !read_hazard_b;
 
-    wire read_take = (ra_req_valid && ra_req_ready) || (rb_req_valid && rb_req_ready);
+    wire read_take_a = ra_req_valid && ra_req_ready;
+    wire read_take_b = rb_req_valid && rb_req_ready;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n)
             read_prefer_a <= 1'b1;
-        else if (ra_req_valid && rb_req_valid)
+        else if (clash)
             read_prefer_a <= !read_prefer_a;
     end
-
-    wire [4:0] read_slot  = read_win_a ? ra_req_slot  : rb_req_slot;
-    wire [7:0] read_index = read_win_a ? ra_req_index : rb_req_index;
 
     // ------------------------------------------------------------------------
     // Banks
     // ------------------------------------------------------------------------
-    // Every bank output is zero unless that bank was read, so the read path
-    // merges the banks with an OR instead of a multiplexer.
+    // Every bank output is zero unless that bank was read, so each half
+    // merges its banks with an OR instead of a multiplexer.
     wire [143:0] bank_q [0:BANKS-1];
-    reg  [143:0] bank_merge;
+    wire [4:0]   half_slot  [0:1];
+    wire [7:0]   half_index [0:1];
+    wire [1:0]   half_read;
+
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_select
+            wire from_a = read_win_a && (half_a == h);
+
+            assign half_slot[h]  = from_a ? ra_req_slot  : rb_req_slot;
+            assign half_index[h] = from_a ? ra_req_index : rb_req_index;
+            assign half_read[h]  = from_a || (read_win_b && (half_b == h));
+        end
+    endgenerate
 
     genvar b;
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : g_bank
-            wire write_here = stage_valid && (stage_slot[4:1] == b);
-            wire read_here  = read_any  && (read_slot[4:1]  == b);
+            localparam HALF = b / (BANKS / 2);
+
+            wire [4:0] read_slot  = half_slot[HALF];
+            wire [7:0] read_index = half_index[HALF];
+            wire       write_here = stage_valid && (stage_slot[4:1] == b);
+            wire       read_here  = half_read[HALF] && (read_slot[4:1] == b);
 
             staging_bank u_bank (
                 .clk         (clk_core),
@@ -195,72 +216,95 @@ module sector_staging (
         end
     endgenerate
 
+    // ------------------------------------------------------------------------
+    // Read pipelines, one per half
+    // ------------------------------------------------------------------------
+    reg  [1:0]   pipe1_valid;
+    reg  [1:0]   pipe1_port_b;
+    reg  [1:0]   pipe2_valid;
+    reg  [1:0]   pipe2_port_b;
+    reg  [143:0] pipe2_code [0:1];
+    reg          pipe3_valid_a;
+    reg          pipe3_valid_b;
+    reg  [127:0] pipe3_data_a;
+    reg  [127:0] pipe3_data_b;
+    reg          pipe3_error_a;
+    reg          pipe3_error_b;
+    reg  [1:0]   pipe3_flagged;
+    reg  [1:0]   pipe3_failed;
+
+    wire [63:0] decoded_high  [0:1];
+    wire [63:0] decoded_low   [0:1];
+    wire [7:0]  syndrome_high [0:1];
+    wire [7:0]  syndrome_low  [0:1];
+    wire [1:0]  failed_high;
+    wire [1:0]  failed_low;
+
+    reg  [143:0] half_merge [0:1];
     integer k;
 
     always @* begin
-        bank_merge = 144'd0;
+        half_merge[0] = 144'd0;
+        half_merge[1] = 144'd0;
         for (k = 0; k < BANKS; k = k + 1)
-            bank_merge = bank_merge | bank_q[k];
+            half_merge[k / (BANKS / 2)] = half_merge[k / (BANKS / 2)] | bank_q[k];
     end
 
-    // ------------------------------------------------------------------------
-    // Read pipeline
-    // ------------------------------------------------------------------------
-    reg         pipe1_valid;
-    reg         pipe1_port_b;
-    reg         pipe2_valid;
-    reg         pipe2_port_b;
-    reg [143:0] pipe2_code;
-    reg         pipe3_valid;
-    reg         pipe3_valid_a;
-    reg         pipe3_valid_b;
-    reg [127:0] pipe3_data;
-    reg         pipe3_flagged;
-    reg         pipe3_error;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_half
+            secded_72_decoder u_decode_high (.code(pipe2_code[h][143:72]), .data(decoded_high[h]),
+                                             .syndrome(syndrome_high[h]), .uncorrectable(failed_high[h]));
+            secded_72_decoder u_decode_low  (.code(pipe2_code[h][71:0]),   .data(decoded_low[h]),
+                                             .syndrome(syndrome_low[h]),  .uncorrectable(failed_low[h]));
 
-    wire [63:0] decoded_high;
-    wire [63:0] decoded_low;
-    wire [7:0]  syndrome_high;
-    wire [7:0]  syndrome_low;
-    wire        failed_high;
-    wire        failed_low;
+            always @(posedge clk_core or negedge rst_n) begin
+                if (!rst_n) begin
+                    pipe1_valid[h] <= 1'b0;
+                    pipe2_valid[h] <= 1'b0;
+                end else begin
+                    pipe1_valid[h] <= (read_take_a && (half_a == h)) || (read_take_b && (half_b == h));
+                    pipe2_valid[h] <= pipe1_valid[h];
+                end
+            end
 
-    secded_72_decoder u_decode_high (.code(pipe2_code[143:72]), .data(decoded_high),
-                                     .syndrome(syndrome_high), .uncorrectable(failed_high));
-    secded_72_decoder u_decode_low  (.code(pipe2_code[71:0]),   .data(decoded_low),
-                                     .syndrome(syndrome_low),  .uncorrectable(failed_low));
+            always @(posedge clk_core) begin
+                pipe1_port_b[h]  <= !(read_take_a && (half_a == h));
+                pipe2_port_b[h]  <= pipe1_port_b[h];
+                pipe2_code[h]    <= half_merge[h];
+                pipe3_flagged[h] <= pipe2_valid[h] && ((syndrome_high[h] != 8'd0) || (syndrome_low[h] != 8'd0));
+                pipe3_failed[h]  <= pipe2_valid[h] && (failed_high[h] || failed_low[h]);
+            end
+        end
+    endgenerate
+
+    // Each port has at most one word in flight per cycle, so the half that
+    // answers it is known from the valid bits.
+    wire answer_a_high = pipe2_valid[1] && !pipe2_port_b[1];
+    wire answer_b_high = pipe2_valid[1] &&  pipe2_port_b[1];
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            pipe1_valid   <= 1'b0;
-            pipe2_valid   <= 1'b0;
-            pipe3_valid   <= 1'b0;
             pipe3_valid_a <= 1'b0;
             pipe3_valid_b <= 1'b0;
         end else begin
-            pipe1_valid   <= read_take;
-            pipe2_valid   <= pipe1_valid;
-            pipe3_valid   <= pipe2_valid;
-            pipe3_valid_a <= pipe2_valid && !pipe2_port_b;
-            pipe3_valid_b <= pipe2_valid &&  pipe2_port_b;
+            pipe3_valid_a <= (pipe2_valid[0] && !pipe2_port_b[0]) || answer_a_high;
+            pipe3_valid_b <= (pipe2_valid[0] &&  pipe2_port_b[0]) || answer_b_high;
         end
     end
 
     always @(posedge clk_core) begin
-        pipe1_port_b    <= !read_win_a;
-        pipe2_port_b    <= pipe1_port_b;
-        pipe2_code      <= bank_merge;
-        pipe3_data      <= {decoded_high, decoded_low};
-        pipe3_flagged   <= (syndrome_high != 8'd0) || (syndrome_low != 8'd0);
-        pipe3_error     <= failed_high || failed_low;
+        pipe3_data_a  <= answer_a_high ? {decoded_high[1], decoded_low[1]} : {decoded_high[0], decoded_low[0]};
+        pipe3_data_b  <= answer_b_high ? {decoded_high[1], decoded_low[1]} : {decoded_high[0], decoded_low[0]};
+        pipe3_error_a <= answer_a_high ? (failed_high[1] || failed_low[1]) : (failed_high[0] || failed_low[0]);
+        pipe3_error_b <= answer_b_high ? (failed_high[1] || failed_low[1]) : (failed_high[0] || failed_low[0]);
     end
 
     assign ra_rsp_valid = pipe3_valid_a;
     assign rb_rsp_valid = pipe3_valid_b;
-    assign ra_rsp_data  = pipe3_data;
-    assign rb_rsp_data  = pipe3_data;
-    assign ra_rsp_error = pipe3_error;
-    assign rb_rsp_error = pipe3_error;
+    assign ra_rsp_data  = pipe3_data_a;
+    assign rb_rsp_data  = pipe3_data_b;
+    assign ra_rsp_error = pipe3_error_a;
+    assign rb_rsp_error = pipe3_error_b;
 
     // ------------------------------------------------------------------------
     // Metadata
@@ -360,15 +404,34 @@ module sector_staging (
     // ------------------------------------------------------------------------
     // The pulses follow the response by one cycle, to keep the decoder
     // flags off the event path. A word with a nonzero syndrome counts as
-    // corrected unless one of its halves is uncorrectable.
+    // corrected unless one of its halves is uncorrectable. Up to three
+    // events of one cycle are counted, the extra ones in later cycles, and
+    // a backlog beyond three is dropped from the counters.
+    wire [1:0] corrected_now     = {1'b0, pipe3_flagged[0] && !pipe3_failed[0]} +
+                                   {1'b0, pipe3_flagged[1] && !pipe3_failed[1]} +
+                                   {1'b0, meta_valid3 && meta_flagged3 && !meta_error3};
+    wire [1:0] uncorrectable_now = {1'b0, pipe3_failed[0]} + {1'b0, pipe3_failed[1]} +
+                                   {1'b0, meta_valid3 && meta_error3};
+
+    reg  [1:0] corrected_owed;
+    reg  [1:0] uncorrectable_owed;
+
+    wire [2:0] corrected_due     = {1'b0, corrected_owed} + {1'b0, corrected_now};
+    wire [2:0] uncorrectable_due = {1'b0, uncorrectable_owed} + {1'b0, uncorrectable_now};
+
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            ecc_corrected     <= 1'b0;
-            ecc_uncorrectable <= 1'b0;
+            ecc_corrected      <= 1'b0;
+            ecc_uncorrectable  <= 1'b0;
+            corrected_owed     <= 2'd0;
+            uncorrectable_owed <= 2'd0;
         end else begin
-            ecc_corrected     <= (pipe3_valid && pipe3_flagged && !pipe3_error) ||
-                                 (meta_valid3 && meta_flagged3 && !meta_error3);
-            ecc_uncorrectable <= (pipe3_valid && pipe3_error)     || (meta_valid3 && meta_error3);
+            ecc_corrected      <= (corrected_due != 3'd0);
+            ecc_uncorrectable  <= (uncorrectable_due != 3'd0);
+            corrected_owed     <= (corrected_due > 3'd3) ? 2'd3 :
+                                  (corrected_due == 3'd0) ? 2'd0 : corrected_due[1:0] - 2'd1;
+            uncorrectable_owed <= (uncorrectable_due > 3'd3) ? 2'd3 :
+                                  (uncorrectable_due == 3'd0) ? 2'd0 : uncorrectable_due[1:0] - 2'd1;
         end
     end
 
