@@ -2141,16 +2141,21 @@ module command_scheduler #(
     // A sweep start or resume asks for its volume first, and that answer
     // waits until no borrowed slot is held, so the sweep finds its pool
     // empty before it takes a lock. Lending stays shut from the question
-    // until 31 cycles after the answer, which covers the few cycles the
-    // sweep engine takes to raise sweep_running.
+    // until 31 cycles after it is taken, which covers the 5 cycles the
+    // sweep engine takes to raise sweep_running. The pool test is
+    // registered, which is safe because no slot is lent while lend_open
+    // stays low.
     reg  [4:0] start_guard;
-    wire       lent_held = |owned[POOL_SLOTS-1:HOST_SLOTS];
+    reg        pool_returned;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            lend_open   <= 1'b0;
-            start_guard <= 5'd0;
+            lend_open     <= 1'b0;
+            start_guard   <= 5'd0;
+            pool_returned <= 1'b0;
         end else begin
+            pool_returned <= !lend_open && !(|owned[POOL_SLOTS-1:HOST_SLOTS]);
+
             if (read_grant[RD_SWEEP])
                 start_guard <= 5'd31;
             else if (start_guard != 5'd0)
@@ -2778,7 +2783,7 @@ module command_scheduler #(
     assign read_request[RD_CTL]   = ctl_read_pending && !read_flight[RD_CTL] && !read_done[RD_CTL];
     assign read_request[RD_ISSUE] = (issue_state == ISSUE_VOLUME);
     assign read_request[RD_CMD]   = (entry_state == ENTRY_READ);
-    assign read_request[RD_SWEEP] = sv_valid && !sv_ready && !lend_open && !lent_held;
+    assign read_request[RD_SWEEP] = sv_valid && !sv_ready && !lend_open && pool_returned;
 
     wire unused = &{1'b0, host_link_up, vf_req_ready, rr_kind, issue_state_word[22:0], issue_found[5], held_volume,
                     rs_found[5], wf_id[7:5], rr_id[7:5], ctl_id[7:5]};
