@@ -671,6 +671,24 @@ def case_sweep_unwritten():
     return case
 
 
+def case_sweep_start_lent_slots():
+    # Three 8-sector reads take the 18 host slots and all 6 sweep slots.
+    # The start comes while they still wait for their data, so its volume
+    # answer must wait until the last borrowed slot is freed.
+    case = sweep_case("sweep_start_lent_slots", "sweep start while host reads hold lent sweep slots",
+                      range(0, 0x30))
+    for tag in range(3):
+        case.command(tag, False, 0, 0x18 + 8 * tag, 8)
+    case.after(10000)
+    case.sweep(0, 0x18)
+    case.command(3, False, 0, 0x18, 8)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x17)
+    case.drain()
+    return case
+
+
 def case_sweep_resume_core_reset():
     case = sweep_case("sweep_resume_core_reset", "core reset mid-sweep, resume from the watermark")
     case.sweep(0, 0x10)
@@ -1156,6 +1174,7 @@ CASES = [
     case_sweep_fail_ecc,
     case_sweep_halt_two_stripes,
     case_sweep_unwritten,
+    case_sweep_start_lent_slots,
     case_sweep_resume_core_reset,
     case_sweep_link_loss,
     case_rate_host_3g6,

@@ -54,7 +54,7 @@ class Generator(unittest.TestCase):
                     "session_core_reset", "write_abort_ecc", "key_reload_generation", "sweep_basic",
                     "sweep_ooo_ack", "sweep_drain_two_writes", "sweep_partial_read_lock", "sweep_sram_reset",
                     "sweep_fail_parity", "sweep_fail_ecc", "sweep_halt_two_stripes", "sweep_unwritten",
-                    "sweep_resume_core_reset", "sweep_link_loss", "rate_host_3g6", "rate_host_3g6_limits",
+                    "sweep_start_lent_slots", "sweep_resume_core_reset", "sweep_link_loss", "rate_host_3g6", "rate_host_3g6_limits",
                     "rate_host_3g6_1s", "rate_host_3g6_1s_limits", "rate_mixed", "rate_mixed_limits",
                     "murphi_release_after_watermark", "murphi_drain_crossing", "murphi_partial_lock_check",
                     "murphi_admit_behind_waiter", "murphi_sram_reset_lookup",
