@@ -673,8 +673,8 @@ def case_sweep_unwritten():
 
 def case_sweep_start_lent_slots():
     # Three 8-sector reads take the 18 host slots and all 6 sweep slots.
-    # The start comes while they still wait for their data, so its volume
-    # answer must wait until the last borrowed slot is freed.
+    # The start comes while they still wait for their data, so the first
+    # stripe must wait in its drain until the last lent slot is freed.
     case = sweep_case("sweep_start_lent_slots", "sweep start while host reads hold lent sweep slots",
                       range(0, 0x30))
     for tag in range(3):

@@ -977,6 +977,7 @@ module command_scheduler #(
 
     reg  [31:0] drain_mask  [0:3];
     reg  [3:0]  drain_valid;
+    reg         pool_returned;
     wire [31:0] drain_next  [0:3];
     wire [3:0]  drain_valid_next;
 
@@ -1000,7 +1001,7 @@ module command_scheduler #(
             drain_valid <= drain_valid_next;
             for (r = 0; r < 4; r = r + 1) begin
                 drain_mask[r]  <= drain_next[r];
-                drain_empty[r] <= drain_valid_next[r] && (drain_next[r] == 32'd0);
+                drain_empty[r] <= drain_valid_next[r] && (drain_next[r] == 32'd0) && pool_returned;
             end
         end
     end
@@ -2138,31 +2139,19 @@ module command_scheduler #(
     // ------------------------------------------------------------------------
     // Lending of the sweep pool
     // ------------------------------------------------------------------------
-    // A sweep start or resume asks for its volume first, and that answer
-    // waits until no borrowed slot is held, so the sweep finds its pool
-    // empty before it takes a lock. Lending stays shut from the question
-    // until 31 cycles after it is taken, which covers the 5 cycles the
-    // sweep engine takes to raise sweep_running. The pool test is
-    // registered, which is safe because no slot is lent while lend_open
-    // stays low.
-    reg  [4:0] start_guard;
-    reg        pool_returned;
-
+    // Lending shuts once the sweep runs. A sweep takes its first slot only
+    // after the drain set of one of its locks has been reported empty, and
+    // no drain set is reported empty before every lent slot is back.
+    // The pool test is registered, which is safe because no slot is lent
+    // while lend_open stays low.
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             lend_open     <= 1'b0;
-            start_guard   <= 5'd0;
             pool_returned <= 1'b0;
         end else begin
             pool_returned <= !lend_open && !(|owned[POOL_SLOTS-1:HOST_SLOTS]);
-
-            if (read_grant[RD_SWEEP])
-                start_guard <= 5'd31;
-            else if (start_guard != 5'd0)
-                start_guard <= start_guard - 5'd1;
-
             if (find_state == FIND_IDLE && !alloc_busy && !reserved_valid)
-                lend_open <= !sweep_running && !sv_valid && (start_guard == 5'd0);
+                lend_open <= !sweep_running;
         end
     end
 
@@ -2783,7 +2772,7 @@ module command_scheduler #(
     assign read_request[RD_CTL]   = ctl_read_pending && !read_flight[RD_CTL] && !read_done[RD_CTL];
     assign read_request[RD_ISSUE] = (issue_state == ISSUE_VOLUME);
     assign read_request[RD_CMD]   = (entry_state == ENTRY_READ);
-    assign read_request[RD_SWEEP] = sv_valid && !sv_ready && !lend_open && pool_returned;
+    assign read_request[RD_SWEEP] = sv_valid && !sv_ready;
 
     wire unused = &{1'b0, host_link_up, vf_req_ready, rr_kind, issue_state_word[22:0], issue_found[5], held_volume,
                     rs_found[5], wf_id[7:5], rr_id[7:5], ctl_id[7:5]};

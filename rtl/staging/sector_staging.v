@@ -58,6 +58,7 @@ module sector_staging (
 );
 
     localparam BANKS = 12;
+    localparam UPPER_BANK = 6;
 
     wire rst_n;
 
@@ -150,8 +151,8 @@ module sector_staging (
     // write lands at the same edge.
     reg read_prefer_a;
 
-    wire half_a = (ra_req_slot[4:1] >= 4'd6);
-    wire half_b = (rb_req_slot[4:1] >= 4'd6);
+    wire half_a = (ra_req_slot[4:1] >= UPPER_BANK);
+    wire half_b = (rb_req_slot[4:1] >= UPPER_BANK);
     wire clash  = ra_req_valid && rb_req_valid && (half_a == half_b);
 
     wire read_hazard_a = stage_valid && (ra_req_slot == stage_slot) && (ra_req_index == stage_index);
@@ -197,7 +198,7 @@ module sector_staging (
     genvar b;
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : g_bank
-            localparam HALF = b / (BANKS / 2);
+            localparam HALF = (b >= UPPER_BANK) ? 1 : 0;
 
             wire [4:0] read_slot  = half_slot[HALF];
             wire [7:0] read_index = half_index[HALF];
@@ -247,7 +248,7 @@ module sector_staging (
         half_merge[0] = 144'd0;
         half_merge[1] = 144'd0;
         for (k = 0; k < BANKS; k = k + 1)
-            half_merge[k / (BANKS / 2)] = half_merge[k / (BANKS / 2)] | bank_q[k];
+            half_merge[(k >= UPPER_BANK) ? 1 : 0] = half_merge[(k >= UPPER_BANK) ? 1 : 0] | bank_q[k];
     end
 
     generate
