@@ -23,8 +23,9 @@ port loads and the SRAM I/O timing were recomputed and held.
 
 A second review then read the corrected plan in the same way and found six
 more cases, given in section 3. The Murphi models of the lock table,
-scheduler and sweep found three more, given in section 4. All fixes are in
-the Specification.
+scheduler and sweep found three more, given in section 4. The rate runs of
+the built design found two more, given in section 5. All fixes are in the
+Specification.
 
 Each row names its tests and runs. A Murphi run is named by its
 configuration in the run record Murphi Models of the Lock Table, Scheduler
@@ -353,3 +354,56 @@ of the model without its fix, and the fixed models pass.
        murphi_sram_reset_during_clear, which cuts the board-reset clear
        because the scenario format cannot preset the stamp.
      - Murphi passed. Case passed (runs/tb-cases.md).
+
+5 Rate findings
+===============
+
+The rate runs with the rate probe found the cases below on the RTL of commit
+997eab2. Both fixes change the architecture of the staging and its slot
+pools. Both were measured on the RTL of commit deeea73, and commit 851a5df
+moved the wait for the lent slots from the sweep's start to its first
+drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 24 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - 8-sector writes and reads at once (rate_host_3g6). Each command
+       reserves its 8 slots before its grant, so the oldest waiting command
+       stands while up to 7 of the 18 host slots are free. The pool held
+       14.5 slots on average, both lanes lacked a job for 25 % of their
+       pop slots, and each direction ran at 3.07 Gb/s against 3.6. The slot
+       budget had not counted the (n-1)/2 slots that whole-command
+       reservation leaves free.
+     - high
+     - Host commands also reserve the 6 sweep slots while the sweep is
+       idle. Lending shuts when the sweep runs, and no drain set is
+       reported empty until every lent slot is back, so the sweep reads its
+       first stripe with its pool free (Specification, sections 5.1 and
+       8.5).
+     - rate_host_3g6, rate_host_3g6_limits, rate_mixed,
+       rate_mixed_limits, sweep_start_lent_slots.
+     - 4.04 and 4.05 Gb/s at the bridge defaults, 4.04 and 4.06 at the
+       latency limits, and rate_mixed passed (RTL deeea73).
+       sweep_start_lent_slots passed on RTL 851a5df (run record Rate Runs).
+   * - 2
+     - 1-sector writes and reads at once (rate_host_3g6_1s). The encrypt
+       feed, the host send and the read check each read 256 words per
+       sector through one staging read path, 93.7 % of its cycles at 3.6
+       Gb/s each way. The path ran 91.9 % busy with both ports waiting
+       29.6 % of the cycles, and the rates were 3.56 and 3.53 Gb/s.
+     - high
+     - The banks of slots 0 to 11 and of slots 12 to 31 each have a read
+       path, so the two read ports read at once unless they address the
+       same half (Specification, sections 5.1 and 8.5).
+     - rate_host_3g6_1s, rate_host_3g6_1s_limits.
+     - 4.05 and 3.95 Gb/s at the bridge defaults. At the latency limits
+       3.60 and 3.58 Gb/s, a listed miss whose cause is the host's tags
+       (Specification, section 8.6).

@@ -1158,11 +1158,11 @@ Staging holds 24 sector slots with metadata. Each 128-bit word is stored with
 two SECDED check bytes. A single-bit error is corrected and counted. A
 double-bit error fails a host sector (MEDIA_ERROR, write frame aborted) and
 makes the sweep read its sector once more. Slots 0 to 17 form the host pool
-and slots 18 to 23 the sweep pool, so host commands cannot take the slots
-that the sweep needs to release a lock. The slot field is 5 bits wide, and
-slot numbers 24 to 31 address no storage: a write to them is dropped and a
-read returns zero without an error. The slots are reserved and freed at the
-points given below.
+and slots 18 to 23 the sweep pool. While the sweep is idle, host commands
+also reserve from the sweep pool (lending, below). The slot field is 5 bits
+wide, and slot numbers 24 to 31 address no storage: a write to them is
+dropped and a read returns zero without an error. The slots are reserved and
+freed at the points given below.
 
 .. list-table::
    :header-rows: 1
@@ -1192,10 +1192,11 @@ The storage is built as below.
    * - Item
      - Behaviour
    * - Data paths
-     - Both data write ports share one write path and both data read ports
-       share one read path. Each path arbitrates round-robin, and the loser
-       of a collision wins the next one, so a port waits at most one cycle
-       per collision.
+     - Both data write ports share one write path. The banks of slots 0 to
+       11 and those of slots 12 to 31 have a read path each, so the two read
+       ports read in the same cycle when they address different halves. Each
+       path arbitrates round-robin, and the loser of a collision wins the
+       next one, so a port waits at most one cycle per collision.
    * - Read after write
      - a read of the word written in the previous cycle waits one cycle,
        because its RAM write lands at the same edge.
@@ -1205,7 +1206,10 @@ The storage is built as below.
    * - ECC decode
      - Hsiao (72,64) on each half word. A syndrome of odd weight is
        corrected, a nonzero syndrome of even weight is uncorrectable. Three
-       or more errors in one half can be miscorrected.
+       or more errors in one half can be miscorrected. The two read paths
+       and the metadata port can report up to three events in one cycle.
+       The event pulses carry them one per cycle, and a backlog beyond three
+       events of one kind is not counted.
    * - Error injection
      - DEBUG_INJECT bit 0 flips bit 0, and bit 1 flips bits 0 and 1, of the
        low half of the next data word written on either data port. Metadata
@@ -1220,6 +1224,19 @@ cannot get all its slots holds back all younger ones, so a large read is
 not starved by smaller writes. No command waits for another command while
 it holds slots. A granted write waits only for the host's data, and a granted
 read only for the bridge's data.
+
+The sweep pool is lent to host commands while the sweep is idle. Lending is
+open while SWEEP_STATUS shows no running sweep, and it opens and shuts only
+between two reservations, so one reservation sees one pool. The sweep takes
+a slot only for a stripe whose drain set is empty (section 5.3, rule 5), and
+no drain set is reported empty until lending is shut and no host command
+holds a sweep slot. The sweep therefore reads its first stripe with its
+whole pool free. A host command that holds a lent slot has been admitted,
+so no lock holds it back (section 5.3, rule 3), and it frees the slot
+without waiting for the sweep. The first stripe of a start or resume waits
+at most for the hold of the host commands that borrowed, one read of 8
+sectors or 130 us at the lane and link rates, while the host and media
+links are up. SWEEP_STATUS shows the sweep running during that wait.
 
 5.2 In-flight table and ordering
 --------------------------------
@@ -2209,6 +2226,11 @@ place-and-route record takes 63,291 LUT positions (TRELLIS_COMB) and 108
 RAMs. The unit boundaries of section 1.1 cost about 1,700 LUT4 and 6,000
 flip-flops in skid buffers and registered outputs.
 
+The rate fixes of section 8.5 enlarge two units. At commit 851a5df
+``sector_staging`` takes 2,493 LUT4 and 1,160 FF for its second read path,
+and ``command_scheduler`` 7,030 LUT4, 242 CCU2C and 3,799 FF for the lent
+slots. The RAM counts do not change.
+
 8.2 Link payload rate
 ---------------------
 
@@ -2390,10 +2412,76 @@ are given below.
 
 Media latency does not enter the slot budget, because read slots are taken on
 READ_READY and write slots are freed when the frame is passed to the link.
-The tightest case is 3.6 Gb/s of 8-sector commands in both directions at once,
-where the host pool has 8 % (X) and 6 % (G) left before any queueing. The
-release rate runs must use 8-sector commands to measure this case. The sweep
-pool has more than four times what the sweep needs.
+
+The figures above are means. A command of n sectors reserves its n slots at
+once, so the oldest waiting command stands while 1 to n-1 slots are free,
+and on average (n-1)/2 slots of the pool are free but unused. A pool must
+therefore hold the mean plus 3.5 slots for 8-sector commands. The tightest
+case is 3.6 Gb/s of 8-sector commands in both directions at once, which
+needs 16.6 + 3.5 = 20.1 slots in X and 17.0 + 3.5 = 20.5 in G, more than
+the 18 of the host pool. While the sweep is idle the host also reserves the
+6 slots of the sweep pool (section 5.1), 24 in all, which leaves 3.9 slots
+(X) and 3.5 slots (G) over the need. Beside a sweep, 2.0 Gb/s of host
+traffic each way needs 9.2 + 3.5 = 12.7 slots (X) and 13.0 (G) of the 18.
+The sweep pool has more than four times what the sweep needs. The release
+rate runs use 8-sector commands to measure the tightest case and 1-sector
+commands to load the ports below.
+
+Every sector passes the staging ports as given below, in 128-bit words. The
+read check reads back each decrypted host sector before any of its command's
+data is sent (section 5.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Path
+     - Words per sector
+     - At 3.6 Gb/s each way
+     - Share of cycles
+   * - write path, host data and decrypted data
+     - 256 per direction
+     - 56.3 M/s
+     - 62.5 %
+   * - read port a, encrypt feed
+     - 256
+     - 28.1 M/s
+     - 31.2 %
+   * - read port b, host send and read check
+     - 512
+     - 56.3 M/s
+     - 62.5 %
+
+Both read ports together need 84.4 M words/s, 93.7 % of one read path at
+90 MHz, which leaves no room for collisions. Each half of the banks
+therefore has a read path of its own (section 5.1), 180 M words/s in all,
+and the two ports wait only when they address the same half. Port b alone
+needs 62.5 % of its cycles.
+
+The rate runs of the RTL of commit deeea73 gave the figures below for both
+directions at once, against 3.07 and 3.56 Gb/s before these two changes
+(run record Rate Runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Case
+     - Slots held, mean
+     - Staging reads per cycle
+     - Rate each way
+   * - 8-sector, bridge defaults
+     - 20.2 of 24
+     - 104 %
+     - 4.04 Gb/s written, 4.05 read
+   * - 1-sector, bridge defaults
+     - 22.8 of 24
+     - 103 %
+     - 4.05 Gb/s written, 3.95 read
+   * - 1-sector, latency limits
+     - 10.1 of 24
+     - 91 %
+     - 3.60 Gb/s written, 3.58 read
 
 8.6 In-flight table
 -------------------
@@ -2436,13 +2524,21 @@ The worst case uses 18.7 of 32 entries, a margin of 42 %. Commands that wait
 in the overlap check or for a lock also take entries, and the margin covers
 them.
 
+The rate run of 1-sector commands at the latency limits measured longer
+times, 137 us for a read and 103 us for a write, because the lanes and the
+media link run at 85 to 95 % load there and a sector waits behind others.
+The host then needs 109,863 x (137 + 103) us = 26.4 commands in flight, and
+a host that gives reads only half of its 32 tags can keep at most 16 reads
+in flight, 16 x 32,768 bits / 137 us = 3.82 Gb/s. That run reached 3.58 Gb/s
+read, a listed miss (run record Rate Runs).
+
 The scheduler changes one entry per action, and an action takes 6 core
 cycles (select, read, decode, merge, settle and apply) without overlap, so it
 applies 15 million actions per second at 90 MHz. An entry is never read while
 a write to it is pending, and every source holds its request until its
 action is applied. The full rates of section 8.5 are estimated to need about
-2.5 million actions per second. The rate runs, which would measure the
-load, have not been run.
+2.5 million actions per second. The rate runs measured at most 2.3 million
+(1-sector commands in both directions), 16 % of the pipe.
 
 8.7 RX FIFOs and replay buffer
 ------------------------------

@@ -1,5 +1,237 @@
 # Rate runs
 
+## Probe runs of the two-way host rate
+
+The six release rate cases ran in Verilator on a testbench built with the
+rate probe (`tb/rate_probe.v`, placed with `RATE_PROBE` defined), first on
+the RTL of commit 997eab2 (unchanged up to a561a34) with the testbench of
+commit b4cdab5, then on the RTL of commit deeea73. The probe does not change
+the engine, so the two runs differ only in the RTL. Each log was checked by
+the reference model and every check passed. The rates and the probe summary
+come from `scripts/rate_check.py`.
+
+    make tb-verilator TB_OUT=build/probe \
+        TB_VERILATOR="verilator --binary -j 6 --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-WIDTH +define+RATE_PROBE"
+    build/probe/verilator_x/tb_top +scenario=tests/cases/<case>.scn +log=<case>.log [latency plusargs]
+    python3 -m khice.check --variant x --scenario tests/cases/<case>.scn --log <case>.log
+    python3 scripts/rate_check.py <case> <case>.log
+
+`make rates` now builds the same binary and runs these steps for every case
+of `tests/rate_cases.txt`. The `_limits` cases hold the bridge at the media
+latency limits of the Specification, section 8.6, with `+media_read_ns=80000
++media_write_min_ns=50000 +media_write_max_ns=50000`, and the others use the
+bridge defaults (2 us to READ_READY, 0.5 to 3 us to WRITE_ACK). The new case
+`rate_host_3g6_1s` writes 512 sectors, reads them, then writes 256 and reads
+256 at once, all in 1-sector commands offered one per 7.68 us in each
+direction. The six runs of each RTL ran side by side on a shared machine,
+in 25 to 61 min of wall time each (15 to 30 min of CPU).
+
+### Cause
+
+The probe shows two limits in the two-way phase, one for each command size.
+
+| Figure, both directions at once | 8-sector | 1-sector |
+|---|---|---|
+| host slots held, mean (pool of 18) | 14.5 | 15.1 |
+| commands waiting for slots, mean | 24.3 | 6.4 |
+| staging reads per core cycle | 78.9 % | 91.9 % |
+| staging read ports waiting, each | 14.4 % | 29.6 % |
+| encrypt lane pop slots idle without a job | 25.4 % | 13.3 % |
+| decrypt lane pop slots idle without a job | 24.6 % | 12.6 % |
+| action pipe busy | 5.2 % | 14.0 % |
+| rate, writes / reads (Gb/s) | 3.07 / 3.07 | 3.56 / 3.53 |
+
+With 8-sector commands the host pool is the limit. A command reserves its 8
+slots at once, so the oldest waiting command stands while 1 to 7 slots are
+free, and 18 slots held only 14.5 on average, which is 18 less the mean of
+(8 - 1)/2 = 3.5. Both lanes then lack a job for a quarter of their pop
+slots. The slot budget of the Specification, section 8.5, needs 16.6 slots
+for this case and did not count the 3.5.
+
+With 1-sector commands the staging read path is the limit. The encrypt feed,
+the host send and the read check each read 256 words per sector through the
+one read path, 93.7 % of its cycles at 3.6 Gb/s each way. It ran 91.9 % busy
+with both ports waiting 29.6 % of the cycles. In the 8-sector runs the same
+path was 78.9 % busy and would have been the next limit.
+
+The scheduler's action pipe is not a limit (at most 14 % busy, 2.1 actions
+per microsecond). The key fetch and tweak of a new sector and the lanes'
+output backpressure cost at most 2.2 % of the pop slots in any run.
+
+### Fix
+
+Two changes were made in commit deeea73 (Specification, sections 5.1 and
+8.5). Host commands reserve from the 6 slots of the sweep pool while the
+sweep is idle, and a sweep start or resume waits for its volume answer until
+no host command holds a sweep slot. The banks of slots 0 to 11 and those of
+slots 12 to 31 each got a read path of their own, so the two staging read
+ports read in the same cycle unless they address the same half.
+
+Commit cae97c2 then registered the pool test in front of the sweep's
+volume answer, for timing (below). The CI cases on that RTL failed 7 of 42
+(murphi_halt_issued_writes, murphi_halt_watermark_hold,
+murphi_write_in_bridge_core_reset, session_core_reset, sweep_fail_parity,
+sweep_halt_two_stripes, sweep_resume_core_reset), each on a SWEEP_STATUS
+read:
+
+    FAIL sweep_halt_two_stripes: R 20c 00000004 0000000f (line 64): log line 29 reads 00000001, expected 00000004 under mask 0000000f
+
+The held-back volume answer left SWEEP_STATUS idle for up to 45 cycles after
+SWEEP_CONTROL start, longer with lent slots held, so the testbench's drain
+read the idle state, ended early, and the next status read found the sweep
+still running. A host polling the status would be misled the same way. The
+RTL of commit 851a5df therefore answers the start at once and holds back the
+drain report instead: no drain set is reported empty until lending is shut and
+every lent slot is back, so the sweep still takes its first slot with its
+pool free, and SWEEP_STATUS shows it running meanwhile. Without a sweep the
+final RTL lends exactly as deeea73 did, so the figures of the host cases
+below stand for it. rate_mixed and rate_mixed_limits were not run again on
+it.
+
+### Out-of-context timing and size
+
+The two changed units were synthesized and run out of context as in the run
+record of the core units (`make build/flow/x/ooc/<unit>.routed.json`, seed
+1, 120 MHz harness clock). The first scheduler run, on RTL deeea73, reached
+119.80 MHz and failed. Its critical path ran from the borrowed-slot bits
+through the sweep's volume read request and the read arbitration into the
+volume register RAM:
+
+    Info:   clk-to-q  0.40  0.40 Source u_unit.done_free_one_LUT4_D_Z_LUT4_C_D_LUT4_B_Z_TRELLIS_FF_CE.Q
+    Info:      logic  0.18  1.42 Source u_unit.sv_valid_LUT4_D_Z_LUT4_Z_1.F
+    Info:      logic  0.18  6.59 Source u_unit.volume_new.0.0$DPRAM_COMB1.F
+    Info: 1.84 ns logic, 6.51 ns routing
+
+With that test registered (cae97c2) the scheduler reached 125.98 MHz, and
+on the final RTL of commit 851a5df 121.54 MHz. `flow/check_boundaries.py`
+accepts both unit netlists. The cell counts are those of the unit
+synthesis, before and after, with the baseline synthesized from the sources
+of commit a561a34. The staging of 851a5df gave the same figures as that of
+deeea73.
+
+| Unit | LUT4 before | LUT4 after | FF before | FF after | MHz before | MHz after |
+|---|---|---|---|---|---|---|
+| command_scheduler | 6,666 | 7,030 | 3,740 | 3,799 | 131.65 (119da1f) | 121.54 |
+| sector_staging | 1,846 | 2,493 | 877 | 1,160 | 136.05 (119da1f) | 122.62 |
+
+The staging grows by 647 LUTs and 283 flip-flops for its second read path,
+and now exceeds its 1,800-LUT line of the unit table by 693. Its limiting
+path runs from the read port requests through the half arbitration into a
+bank's read reset (8.15 ns).
+
+Commit 851a5df also splits the staging halves at a fixed bank (6) instead
+of at half the bank count. On the staging of deeea73 the planted fault 2
+(`BANKS = 13`) was missed by `make unit-sector_staging`, because the
+thirteenth bank then fell outside both halves and slots 24 and 25 still read
+as zero. With the fixed split, `scripts/planted_faults.py run --only 2,3,4`
+caught all three faults. Yosys proved the two staging versions equivalent
+(`equiv_make`, `equiv_simple -seq 2`, `equiv_induct -seq 2`, submodules as
+black boxes, 4,740 of 4,740 cells proven), and the same check on a copy
+split at bank 5 left 16 cells unproven and failed. `make
+unit-sector_staging` passed on the final staging (Verilator, four-state and
+slot range).
+
+### Results
+
+The rates of each phase are given below, before (RTL 997eab2) and after (RTL
+deeea73). The phases alone ran at the lane rate in every run, 4.07 to 4.08
+Gb/s written and 4.05 Gb/s read, before and after.
+
+| Case | Stream | Before (Gb/s) | After (Gb/s) | Needed | After |
+|---|---|---|---|---|---|
+| rate_host_3g6 | writes beside reads | 3.07 | 4.04 | 3.6 | pass |
+| rate_host_3g6 | reads beside writes | 3.07 | 4.05 | 3.6 | pass |
+| rate_host_3g6_limits | writes beside reads | 3.06 | 4.04 | 3.6 | pass |
+| rate_host_3g6_limits | reads beside writes | 3.06 | 4.06 | 3.6 | pass |
+| rate_host_3g6_1s | writes beside reads | 3.56 | 4.05 | 3.6 | pass |
+| rate_host_3g6_1s | reads beside writes | 3.53 | 3.95 | 3.6 | pass |
+| rate_host_3g6_1s_limits | writes beside reads | 3.37 | 3.60 | 3.6 | pass |
+| rate_host_3g6_1s_limits | reads beside writes | 3.37 | 3.58 | 3.6 | FAIL |
+| rate_mixed | sweep | 1.89 | 2.38 | 1.2 | pass |
+| rate_mixed | host writes | 2.09 | 2.09 | 2.0 | pass |
+| rate_mixed | host reads | 2.21 | 2.21 | 2.0 | pass |
+| rate_mixed_limits | sweep | 1.50 | 1.56 | 1.2 | pass |
+| rate_mixed_limits | host writes | 2.12 | 2.12 | 2.0 | pass |
+| rate_mixed_limits | host reads | 2.19 | 2.19 | 2.0 | pass |
+
+The probe figures of the two-way phase after the fix are these.
+
+| Figure, both directions at once | 8-sector | 1-sector | 1-sector, limits |
+|---|---|---|---|
+| host slots held, mean (pool of 24) | 20.2 | 22.8 | 10.1 |
+| sweep slots lent, mean | 4.9 | 5.6 | 0.2 |
+| staging reads per core cycle, both paths | 104.1 % | 102.7 % | 91.4 % |
+| staging read ports waiting, each | 14.8 % | 9.4 % | 22.1 % |
+| encrypt lane pop slots used | 95.8 % | 95.8 % | 83.9 % |
+| decrypt lane pop slots used | 97.0 % | 95.5 % | 86.0 % |
+| read in flight, mean (us) | 1025.4 | 114.8 | 137.4 |
+| write in flight, mean (us) | 968.6 | 102.3 | 102.7 |
+
+A few lines of the 8-sector report after the fix:
+
+    host writes beside reads          504     18351.3     22427.4    4.04     3.6  pass
+    host reads beside writes          519     18338.1     22524.2    4.05     3.6  pass
+    sweep slots lent to the host, mean                 5.2             5.5             4.9
+    enc lane slots used (%)                           99.1             0.8            95.8
+    dec lane slots used (%)                            0.0            98.5            97.0
+
+The 8-sector times in flight include the wait in the host's queue of the
+scenario, which offers every command at once. In the 8-sector run at the
+bridge defaults 7 read sectors fell after the 256th completion, so the
+phase split counted 1,017 sectors read alone and 519 read beside writes.
+
+### CI cases and checks on the final RTL
+
+On the RTL of commit 851a5df all 42 cases of `tests/ci_cases.txt` passed
+(`make tb-ci TB_JOBS=5`, no listed misses), and `make lint`, `make
+unit-sector_staging`, `make docs-check`, the reference model's unit tests and
+`python3 -m khice.scenarios --check` passed.
+
+    42 cases, 0 listed misses
+
+### Misses and what was not run
+
+`rate_host_3g6_1s_limits` reads reach 3.58 Gb/s and miss 3.6. Its lanes
+were idle without a job for 12 to 15 % of their pop slots, and no port or
+pool was full. A 1-sector read is in flight for 137 us at the latency
+limits (85 us to READ_READY, 41 us from the grant to the end of the read
+check, 9 us to the host), not the 100 us that section 8.6 estimates,
+because the media link runs 85 % loaded and a frame waits behind others.
+The scenario gives its reads 16 of the 32 tags in a fixed rotation, so at
+most 16 reads are in flight, 16 x 32,768 bits / 137 us = 3.82 Gb/s, and
+the host model also stops at a busy tag while later tags are free. The case
+stays in `tests/rate_cases.txt` as a miss. A host that gives reads more of
+its tags, or media latencies below the limits, would lift it; neither was
+run.
+
+The probe parser was seen to fail on a truncated window line and on an
+unknown phase number. The probe also stops a run in which a staging slot is
+held by the host and the sweep at once, and no run stopped. In rate_mixed
+the host borrowed sweep slots before and after the sweep, but the set-up
+had drained before the start, so the held-back start was exercised only by
+the new case `sweep_start_lent_slots` (three 8-sector reads take all 24
+slots, and the sweep is started 10 us later). On the probe binaries of RTL
+deeea73 and cae97c2 the start waited about 250 us, until the last lent slot
+was freed. On RTL 851a5df the sweep ran at once and its first stripe took
+its first slot in the same 10 us window in which the last lent slot came
+back, about 250 us after the start. The model check passed on all three:
+
+    PASS sweep_start_lent_slots: 7 commands, 5 register reads, 48 media sectors
+
+On a copy of RTL 851a5df whose drain report does not wait for the lent
+slots, the same case stopped at once, as it did on a copy of cae97c2 whose
+volume answer did not wait:
+
+    [1791388000] %Fatal: rate_probe.v:154: Assertion failed in tb_top.u_rate_probe: rate probe: staging slots 000001 held by the host and the sweep
+
+That copy was not run without the probe, so whether the model check alone
+catches it was not seen. The case is not in `tests/ci_cases.txt`.
+
+No rate case of variant G was run, and the CI cases do not run with the
+probe.
+
+## First runs on the RTL of commit 997eab2
+
 The two release rate cases ran in Verilator on the top-level testbench
 binary of the CI run of commit 87d6610 (RTL of commit 997eab2), each to its
 end, and the reference model checked each log bit-exactly. The rates were
@@ -13,7 +245,7 @@ of the phase do not count.
 
 `make rates` runs the same steps.
 
-## rate_host_3g6
+### rate_host_3g6
 
 The case writes 1,024 sectors in 8-sector commands, reads them back, and
 then issues 64 writes and 64 reads together. The last phase is issued right
@@ -52,7 +284,7 @@ every command is paid in full. Letting host commands use the sweep's six
 slots while no sweep runs, or reserving write slots sector by sector,
 would remove the gaps; neither is built.
 
-## rate_mixed
+### rate_mixed
 
 The case fills two volumes, starts a sweep of 256 sectors of volume 0, and
 offers host reads and writes of volume 1 at 2.0 Gb/s each way during it. It
