@@ -199,6 +199,10 @@ module tb_top;
         .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n), .sram_adv_ld(sram_adv_ld),
         .sram_bw_n(sram_bw_n), .power_loss(power_loss), .errors(sram_errors));
 
+`ifdef RATE_PROBE
+    rate_probe u_rate_probe ();
+`endif
+
     reg         qspi_start = 1'b0;
     reg  [1:0]  qspi_kind;
     reg  [15:0] qspi_address;
@@ -719,3 +723,7 @@ module tb_top;
     end
 
 endmodule
+
+`ifdef RATE_PROBE
+`include "tb/rate_probe.v"
+`endif

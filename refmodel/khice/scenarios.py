@@ -671,6 +671,24 @@ def case_sweep_unwritten():
     return case
 
 
+def case_sweep_start_lent_slots():
+    # Three 8-sector reads take the 18 host slots and all 6 sweep slots.
+    # The start comes while they still wait for their data, so the first
+    # stripe must wait in its drain until the last lent slot is freed.
+    case = sweep_case("sweep_start_lent_slots", "sweep start while host reads hold lent sweep slots",
+                      range(0, 0x30))
+    for tag in range(3):
+        case.command(tag, False, 0, 0x18 + 8 * tag, 8)
+    case.after(10000)
+    case.sweep(0, 0x18)
+    case.command(3, False, 0, 0x18, 8)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x17)
+    case.drain()
+    return case
+
+
 def case_sweep_resume_core_reset():
     case = sweep_case("sweep_resume_core_reset", "core reset mid-sweep, resume from the watermark")
     case.sweep(0, 0x10)
@@ -714,6 +732,57 @@ def case_rate_host_3g6():
         case.command((number + 16) % 32, False, 0, 0x200 + 8 * number, 8)
     case.drain()
     return case
+
+
+# Commands are offered at the link's sector rate, so the host queue of 256
+# commands stays short even when the engine runs well below it.
+LINK_SECTOR_NS = 7680
+
+
+def case_rate_host_3g6_1s():
+    case = Case("rate_host_3g6_1s", "host traffic at the full 3.6 Gb/s each way, 1-sector commands",
+                release=True)
+    case.standard_setup(size=0x400)
+    start = case.clock
+    for number in range(512):
+        case.at(start + number * LINK_SECTOR_NS)
+        case.command(number % 32, True, 0, number, 1, 0x60000 + number)
+    case.drain()
+    start = case.clock
+    for number in range(512):
+        case.at(start + number * LINK_SECTOR_NS)
+        case.command(number % 32, False, 0, number, 1)
+    case.drain()
+    start = case.clock
+    for number in range(256):
+        case.at(start + number * LINK_SECTOR_NS)
+        case.command((2 * number) % 32, True, 0, 0x200 + number, 1, 0x70000 + number)
+        case.command((2 * number + 1) % 32, False, 0, number, 1)
+    case.drain()
+    return case
+
+
+# The bridge latencies are plusargs of the testbench, so these cases repeat
+# the traffic of their base case under a name of their own, and
+# tests/rate_cases.txt gives them the latencies of the Specification,
+# section 8.6.
+def at_latency_limits(make):
+    case = make()
+    case.name += "_limits"
+    case.title += ", media latency limits"
+    return case
+
+
+def case_rate_host_3g6_limits():
+    return at_latency_limits(case_rate_host_3g6)
+
+
+def case_rate_host_3g6_1s_limits():
+    return at_latency_limits(case_rate_host_3g6_1s)
+
+
+def case_rate_mixed_limits():
+    return at_latency_limits(case_rate_mixed)
 
 
 def case_rate_mixed():
@@ -1489,10 +1558,15 @@ CASES = [
     case_sweep_fail_ecc,
     case_sweep_halt_two_stripes,
     case_sweep_unwritten,
+    case_sweep_start_lent_slots,
     case_sweep_resume_core_reset,
     case_sweep_link_loss,
     case_rate_host_3g6,
+    case_rate_host_3g6_limits,
+    case_rate_host_3g6_1s,
+    case_rate_host_3g6_1s_limits,
     case_rate_mixed,
+    case_rate_mixed_limits,
     case_murphi_release_after_watermark,
     case_murphi_drain_crossing,
     case_murphi_partial_lock_check,

@@ -233,7 +233,10 @@ module command_scheduler #(
     localparam [2:0] ST_MEDIA_ERROR = 3'd6;
     localparam [2:0] ST_INVALID     = 3'd7;
 
+    // The host pool is slots 0 to 17. Slots 18 to 23 are the sweep pool,
+    // which host commands borrow while the sweep is idle.
     localparam HOST_SLOTS = 18;
+    localparam POOL_SLOTS = 24;
 
     wire rst_n;
 
@@ -686,11 +689,11 @@ module command_scheduler #(
     assign host_abandon = abandoned;
 
     // ------------------------------------------------------------------------
-    // Staging slot owners of the host pool
+    // Staging slot owners of the host pool and of borrowed sweep slots
     // ------------------------------------------------------------------------
-    reg  [HOST_SLOTS-1:0] owned;
-    reg  [4:0]            owner_tag   [0:HOST_SLOTS-1];
-    reg  [2:0]            owner_index [0:HOST_SLOTS-1];
+    reg  [POOL_SLOTS-1:0] owned;
+    reg  [4:0]            owner_tag   [0:POOL_SLOTS-1];
+    reg  [2:0]            owner_index [0:POOL_SLOTS-1];
 
     // A slot is owned by one sector, so at most one owner matches and the
     // slot number is the OR of the matching numbers rather than a priority
@@ -701,7 +704,7 @@ module command_scheduler #(
         integer k;
         begin
             find_slot = 6'd0;
-            for (k = 0; k < HOST_SLOTS; k = k + 1)
+            for (k = 0; k < POOL_SLOTS; k = k + 1)
                 find_slot = find_slot | ({6{owned[k] && owner_tag[k] == tag && owner_index[k] == index}} &
                                          {1'b1, k[4:0]});
         end
@@ -974,6 +977,7 @@ module command_scheduler #(
 
     reg  [31:0] drain_mask  [0:3];
     reg  [3:0]  drain_valid;
+    reg         pool_returned;
     wire [31:0] drain_next  [0:3];
     wire [3:0]  drain_valid_next;
 
@@ -997,7 +1001,7 @@ module command_scheduler #(
             drain_valid <= drain_valid_next;
             for (r = 0; r < 4; r = r + 1) begin
                 drain_mask[r]  <= drain_next[r];
-                drain_empty[r] <= drain_valid_next[r] && (drain_next[r] == 32'd0);
+                drain_empty[r] <= drain_valid_next[r] && (drain_next[r] == 32'd0) && pool_returned;
             end
         end
     end
@@ -1031,16 +1035,23 @@ module command_scheduler #(
     wire [31:0] find_gap = candidate_stamp - find_stamp;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // free slots counted in three groups of six, then summed a cycle later
-    reg  [2:0]            free_group [0:2];
+    // Sweep slots are lent only while lend_open is set. It changes only
+    // between two reservation decisions, so a decision and its allocation
+    // see one pool.
+    reg                   lend_open;
+    wire [POOL_SLOTS-1:0] usable = {{POOL_SLOTS-HOST_SLOTS{lend_open}}, {HOST_SLOTS{1'b1}}};
+    wire [POOL_SLOTS-1:0] vacant = ~owned & usable;
+
+    // free slots counted in four groups of six, then summed a cycle later
+    reg  [2:0]            free_group [0:3];
     reg  [4:0]            free_count;
-    reg  [HOST_SLOTS-1:0] first_free;
+    reg  [POOL_SLOTS-1:0] first_free;
 
     always @* begin
-        for (i = 0; i < HOST_SLOTS; i = i + 1) begin
-            first_free[i] = !owned[i];
+        for (i = 0; i < POOL_SLOTS; i = i + 1) begin
+            first_free[i] = vacant[i];
             for (n = 0; n < i; n = n + 1)
-                first_free[i] = first_free[i] && owned[n];
+                first_free[i] = first_free[i] && !vacant[n];
         end
     end
 
@@ -2061,7 +2072,7 @@ module command_scheduler #(
             best_ready      <= 1'b0;
             best_less       <= 3'd0;
             free_count      <= 5'd0;
-            for (t = 0; t < 3; t = t + 1)
+            for (t = 0; t < 4; t = t + 1)
                 free_group[t] <= 3'd0;
             alloc_busy      <= 1'b0;
             alloc_tag       <= 5'd0;
@@ -2069,10 +2080,11 @@ module command_scheduler #(
             alloc_last      <= 3'd0;
             reserved_valid  <= 1'b0;
         end else begin
-            for (t = 0; t < 3; t = t + 1)
-                free_group[t] <= {2'd0, !owned[6*t]} + {2'd0, !owned[6*t+1]} + {2'd0, !owned[6*t+2]} +
-                                 {2'd0, !owned[6*t+3]} + {2'd0, !owned[6*t+4]} + {2'd0, !owned[6*t+5]};
-            free_count      <= {2'd0, free_group[0]} + {2'd0, free_group[1]} + {2'd0, free_group[2]};
+            for (t = 0; t < 4; t = t + 1)
+                free_group[t] <= {2'd0, vacant[6*t]} + {2'd0, vacant[6*t+1]} + {2'd0, vacant[6*t+2]} +
+                                 {2'd0, vacant[6*t+3]} + {2'd0, vacant[6*t+4]} + {2'd0, vacant[6*t+5]};
+            free_count      <= {2'd0, free_group[0]} + {2'd0, free_group[1]} + {2'd0, free_group[2]} +
+                               {2'd0, free_group[3]};
             candidate_valid <= (find_state == FIND_WALK) && in_reserve[find_index] && !lost[find_index];
 
             if (applying && action == ACT_RESERVED)
@@ -2124,22 +2136,41 @@ module command_scheduler #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Lending of the sweep pool
+    // ------------------------------------------------------------------------
+    // Lending shuts once the sweep runs. A sweep takes its first slot only
+    // after the drain set of one of its locks has been reported empty, and
+    // no drain set is reported empty before every lent slot is back.
+    // The pool test is registered, which is safe because no slot is lent
+    // while lend_open stays low.
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            owned <= {HOST_SLOTS{1'b0}};
-            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+            lend_open     <= 1'b0;
+            pool_returned <= 1'b0;
+        end else begin
+            pool_returned <= !lend_open && !(|owned[POOL_SLOTS-1:HOST_SLOTS]);
+            if (find_state == FIND_IDLE && !alloc_busy && !reserved_valid)
+                lend_open <= !sweep_running;
+        end
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            owned <= {POOL_SLOTS{1'b0}};
+            for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 owner_tag[p]   <= 5'd0;
                 owner_index[p] <= 3'd0;
             end
         end else begin
-            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+            for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 if (applying && owned[p] && owner_tag[p] == act_tag &&
                     (done_free_all || (done_free_pair && owner_index[p] == done_free_index)))
                     owned[p] <= 1'b0;
                 if (applying && done_free_one && done_free_slot == p[4:0])
                     owned[p] <= 1'b0;
             end
-            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+            for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 if (alloc_busy && first_free[p]) begin
                     owned[p]       <= 1'b1;
                     owner_tag[p]   <= alloc_tag;
