@@ -3,13 +3,14 @@
 # ============================================================================
 import argparse
 import collections
+import dataclasses
 import os
 import sys
 
 from . import crypto
 from . import formats
 from . import logfile
-from .engine import Engine, Image, Observation, Observer
+from .engine import Engine, Image, Observation, Observer, write_fate
 from .formats import OK, LINK_LOST, INVALID, status_name
 from .scenario import ScenarioError, describe, media_path_for, read_media, read_scenario
 
@@ -177,9 +178,21 @@ class LogChecker(Observer):
         self.registers = collections.deque(log.registers)
         self.commands = 0
         self.register_reads = 0
+        self.host_writes = collections.defaultdict(list)
 
     def command(self, engine, command, prediction):
         self.commands += 1
+        observation = self.match(command, prediction)
+        if command.write and not prediction.invalid:
+            exposed = prediction.may_lose_link or prediction.may_vanish
+            for index in range(command.count):
+                lba = command.lba + index
+                self.host_writes[(command.volume, lba)].append(HostWrite(
+                    engine.index, write_fate(index, prediction.options[index], exposed, observation),
+                    engine.write_rule(command.volume, lba)))
+        return observation
+
+    def match(self, command, prediction):
         queue = self.episodes.get(command.tag, collections.deque())
         episode = queue[0] if queue else None
         if prediction.may_vanish and episode is not None and episode.completion is not None:
@@ -221,6 +234,66 @@ class LogChecker(Observer):
         if self.registers:
             raise CheckFailure("log line %d: REG line that no R event explains" % self.registers[0].line)
         check_media(engine, self.log)
+        check_sweep(engine, self.log, self.host_writes)
+
+
+# ----------------------------------------------------------------------------
+# Sweep coverage at the end of the run
+# ----------------------------------------------------------------------------
+@dataclasses.dataclass
+class HostWrite:
+    index: int
+    fate: str
+    rule: str
+
+
+def check_sweep(engine, log, host_writes):
+    """Every sector of a finished sweep is under the new key, swept once or superseded."""
+    if not engine.sweep_history:
+        return
+    last = engine.sweep_history[-1]
+    if "core" in last.events or "halt" in last.events or last.failed is not None:
+        return
+    passes = [sweep for sweep in engine.sweep_history
+              if (sweep.volume, sweep.old, sweep.new) == (last.volume, last.old, last.new)]
+    first = passes[0]
+    volume = last.volume
+    new_key = (last.new.slot, last.new.generation)
+    stored = collections.Counter((record.volume, record.lba) for record in log.media_writes if record.status == 0)
+
+    for lba in range(min(sweep.low for sweep in passes), max(sweep.high for sweep in passes)):
+        name = "sweep of volume %x, LBA %x" % (volume, lba)
+        writes = host_writes.get((volume, lba), [])
+        later = [write for write in writes if write.index > first.start and write.fate != "lost"]
+        definite = sum(1 for write in writes if write.fate == "stored")
+        possible = sum(1 for write in writes if write.fate == "maybe")
+        swept_most = stored[(volume, lba)] - definite
+        swept_least = swept_most - possible
+        if swept_most < 0:
+            raise CheckFailure("%s: %d media writes stored, fewer than the %d host writes that completed OK"
+                               % (name, stored[(volume, lba)], definite))
+
+        # final metadata
+        logged = log.media.get((volume, lba))
+        if logged is None or formats.is_unwritten(logged.meta):
+            if lba in first.old_sectors:
+                raise CheckFailure("%s: skipped, the sector is missing from the final media image" % name)
+            continue
+        meta = formats.decode_metadata(logged.meta)
+        if not meta.valid or (meta.slot, meta.generation) != new_key:
+            raise CheckFailure("log line %d: %s: skipped, final metadata names slot %d generation %x, "
+                               "not the new key (slot %d generation %x)"
+                               % (logged.line, name, meta.slot, meta.generation, new_key[0], new_key[1]))
+
+        # sweep writes against host writes
+        old_key_writes = sum(1 for write in later if write.rule != "new")
+        if swept_least > 1 + old_key_writes:
+            raise CheckFailure("%s: encrypted at least %d times by the sweep, but only %d host writes "
+                               "under the old key came after its start" % (name, swept_least, old_key_writes))
+        superseded = any(write.rule != "old" for write in later)
+        if swept_most == 0 and lba in first.old_sectors and not superseded:
+            raise CheckFailure("%s: under the new key, but no sweep write is logged and no host write "
+                               "under the new key can have replaced it" % name)
 
 
 # ----------------------------------------------------------------------------

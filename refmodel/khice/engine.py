@@ -157,6 +157,16 @@ def open_sector(variant, content, old, new, volume, lba):
     return KEY_ERROR, None, None
 
 
+def content_key(content):
+    """(slot, generation) named by a sector's metadata, or None."""
+    if isinstance(content, Sealed):
+        return content.key.slot, content.key.generation
+    if not content.written:
+        return None
+    meta = formats.decode_metadata(content.meta)
+    return (meta.slot, meta.generation) if meta.valid else None
+
+
 def seal(variant, plain, ref, volume, lba):
     if variant == "x":
         return Image(*crypto.x_sector(ref.key, ref.slot, ref.generation, volume, lba, plain))
@@ -216,6 +226,9 @@ class SweepPass:
     new: KeyRef
     inject: int
     events: list = dataclasses.field(default_factory=list)
+    start: int = 0
+    old_sectors: frozenset = frozenset()
+    failed: object = None
 
 
 class Slot:
@@ -289,6 +302,7 @@ class Engine:
         self.sweep_status = (0, FULL)
         self.sweep_failed_lba = (0, FULL)
         self.passes = []
+        self.sweep_history = []
 
         # management registers
         self.status_set = 0
@@ -726,10 +740,20 @@ class Engine:
                 raise ScenarioError("SWEEP_END %x is past the size of volume %d" % (self.sweep_end, volume))
             low = self.volumes[volume].watermark[0]
             inject = self.take_inject("sweep")
-            self.passes.append(SweepPass(volume, low, max(low, self.sweep_end), old, new, inject))
+            sweep = SweepPass(volume, low, max(low, self.sweep_end), old, new, inject, start=self.index)
+            sweep.old_sectors = frozenset(lba for lba in range(sweep.low, sweep.high)
+                                          if self.under_key(volume, lba, old))
+            self.passes.append(sweep)
+            self.sweep_history.append(sweep)
         elif data & SWEEP_HALT:
             for sweep in self.active_passes():
                 sweep.events.append("halt")
+
+    def under_key(self, volume, lba, ref):
+        track = self.tracks.get((volume, lba))
+        if track is None:
+            return False
+        return any(content_key(branch.content) == (ref.slot, ref.generation) for branch in track.current)
 
     # ------------------------------------------------------------------------
     # Host commands
@@ -1052,8 +1076,12 @@ class Engine:
         if failed is not None and len(sweeps) > 1:
             raise Unpredictable("sweep failure in a segment with more than one pass")
 
+        last.failed = failed
+
         # visit modes
-        settled = not last.events
+        # A link loss only pauses the sweep until the next session, and D waits
+        # while it runs, so such a pass has still visited every sector by D.
+        settled = not set(last.events) - {"host", "media"}
         modes = {}
         for sweep in sweeps[:-1]:
             for lba in range(sweep.low, sweep.high):
