@@ -3,6 +3,7 @@
 # ============================================================================
 import argparse
 import os
+import random
 import sys
 
 from . import crypto
@@ -14,7 +15,7 @@ from .engine import (Engine, Observer, REG_DEBUG_INJECT, REG_ID, REG_IRQ_ENABLE,
                      REG_SWEEP_STATUS, REG_SWEEP_VOLUME, REG_GCM_SLOT, REG_GCM_COUNTER_HIGH,
                      REG_GCM_COUNTER_LOW, REG_GCM_LIMIT_HIGH, REG_GCM_LIMIT_LOW, REG_VOLUME_NEW_KEY, REG_VOLUME_OLD_KEY,
                      REG_VOLUME_SELECT, REG_VOLUME_SIZE, REG_VOLUME_WATERMARK, FULL, INJECT_DOUBLE,
-                     INJECT_PARITY, SWEEP_HALT, SWEEP_RESUME, SWEEP_START, ST_ECC_UNCORRECTABLE,
+                     INJECT_PARITY, SWEEP_HALT, SWEEP_RESUME, SWEEP_RUNNING, SWEEP_START, ST_ECC_UNCORRECTABLE,
                      ST_HOST_LINK_LOST, ST_KEY_PARITY, ST_MEDIA_LINK_LOST, ST_REFUSED_BOUND,
                      ST_REFUSED_MASK, ST_SRAM_RESTARTED, ST_SWEEP_HALTED, ST_WRITE_DROPPED)
 
@@ -742,6 +743,214 @@ def case_rate_mixed():
 
 
 # ----------------------------------------------------------------------------
+# Full sweep with colliding traffic, link drops and resets
+# ----------------------------------------------------------------------------
+# Estimated sweep pace beside the colliding traffic, used only to aim the
+# host commands at the stripes around the watermark.
+SWEEP_SECTOR_NS  = 12000
+COLLIDE_TICK_NS  = 50000
+LINK_RESTART_NS  = 200000
+HALT_DRAIN_NS    = 60000
+FILL_SEED        = 0x00100000
+COLLIDE_SEED     = 0x00200000
+
+
+class SweepTraffic:
+    """Host reads and writes of 1 to 8 sectors aimed at the estimated watermark."""
+
+    def __init__(self, case, size, seed):
+        self.case = case
+        self.size = size
+        self.random = random.Random(seed)
+        self.position = 0.0
+        self.stalled = 0
+        self.writes = 0
+        self.next_tag = 0
+        self.tags_once = False
+        self.used_tags = set()
+
+    # tags
+    def segment(self, tags_once):
+        # A segment with a host-side loss may use each tag only once, so that
+        # completions can be matched to commands after the loss.
+        self.tags_once = tags_once
+        self.used_tags = set()
+
+    def tag(self):
+        if self.tags_once:
+            if len(self.used_tags) > formats.MAX_TAG:
+                raise GeneratorError("%s: more than 32 commands in a segment with a host-side loss"
+                                     % self.case.name)
+            tag = min(set(range(formats.MAX_TAG + 1)) - self.used_tags)
+            self.used_tags.add(tag)
+            return tag
+        tag = self.next_tag
+        self.next_tag = (self.next_tag + 1) % (formats.MAX_TAG + 1)
+        return tag
+
+    # aim
+    def target(self, count):
+        stripe = int(self.position) // formats.STRIPE_SECTORS
+        choice = self.random.random()
+        if choice < 0.35:
+            edge = formats.STRIPE_SECTORS * (stripe + self.random.randint(1, 3))
+            lba = edge - (self.random.randint(1, count - 1) if count > 1 else 1)
+        elif choice < 0.7:
+            first = formats.STRIPE_SECTORS * (stripe + self.random.randint(0, 1))
+            lba = first + self.random.randint(0, formats.STRIPE_SECTORS - count)
+        else:
+            lba = int(self.position) + self.random.randint(-8, 32)
+        return max(0, min(self.size - count, lba))
+
+    def command(self):
+        count = self.random.randint(1, formats.MAX_COUNT)
+        lba = self.target(count)
+        if self.random.random() < 0.5:
+            seed = COLLIDE_SEED + formats.MAX_COUNT * self.writes
+            self.writes += 1
+            self.case.command(self.tag(), True, 0, lba, count, seed)
+        else:
+            self.case.command(self.tag(), False, 0, lba, count)
+
+    # time
+    def collide(self, until):
+        while self.position < min(until, self.size):
+            self.command()
+            self.case.after(COLLIDE_TICK_NS)
+            if self.stalled >= COLLIDE_TICK_NS:
+                self.stalled -= COLLIDE_TICK_NS
+            else:
+                self.position += (COLLIDE_TICK_NS - self.stalled) / SWEEP_SECTOR_NS
+                self.stalled = 0
+
+    def disrupt(self, kind, name, duration):
+        if kind == "L":
+            self.case.link_loss(name, duration)
+        else:
+            self.case.reset(name, duration)
+        if name.startswith("media") or name == "sram":
+            self.stalled += LINK_RESTART_NS if name != "sram" else 10000
+
+    def halt_and_resume(self, tags_once):
+        self.case.write(REG_SWEEP_CONTROL, SWEEP_HALT)
+        self.case.drain()
+        self.case.after(HALT_DRAIN_NS)
+        self.case.read(REG_SWEEP_STATUS, SWEEP_RUNNING)
+        self.segment(tags_once)
+        self.case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
+        self.position = max(0.0, self.position - formats.STRIPE_SECTORS)
+
+    def core_reset(self, end, tags_once):
+        self.case.reset("core", 2000)
+        restart = self.case.clock + LINK_RESTART_NS
+        self.case.drain()
+        self.case.at(restart)
+        recover_after_core_reset(self.case, self.size, end)
+        self.segment(tags_once)
+        self.position = max(0.0, self.position - 2 * formats.STRIPE_SECTORS)
+
+
+
+def recover_after_core_reset(case, size, end):
+    # Host recovery of a core reset with the sweep halted. The swept volume
+    # keeps the watermark restored from the sweep record.
+    case.read(REG_LINK_STATE, 0)
+    case.read(REG_STATUS, 0)
+    case.read(REG_SWEEP_STATUS, 0)
+    case.write(REG_STATUS, FULL)
+    for key in (KEY_A, KEY_B):
+        case.load_key(key)
+    case.write(REG_VOLUME_SELECT, 0)
+    case.write(REG_VOLUME_OLD_KEY, VALID | KEY_A.slot)
+    case.write(REG_VOLUME_NEW_KEY, VALID | KEY_B.slot)
+    case.write(REG_VOLUME_SIZE, size)
+    case.settle()
+    case.write(REG_SWEEP_VOLUME, 0)
+    case.write(REG_SWEEP_END, end)
+    case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
+
+
+def start_full_sweep(case, end):
+    case.write(REG_SWEEP_VOLUME, 0)
+    case.write(REG_SWEEP_END, end)
+    case.write(REG_SWEEP_CONTROL, SWEEP_START)
+
+
+def sweep_final_checks(case, read_back):
+    case.drain()
+    sweep_done_checks(case)
+    case.read(REG_STATUS, ST_HOST_LINK_LOST | ST_MEDIA_LINK_LOST | ST_SRAM_RESTARTED)
+    for number, lba in enumerate(read_back):
+        case.command(number, False, 0, lba, formats.MAX_COUNT)
+    case.drain()
+
+
+def case_sweep_full():
+    size = 0x400
+    case = Case("sweep_full", "whole-volume sweep with collisions, link drops and every domain reset",
+                release=True)
+    case.standard_setup(size=size)
+    for number in range(size // formats.MAX_COUNT):
+        lba = formats.MAX_COUNT * number
+        case.command(number % (formats.MAX_TAG + 1), True, 0, lba, formats.MAX_COUNT, FILL_SEED + lba)
+    case.drain()
+
+    # both links dropped, every domain reset once
+    traffic = SweepTraffic(case, size, 0x5EE9F011)
+    start_full_sweep(case, size)
+    traffic.collide(40)
+    traffic.disrupt("L", "media", 3000)
+    traffic.collide(120)
+    traffic.disrupt("X", "sram", 2000)
+    traffic.collide(200)
+    traffic.disrupt("X", "qspi", 2000)
+    traffic.collide(300)
+    traffic.disrupt("X", "media_tx", 2000)
+    traffic.collide(400)
+    traffic.halt_and_resume(tags_once=True)
+    traffic.collide(460)
+    traffic.disrupt("L", "host", 3000)
+    traffic.collide(520)
+    traffic.halt_and_resume(tags_once=True)
+    traffic.collide(580)
+    traffic.disrupt("X", "host_rx", 2000)
+    traffic.collide(640)
+    traffic.halt_and_resume(tags_once=True)
+    traffic.collide(700)
+    traffic.disrupt("X", "host_tx", 2000)
+    traffic.collide(760)
+    traffic.halt_and_resume(tags_once=True)
+    traffic.collide(820)
+    traffic.core_reset(size, tags_once=False)
+    traffic.collide(900)
+    traffic.disrupt("X", "media_rx", 2000)
+    traffic.collide(size)
+    sweep_final_checks(case, range(0, size, 0x40))
+    return case
+
+
+def case_sweep_full_ci():
+    size = 0x40
+    case = Case("sweep_full_ci", "short whole-volume sweep with collisions, a link drop and resets")
+    case.standard_setup(size=size)
+    case.written(0, range(size), KEY_A, FILL_SEED)
+    traffic = SweepTraffic(case, size, 0x5EE9C1)
+    traffic.segment(tags_once=True)
+    start_full_sweep(case, size)
+    traffic.collide(12)
+    traffic.disrupt("L", "media", 3000)
+    traffic.collide(24)
+    traffic.disrupt("X", "sram", 2000)
+    traffic.collide(36)
+    traffic.core_reset(size, tags_once=False)
+    traffic.collide(48)
+    traffic.disrupt("X", "media_tx", 2000)
+    traffic.collide(size)
+    sweep_final_checks(case, [])
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Murphi counterexamples
 # ----------------------------------------------------------------------------
 # Model sector k of the wide geometry is LBA 6 + k of volume 0, so the swept
@@ -1109,6 +1318,8 @@ CASES = [
     case_sweep_link_loss,
     case_rate_host_3g6,
     case_rate_mixed,
+    case_sweep_full,
+    case_sweep_full_ci,
     case_murphi_release_after_watermark,
     case_murphi_drain_crossing,
     case_murphi_partial_lock_check,

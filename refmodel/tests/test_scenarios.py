@@ -55,6 +55,7 @@ class Generator(unittest.TestCase):
                     "sweep_ooo_ack", "sweep_drain_two_writes", "sweep_partial_read_lock", "sweep_sram_reset",
                     "sweep_fail_parity", "sweep_fail_ecc", "sweep_halt_two_stripes", "sweep_unwritten",
                     "sweep_resume_core_reset", "sweep_link_loss", "rate_host_3g6", "rate_mixed",
+                    "sweep_full", "sweep_full_ci",
                     "murphi_release_after_watermark", "murphi_drain_crossing", "murphi_partial_lock_check",
                     "murphi_admit_behind_waiter", "murphi_sram_reset_lookup",
                     "murphi_stale_read_after_core_reset", "murphi_write_in_bridge_core_reset",
