@@ -1,12 +1,12 @@
 # ============================================================================
-# release.mk : line coverage and netlist smoke test
+# release.mk : coverage, netlist smoke test and full sweep
 # ============================================================================
 
 COVERAGE_JOBS  ?= 4
 COVERAGE_OUT   := build/coverage
 COVERAGE_LIMIT := 90
 
-.PHONY: coverage coverage-build netlist-smoke netlist-build netlist-ram-check
+.PHONY: coverage coverage-build netlist-smoke netlist-build netlist-ram-check sweep-full
 
 # ----------------------------------------------------------------------------
 # Line coverage of the top-level cases
@@ -82,3 +82,19 @@ netlist-smoke: netlist-ram-check $(NETLIST_SIM)/obj/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $(NETLIST_SIM)/obj/tb_top --variant x --jobs 1 --timeout $(NETLIST_TIMEOUT) \
 	    --cases tests/netlist/smoke_cases.txt --misses /dev/null --out $(NETLIST_SIM)/run \
 	    +timeout_ns=5000000
+
+# ----------------------------------------------------------------------------
+# Full sweep with collisions, link drops and resets
+# ----------------------------------------------------------------------------
+# About 25 ms of simulated time, so it runs alone and outside CI.
+SWEEP_FULL_OUT     := $(TB_OUT)/sweep_full_$(VARIANT)
+SWEEP_FULL_TIMEOUT := 5400
+
+sweep-full: $(TB_OUT)/verilator_$(VARIANT)/tb_top
+	mkdir -p $(SWEEP_FULL_OUT)
+	echo sweep_full > $(SWEEP_FULL_OUT)/cases.txt
+	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs 1 --timeout $(SWEEP_FULL_TIMEOUT) \
+	    --cases $(SWEEP_FULL_OUT)/cases.txt --misses tests/known_misses.txt --out $(SWEEP_FULL_OUT) \
+	    +timeout_ns=60000000
+
+release: sweep-full
