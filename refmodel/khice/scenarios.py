@@ -751,6 +751,8 @@ SWEEP_SECTOR_NS  = 12000
 COLLIDE_TICK_NS  = 50000
 LINK_RESTART_NS  = 200000
 HALT_DRAIN_NS    = 60000
+SRAM_RESTART_NS  = 10000
+HOST_LOSS_LEAD   = 4
 FILL_SEED        = 0x00100000
 COLLIDE_SEED     = 0x00200000
 
@@ -767,25 +769,35 @@ class SweepTraffic:
         self.writes = 0
         self.next_tag = 0
         self.tags_once = False
+        self.tick_ns = COLLIDE_TICK_NS
         self.used_tags = set()
+        self.retired = set()
 
     # tags
-    def segment(self, tags_once):
+    def segment(self, tags_once, tick_ns=COLLIDE_TICK_NS):
         # A segment with a host-side loss may use each tag only once, so that
         # completions can be matched to commands after the loss.
         self.tags_once = tags_once
+        self.tick_ns = tick_ns
         self.used_tags = set()
 
+    def retire(self):
+        # The checker gives a command that may have been lost the next log
+        # episode of its tag that fits, so a tag used before a host-side loss
+        # is never used again.
+        self.retired |= self.used_tags
+
     def tag(self):
+        pool = [tag for tag in range(formats.MAX_TAG + 1) if tag not in self.retired]
         if self.tags_once:
-            if len(self.used_tags) > formats.MAX_TAG:
-                raise GeneratorError("%s: more than 32 commands in a segment with a host-side loss"
-                                     % self.case.name)
-            tag = min(set(range(formats.MAX_TAG + 1)) - self.used_tags)
-            self.used_tags.add(tag)
-            return tag
-        tag = self.next_tag
-        self.next_tag = (self.next_tag + 1) % (formats.MAX_TAG + 1)
+            free = [tag for tag in pool if tag not in self.used_tags]
+            if not free:
+                raise GeneratorError("%s: no tag left in a segment with a host-side loss" % self.case.name)
+            tag = free[0]
+        else:
+            tag = min((tag for tag in pool if tag >= self.next_tag), default=pool[0])
+            self.next_tag = tag + 1
+        self.used_tags.add(tag)
         return tag
 
     # aim
@@ -813,42 +825,62 @@ class SweepTraffic:
             self.case.command(self.tag(), False, 0, lba, count)
 
     # time
+    def tick(self):
+        self.command()
+        self.case.after(self.tick_ns)
+        if self.stalled >= self.tick_ns:
+            self.stalled -= self.tick_ns
+        else:
+            self.position += (self.tick_ns - self.stalled) / SWEEP_SECTOR_NS
+            self.stalled = 0
+
     def collide(self, until):
         while self.position < min(until, self.size):
-            self.command()
-            self.case.after(COLLIDE_TICK_NS)
-            if self.stalled >= COLLIDE_TICK_NS:
-                self.stalled -= COLLIDE_TICK_NS
-            else:
-                self.position += (COLLIDE_TICK_NS - self.stalled) / SWEEP_SECTOR_NS
-                self.stalled = 0
+            self.tick()
+
+    def collide_commands(self, number):
+        for _ in range(number):
+            self.tick()
 
     def disrupt(self, kind, name, duration):
         if kind == "L":
             self.case.link_loss(name, duration)
         else:
             self.case.reset(name, duration)
-        if name.startswith("media") or name == "sram":
-            self.stalled += LINK_RESTART_NS if name != "sram" else 10000
+        if name.startswith("host") or name == "core":
+            self.retire()
+        if name.startswith("media"):
+            self.stalled += LINK_RESTART_NS
+        elif name == "sram":
+            self.stalled += SRAM_RESTART_NS
 
-    def halt_and_resume(self, tags_once):
+    def halt_and_resume(self):
         self.case.write(REG_SWEEP_CONTROL, SWEEP_HALT)
         self.case.drain()
         self.case.after(HALT_DRAIN_NS)
         self.case.read(REG_SWEEP_STATUS, SWEEP_RUNNING)
-        self.segment(tags_once)
+        self.segment(tags_once=True, tick_ns=2 * COLLIDE_TICK_NS)
         self.case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
         self.position = max(0.0, self.position - formats.STRIPE_SECTORS)
 
-    def core_reset(self, end, tags_once):
-        self.case.reset("core", 2000)
+    def core_reset(self, end):
+        self.disrupt("X", "core", 2000)
         restart = self.case.clock + LINK_RESTART_NS
         self.case.drain()
         self.case.at(restart)
         recover_after_core_reset(self.case, self.size, end)
-        self.segment(tags_once)
+        self.segment(tags_once=False)
         self.position = max(0.0, self.position - 2 * formats.STRIPE_SECTORS)
 
+    def finish(self, read_back):
+        case = self.case
+        case.drain()
+        sweep_done_checks(case)
+        case.read(REG_STATUS, ST_HOST_LINK_LOST | ST_MEDIA_LINK_LOST | ST_SRAM_RESTARTED)
+        self.segment(tags_once=False)
+        for lba in read_back:
+            case.command(self.tag(), False, 0, lba, formats.MAX_COUNT)
+        case.drain()
 
 
 def recover_after_core_reset(case, size, end):
@@ -876,15 +908,6 @@ def start_full_sweep(case, end):
     case.write(REG_SWEEP_CONTROL, SWEEP_START)
 
 
-def sweep_final_checks(case, read_back):
-    case.drain()
-    sweep_done_checks(case)
-    case.read(REG_STATUS, ST_HOST_LINK_LOST | ST_MEDIA_LINK_LOST | ST_SRAM_RESTARTED)
-    for number, lba in enumerate(read_back):
-        case.command(number, False, 0, lba, formats.MAX_COUNT)
-    case.drain()
-
-
 def case_sweep_full():
     size = 0x400
     case = Case("sweep_full", "whole-volume sweep with collisions, link drops and every domain reset",
@@ -895,37 +918,34 @@ def case_sweep_full():
         case.command(number % (formats.MAX_TAG + 1), True, 0, lba, formats.MAX_COUNT, FILL_SEED + lba)
     case.drain()
 
-    # both links dropped, every domain reset once
+    # media side and SRAM
     traffic = SweepTraffic(case, size, 0x5EE9F011)
     start_full_sweep(case, size)
     traffic.collide(40)
     traffic.disrupt("L", "media", 3000)
-    traffic.collide(120)
+    traffic.collide(140)
     traffic.disrupt("X", "sram", 2000)
-    traffic.collide(200)
+    traffic.collide(240)
     traffic.disrupt("X", "qspi", 2000)
-    traffic.collide(300)
+    traffic.collide(360)
     traffic.disrupt("X", "media_tx", 2000)
-    traffic.collide(400)
-    traffic.halt_and_resume(tags_once=True)
-    traffic.collide(460)
-    traffic.disrupt("L", "host", 3000)
-    traffic.collide(520)
-    traffic.halt_and_resume(tags_once=True)
-    traffic.collide(580)
-    traffic.disrupt("X", "host_rx", 2000)
-    traffic.collide(640)
-    traffic.halt_and_resume(tags_once=True)
-    traffic.collide(700)
-    traffic.disrupt("X", "host_tx", 2000)
-    traffic.collide(760)
-    traffic.halt_and_resume(tags_once=True)
-    traffic.collide(820)
-    traffic.core_reset(size, tags_once=False)
-    traffic.collide(900)
+    traffic.collide(480)
+
+    # host side, one loss per segment between halts
+    for kind, name, until in (("L", "host", 560), ("X", "host_rx", 640), ("X", "host_tx", 720)):
+        traffic.halt_and_resume()
+        traffic.collide_commands(HOST_LOSS_LEAD)
+        traffic.disrupt(kind, name, 3000 if kind == "L" else 2000)
+        traffic.collide(until)
+
+    # core reset, then the last stretch
+    traffic.halt_and_resume()
+    traffic.collide_commands(HOST_LOSS_LEAD)
+    traffic.core_reset(size)
+    traffic.collide(880)
     traffic.disrupt("X", "media_rx", 2000)
     traffic.collide(size)
-    sweep_final_checks(case, range(0, size, 0x40))
+    traffic.finish(range(0, size, 0x40))
     return case
 
 
@@ -942,11 +962,9 @@ def case_sweep_full_ci():
     traffic.collide(24)
     traffic.disrupt("X", "sram", 2000)
     traffic.collide(36)
-    traffic.core_reset(size, tags_once=False)
-    traffic.collide(48)
-    traffic.disrupt("X", "media_tx", 2000)
+    traffic.core_reset(size)
     traffic.collide(size)
-    sweep_final_checks(case, [])
+    traffic.finish([])
     return case
 
 
