@@ -863,13 +863,13 @@ class SweepTraffic:
         self.case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
         self.position = max(0.0, self.position - formats.STRIPE_SECTORS)
 
-    def core_reset(self, end):
+    def core_reset(self, end, tick_ns=COLLIDE_TICK_NS):
         self.disrupt("X", "core", 2000)
         restart = self.case.clock + LINK_RESTART_NS
         self.case.drain()
         self.case.at(restart)
         recover_after_core_reset(self.case, self.size, end)
-        self.segment(tags_once=False)
+        self.segment(tags_once=False, tick_ns=tick_ns)
         self.position = max(0.0, self.position - 2 * formats.STRIPE_SECTORS)
 
     def finish(self, read_back):
@@ -951,18 +951,21 @@ def case_sweep_full():
 
 def case_sweep_full_ci():
     size = 0x40
-    case = Case("sweep_full_ci", "short whole-volume sweep with collisions, a link drop and resets")
+    case = Case("sweep_full_ci", "short whole-volume sweep with collisions, resets and a link drop")
     case.standard_setup(size=size)
     case.written(0, range(size), KEY_A, FILL_SEED)
     traffic = SweepTraffic(case, size, 0x5EE9C1)
-    traffic.segment(tags_once=True)
+    traffic.segment(tags_once=True, tick_ns=2 * COLLIDE_TICK_NS)
     start_full_sweep(case, size)
     traffic.collide(12)
-    traffic.disrupt("L", "media", 3000)
-    traffic.collide(24)
     traffic.disrupt("X", "sram", 2000)
+    traffic.collide(24)
+    traffic.core_reset(size, tick_ns=2 * COLLIDE_TICK_NS)
+
+    # The media link drops in the last pass, so nothing after it can restart
+    # a sweep that the drop has wrongly stopped.
     traffic.collide(36)
-    traffic.core_reset(size)
+    traffic.disrupt("L", "media", 3000)
     traffic.collide(size)
     traffic.finish([])
     return case
