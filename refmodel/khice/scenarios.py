@@ -918,31 +918,34 @@ def case_sweep_full():
         case.command(number % (formats.MAX_TAG + 1), True, 0, lba, formats.MAX_COUNT, FILL_SEED + lba)
     case.drain()
 
-    # media side and SRAM
+    # SRAM and QSPI
     traffic = SweepTraffic(case, size, 0x5EE9F011)
     start_full_sweep(case, size)
-    traffic.collide(40)
-    traffic.disrupt("L", "media", 3000)
-    traffic.collide(140)
+    traffic.collide(100)
     traffic.disrupt("X", "sram", 2000)
-    traffic.collide(240)
+    traffic.collide(200)
     traffic.disrupt("X", "qspi", 2000)
-    traffic.collide(360)
-    traffic.disrupt("X", "media_tx", 2000)
-    traffic.collide(480)
+    traffic.collide(300)
 
     # host side, one loss per segment between halts
-    for kind, name, until in (("L", "host", 560), ("X", "host_rx", 640), ("X", "host_tx", 720)):
+    for kind, name, until in (("L", "host", 380), ("X", "host_rx", 460), ("X", "host_tx", 540)):
         traffic.halt_and_resume()
         traffic.collide_commands(HOST_LOSS_LEAD)
         traffic.disrupt(kind, name, 3000 if kind == "L" else 2000)
         traffic.collide(until)
 
-    # core reset, then the last stretch
+    # core reset
     traffic.halt_and_resume()
     traffic.collide_commands(HOST_LOSS_LEAD)
     traffic.core_reset(size)
-    traffic.collide(880)
+
+    # Media-side losses come in the last pass, which must finish, so a loss
+    # that wrongly stops the sweep is not hidden by a later resume.
+    traffic.collide(660)
+    traffic.disrupt("L", "media", 3000)
+    traffic.collide(780)
+    traffic.disrupt("X", "media_tx", 2000)
+    traffic.collide(900)
     traffic.disrupt("X", "media_rx", 2000)
     traffic.collide(size)
     traffic.finish(range(0, size, 0x40))
