@@ -747,7 +747,7 @@ def case_rate_mixed():
 # ----------------------------------------------------------------------------
 # Estimated sweep pace beside the colliding traffic, used only to aim the
 # host commands at the stripes around the watermark.
-SWEEP_SECTOR_NS  = 12000
+SWEEP_SECTOR_NS  = 8500
 COLLIDE_TICK_NS  = 50000
 LINK_RESTART_NS  = 200000
 HALT_DRAIN_NS    = 60000
@@ -941,11 +941,11 @@ def case_sweep_full():
 
     # Media-side losses come in the last pass, which must finish, so a loss
     # that wrongly stops the sweep is not hidden by a later resume.
-    traffic.collide(660)
+    traffic.collide(620)
     traffic.disrupt("L", "media", 3000)
-    traffic.collide(780)
+    traffic.collide(720)
     traffic.disrupt("X", "media_tx", 2000)
-    traffic.collide(900)
+    traffic.collide(820)
     traffic.disrupt("X", "media_rx", 2000)
     traffic.collide(size)
     traffic.finish(range(0, size, 0x40))
@@ -967,7 +967,7 @@ def case_sweep_full_ci():
 
     # The media link drops in the last pass, so nothing after it can restart
     # a sweep that the drop has wrongly stopped.
-    traffic.collide(36)
+    traffic.collide(32)
     traffic.disrupt("L", "media", 3000)
     traffic.collide(size)
     traffic.finish([])
