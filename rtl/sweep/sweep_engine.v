@@ -791,8 +791,11 @@ module sweep_engine (
     wire write_here = (sector[{sf_stripe, sf_sector}] == SEC_WRITE);
     wire retry_ecc  = (sf_code == 3'd4) && !reread[sf_stripe][sf_sector];
 
+    // A read frame of a session that has ended can arrive cut and reported as
+    // failed. Its stripe is recovering and reads the sector again, so only
+    // the new read can fail the sweep.
     wire fail_ack     = event_write_ack && ack_here && (sc_status != 2'd0);
-    wire fail_read    = event_read && read_here && (sr_kind == 2'd3);
+    wire fail_read    = event_read && read_here && (sr_kind == 2'd3) && !recovering[sr_stripe] && !media_link_lost;
     wire fail_write   = event_write && write_here && sf_outcome[0] && !retry_ecc;
     wire fail_encrypt = se_valid && se_ready && se_refused;
     wire fail_any     = fail_ack || fail_read || fail_write || fail_encrypt;
