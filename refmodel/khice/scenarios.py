@@ -745,9 +745,10 @@ def case_rate_mixed():
 # ----------------------------------------------------------------------------
 # Full sweep with colliding traffic, link drops and resets
 # ----------------------------------------------------------------------------
-# Estimated sweep pace beside the colliding traffic, used only to aim the
-# host commands at the stripes around the watermark.
-SWEEP_SECTOR_NS  = 8500
+# Sweep pace beside the colliding traffic, as measured in the first runs of
+# the two cases, used only to aim the host commands at the watermark.
+FULL_SECTOR_NS   = 13000
+SHORT_SECTOR_NS  = 8500
 COLLIDE_TICK_NS  = 50000
 LINK_RESTART_NS  = 200000
 HALT_DRAIN_NS    = 60000
@@ -760,9 +761,10 @@ COLLIDE_SEED     = 0x00200000
 class SweepTraffic:
     """Host reads and writes of 1 to 8 sectors aimed at the estimated watermark."""
 
-    def __init__(self, case, size, seed):
+    def __init__(self, case, size, seed, sector_ns):
         self.case = case
         self.size = size
+        self.sector_ns = sector_ns
         self.random = random.Random(seed)
         self.position = 0.0
         self.stalled = 0
@@ -831,7 +833,7 @@ class SweepTraffic:
         if self.stalled >= self.tick_ns:
             self.stalled -= self.tick_ns
         else:
-            self.position += (self.tick_ns - self.stalled) / SWEEP_SECTOR_NS
+            self.position += (self.tick_ns - self.stalled) / self.sector_ns
             self.stalled = 0
 
     def collide(self, until):
@@ -919,7 +921,7 @@ def case_sweep_full():
     case.drain()
 
     # SRAM and QSPI
-    traffic = SweepTraffic(case, size, 0x5EE9F011)
+    traffic = SweepTraffic(case, size, 0x5EE9F011, FULL_SECTOR_NS)
     start_full_sweep(case, size)
     traffic.collide(100)
     traffic.disrupt("X", "sram", 2000)
@@ -957,7 +959,7 @@ def case_sweep_full_ci():
     case = Case("sweep_full_ci", "short whole-volume sweep with collisions, resets and a link drop")
     case.standard_setup(size=size)
     case.written(0, range(size), KEY_A, FILL_SEED)
-    traffic = SweepTraffic(case, size, 0x5EE9C1)
+    traffic = SweepTraffic(case, size, 0x5EE9C1, SHORT_SECTOR_NS)
     traffic.segment(tags_once=True, tick_ns=2 * COLLIDE_TICK_NS)
     start_full_sweep(case, size)
     traffic.collide(12)
