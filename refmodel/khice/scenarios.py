@@ -754,6 +754,7 @@ LINK_RESTART_NS  = 200000
 HALT_DRAIN_NS    = 60000
 SRAM_RESTART_NS  = 10000
 HOST_LOSS_LEAD   = 4
+FILL_MARGIN      = 1.15
 FILL_SEED        = 0x00100000
 COLLIDE_SEED     = 0x00200000
 
@@ -915,10 +916,15 @@ def case_sweep_full():
     case = Case("sweep_full", "whole-volume sweep with collisions, link drops and every domain reset",
                 release=True)
     case.standard_setup(size=size)
+    fill_start = case.clock
     for number in range(size // formats.MAX_COUNT):
         lba = formats.MAX_COUNT * number
         case.command(number % (formats.MAX_TAG + 1), True, 0, lba, formats.MAX_COUNT, FILL_SEED + lba)
     case.drain()
+
+    # The sweep starts at a T line well after the fill's estimated end, so
+    # the aim below runs from the real start.
+    case.at(fill_start + FILL_MARGIN * (case.clock - fill_start))
 
     # SRAM and QSPI
     traffic = SweepTraffic(case, size, 0x5EE9F011, FULL_SECTOR_NS)
