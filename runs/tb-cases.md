@@ -146,3 +146,175 @@ stitched variant X netlist, and the model check passed (24 commands, 40
 media sectors, 380 s of wall time after a Verilator build of about 40 min).
 
 Not run: the release-only rate cases `rate_host_3g6` and `rate_mixed`.
+
+## Full sweep cases
+
+`sweep_full` writes volume 0 of 1,024 sectors through the host in 8-sector
+writes and then sweeps it from key slot 1 to slot 2. During the sweep the host
+issues reads and writes of 1 to 8 sectors, about half of them across a stripe
+edge, aimed at the stripes at and just ahead of the watermark that the
+generator estimates from a measured sweep pace (13 us a sector). Both links
+are dropped once and every clock domain is reset once. `sweep_full_ci` is the
+CI version, with 64 sectors from a media image, an SRAM reset, a core reset
+and a media link drop (pace 8.5 us). Both are written by
+`python3 -m khice.scenarios`. `make sweep-full` runs the long case and is part
+of `make release`, and `sweep_full_ci` is in `tests/ci_cases.txt`.
+
+The disruptions of each case are listed below in their order. The host-side
+losses each sit in a pass that the host ends with a halt and a resume, because
+the checker matches completions to commands after such a loss only when each
+tag is used once between two `D` lines. After the core reset the host recovers
+as in the Specification, section 4.5: it reloads both keys, writes the volume
+registers and resumes, and keeps the watermark that the sweep record restored.
+The media-side losses come in the last pass, which must finish without host
+action.
+
+| Case | Passes ended by a halt or a core reset | Last pass |
+|---|---|---|
+| sweep_full | SRAM reset and QSPI reset; host link drop; host RX reset; host TX reset; core reset | media link drop, media TX reset, media RX reset |
+| sweep_full_ci | SRAM reset and core reset | media link drop |
+
+### Checks
+
+The reference model checks every host read and the final media image
+bit-exactly, as in every case. Commit fa4e375 added two checks. A pass whose
+only disruptions are host or media link losses is now settled at `D` like an
+undisturbed one, because such a loss only pauses the sweep, so every sector
+must have been visited and SWEEP_STATUS must read done. Before, the model let
+every sector of such a pass stay under the old key. The checker then audits
+each sector of a finished sweep against the media write log. The sweep writes
+of a sector are its stored media writes less the host writes stored there,
+taken as a range where a host write may or may not have been stored. The audit
+fails a sector in the three cases below.
+
+| Fault | Rule |
+|---|---|
+| skipped | its final metadata does not name the new key and generation |
+| encrypted twice | its fewest possible sweep writes exceed one plus the host writes under the old key made after the sweep started |
+| not written | it was under the old key at the start, and it has no sweep write and no host write under the new key that can have replaced it |
+
+The audit was run on the log of the passing `sweep_full_ci` run below, each
+time with one edit at LBA 0x2c, which no host command touches. Each edited log
+was checked by the checker of this branch, by the audit alone and by the
+checker of commit a561a34. The results are given below.
+
+| Edit of the log | Checker | Audit alone | Checker at a561a34 |
+|---|---|---|---|
+| sweep MWRITE of 0x2c removed | FAIL, stored 0 times, model expects 1 | FAIL, no sweep write logged | FAIL |
+| sweep MWRITE of 0x2c doubled | FAIL, stored 2 times | FAIL, encrypted at least 2 times | FAIL |
+| MWRITE removed and the final image of 0x2c put back under the old key | FAIL, metadata of sector 0:2c differs | FAIL, skipped, final metadata names slot 1 | PASS |
+
+The last row is the sector that a sweep stopped by a link loss leaves behind.
+
+### First runs and the fault they found
+
+The first run of `sweep_full_ci` failed its check with two GRANTs for tag 3.
+A write given up at the core reset had logged its GRANT, and the next command
+with that tag took the same log episode. The checker also gives a command that
+may have been lost the next episode of its tag that fits, so the generator now
+never uses a tag again once it has been used before a host-side loss (commit
+1fd9b50).
+
+A later version dropped the media link early and reset the core after it. It
+passed, but its log read SWEEP_STATUS 0xA (halted and failed) right after the
+core reset. A copy of it cut before the core reset ended with SWEEP_STATUS 0xA
+and the 44 sectors from LBA 0x14 up still under the old key. The checker of
+this branch failed that log, and the checker of a561a34 passed it. A monitor
+on the sweep engine showed the cause. The media link drop cut the sweep
+MEDIA_READ frame of LBA 0x18, the media transport reported the cut frame as a
+failed read 8.9 us later, and the sweep engine failed the sweep on it,
+although the stripe was recovering and would have read the sector again, as
+the Specification, sections 5.6 and 5.8, requires. Commit 0962993 counts a
+read failure only when its stripe is not recovering from a link loss.
+
+The cases were then reordered so that a later resume cannot restart a sweep
+that a media loss has wrongly stopped (commits 09407e8 and dbf0a04) and
+re-aimed (c11e779). The runs before and after the fix are compared below.
+
+| Run | RTL | SWEEP_STATUS at the end | Checker |
+|---|---|---|---|
+| copy cut before the core reset | a561a34 | 0xA | FAIL, metadata of sector 0:14 differs |
+| the same | 0962993 | 0x4 | PASS, 7 commands, 4 register reads, 64 media sectors |
+| sweep_full_ci of c11e779 | a561a34 | 0xA, watermark 0x2c | FAIL, R 20c reads 0000000a, expected 00000004 |
+| sweep_full_ci of c11e779 | 0962993 | 0x4, watermark 0x40 | PASS, 9 commands, 12 register reads, 64 media sectors |
+
+### Runs
+
+The runs below used Verilator binaries built by the rule of `tb/tb.mk` from
+the RTL of commit 0962993, with each scenario as committed in the commit
+named. The machine was shared with other jobs at a load average of about 30
+on 15 cores, so the CPU time of the simulator is given beside the wall time.
+
+| Case | Scenario | Simulated (ms) | Wall time | CPU time (s) | Checker |
+|---|---|---|---|---|---|
+| sweep_full_ci, alone | c11e779 | 3.04 | 6 min 7 s | 200 | PASS, 9 commands, 12 register reads, 64 media sectors |
+| sweep_full_ci, in `make tb-ci` | c11e779 | 3.04 | 362 s | | PASS, the same |
+| sweep_full, run 1 | c11e779 | 24.77 | 51 min 6 s | 1,769 | PASS, 312 commands, 16 register reads, 1024 media sectors |
+| sweep_full, run 2 | bceabee | 28.99 | 38 min 3 s | 1,871 | PASS, 397 commands, 16 register reads, 1024 media sectors |
+
+The sweep audit passed on every one of these logs. `make TB_OUT=build/tbfix
+TB_JOBS=3 tb-ci` ran all 43 CI cases on the same binary in 61 min 48 s, and
+all passed. In run 1 the sweep wrote far slower than the estimate of that
+commit, and at the core reset it stood at LBA 0x136 where the generator
+expected LBA 590, so most later commands fell 250 sectors or more ahead of the
+watermark. The pace was then measured at 13 us a sector and the start of the
+sweep tied to a T line after the fill. In run 2 the sweep stood within about
+50 sectors of the estimate at every disruption from the SRAM reset to the
+media TX reset, as listed below.
+
+| Disruption | Time (ms) | Estimated LBA | Media writes just before |
+|---|---|---|---|
+| SRAM reset | 12.19 | 104 | 0x50 to 0x6b |
+| QSPI reset | 13.49 | 203 | 0xae to 0xb1 |
+| host link drop | 15.26 | 326 | 0x112 to 0x115 |
+| host RX reset | 16.52 | 410 | 0x17b to 0x17e |
+| host TX reset | 17.69 | 487 | 0x1d0 to 0x1de |
+| core reset | 18.85 | 563 | 0x22e to 0x232 |
+| media link drop | 20.03 | 620 | 0x260 to 0x263 |
+| media TX reset | 21.53 | 720 | 0x2a2 to 0x2dd |
+| media RX reset | 23.03 | 820 | none since 21.46 ms |
+
+A first attempt of `sweep_full` on the RTL before the fix, with an older
+scenario that dropped the media link early in the sweep, showed no sweep
+write from the drop at 10.16 ms until the resume after the first halt at
+16.0 ms, the same fault. It was stopped there.
+
+### Media TX reset that stopped media traffic
+
+In run 2 the media TX reset at 21.53 ms stopped all media traffic for
+1.5 ms. A monitor on the scheduler showed the media session open again
+157 us after the reset, and host lookups were answered, but no MEDIA_WRITE
+reached the bridge. The host commands of the pass waited until the media RX
+reset at 23.03 ms took the link down again, when they completed LINK_LOST,
+and the sweep then went on and finished. In run 1 media writes came again
+180 us after the same reset, and two copies of `sweep_full_ci` with a media
+TX reset in place of, or 50 us before, its media link drop passed. The
+checker passed run 2 because the model sets no time limit. Without the RX
+reset the final `D` would have failed after 2 ms without progress. The fault
+lies behind the session, in the link endpoint, the media transport or the
+scheduler, and its cause has not been found.
+
+### Not met or not checked
+
+`sweep_full_ci` takes 200 s of CPU time alone, and 362 s of wall time inside
+`make tb-ci` on the shared machine, which is above the aim of about three
+minutes. Of its 3.04 ms of simulated time, 1.75 ms is the lock-table clear
+before the scenario starts, and the core reset and the media link drop cost
+about 0.2 ms of retraining each.
+
+The host commands are aimed by an estimated pace and not by the engine's
+watermark. A rough split of the media writes of run 2 into sweep and host
+writes puts 58 of the 268 commands issued during the sweep within one stripe
+behind to two stripes ahead of the sweep's latest writes, and most of the
+rest further ahead.
+
+The model has three gaps that the cases work around. It gives a command
+that may have been lost the next log episode of its tag that fits, so the
+cases never use such a tag again. It predicts SWEEP_STATUS 0 after a core
+reset, while the RTL reads 0x2 (halted), as the Specification, section 5.6,
+gives, so the cases read it unchecked. It leaves the failed bit open after a
+halt, so a sweep failure in a pass ended by a halt is hidden by the resume,
+and the cases keep the media-side losses in the last pass.
+
+Not run: variant G, the Icarus four-state run and the netlist with these
+cases, and `sweep_full` to its end on the RTL before the fix.
