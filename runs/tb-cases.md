@@ -178,8 +178,9 @@ action.
 
 The reference model checks every host read and the final media image
 bit-exactly, as in every case. Commit fa4e375 added two checks. A pass whose
-only disruptions are host or media link losses is now settled at `D` like an
-undisturbed one, because such a loss only pauses the sweep, so every sector
+only disruptions are link drops or resets of a link's RX or TX domain is now
+settled at `D` like an undisturbed one, because such a loss only pauses the
+sweep, so every sector
 must have been visited and SWEEP_STATUS must read done. Before, the model let
 every sector of such a pass stay under the old key. The checker then audits
 each sector of a finished sweep against the media write log. The sweep writes
