@@ -291,9 +291,19 @@ and the sweep then went on and finished. In run 1 media writes came again
 180 us after the same reset, and two copies of `sweep_full_ci` with a media
 TX reset in place of, or 50 us before, its media link drop passed. The
 checker passed run 2 because the model sets no time limit. Without the RX
-reset the final `D` would have failed after 2 ms without progress. The fault
-lies behind the session, in the link endpoint, the media transport or the
-scheduler, and its cause has not been found.
+reset the final `D` would have failed after 2 ms without progress.
+
+A second monitor, on the credits of the media link, narrowed it down. The
+link was up again at 21.688 ms with fresh counters, and the engine
+advertised its full receive capacities of 16, 48 and 48 blocks. The bridge
+sent 48 blocks of class 1 (host read data) by 21.698 ms and then had no
+credit left, because the engine's class 1 limit stayed at 48 blocks. The core
+side freed no class 1 block after the reset, while class 0 blocks were freed
+as before. The class 1 receive path of the media link, the core side of
+`link_rx_fifo` or the media transport's read frames, therefore stays stuck
+after a reset of the media TX domain alone. That the reset caught a class 1
+frame partly read is likely but was not shown. The fault lies outside the
+sweep engine and the top level and is not fixed here.
 
 ### Not met or not checked
 
