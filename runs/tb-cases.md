@@ -252,8 +252,10 @@ on 15 cores, so the CPU time of the simulator is given beside the wall time.
 | sweep_full_ci, in `make tb-ci` | c11e779 | 3.04 | 362 s | | PASS, the same |
 | sweep_full, run 1 | c11e779 | 24.77 | 51 min 6 s | 1,769 | PASS, 312 commands, 16 register reads, 1024 media sectors |
 | sweep_full, run 2 | bceabee | 28.99 | 38 min 3 s | 1,871 | PASS, 397 commands, 16 register reads, 1024 media sectors |
+| sweep_full, `make TB_OUT=build/tbfix sweep-full` | bceabee | 28.99 | 34 min 47 s | 2,028 | PASS, the same, with a log identical to that of run 2 |
 
-The sweep audit passed on every one of these logs. `make TB_OUT=build/tbfix
+The sweep audit passed on every one of these logs, and the CPU time of the
+release target includes its checker. `make TB_OUT=build/tbfix
 TB_JOBS=3 tb-ci` ran all 43 CI cases on the same binary in 61 min 48 s, and
 all passed. In run 1 the sweep wrote far slower than the estimate of that
 commit, and at the core reset it stood at LBA 0x136 where the generator
