@@ -3,6 +3,7 @@
 # ============================================================================
 import argparse
 import os
+import random
 import sys
 
 from . import crypto
@@ -14,7 +15,7 @@ from .engine import (Engine, Observer, REG_DEBUG_INJECT, REG_ID, REG_IRQ_ENABLE,
                      REG_SWEEP_STATUS, REG_SWEEP_VOLUME, REG_GCM_SLOT, REG_GCM_COUNTER_HIGH,
                      REG_GCM_COUNTER_LOW, REG_GCM_LIMIT_HIGH, REG_GCM_LIMIT_LOW, REG_VOLUME_NEW_KEY, REG_VOLUME_OLD_KEY,
                      REG_VOLUME_SELECT, REG_VOLUME_SIZE, REG_VOLUME_WATERMARK, FULL, INJECT_DOUBLE,
-                     INJECT_PARITY, SWEEP_HALT, SWEEP_RESUME, SWEEP_START, ST_ECC_UNCORRECTABLE,
+                     INJECT_PARITY, SWEEP_HALT, SWEEP_RESUME, SWEEP_RUNNING, SWEEP_START, ST_ECC_UNCORRECTABLE,
                      ST_HOST_LINK_LOST, ST_KEY_PARITY, ST_MEDIA_LINK_LOST, ST_REFUSED_BOUND,
                      ST_REFUSED_MASK, ST_SRAM_RESTARTED, ST_SWEEP_HALTED, ST_WRITE_DROPPED)
 
@@ -811,6 +812,246 @@ def case_rate_mixed():
 
 
 # ----------------------------------------------------------------------------
+# Full sweep with colliding traffic, link drops and resets
+# ----------------------------------------------------------------------------
+# Sweep pace beside the colliding traffic, as measured in the first runs of
+# the two cases, used only to aim the host commands at the watermark.
+FULL_SECTOR_NS   = 13000
+SHORT_SECTOR_NS  = 8500
+COLLIDE_TICK_NS  = 50000
+LINK_RESTART_NS  = 200000
+HALT_DRAIN_NS    = 60000
+SRAM_RESTART_NS  = 10000
+HOST_LOSS_LEAD   = 4
+FILL_MARGIN      = 1.15
+FILL_SEED        = 0x00100000
+COLLIDE_SEED     = 0x00200000
+
+
+class SweepTraffic:
+    """Host reads and writes of 1 to 8 sectors aimed at the estimated watermark."""
+
+    def __init__(self, case, size, seed, sector_ns):
+        self.case = case
+        self.size = size
+        self.sector_ns = sector_ns
+        self.random = random.Random(seed)
+        self.position = 0.0
+        self.stalled = 0
+        self.writes = 0
+        self.next_tag = 0
+        self.tags_once = False
+        self.tick_ns = COLLIDE_TICK_NS
+        self.used_tags = set()
+        self.retired = set()
+
+    # tags
+    def segment(self, tags_once, tick_ns=COLLIDE_TICK_NS):
+        # A segment with a host-side loss may use each tag only once, so that
+        # completions can be matched to commands after the loss.
+        self.tags_once = tags_once
+        self.tick_ns = tick_ns
+        self.used_tags = set()
+
+    def retire(self):
+        # The checker gives a command that may have been lost the next log
+        # episode of its tag that fits, so a tag used before a host-side loss
+        # is never used again.
+        self.retired |= self.used_tags
+
+    def tag(self):
+        pool = [tag for tag in range(formats.MAX_TAG + 1) if tag not in self.retired]
+        if self.tags_once:
+            free = [tag for tag in pool if tag not in self.used_tags]
+            if not free:
+                raise GeneratorError("%s: no tag left in a segment with a host-side loss" % self.case.name)
+            tag = free[0]
+        else:
+            tag = min((tag for tag in pool if tag >= self.next_tag), default=pool[0])
+            self.next_tag = tag + 1
+        self.used_tags.add(tag)
+        return tag
+
+    # aim
+    def target(self, count):
+        stripe = int(self.position) // formats.STRIPE_SECTORS
+        choice = self.random.random()
+        if choice < 0.35:
+            edge = formats.STRIPE_SECTORS * (stripe + self.random.randint(1, 3))
+            lba = edge - (self.random.randint(1, count - 1) if count > 1 else 1)
+        elif choice < 0.7:
+            first = formats.STRIPE_SECTORS * (stripe + self.random.randint(0, 1))
+            lba = first + self.random.randint(0, formats.STRIPE_SECTORS - count)
+        else:
+            lba = int(self.position) + self.random.randint(-8, 32)
+        return max(0, min(self.size - count, lba))
+
+    def command(self):
+        count = self.random.randint(1, formats.MAX_COUNT)
+        lba = self.target(count)
+        if self.random.random() < 0.5:
+            seed = COLLIDE_SEED + formats.MAX_COUNT * self.writes
+            self.writes += 1
+            self.case.command(self.tag(), True, 0, lba, count, seed)
+        else:
+            self.case.command(self.tag(), False, 0, lba, count)
+
+    # time
+    def tick(self):
+        self.command()
+        self.case.after(self.tick_ns)
+        if self.stalled >= self.tick_ns:
+            self.stalled -= self.tick_ns
+        else:
+            self.position += (self.tick_ns - self.stalled) / self.sector_ns
+            self.stalled = 0
+
+    def collide(self, until):
+        while self.position < min(until, self.size):
+            self.tick()
+
+    def collide_commands(self, number):
+        for _ in range(number):
+            self.tick()
+
+    def disrupt(self, kind, name, duration):
+        if kind == "L":
+            self.case.link_loss(name, duration)
+        else:
+            self.case.reset(name, duration)
+        if name.startswith("host") or name == "core":
+            self.retire()
+        if name.startswith("media"):
+            self.stalled += LINK_RESTART_NS
+        elif name == "sram":
+            self.stalled += SRAM_RESTART_NS
+
+    def halt_and_resume(self):
+        self.case.write(REG_SWEEP_CONTROL, SWEEP_HALT)
+        self.case.drain()
+        self.case.after(HALT_DRAIN_NS)
+        self.case.read(REG_SWEEP_STATUS, SWEEP_RUNNING)
+        self.segment(tags_once=True, tick_ns=2 * COLLIDE_TICK_NS)
+        self.case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
+        self.position = max(0.0, self.position - formats.STRIPE_SECTORS)
+
+    def core_reset(self, end, tick_ns=COLLIDE_TICK_NS):
+        self.disrupt("X", "core", 2000)
+        restart = self.case.clock + LINK_RESTART_NS
+        self.case.drain()
+        self.case.at(restart)
+        recover_after_core_reset(self.case, self.size, end)
+        self.segment(tags_once=False, tick_ns=tick_ns)
+        self.position = max(0.0, self.position - 2 * formats.STRIPE_SECTORS)
+
+    def finish(self, read_back):
+        case = self.case
+        case.drain()
+        sweep_done_checks(case)
+        case.read(REG_STATUS, ST_HOST_LINK_LOST | ST_MEDIA_LINK_LOST | ST_SRAM_RESTARTED)
+        self.segment(tags_once=False)
+        for lba in read_back:
+            case.command(self.tag(), False, 0, lba, formats.MAX_COUNT)
+        case.drain()
+
+
+def recover_after_core_reset(case, size, end):
+    # Host recovery of a core reset with the sweep halted. The swept volume
+    # keeps the watermark restored from the sweep record.
+    case.read(REG_LINK_STATE, 0)
+    case.read(REG_STATUS, 0)
+    case.read(REG_SWEEP_STATUS, 0)
+    case.write(REG_STATUS, FULL)
+    for key in (KEY_A, KEY_B):
+        case.load_key(key)
+    case.write(REG_VOLUME_SELECT, 0)
+    case.write(REG_VOLUME_OLD_KEY, VALID | KEY_A.slot)
+    case.write(REG_VOLUME_NEW_KEY, VALID | KEY_B.slot)
+    case.write(REG_VOLUME_SIZE, size)
+    case.settle()
+    case.write(REG_SWEEP_VOLUME, 0)
+    case.write(REG_SWEEP_END, end)
+    case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
+
+
+def start_full_sweep(case, end):
+    case.write(REG_SWEEP_VOLUME, 0)
+    case.write(REG_SWEEP_END, end)
+    case.write(REG_SWEEP_CONTROL, SWEEP_START)
+
+
+def case_sweep_full():
+    size = 0x400
+    case = Case("sweep_full", "whole-volume sweep with collisions, link drops and every domain reset",
+                release=True)
+    case.standard_setup(size=size)
+    fill_start = case.clock
+    for number in range(size // formats.MAX_COUNT):
+        lba = formats.MAX_COUNT * number
+        case.command(number % (formats.MAX_TAG + 1), True, 0, lba, formats.MAX_COUNT, FILL_SEED + lba)
+    case.drain()
+
+    # The sweep starts at a T line well after the fill's estimated end, so
+    # the aim below runs from the real start.
+    case.at(fill_start + FILL_MARGIN * (case.clock - fill_start))
+
+    # SRAM and QSPI
+    traffic = SweepTraffic(case, size, 0x5EE9F011, FULL_SECTOR_NS)
+    start_full_sweep(case, size)
+    traffic.collide(100)
+    traffic.disrupt("X", "sram", 2000)
+    traffic.collide(200)
+    traffic.disrupt("X", "qspi", 2000)
+    traffic.collide(300)
+
+    # host side, one loss per segment between halts
+    for kind, name, until in (("L", "host", 380), ("X", "host_rx", 460), ("X", "host_tx", 540)):
+        traffic.halt_and_resume()
+        traffic.collide_commands(HOST_LOSS_LEAD)
+        traffic.disrupt(kind, name, 3000 if kind == "L" else 2000)
+        traffic.collide(until)
+
+    # core reset
+    traffic.halt_and_resume()
+    traffic.collide_commands(HOST_LOSS_LEAD)
+    traffic.core_reset(size)
+
+    # Media-side losses come in the last pass, which must finish, so a loss
+    # that wrongly stops the sweep is not hidden by a later resume.
+    traffic.collide(620)
+    traffic.disrupt("L", "media", 3000)
+    traffic.collide(720)
+    traffic.disrupt("X", "media_tx", 2000)
+    traffic.collide(820)
+    traffic.disrupt("X", "media_rx", 2000)
+    traffic.collide(size)
+    traffic.finish(range(0, size, 0x40))
+    return case
+
+
+def case_sweep_full_ci():
+    size = 0x40
+    case = Case("sweep_full_ci", "short whole-volume sweep with collisions, resets and a link drop")
+    case.standard_setup(size=size)
+    case.written(0, range(size), KEY_A, FILL_SEED)
+    traffic = SweepTraffic(case, size, 0x5EE9C1, SHORT_SECTOR_NS)
+    traffic.segment(tags_once=True, tick_ns=2 * COLLIDE_TICK_NS)
+    start_full_sweep(case, size)
+    traffic.collide(12)
+    traffic.disrupt("X", "sram", 2000)
+    traffic.collide(24)
+    traffic.core_reset(size, tick_ns=2 * COLLIDE_TICK_NS)
+
+    # The media link drops in the last pass, so nothing after it can restart
+    # a sweep that the drop has wrongly stopped.
+    traffic.collide(32)
+    traffic.disrupt("L", "media", 3000)
+    traffic.collide(size)
+    traffic.finish([])
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Murphi counterexamples
 # ----------------------------------------------------------------------------
 # Model sector k of the wide geometry is LBA 6 + k of volume 0, so the swept
@@ -1567,6 +1808,8 @@ CASES = [
     case_rate_host_3g6_1s_limits,
     case_rate_mixed,
     case_rate_mixed_limits,
+    case_sweep_full,
+    case_sweep_full_ci,
     case_murphi_release_after_watermark,
     case_murphi_drain_crossing,
     case_murphi_partial_lock_check,

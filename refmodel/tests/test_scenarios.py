@@ -56,6 +56,7 @@ class Generator(unittest.TestCase):
                     "sweep_fail_parity", "sweep_fail_ecc", "sweep_halt_two_stripes", "sweep_unwritten",
                     "sweep_start_lent_slots", "sweep_resume_core_reset", "sweep_link_loss", "rate_host_3g6", "rate_host_3g6_limits",
                     "rate_host_3g6_1s", "rate_host_3g6_1s_limits", "rate_mixed", "rate_mixed_limits",
+                    "sweep_full", "sweep_full_ci",
                     "murphi_release_after_watermark", "murphi_drain_crossing", "murphi_partial_lock_check",
                     "murphi_admit_behind_waiter", "murphi_sram_reset_lookup",
                     "murphi_stale_read_after_core_reset", "murphi_write_in_bridge_core_reset",
