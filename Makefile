@@ -17,7 +17,7 @@ include tests/release.mk
 include tests/formal/formal.mk
 include tests/unit/cipher_gcm_smoke/smoke.mk
 
-.PHONY: ci lint docs-check refmodel-test pins test-flow tb-ci tb-ci-g synth pack faults model ooc \
+.PHONY: ci lint docs-check refmodel-test pins test-flow tb-ci tb-ci-g tb-fault-cases synth pack faults model ooc \
         release release-x four-state rates
 
 # ----------------------------------------------------------------------------
@@ -75,6 +75,12 @@ tb-ci-g:
 	    --cases tests/ci_cases_g.txt --misses tests/known_misses_g.txt --out $(TB_OUT)/ci_g \
 	    +timeout_ns=5000000
 
+# Short set for the planted faults of the shell's control units
+tb-fault-cases: $(TB_OUT)/verilator_$(VARIANT)/tb_top
+	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs 4 --timeout 900 \
+	    --cases tests/fault_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/faults_$(VARIANT) \
+	    +timeout_ns=5000000
+
 # ----------------------------------------------------------------------------
 # Synthesis and packing of the full design
 # ----------------------------------------------------------------------------
@@ -88,7 +94,7 @@ pack:
 # Planted faults
 # ----------------------------------------------------------------------------
 faults:
-	$(PYTHON) scripts/planted_faults.py run
+	$(PYTHON) scripts/planted_faults.py run --jobs 4
 
 # ----------------------------------------------------------------------------
 # Everything CI runs

@@ -3,6 +3,7 @@
 # planted_faults.py : draw planted faults and check they are caught
 # ============================================================================
 import argparse
+import concurrent.futures
 import difflib
 import os
 import random
@@ -11,6 +12,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "planted_faults.tsv")
@@ -243,40 +245,46 @@ def run(arguments):
     if not any(row["file"].startswith(("constraints/", "flow/")) for row in rows):
         sys.exit("no active fault lies in the constraints or flow settings")
     missed = []
-    for row in rows:
-        work = tempfile.mkdtemp(prefix="fault%s_" % row["id"], dir=arguments.scratch)
-        copy_tree(work)
-        path = os.path.join(work, row["file"])
-        if not os.path.exists(path):
-            sys.exit("fault %s: %s no longer exists" % (row["id"], row["file"]))
-        lines = open(path).read().split("\n")
-        index = locate(lines, row)
-        if index is None:
-            sys.exit("fault %s: line '%s' not found in %s" % (row["id"], row["original"], row["file"]))
-        faulty = OPERATORS[row["operator"]](lines[index])
-        if faulty is None or faulty == lines[index]:
-            sys.exit("fault %s: operator %s no longer applies to line %d of %s"
-                     % (row["id"], row["operator"], index + 1, row["file"]))
-        lines[index] = faulty
-        open(path, "w").write("\n".join(lines))
-        print("fault %s: %s:%d %s" % (row["id"], row["file"], index + 1, row["operator"]), flush=True)
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=work, capture_output=True,
-                                    text=True, timeout=arguments.timeout)
-            caught = result.returncode != 0
-            tail = (result.stdout + result.stderr).strip().split("\n")[-3:]
-        except subprocess.TimeoutExpired:
-            caught = False
-            tail = ["time-out after %d s" % arguments.timeout]
-        print("  %s by '%s'" % ("caught" if caught else "MISSED", row["check"]))
-        for text in tail:
-            print("    " + text)
-        if not caught:
-            missed.append(row["id"])
-        shutil.rmtree(work, ignore_errors=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        for row, caught, report in pool.map(lambda row: run_one(row, arguments), rows):
+            print("\n".join(report), flush=True)
+            if not caught:
+                missed.append(row["id"])
     if missed:
         sys.exit("planted faults not caught: " + ", ".join(missed))
     print("all %d planted faults caught" % len(rows))
+
+
+def run_one(row, arguments):
+    work = tempfile.mkdtemp(prefix="fault%s_" % row["id"], dir=arguments.scratch)
+    copy_tree(work)
+    path = os.path.join(work, row["file"])
+    if not os.path.exists(path):
+        return row, False, ["fault %s: %s no longer exists" % (row["id"], row["file"])]
+    lines = open(path).read().split("\n")
+    index = locate(lines, row)
+    if index is None:
+        return row, False, ["fault %s: line '%s' not found in %s" % (row["id"], row["original"], row["file"])]
+    faulty = OPERATORS[row["operator"]](lines[index])
+    if faulty is None or faulty == lines[index]:
+        return row, False, ["fault %s: operator %s no longer applies to line %d of %s"
+                            % (row["id"], row["operator"], index + 1, row["file"])]
+    lines[index] = faulty
+    open(path, "w").write("\n".join(lines))
+    report = ["fault %s: %s:%d %s" % (row["id"], row["file"], index + 1, row["operator"])]
+    start = time.time()
+    try:
+        result = subprocess.run(row["check"], shell=True, cwd=work, capture_output=True,
+                                text=True, timeout=arguments.timeout)
+        caught = result.returncode != 0
+        tail = (result.stdout + result.stderr).strip().split("\n")[-3:]
+    except subprocess.TimeoutExpired:
+        caught = False
+        tail = ["time-out after %d s" % arguments.timeout]
+    report.append("  %s by '%s' in %.0f s" % ("caught" if caught else "MISSED", row["check"], time.time() - start))
+    report += ["    " + text for text in tail]
+    shutil.rmtree(work, ignore_errors=True)
+    return row, caught, report
 
 
 def main():
@@ -292,6 +300,7 @@ def main():
     run_parser.add_argument("--timeout", type=int, default=900)
     run_parser.add_argument("--scratch", default=None)
     run_parser.add_argument("--only", default="")
+    run_parser.add_argument("--jobs", type=int, default=1)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)
