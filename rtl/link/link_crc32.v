@@ -10,8 +10,11 @@
 // three-level LUT4 tree where the serial form nests eight deep. With WORDS
 // set to 2 the update covers data and then data_next, again as one flat
 // parity per bit, because two chained updates map to twice the depth.
+// With AHEAD set, crc_in and crc_out are the register advanced by one zero
+// word, so only the data taps take the extra zero word.
 module link_crc32 #(
-    parameter WORDS = 1
+    parameter WORDS = 1,
+    parameter AHEAD = 0
 ) (
     input  wire [31:0] crc_in,
     input  wire [31:0] data,
@@ -53,7 +56,7 @@ module link_crc32 #(
                 endcase
                 if (WORDS == 2 && source == 2'd2)
                     response = serial_update(32'd0, 32'd1 << bit_in);
-                else if (WORDS == 2)
+                else if (WORDS == 2 || (AHEAD != 0 && source == 2'd1))
                     response = serial_update(response, 32'd0);
                 for (bit_out = 0; bit_out < 32; bit_out = bit_out + 1)
                     tap_table[32*bit_out + bit_in] = response[bit_out];

@@ -218,10 +218,10 @@ module link_rx_fifo #(
             // so one class alone streams a beat every cycle without the read
             // test looking at rx_ready. The pending count holds the beats
             // granted and not yet taken, whether in the read or the buffer.
-            reg  [72:0] entry_0;
-            reg  [72:0] entry_1;
-            reg  [72:0] entry_2;
-            reg  [72:0] entry_3;
+            // The entries are LUT RAM read at the head pointer, which costs
+            // fewer LUTs than flops and a four-way multiplexer. Their
+            // contents are undefined while valid is low.
+            reg  [72:0] entries [0:3];
             reg  [1:0]  head;
             reg  [1:0]  tail;
             reg  [2:0]  count;
@@ -231,7 +231,7 @@ module link_rx_fifo #(
             wire        push       = return_valid && (return_class == c);
             wire [2:0]  count_next = count + {2'b00, push} - {2'b00, pop};
             wire [72:0] returned   = {return_last, read_data};
-            wire [72:0] head_entry = head[1] ? (head[0] ? entry_3 : entry_2) : (head[0] ? entry_1 : entry_0);
+            wire [72:0] head_entry = entries[head];
             wire        granted    = grant_valid && (grant == c);
             wire        read_end   = granted && (read_beat == 4'd14);
 
@@ -271,10 +271,6 @@ module link_rx_fifo #(
                     tail           <= 2'd0;
                     count          <= 3'd0;
                     valid          <= 1'b0;
-                    entry_0        <= 73'd0;
-                    entry_1        <= 73'd0;
-                    entry_2        <= 73'd0;
-                    entry_3        <= 73'd0;
                     committed_core <= 12'd0;
                     flush_end      <= 12'd0;
                     flush_active   <= 1'b0;
@@ -312,20 +308,18 @@ module link_rx_fifo #(
                     if (granted)
                         read_beat <= (read_beat == 4'd14) ? 4'd0 : read_beat + 4'd1;
 
-                    if (push) begin
-                        case (tail)
-                            2'd0:    entry_0 <= returned;
-                            2'd1:    entry_1 <= returned;
-                            2'd2:    entry_2 <= returned;
-                            default: entry_3 <= returned;
-                        endcase
+                    if (push)
                         tail <= tail + 2'd1;
-                    end
                     if (pop)
                         head <= head + 2'd1;
                     count       <= count_next;
                     valid       <= (count_next != 3'd0);
                 end
+            end
+
+            always @(posedge clk_core) begin
+                if (push)
+                    entries[tail] <= returned;
             end
         end
     endgenerate

@@ -136,29 +136,32 @@ module link_tx #(
     // being sent and word 30. Word 30 is zero in an IDLE block. The update
     // is linear, so the part of the state and current word and the part of
     // word 30 are registered apart and joined in the output multiplexer,
-    // which keeps each parity tree to three levels.
-    reg  [31:0] crc;
-    wire [31:0] crc_next;
-    wire [31:0] crc_last_state;
+    // which keeps each parity tree to three levels. The state register is
+    // kept one zero word ahead of the block CRC, so it already holds the
+    // state part when word 30 is at the buffer output and one parity tree
+    // serves both.
+    reg  [31:0] crc_ahead;
+    wire [31:0] crc_ahead_next;
+    wire [31:0] crc_ahead_start;
     wire [31:0] crc_last_data;
-    reg  [31:0] crc_word_state;
     reg  [31:0] crc_word_data;
     reg  [31:0] word_data;
     reg  [31:0] word_next;
     reg         source_crc;
 
-    link_crc32 u_crc (
-        .crc_in    (crc),
+    link_crc32 #(.AHEAD(1)) u_crc (
+        .crc_in    (crc_ahead),
         .data      (tx_word),
         .data_next (32'd0),
-        .crc_out   (crc_next)
+        .crc_out   (crc_ahead_next)
     );
 
-    link_crc32 #(.WORDS(2)) u_crc_last_state (
-        .crc_in    (crc),
-        .data      (tx_word),
+    // 32'hFFFF_FFFF advanced by one zero word, a constant
+    link_crc32 u_crc_start (
+        .crc_in    (32'hFFFF_FFFF),
+        .data      (32'd0),
         .data_next (32'd0),
-        .crc_out   (crc_last_state)
+        .crc_out   (crc_ahead_start)
     );
 
     link_crc32 #(.WORDS(2)) u_crc_last_data (
@@ -219,7 +222,7 @@ module link_tx #(
                     ({32{source_hot[1]}} & {prepared[31:20], read_data[71:70], prepared[17:8], 2'b00, read_data[69:64]}) |
                     ({32{source_hot[2]}} & read_data[63:32]) |
                     ({32{source_hot[3]}} & read_data[31:0]);
-        word_next = source_crc ? ~(crc_word_state ^ crc_word_data) : word_data;
+        word_next = source_crc ? ~(crc_ahead ^ crc_word_data) : word_data;
     end
 
     // ------------------------------------------------------------------------
@@ -270,8 +273,7 @@ module link_tx #(
             next_replay     <= 1'b0;
             credit_class    <= 2'd0;
             header_nak      <= 1'b0;
-            crc             <= 32'd0;
-            crc_word_state  <= 32'd0;
+            crc_ahead       <= 32'd0;
             crc_word_data   <= 32'd0;
             tx_word         <= 32'd0;
             source_hot      <= 4'b0001;
@@ -305,8 +307,7 @@ module link_tx #(
             drained_seen    <= drained;
             acked_seen      <= all_acked;
             prepared        <= prepared_ahead;
-            crc             <= word_first ? 32'hFFFF_FFFF : crc_next;
-            crc_word_state  <= crc_last_state;
+            crc_ahead       <= word_first ? crc_ahead_start : crc_ahead_next;
             crc_word_data   <= crc_last_data;
             replay_started  <= 1'b0;
             nak_sent        <= 1'b0;
