@@ -112,15 +112,16 @@ class Unit:
                       if source and scope[2] and scope[2][0] == source[0] and scope[2][1] <= source[1] <= scope[2][2]]
         if not candidates:
             scope = self.scope_of(name)
-            return scope[1], scope[0], AUTONAME.split(name)[0], "(no source)"
+            return scope[1], scope[0], AUTONAME.split(name)[0] if AUTONAME.search(name) is None else "?", "(no source)"
         block = f"{Path(source[0]).name}:{source[1]}-{source[2]}"
         for net in self.bit_names.get(cell["connections"]["Q"][0], []):
             scope = self.scope_of(net)
             if scope in candidates:
                 return scope[1], scope[0], re.sub(r"\[\d+\]$", "", net), block
+        # the register's own name was lost in optimization
         scope = self.scope_of(name)
         instance = scope[0] if scope in candidates else "?"
-        return candidates[0][1], instance, AUTONAME.split(name)[0], block
+        return candidates[0][1], instance, "?", block
 
     def sink(self, name, cell):
         """Function group, module, instance and register or memory name of a cell that ends paths."""
