@@ -26,111 +26,103 @@ module frame_packer #(
     localparam DEPTH = 1 << ADDR_BITS;
 
     // ------------------------------------------------------------------------
-    // Entry queue
+    // Entry queue in four word banks
     // ------------------------------------------------------------------------
-    wire [127:0]       queue_head;
-    wire               queue_empty;
-    wire               queue_full;
-    wire [ADDR_BITS:0] queue_count;
-    wire               queue_pop;
+    // Word k of every entry is held in bank k, and each bank is read at its
+    // own row, so the two words of a beat come straight from the LUT RAM
+    // whatever their position in the entry. A bank's row moves on when its
+    // word leaves, and the entry is freed with its last word.
+    reg  [31:0]          bank_0 [0:DEPTH-1];
+    reg  [31:0]          bank_1 [0:DEPTH-1];
+    reg  [31:0]          bank_2 [0:DEPTH-1];
+    reg  [31:0]          bank_3 [0:DEPTH-1];
+    reg  [ADDR_BITS-1:0] write_row;
+    reg  [ADDR_BITS-1:0] row_0;
+    reg  [ADDR_BITS-1:0] row_1;
+    reg  [ADDR_BITS-1:0] row_2;
+    reg  [ADDR_BITS-1:0] row_3;
+    reg  [ADDR_BITS:0]   count;
+    reg  [1:0]           offset;
+    reg  [3:0]           beat;
 
-    sched_fifo #(.WIDTH(128), .ADDR_BITS(ADDR_BITS)) u_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .flush     (flush),
-        .push      (in_valid),
-        .push_data (in_data),
-        .full      (queue_full),
-        .pop       (queue_pop),
-        .head      (queue_head),
-        .empty     (queue_empty),
-        .count     (queue_count)
-    );
+    wire full = (count == DEPTH[ADDR_BITS:0]);
+    wire push = in_valid && !full;
 
-    assign in_ready = !queue_full;
-    assign space    = DEPTH[ADDR_BITS:0] - queue_count;
+    assign in_ready = !full;
+    assign space    = DEPTH[ADDR_BITS:0] - count;
 
-    // ------------------------------------------------------------------------
-    // Two-entry window
-    // ------------------------------------------------------------------------
-    reg [127:0] entry_0;
-    reg [127:0] entry_1;
-    reg         valid_0;
-    reg         valid_1;
-    reg [1:0]   offset;
-    reg [3:0]   beat;
-
-    wire [3:0] window_words = (valid_0 ? 4'd4 - {2'b00, offset} : 4'd0) + (valid_1 ? 4'd4 : 4'd0);
-    wire [8:0] available    = {5'd0, window_words} + {{(6-ADDR_BITS){1'b0}}, queue_count, 2'b00};
-    wire       short_beat   = (beat == 4'd14);
-    wire [3:0] need         = short_beat ? 4'd1 : 4'd2;
-
-    // Words only leave the window by a beat, so a block found ready in a
-    // cycle without a beat is still ready in the next one.
-    reg block_found;
-
-    assign block_ready = block_found && (beat == 4'd0);
-    assign beat_valid  = (window_words >= need);
-    assign beat_last   = short_beat;
-
-    wire [31:0] word_first  = word_of(entry_0, offset);
-    wire [31:0] word_second = (offset == 2'd3) ? word_of(entry_1, 2'd0) : word_of(entry_0, offset + 2'd1);
-
-    assign beat_data = short_beat ? {word_first, 32'd0} : {word_first, word_second};
-
-    // consume, then refill one entry
-    wire       take       = beat_valid && beat_ready;
-    wire [2:0] moved      = {1'b0, offset} + (take ? need[2:0] : 3'd0);
-    wire       drop_first = moved[2];
-
-    reg [127:0] next_entry_0;
-    reg [127:0] next_entry_1;
-    reg         next_valid_0;
-    reg         next_valid_1;
-    reg         refill;
-
-    always @* begin
-        next_entry_0 = drop_first ? entry_1 : entry_0;
-        next_valid_0 = drop_first ? valid_1 : valid_0;
-        next_entry_1 = entry_1;
-        next_valid_1 = drop_first ? 1'b0 : valid_1;
-        refill       = 1'b0;
-        if (!queue_empty && !next_valid_0) begin
-            next_entry_0 = queue_head;
-            next_valid_0 = 1'b1;
-            refill       = 1'b1;
-        end else if (!queue_empty && !next_valid_1) begin
-            next_entry_1 = queue_head;
-            next_valid_1 = 1'b1;
-            refill       = 1'b1;
+    always @(posedge clk) begin
+        if (push) begin
+            bank_0[write_row] <= in_data[127:96];
+            bank_1[write_row] <= in_data[95:64];
+            bank_2[write_row] <= in_data[63:32];
+            bank_3[write_row] <= in_data[31:0];
         end
     end
 
-    assign queue_pop = refill;
+    wire [127:0] head_words = {bank_0[row_0], bank_1[row_1], bank_2[row_2], bank_3[row_3]};
 
-    always @(posedge clk) begin
-        entry_0 <= next_entry_0;
-        entry_1 <= next_entry_1;
-    end
+    // ------------------------------------------------------------------------
+    // Beats
+    // ------------------------------------------------------------------------
+    wire [8:0] available  = {{(6-ADDR_BITS){1'b0}}, count, 2'b00} - {7'd0, offset};
+    wire       short_beat = (beat == 4'd14);
+    wire [2:0] need       = short_beat ? 3'd1 : 3'd2;
+
+    // Words only leave by a beat, so a block found ready in a cycle without
+    // a beat is still ready in the next one.
+    reg block_found;
+
+    assign block_ready = block_found && (beat == 4'd0);
+    assign beat_valid  = (available >= {6'd0, need});
+    assign beat_last   = short_beat;
+
+    wire [1:0]  offset_second = offset + 2'd1;
+    wire [31:0] word_first    = word_of(head_words, offset);
+    wire [31:0] word_second   = word_of(head_words, offset_second);
+
+    assign beat_data = short_beat ? {word_first, 32'd0} : {word_first, word_second};
+
+    wire       take    = beat_valid && beat_ready;
+    wire [2:0] moved   = {1'b0, offset} + (take ? need : 3'd0);
+    wire       pop     = moved[2];
+    wire [3:0] leaving = take ? (word_bit(offset) | (short_beat ? 4'd0 : word_bit(offset_second))) : 4'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_0     <= 1'b0;
-            valid_1     <= 1'b0;
+            write_row   <= {ADDR_BITS{1'b0}};
+            row_0       <= {ADDR_BITS{1'b0}};
+            row_1       <= {ADDR_BITS{1'b0}};
+            row_2       <= {ADDR_BITS{1'b0}};
+            row_3       <= {ADDR_BITS{1'b0}};
+            count       <= {(ADDR_BITS+1){1'b0}};
             offset      <= 2'd0;
             beat        <= 4'd0;
             frame_block <= 6'd0;
             block_found <= 1'b0;
         end else if (flush) begin
-            valid_0     <= 1'b0;
-            valid_1     <= 1'b0;
+            write_row   <= {ADDR_BITS{1'b0}};
+            row_0       <= {ADDR_BITS{1'b0}};
+            row_1       <= {ADDR_BITS{1'b0}};
+            row_2       <= {ADDR_BITS{1'b0}};
+            row_3       <= {ADDR_BITS{1'b0}};
+            count       <= {(ADDR_BITS+1){1'b0}};
             offset      <= 2'd0;
             beat        <= 4'd0;
             frame_block <= 6'd0;
             block_found <= 1'b0;
         end else begin
-            valid_0     <= next_valid_0;
-            valid_1     <= next_valid_1;
+            if (push)
+                write_row <= write_row + 1'b1;
+            if (leaving[0])
+                row_0 <= row_0 + 1'b1;
+            if (leaving[1])
+                row_1 <= row_1 + 1'b1;
+            if (leaving[2])
+                row_2 <= row_2 + 1'b1;
+            if (leaving[3])
+                row_3 <= row_3 + 1'b1;
+            count       <= count + {{ADDR_BITS{1'b0}}, push} - {{ADDR_BITS{1'b0}}, pop};
             offset      <= moved[1:0];
             block_found <= (available >= 9'd29) && !take;
             if (take) begin
@@ -146,6 +138,13 @@ module frame_packer #(
         input [1:0]   position;
         begin
             word_of = entry[127 - 32*position -: 32];
+        end
+    endfunction
+
+    function [3:0] word_bit;
+        input [1:0] position;
+        begin
+            word_bit = 4'd1 << position;
         end
     endfunction
 

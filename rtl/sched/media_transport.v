@@ -111,13 +111,13 @@ module media_transport #(
     // decrypt lane
     output reg          dec_job_valid,
     input  wire         dec_job_ready,
-    output reg  [6:0]   dec_job_slot,
-    output reg  [15:0]  dec_job_generation,
-    output reg  [15:0]  dec_job_volume,
-    output reg  [31:0]  dec_job_lba,
-    output reg  [7:0]   dec_job_tag,
-    output reg  [95:0]  dec_job_nonce,
-    output reg  [127:0] dec_job_auth,
+    output wire [6:0]   dec_job_slot,
+    output wire [15:0]  dec_job_generation,
+    output wire [15:0]  dec_job_volume,
+    output wire [31:0]  dec_job_lba,
+    output wire [7:0]   dec_job_tag,
+    output wire [95:0]  dec_job_nonce,
+    output wire [127:0] dec_job_auth,
     output wire         dec_in_valid,
     input  wire         dec_in_ready,
     output wire [127:0] dec_in_data,
@@ -398,6 +398,14 @@ module media_transport #(
     reg  [31:0]  meta_crc;
     reg  [31:0]  crc_held;
     reg          crc_due;
+
+    // One CRC-32 update serves the metadata check of read frames and the
+    // metadata of write frames. A read word due in a cycle takes it, and
+    // the write side waits.
+    reg  [31:0]  fill_crc;
+    reg  [31:0]  crc_word;
+    wire [31:0]  crc_result = crc32_word(crc_due ? meta_crc : fill_crc, crc_due ? crc_held : crc_word);
+
     reg  [31:0]  meta_head;
     reg  [15:0]  meta_volume;
     reg  [31:0]  meta_lba;
@@ -494,6 +502,16 @@ module media_transport #(
 
     assign kc_stage_slot = read_slot;
 
+    // The job fields come straight from the frame registers, which hold
+    // still from the metadata to the end of the frame.
+    assign dec_job_slot       = meta_slot;
+    assign dec_job_generation = meta_generation;
+    assign dec_job_volume     = {10'd0, read_volume};
+    assign dec_job_lba        = read_lba;
+    assign dec_job_tag        = {3'd0, read_slot};
+    assign dec_job_nonce      = meta_nonce;
+    assign dec_job_auth       = meta_auth;
+
     wire past_metadata   = (item_index[8:3] != 6'd0) || (item_index[2] && item_index[1:0] != 2'd0);
     wire read_data_item  = item_valid && item_entry && past_metadata;
     wire item_is_end     = item_valid && (item_end_ok || item_end_bad);
@@ -567,7 +585,7 @@ module media_transport #(
             // each metadata word enters the CRC a cycle after it arrives
             crc_due <= 1'b0;
             if (crc_due)
-                meta_crc <= crc32_word(meta_crc, crc_held);
+                meta_crc <= crc_result;
 
             case (read_state)
                 READ_IDLE: begin
@@ -639,14 +657,7 @@ module media_transport #(
 
                 READ_JOB: begin
                     if (!dec_job_valid && job_room) begin
-                        dec_job_valid      <= 1'b1;
-                        dec_job_slot       <= meta_slot;
-                        dec_job_generation <= meta_generation;
-                        dec_job_volume     <= {10'd0, read_volume};
-                        dec_job_lba        <= read_lba;
-                        dec_job_tag        <= {3'd0, read_slot};
-                        dec_job_nonce      <= meta_nonce;
-                        dec_job_auth       <= meta_auth;
+                        dec_job_valid <= 1'b1;
                     end else if (dec_job_valid && dec_job_ready) begin
                         dec_job_valid <= 1'b0;
                         lane_words    <= 9'd0;
@@ -993,8 +1004,6 @@ module media_transport #(
     reg  [2:0]   fill_code;
     reg  [95:0]  fill_nonce;
     reg  [127:0] fill_auth;
-    reg  [31:0]  fill_crc;
-    reg  [31:0]  crc_word;
 
     // metadata of the frame being filled
     wire [31:0] meta_out_0 = {8'h01, 1'b0, fill_key_slot, fill_generation};
@@ -1146,13 +1155,16 @@ module media_transport #(
                         fill_state <= FILL_CRC;
                     end
                 end
+                // the read side has the CRC first
                 FILL_CRC: begin
-                    fill_crc  <= crc32_word(fill_crc, crc_word);
-                    crc_word  <= crc_input;
-                    fill_step <= fill_step + 4'd1;
-                    if (fill_step == 4'd14) begin
-                        fill_step  <= 4'd0;
-                        fill_state <= FILL_META;
+                    if (!crc_due) begin
+                        fill_crc  <= crc_result;
+                        crc_word  <= crc_input;
+                        fill_step <= fill_step + 4'd1;
+                        if (fill_step == 4'd14) begin
+                            fill_step  <= 4'd0;
+                            fill_state <= FILL_META;
+                        end
                     end
                 end
                 FILL_META: begin
