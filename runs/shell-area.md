@@ -378,7 +378,8 @@ because the LUT RAM and carry cells count there. The block RAM count is
 unchanged (10 and 12 against 8).
 
 The link endpoints are timed only in the full run, so their logic depth was
-compared with `--depth` on the same netlists. The number of flip-flop and
+compared with `--depth` on the same netlists, and the full run of section
+3.4 was made at the end. The number of flip-flop and
 RAM input bits at each depth is given below.
 
 | Unit       | Version | 7 levels | 6 levels | 5 levels |
@@ -415,6 +416,27 @@ The seed-to-seed spread was not measured here. The link endpoint record saw
 163.2 to 182.0 MHz on the host transmit clock over four seeds of an earlier
 version. The harnessed designs took 4,594 and 4,216 (host) and
 4,890 and 4,510 (media) TRELLIS_COMB.
+
+### 3.4 Full design
+
+The full variant X design of commit 552b78f (both changes) was stitched,
+placed and routed on seed 1 (`make VARIANT=x SEED=1 flow-pnr`, 20 min 42 s).
+Every clock passes and nextpnr printed no hold violation. The figures of
+run 3 in the place-and-route record (commit 997eab2, the same RTL as
+a561a34, seed 1) are given beside them.
+
+| Clock (MHz)                  | Required | 997eab2 | 552b78f |
+|------------------------------|----------|---------|---------|
+| clk_core                     | 90       | 102.19  | 98.24   |
+| clk_sram                     | 150      | 214.27  | 196.46  |
+| u_shell.u_host_link.rx_sclk  | 150      | 199.88  | 203.21  |
+| host_tx_sclk                 | 150      | 168.18  | 190.37  |
+| u_shell.u_media_link.rx_sclk | 150      | 180.25  | 214.73  |
+| media_tx_sclk                | 150      | 182.52  | 195.05  |
+
+The design takes 62,123 TRELLIS_COMB against 63,291 in run 3, and 108
+DP16KD as before. Seeds 2 to 4 were not run, so the spread of these figures
+is not known for this version.
 
 ## 4 Media transport
 
@@ -602,8 +624,9 @@ estimates of what a change would leave.
   lock client's 8-entry request queue and the 4-entry clock-crossing FIFO
   (109 bits, 28 DPR16X4). A command covers at most 8 sectors and never
   passes 2^32, so the last stripe is the first or the next, and a span bit
-  can replace stripe_last. The SRAM side then adds one to the first stripe for the
-  second bucket. This removes 28 bits from each of the three queues.
+  can replace stripe_last. The SRAM side then adds one to the first stripe
+  for the second bucket. This removes 28 bits from each of the three
+  queues.
 
 ## 6 Breakdown of the changed units
 
@@ -748,11 +771,8 @@ changes do not touch.
 
 ## 8 Not run or not checked
 
-- The full design was not placed and routed with these changes, so the
-  routed timing of the link endpoints in their real placement, beside the
-  transports, is unchecked. The level counts of section 3.3 and the
-  harnessed runs are the only timing evidence for them. Seeds 2 to 4 were
-  not run for any unit.
+- The full design was placed and routed on seed 1 only. Seeds 2 to 4 were
+  not run for it or for any unit, and no bitstream was packed from it.
 - The rate cases (`make rates`) were not run. The frame packer now lets a
   new entry out a cycle earlier and holds two entries fewer, which changes
   the timing of both transports' frames.
@@ -766,5 +786,8 @@ changes do not touch.
 - The breakdown's LUT attribution splits shared logic evenly between the
   groups it feeds, so a group's LUT figure is an estimate of its share and
   not a count of cells that would vanish with it.
+- Variant G was not built. Its decrypt lane must take dec_job_nonce and
+  dec_job_auth with the job handshake, as the X lane does, because they now
+  change at the next frame's header instead of at the next job.
 - The specification's section 8.1 table still lists the unit figures of
   commit 997eab2.
