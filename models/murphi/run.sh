@@ -73,6 +73,9 @@ check() {
   rules=$(echo "$counts" | awk '{print $3}')
   message=$(grep -A2 'The following is the error trace for the error:' "$log" \
             | sed -n 3p | sed 's/^[[:space:]]*//')
+  if [ -z "$message" ]; then
+    message=$(grep -m1 -o 'liveness property ".*" violated' "$log")
+  fi
 
   if [ "$rc" = 124 ]; then
     result=TIMEOUT
@@ -201,6 +204,39 @@ check lock_client_no_stamp $L stuttering 1 \
 check lock_client_no_stamp_after_clear $L stuttering 1 \
   'insert over a live lock' \
   MAX_EVENTS=2 $LNOLIVE FIX_STAMP_AFTER_CLEAR=false
+
+# ============================================================================
+# Scheduler action pipeline
+# ============================================================================
+
+P=scheduler_pipe.m
+PNOLIVE="CHECK_LIVENESS=false"
+SINGLE="MAX_COUNT=1"
+
+# RTL as built
+check sched_pipe              $P stuttering 3 pass
+check sched_pipe_sweep        $P stuttering 3 pass $PNOLIVE $SINGLE NUM_LOCKS=1
+check sched_pipe_host_loss    $P stuttering 1 \
+  'unexpected media message' \
+  $PNOLIVE $SINGLE HOST_LOSS=true MAX_EVENTS=1
+check sched_pipe_host_loss_dropped $P stuttering 1 \
+  'liveness property "every command completes and the sweep finishes" violated' \
+  $SINGLE HOST_LOSS=true MAX_EVENTS=1 STOP_ON_UNEXPECTED=false
+check sched_pipe_media_loss   $P stuttering 3 pass $PNOLIVE $SINGLE MEDIA_LOSS=true MAX_EVENTS=1
+
+# one stall or timing assumption removed
+check sched_pipe_no_action_stall $P stuttering 1 \
+  'entry written between an action' \
+  $PNOLIVE FIX_ACTION_STALL=false
+check sched_pipe_no_check_stable $P stuttering 1 \
+  'check result taken before its owner is looked up' \
+  $PNOLIVE FIX_CHECK_STABLE=false
+check sched_pipe_no_round_trip $P stuttering 1 \
+  'write data refused for a granted sector' \
+  $PNOLIVE ASSUME_ROUND_TRIP=false
+check sched_pipe_no_frame_time $P stuttering 1 \
+  'send action on a command that is not waiting to send' \
+  $PNOLIVE ASSUME_FRAME_TIME=false
 
 # ============================================================================
 # Result
