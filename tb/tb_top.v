@@ -50,6 +50,10 @@ module tb_top;
         .irq_n         (irq_n)
     );
 
+`ifndef NETLIST_SIM
+    slot_owner_check u_slot_owner_check ();
+`endif
+
     // ========================================================================
     // Scenario controls of the partners
     // ========================================================================
