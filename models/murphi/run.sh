@@ -212,19 +212,30 @@ check lock_client_no_stamp_after_clear $L stuttering 1 \
 P=scheduler_pipe.m
 PNOLIVE="CHECK_LIVENESS=false"
 SINGLE="MAX_COUNT=1"
+HOST="HOST_LOSS=true MAX_EVENTS=1"
+MEDIA="MEDIA_LOSS=true MAX_EVENTS=1"
+READS_ONLY="ALLOW_WRITES=false"
 
 # RTL as built
-check sched_pipe              $P stuttering 3 pass
-check sched_pipe_sweep        $P stuttering 3 pass $PNOLIVE $SINGLE NUM_LOCKS=1
-check sched_pipe_host_loss    $P stuttering 1 \
-  'unexpected media message' \
-  $PNOLIVE $SINGLE HOST_LOSS=true MAX_EVENTS=1
-check sched_pipe_host_loss_dropped $P stuttering 1 \
-  'liveness property "every command completes and the sweep finishes" violated' \
-  $SINGLE HOST_LOSS=true MAX_EVENTS=1 STOP_ON_UNEXPECTED=false
-check sched_pipe_media_loss   $P stuttering 3 pass $PNOLIVE $SINGLE MEDIA_LOSS=true MAX_EVENTS=1
+check sched_pipe             $P stuttering 3 pass
+check sched_pipe_sweep       $P stuttering 3 pass $PNOLIVE $SINGLE NUM_LOCKS=1
+check sched_pipe_media_reads $P stuttering 3 pass $PNOLIVE $SINGLE $MEDIA $READS_ONLY
 
-# one stall or timing assumption removed
+# counterexamples of the RTL as built
+check sched_pipe_host_loss $P stuttering 1 \
+  'unexpected media message' \
+  $PNOLIVE $SINGLE $HOST
+check sched_pipe_host_loss_issue $P stuttering 1 \
+  'slot used by a sector that does not own it' \
+  $PNOLIVE $SINGLE $HOST STOP_ON_UNEXPECTED=false
+check sched_pipe_host_loss_send $P stuttering 1 \
+  'action revives a freed entry' \
+  $PNOLIVE $SINGLE $HOST $READS_ONLY STOP_ON_UNEXPECTED=false
+check sched_pipe_media_loss $P stuttering 1 \
+  'write data refused for a granted sector' \
+  $PNOLIVE $SINGLE $MEDIA
+
+# one stall or timing bound removed
 check sched_pipe_no_action_stall $P stuttering 1 \
   'entry written between an action' \
   $PNOLIVE FIX_ACTION_STALL=false
@@ -232,7 +243,7 @@ check sched_pipe_no_check_stable $P stuttering 1 \
   'check result taken before its owner is looked up' \
   $PNOLIVE FIX_CHECK_STABLE=false
 check sched_pipe_no_round_trip $P stuttering 1 \
-  'write data refused for a granted sector' \
+  'unexpected media message' \
   $PNOLIVE ASSUME_ROUND_TRIP=false
 check sched_pipe_no_frame_time $P stuttering 1 \
   'send action on a command that is not waiting to send' \

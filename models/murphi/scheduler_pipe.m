@@ -20,6 +20,7 @@ const
   HOST_SLOTS         : 2;
   NUM_LOCKS          : 0;
   HOST_ISSUES        : 2;
+  ALLOW_WRITES       : true;
   HOST_LOSS          : false;
   MEDIA_LOSS         : false;
   MAX_EVENTS         : 0;
@@ -962,6 +963,16 @@ begin
   want[ACT_SEND]     := o.send_accepted;
   want[ACT_DATA]     := o.data_head.valid;
 
+  -- Without the stall a source whose action is in flight is masked, so
+  -- that only the read-after-write hazard is left.
+  if !FIX_ACTION_STALL then
+    for k : pipe_t do
+      if o.pipe[k].step != STEP_SELECT then
+        want[o.pipe[k].action] := false;
+      endif;
+    endfor;
+  endif;
+
   pick := ACT_SETTLE;
   pick_tag := o.settle_next;
   for act : action_t do
@@ -1615,18 +1626,19 @@ begin
     if mmsg_ready then
       S.mmsg_valid := false;
       S.message_done := true;
-      if o.mmsg_grant then
+      -- a message into a closed session is dropped by the transport
+      if o.session_open & !media_loss & o.mmsg_grant then
         assert o.entry[o.mmsg_tag].phase = PH_GRANT "read grant leaves for a command that is no longer granted";
-      else
+      elsif o.session_open & !media_loss then
         assert o.entry[o.mmsg_tag].phase = PH_REQUEST "read request leaves for a command that is no longer requesting";
       endif;
-      if !o.session_open then
+      if !o.session_open | media_loss then
         -- dropped by the closed session
       elsif !o.mmsg_grant then
         media_start(o.mmsg_tag);
         ref[o.mmsg_tag].out := ref[o.mmsg_tag].last - ref[o.mmsg_tag].first + 1;
       endif;
-      if o.session_open then
+      if o.session_open & !media_loss then
         inbox_push(media_inbox, o.mmsg_grant, o.mmsg_tag);
       endif;
       undefine S.mmsg_grant; undefine S.mmsg_tag;
@@ -1818,7 +1830,7 @@ end;
 
 ruleset w : boolean; first : sector_t; less : index_t do
   rule "host sends command"
-    arrivals < NUM_CMDS & first + less < NUM_SECTORS & S.entry_state = ENTRY_IDLE &
+    arrivals < NUM_CMDS & first + less < NUM_SECTORS & S.entry_state = ENTRY_IDLE & (ALLOW_WRITES | !w) &
     !(exists t : tag_t do live(S, t) & S.abandoned[t] endexists) & !host_link_lost
   ==>
   var t : tag_t;
@@ -2047,9 +2059,9 @@ begin
     S.outcome_head.tag := lane.tag;
     S.outcome_head.index := lane.index;
     S.outcome_head.slot := lane.slot;
-    S.outcome_head.cut := !S.session_open;
+    S.outcome_head.cut := !S.session_open | media_loss;
     slot_done(lane.slot);
-    if S.session_open then
+    if S.session_open & !media_loss then
       bridge_acks[lane.tag][lane.index] := true;
     endif;
   endif;
@@ -2087,8 +2099,10 @@ begin
       bridge_frames[t][i] := false;
       bridge_acks[t][i] := false;
     endfor;
-    ref[t].out := 0;
-    if ref[t].started & !ref[t].ended then ref[t].dead := true; endif;
+    if ref[t].arrived then
+      ref[t].out := 0;
+      if ref[t].started & !ref[t].ended then ref[t].dead := true; endif;
+    endif;
   endfor;
   undefine hq_query;
   hq_query.busy := false;
@@ -2101,8 +2115,11 @@ begin
   S.rx_drained := true;
 end;
 
+-- The link retrains for about 150 us, far longer than the table takes to
+-- settle its lost commands, so the session opens only after that.
 rule "media session opens"
-  !S.session_open & S.rx_drained & !media_loss
+  !S.session_open & S.rx_drained & !media_loss & !S.mmsg_valid & !S.build_busy & !lane.valid &
+  forall t : tag_t do !S.lost[t] endforall
 ==>
 begin
   S.session_open := true;
