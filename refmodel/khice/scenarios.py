@@ -766,6 +766,8 @@ SPLIT_TRIAL_NS  = 95000
 DRAIN_OFFSETS   = (0, 200, 400, 700, 1500, 6000)
 BEHIND_OFFSETS  = (300, 450, 600, 750, 900, 1100)
 SPLIT_OFFSETS   = (200, 500, 800, 1100, 1400)
+REQUEST_OFFSETS = (600, 800, 1000, 1200)
+ISSUE_OFFSETS   = (60000, 70000, 80000, 90000)
 
 
 def murphi_case(name, title, lbas=range(6, 10), size=0x40):
@@ -1077,6 +1079,60 @@ def case_murphi_sram_reset_during_clear():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Counterexamples of the scheduler pipeline model
+# ----------------------------------------------------------------------------
+def case_murphi_sched_abandoned_read():
+    case = murphi_case("murphi_sched_abandoned_read", "host link lost while a read waits for READ_READY")
+    bridge_latency(case, 6, 40000)
+    case.command(0, False, 0, 6, 1)
+
+    # The read is at the bridge when the host link drops, and it must leave
+    # the table so that the engine takes the next command.
+    case.after(5000)
+    case.link_loss("host", 2000)
+    wait_until(case, case.clock + RETRAIN_NS)
+    case.command(1, False, 0, 7, 1)
+    case.drain()
+    case.read_back(0, 6, 9)
+    case.drain()
+    return case
+
+
+def case_murphi_sched_request_in_flight():
+    case = murphi_case("murphi_sched_request_in_flight", "host link lost while READ_REQ leaves")
+
+    # Each trial drops the host link a little later after a one-sector read,
+    # so that one of them falls between READ_REQ and the action that marks it
+    # sent.
+    for trial, offset in enumerate(REQUEST_OFFSETS):
+        case.command(trial, False, 0, 6 + trial % 4, 1)
+        case.after(offset)
+        case.link_loss("host", 2000)
+        wait_until(case, case.clock + RETRAIN_NS)
+    case.command(len(REQUEST_OFFSETS), False, 0, 6, 4)
+    case.drain()
+    return case
+
+
+def case_murphi_sched_issue_after_abandon():
+    case = murphi_case("murphi_sched_issue_after_abandon", "host link lost while a write waits for the lane")
+
+    # An 8-sector write keeps the encrypt lane busy, so the one-sector write
+    # behind it waits for the lane with its data in staging. Each trial drops
+    # the host link at another point of that wait.
+    for trial, offset in enumerate(ISSUE_OFFSETS):
+        first = 0x10 + 0x0C * trial
+        case.command(2 * trial, True, 0, first, 8, MURPHI_SEED + 0xB00 + 0x10 * trial)
+        case.command(2 * trial + 1, True, 0, first + 8, 1, MURPHI_SEED + 0xB08 + 0x10 * trial)
+        case.after(offset)
+        case.link_loss("host", 2000)
+        wait_until(case, case.clock + RETRAIN_NS)
+    case.command(2 * len(ISSUE_OFFSETS), False, 0, 0x10, 8)
+    case.drain()
+    return case
+
+
 CASES = [
     case_host_rw_sizes,
     case_link_crc_replay,
@@ -1122,6 +1178,9 @@ CASES = [
     case_murphi_lookup_behind_insert,
     case_murphi_sram_reset_stale_entry,
     case_murphi_sram_reset_during_clear,
+    case_murphi_sched_abandoned_read,
+    case_murphi_sched_request_in_flight,
+    case_murphi_sched_issue_after_abandon,
 ]
 
 
