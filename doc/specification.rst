@@ -2801,7 +2801,8 @@ the partner's tolerance, assumed to be the same 3.0 ns.
 -----------
 
 The ordering rules of sections 2.7, 5.2 to 5.6 and 5.8 were checked in two
-Murphi models before the scheduler and sweep RTL was written. Both run under
+Murphi models before the scheduler and sweep RTL was written. A third model
+follows the scheduler RTL as built, cycle by cycle. All three run under
 rumur 2025.02.02, with the generated C compiled with ``-O2 -mcx16``, and
 ``make model`` runs every configuration outside CI. A run that takes more
 than 300 s fails. The models are listed below.
@@ -2826,6 +2827,14 @@ than 300 s fails. The models are listed below.
        issue stage, 6-stage read pipe, 3-stage write pipe, 4-way buckets,
        stamp word, restart sequence and response FIFO, with an abstract core
        of host commands and a two-stripe sweep
+   * - ``models/murphi/scheduler_pipe.m``
+     - the command scheduler in the core clock, one rule per cycle: the
+       in-flight table, the six-cycle action of section 8.6 with its
+       thirteen sources in priority order, the scanner and drain sets, the
+       host slot reservation and owners, the encrypt issue sequence, the
+       message builder, the read-data search and the registered queries,
+       with an untimed host, bridge, lock client and one-lock sweep, and one
+       host or media link loss
 
 The model sizes are given below. They are the smallest at which requests
 collide.
@@ -2850,6 +2859,10 @@ collide.
      - 3 stripes in 2 buckets of 4 ways, stripes 0 and 1 swept
      - 2 writes
      - stripe 0, 1 or 2, and 0 to 1
+   * - scheduler_pipe
+     - 2 one-sector stripes, 2 host slots, 1 sweep slot
+     - 2
+     - read or write of 1 or 2 sectors, of 1 sector with a sweep or a loss
 
 Both models check that a host write and a sweep write to one sector are
 never in the bridge together, that a host access to a locked stripe is in
@@ -2862,7 +2875,18 @@ message model also checks that a host read returns the last write before it
 in arrival order and that the SRAM record never runs ahead of the sweep. The
 client model checks that a lookup sees the table as the request order leaves
 it. rumur's deadlock check runs on every configuration, and liveness on
-messages_liveness and lock_client only.
+messages_liveness, lock_client and sched_pipe only.
+
+The scheduler model checks that a staging slot has at most one owner and a
+sector at most one slot, that write data, read sectors, read data and
+encrypt jobs use only a slot that their sector owns, and that no slot is
+reserved while a transfer still uses it. It checks that no entry is written
+between an action's read and its apply, that no action revives a freed
+entry, that no media message arrives that its entry does not expect, and
+that a grant, completion or read request leaves only while its entry is in
+the phase it was built for. It checks the order of section 5.2 where each
+media access starts, and the drain sets of section 5.3 against the lock
+client's order.
 
 10.2 What the models leave out
 ------------------------------
@@ -2883,6 +2907,19 @@ or epoch word, makes crossing FIFO entries visible at once, starts from a
 cleared table instead of the 262,144-word clear, and allows at most 2 resets
 with a 1-bit stamp. It drops a write cut by a reset. The RTL completes such
 a write instead (section 9.1), which the model does not check.
+
+The scheduler model has one volume and two commands with tags of their own,
+and no command checks, so a command enters in the cycle after it is taken
+and no command is INVALID. It leaves out the volume registers, the register
+bus, keys, issue and lane failures, staging ECC errors and media errors, so
+every status is OK or LINK_LOST. Skid buffers hold one entry (lock answers
+two), the transports take a message or read send in the cycle it is offered
+and move one frame at a time, and the lane holds one job. The sweep has one
+lock and one sweep slot and no watermark, record or halt. SRAM-domain and
+core resets are left out, and a run has at most one link loss. Sweep and
+link-loss runs use one-sector commands, because with two sectors they did
+not finish within the limit. The partners are untimed except for the three
+bounds of section 10.4.
 
 10.3 Results
 ------------
@@ -2987,11 +3024,79 @@ their rules are now in section 5.
      - the stamp written before the clear lets a second reset revive an old
        entry
 
+The scheduler model was run on the RTL of commit a561a34, and its results
+are those of the same run record, section Scheduler action pipeline model.
+The configurations of normal operation, the sweep and a media link loss
+with reads only passed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 16 14
+
+   * - Run
+     - Configuration
+     - States
+     - Time (s)
+   * - sched_pipe
+     - reads and writes of 1 or 2 sectors, liveness
+     - 2,856,852
+     - 246
+   * - sched_pipe_sweep
+     - one-sector commands, one sweep lock
+     - 15,677,267
+     - 175
+   * - sched_pipe_media_reads
+     - one-sector reads, one media link loss
+     - 2,716,115
+     - 31
+
+The faults below were found in the RTL as built, the first while a trace
+of the model was read and the others by the model. None of them is fixed
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run or case
+     - Fault
+   * - murphi_sched_abandoned_read
+     - a read waiting at the bridge when the host link drops is never
+       granted, stays in the table and stops the intake of host commands
+       (section 5.8 requires the grant)
+   * - sched_pipe_host_loss
+     - a read freed by an abandon after its READ_REQ left gets an unexpected
+       READ_READY, and the bridge keeps the read
+   * - sched_pipe_host_loss_issue
+     - an abandoned write freed while its sector waits for the lane is still
+       issued, from a slot that no sector owns
+   * - sched_pipe_host_loss_send
+     - the send action of an abandoned read revives its freed entry, which
+       stops the intake of host commands
+   * - sched_pipe_media_loss
+     - a write whose grant has left completes LINK_LOST before its data
+       (section 5.8 requires the data first)
+
+murphi_sched_abandoned_read and murphi_sched_request_in_flight fail on the
+RTL in the top-level testbench, where no command completes after the host
+link loss, and murphi_sched_issue_after_abandon passes without showing
+whether its trials reached the window. The faults of
+sched_pipe_host_loss_send and sched_pipe_media_loss have windows of a few
+cycles and no case.
+
+Each run with one stall or timing bound removed gave a counterexample:
+sched_pipe_no_action_stall (an entry read while its write is pending),
+sched_pipe_no_check_stable (a check result taken before its owner is
+looked up), sched_pipe_no_round_trip (READ_READY before the request is
+marked sent) and sched_pipe_no_frame_time (the send action after the last
+READ_DATA frame).
+
 10.4 Decisions
 --------------
 
 The models needed the decisions below, and the fixed models pass with them.
-Each is stated where it applies.
+Each is stated where it applies, except the rows of the scheduler model
+marked not yet stated, which belong in the section given.
 
 .. list-table::
    :header-rows: 1
@@ -3035,6 +3140,30 @@ Each is stated where it applies.
      - 5.4
    * - Pipeline depths of the client
      - 5.4
+   * - A partner answers a message only after the action that the message
+       ends has been applied, because the link round trip is above 1 us
+       and an action waits a few actions of 6 cycles (new, not yet stated)
+     - 8.6
+   * - The first READ_DATA frame of a read leaves only after its send
+       action has been applied (new, not yet stated)
+     - 8.6
+   * - The media session reopens only after the table has settled its lost
+       commands, because the link retrains for about 150 us
+     - 2.7
+   * - A check result competes for an action only after its head has been
+       in place for a cycle, so that its owner is looked up (RTL stall, not
+       yet stated)
+     - 8.6
+   * - The scanner starts a scan only after the last decision is applied,
+       and entry and relook wait for the lookup register (RTL stalls, not
+       yet stated)
+     - 8.6
+   * - The issue sequence, the message builder and the read-data search
+       read the table outside the action (RTL bypasses, not yet stated)
+     - 8.6
+   * - A read is requested whole once no older ordered write is open, which
+       is stricter than the per-sector issue of section 5.2 (RTL)
+     - 5.2
 
 10.5 Testbench cases
 --------------------

@@ -211,3 +211,122 @@ result (`murphi: 8 passed, 0 failed`), and the lock_client rows above are
 the figures of that run. The message-model runs were not repeated, because
 that model has no pipeline stage that changed.
 
+
+## Scheduler action pipeline model
+
+`models/murphi/scheduler_pipe.m` follows `rtl/sched/command_scheduler.v` as built, one rule per core clock. It holds the in-flight table with its class vectors and the abandoned, lost, ended and issue flags, the six-cycle action (select, read, decode, merge, settle, apply) with its thirteen sources in the RTL's priority and the settle walk, the scanner with its read, compare and collect stages and the drain sets, the host slot reservation with the two-stage free count and the slot owners, the encrypt issue sequence with its host and sweep arbitration, the message builder, the read-data search, and the wd, hq and rs queries, each answered from state registered two cycles before the transport takes it. Around it the host, the host transport, the bridge, the media transport, the decrypt lane, the staging check, the encrypt lane, the lock client and a one-lock sweep act between clocks in any order. One host link loss or media link loss may be injected.
+
+The sizes are two commands with tags of their own, two sectors in two one-sector stripes, two host slots and one sweep slot. At a host link loss the model's host transport reports a dropped frame only while it is passing one, where the RTL reports it from any send state. A command reads or writes one or two sectors. The sweep and link-loss configurations use one-sector commands, because with two sectors they did not finish within 300 s.
+
+The model checks the properties below.
+
+| Property | Kind |
+|---|---|
+| A staging slot has at most one owner and a sector at most one slot | invariant |
+| Write data, read sectors, read data and encrypt jobs use only a slot that their sector owns, and no slot is reserved while a transfer still uses it | assertion |
+| No entry is written between an action's read and its apply | assertion |
+| No action revives a freed entry, and no media message arrives that its entry does not expect | assertion |
+| A grant, completion or read request leaves only while its entry is in the phase it was built for | assertion |
+| A write job is issued only for a received, unissued sector of an active command | assertion |
+| A media access starts only when every older command that it is ordered after has ended its own, and no younger ordered command has started (section 5.2 of the specification) | assertion |
+| A host access to a locked stripe is in the lock's drain set, the drain set matches the lock client's order, and the sweep reads a stripe only when its members have ended | assertion |
+| No state without a move other than the finished one | rumur deadlock check (`stuttering`) |
+| From every state all commands can complete and the sweep finish | rumur liveness, sched_pipe only |
+
+The partners are untimed except for three bounds that the RTL relies on and the specification does not state. A partner answers a message only after the action that the message ends has been applied, because the link round trip is above 1 us and an action waits at most a few actions of 6 cycles. The first READ_DATA frame of a read is passed to the link only after the read's send action has been applied, because a frame of 1,044 words takes longer than that wait. The session reopens only when the table has settled its lost commands, because the media link retrains for about 150 us.
+
+### Results
+
+The runs below were made with `MURPHI_ONLY='^sched_pipe' bash models/murphi/run.sh` on this machine, fixed models on 3 threads and the others on 1.
+
+| Run | Configuration | Expected | Result | States | Rules fired | Time (s) |
+|---|---|---|---|---|---|---|
+| sched_pipe | reads and writes of 1 or 2 sectors, liveness | pass | pass | 2,856,852 | 5,076,434 | 246 |
+| sched_pipe_sweep | one-sector commands, one sweep lock | pass | pass | 15,677,267 | 31,572,113 | 175 |
+| sched_pipe_media_reads | one-sector reads, one media link loss | pass | pass | 2,716,115 | 4,842,335 | 31 |
+| sched_pipe_host_loss | one-sector commands, one host link loss | READ_READY unexpected | found | 109,015 | 171,747 | 2 |
+| sched_pipe_host_loss_issue | as above, unexpected messages dropped as in the RTL | slot used without ownership | found | 736,812 | 1,200,335 | 15 |
+| sched_pipe_host_loss_send | as above, reads only | freed entry revived | found | 450,777 | 747,950 | 10 |
+| sched_pipe_media_loss | one-sector commands, one media link loss | write data refused after a grant | found | 822,540 | 1,524,837 | 18 |
+| sched_pipe_no_action_stall | a second action selected while one is in flight | read-after-write hazard | found | 293 | 412 | 0 |
+| sched_pipe_no_check_stable | a check result taken in the cycle its head appears | owner not looked up | found | 636,380 | 1,080,050 | 16 |
+| sched_pipe_no_round_trip | partners answer at once | READ_READY unexpected | found | 35,366 | 57,630 | 1 |
+| sched_pipe_no_frame_time | read data frames passed at once | send action after the last frame | found | 2,033,063 | 3,696,750 | 56 |
+
+In the first pass of this set sched_pipe_media_loss expected the WRITE_ACK fault described below and gave the grant fault, which has the shorter trace on one thread, so it was counted as failed (`murphi: 11 passed, 1 failed`). It now expects the grant fault, and its row is from a run of that configuration alone with `MURPHI_ONLY='^sched_pipe_media_loss$'` (`murphi: 1 passed, 0 failed`).
+
+The fixed configurations take at most 246 s, which leaves 18 % of the limit. A run on three commands was not made, because two-command runs with two-sector commands already take 246 s.
+
+Every link-loss configuration with writes or with a host link loss gives a counterexample, so the passing runs cover normal operation, the sweep and a media link loss with reads only. The four counterexamples of the RTL as built are the main result of this model.
+
+### Faults found in the RTL as built
+
+Each fault below names the trace of its run and the lines of `rtl/sched/command_scheduler.v` at commit a561a34. None of them is fixed here.
+
+**Abandoned read waiting at the bridge (found from the sched_pipe_host_loss trace).** A read whose READ_REQ has been sent is in READY when the host link drops. The settle step handles READY, RESERVE and GRANT of a read only when the command is lost (lines 1690 to 1699), so the abandoned read takes READ_READY, reserves its slots and reaches GRANT. The message builder skips every abandoned entry (line 2472), so READ_GRANT is never sent, the entry never leaves the table, and `cmd_ready` stays low because `any_abandoned` holds (lines 852 and 1887). The engine takes no host command again. Section 5.8 of the specification says that such a read is granted and its data dropped. The model reaches this state but stops first on the faults below, so the liveness failure itself is not shown by a trace. The case `murphi_sched_abandoned_read` reproduces it.
+
+**READ_REQ sent for an entry that an abandon frees (sched_pipe_host_loss, 36 clocks).** The builder takes a read in REQUEST and builds READ_REQ (lines 2472 to 2476 and 2521). The host link drops, and a settle action that reads the entry after the loss frees it as an abandoned REQUEST (lines 1684 to 1688) before the MESSAGE action is applied, which then finds the phase changed and does nothing (line 1549). The bridge answers READ_READY for a free tag, which is taken as an unexpected message (line 1488) and pulses `media_error`, and the bridge keeps the read waiting for a grant. If the tag is used again, the READ_READY of the old read can be taken for the new one.
+
+**Write issued from a freed entry (sched_pipe_host_loss_issue, 78 clocks).** A one-sector write has its data and is issue pending. The issue sequence takes it (line 2217) and waits for the lane. The host link drops and a settle action frees the abandoned write with all its slots, because none of its sectors is issued yet (lines 1669 to 1673). The issue sequence goes on and gives the lane the freed slot (lines 2233 and 2272), so the lane reads a slot that no sector owns. The model stops on `slot used by a sector that does not own it`. The write then reaches the bridge for a free tag, its WRITE_ACK is unexpected, and the frame outcome frees the slot by number (lines 1418 and 2139), which takes it from any new owner. The case `murphi_sched_issue_after_abandon` places host link losses in the lane wait of such a write, where the testbench checker stops on the job.
+
+**Send action after an abandon (sched_pipe_host_loss_send, 105 clocks).** The host transport takes a read's data send (`send_accepted`), the host link drops, and the transport's dropped `sent` event is applied first, because SENT has priority over SEND (lines 1175 to 1193). It frees the abandoned read, and the SEND action that follows sets SENDING on the free entry unconditionally (line 1558). The entry is live again with its abandoned bit, so `cmd_ready` stays low. The same line is the fault of sched_pipe_no_frame_time.
+
+**WRITE_ACK behind a lost write (a development run of the media-loss configuration on three threads, 698,895 states, not repeated in the final set).** A WRITE_ACK of the current session waits in the control skid when the media link drops. The outcome action that follows completes the lost write (lines 1664 to 1668), which does not wait for acknowledgements, and the WRITE_ACK is then unexpected and pulses `media_error` (line 1499). The write did land, and the command completes LINK_LOST, which the specification allows.
+
+**Grant sent for a write that completes LINK_LOST (sched_pipe_media_loss, 52 clocks).** The builder sends WRITE_GRANT, the media link drops before the MESSAGE action is applied, and a settle action completes the write in GRANT with LINK_LOST at once (lines 1657 to 1662). The host holds a grant, its WRITE_DATA is refused, and the completion reaches the host before its data. Section 5.8 of the specification says that a granted write completes only after all its WRITE_DATA frames have arrived.
+
+The last three windows are a few cycles wide, so no top-level case was written for them. `murphi_sched_request_in_flight` places host link losses 0.6 to 1.2 us after a read arrives, and its log does not show whether one of them fell into the window.
+
+### Stalls and bypasses
+
+The RTL has the stalls and bypasses below. Only the first is stated in the specification (section 8.6).
+
+| Stall or bypass | RTL | Model |
+|---|---|---|
+| One action at a time, and every source holds its request until its action is applied | act_step sequence | kept, and sched_pipe_no_action_stall shows the read-after-write hazard without it |
+| A check result competes only after its head has been in place for a cycle, so that its owner is looked up | check_stable | kept, and sched_pipe_no_check_stable fails without it |
+| The scanner starts the next scan only after the decision of the last one has been applied | scan_idle | kept |
+| Entry and relook wait for the lookup register to be free | enter_now, relook_blocked | kept |
+| The issue sequence, the message builder and the read-data search read the table directly, outside the action | issue_state_word, build_state, send_hit | kept, safe in the passing runs under the three timing bounds |
+| A read is requested whole once no older ordered write is open, where section 5.2 issues it per sector | SCAN_OVERLAP decision | kept, stricter than the specification |
+
+### Testbench cases
+
+The counterexamples became the cases below, written by `python3 -m khice.scenarios` and added to `tests/ci_cases.txt`. Each passes the reference model against its own simulated log.
+
+| Case | From | Checks | Result |
+|---|---|---|---|
+| murphi_sched_abandoned_read | the abandoned read of the sched_pipe_host_loss trace | A one-sector read waits 40 us for READ_READY, and the host link drops 5 us after it arrives. A read sent after the link has trained again must complete. | fail: tag 0 is given up, no command completes, and the run stops at its 5 ms time-out on the drain |
+| murphi_sched_request_in_flight | sched_pipe_host_loss | Four trials drop the host link 0.6 to 1.2 us after a one-sector read arrives, to fall between READ_REQ and its MESSAGE action, and a 4-sector read follows. | fail: no command of any trial completes, so the intake stops at the first host link loss as in murphi_sched_abandoned_read, and the later trials are not served |
+| murphi_sched_issue_after_abandon | sched_pipe_host_loss_issue | Four trials each send an 8-sector write and a one-sector write behind it, and drop the host link 60 to 90 us later while the one-sector write waits for the lane. | pass: the checker did not stop the run, and the log does not show whether a trial fell into the window |
+
+Both failing cases are listed in `tests/known_misses.txt` with their reason. The cause was taken from the log (no completion after the loss) and the RTL lines above, and was not traced in a waveform.
+
+### Slot ownership checker
+
+`tb/slot_owner_check.v` is instantiated in `tb_top` for every RTL build. It follows each host slot's owned flag in the scheduler (a rise is a reservation, with the owner taken at the rise, and a fall is a free) and each grant of the sweep engine, and stops the run with `FAIL: <t> ns: slot owner check: ...` when a slot gains a second owner, a sector owns two slots, a single free or an encrypt job names a slot of another sector, or a reservation finds no free slot. A sweep slot stays owned in the checker until the engine's own flag falls, so a grant whose reservation the engine drops is caught at the next grant of that slot.
+
+It was seen to fail on a copy of the scheduler in which the reservation takes every free slot (`if (alloc_busy && !owned[p])` in place of `first_free[p]` at line 2143), built into `build/tb-mutant`. host_rw_sizes stopped after 1.78 ms of simulated time:
+
+```
+FAIL: 1782000 ns: slot owner check: sector owns a second slot, slot 0
+%Error: tb/slot_owner_check.v:58: Verilog $stop
+```
+
+That binary printed the time scaled by a wrong factor (1,782,000 in place of 1,782,688 ns), which was corrected before the CI run below. The check itself was the same.
+
+All 45 cases of `tests/ci_cases.txt`, the 42 earlier ones and the three above, then ran with the checker in the testbench of this branch (`make tb-ci TB_JOBS=3`, Verilator build with 3 jobs). 43 passed and the checker stopped none of them. murphi_sched_abandoned_read and murphi_sched_request_in_flight failed on their time-out, as above, which made the run end with `unexpected results` before they were listed as misses. Some lines of that run:
+
+```
+murphi_sched_abandoned_read  FAIL      315.5 s  simulation exit 1: %Error: tb/tb_top.v:260: Verilog $stop | Aborting...
+murphi_sched_issue_after_abandon PASS      178.4 s  PASS murphi_sched_issue_after_abandon: 9 commands, 3 register reads, 33 media sectors
+murphi_sched_request_in_flight FAIL      326.4 s  simulation exit 1: %Error: tb/tb_top.v:260: Verilog $stop | Aborting...
+reset_host_rx                PASS      187.0 s  PASS reset_host_rx: 7 commands, 4 register reads, 12 media sectors
+sweep_basic                  PASS      125.0 s  PASS sweep_basic: 11 commands, 5 register reads, 26 media sectors
+```
+
+The two failing cases were then run alone with the list in place (`scripts/run_cases.py` on a list of the two, with `--misses tests/known_misses.txt`), and both showed as `MISS (listed)` with exit status 0. The whole set was not run again with the list in place.
+
+### Not run
+
+Liveness ran on sched_pipe only. Every link-loss configuration with writes or with a host link loss stops first on a safety fault, and sched_pipe_media_reads ran without liveness. SRAM-domain and core resets, three commands, tag reuse and commands of more than two sectors were not modelled. The netlist smoke test was not rebuilt, and its build needs `NETLIST_SIM` defined, because the checker reads the scheduler's internal signals.
