@@ -60,7 +60,9 @@ class Generator(unittest.TestCase):
                     "murphi_stale_read_after_core_reset", "murphi_write_in_bridge_core_reset",
                     "murphi_write_in_bridge_link_loss", "murphi_halt_issued_writes",
                     "murphi_halt_watermark_hold", "murphi_lookup_behind_insert",
-                    "murphi_sram_reset_stale_entry", "murphi_sram_reset_during_clear"}
+                    "murphi_sram_reset_stale_entry", "murphi_sram_reset_during_clear",
+                    "murphi_sched_abandoned_read", "murphi_sched_request_in_flight",
+                    "murphi_sched_issue_after_abandon"}
         self.assertEqual(names, expected)
 
 
