@@ -41,7 +41,7 @@ NETLIST_SIM     := $(NETLIST_OUT)/sim
 NETLIST_TIMEOUT := 1800
 
 NETLIST_VERILATOR := verilator --binary -j 4 --timing --timescale 1ns/1ps \
-                     -Wno-fatal -Wno-ZERODLY -Wno-WIDTH -Wno-PINMISSING
+                     -Wno-fatal -Wno-ZERODLY -Wno-WIDTH -Wno-PINMISSING -DNETLIST_SIM
 
 # Inside that call flow.mk owns the rule for top.json.
 ifneq ($(FLOW_DIR),$(NETLIST_FLOW))
