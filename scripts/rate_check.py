@@ -129,6 +129,8 @@ CASES = {
     "rate_host_3g6_1s_limits": check_host_3g6_1s,
     "rate_mixed": check_mixed,
     "rate_mixed_limits": check_mixed,
+    "g_rate_host_3g6": check_host_3g6,
+    "g_rate_mixed": check_mixed,
 }
 
 

@@ -720,8 +720,9 @@ def case_sweep_link_loss():
     return case
 
 
-def case_rate_host_3g6():
-    case = Case("rate_host_3g6", "host traffic at the full 3.6 Gb/s each way", release=True)
+def case_rate_host_3g6(variant="x"):
+    case = Case("rate_host_3g6" if variant == "x" else "g_rate_host_3g6",
+                "host traffic at the full 3.6 Gb/s each way", release=True, variant=variant)
     case.standard_setup(size=0x400)
     for number in range(128):
         case.command(number % 32, True, 0, 8 * number, 8, 0x10000 + 8 * number)
@@ -786,11 +787,15 @@ def case_rate_mixed_limits():
     return at_latency_limits(case_rate_mixed)
 
 
-def case_rate_mixed():
-    case = Case("rate_mixed", "2.0 Gb/s host traffic beside a 1.2 Gb/s sweep", release=True)
+def case_rate_mixed(variant="x"):
+    case = Case("rate_mixed" if variant == "x" else "g_rate_mixed",
+                "2.0 Gb/s host traffic beside a 1.2 Gb/s sweep", release=True, variant=variant)
     case.standard_setup(size=0x200)
-    case.load_key(KEY_C)
-    case.volume(1, KEY_C, None, 0x200)
+    third = KEY_C if variant == "x" else GCM_KEY_C
+    case.load_key(third)
+    case.volume(1, third, None, 0x200)
+    if variant == "g":
+        case.nonce_counter(third.slot, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
     case.settle()
     for number in range(32):
         case.command(number, True, 0, 8 * number, 8, 0x30000 + 8 * number)
@@ -1791,6 +1796,14 @@ def case_g_nonce_limit():
     return case
 
 
+def case_g_rate_host_3g6():
+    return case_rate_host_3g6("g")
+
+
+def case_g_rate_mixed():
+    return case_rate_mixed("g")
+
+
 def case_g_reset_core():
     case = GCase("g_reset_core", "G core reset in mid-traffic, host recovery")
     case.setup()
@@ -1824,6 +1837,8 @@ G_CASES = [
     case_g_nonce_below_checkpoint,
     case_g_nonce_limit,
     case_g_reset_core,
+    case_g_rate_host_3g6,
+    case_g_rate_mixed,
 ]
 
 

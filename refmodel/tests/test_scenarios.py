@@ -67,7 +67,8 @@ class Generator(unittest.TestCase):
                     "murphi_sched_issue_after_abandon"}
         expected |= {"g_host_rw_sizes", "g_tag_fail", "g_read_slot_reservation", "g_sweep_collide", "g_unwritten",
                      "g_sweep_tag_fail",
-                     "g_nonce_power_loss", "g_nonce_below_checkpoint", "g_nonce_limit", "g_reset_core"}
+                     "g_nonce_power_loss", "g_nonce_below_checkpoint", "g_nonce_limit", "g_reset_core",
+                     "g_rate_host_3g6", "g_rate_mixed"}
         self.assertEqual(names, expected)
 
 
