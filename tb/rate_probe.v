@@ -80,6 +80,29 @@ module rate_probe;
         end
     endfunction
 
+`ifdef VARIANT_G
+    // The G lanes have no fixed pop slots, so every cycle counts as a slot
+    // and its reason comes from the input port: word taken, no word offered
+    // (no input word), or a word refused (the lane's credit, key fetch or
+    // output held it back, counted as backpressure).
+    function [2:0] port_reason;
+        input valid;
+        input ready;
+        begin
+            if (valid && ready)
+                port_reason = 3'd0;
+            else if (!valid)
+                port_reason = 3'd3;
+            else
+                port_reason = 3'd4;
+        end
+    endfunction
+
+    wire       enc_slot   = 1'b1;
+    wire [2:0] enc_reason = port_reason(tb_top.u_dut.enc_in_valid, tb_top.u_dut.enc_in_ready);
+    wire       dec_slot   = 1'b1;
+    wire [2:0] dec_reason = port_reason(tb_top.u_dut.dec_in_valid, tb_top.u_dut.dec_in_ready);
+`else
     wire       enc_slot   = tb_top.u_dut.u_cipher.u_enc.pop_slot;
     wire [2:0] enc_reason = lane_reason(tb_top.u_dut.u_cipher.u_enc.pop,
                                         tb_top.u_dut.u_cipher.u_enc.in_head_valid,
@@ -94,6 +117,8 @@ module rate_probe;
                                         tb_top.u_dut.u_cipher.u_dec.ctx_free,
                                         tb_top.u_dut.u_cipher.u_dec.in_ctx,
                                         tb_top.u_dut.u_cipher.u_dec.in_flight);
+
+`endif
 
     // ========================================================================
     // Window counters
