@@ -34,7 +34,8 @@ REG_SWEEP_CONTROL    = 0x208
 REG_SWEEP_STATUS     = 0x20C
 REG_SWEEP_FAILED_LBA = 0x210
 REG_COUNTERS         = 0x300
-COUNTER_COUNT        = 10
+COUNTER_COUNT        = 12
+COUNTER_PROTOCOL     = (10, 11)
 REG_CIPHER_WINDOW    = 0x800
 
 # G write-counter window, offsets inside the cipher window
@@ -289,6 +290,7 @@ class Engine:
         self.variant = variant
         self.events = events
         self.collapse = collapse
+        self.disturbed = False
         self.media = dict(media or {})
 
         # key store
@@ -409,12 +411,16 @@ class Engine:
         elif isinstance(event, Command):
             self.command(event)
         elif isinstance(event, Reset):
+            self.disturbed = True
             self.pass_time(event.duration)
             self.reset(event.domain)
         elif isinstance(event, LinkLoss):
+            self.disturbed = True
             self.pass_time(event.duration)
             self.disrupt("host" if event.link == "host" else "media")
-        elif isinstance(event, (BlockError, Drift, Latency)):
+        elif isinstance(event, BlockError):
+            self.disturbed = True
+        elif isinstance(event, (Drift, Latency)):
             pass
         elif isinstance(event, Drain):
             self.drain()
@@ -708,6 +714,10 @@ class Engine:
                 return 0, 0
             return self.sweep_failed_lba
         if REG_COUNTERS <= address < REG_COUNTERS + 4 * COUNTER_COUNT:
+            # A run without resets, link losses or block errors has no
+            # discarded frame or message, so its protocol counters stay zero.
+            if (address - REG_COUNTERS) // 4 in COUNTER_PROTOCOL and not self.disturbed:
+                return 0, FULL
             return 0, 0
         if REG_CIPHER_WINDOW <= address < REG_CIPHER_WINDOW + 0x100:
             if self.variant == "x":

@@ -12,7 +12,7 @@ from . import scenario as sc
 from .engine import (Engine, Observer, REG_DEBUG_INJECT, REG_ID, REG_IRQ_ENABLE, REG_KEY_COMMAND,
                      REG_KEY_GENERATION, REG_KEY_MASK, REG_KEY_SLOT_INFO, REG_KEY_STATUS, REG_KEY_WORD,
                      REG_LINK_STATE, REG_STATUS, REG_SWEEP_CONTROL, REG_SWEEP_END, REG_SWEEP_FAILED_LBA,
-                     REG_SWEEP_STATUS, REG_SWEEP_VOLUME, REG_GCM_SLOT, REG_GCM_COUNTER_HIGH,
+                     REG_SWEEP_STATUS, REG_SWEEP_VOLUME, REG_COUNTERS, COUNTER_PROTOCOL, REG_GCM_SLOT, REG_GCM_COUNTER_HIGH,
                      REG_GCM_COUNTER_LOW, REG_GCM_LIMIT_HIGH, REG_GCM_LIMIT_LOW, REG_VOLUME_NEW_KEY, REG_VOLUME_OLD_KEY,
                      REG_VOLUME_SELECT, REG_VOLUME_SIZE, REG_VOLUME_WATERMARK, FULL, INJECT_DOUBLE,
                      INJECT_PARITY, SWEEP_HALT, SWEEP_RESUME, SWEEP_RUNNING, SWEEP_START, ST_ECC_UNCORRECTABLE,
@@ -261,6 +261,8 @@ def case_host_rw_sizes():
     case.drain()
     case.read(REG_LINK_STATE, 0xF)
     case.read(REG_STATUS, ST_REFUSED_MASK | ST_REFUSED_BOUND)
+    for counter in COUNTER_PROTOCOL:
+        case.read(REG_COUNTERS + 4 * counter)
     case.drain()
     return case
 
@@ -538,6 +540,9 @@ def case_sweep_basic():
     case.drain()
     sweep_done_checks(case)
     case.read_back(0, 0, 0x21)
+    case.drain()
+    for counter in COUNTER_PROTOCOL:
+        case.read(REG_COUNTERS + 4 * counter)
     case.drain()
     return case
 
