@@ -397,6 +397,199 @@ unit's description (cipher_xts, section 3). An
 isolated sector takes 836 cycles (encrypt) or 837 cycles (decrypt) from its
 first input word to its last output word.
 
+1.5 Variant G cipher unit
+-------------------------
+
+``cipher_gcm`` has two AES-256 counter-mode lanes (``gcm_lane``), each with a
+GHASH unit of its own (``gcm_ghash``), the write counters and limits of the
+128 key slots with the register window (``gcm_nonce``), and the arbiter of the
+round-key port. Both lanes run AES forward. The encrypt lane takes plaintext
+from staging and returns ciphertext, and the decrypt lane takes ciphertext
+from the media link and returns plaintext. A lane has five round units of the
+variant X design, each iterating the 14 rounds over two interleaved blocks in
+the tower basis, so a block pair takes 28 cycles.
+
+For each job a lane encrypts 258 counter blocks under the slot's key. The
+zero block gives the hash key H, J0 (the nonce followed by 32'h0000_0001)
+gives E(K, J0), which masks the tag, and the 256 increments of J0 that follow
+give the keystream. GHASH runs over the AAD block, the 256 ciphertext words
+and the length block (len(A) = 128 and len(C) = 32,768 bits). It takes one
+block every three cycles through a 43-bit digit multiplier. Blocks alternate
+between two chains that each multiply by H^2, and the length block is
+multiplied by H, so the addition of the next block is registered outside the
+multiplier loop. Each sector context keeps its own H and H^2, and the next
+sector starts in the slot after the current length block.
+
+A keystream block is issued only when its input word is already in the input
+FIFO and both the output FIFO and the GHASH FIFO have room for its result, so
+the round units never stall. The GHASH FIFO holds 16 blocks, because a
+credit freed by GHASH returns as a block at the FIFO head up to 42 cycles
+later (section 8.4). The points that the port list leaves open are fixed as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Behaviour
+   * - Job acceptance
+     - ``job_ready`` comes from a register and is high when the next of the
+       lane's two sector contexts is free and no other job of the lane is
+       being prepared. A context is freed when the last output word of its
+       job is accepted. The next job is prepared while the previous sector
+       runs.
+   * - Input words
+     - may arrive before their job is accepted. ``in_ready`` depends only on
+       the input FIFO, which holds 32 words in each lane.
+   * - Round-key fetch
+     - indices 0 to 14 in order. rk0 whitens the counter block, rk1 to rk13
+       are loaded into the key RAM of every round unit in the tower basis,
+       and rk14 is added at the exit of the last round. The arbiter
+       alternates between the lanes when both request, and each response is
+       taken exactly three cycles after its request was accepted.
+   * - Missing response
+     - ``rk_rsp_valid`` low in the cycle a response is due gives status 2.
+   * - Keys before data
+     - a job's counter blocks enter the round units only after all 15 of its
+       round keys have arrived and, in the encrypt lane, its write counter
+       has been taken.
+   * - Write counter
+     - an encrypt job requests the slot's counter in the cycle of its
+       acceptance. ``gcm_nonce`` serves counter requests and window accesses
+       one at a time in arrival order, and a job goes first when both arrive
+       in the same cycle, so a window write in that cycle applies after the
+       job. The job reads the counter and the limit and, when the counter is
+       valid and below the limit, writes back the counter plus one. The
+       nonce is that of section 4.3.
+   * - Refused job
+     - the counter is not valid or not below the limit. The counter is left
+       as it was, the job gives 256 zero words and status 3 with zero
+       ``sts_nonce`` and ``sts_auth``, and ``cipher_event[0]`` pulses once
+       before the job's first output word.
+   * - Status precedence
+     - encrypt lane: 3, then 2, then 4. Decrypt lane: 2, then 1. The 256
+       output words are produced in every case.
+   * - Status timing
+     - the last output word of a job is held until the job's tag is known,
+       and the status is valid in the cycle after that word was accepted.
+       The last word of the next job is held until that status has been
+       accepted.
+   * - Status fields
+     - ``sts_nonce`` is the nonce issued (encrypt) or ``dec_job_nonce``
+       (decrypt). ``sts_auth`` is the tag that the lane computed, so on a
+       tag failure it differs from ``dec_job_auth``.
+   * - Register window
+     - the registers of section 4.4. Every access is acknowledged 2 to 7
+       cycles after ``creg_valid``, with read data in the same cycle, and
+       the next access must wait for the acknowledgement. GCM_SLOT reads
+       back the selected slot, and the counter and limit registers read the
+       live counter and limit of that slot. Window addresses 0x818 to 0x8FC
+       read zero and ignore writes.
+   * - Reset
+     - while ``rst_n`` is low, every valid and ready output and ``creg_ack``
+       are low. The next rising edge clears the control state, the FIFOs,
+       the blocks in flight, the two holding registers of the high halves
+       and every valid flag of the counter and limit tables. A counter that
+       is not valid reads as zero and refuses every job, and a limit that
+       has not been written since the reset reads as zero.
+
+The smoke bench of the unit (``make smoke-cipher_gcm``) ran 16 back-to-back
+jobs on both lanes at once, without backpressure, on commit 591bb6d, and
+every output word, nonce, tag and status matched the AES-GCM of the
+reference model. Its figures are given below (run record cipher_gcm
+Out-of-Context Runs, section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Steady state, jobs 3 to 15, both lanes
+     - 774 cycles (8.60 us) per sector per lane
+   * - GHASH bound, 258 x 3
+     - 774 cycles
+   * - Counter-mode bound, 258 x 28 / 10
+     - 722.4 cycles
+   * - Isolated sector, first input word to last output word
+     - 858 cycles (encrypt), 855 cycles (decrypt)
+   * - Window acknowledgement
+     - at most 4 cycles in the bench, at most 7 by proof
+
+The unit testbench written from the specification (``make unit-cipher_gcm``)
+passed on the same commit and also measured 774.0 cycles per sector. The
+write counters are proved by ``make formal-cipher_gcm`` with two slots and
+full 64-bit counters, by k-induction at depth 10 on smtbmc with z3.
+
+The unit of commit 591bb6d synthesizes to 30,338 LUT4, 216 CCU2C, 1,322
+DPR16X4, 12,439 flip-flops and 4 DP16KD, 39,164 TRELLIS_COMB when packed.
+Placed and routed out of context in the timing harness at 120 MHz, it reached
+141.02, 142.98 and 139.74 MHz on seeds 1 to 3 (run 6 of the same record). A
+hierarchical synthesis of the same commit splits it as below, against the
+estimates of section 1.1. It lacks the optimization across module
+boundaries, so its total exceeds that of the flat unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Part
+     - LUT4
+     - DPR16X4
+     - FF
+     - DP16KD
+     - Estimate (LUTs)
+   * - Counter-mode path, encrypt lane
+     - 9,723
+     - 549
+     - 4,579
+     - 0
+     - 12,000
+   * - Counter-mode path, decrypt lane
+     - 9,771
+     - 581
+     - 4,815
+     - 0
+     - 12,000
+   * - GHASH and its FIFO, encrypt lane
+     - 5,044
+     - 96
+     - 1,122
+     - 0
+     - 5,000
+   * - GHASH and its FIFO, decrypt lane
+     - 5,044
+     - 96
+     - 1,122
+     - 0
+     - 5,000
+   * - Write counters and window (``gcm_nonce``)
+     - 1,175
+     - 0
+     - 915
+     - 4
+     -
+   * - Round-key arbiter and events
+     - 28
+     - 0
+     - 169
+     - 0
+     -
+   * - Total
+     - 30,785
+     - 1,322
+     - 12,722
+     - 4
+     - 34,000
+
+Each part is within its LUT estimate except GHASH, which is 1 % over. The
+write-counter tables take the 4 block RAMs that the estimate gives to the
+GHASH units, and ``gcm_nonce`` has no line of its own in the estimate.
+Counted with the LUTs that hold distributed RAM, the unit is 15 % over the
+34,000 LUTs of the estimate, mostly for the key RAM of the round units
+(640 DPR16X4), as in X.
+
 2 Link protocol
 ===============
 
@@ -2397,8 +2590,18 @@ GHASH is a digit-serial multiply with a 43-bit digit, so a 128-bit block takes
 3.81 Gb/s at 90 MHz, against 3.6 Gb/s, a margin of 5.8 %. The counter-mode
 path must deliver 258 blocks in 774 cycles (H and E(K, J0) add 2 blocks to the
 256). With 5 round units it takes 258 x 28 / 10 = 722 cycles, so GHASH sets
-the pace. A FIFO of about 8 ciphertext blocks ahead of GHASH keeps the
-counter-mode path from waiting for it.
+the pace.
+
+The FIFO ahead of GHASH must cover the loop of its credits. A credit freed by
+GHASH returns as a block at the FIFO head at most 42 cycles later: up to 5
+cycles to the next issue slot, 35 cycles through the round units and the
+registered writes, and 2 cycles to the next GHASH choice. GHASH takes
+42 / 3 = 14 blocks in that time, so the FIFO holds 16 blocks, counted from
+issue to pop. The plan's estimate of about 8 blocks was too small. A build
+copy of the unit with 8 credits (not kept) ran at 1,263 to 1,269 cycles per
+sector, which is 32 credit loops of about 39.6 cycles. The built unit with 16
+runs at the GHASH bound, 774 cycles per sector per lane with back-to-back
+jobs on both lanes (section 1.5).
 
 8.5 Staging slots
 -----------------
