@@ -1300,18 +1300,21 @@ below. In X the window is unmapped and reads return zero.
    * - 0x80C
      - GCM_LIMIT_HIGH
      - RW
-     - limit bits 63:32, held until GCM_LIMIT_LOW is written
+     - write: limit bits 63:32, held until GCM_LIMIT_LOW is written.
+       Read: bits 63:32 of the live limit.
    * - 0x810
      - GCM_LIMIT_LOW
      - RW
-     - write: loads {HIGH, LOW} into the limit
+     - write: loads {HIGH, LOW} into the limit.
+       Read: bits 31:0 of the live limit.
    * - 0x814
      - GCM_SLOT_STATUS
      - RO
      - [0] counter valid
 
-The two halves of a counter read are consistent only while no write runs
-under the slot. The host keeps, for each slot, a durable checkpoint of the
+A core reset clears the two holding registers of the high halves. The rest
+of the window, 0x818 to 0x8FC, reads zero and ignores writes. The two halves
+of a counter read are consistent only while no write runs under the slot. The host keeps, for each slot, a durable checkpoint of the
 highest limit it has ever written. Each counter value used is below a limit
 that was checkpointed before it was written, so restarting the counter at the
 checkpoint never repeats a nonce. The host raises the limit before the
@@ -2390,17 +2393,25 @@ RX FIFOs (112 blocks, 1,792 entries) to 2,048 entries in 8 RAMs, so the
 endpoints take 10 and 12 RAMs against the estimate of 8. The management
 port keeps its counters in registers and needs no RAM.
 
-The synthesis figures of the units of commit 997eab2 (Yosys 0.69,
-``synth_ecp5 -nowidelut``, one netlist per unit) are given below. A CCU2C
-occupies two LUT positions and a DPR16X4 six. The transports are counted
-against the scheduler's estimate and the lock client against the sweep
-engine's.
+The unit figures as built are given below beside the estimates of the
+requirements. Each comes from the synthesis of the unit's own netlist (Yosys
+0.69, ``synth_ecp5 -nowidelut``) at the commit named, the last commit that
+changed the unit and has a recorded synthesis. The link endpoints and
+transports are from the run record Shell Area by Function (sections 3.3 and
+4.5), staging and the scheduler from the run record Rate Runs, the sweep
+engine and lock client from section 2 of the shell area record, the key
+store and management port from the variant G pack record (pack 1), and the
+cipher units from their own records. A dash marks a figure that the record
+does not give. A CCU2C occupies two LUT positions and a DPR16X4 six. The
+transports are counted against the scheduler's estimate and the lock client
+against the sweep engine's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 10 10 10 10 20
+   :widths: 22 11 10 8 10 9 8 22
 
    * - Unit
+     - Commit
      - LUT4
      - CCU2C
      - DPR16X4
@@ -2408,48 +2419,55 @@ engine's.
      - DP16KD
      - Estimate (LUTs, RAMs)
    * - ``link_endpoint``, host
-     - 3,621
+     - 1374108
+     - 2,954
      - 277
-     - 16
-     - 3,048
+     - 54
+     - 2,432
      - 10
      - 3,000, 8
    * - ``link_endpoint``, media
-     - 3,892
-     - 312
-     - 16
-     - 3,576
+     - 1374108
+     - 3,010
+     - 310
+     - 73
+     - 2,668
      - 12
      - 3,000, 8
    * - ``sector_staging``
-     - 1,846
-     - 0
-     - 0
-     - 877
+     - 851a5df
+     - 2,493
+     - \-
+     - \-
+     - 1,160
      - 52
      - 1,800, 50
    * - ``command_scheduler``
-     - 6,666
+     - 851a5df
+     - 7,030
      - 242
-     - 253
-     - 3,740
+     - \-
+     - 3,799
      - 2
      - 2,000, 8
    * - ``host_transport``
-     - 1,669
+     - 552b78f
+     - 1,552
+     - 67
      - 62
-     - 62
-     - 1,825
+     - 1,579
      - 0
      - (scheduler)
    * - ``media_transport``
-     - 3,602
-     - 39
+     - 552b78f
+     - 3,386
+     - 44
      - 92
-     - 3,692
+     - 3,156
      - 0
      - (scheduler)
    * - ``sweep_engine``
+     - a561a34
      - 3,024
      - 141
      - 29
@@ -2457,6 +2475,7 @@ engine's.
      - 0
      - 2,500, 4
    * - ``lock_client``
+     - a561a34
      - 720
      - 35
      - 67
@@ -2464,39 +2483,58 @@ engine's.
      - 0
      - (sweep engine)
    * - ``key_store``
-     - 2,087
-     - 3
+     - 5bf45fa
+     - 2,406
+     - \-
      - 64
-     - 1,936
+     - 1,918
      - 32
      - 2,500, 32
    * - ``management_port``
-     - 866
-     - 207
+     - 5bf45fa
+     - 860
+     - \-
      - 0
      - 731
      - 0
      - 1,200, 2
    * - ``cipher_xts``
+     - 997eab2
      - 22,706
      - 118
      - 933
      - 11,017
      - 0
      - 27,500, 0
+   * - ``cipher_gcm``
+     - 591bb6d
+     - 30,338
+     - 216
+     - 1,322
+     - 12,439
+     - 4
+     - 34,000, 4
 
-The scheduler with both transports takes 11,937 LUT4 against 2,000, the
-sweep engine with its lock client 3,744 against 2,500, and both link
-endpoints exceed 3,000. The built units take 10 + 12 + 52 + 2 + 32 = 108
-RAMs against 112 in the estimate. The placed design of run 3 in the
-place-and-route record takes 63,291 LUT positions (TRELLIS_COMB) and 108
-RAMs. The unit boundaries of section 1.1 cost about 1,700 LUT4 and 6,000
-flip-flops in skid buffers and registered outputs.
+The sweep engine has changed once since commit a561a34 (commit 0962993, a
+read failure counted only outside link-loss recovery), and that version has
+not been synthesized alone. The shell units add up to 27,435 LUT4 against
+the 16,000 of the estimate, 11,435 over. The scheduler with both transports
+takes 11,968 LUT4 against 2,000, the sweep engine with its lock client 3,744
+against 2,500, staging 2,493 against 1,800, and the media endpoint 3,010
+against 3,000. The host endpoint, the key store and the management port are
+within their lines. The shell takes 10 + 12 + 52 + 2 + 32 = 108 RAMs against
+112. The unit boundaries of section 1.1 cost about 1,700 LUT4 and 6,000
+flip-flops in skid buffers and registered outputs. With the shell as built,
+X adds up to 50,141 LUT4 and G to 57,773 LUT4, against 43,500 and 50,000.
 
-The rate fixes of section 8.5 enlarge two units. At commit 851a5df
-``sector_staging`` takes 2,493 LUT4 and 1,160 FF for its second read path,
-and ``command_scheduler`` 7,030 LUT4, 242 CCU2C and 3,799 FF for the lent
-slots. The RAM counts do not change.
+No whole design with every unit of the table has been built. The whole X
+design of commit 552b78f, with the link endpoints and transports of the
+table but the staging and scheduler of commit a561a34, placed and routed on
+seed 1 in 62,123 TRELLIS_COMB and 108 DP16KD (shell area record, section
+3.4). The whole G design of commit 5bf45fa, whose shell is that of commit
+a561a34 apart from the key store and management port of the table (28,306
+LUT4 in the shell units), packs to 73,707 TRELLIS_COMB, 88 % of the device,
+and 112 DP16KD. It has not been placed.
 
 8.2 Link payload rate
 ---------------------
