@@ -3752,13 +3752,14 @@ marked not yet stated, which belong in the section given.
 --------------------
 
 Each counterexample became a top-level case in ``tests/cases``, written by
-the scenario generator of the reference model. The cases keep the wide
-geometry of the message model. Volume 0 holds LBAs 6 to 9 under the old key,
-the watermark is 6 and SWEEP_END is 10, so model sector k is LBA 6 + k and
-the swept parts of stripes 0 and 1 are LBAs 6 and 7 and LBAs 8 and 9. Bridge
-latencies fix the order of the acknowledgements. Where a race window is
-narrower than the spread of the link timing, a case runs five or six trials
-at different offsets, each on a fresh stripe. The cases are listed below.
+the scenario generator of the reference model. The cases of the message and
+client models keep the wide geometry of the message model. Volume 0 holds
+LBAs 6 to 9 under the old key, the watermark is 6 and SWEEP_END is 10, so
+model sector k is LBA 6 + k and the swept parts of stripes 0 and 1 are LBAs
+6 and 7 and LBAs 8 and 9. Bridge latencies fix the order of the
+acknowledgements. Where a race window is narrower than the spread of the
+link timing, a case runs four to six trials at different offsets, each on a
+fresh stripe. The cases are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -3796,10 +3797,193 @@ at different offsets, each on a fresh stripe. The cases are listed below.
      - lock_client_no_stamp_after_clear. The scenario format cannot preset
        an SRAM word, so the case resets the SRAM domain during the
        board-reset clear instead of presetting a wrapped stamp.
+   * - murphi_sched_abandoned_read
+     - the abandoned read found in the sched_pipe_host_loss trace. A
+       one-sector read waits 40 us for READ_READY, the host link drops 5 us
+       after it arrives, and a read sent after the link has trained again
+       must complete.
+   * - murphi_sched_request_in_flight
+     - sched_pipe_host_loss. Four trials drop the host link 0.6 to 1.2 us
+       after a one-sector read arrives, to fall between READ_REQ and its
+       action, and a 4-sector read follows.
+   * - murphi_sched_issue_after_abandon
+     - sched_pipe_host_loss_issue. Four trials each send an 8-sector write
+       and a one-sector write behind it, and drop the host link 60 to 90 us
+       later while the one-sector write waits for the lane.
 
-The cases pass the reference model against its own simulated log and the
-testbench's ``+dry_run`` parse. None of them is in the CI case list yet, and
-none has a recorded run on the RTL.
+Every case of the table is in the CI case list and passes the reference
+model against its own simulated log. The thirteen cases of the message and
+client models passed on the RTL of commit 997eab2 in the last run of all 42
+cases of the testbench record, Top-Level Testbench Cases on Variant X.
+murphi_sched_abandoned_read and murphi_sched_request_in_flight fail on the
+RTL, because no command completes after the first host link loss, and are
+listed misses (section 10.3). murphi_sched_issue_after_abandon passed, and
+its log does not show whether a trial fell into the window.
+
+The other cases added to the CI list since that run are given below with
+the run that each passed in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Case
+     - Content
+     - Passed in
+   * - reset_qspi_cut
+     - a QSPI reset, then a register write cut after 3, 0 and 7 data
+       nibbles in the first frame after it. Each cut must set STATUS[0] and
+       write nothing (section 6.3).
+     - ``make tb-ci``, RTL of commit 8b7f4c7, 44 cases
+   * - media_loss_held_commands
+     - a write held 300 us at the bridge, with a read, a write and a
+       4-sector read waiting behind it and an unrelated write, and then a
+       media link loss. The three held commands must complete LINK_LOST, and
+       a read sent after the loss waits for the new session and completes
+       (section 5.8).
+     - the same run
+   * - sweep_full_ci
+     - the CI version of sweep_full below, 64 sectors from a media image,
+       with an SRAM reset, a core reset and a media link drop during the
+       sweep
+     - ``make tb-ci``, RTL of commit 0962993, 43 cases
+   * - sweep_start_lent_slots
+     - three 8-sector reads take all 24 slots, and the sweep is started
+       10 us later. The sweep must run at once and take its first slot only
+       when every lent slot is back (section 5.1).
+     - alone, RTL of commit 851a5df (run record Rate Runs)
+
+No run of the whole current list of 49 cases is recorded. The testbench
+places a staging slot ownership checker in every build. It stops a run when
+a slot gains a second owner, a sector owns two slots, a free or an encrypt
+job names a slot of another sector, or a reservation finds no free slot. It
+stopped none of the 45 cases of the run in the run record Murphi Models of
+the Lock Table, Scheduler and Sweep.
+
+The release case ``sweep_full`` (``make sweep-full``, part of ``make
+release``) writes volume 0 of 1,024 sectors in 8-sector writes and sweeps it
+from key slot 1 to slot 2. During the sweep the host reads and writes 1 to 8
+sectors, about half of them across a stripe edge, aimed at the stripes at
+and just ahead of the watermark that the generator estimates from a sweep
+pace of 13 us a sector. Both links are dropped once and every clock domain is
+reset once. The host-side losses each sit in a pass that the host ends with
+a halt and a resume, and the media-side losses come in the last pass, which
+must finish without host action. With the scenario of commit bceabee on the
+RTL of commit 0962993 it passed with 397 commands and 1,024 media sectors
+in 28.99 ms of simulated time.
+
+For these cases the reference model audits each sector of a finished sweep
+against the media write log. A pass whose only disruptions are link drops or
+resets of a link's RX or TX domain is settled at ``D`` like an undisturbed
+one, so every sector must have been visited and SWEEP_STATUS must read done.
+The sweep writes of a sector are its stored media writes less the host
+writes stored there, taken as a range where a host write may or may not have
+been stored. The audit fails a sector in the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Fault
+     - Rule
+   * - skipped
+     - its final metadata does not name the new key and generation
+   * - encrypted twice
+     - its fewest possible sweep writes exceed one plus the host writes
+       under the old key made after the sweep started
+   * - not written
+     - it was under the old key at the start, and it has no sweep write and
+       no host write under the new key that can have replaced it
+
+The audit failed each of three edited copies of a passing sweep_full_ci log
+(a sweep write removed, a sweep write doubled, and a sweep write removed
+with the final image of its sector put back under the old key). The checker
+before the audit passed the last of them.
+
+The release rate cases are run by ``make rates`` on a testbench built with
+the rate probe, and each log is checked by the reference model and then for
+its rates. They are listed below. The ``_limits`` cases hold the bridge at
+the media latencies of section 8.6 (80 us to READ_READY, 50 us to
+WRITE_ACK). The results of X are given in section 8.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Traffic
+   * - rate_host_3g6, rate_host_3g6_limits
+     - 1,024 sectors written and read back in 8-sector commands, then 64
+       writes and 64 reads at once, 3.6 Gb/s each way
+   * - rate_host_3g6_1s, rate_host_3g6_1s_limits
+     - 512 sectors written and read back, then 256 written and 256 read at
+       once, in 1-sector commands offered one per 7.68 us in each direction
+   * - rate_mixed, rate_mixed_limits
+     - a sweep of 256 sectors of volume 0 beside host reads and writes of
+       volume 1 at 2.0 Gb/s each way
+   * - g_rate_host_3g6, g_rate_mixed
+     - the traffic of rate_host_3g6 and rate_mixed in variant G
+       (``make VARIANT=g rates``)
+
+rate_host_3g6_1s_limits reads reach 3.58 Gb/s, a listed miss (section 8.6).
+The two G cases have not been run. The rate probe reaches into the lanes of
+``cipher_xts`` by hierarchical name. A Verilator lint of the variant G
+testbench with ``RATE_PROBE`` defined, on commit 38fec03, stopped on 8
+references to signals that ``gcm_lane`` does not have, so the G rate build
+cannot be made yet.
+
+The variant G cases are listed below with the binary commit of each result
+in the testbench record, section Variant G cases. The first four are the CI
+set of ``make tb-ci-g``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Case
+     - Content
+     - Result
+   * - g_host_rw_sizes
+     - host writes and reads of every size from 1 to 8, unaligned
+     - miss at commit 8b9ade0, ID read 'KICX', fixed in commit 5233790
+       (Design Review, section 5). No run after the fix is recorded.
+   * - g_tag_fail
+     - reads that fail their tag beside good traffic
+     - pass, 8b9ade0
+   * - g_nonce_limit
+     - writes refused at the reservation limit, then the limit raised
+     - pass, 8b9ade0
+   * - g_reset_core
+     - a core reset in mid-traffic and the host recovery of section 4.5
+     - pass, 8b9ade0
+   * - g_nonce_power_loss
+     - a power loss with a write in flight, the counter restored from its
+       checkpoint
+     - pass, 8b9ade0
+   * - g_unwritten
+     - a sweep and host reads over a partly written volume
+     - pass, 8b9ade0
+   * - g_read_slot_reservation
+     - three 8-sector reads and two overlapping 8-sector writes
+     - pass, d4ebcdf
+   * - g_sweep_collide
+     - sweeps with colliding host writes and reads, among them a read
+       partly behind a write when the sweep lock lands
+     - pass, d4ebcdf
+   * - g_sweep_tag_fail
+     - a sweep read that fails its tag halts the sweep at that LBA, and the
+       sweep resumes after the host rewrites it
+     - pass, d4ebcdf
+   * - g_nonce_below_checkpoint
+     - g_nonce_power_loss with the counter restored below its checkpoint
+     - fails as it must, a nonce of slot 1 used twice
+
+The reference model checks every G nonce over all media writes of a run and
+the initial image, not only the final image. A nonce must not repeat under
+one slot and generation, and every counter must lie between the value loaded
+and the slot's limit. g_nonce_below_checkpoint shows the check at work. The
+checker that saw only the final image passed the same log, because every
+reused nonce belongs to a sector that was written again.
 
 11 Known limitations
 ====================
@@ -3808,17 +3992,62 @@ The limitations below are known in the design as built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 66
 
    * - Limitation
      - Effect
-   * - TX word clocks from PLL outputs
-     - the phase against the edge clock and the ODDRX2F gearing are not
-       checked by any tool or on hardware (section 6.1)
+   * - TX gearing and its word-clock divider fed through two edge-clock
+       buffers of one PLL output
+     - the skew between the two at the ODDRX2F is not checked by any tool,
+       and the gearing with this clocking is not checked on hardware
+       (section 6.1)
    * - Scheduler state read and written six cycles apart
      - the scanner, the queries and the message builder see an entry's
-       update up to five cycles late. No Murphi model of that pipeline
-       exists (section 8.6)
+       update up to five cycles late. The scheduler model follows this
+       pipeline and found four faults at a host or media link loss, none of
+       them fixed (section 10.3). After a host link loss with a read
+       waiting at the bridge no command completes, so
+       murphi_sched_abandoned_read and murphi_sched_request_in_flight are
+       listed misses.
+   * - Media TX reset alone
+     - in one run of sweep_full the class 1 receive path of the media link
+       freed no block after a reset of the media TX domain alone, and media
+       traffic stopped for 1.5 ms until the next media link loss. The cause
+       inside the media endpoint or transport is not found.
+   * - Key-slot release of the scheduler
+     - lags section 5.7 by up to two scans of the binding state (3.83 us on
+       average, 6.54 us at most in key_reload_generation), so that case
+       passes by 1.0 us and depends on the phase of its events
+   * - Shell size
+     - the shell units take 27,435 LUT4 against the 16,000 of the
+       estimate, and G packed at 88 % of the device's logic at commit
+       5bf45fa (section 8.1)
+   * - Floorplan regions
+     - placement with the regions of section 8.12 stopped in routing on
+       every seed, so the full design is placed without regions, and no run
+       has locked the shell. The shell is therefore not yet placed once for
+       both variants.
+   * - Variant G implementation
+     - packed only. G has not been placed and routed, and none of its
+       cases has run on a netlist or in Icarus.
+   * - Rates
+     - rate_host_3g6_1s_limits reads reach 3.58 Gb/s against 3.6 (section
+       8.6). The G rate cases have not been run, and the rate probe does not
+       build for G (section 10.5).
+   * - G write across its reservation limit
+     - a multi-sector write that crosses the limit is not tested, because
+       the order of its sectors at the lane is free and the model refuses
+       such a scenario
+   * - Reference model
+     - predicts SWEEP_STATUS 0 after a core reset where the RTL reads 0x2
+       (halted), leaves the failed bit open after a halt, and gives a
+       command that may have been lost the next log episode of its tag that
+       fits. The cases read that status unchecked, keep media-side losses in
+       the last pass and never reuse such a tag.
+   * - CI time
+     - ``make tb-ci`` took 37 to 62 min on three jobs of the shared machine,
+       against twenty minutes for the whole CI. The full ``make ci`` with
+       the G set has not been run.
 
 Appendix A Verification formats
 ===============================
