@@ -4082,7 +4082,9 @@ A ``#`` starts a comment. The lines are given below.
        partner
    * - ``X <domain> <ns decimal>``
      - hold that domain's reset for ns. Domains are core, sram, host_rx,
-       host_tx, media_rx, media_tx, qspi and board.
+       host_tx, media_rx, media_tx, qspi, board and power. A power reset is
+       a board reset that also gives the SRAM new random contents, the sweep
+       record included.
    * - ``L <host or media> <ns decimal>``
      - stop the partner's forwarded clock for ns (link loss)
    * - ``P <host or media> <ppm decimal>``
@@ -4132,8 +4134,11 @@ given below.
      - write grant received by the host
    * - ``REG <t> <addr> <data>``
      - QSPI read result
-   * - ``MWRITE <t> <volume> <lba> <status>``
-     - the bridge stored (0) or discarded (2) a media write
+   * - ``MWRITE <t> <volume> <lba> <status> <128 hex metadata>``
+     - the bridge stored (0) or discarded (2) a media write, with the 64
+       metadata bytes of its frame. A frame cut before its metadata gives
+       all zeros. The checker also reads the line without the metadata
+       field.
    * - ``END <t>``
      - end of the scenario
    * - ``MEDIA <volume> <lba> <128 hex metadata> <8192 hex data>``
@@ -4164,7 +4169,10 @@ figures below where the formats leave them open.
    * - Training
      - about 150 us of simulated time after each link loss (section 2.2)
    * - SRAM model timing
-     - old word held 1.0 ns, next word valid 2.5 ns after the clock
+     - old word held 1.5 ns (t_KQX) and next word valid 3.5 ns (t_KQ) after
+       the SRAM clock, both seen at the FPGA's input registers 5.5 ns later
+       (clock output delay, board both ways and input delay, changed by
+       ``+sram_round_trip_ps``)
    * - QSPI host
      - SCK period 20 ns, 8 dummy clocks, 22 clocks a read
    * - Host at a core reset or host link loss
@@ -4182,4 +4190,35 @@ write to the record and counts each word that differs under its mask as an
 SRAM error, so the words left at the end of the run must match, and a record
 that is never written fails against the power-up contents. A run that ends
 without a fatal error prints the final words. A line that cannot be read, or
-a file that lists no word, is an error.
+a file that lists no word, is an error. A power reset refills the SRAM and
+compares the listed words again, so in a case that loses power the engine
+must have written the record again by the end.
+
+A.6 Rate probe output
+---------------------
+
+A testbench built with ``RATE_PROBE`` defined (``make rates``) writes
+``<log>.probe`` beside the transaction log. The probe reaches into the
+scheduler, the staging, the transports and the lanes of ``cipher_xts`` by
+hierarchical name, so it builds only for X. It stops the run when a sweep
+slot is held by the host and the sweep at once. The lines are given below,
+with every number in decimal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Line
+     - Meaning
+   * - ``F cycles <field names>``
+     - first line, the names of the 34 counts of a ``W`` line in order
+   * - ``W <t> <cycles> <34 counts>``
+     - one line per window of 900 core cycles, each count summed over the
+       window (slots held, port takes and stalls, actions, lane pop slots by
+       reason, link beats)
+   * - ``P <t> <tag> <old phase> <new phase> <write> <count>``
+     - a phase change of an in-flight table entry, with the sector count
+       where the action enters a command and 0 otherwise
+
+``scripts/rate_check.py`` reads the probe file beside the log and prints its
+summary with the rates.
