@@ -23,8 +23,9 @@ port loads and the SRAM I/O timing were recomputed and held.
 
 A second review then read the corrected plan in the same way and found six
 more cases, given in section 3. The Murphi models of the lock table,
-scheduler and sweep found three more, given in section 4. The rate runs of
-the built design found two more, given in section 5. All fixes are in the
+scheduler and sweep found three more, given in section 4. The rate runs and
+the variant G cases of the built design found three more, given in section
+5. All fixes are in the
 Specification.
 
 Each row names its tests and runs. A Murphi run is named by its
@@ -91,8 +92,10 @@ The findings of the review are given below.
        command that has passed is never held by a later lock.
      - Murphi: messages_three_cmds, lock_client, messages_no_check_once,
        lock_client_no_check_once. Cases: murphi_partial_lock_check,
-       sweep_partial_read_lock (X only, variant G is not built).
-     - Murphi passed. Cases passed (runs/tb-cases.md).
+       sweep_partial_read_lock, and in G g_sweep_collide, whose second
+       sweep locks a stripe while a read waits partly behind a write.
+     - Murphi passed. Cases passed (runs/tb-cases.md), g_sweep_collide on
+       the G binary of commit d4ebcdf.
    * - 4
      - G: three 8-sector reads admitted sector by sector take 6 host slots
        each, all 18. No command is complete, so nothing is sent and no slot
@@ -104,11 +107,14 @@ The findings of the review are given below.
        data is granted. The bridge sends read data only against the grant,
        with separate classes for host and sweep data. Host reservations are
        served in arrival order, so a waiting read holds back younger writes.
-     - read_slot_reservation, rate_host_3g6, rate_mixed. The Murphi models
-       leave out staging slots.
-     - read_slot_reservation passed (CI run of commit 5f887aa). rate_host_3g6
-       and rate_mixed ran to their end without a lock-up and passed the
-       model check (RTL of commit 997eab2, run record Rate Runs).
+     - read_slot_reservation, g_read_slot_reservation, rate_host_3g6,
+       rate_mixed, g_rate_host_3g6, g_rate_mixed. The Murphi models leave
+       out staging slots.
+     - read_slot_reservation passed (CI run of commit 5f887aa), and
+       g_read_slot_reservation on the G binary of commit d4ebcdf
+       (runs/tb-cases.md). The X rate cases ran to their end without a
+       lock-up and passed the model check (RTL of commits 997eab2 and
+       deeea73, run record Rate Runs). The G rate cases are not yet run.
    * - 5
      - G: with read slots held from the request, an 80 us media read gives a
        slot hold of about 183 us, and 3.6 Gb/s of reads needs about 24
@@ -119,10 +125,13 @@ The findings of the review are given below.
        frame has been passed to the link, so media latency leaves the slot
        budget. The media latencies are marked assumed and size the in-flight
        table of 32 commands.
-     - rate_host_3g6, rate_mixed, with the bridge model at its latency limits
-     - Run with the bridge model at its default latency, not at its limits
-       (run record Rate Runs). rate_host_3g6 misses 3.6 Gb/s with both
-       directions at once (3.07 Gb/s each way); the cause is not found.
+     - rate_host_3g6_limits, rate_host_3g6_1s_limits, rate_mixed_limits,
+       with the bridge model at its latency limits
+     - On the RTL of commit deeea73 (run record Rate Runs), 4.04 and 4.06
+       Gb/s each way with 8-sector commands, and a sweep of 1.56 Gb/s beside
+       2.12 and 2.19 Gb/s of host traffic. 1-sector reads reach 3.58 Gb/s,
+       a listed miss (section 5, row 2). X only, the G rate cases are not
+       yet run.
    * - 6
      - The sweep holds a stripe and has read part of it when the SRAM domain
        resets alone. The entries are lost while the core side goes on. A
@@ -146,10 +155,10 @@ The findings of the review are given below.
      - A double-bit ECC error reads the sector again once. Any other failure
        finishes the stripe's other sectors, releases all locks, holds the
        watermark at the failed LBA and reports it.
-     - sweep_fail_parity, sweep_fail_ecc. A G case with a tag failure on a
-       sweep read does not exist yet. The Murphi models leave out sweep
-       failures.
-     - sweep_fail_parity and sweep_fail_ecc passed (runs/tb-cases.md); the G case is not written.
+     - sweep_fail_parity, sweep_fail_ecc, g_sweep_tag_fail. The Murphi
+       models leave out sweep failures.
+     - sweep_fail_parity and sweep_fail_ecc passed, and g_sweep_tag_fail on
+       the G binary of commit d4ebcdf (runs/tb-cases.md).
    * - 8
      - G: LBA 1000 was never written through the engine, so it has no valid
        tag. The sweep halts there, and no rotation of a partly written
@@ -157,8 +166,9 @@ The findings of the review are given below.
      - medium
      - All-zero metadata marks a sector never written. The sweep skips it and
        a host read returns UNWRITTEN without data.
-     - sweep_unwritten (X only)
-     - sweep_unwritten passed (runs/tb-cases.md).
+     - sweep_unwritten, g_unwritten
+     - sweep_unwritten passed, and g_unwritten on the G binary of commit
+       8b9ade0 (runs/tb-cases.md).
    * - 9
      - The host writes a 512-bit key as 16 words and the core resets half
        way. The expand command then installs a partly zero key and nothing
@@ -202,14 +212,19 @@ The findings of the review are given below.
        decrypt lane to about 3.78 Gb/s if they do not overlap. Without a FIFO
        ahead of GHASH, G falls to about 3.67 Gb/s.
      - low
-     - The key fetch and tweak overlap the previous sector, and GHASH has a
-       FIFO of about 8 blocks.
-     - rate_host_3g6, rate_mixed (X only). unit-cipher_xts measured 716.8
-       cycles per sector per lane with back-to-back jobs (cipher_xts
-       description, section 3).
-     - Each lane alone reached 4.08 (encrypt) and 4.05 Gb/s (decrypt) in
-       rate_host_3g6, but both together 3.07 Gb/s each (run record Rate
-       Runs).
+     - The key fetch and tweak overlap the previous sector. GHASH has a
+       FIFO of 16 blocks, because a credit returns up to 42 cycles after
+       GHASH frees it, and the about 8 blocks of the plan were too few
+       (Specification, section 8.4).
+     - rate_host_3g6, rate_mixed. unit-cipher_xts measured 716.8 cycles per
+       sector per lane with back-to-back jobs (cipher_xts description,
+       section 3). smoke-cipher_gcm and unit-cipher_gcm.
+     - X: each lane alone reached 4.08 (encrypt) and 4.05 Gb/s (decrypt) in
+       rate_host_3g6, and both together 4.04 and 4.05 Gb/s after the fixes
+       of section 5 (run record Rate Runs). G: 774 cycles per sector per
+       lane, 3.81 Gb/s, on commit 591bb6d, and a copy with 8 credits ran at
+       1,263 to 1,269 cycles (run record cipher_gcm Out-of-Context Runs,
+       section 5).
 
 3 Second review
 ===============
@@ -355,14 +370,15 @@ of the model without its fix, and the fixed models pass.
        because the scenario format cannot preset the stamp.
      - Murphi passed. Case passed (runs/tb-cases.md).
 
-5 Rate findings
-===============
+5 Findings of the built design
+==============================
 
-The rate runs with the rate probe found the cases below on the RTL of commit
-997eab2. Both fixes change the architecture of the staging and its slot
-pools. Both were measured on the RTL of commit deeea73, and commit 851a5df
-moved the wait for the lent slots from the sweep's start to its first
-drain.
+The rate runs with the rate probe found the first two cases below on the RTL
+of commit 997eab2. Both fixes change the architecture of the staging and its
+slot pools. Both were measured on the RTL of commit deeea73, and commit
+851a5df moved the wait for the lent slots from the sweep's start to its
+first drain. The variant G cases, written from the Specification, found the
+third.
 
 .. list-table::
    :header-rows: 1
@@ -407,3 +423,15 @@ drain.
      - 4.05 and 3.95 Gb/s at the bridge defaults. At the latency limits
        3.60 and 3.58 Gb/s, a listed miss whose cause is the host's tags
        (Specification, section 8.6).
+   * - 3
+     - G: g_host_rw_sizes reads ID and gets 32'h4B49_4358 ('KICX') where
+       the register map gives 32'h4B49_4347 ('KICG'). The shell had the
+       variant input but did not pass it to the management port, whose ID
+       kept its X default.
+     - low
+     - The management port takes the variant letter of ID from a port, so
+       the shell netlist stays the same in both variants (commit 5233790).
+     - g_host_rw_sizes
+     - Missed before the fix on the G binary of commit 8b9ade0, and with
+       the ID read masked the rest of the case passed (runs/tb-cases.md).
+       Not yet run after the fix.
