@@ -567,6 +567,53 @@ allows it, and is ignored otherwise. A refused start enters failed with
 SWEEP_FAILED_LBA set to the watermark. STATUS[8] is set on each entry into
 halted or failed.
 
+6.4 Variant register values
+---------------------------
+
+ID reads 32'h4B49_4358 ('KICX') in X and 32'h4B49_4347 ('KICG') in G. The
+management port takes the variant letter from a port, so the shell netlist is
+the same in both variants. In X the cipher window, 0x800 to 0x8FC, reads zero
+and ignores writes. In G the cipher unit answers a window access 2 to 7 core
+cycles after the request reaches it (Specification, section 1.5), and the
+registers read as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Address
+     - Name
+     - Read
+   * - 0x800
+     - GCM_SLOT
+     - the selected slot in bits 6:0
+   * - 0x804
+     - GCM_COUNTER_HIGH
+     - bits 63:32 of the selected slot's live counter, zero while the
+       counter is not valid
+   * - 0x808
+     - GCM_COUNTER_LOW
+     - bits 31:0 of the live counter, zero while it is not valid
+   * - 0x80C
+     - GCM_LIMIT_HIGH
+     - bits 63:32 of the selected slot's live limit
+   * - 0x810
+     - GCM_LIMIT_LOW
+     - bits 31:0 of the live limit
+   * - 0x814
+     - GCM_SLOT_STATUS
+     - bit 0 set while the counter is valid
+   * - 0x818 to 0x8FC
+     - unused
+     - zero, and writes are ignored
+
+A write of GCM_COUNTER_HIGH or GCM_LIMIT_HIGH fills a holding register, which
+no read returns. The write of the matching LOW register
+loads {HIGH, LOW} for the selected slot, and a counter load also marks the
+counter valid. A core reset makes every counter not valid, every limit zero
+and both holding registers zero, so a LOW write with no HIGH write since the
+reset loads a value below 2^32.
+
 7 Outcomes where requests meet
 ==============================
 
@@ -637,6 +684,19 @@ the testbench must accept each.
    * - G counter or limit load while writes run under the slot
      - applies to each sector sent to the lane after the load. The engine
        does not check that a counter only moves forward.
+   * - G counter or limit load in the same core cycle as the acceptance of
+       an encrypt job of the slot
+     - the job is served first and takes the counter and limit as they were
+       before the load, and the load applies from the next job on. A window
+       read in that cycle returns the counter as the job left it. The core
+       cycle of a register access is not tied to the lanes, so which sector
+       of a running write is the first under the loaded value is free.
+   * - G write whose slot reaches its limit part-way through the command
+     - each sector that takes the counter while it is below the limit is
+       encrypted, and each later one is refused (NONCE_EXHAUSTED, STATUS[9]).
+       The order of a write's sectors at the lane is free, so which of its
+       sectors are refused is free. The completion names the lowest failing
+       sector and its status.
    * - DEBUG_INJECT with both staging write ports active
      - applies to the next data word written on either port, which in a
        collision is the winner of the round-robin arbitration. Metadata words
@@ -690,7 +750,9 @@ and the first access after the reset ends sees the state in the last column.
        ones. SRAM accesses stop after the client has finished the access in
        progress.
      - Both links train again. Registers, keys and counters hold their reset
-       values. Once LINK_STATE[3] reads 1, the sweep registers hold the
+       values. In G every write counter is not valid, so a write under a
+       reloaded key completes NONCE_EXHAUSTED until its slot's counter is
+       loaded. Once LINK_STATE[3] reads 1, the sweep registers hold the
        restored record. A QSPI access is served. Host commands that arrive
        before the media session is open wait for it.
    * - SRAM
