@@ -34,7 +34,7 @@ The GHASH unit takes one block every three cycles, so a sector of 258 blocks tak
 
 Blocks alternate between two chains that each multiply by H^2. Block k of a sector (k = 0 for the AAD block) goes to chain k mod 2, and the length block, the last block of chain 1, is multiplied by H. The sum of the two chain values is then GHASH. A chain value is ready one slot before the chain's next block starts, so the addition of the next block is registered outside the loop. H^2 is formed by a squaring network when H arrives, and each context keeps its own H and H^2, so the next sector starts in the slot after the current length block.
 
-The GHASH FIFO holds 16 blocks. A credit freed by GHASH returns as a block at the FIFO head at most 42 cycles later (up to 5 cycles to the next issue slot, 35 through the round units and the registered writes, 2 to the next GHASH choice), in which GHASH takes 14 blocks. The FIFO is therefore deeper than the eight blocks of the specification's estimate.
+The GHASH FIFO holds 16 blocks. A credit freed by GHASH returns as a block at the FIFO head at most 42 cycles later (up to 5 cycles to the next issue slot, 35 through the round units and the registered writes, 2 to the next GHASH choice), in which GHASH takes 14 blocks. The FIFO is therefore twice the eight blocks first estimated (Specification, section 8.4).
 
 ### 2.3 Jobs, round keys and write counters
 
