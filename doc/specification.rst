@@ -2397,8 +2397,8 @@ The unit figures as built are given below beside the estimates of the
 requirements. Each comes from the synthesis of the unit's own netlist (Yosys
 0.69, ``synth_ecp5 -nowidelut``) at the commit named, the last commit that
 changed the unit and has a recorded synthesis. The link endpoints and
-transports are from the run record Shell Area by Function (sections 3.3 and
-4.5), staging and the scheduler from the run record Rate Runs, the sweep
+transports are from the run record Shell Area by Function (sections 3.3,
+4.5 and 6), staging and the scheduler from the run record Rate Runs, the sweep
 engine and lock client from section 2 of the shell area record, the key
 store and management port from the variant G pack record (pack 1), and the
 cipher units from their own records. A dash marks a figure that the record
@@ -4012,8 +4012,9 @@ The limitations below are known in the design as built.
    * - Media TX reset alone
      - in one run of sweep_full the class 1 receive path of the media link
        freed no block after a reset of the media TX domain alone, and media
-       traffic stopped for 1.5 ms until the next media link loss. The cause
-       inside the media endpoint or transport is not found.
+       traffic stopped for 1.5 ms until a media RX reset took the link down
+       again. The cause inside the media endpoint or transport is not
+       found.
    * - Key-slot release of the scheduler
      - lags section 5.7 by up to two scans of the binding state (3.83 us on
        average, 6.54 us at most in key_reload_generation), so that case
