@@ -25,8 +25,7 @@ A second review then read the corrected plan in the same way and found six
 more cases, given in section 3. The Murphi models of the lock table,
 scheduler and sweep found three more, given in section 4. The rate runs and
 the variant G cases of the built design found three more, given in section
-5. All fixes are in the
-Specification.
+5, and all fixes are in the Specification.
 
 Each row names its tests and runs. A Murphi run is named by its
 configuration in the run record Murphi Models of the Lock Table, Scheduler
@@ -216,9 +215,9 @@ The findings of the review are given below.
        FIFO of 16 blocks, because a credit returns up to 42 cycles after
        GHASH frees it, and the about 8 blocks of the plan were too few
        (Specification, section 8.4).
-     - rate_host_3g6, rate_mixed. unit-cipher_xts measured 716.8 cycles per
-       sector per lane with back-to-back jobs (cipher_xts description,
-       section 3). smoke-cipher_gcm and unit-cipher_gcm.
+     - X: rate_host_3g6, rate_mixed, and unit-cipher_xts, which measured
+       716.8 cycles per sector per lane with back-to-back jobs (cipher_xts
+       description, section 3). G: smoke-cipher_gcm, unit-cipher_gcm.
      - X: each lane alone reached 4.08 (encrypt) and 4.05 Gb/s (decrypt) in
        rate_host_3g6, and both together 4.04 and 4.05 Gb/s after the fixes
        of section 5 (run record Rate Runs). G: 774 cycles per sector per
