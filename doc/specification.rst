@@ -3872,8 +3872,9 @@ must finish without host action. With the scenario of commit bceabee on the
 RTL of commit 0962993 it passed with 397 commands and 1,024 media sectors
 in 28.99 ms of simulated time.
 
-For these cases the reference model audits each sector of a finished sweep
-against the media write log. A pass whose only disruptions are link drops or
+In every case whose last sweep pass ends without a core reset, halt or
+failure, the reference model audits each sector of the sweep against the
+media write log. A pass whose only disruptions are link drops or
 resets of a link's RX or TX domain is settled at ``D`` like an undisturbed
 one, so every sector must have been visited and SWEEP_STATUS must read done.
 The sweep writes of a sector are its stored media writes less the host
