@@ -397,6 +397,199 @@ unit's description (cipher_xts, section 3). An
 isolated sector takes 836 cycles (encrypt) or 837 cycles (decrypt) from its
 first input word to its last output word.
 
+1.5 Variant G cipher unit
+-------------------------
+
+``cipher_gcm`` has two AES-256 counter-mode lanes (``gcm_lane``), each with a
+GHASH unit of its own (``gcm_ghash``), the write counters and limits of the
+128 key slots with the register window (``gcm_nonce``), and the arbiter of the
+round-key port. Both lanes run AES forward. The encrypt lane takes plaintext
+from staging and returns ciphertext, and the decrypt lane takes ciphertext
+from the media link and returns plaintext. A lane has five round units of the
+variant X design, each iterating the 14 rounds over two interleaved blocks in
+the tower basis, so a block pair takes 28 cycles.
+
+For each job a lane encrypts 258 counter blocks under the slot's key. The
+zero block gives the hash key H, J0 (the nonce followed by 32'h0000_0001)
+gives E(K, J0), which masks the tag, and the 256 increments of J0 that follow
+give the keystream. GHASH runs over the AAD block, the 256 ciphertext words
+and the length block (len(A) = 128 and len(C) = 32,768 bits). It takes one
+block every three cycles through a 43-bit digit multiplier. Blocks alternate
+between two chains that each multiply by H^2, and the length block is
+multiplied by H, so the addition of the next block is registered outside the
+multiplier loop. Each sector context keeps its own H and H^2, and the next
+sector starts in the slot after the current length block.
+
+A keystream block is issued only when its input word is already in the input
+FIFO and both the output FIFO and the GHASH FIFO have room for its result, so
+the round units never stall. The GHASH FIFO holds 16 blocks, because a
+credit freed by GHASH returns as a block at the FIFO head up to 42 cycles
+later (section 8.4). The points that the port list leaves open are fixed as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Behaviour
+   * - Job acceptance
+     - ``job_ready`` comes from a register and is high when the next of the
+       lane's two sector contexts is free and no other job of the lane is
+       being prepared. A context is freed when the last output word of its
+       job is accepted. The next job is prepared while the previous sector
+       runs.
+   * - Input words
+     - may arrive before their job is accepted. ``in_ready`` depends only on
+       the input FIFO, which holds 32 words in each lane.
+   * - Round-key fetch
+     - indices 0 to 14 in order. rk0 whitens the counter block, rk1 to rk13
+       are loaded into the key RAM of every round unit in the tower basis,
+       and rk14 is added at the exit of the last round. The arbiter
+       alternates between the lanes when both request, and each response is
+       taken exactly three cycles after its request was accepted.
+   * - Missing response
+     - ``rk_rsp_valid`` low in the cycle a response is due gives status 2.
+   * - Keys before data
+     - a job's counter blocks enter the round units only after all 15 of its
+       round keys have arrived and, in the encrypt lane, its write counter
+       has been taken.
+   * - Write counter
+     - an encrypt job requests the slot's counter in the cycle of its
+       acceptance. ``gcm_nonce`` serves counter requests and window accesses
+       one at a time in arrival order, and a job goes first when both arrive
+       in the same cycle, so a window write in that cycle applies after the
+       job. The job reads the counter and the limit and, when the counter is
+       valid and below the limit, writes back the counter plus one. The
+       nonce is that of section 4.3.
+   * - Refused job
+     - the counter is not valid or not below the limit. The counter is left
+       as it was, the job gives 256 zero words and status 3 with zero
+       ``sts_nonce`` and ``sts_auth``, and ``cipher_event[0]`` pulses once
+       before the job's first output word.
+   * - Status precedence
+     - encrypt lane: 3, then 2, then 4. Decrypt lane: 2, then 1. The 256
+       output words are produced in every case.
+   * - Status timing
+     - the last output word of a job is held until the job's tag is known,
+       and the status is valid in the cycle after that word was accepted.
+       The last word of the next job is held until that status has been
+       accepted.
+   * - Status fields
+     - ``sts_nonce`` is the nonce issued (encrypt) or ``dec_job_nonce``
+       (decrypt). ``sts_auth`` is the tag that the lane computed, so on a
+       tag failure it differs from ``dec_job_auth``.
+   * - Register window
+     - the registers of section 4.4. Every access is acknowledged 2 to 7
+       cycles after ``creg_valid``, with read data in the same cycle, and
+       the next access must wait for the acknowledgement. GCM_SLOT reads
+       back the selected slot, and the counter and limit registers read the
+       live counter and limit of that slot. Window addresses 0x818 to 0x8FC
+       read zero and ignore writes.
+   * - Reset
+     - while ``rst_n`` is low, every valid and ready output and ``creg_ack``
+       are low. The next rising edge clears the control state, the FIFOs,
+       the blocks in flight, the two holding registers of the high halves
+       and every valid flag of the counter and limit tables. A counter that
+       is not valid reads as zero and refuses every job, and a limit that
+       has not been written since the reset reads as zero.
+
+The smoke bench of the unit (``make smoke-cipher_gcm``) ran 16 back-to-back
+jobs on both lanes at once, without backpressure, on commit 591bb6d, and
+every output word, nonce, tag and status matched the AES-GCM of the
+reference model. Its figures are given below (run record cipher_gcm
+Out-of-Context Runs, section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Steady state, jobs 3 to 15, both lanes
+     - 774 cycles (8.60 us) per sector per lane
+   * - GHASH bound, 258 x 3
+     - 774 cycles
+   * - Counter-mode bound, 258 x 28 / 10
+     - 722.4 cycles
+   * - Isolated sector, first input word to last output word
+     - 858 cycles (encrypt), 855 cycles (decrypt)
+   * - Window acknowledgement
+     - at most 4 cycles in the bench, at most 7 by proof
+
+The unit testbench written from the specification (``make unit-cipher_gcm``)
+passed on the same commit and also measured 774.0 cycles per sector. The
+write counters are proved by ``make formal-cipher_gcm`` with two slots and
+full 64-bit counters, by k-induction at depth 10 on smtbmc with z3.
+
+The unit of commit 591bb6d synthesizes to 30,338 LUT4, 216 CCU2C, 1,322
+DPR16X4, 12,439 flip-flops and 4 DP16KD, 39,164 TRELLIS_COMB when packed.
+Placed and routed out of context in the timing harness at 120 MHz, it reached
+141.02, 142.98 and 139.74 MHz on seeds 1 to 3 (run 6 of the same record). A
+hierarchical synthesis of the same commit splits it as below, against the
+estimates of section 1.1. It lacks the optimization across module
+boundaries, so its total exceeds that of the flat unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Part
+     - LUT4
+     - DPR16X4
+     - FF
+     - DP16KD
+     - Estimate (LUTs)
+   * - Counter-mode path, encrypt lane
+     - 9,723
+     - 549
+     - 4,579
+     - 0
+     - 12,000
+   * - Counter-mode path, decrypt lane
+     - 9,771
+     - 581
+     - 4,815
+     - 0
+     - 12,000
+   * - GHASH and its FIFO, encrypt lane
+     - 5,044
+     - 96
+     - 1,122
+     - 0
+     - 5,000
+   * - GHASH and its FIFO, decrypt lane
+     - 5,044
+     - 96
+     - 1,122
+     - 0
+     - 5,000
+   * - Write counters and window (``gcm_nonce``)
+     - 1,175
+     - 0
+     - 915
+     - 4
+     -
+   * - Round-key arbiter and events
+     - 28
+     - 0
+     - 169
+     - 0
+     -
+   * - Total
+     - 30,785
+     - 1,322
+     - 12,722
+     - 4
+     - 34,000
+
+Each part is within its LUT estimate except GHASH, which is 1 % over. The
+write-counter tables take the 4 block RAMs that the estimate gives to the
+GHASH units, and ``gcm_nonce`` has no line of its own in the estimate.
+Counted with the LUTs that hold distributed RAM, the unit is 15 % over the
+34,000 LUTs of the estimate, mostly for the key RAM of the round units
+(640 DPR16X4), as in X.
+
 2 Link protocol
 ===============
 
@@ -1107,18 +1300,21 @@ below. In X the window is unmapped and reads return zero.
    * - 0x80C
      - GCM_LIMIT_HIGH
      - RW
-     - limit bits 63:32, held until GCM_LIMIT_LOW is written
+     - write: limit bits 63:32, held until GCM_LIMIT_LOW is written.
+       Read: bits 63:32 of the live limit.
    * - 0x810
      - GCM_LIMIT_LOW
      - RW
-     - write: loads {HIGH, LOW} into the limit
+     - write: loads {HIGH, LOW} into the limit.
+       Read: bits 31:0 of the live limit.
    * - 0x814
      - GCM_SLOT_STATUS
      - RO
      - [0] counter valid
 
-The two halves of a counter read are consistent only while no write runs
-under the slot. The host keeps, for each slot, a durable checkpoint of the
+A core reset clears the two holding registers of the high halves. The rest
+of the window, 0x818 to 0x8FC, reads zero and ignores writes. The two halves
+of a counter read are consistent only while no write runs under the slot. The host keeps, for each slot, a durable checkpoint of the
 highest limit it has ever written. Each counter value used is below a limit
 that was checkpointed before it was written, so restarting the counter at the
 checkpoint never repeats a nonce. The host raises the limit before the
@@ -2197,17 +2393,25 @@ RX FIFOs (112 blocks, 1,792 entries) to 2,048 entries in 8 RAMs, so the
 endpoints take 10 and 12 RAMs against the estimate of 8. The management
 port keeps its counters in registers and needs no RAM.
 
-The synthesis figures of the units of commit 997eab2 (Yosys 0.69,
-``synth_ecp5 -nowidelut``, one netlist per unit) are given below. A CCU2C
-occupies two LUT positions and a DPR16X4 six. The transports are counted
-against the scheduler's estimate and the lock client against the sweep
-engine's.
+The unit figures as built are given below beside the estimates of the
+requirements. Each comes from the synthesis of the unit's own netlist (Yosys
+0.69, ``synth_ecp5 -nowidelut``) at the commit named, the last commit that
+changed the unit and has a recorded synthesis. The link endpoints and
+transports are from the run record Shell Area by Function (sections 3.3,
+4.5 and 6), staging and the scheduler from the run record Rate Runs, the sweep
+engine and lock client from section 2 of the shell area record, the key
+store and management port from the variant G pack record (pack 1), and the
+cipher units from their own records. A dash marks a figure that the record
+does not give. A CCU2C occupies two LUT positions and a DPR16X4 six. The
+transports are counted against the scheduler's estimate and the lock client
+against the sweep engine's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 10 10 10 10 20
+   :widths: 22 11 10 8 10 9 8 22
 
    * - Unit
+     - Commit
      - LUT4
      - CCU2C
      - DPR16X4
@@ -2215,48 +2419,55 @@ engine's.
      - DP16KD
      - Estimate (LUTs, RAMs)
    * - ``link_endpoint``, host
-     - 3,621
+     - 1374108
+     - 2,954
      - 277
-     - 16
-     - 3,048
+     - 54
+     - 2,432
      - 10
      - 3,000, 8
    * - ``link_endpoint``, media
-     - 3,892
-     - 312
-     - 16
-     - 3,576
+     - 1374108
+     - 3,010
+     - 310
+     - 73
+     - 2,668
      - 12
      - 3,000, 8
    * - ``sector_staging``
-     - 1,846
-     - 0
-     - 0
-     - 877
+     - 851a5df
+     - 2,493
+     - \-
+     - \-
+     - 1,160
      - 52
      - 1,800, 50
    * - ``command_scheduler``
-     - 6,666
+     - 851a5df
+     - 7,030
      - 242
-     - 253
-     - 3,740
+     - \-
+     - 3,799
      - 2
      - 2,000, 8
    * - ``host_transport``
-     - 1,669
+     - 552b78f
+     - 1,552
+     - 67
      - 62
-     - 62
-     - 1,825
+     - 1,579
      - 0
      - (scheduler)
    * - ``media_transport``
-     - 3,602
-     - 39
+     - 552b78f
+     - 3,386
+     - 44
      - 92
-     - 3,692
+     - 3,156
      - 0
      - (scheduler)
    * - ``sweep_engine``
+     - a561a34
      - 3,024
      - 141
      - 29
@@ -2264,6 +2475,7 @@ engine's.
      - 0
      - 2,500, 4
    * - ``lock_client``
+     - a561a34
      - 720
      - 35
      - 67
@@ -2271,39 +2483,58 @@ engine's.
      - 0
      - (sweep engine)
    * - ``key_store``
-     - 2,087
-     - 3
+     - 5bf45fa
+     - 2,406
+     - \-
      - 64
-     - 1,936
+     - 1,918
      - 32
      - 2,500, 32
    * - ``management_port``
-     - 866
-     - 207
+     - 5bf45fa
+     - 860
+     - \-
      - 0
      - 731
      - 0
      - 1,200, 2
    * - ``cipher_xts``
+     - 997eab2
      - 22,706
      - 118
      - 933
      - 11,017
      - 0
      - 27,500, 0
+   * - ``cipher_gcm``
+     - 591bb6d
+     - 30,338
+     - 216
+     - 1,322
+     - 12,439
+     - 4
+     - 34,000, 4
 
-The scheduler with both transports takes 11,937 LUT4 against 2,000, the
-sweep engine with its lock client 3,744 against 2,500, and both link
-endpoints exceed 3,000. The built units take 10 + 12 + 52 + 2 + 32 = 108
-RAMs against 112 in the estimate. The placed design of run 3 in the
-place-and-route record takes 63,291 LUT positions (TRELLIS_COMB) and 108
-RAMs. The unit boundaries of section 1.1 cost about 1,700 LUT4 and 6,000
-flip-flops in skid buffers and registered outputs.
+The sweep engine has changed once since commit a561a34 (commit 0962993, a
+read failure counted only outside link-loss recovery), and that version has
+not been synthesized alone. The shell units add up to 27,435 LUT4 against
+the 16,000 of the estimate, 11,435 over. The scheduler with both transports
+takes 11,968 LUT4 against 2,000, the sweep engine with its lock client 3,744
+against 2,500, staging 2,493 against 1,800, and the media endpoint 3,010
+against 3,000. The host endpoint, the key store and the management port are
+within their lines. The shell takes 10 + 12 + 52 + 2 + 32 = 108 RAMs against
+112. The unit boundaries of section 1.1 cost about 1,700 LUT4 and 6,000
+flip-flops in skid buffers and registered outputs. With the shell as built,
+X adds up to 50,141 LUT4 and G to 57,773 LUT4, against 43,500 and 50,000.
 
-The rate fixes of section 8.5 enlarge two units. At commit 851a5df
-``sector_staging`` takes 2,493 LUT4 and 1,160 FF for its second read path,
-and ``command_scheduler`` 7,030 LUT4, 242 CCU2C and 3,799 FF for the lent
-slots. The RAM counts do not change.
+No whole design with every unit of the table has been built. The whole X
+design of commit 552b78f, with the link endpoints and transports of the
+table but the staging and scheduler of commit a561a34, placed and routed on
+seed 1 in 62,123 TRELLIS_COMB and 108 DP16KD (shell area record, section
+3.4). The whole G design of commit 5bf45fa, whose shell is that of commit
+a561a34 apart from the key store and management port of the table (28,306
+LUT4 in the shell units), packs to 73,707 TRELLIS_COMB, 88 % of the device,
+and 112 DP16KD. It has not been placed.
 
 8.2 Link payload rate
 ---------------------
@@ -2397,8 +2628,18 @@ GHASH is a digit-serial multiply with a 43-bit digit, so a 128-bit block takes
 3.81 Gb/s at 90 MHz, against 3.6 Gb/s, a margin of 5.8 %. The counter-mode
 path must deliver 258 blocks in 774 cycles (H and E(K, J0) add 2 blocks to the
 256). With 5 round units it takes 258 x 28 / 10 = 722 cycles, so GHASH sets
-the pace. A FIFO of about 8 ciphertext blocks ahead of GHASH keeps the
-counter-mode path from waiting for it.
+the pace.
+
+The FIFO ahead of GHASH must cover the loop of its credits. A credit freed by
+GHASH returns as a block at the FIFO head at most 42 cycles later: up to 5
+cycles to the next issue slot, 35 cycles through the round units and the
+registered writes, and 2 cycles to the next GHASH choice. GHASH takes
+42 / 3 = 14 blocks in that time, so the FIFO holds 16 blocks, counted from
+issue to pop. The plan's estimate of about 8 blocks was too small. A build
+copy of the unit with 8 credits (not kept) ran at 1,263 to 1,269 cycles per
+sector, which is 32 credit loops of about 39.6 cycles. The built unit with 16
+runs at the GHASH bound, 774 cycles per sector per lane with back-to-back
+jobs on both lanes (section 1.5).
 
 8.5 Staging slots
 -----------------
@@ -3511,13 +3752,14 @@ marked not yet stated, which belong in the section given.
 --------------------
 
 Each counterexample became a top-level case in ``tests/cases``, written by
-the scenario generator of the reference model. The cases keep the wide
-geometry of the message model. Volume 0 holds LBAs 6 to 9 under the old key,
-the watermark is 6 and SWEEP_END is 10, so model sector k is LBA 6 + k and
-the swept parts of stripes 0 and 1 are LBAs 6 and 7 and LBAs 8 and 9. Bridge
-latencies fix the order of the acknowledgements. Where a race window is
-narrower than the spread of the link timing, a case runs five or six trials
-at different offsets, each on a fresh stripe. The cases are listed below.
+the scenario generator of the reference model. The cases of the message and
+client models keep the wide geometry of the message model. Volume 0 holds
+LBAs 6 to 9 under the old key, the watermark is 6 and SWEEP_END is 10, so
+model sector k is LBA 6 + k and the swept parts of stripes 0 and 1 are LBAs
+6 and 7 and LBAs 8 and 9. Bridge latencies fix the order of the
+acknowledgements. Where a race window is narrower than the spread of the
+link timing, a case runs four to six trials at different offsets, each on a
+fresh stripe. The cases are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -3555,10 +3797,194 @@ at different offsets, each on a fresh stripe. The cases are listed below.
      - lock_client_no_stamp_after_clear. The scenario format cannot preset
        an SRAM word, so the case resets the SRAM domain during the
        board-reset clear instead of presetting a wrapped stamp.
+   * - murphi_sched_abandoned_read
+     - the abandoned read found in the sched_pipe_host_loss trace. A
+       one-sector read waits 40 us for READ_READY, the host link drops 5 us
+       after it arrives, and a read sent after the link has trained again
+       must complete.
+   * - murphi_sched_request_in_flight
+     - sched_pipe_host_loss. Four trials drop the host link 0.6 to 1.2 us
+       after a one-sector read arrives, to fall between READ_REQ and its
+       action, and a 4-sector read follows.
+   * - murphi_sched_issue_after_abandon
+     - sched_pipe_host_loss_issue. Four trials each send an 8-sector write
+       and a one-sector write behind it, and drop the host link 60 to 90 us
+       later while the one-sector write waits for the lane.
 
-The cases pass the reference model against its own simulated log and the
-testbench's ``+dry_run`` parse. None of them is in the CI case list yet, and
-none has a recorded run on the RTL.
+Every case of the table is in the CI case list and passes the reference
+model against its own simulated log. The thirteen cases of the message and
+client models passed on the RTL of commit 997eab2 in the last run of all 42
+cases of the testbench record, Top-Level Testbench Cases on Variant X.
+murphi_sched_abandoned_read and murphi_sched_request_in_flight fail on the
+RTL, because no command completes after the first host link loss, and are
+listed misses (section 10.3). murphi_sched_issue_after_abandon passed, and
+its log does not show whether a trial fell into the window.
+
+The other cases added to the CI list since that run are given below with
+the run that each passed in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Case
+     - Content
+     - Passed in
+   * - reset_qspi_cut
+     - a QSPI reset, then a register write cut after 3, 0 and 7 data
+       nibbles in the first frame after it. Each cut must set STATUS[0] and
+       write nothing (section 6.3).
+     - ``make tb-ci``, RTL of commit 8b7f4c7, 44 cases
+   * - media_loss_held_commands
+     - a write held 300 us at the bridge, with a read, a write and a
+       4-sector read waiting behind it and an unrelated write, and then a
+       media link loss. The three held commands must complete LINK_LOST, and
+       a read sent after the loss waits for the new session and completes
+       (section 5.8).
+     - the same run
+   * - sweep_full_ci
+     - the CI version of sweep_full below, 64 sectors from a media image,
+       with an SRAM reset, a core reset and a media link drop during the
+       sweep
+     - ``make tb-ci``, RTL of commit 0962993, 43 cases
+   * - sweep_start_lent_slots
+     - three 8-sector reads take all 24 slots, and the sweep is started
+       10 us later. The sweep must run at once and take its first slot only
+       when every lent slot is back (section 5.1).
+     - alone, RTL of commit 851a5df (run record Rate Runs)
+
+No run of the whole current list of 49 cases is recorded. The testbench
+places a staging slot ownership checker in every build. It stops a run when
+a slot gains a second owner, a sector owns two slots, a free or an encrypt
+job names a slot of another sector, or a reservation finds no free slot. It
+stopped none of the 45 cases of the run in the run record Murphi Models of
+the Lock Table, Scheduler and Sweep.
+
+The release case ``sweep_full`` (``make sweep-full``, part of ``make
+release``) writes volume 0 of 1,024 sectors in 8-sector writes and sweeps it
+from key slot 1 to slot 2. During the sweep the host reads and writes 1 to 8
+sectors, about half of them across a stripe edge, aimed at the stripes at
+and just ahead of the watermark that the generator estimates from a sweep
+pace of 13 us a sector. Both links are dropped once and every clock domain is
+reset once. The host-side losses each sit in a pass that the host ends with
+a halt and a resume, and the media-side losses come in the last pass, which
+must finish without host action. With the scenario of commit bceabee on the
+RTL of commit 0962993 it passed with 397 commands and 1,024 media sectors
+in 28.99 ms of simulated time.
+
+In every case whose last sweep pass ends without a core reset, halt or
+failure, the reference model audits each sector of the sweep against the
+media write log. A pass whose only disruptions are link drops or
+resets of a link's RX or TX domain is settled at ``D`` like an undisturbed
+one, so every sector must have been visited and SWEEP_STATUS must read done.
+The sweep writes of a sector are its stored media writes less the host
+writes stored there, taken as a range where a host write may or may not have
+been stored. The audit fails a sector in the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Fault
+     - Rule
+   * - skipped
+     - its final metadata does not name the new key and generation
+   * - encrypted twice
+     - its fewest possible sweep writes exceed one plus the host writes
+       under the old key made after the sweep started
+   * - not written
+     - it was under the old key at the start, and it has no sweep write and
+       no host write under the new key that can have replaced it
+
+The audit failed each of three edited copies of a passing sweep_full_ci log
+(a sweep write removed, a sweep write doubled, and a sweep write removed
+with the final image of its sector put back under the old key). The checker
+before the audit passed the last of them.
+
+The release rate cases are run by ``make rates`` on a testbench built with
+the rate probe, and each log is checked by the reference model and then for
+its rates. They are listed below. The ``_limits`` cases hold the bridge at
+the media latencies of section 8.6 (80 us to READ_READY, 50 us to
+WRITE_ACK). The results of X are given in section 8.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Traffic
+   * - rate_host_3g6, rate_host_3g6_limits
+     - 1,024 sectors written and read back in 8-sector commands, then 64
+       writes and 64 reads at once, 3.6 Gb/s each way
+   * - rate_host_3g6_1s, rate_host_3g6_1s_limits
+     - 512 sectors written and read back, then 256 written and 256 read at
+       once, in 1-sector commands offered one per 7.68 us in each direction
+   * - rate_mixed, rate_mixed_limits
+     - a sweep of 256 sectors of volume 0 beside host reads and writes of
+       volume 1 at 2.0 Gb/s each way
+   * - g_rate_host_3g6, g_rate_mixed
+     - the traffic of rate_host_3g6 and rate_mixed in variant G
+       (``make VARIANT=g rates``)
+
+rate_host_3g6_1s_limits reads reach 3.58 Gb/s, a listed miss (section 8.6).
+The two G cases have not been run. The rate probe reaches into the lanes of
+``cipher_xts`` by hierarchical name. A Verilator lint of the variant G
+testbench with ``RATE_PROBE`` defined, on commit 38fec03, stopped on 8
+references to signals that ``gcm_lane`` does not have, so the G rate build
+cannot be made yet.
+
+The variant G cases are listed below with the binary commit of each result
+in the testbench record, section Variant G cases. The first four are the CI
+set of ``make tb-ci-g``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Case
+     - Content
+     - Result
+   * - g_host_rw_sizes
+     - host writes and reads of every size from 1 to 8, unaligned
+     - miss at commit 8b9ade0, ID read 'KICX', fixed in commit 5233790
+       (Design Review, section 5). No run after the fix is recorded.
+   * - g_tag_fail
+     - reads that fail their tag beside good traffic
+     - pass, 8b9ade0
+   * - g_nonce_limit
+     - writes refused at the reservation limit, then the limit raised
+     - pass, 8b9ade0
+   * - g_reset_core
+     - a core reset in mid-traffic and the host recovery of section 4.5
+     - pass, 8b9ade0
+   * - g_nonce_power_loss
+     - a power loss with a write in flight, the counter restored from its
+       checkpoint
+     - pass, 8b9ade0
+   * - g_unwritten
+     - a sweep and host reads over a partly written volume
+     - pass, 8b9ade0
+   * - g_read_slot_reservation
+     - three 8-sector reads and two overlapping 8-sector writes
+     - pass, d4ebcdf
+   * - g_sweep_collide
+     - sweeps with colliding host writes and reads, among them a read
+       partly behind a write when the sweep lock lands
+     - pass, d4ebcdf
+   * - g_sweep_tag_fail
+     - a sweep read that fails its tag halts the sweep at that LBA, and the
+       sweep resumes after the host rewrites it
+     - pass, d4ebcdf
+   * - g_nonce_below_checkpoint
+     - g_nonce_power_loss with the counter restored below its checkpoint
+     - fails as it must, a nonce of slot 1 used twice
+
+The reference model checks every G nonce over all media writes of a run and
+the initial image, not only the final image. A nonce must not repeat under
+one slot and generation, and every counter must lie between the value loaded
+and the slot's limit. g_nonce_below_checkpoint shows the check at work. The
+checker that saw only the final image passed the same log, because every
+reused nonce belongs to a sector that was written again.
 
 11 Known limitations
 ====================
@@ -3567,17 +3993,63 @@ The limitations below are known in the design as built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 66
 
    * - Limitation
      - Effect
-   * - TX word clocks from PLL outputs
-     - the phase against the edge clock and the ODDRX2F gearing are not
-       checked by any tool or on hardware (section 6.1)
+   * - TX gearing and its word-clock divider fed through two edge-clock
+       buffers of one PLL output
+     - the skew between the two at the ODDRX2F is not checked by any tool,
+       and the gearing with this clocking is not checked on hardware
+       (section 6.1)
    * - Scheduler state read and written six cycles apart
      - the scanner, the queries and the message builder see an entry's
-       update up to five cycles late. No Murphi model of that pipeline
-       exists (section 8.6)
+       update up to five cycles late. The scheduler model follows this
+       pipeline and found four faults at a host or media link loss, none of
+       them fixed (section 10.3). After a host link loss with a read
+       waiting at the bridge no command completes, so
+       murphi_sched_abandoned_read and murphi_sched_request_in_flight are
+       listed misses.
+   * - Media TX reset alone
+     - in one run of sweep_full the class 1 receive path of the media link
+       freed no block after a reset of the media TX domain alone, and media
+       traffic stopped for 1.5 ms until a media RX reset took the link down
+       again. The cause inside the media endpoint or transport is not
+       found.
+   * - Key-slot release of the scheduler
+     - lags section 5.7 by up to two scans of the binding state (3.83 us on
+       average, 6.54 us at most in key_reload_generation), so that case
+       passes by 1.0 us and depends on the phase of its events
+   * - Shell size
+     - the shell units take 27,435 LUT4 against the 16,000 of the
+       estimate, and G packed at 88 % of the device's logic at commit
+       5bf45fa (section 8.1)
+   * - Floorplan regions
+     - placement with the regions of section 8.12 stopped in routing on
+       every seed, so the full design is placed without regions, and no run
+       has locked the shell. The shell is therefore not yet placed once for
+       both variants.
+   * - Variant G implementation
+     - packed only. G has not been placed and routed, and none of its
+       cases has run on a netlist or in Icarus.
+   * - Rates
+     - rate_host_3g6_1s_limits reads reach 3.58 Gb/s against 3.6 (section
+       8.6). The G rate cases have not been run, and the rate probe does not
+       build for G (section 10.5).
+   * - G write across its reservation limit
+     - a multi-sector write that crosses the limit is not tested, because
+       the order of its sectors at the lane is free and the model refuses
+       such a scenario
+   * - Reference model
+     - predicts SWEEP_STATUS 0 after a core reset where the RTL reads 0x2
+       (halted), leaves the failed bit open after a halt, and gives a
+       command that may have been lost the next log episode of its tag that
+       fits. The cases read that status unchecked, keep media-side losses in
+       the last pass and never reuse such a tag.
+   * - CI time
+     - ``make tb-ci`` took 37 to 62 min on three jobs of the shared machine,
+       against twenty minutes for the whole CI. The full ``make ci`` with
+       the G set has not been run.
 
 Appendix A Verification formats
 ===============================
@@ -3612,7 +4084,9 @@ A ``#`` starts a comment. The lines are given below.
        partner
    * - ``X <domain> <ns decimal>``
      - hold that domain's reset for ns. Domains are core, sram, host_rx,
-       host_tx, media_rx, media_tx, qspi and board.
+       host_tx, media_rx, media_tx, qspi, board and power. A power reset is
+       a board reset that also gives the SRAM new random contents, the sweep
+       record included.
    * - ``L <host or media> <ns decimal>``
      - stop the partner's forwarded clock for ns (link loss)
    * - ``P <host or media> <ppm decimal>``
@@ -3662,8 +4136,11 @@ given below.
      - write grant received by the host
    * - ``REG <t> <addr> <data>``
      - QSPI read result
-   * - ``MWRITE <t> <volume> <lba> <status>``
-     - the bridge stored (0) or discarded (2) a media write
+   * - ``MWRITE <t> <volume> <lba> <status> <128 hex metadata>``
+     - the bridge stored (0) or discarded (2) a media write, with the 64
+       metadata bytes of its frame. A frame cut before its metadata gives
+       all zeros. The checker also reads the line without the metadata
+       field.
    * - ``END <t>``
      - end of the scenario
    * - ``MEDIA <volume> <lba> <128 hex metadata> <8192 hex data>``
@@ -3694,7 +4171,10 @@ figures below where the formats leave them open.
    * - Training
      - about 150 us of simulated time after each link loss (section 2.2)
    * - SRAM model timing
-     - old word held 1.0 ns, next word valid 2.5 ns after the clock
+     - old word held 1.5 ns (t_KQX) and next word valid 3.5 ns (t_KQ) after
+       the SRAM clock, both seen at the FPGA's input registers 5.5 ns later
+       (clock output delay, board both ways and input delay, changed by
+       ``+sram_round_trip_ps``)
    * - QSPI host
      - SCK period 20 ns, 8 dummy clocks, 22 clocks a read
    * - Host at a core reset or host link loss
@@ -3712,4 +4192,35 @@ write to the record and counts each word that differs under its mask as an
 SRAM error, so the words left at the end of the run must match, and a record
 that is never written fails against the power-up contents. A run that ends
 without a fatal error prints the final words. A line that cannot be read, or
-a file that lists no word, is an error.
+a file that lists no word, is an error. A power reset refills the SRAM and
+compares the listed words again, so in a case that loses power the engine
+must have written the record again by the end.
+
+A.6 Rate probe output
+---------------------
+
+A testbench built with ``RATE_PROBE`` defined (``make rates``) writes
+``<log>.probe`` beside the transaction log. The probe reaches into the
+scheduler, the staging, the transports and the lanes of ``cipher_xts`` by
+hierarchical name, so it builds only for X. It stops the run when a sweep
+slot is held by the host and the sweep at once. The lines are given below,
+with every number in decimal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Line
+     - Meaning
+   * - ``F cycles <field names>``
+     - first line, the names of the 34 counts of a ``W`` line in order
+   * - ``W <t> <cycles> <34 counts>``
+     - one line per window of 900 core cycles, each count summed over the
+       window (slots held, port takes and stalls, actions, lane pop slots by
+       reason, link beats)
+   * - ``P <t> <tag> <old phase> <new phase> <write> <count>``
+     - a phase change of an in-flight table entry, with the sector count
+       where the action enters a command and 0 otherwise
+
+``scripts/rate_check.py`` reads the probe file beside the log and prints its
+summary with the rates.
