@@ -10,6 +10,7 @@ module slot_owner_check;
 
     localparam HOST_SLOTS  = 18;
     localparam SWEEP_SLOTS = 6;
+    localparam POOL_SLOTS  = HOST_SLOTS + SWEEP_SLOTS;
 
     // ========================================================================
     // Events of the scheduler and the sweep engine
@@ -18,8 +19,9 @@ module slot_owner_check;
     wire        rst_n         = `SCHEDULER.rst_n;
 
     wire        alloc_busy    = `SCHEDULER.alloc_busy;
-    wire [17:0] first_free    = `SCHEDULER.first_free;
-    wire [17:0] owned         = `SCHEDULER.owned;
+    wire [23:0] first_free    = `SCHEDULER.first_free;
+    wire [23:0] owned         = `SCHEDULER.owned;
+    wire        lend_open     = `SCHEDULER.lend_open;
     wire        applying      = `SCHEDULER.applying;
     wire [4:0]  act_tag       = `SCHEDULER.act_tag;
     wire        free_one      = `SCHEDULER.done_free_one;
@@ -43,9 +45,9 @@ module slot_owner_check;
     // ========================================================================
     // Shadow owners, built from the events alone
     // ========================================================================
-    reg        host_owned  [0:HOST_SLOTS-1];
-    reg [4:0]  host_tag    [0:HOST_SLOTS-1];
-    reg [2:0]  host_index  [0:HOST_SLOTS-1];
+    reg        host_owned  [0:POOL_SLOTS-1];
+    reg [4:0]  host_tag    [0:POOL_SLOTS-1];
+    reg [2:0]  host_index  [0:POOL_SLOTS-1];
     reg        sweep_held  [0:SWEEP_SLOTS-1];
     reg [3:0]  sweep_entry [0:SWEEP_SLOTS-1];
 
@@ -60,22 +62,22 @@ module slot_owner_check;
     endtask
 
     // ------------------------------------------------------------------------
-    // Host pool
+    // Host pool and the sweep slots it borrows
     // ------------------------------------------------------------------------
     // A reservation shows as a rise of the slot's owned flag and a free as
     // its fall. The owner is taken at the rise and must not change until the
     // fall.
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (p = 0; p < HOST_SLOTS; p = p + 1)
+            for (p = 0; p < POOL_SLOTS; p = p + 1)
                 host_owned[p] <= 1'b0;
         end else begin
-            for (p = 0; p < HOST_SLOTS; p = p + 1) begin
+            for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 if (owned[p] && !host_owned[p]) begin
                     host_owned[p] <= 1'b1;
                     host_tag[p]   <= `SCHEDULER.owner_tag[p];
                     host_index[p] <= `SCHEDULER.owner_index[p];
-                    for (q = 0; q < HOST_SLOTS; q = q + 1)
+                    for (q = 0; q < POOL_SLOTS; q = q + 1)
                         if (q != p && owned[q] && `SCHEDULER.owner_tag[q] == `SCHEDULER.owner_tag[p] &&
                             `SCHEDULER.owner_index[q] == `SCHEDULER.owner_index[p])
                             fail("sector owns a second slot", p);
@@ -87,17 +89,22 @@ module slot_owner_check;
                 end
             end
 
-            if (alloc_busy && first_free == 18'd0)
+            // a sweep slot is reserved by the host only while it is lent
+            for (p = HOST_SLOTS; p < POOL_SLOTS; p = p + 1)
+                if (owned[p] && !host_owned[p] && !lend_open)
+                    fail("sweep slot reserved by the host while not lent", p);
+
+            if (alloc_busy && first_free == 24'd0)
                 fail("reservation with no free slot", 0);
 
             // a single free names its slot, so it must be the acting command's
-            for (p = 0; p < HOST_SLOTS; p = p + 1)
+            for (p = 0; p < POOL_SLOTS; p = p + 1)
                 if (applying && free_one && free_slot == p && owned[p] && `SCHEDULER.owner_tag[p] != act_tag)
                     fail("slot freed by a command that does not own it", p);
 
             // a sector issued to the lane reads a slot that it owns
             if (job_taken && !issue_sweep &&
-                !(issue_slot < HOST_SLOTS && owned[issue_slot] &&
+                !(issue_slot < POOL_SLOTS && owned[issue_slot] &&
                   `SCHEDULER.owner_tag[issue_slot] == issue_tag && `SCHEDULER.owner_index[issue_slot] == issue_index))
                 fail("write job on a slot that its sector does not own", issue_slot);
         end
@@ -127,6 +134,8 @@ module slot_owner_check;
                     if (q != grant_slot && sweep_held[q] && sweep_entry[q] == grant_entry &&
                         !(sweep_owned[q] && (sweep_done[q] || read_event && read_slot == q && !read_keeps)))
                         fail("sweep sector granted a second slot", HOST_SLOTS + grant_slot);
+                if (owned[HOST_SLOTS + grant_slot])
+                    fail("sweep slot granted while the host borrows it", HOST_SLOTS + grant_slot);
                 sweep_held[grant_slot]  <= 1'b1;
                 sweep_entry[grant_slot] <= grant_entry;
             end
