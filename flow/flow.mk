@@ -37,7 +37,8 @@ SEED_STAMPS := $(foreach seed,$(SEEDS) $(SEED),$(FLOW_DIR)/seed$(seed)/pnr.input
 
 .DELETE_ON_ERROR:
 .SECONDARY: $(UNIT_STAMPS) $(SEED_STAMPS)
-.PHONY: flow-synth flow-boundaries flow-stitch flow-ooc flow-pack-only flow-pnr flow-seeds flow-bit flow-report FORCE
+.PHONY: flow-synth flow-boundaries flow-stitch flow-ooc flow-pack-only flow-pnr flow-seeds flow-bit flow-report \
+        flow-io-budget flow-io-budget-test FORCE
 
 # ----------------------------------------------------------------------------
 # Unit synthesis
@@ -170,6 +171,18 @@ flow-seeds: $(foreach seed,$(SEEDS),$(FLOW_DIR)/seed$(seed)/top.config)
 
 flow-report: $(FLOW_DIR)/seed$(SEED)/top.config
 	cat $(FLOW_DIR)/seed$(SEED)/report.txt
+
+# ----------------------------------------------------------------------------
+# External timing budgets and clock crossings
+# ----------------------------------------------------------------------------
+# The script prints the routed figures of the SRAM, QSPI and link pins and
+# fails on a crossing above its bound or missing from flow/crossings.tbl.
+flow-io-budget: $(FLOW_DIR)/seed$(SEED)/top.config
+	python3 flow/io_budget.py --clocks $(CLOCKS) --crossings flow/crossings.tbl $(FLOW_DIR)/seed$(SEED) \
+	    > $(FLOW_DIR)/seed$(SEED)/io_budget.txt; status=$$?; cat $(FLOW_DIR)/seed$(SEED)/io_budget.txt; exit $$status
+
+flow-io-budget-test:
+	tests/flow/io_budget.sh
 
 # ----------------------------------------------------------------------------
 # Bitstream
