@@ -741,7 +741,8 @@ def pin_paths(timing, rows):
         for label, (_, direction, pad) in timing.netlist["ports"].items():
             if direction == "output" or not row["source"].search(label):
                 continue
-            reached = timing.propagate({"pad": [((pad, "O"), 0.0, 0.0, label)]})
+            buffer = timing.database.arc(f"PIO:IOTYPE={io_type(timing.netlist, pad)}", "PAD", "PADDI")
+            reached = timing.propagate({"pad": [((pad, "O"), buffer[0], buffer[1], label)]})
             for (cell, data), ((clock, _), setup, _) in timing.sdf["checks"].items():
                 value = reached.get((cell, data), {}).get("pad")
                 if value is not None:
