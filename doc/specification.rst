@@ -2627,10 +2627,39 @@ host command while locked. Host traffic spread over a volume meets far fewer.
 9 External timing budgets
 =========================
 
-Each external interface has a budget below. Figures marked assumed come from
-the part or the board and are not yet confirmed. Figures marked routed are
-read from the release place-and-route runs and are pending until those runs
-exist.
+Each external interface has a budget below, built from three kinds of
+figure. Routed figures come from the SDF of a finished place-and-route run.
+Device figures are the I/O buffer and I/O register delays of the Trellis
+timing database for the LFE5U-85F at speed grade 8, because nextpnr-ecp5
+0.11 writes no delay for those cells. Assumed figures come from the part, the
+board or a clock network that no tool here models, and are marked assumed.
+``make flow-io-budget`` prints the routed and device figures of a run
+(``flow/io_budget.py``). The figures below are the worst over seeds 1 to 4 of
+run 3 of the place-and-route record (commit 997eab2), whose SDF was written
+again from each seed's routed netlist. The SRAM and link figures are the same
+on every seed, because their registers sit in the I/O cells.
+
+nextpnr gives the primary and edge clock networks zero delay. Where the
+insertion delay of a clock cancels out, as between I/O registers on one
+primary clock, only the skew of that network remains, and an assumed
+allowance is used for it. The three allowances are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Symbol
+     - Meaning
+     - Value (assumed)
+   * - t_CK
+     - skew of the clk_sram primary clock between any two SRAM I/O registers
+     - 0.2 ns
+   * - t_GN
+     - delay of the primary clock network from the SCK buffer to a register
+     - 0 to 1.0 ns
+   * - t_EK
+     - skew of one bank's edge clock between the nine ODDRX2F of a link
+     - 0.1 ns
 
 9.1 SRAM
 --------
@@ -2638,25 +2667,25 @@ exist.
 The SRAM is a pipelined no-turnaround (ZBT-style) part. Address and control
 are taken at its rising edge n, and the data of the access is on the bus at
 edge n+2 in both directions. Read data is driven t_KQ after edge n+1 and
-held t_KQX after edge n+2, and write data is taken at edge n+2. Address, control and write data leave from output
-registers in the I/O cells on the rising edge of clk_sram, the write data of
-an access two cycles after its address. ``sram_clk`` is forwarded from an
-ODDRX1F on clk_sram with D0 = 0 and D1 = 1, so it is inverted and rises half
-a period (3.33 ns) after the address changes, through a matching output
-path. ``sram_ce_n`` and ``sram_we_n`` are preset high during reset. The write
-data pipeline has no reset, so a write whose address has left before a reset
-of the SRAM domain still gets its data on the bus, and no word is written
-with undriven or stale data.
+held t_KQX after edge n+2, and write data is taken at edge n+2. Address,
+control and write data leave from output registers in the I/O cells on the
+rising edge of clk_sram, the write data of an access two cycles after its
+address. ``sram_clk`` is forwarded from an ODDRX1F on clk_sram with D0 = 0
+and D1 = 1, so it is inverted and rises half a period (3.33 ns) after the
+address changes, through a matching output path. ``sram_ce_n`` and
+``sram_we_n`` are preset high during reset. The write data pipeline has no
+reset, so a write whose address has left before a reset of the SRAM domain
+still gets its data on the bus, and no word is written with undriven or
+stale data.
 
 Read data is captured by input registers in the I/O cells on the rising edge
 of clk_sram. ``sram_phy`` sets the capture latency (``CAPTURE_LATENCY`` = 3).
 The address leaves its register at edge 1, the SRAM takes it half a period
 later, and the word that the SRAM drives after its next edge is captured at
-edge 4, three cycles after the address was launched. The routed figures of
-the budget below decide this latency, and it may move by one cycle. The
-assumed part and board figures are listed below. The testbench SRAM model
-uses the same t_KQ and t_KQX and adds one assumed round trip of 5.5 ns for
-t_O, the board both ways and t_I.
+edge 4, three cycles after the address was launched. The testbench SRAM
+model uses the same t_KQ and t_KQX and adds one assumed round trip of 5.5 ns
+for the FPGA output, the board both ways and the FPGA input. The assumed part
+and board figures are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2687,112 +2716,225 @@ t_O, the board both ways and t_I.
      - board skew between sram_clk and any other SRAM line
      - 0.2 ns
 
-The budget is given below, with T = 6.67 ns.
+The FPGA figures are given below. Output times run from the clk_sram edge at
+its PLL output to the pad, and include the 0.150 ns of routed clock that
+reaches every SRAM I/O register alike. Every I/O register was packed into its
+I/O cell. The LVCMOS33 buffer delays are those of the database, which has one
+entry for every drive strength and slew rate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 44 26
+   :widths: 30 16 18 18 18
 
    * - Path
-     - Requirement
-     - Routed
+     - Register
+     - Register (device)
+     - Buffer (device)
+     - Total (routed and device)
+   * - sram_clk rising edge (c), half a period after the clk_sram edge
+     - ODDRX1F
+     - 0.739 to 0.743 ns
+     - 1.819 to 2.193 ns
+     - 2.808 to 3.186 ns
+   * - Address, control and write data (a)
+     - OREG
+     - 1.018 ns
+     - 1.819 to 2.193 ns
+     - 3.087 to 3.461 ns
+   * - Data bus enable (e)
+     - TSREG
+     - 0.763 ns
+     - 2.113 to 2.542 ns
+     - 3.076 to 3.505 ns
+   * - Read data, pad to input register (d)
+     - IREG, setup 0.317 ns, hold 0.258 ns
+     - -
+     - 0.921 to 0.970 ns
+     - 0.971 to 1.020 ns
+
+The budget is given below, with T = 6.67 ns. Every margin includes t_CK.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Path
+     - Requirement and figures
+     - Margin
    * - Address, control and write data setup at the SRAM
-     - T/2 - t_OS - t_BS = 3.13 ns - t_OS must exceed t_S (1.5 ns)
-     - t_OS, output skew, pending
+     - T/2 + c_min - max(a_max, e_max) - t_BS - t_CK = 3.33 + 2.81 - 3.51 -
+       0.2 - 0.2 = 2.24 ns must exceed t_S
+     - 0.74 ns
    * - Address, control and write data hold at the SRAM
-     - T/2 - t_OS - t_BS = 3.13 ns - t_OS must exceed t_H (0.5 ns)
-     - t_OS pending
+     - T/2 + min(a_min, e_min) - c_max - t_BS - t_CK = 3.33 + 3.08 - 3.19 -
+       0.2 - 0.2 = 2.82 ns must exceed t_H
+     - 2.32 ns
    * - Read data setup at the FPGA, edge 4
-     - T/2 + t_O + t_BD + T + t_KQ + t_BD + t_I + t_SU must stay below 3T.
-       With the assumed figures t_O + t_I + t_SU must stay below 4.9 ns.
-     - t_O (clock to pin), t_I (pin to register), t_SU pending
-   * - Read data hold at the FPGA
-     - T/2 + t_O,min + t_BD,min + 2T + t_KQX + t_BD,min + t_I,min must exceed
-       3T + t_HD. t_O,min + t_I,min must exceed 1.2 ns + t_HD.
-     - t_O,min, t_I,min, t_HD pending
+     - 3T + 0.15 - (T/2 + c_max + t_BD + T + t_KQ + t_BD + d_max) - t_CK =
+       20.15 - 19.31 - 0.2 = 0.64 ns must exceed the IREG setup
+     - 0.33 ns
+   * - Read data hold at the FPGA, edge 4
+     - T/2 + c_min + t_BD + 2T + t_KQX + t_BD + d_min - (3T + 0.15) - t_CK =
+       2.20 ns must exceed the IREG hold
+     - 1.94 ns
    * - Read to write bus turnaround
      - The lock client leaves three idle cycles after a read. The SRAM stops
-       driving 2.5T + t_KQHZ after the read's address and the FPGA starts 6T
-       after it, a gap of 3.5T - t_KQHZ = 20.3 ns. With no idle cycle the gap
-       would be 0.5T - t_KQHZ = 0.33 ns.
-     - output spread pending
+       driving T/2 + c_max + t_BD + 2T + t_KQHZ after the read's address
+       edge, and the FPGA drives from 6T + e_min + t_BD, a gap of 19.52 ns
+       with t_CK
+     - 19.52 ns
    * - Write to read bus turnaround
      - The lock client leaves three idle cycles after a write. The FPGA
-       releases the bus at edge n+3 of a write at n, and a read at n+4 is
-       driven from 5.5T after the write's address, 2.5T later. A read
-       at n+1 would be driven T/2 before the FPGA releases the bus, so reads
-       and writes never follow each other without idle cycles.
-     - output spread pending
+       releases the bus by 3T + e_max + t_BD after a write's address edge,
+       and a read at n+4 is driven from its edge n+5, 5.5T + c_min + t_BD
+       after that edge, a gap of 15.27 ns with t_CK
+     - 15.27 ns
 
-The PLL gives the forwarded clock in steps of 90 degrees (one VCO period,
-1.67 ns), so its phase or the capture clock can be moved by one step if the
-routed figures leave too little margin. ``sram_oe_n`` is held low,
-``sram_adv_ld`` is low for each access (no bursts), and ``sram_bw_n`` is all
-low on writes.
+The capture latency stays at 3. Edge 4 is the only capture edge with both
+margins positive, because edge 3 leaves a setup margin of -6.34 ns and edge 5
+a hold margin of -4.73 ns. The setup margin at edge 4 is small and rests on
+the assumed t_KQ, t_BD and t_CK. The PLL gives the forwarded clock in steps
+of 90 degrees (one VCO period, 1.67 ns), so a capture clock one step later
+would move the margins to 1.99 ns of setup and 0.27 ns of hold. The clock
+plan has no such output yet. ``sram_oe_n`` is held low, ``sram_adv_ld`` is
+low for each access (no bursts), and ``sram_bw_n`` is all low on writes.
 
 9.2 QSPI read
 -------------
 
 SCK reaches the primary clock network through fabric routing, because bank 4
 has no clock pin. Read data is therefore launched on the rising SCK edge a
-full cycle ahead of the host's sampling edge. The assumed host and board
-figures and the budget at 50 MHz are given below.
+full cycle ahead of the host's sampling edge. The host drives command,
+address and write data on the falling SCK edge and the FPGA samples on the
+rising edge, in SPI mode 0. The SCK insertion delay and the FPGA's own
+figures are given below. The data outputs and the output enable are
+launched by fabric registers of the management port, and the enable is
+combined with the frame reset in logic behind its register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 50 25 25
 
    * - Term
+     - Min
+     - Max
+   * - SCK input buffer (device)
+     - 0.921 ns
+     - 0.970 ns
+   * - SCK pad through fabric to the primary clock (routed)
+     - 1.506 ns
+     - 1.615 ns
+   * - Primary clock network, t_GN (assumed)
+     - 0
+     - 1.0 ns
+   * - SCK pad to data pad, register, routing and LVCMOS33 buffer
+       (routed and device), without t_GN
+     - 5.865 ns
+     - 10.364 ns
+   * - SCK pad to output enable at the pad, without t_GN
+     - 7.055 ns
+     - 12.345 ns
+   * - IO0 to IO3 pad to SCK registers, with the input buffer
+     - 2.007 ns
+     - 6.775 ns
+   * - CS_N pad to the asynchronous clear of the SCK registers
+     - 1.811 ns
+     - 6.156 ns
+   * - Register setup, hold and clear recovery (routed SDF)
+     - hold 0.232 ns
+     - setup 0, recovery 0.287 ns
+
+The assumed host and board figures and the budget at 50 MHz are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Term (assumed)
      - Max
      - Min
    * - Period
      - 20.0 ns
      -
-   * - SCK board trace (assumed)
+   * - SCK board trace
      - 0.5 ns
      - 0.2 ns
-   * - FPGA path, SCK pin to fabric clock to output register to IO pin
-       (routed)
-     - pending
-     - pending
-   * - Data board trace (assumed)
+   * - Data board trace
      - 0.5 ns
      - 0.2 ns
-   * - Host setup (assumed)
+   * - Host setup
      - 4.0 ns
      -
-   * - Host hold (assumed)
+   * - Host hold
      -
      - 1.0 ns
+   * - Host clock to output
+     - 3.0 ns
+     - 0
+   * - Host CS_N fall to first SCK rise
+     -
+     - 10.0 ns
 
-Setup holds when the FPGA path stays below 20.0 - 0.5 - 0.5 - 4.0 = 15.0 ns.
-Hold holds when the FPGA path exceeds 1.0 - 0.2 - 0.2 = 0.6 ns. The design
-review estimated 7.2 to 9.2 ns for the FPGA path, which would leave at least
-5.8 ns of setup margin.
+Setup at the host holds when the FPGA path stays below
+20.0 - 0.5 - 0.5 - 4.0 = 15.0 ns. The data path reaches at most
+10.36 + 1.0 = 11.36 ns, a margin of 3.64 ns, and the output enable, which
+turns on with the first nibble, 12.35 + 1.0 = 13.35 ns, a margin of 1.66 ns.
+Hold at the host holds when the FPGA path exceeds 1.0 - 0.2 - 0.2 = 0.6 ns,
+and the shortest data path is 5.87 ns, a margin of 5.27 ns. The design
+review estimated 7.2 to 9.2 ns for the FPGA path. The routed path spreads
+over 5.9 to 10.4 ns, because the routing from the output registers to the
+pads takes 1.6 ns on seed 4 and up to 5.6 ns on seed 2.
 
-The host drives command, address and write data on the falling SCK edge and
-the FPGA samples on the rising edge, in SPI mode 0. The host's clock to output
-is assumed to be 0 to 3.0 ns. The fabric clock path makes the sampling clock
-reach the input registers later than the data, by the clock path less the
-data path (routed, pending). For hold, the clock path less the minimum data
-path must stay below 10.0 + 0 + 0.2 - 0.5 = 9.7 ns less the register hold
-time. For setup, the data path less the minimum clock path must stay below
-10.0 - 3.0 - 0.5 + 0.2 = 6.7 ns less the register setup time.
+At the FPGA inputs, the data path less the SCK path must stay below
+10.0 - 3.0 - 0.5 + 0.2 = 6.7 ns less the register setup. It reaches at most
+6.78 - 2.43 = 4.35 ns, a margin of 2.35 ns. For hold, the SCK path less the
+data path must stay below 10.0 + 0 + 0.2 - 0.5 = 9.7 ns less the register
+hold, and it reaches at most 2.59 + 1.0 - 2.01 = 1.58 ns, a margin of
+7.89 ns. The frame logic leaves its asynchronous clear when CS_N falls, so
+the clear must have reached every SCK register before the first rising SCK
+edge. With the board traces that needs 6.16 + 0.29 + 0.5 - 2.43 - 0.2 =
+4.32 ns between the CS_N fall and that edge at the host, against the 10.0 ns
+assumed, a margin of 5.68 ns.
 
 9.3 Link lanes
 --------------
 
-The link receivers have no fixed budget, because each lane's sampling point is
-set by DELAYF during training. The DELAYF range must exceed one unit interval
-(1,667 ps) so that a passing window can be found. With 128 taps of 25 ps
-(assumed, the step of the vendor simulation library, and the step used by the
-testbench) the range is 3,200 ps, almost two unit intervals. Bit alignment
-with 0 to 3 words of deskew covers far more than the assumed 3.0 ns of
-lane-to-lane skew. The testbench partners apply static lane skews of up to
-2,950 ps and 120 ps of uniform data edge jitter. The transmitters send data
-and the forwarded clock from ODDRX2F registers in the I/O cells of one bank.
-Their lane-to-lane skew at the pins is routed (pending) and must stay within
-the partner's tolerance, assumed to be the same 3.0 ns.
+The link receivers have no fixed budget, because each lane's sampling point
+is set by DELAYF during training. Every RX lane and the forwarded clock enter
+through the LVDS buffer (0.437 ns, device). The data then reaches its IDDRX2F
+through the I/O cell's own wiring (0.150 ns routed), and the clock reaches
+ECLK through ECLKSYNCB and the bank's edge clock (0.350 ns routed, the edge
+clock buffers without delay). The clock therefore arrives 0.200 ns after the
+data on every lane of both links. nextpnr models the edge clock tree as ideal,
+so the routed figures show no skew between lanes. The spread that the tree
+and the package add is removed by training along with the partner's skew.
+
+The partner's lanes are assumed to reach the pins with a static skew of up to
+3.0 ns between any two lanes and against the forwarded clock, and with 120 ps
+of data edge jitter, the figures that the testbench partners apply. DELAYF
+moves each lane in 128 taps of 25 ps (assumed, the step of the vendor
+simulation library and of the testbench), a range of 3,200 ps that exceeds
+one unit interval (1,667 ps), so the fraction of a unit interval in any
+static skew is centred by DELAYF. Whole bits are taken up by bit alignment
+and whole words by the 0 to 3 words of deskew. With the routed offset alone
+the centre lies 1,034 ps into the DELAYF range (tap 41), and any static skew
+of the partner moves it within the range.
+
+The window that remains after training is one unit interval less the
+IDDRX2F setup and hold (0.284 and 0.098 ns, device), one DELAYF tap and the
+jitter, 1.667 - 0.382 - 0.025 - 0.120 = 1.140 ns, or 0.570 ns on either side
+of the sampling point. A run of good taps needs 8 taps (0.200 ns) to be
+accepted, well inside that window. The partner's skew must not drift by more
+than 0.570 ns after training, or the link must train again.
+
+The transmitters send data and the forwarded clock from ODDRX2F registers in
+the I/O cells of one bank. Every one of the nine outputs of a link has the
+same path from its edge clock to the pad, 0.973 to 0.977 ns of ODDRX2F and
+0.957 to 0.959 ns of LVDS buffer (device) with 0.100 ns routed, so the data
+lanes lead or trail the forwarded clock by at most 0.006 ns. With t_EK the
+skew at the pins is at most 0.106 ns, against the partner's tolerance,
+assumed to be the same 3.0 ns, a margin of 2.89 ns.
 
 10 Model checking
 =================
