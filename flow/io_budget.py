@@ -2,15 +2,11 @@
 # ============================================================================
 # io_budget.py : routed figures of the external interfaces and crossings
 # ============================================================================
-"""Read a finished place-and-route run (routed.json, top.sdf, pnr.log and
-report.json) and print the routed figures of the SRAM, QSPI and link
-interfaces and the longest routed path of every clock crossing.
-
-nextpnr-ecp5 0.11 writes no delay for the I/O buffers or for the I/O
-registers' clock-to-output, and gives the primary and edge clock networks
-zero delay. Those cell figures are taken from the Trellis timing database
-of the device (speed grade of the run) and are printed as such; the routed
-part of every path comes from the SDF."""
+# nextpnr-ecp5 0.11 writes no delay for the I/O buffers or for the
+# clock-to-output of the I/O registers, and gives the primary and edge clock
+# networks zero delay. The cell figures are therefore taken from the Trellis
+# timing database at the run's speed grade and printed apart from the routed
+# ones.
 
 import argparse
 import json
@@ -281,7 +277,7 @@ class CellDatabase:
 # ----------------------------------------------------------------------------
 # Timing graph
 # ----------------------------------------------------------------------------
-CLOCK_BUFFERS = {"DCCA", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF", "ECLKBRIDGECS", "DCSC"}
+CLOCK_BUFFERS = {"DCCA", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF", "ECLKBRIDGECS"}
 CONSTANT_DRIVERS = {"$PACKER_VCC", "$PACKER_GND"}
 
 
@@ -365,10 +361,8 @@ class Timing:
                         old[0] = low
                     if high > old[1]:
                         old[1], old[2] = high, origin
-        visited = 0
         while order:
             pin = order.pop()
-            visited += 1
             here = arrivals.get(pin)
             for sink, low, high in self.fanout.get(pin, ()):
                 if here:
