@@ -2641,8 +2641,9 @@ on every seed, because their registers sit in the I/O cells.
 
 nextpnr gives the primary and edge clock networks zero delay. Where the
 insertion delay of a clock cancels out, as between I/O registers on one
-primary clock, only the skew of that network remains, and an assumed
-allowance is used for it. The three allowances are listed below.
+primary clock, only the skew of that network remains. An assumed allowance
+is used for that skew, and for the insertion delay of SCK, which does not
+cancel. The three allowances are listed below.
 
 .. list-table::
    :header-rows: 1
