@@ -2635,9 +2635,10 @@ timing database for the LFE5U-85F at speed grade 8, because nextpnr-ecp5
 board or a clock network that no tool here models, and are marked assumed.
 ``make flow-io-budget`` prints the routed and device figures of a run
 (``flow/io_budget.py``). The figures below are the worst over seeds 1 to 4 of
-run 3 of the place-and-route record (commit 997eab2), whose SDF was written
-again from each seed's routed netlist. The SRAM and link figures are the same
-on every seed, because their registers sit in the I/O cells.
+the full place-and-route runs of commit 54fbd0f, in which the units were
+placed without regions. The SRAM and link figures are the same on every seed,
+and on the four seeds of commit 997eab2, because their registers sit in the
+I/O cells.
 
 nextpnr gives the primary and edge clock networks zero delay. Where the
 insertion delay of a clock cancels out, as between I/O registers on one
@@ -2830,17 +2831,17 @@ combined with the frame reset in logic behind its register.
      - 1.0 ns
    * - SCK pad to data pad, register, routing and LVCMOS33 buffer
        (routed and device), without t_GN
-     - 5.865 ns
-     - 10.364 ns
+     - 6.019 ns
+     - 10.980 ns
    * - SCK pad to output enable at the pad, without t_GN
-     - 7.055 ns
-     - 12.345 ns
+     - 7.011 ns
+     - 13.095 ns
    * - IO0 to IO3 pad to SCK registers, with the input buffer
-     - 2.007 ns
-     - 6.775 ns
+     - 1.656 ns
+     - 7.466 ns
    * - CS_N pad to the asynchronous clear of the SCK registers
-     - 1.811 ns
-     - 6.156 ns
+     - 1.607 ns
+     - 6.629 ns
    * - Register setup, hold and clear recovery (routed SDF)
      - hold 0.232 ns
      - setup 0, recovery 0.287 ns
@@ -2879,24 +2880,26 @@ below.
 
 Setup at the host holds when the FPGA path stays below
 20.0 - 0.5 - 0.5 - 4.0 = 15.0 ns. The data path reaches at most
-10.36 + 1.0 = 11.36 ns, a margin of 3.64 ns, and the output enable, which
-turns on with the first nibble, 12.35 + 1.0 = 13.35 ns, a margin of 1.66 ns.
-Hold at the host holds when the FPGA path exceeds 1.0 - 0.2 - 0.2 = 0.6 ns,
-and the shortest data path is 5.87 ns, a margin of 5.27 ns. The design
-review estimated 7.2 to 9.2 ns for the FPGA path. The routed path spreads
-over 5.9 to 10.4 ns, because the routing from the output registers to the
-pads takes 1.6 ns on seed 4 and up to 5.6 ns on seed 2.
+10.98 + 1.0 = 11.98 ns, a margin of 3.02 ns. The output enable turns on with
+the first nibble and reaches at most 13.10 + 1.0 = 14.10 ns, a margin of
+0.90 ns. That figure is the longest path from any SCK register to the enable,
+including the frame reset, which settles at edge 3 and so long before the
+first nibble. Hold at the host holds when the FPGA path exceeds
+1.0 - 0.2 - 0.2 = 0.6 ns, and the shortest data path is 6.02 ns, a margin of
+5.42 ns. The design review estimated 7.2 to 9.2 ns for the FPGA path. The
+routed path spreads over 6.0 to 11.0 ns, because the routing from the output
+registers to the pads takes 1.8 ns on seed 4 and up to 6.2 ns on seed 2.
 
 At the FPGA inputs, the data path less the SCK path must stay below
 10.0 - 3.0 - 0.5 + 0.2 = 6.7 ns less the register setup. It reaches at most
-6.78 - 2.43 = 4.35 ns, a margin of 2.35 ns. For hold, the SCK path less the
+7.47 - 2.43 = 5.04 ns, a margin of 1.66 ns. For hold, the SCK path less the
 data path must stay below 10.0 + 0 + 0.2 - 0.5 = 9.7 ns less the register
-hold, and it reaches at most 2.59 + 1.0 - 2.01 = 1.58 ns, a margin of
-7.89 ns. The frame logic leaves its asynchronous clear when CS_N falls, so
+hold, and it reaches at most 2.59 + 1.0 - 1.66 = 1.93 ns, a margin of
+7.54 ns. The frame logic leaves its asynchronous clear when CS_N falls, so
 the clear must have reached every SCK register before the first rising SCK
-edge. With the board traces that needs 6.16 + 0.29 + 0.5 - 2.43 - 0.2 =
-4.32 ns between the CS_N fall and that edge at the host, against the 10.0 ns
-assumed, a margin of 5.68 ns.
+edge. With the board traces that needs 6.63 + 0.29 + 0.5 - 2.43 - 0.2 =
+4.79 ns between the CS_N fall and that edge at the host, against the 10.0 ns
+assumed, a margin of 5.21 ns.
 
 9.3 Link lanes
 --------------
