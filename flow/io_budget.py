@@ -25,6 +25,7 @@ class BudgetError(Exception):
 # Log and report
 # ----------------------------------------------------------------------------
 CROSS_DELAY = re.compile(r"Info: Max delay (posedge|negedge) (\S+)\s+-> (posedge|negedge) (\S+)\s*:\s+(-?[0-9.]+) ns$")
+OUTPUT_DELAY = re.compile(r"Info: Max delay (posedge|negedge) (\S+)\s+-> <async>\s*:\s+(-?[0-9.]+) ns$")
 
 
 def clock_net(name):
@@ -46,7 +47,11 @@ def read_log(path):
     for line in lines[routed[-1]:]:
         if not line.startswith("Info: Max delay"):
             continue
-        if "<async>" in line:
+        if line.split("->")[0].strip().endswith("<async>"):
+            continue
+        match = OUTPUT_DELAY.match(line)
+        if match:
+            delays[(clock_net(match.group(2)), "<async>")] = float(match.group(3))
             continue
         match = CROSS_DELAY.match(line)
         if not match:
@@ -567,7 +572,7 @@ def sram_section(timing):
 # QSPI
 # ----------------------------------------------------------------------------
 
-def qspi_section(timing, arrivals):
+def qspi_section(timing, arrivals, logged):
     netlist, sdf = timing.netlist, timing.sdf
     sck_pad, sck_buffer = pad_clock(timing, "qspi_sck")
     out = ["QSPI (SCK through fabric to a primary clock; ns)"]
@@ -603,6 +608,17 @@ def qspi_section(timing, arrivals):
             outputs[(label, name)] = total
             rows.append((label, name, figure((here[0], here[1])), figure(buffer), figure(total), here[2]))
     out += [""] + table(("Output", "Path", "Register to pad pin", "Buffer", "SCK pad to pad", "Launched by"), rows)
+
+    # nextpnr's longest path from SCK registers to any output pin must be
+    # the longest register-to-pad figure above
+    printed = logged.get((domain, "<async>"))
+    if printed is None:
+        raise BudgetError(f"the log gives no longest path from {domain} to the outputs")
+    computed = max(arrivals[(pad_cell(netlist, label), pin)][domain][1]
+                   for label in group_ports(netlist, "qspi_io") for pin in ("I", "T"))
+    if abs(computed - printed) > 0.011:
+        raise BudgetError(f"nextpnr gives {printed:.2f} ns from {domain} to the outputs, computed {computed:.3f} ns")
+    out.append(f"  longest register to pad pin {computed:.3f} ns, nextpnr {printed:.2f} ns")
     data = [value for (label, name), value in outputs.items() if name == "data"]
     out.append(f"  SCK pad to data pad: {min(pair[0] for pair in data):.3f} to {max(pair[1] for pair in data):.3f} ns")
 
@@ -812,7 +828,7 @@ def crossing_section(timing, arrivals, clocks, rows, logged):
     compared = 0
     for (source, target), delay in sorted(logged.items()):
         key = (names.get(source, source), names.get(target, target))
-        if key[0] == key[1]:
+        if key[0] == key[1] or target == "<async>":
             continue
         compared += 1
         if abs(computed.get(key, 0.0) - delay) > 0.011:
@@ -849,7 +865,7 @@ def main():
 
         out = [f"Run {args.run}: speed grade {netlist['speed']}, cell figures from {database.path}", ""]
         out += sram_section(timing) + [""]
-        out += qspi_section(timing, arrivals) + [""]
+        out += qspi_section(timing, arrivals, logged) + [""]
         for link in args.links.split():
             out += lane_section(timing, link) + [""]
         crossings, problems = crossing_section(timing, arrivals, clocks, rows, logged)

@@ -107,6 +107,14 @@ expect_failure timescale "expected TIMESCALE 1ps" "$work/timescale"
 variant foreign top.sdf sed -E '/u_request_sync\.stage.*\/(DI|M) /s/\(([0-9]+):([0-9]+):([0-9]+)\)/(\1:\2:9000)/g'
 expect_failure foreign "nextpnr gives" "$work/foreign"
 
+# The longest SCK register to output path must be the one nextpnr printed.
+variant output_delay pnr.log sed -E 's/(qspi_sck\$TRELLIS_IO_IN +-> <async> *: +)[0-9.]+/\19.99/'
+cmp -s "$work/good/pnr.log" "$work/output_delay/pnr.log" && fail "output delay not changed"
+expect_failure output_delay "nextpnr gives 9.99 ns from qspi_sck to the outputs" "$work/output_delay"
+
+variant no_output_delay pnr.log grep -vE 'qspi_sck\$TRELLIS_IO_IN +-> <async>'
+expect_failure no_output_delay "the log gives no longest path from qspi_sck to the outputs" "$work/no_output_delay"
+
 # ----------------------------------------------------------------------------
 # Crossing table
 # ----------------------------------------------------------------------------

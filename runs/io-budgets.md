@@ -31,8 +31,11 @@ The script checks its own path search against nextpnr. For every pair of
 clocks, the longest computed path plus its setup time must equal the "Max
 delay" line of the run's log within 0.011 ns. All 16 pairs agreed on all
 eight runs, which also shows that the SDF written again for commit 997eab2
-matches the timing of its original runs. The script took 23 s and 1.1 GB on
-one run.
+matches the timing of its original runs. In the same way, the longest
+computed path from an SCK register to a QSPI pin must equal nextpnr's
+longest path from qspi_sck to the outputs, which it did on all eight runs
+(6.06, 7.66, 7.97 and 3.52 ns on seeds 1 to 4 of commit 54fbd0f). The script
+took 23 s and 1.1 GB on one run.
 
 nextpnr-ecp5 0.11 writes no delay for the I/O buffers, none for the
 clock-to-output of the I/O registers, and gives the primary and edge clock
@@ -198,7 +201,7 @@ routing from it. That is an RTL change that was not made.
 
 `make flow-io-budget-test` (`tests/flow/io_budget.sh`) places the I/O test
 design `tests/cases/flow_io.v` with the engine's own LPF, reads it, and then
-feeds the script 17 bad inputs: broken copies of the run folder, a missing
+feeds the script 19 bad inputs: broken copies of the run folder, a missing
 database and broken tables. It passed, taking 20 s. Each bad input failed
 with its own message, for example:
 
