@@ -2883,7 +2883,7 @@ Setup at the host holds when the FPGA path stays below
 10.98 + 1.0 = 11.98 ns, a margin of 3.02 ns. The output enable turns on with
 the first nibble and reaches at most 13.10 + 1.0 = 14.10 ns, a margin of
 0.90 ns. That figure is the longest path from any SCK register to the enable,
-including the frame reset, which settles at edge 3 and so long before the
+so it includes the frame reset, which settles at edge 3, long before the
 first nibble. Hold at the host holds when the FPGA path exceeds
 1.0 - 0.2 - 0.2 = 0.6 ns, and the shortest data path is 6.02 ns, a margin of
 5.42 ns. The design review estimated 7.2 to 9.2 ns for the FPGA path. The
