@@ -54,8 +54,9 @@ untimed. The script launches every LUT RAM output from its write clock with
 the database's 0.706 to 0.714 ns, so those paths appear as crossings.
 
 A run of commit 1fa1437 with unit regions was started on seed 1 in this
-worktree (`make VARIANT=x SEED=1 flow-pnr`) and had not finished routing
-when this record was written, so no figure below comes from it.
+worktree (`make VARIANT=x SEED=1 flow-pnr`). It was stopped after 2 h 12 min,
+with 20,603 arcs still to route after 641,000 router iterations on a shared
+machine, so no figure below comes from it.
 
 ## 2 Interfaces
 
