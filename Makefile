@@ -47,6 +47,7 @@ pins:
 
 test-flow:
 	tests/flow/run.sh
+	tests/flow/io_budget.sh
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -188,8 +188,11 @@ The findings of the review are given below.
      - Read data is launched on the rising edge a full cycle ahead of the
        host's sampling edge. The host figures are marked assumed.
      - QSPI read budget (Specification, section 9.2) filled from the routed
-       delays of the release place-and-route runs
-     - not yet run, no release run exists
+       delays of the place-and-route runs, ``make flow-io-budget``
+     - Run 5 of commit 54fbd0f, seeds 1 to 4, placed without regions: routed
+       FPGA path 6.0 to 11.0 ns plus up to 1.0 ns of assumed SCK network,
+       against 15.0 ns, so 3.02 ns of setup margin at 50 MHz and 0.90 ns on
+       the output enable. No run with regions exists.
    * - 11
      - With the shell synthesized as one netlist, a change in
        ``sweep_engine`` renames cells across the shell. The placement map no
@@ -203,8 +206,11 @@ The findings of the review are given below.
      - per-unit map hashes recorded by each place-and-route run and
        compared with the variant X run
      - Maps and hashes are written by every full run since commit 441450d
-       (run 2 of the place-and-route record). No run of variant G exists to
-       compare them with, and no run locks them yet.
+       (run 2 of the place-and-route record). ``LOCK`` pins every shell cell
+       to a reference run's sites, and the flow self-test shows the shell
+       hashes unchanged under another cipher placement on its small design.
+       No locked run of the full design and no placed run of variant G
+       exist, and the region table of run 4 does not route.
    * - 12
      - Keying the decrypt lane from the metadata header puts the key fetch
        and the tweak before each sector's first block, which lowers the X

@@ -1962,13 +1962,13 @@ longest path of each pair of clocks, not of each crossing.
      - media_rx_sclk, media_tx_sclk
      - bus_handshake
      - the same
-   * - Host core to TX credits: freed blocks per class, Gray coded
-     - clk_core, host_tx_sclk
-     - sync_bit
-     - bit skew below 6.67 ns
-   * - Media core to TX credits
-     - clk_core, media_tx_sclk
-     - sync_bit
+   * - Host RX to core: partner credit limits
+     - host_rx_sclk, clk_core
+     - bus_handshake
+     - toggle below 11.11 ns, acknowledge below 6.67 ns, bus below 22.22 ns
+   * - Media RX to core: the same
+     - media_rx_sclk, clk_core
+     - bus_handshake
      - the same
    * - Link state levels (RX aligned, status C seen, up) between RX, TX and
        core, both links
