@@ -1590,8 +1590,9 @@ begin
   if !o.build_busy then
     S.build_next := (o.build_next + 1) % NUM_CMDS;
     t := o.build_next;
+    -- an abandoned read is still granted
     if (notify_phase(o.entry[t].phase) | (o.session_open & o.entry[t].phase = PH_REQUEST)) &
-       !o.abandoned[t] then
+       (!o.abandoned[t] | (o.entry[t].phase = PH_GRANT & !o.entry[t].write)) then
       S.build_busy := true;
       S.build_tag := t;
       S.build_phase := o.entry[t].phase;

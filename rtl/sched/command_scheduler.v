@@ -2473,7 +2473,13 @@ module command_scheduler #(
     wire [7:0]  build_id    = {3'd0, build_tag};
     wire [7:0]  build_less  = {5'd0, count_less[build_tag]};
     wire        build_write = op_write[build_tag];
+    wire [3:0]  pick_phase  = phase_at(build_pick);
+    wire        pick_grant  = (pick_phase == PH_GRANT);
     reg         build_loaded;
+
+    // An abandoned read still gets its READ_GRANT, because the bridge holds
+    // the read until it is granted and the entry leaves only after its data.
+    wire build_skip = abandoned[build_pick] && !(pick_grant && !write_entries[build_pick]);
     reg         hmsg_from_build;
     reg         mmsg_from_build;
 
@@ -2511,10 +2517,10 @@ module command_scheduler #(
             // search one entry per cycle
             if (!build_busy) begin
                 build_next <= build_next + 5'd1;
-                if (needs_message[build_pick] && !abandoned[build_pick]) begin
+                if (needs_message[build_pick] && !build_skip) begin
                     build_busy   <= 1'b1;
                     build_tag    <= build_pick;
-                    build_phase  <= phase_at(build_pick);
+                    build_phase  <= pick_phase;
                     build_loaded <= 1'b0;
                 end
             end
