@@ -113,6 +113,7 @@ type
     old_phase   : phase_t;
     gone        : boolean;
     lost        : boolean;
+    building    : boolean;
     ended       : boolean;
     check_owned : boolean;
     index       : index_t;
@@ -795,8 +796,12 @@ begin
         endswitch;
       else
         switch phase
-        case PH_LOCKED, PH_OVERLAP, PH_REQUEST:
+        case PH_LOCKED, PH_OVERLAP:
           if x.gone then phase := PH_FREE;
+          elsif x.lost then phase := PH_COMPLETE;
+          endif;
+        case PH_REQUEST:
+          if x.gone & (x.lost | !x.building) then phase := PH_FREE;
           elsif x.lost then phase := PH_COMPLETE;
           endif;
         case PH_READY, PH_RESERVE:
@@ -1047,6 +1052,8 @@ begin
       S.pipe[k].gone := o.abandoned[t];
       S.pipe[k].lost := o.lost[t];
       S.pipe[k].ended := o.media_ended[t];
+      S.pipe[k].building := false;
+      if o.build_busy then S.pipe[k].building := o.build_tag = t; endif;
       if o.check_head.valid then
         S.pipe[k].check_owned := o.owned[o.check_head.slot];
       else

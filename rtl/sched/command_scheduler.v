@@ -1270,6 +1270,7 @@ module command_scheduler #(
     reg  [31:0] act_bit;
     reg         check_owned;
     reg  [2:0]  act_index;
+    reg         act_building;
     reg         enter_abandon;
     reg         enter_lost;
 
@@ -1284,6 +1285,9 @@ module command_scheduler #(
             act_ended   <= media_ended[act_tag];
             act_bit     <= 32'd1 << act_tag;
             check_owned <= owned[check_head_slot];
+
+            // work that another sequence still holds on the entry
+            act_building <= build_busy && build_tag == act_tag;
             case (action)
                 ACT_ISSUED:  act_index <= issue_index;
                 ACT_OUTCOME: act_index <= outcome_head_index;
@@ -1691,8 +1695,17 @@ module command_scheduler #(
                 endcase
             end else begin
                 case (settle_phase)
-                    PH_LOCKED, PH_OVERLAP, PH_REQUEST: begin
+                    PH_LOCKED, PH_OVERLAP: begin
                         if (act_gone)
+                            settle_phase = PH_FREE;
+                        else if (act_lost)
+                            settle_phase = PH_COMPLETE;
+                    end
+                    // An abandoned read whose READ_REQ is being built stays
+                    // until the message action, because the bridge will
+                    // answer it with READ_READY.
+                    PH_REQUEST: begin
+                        if (act_gone && (act_lost || !act_building))
                             settle_phase = PH_FREE;
                         else if (act_lost)
                             settle_phase = PH_COMPLETE;
