@@ -114,6 +114,7 @@ type
     gone        : boolean;
     lost        : boolean;
     building    : boolean;
+    issuing     : boolean;
     ended       : boolean;
     check_owned : boolean;
     index       : index_t;
@@ -779,12 +780,12 @@ begin
           endif;
         case PH_ACTIVE:
           if x.lost then
-            if (x.gone | all_a) & !b_open then
+            if (x.gone | all_a) & !b_open & !x.issuing then
               free_all := true;
               phase := (x.gone ? PH_FREE : PH_COMPLETE);
             endif;
           elsif x.gone then
-            if !b_unacked then
+            if !b_unacked & !x.issuing then
               free_all := true;
               phase := PH_FREE;
             endif;
@@ -1054,6 +1055,10 @@ begin
       S.pipe[k].ended := o.media_ended[t];
       S.pipe[k].building := false;
       if o.build_busy then S.pipe[k].building := o.build_tag = t; endif;
+      S.pipe[k].issuing := false;
+      if o.issue_state != ISSUE_IDLE then
+        if !o.issue_sweep then S.pipe[k].issuing := o.issue_tag = t; endif;
+      endif;
       if o.check_head.valid then
         S.pipe[k].check_owned := o.owned[o.check_head.slot];
       else
@@ -1529,7 +1534,7 @@ begin
         S.issue_slot := SWEEP_SLOT;
         S.host_run := 0;
         S.issue_state := ISSUE_KEY;
-      elsif o.issue_pending[o.issue_next] then
+      elsif o.issue_pending[o.issue_next] & !o.abandoned[o.issue_next] then
         S.issue_sweep := false;
         S.issue_tag := o.issue_next;
         S.issue_state := ISSUE_FIRST;

@@ -1271,6 +1271,7 @@ module command_scheduler #(
     reg         check_owned;
     reg  [2:0]  act_index;
     reg         act_building;
+    reg         act_issuing;
     reg         enter_abandon;
     reg         enter_lost;
 
@@ -1288,6 +1289,7 @@ module command_scheduler #(
 
             // work that another sequence still holds on the entry
             act_building <= build_busy && build_tag == act_tag;
+            act_issuing  <= issue_state != ISSUE_IDLE && !issue_sweep && issue_tag == act_tag;
             case (action)
                 ACT_ISSUED:  act_index <= issue_index;
                 ACT_OUTCOME: act_index <= outcome_head_index;
@@ -1674,14 +1676,16 @@ module command_scheduler #(
                             settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                         end
                     end
+                    // A sector that the issue sequence holds keeps its slot
+                    // until its issue action, so its frame outcome frees it.
                     PH_ACTIVE: begin
                         if (act_lost) begin
-                            if ((act_gone || event_all_a) && !event_b_open) begin
+                            if ((act_gone || event_all_a) && !event_b_open && !act_issuing) begin
                                 settle_free_all = 1'b1;
                                 settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                             end
                         end else if (act_gone) begin
-                            if (!event_b_unacked) begin
+                            if (!event_b_unacked && !act_issuing) begin
                                 settle_free_all = 1'b1;
                                 settle_phase    = PH_FREE;
                             end
@@ -2267,7 +2271,7 @@ module command_scheduler #(
                             issue_key    <= se_key_slot;
                             host_run     <= 2'd0;
                             issue_state  <= ISSUE_KEY;
-                        end else if (issue_pending[issue_next]) begin
+                        end else if (issue_pending[issue_next] && !abandoned[issue_next]) begin
                             issue_sweep <= 1'b0;
                             issue_tag   <= issue_next;
                             issue_state <= ISSUE_FIRST;
