@@ -115,6 +115,7 @@ type
     lost        : boolean;
     building    : boolean;
     issuing     : boolean;
+    sending     : boolean;
     ended       : boolean;
     check_owned : boolean;
     index       : index_t;
@@ -706,7 +707,7 @@ begin
     endif;
 
   case ACT_SEND:
-    x.new_phase := PH_SENDING;
+    if op = PH_SEND then x.new_phase := PH_SENDING; endif;
     if op != PH_SEND & op != PH_FREE then
       error "send action on a command that is not waiting to send";
     endif;
@@ -828,7 +829,7 @@ begin
             endif;
           endif;
         case PH_SEND:
-          if x.gone then
+          if x.gone & !x.sending then
             free_all := true;
             phase := PH_FREE;
           endif;
@@ -1055,6 +1056,8 @@ begin
       S.pipe[k].ended := o.media_ended[t];
       S.pipe[k].building := false;
       if o.build_busy then S.pipe[k].building := o.build_tag = t; endif;
+      S.pipe[k].sending := false;
+      if o.send_accepted then S.pipe[k].sending := o.rs_tag = t; endif;
       S.pipe[k].issuing := false;
       if o.issue_state != ISSUE_IDLE then
         if !o.issue_sweep then S.pipe[k].issuing := o.issue_tag = t; endif;

@@ -1272,6 +1272,7 @@ module command_scheduler #(
     reg  [2:0]  act_index;
     reg         act_building;
     reg         act_issuing;
+    reg         act_sending;
     reg         enter_abandon;
     reg         enter_lost;
 
@@ -1290,6 +1291,7 @@ module command_scheduler #(
             // work that another sequence still holds on the entry
             act_building <= build_busy && build_tag == act_tag;
             act_issuing  <= issue_state != ISSUE_IDLE && !issue_sweep && issue_tag == act_tag;
+            act_sending  <= send_accepted && rs_tag == act_tag;
             case (action)
                 ACT_ISSUED:  act_index <= issue_index;
                 ACT_OUTCOME: act_index <= outcome_head_index;
@@ -1571,7 +1573,12 @@ module command_scheduler #(
                 endcase
             end
 
-            ACT_SEND: new_phase = PH_SENDING;
+            // The dropped sent event of an abandoned read can free the
+            // entry first, so the send changes only a read still in SEND.
+            ACT_SEND: begin
+                if (old_phase == PH_SEND)
+                    new_phase = PH_SENDING;
+            end
 
             ACT_DATA: set_a = 1'b1;
 
@@ -1742,7 +1749,7 @@ module command_scheduler #(
                         end
                     end
                     PH_SEND: begin
-                        if (act_gone) begin
+                        if (act_gone && !act_sending) begin
                             settle_free_all = 1'b1;
                             settle_phase    = PH_FREE;
                         end
