@@ -775,7 +775,7 @@ begin
           elsif x.lost then phase := PH_COMPLETE;
           endif;
         case PH_GRANT:
-          if x.gone | x.lost then
+          if x.gone | (x.lost & !x.building) then
             free_all := true;
             phase := (x.gone ? PH_FREE : PH_COMPLETE);
           endif;
@@ -1605,9 +1605,10 @@ begin
   if !o.build_busy then
     S.build_next := (o.build_next + 1) % NUM_CMDS;
     t := o.build_next;
-    -- an abandoned read is still granted
+    -- an abandoned read is still granted, a lost write is not
     if (notify_phase(o.entry[t].phase) | (o.session_open & o.entry[t].phase = PH_REQUEST)) &
-       (!o.abandoned[t] | (o.entry[t].phase = PH_GRANT & !o.entry[t].write)) then
+       (o.abandoned[t] -> (o.entry[t].phase = PH_GRANT & !o.entry[t].write)) &
+       (!o.abandoned[t] & o.lost[t] -> !(o.entry[t].phase = PH_GRANT & o.entry[t].write)) then
       S.build_busy := true;
       S.build_tag := t;
       S.build_phase := o.entry[t].phase;

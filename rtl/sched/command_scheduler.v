@@ -1677,8 +1677,10 @@ module command_scheduler #(
                         else if (act_lost)
                             settle_phase = PH_COMPLETE;
                     end
+                    // A lost write whose WRITE_GRANT is being built goes on to
+                    // ACTIVE and completes once its data has arrived.
                     PH_GRANT: begin
-                        if (act_gone || act_lost) begin
+                        if (act_gone || (act_lost && !act_building)) begin
                             settle_free_all = 1'b1;
                             settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                         end
@@ -2503,7 +2505,10 @@ module command_scheduler #(
 
     // An abandoned read still gets its READ_GRANT, because the bridge holds
     // the read until it is granted and the entry leaves only after its data.
-    wire build_skip = abandoned[build_pick] && !(pick_grant && !write_entries[build_pick]);
+    // A lost write gets no WRITE_GRANT that has not been started, because
+    // the settle step completes it at once.
+    wire build_skip = abandoned[build_pick] ? !(pick_grant && !write_entries[build_pick]) :
+                      lost[build_pick] && pick_grant && write_entries[build_pick];
     reg         hmsg_from_build;
     reg         mmsg_from_build;
 
