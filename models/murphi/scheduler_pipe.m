@@ -654,12 +654,12 @@ begin
   case ACT_CONTROL:
     if !o.control_head.ack then
       if op = PH_READY & !w then x.new_phase := PH_RESERVE;
-      else x.unexpected := true;
+      else x.unexpected := !x.lost;
       endif;
     elsif op != PH_FREE & w & op = PH_ACTIVE & x.old.c[sel] & !x.old.d[sel] & sel <= x.old.less then
       x.set_d := true;
     else
-      x.unexpected := true;
+      x.unexpected := !x.lost;
     endif;
 
   case ACT_RESULT:
@@ -1203,10 +1203,10 @@ begin
       if live(o, u) | (apply_enter & u = apply_x.tag) then S.lost[u] := true; endif;
     endfor;
   endif;
+  -- the lost bit stays until the tag enters again, as in the RTL
   for u : tag_t do
     if S.entry[u].phase = PH_FREE then
       S.abandoned[u] := false;
-      S.lost[u] := false;
       S.media_ended[u] := false;
       S.issue_pending[u] := false;
     endif;
@@ -2136,7 +2136,7 @@ end;
 -- settle its lost commands, so the session opens only after that.
 rule "media session opens"
   !S.session_open & S.rx_drained & !media_loss & !S.mmsg_valid & !S.build_busy & !lane.valid &
-  forall t : tag_t do !S.lost[t] endforall
+  forall t : tag_t do !(live(S, t) & S.lost[t]) endforall
 ==>
 begin
   S.session_open := true;

@@ -1498,12 +1498,15 @@ module command_scheduler #(
                 end
             end
 
+            // A message for a lost command was taken before the loss, so it
+            // is dropped without counting it as a protocol error. The lost
+            // bit of a tag stays set until the tag enters again.
             ACT_CONTROL: begin
                 if (!control_head_ack) begin
                     if (old_phase == PH_READY && !act_write)
                         new_phase = PH_RESERVE;
                     else
-                        unexpected = 1'b1;
+                        unexpected = !act_lost;
                 end else if (act_write && old_phase == PH_ACTIVE &&
                              (old_c & ~old_d & act_sel & act_mask) != 8'd0) begin
                     set_d = 1'b1;
@@ -1514,7 +1517,7 @@ module command_scheduler #(
                         stored_now = 1'b1;
                     end
                 end else begin
-                    unexpected = 1'b1;
+                    unexpected = !act_lost;
                 end
             end
 
