@@ -216,24 +216,14 @@ HOST="HOST_LOSS=true MAX_EVENTS=1"
 MEDIA="MEDIA_LOSS=true MAX_EVENTS=1"
 READS_ONLY="ALLOW_WRITES=false"
 
-# RTL as built
-check sched_pipe             $P stuttering 3 pass
-check sched_pipe_sweep       $P stuttering 3 pass $PNOLIVE $SINGLE NUM_LOCKS=1
-check sched_pipe_media_reads $P stuttering 3 pass $PNOLIVE $SINGLE $MEDIA $READS_ONLY
-
-# counterexamples of the RTL as built
-check sched_pipe_host_loss $P stuttering 1 \
-  'unexpected media message' \
-  $PNOLIVE $SINGLE $HOST
-check sched_pipe_host_loss_issue $P stuttering 1 \
-  'slot used by a sector that does not own it' \
-  $PNOLIVE $SINGLE $HOST STOP_ON_UNEXPECTED=false
-check sched_pipe_host_loss_send $P stuttering 1 \
-  'action revives a freed entry' \
-  $PNOLIVE $SINGLE $HOST $READS_ONLY STOP_ON_UNEXPECTED=false
-check sched_pipe_media_loss $P stuttering 1 \
-  'write data refused for a granted sector' \
-  $PNOLIVE $SINGLE $MEDIA
+# RTL with the link-loss fixes
+check sched_pipe                 $P stuttering 3 pass
+check sched_pipe_sweep           $P stuttering 3 pass $PNOLIVE $SINGLE NUM_LOCKS=1
+check sched_pipe_media_reads     $P stuttering 3 pass $PNOLIVE $SINGLE $MEDIA $READS_ONLY
+check sched_pipe_host_loss       $P stuttering 3 pass $PNOLIVE $SINGLE $HOST
+check sched_pipe_host_loss_issue $P stuttering 3 pass $PNOLIVE $SINGLE $HOST STOP_ON_UNEXPECTED=false
+check sched_pipe_host_loss_send  $P stuttering 3 pass $PNOLIVE $SINGLE $HOST $READS_ONLY STOP_ON_UNEXPECTED=false
+check sched_pipe_media_loss      $P stuttering 3 pass $PNOLIVE $SINGLE $MEDIA
 
 # one stall or timing bound removed
 check sched_pipe_no_action_stall $P stuttering 1 \

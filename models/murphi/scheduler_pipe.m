@@ -1588,8 +1588,12 @@ begin
         endif;
         assert o.entry[t].a[o.issue_index] & !o.entry[t].b[o.issue_index]
           "write job for a sector that is not waiting to be issued";
-        if !ref[t].started then media_start(t); endif;
-        ref[t].out := ref[t].out + 1;
+        -- A job that the issue sequence held across a media link loss is
+        -- cut before it reaches the bridge, so it starts no media access.
+        if o.session_open & !media_loss then
+          if !ref[t].started then media_start(t); endif;
+          ref[t].out := ref[t].out + 1;
+        endif;
         S.issue_state := ISSUE_DONE;
       endif;
     endif;
