@@ -1523,13 +1523,37 @@ the register bus. The key store behaves as below.
 
 When the host link goes down, all host commands in the in-flight table are
 abandoned and no completion is sent for them. Their media accesses run to the
-end with their data discarded. A write sends no further sector and ends a
-MEDIA_WRITE frame in progress with abort. A read still waiting at the bridge
-is granted when READ_READY comes, and its data is dropped. The
-scheduler takes no new command from the host until all abandoned commands have
-left the table, so a request id is not in use twice at the bridge. New host
-commands wait in the host class 0 FIFO meanwhile, for at most about 144 us
-with the assumed media latencies (an 8-sector read).
+end with their data discarded, and each command leaves the table as given
+below. The scheduler takes no new command from the host until all abandoned
+commands have left the table, so a request id is not in use twice at the
+bridge. New host commands wait in the host class 0 FIFO meanwhile, for at
+most about 144 us with the assumed media latencies (an 8-sector read).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - State at the host link loss
+     - Abandoned command
+   * - In the lock or overlap check, or waiting for slots
+     - leaves at once
+   * - Read whose READ_REQ has not been built
+     - leaves at once
+   * - Read whose READ_REQ is being built, or that waits at the bridge
+     - is granted when READ_READY comes, and leaves when all its frames have
+       arrived. Its data is dropped.
+   * - Read whose READ_DATA send the host transport has taken
+     - leaves when the transport reports the send ended or dropped
+   * - Write granted, no sector issued
+     - leaves at once, with its slots freed
+   * - Write with sectors issued
+     - starts no further sector. A sector that the issue sequence already
+       holds is still passed to the lane. A frame that has not ended by the
+       loss ends with abort, and the command leaves once each issued sector
+       has its WRITE_ACK.
+
+A slot of an abandoned command is freed only by the step that ends its use,
+so no slot is freed twice or taken from a new owner.
 
 A core reset clears the in-flight table, and nothing is completed for the
 commands that were in it. The core reset also takes both links down, so the
@@ -1546,12 +1570,16 @@ more commands from the drain sets. Stripes in flight keep their locks and
 return to draining, and their sectors without an acknowledgement are read
 again after SESSION_READY. A granted write completes only after all its
 WRITE_DATA frames have arrived, and they are discarded, so a late frame cannot
-be taken for a new command with the same tag. A command that arrives
-while no session is open passes its validity checks and then waits, ahead of
-every later command, until the next SESSION_READY, because the media link is
-usually only retraining. The
-bridge settles all earlier writes before SESSION_READY, so no write from
-before the loss can land after the sweep has passed its sector.
+be taken for a new command with the same tag. A write counts as granted once
+its WRITE_GRANT is being built. A write that holds its slots but whose
+WRITE_GRANT has not been built completes at once and is never granted. A
+READ_READY or WRITE_ACK that reaches the table after its command was lost
+was taken before the loss, so it is dropped without being counted as a
+protocol error. A command that arrives while no session is open passes its
+validity checks and then waits, ahead of every later command, until the next
+SESSION_READY, because the media link is usually only retraining. The bridge
+settles all earlier writes before SESSION_READY, so no write from before the
+loss can land after the sweep has passed its sector.
 
 6 Clocks and resets
 ===================
@@ -2443,6 +2471,69 @@ a write to it is pending, and every source holds its request until its
 action is applied. The full rates of section 8.5 are estimated to need about
 2.5 million actions per second. The rate runs, which would measure the
 load, have not been run.
+
+Besides the one-action stall, the pipeline has the stalls and bypasses listed
+below, and no others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stall or bypass
+     - Behaviour
+   * - Check result wait (``check_stable``)
+     - a staging check result competes for an action only after its head has
+       been in place for one cycle, because the owner of its slot is looked
+       up a cycle ahead
+   * - Scanner wait (``scan_idle``)
+     - the scanner starts a scan only after the decision of the previous
+       scan has been applied
+   * - Lookup register wait (``enter_now``, ``relook_blocked``)
+     - a new command enters, and a locked command looks up again, only while
+       the lookup register is free
+   * - Issue sequence (``issue_state_word``)
+     - reads the sector bits of its write directly from the table
+   * - Message builder (``build_state``)
+     - reads the phase, status and command fields directly from the table
+   * - Read-data search (``send_hit``)
+     - reads the SEND class and the command fields directly from the table
+
+An entry that a bypass holds is never freed under it. The settle step keeps
+an abandoned read whose READ_REQ is being built, a lost write whose
+WRITE_GRANT is being built, an abandoned or lost write whose sector the issue
+sequence holds, and an abandoned read whose send the host transport has
+taken. The send action changes only a read still in SEND.
+
+The pipeline also relies on the three timing bounds below, which no stall
+enforces. The first two are checked as assumptions by the scheduler model
+(section 10), which fails without either of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Bound
+     - Margin
+   * - A partner answers a message only after the action that the message
+       ends has been applied
+     - the MESSAGE action is eleventh of the thirteen sources. When each
+       source ahead of it asks once, it is applied at most 71 cycles
+       (0.79 us at 90 MHz) after the transport takes the message. The answer
+       needs two whole blocks on the link (0.42 us, section 8.7) and the
+       partner's own turnaround, which is assumed to be at least 0.4 us.
+   * - The first READ_DATA frame of a read leaves only after its send action
+       has been applied
+     - the send action is twelfth of the thirteen sources and is applied at
+       most 77 cycles after the host transport takes the send. The first
+       sent event follows the frame's last 64-bit beat (36 blocks of 16
+       beats), at least 576 cycles later.
+   * - The media session reopens only after the lost commands have left the
+       table
+     - the media link retrains for about 150 us (section 2.2). The longest
+       a lost command stays is a granted 8-sector write waiting for its
+       WRITE_DATA, or an 8-sector read sending its READ_DATA, 73 us at
+       3.6 Gb/s, so the bound holds while the host starts the data of a
+       granted write within about 75 us of its WRITE_GRANT.
 
 8.7 RX FIFOs and replay buffer
 ------------------------------
