@@ -1535,7 +1535,7 @@ most about 144 us with the assumed media latencies (an 8-sector read).
 
    * - State at the host link loss
      - Abandoned command
-   * - In the lock or overlap check, or waiting for slots
+   * - In the lock or overlap check, or a write waiting for slots
      - leaves at once
    * - Read whose READ_REQ has not been built
      - leaves at once
