@@ -353,3 +353,79 @@ of the model without its fix, and the fixed models pass.
        murphi_sram_reset_during_clear, which cuts the board-reset clear
        because the scenario format cannot preset the stamp.
      - Murphi passed. Case passed (runs/tb-cases.md).
+   * - 4
+     - A one-sector read has its READ_REQ at the bridge when the host link
+       drops. READ_READY comes, the abandoned read reserves its slot and
+       reaches GRANT, but the message builder skips abandoned entries, so
+       READ_GRANT is never sent. The entry never leaves the table, and the
+       engine takes no host command again.
+     - high
+     - The builder sends READ_GRANT for an abandoned read, whose data is
+       then dropped (Specification, section 5.8).
+     - Murphi: sched_pipe_host_loss. Cases: murphi_sched_abandoned_read,
+       murphi_sched_request_in_flight.
+     - Murphi passed. Cases passed (runs/murphi.md).
+   * - 5
+     - The builder takes a read in REQUEST and READ_REQ leaves. The host link
+       drops, and a settle action frees the abandoned read before the
+       MESSAGE action is applied. The bridge's READ_READY then finds a free
+       tag, and the bridge keeps the read waiting for a grant.
+     - high
+     - An abandoned read whose READ_REQ is being built stays until the
+       MESSAGE action and is then granted as in row 4 (Specification,
+       section 5.8).
+     - Murphi: sched_pipe_host_loss. Case: murphi_sched_request_in_flight.
+     - Murphi passed. Case passed, without showing that a trial hit the
+       window (runs/murphi.md).
+   * - 6
+     - A one-sector write has its data and waits for the lane in the issue
+       sequence. The host link drops, and a settle action frees the
+       abandoned write with its slot. The issue sequence still gives the lane
+       that slot, and the frame outcome later frees it by number, which can
+       take it from a new owner.
+     - high
+     - The settle step keeps an abandoned or lost write while the issue
+       sequence holds it, and the issue sequence starts no sector of an
+       abandoned write (Specification, sections 5.8 and 8.6).
+     - Murphi: sched_pipe_host_loss_issue, sched_pipe_media_loss. Case:
+       murphi_sched_issue_after_abandon.
+     - Murphi passed. Case passed, without showing that a trial hit the
+       window (runs/murphi.md).
+   * - 7
+     - The host transport takes the READ_DATA send of a read, and the host
+       link drops. The dropped sent event, which has priority, frees the
+       abandoned read, and the send action that follows sets SENDING on the
+       free entry, which holds host intake off for good.
+     - high
+     - The send action changes only a read still in SEND, and the settle
+       step keeps an abandoned read whose send has been taken
+       (Specification, section 8.6).
+     - Murphi: sched_pipe_host_loss_send. No case, because the window is a
+       few cycles wide.
+     - Murphi passed.
+   * - 8
+     - The builder sends WRITE_GRANT, and the media link drops before the
+       MESSAGE action is applied. A settle action completes the write in
+       GRANT with LINK_LOST at once, so the host's WRITE_DATA is refused and
+       the completion comes before the data.
+     - medium
+     - A lost write whose WRITE_GRANT is being built goes on to ACTIVE and
+       completes after its data. The builder does not start a WRITE_GRANT
+       for a lost write (Specification, section 5.8).
+     - Murphi: sched_pipe_media_loss. No case, because the window is a few
+       cycles wide.
+     - Murphi passed.
+   * - 9
+     - A WRITE_ACK waits in the control skid when the media link drops. The
+       frame outcome completes the lost write first, and the WRITE_ACK then
+       counts as a protocol error in counter 11.
+     - low
+     - A READ_READY or WRITE_ACK for a lost command is dropped without being
+       counted (Specification, section 5.8).
+     - Murphi: sched_pipe_media_loss.
+     - Murphi passed.
+
+Rows 4 to 9 are faults of the scheduler RTL as built, which the scheduler
+model found with the RTL's own rules. Rows 5 to 8 were counterexamples of the
+model, row 4 was read from the trace of row 5, and row 9 was a
+counterexample once row 8 was fixed.
