@@ -370,6 +370,18 @@ The runs below were made with `MURPHI_ONLY='^sched_pipe' bash models/murphi/run.
 
 The slowest run takes 241 s, 20 % under the limit. sched_pipe_host_loss and sched_pipe_host_loss_issue explore the same states, because with the fixes no unexpected message is left for the second to drop. sched_pipe and the other configurations grew by a few thousand states, because the action now carries the three samples of the settle step.
 
+Each fix was then taken out again in a copy of the fixed model under `build/` (not committed), one at a time, and run on 1 thread in the configuration that had found it. Each gave a counterexample, so the model's checks still see every fault:
+
+| Fix taken out | Configuration | Counterexample | States | Time (s) |
+|---|---|---|---|---|
+| abandoned read kept while its READ_REQ is built | host loss | unexpected media message | 109,015 | 3 |
+| abandoned write kept while the issue sequence holds it | host loss, unexpected dropped | media access starts before an older ordered command has ended | 1,184,322 | 24 |
+| send action only from SEND | host loss, reads only, unexpected dropped | action revives a freed entry | 418,725 | 9 |
+| lost write kept while its WRITE_GRANT is built | media loss | write data refused for a granted sector | 824,281 | 16 |
+| message of a lost command not counted | media loss | unexpected media message | 2,489,574 | 56 |
+
+The grant of an abandoned read (the first fault) was not taken out, because without liveness the model does not see an entry that stays in GRANT.
+
 ### Testbench cases
 
 The three cases of the host link loss were run alone on the fixed RTL (commit 98c72a1, before the sixth fix) with `scripts/run_cases.py` and an empty miss list:
