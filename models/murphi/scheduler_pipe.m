@@ -113,6 +113,9 @@ type
     old_phase   : phase_t;
     gone        : boolean;
     lost        : boolean;
+    building    : boolean;
+    issuing     : boolean;
+    sending     : boolean;
     ended       : boolean;
     check_owned : boolean;
     index       : index_t;
@@ -651,12 +654,12 @@ begin
   case ACT_CONTROL:
     if !o.control_head.ack then
       if op = PH_READY & !w then x.new_phase := PH_RESERVE;
-      else x.unexpected := true;
+      else x.unexpected := !x.lost;
       endif;
     elsif op != PH_FREE & w & op = PH_ACTIVE & x.old.c[sel] & !x.old.d[sel] & sel <= x.old.less then
       x.set_d := true;
     else
-      x.unexpected := true;
+      x.unexpected := !x.lost;
     endif;
 
   case ACT_RESULT:
@@ -704,7 +707,7 @@ begin
     endif;
 
   case ACT_SEND:
-    x.new_phase := PH_SENDING;
+    if op = PH_SEND then x.new_phase := PH_SENDING; endif;
     if op != PH_SEND & op != PH_FREE then
       error "send action on a command that is not waiting to send";
     endif;
@@ -772,18 +775,18 @@ begin
           elsif x.lost then phase := PH_COMPLETE;
           endif;
         case PH_GRANT:
-          if x.gone | x.lost then
+          if x.gone | (x.lost & !x.building) then
             free_all := true;
             phase := (x.gone ? PH_FREE : PH_COMPLETE);
           endif;
         case PH_ACTIVE:
           if x.lost then
-            if (x.gone | all_a) & !b_open then
+            if (x.gone | all_a) & !b_open & !x.issuing then
               free_all := true;
               phase := (x.gone ? PH_FREE : PH_COMPLETE);
             endif;
           elsif x.gone then
-            if !b_unacked then
+            if !b_unacked & !x.issuing then
               free_all := true;
               phase := PH_FREE;
             endif;
@@ -795,8 +798,12 @@ begin
         endswitch;
       else
         switch phase
-        case PH_LOCKED, PH_OVERLAP, PH_REQUEST:
+        case PH_LOCKED, PH_OVERLAP:
           if x.gone then phase := PH_FREE;
+          elsif x.lost then phase := PH_COMPLETE;
+          endif;
+        case PH_REQUEST:
+          if x.gone & (x.lost | !x.building) then phase := PH_FREE;
           elsif x.lost then phase := PH_COMPLETE;
           endif;
         case PH_READY, PH_RESERVE:
@@ -822,7 +829,7 @@ begin
             endif;
           endif;
         case PH_SEND:
-          if x.gone then
+          if x.gone & !x.sending then
             free_all := true;
             phase := PH_FREE;
           endif;
@@ -1047,6 +1054,14 @@ begin
       S.pipe[k].gone := o.abandoned[t];
       S.pipe[k].lost := o.lost[t];
       S.pipe[k].ended := o.media_ended[t];
+      S.pipe[k].building := false;
+      if o.build_busy then S.pipe[k].building := o.build_tag = t; endif;
+      S.pipe[k].sending := false;
+      if o.send_accepted then S.pipe[k].sending := o.rs_tag = t; endif;
+      S.pipe[k].issuing := false;
+      if o.issue_state != ISSUE_IDLE then
+        if !o.issue_sweep then S.pipe[k].issuing := o.issue_tag = t; endif;
+      endif;
       if o.check_head.valid then
         S.pipe[k].check_owned := o.owned[o.check_head.slot];
       else
@@ -1188,10 +1203,10 @@ begin
       if live(o, u) | (apply_enter & u = apply_x.tag) then S.lost[u] := true; endif;
     endfor;
   endif;
+  -- the lost bit stays until the tag enters again, as in the RTL
   for u : tag_t do
     if S.entry[u].phase = PH_FREE then
       S.abandoned[u] := false;
-      S.lost[u] := false;
       S.media_ended[u] := false;
       S.issue_pending[u] := false;
     endif;
@@ -1522,7 +1537,7 @@ begin
         S.issue_slot := SWEEP_SLOT;
         S.host_run := 0;
         S.issue_state := ISSUE_KEY;
-      elsif o.issue_pending[o.issue_next] then
+      elsif o.issue_pending[o.issue_next] & !o.abandoned[o.issue_next] then
         S.issue_sweep := false;
         S.issue_tag := o.issue_next;
         S.issue_state := ISSUE_FIRST;
@@ -1573,8 +1588,12 @@ begin
         endif;
         assert o.entry[t].a[o.issue_index] & !o.entry[t].b[o.issue_index]
           "write job for a sector that is not waiting to be issued";
-        if !ref[t].started then media_start(t); endif;
-        ref[t].out := ref[t].out + 1;
+        -- A job that the issue sequence held across a media link loss is
+        -- cut before it reaches the bridge, so it starts no media access.
+        if o.session_open & !media_loss then
+          if !ref[t].started then media_start(t); endif;
+          ref[t].out := ref[t].out + 1;
+        endif;
         S.issue_state := ISSUE_DONE;
       endif;
     endif;
@@ -1590,8 +1609,10 @@ begin
   if !o.build_busy then
     S.build_next := (o.build_next + 1) % NUM_CMDS;
     t := o.build_next;
+    -- an abandoned read is still granted, a lost write is not
     if (notify_phase(o.entry[t].phase) | (o.session_open & o.entry[t].phase = PH_REQUEST)) &
-       !o.abandoned[t] then
+       (o.abandoned[t] -> (o.entry[t].phase = PH_GRANT & !o.entry[t].write)) &
+       (!o.abandoned[t] & o.lost[t] -> !(o.entry[t].phase = PH_GRANT & o.entry[t].write)) then
       S.build_busy := true;
       S.build_tag := t;
       S.build_phase := o.entry[t].phase;
@@ -2119,7 +2140,7 @@ end;
 -- settle its lost commands, so the session opens only after that.
 rule "media session opens"
   !S.session_open & S.rx_drained & !media_loss & !S.mmsg_valid & !S.build_busy & !lane.valid &
-  forall t : tag_t do !S.lost[t] endforall
+  forall t : tag_t do !(live(S, t) & S.lost[t]) endforall
 ==>
 begin
   S.session_open := true;

@@ -1271,6 +1271,9 @@ module command_scheduler #(
     reg  [31:0] act_bit;
     reg         check_owned;
     reg  [2:0]  act_index;
+    reg         act_building;
+    reg         act_issuing;
+    reg         act_sending;
     reg         enter_abandon;
     reg         enter_lost;
 
@@ -1285,6 +1288,11 @@ module command_scheduler #(
             act_ended   <= media_ended[act_tag];
             act_bit     <= 32'd1 << act_tag;
             check_owned <= owned[check_head_slot];
+
+            // work that another sequence still holds on the entry
+            act_building <= build_busy && build_tag == act_tag;
+            act_issuing  <= issue_state != ISSUE_IDLE && !issue_sweep && issue_tag == act_tag;
+            act_sending  <= send_accepted && rs_tag == act_tag;
             case (action)
                 ACT_ISSUED:  act_index <= issue_index;
                 ACT_OUTCOME: act_index <= outcome_head_index;
@@ -1491,12 +1499,15 @@ module command_scheduler #(
                 end
             end
 
+            // A message for a lost command was taken before the loss, so it
+            // is dropped without counting it as a protocol error. The lost
+            // bit of a tag stays set until the tag enters again.
             ACT_CONTROL: begin
                 if (!control_head_ack) begin
                     if (old_phase == PH_READY && !act_write)
                         new_phase = PH_RESERVE;
                     else
-                        unexpected = 1'b1;
+                        unexpected = !act_lost;
                 end else if (act_write && old_phase == PH_ACTIVE &&
                              (old_c & ~old_d & act_sel & act_mask) != 8'd0) begin
                     set_d = 1'b1;
@@ -1507,7 +1518,7 @@ module command_scheduler #(
                         stored_now = 1'b1;
                     end
                 end else begin
-                    unexpected = 1'b1;
+                    unexpected = !act_lost;
                 end
             end
 
@@ -1566,7 +1577,12 @@ module command_scheduler #(
                 endcase
             end
 
-            ACT_SEND: new_phase = PH_SENDING;
+            // The dropped sent event of an abandoned read can free the
+            // entry first, so the send changes only a read still in SEND.
+            ACT_SEND: begin
+                if (old_phase == PH_SEND)
+                    new_phase = PH_SENDING;
+            end
 
             ACT_DATA: set_a = 1'b1;
 
@@ -1665,20 +1681,24 @@ module command_scheduler #(
                         else if (act_lost)
                             settle_phase = PH_COMPLETE;
                     end
+                    // A lost write whose WRITE_GRANT is being built goes on to
+                    // ACTIVE and completes once its data has arrived.
                     PH_GRANT: begin
-                        if (act_gone || act_lost) begin
+                        if (act_gone || (act_lost && !act_building)) begin
                             settle_free_all = 1'b1;
                             settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                         end
                     end
+                    // A sector that the issue sequence holds keeps its slot
+                    // until its issue action, so its frame outcome frees it.
                     PH_ACTIVE: begin
                         if (act_lost) begin
-                            if ((act_gone || event_all_a) && !event_b_open) begin
+                            if ((act_gone || event_all_a) && !event_b_open && !act_issuing) begin
                                 settle_free_all = 1'b1;
                                 settle_phase    = act_gone ? PH_FREE : PH_COMPLETE;
                             end
                         end else if (act_gone) begin
-                            if (!event_b_unacked) begin
+                            if (!event_b_unacked && !act_issuing) begin
                                 settle_free_all = 1'b1;
                                 settle_phase    = PH_FREE;
                             end
@@ -1692,8 +1712,17 @@ module command_scheduler #(
                 endcase
             end else begin
                 case (settle_phase)
-                    PH_LOCKED, PH_OVERLAP, PH_REQUEST: begin
+                    PH_LOCKED, PH_OVERLAP: begin
                         if (act_gone)
+                            settle_phase = PH_FREE;
+                        else if (act_lost)
+                            settle_phase = PH_COMPLETE;
+                    end
+                    // An abandoned read whose READ_REQ is being built stays
+                    // until the message action, because the bridge will
+                    // answer it with READ_READY.
+                    PH_REQUEST: begin
+                        if (act_gone && (act_lost || !act_building))
                             settle_phase = PH_FREE;
                         else if (act_lost)
                             settle_phase = PH_COMPLETE;
@@ -1726,7 +1755,7 @@ module command_scheduler #(
                         end
                     end
                     PH_SEND: begin
-                        if (act_gone) begin
+                        if (act_gone && !act_sending) begin
                             settle_free_all = 1'b1;
                             settle_phase    = PH_FREE;
                         end
@@ -2243,7 +2272,7 @@ module command_scheduler #(
                             issue_key    <= se_key_slot;
                             host_run     <= 2'd0;
                             issue_state  <= ISSUE_KEY;
-                        end else if (issue_pending[issue_next]) begin
+                        end else if (issue_pending[issue_next] && !abandoned[issue_next]) begin
                             issue_sweep <= 1'b0;
                             issue_tag   <= issue_next;
                             issue_state <= ISSUE_FIRST;
@@ -2462,7 +2491,16 @@ module command_scheduler #(
     wire [7:0]  build_id    = {3'd0, build_tag};
     wire [7:0]  build_less  = {5'd0, count_less[build_tag]};
     wire        build_write = op_write[build_tag];
+    wire [3:0]  pick_phase  = phase_at(build_pick);
+    wire        pick_grant  = (pick_phase == PH_GRANT);
     reg         build_loaded;
+
+    // An abandoned read still gets its READ_GRANT, because the bridge holds
+    // the read until it is granted and the entry leaves only after its data.
+    // A lost write gets no WRITE_GRANT that has not been started, because
+    // the settle step completes it at once.
+    wire build_skip = abandoned[build_pick] ? !(pick_grant && !write_entries[build_pick]) :
+                      lost[build_pick] && pick_grant && write_entries[build_pick];
     reg         hmsg_from_build;
     reg         mmsg_from_build;
 
@@ -2500,10 +2538,10 @@ module command_scheduler #(
             // search one entry per cycle
             if (!build_busy) begin
                 build_next <= build_next + 5'd1;
-                if (needs_message[build_pick] && !abandoned[build_pick]) begin
+                if (needs_message[build_pick] && !build_skip) begin
                     build_busy   <= 1'b1;
                     build_tag    <= build_pick;
-                    build_phase  <= phase_at(build_pick);
+                    build_phase  <= pick_phase;
                     build_loaded <= 1'b0;
                 end
             end
