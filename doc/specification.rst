@@ -3868,9 +3868,14 @@ with reads only passed as below.
      - 2,716,115
      - 31
 
-The faults below were found in the RTL as built, the first while a trace
-of the model was read and the others by the model. None of them is fixed
-yet.
+The faults below were found in the RTL of commit a561a34, the first while a
+trace of the model was read and the others by the model. All of them, and a
+sixth that the model then showed (a WRITE_ACK of a lost write counted as a
+protocol error), are fixed as section 5.8 states. After the fixes the model
+of the fixed RTL passes in every configuration, and every configuration with
+a stall removed still gives its counterexample (run record Murphi Models of
+the Lock Table, Scheduler and Sweep, section Scheduler model after the
+link-loss fixes).
 
 .. list-table::
    :header-rows: 1
@@ -3895,10 +3900,11 @@ yet.
      - a write whose grant has left completes LINK_LOST before its data
        (section 5.8 requires the data first)
 
-murphi_sched_abandoned_read and murphi_sched_request_in_flight fail on the
-RTL in the top-level testbench, where no command completes after the host
-link loss, and murphi_sched_issue_after_abandon passes without showing
-whether its trials reached the window. The faults of
+murphi_sched_abandoned_read and murphi_sched_request_in_flight failed on the
+RTL of commit a561a34 in the top-level testbench, where no command completed
+after the host link loss, and pass on the fixed RTL.
+murphi_sched_issue_after_abandon passes without showing whether its trials
+reached the window. The faults of
 sched_pipe_host_loss_send and sched_pipe_media_loss have windows of a few
 cycles and no case.
 
@@ -3913,8 +3919,7 @@ READ_DATA frame).
 --------------
 
 The models needed the decisions below, and the fixed models pass with them.
-Each is stated where it applies, except the rows of the scheduler model
-marked not yet stated, which belong in the section given.
+Each is stated in the section given.
 
 .. list-table::
    :header-rows: 1
@@ -3961,24 +3966,22 @@ marked not yet stated, which belong in the section given.
      - 5.4
    * - A partner answers a message only after the action that the message
        ends has been applied, because the link round trip is above 1 us
-       and an action waits a few actions of 6 cycles (new, not yet stated)
+       and an action waits a few actions of 6 cycles
      - 8.6
    * - The first READ_DATA frame of a read leaves only after its send
-       action has been applied (new, not yet stated)
+       action has been applied
      - 8.6
    * - The media session reopens only after the table has settled its lost
        commands, because the link retrains for about 150 us
      - 2.7
    * - A check result competes for an action only after its head has been
-       in place for a cycle, so that its owner is looked up (RTL stall, not
-       yet stated)
+       in place for a cycle, so that its owner is looked up (RTL stall)
      - 8.6
    * - The scanner starts a scan only after the last decision is applied,
-       and entry and relook wait for the lookup register (RTL stalls, not
-       yet stated)
+       and entry and relook wait for the lookup register (RTL stalls)
      - 8.6
    * - The issue sequence, the message builder and the read-data search
-       read the table outside the action (RTL bypasses, not yet stated)
+       read the table outside the action (RTL bypasses)
      - 8.6
    * - A read is requested whole once no older ordered write is open, which
        is stricter than the per-sector issue of section 5.2 (RTL)
@@ -4051,10 +4054,9 @@ Every case of the table is in the CI case list and passes the reference
 model against its own simulated log. The thirteen cases of the message and
 client models passed on the RTL of commit 997eab2 in the last run of all 42
 cases of the testbench record, Top-Level Testbench Cases on Variant X.
-murphi_sched_abandoned_read and murphi_sched_request_in_flight fail on the
-RTL, because no command completes after the first host link loss, and are
-listed misses (section 10.3). murphi_sched_issue_after_abandon passed, and
-its log does not show whether a trial fell into the window.
+murphi_sched_abandoned_read and murphi_sched_request_in_flight pass on the
+RTL with the link-loss fixes of section 5.8. murphi_sched_issue_after_abandon
+passed, and its log does not show whether a trial fell into the window.
 
 The other cases added to the CI list since that run are given below with
 the run that each passed in.
@@ -4241,11 +4243,11 @@ The limitations below are known in the design as built.
    * - Scheduler state read and written six cycles apart
      - the scanner, the queries and the message builder see an entry's
        update up to five cycles late. The scheduler model follows this
-       pipeline and found four faults at a host or media link loss, none of
-       them fixed (section 10.3). After a host link loss with a read
-       waiting at the bridge no command completes, so
-       murphi_sched_abandoned_read and murphi_sched_request_in_flight are
-       listed misses.
+       pipeline. It covers two commands, no tag reuse, no core or
+       SRAM-domain reset and one link loss per run, and its link-loss
+       faults are fixed (section 10.3). The media session can reopen before
+       every lost command has left the table, which is safe only while the
+       host starts a granted write's data within about 75 us.
    * - Media TX reset alone
      - in one run of sweep_full the class 1 receive path of the media link
        freed no block after a reset of the media TX domain alone, and media
