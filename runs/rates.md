@@ -304,3 +304,33 @@ that phase. Taken only over the sweep's own window, host writes show
 
 Not run: either case with the bridge model at its latency limits, and any
 rate case of variant G.
+
+## Variant G
+
+`g_rate_host_3g6` and `g_rate_mixed` repeat the traffic of `rate_host_3g6`
+and `rate_mixed` with the G keys and write counters. Both ran once in
+Verilator on the probe binary of commit 8b52863, each to its end, and the
+model check passed (384 commands and 1,024 media sectors, 160 commands and
+768 media sectors). The host case took 33 min 20 s of wall time and the mixed
+case 16 min 31 s on a shared machine.
+
+    make VARIANT=g rates
+
+| Case | Stream | Sectors | Gb/s | Needed | Result |
+|---|---|---|---|---|---|
+| g_rate_host_3g6 | host writes alone | 1,024 | 3.75 | 3.6 | pass |
+| g_rate_host_3g6 | host reads alone | 1,017 | 3.81 | 3.6 | pass |
+| g_rate_host_3g6 | host writes beside reads | 504 | 3.74 | 3.6 | pass |
+| g_rate_host_3g6 | host reads beside writes | 519 | 3.78 | 3.6 | pass |
+| g_rate_mixed | sweep | 256 | 1.64 | 1.2 | pass |
+| g_rate_mixed | host writes beside the sweep | 384 | 2.20 | 2.0 | pass |
+| g_rate_mixed | host reads beside the sweep | 384 | 2.33 | 2.0 | pass |
+
+The G lanes run at 774 cycles per sector (3.81 Gb/s at 90 MHz), the figure
+of the unit record, so each direction alone is lane-bound, and with both
+directions at once the host keeps 3.74 and 3.78 Gb/s. The probe shows the
+pool of 24 held at 20.3 slots on average with 5.3 sweep slots lent, and the
+two staging read paths 97.2 % busy together. In G the probe takes each
+lane's idle reason from its input port, because the G lanes have no fixed
+pop slots. Neither case was run at the media latency limits, nor with
+1-sector commands.
