@@ -24,3 +24,38 @@ FIFO and TX buffer, committed at a4b2f05, and caught on its first run
 (`planted_faults.py run --only 3,4,5`, since a run needs three faults): the
 endpoint testbench stops at its link-state check. The scheduler,
 transports, sweep engine and lock client have no planted fault yet.
+
+## Control units
+
+Rows 6 to 9 were drawn with seed 61, one from each of the host transport,
+the sweep engine, the lock client and the command scheduler, and committed
+before they were run (680b9a0 for rows 6 to 8, the scheduler row after its
+link-loss fixes were merged). Their check, `make tb-fault-cases`, builds the
+top-level testbench and runs four short cases (`tests/fault_cases.txt`:
+host_rw_sizes, sweep_basic, sweep_link_loss, reset_host_tx), each checked by
+the model. The runner now takes `--jobs`, and CI runs the faults four at a
+time.
+
+| Id | Line | Operator | First run | After the fix |
+|---|---|---|---|---|
+| 6 | `rtl/sched/host_transport.v`, packer input valid | bit-swap | caught, 536 s | |
+| 7 | `rtl/sweep/sweep_engine.v`, `protocol_error` cleared each cycle | bit-swap | missed, 558 s | caught, 442 s |
+| 8 | `rtl/sweep/lock_client.v`, `read_quiet` condition | equal-swap | caught, 697 s | |
+| 9 | `rtl/sched/command_scheduler.v`, entry mask of `open_bits` | hex-flip | missed, 643 s; equivalent | kept, not run |
+| 10 | `rtl/sched/command_scheduler.v`, pop of the lock-answer head | logic-swap | not yet run at this record | |
+
+Fault 7 holds the sweep engine's protocol-error pulse high, which only adds
+to counter 11, and no case read that counter, because the reference model
+left every counter unchecked. It was a gap, not an equivalent fault. The
+model now predicts zero for both protocol-error counters in a run without a
+reset, link loss or block error, and host_rw_sizes and sweep_basic read them
+at their end (commit aaccf04). Both cases passed on the unfaulted design,
+and the fault was then caught (`planted_faults.py run --only 4,6,7`).
+
+Fault 9 turned the entry mask 8'hFF into 8'hFE. The mask is written only by
+the ENTER action, which leaves the command in LOOKING, and every later
+action of the entry writes `open_bits` again before the command can reach
+ACTIVE. The write-data and read-data queries read `open_bits` only for an
+entry in ACTIVE, so the entry mask is never read and the fault is
+equivalent. It stays in the table as equivalent, and row 10 was drawn in the
+same file with seed 62.
