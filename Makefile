@@ -95,7 +95,7 @@ pack:
 # Planted faults
 # ----------------------------------------------------------------------------
 faults:
-	$(PYTHON) scripts/planted_faults.py run --jobs 4
+	$(PYTHON) scripts/planted_faults.py run --jobs 4 --timeout 2400
 
 # ----------------------------------------------------------------------------
 # Everything CI runs

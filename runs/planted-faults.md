@@ -59,3 +59,9 @@ ACTIVE. The write-data and read-data queries read `open_bits` only for an
 entry in ACTIVE, so the entry mask is never read and the fault is
 equivalent. It stays in the table as equivalent, and row 10 was drawn in the
 same file with seed 62.
+
+A local CI run of commit 96fabfa from a clean checkout failed on fault 8,
+which its check caught in 697 s alone but which ran into the runner's
+time-out of 900 s with the CI stages and four place-and-route seeds beside
+it. A time-out is never counted as caught, so the faults target now gives
+each check 2,400 s.
