@@ -354,3 +354,44 @@ passed when run again alone with the same binary and a limit of 1,800 s
 Not run or not checked: a routed result with regions, a locked run of the
 full design, a bitstream of run 5, and hold between the edge clock and the
 word clock inside the gearing primitives, which nextpnr does not time.
+
+## Run 6: commit 96fabfa, without regions
+
+The design with the slot lending and second staging read path, the link
+endpoint and media transport reductions, the sweep engine's cut-read fix and
+the new key expansion was placed and routed without regions on seeds 1 to 4,
+before the scheduler's link-loss fixes were merged.
+
+    make -j8 VARIANT=x SEEDS="1 2 3 4" flow-seeds
+
+| Cell         | Used   | Available | %    |
+|--------------|--------|-----------|------|
+| LUT4         | 62,427 | 83,640    | 74.6 |
+| TRELLIS_COMB | 63,467 | 83,640    | 75.9 |
+| TRELLIS_FF   | 29,722 | 83,640    | 35.5 |
+| DP16KD       | 108    | 208       | 51.9 |
+
+Each cell gives the achieved frequency, the setup slack and the hold slack,
+from the report of each seed. Every arrival of seeds 2 to 4 (100,985 each)
+equals the analyser's, and nextpnr printed no hold violation.
+
+| Clock (MHz; ns; ns)          | Required | Seed 2               | Seed 3               | Seed 4               |
+|------------------------------|----------|----------------------|----------------------|----------------------|
+| clk_core                     | 90       | 100.98; 1.208; 0.408 | 111.86; 2.171; 0.408 | 104.13; 1.508; 0.408 |
+| clk_sram                     | 150      | 209.73; 1.898; 0.408 | 221.93; 2.160; 0.408 | 201.45; 1.702; 0.408 |
+| u_shell.u_host_link.rx_sclk  | 150      | 198.53; 1.629; 0.408 | 178.54; 1.065; 0.408 | 207.25; 1.841; 0.408 |
+| u_shell.u_host_link.tx_sclk  | 150      | 190.91; 1.428; 0.408 | 189.50; 1.389; 0.408 | 181.36; 1.152; 0.408 |
+| u_shell.u_media_link.rx_sclk | 150      | 168.83; 0.743; 0.408 | 180.31; 1.120; 0.408 | 177.75; 1.040; 0.408 |
+| u_shell.u_media_link.tx_sclk | 150      | 192.60; 1.474; 0.408 | 194.06; 1.513; 0.408 | 193.95; 1.510; 0.408 |
+| qspi_sck                     | 50       | 178.38; 14.394; 0.408 | 174.95; 14.284; 0.408 | 172.00; 14.186; 0.408 |
+
+Seed 1 was still routing after 2 h 20 min on a machine shared with the CI
+and rate runs (about 71,500 arcs left at iteration 384,000) and has no
+figure in this record. The budget script (`flow/io_budget.py`) passed on
+seed 2 with the partner credit limits now listed as a crossing: the limit
+toggle, acknowledge and bus reach 1.13, 1.20 and 1.61 ns on the host link
+against 11.11, 6.67 and 22.22 ns. The longest crossing between two clocks is
+3.54 ns (qspi_sck to clk_core). `pnr-x-run6-seed2-units.png` colours each tile
+of seed 2 by unit. No bitstream was packed from this run, and the
+scheduler's link-loss fixes that followed it (commit 50dab0a) were not
+placed.
