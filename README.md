@@ -66,7 +66,7 @@ What is met:
 
 | Item | Result | Source |
 |---|---|---|
-| Every clock of variant X, setup and hold | run 5 (commit 54fbd0f, placed without regions): every clock met on seeds 1, 2 and 3, worst hold slack 0.408 ns on every clock and seed; core 99.5, 110.4 and 103.2 MHz of 90, SRAM 196.3 to 236.6 of 150, link word clocks 180.4 to 210.2 of 150, QSPI 167.6 to 175.6 of 50 | `runs/pnr-x.md` |
+| Every clock of variant X, setup and hold | run 6 (commit 96fabfa, placed without regions): every clock met on seeds 2, 3 and 4, worst hold slack 0.408 ns on every clock; core 101.0, 111.9 and 104.1 MHz of 90, SRAM 201.5 to 221.9 of 150, link word clocks 168.8 to 207.3 of 150, QSPI 172.0 to 178.4 of 50. Run 5 (commit 54fbd0f) met every clock on seeds 1, 2 and 3 | `runs/pnr-x.md` runs 5 and 6 |
 | Hold figures | worst hold slack per clock read from nextpnr's SDF with its analyser's rules, every arrival compared with the analyser's report; the reading finds the -0.22 ns violation that nextpnr prints on a bad test design | `make test-flow`, `runs/pnr-x.md` run 4 |
 | TX word clocks | each TX word clock through its own ECLKSYNCB and CLKDIVF, bound to ECLKSYNC1 and CLKDIV1 of its side; 167.8 to 189.4 MHz of 150 in run 5 | `runs/pnr-x.md` runs 4 and 5 |
 | External budgets and crossings | SRAM, QSPI read and link lane budgets with routed figures of run 5 (assumed figures marked); every clock crossing listed and within its bound on seeds 1 to 4 | `make flow-io-budget`, `runs/io-budgets.md` |
@@ -118,12 +118,12 @@ probe, a model or by reasoning.
    against 16,000 estimated and the G cipher to 30,338 LUT4 and 1,322
    DPR16X4 against 34,000, so G has no room for regions with margin until
    the shell shrinks (`runs/pnr-g.md`, `runs/shell-area.md`).
-4. Seed 4 of run 5 misses the core clock (84.55 MHz of 90) and the media RX
-   word clock (145.65 of 150), both on paths inside the media endpoint,
-   whose cells the free placement spread widely. The RTL changes made after
-   commit 54fbd0f (slot lending, second staging read path, shell
-   reductions, scheduler link-loss fixes) have no full four-seed run in this
-   record.
+4. Seed 1, the committed seed, of run 6 was still routing after 2 h 20 min
+   and has no figure; on run 5 it met every clock, while seed 4 of run 5
+   missed the core clock (84.55 MHz) and the media RX word clock (145.65),
+   both inside the media endpoint. The scheduler's link-loss fixes (commit
+   50dab0a) came after run 6 and were not placed. No bitstream was packed
+   from runs 5 and 6.
 5. The link TX word clocks reach 177.9 to 183.0 MHz out of context against
    200 MHz, limited by the replay RAM's 4.26 ns clock-to-out; in the full
    design they reach 167.8 to 189.4 MHz of 150 (run 5).
