@@ -59,8 +59,9 @@ redone when the content of its inputs changes.
 
 Release 1.0 is not cut. The figures below name the run that made them. The
 full-design figures come from `runs/pnr-x.md`, the unit figures from the unit
-records in `runs/`, and the testbench results from `runs/tb-cases.md`. The
-commit of this README's state is given with the CI line.
+records in `runs/`, and the testbench results from `runs/tb-cases.md`. The RTL, tests
+and flow of this state are those of commit df3ff4a, on which CI last passed;
+later commits change only records and this file.
 
 What is met:
 
@@ -82,8 +83,8 @@ What is met:
 | Slot ownership | a testbench checker on every top-level case: each staging slot has one owner and each sector at most one slot, borrowed sweep slots included | `tb/slot_owner_check.v` |
 | Key expansion | 152 core cycles (1.69 us) for a 512-bit key against the specified 180 | `make unit-key_store` |
 | Top level, variant X | all cases of `tests/ci_cases.txt` pass, checked bit-exactly by the model, with the slot ownership checker on: host writes and reads of 1 to 8 sectors, CRC errors with replay, stalls, drifting clocks, a reset of each domain with an access in the first cycle after it, key loads, the sweep with its failures, halt and resume, every Murphi counterexample, `sweep_full_ci` and `sweep_start_lent_slots` | `make tb-ci`, `runs/tb-cases.md` |
-| Planted faults | eight faults, one in the LPF, one each in the link endpoint, host transport, sweep engine and lock client, all caught | `make faults`, `runs/planted-faults.md` |
-| CI | see the CI line below | `make -j4 ci` |
+| Planted faults | nine active faults, one in the LPF, one each in the link endpoint, host transport, sweep engine, lock client and scheduler, all caught; one scheduler fault shown equivalent | `make faults`, `runs/planted-faults.md` |
+| CI | `.ci/run` passed from a clean checkout with an empty HOME at commit df3ff4a in 18 min 36 s: 49 variant X cases and 4 variant G cases, all nine active planted faults caught | `make -j4 ci` |
 
 What is open:
 
