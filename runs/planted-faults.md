@@ -42,7 +42,7 @@ time.
 | 7 | `rtl/sweep/sweep_engine.v`, `protocol_error` cleared each cycle | bit-swap | missed, 558 s | caught, 442 s |
 | 8 | `rtl/sweep/lock_client.v`, `read_quiet` condition | equal-swap | caught, 697 s | |
 | 9 | `rtl/sched/command_scheduler.v`, entry mask of `open_bits` | hex-flip | missed, 643 s; equivalent | kept, not run |
-| 10 | `rtl/sched/command_scheduler.v`, pop of the lock-answer head | logic-swap | not yet run at this record | |
+| 10 | `rtl/sched/command_scheduler.v`, pop of the lock-answer head | logic-swap | caught in the CI run of df3ff4a | |
 
 Fault 7 holds the sweep engine's protocol-error pulse high, which only adds
 to counter 11, and no case read that counter, because the reference model
@@ -65,3 +65,6 @@ which its check caught in 697 s alone but which ran into the runner's
 time-out of 900 s with the CI stages and four place-and-route seeds beside
 it. A time-out is never counted as caught, so the faults target now gives
 each check 2,400 s.
+
+The local CI run of commit df3ff4a from a clean checkout caught all nine
+active faults, the control-unit rows in 443 to 640 s each.
