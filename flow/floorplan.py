@@ -200,6 +200,45 @@ if over:
 # ----------------------------------------------------------------------------
 # The maps are keyed by cell name, so a shell netlist that has changed since
 # the reference run no longer matches and stops the run.
+PACKER_PREFIX = "$nextpnr_"
+CHAIN_PREFIX = "$chain:"
+
+
+def chain_step(cell, port):
+    net = None
+    for item in ctx.cells[cell].ports:
+        if item.first == port:
+            net = item.second.net
+    if net is None:
+        return []
+    if port == "FCO":
+        following = []
+        for user in net.users:
+            if user.port == "FCI" and user.cell.name != cell:
+                following.append(user.cell.name)
+        return following
+    driver = net.driver.cell
+    if driver is None or net.driver.port != "FCO" or driver.name == cell:
+        return []
+    return [driver.name]
+
+
+# The packer numbers its own carry cells across the whole design, so the maps
+# key such a cell by the nearest named cell of its chain and its distance
+# (flow/placement_maps.py).
+def chain_key(cell):
+    for port, sign in (("FCO", "-"), ("FCI", "+")):
+        current, distance = cell, 0
+        while current.startswith(PACKER_PREFIX):
+            following = chain_step(current, port)
+            if len(following) != 1:
+                break
+            current, distance = following[0], distance + 1
+        if not current.startswith(PACKER_PREFIX):
+            return f"{CHAIN_PREFIX}{current}:{sign}{distance}"
+    raise RuntimeError(f"floorplan.py: the packer cell {cell} is on no carry chain with a named cell")
+
+
 lock = os.environ.get("KHICE_LOCK")
 if lock:
     locked = 0
@@ -210,14 +249,17 @@ if lock:
             with open(path, "rb") as map_file:
                 text = map_file.read()
             placed = dict(line.split() for line in text.decode().splitlines())
-            present = set(members.get(unit, []))
+            named = {chain_key(cell) if cell.startswith(PACKER_PREFIX) else cell: cell
+                     for cell in members.get(unit, [])}
+            present = set(named)
             missing = sorted(present - set(placed))
             extra = sorted(set(placed) - present)
             if missing or extra:
                 raise RuntimeError(f"floorplan.py: the shell unit {unit} has changed since {path}: "
                                    f"{len(missing)} cells not in the map (first {missing[:1]}), "
                                    f"{len(extra)} mapped cells not in the netlist (first {extra[:1]})")
-            for cell, bel in placed.items():
+            for key, bel in placed.items():
+                cell = named[key]
                 for attribute in ctx.cells[cell].attrs:
                     if attribute.first == "BEL" and str(attribute.second) != bel:
                         raise RuntimeError(f"floorplan.py: {cell} is fixed at {attribute.second}, the map says {bel}")

@@ -12,6 +12,9 @@ import json
 import sys
 from pathlib import Path
 
+PACKER_PREFIX = "$nextpnr_"
+CHAIN_PREFIX = "$chain:"
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -59,18 +62,45 @@ def main():
                 owners[cell] = owner
                 changed = True
 
+    # The packer numbers its own carry cells across the whole design, so such
+    # a cell is keyed by the nearest named cell of its chain and its distance.
+    def chain_key(cell):
+        for port, step, sign in (("FCO", carry_in, "-"), ("FCI", carry_out, "+")):
+            current, distance = cell, 0
+            while current.startswith(PACKER_PREFIX):
+                bits = cells[current].get("connections", {}).get(port, [])
+                following = [other for bit in bits for other in step.get(bit, []) if other != current]
+                if len(following) != 1:
+                    break
+                current, distance = following[0], distance + 1
+            if not current.startswith(PACKER_PREFIX):
+                return f"{CHAIN_PREFIX}{current}:{sign}{distance}"
+        return None
+
     maps = {name: [] for name, _ in args.unit}
     maps["glue"] = []
     unplaced = []
+    unkeyed = []
+    keys = set()
     for cell, body in cells.items():
         site = body.get("attributes", {}).get("NEXTPNR_BEL")
         if not site:
             unplaced.append(cell)
             continue
-        maps[owners[cell]].append(f"{cell} {site}")
+        key = cell
+        if cell.startswith(PACKER_PREFIX):
+            key = chain_key(cell)
+            if key is None or key in keys:
+                unkeyed.append(cell)
+                continue
+        keys.add(key)
+        maps[owners[cell]].append(f"{key} {site}")
 
     if unplaced:
         print(f"placement_maps: {len(unplaced)} cells without a site, first {unplaced[0]}", file=sys.stderr)
+        return 1
+    if unkeyed:
+        print(f"placement_maps: {len(unkeyed)} packer cells outside a carry chain, first {unkeyed[0]}", file=sys.stderr)
         return 1
     empty = [name for name, lines in maps.items() if not lines and name != "glue"]
     if empty:

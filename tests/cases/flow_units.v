@@ -1,7 +1,9 @@
 // ============================================================================
 // flow_units.v : two shell units and a cipher for the floorplan tests
 // ============================================================================
-module flow_units (
+module flow_units #(
+    parameter CRYPT_DEPTH = 48
+) (
     input  wire       clk,
     input  wire [7:0] data_in,
     output wire [7:0] data_out
@@ -11,7 +13,7 @@ module flow_units (
     wire [7:0] right_out;
 
     flow_unit_chain #(.DEPTH(24)) u_left  (.clk(clk), .data_in(data_in),   .data_out(left_out));
-    flow_unit_chain #(.DEPTH(48)) u_crypt (.clk(clk), .data_in(left_out),  .data_out(right_out));
+    flow_unit_chain #(.DEPTH(CRYPT_DEPTH)) u_crypt (.clk(clk), .data_in(left_out),  .data_out(right_out));
     flow_unit_chain #(.DEPTH(24)) u_right (.clk(clk), .data_in(right_out), .data_out(data_out));
 
 endmodule

@@ -134,14 +134,14 @@ expect_failure report_hold_disagrees "nextpnr printed a worst hold slack of -0.5
 # ----------------------------------------------------------------------------
 # Regions and locked shell sites
 # ----------------------------------------------------------------------------
-yosys -q -p "read_verilog $cases/flow_units.v; synth_ecp5 -nowidelut -top flow_units -json $work/units.json"
+yosys -q -p "read_verilog $cases/flow_units.v; synth_ecp5 -nowidelut -noflatten -top flow_units -json $work/units.json"
 units=(--unit left u_left --unit right u_right --unit cipher_test u_crypt)
 floorplan() {
     local name=$1 regions=$2 seed=$3
     shift 3
     env KHICE_REGIONS="$regions" KHICE_UNITS="left=u_left right=u_right cipher_test=u_crypt" \
         KHICE_FLOORPLAN="$work/$name.floorplan" "$@" \
-        nextpnr-ecp5 "${device[@]}" --json "$work/units.json" --lpf "$cases/flow_units.lpf" --placer static \
+        nextpnr-ecp5 "${device[@]}" --json "${netlist:-$work/units.json}" --lpf "$cases/flow_units.lpf" --placer static \
         --seed "$seed" --pre-place flow/floorplan.py --write "$work/$name.json" -l "$work/$name.log" -q
 }
 
@@ -179,6 +179,20 @@ for unit in left right glue; do
 done
 [ "$(grep "^cipher_test " "$work/reference.hashes")" != "$(grep "^cipher_test " "$work/locked.hashes")" ] \
     || fail "the cipher did not move under another seed, so the lock shows nothing"
+
+# A larger cipher renumbers the packer's own carry cells, and the shell must
+# still land on the same sites.
+grep -q '^\$chain:' "$work"/reference.maps/{left,right}.map || fail "no packer carry cell in the shell maps"
+yosys -q -p "read_verilog $cases/flow_units.v; chparam -set CRYPT_DEPTH 64 flow_units; \
+             synth_ecp5 -nowidelut -noflatten -top flow_units -json $work/bigger_units.json"
+netlist=$work/bigger_units.json floorplan bigger "$cases/flow_units_regions.tbl" 9 KHICE_LOCK="$work/reference.maps" > "$work/bigger.out" 2>&1 \
+    || { cat "$work/bigger.out" >&2; fail "locked run with a larger cipher failed"; }
+python3 flow/placement_maps.py "$work/bigger.json" "${units[@]}" --out "$work/bigger.maps" > "$work/bigger.hashes" \
+    || fail "no maps of the run with a larger cipher"
+for unit in left right glue; do
+    [ "$(grep "^$unit " "$work/reference.hashes")" = "$(grep "^$unit " "$work/bigger.hashes")" ] \
+        || fail "a larger cipher moved shell unit $unit"
+done
 
 { cat "$cases/flow_units_regions.tbl"; echo "right  19  19  30  30"; } > "$work/overlap.tbl"
 expect_failure floorplan_overlap "overlap at X19/Y19" floorplan overlap "$work/overlap.tbl" 1
