@@ -115,12 +115,12 @@ for region, rects in rectangles.items():
 # ----------------------------------------------------------------------------
 # Regions in nextpnr
 # ----------------------------------------------------------------------------
-# A DPR16X4 takes its four RAM LUTs and the two LUT positions of the slice
-# that holds its RAMW, so a RAMW counts as two LUT positions.
+# The packer gives the two LUT positions of a RAMW slice to cells of their
+# own ($RAMW_BLOCK0 and 1), so a RAMW adds no LUT to the demand.
 sites = {}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
-    if kind not in ("TRELLIS_COMB", "DP16KD", "TRELLIS_FF"):
+    if kind not in ("TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "TRELLIS_FF"):
         continue
     location = ctx.getBelLocation(bel)
     region = owner_of_tile.get((location.x, location.y))
@@ -156,7 +156,7 @@ def demand(cells):
     luts = rams = flops = 0
     for cell in cells:
         kind = ctx.cells[cell].type
-        luts += {"TRELLIS_COMB": 1, "TRELLIS_RAMW": 2}.get(kind, 0)
+        luts += kind == "TRELLIS_COMB"
         flops += kind == "TRELLIS_FF"
         rams += kind == "DP16KD"
     return luts, flops, rams

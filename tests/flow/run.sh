@@ -180,6 +180,16 @@ done
 [ "$(grep "^cipher_test " "$work/reference.hashes")" != "$(grep "^cipher_test " "$work/locked.hashes")" ] \
     || fail "the cipher did not move under another seed, so the lock shows nothing"
 
+# Regions drawn from the reference placement hold every unit
+python3 flow/draw_regions.py "$work/reference.maps" --shell left right --cipher cipher_test --block 2 2 \
+    --out "$work/drawn.tbl" > "$work/drawn.out" || fail "no regions drawn from the reference maps"
+floorplan drawn "$work/drawn.tbl" 3 > "$work/drawn_run.out" 2>&1 \
+    || { cat "$work/drawn_run.out" >&2; fail "floorplan rejected the drawn regions"; }
+cp -r "$work/reference.maps" "$work/garbled.maps"
+echo "u_left.extra_cell nowhere" >> "$work/garbled.maps/left.map"
+expect_failure draw_garbled "unparsed line" \
+    python3 flow/draw_regions.py "$work/garbled.maps" --shell left right --cipher cipher_test --out "$work/garbled.tbl"
+
 # A larger cipher renumbers the packer's own carry cells, and the shell must
 # still land on the same sites.
 grep -q '^\$chain:' "$work"/reference.maps/{left,right}.map || fail "no packer carry cell in the shell maps"

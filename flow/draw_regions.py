@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+# ============================================================================
+# draw_regions.py : region table from a placed reference run
+# ============================================================================
+"""Draw the region table of flow/floorplan.py from the unit maps of a placed
+run: every block of tiles goes to the unit with most LUTs in it, each block
+RAM site to the unit that used it, and the cipher takes the rest."""
+
+import argparse
+import collections
+import json
+import re
+import sys
+from pathlib import Path
+
+TILEGRID = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/tilegrid.json"
+SITE = re.compile(r"X(\d+)/Y(\d+)/(\w+)\.?(\w*)$")
+
+
+def parse_rect(text):
+    name, _, box = text.partition("=")
+    values = [int(value) for value in box.split(",")]
+    if not name or len(values) != 4:
+        raise argparse.ArgumentTypeError(f"expected UNIT=X0,Y0,X1,Y1, got '{text}'")
+    return name, tuple(values)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("maps", type=Path)
+    parser.add_argument("--shell", nargs="+", required=True, help="shell unit names, as in the maps")
+    parser.add_argument("--cipher", required=True, help="cipher map name of the reference run")
+    parser.add_argument("--block", nargs=2, type=int, default=(4, 4), metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--fill", type=float, default=0.8, help="largest LUT fill of a shell region")
+    parser.add_argument("--place", type=parse_rect, action="append", default=[],
+                        help="UNIT=X0,Y0,X1,Y1 puts a unit in a rectangle of its own")
+    parser.add_argument("--cipher-luts", type=int, action="append", default=[], metavar="LUTS",
+                        help="LUTs of another cipher unit, for its fill in the cipher region")
+    parser.add_argument("--tilegrid", default=TILEGRID)
+    parser.add_argument("--source", default="", help="text naming the reference run, for the banner")
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+
+    # Device tiles
+    try:
+        with open(args.tilegrid) as handle:
+            grid = json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f"draw_regions: cannot read {args.tilegrid}: {error}", file=sys.stderr)
+        return 1
+    logic = set()
+    for name in grid:
+        match = re.match(r"R(\d+)C(\d+):PLC2$", name)
+        if match:
+            logic.add((int(match[2]), int(match[1])))
+    if not logic:
+        print(f"draw_regions: no logic tile in {args.tilegrid}", file=sys.stderr)
+        return 1
+    x_low, x_high = min(x for x, _ in logic), max(x for x, _ in logic)
+    y_low, y_high = min(y for _, y in logic), max(y for _, y in logic)
+
+    # Reference placement
+    units = args.shell + [args.cipher]
+    luts = {unit: collections.Counter() for unit in units}
+    rams = {}
+    demand = collections.Counter()
+    for unit in units + ["glue"]:
+        path = args.maps / f"{unit}.map"
+        try:
+            lines = path.read_text().splitlines()
+        except OSError as error:
+            print(f"draw_regions: {error}", file=sys.stderr)
+            return 1
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            match = SITE.match(fields[-1]) if len(fields) == 2 else None
+            if not match:
+                print(f"draw_regions: {path}:{number}: unparsed line '{line}'", file=sys.stderr)
+                return 1
+            tile = (int(match[1]), int(match[2]))
+            if match[3].startswith("SLICE") and match[4] in ("K0", "K1"):
+                demand[unit] += 1
+                if unit in luts:
+                    luts[unit][tile] += 1
+            elif match[3].startswith("EBR") and unit != "glue":
+                rams[tile] = args.cipher if unit == args.cipher else unit
+
+    # Blocks by majority
+    columns, rows = args.block
+    owner = {}
+    for bx in range(x_low, x_high + 1, columns):
+        for by in range(y_low, y_high + 1, rows):
+            tiles = [(x, y) for x in range(bx, min(bx + columns, x_high + 1))
+                     for y in range(by, min(by + rows, y_high + 1))]
+            counts = collections.Counter({unit: sum(luts[unit][tile] for tile in tiles) for unit in args.shell})
+            unit, count = counts.most_common(1)[0]
+            for tile in tiles:
+                owner[tile] = unit if count > 0 else args.cipher
+
+    for unit, (x0, y0, x1, y1) in args.place:
+        if unit not in args.shell:
+            print(f"draw_regions: --place names {unit}, which is not a shell unit", file=sys.stderr)
+            return 1
+        for tile, current in owner.items():
+            if current == unit:
+                owner[tile] = args.cipher
+        for x in range(x0, x1 + 1):
+            for y in range(y0, y1 + 1):
+                owner[(x, y)] = unit
+
+    def sites(unit):
+        return 8 * sum(1 for tile, current in owner.items() if current == unit and tile in logic)
+
+    # Grow each full shell region into the cipher's neighbouring blocks
+    placed = {unit for unit, _ in args.place}
+    for unit in args.shell:
+        while sites(unit) and demand[unit] > args.fill * sites(unit):
+            border = collections.Counter()
+            for (x, y), current in owner.items():
+                if current != unit:
+                    continue
+                for step in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                    neighbour = (x + step[0], y + step[1])
+                    if owner.get(neighbour) == args.cipher:
+                        border[neighbour] += 1
+            if not border:
+                print(f"draw_regions: {unit} cannot grow to {args.fill:.0%} fill", file=sys.stderr)
+                return 1
+            tile = border.most_common(1)[0][0]
+            bx = x_low + (tile[0] - x_low) // columns * columns
+            by = y_low + (tile[1] - y_low) // rows * rows
+            for x in range(bx, min(bx + columns, x_high + 1)):
+                for y in range(by, min(by + rows, y_high + 1)):
+                    if owner[(x, y)] == args.cipher:
+                        owner[(x, y)] = unit
+
+    # Block RAM sites follow the reference run, except in a placed unit
+    for tile, unit in rams.items():
+        if owner.get(tile) in placed and owner[tile] != unit:
+            print(f"draw_regions: block RAM of {unit} at X{tile[0]}/Y{tile[1]} lies in the placed region "
+                  f"of {owner[tile]}", file=sys.stderr)
+            return 1
+        owner[tile] = unit
+
+    # Rectangles: runs along each row, merged down while they match
+    runs = {}
+    for y in range(y_low, y_high + 1):
+        x = x_low
+        while x <= x_high:
+            unit = owner[(x, y)]
+            start = x
+            while x + 1 <= x_high and owner[(x + 1, y)] == unit:
+                x += 1
+            runs[(start, y)] = (x, unit)
+            x += 1
+    rectangles = []
+    done = set()
+    for (start, y), (end, unit) in sorted(runs.items(), key=lambda item: (item[0][1], item[0][0])):
+        if (start, y) in done:
+            continue
+        bottom = y
+        while runs.get((start, bottom + 1)) == (end, unit):
+            bottom += 1
+            done.add((start, bottom))
+        rectangles.append((unit, start, y, end, bottom))
+
+    # Table
+    order = {unit: index for index, unit in enumerate(units)}
+    rectangles.sort(key=lambda item: (order[item[0]], item[2], item[1]))
+    with open(args.out, "w") as handle:
+        handle.write("# " + "=" * 76 + "\n")
+        handle.write(f"# {args.out.name} : placement regions of the shell units and the cipher\n")
+        handle.write("# " + "=" * 76 + "\n")
+        handle.write(f"# Generated by flow/draw_regions.py from {args.source or args.maps}\n")
+        handle.write(f"# with blocks of {columns} x {rows} tiles, shell regions grown to at most "
+                     f"{args.fill:.0%} LUT fill")
+        for unit, box in args.place:
+            handle.write(f",\n# {unit} placed at X{box[0]}/Y{box[1]} to X{box[2]}/Y{box[3]}")
+        handle.write(".\n\n# region          x0   y0   x1   y1\n")
+        for unit, x0, y0, x1, y1 in rectangles:
+            region = "cipher" if unit == args.cipher else unit
+            handle.write(f"{region:<16}  {x0:3d}  {y0:3d}  {x1:3d}  {y1:3d}\n")
+
+    print(f"{'Region':<16}  {'LUT sites':>9}  {'LUTs':>6}  {'Fill':>6}  Rectangles")
+    counts = collections.Counter(item[0] for item in rectangles)
+    for unit in units:
+        have = sites(unit)
+        print(f"{unit:<16}  {have:9d}  {demand[unit]:6d}  {100.0 * demand[unit] / max(have, 1):5.1f}%  {counts[unit]}")
+    shell_sites = sum(sites(unit) for unit in args.shell)
+    shell_luts = sum(demand[unit] for unit in args.shell) + demand["glue"]
+    print(f"{'shell and glue':<16}  {shell_sites:9d}  {shell_luts:6d}  {100.0 * shell_luts / shell_sites:5.1f}%")
+    for other in args.cipher_luts:
+        print(f"{'other cipher':<16}  {sites(args.cipher):9d}  {other:6d}  {100.0 * other / sites(args.cipher):5.1f}%")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
