@@ -10,6 +10,7 @@ root=$(cd "$here/../.." && pwd)
 out=$root/build/murphi
 limit=${MURPHI_TIME_LIMIT:-300}
 only=${MURPHI_ONLY:-}
+max_threads=${MURPHI_MAX_THREADS:-4}
 
 for tool in rumur cc timeout sed grep; do
   if ! command -v "$tool" >/dev/null 2>&1; then
@@ -35,6 +36,10 @@ check() {
   shift 5
   if [ -n "$only" ] && [[ ! $name =~ $only ]]; then
     return
+  fi
+
+  if [ "$threads" -gt "$max_threads" ]; then
+    threads=$max_threads
   fi
 
   local src=$out/$name.m
