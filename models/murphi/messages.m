@@ -100,7 +100,6 @@ type
     admit     : array [index_t] of adm_t;
     access    : array [index_t] of access_t;
     read_data : array [index_t] of data_t;
-    started   : boolean;
   end;
 
   stripe_state_t : record
@@ -261,6 +260,13 @@ begin
   return forall j : index_t do
     !covers(t, j) | entry[t].access[j] = O_DONE
   endforall;
+end;
+
+function issued_any(t : tag_t) : boolean;
+begin
+  return exists j : index_t do
+    covers(t, j) & entry[t].access[j] != O_WAIT
+  endexists;
 end;
 
 function passed_any(t : tag_t) : boolean;
@@ -697,7 +703,6 @@ ruleset o : opcode_t; l : lba_t; c : count_t do
         entry[t].access[j] := O_WAIT;
       endif;
     endfor;
-    entry[t].started := false;
     if FIX_LOCK_CHECK_ONCE then
       send_lookup(t, 0, c - 1);
     endif;
@@ -773,7 +778,6 @@ ruleset t : tag_t; j : index_t do
     m.epoch := epoch;
     push(to_bridge_control, m);
     entry[t].access[j] := O_ISSUED;
-    entry[t].started := true;
   end;
 endruleset;
 
@@ -801,7 +805,6 @@ ruleset t : tag_t do
         entry[t].access[j] := O_ISSUED;
       endif;
     endfor;
-    entry[t].started := true;
   end;
 endruleset;
 
@@ -920,7 +923,7 @@ begin
   if !FIX_DRAIN_IN_CLIENT_ORDER then
     for u : tag_t do
       stripe_state[s].drain[u] :=
-        live[u] & entry[u].started & overlaps(u, s) & !media_done(u);
+        live[u] & issued_any(u) & overlaps(u, s) & !media_done(u);
     endfor;
   endif;
 end;
@@ -1344,12 +1347,10 @@ begin
 
   for t : tag_t do
     if live[t] then
-      if entry[t].started then
-        m := host_message(COMPLETION, t);
-        m.status := ST_LINK_LOST;
-        host_complete(m);
-        retire(t);
-      endif;
+      m := host_message(COMPLETION, t);
+      m.status := ST_LINK_LOST;
+      host_complete(m);
+      retire(t);
     endif;
   endfor;
 
