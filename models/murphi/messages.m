@@ -100,6 +100,7 @@ type
     admit     : array [index_t] of adm_t;
     access    : array [index_t] of access_t;
     read_data : array [index_t] of data_t;
+    lost      : boolean;
   end;
 
   stripe_state_t : record
@@ -269,6 +270,13 @@ begin
   endexists;
 end;
 
+function looking(t : tag_t) : boolean;
+begin
+  return exists j : index_t do
+    covers(t, j) & entry[t].admit[j] = A_LOOKING
+  endexists;
+end;
+
 function passed_any(t : tag_t) : boolean;
 begin
   return exists j : index_t do
@@ -394,6 +402,15 @@ begin
     host_complete(m);
     retire(t);
   endif;
+end;
+
+procedure complete_lost(t : tag_t);
+var m : msg_t;
+begin
+  m := host_message(COMPLETION, t);
+  m.status := ST_LINK_LOST;
+  host_complete(m);
+  retire(t);
 end;
 
 -- ============================================================================
@@ -703,6 +720,7 @@ ruleset o : opcode_t; l : lba_t; c : count_t do
         entry[t].access[j] := O_WAIT;
       endif;
     endfor;
+    entry[t].lost := false;
     if FIX_LOCK_CHECK_ONCE then
       send_lookup(t, 0, c - 1);
     endif;
@@ -852,8 +870,11 @@ begin
     if entry[t].admit[j] != A_LOOKING then
       error "lookup response without lookup";
     endif;
-    entry[t].admit[j] := (pass ? A_PASSED : A_LOCKED);
+    entry[t].admit[j] := (pass & !entry[t].lost ? A_PASSED : A_LOCKED);
   endfor;
+  if entry[t].lost & !looking(t) then
+    complete_lost(t);
+  endif;
 end;
 
 procedure take_insert(m : msg_t; head : msg_t);
@@ -1338,19 +1359,22 @@ end;
 rule "media link lost"
   EVENT_LINK_LOSS & events_left > 0
 ==>
-var l : lba_t; m : msg_t;
+var l : lba_t;
 begin
   events_left := events_left - 1;
   flush(to_bridge_control);
   flush(to_bridge_data);
   flush(from_bridge);
 
+  -- A command whose lookup answer is still on its way stays until the
+  -- answer arrives, as in the RTL, because the client answers in order.
   for t : tag_t do
     if live[t] then
-      m := host_message(COMPLETION, t);
-      m.status := ST_LINK_LOST;
-      host_complete(m);
-      retire(t);
+      if looking(t) then
+        entry[t].lost := true;
+      else
+        complete_lost(t);
+      endif;
     endif;
   endfor;
 
