@@ -453,3 +453,53 @@ The 15 cases are now listed in `tests/known_misses.txt` with these reasons. `mak
 ### Not run
 
 Liveness ran on sched_pipe only, so the return of host intake after a link loss is shown by the top-level cases and not by the model. Faults 4 and 5 of the list above (the send action and the grant of a lost write) have no top-level case. The third timing bound (the session reopens only after the lost commands have left the table) is not enforced by the RTL and has no model variant without it. SRAM-domain and core resets, three commands and commands of more than two sectors are still not modelled. The netlist smoke test, coverage and the full-design place and route were not run on the fixed RTL.
+
+## Message model with the engine's link-loss rule
+
+At a media link loss the engine completes every command in its in-flight table with LINK_LOST (Specification, section 5.8). The message model completed only the commands whose media access had started and let the others wait for the new session. The rule "media link lost" of `models/murphi/messages.m` now completes every live command, and the `started` flag that served the old rule is gone. The drain-order variant took its drain set from the same flag and now reads it from the sector access states (`issued_any`), so that variant explores the same states as before.
+
+### Cause and fix
+
+With only the guard removed (commit 566fd9f), messages_link_loss, messages_narrow and messages_no_session_link stopped on `lookup response for a retired command` after 1,975, 1,445 and 279 states on 1 thread. The trace is the same in all three:
+
+```
+Startstate "start", e: 1 fired.
+Rule "command arrives", o: RD, l: 0, c: 1 fired.
+Rule "client serves request" fired.
+Rule "media link lost" fired.
+Rule "scheduler takes client response" fired.
+```
+
+A read of sector 0 sends its lookup at arrival and the client answers it. The link drops while the answer is on its way back, the read completes LINK_LOST and leaves the table, and the answer then finds no command. The fault was in the model. In `rtl/sched/command_scheduler.v` the settle step leaves a lost entry in PH_LOOKING alone, and the action that takes its lookup answer (ACT_LOCKED, or ACT_DECIDE of the response scan) moves it on and completes it LINK_LOST in its own settle step. The model now does the same (commit 10475ac). A command whose lookup answer is outstanding at the loss is marked lost and completes LINK_LOST when the answer arrives, without being admitted, and every other command completes at the loss.
+
+Section 5.8 of the specification does not say when a command waiting for its lookup answer completes. Its table for a host link loss has such a command leave at once, while the RTL keeps it until the answer in that case too.
+
+### Results
+
+The runs below were made on commit 10475ac with `MURPHI_MAX_THREADS=3 MURPHI_ONLY='^messages_' bash models/murphi/run.sh`, so the passing configurations ran on 3 threads in place of 4 and the variants on 1. The machine had a load average of about 20 on its 15 cores. The set took 17 min 53 s including generation and compilation, and ended with `murphi: 17 passed, 0 failed`. The states before are those of section 3.
+
+| Run | Configuration | Expected | Result | States | Rules fired | Time (s) | States before |
+|---|---|---|---|---|---|---|---|
+| messages_liveness | wide, 2 commands, no fault, liveness | pass | pass | 515,269 | 1,558,120 | 34 | 515,269 |
+| messages_three_cmds | wide, 3 commands, no fault | pass | pass | 13,294,584 | 43,475,296 | 256 | 13,294,584 |
+| messages_halt | wide, 2 commands, halt and resume | pass | pass | 3,364,591 | 10,287,281 | 51 | 3,364,591 |
+| messages_sram_reset | wide, 2 commands, SRAM-domain reset | pass | pass | 2,932,538 | 9,414,651 | 50 | 2,932,538 |
+| messages_link_loss | wide, 2 commands, media link loss | pass | pass | 12,518,204 | 39,512,991 | 194 | 7,117,926 |
+| messages_core_reset | wide, 1 command, core reset | pass | pass | 3,218,605 | 11,452,831 | 41 | 3,218,605 |
+| messages_narrow | narrow, 2 commands, any one of the four faults | pass | pass | 4,756,911 | 15,758,923 | 55 | 4,572,011 |
+| messages_no_release_after_wm | FIX_RELEASE_AFTER_WATERMARK off | counterexample | found | 475,205 | 1,443,264 | 25 | 475,205 |
+| messages_no_drain_order | FIX_DRAIN_IN_CLIENT_ORDER off | counterexample | found | 4,246 | 7,376 | 0 | 4,246 |
+| messages_no_check_once | FIX_LOCK_CHECK_ONCE off | counterexample | found | 368,816 | 1,084,292 | 17 | 368,816 |
+| messages_no_admit_order | FIX_ADMIT_IN_ARRIVAL_ORDER off | counterexample | found | 255,875 | 762,639 | 11 | 255,875 |
+| messages_no_writeback | FIX_SRAM_WRITEBACK off, SRAM-domain reset | counterexample | found | 52,160 | 122,336 | 2 | 52,160 |
+| messages_no_session | FIX_SESSION off, core reset | counterexample | found | 1,095 | 2,067 | 0 | 1,095 |
+| messages_no_session_dropping | as above, unknown answers dropped | counterexample | found | 11,195 | 27,540 | 0 | 11,195 |
+| messages_no_session_link | FIX_SESSION off, link loss, unknown answers dropped | counterexample | found | 6,605 | 15,541 | 0 | 5,451 |
+| messages_no_halt_release_after_ack | FIX_HALT_RELEASE_AFTER_ACK off, halt | counterexample | found | 228,110 | 610,012 | 8 | 228,110 |
+| messages_no_halt_wm_hold | FIX_HALT_WATERMARK_HOLD off, halt | counterexample | found | 1,976,885 | 6,377,835 | 96 | 1,976,885 |
+
+Only the three configurations with a link loss changed. messages_link_loss grew by 76 %. On the model before the change and at the same load it took 108 s on 3 threads, and it now takes 194 s, 35 % under the limit. The cause of the growth was not traced. messages_no_session_link gives the same 13-step trace as in section 4, after more states. messages_three_cmds is the slowest run at 256 s, 15 % under the limit with one thread fewer and the machine loaded, against 221 s on 4 threads in section 3.
+
+### Not run
+
+The lock-client and scheduler models were not run, because neither changed. The model has no property that a lost command completes with LINK_LOST rather than OK, since the status is set by the rule itself, and liveness is still not checked on any run with a link loss. A command that arrives while no session is open is still looked up at once in the model, where the RTL holds it ahead of its lookup until SESSION_READY. No testbench case puts a media link loss between a lookup and its answer. media_loss_held_commands covers commands held in the overlap check behind a write, and it was not run for this record.
