@@ -3712,12 +3712,12 @@ It never injects two faults in one run, because such runs did not finish
 within the limit. The core reset is therefore checked with one command in
 the wide geometry and two in the narrow one.
 
-At a media link loss the message model completes with LINK_LOST only the
-commands whose media access has started, and lets the others wait for the
-new session. The RTL completes every command in the table (section 5.8),
-which the model does not check. The difference only takes out of the drain
-sets and the overlap check commands that have made no media access, and
-such a command holds no write that can land and no read data.
+At a media link loss the message model completes every command in the
+table with LINK_LOST, as section 5.8 states, and a command still waiting for
+its lookup answer completes when the answer arrives, as in the RTL. The
+model still looks up a command that arrives while no session is open at
+once, where the RTL holds it ahead of its lookup until SESSION_READY, and it
+does not check that a lost command's status is LINK_LOST rather than OK.
 
 The client model uses stripe s in bucket s mod 2 in place of the hash, has
 no ordering between host commands and no core reset, session, sweep record
@@ -3745,10 +3745,13 @@ bounds of section 10.4.
 Every configuration gave its expected result, and the whole set ended with
 ``murphi: 25 passed, 0 failed`` after 19 min 55 s. The eight lock-client
 runs were repeated after the read pipe grew to six stages, again with every
-expected result, and the lock_client row below is from that run. The fixed models passed as
-below, and each variant with one fix removed gave a counterexample. The
-figures are those of the run record Murphi Models of the Lock Table,
-Scheduler and Sweep, section 3.
+expected result, and the lock_client row below is from that run. The 17
+message-model runs were repeated on commit 10475ac with 3 threads, after
+the model's link-loss rule was brought to section 5.8, again with every
+expected result, and the message rows below are from that run (run record
+Murphi Models of the Lock Table, Scheduler and Sweep, section Message model
+with the engine's link-loss rule). The fixed models passed as below, and
+each variant with one fix removed gave a counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -3765,27 +3768,27 @@ Scheduler and Sweep, section 3.
    * - messages_three_cmds
      - wide, 3 commands, no fault
      - 13,294,584
-     - 221
+     - 256
    * - messages_halt
      - wide, 2 commands, halt and resume
      - 3,364,591
-     - 40
+     - 51
    * - messages_sram_reset
      - wide, 2 commands, SRAM-domain reset
      - 2,932,538
-     - 38
+     - 50
    * - messages_link_loss
      - wide, 2 commands, media link loss
-     - 7,117,926
-     - 90
+     - 12,518,204
+     - 194
    * - messages_core_reset
      - wide, 1 command, core reset
      - 3,218,605
-     - 34
+     - 41
    * - messages_narrow
      - narrow, 2 commands, each of the four faults
-     - 4,572,011
-     - 43
+     - 4,756,911
+     - 55
    * - lock_client
      - up to 2 SRAM-domain resets, either start stamp, liveness
      - 4,187,355
@@ -3944,8 +3947,8 @@ Each is stated in the section given.
      - 5.6
    * - Bridge discards write frames older than its session
      - 2.7
-   * - Commands whose media access has started complete LINK_LOST at a
-       media link loss (the RTL completes every command in the table), and
+   * - Every command in the table completes LINK_LOST at a media link loss,
+       one waiting for its lookup answer when the answer arrives, and
        stripes keep their locks and are read again
      - 5.8
    * - Nothing is completed at a core reset, and the host sees a host link
