@@ -1366,8 +1366,9 @@ begin
   flush(to_bridge_data);
   flush(from_bridge);
 
-  -- A command whose lookup answer is still on its way stays until the
-  -- answer arrives, as in the RTL, because the client answers in order.
+  -- A command whose lookup answer is still on its way stays, marked lost,
+  -- until the answer arrives, because the answer must find its entry. The
+  -- RTL keeps such an entry in PH_LOOKING the same way.
   for t : tag_t do
     if live[t] then
       if looking(t) then
