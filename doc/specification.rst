@@ -1763,7 +1763,9 @@ most about 144 us with the assumed media latencies (an 8-sector read).
 
    * - State at the host link loss
      - Abandoned command
-   * - In the lock or overlap check, or a write waiting for slots
+   * - Waiting for its lock-table lookup answer
+     - leaves when the answer arrives
+   * - Held by a lock or an overlap, or a write waiting for slots
      - leaves at once
    * - Read whose READ_REQ has not been built
      - leaves at once
@@ -1792,7 +1794,9 @@ commands up once the host link has been quiet for a set time
 
 When the media link goes down or the session restarts, every host command
 in the in-flight table completes LINK_LOST, whether or not its media access
-has started. The host cannot tell which of its commands had reached the
+has started. A command still waiting for its lock-table lookup answer
+completes when that answer arrives, because the lookup cannot be recalled
+from the SRAM client. The host cannot tell which of its commands had reached the
 bridge, so it must retry every command that was in flight at the loss, and
 one rule for all of them keeps that simple. A command whose media access had
 not started holds no write that can land and no read data, so completing it

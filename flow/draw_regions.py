@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--cipher", required=True, help="cipher map name of the reference run")
     parser.add_argument("--block", nargs=2, type=int, default=(4, 4), metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--fill", type=float, default=0.8, help="largest LUT fill of a shell region")
+    parser.add_argument("--shrink", action="store_true", help="also shrink shell regions below that fill")
     parser.add_argument("--place", type=parse_rect, action="append", default=[],
                         help="UNIT=X0,Y0,X1,Y1 puts a unit in a rectangle of its own")
     parser.add_argument("--cipher-luts", type=int, action="append", default=[], metavar="LUTS",
@@ -108,31 +109,113 @@ def main():
             for y in range(y0, y1 + 1):
                 owner[(x, y)] = unit
 
-    def sites(unit):
-        return 8 * sum(1 for tile, current in owner.items() if current == unit and tile in logic)
+    logic_tiles = collections.Counter(unit for tile, unit in owner.items() if tile in logic)
 
-    # Grow each full shell region into the cipher's neighbouring blocks
+    def sites(unit):
+        return 8 * logic_tiles[unit]
+
+    def border(unit, outward, sources=None):
+        sources = sources or {args.cipher}
+        found = collections.Counter()
+        for (x, y), current in owner.items():
+            if current != unit or (not outward and (x, y) not in logic):
+                continue
+            for step in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                neighbour = (x + step[0], y + step[1])
+                if owner.get(neighbour) in sources:
+                    found[neighbour if outward else (x, y)] += 1
+        return found
+
+    def give(tile, unit):
+        if tile in logic:
+            logic_tiles[owner[tile]] -= 1
+            logic_tiles[unit] += 1
+        owner[tile] = unit
+
+    # Islands and holes: every piece of a region but its largest goes to the
+    # region around it, so no unit is split across the die
+    def clean():
+        for _ in range(8):
+            moved = False
+            for unit in units:
+                pieces = []
+                seen = set()
+                for tile, current in owner.items():
+                    if current != unit or tile in seen:
+                        continue
+                    piece = [tile]
+                    seen.add(tile)
+                    for x, y in piece:
+                        for step in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                            neighbour = (x + step[0], y + step[1])
+                            if owner.get(neighbour) == unit and neighbour not in seen:
+                                seen.add(neighbour)
+                                piece.append(neighbour)
+                    pieces.append(piece)
+                pieces.sort(key=len)
+                for piece in pieces[:-1]:
+                    around = collections.Counter()
+                    for x, y in piece:
+                        for step in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                            neighbour = owner.get((x + step[0], y + step[1]))
+                            if neighbour is not None and neighbour != unit:
+                                around[neighbour] += 1
+                    if around:
+                        target = around.most_common(1)[0][0]
+                        for tile in piece:
+                            give(tile, target)
+                        moved = True
+            if not moved:
+                return
+
+    clean()
+
+    # Fit every shell region to its fill, taking tiles from the cipher or
+    # giving back the edge tiles that held the fewest of the unit's LUTs
     placed = {unit for unit, _ in args.place}
-    for unit in args.shell:
-        while sites(unit) and demand[unit] > args.fill * sites(unit):
-            border = collections.Counter()
-            for (x, y), current in owner.items():
-                if current != unit:
-                    continue
-                for step in ((1, 0), (-1, 0), (0, 1), (0, -1)):
-                    neighbour = (x + step[0], y + step[1])
-                    if owner.get(neighbour) == args.cipher:
-                        border[neighbour] += 1
-            if not border:
-                print(f"draw_regions: {unit} cannot grow to {args.fill:.0%} fill", file=sys.stderr)
-                return 1
-            tile = border.most_common(1)[0][0]
-            bx = x_low + (tile[0] - x_low) // columns * columns
-            by = y_low + (tile[1] - y_low) // rows * rows
-            for x in range(bx, min(bx + columns, x_high + 1)):
-                for y in range(by, min(by + rows, y_high + 1)):
-                    if owner[(x, y)] == args.cipher:
-                        owner[(x, y)] = unit
+
+    def fit(unit):
+        changed = False
+        while demand[unit] > args.fill * sites(unit):
+            candidates = border(unit, True)
+            if not candidates:
+                spare = {other for other in args.shell
+                         if other not in placed and demand[other] < args.fill * (sites(other) - 8)}
+                candidates = border(unit, True, spare - {unit})
+                if not candidates:
+                    candidates = border(unit, True, set(args.shell) - placed - {unit})
+                candidates = collections.Counter(dict(candidates.most_common(1)))
+            if not candidates:
+                return None
+            for tile, _ in candidates.most_common(max(1, len(candidates) // 4)):
+                give(tile, unit)
+            changed = True
+        while args.shrink and unit not in placed and demand[unit] < args.fill * (sites(unit) - 8):
+            candidates = border(unit, False)
+            if not candidates:
+                break
+            ranked = sorted(candidates, key=lambda tile: (luts[unit][tile], -candidates[tile]))
+            spare = int((args.fill * sites(unit) - demand[unit]) / (8 * args.fill))
+            for tile in ranked[:max(1, min(spare, len(ranked) // 4))]:
+                give(tile, args.cipher)
+            changed = True
+        return changed
+
+    for _ in range(100):
+        results = [fit(unit) for unit in args.shell]
+        if None in results:
+            unit = args.shell[results.index(None)]
+            print(f"draw_regions: {unit} cannot grow to {args.fill:.0%} fill", file=sys.stderr)
+            return 1
+        clean()
+        if not any(results):
+            break
+    over = [unit for unit in args.shell if demand[unit] > args.fill * sites(unit)]
+    if over:
+        print(f"draw_regions: {', '.join(over)} still above {args.fill:.0%} fill", file=sys.stderr)
+        return 1
+
+    clean()
 
     # Block RAM sites follow the reference run, except in a placed unit
     for tile, unit in rams.items():
@@ -172,8 +255,8 @@ def main():
         handle.write(f"# {args.out.name} : placement regions of the shell units and the cipher\n")
         handle.write("# " + "=" * 76 + "\n")
         handle.write(f"# Generated by flow/draw_regions.py from {args.source or args.maps}\n")
-        handle.write(f"# with blocks of {columns} x {rows} tiles, shell regions grown to at most "
-                     f"{args.fill:.0%} LUT fill")
+        handle.write(f"# with blocks of {columns} x {rows} tiles, shell regions "
+                     f"{'fitted' if args.shrink else 'grown'} to {args.fill:.0%} LUT fill")
         for unit, box in args.place:
             handle.write(f",\n# {unit} placed at X{box[0]}/Y{box[1]} to X{box[2]}/Y{box[3]}")
         handle.write(".\n\n# region          x0   y0   x1   y1\n")
