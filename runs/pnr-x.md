@@ -395,3 +395,36 @@ against 11.11, 6.67 and 22.22 ns. The longest crossing between two clocks is
 of seed 2 by unit. No bitstream was packed from this run, and the
 scheduler's link-loss fixes that followed it (commit 50dab0a) were not
 placed.
+
+## Run 7: commit 8c87b13, without regions
+
+The design with the scheduler's link-loss fixes was placed and routed
+without regions on seeds 1 to 4, as the reference for the floorplan.
+
+    make -j4 VARIANT=x SEEDS="1 2 3 4" flow-seeds
+
+The cell counts are those of run 6 within ten cells (63,477 TRELLIS_COMB,
+75.9 %). Each cell gives the achieved frequency, the setup slack and the hold
+slack. Every seed's 100,984 arrivals equal the analyser's, and nextpnr
+printed no hold violation.
+
+| Clock (MHz; ns; ns)          | Required | Seed 1               | Seed 2                 | Seed 3               | Seed 4               |
+|------------------------------|----------|----------------------|------------------------|----------------------|----------------------|
+| clk_core                     | 90       | 104.89; 1.577; 0.408 | 100.60; 1.171; 0.408   | 103.71; 1.469; 0.408 | 100.09; 1.120; 0.408 |
+| clk_sram                     | 150      | 236.35; 2.435; 0.409 | 221.43; 2.150; 0.408   | 214.45; 2.003; 0.409 | 220.95; 2.140; 0.408 |
+| u_shell.u_host_link.rx_sclk  | 150      | 203.58; 1.754; 0.408 | 206.02; 1.812; 0.408   | 193.46; 1.497; 0.408 | 193.42; 1.496; 0.408 |
+| u_shell.u_host_link.tx_sclk  | 150      | 176.43; 0.998; 0.408 | 147.10; -0.132; 0.408  | 195.08; 1.540; 0.408 | 190.77; 1.424; 0.408 |
+| u_shell.u_media_link.rx_sclk | 150      | 166.06; 0.644; 0.408 | 213.36; 1.979; 0.408   | 177.53; 1.033; 0.408 | 158.73; 0.366; 0.408 |
+| u_shell.u_media_link.tx_sclk | 150      | 195.24; 1.544; 0.408 | 192.01; 1.458; 0.408   | 194.93; 1.536; 0.408 | 192.01; 1.458; 0.408 |
+| qspi_sck                     | 50       | 166.11; 13.980; 0.408 | 165.62; 13.962; 0.408 | 167.98; 14.047; 0.408 | 169.84; 14.112; 0.408 |
+
+Seed 2 misses the host TX word clock. The free placement put a DP16KD of
+the host link's TX buffer at X69, in the middle of the die, 48 columns from
+the flip-flop that registers its output:
+
+    Info:   clk-to-q  4.26  4.26 Source u_shell.u_host_link.u_tx_buffer.memory.0.1.DOB5
+    Info:    routing  2.54  6.80 Net u_shell.u_host_link.u_tx_buffer.memory_data[23] (69,22) -> (21,18)
+
+A region that holds each link endpoint's block RAMs beside its banks removes
+that path. Run 7 met every clock on seeds 1, 3 and 4 without regions, and
+its seed 3 is the reference from which the regions of run 8 are drawn.
