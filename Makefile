@@ -148,6 +148,6 @@ rates: $(RATE_BINARY)
 	done; exit $$status
 
 release-x:
-	$(MAKE) -j$(JOBS) VARIANT=x SEEDS="1 2 3 4" flow-seeds flow-bit
+	$(MAKE) VARIANT=x SEEDS="1 2 3 4" flow-locked
 
 release: release-x four-state coverage netlist-smoke rates

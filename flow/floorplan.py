@@ -14,8 +14,9 @@ import os
 table = os.environ.get("KHICE_REGIONS")
 units = os.environ.get("KHICE_UNITS")
 report = os.environ.get("KHICE_FLOORPLAN")
-if not table or not units or not report:
-    raise RuntimeError("floorplan.py: KHICE_REGIONS, KHICE_UNITS and KHICE_FLOORPLAN must be set")
+lock = os.environ.get("KHICE_LOCK")
+if not (table or lock) or not units or not report:
+    raise RuntimeError("floorplan.py: KHICE_REGIONS or KHICE_LOCK, and KHICE_UNITS and KHICE_FLOORPLAN must be set")
 
 # ----------------------------------------------------------------------------
 # Units and cells
@@ -80,120 +81,121 @@ def region_of(unit):
 # ----------------------------------------------------------------------------
 # Region table
 # ----------------------------------------------------------------------------
-rectangles = {}
-with open(table) as handle:
-    for number, line in enumerate(handle, 1):
-        line = line.split("#", 1)[0].strip()
-        if not line:
-            continue
-        fields = line.split()
-        if len(fields) != 5:
-            raise RuntimeError(f"floorplan.py: {table}:{number}: expected a region and x0 y0 x1 y1, got '{line}'")
-        try:
-            x0, y0, x1, y1 = (int(value) for value in fields[1:])
-        except ValueError:
-            raise RuntimeError(f"floorplan.py: {table}:{number}: bad coordinates in '{line}'")
-        if x0 > x1 or y0 > y1:
-            raise RuntimeError(f"floorplan.py: {table}:{number}: empty rectangle in '{line}'")
-        rectangles.setdefault(fields[0], []).append((x0, y0, x1, y1))
+if table:
+    rectangles = {}
+    with open(table) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) != 5:
+                raise RuntimeError(f"floorplan.py: {table}:{number}: expected a region and x0 y0 x1 y1, got '{line}'")
+            try:
+                x0, y0, x1, y1 = (int(value) for value in fields[1:])
+            except ValueError:
+                raise RuntimeError(f"floorplan.py: {table}:{number}: bad coordinates in '{line}'")
+            if x0 > x1 or y0 > y1:
+                raise RuntimeError(f"floorplan.py: {table}:{number}: empty rectangle in '{line}'")
+            rectangles.setdefault(fields[0], []).append((x0, y0, x1, y1))
 
-wanted = set(shell_units) | {"cipher"}
-if set(rectangles) != wanted:
-    raise RuntimeError("floorplan.py: regions without a unit: " + " ".join(sorted(set(rectangles) - wanted))
-                       + "; units without a region: " + " ".join(sorted(wanted - set(rectangles))))
+    wanted = set(shell_units) | {"cipher"}
+    if set(rectangles) != wanted:
+        raise RuntimeError("floorplan.py: regions without a unit: " + " ".join(sorted(set(rectangles) - wanted))
+                           + "; units without a region: " + " ".join(sorted(wanted - set(rectangles))))
 
-# Each tile belongs to at most one region.
-owner_of_tile = {}
-for region, rects in rectangles.items():
-    for x0, y0, x1, y1 in rects:
-        for x in range(x0, x1 + 1):
-            for y in range(y0, y1 + 1):
-                other = owner_of_tile.setdefault((x, y), region)
-                if other != region:
-                    raise RuntimeError(f"floorplan.py: regions {other} and {region} overlap at X{x}/Y{y}")
+    # Each tile belongs to at most one region.
+    owner_of_tile = {}
+    for region, rects in rectangles.items():
+        for x0, y0, x1, y1 in rects:
+            for x in range(x0, x1 + 1):
+                for y in range(y0, y1 + 1):
+                    other = owner_of_tile.setdefault((x, y), region)
+                    if other != region:
+                        raise RuntimeError(f"floorplan.py: regions {other} and {region} overlap at X{x}/Y{y}")
 
 # ----------------------------------------------------------------------------
 # Regions in nextpnr
 # ----------------------------------------------------------------------------
 # The packer gives the two LUT positions of a RAMW slice to cells of their
-# own ($RAMW_BLOCK0 and 1), so a RAMW adds no LUT to the demand.
-sites = {}
-for bel in ctx.getBels():
-    kind = ctx.getBelType(bel)
-    if kind not in ("TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "TRELLIS_FF"):
-        continue
-    location = ctx.getBelLocation(bel)
-    region = owner_of_tile.get((location.x, location.y))
-    if region is not None:
-        sites.setdefault(region, []).append((bel, kind))
+    # own ($RAMW_BLOCK0 and 1), so a RAMW adds no LUT to the demand.
+    sites = {}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind not in ("TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "TRELLIS_FF"):
+            continue
+        location = ctx.getBelLocation(bel)
+        region = owner_of_tile.get((location.x, location.y))
+        if region is not None:
+            sites.setdefault(region, []).append((bel, kind))
 
-for region in rectangles:
-    if region not in sites:
-        raise RuntimeError(f"floorplan.py: region {region} holds no logic or RAM site")
-    x0, y0, x1, y1 = rectangles[region][0]
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    for x0, y0, x1, y1 in rectangles[region][1:]:
-        for bel, _ in sites[region]:
-            location = ctx.getBelLocation(bel)
-            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
-                ctx.addBelToRegion(region, bel)
+    for region in rectangles:
+        if region not in sites:
+            raise RuntimeError(f"floorplan.py: region {region} holds no logic or RAM site")
+        x0, y0, x1, y1 = rectangles[region][0]
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        for x0, y0, x1, y1 in rectangles[region][1:]:
+            for bel, _ in sites[region]:
+                location = ctx.getBelLocation(bel)
+                if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                    ctx.addBelToRegion(region, bel)
 
-x0, y0, x1, y1 = rectangles[shell_units[0]][0]
-ctx.createRectangularRegion("shell", x0, y0, x1, y1)
-for unit in shell_units:
-    for bel, _ in sites[unit]:
-        ctx.addBelToRegion("shell", bel)
+    x0, y0, x1, y1 = rectangles[shell_units[0]][0]
+    ctx.createRectangularRegion("shell", x0, y0, x1, y1)
+    for unit in shell_units:
+        for bel, _ in sites[unit]:
+            ctx.addBelToRegion("shell", bel)
 
-for unit, cells in members.items():
-    for cell in cells:
-        if ctx.cells[cell].type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
-            ctx.constrainCellToRegion(cell, region_of(unit))
+    for unit, cells in members.items():
+        for cell in cells:
+            if ctx.cells[cell].type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
+                ctx.constrainCellToRegion(cell, region_of(unit))
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-def demand(cells):
-    luts = rams = flops = 0
-    for cell in cells:
-        kind = ctx.cells[cell].type
-        luts += kind == "TRELLIS_COMB"
-        flops += kind == "TRELLIS_FF"
-        rams += kind == "DP16KD"
-    return luts, flops, rams
-
-
-def supply(regions):
-    luts = rams = flops = 0
-    for region in regions:
-        for _, kind in sites[region]:
+    def demand(cells):
+        luts = rams = flops = 0
+        for cell in cells:
+            kind = ctx.cells[cell].type
             luts += kind == "TRELLIS_COMB"
             flops += kind == "TRELLIS_FF"
             rams += kind == "DP16KD"
-    return luts, flops, rams
+        return luts, flops, rams
 
 
-rows = []
-over = []
-groups = [(unit, [unit], members.get(unit, [])) for unit in shell_units]
-cipher_cells = [cell for unit, cells in members.items() if unit.startswith("cipher_") for cell in cells]
-groups.append(("cipher", ["cipher"], cipher_cells))
-shell_cells = [cell for unit in shell_units + ["glue"] for cell in members.get(unit, [])]
-groups.append(("shell and glue", shell_units, shell_cells))
-for name, regions, cells in groups:
-    need = demand(cells)
-    have = supply(regions)
-    rows.append((name, have, need))
-    for label, wanted_sites, free_sites in zip(("LUT", "FF", "DP16KD"), need, have):
-        if wanted_sites > free_sites:
-            over.append(f"{name} needs {wanted_sites} {label} sites, its region has {free_sites}")
+    def supply(regions):
+        luts = rams = flops = 0
+        for region in regions:
+            for _, kind in sites[region]:
+                luts += kind == "TRELLIS_COMB"
+                flops += kind == "TRELLIS_FF"
+                rams += kind == "DP16KD"
+        return luts, flops, rams
 
-with open(report, "w") as handle:
-    handle.write(f"{'Region':<16}  {'LUT sites':>9}  {'LUTs':>6}  {'Fill':>6}  {'FF fill':>7}  {'DP16KD':>9}\n")
-    for name, have, need in rows:
-        handle.write(f"{name:<16}  {have[0]:9d}  {need[0]:6d}  {100.0 * need[0] / have[0]:5.1f}%  "
-                     f"{100.0 * need[1] / have[1]:6.1f}%  {need[2]:4d}/{have[2]:<4d}\n")
-if over:
-    raise RuntimeError("floorplan.py: " + "; ".join(over))
+
+    rows = []
+    over = []
+    groups = [(unit, [unit], members.get(unit, [])) for unit in shell_units]
+    cipher_cells = [cell for unit, cells in members.items() if unit.startswith("cipher_") for cell in cells]
+    groups.append(("cipher", ["cipher"], cipher_cells))
+    shell_cells = [cell for unit in shell_units + ["glue"] for cell in members.get(unit, [])]
+    groups.append(("shell and glue", shell_units, shell_cells))
+    for name, regions, cells in groups:
+        need = demand(cells)
+        have = supply(regions)
+        rows.append((name, have, need))
+        for label, wanted_sites, free_sites in zip(("LUT", "FF", "DP16KD"), need, have):
+            if wanted_sites > free_sites:
+                over.append(f"{name} needs {wanted_sites} {label} sites, its region has {free_sites}")
+
+    with open(report, "w") as handle:
+        handle.write(f"{'Region':<16}  {'LUT sites':>9}  {'LUTs':>6}  {'Fill':>6}  {'FF fill':>7}  {'DP16KD':>9}\n")
+        for name, have, need in rows:
+            handle.write(f"{name:<16}  {have[0]:9d}  {need[0]:6d}  {100.0 * need[0] / have[0]:5.1f}%  "
+                         f"{100.0 * need[1] / have[1]:6.1f}%  {need[2]:4d}/{have[2]:<4d}\n")
+    if over:
+        raise RuntimeError("floorplan.py: " + "; ".join(over))
 
 # ----------------------------------------------------------------------------
 # Locked shell sites
@@ -239,10 +241,9 @@ def chain_key(cell):
     raise RuntimeError(f"floorplan.py: the packer cell {cell} is on no carry chain with a named cell")
 
 
-lock = os.environ.get("KHICE_LOCK")
 if lock:
     locked = 0
-    with open(report, "a") as handle:
+    with open(report, "a" if table else "w") as handle:
         handle.write(f"\nLocked to the maps of {lock}\n")
         for unit in shell_units + ["glue"]:
             path = os.path.join(lock, unit + ".map")
@@ -253,17 +254,21 @@ if lock:
                      for cell in members.get(unit, [])}
             present = set(named)
             missing = sorted(present - set(placed))
-            extra = sorted(set(placed) - present)
-            if missing or extra:
+            if missing:
                 raise RuntimeError(f"floorplan.py: the shell unit {unit} has changed since {path}: "
-                                   f"{len(missing)} cells not in the map (first {missing[:1]}), "
-                                   f"{len(extra)} mapped cells not in the netlist (first {extra[:1]})")
+                                   f"{len(missing)} cells not in the map, first {missing[0]}")
+            # Cells whose only loads are inputs that this cipher leaves
+            # unused are removed by synthesis, so a map may hold a few more.
+            absent = len(placed) - len(present)
             for key, bel in placed.items():
+                if key not in named:
+                    continue
                 cell = named[key]
                 for attribute in ctx.cells[cell].attrs:
                     if attribute.first == "BEL" and str(attribute.second) != bel:
                         raise RuntimeError(f"floorplan.py: {cell} is fixed at {attribute.second}, the map says {bel}")
                 ctx.cells[cell].setAttr("BEL", bel)
                 locked += 1
-            handle.write(f"  {unit:<16}  {len(placed):6d} cells  {hashlib.sha256(text).hexdigest()}\n")
+            handle.write(f"  {unit:<16}  {len(present):6d} cells  {absent:4d} absent  "
+                         f"{hashlib.sha256(text).hexdigest()}\n")
     print(f"floorplan.py: {locked} shell cells locked")

@@ -38,6 +38,7 @@ SEED_STAMPS := $(foreach seed,$(SEEDS) $(SEED),$(FLOW_DIR)/seed$(seed)/pnr.input
 .DELETE_ON_ERROR:
 .SECONDARY: $(UNIT_STAMPS) $(SEED_STAMPS)
 .PHONY: flow-synth flow-boundaries flow-stitch flow-ooc flow-pack-only flow-pnr flow-seeds flow-bit flow-report \
+        flow-reference flow-locked \
         flow-io-budget flow-io-budget-test FORCE
 
 # ----------------------------------------------------------------------------
@@ -150,7 +151,7 @@ MAP_UNITS := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).instance))
 # then kept (flow/floorplan.py).
 FLOORPLAN := KHICE_REGIONS=$(REGIONS) KHICE_UNITS='$(foreach unit,$(UNITS),$(unit)=$($(unit).instance))' \
              $(if $(LOCK),KHICE_LOCK=$(LOCK))
-PRE_PLACE := $(if $(REGIONS),--pre-place flow/floorplan.py)
+PRE_PLACE := $(if $(REGIONS)$(LOCK),--pre-place flow/floorplan.py)
 LOCK_MAPS := $(if $(LOCK),$(sort $(wildcard $(LOCK)/*.map)))
 
 $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
@@ -162,8 +163,8 @@ $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
 	    -l $(@D)/pnr.log -q \
 	    || { python3 flow/report.py --clocks $(CLOCKS) --sdf $(@D)/top.sdf $(@D)/pnr.log $(@D)/report.json \
 	             | tee $(@D)/report.txt; \
-	         python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt; exit 1; }
-	python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps > $(@D)/maps.txt
+	         python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps $(if $(LOCK),--reference $(LOCK)) > $(@D)/maps.txt; exit 1; }
+	python3 flow/placement_maps.py $(@D)/routed.json $(MAP_UNITS) --out $(@D)/maps $(if $(LOCK),--reference $(LOCK)) > $(@D)/maps.txt
 	python3 flow/placement_picture.py $(if $(REGIONS),--regions $(REGIONS)) $(@D)/maps $(@D)/units.png > $(@D)/units.txt
 	python3 flow/report.py --clocks $(CLOCKS) --sdf $(@D)/top.sdf --picture $(@D)/placed.svg \
 	    $(@D)/pnr.log $(@D)/report.json > $(@D)/report.txt
@@ -174,6 +175,25 @@ flow-seeds: $(foreach seed,$(SEEDS),$(FLOW_DIR)/seed$(seed)/top.config)
 
 flow-report: $(FLOW_DIR)/seed$(SEED)/top.config
 	cat $(FLOW_DIR)/seed$(SEED)/report.txt
+
+# ----------------------------------------------------------------------------
+# Shell reference run and locked runs
+# ----------------------------------------------------------------------------
+# The shell is placed once. The reference run places REF_VARIANT in the
+# regions of flow/regions.tbl on REF_SEED, and a locked run binds every shell
+# and glue cell to the reference maps, so only the cipher is placed again.
+REF_VARIANT ?= x
+REF_SEED    ?= 1
+REF_DIR     ?= build/flow/reference
+REF_MAPS    := $(REF_DIR)/seed$(REF_SEED)/maps
+LOCKED_DIR  ?= build/flow/$(VARIANT)-locked
+
+flow-reference:
+	$(MAKE) VARIANT=$(REF_VARIANT) FLOW_DIR=$(REF_DIR) REGIONS=flow/regions.tbl LOCK= SEED=$(REF_SEED) flow-pnr
+
+flow-locked: flow-reference
+	$(MAKE) -j$(JOBS) VARIANT=$(VARIANT) FLOW_DIR=$(LOCKED_DIR) REGIONS=flow/regions.tbl LOCK=$(REF_MAPS) \
+	    SEEDS="$(SEEDS)" flow-seeds $(foreach seed,$(SEEDS),$(LOCKED_DIR)/seed$(seed)/khardung.bit)
 
 # ----------------------------------------------------------------------------
 # External timing budgets and clock crossings

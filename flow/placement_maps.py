@@ -21,6 +21,7 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("--unit", nargs=2, action="append", metavar=("NAME", "INSTANCE"), default=[])
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--reference", type=Path, help="map folder whose shell sites must be kept")
     args = parser.parse_args()
 
     try:
@@ -113,7 +114,29 @@ def main():
         text = "\n".join(sorted(lines)) + "\n"
         (args.out / f"{name}.map").write_text(text)
         print(f"{name:<16}  {len(lines):>6}  {hashlib.sha256(text.encode()).hexdigest()}")
-    return 0
+    return compare(maps, args.reference) if args.reference else 0
+
+
+def compare(maps, reference):
+    """Check that every shell and glue cell sits on its reference site."""
+    print(f"\n{'Unit':<16}  {'Cells':>6}  {'Moved':>6}  {'Absent':>6}  against {reference}")
+    status = 0
+    for name, lines in maps.items():
+        if name.startswith("cipher_"):
+            continue
+        try:
+            kept = dict(line.split() for line in (reference / f"{name}.map").read_text().splitlines())
+        except (OSError, ValueError) as error:
+            print(f"placement_maps: cannot read the reference map of {name}: {error}", file=sys.stderr)
+            return 1
+        placed = dict(line.split() for line in lines)
+        moved = [cell for cell, site in placed.items() if kept.get(cell) != site]
+        print(f"{name:<16}  {len(placed):>6}  {len(moved):>6}  {len(set(kept) - set(placed)):>6}")
+        if moved:
+            print(f"placement_maps: {name}: {len(moved)} cells off their reference site, first {moved[0]}",
+                  file=sys.stderr)
+            status = 1
+    return status
 
 
 if __name__ == "__main__":

@@ -171,10 +171,21 @@ EOF
 
 floorplan locked "$cases/flow_units_regions.tbl" 9 KHICE_LOCK="$work/reference.maps" > "$work/locked.out" 2>&1 \
     || { cat "$work/locked.out" >&2; fail "locked run failed"; }
-python3 flow/placement_maps.py "$work/locked.json" "${units[@]}" --out "$work/locked.maps" > "$work/locked.hashes" \
-    || fail "no maps of the locked run"
+python3 flow/placement_maps.py "$work/locked.json" "${units[@]}" --out "$work/locked.maps" \
+    --reference "$work/reference.maps" > "$work/locked.hashes" || fail "the locked run moved a shell cell"
+cp -r "$work/reference.maps" "$work/moved.maps"
+sed -i '1s/SLICE\([A-D]\)/SLICEX\1/' "$work/moved.maps/left.map"
+expect_failure map_moved "cells off their reference site" \
+    python3 flow/placement_maps.py "$work/locked.json" "${units[@]}" --out "$work/moved.check" \
+    --reference "$work/moved.maps"
+
+# The lock alone, without regions
+floorplan lock_only "" 5 KHICE_LOCK="$work/reference.maps" > "$work/lock_only.out" 2>&1 \
+    || { cat "$work/lock_only.out" >&2; fail "locked run without regions failed"; }
+python3 flow/placement_maps.py "$work/lock_only.json" "${units[@]}" --out "$work/lock_only.maps" \
+    --reference "$work/reference.maps" > "$work/lock_only.hashes" || fail "the lock alone moved a shell cell"
 for unit in left right glue; do
-    [ "$(grep "^$unit " "$work/reference.hashes")" = "$(grep "^$unit " "$work/locked.hashes")" ] \
+    [ "$(grep -m1 "^$unit " "$work/reference.hashes")" = "$(grep -m1 "^$unit " "$work/locked.hashes")" ] \
         || fail "locked run moved shell unit $unit"
 done
 [ "$(grep "^cipher_test " "$work/reference.hashes")" != "$(grep "^cipher_test " "$work/locked.hashes")" ] \
