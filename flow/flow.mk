@@ -38,7 +38,7 @@ SEED_STAMPS := $(foreach seed,$(SEEDS) $(SEED),$(FLOW_DIR)/seed$(seed)/pnr.input
 .DELETE_ON_ERROR:
 .SECONDARY: $(UNIT_STAMPS) $(SEED_STAMPS)
 .PHONY: flow-synth flow-boundaries flow-stitch flow-ooc flow-pack-only flow-pnr flow-seeds flow-bit flow-report \
-        flow-reference flow-locked \
+        flow-reference flow-regions flow-locked \
         flow-io-budget flow-io-budget-test FORCE
 
 # ----------------------------------------------------------------------------
@@ -145,10 +145,10 @@ $(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
 # unchanged shell placement can be shown by comparing hashes.
 MAP_UNITS := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).instance))
 
-# With REGIONS=flow/regions.tbl every unit is placed in its region. The
-# table does not route yet (run 4 of runs/pnr-x.md), so the default placement
-# is free. LOCK names the map folder of a reference run, whose shell sites are
-# then kept (flow/floorplan.py).
+# REGIONS names a region table whose regions constrain every unit, which the
+# static placer legalises only slowly above about 80 % fill (runs 4 and 8 of
+# runs/pnr-x.md), so the default placement is free. LOCK names the map folder
+# of a reference run, whose shell sites are then kept (flow/floorplan.py).
 FLOORPLAN := KHICE_REGIONS=$(REGIONS) KHICE_UNITS='$(foreach unit,$(UNITS),$(unit)=$($(unit).instance))' \
              $(if $(LOCK),KHICE_LOCK=$(LOCK))
 PRE_PLACE := $(if $(REGIONS)$(LOCK),--pre-place flow/floorplan.py)
@@ -179,20 +179,27 @@ flow-report: $(FLOW_DIR)/seed$(SEED)/top.config
 # ----------------------------------------------------------------------------
 # Shell reference run and locked runs
 # ----------------------------------------------------------------------------
-# The shell is placed once. The reference run places REF_VARIANT in the
-# regions of flow/regions.tbl on REF_SEED, and a locked run binds every shell
-# and glue cell to the reference maps, so only the cipher is placed again.
-REF_VARIANT ?= x
-REF_SEED    ?= 1
+# The shell is placed once, by the reference run of variant G, the larger.
+# A locked run binds every shell and glue cell to the reference maps, so only
+# the cipher is placed again. flow/regions.tbl is drawn from the reference
+# maps, and flow-regions fails when the committed table no longer matches.
+REF_VARIANT ?= g
+REF_SEED    ?= 2
 REF_DIR     ?= build/flow/reference
 REF_MAPS    := $(REF_DIR)/seed$(REF_SEED)/maps
 LOCKED_DIR  ?= build/flow/$(VARIANT)-locked
+SHELL_NAMES := $(filter-out cipher_%,$(UNITS))
 
 flow-reference:
-	$(MAKE) VARIANT=$(REF_VARIANT) FLOW_DIR=$(REF_DIR) REGIONS=flow/regions.tbl LOCK= SEED=$(REF_SEED) flow-pnr
+	$(MAKE) VARIANT=$(REF_VARIANT) FLOW_DIR=$(REF_DIR) REGIONS= LOCK= SEED=$(REF_SEED) flow-pnr
+
+flow-regions: flow-reference
+	python3 flow/draw_regions.py $(REF_MAPS) --shell $(SHELL_NAMES) --cipher cipher_gcm --fill 1.0 \
+	    --source "the unit maps of the reference run (G, seed $(REF_SEED))" --out $(REF_DIR)/regions.tbl
+	diff -u flow/regions.tbl $(REF_DIR)/regions.tbl
 
 flow-locked: flow-reference
-	$(MAKE) -j$(JOBS) VARIANT=$(VARIANT) FLOW_DIR=$(LOCKED_DIR) REGIONS=flow/regions.tbl LOCK=$(REF_MAPS) \
+	$(MAKE) -j$(JOBS) VARIANT=$(VARIANT) FLOW_DIR=$(LOCKED_DIR) REGIONS= LOCK=$(REF_MAPS) \
 	    SEEDS="$(SEEDS)" flow-seeds $(foreach seed,$(SEEDS),$(LOCKED_DIR)/seed$(seed)/khardung.bit)
 
 # ----------------------------------------------------------------------------
