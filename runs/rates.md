@@ -305,6 +305,38 @@ that phase. Taken only over the sweep's own window, host writes show
 Not run: either case with the bridge model at its latency limits, and any
 rate case of variant G.
 
+## Release runs of commit 8c87b13
+
+`make release` ran the six X rate cases again on the RTL of commit 8c87b13,
+the RTL of the release place-and-route runs, two at a time on a shared
+machine. Every model check passed and every rate was met, including the
+1-sector case at the latency limits that missed on deeea73.
+
+    make rates
+
+| Case | Writes alone | Reads alone | Writes beside reads | Reads beside writes | Needed |
+|---|---|---|---|---|---|
+| rate_host_3g6 | 4.08 | 4.05 | 4.04 | 4.06 | 3.6 |
+| rate_host_3g6_limits | 4.08 | 4.05 | 4.04 | 4.06 | 3.6 |
+| rate_host_3g6_1s | 4.07 | 4.05 | 4.05 | 3.95 | 3.6 |
+| rate_host_3g6_1s_limits | 4.07 | 4.05 | 3.67 | 3.64 | 3.6 |
+
+| Case | Sweep | Host writes | Host reads | Needed |
+|---|---|---|---|---|
+| rate_mixed | 1.96 | 2.09 | 2.21 | 1.2, 2.0, 2.0 |
+| rate_mixed_limits | 1.57 | 2.12 | 2.17 | 1.2, 2.0, 2.0 |
+
+In the two-way phase of `rate_host_3g6_1s_limits` the lanes used 85.4 and
+87.5 % of their pop slots (83.9 and 86.0 % on deeea73), the two staging read
+paths were 93.0 % busy and each read port waited 23.5 % of the cycles. Between
+deeea73 and 8c87b13 the RTL changed the media transport's frame packer
+(552b78f), the sweep start with lent slots (851a5df) and the scheduler's
+link-loss handling. Which of these moved the 1-sector figure was not
+measured, and its margin is 1.1 % for reads. The sweep of `rate_mixed` reads
+1.96 Gb/s against 2.38 on deeea73, still above 1.2, and the drop was not
+traced. Commit 851a5df, which holds the first drain report back until the
+lent slots return, is one candidate.
+
 ## Variant G
 
 `g_rate_host_3g6` and `g_rate_mixed` repeat the traffic of `rate_host_3g6`
