@@ -25,3 +25,23 @@ The lines of `link_crc32.v` are a function that runs only while the design
 is elaborated, so they can never be hit, and they are counted as missed.
 An earlier run in this session, on the RTL before the last re-timing
 commits, gave 96.3 % of 4,722 points. Toggle coverage was not measured.
+
+## Release run of commit 8c87b13
+
+`make release` ran the coverage build again on the RTL of commit 8c87b13
+with the 49 cases of `tests/ci_cases.txt`. Every case passed its model
+check, and the merged coverage was 96.8 % of 4,844 line points.
+
+    coverage: 96.8 % of 4844 RTL lines hit (limit 90 %), table in build/coverage/coverage.txt
+
+The files below 95 % are listed.
+
+| File | Lines | Hit | % |
+|---|---|---|---|
+| rtl/link/link_crc32.v | 29 | 0 | 0.0 |
+| rtl/staging/staging_meta.v | 6 | 4 | 66.7 |
+| rtl/link/link_tx.v | 205 | 187 | 91.2 |
+| rtl/sched/frame_unpacker.v | 88 | 83 | 94.3 |
+
+The G build was not measured for coverage, and toggle coverage was not
+measured.
