@@ -3132,165 +3132,132 @@ host command while locked. Host traffic spread over a volume meets far fewer.
 8.12 Floorplan
 --------------
 
-Every unit is placed in a region of its own, and the cipher unit takes the
-rest of the die. The link endpoints sit at the left and right edges beside
-their banks, the SRAM client under the top banks, the sweep engine beside
-it, and the management port over bank 4. The scheduler and the transports
-fill the upper band. Staging and the key store are stripes on the block RAM
-rows Y70 and Y82, between and below the two parts of the cipher region.
-Glue cells may be placed in any shell region. The regions are given in
-``flow/regions.tbl`` and applied before placement by ``flow/floorplan.py``,
-and the sizes are placeholders until the G cipher is measured. The
-rectangles are given below in tile coordinates, inclusive.
+The shell is placed once, by a reference run of variant G, and both variants
+keep that placement. G is the larger variant: with the shell it takes 73,580
+of the 83,640 LUT sites (88.0 %), where X takes 63,477 (75.9 %). G placed
+without regions on seed 2 met every clock, setup and hold (run 7 of the
+place-and-route record of G), and its unit maps are the reference. A run
+with ``LOCK=<map folder>`` binds every shell and glue cell to its reference
+site before placement, so only the cipher is placed, and the cipher may use
+only the slices and block RAMs that hold no shell cell. The X netlist lacks
+237 shell cells of G, flip-flops whose only loads are G cipher inputs (the
+decrypt tag and nonce and the volume of a job), which synthesis removes, so
+the X shell is the G shell less those cells. Every locked run checks that
+each shell and glue cell sits on its reference site.
+
+The regions below are drawn from the reference maps by
+``flow/draw_regions.py``. Each logic tile goes to the unit with the most LUTs
+in it and each block RAM site to the unit that uses it, islands of up to 8
+tiles join the region around them, and the cipher takes the rest.
+``flow/regions.tbl`` holds the rectangles, and ``make flow-regions`` draws
+them again from the reference run and fails when they differ. The lock, not
+the region, fixes a shell cell, so a unit can have cells outside its region.
+The table gives the LUT sites of each region, the LUTs of its unit, the fill,
+and the share of the unit's LUTs that lies inside the region. A LUT site is
+one TRELLIS_COMB position. The packer gives the two LUT positions of a RAMW
+slice to cells of its own, so a RAMW adds no LUT.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
-
-   * - Region
-     - Rectangles (X0, Y0 to X1, Y1)
-   * - link_host
-     - 2, 2 to 12, 71
-   * - link_media
-     - 114, 2 to 124, 71
-   * - lock_client
-     - 13, 2 to 44, 9
-   * - sweep
-     - 45, 2 to 113, 9
-   * - host_transport
-     - 13, 11 to 26, 37
-   * - scheduler
-     - 27, 11 to 84, 37
-   * - media_transport
-     - 85, 11 to 113, 37
-   * - staging
-     - 13, 68 to 113, 72 and the RAM row 13, 82 to 30, 82
-   * - keystore
-     - 31, 80 to 113, 85
-   * - mgmt
-     - 88, 86 to 113, 93
-   * - cipher
-     - 13, 38 to 113, 67; 13, 73 to 113, 79; 13, 80 to 30, 81; 13, 83 to
-       30, 85; 13, 86 to 87, 93; and below the links 2, 72 to 12, 93 and
-       114, 72 to 124, 93
-
-A region holds 8 LUT sites in each logic tile, and the logic tiles are X2
-to X124 and Y2 to Y93 except the rows Y10, Y22, Y34, Y46, Y58, Y70 and Y82.
-A unit takes one LUT site for each TRELLIS_COMB and two for each
-TRELLIS_RAMW, because the RAMW of a DPR16X4 blocks the two LUTs of its slice.
-The script counts the sites of the region in the device and the cells of the
-packed unit, writes the fill of every region to ``floorplan.txt`` of the run
-and stops the run when a unit needs more LUT, flip-flop or DP16KD sites than
-its region has. The fill of the variant X netlist of run 4 of the
-place-and-route record (commit 1fa1437) is given below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 15 13 12 12 26
+   :widths: 24 16 14 14 14
 
    * - Region
      - LUT sites
      - LUTs
      - Fill
-     - FF fill
-     - DP16KD used / in region
+     - Inside
    * - link_host
-     - 5,632
-     - 4,493
-     - 79.8 %
-     - 52.5 %
-     - 10 / 12
+     - 4,448
+     - 4,068
+     - 91.5 %
+     - 94.5 %
    * - link_media
-     - 5,632
-     - 4,787
-     - 85.0 %
-     - 59.7 %
-     - 12 / 12
-   * - lock_client
-     - 2,048
-     - 1,342
-     - 65.5 %
-     - 30.0 %
-     - 0 / 0
-   * - sweep
-     - 4,416
-     - 3,574
-     - 80.9 %
-     - 25.6 %
-     - 0 / 0
-   * - host_transport
-     - 2,800
-     - 2,342
-     - 83.6 %
-     - 65.0 %
-     - 0 / 7
-   * - scheduler
-     - 11,600
-     - 9,184
-     - 79.2 %
-     - 31.5 %
-     - 2 / 25
-   * - media_transport
-     - 5,800
-     - 4,421
-     - 76.2 %
-     - 55.0 %
-     - 0 / 12
+     - 5,104
+     - 4,289
+     - 84.0 %
+     - 91.9 %
    * - staging
-     - 3,232
-     - 1,666
-     - 51.5 %
-     - 23.2 %
-     - 52 / 52
+     - 2,576
+     - 2,306
+     - 89.5 %
+     - 74.9 %
+   * - scheduler
+     - 9,536
+     - 9,050
+     - 94.9 %
+     - 77.0 %
+   * - host_transport
+     - 3,136
+     - 2,113
+     - 67.4 %
+     - 84.5 %
+   * - media_transport
+     - 6,304
+     - 4,046
+     - 64.2 %
+     - 85.1 %
+   * - sweep
+     - 3,648
+     - 3,528
+     - 96.7 %
+     - 89.8 %
+   * - lock_client
+     - 1,584
+     - 1,208
+     - 76.3 %
+     - 93.1 %
    * - keystore
-     - 3,320
-     - 2,609
-     - 78.6 %
-     - 58.3 %
-     - 32 / 36
+     - 3,640
+     - 2,800
+     - 76.9 %
+     - 83.2 %
    * - mgmt
-     - 1,664
-     - 1,352
-     - 81.2 %
-     - 43.6 %
-     - 0 / 0
+     - 1,904
+     - 1,346
+     - 70.7 %
+     - 92.2 %
    * - shell with glue
-     - 46,144
-     - 35,818
-     - 77.6 %
-     - 43.8 %
-     - 108 / 156
+     - 41,880
+     - 34,802
+     - 83.1 %
+     - -
+   * - cipher (G)
+     - 41,760
+     - 38,778
+     - 92.9 %
+     - 91.8 %
    * - cipher (X)
-     - 37,496
-     - 30,548
-     - 81.5 %
-     - 29.2 %
-     - 0 / 52
+     - 41,760
+     - 28,682
+     - 68.7 %
+     - -
 
-The LUT counts include the packer's carry-chain cells, which the script
-gives to the unit of their chain. Staging is bound by its 52 block RAMs and
-not by its logic. The shell and cipher regions together are the 83,640 LUT
-sites of the device. The architecture asks for the cipher region to be sized
-for G at no more than 75 % fill, which is 28,122 LUT sites in this cipher
-region. X already takes 30,548 (81.5 %), so the region sizes must be set
-again once the G cipher is measured.
+The link endpoints lie along the left and right edges. The host link holds
+the top left corner beside bank 7 (rows Y2 to Y22), 25 to 46 rows above its
+receive pins in bank 6. The media link holds the right edge from Y17 down,
+beside banks 2 and 3. The SRAM client lies under bank 0, and the sweep
+engine and the scheduler fill the top band under banks 0 and 1. The
+transports and staging fill the middle band, and the key store lies in three
+pieces inside the cipher. The management port lies near the right edge (X98
+to X119, Y39 to Y57), about 38 rows above its pins in bank 4, and its QSPI
+paths keep 14 ns of setup slack at 50 MHz in the reference. The host link's receive side and the management port therefore do
+not sit beside their banks, as the architecture places them.
 
-The shell is placed once. A reference run writes the cell-to-site map of
-every unit (``flow/placement_maps.py``), and a later run with
-``LOCK=<map folder>`` binds every cell of the shell units and the glue to
-its mapped site before placement, so only the cipher is placed. The maps are
-keyed by the cell names of the placed netlist. Every shell unit is
-synthesized on its own, so its names do not change with the cipher. When a
-shell unit's cells and its map no longer match, the script stops the run and
-names the unit, and the reference run must be repeated. The packer names
-some carry-chain cells by a design-wide count (``$nextpnr_CCU2C_n``), so a
-cipher netlist with a different number of such chains can renumber shell
-cells, and a locked G run would then stop. The flow self-test places a small
-design with two shell units and a cipher, locks the shell and places again on
-another seed, and every shell map keeps its SHA-256 while the cipher map
-changes. A locked run of the full design has not been made yet.
+The slices without a shell cell hold 42,488 LUT sites, so the G cipher fills
+91.3 % of them and the X cipher 67.5 %. In the reference the G cipher used
+3,111 LUTs inside shell slices. The architecture asks for the cipher to be
+sized for G at no more than 75 % fill, which needs 51,704 LUT sites and
+leaves 31,936 for the 34,802 LUTs of the shell and glue, so it cannot be met
+at the present shell size (section 8.1).
 
-The picture ``runs/pnr-x-run4-floorplan.png`` shows the regions, drawn by
+Regions that constrain every unit (``REGIONS=<table>``) are still applied by
+``flow/floorplan.py``, but the static placer handles them only slowly. Run 4
+of the place-and-route record stalled in routing, and in run 8 tables drawn
+from the X placement at 84 and 86 % shell fill did not leave the strict
+legaliser in 40 minutes, while one at 75 % did not get past the fifth
+iteration of the annealing refinement.
+
+The picture ``runs/floorplan-regions.png`` shows the regions, drawn by
 ``flow/placement_picture.py --plan``.
 
 9 External timing budgets

@@ -428,3 +428,39 @@ the flip-flop that registers its output:
 A region that holds each link endpoint's block RAMs beside its banks removes
 that path. Run 7 met every clock on seeds 1, 3 and 4 without regions, and
 its seed 3 is the reference from which the regions of run 8 are drawn.
+
+## Run 8: regions drawn from run 7, stopped in placement
+
+Region tables were drawn from the unit maps of run 7, seed 3, with
+`flow/draw_regions.py` at tile level, with the management port moved into a
+rectangle beside bank 4 (X92 to X113, Y83 to Y93), and placed with
+`REGIONS=<table>` on the netlist of commit 8c87b13. Table A fitted every
+shell region to 86 % LUT fill, table B to 84 %, and table C only grew
+regions above 80 %.
+
+| Table | Shell with glue | Cipher region, LUT sites | X cipher | G cipher | Runs |
+|-------|-----------------|--------------------------|----------|----------|------|
+| A     | 85.2 %          | 42,816                   | 67.0 %   | 90.6 %   | X seeds 1 and 2, G seed 1 |
+| B     | 83.1 %          | 41,760                   | 68.7 %   | 93.8 %   | X seed 1 |
+| C     | 76.1 %          | 37,896                   | 75.7 %   | 103.3 %  | X seeds 1 and 2 |
+
+None of them got through placement. The X runs of tables A and B were still
+in the static placer's strict legaliser after 12 to 22 minutes:
+
+    Info: overlap: COMB=13.5%, FF=4.0%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 64578 cells...
+
+The G run of table A and the X runs of table C legalised, but the
+legaliser moved cells far (wirelength 455,478 to 1,068,603 for G, 422,091 to
+763,519 for X), and the annealing refinement then stayed at its fifth
+iteration for more than 20 minutes (G) and 34 minutes (X). A free placement
+legalises with a wirelength increase of about 67,000 and finishes its
+refinement in about 8 minutes (run 7). All six runs were stopped. The
+static placer ends its spreading with 13.5 to 17.6 % of the LUT sites
+overlapped inside the regions, against 10.0 % without regions, and the
+legaliser has only the regions' spare sites to resolve them in.
+
+Meanwhile G placed without regions on seed 2 met every clock (run 7 of
+`runs/pnr-g.md`), so its placement became the reference for the shell, and
+the floorplan is now fixed by locking the shell to its maps (Specification,
+section 8.12).
