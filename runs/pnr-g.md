@@ -41,3 +41,42 @@ paths and two GHASH units), so the shell carries the excess of the whole
 design over the 50,000 of the estimate. Distributed RAM and the logic that
 serves it bring the packed design to 88 % of the logic positions. Placement
 and routing of G was not run here.
+
+## Run 7: commit 8c87b13, without regions
+
+Variant G was placed and routed without regions on seeds 1 to 3, beside the
+X runs of the same commit.
+
+    make -j3 VARIANT=g SEEDS="1 2 3" flow-seeds
+
+Seed 2 routed in about 65 minutes and met every clock, setup and hold, at
+88.0 % of the LUT sites. Seeds 1 and 3 still had 100,000 to 160,000 arcs
+to route after 40 minutes and were stopped, so they have no figure.
+
+| Cell         | Used   | Available | %    |
+|--------------|--------|-----------|------|
+| LUT4         | 72,502 | 83,640    | 86.7 |
+| TRELLIS_COMB | 73,580 | 83,640    | 88.0 |
+| TRELLIS_FF   | 31,052 | 83,640    | 37.1 |
+| DP16KD       | 112    | 208       | 53.8 |
+
+| Clock                        | Required (MHz) | Achieved (MHz) | Setup (ns) | Hold (ns) |
+|------------------------------|----------------|----------------|------------|-----------|
+| clk_core                     | 90             | 98.28          | 0.936      | 0.408     |
+| clk_sram                     | 150            | 223.56         | 2.193      | 0.408     |
+| u_shell.u_host_link.rx_sclk  | 150            | 192.86         | 1.481      | 0.408     |
+| u_shell.u_host_link.tx_sclk  | 150            | 195.24         | 1.544      | 0.408     |
+| u_shell.u_media_link.rx_sclk | 150            | 194.82         | 1.533      | 0.408     |
+| u_shell.u_media_link.tx_sclk | 150            | 184.95         | 1.259      | 0.409     |
+| qspi_sck                     | 50             | 167.42         | 14.027     | 0.408     |
+
+Every one of the 108,657 arrivals equals the analyser's, and nextpnr printed
+no hold violation. The core clock's worst path runs from the scheduler's key
+fetch handshake to the management port's side of the die:
+
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_scheduler.kc_ready_TRELLIS_FF_Q.Q
+    Info:    routing  2.00  3.46 Net u_shell.u_scheduler.kc_take (99,39) -> (109,56)
+
+The maps of this run are the shell reference of both variants
+(Specification, section 8.12). `pnr-g-run7-seed2-units.png` colours each
+tile by unit. No bitstream was packed from this run.
