@@ -71,8 +71,8 @@ to route after 40 minutes and were stopped, so they have no figure.
 | qspi_sck                     | 50             | 167.42         | 14.027     | 0.408     |
 
 Every one of the 108,657 arrivals equals the analyser's, and nextpnr printed
-no hold violation. The core clock's worst path runs from the scheduler's key
-fetch handshake to the management port's side of the die:
+no hold violation. The core clock's worst path starts at the scheduler's key
+fetch handshake and crosses 17 rows of the die:
 
     Info:   clk-to-q  0.40  0.40 Source u_shell.u_scheduler.kc_ready_TRELLIS_FF_Q.Q
     Info:    routing  2.00  3.46 Net u_shell.u_scheduler.kc_take (99,39) -> (109,56)
