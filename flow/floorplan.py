@@ -243,7 +243,7 @@ def chain_key(cell):
 
 if lock:
     locked = 0
-    taken = set()
+    bound = {}
     with open(report, "a" if table else "w") as handle:
         handle.write(f"\nLocked to the maps of {lock}\n")
         for unit in shell_units + ["glue"]:
@@ -269,32 +269,39 @@ if lock:
                     if attribute.first == "BEL" and str(attribute.second) != bel:
                         raise RuntimeError(f"floorplan.py: {cell} is fixed at {attribute.second}, the map says {bel}")
                 ctx.cells[cell].setAttr("BEL", bel)
+                bound[cell] = bel
                 locked += 1
             handle.write(f"  {unit:<16}  {len(present):6d} cells  {absent:4d} absent  "
                          f"{hashlib.sha256(text).hexdigest()}\n")
-            for bel in placed.values():
-                taken.add(bel.split(".")[0])
 
-        # Without regions the cipher takes every slice and block RAM that
-        # holds no shell cell of the reference. A cipher cell beside a locked
-        # cell in one slice left a shell net unroutable (run 9).
-        if not table:
-            ctx.createRectangularRegion("cipher", 0, 0, 0, 0)
-            free = 0
-            for bel in ctx.getBels():
-                kind = ctx.getBelType(bel)
-                if kind in ("TRELLIS_COMB", "TRELLIS_RAMW", "TRELLIS_FF", "DP16KD") and bel.split(".")[0] not in taken:
-                    ctx.addBelToRegion("cipher", bel)
-                    free += kind == "TRELLIS_COMB"
-            cipher_cells = [cell for unit, cells in members.items() if unit.startswith("cipher_") for cell in cells]
-            need = 0
-            for cell in cipher_cells:
-                kind = ctx.cells[cell].type
-                if kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
-                    ctx.constrainCellToRegion(cell, "cipher")
-                need += kind == "TRELLIS_COMB"
-            handle.write(f"\nCipher: {need} LUTs in {free} LUT sites of slices without a shell cell "
-                         f"({100.0 * need / free:.1f} %)\n")
-            if need > free:
-                raise RuntimeError(f"floorplan.py: the cipher needs {need} LUT sites, the slices without a shell cell hold {free}")
+        # The packer pairs a LUT that feeds several flip-flops with one of
+        # them, and the choice can differ between the variants. A locked
+        # flip-flop whose DI comes from a LUT in another slice position takes
+        # the same net on M instead, so the reference sites stay legal.
+        rewired = 0
+        for cell in bound:
+            info = ctx.cells[cell]
+            if info.type != "TRELLIS_FF":
+                continue
+            net = None
+            for item in info.ports:
+                if item.first == "DI":
+                    net = item.second.net
+            if net is None or net.driver.cell is None:
+                continue
+            site = bound[cell]
+            paired = site.replace(".FF", ".K")
+            if bound.get(net.driver.cell.name) == paired:
+                continue
+            name = net.name
+            ctx.disconnectPort(cell, "DI")
+            has_m = False
+            for item in info.ports:
+                has_m = has_m or item.first == "M"
+            if not has_m:
+                info.addInput("M")
+            ctx.connectPort(name, cell, "M")
+            info.setParam("SD", "0")
+            rewired += 1
+        handle.write(f"\n{rewired} locked flip-flops take their data on M instead of DI\n")
     print(f"floorplan.py: {locked} shell cells locked")
