@@ -9,26 +9,20 @@ engine freed no block of RX class 1 (host read data) after 48 had arrived, and
 nothing moved until the media RX reset at 23.03 ms took the link down again.
 The checker passed the run, because the model has no time limit.
 
-The short case `tests/cases/reset_media_tx_sweep.scn` shows the same kind of
-stop in 2.9 ms of simulated time. It fills LBAs 0 to 3F of volume 0, starts a
-sweep to key B with host reads of LBAs 24 to 3F and a host write of LBAs 20 to
-23 in flight, and resets the media TX domain for 2 us at 40 us into the sweep,
-while stripe 0 streams on class 2 and the host reads on class 1. Two host
-reads follow, and the final `D` needs the sweep and every read to finish. On
-the RTL of commit 8c87b13 the sweep writes LBAs 1 to 3 and 6 to F after the
-reset, never 4 and 5, and stops. The run as `make tb-ci` runs its cases
-(`scripts/run_cases.py`, `+timeout_ns=5000000`) ends as below.
+Three faults of the media read path after a media link loss were found, all
+in the RTL. Each loses a sweep frame or stops a read class, and the sweep
+then waits for good, because a sector in GRANT leaves that state only on its
+read result (`rtl/sweep/sweep_engine.v`, line 942) and its stripe keeps its
+lock. Host commands that meet the stripe wait behind the lock. None of the
+three is particular to the TX reset. A TX reset, an RX reset and a link drop
+all end in the same link loss, and the faults depend on which frames are in
+flight at that moment.
 
-    5000000 ns FAIL: run time-out after 5000000 ns at scenario line 77
-    reset_media_tx_sweep         FAIL      293.1 s  simulation exit 1: %Error: tb/tb_top.v:265: Verilog $stop | Aborting...
-
-Line 77 is the `D` after the reset. The last media writes in its log are
-these.
-
-    MWRITE 2754502 0 3 0 ...
-    MWRITE 2879588 0 6 0 ...
-    ...
-    MWRITE 2953528 0 f 0 ...
+| Fault | Where | Effect | Shown by |
+|---|---|---|---|
+| A: class switch in the cycle that takes a beat | `media_transport.v` lines 703 to 731 | two frames joined, the next frame of the class swallowed | `reset_media_tx_sweep` |
+| B: recovery frees the slot of a sector waiting to encrypt | `sweep_engine.v` lines 821 to 824 and 923 | the pending write later frees a slot granted to another sector | `reset_media_tx_sweep_plain` |
+| C: rest of a begun first block opens a frame after the loss | `media_transport.v` lines 203, 329 and 342, `frame_unpacker.v` lines 60 to 66 and 120 to 127 | a drain that only a later frame of its class can end, the other class never read | `sweep_full` on the RTL of 0962993 |
 
 ## 2 Bound
 
@@ -41,14 +35,22 @@ therefore resume within about 290 us of the end of the reset (200 + 80 + one
 frame of 8.9 us), and a read issued at the reset must complete within about
 412 us (200 + 211.7).
 
-In the failing run the first MEDIA_READ frame of the new session arrived
-202 us after the reset ended, within the bound. The host read at LBA 30
-completed after 418 us, 6 us over the estimate, which assumes a link that
-carries no sweep frames beside the read. Reads resume, but the sweep stops
-for good: two of its frames are lost and its stripe never completes. With the
-fix of section 4 the case ends at 3.61 ms.
+In the failing run of `reset_media_tx_sweep` the first MEDIA_READ frame of
+the new session arrived 202 us after the reset ended, within the bound. The
+host read at LBA 30 completed after 418 us, 6 us over the estimate, which
+assumes a link that carries no sweep frames beside the read. Reads resume,
+but the sweep stops for good. With the fixes of section 4 the case ends at
+3.61 ms.
 
-## 3 Cause
+The short cases end with a `D` that needs the sweep and every read to finish.
+The testbench's drain check (`+stall_ns`) cannot catch the stop, because it
+counts every block the partners receive, IDLE blocks included, and those keep
+flowing while the link is up. A faulty run therefore ends at the run time-out,
+which `make tb-ci` sets to 5 ms.
+
+## 3 Causes
+
+### 3.1 Class switch in the cycle that takes a beat (A)
 
 The media transport passes the MEDIA_READ frames of class 1 (host) and
 class 2 (sweep) through one `frame_unpacker`, and changes class only between
@@ -59,61 +61,147 @@ waits and `at_boundary` says that the last beat taken ended a block.
 (lines 714 to 716). In a cycle in which the unpacker takes the first beat of
 the next frame of the current class, `at_boundary` still holds 1 from the
 last beat of the previous frame, so the switch of lines 724 to 731 is made in
-that same cycle. The unpacker keeps the two words of that beat (held words,
-`rtl/sched/frame_unpacker.v`, line 160), and its next beats come from the
-other class. A probe in a private build showed this at 2,741.099 us in the
-short case. The first beat of the sweep frame of LBA 4 (header word
-5240_0400) was taken as the class went to host, and the next header entry
-joined it to the first beat of a host frame (5208_0500), which gave a header
-with a foreign epoch.
+that same cycle. The unpacker keeps the two words of that beat
+(`rtl/sched/frame_unpacker.v`, line 160) and its next beats come from the
+other class. A probe in a private build showed this at 2,741.099 us in
+`reset_media_tx_sweep` (times in ns).
 
-    2741099 take  class 2  sof  held 0   5240040000000004   consumer idle, at_boundary 1
-    2741110 take  class 1  sof  held 2   5208050000000035   class now 1
-    2741166 header id 40 index 4 epoch 0500, not current, drained
+    2741099 take   class 2, start of frame, 0 words held, 5240040000000004, consumer idle, at_boundary 1
+    2741110 take   class 1, start of frame, 2 words held, 5208050000000035, class now 1
+    2741166 header id 40, index 4, epoch 0500 (not current), drained
+    2747099 frame end, class 1, last block, no entry formed, no end item
+    2756088 header 00006213 (rest of the frame of LBA 4), drained
+    2762399 frame end, class 2, last block, no entry formed, no end item
+    2762444 header 5240050000000005 (LBA 5) taken inside the drain
 
-The joined frame is drained. It holds 1,042 words of the host frame after the
-sweep frame's two, so its last beat forms no entry, and the unpacker ends the
-frame without any end item (`frame_unpacker.v`, lines 162 to 181 form the end
-flags only on a beat that completes an entry). The drain therefore goes on
-through the next frame of that class as well. Later the rest of the sweep
-frame of LBA 4 is taken as a new frame, because every beat of a first block
-carries the start-of-frame flag (line 62). That frame is also 2 words short,
-also ends without an end item, and its drain swallows the sweep frame of
-LBA 5.
-
-    2747099 frame end, class 1, last block, no entry formed
-    2756088 header 0000_6213 (rest of LBA 4), drained
-    2762399 frame end, class 2, last block, no entry formed
-    2762444 header 5240_0500 (LBA 5) taken inside the drain
-
-A sector whose frame is lost stays in GRANT, which only a read result leaves
-(`rtl/sweep/sweep_engine.v`, line 942), so stripe 0 never completes and its
-lock stays. Host commands that meet the stripe wait behind the lock. When the
-drain has no later frame of its class to end on, it waits indefinitely with
-that class selected, the other class is never read again, and its RX FIFO
-fills. That is the class 1 stop of `sweep_full` run 2, which ended only when
-the next link loss flushed the unpacker.
+The joined header gets the epoch from the other frame's first word, so it is
+drained. The joined frame holds 1,042 words of the host frame after the sweep
+frame's two, so its last beat completes no entry, and the unpacker ends the
+frame without any end item, because lines 162 to 181 set the end flags only
+on a beat that forms an entry. The drain runs on through the next frame of
+that class. The rest of the sweep frame of LBA 4 is later taken as a new
+frame, because every beat of a first block carries the start-of-frame flag
+(line 62). It is 2 words short as well, and its drain swallows the sweep
+frame of LBA 5. After the reset the sweep writes LBAs 1 to 3 and 6 to F and
+never 4 and 5.
 
 The window is one cycle: the consumer must become idle in exactly the cycle
-in which the next frame of its class begins, while the other class waits.
-In steady streaming the unpacker takes the next frame's first beat while the
+in which the next frame of its class begins, while the other class waits. In
+steady streaming the unpacker takes the next frame's first beat while the
 previous frame is still in the decrypt lane, so the flag is low long before
 the consumer is idle. After a media link loss both classes are queued at once
 and the old session's frames are drained at one entry a cycle, which makes
-the coincidence likely. Nothing in it is particular to the TX reset: the same
-scenario with a 3 us media link drop or a media RX reset in place of the TX
-reset was also run (section 5). The fault is in the RTL of the media
-transport and the frame unpacker, not in the partner or bridge models.
+the coincidence likely.
 
-## 4 Proposed fix
+### 3.2 Recovery frees the slot of a sector waiting to encrypt (B)
 
-The RTL is frozen, so the change below is not committed. It forbids a class
-switch in a cycle that takes a beat, which leaves every other cycle as
-before.
+With the reset 35 us into the sweep, LBA 2 had been decrypted and its encrypt
+request (`se_valid`) waited for the lane, which a host write held. When the
+stripe recovers after the loss (`recover`, `sweep_engine.v` line 905), every
+sweep slot of the stripe is freed (line 824) and every sector not yet
+acknowledged goes back to WANT (line 923), LBA 2 included. The encrypt
+request is not withdrawn. The lane took it when the session reopened, the
+sector went to WRITE from slot 2, which the sweep no longer owned, and that
+slot was granted again to LBA 3 two grants later. The end of the LBA 2 frame
+then freed slot 2 a second time (line 821), and the slot went to LBA 7. The
+frame of LBA 3 found no slot for its index, the sweep answered the grant
+check with `sq_ok` 0 (line 335), and the frame was dropped as a protocol
+error. Probe lines from a private build with fix A (times in ns, sector
+states of stripe 0 from LBA 7 down to LBA 0, 1 WANT, 3 GRANT, 4 PLAIN,
+5 WRITE, 6 ACK, slot flags from slot 5 down to slot 0):
+
+    2483099 sectors 23333456  slots 111111
+    2485255 link lost
+    2498266 sectors 11111111  slots 000000   recovery: every slot freed
+    2644977 encrypt job for LBA 2 from slot 20 (sweep slot 2) accepted, LBA 2 to WRITE
+    2652066 LBA 3 granted sweep slot 2
+    2654655 frame of LBA 2 ended, sweep slot 2 freed
+    2654666 sweep slot 2 granted to LBA 7
+    2720255 header id 40 index 3, epoch current, sq_ok 0, dropped
+
+The halt path already keeps a sector whose encrypt request is pending (line
+823). The recovery has no such exception. The staging slot checker did not
+flag the double free, because it follows the engine's own flags and the
+second owner of slot 2 was granted after the free.
+
+### 3.3 Rest of a begun first block after the loss (C)
+
+The RX FIFO reads a block that it has begun to its end after a link loss
+(`rtl/link/link_rx_fifo.v`, lines 10 to 14), so beats of that block reach the
+media transport after its one-cycle `link_lost` pulse has flushed the input
+buffers (lines 203, 329 and 342). The unpacker assumes that the next beat
+after a flush starts a block (`frame_unpacker.v`, lines 120 to 127). If the
+begun block is the first block of a frame, every one of its beats carries the
+start-of-frame flag, and the first beat after the flush opens a frame in the
+middle of the block (line 62). Its header is garbage and is drained, and the
+rest of its frame was freed by the FIFO's flush, so the drain can end only on
+the next frame of that class. When that class is the sweep's, the sweep waits
+for the transport to go idle before it recovers and asks again
+(`sweep_engine.v` line 905), the transport cannot go idle while the drain is
+open, and the other class is never read. Host reads waiting for the same
+idle (`command_scheduler.v` line 1744) do not complete either.
+
+`sweep_full` was run again on the RTL of 0962993 with a probe on the media
+transport, which printed its state every 100 us and at each change of the
+link. At the reset the host class was being read and the sweep class had 4
+beats granted and not yet taken. After the link came back the transport sat
+in a drain with the sweep class selected and that class empty, and 48 host
+blocks were committed and none freed until the probe run was stopped at
+22.7 ms.
+
+    21531021000 link down  class 1 committed 22 freed 4095  class 2 committed 500 freed 452 pending 4  state DATA, host class
+    21686532000 link up    class 1 committed 22 freed 22    class 2 committed 500 freed 500  state DRAIN, sweep class
+    22700010000 tick       class 1 committed 70 freed 22 pending 4  class 2 committed 500 freed 500  state DRAIN, sweep class
+
+The probe also watched for fault A and saw none in this run. The state fits
+fault C and neither of the others, but no beat-level trace of this run was
+taken, so that the drain was opened by the rest of a first block is inferred
+from the state and the code. On the RTL of commit
+8c87b13 the same `sweep_full` scenario passed with media traffic back 157 us
+after the reset, because its timing no longer puts a first block in flight
+at that moment.
+
+## 4 Proposed fixes
+
+The RTL is frozen, so the changes below are not committed. Fix A forbids a
+class switch in a cycle that takes a beat. Fix B leaves a sector whose encrypt
+request is pending, and its slot, out of the recovery, as the halt path does.
+Fix C keeps the three input buffers of the media transport in flush while the
+link is down, so the rest of a begun block is taken and dropped before the
+unpacker, and the first beat after UP starts a block. The unpacker itself is
+still flushed by the one-cycle pulse, so a frame cut by the loss ends at once
+and the transport goes idle during the outage as before.
 
 ```diff
 --- a/rtl/sched/media_transport.v
 +++ b/rtl/sched/media_transport.v
+@@ -200,7 +200,7 @@
+     skid_buffer #(.WIDTH(67)) u_control_input (
+         .clk       (clk_core),
+         .rst_n     (rst_n),
+-        .flush     (link_lost),
++        .flush     (!link_up),
+         .in_valid  (rx_valid[0]),
+         .in_ready  (rx_ready[0]),
+         .in_way    (1'b1),
+@@ -326,7 +326,7 @@
+     skid_buffer #(.WIDTH(67)) u_host_input (
+         .clk       (clk_core),
+         .rst_n     (rst_n),
+-        .flush     (link_lost),
++        .flush     (!link_up),
+         .in_valid  (rx_valid[1]),
+         .in_ready  (rx_ready[1]),
+         .in_way    (1'b1),
+@@ -339,7 +339,7 @@
+     skid_buffer #(.WIDTH(67)) u_sweep_input (
+         .clk       (clk_core),
+         .rst_n     (rst_n),
+-        .flush     (link_lost),
++        .flush     (!link_up),
+         .in_valid  (rx_valid[2]),
+         .in_ready  (rx_ready[2]),
+         .in_way    (1'b1),
 @@ -699,8 +699,11 @@
          end
      end
@@ -137,8 +225,73 @@ before.
                  at_boundary <= class_last;
  
              if (header_taken) begin
+--- a/rtl/sweep/sweep_engine.v
++++ b/rtl/sweep/sweep_engine.v
+@@ -821,7 +821,7 @@
+             slot_done[q] = (event_write && sf_slot == q[2:0]) ||
+                            (fail_encrypt && refused_slot == q[2:0]) ||
+                            (!writing && is_plain[slot_entry] && !(se_valid && se_entry == slot_entry)) ||
+-                           recover[slot_stripe[q]];
++                           (recover[slot_stripe[q]] && !(se_valid && se_entry == slot_entry));
+         end
+     end
+ 
+@@ -920,7 +920,8 @@
+             here       = k[3:0];
+             hit_own     = (release_go || insert_go) && (plan_stripe == here[3]);
+             value_own   = (insert_go && plan_mask[here[2:0]]) ? SEC_WANT : SEC_NONE;
+-            hit_recover = recover[here[3]] && (is_req[k] || is_grant[k] || is_plain[k] || is_ack[k]);
++            hit_recover = recover[here[3]] && (is_req[k] || is_grant[k] || is_plain[k] || is_ack[k]) &&
++                          !(se_valid && se_entry == here);
+ 
+             hit_encrypt   = se_valid && se_ready && (se_entry == here);
+             value_encrypt = se_refused ? SEC_WANT : SEC_WRITE;
 ```
 
-With this change applied to a private copy of the RTL under `build/fix/`, the
-short case ran to its end at 3.6 ms and the checker passed it (17 commands,
-5 register reads, 64 media sectors).
+A fourth change would make the unpacker close a frame that ends on a beat
+forming no entry with an extra end-bad item, as its header comment promises
+for every cut frame. With fixes A and C no such frame reaches it, so the
+change only hardens it and was not built.
+
+## 5 Runs
+
+The runs below used Verilator 5.046 binaries built by the rule of `tb/tb.mk`
+from the RTL named. Private builds copied `rtl/` under `build/` with the
+fixes applied. Probe builds added a monitor module to a copy of `tb_top.v`
+in `build/` and are not committed.
+
+Each run and its result are listed below. A time-out is the run limit given
+as `+timeout_ns`. The scenario offsets name the time from the sweep start to
+the disruption.
+
+| Run | RTL | Result |
+|---|---|---|
+| `sweep_full`, probe build | 0962993 | after the TX reset at 21.53 ms, 48 class 1 blocks committed and none freed, the transport in a sweep-class drain; stopped by hand at 22.7 ms |
+| `sweep_full`, probe build | 8c87b13 | PASS, 397 commands, 16 register reads, 1024 media sectors; media reads back 157 us after the TX reset; 28 ms simulated in 1,841 s |
+| `reset_media_tx_sweep`, `scripts/run_cases.py` as in `make tb-ci` | 8c87b13 | FAIL, run time-out after 5,000,000 ns at line 77; LBAs 4 and 5 never rewritten |
+| `reset_media_tx_sweep` | fix A | PASS, 17 commands, 5 register reads, 64 media sectors, ends at 3.61 ms |
+| `reset_media_tx_sweep` | fixes A and B | PASS, the same |
+| `reset_media_tx_sweep_plain`, probe build | 8c87b13 | LBA 3 never rewritten, the sweep stops after LBA F |
+| `reset_media_tx_sweep_plain` | fix A | run time-out after 5,000,000 ns; LBA 3 never rewritten |
+| `reset_media_tx_sweep_plain` | fixes A and B | PASS, 17 commands, 5 register reads, 64 media sectors, ends at 3.59 ms |
+| the same scenario at 45, 90 and 140 us, probe builds | 8c87b13 | PASS each |
+| link drop of 3 us in place of the reset at 35 us, probe build | 8c87b13 | LBA 3 never rewritten |
+| the same | fix A | run time-out after 5,000,000 ns; LBA 3 never rewritten |
+| link drop at 40 us, and media RX reset at 40 us, probe builds | 8c87b13 | no frame lost; both reached the end of the sweep before their 3.4 ms run limit, so neither was checked |
+
+## 6 Not run or not checked
+
+Fix C was checked only by the two short cases, and fix B only by
+`reset_media_tx_sweep_plain`. No case shows fault C on the current RTL, so
+fix C is not shown to cure the stop of run 2. Variant G, the Icarus run and
+the line coverage were not run with these cases or fixes. The two cases are
+not in `tests/ci_cases.txt`. They fail on the current RTL, so they belong
+in `tests/known_misses.txt` until the fixes are placed.
+
+The bridge model keeps the read frames it queued before a SESSION_OPEN and
+sends them after it, and it reads the epoch, LBA and sent count of a frame
+from the request id when the frame is sent. A frame queued for a dropped read
+and sent after a new READ_REQ with the same id would carry the new epoch and
+count against the new request, which would end it one frame early. In the
+runs above the old frames left before the new READ_REQ, with their old epoch,
+except that one old frame of id 40 counted against the new request of id 40.
