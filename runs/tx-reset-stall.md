@@ -13,10 +13,12 @@ Three faults of the media read path after a media link loss were found, all
 in the RTL. Each loses a sweep frame or stops a read class, and the sweep
 then waits for good, because a sector in GRANT leaves that state only on its
 read result (`rtl/sweep/sweep_engine.v`, line 942) and its stripe keeps its
-lock. Host commands that meet the stripe wait behind the lock. None of the
-three is particular to the TX reset. A TX reset, an RX reset and a link drop
-all end in the same link loss, and the faults depend on which frames are in
-flight at that moment.
+lock. Host commands that meet the stripe wait behind the lock. A TX reset,
+an RX reset and a link drop all end in the same link loss in the core, and
+what each fault needs is a particular set of frames in flight at that moment.
+Fault B was also hit with a 3 us link drop in place of the reset. Faults A and
+C were seen only after TX resets, but nothing in them depends on the domain
+that was reset.
 
 | Fault | Where | Effect | Shown by |
 |---|---|---|---|
@@ -49,6 +51,8 @@ flowing while the link is up. A faulty run therefore ends at the run time-out,
 which `make tb-ci` sets to 5 ms.
 
 ## 3 Causes
+
+Line numbers are those of commit 8c87b13.
 
 ### 3.1 Class switch in the cycle that takes a beat (A)
 
@@ -141,13 +145,21 @@ for the transport to go idle before it recovers and asks again
 open, and the other class is never read. Host reads waiting for the same
 idle (`command_scheduler.v` line 1744) do not complete either.
 
+The credit that stops is that of class 1 on the media link. With the sweep
+class selected, `read_ready` holds the host input buffer closed
+(`media_transport.v` line 377), the class 1 output buffer of the RX FIFO
+fills to 4 beats and stops the reads of that class (`link_rx_fifo.v`,
+line 253), no class 1 block reaches its last beat and is freed (lines 301
+to 306), and the advertised limit stays at the capacity of 48 blocks that it
+had at UP (line 183). The bridge sends 48 blocks and then has no credit.
+
 `sweep_full` was run again on the RTL of 0962993 with a probe on the media
 transport, which printed its state every 100 us and at each change of the
 link. At the reset the host class was being read and the sweep class had 4
 beats granted and not yet taken. After the link came back the transport sat
 in a drain with the sweep class selected and that class empty, and 48 host
 blocks were committed and none freed until the probe run was stopped at
-22.7 ms.
+22.7 ms (times in ps).
 
     21531021000 link down  class 1 committed 22 freed 4095  class 2 committed 500 freed 452 pending 4  state DATA, host class
     21686532000 link up    class 1 committed 22 freed 22    class 2 committed 500 freed 500  state DRAIN, sweep class
@@ -156,10 +168,10 @@ blocks were committed and none freed until the probe run was stopped at
 The probe also watched for fault A and saw none in this run. The state fits
 fault C and neither of the others, but no beat-level trace of this run was
 taken, so that the drain was opened by the rest of a first block is inferred
-from the state and the code. On the RTL of commit
-8c87b13 the same `sweep_full` scenario passed with media traffic back 157 us
-after the reset, because its timing no longer puts a first block in flight
-at that moment.
+from the state and the code. On the RTL of commit 8c87b13 the same
+`sweep_full` scenario passed, with media traffic back 157 us after the reset.
+Its timing differs from that of 0962993, and what was in flight at its reset
+was not probed.
 
 ## 4 Proposed fixes
 
@@ -268,22 +280,28 @@ the disruption.
 |---|---|---|
 | `sweep_full`, probe build | 0962993 | after the TX reset at 21.53 ms, 48 class 1 blocks committed and none freed, the transport in a sweep-class drain; stopped by hand at 22.7 ms |
 | `sweep_full`, probe build | 8c87b13 | PASS, 397 commands, 16 register reads, 1024 media sectors; media reads back 157 us after the TX reset; 28 ms simulated in 1,841 s |
+| `sweep_full`, probe build | fix A | PASS, the same counts; 28 ms simulated in 2,343 s |
 | `reset_media_tx_sweep`, `scripts/run_cases.py` as in `make tb-ci` | 8c87b13 | FAIL, run time-out after 5,000,000 ns at line 77; LBAs 4 and 5 never rewritten |
 | `reset_media_tx_sweep` | fix A | PASS, 17 commands, 5 register reads, 64 media sectors, ends at 3.61 ms |
 | `reset_media_tx_sweep` | fixes A and B | PASS, the same |
-| `reset_media_tx_sweep_plain`, probe build | 8c87b13 | LBA 3 never rewritten, the sweep stops after LBA F |
+| `reset_media_tx_sweep` | fixes A, B and C | PASS, the same |
+| `reset_media_tx_sweep_plain`, `scripts/run_cases.py` as in `make tb-ci` | 8c87b13 | FAIL, run time-out after 5,000,000 ns at line 77; LBA 3 never rewritten, the sweep stops after LBA F; 348.2 s |
 | `reset_media_tx_sweep_plain` | fix A | run time-out after 5,000,000 ns; LBA 3 never rewritten |
 | `reset_media_tx_sweep_plain` | fixes A and B | PASS, 17 commands, 5 register reads, 64 media sectors, ends at 3.59 ms |
+| `reset_media_tx_sweep_plain` | fixes A, B and C | PASS, the same |
 | the same scenario at 45, 90 and 140 us, probe builds | 8c87b13 | PASS each |
 | link drop of 3 us in place of the reset at 35 us, probe build | 8c87b13 | LBA 3 never rewritten |
 | the same | fix A | run time-out after 5,000,000 ns; LBA 3 never rewritten |
+| the same | fixes A and B | PASS, 17 commands, 5 register reads, 64 media sectors |
 | link drop at 40 us, and media RX reset at 40 us, probe builds | 8c87b13 | no frame lost; both reached the end of the sweep before their 3.4 ms run limit, so neither was checked |
 
 ## 6 Not run or not checked
 
-Fix C was checked only by the two short cases, and fix B only by
-`reset_media_tx_sweep_plain`. No case shows fault C on the current RTL, so
-fix C is not shown to cure the stop of run 2. Variant G, the Icarus run and
+Fix C was checked only by the two short cases, and fix B by
+`reset_media_tx_sweep_plain` and the link-drop scenario. `sweep_full` with
+all three fixes was started but had not finished when this record was
+written, so `sweep_full` passes only with fix A. No case shows fault C on the
+current RTL, so fix C is not shown to cure the stop of run 2. Variant G, the Icarus run and
 the line coverage were not run with these cases or fixes. The two cases are
 not in `tests/ci_cases.txt`. They fail on the current RTL, so they belong
 in `tests/known_misses.txt` until the fixes are placed.
