@@ -273,8 +273,9 @@ fixes applied. Probe builds added a monitor module to a copy of `tb_top.v`
 in `build/` and are not committed.
 
 Each run and its result are listed below. A time-out is the run limit given
-as `+timeout_ns`. The scenario offsets name the time from the sweep start to
-the disruption.
+as `+timeout_ns`. The probe runs used the scenario lines of the committed
+cases without their comment lines, and a variant names the one line that it
+changes, with the reset time counted from the sweep start.
 
 | Run | RTL | Result |
 |---|---|---|
@@ -289,22 +290,22 @@ the disruption.
 | `reset_media_tx_sweep_plain` | fix A | run time-out after 5,000,000 ns; LBA 3 never rewritten |
 | `reset_media_tx_sweep_plain` | fixes A and B | PASS, 17 commands, 5 register reads, 64 media sectors, ends at 3.59 ms |
 | `reset_media_tx_sweep_plain` | fixes A, B and C | PASS, the same |
-| the same scenario at 45, 90 and 140 us, probe builds | 8c87b13 | PASS each |
-| link drop of 3 us in place of the reset at 35 us, probe build | 8c87b13 | LBA 3 never rewritten |
+| `reset_media_tx_sweep` with the reset at 45, 90 and 140 us, probe builds | 8c87b13 | PASS each |
+| `reset_media_tx_sweep_plain` with a 3 us link drop in place of the reset, probe build | 8c87b13 | LBA 3 never rewritten |
 | the same | fix A | run time-out after 5,000,000 ns; LBA 3 never rewritten |
 | the same | fixes A and B | PASS, 17 commands, 5 register reads, 64 media sectors |
-| link drop at 40 us, and media RX reset at 40 us, probe builds | 8c87b13 | no frame lost; both reached the end of the sweep before their 3.4 ms run limit, so neither was checked |
+| `reset_media_tx_sweep` with a 3 us link drop, and with a media RX reset, in place of the TX reset, probe builds | 8c87b13 | no frame lost; both reached the end of the sweep before their 3.4 ms run limit, so neither was checked |
 
 ## 6 Not run or not checked
 
 Fix C was checked only by the two short cases, and fix B by
-`reset_media_tx_sweep_plain` and the link-drop scenario. `sweep_full` with
-all three fixes was started but had not finished when this record was
-written, so `sweep_full` passes only with fix A. No case shows fault C on the
-current RTL, so fix C is not shown to cure the stop of run 2. Variant G, the Icarus run and
-the line coverage were not run with these cases or fixes. The two cases are
-not in `tests/ci_cases.txt`. They fail on the current RTL, so they belong
-in `tests/known_misses.txt` until the fixes are placed.
+`reset_media_tx_sweep_plain` and its link-drop variant. `sweep_full` with all
+three fixes was started but had not finished when this record was written,
+so `sweep_full` is shown to pass only with fix A. No case shows fault C on
+the current RTL, so fix C is not shown to cure the stop of run 2. Variant G,
+the Icarus run and the line coverage were not run with these cases or fixes.
+The two cases are not in `tests/ci_cases.txt`. They fail on the current RTL,
+so they belong in `tests/known_misses.txt` until the fixes are placed.
 
 The bridge model keeps the read frames it queued before a SESSION_OPEN and
 sends them after it, and it reads the epoch, LBA and sent count of a frame
