@@ -67,7 +67,7 @@ the next frame of the current class, `at_boundary` still holds 1 from the
 last beat of the previous frame, so the switch of lines 724 to 731 is made in
 that same cycle. The unpacker keeps the two words of that beat
 (`rtl/sched/frame_unpacker.v`, line 160) and its next beats come from the
-other class. A probe in a private build showed this at 2,741.099 us in
+other class. A probe build showed this at 2,741.099 us in
 `reset_media_tx_sweep` (times in ns).
 
     2741099 take   class 2, start of frame, 0 words held, 5240040000000004, consumer idle, at_boundary 1
@@ -99,20 +99,20 @@ the coincidence likely.
 
 ### 3.2 Recovery frees the slot of a sector waiting to encrypt (B)
 
-With the reset 35 us into the sweep, LBA 2 had been decrypted and its encrypt
-request (`se_valid`) waited for the lane, which a host write held. When the
-stripe recovers after the loss (`recover`, `sweep_engine.v` line 905), every
-sweep slot of the stripe is freed (line 824) and every sector not yet
-acknowledged goes back to WANT (line 923), LBA 2 included. The encrypt
-request is not withdrawn. The lane took it when the session reopened, the
-sector went to WRITE from slot 2, which the sweep no longer owned, and that
-slot was granted again to LBA 3 two grants later. The end of the LBA 2 frame
-then freed slot 2 a second time (line 821), and the slot went to LBA 7. The
-frame of LBA 3 found no slot for its index, the sweep answered the grant
-check with `sq_ok` 0 (line 335), and the frame was dropped as a protocol
-error. Probe lines from a private build with fix A (times in ns, sector
-states of stripe 0 from LBA 7 down to LBA 0, 1 WANT, 3 GRANT, 4 PLAIN,
-5 WRITE, 6 ACK, slot flags from slot 5 down to slot 0):
+With the reset 35 us into the sweep, LBA 2 had been decrypted, and its
+encrypt request (`se_valid`) had not been taken when the link went down. When
+the stripe recovers after the loss (`recover`, `sweep_engine.v` line 905),
+every sweep slot of the stripe is freed (line 824) and every sector not yet
+acknowledged goes back to WANT (line 923), LBA 2 included. The encrypt request
+is not withdrawn. It was taken when the session reopened, the sector went to
+WRITE from slot 2, which the sweep no longer owned, and the third grant of the
+new session gave that slot to LBA 3. The end of the LBA 2 frame then freed
+slot 2 a second time (line 821), and the slot went to LBA 7. The frame of
+LBA 3 found no slot for its index, the sweep answered the grant check with
+`sq_ok` 0 (line 335), and the frame was dropped as a protocol error. Probe
+lines from a private build with fix A are given below (times in ns, sector
+states of stripe 0 from LBA 7 down to LBA 0 with 1 WANT, 2 REQ, 3 GRANT,
+4 PLAIN, 5 WRITE and 6 ACK, slot flags from sweep slot 5 down to 0).
 
     2483099 sectors 23333456  slots 111111
     2485255 link lost
