@@ -125,8 +125,8 @@ states of stripe 0 from LBA 7 down to LBA 0 with 1 WANT, 2 REQ, 3 GRANT,
 
 While the write of LBA 2 still read staging slot 20, the same slot was
 granted to the read of LBA 3, so a frame of LBA 3 that arrived first would
-have overwritten the plaintext of LBA 2. Here it came 66 us after the write
-had read its slot. The halt path already keeps a sector whose encrypt request
+have overwritten the plaintext of LBA 2. Here it came 66 us after the frame
+of LBA 2 had ended. The halt path already keeps a sector whose encrypt request
 is pending (line 823). The recovery has no such exception. The staging slot checker did not
 flag the double free, because it follows the engine's own flags and the
 second owner of slot 2 was granted after the free.
