@@ -79,14 +79,14 @@ other class. A probe build showed this at 2,741.099 us in
     2762444 header 5240050000000005 (LBA 5) taken inside the drain
 
 The joined header gets the epoch from the other frame's first word, so it is
-drained. The joined frame holds 1,042 words of the host frame after the sweep
-frame's two, so its last beat completes no entry, and the unpacker ends the
-frame without any end item, because lines 162 to 181 set the end flags only
-on a beat that forms an entry. The drain runs on through the next frame of
-that class. The rest of the sweep frame of LBA 4 is later taken as a new
-frame, because every beat of a first block carries the start-of-frame flag
-(line 62). It is 2 words short as well, and its drain swallows the sweep
-frame of LBA 5. After the reset the sweep writes LBAs 1 to 3 and 6 to F and
+drained. The joined frame holds the sweep frame's 2 words and all 1,044 of
+the host frame, 2 more than a whole number of 4-word entries, so its last
+beat completes no entry, and the unpacker ends the frame without any end
+item, because lines 162 to 181 set the end flags only on a beat that forms an
+entry. The drain runs on through the next frame of that class. The rest of
+the sweep frame of LBA 4 is later taken as a new frame, because every beat of
+a first block carries the start-of-frame flag (line 62). Its 1,042 words also
+leave 2 over, and its drain swallows the sweep frame of LBA 5. After the reset the sweep writes LBAs 1 to 3 and 6 to F and
 never 4 and 5.
 
 The window is one cycle: the consumer must become idle in exactly the cycle
