@@ -285,6 +285,7 @@ changes, with the reset time counted from the sweep start.
 | `sweep_full`, probe build | 0962993 | after the TX reset at 21.53 ms, 48 class 1 blocks committed and none freed, the transport in a sweep-class drain; stopped by hand at 22.7 ms |
 | `sweep_full`, probe build | 8c87b13 | PASS, 397 commands, 16 register reads, 1024 media sectors; media reads back 157 us after the TX reset; 28 ms simulated in 1,841 s |
 | `sweep_full`, probe build | fix A | PASS, the same counts; 28 ms simulated in 2,343 s |
+| `sweep_full` | fixes A, B and C | PASS, the same counts; 28 ms simulated in 1,954 s |
 | `reset_media_tx_sweep`, `scripts/run_cases.py` as in `make tb-ci` | 8c87b13 | FAIL, run time-out after 5,000,000 ns at line 77; LBAs 4 and 5 never rewritten |
 | `reset_media_tx_sweep` | fix A | PASS, 17 commands, 5 register reads, 64 media sectors, ends at 3.61 ms |
 | `reset_media_tx_sweep` | fixes A and B | PASS, the same |
@@ -302,10 +303,9 @@ changes, with the reset time counted from the sweep start.
 ## 6 Not run or not checked
 
 Fix C was checked only by the two short cases, and fix B by
-`reset_media_tx_sweep_plain` and its link-drop variant. `sweep_full` with all
-three fixes was started but had not finished when this record was written,
-so `sweep_full` is shown to pass only with fix A. No case shows fault C on
-the current RTL, so fix C is not shown to cure the stop of run 2. Variant G,
+`reset_media_tx_sweep_plain` and its link-drop variant. `sweep_full` passes
+with fix A alone and with all three fixes. No case shows fault C on the
+current RTL, so fix C is not shown to cure the stop of run 2. Variant G,
 the Icarus run and the line coverage were not run with these cases or fixes.
 The two cases are not in `tests/ci_cases.txt`. They fail on the current RTL,
 so they belong in `tests/known_misses.txt` until the fixes are placed.
