@@ -464,3 +464,55 @@ Meanwhile G placed without regions on seed 2 met every clock (run 7 of
 `runs/pnr-g.md`), so its placement became the reference for the shell, and
 the floorplan is now fixed by locking the shell to its maps (Specification,
 section 8.12).
+
+## Run 9: commit 8c87b13 locked to the G reference
+
+The X netlist of commit 8c87b13 was placed and routed on seeds 1 to 4 with
+every shell and glue cell bound to its site in the maps of G seed 2 of run 7
+(`LOCK=<maps>`, no regions), so only the X cipher was placed.
+
+    make -j4 VARIANT=x FLOW_DIR=build/flow/x-locked REGIONS= LOCK=<G seed 2 maps> SEEDS="1 2 3 4" flow-seeds
+
+The first attempt failed routing on all four seeds on the same shell net:
+
+    Warning: Failed to find a route for arc 1 of net u_shell.u_host_transport.rx_last_LUT4_C_1_Z[66].
+    ERROR: Routing design failed.
+
+That LUT feeds two flip-flops. G's packer paired it with `spare_data_..._Q_65`
+(DI, in its own slice) and fed the other through M, while X's packer paired
+it with the other one (DI, SD 1), so the G sites put that DI input in another
+slice, out of reach of its LUT. A second attempt that kept the cipher out of
+every shell slice failed the same way. The lock now moves the net of such a
+flip-flop from DI to M (SD 0) at the reference site, which it did for 149
+locked X flip-flops, and all four seeds then routed.
+
+| Clock (MHz; ns; ns)          | Required | Seed 1               | Seed 2               | Seed 3               | Seed 4               |
+|------------------------------|----------|----------------------|----------------------|----------------------|----------------------|
+| clk_core                     | 90       | 98.94; 1.004; 0.408  | 99.57; 1.068; 0.408  | 99.53; 1.064; 0.408  | 97.84; 0.890; 0.408  |
+| clk_sram                     | 150      | 232.07; 2.357; 0.408 | 229.62; 2.311; 0.408 | 229.10; 2.301; 0.408 | 228.83; 2.296; 0.408 |
+| u_shell.u_host_link.rx_sclk  | 150      | 194.67; 1.529; 0.408 | 190.55; 1.418; 0.408 | 192.23; 1.464; 0.408 | 191.17; 1.435; 0.408 |
+| u_shell.u_host_link.tx_sclk  | 150      | 194.17; 1.516; 0.408 | 194.17; 1.516; 0.408 | 195.39; 1.548; 0.408 | 194.17; 1.516; 0.408 |
+| u_shell.u_media_link.rx_sclk | 150      | 202.80; 1.735; 0.408 | 198.73; 1.634; 0.408 | 200.36; 1.675; 0.408 | 194.82; 1.533; 0.408 |
+| u_shell.u_media_link.tx_sclk | 150      | 184.95; 1.259; 0.408 | 184.88; 1.257; 0.408 | 186.19; 1.295; 0.408 | 184.95; 1.259; 0.409 |
+| qspi_sck                     | 50       | 166.44; 13.992; 0.408 | 167.87; 14.043; 0.408 | 172.59; 14.206; 0.408 | 166.94; 14.010; 0.408 |
+
+Every seed meets every clock, setup and hold, and each seed's 100,984
+arrivals equal the analyser's. With the shell fixed the word clocks vary by
+at most 8 MHz between seeds, against 47 MHz in the free run 7. The maps
+check (`placement_maps.py --reference`) found no shell or glue cell off its
+reference site on any seed, and the shell maps of the four seeds have equal
+hashes, while the cipher maps differ:
+
+| Map             | Seeds 1 to 4   | G reference   |
+|-----------------|----------------|---------------|
+| link_host       | 490e34a602de   | 490e34a602de  |
+| glue            | 4588f66ea769   | 4588f66ea769  |
+| scheduler       | 9a88384bcb18   | 206fe388fdad (6 cells more) |
+| media_transport | 0b94ee4490fd   | 5a6a25e4e08d (231 cells more) |
+| cipher_xts      | c8fb3ab57035, 568f51c216dd, c27c79e7134f, 837a1cf715cb | - |
+
+The other eight shell maps equal the reference as link_host does. The
+scheduler and media transport maps are the reference maps less the 237 cells
+that X's synthesis removes. `pnr-x-run9-seed1-units.png` colours each tile
+of seed 1 by unit. No bitstream was packed from this run; the release run
+packs them.
