@@ -148,6 +148,7 @@ rates: $(RATE_BINARY)
 	done; exit $$status
 
 release-x:
-	$(MAKE) VARIANT=x SEEDS="1 2 3 4" flow-locked
+	$(MAKE) VARIANT=x SEEDS="1 2 3 4" flow-locked flow-regions
+	$(MAKE) VARIANT=x FLOW_DIR=build/flow/x-locked SEED=1 REGIONS= LOCK=$(REF_MAPS) flow-io-budget
 
 release: release-x four-state coverage netlist-smoke rates

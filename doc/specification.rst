@@ -3139,11 +3139,16 @@ without regions on seed 2 met every clock, setup and hold (run 7 of the
 place-and-route record of G), and its unit maps are the reference. A run
 with ``LOCK=<map folder>`` binds every shell and glue cell to its reference
 site before placement, so only the cipher is placed, and the cipher may use
-only the slices and block RAMs that hold no shell cell. The X netlist lacks
+every site that the shell leaves free. The X netlist lacks
 237 shell cells of G, flip-flops whose only loads are G cipher inputs (the
 decrypt tag and nonce and the volume of a job), which synthesis removes, so
-the X shell is the G shell less those cells. Every locked run checks that
-each shell and glue cell sits on its reference site.
+the X shell is the G shell less those cells. Where a LUT feeds two
+flip-flops the packer pairs it with one of them, and X and G can choose
+differently, so a locked flip-flop whose DI input would come from a LUT in
+another slice takes the same net on M instead (149 of them in X). Every
+locked run checks that each shell and glue cell sits on its reference site.
+Placed this way, X met every clock on seeds 1 to 4 with the same shell map
+hashes on every seed (run 9 of the place-and-route record).
 
 The regions below are drawn from the reference maps by
 ``flow/draw_regions.py``. Each logic tile goes to the unit with the most LUTs
@@ -3243,9 +3248,9 @@ to X119, Y39 to Y57), about 38 rows above its pins in bank 4, and its QSPI
 paths keep 14 ns of setup slack at 50 MHz in the reference. The host link's receive side and the management port therefore do
 not sit beside their banks, as the architecture places them.
 
-The slices without a shell cell hold 42,488 LUT sites, so the G cipher fills
-91.3 % of them and the X cipher 67.5 %. In the reference the G cipher used
-3,111 LUTs inside shell slices. The architecture asks for the cipher to be
+The slices without a shell cell hold 42,488 LUT sites, and the G cipher
+also used 3,111 LUT sites inside shell slices in the reference. The
+architecture asks for the cipher to be
 sized for G at no more than 75 % fill, which needs 51,704 LUT sites and
 leaves 31,936 for the 34,802 LUTs of the shell and glue, so it cannot be met
 at the present shell size (section 8.1).
