@@ -126,11 +126,11 @@ The findings of the review are given below.
        table of 32 commands.
      - rate_host_3g6_limits, rate_host_3g6_1s_limits, rate_mixed_limits,
        with the bridge model at its latency limits
-     - On the RTL of commit deeea73 (run record Rate Runs), 4.04 and 4.06
-       Gb/s each way with 8-sector commands, and a sweep of 1.56 Gb/s beside
-       2.12 and 2.19 Gb/s of host traffic. 1-sector reads reach 3.58 Gb/s,
-       a listed miss (section 5, row 2). X only, the G rate cases are not
-       yet run.
+     - On the RTL of commit 8c87b13 (run record Rate Runs, release runs),
+       4.04 and 4.06 Gb/s each way with 8-sector commands, 3.67 and 3.64
+       Gb/s with 1-sector commands, and a sweep of 1.57 Gb/s beside 2.12 and
+       2.17 Gb/s of host traffic, all met. X only, the G rate cases run at
+       the bridge defaults.
    * - 6
      - The sweep holds a stripe and has read part of it when the SRAM domain
        resets alone. The entries are lost while the core side goes on. A
@@ -502,8 +502,9 @@ third.
        same half (Specification, sections 5.1 and 8.5).
      - rate_host_3g6_1s, rate_host_3g6_1s_limits.
      - 4.05 and 3.95 Gb/s at the bridge defaults. At the latency limits
-       3.60 and 3.58 Gb/s, a listed miss whose cause is the host's tags
-       (Specification, section 8.6).
+       3.60 and 3.58 Gb/s on deeea73, a miss, and 3.67 and 3.64 Gb/s on
+       8c87b13, met with 1.1 % of margin for reads (Specification, section
+       8.6).
    * - 3
      - G: g_host_rw_sizes reads ID and gets 32'h4B49_4358 ('KICX') where
        the register map gives 32'h4B49_4347 ('KICG'). The shell had the

@@ -2829,6 +2829,9 @@ directions at once, against 3.07 and 3.56 Gb/s before these two changes
      - 91 %
      - 3.60 Gb/s written, 3.58 read
 
+On the RTL of commit 8c87b13 the last case reached 3.67 Gb/s written and
+3.64 read, with the two read paths 93.0 % busy.
+
 8.6 In-flight table
 -------------------
 
@@ -2875,8 +2878,10 @@ times, 137 us for a read and 103 us for a write, because the lanes and the
 media link run at 85 to 95 % load there and a sector waits behind others.
 The host then needs 109,863 x (137 + 103) us = 26.4 commands in flight, and
 a host that gives reads only half of its 32 tags can keep at most 16 reads
-in flight, 16 x 32,768 bits / 137 us = 3.82 Gb/s. That run reached 3.58 Gb/s
-read, a listed miss (run record Rate Runs).
+in flight, 16 x 32,768 bits / 137 us = 3.82 Gb/s. That run, on the RTL of
+commit deeea73, reached 3.58 Gb/s read and missed. On the RTL of commit
+8c87b13 the same case reached 3.67 Gb/s written and 3.64 read, which meets
+3.6 with 1.1 % of margin for reads (run record Rate Runs).
 
 The scheduler changes one entry per action, and an action takes 6 core
 cycles (select, read, decode, merge, settle and apply) without overlap, so it
@@ -4143,12 +4148,9 @@ WRITE_ACK). The results of X are given in section 8.5.
      - the traffic of rate_host_3g6 and rate_mixed in variant G
        (``make VARIANT=g rates``)
 
-rate_host_3g6_1s_limits reads reach 3.58 Gb/s, a listed miss (section 8.6).
-The two G cases have not been run. The rate probe reaches into the lanes of
-``cipher_xts`` by hierarchical name. A Verilator lint of the variant G
-testbench with ``RATE_PROBE`` defined, on commit 38fec03, stopped on 8
-references to signals that ``gcm_lane`` does not have, so the G rate build
-cannot be made yet.
+Every X rate case met its rates on the RTL of commit 8c87b13 (section 8.6),
+and both G cases met theirs on the probe binary of commit 8b52863 (run record
+Rate Runs).
 
 The variant G cases are listed below with the binary commit of each result
 in the testbench record, section Variant G cases. The first four are the CI
