@@ -80,3 +80,28 @@ fetch handshake and crosses 17 rows of the die:
 The maps of this run are the shell reference of both variants
 (Specification, section 8.12). `pnr-g-run7-seed2-units.png` colours each
 tile by unit. No bitstream was packed from this run.
+
+## Run 9: commit 8c87b13 locked to its own reference
+
+G was placed and routed again with every shell and glue cell bound to the
+maps of its seed 2 of run 7, so only the G cipher was placed. Seed 6 ran with
+the lock alone; seed 5 ran with the cipher also kept out of every shell
+slice (42,488 LUT sites for 38,778 LUTs, 91.3 %), a rule that was dropped
+again, and it was stopped in routing with 60,000 arcs left.
+
+| Clock                        | Required (MHz) | Seed 6 (MHz) | Setup (ns) | Hold (ns) |
+|------------------------------|----------------|--------------|------------|-----------|
+| clk_core                     | 90             | 100.31       | 1.142      | 0.408     |
+| clk_sram                     | 150            | 225.38       | 2.229      | 0.408     |
+| u_shell.u_host_link.rx_sclk  | 150            | 190.55       | 1.418      | 0.408     |
+| u_shell.u_host_link.tx_sclk  | 150            | 195.69       | 1.556      | 0.408     |
+| u_shell.u_media_link.rx_sclk | 150            | 205.59       | 1.802      | 0.408     |
+| u_shell.u_media_link.tx_sclk | 150            | 184.77       | 1.254      | 0.408     |
+| qspi_sck                     | 50             | 164.58       | 13.924     | 0.408     |
+
+Every clock is met, setup and hold, and all 108,657 arrivals equal the
+analyser's. The maps check found no shell or glue cell off its reference
+site, every shell map keeps its reference hash, and the cipher map changed
+(SHA-256 f4bc982c... against b4676b81... in the reference). G has therefore
+met every clock on two placements of its cipher around one shell placement,
+the one that X keeps in run 9 of `runs/pnr-x.md`. No G bitstream was packed.
