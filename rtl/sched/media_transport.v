@@ -200,7 +200,7 @@ module media_transport #(
     skid_buffer #(.WIDTH(67)) u_control_input (
         .clk       (clk_core),
         .rst_n     (rst_n),
-        .flush     (link_lost),
+        .flush     (!link_up),
         .in_valid  (rx_valid[0]),
         .in_ready  (rx_ready[0]),
         .in_way    (1'b1),
@@ -326,7 +326,7 @@ module media_transport #(
     skid_buffer #(.WIDTH(67)) u_host_input (
         .clk       (clk_core),
         .rst_n     (rst_n),
-        .flush     (link_lost),
+        .flush     (!link_up),
         .in_valid  (rx_valid[1]),
         .in_ready  (rx_ready[1]),
         .in_way    (1'b1),
@@ -339,7 +339,7 @@ module media_transport #(
     skid_buffer #(.WIDTH(67)) u_sweep_input (
         .clk       (clk_core),
         .rst_n     (rst_n),
-        .flush     (link_lost),
+        .flush     (!link_up),
         .in_valid  (rx_valid[2]),
         .in_ready  (rx_ready[2]),
         .in_way    (1'b1),
@@ -699,8 +699,11 @@ module media_transport #(
         end
     end
 
-    // class choice between frames
-    wire can_switch = (read_state == READ_IDLE) && !item_valid && at_boundary;
+    // Class choice between frames. The boundary flag is a cycle old, so no
+    // switch is made in a cycle that takes a beat, which can be the first
+    // beat of the next frame of this class.
+    wire class_take = class_valid && unpack_ready;
+    wire can_switch = (read_state == READ_IDLE) && !item_valid && at_boundary && !class_take;
     wire header_taken = item_take && (read_state == READ_IDLE) && item_entry;
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -712,7 +715,7 @@ module media_transport #(
         end else begin
             if (link_lost)
                 at_boundary <= 1'b1;
-            else if (class_valid && unpack_ready)
+            else if (class_take)
                 at_boundary <= class_last;
 
             if (header_taken) begin

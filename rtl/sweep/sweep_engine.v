@@ -821,7 +821,7 @@ module sweep_engine (
             slot_done[q] = (event_write && sf_slot == q[2:0]) ||
                            (fail_encrypt && refused_slot == q[2:0]) ||
                            (!writing && is_plain[slot_entry] && !(se_valid && se_entry == slot_entry)) ||
-                           recover[slot_stripe[q]];
+                           (recover[slot_stripe[q]] && !(se_valid && se_entry == slot_entry));
         end
     end
 
@@ -920,7 +920,8 @@ module sweep_engine (
             here       = k[3:0];
             hit_own     = (release_go || insert_go) && (plan_stripe == here[3]);
             value_own   = (insert_go && plan_mask[here[2:0]]) ? SEC_WANT : SEC_NONE;
-            hit_recover = recover[here[3]] && (is_req[k] || is_grant[k] || is_plain[k] || is_ack[k]);
+            hit_recover = recover[here[3]] && (is_req[k] || is_grant[k] || is_plain[k] || is_ack[k]) &&
+                          !(se_valid && se_entry == here);
 
             hit_encrypt   = se_valid && se_ready && (se_entry == here);
             value_encrypt = se_refused ? SEC_WANT : SEC_WRITE;
