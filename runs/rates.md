@@ -366,3 +366,6 @@ two staging read paths 97.2 % busy together. In G the probe takes each
 lane's idle reason from its input port, because the G lanes have no fixed
 pop slots. Neither case was run at the media latency limits, nor with
 1-sector commands.
+
+Both G cases ran again on the probe binary of commit 8c87b13, and every
+figure of the table above came out the same, to the last digit.
