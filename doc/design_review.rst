@@ -205,12 +205,15 @@ The findings of the review are given below.
        region.
      - per-unit map hashes recorded by each place-and-route run and
        compared with the variant X run
-     - Maps and hashes are written by every full run since commit 441450d
-       (run 2 of the place-and-route record). ``LOCK`` pins every shell cell
-       to a reference run's sites, and the flow self-test shows the shell
-       hashes unchanged under another cipher placement on its small design.
-       No locked run of the full design and no placed run of variant G
-       exist, and the region table of run 4 does not route.
+     - The shell is fixed by the maps of the G reference (run 7 of G, seed
+       2, commit 8c87b13). Locked to them, X met every clock on seeds 1 to 4
+       (run 9 of the place-and-route record) and G on seed 6, with no shell
+       or glue cell off its reference site and equal shell map hashes on
+       every X seed. X lacks 237 G shell cells whose only loads are G cipher
+       inputs, and 149 X flip-flops take their data on M where the packer
+       paired a LUT differently. Placement constrained to unit regions did
+       not complete (runs 4 and 8), so the region table is drawn from the
+       reference and not applied (Specification, section 8.12).
    * - 12
      - Keying the decrypt lane from the metadata header puts the key fetch
        and the tweak before each sector's first block, which lowers the X

@@ -36,7 +36,7 @@ redone when the content of its inputs changes.
 | `make docs-check` | the documents parse |
 | `make refmodel-test` | reference model unit tests, scenario files up to date |
 | `make pins` | pin plan regenerated and checked against the Trellis database |
-| `make test-flow` | implementation flow self-test, with the hold reading, regions, locking and the budget script |
+| `make test-flow` | implementation flow self-test, with the hold reading, regions drawn and applied, locking with a changed cipher, and the budget script |
 | `make lint` | Verilator lint of the whole design in both variants |
 | `make unit` | unit testbenches, cipher_gcm included |
 | `make link-unit` | link endpoint against the independent partner model |
@@ -47,7 +47,8 @@ redone when the content of its inputs changes.
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make formal-cipher_gcm` | k-induction proof of the G write counters on smtbmc z3 (outside CI) |
 | `make ooc` | out-of-context place and route of every unit in its registered harness |
-| `make release` | place and route of variant X on seeds 1 to 4 with the bitstream, and the checks below |
+| `make release` | the G reference run that fixes the shell placement, variant X locked to it on seeds 1 to 4 with the bitstreams, the region table and budget checks, and the checks below |
+| `make flow-reference`, `make flow-locked` | the shell reference run, and a run of `VARIANT` with every shell cell on its reference site |
 | `make four-state` | one case in Icarus, failing on any unknown control output after reset |
 | `make coverage` | every CI case on a line-coverage build, failing below 90 % of the RTL's lines |
 | `make netlist-smoke` | host_rw_sizes on the synthesized netlist of variant X |
