@@ -189,10 +189,11 @@ The findings of the review are given below.
        host's sampling edge. The host figures are marked assumed.
      - QSPI read budget (Specification, section 9.2) filled from the routed
        delays of the place-and-route runs, ``make flow-io-budget``
-     - Run 5 of commit 54fbd0f, seeds 1 to 4, placed without regions: routed
-       FPGA path 6.0 to 11.0 ns plus up to 1.0 ns of assumed SCK network,
-       against 15.0 ns, so 3.02 ns of setup margin at 50 MHz and 0.90 ns on
-       the output enable. No run with regions exists.
+     - Run 9 of commit 8c87b13, seeds 1 to 4, X locked to the G reference
+       (the placement of release 1.0): routed FPGA path 6.7 to 8.2 ns plus
+       up to 1.0 ns of assumed SCK network, against 15.0 ns, so 5.81 ns of
+       setup margin at 50 MHz and 3.98 ns on the output enable. Run 5 of
+       commit 54fbd0f, placed freely, left 3.02 and 0.90 ns.
    * - 11
      - With the shell synthesized as one netlist, a change in
        ``sweep_engine`` renames cells across the shell. The placement map no

@@ -3281,10 +3281,10 @@ timing database for the LFE5U-85F at speed grade 8, because nextpnr-ecp5
 board or a clock network that no tool here models, and are marked assumed.
 ``make flow-io-budget`` prints the routed and device figures of a run
 (``flow/io_budget.py``). The figures below are the worst over seeds 1 to 4 of
-the full place-and-route runs of commit 54fbd0f, in which the units were
-placed without regions. The SRAM and link figures are the same on every seed,
-and on the four seeds of commit 997eab2, because their registers sit in the
-I/O cells.
+run 9 of the place-and-route record (commit 8c87b13, X locked to the G
+reference), the placement of release 1.0. The SRAM and link figures are the
+same on every seed, and on the seeds of commits 997eab2 and 54fbd0f, because
+their registers sit in the I/O cells.
 
 nextpnr gives the primary and edge clock networks zero delay. Where the
 insertion delay of a clock cancels out, as between I/O registers on one
@@ -3477,17 +3477,17 @@ combined with the frame reset in logic behind its register.
      - 1.0 ns
    * - SCK pad to data pad, register, routing and LVCMOS33 buffer
        (routed and device), without t_GN
-     - 6.019 ns
-     - 10.980 ns
+     - 6.678 ns
+     - 8.188 ns
    * - SCK pad to output enable at the pad, without t_GN
-     - 7.011 ns
-     - 13.095 ns
+     - 7.871 ns
+     - 10.018 ns
    * - IO0 to IO3 pad to SCK registers, with the input buffer
-     - 1.656 ns
-     - 7.466 ns
+     - 2.860 ns
+     - 4.953 ns
    * - CS_N pad to the asynchronous clear of the SCK registers
-     - 1.607 ns
-     - 6.629 ns
+     - 2.865 ns
+     - 4.239 ns
    * - Register setup, hold and clear recovery (routed SDF)
      - hold 0.232 ns
      - setup 0, recovery 0.287 ns
@@ -3526,26 +3526,25 @@ below.
 
 Setup at the host holds when the FPGA path stays below
 20.0 - 0.5 - 0.5 - 4.0 = 15.0 ns. The data path reaches at most
-10.98 + 1.0 = 11.98 ns, a margin of 3.02 ns. The output enable turns on with
-the first nibble and reaches at most 13.10 + 1.0 = 14.10 ns, a margin of
-0.90 ns. That figure is the longest path from any SCK register to the enable,
+8.19 + 1.0 = 9.19 ns, a margin of 5.81 ns. The output enable turns on with
+the first nibble and reaches at most 10.02 + 1.0 = 11.02 ns, a margin of
+3.98 ns. That figure is the longest path from any SCK register to the enable,
 so it includes the frame reset, which settles at edge 3, long before the
 first nibble. Hold at the host holds when the FPGA path exceeds
-1.0 - 0.2 - 0.2 = 0.6 ns, and the shortest data path is 6.02 ns, a margin of
-5.42 ns. The design review estimated 7.2 to 9.2 ns for the FPGA path. The
-routed path spreads over 6.0 to 11.0 ns, because the routing from the output
-registers to the pads takes 1.8 ns on seed 4 and up to 6.2 ns on seed 2.
+1.0 - 0.2 - 0.2 = 0.6 ns, and the shortest data path is 6.68 ns, a margin of
+6.08 ns. The design review estimated 7.2 to 9.2 ns for the FPGA path, and
+the routed path spreads over 6.7 to 8.2 ns.
 
 At the FPGA inputs, the data path less the SCK path must stay below
 10.0 - 3.0 - 0.5 + 0.2 = 6.7 ns less the register setup. It reaches at most
-7.47 - 2.43 = 5.04 ns, a margin of 1.66 ns. For hold, the SCK path less the
+4.95 - 2.43 = 2.52 ns, a margin of 4.18 ns. For hold, the SCK path less the
 data path must stay below 10.0 + 0 + 0.2 - 0.5 = 9.7 ns less the register
-hold, and it reaches at most 2.59 + 1.0 - 1.66 = 1.93 ns, a margin of
-7.54 ns. The frame logic leaves its asynchronous clear when CS_N falls, so
+hold, and it reaches at most 2.59 + 1.0 - 2.86 = 0.73 ns, a margin of
+8.74 ns. The frame logic leaves its asynchronous clear when CS_N falls, so
 the clear must have reached every SCK register before the first rising SCK
-edge. With the board traces that needs 6.63 + 0.29 + 0.5 - 2.43 - 0.2 =
-4.79 ns between the CS_N fall and that edge at the host, against the 10.0 ns
-assumed, a margin of 5.21 ns.
+edge. With the board traces that needs 4.24 + 0.29 + 0.5 - 2.43 - 0.2 =
+2.40 ns between the CS_N fall and that edge at the host, against the 10.0 ns
+assumed, a margin of 7.60 ns.
 
 9.3 Link lanes
 --------------

@@ -226,3 +226,24 @@ with its own message, for example:
   here with the same figures.
 - The self-test is not yet part of `make test-flow` or CI.
 - Variant G was not read.
+
+## 5 Release placement
+
+`flow/io_budget.py` read seeds 1 to 4 of run 9 of the place-and-route record
+(commit 8c87b13, X locked to the G reference), the placement of release 1.0,
+and every crossing passed its bound on every seed. The SRAM and link pad
+figures equal those of the earlier runs. With the management port placed as
+in the G reference, the QSPI paths are shorter than in run 5:
+
+| Figure (ns)                                | Run 5, seeds 1 to 4 | Run 9, seeds 1 to 4 |
+|--------------------------------------------|---------------------|---------------------|
+| SCK pad to data pad                        | 6.019 to 10.980     | 6.678 to 8.188      |
+| SCK pad to output enable at the pad        | 7.011 to 13.095     | 7.871 to 10.018     |
+| IO0 to IO3 pad to SCK registers            | 1.656 to 7.466      | 2.860 to 4.953      |
+| CS_N pad to the SCK registers' clear       | 1.607 to 6.629      | 2.865 to 4.239      |
+| SCK insertion (buffer and routing)         | 2.427 to 2.585      | 2.427 to 2.585      |
+| Longest crossing between two clocks        | 3.54                | 3.83 (qspi_sck held registers to clk_core) |
+
+The QSPI margins of Specification, section 9.2, are recomputed from these
+figures: 5.81 ns of setup at the host (3.02 before) and 3.98 ns on the output
+enable (0.90 before).
