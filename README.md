@@ -58,77 +58,95 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is not cut. The figures below name the run that made them. The
-full-design figures come from `runs/pnr-x.md`, the unit figures from the unit
-records in `runs/`, and the testbench results from `runs/tb-cases.md`. The RTL, tests
-and flow of this state are those of commit df3ff4a, on which CI last passed;
-later commits change only records and this file.
+Release 1.0 is commit 6c34ca3, whose RTL is that of commit 8c87b13. It was
+cut by `make release` from a clean checkout, and its figures are recorded in
+`runs/release-1.0.md`. After it, commit 20199ae fixes three faults of the
+media read path found by two new cases (known issue 1); its RTL passes every
+CI case, and its place-and-route figures are those of run 10. Every other
+figure below names the run that made it.
 
-What is met:
+What is met in release 1.0:
 
 | Item | Result | Source |
 |---|---|---|
-| Every clock of variant X, setup and hold | run 6 (commit 96fabfa, placed without regions): every clock met on seeds 2, 3 and 4, worst hold slack 0.408 ns on every clock; core 101.0, 111.9 and 104.1 MHz of 90, SRAM 201.5 to 221.9 of 150, link word clocks 168.8 to 207.3 of 150, QSPI 172.0 to 178.4 of 50. Run 5 (commit 54fbd0f) met every clock on seeds 1, 2 and 3 | `runs/pnr-x.md` runs 5 and 6 |
+| Every clock of variant X, setup and hold, with the floorplan | the shell locked to the G reference and X placed on seeds 1 to 4: every clock met on every seed, worst hold slack 0.408 ns; core 97.8 to 99.6 MHz of 90, SRAM 228.8 to 232.1 of 150, link word clocks 184.9 to 202.8 of 150, QSPI 166.4 to 172.6 of 50; every seed's 100,984 arrivals equal the analyser's | `make release`, `runs/release-1.0.md`, `runs/pnr-x.md` run 9 |
+| Shell placed once for both variants | G placed without regions met every clock at 88 % of the LUTs (run 7 of G, seed 2); X on four seeds and G on another seed kept every shell and glue cell on its reference site, and the X shell maps have equal hashes on every seed | `make flow-locked`, `runs/pnr-x.md` run 9, `runs/pnr-g.md` runs 7 and 9 |
+| Floorplan | region table drawn from the reference and checked against it, fill of every region stated (Specification, section 8.12) | `make flow-regions`, `runs/floorplan-regions.png` |
+| Bitstream | packed for each of the four X seeds | `make release` |
 | Hold figures | worst hold slack per clock read from nextpnr's SDF with its analyser's rules, every arrival compared with the analyser's report; the reading finds the -0.22 ns violation that nextpnr prints on a bad test design | `make test-flow`, `runs/pnr-x.md` run 4 |
-| TX word clocks | each TX word clock through its own ECLKSYNCB and CLKDIVF, bound to ECLKSYNC1 and CLKDIV1 of its side; 167.8 to 189.4 MHz of 150 in run 5 | `runs/pnr-x.md` runs 4 and 5 |
-| External budgets and crossings | SRAM, QSPI read and link lane budgets with routed figures of run 5 (assumed figures marked); every clock crossing listed and within its bound on seeds 1 to 4 | `make flow-io-budget`, `runs/io-budgets.md` |
+| TX word clocks | each TX word clock through its own ECLKSYNCB and CLKDIVF, bound to ECLKSYNC1 and CLKDIV1 of its side | `runs/pnr-x.md` runs 4 and 9 |
+| External budgets and crossings | SRAM, QSPI read and link lane budgets with routed figures, assumed figures marked; every clock crossing listed and within its bound | `make flow-io-budget`, `runs/io-budgets.md` |
 | Pin and bank plan | every port on its pin, bank and I/O standard, checked against the Trellis database; 10 bad LPFs rejected | `make pins` |
 | Unit boundaries | every core unit's outputs come from flip-flops or at most two levels behind them, checked on every unit netlist of both variants | `make pack` |
-| Host rate both ways | `rate_host_3g6` 4.04 Gb/s written and 4.05 read at once (3.6 needed), 4.04 and 4.06 at the media latency limits; 1-sector commands 4.05 and 3.95 | `make rates`, `runs/rates.md` (RTL of deeea73) |
-| Sweep beside host traffic | sweep 2.38 Gb/s (1.2 needed) beside 2.09 and 2.21 Gb/s of host writes and reads; 1.56 Gb/s at the media latency limits | `make rates`, `runs/rates.md` |
+| Host rate both ways | `rate_host_3g6` 4.04 Gb/s written and 4.06 read at once (3.6 needed), the same at the media latency limits; 1-sector commands 4.05 and 3.95, and 3.67 and 3.64 at the latency limits | `make rates`, `runs/rates.md` (RTL of 8c87b13) |
+| Sweep beside host traffic | sweep 1.96 Gb/s (1.2 needed) beside 2.09 and 2.21 Gb/s of host writes and reads; 1.57 Gb/s at the media latency limits | `make rates`, `runs/rates.md` |
 | Full sweep under the model | `sweep_full`: 1,024 sectors swept beside colliding host reads and writes, both links dropped once and each of the seven domains reset once; every host read bit-exact, every sector swept once or superseded, none skipped | `make sweep-full`, `runs/tb-cases.md` |
+| Line coverage | 97.0 % of 4,844 line points over the 51 CI cases (90 % needed) | `make coverage`, `runs/coverage.md` |
+| Netlist smoke test | `host_rw_sizes` passes on the synthesized X netlist | `make netlist-smoke` |
+| Four-state run | 54,801 samples after reset without an unknown control output | `make four-state` |
 | cipher_xts | full width, 716.8 cycles per sector per lane (limit 819), 147.8 MHz in its harness | `runs/cipher_xts.md` |
-| cipher_gcm | full width, two counter-mode lanes with a 43-bit digit-serial GHASH each, 774 cycles per sector per lane (3.81 Gb/s at 90 MHz), 139.7 to 143.0 MHz in its harness on three seeds; 30,338 LUT4, 4 DP16KD; write-counter proof on smtbmc z3 | `runs/cipher_gcm.md` |
-| Variant G top level | packs with the shell unchanged; all 10 G cases pass against the model (sizes 1 to 8, tag failures, read slot reservation, sweep with collisions, a sweep read that fails its tag, never-written sectors, power loss with counter restore, reservation limit, core reset); the nonce check covers every media write of the run and fails on a restore below the checkpoint | `make tb-ci-g`, `runs/tb-cases.md`, `runs/pnr-g.md` |
-| Murphi models | message and lock-client models pass with every fix; the scheduler pipeline model (six-cycle action, scanner, queries, builder) passes on the fixed RTL, and every variant with a stall removed reaches its counterexample | `make model`, `runs/murphi.md` |
-| Slot ownership | a testbench checker on every top-level case: each staging slot has one owner and each sector at most one slot, borrowed sweep slots included | `tb/slot_owner_check.v` |
-| Key expansion | 152 core cycles (1.69 us) for a 512-bit key against the specified 180 | `make unit-key_store` |
-| Top level, variant X | all cases of `tests/ci_cases.txt` pass, checked bit-exactly by the model, with the slot ownership checker on: host writes and reads of 1 to 8 sectors, CRC errors with replay, stalls, drifting clocks, a reset of each domain with an access in the first cycle after it, key loads, the sweep with its failures, halt and resume, every Murphi counterexample, `sweep_full_ci` and `sweep_start_lent_slots` | `make tb-ci`, `runs/tb-cases.md` |
+| cipher_gcm | full width, two counter-mode lanes with a 43-bit digit-serial GHASH each, 774 cycles per sector per lane (3.81 Gb/s at 90 MHz), 139.7 to 143.0 MHz in its harness; write-counter proof on smtbmc z3 | `runs/cipher_gcm.md` |
+| Variant G top level | all 10 G cases pass against the model; G rates 3.74 and 3.78 Gb/s both ways, sweep 1.64 Gb/s beside 2.20 and 2.33 (commit 8c87b13) | `make tb-ci-g`, `make VARIANT=g rates`, `runs/rates.md` |
+| Murphi models | message, lock-client and scheduler pipeline models give their expected results; the message model completes every command LINK_LOST at a media link loss, as the RTL does | `make model`, `runs/murphi.md` |
+| Slot ownership | a testbench checker on every top-level case: each staging slot has one owner and each sector at most one slot | `tb/slot_owner_check.v` |
+| Top level, variant X | 49 of the 51 CI cases pass, checked bit-exactly by the model; `reset_media_tx_sweep` and `reset_media_tx_sweep_plain` are listed misses in release 1.0 and pass after commit 20199ae | `make tb-ci`, `runs/tb-cases.md` |
 | Planted faults | nine active faults, one in the LPF, one each in the link endpoint, host transport, sweep engine, lock client and scheduler, all caught; one scheduler fault shown equivalent | `make faults`, `runs/planted-faults.md` |
-| CI | `.ci/run` passed from a clean checkout with an empty HOME at commit df3ff4a in 18 min 36 s: 49 variant X cases and 4 variant G cases, all nine active planted faults caught | `make -j4 ci` |
 
 What is open:
 
 | Item | State |
 |---|---|
-| Release 1.0 | not cut: the floorplan does not close and variant G is not placed |
-| Floorplan | region table and shell locking built and self-tested; the region table of run 4 does not route, so the default placement is free (known issue 2) |
-| 1-sector host reads at the media latency limits | 3.58 Gb/s against 3.6 (known issue 1) |
-| Variant G closure | packed at 88 % of the logic positions; not placed and routed |
+| Media read faults | fixed after release 1.0 (commit 20199ae); the fixed RTL's placement is run 10 (known issue 1) |
+| Regions that constrain placement | the static placer does not complete with unit regions, so the regions are drawn from the reference and the lock fixes the shell (known issue 2) |
+| Architecture floorplan rules | the host link's receive side and the management port are not beside their banks, and the cipher region holds G at 91 %, not 75 % (known issue 2) |
+| Design size | larger than the estimates (known issue 7) |
+| G bitstream | not packed |
 
 ## Known issues
 
 Each item below is a failing test, a missed target or a weakness found by a
 probe, a model or by reasoning.
 
-1. `rate_host_3g6_1s_limits` reads at 3.58 Gb/s against 3.6 (writes 3.60).
-   With 1-sector commands at the media latency limits a read stays in flight
-   137 us, not the 100 us of Specification, section 8.6, because both links
-   run 85 to 95 % loaded; the case gives reads 16 of the 32 tags, which caps
-   them near 3.82 Gb/s. The slot lending and the second staging read path
-   were the first attempt; no other has been made.
-2. The floorplan does not close. With the placeholder regions of
-   `flow/regions.tbl` every seed missed the core clock after placement (65.0
-   to 70.1 MHz estimated) and routing was stopped with 144,000 to 196,000 of
-   288,000 arcs left (run 4); a later seed-1 run was stopped unrouted after
-   2 h 12 min. The X cipher fills its region to 81.5 %, above the 75 % of the
-   architecture. Locking is shown only on the flow test design; no locked run
-   of the full design exists. The packer names some carry cells by a
-   design-wide counter, so a locked G run could find shell cells renamed.
-3. Variant G packs at 73,707 TRELLIS_COMB (88 %) and was not placed; its
-   in-context timing is unknown. The shell units add up to 27,435 LUT4
-   against 16,000 estimated and the G cipher to 30,338 LUT4 and 1,322
-   DPR16X4 against 34,000, so G has no room for regions with margin until
-   the shell shrinks (`runs/pnr-g.md`, `runs/shell-area.md`).
-4. Seed 1, the committed seed, of run 6 was still routing after 2 h 20 min
-   and has no figure; on run 5 it met every clock, while seed 4 of run 5
-   missed the core clock (84.55 MHz) and the media RX word clock (145.65),
-   both inside the media endpoint. The scheduler's link-loss fixes (commit
-   50dab0a) came after run 6 and were not placed. No bitstream was packed
-   from runs 5 and 6.
+1. Three faults of the media read path after a media link loss, found by
+   `reset_media_tx_sweep` and `reset_media_tx_sweep_plain`
+   (`runs/tx-reset-stall.md`), are in release 1.0, where the two cases are
+   listed misses. The media transport could switch its read class in the
+   cycle that took the first beat of the next frame and join two frames
+   (A). The sweep's stripe recovery freed the slot of a sector whose encrypt
+   request was pending, so the slot was freed twice (B). The rest of a block
+   that the RX FIFO had begun before the loss reached the unpacker after its
+   flush and opened a frame mid-block (C), the likeliest cause of the 1.5 ms
+   stop once seen in `sweep_full`. Commit 20199ae fixes all three, and both
+   cases and every other CI case pass on it, but no case shows fault C on
+   the current RTL. The slot checker missed fault B, because it follows the
+   engine's own flags, and the testbench's drain check counts IDLE blocks,
+   so it cannot see a stall while the link is up. The sweep has no time
+   limit on a granted read whose frame never arrives.
+2. Placement with unit regions does not complete: the static placer stalled
+   in routing (run 4) or in legalisation and annealing at 76 to 85 % shell
+   fill (run 8). The shell is therefore fixed by the maps of the G
+   reference, and the region table only describes where each unit lies
+   (74.9 to 94.5 % of each unit's LUTs inside its region). The host link's
+   receive side lies 25 to 46 rows above bank 6 and the management port
+   about 38 rows above bank 4, against the architecture's plan. The cipher
+   holds G at 92.9 % of its region, against the 75 % of the architecture,
+   which would need the shell below 31,936 LUTs (34,802 now). The X shell
+   is the G shell less 237 cells that feed only G cipher inputs, and 149
+   locked X flip-flops take their data on M where G's use DI, so the slice
+   routing of those cells differs between the variants. The release's
+   reference run relies on nextpnr placing G seed 2 again exactly as in run
+   7, which `make flow-regions` checks.
+3. Variant G placed without regions met every clock on seed 2 of run 7, but
+   seeds 1 and 3 still had 100,000 to 160,000 arcs to route after 40
+   minutes and were stopped. No G bitstream was packed. G was not run at
+   the media latency limits nor with 1-sector commands.
+4. Rate margins are thin in places. `rate_host_3g6_1s_limits` reads at 3.64
+   Gb/s (1.1 % above 3.6); it missed at 3.58 on commit deeea73, and which
+   later change moved it was not measured. The sweep of `rate_mixed` fell
+   from 2.38 to 1.96 Gb/s between deeea73 and 8c87b13, not traced.
 5. The link TX word clocks reach 177.9 to 183.0 MHz out of context against
    200 MHz, limited by the replay RAM's 4.26 ns clock-to-out; in the full
-   design they reach 167.8 to 189.4 MHz of 150 (run 5).
+   design they reach 184.9 to 195.4 MHz of 150 (run 9).
 6. nextpnr times neither into the gearing primitives nor the skew between
    the two edge-clock buffers of a side, and the CLKDIVF TX clocking has not
    been tried on hardware. The hold reading recomputes the analyser from the
@@ -155,11 +173,12 @@ probe, a model or by reasoning.
    frame is aborted (Specification, section 5.8). Two of the faults, a send
    that revived a freed entry and a grant that completed before its data,
    have windows of a few cycles and no top-level case.
-10. In `sweep_full` a reset of the media TX domain alone stopped all media
-    traffic for 1.5 ms: the link came back with full credits, but the engine
-    freed no class 1 block until the next disruption. The cause, in the core
-    side of the RX FIFO or the media transport's read frames, is not traced,
-    and the model has no time limit that would fail it.
+10. The bridge model keeps the read frames that it queued before a
+    SESSION_OPEN and sends them after it, taking the epoch, LBA and count of
+    a frame from its request id when it is sent, so an old frame can count
+    against a new request with the same id (seen once, id 40). The
+    unpacker ends a frame that is not a whole number of entries without an
+    end item.
 11. The reference model predicts SWEEP_STATUS 0 after a core reset where the
     RTL reads 0x2 (halted, as Specification 5.6 says), leaves the failed bit
     open after a halt, matches a possibly lost command to the next log entry
@@ -178,20 +197,27 @@ probe, a model or by reasoning.
     With two staging read paths, more than three ECC events of one kind in
     one burst are counted as three. The host send ignores an uncorrectable
     error that appears after the read check.
-14. The read-data capture at edge 4 has 0.33 ns of setup margin, and the
-    QSPI output enable 0.90 ns, both on assumed part and board figures.
+14. The SRAM read-data capture at edge 4 has 0.33 ns of setup margin, on
+    assumed part and board figures.
     nextpnr does not time paths out of LUT RAM storage or give I/O cell
     delays; the budget script adds them from the Trellis timing database.
     The crossing table matches crossings by netlist names.
 15. After an SRAM-domain restart only the sweep record's watermark word is
     rewritten; the state word and the record before its rewrite are not
     checked (`sweep_sram_reset.record` checks the final contents).
-16. At a media link loss every command in the table completes LINK_LOST.
-    The Murphi message model still lets a command without a media access
-    wait for the new session and was not rerun with the RTL's rule. The
-    message model was not run with two faults in one run, nor with a core
-    reset and two commands on the wide layout, because both exceed five
-    minutes. The scheduler model covers two commands, no tag reuse, no core
+16. At a media link loss every command in the table completes LINK_LOST,
+    and the Murphi message model follows this rule, with a command that is
+    still waiting for its lookup answer completing when the answer arrives,
+    as in the RTL. All 17 message-model configurations give their expected
+    results, but the model does not check that the status is LINK_LOST,
+    liveness is not checked with a link loss, and no testbench case drops
+    the media link between a lookup and its answer. The model sends the
+    lookup of a command that arrives while no session is open at once,
+    where the RTL holds it until SESSION_READY. The message model was not
+    run with two faults in one run, nor with a core reset and two commands
+    on the wide layout, because both exceed five minutes, and
+    `messages_three_cmds` takes 256 s of the 300 s limit on a loaded
+    machine. The scheduler model covers two commands, no tag reuse, no core
     or SRAM-domain reset and one link loss per run.
 17. The G cipher unit meets the rate bound of 774 cycles per sector exactly,
     5.8 % above 3.6 Gb/s, answers its register window in 7 of the allowed 8
@@ -204,9 +230,8 @@ probe, a model or by reasoning.
     counterexample is reached only through a clear cut by an SRAM reset.
 20. The netlist smoke test cannot apply a single domain reset, because
     synthesis merges the domain resets into the board reset, and it runs
-    zero-delay and two-state. It, the four-state run (60 us of one case) and
-    line coverage were not rerun on this state; their figures are those of
-    commit 87d6610 (`runs/coverage.md`, `runs/tb-cases.md`).
+    zero-delay and two-state. The four-state run covers 60 us of one case.
+    Line coverage covers X only, and toggle coverage is not measured.
 21. `.ci/run` installs missing tools through apt, but Debian 13's yosys
     0.52, nextpnr-ecp5 0.7 and iverilog 12.0 are older than the checked
     versions, so an apt-only machine stops at the version check, and SBY

@@ -242,7 +242,7 @@ in the G reference, the QSPI paths are shorter than in run 5:
 | IO0 to IO3 pad to SCK registers            | 1.656 to 7.466      | 2.860 to 4.953      |
 | CS_N pad to the SCK registers' clear       | 1.607 to 6.629      | 2.865 to 4.239      |
 | SCK insertion (buffer and routing)         | 2.427 to 2.585      | 2.427 to 2.585      |
-| Longest crossing between two clocks        | 3.54                | 3.83 (qspi_sck held registers to clk_core) |
+| Longest crossing between two clocks        | 3.54 (run 6, seed 2) | 3.83 (qspi_sck held registers to clk_core) |
 
 The QSPI margins of Specification, section 9.2, are recomputed from these
 figures: 5.81 ns of setup at the host (3.02 before) and 3.98 ns on the output
