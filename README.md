@@ -60,7 +60,7 @@ redone when the content of its inputs changes.
 
 Release 1.0 is commit 6c34ca3, whose RTL is that of commit 8c87b13. It was
 cut by `make release` from a clean checkout, and its figures are recorded in
-`runs/release-1.0.md`. After it, commit 20199ae fixes three faults of the
+`runs/release-1.0.md`. After it, commit a2eae04 fixes three faults of the
 media read path found by two new cases (known issue 1); its RTL passes every
 CI case, and its place-and-route figures are those of run 10. Every other
 figure below names the run that made it.
@@ -89,14 +89,14 @@ What is met in release 1.0:
 | Variant G top level | all 10 G cases pass against the model; G rates 3.74 and 3.78 Gb/s both ways, sweep 1.64 Gb/s beside 2.20 and 2.33 (commit 8c87b13) | `make tb-ci-g`, `make VARIANT=g rates`, `runs/rates.md` |
 | Murphi models | message, lock-client and scheduler pipeline models give their expected results; the message model completes every command LINK_LOST at a media link loss, as the RTL does | `make model`, `runs/murphi.md` |
 | Slot ownership | a testbench checker on every top-level case: each staging slot has one owner and each sector at most one slot | `tb/slot_owner_check.v` |
-| Top level, variant X | 49 of the 51 CI cases pass, checked bit-exactly by the model; `reset_media_tx_sweep` and `reset_media_tx_sweep_plain` are listed misses in release 1.0 and pass after commit 20199ae | `make tb-ci`, `runs/tb-cases.md` |
+| Top level, variant X | 49 of the 51 CI cases pass, checked bit-exactly by the model; `reset_media_tx_sweep` and `reset_media_tx_sweep_plain` are listed misses in release 1.0 and pass after commit a2eae04 | `make tb-ci`, `runs/tb-cases.md` |
 | Planted faults | nine active faults, one in the LPF, one each in the link endpoint, host transport, sweep engine, lock client and scheduler, all caught; one scheduler fault shown equivalent | `make faults`, `runs/planted-faults.md` |
 
 What is open:
 
 | Item | State |
 |---|---|
-| Media read faults | fixed after release 1.0 (commit 20199ae); the fixed RTL's placement is run 10 (known issue 1) |
+| Media read faults | fixed after release 1.0 (commit a2eae04); the fixed RTL's placement is run 10 (known issue 1) |
 | Regions that constrain placement | the static placer does not complete with unit regions, so the regions are drawn from the reference and the lock fixes the shell (known issue 2) |
 | Architecture floorplan rules | the host link's receive side and the management port are not beside their banks, and the cipher region holds G at 91 %, not 75 % (known issue 2) |
 | Design size | larger than the estimates (known issue 7) |
@@ -116,7 +116,7 @@ probe, a model or by reasoning.
    request was pending, so the slot was freed twice (B). The rest of a block
    that the RX FIFO had begun before the loss reached the unpacker after its
    flush and opened a frame mid-block (C), the likeliest cause of the 1.5 ms
-   stop once seen in `sweep_full`. Commit 20199ae fixes all three, and both
+   stop once seen in `sweep_full`. Commit a2eae04 fixes all three, and both
    cases and every other CI case pass on it, but no case shows fault C on
    the current RTL. The slot checker missed fault B, because it follows the
    engine's own flags, and the testbench's drain check counts IDLE blocks,

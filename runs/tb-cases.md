@@ -435,12 +435,12 @@ cases, and `sweep_full` to its end on the RTL before the fix.
 Two cases written from Specification sections 2.3 to 2.5, 5.8 and 6.3 reset
 the media TX domain, or drop the link, while a sweep and host reads are in
 flight (`runs/tx-reset-stall.md`). Both fail on the RTL of commit 8c87b13
-with the run time-out, and are listed misses in release 1.0. Commit 20199ae
+with the run time-out, and are listed misses in release 1.0. Commit a2eae04
 fixes the three faults they found, and the CI set then passed in full
 (`make tb-ci TB_JOBS=6`, 51 cases, no listed misses; `make tb-ci-g`, `make
 unit` and `make lint` passed too).
 
-| Case | RTL of 8c87b13 | After commit 20199ae |
+| Case | RTL of 8c87b13 | After commit a2eae04 |
 |---|---|---|
 | reset_media_tx_sweep | MISS, run time-out at 5 ms, LBAs 4 and 5 never rewritten | PASS, 185.8 s, 17 commands, 5 register reads, 64 media sectors |
 | reset_media_tx_sweep_plain | MISS, run time-out at 5 ms, LBA 3 never rewritten | PASS, 188.1 s, 17 commands, 5 register reads, 64 media sectors |
