@@ -58,12 +58,13 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is commit 6c34ca3, whose RTL is that of commit 8c87b13. It was
-cut by `make release` from a clean checkout, and its figures are recorded in
-`runs/release-1.0.md`. After it, commit a2eae04 fixes three faults of the
-media read path found by two new cases (known issue 1); its RTL passes every
-CI case, and its place-and-route figures are those of run 10. Every other
-figure below names the run that made it.
+Release 1.0 is being cut from commit 6c34ca3, whose RTL is that of commit
+8c87b13, by `make release` from a clean checkout. Until that run ends, the
+figures below are those of runs 7 and 9 of the place-and-route records and of
+the release checks of the same RTL, each named in its row. After commit
+6c34ca3, commit a2eae04 fixes three faults of the media read path found by
+two new cases (known issue 1); its RTL passes every CI case, and its
+place-and-route figures are those of run 10.
 
 What is met in release 1.0:
 
