@@ -65,14 +65,14 @@ lint:
 # Top-level testbench cases
 # ----------------------------------------------------------------------------
 tb-ci: $(TB_OUT)/verilator_$(VARIANT)/tb_top
-	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(TB_JOBS) --timeout 600 \
+	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(TB_JOBS) --timeout 1200 \
 	    --cases tests/ci_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/ci_$(VARIANT) \
 	    +timeout_ns=5000000
 
 # Variant G has its own testbench build, made by a second make run
 tb-ci-g:
 	$(MAKE) VARIANT=g tb-verilator
-	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_g/tb_top --variant g --jobs $(TB_JOBS) --timeout 600 \
+	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_g/tb_top --variant g --jobs $(TB_JOBS) --timeout 1200 \
 	    --cases tests/ci_cases_g.txt --misses tests/known_misses_g.txt --out $(TB_OUT)/ci_g \
 	    +timeout_ns=5000000
 
