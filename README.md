@@ -58,19 +58,18 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is being cut from commit 6c34ca3, whose RTL is that of commit
-8c87b13, by `make release` from a clean checkout. Until that run ends, the
-figures below are those of runs 7 and 9 of the place-and-route records and of
-the release checks of the same RTL, each named in its row. After commit
-6c34ca3, commit a2eae04 fixes three faults of the media read path found by
-two new cases (known issue 1); its RTL passes every CI case, and its
-place-and-route figures are those of run 10.
+Release 1.0 is commit 6c34ca3, whose RTL is that of commit 8c87b13. It was
+cut by `make release` from a clean checkout, and every target passed
+(`runs/release-1.0.md`). After it, commit a2eae04 fixes three faults of the
+media read path found by two new cases (known issue 1); its RTL passes every
+CI case, and its place-and-route figures are those of run 10. Every figure
+below names the run that made it.
 
 What is met in release 1.0:
 
 | Item | Result | Source |
 |---|---|---|
-| Every clock of variant X, setup and hold, with the floorplan | the shell locked to the G reference and X placed on seeds 1 to 4: every clock met on every seed, worst hold slack 0.408 ns; core 97.8 to 99.6 MHz of 90, SRAM 228.8 to 232.1 of 150, link word clocks 184.9 to 202.8 of 150, QSPI 166.4 to 172.6 of 50; every seed's 100,984 arrivals equal the analyser's | `make release`, `runs/release-1.0.md`, `runs/pnr-x.md` run 9 |
+| Every clock of variant X, setup and hold, with the floorplan | release run: the shell locked to the G reference and X placed on seeds 1 to 4 (seed 1 committed), every clock met on every seed, worst hold slack 0.408 ns; core 97.8 to 99.6 MHz of 90, SRAM 228.8 to 232.1 of 150, link word clocks 184.9 to 202.8 of 150, QSPI 166.4 to 172.6 of 50; every seed's 100,984 arrivals equal the analyser's | `make release`, `runs/release-1.0.md`, `runs/pnr-x.md` run 9 |
 | Shell placed once for both variants | G placed without regions met every clock at 88 % of the LUTs (run 7 of G, seed 2); X on four seeds and G on another seed kept every shell and glue cell on its reference site, and the X shell maps have equal hashes on every seed | `make flow-locked`, `runs/pnr-x.md` run 9, `runs/pnr-g.md` runs 7 and 9 |
 | Floorplan | region table drawn from the reference and checked against it, fill of every region stated (Specification, section 8.12) | `make flow-regions`, `runs/floorplan-regions.png` |
 | Bitstream | packed for each of the four X seeds | `make release` |

@@ -6,7 +6,7 @@ folder and an empty HOME, on one shared machine:
 
     make -k -j6 release
 
-It ended with every target passed in about 1 h 40 min of wall time. At that
+It ended with every target passed in about 1 h 35 min of wall time. At that
 commit the `release-x` target did not yet call the region-table check and the
 budget script, so both were run afterwards in the same clone and build
 folder, with the commands that the target now holds:
