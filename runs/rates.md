@@ -369,3 +369,10 @@ pop slots. Neither case was run at the media latency limits, nor with
 
 Both G cases ran again on the probe binary of commit 8c87b13, and every
 figure of the table above came out the same, to the last digit.
+
+## RTL of commit a2eae04
+
+The six X rate cases ran again on the RTL with the media read fixes of
+commit a2eae04 (`make rates TB_OUT=build/tb-fix`). Every model check passed,
+every rate was met, and every figure of the release table above came out
+the same, so the fixes cost no rate in these cases.
