@@ -105,3 +105,30 @@ site, every shell map keeps its reference hash, and the cipher map changed
 (SHA-256 f4bc982c... against b4676b81... in the reference). G has therefore
 met every clock on two placements of its cipher around one shell placement,
 the one that X keeps in run 9 of `runs/pnr-x.md`. No G bitstream was packed.
+
+## Run 10: commit a2eae04, without regions
+
+The RTL with the media read fixes (media transport and sweep engine) was
+placed and routed without regions on seeds 2 to 4, to give the shell
+reference of that RTL.
+
+    make -j3 VARIANT=g FLOW_DIR=build/flow/g-fix SEEDS="2 3 4" flow-seeds
+
+Seeds 2 and 3 met every clock, setup and hold, at 73,620 TRELLIS_COMB (88.0
+%), and every arrival (108,657 on each) equals the analyser's. Seed 4 still
+had 106,000 arcs to route after about 55 minutes and was stopped.
+
+| Clock (MHz; ns; ns)          | Required | Seed 2               | Seed 3               |
+|------------------------------|----------|----------------------|----------------------|
+| clk_core                     | 90       | 96.79; 0.779; 0.408  | 98.74; 0.984; 0.408  |
+| clk_sram                     | 150      | 249.31; 2.655; 0.408 | 231.37; 2.344; 0.408 |
+| u_shell.u_host_link.rx_sclk  | 150      | 190.62; 1.420; 0.408 | 197.08; 1.592; 0.408 |
+| u_shell.u_host_link.tx_sclk  | 150      | 184.30; 1.240; 0.408 | 191.28; 1.438; 0.408 |
+| u_shell.u_media_link.rx_sclk | 150      | 192.75; 1.478; 0.408 | 196.35; 1.573; 0.408 |
+| u_shell.u_media_link.tx_sclk | 150      | 191.57; 1.446; 0.408 | 190.88; 1.427; 0.408 |
+| qspi_sck                     | 50       | 145.33; 13.119; 0.408 | 170.79; 14.206; 0.408 |
+
+Seed 3 is the reference for the X runs of run 10 (`runs/pnr-x.md`).
+`pnr-g-run10-seed3-units.png` colours each tile by unit. Its region table
+was not drawn, so `flow/regions.tbl` still describes the reference of
+release 1.0.
