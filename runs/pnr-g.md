@@ -126,7 +126,7 @@ had 106,000 arcs to route after about 55 minutes and was stopped.
 | u_shell.u_host_link.tx_sclk  | 150      | 184.30; 1.240; 0.408 | 191.28; 1.438; 0.408 |
 | u_shell.u_media_link.rx_sclk | 150      | 192.75; 1.478; 0.408 | 196.35; 1.573; 0.408 |
 | u_shell.u_media_link.tx_sclk | 150      | 191.57; 1.446; 0.408 | 190.88; 1.427; 0.408 |
-| qspi_sck                     | 50       | 145.33; 13.119; 0.408 | 170.79; 14.206; 0.408 |
+| qspi_sck                     | 50       | 145.33; 13.119; 0.408 | 170.79; 14.145; 0.408 |
 
 Seed 3 is the reference for the X runs of run 10 (`runs/pnr-x.md`).
 `pnr-g-run10-seed3-units.png` colours each tile by unit. Its region table
