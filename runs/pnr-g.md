@@ -116,7 +116,7 @@ reference of that RTL.
 
 Seeds 2 and 3 met every clock, setup and hold, at 73,620 TRELLIS_COMB (88.0
 %), and every arrival (108,657 on each) equals the analyser's. Seed 4 still
-had 106,000 arcs to route after about 55 minutes and was stopped.
+had 106,000 arcs to route after about 45 minutes and was stopped.
 
 | Clock (MHz; ns; ns)          | Required | Seed 2               | Seed 3               |
 |------------------------------|----------|----------------------|----------------------|
