@@ -136,10 +136,12 @@ probe, a model or by reasoning.
    routing of those cells differs between the variants. The release's
    reference run relies on nextpnr placing G seed 2 again exactly as in run
    7, which `make flow-regions` checks.
-3. Variant G placed without regions met every clock on seed 2 of run 7, but
-   seeds 1 and 3 still had 100,000 to 160,000 arcs to route after 40
-   minutes and were stopped. No G bitstream was packed. G was not run at
-   the media latency limits nor with 1-sector commands.
+3. Variant G placed without regions met every clock on seed 2 of run 7 and
+   on seeds 2 and 3 of run 10, but seeds 1 and 3 of run 7 and seed 4 of run
+   10 still had 100,000 to 160,000 arcs to route after 40 to 45 minutes and
+   were stopped, so a G reference run takes about an hour and not every
+   seed finishes. No G bitstream was packed. G was not run at the media
+   latency limits nor with 1-sector commands.
 4. Rate margins are thin in places. `rate_host_3g6_1s_limits` reads at 3.64
    Gb/s (1.1 % above 3.6); it missed at 3.58 on commit deeea73, and which
    later change moved it was not measured. The sweep of `rate_mixed` fell
