@@ -516,3 +516,42 @@ scheduler and media transport maps are the reference maps less the 237 cells
 that X's synthesis removes. `pnr-x-run9-seed1-units.png` colours each tile
 of seed 1 by unit. No bitstream was packed from this run; the release run
 packs them.
+
+## Run 10: commit a2eae04 locked to its G reference
+
+The RTL with the media read fixes was placed on seeds 1 to 4 with the shell
+locked to the maps of seed 3 of run 10 of `runs/pnr-g.md`, the G reference
+of that RTL. The lock moved 150 flip-flops' data from DI to M. Every seed's
+maps check found no shell or glue cell off its reference site (238 reference
+cells absent from X), and every seed's 100,984 arrivals equal the
+analyser's.
+
+    make -j4 VARIANT=x FLOW_DIR=build/flow/x-fix REGIONS= LOCK=<G run 10 seed 3 maps> SEEDS="1 2 3 4" flow-seeds
+
+| Clock (MHz; ns; ns)          | Required | Seed 1               | Seed 2                | Seed 3               | Seed 4               |
+|------------------------------|----------|----------------------|-----------------------|----------------------|----------------------|
+| clk_core                     | 90       | 92.58; 0.310; 0.408  | 89.33; -0.083; 0.408  | 92.99; 0.357; 0.408  | 91.60; 0.194; 0.408  |
+| clk_sram                     | 150      | 212.68; 1.964; 0.408 | 213.27; 1.977; 0.408  | 213.95; 1.992; 0.408 | 227.58; 2.272; 0.408 |
+| u_shell.u_host_link.rx_sclk  | 150      | 197.82; 1.611; 0.408 | 197.28; 1.597; 0.408  | 196.62; 1.580; 0.408 | 198.14; 1.619; 0.408 |
+| u_shell.u_host_link.tx_sclk  | 150      | 195.92; 1.562; 0.408 | 191.28; 1.438; 0.408  | 195.92; 1.562; 0.408 | 191.28; 1.438; 0.408 |
+| u_shell.u_media_link.rx_sclk | 150      | 196.35; 1.573; 0.408 | 196.35; 1.573; 0.408  | 196.35; 1.573; 0.408 | 196.35; 1.573; 0.408 |
+| u_shell.u_media_link.tx_sclk | 150      | 191.09; 1.433; 0.408 | 191.09; 1.433; 0.408  | 191.09; 1.433; 0.408 | 191.09; 1.433; 0.408 |
+| qspi_sck                     | 50       | 170.04; 14.119; 0.408 | 171.17; 14.158; 0.408 | 171.09; 14.155; 0.408 | 168.27; 14.057; 0.409 |
+
+Seeds 1, 3 and 4 meet every clock, and seed 2 misses the core clock by
+0.083 ns. The core margin is thinner than in run 9 (0.19 to 0.36 ns on the
+passing seeds, against 0.89 to 1.07). The failing path starts in the X
+cipher's decrypt input FIFO, which seed 2 placed in the bottom right corner
+(X124/Y84), and runs through the cipher's combinational `dec_in_ready` and
+five levels of the media transport, 35 rows away:
+
+    Info:   clk-to-q  0.40  0.40 Source u_cipher.u_dec.u_in_fifo.level_TRELLIS_FF_Q_4.Q
+    Info:    routing  1.99  5.10 Net dec_in_ready (103,75) -> (87,60)
+    Info: 1.84 ns logic, 9.36 ns routing
+
+`dec_in_ready` is two levels behind the FIFO's flip-flops, which the unit
+boundary rule allows, and the media transport adds five more before its
+register, so the path depends on where each seed puts the cipher's input
+FIFO. `pnr-x-run10-seed1-units.png` colours each tile of seed 1 by unit. No
+bitstream was packed from this run, and the release checks were not run on
+this RTL apart from the rate cases.
