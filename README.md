@@ -62,8 +62,11 @@ Release 1.0 is commit 6c34ca3, whose RTL is that of commit 8c87b13. It was
 cut by `make release` from a clean checkout, and every target passed
 (`runs/release-1.0.md`). After it, commit a2eae04 fixes three faults of the
 media read path found by two new cases (known issue 1); its RTL passes every
-CI case, and its place-and-route figures are those of run 10. Every figure
-below names the run that made it.
+CI case, and its place-and-route figures are those of run 10. The RTL,
+tests and flow of this state passed `.ci/run` from a clean checkout with an
+empty HOME at commit 77f5581, in 25 min 14 s on a loaded machine (51 X
+cases, 4 G cases, all nine planted faults caught); later commits change only
+records and this file. Every figure below names the run that made it.
 
 What is met in release 1.0:
 
@@ -96,7 +99,7 @@ What is open:
 
 | Item | State |
 |---|---|
-| Media read faults | fixed after release 1.0 (commit a2eae04); the fixed RTL's placement is run 10 (known issue 1) |
+| Media read faults | fixed after release 1.0 (commit a2eae04): all 51 CI cases and every rate case pass; in run 10 G met every clock on seeds 2 and 3 and X, locked to G seed 3, on seeds 1, 3 and 4, while X seed 2 missed the core clock by 0.083 ns; no bitstream or release run of this RTL (known issues 1 and 22) |
 | Regions that constrain placement | the static placer does not complete with unit regions, so the regions are drawn from the reference and the lock fixes the shell (known issue 2) |
 | Architecture floorplan rules | the host link's receive side and the management port are not beside their banks, and the cipher region holds G at 91 %, not 75 % (known issue 2) |
 | Design size | larger than the estimates (known issue 7) |
@@ -238,3 +241,10 @@ probe, a model or by reasoning.
     0.52, nextpnr-ecp5 0.7 and iverilog 12.0 are older than the checked
     versions, so an apt-only machine stops at the version check, and SBY
     has no Debian 13 package. The install path was tried only as dry runs.
+22. On the fixed RTL of commit a2eae04 the core clock keeps only 0.19 to
+    0.36 ns of slack on the passing X seeds of run 10, and seed 2 misses it
+    by 0.083 ns. The path runs from the X cipher's decrypt input FIFO
+    through its combinational `dec_in_ready` and five levels of the media
+    transport, so it depends on where a seed puts that FIFO. The CI check
+    allows each case 1,200 s of wall time; under heavy load two cases took
+    more than 600 s.
