@@ -3268,7 +3268,10 @@ legaliser in 40 minutes, while one at 75 % did not get past the fifth
 iteration of the annealing refinement.
 
 The picture ``runs/floorplan-regions.png`` shows the regions, drawn by
-``flow/placement_picture.py --plan``.
+``flow/placement_picture.py --plan``. The region table and the reference are
+those of release 1.0. The RTL after it (commit a2eae04) changes the media
+transport and the sweep engine, so its shell has a reference of its own,
+seed 3 of run 10 of G, whose region table has not been drawn.
 
 9 External timing budgets
 =========================

@@ -101,7 +101,7 @@ What is open:
 |---|---|
 | Media read faults | fixed after release 1.0 (commit a2eae04): all 51 CI cases and every rate case pass; in run 10 G met every clock on seeds 2 and 3 and X, locked to G seed 3, on seeds 1, 3 and 4, while X seed 2 missed the core clock by 0.083 ns; no bitstream or release run of this RTL (known issues 1 and 22) |
 | Regions that constrain placement | the static placer does not complete with unit regions, so the regions are drawn from the reference and the lock fixes the shell (known issue 2) |
-| Architecture floorplan rules | the host link's receive side and the management port are not beside their banks, and the cipher region holds G at 91 %, not 75 % (known issue 2) |
+| Architecture floorplan rules | the host link's receive side and the management port are not beside their banks, and the cipher region holds G at 92.9 %, not 75 % (known issue 2) |
 | Design size | larger than the estimates (known issue 7) |
 | G bitstream | not packed |
 
@@ -245,6 +245,9 @@ probe, a model or by reasoning.
     0.36 ns of slack on the passing X seeds of run 10, and seed 2 misses it
     by 0.083 ns. The path runs from the X cipher's decrypt input FIFO
     through its combinational `dec_in_ready` and five levels of the media
-    transport, so it depends on where a seed puts that FIFO. The CI check
-    allows each case 1,200 s of wall time; under heavy load two cases took
-    more than 600 s.
+    transport, so it depends on where a seed puts that FIFO. The shell of
+    this RTL has a reference of its own (seed 3 of run 10 of G), while
+    `REF_SEED` and `flow/regions.tbl` still give the reference of release
+    1.0, so `make release` on this state would place G on seed 2 and stop
+    at the region-table check. The CI check allows each case 1,200 s of
+    wall time; under heavy load two cases took more than 600 s.
