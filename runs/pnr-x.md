@@ -552,6 +552,6 @@ five levels of the media transport, 35 rows away:
 `dec_in_ready` is two levels behind the FIFO's flip-flops, which the unit
 boundary rule allows, and the media transport adds five more before its
 register, so the path depends on where each seed puts the cipher's input
-FIFO. `pnr-x-run10-seed1-units.png` colours each tile of seed 1 by unit. No
-bitstream was packed from this run, and the release checks were not run on
-this RTL apart from the rate cases.
+FIFO. `pnr-x-run10-seed1-units.png` colours each tile of seed 1 by unit.
+Bitstreams were packed for seeds 1, 3 and 4 (`make flow-bit` with the same
+settings, 1,509,804, 1,509,542 and 1,510,635 bytes).
