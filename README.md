@@ -99,11 +99,10 @@ What is open:
 
 | Item | State |
 |---|---|
-| Media read faults | fixed after release 1.0 (commit a2eae04): all 51 CI cases and every rate case pass; in run 10 G met every clock on seeds 2 and 3 and X, locked to G seed 3, on seeds 1, 3 and 4, while X seed 2 missed the core clock by 0.083 ns; no bitstream or release run of this RTL (known issues 1 and 22) |
+| Media read faults | fixed after release 1.0 (commit a2eae04): all 51 CI cases and every rate case pass; in run 10 G met every clock on seeds 2 and 3 and X, locked to G seed 3, on seeds 1, 3 and 4, while X seed 2 missed the core clock by 0.083 ns; bitstreams of X seeds 1, 3 and 4; no release run of this RTL (known issues 1 and 22) |
 | Regions that constrain placement | the static placer does not complete with unit regions, so the regions are drawn from the reference and the lock fixes the shell (known issue 2) |
 | Architecture floorplan rules | the host link's receive side and the management port are not beside their banks, and the cipher region holds G at 92.9 %, not 75 % (known issue 2) |
 | Design size | larger than the estimates (known issue 7) |
-| G bitstream | not packed |
 
 ## Known issues
 
@@ -143,8 +142,9 @@ probe, a model or by reasoning.
    on seeds 2 and 3 of run 10, but seeds 1 and 3 of run 7 and seed 4 of run
    10 still had 100,000 to 160,000 arcs to route after 40 to 45 minutes and
    were stopped, so a G reference run takes about an hour and not every
-   seed finishes. No G bitstream was packed. G was not run at the media
-   latency limits nor with 1-sector commands.
+   seed finishes. G bitstreams were packed with ecppack directly, outside
+   make. G was not run at the media latency limits nor with 1-sector
+   commands.
 4. Rate margins are thin in places. `rate_host_3g6_1s_limits` reads at 3.64
    Gb/s (1.1 % above 3.6); it missed at 3.58 on commit deeea73, and which
    later change moved it was not measured. The sweep of `rate_mixed` fell

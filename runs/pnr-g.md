@@ -132,3 +132,10 @@ Seed 3 is the reference for the X runs of run 10 (`runs/pnr-x.md`).
 `pnr-g-run10-seed3-units.png` colours each tile by unit. Its region table
 was not drawn, so `flow/regions.tbl` still describes the reference of
 release 1.0.
+
+## G bitstreams
+
+`ecppack --compress` packed the routed configurations of the G reference of
+the release run (seed 2, the placement of run 7) and of seed 3 of run 10
+directly, outside `make flow-bit`, into 1,649,595 and 1,651,202 bytes. No G
+bitstream was loaded on hardware.
