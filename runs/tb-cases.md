@@ -444,3 +444,13 @@ unit` and `make lint` passed too).
 |---|---|---|
 | reset_media_tx_sweep | MISS, run time-out at 5 ms, LBAs 4 and 5 never rewritten | PASS, 185.8 s, 17 commands, 5 register reads, 64 media sectors |
 | reset_media_tx_sweep_plain | MISS, run time-out at 5 ms, LBA 3 never rewritten | PASS, 188.1 s, 17 commands, 5 register reads, 64 media sectors |
+
+The release checks ran again on the RTL of commit a2eae04, in the main
+build folder on a shared machine:
+
+| Check | Result |
+|---|---|
+| `make four-state` | PASS, 54,801 samples without an unknown control output |
+| `make coverage` | 96.8 % of 4,844 line points over the 51 CI cases, every case passed |
+| `make sweep-full` | PASS, 397 commands, 16 register reads, 1,024 media sectors, 1,819.9 s |
+| `make netlist-smoke` | still building when this record was written |
