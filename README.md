@@ -99,7 +99,7 @@ What is open:
 
 | Item | State |
 |---|---|
-| Media read faults | fixed after release 1.0 (commit a2eae04): all 51 CI cases and every rate case pass; in run 10 G met every clock on seeds 2 and 3 and X, locked to G seed 3, on seeds 1, 3 and 4, while X seed 2 missed the core clock by 0.083 ns; bitstreams of X seeds 1, 3 and 4; four-state, coverage (96.8 %) and `sweep_full` pass on it; no `make release` run of this RTL (known issues 1 and 22) |
+| Media read faults | fixed after release 1.0 (commit a2eae04): all 51 CI cases and every rate case pass; in run 10 G met every clock on seeds 2 and 3 and X, locked to G seed 3, on seeds 1, 3 and 4, while X seed 2 missed the core clock by 0.083 ns; bitstreams of X seeds 1, 3 and 4; four-state, coverage (96.8 %), netlist smoke and `sweep_full` pass on it; no `make release` run of this RTL (known issues 1 and 22) |
 | Regions that constrain placement | the static placer does not complete with unit regions, so the regions are drawn from the reference and the lock fixes the shell (known issue 2) |
 | Architecture floorplan rules | the host link's receive side and the management port are not beside their banks, and the cipher region holds G at 92.9 %, not 75 % (known issue 2) |
 | Design size | larger than the estimates (known issue 7) |

@@ -453,4 +453,4 @@ build folder on a shared machine:
 | `make four-state` | PASS, 54,801 samples without an unknown control output |
 | `make coverage` | 96.8 % of 4,844 line points over the 51 CI cases, every case passed |
 | `make sweep-full` | PASS, 397 commands, 16 register reads, 1,024 media sectors, 1,819.9 s |
-| `make netlist-smoke` | still building when this record was written |
+| `make netlist-smoke` | DP16KD model check passed (199,999 compares, no mismatch); `host_rw_sizes` PASS on the X netlist, 444.8 s |
