@@ -23,6 +23,8 @@ NEXTPNR := nextpnr-ecp5
 ECPPACK := ecppack
 DEVICE  := --85k --package CABGA756 --speed 8
 PLACER  := --placer static
+# Router of the full runs; OOC runs keep nextpnr's default.
+ROUTER  ?= --router router1
 
 YOSYS_VERSION   := $(shell $(YOSYS) -V 2>&1)
 NEXTPNR_VERSION := $(shell $(NEXTPNR) --version 2>&1)
@@ -142,7 +144,7 @@ flow-pack-only: $(FLOW_DIR)/pack.log
 # Full place and route
 # ----------------------------------------------------------------------------
 $(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
-	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) seed $* variant $(VARIANT) lock $(LOCK)" \
+	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) $(ROUTER) seed $* variant $(VARIANT) lock $(LOCK)" \
 	    $(TOP_JSON) $(LPF) $(CLOCKS) $(CLOCK_SITES) $(REGIONS) $(LOCK) \
 	    flow/clocks.py flow/floorplan.py flow/shell_placement.py flow/placement_maps.py flow/report.py flow/hold_slack.py
 
@@ -163,10 +165,10 @@ MAP_CHECK := $(if $(LOCK),--placement $(LOCK) --variant $(VARIANT))
 # run.txt names the run for a committed placement drawn from it.
 $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
 	printf '%s\n' "variant $(VARIANT)" "seed $*" "commit $(GIT_COMMIT)" "nextpnr $(NEXTPNR_RELEASE)" \
-	    "placer $(PLACER)" > $(@D)/run.txt
+	    "placer $(PLACER)" "router $(ROUTER)" > $(@D)/run.txt
 	KHICE_CLOCKS=$(CLOCKS) KHICE_CLOCK_SITES=$(CLOCK_SITES) $(FLOORPLAN) KHICE_FLOORPLAN=$(@D)/floorplan.txt \
 	$(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
-	    --pre-pack flow/clocks.py $(PRE_PLACE) $(PLACER) --seed $* \
+	    --pre-pack flow/clocks.py $(PRE_PLACE) $(PLACER) $(ROUTER) --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --sdf $(@D)/top.sdf \
 	    --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --textcfg $@ \
 	    -l $(@D)/pnr.log -q \
