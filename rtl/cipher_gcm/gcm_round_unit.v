@@ -49,7 +49,7 @@ module gcm_round_unit #(
     // Round keys
     // ------------------------------------------------------------------------
 
-    (* ram_style = "distributed" *)
+    (* ram_style = "block" *)
     reg [127:0] key_ram [0:31];
     reg [4:0]   read_address;
     reg [127:0] round_key;
