@@ -90,18 +90,19 @@ def host_3g6(events, sizes):
     return results, spans
 
 
-def check_host_3g6(events):
-    return host_3g6(events, (128, 128, 128))
+def check_host_3g6(events, phases=None):
+    return host_3g6(events, phases or (128, 128, 128)), []
 
 
-def check_host_3g6_1s(events):
-    return host_3g6(events, (512, 512, 512))
+def check_host_3g6_1s(events, phases=None):
+    return host_3g6(events, phases or (512, 512, 512)), []
 
 
-def check_mixed(events):
+def check_mixed(events, phases=None):
     """The host traffic is offered at 2.0 Gb/s each way, so its rates are taken
-    over the whole host phase; the sweep must run inside that phase."""
-    setup_end = phase_bounds(events, (64,))[0]
+    over the whole host phase, and the sweep must run inside that phase."""
+    setup, host = phases or (64, 128)
+    setup_end = phase_bounds(events, (setup,))[0]
     sweep = [time for kind, time, fields in events
              if kind == "MWRITE" and fields[0] == "0" and time > setup_end]
     host_writes = [time for kind, time, fields in events
@@ -109,16 +110,21 @@ def check_mixed(events):
     host_reads = [time for kind, time, _ in events if kind == "RDATA" and time > setup_end]
     if not sweep or not host_writes:
         raise RateError("no sweep or host write after the set-up")
-    if min(sweep) < min(host_writes) or max(sweep) > max(host_writes):
-        raise RateError("the sweep ran outside the host traffic, from %.1f to %.1f us"
-                        % (min(sweep) / 1000, max(sweep) / 1000))
     sweep_rate = rate(sweep, "sweep")
     results = [
         ("sweep", sweep_rate, 1.2),
         ("host writes beside the sweep", rate(host_writes, "host writes"), 2.0),
         ("host reads beside the sweep", rate(host_reads, "host reads"), 2.0),
     ]
-    return results, [("sweep", sweep_rate[2], sweep_rate[3], 64, 160)]
+    # A sweep that outlasts the host traffic has no measured rate beside it.
+    problems = []
+    host_start = max(min(host_writes), min(host_reads))
+    host_end = min(max(host_writes), max(host_reads))
+    if min(sweep) < host_start or max(sweep) > host_end:
+        problems.append("the sweep ran from %.1f to %.1f us, outside the host traffic of both ways "
+                        "from %.1f to %.1f us" % (min(sweep) / 1000, max(sweep) / 1000,
+                                                 host_start / 1000, host_end / 1000))
+    return (results, [("sweep", sweep_rate[2], sweep_rate[3], setup, setup + host)]), problems
 
 
 # A case at the latency limits is checked as its base case.
@@ -303,10 +309,16 @@ def main():
     parser.add_argument("case", choices=sorted(CASES))
     parser.add_argument("log")
     parser.add_argument("--probe", help="probe file, by default the log's name with .probe added if it exists")
+    parser.add_argument("--phases", help="commands in each phase, comma-separated, for a shortened copy of the case")
     args = parser.parse_args()
     try:
-        results, spans = CASES[args.case](read_log(args.log))
-    except RateError as error:
+        phases = tuple(int(size) for size in args.phases.split(",")) if args.phases else None
+    except ValueError:
+        print(f"rate_check: {args.case}: FAIL, bad --phases '{args.phases}'", file=sys.stderr)
+        return 1
+    try:
+        (results, spans), problems = CASES[args.case](read_log(args.log), phases)
+    except (RateError, ValueError) as error:
         print(f"rate_check: {args.case}: FAIL, {error}", file=sys.stderr)
         return 1
 
@@ -324,8 +336,11 @@ def main():
         except RateError as error:
             print(f"rate_check: {args.case}: FAIL, {error}", file=sys.stderr)
             return 1
+    for problem in problems:
+        print(f"rate_check: {args.case}: FAIL, {problem}", file=sys.stderr)
     if failed:
         print(f"rate_check: {args.case}: FAIL, {failed} rates below the requirement", file=sys.stderr)
+    if failed or problems:
         return 1
     print(f"rate_check: {args.case}: every rate met")
     return 0

@@ -794,6 +794,15 @@ def case_rate_mixed_limits():
     return at_latency_limits(case_rate_mixed)
 
 
+# One 8-sector read and one 8-sector write per period is 2.0 Gb/s each way.
+# The sweep starts once both ways are running, and the host phase outlasts a
+# sweep of 256 sectors at 1.2 Gb/s (6.99 ms) with about 0.9 ms to spare, so
+# the sweep's whole span lies inside the host traffic of both ways.
+MIXED_PERIOD_NS   = 8 * 4096 * 8 / 2.0
+MIXED_PERIODS     = 64
+MIXED_SWEEP_START = 2
+
+
 def case_rate_mixed(variant="x"):
     case = Case("rate_mixed" if variant == "x" else "g_rate_mixed",
                 "2.0 Gb/s host traffic beside a 1.2 Gb/s sweep", release=True, variant=variant)
@@ -810,11 +819,11 @@ def case_rate_mixed(variant="x"):
     for number in range(32):
         case.command(number, True, 1, 8 * number, 8, 0x40000 + 8 * number)
     case.drain()
-    case.sweep(0, 0x100)
     start = case.clock
-    period = 8 * 4096 * 8 / 2.0
-    for number in range(48):
-        case.at(start + number * period)
+    for number in range(MIXED_PERIODS):
+        if number == MIXED_SWEEP_START:
+            case.sweep(0, 0x100)
+        case.at(start + number * MIXED_PERIOD_NS)
         case.command(number % 16, False, 1, (8 * number) % 0x100, 8)
         case.command(16 + number % 16, True, 1, 0x100 + (8 * number) % 0x100, 8, 0x50000 + 8 * number)
     case.drain()
