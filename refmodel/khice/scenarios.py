@@ -802,6 +802,12 @@ MIXED_PERIOD_NS   = 8 * 4096 * 8 / 2.0
 MIXED_PERIODS     = 64
 MIXED_SWEEP_START = 2
 
+# The fills run at the lane rate, up to 8.7 us a sector in G against the
+# SECTOR_NS estimate, and end up to 0.7 ms after their estimated time. The
+# host phase is placed this far behind the estimate, or its first periods
+# would be offered at once as a burst above 2.0 Gb/s.
+MIXED_LEAD_NS     = 1500000
+
 
 def case_rate_mixed(variant="x"):
     case = Case("rate_mixed" if variant == "x" else "g_rate_mixed",
@@ -819,6 +825,7 @@ def case_rate_mixed(variant="x"):
     for number in range(32):
         case.command(number, True, 1, 8 * number, 8, 0x40000 + 8 * number)
     case.drain()
+    case.after(MIXED_LEAD_NS)
     start = case.clock
     for number in range(MIXED_PERIODS):
         if number == MIXED_SWEEP_START:
