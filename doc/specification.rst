@@ -4867,6 +4867,12 @@ its rates. They are listed below. The ``_limits`` cases hold the bridge at
 the media latencies of section 8.6 (80 us to READ_READY, 50 us to
 WRITE_ACK). The results of X are given in section 8.5.
 
+The host model holds up to 256 commands waiting for their tags, and in any
+other case a command beyond that fails the run. The rate cases run with
+``+host_closed_loop``, with which the scenario waits for room instead, so an
+engine that falls behind the offered traffic still gives a rate, and the
+rate check fails it if that rate is below the requirement.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -4880,8 +4886,10 @@ WRITE_ACK). The results of X are given in section 8.5.
      - 512 sectors written and read back, then 256 written and 256 read at
        once, in 1-sector commands offered one per 7.68 us in each direction
    * - rate_mixed, rate_mixed_limits
-     - a sweep of 256 sectors of volume 0 beside host reads and writes of
-       volume 1 at 2.0 Gb/s each way
+     - host reads and writes of volume 1 at 2.0 Gb/s each way for 64 periods
+       of 131 us, with a sweep of 256 sectors of volume 0 started in the third
+       period, so the host traffic outlasts a sweep at 1.2 Gb/s by about
+       0.9 ms and the sweep rate is taken inside it
    * - g_rate_host_3g6, g_rate_host_3g6_limits, g_rate_host_3g6_1s,
        g_rate_host_3g6_1s_limits, g_rate_mixed, g_rate_mixed_limits
      - the traffic of the X case of the same name in variant G

@@ -60,10 +60,12 @@ module host_model (
     assign rxf_ready = 3'b011;
 
     integer quiet_ns;
+    reg     closed_loop;
 
     initial begin
         quiet_ns = 100000;
         if ($value$plusargs("drain_quiet_ns=%d", quiet_ns)) ;
+        closed_loop = $test$plusargs("host_closed_loop");
     end
 
     task violation;
@@ -100,10 +102,22 @@ module host_model (
         hold_seen  = 1'b0;
     end
 
+    // A rate case closes the loop: the scenario waits for room before its
+    // next command, so an engine below the offered rate gives a lower rate
+    // instead of an overflow. Every other case fails on an overflow.
+    wire room = !closed_loop || (queue_in - queue_out < QUEUE);
+    reg  pause_reported;
+
+    initial pause_reported = 1'b0;
+
     always @(push) if (push != push_seen) begin
         push_seen = push;
         if (queue_in - queue_out >= QUEUE)
             $fatal(1, "host: more than %0d commands waiting for tags", QUEUE);
+        if (closed_loop && !pause_reported && queue_in + 1 - queue_out >= QUEUE) begin
+            pause_reported = 1'b1;
+            $display("%0d ns host: %0d commands waiting for tags, offer paused until one starts", $time, QUEUE);
+        end
         queue_tag[queue_in % QUEUE]    = push_tag;
         queue_write[queue_in % QUEUE]  = push_write;
         queue_volume[queue_in % QUEUE] = push_volume;

@@ -777,6 +777,7 @@ module tb_top;
                     command_lba    = number(4, 16, 0);
                     value          = number(5, 10, 0);
                     if (value < 1 || value > 256) unparsed("C count out of range");
+                    wait (u_host.room);
                     command_count  = value;
                     command_seed   = number(6, 16, 0);
                     command_push   = ~command_push;
