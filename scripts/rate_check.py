@@ -98,6 +98,10 @@ def check_host_3g6_1s(events, phases=None):
     return host_3g6(events, phases or (512, 512, 512)), []
 
 
+def check_host_3g6_1s_short(events, phases=None):
+    return host_3g6(events, phases or (96, 96, 192)), []
+
+
 def check_mixed(events, phases=None):
     """The host traffic is offered at 2.0 Gb/s each way, so its rates are taken
     over the whole host phase, and the sweep must run inside that phase."""
@@ -140,6 +144,7 @@ CASES = {
     "g_rate_host_3g6_limits": check_host_3g6,
     "g_rate_host_3g6_1s": check_host_3g6_1s,
     "g_rate_host_3g6_1s_limits": check_host_3g6_1s,
+    "g_rate_host_3g6_1s_short": check_host_3g6_1s_short,
     "g_rate_mixed_limits": check_mixed,
 }
 

@@ -748,22 +748,22 @@ def case_rate_host_3g6(variant="x"):
 LINK_SECTOR_NS = 7680
 
 
-def case_rate_host_3g6_1s(variant="x"):
-    case = Case("rate_host_3g6_1s" if variant == "x" else "g_rate_host_3g6_1s",
+def case_rate_host_3g6_1s(variant="x", sectors=512, pairs=256, suffix=""):
+    case = Case(("rate_host_3g6_1s" if variant == "x" else "g_rate_host_3g6_1s") + suffix,
                 "host traffic at the full 3.6 Gb/s each way, 1-sector commands", release=True, variant=variant)
     case.standard_setup(size=0x400)
     start = case.clock
-    for number in range(512):
+    for number in range(sectors):
         case.at(start + number * LINK_SECTOR_NS)
         case.command(number % 32, True, 0, number, 1, 0x60000 + number)
     case.drain()
     start = case.clock
-    for number in range(512):
+    for number in range(sectors):
         case.at(start + number * LINK_SECTOR_NS)
         case.command(number % 32, False, 0, number, 1)
     case.drain()
     start = case.clock
-    for number in range(256):
+    for number in range(pairs):
         case.at(start + number * LINK_SECTOR_NS)
         case.command((2 * number) % 32, True, 0, 0x200 + number, 1, 0x70000 + number)
         case.command((2 * number + 1) % 32, False, 0, number, 1)
@@ -2208,6 +2208,14 @@ def case_g_rate_host_3g6_1s_limits():
     return at_latency_limits(case_g_rate_host_3g6_1s)
 
 
+# A shortened copy for probe runs, 96 sectors each way alone and then both
+# ways at once
+def case_g_rate_host_3g6_1s_short():
+    case = case_rate_host_3g6_1s("g", sectors=96, pairs=96, suffix="_short")
+    case.title += ", shortened"
+    return case
+
+
 def case_g_rate_mixed_limits():
     return at_latency_limits(case_g_rate_mixed)
 
@@ -2322,6 +2330,7 @@ G_CASES = [
     case_g_rate_host_3g6_limits,
     case_g_rate_host_3g6_1s,
     case_g_rate_host_3g6_1s_limits,
+    case_g_rate_host_3g6_1s_short,
     case_g_rate_mixed_limits,
     case_g_sweep_read_timeout,
     case_g_sweep_read_timeout_twice,
