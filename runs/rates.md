@@ -565,3 +565,94 @@ of 552b78f that moves the two-way phase, and the encrypt issue's scan
 pointer were not traced or probed. The private copies were built in
 worktrees of their base commits and are not committed. No case of variant
 G was run.
+
+## Variant G with 1-sector commands and the mixed window
+
+### Cause of the 1-sector overflow
+
+In the release check of commit 3d958cf, `g_rate_host_3g6_1s` and
+`g_rate_host_3g6_1s_limits` stopped at the host model's queue of 256
+commands waiting for tags, and `g_rate_mixed_limits` failed its rate check
+because its sweep outlasted the host traffic. G does not fall behind 3.6 Gb/s
+with 1-sector commands. The overflow comes from the time base of the case.
+Its T lines are absolute, and the generator places each phase after the one
+before it at 7.7 us a sector (`SECTOR_NS`), while the G lanes take 8.6 us a
+sector (774 cycles at 90 MHz). Each of the two 512-sector phases therefore
+ends about 0.57 ms later than its T lines assume. When the two-way phase
+begins, its first 1.14 ms of commands are already due, and the scenario
+pushes about 297 of them in one step, more than the queue holds. The
+8-sector case cannot overflow, because it offers its 128 commands of a phase
+at once. In X the lanes take about 8.05 us a sector, so the two-way phase
+begins about 0.4 ms late and about 100 commands arrive at once. That figure
+is estimated from the X rates of the release run and was not measured.
+
+A shortened copy of the case, `g_rate_host_3g6_1s_short` (96 sectors each
+way alone, then 96 each way at once, generated with the others), ran on the
+probe binary of commit c79204b from a scenario identical to the committed one
+apart from its header. It needs no closed loop, because the two-way phase
+begins only 0.24 ms late. Each run took about 5 min of wall time and passed
+the model check (384 commands, 192 media sectors).
+
+    build/tb/rates_probe_g/tb_top +scenario=tests/cases/g_rate_host_3g6_1s_short.scn +log=<log> +timeout_ns=50000000 [latency plusargs]
+    PYTHONPATH=refmodel python3 -m khice.check --variant g --scenario tests/cases/g_rate_host_3g6_1s_short.scn --log <log>
+    python3 scripts/rate_check.py g_rate_host_3g6_1s_short <log>
+
+| Bridge | Writes alone | Reads alone | Writes beside reads | Reads beside writes | Needed |
+|---|---|---|---|---|---|
+| defaults | 3.76 | 3.80 | 3.75 | 3.80 | 3.6 |
+| latency limits | 3.75 | 3.80 | 3.76 | 3.81 | 3.6 |
+
+Each lane runs at its GHASH bound, 256 words in 774 cycles or 33.1 % of the
+cycles. With both ways at once at the bridge defaults the encrypt lane took
+a word in 32.4 % of the cycles and the decrypt lane in 32.2 %, and both
+lanes' jobs were always ready (no idle cycle for want of a job or key). The
+encrypt lane lacked an input word in 0.7 % of the cycles and the decrypt
+lane in 10.4 %. The two staging read paths were 97.7 % busy and each read
+port waited 2.1 % of the cycles. The sector set-up of `cipher_gcm` (round
+keys and the write counter) overlaps the sector before it, and neither the
+counter reservation nor the shell's tag path shows in the rate. Nothing in
+the shell or the cipher unit was changed.
+
+### Closed host loop
+
+Commit 7167ddd lets a rate case run with `+host_closed_loop` (set for every
+case of `tests/rate_cases.txt` and `tests/rate_cases_g.txt`). The scenario
+then waits for room before it pushes a command into a full queue, and the
+host model notes the first pause on its output. Without the plusarg the
+overflow still stops the run. Both were shown on a private scenario of 300
+1-sector writes pushed at once, on the probe binary of that commit.
+
+    [1768128000] %Fatal: host_model.v:116: Assertion failed in tb_top.u_host: host: more than 256 commands waiting for tags
+    1768127 ns host: 256 commands waiting for tags, offer paused until one starts
+    PASS g_burst_1s: 300 commands, 27 register reads, 300 media sectors
+
+The rate check was seen to fail on a run below the target: the shortened
+case on the same binary with the bridge answering READ_REQ after 300 us, far
+beyond the 80 us assumed, so that 32 and then 16 read tags bound the rate.
+The model check passed, and the rate check printed every figure and failed.
+
+    build/tb/rates_probe_g/tb_top +scenario=tests/cases/g_rate_host_3g6_1s_short.scn +log=<log> +timeout_ns=50000000 \
+        +host_closed_loop +media_read_ns=300000 +media_write_min_ns=50000 +media_write_max_ns=50000
+
+    Stream                        Sectors   From (us)     To (us)    Gb/s  Needed  Result
+    host writes alone                  96      1840.3      2671.0    3.75     3.6  pass
+    host reads alone                   96      3001.2      3940.9    3.31     3.6  FAIL
+    host writes beside reads           96      4017.6      5813.4    1.73     3.6  FAIL
+    host reads beside writes           96      4269.7      6078.1    1.72     3.6  FAIL
+    rate_check: g_rate_host_3g6_1s_short: FAIL, 3 rates below the requirement
+
+The writes beside reads fall with the reads, because the host starts its
+commands in order and each write waits behind the read before it.
+
+### Mixed window
+
+In `rate_mixed` and its G and `_limits` copies (commits 755dcd7 and
+0ebf90b) the host offers 64 periods of one 8-sector read and one 8-sector
+write (131 us each, 2.0 Gb/s each way) against 48 before, and the sweep
+starts in the third period. A sweep of 256 sectors at the required 1.2 Gb/s
+takes 6.99 ms and ends about 0.9 ms before the host traffic does. The host
+phase is placed 1.5 ms behind the fill estimate, so it is offered at
+2.0 Gb/s from its first period. Before, the G fills ended 0.65 ms after
+their T lines, and the host offered its first five periods at once.
+`rate_check.py` now takes the host window as the span in which both ways
+run, prints every figure, and fails when the sweep lies outside that window.
