@@ -577,14 +577,17 @@ because its sweep outlasted the host traffic. G does not fall behind 3.6 Gb/s
 with 1-sector commands. The overflow comes from the time base of the case.
 Its T lines are absolute, and the generator places each phase after the one
 before it at 7.7 us a sector (`SECTOR_NS`), while the G lanes take 8.6 us a
-sector (774 cycles at 90 MHz). Each of the two 512-sector phases therefore
-ends about 0.57 ms later than its T lines assume. When the two-way phase
-begins, its first 1.14 ms of commands are already due, and the scenario
-pushes about 297 of them in one step, more than the queue holds. The
-8-sector case cannot overflow, because it offers its 128 commands of a phase
-at once. In X the lanes take about 8.05 us a sector, so the two-way phase
-begins about 0.4 ms late and about 100 commands arrive at once. That figure
-is estimated from the X rates of the release run and was not measured.
+sector (774 cycles at 90 MHz). The two 512-sector phases alone therefore end
+1.02 ms (bridge defaults) and 1.15 ms (latency limits) later than the T
+lines assume, and the commands of that span, about 265 and 300, are due at
+once when the two-way phase begins. The phase then offers 4.27 Gb/s each
+way against the 3.8 that the lanes take, so the queue of waiting commands
+reached 256 at 11,085 us and 10,805 us in the closed-loop runs below, where
+the old host model stopped the run. The 8-sector case cannot overflow,
+because it offers the 128 commands of a phase at once. In X the lanes take
+about 8.05 us a sector, so the two-way phase begins about 0.4 ms late and
+about 100 commands arrive at once. That figure is estimated from the X rates
+of the release run and was not measured.
 
 A shortened copy of the case, `g_rate_host_3g6_1s_short` (96 sectors each
 way alone, then 96 each way at once, generated with the others), ran on the
@@ -656,3 +659,38 @@ phase is placed 1.5 ms behind the fill estimate, so it is offered at
 their T lines, and the host offered its first five periods at once.
 `rate_check.py` now takes the host window as the span in which both ways
 run, prints every figure, and fails when the sweep lies outside that window.
+
+### Full-length runs
+
+The three G cases ran to their end once, `g_rate_host_3g6_1s` and
+`g_rate_host_3g6_1s_limits` on the probe binary of commit 7167ddd with the
+plusargs of `tests/rate_cases_g.txt`, and `g_rate_mixed_limits` on the probe
+binary of commit c79204b with the scenario of commit 0ebf90b. That binary
+has no closed loop, which this case never needs (at most two commands are
+due at once). Every model check passed (1,536 commands and 768 media
+sectors, 1,536 and 768, 192 and 768). They took 16 min 55 s, 14 min 42 s
+and 17 min 19 s of wall time, two at a time on a shared machine.
+
+| Case | Writes alone | Reads alone | Writes beside reads | Reads beside writes | Needed |
+|---|---|---|---|---|---|
+| g_rate_host_3g6_1s | 3.76 | 3.81 | 3.76 | 3.80 | 3.6 |
+| g_rate_host_3g6_1s_limits | 3.76 | 3.81 | 3.76 | 3.81 | 3.6 |
+
+| Case | Sweep | Sweep span (us) | Host writes | Host reads | Host span, both ways (us) | Needed |
+|---|---|---|---|---|---|---|
+| g_rate_mixed_limits | 1.62 | 7,513.9 to 12,664.6 | 2.01 | 2.01 | 7,395.8 to 15,617.8 | 1.2, 2.0, 2.0 |
+
+In the two-way phase at the latency limits the reads were in flight for
+134.8 us on average, so the 16 read tags bound the reads at
+16 x 32,768 bits / 134.8 us = 3.89 Gb/s, above the 3.81 of the lane. The
+host rates of the mixed case are those of the offered load, 511 sector
+intervals over 63 periods and the last burst, about 2.01 Gb/s for an engine
+that keeps up. Before the lead they were 2.20 and 2.33 Gb/s, because the
+host caught up on the periods that the slow fills had made due at once.
+
+### Not run
+
+The X copies of the changed cases (`rate_host_3g6_1s` and `_limits` with the
+closed loop, `rate_mixed` and `rate_mixed_limits` with the new traffic) and
+`g_rate_mixed` were not run on these commits, nor were the CI sets.
+
