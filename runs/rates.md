@@ -685,8 +685,9 @@ In the two-way phase at the latency limits the reads were in flight for
 16 x 32,768 bits / 134.8 us = 3.89 Gb/s, above the 3.81 of the lane. The
 host rates of the mixed case are those of the offered load, 511 sector
 intervals over 63 periods and the last burst, about 2.01 Gb/s for an engine
-that keeps up. Before the lead they were 2.20 and 2.33 Gb/s, because the
-host caught up on the periods that the slow fills had made due at once.
+that keeps up. In `g_rate_mixed` before the lead they were 2.20 and
+2.33 Gb/s, because the host caught up on the periods that the slow fills had
+made due at once.
 
 ### Not run
 
