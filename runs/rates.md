@@ -659,6 +659,10 @@ phase is placed 1.5 ms behind the fill estimate, so it is offered at
 their T lines, and the host offered its first five periods at once.
 `rate_check.py` now takes the host window as the span in which both ways
 run, prints every figure, and fails when the sweep lies outside that window.
+It was seen to fail on a copy of the `g_rate_mixed_limits` log below with
+the host write and read lines after 12,000 us removed:
+
+    rate_check: g_rate_mixed_limits: FAIL, the sweep ran from 7513.9 to 12664.6 us, outside the host traffic of both ways from 7395.8 to 11965.7 us
 
 ### Full-length runs
 
