@@ -748,22 +748,22 @@ def case_rate_host_3g6(variant="x"):
 LINK_SECTOR_NS = 7680
 
 
-def case_rate_host_3g6_1s(variant="x"):
-    case = Case("rate_host_3g6_1s" if variant == "x" else "g_rate_host_3g6_1s",
+def case_rate_host_3g6_1s(variant="x", sectors=512, pairs=256, suffix=""):
+    case = Case(("rate_host_3g6_1s" if variant == "x" else "g_rate_host_3g6_1s") + suffix,
                 "host traffic at the full 3.6 Gb/s each way, 1-sector commands", release=True, variant=variant)
     case.standard_setup(size=0x400)
     start = case.clock
-    for number in range(512):
+    for number in range(sectors):
         case.at(start + number * LINK_SECTOR_NS)
         case.command(number % 32, True, 0, number, 1, 0x60000 + number)
     case.drain()
     start = case.clock
-    for number in range(512):
+    for number in range(sectors):
         case.at(start + number * LINK_SECTOR_NS)
         case.command(number % 32, False, 0, number, 1)
     case.drain()
     start = case.clock
-    for number in range(256):
+    for number in range(pairs):
         case.at(start + number * LINK_SECTOR_NS)
         case.command((2 * number) % 32, True, 0, 0x200 + number, 1, 0x70000 + number)
         case.command((2 * number + 1) % 32, False, 0, number, 1)
@@ -794,6 +794,21 @@ def case_rate_mixed_limits():
     return at_latency_limits(case_rate_mixed)
 
 
+# One 8-sector read and one 8-sector write per period is 2.0 Gb/s each way.
+# The sweep starts once both ways are running, and the host phase outlasts a
+# sweep of 256 sectors at 1.2 Gb/s (6.99 ms) with about 0.9 ms to spare, so
+# the sweep's whole span lies inside the host traffic of both ways.
+MIXED_PERIOD_NS   = 8 * 4096 * 8 / 2.0
+MIXED_PERIODS     = 64
+MIXED_SWEEP_START = 2
+
+# The fills run at the lane rate, up to 8.7 us a sector in G against the
+# SECTOR_NS estimate, and end up to 0.7 ms after their estimated time. The
+# host phase is placed this far behind the estimate, or its first periods
+# would be offered at once as a burst above 2.0 Gb/s.
+MIXED_LEAD_NS     = 1500000
+
+
 def case_rate_mixed(variant="x"):
     case = Case("rate_mixed" if variant == "x" else "g_rate_mixed",
                 "2.0 Gb/s host traffic beside a 1.2 Gb/s sweep", release=True, variant=variant)
@@ -810,11 +825,12 @@ def case_rate_mixed(variant="x"):
     for number in range(32):
         case.command(number, True, 1, 8 * number, 8, 0x40000 + 8 * number)
     case.drain()
-    case.sweep(0, 0x100)
+    case.after(MIXED_LEAD_NS)
     start = case.clock
-    period = 8 * 4096 * 8 / 2.0
-    for number in range(48):
-        case.at(start + number * period)
+    for number in range(MIXED_PERIODS):
+        if number == MIXED_SWEEP_START:
+            case.sweep(0, 0x100)
+        case.at(start + number * MIXED_PERIOD_NS)
         case.command(number % 16, False, 1, (8 * number) % 0x100, 8)
         case.command(16 + number % 16, True, 1, 0x100 + (8 * number) % 0x100, 8, 0x50000 + 8 * number)
     case.drain()
@@ -2192,6 +2208,14 @@ def case_g_rate_host_3g6_1s_limits():
     return at_latency_limits(case_g_rate_host_3g6_1s)
 
 
+# A shortened copy for probe runs, 96 sectors each way alone and then both
+# ways at once
+def case_g_rate_host_3g6_1s_short():
+    case = case_rate_host_3g6_1s("g", sectors=96, pairs=96, suffix="_short")
+    case.title += ", shortened"
+    return case
+
+
 def case_g_rate_mixed_limits():
     return at_latency_limits(case_g_rate_mixed)
 
@@ -2306,6 +2330,7 @@ G_CASES = [
     case_g_rate_host_3g6_limits,
     case_g_rate_host_3g6_1s,
     case_g_rate_host_3g6_1s_limits,
+    case_g_rate_host_3g6_1s_short,
     case_g_rate_mixed_limits,
     case_g_sweep_read_timeout,
     case_g_sweep_read_timeout_twice,
