@@ -683,6 +683,15 @@ and 17 min 19 s of wall time, two at a time on a shared machine.
 | Case | Sweep | Sweep span (us) | Host writes | Host reads | Host span, both ways (us) | Needed |
 |---|---|---|---|---|---|---|
 | g_rate_mixed_limits | 1.62 | 7,513.9 to 12,664.6 | 2.01 | 2.01 | 7,395.8 to 15,617.8 | 1.2, 2.0, 2.0 |
+| g_rate_mixed | 1.72 | 7,387.9 to 12,252.6 | 2.01 | 2.01 | 7,317.1 to 15,576.2 | 1.2, 2.0, 2.0 |
+| rate_mixed_limits (X) | 1.98 | 7,516.3 to 11,740.0 | 2.01 | 2.01 | 7,395.0 to 15,616.1 | 1.2, 2.0, 2.0 |
+
+`g_rate_mixed` (18 min 15 s) and the X case `rate_mixed_limits`
+(17 min 32 s) ran afterwards, one beside the other, on the probe binaries of
+commit 7167ddd with the plusargs of their lists, and both model checks
+passed (192 commands, 768 media sectors). The X sweep at the limits reads
+1.98 Gb/s against 1.57 with the old traffic, whose sweep started before the
+host and met the host's catch-up burst.
 
 In the two-way phase at the latency limits the reads were in flight for
 134.8 us on average, so the 16 read tags bound the reads at
@@ -695,7 +704,11 @@ made due at once.
 
 ### Not run
 
-The X copies of the changed cases (`rate_host_3g6_1s` and `_limits` with the
-closed loop, `rate_mixed` and `rate_mixed_limits` with the new traffic) and
-`g_rate_mixed` were not run on these commits, nor were the CI sets.
+The X cases `rate_host_3g6`, `rate_host_3g6_limits`, `rate_host_3g6_1s`,
+`rate_host_3g6_1s_limits` and `rate_mixed`, and the G cases
+`g_rate_host_3g6` and `g_rate_host_3g6_limits`, were not run with the closed
+loop or the new traffic. Neither CI set was run. Of the CI cases only
+`g_host_rw_sizes` ran, on the G probe binary of commit 7167ddd, and passed
+its model check (24 commands, 40 media sectors), and the Icarus testbench of
+variant G was compiled.
 
