@@ -690,8 +690,8 @@ and 17 min 19 s of wall time, two at a time on a shared machine.
 (17 min 32 s) ran afterwards, one beside the other, on the probe binaries of
 commit 7167ddd with the plusargs of their lists, and both model checks
 passed (192 commands, 768 media sectors). The X sweep at the limits reads
-1.98 Gb/s against 1.57 with the old traffic, whose sweep started before the
-host and met the host's catch-up burst.
+1.98 Gb/s against 1.57 with the old traffic in the release run of commit
+8c87b13. The move was not traced.
 
 In the two-way phase at the latency limits the reads were in flight for
 134.8 us on average, so the 16 read tags bound the reads at
