@@ -5,7 +5,9 @@
 # table, cipher units to the region "cipher" and glue cells to the union of
 # the shell regions. With KHICE_LOCK the shell units and the glue are also
 # bound to their sites in the committed shell placement of KHICE_VARIANT
-# (flow/shell_placement.py).
+# (flow/shell_placement.py). KHICE_REPLACE names shell units that are placed
+# again: only their cells are constrained to their regions, and every other
+# shell and glue cell is bound to its committed site.
 # The fill of every region is written to KHICE_FLOORPLAN, and a region that
 # cannot hold its cells stops the run before placement.
 
@@ -20,6 +22,9 @@ if not (table or lock) or not units or not report:
     raise RuntimeError("floorplan.py: KHICE_REGIONS or KHICE_LOCK, and KHICE_UNITS and KHICE_FLOORPLAN must be set")
 if lock and not os.environ.get("KHICE_VARIANT"):
     raise RuntimeError("floorplan.py: KHICE_LOCK needs KHICE_VARIANT")
+replaced = os.environ.get("KHICE_REPLACE", "").split()
+if replaced and not (lock and table):
+    raise RuntimeError("floorplan.py: KHICE_REPLACE needs KHICE_LOCK and KHICE_REGIONS")
 
 # ----------------------------------------------------------------------------
 # Units and cells
@@ -34,6 +39,10 @@ for item in units.split():
     prefixes.append((instance + ".", name))
 prefixes.sort(key=lambda item: -len(item[0]))
 shell_units = [name for _, name in prefixes if not name.startswith("cipher_")]
+unknown = sorted(set(replaced) - set(shell_units))
+if unknown:
+    raise RuntimeError(f"floorplan.py: KHICE_REPLACE names {' '.join(unknown)}, not shell units of KHICE_UNITS")
+kept_units = [unit for unit in shell_units if unit not in replaced]
 
 owners = {}
 for item in ctx.cells:
@@ -122,7 +131,7 @@ if table:
 # ----------------------------------------------------------------------------
 # The packer gives the two LUT positions of a RAMW slice to cells of their
     # own ($RAMW_BLOCK0 and 1), so a RAMW adds no LUT to the demand.
-    sites = {}
+    region_sites = {}
     for bel in ctx.getBels():
         kind = ctx.getBelType(bel)
         if kind not in ("TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "TRELLIS_FF"):
@@ -130,26 +139,40 @@ if table:
         location = ctx.getBelLocation(bel)
         region = owner_of_tile.get((location.x, location.y))
         if region is not None:
-            sites.setdefault(region, []).append((bel, kind))
+            region_sites.setdefault(region, []).append((bel, kind))
 
     for region in rectangles:
-        if region not in sites:
+        if region not in region_sites:
             raise RuntimeError(f"floorplan.py: region {region} holds no logic or RAM site")
+        if replaced and region not in replaced:
+            continue
         x0, y0, x1, y1 = rectangles[region][0]
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
         for x0, y0, x1, y1 in rectangles[region][1:]:
-            for bel, _ in sites[region]:
+            for bel, _ in region_sites[region]:
                 location = ctx.getBelLocation(bel)
                 if x0 <= location.x <= x1 and y0 <= location.y <= y1:
                     ctx.addBelToRegion(region, bel)
 
-    x0, y0, x1, y1 = rectangles[shell_units[0]][0]
-    ctx.createRectangularRegion("shell", x0, y0, x1, y1)
-    for unit in shell_units:
-        for bel, _ in sites[unit]:
-            ctx.addBelToRegion("shell", bel)
+    if not replaced:
+        x0, y0, x1, y1 = rectangles[shell_units[0]][0]
+        ctx.createRectangularRegion("shell", x0, y0, x1, y1)
+        for unit in shell_units:
+            for bel, _ in region_sites[unit]:
+                ctx.addBelToRegion("shell", bel)
+
+    # A replaced unit can hold only cells that a region constrains, since
+    # any other cell would lose its committed site without a region.
+    for unit in replaced:
+        others = sorted({ctx.cells[cell].type for cell in members.get(unit, [])}
+                        - {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"})
+        if others:
+            raise RuntimeError(f"floorplan.py: {unit} holds cells of type {' '.join(others)}, "
+                               "which cannot be placed again inside a region")
 
     for unit, cells in members.items():
+        if replaced and unit not in replaced:
+            continue
         for cell in cells:
             if ctx.cells[cell].type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
                 ctx.constrainCellToRegion(cell, region_of(unit))
@@ -170,35 +193,40 @@ if table:
     def supply(regions):
         luts = rams = flops = 0
         for region in regions:
-            for _, kind in sites[region]:
+            for _, kind in region_sites[region]:
                 luts += kind == "TRELLIS_COMB"
                 flops += kind == "TRELLIS_FF"
                 rams += kind == "DP16KD"
         return luts, flops, rams
 
 
-    rows = []
-    over = []
-    groups = [(unit, [unit], members.get(unit, [])) for unit in shell_units]
-    cipher_cells = [cell for unit, cells in members.items() if unit.startswith("cipher_") for cell in cells]
-    groups.append(("cipher", ["cipher"], cipher_cells))
-    shell_cells = [cell for unit in shell_units + ["glue"] for cell in members.get(unit, [])]
-    groups.append(("shell and glue", shell_units, shell_cells))
-    for name, regions, cells in groups:
-        need = demand(cells)
-        have = supply(regions)
-        rows.append((name, have, need))
-        for label, wanted_sites, free_sites in zip(("LUT", "FF", "DP16KD"), need, have):
-            if wanted_sites > free_sites:
-                over.append(f"{name} needs {wanted_sites} {label} sites, its region has {free_sites}")
+    # With units placed again the kept cells hold sites in every region, so
+    # only the replaced regions are filled, after the lock (below).
+    if replaced:
+        open(report, "w").close()
+    else:
+        rows = []
+        over = []
+        groups = [(unit, [unit], members.get(unit, [])) for unit in shell_units]
+        cipher_cells = [cell for unit, cells in members.items() if unit.startswith("cipher_") for cell in cells]
+        groups.append(("cipher", ["cipher"], cipher_cells))
+        shell_cells = [cell for unit in shell_units + ["glue"] for cell in members.get(unit, [])]
+        groups.append(("shell and glue", shell_units, shell_cells))
+        for name, regions, cells in groups:
+            need = demand(cells)
+            have = supply(regions)
+            rows.append((name, have, need))
+            for label, wanted_sites, free_sites in zip(("LUT", "FF", "DP16KD"), need, have):
+                if wanted_sites > free_sites:
+                    over.append(f"{name} needs {wanted_sites} {label} sites, its region has {free_sites}")
 
-    with open(report, "w") as handle:
-        handle.write(f"{'Region':<16}  {'LUT sites':>9}  {'LUTs':>6}  {'Fill':>6}  {'FF fill':>7}  {'DP16KD':>9}\n")
-        for name, have, need in rows:
-            handle.write(f"{name:<16}  {have[0]:9d}  {need[0]:6d}  {100.0 * need[0] / have[0]:5.1f}%  "
-                         f"{100.0 * need[1] / have[1]:6.1f}%  {need[2]:4d}/{have[2]:<4d}\n")
-    if over:
-        raise RuntimeError("floorplan.py: " + "; ".join(over))
+        with open(report, "w") as handle:
+            handle.write(f"{'Region':<16}  {'LUT sites':>9}  {'LUTs':>6}  {'Fill':>6}  {'FF fill':>7}  {'DP16KD':>9}\n")
+            for name, have, need in rows:
+                handle.write(f"{name:<16}  {have[0]:9d}  {need[0]:6d}  {100.0 * need[0] / have[0]:5.1f}%  "
+                             f"{100.0 * need[1] / have[1]:6.1f}%  {need[2]:4d}/{have[2]:<4d}\n")
+        if over:
+            raise RuntimeError("floorplan.py: " + "; ".join(over))
 
 # ----------------------------------------------------------------------------
 # Locked shell sites
@@ -257,12 +285,12 @@ if lock:
     for bel in ctx.getBels():
         site_types[str(bel)] = ctx.getBelType(bel)
 
-    # Every shell and glue cell must have its committed site and every
+    # Every kept shell and glue cell must have its committed site and every
     # committed cell of this variant a cell, both of one type, or the run
-    # stops here with the differences listed.
+    # stops here with the differences listed. A replaced unit is not matched.
     wanted = {}
     differences = []
-    for unit in shell_units + ["glue"]:
+    for unit in kept_units + ["glue"]:
         named = {chain_key(cell) if cell.startswith(PACKER_PREFIX) else cell: cell
                  for cell in members.get(unit, [])}
         sites = {key: site for key, (site, variants) in committed.units.get(unit, {}).items() if variant in variants}
@@ -289,12 +317,37 @@ if lock:
             handle.write(message + "\n")
         raise RuntimeError(f"floorplan.py: {len(differences)} differences from the committed placement, listed above")
 
+    # Fill of the replaced regions
+    # Kept cells stay on their sites inside a replaced region, so only the
+    # sites that no kept cell holds count as free. The replaced unit's own
+    # committed sites are freed.
+    if replaced:
+        held = {site for named, sites in wanted.values() for site in sites.values()}
+        kinds = (("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("DP16KD", "DP16KD"))
+        over = []
+        with open(report, "w") as handle:
+            handle.write(f"{'Placed again':<16}  {'Sites':>6}  {'Kept':>6}  {'Free':>6}  {'Cells':>6}  {'Fill':>6}\n")
+            for unit in replaced:
+                for label, kind in kinds:
+                    total = sum(1 for _, site_kind in region_sites[unit] if site_kind == kind)
+                    kept = sum(1 for bel, site_kind in region_sites[unit] if site_kind == kind and str(bel) in held)
+                    need = sum(1 for cell in members.get(unit, []) if ctx.cells[cell].type == kind)
+                    free = total - kept
+                    fill = f"{100.0 * need / free:5.1f}%" if free else "-"
+                    handle.write(f"{unit + ' ' + label:<16}  {total:6d}  {kept:6d}  {free:6d}  {need:6d}  {fill:>6}\n")
+                    if need > free:
+                        over.append(f"{unit} needs {need} {label} sites, its region has {free} free of {total}")
+        if over:
+            raise RuntimeError("floorplan.py: a replaced unit does not fit its region: " + "; ".join(over))
+
     locked = 0
     bound = {}
     with open(report, "a" if table else "w") as handle:
         run = committed.run
         handle.write(f"\nLocked to {lock} (variant {run['variant']}, seed {run['seed']}, "
                      f"commit {run['commit'][:12]}, {run['nextpnr']})\n")
+        for unit in replaced:
+            handle.write(f"  {unit:<16}  {len(members.get(unit, [])):6d} cells placed again in region {unit}\n")
         for unit, (named, sites) in wanted.items():
             for key, site in sites.items():
                 cell = named[key]
@@ -310,9 +363,12 @@ if lock:
         # The packer pairs a LUT that feeds several flip-flops with one of
         # them, and the choice can differ between the variants. A locked
         # flip-flop whose DI comes from a LUT in another slice position takes
-        # the same net on M instead, so the reference sites stay legal.
+        # the same net on M instead, so the reference sites stay legal. A
+        # replaced flip-flop fed on DI by a locked LUT does the same, because
+        # the only site beside that LUT may be taken or outside its region.
+        freed = [cell for unit in replaced for cell in members.get(unit, [])]
         rewired = 0
-        for cell in bound:
+        for cell in list(bound) + freed:
             info = ctx.cells[cell]
             if info.type != "TRELLIS_FF":
                 continue
@@ -322,9 +378,11 @@ if lock:
                     net = item.second.net
             if net is None or net.driver.cell is None:
                 continue
-            site = bound[cell]
-            paired = site.replace(".FF", ".K")
-            if bound.get(net.driver.cell.name) == paired:
+            if cell in bound:
+                paired = bound[cell].replace(".FF", ".K")
+                if bound.get(net.driver.cell.name) == paired:
+                    continue
+            elif net.driver.cell.name not in bound:
                 continue
             name = net.name
             ctx.disconnectPort(cell, "DI")
@@ -337,4 +395,5 @@ if lock:
             info.setParam("SD", "0")
             rewired += 1
         handle.write(f"\n{rewired} locked flip-flops take their data on M instead of DI\n")
-    print(f"floorplan.py: {locked} shell cells locked")
+    print(f"floorplan.py: {locked} shell cells locked" + "".join(
+        f", {len(members.get(unit, []))} cells of {unit} placed again in its region" for unit in replaced))

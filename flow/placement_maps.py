@@ -9,11 +9,13 @@ the glue map."""
 import argparse
 import hashlib
 import json
+import re
 import sys
 from pathlib import Path
 
 PACKER_PREFIX = "$nextpnr_"
 CHAIN_PREFIX = "$chain:"
+TILE = re.compile(r"X(\d+)/Y(\d+)/")
 
 
 def top_cells(path):
@@ -25,6 +27,20 @@ def top_cells(path):
     if len(top) != 1:
         raise ValueError(f"expected one top module, found {len(top)}")
     return top[0]["cells"]
+
+
+def read_regions(path):
+    """Rectangles of every region of a region table (flow/draw_regions.py)."""
+    rectangles = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 5 or not all(re.fullmatch(r"\d+", value) for value in fields[1:]):
+                raise ValueError(f"{path}:{number}: expected a region and x0 y0 x1 y1, got '{line.strip()}'")
+            rectangles.setdefault(fields[0], []).append(tuple(int(value) for value in fields[1:]))
+    return rectangles
 
 
 def unit_cells(cells, units):
@@ -95,9 +111,14 @@ def main():
     parser.add_argument("--reference", type=Path, help="map folder whose shell sites must be kept")
     parser.add_argument("--placement", type=Path, help="committed shell placement whose sites must be kept")
     parser.add_argument("--variant", help="variant of the run, with --placement")
+    parser.add_argument("--replaced", nargs="+", default=[], metavar="UNIT",
+                        help="shell units placed again, each inside its region of --regions")
+    parser.add_argument("--regions", type=Path, help="region table of the replaced units")
     args = parser.parse_args()
     if args.placement and not args.variant:
         parser.error("--placement needs --variant")
+    if args.replaced and not (args.placement and args.regions):
+        parser.error("--replaced needs --placement and --regions")
 
     try:
         cells = top_cells(args.routed)
@@ -147,9 +168,45 @@ def main():
         except (OSError, ValueError) as error:
             print(f"placement_maps: {error}", file=sys.stderr)
             return 1
+        strangers = sorted(set(args.replaced) - (set(committed.units) - {"glue"}))
+        if strangers:
+            print(f"placement_maps: replaced units not in {args.placement}: {' '.join(strangers)}", file=sys.stderr)
+            return 1
         kept = {name: {key: site for key, (site, variants) in sites.items() if args.variant in variants}
-                for name, sites in committed.units.items()}
-        status |= compare(maps, kept, f"{args.placement} (variant {args.variant})", strict=True)
+                for name, sites in committed.units.items() if name not in args.replaced}
+        placed = {name: lines for name, lines in maps.items() if name not in args.replaced}
+        status |= compare(placed, kept, f"{args.placement} (variant {args.variant})", strict=True)
+    if args.replaced:
+        try:
+            rectangles = read_regions(args.regions)
+        except (OSError, ValueError) as error:
+            print(f"placement_maps: {error}", file=sys.stderr)
+            return 1
+        status |= inside(maps, args.replaced, rectangles, str(args.regions))
+    return status
+
+
+def inside(maps, replaced, rectangles, source):
+    """Check that every cell of a unit placed again lies in its region."""
+    print(f"\n{'Unit':<16}  {'Cells':>6}  {'Outside':>7}  placed again in its region of {source}")
+    status = 0
+    for name in replaced:
+        if name not in rectangles:
+            print(f"placement_maps: {name}: no region in {source}", file=sys.stderr)
+            status = 1
+            continue
+        outside = []
+        for line in maps.get(name, []):
+            cell, site = line.split()
+            match = TILE.match(site)
+            if not match or not any(x0 <= int(match[1]) <= x1 and y0 <= int(match[2]) <= y1
+                                    for x0, y0, x1, y1 in rectangles[name]):
+                outside.append(f"{cell} at {site}")
+        print(f"{name:<16}  {len(maps.get(name, [])):>6}  {len(outside):>7}")
+        if outside:
+            print(f"placement_maps: {name}: {len(outside)} cells outside its region, first {sorted(outside)[0]}",
+                  file=sys.stderr)
+            status = 1
     return status
 
 

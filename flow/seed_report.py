@@ -4,7 +4,8 @@
 # ============================================================================
 """Print every clock's setup slack, the worst hold slack, the maps check and
 the bitstream of each seed of a locked run folder, and fail unless every
-clock is met on the committed seed and on at least one other seed."""
+clock is met on the committed seed and on at least one other seed. The kept
+shell units must carry one map hash on every seed."""
 
 import argparse
 import re
@@ -31,26 +32,42 @@ def clock_rows(path):
     return rows
 
 
-def maps_check(path):
-    """Moved and absent shell cells of the committed-placement check."""
-    lines = path.read_text().splitlines()
-    header = next((index for index, line in enumerate(lines) if re.match(r"Unit\s+Cells\s+Moved\s+Absent\s+against", line)),
-                  None)
+def table_rows(path, lines, heading, width, optional=False):
+    """Rows of the maps.txt table under the heading pattern, each with width
+    fields and every field after the name but the last a number."""
+    header = next((index for index, line in enumerate(lines) if re.match(heading, line)), None)
     if header is None:
-        raise ValueError(f"{path}: no check against the committed placement")
-    moved = absent = units = 0
+        if optional:
+            return None
+        raise ValueError(f"{path}: no table '{heading}'")
+    rows = []
     for line in lines[header + 1:]:
         if not line.strip():
             break
         fields = line.split()
-        if len(fields) != 4 or not all(field.isdigit() for field in fields[1:]):
+        if len(fields) != width or not all(field.isdigit() for field in fields[1:width - 1]):
             raise ValueError(f"{path}: unparsed maps line '{line}'")
-        moved += int(fields[2])
-        absent += int(fields[3])
-        units += 1
-    if units == 0:
-        raise ValueError(f"{path}: maps check lists no unit")
-    return moved, absent
+        rows.append(fields)
+    if not rows:
+        raise ValueError(f"{path}: table '{heading}' lists no unit")
+    return rows
+
+
+def maps_check(path):
+    """Map hashes, moved and absent shell cells of the committed-placement
+    check, and the cells outside their region of each unit placed again."""
+    lines = path.read_text().splitlines()
+    hashes = {fields[0]: fields[2] for fields in table_rows(path, lines, r"Unit\s+Cells\s+SHA-256$", 3)}
+    kept = table_rows(path, lines, r"Unit\s+Cells\s+Moved\s+Absent\s+against", 4)
+    if not all(fields[3].isdigit() for fields in kept):
+        raise ValueError(f"{path}: unparsed absent count in the maps check")
+    moved = sum(int(fields[2]) for fields in kept)
+    absent = sum(int(fields[3]) for fields in kept)
+    again = table_rows(path, lines, r"Unit\s+Cells\s+Outside\s+placed again", 3, optional=True) or []
+    if not all(fields[2].isdigit() for fields in again):
+        raise ValueError(f"{path}: unparsed outside count in the maps check")
+    outside = {fields[0]: int(fields[2]) for fields in again}
+    return moved, absent, outside, {fields[0]: hashes.get(fields[0]) for fields in kept}
 
 
 def main():
@@ -59,6 +76,8 @@ def main():
     parser.add_argument("seeds", nargs="+")
     parser.add_argument("--variant", required=True)
     parser.add_argument("--committed", required=True, help="committed seed")
+    parser.add_argument("--replaced", nargs="+", default=[], metavar="UNIT",
+                        help="shell units placed again inside their regions")
     args = parser.parse_args()
     if args.committed not in args.seeds:
         parser.error(f"the committed seed {args.committed} is not among the seeds")
@@ -67,6 +86,7 @@ def main():
     met = {}
     table = []
     clocks = []
+    kept_hashes = {}
     for seed in args.seeds:
         run = args.folder / f"seed{seed}"
         problems = []
@@ -92,10 +112,22 @@ def main():
         except (OSError, ValueError) as error:
             problems.append(f"no timing report ({error})")
         try:
-            moved, absent = maps_check(run / "maps.txt")
-            maps = f"{moved} moved, {absent} absent"
+            moved, absent, outside, hashes = maps_check(run / "maps.txt")
+            maps = f"{moved} moved, {absent} absent" + "".join(
+                f", {unit} again {count} outside" for unit, count in outside.items())
             if moved or absent:
-                problems.append(f"maps check {maps}")
+                problems.append(f"maps check {moved} moved, {absent} absent")
+            if sorted(outside) != sorted(args.replaced):
+                problems.append(f"maps check has {' '.join(outside) or 'no unit'} placed again, "
+                                f"expected {' '.join(args.replaced) or 'none'}")
+            for unit, count in outside.items():
+                if count:
+                    problems.append(f"maps check {unit} {count} outside its region")
+            for unit, digest in hashes.items():
+                if digest is None:
+                    problems.append(f"no map hash of {unit}")
+                else:
+                    kept_hashes.setdefault(unit, {})[seed] = digest
         except (OSError, ValueError) as error:
             maps = "none"
             problems.append(f"no maps check ({error})")
@@ -122,6 +154,19 @@ def main():
     for seed, _, _, _, _, problems in table:
         for problem in problems:
             print(f"seed {seed}: {problem}")
+
+    # Kept map hashes
+    print(f"\n{'Kept unit':<16}  Map SHA-256 on every seed")
+    differ = []
+    for unit, digests in kept_hashes.items():
+        values = sorted(set(digests.values()))
+        print(f"{unit:<16}  {values[0] if len(values) == 1 else 'differs between seeds'}")
+        if len(values) != 1:
+            differ.append(unit)
+    if differ:
+        print(f"seed_report: variant {args.variant} FAILS: the maps of kept units {' '.join(differ)} "
+              "differ between seeds", file=sys.stderr)
+        return 1
 
     others = [seed for seed in args.seeds if seed != args.committed and met[seed]]
     if not met[args.committed] or not others:
