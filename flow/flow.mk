@@ -10,6 +10,7 @@ CLOCKS     ?= flow/clocks.tbl
 CLOCK_SITES ?= flow/clock_sites.tbl
 REGIONS    ?=
 LOCK       ?=
+REPLACE    ?=
 PLACEMENT  ?= constraints/shell_placement.tbl
 LPF        ?= constraints/khardung.lpf
 FLOW_DIR   ?= build/flow/$(VARIANT)
@@ -144,7 +145,7 @@ flow-pack-only: $(FLOW_DIR)/pack.log
 # Full place and route
 # ----------------------------------------------------------------------------
 $(FLOW_DIR)/seed%/pnr.inputs: $(TOP_JSON) FORCE
-	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) $(ROUTER) seed $* variant $(VARIANT) lock $(LOCK)" \
+	@$(STAMP) $@ --text "$(NEXTPNR_VERSION)" --text "$(DEVICE) $(PLACER) $(ROUTER) seed $* variant $(VARIANT) lock $(LOCK)$(if $(REPLACE), replace $(REPLACE))" \
 	    $(TOP_JSON) $(LPF) $(CLOCKS) $(CLOCK_SITES) $(REGIONS) $(LOCK) \
 	    flow/clocks.py flow/floorplan.py flow/shell_placement.py flow/placement_maps.py flow/report.py flow/hold_slack.py
 
@@ -158,14 +159,14 @@ MAP_UNITS := $(foreach unit,$(UNITS),--unit $(unit) $($(unit).instance))
 # shell placement, whose sites every shell and glue cell then keeps
 # (flow/floorplan.py).
 FLOORPLAN := KHICE_REGIONS=$(REGIONS) KHICE_UNITS='$(foreach unit,$(UNITS),$(unit)=$($(unit).instance))' \
-             $(if $(LOCK),KHICE_LOCK=$(LOCK) KHICE_VARIANT=$(VARIANT))
-PRE_PLACE := $(if $(REGIONS)$(LOCK),--pre-place flow/floorplan.py)
-MAP_CHECK := $(if $(LOCK),--placement $(LOCK) --variant $(VARIANT))
+             $(if $(LOCK),KHICE_LOCK=$(LOCK) KHICE_VARIANT=$(VARIANT)) $(if $(REPLACE),KHICE_REPLACE='$(REPLACE)')
+PRE_PLACE := $(if $(REGIONS)$(LOCK)$(REPLACE),--pre-place flow/floorplan.py)
+MAP_CHECK := $(if $(LOCK),--placement $(LOCK) --variant $(VARIANT)) $(if $(REPLACE),--replaced $(REPLACE) --regions $(REGIONS))
 
 # run.txt names the run for a committed placement drawn from it.
 $(FLOW_DIR)/seed%/top.config: $(FLOW_DIR)/seed%/pnr.inputs
 	printf '%s\n' "variant $(VARIANT)" "seed $*" "commit $(GIT_COMMIT)" "nextpnr $(NEXTPNR_RELEASE)" \
-	    "placer $(PLACER)" "router $(ROUTER)" > $(@D)/run.txt
+	    "placer $(PLACER)" "router $(ROUTER)" $(if $(REPLACE),"replace $(REPLACE)") > $(@D)/run.txt
 	KHICE_CLOCKS=$(CLOCKS) KHICE_CLOCK_SITES=$(CLOCK_SITES) $(FLOORPLAN) KHICE_FLOORPLAN=$(@D)/floorplan.txt \
 	$(NEXTPNR) $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) \
 	    --pre-pack flow/clocks.py $(PRE_PLACE) $(PLACER) $(ROUTER) --seed $* \
@@ -238,6 +239,19 @@ flow-regions:
 flow-locked:
 	+$(MAKE) VARIANT=$(VARIANT) FLOW_DIR=$(LOCKED_DIR) REGIONS= LOCK=$(PLACEMENT) SEEDS="$(SEEDS)" \
 	    flow-seeds $(foreach seed,$(SEEDS),$(LOCKED_DIR)/seed$(seed)/khardung.bit)
+
+# REPLACE names the shell units whose netlist has changed since the committed
+# placement. Each is placed again inside its region of flow/regions.tbl, only
+# its own committed sites are freed, and every other shell and glue cell keeps
+# its committed site (flow/floorplan.py).
+.PHONY: flow-replaced
+REPLACED_DIR ?= build/flow/$(VARIANT)-replaced
+
+flow-replaced:
+	@test -n "$(REPLACE)" || { echo "flow-replaced: REPLACE names no shell unit" >&2; exit 1; }
+	+$(MAKE) VARIANT=$(VARIANT) FLOW_DIR=$(REPLACED_DIR) REGIONS=flow/regions.tbl LOCK=$(PLACEMENT) \
+	    REPLACE="$(REPLACE)" SEEDS="$(SEEDS)" \
+	    flow-seeds $(foreach seed,$(SEEDS),$(REPLACED_DIR)/seed$(seed)/khardung.bit)
 
 # ----------------------------------------------------------------------------
 # External timing budgets and clock crossings
