@@ -2,7 +2,8 @@
 // flow_units.v : two shell units and a cipher for the floorplan tests
 // ============================================================================
 module flow_units #(
-    parameter CRYPT_DEPTH = 48
+    parameter CRYPT_DEPTH = 48,
+    parameter RIGHT_DEPTH = 24
 ) (
     input  wire       clk,
     input  wire [7:0] data_in,
@@ -14,7 +15,7 @@ module flow_units #(
 
     flow_unit_chain #(.DEPTH(24)) u_left  (.clk(clk), .data_in(data_in),   .data_out(left_out));
     flow_unit_chain #(.DEPTH(CRYPT_DEPTH)) u_crypt (.clk(clk), .data_in(left_out),  .data_out(right_out));
-    flow_unit_chain #(.DEPTH(24)) u_right (.clk(clk), .data_in(right_out), .data_out(data_out));
+    flow_unit_chain #(.DEPTH(RIGHT_DEPTH)) u_right (.clk(clk), .data_in(right_out), .data_out(data_out));
 
 endmodule
 

@@ -287,6 +287,84 @@ done
 [ ! -e "$work/changed.json" ] || fail "a run that does not match the committed placement wrote a placed netlist"
 
 # ----------------------------------------------------------------------------
+# Shell unit placed again
+# ----------------------------------------------------------------------------
+# The right unit grows by four stages and is placed again inside its region,
+# which also covers committed left sites. Left and glue keep their sites.
+yosys -q -p "read_verilog $cases/flow_units.v; chparam -set RIGHT_DEPTH 28 flow_units; \
+             synth_ecp5 -nowidelut -noflatten -top flow_units -json $work/grown_units.json"
+netlist=$work/grown_units.json floorplan replaced "$cases/flow_units_replace.tbl" 7 \
+    KHICE_LOCK="$work/reference.tbl" KHICE_REPLACE=right > "$work/replaced.out" 2>&1 \
+    || { cat "$work/replaced.out" >&2; fail "run with right placed again failed"; }
+awk '$1 == "right" && $2 == "LUT" { found = $4 > 0 && $5 == $3 - $4 } END { exit !found }' \
+    "$work/replaced.floorplan" || fail "the floorplan report counts no kept left site in the right region"
+python3 flow/placement_maps.py "$work/replaced.json" "${units[@]}" --out "$work/replaced.maps" \
+    --placement "$work/reference.tbl" --variant t --replaced right --regions "$cases/flow_units_replace.tbl" \
+    > "$work/replaced.hashes" || fail "maps check rejected right placed again inside its region"
+for unit in left glue; do
+    [ "$(grep -m1 "^$unit " "$work/reference.hashes")" = "$(grep -m1 "^$unit " "$work/replaced.hashes")" ] \
+        || fail "placing right again moved kept unit $unit"
+done
+[ "$(grep -m1 "^right " "$work/reference.hashes")" != "$(grep -m1 "^right " "$work/replaced.hashes")" ] \
+    || fail "right kept its reference map, so it was not placed again"
+
+# A region whose sites would hold the grown unit, but not once the committed
+# left sites in it are taken, stops the run before placement.
+netlist=$work/grown_units.json expect_failure replaced_full "a replaced unit does not fit its region: right needs" \
+    floorplan tight "$cases/flow_units_tight.tbl" 7 KHICE_LOCK="$work/reference.tbl" KHICE_REPLACE=right
+awk '$1 == "right" && $2 == "LUT" { found = $3 >= $6 && $6 > $5 } END { exit !found }' \
+    "$work/tight.floorplan" || fail "the tight right region does not hold more sites than cells"
+[ ! -e "$work/tight.json" ] || fail "a replaced unit that does not fit its region was placed"
+
+# A changed unit that is not named for placing again still stops the run.
+netlist=$work/grown_units.json expect_failure replaced_kept_changed "does not match the committed placement" \
+    floorplan kept_changed "$cases/flow_units_replace.tbl" 7 KHICE_LOCK="$work/reference.tbl" KHICE_REPLACE=left
+grep -qE "^  right: [0-9]+ cells without a committed site" "$work/replaced_kept_changed.out" \
+    || fail "the mismatch list lacks the changed right cells"
+[ ! -e "$work/kept_changed.json" ] || fail "a changed unit that is not placed again was placed"
+expect_failure replaced_cipher "KHICE_REPLACE names cipher_test, not shell units" \
+    floorplan replaced_cipher "$cases/flow_units_replace.tbl" 7 KHICE_LOCK="$work/reference.tbl" KHICE_REPLACE=cipher_test
+expect_failure replaced_no_regions "KHICE_REPLACE needs KHICE_LOCK and KHICE_REGIONS" \
+    floorplan replaced_no_regions "" 7 KHICE_LOCK="$work/reference.tbl" KHICE_REPLACE=right
+
+# A right cell moved outside its region fails the maps check.
+python3 - "$work/replaced.json" "$work/outside.json" <<'EOF'
+import json, sys
+design = json.load(open(sys.argv[1]))
+top = next(module for module in design["modules"].values() if "top" in module.get("attributes", {}))
+cell = next(body for name, body in sorted(top["cells"].items())
+            if name.startswith("u_right.") and body["type"] == "TRELLIS_COMB")
+cell["attributes"]["NEXTPNR_BEL"] = "X12/Y12/SLICEA.K0"
+json.dump(design, open(sys.argv[2], "w"))
+EOF
+expect_failure maps_outside "right: 1 cells outside its region" \
+    python3 flow/placement_maps.py "$work/outside.json" "${units[@]}" --out "$work/outside.maps" \
+    --placement "$work/reference.tbl" --variant t --replaced right --regions "$cases/flow_units_replace.tbl"
+expect_failure maps_not_replaced "cells off their kept site" \
+    python3 flow/placement_maps.py "$work/replaced.json" "${units[@]}" --out "$work/not_replaced.maps" \
+    --placement "$work/reference.tbl" --variant t
+
+# Seed verdict of runs with right placed again
+for seed in 1 2; do
+    mkdir -p "$work/replaced_seeds/seed$seed"
+    cp "$work/good.txt" "$work/replaced_seeds/seed$seed/report.txt"
+    cp "$work/replaced.hashes" "$work/replaced_seeds/seed$seed/maps.txt"
+    echo bitstream > "$work/replaced_seeds/seed$seed/khardung.bit"
+done
+python3 flow/seed_report.py "$work/replaced_seeds" 1 2 --variant t --committed 1 --replaced right \
+    > "$work/replaced_seeds.out" 2>&1 \
+    || { cat "$work/replaced_seeds.out" >&2; fail "seed verdict rejected two seeds with right placed again"; }
+expect_failure seeds_replaced_unnamed "right placed again, expected none" \
+    python3 flow/seed_report.py "$work/replaced_seeds" 1 2 --variant t --committed 1
+sed -i -E 's/^(right +[0-9]+ +)0$/\12/' "$work/replaced_seeds/seed2/maps.txt"
+expect_failure seeds_replaced_outside "right 2 outside its region" \
+    python3 flow/seed_report.py "$work/replaced_seeds" 1 2 --variant t --committed 1 --replaced right
+cp "$work/replaced.hashes" "$work/replaced_seeds/seed2/maps.txt"
+sed -i -E 's/^(left +[0-9]+ +)[0-9a-f]([0-9a-f]{63})$/\1x\2/' "$work/replaced_seeds/seed2/maps.txt"
+expect_failure seeds_kept_hash "the maps of kept units left differ between seeds" \
+    python3 flow/seed_report.py "$work/replaced_seeds" 1 2 --variant t --committed 1 --replaced right
+
+# ----------------------------------------------------------------------------
 # Clock script fails on a missing net
 # ----------------------------------------------------------------------------
 { cat "$cases/flow_tiny_clocks.tbl"; echo "ghost     clk_ghost  10    script   fmax"; } > "$work/script.tbl"
