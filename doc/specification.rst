@@ -3624,6 +3624,21 @@ which met every clock, setup and hold, at 90.4 % of the LUT sites. Any change to
 unit's netlist makes locked runs stop until the placement is made again by
 the two commands above.
 
+A shell unit whose netlist changes alone, such as the sweep engine with its
+second context, is placed again without a new reference run
+(``make VARIANT=g REPLACE=sweep flow-replaced``, into
+``build/flow/<variant>-replaced``). Only the committed sites of the named
+units are freed, and their cells are constrained to their regions of
+``flow/regions.tbl``. Every other shell and glue cell is matched and bound
+as in a locked run, so a changed unit that is not named still stops the run,
+and the cipher is placed freely. Cells of other units that lie inside a
+replaced region keep their sites, so the floorplan report gives the fill of
+each replaced region over the LUT, FF and DP16KD sites that no kept cell
+holds, and a unit that exceeds them stops the run before placement. After
+routing the maps check fails a replaced cell outside its region, and the
+seed report also fails when the map hash of a kept unit differs between
+seeds. The setting is stamped into the run's inputs and its ``run.txt``.
+
 The regions below are drawn from the committed placement by
 ``flow/draw_regions.py``. Each logic tile goes to the unit with the most LUTs
 in it and each block RAM site to the unit that uses it, islands of up to 8
