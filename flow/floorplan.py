@@ -200,8 +200,8 @@ if table:
         return luts, flops, rams
 
 
-    # With units placed again the kept cells hold sites in every region, so
-    # only the replaced regions are filled, after the lock (below).
+    # With units placed again, kept cells hold sites in every region, so only
+    # the replaced regions get a fill, taken after the match check below.
     if replaced:
         open(report, "w").close()
     else:
@@ -363,12 +363,16 @@ if lock:
         # The packer pairs a LUT that feeds several flip-flops with one of
         # them, and the choice can differ between the variants. A locked
         # flip-flop whose DI comes from a LUT in another slice position takes
-        # the same net on M instead, so the reference sites stay legal. A
-        # replaced flip-flop fed on DI by a locked LUT does the same, because
-        # the only site beside that LUT may be taken or outside its region.
-        freed = [cell for unit in replaced for cell in members.get(unit, [])]
+        # the same net on M instead, so the reference sites stay legal.
+        # The static placer leaves a free flip-flop paired with a locked LUT
+        # unplaced, and nextpnr then fails in global routing. A replaced
+        # flip-flop fed on DI by a locked cell therefore takes M as well and
+        # is bound below. The reverse pairing cannot be resolved here.
+        freed = {cell for unit in replaced for cell in members.get(unit, [])}
         rewired = 0
-        for cell in list(bound) + freed:
+        anchored = []
+        crossing = []
+        for cell in list(bound) + sorted(freed):
             info = ctx.cells[cell]
             if info.type != "TRELLIS_FF":
                 continue
@@ -378,11 +382,16 @@ if lock:
                     net = item.second.net
             if net is None or net.driver.cell is None:
                 continue
+            driver = net.driver.cell.name
             if cell in bound:
-                paired = bound[cell].replace(".FF", ".K")
-                if bound.get(net.driver.cell.name) == paired:
+                if driver in freed:
+                    crossing.append(f"{cell} from {driver}")
                     continue
-            elif net.driver.cell.name not in bound:
+                if bound.get(driver) == bound[cell].replace(".FF", ".K"):
+                    continue
+            elif driver in bound:
+                anchored.append((cell, driver))
+            else:
                 continue
             name = net.name
             ctx.disconnectPort(cell, "DI")
@@ -394,6 +403,38 @@ if lock:
             ctx.connectPort(name, cell, "M")
             info.setParam("SD", "0")
             rewired += 1
-        handle.write(f"\n{rewired} locked flip-flops take their data on M instead of DI\n")
+        if crossing:
+            raise RuntimeError(f"floorplan.py: {len(crossing)} locked flip-flops are fed on DI by a replaced LUT, "
+                               f"first {', '.join(crossing[:5])}")
+        handle.write(f"\n{rewired} flip-flops take their data on M instead of DI\n")
+
+        # Replaced flip-flops beside locked cells
+        # Each goes to an empty slice of its region, the one nearest its
+        # driver, so that the placer keeps the rest of the slice for cells of
+        # the same clock and set or reset.
+        def tile(site):
+            x, y = site.split("/")[:2]
+            return int(x[1:]), int(y[1:])
+
+        owner_unit = {cell: unit for unit in replaced for cell in members.get(unit, [])}
+        empty = {}
+        for unit in replaced:
+            slices = {}
+            for bel, _ in region_sites[unit]:
+                name = str(bel)
+                slices.setdefault(name.rsplit(".", 1)[0], []).append(name)
+            empty[unit] = sorted(slice_name for slice_name, bels in slices.items()
+                                 if slice_name.split("/")[-1].startswith("SLICE")
+                                 and f"{slice_name}.FF0" in bels and not any(bel in held for bel in bels))
+        for cell, driver in anchored:
+            unit = owner_unit[cell]
+            if not empty[unit]:
+                raise RuntimeError(f"floorplan.py: no empty slice left in region {unit} for {cell}")
+            x, y = tile(bound[driver])
+            chosen = min(empty[unit], key=lambda slice_name: (abs(tile(slice_name)[0] - x)
+                                                              + abs(tile(slice_name)[1] - y), slice_name))
+            empty[unit].remove(chosen)
+            ctx.cells[cell].setAttr("BEL", f"{chosen}.FF0")
+            handle.write(f"{cell} (fed by {driver} at {bound[driver]}) bound to {chosen}.FF0\n")
     print(f"floorplan.py: {locked} shell cells locked" + "".join(
         f", {len(members.get(unit, []))} cells of {unit} placed again in its region" for unit in replaced))

@@ -290,7 +290,9 @@ done
 # Shell unit placed again
 # ----------------------------------------------------------------------------
 # The right unit grows by four stages and is placed again inside its region,
-# which also covers committed left sites. Left and glue keep their sites.
+# which also covers committed left sites. Left and glue keep their sites, and
+# the right input register, paired with glue LUTs beside the region, is bound
+# inside it.
 yosys -q -p "read_verilog $cases/flow_units.v; chparam -set RIGHT_DEPTH 28 flow_units; \
              synth_ecp5 -nowidelut -noflatten -top flow_units -json $work/grown_units.json"
 netlist=$work/grown_units.json floorplan replaced "$cases/flow_units_replace.tbl" 7 \
@@ -298,6 +300,8 @@ netlist=$work/grown_units.json floorplan replaced "$cases/flow_units_replace.tbl
     || { cat "$work/replaced.out" >&2; fail "run with right placed again failed"; }
 awk '$1 == "right" && $2 == "LUT" { found = $4 > 0 && $5 == $3 - $4 } END { exit !found }' \
     "$work/replaced.floorplan" || fail "the floorplan report counts no kept left site in the right region"
+grep -qE '^u_right\.captured_TRELLIS_FF_Q.* bound to X[0-9]+/Y[0-9]+/SLICE[A-D]\.FF0$' "$work/replaced.floorplan" \
+    || fail "no right flip-flop fed by a glue LUT was bound inside the right region"
 python3 flow/placement_maps.py "$work/replaced.json" "${units[@]}" --out "$work/replaced.maps" \
     --placement "$work/reference.tbl" --variant t --replaced right --regions "$cases/flow_units_replace.tbl" \
     > "$work/replaced.hashes" || fail "maps check rejected right placed again inside its region"
