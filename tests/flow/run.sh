@@ -331,6 +331,20 @@ expect_failure replaced_cipher "KHICE_REPLACE names cipher_test, not shell units
 expect_failure replaced_no_regions "KHICE_REPLACE needs KHICE_LOCK and KHICE_REGIONS" \
     floorplan replaced_no_regions "" 7 KHICE_LOCK="$work/reference.tbl" KHICE_REPLACE=right
 
+# A glue register that the packer paired with a right LUT cannot keep its
+# site while right is placed again, so the run stops before placement.
+yosys -q -p "read_verilog $cases/flow_units.v; chparam -set GLUE_OUTPUT 1 flow_units; \
+             synth_ecp5 -nowidelut -noflatten -top flow_units -json $work/glue_units.json"
+netlist=$work/glue_units.json floorplan glue_reference "$cases/flow_units_regions.tbl" 1 \
+    > "$work/glue_reference.out" 2>&1 || { cat "$work/glue_reference.out" >&2; fail "no reference with a glue register"; }
+python3 flow/placement_maps.py "$work/glue_reference.json" "${units[@]}" --out "$work/glue_reference.maps" \
+    > /dev/null || fail "no maps of the reference with a glue register"
+commit_placement "$work/glue_reference.maps" "$work/glue_reference.tbl" > /dev/null \
+    || fail "no placement from the reference with a glue register"
+netlist=$work/glue_units.json expect_failure replaced_paired_glue "locked flip-flops are fed on DI by a replaced LUT" \
+    floorplan glue_replaced "$cases/flow_units_replace.tbl" 7 KHICE_LOCK="$work/glue_reference.tbl" KHICE_REPLACE=right
+[ ! -e "$work/glue_replaced.json" ] || fail "a glue register paired with a replaced LUT was placed"
+
 # A right cell moved outside its region fails the maps check.
 python3 - "$work/replaced.json" "$work/outside.json" <<'EOF'
 import json, sys
