@@ -3634,10 +3634,14 @@ as in a locked run, so a changed unit that is not named still stops the run,
 and the cipher is placed freely. Cells of other units that lie inside a
 replaced region keep their sites, so the floorplan report gives the fill of
 each replaced region over the LUT, FF and DP16KD sites that no kept cell
-holds, and a unit that exceeds them stops the run before placement. After
-routing the maps check fails a replaced cell outside its region, and the
-seed report also fails when the map hash of a kept unit differs between
-seeds. The setting is stamped into the run's inputs and its ``run.txt``.
+holds, and a unit that exceeds them stops the run before placement. A
+replaced flip-flop that the packer paired with a kept LUT takes its data on
+M and is bound to the empty slice of its region nearest that LUT, because
+the static placer leaves it unplaced otherwise. A kept flip-flop paired with
+a replaced LUT stops the run. After routing the maps check fails a replaced
+cell outside its region, and the seed report also fails when the map hash
+of a kept unit differs between seeds. The setting is stamped into the run's
+inputs and its ``run.txt``.
 
 The regions below are drawn from the committed placement by
 ``flow/draw_regions.py``. Each logic tile goes to the unit with the most LUTs

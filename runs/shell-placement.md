@@ -160,3 +160,63 @@ of other units' cells, for 79.9 % fill with one context and 90.0 % with the
 unit 518 LUTs larger. The room passes through scheduler tiles, which takes
 the scheduler region from 86.8 to 90.8 % and the G cipher from 93.0 to
 95.4 % of its region (41,760 LUT sites for 39,843 LUTs).
+
+## Placing one unit again
+
+A change confined to one shell unit, such as the sweep engine's second
+context, is placed again without a new reference run. The units named in
+`REPLACE` lose their committed sites and are constrained to their regions of
+`flow/regions.tbl`, while every other shell and glue cell is matched and
+bound as in a locked run:
+
+    make VARIANT=g SEEDS="1 2 3 4" REPLACE=sweep flow-replaced
+    python3 flow/seed_report.py build/flow/g-replaced 1 2 3 4 --variant g --committed 1 --replaced sweep
+
+The committed cells of other units inside the sweep region keep their
+sites, so the fill is taken over the sites that they leave free. The G
+netlist of commit 8c33e74's RTL was packed and given to `flow/floorplan.py`
+with `REPLACE=sweep`, and nextpnr was stopped right after that script, so
+nothing was placed. Every kept unit and the glue matched the placement
+file, 51,675 cells were bound and the 5,333 sweep cells were freed. The
+sweep region's fill is shown below.
+
+| Sites  | Sites | Kept | Free  | Sweep cells | Fill   |
+|--------|-------|------|-------|-------------|--------|
+| LUT    | 6,480 | 1,368 | 5,112 | 4,082      | 79.9 % |
+| FF     | 6,480 | 768  | 5,712 | 1,229       | 21.5 % |
+| DP16KD | 0     | 0    | 0     | 0           | -      |
+
+The LUT figures equal those of the region table (Specification 8.12), and
+the 518 LUTs of a second context would bring the fill to 90.0 %.
+
+The first version of the script freed the sweep cells and nothing else. On
+the small design of the flow self-test the static placer then left eight
+flip-flops unplaced, each one paired by the packer with a glue LUT that
+kept its site, and nextpnr aborted in global routing
+(`Assertion failure: bel != BelId()`). Such a flip-flop now takes its data
+on M and is bound to the empty slice of its region nearest its driver. In G
+this applies to two sweep registers:
+
+    u_shell.u_sweep.ctl_ack_TRELLIS_FF_Q (fed by u_shell.sweep_select_LUT4_Z at X97/Y13/SLICEA.K0) bound to X97/Y13/SLICEB.FF0
+    u_shell.u_sweep.u_reset.chain_TRELLIS_FF_Q (fed by $PACKER_VCC at X44/Y2/SLICEA.K0) bound to X51/Y6/SLICEA.FF0
+
+The second driver lies in the scheduler region, so that register could not
+have been placed inside the sweep region at all. The reverse pairing, a
+kept flip-flop fed by a replaced LUT, made nextpnr abort during placement
+on the small design (`Assertion failure: slot == nullptr`), so it stops the
+run before placement. G has no such pairing with the sweep engine.
+
+`make test-flow` covers the run on the small design: the grown right unit
+placed again in a region over committed left sites (1,800 LUT sites, 174
+kept), a region whose 432 LUT sites would hold its 332 LUTs but whose 268
+free ones do not, a changed unit that is not named, a glue register paired
+with a right LUT, a right cell moved outside its region, and the seed
+report on a replaced unit that is not named, a cell outside and a kept
+hash that differs between seeds.
+
+No place-and-route run of the full design was made with `REPLACE`, and no
+sweep netlist with a second context exists yet, so there is no timing
+figure, bitstream or seed report for it. The sweep placement of such a run
+differs between seeds and variants, and `flow/shell_placement.py` does not
+yet accept its run record, so the new sweep sites cannot be committed from
+it.
