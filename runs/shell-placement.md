@@ -178,13 +178,13 @@ netlist of commit 8c33e74's RTL was packed and given to `flow/floorplan.py`
 with `REPLACE=sweep`, and nextpnr was stopped right after that script, so
 nothing was placed. Every kept unit and the glue matched the placement
 file, 51,675 cells were bound and the 5,333 sweep cells were freed. The
-sweep region's fill is shown below.
+fill of the sweep region is given below.
 
-| Sites  | Sites | Kept | Free  | Sweep cells | Fill   |
-|--------|-------|------|-------|-------------|--------|
-| LUT    | 6,480 | 1,368 | 5,112 | 4,082      | 79.9 % |
-| FF     | 6,480 | 768  | 5,712 | 1,229       | 21.5 % |
-| DP16KD | 0     | 0    | 0     | 0           | -      |
+| Site   | In region | Held by kept cells | Free  | Sweep cells | Fill   |
+|--------|-----------|--------------------|-------|-------------|--------|
+| LUT    | 6,480     | 1,368              | 5,112 | 4,082       | 79.9 % |
+| FF     | 6,480     | 768                | 5,712 | 1,229       | 21.5 % |
+| DP16KD | 0         | 0                  | 0     | 0           | -      |
 
 The LUT figures equal those of the region table (Specification 8.12), and
 the 518 LUTs of a second context would bring the fill to 90.0 %.
@@ -207,9 +207,9 @@ on the small design (`Assertion failure: slot == nullptr`), so it stops the
 run before placement. G has no such pairing with the sweep engine.
 
 `make test-flow` covers the run on the small design: the grown right unit
-placed again in a region over committed left sites (1,800 LUT sites, 174
-kept), a region whose 432 LUT sites would hold its 332 LUTs but whose 268
-free ones do not, a changed unit that is not named, a glue register paired
+placed again in a region over committed left sites (1,080 LUT sites, 115 of
+them held by left), a region whose 432 LUT sites would hold its 332 LUTs but
+whose 224 free ones do not, a changed unit that is not named, a glue register paired
 with a right LUT, a right cell moved outside its region, and the seed
 report on a replaced unit that is not named, a cell outside and a kept
 hash that differs between seeds.
