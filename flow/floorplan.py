@@ -409,9 +409,9 @@ if lock:
         handle.write(f"\n{rewired} flip-flops take their data on M instead of DI\n")
 
         # Replaced flip-flops beside locked cells
-        # Each goes to an empty slice of its region, the one nearest its
-        # driver, so that the placer keeps the rest of the slice for cells of
-        # the same clock and set or reset.
+        # Each goes alone to the tile of its region nearest its driver that
+        # no kept cell uses, because the slices of a tile share their clock
+        # and set or reset, and a bound cell is not checked against them.
         def tile(site):
             x, y = site.split("/")[:2]
             return int(x[1:]), int(y[1:])
@@ -419,22 +419,21 @@ if lock:
         owner_unit = {cell: unit for unit in replaced for cell in members.get(unit, [])}
         empty = {}
         for unit in replaced:
-            slices = {}
+            tiles = {}
             for bel, _ in region_sites[unit]:
-                name = str(bel)
-                slices.setdefault(name.rsplit(".", 1)[0], []).append(name)
-            empty[unit] = sorted(slice_name for slice_name, bels in slices.items()
-                                 if slice_name.split("/")[-1].startswith("SLICE")
-                                 and f"{slice_name}.FF0" in bels and not any(bel in held for bel in bels))
+                tiles.setdefault(tile(str(bel)), []).append(str(bel))
+            empty[unit] = sorted(place for place, bels in tiles.items()
+                                 if not any(bel in held for bel in bels)
+                                 and f"X{place[0]}/Y{place[1]}/SLICEA.FF0" in bels)
         for cell, driver in anchored:
             unit = owner_unit[cell]
             if not empty[unit]:
-                raise RuntimeError(f"floorplan.py: no empty slice left in region {unit} for {cell}")
+                raise RuntimeError(f"floorplan.py: no tile of region {unit} is free of kept cells for {cell}")
             x, y = tile(bound[driver])
-            chosen = min(empty[unit], key=lambda slice_name: (abs(tile(slice_name)[0] - x)
-                                                              + abs(tile(slice_name)[1] - y), slice_name))
+            chosen = min(empty[unit], key=lambda place: (abs(place[0] - x) + abs(place[1] - y), place))
             empty[unit].remove(chosen)
-            ctx.cells[cell].setAttr("BEL", f"{chosen}.FF0")
-            handle.write(f"{cell} (fed by {driver} at {bound[driver]}) bound to {chosen}.FF0\n")
+            site = f"X{chosen[0]}/Y{chosen[1]}/SLICEA.FF0"
+            ctx.cells[cell].setAttr("BEL", site)
+            handle.write(f"{cell} (fed by {driver} at {bound[driver]}) bound to {site}\n")
     print(f"floorplan.py: {locked} shell cells locked" + "".join(
         f", {len(members.get(unit, []))} cells of {unit} placed again in its region" for unit in replaced))

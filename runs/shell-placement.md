@@ -171,6 +171,11 @@ bound as in a locked run:
 
     make VARIANT=g SEEDS="1 2 3 4" REPLACE=sweep flow-replaced
     python3 flow/seed_report.py build/flow/g-replaced 1 2 3 4 --variant g --committed 1 --replaced sweep
+    make VARIANT=g FLOW_DIR=build/flow/g-replaced SEED=1 REGIONS=flow/regions.tbl \
+        LOCK=constraints/shell_placement.tbl REPLACE=sweep flow-io-budget
+
+The budget command must repeat the settings of the run, or the changed
+stamp places and routes the seed again.
 
 The committed cells of other units inside the sweep region keep their
 sites, so the fill is taken over the sites that they leave free. The G
@@ -194,11 +199,12 @@ the small design of the flow self-test the static placer then left eight
 flip-flops unplaced, each one paired by the packer with a glue LUT that
 kept its site, and nextpnr aborted in global routing
 (`Assertion failure: bel != BelId()`). Such a flip-flop now takes its data
-on M and is bound to the empty slice of its region nearest its driver. In G
-this applies to two sweep registers:
+on M and is bound alone to the tile of its region nearest its driver that no
+kept cell uses, since the slices of a tile share their clock and set or
+reset. In G this applies to two sweep registers:
 
-    u_shell.u_sweep.ctl_ack_TRELLIS_FF_Q (fed by u_shell.sweep_select_LUT4_Z at X97/Y13/SLICEA.K0) bound to X97/Y13/SLICEB.FF0
-    u_shell.u_sweep.u_reset.chain_TRELLIS_FF_Q (fed by $PACKER_VCC at X44/Y2/SLICEA.K0) bound to X51/Y6/SLICEA.FF0
+    u_shell.u_sweep.ctl_ack_TRELLIS_FF_Q (fed by u_shell.sweep_select_LUT4_Z at X97/Y13/SLICEA.K0) bound to X97/Y12/SLICEA.FF0
+    u_shell.u_sweep.u_reset.chain_TRELLIS_FF_Q (fed by $PACKER_VCC at X44/Y2/SLICEA.K0) bound to X51/Y7/SLICEA.FF0
 
 The second driver lies in the scheduler region, so that register could not
 have been placed inside the sweep region at all. The reverse pairing, a
