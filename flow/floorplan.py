@@ -410,8 +410,9 @@ if lock:
 
         # Replaced flip-flops beside locked cells
         # Each goes alone to the tile of its region nearest its driver that
-        # no kept cell uses, because the slices of a tile share their clock
-        # and set or reset, and a bound cell is not checked against them.
+        # no kept cell uses, because slices of one tile can share their clock
+        # and set or reset, and the placer never moves a bound cell to resolve
+        # a conflict with its neighbours.
         def tile(site):
             x, y = site.split("/")[:2]
             return int(x[1:]), int(y[1:])

@@ -200,7 +200,7 @@ flip-flops unplaced, each one paired by the packer with a glue LUT that
 kept its site, and nextpnr aborted in global routing
 (`Assertion failure: bel != BelId()`). Such a flip-flop now takes its data
 on M and is bound alone to the tile of its region nearest its driver that no
-kept cell uses, since the slices of a tile share their clock and set or
+kept cell uses, since slices of one tile can share their clock and set or
 reset. In G this applies to two sweep registers:
 
     u_shell.u_sweep.ctl_ack_TRELLIS_FF_Q (fed by u_shell.sweep_select_LUT4_Z at X97/Y13/SLICEA.K0) bound to X97/Y12/SLICEA.FF0
