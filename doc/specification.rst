@@ -3636,12 +3636,12 @@ replaced region keep their sites, so the floorplan report gives the fill of
 each replaced region over the LUT, FF and DP16KD sites that no kept cell
 holds, and a unit that exceeds them stops the run before placement. A
 replaced flip-flop that the packer paired with a kept LUT takes its data on
-M and is bound alone to the tile of its region nearest that LUT that no
-kept cell uses, because the static placer leaves it unplaced otherwise. A kept flip-flop paired with
-a replaced LUT stops the run. After routing the maps check fails a replaced
-cell outside its region, and the seed report also fails when the map hash
-of a kept unit differs between seeds. The setting is stamped into the run's
-inputs and its ``run.txt``.
+M and is bound alone to the tile of its region nearest that LUT that no kept
+cell uses, because the static placer leaves it unplaced otherwise. A kept
+flip-flop paired with a replaced LUT stops the run. After routing the maps
+check fails a replaced cell outside its region, and the seed report also
+fails when the map hash of a kept unit differs between seeds. The setting is
+stamped into the run's inputs and its ``run.txt``.
 
 The regions below are drawn from the committed placement by
 ``flow/draw_regions.py``. Each logic tile goes to the unit with the most LUTs

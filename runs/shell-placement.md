@@ -215,10 +215,10 @@ run before placement. G has no such pairing with the sweep engine.
 `make test-flow` covers the run on the small design: the grown right unit
 placed again in a region over committed left sites (1,080 LUT sites, 115 of
 them held by left), a region whose 432 LUT sites would hold its 332 LUTs but
-whose 224 free ones do not, a changed unit that is not named, a glue register paired
-with a right LUT, a right cell moved outside its region, and the seed
-report on a replaced unit that is not named, a cell outside and a kept
-hash that differs between seeds.
+whose 224 free ones do not, a changed unit that is not named, a glue
+register paired with a right LUT, a right cell moved outside its region,
+and the seed report on a replaced unit that is not named, a cell outside
+and a kept hash that differs between seeds.
 
 No place-and-route run of the full design was made with `REPLACE`, and no
 sweep netlist with a second context exists yet, so there is no timing
