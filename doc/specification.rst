@@ -5094,7 +5094,9 @@ A ``#`` starts a comment. The lines are given below.
        SRAM write to a sweep record word, counted at its address cycle),
        ``grant`` (WRITE_GRANT leaves the scheduler), ``send`` (the host
        transport accepts a read-data send), ``lookup`` (the lock client takes
-       a lookup) and ``request`` (READ_REQ leaves the scheduler).
+       a lookup), ``request`` (READ_REQ leaves the scheduler) and
+       ``encrypt`` (a sweep encrypt request has waited 32 core cycles
+       without the scheduler taking it up, counted once a request).
 
 A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
@@ -5210,7 +5212,11 @@ by a free of the scheduler, which is resolved against this owner, by the end
 of a sweep write frame, or by the sweep's other frees. The slot's data is
 owed from the first read of a sector at a staging read port until the read
 of its word 255, and a loss of the link that would carry it ends the debt.
-The rules are given below.
+A sweep encrypt request holds its slot from the request until it is
+refused or its job's write frame ends. The hold is kept apart from the
+sweep's frees,
+so a free that the engine makes under a waiting request is seen when the
+slot is given out again. The rules are given below.
 
 .. list-table::
    :header-rows: 1
@@ -5219,7 +5225,8 @@ The rules are given below.
    * - Event
      - Must find
    * - Reservation or grant
-     - the slot without an owner, and no other slot owned by that sector
+     - the slot without an owner and without a sweep encrypt hold, and no
+       other slot owned by that sector
    * - Free
      - the slot owned, by the acting command for a single-slot free and by
        the frame's own sector at the end of a sweep write frame, and its
@@ -5228,7 +5235,7 @@ The rules are given below.
      - the slot owned and its data not owed
    * - Media read frame header accepted
      - the slot owned by the frame's tag and index, or by a sector of the
-       frame's sweep stripe, and its data not owed
+       frame's sweep stripe, its data not owed and no sweep encrypt hold on it
    * - Encrypt job taken
      - the slot owned by the job's sector
    * - Staging read (encrypt lane or host read frame)

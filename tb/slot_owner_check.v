@@ -72,6 +72,7 @@ module slot_owner_check;
     wire        sweep_job     = `SWEEP.se_valid && `SWEEP.se_ready && !`SWEEP.se_refused;
     wire [4:0]  sweep_job_slot = `SWEEP.se_slot;
     wire [3:0]  sweep_job_entry = `SWEEP.se_entry;
+    wire        sweep_request = `SWEEP.se_valid;
 
     // ========================================================================
     // Media read frames
@@ -95,6 +96,11 @@ module slot_owner_check;
 
     reg        freed       [0:POOL_SLOTS-1];
     reg        taken       [0:POOL_SLOTS-1];
+
+    // An encrypt request or an accepted job of the sweep keeps its slot until
+    // the job's write frame ends, whatever the engine's own flags say.
+    reg        job_open    [0:POOL_SLOTS-1];
+    reg        job_names   [0:POOL_SLOTS-1];
 
     integer p;
     integer q;
@@ -132,8 +138,11 @@ module slot_owner_check;
             if (frame_end && frame_slot == q)
                 freed[HOST_SLOTS + q] = 1'b1;
         end
-        for (p = 0; p < POOL_SLOTS; p = p + 1)
-            taken[p] = (alloc_busy && first_free[p]) || (grant_go && HOST_SLOTS + grant_slot == p);
+        for (p = 0; p < POOL_SLOTS; p = p + 1) begin
+            taken[p]     = (alloc_busy && first_free[p]) || (grant_go && HOST_SLOTS + grant_slot == p);
+            job_names[p] = (sweep_request && sweep_job_slot == p) ||
+                           (job_open[p] && !(frame_end && HOST_SLOTS + frame_slot == p));
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -145,6 +154,7 @@ module slot_owner_check;
                 owned[p]     <= 1'b0;
                 owed_lane[p] <= 1'b0;
                 owed_host[p] <= 1'b0;
+                job_open[p]  <= 1'b0;
             end
         end else begin
             // frees
@@ -172,6 +182,8 @@ module slot_owner_check;
                 if (taken[p]) begin
                     if (owned[p] && !freed[p])
                         fail("slot reserved while it has an owner", p);
+                    if (job_names[p])
+                        fail("slot reserved while a sweep encrypt request or job names it", p);
                     if (p >= HOST_SLOTS && alloc_busy && first_free[p] && !lend_open)
                         fail("sweep slot reserved by the host while not lent", p);
                     for (q = 0; q < POOL_SLOTS; q = q + 1)
@@ -208,12 +220,21 @@ module slot_owner_check;
                 if (owed_lane[frame_slot_at] || owed_host[frame_slot_at])
                     fail("media read frame for a slot whose data is still owed", frame_slot_at);
             end
+            if (frame_open && frame_slot_at < POOL_SLOTS && job_names[frame_slot_at])
+                fail("media read frame for a slot that a sweep encrypt request or job names", frame_slot_at);
 
             // encrypt jobs read a slot that their sector owns
             if (host_job && !(host_job_slot < POOL_SLOTS && host_owns(host_job_slot, host_job_tag, host_job_index)))
                 fail("host write job on a slot that its sector does not own", host_job_slot);
             if (sweep_job && !(sweep_job_slot < POOL_SLOTS && sweep_owns(sweep_job_slot, sweep_job_entry)))
                 fail("sweep write job on a slot that its sector does not own", sweep_job_slot);
+
+            // sweep encrypt jobs, open until their write frame ends
+            for (p = HOST_SLOTS; p < POOL_SLOTS; p = p + 1)
+                if (frame_end && HOST_SLOTS + frame_slot == p)
+                    job_open[p] <= 1'b0;
+            if (sweep_job && sweep_job_slot < POOL_SLOTS)
+                job_open[sweep_job_slot] <= 1'b1;
 
             // reads, and the data they still owe
             if (read_a && (read_a_slot >= POOL_SLOTS || !owned[read_a_slot]))
@@ -235,8 +256,10 @@ module slot_owner_check;
 
             if (!sweep_rst_n)
                 for (q = 0; q < SWEEP_SLOTS; q = q + 1)
-                    if (owner_sweep[HOST_SLOTS + q])
-                        owned[HOST_SLOTS + q] <= 1'b0;
+                    if (owner_sweep[HOST_SLOTS + q]) begin
+                        owned[HOST_SLOTS + q]    <= 1'b0;
+                        job_open[HOST_SLOTS + q] <= 1'b0;
+                    end
         end
     end
 

@@ -289,8 +289,8 @@ module tb_top;
     // ========================================================================
     // Engine events for A lines, and window probes
     // ========================================================================
-    // Event numbers: 0 record, 1 grant, 2 send, 3 lookup, 4 request
-    localparam EVENTS = 5;
+    // Event numbers: 0 record, 1 grant, 2 send, 3 lookup, 4 request, 5 encrypt
+    localparam EVENTS = 6;
 
     integer event_count [0:EVENTS-1];
     integer line_base   [0:EVENTS-1];
@@ -348,6 +348,7 @@ module tb_top;
     reg         send_accepted_was = 1'b0;
     reg         host_lost_was = 1'b0;
     reg         media_lost_was = 1'b0;
+    integer     encrypt_wait = 0;
     integer     request_cycle [0:31];
     reg         request_open  [0:31];
     reg         answer_seen   [0:31];
@@ -414,6 +415,18 @@ module tb_top;
             end
         end
 
+        // A sweep encrypt request counts once, when it has waited 32 cycles
+        // without the scheduler taking it up, so a reset then still finds it
+        // waiting when the link loss reaches the core.
+        if (!u_dut.u_shell.u_scheduler.se_valid)
+            encrypt_wait = 0;
+        else if (u_dut.u_shell.u_scheduler.session_open && !u_dut.u_shell.u_scheduler.se_ready &&
+                 !(u_dut.u_shell.u_scheduler.issue_sweep && u_dut.u_shell.u_scheduler.issue_state != 3'd0)) begin
+            encrypt_wait = encrypt_wait + 1;
+            if (encrypt_wait == 32)
+                event_count[5] = event_count[5] + 1;
+        end
+
         // link losses against the last events
         if (u_dut.u_shell.host_link_lost && !host_lost_was)
             $display("%0d ns probe: host link lost %0d cycles after the last read send (send accepted %0b)",
@@ -422,6 +435,11 @@ module tb_top;
             $display("%0d ns probe: media link lost %0d cycles after the last WRITE_GRANT (message action pending %0b), %0d cycles after the last lookup, %0d lookups unanswered",
                      $time, core_cycle - grant_cycle, u_dut.u_shell.u_scheduler.message_done,
                      core_cycle - lookup_cycle, lookups_open);
+        if (u_dut.u_shell.media_link_lost && !media_lost_was && u_dut.u_shell.u_scheduler.se_valid &&
+            !u_dut.u_shell.u_scheduler.se_ready &&
+            !(u_dut.u_shell.u_scheduler.issue_sweep && u_dut.u_shell.u_scheduler.issue_state != 3'd0))
+            $display("%0d ns probe: media link lost with the sweep encrypt request of slot %0d waiting",
+                     $time, u_dut.u_shell.u_scheduler.se_slot);
         host_lost_was  = u_dut.u_shell.host_link_lost;
         media_lost_was = u_dut.u_shell.media_link_lost;
     end
@@ -466,6 +484,7 @@ module tb_top;
                 "send":    event_number = 2;
                 "lookup":  event_number = 3;
                 "request": event_number = 4;
+                "encrypt": event_number = 5;
                 default:   event_number = -1;
             endcase
         end

@@ -8,7 +8,7 @@ from . import formats
 
 DOMAINS = ("core", "sram", "host_rx", "host_tx", "media_rx", "media_tx", "qspi", "board", "power")
 LINKS = ("host", "media")
-ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request")
+ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt")
 
 
 class ScenarioError(Exception):

@@ -1780,6 +1780,27 @@ def case_media_loss_lookup():
                              LOOKUP_OFFSETS, "lookup", "media_rx", write=True)
 
 
+ENCRYPT_WAIT_SEED = 0xF800
+
+
+def case_reset_media_tx_encrypt_wait():
+    # Host writes beside the sweep fill the lane's job queues, so a sweep
+    # encrypt request waits for microseconds and the reset lands inside that
+    # wait. The stripe's recovery must then keep the request's slot.
+    case = sweep_case("reset_media_tx_encrypt_wait",
+                      "media TX reset while a sweep encrypt request waits for the lane", range(0, 0x20))
+    case.sweep(0, 0x20)
+    for trial in range(4):
+        case.command(trial, True, 0, 0x20 + 8 * trial, 8, ENCRYPT_WAIT_SEED + 0x10 * trial)
+    await_event(case, "encrypt")
+    case.reset("media_tx", 2000)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x3F)
+    case.drain()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Variant G cases
 # ----------------------------------------------------------------------------
@@ -2381,6 +2402,7 @@ CASES = [
     case_sched_send_host_loss,
     case_sched_grant_media_loss,
     case_media_loss_lookup,
+    case_reset_media_tx_encrypt_wait,
 ] + G_CASES
 
 

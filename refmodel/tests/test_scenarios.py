@@ -77,6 +77,7 @@ class Generator(unittest.TestCase):
         expected |= {"g_sweep_full", "g_rate_host_3g6_limits", "g_rate_host_3g6_1s", "g_rate_host_3g6_1s_limits",
                      "g_rate_mixed_limits", "g_sweep_read_timeout", "g_sweep_read_timeout_twice",
                      "g_sweep_refused_resume", "g_sweep_start_record_reset", "g_media_loss_held_write_data"}
+        expected |= {"reset_media_tx_encrypt_wait"}
         self.assertEqual(names, expected)
 
     def test_release_cases_of_both_variants(self):
