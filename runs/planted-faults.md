@@ -168,3 +168,88 @@ missed (`planted faults not caught: 4 (listed as missed, now caught)`). In
 the CI run of commit 83d5428 rows 6, 7, 8 and 10 ran past their 2,400 s
 limit on a machine at a load average of about 30 and count as missed
 there. Rows 1 to 5 were caught.
+
+## Row 11 caught again
+
+### Cause
+
+Fault B needs a sweep encrypt request that is still waiting when the media
+link is lost, so that the recovery of its stripe frees the slot under it.
+On the release RTL that never happens in `reset_media_tx_sweep_plain`. The
+case was run with row 11 planted in a copy of commit c79204b and a probe
+module beside the checkers (a private build, not committed), which printed
+the sweep engine's read results, encrypt jobs, grants, recoveries and the
+sector states. LBA 2, the sector that once waited, had its job taken 89 ns
+after its read result and 1.8 us before the link loss, and every sweep
+encrypt job of the case was taken 89 ns after its read result. No request
+was waiting at the loss, so the faulty term freed nothing that the correct
+one keeps, and the run was the same as on the unfaulted RTL (times in ps,
+sector states from LBA 7 down to LBA 0 as in the record Media TX Reset That
+Stopped Media Traffic).
+
+    probe 2483399000: read result entry 2 slot 2 kind 0 current 1
+    probe 2483488000: encrypt job entry 2 slot 20 refused 0
+    2485255 ns probe: media link lost 2650 cycles after the last WRITE_GRANT ...
+    probe 2485255000: link lost se_valid 0 se_entry 2 st0 23333556 st1 22222222 owned 111111 rec 00
+
+The case therefore no longer reaches the window, because the timing moved.
+The read time limit does not hide the fault (no slot timed out in the
+probed run), and the checker still sees it once the window is reached.
+
+### Fix
+
+A case now forces the window. `reset_media_tx_encrypt_wait` runs a sweep
+of LBAs 0 to 1F beside four 8-sector host writes with `+media_stall=60` on
+its case-list line, so the media partner's frozen credits fill the lane's
+job queues and a sweep encrypt request waits for microseconds. A new `A`
+event, `encrypt`, is counted when a sweep encrypt request has waited 32
+core cycles without the scheduler taking it up, and the media TX reset is
+started at that moment. A new probe line reports when the link loss finds
+the request still waiting. The case was added to `tests/ci_cases.txt` and
+`tests/fault_cases.txt`.
+
+The slot checker also gained a hold that does not follow the engine's
+flags. A slot named by a waiting sweep encrypt request, or by an accepted
+sweep job whose write frame has not ended, may not be reserved, granted or
+named by an accepted media read frame header (Specification, appendix A.4).
+A free that the engine makes under such a request is then seen when the
+slot is given out again.
+
+### Runs
+
+The new case on the unfaulted RTL (binary of commit 26aa337) reached the
+window and passed.
+
+    1854332 ns scenario: media_tx reset for 2000 ns
+    1854388 ns probe: media link lost with the sweep encrypt request of slot 21 waiting
+    PASS reset_media_tx_encrypt_wait: 12 commands, 29 register reads, 38 media sectors
+
+With row 11 planted (the probe build above, an earlier form of the `encrypt`
+event and the same plusarg), the recovery ran with the request of LBA 3
+waiting, and the checker stopped the run when the scheduler took the job
+from the freed slot.
+
+    probe 1863066000: recover 10 se_valid 1 se_entry 3 se_slot 21 st0 33314577 ...
+    probe 1863066000: WINDOW recovery with encrypt request pending for entry 3
+    probe 2013721000: encrypt job entry 3 slot 21 refused 0
+    FAIL: 2013721 ns: slot owner check: sweep write job on a slot that its sector does not own, slot 21
+
+Row 11 is an active row again. `planted_faults.py run --only 3,4,11
+--jobs 1 --timeout 2400` on the tree of commit 26aa337 with row 11 set to
+active caught all three rows. It ran under `nice -n 10`, pinned to one core
+of the loaded machine, so the time is longer than on two free cores.
+
+    fault 11: rtl/sweep/sweep_engine.v:922 named
+      caught by 'make tb-fault-cases' in 2063 s
+        unexpected results: reset_media_tx_encrypt_wait
+    3 planted faults caught
+
+Only `reset_media_tx_encrypt_wait` failed with the fault planted. The other
+five fault cases passed, as they did before.
+
+| Run | Row 11 |
+|---|---|
+| `make faults` of commit 83d5428 | reported caught, by a build error of the stale faulty text |
+| `planted_faults.py run --only 3,4,11`, release RTL, old fault cases | missed, 1020 s |
+| the same, commit 26aa337 with row 11 active | caught in 2063 s by `reset_media_tx_encrypt_wait` |
+
