@@ -245,7 +245,15 @@ of the loaded machine, so the time is longer than on two free cores.
     3 planted faults caught
 
 Only `reset_media_tx_encrypt_wait` failed with the fault planted. The other
-five fault cases passed, as they did before.
+five fault cases passed, as they did before. The runner keeps only the last
+lines, so the case was run again on a copy of commit d78a99a with row 11
+planted, and the check that stops it is the job check, not the new hold.
+
+    1854388 ns probe: media link lost with the sweep encrypt request of slot 21 waiting
+    FAIL: 2013721 ns: slot owner check: sweep write job on a slot that its sector does not own, slot 21
+
+The hold would fail the run at the next grant of slot 21, but that run
+ends first, so the hold has not been seen to fail on its own.
 
 | Run | Row 11 |
 |---|---|
