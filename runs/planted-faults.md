@@ -261,3 +261,13 @@ ends first, so the hold has not been seen to fail on its own.
 | `planted_faults.py run --only 3,4,11`, release RTL, old fault cases | missed, 1020 s |
 | the same, commit 26aa337 with row 11 active | caught in 2063 s by `reset_media_tx_encrypt_wait` |
 
+### Not run
+
+The new hold was run on the unfaulted RTL only in these CI cases, each
+passing its model check: X `reset_media_tx_encrypt_wait`,
+`reset_media_tx_sweep_plain`, `reset_media_tx_sweep` and `sweep_link_loss`,
+and G `g_sweep_read_timeout`, `g_media_loss_held_write_data`, `g_reset_core`,
+`g_sweep_refused_resume` and `g_sweep_start_record_reset`. The other CI
+cases of both variants, `make tb-ci`, `make tb-ci-g` and `make faults` as a
+whole were not run with it. Rows 6, 7, 8 and 10 were not timed on the
+release RTL.
