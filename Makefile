@@ -76,9 +76,15 @@ tb-ci-g:
 	    --cases tests/ci_cases_g.txt --misses tests/known_misses_g.txt --out $(TB_OUT)/ci_g \
 	    +timeout_ns=9000000
 
-# Short set for the planted faults of the shell's control units
+# Short set for the planted faults of the shell's control units. The run
+# ends at its first failing case. make faults names the cases that caught a
+# row before in FAULT_FIRST, and they run alone ahead of the rest.
+FAULT_FIRST     ?=
+FAULT_CASE_JOBS ?= 4
+
 tb-fault-cases: $(TB_OUT)/verilator_$(VARIANT)/tb_top
-	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs 4 --timeout 900 \
+	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(FAULT_CASE_JOBS) --timeout 900 \
+	    --stop-at-failure --first "$(FAULT_FIRST)" \
 	    --cases tests/fault_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/faults_$(VARIANT) \
 	    +timeout_ns=9000000
 
