@@ -187,6 +187,10 @@ RELEASE_CHECKS := rates sweep-full coverage netlist-smoke four-state
 $(foreach check,$(RELEASE_CHECKS),$(check)-x $(check)-g):
 	+$(MAKE) VARIANT=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
-release-checks: $(foreach check,$(RELEASE_CHECKS),$(check)-x $(check)-g)
+# Only variant X has cases taken out of CI.
+tb-release-x:
+	+$(MAKE) VARIANT=x tb-release
+
+release-checks: $(foreach check,$(RELEASE_CHECKS),$(check)-x $(check)-g) tb-release-x
 
 release: release-flow release-checks

@@ -1,12 +1,24 @@
 # ============================================================================
-# release.mk : coverage, netlist smoke test and full sweep
+# release.mk : release cases, coverage, netlist smoke test and full sweep
 # ============================================================================
 
 COVERAGE_JOBS  ?= 4
 COVERAGE_LIMIT := 90
 LIST_SUFFIX     = $(if $(filter g,$(VARIANT)),_g)
 
-.PHONY: coverage coverage-build netlist-smoke netlist-build netlist-ram-check sweep-full
+.PHONY: tb-release coverage coverage-build netlist-smoke netlist-build netlist-ram-check sweep-full
+
+# ----------------------------------------------------------------------------
+# Top-level cases of the release
+# ----------------------------------------------------------------------------
+# Cases taken out of CI for their length run here, on the CI testbench build
+# and with the same checks, so a release runs every top-level case.
+RELEASE_CASES := tests/release_cases$(LIST_SUFFIX).txt
+
+tb-release: $(RELEASE_CASES) $(TB_OUT)/verilator_$(VARIANT)/tb_top
+	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_$(VARIANT)/tb_top --variant $(VARIANT) \
+	    --jobs $(TB_JOBS) --timeout 1200 --cases $(RELEASE_CASES) --misses tests/known_misses$(LIST_SUFFIX).txt \
+	    --out $(TB_OUT)/release_$(VARIANT) +timeout_ns=9000000
 
 # ----------------------------------------------------------------------------
 # Line coverage of the top-level cases
@@ -16,7 +28,8 @@ LIST_SUFFIX     = $(if $(filter g,$(VARIANT)),_g)
 # are measured on the shell and the X cipher, and the G cases on the G
 # cipher, so every RTL file of both variants has its figure.
 COVERAGE_OUT   := build/coverage/$(VARIANT)
-COVERAGE_CASES := tests/ci_cases$(LIST_SUFFIX).txt
+COVERAGE_LISTS := tests/ci_cases$(LIST_SUFFIX).txt $(wildcard $(RELEASE_CASES))
+COVERAGE_CASES := $(COVERAGE_OUT)/cases.txt
 COVERAGE_RTL   := $(if $(filter g,$(VARIANT)),$(filter rtl/cipher_gcm/%,$(TB_RTL)),$(TB_RTL))
 COVERAGE_VERILATOR := verilator --cc --exe --build -j $(COVERAGE_JOBS) --timing --timescale 1ns/1ps \
                       -Wno-fatal -Wno-ZERODLY -Wno-WIDTH --coverage-line $(TB_DEFINES)
@@ -29,7 +42,12 @@ $(COVERAGE_OUT)/obj/tb_top: tests/coverage/coverage.vlt tests/coverage/coverage_
 
 coverage-build: $(COVERAGE_OUT)/obj/tb_top
 
-coverage: $(COVERAGE_OUT)/obj/tb_top
+# Cases of the CI and release lists together
+$(COVERAGE_CASES): $(COVERAGE_LISTS)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+coverage: $(COVERAGE_OUT)/obj/tb_top $(COVERAGE_CASES)
 	$(PYTHON) scripts/line_coverage.py --binary $< --variant $(VARIANT) --jobs $(COVERAGE_JOBS) \
 	    --cases $(COVERAGE_CASES) --misses tests/known_misses$(LIST_SUFFIX).txt --out $(COVERAGE_OUT) \
 	    --limit $(COVERAGE_LIMIT) --rtl "$(COVERAGE_RTL)" +timeout_ns=9000000
