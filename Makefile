@@ -100,8 +100,13 @@ pack:
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
+# Every row is checked at once unless FAULT_JOBS is set. The rows that build
+# the top-level testbench start first, and each stops at its first failing
+# case.
+FAULT_JOBS ?= 0
+
 faults:
-	$(PYTHON) scripts/planted_faults.py run --jobs 4 --timeout 2400
+	$(PYTHON) scripts/planted_faults.py run --jobs $(FAULT_JOBS) --timeout 2400
 
 # ----------------------------------------------------------------------------
 # G cipher tables

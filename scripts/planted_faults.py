@@ -9,6 +9,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -16,6 +17,9 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "planted_faults.tsv")
+LEADS = os.path.join(ROOT, "tests", "fault_leads.txt")
+FAULT_CASES = os.path.join(ROOT, "tests", "fault_cases.txt")
+CASE_FAILURE = re.compile(r"^\w+\s+FAIL\s")
 COLUMNS = ["id", "file", "line", "operator", "original", "faulty", "check", "state"]
 
 # ----------------------------------------------------------------------------
@@ -272,6 +276,45 @@ def copy_tree(destination):
         shutil.copy2(os.path.join(ROOT, path), target)
 
 
+def read_leads():
+    """Lead cases of each row that runs the top-level fault cases."""
+    leads = {}
+    if not os.path.exists(LEADS):
+        sys.exit("%s missing" % os.path.relpath(LEADS, ROOT))
+    cases = set()
+    with open(FAULT_CASES) as handle:
+        for text in handle:
+            fields = text.split("#", 1)[0].split()
+            if fields:
+                cases.add(fields[0])
+    with open(LEADS) as handle:
+        for number, text in enumerate(handle, 1):
+            fields = text.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) < 2 or not fields[0].isdigit():
+                sys.exit("%s:%d: expected a row number and its lead cases" % (os.path.relpath(LEADS, ROOT), number))
+            for name in fields[1:]:
+                if name not in cases:
+                    sys.exit("%s:%d: %s is not a fault case" % (os.path.relpath(LEADS, ROOT), number, name))
+            leads[fields[0]] = fields[1:]
+    return leads, len(cases)
+
+
+def check_environment(row, leads, case_count):
+    """A row with lead cases runs them alone first and stops at its first
+    failing case. A row without them, a listed miss among them, runs every
+    fault case at once, because all of them must pass."""
+    environment = dict(os.environ)
+    for name in ("FAULT_FIRST", "FAULT_CASE_JOBS"):
+        environment.pop(name, None)
+    if row["id"] in leads:
+        environment["FAULT_FIRST"] = " ".join(leads[row["id"]])
+    else:
+        environment["FAULT_CASE_JOBS"] = str(case_count)
+    return environment
+
+
 def run(arguments):
     rows = [row for row in read_table() if row["state"] in ("active", "missed")]
     if arguments.only:
@@ -280,10 +323,18 @@ def run(arguments):
         sys.exit("the table holds %d active faults; at least 3 are needed" % len(rows))
     if not any(row["file"].startswith(("constraints/", "flow/")) for row in rows):
         sys.exit("no active fault lies in the constraints or flow settings")
+    leads, case_count = read_leads()
+
+    # Rows that build the top-level testbench start first, since they take
+    # longest. The report keeps the order of the table.
+    order = sorted(rows, key=lambda row: ("tb-fault-cases" not in row["check"], int(row["id"])))
     missed = []
     listed = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        for row, caught, report in pool.map(lambda row: run_one(row, arguments), rows):
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs or len(rows)) as pool:
+        futures = {row["id"]: pool.submit(run_one, row, arguments, check_environment(row, leads, case_count))
+                   for row in order}
+        for row in rows:
+            row, caught, report = futures[row["id"]].result()
             print("\n".join(report), flush=True)
             if row["state"] == "missed":
                 # A listed miss that is now caught makes the table untrue.
@@ -300,7 +351,7 @@ def run(arguments):
     print("%d planted faults caught" % (len(rows) - len(listed)))
 
 
-def run_one(row, arguments):
+def run_one(row, arguments, environment):
     work = tempfile.mkdtemp(prefix="fault%s_" % row["id"], dir=arguments.scratch)
     copy_tree(work)
     path = os.path.join(work, row["file"])
@@ -318,12 +369,20 @@ def run_one(row, arguments):
     open(path, "w").write("\n".join(lines))
     report = ["fault %s: %s:%d %s" % (row["id"], row["file"], index + 1, row["operator"])]
     start = time.time()
+
+    # The check runs in a session of its own, so a time-out ends its builds
+    # and simulations too and not only the shell.
+    process = subprocess.Popen(row["check"], shell=True, cwd=work, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, env=environment,
+                               start_new_session=True)
     try:
-        result = subprocess.run(row["check"], shell=True, cwd=work, capture_output=True,
-                                text=True, timeout=arguments.timeout)
-        caught = result.returncode != 0
-        tail = (result.stdout + result.stderr).strip().split("\n")[-3:]
+        output, _ = process.communicate(timeout=arguments.timeout)
+        caught = process.returncode != 0
+        failed_cases = [text for text in output.split("\n") if CASE_FAILURE.match(text)]
+        tail = failed_cases + output.strip().split("\n")[-3:]
     except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
         caught = False
         tail = ["time-out after %d s" % arguments.timeout]
     report.append("  %s by '%s' in %.0f s" % ("caught" if caught else "MISSED", row["check"], time.time() - start))
@@ -350,7 +409,7 @@ def main():
     run_parser.add_argument("--timeout", type=int, default=900)
     run_parser.add_argument("--scratch", default=None)
     run_parser.add_argument("--only", default="")
-    run_parser.add_argument("--jobs", type=int, default=1)
+    run_parser.add_argument("--jobs", type=int, default=1, help="rows checked at once, 0 for every row")
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)
