@@ -8,7 +8,7 @@
 PYTHON  := python3
 VARIANT ?= x
 JOBS    ?= 4
-TB_JOBS ?= 12
+TB_JOBS ?= $(shell nproc 2>/dev/null || echo 4)
 
 include flow/flow.mk
 include tb/tb.mk
@@ -118,7 +118,8 @@ gcm-maps:
 # ----------------------------------------------------------------------------
 # Everything CI runs
 # ----------------------------------------------------------------------------
-ci: docs-check refmodel-test pins test-flow lint gcm-maps unit link-unit tb-ci tb-ci-g pack faults
+# The longest targets come first, so that make -j4 starts them at once.
+ci: tb-ci faults tb-ci-g pack unit link-unit test-flow lint refmodel-test pins docs-check gcm-maps
 	@echo "ci: all checks passed"
 
 # ----------------------------------------------------------------------------
