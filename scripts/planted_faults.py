@@ -20,6 +20,7 @@ TABLE = os.path.join(ROOT, "tests", "planted_faults.tsv")
 LEADS = os.path.join(ROOT, "tests", "fault_leads.txt")
 FAULT_CASES = os.path.join(ROOT, "tests", "fault_cases.txt")
 CASE_FAILURE = re.compile(r"^\w+\s+FAIL\s")
+MAKE_DIRECTORY = re.compile(r"^make(\[\d+\])?: (Entering|Leaving) directory")
 COLUMNS = ["id", "file", "line", "operator", "original", "faulty", "check", "state"]
 
 # ----------------------------------------------------------------------------
@@ -378,8 +379,8 @@ def run_one(row, arguments, environment):
     try:
         output, _ = process.communicate(timeout=arguments.timeout)
         caught = process.returncode != 0
-        failed_cases = [text for text in output.split("\n") if CASE_FAILURE.match(text)]
-        tail = failed_cases + output.strip().split("\n")[-3:]
+        lines = [text for text in output.strip().split("\n") if not MAKE_DIRECTORY.match(text)]
+        tail = [text for text in lines if CASE_FAILURE.match(text)] + lines[-3:]
     except subprocess.TimeoutExpired:
         os.killpg(process.pid, signal.SIGKILL)
         process.communicate()
