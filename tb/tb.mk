@@ -7,6 +7,7 @@ TB_OUT     ?= build/tb
 VARIANT    ?= x
 CASE       ?= host_rw_sizes
 TB_PLUSARGS ?=
+TB_BUILD_JOBS ?= 8
 
 TB_PRIMITIVES := $(wildcard tb/primitives/*.v)
 TB_PARTNER    := tb/link_phy_partner.v tb/link_partner.v
@@ -22,9 +23,8 @@ LINK_TESTS    := tests/unit/link/frame_source.v tests/unit/link/frame_sink.v \
 # Loops of more than 32 passes are kept as loops. At the default of 64 the
 # bridge model's 64 write slots unroll into one 50 MB function, whose compile
 # alone took about 7 minutes and set the length of every testbench build.
-TB_BUILD_JOBS ?= 8
-TB_VERILATOR  := verilator --binary -j $(TB_BUILD_JOBS) --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-WIDTH \
-                 --unroll-count 32
+TB_VERILATOR := verilator --binary -j $(TB_BUILD_JOBS) --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-WIDTH \
+                --unroll-count 32
 TB_ICARUS    := iverilog -g2012
 TB_DEFINES   := $(if $(filter g,$(VARIANT)),-DVARIANT_G,-DVARIANT_X)
 
