@@ -78,12 +78,15 @@ tb-ci-g:
 
 # Short set for the planted faults of the shell's control units. The run
 # ends at its first failing case. make faults names the cases that caught a
-# row before in FAULT_FIRST, and they run alone ahead of the rest.
+# row before in FAULT_FIRST, and they run alone ahead of the rest. A case
+# gets the wall-clock limit of tb-ci, because the rows run beside tb-ci and
+# tb-ci-g on a machine with about 2.5 processes to a core, and a time-out
+# would count as a catch.
 FAULT_FIRST     ?=
 FAULT_CASE_JOBS ?= 4
 
 tb-fault-cases: $(TB_OUT)/verilator_$(VARIANT)/tb_top
-	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(FAULT_CASE_JOBS) --timeout 900 \
+	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(FAULT_CASE_JOBS) --timeout 1200 \
 	    --stop-at-failure --first "$(FAULT_FIRST)" \
 	    --cases tests/fault_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/faults_$(VARIANT) \
 	    +timeout_ns=9000000
