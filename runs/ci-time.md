@@ -41,17 +41,18 @@ The changes and what each gained are listed below.
 | `make faults` checks every row at once, top-level rows first | no row waits for another |
 | a row's time-out ends its whole session | no simulation outlives its row |
 | six slowest X cases moved to `make tb-release`, run by `make release` | 1,444 s less cpu in CI |
+| `make tb-fault-cases` allows 1,200 s of wall time a case, as `make tb-ci` does (900 s before) | a lead is not ended by the runner's time-out, which counts as a catch, under the load of a CI run |
 | `make ci` lists its longest targets first, and `TB_JOBS` defaults to the core count | tb-ci, faults, tb-ci-g and pack start together under `make -j4` |
 
 The loop limit changes how Verilator emits the testbench and not what it
 simulates. Every case run on the new build wrote a log byte-identical to that
-of the old one. host_rw_sizes ran on both binaries side by side. The other 18
+of the old one. host_rw_sizes ran on both binaries side by side. The other 22
 were compared with the logs of the CI run of commit 83d5428, which has the
 same RTL and testbench, or for two G cases with an earlier run of that RTL.
 
 | Variant | Cases with identical logs |
 |---|---|
-| X | host_rw_sizes, clock_drift, key_reload_generation, reset_core, sweep_sram_reset, reset_media_tx_sweep_plain, sweep_full_ci and the six cases of `make tb-release` |
+| X | host_rw_sizes, clock_drift, key_reload_generation, reset_core, sweep_sram_reset, reset_media_tx_sweep_plain, sweep_full_ci, link_crc_replay, session_core_reset, sweep_ooo_ack, write_abort_ecc and the six cases of `make tb-release` |
 | G | g_host_rw_sizes, g_tag_fail, g_nonce_limit, g_reset_core, g_sweep_read_timeout, g_media_loss_held_write_data |
 
 The moved cases are murphi_sram_reset_during_clear, reset_media_tx_sweep,
@@ -78,7 +79,7 @@ the two cases that caught it before. The figures below are those of the
 
 The expected time on a quiet 15-core machine comes from the cpu of each
 stage below, shared out over the cores in the `make -j4` order of `make ci`.
-Case cpu is that of the run of commit 83d5428 times a factor. The 17 cases
+Case cpu is that of the run of commit 83d5428 times a factor. The 21 cases
 of that run that were run again on the new build took 0.86 to 1.18 of their
 cpu there, 1.04 on average, because a case needs more cpu on a busier
 machine (host_rw_sizes ran at a load average of 13, the others at 16). A CI
@@ -113,7 +114,7 @@ shared with place-and-route runs (load average 13 to 16 on 15 cores).
 | `make FAULT_JOBS=1 FAULT_CASE_JOBS=1 TB_BUILD_JOBS=1 UNIT_JOBS=1 faults` | 9 planted faults caught, row 11 still missed as listed, 48 min 31 s one row at a time, 2,855 s cpu |
 | `make TB_JOBS=1 tb-ci-g` | 9 G cases passed, 1,586 s of simulation cpu |
 | `make TB_JOBS=1 tb-release` | 6 X cases passed, 1,468 s of simulation cpu |
-| `run_cases.py` on seven cases of `tests/ci_cases.txt` | passed, each log identical to the run of 83d5428 |
+| `run_cases.py` on eleven cases of `tests/ci_cases.txt` | passed, each log identical to the run of 83d5428 |
 | unit, link-unit, test-flow, refmodel-test, lint, pins, docs-check, gcm-maps | all passed, 400, 113, 142, 48, 16, 4, 2 and 2 s wall |
 
 The planted-fault rows of the top-level cases were each caught by their
@@ -135,7 +136,7 @@ exited with status 1.
 ## 6 Not run or not checked
 
 `make ci` was not run as a whole. Of the 56 X cases of `make tb-ci`, only the
-seven of section 2 were run on the new build, so 49 were not. `make pack`,
+eleven of section 2 were run on the new build, so 45 were not. `make pack`,
 `make coverage`, `make rates` and `make sweep-full` were not run, and the
 rate probe build, which takes the same loop limit, was not compared with the
 old one. The time on a quiet 15-core machine is estimated, not measured, and
