@@ -27,7 +27,7 @@ waited for rows 5 to 8, and every row ran all of its fault cases even after
 the first had failed. The cases themselves hold most of the cpu, and every
 one spends its first 1.75 ms of simulated time in link training and the
 lock-table clear (262,144 words at 150 MHz) before its scenario starts,
-about three quarters of a 2.2 ms case.
+about four fifths of a 2.2 ms case.
 
 ## 2 Changes
 
