@@ -8,7 +8,7 @@
 PYTHON  := python3
 VARIANT ?= x
 JOBS    ?= 4
-TB_JOBS ?= 12
+TB_JOBS ?= $(shell nproc 2>/dev/null || echo 4)
 
 include flow/flow.mk
 include tb/tb.mk
@@ -76,9 +76,18 @@ tb-ci-g:
 	    --cases tests/ci_cases_g.txt --misses tests/known_misses_g.txt --out $(TB_OUT)/ci_g \
 	    +timeout_ns=9000000
 
-# Short set for the planted faults of the shell's control units
+# Short set for the planted faults of the shell's control units. The run
+# ends at its first failing case. make faults names the cases that caught a
+# row before in FAULT_FIRST, and they run alone ahead of the rest. A case
+# gets the wall-clock limit of tb-ci, because the rows run beside tb-ci and
+# tb-ci-g on a machine with about 2.5 processes to a core, and a time-out
+# would count as a catch.
+FAULT_FIRST     ?=
+FAULT_CASE_JOBS ?= 4
+
 tb-fault-cases: $(TB_OUT)/verilator_$(VARIANT)/tb_top
-	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs 4 --timeout 900 \
+	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(FAULT_CASE_JOBS) --timeout 1200 \
+	    --stop-at-failure --first "$(FAULT_FIRST)" \
 	    --cases tests/fault_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/faults_$(VARIANT) \
 	    +timeout_ns=9000000
 
@@ -94,8 +103,13 @@ pack:
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
+# Every row is checked at once unless FAULT_JOBS is set. The rows that build
+# the top-level testbench start first, and each stops at its first failing
+# case.
+FAULT_JOBS ?= 0
+
 faults:
-	$(PYTHON) scripts/planted_faults.py run --jobs 4 --timeout 2400
+	$(PYTHON) scripts/planted_faults.py run --jobs $(FAULT_JOBS) --timeout 2400
 
 # ----------------------------------------------------------------------------
 # G cipher tables
@@ -107,7 +121,8 @@ gcm-maps:
 # ----------------------------------------------------------------------------
 # Everything CI runs
 # ----------------------------------------------------------------------------
-ci: docs-check refmodel-test pins test-flow lint gcm-maps unit link-unit tb-ci tb-ci-g pack faults
+# The longest targets come first, so that make -j4 starts them at once.
+ci: tb-ci faults tb-ci-g pack unit link-unit test-flow lint refmodel-test pins docs-check gcm-maps
 	@echo "ci: all checks passed"
 
 # ----------------------------------------------------------------------------
@@ -181,6 +196,10 @@ RELEASE_CHECKS := rates sweep-full coverage netlist-smoke four-state
 $(foreach check,$(RELEASE_CHECKS),$(check)-x $(check)-g):
 	+$(MAKE) VARIANT=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
-release-checks: $(foreach check,$(RELEASE_CHECKS),$(check)-x $(check)-g)
+# Only variant X has cases taken out of CI.
+tb-release-x:
+	+$(MAKE) VARIANT=x tb-release
+
+release-checks: $(foreach check,$(RELEASE_CHECKS),$(check)-x $(check)-g) tb-release-x
 
 release: release-flow release-checks
