@@ -187,3 +187,61 @@ store, whose cells the placer spread over 32 rows:
 
 `pnr-g-run11-seed2-units.png` colours each tile by unit. No bitstream was
 packed from this run, as the release packs the locked runs.
+
+## Run 12: the G cipher's round keys in block RAM, on the committed placement
+
+The four locked G seeds of the first release run (RTL of commit 781142a,
+every shell and glue cell on its committed site) still had 12,000 to 19,000
+arcs to route after 3,700 s of router1, and the reference run needed 2,417 s
+on its one finishing seed. Both runs fill 90.4 % of the TRELLIS_COMB sites,
+and nextpnr's placement estimates (57.6 MHz core before routing) show no
+timing cause, so the routing is held up by congestion.
+
+Two attempts did not route. With `ROUTER="--router router2 --threads 3"` the
+overused wires fell from 108,466 to 16,135 in eleven passes and then rose
+again to 24,228 at pass 18, on all four seeds, and the runs were stopped
+after about 16 minutes of routing. Router1 on the same netlist, seeds 1 and
+2, still had 42,337 and 32,666 arcs left after 3,330 s and was stopped when
+the fix below had routed.
+
+The fill comes from LUT RAM. A TRELLIS_DPR16X4 takes about 6.6 TRELLIS_COMB
+positions once its write slice is counted, and the design held 2,014 of
+them, 1,322 in the G cipher. 640 of those are the round-key RAMs of the ten
+round units (32 words of 128 bits each, `gcm_round_unit.v`), which are read
+through a registered address into a registered key, so they map onto block
+RAM with the same timing. Commit d525301 marks them `ram_style = "block"`,
+and Yosys then maps each onto 4 PDPW16KD. No simulation changes, because
+the attribute only steers the mapping. The run below used that RTL
+(`make -j4 VARIANT=g SEEDS="1 2 3 4" flow-locked`, router1, the four seeds side by
+side on a machine at load 15 to 33).
+
+| Cell         | Run 11 (781142a) | Run 12 (d525301) | Available |
+|--------------|------------------|------------------|-----------|
+| LUT4         | 58,961           | 58,720           |           |
+| DPR16X4      | 2,014            | 1,374            |           |
+| TRELLIS_COMB | 75,625 (90.4 %)  | 71,544 (85.5 %)  | 83,640    |
+| DP16KD       | 112              | 152              | 208       |
+
+| Seed | Router1 (s) | Core (MHz) | Setup (ns) | SRAM (MHz) | Link word clocks (MHz) | Hold (ns) |
+|------|-------------|------------|------------|------------|------------------------|-----------|
+| 1    | 6,158       | 95.20      | 0.607      | 217.49     | 185.08 to 197.51       | 0.408     |
+| 2    | 3,745       | 95.20      | 0.607      | 221.29     | 187.30 to 200.60       | 0.408     |
+| 3    | 3,838       | 95.51      | 0.641      | 228.26     | 187.09 to 199.04       | 0.408     |
+| 4    | 4,781       | 96.83      | 0.784      | 220.90     | 184.20 to 195.69       | 0.408     |
+
+Every clock, setup and hold, was met on all four seeds. Every shell and
+glue cell kept its committed site (0 moved, 0 absent in each
+unit), and the map hashes of the shell units equal those of the committed
+placement on every seed. The worst core path of every seed is the shell path of
+run 11, from the scheduler's slot-bound answer into the key store, because
+the shell is bound to the sites of that run:
+
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_scheduler.bq_bound_TRELLIS_FF_Q.Q
+    Info:    routing  3.80  4.20 Net u_shell.bq_bound (59,38) -> (100,75)
+    Info:    routing  1.99 10.22 Net u_shell.u_key_store.wipe (101,79) -> (105,52)
+    Info: 1.22 ns logic, 9.28 ns routing
+
+`pnr-g-run12-seed2-units.png` colours each tile by unit. The 40 block RAMs
+that the round keys take raise the G total to 152, against the 116 of the
+requirements' estimate (README, known issues). The release run repeats these
+seeds from a clean clone and packs their bitstreams.
