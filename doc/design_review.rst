@@ -116,7 +116,10 @@ The findings of the review are given below.
        g_read_slot_reservation on the G binary of commit d4ebcdf
        (runs/tb-cases.md). The X rate cases ran to their end without a
        lock-up and passed the model check (RTL of commits 997eab2 and
-       deeea73, run record Rate Runs). The G rate cases are not yet run.
+       deeea73, run record Rate Runs). The G rate cases of release 1.1
+       ran to their end without a lock-up, at 3.75 to 3.81 Gb/s each way
+       with 8-sector and 1-sector commands, at the bridge defaults and at
+       the media latency limits (run record Rate Runs).
    * - 5
      - G: with read slots held from the request, an 80 us media read gives a
        slot hold of about 183 us, and 3.6 Gb/s of reads needs about 24
@@ -209,15 +212,17 @@ The findings of the review are given below.
        region.
      - per-unit map hashes recorded by each place-and-route run and
        compared with the variant X run
-     - The shell is fixed by the maps of the G reference (run 7 of G, seed
-       2, commit 8c87b13). Locked to them, X met every clock on seeds 1 to 4
-       (run 9 of the place-and-route record) and G on seed 6, with no shell
-       or glue cell off its reference site and equal shell map hashes on
-       every X seed. X lacks 237 G shell cells whose only loads are G cipher
-       inputs, and 149 X flip-flops take their data on M where the packer
-       paired a LUT differently. Placement constrained to unit regions did
-       not complete (runs 4 and 8), so the region table is drawn from the
-       reference and not applied (Specification, section 8.12).
+     - The shell placement of release 1.1 is committed in
+       constraints/shell_placement.tbl, drawn from run 11 of G (seed 2,
+       commit 781142a), and every locked run binds each shell and glue cell
+       to it. X met every clock on seeds 1 to 4 (run 11 of X) and G on
+       seeds 1 to 4 (run 12 of G), with no shell or glue cell off its
+       committed site and the shell map hashes of every seed equal to those
+       of the committed placement. X lacks 1,140 cells that only G holds
+       (media transport 999, glue 135, scheduler 6). Placement constrained
+       to unit regions did not complete (runs 4 and 8), so the region table
+       is drawn from the committed placement (Specification, section
+       8.12).
    * - 12
      - Keying the decrypt lane from the metadata header puts the key fetch
        and the tweak before each sector's first block, which lowers the X
@@ -673,9 +678,13 @@ status names the run that gave it.
      - medium
      - The checker takes ownership from the staging ports and the link
        frames (Specification, appendix A.4).
-     - Planted-fault row 11, caught by reset_media_tx_sweep_plain.
+     - Planted-fault row 11, caught by reset_media_tx_encrypt_wait, which
+       lands a media TX reset while a sweep encrypt request waits behind
+       frozen media credits.
      - Caught at 2.64 ms by the new checker and missed by the checker of
-       commit b08458c (run record Planted Faults).
+       commit b08458c. On the RTL with the sweep read time limit,
+       reset_media_tx_sweep_plain no longer reaches the window, and the new
+       case catches the row (run record Planted Faults).
    * - 25
      - A stall while the links are up failed a case only by the run's
        time-out.
