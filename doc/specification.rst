@@ -691,6 +691,15 @@ Counted with the LUTs that hold distributed RAM, the unit is 15 % over the
 34,000 LUTs of the estimate, mostly for the key RAM of the round units
 (640 DPR16X4), as in X.
 
+The round-key RAMs are kept in block RAM from release 1.1 on, 4 PDPW16KD for
+each of the ten round units. They are read through a registered address into
+a registered key, so the mapping changes no cycle of the unit, and it frees
+about 4,000 TRELLIS_COMB positions in the full G design, which at 90 % fill
+did not route with the shell bound to its committed sites (run 12 of the
+variant G record). The unit then takes 31,386 LUT4, 682 DPR16X4 and 44
+DP16KD, and G uses 152 of the 208 block RAMs against the 116 of the
+estimate.
+
 2 Link protocol
 ===============
 
@@ -2960,7 +2969,9 @@ seed 1 in 62,123 TRELLIS_COMB and 108 DP16KD (shell area record, section
 3.4). The whole G design of commit 5bf45fa, whose shell is that of commit
 a561a34 apart from the key store and management port of the table (28,306
 LUT4 in the shell units), packs to 73,707 TRELLIS_COMB, 88 % of the device,
-and 112 DP16KD. It has not been placed.
+and 112 DP16KD. The G design of release 1.1, with the round keys in block
+RAM, routes in 71,544 TRELLIS_COMB (85.5 %) and 152 DP16KD on the committed
+shell placement (run 12 of the variant G record).
 
 8.2 Link payload rate
 ---------------------
