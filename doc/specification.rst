@@ -695,7 +695,7 @@ The round-key RAMs are kept in block RAM from release 1.1 on, 4 PDPW16KD for
 each of the ten round units. They are read through a registered address into
 a registered key, so the mapping changes no cycle of the unit, and it frees
 about 4,000 TRELLIS_COMB positions in the full G design, which at 90 % fill
-did not route with the shell bound to its committed sites (run 12 of the
+did not finish routing in about an hour with the shell bound to its committed sites (run 12 of the
 variant G record). The unit then takes 31,386 LUT4, 682 DPR16X4 and 44
 DP16KD, and G uses 152 of the 208 block RAMs against the 116 of the
 estimate.
