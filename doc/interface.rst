@@ -556,7 +556,51 @@ been written.
 6.3 Sweep control
 -----------------
 
-SWEEP_STATUS moves between the states given below.
+The engine has two sweep contexts, each with its own register set, so that
+two volumes can be rotated at once. The set of context c starts at
+0x200 + 0x20c, and the registers are given below. In a build with one
+context (Specification, section 5.9) the registers of context 1 read zero
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 10 38
+
+   * - Register
+     - Context 0
+     - Context 1
+     - Access
+     - Content
+   * - SWEEP_VOLUME
+     - 0x200
+     - 0x220
+     - RW
+     - [5:0] volume for the next start
+   * - SWEEP_END
+     - 0x204
+     - 0x224
+     - RW
+     - LBA at which the next start stops (exclusive)
+   * - SWEEP_CONTROL
+     - 0x208
+     - 0x228
+     - WO
+     - [0] start, [1] halt, [2] resume
+   * - SWEEP_STATUS
+     - 0x20C
+     - 0x22C
+     - RO
+     - [0] running, [1] halted, [2] done, [3] failed, [4] refused, [5]
+       failed by a read time-out
+   * - SWEEP_FAILED_LBA
+     - 0x210
+     - 0x230
+     - RO
+     - LBA of the failed sector, or the watermark of a refusal
+
+Each context's SWEEP_STATUS moves between the states given below, and the
+rules of this section apply to each context alone unless they name the
+other.
 
 .. list-table::
    :header-rows: 1
@@ -588,8 +632,9 @@ the state allows it, and is ignored otherwise. STATUS[8] is set on each entry
 into halted or failed and on each refusal.
 
 A start or resume that acts can still be refused by the checks of
-Specification section 5.6 (keys of the volume, SWEEP_END or the context's end
-above VOLUME_SIZE). A refusal ORs 6'b011000 into SWEEP_STATUS, sets
+Specification sections 5.6 and 5.9 (keys of the volume, SWEEP_END or the
+context's end above VOLUME_SIZE, the other context not idle on the same
+volume). A refusal ORs 6'b011000 into SWEEP_STATUS, sets
 SWEEP_FAILED_LBA to the watermark that the start or resume would have used
 and changes nothing else. The outcomes are given below.
 
@@ -616,6 +661,29 @@ and changes nothing else. The outcomes are given below.
 An accepted start or resume clears bits 5:3. The context's volume, end and
 watermark and the sweep record are those of the last accepted start, or of
 the record restored after a core reset.
+
+A context is idle while SWEEP_STATUS bits 2:0 are zero. Two contexts never
+work on one volume. A start is refused when the other context is not idle
+and its volume equals SWEEP_VOLUME, and a resume when the other context is
+not idle and its volume equals the context's own. These refusals have the
+outcomes of the table above, and the other context does not change. After a
+core reset, a valid record of context 1 whose volume is that of context 0,
+restored just before it and not idle, enters failed with SWEEP_STATUS
+6'b011010 and SWEEP_FAILED_LBA at the record's watermark. Both contexts then
+refuse a resume, and the host starts context 1 on another volume before it
+resumes context 0. A done context keeps its volume from the other context.
+
+A halt, failure or done of one context leaves the other context running
+unchanged. A media link loss stops both, and each goes on from its own
+watermark after the next SESSION_READY without host action. After a core
+reset each context enters the state that its record gives, a running record
+as halted. The context registers are decided one write at a time, so of two
+starts on one volume, written one after the other to the two contexts, the
+first is accepted and the second refused.
+
+The sweep record of context c is kept in the SRAM words 0x40010 + 4c to
+0x40013 + 4c, written with its valid mark (word 0) last (Specification,
+section 5.5).
 
 6.4 Variant register values
 ---------------------------
@@ -716,14 +784,14 @@ the testbench must accept each.
    * - Key expand with the mask not full
      - refused, STATUS[1] and KEY_STATUS[1] set
    * - Write to VOLUME_OLD_KEY, VOLUME_NEW_KEY, VOLUME_SIZE or
-       VOLUME_WATERMARK of the swept volume while the sweep is running
+       VOLUME_WATERMARK of a volume that a running context sweeps
      - ignored. The register keeps the value in use.
    * - The same writes for another volume, or for the swept volume while it
        is halted
      - take effect for each sector sent to a lane, and each read key check,
        after the write
-   * - SWEEP_CONTROL start while running, or SWEEP_VOLUME and SWEEP_END
-       written while running
+   * - SWEEP_CONTROL start of a running context, or its SWEEP_VOLUME and
+       SWEEP_END written while it runs
      - ignored
    * - SWEEP_CONTROL halt while writes of two stripes are outstanding
      - no further sweep writes. Each stripe's lock is released when each
@@ -731,6 +799,49 @@ the testbench must accept each.
        halted. The watermark does not move from the halt on, even when
        acknowledgements arrive. Resume restarts from the stripe that holds
        the watermark.
+   * - Start or resume of a context while the other context is not idle on
+       the same volume
+     - refused, SWEEP_STATUS of the refused context ORs 6'b011000 and its
+       SWEEP_FAILED_LBA takes the watermark it would have used. Nothing else
+       of either context changes.
+   * - Starts of both contexts on one volume, written one after the other
+     - the first is accepted and the second refused
+   * - Core reset with both contexts' records valid on one volume and
+       context 0's record not idle
+     - context 1 enters failed, SWEEP_STATUS 6'b011010, SWEEP_FAILED_LBA at
+       its record's watermark. A resume of either context is refused until
+       context 1 is started on another volume.
+   * - Halt, failure or done of one context while the other runs
+     - the other context's sweep, locks and watermark go on unchanged. The
+       stripe slots of the stopped context pass to the other as they are
+       released.
+   * - Both contexts with stripes to sweep
+     - each holds one of the two stripe slots from the first release on. A
+       freed slot goes to the context that holds fewer, and on a tie to the
+       context that did not take the previous slot, context 0 first after a
+       core reset.
+   * - Start of a context while the other holds both stripe slots
+     - SWEEP_STATUS shows running at once. The context's first lock is
+       inserted after the other's next release.
+   * - Sweep traffic of both contexts (read requests, grants, read frames,
+       sweep writes, acknowledgements, lock requests, record writes,
+       watermark updates, lane jobs)
+     - order between the contexts free. Within a context the order of
+       Specification sections 5.5 and 5.6 holds.
+   * - Host command on a stripe of either context's volume
+     - held only by a lock of its own volume and drained only by such a lock,
+       as with one context. Stripes of both volumes may share a lock-table
+       bucket without effect.
+   * - Media link loss with both contexts running
+     - both stop and keep their locks. After the next SESSION_READY each
+       reads its in-flight stripes again from its own watermark.
+   * - SRAM-domain reset with both contexts holding locks
+     - the write-back inserts the held stripes of both before any lookup is
+       answered, and each live context then writes its record's watermark
+       word, context 0 first
+   * - Host commands holding lent sweep slots when a context starts
+     - lending shuts, and the context reads its first stripe only when every
+       lent slot is back. Lending opens again only when neither context runs.
    * - Counter event in the core cycle of a read of its COUNTER_LOW
      - the read and COUNTER_HIGH give the value before the event, and the
        next read includes it
@@ -808,9 +919,9 @@ and the first access after the reset ends sees the state in the last column.
      - Both links train again. Registers, keys and counters hold their reset
        values. In G every write counter is not valid, so a write under a
        reloaded key completes NONCE_EXHAUSTED until its slot's counter is
-       loaded. Once LINK_STATE[3] reads 1, the sweep registers hold the
-       restored record. A QSPI access is served. Host commands that arrive
-       before the media session is open wait for it.
+       loaded. Once LINK_STATE[3] reads 1, the sweep registers of each
+       context hold its restored record. A QSPI access is served. Host
+       commands that arrive before the media session is open wait for it.
    * - SRAM
      - No SRAM access starts. Host commands wait at the lock check and the
        sweep waits. LINK_STATE[3] reads 0. Both links stay up.

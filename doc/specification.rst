@@ -150,9 +150,10 @@ given below.
      - sweep engine to scheduler
      - volume of context 0 in bits 5:0 and of context 1 in bits 11:6
 
-Context 1 is not built yet, and the sweep engine drives its bits to zero.
-The scheduler refuses writes to the volume registers of the volume of each
-running context, and lends the sweep pool only while neither context runs.
+With one context built (section 5.9) the sweep engine drives context 1's bits
+to zero. The scheduler refuses writes to the volume registers of the volume of
+each running context, and lends the sweep pool only while neither context
+runs.
 
 1.2 Sector paths
 ----------------
@@ -1441,8 +1442,8 @@ A core reset or board reset clears all slots, the key staging registers, the
 volume registers and the G counters, and a power loss also clears the SRAM.
 Before host I/O resumes, the host must do the following:
 
-1. Wait for LINK_STATE[3] (SRAM client ready), then read STATUS and
-   SWEEP_STATUS.
+1. Wait for LINK_STATE[3] (SRAM client ready), then read STATUS and the
+   SWEEP_STATUS of each context.
 2. Reload each key that a volume uses, with the generation under which it was
    first loaded (KEY_WORD, KEY_GENERATION, KEY_COMMAND), and check KEY_STATUS
    and STATUS. A key that is new to a slot gets a new generation.
@@ -1455,8 +1456,9 @@ Before host I/O resumes, the host must do the following:
    writes its last recorded watermark. Any value at or below the true
    watermark is safe, because the sweep skips sectors already under the new
    key and reads take the key from the metadata.
-5. After a reset with a sweep halted, write SWEEP_CONTROL resume. After a
-   power loss, write SWEEP_VOLUME and SWEEP_END, then start.
+5. After a reset, write SWEEP_CONTROL resume of each context that is
+   halted. After a power loss, write SWEEP_VOLUME and SWEEP_END of each
+   context that was sweeping, then start it.
 
 5 Scheduling, locks and sweep
 =============================
@@ -1535,9 +1537,9 @@ not starved by smaller writes. No command waits for another command while
 it holds slots. A granted write waits only for the host's data, and a granted
 read only for the bridge's data.
 
-The sweep pool is lent to host commands while both sweep contexts are idle.
-Lending is open while neither context runs, shuts when either starts, and
-opens again only when both have stopped. It opens and shuts only between
+The sweep pool is lent to host commands only while neither sweep context
+runs. Lending shuts when either context starts or resumes, and opens again
+only when both have stopped. It opens and shuts only between
 two reservations, so one reservation sees one pool. The sweep takes
 a slot only for a stripe whose drain set is empty (section 5.3, rule 5), and
 no drain set is reported empty until lending is shut and no host command
@@ -1622,7 +1624,7 @@ Its contents are given below.
    * - 0x40010 to 0x40013
      - sweep record of context 0 (section 5.5)
    * - 0x40014 to 0x40017
-     - sweep record of context 1, not yet written
+     - sweep record of context 1, unused with one context (section 5.9)
 
 Other words are unused. A stripe is 8 sectors, stripe = LBA >> 3. The bucket
 of a stripe is stripe[15:0] ^ {volume[5:0], 10'b0}, and way w of a bucket is
@@ -1648,15 +1650,18 @@ at word bucket*4 + w. The entry format is given below.
 An entry is live only when it is valid and its stamp equals the current stamp.
 A stale entry neither blocks a lookup nor occupies a way, so entries from
 before a reset never block or admit an access. An insert takes the lowest way
-that is not live. A bucket holds at most four live entries, two stripes of
-each of two sweep contexts, so an insert always finds a way. An insert that
-finds a live entry of its own stripe is an error. A release writes the entry
+that is not live. A live entry belongs to a stripe slot, and the two stripe
+slots are shared by both sweep contexts (section 5.9), so a bucket holds at
+most two live entries and an insert always finds a way. This holds when the
+stripes of the two contexts fall into one bucket, because their entries
+differ in volume. An insert that finds a live entry of its own stripe is an
+error. A release writes the entry
 with valid cleared, and a release that finds no live entry writes nothing.
 
 The request id of a host lookup is its command tag. The sweep engine's own
-requests use the id as given below, so that the client needs no other field
-to address a second sweep context. Context 1 is not built yet, and its bit is
-always 0.
+requests use the id as given below, so that the client needs no other field to
+address the second sweep context. A lookup and a release find an entry by its
+volume and stripe and never by its stripe slot.
 
 .. list-table::
    :header-rows: 1
@@ -1711,32 +1716,45 @@ second reset revive an entry of the old stamp.
 5.5 Sweep record
 ----------------
 
-The sweep record keeps the sweep context in the SRAM so that it survives a
-core reset. Its words are given below.
+Each sweep context keeps a sweep record in the SRAM so that the context
+survives a core reset. Word w of the record of context c is at
+0x40010 + 4c + w. The words are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 10 18 18 54
 
-   * - Address
+   * - Word
+     - Context 0
+     - Context 1
      - Content
-   * - 0x40010
+   * - 0
+     - 0x40010
+     - 0x40014
      - [35:28] 8'h5A when the record is valid, [13:8] state (SWEEP_STATUS
        bits 5:0), [5:0] volume
-   * - 0x40011
+   * - 1
+     - 0x40011
+     - 0x40015
      - watermark
-   * - 0x40012
+   * - 2
+     - 0x40012
+     - 0x40016
      - end (exclusive)
-   * - 0x40013
+   * - 3
+     - 0x40013
+     - 0x40017
      - failed LBA
 
 The words of a start, and word 0 at each change of state, are written through
 the client queue, so a core reset right after a start can come before they
-land and restore the previous record. The watermark word is written through
-the client queue ahead of each
-release and at the end of each write-back after an SRAM-domain reset. The
-record can therefore lag the acknowledged watermark but never runs ahead of
-it, and a core reset resumes from it.
+land and restore the previous record. The record writes of both contexts share
+that queue, and the words of an accepted start or resume are sent before any
+word of a later start or resume of either context. The watermark word is
+written through the client queue ahead of each release and at the end of each
+write-back after an SRAM-domain reset. The record can therefore lag the
+acknowledged watermark but never runs ahead of it, and a core reset resumes
+from it.
 
 Word 0 holds the valid mark and is written after the other words of a
 rewrite. The writes of each rewrite are given below, in order.
@@ -1769,7 +1787,8 @@ rewrite. The writes of each rewrite are given below, in order.
        then goes straight to done.
 
 A start clears the valid mark first, because its words 1 to 3 replace those
-of the previous record, which may be valid for another volume. Without the
+of the previous record of the same context, which may be valid for another
+volume. Without the
 clear, a reset after them would restore the previous volume with the new
 sweep's watermark. A start cut by a core reset is therefore lost as a whole,
 and the host starts it again as after a power loss (section 4.5). A refused
@@ -1782,30 +1801,34 @@ in the middle of its sweep.
 5.6 Sweep
 ---------
 
-The sweep engine runs one sweep context over the LBA range from the volume's
-watermark to SWEEP_END. SWEEP_CONTROL start takes SWEEP_VOLUME, SWEEP_END and
-the volume's VOLUME_WATERMARK into the context and sets running. A start with
+Each sweep context rotates one volume over the LBA range from the volume's
+watermark to its SWEEP_END. This section gives the steps of one context, and
+section 5.9 gives how the two contexts share the engine. SWEEP_CONTROL start
+takes SWEEP_VOLUME, SWEEP_END and the volume's VOLUME_WATERMARK into the
+context and sets running. A start with
 the watermark at or above the end goes straight to done. Resume continues the
 context's own volume and end from its watermark.
 
-A start is refused when the volume in SWEEP_VOLUME has no valid old or new
-key or when SWEEP_END is above its VOLUME_SIZE. A resume is refused for the
-same keys of the context's volume, or when the context's end is above that
-volume's VOLUME_SIZE. A refused start or resume sets SWEEP_STATUS bits 3
+A start is refused when the volume in SWEEP_VOLUME has no valid old or new key
+or when SWEEP_END is above its VOLUME_SIZE. A resume is refused for the same
+keys of the context's volume, or when the context's end is above that volume's
+VOLUME_SIZE. Both are also refused when the other context is not idle on the
+same volume (section 5.9). A refused start or resume sets SWEEP_STATUS bits 3
 (failed) and 4 (refused), sets SWEEP_FAILED_LBA to the watermark it would have
 started from (the VOLUME_WATERMARK of SWEEP_VOLUME for a start, the context's
 watermark for a resume) and sets STATUS[8]. It changes nothing else: the
 context's volume, end, watermark, key slot and sweep record, and SWEEP_STATUS
 bits 2:0 (running, halted, done) and 5 stay as they were. A resume after a
 refused start therefore acts only when the context was halted before the
-start, and then continues the earlier sweep on its own volume and end. After
-a refused start from idle or done the resume is ignored, because the context
-is not halted. SWEEP_VOLUME and SWEEP_END read back the values written, which
+start, and then continues the earlier sweep on its own volume and end. After a
+refused start from idle or done the resume is ignored, because the context is
+not halted. SWEEP_VOLUME and SWEEP_END read back the values written, which
 after a refusal differ from those of the context.
 
-The sweep works on aligned stripes of 8 sectors, at most 2 stripes at a time,
-in LBA order. The first stripe starts at the watermark, which need not be
-aligned. Each stripe goes through these steps:
+A context works on aligned stripes of 8 sectors in LBA order, each in one
+of the two stripe slots, which both contexts share (section 5.9). At most 2
+stripes are therefore in flight in the engine. The first stripe starts at
+the watermark, which need not be aligned. Each stripe goes through these steps:
 
 1. Insert a lock for the stripe through the client.
 2. Wait until the lock's drain set is empty.
@@ -1829,9 +1852,9 @@ request has delivered all its sectors and the WRITE_ACK of its aborted write
 frame has come. A second double-bit error, a tag failure, a key parity error,
 a KEY_ERROR in the metadata, a media error, a committed write answered as
 discarded, an exhausted counter or a second read time-out fails the sweep. The
-other sectors of the in-flight stripes are finished and acknowledged, all
-locks are released, the watermark stays at the failed LBA, SWEEP_FAILED_LBA is
-set and the state becomes halted and failed.
+other sectors of the context's in-flight stripes are finished and
+acknowledged, all its locks are released, its watermark stays at the failed
+LBA, its SWEEP_FAILED_LBA is set and its state becomes halted and failed.
 
 A sweep write frame that ends with abort is answered by the bridge with a
 WRITE_ACK of status 2 (section 2.8), and the sweep engine expects it. The
@@ -1884,26 +1907,29 @@ that wait returns the sector to the wanted state without a new read, and a
 second time-out of the sector fails the sweep. A READ_REQ that gets no
 READ_READY has no time limit.
 
-SWEEP_CONTROL halt stops the sending of sweep writes. Sweep reads already
-requested are granted and their data is discarded, so the bridge holds no
-request of the halted sweep. Each stripe's lock is released only after all
-writes already sent to that stripe have their WRITE_ACKs. From the halt on
-the watermark no longer moves, because a stripe released during the halt may
-already hold host writes under the old key. The state becomes halted when all
-locks are released. Resume is accepted only then, and locks again from the
-stripe that holds the watermark. Sectors already written under the new key
-are skipped, so no sector is encrypted twice. A halt after a failed sweep
-sector leaves the watermark at or below the failed LBA, and SWEEP_FAILED_LBA
-names the sector. A failure that is being finished when the halt lands ends
-in halted and failed, and a halt after the sweep has finished or failed is
-ignored. After a halt SWEEP_STATUS therefore reads halted (0x2) or done
-(0x4), and halted and failed (0xA) only when a sector of the range can fail. The models found that a watermark still advancing after
-the halt could pass a host write of the old key.
+SWEEP_CONTROL halt stops the sending of the context's sweep writes. Its sweep
+reads already requested are granted and their data is discarded, so the bridge
+holds no request of the halted sweep. Each stripe's lock is released only
+after all writes already sent to that stripe have their WRITE_ACKs. From the
+halt on the watermark no longer moves, because a stripe released during the
+halt may already hold host writes under the old key. The state becomes halted
+when all locks are released. Resume is accepted only then, and locks again
+from the stripe that holds the watermark. Sectors already written under the
+new key are skipped, so no sector is encrypted twice. A halt after a failed
+sweep sector leaves the watermark at or below the failed LBA, and
+SWEEP_FAILED_LBA names the sector. A failure that is being finished when the
+halt lands ends in halted and failed, and a halt after the sweep has finished
+or failed is ignored. After a halt SWEEP_STATUS therefore reads halted (0x2)
+or done (0x4), and halted and failed (0xA) only when a sector of the range can
+fail. The models found that a watermark still advancing after the halt could
+pass a host write of the old key.
 
-On a media link loss the sweep keeps its locks, stops, and waits for the next
-SESSION_READY. It then processes its in-flight stripes again from the
-watermark without host action. A core reset clears the sweep context. When the
-SRAM client is ready, the sweep engine reads the record. If the record is
+On a media link loss every context keeps its locks, stops, and waits for the
+next SESSION_READY. Each then processes its in-flight stripes again from its
+own watermark without host action. A core reset clears both sweep contexts.
+When the SRAM client is ready, the sweep engine reads the record of context
+0 and then that of context 1, and enters each as follows, unless section 5.9
+refuses it. If the record is
 valid, SWEEP_VOLUME, SWEEP_END, SWEEP_FAILED_LBA and the volume's watermark
 are restored from it, and a record that shows running is entered as halted.
 A record that shows halted, done or halted and failed is entered in that
@@ -1923,14 +1949,15 @@ The core side keeps every request until its answer has arrived and sends
 nothing until the SRAM side reports its restart (section 5.4). It then runs
 the steps below.
 
-1. The write-back sends one insert under the new stamp for each stripe whose
-   insert answer the sweep holds, and ends when all of them have been
-   answered.
+1. The write-back sends one insert under the new stamp for each stripe slot
+   whose insert answer the sweep holds, with the volume of the context that
+   holds the slot, in stripe-slot order, and ends when all of them have
+   been answered.
 2. LINK_STATE[3] and STATUS[10] are set, and every LOOKUP and INSERT without
    an answer is sent again in its first order, ahead of any new request.
-3. The sweep engine writes the sweep record's watermark word as its first
-   own request, when the sweep context is live (not idle, or a valid record
-   was restored) and no core-reset restore is running.
+3. The sweep engine writes the watermark word of each live context's
+   record (not idle, or a valid record was restored) as its first own
+   requests, context 0 first, when no core-reset restore is running.
 
 RELEASE has no answer. A release lost in the flush leaves only a stale entry,
 which the new stamp makes harmless. Until step 3 the record keeps its last
@@ -2174,6 +2201,164 @@ command, until the next SESSION_READY. It then runs normally, because the
 media link is usually only retraining. The bridge settles all earlier writes
 before SESSION_READY, so no write from before the loss can land after the
 sweep has passed its sector.
+
+5.9 Sweep contexts
+------------------
+
+The sweep engine holds two sweep contexts, 0 and 1, so that two volumes can
+be rotated at once. Parameter ``CONTEXTS`` of ``sweep_engine`` (1 or 2,
+default 2) sets how many are built. Each context has its own register set
+(section 7), its own sweep record (section 5.5), and its own volume, end,
+watermark, failed LBA, key slots and state, and it runs the steps of section
+5.6 by itself. With ``CONTEXTS`` = 1 the engine is the single-context engine
+of sections 5.1 to 5.8. Context 1's registers then read zero and ignore
+writes, its record is neither read nor written, and ``sweep_running[1]`` and
+``sweep_volume[11:6]`` are driven to zero.
+
+Both contexts share one stripe pipeline. The two stripe slots of section 5.6
+are shared, and each carries the tag of the context that took it. The tag
+selects the context's volume, watermark, key slots and record wherever a
+stripe slot acts, so the shell sees the volume of the slot's context on
+``held_volume``, ``se_volume`` and the sweep READ_GRANT. The lock-entry
+format, the sweep read ids (64 + 2e + n), the drain interfaces, the sweep
+staging pool, the read credit class and the sweep's share of the lanes are
+those of one context and are shared.
+
+A context is idle while its SWEEP_STATUS bits 2:0 are zero. A refused start
+from idle leaves it idle. A done context is not idle.
+
+5.9.1 Stripe-slot hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stripe slot is free from the release of its lock until its next insert. A
+context wants a slot while it runs, is neither halting nor failing, and its
+next stripe starts below its end. A free slot is handed out as follows.
+
+1. When one context wants a slot, it takes it, so a context that runs alone
+   can hold both slots.
+2. When both contexts want a slot, the free slot goes to the context that
+   holds fewer slots.
+3. When both hold equally many, it goes to the context that did not take
+   the previous slot. The first such tie after a core reset goes to context
+   0.
+
+When both contexts have work, each therefore holds one slot from the first
+release on, and neither waits behind two stripes of the other. A context
+that starts while the other holds both slots shows running at once and takes
+its first slot at the other's next release, at most one stripe time
+(section 8.11) later while no host command overlaps that stripe. The
+release of a slot reaches the client ahead of the other context's insert
+into it, because both go through the one request port in order.
+
+5.9.2 Two contexts on one volume
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two contexts never work on one volume. The lock table finds an entry by its
+volume and stripe, so a second context's insert of a stripe would take the
+first context's way, the first context's release would clear it, and a host
+write could pass before the second context's sweep write of the same
+sector. The engine therefore refuses the following:
+
+* a start, when the other context is not idle and its volume equals
+  SWEEP_VOLUME,
+* a resume, when the other context is not idle and its volume equals the
+  context's own,
+* a valid record of context 1 restored after a core reset, when context 0,
+  as restored just before it, is not idle and has the same volume.
+
+A refused start or resume has the effect of every refusal of section 5.6.
+SWEEP_STATUS ORs 6'b011000, SWEEP_FAILED_LBA is set to the watermark that the
+start or resume would have used, STATUS[8] is set, and nothing else of
+either context changes. A refused record enters failed. Context 1 takes the
+record's volume, end, watermark and failed LBA, SWEEP_STATUS reads 6'b011010,
+SWEEP_FAILED_LBA reads the record's watermark and STATUS[8] is set. Its
+record is not rewritten, and the volume's VOLUME_WATERMARK is left to
+context 0. Both contexts are then not idle on one volume, so a resume of
+either is refused. The host recovers by starting context 1 on another
+volume with valid keys (a start with SWEEP_END at or below its watermark
+goes straight to done) and then resuming context 0.
+
+SWEEP_CONTROL writes reach the engine one at a time on the register bus.
+A start or resume is decided before the next SWEEP_CONTROL write of either
+context is acted on, so the check of the second sees the first context
+running. A record can name the volume of the other context only after a
+loss of record writes, because the words of a start are sent before those
+of any later start (section 5.5). A done context keeps its volume from the
+other context until it is started on another volume.
+
+5.9.3 Halt, failure, done and link loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A halt, failure or done of one context never stops, stalls or reorders the
+other. The halted or failing context stops only its own sweep writes,
+discards only its own read data, releases only its own locks and frees its
+stripe slots to the other context as each release is sent. The other
+context's locks, messages and watermark go on as before, and nothing of it
+waits for the halted one beyond the shared resources listed below. The
+watermark hold of a halt applies only to the halted context's volume.
+
+A media link loss stops both contexts. Each keeps its locks and its stripe
+slots, and at the next SESSION_READY each reads its own in-flight stripes
+again from its own watermark. A context that was halting or failing at the
+loss finishes its halt or failure after SESSION_READY. The SRAM-domain
+write-back inserts the held stripes of both contexts (section 5.6), and a
+core reset restores both records, each entering as halted when it shows
+running.
+
+5.9.4 Where the contexts meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcome wherever the two contexts meet on one resource is given below.
+Where the order is free, either order may be seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Resource
+     - Outcome
+   * - Stripe slot
+     - handed out as above. A slot belongs to one context from its insert
+       to its release.
+   * - Staging sweep pool (slots 18 to 23)
+     - one pool for both. A free pool slot goes to a wanted sector of either
+       stripe slot, and the order between the stripe slots is free. Each
+       pool slot is freed as in section 5.1, so a halted context's slots
+       come back as its discarded frames end.
+   * - Read credit class 2 and READ_REQ ids
+     - one class for both. The ids differ by stripe slot, READ_READYs come in
+       any order, and the order of the two contexts' frames at the bridge is
+       free.
+   * - Lock-table client queue
+     - one request port for host lookups and both contexts' inserts,
+       releases and record writes. The order between the contexts is free,
+       and that one order defines every drain set (section 5.3). Within a
+       context the order of sections 5.5 and 5.6 holds.
+   * - Bucket
+     - the stripes of the two volumes can share a bucket. Each takes its
+       own way, at most two sweep entries are live in one bucket, and a
+       lookup or a release matches only the entry of its own volume.
+   * - Host command
+     - held only by a lock of its own volume, and in the drain set only of
+       such a lock
+   * - Volume table
+     - a start or resume reads the volume registers through one port, in
+       the order in which starts and resumes are decided. Writes to the
+       volume registers of each running context's volume are refused.
+   * - Watermark update port
+     - one port for both. The updates of one context keep their order, and
+       the order between contexts is free. They never write one volume.
+   * - Encrypt and decrypt lanes
+     - the sweep's share of the two lanes serves sectors of both contexts,
+       each with its own context's volume and key slots, in a free order
+   * - Media writes and WRITE_ACKs
+     - class 2 for both, identified by stripe slot, in any order
+   * - Counters and STATUS[8]
+     - counter 2 counts the sectors of both contexts, and STATUS[8] is set
+       by either context
+   * - Slot lending
+     - the sweep pool is lent only while neither context runs. It shuts
+       when either starts and opens when both have stopped.
 
 6 Clocks and resets
 ===================
@@ -2479,18 +2664,18 @@ is in reset. The effect of a reset of one domain alone is given below.
      - First cycle after the reset ends
    * - core
      - In-flight table, staging contents, key slots, key staging registers
-       and mask, volume registers, G counters, registers, counters and the
-       sweep context are cleared.
+       and mask, volume registers, G counters, registers, counters and both
+       sweep contexts are cleared.
      - Both links are held in TRAIN, so the host and the bridge see a link
        loss. All core FIFOs of the endpoints and the SRAM client are emptied
        on both sides. The SRAM client restarts with a new stamp. The QSPI
        target drops writes (STATUS[0] is set once the core is back) and reads
        return all ones.
      - The core starts from reset values. The links train again. When the
-       SRAM client is ready the sweep record is read back and a media session
-       is opened. A host command that arrives before SESSION_READY waits for
-       it (section 5.8). A QSPI access whose delivery edge comes after the
-       handshake has left reset is served.
+       SRAM client is ready both sweep records are read back and a media
+       session is opened. A host command that arrives before SESSION_READY
+       waits for it (section 5.8). A QSPI access whose delivery edge comes
+       after the handshake has left reset is served.
    * - SRAM
      - The client pipeline and pin stage are reset. No new SRAM access
        starts, and a write already started completes with its data, so no
@@ -2662,6 +2847,11 @@ given below.
      - RO
      - LBA of the failed sector, or the watermark of a refused start or
        resume
+   * - 0x220 to 0x230
+     - SWEEP_VOLUME to SWEEP_FAILED_LBA of context 1
+     - as above
+     - the registers of context 1, each 0x20 above that of context 0. With
+       one context they read zero and ignore writes.
    * - 0x300 to 0x32C
      - COUNTER_LOW[0..11]
      - RO
@@ -2675,10 +2865,12 @@ given below.
      - cipher
      - G write counters and limits (section 4.4)
 
-The generation of a volume's key is that of the slot, held by the key store. The
-VOLUME registers of the swept volume and SWEEP_VOLUME and SWEEP_END ignore
-writes while the sweep is running. SWEEP_CONTROL acts only when one bit is
-set. Start acts when the sweep is not running, halt when it is running and
+The generation of a volume's key is that of the slot, held by the key store.
+The registers 0x200 to 0x210 are those of sweep context 0, and the sweep
+engine decodes its window from ``ctl_addr[7:0]``. The VOLUME registers of a
+running context's volume, and that context's SWEEP_VOLUME and SWEEP_END,
+ignore writes while it runs. SWEEP_CONTROL acts only when one bit is set.
+Start acts when its context is not running, halt when it is running and
 resume when it is halted. The STATUS bits are given below. An event in the
 same cycle as a write that clears its bit leaves the bit set.
 
@@ -2706,7 +2898,8 @@ same cycle as a write that clears its bit leaves the bit set.
    * - 7
      - the media link was lost
    * - 8
-     - the sweep entered halted
+     - a sweep context entered halted or failed, or refused a start, a
+       resume or a restored record
    * - 9
      - a G write counter was exhausted
    * - 10
@@ -2748,7 +2941,8 @@ years, so the host takes differences of successive reads modulo 2^48.
    * - 1
      - host write sectors stored (WRITE_ACK status 0)
    * - 2
-     - sweep sectors acknowledged, written or skipped (section 5.6)
+     - sweep sectors of both contexts acknowledged, written or skipped
+       (section 5.6)
    * - 3
      - staging ECC errors corrected
    * - 4
@@ -3537,6 +3731,14 @@ draining. One overlapping 8-sector read costs up to 80 + 2.6 + 8 x 7.68 =
 144 us, and one 8-sector write up to 127 us. The sweep therefore keeps
 1.2 Gb/s as long as fewer than about 58 % of the stripes meet an overlapping
 host command while locked. Host traffic spread over a volume meets far fewer.
+
+Two contexts share the same two stripe slots, the same pool and the same
+lane share, so together they keep the 1.49 Gb/s above. When both have work
+each holds one slot (section 5.9), and each then sweeps
+262,144 bits / 353 us = 0.74 Gb/s, against the 0.5 Gb/s required of each
+context beside 2.0 Gb/s of host traffic. A context whose stripe drains
+behind overlapping host writes slows only itself, because the freed slots
+of the other context stay with the other context while it holds fewer.
 
 8.12 Floorplan
 --------------
@@ -5079,8 +5281,8 @@ A ``#`` starts a comment. The lines are given below.
    * - ``G <lba> <delay_ns decimal>``
      - media bridge latency for the next access of that LBA
    * - ``D``
-     - wait until all host commands have completed and the sweep is idle or
-       halted
+     - wait until all host commands have completed and each sweep context
+       is idle or halted
    * - ``F <lba>``
      - the bridge never sends the frame of the next sweep read (class 2)
        granted for that LBA. The frame counts as sent, so its request id is
@@ -5239,7 +5441,8 @@ A.5 Record file
 
 An optional file ``tests/cases/<name>.record`` lists the sweep record words
 that a case expects at its end, one ``<address> <expect> <mask>`` line in hex
-per word, for addresses 0x40010 to 0x40013 (section 5.5). Lines that start
+per word, for addresses 0x40010 to 0x40017, the records of both contexts
+(section 5.5). Lines that start
 with ``#`` are comments. The SRAM model compares the listed words after every
 write to the record and counts each word that differs under its mask as an
 SRAM error, so the words left at the end of the run must match, and a record
