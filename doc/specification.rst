@@ -1661,7 +1661,8 @@ with valid cleared, and a release that finds no live entry writes nothing.
 The request id of a host lookup is its command tag. The sweep engine's own
 requests use the id as given below, so that the client needs no other field to
 address the second sweep context. A lookup and a release find an entry by its
-volume and stripe and never by its stripe slot.
+volume and stripe, never by the stripe or the stripe slot alone, so a release
+never clears an entry of another volume in the same bucket.
 
 .. list-table::
    :header-rows: 1
@@ -2242,8 +2243,12 @@ next stripe starts below its end. A free slot is handed out as follows.
    the previous slot. The first such tie after a core reset goes to context
    0.
 
-When both contexts have work, each therefore holds one slot from the first
-release on, and neither waits behind two stripes of the other. A context
+The context takes the lower free slot. The slot's ``held_valid`` bit is low
+for at least one cycle between a release and the next insert, so the
+scheduler drops the old drain set before it takes the new one, also when the
+slot passes to a context of another volume. When both contexts have work,
+each therefore holds one slot from the first release on, and neither waits
+behind two stripes of the other. A context
 that starts while the other holds both slots shows running at once and takes
 its first slot at the other's next release, at most one stripe time
 (section 8.11) later while no host command overlaps that stripe. The

@@ -15,24 +15,35 @@ const
   FIX_SESSION                 : true;
   FIX_HALT_RELEASE_AFTER_ACK  : true;
   FIX_HALT_WATERMARK_HOLD     : true;
+  FIX_VOLUME_REFUSAL          : true;
+  FIX_FEWER_SLOTS             : true;
+  FIX_WRITEBACK_BOTH          : true;
+  FIX_RELEASE_BY_VOLUME       : true;
   DROP_UNKNOWN_RESPONSES      : false;
 
   EVENT_CORE_RESET : true;
   EVENT_SRAM_RESET : true;
   EVENT_LINK_LOSS  : true;
   EVENT_HALT       : true;
+  EVENT_START_SAME : false;
   CHECK_LIVENESS   : true;
 
+  NUM_CONTEXTS   : 1;
   NUM_CMDS       : 2;
+  CMD_VOLUMES    : NUM_CONTEXTS;
   NUM_LBAS       : 4;
   STRIPE_SECTORS : 2;
   NUM_STRIPES    : NUM_LBAS / STRIPE_SECTORS;
+  LAST_END       : NUM_LBAS;
+  NUM_SLOTS      : 2;
+  NUM_WAYS       : 2;
   MAX_COUNT      : 2;
   MAX_EVENTS     : 0;
   QUEUE_DEPTH    : 8;
   BRIDGE_DEPTH   : 6;
   UNKNOWN        : NUM_CMDS + 1;
   MENU_LAST_LBA  : 2;
+  MENU_SPAN      : true;
 
 -- ============================================================================
 -- Types
@@ -40,8 +51,12 @@ const
 
 type
   tag_t       : 0..NUM_CMDS-1;
+  ctx_t       : 0..NUM_CONTEXTS-1;
+  vol_t       : 0..NUM_CONTEXTS-1;
   lba_t       : 0..NUM_LBAS-1;
   stripe_t    : 0..NUM_STRIPES-1;
+  sslot_t     : 0..NUM_SLOTS-1;
+  way_t       : 0..NUM_WAYS-1;
   index_t     : 0..MAX_COUNT-1;
   slot_t      : 0..STRIPE_SECTORS-1;
   count_t     : 1..MAX_COUNT;
@@ -62,11 +77,17 @@ type
     SESSION_READY, WRITE_ACK, MEDIA_READ
   };
 
+  -- Sweep messages name their stripe slot, as the request ids do. The
+  -- volume and stripe ride along only so that the checks can compare them.
   msg_t : record
     op        : op_t;
     src       : src_t;
     tag       : tag_t;
+    slot      : sslot_t;
+    ctx       : ctx_t;
+    vol       : vol_t;
     stripe    : stripe_t;
+    lba       : lba_t;
     first     : index_t;
     last      : index_t;
     key       : array [index_t] of key_t;
@@ -92,6 +113,7 @@ type
 
   cmd_t : record
     op    : opcode_t;
+    vol   : vol_t;
     lba   : lba_t;
     count : count_t;
   end;
@@ -103,9 +125,21 @@ type
     lost      : boolean;
   end;
 
-  stripe_state_t : record
-    phase : phase_t;
-    drain : array [tag_t] of boolean;
+  stripe_slot_t : record
+    phase  : phase_t;
+    ctx    : ctx_t;
+    vol    : vol_t;
+    stripe : stripe_t;
+    drain  : array [tag_t] of boolean;
+  end;
+
+  context_t : record
+    active      : boolean;
+    halted      : boolean;
+    vol         : vol_t;
+    last        : watermark_t;
+    next_stripe : 0..NUM_STRIPES;
+    watermark   : watermark_t;
   end;
 
   sector_t : record
@@ -113,14 +147,21 @@ type
     val : data_t;
   end;
 
+  lock_t : record
+    valid : boolean;
+    vol   : vol_t;
+  end;
+
   pending_t : record
-    src    : src_t;
-    tag    : tag_t;
-    stripe : stripe_t;
-    idx    : index_t;
-    key    : key_t;
-    val    : data_t;
-    epoch  : epoch_t;
+    src   : src_t;
+    tag   : tag_t;
+    slot  : sslot_t;
+    vol   : vol_t;
+    lba   : lba_t;
+    idx   : index_t;
+    key   : key_t;
+    val   : data_t;
+    epoch : epoch_t;
   end;
 
 -- ============================================================================
@@ -132,7 +173,7 @@ var
   host     : array [tag_t] of host_state_t;
   cmd      : array [tag_t] of cmd_t;
   expect   : array [tag_t] of array [index_t] of data_t;
-  shadow   : array [lba_t] of data_t;
+  shadow   : array [vol_t] of array [lba_t] of data_t;
   next_tag : 0..NUM_CMDS;
 
   -- channels
@@ -150,31 +191,30 @@ var
   session_open : boolean;
   epoch        : epoch_t;
 
-  -- sweep context
-  halted       : boolean;
-  next_stripe  : 0..NUM_STRIPES;
-  watermark    : watermark_t;
-  stripe_state : array [stripe_t] of stripe_state_t;
-  sweep_sector : array [lba_t] of sweep_sector_t;
-  sweep_data   : array [lba_t] of data_t;
+  -- sweep contexts and the shared stripe slots
+  context      : array [ctx_t] of context_t;
+  stripe_slot  : array [sslot_t] of stripe_slot_t;
+  last_taker   : ctx_t;
+  sweep_sector : array [ctx_t] of array [lba_t] of sweep_sector_t;
+  sweep_data   : array [ctx_t] of array [lba_t] of data_t;
 
-  -- lock client and SRAM
+  -- lock client and SRAM, stripe s of every volume in bucket s
   client_state     : client_state_t;
-  table            : array [stripe_t] of boolean;
-  record_watermark : watermark_t;
-  record_halted    : boolean;
+  table            : array [stripe_t] of array [way_t] of lock_t;
+  record_watermark : array [ctx_t] of watermark_t;
+  record_halted    : array [ctx_t] of boolean;
 
   -- bridge
   bridge_epoch    : epoch_t;
   bridge_settling : boolean;
   bridge_count    : 0..BRIDGE_DEPTH;
   bridge_writes   : array [0..BRIDGE_DEPTH-1] of pending_t;
-  media           : array [lba_t] of sector_t;
+  media           : array [vol_t] of array [lba_t] of sector_t;
 
   -- environment and reference
   events_left : events_t;
-  ref_held    : array [stripe_t] of boolean;
-  ref_drain   : array [stripe_t] of array [tag_t] of boolean;
+  ref_held    : array [sslot_t] of boolean;
+  ref_drain   : array [sslot_t] of array [tag_t] of boolean;
 
 -- ============================================================================
 -- Queues
@@ -227,11 +267,13 @@ begin
   return m;
 end;
 
-function stripe_message(op : op_t; s : stripe_t) : msg_t;
+function slot_message(op : op_t; n : sslot_t) : msg_t;
 var m : msg_t;
 begin
   m := blank(op);
-  m.stripe := s;
+  m.slot := n;
+  m.vol := stripe_slot[n].vol;
+  m.stripe := stripe_slot[n].stripe;
   return m;
 end;
 
@@ -249,11 +291,12 @@ begin
   return j < cmd[t].count;
 end;
 
-function overlaps(t : tag_t; s : stripe_t) : boolean;
+function overlaps(t : tag_t; v : vol_t; s : stripe_t) : boolean;
 begin
-  return exists j : index_t do
-    covers(t, j) & stripe_of(cmd[t].lba + j) = s
-  endexists;
+  return cmd[t].vol = v &
+    exists j : index_t do
+      covers(t, j) & stripe_of(cmd[t].lba + j) = s
+    endexists;
 end;
 
 function media_done(t : tag_t) : boolean;
@@ -294,7 +337,7 @@ end;
 -- Two commands are ordered on a sector they share when either writes.
 function ordered(u : tag_t; t : tag_t) : boolean;
 begin
-  return (cmd[u].op = WR | cmd[t].op = WR) &
+  return cmd[u].vol = cmd[t].vol & (cmd[u].op = WR | cmd[t].op = WR) &
     exists j : index_t do
       exists k : index_t do
         covers(t, j) & covers(u, k) & cmd[u].lba + k = cmd[t].lba + j
@@ -305,7 +348,7 @@ end;
 function conflict(t : tag_t; j : index_t) : boolean;
 begin
   return exists u : tag_t do
-    u < t & live[u] &
+    u < t & live[u] & cmd[u].vol = cmd[t].vol &
     exists k : index_t do
       covers(u, k) & cmd[u].lba + k = cmd[t].lba + j &
       entry[u].access[k] != O_DONE &
@@ -321,18 +364,33 @@ begin
   endexists;
 end;
 
-function stripe_held(s : stripe_t) : boolean;
+function stripe_held(v : vol_t; s : stripe_t) : boolean;
 begin
-  return stripe_state[s].phase != S_FREE;
+  return exists n : sslot_t do
+    stripe_slot[n].phase != S_FREE & stripe_slot[n].vol = v & stripe_slot[n].stripe = s
+  endexists;
+end;
+
+-- The scheduler's watermark of a volume is that of the context sweeping it.
+function volume_watermark(v : vol_t) : watermark_t;
+begin
+  for c : ctx_t do
+    if context[c].active & context[c].vol = v then
+      return context[c].watermark;
+    endif;
+  endfor;
+  return 0;
 end;
 
 -- A write whose outcome the host cannot know leaves its sectors undecided
 -- for every later read, so those reads are not compared.
 procedure forget_write(t : tag_t);
+var v : vol_t;
 begin
+  v := cmd[t].vol;
   for l : lba_t do
-    if shadow[l] = t + 1 then
-      shadow[l] := UNKNOWN;
+    if shadow[v][l] = t + 1 then
+      shadow[v][l] := UNKNOWN;
     endif;
   endfor;
   for r : tag_t do
@@ -356,9 +414,9 @@ procedure retire(t : tag_t);
 begin
   live[t] := false;
   undefine entry[t];
-  for s : stripe_t do
-    ref_drain[s][t] := false;
-    stripe_state[s].drain[t] := false;
+  for n : sslot_t do
+    ref_drain[n][t] := false;
+    stripe_slot[n].drain[t] := false;
   endfor;
 end;
 
@@ -429,6 +487,7 @@ procedure send_lookup(t : tag_t; first : index_t; last : index_t);
 var m : msg_t;
 begin
   m := host_message(LOOKUP, t);
+  m.vol := cmd[t].vol;
   m.first := first;
   m.last := last;
   send_request(m);
@@ -441,58 +500,138 @@ end;
 -- Watermark and release
 -- ============================================================================
 
-function is_sector(l : lba_t; x : sweep_sector_t) : boolean;
+function is_sector(c : ctx_t; l : lba_t; x : sweep_sector_t) : boolean;
 begin
-  return !isundefined(sweep_sector[l]) & sweep_sector[l] = x;
+  return !isundefined(sweep_sector[c][l]) & sweep_sector[c][l] = x;
 end;
 
-function sector_done(l : lba_t) : boolean;
+function sector_done(c : ctx_t; l : lba_t) : boolean;
 begin
-  return l < watermark | is_sector(l, X_ACKED);
+  return l < context[c].watermark | is_sector(c, l, X_ACKED);
 end;
 
-function stripe_has(s : stripe_t; x : sweep_sector_t) : boolean;
+function slot_has(n : sslot_t; x : sweep_sector_t) : boolean;
 begin
-  return exists j : slot_t do is_sector(s * STRIPE_SECTORS + j, x) endexists;
+  return exists j : slot_t do
+    is_sector(stripe_slot[n].ctx, stripe_slot[n].stripe * STRIPE_SECTORS + j, x)
+  endexists;
 end;
 
-function releasable(s : stripe_t) : boolean;
+function releasable(n : sslot_t) : boolean;
+var c : ctx_t; s : stripe_t;
 begin
-  return !halted & client_ready & room(client_requests, 1) &
-    stripe_state[s].phase = S_ACTIVE &
+  if stripe_slot[n].phase != S_ACTIVE then
+    return false;
+  endif;
+  c := stripe_slot[n].ctx;
+  s := stripe_slot[n].stripe;
+  return !context[c].halted & client_ready & room(client_requests, 1) &
     (FIX_RELEASE_AFTER_WATERMARK
-       ? watermark >= (s + 1) * STRIPE_SECTORS
-       : forall j : slot_t do sector_done(s * STRIPE_SECTORS + j) endforall);
+       ? context[c].watermark >= (s + 1) * STRIPE_SECTORS
+       : forall j : slot_t do sector_done(c, s * STRIPE_SECTORS + j) endforall);
 end;
 
-procedure release_stripe(s : stripe_t);
+procedure release_stripe(n : sslot_t);
 var m : msg_t;
 begin
-  m := stripe_message(RELEASE, s);
-  m.watermark := watermark;
+  m := slot_message(RELEASE, n);
+  m.ctx := stripe_slot[n].ctx;
+  m.watermark := context[stripe_slot[n].ctx].watermark;
   send_request(m);
-  stripe_state[s].phase := S_FREE;
+  stripe_slot[n].phase := S_FREE;
+  undefine stripe_slot[n].ctx;
+  undefine stripe_slot[n].vol;
+  undefine stripe_slot[n].stripe;
   for t : tag_t do
-    stripe_state[s].drain[t] := false;
-    ref_drain[s][t] := false;
+    stripe_slot[n].drain[t] := false;
+    ref_drain[n][t] := false;
   endfor;
-  ref_held[s] := false;
+  ref_held[n] := false;
 end;
 
-procedure advance_watermark();
+procedure advance_watermark(c : ctx_t);
+var w : watermark_t;
 begin
-  if !(halted & FIX_HALT_WATERMARK_HOLD) then
-    while watermark < NUM_LBAS & is_sector(watermark, X_ACKED) do
-      undefine sweep_sector[watermark];
-      undefine sweep_data[watermark];
-      watermark := watermark + 1;
+  if !(context[c].halted & FIX_HALT_WATERMARK_HOLD) then
+    w := context[c].watermark;
+    while w < context[c].last & is_sector(c, w, X_ACKED) do
+      undefine sweep_sector[c][w];
+      undefine sweep_data[c][w];
+      w := w + 1;
     endwhile;
+    context[c].watermark := w;
   endif;
-  for s : stripe_t do
-    if releasable(s) then
-      release_stripe(s);
+  for n : sslot_t do
+    if releasable(n) then
+      release_stripe(n);
     endif;
   endfor;
+end;
+
+-- ============================================================================
+-- Stripe-slot hand-off
+-- ============================================================================
+
+function wants_slot(c : ctx_t) : boolean;
+begin
+  return context[c].active & !context[c].halted &
+    context[c].next_stripe * STRIPE_SECTORS < context[c].last &
+    context[c].watermark < context[c].last;
+end;
+
+function slots_held(c : ctx_t) : 0..NUM_SLOTS;
+var k : 0..NUM_SLOTS;
+begin
+  k := 0;
+  for n : sslot_t do
+    if stripe_slot[n].phase != S_FREE & stripe_slot[n].ctx = c then
+      k := k + 1;
+    endif;
+  endfor;
+  return k;
+end;
+
+function free_slot_exists() : boolean;
+begin
+  return exists n : sslot_t do stripe_slot[n].phase = S_FREE endexists;
+end;
+
+-- One context keeps stripe s in slot s mod 2. With two stripes the slot
+-- number changes no outcome, and the runs keep their earlier sizes.
+function slot_for(s : stripe_t) : sslot_t;
+var n : sslot_t; found : boolean;
+begin
+  if NUM_CONTEXTS = 1 then
+    return s % NUM_SLOTS;
+  endif;
+  found := false;
+  for k : sslot_t do
+    if !found & stripe_slot[k].phase = S_FREE then
+      n := k;
+      found := true;
+    endif;
+  endfor;
+  return n;
+end;
+
+function other(c : ctx_t) : ctx_t;
+begin
+  return NUM_CONTEXTS - 1 - c;
+end;
+
+-- Without the fix a tie rule alone decides between two contexts with work.
+function hand_off_to(c : ctx_t) : boolean;
+var o : ctx_t;
+begin
+  o := other(c);
+  if o = c | !wants_slot(o) then
+    return true;
+  elsif FIX_FEWER_SLOTS then
+    return slots_held(c) < slots_held(o) |
+           (slots_held(c) = slots_held(o) & last_taker != c);
+  else
+    return last_taker != c;
+  endif;
 end;
 
 -- ============================================================================
@@ -504,7 +643,7 @@ var r : 0..127;
 begin
   r := p.epoch * 32 + p.idx;
   if p.src = SRC_SWEEP then
-    r := r + 16 + p.stripe * 2;
+    r := r + 16 + p.slot * 2;
   else
     r := r + p.tag * 2;
   endif;
@@ -546,7 +685,9 @@ begin
   if p.src = SRC_HOST then
     m.tag := p.tag;
   else
-    m.stripe := p.stripe;
+    m.slot := p.slot;
+    m.vol := p.vol;
+    m.lba := p.lba;
   endif;
   m.first := p.idx;
   m.ack := code;
@@ -554,39 +695,21 @@ begin
   return m;
 end;
 
-function pending_lba(p : pending_t) : lba_t;
-begin
-  if p.src = SRC_HOST then
-    return cmd[p.tag].lba + p.idx;
-  else
-    return p.stripe * STRIPE_SECTORS + p.idx;
-  endif;
-end;
-
-function message_lba(m : msg_t) : lba_t;
-begin
-  if m.src = SRC_HOST then
-    return cmd[m.tag].lba + m.first;
-  else
-    return m.stripe * STRIPE_SECTORS + m.first;
-  endif;
-end;
-
 -- A write can still reach the media if the bridge holds it, or if it is in
 -- transit and not older than the bridge's session.
-function landable(src : src_t; l : lba_t; k : key_t; any_key : boolean) : boolean;
+function landable(src : src_t; v : vol_t; l : lba_t; k : key_t; any_key : boolean) : boolean;
 begin
   return
     (exists i : 0..BRIDGE_DEPTH-1 do
        i < bridge_count & bridge_writes[i].src = src &
-       pending_lba(bridge_writes[i]) = l &
+       bridge_writes[i].vol = v & bridge_writes[i].lba = l &
        (any_key | bridge_writes[i].key = k)
      endexists)
   |
     (exists i : 0..QUEUE_DEPTH-1 do
        i < to_bridge_data.n & to_bridge_data.m[i].src = src &
        to_bridge_data.m[i].epoch >= bridge_epoch &
-       message_lba(to_bridge_data.m[i]) = l &
+       to_bridge_data.m[i].vol = v & to_bridge_data.m[i].lba = l &
        (any_key | to_bridge_data.m[i].key[0] = k)
      endexists);
 end;
@@ -597,8 +720,11 @@ end;
 
 procedure client_restart();
 begin
+  undefine table;
   for s : stripe_t do
-    table[s] := false;
+    for w : way_t do
+      table[s][w].valid := false;
+    endfor;
   endfor;
   flush(client_requests);
   flush(client_responses);
@@ -618,6 +744,22 @@ begin
   endif;
 end;
 
+procedure free_slots();
+begin
+  for n : sslot_t do
+    stripe_slot[n].phase := S_FREE;
+    undefine stripe_slot[n].ctx;
+    undefine stripe_slot[n].vol;
+    undefine stripe_slot[n].stripe;
+    ref_held[n] := false;
+    for t : tag_t do
+      stripe_slot[n].drain[t] := false;
+      ref_drain[n][t] := false;
+    endfor;
+  endfor;
+  last_taker := NUM_CONTEXTS - 1;
+end;
+
 -- ============================================================================
 -- Start state
 -- ============================================================================
@@ -632,13 +774,15 @@ ruleset e : events_t do
       live[t] := false;
       undefine entry[t];
     endfor;
-    for l : lba_t do
-      shadow[l] := 0;
-      media[l].key := OLD_KEY;
-      media[l].val := 0;
-      undefine sweep_sector[l];
-      undefine sweep_data[l];
+    for v : vol_t do
+      for l : lba_t do
+        shadow[v][l] := 0;
+        media[v][l].key := OLD_KEY;
+        media[v][l].val := 0;
+      endfor;
     endfor;
+    undefine sweep_sector;
+    undefine sweep_data;
     next_tag := 0;
 
     flush(client_requests);
@@ -652,22 +796,26 @@ ruleset e : events_t do
     session_open := true;
     epoch := 0;
 
-    halted := false;
-    next_stripe := 0;
-    watermark := 0;
+    -- With EVENT_START_SAME the last context waits idle for its start.
+    for c : ctx_t do
+      context[c].active := !(EVENT_START_SAME & c = NUM_CONTEXTS - 1);
+      context[c].halted := false;
+      context[c].vol := c;
+      context[c].last := (c = NUM_CONTEXTS - 1 ? LAST_END : NUM_LBAS);
+      context[c].next_stripe := 0;
+      context[c].watermark := 0;
+      record_watermark[c] := 0;
+      record_halted[c] := false;
+    endfor;
+    free_slots();
+
     for s : stripe_t do
-      stripe_state[s].phase := S_FREE;
-      table[s] := false;
-      ref_held[s] := false;
-      for t : tag_t do
-        stripe_state[s].drain[t] := false;
-        ref_drain[s][t] := false;
+      for w : way_t do
+        table[s][w].valid := false;
+        undefine table[s][w].vol;
       endfor;
     endfor;
-
     client_state := C_READY;
-    record_watermark := 0;
-    record_halted := false;
 
     bridge_epoch := 0;
     bridge_settling := false;
@@ -682,32 +830,39 @@ endruleset;
 -- Host
 -- ============================================================================
 
--- Single sectors and one command across the stripe boundary.
-function in_menu(l : lba_t; c : count_t) : boolean;
+-- Single sectors and one command across the stripe boundary, inside the
+-- range that the volume's sweep covers.
+function in_menu(v : vol_t; l : lba_t; c : count_t) : boolean;
+var last : watermark_t;
 begin
-  return (c = 1 & l <= MENU_LAST_LBA) | (c = 2 & l = STRIPE_SECTORS - 1);
+  last := (v = NUM_CONTEXTS - 1 ? LAST_END : NUM_LBAS);
+  return ((c = 1 & l <= MENU_LAST_LBA) | (MENU_SPAN & c = 2 & l = STRIPE_SECTORS - 1)) &
+         l + c <= last;
 end;
 
 -- Arrival at the scheduler is the host's send, because the command channel
--- has no ordering of its own to check.
+-- has no ordering of its own to check. Tag t goes to volume t mod
+-- CMD_VOLUMES, so every volume meets a command.
 ruleset o : opcode_t; l : lba_t; c : count_t do
   rule "command arrives"
-    next_tag < NUM_CMDS & in_menu(l, c) &
+    next_tag < NUM_CMDS & in_menu(next_tag % CMD_VOLUMES, l, c) &
     (!FIX_LOCK_CHECK_ONCE | (client_ready & room(client_requests, 1)))
   ==>
-  var t : tag_t;
+  var t : tag_t; v : vol_t;
   begin
     t := next_tag;
+    v := t % CMD_VOLUMES;
     next_tag := next_tag + 1;
     cmd[t].op := o;
+    cmd[t].vol := v;
     cmd[t].lba := l;
     cmd[t].count := c;
     for j : index_t do
       if j < c then
         if o = RD then
-          expect[t][j] := shadow[l + j];
+          expect[t][j] := shadow[v][l + j];
         else
-          shadow[l + j] := t + 1;
+          shadow[v][l + j] := t + 1;
         endif;
       endif;
     endfor;
@@ -763,7 +918,7 @@ ruleset t : tag_t do
     !(FIX_ADMIT_IN_ARRIVAL_ORDER & behind_waiter(t)) &
     !(exists j : index_t do
         covers(t, j) & entry[t].admit[j] = A_LOCKED &
-        stripe_held(stripe_of(cmd[t].lba + j))
+        stripe_held(cmd[t].vol, stripe_of(cmd[t].lba + j))
       endexists)
   ==>
   var first : index_t; last : index_t; found : boolean;
@@ -808,15 +963,18 @@ ruleset t : tag_t do
       !covers(t, j) | (entry[t].admit[j] = A_PASSED & !conflict(t, j))
     endforall
   ==>
-  var m : msg_t; l : lba_t;
+  var m : msg_t; l : lba_t; v : vol_t;
   begin
+    v := cmd[t].vol;
     for j : index_t do
       if covers(t, j) then
         l := cmd[t].lba + j;
         m := host_message(MEDIA_WRITE, t);
         m.src := SRC_HOST;
+        m.vol := v;
+        m.lba := l;
         m.first := j;
-        m.key[0] := (l < watermark ? NEW_KEY : OLD_KEY);
+        m.key[0] := (l < volume_watermark(v) ? NEW_KEY : OLD_KEY);
         m.data[0] := t + 1;
         m.epoch := epoch;
         push(to_bridge_data, m);
@@ -831,19 +989,25 @@ endruleset;
 -- ============================================================================
 
 procedure take_restart();
+var m : msg_t;
 begin
   if client_ready then
     error "unexpected RESTARTED";
   endif;
   client_ready := true;
   if FIX_SRAM_WRITEBACK then
-    for r : stripe_t do
-      if stripe_state[r].phase != S_FREE & stripe_state[r].phase != S_INSERTING then
-        push(client_requests, stripe_message(WB_LOCK, r));
+    for n : sslot_t do
+      if stripe_slot[n].phase != S_FREE & stripe_slot[n].phase != S_INSERTING &
+         (FIX_WRITEBACK_BOTH | stripe_slot[n].ctx = 0) then
+        push(client_requests, slot_message(WB_LOCK, n));
       endif;
     endfor;
-    push(client_requests, blank(WB_END));
-    client_requests.m[client_requests.n - 1].watermark := watermark;
+    for c : ctx_t do
+      m := blank(WB_END);
+      m.ctx := c;
+      m.watermark := context[c].watermark;
+      push(client_requests, m);
+    endfor;
   endif;
   for i := 0 to QUEUE_DEPTH - 1 do
     if i < awaiting.n then
@@ -878,21 +1042,22 @@ begin
 end;
 
 procedure take_insert(m : msg_t; head : msg_t);
-var s : stripe_t;
+var n : sslot_t;
 begin
-  if head.op != INSERT | head.stripe != m.stripe then
+  if head.op != INSERT | head.slot != m.slot then
     error "client response out of request order";
   endif;
-  s := m.stripe;
-  if stripe_state[s].phase != S_INSERTING then
+  n := m.slot;
+  if stripe_slot[n].phase != S_INSERTING then
     error "unexpected INSERT_RSP";
   endif;
-  stripe_state[s].phase := S_DRAINING;
-  ref_held[s] := true;
+  stripe_slot[n].phase := S_DRAINING;
+  ref_held[n] := true;
   for u : tag_t do
-    ref_drain[s][u] := live[u] & passed_any(u) & overlaps(u, s) & !media_done(u);
+    ref_drain[n][u] := live[u] & passed_any(u) &
+      overlaps(u, stripe_slot[n].vol, stripe_slot[n].stripe) & !media_done(u);
     if FIX_DRAIN_IN_CLIENT_ORDER then
-      stripe_state[s].drain[u] := ref_drain[s][u];
+      stripe_slot[n].drain[u] := ref_drain[n][u];
     endif;
   endfor;
 end;
@@ -927,105 +1092,128 @@ end;
 -- Sweep
 -- ============================================================================
 
-rule "sweep inserts lock"
-  !halted & next_stripe < NUM_STRIPES & client_ready & room(client_requests, 1) &
-  watermark < NUM_LBAS
-==>
-var s : stripe_t;
-begin
-  s := next_stripe;
-  next_stripe := next_stripe + 1;
-  if stripe_state[s].phase != S_FREE then
-    error "sweep stripe busy";
-  endif;
-  send_request(stripe_message(INSERT, s));
-  stripe_state[s].phase := S_INSERTING;
-  -- Without the fix the drain set is what is at the media when the lock is sent.
-  if !FIX_DRAIN_IN_CLIENT_ORDER then
-    for u : tag_t do
-      stripe_state[s].drain[u] :=
-        live[u] & issued_any(u) & overlaps(u, s) & !media_done(u);
-    endfor;
-  endif;
-end;
+-- A context takes the lowest free stripe slot when the hand-off rule gives
+-- it the slot.
+ruleset c : ctx_t do
+  rule "sweep inserts lock"
+    wants_slot(c) & free_slot_exists() & hand_off_to(c) &
+    client_ready & room(client_requests, 1)
+  ==>
+  var n : sslot_t; s : stripe_t;
+  begin
+    if NUM_CONTEXTS = 2 & wants_slot(other(c)) & slots_held(other(c)) = 0 &
+       slots_held(c) = NUM_SLOTS - 1 then
+      error "context waits behind two stripes of the other";
+    endif;
+    s := context[c].next_stripe;
+    context[c].next_stripe := context[c].next_stripe + 1;
+    if exists k : sslot_t do
+         stripe_slot[k].phase != S_FREE & stripe_slot[k].ctx = c & stripe_slot[k].stripe = s
+       endexists then
+      error "sweep stripe busy";
+    endif;
+    n := slot_for(s);
+    if stripe_slot[n].phase != S_FREE then
+      error "stripe slot taken twice";
+    endif;
+    stripe_slot[n].phase := S_INSERTING;
+    stripe_slot[n].ctx := c;
+    stripe_slot[n].vol := context[c].vol;
+    stripe_slot[n].stripe := s;
+    last_taker := c;
+    send_request(slot_message(INSERT, n));
+    -- Without the fix the drain set is what is at the media when the lock is sent.
+    if !FIX_DRAIN_IN_CLIENT_ORDER then
+      for u : tag_t do
+        stripe_slot[n].drain[u] :=
+          live[u] & issued_any(u) & overlaps(u, context[c].vol, s) & !media_done(u);
+      endfor;
+    endif;
+  end;
+endruleset;
 
-ruleset s : stripe_t do
+ruleset n : sslot_t do
   rule "sweep reads stripe"
-    !halted & session_open & room(to_bridge_control, 1) &
-    stripe_state[s].phase = S_DRAINING &
+    stripe_slot[n].phase = S_DRAINING &
+    !context[stripe_slot[n].ctx].halted & session_open & room(to_bridge_control, 1) &
     forall u : tag_t do
-      !stripe_state[s].drain[u] | (live[u] & media_done(u))
+      !stripe_slot[n].drain[u] | (live[u] & media_done(u))
     endforall
   ==>
-  var m : msg_t; l : lba_t;
+  var m : msg_t; l : lba_t; c : ctx_t;
   begin
     assert forall u : tag_t do
-      !ref_drain[s][u] | (live[u] & media_done(u))
+      !ref_drain[n][u] | (live[u] & media_done(u))
     endforall "drain set empty at sweep read";
-    m := stripe_message(READ_REQ, s);
+    c := stripe_slot[n].ctx;
+    m := slot_message(READ_REQ, n);
     m.src := SRC_SWEEP;
     m.epoch := epoch;
     push(to_bridge_control, m);
-    stripe_state[s].phase := S_READING;
+    stripe_slot[n].phase := S_READING;
     for j : slot_t do
-      l := s * STRIPE_SECTORS + j;
-      if l >= watermark then
-        sweep_sector[l] := X_REQ;
+      l := stripe_slot[n].stripe * STRIPE_SECTORS + j;
+      if l >= context[c].watermark then
+        sweep_sector[c][l] := X_REQ;
       endif;
     endfor;
   end;
 endruleset;
 
-ruleset s : stripe_t do
+ruleset n : sslot_t do
   rule "sweep writes stripe"
-    !halted & session_open & room(to_bridge_data, STRIPE_SECTORS) &
-    stripe_state[s].phase = S_ACTIVE &
-    stripe_has(s, X_OLD)
+    stripe_slot[n].phase = S_ACTIVE &
+    !context[stripe_slot[n].ctx].halted & session_open &
+    room(to_bridge_data, STRIPE_SECTORS) & slot_has(n, X_OLD)
   ==>
-  var m : msg_t; l : lba_t;
+  var m : msg_t; l : lba_t; c : ctx_t;
   begin
+    c := stripe_slot[n].ctx;
     for j : slot_t do
-      l := s * STRIPE_SECTORS + j;
-      if is_sector(l, X_OLD) then
-        m := stripe_message(MEDIA_WRITE, s);
+      l := stripe_slot[n].stripe * STRIPE_SECTORS + j;
+      if is_sector(c, l, X_OLD) then
+        m := slot_message(MEDIA_WRITE, n);
         m.src := SRC_SWEEP;
+        m.lba := l;
         m.first := j;
         m.key[0] := NEW_KEY;
-        m.data[0] := sweep_data[l];
+        m.data[0] := sweep_data[c][l];
         m.epoch := epoch;
         push(to_bridge_data, m);
-        sweep_sector[l] := X_ISSUED;
-        undefine sweep_data[l];
+        sweep_sector[c][l] := X_ISSUED;
+        undefine sweep_data[c][l];
       endif;
     endfor;
   end;
 endruleset;
 
-ruleset s : stripe_t do
+ruleset n : sslot_t do
   rule "sweep releases lock"
-    releasable(s)
+    releasable(n)
   ==>
   begin
-    release_stripe(s);
+    release_stripe(n);
   end;
 endruleset;
 
 -- After a halt a stripe is released once its issued writes are acknowledged.
-ruleset s : stripe_t do
+ruleset n : sslot_t do
   rule "sweep releases lock on halt"
-    halted & client_ready & room(client_requests, 1) &
-    (stripe_state[s].phase = S_DRAINING | stripe_state[s].phase = S_ACTIVE) &
-    (!FIX_HALT_RELEASE_AFTER_ACK | !stripe_has(s, X_ISSUED))
+    (stripe_slot[n].phase = S_DRAINING | stripe_slot[n].phase = S_ACTIVE) &
+    context[stripe_slot[n].ctx].halted & client_ready & room(client_requests, 1) &
+    (!FIX_HALT_RELEASE_AFTER_ACK | !slot_has(n, X_ISSUED))
   ==>
-  var l : lba_t;
+  var l : lba_t; c : ctx_t; s : stripe_t;
   begin
-    release_stripe(s);
+    c := stripe_slot[n].ctx;
+    s := stripe_slot[n].stripe;
+    release_stripe(n);
     for j : slot_t do
       l := s * STRIPE_SECTORS + j;
-      if !isundefined(sweep_sector[l]) & sweep_sector[l] != X_ISSUED &
-         (FIX_HALT_WATERMARK_HOLD | sweep_sector[l] != X_ACKED) then
-        undefine sweep_sector[l];
-        undefine sweep_data[l];
+      if !isundefined(sweep_sector[c][l]) & sweep_sector[c][l] != X_ISSUED &
+         (FIX_HALT_WATERMARK_HOLD | sweep_sector[c][l] != X_ACKED) then
+        undefine sweep_sector[c][l];
+        undefine sweep_data[c][l];
       endif;
     endfor;
   end;
@@ -1035,27 +1223,46 @@ endruleset;
 -- Scheduler and sweep: media responses
 -- ============================================================================
 
+-- A sweep response names its stripe slot only, so the slot must still hold
+-- the stripe that the response belongs to.
 function known_response(m : msg_t) : boolean;
-var t : tag_t;
+var t : tag_t; n : sslot_t; c : ctx_t;
 begin
   if m.src = SRC_HOST then
     t := m.tag;
     return live[t] & covers(t, m.first) &
       entry[t].access[m.first] = O_ISSUED &
       cmd[t].op = (m.op = WRITE_ACK ? WR : RD);
-  elsif m.op = WRITE_ACK then
-    return is_sector(m.stripe * STRIPE_SECTORS + m.first, X_ISSUED);
-  else
-    return stripe_state[m.stripe].phase = S_READING &
-      forall j : slot_t do
-        m.stripe * STRIPE_SECTORS + j < watermark |
-        is_sector(m.stripe * STRIPE_SECTORS + j, X_REQ)
-      endforall;
   endif;
+  n := m.slot;
+  if stripe_slot[n].phase = S_FREE then
+    return false;
+  endif;
+  c := stripe_slot[n].ctx;
+  if m.op = WRITE_ACK then
+    if !is_sector(c, stripe_slot[n].stripe * STRIPE_SECTORS + m.first, X_ISSUED) then
+      return false;
+    endif;
+    if stripe_slot[n].vol != m.vol | stripe_slot[n].stripe * STRIPE_SECTORS + m.first != m.lba then
+      error "sweep response taken for another stripe of its slot";
+    endif;
+    return true;
+  endif;
+  if stripe_slot[n].phase != S_READING |
+     !(forall j : slot_t do
+         stripe_slot[n].stripe * STRIPE_SECTORS + j < context[c].watermark |
+         is_sector(c, stripe_slot[n].stripe * STRIPE_SECTORS + j, X_REQ)
+       endforall) then
+    return false;
+  endif;
+  if stripe_slot[n].vol != m.vol | stripe_slot[n].stripe != m.stripe then
+    error "sweep response taken for another stripe of its slot";
+  endif;
+  return true;
 end;
 
 procedure take_write_ack(m : msg_t);
-var t : tag_t;
+var t : tag_t; n : sslot_t; c : ctx_t;
 begin
   if m.ack != 0 then
     error "unexpected discard in the current session";
@@ -1065,13 +1272,15 @@ begin
     entry[t].access[m.first] := O_DONE;
     check_complete(t);
   else
-    sweep_sector[m.stripe * STRIPE_SECTORS + m.first] := X_ACKED;
-    advance_watermark();
+    n := m.slot;
+    c := stripe_slot[n].ctx;
+    sweep_sector[c][stripe_slot[n].stripe * STRIPE_SECTORS + m.first] := X_ACKED;
+    advance_watermark(c);
   endif;
 end;
 
 procedure take_media_read(m : msg_t);
-var t : tag_t; l : lba_t;
+var t : tag_t; l : lba_t; n : sslot_t; c : ctx_t;
 begin
   if m.src = SRC_HOST then
     t := m.tag;
@@ -1079,20 +1288,22 @@ begin
     entry[t].read_data[m.first] := m.data[0];
     check_complete(t);
   else
+    n := m.slot;
+    c := stripe_slot[n].ctx;
     for j : slot_t do
-      l := m.stripe * STRIPE_SECTORS + j;
+      l := stripe_slot[n].stripe * STRIPE_SECTORS + j;
       -- A sector already under the new key is passed without a rewrite.
-      if l >= watermark then
+      if l >= context[c].watermark then
         if m.key[j] = NEW_KEY then
-          sweep_sector[l] := X_ACKED;
+          sweep_sector[c][l] := X_ACKED;
         else
-          sweep_sector[l] := X_OLD;
-          sweep_data[l] := m.data[j];
+          sweep_sector[c][l] := X_OLD;
+          sweep_data[c][l] := m.data[j];
         endif;
       endif;
     endfor;
-    stripe_state[m.stripe].phase := S_ACTIVE;
-    advance_watermark();
+    stripe_slot[n].phase := S_ACTIVE;
+    advance_watermark(c);
   endif;
 end;
 
@@ -1135,14 +1346,40 @@ begin
   client_state := (FIX_SRAM_WRITEBACK ? C_WRITEBACK : C_READY);
 end;
 
+function lock_found(v : vol_t; s : stripe_t) : boolean;
+begin
+  return exists w : way_t do table[s][w].valid & table[s][w].vol = v endexists;
+end;
+
+procedure insert_entry(v : vol_t; s : stripe_t);
+var found : boolean;
+begin
+  if lock_found(v, s) then
+    error "insert over a live lock";
+  endif;
+  found := false;
+  for w : way_t do
+    if !found & !table[s][w].valid then
+      table[s][w].valid := true;
+      table[s][w].vol := v;
+      found := true;
+    endif;
+  endfor;
+  if !found then
+    error "insert finds no free way";
+  endif;
+end;
+
 procedure serve_writeback(m : msg_t);
 begin
   switch m.op
   case WB_LOCK:
-    table[m.stripe] := true;
+    insert_entry(m.vol, m.stripe);
   case WB_END:
-    record_watermark := m.watermark;
-    client_state := C_READY;
+    record_watermark[m.ctx] := m.watermark;
+    if m.ctx = NUM_CONTEXTS - 1 then
+      client_state := C_READY;
+    endif;
   else
     error "request served before lock write-back";
   endswitch;
@@ -1156,7 +1393,7 @@ begin
     t := m.tag;
     hit := false;
     for j := m.first to m.last do
-      if table[stripe_of(cmd[t].lba + j)] then
+      if lock_found(m.vol, stripe_of(cmd[t].lba + j)) then
         hit := true;
       endif;
     endfor;
@@ -1166,14 +1403,19 @@ begin
     r.locked := hit;
     push(client_responses, r);
   case INSERT:
-    if table[m.stripe] then
-      error "insert over a live lock";
-    endif;
-    table[m.stripe] := true;
-    push(client_responses, stripe_message(INSERT_RSP, m.stripe));
+    insert_entry(m.vol, m.stripe);
+    r := blank(INSERT_RSP);
+    r.slot := m.slot;
+    push(client_responses, r);
   case RELEASE:
-    table[m.stripe] := false;
-    record_watermark := m.watermark;
+    -- Without the fix a release clears every entry of its bucket's stripe.
+    for w : way_t do
+      if table[m.stripe][w].valid & (table[m.stripe][w].vol = m.vol | !FIX_RELEASE_BY_VOLUME) then
+        table[m.stripe][w].valid := false;
+        undefine table[m.stripe][w].vol;
+      endif;
+    endfor;
+    record_watermark[m.ctx] := m.watermark;
   else
     error "unexpected client request";
   endswitch;
@@ -1219,14 +1461,17 @@ begin
       l := cmd[m.tag].lba + m.first;
       r := host_message(MEDIA_READ, m.tag);
       r.first := m.first;
-      r.key[0] := media[l].key;
-      r.data[0] := media[l].val;
+      r.key[0] := media[cmd[m.tag].vol][l].key;
+      r.data[0] := media[cmd[m.tag].vol][l].val;
     else
-      r := stripe_message(MEDIA_READ, m.stripe);
+      r := blank(MEDIA_READ);
+      r.slot := m.slot;
+      r.vol := m.vol;
+      r.stripe := m.stripe;
       for j : slot_t do
         l := m.stripe * STRIPE_SECTORS + j;
-        r.key[j] := media[l].key;
-        r.data[j] := media[l].val;
+        r.key[j] := media[m.vol][l].key;
+        r.data[j] := media[m.vol][l].val;
       endfor;
     endif;
     r.src := m.src;
@@ -1252,8 +1497,10 @@ begin
   if m.src = SRC_HOST then
     p.tag := m.tag;
   else
-    p.stripe := m.stripe;
+    p.slot := m.slot;
   endif;
+  p.vol := m.vol;
+  p.lba := m.lba;
   p.idx := m.first;
   p.key := m.key[0];
   p.val := m.data[0];
@@ -1271,16 +1518,15 @@ ruleset k : 0..BRIDGE_DEPTH-1 do
   rule "bridge stores write"
     k < bridge_count & room(from_bridge, 1)
   ==>
-  var p : pending_t; l : lba_t;
+  var p : pending_t;
   begin
     p := bridge_writes[k];
-    l := pending_lba(p);
     if p.src = SRC_SWEEP then
-      assert media[l].key = OLD_KEY "sweep rewrites only a sector under the old key";
-      assert media[l].val = p.val "sweep write lands over the data it read";
+      assert media[p.vol][p.lba].key = OLD_KEY "sweep rewrites only a sector under the old key";
+      assert media[p.vol][p.lba].val = p.val "sweep write lands over the data it read";
     endif;
-    media[l].key := p.key;
-    media[l].val := p.val;
+    media[p.vol][p.lba].key := p.key;
+    media[p.vol][p.lba].val := p.val;
     push(from_bridge, write_ack(p, 0));
     bridge_remove(k);
   end;
@@ -1312,7 +1558,7 @@ begin
 end;
 
 -- ============================================================================
--- Environment: resets, link loss, halt and resume
+-- Environment: resets, link loss, halt, resume and start
 -- ============================================================================
 
 rule "core reset"
@@ -1334,13 +1580,12 @@ begin
   endfor;
   flush(awaiting);
 
-  watermark := record_watermark;
-  halted := record_halted;
-  next_stripe := watermark / STRIPE_SECTORS;
-  for s : stripe_t do
-    stripe_state[s].phase := S_FREE;
-    ref_held[s] := false;
+  for c : ctx_t do
+    context[c].watermark := record_watermark[c];
+    context[c].halted := record_halted[c];
+    context[c].next_stripe := record_watermark[c] / STRIPE_SECTORS;
   endfor;
+  free_slots();
   undefine sweep_sector;
   undefine sweep_data;
 
@@ -1359,7 +1604,7 @@ end;
 rule "media link lost"
   EVENT_LINK_LOSS & events_left > 0
 ==>
-var l : lba_t;
+var l : lba_t; c : ctx_t;
 begin
   events_left := events_left - 1;
   flush(to_bridge_control);
@@ -1379,14 +1624,15 @@ begin
     endif;
   endfor;
 
-  for s : stripe_t do
-    if stripe_state[s].phase = S_READING | stripe_state[s].phase = S_ACTIVE then
-      stripe_state[s].phase := S_DRAINING;
+  for n : sslot_t do
+    if stripe_slot[n].phase = S_READING | stripe_slot[n].phase = S_ACTIVE then
+      stripe_slot[n].phase := S_DRAINING;
+      c := stripe_slot[n].ctx;
       for j : slot_t do
-        l := s * STRIPE_SECTORS + j;
-        if !isundefined(sweep_sector[l]) & sweep_sector[l] != X_ACKED then
-          undefine sweep_sector[l];
-          undefine sweep_data[l];
+        l := stripe_slot[n].stripe * STRIPE_SECTORS + j;
+        if !isundefined(sweep_sector[c][l]) & sweep_sector[c][l] != X_ACKED then
+          undefine sweep_sector[c][l];
+          undefine sweep_data[c][l];
         endif;
       endfor;
     endif;
@@ -1395,26 +1641,49 @@ begin
   open_session();
 end;
 
-rule "host halts sweep"
-  EVENT_HALT & events_left > 0 & !halted & watermark < NUM_LBAS
+ruleset c : ctx_t do
+  rule "host halts sweep"
+    EVENT_HALT & events_left > 0 & context[c].active & !context[c].halted &
+    context[c].watermark < context[c].last
+  ==>
+  begin
+    events_left := events_left - 1;
+    context[c].halted := true;
+    record_halted[c] := true;
+  end;
+endruleset;
+
+ruleset c : ctx_t do
+  rule "host resumes sweep"
+    context[c].halted &
+    forall n : sslot_t do stripe_slot[n].phase = S_FREE | stripe_slot[n].ctx != c endforall &
+    forall l : lba_t do !is_sector(c, l, X_ISSUED) endforall
+  ==>
+  begin
+    context[c].halted := false;
+    record_halted[c] := false;
+    context[c].next_stripe := context[c].watermark / STRIPE_SECTORS;
+    undefine sweep_sector[c];
+    undefine sweep_data[c];
+  end;
+endruleset;
+
+-- The host starts the last context on volume 0, which context 0 sweeps.
+rule "host starts context on a swept volume"
+  EVENT_START_SAME & events_left > 0 & !context[NUM_CONTEXTS - 1].active
 ==>
+var c : ctx_t;
 begin
   events_left := events_left - 1;
-  halted := true;
-  record_halted := true;
-end;
-
-rule "host resumes sweep"
-  halted &
-  forall s : stripe_t do stripe_state[s].phase = S_FREE endforall &
-  forall l : lba_t do !is_sector(l, X_ISSUED) endforall
-==>
-begin
-  halted := false;
-  record_halted := false;
-  next_stripe := watermark / STRIPE_SECTORS;
-  undefine sweep_sector;
-  undefine sweep_data;
+  c := NUM_CONTEXTS - 1;
+  if !(FIX_VOLUME_REFUSAL & context[0].active & context[0].vol = 0) then
+    context[c].active := true;
+    context[c].vol := 0;
+    context[c].last := NUM_LBAS;
+    context[c].watermark := volume_watermark(0);
+    context[c].next_stripe := volume_watermark(0) / STRIPE_SECTORS;
+    record_watermark[c] := volume_watermark(0);
+  endif;
 end;
 
 -- ============================================================================
@@ -1424,8 +1693,11 @@ end;
 function quiescent() : boolean;
 begin
   return (forall t : tag_t do host[t] != H_SENT endforall) &
-         (watermark = NUM_LBAS | halted) &
-         (forall s : stripe_t do stripe_state[s].phase = S_FREE endforall);
+         (forall c : ctx_t do
+            !context[c].active | context[c].watermark = context[c].last |
+            context[c].halted
+          endforall) &
+         (forall n : sslot_t do stripe_slot[n].phase = S_FREE endforall);
 end;
 
 rule "idle when quiescent"
@@ -1435,29 +1707,38 @@ begin
 end;
 
 invariant "host and sweep never write one sector in the bridge together"
-  forall l : lba_t do
-    !(landable(SRC_HOST, l, OLD_KEY, true) & landable(SRC_SWEEP, l, NEW_KEY, true))
+  forall v : vol_t do
+    forall l : lba_t do
+      !(landable(SRC_HOST, v, l, OLD_KEY, true) & landable(SRC_SWEEP, v, l, NEW_KEY, true))
+    endforall
   endforall;
 
 invariant "no host access to a locked stripe outside its drain set"
-  forall s : stripe_t do
+  forall n : sslot_t do
     forall t : tag_t do
-      !(ref_held[s] & live[t] &
+      !(ref_held[n] & live[t] & cmd[t].vol = stripe_slot[n].vol &
         exists j : index_t do
-          covers(t, j) & stripe_of(cmd[t].lba + j) = s & entry[t].access[j] = O_ISSUED
+          covers(t, j) & stripe_of(cmd[t].lba + j) = stripe_slot[n].stripe &
+          entry[t].access[j] = O_ISSUED
         endexists)
-      | ref_drain[s][t]
+      | ref_drain[n][t]
     endforall
   endforall;
 
 invariant "sectors below the watermark are under the new key"
-  forall l : lba_t do
-    l >= watermark |
-    (media[l].key = NEW_KEY & !landable(SRC_HOST, l, OLD_KEY, false))
+  forall c : ctx_t do
+    !context[c].active |
+    forall l : lba_t do
+      l >= context[c].watermark |
+      (media[context[c].vol][l].key = NEW_KEY &
+       !landable(SRC_HOST, context[c].vol, l, OLD_KEY, false))
+    endforall
   endforall;
 
 invariant "record watermark never ahead of the sweep"
-  record_watermark <= watermark;
+  forall c : ctx_t do
+    record_watermark[c] <= context[c].watermark
+  endforall;
 
 liveness "every command completes and the sweep finishes or halts"
   !CHECK_LIVENESS | quiescent();

@@ -178,6 +178,40 @@ check messages_no_halt_wm_hold $M stuck 1 \
   $BASE MAX_EVENTS=1 $ONLY_HALT FIX_HALT_WATERMARK_HOLD=false
 
 # ============================================================================
+# Message model with two sweep contexts
+# ============================================================================
+
+# Context 0 sweeps volume 0 (stripes 0 and 1) and context 1 volume 1 (stripe
+# 0 only), so both stripes 0 share bucket 0 and the slots pass between the
+# contexts. Tag t is a command on volume t mod 2.
+TWO="NUM_CONTEXTS=2 NUM_LBAS=2 STRIPE_SECTORS=1 MENU_LAST_LBA=1 LAST_END=1"
+ONLY_TWO_LOSSES="EVENT_CORE_RESET=false EVENT_HALT=false"
+SAME="CMD_VOLUMES=1 EVENT_START_SAME=true MAX_EVENTS=1 EVENT_CORE_RESET=false EVENT_SRAM_RESET=false EVENT_LINK_LOSS=false EVENT_HALT=false"
+
+# fixed model
+check messages2_liveness    $M stuck 2 pass $TWO NUM_CMDS=2 MAX_EVENTS=0
+check messages2_halt        $M stuck 2 pass $TWO NUM_CMDS=2 MAX_EVENTS=1 $ONLY_HALT $NOLIVE
+check messages2_sram_reset  $M stuck 2 pass $TWO NUM_CMDS=2 MAX_EVENTS=1 $ONLY_SRAM $NOLIVE
+check messages2_link_loss   $M stuck 2 pass $TWO NUM_CMDS=2 MAX_EVENTS=1 $ONLY_LINK $NOLIVE
+check messages2_link_sram   $M stuck 2 pass $TWO NUM_CMDS=2 MAX_EVENTS=2 $ONLY_TWO_LOSSES MENU_SPAN=false $NOLIVE
+check messages2_core_reset  $M stuck 2 pass $TWO NUM_CMDS=1 MAX_EVENTS=1 $ONLY_CORE $NOLIVE
+check messages2_start_same  $M stuck 2 pass $TWO NUM_CMDS=2 $SAME $NOLIVE
+
+# one fix removed
+check messages2_no_fewer_slots $M stuck 1 \
+  'context waits behind two stripes of the other' \
+  $TWO NUM_CMDS=1 MAX_EVENTS=1 $ONLY_HALT $NOLIVE FIX_FEWER_SLOTS=false
+check messages2_no_release_by_volume $M stuck 1 \
+  'invariant "no host access to a locked stripe outside its drain set" failed' \
+  $TWO NUM_CMDS=2 MAX_EVENTS=0 $NOLIVE FIX_RELEASE_BY_VOLUME=false
+check messages2_no_writeback_both $M stuck 1 \
+  'invariant "no host access to a locked stripe outside its drain set" failed' \
+  $TWO NUM_CMDS=2 MAX_EVENTS=1 $ONLY_SRAM $NOLIVE FIX_WRITEBACK_BOTH=false
+check messages2_no_volume_refusal $M stuck 1 \
+  'insert over a live lock' \
+  $TWO NUM_CMDS=1 $SAME $NOLIVE FIX_VOLUME_REFUSAL=false
+
+# ============================================================================
 # Lock-table client pipeline
 # ============================================================================
 
