@@ -1223,6 +1223,22 @@ endruleset;
 -- Scheduler and sweep: media responses
 -- ============================================================================
 
+-- Without FIX_HALT_RELEASE_AFTER_ACK a slot can be freed with a sweep write
+-- still out. Its WRITE_ACK is then taken by its sector, as the model with
+-- one context did, so that the variant runs on to the write that it lets
+-- land. The result is NUM_CONTEXTS when no context takes it.
+function late_ack_context(m : msg_t) : 0..NUM_CONTEXTS;
+begin
+  if !FIX_HALT_RELEASE_AFTER_ACK then
+    for c : ctx_t do
+      if context[c].active & context[c].vol = m.vol & is_sector(c, m.lba, X_ISSUED) then
+        return c;
+      endif;
+    endfor;
+  endif;
+  return NUM_CONTEXTS;
+end;
+
 -- A sweep response names its stripe slot only, so the slot must still hold
 -- the stripe that the response belongs to.
 function known_response(m : msg_t) : boolean;
@@ -1236,7 +1252,7 @@ begin
   endif;
   n := m.slot;
   if stripe_slot[n].phase = S_FREE then
-    return false;
+    return m.op = WRITE_ACK & late_ack_context(m) < NUM_CONTEXTS;
   endif;
   c := stripe_slot[n].ctx;
   if m.op = WRITE_ACK then
@@ -1271,6 +1287,10 @@ begin
     t := m.tag;
     entry[t].access[m.first] := O_DONE;
     check_complete(t);
+  elsif stripe_slot[m.slot].phase = S_FREE then
+    c := late_ack_context(m);
+    sweep_sector[c][m.lba] := X_ACKED;
+    advance_watermark(c);
   else
     n := m.slot;
     c := stripe_slot[n].ctx;
