@@ -714,3 +714,167 @@ status names the run that gave it.
        reads; refmodel unit tests with altered log lines.
      - sweep_fail_ecc failed the stricter model on the sweep engine before
        its fix (counter 11 read 1). See the final CI run below.
+
+7 Second sweep context
+======================
+
+The second sweep context was reviewed against the requirements, the
+Specification as built with one context and the plan for two contexts, in
+the same way as the first review, and its rules were then checked in the
+message model with two contexts (Specification, section 10). Rows 13 to 19
+are the review's cases in the order of section 6. Rows 13, 15 and 17 are
+faults of the single-context engine and are covered by cases of the current
+release, and the other rows need the second context. Rows 28 to 31 are the
+counterexamples of the two-context model, each from a variant with one rule
+removed. A case named "to be written" does not exist yet, and the scenario
+that it needs is given in the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 24 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 13
+     - A start writes record words 0 to 3 in order with the valid mark in
+       word 0. A core reset after word 0 restores volume 12 as halted with
+       end 0 and watermark 0, the resumed sweep goes straight to done, and
+       the old key is retired with the volume unswept.
+     - high
+     - Every record is written with its valid mark last, and a start clears
+       word 0 first (Specification, section 5.5). The records of both
+       contexts share one client queue, and the words of a start go before
+       those of any later start or resume.
+     - sweep_start_record_reset, g_sweep_start_record_reset. For context
+       1, a case that cuts context 1's start by a core reset, to be written.
+     - X passed in the CI run of commit 83d5428, G passed alone on the
+       release RTL.
+   * - 14
+     - The lock client forms a record address as 0x40010 plus the request
+       id's two low bits, so context 1's watermark word lands on context
+       0's record. After a core reset one volume resumes from the other's
+       watermark.
+     - high
+     - Word w of context c is at 0x40010 + 4c + w, from bits 2:0 of the
+       request id (Specification, sections 5.4 and 5.5).
+     - unit-command_scheduler for the shell ports. A two-context case with
+       a core reset in mid-sweep, whose record file lists the words of both
+       records, to be written.
+     - The client as built addresses both records. No two-context run yet.
+   * - 15
+     - Context 0 sweeps volume 3. A start of context 1 on volume 3 is
+       refused but takes the volume and enters failed with the halted bit.
+       A resume is accepted, and context 1's insert of stripe 100 takes
+       context 0's way. Context 0's release clears it, a host write to LBA
+       805 is admitted, and context 1's later sweep write of 805 lands over
+       it.
+     - high
+     - A start, a resume and a restored record are refused while the other
+       context is not idle on the same volume, and a refused start changes
+       only SWEEP_STATUS and SWEEP_FAILED_LBA (Specification, section
+       5.9).
+     - messages2_no_volume_refusal (row 31). Cases of a start, a resume and
+       a core-reset restore against a live context on the same volume, to
+       be written.
+     - The model gives the counterexample without the refusal and passes
+       with it.
+   * - 16
+     - With no host traffic context 0 starts. No context holds a sweep
+       slot, so lending stays open, no drain set is reported empty and the
+       first stripe never reads.
+     - high
+     - The sweep pool is lent only while neither context runs
+       (Specification, sections 5.1 and 5.9).
+     - sweep_start_lent_slots for context 0, and unit-command_scheduler for
+       the running flag of context 1. The same case for context 1 alone and
+       with context 0 halted, to be written.
+     - sweep_start_lent_slots passed in the CI run of commit 83d5428.
+   * - 17
+     - With one context, a start with SWEEP_END above VOLUME_SIZE is refused
+       but has taken the volume and end and entered failed with the halted
+       bit. A resume checks only the keys and sweeps past the volume's end.
+     - medium
+     - As row 15, a refused start changes no context state but the status
+       and the failed LBA (interface, section 6.3).
+     - sweep_refused_resume, g_sweep_refused_resume, and the same on
+       context 1, to be written.
+     - X passed in the CI run of commit 83d5428, G passed alone on the
+       release RTL.
+   * - 18
+     - The sweep region holds 3,528 LUTs in 3,648 sites (96.7 %), and the
+       unit at the bound of a tenth more needs about 3,900.
+     - medium
+     - The region is drawn with room for the unit a tenth larger at no more
+       than 90 % fill (Specification, section 8.12).
+     - make flow-regions, and the fill of the region at one and two
+       contexts from one commit and flow
+     - The room is in the committed region table. The two-context figure
+       needs the two-context RTL.
+   * - 19
+     - Context B's stripe drains behind four overlapping writes for about
+       500 us while context A takes the freed slot twice. A then waits with
+       no slot until B's stripe is released.
+     - low
+     - A freed slot goes to the context that holds fewer slots, and only a
+       tie alternates (Specification, section 5.9).
+     - messages2_no_fewer_slots (row 28), and a two-context rate case with
+       host writes aimed at one context's stripes, checked for each
+       context's share, to be written.
+     - The model gives the counterexample without the rule and passes with
+       it.
+   * - 28
+     - Model, two contexts. Context 0 holds a slot and has a second stripe
+       to sweep. Context 1 took the other slot, is halted, releases it and
+       resumes. With the tie rule alone the free slot goes to context 0,
+       because context 1 took the previous one, and context 1 waits with
+       no slot behind two stripes of context 0.
+     - low
+     - The fewer-slots rule decides before the tie rule (Specification,
+       section 5.9).
+     - messages2_no_fewer_slots. A case in which context 1 is halted and
+       resumed while context 0 sweeps, to be written. Context 1's first
+       insert after the resume must come before context 0's next one.
+     - Counterexample in 10 steps.
+   * - 29
+     - Model, two contexts. Stripe 0 of volume 0 (context 0) and stripe 0 of
+       volume 1 (context 1) share bucket 0. Context 1 finishes first, and
+       its release clears both entries of the bucket. A host read of volume
+       0, sector 0, then passes its lookup and reaches the media on context
+       0's locked stripe outside its drain set.
+     - high
+     - A lookup and a release find an entry by its volume and stripe, never
+       by the stripe alone (Specification, section 5.4). The RTL compares
+       the volume in both.
+     - messages2_no_release_by_volume. A case with context 0 on volume 0,
+       LBAs 0x2000 to 0x2007, and context 1 on volume 1, LBAs 0 to 7,
+       which share bucket 0x400. Context 1 finishes first, and a host write
+       to LBA 0x2003 of volume 0 must wait for context 0's release. To be
+       written.
+     - Counterexample in 18 steps.
+   * - 30
+     - Model, two contexts. Both contexts hold a lock, and the lookup of a
+       host read of context 1's locked stripe waits in the request queue.
+       The SRAM domain resets and the write-back inserts only context 0's
+       stripe. The read is looked up again, passes, and reaches the media on
+       context 1's locked stripe outside its drain set.
+     - high
+     - The write-back inserts every held stripe slot with the volume of the
+       context that holds it (Specification, section 5.6).
+     - messages2_no_writeback_both. A case that resets the SRAM domain while
+       both contexts hold a lock, with a host write to each locked stripe
+       in the first cycle after the reset, to be written.
+     - Counterexample in 19 steps.
+   * - 31
+     - Model, two contexts. Context 0 sweeps volume 0 and holds stripe 0.
+       Context 1 is started on volume 0 and inserts stripe 0 as well, and
+       the client meets a live entry of its own volume and stripe.
+     - high
+     - As row 15.
+     - messages2_no_volume_refusal. A case that starts context 1 on the
+       volume of a running context 0 and checks SWEEP_STATUS 0x18 on
+       context 1 and an unchanged context 0, to be written.
+     - Counterexample in 5 steps.

@@ -2244,16 +2244,15 @@ next stripe starts below its end. A free slot is handed out as follows.
    0.
 
 The context takes the lower free slot. The slot's ``held_valid`` bit is low
-for at least one cycle between a release and the next insert, so the
-scheduler drops the old drain set before it takes the new one, also when the
-slot passes to a context of another volume. When both contexts have work,
-each therefore holds one slot from the first release on, and neither waits
-behind two stripes of the other. A context
-that starts while the other holds both slots shows running at once and takes
-its first slot at the other's next release, at most one stripe time
-(section 8.11) later while no host command overlaps that stripe. The
-release of a slot reaches the client ahead of the other context's insert
-into it, because both go through the one request port in order.
+for at least one cycle between a release and the next insert, so the scheduler
+drops the old drain set before it takes the new one, also when the slot passes
+to a context of another volume. When both contexts have work, each therefore
+holds one slot from the first release on, and neither waits behind two stripes
+of the other. A context that starts while the other holds both slots shows
+running at once and takes its first slot at the other's next release, at most
+one stripe time (section 8.11) later while no host command overlaps that
+stripe. The release of a slot reaches the client ahead of the other context's
+insert into it, because both go through the one request port in order.
 
 5.9.2 Two contexts on one volume
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2286,10 +2285,12 @@ goes straight to done) and then resuming context 0.
 SWEEP_CONTROL writes reach the engine one at a time on the register bus.
 A start or resume is decided before the next SWEEP_CONTROL write of either
 context is acted on, so the check of the second sees the first context
-running. A record can name the volume of the other context only after a
-loss of record writes, because the words of a start are sent before those
-of any later start (section 5.5). A done context keeps its volume from the
-other context until it is started on another volume.
+running. Because the words of a start are sent before those of any later
+start (section 5.5), a restored record names the volume of the other
+context only when record writes were lost, as in an SRAM-domain reset,
+after which only the watermark word is written again (section 5.6), or
+when the SRAM holds words that no start wrote. A done context keeps its
+volume from the other context until it is started on another volume.
 
 5.9.3 Halt, failure, done and link loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2304,8 +2305,8 @@ watermark hold of a halt applies only to the halted context's volume.
 
 A media link loss stops both contexts. Each keeps its locks and its stripe
 slots, and at the next SESSION_READY each reads its own in-flight stripes
-again from its own watermark. A context that was halting or failing at the
-loss finishes its halt or failure after SESSION_READY. The SRAM-domain
+again from its own watermark. A halt or failure in progress at the loss
+goes on as section 5.6 states. The SRAM-domain
 write-back inserts the held stripes of both contexts (section 5.6), and a
 core reset restores both records, each entering as halted when it shows
 running.
@@ -4367,12 +4368,15 @@ than 300 s fails. The models are listed below.
    * - ``models/murphi/messages.m``
      - host commands in arrival order, the in-flight table with the overlap
        rule, the lock check, the lock client as one ordered queue with
-       in-order answers, a sweep context with two stripes in flight, the
-       watermark and its SRAM record, a bridge that stores writes in any
-       order, the media session with epochs, and four faults (core reset,
-       SRAM-domain reset with the write-back, media link loss, halt with
-       resume). Every link is a FIFO of messages, and a message that the
-       receiving state does not expect is an error.
+       in-order answers, one or two sweep contexts sharing two stripe
+       slots with the hand-off of section 5.9, lock entries found by volume
+       and stripe in shared buckets, each context's watermark and SRAM
+       record, a bridge that stores writes in any order, the media session
+       with epochs, and five faults (core reset, SRAM-domain reset with the
+       write-back, media link loss, halt with resume, and a start on a
+       volume that the other context sweeps). Every link is a FIFO of
+       messages, and a message that the receiving state does not expect is
+       an error.
    * - ``models/murphi/lock_client.m``
      - the lock client in the SRAM clock, one rule per cycle: request FIFO,
        issue stage, 6-stage read pipe, 3-stage write pipe, 4-way buckets,
@@ -4406,6 +4410,12 @@ collide.
      - 2 stripes of 1 sector
      - 2
      - sectors 0, 1, and 0 to 1
+   * - messages, two contexts
+     - volume 0 of 2 stripes of 1 sector swept by context 0, volume 1
+       swept by context 1 over 1 stripe, stripe 0 of both volumes in one
+       bucket of 2 ways
+     - 2, tag t on volume t mod 2 (1 for the core reset)
+     - sectors 0, 1, and 0 to 1 of volume 0, sector 0 of volume 1
    * - lock_client
      - 3 stripes in 2 buckets of 4 ways, stripes 0 and 1 swept
      - 2 writes
@@ -4423,7 +4433,12 @@ under the new key with no old-key write still able to land, that no sector is
 encrypted twice, that client answers come back in request order and that
 nothing but the write-back is served after a restart until it ends. The
 message model also checks that a host read returns the last write before it
-in arrival order and that the SRAM record never runs ahead of the sweep. The
+in arrival order and that the SRAM record never runs ahead of the sweep.
+With two contexts it checks these per volume and per context, and it also
+checks that a sweep response is taken only by the stripe that its slot
+holds, that an insert never meets a live entry of its own volume and stripe
+or a full bucket, and that a context that wants a slot and holds none never
+sees the other take its second slot. The
 client model checks that a lookup sees the table as the request order leaves
 it. rumur's deadlock check runs on every configuration, and liveness on
 messages_liveness, lock_client, sched_pipe and sched_pipe_media_loss_live
@@ -4444,7 +4459,7 @@ client's order.
 10.2 What the models leave out
 ------------------------------
 
-The message model leaves out more than one volume or sweep context, more
+With one context the message model leaves out more than one volume, more
 than 4 sectors, commands of more than 2 sectors, tag reuse, the host link
 (arrival is the host's send, grants are folded into the write issue and the
 host link never drops), READ_READY, READ_GRANT and staging slots, per-sector
@@ -4453,6 +4468,21 @@ tags, media and ECC errors, never-written sectors and the sweep failure halt.
 It never injects two faults in one run, because such runs did not finish
 within the limit. The core reset is therefore checked with one command in
 the wide geometry and two in the narrow one.
+
+With two contexts the model keeps everything above and leaves out more. It
+has 3 swept sectors, single-sector stripes and at most 2 commands, one on
+each volume, so a command across two stripes exists only on volume 0 and a
+command meets only its own volume's locks. Context 1 has one stripe. The
+start of a context is modelled only as a start of context 1 on volume 0
+while context 0 sweeps it. The refusal of a resume, the refusal of a
+restored record, record words other than the watermark, the order in which
+SWEEP_CONTROL writes are decided, and a done context are left out. The
+staging pool, lending, the read credit class, the lanes, the volume table
+and the watermark port are shared as with one context and are not
+modelled. A context takes the lowest free slot. The core reset runs with one
+command, the link loss and the SRAM-domain reset run together only with
+single-sector commands, and the halt runs alone, because the larger runs did
+not finish within the limit. Liveness runs without faults only.
 
 At a media link loss the message model completes every command in the
 table with LINK_LOST, as section 5.8 states, and a command still waiting for
@@ -4590,6 +4620,84 @@ their rules are now in section 5.
      - section 5.4
      - the stamp written before the clear lets a second reset revive an old
        entry
+
+The message model was then extended to two sweep contexts (commit
+dc08d88). With one context it gives the state counts of the runs above in
+every configuration that finished on 2 threads. messages_three_cmds and
+messages_link_loss ran past 300 s on 2 threads at this load, so they are not
+shown on this model (run record Murphi Models of the Lock Table, Scheduler
+and Sweep, section Message model with two sweep contexts).
+The two-context runs below were made with ``MURPHI_ONLY='^messages2_'
+MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`` under ``nice -n 10`` on a
+machine at a load average of 16 to 20 on 15 cores, and ended with
+``murphi: 12 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 16 14
+
+   * - Run
+     - Configuration
+     - States
+     - Time (s)
+   * - messages2_liveness
+     - two contexts, 2 commands, no fault, liveness
+     - 222,309
+     - 14
+   * - messages2_halt
+     - 2 commands, a halt of either context and its resume
+     - 2,268,090
+     - 58
+   * - messages2_sram_reset
+     - 2 commands, SRAM-domain reset with the write-back
+     - 1,652,524
+     - 42
+   * - messages2_link_loss
+     - 2 commands, media link loss
+     - 1,515,648
+     - 37
+   * - messages2_link_sram
+     - 2 single-sector commands, one media link loss and one SRAM-domain
+       reset in one run
+     - 8,332,626
+     - 220
+   * - messages2_core_reset
+     - 1 command, core reset
+     - 857,680
+     - 20
+   * - messages2_start_same
+     - 2 commands on volume 0, a start of context 1 on volume 0
+     - 224,366
+     - 7
+
+Each variant below removes one rule of section 5 and gives its
+counterexample on one thread. All four rules are new with the second
+context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Fix
+     - Rule
+     - Counterexample without it
+   * - FIX_FEWER_SLOTS
+     - section 5.9.1
+     - context 1 is halted and resumed while context 0 holds a slot, the
+       tie rule alone gives the free slot to context 0, and context 1
+       waits with no slot behind two stripes of context 0
+   * - FIX_RELEASE_BY_VOLUME
+     - section 5.4
+     - the release of context 1's stripe clears context 0's entry in the
+       same bucket, and a host read passes onto context 0's locked stripe
+   * - FIX_WRITEBACK_BOTH
+     - section 5.6, SRAM-domain reset
+     - the write-back restores only context 0's lock, and a host read
+       looked up again passes onto context 1's locked stripe
+   * - FIX_VOLUME_REFUSAL
+     - section 5.9.2
+     - context 1 started on context 0's volume inserts the stripe that
+       context 0 holds, over its live entry
 
 The scheduler model was run on the RTL of commit a561a34, and its results
 are those of the same run record, section Scheduler action pipeline model.
@@ -4796,6 +4904,30 @@ Each is stated in the section given.
    * - A read is requested whole once no older ordered write is open, which
        is stricter than the per-sector issue of section 5.2 (RTL)
      - 5.2
+   * - Two shared stripe slots. A free slot goes to the context that holds
+       fewer, a tie to the context that did not take the previous slot,
+       context 0 first after a core reset, and a context wants a slot only
+       while it runs, is not halting or failing and has a stripe left
+     - 5.9.1
+   * - A lookup and a release match the volume and the stripe, so two
+       volumes can share a bucket
+     - 5.4
+   * - The write-back inserts the held stripe slots of both contexts, each
+       with its context's volume, and then writes the watermark word of
+       each live context, context 0 first
+     - 5.6
+   * - A start, a resume or a restored record is refused while the other
+       context is not idle on the same volume, and a done context is not
+       idle
+     - 5.9.2
+   * - A sweep response is identified by its stripe slot, and a slot is
+       released only after every write sent for it is acknowledged, so a
+       slot's next stripe, of either context, never takes an earlier
+       response
+     - 5.6, 5.9.1
+   * - The halt's release and watermark hold apply to the halted context
+       alone
+     - 5.9.3
 
 10.5 Testbench cases
 --------------------
@@ -5180,6 +5312,42 @@ frame can reach. g_nonce_below_checkpoint shows the check at work. The
 checker that saw only the final image passed the same log, because every
 reused nonce belongs to a sector that was written again.
 
+The counterexamples of the two-context model need the cases below, which are
+not yet in ``tests/cases``. Each runs on the two-context engine. Volume 0
+and volume 1 hold the swept ranges, and the stripes named share a bucket
+where the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - From
+     - Scenario
+   * - messages2_no_fewer_slots
+     - context 0 sweeps three or more stripes of volume 0 with late
+       acknowledgements, and context 1 is halted and resumed on volume 1
+       while context 0 holds one slot. Context 1's next insert must come
+       before context 0's next insert, and each context must keep one slot
+       from then on.
+   * - messages2_no_release_by_volume
+     - context 0 sweeps LBAs 0x2000 to 0x2007 of volume 0 and context 1 LBAs
+       0 to 7 of volume 1, which share bucket 0x400. Context 0's read of
+       LBA 0x2003 is held 200 us at the bridge, so context 1 finishes and
+       releases first. A host write to LBA 0x2003 of volume 0 sent after
+       that release must wait for context 0's release and end under the new
+       key.
+   * - messages2_no_writeback_both
+     - both contexts hold a lock on a stripe of their own volume, the SRAM
+       domain is reset for 2 us, and in the first cycle after the reset a
+       host write is sent to each locked stripe. Both writes must wait for
+       their context's release.
+   * - messages2_no_volume_refusal
+     - context 0 runs on volume 0 and a start of context 1 on volume 0 is
+       written. SWEEP_STATUS of context 1 must read 0x18 with
+       SWEEP_FAILED_LBA at volume 0's watermark, context 0 must finish its
+       sweep with a host write on its locked stripe, and a resume of
+       context 1 must be ignored.
+
 11 Known limitations
 ====================
 
@@ -5242,6 +5410,23 @@ The limitations below are known in the design as built.
      - a READ_REQ that never gets its READ_READY has no time limit, and a
        timed-out staging slot stays unused until its frame ends or the media
        transport reports idle (section 5.6)
+   * - Refused record of context 1
+     - both contexts then refuse a resume, and the host must start context
+       1 on another volume with valid keys before context 0 can resume
+       (section 5.9.2)
+   * - Done context
+     - keeps its volume from the other context until it is started on
+       another volume (section 5.9.2)
+   * - Late sweep frame across contexts
+     - a frame delayed past two read time-outs of one stripe slot can match
+       the id of the slot's next stripe, which may belong to the other
+       context. Its metadata check then fails that context's sweep with
+       KEY_ERROR (section 5.6).
+   * - Two-context model
+     - covers 3 swept sectors, 2 commands, one context start on a swept
+       volume and at most one link loss with one SRAM-domain reset, and
+       leaves out the resume and restore refusals and the decision order
+       of SWEEP_CONTROL writes (section 10.2)
 
 Appendix A Verification formats
 ===============================

@@ -577,3 +577,77 @@ The scheduler's limiting path runs from the volume read port's address into the 
 ### Not run
 
 The rate runs were not repeated, although a message now leaves 7 to 72 cycles after it is built instead of at once (Specification 8.6). A testbench case in which a partner answers at its earliest is not part of this change. A host that never sends the data of a granted write, after a media link loss, keeps the media session closed with no time-out (Specification 5.8), and no case probes it.
+
+## Message model with two sweep contexts
+
+The sweep engine gets a second sweep context that shares the two stripe slots with the first (Specification, section 5.9). `models/murphi/messages.m` now takes `NUM_CONTEXTS` (1 or 2). Context c sweeps volume c, and the two stripe slots are kept apart from the stripes: each holds a context, a volume and a stripe from its insert to its release, and the sweep's messages name the slot, as the request ids do. The lock table is a bucket of 2 ways per stripe, shared by both volumes, with each entry holding its volume. A free slot is handed out by the rule of section 5.9.1, and a fifth event starts context 1 on the volume that context 0 sweeps. With one context stripe s stays in slot s, so the one-context runs keep their state counts.
+
+### Size
+
+The two-context configuration is the smallest at which the contexts collide. Volume 0 has two stripes of one sector (LBAs 0 and 1) swept by context 0, and volume 1 one stripe of one sector (LBA 0) swept by context 1, so context 0 can hold both slots and a slot passes from one context to the other. Stripe 0 of both volumes falls in bucket 0. Tag t is a command on volume t mod 2, so with two commands each volume meets one: a read or a write of sector 0, sector 1 or sectors 0 and 1 on volume 0, and of sector 0 on volume 1.
+
+### New checks
+
+Beside the checks of section 2, taken per volume and per context, the model stops on the following.
+
+| Check | Kind |
+|---|---|
+| A sweep response is taken only by the stripe that its slot holds | error at the response |
+| An insert never meets a live entry of its own volume and stripe, nor a full bucket | error in the client |
+| A context that wants a slot and holds none never sees the other take its second slot | error at the insert |
+| A slot is never taken twice | error at the insert |
+
+### Results
+
+The runs below were made on commit dc08d88 with `nice -n 10 env MURPHI_ONLY='^messages2_|^messages_no_halt_release_after_ack$' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`, passing configurations on 2 threads and variants on 1, at a load average of 16 to 20 on 15 cores. The set ended with `murphi: 12 passed, 0 failed`, and messages_no_halt_release_after_ack (below) was found again with 228,110 states in 8 s.
+
+| Run | Configuration | Expected | Result | States | Rules fired | Time (s) |
+|---|---|---|---|---|---|---|
+| messages2_liveness | 2 commands, no fault, liveness | pass | pass | 222,309 | 630,441 | 14 |
+| messages2_halt | 2 commands, a halt of either context and its resume | pass | pass | 2,268,090 | 7,172,788 | 58 |
+| messages2_sram_reset | 2 commands, SRAM-domain reset | pass | pass | 1,652,524 | 4,964,880 | 42 |
+| messages2_link_loss | 2 commands, media link loss | pass | pass | 1,515,648 | 4,522,268 | 37 |
+| messages2_link_sram | 2 single-sector commands, one link loss and one SRAM-domain reset | pass | pass | 8,332,626 | 26,716,419 | 220 |
+| messages2_core_reset | 1 command, core reset | pass | pass | 857,680 | 2,711,785 | 20 |
+| messages2_start_same | 2 commands on volume 0, start of context 1 on volume 0 | pass | pass | 224,366 | 713,425 | 7 |
+| messages2_no_fewer_slots | FIX_FEWER_SLOTS off, halt | counterexample | found | 5,664 | 13,343 | 0 |
+| messages2_no_release_by_volume | FIX_RELEASE_BY_VOLUME off | counterexample | found | 29,880 | 78,505 | 1 |
+| messages2_no_writeback_both | FIX_WRITEBACK_BOTH off, SRAM-domain reset | counterexample | found | 114,912 | 312,842 | 5 |
+| messages2_no_volume_refusal | FIX_VOLUME_REFUSAL off, start on volume 0 | counterexample | found | 539 | 899 | 0 |
+
+messages2_link_sram is the slowest at 220 s, 27 % under the limit. Two larger configurations were tried on 1 thread and stopped at the limit: the link loss and SRAM-domain reset with the two-sector command on volume 0 (6.68 million states explored in 298 s, 622,000 in the queue) and the core reset with two commands (6.24 million explored). So the run with both losses has single-sector commands only, and the core reset has one command.
+
+### One context
+
+The one-context set was run with `nice -n 10 env MURPHI_ONLY='^messages_' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh` on the model of commit b417454 and, for the halt variant, of dc08d88. Every run that finished gave the states of the section Message model with the engine's link-loss rule, to the state: liveness 515,269, halt 3,364,591, SRAM-domain reset 2,932,538, core reset 3,218,605, narrow 4,756,911, and every variant's counterexample with its earlier count. messages_three_cmds and messages_link_loss ran past 300 s on 2 threads, twice each, the second time with no other run of this work beside them: at the limit they had explored 9.4 of their 13.3 million states and 11.4 of their 12.5 million. They passed in that section on 3 threads. On 2 threads and at this load they are not shown within the limit.
+
+On commit b417454 messages_no_halt_release_after_ack gave `media response for no outstanding request` after 125,467 states in place of its bridge collision. Without the halt's release rule a slot is freed with a sweep write still out, and the model now names a sweep response by its slot, so the late WRITE_ACK found a free slot. In that variant alone a WRITE_ACK that finds its slot free is taken by its sector, as before (commit dc08d88), and the variant again ends on the host and sweep writes in the bridge together.
+
+### Counterexamples
+
+**messages2_no_fewer_slots** (Design Review, section 7, row 19, 10 steps). Context 0 inserts stripe 0 of volume 0 in slot 0 and context 1 stripe 0 of volume 1 in slot 1. Context 1 is halted, releases slot 1 and resumes. Context 0 still holds slot 0 and has stripe 1 left, and context 1 took the previous slot, so the tie rule alone gives slot 1 to context 0, and context 1 waits with no slot behind two stripes of context 0.
+
+**messages2_no_release_by_volume** (new, 18 steps). Both contexts insert their stripe 0, which share bucket 0. Context 1 reads, rewrites and acknowledges its sector first and releases its stripe, and the release clears both entries of the bucket. A read of volume 0, sector 0, then passes its lookup and reaches the media on context 0's locked stripe, outside its drain set.
+
+**messages2_no_writeback_both** (new, 19 steps). A read of volume 0 passes its lookup, both contexts insert their stripe 0, and the lookup of a read of volume 1 waits in the request FIFO. The SRAM domain resets. The write-back inserts only context 0's stripe, the lookup is sent again and passes, and the read reaches the media on context 1's locked stripe.
+
+**messages2_no_volume_refusal** (Design Review, section 7, row 15, 5 steps). Context 0 inserts stripe 0 of volume 0. Context 1 is started on volume 0 and inserts the same stripe, and the client meets the live entry.
+
+### Decisions
+
+The model needed the decisions below. Each is stated in the Specification.
+
+1. The two stripe slots are shared and carry their context. A context wants a slot while it runs, is not halting or failing and has a stripe left. A free slot goes to the context that holds fewer slots, a tie to the context that did not take the previous one, and the first tie after a core reset to context 0 (section 5.9.1).
+2. A lookup and a release match volume and stripe, so two volumes can share a bucket and a bucket holds at most two live sweep entries (section 5.4).
+3. The write-back inserts every held slot with the volume of its context, and then writes the watermark word of each live context, context 0 first (section 5.6).
+4. A start, a resume and a restored record are refused while the other context is not idle on the same volume, and a done context is not idle (section 5.9.2).
+5. A sweep response names its stripe slot, and a slot is released only when every write sent for it is acknowledged, so the slot's next stripe never takes an earlier response, whichever context it belongs to (sections 5.6 and 5.9.1).
+6. A halt's release rule and watermark hold apply to the halted context alone (section 5.9.3).
+
+### What the two-context model leaves out
+
+Beyond the list of section 6, the model has 3 swept sectors of one-sector stripes, two commands and a context 1 of one stripe. A context start is modelled only as context 1 started on volume 0 while context 0 sweeps it, and the refusal of a resume and of a restored record, the record words other than the watermark, the order in which SWEEP_CONTROL writes are decided and a done context are not modelled. The staging pool, lending, the read credit class, the lanes, the volume table and the watermark port are shared as with one context and are not modelled. A context takes the lowest free slot. Faults are run one at a time, except the link loss with the SRAM-domain reset, and liveness is checked without faults only.
+
+### Not run
+
+No testbench case exists yet for the four counterexamples. The scenarios that they need are in Specification 10.5. The lock-client and scheduler models were not run, because neither changed.
