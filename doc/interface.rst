@@ -677,9 +677,9 @@ A halt, failure or done of one context leaves the other context running
 unchanged. A media link loss stops both, and each goes on from its own
 watermark after the next SESSION_READY without host action. After a core
 reset each context enters the state that its record gives, a running record
-as halted. The context registers are decided one write at a time, so of two
-starts on one volume, written one after the other to the two contexts, the
-first is accepted and the second refused.
+as halted. SWEEP_CONTROL writes are decided one at a time, so of two starts on
+one volume, written one after the other to the two contexts, the first is
+accepted and the second refused.
 
 The sweep record of context c is kept in the SRAM words 0x40010 + 4c to
 0x40013 + 4c, written with its valid mark (word 0) last (Specification,

@@ -2873,7 +2873,8 @@ given below.
 
 The generation of a volume's key is that of the slot, held by the key store.
 The registers 0x200 to 0x210 are those of sweep context 0, and the sweep
-engine decodes its window from ``ctl_addr[7:0]``. The VOLUME registers of a
+engine decodes its window from ``ctl_addr[7:0]``. The other addresses of
+that window read zero and ignore writes. The VOLUME registers of a
 running context's volume, and that context's SWEEP_VOLUME and SWEEP_END,
 ignore writes while it runs. SWEEP_CONTROL acts only when one bit is set.
 Start acts when its context is not running, halt when it is running and

@@ -597,6 +597,16 @@ Beside the checks of section 2, taken per volume and per context, the model stop
 | A context that wants a slot and holds none never sees the other take its second slot | error at the insert |
 | A slot is never taken twice | error at the insert |
 
+Each check was seen failing once on a bad copy of the model under `/tmp` (not committed), on 1 thread in the two-context configuration with one command and no fault. The copies and what they gave:
+
+| Bad copy | Message | States |
+|---|---|---|
+| every sweep write frame names the other stripe slot (`m.slot := 1 - n`), unknown answers dropped | `sweep response taken for another stripe of its slot` | 2,939 |
+| one way a bucket (`NUM_WAYS=1`) | `insert finds no free way` | 116 |
+| every insert takes slot 0 (`return 0` in `slot_for`) | `stripe slot taken twice` | 26 |
+
+The waiting check and the insert over a live entry are seen failing in messages2_no_fewer_slots and messages2_no_volume_refusal below.
+
 ### Results
 
 The runs below were made on commit dc08d88 with `nice -n 10 env MURPHI_ONLY='^messages2_|^messages_no_halt_release_after_ack$' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`, passing configurations on 2 threads and variants on 1, at a load average of 16 to 20 on 15 cores. The set ended with `murphi: 12 passed, 0 failed`, and messages_no_halt_release_after_ack (below) was found again with 228,110 states in 8 s.
