@@ -197,6 +197,13 @@ check messages2_link_sram   $M stuck 2 pass $TWO NUM_CMDS=2 MAX_EVENTS=2 $ONLY_T
 check messages2_core_reset  $M stuck 2 pass $TWO NUM_CMDS=1 MAX_EVENTS=1 $ONLY_CORE $NOLIVE
 check messages2_start_same  $M stuck 2 pass $TWO NUM_CMDS=2 $SAME $NOLIVE
 
+# both volumes of two stripes, so each context can hold both slots
+TWO_WIDE="NUM_CONTEXTS=2 NUM_LBAS=2 STRIPE_SECTORS=1 MENU_LAST_LBA=1 LAST_END=2"
+check messages2_wide        $M stuck 2 pass $TWO_WIDE NUM_CMDS=2 MAX_EVENTS=0 $NOLIVE
+check messages2_wide_halt   $M stuck 2 pass $TWO_WIDE NUM_CMDS=1 MAX_EVENTS=1 $ONLY_HALT $NOLIVE
+check messages2_wide_losses $M stuck 2 pass $TWO_WIDE NUM_CMDS=1 MAX_EVENTS=2 $ONLY_TWO_LOSSES $NOLIVE
+check messages2_wide_core   $M stuck 2 pass $TWO_WIDE NUM_CMDS=1 MAX_EVENTS=1 $ONLY_CORE $NOLIVE
+
 # one fix removed
 check messages2_no_fewer_slots $M stuck 1 \
   'context waits behind two stripes of the other' \
