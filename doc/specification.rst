@@ -4417,6 +4417,10 @@ collide.
        bucket of 2 ways
      - 2, tag t on volume t mod 2 (1 for the core reset)
      - sectors 0, 1, and 0 to 1 of volume 0, sector 0 of volume 1
+   * - messages, two contexts, wide
+     - as above, with volume 1 also of 2 stripes swept by context 1
+     - 2 for no fault, 1 with a fault
+     - sectors 0, 1, and 0 to 1 of either volume
    * - lock_client
      - 3 stripes in 2 buckets of 4 ways, stripes 0 and 1 swept
      - 2 writes
@@ -4631,7 +4635,9 @@ and Sweep, section Message model with two sweep contexts).
 The two-context runs below were made with ``MURPHI_ONLY='^messages2_'
 MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`` under ``nice -n 10`` on a
 machine at a load average of 16 to 20 on 15 cores, and ended with
-``murphi: 12 passed, 0 failed``.
+``murphi: 12 passed, 0 failed``. The four ``messages2_wide`` runs were added
+on commit 0a4a454 and passed in the same way (``murphi: 4 passed, 0
+failed``).
 
 .. list-table::
    :header-rows: 1
@@ -4670,6 +4676,23 @@ machine at a load average of 16 to 20 on 15 cores, and ended with
      - 2 commands on volume 0, a start of context 1 on volume 0
      - 224,366
      - 7
+   * - messages2_wide
+     - both volumes of 2 stripes, 2 commands, no fault
+     - 2,407,548
+     - 66
+   * - messages2_wide_halt
+     - both volumes of 2 stripes, 1 command, halt and resume
+     - 717,516
+     - 16
+   * - messages2_wide_losses
+     - both volumes of 2 stripes, 1 command, one link loss and one
+       SRAM-domain reset
+     - 4,169,878
+     - 98
+   * - messages2_wide_core
+     - both volumes of 2 stripes, 1 command, core reset
+     - 2,453,815
+     - 54
 
 Each variant below removes one rule of section 5 and gives its
 counterexample on one thread. All four rules are new with the second

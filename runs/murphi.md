@@ -625,6 +625,15 @@ The runs below were made on commit dc08d88 with `nice -n 10 env MURPHI_ONLY='^me
 | messages2_no_writeback_both | FIX_WRITEBACK_BOTH off, SRAM-domain reset | counterexample | found | 114,912 | 312,842 | 5 |
 | messages2_no_volume_refusal | FIX_VOLUME_REFUSAL off, start on volume 0 | counterexample | found | 539 | 899 | 0 |
 
+The runs below, with both volumes of two stripes so that either context can hold both slots, were added on commit 0a4a454 with `MURPHI_ONLY='^messages2_wide'` and the same settings, and ended with `murphi: 4 passed, 0 failed`.
+
+| Run | Configuration | Expected | Result | States | Rules fired | Time (s) |
+|---|---|---|---|---|---|---|
+| messages2_wide | 2 commands, no fault | pass | pass | 2,407,548 | 7,107,623 | 66 |
+| messages2_wide_halt | 1 command, halt and resume | pass | pass | 717,516 | 2,062,749 | 16 |
+| messages2_wide_losses | 1 command, one link loss and one SRAM-domain reset | pass | pass | 4,169,878 | 12,849,370 | 98 |
+| messages2_wide_core | 1 command, core reset | pass | pass | 2,453,815 | 7,832,293 | 54 |
+
 messages2_link_sram is the slowest at 220 s, 27 % under the limit. Two larger configurations were tried on 1 thread and stopped at the limit: the link loss and SRAM-domain reset with the two-sector command on volume 0 (6.68 million states explored in 298 s, 622,000 in the queue) and the core reset with two commands (6.24 million explored). So the run with both losses has single-sector commands only, and the core reset has one command.
 
 ### One context
