@@ -4475,9 +4475,10 @@ within the limit. The core reset is therefore checked with one command in
 the wide geometry and two in the narrow one.
 
 With two contexts the model keeps everything above and leaves out more. It
-has 3 swept sectors, single-sector stripes and at most 2 commands, one on
-each volume, so a command across two stripes exists only on volume 0 and a
-command meets only its own volume's locks. Context 1 has one stripe. The
+has 3 or 4 swept sectors, single-sector stripes and at most 2 commands, one
+on each volume, so a command meets only its own volume's locks. Context 1
+has one stripe, except in the wide runs, which have two commands only
+without a fault. The
 start of a context is modelled only as a start of context 1 on volume 0
 while context 0 sweeps it. The refusal of a resume, the refusal of a
 restored record, record words other than the watermark, the order in which

@@ -665,7 +665,7 @@ The model needed the decisions below. Each is stated in the Specification.
 
 ### What the two-context model leaves out
 
-Beyond the list of section 6, the model has 3 swept sectors of one-sector stripes, two commands and a context 1 of one stripe. A context start is modelled only as context 1 started on volume 0 while context 0 sweeps it, and the refusal of a resume and of a restored record, the record words other than the watermark, the order in which SWEEP_CONTROL writes are decided and a done context are not modelled. The staging pool, lending, the read credit class, the lanes, the volume table and the watermark port are shared as with one context and are not modelled. A context takes the lowest free slot. Faults are run one at a time, except the link loss with the SRAM-domain reset, and liveness is checked without faults only.
+Beyond the list of section 6, the model has 3 swept sectors of one-sector stripes, two commands and a context 1 of one stripe, or 4 sectors with context 1 of two stripes in the wide runs, which have two commands only without a fault. A context start is modelled only as context 1 started on volume 0 while context 0 sweeps it, and the refusal of a resume and of a restored record, the record words other than the watermark, the order in which SWEEP_CONTROL writes are decided and a done context are not modelled. The staging pool, lending, the read credit class, the lanes, the volume table and the watermark port are shared as with one context and are not modelled. A context takes the lowest free slot. Faults are run one at a time, except the link loss with the SRAM-domain reset, and liveness is checked without faults only.
 
 ### Not run
 
