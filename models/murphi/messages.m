@@ -16,6 +16,9 @@ const
   FIX_HALT_RELEASE_AFTER_ACK  : true;
   FIX_HALT_WATERMARK_HOLD     : true;
   FIX_VOLUME_REFUSAL          : true;
+  FIX_RESUME_REFUSAL          : true;
+  FIX_RESTORE_REFUSAL         : true;
+  FIX_REFUSAL_KEEPS_STATE     : true;
   FIX_FEWER_SLOTS             : true;
   FIX_WRITEBACK_BOTH          : true;
   FIX_RELEASE_BY_VOLUME       : true;
@@ -26,6 +29,7 @@ const
   EVENT_LINK_LOSS  : true;
   EVENT_HALT       : true;
   EVENT_START_SAME : false;
+  STALE_RECORD     : false;
   CHECK_LIVENESS   : true;
 
   NUM_CONTEXTS   : 1;
@@ -201,6 +205,8 @@ var
   -- lock client and SRAM, stripe s of every volume in bucket s
   client_state     : client_state_t;
   table            : array [stripe_t] of array [way_t] of lock_t;
+  record_valid     : array [ctx_t] of boolean;
+  record_vol       : array [ctx_t] of vol_t;
   record_watermark : array [ctx_t] of watermark_t;
   record_halted    : array [ctx_t] of boolean;
 
@@ -369,6 +375,12 @@ begin
   return exists n : sslot_t do
     stripe_slot[n].phase != S_FREE & stripe_slot[n].vol = v & stripe_slot[n].stripe = s
   endexists;
+end;
+
+-- Each volume's sweep ends at its size, LAST_END for the last volume.
+function volume_last(v : vol_t) : watermark_t;
+begin
+  return (v = NUM_CONTEXTS - 1 ? LAST_END : NUM_LBAS);
 end;
 
 -- The scheduler's watermark of a volume is that of the context sweeping it.
@@ -796,14 +808,18 @@ ruleset e : events_t do
     session_open := true;
     epoch := 0;
 
-    -- With EVENT_START_SAME the last context waits idle for its start.
+    -- With EVENT_START_SAME or STALE_RECORD the last context starts idle.
+    -- A stale record of it names volume 0 as running, as after lost record
+    -- writes, and a core reset restores it.
     for c : ctx_t do
-      context[c].active := !(EVENT_START_SAME & c = NUM_CONTEXTS - 1);
+      context[c].active := !((EVENT_START_SAME | STALE_RECORD) & c = NUM_CONTEXTS - 1);
       context[c].halted := false;
       context[c].vol := c;
-      context[c].last := (c = NUM_CONTEXTS - 1 ? LAST_END : NUM_LBAS);
+      context[c].last := volume_last(c);
       context[c].next_stripe := 0;
       context[c].watermark := 0;
+      record_valid[c] := context[c].active | STALE_RECORD;
+      record_vol[c] := (context[c].active ? c : 0);
       record_watermark[c] := 0;
       record_halted[c] := false;
     endfor;
@@ -833,11 +849,9 @@ endruleset;
 -- Single sectors and one command across the stripe boundary, inside the
 -- range that the volume's sweep covers.
 function in_menu(v : vol_t; l : lba_t; c : count_t) : boolean;
-var last : watermark_t;
 begin
-  last := (v = NUM_CONTEXTS - 1 ? LAST_END : NUM_LBAS);
   return ((c = 1 & l <= MENU_LAST_LBA) | (MENU_SPAN & c = 2 & l = STRIPE_SECTORS - 1)) &
-         l + c <= last;
+         l + c <= volume_last(v);
 end;
 
 -- Arrival at the scheduler is the host's send, because the command channel
@@ -1005,7 +1019,9 @@ begin
     for c : ctx_t do
       m := blank(WB_END);
       m.ctx := c;
-      m.watermark := context[c].watermark;
+      if context[c].active then
+        m.watermark := context[c].watermark;
+      endif;
       push(client_requests, m);
     endfor;
   endif;
@@ -1396,7 +1412,9 @@ begin
   case WB_LOCK:
     insert_entry(m.vol, m.stripe);
   case WB_END:
-    record_watermark[m.ctx] := m.watermark;
+    if !isundefined(m.watermark) then
+      record_watermark[m.ctx] := m.watermark;
+    endif;
     if m.ctx = NUM_CONTEXTS - 1 then
       client_state := C_READY;
     endif;
@@ -1600,10 +1618,20 @@ begin
   endfor;
   flush(awaiting);
 
+  -- Records are restored in context order. A record of context 1 that
+  -- names the volume of a restored context 0 is refused and enters failed.
   for c : ctx_t do
-    context[c].watermark := record_watermark[c];
-    context[c].halted := record_halted[c];
-    context[c].next_stripe := record_watermark[c] / STRIPE_SECTORS;
+    context[c].active := record_valid[c];
+    if record_valid[c] then
+      context[c].vol := record_vol[c];
+      context[c].last := volume_last(record_vol[c]);
+      context[c].watermark := record_watermark[c];
+      context[c].halted := record_halted[c];
+      context[c].next_stripe := record_watermark[c] / STRIPE_SECTORS;
+      if FIX_RESTORE_REFUSAL & c != 0 & context[0].active & context[0].vol = record_vol[c] then
+        context[c].halted := true;
+      endif;
+    endif;
   endfor;
   free_slots();
   undefine sweep_sector;
@@ -1676,6 +1704,8 @@ endruleset;
 ruleset c : ctx_t do
   rule "host resumes sweep"
     context[c].halted &
+    !(FIX_RESUME_REFUSAL & NUM_CONTEXTS = 2 & context[other(c)].active &
+      context[other(c)].vol = context[c].vol) &
     forall n : sslot_t do stripe_slot[n].phase = S_FREE | stripe_slot[n].ctx != c endforall &
     forall l : lba_t do !is_sector(c, l, X_ISSUED) endforall
   ==>
@@ -1702,7 +1732,19 @@ begin
     context[c].last := NUM_LBAS;
     context[c].watermark := volume_watermark(0);
     context[c].next_stripe := volume_watermark(0) / STRIPE_SECTORS;
+    record_valid[c] := true;
+    record_vol[c] := 0;
     record_watermark[c] := volume_watermark(0);
+    record_halted[c] := false;
+  elsif !FIX_REFUSAL_KEEPS_STATE then
+    -- The refused start takes the volume and enters failed, which is halted
+    -- here.
+    context[c].active := true;
+    context[c].halted := true;
+    context[c].vol := 0;
+    context[c].last := NUM_LBAS;
+    context[c].watermark := volume_watermark(0);
+    context[c].next_stripe := volume_watermark(0) / STRIPE_SECTORS;
   endif;
 end;
 

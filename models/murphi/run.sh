@@ -196,6 +196,8 @@ check messages2_link_loss   $M stuck 2 pass $TWO NUM_CMDS=2 MAX_EVENTS=1 $ONLY_L
 check messages2_link_sram   $M stuck 2 pass $TWO NUM_CMDS=2 MAX_EVENTS=2 $ONLY_TWO_LOSSES MENU_SPAN=false $NOLIVE
 check messages2_core_reset  $M stuck 2 pass $TWO NUM_CMDS=1 MAX_EVENTS=1 $ONLY_CORE $NOLIVE
 check messages2_start_same  $M stuck 2 pass $TWO NUM_CMDS=2 $SAME $NOLIVE
+check messages2_refused_kept $M stuck 2 pass $TWO NUM_CMDS=2 $SAME $NOLIVE FIX_REFUSAL_KEEPS_STATE=false
+check messages2_stale_record $M stuck 2 pass $TWO NUM_CMDS=1 CMD_VOLUMES=1 STALE_RECORD=true MAX_EVENTS=1 $ONLY_CORE $NOLIVE
 
 # both volumes of two stripes, so each context can hold both slots
 TWO_WIDE="NUM_CONTEXTS=2 NUM_LBAS=2 STRIPE_SECTORS=1 MENU_LAST_LBA=1 LAST_END=2"
@@ -217,6 +219,12 @@ check messages2_no_writeback_both $M stuck 1 \
 check messages2_no_volume_refusal $M stuck 1 \
   'insert over a live lock' \
   $TWO NUM_CMDS=1 $SAME $NOLIVE FIX_VOLUME_REFUSAL=false
+check messages2_no_resume_refusal $M stuck 1 \
+  'insert over a live lock' \
+  $TWO NUM_CMDS=1 $SAME $NOLIVE FIX_REFUSAL_KEEPS_STATE=false FIX_RESUME_REFUSAL=false
+check messages2_no_restore_refusal $M stuck 1 \
+  'insert over a live lock' \
+  $TWO NUM_CMDS=1 CMD_VOLUMES=1 STALE_RECORD=true MAX_EVENTS=1 $ONLY_CORE $NOLIVE FIX_RESTORE_REFUSAL=false
 
 # ============================================================================
 # Lock-table client pipeline
