@@ -724,7 +724,7 @@ the same way as the first review, and its rules were then checked in the
 message model with two contexts (Specification, section 10). Rows 13 to 19
 are the review's cases in the order of section 6. Rows 13, 15 and 17 are
 faults of the single-context engine and are covered by cases of the current
-release, and the other rows need the second context. Rows 28 to 31 are the
+release, and the other rows need the second context. Rows 28 to 33 are the
 counterexamples of the two-context model, each from a variant with one rule
 removed. A case named "to be written" does not exist yet, and the scenario
 that it needs is given in the row.
@@ -777,9 +777,10 @@ that it needs is given in the row.
        context is not idle on the same volume, and a refused start changes
        only SWEEP_STATUS and SWEEP_FAILED_LBA (Specification, section
        5.9).
-     - messages2_no_volume_refusal (row 31). Cases of a start, a resume and
-       a core-reset restore against a live context on the same volume, to
-       be written.
+     - messages2_no_volume_refusal, messages2_no_resume_refusal and
+       messages2_no_restore_refusal (rows 31 to 33). Cases of a start, a
+       resume and a core-reset restore against a live context on the same
+       volume, to be written.
      - The model gives the counterexample without the refusal and passes
        with it.
    * - 16
@@ -878,3 +879,26 @@ that it needs is given in the row.
        volume of a running context 0 and checks SWEEP_STATUS 0x18 on
        context 1 and an unchanged context 0, to be written.
      - Counterexample in 5 steps.
+   * - 32
+     - Model, two contexts. A start of context 1 on volume 0, which context
+       0 sweeps, is refused but takes the volume and enters failed, as in
+       row 15. Without the resume refusal the resume is accepted, and
+       context 1 inserts context 0's stripe over its live entry.
+     - high
+     - As row 15. With the resume refusal alone the same model passes
+       (messages2_refused_kept), so either rule stops the case.
+     - messages2_no_resume_refusal, and the case of row 31 with a resume of
+       context 1 after the refusal, which must be ignored
+     - Counterexample in 6 steps.
+   * - 33
+     - Model, two contexts. Context 1 is idle with a stale valid record
+       that names volume 0 as running. A core reset restores context 0 on
+       volume 0 and then context 1 on volume 0, and both insert stripe 0.
+     - high
+     - A restored record of context 1 whose volume is that of a restored
+       context 0 that is not idle enters failed, and a resume of either is
+       then refused (Specification, section 5.9.2).
+     - messages2_no_restore_refusal. A top-level case needs a record that
+       names context 0's volume, which a scenario file cannot preset, so
+       it is to be written with a way to preset the SRAM.
+     - Counterexample in 9 steps.

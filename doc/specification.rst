@@ -2285,12 +2285,12 @@ goes straight to done) and then resuming context 0.
 SWEEP_CONTROL writes reach the engine one at a time on the register bus.
 A start or resume is decided before the next SWEEP_CONTROL write of either
 context is acted on, so the check of the second sees the first context
-running. Because the words of a start are sent before those of any later
-start (section 5.5), a restored record names the volume of the other
-context only when record writes were lost, as in an SRAM-domain reset,
-after which only the watermark word is written again (section 5.6), or
-when the SRAM holds words that no start wrote. A done context keeps its
-volume from the other context until it is started on another volume.
+running. The words of a start are sent before those of any later start
+(section 5.5), so a restored record names the volume of the other context
+only when record words were lost or the SRAM holds words that the engine
+did not write in that order, such as its contents after a power loss. A
+done context keeps its volume from the other context until it is started on
+another volume.
 
 5.9.3 Halt, failure, done and link loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -4375,7 +4375,8 @@ than 300 s fails. The models are listed below.
        record, a bridge that stores writes in any order, the media session
        with epochs, and five faults (core reset, SRAM-domain reset with the
        write-back, media link loss, halt with resume, and a start on a
-       volume that the other context sweeps). Every link is a FIFO of
+       volume that the other context sweeps), with a stale record of that
+       volume as an option. Every link is a FIFO of
        messages, and a message that the receiving state does not expect is
        an error.
    * - ``models/murphi/lock_client.m``
@@ -4474,21 +4475,21 @@ It never injects two faults in one run, because such runs did not finish
 within the limit. The core reset is therefore checked with one command in
 the wide geometry and two in the narrow one.
 
-With two contexts the model keeps everything above and leaves out more. It
-has 3 or 4 swept sectors, single-sector stripes and at most 2 commands, one
-on each volume, so a command meets only its own volume's locks. Context 1
-has one stripe, except in the wide runs, which have two commands only
-without a fault. The
-start of a context is modelled only as a start of context 1 on volume 0
-while context 0 sweeps it. The refusal of a resume, the refusal of a
-restored record, record words other than the watermark, the order in which
-SWEEP_CONTROL writes are decided, and a done context are left out. The
-staging pool, lending, the read credit class, the lanes, the volume table
-and the watermark port are shared as with one context and are not
-modelled. A context takes the lowest free slot. The core reset runs with one
-command, the link loss and the SRAM-domain reset run together only with
-single-sector commands, and the halt runs alone, because the larger runs did
-not finish within the limit. Liveness runs without faults only.
+With two contexts the model keeps everything above and leaves out more. It has
+3 or 4 swept sectors, single-sector stripes and at most 2 commands, one on
+each volume, so a command meets only its own volume's locks. Context 1 has one
+stripe, except in the wide runs, which have two commands only without a fault.
+The start of a context is modelled only as a start of context 1 on volume 0
+while context 0 sweeps it, and a resume after it. A record that names the
+other context's volume is modelled only as a stale valid record of context 1
+on volume 0, which a core reset restores. Record words other than the watermark, the loss of record
+writes, the order in which SWEEP_CONTROL writes are decided, and a done
+context are left out. The staging pool, lending, the read credit class, the
+lanes, the volume table and the watermark port are shared as with one context
+and are not modelled. A context takes the lowest free slot. The core reset
+runs with one command, the link loss and the SRAM-domain reset run together
+only with single-sector commands, and the halt runs alone, because the larger
+runs did not finish within the limit. Liveness runs without faults only.
 
 At a media link loss the message model completes every command in the
 table with LINK_LOST, as section 5.8 states, and a command still waiting for
@@ -4628,17 +4629,16 @@ their rules are now in section 5.
        entry
 
 The message model was then extended to two sweep contexts (commit
-dc08d88). With one context it gives the state counts of the runs above in
-every configuration that finished on 2 threads. messages_three_cmds and
-messages_link_loss ran past 300 s on 2 threads at this load, so they are not
-shown on this model (run record Murphi Models of the Lock Table, Scheduler
+fd0d7b4). With one context it gives the state counts of the runs above in
+every configuration that finished on 2 threads (``murphi: 15 passed, 0
+failed``). messages_three_cmds and messages_link_loss ran past 300 s on 2
+threads at this load, so they are not shown on this model (run record Murphi Models of the Lock Table, Scheduler
 and Sweep, section Message model with two sweep contexts).
-The two-context runs below were made with ``MURPHI_ONLY='^messages2_'
-MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`` under ``nice -n 10`` on a
-machine at a load average of 16 to 20 on 15 cores, and ended with
-``murphi: 12 passed, 0 failed``. The four ``messages2_wide`` runs were added
-on commit 0a4a454 and passed in the same way (``murphi: 4 passed, 0
-failed``).
+The two-context runs below were made on that commit with
+``MURPHI_ONLY='^messages2_' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh``
+under ``nice -n 10`` on a machine at a load average of 16 to 20 on 15 cores,
+and ended with ``murphi: 19 passed, 0 failed``. The times below are from
+that run.
 
 .. list-table::
    :header-rows: 1
@@ -4655,36 +4655,46 @@ failed``).
    * - messages2_halt
      - 2 commands, a halt of either context and its resume
      - 2,268,090
-     - 58
+     - 59
    * - messages2_sram_reset
      - 2 commands, SRAM-domain reset with the write-back
      - 1,652,524
-     - 42
+     - 43
    * - messages2_link_loss
      - 2 commands, media link loss
      - 1,515,648
-     - 37
+     - 38
    * - messages2_link_sram
      - 2 single-sector commands, one media link loss and one SRAM-domain
        reset in one run
      - 8,332,626
-     - 220
+     - 219
    * - messages2_core_reset
      - 1 command, core reset
      - 857,680
-     - 20
+     - 19
    * - messages2_start_same
-     - 2 commands on volume 0, a start of context 1 on volume 0
+     - 2 commands on volume 0, a start of context 1 on volume 0 (refused)
      - 224,366
-     - 7
+     - 5
+   * - messages2_refused_kept
+     - as above, with the refused start taking the volume and entering
+       failed, so only the resume refusal guards
+     - 385,769
+     - 10
+   * - messages2_stale_record
+     - 1 command on volume 0, a stale record of context 1 on volume 0, core
+       reset
+     - 173,235
+     - 4
    * - messages2_wide
      - both volumes of 2 stripes, 2 commands, no fault
      - 2,407,548
-     - 66
+     - 67
    * - messages2_wide_halt
      - both volumes of 2 stripes, 1 command, halt and resume
      - 717,516
-     - 16
+     - 17
    * - messages2_wide_losses
      - both volumes of 2 stripes, 1 command, one link loss and one
        SRAM-domain reset
@@ -4693,11 +4703,11 @@ failed``).
    * - messages2_wide_core
      - both volumes of 2 stripes, 1 command, core reset
      - 2,453,815
-     - 54
+     - 58
 
-Each variant below removes one rule of section 5 and gives its
-counterexample on one thread. All four rules are new with the second
-context.
+Each variant below removes one rule of section 5, the fifth two rules, and
+gives its counterexample on one thread. All these rules are new with the
+second context.
 
 .. list-table::
    :header-rows: 1
@@ -4723,6 +4733,15 @@ context.
      - section 5.9.2
      - context 1 started on context 0's volume inserts the stripe that
        context 0 holds, over its live entry
+   * - FIX_RESUME_REFUSAL and FIX_REFUSAL_KEEPS_STATE
+     - section 5.9.2
+     - a refused start of context 1 takes context 0's volume and enters
+       failed, the resume is accepted, and context 1 inserts over context
+       0's live entry
+   * - FIX_RESTORE_REFUSAL
+     - section 5.9.2
+     - a core reset restores a stale record of context 1 on context 0's
+       volume as running, and both insert stripe 0
 
 The scheduler model was run on the RTL of commit a561a34, and its results
 are those of the same run record, section Scheduler action pipeline model.
@@ -5366,12 +5385,19 @@ where the row says so.
        domain is reset for 2 us, and in the first cycle after the reset a
        host write is sent to each locked stripe. Both writes must wait for
        their context's release.
-   * - messages2_no_volume_refusal
+   * - messages2_no_volume_refusal, messages2_no_resume_refusal
      - context 0 runs on volume 0 and a start of context 1 on volume 0 is
        written. SWEEP_STATUS of context 1 must read 0x18 with
        SWEEP_FAILED_LBA at volume 0's watermark, context 0 must finish its
        sweep with a host write on its locked stripe, and a resume of
        context 1 must be ignored.
+   * - messages2_no_restore_refusal
+     - a valid record of context 1 that names volume 0 while context 0's
+       record names volume 0 as running, and a core reset. Context 1 must
+       read 0x1A and context 0 0x2, and a resume of either must be refused
+       until context 1 is started on another volume. The scenario format
+       cannot preset an SRAM word (Appendix A.1), so this
+       case needs such a preset first.
 
 11 Known limitations
 ====================
@@ -5448,10 +5474,10 @@ The limitations below are known in the design as built.
        context. Its metadata check then fails that context's sweep with
        KEY_ERROR (section 5.6).
    * - Two-context model
-     - covers 3 swept sectors, 2 commands, one context start on a swept
-       volume and at most one link loss with one SRAM-domain reset, and
-       leaves out the resume and restore refusals and the decision order
-       of SWEEP_CONTROL writes (section 10.2)
+     - covers 3 or 4 swept sectors, 2 commands, one context start on a
+       swept volume, a stale record and at most one link loss with one
+       SRAM-domain reset, and leaves out lost record writes, a done context
+       and the decision order of SWEEP_CONTROL writes (section 10.2)
 
 Appendix A Verification formats
 ===============================

@@ -809,8 +809,8 @@ ruleset e : events_t do
     epoch := 0;
 
     -- With EVENT_START_SAME or STALE_RECORD the last context starts idle.
-    -- A stale record of it names volume 0 as running, as after lost record
-    -- writes, and a core reset restores it.
+    -- A stale record of it names volume 0 as running, as the SRAM can hold
+    -- after a power loss, and a core reset restores it.
     for c : ctx_t do
       context[c].active := !((EVENT_START_SAME | STALE_RECORD) & c = NUM_CONTEXTS - 1);
       context[c].halted := false;

@@ -580,11 +580,11 @@ The rate runs were not repeated, although a message now leaves 7 to 72 cycles af
 
 ## Message model with two sweep contexts
 
-The sweep engine gets a second sweep context that shares the two stripe slots with the first (Specification, section 5.9). `models/murphi/messages.m` now takes `NUM_CONTEXTS` (1 or 2). Context c sweeps volume c, and the two stripe slots are kept apart from the stripes: each holds a context, a volume and a stripe from its insert to its release, and the sweep's messages name the slot, as the request ids do. The lock table is a bucket of 2 ways per stripe, shared by both volumes, with each entry holding its volume. A free slot is handed out by the rule of section 5.9.1, and a fifth event starts context 1 on the volume that context 0 sweeps. With one context stripe s stays in slot s, so the one-context runs keep their state counts.
+The sweep engine gets a second sweep context that shares the two stripe slots with the first (Specification, section 5.9). `models/murphi/messages.m` now takes `NUM_CONTEXTS` (1 or 2). Context c sweeps volume c, and the two stripe slots are kept apart from the stripes: each holds a context, a volume and a stripe from its insert to its release, and the sweep's messages name the slot, as the request ids do. The lock table is a bucket of 2 ways per stripe, shared by both volumes, with each entry holding its volume. A free slot is handed out by the rule of section 5.9.1. A fifth event starts context 1 on the volume that context 0 sweeps, and an option gives context 1 a stale valid record of that volume for a core reset to restore. With one context stripe s stays in slot s, so the one-context runs keep their state counts.
 
 ### Size
 
-The two-context configuration is the smallest at which the contexts collide. Volume 0 has two stripes of one sector (LBAs 0 and 1) swept by context 0, and volume 1 one stripe of one sector (LBA 0) swept by context 1, so context 0 can hold both slots and a slot passes from one context to the other. Stripe 0 of both volumes falls in bucket 0. Tag t is a command on volume t mod 2, so with two commands each volume meets one: a read or a write of sector 0, sector 1 or sectors 0 and 1 on volume 0, and of sector 0 on volume 1.
+The two-context configuration is the smallest at which the contexts collide. Volume 0 has two stripes of one sector (LBAs 0 and 1) swept by context 0, and volume 1 one stripe of one sector (LBA 0) swept by context 1, so context 0 can hold both slots and a slot passes from one context to the other. Stripe 0 of both volumes falls in bucket 0. Tag t is a command on volume t mod 2, so with two commands each volume meets one: a read or a write of sector 0, sector 1 or sectors 0 and 1 on volume 0, and of sector 0 on volume 1. The wide runs give volume 1 two stripes as well.
 
 ### New checks
 
@@ -609,38 +609,39 @@ The waiting check and the insert over a live entry are seen failing in messages2
 
 ### Results
 
-The runs below were made on commit dc08d88 with `nice -n 10 env MURPHI_ONLY='^messages2_|^messages_no_halt_release_after_ack$' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`, passing configurations on 2 threads and variants on 1, at a load average of 16 to 20 on 15 cores. The set ended with `murphi: 12 passed, 0 failed`, and messages_no_halt_release_after_ack (below) was found again with 228,110 states in 8 s.
+The runs below were made on commit fd0d7b4 with `nice -n 10 env MURPHI_ONLY='^messages2_' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`, passing configurations on 2 threads and variants on 1, at a load average of 16 to 20 on 15 cores. The set took 18 min and ended with `murphi: 19 passed, 0 failed`.
 
 | Run | Configuration | Expected | Result | States | Rules fired | Time (s) |
 |---|---|---|---|---|---|---|
 | messages2_liveness | 2 commands, no fault, liveness | pass | pass | 222,309 | 630,441 | 14 |
-| messages2_halt | 2 commands, a halt of either context and its resume | pass | pass | 2,268,090 | 7,172,788 | 58 |
-| messages2_sram_reset | 2 commands, SRAM-domain reset | pass | pass | 1,652,524 | 4,964,880 | 42 |
-| messages2_link_loss | 2 commands, media link loss | pass | pass | 1,515,648 | 4,522,268 | 37 |
-| messages2_link_sram | 2 single-sector commands, one link loss and one SRAM-domain reset | pass | pass | 8,332,626 | 26,716,419 | 220 |
-| messages2_core_reset | 1 command, core reset | pass | pass | 857,680 | 2,711,785 | 20 |
-| messages2_start_same | 2 commands on volume 0, start of context 1 on volume 0 | pass | pass | 224,366 | 713,425 | 7 |
+| messages2_halt | 2 commands, a halt of either context and its resume | pass | pass | 2,268,090 | 7,172,788 | 59 |
+| messages2_sram_reset | 2 commands, SRAM-domain reset | pass | pass | 1,652,524 | 4,964,880 | 43 |
+| messages2_link_loss | 2 commands, media link loss | pass | pass | 1,515,648 | 4,522,268 | 38 |
+| messages2_link_sram | 2 single-sector commands, one link loss and one SRAM-domain reset | pass | pass | 8,332,626 | 26,716,419 | 219 |
+| messages2_core_reset | 1 command, core reset | pass | pass | 857,680 | 2,711,785 | 19 |
+| messages2_start_same | 2 commands on volume 0, start of context 1 on volume 0 (refused) | pass | pass | 224,366 | 713,425 | 5 |
+| messages2_refused_kept | as above, the refused start taking the volume and entering failed | pass | pass | 385,769 | 1,126,603 | 10 |
+| messages2_stale_record | 1 command on volume 0, stale record of context 1 on volume 0, core reset | pass | pass | 173,235 | 543,836 | 4 |
+| messages2_wide | both volumes of two stripes, 2 commands, no fault | pass | pass | 2,407,548 | 7,107,623 | 67 |
+| messages2_wide_halt | as above, 1 command, halt and resume | pass | pass | 717,516 | 2,062,749 | 17 |
+| messages2_wide_losses | as above, 1 command, one link loss and one SRAM-domain reset | pass | pass | 4,169,878 | 12,849,370 | 98 |
+| messages2_wide_core | as above, 1 command, core reset | pass | pass | 2,453,815 | 7,832,293 | 58 |
 | messages2_no_fewer_slots | FIX_FEWER_SLOTS off, halt | counterexample | found | 5,664 | 13,343 | 0 |
 | messages2_no_release_by_volume | FIX_RELEASE_BY_VOLUME off | counterexample | found | 29,880 | 78,505 | 1 |
 | messages2_no_writeback_both | FIX_WRITEBACK_BOTH off, SRAM-domain reset | counterexample | found | 114,912 | 312,842 | 5 |
 | messages2_no_volume_refusal | FIX_VOLUME_REFUSAL off, start on volume 0 | counterexample | found | 539 | 899 | 0 |
+| messages2_no_resume_refusal | FIX_RESUME_REFUSAL and FIX_REFUSAL_KEEPS_STATE off, start on volume 0 | counterexample | found | 944 | 1,779 | 0 |
+| messages2_no_restore_refusal | FIX_RESTORE_REFUSAL off, stale record, core reset | counterexample | found | 2,759 | 5,968 | 0 |
 
-The runs below, with both volumes of two stripes so that either context can hold both slots, were added on commit 0a4a454 with `MURPHI_ONLY='^messages2_wide'` and the same settings, and ended with `murphi: 4 passed, 0 failed`.
-
-| Run | Configuration | Expected | Result | States | Rules fired | Time (s) |
-|---|---|---|---|---|---|---|
-| messages2_wide | 2 commands, no fault | pass | pass | 2,407,548 | 7,107,623 | 66 |
-| messages2_wide_halt | 1 command, halt and resume | pass | pass | 717,516 | 2,062,749 | 16 |
-| messages2_wide_losses | 1 command, one link loss and one SRAM-domain reset | pass | pass | 4,169,878 | 12,849,370 | 98 |
-| messages2_wide_core | 1 command, core reset | pass | pass | 2,453,815 | 7,832,293 | 54 |
-
-messages2_link_sram is the slowest at 220 s, 27 % under the limit. Two larger configurations were tried on 1 thread and stopped at the limit: the link loss and SRAM-domain reset with the two-sector command on volume 0 (6.68 million states explored in 298 s, 622,000 in the queue) and the core reset with two commands (6.24 million explored). So the run with both losses has single-sector commands only, and the core reset has one command.
+messages2_link_sram is the slowest at 219 s, 27 % under the limit. Two larger configurations were tried on 1 thread during development and stopped at the limit: the link loss and SRAM-domain reset with the two-sector command on volume 0 (6.68 million states explored in 298 s, 622,000 in the queue) and the core reset with two commands (6.24 million explored). So the run with both losses has single-sector commands only, and the core reset has one command. messages2_refused_kept passes, so the resume refusal alone stops the case of row 15 (Design Review, section 7) when a refused start leaves state behind.
 
 ### One context
 
 The one-context set was run with `nice -n 10 env MURPHI_ONLY='^messages_' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh` on the model of commit b417454 and, for the halt variant, of dc08d88. Every run that finished gave the states of the section Message model with the engine's link-loss rule, to the state: liveness 515,269, halt 3,364,591, SRAM-domain reset 2,932,538, core reset 3,218,605, narrow 4,756,911, and every variant's counterexample with its earlier count. messages_three_cmds and messages_link_loss ran past 300 s on 2 threads, twice each, the second time with no other run of this work beside them: at the limit they had explored 9.4 of their 13.3 million states and 11.4 of their 12.5 million. They passed in that section on 3 threads. On 2 threads and at this load they are not shown within the limit.
 
 On commit b417454 messages_no_halt_release_after_ack gave `media response for no outstanding request` after 125,467 states in place of its bridge collision. Without the halt's release rule a slot is freed with a sweep write still out, and the model now names a sweep response by its slot, so the late WRITE_ACK found a free slot. In that variant alone a WRITE_ACK that finds its slot free is taken by its sector, as before (commit dc08d88), and the variant again ends on the host and sweep writes in the bridge together.
+
+The one-context configurations that can finish on 2 threads were run again on the final model (commit fd0d7b4, with only a comment changed after it) with `nice -n 10 env MURPHI_ONLY='^messages_(liveness|halt|sram_reset|core_reset|narrow|no_.*)$' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`, which ended with `murphi: 15 passed, 0 failed`. Every state count is again that of the earlier section, from messages_liveness (515,269 states, 46 s) to messages_no_halt_wm_hold (1,976,885 states, 104 s).
 
 ### Counterexamples
 
@@ -652,6 +653,10 @@ On commit b417454 messages_no_halt_release_after_ack gave `media response for no
 
 **messages2_no_volume_refusal** (Design Review, section 7, row 15, 5 steps). Context 0 inserts stripe 0 of volume 0. Context 1 is started on volume 0 and inserts the same stripe, and the client meets the live entry.
 
+**messages2_no_resume_refusal** (row 15, 6 steps). Context 0 inserts stripe 0 of volume 0. The start of context 1 on volume 0 is refused but takes the volume and enters failed. The resume is accepted, and context 1 inserts the same stripe over the live entry.
+
+**messages2_no_restore_refusal** (new, 9 steps). Context 1 is idle with a stale record that names volume 0 as running. The core resets before any command. Context 0 is restored on volume 0 and context 1 on volume 0 as well, and after the write-back both insert stripe 0.
+
 ### Decisions
 
 The model needed the decisions below. Each is stated in the Specification.
@@ -659,14 +664,14 @@ The model needed the decisions below. Each is stated in the Specification.
 1. The two stripe slots are shared and carry their context. A context wants a slot while it runs, is not halting or failing and has a stripe left. A free slot goes to the context that holds fewer slots, a tie to the context that did not take the previous one, and the first tie after a core reset to context 0 (section 5.9.1).
 2. A lookup and a release match volume and stripe, so two volumes can share a bucket and a bucket holds at most two live sweep entries (section 5.4).
 3. The write-back inserts every held slot with the volume of its context, and then writes the watermark word of each live context, context 0 first (section 5.6).
-4. A start, a resume and a restored record are refused while the other context is not idle on the same volume, and a done context is not idle (section 5.9.2).
+4. A start, a resume and a restored record are refused while the other context is not idle on the same volume, a done context is not idle, and the records are restored in context order, so the record of context 1 is the one refused (section 5.9.2).
 5. A sweep response names its stripe slot, and a slot is released only when every write sent for it is acknowledged, so the slot's next stripe never takes an earlier response, whichever context it belongs to (sections 5.6 and 5.9.1).
 6. A halt's release rule and watermark hold apply to the halted context alone (section 5.9.3).
 
 ### What the two-context model leaves out
 
-Beyond the list of section 6, the model has 3 swept sectors of one-sector stripes, two commands and a context 1 of one stripe, or 4 sectors with context 1 of two stripes in the wide runs, which have two commands only without a fault. A context start is modelled only as context 1 started on volume 0 while context 0 sweeps it, and the refusal of a resume and of a restored record, the record words other than the watermark, the order in which SWEEP_CONTROL writes are decided and a done context are not modelled. The staging pool, lending, the read credit class, the lanes, the volume table and the watermark port are shared as with one context and are not modelled. A context takes the lowest free slot. Faults are run one at a time, except the link loss with the SRAM-domain reset, and liveness is checked without faults only.
+Beyond the list of section 6, the model has 3 swept sectors of one-sector stripes, two commands and a context 1 of one stripe, or 4 sectors with context 1 of two stripes in the wide runs, which have two commands only without a fault. A context start is modelled only as context 1 started on volume 0 while context 0 sweeps it, with the resume after it, and a record of the other context's volume only as a stale record of context 1. Record words other than the watermark, the loss of record writes, the order in which SWEEP_CONTROL writes are decided and a done context are not modelled. The staging pool, lending, the read credit class, the lanes, the volume table and the watermark port are shared as with one context and are not modelled. A context takes the lowest free slot. Faults are run one at a time, except the link loss with the SRAM-domain reset, and liveness is checked without faults only.
 
 ### Not run
 
-No testbench case exists yet for the four counterexamples. The scenarios that they need are in Specification 10.5. The lock-client and scheduler models were not run, because neither changed.
+No testbench case exists yet for the six counterexamples. The scenarios that they need are in Specification 10.5, and the case of messages2_no_restore_refusal needs a way to preset an SRAM word first. The lock-client and scheduler models were not run, because neither changed.
