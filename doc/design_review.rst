@@ -722,9 +722,10 @@ The second sweep context was reviewed against the requirements, the
 Specification as built with one context and the plan for two contexts, in
 the same way as the first review, and its rules were then checked in the
 message model with two contexts (Specification, section 10). Rows 13 to 19
-are the review's cases in the order of section 6. Rows 13, 15 and 17 are
-faults of the single-context engine and are covered by cases of the current
-release, and the other rows need the second context. Rows 28 to 33 are the
+are the review's cases, numbered as in section 6. Rows 13 and 17 are faults
+of the single-context engine and are covered by cases of the current
+release, and row 16 is covered for context 0. The other rows need the
+second context. Rows 28 to 33 are the
 counterexamples of the two-context model, each from a variant with one rule
 removed. A case named "to be written" does not exist yet, and the scenario
 that it needs is given in the row.

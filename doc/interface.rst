@@ -614,7 +614,7 @@ other.
      - start
    * - running
      - 6'b000001
-     - halt (to halted, once all locks are released), the end reached (to
+     - halt (to halted, once all its locks are released), the end reached (to
        done), a failed sector (to failed)
    * - halted
      - 6'b000010

@@ -1914,7 +1914,7 @@ holds no request of the halted sweep. Each stripe's lock is released only
 after all writes already sent to that stripe have their WRITE_ACKs. From the
 halt on the watermark no longer moves, because a stripe released during the
 halt may already hold host writes under the old key. The state becomes halted
-when all locks are released. Resume is accepted only then, and locks again
+when all its locks are released. Resume is accepted only then, and locks again
 from the stripe that holds the watermark. Sectors already written under the
 new key are skipped, so no sector is encrypted twice. A halt after a failed
 sweep sector leaves the watermark at or below the failed LBA, and
