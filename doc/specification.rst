@@ -2214,7 +2214,10 @@ watermark, failed LBA, key slots and state, and it runs the steps of section
 5.6 by itself. With ``CONTEXTS`` = 1 the engine is the single-context engine
 of sections 5.1 to 5.8. Context 1's registers then read zero and ignore
 writes, its record is neither read nor written, and ``sweep_running[1]`` and
-``sweep_volume[11:6]`` are driven to zero.
+``sweep_volume[11:6]`` are driven to zero. The sizes of the unit with one
+and with two contexts (section 8.12) are therefore taken from one commit and
+one flow. The growth may be at most a tenth of the sweep engine and lock
+client with one context, with no added block RAM.
 
 Both contexts share one stripe pipeline. The two stripe slots of section 5.6
 are shared, and each carries the tag of the context that took it. The tag
