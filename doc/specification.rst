@@ -4485,14 +4485,15 @@ stripe, except in the wide runs, which have two commands only without a fault.
 The start of a context is modelled only as a start of context 1 on volume 0
 while context 0 sweeps it, and a resume after it. A record that names the
 other context's volume is modelled only as a stale valid record of context 1
-on volume 0, which a core reset restores. Record words other than the watermark, the loss of record
-writes, the order in which SWEEP_CONTROL writes are decided, and a done
-context are left out. The staging pool, lending, the read credit class, the
-lanes, the volume table and the watermark port are shared as with one context
-and are not modelled. A context takes the lowest free slot. The core reset
-runs with one command, the link loss and the SRAM-domain reset run together
-only with single-sector commands, and the halt runs alone, because the larger
-runs did not finish within the limit. Liveness runs without faults only.
+on volume 0, which a core reset restores. Record words other than the
+watermark, the loss of record writes, the order in which SWEEP_CONTROL writes
+are decided, and a done context are left out. The staging pool, lending, the
+read credit class, the lanes, the volume table and the watermark port are
+shared as with one context and are not modelled. A context takes the lowest
+free slot. The core reset runs with one command, the link loss and the
+SRAM-domain reset run together only with single-sector commands, and the halt
+runs alone, because the larger runs did not finish within the limit. Liveness
+runs without faults only.
 
 At a media link loss the message model completes every command in the
 table with LINK_LOST, as section 5.8 states, and a command still waiting for
@@ -4631,17 +4632,17 @@ their rules are now in section 5.
      - the stamp written before the clear lets a second reset revive an old
        entry
 
-The message model was then extended to two sweep contexts (commit
-fd0d7b4). With one context it gives the state counts of the runs above in
-every configuration that finished on 2 threads (``murphi: 15 passed, 0
-failed``). messages_three_cmds and messages_link_loss ran past 300 s on 2
-threads at this load, so they are not shown on this model (run record Murphi Models of the Lock Table, Scheduler
-and Sweep, section Message model with two sweep contexts).
-The two-context runs below were made on that commit with
+The message model was then extended to two sweep contexts (commit fd0d7b4).
+With one context it gives the state counts of the runs above in every
+configuration that finished on 2 threads (``murphi: 15 passed, 0 failed``).
+messages_three_cmds and messages_link_loss ran past 300 s on 2 threads at this
+load, so they are not shown on this model (run record Murphi Models of the
+Lock Table, Scheduler and Sweep, section Message model with two sweep
+contexts). The two-context runs below were made on that commit with
 ``MURPHI_ONLY='^messages2_' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh``
 under ``nice -n 10`` on a machine at a load average of 16 to 20 on 15 cores,
-and ended with ``murphi: 19 passed, 0 failed``. The times below are from
-that run.
+and ended with ``murphi: 19 passed, 0 failed``. The times below are from that
+run.
 
 .. list-table::
    :header-rows: 1
