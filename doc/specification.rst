@@ -150,9 +150,10 @@ given below.
      - sweep engine to scheduler
      - volume of context 0 in bits 5:0 and of context 1 in bits 11:6
 
-Context 1 is not built yet, and the sweep engine drives its bits to zero.
-The scheduler refuses writes to the volume registers of the volume of each
-running context, and lends the sweep pool only while neither context runs.
+With one context built (section 5.9) the sweep engine drives context 1's bits
+to zero. The scheduler refuses writes to the volume registers of the volume of
+each running context, and lends the sweep pool only while neither context
+runs.
 
 1.2 Sector paths
 ----------------
@@ -1450,8 +1451,8 @@ A core reset or board reset clears all slots, the key staging registers, the
 volume registers and the G counters, and a power loss also clears the SRAM.
 Before host I/O resumes, the host must do the following:
 
-1. Wait for LINK_STATE[3] (SRAM client ready), then read STATUS and
-   SWEEP_STATUS.
+1. Wait for LINK_STATE[3] (SRAM client ready), then read STATUS and the
+   SWEEP_STATUS of each context.
 2. Reload each key that a volume uses, with the generation under which it was
    first loaded (KEY_WORD, KEY_GENERATION, KEY_COMMAND), and check KEY_STATUS
    and STATUS. A key that is new to a slot gets a new generation.
@@ -1464,8 +1465,9 @@ Before host I/O resumes, the host must do the following:
    writes its last recorded watermark. Any value at or below the true
    watermark is safe, because the sweep skips sectors already under the new
    key and reads take the key from the metadata.
-5. After a reset with a sweep halted, write SWEEP_CONTROL resume. After a
-   power loss, write SWEEP_VOLUME and SWEEP_END, then start.
+5. After a reset, write SWEEP_CONTROL resume of each context that is
+   halted. After a power loss, write SWEEP_VOLUME and SWEEP_END of each
+   context that was sweeping, then start it.
 
 5 Scheduling, locks and sweep
 =============================
@@ -1544,9 +1546,9 @@ not starved by smaller writes. No command waits for another command while
 it holds slots. A granted write waits only for the host's data, and a granted
 read only for the bridge's data.
 
-The sweep pool is lent to host commands while both sweep contexts are idle.
-Lending is open while neither context runs, shuts when either starts, and
-opens again only when both have stopped. It opens and shuts only between
+The sweep pool is lent to host commands only while neither sweep context
+runs. Lending shuts when either context starts or resumes, and opens again
+only when both have stopped. It opens and shuts only between
 two reservations, so one reservation sees one pool. The sweep takes
 a slot only for a stripe whose drain set is empty (section 5.3, rule 5), and
 no drain set is reported empty until lending is shut and no host command
@@ -1631,7 +1633,7 @@ Its contents are given below.
    * - 0x40010 to 0x40013
      - sweep record of context 0 (section 5.5)
    * - 0x40014 to 0x40017
-     - sweep record of context 1, not yet written
+     - sweep record of context 1, unused with one context (section 5.9)
 
 Other words are unused. A stripe is 8 sectors, stripe = LBA >> 3. The bucket
 of a stripe is stripe[15:0] ^ {volume[5:0], 10'b0}, and way w of a bucket is
@@ -1657,15 +1659,19 @@ at word bucket*4 + w. The entry format is given below.
 An entry is live only when it is valid and its stamp equals the current stamp.
 A stale entry neither blocks a lookup nor occupies a way, so entries from
 before a reset never block or admit an access. An insert takes the lowest way
-that is not live. A bucket holds at most four live entries, two stripes of
-each of two sweep contexts, so an insert always finds a way. An insert that
-finds a live entry of its own stripe is an error. A release writes the entry
+that is not live. A live entry belongs to a stripe slot, and the two stripe
+slots are shared by both sweep contexts (section 5.9), so a bucket holds at
+most two live entries and an insert always finds a way. This holds when the
+stripes of the two contexts fall into one bucket, because their entries
+differ in volume. An insert that finds a live entry of its own stripe is an
+error. A release writes the entry
 with valid cleared, and a release that finds no live entry writes nothing.
 
 The request id of a host lookup is its command tag. The sweep engine's own
-requests use the id as given below, so that the client needs no other field
-to address a second sweep context. Context 1 is not built yet, and its bit is
-always 0.
+requests use the id as given below, so that the client needs no other field to
+address the second sweep context. A lookup and a release find an entry by its
+volume and stripe, never by the stripe or the stripe slot alone, so a release
+never clears an entry of another volume in the same bucket.
 
 .. list-table::
    :header-rows: 1
@@ -1720,32 +1726,45 @@ second reset revive an entry of the old stamp.
 5.5 Sweep record
 ----------------
 
-The sweep record keeps the sweep context in the SRAM so that it survives a
-core reset. Its words are given below.
+Each sweep context keeps a sweep record in the SRAM so that the context
+survives a core reset. Word w of the record of context c is at
+0x40010 + 4c + w. The words are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 10 18 18 54
 
-   * - Address
+   * - Word
+     - Context 0
+     - Context 1
      - Content
-   * - 0x40010
+   * - 0
+     - 0x40010
+     - 0x40014
      - [35:28] 8'h5A when the record is valid, [13:8] state (SWEEP_STATUS
        bits 5:0), [5:0] volume
-   * - 0x40011
+   * - 1
+     - 0x40011
+     - 0x40015
      - watermark
-   * - 0x40012
+   * - 2
+     - 0x40012
+     - 0x40016
      - end (exclusive)
-   * - 0x40013
+   * - 3
+     - 0x40013
+     - 0x40017
      - failed LBA
 
 The words of a start, and word 0 at each change of state, are written through
 the client queue, so a core reset right after a start can come before they
-land and restore the previous record. The watermark word is written through
-the client queue ahead of each
-release and at the end of each write-back after an SRAM-domain reset. The
-record can therefore lag the acknowledged watermark but never runs ahead of
-it, and a core reset resumes from it.
+land and restore the previous record. The record writes of both contexts share
+that queue, and the words of an accepted start or resume are sent before any
+word of a later start or resume of either context. The watermark word is
+written through the client queue ahead of each release and at the end of each
+write-back after an SRAM-domain reset. The record can therefore lag the
+acknowledged watermark but never runs ahead of it, and a core reset resumes
+from it.
 
 Word 0 holds the valid mark and is written after the other words of a
 rewrite. The writes of each rewrite are given below, in order.
@@ -1778,7 +1797,8 @@ rewrite. The writes of each rewrite are given below, in order.
        then goes straight to done.
 
 A start clears the valid mark first, because its words 1 to 3 replace those
-of the previous record, which may be valid for another volume. Without the
+of the previous record of the same context, which may be valid for another
+volume. Without the
 clear, a reset after them would restore the previous volume with the new
 sweep's watermark. A start cut by a core reset is therefore lost as a whole,
 and the host starts it again as after a power loss (section 4.5). A refused
@@ -1791,30 +1811,34 @@ in the middle of its sweep.
 5.6 Sweep
 ---------
 
-The sweep engine runs one sweep context over the LBA range from the volume's
-watermark to SWEEP_END. SWEEP_CONTROL start takes SWEEP_VOLUME, SWEEP_END and
-the volume's VOLUME_WATERMARK into the context and sets running. A start with
+Each sweep context rotates one volume over the LBA range from the volume's
+watermark to its SWEEP_END. This section gives the steps of one context, and
+section 5.9 gives how the two contexts share the engine. SWEEP_CONTROL start
+takes SWEEP_VOLUME, SWEEP_END and the volume's VOLUME_WATERMARK into the
+context and sets running. A start with
 the watermark at or above the end goes straight to done. Resume continues the
 context's own volume and end from its watermark.
 
-A start is refused when the volume in SWEEP_VOLUME has no valid old or new
-key or when SWEEP_END is above its VOLUME_SIZE. A resume is refused for the
-same keys of the context's volume, or when the context's end is above that
-volume's VOLUME_SIZE. A refused start or resume sets SWEEP_STATUS bits 3
+A start is refused when the volume in SWEEP_VOLUME has no valid old or new key
+or when SWEEP_END is above its VOLUME_SIZE. A resume is refused for the same
+keys of the context's volume, or when the context's end is above that volume's
+VOLUME_SIZE. Both are also refused when the other context is not idle on the
+same volume (section 5.9). A refused start or resume sets SWEEP_STATUS bits 3
 (failed) and 4 (refused), sets SWEEP_FAILED_LBA to the watermark it would have
 started from (the VOLUME_WATERMARK of SWEEP_VOLUME for a start, the context's
 watermark for a resume) and sets STATUS[8]. It changes nothing else: the
 context's volume, end, watermark, key slot and sweep record, and SWEEP_STATUS
 bits 2:0 (running, halted, done) and 5 stay as they were. A resume after a
 refused start therefore acts only when the context was halted before the
-start, and then continues the earlier sweep on its own volume and end. After
-a refused start from idle or done the resume is ignored, because the context
-is not halted. SWEEP_VOLUME and SWEEP_END read back the values written, which
+start, and then continues the earlier sweep on its own volume and end. After a
+refused start from idle or done the resume is ignored, because the context is
+not halted. SWEEP_VOLUME and SWEEP_END read back the values written, which
 after a refusal differ from those of the context.
 
-The sweep works on aligned stripes of 8 sectors, at most 2 stripes at a time,
-in LBA order. The first stripe starts at the watermark, which need not be
-aligned. Each stripe goes through these steps:
+A context works on aligned stripes of 8 sectors in LBA order, each in one
+of the two stripe slots, which both contexts share (section 5.9). At most 2
+stripes are therefore in flight in the engine. The first stripe starts at
+the watermark, which need not be aligned. Each stripe goes through these steps:
 
 1. Insert a lock for the stripe through the client.
 2. Wait until the lock's drain set is empty.
@@ -1838,9 +1862,9 @@ request has delivered all its sectors and the WRITE_ACK of its aborted write
 frame has come. A second double-bit error, a tag failure, a key parity error,
 a KEY_ERROR in the metadata, a media error, a committed write answered as
 discarded, an exhausted counter or a second read time-out fails the sweep. The
-other sectors of the in-flight stripes are finished and acknowledged, all
-locks are released, the watermark stays at the failed LBA, SWEEP_FAILED_LBA is
-set and the state becomes halted and failed.
+other sectors of the context's in-flight stripes are finished and
+acknowledged, all its locks are released, its watermark stays at the failed
+LBA, its SWEEP_FAILED_LBA is set and its state becomes halted and failed.
 
 A sweep write frame that ends with abort is answered by the bridge with a
 WRITE_ACK of status 2 (section 2.8), and the sweep engine expects it. The
@@ -1893,26 +1917,29 @@ that wait returns the sector to the wanted state without a new read, and a
 second time-out of the sector fails the sweep. A READ_REQ that gets no
 READ_READY has no time limit.
 
-SWEEP_CONTROL halt stops the sending of sweep writes. Sweep reads already
-requested are granted and their data is discarded, so the bridge holds no
-request of the halted sweep. Each stripe's lock is released only after all
-writes already sent to that stripe have their WRITE_ACKs. From the halt on
-the watermark no longer moves, because a stripe released during the halt may
-already hold host writes under the old key. The state becomes halted when all
-locks are released. Resume is accepted only then, and locks again from the
-stripe that holds the watermark. Sectors already written under the new key
-are skipped, so no sector is encrypted twice. A halt after a failed sweep
-sector leaves the watermark at or below the failed LBA, and SWEEP_FAILED_LBA
-names the sector. A failure that is being finished when the halt lands ends
-in halted and failed, and a halt after the sweep has finished or failed is
-ignored. After a halt SWEEP_STATUS therefore reads halted (0x2) or done
-(0x4), and halted and failed (0xA) only when a sector of the range can fail. The models found that a watermark still advancing after
-the halt could pass a host write of the old key.
+SWEEP_CONTROL halt stops the sending of the context's sweep writes. Its sweep
+reads already requested are granted and their data is discarded, so the bridge
+holds no request of the halted sweep. Each stripe's lock is released only
+after all writes already sent to that stripe have their WRITE_ACKs. From the
+halt on the watermark no longer moves, because a stripe released during the
+halt may already hold host writes under the old key. The state becomes halted
+when all its locks are released. Resume is accepted only then, and locks again
+from the stripe that holds the watermark. Sectors already written under the
+new key are skipped, so no sector is encrypted twice. A halt after a failed
+sweep sector leaves the watermark at or below the failed LBA, and
+SWEEP_FAILED_LBA names the sector. A failure that is being finished when the
+halt lands ends in halted and failed, and a halt after the sweep has finished
+or failed is ignored. After a halt SWEEP_STATUS therefore reads halted (0x2)
+or done (0x4), and halted and failed (0xA) only when a sector of the range can
+fail. The models found that a watermark still advancing after the halt could
+pass a host write of the old key.
 
-On a media link loss the sweep keeps its locks, stops, and waits for the next
-SESSION_READY. It then processes its in-flight stripes again from the
-watermark without host action. A core reset clears the sweep context. When the
-SRAM client is ready, the sweep engine reads the record. If the record is
+On a media link loss every context keeps its locks, stops, and waits for the
+next SESSION_READY. Each then processes its in-flight stripes again from its
+own watermark without host action. A core reset clears both sweep contexts.
+When the SRAM client is ready, the sweep engine reads the record of context
+0 and then that of context 1, and enters each as follows, unless section 5.9
+refuses it. If the record is
 valid, SWEEP_VOLUME, SWEEP_END, SWEEP_FAILED_LBA and the volume's watermark
 are restored from it, and a record that shows running is entered as halted.
 A record that shows halted, done or halted and failed is entered in that
@@ -1932,14 +1959,15 @@ The core side keeps every request until its answer has arrived and sends
 nothing until the SRAM side reports its restart (section 5.4). It then runs
 the steps below.
 
-1. The write-back sends one insert under the new stamp for each stripe whose
-   insert answer the sweep holds, and ends when all of them have been
-   answered.
+1. The write-back sends one insert under the new stamp for each stripe slot
+   whose insert answer the sweep holds, with the volume of the context that
+   holds the slot, in stripe-slot order, and ends when all of them have
+   been answered.
 2. LINK_STATE[3] and STATUS[10] are set, and every LOOKUP and INSERT without
    an answer is sent again in its first order, ahead of any new request.
-3. The sweep engine writes the sweep record's watermark word as its first
-   own request, when the sweep context is live (not idle, or a valid record
-   was restored) and no core-reset restore is running.
+3. The sweep engine writes the watermark word of each live context's
+   record (not idle, or a valid record was restored) as its first own
+   requests, context 0 first, when no core-reset restore is running.
 
 RELEASE has no answer. A release lost in the flush leaves only a stale entry,
 which the new stamp makes harmless. Until step 3 the record keeps its last
@@ -2183,6 +2211,172 @@ command, until the next SESSION_READY. It then runs normally, because the
 media link is usually only retraining. The bridge settles all earlier writes
 before SESSION_READY, so no write from before the loss can land after the
 sweep has passed its sector.
+
+5.9 Sweep contexts
+------------------
+
+The sweep engine holds two sweep contexts, 0 and 1, so that two volumes can
+be rotated at once. Parameter ``CONTEXTS`` of ``sweep_engine`` (1 or 2,
+default 2) sets how many are built. Each context has its own register set
+(section 7), its own sweep record (section 5.5), and its own volume, end,
+watermark, failed LBA, key slots and state, and it runs the steps of section
+5.6 by itself. With ``CONTEXTS`` = 1 the engine is the single-context engine
+of sections 5.1 to 5.8. Context 1's registers then read zero and ignore
+writes, its record is neither read nor written, and ``sweep_running[1]`` and
+``sweep_volume[11:6]`` are driven to zero. The sizes of the unit with one
+and with two contexts (section 8.12) are therefore taken from one commit and
+one flow. The growth may be at most a tenth of the sweep engine and lock
+client with one context, with no added block RAM.
+
+Both contexts share one stripe pipeline. The two stripe slots of section 5.6
+are shared, and each carries the tag of the context that took it. The tag
+selects the context's volume, watermark, key slots and record wherever a
+stripe slot acts, so the shell sees the volume of the slot's context on
+``held_volume``, ``se_volume`` and the sweep READ_GRANT. The lock-entry
+format, the sweep read ids (64 + 2e + n), the drain interfaces, the sweep
+staging pool, the read credit class and the sweep's share of the lanes are
+those of one context and are shared.
+
+A context is idle while its SWEEP_STATUS bits 2:0 are zero. A refused start
+from idle leaves it idle. A done context is not idle.
+
+5.9.1 Stripe-slot hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stripe slot is free from the release of its lock until its next insert. A
+context wants a slot while it runs, is neither halting nor failing, and its
+next stripe starts below its end. A free slot is handed out as follows.
+
+1. When one context wants a slot, it takes it, so a context that runs alone
+   can hold both slots.
+2. When both contexts want a slot, the free slot goes to the context that
+   holds fewer slots.
+3. When both hold equally many, it goes to the context that did not take
+   the previous slot. The first such tie after a core reset goes to context
+   0.
+
+The context takes the lower free slot. The slot's ``held_valid`` bit is low
+for at least one cycle between a release and the next insert, so the scheduler
+drops the old drain set before it takes the new one, also when the slot passes
+to a context of another volume. When both contexts have work, each therefore
+holds one slot from the first release on, and neither waits behind two stripes
+of the other. A context that starts while the other holds both slots shows
+running at once and takes its first slot at the other's next release, at most
+one stripe time (section 8.11) later while no host command overlaps that
+stripe. The release of a slot reaches the client ahead of the other context's
+insert into it, because both go through the one request port in order.
+
+5.9.2 Two contexts on one volume
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two contexts never work on one volume. The lock table finds an entry by its
+volume and stripe, so a second context's insert of a stripe would take the
+first context's way, the first context's release would clear it, and a host
+write could pass before the second context's sweep write of the same
+sector. The engine therefore refuses the following:
+
+* a start, when the other context is not idle and its volume equals
+  SWEEP_VOLUME,
+* a resume, when the other context is not idle and its volume equals the
+  context's own,
+* a valid record of context 1 restored after a core reset, when context 0,
+  as restored just before it, is not idle and has the same volume.
+
+A refused start or resume has the effect of every refusal of section 5.6.
+SWEEP_STATUS ORs 6'b011000, SWEEP_FAILED_LBA is set to the watermark that the
+start or resume would have used, STATUS[8] is set, and nothing else of
+either context changes. A refused record enters failed. Context 1 takes the
+record's volume, end, watermark and failed LBA, SWEEP_STATUS reads 6'b011010,
+SWEEP_FAILED_LBA reads the record's watermark and STATUS[8] is set. Its
+record is not rewritten, and the volume's VOLUME_WATERMARK is left to
+context 0. Both contexts are then not idle on one volume, so a resume of
+either is refused. The host recovers by starting context 1 on another
+volume with valid keys (a start with SWEEP_END at or below its watermark
+goes straight to done) and then resuming context 0.
+
+SWEEP_CONTROL writes reach the engine one at a time on the register bus.
+A start or resume is decided before the next SWEEP_CONTROL write of either
+context is acted on, so the check of the second sees the first context
+running. The words of a start are sent before those of any later start
+(section 5.5), so a restored record names the volume of the other context
+only when record words were lost or the SRAM holds words that the engine
+did not write in that order, such as its contents after a power loss. A
+done context keeps its volume from the other context until it is started on
+another volume.
+
+5.9.3 Halt, failure, done and link loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A halt, failure or done of one context never stops, stalls or reorders the
+other. The halted or failing context stops only its own sweep writes,
+discards only its own read data, releases only its own locks and frees its
+stripe slots to the other context as each release is sent. The other
+context's locks, messages and watermark go on as before, and nothing of it
+waits for the halted one beyond the shared resources listed below. The
+watermark hold of a halt applies only to the halted context's volume.
+
+A media link loss stops both contexts. Each keeps its locks and its stripe
+slots, and at the next SESSION_READY each reads its own in-flight stripes
+again from its own watermark. A halt or failure in progress at the loss
+goes on as section 5.6 states. The SRAM-domain
+write-back inserts the held stripes of both contexts (section 5.6), and a
+core reset restores both records, each entering as halted when it shows
+running.
+
+5.9.4 Where the contexts meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcome wherever the two contexts meet on one resource is given below.
+Where the order is free, either order may be seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Resource
+     - Outcome
+   * - Stripe slot
+     - handed out as above. A slot belongs to one context from its insert
+       to its release.
+   * - Staging sweep pool (slots 18 to 23)
+     - one pool for both. A free pool slot goes to a wanted sector of either
+       stripe slot, and the order between the stripe slots is free. Each
+       pool slot is freed as in section 5.1, so a halted context's slots
+       come back as its discarded frames end.
+   * - Read credit class 2 and READ_REQ ids
+     - one class for both. The ids differ by stripe slot, READ_READYs come in
+       any order, and the order of the two contexts' frames at the bridge is
+       free.
+   * - Lock-table client queue
+     - one request port for host lookups and both contexts' inserts,
+       releases and record writes. The order between the contexts is free,
+       and that one order defines every drain set (section 5.3). Within a
+       context the order of sections 5.5 and 5.6 holds.
+   * - Bucket
+     - the stripes of the two volumes can share a bucket. Each takes its
+       own way, at most two sweep entries are live in one bucket, and a
+       lookup or a release matches only the entry of its own volume.
+   * - Host command
+     - held only by a lock of its own volume, and in the drain set only of
+       such a lock
+   * - Volume table
+     - a start or resume reads the volume registers through one port, in
+       the order in which starts and resumes are decided. Writes to the
+       volume registers of each running context's volume are refused.
+   * - Watermark update port
+     - one port for both. The updates of one context keep their order, and
+       the order between contexts is free. They never write one volume.
+   * - Encrypt and decrypt lanes
+     - the sweep's share of the two lanes serves sectors of both contexts,
+       each with its own context's volume and key slots, in a free order
+   * - Media writes and WRITE_ACKs
+     - class 2 for both, identified by stripe slot, in any order
+   * - Counters and STATUS[8]
+     - counter 2 counts the sectors of both contexts, and STATUS[8] is set
+       by either context
+   * - Slot lending
+     - the sweep pool is lent only while neither context runs. It shuts
+       when either starts and opens when both have stopped.
 
 6 Clocks and resets
 ===================
@@ -2488,18 +2682,18 @@ is in reset. The effect of a reset of one domain alone is given below.
      - First cycle after the reset ends
    * - core
      - In-flight table, staging contents, key slots, key staging registers
-       and mask, volume registers, G counters, registers, counters and the
-       sweep context are cleared.
+       and mask, volume registers, G counters, registers, counters and both
+       sweep contexts are cleared.
      - Both links are held in TRAIN, so the host and the bridge see a link
        loss. All core FIFOs of the endpoints and the SRAM client are emptied
        on both sides. The SRAM client restarts with a new stamp. The QSPI
        target drops writes (STATUS[0] is set once the core is back) and reads
        return all ones.
      - The core starts from reset values. The links train again. When the
-       SRAM client is ready the sweep record is read back and a media session
-       is opened. A host command that arrives before SESSION_READY waits for
-       it (section 5.8). A QSPI access whose delivery edge comes after the
-       handshake has left reset is served.
+       SRAM client is ready both sweep records are read back and a media
+       session is opened. A host command that arrives before SESSION_READY
+       waits for it (section 5.8). A QSPI access whose delivery edge comes
+       after the handshake has left reset is served.
    * - SRAM
      - The client pipeline and pin stage are reset. No new SRAM access
        starts, and a write already started completes with its data, so no
@@ -2671,6 +2865,11 @@ given below.
      - RO
      - LBA of the failed sector, or the watermark of a refused start or
        resume
+   * - 0x220 to 0x230
+     - SWEEP_VOLUME to SWEEP_FAILED_LBA of context 1
+     - as above
+     - the registers of context 1, each 0x20 above that of context 0. With
+       one context they read zero and ignore writes.
    * - 0x300 to 0x32C
      - COUNTER_LOW[0..11]
      - RO
@@ -2684,10 +2883,13 @@ given below.
      - cipher
      - G write counters and limits (section 4.4)
 
-The generation of a volume's key is that of the slot, held by the key store. The
-VOLUME registers of the swept volume and SWEEP_VOLUME and SWEEP_END ignore
-writes while the sweep is running. SWEEP_CONTROL acts only when one bit is
-set. Start acts when the sweep is not running, halt when it is running and
+The generation of a volume's key is that of the slot, held by the key store.
+The registers 0x200 to 0x210 are those of sweep context 0, and the sweep
+engine decodes its window from ``ctl_addr[7:0]``. The other addresses of
+that window read zero and ignore writes. The VOLUME registers of a
+running context's volume, and that context's SWEEP_VOLUME and SWEEP_END,
+ignore writes while it runs. SWEEP_CONTROL acts only when one bit is set.
+Start acts when its context is not running, halt when it is running and
 resume when it is halted. The STATUS bits are given below. An event in the
 same cycle as a write that clears its bit leaves the bit set.
 
@@ -2715,7 +2917,8 @@ same cycle as a write that clears its bit leaves the bit set.
    * - 7
      - the media link was lost
    * - 8
-     - the sweep entered halted
+     - a sweep context entered halted or failed, or refused a start, a
+       resume or a restored record
    * - 9
      - a G write counter was exhausted
    * - 10
@@ -2757,7 +2960,8 @@ years, so the host takes differences of successive reads modulo 2^48.
    * - 1
      - host write sectors stored (WRITE_ACK status 0)
    * - 2
-     - sweep sectors acknowledged, written or skipped (section 5.6)
+     - sweep sectors of both contexts acknowledged, written or skipped
+       (section 5.6)
    * - 3
      - staging ECC errors corrected
    * - 4
@@ -3549,6 +3753,14 @@ draining. One overlapping 8-sector read costs up to 80 + 2.6 + 8 x 7.68 =
 1.2 Gb/s as long as fewer than about 58 % of the stripes meet an overlapping
 host command while locked. Host traffic spread over a volume meets far fewer.
 
+Two contexts share the same two stripe slots, the same pool and the same
+lane share, so together they keep the 1.49 Gb/s above. When both have work
+each holds one slot (section 5.9), and each then sweeps
+262,144 bits / 353 us = 0.74 Gb/s, against the 0.5 Gb/s required of each
+context beside 2.0 Gb/s of host traffic. A context whose stripe drains
+behind overlapping host writes slows only itself, because the freed slots
+of the other context stay with the other context while it holds fewer.
+
 8.12 Floorplan
 --------------
 
@@ -4190,12 +4402,16 @@ than 300 s fails. The models are listed below.
    * - ``models/murphi/messages.m``
      - host commands in arrival order, the in-flight table with the overlap
        rule, the lock check, the lock client as one ordered queue with
-       in-order answers, a sweep context with two stripes in flight, the
-       watermark and its SRAM record, a bridge that stores writes in any
-       order, the media session with epochs, and four faults (core reset,
-       SRAM-domain reset with the write-back, media link loss, halt with
-       resume). Every link is a FIFO of messages, and a message that the
-       receiving state does not expect is an error.
+       in-order answers, one or two sweep contexts sharing two stripe
+       slots with the hand-off of section 5.9, lock entries found by volume
+       and stripe in shared buckets, each context's watermark and SRAM
+       record, a bridge that stores writes in any order, the media session
+       with epochs, and five faults (core reset, SRAM-domain reset with the
+       write-back, media link loss, halt with resume, and a start on a
+       volume that the other context sweeps), with a stale record of that
+       volume as an option. Every link is a FIFO of
+       messages, and a message that the receiving state does not expect is
+       an error.
    * - ``models/murphi/lock_client.m``
      - the lock client in the SRAM clock, one rule per cycle: request FIFO,
        issue stage, 6-stage read pipe, 3-stage write pipe, 4-way buckets,
@@ -4229,6 +4445,16 @@ collide.
      - 2 stripes of 1 sector
      - 2
      - sectors 0, 1, and 0 to 1
+   * - messages, two contexts
+     - volume 0 of 2 stripes of 1 sector swept by context 0, volume 1
+       swept by context 1 over 1 stripe, stripe 0 of both volumes in one
+       bucket of 2 ways
+     - 2, tag t on volume t mod 2 (1 for the core reset)
+     - sectors 0, 1, and 0 to 1 of volume 0, sector 0 of volume 1
+   * - messages, two contexts, wide
+     - as above, with volume 1 also of 2 stripes swept by context 1
+     - 2 for no fault, 1 with a fault
+     - sectors 0, 1, and 0 to 1 of either volume
    * - lock_client
      - 3 stripes in 2 buckets of 4 ways, stripes 0 and 1 swept
      - 2 writes
@@ -4246,7 +4472,12 @@ under the new key with no old-key write still able to land, that no sector is
 encrypted twice, that client answers come back in request order and that
 nothing but the write-back is served after a restart until it ends. The
 message model also checks that a host read returns the last write before it
-in arrival order and that the SRAM record never runs ahead of the sweep. The
+in arrival order and that the SRAM record never runs ahead of the sweep.
+With two contexts it checks these per volume and per context, and it also
+checks that a sweep response is taken only by the stripe that its slot
+holds, that an insert never meets a live entry of its own volume and stripe
+or a full bucket, and that a context that wants a slot and holds none never
+sees the other take its second slot. The
 client model checks that a lookup sees the table as the request order leaves
 it. rumur's deadlock check runs on every configuration, and liveness on
 messages_liveness, lock_client, sched_pipe and sched_pipe_media_loss_live
@@ -4267,7 +4498,7 @@ client's order.
 10.2 What the models leave out
 ------------------------------
 
-The message model leaves out more than one volume or sweep context, more
+With one context the message model leaves out more than one volume, more
 than 4 sectors, commands of more than 2 sectors, tag reuse, the host link
 (arrival is the host's send, grants are folded into the write issue and the
 host link never drops), READ_READY, READ_GRANT and staging slots, per-sector
@@ -4276,6 +4507,23 @@ tags, media and ECC errors, never-written sectors and the sweep failure halt.
 It never injects two faults in one run, because such runs did not finish
 within the limit. The core reset is therefore checked with one command in
 the wide geometry and two in the narrow one.
+
+With two contexts the model keeps everything above and leaves out more. It has
+3 or 4 swept sectors, single-sector stripes and at most 2 commands, one on
+each volume, so a command meets only its own volume's locks. Context 1 has one
+stripe, except in the wide runs, which have two commands only without a fault.
+The start of a context is modelled only as a start of context 1 on volume 0
+while context 0 sweeps it, and a resume after it. A record that names the
+other context's volume is modelled only as a stale valid record of context 1
+on volume 0, which a core reset restores. Record words other than the
+watermark, the loss of record writes, the order in which SWEEP_CONTROL writes
+are decided, and a done context are left out. The staging pool, lending, the
+read credit class, the lanes, the volume table and the watermark port are
+shared as with one context and are not modelled. A context takes the lowest
+free slot. The core reset runs with one command, the link loss and the
+SRAM-domain reset run together only with single-sector commands, and the halt
+runs alone, because the larger runs did not finish within the limit. Liveness
+runs without faults only.
 
 At a media link loss the message model completes every command in the
 table with LINK_LOST, as section 5.8 states, and a command still waiting for
@@ -4413,6 +4661,121 @@ their rules are now in section 5.
      - section 5.4
      - the stamp written before the clear lets a second reset revive an old
        entry
+
+The message model was then extended to two sweep contexts (commit fd0d7b4).
+With one context it gives the state counts of the runs above in every
+configuration that finished on 2 threads (``murphi: 15 passed, 0 failed``).
+messages_three_cmds and messages_link_loss ran past 300 s on 2 threads at this
+load, so they are not shown on this model (run record Murphi Models of the
+Lock Table, Scheduler and Sweep, section Message model with two sweep
+contexts). The two-context runs below were made on that commit with
+``MURPHI_ONLY='^messages2_' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh``
+under ``nice -n 10`` on a machine at a load average of 16 to 20 on 15 cores,
+and ended with ``murphi: 19 passed, 0 failed``. The times below are from that
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 16 14
+
+   * - Run
+     - Configuration
+     - States
+     - Time (s)
+   * - messages2_liveness
+     - two contexts, 2 commands, no fault, liveness
+     - 222,309
+     - 14
+   * - messages2_halt
+     - 2 commands, a halt of either context and its resume
+     - 2,268,090
+     - 59
+   * - messages2_sram_reset
+     - 2 commands, SRAM-domain reset with the write-back
+     - 1,652,524
+     - 43
+   * - messages2_link_loss
+     - 2 commands, media link loss
+     - 1,515,648
+     - 38
+   * - messages2_link_sram
+     - 2 single-sector commands, one media link loss and one SRAM-domain
+       reset in one run
+     - 8,332,626
+     - 219
+   * - messages2_core_reset
+     - 1 command, core reset
+     - 857,680
+     - 19
+   * - messages2_start_same
+     - 2 commands on volume 0, a start of context 1 on volume 0 (refused)
+     - 224,366
+     - 5
+   * - messages2_refused_kept
+     - as above, with the refused start taking the volume and entering
+       failed, so only the resume refusal guards
+     - 385,769
+     - 10
+   * - messages2_stale_record
+     - 1 command on volume 0, a stale record of context 1 on volume 0, core
+       reset
+     - 173,235
+     - 4
+   * - messages2_wide
+     - both volumes of 2 stripes, 2 commands, no fault
+     - 2,407,548
+     - 67
+   * - messages2_wide_halt
+     - both volumes of 2 stripes, 1 command, halt and resume
+     - 717,516
+     - 17
+   * - messages2_wide_losses
+     - both volumes of 2 stripes, 1 command, one link loss and one
+       SRAM-domain reset
+     - 4,169,878
+     - 98
+   * - messages2_wide_core
+     - both volumes of 2 stripes, 1 command, core reset
+     - 2,453,815
+     - 58
+
+Each variant below removes one rule of section 5, the fifth two rules, and
+gives its counterexample on one thread. All these rules are new with the
+second context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Fix
+     - Rule
+     - Counterexample without it
+   * - FIX_FEWER_SLOTS
+     - section 5.9.1
+     - context 1 is halted and resumed while context 0 holds a slot, the
+       tie rule alone gives the free slot to context 0, and context 1
+       waits with no slot behind two stripes of context 0
+   * - FIX_RELEASE_BY_VOLUME
+     - section 5.4
+     - the release of context 1's stripe clears context 0's entry in the
+       same bucket, and a host read passes onto context 0's locked stripe
+   * - FIX_WRITEBACK_BOTH
+     - section 5.6, SRAM-domain reset
+     - the write-back restores only context 0's lock, and a host read
+       looked up again passes onto context 1's locked stripe
+   * - FIX_VOLUME_REFUSAL
+     - section 5.9.2
+     - context 1 started on context 0's volume inserts the stripe that
+       context 0 holds, over its live entry
+   * - FIX_RESUME_REFUSAL and FIX_REFUSAL_KEEPS_STATE
+     - section 5.9.2
+     - a refused start of context 1 takes context 0's volume and enters
+       failed, the resume is accepted, and context 1 inserts over context
+       0's live entry
+   * - FIX_RESTORE_REFUSAL
+     - section 5.9.2
+     - a core reset restores a stale record of context 1 on context 0's
+       volume as running, and both insert stripe 0
 
 The scheduler model was run on the RTL of commit a561a34, and its results
 are those of the same run record, section Scheduler action pipeline model.
@@ -4619,6 +4982,30 @@ Each is stated in the section given.
    * - A read is requested whole once no older ordered write is open, which
        is stricter than the per-sector issue of section 5.2 (RTL)
      - 5.2
+   * - Two shared stripe slots. A free slot goes to the context that holds
+       fewer, a tie to the context that did not take the previous slot,
+       context 0 first after a core reset, and a context wants a slot only
+       while it runs, is not halting or failing and has a stripe left
+     - 5.9.1
+   * - A lookup and a release match the volume and the stripe, so two
+       volumes can share a bucket
+     - 5.4
+   * - The write-back inserts the held stripe slots of both contexts, each
+       with its context's volume, and then writes the watermark word of
+       each live context, context 0 first
+     - 5.6
+   * - A start, a resume or a restored record is refused while the other
+       context is not idle on the same volume, and a done context is not
+       idle
+     - 5.9.2
+   * - A sweep response is identified by its stripe slot, and a slot is
+       released only after every write sent for it is acknowledged, so a
+       slot's next stripe, of either context, never takes an earlier
+       response
+     - 5.6, 5.9.1
+   * - The halt's release and watermark hold apply to the halted context
+       alone
+     - 5.9.3
 
 10.5 Testbench cases
 --------------------
@@ -5014,6 +5401,49 @@ frame can reach. g_nonce_below_checkpoint shows the check at work. The
 checker that saw only the final image passed the same log, because every
 reused nonce belongs to a sector that was written again.
 
+The counterexamples of the two-context model need the cases below, which are
+not yet in ``tests/cases``. Each runs on the two-context engine. Volume 0
+and volume 1 hold the swept ranges, and the stripes named share a bucket
+where the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - From
+     - Scenario
+   * - messages2_no_fewer_slots
+     - context 0 sweeps three or more stripes of volume 0 with late
+       acknowledgements, and context 1 is halted and resumed on volume 1
+       while context 0 holds one slot. Context 1's next insert must come
+       before context 0's next insert, and each context must keep one slot
+       from then on.
+   * - messages2_no_release_by_volume
+     - context 0 sweeps LBAs 0x2000 to 0x2007 of volume 0 and context 1 LBAs
+       0 to 7 of volume 1, which share bucket 0x400. Context 0's read of
+       LBA 0x2003 is held 200 us at the bridge, so context 1 finishes and
+       releases first. A host write to LBA 0x2003 of volume 0 sent after
+       that release must wait for context 0's release and end under the new
+       key.
+   * - messages2_no_writeback_both
+     - both contexts hold a lock on a stripe of their own volume, the SRAM
+       domain is reset for 2 us, and in the first cycle after the reset a
+       host write is sent to each locked stripe. Both writes must wait for
+       their context's release.
+   * - messages2_no_volume_refusal, messages2_no_resume_refusal
+     - context 0 runs on volume 0 and a start of context 1 on volume 0 is
+       written. SWEEP_STATUS of context 1 must read 0x18 with
+       SWEEP_FAILED_LBA at volume 0's watermark, context 0 must finish its
+       sweep with a host write on its locked stripe, and a resume of
+       context 1 must be ignored.
+   * - messages2_no_restore_refusal
+     - a valid record of context 1 that names volume 0 while context 0's
+       record names volume 0 as running, and a core reset. Context 1 must
+       read 0x1A and context 0 0x2, and a resume of either must be refused
+       until context 1 is started on another volume. The scenario format
+       cannot preset an SRAM word (Appendix A.1), so this
+       case needs such a preset first.
+
 11 Known limitations
 ====================
 
@@ -5076,6 +5506,23 @@ The limitations below are known in the design as built.
      - a READ_REQ that never gets its READ_READY has no time limit, and a
        timed-out staging slot stays unused until its frame ends or the media
        transport reports idle (section 5.6)
+   * - Refused record of context 1
+     - both contexts then refuse a resume, and the host must start context
+       1 on another volume with valid keys before context 0 can resume
+       (section 5.9.2)
+   * - Done context
+     - keeps its volume from the other context until it is started on
+       another volume (section 5.9.2)
+   * - Late sweep frame across contexts
+     - a frame delayed past two read time-outs of one stripe slot can match
+       the id of the slot's next stripe, which may belong to the other
+       context. Its metadata check then fails that context's sweep with
+       KEY_ERROR (section 5.6).
+   * - Two-context model
+     - covers 3 or 4 swept sectors, 2 commands, one context start on a
+       swept volume, a stale record and at most one link loss with one
+       SRAM-domain reset, and leaves out lost record writes, a done context
+       and the decision order of SWEEP_CONTROL writes (section 10.2)
 
 Appendix A Verification formats
 ===============================
@@ -5120,8 +5567,8 @@ A ``#`` starts a comment. The lines are given below.
    * - ``G <lba> <delay_ns decimal>``
      - media bridge latency for the next access of that LBA
    * - ``D``
-     - wait until all host commands have completed and the sweep is idle or
-       halted
+     - wait until all host commands have completed and each sweep context
+       is idle or halted
    * - ``F <lba>``
      - the bridge never sends the frame of the next sweep read (class 2)
        granted for that LBA. The frame counts as sent, so its request id is
@@ -5287,7 +5734,8 @@ A.5 Record file
 
 An optional file ``tests/cases/<name>.record`` lists the sweep record words
 that a case expects at its end, one ``<address> <expect> <mask>`` line in hex
-per word, for addresses 0x40010 to 0x40013 (section 5.5). Lines that start
+per word, for addresses 0x40010 to 0x40017, the records of both contexts
+(section 5.5). Lines that start
 with ``#`` are comments. The SRAM model compares the listed words after every
 write to the record and counts each word that differs under its mask as an
 SRAM error, so the words left at the end of the run must match, and a record
