@@ -1,7 +1,9 @@
 // ============================================================================
 // sweep_engine.v : key rotation sweep and the lock-table request order
 // ============================================================================
-module sweep_engine (
+module sweep_engine #(
+    parameter CONTEXTS = 2
+) (
     input  wire         clk_core,
     input  wire         arst_core_n,
 
@@ -32,8 +34,8 @@ module sweep_engine (
     input  wire [31:0]  sv_watermark,
     output reg          wm_valid,
     input  wire         wm_ready,
-    output wire [5:0]   wm_volume,
-    output wire [31:0]  wm_value,
+    output reg  [5:0]   wm_volume,
+    output reg  [31:0]  wm_value,
     output wire [1:0]   sweep_running,
     output wire [11:0]  sweep_volume,
 
@@ -44,9 +46,9 @@ module sweep_engine (
     output reg  [1:0]   se_stripe,
     output reg  [2:0]   se_index,
     output reg  [4:0]   se_slot,
-    output wire [5:0]   se_volume,
+    output reg  [5:0]   se_volume,
     output reg  [31:0]  se_lba,
-    output wire [6:0]   se_key_slot,
+    output reg  [6:0]   se_key_slot,
 
     // host lock checks and their answers
     input  wire         lk_valid,
@@ -100,7 +102,7 @@ module sweep_engine (
     output reg          sq_ok,
     output reg  [4:0]   sq_slot,
     output reg  [31:0]  sq_lba,
-    output wire [5:0]   sq_volume,
+    output reg  [5:0]   sq_volume,
     input  wire         sr_valid,
     output wire         sr_ready,
     input  wire [7:0]   rr_id,
@@ -186,34 +188,44 @@ module sweep_engine (
     integer t;
     integer u;
     integer v;
+    integer c;
 
     // ========================================================================
-    // Sweep context
+    // Sweep contexts
     // ========================================================================
-    reg  [5:0]  state;
-    reg         running;
-    reg  [5:0]  volume;
-    reg  [31:0] end_lba;
-    reg  [31:0] failed_lba;
-    reg  [31:0] mark;
-    reg  [31:0] next_lba;
-    reg  [6:0]  new_slot;
-    reg         halting;
-    reg         failing;
-    reg  [5:0]  set_volume;
-    reg  [31:0] set_end;
-    reg         record_valid;
+    // Context 1 exists only with CONTEXTS = 2. With one context its
+    // registers are never written and keep their reset values.
+    localparam [1:0] LIVE = (CONTEXTS == 2) ? 2'b11 : 2'b01;
+
+    reg  [5:0]  state        [0:1];
+    reg  [1:0]  running;
+    reg  [5:0]  volume       [0:1];
+    reg  [31:0] end_lba      [0:1];
+    reg  [31:0] failed_lba   [0:1];
+    reg  [31:0] watermark    [0:1];
+    reg  [31:0] next_lba     [0:1];
+    reg  [6:0]  new_slot     [0:1];
+    reg  [1:0]  halting;
+    reg  [1:0]  failing;
+    reg  [5:0]  set_volume   [0:1];
+    reg  [31:0] set_end      [0:1];
+    reg  [1:0]  record_valid;
     reg  [3:0]  se_entry;
 
-    // context 1 is not built yet and stays inactive
-    assign sweep_running = {1'b0, running};
-    assign sweep_volume  = {6'd0, volume};
-    assign se_volume     = volume;
-    assign se_key_slot   = new_slot;
-    assign wm_volume     = volume;
-    assign wm_value      = mark;
+    wire [1:0] active  = running;
+    wire [1:0] writing = running & ~halting;
+    wire [1:0] reading = running & ~halting & ~failing;
 
-    // stripes
+    // context 0's watermark under its single-context name, which the
+    // testbench's progress check reads
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] mark = watermark[0];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign sweep_running = running;
+    assign sweep_volume  = {volume[1], volume[0]};
+
+    // stripes, each tagged with the context that inserted it
     reg  [1:0]  stripe_phase [0:1];
     reg  [28:0] stripe_number [0:1];
     reg  [31:0] stripe_first [0:1];
@@ -228,13 +240,29 @@ module sweep_engine (
     reg  [1:0]  read_epoch;
     reg  [1:0]  epoch_flip;
     reg  [1:0]  stripe_held;
+    reg  [1:0]  stripe_context;
+    reg  [5:0]  stripe_volume [0:1];
+    reg  [1:0]  stripe_passed;
+
+    wire [1:0] stripe_writing = {writing[stripe_context[1]], writing[stripe_context[0]]};
+    wire [1:0] stripe_reading = {reading[stripe_context[1]], reading[stripe_context[0]]};
+    wire [1:0] stripe_stopping = {!reading[stripe_context[1]], !reading[stripe_context[0]]};
+    wire [1:0] stripe_halting = {halting[stripe_context[1]], halting[stripe_context[0]]};
+
+    reg  [1:0] context_idle_stripes;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            context_idle_stripes[c] = !((stripe_phase[0] != STRIPE_FREE) && (stripe_context[0] == c[0])) &&
+                                      !((stripe_phase[1] != STRIPE_FREE) && (stripe_context[1] == c[0]));
+    end
 
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_held
             if (g < 2) begin : g_used
                 assign held_valid[g]          = stripe_held[g];
-                assign held_volume[6*g +: 6]  = volume;
+                assign held_volume[6*g +: 6]  = stripe_volume[g];
                 assign held_stripe[29*g +: 29] = stripe_number[g];
             end else begin : g_spare
                 assign held_valid[g]          = 1'b0;
@@ -341,18 +369,18 @@ module sweep_engine (
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            sq_ok   <= 1'b0;
-            sq_slot <= 5'd0;
-            sq_lba  <= 32'd0;
+            sq_ok     <= 1'b0;
+            sq_slot   <= 5'd0;
+            sq_lba    <= 32'd0;
+            sq_volume <= 6'd0;
         end else begin
-            sq_ok   <= (rq_id[7:2] == 6'b010000) && (rq_id[1] == read_epoch[query_stripe]) &&
-                       frame_ok[{query_stripe, query_sector}];
-            sq_slot <= FIRST_SWEEP_SLOT + {2'd0, query_slot};
-            sq_lba  <= {stripe_number[query_stripe], query_sector};
+            sq_ok     <= (rq_id[7:2] == 6'b010000) && (rq_id[1] == read_epoch[query_stripe]) &&
+                         frame_ok[{query_stripe, query_sector}];
+            sq_slot   <= FIRST_SWEEP_SLOT + {2'd0, query_slot};
+            sq_lba    <= {stripe_number[query_stripe], query_sector};
+            sq_volume <= stripe_volume[query_stripe];
         end
     end
-
-    assign sq_volume = volume;
 
     // ========================================================================
     // Lock-table requests
@@ -361,7 +389,7 @@ module sweep_engine (
     // so they keep their order among themselves.
     reg        own_valid;
     reg  [2:0] own_op;
-    reg  [1:0] own_id;
+    reg  [2:0] own_id;
     reg  [35:0] own_data;
     reg        prefer_host;
     reg        epoch_pending;
@@ -437,8 +465,8 @@ module sweep_engine (
                 end else if (own_take) begin
                     lc_req_valid        <= 1'b1;
                     lc_req_op           <= own_op;
-                    lc_req_id           <= {3'd0, own_id};
-                    lc_req_volume       <= volume;
+                    lc_req_id           <= {2'd0, own_id};
+                    lc_req_volume       <= stripe_volume[own_id[0]];
                     lc_req_stripe_first <= stripe_number[own_id[0]];
                     lc_req_span         <= 1'b0;
                     lc_req_data         <= own_data;
@@ -464,7 +492,7 @@ module sweep_engine (
         .flush     (1'b0),
         .push      (answer_for_scheduler),
         .push_data ({answer_insert, lc_rsp_id, lc_rsp_locked, answer_insert ? lc_rsp_id[1:0] : lc_rsp_lock,
-                     volume, answer_insert ? stripe_number[lc_rsp_id[0]] : 29'd0}),
+                     stripe_volume[lc_rsp_id[0]], answer_insert ? stripe_number[lc_rsp_id[0]] : 29'd0}),
         .full      (),
         .pop       (answer_load),
         .head      (answer_head),
@@ -520,24 +548,57 @@ module sweep_engine (
     // between the writes never pairs a valid mark with words of another
     // sweep. A start first clears the mark, because the old words 1 to 3
     // are overwritten before the new word 0.
-    reg  [3:0] record_dirty;
-    reg        record_clear;
-    reg  [2:0] restore_step;
-    reg        mark_dirty;
+    localparam [3:0] RESTORE_WORDS = (CONTEXTS == 2) ? 4'd8 : 4'd4;
+    localparam [3:0] RESTORE_DONE  = RESTORE_WORDS + 4'd1;
+
+    reg  [3:0] record_dirty [0:1];
+    reg  [1:0] record_clear;
+    reg        record_last;
+    reg  [3:0] restore_step;
+    reg  [1:0] mark_dirty;
+    reg        wm_last;
     reg  [1:0] start_step;
     reg        start_request;
+    reg        start_context;
+    reg  [1:0] start_queued;
+    reg  [1:0] start_queued_resume;
     reg        client_was_ready;
 
-    wire [35:0] record_word_0 = {8'h5A, 14'd0, state, 2'd0, volume};
-    wire        record_busy   = record_clear || (record_dirty != 4'd0);
     wire        restoring;
     wire [1:0]  recover;
+    wire [1:0]  record_busy = {record_clear[1] || (record_dirty[1] != 4'd0),
+                               record_clear[0] || (record_dirty[0] != 4'd0)};
+    wire [1:0]  start_busy  = {start_request && start_context, start_request && !start_context};
 
-    wire control_write  = ctl_valid && ctl_write && (ctl_addr == 8'h08);
+    // Context c owns registers 0x00 + 0x20 * c of the window. With one
+    // context the second set reads 0 and ignores writes.
+    wire ctl_context    = LIVE[1] && ctl_addr[5];
+    wire ctl_window     = (ctl_addr[7:6] == 2'b00) && (LIVE[1] || !ctl_addr[5]);
+    wire control_write  = ctl_valid && ctl_write && ctl_window && (ctl_addr[4:0] == 5'h08);
     wire one_bit        = (ctl_wdata[2:0] == 3'b001) || (ctl_wdata[2:0] == 3'b010) || (ctl_wdata[2:0] == 3'b100);
-    wire want_start     = control_write && one_bit && ctl_wdata[0] && !state[0] && !restoring;
-    wire want_halt      = control_write && one_bit && ctl_wdata[1] && state[0] && !halting && !failing;
-    wire want_resume    = control_write && one_bit && ctl_wdata[2] && state[1] && !restoring;
+
+    reg [1:0] want_start;
+    reg [1:0] want_halt;
+    reg [1:0] want_resume;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1) begin
+            want_start[c]  = LIVE[c] && control_write && (ctl_context == c[0]) && one_bit && ctl_wdata[0] &&
+                             !state[c][0] && !restoring && !start_busy[c] && !start_queued[c];
+            want_halt[c]   = LIVE[c] && control_write && (ctl_context == c[0]) && one_bit && ctl_wdata[1] &&
+                             state[c][0] && !halting[c] && !failing[c];
+            want_resume[c] = LIVE[c] && control_write && (ctl_context == c[0]) && one_bit && ctl_wdata[2] &&
+                             state[c][1] && !restoring && !start_busy[c] && !start_queued[c];
+        end
+    end
+
+    // One volume request is out at a time. A start or resume of the other
+    // context waits for it in its own entry, context 0 first.
+    wire [1:0] start_waiting = start_queued | want_start | want_resume;
+    wire       start_issue   = !start_request && (start_waiting != 2'b00);
+    wire       issue_context = LIVE[1] && !start_waiting[0];
+    wire       issue_resume  = start_queued[issue_context] ? start_queued_resume[issue_context] :
+                                                             want_resume[issue_context];
 
     // ========================================================================
     // Per-cycle work: one event from the transports
@@ -632,10 +693,6 @@ module sweep_engine (
     // ------------------------------------------------------------------------
     // Choices of the cycle
     // ------------------------------------------------------------------------
-    wire active   = running;
-    wire writing  = active && !halting;
-    wire reading  = active && !halting && !failing;
-
     // The lowest decrypted sector to encrypt, with its slot, and the lowest
     // requested sector to grant, each as a one-hot first bit.
     wire [15:0] grant_bits  = is_req & {{8{request[1] == REQ_OPEN && !recovering[1]}},
@@ -699,7 +756,7 @@ module sweep_engine (
                 if (run_mask[k][i])
                     run_high[k] = i[2:0];
             run_ready[k] = (stripe_phase[k] == STRIPE_WORK) && (request[k] == REQ_NONE) && any_want[k] &&
-                           !reads_busy[k] && !recovering[k];
+                           !reads_busy[k] && !recovering[k] && stripe_reading[k];
         end
     end
 
@@ -750,45 +807,65 @@ module sweep_engine (
     wire plain_ok     = plain_plan && (sector[plain_plan_entry] == SEC_PLAIN);
     wire grant_go     = message_free && grant_plan && slot_free && (request[grant_plan_entry[3]] == REQ_OPEN) &&
                         !recovering[grant_plan_entry[3]];
-    wire run_go       = message_free && !grant_go && run_plan && reading &&
+    wire run_go       = message_free && !grant_go && run_plan && stripe_reading[run_plan_stripe] &&
                         (stripe_phase[run_plan_stripe] == STRIPE_WORK) && (request[run_plan_stripe] == REQ_NONE) &&
                         !recovering[run_plan_stripe];
 
-    // The stripe that holds the watermark. Sectors outside a stripe's range
-    // stay in SEC_NONE, so the stripe number alone decides.
-    wire [1:0] mark_here;
+    // The stripe that holds its context's watermark. Sectors outside a
+    // stripe's range stay in SEC_NONE, so the stripe number alone decides.
+    // Each watermark is compared with both stripes, and the tag picks.
+    reg [1:0] mark_hit [0:1];
+    reg [1:0] mark_here;
 
-    assign mark_here[0] = (stripe_phase[0] == STRIPE_WORK) && (mark[31:3] == stripe_number[0]);
-    assign mark_here[1] = (stripe_phase[1] == STRIPE_WORK) && (mark[31:3] == stripe_number[1]);
+    always @* begin
+        for (k = 0; k < 2; k = k + 1) begin
+            for (c = 0; c < 2; c = c + 1)
+                mark_hit[c][k] = (watermark[c][31:3] == stripe_number[k]);
+            mark_here[k] = (stripe_phase[k] == STRIPE_WORK) && mark_hit[stripe_context[k]][k];
+        end
+    end
 
-    // Compares against the watermark and the sweep end, one cycle behind.
-    // A stripe is released only in STRIPE_WORK, which it reaches many
-    // cycles after its range was set.
-    reg  [1:0]  mark_past;
-    reg         next_more;
-    reg  [31:0] next_last;
-    reg         next_settled;
+    // Compares against the sweep end, one cycle behind. A stripe is
+    // released only in STRIPE_WORK, which it reaches many cycles after its
+    // range was set. Only the low bits of a stripe's last sector are kept
+    // from the end, because the stripe number gives the rest.
+    reg  [1:0]  next_more;
+    reg  [2:0]  next_last    [0:1];
+    reg  [1:0]  next_settled;
 
     // The watermark stands still from a halt on, because a stripe released
     // during the halt may already carry host writes under the old key. The
     // step is found one cycle ahead and taken at most every other cycle, so
     // it never acts on a watermark that has just moved. A sector in
     // SEC_DONE stays there until its stripe is released behind the mark.
-    reg  mark_found;
-    reg  mark_moved;
+    reg  [1:0] mark_found;
+    reg  [1:0] mark_moved;
 
-    wire mark_step = mark_found && !mark_moved && active && !halting && !restoring;
+    wire [1:0] mark_step = mark_found & ~mark_moved & active & ~halting & {2{!restoring}};
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            mark_found <= 1'b0;
-            mark_moved <= 1'b0;
+            mark_found <= 2'b00;
+            mark_moved <= 2'b00;
         end else begin
-            mark_found <= (mark_here[0] && sector[{1'b0, mark[2:0]}] == SEC_DONE) ||
-                          (mark_here[1] && sector[{1'b1, mark[2:0]}] == SEC_DONE);
+            for (c = 0; c < 2; c = c + 1)
+                mark_found[c] <= LIVE[c] &&
+                                 ((mark_here[0] && stripe_context[0] == c[0] &&
+                                   sector[{1'b0, watermark[c][2:0]}] == SEC_DONE) ||
+                                  (mark_here[1] && stripe_context[1] == c[0] &&
+                                   sector[{1'b1, watermark[c][2:0]}] == SEC_DONE));
             mark_moved <= mark_step;
         end
     end
+
+    // A stripe is inserted at or above its watermark, which then moves up
+    // one sector at a time, so the step off its last sector marks it passed.
+    wire [1:0] mark_leaves;
+
+    assign mark_leaves[0] = mark_step[stripe_context[0]] && mark_here[0] &&
+                            (watermark[stripe_context[0]][2:0] == stripe_last[0][2:0]);
+    assign mark_leaves[1] = mark_step[stripe_context[1]] && mark_here[1] &&
+                            (watermark[stripe_context[1]][2:0] == stripe_last[1][2:0]);
 
     // a stripe is released when the watermark has passed it, or when a
     // halted or failing sweep has nothing of it outstanding
@@ -796,15 +873,16 @@ module sweep_engine (
 
     always @* begin
         for (k = 0; k < 2; k = k + 1) begin
-            releasable[k] = (stripe_phase[k] == STRIPE_WORK) && !mark_dirty && !record_dirty[1] && !recovering[k] &&
-                            (mark_past[k] ||
-                             ((halting || failing || !active) && request[k] == REQ_NONE && !reads_busy[k] &&
+            releasable[k] = (stripe_phase[k] == STRIPE_WORK) && !mark_dirty[stripe_context[k]] &&
+                            !record_dirty[stripe_context[k]][1] && !recovering[k] &&
+                            (stripe_passed[k] ||
+                             (stripe_stopping[k] && request[k] == REQ_NONE && !reads_busy[k] &&
                               !writes_busy[k] && !(se_valid && se_entry[3] == k[0]) &&
-                              (halting || !(|(is_plain[8*k +: 8])))));
+                              (stripe_halting[k] || !(|(is_plain[8*k +: 8])))));
         end
     end
 
-    assign restoring = (restore_step != 3'd5);
+    assign restoring = (restore_step != RESTORE_DONE);
 
     // ------------------------------------------------------------------------
     // Failures and sweep slots
@@ -838,23 +916,26 @@ module sweep_engine (
     reg  [5:0]  slot_timeout;
     reg  [15:0] sector_timeout;
     reg  [3:0]  timeout_entry;
-    reg  [3:0]  timeout_place;
+    reg  [3:0]  timeout_place [0:1];
+    reg  [1:0]  fail_timeout;
 
     always @* begin
-        sector_timeout = 16'd0;
-        timeout_place  = 4'd0;
+        sector_timeout   = 16'd0;
+        timeout_place[0] = 4'd0;
+        timeout_place[1] = 4'd0;
+        fail_timeout     = 2'b00;
         for (q = 5; q >= 0; q = q - 1) begin
             timeout_entry   = {slot_stripe[q], slot_index[q]};
             slot_timeout[q] = slot_due[q] && slot_owned[q] && !slot_stale[q] && session_open && !media_link_lost &&
                               !(event_read && rr_slot_at == q[2:0]);
             if (slot_timeout[q])
                 sector_timeout[timeout_entry] = 1'b1;
-            if (slot_timeout[q] && slot_again[q])
-                timeout_place = timeout_entry;
+            if (slot_timeout[q] && slot_again[q]) begin
+                timeout_place[stripe_context[slot_stripe[q]]] = timeout_entry;
+                fail_timeout[stripe_context[slot_stripe[q]]]  = 1'b1;
+            end
         end
     end
-
-    wire fail_timeout = |(slot_timeout & slot_again);
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -893,21 +974,34 @@ module sweep_engine (
         end
     end
 
-    wire fail_any = fail_ack || fail_read || fail_write || fail_encrypt || fail_timeout;
+    // each failure belongs to the context of its stripe
+    reg  [1:0] fail_any;
+    reg  [1:0] fail_event;
+    reg  [3:0] fail_place [0:1];
 
-    reg        fail_noted;
-    reg  [3:0] fail_sector;
-    reg        fail_by_timeout;
+    always @* begin
+        for (c = 0; c < 2; c = c + 1) begin
+            fail_event[c] = (fail_encrypt && stripe_context[se_entry[3]] == c[0]) ||
+                            (fail_write   && stripe_context[sf_stripe]   == c[0]) ||
+                            (fail_read    && stripe_context[sr_stripe]   == c[0]) ||
+                            (fail_ack     && stripe_context[sc_stripe]   == c[0]);
+            fail_any[c]   = LIVE[c] && (fail_event[c] || fail_timeout[c]);
+            fail_place[c] = (fail_encrypt && stripe_context[se_entry[3]] == c[0]) ? se_entry :
+                            (fail_write   && stripe_context[sf_stripe]   == c[0]) ? {sf_stripe, sf_sector} :
+                            (fail_read    && stripe_context[sr_stripe]   == c[0]) ? {sr_stripe, sr_sector} :
+                            (fail_ack     && stripe_context[sc_stripe]   == c[0]) ? {sc_stripe, sc_sector} :
+                                                                                    timeout_place[c];
+        end
+    end
 
-    wire [3:0] fail_place = fail_encrypt ? se_entry :
-                            fail_write   ? {sf_stripe, sf_sector} :
-                            fail_read    ? {sr_stripe, sr_sector} :
-                            fail_ack     ? {sc_stripe, sc_sector} : timeout_place;
+    reg  [1:0] fail_noted;
+    reg  [3:0] fail_sector [0:1];
+    reg  [1:0] fail_by_timeout;
 
     // A slot is taken by a grant and kept by a decrypted read. Every other
     // use ends it, and the later uses in a cycle take priority as listed.
     wire [2:0] refused_slot = se_slot[2:0] - FIRST_SWEEP_SLOT[2:0];
-    wire       read_keeps   = read_here && (sr_kind == 2'd0) && writing;
+    wire       read_keeps   = read_here && (sr_kind == 2'd0) && stripe_writing[sr_stripe];
 
     reg [5:0] slot_done;
     reg [3:0] slot_entry;
@@ -917,7 +1011,7 @@ module sweep_engine (
             slot_entry   = {slot_stripe[q], slot_index[q]};
             slot_done[q] = (event_write && sf_slot == q[2:0]) ||
                            (fail_encrypt && refused_slot == q[2:0]) ||
-                           (!writing && is_plain[slot_entry] && !slot_stale[q] &&
+                           (!stripe_writing[slot_stripe[q]] && is_plain[slot_entry] && !slot_stale[q] &&
                             !(se_valid && se_entry == slot_entry)) ||
                            (recover[slot_stripe[q]] && !(se_valid && se_entry == slot_entry)) ||
                            (slot_stale[q] && stale_hold == 3'd0 && rx_idle);
@@ -961,41 +1055,58 @@ module sweep_engine (
             end
     end
 
-    wire stripes_idle = (stripe_phase[0] == STRIPE_FREE) && (stripe_phase[1] == STRIPE_FREE);
-
     // ------------------------------------------------------------------------
     // Releases and inserts, planned one cycle ahead
     // ------------------------------------------------------------------------
     // A plan is taken only when the own register is empty and neither the
     // restore nor the record needs it, and never in the cycle after another
     // release or insert, whose effects the plan has not yet seen.
-    wire restore_wants = (restore_step < 3'd4) && client_ready;
-    wire record_wants  = !restoring && record_busy && !mark_step;
+    wire restore_wants = (restore_step < RESTORE_WORDS) && client_ready;
+    wire record_wants  = !restoring && ((record_busy & ~mark_step) != 2'b00);
+
+    // A free stripe goes to the context that holds fewer stripes, and on a
+    // tie to the one that did not take the last. With a free stripe the
+    // other stripe decides: the context that holds it has more.
+    reg  [1:0] insert_want;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            insert_want[c] = LIVE[c] && reading[c] && next_settled[c] && next_more[c] && !start_busy[c];
+    end
+
+    reg        insert_last;
+    wire       other_taken   = (stripe_phase[!free_stripe] != STRIPE_FREE);
+    wire       fair_context  = other_taken ? !stripe_context[!free_stripe] : !insert_last;
+    wire       insert_choice = LIVE[1] && ((insert_want == 2'b11) ? fair_context : !insert_want[0]);
 
     reg        plan_release;
     reg        plan_insert;
     reg        plan_stripe;
+    reg        plan_context;
     reg  [7:0] plan_mask;
     reg        own_moved;
 
-    wire own_turn   = !own_valid && !own_moved && !restoring && !restore_wants && !record_busy;
-    wire release_go = own_turn && plan_release && !mark_dirty && !recovering[plan_stripe];
-    wire insert_go  = own_turn && !plan_release && plan_insert && reading && !start_request && next_settled;
+    wire own_turn   = !own_valid && !own_moved && !restoring && !restore_wants && (record_busy == 2'b00);
+    wire release_go = own_turn && plan_release && !mark_dirty[stripe_context[plan_stripe]] &&
+                      !recovering[plan_stripe];
+    wire insert_go  = own_turn && !plan_release && plan_insert && insert_want[plan_context];
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             plan_release <= 1'b0;
             plan_insert  <= 1'b0;
             plan_stripe  <= 1'b0;
+            plan_context <= 1'b0;
             plan_mask    <= 8'd0;
             own_moved    <= 1'b0;
         end else begin
             plan_release <= (releasable != 2'b00);
-            plan_insert  <= reading && have_free_stripe && next_settled && next_more && !start_request &&
+            plan_insert  <= (insert_want != 2'b00) && have_free_stripe &&
                             (stripe_phase[!free_stripe] != STRIPE_INSERT);
             plan_stripe  <= (releasable != 2'b00) ? !releasable[0] : free_stripe;
+            plan_context <= insert_choice;
             for (r = 0; r < 8; r = r + 1)
-                plan_mask[r] <= (r[2:0] >= next_lba[2:0]) && (r[2:0] <= next_last[2:0]);
+                plan_mask[r] <= (r[2:0] >= next_lba[insert_choice][2:0]) && (r[2:0] <= next_last[insert_choice]);
             own_moved    <= release_go || insert_go;
         end
     end
@@ -1047,14 +1158,14 @@ module sweep_engine (
             end
             if (event_read && read_current && {sr_stripe, sr_sector} == here && is_grant[k]) begin
                 hit_other   = 1'b1;
-                value_other = value_other | ((sr_kind == 2'd0) ? (writing ? SEC_PLAIN : SEC_WANT) :
+                value_other = value_other | ((sr_kind == 2'd0) ? (stripe_writing[here[3]] ? SEC_PLAIN : SEC_WANT) :
                                              (sr_kind == 2'd3) ? SEC_WANT : SEC_DONE);
             end
             if (event_write && {sf_stripe, sf_sector} == here && is_write[k]) begin
                 hit_other   = 1'b1;
                 value_other = value_other | (sf_outcome[1] ? SEC_WANT : SEC_ACK);
             end
-            if (!writing && is_plain[k] && !(se_valid && se_entry == here)) begin
+            if (!stripe_writing[here[3]] && is_plain[k] && !(se_valid && se_entry == here)) begin
                 hit_other   = 1'b1;
                 value_other = value_other | SEC_WANT;
             end
@@ -1098,14 +1209,20 @@ module sweep_engine (
         end
     end
 
-    wire [31:0] start_mark = (start_step == 2'd1) ? sv_watermark : mark;
-    wire [31:0] start_end  = (start_step == 2'd1) ? set_end : end_lba;
+    wire [31:0] start_mark = (start_step == 2'd1) ? sv_watermark : watermark[start_context];
+    wire [31:0] start_end  = (start_step == 2'd1) ? set_end[start_context] : end_lba[start_context];
+
+    // Two contexts never work on one volume, so a start or resume is
+    // refused while the other context is out of idle on the same volume.
+    wire start_other_busy = LIVE[1] && (state[!start_context][2:0] != 3'b000) &&
+                            (volume[!start_context] == sv_volume);
 
     // the volume answer of a start or resume, checked in the next cycle
     reg        start_answer;
     reg        start_keys_ok;
     reg        start_too_far;
     reg        start_empty;
+    reg        start_same;
     reg [31:0] start_from;
     reg [6:0]  start_slot;
 
@@ -1115,6 +1232,7 @@ module sweep_engine (
             start_keys_ok <= 1'b0;
             start_too_far <= 1'b0;
             start_empty   <= 1'b0;
+            start_same    <= 1'b0;
             start_from    <= 32'd0;
             start_slot    <= 7'd0;
         end else begin
@@ -1123,83 +1241,154 @@ module sweep_engine (
                 start_keys_ok <= sv_old_key[7] && sv_new_key[7];
                 start_too_far <= (start_end > sv_size);
                 start_empty   <= (start_mark >= start_end);
+                start_same    <= start_other_busy;
                 start_from    <= start_mark;
                 start_slot    <= sv_new_key[6:0];
             end
         end
     end
 
-    wire [28:0] new_stripe      = next_lba[31:3];
-    wire [31:0] new_stripe_end  = {next_lba[31:3], 3'b111};
-    wire [31:0] new_last        = (new_stripe_end < end_lba - 32'd1) ? new_stripe_end : end_lba - 32'd1;
+    wire start_refused = !start_keys_ok || start_too_far || start_same;
 
-    always @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n) begin
-            mark_past <= 2'b00;
-            next_more <= 1'b0;
-            next_last <= 32'd0;
-        end else begin
-            mark_past[0] <= (mark > stripe_last[0]);
-            mark_past[1] <= (mark > stripe_last[1]);
-            next_more    <= (next_lba < end_lba);
-            next_last    <= new_last;
-        end
+    // the last sector of the next stripe, from the stripe number and the end
+    reg [31:0] end_last [0:1];
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            end_last[c] = end_lba[c] - 32'd1;
     end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            state          <= STATE_IDLE;
-            running        <= 1'b0;
-            next_settled   <= 1'b0;
-            stripe_held    <= 2'b00;
+            next_more    <= 2'b00;
+            next_last[0] <= 3'd0;
+            next_last[1] <= 3'd0;
+        end else begin
+            for (c = 0; c < 2; c = c + 1) begin
+                next_more[c] <= LIVE[c] && (next_lba[c] < end_lba[c]);
+                next_last[c] <= (next_lba[c][31:3] < end_last[c][31:3]) ? 3'b111 : end_last[c][2:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Failed LBA
+    // ------------------------------------------------------------------------
+    // Each context's failed LBA is loaded from one shared value: the
+    // restored record, a refused start or resume, or a failed sector.
+    // Failed sectors of both contexts in one cycle are formed one after the
+    // other, and a refusal goes first.
+    wire        restore_answer  = lc_rsp_valid && lc_rsp_op == OP_READ && restoring;
+    wire        restore_context = LIVE[1] && lc_rsp_id[2];
+    wire [1:0]  restore_word    = lc_rsp_id[1:0];
+    wire        form_context    = LIVE[1] && !fail_noted[0];
+    wire [3:0]  form_sector     = fail_sector[form_context];
+    wire        refusal         = start_answer && start_refused;
+
+    reg  [1:0]  restore_refused;
+    reg  [1:0]  failed_load;
+    reg  [1:0]  form_taken;
+    reg  [31:0] failed_value;
+
+    always @* begin
+        failed_load = 2'b00;
+        form_taken  = 2'b00;
+        if (restore_answer) begin
+            failed_value = lc_rsp_data[31:0];
+            if ((restore_word == 2'd3 && record_valid[restore_context] && !restore_refused[restore_context]) ||
+                (restore_word == 2'd1 && restore_refused[restore_context]))
+                failed_load[restore_context] = 1'b1;
+        end else if (refusal) begin
+            failed_value               = start_from;
+            failed_load[start_context] = 1'b1;
+        end else begin
+            failed_value = {stripe_number[form_sector[3]], form_sector[2:0]};
+            if (fail_noted != 2'b00) begin
+                failed_load[form_context] = 1'b1;
+                form_taken[form_context]  = 1'b1;
+            end
+        end
+    end
+
+    // watermark updates and record writes, one context at a time
+    wire [1:0] wm_wants       = mark_dirty & ~mark_step;
+    wire       wm_context     = LIVE[1] && ((wm_wants == 2'b11) ? !wm_last : !wm_wants[0]);
+    wire [1:0] record_ready   = record_busy & ~mark_step;
+    wire       record_context = LIVE[1] && ((record_ready == 2'b11) ? !record_last : !record_ready[0]);
+
+    // a restored record of context 1 on the volume of a live context 0
+    wire restore_clash = restore_context && (state[0][2:0] != 3'b000) && (volume[0] == lc_rsp_data[5:0]);
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            running             <= 2'b00;
+            halting             <= 2'b00;
+            failing             <= 2'b00;
+            record_valid        <= 2'b00;
+            restore_refused     <= 2'b00;
+            record_clear        <= 2'b00;
+            mark_dirty          <= 2'b00;
+            next_settled        <= 2'b00;
+            fail_noted          <= 2'b00;
+            fail_by_timeout     <= 2'b00;
+            start_queued        <= 2'b00;
+            start_queued_resume <= 2'b00;
+            for (c = 0; c < 2; c = c + 1) begin
+                state[c]        <= STATE_IDLE;
+                volume[c]       <= 6'd0;
+                end_lba[c]      <= 32'd0;
+                failed_lba[c]   <= 32'd0;
+                watermark[c]    <= 32'd0;
+                next_lba[c]     <= 32'd0;
+                new_slot[c]     <= 7'd0;
+                set_volume[c]   <= 6'd0;
+                set_end[c]      <= 32'd0;
+                record_dirty[c] <= 4'd0;
+                fail_sector[c]  <= 4'd0;
+            end
+            stripe_held      <= 2'b00;
+            stripe_context   <= 2'b00;
+            stripe_passed    <= 2'b00;
             client_was_ready <= 1'b0;
-            volume         <= 6'd0;
-            end_lba        <= 32'd0;
-            failed_lba     <= 32'd0;
-            fail_noted     <= 1'b0;
-            fail_sector    <= 4'd0;
-            fail_by_timeout <= 1'b0;
-            read_epoch     <= 2'b00;
-            epoch_flip     <= 2'b00;
-            mark           <= 32'd0;
-            next_lba       <= 32'd0;
-            new_slot       <= 7'd0;
-            halting        <= 1'b0;
-            failing        <= 1'b0;
-            set_volume     <= 6'd0;
-            set_end        <= 32'd0;
-            record_valid   <= 1'b0;
-            se_entry       <= 4'd0;
-            restore_step   <= 3'd0;
-            record_dirty   <= 4'd0;
-            record_clear   <= 1'b0;
-            mark_dirty     <= 1'b0;
-            start_step     <= 2'd0;
-            start_request  <= 1'b0;
-            own_valid      <= 1'b0;
-            own_op         <= OP_READ;
-            own_id         <= 2'd0;
-            own_data       <= 36'd0;
-            sv_valid       <= 1'b0;
-            sv_volume      <= 6'd0;
-            wm_valid       <= 1'b0;
-            se_valid       <= 1'b0;
-            se_stripe      <= 2'd0;
-            se_index       <= 3'd0;
-            se_slot        <= 5'd0;
-            se_lba         <= 32'd0;
-            smsg_valid     <= 1'b0;
-            smsg_data      <= 96'd0;
-            sector_acked   <= 1'b0;
-            halted         <= 1'b0;
-            protocol_error <= 1'b0;
-            ctl_ack        <= 1'b0;
-            ctl_rdata      <= 32'd0;
+            read_epoch       <= 2'b00;
+            epoch_flip       <= 2'b00;
+            se_entry         <= 4'd0;
+            restore_step     <= 4'd0;
+            record_last      <= 1'b0;
+            wm_last          <= 1'b0;
+            insert_last      <= 1'b0;
+            start_step       <= 2'd0;
+            start_request    <= 1'b0;
+            start_context    <= 1'b0;
+            own_valid        <= 1'b0;
+            own_op           <= OP_READ;
+            own_id           <= 3'd0;
+            own_data         <= 36'd0;
+            sv_valid         <= 1'b0;
+            sv_volume        <= 6'd0;
+            wm_valid         <= 1'b0;
+            wm_volume        <= 6'd0;
+            wm_value         <= 32'd0;
+            se_valid         <= 1'b0;
+            se_stripe        <= 2'd0;
+            se_index         <= 3'd0;
+            se_slot          <= 5'd0;
+            se_lba           <= 32'd0;
+            se_volume        <= 6'd0;
+            se_key_slot      <= 7'd0;
+            smsg_valid       <= 1'b0;
+            smsg_data        <= 96'd0;
+            sector_acked     <= 1'b0;
+            halted           <= 1'b0;
+            protocol_error   <= 1'b0;
+            ctl_ack          <= 1'b0;
+            ctl_rdata        <= 32'd0;
             for (v = 0; v < 2; v = v + 1) begin
                 stripe_phase[v]  <= STRIPE_FREE;
                 stripe_number[v] <= 29'd0;
                 stripe_first[v]  <= 32'd0;
                 stripe_last[v]   <= 32'd0;
+                stripe_volume[v] <= 6'd0;
                 request[v]       <= REQ_NONE;
                 request_lba[v]   <= 32'd0;
                 recovering[v]    <= 1'b0;
@@ -1214,7 +1403,7 @@ module sweep_engine (
             sector_acked     <= 1'b0;
             halted           <= 1'b0;
             protocol_error   <= 1'b0;
-            next_settled     <= 1'b1;
+            next_settled     <= LIVE;
             client_was_ready <= client_ready;
 
             if (own_take)
@@ -1229,49 +1418,58 @@ module sweep_engine (
             // ----------------------------------------------------------------
             ctl_ack   <= ctl_valid;
             ctl_rdata <= 32'd0;
-            if (ctl_valid && !ctl_write) begin
-                case (ctl_addr)
-                    8'h00:   ctl_rdata <= {26'd0, set_volume};
-                    8'h04:   ctl_rdata <= set_end;
-                    8'h0C:   ctl_rdata <= {26'd0, state};
-                    8'h10:   ctl_rdata <= failed_lba;
+            if (ctl_valid && !ctl_write && ctl_window) begin
+                case (ctl_addr[4:0])
+                    5'h00:   ctl_rdata <= {26'd0, set_volume[ctl_context]};
+                    5'h04:   ctl_rdata <= set_end[ctl_context];
+                    5'h0C:   ctl_rdata <= {26'd0, state[ctl_context]};
+                    5'h10:   ctl_rdata <= failed_lba[ctl_context];
                     default: ctl_rdata <= 32'd0;
                 endcase
             end
-            if (ctl_valid && ctl_write && state != STATE_RUNNING) begin
-                if (ctl_addr == 8'h00)
-                    set_volume <= ctl_wdata[5:0];
-                if (ctl_addr == 8'h04)
-                    set_end <= ctl_wdata;
+            if (ctl_valid && ctl_write && ctl_window && state[ctl_context] != STATE_RUNNING) begin
+                if (ctl_addr[4:0] == 5'h00)
+                    set_volume[ctl_context] <= ctl_wdata[5:0];
+                if (ctl_addr[4:0] == 5'h04)
+                    set_end[ctl_context] <= ctl_wdata;
             end
 
             // ----------------------------------------------------------------
             // Record restore after a core reset
             // ----------------------------------------------------------------
-            if (lc_rsp_valid && lc_rsp_op == OP_READ && restoring) begin
-                case (lc_rsp_id[1:0])
+            // Context 0's record is read first, so context 1's record is the
+            // one refused when both name one volume. It enters failed with
+            // its own values, and its watermark is not sent.
+            if (restore_answer) begin
+                case (restore_word)
                     2'd0: begin
-                        record_valid <= (lc_rsp_data[35:28] == 8'h5A);
+                        record_valid[restore_context] <= (lc_rsp_data[35:28] == 8'h5A);
                         if (lc_rsp_data[35:28] == 8'h5A) begin
-                            volume     <= lc_rsp_data[5:0];
-                            set_volume <= lc_rsp_data[5:0];
-                            state      <= (lc_rsp_data[13:8] == STATE_RUNNING) ? STATE_HALTED : lc_rsp_data[13:8];
+                            volume[restore_context]     <= lc_rsp_data[5:0];
+                            set_volume[restore_context] <= lc_rsp_data[5:0];
+                            if (restore_clash) begin
+                                state[restore_context]           <= STATE_FAILED | 6'b011000;
+                                restore_refused[restore_context] <= 1'b1;
+                                halted                           <= 1'b1;
+                            end else begin
+                                state[restore_context] <= (lc_rsp_data[13:8] == STATE_RUNNING) ? STATE_HALTED :
+                                                                                                  lc_rsp_data[13:8];
+                            end
                         end
                     end
-                    2'd1: if (record_valid) mark <= lc_rsp_data[31:0];
+                    2'd1: if (record_valid[restore_context]) watermark[restore_context] <= lc_rsp_data[31:0];
                     2'd2: begin
-                        if (record_valid) begin
-                            end_lba      <= lc_rsp_data[31:0];
-                            set_end      <= lc_rsp_data[31:0];
-                            next_settled <= 1'b0;
+                        if (record_valid[restore_context]) begin
+                            end_lba[restore_context]      <= lc_rsp_data[31:0];
+                            set_end[restore_context]      <= lc_rsp_data[31:0];
+                            next_settled[restore_context] <= 1'b0;
                         end
                     end
                     default: begin
-                        restore_step <= 3'd5;
-                        if (record_valid) begin
-                            failed_lba <= lc_rsp_data[31:0];
-                            wm_valid   <= 1'b1;
-                        end
+                        if (restore_context == LIVE[1])
+                            restore_step <= RESTORE_DONE;
+                        if (record_valid[restore_context] && !restore_refused[restore_context])
+                            mark_dirty[restore_context] <= 1'b1;
                     end
                 endcase
             end
@@ -1279,45 +1477,57 @@ module sweep_engine (
             // ----------------------------------------------------------------
             // Start, halt, resume
             // ----------------------------------------------------------------
-            if (want_start || want_resume) begin
+            if (start_issue) begin
                 start_request <= 1'b1;
-                start_step    <= want_start ? 2'd1 : 2'd2;
+                start_context <= issue_context;
+                start_step    <= issue_resume ? 2'd2 : 2'd1;
                 sv_valid      <= 1'b1;
-                sv_volume     <= want_start ? set_volume : volume;
+                sv_volume     <= issue_resume ? volume[issue_context] : set_volume[issue_context];
             end
-            if (want_halt)
-                halting <= 1'b1;
+            for (c = 0; c < 2; c = c + 1) begin
+                if (start_issue && issue_context == c[0]) begin
+                    start_queued[c] <= 1'b0;
+                end else if (want_start[c] || want_resume[c]) begin
+                    start_queued[c]        <= 1'b1;
+                    start_queued_resume[c] <= want_resume[c];
+                end
+                if (want_halt[c])
+                    halting[c] <= 1'b1;
+            end
 
             // A refused start or resume leaves the context as it was and
             // only reports the refusal, so a later resume cannot run on the
             // refused volume or end.
             if (start_answer) begin
                 start_request <= 1'b0;
-                if (!start_keys_ok || start_too_far) begin
-                    state      <= {state[5], 2'b11, state[2:0]};
-                    failed_lba <= start_from;
-                    halted     <= 1'b1;
+                if (start_refused) begin
+                    state[start_context] <= {state[start_context][5], 2'b11, state[start_context][2:0]};
+                    halted               <= 1'b1;
                 end else begin
                     if (start_step == 2'd1) begin
-                        volume       <= sv_volume;
-                        end_lba      <= set_end;
-                        mark         <= start_from;
-                        record_clear <= 1'b1;
+                        volume[start_context]       <= sv_volume;
+                        end_lba[start_context]      <= set_end[start_context];
+                        watermark[start_context]    <= start_from;
+                        record_clear[start_context] <= 1'b1;
                     end
-                    new_slot     <= start_slot;
-                    halting      <= 1'b0;
-                    failing      <= 1'b0;
-                    record_dirty <= 4'b1111;
-                    next_settled <= 1'b0;
+                    new_slot[start_context]     <= start_slot;
+                    halting[start_context]      <= 1'b0;
+                    failing[start_context]      <= 1'b0;
+                    record_dirty[start_context] <= 4'b1111;
+                    next_settled[start_context] <= 1'b0;
                     if (start_empty) begin
-                        state <= STATE_DONE;
+                        state[start_context] <= STATE_DONE;
                     end else begin
-                        state    <= STATE_RUNNING;
-                        running  <= 1'b1;
-                        next_lba <= start_from;
+                        state[start_context]    <= STATE_RUNNING;
+                        running[start_context]  <= 1'b1;
+                        next_lba[start_context] <= start_from;
                     end
                 end
             end
+
+            for (c = 0; c < 2; c = c + 1)
+                if (failed_load[c])
+                    failed_lba[c] <= failed_value;
 
             for (v = 0; v < 2; v = v + 1) begin
                 if (stripe_phase[v] == STRIPE_INSERT && insert_delivered && lr_lock[0] == v[0])
@@ -1335,14 +1545,16 @@ module sweep_engine (
                 smsg_valid <= 1'b1;
                 smsg_data  <= {8'h33, 6'b010000, read_epoch[grant_plan_entry[3]], grant_plan_entry[3], 5'd0,
                                grant_plan_entry[2:0] - request_lba[grant_plan_entry[3]][2:0], 8'd0,
-                               request_lba[grant_plan_entry[3]], 10'd0, volume, session_epoch};
+                               request_lba[grant_plan_entry[3]], 10'd0, stripe_volume[grant_plan_entry[3]],
+                               session_epoch};
                 slot_stripe[free_slot] <= grant_plan_entry[3];
                 slot_index[free_slot]  <= grant_plan_entry[2:0];
             end else if (run_go) begin
                 smsg_valid <= 1'b1;
                 smsg_data  <= {8'h32, 6'b010000, read_epoch[run_plan_stripe] ^ epoch_flip[run_plan_stripe],
                                run_plan_stripe, 5'd0, run_plan_count, 8'd2,
-                               stripe_number[run_plan_stripe], run_plan_first, 10'd0, volume, session_epoch};
+                               stripe_number[run_plan_stripe], run_plan_first, 10'd0, stripe_volume[run_plan_stripe],
+                               session_epoch};
                 read_epoch[run_plan_stripe]  <= read_epoch[run_plan_stripe] ^ epoch_flip[run_plan_stripe];
                 epoch_flip[run_plan_stripe]  <= 1'b0;
                 request[run_plan_stripe]     <= REQ_SENT;
@@ -1380,28 +1592,31 @@ module sweep_engine (
             end
 
             // the failed LBA is formed one cycle after the failure
-            fail_noted <= 1'b0;
-            if (fail_any && !failing) begin
-                failing         <= 1'b1;
-                fail_noted      <= 1'b1;
-                fail_sector     <= fail_place;
-                fail_by_timeout <= !(fail_ack || fail_read || fail_write || fail_encrypt);
+            for (c = 0; c < 2; c = c + 1) begin
+                if (form_taken[c])
+                    fail_noted[c] <= 1'b0;
+                if (fail_any[c] && !failing[c]) begin
+                    failing[c]         <= 1'b1;
+                    fail_noted[c]      <= 1'b1;
+                    fail_sector[c]     <= fail_place[c];
+                    fail_by_timeout[c] <= !fail_event[c];
+                end
             end
-            if (fail_noted)
-                failed_lba <= {stripe_number[fail_sector[3]], fail_sector[2:0]};
 
             // ----------------------------------------------------------------
             // Encrypt under the new key
             // ----------------------------------------------------------------
             if (se_valid && se_ready) begin
                 se_valid <= 1'b0;
-            end else if (!se_valid && writing && plain_ok && session_open) begin
-                se_valid  <= 1'b1;
-                se_entry  <= plain_plan_entry;
-                se_stripe <= {1'b0, plain_plan_entry[3]};
-                se_index  <= plain_plan_entry[2:0] - stripe_first[plain_plan_entry[3]][2:0];
-                se_slot   <= FIRST_SWEEP_SLOT + {2'd0, plain_plan_slot};
-                se_lba    <= {stripe_number[plain_plan_entry[3]], plain_plan_entry[2:0]};
+            end else if (!se_valid && stripe_writing[plain_plan_entry[3]] && plain_ok && session_open) begin
+                se_valid    <= 1'b1;
+                se_entry    <= plain_plan_entry;
+                se_stripe   <= {1'b0, plain_plan_entry[3]};
+                se_index    <= plain_plan_entry[2:0] - stripe_first[plain_plan_entry[3]][2:0];
+                se_slot     <= FIRST_SWEEP_SLOT + {2'd0, plain_plan_slot};
+                se_lba      <= {stripe_number[plain_plan_entry[3]], plain_plan_entry[2:0]};
+                se_volume   <= stripe_volume[plain_plan_entry[3]];
+                se_key_slot <= new_slot[stripe_context[plain_plan_entry[3]]];
             end
 
             // ----------------------------------------------------------------
@@ -1420,22 +1635,31 @@ module sweep_engine (
             end
 
             // ----------------------------------------------------------------
-            // Watermark
+            // Watermarks
             // ----------------------------------------------------------------
-            if (mark_step) begin
-                mark            <= mark + 32'd1;
-                mark_dirty      <= 1'b1;
-                record_dirty[1] <= 1'b1;
-            end else if (mark_dirty && !wm_valid) begin
-                wm_valid   <= 1'b1;
-                mark_dirty <= 1'b0;
+            for (c = 0; c < 2; c = c + 1) begin
+                if (mark_step[c]) begin
+                    watermark[c]       <= watermark[c] + 32'd1;
+                    mark_dirty[c]      <= 1'b1;
+                    record_dirty[c][1] <= 1'b1;
+                end
+            end
+            stripe_passed <= stripe_passed | mark_leaves;
+            if (!wm_valid && wm_wants != 2'b00) begin
+                wm_valid               <= 1'b1;
+                wm_volume              <= volume[wm_context];
+                wm_value               <= watermark[wm_context];
+                mark_dirty[wm_context] <= 1'b0;
+                wm_last                <= wm_context;
             end
 
             // The record's watermark word is written again once the client
             // is back from a restart of its SRAM side. After a core reset the
             // record is read first, so nothing is written while restoring.
-            if (client_ready && !client_was_ready && !restoring && (state != STATE_IDLE || record_valid))
-                record_dirty[1] <= 1'b1;
+            for (c = 0; c < 2; c = c + 1)
+                if (LIVE[c] && client_ready && !client_was_ready && !restoring &&
+                    (state[c] != STATE_IDLE || record_valid[c]))
+                    record_dirty[c][1] <= 1'b1;
 
             // ----------------------------------------------------------------
             // Own lock-table operations, one at a time
@@ -1444,31 +1668,33 @@ module sweep_engine (
                 if (restore_wants) begin
                     own_valid    <= 1'b1;
                     own_op       <= OP_READ;
-                    own_id       <= restore_step[1:0];
-                    restore_step <= restore_step + 3'd1;
+                    own_id       <= restore_step[2:0];
+                    restore_step <= restore_step + 4'd1;
                 end else if (record_wants) begin
-                    own_valid <= 1'b1;
-                    own_op    <= OP_WRITE;
-                    if (record_clear) begin
-                        own_id       <= 2'd0;
-                        own_data     <= 36'd0;
-                        record_clear <= 1'b0;
-                    end else if (record_dirty[1]) begin
-                        own_id          <= 2'd1;
-                        own_data        <= {4'd0, mark};
-                        record_dirty[1] <= 1'b0;
-                    end else if (record_dirty[2]) begin
-                        own_id          <= 2'd2;
-                        own_data        <= {4'd0, end_lba};
-                        record_dirty[2] <= 1'b0;
-                    end else if (record_dirty[3]) begin
-                        own_id          <= 2'd3;
-                        own_data        <= {4'd0, failed_lba};
-                        record_dirty[3] <= 1'b0;
+                    own_valid   <= 1'b1;
+                    own_op      <= OP_WRITE;
+                    record_last <= record_context;
+                    if (record_clear[record_context]) begin
+                        own_id                       <= {record_context, 2'd0};
+                        own_data                     <= 36'd0;
+                        record_clear[record_context] <= 1'b0;
+                    end else if (record_dirty[record_context][1]) begin
+                        own_id                          <= {record_context, 2'd1};
+                        own_data                        <= {4'd0, watermark[record_context]};
+                        record_dirty[record_context][1] <= 1'b0;
+                    end else if (record_dirty[record_context][2]) begin
+                        own_id                          <= {record_context, 2'd2};
+                        own_data                        <= {4'd0, end_lba[record_context]};
+                        record_dirty[record_context][2] <= 1'b0;
+                    end else if (record_dirty[record_context][3]) begin
+                        own_id                          <= {record_context, 2'd3};
+                        own_data                        <= {4'd0, failed_lba[record_context]};
+                        record_dirty[record_context][3] <= 1'b0;
                     end else begin
-                        own_id          <= 2'd0;
-                        own_data        <= record_word_0;
-                        record_dirty[0] <= 1'b0;
+                        own_id                          <= {record_context, 2'd0};
+                        own_data                        <= {8'h5A, 14'd0, state[record_context], 2'd0,
+                                                            volume[record_context]};
+                        record_dirty[record_context][0] <= 1'b0;
                     end
                 end
             end
@@ -1477,48 +1703,55 @@ module sweep_engine (
             if (release_go) begin
                 own_valid <= 1'b1;
                 own_op    <= OP_RELEASE;
-                own_id    <= {1'b0, plan_stripe};
+                own_id    <= {2'b00, plan_stripe};
                 stripe_phase[plan_stripe] <= STRIPE_FREE;
                 stripe_held[plan_stripe]  <= 1'b0;
             end
             if (insert_go) begin
                 own_valid <= 1'b1;
                 own_op    <= OP_INSERT;
-                own_id    <= {1'b0, plan_stripe};
-                stripe_phase[plan_stripe]  <= STRIPE_INSERT;
-                stripe_held[plan_stripe]   <= 1'b1;
-                stripe_number[plan_stripe] <= new_stripe;
-                stripe_first[plan_stripe]  <= next_lba;
-                stripe_last[plan_stripe]   <= next_last;
-                request[plan_stripe]       <= REQ_NONE;
-                recovering[plan_stripe]    <= 1'b0;
-                reread[plan_stripe]        <= 8'd0;
-                timed_out[plan_stripe]     <= 8'd0;
-                next_lba                   <= {new_stripe + 29'd1, 3'b000};
-                next_settled               <= 1'b0;
+                own_id    <= {2'b00, plan_stripe};
+                stripe_phase[plan_stripe]   <= STRIPE_INSERT;
+                stripe_held[plan_stripe]    <= 1'b1;
+                stripe_context[plan_stripe] <= plan_context;
+                stripe_volume[plan_stripe]  <= volume[plan_context];
+                stripe_passed[plan_stripe]  <= 1'b0;
+                stripe_number[plan_stripe]  <= next_lba[plan_context][31:3];
+                stripe_first[plan_stripe]   <= next_lba[plan_context];
+                stripe_last[plan_stripe]    <= {next_lba[plan_context][31:3], next_last[plan_context]};
+                request[plan_stripe]        <= REQ_NONE;
+                recovering[plan_stripe]     <= 1'b0;
+                reread[plan_stripe]         <= 8'd0;
+                timed_out[plan_stripe]      <= 8'd0;
+                next_lba[plan_context]      <= {next_lba[plan_context][31:3] + 29'd1, 3'b000};
+                next_settled[plan_context]  <= 1'b0;
+                insert_last                 <= plan_context;
             end
 
             // ----------------------------------------------------------------
-            // End of the sweep, of a halt and of a failure
+            // End of a sweep, of a halt and of a failure
             // ----------------------------------------------------------------
-            if (active && stripes_idle && !own_valid && !record_busy && !start_request && !mark_dirty) begin
-                if (failing) begin
-                    state         <= STATE_FAILED | {fail_by_timeout, 5'd0};
-                    running       <= 1'b0;
-                    failing       <= 1'b0;
-                    halting       <= 1'b0;
-                    halted        <= 1'b1;
-                    record_dirty  <= 4'b1001;
-                end else if (halting) begin
-                    state         <= STATE_HALTED;
-                    running       <= 1'b0;
-                    halting       <= 1'b0;
-                    halted        <= 1'b1;
-                    record_dirty  <= 4'b0001;
-                end else if (next_settled && !next_more) begin
-                    state         <= STATE_DONE;
-                    running       <= 1'b0;
-                    record_dirty  <= 4'b0011;
+            for (c = 0; c < 2; c = c + 1) begin
+                if (active[c] && context_idle_stripes[c] && !own_valid && !record_busy[c] && !start_busy[c] &&
+                    !mark_dirty[c] && !fail_noted[c]) begin
+                    if (failing[c]) begin
+                        state[c]        <= STATE_FAILED | {fail_by_timeout[c], 5'd0};
+                        running[c]      <= 1'b0;
+                        failing[c]      <= 1'b0;
+                        halting[c]      <= 1'b0;
+                        halted          <= 1'b1;
+                        record_dirty[c] <= 4'b1001;
+                    end else if (halting[c]) begin
+                        state[c]        <= STATE_HALTED;
+                        running[c]      <= 1'b0;
+                        halting[c]      <= 1'b0;
+                        halted          <= 1'b1;
+                        record_dirty[c] <= 4'b0001;
+                    end else if (next_settled[c] && !next_more[c]) begin
+                        state[c]        <= STATE_DONE;
+                        running[c]      <= 1'b0;
+                        record_dirty[c] <= 4'b0011;
+                    end
                 end
             end
         end
