@@ -216,6 +216,20 @@ module sweep_engine #(
     wire [1:0] writing = running & ~halting;
     wire [1:0] reading = running & ~halting & ~failing;
 
+    // One context at a time has the focus. Every shared use of a context's
+    // wide registers reads them through the focus views, and every write
+    // to them takes one shared value, so the second context adds registers
+    // and one multiplexer per field.
+    wire        focus;
+    wire [31:0] focus_watermark  = watermark[focus];
+    wire [31:0] focus_end        = end_lba[focus];
+    wire [31:0] focus_set_end    = set_end[focus];
+    wire [31:0] focus_failed     = failed_lba[focus];
+    wire [31:0] focus_next       = next_lba[focus];
+    wire [5:0]  focus_state      = state[focus];
+    wire [5:0]  focus_volume     = volume[focus];
+    wire [5:0]  focus_set_volume = set_volume[focus];
+
     // context 0's watermark under its single-context name, which the
     // testbench's progress check reads
     /* verilator lint_off UNUSEDSIGNAL */
@@ -553,15 +567,14 @@ module sweep_engine #(
 
     reg  [3:0] record_dirty [0:1];
     reg  [1:0] record_clear;
-    reg        record_last;
     reg  [3:0] restore_step;
     reg  [1:0] mark_dirty;
-    reg        wm_last;
     reg  [1:0] start_step;
     reg        start_request;
     reg        start_context;
     reg  [1:0] start_queued;
     reg  [1:0] start_queued_resume;
+    reg        start_answer;
     reg        client_was_ready;
 
     wire        restoring;
@@ -593,12 +606,12 @@ module sweep_engine #(
     end
 
     // One volume request is out at a time. A start or resume of the other
-    // context waits for it in its own entry, context 0 first.
+    // context waits for it in its own entry, context 0 first, and is sent
+    // when its context has the focus.
     wire [1:0] start_waiting = start_queued | want_start | want_resume;
-    wire       start_issue   = !start_request && (start_waiting != 2'b00);
-    wire       issue_context = LIVE[1] && !start_waiting[0];
-    wire       issue_resume  = start_queued[issue_context] ? start_queued_resume[issue_context] :
-                                                             want_resume[issue_context];
+    wire       start_issue   = !start_request && start_waiting[focus];
+    wire       issue_context = focus;
+    wire       issue_resume  = start_queued[focus] ? start_queued_resume[focus] : want_resume[focus];
 
     // ========================================================================
     // Per-cycle work: one event from the transports
@@ -841,7 +854,10 @@ module sweep_engine #(
     reg  [1:0] mark_found;
     reg  [1:0] mark_moved;
 
-    wire [1:0] mark_step = mark_found & ~mark_moved & active & ~halting & {2{!restoring}};
+    // A step takes the focus, because the shared value carries it. It
+    // waits a cycle behind a start answer, which uses that value too.
+    wire [1:0] mark_ready = mark_found & ~mark_moved & active & ~halting;
+    wire [1:0] mark_step  = mark_ready & {focus, !focus} & {2{!restoring && !start_answer}};
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -1062,7 +1078,7 @@ module sweep_engine #(
     // restore nor the record needs it, and never in the cycle after another
     // release or insert, whose effects the plan has not yet seen.
     wire restore_wants = (restore_step < RESTORE_WORDS) && client_ready;
-    wire record_wants  = !restoring && ((record_busy & ~mark_step) != 2'b00);
+    wire record_wants  = !restoring && record_busy[focus] && !mark_step[focus];
 
     // A free stripe goes to the context that holds fewer stripes, and on a
     // tie to the one that did not take the last. With a free stripe the
@@ -1089,7 +1105,33 @@ module sweep_engine #(
     wire own_turn   = !own_valid && !own_moved && !restoring && !restore_wants && (record_busy == 2'b00);
     wire release_go = own_turn && plan_release && !mark_dirty[stripe_context[plan_stripe]] &&
                       !recovering[plan_stripe];
-    wire insert_go  = own_turn && !plan_release && plan_insert && insert_want[plan_context];
+    wire insert_go  = own_turn && !plan_release && plan_insert && insert_want[plan_context] &&
+                      (focus == plan_context) && !start_answer;
+
+    // ------------------------------------------------------------------------
+    // Context focus
+    // ------------------------------------------------------------------------
+    // A read of the registers takes the focus for its context. Otherwise a
+    // context that has work for the focus views gets it, and the two take
+    // turns when both have.
+    reg        focus_turn;
+    reg  [1:0] focus_need;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            focus_need[c] = LIVE[c] && (mark_ready[c] || record_busy[c] || mark_dirty[c] || start_waiting[c] ||
+                                        (active[c] && !next_settled[c]) || (plan_insert && plan_context == c[0]));
+    end
+
+    assign focus = LIVE[1] && ((ctl_valid && !ctl_write) ? ctl_context :
+                               (focus_need == 2'b11) ? focus_turn : focus_need[1]);
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            focus_turn <= 1'b0;
+        else
+            focus_turn <= !focus_turn;
+    end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -1209,8 +1251,12 @@ module sweep_engine #(
         end
     end
 
-    wire [31:0] start_mark = (start_step == 2'd1) ? sv_watermark : watermark[start_context];
-    wire [31:0] start_end  = (start_step == 2'd1) ? set_end[start_context] : end_lba[start_context];
+    // The end and the watermark of a start or resume are taken when its
+    // volume request is sent, while its context has the focus.
+    reg  [31:0] start_end;
+    reg  [31:0] start_watermark;
+
+    wire [31:0] start_mark = (start_step == 2'd1) ? sv_watermark : start_watermark;
 
     // Two contexts never work on one volume, so a start or resume is
     // refused while the other context is out of idle on the same volume.
@@ -1218,7 +1264,6 @@ module sweep_engine #(
                             (volume[!start_context] == sv_volume);
 
     // the volume answer of a start or resume, checked in the next cycle
-    reg        start_answer;
     reg        start_keys_ok;
     reg        start_too_far;
     reg        start_empty;
@@ -1228,14 +1273,20 @@ module sweep_engine #(
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            start_answer  <= 1'b0;
-            start_keys_ok <= 1'b0;
-            start_too_far <= 1'b0;
-            start_empty   <= 1'b0;
-            start_same    <= 1'b0;
-            start_from    <= 32'd0;
-            start_slot    <= 7'd0;
+            start_answer    <= 1'b0;
+            start_keys_ok   <= 1'b0;
+            start_too_far   <= 1'b0;
+            start_empty     <= 1'b0;
+            start_same      <= 1'b0;
+            start_from      <= 32'd0;
+            start_slot      <= 7'd0;
+            start_end       <= 32'd0;
+            start_watermark <= 32'd0;
         end else begin
+            if (start_issue) begin
+                start_end       <= issue_resume ? focus_end : focus_set_end;
+                start_watermark <= focus_watermark;
+            end
             start_answer <= start_request && sv_rsp_valid && !start_answer;
             if (start_request && sv_rsp_valid) begin
                 start_keys_ok <= sv_old_key[7] && sv_new_key[7];
@@ -1250,13 +1301,9 @@ module sweep_engine #(
 
     wire start_refused = !start_keys_ok || start_too_far || start_same;
 
-    // the last sector of the next stripe, from the stripe number and the end
-    reg [31:0] end_last [0:1];
-
-    always @* begin
-        for (c = 0; c < 2; c = c + 1)
-            end_last[c] = end_lba[c] - 32'd1;
-    end
+    // The next stripe's range is compared with the end of the context in
+    // focus and kept per context until its next or end changes.
+    wire [31:0] focus_end_last = focus_end - 32'd1;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -1264,10 +1311,8 @@ module sweep_engine #(
             next_last[0] <= 3'd0;
             next_last[1] <= 3'd0;
         end else begin
-            for (c = 0; c < 2; c = c + 1) begin
-                next_more[c] <= LIVE[c] && (next_lba[c] < end_lba[c]);
-                next_last[c] <= (next_lba[c][31:3] < end_last[c][31:3]) ? 3'b111 : end_last[c][2:0];
-            end
+            next_more[focus] <= (focus_next < focus_end);
+            next_last[focus] <= (focus_next[31:3] < focus_end_last[31:3]) ? 3'b111 : focus_end_last[2:0];
         end
     end
 
@@ -1310,14 +1355,61 @@ module sweep_engine #(
         end
     end
 
-    // watermark updates and record writes, one context at a time
-    wire [1:0] wm_wants       = mark_dirty & ~mark_step;
-    wire       wm_context     = LIVE[1] && ((wm_wants == 2'b11) ? !wm_last : !wm_wants[0]);
-    wire [1:0] record_ready   = record_busy & ~mark_step;
-    wire       record_context = LIVE[1] && ((record_ready == 2'b11) ? !record_last : !record_ready[0]);
-
     // a restored record of context 1 on the volume of a live context 0
     wire restore_clash = restore_context && (state[0][2:0] != 3'b000) && (volume[0] == lc_rsp_data[5:0]);
+
+    // ------------------------------------------------------------------------
+    // Shared values of the wide context registers
+    // ------------------------------------------------------------------------
+    // At most one context loads each of these registers in a cycle: the
+    // restore runs alone, start answers are one at a time, and a step or
+    // an insert of the context in focus waits behind a start answer.
+    wire start_accepted = start_answer && !start_refused;
+    wire start_new      = start_accepted && (start_step == 2'd1);
+    wire record_here    = lc_rsp_data[35:28] == 8'h5A;
+
+    reg  [1:0]  watermark_load;
+    reg  [1:0]  end_load;
+    reg  [1:0]  next_load;
+    reg  [1:0]  volume_load;
+    reg  [31:0] watermark_value;
+    reg  [31:0] end_value;
+    reg  [31:0] next_value;
+    reg  [5:0]  volume_value;
+
+    always @* begin
+        watermark_load = 2'b00;
+        end_load       = 2'b00;
+        next_load      = 2'b00;
+        volume_load    = 2'b00;
+        if (restore_answer) begin
+            watermark_value = lc_rsp_data[31:0];
+            end_value       = lc_rsp_data[31:0];
+            volume_value    = lc_rsp_data[5:0];
+            if (restore_word == 2'd0 && record_here)
+                volume_load[restore_context] = 1'b1;
+            if (restore_word == 2'd1 && record_valid[restore_context])
+                watermark_load[restore_context] = 1'b1;
+            if (restore_word == 2'd2 && record_valid[restore_context])
+                end_load[restore_context] = 1'b1;
+        end else begin
+            watermark_value = start_answer ? start_from : focus_watermark + 32'd1;
+            end_value       = start_end;
+            volume_value    = sv_volume;
+            if (start_new) begin
+                watermark_load[start_context] = 1'b1;
+                end_load[start_context]       = 1'b1;
+                volume_load[start_context]    = 1'b1;
+            end
+            if (mark_step[focus])
+                watermark_load[focus] = 1'b1;
+        end
+        next_value = start_answer ? start_from : {focus_next[31:3] + 29'd1, 3'b000};
+        if (start_accepted && !start_empty)
+            next_load[start_context] = 1'b1;
+        if (insert_go)
+            next_load[focus] = 1'b1;
+    end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -1354,8 +1446,6 @@ module sweep_engine #(
             epoch_flip       <= 2'b00;
             se_entry         <= 4'd0;
             restore_step     <= 4'd0;
-            record_last      <= 1'b0;
-            wm_last          <= 1'b0;
             insert_last      <= 1'b0;
             start_step       <= 2'd0;
             start_request    <= 1'b0;
@@ -1403,7 +1493,7 @@ module sweep_engine #(
             sector_acked     <= 1'b0;
             halted           <= 1'b0;
             protocol_error   <= 1'b0;
-            next_settled     <= LIVE;
+            next_settled[focus] <= 1'b1;
             client_was_ready <= client_ready;
 
             if (own_take)
@@ -1420,10 +1510,10 @@ module sweep_engine #(
             ctl_rdata <= 32'd0;
             if (ctl_valid && !ctl_write && ctl_window) begin
                 case (ctl_addr[4:0])
-                    5'h00:   ctl_rdata <= {26'd0, set_volume[ctl_context]};
-                    5'h04:   ctl_rdata <= set_end[ctl_context];
-                    5'h0C:   ctl_rdata <= {26'd0, state[ctl_context]};
-                    5'h10:   ctl_rdata <= failed_lba[ctl_context];
+                    5'h00:   ctl_rdata <= {26'd0, focus_set_volume};
+                    5'h04:   ctl_rdata <= focus_set_end;
+                    5'h0C:   ctl_rdata <= {26'd0, focus_state};
+                    5'h10:   ctl_rdata <= focus_failed;
                     default: ctl_rdata <= 32'd0;
                 endcase
             end
@@ -1440,38 +1530,29 @@ module sweep_engine #(
             // Context 0's record is read first, so context 1's record is the
             // one refused when both name one volume. It enters failed with
             // its own values, and its watermark is not sent.
-            if (restore_answer) begin
-                case (restore_word)
-                    2'd0: begin
-                        record_valid[restore_context] <= (lc_rsp_data[35:28] == 8'h5A);
-                        if (lc_rsp_data[35:28] == 8'h5A) begin
-                            volume[restore_context]     <= lc_rsp_data[5:0];
-                            set_volume[restore_context] <= lc_rsp_data[5:0];
-                            if (restore_clash) begin
-                                state[restore_context]           <= STATE_FAILED | 6'b011000;
-                                restore_refused[restore_context] <= 1'b1;
-                                halted                           <= 1'b1;
-                            end else begin
-                                state[restore_context] <= (lc_rsp_data[13:8] == STATE_RUNNING) ? STATE_HALTED :
-                                                                                                  lc_rsp_data[13:8];
-                            end
-                        end
+            if (restore_answer && restore_word == 2'd0) begin
+                record_valid[restore_context] <= record_here;
+                if (record_here) begin
+                    set_volume[restore_context] <= lc_rsp_data[5:0];
+                    if (restore_clash) begin
+                        state[restore_context]           <= STATE_FAILED | 6'b011000;
+                        restore_refused[restore_context] <= 1'b1;
+                        halted                           <= 1'b1;
+                    end else begin
+                        state[restore_context] <= (lc_rsp_data[13:8] == STATE_RUNNING) ? STATE_HALTED :
+                                                                                          lc_rsp_data[13:8];
                     end
-                    2'd1: if (record_valid[restore_context]) watermark[restore_context] <= lc_rsp_data[31:0];
-                    2'd2: begin
-                        if (record_valid[restore_context]) begin
-                            end_lba[restore_context]      <= lc_rsp_data[31:0];
-                            set_end[restore_context]      <= lc_rsp_data[31:0];
-                            next_settled[restore_context] <= 1'b0;
-                        end
-                    end
-                    default: begin
-                        if (restore_context == LIVE[1])
-                            restore_step <= RESTORE_DONE;
-                        if (record_valid[restore_context] && !restore_refused[restore_context])
-                            mark_dirty[restore_context] <= 1'b1;
-                    end
-                endcase
+                end
+            end
+            if (restore_answer && restore_word == 2'd2 && record_valid[restore_context]) begin
+                set_end[restore_context]      <= lc_rsp_data[31:0];
+                next_settled[restore_context] <= 1'b0;
+            end
+            if (restore_answer && restore_word == 2'd3) begin
+                if (restore_context == LIVE[1])
+                    restore_step <= RESTORE_DONE;
+                if (record_valid[restore_context] && !restore_refused[restore_context])
+                    mark_dirty[restore_context] <= 1'b1;
             end
 
             // ----------------------------------------------------------------
@@ -1482,7 +1563,7 @@ module sweep_engine #(
                 start_context <= issue_context;
                 start_step    <= issue_resume ? 2'd2 : 2'd1;
                 sv_valid      <= 1'b1;
-                sv_volume     <= issue_resume ? volume[issue_context] : set_volume[issue_context];
+                sv_volume     <= issue_resume ? focus_volume : focus_set_volume;
             end
             for (c = 0; c < 2; c = c + 1) begin
                 if (start_issue && issue_context == c[0]) begin
@@ -1504,12 +1585,8 @@ module sweep_engine #(
                     state[start_context] <= {state[start_context][5], 2'b11, state[start_context][2:0]};
                     halted               <= 1'b1;
                 end else begin
-                    if (start_step == 2'd1) begin
-                        volume[start_context]       <= sv_volume;
-                        end_lba[start_context]      <= set_end[start_context];
-                        watermark[start_context]    <= start_from;
+                    if (start_step == 2'd1)
                         record_clear[start_context] <= 1'b1;
-                    end
                     new_slot[start_context]     <= start_slot;
                     halting[start_context]      <= 1'b0;
                     failing[start_context]      <= 1'b0;
@@ -1518,16 +1595,24 @@ module sweep_engine #(
                     if (start_empty) begin
                         state[start_context] <= STATE_DONE;
                     end else begin
-                        state[start_context]    <= STATE_RUNNING;
-                        running[start_context]  <= 1'b1;
-                        next_lba[start_context] <= start_from;
+                        state[start_context]   <= STATE_RUNNING;
+                        running[start_context] <= 1'b1;
                     end
                 end
             end
 
-            for (c = 0; c < 2; c = c + 1)
+            for (c = 0; c < 2; c = c + 1) begin
                 if (failed_load[c])
                     failed_lba[c] <= failed_value;
+                if (watermark_load[c])
+                    watermark[c] <= watermark_value;
+                if (end_load[c])
+                    end_lba[c] <= end_value;
+                if (next_load[c])
+                    next_lba[c] <= next_value;
+                if (volume_load[c])
+                    volume[c] <= volume_value;
+            end
 
             for (v = 0; v < 2; v = v + 1) begin
                 if (stripe_phase[v] == STRIPE_INSERT && insert_delivered && lr_lock[0] == v[0])
@@ -1639,18 +1724,16 @@ module sweep_engine #(
             // ----------------------------------------------------------------
             for (c = 0; c < 2; c = c + 1) begin
                 if (mark_step[c]) begin
-                    watermark[c]       <= watermark[c] + 32'd1;
                     mark_dirty[c]      <= 1'b1;
                     record_dirty[c][1] <= 1'b1;
                 end
             end
             stripe_passed <= stripe_passed | mark_leaves;
-            if (!wm_valid && wm_wants != 2'b00) begin
-                wm_valid               <= 1'b1;
-                wm_volume              <= volume[wm_context];
-                wm_value               <= watermark[wm_context];
-                mark_dirty[wm_context] <= 1'b0;
-                wm_last                <= wm_context;
+            if (!wm_valid && mark_dirty[focus] && !mark_step[focus]) begin
+                wm_valid          <= 1'b1;
+                wm_volume         <= focus_volume;
+                wm_value          <= focus_watermark;
+                mark_dirty[focus] <= 1'b0;
             end
 
             // The record's watermark word is written again once the client
@@ -1671,30 +1754,28 @@ module sweep_engine #(
                     own_id       <= restore_step[2:0];
                     restore_step <= restore_step + 4'd1;
                 end else if (record_wants) begin
-                    own_valid   <= 1'b1;
-                    own_op      <= OP_WRITE;
-                    record_last <= record_context;
-                    if (record_clear[record_context]) begin
-                        own_id                       <= {record_context, 2'd0};
-                        own_data                     <= 36'd0;
-                        record_clear[record_context] <= 1'b0;
-                    end else if (record_dirty[record_context][1]) begin
-                        own_id                          <= {record_context, 2'd1};
-                        own_data                        <= {4'd0, watermark[record_context]};
-                        record_dirty[record_context][1] <= 1'b0;
-                    end else if (record_dirty[record_context][2]) begin
-                        own_id                          <= {record_context, 2'd2};
-                        own_data                        <= {4'd0, end_lba[record_context]};
-                        record_dirty[record_context][2] <= 1'b0;
-                    end else if (record_dirty[record_context][3]) begin
-                        own_id                          <= {record_context, 2'd3};
-                        own_data                        <= {4'd0, failed_lba[record_context]};
-                        record_dirty[record_context][3] <= 1'b0;
+                    own_valid <= 1'b1;
+                    own_op    <= OP_WRITE;
+                    if (record_clear[focus]) begin
+                        own_id              <= {focus, 2'd0};
+                        own_data            <= 36'd0;
+                        record_clear[focus] <= 1'b0;
+                    end else if (record_dirty[focus][1]) begin
+                        own_id                 <= {focus, 2'd1};
+                        own_data               <= {4'd0, focus_watermark};
+                        record_dirty[focus][1] <= 1'b0;
+                    end else if (record_dirty[focus][2]) begin
+                        own_id                 <= {focus, 2'd2};
+                        own_data               <= {4'd0, focus_end};
+                        record_dirty[focus][2] <= 1'b0;
+                    end else if (record_dirty[focus][3]) begin
+                        own_id                 <= {focus, 2'd3};
+                        own_data               <= {4'd0, focus_failed};
+                        record_dirty[focus][3] <= 1'b0;
                     end else begin
-                        own_id                          <= {record_context, 2'd0};
-                        own_data                        <= {8'h5A, 14'd0, state[record_context], 2'd0,
-                                                            volume[record_context]};
-                        record_dirty[record_context][0] <= 1'b0;
+                        own_id                 <= {focus, 2'd0};
+                        own_data               <= {8'h5A, 14'd0, focus_state, 2'd0, focus_volume};
+                        record_dirty[focus][0] <= 1'b0;
                     end
                 end
             end
@@ -1714,16 +1795,15 @@ module sweep_engine #(
                 stripe_phase[plan_stripe]   <= STRIPE_INSERT;
                 stripe_held[plan_stripe]    <= 1'b1;
                 stripe_context[plan_stripe] <= plan_context;
-                stripe_volume[plan_stripe]  <= volume[plan_context];
+                stripe_volume[plan_stripe]  <= focus_volume;
                 stripe_passed[plan_stripe]  <= 1'b0;
-                stripe_number[plan_stripe]  <= next_lba[plan_context][31:3];
-                stripe_first[plan_stripe]   <= next_lba[plan_context];
-                stripe_last[plan_stripe]    <= {next_lba[plan_context][31:3], next_last[plan_context]};
+                stripe_number[plan_stripe]  <= focus_next[31:3];
+                stripe_first[plan_stripe]   <= focus_next;
+                stripe_last[plan_stripe]    <= {focus_next[31:3], next_last[plan_context]};
                 request[plan_stripe]        <= REQ_NONE;
                 recovering[plan_stripe]     <= 1'b0;
                 reread[plan_stripe]         <= 8'd0;
                 timed_out[plan_stripe]      <= 8'd0;
-                next_lba[plan_context]      <= {next_lba[plan_context][31:3] + 29'd1, 3'b000};
                 next_settled[plan_context]  <= 1'b0;
                 insert_last                 <= plan_context;
             end
