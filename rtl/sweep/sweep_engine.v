@@ -203,7 +203,6 @@ module sweep_engine #(
     reg  [31:0] end_lba      [0:1];
     reg  [31:0] failed_lba   [0:1];
     reg  [31:0] watermark    [0:1];
-    reg  [31:0] next_lba     [0:1];
     reg  [6:0]  new_slot     [0:1];
     reg  [1:0]  halting;
     reg  [1:0]  failing;
@@ -225,7 +224,7 @@ module sweep_engine #(
     wire [31:0] focus_end        = end_lba[focus];
     wire [31:0] focus_set_end    = set_end[focus];
     wire [31:0] focus_failed     = failed_lba[focus];
-    wire [31:0] focus_next       = next_lba[focus];
+    wire [31:0] focus_next;
     wire [5:0]  focus_state      = state[focus];
     wire [5:0]  focus_volume     = volume[focus];
     wire [5:0]  focus_set_volume = set_volume[focus];
@@ -829,12 +828,16 @@ module sweep_engine #(
     // Each watermark is compared with both stripes, and the tag picks.
     reg [1:0] mark_hit [0:1];
     reg [1:0] mark_here;
+    reg [2:0] mark_sector [0:1];
+    reg [1:0] mark_done;
 
     always @* begin
         for (k = 0; k < 2; k = k + 1) begin
             for (c = 0; c < 2; c = c + 1)
                 mark_hit[c][k] = (watermark[c][31:3] == stripe_number[k]);
-            mark_here[k] = (stripe_phase[k] == STRIPE_WORK) && mark_hit[stripe_context[k]][k];
+            mark_here[k]   = (stripe_phase[k] == STRIPE_WORK) && mark_hit[stripe_context[k]][k];
+            mark_sector[k] = watermark[stripe_context[k]][2:0];
+            mark_done[k]   = mark_here[k] && (sector[{k[0], mark_sector[k]}] == SEC_DONE);
         end
     end
 
@@ -844,6 +847,7 @@ module sweep_engine #(
     // from the end, because the stripe number gives the rest.
     reg  [1:0]  next_more;
     reg  [2:0]  next_last    [0:1];
+    reg  [2:0]  next_first   [0:1];
     reg  [1:0]  next_settled;
 
     // The watermark stands still from a halt on, because a stripe released
@@ -865,11 +869,8 @@ module sweep_engine #(
             mark_moved <= 2'b00;
         end else begin
             for (c = 0; c < 2; c = c + 1)
-                mark_found[c] <= LIVE[c] &&
-                                 ((mark_here[0] && stripe_context[0] == c[0] &&
-                                   sector[{1'b0, watermark[c][2:0]}] == SEC_DONE) ||
-                                  (mark_here[1] && stripe_context[1] == c[0] &&
-                                   sector[{1'b1, watermark[c][2:0]}] == SEC_DONE));
+                mark_found[c] <= LIVE[c] && ((mark_done[0] && stripe_context[0] == c[0]) ||
+                                             (mark_done[1] && stripe_context[1] == c[0]));
             mark_moved <= mark_step;
         end
     end
@@ -878,10 +879,8 @@ module sweep_engine #(
     // one sector at a time, so the step off its last sector marks it passed.
     wire [1:0] mark_leaves;
 
-    assign mark_leaves[0] = mark_step[stripe_context[0]] && mark_here[0] &&
-                            (watermark[stripe_context[0]][2:0] == stripe_last[0][2:0]);
-    assign mark_leaves[1] = mark_step[stripe_context[1]] && mark_here[1] &&
-                            (watermark[stripe_context[1]][2:0] == stripe_last[1][2:0]);
+    assign mark_leaves[0] = mark_step[stripe_context[0]] && mark_here[0] && (mark_sector[0] == stripe_last[0][2:0]);
+    assign mark_leaves[1] = mark_step[stripe_context[1]] && mark_here[1] && (mark_sector[1] == stripe_last[1][2:0]);
 
     // a stripe is released when the watermark has passed it, or when a
     // halted or failing sweep has nothing of it outstanding
@@ -1120,6 +1119,7 @@ module sweep_engine #(
     always @* begin
         for (c = 0; c < 2; c = c + 1)
             focus_need[c] = LIVE[c] && (mark_ready[c] || record_busy[c] || mark_dirty[c] || start_waiting[c] ||
+                                        end_copy[c] ||
                                         (active[c] && !next_settled[c]) || (plan_insert && plan_context == c[0]));
     end
 
@@ -1148,7 +1148,7 @@ module sweep_engine #(
             plan_stripe  <= (releasable != 2'b00) ? !releasable[0] : free_stripe;
             plan_context <= insert_choice;
             for (r = 0; r < 8; r = r + 1)
-                plan_mask[r] <= (r[2:0] >= next_lba[insert_choice][2:0]) && (r[2:0] <= next_last[insert_choice]);
+                plan_mask[r] <= (r[2:0] >= next_first[insert_choice]) && (r[2:0] <= next_last[insert_choice]);
             own_moved    <= release_go || insert_go;
         end
     end
@@ -1301,18 +1301,32 @@ module sweep_engine #(
 
     wire start_refused = !start_keys_ok || start_too_far || start_same;
 
+    // The next stripe of a context follows the newest stripe that it holds,
+    // or starts at its watermark when it holds none, because its stripes
+    // are taken in LBA order and released only behind the watermark. The
+    // choice is wrong only while the context holds both stripes, when no
+    // stripe can be inserted, and a release clears the settled flag.
+    wire [1:0] focus_holds = {(stripe_phase[1] != STRIPE_FREE) && (stripe_context[1] == focus),
+                              (stripe_phase[0] != STRIPE_FREE) && (stripe_context[0] == focus)};
+    wire [28:0] focus_held_stripe = focus_holds[0] ? stripe_number[0] : stripe_number[1];
+
+    assign focus_next = (focus_holds != 2'b00) ? {focus_held_stripe + 29'd1, 3'b000} : focus_watermark;
+
     // The next stripe's range is compared with the end of the context in
-    // focus and kept per context until its next or end changes.
+    // focus and kept per context until its stripes or its end change.
     wire [31:0] focus_end_last = focus_end - 32'd1;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            next_more    <= 2'b00;
-            next_last[0] <= 3'd0;
-            next_last[1] <= 3'd0;
+            next_more     <= 2'b00;
+            next_last[0]  <= 3'd0;
+            next_last[1]  <= 3'd0;
+            next_first[0] <= 3'd0;
+            next_first[1] <= 3'd0;
         end else begin
-            next_more[focus] <= (focus_next < focus_end);
-            next_last[focus] <= (focus_next[31:3] < focus_end_last[31:3]) ? 3'b111 : focus_end_last[2:0];
+            next_more[focus]  <= (focus_next < focus_end);
+            next_last[focus]  <= (focus_next[31:3] < focus_end_last[31:3]) ? 3'b111 : focus_end_last[2:0];
+            next_first[focus] <= focus_next[2:0];
         end
     end
 
@@ -1355,6 +1369,19 @@ module sweep_engine #(
         end
     end
 
+    // SWEEP_END takes a host write or, one cycle later, a restored end
+    wire end_write = ctl_valid && ctl_write && ctl_window && (ctl_addr[4:0] == 5'h04) &&
+                     (state[ctl_context] != STATE_RUNNING);
+
+    reg  [1:0]  end_copy;
+    reg  [1:0]  set_end_load;
+    wire [31:0] set_end_value = end_write ? ctl_wdata : focus_end;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            set_end_load[c] = (end_write && ctl_context == c[0]) || (end_copy[c] && focus == c[0] && !end_write);
+    end
+
     // a restored record of context 1 on the volume of a live context 0
     wire restore_clash = restore_context && (state[0][2:0] != 3'b000) && (volume[0] == lc_rsp_data[5:0]);
 
@@ -1370,17 +1397,14 @@ module sweep_engine #(
 
     reg  [1:0]  watermark_load;
     reg  [1:0]  end_load;
-    reg  [1:0]  next_load;
     reg  [1:0]  volume_load;
     reg  [31:0] watermark_value;
     reg  [31:0] end_value;
-    reg  [31:0] next_value;
     reg  [5:0]  volume_value;
 
     always @* begin
         watermark_load = 2'b00;
         end_load       = 2'b00;
-        next_load      = 2'b00;
         volume_load    = 2'b00;
         if (restore_answer) begin
             watermark_value = lc_rsp_data[31:0];
@@ -1404,11 +1428,6 @@ module sweep_engine #(
             if (mark_step[focus])
                 watermark_load[focus] = 1'b1;
         end
-        next_value = start_answer ? start_from : {focus_next[31:3] + 29'd1, 3'b000};
-        if (start_accepted && !start_empty)
-            next_load[start_context] = 1'b1;
-        if (insert_go)
-            next_load[focus] = 1'b1;
     end
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -1418,6 +1437,7 @@ module sweep_engine #(
             failing             <= 2'b00;
             record_valid        <= 2'b00;
             restore_refused     <= 2'b00;
+            end_copy            <= 2'b00;
             record_clear        <= 2'b00;
             mark_dirty          <= 2'b00;
             next_settled        <= 2'b00;
@@ -1431,7 +1451,6 @@ module sweep_engine #(
                 end_lba[c]      <= 32'd0;
                 failed_lba[c]   <= 32'd0;
                 watermark[c]    <= 32'd0;
-                next_lba[c]     <= 32'd0;
                 new_slot[c]     <= 7'd0;
                 set_volume[c]   <= 6'd0;
                 set_end[c]      <= 32'd0;
@@ -1520,8 +1539,15 @@ module sweep_engine #(
             if (ctl_valid && ctl_write && ctl_window && state[ctl_context] != STATE_RUNNING) begin
                 if (ctl_addr[4:0] == 5'h00)
                     set_volume[ctl_context] <= ctl_wdata[5:0];
-                if (ctl_addr[4:0] == 5'h04)
-                    set_end[ctl_context] <= ctl_wdata;
+            end
+
+            // A restored end reaches SWEEP_END through the focus, unless the
+            // host writes SWEEP_END first.
+            for (c = 0; c < 2; c = c + 1) begin
+                if (set_end_load[c])
+                    set_end[c] <= set_end_value;
+                if (set_end_load[c] || (end_write && ctl_context == c[0]))
+                    end_copy[c] <= 1'b0;
             end
 
             // ----------------------------------------------------------------
@@ -1545,7 +1571,7 @@ module sweep_engine #(
                 end
             end
             if (restore_answer && restore_word == 2'd2 && record_valid[restore_context]) begin
-                set_end[restore_context]      <= lc_rsp_data[31:0];
+                end_copy[restore_context]     <= 1'b1;
                 next_settled[restore_context] <= 1'b0;
             end
             if (restore_answer && restore_word == 2'd3) begin
@@ -1608,8 +1634,6 @@ module sweep_engine #(
                     watermark[c] <= watermark_value;
                 if (end_load[c])
                     end_lba[c] <= end_value;
-                if (next_load[c])
-                    next_lba[c] <= next_value;
                 if (volume_load[c])
                     volume[c] <= volume_value;
             end
@@ -1787,6 +1811,7 @@ module sweep_engine #(
                 own_id    <= {2'b00, plan_stripe};
                 stripe_phase[plan_stripe] <= STRIPE_FREE;
                 stripe_held[plan_stripe]  <= 1'b0;
+                next_settled[stripe_context[plan_stripe]] <= 1'b0;
             end
             if (insert_go) begin
                 own_valid <= 1'b1;
