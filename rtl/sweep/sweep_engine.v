@@ -823,19 +823,18 @@ module sweep_engine #(
                         (stripe_phase[run_plan_stripe] == STRIPE_WORK) && (request[run_plan_stripe] == REQ_NONE) &&
                         !recovering[run_plan_stripe];
 
-    // The stripe that holds its context's watermark. Sectors outside a
-    // stripe's range stay in SEC_NONE, so the stripe number alone decides.
-    // Each watermark is compared with both stripes, and the tag picks.
-    reg [1:0] mark_hit [0:1];
+    // The stripe that holds its context's watermark. A stripe is inserted
+    // holding the watermark unless its context holds an earlier stripe that
+    // the watermark has not passed, and the watermark moves on into that
+    // context's later stripe when it leaves one.
+    reg [1:0] mark_in;
     reg [1:0] mark_here;
     reg [2:0] mark_sector [0:1];
     reg [1:0] mark_done;
 
     always @* begin
         for (k = 0; k < 2; k = k + 1) begin
-            for (c = 0; c < 2; c = c + 1)
-                mark_hit[c][k] = (watermark[c][31:3] == stripe_number[k]);
-            mark_here[k]   = (stripe_phase[k] == STRIPE_WORK) && mark_hit[stripe_context[k]][k];
+            mark_here[k]   = (stripe_phase[k] == STRIPE_WORK) && mark_in[k];
             mark_sector[k] = watermark[stripe_context[k]][2:0];
             mark_done[k]   = mark_here[k] && (sector[{k[0], mark_sector[k]}] == SEC_DONE);
         end
@@ -881,6 +880,14 @@ module sweep_engine #(
 
     assign mark_leaves[0] = mark_step[stripe_context[0]] && mark_here[0] && (mark_sector[0] == stripe_last[0][2:0]);
     assign mark_leaves[1] = mark_step[stripe_context[1]] && mark_here[1] && (mark_sector[1] == stripe_last[1][2:0]);
+
+    // the other stripe, when it is a later stripe of the same context
+    wire [1:0] mark_follows;
+
+    assign mark_follows[0] = (stripe_phase[1] != STRIPE_FREE) && (stripe_context[1] == stripe_context[0]) &&
+                             !stripe_passed[1];
+    assign mark_follows[1] = (stripe_phase[0] != STRIPE_FREE) && (stripe_context[0] == stripe_context[1]) &&
+                             !stripe_passed[0];
 
     // a stripe is released when the watermark has passed it, or when a
     // halted or failing sweep has nothing of it outstanding
@@ -1460,6 +1467,7 @@ module sweep_engine #(
             stripe_held      <= 2'b00;
             stripe_context   <= 2'b00;
             stripe_passed    <= 2'b00;
+            mark_in          <= 2'b00;
             client_was_ready <= 1'b0;
             read_epoch       <= 2'b00;
             epoch_flip       <= 2'b00;
@@ -1753,6 +1761,14 @@ module sweep_engine #(
                 end
             end
             stripe_passed <= stripe_passed | mark_leaves;
+            if (mark_leaves[0])
+                mark_in[0] <= 1'b0;
+            if (mark_leaves[1])
+                mark_in[1] <= 1'b0;
+            if (mark_leaves[1] && mark_follows[1])
+                mark_in[0] <= 1'b1;
+            if (mark_leaves[0] && mark_follows[0])
+                mark_in[1] <= 1'b1;
             if (!wm_valid && mark_dirty[focus] && !mark_step[focus]) begin
                 wm_valid          <= 1'b1;
                 wm_volume         <= focus_volume;
@@ -1822,6 +1838,8 @@ module sweep_engine #(
                 stripe_context[plan_stripe] <= plan_context;
                 stripe_volume[plan_stripe]  <= focus_volume;
                 stripe_passed[plan_stripe]  <= 1'b0;
+                mark_in[plan_stripe]        <= !focus_holds[!plan_stripe] || stripe_passed[!plan_stripe] ||
+                                               mark_leaves[!plan_stripe];
                 stripe_number[plan_stripe]  <= focus_next[31:3];
                 stripe_first[plan_stripe]   <= focus_next;
                 stripe_last[plan_stripe]    <= {focus_next[31:3], next_last[plan_context]};
