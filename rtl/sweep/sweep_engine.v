@@ -256,6 +256,7 @@ module sweep_engine #(
     reg  [1:0]  stripe_context;
     reg  [5:0]  stripe_volume [0:1];
     reg  [1:0]  stripe_passed;
+    reg  [28:0] stripe_after  [0:1];
 
     wire [1:0] stripe_writing = {writing[stripe_context[1]], writing[stripe_context[0]]};
     wire [1:0] stripe_reading = {reading[stripe_context[1]], reading[stripe_context[0]]};
@@ -1117,10 +1118,11 @@ module sweep_engine #(
     // ------------------------------------------------------------------------
     // Context focus
     // ------------------------------------------------------------------------
-    // A read of the registers takes the focus for its context. Otherwise a
-    // context that has work for the focus views gets it, and the two take
-    // turns when both have.
+    // A read of the registers takes the focus for its context. Otherwise the
+    // focus is chosen a cycle ahead: a context that has work for the focus
+    // views gets it, and the two take turns when both have.
     reg        focus_turn;
+    reg        focus_next_cycle;
     reg  [1:0] focus_need;
 
     always @* begin
@@ -1130,14 +1132,16 @@ module sweep_engine #(
                                         (active[c] && !next_settled[c]) || (plan_insert && plan_context == c[0]));
     end
 
-    assign focus = LIVE[1] && ((ctl_valid && !ctl_write) ? ctl_context :
-                               (focus_need == 2'b11) ? focus_turn : focus_need[1]);
+    assign focus = LIVE[1] && ((ctl_valid && !ctl_write) ? ctl_context : focus_next_cycle);
 
     always @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n)
-            focus_turn <= 1'b0;
-        else
-            focus_turn <= !focus_turn;
+        if (!rst_n) begin
+            focus_turn       <= 1'b0;
+            focus_next_cycle <= 1'b0;
+        end else begin
+            focus_turn       <= !focus_turn;
+            focus_next_cycle <= LIVE[1] && ((focus_need == 2'b11) ? focus_turn : focus_need[1]);
+        end
     end
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -1315,9 +1319,9 @@ module sweep_engine #(
     // stripe can be inserted, and a release clears the settled flag.
     wire [1:0] focus_holds = {(stripe_phase[1] != STRIPE_FREE) && (stripe_context[1] == focus),
                               (stripe_phase[0] != STRIPE_FREE) && (stripe_context[0] == focus)};
-    wire [28:0] focus_held_stripe = focus_holds[0] ? stripe_number[0] : stripe_number[1];
+    wire [28:0] focus_after_held = focus_holds[0] ? stripe_after[0] : stripe_after[1];
 
-    assign focus_next = (focus_holds != 2'b00) ? {focus_held_stripe + 29'd1, 3'b000} : focus_watermark;
+    assign focus_next = (focus_holds != 2'b00) ? {focus_after_held, 3'b000} : focus_watermark;
 
     // The next stripe's range is compared with the end of the context in
     // focus and kept per context until its stripes or its end change.
@@ -1503,6 +1507,7 @@ module sweep_engine #(
             for (v = 0; v < 2; v = v + 1) begin
                 stripe_phase[v]  <= STRIPE_FREE;
                 stripe_number[v] <= 29'd0;
+                stripe_after[v]  <= 29'd0;
                 stripe_first[v]  <= 32'd0;
                 stripe_last[v]   <= 32'd0;
                 stripe_volume[v] <= 6'd0;
@@ -1841,6 +1846,7 @@ module sweep_engine #(
                 mark_in[plan_stripe]        <= !focus_holds[!plan_stripe] || stripe_passed[!plan_stripe] ||
                                                mark_leaves[!plan_stripe];
                 stripe_number[plan_stripe]  <= focus_next[31:3];
+                stripe_after[plan_stripe]   <= focus_next[31:3] + 29'd1;
                 stripe_first[plan_stripe]   <= focus_next;
                 stripe_last[plan_stripe]    <= {focus_next[31:3], next_last[plan_context]};
                 request[plan_stripe]        <= REQ_NONE;
