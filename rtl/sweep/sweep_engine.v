@@ -942,21 +942,26 @@ module sweep_engine #(
     reg  [3:0]  timeout_place [0:1];
     reg  [1:0]  fail_timeout;
 
+    reg  [5:0]  slot_context;
+
     always @* begin
-        sector_timeout   = 16'd0;
-        timeout_place[0] = 4'd0;
-        timeout_place[1] = 4'd0;
-        fail_timeout     = 2'b00;
+        sector_timeout = 16'd0;
         for (q = 5; q >= 0; q = q - 1) begin
             timeout_entry   = {slot_stripe[q], slot_index[q]};
             slot_timeout[q] = slot_due[q] && slot_owned[q] && !slot_stale[q] && session_open && !media_link_lost &&
                               !(event_read && rr_slot_at == q[2:0]);
+            slot_context[q] = stripe_context[slot_stripe[q]];
             if (slot_timeout[q])
                 sector_timeout[timeout_entry] = 1'b1;
-            if (slot_timeout[q] && slot_again[q]) begin
-                timeout_place[stripe_context[slot_stripe[q]]] = timeout_entry;
-                fail_timeout[stripe_context[slot_stripe[q]]]  = 1'b1;
-            end
+        end
+        for (c = 0; c < 2; c = c + 1) begin
+            timeout_place[c] = 4'd0;
+            fail_timeout[c]  = 1'b0;
+            for (q = 5; q >= 0; q = q - 1)
+                if (slot_timeout[q] && slot_again[q] && slot_context[q] == c[0]) begin
+                    timeout_place[c] = {slot_stripe[q], slot_index[q]};
+                    fail_timeout[c]  = 1'b1;
+                end
         end
     end
 
@@ -1271,8 +1276,9 @@ module sweep_engine #(
 
     // Two contexts never work on one volume, so a start or resume is
     // refused while the other context is out of idle on the same volume.
-    wire start_other_busy = LIVE[1] && (state[!start_context][2:0] != 3'b000) &&
-                            (volume[!start_context] == sv_volume);
+    wire [1:0] volume_busy = {(state[1][2:0] != 3'b000) && (volume[1] == sv_volume),
+                              (state[0][2:0] != 3'b000) && (volume[0] == sv_volume)};
+    wire       start_other_busy = LIVE[1] && volume_busy[!start_context];
 
     // the volume answer of a start or resume, checked in the next cycle
     reg        start_keys_ok;
