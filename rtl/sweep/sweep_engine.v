@@ -1133,7 +1133,7 @@ module sweep_engine #(
     always @* begin
         for (c = 0; c < 2; c = c + 1)
             focus_need[c] = LIVE[c] && (mark_ready[c] || record_busy[c] || mark_dirty[c] || start_waiting[c] ||
-                                        end_copy[c] ||
+                                        end_copy[c] || volume_copy[c] ||
                                         (active[c] && !next_settled[c]) || (plan_insert && plan_context == c[0]));
     end
 
@@ -1399,6 +1399,20 @@ module sweep_engine #(
             set_end_load[c] = (end_write && ctl_context == c[0]) || (end_copy[c] && focus == c[0] && !end_write);
     end
 
+    // SWEEP_VOLUME likewise
+    wire volume_write = ctl_valid && ctl_write && ctl_window && (ctl_addr[4:0] == 5'h00) &&
+                        (state[ctl_context] != STATE_RUNNING);
+
+    reg  [1:0] volume_copy;
+    reg  [1:0] set_volume_load;
+    wire [5:0] set_volume_value = volume_write ? ctl_wdata[5:0] : focus_volume;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            set_volume_load[c] = (volume_write && ctl_context == c[0]) ||
+                                 (volume_copy[c] && focus == c[0] && !volume_write);
+    end
+
     // a restored record of context 1 on the volume of a live context 0
     wire restore_clash = restore_context && (state[0][2:0] != 3'b000) && (volume[0] == lc_rsp_data[5:0]);
 
@@ -1455,6 +1469,7 @@ module sweep_engine #(
             record_valid        <= 2'b00;
             restore_refused     <= 2'b00;
             end_copy            <= 2'b00;
+            volume_copy         <= 2'b00;
             record_clear        <= 2'b00;
             mark_dirty          <= 2'b00;
             next_settled        <= 2'b00;
@@ -1555,16 +1570,16 @@ module sweep_engine #(
                     default: ctl_rdata <= 32'd0;
                 endcase
             end
-            if (ctl_valid && ctl_write && ctl_window && state[ctl_context] != STATE_RUNNING) begin
-                if (ctl_addr[4:0] == 5'h00)
-                    set_volume[ctl_context] <= ctl_wdata[5:0];
-            end
 
             // A restored end reaches SWEEP_END through the focus, unless the
             // host writes SWEEP_END first.
             for (c = 0; c < 2; c = c + 1) begin
                 if (set_end_load[c])
                     set_end[c] <= set_end_value;
+                if (set_volume_load[c])
+                    set_volume[c] <= set_volume_value;
+                if (set_volume_load[c] || (volume_write && ctl_context == c[0]))
+                    volume_copy[c] <= 1'b0;
                 if (set_end_load[c] || (end_write && ctl_context == c[0]))
                     end_copy[c] <= 1'b0;
             end
@@ -1578,7 +1593,7 @@ module sweep_engine #(
             if (restore_answer && restore_word == 2'd0) begin
                 record_valid[restore_context] <= record_here;
                 if (record_here) begin
-                    set_volume[restore_context] <= lc_rsp_data[5:0];
+                    volume_copy[restore_context] <= 1'b1;
                     if (restore_clash) begin
                         state[restore_context]           <= STATE_FAILED | 6'b011000;
                         restore_refused[restore_context] <= 1'b1;
