@@ -605,9 +605,9 @@ module sweep_engine #(
         end
     end
 
-    // One volume request is out at a time. A start or resume of the other
-    // context waits for it in its own entry, context 0 first, and is sent
-    // when its context has the focus.
+    // One volume request is out at a time, sent while its context has the
+    // focus. A start or resume that cannot go at once waits in its
+    // context's own entry.
     wire [1:0] start_waiting = start_queued | want_start | want_resume;
     wire       start_issue   = !start_request && start_waiting[focus];
     wire       issue_context = focus;
@@ -1571,8 +1571,8 @@ module sweep_engine #(
                 endcase
             end
 
-            // A restored end reaches SWEEP_END through the focus, unless the
-            // host writes SWEEP_END first.
+            // A restored end and volume reach SWEEP_END and SWEEP_VOLUME
+            // through the focus, unless the host writes them first.
             for (c = 0; c < 2; c = c + 1) begin
                 if (set_end_load[c])
                     set_end[c] <= set_end_value;
