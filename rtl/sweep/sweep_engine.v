@@ -1089,12 +1089,15 @@ module sweep_engine #(
     // A plan is taken only when the own register is empty and neither the
     // restore nor the record needs it, and never in the cycle after another
     // release or insert, whose effects the plan has not yet seen.
+    // Context 0's record words go ahead of context 1's, so the watermark
+    // words rewritten after a restart of the SRAM side land in that order.
     wire restore_wants = (restore_step < RESTORE_WORDS) && client_ready;
-    wire record_wants  = !restoring && record_busy[focus] && !mark_step[focus];
+    wire record_wants  = !restoring && record_busy[focus] && !mark_step[focus] && !(focus && record_busy[0]);
 
     // A free stripe goes to the context that holds fewer stripes, and on a
-    // tie to the one that did not take the last. With a free stripe the
-    // other stripe decides: the context that holds it has more.
+    // tie to the one that did not take the last, context 0 after a reset.
+    // With a free stripe the other stripe decides: the context that holds
+    // it has more.
     reg  [1:0] insert_want;
 
     always @* begin
@@ -1102,9 +1105,9 @@ module sweep_engine #(
             insert_want[c] = LIVE[c] && reading[c] && next_settled[c] && next_more[c] && !start_busy[c];
     end
 
-    reg        insert_last;
+    reg        insert_turn;
     wire       other_taken   = (stripe_phase[!free_stripe] != STRIPE_FREE);
-    wire       fair_context  = other_taken ? !stripe_context[!free_stripe] : !insert_last;
+    wire       fair_context  = other_taken ? !stripe_context[!free_stripe] : insert_turn;
     wire       insert_choice = LIVE[1] && ((insert_want == 2'b11) ? fair_context : !insert_want[0]);
 
     reg        plan_release;
@@ -1498,7 +1501,7 @@ module sweep_engine #(
             epoch_flip     <= 2'b00;
             se_entry       <= 4'd0;
             restore_step   <= 4'd0;
-            insert_last    <= 1'b0;
+            insert_turn    <= 1'b0;
             start_step     <= 2'd0;
             start_request  <= 1'b0;
             start_context  <= 1'b0;
@@ -1875,7 +1878,7 @@ module sweep_engine #(
                 reread[plan_stripe]         <= 8'd0;
                 timed_out[plan_stripe]      <= 8'd0;
                 next_settled[plan_context]  <= 1'b0;
-                insert_last                 <= plan_context;
+                insert_turn                 <= !plan_context;
             end
 
             // ----------------------------------------------------------------
