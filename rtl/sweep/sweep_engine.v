@@ -1,7 +1,9 @@
 // ============================================================================
 // sweep_engine.v : key rotation sweep and the lock-table request order
 // ============================================================================
-module sweep_engine (
+module sweep_engine #(
+    parameter CONTEXTS = 2
+) (
     input  wire         clk_core,
     input  wire         arst_core_n,
 
@@ -32,8 +34,8 @@ module sweep_engine (
     input  wire [31:0]  sv_watermark,
     output reg          wm_valid,
     input  wire         wm_ready,
-    output wire [5:0]   wm_volume,
-    output wire [31:0]  wm_value,
+    output reg  [5:0]   wm_volume,
+    output reg  [31:0]  wm_value,
     output wire [1:0]   sweep_running,
     output wire [11:0]  sweep_volume,
 
@@ -44,9 +46,9 @@ module sweep_engine (
     output reg  [1:0]   se_stripe,
     output reg  [2:0]   se_index,
     output reg  [4:0]   se_slot,
-    output wire [5:0]   se_volume,
+    output reg  [5:0]   se_volume,
     output reg  [31:0]  se_lba,
-    output wire [6:0]   se_key_slot,
+    output reg  [6:0]   se_key_slot,
 
     // host lock checks and their answers
     input  wire         lk_valid,
@@ -100,7 +102,7 @@ module sweep_engine (
     output reg          sq_ok,
     output reg  [4:0]   sq_slot,
     output reg  [31:0]  sq_lba,
-    output wire [5:0]   sq_volume,
+    output reg  [5:0]   sq_volume,
     input  wire         sr_valid,
     output wire         sr_ready,
     input  wire [7:0]   rr_id,
@@ -186,34 +188,57 @@ module sweep_engine (
     integer t;
     integer u;
     integer v;
+    integer c;
 
     // ========================================================================
-    // Sweep context
+    // Sweep contexts
     // ========================================================================
-    reg  [5:0]  state;
-    reg         running;
-    reg  [5:0]  volume;
-    reg  [31:0] end_lba;
-    reg  [31:0] failed_lba;
-    reg  [31:0] mark;
-    reg  [31:0] next_lba;
-    reg  [6:0]  new_slot;
-    reg         halting;
-    reg         failing;
-    reg  [5:0]  set_volume;
-    reg  [31:0] set_end;
-    reg         record_valid;
+    // Context 1 exists only with CONTEXTS = 2. With one context its
+    // registers are never written and keep their reset values.
+    localparam [1:0] LIVE = (CONTEXTS == 2) ? 2'b11 : 2'b01;
+
+    reg  [5:0]  state        [0:1];
+    reg  [1:0]  running;
+    reg  [5:0]  volume       [0:1];
+    reg  [31:0] end_lba      [0:1];
+    reg  [31:0] failed_lba   [0:1];
+    reg  [31:0] watermark    [0:1];
+    reg  [6:0]  new_slot     [0:1];
+    reg  [1:0]  halting;
+    reg  [1:0]  failing;
+    reg  [5:0]  set_volume   [0:1];
+    reg  [31:0] set_end      [0:1];
+    reg  [1:0]  record_valid;
     reg  [3:0]  se_entry;
 
-    // context 1 is not built yet and stays inactive
-    assign sweep_running = {1'b0, running};
-    assign sweep_volume  = {6'd0, volume};
-    assign se_volume     = volume;
-    assign se_key_slot   = new_slot;
-    assign wm_volume     = volume;
-    assign wm_value      = mark;
+    wire [1:0] active  = running;
+    wire [1:0] writing = running & ~halting;
+    wire [1:0] reading = running & ~halting & ~failing;
 
-    // stripes
+    // One context at a time has the focus. Every shared use of a context's
+    // wide registers reads them through the focus views, and every write
+    // to them takes one shared value, so the second context adds registers
+    // and one multiplexer per field.
+    wire        focus;
+    wire [31:0] focus_watermark  = watermark[focus];
+    wire [31:0] focus_end        = end_lba[focus];
+    wire [31:0] focus_set_end    = set_end[focus];
+    wire [31:0] focus_failed     = failed_lba[focus];
+    wire [31:0] focus_next;
+    wire [5:0]  focus_state      = state[focus];
+    wire [5:0]  focus_volume     = volume[focus];
+    wire [5:0]  focus_set_volume = set_volume[focus];
+
+    // context 0's watermark under its single-context name, which the
+    // testbench's progress check reads
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] mark = watermark[0];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign sweep_running = running;
+    assign sweep_volume  = {volume[1], volume[0]};
+
+    // stripes, each tagged with the context that inserted it
     reg  [1:0]  stripe_phase [0:1];
     reg  [28:0] stripe_number [0:1];
     reg  [31:0] stripe_first [0:1];
@@ -228,13 +253,30 @@ module sweep_engine (
     reg  [1:0]  read_epoch;
     reg  [1:0]  epoch_flip;
     reg  [1:0]  stripe_held;
+    reg  [1:0]  stripe_context;
+    reg  [5:0]  stripe_volume [0:1];
+    reg  [1:0]  stripe_passed;
+    reg  [28:0] stripe_after  [0:1];
+
+    wire [1:0] stripe_writing = {writing[stripe_context[1]], writing[stripe_context[0]]};
+    wire [1:0] stripe_reading = {reading[stripe_context[1]], reading[stripe_context[0]]};
+    wire [1:0] stripe_stopping = {!reading[stripe_context[1]], !reading[stripe_context[0]]};
+    wire [1:0] stripe_halting = {halting[stripe_context[1]], halting[stripe_context[0]]};
+
+    reg  [1:0] context_idle_stripes;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            context_idle_stripes[c] = !((stripe_phase[0] != STRIPE_FREE) && (stripe_context[0] == c[0])) &&
+                                      !((stripe_phase[1] != STRIPE_FREE) && (stripe_context[1] == c[0]));
+    end
 
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_held
             if (g < 2) begin : g_used
                 assign held_valid[g]          = stripe_held[g];
-                assign held_volume[6*g +: 6]  = volume;
+                assign held_volume[6*g +: 6]  = stripe_volume[g];
                 assign held_stripe[29*g +: 29] = stripe_number[g];
             end else begin : g_spare
                 assign held_valid[g]          = 1'b0;
@@ -341,18 +383,18 @@ module sweep_engine (
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            sq_ok   <= 1'b0;
-            sq_slot <= 5'd0;
-            sq_lba  <= 32'd0;
+            sq_ok     <= 1'b0;
+            sq_slot   <= 5'd0;
+            sq_lba    <= 32'd0;
+            sq_volume <= 6'd0;
         end else begin
-            sq_ok   <= (rq_id[7:2] == 6'b010000) && (rq_id[1] == read_epoch[query_stripe]) &&
-                       frame_ok[{query_stripe, query_sector}];
-            sq_slot <= FIRST_SWEEP_SLOT + {2'd0, query_slot};
-            sq_lba  <= {stripe_number[query_stripe], query_sector};
+            sq_ok     <= (rq_id[7:2] == 6'b010000) && (rq_id[1] == read_epoch[query_stripe]) &&
+                         frame_ok[{query_stripe, query_sector}];
+            sq_slot   <= FIRST_SWEEP_SLOT + {2'd0, query_slot};
+            sq_lba    <= {stripe_number[query_stripe], query_sector};
+            sq_volume <= stripe_volume[query_stripe];
         end
     end
-
-    assign sq_volume = volume;
 
     // ========================================================================
     // Lock-table requests
@@ -361,7 +403,7 @@ module sweep_engine (
     // so they keep their order among themselves.
     reg        own_valid;
     reg  [2:0] own_op;
-    reg  [1:0] own_id;
+    reg  [2:0] own_id;
     reg  [35:0] own_data;
     reg        prefer_host;
     reg        epoch_pending;
@@ -437,8 +479,8 @@ module sweep_engine (
                 end else if (own_take) begin
                     lc_req_valid        <= 1'b1;
                     lc_req_op           <= own_op;
-                    lc_req_id           <= {3'd0, own_id};
-                    lc_req_volume       <= volume;
+                    lc_req_id           <= {2'd0, own_id};
+                    lc_req_volume       <= stripe_volume[own_id[0]];
                     lc_req_stripe_first <= stripe_number[own_id[0]];
                     lc_req_span         <= 1'b0;
                     lc_req_data         <= own_data;
@@ -464,7 +506,7 @@ module sweep_engine (
         .flush     (1'b0),
         .push      (answer_for_scheduler),
         .push_data ({answer_insert, lc_rsp_id, lc_rsp_locked, answer_insert ? lc_rsp_id[1:0] : lc_rsp_lock,
-                     volume, answer_insert ? stripe_number[lc_rsp_id[0]] : 29'd0}),
+                     stripe_volume[lc_rsp_id[0]], answer_insert ? stripe_number[lc_rsp_id[0]] : 29'd0}),
         .full      (),
         .pop       (answer_load),
         .head      (answer_head),
@@ -520,24 +562,56 @@ module sweep_engine (
     // between the writes never pairs a valid mark with words of another
     // sweep. A start first clears the mark, because the old words 1 to 3
     // are overwritten before the new word 0.
-    reg  [3:0] record_dirty;
-    reg        record_clear;
-    reg  [2:0] restore_step;
-    reg        mark_dirty;
+    localparam [3:0] RESTORE_WORDS = (CONTEXTS == 2) ? 4'd8 : 4'd4;
+    localparam [3:0] RESTORE_DONE  = RESTORE_WORDS + 4'd1;
+
+    reg  [3:0] record_dirty [0:1];
+    reg  [1:0] record_clear;
+    reg  [3:0] restore_step;
+    reg  [1:0] mark_dirty;
     reg  [1:0] start_step;
     reg        start_request;
+    reg        start_context;
+    reg  [1:0] start_queued;
+    reg  [1:0] start_queued_resume;
+    reg        start_answer;
     reg        client_was_ready;
 
-    wire [35:0] record_word_0 = {8'h5A, 14'd0, state, 2'd0, volume};
-    wire        record_busy   = record_clear || (record_dirty != 4'd0);
     wire        restoring;
     wire [1:0]  recover;
+    wire [1:0]  record_busy = {record_clear[1] || (record_dirty[1] != 4'd0),
+                               record_clear[0] || (record_dirty[0] != 4'd0)};
+    wire [1:0]  start_busy  = {start_request && start_context, start_request && !start_context};
 
-    wire control_write  = ctl_valid && ctl_write && (ctl_addr == 8'h08);
+    // Context c owns registers 0x00 + 0x20 * c of the window. With one
+    // context the second set reads 0 and ignores writes.
+    wire ctl_context    = LIVE[1] && ctl_addr[5];
+    wire ctl_window     = (ctl_addr[7:6] == 2'b00) && (LIVE[1] || !ctl_addr[5]);
+    wire control_write  = ctl_valid && ctl_write && ctl_window && (ctl_addr[4:0] == 5'h08);
     wire one_bit        = (ctl_wdata[2:0] == 3'b001) || (ctl_wdata[2:0] == 3'b010) || (ctl_wdata[2:0] == 3'b100);
-    wire want_start     = control_write && one_bit && ctl_wdata[0] && !state[0] && !restoring;
-    wire want_halt      = control_write && one_bit && ctl_wdata[1] && state[0] && !halting && !failing;
-    wire want_resume    = control_write && one_bit && ctl_wdata[2] && state[1] && !restoring;
+
+    reg [1:0] want_start;
+    reg [1:0] want_halt;
+    reg [1:0] want_resume;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1) begin
+            want_start[c]  = LIVE[c] && control_write && (ctl_context == c[0]) && one_bit && ctl_wdata[0] &&
+                             !state[c][0] && !restoring && !start_busy[c] && !start_queued[c];
+            want_halt[c]   = LIVE[c] && control_write && (ctl_context == c[0]) && one_bit && ctl_wdata[1] &&
+                             state[c][0] && !halting[c] && !failing[c];
+            want_resume[c] = LIVE[c] && control_write && (ctl_context == c[0]) && one_bit && ctl_wdata[2] &&
+                             state[c][1] && !restoring && !start_busy[c] && !start_queued[c];
+        end
+    end
+
+    // One volume request is out at a time, sent while its context has the
+    // focus. A start or resume that cannot go at once waits in its
+    // context's own entry.
+    wire [1:0] start_waiting = start_queued | want_start | want_resume;
+    wire       start_issue   = !start_request && start_waiting[focus];
+    wire       issue_context = focus;
+    wire       issue_resume  = start_queued[focus] ? start_queued_resume[focus] : want_resume[focus];
 
     // ========================================================================
     // Per-cycle work: one event from the transports
@@ -632,10 +706,6 @@ module sweep_engine (
     // ------------------------------------------------------------------------
     // Choices of the cycle
     // ------------------------------------------------------------------------
-    wire active   = running;
-    wire writing  = active && !halting;
-    wire reading  = active && !halting && !failing;
-
     // The lowest decrypted sector to encrypt, with its slot, and the lowest
     // requested sector to grant, each as a one-hot first bit.
     wire [15:0] grant_bits  = is_req & {{8{request[1] == REQ_OPEN && !recovering[1]}},
@@ -699,7 +769,7 @@ module sweep_engine (
                 if (run_mask[k][i])
                     run_high[k] = i[2:0];
             run_ready[k] = (stripe_phase[k] == STRIPE_WORK) && (request[k] == REQ_NONE) && any_want[k] &&
-                           !reads_busy[k] && !recovering[k];
+                           !reads_busy[k] && !recovering[k] && stripe_reading[k];
         end
     end
 
@@ -750,45 +820,75 @@ module sweep_engine (
     wire plain_ok     = plain_plan && (sector[plain_plan_entry] == SEC_PLAIN);
     wire grant_go     = message_free && grant_plan && slot_free && (request[grant_plan_entry[3]] == REQ_OPEN) &&
                         !recovering[grant_plan_entry[3]];
-    wire run_go       = message_free && !grant_go && run_plan && reading &&
+    wire run_go       = message_free && !grant_go && run_plan && stripe_reading[run_plan_stripe] &&
                         (stripe_phase[run_plan_stripe] == STRIPE_WORK) && (request[run_plan_stripe] == REQ_NONE) &&
                         !recovering[run_plan_stripe];
 
-    // The stripe that holds the watermark. Sectors outside a stripe's range
-    // stay in SEC_NONE, so the stripe number alone decides.
-    wire [1:0] mark_here;
+    // The stripe that holds its context's watermark. A stripe is inserted
+    // holding the watermark unless its context holds an earlier stripe that
+    // the watermark has not passed, and the watermark moves on into that
+    // context's later stripe when it leaves one.
+    reg [1:0] mark_in;
+    reg [1:0] mark_here;
+    reg [2:0] mark_sector [0:1];
+    reg [1:0] mark_done;
 
-    assign mark_here[0] = (stripe_phase[0] == STRIPE_WORK) && (mark[31:3] == stripe_number[0]);
-    assign mark_here[1] = (stripe_phase[1] == STRIPE_WORK) && (mark[31:3] == stripe_number[1]);
+    always @* begin
+        for (k = 0; k < 2; k = k + 1) begin
+            mark_here[k]   = (stripe_phase[k] == STRIPE_WORK) && mark_in[k];
+            mark_sector[k] = watermark[stripe_context[k]][2:0];
+            mark_done[k]   = mark_here[k] && (sector[{k[0], mark_sector[k]}] == SEC_DONE);
+        end
+    end
 
-    // Compares against the watermark and the sweep end, one cycle behind.
-    // A stripe is released only in STRIPE_WORK, which it reaches many
-    // cycles after its range was set.
-    reg  [1:0]  mark_past;
-    reg         next_more;
-    reg  [31:0] next_last;
-    reg         next_settled;
+    // Compares against the sweep end, one cycle behind. A stripe is
+    // released only in STRIPE_WORK, which it reaches many cycles after its
+    // range was set. Only the low bits of a stripe's last sector are kept
+    // from the end, because the stripe number gives the rest.
+    reg  [1:0]  next_more;
+    reg  [2:0]  next_last    [0:1];
+    reg  [2:0]  next_first   [0:1];
+    reg  [1:0]  next_settled;
 
     // The watermark stands still from a halt on, because a stripe released
     // during the halt may already carry host writes under the old key. The
     // step is found one cycle ahead and taken at most every other cycle, so
     // it never acts on a watermark that has just moved. A sector in
     // SEC_DONE stays there until its stripe is released behind the mark.
-    reg  mark_found;
-    reg  mark_moved;
+    reg  [1:0] mark_found;
+    reg  [1:0] mark_moved;
 
-    wire mark_step = mark_found && !mark_moved && active && !halting && !restoring;
+    // A step takes the focus, because the shared value carries it. It
+    // waits a cycle behind a start answer, which uses that value too.
+    wire [1:0] mark_ready = mark_found & ~mark_moved & active & ~halting;
+    wire [1:0] mark_step  = mark_ready & {focus, !focus} & {2{!restoring && !start_answer}};
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            mark_found <= 1'b0;
-            mark_moved <= 1'b0;
+            mark_found <= 2'b00;
+            mark_moved <= 2'b00;
         end else begin
-            mark_found <= (mark_here[0] && sector[{1'b0, mark[2:0]}] == SEC_DONE) ||
-                          (mark_here[1] && sector[{1'b1, mark[2:0]}] == SEC_DONE);
+            for (c = 0; c < 2; c = c + 1)
+                mark_found[c] <= LIVE[c] && ((mark_done[0] && stripe_context[0] == c[0]) ||
+                                             (mark_done[1] && stripe_context[1] == c[0]));
             mark_moved <= mark_step;
         end
     end
+
+    // A stripe is inserted at or above its watermark, which then moves up
+    // one sector at a time, so the step off its last sector marks it passed.
+    wire [1:0] mark_leaves;
+
+    assign mark_leaves[0] = mark_step[stripe_context[0]] && mark_here[0] && (mark_sector[0] == stripe_last[0][2:0]);
+    assign mark_leaves[1] = mark_step[stripe_context[1]] && mark_here[1] && (mark_sector[1] == stripe_last[1][2:0]);
+
+    // the other stripe, when it is a later stripe of the same context
+    wire [1:0] mark_follows;
+
+    assign mark_follows[0] = (stripe_phase[1] != STRIPE_FREE) && (stripe_context[1] == stripe_context[0]) &&
+                             !stripe_passed[1];
+    assign mark_follows[1] = (stripe_phase[0] != STRIPE_FREE) && (stripe_context[0] == stripe_context[1]) &&
+                             !stripe_passed[0];
 
     // a stripe is released when the watermark has passed it, or when a
     // halted or failing sweep has nothing of it outstanding
@@ -796,15 +896,16 @@ module sweep_engine (
 
     always @* begin
         for (k = 0; k < 2; k = k + 1) begin
-            releasable[k] = (stripe_phase[k] == STRIPE_WORK) && !mark_dirty && !record_dirty[1] && !recovering[k] &&
-                            (mark_past[k] ||
-                             ((halting || failing || !active) && request[k] == REQ_NONE && !reads_busy[k] &&
+            releasable[k] = (stripe_phase[k] == STRIPE_WORK) && !mark_dirty[stripe_context[k]] &&
+                            !record_dirty[stripe_context[k]][1] && !recovering[k] &&
+                            (stripe_passed[k] ||
+                             (stripe_stopping[k] && request[k] == REQ_NONE && !reads_busy[k] &&
                               !writes_busy[k] && !(se_valid && se_entry[3] == k[0]) &&
-                              (halting || !(|(is_plain[8*k +: 8])))));
+                              (stripe_halting[k] || !(|(is_plain[8*k +: 8])))));
         end
     end
 
-    assign restoring = (restore_step != 3'd5);
+    assign restoring = (restore_step != RESTORE_DONE);
 
     // ------------------------------------------------------------------------
     // Failures and sweep slots
@@ -838,23 +939,31 @@ module sweep_engine (
     reg  [5:0]  slot_timeout;
     reg  [15:0] sector_timeout;
     reg  [3:0]  timeout_entry;
-    reg  [3:0]  timeout_place;
+    reg  [3:0]  timeout_place [0:1];
+    reg  [1:0]  fail_timeout;
+
+    reg  [5:0]  slot_context;
 
     always @* begin
         sector_timeout = 16'd0;
-        timeout_place  = 4'd0;
         for (q = 5; q >= 0; q = q - 1) begin
             timeout_entry   = {slot_stripe[q], slot_index[q]};
             slot_timeout[q] = slot_due[q] && slot_owned[q] && !slot_stale[q] && session_open && !media_link_lost &&
                               !(event_read && rr_slot_at == q[2:0]);
+            slot_context[q] = stripe_context[slot_stripe[q]];
             if (slot_timeout[q])
                 sector_timeout[timeout_entry] = 1'b1;
-            if (slot_timeout[q] && slot_again[q])
-                timeout_place = timeout_entry;
+        end
+        for (c = 0; c < 2; c = c + 1) begin
+            timeout_place[c] = 4'd0;
+            fail_timeout[c]  = 1'b0;
+            for (q = 5; q >= 0; q = q - 1)
+                if (slot_timeout[q] && slot_again[q] && slot_context[q] == c[0]) begin
+                    timeout_place[c] = {slot_stripe[q], slot_index[q]};
+                    fail_timeout[c]  = 1'b1;
+                end
         end
     end
-
-    wire fail_timeout = |(slot_timeout & slot_again);
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -893,21 +1002,34 @@ module sweep_engine (
         end
     end
 
-    wire fail_any = fail_ack || fail_read || fail_write || fail_encrypt || fail_timeout;
+    // each failure belongs to the context of its stripe
+    reg  [1:0] fail_any;
+    reg  [1:0] fail_event;
+    reg  [3:0] fail_place [0:1];
 
-    reg        fail_noted;
-    reg  [3:0] fail_sector;
-    reg        fail_by_timeout;
+    always @* begin
+        for (c = 0; c < 2; c = c + 1) begin
+            fail_event[c] = (fail_encrypt && stripe_context[se_entry[3]] == c[0]) ||
+                            (fail_write   && stripe_context[sf_stripe]   == c[0]) ||
+                            (fail_read    && stripe_context[sr_stripe]   == c[0]) ||
+                            (fail_ack     && stripe_context[sc_stripe]   == c[0]);
+            fail_any[c]   = LIVE[c] && (fail_event[c] || fail_timeout[c]);
+            fail_place[c] = (fail_encrypt && stripe_context[se_entry[3]] == c[0]) ? se_entry :
+                            (fail_write   && stripe_context[sf_stripe]   == c[0]) ? {sf_stripe, sf_sector} :
+                            (fail_read    && stripe_context[sr_stripe]   == c[0]) ? {sr_stripe, sr_sector} :
+                            (fail_ack     && stripe_context[sc_stripe]   == c[0]) ? {sc_stripe, sc_sector} :
+                                                                                    timeout_place[c];
+        end
+    end
 
-    wire [3:0] fail_place = fail_encrypt ? se_entry :
-                            fail_write   ? {sf_stripe, sf_sector} :
-                            fail_read    ? {sr_stripe, sr_sector} :
-                            fail_ack     ? {sc_stripe, sc_sector} : timeout_place;
+    reg  [1:0] fail_noted;
+    reg  [3:0] fail_sector [0:1];
+    reg  [1:0] fail_by_timeout;
 
     // A slot is taken by a grant and kept by a decrypted read. Every other
     // use ends it, and the later uses in a cycle take priority as listed.
     wire [2:0] refused_slot = se_slot[2:0] - FIRST_SWEEP_SLOT[2:0];
-    wire       read_keeps   = read_here && (sr_kind == 2'd0) && writing;
+    wire       read_keeps   = read_here && (sr_kind == 2'd0) && stripe_writing[sr_stripe];
 
     reg [5:0] slot_done;
     reg [3:0] slot_entry;
@@ -917,7 +1039,7 @@ module sweep_engine (
             slot_entry   = {slot_stripe[q], slot_index[q]};
             slot_done[q] = (event_write && sf_slot == q[2:0]) ||
                            (fail_encrypt && refused_slot == q[2:0]) ||
-                           (!writing && is_plain[slot_entry] && !slot_stale[q] &&
+                           (!stripe_writing[slot_stripe[q]] && is_plain[slot_entry] && !slot_stale[q] &&
                             !(se_valid && se_entry == slot_entry)) ||
                            (recover[slot_stripe[q]] && !(se_valid && se_entry == slot_entry)) ||
                            (slot_stale[q] && stale_hold == 3'd0 && rx_idle);
@@ -961,41 +1083,91 @@ module sweep_engine (
             end
     end
 
-    wire stripes_idle = (stripe_phase[0] == STRIPE_FREE) && (stripe_phase[1] == STRIPE_FREE);
-
     // ------------------------------------------------------------------------
     // Releases and inserts, planned one cycle ahead
     // ------------------------------------------------------------------------
     // A plan is taken only when the own register is empty and neither the
     // restore nor the record needs it, and never in the cycle after another
     // release or insert, whose effects the plan has not yet seen.
-    wire restore_wants = (restore_step < 3'd4) && client_ready;
-    wire record_wants  = !restoring && record_busy && !mark_step;
+    // Context 0's record words go ahead of context 1's, so the watermark
+    // words rewritten after a restart of the SRAM side land in that order.
+    wire restore_wants = (restore_step < RESTORE_WORDS) && client_ready;
+    wire record_wants  = !restoring && record_busy[focus] && !mark_step[focus] && !(focus && record_busy[0]);
+
+    // A free stripe goes to the context that holds fewer stripes, and on a
+    // tie to the one that did not take the last, context 0 after a reset.
+    // With a free stripe the other stripe decides: the context that holds
+    // it has more.
+    reg  [1:0] insert_want;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            insert_want[c] = LIVE[c] && reading[c] && next_settled[c] && next_more[c] && !start_busy[c];
+    end
+
+    reg        insert_turn;
+    wire       other_taken   = (stripe_phase[!free_stripe] != STRIPE_FREE);
+    wire       fair_context  = other_taken ? !stripe_context[!free_stripe] : insert_turn;
+    wire       insert_choice = LIVE[1] && ((insert_want == 2'b11) ? fair_context : !insert_want[0]);
 
     reg        plan_release;
     reg        plan_insert;
     reg        plan_stripe;
+    reg        plan_context;
     reg  [7:0] plan_mask;
     reg        own_moved;
 
-    wire own_turn   = !own_valid && !own_moved && !restoring && !restore_wants && !record_busy;
-    wire release_go = own_turn && plan_release && !mark_dirty && !recovering[plan_stripe];
-    wire insert_go  = own_turn && !plan_release && plan_insert && reading && !start_request && next_settled;
+    wire own_turn   = !own_valid && !own_moved && !restoring && !restore_wants && (record_busy == 2'b00);
+    wire release_go = own_turn && plan_release && !mark_dirty[stripe_context[plan_stripe]] &&
+                      !recovering[plan_stripe];
+    wire insert_go  = own_turn && !plan_release && plan_insert && insert_want[plan_context] &&
+                      (focus == plan_context) && !start_answer;
+
+    // ------------------------------------------------------------------------
+    // Context focus
+    // ------------------------------------------------------------------------
+    // A read of the registers takes the focus for its context. Otherwise the
+    // focus is chosen a cycle ahead: a context that has work for the focus
+    // views gets it, and the two take turns when both have.
+    reg        focus_turn;
+    reg        focus_next_cycle;
+    reg  [1:0] focus_need;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            focus_need[c] = LIVE[c] && (mark_ready[c] || record_busy[c] || mark_dirty[c] || start_waiting[c] ||
+                                        end_copy[c] || volume_copy[c] ||
+                                        (active[c] && !next_settled[c]) || (plan_insert && plan_context == c[0]));
+    end
+
+    assign focus = LIVE[1] && ((ctl_valid && !ctl_write) ? ctl_context : focus_next_cycle);
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            focus_turn       <= 1'b0;
+            focus_next_cycle <= 1'b0;
+        end else begin
+            focus_turn       <= !focus_turn;
+            focus_next_cycle <= LIVE[1] && ((focus_need == 2'b11) ? focus_turn : focus_need[1]);
+        end
+    end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             plan_release <= 1'b0;
             plan_insert  <= 1'b0;
             plan_stripe  <= 1'b0;
+            plan_context <= 1'b0;
             plan_mask    <= 8'd0;
             own_moved    <= 1'b0;
         end else begin
             plan_release <= (releasable != 2'b00);
-            plan_insert  <= reading && have_free_stripe && next_settled && next_more && !start_request &&
+            plan_insert  <= (insert_want != 2'b00) && have_free_stripe &&
                             (stripe_phase[!free_stripe] != STRIPE_INSERT);
             plan_stripe  <= (releasable != 2'b00) ? !releasable[0] : free_stripe;
+            plan_context <= insert_choice;
             for (r = 0; r < 8; r = r + 1)
-                plan_mask[r] <= (r[2:0] >= next_lba[2:0]) && (r[2:0] <= next_last[2:0]);
+                plan_mask[r] <= (r[2:0] >= next_first[insert_choice]) && (r[2:0] <= next_last[insert_choice]);
             own_moved    <= release_go || insert_go;
         end
     end
@@ -1047,14 +1219,14 @@ module sweep_engine (
             end
             if (event_read && read_current && {sr_stripe, sr_sector} == here && is_grant[k]) begin
                 hit_other   = 1'b1;
-                value_other = value_other | ((sr_kind == 2'd0) ? (writing ? SEC_PLAIN : SEC_WANT) :
+                value_other = value_other | ((sr_kind == 2'd0) ? (stripe_writing[here[3]] ? SEC_PLAIN : SEC_WANT) :
                                              (sr_kind == 2'd3) ? SEC_WANT : SEC_DONE);
             end
             if (event_write && {sf_stripe, sf_sector} == here && is_write[k]) begin
                 hit_other   = 1'b1;
                 value_other = value_other | (sf_outcome[1] ? SEC_WANT : SEC_ACK);
             end
-            if (!writing && is_plain[k] && !(se_valid && se_entry == here)) begin
+            if (!stripe_writing[here[3]] && is_plain[k] && !(se_valid && se_entry == here)) begin
                 hit_other   = 1'b1;
                 value_other = value_other | SEC_WANT;
             end
@@ -1098,96 +1270,257 @@ module sweep_engine (
         end
     end
 
-    wire [31:0] start_mark = (start_step == 2'd1) ? sv_watermark : mark;
-    wire [31:0] start_end  = (start_step == 2'd1) ? set_end : end_lba;
+    // The end and the watermark of a start or resume are taken when its
+    // volume request is sent, while its context has the focus.
+    reg  [31:0] start_end;
+    reg  [31:0] start_watermark;
+
+    wire [31:0] start_mark = (start_step == 2'd1) ? sv_watermark : start_watermark;
+
+    // Two contexts never work on one volume, so a start or resume is
+    // refused while the other context is out of idle on the same volume.
+    wire [1:0] volume_busy = {(state[1][2:0] != 3'b000) && (volume[1] == sv_volume),
+                              (state[0][2:0] != 3'b000) && (volume[0] == sv_volume)};
+    wire       start_other_busy = LIVE[1] && volume_busy[!start_context];
 
     // the volume answer of a start or resume, checked in the next cycle
-    reg        start_answer;
     reg        start_keys_ok;
     reg        start_too_far;
     reg        start_empty;
+    reg        start_same;
     reg [31:0] start_from;
     reg [6:0]  start_slot;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            start_answer  <= 1'b0;
-            start_keys_ok <= 1'b0;
-            start_too_far <= 1'b0;
-            start_empty   <= 1'b0;
-            start_from    <= 32'd0;
-            start_slot    <= 7'd0;
+            start_answer    <= 1'b0;
+            start_keys_ok   <= 1'b0;
+            start_too_far   <= 1'b0;
+            start_empty     <= 1'b0;
+            start_same      <= 1'b0;
+            start_from      <= 32'd0;
+            start_slot      <= 7'd0;
+            start_end       <= 32'd0;
+            start_watermark <= 32'd0;
         end else begin
+            if (start_issue) begin
+                start_end       <= issue_resume ? focus_end : focus_set_end;
+                start_watermark <= focus_watermark;
+            end
             start_answer <= start_request && sv_rsp_valid && !start_answer;
             if (start_request && sv_rsp_valid) begin
                 start_keys_ok <= sv_old_key[7] && sv_new_key[7];
                 start_too_far <= (start_end > sv_size);
                 start_empty   <= (start_mark >= start_end);
+                start_same    <= start_other_busy;
                 start_from    <= start_mark;
                 start_slot    <= sv_new_key[6:0];
             end
         end
     end
 
-    wire [28:0] new_stripe      = next_lba[31:3];
-    wire [31:0] new_stripe_end  = {next_lba[31:3], 3'b111};
-    wire [31:0] new_last        = (new_stripe_end < end_lba - 32'd1) ? new_stripe_end : end_lba - 32'd1;
+    wire start_refused = !start_keys_ok || start_too_far || start_same;
+
+    // The next stripe of a context follows the newest stripe that it holds,
+    // or starts at its watermark when it holds none, because its stripes
+    // are taken in LBA order and released only behind the watermark. The
+    // choice is wrong only while the context holds both stripes, when no
+    // stripe can be inserted, and a release clears the settled flag.
+    wire [1:0] focus_holds = {(stripe_phase[1] != STRIPE_FREE) && (stripe_context[1] == focus),
+                              (stripe_phase[0] != STRIPE_FREE) && (stripe_context[0] == focus)};
+    wire [28:0] focus_after_held = focus_holds[0] ? stripe_after[0] : stripe_after[1];
+
+    assign focus_next = (focus_holds != 2'b00) ? {focus_after_held, 3'b000} : focus_watermark;
+
+    // The next stripe's range is compared with the end of the context in
+    // focus and kept per context until its stripes or its end change.
+    wire [31:0] focus_end_last = focus_end - 32'd1;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            mark_past <= 2'b00;
-            next_more <= 1'b0;
-            next_last <= 32'd0;
+            next_more     <= 2'b00;
+            next_last[0]  <= 3'd0;
+            next_last[1]  <= 3'd0;
+            next_first[0] <= 3'd0;
+            next_first[1] <= 3'd0;
         end else begin
-            mark_past[0] <= (mark > stripe_last[0]);
-            mark_past[1] <= (mark > stripe_last[1]);
-            next_more    <= (next_lba < end_lba);
-            next_last    <= new_last;
+            next_more[focus]  <= (focus_next < focus_end);
+            next_last[focus]  <= (focus_next[31:3] < focus_end_last[31:3]) ? 3'b111 : focus_end_last[2:0];
+            next_first[focus] <= focus_next[2:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Failed LBA
+    // ------------------------------------------------------------------------
+    // Each context's failed LBA is loaded from one shared value: the
+    // restored record, a refused start or resume, or a failed sector.
+    // Failed sectors of both contexts in one cycle are formed one after the
+    // other, and a refusal goes first.
+    wire        restore_answer  = lc_rsp_valid && lc_rsp_op == OP_READ && restoring;
+    wire        restore_context = LIVE[1] && lc_rsp_id[2];
+    wire [1:0]  restore_word    = lc_rsp_id[1:0];
+    wire        form_context    = LIVE[1] && !fail_noted[0];
+    wire [3:0]  form_sector     = fail_sector[form_context];
+    wire        refusal         = start_answer && start_refused;
+
+    reg  [1:0]  restore_refused;
+    reg  [1:0]  failed_load;
+    reg  [1:0]  form_taken;
+    reg  [31:0] failed_value;
+
+    always @* begin
+        failed_load = 2'b00;
+        form_taken  = 2'b00;
+        if (restore_answer) begin
+            failed_value = lc_rsp_data[31:0];
+            if ((restore_word == 2'd3 && record_valid[restore_context] && !restore_refused[restore_context]) ||
+                (restore_word == 2'd1 && restore_refused[restore_context]))
+                failed_load[restore_context] = 1'b1;
+        end else if (refusal) begin
+            failed_value               = start_from;
+            failed_load[start_context] = 1'b1;
+        end else begin
+            failed_value = {stripe_number[form_sector[3]], form_sector[2:0]};
+            if (fail_noted != 2'b00) begin
+                failed_load[form_context] = 1'b1;
+                form_taken[form_context]  = 1'b1;
+            end
+        end
+    end
+
+    // SWEEP_END takes a host write or, one cycle later, a restored end
+    wire end_write = ctl_valid && ctl_write && ctl_window && (ctl_addr[4:0] == 5'h04) &&
+                     (state[ctl_context] != STATE_RUNNING);
+
+    reg  [1:0]  end_copy;
+    reg  [1:0]  set_end_load;
+    wire [31:0] set_end_value = end_write ? ctl_wdata : focus_end;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            set_end_load[c] = (end_write && ctl_context == c[0]) || (end_copy[c] && focus == c[0] && !end_write);
+    end
+
+    // SWEEP_VOLUME likewise
+    wire volume_write = ctl_valid && ctl_write && ctl_window && (ctl_addr[4:0] == 5'h00) &&
+                        (state[ctl_context] != STATE_RUNNING);
+
+    reg  [1:0] volume_copy;
+    reg  [1:0] set_volume_load;
+    wire [5:0] set_volume_value = volume_write ? ctl_wdata[5:0] : focus_volume;
+
+    always @* begin
+        for (c = 0; c < 2; c = c + 1)
+            set_volume_load[c] = (volume_write && ctl_context == c[0]) ||
+                                 (volume_copy[c] && focus == c[0] && !volume_write);
+    end
+
+    // a restored record of context 1 on the volume of a live context 0
+    wire restore_clash = restore_context && (state[0][2:0] != 3'b000) && (volume[0] == lc_rsp_data[5:0]);
+
+    // ------------------------------------------------------------------------
+    // Shared values of the wide context registers
+    // ------------------------------------------------------------------------
+    // At most one context loads each of these registers in a cycle: the
+    // restore runs alone, start answers are one at a time, and a step or
+    // an insert of the context in focus waits behind a start answer.
+    wire start_accepted = start_answer && !start_refused;
+    wire start_new      = start_accepted && (start_step == 2'd1);
+    wire record_here    = lc_rsp_data[35:28] == 8'h5A;
+
+    reg  [1:0]  watermark_load;
+    reg  [1:0]  end_load;
+    reg  [1:0]  volume_load;
+    reg  [31:0] watermark_value;
+    reg  [31:0] end_value;
+    reg  [5:0]  volume_value;
+
+    always @* begin
+        watermark_load = 2'b00;
+        end_load       = 2'b00;
+        volume_load    = 2'b00;
+        if (restore_answer) begin
+            watermark_value = lc_rsp_data[31:0];
+            end_value       = lc_rsp_data[31:0];
+            volume_value    = lc_rsp_data[5:0];
+            if (restore_word == 2'd0 && record_here)
+                volume_load[restore_context] = 1'b1;
+            if (restore_word == 2'd1 && record_valid[restore_context])
+                watermark_load[restore_context] = 1'b1;
+            if (restore_word == 2'd2 && record_valid[restore_context])
+                end_load[restore_context] = 1'b1;
+        end else begin
+            watermark_value = start_answer ? start_from : focus_watermark + 32'd1;
+            end_value       = start_end;
+            volume_value    = sv_volume;
+            if (start_new) begin
+                watermark_load[start_context] = 1'b1;
+                end_load[start_context]       = 1'b1;
+                volume_load[start_context]    = 1'b1;
+            end
+            if (mark_step[focus])
+                watermark_load[focus] = 1'b1;
         end
     end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            state          <= STATE_IDLE;
-            running        <= 1'b0;
-            next_settled   <= 1'b0;
+            running             <= 2'b00;
+            halting             <= 2'b00;
+            failing             <= 2'b00;
+            record_valid        <= 2'b00;
+            restore_refused     <= 2'b00;
+            end_copy            <= 2'b00;
+            volume_copy         <= 2'b00;
+            record_clear        <= 2'b00;
+            mark_dirty          <= 2'b00;
+            next_settled        <= 2'b00;
+            fail_noted          <= 2'b00;
+            fail_by_timeout     <= 2'b00;
+            start_queued        <= 2'b00;
+            start_queued_resume <= 2'b00;
+            client_was_ready    <= 1'b0;
+            for (c = 0; c < 2; c = c + 1) begin
+                state[c]        <= STATE_IDLE;
+                volume[c]       <= 6'd0;
+                end_lba[c]      <= 32'd0;
+                failed_lba[c]   <= 32'd0;
+                watermark[c]    <= 32'd0;
+                new_slot[c]     <= 7'd0;
+                set_volume[c]   <= 6'd0;
+                set_end[c]      <= 32'd0;
+                record_dirty[c] <= 4'd0;
+                fail_sector[c]  <= 4'd0;
+            end
             stripe_held    <= 2'b00;
-            client_was_ready <= 1'b0;
-            volume         <= 6'd0;
-            end_lba        <= 32'd0;
-            failed_lba     <= 32'd0;
-            fail_noted     <= 1'b0;
-            fail_sector    <= 4'd0;
-            fail_by_timeout <= 1'b0;
+            stripe_context <= 2'b00;
+            stripe_passed  <= 2'b00;
+            mark_in        <= 2'b00;
             read_epoch     <= 2'b00;
             epoch_flip     <= 2'b00;
-            mark           <= 32'd0;
-            next_lba       <= 32'd0;
-            new_slot       <= 7'd0;
-            halting        <= 1'b0;
-            failing        <= 1'b0;
-            set_volume     <= 6'd0;
-            set_end        <= 32'd0;
-            record_valid   <= 1'b0;
             se_entry       <= 4'd0;
-            restore_step   <= 3'd0;
-            record_dirty   <= 4'd0;
-            record_clear   <= 1'b0;
-            mark_dirty     <= 1'b0;
+            restore_step   <= 4'd0;
+            insert_turn    <= 1'b0;
             start_step     <= 2'd0;
             start_request  <= 1'b0;
+            start_context  <= 1'b0;
             own_valid      <= 1'b0;
             own_op         <= OP_READ;
-            own_id         <= 2'd0;
+            own_id         <= 3'd0;
             own_data       <= 36'd0;
             sv_valid       <= 1'b0;
             sv_volume      <= 6'd0;
             wm_valid       <= 1'b0;
+            wm_volume      <= 6'd0;
+            wm_value       <= 32'd0;
             se_valid       <= 1'b0;
             se_stripe      <= 2'd0;
             se_index       <= 3'd0;
             se_slot        <= 5'd0;
             se_lba         <= 32'd0;
+            se_volume      <= 6'd0;
+            se_key_slot    <= 7'd0;
             smsg_valid     <= 1'b0;
             smsg_data      <= 96'd0;
             sector_acked   <= 1'b0;
@@ -1198,8 +1531,10 @@ module sweep_engine (
             for (v = 0; v < 2; v = v + 1) begin
                 stripe_phase[v]  <= STRIPE_FREE;
                 stripe_number[v] <= 29'd0;
+                stripe_after[v]  <= 29'd0;
                 stripe_first[v]  <= 32'd0;
                 stripe_last[v]   <= 32'd0;
+                stripe_volume[v] <= 6'd0;
                 request[v]       <= REQ_NONE;
                 request_lba[v]   <= 32'd0;
                 recovering[v]    <= 1'b0;
@@ -1214,7 +1549,7 @@ module sweep_engine (
             sector_acked     <= 1'b0;
             halted           <= 1'b0;
             protocol_error   <= 1'b0;
-            next_settled     <= 1'b1;
+            next_settled[focus] <= 1'b1;
             client_was_ready <= client_ready;
 
             if (own_take)
@@ -1229,94 +1564,115 @@ module sweep_engine (
             // ----------------------------------------------------------------
             ctl_ack   <= ctl_valid;
             ctl_rdata <= 32'd0;
-            if (ctl_valid && !ctl_write) begin
-                case (ctl_addr)
-                    8'h00:   ctl_rdata <= {26'd0, set_volume};
-                    8'h04:   ctl_rdata <= set_end;
-                    8'h0C:   ctl_rdata <= {26'd0, state};
-                    8'h10:   ctl_rdata <= failed_lba;
+            if (ctl_valid && !ctl_write && ctl_window) begin
+                case (ctl_addr[4:0])
+                    5'h00:   ctl_rdata <= {26'd0, focus_set_volume};
+                    5'h04:   ctl_rdata <= focus_set_end;
+                    5'h0C:   ctl_rdata <= {26'd0, focus_state};
+                    5'h10:   ctl_rdata <= focus_failed;
                     default: ctl_rdata <= 32'd0;
                 endcase
             end
-            if (ctl_valid && ctl_write && state != STATE_RUNNING) begin
-                if (ctl_addr == 8'h00)
-                    set_volume <= ctl_wdata[5:0];
-                if (ctl_addr == 8'h04)
-                    set_end <= ctl_wdata;
+
+            // A restored end and volume reach SWEEP_END and SWEEP_VOLUME
+            // through the focus, unless the host writes them first.
+            for (c = 0; c < 2; c = c + 1) begin
+                if (set_end_load[c])
+                    set_end[c] <= set_end_value;
+                if (set_volume_load[c])
+                    set_volume[c] <= set_volume_value;
+                if (set_volume_load[c] || (volume_write && ctl_context == c[0]))
+                    volume_copy[c] <= 1'b0;
+                if (set_end_load[c] || (end_write && ctl_context == c[0]))
+                    end_copy[c] <= 1'b0;
             end
 
             // ----------------------------------------------------------------
             // Record restore after a core reset
             // ----------------------------------------------------------------
-            if (lc_rsp_valid && lc_rsp_op == OP_READ && restoring) begin
-                case (lc_rsp_id[1:0])
-                    2'd0: begin
-                        record_valid <= (lc_rsp_data[35:28] == 8'h5A);
-                        if (lc_rsp_data[35:28] == 8'h5A) begin
-                            volume     <= lc_rsp_data[5:0];
-                            set_volume <= lc_rsp_data[5:0];
-                            state      <= (lc_rsp_data[13:8] == STATE_RUNNING) ? STATE_HALTED : lc_rsp_data[13:8];
-                        end
+            // Context 0's record is read first, so context 1's record is the
+            // one refused when both name one volume. It enters failed with
+            // its own values, and its watermark is not sent.
+            if (restore_answer && restore_word == 2'd0) begin
+                record_valid[restore_context] <= record_here;
+                if (record_here) begin
+                    volume_copy[restore_context] <= 1'b1;
+                    if (restore_clash) begin
+                        state[restore_context]           <= STATE_FAILED | 6'b011000;
+                        restore_refused[restore_context] <= 1'b1;
+                        halted                           <= 1'b1;
+                    end else begin
+                        state[restore_context] <= (lc_rsp_data[13:8] == STATE_RUNNING) ? STATE_HALTED :
+                                                                                          lc_rsp_data[13:8];
                     end
-                    2'd1: if (record_valid) mark <= lc_rsp_data[31:0];
-                    2'd2: begin
-                        if (record_valid) begin
-                            end_lba      <= lc_rsp_data[31:0];
-                            set_end      <= lc_rsp_data[31:0];
-                            next_settled <= 1'b0;
-                        end
-                    end
-                    default: begin
-                        restore_step <= 3'd5;
-                        if (record_valid) begin
-                            failed_lba <= lc_rsp_data[31:0];
-                            wm_valid   <= 1'b1;
-                        end
-                    end
-                endcase
+                end
+            end
+            if (restore_answer && restore_word == 2'd2 && record_valid[restore_context]) begin
+                end_copy[restore_context]     <= 1'b1;
+                next_settled[restore_context] <= 1'b0;
+            end
+            if (restore_answer && restore_word == 2'd3) begin
+                if (restore_context == LIVE[1])
+                    restore_step <= RESTORE_DONE;
+                if (record_valid[restore_context] && !restore_refused[restore_context])
+                    mark_dirty[restore_context] <= 1'b1;
             end
 
             // ----------------------------------------------------------------
             // Start, halt, resume
             // ----------------------------------------------------------------
-            if (want_start || want_resume) begin
+            if (start_issue) begin
                 start_request <= 1'b1;
-                start_step    <= want_start ? 2'd1 : 2'd2;
+                start_context <= issue_context;
+                start_step    <= issue_resume ? 2'd2 : 2'd1;
                 sv_valid      <= 1'b1;
-                sv_volume     <= want_start ? set_volume : volume;
+                sv_volume     <= issue_resume ? focus_volume : focus_set_volume;
             end
-            if (want_halt)
-                halting <= 1'b1;
+            for (c = 0; c < 2; c = c + 1) begin
+                if (start_issue && issue_context == c[0]) begin
+                    start_queued[c] <= 1'b0;
+                end else if (want_start[c] || want_resume[c]) begin
+                    start_queued[c]        <= 1'b1;
+                    start_queued_resume[c] <= want_resume[c];
+                end
+                if (want_halt[c])
+                    halting[c] <= 1'b1;
+            end
 
             // A refused start or resume leaves the context as it was and
             // only reports the refusal, so a later resume cannot run on the
             // refused volume or end.
             if (start_answer) begin
                 start_request <= 1'b0;
-                if (!start_keys_ok || start_too_far) begin
-                    state      <= {state[5], 2'b11, state[2:0]};
-                    failed_lba <= start_from;
-                    halted     <= 1'b1;
+                if (start_refused) begin
+                    state[start_context] <= {state[start_context][5], 2'b11, state[start_context][2:0]};
+                    halted               <= 1'b1;
                 end else begin
-                    if (start_step == 2'd1) begin
-                        volume       <= sv_volume;
-                        end_lba      <= set_end;
-                        mark         <= start_from;
-                        record_clear <= 1'b1;
-                    end
-                    new_slot     <= start_slot;
-                    halting      <= 1'b0;
-                    failing      <= 1'b0;
-                    record_dirty <= 4'b1111;
-                    next_settled <= 1'b0;
+                    if (start_step == 2'd1)
+                        record_clear[start_context] <= 1'b1;
+                    new_slot[start_context]     <= start_slot;
+                    halting[start_context]      <= 1'b0;
+                    failing[start_context]      <= 1'b0;
+                    record_dirty[start_context] <= 4'b1111;
+                    next_settled[start_context] <= 1'b0;
                     if (start_empty) begin
-                        state <= STATE_DONE;
+                        state[start_context] <= STATE_DONE;
                     end else begin
-                        state    <= STATE_RUNNING;
-                        running  <= 1'b1;
-                        next_lba <= start_from;
+                        state[start_context]   <= STATE_RUNNING;
+                        running[start_context] <= 1'b1;
                     end
                 end
+            end
+
+            for (c = 0; c < 2; c = c + 1) begin
+                if (failed_load[c])
+                    failed_lba[c] <= failed_value;
+                if (watermark_load[c])
+                    watermark[c] <= watermark_value;
+                if (end_load[c])
+                    end_lba[c] <= end_value;
+                if (volume_load[c])
+                    volume[c] <= volume_value;
             end
 
             for (v = 0; v < 2; v = v + 1) begin
@@ -1335,14 +1691,16 @@ module sweep_engine (
                 smsg_valid <= 1'b1;
                 smsg_data  <= {8'h33, 6'b010000, read_epoch[grant_plan_entry[3]], grant_plan_entry[3], 5'd0,
                                grant_plan_entry[2:0] - request_lba[grant_plan_entry[3]][2:0], 8'd0,
-                               request_lba[grant_plan_entry[3]], 10'd0, volume, session_epoch};
+                               request_lba[grant_plan_entry[3]], 10'd0, stripe_volume[grant_plan_entry[3]],
+                               session_epoch};
                 slot_stripe[free_slot] <= grant_plan_entry[3];
                 slot_index[free_slot]  <= grant_plan_entry[2:0];
             end else if (run_go) begin
                 smsg_valid <= 1'b1;
                 smsg_data  <= {8'h32, 6'b010000, read_epoch[run_plan_stripe] ^ epoch_flip[run_plan_stripe],
                                run_plan_stripe, 5'd0, run_plan_count, 8'd2,
-                               stripe_number[run_plan_stripe], run_plan_first, 10'd0, volume, session_epoch};
+                               stripe_number[run_plan_stripe], run_plan_first, 10'd0, stripe_volume[run_plan_stripe],
+                               session_epoch};
                 read_epoch[run_plan_stripe]  <= read_epoch[run_plan_stripe] ^ epoch_flip[run_plan_stripe];
                 epoch_flip[run_plan_stripe]  <= 1'b0;
                 request[run_plan_stripe]     <= REQ_SENT;
@@ -1380,28 +1738,31 @@ module sweep_engine (
             end
 
             // the failed LBA is formed one cycle after the failure
-            fail_noted <= 1'b0;
-            if (fail_any && !failing) begin
-                failing         <= 1'b1;
-                fail_noted      <= 1'b1;
-                fail_sector     <= fail_place;
-                fail_by_timeout <= !(fail_ack || fail_read || fail_write || fail_encrypt);
+            for (c = 0; c < 2; c = c + 1) begin
+                if (form_taken[c])
+                    fail_noted[c] <= 1'b0;
+                if (fail_any[c] && !failing[c]) begin
+                    failing[c]         <= 1'b1;
+                    fail_noted[c]      <= 1'b1;
+                    fail_sector[c]     <= fail_place[c];
+                    fail_by_timeout[c] <= !fail_event[c];
+                end
             end
-            if (fail_noted)
-                failed_lba <= {stripe_number[fail_sector[3]], fail_sector[2:0]};
 
             // ----------------------------------------------------------------
             // Encrypt under the new key
             // ----------------------------------------------------------------
             if (se_valid && se_ready) begin
                 se_valid <= 1'b0;
-            end else if (!se_valid && writing && plain_ok && session_open) begin
-                se_valid  <= 1'b1;
-                se_entry  <= plain_plan_entry;
-                se_stripe <= {1'b0, plain_plan_entry[3]};
-                se_index  <= plain_plan_entry[2:0] - stripe_first[plain_plan_entry[3]][2:0];
-                se_slot   <= FIRST_SWEEP_SLOT + {2'd0, plain_plan_slot};
-                se_lba    <= {stripe_number[plain_plan_entry[3]], plain_plan_entry[2:0]};
+            end else if (!se_valid && stripe_writing[plain_plan_entry[3]] && plain_ok && session_open) begin
+                se_valid    <= 1'b1;
+                se_entry    <= plain_plan_entry;
+                se_stripe   <= {1'b0, plain_plan_entry[3]};
+                se_index    <= plain_plan_entry[2:0] - stripe_first[plain_plan_entry[3]][2:0];
+                se_slot     <= FIRST_SWEEP_SLOT + {2'd0, plain_plan_slot};
+                se_lba      <= {stripe_number[plain_plan_entry[3]], plain_plan_entry[2:0]};
+                se_volume   <= stripe_volume[plain_plan_entry[3]];
+                se_key_slot <= new_slot[stripe_context[plain_plan_entry[3]]];
             end
 
             // ----------------------------------------------------------------
@@ -1420,22 +1781,37 @@ module sweep_engine (
             end
 
             // ----------------------------------------------------------------
-            // Watermark
+            // Watermarks
             // ----------------------------------------------------------------
-            if (mark_step) begin
-                mark            <= mark + 32'd1;
-                mark_dirty      <= 1'b1;
-                record_dirty[1] <= 1'b1;
-            end else if (mark_dirty && !wm_valid) begin
-                wm_valid   <= 1'b1;
-                mark_dirty <= 1'b0;
+            for (c = 0; c < 2; c = c + 1) begin
+                if (mark_step[c]) begin
+                    mark_dirty[c]      <= 1'b1;
+                    record_dirty[c][1] <= 1'b1;
+                end
+            end
+            stripe_passed <= stripe_passed | mark_leaves;
+            if (mark_leaves[0])
+                mark_in[0] <= 1'b0;
+            if (mark_leaves[1])
+                mark_in[1] <= 1'b0;
+            if (mark_leaves[1] && mark_follows[1])
+                mark_in[0] <= 1'b1;
+            if (mark_leaves[0] && mark_follows[0])
+                mark_in[1] <= 1'b1;
+            if (!wm_valid && mark_dirty[focus] && !mark_step[focus]) begin
+                wm_valid          <= 1'b1;
+                wm_volume         <= focus_volume;
+                wm_value          <= focus_watermark;
+                mark_dirty[focus] <= 1'b0;
             end
 
             // The record's watermark word is written again once the client
             // is back from a restart of its SRAM side. After a core reset the
             // record is read first, so nothing is written while restoring.
-            if (client_ready && !client_was_ready && !restoring && (state != STATE_IDLE || record_valid))
-                record_dirty[1] <= 1'b1;
+            for (c = 0; c < 2; c = c + 1)
+                if (LIVE[c] && client_ready && !client_was_ready && !restoring &&
+                    (state[c] != STATE_IDLE || record_valid[c]))
+                    record_dirty[c][1] <= 1'b1;
 
             // ----------------------------------------------------------------
             // Own lock-table operations, one at a time
@@ -1444,31 +1820,31 @@ module sweep_engine (
                 if (restore_wants) begin
                     own_valid    <= 1'b1;
                     own_op       <= OP_READ;
-                    own_id       <= restore_step[1:0];
-                    restore_step <= restore_step + 3'd1;
+                    own_id       <= restore_step[2:0];
+                    restore_step <= restore_step + 4'd1;
                 end else if (record_wants) begin
                     own_valid <= 1'b1;
                     own_op    <= OP_WRITE;
-                    if (record_clear) begin
-                        own_id       <= 2'd0;
-                        own_data     <= 36'd0;
-                        record_clear <= 1'b0;
-                    end else if (record_dirty[1]) begin
-                        own_id          <= 2'd1;
-                        own_data        <= {4'd0, mark};
-                        record_dirty[1] <= 1'b0;
-                    end else if (record_dirty[2]) begin
-                        own_id          <= 2'd2;
-                        own_data        <= {4'd0, end_lba};
-                        record_dirty[2] <= 1'b0;
-                    end else if (record_dirty[3]) begin
-                        own_id          <= 2'd3;
-                        own_data        <= {4'd0, failed_lba};
-                        record_dirty[3] <= 1'b0;
+                    if (record_clear[focus]) begin
+                        own_id              <= {focus, 2'd0};
+                        own_data            <= 36'd0;
+                        record_clear[focus] <= 1'b0;
+                    end else if (record_dirty[focus][1]) begin
+                        own_id                 <= {focus, 2'd1};
+                        own_data               <= {4'd0, focus_watermark};
+                        record_dirty[focus][1] <= 1'b0;
+                    end else if (record_dirty[focus][2]) begin
+                        own_id                 <= {focus, 2'd2};
+                        own_data               <= {4'd0, focus_end};
+                        record_dirty[focus][2] <= 1'b0;
+                    end else if (record_dirty[focus][3]) begin
+                        own_id                 <= {focus, 2'd3};
+                        own_data               <= {4'd0, focus_failed};
+                        record_dirty[focus][3] <= 1'b0;
                     end else begin
-                        own_id          <= 2'd0;
-                        own_data        <= record_word_0;
-                        record_dirty[0] <= 1'b0;
+                        own_id                 <= {focus, 2'd0};
+                        own_data               <= {8'h5A, 14'd0, focus_state, 2'd0, focus_volume};
+                        record_dirty[focus][0] <= 1'b0;
                     end
                 end
             end
@@ -1477,48 +1853,58 @@ module sweep_engine (
             if (release_go) begin
                 own_valid <= 1'b1;
                 own_op    <= OP_RELEASE;
-                own_id    <= {1'b0, plan_stripe};
+                own_id    <= {2'b00, plan_stripe};
                 stripe_phase[plan_stripe] <= STRIPE_FREE;
                 stripe_held[plan_stripe]  <= 1'b0;
+                next_settled[stripe_context[plan_stripe]] <= 1'b0;
             end
             if (insert_go) begin
                 own_valid <= 1'b1;
                 own_op    <= OP_INSERT;
-                own_id    <= {1'b0, plan_stripe};
-                stripe_phase[plan_stripe]  <= STRIPE_INSERT;
-                stripe_held[plan_stripe]   <= 1'b1;
-                stripe_number[plan_stripe] <= new_stripe;
-                stripe_first[plan_stripe]  <= next_lba;
-                stripe_last[plan_stripe]   <= next_last;
-                request[plan_stripe]       <= REQ_NONE;
-                recovering[plan_stripe]    <= 1'b0;
-                reread[plan_stripe]        <= 8'd0;
-                timed_out[plan_stripe]     <= 8'd0;
-                next_lba                   <= {new_stripe + 29'd1, 3'b000};
-                next_settled               <= 1'b0;
+                own_id    <= {2'b00, plan_stripe};
+                stripe_phase[plan_stripe]   <= STRIPE_INSERT;
+                stripe_held[plan_stripe]    <= 1'b1;
+                stripe_context[plan_stripe] <= plan_context;
+                stripe_volume[plan_stripe]  <= focus_volume;
+                stripe_passed[plan_stripe]  <= 1'b0;
+                mark_in[plan_stripe]        <= !focus_holds[!plan_stripe] || stripe_passed[!plan_stripe] ||
+                                               mark_leaves[!plan_stripe];
+                stripe_number[plan_stripe]  <= focus_next[31:3];
+                stripe_after[plan_stripe]   <= focus_next[31:3] + 29'd1;
+                stripe_first[plan_stripe]   <= focus_next;
+                stripe_last[plan_stripe]    <= {focus_next[31:3], next_last[plan_context]};
+                request[plan_stripe]        <= REQ_NONE;
+                recovering[plan_stripe]     <= 1'b0;
+                reread[plan_stripe]         <= 8'd0;
+                timed_out[plan_stripe]      <= 8'd0;
+                next_settled[plan_context]  <= 1'b0;
+                insert_turn                 <= !plan_context;
             end
 
             // ----------------------------------------------------------------
-            // End of the sweep, of a halt and of a failure
+            // End of a sweep, of a halt and of a failure
             // ----------------------------------------------------------------
-            if (active && stripes_idle && !own_valid && !record_busy && !start_request && !mark_dirty) begin
-                if (failing) begin
-                    state         <= STATE_FAILED | {fail_by_timeout, 5'd0};
-                    running       <= 1'b0;
-                    failing       <= 1'b0;
-                    halting       <= 1'b0;
-                    halted        <= 1'b1;
-                    record_dirty  <= 4'b1001;
-                end else if (halting) begin
-                    state         <= STATE_HALTED;
-                    running       <= 1'b0;
-                    halting       <= 1'b0;
-                    halted        <= 1'b1;
-                    record_dirty  <= 4'b0001;
-                end else if (next_settled && !next_more) begin
-                    state         <= STATE_DONE;
-                    running       <= 1'b0;
-                    record_dirty  <= 4'b0011;
+            for (c = 0; c < 2; c = c + 1) begin
+                if (active[c] && context_idle_stripes[c] && !own_valid && !record_busy[c] && !start_busy[c] &&
+                    !mark_dirty[c] && !fail_noted[c]) begin
+                    if (failing[c]) begin
+                        state[c]        <= STATE_FAILED | {fail_by_timeout[c], 5'd0};
+                        running[c]      <= 1'b0;
+                        failing[c]      <= 1'b0;
+                        halting[c]      <= 1'b0;
+                        halted          <= 1'b1;
+                        record_dirty[c] <= 4'b1001;
+                    end else if (halting[c]) begin
+                        state[c]        <= STATE_HALTED;
+                        running[c]      <= 1'b0;
+                        halting[c]      <= 1'b0;
+                        halted          <= 1'b1;
+                        record_dirty[c] <= 4'b0001;
+                    end else if (next_settled[c] && !next_more[c]) begin
+                        state[c]        <= STATE_DONE;
+                        running[c]      <= 1'b0;
+                        record_dirty[c] <= 4'b0011;
+                    end
                 end
             end
         end
