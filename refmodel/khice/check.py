@@ -270,10 +270,15 @@ class HostWrite:
 
 
 def check_sweep(engine, log, host_writes):
-    """Every sector of a finished sweep is under the new key, swept once or superseded."""
-    if not engine.sweep_history:
-        return
-    last = engine.sweep_history[-1]
+    """Every sector of each context's finished sweep is under the new key, swept once or superseded."""
+    stored = collections.Counter((record.volume, record.lba) for record in log.media_writes if record.status == 0)
+    for context in engine.contexts:
+        passes = [sweep for sweep in engine.sweep_history if sweep.context == context.number]
+        if passes:
+            check_sweep_pass(engine, log, host_writes, stored, passes[-1])
+
+
+def check_sweep_pass(engine, log, host_writes, stored, last):
     if "core" in last.events or "halt" in last.events or last.failed is not None:
         return
     passes = [sweep for sweep in engine.sweep_history
@@ -281,7 +286,6 @@ def check_sweep(engine, log, host_writes):
     first = passes[0]
     volume = last.volume
     new_key = (last.new.slot, last.new.generation)
-    stored = collections.Counter((record.volume, record.lba) for record in log.media_writes if record.status == 0)
 
     for lba in range(min(sweep.low for sweep in passes), max(sweep.high for sweep in passes)):
         name = "sweep of volume %x, LBA %x" % (volume, lba)

@@ -33,6 +33,8 @@ REG_SWEEP_END        = 0x204
 REG_SWEEP_CONTROL    = 0x208
 REG_SWEEP_STATUS     = 0x20C
 REG_SWEEP_FAILED_LBA = 0x210
+SWEEP_CONTEXTS       = 2
+SWEEP_STRIDE         = 0x20
 REG_COUNTERS         = 0x300
 COUNTER_COUNT        = 12
 COUNTER_PROTOCOL     = (10, 11)
@@ -80,6 +82,21 @@ SWEEP_DONE    = 1 << 2
 SWEEP_FAILED  = 1 << 3
 SWEEP_REFUSED = 1 << 4
 SWEEP_TIMEOUT = 1 << 5
+
+SWEEP_REGISTERS = (REG_SWEEP_VOLUME, REG_SWEEP_END, REG_SWEEP_CONTROL, REG_SWEEP_STATUS, REG_SWEEP_FAILED_LBA)
+
+
+def sweep_address(base, context):
+    return base + SWEEP_STRIDE * context
+
+
+def sweep_register(address):
+    """(context, context-0 address) of a sweep register, or None."""
+    context, offset = divmod(address - REG_SWEEP_VOLUME, SWEEP_STRIDE)
+    if 0 <= context < SWEEP_CONTEXTS and REG_SWEEP_VOLUME + offset in SWEEP_REGISTERS:
+        return context, REG_SWEEP_VOLUME + offset
+    return None
+
 
 # Sweep record writes of a start (word 0 cleared, 1, 2, 3, 0) and of a resume (1, 2, 3, 0)
 START_RECORD_WRITES  = 5
@@ -309,6 +326,28 @@ class SweepPass:
     watermark: tuple = (0, 0)
     counter: object = None
     exhausted: object = None
+    context: int = 0
+    record_volumes: frozenset = frozenset()
+
+
+class SweepContext:
+    """Registers, state and sweep record of one sweep context. volumes holds the volumes that the
+    context may work on while it is not idle, record_volumes those that its valid record may name."""
+
+    def __init__(self, number):
+        self.number = number
+        self.volume = 0
+        self.end = 0
+        self.volume_known = True
+        self.end_known = True
+        self.states = {0}
+        self.failed_lbas = {0}
+        self.record_states = {0}
+        self.record_failed = {0}
+        self.marks = {}
+        self.current = None
+        self.volumes = set()
+        self.record_volumes = set()
 
 
 class Slot:
@@ -403,18 +442,9 @@ class Engine:
         # volumes and sweep
         self.volumes = [Volume() for _ in range(formats.VOLUMES)]
         self.volume_select = 0
-        self.sweep_volume = 0
-        self.sweep_end = 0
-        self.sweep_states = {0}
-        self.failed_lbas = {0}
-        self.record_states = {0}
-        self.record_failed = {0}
-        self.sweep_marks = {}
-        self.sweep_volume_known = True
-        self.sweep_end_known = True
+        self.contexts = [SweepContext(number) for number in range(SWEEP_CONTEXTS)]
         self.passes = []
         self.sweep_history = []
-        self.sweep_context = None
         self.frame_drops = {}
 
         # management registers
@@ -470,19 +500,27 @@ class Engine:
         self.segment_of = []
         self.segment_info = []
         info = {"sweeps": set(), "disruptions": [], "tags": []}
-        sweep_volume = 0
+        sweep_volumes = [0] * SWEEP_CONTEXTS
+        started = [None] * SWEEP_CONTEXTS
         for index, event in enumerate(self.events):
             self.segment_of.append(len(self.segment_info))
-            if isinstance(event, RegWrite) and event.address == REG_SWEEP_VOLUME:
-                sweep_volume = event.data & 0x3F
-            if isinstance(event, RegWrite) and event.address == REG_SWEEP_CONTROL \
-                    and event.data & (SWEEP_START | SWEEP_RESUME):
-                info["sweeps"].add(sweep_volume)
+            register = sweep_register(event.address) if isinstance(event, RegWrite) else None
+            if register and register[1] == REG_SWEEP_VOLUME:
+                sweep_volumes[register[0]] = event.data & 0x3F
+            if register and register[1] == REG_SWEEP_CONTROL and event.data & (SWEEP_START | SWEEP_RESUME):
+                context = register[0]
+                info["sweeps"].add(sweep_volumes[context])
+
+                # A resume continues the context's own volume.
+                if event.data & SWEEP_START:
+                    started[context] = sweep_volumes[context]
+                elif started[context] is not None:
+                    info["sweeps"].add(started[context])
             kind = disruption_kind(event)
             if kind:
                 info["disruptions"].append((index, kind))
             if kind == "core":
-                sweep_volume = 0
+                sweep_volumes = [0] * SWEEP_CONTEXTS
             if isinstance(event, Command):
                 info["tags"].append(event.tag)
             if isinstance(event, Drain):
@@ -586,8 +624,9 @@ class Engine:
         elif domain == "qspi":
             pass
 
-    def active_passes(self):
-        return [sweep for sweep in self.passes if "core" not in sweep.events]
+    def active_passes(self, context=None):
+        return [sweep for sweep in self.passes if "core" not in sweep.events
+                and (context is None or sweep.context == context.number)]
 
     def disrupt(self, kind):
         certain = self.link_state_known and not self.segment_disrupted
@@ -625,10 +664,12 @@ class Engine:
         self.slot_select = 0
         self.volumes = [Volume() for _ in range(formats.VOLUMES)]
         self.volume_select = 0
-        self.sweep_volume = 0
-        self.sweep_end = 0
-        self.restore_record(hit, power)
-        self.sweep_context = None
+        for context in self.contexts:
+            context.volume = 0
+            context.end = 0
+            self.restore_record(context, [sweep for sweep in hit if sweep.context == context.number], power)
+            context.current = None
+        self.refuse_restored()
         self.counters = [Counter() for _ in range(formats.KEY_SLOTS)]
         self.gcm_slot = 0
         self.clear_counts()
@@ -645,16 +686,18 @@ class Engine:
             if sweep.start == self.index - 1 and isinstance(previous, RegWrite):
                 sweep.record_writes = max(sweep.record_writes, count)
 
-    def restore_record(self, hit, power):
-        """SWEEP_STATUS and SWEEP_FAILED_LBA as the sweep record restores them."""
+    def restore_record(self, context, hit, power):
+        """SWEEP_STATUS and SWEEP_FAILED_LBA of one context as its sweep record restores them."""
         if hit:
             # The reset may come before the record writes of the start or resume
             # land, or after the pass finished, halted or failed.
             last = hit[-1]
             writes = RESUME_RECORD_WRITES if last.resume else START_RECORD_WRITES
             states = {SWEEP_RUNNING, SWEEP_DONE}
+            volumes = {last.volume}
             if last.record_writes < writes:
                 states |= set(last.record_before)
+                volumes |= set(last.record_volumes)
             if not last.resume and last.record_writes < writes:
                 # A start clears the valid mark before its other words.
                 states.add(0)
@@ -667,18 +710,36 @@ class Engine:
             failures = self.possible_failures(last) if states != {0} else {}
             states |= set(failures.values())
             failed |= set(failures)
-            self.record_states = states
-            self.record_failed = failed
-            self.sweep_marks = {last.volume: (last.low, last.high)} if states != {0} else {}
+            context.record_states = states
+            context.record_failed = failed
+            context.marks = {last.volume: (last.low, last.high)} if states != {0} else {}
+            context.record_volumes = volumes if states != {0} else set()
         if power:
             # New random SRAM contents: the record is taken as not valid.
-            self.record_states = {0}
-            self.record_failed = {0}
-            self.sweep_marks = {}
-        self.sweep_states = {SWEEP_HALTED if state == SWEEP_RUNNING else state for state in self.record_states}
-        self.failed_lbas = set(self.record_failed) | ({0} if 0 in self.record_states else set())
+            context.record_states = {0}
+            context.record_failed = {0}
+            context.marks = {}
+            context.record_volumes = set()
+        context.states = {SWEEP_HALTED if state == SWEEP_RUNNING else state for state in context.record_states}
+        context.failed_lbas = set(context.record_failed) | ({0} if 0 in context.record_states else set())
+        context.volumes = set(context.record_volumes)
         # A valid record restores SWEEP_VOLUME and SWEEP_END too.
-        self.sweep_volume_known = self.sweep_end_known = self.record_states == {0}
+        context.volume_known = context.end_known = context.record_states == {0}
+
+    def refuse_restored(self):
+        """Two records restored on one volume. The records are restored in context order, so the
+        later one is refused and enters failed with the refused bit."""
+        first, second = self.contexts[0], self.contexts[-1]
+        if first is second or not second.volumes & first.volumes:
+            return
+        if len(first.volumes | second.volumes) > 1 or 0 in first.states | second.states:
+            raise Unpredictable("the sweep records restored after a core reset may or may not name one volume")
+        volume = next(iter(second.volumes))
+        marks = second.marks.get(volume)
+        second.states = {SWEEP_HALTED | SWEEP_FAILED | SWEEP_REFUSED}
+        second.failed_lbas = {marks[0] if marks and marks[0] == marks[1] else ANY_LBA}
+        self.status_set |= ST_SWEEP_HALTED
+        self.status_maybe &= ~ST_SWEEP_HALTED
 
     def possible_failures(self, sweep):
         """LBAs at which a pass can fail, each with the SWEEP_STATUS that the failure leaves."""
@@ -825,7 +886,10 @@ class Engine:
     # Register writes
     # ------------------------------------------------------------------------
     def write_register(self, address, data):
-        if address == REG_STATUS:
+        register = sweep_register(address)
+        if register:
+            self.write_sweep_register(self.contexts[register[0]], register[1], data)
+        elif address == REG_STATUS:
             cleared = data & STATUS_BITS
             self.status_set &= ~cleared
             self.status_maybe = (self.status_maybe & ~cleared) | (self.status_pending & cleared)
@@ -861,16 +925,18 @@ class Engine:
             if any(sweep.volume == self.volume_select for sweep in self.active_passes()):
                 raise Unpredictable("VOLUME_WATERMARK written while its sweep may be running")
             self.volumes[self.volume_select].watermark = (data, data)
-        elif address == REG_SWEEP_VOLUME:
-            self.sweep_volume = data & 0x3F
-            self.sweep_volume_known = True
-        elif address == REG_SWEEP_END:
-            self.sweep_end = data
-            self.sweep_end_known = True
-        elif address == REG_SWEEP_CONTROL:
-            self.sweep_control(data)
         elif self.variant == "g" and REG_CIPHER_WINDOW <= address < REG_CIPHER_WINDOW + 0x100:
             self.write_counter_window(address, data)
+
+    def write_sweep_register(self, context, address, data):
+        if address == REG_SWEEP_VOLUME:
+            context.volume = data & 0x3F
+            context.volume_known = True
+        elif address == REG_SWEEP_END:
+            context.end = data
+            context.end_known = True
+        elif address == REG_SWEEP_CONTROL:
+            self.sweep_control(context, data)
 
     def write_inject(self, bits):
         if bits and (self.segment_commands or self.active_passes()):
@@ -961,24 +1027,9 @@ class Engine:
             if low != high or any(sweep.volume == self.volume_select for sweep in self.active_passes()):
                 return low, 0
             return low, FULL
-        if address == REG_SWEEP_VOLUME:
-            return self.sweep_volume, (FULL if self.sweep_volume_known else 0)
-        if address == REG_SWEEP_END:
-            return self.sweep_end, (FULL if self.sweep_end_known else 0)
-        if address == REG_SWEEP_CONTROL:
-            return 0, FULL
-        if address == REG_SWEEP_STATUS:
-            if self.active_passes():
-                return 0, ~(0xF | SWEEP_TIMEOUT)
-            value, known, self.register_choices = choose(self.sweep_states, 0x3F)
-            return value, known
-        if address == REG_SWEEP_FAILED_LBA:
-            if self.active_passes():
-                return 0, 0
-            if ANY_LBA in self.failed_lbas:
-                return 0, 0
-            value, known, self.register_choices = choose(self.failed_lbas, FULL)
-            return value, known
+        register = sweep_register(address)
+        if register:
+            return self.read_sweep_register(self.contexts[register[0]], register[1])
         if REG_COUNTERS <= address < REG_COUNTERS + 4 * COUNTER_COUNT:
             return self.read_count((address - REG_COUNTERS) // 4)
         if address == REG_COUNTER_HIGH:
@@ -989,6 +1040,23 @@ class Engine:
                 return 0, FULL
             return self.read_counter_window(address)
         return 0, FULL
+
+    def read_sweep_register(self, context, address):
+        if address == REG_SWEEP_VOLUME:
+            return context.volume, (FULL if context.volume_known else 0)
+        if address == REG_SWEEP_END:
+            return context.end, (FULL if context.end_known else 0)
+        if address == REG_SWEEP_CONTROL:
+            return 0, FULL
+        if address == REG_SWEEP_STATUS:
+            if self.active_passes(context):
+                return 0, ~(0xF | SWEEP_TIMEOUT)
+            value, known, self.register_choices = choose(context.states, 0x3F)
+            return value, known
+        if self.active_passes(context) or ANY_LBA in context.failed_lbas:
+            return 0, 0
+        value, known, self.register_choices = choose(context.failed_lbas, FULL)
+        return value, known
 
     def read_counter_window(self, address):
         counter = self.counters[self.gcm_slot]
@@ -1011,63 +1079,88 @@ class Engine:
     # ------------------------------------------------------------------------
     # Sweep control
     # ------------------------------------------------------------------------
-    def sweep_control(self, data):
+    def sweep_control(self, context, data):
         if data & (SWEEP_START | SWEEP_RESUME):
-            if self.active_passes():
+            if self.active_passes(context):
                 raise Unpredictable("sweep started again before D settled the last pass")
             resume = bool(data & SWEEP_RESUME)
-            if resume and not any(state & SWEEP_HALTED for state in self.sweep_states):
+            if resume and not any(state & SWEEP_HALTED for state in context.states):
                 # Resume acts only on a halted context.
                 return
-            if resume and any(not state & (SWEEP_HALTED | SWEEP_DONE) for state in self.sweep_states):
+            if resume and any(not state & (SWEEP_HALTED | SWEEP_DONE) for state in context.states):
                 raise Unpredictable("resume over a context that may be idle or halted")
-            volume, end = self.sweep_volume, self.sweep_end
-            if resume and self.sweep_context is not None:
-                volume, end = self.sweep_context
+            volume, end = context.volume, context.end
+            if resume and context.current is not None:
+                volume, end = context.current
             old, new = self.volume_keys(volume)
-            if old is None or new is None or end > self.volumes[volume].size:
-                self.refuse_sweep(volume, resume)
+            if (old is None or new is None or end > self.volumes[volume].size
+                    or self.volume_taken(context, volume)):
+                self.refuse_sweep(context, volume, resume)
                 return
-            self.sweep_context = (volume, end)
+            context.current = (volume, end)
+            context.volumes = {volume}
             low = self.volumes[volume].watermark[0]
             inject = self.take_inject("sweep")
             sweep = SweepPass(volume, low, max(low, end), old, new, inject, start=self.index, resume=resume,
-                              record_before=frozenset(self.record_states),
-                              failed_before=frozenset(self.record_failed),
-                              watermark=self.resume_mark(volume, resume),
-                              counter=self.counters[new.slot])
+                              record_before=frozenset(context.record_states),
+                              failed_before=frozenset(context.record_failed),
+                              watermark=self.resume_mark(context, volume, resume),
+                              counter=self.counters[new.slot], context=context.number,
+                              record_volumes=frozenset(context.record_volumes))
             sweep.old_sectors = frozenset(lba for lba in range(sweep.low, sweep.high)
                                           if self.under_key(volume, lba, old))
             self.passes.append(sweep)
             self.sweep_history.append(sweep)
         elif data & SWEEP_HALT:
-            for sweep in self.active_passes():
+            for sweep in self.active_passes(context):
                 sweep.events.append("halt")
 
-    def resume_mark(self, volume, resume):
+    def volume_taken(self, context, volume):
+        """True when another context is live (not idle) on the volume."""
+        for other in self.contexts:
+            if other is context:
+                continue
+            running = self.active_passes(other)
+            if running:
+                if any(sweep.volume == volume for sweep in running):
+                    return True
+                continue
+            live = [bool(state & (SWEEP_RUNNING | SWEEP_HALTED | SWEEP_DONE)) for state in other.states]
+            if not any(live) or volume not in other.volumes:
+                continue
+            if all(live) and other.volumes == {volume}:
+                return True
+            raise Unpredictable("context %d may or may not be live on volume %d" % (other.number, volume))
+        return False
+
+    def resume_mark(self, context, volume, resume):
         """Bounds of the LBA a pass starts from. A resume starts from the sweep's own watermark,
         where the last pass left it or where the record put it, whatever VOLUME_WATERMARK holds."""
         low, high = self.volumes[volume].watermark
-        if resume and volume in self.sweep_marks:
-            mark_low, mark_high = self.sweep_marks[volume]
+        if resume and volume in context.marks:
+            mark_low, mark_high = context.marks[volume]
             return min(low, mark_low), max(high, mark_high)
         return low, high
 
-    def refuse_sweep(self, volume, resume):
+    def refuse_sweep(self, context, volume, resume):
         """A refused start or resume sets the refused and failed bits, SWEEP_FAILED_LBA and STATUS[8].
         The context, the record and SWEEP_STATUS bits 5 and 2:0 stay as they were."""
-        low, high = self.resume_mark(volume, resume)
+        low, high = self.resume_mark(context, volume, resume)
         mark = low if low == high else ANY_LBA
 
+        # The watermark of a volume that another context sweeps is moving.
+        if not resume and any(sweep.volume == volume for sweep in self.active_passes()):
+            mark = ANY_LBA
+
         # A resume over a context that may not be halted is ignored there.
-        acting = {state for state in self.sweep_states if not resume or state & SWEEP_HALTED}
-        ignored = self.sweep_states - acting
-        self.sweep_states = ignored | {state | SWEEP_REFUSED | SWEEP_FAILED for state in acting}
+        acting = {state for state in context.states if not resume or state & SWEEP_HALTED}
+        ignored = context.states - acting
+        context.states = ignored | {state | SWEEP_REFUSED | SWEEP_FAILED for state in acting}
         if ignored:
-            self.failed_lbas = set(self.failed_lbas) | {mark}
+            context.failed_lbas = set(context.failed_lbas) | {mark}
             self.status_maybe |= ST_SWEEP_HALTED
         else:
-            self.failed_lbas = {mark}
+            context.failed_lbas = {mark}
             self.status_set |= ST_SWEEP_HALTED
             self.status_maybe &= ~ST_SWEEP_HALTED
 
@@ -1168,7 +1261,7 @@ class Engine:
         bridge gives an access the first unused G line of its LBA, so each LBA counts with the
         shortest G line before the command, and only when one of them is certainly unused."""
         older = self.events[index]
-        if any(isinstance(event, RegWrite) and event.address == REG_SWEEP_CONTROL
+        if any(isinstance(event, RegWrite) and (sweep_register(event.address) or (0, 0))[1] == REG_SWEEP_CONTROL
                for event in self.events[first:index]):
             return None
         best = None
@@ -1353,10 +1446,10 @@ class Engine:
             self.segment_encryptors.setdefault(slot, []).append((command, single and len(slots) == 1))
         return before
 
-    def settle_command_nonces(self, sweep):
+    def settle_command_nonces(self, sweeps):
         """A write that alone encrypted under its slot in the segment, with the counter exact before
         and after it, took exactly the values between."""
-        if sweep is not None:
+        for sweep in sweeps:
             self.segment_encryptors.setdefault(sweep.new.slot, []).append((None, False))
         for slot, users in self.segment_encryptors.items():
             if len(users) != 1 or len(users[0]) != 6:
@@ -1467,13 +1560,19 @@ class Engine:
     # ------------------------------------------------------------------------
     def drain(self):
         modes = {}
-        sweep = None
-        if self.passes:
-            sweep, modes = self.settle_passes()
+        sweeps = {}
+        self.check_context_passes()
+        for context in self.contexts:
+            passes = [sweep for sweep in self.passes if sweep.context == context.number]
+            if passes:
+                sweep, context_modes = self.settle_passes(context, passes)
+                sweeps[sweep.volume] = sweep
+                modes.update(context_modes)
         for (volume, lba), track in self.tracks.items():
             mode = modes.get((volume, lba), "none")
             if not track.ops and mode == "none":
                 continue
+            sweep = sweeps.get(volume)
             branches = self.replay(track, volume, lba, mode, sweep)
             if self.collapse:
                 branches = {min(branches, key=branch_order)}
@@ -1482,12 +1581,12 @@ class Engine:
             track.base = frozenset(branches)
             track.current = set(track.base)
             track.ops = []
-        if self.variant == "g" and sweep is not None:
-            # Stripes redone after a media link loss encrypt their sectors again.
-            losses = sum(1 for kind in sweep.events if kind == "media")
-            sweep.counter.high += REDONE_PER_LOSS * losses
         if self.variant == "g":
-            self.settle_command_nonces(sweep)
+            for sweep in sweeps.values():
+                # Stripes redone after a media link loss encrypt their sectors again.
+                losses = sum(1 for kind in sweep.events if kind == "media")
+                sweep.counter.high += REDONE_PER_LOSS * losses
+            self.settle_command_nonces(list(sweeps.values()))
 
         self.settle_counts()
         self.status_set |= self.status_pending
@@ -1521,8 +1620,22 @@ class Engine:
             least = min(branch.stored for branch in branches) - max(branch.stored for branch in track.base)
             counter.low += max(0, least - sum(1 for op in track.ops if isinstance(op, WriteOp)))
 
-    def settle_passes(self):
-        sweeps = self.passes
+    def check_context_passes(self):
+        """The contexts of one segment sweep different volumes, and a dropped frame names an LBA of
+        one context only, because the bridge drops frames by LBA."""
+        ranges = {}
+        for sweep in self.passes:
+            ranges.setdefault(sweep.context, []).append(sweep)
+        if len(ranges) < 2:
+            return
+        first, second = ranges.values()
+        if {sweep.volume for sweep in first} & {sweep.volume for sweep in second}:
+            raise Unpredictable("two sweep contexts on one volume in one segment")
+        for lba in self.frame_drops:
+            if all(any(sweep.low <= lba < sweep.high for sweep in group) for group in (first, second)):
+                raise Unpredictable("the frame drop of LBA %x may hit either context" % lba)
+
+    def settle_passes(self, context, sweeps):
         volumes = {sweep.volume for sweep in sweeps}
         if len(volumes) > 1:
             raise Unpredictable("two volumes swept in one segment")
@@ -1618,12 +1731,12 @@ class Engine:
             # The record restore at the core reset set the registers.
             pass
         elif settled and failed is None:
-            self.sweep_states = {SWEEP_DONE}
+            context.states = {SWEEP_DONE}
             volume.watermark = (last.high, last.high)
             self.count(COUNT_SWEEP_ACKED, last.high - first, last.high - last.low + redone)
         elif settled:
-            self.sweep_states = {failure_state[failed]}
-            self.failed_lbas = {failed}
+            context.states = {failure_state[failed]}
+            context.failed_lbas = {failed}
             volume.watermark = (failed, failed)
             self.status_pending |= ST_SWEEP_HALTED
             self.count(COUNT_SWEEP_ACKED, max(0, failed - first), stripe_limit - last.low - 1 + redone)
@@ -1634,8 +1747,8 @@ class Engine:
             failures = self.possible_failures(last) if failed is None else {failed: failure_state[failed]}
             if failures:
                 states |= set(failures.values())
-                self.failed_lbas = set(self.failed_lbas) | set(failures)
-            self.sweep_states = states
+                context.failed_lbas = set(context.failed_lbas) | set(failures)
+            context.states = states
             top = last.high if failed is None else failed
             volume.watermark = (min(sweep.low for sweep in sweeps), top)
             self.status_maybe |= ST_SWEEP_HALTED
@@ -1644,9 +1757,11 @@ class Engine:
             if "core" not in sweep.events:
                 self.count(COUNT_SWEEP_ACKED, 0, sweep.high - sweep.low + REDONE_PER_LOSS * len(sweep.events))
         if not core_reset:
-            self.record_states = set(self.sweep_states)
-            self.record_failed = set(self.failed_lbas)
-            self.sweep_marks = {last.volume: volume.watermark}
+            context.record_states = set(context.states)
+            context.record_failed = set(context.failed_lbas)
+            context.marks = {last.volume: volume.watermark}
+            context.record_volumes = {last.volume}
+            context.volumes = {last.volume}
         return last, modes
 
     def sweep_exhaustion(self, sweep, lbas):
@@ -1656,15 +1771,27 @@ class Engine:
         counter = self.counters[sweep.new.slot]
         if self.counter_exhausted(sweep.new):
             return True
+        rewrites = self.sweep_rewrites(sweep, lbas)
+
+        # The other context's rewrites under the same slot take values in an order that is free.
+        for other in self.passes:
+            if other.context != sweep.context and other.new.slot == sweep.new.slot:
+                rewrites += self.sweep_rewrites(other, sorted(lba for (volume, lba) in self.tracks
+                                                              if volume == other.volume
+                                                              and other.low <= lba < other.high))
+        if counter.high + rewrites > counter.limit:
+            raise Unpredictable("the sweep may exhaust slot %d's counter part-way" % sweep.new.slot)
+        return False
+
+
+    def sweep_rewrites(self, sweep, lbas):
         rewrites = 0
         for lba in lbas:
             track = self.tracks[(sweep.volume, lba)]
             kinds = {self.visit_kind(content, sweep, sweep.volume, lba)
                      for content in self.seen_contents(track, sweep.volume, lba)}
             rewrites += "cipher" in kinds
-        if counter.high + rewrites > counter.limit:
-            raise Unpredictable("the sweep may exhaust slot %d's counter part-way" % sweep.new.slot)
-        return False
+        return rewrites
 
 
 MODE_RANK = {"none": 0, "failed": 1, "optional": 2, "required": 3}

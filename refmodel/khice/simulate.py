@@ -72,7 +72,8 @@ class IdealLog(Observer):
         if earlier and engine.sweep_history:
             # An overwritten write may have been a sweep write under the new
             # key, which is tried first so that the last writes keep their values.
-            sweep = engine.sweep_history[-1]
+            swept = [sweep for sweep in engine.sweep_history if sweep.volume == volume]
+            sweep = (swept or engine.sweep_history)[-1]
             refs = [sweep.new] + [ref for ref in (content.key, sweep.old) if ref.slot != sweep.new.slot]
         for ref in refs:
             for number, epoch in reversed(list(enumerate(engine.epochs.get(ref.slot, [])))):
