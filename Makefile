@@ -76,6 +76,20 @@ tb-ci-g:
 	    --cases tests/ci_cases_g.txt --misses tests/known_misses_g.txt --out $(TB_OUT)/ci_g \
 	    +timeout_ns=9000000
 
+# Two-context cases, outside CI until the release RTL has a second context
+.PHONY: tb-ctx2 tb-ctx2-g
+
+tb-ctx2: $(TB_OUT)/verilator_x/tb_top
+	$(PYTHON) scripts/run_cases.py --binary $< --variant x --jobs $(TB_JOBS) --timeout 1200 \
+	    --cases tests/ctx2_cases.txt --misses tests/known_misses_ctx2.txt --out $(TB_OUT)/ctx2_x \
+	    +timeout_ns=9000000
+
+tb-ctx2-g:
+	$(MAKE) VARIANT=g tb-verilator
+	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_g/tb_top --variant g --jobs $(TB_JOBS) --timeout 1200 \
+	    --cases tests/ctx2_cases_g.txt --misses tests/known_misses_ctx2_g.txt --out $(TB_OUT)/ctx2_g \
+	    +timeout_ns=9000000
+
 # Short set for the planted faults of the shell's control units
 tb-fault-cases: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs 4 --timeout 900 \

@@ -66,10 +66,48 @@ module sram_model #(
         end
     endtask
 
+    // A case may give words that differ from the random contents in a file
+    // beside its scenario, <name>.sram, one "<address> <value>" line per word
+    // in hex. They stand for words that an earlier run left, such as a sweep
+    // record, and are written once before the first reset ends.
+    task read_preset_file;
+        string     scenario_path, preset_path, line;
+        integer    fd, fields, presets;
+        reg [35:0] address, value;
+        begin
+            presets = 0;
+            if ($value$plusargs("scenario=%s", scenario_path) && scenario_path.len() > 4 &&
+                    scenario_path.substr(scenario_path.len() - 4, scenario_path.len() - 1) == ".scn") begin
+                preset_path = {scenario_path.substr(0, scenario_path.len() - 5), ".sram"};
+                fd = $fopen(preset_path, "r");
+                if (fd != 0) begin
+                    while (!$feof(fd)) begin
+                        line = "";
+                        if ($fgets(line, fd) > 0 && line.len() > 0 && line[0] != "#" && line[0] != "\n") begin
+                            fields = $sscanf(line, "%h %h", address, value);
+                            if (fields != 2 || address >= (1 << 20)) begin
+                                report($sformatf("%0s: cannot use line %0s", preset_path, line));
+                            end else begin
+                                memory[address[19:0]] = value;
+                                presets = presets + 1;
+                            end
+                        end
+                    end
+                    $fclose(fd);
+                    if (presets == 0)
+                        report($sformatf("%0s lists no word", preset_path));
+                    else
+                        $display("SRAM: %0d words preset from %0s", presets, preset_path);
+                end
+            end
+        end
+    endtask
+
     initial begin
         interface_errors = 0;
         record_misses    = 0;
         power_up(SEED);
+        read_preset_file;
         read_record_file;
         check_record;
     end
@@ -110,7 +148,7 @@ module sram_model #(
     // beside its scenario, <name>.record, one "<address> <expect> <mask>" line
     // per word in hex. The words are compared after each write to the record.
     localparam [19:0] RECORD_BASE  = 20'h40010;
-    localparam        RECORD_WORDS = 4;
+    localparam        RECORD_WORDS = 8;
 
     reg [35:0] record_expect [0:RECORD_WORDS-1];
     reg [35:0] record_mask   [0:RECORD_WORDS-1];

@@ -330,7 +330,7 @@ module tb_top;
         record_landing = record_address;
         record_taken   = 1'b0;
         if (u_sram.stage1_valid && u_sram.stage1_write &&
-            u_sram.stage1_addr >= 20'h40010 && u_sram.stage1_addr < 20'h40014) begin
+            u_sram.stage1_addr >= 20'h40010 && u_sram.stage1_addr < 20'h40018) begin
             event_count[0] = event_count[0] + 1;
             record_taken   = 1'b1;
             record_address = u_sram.stage1_addr;
@@ -638,22 +638,25 @@ module tb_top;
         end
     endtask
 
-    // Drain: the host's commands, then the sweep idle or halted
+    // Drain: the host's commands, then each sweep context idle or halted
     reg [31:0] sweep_status;
+    integer    sweep_context;
 
     task drain_all;
         begin
             in_drain      = 1'b1;
             drain_request = ~drain_request;
             wait (drain_done == drain_request);
-            sweep_status = 32'h1;
-            while (sweep_status[0] && !sweep_status[1]) begin
-                qspi_access(2'd1, 16'h020C, 32'd0, 8'd0);
-                if (qspi_read_unknown)
-                    fail_run("SWEEP_STATUS read returned unknown bits in a drain");
-                sweep_status = qspi_read_data;
-                if (sweep_status[0] && !sweep_status[1])
-                    #2000.0;
+            for (sweep_context = 0; sweep_context < 2; sweep_context = sweep_context + 1) begin
+                sweep_status = 32'h1;
+                while (sweep_status[0] && !sweep_status[1]) begin
+                    qspi_access(2'd1, 16'h020C + 16'h0020 * sweep_context, 32'd0, 8'd0);
+                    if (qspi_read_unknown)
+                        fail_run("SWEEP_STATUS read returned unknown bits in a drain");
+                    sweep_status = qspi_read_data;
+                    if (sweep_status[0] && !sweep_status[1])
+                        #2000.0;
+                end
             end
             in_drain = 1'b0;
         end

@@ -12,7 +12,8 @@ from . import formats
 from . import logfile
 from .engine import COUNTER_COUNT, REG_COUNTERS, Engine, Image, Observation, Observer, write_fate
 from .formats import OK, LINK_LOST, INVALID, status_name
-from .scenario import ScenarioError, describe, media_path_for, read_media, read_scenario
+from .scenario import (ScenarioError, describe, media_path_for, read_media, read_scenario, read_sram,
+                       sram_path_for)
 
 
 class CheckFailure(Exception):
@@ -505,11 +506,16 @@ def load(scenario_path, media_path=None):
     return events, media
 
 
+def load_sram(scenario_path):
+    path = sram_path_for(scenario_path)
+    return read_sram(path) if os.path.exists(path) else None
+
+
 def check(scenario_path, log_path, variant, media_path=None):
     events, media = load(scenario_path, media_path)
     log = logfile.read_log(log_path)
     checker = LogChecker(log)
-    Engine(variant, events, media).run(checker)
+    Engine(variant, events, media, sram=load_sram(scenario_path)).run(checker)
     return checker
 
 

@@ -98,6 +98,13 @@ def sweep_register(address):
     return None
 
 
+# Sweep records in the SRAM, one per context
+RECORD_BASE   = 0x40010
+RECORD_STRIDE = 4
+RECORD_VALID  = 0x5A
+RECORD_STATES = (SWEEP_RUNNING, SWEEP_HALTED, SWEEP_DONE, SWEEP_HALTED | SWEEP_FAILED,
+                 SWEEP_HALTED | SWEEP_FAILED | SWEEP_TIMEOUT)
+
 # Sweep record writes of a start (word 0 cleared, 1, 2, 3, 0) and of a resume (1, 2, 3, 0)
 START_RECORD_WRITES  = 5
 RESUME_RECORD_WRITES = 4
@@ -346,6 +353,7 @@ class SweepContext:
         self.record_failed = {0}
         self.marks = {}
         self.current = None
+        self.record_current = None
         self.volumes = set()
         self.record_volumes = set()
 
@@ -420,7 +428,7 @@ class Observer:
 # Engine
 # ----------------------------------------------------------------------------
 class Engine:
-    def __init__(self, variant, events, media=None, collapse=False):
+    def __init__(self, variant, events, media=None, collapse=False, sram=None):
         if variant not in ("x", "g"):
             raise ScenarioError("variant must be x or g")
         self.variant = variant
@@ -445,6 +453,7 @@ class Engine:
         self.contexts = [SweepContext(number) for number in range(SWEEP_CONTEXTS)]
         self.passes = []
         self.sweep_history = []
+        self.restored_marks = {}
         self.frame_drops = {}
 
         # management registers
@@ -490,6 +499,8 @@ class Engine:
         self.segment_good_command = False
         self.segment_disrupted = False
         self._prescan()
+        if sram:
+            self.restore_preset(sram)
 
     # ------------------------------------------------------------------------
     # Scenario look-ahead
@@ -668,8 +679,17 @@ class Engine:
             context.volume = 0
             context.end = 0
             self.restore_record(context, [sweep for sweep in hit if sweep.context == context.number], power)
-            context.current = None
-        self.refuse_restored()
+            context.current = context.record_current
+        self.refuse_restored(at_reset=True)
+
+        # A certain record restores its volume's watermark, context 0's first.
+        self.restored_marks = {}
+        for context in reversed(self.contexts):
+            if any(state & SWEEP_REFUSED for state in context.states):
+                continue
+            for volume in context.volumes:
+                certain = 0 not in context.states and context.volumes == {volume} and volume in context.marks
+                self.restored_marks[volume] = context.marks[volume] if certain else (0, UNBOUNDED)
         self.counters = [Counter() for _ in range(formats.KEY_SLOTS)]
         self.gcm_slot = 0
         self.clear_counts()
@@ -714,21 +734,27 @@ class Engine:
             context.record_failed = failed
             context.marks = {last.volume: (last.low, last.high)} if states != {0} else {}
             context.record_volumes = volumes if states != {0} else set()
+
+            # A resume after the reset continues the record's volume and end when the record is certain.
+            certain = 0 not in states and volumes == {last.volume}
+            context.record_current = (last.volume, last.high) if certain else None
         if power:
             # New random SRAM contents: the record is taken as not valid.
             context.record_states = {0}
             context.record_failed = {0}
             context.marks = {}
             context.record_volumes = set()
+            context.record_current = None
         context.states = {SWEEP_HALTED if state == SWEEP_RUNNING else state for state in context.record_states}
         context.failed_lbas = set(context.record_failed) | ({0} if 0 in context.record_states else set())
         context.volumes = set(context.record_volumes)
         # A valid record restores SWEEP_VOLUME and SWEEP_END too.
         context.volume_known = context.end_known = context.record_states == {0}
 
-    def refuse_restored(self):
+    def refuse_restored(self, at_reset=False):
         """Two records restored on one volume. The records are restored in context order, so the
-        later one is refused and enters failed with the refused bit."""
+        later one is refused and enters failed with the refused bit. After a core reset the restore
+        comes once the SRAM client is ready, so a STATUS clear in between may come before it."""
         first, second = self.contexts[0], self.contexts[-1]
         if first is second or not second.volumes & first.volumes:
             return
@@ -738,8 +764,44 @@ class Engine:
         marks = second.marks.get(volume)
         second.states = {SWEEP_HALTED | SWEEP_FAILED | SWEEP_REFUSED}
         second.failed_lbas = {marks[0] if marks and marks[0] == marks[1] else ANY_LBA}
-        self.status_set |= ST_SWEEP_HALTED
-        self.status_maybe &= ~ST_SWEEP_HALTED
+        if at_reset:
+            self.status_pending |= ST_SWEEP_HALTED
+        else:
+            self.status_set |= ST_SWEEP_HALTED
+            self.status_maybe &= ~ST_SWEEP_HALTED
+
+    def restore_preset(self, words):
+        """Sweep records that the SRAM holds before the first reset ends, read back as after a core
+        reset. A record preset must be whole, so its restore is exact."""
+        for context in self.contexts:
+            base = RECORD_BASE + RECORD_STRIDE * context.number
+            record = [words.get(base + word) for word in range(4)]
+            if record[0] is None or (record[0] >> 28) & 0xFF != RECORD_VALID:
+                continue
+            if None in record:
+                raise ScenarioError("the preset record of context %d lacks a word" % context.number)
+            state = (record[0] >> 8) & 0x3F
+            volume = record[0] & 0x3F
+            if state not in RECORD_STATES:
+                raise ScenarioError("the preset record of context %d shows state %x" % (context.number, state))
+            watermark, end, failed = record[1:]
+            context.record_states = {state}
+            context.record_failed = {failed}
+            context.marks = {volume: (watermark, watermark)}
+            context.record_volumes = {volume}
+            context.states = {SWEEP_HALTED if state == SWEEP_RUNNING else state}
+            context.failed_lbas = {failed}
+            context.volumes = {volume}
+            context.volume, context.end = volume, end
+            context.volume_known = context.end_known = True
+            context.record_current = (volume, end)
+        taken = self.contexts[0].volumes
+        for context in self.contexts:
+            for volume in context.volumes:
+                # A refused record leaves VOLUME_WATERMARK to the context before it.
+                if context.number == 0 or volume not in taken:
+                    self.volumes[volume].watermark = context.marks[volume]
+        self.refuse_restored()
 
     def possible_failures(self, sweep):
         """LBAs at which a pass can fail, each with the SWEEP_STATUS that the failure leaves."""
@@ -925,6 +987,7 @@ class Engine:
             if any(sweep.volume == self.volume_select for sweep in self.active_passes()):
                 raise Unpredictable("VOLUME_WATERMARK written while its sweep may be running")
             self.volumes[self.volume_select].watermark = (data, data)
+            self.restored_marks.pop(self.volume_select, None)
         elif self.variant == "g" and REG_CIPHER_WINDOW <= address < REG_CIPHER_WINDOW + 0x100:
             self.write_counter_window(address, data)
 
@@ -1022,6 +1085,9 @@ class Engine:
             return volume.new_key, FULL
         if address == REG_VOLUME_SIZE:
             return volume.size, FULL
+        if address == REG_VOLUME_WATERMARK and self.volume_select in self.restored_marks:
+            low, high = self.restored_marks[self.volume_select]
+            return low, (FULL if low == high else 0)
         if address == REG_VOLUME_WATERMARK:
             low, high = volume.watermark
             if low != high or any(sweep.volume == self.volume_select for sweep in self.active_passes()):
@@ -1093,9 +1159,9 @@ class Engine:
             if resume and context.current is not None:
                 volume, end = context.current
             old, new = self.volume_keys(volume)
-            if (old is None or new is None or end > self.volumes[volume].size
-                    or self.volume_taken(context, volume)):
-                self.refuse_sweep(context, volume, resume)
+            taken = self.volume_taken(context, volume)
+            if old is None or new is None or end > self.volumes[volume].size or taken:
+                self.refuse_sweep(context, volume, resume, taken)
                 return
             context.current = (volume, end)
             context.volumes = {volume}
@@ -1142,10 +1208,14 @@ class Engine:
             return min(low, mark_low), max(high, mark_high)
         return low, high
 
-    def refuse_sweep(self, context, volume, resume):
+    def refuse_sweep(self, context, volume, resume, taken=False):
         """A refused start or resume sets the refused and failed bits, SWEEP_FAILED_LBA and STATUS[8].
         The context, the record and SWEEP_STATUS bits 5 and 2:0 stay as they were."""
         low, high = self.resume_mark(context, volume, resume)
+
+        # VOLUME_WATERMARK of a volume that the other context holds is not this context's.
+        if resume and taken and volume in context.marks:
+            low, high = context.marks[volume]
         mark = low if low == high else ANY_LBA
 
         # The watermark of a volume that another context sweeps is moving.
@@ -1762,6 +1832,8 @@ class Engine:
             context.marks = {last.volume: volume.watermark}
             context.record_volumes = {last.volume}
             context.volumes = {last.volume}
+            context.record_current = context.current
+        self.restored_marks.pop(last.volume, None)
         return last, modes
 
     def sweep_exhaustion(self, sweep, lbas):

@@ -298,3 +298,46 @@ def format_media(image, header_lines=()):
 def media_path_for(scenario_path):
     base, _ = os.path.splitext(scenario_path)
     return base + ".media"
+
+
+# ----------------------------------------------------------------------------
+# SRAM preset
+# ----------------------------------------------------------------------------
+SRAM_WORDS = 1 << 20
+SRAM_MASK = (1 << 36) - 1
+
+
+def parse_sram(text, name="sram"):
+    words = {}
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        where = "%s:%d" % (name, number)
+        fields = line.split()
+        if len(fields) != 2:
+            raise ScenarioError("%s: expected '<address> <value>'" % where)
+        address = _hex(fields[0], where, 20)
+        value = _hex(fields[1], where, 36)
+        if address in words:
+            raise ScenarioError("%s: SRAM word %x listed twice" % (where, address))
+        words[address] = value
+    if not words:
+        raise ScenarioError("%s: no SRAM word" % name)
+    return words
+
+
+def read_sram(path):
+    with open(path) as handle:
+        return parse_sram(handle.read(), path)
+
+
+def format_sram(words, header_lines=()):
+    lines = ["# " + line if line else "#" for line in header_lines]
+    lines += ["%05x %09x" % (address, words[address]) for address in sorted(words)]
+    return "\n".join(lines) + "\n"
+
+
+def sram_path_for(scenario_path):
+    base, _ = os.path.splitext(scenario_path)
+    return base + ".sram"

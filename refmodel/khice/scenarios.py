@@ -9,7 +9,8 @@ import sys
 from . import crypto
 from . import formats
 from . import scenario as sc
-from .engine import (Engine, Observer, REG_DEBUG_INJECT, REG_ID, REG_IRQ_ENABLE, REG_KEY_COMMAND,
+from .engine import (Engine, Observer, RECORD_BASE, RECORD_STRIDE, RECORD_VALID, SWEEP_DONE, SWEEP_HALTED,
+                     sweep_address, REG_DEBUG_INJECT, REG_ID, REG_IRQ_ENABLE, REG_KEY_COMMAND,
                      REG_KEY_GENERATION, REG_KEY_MASK, REG_KEY_SLOT_INFO, REG_KEY_STATUS, REG_KEY_WORD,
                      REG_LINK_STATE, REG_STATUS, REG_SWEEP_CONTROL, REG_SWEEP_END, REG_SWEEP_FAILED_LBA,
                      REG_SWEEP_STATUS, REG_SWEEP_VOLUME, REG_COUNTERS, COUNTER_PROTOCOL, REG_GCM_SLOT,
@@ -80,6 +81,8 @@ class Case:
         self.host_out = 0
         self.media_busy = 0
         self.watermarks = {}
+        self.records = []
+        self.sram = {}
 
     # events
     def add(self, event):
@@ -179,10 +182,10 @@ class Case:
         self.read(REG_KEY_STATUS, 0x2)
         self.after(SETTLE_NS)
 
-    def sweep(self, volume, end, control=SWEEP_START):
-        self.write(REG_SWEEP_VOLUME, volume)
-        self.write(REG_SWEEP_END, end)
-        self.write(REG_SWEEP_CONTROL, control)
+    def sweep(self, volume, end, control=SWEEP_START, context=0):
+        self.write(sweep_address(REG_SWEEP_VOLUME, context), volume)
+        self.write(sweep_address(REG_SWEEP_END, context), end)
+        self.write(sweep_address(REG_SWEEP_CONTROL, context), control)
         sectors = max(0, end - self.watermarks.get(volume, 0))
         self.media_busy = max(self.media_busy, self.clock) + sectors * SECTOR_NS
 
@@ -2288,6 +2291,456 @@ def case_counter_reads_traffic():
     case.drain()
     return case
 
+# ----------------------------------------------------------------------------
+# Two sweep contexts
+# ----------------------------------------------------------------------------
+# Context c sweeps volume c from LBA CONTEXT_BASE[c], so the LBA of each F and
+# G line names a sector of one context only, as the bridge model takes them.
+CONTEXT_BASE = (0x00, 0x40)
+DUAL_SEED    = 0x00300000
+RECORD_FULL  = (1 << 36) - 1
+
+
+def dual_name(name, variant):
+    return name if variant == "x" else "g_" + name
+
+
+def variant_keys(variant):
+    return (KEY_A, KEY_B) if variant == "x" else (GCM_KEY_A, GCM_KEY_B)
+
+
+def dual_case(name, title, variant="x", sectors=0x20, size=0x100, volumes=2, release=False):
+    """Volumes 0 and 1 under the same old and new keys, each with sectors written under the old key
+    from its context's base LBA, volume c's watermark at that base."""
+    case = GCase(dual_name(name, "g"), title, release) if variant == "g" else Case(name, title, release)
+    old, new = variant_keys(variant)
+    for key in (old, new):
+        case.load_key(key)
+    for volume in range(volumes):
+        case.volume(volume, old, new, size, CONTEXT_BASE[volume] if volume < 2 else 0)
+    if variant == "g":
+        for key in (old, new):
+            case.reserve(key, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
+    case.settle()
+    dual_media(case, sectors)
+    return case
+
+
+def dual_media(case, sectors):
+    old, _ = variant_keys(case.variant)
+    for volume in range(2):
+        base = CONTEXT_BASE[volume]
+        case.written(volume, range(base, base + sectors), old, DUAL_SEED + 0x1000 * volume)
+
+
+def dual_keys(case, size=0x100):
+    # Volume registers without VOLUME_WATERMARK, which the records restore
+    old, new = variant_keys(case.variant)
+    for key in (old, new):
+        case.load_key(key)
+    if case.variant == "g" and case.checkpoints:
+        case.reload_counters((old, new))
+    elif case.variant == "g":
+        for key in (old, new):
+            case.reserve(key, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
+    for volume in range(2):
+        case.write(REG_VOLUME_SELECT, volume)
+        case.write(REG_VOLUME_OLD_KEY, VALID | old.slot)
+        case.write(REG_VOLUME_NEW_KEY, VALID | new.slot)
+        case.write(REG_VOLUME_SIZE, size)
+    case.settle()
+
+
+def context_register(base, context):
+    return sweep_address(base, context)
+
+
+def context_checks(case, context, volume, mask=0xF):
+    case.read(context_register(REG_SWEEP_STATUS, context), mask)
+    case.select_volume(volume)
+    case.read(REG_VOLUME_WATERMARK)
+
+
+def context_failed_checks(case, context, volume):
+    case.read(context_register(REG_SWEEP_STATUS, context), 0xF)
+    case.read(context_register(REG_SWEEP_FAILED_LBA, context))
+    case.select_volume(volume)
+    case.read(REG_VOLUME_WATERMARK)
+
+
+def control(case, context, bits):
+    case.write(context_register(REG_SWEEP_CONTROL, context), bits)
+
+
+def start_both(case, end0, end1):
+    case.sweep(0, end0, context=0)
+    case.sweep(1, end1, context=1)
+
+
+def read_back_both(case, end0, end1):
+    case.read_back(0, CONTEXT_BASE[0], end0 - 1, tag=0x00)
+    case.read_back(1, CONTEXT_BASE[1], end1 - 1, tag=0x10)
+
+
+def record_word(case, context, word, value, mask=RECORD_FULL):
+    case.records.append((RECORD_BASE + RECORD_STRIDE * context + word, value, mask))
+
+
+def expect_record(case, context, volume, state, watermark, end, failed=0):
+    record_word(case, context, 0, (RECORD_VALID << 28) | (state << 8) | volume)
+    record_word(case, context, 1, watermark)
+    record_word(case, context, 2, end)
+    record_word(case, context, 3, failed)
+
+
+def case_dual_sweep_collide(variant="x"):
+    case = dual_case("dual_sweep_collide", "two volumes swept at once with colliding host reads and writes",
+                     variant)
+    seed = DUAL_SEED + 0x10000
+
+    # two same-LBA writes with context 1's first lock between their lookups
+    case.latency(0x41, 20000)
+    case.sweep(0, 0x20, context=0)
+    case.write(context_register(REG_SWEEP_VOLUME, 1), 1)
+    case.write(context_register(REG_SWEEP_END, 1), 0x60)
+    case.command(0, True, 1, 0x41, 1, seed)
+    case.command(1, True, 1, 0x41, 1, seed + 0x10)
+    control(case, 1, SWEEP_START)
+
+    # reads and writes across the stripe edges of both volumes
+    layout = [(0, False, 2, 4), (1, True, 0x47, 2), (0, True, 9, 2), (1, False, 0x4C, 8),
+              (0, False, 12, 8), (1, True, 0x56, 3), (0, True, 20, 3), (1, False, 0x49, 2),
+              (0, False, 9, 2), (1, True, 0x5E, 4), (0, True, 0x1F, 2), (1, False, 0x5C, 5)]
+    for tag, (volume, write, lba, count) in enumerate(layout, 2):
+        case.command(tag, write, volume, lba, count, seed + 0x100 * tag if write else 0)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    read_back_both(case, 0x22, 0x62)
+    case.drain()
+    return case
+
+
+def case_dual_sweep_halt_resume(variant="x"):
+    case = dual_case("dual_sweep_halt_resume", "halt and resume of one context while the other runs",
+                     variant, sectors=0x40)
+    seed = DUAL_SEED + 0x20000
+
+    # Context 0 halts with stripes in flight while context 1 sweeps on.
+    start_both(case, 0x18, 0x70)
+    case.after(6 * SECTOR_NS)
+    control(case, 0, SWEEP_HALT)
+    case.command(0, True, 0, 0x0A, 2, seed)
+    case.command(1, True, 0, 0x0F, 2, seed + 0x10)
+    case.command(2, True, 1, 0x52, 2, seed + 0x20)
+    case.command(3, False, 1, 0x5C, 4)
+    case.drain()
+    case.read(context_register(REG_SWEEP_STATUS, 1), 0xF)
+    case.read(context_register(REG_SWEEP_STATUS, 0), SWEEP_RUNNING)
+    case.read_back(0, 8, 0x11)
+    case.drain()
+
+    # Context 1 starts again beside the resume of context 0.
+    case.sweep(1, 0x80, context=1)
+    control(case, 0, SWEEP_RESUME)
+    case.command(4, True, 0, 0x13, 2, seed + 0x30)
+    case.command(5, True, 1, 0x75, 2, seed + 0x40)
+    case.command(6, False, 0, 0x08, 8)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    read_back_both(case, 0x18, 0x80)
+    case.drain()
+    return case
+
+
+def spoil_sector(case, volume, lba):
+    """A sector that fails its sweep read: metadata naming the next LBA in X, a tag failure in G."""
+    if case.variant == "g":
+        case.corrupt(volume, lba, data_byte=4000)
+        return
+    old, _ = variant_keys("x")
+    plain = formats.pattern(DUAL_SEED + 0x1000 * volume + lba)
+    meta, _ = crypto.x_sector(old.bytes, old.slot, old.generation, volume, lba + 1, plain)
+    case.media[(volume, lba)] = (meta, case.media[(volume, lba)][1])
+
+
+def case_dual_sweep_fail(variant="x"):
+    title = ("sweep failure of one context at a KEY_ERROR sector while the other finishes" if variant == "x"
+             else "G sweep failure of one context at a tag failure while the other finishes")
+    case = dual_case("dual_sweep_fail", title, variant)
+    spoil_sector(case, 0, 0x0B)
+    seed = DUAL_SEED + 0x30000
+    case.write(REG_STATUS, ST_SWEEP_HALTED)
+    start_both(case, 0x20, 0x60)
+    case.command(0, True, 1, 0x4A, 2, seed)
+    case.command(1, False, 1, 0x50, 8)
+    case.command(2, False, 0, 0x02, 2)
+    case.command(3, True, 1, 0x5F, 1, seed + 0x10)
+    case.drain()
+    context_failed_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    read_back_both(case, 0x20, 0x60)
+    case.drain()
+
+    # The host rewrites the failed sector and resumes.
+    case.command(0, True, 0, 0x0B, 1, seed + 0x20)
+    case.drain()
+    control(case, 0, SWEEP_RESUME)
+    case.drain()
+    context_checks(case, 0, 0)
+    case.read_back(0, 0, 0x1F, tag=0x08)
+    case.drain()
+    return case
+
+
+def case_dual_sweep_read_timeout_twice(variant="x"):
+    case = dual_case("dual_sweep_read_timeout_twice",
+                     "frame of one context's sweep read never sent twice, the other context finishes", variant)
+    seed = DUAL_SEED + 0x40000
+    for _ in range(2):
+        drop_frame(case, 0x45)
+    start_both(case, 0x20, 0x60)
+    case.media_busy += 2 * READ_LIMIT_NS
+    case.command(0, True, 0, 0x0C, 2, seed)
+    case.command(1, False, 1, 0x50, 4)
+    case.drain()
+    context_failed_checks(case, 1, 1)
+    context_checks(case, 0, 0)
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.drain()
+    control(case, 1, SWEEP_RESUME)
+    case.drain()
+    context_checks(case, 1, 1)
+    read_back_both(case, 0x20, 0x60)
+    case.drain()
+    return case
+
+
+def case_dual_sweep_refused_start(variant="x"):
+    case = dual_case("dual_sweep_refused_start", "starts refused against the other context on the same volume",
+                     variant, volumes=3)
+    old, _ = variant_keys(variant)
+    case.written(2, range(0, 0x10), old, DUAL_SEED + 0x2000)
+
+    # against a running context, then on another volume
+    case.sweep(0, 0x20, context=0)
+    case.sweep(0, 0x20, context=1)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.read(context_register(REG_SWEEP_VOLUME, 1))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.write(REG_STATUS, ST_SWEEP_HALTED)
+    case.sweep(1, 0x60, context=1)
+    case.command(0, True, 0, 0x05, 2, DUAL_SEED + 0x50000)
+    case.drain()
+    context_checks(case, 0, 0)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+
+    # A done context keeps its volume, also after its own refused start.
+    case.sweep(0, 0x20, context=1)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.read(context_register(REG_SWEEP_FAILED_LBA, 1))
+    control(case, 1, SWEEP_RESUME)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.sweep(1, 0x60, context=0)
+    case.read(context_register(REG_SWEEP_STATUS, 0))
+    case.read(context_register(REG_SWEEP_FAILED_LBA, 0))
+    case.drain()
+
+    # two starts on one volume, one after the other
+    case.write(REG_STATUS, ST_SWEEP_HALTED)
+    case.sweep(2, 0x10, context=0)
+    case.sweep(2, 0x10, context=1)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.drain()
+    context_checks(case, 0, 2)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    read_back_both(case, 0x20, 0x60)
+    case.read_back(2, 0, 0x0F, tag=0x08)
+    case.drain()
+    return case
+
+
+def case_dual_sweep_restore_refused(variant="x"):
+    name = "dual_sweep_restore_refused"
+    title = "records of both contexts on one volume: restore and resumes refused, then recovered"
+    case = GCase(dual_name(name, "g"), title) if variant == "g" else Case(name, title)
+    old, new = variant_keys(variant)
+    dual_media(case, 0x20)
+    for lba in range(0, 8):
+        plain = formats.pattern(DUAL_SEED + lba)
+        if variant == "g":
+            # Counters below GCM_COUNTER_BASE stand for writes made before the scenario.
+            case.sealed(0, lba, new, GCM_COUNTER_BASE - 0x100 + lba, plain)
+        else:
+            case.media[(0, lba)] = crypto.x_sector(new.bytes, new.slot, new.generation, 0, lba, plain)
+
+    # Record words that a loss of record writes left, both naming volume 0
+    for context, watermark in ((0, 0x08), (1, 0x10)):
+        base = RECORD_BASE + RECORD_STRIDE * context
+        case.sram.update({base: (RECORD_VALID << 28) | (SWEEP_HALTED << 8), base + 1: watermark,
+                          base + 2: 0x20, base + 3: 0})
+    for context in range(2):
+        for register in (REG_SWEEP_STATUS, REG_SWEEP_FAILED_LBA, REG_SWEEP_VOLUME, REG_SWEEP_END):
+            case.read(context_register(register, context))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.write(REG_STATUS, ST_SWEEP_HALTED)
+    case.select_volume(0)
+    case.read(REG_VOLUME_WATERMARK)
+    dual_keys(case)
+
+    # Both resumes are refused while both contexts hold volume 0.
+    for context in range(2):
+        control(case, context, SWEEP_RESUME)
+        case.read(context_register(REG_SWEEP_STATUS, context))
+        case.read(context_register(REG_SWEEP_FAILED_LBA, context))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.drain()
+
+    # A core reset restores both records again, context 1's refused. The
+    # reads follow the key loads, so that the records have been read back.
+    case.reset("core", 2000)
+    case.drain()
+    case.read(REG_LINK_STATE, 0)
+    dual_keys(case)
+    for context in range(2):
+        case.read(context_register(REG_SWEEP_STATUS, context))
+        case.read(context_register(REG_SWEEP_FAILED_LBA, context))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.write(REG_STATUS, FULL)
+    case.select_volume(0)
+    case.read(REG_VOLUME_WATERMARK)
+
+    # Context 1 moves to volume 1 at once to done, then context 0 resumes.
+    case.sweep(1, 0, context=1)
+    case.drain()
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    control(case, 0, SWEEP_RESUME)
+    case.command(0, True, 0, 0x0C, 2, DUAL_SEED + 0x60000)
+    case.drain()
+    context_checks(case, 0, 0)
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.read_back(0, 0, 0x1F)
+    case.drain()
+    expect_record(case, 0, 0, SWEEP_DONE, 0x20, 0x20)
+    expect_record(case, 1, 1, SWEEP_DONE, 0, 0)
+    return case
+
+
+def case_dual_sweep_first_stripe(variant="x"):
+    case = dual_case("dual_sweep_first_stripe",
+                     "first stripe of each context with no host traffic and beside lent slots", variant,
+                     sectors=0x20)
+    old, _ = variant_keys(variant)
+    case.written(0, range(0x20, 0x48), old, DUAL_SEED + 0x3000)
+
+    # each context alone with no host traffic
+    case.sweep(1, 0x50, context=1)
+    case.drain()
+    context_checks(case, 1, 1)
+    case.sweep(0, 0x08, context=0)
+    case.drain()
+    context_checks(case, 0, 0)
+
+    # Three 8-sector reads take the host slots and all lent sweep slots, and
+    # both contexts start while they wait for their data.
+    for tag in range(3):
+        case.command(tag, False, 0, 0x30 + 8 * tag, 8)
+    case.after(10000)
+    case.sweep(1, 0x60, context=1)
+    case.sweep(0, 0x20, context=0)
+    case.command(3, False, 0, 0x30, 8)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    read_back_both(case, 0x20, 0x60)
+    case.drain()
+    return case
+
+
+DUAL_DISRUPTIONS = (("L", "media", 3000), ("X", "media_rx", 2000), ("X", "media_tx", 2000), ("X", "sram", 2000),
+                    ("X", "qspi", 2000), ("L", "host", 3000), ("X", "host_rx", 2000), ("X", "host_tx", 2000))
+
+
+def case_dual_sweep_disruptions(variant="x"):
+    case = dual_case("dual_sweep_disruptions",
+                     "media link loss and a reset of each link, SRAM and QSPI domain with both contexts running",
+                     variant, sectors=8 * len(DUAL_DISRUPTIONS))
+    seed = DUAL_SEED + 0x70000
+
+    # One stripe of each context per segment, disrupted in its middle. The
+    # first access after each disruption is a write to each locked stripe,
+    # and each segment has tags of its own.
+    for number, (kind, name, duration) in enumerate(DUAL_DISRUPTIONS):
+        low = [base + 8 * number for base in CONTEXT_BASE]
+        tag = 4 * number
+        start_both(case, low[0] + 8, low[1] + 8)
+        case.command(tag, True, 0, low[0] + 5, 1, seed + 0x100 * tag)
+        case.command(tag + 1, False, 1, low[1] + 2, 2)
+        case.after(3 * SECTOR_NS)
+        if kind == "L":
+            case.link_loss(name, duration)
+        else:
+            case.reset(name, duration)
+        case.command(tag + 2, True, 0, low[0] + 6, 1, seed + 0x100 * (tag + 2))
+        case.command(tag + 3, True, 1, low[1] + 6, 1, seed + 0x100 * (tag + 3))
+        case.drain()
+        context_checks(case, 0, 0)
+        context_checks(case, 1, 1)
+    case.read(REG_STATUS, ST_HOST_LINK_LOST | ST_MEDIA_LINK_LOST | ST_SRAM_RESTARTED)
+    end = 8 * len(DUAL_DISRUPTIONS)
+    read_back_both(case, end, CONTEXT_BASE[1] + end)
+    case.drain()
+    return case
+
+
+def case_dual_sweep_core_reset(variant="x"):
+    case = dual_case("dual_sweep_core_reset", "core reset in mid-sweep of both contexts, both records restored",
+                     variant, sectors=0x20)
+    old, new = variant_keys(variant)
+
+    # Context 0 starts alone and halts, so that context 1's start record is
+    # counted alone. Both then run when the core resets.
+    case.sweep(0, 0x20, context=0)
+    await_record(case)
+    case.after(3 * SECTOR_NS)
+    control(case, 0, SWEEP_HALT)
+    case.drain()
+    case.read(context_register(REG_SWEEP_STATUS, 0), SWEEP_RUNNING)
+    case.sweep(1, 0x60, context=1)
+    await_record(case)
+    control(case, 0, SWEEP_RESUME)
+    case.command(0, True, 0, 0x1C, 2, DUAL_SEED + 0x80000)
+    case.command(1, False, 1, 0x58, 4)
+    case.after(5 * SECTOR_NS)
+    case.reset("core", 2000)
+    case.drain()
+
+    # host recovery of both halted contexts
+    case.read(REG_LINK_STATE, 0)
+    dual_keys(case)
+    case.write(REG_STATUS, FULL)
+    for context in range(2):
+        case.read(context_register(REG_SWEEP_STATUS, context), SWEEP_RUNNING)
+    for context, end in enumerate((0x20, 0x60)):
+        case.sweep(context, end, SWEEP_RESUME, context)
+    case.command(2, True, 1, 0x5D, 2, DUAL_SEED + 0x80100)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    read_back_both(case, 0x20, 0x60)
+    case.drain()
+    expect_record(case, 0, 0, SWEEP_DONE, 0x20, 0x20)
+    expect_record(case, 1, 1, SWEEP_DONE, 0x60, 0x60)
+    return case
+
+
+DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sweep_fail,
+              case_dual_sweep_read_timeout_twice, case_dual_sweep_refused_start, case_dual_sweep_restore_refused,
+              case_dual_sweep_first_stripe, case_dual_sweep_disruptions, case_dual_sweep_core_reset]
+
 
 G_CASES = [
     case_g_host_rw_sizes,
@@ -2381,7 +2834,7 @@ CASES = [
     case_sched_send_host_loss,
     case_sched_grant_media_loss,
     case_media_loss_lookup,
-] + G_CASES
+] + G_CASES + DUAL_CASES + [lambda make=make: make("g") for make in DUAL_CASES]
 
 
 # ----------------------------------------------------------------------------
@@ -2403,10 +2856,17 @@ def read_counters(case):
 
 def build(case):
     read_counters(case)
-    Engine(case.variant, case.events, case.media).run(Recorder(case))
+    Engine(case.variant, case.events, case.media, sram=case.sram or None).run(Recorder(case))
     files = {case.name + ".scn": sc.format_scenario(case.events, header(case.name, "scn", case.title))}
     if case.media:
         files[case.name + ".media"] = sc.format_media(case.media, header(case.name, "media", "initial media image"))
+    if case.sram:
+        title = "SRAM words before the first reset ends"
+        files[case.name + ".sram"] = sc.format_sram(case.sram, header(case.name, "sram", title))
+    if case.records:
+        lines = header(case.name, "record", "sweep record words at the end of the case")
+        lines = ["# " + line for line in lines] + ["%05x %09x %09x" % word for word in case.records]
+        files[case.name + ".record"] = "\n".join(lines) + "\n"
     return files
 
 

@@ -7,7 +7,7 @@ import sys
 
 from . import crypto
 from . import logfile
-from .check import load
+from .check import load, load_sram
 from .engine import Engine, Image, Observation, Observer
 from .formats import OK, INVALID
 from .scenario import ScenarioError
@@ -121,7 +121,7 @@ class IdealLog(Observer):
 def simulate(scenario_path, variant, media_path=None):
     events, media = load(scenario_path, media_path)
     ideal = IdealLog()
-    Engine(variant, events, media, collapse=True).run(ideal)
+    Engine(variant, events, media, collapse=True, sram=load_sram(scenario_path)).run(ideal)
     return ideal.writer.text()
 
 

@@ -29,7 +29,7 @@ class Generator(unittest.TestCase):
     def test_check_fails_on_stale_files(self):
         with tempfile.TemporaryDirectory() as directory:
             for name in os.listdir(CASES):
-                if name.endswith((".scn", ".media")):
+                if name.endswith((".scn", ".media", ".sram", ".record")):
                     shutil.copy(os.path.join(CASES, name), directory)
             self.assertEqual(run_check(directory)[0], 0)
 
@@ -77,6 +77,10 @@ class Generator(unittest.TestCase):
         expected |= {"g_sweep_full", "g_rate_host_3g6_limits", "g_rate_host_3g6_1s", "g_rate_host_3g6_1s_limits",
                      "g_rate_mixed_limits", "g_sweep_read_timeout", "g_sweep_read_timeout_twice",
                      "g_sweep_refused_resume", "g_sweep_start_record_reset", "g_media_loss_held_write_data"}
+        dual = {"dual_sweep_collide", "dual_sweep_halt_resume", "dual_sweep_fail", "dual_sweep_read_timeout_twice",
+                "dual_sweep_refused_start", "dual_sweep_restore_refused", "dual_sweep_first_stripe",
+                "dual_sweep_disruptions", "dual_sweep_core_reset"}
+        expected |= dual | {"g_" + name for name in dual}
         self.assertEqual(names, expected)
 
     def test_release_cases_of_both_variants(self):
