@@ -90,6 +90,22 @@ tb-ctx2-g:
 	    --cases tests/ctx2_cases_g.txt --misses tests/known_misses_ctx2_g.txt --out $(TB_OUT)/ctx2_g \
 	    +timeout_ns=9000000
 
+# Whole-volume sweep and rate cases of two contexts, about 35 ms of simulated
+# time for the sweep, so outside CI
+CTX2_RELEASE_LIST  = tests/ctx2_release_cases$(if $(filter g,$(VARIANT)),_g).txt
+CTX2_RELEASE_CASES = $(shell sed -e 's/\#.*//' $(CTX2_RELEASE_LIST) | awk 'NF { print $$1 }')
+CTX2_RATE_CASES    = $(filter %rate_mixed %rate_aimed,$(CTX2_RELEASE_CASES))
+
+.PHONY: tb-ctx2-release
+
+tb-ctx2-release: $(TB_OUT)/verilator_$(VARIANT)/tb_top
+	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(TB_JOBS) --timeout 7200 \
+	    --cases $(CTX2_RELEASE_LIST) --misses tests/known_misses_ctx2$(if $(filter g,$(VARIANT)),_g).txt \
+	    --out $(TB_OUT)/ctx2_release_$(VARIANT) +timeout_ns=60000000
+	status=0; for case in $(CTX2_RATE_CASES); do \
+	    $(PYTHON) scripts/rate_check.py $$case $(TB_OUT)/ctx2_release_$(VARIANT)/$$case.log || status=1; \
+	done; exit $$status
+
 # Short set for the planted faults of the shell's control units
 tb-fault-cases: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs 4 --timeout 900 \

@@ -121,6 +121,56 @@ def check_mixed(events):
     return results, [("sweep", sweep_rate[2], sweep_rate[3], 64, 160)]
 
 
+def inside(stream, host, name):
+    if min(stream) < min(host) or max(stream) > max(host):
+        raise RateError("%s ran outside the host traffic, from %.1f to %.1f us"
+                        % (name, min(stream) / 1000, max(stream) / 1000))
+
+
+def check_dual_mixed(events):
+    """Both contexts sweep beside host traffic on a third volume, so every media write of volumes 0
+    and 1 after the set-up is a sweep write."""
+    setup_end = phase_bounds(events, (96,))[0]
+    writes = [(time, fields[0]) for kind, time, fields in events if kind == "MWRITE" and time > setup_end]
+    contexts = [[time for time, volume in writes if volume == str(context)] for context in range(2)]
+    host_writes = [time for time, volume in writes if volume == "2"]
+    host_reads = [time for kind, time, _ in events if kind == "RDATA" and time > setup_end]
+    if not all(contexts) or not host_writes:
+        raise RateError("no sweep write of a context or no host write after the set-up")
+    for context, times in enumerate(contexts):
+        inside(times, host_writes, "context %d" % context)
+    together = rate(contexts[0] + contexts[1], "both contexts")
+    results = [
+        ("context 0 sweep", rate(contexts[0], "context 0"), 0.5),
+        ("context 1 sweep", rate(contexts[1], "context 1"), 0.5),
+        ("both contexts", together, 1.2),
+        ("host writes beside them", rate(host_writes, "host writes"), 2.0),
+        ("host reads beside them", rate(host_reads, "host reads"), 2.0),
+    ]
+    return results, [("both contexts", together[2], together[3], 96, 224)]
+
+
+def check_dual_aimed(events):
+    """Host writes aimed at context 0's stripes, so only context 1's media writes are sweep writes
+    alone. The host write rate is taken from the grants of its 8-sector writes."""
+    setup_end = phase_bounds(events, (96,))[0]
+    context1 = [time for kind, time, fields in events if kind == "MWRITE" and fields[0] == "1" and time > setup_end]
+    grants = [time for kind, time, _ in events if kind == "GRANT" and time > setup_end]
+    host_reads = [time for kind, time, _ in events if kind == "RDATA" and time > setup_end]
+    if not context1 or len(grants) < 2:
+        raise RateError("no sweep write of context 1 or too few host writes after the set-up")
+    inside(context1, grants, "context 1")
+    span = max(grants) - min(grants)
+    host_writes = ((len(grants) - 1) * 8 * SECTOR_BITS / span, 8 * len(grants), min(grants), max(grants))
+    share = rate(context1, "context 1")
+    results = [
+        ("context 1 sweep", share, 0.5),
+        ("host writes on context 0", host_writes, 2.0),
+        ("host reads beside them", rate(host_reads, "host reads"), 2.0),
+    ]
+    return results, [("context 1", share[2], share[3], 96, 224)]
+
+
 # A case at the latency limits is checked as its base case.
 CASES = {
     "rate_host_3g6": check_host_3g6,
@@ -135,6 +185,10 @@ CASES = {
     "g_rate_host_3g6_1s": check_host_3g6_1s,
     "g_rate_host_3g6_1s_limits": check_host_3g6_1s,
     "g_rate_mixed_limits": check_mixed,
+    "dual_rate_mixed": check_dual_mixed,
+    "dual_rate_aimed": check_dual_aimed,
+    "g_dual_rate_mixed": check_dual_mixed,
+    "g_dual_rate_aimed": check_dual_aimed,
 }
 
 

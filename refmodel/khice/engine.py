@@ -702,8 +702,10 @@ class Engine:
         """An A line right after the SWEEP_CONTROL write of a pass counts that pass's record writes,
         because the writes of a start or resume come first in the client queue."""
         previous = self.events[self.index - 1] if self.index else None
-        for sweep in self.active_passes():
-            if sweep.start == self.index - 1 and isinstance(previous, RegWrite):
+        active = self.active_passes()
+        for sweep in active:
+            # The writes of another running context's record may be among those counted.
+            if sweep.start == self.index - 1 and isinstance(previous, RegWrite) and len(active) == 1:
                 sweep.record_writes = max(sweep.record_writes, count)
 
     def restore_record(self, context, hit, power):

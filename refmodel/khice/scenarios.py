@@ -2737,9 +2737,284 @@ def case_dual_sweep_core_reset(variant="x"):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Two contexts over whole volumes
+# ----------------------------------------------------------------------------
+# Sweep pace of each context while both run, used only to aim the host
+# commands; each context gets about half of the one-context pace.
+DUAL_FULL_SECTOR_NS  = 2 * FULL_SECTOR_NS
+DUAL_SHORT_SECTOR_NS = 2 * SHORT_SECTOR_NS
+G_DUAL_RESERVATION   = 0x4000
+
+
+class DualTraffic(SweepTraffic):
+    """Host reads and writes of 1 to 8 sectors aimed at the estimated watermarks of both contexts,
+    in turn. Volume c holds its range from LBA bases[c]."""
+
+    def __init__(self, case, size, seed, sector_ns, bases):
+        super().__init__(case, size, seed, sector_ns)
+        self.bases = bases
+        self.positions = [0.0, 0.0]
+        self.turn = 0
+
+    def command(self):
+        volume = self.turn
+        self.turn ^= 1
+        self.position = self.positions[volume]
+        count = self.random.randint(1, formats.MAX_COUNT)
+        lba = self.bases[volume] + self.target(count)
+        if self.random.random() < 0.5:
+            seed = COLLIDE_SEED + formats.MAX_COUNT * self.writes
+            self.writes += 1
+            self.case.command(self.tag(), True, volume, lba, count, seed)
+        else:
+            self.case.command(self.tag(), False, volume, lba, count)
+        self.position = min(self.positions)
+
+    def tick(self):
+        self.command()
+        self.case.after(self.tick_ns)
+        if self.stalled >= self.tick_ns:
+            self.stalled -= self.tick_ns
+        else:
+            step = (self.tick_ns - self.stalled) / self.sector_ns
+            self.positions = [position + step for position in self.positions]
+            self.stalled = 0
+        self.position = min(self.positions)
+
+    def step_back(self, stripes):
+        self.positions = [max(0.0, position - stripes * formats.STRIPE_SECTORS) for position in self.positions]
+        self.position = min(self.positions)
+
+    def halt_and_resume(self):
+        case = self.case
+        for context in range(2):
+            control(case, context, SWEEP_HALT)
+        case.drain()
+        case.after(HALT_DRAIN_NS)
+        for context in range(2):
+            case.read(context_register(REG_SWEEP_STATUS, context), SWEEP_RUNNING)
+        self.segment(tags_once=True, tick_ns=2 * COLLIDE_TICK_NS)
+        for context in range(2):
+            control(case, context, SWEEP_RESUME)
+        self.step_back(1)
+
+    def core_reset(self, end, tick_ns=COLLIDE_TICK_NS):
+        case = self.case
+        self.disrupt("X", "core", 2000)
+        restart = case.clock + LINK_RESTART_NS
+        case.drain()
+        case.at(restart)
+
+        # Host recovery with both contexts halted. Each volume keeps the
+        # watermark restored from its context's record.
+        case.read(REG_LINK_STATE, 0)
+        dual_keys(case, 2 * self.size)
+        case.write(REG_STATUS, FULL)
+        for context in range(2):
+            case.read(context_register(REG_SWEEP_STATUS, context), 0)
+        for context in range(2):
+            case.sweep(context, self.bases[context] + end, SWEEP_RESUME, context)
+        self.segment(tags_once=False, tick_ns=tick_ns)
+        self.step_back(2)
+
+    def finish(self, read_back):
+        case = self.case
+        case.drain()
+        for context in range(2):
+            context_checks(case, context, context)
+        case.read(REG_STATUS, ST_HOST_LINK_LOST | ST_MEDIA_LINK_LOST | ST_SRAM_RESTARTED)
+        self.segment(tags_once=False)
+        for volume in range(2):
+            for lba in read_back:
+                case.command(self.tag(), False, volume, self.bases[volume] + lba, formats.MAX_COUNT)
+        case.drain()
+
+
+def dual_full_case(name, title, variant, size, release):
+    """Volume c holds LBAs c x size up to its end, under the old key."""
+    case = GCase(dual_name(name, "g"), title, release) if variant == "g" else Case(name, title, release)
+    if variant == "g":
+        case.reservation = G_DUAL_RESERVATION
+    old, new = variant_keys(variant)
+    for key in (old, new):
+        case.load_key(key)
+    for volume in range(2):
+        case.volume(volume, old, new, 2 * size, volume * size)
+    if variant == "g":
+        for key in (old, new):
+            case.reserve(key, GCM_COUNTER_BASE, GCM_COUNTER_BASE + G_DUAL_RESERVATION)
+    case.settle()
+    return case
+
+
+def case_dual_sweep_full(variant="x"):
+    size = 0x200
+    case = dual_full_case("dual_sweep_full", "two whole volumes swept at once with collisions, link drops and "
+                          "every domain reset", variant, size, release=True)
+    fill_start = case.clock
+    for volume in range(2):
+        for number in range(size // formats.MAX_COUNT):
+            lba = volume * size + formats.MAX_COUNT * number
+            case.command(number % (formats.MAX_TAG + 1), True, volume, lba, formats.MAX_COUNT, FILL_SEED + lba)
+        case.drain()
+    case.at(fill_start + FILL_MARGIN * (case.clock - fill_start))
+
+    # SRAM with context 0 alone, QSPI with both
+    traffic = DualTraffic(case, size, 0x5EE9F022, DUAL_FULL_SECTOR_NS, (0, size))
+    case.sweep(0, size, context=0)
+    await_record(case)
+    traffic.collide(40)
+    traffic.disrupt("X", "sram", 2000)
+    traffic.collide(60)
+    control(case, 0, SWEEP_HALT)
+    case.drain()
+    case.read(context_register(REG_SWEEP_STATUS, 0), SWEEP_RUNNING)
+    traffic.segment(tags_once=False)
+    case.sweep(1, 2 * size, context=1)
+    await_record(case)
+    control(case, 0, SWEEP_RESUME)
+    traffic.collide(120)
+    traffic.disrupt("X", "qspi", 2000)
+    traffic.collide(160)
+
+    # host side, one loss per segment between halts
+    for kind, name, until in (("L", "host", 200), ("X", "host_rx", 240), ("X", "host_tx", 280)):
+        traffic.halt_and_resume()
+        traffic.collide_commands(HOST_LOSS_LEAD)
+        traffic.disrupt(kind, name, 3000 if kind == "L" else 2000)
+        traffic.collide(until)
+
+    # core reset
+    traffic.halt_and_resume()
+    traffic.collide_commands(HOST_LOSS_LEAD)
+    traffic.core_reset(size)
+
+    # Media-side losses come in the last pass, which must finish for both.
+    traffic.collide(330)
+    traffic.disrupt("L", "media", 3000)
+    traffic.collide(390)
+    traffic.disrupt("X", "media_tx", 2000)
+    traffic.collide(450)
+    traffic.disrupt("X", "media_rx", 2000)
+    traffic.collide(size)
+    traffic.finish(range(0, size, 0x40))
+    return case
+
+
+def case_dual_sweep_full_ci(variant="x"):
+    size = 0x40
+    case = dual_full_case("dual_sweep_full_ci", "two short volumes swept at once with collisions, resets and a "
+                          "link drop", variant, size, release=False)
+    old, _ = variant_keys(variant)
+    for volume in range(2):
+        case.written(volume, range(volume * size, (volume + 1) * size), old, FILL_SEED + 0x1000 * volume)
+    traffic = DualTraffic(case, size, 0x5EE9C2, DUAL_SHORT_SECTOR_NS, (0, size))
+    traffic.segment(tags_once=True, tick_ns=2 * COLLIDE_TICK_NS)
+    case.sweep(0, size, context=0)
+    await_record(case)
+    traffic.collide(8)
+    traffic.disrupt("X", "sram", 2000)
+    traffic.collide(12)
+    control(case, 0, SWEEP_HALT)
+    case.drain()
+    case.read(context_register(REG_SWEEP_STATUS, 0), SWEEP_RUNNING)
+    traffic.segment(tags_once=True, tick_ns=2 * COLLIDE_TICK_NS)
+    case.sweep(1, 2 * size, context=1)
+    await_record(case)
+    control(case, 0, SWEEP_RESUME)
+    traffic.collide(24)
+    traffic.core_reset(size, tick_ns=2 * COLLIDE_TICK_NS)
+
+    # The media link drops in the last pass, so nothing after it can restart
+    # a context that the drop has wrongly stopped.
+    traffic.collide(36)
+    traffic.disrupt("L", "media", 3000)
+    traffic.collide(size)
+    traffic.finish([])
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Two contexts beside host traffic at rate
+# ----------------------------------------------------------------------------
+# Host traffic of 2.0 Gb/s each way, one 8-sector read and one 8-sector write
+# per period, with volume 2 holding what the contexts do not sweep.
+HOST_PERIOD_NS   = 8 * 4096 * 8 / 2.0
+DUAL_RATE_PERIODS = 64
+AIM_SECTOR_NS    = 40000
+
+
+def dual_rate_case(name, title, variant, sectors):
+    case = GCase(dual_name(name, "g"), title, True) if variant == "g" else Case(name, title, True)
+    old, new = variant_keys(variant)
+    third = KEY_C if variant == "x" else GCM_KEY_C
+    for key in (old, new, third):
+        case.load_key(key)
+    for volume in range(2):
+        case.volume(volume, old, new, 0x200)
+    case.volume(2, third, None, 0x200)
+    if variant == "g":
+        for key in (old, new, third):
+            case.nonce_counter(key.slot, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
+    case.settle()
+
+    # fill phases, 96 completions in all
+    for volume, count in ((0, sectors[0]), (1, sectors[1]), (2, 0x100)):
+        for number in range(32):
+            lba = 8 * number if 8 * number < count else 0x100 + 8 * number
+            case.command(number, True, volume, lba, 8, 0x30000 + 0x10000 * volume + 8 * number)
+        case.drain()
+    return case
+
+
+def case_dual_rate_mixed(variant="x"):
+    case = dual_rate_case("dual_rate_mixed", "2.0 Gb/s host traffic each way beside both contexts sweeping",
+                          variant, (0x80, 0x80))
+    start_both_at(case, 0x80, 0x80)
+    start = case.clock
+    for number in range(DUAL_RATE_PERIODS):
+        case.at(start + number * HOST_PERIOD_NS)
+        case.command(number % 16, False, 2, (8 * number) % 0x100, 8)
+        case.command(16 + number % 16, True, 2, 0x100 + (8 * number) % 0x100, 8, 0x60000 + 8 * number)
+    case.drain()
+    for context in range(2):
+        context_checks(case, context, context)
+    case.drain()
+    return case
+
+
+def case_dual_rate_aimed(variant="x"):
+    case = dual_rate_case("dual_rate_aimed", "2.0 Gb/s host writes aimed at context 0's stripes, "
+                          "context 1's share measured", variant, (0x100, 0x80))
+    start_both_at(case, 0x100, 0x80)
+    start = case.clock
+
+    # Each write covers the stripe after the one that context 0 is estimated
+    # to sweep, so that the stripe drains behind it.
+    for number in range(DUAL_RATE_PERIODS):
+        case.at(start + number * HOST_PERIOD_NS)
+        stripe = int(number * HOST_PERIOD_NS / AIM_SECTOR_NS) // formats.STRIPE_SECTORS + 1
+        lba = min(0x100 - 8, formats.STRIPE_SECTORS * stripe)
+        case.command(number % 16, False, 2, (8 * number) % 0x100, 8)
+        case.command(16 + number % 16, True, 0, lba, 8, 0x70000 + 8 * number)
+    case.drain()
+    for context in range(2):
+        context_checks(case, context, context)
+    case.drain()
+    return case
+
+
+def start_both_at(case, end0, end1):
+    # Volume 1's range lies from 0 too, so both contexts start from watermark 0.
+    case.sweep(0, end0, context=0)
+    case.sweep(1, end1, context=1)
+
+
 DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sweep_fail,
               case_dual_sweep_read_timeout_twice, case_dual_sweep_refused_start, case_dual_sweep_restore_refused,
-              case_dual_sweep_first_stripe, case_dual_sweep_disruptions, case_dual_sweep_core_reset]
+              case_dual_sweep_first_stripe, case_dual_sweep_disruptions, case_dual_sweep_core_reset,
+              case_dual_sweep_full_ci, case_dual_sweep_full, case_dual_rate_mixed, case_dual_rate_aimed]
 
 
 G_CASES = [
