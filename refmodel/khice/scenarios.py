@@ -2387,10 +2387,11 @@ def record_word(case, context, word, value, mask=RECORD_FULL):
 
 
 def expect_record(case, context, volume, state, watermark, end, failed=0):
+    # A failed LBA of None leaves word 3 unchecked.
     record_word(case, context, 0, (RECORD_VALID << 28) | (state << 8) | volume)
     record_word(case, context, 1, watermark)
     record_word(case, context, 2, end)
-    record_word(case, context, 3, failed)
+    record_word(case, context, 3, failed or 0, RECORD_FULL if failed is not None else 0)
 
 
 def case_dual_sweep_collide(variant="x"):
@@ -2624,8 +2625,10 @@ def case_dual_sweep_restore_refused(variant="x"):
     case.read(REG_STATUS, ST_SWEEP_HALTED)
     case.read_back(0, 0, 0x1F)
     case.drain()
+    # Whether a start clears SWEEP_FAILED_LBA, which the refused record set,
+    # is not specified, so context 1's word 3 is left out.
     expect_record(case, 0, 0, SWEEP_DONE, 0x20, 0x20)
-    expect_record(case, 1, 1, SWEEP_DONE, 0, 0)
+    expect_record(case, 1, 1, SWEEP_DONE, 0, 0, failed=None)
     return case
 
 
