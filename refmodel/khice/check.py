@@ -12,7 +12,8 @@ from . import formats
 from . import logfile
 from .engine import COUNTER_COUNT, REG_COUNTERS, Engine, Image, Observation, Observer, write_fate
 from .formats import OK, LINK_LOST, INVALID, status_name
-from .scenario import ScenarioError, describe, media_path_for, read_media, read_scenario
+from .scenario import (ScenarioError, describe, media_path_for, read_media, read_scenario, read_sram,
+                       sram_path_for)
 
 
 class CheckFailure(Exception):
@@ -270,10 +271,15 @@ class HostWrite:
 
 
 def check_sweep(engine, log, host_writes):
-    """Every sector of a finished sweep is under the new key, swept once or superseded."""
-    if not engine.sweep_history:
-        return
-    last = engine.sweep_history[-1]
+    """Every sector of each context's finished sweep is under the new key, swept once or superseded."""
+    stored = collections.Counter((record.volume, record.lba) for record in log.media_writes if record.status == 0)
+    for context in engine.contexts:
+        passes = [sweep for sweep in engine.sweep_history if sweep.context == context.number]
+        if passes:
+            check_sweep_pass(engine, log, host_writes, stored, passes[-1])
+
+
+def check_sweep_pass(engine, log, host_writes, stored, last):
     if "core" in last.events or "halt" in last.events or last.failed is not None:
         return
     passes = [sweep for sweep in engine.sweep_history
@@ -281,7 +287,6 @@ def check_sweep(engine, log, host_writes):
     first = passes[0]
     volume = last.volume
     new_key = (last.new.slot, last.new.generation)
-    stored = collections.Counter((record.volume, record.lba) for record in log.media_writes if record.status == 0)
 
     for lba in range(min(sweep.low for sweep in passes), max(sweep.high for sweep in passes)):
         name = "sweep of volume %x, LBA %x" % (volume, lba)
@@ -501,11 +506,16 @@ def load(scenario_path, media_path=None):
     return events, media
 
 
+def load_sram(scenario_path):
+    path = sram_path_for(scenario_path)
+    return read_sram(path) if os.path.exists(path) else None
+
+
 def check(scenario_path, log_path, variant, media_path=None):
     events, media = load(scenario_path, media_path)
     log = logfile.read_log(log_path)
     checker = LogChecker(log)
-    Engine(variant, events, media).run(checker)
+    Engine(variant, events, media, sram=load_sram(scenario_path)).run(checker)
     return checker
 
 

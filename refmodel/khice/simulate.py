@@ -7,7 +7,7 @@ import sys
 
 from . import crypto
 from . import logfile
-from .check import load
+from .check import load, load_sram
 from .engine import Engine, Image, Observation, Observer
 from .formats import OK, INVALID
 from .scenario import ScenarioError
@@ -72,7 +72,8 @@ class IdealLog(Observer):
         if earlier and engine.sweep_history:
             # An overwritten write may have been a sweep write under the new
             # key, which is tried first so that the last writes keep their values.
-            sweep = engine.sweep_history[-1]
+            swept = [sweep for sweep in engine.sweep_history if sweep.volume == volume]
+            sweep = (swept or engine.sweep_history)[-1]
             refs = [sweep.new] + [ref for ref in (content.key, sweep.old) if ref.slot != sweep.new.slot]
         for ref in refs:
             for number, epoch in reversed(list(enumerate(engine.epochs.get(ref.slot, [])))):
@@ -120,7 +121,7 @@ class IdealLog(Observer):
 def simulate(scenario_path, variant, media_path=None):
     events, media = load(scenario_path, media_path)
     ideal = IdealLog()
-    Engine(variant, events, media, collapse=True).run(ideal)
+    Engine(variant, events, media, collapse=True, sram=load_sram(scenario_path)).run(ideal)
     return ideal.writer.text()
 
 
