@@ -76,7 +76,7 @@ tb-ci-g:
 	    --cases tests/ci_cases_g.txt --misses tests/known_misses_g.txt --out $(TB_OUT)/ci_g \
 	    +timeout_ns=9000000
 
-# Two-context cases, outside CI until the release RTL has a second context
+# Two-context cases
 .PHONY: tb-ctx2 tb-ctx2-g
 
 tb-ctx2: $(TB_OUT)/verilator_x/tb_top
@@ -152,7 +152,7 @@ gcm-maps:
 # Everything CI runs
 # ----------------------------------------------------------------------------
 # The longest targets come first, so that make -j4 starts them at once.
-ci: tb-ci faults tb-ci-g pack unit link-unit test-flow lint refmodel-test pins docs-check gcm-maps
+ci: tb-ci faults tb-ci-g tb-ctx2 tb-ctx2-g pack unit link-unit test-flow lint refmodel-test pins docs-check gcm-maps
 	@echo "ci: all checks passed"
 
 # ----------------------------------------------------------------------------
@@ -211,17 +211,26 @@ rates: $(RATE_BINARY)
 RELEASE_SEED  ?= 1
 RELEASE_SEEDS ?= 1 2 3 4
 
+# The sweep engine with its second context is placed again inside its region
+# on every release seed, and every other shell and glue cell keeps its
+# committed site (RELEASE_REPLACE empty binds every shell cell).
+RELEASE_REPLACE ?= sweep
+RELEASE_TARGET   = $(if $(RELEASE_REPLACE),flow-replaced,flow-locked)
+RELEASE_FOLDER   = build/flow/$*-$(if $(RELEASE_REPLACE),replaced,locked)
+RELEASE_SETTINGS = $(if $(RELEASE_REPLACE),REGIONS=flow/regions.tbl REPLACE="$(RELEASE_REPLACE)",REGIONS=)
+
 release-flow-%:
-	mkdir -p build/flow/$*-locked
-	-+$(MAKE) -k VARIANT=$* SEEDS="$(RELEASE_SEEDS)" flow-locked
-	$(PYTHON) flow/seed_report.py build/flow/$*-locked $(RELEASE_SEEDS) --variant $* --committed $(RELEASE_SEED) \
-	    > build/flow/$*-locked/seeds.txt; status=$$?; cat build/flow/$*-locked/seeds.txt; exit $$status
-	+$(MAKE) VARIANT=$* FLOW_DIR=build/flow/$*-locked SEED=$(RELEASE_SEED) REGIONS= LOCK=$(PLACEMENT) flow-io-budget
+	mkdir -p $(RELEASE_FOLDER)
+	-+$(MAKE) -k VARIANT=$* SEEDS="$(RELEASE_SEEDS)" REPLACE="$(RELEASE_REPLACE)" $(RELEASE_TARGET)
+	$(PYTHON) flow/seed_report.py $(RELEASE_FOLDER) $(RELEASE_SEEDS) --variant $* --committed $(RELEASE_SEED) \
+	    $(if $(RELEASE_REPLACE),--replaced $(RELEASE_REPLACE)) > $(RELEASE_FOLDER)/seeds.txt; \
+	    status=$$?; cat $(RELEASE_FOLDER)/seeds.txt; exit $$status
+	+$(MAKE) VARIANT=$* FLOW_DIR=$(RELEASE_FOLDER) SEED=$(RELEASE_SEED) $(RELEASE_SETTINGS) LOCK=$(PLACEMENT) flow-io-budget
 
 release-flow: release-flow-x release-flow-g flow-regions
 
 # Each check runs once per variant, in a make of that variant.
-RELEASE_CHECKS := rates sweep-full coverage netlist-smoke four-state
+RELEASE_CHECKS := rates sweep-full coverage netlist-smoke four-state tb-ctx2-release
 
 $(foreach check,$(RELEASE_CHECKS),$(check)-x $(check)-g):
 	+$(MAKE) VARIANT=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
