@@ -16,6 +16,8 @@ two at a time on a loaded machine.
 | 43f2d62 | G | e36e41a | `run_cases.py --cases tests/ctx2_cases_g.txt --jobs 2` | all 10 passed |
 | 43f2d62 | X | e36e41a | `tests/ctx2_cases.txt` and three one-context cases, one at a time | all 13 passed |
 | 43f2d62 | X | e36e41a | `dual_sweep_full`, alone | passed, 406 commands, 1,024 media sectors, 2,230 s |
+| 43f2d62 | G | e36e41a | `g_dual_sweep_full`, alone | passed, 406 commands, 1,024 media sectors, 2,250 s |
+| 43f2d62 | X | e36e41a | `dual_rate_mixed` and `dual_rate_aimed`, one at a time, then `rate_check.py` | both passed the model and every rate |
 
 Each command was `python3 scripts/run_cases.py --binary tbout/verilator_<v>/tb_top
 --variant <v> --misses tests/known_misses_ctx2<_g>.txt +timeout_ns=9000000`
@@ -27,6 +29,27 @@ their results as they were.
 
 The X cases took 168 to 459 s each and the G cases 196 to 515 s, at 13 to 19
 us of simulated time per second.
+
+## Rates
+
+The rates of the two release rate cases on 43f2d62 (X) are given below, as
+`rate_check.py` printed them. Host traffic was offered at 2.0 Gb/s each way.
+
+| Case | Stream | Sectors | Gb/s | Needed |
+|---|---|---|---|---|
+| `dual_rate_mixed` | context 0 sweep | 128 | 1.15 | 0.5 |
+| | context 1 sweep | 128 | 0.91 | 0.5 |
+| | both contexts | 256 | 1.73 | 1.2 |
+| | host writes, volume 2 | 512 | 2.09 | 2.0 |
+| | host reads, volume 2 | 512 | 2.12 | 2.0 |
+| `dual_rate_aimed` | context 1 sweep | 128 | 0.74 | 0.5 |
+| | host writes aimed at context 0 | 512 | 2.05 | 2.0 |
+| | host reads, volume 2 | 512 | 2.10 | 2.0 |
+
+In `dual_rate_aimed` the writes are aimed at context 0's stripes from an
+assumed pace of 40 us per sector, and the run does not show how many of them
+met a locked stripe. Context 0's own rate is not measured there, because its
+media writes cannot be told from the host writes in the log.
 
 ## Record word 3 after a start
 
@@ -58,7 +81,6 @@ The probes are not committed cases.
 
 ## Not run
 
-The release rate cases `dual_rate_mixed` and `dual_rate_aimed` (X) were
-running when this record was written, and their G forms and
-`g_dual_sweep_full` were not run to their end on these commits. The
-two-context cases were not run on the netlist, in Icarus or for coverage.
+The G forms of the rate cases were not run. The two-context cases were not
+run on the netlist, in Icarus or for coverage, and the X CI cases were not
+run again after 43f2d62.
