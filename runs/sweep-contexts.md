@@ -74,3 +74,16 @@ context the worst seed still runs 29 % above the core clock of 90 MHz. A
 first run before the focus was chosen a cycle ahead reached 86.36 MHz,
 because the register bus inputs reached the next-stripe compare through the
 focus choice and a stripe-number incrementer.
+
+## Simulation with context 1 idle
+
+The top-level cases of both variants were run on the two-context RTL of
+commit 43f2d62, with context 1 never started, each case checked by the
+reference model with the slot-ownership and progress checks.
+
+    make TB_JOBS=2 tb-ci
+    make TB_JOBS=1 tb-ci-g
+
+All 62 X cases passed in 82 min and all 9 G cases in 25 min, on a loaded
+machine with two cases at a time for X and one for G. No two-context case
+is in these lists, so the second context is not checked by them.
