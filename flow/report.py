@@ -397,7 +397,10 @@ def main():
             picture, method = convert_picture(args.picture)
             out += ["", f"Placement picture: {picture} ({method})"]
         except (OSError, ReportError, subprocess.TimeoutExpired) as error:
-            problems.append(f"placement picture: {error}")
+            # The converter can run past its time limit on a loaded machine.
+            # The picture checks nothing, so the routed run is kept and the
+            # report says that the picture is missing.
+            out += ["", f"Placement picture: not made ({error})"]
 
     print("\n".join(out))
     if problems:
