@@ -120,24 +120,21 @@ probe, a model or by reasoning.
    port are not beside their banks. The G cipher holds 95.4 % of its
    region (39,843 LUTs in 41,760 sites) against the 75 % of the
    architecture.
-3. G is not closed on the committed placement. Its four locked seeds of the
-   release run (`runs/release-1.1.md`) still had 32,600 to 38,000 arcs to
-   route after about 50 minutes of routing when the session ended, so G has
-   no timing figure, bitstream or budget run with the shell bound, and the
-   equality of its shell map hashes with X's is not shown on a locked G run.
-   The G reference takes about an hour, and of its five seeds only seed 2
-   finished routing (run 11): seeds 1, 4 and 5 still had 8,000 to 22,000
-   arcs to route after about an hour and seed 3 stalled, so all four were
-   stopped. In G the host rate cases with 1-sector commands
-   (`g_rate_host_3g6_1s`, `g_rate_host_3g6_1s_limits`) overflowed the host
-   model's queue of 256 commands in the two-way phase at 11.16 ms, so G
-   fell behind 3.6 Gb/s each way with 1-sector commands. A rerun with a
-   queue of 2,048 commands was started but not finished, so G has no
-   1-sector rate figure.
-   `g_rate_mixed_limits` fails its rate check, because the G sweep at the
-   media latency limits (256 sectors from 6.55 to 12.15 ms, 1.50 Gb/s over
-   its run) outlasts the host traffic, so its rate beside 2.0 Gb/s is not
-   shown.
+3. G closes on the committed placement only with the round keys of its ten
+   round units in block RAM (run 12 of `runs/pnr-g.md`). With them in LUT
+   RAM the design filled 90.4 % of the TRELLIS_COMB sites, and neither
+   router1 (over 3,300 s on two seeds, 33,000 to 42,000 arcs left) nor
+   router2 (overuse rising again after pass 11) finished. At 85.5 % router1
+   still needs 3,700 to 6,200 s per seed on a loaded machine. G now uses
+   152 block RAMs against the 116 of the estimate. The G rates hold
+   4.4 % (writes, 3.76 Gb/s) and 5.8 % (reads, 3.81 Gb/s) over 3.6 Gb/s,
+   the lane's own limit. The 1-sector host cases reach their two-way phase
+   with a backlog of about 270 to 300 commands, because their scenario
+   times assume 7.7 us a sector against the 8.6 us of a G lane, and the
+   closed host loop hides when the host paused. The mixed cases offer
+   exactly 2.0 Gb/s each way, so their host rates read about 2.01 Gb/s, and
+   the 1.5 ms lead of their host phase is an estimate that no check
+   watches.
 4. Rate margins are thin in places: `rate_host_3g6_1s_limits` reads at 3.61
    Gb/s and writes at 3.63 (3.64 and 3.67 in release 1.0). The message
    hold, which adds up to 0.8 us to each message, is the likeliest cause of
@@ -158,7 +155,8 @@ probe, a model or by reasoning.
    commit 781142a the shell units take 27,774 LUT4: scheduler 6,688,
    media transport 3,723, sweep engine 3,476, link endpoints 2,964 and 3,012,
    staging 2,493, key store 2,302, host transport 1,549, management port 909
-   and lock client 658. The G cipher takes 31,627 and the X cipher 23,346.
+   and lock client 658. The G cipher takes 31,386 (with 44 block RAMs) and
+   the X cipher 23,346.
    The link endpoints use 10 and 12 block RAMs against 8 each. The sweep
    read time limit cost the sweep engine more than its two reductions saved,
    and the 48-bit counters put the management port at 1,515 LUT positions
@@ -194,7 +192,13 @@ probe, a model or by reasoning.
     engine, does not check the writer of host write data, and checks sweep
     read frames against the stripe only. The progress check reads the host
     model's and the sweep engine's state and does not time a command that
-    met a host link disruption. No case shows it catching fault C.
+    met a host link disruption. No case shows it catching fault C. Planted-fault row 11 is caught by
+    `reset_media_tx_encrypt_wait` only because `+media_stall=60` and the
+    scheduler's present timing put a sweep encrypt request in the waiting
+    state at the link loss, which its probe line shows, and
+    `reset_media_tx_sweep_plain` no longer reaches the window it was
+    written for. The checker's new encrypt hold has not been seen failing on
+    its own, because the job check fires first.
 13. The reference model allows the previous record's state after a core
     reset that may land before a start's record writes, takes a resume's
     volume and end after a core reset from SWEEP_VOLUME and SWEEP_END, and
@@ -230,24 +234,18 @@ probe, a model or by reasoning.
     zero-delay and two-state. The four-state run covers 60 us of one case.
     G line coverage counts the G cipher's files over the G cases, and the
     shell is counted over the X cases. Toggle coverage is not measured.
-21. CI time: `.ci/run` of commit 83d5428 from a clean clone with an empty
-    HOME passed the documents, reference model, pins, flow self-test, G map
-    check, lint, unit and link tests, all 62 X cases, the 4 G cases of that
-    commit and planted faults 1 to 5. It then failed in `make faults`:
-    rows 6, 7, 8 and 10 ran past their 2,400 s limit on the loaded machine
-    (load average about 30), so they count as missed, and row 11 was
-    reported caught because its faulty text no longer built. Row 11 now
-    follows its rewritten line, and on the release RTL it is missed: every
-    fault case passes with the fault planted, so it is a listed miss that
-    `make faults` runs and fails on if it is ever caught
-    (`runs/planted-faults.md`). The rule that every planted fault is caught
-    is therefore not met for row 11. The last complete CI pass is that of commit
-    77f5581 (25 min 14 s). The lists now hold 62 X and 9 G cases, and that
-    run took 43 min from its start to the end of its top-level cases on the
-    loaded machine, well over the twenty minutes that CI aims at. The release's line coverage
-    and netlist smoke tests were stopped while building, so they have no
-    figure for this RTL (96.8 % at commit a2eae04, and 98.6 % of the G
-    cipher's lines over the G cases on an earlier RTL).
+21. CI time: `.ci/run` of commit 85335d9 from a clean clone with an empty
+    HOME passed every check (all top-level cases of both variants and every
+    planted fault caught, row 11 included) in 48 min 2 s, on a machine that
+    ran the release targets beside it (load average 20 to 42). The figure of
+    about 17.5 min for a quiet 15-core machine (`runs/ci-time.md`) is an
+    estimate from the case CPU times of that and earlier runs, not a
+    measured run. Six long X cases run only in `make tb-release`. A fault
+    case that reaches the runner's wall-time limit still counts as a catch,
+    a caught row reports only its first failing case, and
+    `tests/fault_leads.txt` must follow the cases when an RTL change moves a
+    catch. A change of build flags in `tb/tb.mk` alone does not rebuild an
+    existing testbench.
 22. `.ci/run` installs missing tools through apt, but Debian 13's yosys
     0.52, nextpnr-ecp5 0.7 and iverilog 12.0 are older than the checked
     versions, so an apt-only machine stops at the version check, and SBY
@@ -255,3 +253,17 @@ probe, a model or by reasoning.
 23. The release case runners start their own parallel processes outside
     make's job count, and each new committed placement adds about 1.6 MB to
     the history.
+24. A shell unit placed again inside its region (`make flow-replaced`,
+    `REPLACE=sweep`) has run only in the flow self-test and up to placement
+    on the G netlist, where the sweep takes 79.9 % of its region's free
+    sites. The fit check counts sites, not the slices that kept cells
+    share, and the cipher may take the region's free sites first. Two sweep
+    registers that the packer pairs with kept LUTs are bound by the script,
+    not by the placer, and the placement of a replaced unit differs between
+    seeds and variants and cannot yet be committed.
+25. The converted placement picture of a routed run (`placed.png`) can run
+    past its 300 s limit on a loaded machine. In the first release run of
+    commit ad8c879 that failed the report, which discarded the routed X
+    seeds 1 to 3. The report now notes the missing picture and keeps the
+    run, and `units.png`, drawn from the maps, is the picture kept in
+    `runs/`.
