@@ -1754,7 +1754,8 @@ survives a core reset. Word w of the record of context c is at
    * - 3
      - 0x40013
      - 0x40017
-     - failed LBA
+     - failed LBA (SWEEP_FAILED_LBA, which an accepted start leaves as it
+       was)
 
 The words of a start, and word 0 at each change of state, are written through
 the client queue, so a core reset right after a start can come before they
@@ -2286,7 +2287,7 @@ A refused start or resume has the effect of every refusal of section 5.6.
 SWEEP_STATUS ORs 6'b011000, SWEEP_FAILED_LBA is set to the watermark that the
 start or resume would have used, STATUS[8] is set, and nothing else of
 either context changes. A refused record enters failed. Context 1 takes the
-record's volume, end, watermark and failed LBA, SWEEP_STATUS reads 6'b011010,
+record's volume, end and watermark, SWEEP_STATUS reads 6'b011010,
 SWEEP_FAILED_LBA reads the record's watermark and STATUS[8] is set. Its
 record is not rewritten, and the volume's VOLUME_WATERMARK is left to
 context 0. Both contexts are then not idle on one volume, so a resume of
