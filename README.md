@@ -36,25 +36,29 @@ redone when the content of its inputs changes.
 | `make docs-check` | the documents parse |
 | `make refmodel-test` | reference model unit tests, scenario files up to date |
 | `make pins` | pin plan regenerated and checked against the Trellis database |
-| `make test-flow` | implementation flow self-test, with the hold reading, the committed placement and its mismatch check, regions, the boundary check's facing cases and the budget script |
+| `make test-flow` | implementation flow self-test, with the hold reading, the committed placement and its mismatch check, a unit placed again inside its region, regions, the boundary check's facing cases and the budget script |
 | `make gcm-maps` | the G cipher's generated round maps checked against their generator |
 | `make lint` | Verilator lint of the whole design in both variants |
 | `make unit` | unit testbenches, the scheduler, unpacker and cipher_gcm included |
 | `make link-unit` | link endpoint against the independent partner model |
 | `make tb-ci` | variant X top-level cases, each checked by the reference model, with the slot-ownership and progress checks |
 | `make tb-ci-g` | the variant G set (`tests/ci_cases_g.txt`) |
+| `make tb-ctx2`, `make tb-ctx2-g` | the two-context cases of X and G (`tests/ctx2_cases*.txt`) |
 | `make pack` | per-unit synthesis, boundary check of every unit netlist, stitching and nextpnr packing (`VARIANT=g` for G) |
-| `make faults` | planted-fault table: every planted fault must be caught |
+| `make faults` | planted-fault table: every planted fault must be caught; each row runs the case that caught it first (`tests/fault_leads.txt`) and stops at its first failing case |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make formal-cipher_gcm` | k-induction proofs of the G write counters and of the 128-slot counter select on smtbmc z3 (outside CI) |
 | `make ooc` | out-of-context place and route of every unit in its registered harness (setup only) |
 | `make flow-reference REF_SEED=n`, `make flow-commit-placement REF_SEED=n` | a G run without the shell placement, and the committed placement, region table and floorplan picture written from it |
 | `make flow-locked` | `VARIANT` on `SEEDS` with every shell and glue cell on its committed site (`constraints/shell_placement.tbl`), stopping before placement on any cell that differs |
+| `make flow-replaced REPLACE=sweep` | the same with the named shell units placed again inside their regions of `flow/regions.tbl` |
 | `make flow-regions` | the committed region table compared with the one drawn from the committed placement |
-| `make release` | `release-flow` (X and G on seeds 1 to 4 on the committed placement, bitstreams, the seed report and the budget script of each variant, the region check) and `release-checks` (below, for both variants) |
+| `make release` | `release-flow` (X and G on seeds 1 to 4 with the sweep engine placed again inside its region and every other shell cell on its committed site, bitstreams, the seed report and the budget script of each variant, the region check) and `release-checks` (below, for both variants, with `tb-release` and `tb-ctx2-release`) |
+| `make tb-release` | the long X cases kept out of CI (`tests/release_cases.txt`) |
+| `make tb-ctx2-release` | the two-context whole-volume sweep and rate cases of the variant |
 | `make rates` | the full-length rate cases, checked by the model and for their sector rates (`VARIANT=g` for G, `RATE_JOBS` at once) |
 | `make sweep-full` | the whole-volume sweep case with colliding host traffic, link drops and a reset of every domain |
-| `make coverage` | every CI case of the variant on a line-coverage build, failing below 90 % of the RTL's lines |
+| `make coverage` | every CI and release-list case of the variant on a line-coverage build, failing below 90 % of the RTL's lines |
 | `make netlist-smoke` | host_rw_sizes on the synthesized netlist of the variant |
 | `make four-state` | one case in Icarus, failing on any unknown control output after reset |
 | `make flow-io-budget` | external budgets and crossing bounds read from a routed run |
