@@ -271,3 +271,37 @@ probe, a model or by reasoning.
     seeds 1 to 3. The report now notes the missing picture and keeps the
     run, and `units.png`, drawn from the maps, is the picture kept in
     `runs/`.
+26. The two-context sweep engine misses its 120 MHz out-of-context harness
+    clock on all three seeds (116.2 to 118.2 MHz, worst path from the query
+    answer's link-loss term through the grant decision into a sector state
+    enable, 9 LUT levels), where the one-context engine reached 120.93 MHz.
+    Its size margin under the 1.10 bound is 35 LUT4, about the mapping noise
+    between commits. It has not been placed on the full design. When both
+    contexts are busy, record writes, watermark updates and inserts can wait
+    a cycle for the shared focus, and context 1's record words wait behind
+    context 0's (bounded, not measured).
+27. Two-context rules that users may trip over: after a refused restored
+    record both contexts refuse a resume until context 1 is started on
+    another volume, and a done context keeps its volume from the other
+    context until it is started elsewhere. A core reset reads 8 record
+    words, so a random SRAM word at 0x40014 after a power loss can restore
+    a spurious context-1 record (one chance in 256, as for context 0). A
+    sweep frame delayed past two read time-outs of one stripe slot can
+    match the slot's next id, which may belong to the other context, whose
+    sweep then fails with KEY_ERROR.
+28. Two-context cases: no case uses a double-bit error read twice (the
+    one-shot DEBUG_INJECT can be taken by either context), the restore and
+    resume refusals are reached only through the SRAM preset file, the
+    progress check follows only context 0's watermark, the `A record` event
+    counts both records together, no case observes the hand-off order
+    directly, and the G two-context rate cases were not run. The message
+    model leaves out lost record words, a done context, the order of
+    SWEEP_CONTROL decisions, the staging pool, lending, credit class, lanes,
+    volume table and watermark port, and two commands with a core reset;
+    the one-context runs `messages_three_cmds` and `messages_link_loss` ran
+    past 300 s on 2 threads. Specification 5.6 says that only LOOKUP and
+    INSERT are resent after an SRAM restart, while the lock client resends
+    every unanswered request.
+29. On the release RTL, binding volume 1 to the same key slots as volume 0
+    made volume 0's one-context sweep fail at LBA 0 (SWEEP_STATUS 0x0a), seen
+    in a probe and not traced.
