@@ -1,34 +1,42 @@
 # Release 1.1
 
-Release 1.1 carries the RTL of commit 781142a: the shell and cipher boundary
-registered on both sides, the shell interfaces of a second sweep context,
-the shell reductions, the SRAM clock lead and the fixes of the cases in
-Specification 10.5. Its shell placement, `constraints/shell_placement.tbl`,
-was drawn from seed 2 of run 11 of G (`runs/pnr-g.md`) and committed in
-commit 83d5428.
+Release 1.1 carries the shell RTL of commit 781142a (the shell and cipher
+boundary registered on both sides, the shell interfaces of a second sweep
+context, the shell reductions, the SRAM clock lead and the fixes of the
+cases in Specification 10.5) and the G cipher of commit d525301, whose round
+keys are held in block RAM (run 12 of `runs/pnr-g.md`). Its shell placement,
+`constraints/shell_placement.tbl`, was drawn from seed 2 of run 11 of G and
+committed in commit 83d5428.
 
-The release targets were run from clean clones with new build folders and
-an empty HOME, in three parts on one shared machine, because the session
-did not leave time to run them in sequence:
+The release targets ran from clean clones with new build folders and an
+empty HOME, on one machine that was running other work beside them (load
+average 16 to 48):
 
 | Part | Clone of commit | Command |
 |---|---|---|
-| place and route | 83d5428 | `make -k -j8 release-flow` |
-| simulation checks | 3d958cf | `make -k -j8 RATE_JOBS=6 release-checks` |
-| G 1-sector rates, full sweeps again | 4a9c4da | `make VARIANT=g RATE_LIST=<the two cases> rates`, `make -k -j2 sweep-full-x sweep-full-g` |
+| whole release | ad8c879 | `make -k -j12 RATE_JOBS=3 release` |
+| place and route again | 1367315 | `make -k -j8 release-flow` |
 
-All three commits carry the same RTL. Commit 3d958cf predates the committed
-placement, the reference model's rules for refusals, the second read
-time-out and a start cut by a core reset, the A lines that those rules need
-in `sweep_full` and `g_sweep_full`, the rate check of the four new G rate
-cases and the deeper host-model queue. The figures below name the part that
-made them.
+In the first run the report of X seeds 1 to 3 failed when the converter of
+the placement picture ran past its 300 s limit, so make deleted their routed
+configurations, and G seeds 2 to 4 had not started after 70 minutes because
+the simulation checks held the job slots. Its place-and-route part was
+stopped, the report was changed to note a missing picture instead of failing
+(commit 1367315, README known issue 25), and `release-flow` ran again from a
+clone of that commit. The RTL and constraints of the two commits are the
+same, and so are the stitched netlists of both variants (byte-identical
+`top.json`). Commit 1367315 adds that report line, the flow for a shell unit
+placed again in its region (in `flow/floorplan.py`, `flow/placement_maps.py`
+and `flow/seed_report.py`, unused without `REPLACE`), the planted-fault
+case of row 11 with its checker hold, the shorter CI, documents and run
+records. The simulation checks below are those of the first run.
 
 ## Place and route
 
-X met every clock, setup and hold, on all four seeds with every shell and
-glue cell on its committed site (run 11 of `runs/pnr-x.md`), and make packed
-a bitstream for each seed. The seed report of the run:
+Both variants met every clock, setup and hold, on all four seeds with every
+shell and glue cell on its committed site, and make packed a bitstream for
+each seed (`make -k -j8 release-flow`, clone of 1367315). The seed reports
+of the run:
 
     Seed  qspi    core   sram   host_rx_word  host_tx_word  media_rx_word  media_tx_word  Worst hold  Maps check         Bitstream  Verdict
     1     14.244  0.638  2.302  0.969         1.334         1.701          1.590          0.408       0 moved, 0 absent  1,529,551  met
@@ -37,29 +45,36 @@ a bitstream for each seed. The seed report of the run:
     4     14.131  0.782  2.177  1.238         1.437         1.594          1.590          0.408       0 moved, 0 absent  1,528,986  met
     seed_report: variant x passes: committed seed 1 and seeds 2 3 4 meet every clock, setup and hold
 
-The shell map hashes of the four X seeds are equal, and equal those of the
-placement file for every unit that X holds whole. The scheduler, media
-transport and glue maps of X differ from the file's hashes, which count the
-1,140 cells that only G holds (6, 999 and 135). The budget script passed on
-X seed 1 with every clock crossing within its bound and the SRAM margins of
-section 7 of `runs/io-budgets.md`.
+    Seed  qspi    core   sram   host_rx_word  host_tx_word  media_rx_word  media_tx_word  Worst hold  Maps check         Bitstream  Verdict
+    1     14.279  0.607  2.068  1.263         1.427         1.603          1.556          0.408       0 moved, 0 absent  1,750,175  met
+    2     14.258  0.607  2.147  1.327         1.476         1.681          1.590          0.408       0 moved, 0 absent  1,747,316  met
+    3     14.174  0.641  2.285  1.331         1.321         1.642          1.590          0.408       0 moved, 0 absent  1,745,340  met
+    4     14.131  0.784  2.139  1.237         1.415         1.435          1.556          0.408       0 moved, 0 absent  1,747,546  met
+    seed_report: variant g passes: committed seed 1 and seeds 2 3 4 meet every clock, setup and hold
 
-G was placed on seeds 1 to 4 in the same run, with all 57,008 shell and glue
-cells bound to their committed sites (`floorplan.py: 57008 shell cells
-locked`). Its placement finished on every seed, but routing at 95 % of the
-cipher region was slow: after about 50 minutes of routing the four seeds
-still had 32,600 to 38,000 arcs to route when the session's time ran out,
-so G has no timing figure, no bitstream and no budget run on the committed
-placement in this release. The only G figures on this shell placement are
-those of the reference run itself (seed 2 of run 11, every clock met), in
-which the shell was placed freely.
+G reached 95.20, 95.20, 95.51 and 96.83 MHz on the core clock, 217.5 to
+228.3 MHz on the SRAM clock and 184.2 to 200.6 MHz on the link word clocks,
+with 3,700 to 6,200 s of routing per seed. The run took 1 h 58 min.
 
+Setup and hold slacks are in ns. The X figures are those of run 11 of X and
+the G figures those of run 12 of G, seed for seed, because the netlists are
+the same and nextpnr repeats a run exactly (the routing progress lines of
+the G seeds match those of run 12 line for line). The worst core path of
+every seed of both variants is the shell path from the scheduler's
+slot-bound answer into the key store. The shell map hashes are equal on
+every seed of a variant and equal those of the placement file for every unit
+that the variant holds whole; X lacks the 1,140 cells that only G holds
+(scheduler 6, media transport 999, glue 135). The budget script passed on
+seed 1 of each variant with every clock crossing within its bound and the
+SRAM margins of section 7 of `runs/io-budgets.md` (0.428 ns write setup
+at the SRAM, 0.435 ns read setup at the FPGA).
 
 ## Simulation checks
 
-The simulation checks ran on the clone of commit 3d958cf. Every rate case
-of X met its rates, and the model check passed on each. The figures come
-from `scripts/rate_check.py` on each log.
+Every rate case of both variants met its rates, and the model check passed
+on each. The figures come from `scripts/rate_check.py` on each log. The host
+rates of the two-way phase are given (writes beside reads and reads beside
+writes), and for the mixed cases the host rates beside the sweep.
 
 | Case | Writes (Gb/s) | Reads (Gb/s) | Sweep (Gb/s) | Result |
 |---|---|---|---|---|
@@ -67,40 +82,30 @@ from `scripts/rate_check.py` on each log.
 | rate_host_3g6_limits | 4.04 | 4.06 | - | met |
 | rate_host_3g6_1s | 4.05 | 3.94 | - | met |
 | rate_host_3g6_1s_limits | 3.63 | 3.61 | - | met |
-| rate_mixed | 2.08 | 2.13 | 1.74 | met |
-| rate_mixed_limits | 2.12 | 2.15 | 1.68 | met |
+| rate_mixed | 2.01 | 2.01 | 1.78 | met |
+| rate_mixed_limits | 2.01 | 2.01 | 1.98 | met |
 | g_rate_host_3g6 | 3.75 | 3.80 | - | met |
 | g_rate_host_3g6_limits | 3.75 | 3.80 | - | met |
-| g_rate_host_3g6_1s | - | - | - | not measured, host model queue overflow |
-| g_rate_host_3g6_1s_limits | - | - | - | not measured, host model queue overflow |
-| g_rate_mixed | 2.21 | 2.26 | 1.62 | met |
-| g_rate_mixed_limits | - | - | - | rate check failed, the sweep outlasts the host traffic |
+| g_rate_host_3g6_1s | 3.76 | 3.80 | - | met |
+| g_rate_host_3g6_1s_limits | 3.76 | 3.81 | - | met |
+| g_rate_mixed | 2.01 | 2.01 | 1.72 | met |
+| g_rate_mixed_limits | 2.01 | 2.01 | 1.62 | met |
 
-The host rates of the two-way phase are given (writes beside reads and reads
-beside writes), and for the mixed cases the host rates beside the sweep. The
-rate check of the four new G cases was added after commit 3d958cf, so the G
-logs were checked with the rate check of the release commit. The G 1-sector
-cases stopped at 11.16 ms with `host: more than 256 commands waiting for
-tags`, and `g_rate_mixed_limits` gave `the sweep ran outside the host
-traffic, from 6550.3 to 12154.1 us`.
+The mixed cases offer the host traffic at 2.0 Gb/s each way for 64 periods,
+so their host rates are those of the offer (`runs/rates.md`).
 
 | Check | Result |
 |---|---|
-| `make sweep-full` (X) | PASS, 397 commands, 40 register reads, 1,024 media sectors, 4,011 s |
-| `make sweep-full` (G) | PASS, 397 commands, 40 register reads, 1,024 media sectors, 4,799 s |
+| `make sweep-full` (X) | PASS, 397 commands, 40 register reads, 1,024 media sectors, 4,760 s |
+| `make sweep-full` (G) | PASS, 397 commands, 40 register reads, 1,024 media sectors, 5,335 s |
 | `make four-state` (X) | PASS, 54,801 samples without an unknown control output |
 | `make four-state` (G) | PASS, 54,801 samples without an unknown control output |
-| `make netlist-smoke` (X and G) | the DP16KD model check passed in both (199,999 compares, no mismatch); the netlist simulators were still compiling when they were stopped to free the machine for the G release runs |
-| `make coverage` (X and G) | stopped while its coverage builds compiled, no case run |
-
+| `make netlist-smoke` (X and G) | the DP16KD model check passed in both (199,999 compares, no mismatch); the netlist simulators were still compiling after about 2.5 hours at the stop, so no case ran on a netlist |
+| `make coverage` (X and G) | the coverage builds were still compiling after about 2.5 hours at the stop, so no case ran and there is no figure |
 
 ## Listed misses and what was not run
 
-No case is a listed miss. G has no finished run on the committed placement (above). The G 1-sector rate cases and
-`g_rate_mixed_limits` did not give a met rate (above). Line coverage and the
-netlist smoke test have no figure for this RTL. The third part, the G
-1-sector rates with a host model queue of 2,048 commands and the full
-sweeps on the scenarios of the release commit, was started on the clone of
-commit 4a9c4da and stopped unfinished. `make release` did not run as one
-command from one clone.
-
+No case is a listed miss. Line coverage and the netlist smoke test have no
+figure for this release, because their Verilator builds did not finish
+(README known issue 20). `make release` ran as one command, but its
+place-and-route part was replaced by the second run above.
