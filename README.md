@@ -66,7 +66,8 @@ redone when the content of its inputs changes.
 ## Status
 
 Release 1.1 is the RTL and tests of commit ad8c879, with the flow of commit
-1367315, on the shell placement committed in
+1367315 (main has since taken the second sweep context, below), on the
+shell placement committed in
 `constraints/shell_placement.tbl` (commit 83d5428). The shell RTL is that of
 commit 781142a, and the G cipher keeps its round keys in block RAM (commit
 d525301). The placement was drawn from a G run of that shell without the
@@ -105,6 +106,28 @@ What is open is in the known issues below, among them the thin SRAM margins
 (1), the G cipher region's fill and its routing time (2, 3), the liveness
 runs of the scheduler model (9), the line coverage and netlist smoke test
 without a figure for this release (20) and the CI time (21).
+
+### Second sweep context (release 1.2, in progress)
+
+Main carries the second concurrent sweep context of the next release. Its
+RTL is that of commit 43f2d62 in `rtl/sweep/sweep_engine.v` (parameter
+`CONTEXTS`, 2 in the shell), its registers and rules are in Specification
+5.9 and interface 6.3, the message model covers two contexts, and the
+reference model and the cases follow both contexts. It has not been placed
+and routed: release 1.1 above is the last closed state, and `make release`
+on main places the sweep engine again inside its region with every other
+shell cell on its committed site (`make flow-replaced REPLACE=sweep`),
+which has not yet run on the full design.
+
+| Item | Result | Source |
+|---|---|---|
+| Sweep unit size | 4,358 LUT4 with two contexts against 3,994 with one, 1.091 times (bound 1.10), no block RAM, from the same commit and flow | `runs/sweep-contexts.md` |
+| Two-context cases | the 10 X and 10 G cases of `tests/ctx2_cases*.txt` passed on the RTL of 43f2d62, each checked by the model | `make tb-ctx2`, `make tb-ctx2-g`, `runs/ctx2-cases.md` |
+| Two-context full sweep | `dual_sweep_full` and `g_dual_sweep_full` (two volumes, 1,024 sectors together, each link dropped once, each domain reset once) passed | `make tb-ctx2-release`, `runs/ctx2-cases.md` |
+| Two-context rates (X) | `dual_rate_mixed`: contexts 1.15 and 0.91 Gb/s, 1.73 together, beside host 2.09 / 2.12; `dual_rate_aimed`: context 1 0.74 Gb/s beside host writes aimed at context 0 | `make tb-ctx2-release`, `runs/ctx2-cases.md` |
+| Message model | two contexts sharing the stripe slots, with per-volume lock entries in shared buckets, one link loss and one SRAM-domain reset: 19 runs pass within 300 s, and each of six variants without one rule gives its counterexample | `make model`, `runs/murphi.md` |
+| One-context behaviour | with the two-context RTL and context 1 idle, the 57 X CI cases and the 9 G CI cases passed, and every active planted fault was caught | `make tb-ci`, `make tb-ci-g`, `make faults` |
+
 
 ## Known issues
 
@@ -259,7 +282,9 @@ probe, a model or by reasoning.
     a caught row reports only its first failing case, and
     `tests/fault_leads.txt` must follow the cases when an RTL change moves a
     catch. A change of build flags in `tb/tb.mk` alone does not rebuild an
-    existing testbench.
+    existing testbench. The 20 two-context cases that `make ci` now runs
+    are not in that estimate; on the machine of that run they took about
+    5,000 s of CPU, so about five more minutes on 15 cores.
 22. `.ci/run` installs missing tools through apt, but Debian 13's yosys
     0.52, nextpnr-ecp5 0.7 and iverilog 12.0 are older than the checked
     versions, so an apt-only machine stops at the version check, and SBY
