@@ -284,7 +284,7 @@ probe, a model or by reasoning.
     catch. A change of build flags in `tb/tb.mk` alone does not rebuild an
     existing testbench. The 20 two-context cases that `make ci` now runs
     are not in that estimate; on the machine of that run they took about
-    5,000 s of CPU, so about five more minutes on 15 cores.
+    5,500 s of CPU, so about six more minutes on 15 cores.
 22. `.ci/run` installs missing tools through apt, but Debian 13's yosys
     0.52, nextpnr-ecp5 0.7 and iverilog 12.0 are older than the checked
     versions, so an apt-only machine stops at the version check, and SBY
