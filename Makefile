@@ -69,9 +69,15 @@ tb-ci: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	    --cases tests/ci_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/ci_$(VARIANT) \
 	    +timeout_ns=9000000
 
-# Variant G has its own testbench build, made by a second make run
-tb-ci-g:
-	$(MAKE) VARIANT=g tb-verilator
+# Variant G has its own testbench build, made by a second make run. One
+# target makes it before every target that shares it, because two sub-makes
+# building one folder at once corrupt each other's objects.
+.PHONY: tb-build-x tb-build-g
+
+tb-build-x tb-build-g:
+	$(MAKE) VARIANT=$(subst tb-build-,,$@) tb-verilator
+
+tb-ci-g: tb-build-g
 	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_g/tb_top --variant g --jobs $(TB_JOBS) --timeout 1200 \
 	    --cases tests/ci_cases_g.txt --misses tests/known_misses_g.txt --out $(TB_OUT)/ci_g \
 	    +timeout_ns=9000000
@@ -84,8 +90,7 @@ tb-ctx2: $(TB_OUT)/verilator_x/tb_top
 	    --cases tests/ctx2_cases.txt --misses tests/known_misses_ctx2.txt --out $(TB_OUT)/ctx2_x \
 	    +timeout_ns=9000000
 
-tb-ctx2-g:
-	$(MAKE) VARIANT=g tb-verilator
+tb-ctx2-g: tb-build-g
 	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_g/tb_top --variant g --jobs $(TB_JOBS) --timeout 1200 \
 	    --cases tests/ctx2_cases_g.txt --misses tests/known_misses_ctx2_g.txt --out $(TB_OUT)/ctx2_g \
 	    +timeout_ns=9000000
@@ -232,11 +237,14 @@ release-flow: release-flow-x release-flow-g flow-regions
 # Each check runs once per variant, in a make of that variant.
 RELEASE_CHECKS := rates sweep-full coverage netlist-smoke four-state tb-ctx2-release
 
+$(foreach check,$(RELEASE_CHECKS),$(check)-x): tb-build-x
+$(foreach check,$(RELEASE_CHECKS),$(check)-g): tb-build-g
+
 $(foreach check,$(RELEASE_CHECKS),$(check)-x $(check)-g):
 	+$(MAKE) VARIANT=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
 # Only variant X has cases taken out of CI.
-tb-release-x:
+tb-release-x: tb-build-x
 	+$(MAKE) VARIANT=x tb-release
 
 release-checks: $(foreach check,$(RELEASE_CHECKS),$(check)-x $(check)-g) tb-release-x
