@@ -282,9 +282,14 @@ probe, a model or by reasoning.
     a caught row reports only its first failing case, and
     `tests/fault_leads.txt` must follow the cases when an RTL change moves a
     catch. A change of build flags in `tb/tb.mk` alone does not rebuild an
-    existing testbench. The 20 two-context cases that `make ci` now runs
-    are not in that estimate; on the machine of that run they took about
-    5,500 s of CPU, so about six more minutes on 15 cores.
+    existing testbench. `.ci/run` of commit a4bcded, with the 20
+    two-context cases added to `make ci`, passed all 86 top-level cases and
+    every check in 30 min 1 s from a clean clone on the otherwise idle
+    machine, against the twenty minutes that CI aims at. Its case runners
+    each start one simulation per core, so the longest case took 651 s of
+    wall time for 279 s of CPU, against the 1,200 s limit. The first run of
+    that state (commit 99d112c) failed, because `tb-ci-g` and `tb-ctx2-g`
+    built the G testbench in one folder at once and the compiler crashed.
 22. `.ci/run` installs missing tools through apt, but Debian 13's yosys
     0.52, nextpnr-ecp5 0.7 and iverilog 12.0 are older than the checked
     versions, so an apt-only machine stops at the version check, and SBY

@@ -143,3 +143,22 @@ old one. The time on a quiet 15-core machine is estimated, not measured, and
 the pack figure is that of the run of commit 83d5428. Most of a case is
 still the 1.75 ms bring-up, which only a change to the testbench could
 shorten.
+
+## Measured run with the two-context cases
+
+`.ci/run` of commit a4bcded ran from a clean clone with an empty HOME on a
+machine with nothing else running. It passed every check, 57 X, 9 G and 20
+two-context cases and all 10 active planted faults, in 30 min 1 s of wall
+time:
+
+    ci: all checks passed
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 30:01.47
+
+The four case runners each start one simulation per core, so up to about 40
+simulations ran at once on 15 cores, and the longest case,
+`g_sweep_read_timeout_twice`, took 651 s of wall time for 279 s of CPU. The
+run of commit 99d112c before it failed after 9 minutes: `tb-ci-g` and
+`tb-ctx2-g` each called a make of variant G, both built
+`build/tb/verilator_g` at once, and the compiler crashed on a file that the
+other build was writing. One target now builds each variant's testbench
+ahead of the targets that share it.
