@@ -101,7 +101,9 @@ lock_client.params   :=
 lock_client.mhz      := 150
 lock_client.boundary := --registered "arst_core_n arst_sram_n board_rst_n"
 lock_client.ooc      := clk_sram=200:sram_*,rst_sram_n,arst_sram_n,board_rst_n clk_core=120
-lock_client.sources  := $(sort $(wildcard rtl/sweep/*.v)) rtl/sched/sched_fifo.v $(COMMON_SOURCES)
+# Only the lock client's own sources are read: Yosys names and maps the cells
+# of a unit differently when another module's text in its sources changes.
+lock_client.sources  := rtl/sweep/lock_client.v $(COMMON_SOURCES)
 
 keystore.module     := key_store
 keystore.stub       := rtl/keystore/key_store.v
