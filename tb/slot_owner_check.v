@@ -223,6 +223,18 @@ module slot_owner_check;
             if (frame_open && frame_slot_at < POOL_SLOTS && job_names[frame_slot_at])
                 fail("media read frame for a slot that a sweep encrypt request or job names", frame_slot_at);
 
+            // a grant goes to a requested sector of a stripe whose read
+            // request is open and which is not recovering from a link loss
+            if (grant_go && (`SWEEP.sector[grant_entry] != 3'd2 ||
+                             `SWEEP.request[grant_entry[3]] != 2'd2 || `SWEEP.recovering[grant_entry[3]]))
+                fail("grant of a sector that is not requested, or of a stripe without an open request", grant_entry);
+
+            // a released or inserted stripe's sector states are set in the
+            // cycle after its own message, before the stripe drains or works
+            if (`SWEEP.own_moved && `SWEEP.stripe_phase[`SWEEP.own_stripe] != 2'd0 &&
+                `SWEEP.stripe_phase[`SWEEP.own_stripe] != 2'd1)
+                fail("stripe in drain or work before its sector states are set", `SWEEP.own_stripe);
+
             // encrypt jobs read a slot that their sector owns
             if (host_job && !(host_job_slot < POOL_SLOTS && host_owns(host_job_slot, host_job_tag, host_job_index)))
                 fail("host write job on a slot that its sector does not own", host_job_slot);

@@ -716,12 +716,10 @@ module sweep_engine #(
     reg [15:0] plain_first;
     reg [15:0] grant_first;
     reg [3:0]  plain_entry;
-    reg [2:0]  plain_slot_at;
     reg [3:0]  grant_entry;
 
     always @* begin
         plain_entry   = 4'd0;
-        plain_slot_at = 3'd0;
         grant_entry   = 4'd0;
         for (i = 0; i < 16; i = i + 1) begin
             plain_first[i] = is_plain[i];
@@ -733,7 +731,6 @@ module sweep_engine #(
                     grant_first[i] = 1'b0;
             end
             plain_entry   = plain_entry | (plain_first[i] ? i[3:0] : 4'd0);
-            plain_slot_at = plain_slot_at | (plain_first[i] ? entry_slot[3*i +: 3] : 3'd0);
             grant_entry   = grant_entry | (grant_first[i] ? i[3:0] : 4'd0);
         end
     end
@@ -779,9 +776,16 @@ module sweep_engine #(
     // that cycle. A sector leaves SEC_REQ otherwise only through a link
     // loss, which closes the request, and SEC_WANT only through a read
     // request. A planned encryption is checked against its sector state.
+    // A grant is planned only for a stripe whose request is open and which
+    // is not recovering, and the plan is dropped in a cycle of link loss.
+    // A link loss is the only way out of that for a stripe with a requested
+    // sector (an open request closes only when its stripe has no requested
+    // or granted sector, and a release or insert takes only a stripe
+    // without one), so a planned grant needs no second look at the request
+    // or the recovery in the cycle of its message. The testbench's slot
+    // owner check fails a grant sent otherwise.
     reg       plain_plan;
     reg [3:0] plain_plan_entry;
-    reg [2:0] plain_plan_slot;
     reg       grant_plan;
     reg [3:0] grant_plan_entry;
     reg       run_plan;
@@ -794,7 +798,6 @@ module sweep_engine #(
         if (!rst_n) begin
             plain_plan       <= 1'b0;
             plain_plan_entry <= 4'd0;
-            plain_plan_slot  <= 3'd0;
             grant_plan       <= 1'b0;
             grant_plan_entry <= 4'd0;
             run_plan         <= 1'b0;
@@ -805,8 +808,7 @@ module sweep_engine #(
         end else begin
             plain_plan       <= plain_found;
             plain_plan_entry <= plain_entry;
-            plain_plan_slot  <= plain_slot_at;
-            grant_plan       <= grant_found;
+            grant_plan       <= grant_found && !media_link_lost;
             grant_plan_entry <= grant_entry;
             run_plan         <= |run_ready;
             run_plan_stripe  <= !run_ready[0];
@@ -816,10 +818,21 @@ module sweep_engine #(
         end
     end
 
+    // The slot of a planned encryption is looked up in the cycle of its
+    // request, from the planned sector: a sector still decrypted in that
+    // cycle still holds the slot that its read was kept in.
+    reg [2:0] plain_plan_slot;
+
+    always @* begin
+        plain_plan_slot = 3'd0;
+        for (i = 5; i >= 0; i = i - 1)
+            if (slot_owned[i] && !slot_stale[i] && {slot_stripe[i], slot_index[i]} == plain_plan_entry)
+                plain_plan_slot = i[2:0];
+    end
+
     wire message_free = !smsg_valid && session_open;
     wire plain_ok     = plain_plan && (sector[plain_plan_entry] == SEC_PLAIN);
-    wire grant_go     = message_free && grant_plan && slot_free && (request[grant_plan_entry[3]] == REQ_OPEN) &&
-                        !recovering[grant_plan_entry[3]];
+    wire grant_go     = message_free && grant_plan && slot_free;
     wire run_go       = message_free && !grant_go && run_plan && stripe_reading[run_plan_stripe] &&
                         (stripe_phase[run_plan_stripe] == STRIPE_WORK) && (request[run_plan_stripe] == REQ_NONE) &&
                         !recovering[run_plan_stripe];
@@ -1116,6 +1129,9 @@ module sweep_engine #(
     reg        plan_context;
     reg  [7:0] plan_mask;
     reg        own_moved;
+    reg        own_stripe;
+    reg        own_insert;
+    reg  [7:0] own_mask;
 
     wire own_turn   = !own_valid && !own_moved && !restoring && !restore_wants && (record_busy == 2'b00);
     wire release_go = own_turn && plan_release && !mark_dirty[stripe_context[plan_stripe]] &&
@@ -1140,15 +1156,29 @@ module sweep_engine #(
                                         (active[c] && !next_settled[c]) || (plan_insert && plan_context == c[0]));
     end
 
-    assign focus = LIVE[1] && ((ctl_valid && !ctl_write) ? ctl_context : focus_next_cycle);
+    // A register read is answered in the cycle after its request, with the
+    // focus on its context (within the 8 cycles of Interface, section 6.1), so
+    // that the focus comes straight from a register.
+    reg        read_wait;
+    reg  [4:0] read_addr;
+    reg        read_window;
+
+    assign focus = focus_next_cycle;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             focus_turn       <= 1'b0;
             focus_next_cycle <= 1'b0;
+            read_wait        <= 1'b0;
+            read_addr        <= 5'd0;
+            read_window      <= 1'b0;
         end else begin
             focus_turn       <= !focus_turn;
-            focus_next_cycle <= LIVE[1] && ((focus_need == 2'b11) ? focus_turn : focus_need[1]);
+            focus_next_cycle <= LIVE[1] && ((ctl_valid && !ctl_write) ? ctl_context :
+                                            (focus_need == 2'b11) ? focus_turn : focus_need[1]);
+            read_wait        <= ctl_valid && !ctl_write;
+            read_addr        <= ctl_addr[4:0];
+            read_window      <= ctl_window;
         end
     end
 
@@ -1160,6 +1190,9 @@ module sweep_engine #(
             plan_context <= 1'b0;
             plan_mask    <= 8'd0;
             own_moved    <= 1'b0;
+            own_stripe   <= 1'b0;
+            own_insert   <= 1'b0;
+            own_mask     <= 8'd0;
         end else begin
             plan_release <= (releasable != 2'b00);
             plan_insert  <= (insert_want != 2'b00) && have_free_stripe &&
@@ -1169,6 +1202,9 @@ module sweep_engine #(
             for (r = 0; r < 8; r = r + 1)
                 plan_mask[r] <= (r[2:0] >= next_first[insert_choice]) && (r[2:0] <= next_last[insert_choice]);
             own_moved    <= release_go || insert_go;
+            own_stripe   <= plan_stripe;
+            own_insert   <= insert_go;
+            own_mask     <= plan_mask;
         end
     end
 
@@ -1177,7 +1213,14 @@ module sweep_engine #(
     // ------------------------------------------------------------------------
     // The writes of the low group each start from a different state, apart
     // from the encryption handshake, which comes first. The recovery and
-    // then the own release or insert override them.
+    // then the own release or insert override them. A release or insert
+    // sets the sector states of its stripe in the cycle after its own
+    // message (own_moved), when the stripe is already free or inserting.
+    // Nothing acts on those sectors in that cycle: a free or inserting
+    // stripe is never read, granted, encrypted or marked, and its insert is
+    // delivered only after the lock client's answer, many cycles later.
+    // The testbench's slot owner check fails a stripe in drain or work
+    // while its sector states are still to be set.
 
     assign recover[0] = recovering[0] && rx_drained && !(|is_write[7:0]) && !media_link_lost;
     assign recover[1] = recovering[1] && rx_drained && !(|is_write[15:8]) && !media_link_lost;
@@ -1195,8 +1238,8 @@ module sweep_engine #(
     always @* begin
         for (k = 0; k < 16; k = k + 1) begin
             here       = k[3:0];
-            hit_own     = (release_go || insert_go) && (plan_stripe == here[3]);
-            value_own   = (insert_go && plan_mask[here[2:0]]) ? SEC_WANT : SEC_NONE;
+            hit_own     = own_moved && (own_stripe == here[3]);
+            value_own   = (own_insert && own_mask[here[2:0]]) ? SEC_WANT : SEC_NONE;
             hit_recover = recover[here[3]] && (is_req[k] || is_grant[k] || is_plain[k] || is_ack[k]) &&
                           !(se_valid && se_entry == here);
 
@@ -1265,7 +1308,7 @@ module sweep_engine #(
                                     (abort_pending[t] && is_ack[t] &&
                                      !(event_write_ack && {sc_stripe, sc_sector} == t[3:0]) &&
                                      !recover[t[3]] &&
-                                     !((release_go || insert_go) && plan_stripe == t[3]));
+                                     !(own_moved && own_stripe == t[3]));
             end
         end
     end
@@ -1562,10 +1605,10 @@ module sweep_engine #(
             // ----------------------------------------------------------------
             // Registers
             // ----------------------------------------------------------------
-            ctl_ack   <= ctl_valid;
+            ctl_ack   <= (ctl_valid && ctl_write) || read_wait;
             ctl_rdata <= 32'd0;
-            if (ctl_valid && !ctl_write && ctl_window) begin
-                case (ctl_addr[4:0])
+            if (read_wait && read_window) begin
+                case (read_addr)
                     5'h00:   ctl_rdata <= {26'd0, focus_set_volume};
                     5'h04:   ctl_rdata <= focus_set_end;
                     5'h0C:   ctl_rdata <= {26'd0, focus_state};
@@ -1737,25 +1780,32 @@ module sweep_engine #(
                     epoch_flip[v] <= 1'b1;
             end
 
-            // the failed LBA is formed one cycle after the failure
+            // the failed LBA is formed one cycle after the failure. The
+            // failure's place and kind follow every cycle until a failure
+            // holds them, so their load waits on no failure event.
             for (c = 0; c < 2; c = c + 1) begin
                 if (form_taken[c])
                     fail_noted[c] <= 1'b0;
-                if (fail_any[c] && !failing[c]) begin
-                    failing[c]         <= 1'b1;
-                    fail_noted[c]      <= 1'b1;
+                if (!failing[c]) begin
                     fail_sector[c]     <= fail_place[c];
                     fail_by_timeout[c] <= !fail_event[c];
+                end
+                if (fail_any[c] && !failing[c]) begin
+                    failing[c]    <= 1'b1;
+                    fail_noted[c] <= 1'b1;
                 end
             end
 
             // ----------------------------------------------------------------
             // Encrypt under the new key
             // ----------------------------------------------------------------
-            if (se_valid && se_ready) begin
+            // The request's fields follow the plan while no request is held,
+            // so that only the valid flag waits on the planned sector's state.
+            if (se_valid && se_ready)
                 se_valid <= 1'b0;
-            end else if (!se_valid && stripe_writing[plain_plan_entry[3]] && plain_ok && session_open) begin
-                se_valid    <= 1'b1;
+            else if (!se_valid && stripe_writing[plain_plan_entry[3]] && plain_ok && session_open)
+                se_valid <= 1'b1;
+            if (!se_valid) begin
                 se_entry    <= plain_plan_entry;
                 se_stripe   <= {1'b0, plain_plan_entry[3]};
                 se_index    <= plain_plan_entry[2:0] - stripe_first[plain_plan_entry[3]][2:0];
