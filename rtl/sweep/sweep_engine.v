@@ -1015,23 +1015,53 @@ module sweep_engine #(
         end
     end
 
-    // each failure belongs to the context of its stripe
+    // Each failure belongs to the context of its stripe. The failures of a
+    // cycle, their places and the time-outs are registered and taken in the
+    // next cycle, so a context starts failing one cycle after the event.
+    // Its sweep cannot end in that cycle as done: the end waits while a
+    // failure is taken (fail_any).
+    reg  [3:0] fail_hit      [0:1];
+    reg  [1:0] fail_late;
+    reg  [3:0] fail_at       [0:3];
+    reg  [3:0] fail_late_at  [0:1];
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            fail_late <= 2'b00;
+            for (c = 0; c < 2; c = c + 1) begin
+                fail_hit[c]     <= 4'd0;
+                fail_late_at[c] <= 4'd0;
+            end
+            for (c = 0; c < 4; c = c + 1)
+                fail_at[c] <= 4'd0;
+        end else begin
+            for (c = 0; c < 2; c = c + 1) begin
+                fail_hit[c]     <= {fail_ack     && stripe_context[sc_stripe]   == c[0],
+                                    fail_read    && stripe_context[sr_stripe]   == c[0],
+                                    fail_write   && stripe_context[sf_stripe]   == c[0],
+                                    fail_encrypt && stripe_context[se_entry[3]] == c[0]} & {4{LIVE[c]}};
+                fail_late[c]    <= LIVE[c] && fail_timeout[c];
+                fail_late_at[c] <= timeout_place[c];
+            end
+            fail_at[0] <= se_entry;
+            fail_at[1] <= {sf_stripe, sf_sector};
+            fail_at[2] <= {sr_stripe, sr_sector};
+            fail_at[3] <= {sc_stripe, sc_sector};
+        end
+    end
+
     reg  [1:0] fail_any;
     reg  [1:0] fail_event;
     reg  [3:0] fail_place [0:1];
 
     always @* begin
         for (c = 0; c < 2; c = c + 1) begin
-            fail_event[c] = (fail_encrypt && stripe_context[se_entry[3]] == c[0]) ||
-                            (fail_write   && stripe_context[sf_stripe]   == c[0]) ||
-                            (fail_read    && stripe_context[sr_stripe]   == c[0]) ||
-                            (fail_ack     && stripe_context[sc_stripe]   == c[0]);
-            fail_any[c]   = LIVE[c] && (fail_event[c] || fail_timeout[c]);
-            fail_place[c] = (fail_encrypt && stripe_context[se_entry[3]] == c[0]) ? se_entry :
-                            (fail_write   && stripe_context[sf_stripe]   == c[0]) ? {sf_stripe, sf_sector} :
-                            (fail_read    && stripe_context[sr_stripe]   == c[0]) ? {sr_stripe, sr_sector} :
-                            (fail_ack     && stripe_context[sc_stripe]   == c[0]) ? {sc_stripe, sc_sector} :
-                                                                                    timeout_place[c];
+            fail_event[c] = (fail_hit[c] != 4'd0);
+            fail_any[c]   = fail_event[c] || fail_late[c];
+            fail_place[c] = fail_hit[c][0] ? fail_at[0] :
+                            fail_hit[c][1] ? fail_at[1] :
+                            fail_hit[c][2] ? fail_at[2] :
+                            fail_hit[c][3] ? fail_at[3] : fail_late_at[c];
         end
     end
 
@@ -1780,19 +1810,15 @@ module sweep_engine #(
                     epoch_flip[v] <= 1'b1;
             end
 
-            // the failed LBA is formed one cycle after the failure. The
-            // failure's place and kind follow every cycle until a failure
-            // holds them, so their load waits on no failure event.
+            // the failed LBA is formed one cycle after the failure is taken
             for (c = 0; c < 2; c = c + 1) begin
                 if (form_taken[c])
                     fail_noted[c] <= 1'b0;
-                if (!failing[c]) begin
+                if (fail_any[c] && !failing[c]) begin
+                    failing[c]         <= 1'b1;
+                    fail_noted[c]      <= 1'b1;
                     fail_sector[c]     <= fail_place[c];
                     fail_by_timeout[c] <= !fail_event[c];
-                end
-                if (fail_any[c] && !failing[c]) begin
-                    failing[c]    <= 1'b1;
-                    fail_noted[c] <= 1'b1;
                 end
             end
 
@@ -1936,7 +1962,7 @@ module sweep_engine #(
             // ----------------------------------------------------------------
             for (c = 0; c < 2; c = c + 1) begin
                 if (active[c] && context_idle_stripes[c] && !own_valid && !record_busy[c] && !start_busy[c] &&
-                    !mark_dirty[c] && !fail_noted[c]) begin
+                    !mark_dirty[c] && !fail_noted[c] && !fail_any[c]) begin
                     if (failing[c]) begin
                         state[c]        <= STATE_FAILED | {fail_by_timeout[c], 5'd0};
                         running[c]      <= 1'b0;
