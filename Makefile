@@ -99,7 +99,7 @@ tb-ctx2-g: tb-build-g
 # time for the sweep, so outside CI
 CTX2_RELEASE_LIST  = tests/ctx2_release_cases$(if $(filter g,$(VARIANT)),_g).txt
 CTX2_RELEASE_CASES = $(shell sed -e 's/\#.*//' $(CTX2_RELEASE_LIST) | awk 'NF { print $$1 }')
-CTX2_RATE_CASES    = $(filter %rate_mixed %rate_aimed,$(CTX2_RELEASE_CASES))
+CTX2_RATE_CASES    = $(filter %rate_mixed %rate_mixed_limits %rate_aimed,$(CTX2_RELEASE_CASES))
 
 .PHONY: tb-ctx2-release
 

@@ -197,8 +197,10 @@ CASES = {
     "g_rate_host_3g6_1s_short": check_host_3g6_1s_short,
     "g_rate_mixed_limits": check_mixed,
     "dual_rate_mixed": check_dual_mixed,
+    "dual_rate_mixed_limits": check_dual_mixed,
     "dual_rate_aimed": check_dual_aimed,
     "g_dual_rate_mixed": check_dual_mixed,
+    "g_dual_rate_mixed_limits": check_dual_mixed,
     "g_dual_rate_aimed": check_dual_aimed,
 }
 

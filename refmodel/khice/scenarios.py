@@ -3053,6 +3053,10 @@ def case_dual_rate_aimed(variant="x"):
     return case
 
 
+def case_dual_rate_mixed_limits(variant="x"):
+    return at_latency_limits(lambda: case_dual_rate_mixed(variant))
+
+
 def start_both_at(case, end0, end1):
     # Volume 1's range lies from 0 too, so both contexts start from watermark 0.
     case.sweep(0, end0, context=0)
@@ -3062,7 +3066,8 @@ def start_both_at(case, end0, end1):
 DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sweep_fail,
               case_dual_sweep_read_timeout_twice, case_dual_sweep_refused_start, case_dual_sweep_restore_refused,
               case_dual_sweep_first_stripe, case_dual_sweep_disruptions, case_dual_sweep_core_reset,
-              case_dual_sweep_full_ci, case_dual_sweep_full, case_dual_rate_mixed, case_dual_rate_aimed]
+              case_dual_sweep_full_ci, case_dual_sweep_full, case_dual_rate_mixed, case_dual_rate_mixed_limits,
+              case_dual_rate_aimed]
 
 
 G_CASES = [

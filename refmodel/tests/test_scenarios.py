@@ -82,7 +82,7 @@ class Generator(unittest.TestCase):
         dual = {"dual_sweep_collide", "dual_sweep_halt_resume", "dual_sweep_fail", "dual_sweep_read_timeout_twice",
                 "dual_sweep_refused_start", "dual_sweep_restore_refused", "dual_sweep_first_stripe",
                 "dual_sweep_disruptions", "dual_sweep_core_reset", "dual_sweep_full_ci", "dual_sweep_full",
-                "dual_rate_mixed", "dual_rate_aimed"}
+                "dual_rate_mixed", "dual_rate_mixed_limits", "dual_rate_aimed"}
         expected |= dual | {"g_" + name for name in dual}
         self.assertEqual(names, expected)
 
