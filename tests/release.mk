@@ -23,7 +23,8 @@ tb-release: $(RELEASE_CASES) $(TB_OUT)/verilator_$(VARIANT)/tb_top
 # ----------------------------------------------------------------------------
 # Line coverage of the top-level cases
 # ----------------------------------------------------------------------------
-# Only the RTL is instrumented. coverage_main.cpp writes the coverage of a
+# Only the RTL is instrumented. Loops of more than 32 passes stay loops, as
+# in the testbench build (tb/tb.mk). coverage_main.cpp writes the coverage of a
 # case that ends in $fatal too, so a listed miss still counts. The X cases
 # are measured on the shell and the X cipher, and the G cases on the G
 # cipher, so every RTL file of both variants has its figure.
@@ -32,7 +33,7 @@ COVERAGE_LISTS := tests/ci_cases$(LIST_SUFFIX).txt $(wildcard $(RELEASE_CASES))
 COVERAGE_CASES := $(COVERAGE_OUT)/cases.txt
 COVERAGE_RTL   := $(if $(filter g,$(VARIANT)),$(filter rtl/cipher_gcm/%,$(TB_RTL)),$(TB_RTL))
 COVERAGE_VERILATOR := verilator --cc --exe --build -j $(COVERAGE_JOBS) --timing --timescale 1ns/1ps \
-                      -Wno-fatal -Wno-ZERODLY -Wno-WIDTH --coverage-line $(TB_DEFINES)
+                      -Wno-fatal -Wno-ZERODLY -Wno-WIDTH --unroll-count 32 --coverage-line $(TB_DEFINES)
 
 $(COVERAGE_OUT)/obj/tb_top: tests/coverage/coverage.vlt tests/coverage/coverage_main.cpp \
         $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v $(TB_RTL)
@@ -65,7 +66,7 @@ NETLIST_SIM     := $(NETLIST_OUT)/sim
 NETLIST_TIMEOUT := 1800
 
 NETLIST_VERILATOR := verilator --binary -j 4 --timing --timescale 1ns/1ps \
-                     -Wno-fatal -Wno-ZERODLY -Wno-WIDTH -Wno-PINMISSING -DNETLIST_SIM
+                     -Wno-fatal -Wno-ZERODLY -Wno-WIDTH -Wno-PINMISSING --unroll-count 32 -DNETLIST_SIM
 
 # Inside that call flow.mk owns the rule for top.json.
 ifneq ($(FLOW_DIR),$(NETLIST_FLOW))
