@@ -227,7 +227,7 @@ module slot_owner_check;
             // request is open and which is not recovering from a link loss
             if (grant_go && (`SWEEP.sector[grant_entry] != 3'd2 ||
                              `SWEEP.request[grant_entry[3]] != 2'd2 || `SWEEP.recovering[grant_entry[3]]))
-                fail("grant of a sector that is not requested, or of a stripe without an open request", grant_entry);
+                fail("grant of a sector not requested, or of a stripe with no open request", grant_entry);
 
             // a released or inserted stripe's sector states are set in the
             // cycle after its own message, before the stripe drains or works

@@ -75,6 +75,62 @@ first run before the focus was chosen a cycle ahead reached 86.36 MHz,
 because the register bus inputs reached the next-stripe compare through the
 focus choice and a stripe-number incrementer.
 
+## Timing work after 43f2d62
+
+The out-of-context miss was worked on in seven steps, each run on seeds 1 to
+3 side by side in the harness at 120 MHz (`make VARIANT=x SEED=<s>
+FLOW_DIR=build/ooc-<step>-s<s> build/ooc-<step>-s<s>/ooc/sweep.routed.json`).
+Each step took the worst paths of the step before and moved logic off them;
+none changes what the engine does at its ports, apart from the register
+read answered one cycle later (still within the 8 cycles of Interface,
+section 6.1) and a failure taken one cycle later.
+
+| Step | Change | LUT4 | Seed 1 | Seed 2 | Seed 3 | Worst path after the step |
+|---|---|---|---|---|---|---|
+| 43f2d62 | | 3,685 | 116.74 | 118.23 | 116.24 | recovery term, grant decision, sector state enable |
+| 1 | grant planned only without link loss, no second look at the request in the cycle of the grant; time-out terms after the sector decode | n/a | 114.86 | 111.81 | 115.01 | insert decision into the sector states |
+| 2 | release and insert set the sector states a cycle after their message | n/a | 118.33 | 118.47 | 114.31 | register bus and failure place into the failed LBA |
+| 3 | failure place followed every cycle until a failure holds it | 3,708 | 120.63 | 112.80 | 114.82 | register read, focus, next-stripe compare |
+| 4 | register read answered a cycle later, focus straight from a register | 3,730 | 115.89 | 120.13 | 114.32 | failure place; encrypt slot through the slot search |
+| 5 | encrypt slot looked up from the planned sector | 3,701 | 121.18 | 116.75 | 116.65 | insert decision into the released sector mask |
+| 6 | insert flag and mask registered apart | 3,716 | 119.98 | 120.69 | 120.24 | planned sector state into the encrypt request |
+| 7 | encrypt request fields loaded while no request is held; the time-out terms of step 1 restored | 3,674 | 123.64 | 112.89 | 122.22 | bridge event, failure detection, failure flags |
+| 8 | failures, their places and time-outs registered and taken a cycle later, the end of a sweep waiting while one is taken | 3,644 | 132.43 | 129.45 | 121.77 | planned sector state into the encrypt request valid |
+
+Steps 1 to 7 are commit 0446b15 and step 8 is commit 00c7f30. The figures
+are the clk_core maximum frequencies in MHz that nextpnr printed. Step 8
+meets 120 MHz on all three seeds. The worst path of seed 3 (8.21 ns) runs
+from a harness input into the enable of a sector state.
+
+The delayed sector update of a release or insert is checked by the
+testbench's slot owner check, which fails a stripe that drains or works
+before its sector states are set, and a grant now checks nothing of its
+request in its own cycle, so the same check fails a grant of a sector that
+is not requested or of a stripe whose request is not open. Each check was
+seen to fail once in `sweep_basic` on a copy of the RTL with a planted fault,
+not committed: with a grant allowed whenever no message was waiting, the
+grant check failed at 1,750,166 ns, and with an insert that set its stripe
+to STRIPE_WORK at once, the sector-state check failed at 1,770,921 ns.
+
+## Size at commit 00c7f30
+
+The same two commands as above, with the lock client built from its own
+source only (commit 9bc2048; it read every file of `rtl/sweep` before, and
+its netlist changed with the sweep engine's text).
+
+| Netlist                 | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD |
+|-------------------------|-------|-------|---------|-------|--------|
+| sweep, CONTEXTS = 1     | 3,258 | 161   | 22      | 1,353 | 0      |
+| sweep, CONTEXTS = 2     | 3,644 | 161   | 22      | 1,553 | 0      |
+| lock_client             | 661   | 50    | 53      | 616   | 0      |
+
+The unit takes 3,919 LUT4 with one context and 4,305 with two, 386 more
+(9.85 %) against the bound of 4,310: the bound is met by 5 LUT4. Edits that
+leave the logic alone have moved a netlist by up to 33 LUT4, so the margin
+lies within the mapping's own scatter. Against the release 1.1 engine in
+the same flow (3,476 LUT4 with the lock client at 661, 4,137 in all), the
+two-context unit is 1.041 times as large. No block RAM is used.
+
 ## Simulation with context 1 idle
 
 The top-level cases of both variants were run on the two-context RTL of
