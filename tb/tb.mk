@@ -23,8 +23,11 @@ LINK_TESTS    := tests/unit/link/frame_source.v tests/unit/link/frame_sink.v \
 # Loops of more than 32 passes are kept as loops. At the default of 64 the
 # bridge model's 64 write slots unroll into one 50 MB function, whose compile
 # alone took about 7 minutes and set the length of every testbench build.
+# The model is compiled with -O2 in place of Verilator's -Os: sweep_basic ran
+# in 160 s of CPU against 200 s, with the same log, and the build took as
+# long.
 TB_VERILATOR := verilator --binary -j $(TB_BUILD_JOBS) --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-WIDTH \
-                --unroll-count 32
+                --unroll-count 32 -MAKEFLAGS OPT_FAST=-O2
 TB_ICARUS    := iverilog -g2012
 TB_DEFINES   := $(if $(filter g,$(VARIANT)),-DVARIANT_G,-DVARIANT_X)
 

@@ -33,7 +33,8 @@ COVERAGE_LISTS := tests/ci_cases$(LIST_SUFFIX).txt $(wildcard $(RELEASE_CASES))
 COVERAGE_CASES := $(COVERAGE_OUT)/cases.txt
 COVERAGE_RTL   := $(if $(filter g,$(VARIANT)),$(filter rtl/cipher_gcm/%,$(TB_RTL)),$(TB_RTL))
 COVERAGE_VERILATOR := verilator --cc --exe --build -j $(COVERAGE_JOBS) --timing --timescale 1ns/1ps \
-                      -Wno-fatal -Wno-ZERODLY -Wno-WIDTH --unroll-count 32 --coverage-line $(TB_DEFINES)
+                      -Wno-fatal -Wno-ZERODLY -Wno-WIDTH --unroll-count 32 -MAKEFLAGS OPT_FAST=-O2 \
+                      --coverage-line $(TB_DEFINES)
 
 $(COVERAGE_OUT)/obj/tb_top: tests/coverage/coverage.vlt tests/coverage/coverage_main.cpp \
         $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v $(TB_RTL)
