@@ -3867,6 +3867,15 @@ check fails a replaced cell outside its region, and the seed report also
 fails when the map hash of a kept unit differs between seeds. The setting is
 stamped into the run's inputs and its ``run.txt``.
 
+Release runs place the sweep engine and the lock client again
+(``RELEASE_REPLACE`` of the Makefile). The lock client's RTL is that of the
+committed placement, but its unit read every source file of ``rtl/sweep``
+then, and Yosys named and mapped its cells differently once the sweep
+engine's text changed (804 of its committed cells were missing from the
+netlist). The unit now reads its own source only, so its netlist no longer
+follows another unit's text; the transports still read every file of
+``rtl/sched``, the scheduler's source among them.
+
 The regions below are drawn from the committed placement by
 ``flow/draw_regions.py``. Each logic tile goes to the unit with the most LUTs
 in it and each block RAM site to the unit that uses it, islands of up to 8

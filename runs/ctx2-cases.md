@@ -18,6 +18,7 @@ two at a time on a loaded machine.
 | 43f2d62 | X | e36e41a | `dual_sweep_full`, alone | passed, 406 commands, 1,024 media sectors, 2,230 s |
 | 43f2d62 | G | e36e41a | `g_dual_sweep_full`, alone | passed, 406 commands, 1,024 media sectors, 2,250 s |
 | 43f2d62 | X | e36e41a | `dual_rate_mixed` and `dual_rate_aimed`, one at a time, then `rate_check.py` | both passed the model and every rate |
+| 00c7f30 | X | 00c7f30 | `make TB_JOBS=7 tb-ctx2 tb-ci` in its worktree, beside eight nextpnr runs | all 10 two-context cases (2,909 s of CPU) and all 57 CI cases (9,646 s) passed, 40 min |
 
 Each command was `python3 scripts/run_cases.py --binary tbout/verilator_<v>/tb_top
 --variant <v> --misses tests/known_misses_ctx2<_g>.txt +timeout_ns=9000000`
