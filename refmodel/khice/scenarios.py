@@ -730,6 +730,49 @@ def case_sweep_link_loss():
     return case
 
 
+def shared_slots_case(name, title):
+    # Volume 1 names the slots of volume 0 and holds sectors at the same LBAs.
+    case = sweep_case(name, title, range(0, 24))
+    case.volume(1, KEY_A, KEY_B, 0x40)
+    case.written(1, range(0, 16), KEY_A, 0xD000)
+    return case
+
+
+def shared_slots_checks(case):
+    sweep_done_checks(case)
+    case.read(REG_SWEEP_FAILED_LBA)
+    case.select_volume(1)
+    case.read(REG_VOLUME_WATERMARK)
+    case.read_back(0, 0, 0x17)
+    case.read_back(1, 0, 0x0F, tag=0x10)
+    case.drain()
+
+
+def case_sweep_shared_slots():
+    case = shared_slots_case("sweep_shared_slots", "sweep of volume 0 with volume 1 on the same key slots")
+    case.sweep(0, 0x18)
+    case.drain()
+    shared_slots_checks(case)
+    return case
+
+
+def case_sweep_shared_slots_traffic():
+    case = shared_slots_case("sweep_shared_slots_traffic",
+                             "sweep of volume 0 beside host traffic on volume 1, both on the same key slots")
+    case.sweep(0, 0x18)
+    case.command(0, False, 1, 0, 4)
+    case.command(1, True, 1, 2, 2, 0xD100)
+    case.command(2, False, 1, 8, 8)
+    case.command(3, True, 1, 0x0C, 3, 0xD200)
+    case.command(4, False, 1, 2, 2)
+    case.command(5, True, 1, 0x14, 2, 0xD300)
+    case.drain()
+    shared_slots_checks(case)
+    case.read_back(1, 0x14, 0x15, tag=0x12)
+    case.drain()
+    return case
+
+
 def case_rate_host_3g6(variant="x"):
     case = Case("rate_host_3g6" if variant == "x" else "g_rate_host_3g6",
                 "host traffic at the full 3.6 Gb/s each way", release=True, variant=variant)
@@ -3128,6 +3171,8 @@ CASES = [
     case_sweep_start_lent_slots,
     case_sweep_resume_core_reset,
     case_sweep_link_loss,
+    case_sweep_shared_slots,
+    case_sweep_shared_slots_traffic,
     case_rate_host_3g6,
     case_rate_host_3g6_limits,
     case_rate_host_3g6_1s,
