@@ -808,7 +808,7 @@ class Engine:
     def possible_failures(self, sweep):
         """LBAs at which a pass can fail, each with the SWEEP_STATUS that the failure leaves."""
         failures = {}
-        exhausted = self.variant == "g" and self.counter_exhausted(sweep.new)
+        exhausted = self.variant == "g" and sweep.new is not None and self.counter_exhausted(sweep.new)
         for lba in range(sweep.low, sweep.high):
             if self.frame_drops.get(lba, 0) >= 2:
                 failures[lba] = SWEEP_HALTED | SWEEP_FAILED | SWEEP_TIMEOUT
@@ -1160,11 +1160,15 @@ class Engine:
             volume, end = context.volume, context.end
             if resume and context.current is not None:
                 volume, end = context.current
-            old, new = self.volume_keys(volume)
+            # Only the valid bits of the key registers are checked. A named slot that is not loaded
+            # passes, and each sector that needs it fails at its key check or encrypt issue.
+            entry = self.volumes[volume]
+            named = entry.old_key >> 31 and entry.new_key >> 31
             taken = self.volume_taken(context, volume)
-            if old is None or new is None or end > self.volumes[volume].size or taken:
+            if not named or end > entry.size or taken:
                 self.refuse_sweep(context, volume, resume, taken)
                 return
+            old, new = self.volume_keys(volume)
             context.current = (volume, end)
             context.volumes = {volume}
             low = self.volumes[volume].watermark[0]
@@ -1173,10 +1177,10 @@ class Engine:
                               record_before=frozenset(context.record_states),
                               failed_before=frozenset(context.record_failed),
                               watermark=self.resume_mark(context, volume, resume),
-                              counter=self.counters[new.slot], context=context.number,
+                              counter=self.counters[new.slot] if new else None, context=context.number,
                               record_volumes=frozenset(context.record_volumes))
             sweep.old_sectors = frozenset(lba for lba in range(sweep.low, sweep.high)
-                                          if self.under_key(volume, lba, old))
+                                          if old and self.under_key(volume, lba, old))
             self.passes.append(sweep)
             self.sweep_history.append(sweep)
         elif data & SWEEP_HALT:
@@ -1521,7 +1525,7 @@ class Engine:
     def settle_command_nonces(self, sweeps):
         """A write that alone encrypted under its slot in the segment, with the counter exact before
         and after it, took exactly the values between."""
-        for sweep in sweeps:
+        for sweep in (sweep for sweep in sweeps if sweep.new):
             self.segment_encryptors.setdefault(sweep.new.slot, []).append((None, False))
         for slot, users in self.segment_encryptors.items():
             if len(users) != 1 or len(users[0]) != 6:
@@ -1577,7 +1581,7 @@ class Engine:
         status, plain, which = open_sector(self.variant, content, sweep.old, sweep.new, volume, lba)
         if status == UNWRITTEN or (status == OK and which == "new"):
             return content, False
-        if status == OK and which == "old":
+        if status == OK and which == "old" and sweep.new:
             return seal(self.variant, plain, sweep.new, volume, lba), True
         return content, False
 
@@ -1585,7 +1589,7 @@ class Engine:
         status, _, which = open_sector(self.variant, content, sweep.old, sweep.new, volume, lba)
         if status == UNWRITTEN:
             return "skip"
-        if status != OK:
+        if status != OK or (which == "old" and not sweep.new):
             return "fail"
         return "cipher" if which == "old" else "skip"
 
@@ -1648,13 +1652,13 @@ class Engine:
             branches = self.replay(track, volume, lba, mode, sweep)
             if self.collapse:
                 branches = {min(branches, key=branch_order)}
-            if self.variant == "g" and sweep is not None and mode != "none":
+            if self.variant == "g" and sweep is not None and sweep.counter and mode != "none":
                 self.count_sweep_nonces(track, branches, sweep)
             track.base = frozenset(branches)
             track.current = set(track.base)
             track.ops = []
         if self.variant == "g":
-            for sweep in sweeps.values():
+            for sweep in (sweep for sweep in sweeps.values() if sweep.counter):
                 # Stripes redone after a media link loss encrypt their sectors again.
                 losses = sum(1 for kind in sweep.events if kind == "media")
                 sweep.counter.high += REDONE_PER_LOSS * losses
@@ -1840,7 +1844,7 @@ class Engine:
 
     def sweep_exhaustion(self, sweep, lbas):
         """True when the new slot's counter is exhausted before the pass encrypts anything."""
-        if self.variant != "g":
+        if self.variant != "g" or sweep.new is None:
             return False
         counter = self.counters[sweep.new.slot]
         if self.counter_exhausted(sweep.new):
@@ -1849,7 +1853,7 @@ class Engine:
 
         # The other context's rewrites under the same slot take values in an order that is free.
         for other in self.passes:
-            if other.context != sweep.context and other.new.slot == sweep.new.slot:
+            if other.context != sweep.context and other.new and other.new.slot == sweep.new.slot:
                 rewrites += self.sweep_rewrites(other, sorted(lba for (volume, lba) in self.tracks
                                                               if volume == other.volume
                                                               and other.low <= lba < other.high))

@@ -773,6 +773,49 @@ def case_sweep_shared_slots_traffic():
     return case
 
 
+def case_sweep_shared_slots_unloaded():
+    # Volume 1 names both slots before their keys arrive, so both loads are
+    # refused. The start checks only the valid bits, and the first sector's
+    # key check fails on the unloaded old slot.
+    case = Case("sweep_shared_slots_unloaded", "volume 1 binds the slots before their keys load, sweep fails")
+    case.volume(1, KEY_A, KEY_B, 0x40)
+    for key in (KEY_A, KEY_B):
+        case.load_key(key)
+    case.volume(0, KEY_A, KEY_B, 0x40)
+    case.settle()
+    case.read(REG_STATUS, ST_REFUSED_BOUND)
+    case.write(REG_KEY_SLOT_INFO, KEY_A.slot)
+    case.read(REG_KEY_SLOT_INFO)
+    case.written(0, range(0, 16), KEY_A, 0xC000)
+    case.written(1, range(0, 8), KEY_A, 0xD000)
+    case.sweep(0, 0x10)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.read(REG_SWEEP_FAILED_LBA)
+    case.select_volume(0)
+    case.read(REG_VOLUME_WATERMARK)
+    case.command(0, False, 0, 0, 4)
+    case.drain()
+
+    # Both volumes drop their names, the keys load, and the sweep resumes.
+    case.write(REG_STATUS, FULL)
+    for volume in (0, 1):
+        case.volume(volume, None, None, 0x40)
+    for key in (KEY_A, KEY_B):
+        case.load_key(key)
+    case.volume(1, KEY_A, KEY_B, 0x40)
+    case.volume(0, KEY_A, KEY_B, 0x40)
+    case.settle()
+    case.read(REG_STATUS, ST_REFUSED_BOUND)
+    case.write(REG_SWEEP_CONTROL, SWEEP_RESUME)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x0F)
+    case.read_back(1, 0, 0x07, tag=0x10)
+    case.drain()
+    return case
+
+
 def case_rate_host_3g6(variant="x"):
     case = Case("rate_host_3g6" if variant == "x" else "g_rate_host_3g6",
                 "host traffic at the full 3.6 Gb/s each way", release=True, variant=variant)
@@ -3173,6 +3216,7 @@ CASES = [
     case_sweep_link_loss,
     case_sweep_shared_slots,
     case_sweep_shared_slots_traffic,
+    case_sweep_shared_slots_unloaded,
     case_rate_host_3g6,
     case_rate_host_3g6_limits,
     case_rate_host_3g6_1s,

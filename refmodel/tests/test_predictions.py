@@ -8,7 +8,8 @@ import unittest
 from khice import check, crypto, formats, logfile, simulate
 from khice import scenario as sc
 from khice import engine as model
-from khice.scenarios import GCM_COUNTER_BASE, GCM_KEY_A, GCM_KEY_B, G_SEED, GCase, SECTOR_NS, sweep_case
+from khice.scenarios import (GCM_COUNTER_BASE, GCM_KEY_A, GCM_KEY_B, G_SEED, KEY_A, KEY_B, Case, GCase, SECTOR_NS,
+                             sweep_case)
 
 NONCE_OFFSET = 16
 REFMODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -234,6 +235,31 @@ class SweepRefusal(unittest.TestCase):
         _, (lba,) = reads_of(case, model.REG_SWEEP_FAILED_LBA)
         self.assertEqual((lba[1], lba[2]), (9, model.FULL))
         self.assertEqual(len(engine.sweep_history), 1)
+
+    def unloaded_case(self, loaded):
+        case = Case("test", "unit test")
+        for key in loaded:
+            case.load_key(key)
+        case.volume(0, KEY_A, KEY_B, 0x40)
+        case.settle()
+        case.written(0, range(2, 8), KEY_A, 0xC000)
+        case.sweep(0, 0x10)
+        case.drain()
+        case.read(model.REG_SWEEP_STATUS, 0)
+        case.read(model.REG_SWEEP_FAILED_LBA, 0)
+        return case
+
+    def assert_failed_at(self, case, lba):
+        _, (read,) = reads_of(case, model.REG_SWEEP_STATUS)
+        self.assertEqual((read[1], read[2]), (model.SWEEP_HALTED | model.SWEEP_FAILED, model.FULL))
+        _, (failed,) = reads_of(case, model.REG_SWEEP_FAILED_LBA)
+        self.assertEqual((failed[1], failed[2]), (lba, model.FULL))
+
+    def test_start_with_unloaded_old_slot_fails_at_first_written_sector(self):
+        self.assert_failed_at(self.unloaded_case(()), 2)
+
+    def test_start_with_unloaded_new_slot_fails_at_first_written_sector(self):
+        self.assert_failed_at(self.unloaded_case((KEY_A,)), 2)
 
     def test_accepted_start_clears_the_refusal(self):
         case = sweep_case("test", "unit test")
