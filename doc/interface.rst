@@ -783,6 +783,10 @@ the testbench must accept each.
      - refused, STATUS[2] and KEY_STATUS[1] set, the slot unchanged
    * - Key expand with the mask not full
      - refused, STATUS[1] and KEY_STATUS[1] set
+   * - Sweep start or resume on a volume whose valid VOLUME_OLD_KEY or
+       VOLUME_NEW_KEY names a slot that is not loaded
+     - accepted. The sweep fails at the first sector that needs the slot,
+       SWEEP_STATUS 6'b001010 and SWEEP_FAILED_LBA at that sector.
    * - Write to VOLUME_OLD_KEY, VOLUME_NEW_KEY, VOLUME_SIZE or
        VOLUME_WATERMARK of a volume that a running context sweeps
      - ignored. The register keeps the value in use.

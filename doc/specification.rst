@@ -1836,6 +1836,18 @@ refused start from idle or done the resume is ignored, because the context is
 not halted. SWEEP_VOLUME and SWEEP_END read back the values written, which
 after a refusal differ from those of the context.
 
+The key check of a start or resume reads only bit 31 (valid) of
+VOLUME_OLD_KEY and VOLUME_NEW_KEY, not whether the slots are loaded. A sweep
+on a volume that names a slot which is not loaded is therefore accepted and
+fails at the first sector that needs the slot. A sector under the old slot
+fails its read key check with KEY_ERROR (section 4.1), and the encrypt issue
+refuses a sector for an unloaded new slot. SWEEP_STATUS then reads halted
+and failed (0xA), with SWEEP_FAILED_LBA at that sector. Because an expansion
+into a slot that any volume names is refused (section 5.7), a volume that
+names the slots before their keys are loaded leaves them unloaded, also for
+every other volume that names them. The host reads the loaded flag in
+KEY_SLOT_INFO before a start.
+
 A context works on aligned stripes of 8 sectors in LBA order, each in one
 of the two stripe slots, which both contexts share (section 5.9). At most 2
 stripes are therefore in flight in the engine. The first stripe starts at
