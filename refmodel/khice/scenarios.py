@@ -2360,6 +2360,29 @@ def case_g_sweep_refused_resume():
     return refused_resume(case, GCM_KEY_A, GCM_KEY_B)
 
 
+def case_g_sweep_new_slot_unloaded():
+    # The new slot is named and reserved but never loaded, so the encrypt
+    # issue refuses the first sector that needs it and no nonce is used.
+    case = GCase("g_sweep_new_slot_unloaded", "G sweep whose new key slot was never loaded")
+    case.load_key(GCM_KEY_A)
+    case.volume(0, GCM_KEY_A, GCM_KEY_B, 0x40)
+    for key in (GCM_KEY_A, GCM_KEY_B):
+        case.reserve(key, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
+    case.settle()
+    case.written(0, range(2, 16), GCM_KEY_A, 0xC000)
+    case.sweep(0, 0x10)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.read(REG_SWEEP_FAILED_LBA)
+    case.select_volume(0)
+    case.read(REG_VOLUME_WATERMARK)
+    case.write(REG_GCM_SLOT, GCM_KEY_B.slot)
+    case.read(REG_GCM_COUNTER_LOW)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
 def case_g_sweep_start_record_reset():
     case = g_sweep_case("g_sweep_start_record_reset", "G core reset between the record writes of a sweep start",
                         range(0, 0x20))
@@ -3178,6 +3201,7 @@ G_CASES = [
     case_g_sweep_read_timeout,
     case_g_sweep_read_timeout_twice,
     case_g_sweep_refused_resume,
+    case_g_sweep_new_slot_unloaded,
     case_g_sweep_start_record_reset,
     case_g_media_loss_held_write_data,
 ]

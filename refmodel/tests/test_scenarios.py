@@ -79,7 +79,8 @@ class Generator(unittest.TestCase):
                      "g_sweep_refused_resume", "g_sweep_start_record_reset", "g_media_loss_held_write_data"}
         expected |= {"g_rate_host_3g6_1s_short"}
         expected |= {"reset_media_tx_encrypt_wait"}
-        expected |= {"sweep_shared_slots", "sweep_shared_slots_traffic", "sweep_shared_slots_unloaded"}
+        expected |= {"sweep_shared_slots", "sweep_shared_slots_traffic", "sweep_shared_slots_unloaded",
+                     "g_sweep_new_slot_unloaded"}
         dual = {"dual_sweep_collide", "dual_sweep_halt_resume", "dual_sweep_fail", "dual_sweep_read_timeout_twice",
                 "dual_sweep_refused_start", "dual_sweep_restore_refused", "dual_sweep_first_stripe",
                 "dual_sweep_disruptions", "dual_sweep_core_reset", "dual_sweep_full_ci", "dual_sweep_full",

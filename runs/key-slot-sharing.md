@@ -61,18 +61,29 @@ this branch.
 | `sweep_shared_slots_traffic` | 1367315 | 20544f7 | passed | 224 s |
 | `sweep_shared_slots_unloaded` | 35d4a38 | 20544f7 | failed, R 20c reads 0000000a, expected 00000008 under mask 0000000f | 170 s |
 | `sweep_shared_slots_unloaded` | 35d4a38 | 6fe506f | passed, 4 commands, 24 media sectors | 170 s |
+| `g_sweep_new_slot_unloaded` (G) | 35d4a38 | 6fe506f | failed, R 20c reads 0000000a, expected 00000008 under mask 0000000f | 159 s |
+| `g_sweep_new_slot_unloaded` (G) | 35d4a38 | this commit | passed, 2 commands, 14 media sectors, slot 2's counter still 0x1000 | 159 s |
 
 The failed row is the checker of the old model run on the same log. A
 probe with only the old slot loaded and the new slot never loaded also
 passed on 35d4a38 with the new model (SWEEP_STATUS 0xA, SWEEP_FAILED_LBA at
 its first written sector). `make refmodel-test` passed, 145 unit tests and
-215 scenario files up to date, and no earlier scenario file changed. The two
+215 scenario files up to date, and no earlier scenario file changed. A scan
+of every generated case (X, G, two-context and release) through the model
+found no start or resume with a valid but unloaded slot other than that of
+`sweep_shared_slots_unloaded`, so the checks of the other cases take the
+same path as before. The two
 new unit tests of the model failed on the old model (0x18 against 0xA).
+
+The G case names slot 2 as the new key and reserves its counter but never
+loads it. Its first written sector (LBA 2) is refused at the encrypt issue
+and no nonce is taken. A G probe of the shared-slot order of
+`sweep_shared_slots_unloaded` (both slots unloaded) also passed (134 s).
 
 ## Not run
 
-Variant G was not run with unloaded slots, so the G paths of the model for
-a pass without a loaded new slot (no nonce counted) are unchecked. The full
+A sweep whose old slot is loaded and new slot unloaded has no X case, only
+the probe above. The full
 `make tb-ci` was not run after the change, because no RTL and no earlier
 case changed. The two cases added to it passed through
-`scripts/run_cases.py` at two jobs.
+`scripts/run_cases.py` at two jobs (176.7 and 155.1 s, 330 s of CPU).
