@@ -61,19 +61,21 @@ this branch.
 | `sweep_shared_slots_traffic` | 1367315 | 20544f7 | passed | 224 s |
 | `sweep_shared_slots_unloaded` | 35d4a38 | 20544f7 | failed, R 20c reads 0000000a, expected 00000008 under mask 0000000f | 170 s |
 | `sweep_shared_slots_unloaded` | 35d4a38 | 6fe506f | passed, 4 commands, 24 media sectors | 170 s |
-| `g_sweep_new_slot_unloaded` (G) | 35d4a38 | 6fe506f | failed, R 20c reads 0000000a, expected 00000008 under mask 0000000f | 159 s |
-| `g_sweep_new_slot_unloaded` (G) | 35d4a38 | this commit | passed, 2 commands, 14 media sectors, slot 2's counter still 0x1000 | 159 s |
+| `g_sweep_new_slot_unloaded` (G) | 35d4a38 | 20544f7 | failed, R 20c reads 0000000a, expected 00000008 under mask 0000000f | 159 s |
+| `g_sweep_new_slot_unloaded` (G) | 35d4a38 | 6fe506f | passed, 2 commands, 14 media sectors, slot 2's counter still 0x1000 | 159 s |
 
-The failed row is the checker of the old model run on the same log. A
-probe with only the old slot loaded and the new slot never loaded also
-passed on 35d4a38 with the new model (SWEEP_STATUS 0xA, SWEEP_FAILED_LBA at
-its first written sector). `make refmodel-test` passed, 145 unit tests and
-215 scenario files up to date, and no earlier scenario file changed. A scan
-of every generated case (X, G, two-context and release) through the model
-found no start or resume with a valid but unloaded slot other than that of
-`sweep_shared_slots_unloaded`, so the checks of the other cases take the
-same path as before. The two
-new unit tests of the model failed on the old model (0x18 against 0xA).
+Each failed row is the checker of the old model run on the log of the
+passed row below it. The G case was generated at 9b790ce, and the model
+column names the commit of `refmodel/khice/engine.py`. A probe with only the
+old slot loaded and the new slot never loaded also passed on 35d4a38 with
+the new model (SWEEP_STATUS 0xA, SWEEP_FAILED_LBA at its first written
+sector). `make refmodel-test` passed, 145 unit tests and 217 scenario files
+up to date, and no earlier scenario file changed. The two new unit tests of
+the model failed on the old model (0x18 against 0xA). A scan of every
+generated case (X, G, two-context and release) through the model found a
+start or resume with a valid but unloaded slot only in
+`sweep_shared_slots_unloaded` and `g_sweep_new_slot_unloaded`, so the checks
+of the other cases take the same path as before.
 
 The G case names slot 2 as the new key and reserves its counter but never
 loads it. Its first written sector (LBA 2) is refused at the encrypt issue
@@ -82,8 +84,8 @@ and no nonce is taken. A G probe of the shared-slot order of
 
 ## Not run
 
-A sweep whose old slot is loaded and new slot unloaded has no X case, only
-the probe above. The full
-`make tb-ci` was not run after the change, because no RTL and no earlier
-case changed. The two cases added to it passed through
-`scripts/run_cases.py` at two jobs (176.7 and 155.1 s, 330 s of CPU).
+A sweep whose old slot is loaded and whose new slot is not has no X case,
+only the probe above. Neither `make tb-ci` nor `make tb-ci-g` was run in
+full after the change, because no RTL and no earlier case changed. The two
+X cases added to CI passed through `scripts/run_cases.py` at two jobs (176.7
+and 155.1 s, 330 s of CPU), and the G case added to G CI passed alone.
