@@ -61,6 +61,7 @@ this branch.
 | `sweep_shared_slots_traffic` | 1367315 | 20544f7 | passed | 224 s |
 | `sweep_shared_slots_unloaded` | 35d4a38 | 20544f7 | failed, R 20c reads 0000000a, expected 00000008 under mask 0000000f | 170 s |
 | `sweep_shared_slots_unloaded` | 35d4a38 | 6fe506f | passed, 4 commands, 24 media sectors | 170 s |
+| `sweep_shared_slots_unloaded` | 1367315 | 6fe506f | passed, SWEEP_STATUS 0xA and SWEEP_FAILED_LBA 0 as on 35d4a38 | 202 s |
 | `g_sweep_new_slot_unloaded` (G) | 35d4a38 | 20544f7 | failed, R 20c reads 0000000a, expected 00000008 under mask 0000000f | 159 s |
 | `g_sweep_new_slot_unloaded` (G) | 35d4a38 | 6fe506f | passed, 2 commands, 14 media sectors, slot 2's counter still 0x1000 | 159 s |
 
@@ -85,7 +86,9 @@ and no nonce is taken. A G probe of the shared-slot order of
 ## Not run
 
 A sweep whose old slot is loaded and whose new slot is not has no X case,
-only the probe above. Neither `make tb-ci` nor `make tb-ci-g` was run in
-full after the change, because no RTL and no earlier case changed. The two
-X cases added to CI passed through `scripts/run_cases.py` at two jobs (176.7
-and 155.1 s, 330 s of CPU), and the G case added to G CI passed alone.
+only the probe above. `make tb-ci` was not run in full after the change,
+because no RTL and no earlier case changed. The two X cases added to it
+passed through `scripts/run_cases.py` at two jobs (176.7 and 155.1 s, 330 s
+of CPU), and `sweep_refused_resume`, whose refusals take the changed check,
+passed again with the new model. `make TB_JOBS=2 tb-ci-g` at 9b790ce passed
+all 10 G CI cases (1,648 s of CPU, 14.4 min).
