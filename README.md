@@ -174,8 +174,9 @@ probe, a model or by reasoning.
 5. The link TX word clocks reach 177.9 to 183.0 MHz out of context against
    200 MHz, limited by the replay RAM's 4.26 ns clock-to-out. Out-of-context
    runs give setup only, because the harness clocks have no routed clock
-   nets, and the scheduler (120.76 MHz) and the sweep engine (120.93 MHz)
-   meet their 120 MHz harness clock by under 0.07 ns on one seed.
+   nets, and the scheduler (120.76 MHz) meets its 120 MHz harness clock by
+   under 0.07 ns on one seed. The two-context sweep engine reaches 121.77 to
+   132.43 MHz on seeds 1 to 3 (`runs/sweep-contexts.md`).
 6. nextpnr times neither into the gearing primitives nor the skew between
    the two edge-clock buffers of a side, and the CLKDIVF TX clocking has not
    been tried on hardware. The hold reading recomputes the analyser from the
@@ -297,29 +298,37 @@ probe, a model or by reasoning.
 23. The release case runners start their own parallel processes outside
     make's job count, and each new committed placement adds about 1.6 MB to
     the history.
-24. A shell unit placed again inside its region (`make flow-replaced`,
-    `REPLACE=sweep`) has run only in the flow self-test and up to placement
-    on the G netlist, where the sweep takes 79.9 % of its region's free
-    sites. The fit check counts sites, not the slices that kept cells
-    share, and the cipher may take the region's free sites first. Two sweep
-    registers that the packer pairs with kept LUTs are bound by the script,
-    not by the placer, and the placement of a replaced unit differs between
-    seeds and variants and cannot yet be committed.
+24. Release 1.2 places the sweep engine and the lock client again inside
+    their regions (`make flow-replaced`, `REPLACE="sweep lock_client"`), so
+    the lock client does not keep its committed sites as the plan asks. Its
+    RTL is unchanged, but when the placement was committed its unit read
+    every file of `rtl/sweep`, and the sweep engine's new text renamed and
+    remapped 804 of its cells. The unit now reads its own source only. The
+    host and media transports still read every file of `rtl/sched`, so a
+    change of the scheduler's text alone moves their names off the committed
+    placement too. The lock client fills 99.0 % of its region's free LUT
+    sites. The fit check counts sites, not the slices that kept cells share,
+    and the cipher may take a region's free sites first. Registers that the
+    packer pairs with kept LUTs are bound by the script, not by the placer,
+    and the placement of a replaced unit differs between seeds and variants
+    and cannot yet be committed (`flow/shell_placement.py` refuses a run
+    with a replaced unit).
 25. The converted placement picture of a routed run (`placed.png`) can run
     past its 300 s limit on a loaded machine. In the first release run of
     commit ad8c879 that failed the report, which discarded the routed X
     seeds 1 to 3. The report now notes the missing picture and keeps the
     run, and `units.png`, drawn from the maps, is the picture kept in
     `runs/`.
-26. The two-context sweep engine misses its 120 MHz out-of-context harness
-    clock on all three seeds (116.2 to 118.2 MHz, worst path from the query
-    answer's link-loss term through the grant decision into a sector state
-    enable, 9 LUT levels), where the one-context engine reached 120.93 MHz.
-    Its size margin under the 1.10 bound is 35 LUT4, about the mapping noise
-    between commits. It has not been placed on the full design. When both
-    contexts are busy, record writes, watermark updates and inserts can wait
-    a cycle for the shared focus, and context 1's record words wait behind
-    context 0's (bounded, not measured).
+26. The two-context sweep unit meets its size bound by 5 LUT4 (4,305
+    against 1.10 times 3,919), inside the 33 LUT4 that edits without a
+    change of logic have moved a netlist. Its out-of-context margin at
+    120 MHz is 0.12 ns on seed 3. The timing rework answers a register read
+    of the sweep window one cycle later and takes a failure one cycle after
+    its event, and the new slot-owner checks that guard the delayed sector
+    update and the grant without a second look were seen failing only on
+    planted faults. When both contexts are busy, record writes, watermark
+    updates and inserts can wait a cycle for the shared focus, and context
+    1's record words wait behind context 0's (bounded, not measured).
 27. Two-context rules that users may trip over: after a refused restored
     record both contexts refuse a resume until context 1 is started on
     another volume, and a done context keeps its volume from the other
@@ -334,7 +343,8 @@ probe, a model or by reasoning.
     resume refusals are reached only through the SRAM preset file, the
     progress check follows only context 0's watermark, the `A record` event
     counts both records together, no case observes the hand-off order
-    directly, and the G two-context rate cases were not run. The message
+    directly, and eight of the ten G two-context cases run only in
+    `make release` (their X forms run in CI). The message
     model leaves out lost record words, a done context, the order of
     SWEEP_CONTROL decisions, the staging pool, lending, credit class, lanes,
     volume table and watermark port, and two commands with a core reset;
@@ -342,6 +352,11 @@ probe, a model or by reasoning.
     past 300 s on 2 threads. Specification 5.6 says that only LOOKUP and
     INSERT are resent after an SRAM restart, while the lock client resends
     every unanswered request.
-29. On the release RTL, binding volume 1 to the same key slots as volume 0
-    made volume 0's one-context sweep fail at LBA 0 (SWEEP_STATUS 0x0a), seen
-    in a probe and not traced.
+29. A sweep start reads only the valid bits of the key registers
+    (Specification 5.6). A volume that names slots before their keys are
+    loaded blocks those loads for every volume (STATUS[2] only), and a sweep
+    on it is then accepted and fails at its first written sector
+    (SWEEP_STATUS 0xA) rather than being refused, so the host must load keys
+    before it names their slots and check KEY_SLOT_INFO
+    (`sweep_shared_slots_unloaded`, `runs/key-slot-sharing.md`). Two volumes
+    on the same loaded slots sweep as one does (`sweep_shared_slots`).

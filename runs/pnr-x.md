@@ -590,3 +590,62 @@ The cipher boundary no longer appears among the worst core paths, where
 run 10 missed the core clock on seed 2 through the X cipher's decrypt ready.
 The budget script passed on seed 1 (section 5 of `runs/io-budgets.md` gives
 the method). `pnr-x-run11-seed1-units.png` colours each tile by unit.
+
+## Run 12: two-context sweep engine of 43f2d62, sweep and lock client placed again
+
+The first placement of the second sweep context, on the RTL of commit
+43f2d62 with the flow of commit 9bc2048, in the working tree:
+
+    make -k -j8 release-flow
+
+A first attempt with only the sweep engine named stopped before placement on
+every seed, because the lock client's netlist no longer matched the
+committed placement although its RTL had not changed:
+
+    lock_client: 819 cells without a committed site
+    lock_client: 804 committed cells missing from the netlist
+
+Its unit had read every source file of `rtl/sweep`, so the sweep engine's new
+text changed how Yosys named and mapped the lock client. The unit now reads
+its own source only, and release runs name both units
+(`RELEASE_REPLACE = sweep lock_client`). With that, X met every clock, setup
+and hold, on seeds 1 to 4 (core 94.47, 91.12, 94.81 and 94.03 MHz), with 0
+kept cells moved and the sweep at 80.9 % of its region's free LUT sites. The
+G seeds of this run were stopped in routing when the sweep engine's timing
+rework (run 13) was ready.
+
+## Run 13: release 1.2, commit 633df49, sweep and lock client placed again
+
+The RTL with the reworked sweep engine (commit 00c7f30) was placed by the
+release target from a clean clone of commit 633df49, with every shell and
+glue cell but those of the sweep engine and the lock client bound to
+`constraints/shell_placement.tbl`, and those two units placed inside their
+regions of `flow/regions.tbl`.
+
+    make -k -j8 release-flow
+
+Every seed met every clock, setup and hold. The maps check found 0 kept
+cells moved, 0 absent and no replaced cell outside its region, and the map
+hashes of the kept units are equal on every seed and to those of run 11.
+
+| Seed | Core (MHz; ns) | SRAM   | Host RX word | Host TX word | Media RX word | Media TX word | QSPI   | Hold  | Bitstream (bytes) |
+|------|----------------|--------|--------------|--------------|---------------|---------------|--------|-------|-------------------|
+| 1    | 96.41; 0.739   | 234.63 | 188.47       | 192.42       | 200.64        | 195.69        | 173.70 | 0.408 | 1,540,800         |
+| 2    | 96.85; 0.786   | 204.54 | 183.82       | 195.69       | 201.33        | 197.01        | 170.65 | 0.408 | 1,541,039         |
+| 3    | 93.87; 0.458   | 227.12 | 179.47       | 192.68       | 199.24        | 197.01        | 170.47 | 0.408 | 1,541,497         |
+| 4    | 97.06; 0.808   | 243.66 | 188.01       | 190.73       | 197.78        | 197.01        | 173.58 | 0.408 | 1,541,208         |
+
+The worst core path of every seed is still the scheduler's slot-bound answer
+into the key store (9.08 to 9.43 ns of routing), so the sweep engine is not
+on it. The floorplan report gives the fill of the two replaced regions:
+
+    Placed again       Sites    Kept    Free   Cells    Fill
+    sweep LUT           6480    1263    5217    4178   80.1%
+    sweep FF            6480     732    5748    1553   27.0%
+    lock_client LUT     1128      18    1110    1099   99.0%
+    lock_client FF      1128      23    1105     616   55.7%
+
+The lock client's region holds its 1,099 LUTs in 1,110 free sites. The
+budget script passed on seed 1 with the SRAM margins of release 1.1 (0.428 ns
+write setup at the SRAM, 0.435 ns read setup at the FPGA) and every crossing
+within its bound. `pnr-x-run13-seed1-units.png` colours each tile by unit.
