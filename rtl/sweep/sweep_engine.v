@@ -1177,7 +1177,7 @@ module sweep_engine #(
     // views gets it, and the two take turns when both have.
     reg        focus_turn;
     reg        focus_next_cycle;
-    reg  [1:0] focus_need;
+    reg  [1:0] focus_need;  `ifdef __ICARUS__ reg [1:0] end_copy; reg [1:0] volume_copy; `endif  // declared here for Icarus, which takes no use before declaration
 
     always @* begin
         for (c = 0; c < 2; c = c + 1)
@@ -1466,7 +1466,7 @@ module sweep_engine #(
     wire end_write = ctl_valid && ctl_write && ctl_window && (ctl_addr[4:0] == 5'h04) &&
                      (state[ctl_context] != STATE_RUNNING);
 
-    reg  [1:0]  end_copy;
+    `ifndef __ICARUS__ reg  [1:0]  end_copy; `endif
     reg  [1:0]  set_end_load;
     wire [31:0] set_end_value = end_write ? ctl_wdata : focus_end;
 
@@ -1479,7 +1479,7 @@ module sweep_engine #(
     wire volume_write = ctl_valid && ctl_write && ctl_window && (ctl_addr[4:0] == 5'h00) &&
                         (state[ctl_context] != STATE_RUNNING);
 
-    reg  [1:0] volume_copy;
+    `ifndef __ICARUS__ reg  [1:0] volume_copy; `endif
     reg  [1:0] set_volume_load;
     wire [5:0] set_volume_value = volume_write ? ctl_wdata[5:0] : focus_volume;
 
