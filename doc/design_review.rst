@@ -771,10 +771,11 @@ that it needs is given in the row.
      - high
      - Word w of context c is at 0x40010 + 4c + w, from bits 2:0 of the
        request id (Specification, sections 5.4 and 5.5).
-     - unit-command_scheduler for the shell ports. A two-context case with
-       a core reset in mid-sweep, whose record file lists the words of both
-       records, to be written.
-     - The client as built addresses both records. No two-context run yet.
+     - unit-command_scheduler for the shell ports; dual_sweep_core_reset
+       and g_dual_sweep_core_reset, a core reset in mid-sweep of both
+       contexts whose record file lists the words of both records.
+     - Both cases passed on the release 1.2 RTL (runs/ctx2-cases.md,
+       runs/release-1.2.md).
    * - 15
      - Context 0 sweeps volume 3. A start of context 1 on volume 3 is
        refused but takes the volume and enters failed with the halted bit.
@@ -788,11 +789,12 @@ that it needs is given in the row.
        only SWEEP_STATUS and SWEEP_FAILED_LBA (Specification, section
        5.9).
      - messages2_no_volume_refusal, messages2_no_resume_refusal and
-       messages2_no_restore_refusal (rows 31 to 33). Cases of a start, a
-       resume and a core-reset restore against a live context on the same
-       volume, to be written.
+       messages2_no_restore_refusal (rows 31 to 33); dual_sweep_refused_start
+       (starts against the other context on the same volume) and
+       dual_sweep_restore_refused (a restored record and resumes refused on
+       one volume), with their G forms.
      - The model gives the counterexample without the refusal and passes
-       with it.
+       with it. The cases passed on the release 1.2 RTL.
    * - 16
      - With no host traffic context 0 starts. No context holds a sweep
        slot, so lending stays open, no drain set is reported empty and the
@@ -823,8 +825,9 @@ that it needs is given in the row.
        than 90 % fill (Specification, section 8.12).
      - make flow-regions, and the fill of the region at one and two
        contexts from one commit and flow
-     - The room is in the committed region table. The two-context figure
-       needs the two-context RTL.
+     - The room is in the committed region table. At two contexts the sweep
+       engine takes 4,178 LUTs in the region's 5,211 to 5,217 free LUT sites
+       (80.2 and 80.1 %, release 1.2 run of G and X).
    * - 19
      - Context B's stripe drains behind four overlapping writes for about
        500 us while context A takes the freed slot twice. A then waits with
@@ -832,11 +835,11 @@ that it needs is given in the row.
      - low
      - A freed slot goes to the context that holds fewer slots, and only a
        tie alternates (Specification, section 5.9).
-     - messages2_no_fewer_slots (row 28), and a two-context rate case with
-       host writes aimed at one context's stripes, checked for each
-       context's share, to be written.
+     - messages2_no_fewer_slots (row 28), and dual_rate_aimed and
+       g_dual_rate_aimed, with host writes aimed at context 0's stripes and
+       context 1's share checked. Context 0's own share is not measured.
      - The model gives the counterexample without the rule and passes with
-       it.
+       it. Context 1 swept at 0.74 Gb/s (X) and 0.72 (G) in release 1.2.
    * - 28
      - Model, two contexts. Context 0 holds a slot and has a second stripe
        to sweep. Context 1 took the other slot, is halted, releases it and

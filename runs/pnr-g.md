@@ -245,3 +245,41 @@ the shell is bound to the sites of that run:
 that the round keys take raise the G total to 152, against the 116 of the
 requirements' estimate (README, known issues). The release run repeats these
 seeds from a clean clone and packs their bitstreams.
+
+## Run 13: release 1.2, commit 633df49, sweep and lock client placed again
+
+The RTL with the two-context sweep engine (commit 00c7f30) was placed by the
+release target from a clean clone of commit 633df49, with the sweep engine
+and the lock client inside their regions of `flow/regions.tbl` and every
+other shell and glue cell on its committed site:
+
+    make -k -j8 release-flow
+
+Seeds 1, 2 and 4 met every clock, setup and hold, with 0 kept cells moved,
+0 absent and the map hashes of the kept units equal on every seed and to the
+placement file. Seed 3 routed with nextpnr's figures all met (core 97.08 MHz,
+SRAM 235.02, QSPI 170.33), but the maps check found one sweep cell outside
+its region, so make wrote no timing report or bitstream for it:
+
+    placement_maps: sweep: 1 cells outside its region, first u_shell.u_sweep.want_resume_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_C_LUT4_Z at X99/Y23/SLICEC.K1
+
+The LUT decodes three bits of the register bus's write data, which come from
+the management port's registers at X99 to X104, Y51 to Y54, and feeds a LUT
+of the sweep region at X95/Y7. How it left its region constraint was not
+traced.
+
+| Seed | Core (MHz; ns) | SRAM   | Host RX word | Host TX word | Media RX word | Media TX word | QSPI   | Hold  | Bitstream (bytes) |
+|------|----------------|--------|--------------|--------------|---------------|---------------|--------|-------|-------------------|
+| 1    | 96.61; 0.760   | 222.62 | 188.75       | 190.04       | 198.97        | 197.01        | 172.65 | 0.408 | 1,752,417         |
+| 2    | 96.43; 0.741   | 230.26 | 180.51       | 185.39       | 200.60        | 197.01        | 169.49 | 0.408 | 1,751,403         |
+| 3    | maps check failed | -   | -            | -            | -             | -             | -      | -     | none              |
+| 4    | 96.86; 0.787   | 233.92 | 179.82       | 192.68       | 204.00        | 197.01        | 174.67 | 0.408 | 1,753,199         |
+
+The worst core path of each reported seed is the scheduler's slot-bound
+answer into the key store, as in run 12. The sweep engine's cells fill 80.2 %
+of its region's free LUT sites and the lock client's 99.0 %. The design
+takes 85.7 % of the TRELLIS_COMB sites and 152 DP16KD. Routing took most of
+the run's 146 minutes, about 7,000 s on seed 1, beside the simulation
+checks of the release. The budget script passed on seed 1 with the SRAM
+margins of release 1.1 (0.428 ns and 0.435 ns) and every crossing within its
+bound. `pnr-g-run13-seed1-units.png` colours each tile by unit.
