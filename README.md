@@ -91,14 +91,14 @@ What is met in release 1.2:
 | Sweep engine out of context | 132.43, 129.45 and 121.77 MHz on seeds 1 to 3 against the 120 MHz harness clock (116.2 to 118.2 before the rework) | `make ooc`, `runs/sweep-contexts.md` |
 | Two-context rates | X: contexts 1.15 and 0.91 Gb/s, 1.73 together beside host 2.09 / 2.12; at the latency limits 0.97 and 0.92, 1.73 together. G: 1.07 and 0.87, 1.66 together; at the limits 0.95 and 0.80, 1.48 together. Aimed writes: context 1 at 0.74 (X) and 0.72 (G) | `make tb-ctx2-release`, `runs/release-1.2.md` |
 | Two-context full sweep under the model | `dual_sweep_full` and `g_dual_sweep_full` (two volumes of 1,024 sectors together, colliding host traffic, each link dropped once and each domain reset once) passed, with every host read bit-exact and every sector swept once or superseded | `make tb-ctx2-release` |
-| Two-context cases | the 10 X cases on 00c7f30 in its worktree and all 10 G cases in the release run passed, each checked by the model | `make tb-ctx2`, `make tb-ctx2-g`, `make tb-ctx2-release`, `runs/ctx2-cases.md` |
+| Two-context cases | the 10 X cases and the 2 G cases of CI passed in the `.ci/run` of cbf9a39, and the 8 other G cases in the release run, each checked by the model | `make tb-ctx2`, `make tb-ctx2-g`, `make tb-ctx2-release`, `runs/ctx2-cases.md` |
 | One context | `rate_host_3g6` gives the figures of release 1.1 in both variants (X 4.04 / 4.06, G 3.75 / 3.80); the sweep beside 2.0 Gb/s of host traffic reaches X 1.84 and 1.98 Gb/s at the limits, G 1.72 and 1.62; every one-context rate case met | `make rates`, `runs/release-1.2.md` |
 | Full sweep, one context | `sweep_full` and `g_sweep_full` passed (397 commands, 1,024 media sectors each) | `make sweep-full` |
 | Line coverage | X 97.1 % of 5,135 RTL lines over its 63 CI and release cases, G 98.9 % of the G cipher's 563 lines over its 9 CI cases (limit 90 %) | `make coverage` |
 | Four-state run | 54,801 samples after reset without an unknown control output, in X and in G | `make four-state` |
 | Message model | two contexts sharing the stripe slots, per-volume lock entries in shared buckets, one link loss and one SRAM-domain reset: 19 runs pass within 300 s, and each of six variants without one rule gives its counterexample | `make model`, `runs/murphi.md` |
 | Key slots shared by two volumes | a sweep of volume 0 with volume 1 on the same loaded slots runs as alone; the reference model now accepts a start whose named slot is not loaded, as the RTL and Specification 5.6 do | `sweep_shared_slots*`, `runs/key-slot-sharing.md` |
-| CI | CI_RESULT | `make ci`, `runs/ci-time.md` |
+| CI | `.ci/run` of commit cbf9a39 from a clean clone with an empty HOME passed every check in 25 min 13 s: 59 X, 10 G and 12 two-context cases, each checked by the model with the slot-ownership and progress checks, and all 10 active planted faults caught | `make ci`, `runs/ci-time.md` |
 
 Carried from release 1.1 unchanged: the committed shell placement and region
 table (`runs/shell-placement.md`, `runs/floorplan-regions.png`), the cipher
@@ -257,25 +257,21 @@ probe, a model or by reasoning.
     files over the G CI cases, the shell is counted over the X cases, and no
     two-context case is in the coverage lists. Toggle coverage is not
     measured.
-21. CI time: `.ci/run` of commit 85335d9 from a clean clone with an empty
-    HOME passed every check (all top-level cases of both variants and every
-    planted fault caught, row 11 included) in 48 min 2 s, on a machine that
-    ran the release targets beside it (load average 20 to 42). The figure of
-    about 17.5 min for a quiet 15-core machine (`runs/ci-time.md`) is an
-    estimate from the case CPU times of that and earlier runs, not a
-    measured run. Six long X cases run only in `make tb-release`. A fault
-    case that reaches the runner's wall-time limit still counts as a catch,
-    a caught row reports only its first failing case, and
+21. CI time: `.ci/run` of commit cbf9a39 from a clean clone with an empty
+    HOME passed every check in 25 min 13 s, against the twenty minutes that
+    CI aims at, with the last release checks (G coverage and the four-state
+    runs) beside it for its first quarter hour. Its processes took 275 min
+    of CPU, about 18 min of 15 cores if they packed perfectly, which they do
+    not: the four case runners each start one simulation per core, and the
+    longest case (`dual_sweep_disruptions`) took 685 s of wall time against
+    the 1,200 s limit. The testbench model is built with -O2 (about a fifth
+    less CPU per case), six long X cases run only in `make tb-release`, and
+    eight G two-context cases only in `make tb-ctx2-release`. A fault case
+    that reaches the runner's wall-time limit still counts as a catch, a
+    caught row reports only its first failing case, and
     `tests/fault_leads.txt` must follow the cases when an RTL change moves a
     catch. A change of build flags in `tb/tb.mk` alone does not rebuild an
-    existing testbench. `.ci/run` of commit a4bcded, with the 20
-    two-context cases added to `make ci`, passed all 86 top-level cases and
-    every check in 30 min 1 s from a clean clone on the otherwise idle
-    machine, against the twenty minutes that CI aims at. Its case runners
-    each start one simulation per core, so the longest case took 651 s of
-    wall time for 279 s of CPU, against the 1,200 s limit. The first run of
-    that state (commit 99d112c) failed, because `tb-ci-g` and `tb-ctx2-g`
-    built the G testbench in one folder at once and the compiler crashed.
+    existing testbench.
 22. `.ci/run` installs missing tools through apt, but Debian 13's yosys
     0.52, nextpnr-ecp5 0.7 and iverilog 12.0 are older than the checked
     versions, so an apt-only machine stops at the version check, and SBY

@@ -162,3 +162,28 @@ run of commit 99d112c before it failed after 9 minutes: `tb-ci-g` and
 `build/tb/verilator_g` at once, and the compiler crashed on a file that the
 other build was writing. One target now builds each variant's testbench
 ahead of the targets that share it.
+
+## Release 1.2
+
+`.ci/run` of commit cbf9a39 ran from a clean clone with an empty HOME. G
+line coverage and the four-state runs of the release ran beside it for about
+its first 15 minutes. It passed every check, 59 X, 10 G and 12 two-context
+cases and all 10 active planted faults, in 25 min 13 s:
+
+    ci: all checks passed
+    real	25m13.107s
+    user	275m1.663s
+
+| Runner | Cases | Simulation CPU (s) |
+|---|---|---|
+| `tb-ci` | 59 | 8,011 |
+| `tb-ci-g` | 10 | 2,202 |
+| `tb-ctx2` | 10 | 1,631 |
+| `tb-ctx2-g` | 2 | 547 |
+
+Against the run of commit a4bcded the testbench is compiled with -O2 in place
+of -Os (sweep_basic took 160 s of CPU against 200 s with the same log), and
+eight G two-context cases whose X forms run in CI moved to `make
+tb-ctx2-release`; three new key-slot cases joined. The longest case,
+`dual_sweep_disruptions`, took 685 s of wall time. The run stays above the
+twenty minutes that CI aims at (README known issue 21).
