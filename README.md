@@ -345,5 +345,7 @@ probe, a model or by reasoning.
     three bits of the register bus's write data, between the management
     port's registers and the sweep region) was placed outside the sweep
     region, so the maps check failed the seed before its report and
-    bitstream, although nextpnr's figures met every clock. How the cell left
-    its region constraint was not traced.
+    bitstream, although nextpnr's figures met every clock. `flow/floorplan.py`
+    constrains every cell of a replaced unit to its region, and X99/Y23 lies
+    in none of the sweep region's rectangles, so the static placer left the
+    constraint for this cell. Why was not traced.
