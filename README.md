@@ -53,9 +53,9 @@ redone when the content of its inputs changes.
 | `make flow-locked` | `VARIANT` on `SEEDS` with every shell and glue cell on its committed site (`constraints/shell_placement.tbl`), stopping before placement on any cell that differs |
 | `make flow-replaced REPLACE=sweep` | the same with the named shell units placed again inside their regions of `flow/regions.tbl` |
 | `make flow-regions` | the committed region table compared with the one drawn from the committed placement |
-| `make release` | `release-flow` (X and G on seeds 1 to 4 with the sweep engine placed again inside its region and every other shell cell on its committed site, bitstreams, the seed report and the budget script of each variant, the region check) and `release-checks` (below, for both variants, with `tb-release` and `tb-ctx2-release`) |
+| `make release` | `release-flow` (X and G on seeds 1 to 4 with the sweep engine and the lock client placed again inside their regions and every other shell cell on its committed site, bitstreams, the seed report and the budget script of each variant, the region check) and `release-checks` (below, for both variants, with `tb-release` and `tb-ctx2-release`) |
 | `make tb-release` | the long X cases kept out of CI (`tests/release_cases.txt`) |
-| `make tb-ctx2-release` | the two-context whole-volume sweep and rate cases of the variant |
+| `make tb-ctx2-release` | the two-context whole-volume sweep and rate cases of the variant, and for G the two-context cases kept out of CI |
 | `make rates` | the full-length rate cases, checked by the model and for their sector rates (`VARIANT=g` for G, `RATE_JOBS` at once) |
 | `make sweep-full` | the whole-volume sweep case with colliding host traffic, link drops and a reset of every domain |
 | `make coverage` | every CI and release-list case of the variant on a line-coverage build, failing below 90 % of the RTL's lines |
