@@ -66,8 +66,12 @@ NETLIST_FLOW    := $(NETLIST_OUT)/flow
 NETLIST_SIM     := $(NETLIST_OUT)/sim
 NETLIST_TIMEOUT := 1800
 
+# The netlist's evaluation code is compiled with -O1 and its start-up code
+# with -O0: at Verilator's -Os three of the four fast-path files of X were
+# still compiling after 70 minutes, and at -O1 the G build took 11 minutes.
 NETLIST_VERILATOR := verilator --binary -j 4 --timing --timescale 1ns/1ps \
-                     -Wno-fatal -Wno-ZERODLY -Wno-WIDTH -Wno-PINMISSING --unroll-count 32 -DNETLIST_SIM
+                     -Wno-fatal -Wno-ZERODLY -Wno-WIDTH -Wno-PINMISSING --unroll-count 32 \
+                     -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 -DNETLIST_SIM
 
 # Inside that call flow.mk owns the rule for top.json.
 ifneq ($(FLOW_DIR),$(NETLIST_FLOW))
