@@ -75,8 +75,9 @@ are placed again inside their regions, and every other shell and glue cell
 keeps its site of the shell placement committed in commit 83d5428
 (`constraints/shell_placement.tbl`). The release targets ran from clean
 clones (`runs/release-1.2.md`): place and route from commit 633df49, the
-simulation checks from db323ec and the four-state runs from cbf9a39, whose
-RTL is the same for every tool but Icarus. Every figure below names the run
+simulation checks from db323ec, the four-state runs from cbf9a39 and the
+netlist smoke tests from 4b9fe2b and 9820dc1, whose RTL is the same for
+every tool but Icarus. Every figure below names the run
 that made it.
 
 What is met in release 1.2:
@@ -96,6 +97,7 @@ What is met in release 1.2:
 | Full sweep, one context | `sweep_full` and `g_sweep_full` passed (397 commands, 1,024 media sectors each) | `make sweep-full` |
 | Line coverage | X 97.1 % of 5,135 RTL lines over its 63 CI and release cases, G 98.9 % of the G cipher's 563 lines over its 9 CI cases (limit 90 %) | `make coverage` |
 | Four-state run | 54,801 samples after reset without an unknown control output, in X and in G | `make four-state` |
+| Netlist smoke test | `host_rw_sizes` and `g_host_rw_sizes` pass on the synthesized netlists of X and G, and the DP16KD model check passes in both | `make netlist-smoke`, `runs/release-1.2.md` |
 | Message model | two contexts sharing the stripe slots, per-volume lock entries in shared buckets, one link loss and one SRAM-domain reset: 19 runs pass within 300 s, and each of six variants without one rule gives its counterexample | `make model`, `runs/murphi.md` |
 | Key slots shared by two volumes | a sweep of volume 0 with volume 1 on the same loaded slots runs as alone; the reference model now accepts a start whose named slot is not loaded, as the RTL and Specification 5.6 do | `sweep_shared_slots*`, `runs/key-slot-sharing.md` |
 | CI | `.ci/run` of commit cbf9a39 from a clean clone with an empty HOME passed every check in 25 min 13 s: 59 X, 10 G and 12 two-context cases, each checked by the model with the slot-ownership and progress checks, and all 10 active planted faults caught | `make ci`, `runs/ci-time.md` |
@@ -112,8 +114,7 @@ and the scheduler model (`runs/murphi.md`).
 
 What is open is in the known issues below, among them the thin SRAM margins
 (1), the G cipher region's fill and its routing time (2, 3), the liveness
-runs of the scheduler model (9), the netlist smoke test without a figure
-(20), the CI time (21), the lock client placed again rather than kept (24),
+runs of the scheduler model (9), the CI time (21), the lock client placed again rather than kept (24),
 the sweep unit's thin size margin (26) and G seed 3 (30).
 
 ## Known issues
@@ -248,11 +249,9 @@ probe, a model or by reasoning.
     counterexample is reached only through a clear cut by an SRAM reset.
 20. The netlist smoke test cannot apply a single domain reset, because
     synthesis merges the domain resets into the board reset, and it runs
-    zero-delay and two-state. Release 1.2 has no netlist smoke result: a
-    trial build of the X netlist simulator with the loop limit was still
-    compiling three of its four fast-path C++ files after 70 minutes at
-    `-Os` and was stopped (the X netlist's host_rw_sizes passed in release
-    1.0, and the DP16KD model check passed in release 1.1). The four-state
+    zero-delay and two-state, and only one case runs on each netlist. Its
+    simulator is built at -O1, because the -Os build had not finished after
+    70 minutes and the -O0 build ran past the case's time-out. The four-state
     run covers 60 us of one case. G line coverage counts the G cipher's
     files over the G CI cases, the shell is counted over the X cases, and no
     two-context case is in the coverage lists. Toggle coverage is not

@@ -18,6 +18,7 @@ empty HOME, beside one another on one 15-core machine (load average 15 to
 | place and route | 633df49 | `make -k -j8 release-flow` |
 | simulation checks | db323ec | `make tb-build-x tb-build-g`, then `make -k TB_JOBS=<n> <target>` for each release check, several at once |
 | four-state runs | cbf9a39 | `make -k four-state-x four-state-g` |
+| netlist smoke test | 4b9fe2b (G), 9820dc1 (X) | `make -k VARIANT=<v> netlist-smoke` |
 
 The RTL of the three commits is the same for every tool but Icarus, which
 the first four-state attempt stopped on (below). The checks ran target by
@@ -120,7 +121,8 @@ stripes and only context 1's share is measured.
 | `make coverage` (X) | 97.1 % of 5,135 RTL lines over 63 cases (limit 90 %), sweep engine 98.4 %, lock client 99.0 % |
 | `make coverage` (G) | 98.9 % of the G cipher's 563 lines over 9 cases (limit 90 %) |
 | `make four-state` (X and G) | PASS in both, 54,801 samples after reset without an unknown control output (clone of cbf9a39) |
-| `make netlist-smoke` (X and G) | not run, see below |
+| `make netlist-smoke` (X) | DP16KD model check PASS (199,999 compares, no mismatch), `host_rw_sizes` PASS on the X netlist (24 commands, 40 media sectors, 533 s of CPU), clone of 9820dc1 |
+| `make netlist-smoke` (G) | DP16KD model check PASS, `g_host_rw_sizes` PASS on the G netlist (685 s), clone of 4b9fe2b with the build flags of 9820dc1 given on the command line |
 
 The coverage cases are the CI and release lists of the variant, so the
 two-context cases are not among them.
@@ -131,7 +133,9 @@ No case is a listed miss. The first four-state attempt (clone of db323ec)
 stopped in Icarus elaboration on `end_copy` and `volume_copy`, used in the
 sweep engine before their declaration; commit cbf9a39 declares them ahead
 for Icarus only, and the four-state runs above come from its clone. The
-netlist smoke test did not run: a trial build of the X netlist simulator
-with the loop limit was still compiling three of its four fast-path C++
-files after 70 minutes at `-Os` on the loaded machine, and it was stopped
-(README known issue 20). `make release` did not run as one command.
+netlist simulator did not build at Verilator's `-Os` in time: a trial build
+of X with the loop limit was still compiling three of its four fast-path C++
+files after 70 minutes and was stopped. Built at `-O0`, X took 464 s to
+build but `host_rw_sizes` ran into the 1,800 s time-out. At `-O1` with the
+start-up code at `-O0` (commit 9820dc1) G built in 674 s and X in 555 s, and
+both smoke cases passed. `make release` did not run as one command.
