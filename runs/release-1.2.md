@@ -20,7 +20,7 @@ empty HOME, beside one another on one 15-core machine (load average 15 to
 | four-state runs | cbf9a39 | `make -k four-state-x four-state-g` |
 | netlist smoke test | 4b9fe2b (G), 9820dc1 (X) | `make -k VARIANT=<v> netlist-smoke` |
 
-The RTL of the three commits is the same for every tool but Icarus, which
+The RTL of these commits is the same for every tool but Icarus, which
 the first four-state attempt stopped on (below). The checks ran target by
 target, not as one `make release`, so that the long single-thread cases
 started first beside the place-and-route runs.
