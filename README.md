@@ -259,7 +259,8 @@ probe, a model or by reasoning.
 21. CI time: `.ci/run` of commit cbf9a39 from a clean clone with an empty
     HOME passed every check in 25 min 13 s, against the twenty minutes that
     CI aims at, with the last release checks (G coverage and the four-state
-    runs) beside it for its first quarter hour. Its processes took 275 min
+    runs) beside it for its first quarter hour, and in 25 min 18 s again
+    for commit 3c5bd82 on the otherwise idle machine. Its processes took 275 min
     of CPU, about 18 min of 15 cores if they packed perfectly, which they do
     not: the four case runners each start one simulation per core, and the
     longest case (`dual_sweep_disruptions`) took 685 s of wall time against

@@ -187,3 +187,10 @@ eight G two-context cases whose X forms run in CI moved to `make
 tb-ctx2-release`; three new key-slot cases joined. The longest case,
 `dual_sweep_disruptions`, took 685 s of wall time. The run stays above the
 twenty minutes that CI aims at (README known issue 21).
+
+`.ci/run` of commit 3c5bd82, whose changes against cbf9a39 are documents and
+the netlist simulator's build flags outside CI, ran again from a clean clone
+with an empty HOME on the otherwise idle machine and passed every check in
+25 min 18 s (`tb-ci` 8,886 s, `tb-ci-g` 2,537 s, `tb-ctx2` 1,859 s,
+`tb-ctx2-g` 598 s of simulation CPU), so the checks beside the first run did
+not set its length.
