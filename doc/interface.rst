@@ -252,7 +252,7 @@ are given below. Field w3 is zero in all messages.
      - count-1
      - 0
      - first LBA
-     - {volume, 16'h0}
+     - {volume, grant number}
    * - COMPLETION
      - 8'h12, tag
      - failing index, 0 on OK
@@ -264,7 +264,7 @@ are given below. Field w3 is zero in all messages.
      - sector index
      - 0
      - LBA of the sector
-     - {volume, 16'h0}
+     - {volume, grant number}
    * - READ_DATA header
      - 8'h22, tag
      - sector index
@@ -284,10 +284,17 @@ in any order. The engine sends the COMPLETION when each sector has been
 stored or has failed. A data frame is 4 header words, 1,024 data words and 16
 zero words, in 36 blocks with start of frame on the first and end of frame on
 the last. Data word i holds sector bytes 4i to 4i+3, byte 4i in bits 31:24.
-The engine identifies a WRITE_DATA frame by tag and index only.
+The engine identifies a WRITE_DATA frame by tag, index and grant number.
+Each WRITE_GRANT carries a new grant number in w2[15:0], and every
+WRITE_DATA frame of that grant must echo it. The number increments by one,
+modulo 65,536, with each WRITE_GRANT, and is 1 for the first grant after a
+core reset.
 
 The host must keep tags unique among its commands in flight. Completions of
-different commands come in any order, and the engine has no command timeout.
+different commands come in any order. The engine gives a granted write
+HOST_WRITE_LIMIT (1 ms by default) from its WRITE_GRANT to the end of its
+last WRITE_DATA frame, and a read HOST_READ_LIMIT for its READ_DATA blocks
+(section 6.5).
 The host may send WRITE_DATA as soon as it has received the WRITE_GRANT, and
 may use a tag again as soon as it has received its COMPLETION.
 The status codes are those of the Specification, section 3.2.
@@ -307,6 +314,9 @@ else.
      - Engine reaction
    * - WRITE_DATA for a tag without an open grant (data before grant)
      - frame discarded and counted
+   * - WRITE_DATA whose grant number is not that of its tag's last
+       WRITE_GRANT
+     - frame discarded at its header and counted
    * - WRITE_DATA for an index already received, or above count-1
      - frame discarded and counted
    * - WRITE_DATA frame not 36 blocks long, or whose words do not fill a
@@ -387,10 +397,12 @@ as soon as it has received the READ_REQ or READ_GRANT, with no turnaround.
 
 A sweep request uses id 64 + 2e + n, where n is the stripe slot and e a bit
 that the engine inverts after a read of the slot has timed out. A granted
-sweep sector whose frame has not ended 500 us after its READ_GRANT, counting
-only open-session time, is requested again under the other id (Specification,
-section 5.6). A frame for the timed-out grant that arrives later is
-discarded and counted in counter 11.
+sweep sector whose frame has not ended SWEEP_READ_LIMIT (500 us by default)
+after its READ_GRANT, counting only open-session time, is requested again
+under the other id (Specification, section 5.6). A frame for the timed-out
+grant that arrives later is discarded and counted in counter 11, and so is a
+sweep frame whose LBA or volume is not that of the sector its id and index
+name.
 
 3.3 Writes
 ----------
@@ -731,6 +743,117 @@ loads {HIGH, LOW} for the selected slot, and a counter load also marks the
 counter valid. A core reset makes every counter not valid, every limit zero
 and both holding registers zero, so a LOW write with no HIGH write since the
 reset loads a value below 2^32.
+
+6.5 Wait limits
+---------------
+
+Each wait of the engine on a peer has a limit register and a count
+(Specification, section 5.10). The scheduler holds those of host commands
+and the sweep engine those of sweep requests, in the registers below. A
+limit is in microseconds, and zero turns its wait's limit off. Each count
+field holds 16 bits, wraps modulo 65,536 and is cleared by a core, board or
+power reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 16 36
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Content
+   * - 0x140
+     - HOST_WRITE_LIMIT
+     - RW
+     - 1,000
+     - [15:0] WRITE_GRANT to the end of the last WRITE_DATA frame
+   * - 0x144
+     - HOST_READ_LIMIT
+     - RW
+     - 1,000
+     - [15:0] READ_DATA send to its first block, and between its blocks
+   * - 0x148
+     - MEDIA_READ_LIMIT
+     - RW
+     - 10,000
+     - [15:0] host READ_REQ to READ_READY
+   * - 0x14C
+     - MEDIA_WRITE_LIMIT
+     - RW
+     - 10,000
+     - [15:0] end of a host MEDIA_WRITE frame to its WRITE_ACK
+   * - 0x150
+     - HOST_TIMEOUTS
+     - RO
+     - 0
+     - [15:0] host writes timed out, [31:16] host reads timed out
+   * - 0x154
+     - MEDIA_TIMEOUTS
+     - RO
+     - 0
+     - [15:0] host READ_REQs and [31:16] host media writes that restarted
+       the session
+   * - 0x240
+     - SWEEP_READ_LIMIT
+     - RW
+     - 500
+     - [15:0] READ_GRANT to the result of a granted sweep read
+   * - 0x244
+     - SWEEP_MEDIA_LIMIT
+     - RW
+     - 10,000
+     - [15:0] sweep READ_REQ to READ_READY, and end of a sweep MEDIA_WRITE
+       frame to its WRITE_ACK
+   * - 0x248
+     - SWEEP_TIMEOUTS
+     - RO
+     - 0
+     - [15:0] granted sweep reads timed out, [31:16] sweep requests that
+       restarted the session
+
+The outcomes are given below. A media session restart closes the session
+while the media link stays up, with the outcomes of a media link loss
+(Specification, section 5.8), and opens a new one with the
+next epoch. In every case the limit, once past, is counted once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Wait past its limit
+     - Outcome
+   * - Granted write, data not all received
+     - COMPLETION TIMEOUT with the lowest sector index whose data has not
+       been stored, after the WRITE_ACKs of its sectors that had data.
+       Sectors without data are never written. A frame being received is
+       discarded. Its late frames are dropped by their grant number.
+   * - Read before its first READ_DATA block
+     - COMPLETION TIMEOUT, field a zero, no data
+   * - Read after its first READ_DATA block
+     - its frames and then its COMPLETION go when the host gives credit
+       again, and it no longer holds the sweep or the media session
+   * - Host READ_REQ without READ_READY, host media write without WRITE_ACK
+     - media session restart. The command completes LINK_LOST.
+   * - Sweep READ_REQ without READ_READY, sweep write without WRITE_ACK
+     - media session restart. The stripe keeps its lock, and its sectors
+       without WRITE_ACK are read and written again after SESSION_READY.
+   * - Granted sweep read without its frame
+     - read again under the other id, and a second time-out fails the sweep
+       (section 3.2)
+   * - Any wait of a command that a media link loss or restart has marked
+       lost
+     - the command completes LINK_LOST, whichever event ends it
+   * - A wait that meets a host link loss
+     - the command is abandoned without a completion (Specification,
+       section 5.8)
+   * - A wait that meets a core reset or a reset of the domain of either
+       link
+     - the core reset clears every wait, and a link domain reset acts as
+       that link's loss
+   * - Sweep waits of a halted context, or of either context at once
+     - each is timed on its own, and one restart serves all waits that are
+       past their limit
 
 7 Outcomes where requests meet
 ==============================

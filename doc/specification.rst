@@ -1211,8 +1211,9 @@ READ_DATA frames in index order and then the COMPLETION, in a block with a
 higher sequence number than the command's last READ_DATA block. When any
 sector fails, the engine sends only the COMPLETION.
 
-Completions of different commands come in any order. The engine has no
-command timeout.
+Completions of different commands come in any order. A command that waits
+on the host or the bridge for longer than its limit ends as section 5.10
+gives.
 
 3.2 Completion status
 ---------------------
@@ -1256,6 +1257,10 @@ that sector. For OK, a is zero.
    * - 7
      - INVALID
      - bad volume, range past the volume's size, tag in use, count above 8
+   * - 8
+     - TIMEOUT
+     - a write's data or a read's credit did not come within its limit
+       (section 5.10)
 
 A read sector is checked in this order, and the first failing check gives its
 status: MEDIA_READ status, all-zero metadata (UNWRITTEN), metadata CRC,
@@ -1892,13 +1897,14 @@ another status for an aborted frame is counted as a media protocol error
 WRITE_ACKs of the old session are dropped by their epoch, and the recovery
 below reads it again.
 
-Each granted sweep read has a time limit of 500 us. Its timer starts at the
+Each granted sweep read has a time limit, SWEEP_READ_LIMIT, of 500 us by
+default (section 5.10). Its timer starts at the
 READ_GRANT that grants the sector and counts only while the media session is
 open, in whole microseconds of the core clock. It stops when the media
 transport reports the read's result, which follows the end of the sector's
 MEDIA_READ frame. A read whose result has not come when the timer has
 counted 500 us is timed out, between 500 and 502 us of open session after
-its grant. A timed-out read is handled as follows.
+its grant at the default. A timed-out read is handled as follows.
 
 1. The sector returns to the wanted state and its stripe slot's read epoch
    bit e is inverted for the slot's next READ_REQ.
@@ -1928,7 +1934,8 @@ The time limit also applies while a halt or failure waits for the sweep's
 reads, so such a wait ends even when a frame never comes. A time-out during
 that wait returns the sector to the wanted state without a new read, and a
 second time-out of the sector fails the sweep. A READ_REQ that gets no
-READ_READY has no time limit.
+READ_READY, and a sweep write without WRITE_ACK, restart the media session at
+SWEEP_MEDIA_LIMIT (section 5.10).
 
 SWEEP_CONTROL halt stops the sending of the context's sweep writes. Its sweep
 reads already requested are granted and their data is discarded, so the bridge
@@ -2204,19 +2211,15 @@ is set by the lost commands, as listed below.
    * - Write with sectors issued
      - once each issued sector's frame has ended or been cut at the lane
    * - Granted write waiting for WRITE_DATA
-     - after its last WRITE_DATA frame, or at once when the host link drops
+     - after its last WRITE_DATA frame, at HOST_WRITE_LIMIT, or at once when
+       the host link drops
    * - Read whose READ_DATA waits or is being sent
      - when the host transport reports the send ended or dropped
 
-The last two wait on the host, and nothing in the engine bounds them. A host
-that keeps its link up but never sends the data of a granted write, or never
-gives the host link class 1 credits for read data, keeps the media session
-closed. Every later host command then waits at intake and the sweep stops.
-The host link goes down only on bad sync bytes, a stopped RX activity flop
-or a reset (section 2.2), so only the host ends such a stall, by sending the
-data or by dropping the link. The host must therefore send the data of every
-grant it holds, and its own recovery for an unresponsive write path is to
-take the host link down.
+The last two wait on the host, and their limits bound them (section 5.10).
+A granted write whose data does not come completes at HOST_WRITE_LIMIT, and
+a read whose credit does not come completes at HOST_READ_LIMIT or, once its
+first block has gone, stops holding the session closed at that limit.
 
 A command that arrives while no session is open, after a link loss or a core
 reset, passes its validity checks and then waits, ahead of every later
@@ -2390,6 +2393,139 @@ Where the order is free, either order may be seen.
    * - Slot lending
      - the sweep pool is lent only while neither context runs. It shuts
        when either starts and opens when both have stopped.
+
+5.10 Waits on peers
+-------------------
+
+Every wait of the engine on the host or the bridge has a time limit, so a
+peer that keeps its link up but stops cannot stall the other link or the
+sweep for longer than that limit and one session restart. Each limit is
+held in a register of the unit that owns the wait, in whole microseconds of
+the core clock (90 cycles). A wait is timed out between its limit and 4 us
+after it, and a limit of zero turns its wait's limit off. Waits on the bridge
+count only while the media session is open, as the granted sweep read does
+(section 5.6), and waits on the host count at all times. The waits are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 20 28
+
+   * - Wait
+     - Timed from and to
+     - Limit register, default
+     - At the limit
+   * - Host write data
+     - WRITE_GRANT being built, to the end of the command's last WRITE_DATA
+       frame
+     - HOST_WRITE_LIMIT, 1,000 us
+     - the write completes TIMEOUT
+   * - Host read credit, before the first block
+     - READ_DATA send taken by the host transport, to its first block
+       passed to the link
+     - HOST_READ_LIMIT, 1,000 us
+     - the send is dropped and the read completes TIMEOUT
+   * - Host read credit, after the first block
+     - each block passed to the link, to the next block of the same read
+     - HOST_READ_LIMIT
+     - the read leaves the drain sets and the session gate
+   * - Host READ_REQ
+     - READ_REQ built, to its READ_READY
+     - MEDIA_READ_LIMIT, 10,000 us
+     - media session restart
+   * - Host media write
+     - end of the sector's MEDIA_WRITE frame, to its WRITE_ACK
+     - MEDIA_WRITE_LIMIT, 10,000 us
+     - media session restart
+   * - Sweep READ_REQ
+     - READ_REQ built, to its READ_READY
+     - SWEEP_MEDIA_LIMIT, 10,000 us
+     - media session restart
+   * - Sweep media write
+     - end of the sector's MEDIA_WRITE frame, to its WRITE_ACK
+     - SWEEP_MEDIA_LIMIT
+     - media session restart
+   * - Granted sweep read
+     - READ_GRANT, to the read's result
+     - SWEEP_READ_LIMIT, 500 us
+     - read again, then the sweep fails (section 5.6)
+
+The defaults lie well above the longest wait that the assumed latencies
+allow. A granted write's data needs at most 18 sector frames of the host
+link ahead of it, one per host slot, which take 18 x 7.7 = 139 us at
+4.27 Gb/s, and a read's frames wait behind the same number, so both host
+limits are about seven times that wait. The bridge answers a READ_REQ within
+80 us and a WRITE_ACK within 50 us of the frame (section 8.6), and may hold
+up to 36 requests, 32 host commands and 4 sweep reads. Served one at a time
+they need 36 x 80 = 2.9 ms, a third of the media limits.
+
+A host write that times out completes with status TIMEOUT and, as field a,
+its lowest sector index whose data has not been stored, unless a lower index
+failed for another reason. Sectors whose WRITE_DATA frames had arrived are
+written as usual, and the COMPLETION waits for their WRITE_ACKs. Sectors
+without data are never written to the media. The command's remaining slots,
+its drain-set places and its place in the overlap order are freed at the
+limit. A WRITE_DATA frame that is being received at the limit is discarded.
+Its slot stays reserved until that frame ends or the next WRITE_DATA header
+arrives, because the frame's words still reach the slot. The grant number
+in WRITE_GRANT word 2, which every WRITE_DATA header echoes, makes a late
+frame of the timed-out grant harmless after the host has used the tag
+again. A frame whose number is not that of its tag's last WRITE_GRANT is
+dropped at its header and counted as a host protocol error (counter 10).
+The number increments by one, modulo 65,536, with each WRITE_GRANT sent, and
+is 1 for the first grant after a core reset.
+
+A read whose READ_DATA send has passed no block to the link when
+HOST_READ_LIMIT runs out is dropped by the host transport. Its slots are freed
+and it completes TIMEOUT with field a zero, without data. Once the first
+block has gone, the read's slots are kept until all its frames have passed to
+the link, so no other sector's data can enter a frame that the host has
+started to receive. The link endpoint has no way to take its link down, so a
+read whose credit stops after its first block is not cut. At the limit it
+leaves the sweep's drain sets and no longer holds the media session closed,
+because all its media accesses have ended. Its frames and then its
+COMPLETION go out when the host gives credit again, or the host link loss
+rules end it. A completion is never sent ahead of its read's data.
+
+A media session restart closes the session as a media link loss does while
+the link stays up. Every host command in the in-flight table completes
+LINK_LOST as in section 5.8, the sweep contexts stop with their locks, and
+the scheduler opens the next session with a new epoch once the lost commands
+have left the table. The request that timed out, and every other request
+that the bridge may still hold, keeps its lock and its sweep place until
+SESSION_READY, which the bridge sends only after it has finished or cancelled
+every earlier write and dropped every earlier read (section 2.7). A late
+store therefore lands before any later host write of its sector is sent, and
+a late READ_READY or frame of the old epoch is dropped. Frames that the
+engine is sending at the restart run to their end with the old epoch, and
+the bridge discards them. Only one restart runs at a time. The media waits
+do not count while the session is closed, so a restart does not time out
+the requests of the restart before it.
+
+A late sweep MEDIA_READ frame is taken only when its header's LBA and volume
+are those of the sector that its id and index name, so it can never fill a
+slot of another stripe. Another frame is dropped at its header and counted
+in counter 11, as a frame for an ungranted sector is.
+
+In variant G a write that times out or is aborted never makes a counter
+value usable twice. A sector takes its counter value when the lane encrypts
+it, and a sector without data never reaches the lane, so it takes none. A
+sector that was encrypted and then aborted, or whose frame was cut, has used
+its value, and the next write of the slot takes the next one.
+
+The units exchange two internal messages on their existing ports, which
+never reach a link. The sweep engine asks for a session restart with a
+message of opcode 8'h7F on its message port, which the scheduler takes and
+acts on only while the session is open. The scheduler gives the host
+transport the read limit with a host message of opcode 8'h7E, w1 holding the
+limit, after every core reset and every write of HOST_READ_LIMIT. The host
+transport reports a send dropped at its limit as a sent event with index 1,
+and a read that passed its limit after its first block with index 2, each
+with both the last and dropped flags set. A send cut by a host link loss is
+reported with index 0, as before.
+
+The counts of the waits are 16-bit fields of registers in the same windows,
+cleared by a core reset and wrapping modulo 65,536 (interface, section 6.5).
 
 6 Clocks and resets
 ===================
@@ -2856,6 +2992,11 @@ given below.
      - VOLUME_WATERMARK
      - RW
      - LBA below which the new key applies
+   * - 0x140 to 0x154
+     - host wait limits and counts
+     - RW, RO
+     - HOST_WRITE_LIMIT to MEDIA_TIMEOUTS (section 5.10 and interface,
+       section 6.5)
    * - 0x200
      - SWEEP_VOLUME
      - RW
@@ -2883,6 +3024,11 @@ given below.
      - as above
      - the registers of context 1, each 0x20 above that of context 0. With
        one context they read zero and ignore writes.
+   * - 0x240 to 0x248
+     - sweep wait limits and counts
+     - RW, RO
+     - SWEEP_READ_LIMIT, SWEEP_MEDIA_LIMIT and SWEEP_TIMEOUTS, shared by both
+       contexts
    * - 0x300 to 0x32C
      - COUNTER_LOW[0..11]
      - RO
