@@ -47,7 +47,7 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--variant", default="x")
     parser.add_argument("--cases", required=True)
-    parser.add_argument("--misses", required=True)
+    parser.add_argument("--misses", required=True, help="files listing the known misses, space separated")
     parser.add_argument("--out", required=True)
     parser.add_argument("--rtl", required=True, help="RTL sources of the build, space separated")
     parser.add_argument("--jobs", type=int, default=4)
@@ -61,10 +61,16 @@ def main():
         sys.exit("coverage: verilator_coverage not found")
     if not os.access(arguments.binary, os.X_OK):
         sys.exit("coverage: testbench binary %s missing" % arguments.binary)
-    cases = run_cases.read_list(arguments.cases)
-    misses = set(run_cases.read_list(arguments.misses))
+    cases = run_cases.read_entries(arguments.cases)
+    misses = set()
+    for path in arguments.misses.split():
+        misses |= set(run_cases.read_list(path))
     if not cases:
         sys.exit("coverage: no cases listed in %s" % arguments.cases)
+    names = [name for name, _ in cases]
+    repeated = sorted(set(name for name in names if names.count(name) > 1))
+    if repeated:
+        sys.exit("coverage: cases listed twice: %s" % " ".join(repeated))
     sources = [os.path.normpath(name) for name in arguments.rtl.split()]
     if not sources:
         sys.exit("coverage: no RTL sources given")
@@ -75,9 +81,10 @@ def main():
     for stale in glob.glob(os.path.join(case_dir, "*.dat")):
         os.remove(stale)
 
-    def run_one(name):
+    def run_one(entry):
+        name, own = entry
         data = os.path.abspath(os.path.join(case_dir, name + ".dat"))
-        plusargs = arguments.plusargs + ["+verilator+coverage+file+" + data]
+        plusargs = arguments.plusargs + own + ["+verilator+coverage+file+" + data]
         return run_cases.run_case(os.path.abspath(arguments.binary), name, arguments.variant,
                                   case_dir, arguments.timeout, plusargs) + (data,)
 

@@ -25,13 +25,18 @@ tb-release: $(RELEASE_CASES) $(TB_OUT)/verilator_$(VARIANT)/tb_top
 # ----------------------------------------------------------------------------
 # Only the RTL is instrumented. Loops of more than 32 passes stay loops, as
 # in the testbench build (tb/tb.mk). coverage_main.cpp writes the coverage of a
-# case that ends in $fatal too, so a listed miss still counts. The X cases
-# are measured on the shell and the X cipher, and the G cases on the G
-# cipher, so every RTL file of both variants has its figure.
+# case that ends in $fatal too, so a listed miss still counts. Each variant is
+# measured on its whole RTL, the shell and its own cipher, over its CI,
+# release and two-context lists. The whole-volume sweeps and the rate cases
+# run for tens of milliseconds and are left out, because their traffic is
+# that of the shorter cases.
 COVERAGE_OUT   := build/coverage/$(VARIANT)
-COVERAGE_LISTS := tests/ci_cases$(LIST_SUFFIX).txt $(wildcard $(RELEASE_CASES))
+COVERAGE_LISTS := tests/ci_cases$(LIST_SUFFIX).txt $(wildcard $(RELEASE_CASES)) \
+                  tests/ctx2_cases$(LIST_SUFFIX).txt tests/ctx2_release_cases$(LIST_SUFFIX).txt
+COVERAGE_SKIP  := _sweep_full$$|_rate_
 COVERAGE_CASES := $(COVERAGE_OUT)/cases.txt
-COVERAGE_RTL   := $(if $(filter g,$(VARIANT)),$(filter rtl/cipher_gcm/%,$(TB_RTL)),$(TB_RTL))
+COVERAGE_MISSES = tests/known_misses$(LIST_SUFFIX).txt tests/known_misses_ctx2$(LIST_SUFFIX).txt
+COVERAGE_RTL   := $(TB_RTL)
 COVERAGE_VERILATOR := verilator --cc --exe --build -j $(COVERAGE_JOBS) --timing --timescale 1ns/1ps \
                       -Wno-fatal -Wno-ZERODLY -Wno-WIDTH --unroll-count 32 -MAKEFLAGS OPT_FAST=-O2 \
                       --coverage-line $(TB_DEFINES)
@@ -47,11 +52,11 @@ coverage-build: $(COVERAGE_OUT)/obj/tb_top
 # Cases of the CI and release lists together
 $(COVERAGE_CASES): $(COVERAGE_LISTS)
 	mkdir -p $(@D)
-	cat $^ > $@
+	cat $^ | sed -e 's/#.*//' | awk 'NF && $$1 !~ /$(COVERAGE_SKIP)/' > $@
 
 coverage: $(COVERAGE_OUT)/obj/tb_top $(COVERAGE_CASES)
 	$(PYTHON) scripts/line_coverage.py --binary $< --variant $(VARIANT) --jobs $(COVERAGE_JOBS) \
-	    --cases $(COVERAGE_CASES) --misses tests/known_misses$(LIST_SUFFIX).txt --out $(COVERAGE_OUT) \
+	    --cases $(COVERAGE_CASES) --misses "$(COVERAGE_MISSES)" --out $(COVERAGE_OUT) \
 	    --limit $(COVERAGE_LIMIT) --rtl "$(COVERAGE_RTL)" +timeout_ns=9000000
 
 # ----------------------------------------------------------------------------
