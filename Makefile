@@ -10,6 +10,11 @@ VARIANT ?= x
 JOBS    ?= 4
 TB_JOBS ?= $(shell nproc 2>/dev/null || echo 4)
 
+# Case runs start warm: the SRAM model holds a cleared lock table and the
+# client skips its 1.75 ms clear after the power-up reset (tb/README.rst).
+# A list line with +cold_start runs that case from the power-up state.
+CASE_START ?= +warm_start
+
 include flow/flow.mk
 include tb/tb.mk
 include tests/unit/unit.mk
@@ -67,7 +72,7 @@ lint:
 tb-ci: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(TB_JOBS) --timeout 1200 \
 	    --cases tests/ci_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/ci_$(VARIANT) \
-	    +timeout_ns=9000000
+	    +timeout_ns=9000000 $(CASE_START)
 
 # Variant G has its own testbench build, made by a second make run. One
 # target makes it before every target that shares it, because two sub-makes
@@ -80,7 +85,7 @@ tb-build-x tb-build-g:
 tb-ci-g: tb-build-g
 	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_g/tb_top --variant g --jobs $(TB_JOBS) --timeout 1200 \
 	    --cases tests/ci_cases_g.txt --misses tests/known_misses_g.txt --out $(TB_OUT)/ci_g \
-	    +timeout_ns=9000000
+	    +timeout_ns=9000000 $(CASE_START)
 
 # Two-context cases
 .PHONY: tb-ctx2 tb-ctx2-g
@@ -88,12 +93,12 @@ tb-ci-g: tb-build-g
 tb-ctx2: $(TB_OUT)/verilator_x/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $< --variant x --jobs $(TB_JOBS) --timeout 1200 \
 	    --cases tests/ctx2_cases.txt --misses tests/known_misses_ctx2.txt --out $(TB_OUT)/ctx2_x \
-	    +timeout_ns=9000000
+	    +timeout_ns=9000000 $(CASE_START)
 
 tb-ctx2-g: tb-build-g
 	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_g/tb_top --variant g --jobs $(TB_JOBS) --timeout 1200 \
 	    --cases tests/ctx2_cases_g.txt --misses tests/known_misses_ctx2_g.txt --out $(TB_OUT)/ctx2_g \
-	    +timeout_ns=9000000
+	    +timeout_ns=9000000 $(CASE_START)
 
 # Whole-volume sweep and rate cases of two contexts, about 35 ms of simulated
 # time for the sweep, so outside CI
@@ -106,7 +111,7 @@ CTX2_RATE_CASES    = $(filter %rate_mixed %rate_mixed_limits %rate_aimed,$(CTX2_
 tb-ctx2-release: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(TB_JOBS) --timeout 7200 \
 	    --cases $(CTX2_RELEASE_LIST) --misses tests/known_misses_ctx2$(if $(filter g,$(VARIANT)),_g).txt \
-	    --out $(TB_OUT)/ctx2_release_$(VARIANT) +timeout_ns=60000000
+	    --out $(TB_OUT)/ctx2_release_$(VARIANT) +timeout_ns=60000000 $(CASE_START)
 	status=0; for case in $(CTX2_RATE_CASES); do \
 	    $(PYTHON) scripts/rate_check.py $$case $(TB_OUT)/ctx2_release_$(VARIANT)/$$case.log || status=1; \
 	done; exit $$status
@@ -124,7 +129,7 @@ tb-fault-cases: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(FAULT_CASE_JOBS) --timeout 1200 \
 	    --stop-at-failure --first "$(FAULT_FIRST)" \
 	    --cases tests/fault_cases.txt --misses tests/known_misses.txt --out $(TB_OUT)/faults_$(VARIANT) \
-	    +timeout_ns=9000000
+	    +timeout_ns=9000000 $(CASE_START)
 
 # ----------------------------------------------------------------------------
 # Synthesis and packing of the full design
@@ -200,7 +205,7 @@ $(RATE_BINARY): $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.v tb/rate_probe.v $(TB_R
 
 rates: $(RATE_BINARY)
 	$(PYTHON) scripts/run_cases.py --binary $< --variant $(VARIANT) --jobs $(RATE_JOBS) --timeout 7200 \
-	    --cases $(RATE_LIST) --misses /dev/null --out $(TB_OUT)/rates_$(VARIANT) +timeout_ns=50000000
+	    --cases $(RATE_LIST) --misses /dev/null --out $(TB_OUT)/rates_$(VARIANT) +timeout_ns=50000000 $(CASE_START)
 	status=0; for case in $(RATE_CASES); do \
 	    $(PYTHON) scripts/rate_check.py $$case $(TB_OUT)/rates_$(VARIANT)/$$case.log || status=1; \
 	done; exit $$status

@@ -103,10 +103,25 @@ module sram_model #(
         end
     endtask
 
+    // Warm start: the lock table as the client's clear leaves it, with
+    // stamp 1 and no valid sweep record
+    task warm_contents;
+        begin
+            for (index = 0; index < 20'h40000; index = index + 1)
+                memory[index] = 36'd0;
+            memory[20'h40000] = 36'd1;
+            for (index = 20'h40010; index < 20'h40018; index = index + 1)
+                memory[index] = 36'd0;
+            $display("SRAM: warm start, lock table cleared, stamp 1");
+        end
+    endtask
+
     initial begin
         interface_errors = 0;
         record_misses    = 0;
         power_up(SEED);
+        if ($test$plusargs("warm_start") && !$test$plusargs("cold_start"))
+            warm_contents;
         read_preset_file;
         read_record_file;
         check_record;

@@ -52,7 +52,7 @@ $(TB_OUT)/icarus_$(VARIANT)/tb_top.vvp: $(TB_PRIMITIVES) $(TB_MODELS) tb/tb_top.
 
 tb-run: $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	mkdir -p $(TB_OUT)/logs_$(VARIANT)
-	$< +scenario=tests/cases/$(CASE).scn +log=$(TB_OUT)/logs_$(VARIANT)/$(CASE).log $(CASE_MEDIA) $(TB_PLUSARGS)
+	$< +scenario=tests/cases/$(CASE).scn +log=$(TB_OUT)/logs_$(VARIANT)/$(CASE).log $(CASE_MEDIA) $(CASE_START) $(TB_PLUSARGS)
 
 tb-run-icarus: $(TB_OUT)/icarus_$(VARIANT)/tb_top.vvp
 	mkdir -p $(TB_OUT)/logs_$(VARIANT)

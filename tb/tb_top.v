@@ -895,6 +895,7 @@ module tb_top;
     reg [8*256-1:0] scenario_path;
     reg [8*256-1:0] log_path;
     integer         board_reset_ns = 200;
+    reg             warm_start = 1'b0;
 
     initial begin
         line_number = 0;
@@ -911,8 +912,24 @@ module tb_top;
         if (log_fd == 0)
             $fatal(1, "FAIL: cannot open log %0s", log_path);
 
+        // warm start
+        // With +warm_start the SRAM model holds a cleared lock table, and the
+        // client skips the clear that follows the power-up reset, as after a
+        // core reset. The clear takes 1.75 ms of the whole design's time,
+        // which was most of the simulation time of a short case.
+        warm_start = $test$plusargs("warm_start") && !$test$plusargs("cold_start");
+`ifndef NETLIST_SIM
+        if (warm_start)
+            force u_dut.u_shell.u_lock_client.clear_needed = 1'b0;
+`endif
         #(1.0 * board_reset_ns);
         rst_n = 1'b1;
+`ifndef NETLIST_SIM
+        if (warm_start) begin
+            #1000;
+            release u_dut.u_shell.u_lock_client.clear_needed;
+        end
+`endif
 
         // Scenario times count from the moment the engine is ready (both
         // links up, media session open, SRAM client ready), because link

@@ -18,7 +18,7 @@ RELEASE_CASES := tests/release_cases$(LIST_SUFFIX).txt
 tb-release: $(RELEASE_CASES) $(TB_OUT)/verilator_$(VARIANT)/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_$(VARIANT)/tb_top --variant $(VARIANT) \
 	    --jobs $(TB_JOBS) --timeout 1200 --cases $(RELEASE_CASES) --misses tests/known_misses$(LIST_SUFFIX).txt \
-	    --out $(TB_OUT)/release_$(VARIANT) +timeout_ns=9000000
+	    --out $(TB_OUT)/release_$(VARIANT) +timeout_ns=9000000 $(CASE_START)
 
 # ----------------------------------------------------------------------------
 # Line coverage of the top-level cases
@@ -52,7 +52,7 @@ $(COVERAGE_CASES): $(COVERAGE_LISTS)
 coverage: $(COVERAGE_OUT)/obj/tb_top $(COVERAGE_CASES)
 	$(PYTHON) scripts/line_coverage.py --binary $< --variant $(VARIANT) --jobs $(COVERAGE_JOBS) \
 	    --cases $(COVERAGE_CASES) --misses tests/known_misses$(LIST_SUFFIX).txt --out $(COVERAGE_OUT) \
-	    --limit $(COVERAGE_LIMIT) --rtl "$(COVERAGE_RTL)" +timeout_ns=9000000
+	    --limit $(COVERAGE_LIMIT) --rtl "$(COVERAGE_RTL)" +timeout_ns=9000000 $(CASE_START)
 
 # ----------------------------------------------------------------------------
 # Netlist smoke test
@@ -112,7 +112,7 @@ netlist-smoke: netlist-ram-check $(NETLIST_SIM)/obj/tb_top
 	$(PYTHON) scripts/run_cases.py --binary $(NETLIST_SIM)/obj/tb_top --variant $(VARIANT) --jobs 1 \
 	    --timeout $(NETLIST_TIMEOUT) --cases tests/netlist/smoke_cases$(LIST_SUFFIX).txt --misses /dev/null \
 	    --out $(NETLIST_SIM)/run \
-	    +timeout_ns=9000000
+	    +timeout_ns=9000000 +cold_start
 
 # ----------------------------------------------------------------------------
 # Full sweep with collisions, link drops and resets
@@ -128,4 +128,4 @@ sweep-full: tests/cases/$(SWEEP_FULL_CASE).scn $(TB_OUT)/verilator_$(VARIANT)/tb
 	echo $(SWEEP_FULL_CASE) > $(SWEEP_FULL_OUT)/cases.txt
 	$(PYTHON) scripts/run_cases.py --binary $(TB_OUT)/verilator_$(VARIANT)/tb_top --variant $(VARIANT) --jobs 1 --timeout $(SWEEP_FULL_TIMEOUT) \
 	    --cases $(SWEEP_FULL_OUT)/cases.txt --misses tests/known_misses$(LIST_SUFFIX).txt --out $(SWEEP_FULL_OUT) \
-	    +timeout_ns=60000000
+	    +timeout_ns=60000000 $(CASE_START)
