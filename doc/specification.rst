@@ -5744,6 +5744,9 @@ A ``#`` starts a comment. The lines are given below.
    * - ``H <tag> <ns decimal>``
      - the host holds the data of the next WRITE_GRANT of that tag for ns
        after the grant arrives
+   * - ``B <answer> <lba> <ns decimal>``
+     - the bridge holds one answer for ns (below) of the next access of
+       that LBA, or sends it at the next SESSION_OPEN if that comes first
    * - ``A <event> <count decimal> <ns decimal>``
      - wait until ns after the count-th engine event of that kind counted
        from the start of the line before it. The events are ``record`` (an
@@ -5754,10 +5757,35 @@ A ``#`` starts a comment. The lines are given below.
        ``encrypt`` (a sweep encrypt request has waited 32 core cycles
        without the scheduler taking it up, counted once a request).
 
+The answers of a ``B`` line are given below. The hold of a message starts
+when its request or frame has reached the bridge, and that of a read frame at
+its READ_GRANT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Answer
+     - Held
+   * - ``ready``, ``sweep_ready``
+     - READ_READY of a host or sweep READ_REQ whose range holds the LBA
+   * - ``ack``, ``sweep_ack``
+     - WRITE_ACK of a host or sweep MEDIA_WRITE of the LBA, and the store
+       of a committed frame
+   * - ``sweep_frame``
+     - MEDIA_READ frame of a granted sweep sector, sent with the header of
+       its own grant
+   * - ``sweep_stale``
+     - as ``sweep_frame``, until the next READ_GRANT of the same request id
+       and index, ahead of whose frame it goes (ns is not used)
+   * - ``abort_ok``
+     - WRITE_ACK of an aborted sweep MEDIA_WRITE, answered with status 0
+       instead of 2
+
 A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
-frame has ended. ``C``, ``E``, ``P``, ``G``, ``F`` and ``H`` lines do not
+frame has ended. ``B``, ``C``, ``E``, ``P``, ``G``, ``F`` and ``H`` lines do not
 block, ``D`` blocks until the drain is complete, and ``A`` blocks until its
 event and delay have passed. An ``A`` line therefore places the line after
 it at a fixed distance from an engine event. It needs the RTL, because it
@@ -5806,6 +5834,8 @@ given below.
        metadata bytes of its frame. A frame cut before its metadata gives
        all zeros. The checker also reads the line without the metadata
        field.
+   * - ``SESSION <t> <epoch>``
+     - the bridge received SESSION_OPEN with that epoch
    * - ``END <t>``
      - end of the scenario
    * - ``MEDIA <volume> <lba> <128 hex metadata> <8192 hex data>``

@@ -19,6 +19,12 @@ module bridge_model #(
     input  wire        drop,
     input  wire [31:0] drop_lba,
 
+    // Held answers from the scenario, taken on each change of hold
+    input  wire        hold,
+    input  wire [3:0]  hold_kind,
+    input  wire [31:0] hold_lba,
+    input  wire [31:0] hold_ns,
+
     // Final image, written on each change of dump
     input  wire        dump,
     output reg         dumped,
@@ -158,6 +164,62 @@ module bridge_model #(
                     override_live[o] = 1'b0;
                 end
             take_override = found;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Held answers
+    // ------------------------------------------------------------------------
+    // Each B line holds one answer of the next access of its kind and LBA
+    // for its time. An answer still held at a SESSION_OPEN goes out at once,
+    // under its own epoch and ahead of SESSION_READY, which is the latest a
+    // bridge can answer. A B line that no access used fails the run at the
+    // final image, so a case that misses its window does not pass.
+    localparam HOLD_READY       = 4'd0;
+    localparam HOLD_ACK         = 4'd1;
+    localparam HOLD_SWEEP_READY = 4'd2;
+    localparam HOLD_SWEEP_ACK   = 4'd3;
+    localparam HOLD_SWEEP_FRAME = 4'd4;
+    localparam HOLD_SWEEP_STALE = 4'd5;
+    localparam HOLD_ABORT_OK    = 4'd6;
+
+    reg  [3:0]  held_kind [0:OVERRIDES-1];
+    reg  [31:0] held_lba  [0:OVERRIDES-1];
+    integer     held_ns   [0:OVERRIDES-1];
+    reg         held_live [0:OVERRIDES-1];
+    integer     holds;
+    reg         hold_seen;
+    integer     h;
+
+    initial begin
+        holds     = 0;
+        hold_seen = 1'b0;
+    end
+
+    always @(hold) if (hold != hold_seen) begin
+        hold_seen = hold;
+        if (holds == OVERRIDES)
+            $fatal(1, "bridge: more than %0d held answers", OVERRIDES);
+        held_kind[holds] = hold_kind;
+        held_lba[holds]  = hold_lba;
+        held_ns[holds]   = hold_ns;
+        held_live[holds] = 1'b1;
+        holds = holds + 1;
+    end
+
+    // Hold time of the first unused hold of that kind and LBA, or -1
+    function integer take_hold;
+        input [3:0]  kind;
+        input [31:0] lba;
+        integer      found;
+        begin
+            found = -1;
+            for (h = 0; h < holds; h = h + 1)
+                if (found < 0 && held_live[h] && held_kind[h] == kind && held_lba[h] == lba) begin
+                    found = held_ns[h];
+                    held_live[h] = 1'b0;
+                end
+            take_hold = found;
         end
     endfunction
 
@@ -329,6 +391,7 @@ module bridge_model #(
     integer     read_count  [0:255];
     reg  [1:0]  read_class  [0:255];
     reg  [7:0]  read_granted [0:255];
+    reg         read_held   [0:255];
 
     reg         write_busy   [0:MAX_WRITES-1];
     real        write_due    [0:MAX_WRITES-1];
@@ -338,6 +401,9 @@ module bridge_model #(
     reg  [31:0] write_lba    [0:MAX_WRITES-1];
     reg  [15:0] write_epoch  [0:MAX_WRITES-1];
     reg  [7:0]  write_status [0:MAX_WRITES-1];
+    reg  [7:0]  write_report [0:MAX_WRITES-1];
+    reg         write_held   [0:MAX_WRITES-1];
+    reg  [7:0]  write_class  [0:MAX_WRITES-1];
     reg  [31:0] write_words  [0:MAX_WRITES*1040-1];
 
     // frame being received
@@ -345,6 +411,23 @@ module bridge_model #(
     reg  [31:0] write_buffer [0:1039];
     integer     write_word;
     reg         write_open;
+
+    // Late sweep read frames, sent with the header of their own grant
+    localparam LATE = 16;
+
+    reg         late_busy   [0:LATE-1];
+    reg         late_stale  [0:LATE-1];
+    reg         late_ready  [0:LATE-1];
+    real        late_due    [0:LATE-1];
+    reg  [7:0]  late_id     [0:LATE-1];
+    reg  [7:0]  late_index  [0:LATE-1];
+    reg  [15:0] late_volume [0:LATE-1];
+    reg  [31:0] late_lba    [0:LATE-1];
+    reg  [15:0] late_epoch  [0:LATE-1];
+    reg  [1:0]  late_class  [0:LATE-1];
+    reg  [15:0] previous_epoch;
+    reg         had_session;
+    integer     late;
 
     real        next_due;
     integer     r;
@@ -364,6 +447,12 @@ module bridge_model #(
             read_busy[r] = 1'b0;
         for (wslot = 0; wslot < MAX_WRITES; wslot = wslot + 1)
             write_busy[wslot] = 1'b0;
+        for (late = 0; late < LATE; late = late + 1) begin
+            late_busy[late]  = 1'b0;
+            late_ready[late] = 1'b0;
+        end
+        previous_epoch = 16'd0;
+        had_session    = 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -383,6 +472,9 @@ module bridge_model #(
     reg  [7:0]  send_id;
     reg  [7:0]  send_sector;
     integer     send_entry;
+    integer     send_late;
+    integer     late_pick;
+    integer     pick;
 
     initial begin
         messages_in  = 0;
@@ -406,6 +498,17 @@ module bridge_model #(
         end
     endtask
 
+    // A late frame goes ahead of the queued read frames, so that its time
+    // after the grant is set by its hold and not by the queue
+    task queue_late_frame;
+        input integer which;
+        begin
+            $display("%0d ns bridge: late sweep read frame of LBA %0h (id %0h index %0d, epoch %0h) sent", $time,
+                     late_lba[which], late_id[which], late_index[which], late_epoch[which]);
+            late_ready[which] = 1'b1;
+        end
+    endtask
+
     task complete_write;
         input integer slot_in;
         begin
@@ -421,7 +524,10 @@ module bridge_model #(
             for (k = 0; k < 16; k = k + 1)
                 $fwrite(log_fd, "%08h", write_words[slot_in * 1040 + 1024 + k]);
             $fwrite(log_fd, "\n");
-            queue_message({OP_WRITE_ACK, write_id[slot_in], write_index[slot_in], write_status[slot_in]},
+            if (write_held[slot_in])
+                $display("%0d ns bridge: held WRITE_ACK of LBA %0h (id %0h, epoch %0h) sent with status %0d", $time,
+                         write_lba[slot_in], write_id[slot_in], write_epoch[slot_in], write_report[slot_in]);
+            queue_message({OP_WRITE_ACK, write_id[slot_in], write_index[slot_in], write_report[slot_in]},
                           write_lba[slot_in], {write_volume[slot_in], write_epoch[slot_in]});
             write_busy[slot_in] = 1'b0;
         end
@@ -449,6 +555,15 @@ module bridge_model #(
                         next_due = write_due[wslot];
                 end
             end
+            for (late = 0; late < LATE; late = late + 1) begin
+                if (late_busy[late] && !late_stale[late] && !late_ready[late]) begin
+                    if (late_due[late] <= $realtime) begin
+                        queue_late_frame(late);
+                    end else if (late_due[late] < next_due) begin
+                        next_due = late_due[late];
+                    end
+                end
+            end
         end
     endtask
 
@@ -459,6 +574,7 @@ module bridge_model #(
     reg  [7:0]  id;
     reg  [7:0]  field_a;
     reg  [7:0]  field_b;
+    integer     late_found;
     reg  [15:0] message_volume;
     reg  [15:0] message_epoch;
 
@@ -484,18 +600,35 @@ module bridge_model #(
                     write_open = 1'b0;
                     discard_open_write;
                 end
-                for (r = 0; r < 256; r = r + 1)
+                for (r = 0; r < 256; r = r + 1) begin
+                    if (read_busy[r] && !read_ready[r] && read_held[r]) begin
+                        $display("%0d ns bridge: held READ_READY of id %0h (LBA %0h, epoch %0h) sent late at SESSION_OPEN",
+                                 $time, r, read_lba[r], read_epoch[r]);
+                        queue_message({OP_READ_READY, r[7:0], 8'd0, 8'd0}, read_lba[r], {read_volume[r], read_epoch[r]});
+                    end
                     read_busy[r] = 1'b0;
+                end
+                for (late = 0; late < LATE; late = late + 1)
+                    if (late_busy[late] && !(send_kind == 2 && send_late == late)) begin
+                        $display("%0d ns bridge: late sweep read frame of LBA %0h dropped at SESSION_OPEN", $time,
+                                 late_lba[late]);
+                        late_busy[late]  = 1'b0;
+                        late_ready[late] = 1'b0;
+                    end
 
                 // Read frames queued in the old session are dropped, apart
                 // from one already being sent, because a frame takes its
                 // header from its request id when it starts and the id may
                 // belong to a new request by then.
-                if (frames_in != frames_out + (send_kind == 2))
+                if (frames_in != frames_out + (send_kind == 2 && send_late < 0))
                     $display("%0d ns bridge: %0d queued read frames of the old session dropped", $time,
-                             frames_in - frames_out - (send_kind == 2));
-                frames_in = frames_out + (send_kind == 2);
+                             frames_in - frames_out - (send_kind == 2 && send_late < 0));
+                frames_in = frames_out + (send_kind == 2 && send_late < 0);
                 $display("%0d ns bridge: SESSION_OPEN epoch %0h", $time, message_epoch);
+                $fdisplay(log_fd, "SESSION %0d %0h", $time, message_epoch);
+                if (session_open)
+                    previous_epoch = epoch;
+                had_session  = session_open;
                 epoch        = message_epoch;
                 session_open = 1'b1;
                 queue_message({OP_SESSION_READY, 24'd0}, 32'd0, {16'd0, epoch});
@@ -521,12 +654,33 @@ module bridge_model #(
                     read_count[id]   = field_a + 1;
                     read_class[id]   = field_b[1:0];
                     read_granted[id] = 8'd0;
+                    read_held[id]    = 1'b0;
                     worst = -1;
                     for (k = 0; k < read_count[id]; k = k + 1) begin
                         delay = take_override(w1 + k);
                         if (delay > worst)
                             worst = delay;
                     end
+                    for (k = 0; k < read_count[id]; k = k + 1) begin
+                        delay = take_hold((field_b == 8'd1) ? HOLD_READY : HOLD_SWEEP_READY, w1 + k);
+                        if (delay >= 0) begin
+                            $display("%0d ns bridge: READ_READY of id %0h (LBA %0h) held %0d ns", $time, id, w1 + k,
+                                     delay);
+                            read_held[id] = 1'b1;
+                            if (delay > worst)
+                                worst = delay;
+                        end
+                    end
+
+                    // A sector is read again only after the WRITE_ACK of its
+                    // aborted write, which may be held
+                    if (field_b == 8'd2)
+                        for (wslot = 0; wslot < MAX_WRITES; wslot = wslot + 1)
+                            if (write_busy[wslot] && write_held[wslot] && write_class[wslot] == 8'd2 &&
+                                write_volume[wslot] == message_volume && write_lba[wslot] >= w1 &&
+                                write_lba[wslot] < w1 + read_count[id])
+                                violation($sformatf("sweep READ_REQ id %0h for LBA %0h while the WRITE_ACK of its write is held",
+                                                    id, write_lba[wslot]));
                     read_due[id] = $realtime + ((worst >= 0) ? worst : read_ns);
                     if (read_due[id] < next_due)
                         next_due = read_due[id];
@@ -545,9 +699,51 @@ module bridge_model #(
                             violation($sformatf("READ_GRANT id %0h grants sector %0d twice", id, k));
                         read_granted[id][k] = 1'b1;
 
-                        // A dropped frame counts as sent, so the id is free
-                        // for the read that follows its time-out
-                        if (read_class[id] == 2'd2 && take_drop(read_lba[id] + k)) begin
+                        // A stale frame of an earlier grant of this id and
+                        // index goes just ahead of the new one
+                        for (late = 0; late < LATE; late = late + 1)
+                            if (late_busy[late] && late_stale[late] && !late_ready[late] && late_id[late] == id &&
+                                late_index[late] == k)
+                                queue_late_frame(late);
+
+                        // A held frame counts as sent, as a dropped one does
+                        delay = -1;
+                        late_found = 0;
+                        if (read_class[id] == 2'd2) begin
+                            delay = take_hold(HOLD_SWEEP_FRAME, read_lba[id] + k);
+                            late_found = (delay >= 0);
+                            if (!late_found) begin
+                                delay = take_hold(HOLD_SWEEP_STALE, read_lba[id] + k);
+                                late_found = (delay >= 0) ? 2 : 0;
+                            end
+                        end
+                        if (late_found != 0) begin
+                            late = 0;
+                            while (late < LATE && late_busy[late])
+                                late = late + 1;
+                            if (late == LATE)
+                                $fatal(1, "bridge: more than %0d late frames", LATE);
+                            late_busy[late]   = 1'b1;
+                            late_stale[late]  = (late_found == 2);
+                            late_due[late]    = $realtime + delay;
+                            late_id[late]     = id;
+                            late_index[late]  = k;
+                            late_volume[late] = read_volume[id];
+                            late_lba[late]    = read_lba[id] + k;
+                            late_epoch[late]  = read_epoch[id];
+                            late_class[late]  = read_class[id];
+                            if (late_found == 1 && late_due[late] < next_due)
+                                next_due = late_due[late];
+                            $display("%0d ns bridge: sweep read frame of LBA %0h (id %0h index %0d) held %0s", $time,
+                                     read_lba[id] + k, id, k,
+                                     (late_found == 2) ? "until the next grant of its id and index"
+                                                       : $sformatf("%0d ns", delay));
+                            read_sent_count[id] = read_sent_count[id] + 1;
+                            if (read_sent_count[id] == read_count[id]) begin
+                                read_busy[id] = 1'b0;
+                                read_sent_count[id] = 0;
+                            end
+                        end else if (read_class[id] == 2'd2 && take_drop(read_lba[id] + k)) begin
                             $display("%0d ns bridge: sweep read frame of LBA %0h (id %0h) dropped", $time,
                                      read_lba[id] + k, id);
                             read_sent_count[id] = read_sent_count[id] + 1;
@@ -593,10 +789,26 @@ module bridge_model #(
                 violation($sformatf("MEDIA_WRITE frame of %0d words, 1044 expected", write_word));
             if (write_header[0][31:24] != OP_MEDIA_WRITE)
                 violation($sformatf("data frame with opcode %02h to the bridge", write_header[0][31:24]));
-            if (!session_open || write_header[2][15:0] != epoch)
-                violation($sformatf("MEDIA_WRITE with epoch %0h, the session is %0h", write_header[2][15:0], epoch));
             if (block_flags[2] == block_flags[3])
                 violation($sformatf("MEDIA_WRITE ends with flags %02h, neither commit nor abort", block_flags));
+
+            // A frame that the engine was sending at a session restart ends
+            // after the SESSION_OPEN and is discarded under its own epoch
+            if (session_open && had_session && write_header[2][15:0] == previous_epoch &&
+                write_header[2][15:0] != epoch) begin
+                $display("%0d ns bridge: MEDIA_WRITE of LBA %0h with the old epoch %0h discarded", $time,
+                         write_header[1], write_header[2][15:0]);
+                $fwrite(log_fd, "MWRITE %0d %0h %0h %0h ", $time, write_header[2][31:16], write_header[1],
+                        STATUS_DISCARDED);
+                for (k = 0; k < 16; k = k + 1)
+                    $fwrite(log_fd, "%08h", write_buffer[1024 + k]);
+                $fwrite(log_fd, "\n");
+                queue_message({OP_WRITE_ACK, write_header[0][23:16], write_header[0][15:8], STATUS_DISCARDED},
+                              write_header[1], write_header[2]);
+                write_word = 0;
+            end else begin
+            if (!session_open || write_header[2][15:0] != epoch)
+                violation($sformatf("MEDIA_WRITE with epoch %0h, the session is %0h", write_header[2][15:0], epoch));
 
             wslot = -1;
             for (k = 0; k < MAX_WRITES; k = k + 1)
@@ -612,19 +824,45 @@ module bridge_model #(
             write_lba[wslot]    = write_header[1];
             write_epoch[wslot]  = write_header[2][15:0];
             write_status[wslot] = block_flags[2] ? STATUS_OK : STATUS_DISCARDED;
+            write_report[wslot] = write_status[wslot];
+            write_class[wslot]  = write_header[0][7:0];
             for (k = 0; k < 1040; k = k + 1)
                 write_words[wslot * 1040 + k] = write_buffer[k];
+
+            // A sweep write held for its re-read must not meet a newer write
+            if (write_class[wslot] == 8'd2)
+                for (k = 0; k < MAX_WRITES; k = k + 1)
+                    if (k != wslot && write_busy[k] && write_held[k] && write_class[k] == 8'd2 &&
+                        write_volume[k] == write_volume[wslot] && write_lba[k] == write_lba[wslot])
+                        violation($sformatf("sweep MEDIA_WRITE of LBA %0h while the WRITE_ACK of its last write is held",
+                                            write_lba[wslot]));
 
             // An abort is answered at once, a commit after the media latency
             delay = take_override(write_header[1]);
             if (delay < 0)
                 delay = write_min_ns + next_random(write_max_ns - write_min_ns + 1);
             write_due[wslot] = block_flags[2] ? $realtime + delay : $realtime;
+
+            // Held WRITE_ACK, and an abort answered with status 0
+            write_held[wslot] = 1'b0;
+            delay = take_hold((write_class[wslot] == 8'd1) ? HOLD_ACK : HOLD_SWEEP_ACK, write_header[1]);
+            if (delay < 0 && !block_flags[2] && write_class[wslot] == 8'd2) begin
+                delay = take_hold(HOLD_ABORT_OK, write_header[1]);
+                if (delay >= 0)
+                    write_report[wslot] = STATUS_OK;
+            end
+            if (delay >= 0) begin
+                write_held[wslot] = 1'b1;
+                write_due[wslot]  = $realtime + delay;
+                $display("%0d ns bridge: WRITE_ACK of LBA %0h (id %0h, %0s) held %0d ns", $time, write_header[1],
+                         write_header[0][23:16], block_flags[2] ? "commit" : "abort", delay);
+            end
             if (write_due[wslot] < next_due)
                 next_due = write_due[wslot];
             write_word = 0;
             if (write_due[wslot] <= $realtime)
                 run_timers;
+            end
         end
     endtask
 
@@ -701,6 +939,7 @@ module bridge_model #(
     initial begin
         send_kind  = 0;
         send_index = 0;
+        send_late  = -1;
         txf_valid  = 1'b0;
         txf_class  = 2'd0;
         txf_data   = 32'd0;
@@ -714,11 +953,12 @@ module bridge_model #(
                 txf_data  <= (send_index < 4) ? message_queue[(4 * messages_out + send_index) % (4 * QUEUE)] : 32'd0;
                 txf_last  <= (send_index == 28);
             end else begin
-                txf_class <= read_class[send_id];
+                txf_class <= (send_late >= 0) ? late_class[send_late] : read_class[send_id];
                 case (send_index)
                     0: txf_data <= {OP_MEDIA_READ, send_id, send_sector, 8'd0};
-                    1: txf_data <= read_lba[send_id] + send_sector;
-                    2: txf_data <= {read_volume[send_id], read_epoch[send_id]};
+                    1: txf_data <= (send_late >= 0) ? late_lba[send_late] : read_lba[send_id] + send_sector;
+                    2: txf_data <= (send_late >= 0) ? {late_volume[send_late], late_epoch[send_late]}
+                                                    : {read_volume[send_id], read_epoch[send_id]};
                     3: txf_data <= 32'd0;
                     default: begin
                         if (send_entry < 0)
@@ -740,7 +980,10 @@ module bridge_model #(
             if (txf_last) begin
                 if (send_kind == 1)
                     messages_out = messages_out + 1;
-                else begin
+                else if (send_late >= 0) begin
+                    late_busy[send_late]  = 1'b0;
+                    late_ready[send_late] = 1'b0;
+                end else begin
                     frames_out = frames_out + 1;
                     read_sent_count[send_id] = read_sent_count[send_id] + 1;
                     if (read_sent_count[send_id] == read_count[send_id]) begin
@@ -756,12 +999,23 @@ module bridge_model #(
 
         if (send_kind == 0) begin
             send_index = 0;
+            late_pick = -1;
+            for (pick = 0; pick < LATE; pick = pick + 1)
+                if (late_pick < 0 && late_busy[pick] && late_ready[pick])
+                    late_pick = pick;
             if (messages_out != messages_in) begin
                 send_kind = 1;
+            end else if (late_pick >= 0) begin
+                send_kind   = 2;
+                send_late   = late_pick;
+                send_id     = late_id[send_late];
+                send_sector = late_index[send_late];
+                send_entry  = find_sector(late_volume[send_late], late_lba[send_late]);
             end else if (frames_out != frames_in) begin
                 send_kind   = 2;
                 send_id     = frame_queue_id[frames_out % QUEUE];
                 send_sector = frame_queue_index[frames_out % QUEUE];
+                send_late   = -1;
                 send_entry  = find_sector(read_volume[send_id], read_lba[send_id] + send_sector);
             end
         end
@@ -783,10 +1037,21 @@ module bridge_model #(
     integer swap;
     reg     has_meta;
 
-    initial dumped = 1'b0;
+    integer unused_holds;
+
+    initial begin
+        dumped       = 1'b0;
+        unused_holds = 0;
+    end
 
     always @(dump) if (dump != dump_seen) begin
         dump_seen = dump;
+        for (h = 0; h < holds; h = h + 1)
+            if (held_live[h]) begin
+                $display("%0d ns FAIL: bridge: held answer %0d of kind %0d for LBA %0h was never used", $time, h,
+                         held_kind[h], held_lba[h]);
+                unused_holds = unused_holds + 1;
+            end
         for (i = 0; i < sectors; i = i + 1)
             order[i] = i;
         for (i = 1; i < sectors; i = i + 1) begin
@@ -814,6 +1079,8 @@ module bridge_model #(
                 $fwrite(log_fd, "\n");
             end
         end
+        if (unused_holds > 0)
+            $fatal(1, "bridge: %0d held answers never used", unused_holds);
         dumped = dump;
     end
 

@@ -188,11 +188,17 @@ module tb_top;
     reg         dump_request = 1'b0;
     wire        dump_done;
     wire [31:0] media_frames;
+    reg         bridge_hold_push = 1'b0;
+    reg  [3:0]  bridge_hold_kind;
+    reg  [31:0] bridge_hold_lba;
+    reg  [31:0] bridge_hold_ns;
 
     bridge_model u_bridge (
         .clk(media_word_clk), .log_fd(log_fd),
         .push(latency_push), .push_lba(latency_lba), .push_delay_ns(latency_ns),
         .drop(drop_push), .drop_lba(drop_lba),
+        .hold(bridge_hold_push), .hold_kind(bridge_hold_kind), .hold_lba(bridge_hold_lba),
+        .hold_ns(bridge_hold_ns),
         .dump(dump_request), .dumped(dump_done),
         .txf_valid(media_txf_valid), .txf_ready(media_txf_ready), .txf_class(media_txf_class),
         .txf_data(media_txf_data), .txf_last(media_txf_last), .txf_flags(media_txf_flags),
@@ -490,6 +496,23 @@ module tb_top;
         end
     endfunction
 
+    // Bridge answers that a B line holds
+    function integer bridge_hold_number;
+        input [8*40-1:0] name;
+        begin
+            case (name)
+                "ready":       bridge_hold_number = 0;
+                "ack":         bridge_hold_number = 1;
+                "sweep_ready": bridge_hold_number = 2;
+                "sweep_ack":   bridge_hold_number = 3;
+                "sweep_frame": bridge_hold_number = 4;
+                "sweep_stale": bridge_hold_number = 5;
+                "abort_ok":    bridge_hold_number = 6;
+                default:       bridge_hold_number = -1;
+            endcase
+        end
+    endfunction
+
     // ========================================================================
     // Scenario tokens
     // ========================================================================
@@ -730,6 +753,7 @@ module tb_top;
                 "F":      value = number(1, 16, 0);
                 "H":      value = number(1, 16, 0) + number(2, 10, 0);
                 "A":      value = number(2, 10, 0) + number(3, 10, 0);
+                "B":      value = number(2, 16, 0) + number(3, 10, 0);
                 default:  unparsed("unknown event");
             endcase
             if ((token[0] == "T" && tokens != 2) || (token[0] == "W" && tokens != 3) ||
@@ -738,10 +762,13 @@ module tb_top;
                 (token[0] == "X" && tokens != 3) || (token[0] == "L" && tokens != 3) ||
                 (token[0] == "P" && tokens != 3) || (token[0] == "G" && tokens != 3) ||
                 (token[0] == "D" && tokens != 1) || (token[0] == "F" && tokens != 2) ||
-                (token[0] == "H" && tokens != 3) || (token[0] == "A" && tokens != 4))
+                (token[0] == "H" && tokens != 3) || (token[0] == "A" && tokens != 4) ||
+                (token[0] == "B" && tokens != 4))
                 unparsed("wrong number of fields");
             if (token[0] == "A" && event_number(token[1]) < 0)
                 unparsed("unknown engine event");
+            if (token[0] == "B" && bridge_hold_number(token[1]) < 0)
+                unparsed("unknown bridge answer");
             if (token[0] == "C" && token[2] != "R" && token[2] != "W")
                 unparsed("C needs R or W");
             if (token[0] == "E" && !((token[1] == "host" || token[1] == "media") &&
@@ -876,6 +903,15 @@ module tb_top;
                     hold_tag  = value;
                     hold_ns   = number(2, 10, 0);
                     hold_push = ~hold_push;
+                    #1;
+                end
+                "B": begin
+                    if (tokens != 4) unparsed("B takes 3 fields");
+                    if (bridge_hold_number(token[1]) < 0) unparsed("unknown bridge answer");
+                    bridge_hold_kind = bridge_hold_number(token[1]);
+                    bridge_hold_lba  = number(2, 16, 0);
+                    bridge_hold_ns   = number(3, 10, 0);
+                    bridge_hold_push = ~bridge_hold_push;
                     #1;
                 end
                 "A": begin
