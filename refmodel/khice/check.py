@@ -10,9 +10,9 @@ import sys
 from . import crypto
 from . import formats
 from . import logfile
-from .engine import COUNTER_COUNT, REG_COUNTERS, Engine, Image, Observation, Observer, write_fate
+from .engine import COUNTER_COUNT, REG_COUNTERS, Engine, Image, Observation, Observer, disruption_kind, write_fate
 from .formats import OK, LINK_LOST, INVALID, status_name
-from .scenario import (ScenarioError, describe, media_path_for, read_media, read_scenario, read_sram,
+from .scenario import (Reset, ScenarioError, describe, media_path_for, read_media, read_scenario, read_sram,
                        sram_path_for)
 
 
@@ -189,8 +189,9 @@ class LogChecker(Observer):
             exposed = prediction.may_lose_link or prediction.may_vanish
             for index in range(command.count):
                 lba = command.lba + index
+                fate = write_fate(index, prediction.options[index], exposed, observation)
                 self.host_writes[(command.volume, lba)].append(HostWrite(
-                    engine.index, write_fate(index, prediction.options[index], exposed, observation),
+                    engine.index, "stored" if index in prediction.stored_late else fate,
                     engine.write_rule(command.volume, lba)))
         return observation
 
@@ -255,6 +256,7 @@ class LogChecker(Observer):
         if self.registers:
             raise CheckFailure("log line %d: REG line that no R event explains" % self.registers[0].line)
         check_media(engine, self.log)
+        check_sessions(engine, self.log)
         if engine.variant == "g":
             check_nonce_uses(engine, self.log)
         check_sweep(engine, self.log, self.host_writes)
@@ -321,6 +323,28 @@ def check_sweep_pass(engine, log, host_writes, stored, last):
         if swept_most == 0 and lba in first.old_sectors and not superseded:
             raise CheckFailure("%s: under the new key, but no sweep write is logged and no host write "
                                "under the new key can have replaced it" % name)
+
+
+# ----------------------------------------------------------------------------
+# Media sessions
+# ----------------------------------------------------------------------------
+def check_sessions(engine, log):
+    """Each SESSION_OPEN takes the next epoch, unless a power reset refilled the SRAM. Without a
+    reset or link loss in the scenario, the sessions are the first one and one per restart."""
+    if not log.sessions:
+        raise CheckFailure("no SESSION line in the log, so no media session was opened")
+    if not any(isinstance(event, Reset) and event.domain == "power" for event in engine.events):
+        for before, after in zip(log.sessions, log.sessions[1:]):
+            if after.epoch != (before.epoch + 1) & 0xFFFF:
+                raise CheckFailure("log line %d: SESSION_OPEN with epoch %x after epoch %x, not the next"
+                                   % (after.line, after.epoch, before.epoch))
+    if not any(disruption_kind(event) for event in engine.events):
+        low, high = engine.restart_bounds
+        restarts = len(log.sessions) - 1
+        if not low <= restarts <= high:
+            raise CheckFailure("log line %d: %d media session restarts, model expects %s"
+                               % (log.sessions[-1].line, restarts,
+                                  "%d" % low if low == high else "%d to %d" % (low, high)))
 
 
 # ----------------------------------------------------------------------------

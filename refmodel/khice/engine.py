@@ -7,7 +7,7 @@ from . import crypto
 from . import formats
 from .formats import OK, TAG_FAIL, KEY_ERROR, UNWRITTEN, LINK_LOST, NONCE_EXHAUSTED, MEDIA_ERROR
 from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Reset, LinkLoss, Drift,
-                       Latency, Drain, ScenarioError, FrameDrop, DataHold, Await)
+                       Latency, Drain, ScenarioError, FrameDrop, DataHold, Await, BridgeHold, describe)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -145,6 +145,32 @@ UNBOUNDED            = 1 << COUNTER_WIDTH
 
 # A sweep redoes at most its two in-flight stripes after a media link loss.
 REDONE_PER_LOSS = 16
+
+# Media wait limits in us and their counts (Specification, section 5.10)
+REG_MEDIA_READ_LIMIT  = 0x148
+REG_MEDIA_WRITE_LIMIT = 0x14C
+REG_MEDIA_TIMEOUTS    = 0x154
+REG_SWEEP_READ_LIMIT  = 0x240
+REG_SWEEP_MEDIA_LIMIT = 0x244
+REG_SWEEP_TIMEOUTS    = 0x248
+MEDIA_LIMITS = {REG_MEDIA_READ_LIMIT: 10000, REG_MEDIA_WRITE_LIMIT: 10000, REG_SWEEP_READ_LIMIT: 500,
+                REG_SWEEP_MEDIA_LIMIT: 10000}
+
+# The limit that each held bridge answer (B line) meets
+HOLD_LIMITS = {"ready": REG_MEDIA_READ_LIMIT, "ack": REG_MEDIA_WRITE_LIMIT, "sweep_ready": REG_SWEEP_MEDIA_LIMIT,
+               "sweep_ack": REG_SWEEP_MEDIA_LIMIT, "sweep_frame": REG_SWEEP_READ_LIMIT,
+               "sweep_stale": REG_SWEEP_READ_LIMIT, "abort_ok": REG_SWEEP_MEDIA_LIMIT}
+
+# A wait times out between its limit and LIMIT_SLACK_NS after it. The engine's wait is longer than the
+# bridge's hold by the link transit of the request and the answer, at most MESSAGE_TRANSIT_NS for a
+# message and FRAME_TRANSIT_NS for a read frame, which may follow one other frame.
+LIMIT_SLACK_NS     = 4000
+MESSAGE_TRANSIT_NS = 5000
+FRAME_TRANSIT_NS   = 20000
+
+# A held write has all its frames sent within this time of its C line, so each of its sectors is
+# stored, on time or at the next SESSION_OPEN.
+WRITE_FRAMES_NS = 100000
 
 
 @dataclasses.dataclass(frozen=True)
@@ -303,6 +329,8 @@ class Prediction:
     options: list
     may_lose_link: bool
     may_vanish: bool
+    stored_late: frozenset = frozenset()
+    never_issued: bool = False
 
 
 @dataclasses.dataclass
@@ -484,6 +512,8 @@ class Engine:
         self.segment_high = [0] * COUNTER_COUNT
         self.register_choices = None
         self.core_resets = 0
+        self.clear_waits()
+        self.restart_bounds = [0, 0]
 
         # sectors
         self.tracks = {}
@@ -491,6 +521,9 @@ class Engine:
             self.tracks[(volume, lba)] = Track(Image(meta, data))
 
         self.time_floor = 0
+        self.floors = {}
+        self.segment_holds = []
+        self.segment_triggers = []
         self.elapsed = 0
         self.index = 0
         self.sent = {}
@@ -499,6 +532,7 @@ class Engine:
         self.segment_good_command = False
         self.segment_disrupted = False
         self._prescan()
+        self._prescan_holds()
         if sram:
             self.restore_preset(sram)
 
@@ -543,6 +577,47 @@ class Engine:
                 raise Unpredictable("segment %d reuses a tag across a reset or host link loss, "
                                     "so completions cannot be matched to commands" % number)
 
+    def _prescan_holds(self):
+        """Outcome of each B line under the limit registers of its time: "restart" (the session
+        restarts), "timeout" (a granted sweep read times out) or "none". A host hold names the
+        command that meets it, the first of its kind after it in the segment that covers its LBA."""
+        self.hold_outcomes = {}
+        self.hold_commands = {}
+        limits = dict(MEDIA_LIMITS)
+        for index, event in enumerate(self.events):
+            if isinstance(event, RegWrite) and event.address in MEDIA_LIMITS:
+                limits[event.address] = event.data & 0xFFFF
+            elif disruption_kind(event) == "core":
+                limits = dict(MEDIA_LIMITS)
+            if not isinstance(event, BridgeHold):
+                continue
+            limit = limits[HOLD_LIMITS[event.answer]] * 1000
+            transit = FRAME_TRANSIT_NS if event.answer in ("sweep_frame", "sweep_stale") else MESSAGE_TRANSIT_NS
+            if event.answer == "abort_ok":
+                outcome = "status"
+            elif limit == 0:
+                outcome = "none"
+            elif event.answer == "sweep_stale" or event.delay >= limit + LIMIT_SLACK_NS:
+                outcome = "timeout" if event.answer in ("sweep_frame", "sweep_stale") else "restart"
+            elif event.delay + transit < limit:
+                outcome = "none"
+            else:
+                raise Unpredictable("%s: the held answer may or may not pass its limit of %d us"
+                                    % (describe(event), limit // 1000))
+            self.hold_outcomes[index] = (outcome, limit)
+            if outcome == "restart" or (outcome == "status" and limit):
+                self.segment_info[self.segment_of[index]].setdefault("restarts", []).append(index)
+            if event.answer not in ("ready", "ack"):
+                continue
+            for later in range(index + 1, len(self.events)):
+                other = self.events[later]
+                if isinstance(other, Drain):
+                    raise ScenarioError("%s: no command of its segment meets the held answer" % describe(event))
+                if (isinstance(other, Command) and other.write == (event.answer == "ack")
+                        and other.lba <= event.lba < other.lba + other.count and later not in self.hold_commands):
+                    self.hold_commands[later] = index
+                    break
+
     def _exposure(self):
         info = self.segment_info[self.segment_of[self.index]]
         kinds = {kind for index, kind in info["disruptions"] if index > self.index}
@@ -558,6 +633,7 @@ class Engine:
         observer.finish(self)
 
     def step(self, event):
+        self.floors[self.index] = self.time_floor
         if isinstance(event, Wait):
             self.time_floor = max(self.time_floor, event.time)
         elif isinstance(event, RegWrite):
@@ -594,6 +670,8 @@ class Engine:
             pass
         elif isinstance(event, FrameDrop):
             self.frame_drops[event.lba] = self.frame_drops.get(event.lba, 0) + 1
+        elif isinstance(event, BridgeHold):
+            self.bridge_hold(event)
         elif isinstance(event, Await):
             self.pass_time(event.delay)
             if event.event == "record":
@@ -693,6 +771,7 @@ class Engine:
         self.counters = [Counter() for _ in range(formats.KEY_SLOTS)]
         self.gcm_slot = 0
         self.clear_counts()
+        self.clear_waits()
         self.segment_encryptors = {slot: [(None, False)] for slot in self.segment_encryptors}
 
         # Commands in flight are gone with the core, so configuration may follow at once.
@@ -953,6 +1032,8 @@ class Engine:
         register = sweep_register(address)
         if register:
             self.write_sweep_register(self.contexts[register[0]], register[1], data)
+        elif address in MEDIA_LIMITS:
+            self.wait_limits[address] = data & 0xFFFF
         elif address == REG_STATUS:
             cleared = data & STATUS_BITS
             self.status_set &= ~cleared
@@ -1095,6 +1176,10 @@ class Engine:
             if low != high or any(sweep.volume == self.volume_select for sweep in self.active_passes()):
                 return low, 0
             return low, FULL
+        if address in MEDIA_LIMITS:
+            return self.wait_limits[address], FULL
+        if address in (REG_MEDIA_TIMEOUTS, REG_SWEEP_TIMEOUTS):
+            return self.read_wait_counts(address)
         register = sweep_register(address)
         if register:
             return self.read_sweep_register(self.contexts[register[0]], register[1])
@@ -1271,6 +1356,8 @@ class Engine:
         if not prediction.invalid and not self.inject and self.held_at_media_loss(command):
             lost = {LINK_LOST} if command.write else {(LINK_LOST, None)}
             prediction.options = [lost] * command.count
+        if not prediction.invalid:
+            self.meet_restart(command, prediction)
         self.sent[self.index] = (self.time_floor, prediction)
         observation = self.observer.command(self, command, prediction)
         self.apply(command, prediction, observation)
@@ -1355,6 +1442,152 @@ class Engine:
                 best = max(best or 0, min(delays))
         return best
 
+    # ------------------------------------------------------------------------
+    # Held bridge answers and session restarts
+    # ------------------------------------------------------------------------
+    def clear_waits(self):
+        self.wait_limits = dict(MEDIA_LIMITS)
+        self.wait_counts = {name: [0, 0] for name in ("read", "write", "sweep_read", "sweep_restart")}
+        self.wait_pending = {name: [0, 0] for name in self.wait_counts}
+
+    def count_wait(self, name, low, high=None):
+        self.wait_pending[name][0] += low
+        self.wait_pending[name][1] += low if high is None else high
+
+    def settle_waits(self):
+        for name, (low, high) in self.wait_pending.items():
+            self.wait_counts[name][0] += low
+            self.wait_counts[name][1] += high
+            self.wait_pending[name] = [0, 0]
+
+    def read_wait_counts(self, address):
+        names = ("read", "write") if address == REG_MEDIA_TIMEOUTS else ("sweep_read", "sweep_restart")
+        value = known = 0
+        for shift, name in zip((0, 16), names):
+            low, high = self.wait_counts[name]
+            high += self.wait_pending[name][1]
+            value |= (low & 0xFFFF) << shift
+            if low == high:
+                known |= 0xFFFF << shift
+        return value, known
+
+    def bridge_hold(self, event):
+        outcome, limit = self.hold_outcomes[self.index]
+        self.segment_holds.append((self.index, event, outcome, limit))
+
+    def restart_exposure(self):
+        """A session restart reaches every command of its segment as a media link loss would."""
+        return {"media"} if self.segment_info[self.segment_of[self.index]].get("restarts") else set()
+
+    def note_restart(self, low, high=None):
+        # The link stays up, so whether STATUS[7] and counter 9 take a restart is left open.
+        high = low if high is None else high
+        self.restart_bounds[0] += low
+        self.restart_bounds[1] += high
+        self.status_maybe |= ST_MEDIA_LINK_LOST
+        self.count(COUNT_MEDIA_LOSS, 0, high)
+
+    def arrives_before(self, line, limit):
+        """True when the command of this line reaches the table less than limit ns after line."""
+        high = 0
+        floor = self.floors[line]
+        for event in self.events[line + 1:self.index]:
+            if isinstance(event, Wait):
+                high = max(high, event.time - floor)
+            elif not isinstance(event, (Command, Latency, BridgeHold)):
+                return False
+        return high + ARRIVAL_NS < limit
+
+    def meet_restart(self, command, prediction):
+        """The command that a held READ_READY or WRITE_ACK restarts the session for, and the
+        commands certainly held behind it, or behind the stripe of a held sweep write, complete
+        LINK_LOST. A held write's sectors are all stored, the held one just before SESSION_READY."""
+        lost = {LINK_LOST} if command.write else {(LINK_LOST, None)}
+        hold = self.hold_commands.get(self.index)
+        if hold is not None and self.hold_outcomes[hold][0] == "restart":
+            limit = self.hold_outcomes[hold][1]
+            if command.write and limit < WRITE_FRAMES_NS:
+                raise Unpredictable("%s: a limit below %d us may restart the session before the write's "
+                                    "other frames are sent" % (describe(command), WRITE_FRAMES_NS // 1000))
+            prediction.options = [lost] * command.count
+            prediction.may_lose_link = True
+            if command.write:
+                prediction.stored_late = frozenset(range(command.count))
+            self.segment_triggers.append((self.index, limit))
+            self.count_wait("write" if command.write else "read", 1)
+            self.note_restart(1)
+            return
+        for trigger, limit in self.segment_triggers:
+            if self.ordered(self.events[trigger], command) and self.arrives_before(trigger, limit):
+                prediction.options = [lost] * command.count
+                prediction.never_issued = True
+                return
+        for line, limit in self.sweep_write_locks(command):
+            if self.arrives_before(line, limit):
+                prediction.options = [lost] * command.count
+                prediction.never_issued = True
+                return
+
+    def sweep_write_locks(self, command):
+        """(A request line, limit) for each held sweep write of the segment whose stripe is the first
+        of its pass and overlaps the command. The A line counts the pass's first READ_REQ, which
+        follows the stripe's lock, and the stripe stays locked until after the restart."""
+        found = []
+        for _, event, outcome, limit in self.segment_holds:
+            if event.answer != "sweep_ack" or outcome != "restart":
+                continue
+            for sweep in self.active_passes():
+                stripe = event.lba - event.lba % formats.STRIPE_SECTORS
+                if (sweep.volume != command.volume or not sweep.low <= event.lba < sweep.high
+                        or stripe > sweep.low or command.lba >= stripe + formats.STRIPE_SECTORS
+                        or command.lba + command.count <= stripe):
+                    continue
+                for line in range(sweep.start + 1, self.index):
+                    other = self.events[line]
+                    if isinstance(other, Command):
+                        break
+                    if isinstance(other, Await) and other.event == "request":
+                        found.append((line, limit))
+                        break
+        return found
+
+    def settle_holds(self):
+        """Held sweep answers act on the one pass of the segment that covers their LBA."""
+        for index, event, outcome, limit in self.segment_holds:
+            if event.answer in ("ready", "ack"):
+                continue
+            passes = [sweep for sweep in self.passes if sweep.low <= event.lba < sweep.high]
+            if len(passes) != 1:
+                raise ScenarioError("%s: no single sweep pass of the segment meets the held answer" % describe(event))
+            sweep = passes[0]
+            if event.answer in ("sweep_ack", "abort_ok"):
+                track = self.tracks.get((sweep.volume, event.lba))
+                kinds = {self.visit_kind(content, sweep, sweep.volume, event.lba)
+                         for content in self.seen_contents(track, sweep.volume, event.lba)} if track else set()
+                if kinds != {"cipher"}:
+                    raise ScenarioError("%s: the sweep may not write that sector" % describe(event))
+            if outcome == "restart":
+                sweep.events.append("media")
+                self.count_wait("sweep_restart", 1)
+                self.note_restart(1)
+            elif outcome == "timeout":
+                # The frame arrives after its read timed out and is dropped and counted.
+                self.frame_drops[event.lba] = self.frame_drops.get(event.lba, 0) + 1
+                self.count_wait("sweep_read", 1)
+                self.count(COUNT_MEDIA_PROTOCOL, 1)
+            elif outcome == "status":
+                # A WRITE_ACK of status 0 for an aborted frame is a protocol error. Whether the
+                # sector then still waits for its WRITE_ACK, and the session restarts at the limit,
+                # is left open.
+                self.count(COUNT_MEDIA_PROTOCOL, 1)
+                if limit:
+                    sweep.events.append("media")
+                    self.count_wait("sweep_restart", 0, 1)
+                    self.note_restart(0, 1)
+        self.segment_holds = []
+        self.segment_triggers = []
+        self.settle_waits()
+
     @staticmethod
     def sector_ok(command, options):
         if command.write:
@@ -1367,6 +1600,7 @@ class Engine:
                 and older.lba < newer.lba + newer.count and newer.lba < older.lba + older.count)
 
     def predict(self, command, exposure):
+        exposure = set(exposure) | self.restart_exposure()
         volume = command.volume
         invalid = (volume >= formats.VOLUMES or command.count > formats.MAX_COUNT
                    or command.tag > formats.MAX_TAG
@@ -1477,12 +1711,18 @@ class Engine:
             options = prediction.options[index]
             if command.write:
                 fate = write_fate(index, options, exposed, observation)
-                self.count(COUNT_WRITE_STORED, int(fate == "stored"), int(fate != "lost"))
+                if index in prediction.stored_late:
+                    # Its WRITE_ACK comes under the old epoch, so the count may miss it.
+                    fate = "stored"
+                    self.count(COUNT_WRITE_STORED, 0, 1)
+                else:
+                    self.count(COUNT_WRITE_STORED, int(fate == "stored"), int(fate != "lost"))
                 if exposed or options != {OK}:
                     self.zero_nonce_sectors.add((volume, lba))
                 if fate == "lost":
                     # A sector that fails after the lane took it still used a counter value.
-                    if options - {NONCE_EXHAUSTED, KEY_ERROR} or self.inject_consumer is command:
+                    if not prediction.never_issued and (options - {NONCE_EXHAUSTED, KEY_ERROR}
+                                                        or self.inject_consumer is command):
                         self.count_nonce(WriteOp(None, old, new, self.write_rule(volume, lba), "maybe"), "maybe")
                     good = False
                     continue
@@ -1637,6 +1877,7 @@ class Engine:
     def drain(self):
         modes = {}
         sweeps = {}
+        self.settle_holds()
         self.check_context_passes()
         for context in self.contexts:
             passes = [sweep for sweep in self.passes if sweep.context == context.number]

@@ -63,6 +63,13 @@ class MediaSector:
 
 
 @dataclasses.dataclass
+class Session:
+    line: int
+    time: int
+    epoch: int
+
+
+@dataclasses.dataclass
 class Log:
     completions: list
     read_data: list
@@ -71,12 +78,13 @@ class Log:
     media_writes: list
     media: dict
     end_time: int
+    sessions: list = dataclasses.field(default_factory=list)
 
 
 # ----------------------------------------------------------------------------
 # Reader
 # ----------------------------------------------------------------------------
-FIELD_COUNTS = {"CPL": 4, "RDATA": 4, "GRANT": 2, "REG": 3, "MWRITE": 4, "END": 1, "MEDIA": 4}
+FIELD_COUNTS = {"CPL": 4, "RDATA": 4, "GRANT": 2, "REG": 3, "MWRITE": 4, "END": 1, "MEDIA": 4, "SESSION": 2}
 
 
 def _number(text, where, base):
@@ -152,6 +160,8 @@ def parse_log(text, name="log"):
             meta = _blob(args[4], formats.META_BYTES, where) if len(args) > 4 else None
             log.media_writes.append(MediaWrite(number, time, _number(args[1], where, 16),
                                                _number(args[2], where, 16), _number(args[3], where, 16), meta))
+        elif kind == "SESSION":
+            log.sessions.append(Session(number, time, _number(args[1], where, 16)))
         else:
             log.end_time = time
     if log.end_time is None:
@@ -190,6 +200,9 @@ class LogWriter:
     def media_write(self, time, volume, lba, status, meta=None):
         line = "MWRITE %d %x %x %x" % (time, volume, lba, status)
         self.lines.append(line if meta is None else line + " " + meta.hex())
+
+    def session(self, time, epoch):
+        self.lines.append("SESSION %d %x" % (time, epoch))
 
     def end(self, time):
         self.lines.append("END %d" % time)

@@ -9,6 +9,7 @@ from . import formats
 DOMAINS = ("core", "sram", "host_rx", "host_tx", "media_rx", "media_tx", "qspi", "board", "power")
 LINKS = ("host", "media")
 ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt")
+BRIDGE_HOLDS = ("ready", "ack", "sweep_ready", "sweep_ack", "sweep_frame", "sweep_stale", "abort_ok")
 
 
 class ScenarioError(Exception):
@@ -106,6 +107,13 @@ class Await:
 
 
 @dataclasses.dataclass
+class BridgeHold:
+    answer: str
+    lba: int
+    delay: int
+
+
+@dataclasses.dataclass
 class Drain:
     pass
 
@@ -146,6 +154,8 @@ def format_event(event):
         return "H %x %d" % (event.tag, event.delay)
     if isinstance(event, Await):
         return "A %s %d %d" % (event.event, event.count, event.delay)
+    if isinstance(event, BridgeHold):
+        return "B %s %x %d" % (event.answer, event.lba, event.delay)
     if isinstance(event, Drain):
         return "D"
     raise TypeError("not a scenario event: %r" % (event,))
@@ -178,7 +188,7 @@ def _choice(text, choices, where):
 
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
-                "F": 1, "H": 2, "A": 3}
+                "F": 1, "H": 2, "A": 3, "B": 3}
 
 
 def parse_event(line, where):
@@ -227,6 +237,8 @@ def parse_event(line, where):
         if event.count < 1:
             raise ScenarioError("%s: A waits for at least one event" % where)
         return event
+    if kind == "B":
+        return BridgeHold(_choice(args[0], BRIDGE_HOLDS, where), _hex(args[1], where), _decimal(args[2], where))
     return Drain()
 
 

@@ -19,7 +19,9 @@ from .engine import (Engine, Observer, RECORD_BASE, RECORD_STRIDE, RECORD_VALID,
                      REG_VOLUME_SELECT, REG_VOLUME_SIZE, REG_VOLUME_WATERMARK, FULL, INJECT_DOUBLE,
                      INJECT_PARITY, SWEEP_HALT, SWEEP_RESUME, SWEEP_RUNNING, SWEEP_START, ST_ECC_UNCORRECTABLE,
                      ST_HOST_LINK_LOST, ST_KEY_PARITY, ST_MEDIA_LINK_LOST, ST_REFUSED_BOUND,
-                     ST_REFUSED_MASK, ST_SRAM_RESTARTED, ST_SWEEP_HALTED, ST_WRITE_DROPPED)
+                     ST_REFUSED_MASK, ST_SRAM_RESTARTED, ST_SWEEP_HALTED, ST_WRITE_DROPPED,
+                     REG_MEDIA_READ_LIMIT, REG_MEDIA_WRITE_LIMIT, REG_MEDIA_TIMEOUTS, REG_SWEEP_READ_LIMIT,
+                     REG_SWEEP_MEDIA_LIMIT, REG_SWEEP_TIMEOUTS, COUNT_MEDIA_PROTOCOL)
 
 GENERATOR = "python3 -m khice.scenarios"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -3172,6 +3174,230 @@ def start_both_at(case, end0, end1):
     case.sweep(1, end1, context=1)
 
 
+# ----------------------------------------------------------------------------
+# Waits on the bridge
+# ----------------------------------------------------------------------------
+# The media limits are set to 100 us, so that a held answer restarts the
+# session within a short case. A hold of HELD_NS outlasts every run, so the
+# bridge sends that answer at the next SESSION_OPEN, ahead of SESSION_READY.
+MEDIA_LIMIT_US = 100
+HELD_NS        = 20000000
+UNDER_NS       = 10000
+FRAME_UNDER_NS = 25000
+WAIT_SEED      = 0xE000
+
+
+def wait_limits(case, read=MEDIA_LIMIT_US, write=MEDIA_LIMIT_US, sweep_read=MEDIA_LIMIT_US,
+                sweep_media=MEDIA_LIMIT_US):
+    for address, value in ((REG_MEDIA_READ_LIMIT, read), (REG_MEDIA_WRITE_LIMIT, write),
+                           (REG_SWEEP_READ_LIMIT, sweep_read), (REG_SWEEP_MEDIA_LIMIT, sweep_media)):
+        case.write(address, value)
+    for address in (REG_MEDIA_READ_LIMIT, REG_MEDIA_WRITE_LIMIT, REG_SWEEP_READ_LIMIT, REG_SWEEP_MEDIA_LIMIT):
+        case.read(address)
+
+
+def hold_answer(case, answer, lba, delay):
+    # A register read separates B lines, as it does G lines.
+    if isinstance(case.events[-1], sc.BridgeHold):
+        case.read(REG_ID)
+    case.add(sc.BridgeHold(answer, lba, delay))
+
+
+def wait_case(name, title, variant, lbas, size=0x40, watermark=0, release=False):
+    old, _ = variant_keys(variant)
+    if variant == "g":
+        case = GCase(dual_name(name, "g"), title, release)
+        case.setup(size=size, watermark=watermark)
+    else:
+        case = Case(name, title, release)
+        case.standard_setup(size=size, watermark=watermark)
+    case.written(0, lbas, old, WAIT_SEED + 0x100)
+    return case
+
+
+def wait_counts(case):
+    case.read(REG_MEDIA_TIMEOUTS)
+    case.read(REG_SWEEP_TIMEOUTS)
+
+
+def case_wait_read_ready_late(variant="x"):
+    case = wait_case("wait_read_ready_late", "host READ_REQ held past MEDIA_READ_LIMIT, answered at the restart",
+                     variant, range(0, 0x10))
+    wait_limits(case)
+
+    # The held read and the write behind it complete LINK_LOST, and the write
+    # is never stored. The late READ_READY of the old epoch is dropped.
+    hold_answer(case, "ready", 0x04, HELD_NS)
+    case.command(0, False, 0, 0x02, 4)
+    case.command(1, True, 0, 0x03, 2, WAIT_SEED + 0x200)
+    case.media_busy += MEDIA_LIMIT_US * 1000
+    case.drain()
+    wait_counts(case)
+
+    # Both again in the new session
+    case.command(2, False, 0, 0x02, 4)
+    case.command(3, True, 0, 0x03, 2, WAIT_SEED + 0x300)
+    case.drain()
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    wait_counts(case)
+    return case
+
+
+def case_wait_write_ack_late(variant="x"):
+    # The stripe of the held sweep write stays locked until SESSION_READY, so
+    # the host write to its sector completes LINK_LOST and is never stored.
+    first = 0x320
+    case = wait_case("wait_write_ack_late", "host and sweep WRITE_ACKs held past their limits, stored late",
+                     variant, range(first, first + 0x10), size=0x400, watermark=first)
+    wait_limits(case)
+
+    # Host write: stored just before SESSION_READY, then read and overwritten
+    hold_answer(case, "ack", 0x06, HELD_NS)
+    case.command(0, True, 0, 0x06, 1, WAIT_SEED + 0x400)
+    case.command(1, False, 0, 0x06, 1)
+    case.command(2, True, 0, 0x06, 1, WAIT_SEED + 0x500)
+    case.media_busy += MEDIA_LIMIT_US * 1000
+    case.drain()
+    wait_counts(case)
+    case.command(3, False, 0, 0x06, 1)
+    case.command(4, True, 0, 0x06, 1, WAIT_SEED + 0x600)
+    case.drain()
+    case.command(5, False, 0, 0x06, 1)
+    case.drain()
+
+    # Sweep write S of LBA 805 held, host write D2 of the same sector after
+    # the stripe's READ_REQ
+    hold_answer(case, "sweep_ack", first + 5, HELD_NS)
+    case.sweep(0, first + 0x10)
+    await_event(case, "request", 1, 20000)
+    case.command(6, True, 0, first + 5, 1, WAIT_SEED + 0x700)
+    case.media_busy += MEDIA_LIMIT_US * 1000
+    case.drain()
+    sweep_done_checks(case)
+    wait_counts(case)
+
+    # D2 again, after the sweep
+    case.command(7, True, 0, first + 5, 1, WAIT_SEED + 0x700)
+    case.drain()
+    case.read_back(0, first, first + 0x0F)
+    case.command(0x10, False, 0, 0x06, 1)
+    case.drain()
+    return case
+
+
+def case_wait_media_under_limit(variant="x"):
+    # Each held answer comes UNDER_NS before its limit, and a granted frame
+    # FRAME_UNDER_NS, because the frame itself and one ahead of it take
+    # 15.4 us on the link.
+    case = wait_case("wait_media_under_limit", "bridge answers just under each media limit, no restart",
+                     variant, range(0, 0x10))
+    wait_limits(case)
+    under = MEDIA_LIMIT_US * 1000 - UNDER_NS
+    hold_answer(case, "ready", 0x02, under)
+    case.command(0, False, 0, 0x00, 4)
+    hold_answer(case, "ack", 0x18, under)
+    case.command(1, True, 0, 0x18, 2, WAIT_SEED + 0x800)
+    case.media_busy += MEDIA_LIMIT_US * 1000
+    case.drain()
+    wait_counts(case)
+
+    hold_answer(case, "sweep_ready", 0x08, under)
+    hold_answer(case, "sweep_ack", 0x03, under)
+    hold_answer(case, "sweep_frame", 0x0C, MEDIA_LIMIT_US * 1000 - FRAME_UNDER_NS)
+    case.sweep(0, 0x10)
+    case.media_busy += 3 * MEDIA_LIMIT_US * 1000
+    case.drain()
+    sweep_done_checks(case)
+    wait_counts(case)
+    case.read_back(0, 0, 0x0F)
+    case.command(0x1A, False, 0, 0x18, 2)
+    case.drain()
+    case.read(REG_COUNTERS + 4 * COUNT_MEDIA_PROTOCOL)
+    return case
+
+
+def case_sweep_read_late_frame(variant="x"):
+    case = wait_case("sweep_read_late_frame", "sweep frames after their read timed out, one naming another stripe",
+                     variant, range(0, 0x10))
+    wait_limits(case, sweep_read=150, sweep_media=1000)
+
+    # The frame of LBA 5 arrives 60 us after its read timed out.
+    hold_answer(case, "sweep_frame", 0x05, 210000)
+    case.sweep(0, 0x10)
+    case.media_busy += 210000
+    case.drain()
+    sweep_done_checks(case)
+    wait_counts(case)
+
+    # Volume 1, stripes A to D from LBA 10. The frame of A's first sector is
+    # held, so A is read again under the other id of its stripe slot. B's
+    # READ_READY is held, so B keeps the other slot and C takes A's. C's first
+    # read times out too, and its read again uses the id of A's first read,
+    # with the same index. The held frame of A then comes just ahead of the
+    # new one, with the LBA of A, and must not fill C's sector.
+    old, new = variant_keys(variant)
+    case.volume(1, old, new, 0x40, 0x10)
+    case.written(1, range(0x10, 0x30), old, WAIT_SEED + 0x900)
+    case.settle()
+    hold_answer(case, "sweep_stale", 0x10, 0)
+    hold_answer(case, "sweep_ready", 0x18, 400000)
+    hold_answer(case, "sweep_frame", 0x20, 250000)
+    case.sweep(1, 0x30)
+    case.media_busy += 800000
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.select_volume(1)
+    case.read(REG_VOLUME_WATERMARK)
+    wait_counts(case)
+    case.read_back(0, 0, 0x0F)
+    case.read_back(1, 0x10, 0x2F, tag=0x08)
+    case.drain()
+    wait_counts(case)
+    case.read(REG_COUNTERS + 4 * COUNT_MEDIA_PROTOCOL)
+    return case
+
+
+def abort_case(name, title, variant, answer, delay):
+    # The injected double-bit error aborts the sweep write of LBA 0, and the
+    # bridge holds or misreports that frame's WRITE_ACK.
+    case = wait_case(name, title, variant, range(0, 0x10))
+    wait_limits(case, sweep_media=200)
+    case.write(REG_STATUS, ST_ECC_UNCORRECTABLE | ST_SWEEP_HALTED)
+    hold_answer(case, answer, 0x00, delay)
+    case.write(REG_DEBUG_INJECT, INJECT_DOUBLE)
+    case.sweep(0, 0x10)
+    case.media_busy += 400000
+    case.drain()
+    sweep_done_checks(case)
+    case.read(REG_STATUS, ST_ECC_UNCORRECTABLE | ST_SWEEP_HALTED)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    case.read(REG_COUNTERS + 4 * COUNT_MEDIA_PROTOCOL)
+    return case
+
+
+def case_sweep_abort_ack_late(variant="x"):
+    case = abort_case("sweep_abort_ack_late", "aborted sweep write's WRITE_ACK held 150 us, read again after it",
+                      variant, "sweep_ack", 150000)
+    wait_counts(case)
+    return case
+
+
+def case_sweep_abort_ack_status(variant="x"):
+    case = abort_case("sweep_abort_ack_status", "aborted sweep write answered with status 0, a protocol error",
+                      variant, "abort_ok", 2000)
+
+    # Whether the sector then waits for SWEEP_MEDIA_LIMIT is left open.
+    case.read(REG_MEDIA_TIMEOUTS)
+    case.read(REG_SWEEP_TIMEOUTS, 0xFFFF)
+    return case
+
+
+WAIT_MEDIA_CASES = [case_wait_read_ready_late, case_wait_write_ack_late, case_wait_media_under_limit,
+                    case_sweep_read_late_frame, case_sweep_abort_ack_late, case_sweep_abort_ack_status]
+
+
 DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sweep_fail,
               case_dual_sweep_read_timeout_twice, case_dual_sweep_refused_start, case_dual_sweep_restore_refused,
               case_dual_sweep_first_stripe, case_dual_sweep_disruptions, case_dual_sweep_core_reset,
@@ -3277,7 +3503,8 @@ CASES = [
     case_sched_grant_media_loss,
     case_media_loss_lookup,
     case_reset_media_tx_encrypt_wait,
-] + G_CASES + DUAL_CASES + [lambda make=make: make("g") for make in DUAL_CASES]
+] + G_CASES + DUAL_CASES + [lambda make=make: make("g") for make in DUAL_CASES] + WAIT_MEDIA_CASES + [
+    lambda make=make: make("g") for make in WAIT_MEDIA_CASES]
 
 
 # ----------------------------------------------------------------------------

@@ -42,6 +42,7 @@ class IdealLog(Observer):
 
     def __init__(self):
         self.writer = logfile.LogWriter()
+        self.writer.session(0, 1)
         self.time = 0
         self.stored = {}
         self.counters = {}
@@ -102,6 +103,8 @@ class IdealLog(Observer):
             self.stored[(volume, lba)] = branch.stored
 
     def finish(self, engine):
+        for restart in range(engine.restart_bounds[0]):
+            self.writer.session(self.tick(engine), 2 + restart)
         self.writer.end(self.tick(engine))
         for (volume, lba), track in sorted(engine.tracks.items()):
             (branch,) = track.base
