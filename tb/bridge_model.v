@@ -1052,6 +1052,12 @@ module bridge_model #(
                          held_kind[h], held_lba[h]);
                 unused_holds = unused_holds + 1;
             end
+        for (late = 0; late < LATE; late = late + 1)
+            if (late_busy[late] && late_stale[late]) begin
+                $display("%0d ns FAIL: bridge: stale frame of LBA %0h (id %0h index %0d) met no later grant", $time,
+                         late_lba[late], late_id[late], late_index[late]);
+                unused_holds = unused_holds + 1;
+            end
         for (i = 0; i < sectors; i = i + 1)
             order[i] = i;
         for (i = 1; i < sectors; i = i + 1) begin
@@ -1080,7 +1086,7 @@ module bridge_model #(
             end
         end
         if (unused_holds > 0)
-            $fatal(1, "bridge: %0d held answers never used", unused_holds);
+            $fatal(1, "bridge: %0d held answers or stale frames never used", unused_holds);
         dumped = dump;
     end
 

@@ -1700,7 +1700,9 @@ class Engine:
         old, new = self.volume_keys(volume)
         exposed = prediction.may_lose_link or prediction.may_vanish
         good = True
-        if command.write and self.variant == "g":
+        # A write that never reaches the lane uses no slot's counter.
+        encrypts = command.write and self.variant == "g" and not prediction.never_issued
+        if encrypts:
             before = self.note_encryptor(command, old, new)
         if not command.write:
             received = len(observation.data) if observation is not None else 0
@@ -1740,7 +1742,7 @@ class Engine:
             good = False
         if good and not exposed:
             self.segment_good_command = True
-        if command.write and self.variant == "g":
+        if encrypts:
             for slot, (low, high) in before.items():
                 counter = self.counters[slot]
                 self.segment_encryptors[slot][-1] += (low, high, counter.low, counter.high)

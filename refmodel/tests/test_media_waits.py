@@ -149,6 +149,16 @@ class WriteAckLate(unittest.TestCase):
         self.assertIn("325", failure(self.name, "\n".join(lines) + "\n"))
 
 
+class HeldWriteNonces(unittest.TestCase):
+    def test_held_write_takes_exactly_one_value(self):
+        case = scenarios.case_wait_write_ack_late("g")
+        scenarios.build(case)
+        engine = model.Engine("g", case.events, case.media)
+        engine.run(model.Observer())
+        exact = {(taken.command.tag, taken.start, taken.end) for taken in engine.command_nonces}
+        self.assertIn((0, scenarios.GCM_COUNTER_BASE, scenarios.GCM_COUNTER_BASE + 1), exact)
+
+
 class SweepFrames(unittest.TestCase):
     def test_late_and_stale_frames_are_counted(self):
         case = scenarios.case_sweep_read_late_frame()

@@ -193,12 +193,17 @@ probe, a model or by reasoning.
    `media_loss_lookup`) print their trials but do not fail a trial that
    misses its window. After a host link loss a sector that the issue
    sequence already holds still goes to the lane and its frame is aborted.
-10. The sweep read time limit has no case with a frame that arrives after
-    its read timed out, and no Murphi model. A READ_REQ that never gets its
-    READ_READY has no time limit, and a timed-out staging slot stays unused
-    until its frame ends or the media transport reports idle. No case makes
-    an aborted sweep write's WRITE_ACK arrive after the re-read's write or
-    with a status other than 2.
+10. The sweep read time limit has no Murphi model, and a timed-out staging
+    slot stays unused until its frame ends or the media transport reports
+    idle. The RTL has none of the limits of the Specification, section 5.10,
+    yet. The cases of the waits on the bridge (`wait_read_ready_late`,
+    `wait_write_ack_late`, `wait_media_under_limit`, `sweep_read_late_frame`,
+    `sweep_abort_ack_late`, `sweep_abort_ack_status` and their G forms)
+    therefore fail and are listed misses. A held READ_READY or WRITE_ACK
+    stops the engine until the progress check ends the run, and every case
+    reads back limit registers that read zero. Whether a WRITE_ACK of status
+    0 for an aborted sweep write still ends that sector's wait is left open
+    by the Specification, and the model allows both.
 11. Key slots: at a media link loss a LINK_LOST completion can come before
     the lane's outcome for a sector that it has taken, and the slot stays
     bound until that outcome, so a key load right after such a completion
