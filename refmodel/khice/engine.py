@@ -1555,6 +1555,10 @@ class Engine:
         """Held sweep answers act on the one pass of the segment that covers their LBA."""
         for index, event, outcome, limit in self.segment_holds:
             if event.answer in ("ready", "ack"):
+                # A restart for a host command stops every pass of the segment too.
+                if outcome == "restart":
+                    for sweep in self.passes:
+                        sweep.events.append("media")
                 continue
             passes = [sweep for sweep in self.passes if sweep.low <= event.lba < sweep.high]
             if len(passes) != 1:

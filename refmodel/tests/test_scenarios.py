@@ -86,6 +86,9 @@ class Generator(unittest.TestCase):
                 "dual_sweep_disruptions", "dual_sweep_core_reset", "dual_sweep_full_ci", "dual_sweep_full",
                 "dual_rate_mixed", "dual_rate_mixed_limits", "dual_rate_aimed"}
         expected |= dual | {"g_" + name for name in dual}
+        media_waits = {"wait_read_ready_late", "wait_write_ack_late", "wait_media_under_limit",
+                       "sweep_read_late_frame", "sweep_abort_ack_late", "sweep_abort_ack_status"}
+        expected |= media_waits | {"g_" + name for name in media_waits}
         self.assertEqual(names, expected)
 
     def test_release_cases_of_both_variants(self):
