@@ -1909,6 +1909,9 @@ class Engine:
                 # Stripes redone after a media link loss encrypt their sectors again.
                 losses = sum(1 for kind in sweep.events if kind == "media")
                 sweep.counter.high += REDONE_PER_LOSS * losses
+
+                # The sector that takes a double-bit error was encrypted before its frame was aborted.
+                sweep.counter.high += 1 if sweep.inject & INJECT_DOUBLE else 0
             self.settle_command_nonces(list(sweeps.values()))
 
         self.settle_counts()
