@@ -5753,12 +5753,29 @@ A ``#`` starts a comment. The lines are given below.
        a lookup), ``request`` (READ_REQ leaves the scheduler) and
        ``encrypt`` (a sweep encrypt request has waited 32 core cycles
        without the scheduler taking it up, counted once a request).
+   * - ``HW <tag> <frames decimal> <words decimal> <ns decimal>``
+     - the host sends that many whole WRITE_DATA frames of the next
+       WRITE_GRANT of the tag, then that many words of the next frame, and
+       stops. The rest follows ns after the stop, even when the command has
+       completed meanwhile, and never when ns is zero.
+   * - ``HS <tag>``
+     - when the next write of the tag completes TIMEOUT with data unsent,
+       the host sends all its frames, with their old grant number, LBAs and
+       volume, ahead of the data of the tag's next WRITE_GRANT
+   * - ``HC <ns decimal>``
+     - the host stops taking read data (class 1) for ns, so its credits stop
+       at its 72-block FIFO
+   * - ``HR <tag> <blocks decimal> <ns decimal>``
+     - the same, once the host has taken that many blocks of the first
+       READ_DATA frame of the tag's next read
+   * - ``HD <ns decimal>``
+     - the next ``D`` must end within ns, or the run fails
 
 A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
-frame has ended. ``C``, ``E``, ``P``, ``G``, ``F`` and ``H`` lines do not
-block, ``D`` blocks until the drain is complete, and ``A`` blocks until its
+frame has ended. ``C``, ``E``, ``P``, ``G``, ``F``, ``H``, ``HW``, ``HS``,
+``HC``, ``HR`` and ``HD`` lines do not block, ``D`` blocks until the drain is complete, and ``A`` blocks until its
 event and delay have passed. An ``A`` line therefore places the line after
 it at a fixed distance from an engine event. It needs the RTL, because it
 reads the engine's signals by hierarchical name, and it waits until the run
@@ -5797,8 +5814,9 @@ given below.
      - host completion
    * - ``RDATA <t> <tag> <sector index> <8192 hex>``
      - host read data frame
-   * - ``GRANT <t> <tag>``
-     - write grant received by the host
+   * - ``GRANT <t> <tag> <grant number>``
+     - write grant received by the host. The checker also reads the line
+       without the grant number.
    * - ``REG <t> <addr> <data>``
      - QSPI read result
    * - ``MWRITE <t> <volume> <lba> <status> <128 hex metadata>``

@@ -21,6 +21,15 @@ module host_model (
     input  wire [7:0]  hold_tag,
     input  wire [31:0] hold_ns,
 
+    // Peer behaviours at the host limits, taken on each change of behave:
+    // kind 1 write stall, 2 stale resend, 3 credit hold, 4 credit stall
+    input  wire        behave,
+    input  wire [2:0]  behave_kind,
+    input  wire [7:0]  behave_tag,
+    input  wire [31:0] behave_count,
+    input  wire [31:0] behave_words,
+    input  wire [31:0] behave_ns,
+
     // Engine resets that lose its commands, and host link disruptions
     input  wire        core_lost,
     input  wire [31:0] link_downs,
@@ -42,6 +51,7 @@ module host_model (
     input  wire [2:0]  rxf_last,
     input  wire [2:0]  rxf_cut,
     input  wire [23:0] rxf_flags,
+    input  wire [95:0] rxf_order,
 
     output reg  [31:0] frames_received
 );
@@ -56,8 +66,15 @@ module host_model (
     localparam QUEUE   = 256;
     localparam SECTORS = 256;
 
+    localparam [7:0] ST_TIMEOUT = 8'd8;
+
+    // Class 1 is taken only while the host gives read data credit
+    reg read_credit;
+
+    initial read_credit = 1'b1;
+
     assign txf_flags = 8'd0;
-    assign rxf_ready = 3'b011;
+    assign rxf_ready = {1'b0, read_credit, 1'b1};
 
     integer quiet_ns;
     reg     closed_loop;
@@ -155,6 +172,96 @@ module host_model (
     end
 
     // ========================================================================
+    // Peer behaviours at the host limits
+    // ========================================================================
+    // A write stall sends stall_frames whole frames of the next grant, then
+    // stall_words words of the next frame, and the rest stall_resume ns
+    // after the stop, or never when stall_resume is zero. Resumed frames go
+    // out even when the command has ended, as a late host's would.
+    reg         stall_armed   [0:255];
+    reg         stall_active  [0:255];
+    integer     stall_frames  [0:255];
+    integer     stall_words   [0:255];
+    integer     stall_resume  [0:255];
+    reg         resume_waiting [0:255];
+    real        resume_at     [0:255];
+    real        held_since    [0:255];
+
+    // A stale resend keeps the frames of a write that completed TIMEOUT
+    // unsent and sends them, with their old grant number, ahead of the data
+    // of the tag's next grant.
+    reg         stale_armed   [0:255];
+    reg         stale_ready   [0:255];
+    reg  [15:0] stale_volume  [0:255];
+    reg  [31:0] stale_lba     [0:255];
+    reg  [31:0] stale_seed    [0:255];
+    reg  [15:0] stale_count   [0:255];
+    reg  [15:0] stale_grant   [0:255];
+
+    // A credit stall stops taking class 1 once credit_blocks blocks of the
+    // tag's next read data have been taken
+    reg         credit_armed  [0:255];
+    integer     credit_blocks [0:255];
+    integer     credit_length [0:255];
+    real        credit_back_at;
+    real        credit_held_at;
+    reg         behave_seen;
+
+    initial begin
+        for (h = 0; h < 256; h = h + 1) begin
+            stall_armed[h]    = 1'b0;
+            stall_active[h]   = 1'b0;
+            stall_frames[h]   = 0;
+            stall_words[h]    = 0;
+            stall_resume[h]   = 0;
+            resume_waiting[h] = 1'b0;
+            stale_armed[h]    = 1'b0;
+            stale_ready[h]    = 1'b0;
+            credit_armed[h]   = 1'b0;
+        end
+        credit_back_at = 0.0;
+        credit_held_at = 0.0;
+        behave_seen    = 1'b0;
+    end
+
+    task withhold_credit;
+        input integer length;
+        begin
+            read_credit    <= 1'b0;
+            credit_held_at = $realtime;
+            credit_back_at = $realtime + length;
+            $display("%0d ns host: class 1 credits withheld for %0d ns", $time, length);
+        end
+    endtask
+
+    always @(behave) if (behave != behave_seen) begin
+        behave_seen = behave;
+        case (behave_kind)
+            3'd1: begin
+                stall_armed[behave_tag]  = 1'b1;
+                stall_frames[behave_tag] = behave_count;
+                stall_words[behave_tag]  = behave_words;
+                stall_resume[behave_tag] = behave_ns;
+            end
+            3'd2: stale_armed[behave_tag] = 1'b1;
+            3'd3: withhold_credit(behave_ns);
+            3'd4: begin
+                credit_armed[behave_tag]  = 1'b1;
+                credit_blocks[behave_tag] = behave_count;
+                credit_length[behave_tag] = behave_ns;
+            end
+            default: $fatal(1, "host: peer behaviour kind %0d", behave_kind);
+        endcase
+    end
+
+    always @(posedge clk)
+        if (!read_credit && $realtime >= credit_back_at) begin
+            read_credit <= 1'b1;
+            $display("%0d ns host: class 1 credits given back after %0d ns", $time,
+                     $rtoi($realtime - credit_held_at));
+        end
+
+    // ========================================================================
     // Commands in flight, by tag
     // ========================================================================
     reg             busy       [0:255];
@@ -171,6 +278,11 @@ module host_model (
     integer         received   [0:255];
     integer         downs_at_start [0:255];
     reg  [SECTORS-1:0] sector_seen [0:255];
+    reg  [15:0]     grant_of   [0:255];
+    integer         serial_of  [0:255];
+    integer         sent_of    [0:255];
+    reg  [31:0]     cpl_order  [0:255];
+    integer         serials;
     integer         t;
 
     initial begin
@@ -178,7 +290,9 @@ module host_model (
             busy[t]        = 1'b0;
             completed[t]   = 1'b0;
             failed_read[t] = 1'b0;
+            serial_of[t]   = 0;
         end
+        serials = 0;
     end
 
     task release_tag;
@@ -231,6 +345,13 @@ module host_model (
     integer     messages_out;
     reg  [7:0]  data_queue_tag   [0:QUEUE-1];
     reg  [15:0] data_queue_index [0:QUEUE-1];
+    reg  [15:0] data_queue_volume [0:QUEUE-1];
+    reg  [31:0] data_queue_lba    [0:QUEUE-1];
+    reg  [31:0] data_queue_seed   [0:QUEUE-1];
+    reg  [15:0] data_queue_grant  [0:QUEUE-1];
+    integer     data_queue_serial [0:QUEUE-1];
+    integer     data_queue_stop   [0:QUEUE-1];
+    reg         data_queue_late   [0:QUEUE-1];
     integer     data_in;
     integer     data_out;
 
@@ -239,6 +360,13 @@ module host_model (
     reg  [7:0]  send_tag;
     reg  [15:0] send_sector;
     reg  [31:0] pattern_state;
+    integer     send_entry;
+
+    // A data frame stopped inside keeps its place, and control frames pass it
+    reg         paused;
+    integer     paused_index;
+    reg  [31:0] paused_pattern;
+    real        paused_until;
 
     initial begin
         messages_in  = 0;
@@ -247,6 +375,8 @@ module host_model (
         data_out     = 0;
         send_kind    = 0;
         send_index   = 0;
+        send_entry   = 0;
+        paused       = 1'b0;
         txf_valid    = 1'b0;
         txf_class    = 2'd0;
         txf_data     = 32'd0;
@@ -290,8 +420,8 @@ module host_model (
                 txf_class <= 2'd1;
                 case (send_index)
                     0: txf_data <= {OP_WRITE_DATA, send_tag, send_sector[7:0], 8'd0};
-                    1: txf_data <= lba_of[send_tag] + send_sector;
-                    2: txf_data <= {volume_of[send_tag], 16'd0};
+                    1: txf_data <= data_queue_lba[send_entry % QUEUE] + send_sector;
+                    2: txf_data <= {data_queue_volume[send_entry % QUEUE], data_queue_grant[send_entry % QUEUE]};
                     3: txf_data <= 32'd0;
                     default: begin
                         pattern_state = xorshift32(pattern_state);
@@ -311,12 +441,33 @@ module host_model (
                     messages_out = messages_out + 1;
                 end else begin
                     data_out = data_out + 1;
-                    if (send_sector + 1 == count_of[send_tag])
-                        held_sending[send_tag] = 1'b0;
+                    if (data_queue_serial[send_entry % QUEUE] == serial_of[send_tag]) begin
+                        sent_of[send_tag] = sent_of[send_tag] + 1;
+                        if (send_sector + 1 == count_of[send_tag])
+                            held_sending[send_tag] = 1'b0;
+                        if (stall_active[send_tag] && stall_frames[send_tag] == sent_of[send_tag] &&
+                            stall_words[send_tag] == 0 && held_sending[send_tag])
+                            stop_write(send_tag);
+                    end
                 end
                 send_kind = 0;
             end else begin
                 send_index = send_index + 1;
+                if (send_kind == 2 && send_index == data_queue_stop[send_entry % QUEUE]) begin
+                    // Stop inside the frame: the words so far stay queued
+                    // in the partner, which sends only whole blocks.
+                    paused         = 1'b1;
+                    paused_index   = send_index;
+                    paused_pattern = pattern_state;
+                    paused_until   = (stall_resume[send_tag] == 0) ? -1.0 : $realtime + stall_resume[send_tag];
+                    $display("%0d ns host: WRITE_DATA of tag %0h sector %0d stopped after %0d words", $time,
+                             send_tag, send_sector, send_index);
+                    data_queue_stop[send_entry % QUEUE] = -1;
+                    data_queue_late[send_entry % QUEUE] = 1'b1;
+                    if (stall_resume[send_tag] != 0)
+                        stop_write(send_tag);
+                    send_kind = 0;
+                end
             end
         end
 
@@ -324,15 +475,27 @@ module host_model (
             send_index = 0;
             if (messages_out != messages_in) begin
                 send_kind = 1;
+            end else if (paused) begin
+                if (paused_until >= 0.0 && $realtime >= paused_until) begin
+                    paused        = 1'b0;
+                    send_kind     = 2;
+                    send_index    = paused_index;
+                    pattern_state = paused_pattern;
+                    $display("%0d ns host: WRITE_DATA of tag %0h sector %0d resumed", $time, send_tag, send_sector);
+                end
             end else begin
-                // Data of commands given up meanwhile is not sent
-                while (data_out != data_in && !busy[data_queue_tag[data_out % QUEUE]])
+                // Data of commands given up meanwhile is not sent, unless
+                // it is sent late on purpose
+                while (data_out != data_in && !data_queue_late[data_out % QUEUE] &&
+                       !(busy[data_queue_tag[data_out % QUEUE]] &&
+                         data_queue_serial[data_out % QUEUE] == serial_of[data_queue_tag[data_out % QUEUE]]))
                     data_out = data_out + 1;
                 if (data_out != data_in) begin
                     send_kind     = 2;
+                    send_entry    = data_out;
                     send_tag      = data_queue_tag[data_out % QUEUE];
                     send_sector   = data_queue_index[data_out % QUEUE];
-                    pattern_state = seed_of[send_tag] + send_sector;
+                    pattern_state = data_queue_seed[data_out % QUEUE] + send_sector;
                 end
             end
         end
@@ -361,6 +524,10 @@ module host_model (
                 lba_of[t]     = queue_lba[head];
                 count_of[t]   = queue_count[head];
                 seed_of[t]    = queue_seed[head];
+                serials       = serials + 1;
+                serial_of[t]  = serials;
+                sent_of[t]    = 0;
+                stall_active[t] = 1'b0;
                 granted[t]    = 1'b0;
                 completed[t]  = 1'b0;
                 received[t]   = 0;
@@ -388,6 +555,7 @@ module host_model (
     reg  [31:0] word;
     integer     m;
     integer     grant_index;
+    integer     first_late;
     reg  [7:0]  opcode;
     reg  [7:0]  tag;
     integer     sector;
@@ -406,19 +574,96 @@ module host_model (
         end
     endtask
 
+    task queue_frame;
+        input integer tag_in;
+        input integer index;
+        input integer stop;
+        input         late;
+        begin
+            if (data_in - data_out >= QUEUE)
+                $fatal(1, "host: more than %0d data frames queued", QUEUE);
+            data_queue_tag[data_in % QUEUE]    = tag_in;
+            data_queue_index[data_in % QUEUE]  = index;
+            data_queue_volume[data_in % QUEUE] = volume_of[tag_in];
+            data_queue_lba[data_in % QUEUE]    = lba_of[tag_in];
+            data_queue_seed[data_in % QUEUE]   = seed_of[tag_in];
+            data_queue_grant[data_in % QUEUE]  = grant_of[tag_in];
+            data_queue_serial[data_in % QUEUE] = serial_of[tag_in];
+            data_queue_stop[data_in % QUEUE]   = stop;
+            data_queue_late[data_in % QUEUE]   = late;
+            data_in = data_in + 1;
+        end
+    endtask
+
     task queue_data;
         input integer tag_in;
         begin
-            for (grant_index = 0; grant_index < count_of[tag_in]; grant_index = grant_index + 1) begin
-                data_queue_tag[data_in % QUEUE]   = tag_in;
-                data_queue_index[data_in % QUEUE] = grant_index;
-                data_in = data_in + 1;
+            for (grant_index = 0; grant_index < count_of[tag_in]; grant_index = grant_index + 1)
+                queue_frame(tag_in, grant_index, -1, 1'b0);
+        end
+    endtask
+
+    // Frames of a stalled grant up to its stop
+    task queue_stalled;
+        input integer tag_in;
+        begin
+            for (grant_index = 0; grant_index < count_of[tag_in] && grant_index <= stall_frames[tag_in];
+                 grant_index = grant_index + 1)
+                if (grant_index < stall_frames[tag_in])
+                    queue_frame(tag_in, grant_index, -1, 1'b0);
+                else if (stall_words[tag_in] > 0)
+                    queue_frame(tag_in, grant_index, stall_words[tag_in], 1'b0);
+            if (stall_frames[tag_in] == 0 && stall_words[tag_in] == 0)
+                stop_write(tag_in);
+        end
+    endtask
+
+    // The stop of a stalled write with whole frames: its resume is timed
+    // from here
+    task stop_write;
+        input integer tag_in;
+        begin
+            if (stall_words[tag_in] == 0)
+                $display("%0d ns host: data of tag %0h stopped after %0d whole frames%0s", $time, tag_in,
+                         stall_frames[tag_in], stall_resume[tag_in] == 0 ? ", for good" : "");
+            if (stall_resume[tag_in] != 0) begin
+                resume_waiting[tag_in] = 1'b1;
+                resume_at[tag_in]      = $realtime + stall_resume[tag_in];
             end
+        end
+    endtask
+
+    // The rest of a stalled write, late
+    task queue_resumed;
+        input integer tag_in;
+        begin
+            first_late = stall_frames[tag_in] + (stall_words[tag_in] > 0 ? 1 : 0);
+            for (grant_index = first_late; grant_index < count_of[tag_in]; grant_index = grant_index + 1)
+                queue_frame(tag_in, grant_index, -1, 1'b1);
+        end
+    endtask
+
+    // Frames of a timed-out grant, sent again under their old grant number
+    task queue_stale;
+        input integer tag_in;
+        begin
+            for (grant_index = 0; grant_index < stale_count[tag_in]; grant_index = grant_index + 1) begin
+                queue_frame(tag_in, grant_index, -1, 1'b1);
+                data_queue_volume[(data_in - 1) % QUEUE] = stale_volume[tag_in];
+                data_queue_lba[(data_in - 1) % QUEUE]    = stale_lba[tag_in];
+                data_queue_seed[(data_in - 1) % QUEUE]   = stale_seed[tag_in];
+                data_queue_grant[(data_in - 1) % QUEUE]  = stale_grant[tag_in];
+                data_queue_serial[(data_in - 1) % QUEUE] = -1;
+            end
+            $display("%0d ns host: %0d stale frames of tag %0h queued under grant number %0d", $time,
+                     stale_count[tag_in], tag_in, stale_grant[tag_in]);
+            stale_ready[tag_in] = 1'b0;
         end
     endtask
 
     task take_message;
         input [31:0] w0;
+        input [31:0] w2;
         begin
             opcode = w0[31:24];
             tag    = w0[23:16];
@@ -432,13 +677,23 @@ module host_model (
                     if (w0[15:8] != count_field[7:0])
                         violation($sformatf("WRITE_GRANT for tag %0h names %0d sectors, the command %0d",
                                             tag, w0[15:8] + 1, count_of[tag]));
-                    granted[tag] = 1'b1;
-                    $fdisplay(log_fd, "GRANT %0d %0h", $time, tag);
-                    if (hold_armed[tag]) begin
+                    granted[tag]  = 1'b1;
+                    grant_of[tag] = w2[15:0];
+                    $fdisplay(log_fd, "GRANT %0d %0h %0h", $time, tag, w2[15:0]);
+                    if (stale_ready[tag])
+                        queue_stale(tag);
+                    if (stall_armed[tag]) begin
+                        stall_armed[tag]  = 1'b0;
+                        stall_active[tag] = 1'b1;
+                        held_sending[tag] = 1'b1;
+                        held_since[tag]   = $realtime;
+                        queue_stalled(tag);
+                    end else if (hold_armed[tag]) begin
                         hold_armed[tag]   = 1'b0;
                         hold_waiting[tag] = 1'b1;
                         held_sending[tag] = 1'b1;
                         hold_until[tag]   = $realtime + hold_length[tag];
+                        held_since[tag]   = $realtime;
                         $display("%0d ns host: data of tag %0h held for %0d ns", $time, tag, hold_length[tag]);
                     end else begin
                         queue_data(tag);
@@ -456,6 +711,19 @@ module host_model (
                     completed[tag]  = 1'b1;
                     cpl_status[tag] = w0[7:0];
                     cpl_index[tag]  = w0[15:8];
+                    cpl_order[tag]  = rxf_order[31:0];
+                    if (is_write[tag] && w0[7:0] == ST_TIMEOUT && stale_armed[tag] && held_sending[tag]) begin
+                        stale_armed[tag]  = 1'b0;
+                        stale_ready[tag]  = 1'b1;
+                        stale_volume[tag] = volume_of[tag];
+                        stale_lba[tag]    = lba_of[tag];
+                        stale_seed[tag]   = seed_of[tag];
+                        stale_count[tag]  = count_of[tag];
+                        stale_grant[tag]  = grant_of[tag];
+                    end
+                    if (!is_write[tag] && w0[7:0] == ST_TIMEOUT)
+                        $display("%0d ns host: read tag %0h completed TIMEOUT, %0d ns after class 1 credits were last withheld",
+                                 $time, tag, $rtoi($realtime - credit_held_at));
                     // A good read completes only after all its data, which
                     // may still sit in the class 1 queue of the partner
                     if (!is_write[tag] && w0[7:0] != 8'd0)
@@ -486,6 +754,13 @@ module host_model (
                 if (sector >= count_of[tag] || sector_seen[tag][sector])
                     violation($sformatf("READ_DATA for tag %0h sector %0d of %0d, repeated or out of range",
                                         tag, sector, count_of[tag]));
+                if (data_header[1] != lba_of[tag] + sector || data_header[2] != {volume_of[tag], 16'd0})
+                    violation($sformatf("READ_DATA for tag %0h sector %0d names LBA %0h volume %0h, the command %0h and %0h",
+                                        tag, sector, data_header[1], data_header[2][31:16],
+                                        lba_of[tag] + sector, volume_of[tag]));
+                // A completion goes in a later block than its read's data
+                if (completed[tag] && rxf_order[63:32] > cpl_order[tag])
+                    violation($sformatf("COMPLETION of read tag %0h went ahead of its sector %0d", tag, sector));
                 sector_seen[tag][sector] = 1'b1;
                 received[tag] = received[tag] + 1;
                 $fwrite(log_fd, "RDATA %0d %0h %0h ", $time, tag, sector);
@@ -501,6 +776,17 @@ module host_model (
     always @(posedge clk) begin
         take_losses;
         start_command;
+
+        // stalled writes resumed, late
+        for (h = 0; h < 256; h = h + 1)
+            if (resume_waiting[h] && $realtime >= resume_at[h]) begin
+                resume_waiting[h] = 1'b0;
+                if (busy[h] && !completed[h])
+                    $display("%0d ns host: data of tag %0h resumed", $time, h);
+                else
+                    $display("%0d ns host: data of tag %0h resumed after its command has ended", $time, h);
+                queue_resumed(h);
+            end
 
         // held data released, unless its command has ended meanwhile
         for (h = 0; h < 256; h = h + 1)
@@ -529,7 +815,7 @@ module host_model (
                     frames_received = frames_received + 1;
                     for (m = 0; m < 7; m = m + 1)
                         if (control_frame[4 * m][31:24] != 8'd0)
-                            take_message(control_frame[4 * m]);
+                            take_message(control_frame[4 * m], control_frame[4 * m + 2]);
                     control_index = 0;
                 end else if (control_index == 29) begin
                     violation("control frame longer than one block");
@@ -538,7 +824,7 @@ module host_model (
         end
 
         // Read data frames
-        if (rxf_valid[1]) begin
+        if (rxf_valid[1] && read_credit) begin
             word = rxf_data[63:32];
             if (rxf_cut[1]) begin
                 if (rxf_last[1])
@@ -546,9 +832,19 @@ module host_model (
             end else begin
                 if (data_index < 4)
                     data_header[data_index] = word;
+                if (data_index == 0 && credit_held_at > 0.0 && received[word[23:16]] == 0 && busy[word[23:16]])
+                    $display("%0d ns host: first READ_DATA of tag %0h taken %0d ns after class 1 credits were last withheld",
+                             $time, word[23:16], $rtoi($realtime - credit_held_at));
                 else if (data_index < 1028)
                     sector_words[data_index - 4] = word;
                 data_index = data_index + 1;
+                if (data_index % 29 == 0 && credit_armed[data_header[0][23:16]] &&
+                    data_index / 29 == credit_blocks[data_header[0][23:16]]) begin
+                    credit_armed[data_header[0][23:16]] = 1'b0;
+                    $display("%0d ns host: read data of tag %0h sector %0d stopped after %0d blocks", $time,
+                             data_header[0][23:16], data_header[0][15:8], data_index / 29);
+                    withhold_credit(credit_length[data_header[0][23:16]]);
+                end
                 if (rxf_last[1]) begin
                     if (data_index != 36 * 29)
                         violation($sformatf("read data frame of %0d words", data_index));

@@ -71,6 +71,13 @@ module tb_top;
     reg               media_hold      = 1'b0;
     integer           log_fd;
 
+    // HOST_WRITE_LIMIT as the scenario last wrote it, the default after a
+    // core reset
+    integer           host_write_limit_us = 1000;
+
+    // End of the next drain, set by an HD line
+    real              drain_deadline = -1.0;
+
     // ========================================================================
     // Host link partner
     // ========================================================================
@@ -120,6 +127,12 @@ module tb_top;
     reg         hold_push = 1'b0;
     reg  [7:0]  hold_tag;
     reg  [31:0] hold_ns;
+    reg         behave_push = 1'b0;
+    reg  [2:0]  behave_kind;
+    reg  [7:0]  behave_tag;
+    reg  [31:0] behave_count;
+    reg  [31:0] behave_words;
+    reg  [31:0] behave_ns;
     reg         core_lost = 1'b0;
     reg         drain_request = 1'b0;
     wire        drain_done;
@@ -131,13 +144,15 @@ module tb_top;
         .push_volume(command_volume), .push_lba(command_lba), .push_count(command_count),
         .push_seed(command_seed),
         .hold(hold_push), .hold_tag(hold_tag), .hold_ns(hold_ns),
+        .behave(behave_push), .behave_kind(behave_kind), .behave_tag(behave_tag),
+        .behave_count(behave_count), .behave_words(behave_words), .behave_ns(behave_ns),
         .core_lost(core_lost), .link_downs(host_downs + host_disruptions),
         .drain(drain_request), .drained(drain_done),
         .txf_valid(host_txf_valid), .txf_ready(host_txf_ready), .txf_class(host_txf_class),
         .txf_data(host_txf_data), .txf_last(host_txf_last), .txf_flags(host_txf_flags),
         .rxf_valid(host_rxf_valid), .rxf_ready(host_rxf_ready), .rxf_data(host_rxf_data),
         .rxf_last(host_rxf_last), .rxf_cut(host_rxf_cut), .rxf_flags(host_rxf_flags),
-        .frames_received(host_frames));
+        .rxf_order(host_rxf_order), .frames_received(host_frames));
 
     // ========================================================================
     // Media link partner
@@ -445,15 +460,19 @@ module tb_top;
     end
 
     // A write granted before a media link loss stays in the table until its
-    // data has arrived, so no SESSION_OPEN may reach the bridge while the
-    // host still holds that data.
+    // data has arrived or HOST_WRITE_LIMIT has passed, so no SESSION_OPEN may
+    // reach the bridge before then while the host still holds that data. The
+    // limit is taken from the scenario's own register writes, less 3 us
+    // because the host sees the grant after the engine starts its timer.
     integer held_tag;
 
     always @(u_bridge.epoch)
         for (held_tag = 0; held_tag < 256; held_tag = held_tag + 1)
-            if (u_host.held_sending[held_tag])
-                fail_run($sformatf("media session reopened while the data of held write tag %0h had not left the host",
-                                   held_tag));
+            if (u_host.held_sending[held_tag] &&
+                (host_write_limit_us == 0 ||
+                 $realtime - u_host.held_since[held_tag] < 1000.0 * host_write_limit_us - 3000.0))
+                fail_run($sformatf("media session reopened %0d ns after the grant of held write tag %0h, whose data had not left the host",
+                                   $rtoi($realtime - u_host.held_since[held_tag]), held_tag));
 
     final
         if (requests > 0)
@@ -616,6 +635,7 @@ module tb_top;
             if (token[1] == "board" || token[1] == "power") begin
                 rst_n = 1'b0;
                 core_lost = ~core_lost;
+                host_write_limit_us = 1000;
                 power_loss = (token[1] == "power");
                 #(1.0 * duration);
                 rst_n = 1'b1;
@@ -623,6 +643,7 @@ module tb_top;
             end else if (token[1] == "core") begin
                 force u_dut.u_clock_reset.arst_core_n = 1'b0;
                 core_lost = ~core_lost;
+                host_write_limit_us = 1000;
                 #(1.0 * duration);
                 release u_dut.u_clock_reset.arst_core_n;
             end else if (token[1] == "sram") begin
@@ -678,6 +699,14 @@ module tb_top;
                 end
             end
             in_drain = 1'b0;
+            if (drain_deadline >= 0.0) begin
+                if ($realtime > drain_deadline)
+                    fail_run($sformatf("drain ended %0d ns after the deadline of its HD line",
+                                       $rtoi($realtime - drain_deadline)));
+                $display("%0d ns drain ended %0d ns ahead of its HD deadline", $time,
+                         $rtoi(drain_deadline - $realtime));
+                drain_deadline = -1.0;
+            end
         end
     endtask
 
@@ -730,6 +759,10 @@ module tb_top;
                 "F":      value = number(1, 16, 0);
                 "H":      value = number(1, 16, 0) + number(2, 10, 0);
                 "A":      value = number(2, 10, 0) + number(3, 10, 0);
+                "HW":     value = number(1, 16, 0) + number(2, 10, 0) + number(3, 10, 0) + number(4, 10, 0);
+                "HS":     value = number(1, 16, 0);
+                "HC", "HD": value = number(1, 10, 0);
+                "HR":     value = number(1, 16, 0) + number(2, 10, 0) + number(3, 10, 0);
                 default:  unparsed("unknown event");
             endcase
             if ((token[0] == "T" && tokens != 2) || (token[0] == "W" && tokens != 3) ||
@@ -738,7 +771,10 @@ module tb_top;
                 (token[0] == "X" && tokens != 3) || (token[0] == "L" && tokens != 3) ||
                 (token[0] == "P" && tokens != 3) || (token[0] == "G" && tokens != 3) ||
                 (token[0] == "D" && tokens != 1) || (token[0] == "F" && tokens != 2) ||
-                (token[0] == "H" && tokens != 3) || (token[0] == "A" && tokens != 4))
+                (token[0] == "H" && tokens != 3) || (token[0] == "A" && tokens != 4) ||
+                (token[0] == "HW" && tokens != 5) || (token[0] == "HS" && tokens != 2) ||
+                (token[0] == "HC" && tokens != 2) || (token[0] == "HR" && tokens != 4) ||
+                (token[0] == "HD" && tokens != 2))
                 unparsed("wrong number of fields");
             if (token[0] == "A" && event_number(token[1]) < 0)
                 unparsed("unknown engine event");
@@ -768,6 +804,8 @@ module tb_top;
                 "W": begin
                     if (tokens != 3) unparsed("W takes 2 fields");
                     qspi_access(2'd0, number(1, 16, 0), number(2, 16, 0), 8'd8);
+                    if (number(1, 16, 0) == 16'h0140)
+                        host_write_limit_us = number(2, 16, 0) & 32'hFFFF;
                 end
                 "R": begin
                     if (tokens != 4) unparsed("R takes 3 fields");
@@ -877,6 +915,42 @@ module tb_top;
                     hold_ns   = number(2, 10, 0);
                     hold_push = ~hold_push;
                     #1;
+                end
+                "HW", "HS", "HC", "HR": begin
+                    if (token[0] == "HW" && tokens != 5) unparsed("HW takes 4 fields");
+                    if (token[0] == "HS" && tokens != 2) unparsed("HS takes 1 field");
+                    if (token[0] == "HC" && tokens != 2) unparsed("HC takes 1 field");
+                    if (token[0] == "HR" && tokens != 4) unparsed("HR takes 3 fields");
+                    behave_tag   = 8'd0;
+                    behave_count = 0;
+                    behave_words = 0;
+                    behave_ns    = 0;
+                    if (token[0] == "HW") begin
+                        behave_kind  = 3'd1;
+                        behave_tag   = number(1, 16, 0);
+                        behave_count = number(2, 10, 0);
+                        behave_words = number(3, 10, 0);
+                        behave_ns    = number(4, 10, 0);
+                        if (behave_count > 8 || behave_words > 1027) unparsed("HW stops outside a write");
+                    end else if (token[0] == "HS") begin
+                        behave_kind = 3'd2;
+                        behave_tag  = number(1, 16, 0);
+                    end else if (token[0] == "HC") begin
+                        behave_kind = 3'd3;
+                        behave_ns   = number(1, 10, 0);
+                    end else begin
+                        behave_kind  = 3'd4;
+                        behave_tag   = number(1, 16, 0);
+                        behave_count = number(2, 10, 0);
+                        behave_ns    = number(3, 10, 0);
+                        if (behave_count < 1 || behave_count > 35) unparsed("HR stops inside the first frame");
+                    end
+                    behave_push = ~behave_push;
+                    #1;
+                end
+                "HD": begin
+                    if (tokens != 2) unparsed("HD takes 1 field");
+                    drain_deadline = $realtime + number(1, 10, 0);
                 end
                 "A": begin
                     if (tokens != 4) unparsed("A takes 3 fields");

@@ -10,9 +10,10 @@ import sys
 from . import crypto
 from . import formats
 from . import logfile
-from .engine import COUNTER_COUNT, REG_COUNTERS, Engine, Image, Observation, Observer, write_fate
-from .formats import OK, LINK_LOST, INVALID, status_name
-from .scenario import (ScenarioError, describe, media_path_for, read_media, read_scenario, read_sram,
+from .engine import (COUNTER_COUNT, REG_COUNTERS, Engine, Image, Observation, Observer, disruption_kind,
+                     write_fate)
+from .formats import OK, LINK_LOST, INVALID, TIMEOUT, status_name
+from .scenario import (RegWrite, ScenarioError, describe, media_path_for, read_media, read_scenario, read_sram,
                        sram_path_for)
 
 
@@ -110,7 +111,7 @@ def observe(prediction, episode):
             if data:
                 raise CheckFailure("%s: RDATA sent for an INVALID read" % where)
             return observation
-        if status == INVALID or status > INVALID:
+        if status == INVALID or status > TIMEOUT:
             raise CheckFailure("%s: completion %s, model expects %s" % (where, status_name(status), expected_text(prediction)))
         if status == LINK_LOST:
             if not prediction.may_lose_link:
@@ -130,6 +131,14 @@ def observe(prediction, episode):
                                    % (where, status_name(status), failed, expected_text(prediction)))
             if data and not exposed:
                 raise CheckFailure("%s: RDATA sent for a read that failed with %s" % (where, status_name(status)))
+
+    # time from the GRANT to the COMPLETION of a write whose data the host holds or stops
+    if prediction.window is not None and observation.present and episode.grants:
+        span = completion.time - episode.grants[0].time
+        low, high = prediction.window
+        if not low <= span <= high:
+            raise CheckFailure("%s: COMPLETION (log line %d) %d ns after its GRANT, model expects %d to %d ns"
+                               % (where, completion.line, span, low, high))
 
     # read data
     if not command.write:
@@ -254,10 +263,37 @@ class LogChecker(Observer):
                                    % (line, tag))
         if self.registers:
             raise CheckFailure("log line %d: REG line that no R event explains" % self.registers[0].line)
+        check_grant_numbers(engine, self.log)
         check_media(engine, self.log)
         if engine.variant == "g":
             check_nonce_uses(engine, self.log)
         check_sweep(engine, self.log, self.host_writes)
+
+
+# ----------------------------------------------------------------------------
+# Grant numbers
+# ----------------------------------------------------------------------------
+def check_grant_numbers(engine, log):
+    """WRITE_GRANTs in the order of the link carry 1 after each core reset, then one more each. A
+    grant lost with the host link leaves a gap."""
+    # Only cases that set a wait limit are held to the numbers for now, because the engine
+    # before the wait limits sends zero.
+    if not any(isinstance(event, RegWrite) and (0x140 <= event.address <= 0x154 or 0x240 <= event.address <= 0x248)
+               for event in engine.events):
+        return
+    restarts = any(disruption_kind(event) == "core" for event in engine.events)
+    gaps = restarts or any(disruption_kind(event) == "host" for event in engine.events)
+    previous = None
+    for record in log.grants:
+        if record.number is None:
+            raise CheckFailure("log line %d: GRANT without its grant number" % record.line)
+        if previous is None and record.number != 1:
+            raise CheckFailure("log line %d: first GRANT carries grant number %x, not 1" % (record.line, record.number))
+        if previous is not None and record.number != (previous + 1) % 0x10000:
+            if not (record.number == 1 and restarts) and not (gaps and record.number > previous):
+                raise CheckFailure("log line %d: GRANT carries grant number %x after %x"
+                                   % (record.line, record.number, previous))
+        previous = record.number
 
 
 # ----------------------------------------------------------------------------

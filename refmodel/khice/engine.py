@@ -5,9 +5,10 @@ import dataclasses
 
 from . import crypto
 from . import formats
-from .formats import OK, TAG_FAIL, KEY_ERROR, UNWRITTEN, LINK_LOST, NONCE_EXHAUSTED, MEDIA_ERROR
+from .formats import OK, TAG_FAIL, KEY_ERROR, UNWRITTEN, LINK_LOST, NONCE_EXHAUSTED, MEDIA_ERROR, TIMEOUT
 from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Reset, LinkLoss, Drift,
-                       Latency, Drain, ScenarioError, FrameDrop, DataHold, Await)
+                       Latency, Drain, ScenarioError, FrameDrop, DataHold, Await, WriteStall, StaleResend,
+                       CreditHold, CreditStall, Deadline)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -28,6 +29,9 @@ REG_VOLUME_OLD_KEY   = 0x104
 REG_VOLUME_NEW_KEY   = 0x108
 REG_VOLUME_SIZE      = 0x10C
 REG_VOLUME_WATERMARK = 0x110
+REG_HOST_WRITE_LIMIT = 0x140
+REG_HOST_READ_LIMIT  = 0x144
+REG_HOST_TIMEOUTS    = 0x150
 REG_SWEEP_VOLUME     = 0x200
 REG_SWEEP_END        = 0x204
 REG_SWEEP_CONTROL    = 0x208
@@ -145,6 +149,21 @@ UNBOUNDED            = 1 << COUNTER_WIDTH
 
 # A sweep redoes at most its two in-flight stripes after a media link loss.
 REDONE_PER_LOSS = 16
+
+# Host waits (Specification, section 5.10). A wait times out between its limit and LIMIT_SLACK_NS
+# after it. The host sends a sector frame in FRAME_NS at the link rate, and its last frame ends at
+# the engine within ANSWER_MARGIN_NS of the host's own timing. A read's send is taken within
+# SEND_LEAD_NS of the credit hold that it meets. A timed-out write's COMPLETION reaches the host
+# from GRANT_LEAD_NS before its limit, counted from the host's GRANT, to CPL_SLACK_NS after the
+# limit's slack.
+LIMIT_DEFAULT_US = 1000
+LIMIT_SLACK_NS   = 4000
+FRAME_NS         = 7680
+ANSWER_MARGIN_NS = 8000
+SEND_LEAD_NS     = 100000
+GRANT_LEAD_NS    = 3000
+CPL_SLACK_NS     = 30000
+CREDIT_BLOCKS    = 72
 
 
 @dataclasses.dataclass(frozen=True)
@@ -303,6 +322,22 @@ class Prediction:
     options: list
     may_lose_link: bool
     may_vanish: bool
+    window: tuple = None
+    no_data: frozenset = frozenset()
+
+
+@dataclasses.dataclass
+class FieldCounts:
+    """A register of 16-bit counts: each field must lie in its low..high."""
+    ranges: tuple
+
+    def allows(self, value):
+        return all(low <= (value >> (16 * field)) & 0xFFFF <= high
+                   for field, (low, high) in enumerate(self.ranges))
+
+    def __str__(self):
+        return ", ".join("[%d:%d] %d..%d" % (16 * field + 15, 16 * field, low, high)
+                         for field, (low, high) in enumerate(self.ranges))
 
 
 @dataclasses.dataclass
@@ -485,6 +520,9 @@ class Engine:
         self.register_choices = None
         self.core_resets = 0
 
+        # host wait limits and the peer behaviours of the scenario
+        self.reset_host_waits()
+
         # sectors
         self.tracks = {}
         for (volume, lba), (meta, data) in self.media.items():
@@ -590,7 +628,9 @@ class Engine:
                 traffic = self.traffic_follows()
                 self.count(COUNT_HOST_CRC if event.link == "host" else COUNT_MEDIA_CRC,
                            event.count if traffic else 0, event.count)
-        elif isinstance(event, (Drift, Latency, DataHold)):
+        elif isinstance(event, (DataHold, WriteStall, StaleResend, CreditHold, CreditStall)):
+            self.peer_behaviour(event)
+        elif isinstance(event, (Drift, Latency, Deadline)):
             pass
         elif isinstance(event, FrameDrop):
             self.frame_drops[event.lba] = self.frame_drops.get(event.lba, 0) + 1
@@ -612,6 +652,227 @@ class Engine:
             if isinstance(event, Command):
                 return True
         return False
+
+    # ------------------------------------------------------------------------
+    # Host waits
+    # ------------------------------------------------------------------------
+    def reset_host_waits(self):
+        self.write_limit_us = LIMIT_DEFAULT_US
+        self.read_limit_us = LIMIT_DEFAULT_US
+        self.write_stalls = {}
+        self.stale_armed = set()
+        self.stale_frames = {}
+        self.credit = None
+        # [low, high] of the write and read fields of HOST_TIMEOUTS, settled and in the open segment
+        self.timeouts = [[0, 0], [0, 0]]
+        self.segment_timeouts = [[0, 0], [0, 0]]
+
+    def count_timeout(self, field, low, high=None):
+        self.segment_timeouts[field][0] += low
+        self.segment_timeouts[field][1] += low if high is None else high
+
+    def settle_timeouts(self):
+        for field in range(2):
+            for bound in range(2):
+                self.timeouts[field][bound] += self.segment_timeouts[field][bound]
+        self.segment_timeouts = [[0, 0], [0, 0]]
+
+    def read_timeouts(self):
+        ranges = []
+        value = known = 0
+        for field in range(2):
+            low = self.timeouts[field][0]
+            high = self.timeouts[field][1] + self.segment_timeouts[field][1]
+            ranges.append((low, min(high, 0xFFFF)))
+            value |= (low & 0xFFFF) << (16 * field)
+            if low == high:
+                known |= 0xFFFF << (16 * field)
+        self.register_choices = FieldCounts(tuple(ranges))
+        return value, known
+
+    def peer_behaviour(self, event):
+        if isinstance(event, DataHold):
+            self.write_stalls[event.tag] = event
+        elif isinstance(event, WriteStall):
+            self.write_stalls[event.tag] = event
+        elif isinstance(event, StaleResend):
+            self.stale_armed.add(event.tag)
+        elif isinstance(event, CreditHold):
+            self.start_credit_hold(event, None)
+        elif isinstance(event, CreditStall):
+            self.start_credit_hold(event, event.tag)
+
+    def start_credit_hold(self, event, tag):
+        if self.credit is not None:
+            raise Unpredictable("a second class 1 credit hold in one segment")
+        self.credit = {"event": event, "tag": tag, "left": CREDIT_BLOCKS if tag is None else None,
+                       "last_read": None, "start": self.index}
+
+    def write_answer(self, command, stall):
+        """(sectors whose data certainly arrives before the limit, True when the write times out)
+        for a write whose data the host holds or stops."""
+        limit = 1000 * self.write_limit_us
+        where = "write tag %x (line %s)" % (command.tag, getattr(command, "line", "?"))
+        if isinstance(stall, DataHold):
+            sectors, words, resume = 0, 0, stall.delay
+        else:
+            sectors, words, resume = stall.sectors, stall.words, stall.resume
+        sectors = min(sectors, command.count)
+        if sectors == command.count:
+            return command.count, False
+        if resume == 0:
+            if not limit:
+                raise Unpredictable("%s: its data never comes and HOST_WRITE_LIMIT is off" % where)
+            timed_out = True
+        elif sectors * FRAME_NS + resume >= limit + LIMIT_SLACK_NS and limit:
+            timed_out = True
+        elif not limit or command.count * FRAME_NS + resume + ANSWER_MARGIN_NS <= limit:
+            return command.count, False
+        else:
+            raise Unpredictable("%s: its data may or may not end within HOST_WRITE_LIMIT" % where)
+        if sectors and 2 * (sectors + 1) * FRAME_NS + ANSWER_MARGIN_NS > limit:
+            raise Unpredictable("%s: its first %d frames may not arrive within HOST_WRITE_LIMIT" % (where, sectors))
+        return sectors, timed_out
+
+    def write_window(self, command, stall):
+        """Bounds of COMPLETION time less GRANT time of a write whose data the host holds or stops."""
+        limit = 1000 * self.write_limit_us
+        sectors, timed_out = self.write_answer(command, stall)
+        if timed_out:
+            return (limit - GRANT_LEAD_NS, limit + LIMIT_SLACK_NS + CPL_SLACK_NS)
+        resume = stall.delay if isinstance(stall, DataHold) else stall.resume
+        answer = command.count * FRAME_NS + resume
+        return (answer - GRANT_LEAD_NS, answer + CPL_SLACK_NS)
+
+    def lost_while_held(self, command):
+        """True when the write is certainly granted, and then lost to a media link loss, before its
+        limit: an A grant line follows it and the loss follows that within bounded time."""
+        granted = None
+        for index in range(self.index + 1, len(self.events)):
+            event = self.events[index]
+            if isinstance(event, Drain) or isinstance(event, Command):
+                return False
+            if isinstance(event, Await) and event.event == "grant" and granted is None:
+                granted = index
+                continue
+            kind = disruption_kind(event)
+            if kind:
+                if kind != "media" or granted is None:
+                    return False
+                _, high = self.gap_to(granted, index, 0)
+                delay = self.events[granted].delay
+                return high is not None and high + delay + DETECT_NS + LIMIT_SLACK_NS < 1000 * self.write_limit_us
+        return False
+
+    def host_write_waits(self, command, prediction):
+        """Outcome of a write whose data the host holds, stops or sends late."""
+        stall = self.write_stalls.pop(command.tag, None)
+        if command.tag in self.stale_frames:
+            frames = self.stale_frames.pop(command.tag)
+            self.count(COUNT_HOST_PROTOCOL, frames, frames)
+        if stall is None:
+            return
+        if isinstance(stall, DataHold) and not self.write_limit_us:
+            return
+        sectors, timed_out = self.write_answer(command, stall)
+        if timed_out or isinstance(stall, WriteStall):
+            prediction.window = self.write_window(command, stall)
+        if not timed_out:
+            return
+        prediction.no_data = frozenset(range(sectors, command.count))
+        for index in prediction.no_data:
+            prediction.options[index] = {TIMEOUT}
+        if self.lost_while_held(command):
+            prediction.options = [{LINK_LOST}] * command.count
+        self.count_timeout(0, 1)
+
+        # Late frames of the timed-out grant are dropped and counted. A frame being received at the
+        # limit is discarded too, and whether that counts is left open.
+        if isinstance(stall, WriteStall) and stall.resume:
+            late = command.count - sectors - (1 if stall.words else 0)
+            self.count(COUNT_HOST_PROTOCOL, late, late + (1 if stall.words else 0))
+        elif isinstance(stall, WriteStall) and stall.words:
+            self.count(COUNT_HOST_PROTOCOL, 0, 1)
+        if command.tag in self.stale_armed:
+            self.stale_armed.discard(command.tag)
+            self.stale_frames[command.tag] = command.count
+
+    def host_read_waits(self, command, prediction):
+        """Outcome of a read that meets a class 1 credit hold."""
+        credit = self.credit
+        if credit is None or prediction.invalid:
+            return
+        if credit["tag"] is not None and credit["left"] is None and command.tag != credit["tag"]:
+            return
+        hold = credit["event"].duration
+        limit = 1000 * self.read_limit_us
+        where = "read tag %x (line %s)" % (command.tag, getattr(command, "line", "?"))
+        certain = all({status for status, _ in options} == {OK} for options in prediction.options)
+        blocks = formats.FRAME_BLOCKS * command.count
+        if not limit:
+            past, under = False, True
+        else:
+            past = hold >= limit + LIMIT_SLACK_NS + SEND_LEAD_NS
+            under = hold + 2 * LIMIT_SLACK_NS <= limit
+        if limit and credit["left"] is None:
+            # The stalled read waits only once the engine has filled the host's FIFO.
+            under = hold - CREDIT_BLOCKS // formats.FRAME_BLOCKS * FRAME_NS + 2 * LIMIT_SLACK_NS <= limit
+        elif limit and credit["tag"] is None and credit["last_read"] is not None:
+            under = hold - self.send_lead(credit["start"], command) + 2 * LIMIT_SLACK_NS <= limit
+
+        if credit["left"] is None:
+            # The stalled read: the engine passes up to the blocks taken and a full FIFO.
+            left = credit["event"].blocks + CREDIT_BLOCKS - blocks
+            credit["left"] = max(0, left)
+            credit["last_read"] = self.index
+            if left >= 0:
+                return
+            if not certain:
+                raise Unpredictable("%s: the read stalled in its frame may fail instead" % where)
+            if not (past or under):
+                raise Unpredictable("%s: the credit stall may or may not pass HOST_READ_LIMIT" % where)
+            self.count_timeout(1, int(past))
+            return
+
+        # Reads in scenario order share the credit left, each sent once the one before has started
+        # to send, which an A send line between them makes sure of.
+        if credit["last_read"] is not None and credit["tag"] is not None:
+            # Later reads wait behind the stalled one, or have their sends dropped at the limit.
+            if certain and not under:
+                prediction.options[0] = set(prediction.options[0]) | {(TIMEOUT, None)}
+                self.count_timeout(1, 0, 1)
+            return
+        if credit["last_read"] is not None and not self.send_awaited(credit["last_read"]):
+            raise Unpredictable("%s: reads under a credit hold need an A send line between them" % where)
+        credit["last_read"] = self.index
+        if not certain:
+            raise Unpredictable("%s: a read under a credit hold must not fail" % where)
+        left = credit["left"]
+        credit["left"] = max(0, left - blocks)
+        if left >= blocks:
+            return
+        if not (past or under):
+            raise Unpredictable("%s: the credit hold may or may not pass HOST_READ_LIMIT" % where)
+        if left == 0 and past:
+            prediction.options = [{(TIMEOUT, None)}] * command.count
+        self.count_timeout(1, int(past))
+
+    def send_lead(self, start, command):
+        """Least time from a credit hold's line to the send of the read: each read's sectors cross
+        the media link before its send, and each A send line adds its delay to the send before it."""
+        lead = 0
+        sectors = 0
+        for event in self.events[start + 1:self.index]:
+            if isinstance(event, Command) and not event.write:
+                sectors = event.count
+            elif isinstance(event, Await) and event.event == "send":
+                lead += FRAME_NS * sectors + event.delay
+                sectors = 0
+        return lead + FRAME_NS * command.count
+
+    def send_awaited(self, index):
+        return any(isinstance(event, Await) and event.event == "send"
+                   for event in self.events[index + 1:self.index])
 
     def pass_time(self, duration):
         self.time_floor += duration
@@ -693,6 +954,7 @@ class Engine:
         self.counters = [Counter() for _ in range(formats.KEY_SLOTS)]
         self.gcm_slot = 0
         self.clear_counts()
+        self.reset_host_waits()
         self.segment_encryptors = {slot: [(None, False)] for slot in self.segment_encryptors}
 
         # Commands in flight are gone with the core, so configuration may follow at once.
@@ -960,6 +1222,10 @@ class Engine:
             self.status_pending &= ~cleared
         elif address == REG_IRQ_ENABLE:
             self.irq_enable = data & STATUS_BITS
+        elif address == REG_HOST_WRITE_LIMIT:
+            self.write_limit_us = data & 0xFFFF
+        elif address == REG_HOST_READ_LIMIT:
+            self.read_limit_us = data & 0xFFFF
         elif address == REG_KEY_COMMAND:
             self.key_command(data)
         elif address == REG_KEY_GENERATION:
@@ -1063,6 +1329,12 @@ class Engine:
             return 0xF, (FULL if self.link_state_known else ~0xF)
         if address == REG_IRQ_ENABLE:
             return self.irq_enable, FULL
+        if address == REG_HOST_WRITE_LIMIT:
+            return self.write_limit_us, FULL
+        if address == REG_HOST_READ_LIMIT:
+            return self.read_limit_us, FULL
+        if address == REG_HOST_TIMEOUTS:
+            return self.read_timeouts()
         if address == REG_KEY_MASK:
             return self.staging_mask | (self.generation_written << 16), FULL
         if address == REG_KEY_STATUS:
@@ -1271,6 +1543,12 @@ class Engine:
         if not prediction.invalid and not self.inject and self.held_at_media_loss(command):
             lost = {LINK_LOST} if command.write else {(LINK_LOST, None)}
             prediction.options = [lost] * command.count
+        if not prediction.invalid and command.write:
+            self.host_write_waits(command, prediction)
+        elif command.write:
+            self.write_stalls.pop(command.tag, None)
+        else:
+            self.host_read_waits(command, prediction)
         self.sent[self.index] = (self.time_floor, prediction)
         observation = self.observer.command(self, command, prediction)
         self.apply(command, prediction, observation)
@@ -1478,6 +1756,10 @@ class Engine:
             if command.write:
                 fate = write_fate(index, options, exposed, observation)
                 self.count(COUNT_WRITE_STORED, int(fate == "stored"), int(fate != "lost"))
+                if index in prediction.no_data:
+                    # The sector's data never came, so it never reaches the lane or the bridge.
+                    good = False
+                    continue
                 if exposed or options != {OK}:
                     self.zero_nonce_sectors.add((volume, lba))
                 if fate == "lost":
@@ -1665,6 +1947,8 @@ class Engine:
             self.settle_command_nonces(list(sweeps.values()))
 
         self.settle_counts()
+        self.settle_timeouts()
+        self.credit = None
         self.status_set |= self.status_pending
         self.status_maybe &= ~self.status_pending
         self.status_pending = 0
@@ -1921,7 +2205,7 @@ def write_fate(index, options, exposed, observation):
 
 
 def read_expect(index, observation):
-    if observation is None:
+    if observation is None or observation.status == TIMEOUT:
         return None
     if not observation.present or observation.status == LINK_LOST:
         if index in observation.data:

@@ -15,6 +15,10 @@ STRIPE_SECTORS = 8
 MAX_COUNT = 8
 MAX_TAG = 31
 
+# Host link data frames: 4 header and 1,024 data words from the host, 36 blocks on the link
+HOST_FRAME_WORDS = 4 + SECTOR_WORDS
+FRAME_BLOCKS = 36
+
 # ----------------------------------------------------------------------------
 # Completion status codes
 # ----------------------------------------------------------------------------
@@ -26,6 +30,7 @@ LINK_LOST = 4
 NONCE_EXHAUSTED = 5
 MEDIA_ERROR = 6
 INVALID = 7
+TIMEOUT = 8
 
 STATUS_NAMES = {
     OK:              "OK",
@@ -36,6 +41,7 @@ STATUS_NAMES = {
     NONCE_EXHAUSTED: "NONCE_EXHAUSTED",
     MEDIA_ERROR:     "MEDIA_ERROR",
     INVALID:         "INVALID",
+    TIMEOUT:         "TIMEOUT",
 }
 
 

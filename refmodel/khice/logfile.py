@@ -33,6 +33,7 @@ class Grant:
     line: int
     time: int
     tag: int
+    number: int = None
 
 
 @dataclasses.dataclass
@@ -114,7 +115,7 @@ def parse_log(text, name="log"):
         if kind not in FIELD_COUNTS:
             raise LogError("%s: cannot parse line %r" % (where, line[:60]))
         expected = FIELD_COUNTS[kind]
-        if kind == "MWRITE" and len(fields) - 1 == expected + 1:
+        if kind in ("MWRITE", "GRANT") and len(fields) - 1 == expected + 1:
             expected += 1
         if len(fields) - 1 != expected:
             raise LogError("%s: %s takes %d fields, got %d" % (where, kind, FIELD_COUNTS[kind], len(fields) - 1))
@@ -144,7 +145,8 @@ def parse_log(text, name="log"):
                                           _number(args[2], where, 16),
                                           _blob(args[3], formats.SECTOR_BYTES, where)))
         elif kind == "GRANT":
-            log.grants.append(Grant(number, time, _number(args[1], where, 16)))
+            log.grants.append(Grant(number, time, _number(args[1], where, 16),
+                                    _number(args[2], where, 16) if len(args) > 2 else None))
         elif kind == "REG":
             log.registers.append(RegisterValue(number, time, _number(args[1], where, 16),
                                                _number(args[2], where, 16)))
@@ -181,8 +183,9 @@ class LogWriter:
     def read_data(self, time, tag, index, data):
         self.lines.append("RDATA %d %x %x %s" % (time, tag, index, data.hex()))
 
-    def grant(self, time, tag):
-        self.lines.append("GRANT %d %x" % (time, tag))
+    def grant(self, time, tag, number=None):
+        line = "GRANT %d %x" % (time, tag)
+        self.lines.append(line if number is None else line + " %x" % number)
 
     def register(self, time, address, data):
         self.lines.append("REG %d %x %08x" % (time, address, data))

@@ -99,6 +99,38 @@ class DataHold:
 
 
 @dataclasses.dataclass
+class WriteStall:
+    """The next grant of the tag gets sectors whole frames and words words of the next one, and the
+    rest resume ns later (never when zero)."""
+    tag: int
+    sectors: int
+    words: int
+    resume: int
+
+
+@dataclasses.dataclass
+class StaleResend:
+    tag: int
+
+
+@dataclasses.dataclass
+class CreditHold:
+    duration: int
+
+
+@dataclasses.dataclass
+class CreditStall:
+    tag: int
+    blocks: int
+    duration: int
+
+
+@dataclasses.dataclass
+class Deadline:
+    duration: int
+
+
+@dataclasses.dataclass
 class Await:
     event: str
     count: int
@@ -146,6 +178,16 @@ def format_event(event):
         return "H %x %d" % (event.tag, event.delay)
     if isinstance(event, Await):
         return "A %s %d %d" % (event.event, event.count, event.delay)
+    if isinstance(event, WriteStall):
+        return "HW %x %d %d %d" % (event.tag, event.sectors, event.words, event.resume)
+    if isinstance(event, StaleResend):
+        return "HS %x" % event.tag
+    if isinstance(event, CreditHold):
+        return "HC %d" % event.duration
+    if isinstance(event, CreditStall):
+        return "HR %x %d %d" % (event.tag, event.blocks, event.duration)
+    if isinstance(event, Deadline):
+        return "HD %d" % event.duration
     if isinstance(event, Drain):
         return "D"
     raise TypeError("not a scenario event: %r" % (event,))
@@ -178,7 +220,7 @@ def _choice(text, choices, where):
 
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
-                "F": 1, "H": 2, "A": 3}
+                "F": 1, "H": 2, "A": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1}
 
 
 def parse_event(line, where):
@@ -227,6 +269,25 @@ def parse_event(line, where):
         if event.count < 1:
             raise ScenarioError("%s: A waits for at least one event" % where)
         return event
+    if kind == "HW":
+        event = WriteStall(_hex(args[0], where, 8), _decimal(args[1], where), _decimal(args[2], where),
+                           _decimal(args[3], where))
+        if event.sectors > formats.MAX_COUNT or event.words >= formats.HOST_FRAME_WORDS:
+            raise ScenarioError("%s: HW stops inside a write of at most %d frames of %d words"
+                                % (where, formats.MAX_COUNT, formats.HOST_FRAME_WORDS))
+        return event
+    if kind == "HS":
+        return StaleResend(_hex(args[0], where, 8))
+    if kind == "HC":
+        return CreditHold(_decimal(args[0], where))
+    if kind == "HR":
+        event = CreditStall(_hex(args[0], where, 8), _decimal(args[1], where), _decimal(args[2], where))
+        if not 0 < event.blocks < formats.FRAME_BLOCKS:
+            raise ScenarioError("%s: HR stops inside the first frame, after 1 to %d blocks"
+                                % (where, formats.FRAME_BLOCKS - 1))
+        return event
+    if kind == "HD":
+        return Deadline(_decimal(args[0], where))
     return Drain()
 
 

@@ -46,6 +46,8 @@ class IdealLog(Observer):
         self.stored = {}
         self.counters = {}
         self.sealed = {}
+        self.grant_number = 0
+        self.grant_resets = 0
 
     def tick(self, engine):
         self.time = max(self.time + 10, engine.time_floor)
@@ -54,7 +56,14 @@ class IdealLog(Observer):
     def command(self, engine, command, prediction):
         observation = canonical_observation(prediction)
         if observation.grant:
-            self.writer.grant(self.tick(engine), command.tag)
+            # Grant numbers start at 1 after each core reset.
+            if engine.core_resets != self.grant_resets:
+                self.grant_resets = engine.core_resets
+                self.grant_number = 0
+            self.grant_number = (self.grant_number + 1) % 0x10000
+            self.writer.grant(self.tick(engine), command.tag, self.grant_number)
+            if prediction.window is not None:
+                self.time += prediction.window[0]
         for index, plain in sorted(observation.data.items()):
             self.writer.read_data(self.tick(engine), command.tag, index, plain)
         self.writer.completion(self.tick(engine), command.tag, observation.status, observation.failed_index)
