@@ -9,7 +9,8 @@ import sys
 from . import crypto
 from . import formats
 from . import scenario as sc
-from .engine import (Engine, Observer, RECORD_BASE, RECORD_STRIDE, RECORD_VALID, SWEEP_DONE, SWEEP_HALTED,
+from .engine import (Engine, Observer, COUNT_HOST_PROTOCOL, FRAME_NS, REG_HOST_READ_LIMIT, REG_HOST_TIMEOUTS, REG_HOST_WRITE_LIMIT,
+                     RECORD_BASE, RECORD_STRIDE, RECORD_VALID, SWEEP_DONE, SWEEP_HALTED,
                      sweep_address, REG_DEBUG_INJECT, REG_ID, REG_IRQ_ENABLE, REG_KEY_COMMAND,
                      REG_KEY_GENERATION, REG_KEY_MASK, REG_KEY_SLOT_INFO, REG_KEY_STATUS, REG_KEY_WORD,
                      REG_LINK_STATE, REG_STATUS, REG_SWEEP_CONTROL, REG_SWEEP_END, REG_SWEEP_FAILED_LBA,
@@ -2405,6 +2406,268 @@ def case_g_media_loss_held_write_data():
     return held_write_data(case)
 
 
+# ----------------------------------------------------------------------------
+# Host waits past and just under their limits
+# ----------------------------------------------------------------------------
+# The host limits are set to 100 us, so that each wait passes its limit well
+# inside a short case. A hold of 400 us is past every limit whatever the
+# traffic around it.
+WAIT_LIMIT_US = 100
+WAIT_PAST_NS  = 400000
+WAIT_SEED     = 0xD000
+
+
+def wait_name(name, variant):
+    return name if variant == "x" else "g_" + name
+
+
+def wait_case(name, title, variant, release=False):
+    """Volumes 0 and 1 under the old and new keys, each written under the old key, with the host
+    limits set low."""
+    name = wait_name(name, variant)
+    if variant == "x":
+        case = Case(name, title, release)
+        old, new = KEY_A, KEY_B
+        case.standard_setup()
+    else:
+        case = GCase(name, "G " + title, release)
+        old, new = GCM_KEY_A, GCM_KEY_B
+        case.setup()
+    case.volume(1, old, new, 0x40)
+    case.settle()
+    case.written(0, range(0, 0x20), old, WAIT_SEED)
+    case.written(1, range(0, 0x20), old, WAIT_SEED + 0x100)
+    case.write(REG_HOST_WRITE_LIMIT, WAIT_LIMIT_US)
+    case.write(REG_HOST_READ_LIMIT, WAIT_LIMIT_US)
+    case.read(REG_HOST_WRITE_LIMIT)
+    case.read(REG_HOST_READ_LIMIT)
+    return case
+
+
+def write_stall(case, tag, sectors, words=0, resume=0):
+    case.add(sc.WriteStall(tag, sectors, words, resume))
+
+
+def deadline(case, duration):
+    case.add(sc.Deadline(duration))
+
+
+def wait_checks(case, mask=FULL):
+    case.read(REG_HOST_TIMEOUTS, mask)
+    case.read(REG_COUNTERS + 4 * COUNT_HOST_PROTOCOL, 0)
+
+
+def case_wait_write_data_sweep(variant="x"):
+    case = wait_case("wait_write_data_sweep", "granted write data held for good while a sweep runs", variant)
+    case.drain()
+
+    # The held write blocks stripe 2 of the sweep and the two commands that
+    # overlap it until HOST_WRITE_LIMIT. The drain must end within 1 ms.
+    write_stall(case, 3, 0)
+    case.command(3, True, 0, 0x12, 2, WAIT_SEED + 0x200)
+    await_event(case, "grant")
+    deadline(case, 1000000)
+    case.sweep(0, 0x20)
+    case.command(4, False, 1, 0x00, 8)
+    case.command(5, True, 1, 0x08, 4, WAIT_SEED + 0x300)
+    case.command(6, False, 0, 0x02, 2)
+    case.command(7, True, 0, 0x13, 1, WAIT_SEED + 0x400)
+    case.command(8, False, 0, 0x12, 2)
+    case.command(9, True, 0, 0x1A, 2, WAIT_SEED + 0x500)
+    case.drain()
+    wait_checks(case)
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x1F)
+    case.read_back(1, 0, 0x0F, tag=0x08)
+    case.drain()
+    return case
+
+
+def case_wait_write_data_media_loss(variant="x"):
+    case = wait_case("wait_write_data_media_loss", "granted write data held for good across a media link loss",
+                     variant)
+    case.command(0, True, 0, 0x00, 4, WAIT_SEED + 0x200)
+    case.command(1, False, 0, 0x08, 8)
+    case.drain()
+
+    # The lost write leaves the table at HOST_WRITE_LIMIT, and the session
+    # then opens again for the commands that wait at intake.
+    write_stall(case, 2, 0)
+    case.command(2, True, 0, 0x10, 2, WAIT_SEED + 0x300)
+    await_event(case, "grant", 1, 5000)
+    case.link_loss("media", 3000)
+    deadline(case, 400000)
+    case.command(3, True, 0, 0x10, 1, WAIT_SEED + 0x400)
+    case.command(4, False, 0, 0x18, 4)
+    case.command(5, True, 0, 0x04, 2, WAIT_SEED + 0x500)
+    case.drain()
+    case.read(REG_STATUS, ST_MEDIA_LINK_LOST)
+    wait_checks(case)
+    case.read_back(0, 0, 0x1F)
+    case.drain()
+    return case
+
+
+def case_wait_write_first_sector(variant="x"):
+    case = wait_case("wait_write_first_sector", "host stops after the first sector of an 8-sector write", variant)
+    write_stall(case, 2, 1)
+    case.command(2, True, 0, 0x08, 8, WAIT_SEED + 0x200)
+    case.command(3, True, 0, 0x00, 4, WAIT_SEED + 0x300)
+    case.command(4, False, 0, 0x18, 4)
+    case.command(5, False, 1, 0x08, 8)
+    case.drain()
+    wait_checks(case)
+    case.read_back(0, 0, 0x1F)
+    case.drain()
+    return case
+
+
+def case_wait_write_mid_frame(variant="x"):
+    case = wait_case("wait_write_mid_frame", "host stops inside a WRITE_DATA frame and resumes after the limit",
+                     variant)
+
+    # Sector 1 stops after 500 of its 1,028 words. Reads go on meanwhile,
+    # and no other write is granted while the frame blocks class 1.
+    write_stall(case, 2, 1, 500, WAIT_PAST_NS)
+    case.command(2, True, 0, 0x08, 4, WAIT_SEED + 0x200)
+    case.command(3, False, 0, 0x00, 4)
+    case.command(4, False, 1, 0x00, 8)
+    case.host_in += WAIT_PAST_NS
+    case.drain()
+    wait_checks(case)
+    case.read_back(0, 0, 0x0F)
+    case.command(0x1E, True, 0, 0x0A, 2, WAIT_SEED + 0x300)
+    case.drain()
+    case.read_back(0, 0x08, 0x0F)
+    case.drain()
+    return case
+
+
+def case_wait_write_stale_grant(variant="x"):
+    case = wait_case("wait_write_stale_grant", "data of a timed-out grant sent after its tag went to another volume",
+                     variant)
+
+    # The stale frames carry the first grant's number and reach the engine
+    # while the second grant of the tag is open.
+    write_stall(case, 5, 0)
+    case.add(sc.StaleResend(5))
+    case.command(5, True, 0, 0x20, 2, WAIT_SEED + 0x200)
+    case.command(5, True, 1, 0x20, 2, WAIT_SEED + 0x300)
+    case.command(6, True, 0, 0x28, 1, WAIT_SEED + 0x400)
+    case.host_in += WAIT_PAST_NS
+    case.drain()
+    wait_checks(case)
+    case.read_back(0, 0x20, 0x28)
+    case.read_back(1, 0x20, 0x21, tag=0x08)
+    case.drain()
+    return case
+
+
+def case_wait_read_credit_first(variant="x"):
+    case = wait_case("wait_read_credit_first", "read credit withheld before a read's first block", variant)
+    case.drain()
+
+    # The first read fills the host's 72 blocks of class 1, and the second
+    # has none for its first block.
+    case.add(sc.CreditHold(WAIT_PAST_NS))
+    case.command(0, False, 0, 0x00, 2)
+    await_event(case, "send", 1, 20000)
+    case.command(1, False, 0, 0x08, 1)
+    case.command(2, True, 0, 0x10, 2, WAIT_SEED + 0x200)
+    case.host_out += WAIT_PAST_NS
+    case.drain()
+    wait_checks(case)
+    case.read_back(0, 0, 0x17)
+    case.drain()
+    return case
+
+
+def case_wait_read_credit_mid_frame(variant="x"):
+    case = wait_case("wait_read_credit_mid_frame", "read credit withheld inside a frame and given back", variant)
+    case.drain()
+
+    # The host takes 18 blocks of the first frame, so the engine stops in the
+    # third frame at its 19th block. Reads of volume 1 then want the slots
+    # that the stalled read keeps.
+    case.add(sc.CreditStall(0, 18, WAIT_PAST_NS))
+    case.command(0, False, 0, 0x00, 8)
+    case.after(150000)
+    case.command(1, False, 1, 0x00, 8)
+    case.command(2, False, 1, 0x08, 8)
+    case.command(3, False, 1, 0x10, 8)
+    case.command(4, True, 1, 0x20, 2, WAIT_SEED + 0x200)
+    case.host_out += WAIT_PAST_NS
+    case.drain()
+    wait_checks(case, 0xFFFF)
+    case.read_back(0, 0, 0x07)
+    case.read_back(1, 0, 0x21, tag=0x08)
+    case.drain()
+    return case
+
+
+def case_wait_host_under_limit(variant="x"):
+    case = wait_case("wait_host_under_limit", "host answers just under each host limit", variant)
+    limit = 1000 * WAIT_LIMIT_US
+    under = 10000
+    case.drain()
+
+    # Write data whose last frame ends 10 us before HOST_WRITE_LIMIT, held
+    # whole and stopped inside a frame
+    write_stall(case, 1, 0, 0, limit - 2 * FRAME_NS - under)
+    case.command(1, True, 0, 0x00, 2, WAIT_SEED + 0x200)
+    case.drain()
+    write_stall(case, 2, 1, 500, limit - 2 * FRAME_NS - under)
+    case.command(2, True, 0, 0x08, 2, WAIT_SEED + 0x300)
+    case.drain()
+
+    # Read credit given back 10 us before HOST_READ_LIMIT could have run out,
+    # before the first block and inside a frame. The first is timed from the
+    # earliest send of the second read, after the three sectors have crossed
+    # the media link and the A line's delay. The second is timed from the
+    # stop, after which the engine fills the host's 72 blocks.
+    case.add(sc.CreditHold(limit + 3 * FRAME_NS + 20000 - under))
+    case.command(3, False, 0, 0x10, 2)
+    await_event(case, "send", 1, 20000)
+    case.command(4, False, 0, 0x18, 1)
+    case.drain()
+    case.add(sc.CreditStall(5, 18, limit + 2 * FRAME_NS - under))
+    case.command(5, False, 1, 0x00, 8)
+    case.drain()
+    wait_checks(case)
+    case.read_back(0, 0, 0x0F)
+    case.drain()
+    return case
+
+
+def case_g_wait_write_nonce():
+    case = wait_case("wait_write_nonce", "timed-out writes use no counter value for sectors without data", "g")
+    case.drain()
+
+    # Each write is alone in its segment, so its counter values are exact.
+    write_stall(case, 0, 1)
+    case.command(0, True, 0, 0x30, 4, WAIT_SEED + 0x200)
+    case.drain()
+    case.command(1, True, 0, 0x31, 1, WAIT_SEED + 0x300)
+    case.drain()
+    write_stall(case, 2, 1, 500, WAIT_PAST_NS)
+    case.command(2, True, 0, 0x34, 3, WAIT_SEED + 0x400)
+    case.host_in += WAIT_PAST_NS
+    case.drain()
+    case.command(3, True, 0, 0x35, 1, WAIT_SEED + 0x500)
+    case.drain()
+    case.write(REG_GCM_SLOT, GCM_KEY_A.slot)
+    case.read(REG_GCM_COUNTER_LOW)
+    wait_checks(case)
+    case.read_back(0, 0x30, 0x37)
+    case.drain()
+    return case
+
+
+WAIT_CASES = [case_wait_write_data_sweep, case_wait_write_data_media_loss, case_wait_write_first_sector,
+              case_wait_write_mid_frame, case_wait_write_stale_grant, case_wait_read_credit_first,
+              case_wait_read_credit_mid_frame, case_wait_host_under_limit]
+
+
 def read_counter_pair(case, counter):
     case.read(REG_COUNTERS + 4 * counter, 0)
     case.read(REG_COUNTER_HIGH, 0)
@@ -3277,7 +3540,8 @@ CASES = [
     case_sched_grant_media_loss,
     case_media_loss_lookup,
     case_reset_media_tx_encrypt_wait,
-] + G_CASES + DUAL_CASES + [lambda make=make: make("g") for make in DUAL_CASES]
+] + G_CASES + DUAL_CASES + [lambda make=make: make("g") for make in DUAL_CASES] + WAIT_CASES + \
+    [lambda make=make: make("g") for make in WAIT_CASES] + [case_g_wait_write_nonce]
 
 
 # ----------------------------------------------------------------------------

@@ -86,6 +86,10 @@ class Generator(unittest.TestCase):
                 "dual_sweep_disruptions", "dual_sweep_core_reset", "dual_sweep_full_ci", "dual_sweep_full",
                 "dual_rate_mixed", "dual_rate_mixed_limits", "dual_rate_aimed"}
         expected |= dual | {"g_" + name for name in dual}
+        waits = {"wait_write_data_sweep", "wait_write_data_media_loss", "wait_write_first_sector",
+                 "wait_write_mid_frame", "wait_write_stale_grant", "wait_read_credit_first",
+                 "wait_read_credit_mid_frame", "wait_host_under_limit"}
+        expected |= waits | {"g_" + name for name in waits} | {"g_wait_write_nonce"}
         self.assertEqual(names, expected)
 
     def test_release_cases_of_both_variants(self):
@@ -103,6 +107,14 @@ class ScenarioFormat(unittest.TestCase):
         for bad in ("A commit 1 0\n", "A send 0 10\n", "F\n", "H 100 5\n"):
             with self.assertRaises(ScenarioError):
                 parse_scenario(bad)
+
+    def test_host_wait_lines(self):
+        text = "HW 2 1 500 400000\nHS 5\nHC 90000\nHR 0 18 400000\nHD 1000000\nD\n"
+        self.assertEqual(format_scenario(parse_scenario(text)), text)
+        for bad in ("HW 2 9 0 0\n", "HW 2 0 1028 0\n", "HR 0 0 5\n", "HR 0 36 5\n", "HS\n", "HC -5\n"):
+            with self.subTest(line=bad):
+                with self.assertRaises(ScenarioError):
+                    parse_scenario(bad)
 
     def test_round_trip(self):
         text = ("T 100\nW 010 10000101\nR 004 00000002 00000002\nK 054 ad83dd46 3\nC 1f W 3 a 8 1234\n"
