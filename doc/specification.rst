@@ -5769,7 +5769,8 @@ A ``#`` starts a comment. The lines are given below.
      - the same, once the host has taken that many blocks of the first
        READ_DATA frame of the tag's next read
    * - ``HD <ns decimal>``
-     - the next ``D`` must end within ns, or the run fails
+     - the next ``D`` must end within ns of this line, or the run fails
+       when that time has passed
 
 A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in

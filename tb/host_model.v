@@ -861,7 +861,9 @@ module host_model (
     // ========================================================================
     // Every command must complete, except that a command which met a host
     // link disruption or a core reset may have been lost; such a command is
-    // given up once the host link has been quiet for quiet_ns.
+    // given up once the host link has been quiet for quiet_ns. A stalled
+    // write's late frames must have left too, so a drain ends with class 1
+    // free for the next segment's writes.
     real    last_activity;
     real    last_give_up;
     integer seen_frames;
@@ -886,7 +888,14 @@ module host_model (
         forever begin
             pending = (queue_in != queue_out) ? 1 : 0;
             for (t = 0; t < 256; t = t + 1)
-                if (busy[t])
+                if (busy[t] || resume_waiting[t])
+                    pending = pending + 1;
+
+            // Late frames of a stalled write are the host's own work too
+            if (paused)
+                pending = pending + 1;
+            for (t = data_out; t < data_in; t = t + 1)
+                if (data_queue_late[t % QUEUE])
                     pending = pending + 1;
             if (pending == 0)
                 break;

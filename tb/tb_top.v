@@ -288,8 +288,11 @@ module tb_top;
         $fatal(1, "time-out");
     end
 
-    // A drain that moves no frame on either link for stall_ns has hung
+    // A drain that moves no frame on either link for stall_ns has hung, and
+    // one that has not ended by the deadline of an HD line has failed
     always #1000.0 begin
+        if (drain_deadline >= 0.0 && $realtime > drain_deadline)
+            fail_run("the deadline of the HD line passed before its drain ended");
         progress_now = host_frames + media_frames + u_host_link.rx_blocks + u_media_link.rx_blocks;
         if (!in_drain || progress_now != progress_mark) begin
             progress_mark = progress_now;
@@ -700,9 +703,6 @@ module tb_top;
             end
             in_drain = 1'b0;
             if (drain_deadline >= 0.0) begin
-                if ($realtime > drain_deadline)
-                    fail_run($sformatf("drain ended %0d ns after the deadline of its HD line",
-                                       $rtoi($realtime - drain_deadline)));
                 $display("%0d ns drain ended %0d ns ahead of its HD deadline", $time,
                          $rtoi(drain_deadline - $realtime));
                 drain_deadline = -1.0;

@@ -2512,6 +2512,7 @@ def case_wait_write_first_sector(variant="x"):
     case = wait_case("wait_write_first_sector", "host stops after the first sector of an 8-sector write", variant)
     write_stall(case, 2, 1)
     case.command(2, True, 0, 0x08, 8, WAIT_SEED + 0x200)
+    deadline(case, 500000)
     case.command(3, True, 0, 0x00, 4, WAIT_SEED + 0x300)
     case.command(4, False, 0, 0x18, 4)
     case.command(5, False, 1, 0x08, 8)
@@ -2552,6 +2553,7 @@ def case_wait_write_stale_grant(variant="x"):
     write_stall(case, 5, 0)
     case.add(sc.StaleResend(5))
     case.command(5, True, 0, 0x20, 2, WAIT_SEED + 0x200)
+    deadline(case, 500000)
     case.command(5, True, 1, 0x20, 2, WAIT_SEED + 0x300)
     case.command(6, True, 0, 0x28, 1, WAIT_SEED + 0x400)
     case.host_in += WAIT_PAST_NS
@@ -2646,6 +2648,7 @@ def case_g_wait_write_nonce():
     # Each write is alone in its segment, so its counter values are exact.
     write_stall(case, 0, 1)
     case.command(0, True, 0, 0x30, 4, WAIT_SEED + 0x200)
+    deadline(case, 500000)
     case.drain()
     case.command(1, True, 0, 0x31, 1, WAIT_SEED + 0x300)
     case.drain()
