@@ -9,7 +9,7 @@ from khice import check, logfile, simulate
 from khice import scenario as sc
 from khice import engine as model
 from khice.formats import LINK_LOST, OK, TIMEOUT
-from khice.scenarios import KEY_A, WAIT_LIMIT_US, Case, wait_case
+from khice.scenarios import KEY_A, WAIT_LIMIT_US, Case
 
 REFMODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(os.path.dirname(REFMODEL), "tests", "cases")
