@@ -3469,7 +3469,7 @@ def hold_answer(case, answer, lba, delay):
     case.add(sc.BridgeHold(answer, lba, delay))
 
 
-def wait_case(name, title, variant, lbas, size=0x40, watermark=0, release=False):
+def media_wait_case(name, title, variant, lbas, size=0x40, watermark=0, release=False):
     old, _ = variant_keys(variant)
     if variant == "g":
         case = GCase(dual_name(name, "g"), title, release)
@@ -3487,7 +3487,7 @@ def wait_counts(case):
 
 
 def case_wait_read_ready_late(variant="x"):
-    case = wait_case("wait_read_ready_late", "host READ_REQ held past MEDIA_READ_LIMIT, answered at the restart",
+    case = media_wait_case("wait_read_ready_late", "host READ_REQ held past MEDIA_READ_LIMIT, answered at the restart",
                      variant, range(0, 0x10))
     wait_limits(case)
 
@@ -3514,7 +3514,7 @@ def case_wait_write_ack_late(variant="x"):
     # The stripe of the held sweep write stays locked until SESSION_READY, so
     # the host write to its sector completes LINK_LOST and is never stored.
     first = 0x320
-    case = wait_case("wait_write_ack_late", "host and sweep WRITE_ACKs held past their limits, stored late",
+    case = media_wait_case("wait_write_ack_late", "host and sweep WRITE_ACKs held past their limits, stored late",
                      variant, range(first, first + 0x10), size=0x400, watermark=first)
     wait_limits(case)
 
@@ -3556,7 +3556,7 @@ def case_wait_media_under_limit(variant="x"):
     # Each held answer comes UNDER_NS before its limit, and a granted frame
     # FRAME_UNDER_NS, because the frame itself and one ahead of it take
     # 15.4 us on the link.
-    case = wait_case("wait_media_under_limit", "bridge answers just under each media limit, no restart",
+    case = media_wait_case("wait_media_under_limit", "bridge answers just under each media limit, no restart",
                      variant, range(0, 0x10))
     wait_limits(case)
     under = MEDIA_LIMIT_US * 1000 - UNDER_NS
@@ -3584,7 +3584,7 @@ def case_wait_media_under_limit(variant="x"):
 
 
 def case_sweep_read_late_frame(variant="x"):
-    case = wait_case("sweep_read_late_frame", "sweep frames after their read timed out, one naming another stripe",
+    case = media_wait_case("sweep_read_late_frame", "sweep frames after their read timed out, one naming another stripe",
                      variant, range(0, 0x10))
     wait_limits(case, sweep_read=150, sweep_media=1000)
 
@@ -3627,7 +3627,7 @@ def case_sweep_read_late_frame(variant="x"):
 def abort_case(name, title, variant, answer, delay):
     # The injected double-bit error aborts the sweep write of LBA 0, and the
     # bridge holds or misreports that frame's WRITE_ACK.
-    case = wait_case(name, title, variant, range(0, 0x10))
+    case = media_wait_case(name, title, variant, range(0, 0x10))
     wait_limits(case, sweep_media=200)
     case.write(REG_STATUS, ST_ECC_UNCORRECTABLE | ST_SWEEP_HALTED)
     hold_answer(case, answer, 0x00, delay)
