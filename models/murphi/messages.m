@@ -22,6 +22,7 @@ const
   FIX_FEWER_SLOTS             : true;
   FIX_WRITEBACK_BOTH          : true;
   FIX_RELEASE_BY_VOLUME       : true;
+  FIX_LIMIT_RESTART           : true;
   DROP_UNKNOWN_RESPONSES      : false;
 
   EVENT_CORE_RESET : true;
@@ -31,6 +32,15 @@ const
   EVENT_START_SAME : false;
   STALE_RECORD     : false;
   CHECK_LIVENESS   : true;
+
+  EVENT_MEDIA_LIMIT    : false;
+  LIMIT_HOST           : true;
+  LIMIT_SWEEP          : true;
+  LIMIT_READS          : true;
+  LIMIT_WRITES         : true;
+  BRIDGE_HOLDS_READS   : false;
+  REUSE_READ_TAG       : false;
+  CHECK_BRIDGE_OVERLAP : true;
 
   NUM_CONTEXTS   : 1;
   NUM_CMDS       : 2;
@@ -101,6 +111,7 @@ type
     epoch     : epoch_t;
     locked    : boolean;
     watermark : watermark_t;
+    instance  : 0..1;
   end;
 
   queue_t : record
@@ -116,10 +127,11 @@ type
   client_state_t : enum { C_READY, C_RESTARTING, C_WRITEBACK };
 
   cmd_t : record
-    op    : opcode_t;
-    vol   : vol_t;
-    lba   : lba_t;
-    count : count_t;
+    op     : opcode_t;
+    vol    : vol_t;
+    lba    : lba_t;
+    count  : count_t;
+    second : boolean;
   end;
 
   entry_t : record
@@ -179,6 +191,7 @@ var
   expect   : array [tag_t] of array [index_t] of data_t;
   shadow   : array [vol_t] of array [lba_t] of data_t;
   next_tag : 0..NUM_CMDS;
+  reused   : boolean;
 
   -- channels
   client_requests   : queue_t;
@@ -193,6 +206,7 @@ var
   awaiting     : queue_t;
   client_ready : boolean;
   session_open : boolean;
+  restarting   : boolean;
   epoch        : epoch_t;
 
   -- sweep contexts and the shared stripe slots
@@ -215,6 +229,8 @@ var
   bridge_settling : boolean;
   bridge_count    : 0..BRIDGE_DEPTH;
   bridge_writes   : array [0..BRIDGE_DEPTH-1] of pending_t;
+  bridge_reads    : 0..BRIDGE_DEPTH;
+  held_reads      : array [0..BRIDGE_DEPTH-1] of msg_t;
   media           : array [vol_t] of array [lba_t] of sector_t;
 
   -- environment and reference
@@ -707,6 +723,68 @@ begin
   return m;
 end;
 
+-- A read request carries its volume and LBA, because a held read can
+-- outlive its command and its tag can be given to the next one.
+function read_answer(m : msg_t) : msg_t;
+var r : msg_t; l : lba_t;
+begin
+  if m.src = SRC_HOST then
+    r := host_message(MEDIA_READ, m.tag);
+    r.first := m.first;
+    r.key[0] := media[m.vol][m.lba].key;
+    r.data[0] := media[m.vol][m.lba].val;
+    r.instance := m.instance;
+  else
+    r := blank(MEDIA_READ);
+    r.slot := m.slot;
+    r.vol := m.vol;
+    r.stripe := m.stripe;
+    for j : slot_t do
+      l := m.stripe * STRIPE_SECTORS + j;
+      r.key[j] := media[m.vol][l].key;
+      r.data[j] := media[m.vol][l].val;
+    endfor;
+  endif;
+  r.src := m.src;
+  r.epoch := m.epoch;
+  return r;
+end;
+
+function read_rank(m : msg_t) : 0..127;
+begin
+  if m.src = SRC_SWEEP then
+    return 64 + m.slot;
+  endif;
+  return (m.tag * MAX_COUNT + m.first) * 2 + m.instance;
+end;
+
+-- Held reads are kept sorted, as the held writes are.
+procedure hold_read(m : msg_t);
+var i : 0..BRIDGE_DEPTH;
+begin
+  if bridge_reads = BRIDGE_DEPTH then
+    error "bridge read overflow";
+  endif;
+  i := bridge_reads;
+  while i > 0 & read_rank(held_reads[i - 1]) > read_rank(m) do
+    held_reads[i] := held_reads[i - 1];
+    i := i - 1;
+  endwhile;
+  held_reads[i] := m;
+  bridge_reads := bridge_reads + 1;
+end;
+
+procedure unhold_read(k : 0..BRIDGE_DEPTH-1);
+begin
+  for i := 0 to BRIDGE_DEPTH - 2 do
+    if i >= k & i + 1 < bridge_reads then
+      held_reads[i] := held_reads[i + 1];
+    endif;
+  endfor;
+  bridge_reads := bridge_reads - 1;
+  undefine held_reads[bridge_reads];
+end;
+
 -- A write can still reach the media if the bridge holds it, or if it is in
 -- transit and not older than the bridge's session.
 function landable(src : src_t; v : vol_t; l : lba_t; k : key_t; any_key : boolean) : boolean;
@@ -772,6 +850,31 @@ begin
   last_taker := NUM_CONTEXTS - 1;
 end;
 
+-- A stripe keeps its lock, and its sectors without an acknowledgement are
+-- read again.
+procedure requeue_stripe(n : sslot_t);
+var l : lba_t; c : ctx_t;
+begin
+  stripe_slot[n].phase := S_DRAINING;
+  c := stripe_slot[n].ctx;
+  for j : slot_t do
+    l := stripe_slot[n].stripe * STRIPE_SECTORS + j;
+    if !isundefined(sweep_sector[c][l]) & sweep_sector[c][l] != X_ACKED then
+      undefine sweep_sector[c][l];
+      undefine sweep_data[c][l];
+    endif;
+  endfor;
+end;
+
+procedure requeue_stripes();
+begin
+  for n : sslot_t do
+    if stripe_slot[n].phase = S_READING | stripe_slot[n].phase = S_ACTIVE then
+      requeue_stripe(n);
+    endif;
+  endfor;
+end;
+
 -- ============================================================================
 -- Start state
 -- ============================================================================
@@ -796,6 +899,7 @@ ruleset e : events_t do
     undefine sweep_sector;
     undefine sweep_data;
     next_tag := 0;
+    reused := false;
 
     flush(client_requests);
     flush(client_responses);
@@ -806,6 +910,7 @@ ruleset e : events_t do
 
     client_ready := true;
     session_open := true;
+    restarting := false;
     epoch := 0;
 
     -- With EVENT_START_SAME or STALE_RECORD the last context starts idle.
@@ -837,6 +942,8 @@ ruleset e : events_t do
     bridge_settling := false;
     bridge_count := 0;
     undefine bridge_writes;
+    bridge_reads := 0;
+    undefine held_reads;
 
     events_left := e;
   end;
@@ -857,42 +964,62 @@ end;
 -- Arrival at the scheduler is the host's send, because the command channel
 -- has no ordering of its own to check. Tag t goes to volume t mod
 -- CMD_VOLUMES, so every volume meets a command.
+procedure arrive(t : tag_t; o : opcode_t; l : lba_t; c : count_t; second : boolean);
+var v : vol_t;
+begin
+  v := t % CMD_VOLUMES;
+  cmd[t].op := o;
+  cmd[t].vol := v;
+  cmd[t].lba := l;
+  cmd[t].count := c;
+  cmd[t].second := second;
+  for j : index_t do
+    if j < c then
+      if o = RD then
+        expect[t][j] := shadow[v][l + j];
+      else
+        shadow[v][l + j] := t + 1;
+      endif;
+    endif;
+  endfor;
+  host[t] := H_SENT;
+
+  live[t] := true;
+  for j : index_t do
+    if j < c then
+      entry[t].admit[j] := A_NONE;
+      entry[t].access[j] := O_WAIT;
+    endif;
+  endfor;
+  entry[t].lost := false;
+  if FIX_LOCK_CHECK_ONCE then
+    send_lookup(t, 0, c - 1);
+  endif;
+end;
+
 ruleset o : opcode_t; l : lba_t; c : count_t do
   rule "command arrives"
     next_tag < NUM_CMDS & in_menu(next_tag % CMD_VOLUMES, l, c) &
     (!FIX_LOCK_CHECK_ONCE | (client_ready & room(client_requests, 1)))
   ==>
-  var t : tag_t; v : vol_t;
   begin
-    t := next_tag;
-    v := t % CMD_VOLUMES;
     next_tag := next_tag + 1;
-    cmd[t].op := o;
-    cmd[t].vol := v;
-    cmd[t].lba := l;
-    cmd[t].count := c;
-    for j : index_t do
-      if j < c then
-        if o = RD then
-          expect[t][j] := shadow[v][l + j];
-        else
-          shadow[v][l + j] := t + 1;
-        endif;
-      endif;
-    endfor;
-    host[t] := H_SENT;
+    arrive(next_tag - 1, o, l, c, false);
+  end;
+endruleset;
 
-    live[t] := true;
-    for j : index_t do
-      if j < c then
-        entry[t].admit[j] := A_NONE;
-        entry[t].access[j] := O_WAIT;
-      endif;
-    endfor;
-    entry[t].lost := false;
-    if FIX_LOCK_CHECK_ONCE then
-      send_lookup(t, 0, c - 1);
-    endif;
+-- The host sends one more read under the tag of a finished read. No later
+-- tag may be in flight, so that tag order stays arrival order.
+ruleset t : tag_t; l : lba_t do
+  rule "host reuses read tag"
+    REUSE_READ_TAG & !reused & host[t] = H_DONE & !live[t] & cmd[t].op = RD &
+    in_menu(t % CMD_VOLUMES, l, 1) &
+    (forall u : tag_t do u <= t | (host[u] != H_SENT & !live[u]) endforall) &
+    (!FIX_LOCK_CHECK_ONCE | (client_ready & room(client_requests, 1)))
+  ==>
+  begin
+    reused := true;
+    arrive(t, RD, l, 1, true);
   end;
 endruleset;
 
@@ -961,7 +1088,10 @@ ruleset t : tag_t; j : index_t do
   begin
     m := host_message(READ_REQ, t);
     m.src := SRC_HOST;
+    m.vol := cmd[t].vol;
+    m.lba := cmd[t].lba + j;
     m.first := j;
+    m.instance := (cmd[t].second ? 1 : 0);
     m.epoch := epoch;
     push(to_bridge_control, m);
     entry[t].access[j] := O_ISSUED;
@@ -1320,6 +1450,7 @@ var t : tag_t; l : lba_t; n : sslot_t; c : ctx_t;
 begin
   if m.src = SRC_HOST then
     t := m.tag;
+    assert m.instance = (cmd[t].second ? 1 : 0) "read frame taken by the request that sent it";
     entry[t].access[m.first] := O_DONE;
     entry[t].read_data[m.first] := m.data[0];
     check_complete(t);
@@ -1357,6 +1488,15 @@ begin
       error "media message before SESSION_READY";
     endif;
     session_open := true;
+    if restarting then
+      restarting := false;
+      for t : tag_t do
+        if live[t] & entry[t].lost & !looking(t) then
+          complete_lost(t);
+        endif;
+      endfor;
+      requeue_stripes();
+    endif;
   elsif m.op != WRITE_ACK & m.op != MEDIA_READ then
     error "unexpected media message";
   elsif !known_response(m) then
@@ -1480,7 +1620,7 @@ end;
 rule "bridge takes control"
   to_bridge_control.n > 0 & !bridge_settling & room(from_bridge, 1)
 ==>
-var m : msg_t; r : msg_t; l : lba_t;
+var m : msg_t;
 begin
   m := to_bridge_control.m[0];
   pop(to_bridge_control);
@@ -1491,30 +1631,17 @@ begin
     endif;
     bridge_epoch := m.epoch;
     bridge_settling := true;
+    bridge_reads := 0;
+    undefine held_reads;
   case READ_REQ:
     if m.epoch != bridge_epoch then
       error "READ_REQ outside the session";
     endif;
-    if m.src = SRC_HOST then
-      l := cmd[m.tag].lba + m.first;
-      r := host_message(MEDIA_READ, m.tag);
-      r.first := m.first;
-      r.key[0] := media[cmd[m.tag].vol][l].key;
-      r.data[0] := media[cmd[m.tag].vol][l].val;
+    if BRIDGE_HOLDS_READS then
+      hold_read(m);
     else
-      r := blank(MEDIA_READ);
-      r.slot := m.slot;
-      r.vol := m.vol;
-      r.stripe := m.stripe;
-      for j : slot_t do
-        l := m.stripe * STRIPE_SECTORS + j;
-        r.key[j] := media[m.vol][l].key;
-        r.data[j] := media[m.vol][l].val;
-      endfor;
+      push(from_bridge, read_answer(m));
     endif;
-    r.src := m.src;
-    r.epoch := m.epoch;
-    push(from_bridge, r);
   else
     error "unexpected message at bridge";
   endswitch;
@@ -1553,6 +1680,16 @@ begin
 end;
 
 ruleset k : 0..BRIDGE_DEPTH-1 do
+  rule "bridge answers held read"
+    k < bridge_reads & room(from_bridge, 1)
+  ==>
+  begin
+    push(from_bridge, read_answer(held_reads[k]));
+    unhold_read(k);
+  end;
+endruleset;
+
+ruleset k : 0..BRIDGE_DEPTH-1 do
   rule "bridge stores write"
     k < bridge_count & room(from_bridge, 1)
   ==>
@@ -1560,8 +1697,16 @@ ruleset k : 0..BRIDGE_DEPTH-1 do
   begin
     p := bridge_writes[k];
     if p.src = SRC_SWEEP then
-      assert media[p.vol][p.lba].key = OLD_KEY "sweep rewrites only a sector under the old key";
+      assert !(media[p.vol][p.lba].key = NEW_KEY & media[p.vol][p.lba].val != p.val)
+        "sweep write lands over a newer host write";
+      -- A sweep write freed at its limit can land over its own rewrite, which
+      -- leaves the sector as it was. That variant passes it, so that it runs
+      -- on to the store over a host write.
+      assert media[p.vol][p.lba].key = OLD_KEY | (!FIX_LIMIT_RESTART & media[p.vol][p.lba].val = p.val)
+        "sweep rewrites only a sector under the old key";
       assert media[p.vol][p.lba].val = p.val "sweep write lands over the data it read";
+    else
+      assert media[p.vol][p.lba].val <= p.val "host write lands over a later host write";
     endif;
     media[p.vol][p.lba].key := p.key;
     media[p.vol][p.lba].val := p.val;
@@ -1637,6 +1782,7 @@ begin
   undefine sweep_sector;
   undefine sweep_data;
 
+  restarting := false;
   client_restart();
   open_session();
 end;
@@ -1652,7 +1798,6 @@ end;
 rule "media link lost"
   EVENT_LINK_LOSS & events_left > 0
 ==>
-var l : lba_t; c : ctx_t;
 begin
   events_left := events_left - 1;
   flush(to_bridge_control);
@@ -1672,22 +1817,71 @@ begin
     endif;
   endfor;
 
-  for n : sslot_t do
-    if stripe_slot[n].phase = S_READING | stripe_slot[n].phase = S_ACTIVE then
-      stripe_slot[n].phase := S_DRAINING;
-      c := stripe_slot[n].ctx;
-      for j : slot_t do
-        l := stripe_slot[n].stripe * STRIPE_SECTORS + j;
-        if !isundefined(sweep_sector[c][l]) & sweep_sector[c][l] != X_ACKED then
-          undefine sweep_sector[c][l];
-          undefine sweep_data[c][l];
-        endif;
-      endfor;
-    endif;
-  endfor;
-
+  requeue_stripes();
   open_session();
 end;
+
+-- ============================================================================
+-- Environment: media wait limits
+-- ============================================================================
+
+function host_waits(t : tag_t; j : index_t) : boolean;
+begin
+  return LIMIT_HOST & live[t] & covers(t, j) & entry[t].access[j] = O_ISSUED &
+    (cmd[t].op = RD ? LIMIT_READS : LIMIT_WRITES);
+end;
+
+function sweep_waits(n : sslot_t) : boolean;
+begin
+  return LIMIT_SWEEP & stripe_slot[n].phase != S_FREE &
+    ((LIMIT_READS & stripe_slot[n].phase = S_READING) |
+     (LIMIT_WRITES & slot_has(n, X_ISSUED)));
+end;
+
+-- A READ_REQ without its answer or a write without its WRITE_ACK restarts
+-- the session with the link up. Nothing in transit is lost, and every
+-- request keeps its place until SESSION_READY, when the commands complete
+-- LINK_LOST and the stripes are read again.
+rule "media wait reaches its limit"
+  EVENT_MEDIA_LIMIT & FIX_LIMIT_RESTART & events_left > 0 & session_open &
+  room(to_bridge_control, 1) &
+  ((exists t : tag_t do exists j : index_t do host_waits(t, j) endexists endexists) |
+   (exists n : sslot_t do sweep_waits(n) endexists))
+==>
+begin
+  events_left := events_left - 1;
+  for t : tag_t do
+    if live[t] then
+      entry[t].lost := true;
+    endif;
+  endfor;
+  restarting := true;
+  open_session();
+end;
+
+-- Without the restart a host command completes with an error status,
+-- written LINK_LOST here, and gives up its tag, order and drain-set place.
+ruleset t : tag_t; j : index_t do
+  rule "host wait freed at its limit"
+    EVENT_MEDIA_LIMIT & !FIX_LIMIT_RESTART & events_left > 0 & session_open &
+    host_waits(t, j)
+  ==>
+  begin
+    events_left := events_left - 1;
+    complete_lost(t);
+  end;
+endruleset;
+
+ruleset n : sslot_t do
+  rule "sweep wait freed at its limit"
+    EVENT_MEDIA_LIMIT & !FIX_LIMIT_RESTART & events_left > 0 & session_open &
+    sweep_waits(n)
+  ==>
+  begin
+    events_left := events_left - 1;
+    requeue_stripe(n);
+  end;
+endruleset;
 
 ruleset c : ctx_t do
   rule "host halts sweep"
@@ -1769,6 +1963,7 @@ begin
 end;
 
 invariant "host and sweep never write one sector in the bridge together"
+  !CHECK_BRIDGE_OVERLAP |
   forall v : vol_t do
     forall l : lba_t do
       !(landable(SRC_HOST, v, l, OLD_KEY, true) & landable(SRC_SWEEP, v, l, NEW_KEY, true))

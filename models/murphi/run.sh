@@ -227,6 +227,38 @@ check messages2_no_restore_refusal $M stuck 1 \
   $TWO NUM_CMDS=1 CMD_VOLUMES=1 STALE_RECORD=true MAX_EVENTS=1 $ONLY_CORE $NOLIVE FIX_RESTORE_REFUSAL=false
 
 # ============================================================================
+# Message model with the media wait limits
+# ============================================================================
+
+# One stripe of one sector, swept by context 0, and two single-sector
+# commands. The bridge holds reads as well as writes, and a finished read's
+# tag can be sent once more.
+SMALL="NUM_LBAS=1 STRIPE_SECTORS=1 MENU_LAST_LBA=0 MENU_SPAN=false MAX_COUNT=1"
+LIMIT="EVENT_MEDIA_LIMIT=true EVENT_CORE_RESET=false EVENT_SRAM_RESET=false EVENT_LINK_LOSS=false EVENT_HALT=false BRIDGE_HOLDS_READS=true REUSE_READ_TAG=true"
+FREE="FIX_LIMIT_RESTART=false DROP_UNKNOWN_RESPONSES=true $NOLIVE"
+
+# fixed model
+check messages_limit         $M stuck 2 pass $SMALL $LIMIT NUM_CMDS=2 MAX_EVENTS=1
+check messages_limit_twice   $M stuck 2 pass $SMALL $LIMIT NUM_CMDS=2 MAX_EVENTS=2 $NOLIVE
+check messages_limit_three   $M stuck 2 pass $SMALL $LIMIT NUM_CMDS=3 MAX_EVENTS=1 $NOLIVE
+check messages_limit_link    $M stuck 2 pass $SMALL $LIMIT NUM_CMDS=2 MAX_EVENTS=2 EVENT_LINK_LOSS=true $NOLIVE
+check messages_limit_core    $M stuck 2 pass $SMALL $LIMIT NUM_CMDS=2 MAX_EVENTS=2 EVENT_CORE_RESET=true $NOLIVE
+check messages_limit_sram    $M stuck 2 pass $SMALL $LIMIT NUM_CMDS=2 MAX_EVENTS=2 EVENT_SRAM_RESET=true $NOLIVE
+check messages_limit_halt    $M stuck 2 pass $SMALL $LIMIT NUM_CMDS=2 MAX_EVENTS=2 EVENT_HALT=true $NOLIVE
+check messages_limit_narrow  $M stuck 2 pass $NARROW $LIMIT NUM_CMDS=2 MAX_EVENTS=1 $NOLIVE
+
+# limit freeing the request, one kind of wait each
+check messages_limit_free_sweep_write $M stuck 1 \
+  'sweep write lands over a newer host write' \
+  $SMALL $LIMIT NUM_CMDS=2 MAX_EVENTS=1 $FREE LIMIT_HOST=false LIMIT_READS=false CHECK_BRIDGE_OVERLAP=false
+check messages_limit_free_host_write $M stuck 1 \
+  'host write lands over a later host write' \
+  $SMALL $LIMIT NUM_CMDS=2 MAX_EVENTS=1 $FREE LIMIT_SWEEP=false LIMIT_READS=false
+check messages_limit_free_read $M stuck 1 \
+  'read frame taken by the request that sent it' \
+  $SMALL $LIMIT NUM_CMDS=2 MAX_EVENTS=1 $FREE LIMIT_WRITES=false
+
+# ============================================================================
 # Lock-table client pipeline
 # ============================================================================
 
