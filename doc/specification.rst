@@ -4431,7 +4431,10 @@ than 300 s fails. The models are listed below.
        with epochs, and five faults (core reset, SRAM-domain reset with the
        write-back, media link loss, halt with resume, and a start on a
        volume that the other context sweeps), with a stale record of that
-       volume as an option. Every link is a FIFO of
+       volume as an option. A sixth fault is a media wait that reaches its
+       limit while the link stays up, with a bridge that can hold reads as
+       well as writes and a host that can send one more read under the tag
+       of a finished read. Every link is a FIFO of
        messages, and a message that the receiving state does not expect is
        an error.
    * - ``models/murphi/lock_client.m``
@@ -4477,6 +4480,10 @@ collide.
      - as above, with volume 1 also of 2 stripes swept by context 1
      - 2 for no fault, 1 with a fault
      - sectors 0, 1, and 0 to 1 of either volume
+   * - messages, media wait limits
+     - 1 stripe of 1 sector swept by context 0
+     - 2 or 3, and one more read under a finished read's tag
+     - read or write of sector 0
    * - lock_client
      - 3 stripes in 2 buckets of 4 ways, stripes 0 and 1 swept
      - 2 writes
@@ -4499,11 +4506,14 @@ With two contexts it checks these per volume and per context, and it also
 checks that a sweep response is taken only by the stripe that its slot
 holds, that an insert never meets a live entry of its own volume and stripe
 or a full bucket, and that a context that wants a slot and holds none never
-sees the other take its second slot. The
+sees the other take its second slot. With the media wait limit it also
+checks that a sweep write never lands over a newer host write, that a host
+write never lands over a later host write and that a read frame is taken
+only by the request that sent it, not by a later request with its id. The
 client model checks that a lookup sees the table as the request order leaves
 it. rumur's deadlock check runs on every configuration, and liveness on
-messages_liveness, lock_client, sched_pipe and sched_pipe_media_loss_live
-only.
+messages_liveness, messages_limit, lock_client, sched_pipe and
+sched_pipe_media_loss_live only.
 
 The scheduler model checks that a staging slot has at most one owner and a
 sector at most one slot, that write data, read sectors, read data and
@@ -4521,14 +4531,28 @@ client's order.
 ------------------------------
 
 With one context the message model leaves out more than one volume, more
-than 4 sectors, commands of more than 2 sectors, tag reuse, the host link
+than 4 sectors, commands of more than 2 sectors, tag reuse other than one more
+read in the limit runs, the host link
 (arrival is the host's send, grants are folded into the write issue and the
 host link never drops), READ_READY, READ_GRANT and staging slots, per-sector
 read frames, class order from the bridge, key slots and generations, GCM
 tags, media and ECC errors, never-written sectors and the sweep failure halt.
-It never injects two faults in one run, because such runs did not finish
-within the limit. The core reset is therefore checked with one command in
-the wide geometry and two in the narrow one.
+It never injects two faults in one run outside the limit runs, because such
+runs did not finish within the limit. The core reset is therefore checked
+with one command in the wide geometry and two in the narrow one.
+
+The media wait limit is one event, enabled while the session is open and a
+READ_REQ has no answer or a media write has no WRITE_ACK. The model has no
+READ_READY, so a READ_REQ waits for its MEDIA_READ, and no timer, so the
+limit can trip at any step of such a wait. The limit runs use the smallest
+geometry except messages_limit_narrow, which has the narrow one, and no
+two-context run has the limit. A wide run with the limit was stopped at
+300 s with 9.7 million states explored and 0.9 million queued, and is not
+in the set. The model has no staging slots, so it cannot show why a request must
+keep its id and slots until SESSION_READY rather than complete at the
+restart, as commands do at a link loss. A copy that completes them at the
+restart also passed at the smallest size, because no request can be issued
+before SESSION_READY and every older answer is dropped by its epoch.
 
 With two contexts the model keeps everything above and leaves out more. It has
 3 or 4 swept sectors, single-sector stripes and at most 2 commands, one on
@@ -4799,6 +4823,92 @@ second context.
      - a core reset restores a stale record of context 1 on context 0's
        volume as running, and both insert stripe 0
 
+The message model then gained the media wait limit (commit 68547d0). Its
+runs below were made with ``MURPHI_ONLY='^messages2?_'
+MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`` under ``nice -n 10`` at a
+load average of 21 to 28 on 15 cores (run record Murphi Models of the Lock
+Table, Scheduler and Sweep, section Message model with the media wait
+limits). Each fixed run disables the other faults, and a run with two
+events allows two limits or a limit and the fault named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 16 14
+
+   * - Run
+     - Configuration
+     - States
+     - Time (s)
+   * - messages_limit
+     - 2 commands, one limit, liveness
+     - 21,784
+     - 1
+   * - messages_limit_twice
+     - 2 commands, two limits
+     - 76,716
+     - 1
+   * - messages_limit_three
+     - 3 commands, one limit
+     - 198,121
+     - 4
+   * - messages_limit_link
+     - 2 commands, two events of limit and media link loss
+     - 146,759
+     - 2
+   * - messages_limit_core
+     - 2 commands, two events of limit and core reset
+     - 270,840
+     - 4
+   * - messages_limit_sram
+     - 2 commands, two events of limit and SRAM-domain reset
+     - 129,182
+     - 2
+   * - messages_limit_halt
+     - 2 commands, two events of limit and halt
+     - 137,824
+     - 2
+   * - messages_limit_narrow
+     - narrow, 2 commands, one limit
+     - 3,713,839
+     - 100
+
+With FIX_LIMIT_RESTART off the limit frees the request instead. A host
+command completes with an error status and gives up its tag, order and
+drain-set places, and a sweep request returns its stripe to draining. Each
+variant below lets one kind of wait reach the limit and gives its
+counterexample on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Run
+     - Waits
+     - Counterexample
+   * - messages_limit_free_sweep_write
+     - sweep writes
+     - sweep write S is freed while the bridge holds it, the stripe is
+       rewritten, acknowledged and released, a host write D2 of the sector
+       is stored under the new key, and the bridge then stores S over D2
+       (6,635 states)
+   * - messages_limit_free_host_write
+     - host writes
+     - the first of two writes of a sector is freed while the bridge holds
+       it, the second is stored and completes, and the first lands over it
+       (1,880 states)
+   * - messages_limit_free_read
+     - reads
+     - a read is freed while its frame is on the link, the host sends a
+       new read under the same tag, and the engine takes the old frame as
+       its answer (2,070 states)
+
+In the same invocation the 36 earlier configurations of the message model
+ran on the new model, and the 33 that finished gave their earlier state
+counts exactly. Three
+ran past 300 s on 2 threads at this load (messages_three_cmds,
+messages_link_loss and messages2_link_sram), so they are not shown on
+this model.
+
 The scheduler model was run on the RTL of commit a561a34, and its results
 are those of the same run record, section Scheduler action pipeline model.
 The configurations of normal operation, the sweep and a media link loss
@@ -5029,6 +5139,36 @@ Each is stated in the section given.
        alone
      - 5.9.3
 
+The rows below are the rules of the media wait limit. Sections 2.7 and 5.6
+still describe the engine without the limit, so each row names the section
+whose rule it changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Decision
+     - Section
+   * - The limit counts only while the session is open. At the limit the
+       engine sends SESSION_OPEN with a new epoch and the link stays up, so
+       every older message and frame still arrives and is dropped by its
+       epoch
+     - 2.7
+   * - Every command in the table at the restart is marked lost, keeps its
+       tag, its order and its drain-set places, and completes LINK_LOST at
+       SESSION_READY. A marked command that waits for a lookup answer holds
+       no media request and completes when the answer arrives. A command
+       that arrives during the restart waits and then runs
+     - 5.8
+   * - Each stripe in flight keeps its lock and returns to draining at
+       SESSION_READY, and its sectors without a WRITE_ACK are read again. A
+       sector whose late write was stored while the bridge settled is then
+       found under the new key and skipped
+     - 5.6, 5.8
+   * - The bridge drops its held READ_REQs at SESSION_OPEN and settles every
+       earlier write before SESSION_READY
+     - 2.7
+
 10.5 Testbench cases
 --------------------
 
@@ -5099,6 +5239,9 @@ cases of the testbench record, Top-Level Testbench Cases on Variant X.
 murphi_sched_abandoned_read and murphi_sched_request_in_flight pass on the
 RTL with the link-loss fixes of section 5.8. murphi_sched_issue_after_abandon
 passed, and its log does not show whether a trial fell into the window.
+
+The three counterexamples of the media wait limit have no case yet, because
+the RTL has no such limit.
 
 The other cases added to the CI list since that run are given below with
 the run that each passed in.

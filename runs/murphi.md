@@ -675,3 +675,88 @@ Beyond the list of section 6, the model has 3 swept sectors of one-sector stripe
 ### Not run
 
 No testbench case exists yet for the six counterexamples. The scenarios that they need are in Specification 10.5, and the case of messages2_no_restore_refusal needs a way to preset an SRAM word first. The lock-client and scheduler models were not run, because neither changed.
+
+## Message model with the media wait limits
+
+A READ_REQ without its READ_READY and a media write without its WRITE_ACK get a time limit (Architecture, section 10, and Design Review of the Architecture, section 20). At the limit the engine restarts the media session with the link up. `models/murphi/messages.m` now has this limit as an event (EVENT_MEDIA_LIMIT), enabled while the session is open and the engine waits for a MEDIA_READ or a WRITE_ACK. The event increments the epoch and sends SESSION_OPEN without flushing any channel, so every message in transit is still delivered, and it marks every command in the table lost. The requests keep their ids, their order, their drain-set places and their locks until SESSION_READY. The engine then completes the marked commands LINK_LOST, a command waiting for its lookup answer when that answer arrives, and returns every stripe in flight to draining with its unacknowledged sectors to be read again, as at a link loss.
+
+Two options let the bridge and the host meet the late answers. With BRIDGE_HOLDS_READS the bridge keeps each READ_REQ in a set and answers the held reads in any order, sampling the media when it answers, and drops them at SESSION_OPEN. A read request now carries its volume and LBA for that. With REUSE_READ_TAG the host may send one more read under the tag of a finished read, when no later tag is in flight, so tag order stays arrival order. Every other option keeps its default, and with the new options off the model explores the states of the earlier sections (below).
+
+FIX_LIMIT_RESTART=false frees the request at its limit instead. A host command completes with an error status (written LINK_LOST in the model) and gives up its tag, its order and its drain-set places. A sweep request returns its stripe to draining with its lock kept, and the stripe is read, written and released as usual. Those variants drop unknown answers, as the RTL counts and drops them.
+
+### Size
+
+The limit runs have one stripe of one sector (LBA 0) swept by context 0, and two single-sector commands, each a read or a write of sector 0, so one order is a sweep write, a host write and a host read of the same sector. messages_limit_narrow has the narrow geometry (two stripes of one sector, commands of sectors 0, 1 and 0 to 1).
+
+### New checks
+
+| Check | Kind |
+|---|---|
+| A sweep write never lands over a sector that holds a newer host write under the new key | assertion at the store |
+| A host write never lands over a later host write | assertion at the store |
+| A read frame is taken only by the request that sent it | assertion at the engine, from an instance bit that the READ_REQ carries and its answer echoes |
+
+Each check fails in one of the three variants below. A timed-out sweep write can also land over its own rewrite, which leaves the sector as it was, so the check that a sweep write finds the old key lets that case pass in those variants alone. Without that the variant stops on the repeat store before the host write is sent. The sweep variant also turns off the invariant that a host write and a sweep write of one sector are never in the bridge together (CHECK_BRIDGE_OVERLAP=false), because it fails as soon as D2 is sent, one step before the store.
+
+To see that the fixed runs reach the cases that matter, copies of the model under `/tmp` (not committed) were run in the messages_limit configuration on 1 thread, each with one marker assertion or one fault. Every marker was reached, and every fault was found.
+
+| Copy | Result | States |
+|---|---|---|
+| marker: a sweep write of the old epoch stored while the bridge settles | reached | 3,864 |
+| marker: a host write of the old epoch stored while the bridge settles | reached | 838 |
+| marker: an old host read frame dropped by its epoch | reached | 745 |
+| marker: a read tag reused after a restart | reached | 1,054 |
+| marker: a re-read after a restart that finds the new key | reached | 12,729 |
+| fault: SESSION_READY sent before the earlier writes settle | `host write lands over a later host write` | 8,519 |
+| fault: old-epoch read frames not dropped | `media message before SESSION_READY` | 745 |
+| fault: stripes not read again at SESSION_READY | `deadlock` | 8,031 |
+| change: commands completed at the restart instead of at SESSION_READY | no error | 21,678 |
+
+The last row is not a fault of the model. No request can be issued before SESSION_READY and every older answer is dropped by its epoch, so the message model cannot tell the two rules apart. The reason to keep the request until SESSION_READY lies in the staging slots and the frame headers already taken, which the model does not have.
+
+### Results
+
+The runs below were made on commit 68547d0 with `nice -n 10 env MURPHI_ONLY='^messages2?_' MURPHI_MAX_THREADS=2 bash models/murphi/run.sh`, passing configurations on 2 threads and variants on 1, at a load average of 21 to 28 on 15 cores. Every limit run also disables the other four faults, and those with two events allow the limit twice or the limit and the fault named.
+
+| Run | Configuration | Expected | Result | States | Rules fired | Time (s) |
+|---|---|---|---|---|---|---|
+| messages_limit | 2 commands, one limit, liveness | pass | pass | 21,784 | 52,116 | 1 |
+| messages_limit_twice | 2 commands, two limits | pass | pass | 76,716 | 197,690 | 1 |
+| messages_limit_three | 3 commands, one limit | pass | pass | 198,121 | 532,168 | 4 |
+| messages_limit_link | 2 commands, two events of limit and media link loss | pass | pass | 146,759 | 422,548 | 2 |
+| messages_limit_core | 2 commands, two events of limit and core reset | pass | pass | 270,840 | 846,777 | 4 |
+| messages_limit_sram | 2 commands, two events of limit and SRAM-domain reset | pass | pass | 129,182 | 355,446 | 2 |
+| messages_limit_halt | 2 commands, two events of limit and halt | pass | pass | 137,824 | 381,899 | 2 |
+| messages_limit_narrow | narrow, 2 commands, one limit | pass | pass | 3,713,839 | 11,689,261 | 100 |
+| messages_limit_free_sweep_write | FIX_LIMIT_RESTART off, sweep writes only | counterexample | found | 6,635 | 15,185 | 0 |
+| messages_limit_free_host_write | FIX_LIMIT_RESTART off, host writes only | counterexample | found | 1,880 | 3,989 | 0 |
+| messages_limit_free_read | FIX_LIMIT_RESTART off, reads only | counterexample | found | 2,070 | 4,645 | 0 |
+
+The slowest limit run is messages_limit_narrow at 100 s. The wide geometry with one limit and 2 commands was tried once and stopped at 300 s, with about 9.7 million states explored and 0.9 million in the queue, so it is not in the set.
+
+The same invocation ran the 36 earlier configurations of the message model on the new model, and the whole set of 47 ended with `murphi: 44 passed, 3 failed` after 61 min. Each of the 33 earlier configurations that finished gave exactly the state count of the sections above, from messages_liveness (515,269) and messages_narrow (4,756,911) to every variant and every two-context run. The three failures were time-outs at 300 s on 2 threads: messages_three_cmds at 6.46 of its 13.3 million states, messages_link_loss at 8.98 of its 12.5 million, and messages2_link_sram at 8.16 of its 8.33 million. They are not shown on this model at this load. The first two also ran past the limit on 2 threads in the section above.
+
+### Counterexamples
+
+**messages_limit_free_sweep_write** (Design Review of the Architecture, section 20, 26 steps). Context 0 inserts stripe 0, reads it and sends sweep write S of sector 0, which the bridge holds. S reaches its limit and is freed, so the stripe is read again with S still held, and the rewrite is stored and acknowledged. The watermark passes sector 0 and the lock is released. A host write D2 of sector 0 arrives, passes its lookup, goes out under the new key and is stored. The bridge then stores S over D2.
+
+**messages_limit_free_host_write** (new, 13 steps). Two writes of sector 0 arrive, and the bridge holds the first. It reaches its limit and completes with an error status, which takes it out of the overlap order. The second write is issued, stored and completed OK, and the bridge then stores the first over it, so the data of a completed write is lost.
+
+**messages_limit_free_read** (section 20, 12 steps). A read of sector 0 is sent, and the bridge answers. The answer is on the link when the read reaches its limit and completes. The host sends a new read of sector 0 under the same tag, it is issued, and the engine takes the old frame as its answer.
+
+### Decisions
+
+The fixed model needed the decisions below. Sections 2.7 and 5.6 of the specification still describe the engine without the limit.
+
+1. The limit counts only while the session is open. At the limit the engine sends SESSION_OPEN with a new epoch and the link stays up, so every older message and frame still arrives and is dropped by its epoch.
+2. Every command in the table at the restart is marked lost, keeps its tag, order and drain-set places, and completes LINK_LOST at SESSION_READY. One that waits for a lookup answer holds no media request and completes when the answer arrives. A command that arrives during the restart waits and then runs.
+3. Each stripe in flight keeps its lock and returns to draining at SESSION_READY, and its sectors without a WRITE_ACK are read again. A sector whose late write was stored while the bridge settled is found under the new key and skipped.
+4. The bridge drops its held READ_REQs at SESSION_OPEN and settles every earlier write before SESSION_READY.
+
+### What the limit runs leave out
+
+The model has no READ_READY or READ_GRANT, so a READ_REQ waits for its MEDIA_READ, and the granted-read time-out of section 5.6 is not modelled. It has no timer, so the limit can trip at any step of a wait, and the rule that the limit lies above the longest wait that the latencies allow is not checked. The limit runs have one or two one-sector stripes, at most 3 commands and one reused read tag, no two-context run has the limit, and liveness is checked only in messages_limit. Tags of writes are not reused. The model has no staging slots, so it gives no reason to keep a request until SESSION_READY rather than complete it at the restart (section New checks). The G counter of an aborted write is not modelled.
+
+### Not run
+
+The RTL has no media wait limit yet, so no testbench case was written for the three counterexamples. Each needs the testbench bridge to hold a sweep write, a host write or a READ_REQ past the limit and answer late, and whether its latency settings can do that was not checked. The lock-client and scheduler models were not run, because neither changed.
