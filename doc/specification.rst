@@ -1151,8 +1151,10 @@ same epoch.
 Each media message and data frame header carries the current epoch in
 w2[15:0]. The engine discards all messages and frames from the bridge whose
 epoch is not current, and everything that arrives before the SESSION_READY of
-the current epoch. No media access is made before that SESSION_READY. There is
-no session timeout.
+the current epoch. No media access is made before that SESSION_READY. A
+READ_REQ or media write that waits on the bridge past its limit restarts the
+session while the link stays up, with the outcomes of a link loss and a new
+epoch (section 5.10). SESSION_READY itself has no limit.
 
 A MEDIA_WRITE on class 1 can reach the bridge after a SESSION_OPEN on class 0.
 The bridge must therefore discard any write frame whose epoch is older than
