@@ -5604,19 +5604,29 @@ A ``#`` starts a comment. The lines are given below.
        SRAM write to a sweep record word, counted at its address cycle),
        ``grant`` (WRITE_GRANT leaves the scheduler), ``send`` (the host
        transport accepts a read-data send), ``lookup`` (the lock client takes
-       a lookup), ``request`` (READ_REQ leaves the scheduler) and
+       a lookup), ``request`` (READ_REQ leaves the scheduler),
        ``encrypt`` (a sweep encrypt request has waited 32 core cycles
-       without the scheduler taking it up, counted once a request).
+       without the scheduler taking it up, counted once a request) and
+       ``insert`` (the sweep engine sends a lock insert).
+   * - ``S <context decimal>``
+     - wait until that sweep context is idle, halted or done, without
+       waiting for host commands
+   * - ``I <context decimal>``
+     - fail the run unless the first sweep lock insert after that context
+       next shows running is one of that context. An insert in the cycle in
+       which running rises is not checked, and a run that ends with the
+       check still armed fails.
 
 A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
-frame has ended. ``C``, ``E``, ``P``, ``G``, ``F`` and ``H`` lines do not
-block, ``D`` blocks until the drain is complete, and ``A`` blocks until its
-event and delay have passed. An ``A`` line therefore places the line after
-it at a fixed distance from an engine event. It needs the RTL, because it
-reads the engine's signals by hierarchical name, and it waits until the run
-time-out if its event never comes.
+frame has ended. ``C``, ``E``, ``P``, ``G``, ``F``, ``H`` and ``I`` lines do
+not block, ``D`` blocks until the drain is complete, ``S`` until its context
+has stopped, and ``A`` until its event and delay have passed. An ``A`` line
+therefore places the line after it at a fixed distance from an engine event.
+``A`` and ``I`` lines need the RTL, because they read the engine's signals by
+hierarchical name, and an ``A`` line waits until the run time-out if its
+event never comes.
 
 A bridge latency of zero (``G`` with 0 ns) answers READ_REQ or commits the
 write in the bridge cycle in which the last word of the request or frame

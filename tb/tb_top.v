@@ -289,8 +289,9 @@ module tb_top;
     // ========================================================================
     // Engine events for A lines, and window probes
     // ========================================================================
-    // Event numbers: 0 record, 1 grant, 2 send, 3 lookup, 4 request, 5 encrypt
-    localparam EVENTS = 6;
+    // Event numbers: 0 record, 1 grant, 2 send, 3 lookup, 4 request, 5 encrypt,
+    // 6 insert
+    localparam EVENTS = 7;
 
     integer event_count [0:EVENTS-1];
     integer line_base   [0:EVENTS-1];
@@ -444,6 +445,34 @@ module tb_top;
         media_lost_was = u_dut.u_shell.media_link_lost;
     end
 
+    // Sweep lock inserts in the order of the engine's request port. An I line
+    // arms the check that the first insert after its context next shows
+    // running is one of that context; an insert of the same cycle as the rise
+    // is not checked, because the engine planned it a cycle earlier.
+    reg     order_armed   = 1'b0;
+    reg     order_started = 1'b0;
+    integer order_context = 0;
+    integer order_line    = 0;
+
+    always @(posedge probe_clk) begin
+        if (u_dut.u_shell.u_sweep.insert_go) begin
+            event_count[6] = event_count[6] + 1;
+            $display("%0d ns probe: sweep insert of context %0d into stripe slot %0d, volume %0d, stripe %0h",
+                     $time, u_dut.u_shell.u_sweep.plan_context, u_dut.u_shell.u_sweep.plan_stripe,
+                     u_dut.u_shell.u_sweep.focus_volume, u_dut.u_shell.u_sweep.focus_next[31:3]);
+            if (order_armed && order_started) begin
+                if (u_dut.u_shell.u_sweep.plan_context != order_context)
+                    fail_run($sformatf("insert order: the first sweep insert after the I line of scenario line %0d is of context %0d, not %0d",
+                                       order_line, u_dut.u_shell.u_sweep.plan_context, order_context));
+                $display("%0d ns probe: insert order of scenario line %0d met by context %0d", $time, order_line,
+                         order_context);
+                order_armed = 1'b0;
+            end
+        end
+        if (order_armed && u_dut.u_shell.u_sweep.running[order_context])
+            order_started = 1'b1;
+    end
+
     // A write granted before a media link loss stays in the table until its
     // data has arrived, so no SESSION_OPEN may reach the bridge while the
     // host still holds that data.
@@ -485,6 +514,7 @@ module tb_top;
                 "lookup":  event_number = 3;
                 "request": event_number = 4;
                 "encrypt": event_number = 5;
+                "insert":  event_number = 6;
                 default:   event_number = -1;
             endcase
         end
@@ -681,6 +711,22 @@ module tb_top;
         end
     endtask
 
+    // One context idle, halted or done, with no wait for host commands
+    task wait_context;
+        input integer which;
+        begin
+            sweep_status = 32'h1;
+            while (sweep_status[0] && !sweep_status[1]) begin
+                qspi_access(2'd1, 16'h020C + 16'h0020 * which, 32'd0, 8'd0);
+                if (qspi_read_unknown)
+                    fail_run("SWEEP_STATUS read returned unknown bits in an S line");
+                sweep_status = qspi_read_data;
+                if (sweep_status[0] && !sweep_status[1])
+                    #2000.0;
+            end
+        end
+    endtask
+
     function [31:0] known_bits;
         input [31:0] bits;
         integer b;
@@ -730,6 +776,7 @@ module tb_top;
                 "F":      value = number(1, 16, 0);
                 "H":      value = number(1, 16, 0) + number(2, 10, 0);
                 "A":      value = number(2, 10, 0) + number(3, 10, 0);
+                "S", "I": value = number(1, 10, 0);
                 default:  unparsed("unknown event");
             endcase
             if ((token[0] == "T" && tokens != 2) || (token[0] == "W" && tokens != 3) ||
@@ -738,8 +785,11 @@ module tb_top;
                 (token[0] == "X" && tokens != 3) || (token[0] == "L" && tokens != 3) ||
                 (token[0] == "P" && tokens != 3) || (token[0] == "G" && tokens != 3) ||
                 (token[0] == "D" && tokens != 1) || (token[0] == "F" && tokens != 2) ||
-                (token[0] == "H" && tokens != 3) || (token[0] == "A" && tokens != 4))
+                (token[0] == "H" && tokens != 3) || (token[0] == "A" && tokens != 4) ||
+                (token[0] == "S" && tokens != 2) || (token[0] == "I" && tokens != 2))
                 unparsed("wrong number of fields");
+            if ((token[0] == "S" || token[0] == "I") && value > 1)
+                unparsed("S and I name context 0 or 1");
             if (token[0] == "A" && event_number(token[1]) < 0)
                 unparsed("unknown engine event");
             if (token[0] == "C" && token[2] != "R" && token[2] != "W")
@@ -878,6 +928,26 @@ module tb_top;
                     hold_push = ~hold_push;
                     #1;
                 end
+                "S": begin
+                    if (tokens != 2) unparsed("S takes 1 field");
+                    value = number(1, 10, 0);
+                    if (value > 1) unparsed("S names context 0 or 1");
+                    wait_context(value);
+                end
+                "I": begin
+                    if (tokens != 2) unparsed("I takes 1 field");
+                    value = number(1, 10, 0);
+                    if (value > 1) unparsed("I names context 0 or 1");
+`ifdef NETLIST_SIM
+                    unparsed("I lines need the RTL");
+`else
+                    if (order_armed) unparsed("I armed again before a sweep insert met the last one");
+                    order_context = value;
+                    order_line    = line_number;
+                    order_started = 1'b0;
+                    order_armed   = 1'b1;
+`endif
+                end
                 "A": begin
                     if (tokens != 4) unparsed("A takes 3 fields");
                     if (event_number(token[1]) < 0) unparsed("unknown engine event");
@@ -963,6 +1033,10 @@ module tb_top;
             $display("    media partner: %0d blocks in, %0d CRC errors, %0d replays, %0d time-outs, %0d frames dropped",
                      u_media_link.rx_blocks, u_media_link.rx_crc_errors, u_media_link.replays, u_media_link.timeouts,
                      media_dropped);
+`ifndef NETLIST_SIM
+            if (order_armed)
+                $fatal(1, "FAIL: insert order: no sweep insert followed the I line of scenario line %0d", order_line);
+`endif
             if (sram_errors != 0 || register_unknowns != 0)
                 $fatal(1, "FAIL: %0d SRAM interface errors, %0d register reads with unknown bits",
                        sram_errors, register_unknowns);

@@ -10,7 +10,7 @@ import sys
 from . import crypto
 from . import formats
 from . import logfile
-from .engine import COUNTER_COUNT, REG_COUNTERS, Engine, Image, Observation, Observer, write_fate
+from .engine import COUNTER_COUNT, INJECT_DOUBLE, REG_COUNTERS, Engine, Image, Observation, Observer, write_fate
 from .formats import OK, LINK_LOST, INVALID, status_name
 from .scenario import (ScenarioError, describe, media_path_for, read_media, read_scenario, read_sram,
                        sram_path_for)
@@ -258,6 +258,7 @@ class LogChecker(Observer):
         if engine.variant == "g":
             check_nonce_uses(engine, self.log)
         check_sweep(engine, self.log, self.host_writes)
+        check_injected_reads(engine, self.log)
 
 
 # ----------------------------------------------------------------------------
@@ -321,6 +322,26 @@ def check_sweep_pass(engine, log, host_writes, stored, last):
         if swept_most == 0 and lba in first.old_sectors and not superseded:
             raise CheckFailure("%s: under the new key, but no sweep write is logged and no host write "
                                "under the new key can have replaced it" % name)
+
+
+def check_injected_reads(engine, log):
+    """A double-bit error injected into a sweep lands on the sector that the model names, whose
+    write frame ends with abort and which is then read and stored again. The injection names no
+    sector, so this shows where a case aimed it by timing."""
+    for sweep in engine.sweep_history:
+        if not sweep.inject & INJECT_DOUBLE or sweep.inject_target is None or set(sweep.events) - {"host"}:
+            continue
+        sector = (sweep.volume, sweep.inject_target)
+        writes = [record for record in log.media_writes if (record.volume, record.lba) == sector]
+        aborted = [record for record in writes if record.status == 2]
+        if not aborted:
+            others = ["%x:%x" % (record.volume, record.lba) for record in log.media_writes if record.status == 2]
+            raise CheckFailure("the double-bit error injected into the sweep of volume %x left no aborted "
+                               "MWRITE of sector %x:%x (aborted: %s)"
+                               % (sweep.volume, sector[0], sector[1], ", ".join(others) or "none"))
+        if not any(record.status == 0 and record.line > aborted[0].line for record in writes):
+            raise CheckFailure("log line %d: sector %x:%x took the injected double-bit error, but no "
+                               "later MWRITE stores it" % (aborted[0].line, sector[0], sector[1]))
 
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ from . import crypto
 from . import formats
 from .formats import OK, TAG_FAIL, KEY_ERROR, UNWRITTEN, LINK_LOST, NONCE_EXHAUSTED, MEDIA_ERROR
 from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Reset, LinkLoss, Drift,
-                       Latency, Drain, ScenarioError, FrameDrop, DataHold, Await)
+                       Latency, Drain, ScenarioError, FrameDrop, DataHold, Await, ContextWait, InsertOrder)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -335,6 +335,8 @@ class SweepPass:
     exhausted: object = None
     context: int = 0
     record_volumes: frozenset = frozenset()
+    stopped: bool = False
+    inject_target: object = None
 
 
 class SweepContext:
@@ -464,6 +466,7 @@ class Engine:
         self.inject = 0
         self.inject_consumer = None
         self.inject_known = True
+        self.inject_aimed = False
         self.link_state_known = False
 
         # G write counters
@@ -598,6 +601,15 @@ class Engine:
             self.pass_time(event.delay)
             if event.event == "record":
                 self.note_record_writes(event.count)
+            if self.inject_consumer == "sweep":
+                self.inject_aimed = True
+        elif isinstance(event, ContextWait):
+            # The context has stopped, so a halted pass of it can be resumed in the segment.
+            self.pass_time(QSPI_READ_NS)
+            for sweep in self.active_passes(self.contexts[event.context]):
+                sweep.stopped = True
+        elif isinstance(event, InsertOrder):
+            pass
         elif isinstance(event, Drain):
             self.drain()
         else:
@@ -668,6 +680,7 @@ class Engine:
         self.inject = 0
         self.inject_consumer = None
         self.inject_known = True
+        self.inject_aimed = False
         self.slots = [Slot() for _ in range(formats.KEY_SLOTS)]
         self.clear_staging()
         self.last_refused = False
@@ -1020,6 +1033,10 @@ class Engine:
         if not self.inject:
             return 0
         if self.inject_consumer is not None:
+            if consumer == "sweep" and self.inject_aimed:
+                # The other context starts after an A line that follows the injected pass's start,
+                # and check.py finds the sector that took the error from its aborted write.
+                return 0
             raise Unpredictable("a second operation may take the injected error; put D before it")
         self.inject_consumer = consumer
         self.inject_known = False
@@ -1149,14 +1166,22 @@ class Engine:
     # ------------------------------------------------------------------------
     def sweep_control(self, context, data):
         if data & (SWEEP_START | SWEEP_RESUME):
-            if self.active_passes(context):
-                raise Unpredictable("sweep started again before D settled the last pass")
             resume = bool(data & SWEEP_RESUME)
-            if resume and not any(state & SWEEP_HALTED for state in context.states):
+            active = self.active_passes(context)
+            # A pass halted in this segment and seen stopped by an S line is resumed at once. Had it
+            # finished before the halt landed, the resume is ignored and the sectors are the same.
+            stopped = resume and active and all("halt" in sweep.events and sweep.stopped for sweep in active)
+            if active and not stopped:
+                raise Unpredictable("sweep started again before D or S settled the last pass")
+            if resume and not stopped and not any(state & SWEEP_HALTED for state in context.states):
                 # Resume acts only on a halted context.
                 return
-            if resume and any(not state & (SWEEP_HALTED | SWEEP_DONE) for state in context.states):
+            if resume and not stopped and any(not state & (SWEEP_HALTED | SWEEP_DONE) for state in context.states):
                 raise Unpredictable("resume over a context that may be idle or halted")
+            if resume and not stopped and any(not state & SWEEP_HALTED and state != SWEEP_DONE
+                                              for state in context.states):
+                # A done context ignores the resume and keeps its refused and failed bits.
+                raise Unpredictable("resume over a context that may be halted or done after a refusal")
             volume, end = context.volume, context.end
             if resume and context.current is not None:
                 volume, end = context.current
@@ -1672,6 +1697,7 @@ class Engine:
             self.inject = 0
             self.inject_consumer = None
             self.inject_known = True
+        self.inject_aimed = False
         if self.segment_disrupted:
             self.link_state_known = False
         elif self.segment_good_command:
@@ -1757,6 +1783,10 @@ class Engine:
         if last.inject:
             if target is None or (last.inject & INJECT_PARITY and failed != target):
                 raise Unpredictable("no sweep sector takes the injected error")
+            last.inject_target = target
+            if last.inject & INJECT_DOUBLE:
+                # The aborted frame of the sector may be cut before its metadata.
+                self.zero_nonce_sectors.add((last.volume, target))
             if last.inject & INJECT_SINGLE:
                 self.status_pending |= ST_ECC_CORRECTED
                 self.count(COUNT_ECC_CORRECTED, 0 if set(last.events) - {"host"} else 1, 1)

@@ -8,7 +8,7 @@ from . import formats
 
 DOMAINS = ("core", "sram", "host_rx", "host_tx", "media_rx", "media_tx", "qspi", "board", "power")
 LINKS = ("host", "media")
-ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt")
+ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt", "insert")
 
 
 class ScenarioError(Exception):
@@ -106,6 +106,16 @@ class Await:
 
 
 @dataclasses.dataclass
+class ContextWait:
+    context: int
+
+
+@dataclasses.dataclass
+class InsertOrder:
+    context: int
+
+
+@dataclasses.dataclass
 class Drain:
     pass
 
@@ -146,6 +156,10 @@ def format_event(event):
         return "H %x %d" % (event.tag, event.delay)
     if isinstance(event, Await):
         return "A %s %d %d" % (event.event, event.count, event.delay)
+    if isinstance(event, ContextWait):
+        return "S %d" % event.context
+    if isinstance(event, InsertOrder):
+        return "I %d" % event.context
     if isinstance(event, Drain):
         return "D"
     raise TypeError("not a scenario event: %r" % (event,))
@@ -178,7 +192,7 @@ def _choice(text, choices, where):
 
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
-                "F": 1, "H": 2, "A": 3}
+                "F": 1, "H": 2, "A": 3, "S": 1, "I": 1}
 
 
 def parse_event(line, where):
@@ -227,6 +241,11 @@ def parse_event(line, where):
         if event.count < 1:
             raise ScenarioError("%s: A waits for at least one event" % where)
         return event
+    if kind in ("S", "I"):
+        context = _decimal(args[0], where)
+        if context > 1:
+            raise ScenarioError("%s: %s names sweep context 0 or 1" % (where, kind))
+        return ContextWait(context) if kind == "S" else InsertOrder(context)
     return Drain()
 
 

@@ -19,7 +19,8 @@ from .engine import (Engine, Observer, RECORD_BASE, RECORD_STRIDE, RECORD_VALID,
                      REG_VOLUME_SELECT, REG_VOLUME_SIZE, REG_VOLUME_WATERMARK, FULL, INJECT_DOUBLE,
                      INJECT_PARITY, SWEEP_HALT, SWEEP_RESUME, SWEEP_RUNNING, SWEEP_START, ST_ECC_UNCORRECTABLE,
                      ST_HOST_LINK_LOST, ST_KEY_PARITY, ST_MEDIA_LINK_LOST, ST_REFUSED_BOUND,
-                     ST_REFUSED_MASK, ST_SRAM_RESTARTED, ST_SWEEP_HALTED, ST_WRITE_DROPPED)
+                     ST_REFUSED_MASK, ST_SRAM_RESTARTED, ST_SWEEP_HALTED, ST_WRITE_DROPPED, SWEEP_FAILED,
+                     SWEEP_REFUSED)
 
 GENERATOR = "python3 -m khice.scenarios"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -2895,6 +2896,371 @@ def case_dual_sweep_core_reset(variant="x"):
 
 
 # ----------------------------------------------------------------------------
+# Two contexts: review and model cases
+# ----------------------------------------------------------------------------
+def context_wait(case, context):
+    case.add(sc.ContextWait(context))
+    case.clock += QSPI_READ_NS
+
+
+def insert_order(case, context):
+    case.add(sc.InsertOrder(context))
+
+
+def case_dual_sweep_start_record_reset(variant="x"):
+    case = dual_case("dual_sweep_start_record_reset", "core reset between the record writes of a start of context 1",
+                     variant, sectors=0x20)
+
+    # Both contexts finish a first range, so that each leaves a valid record of done.
+    start_both(case, 0x08, 0x48)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+
+    # The next start of context 1 is cut by a core reset at its second record
+    # write, after word 0 was cleared, so context 1 comes back idle and context
+    # 0 done. Bits 2:0 tell a reset that came too early (done) or too late
+    # (halted) from one in the window.
+    case.write(context_register(REG_SWEEP_END, 1), 0x60)
+    control(case, 1, SWEEP_START)
+    await_event(case, "record", 2, 0)
+    case.reset("core", 500)
+    case.drain()
+    case.read(REG_LINK_STATE, 0)
+    dual_keys(case)
+    case.write(REG_STATUS, FULL)
+    for context in range(2):
+        case.read(context_register(REG_SWEEP_STATUS, context), 0x7)
+    case.select_volume(0)
+    case.read(REG_VOLUME_WATERMARK)
+
+    # The host starts context 1 again from the start of its range.
+    case.select_volume(1)
+    case.write(REG_VOLUME_WATERMARK, CONTEXT_BASE[1])
+    case.watermarks[1] = CONTEXT_BASE[1]
+    case.sweep(1, 0x60, context=1)
+    case.command(0, True, 1, 0x52, 2, DUAL_SEED + 0x90000)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    read_back_both(case, 0x08, 0x60)
+    case.drain()
+    expect_record(case, 0, 0, SWEEP_DONE, 0x08, 0x08)
+    expect_record(case, 1, 1, SWEEP_DONE, 0x60, 0x60)
+    return case
+
+
+def lent_reads(case, volume, lba, tag):
+    # Three 8-sector reads take the 18 host slots and all 6 sweep slots.
+    for number in range(3):
+        case.command(tag + number, False, volume, lba + 8 * number, 8)
+    case.after(10000)
+
+
+def case_dual_sweep_start_lent_slots(variant="x"):
+    case = dual_case("dual_sweep_start_lent_slots",
+                     "start of context 1 while host reads hold lent sweep slots, alone and with context 0 halted",
+                     variant, sectors=0x48)
+
+    # context 1 alone. The read after the start puts its time in the log.
+    lent_reads(case, 1, 0x58, 0)
+    case.sweep(1, 0x58, context=1)
+    case.read(context_register(REG_SWEEP_STATUS, 1), 0)
+    case.command(3, False, 1, 0x58, 8)
+    case.drain()
+    context_checks(case, 1, 1)
+
+    # context 0 halted with its range part swept
+    case.sweep(0, 0x20, context=0)
+    await_event(case, "insert", 1, 5000)
+    control(case, 0, SWEEP_HALT)
+    case.drain()
+    case.read(context_register(REG_SWEEP_STATUS, 0), SWEEP_RUNNING)
+
+    # context 1 again, beside the halted context 0
+    lent_reads(case, 1, 0x70, 4)
+    case.sweep(1, 0x70, context=1)
+    case.read(context_register(REG_SWEEP_STATUS, 1), 0)
+    case.command(7, False, 1, 0x70, 8)
+    case.drain()
+    context_checks(case, 1, 1)
+    case.read(context_register(REG_SWEEP_STATUS, 0), SWEEP_RUNNING)
+    control(case, 0, SWEEP_RESUME)
+    case.drain()
+    context_checks(case, 0, 0)
+    read_back_both(case, 0x20, 0x70)
+    case.drain()
+    return case
+
+
+def case_dual_sweep_refused_resume(variant="x"):
+    case = dual_case("dual_sweep_refused_resume",
+                     "resumes of context 1 after starts refused for its end and for its keys", variant,
+                     sectors=0x20, size=0x60)
+    _, new = variant_keys(variant)
+    end = CONTEXT_BASE[1] + 0x20
+    spoil_sector(case, 1, 0x4B)
+
+    # SWEEP_END above VOLUME_SIZE while context 0 sweeps. Context 1 was idle,
+    # so the resume is ignored.
+    case.sweep(0, 0x20, context=0)
+    case.sweep(1, 0x68, context=1)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.read(context_register(REG_SWEEP_FAILED_LBA, 1))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.write(REG_STATUS, ST_SWEEP_HALTED)
+    control(case, 1, SWEEP_RESUME)
+    case.drain()
+    case.read(context_register(REG_SWEEP_STATUS, 1), 0x7)
+    context_checks(case, 0, 0)
+    case.select_volume(1)
+    case.read(REG_VOLUME_WATERMARK)
+
+    # no valid new key, then the key put right before the resume
+    case.write(REG_VOLUME_NEW_KEY, 0)
+    case.sweep(1, end, context=1)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.read(context_register(REG_SWEEP_FAILED_LBA, 1))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.write(REG_STATUS, ST_SWEEP_HALTED)
+    case.write(REG_VOLUME_NEW_KEY, VALID | new.slot)
+    control(case, 1, SWEEP_RESUME)
+    case.drain()
+    case.read(context_register(REG_SWEEP_STATUS, 1), 0x7)
+    case.read(REG_VOLUME_WATERMARK)
+
+    # Failed at 4B before the refused start, so halted for certain. The host
+    # rewrites the sector, and the resume continues the failed sweep on its
+    # own end and clears bits 5:3.
+    case.sweep(1, end, context=1)
+    case.drain()
+    context_failed_checks(case, 1, 1)
+    case.command(0, True, 1, 0x4B, 1, DUAL_SEED + 0x120000)
+    case.drain()
+    case.write(REG_STATUS, ST_SWEEP_HALTED)
+    case.sweep(1, 0x68, context=1)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.read(context_register(REG_SWEEP_FAILED_LBA, 1))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    control(case, 1, SWEEP_RESUME)
+    case.drain()
+    context_checks(case, 1, 1)
+    read_back_both(case, 0x20, end)
+    case.drain()
+    return case
+
+
+def case_dual_sweep_resume_order(variant="x"):
+    case = dual_case("dual_sweep_resume_order",
+                     "context 1 halted and resumed while context 0 sweeps, its insert ahead of context 0's",
+                     variant, sectors=0x40)
+    seed = DUAL_SEED + 0xA0000
+
+    # Context 1 starts first and takes both stripe slots, and context 0 takes
+    # one at context 1's first release. The halt comes after that, so context
+    # 1 frees a slot that it took, and context 0 takes it. After the resume the
+    # next free slot goes to context 1, which holds none, and the I line fails
+    # the run if an insert of context 0 comes first.
+    case.sweep(1, 0x60, context=1)
+    case.sweep(0, 0x40, context=0)
+    await_event(case, "insert", 1, 5000)
+    control(case, 1, SWEEP_HALT)
+    context_wait(case, 1)
+    case.command(0, True, 1, 0x4A, 2, seed)
+    insert_order(case, 1)
+    control(case, 1, SWEEP_RESUME)
+    case.command(1, True, 0, 0x2C, 2, seed + 0x10)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    read_back_both(case, 0x40, 0x60)
+    case.drain()
+    return case
+
+
+SHARED_BUCKET_LBA = 0x2000
+
+
+def case_dual_sweep_shared_bucket(variant="x"):
+    case = dual_case("dual_sweep_shared_bucket",
+                     "stripes of both contexts in bucket 400, context 1 released first", variant, sectors=0,
+                     size=0x3000)
+    old, new = variant_keys(variant)
+    case.volume(0, old, new, 0x3000, SHARED_BUCKET_LBA)
+    case.volume(1, old, new, 0x3000, 0)
+    case.settle()
+    case.written(0, range(SHARED_BUCKET_LBA, SHARED_BUCKET_LBA + 8), old, DUAL_SEED + 0x4000)
+    case.written(1, range(0, 8), old, DUAL_SEED + 0x5000)
+
+    # Stripe 400 of volume 0 and stripe 0 of volume 1 share bucket 400. The
+    # sweep write of 2003 commits 250 us late, so context 0 holds its lock
+    # after context 1 has released its own, and a host write admitted on that
+    # release would land first and be overwritten.
+    bridge_latency(case, SHARED_BUCKET_LBA + 3, BRIDGE_READ_NS)
+    bridge_latency(case, SHARED_BUCKET_LBA + 3, 250000)
+    case.sweep(0, SHARED_BUCKET_LBA + 8, context=0)
+    case.sweep(1, 8, context=1)
+    context_wait(case, 1)
+    case.command(0, True, 0, SHARED_BUCKET_LBA + 3, 1, DUAL_SEED + 0xB0000)
+    case.read(context_register(REG_SWEEP_STATUS, 0), 0)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    case.read_back(0, SHARED_BUCKET_LBA, SHARED_BUCKET_LBA + 7, tag=0x00)
+    case.read_back(1, 0, 7, tag=0x10)
+    case.drain()
+    return case
+
+
+def case_dual_sweep_sram_reset_both(variant="x"):
+    case = dual_case("dual_sweep_sram_reset_both",
+                     "SRAM reset while both contexts hold a lock, host writes to both stripes right after", variant,
+                     sectors=0x10)
+    seed = DUAL_SEED + 0xC0000
+
+    # The sweep writes of 5 and 45 commit 40 us late, so both stripes stay
+    # locked across the reset. A host write that passed its lookup would
+    # commit first and be overwritten.
+    for base in CONTEXT_BASE:
+        bridge_latency(case, base + 5, BRIDGE_READ_NS)
+        bridge_latency(case, base + 5, 40000)
+    start_both(case, 0x08, 0x48)
+    case.after(10000)
+    case.reset("sram", 2000)
+    case.command(0, True, 0, 0x05, 1, seed)
+    case.command(1, True, 1, 0x45, 1, seed + 0x10)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    case.read(REG_STATUS, ST_SRAM_RESTARTED)
+    read_back_both(case, 0x10, 0x50)
+    case.drain()
+    return case
+
+
+def taken_volume_case(name, title, variant, resume):
+    case = dual_case(name, title, variant, sectors=0x20)
+    seed = DUAL_SEED + (0xD0000 if resume else 0xE0000)
+
+    # The sweep write of 0C commits 30 us late, so context 0 is certainly
+    # running on volume 0 when context 1 is started there.
+    bridge_latency(case, 0x0C, BRIDGE_READ_NS)
+    bridge_latency(case, 0x0C, 30000)
+    case.sweep(0, 0x20, context=0)
+    await_event(case, "insert", 1, 5000)
+    case.sweep(0, 0x20, context=1)
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.read(context_register(REG_SWEEP_STATUS, 0), SWEEP_REFUSED)
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    if resume:
+        # Context 1 was idle before the refused start, so the resume is ignored.
+        control(case, 1, SWEEP_RESUME)
+        case.read(context_register(REG_SWEEP_STATUS, 1))
+    case.command(0, True, 0, 0x0D, 2, seed)
+    case.drain()
+    context_checks(case, 0, 0)
+    case.read(context_register(REG_SWEEP_FAILED_LBA, 0))
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    if resume:
+        control(case, 1, SWEEP_RESUME)
+        case.drain()
+        case.read(context_register(REG_SWEEP_STATUS, 1))
+        case.read(context_register(REG_SWEEP_STATUS, 0))
+    case.read_back(0, 0, 0x1F)
+    case.drain()
+    expect_record(case, 0, 0, SWEEP_DONE, 0x20, 0x20)
+    return case
+
+
+def case_dual_sweep_taken_start(variant="x"):
+    return taken_volume_case("dual_sweep_taken_start", "start of context 1 on the volume of running context 0",
+                             variant, False)
+
+
+def case_dual_sweep_taken_resume(variant="x"):
+    return taken_volume_case("dual_sweep_taken_resume",
+                             "start of context 1 on the volume of running context 0, then resumes of context 1",
+                             variant, True)
+
+
+def case_dual_sweep_restore_running(variant="x"):
+    name = "dual_sweep_restore_running"
+    title = "records of both contexts showing running on one volume: context 1 restored as refused"
+    case = GCase(dual_name(name, "g"), title) if variant == "g" else Case(name, title)
+    old, new = variant_keys(variant)
+    dual_media(case, 0x20)
+    for lba in range(0, 0x0B):
+        plain = formats.pattern(DUAL_SEED + lba)
+        if variant == "g":
+            case.sealed(0, lba, new, GCM_COUNTER_BASE - 0x100 + lba, plain)
+        else:
+            case.media[(0, lba)] = crypto.x_sector(new.bytes, new.slot, new.generation, 0, lba, plain)
+
+    # Records left running on volume 0 by two sweeps whose record writes were lost
+    for context, watermark in ((0, 0x0B), (1, 0x13)):
+        base = RECORD_BASE + RECORD_STRIDE * context
+        case.sram.update({base: (RECORD_VALID << 28) | (SWEEP_RUNNING << 8), base + 1: watermark,
+                          base + 2: 0x20, base + 3: 0})
+    for context in range(2):
+        for register in (REG_SWEEP_STATUS, REG_SWEEP_FAILED_LBA, REG_SWEEP_VOLUME, REG_SWEEP_END):
+            case.read(context_register(register, context))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.write(REG_STATUS, ST_SWEEP_HALTED)
+    case.select_volume(0)
+    case.read(REG_VOLUME_WATERMARK)
+    dual_keys(case)
+
+    # Both resumes are refused while both contexts hold volume 0.
+    for context in range(2):
+        control(case, context, SWEEP_RESUME)
+        case.read(context_register(REG_SWEEP_STATUS, context))
+        case.read(context_register(REG_SWEEP_FAILED_LBA, context))
+    case.read(REG_STATUS, ST_SWEEP_HALTED)
+    case.write(REG_STATUS, FULL)
+    case.drain()
+
+    # Context 1 moves to volume 1 at once to done, then context 0 resumes from 0B.
+    case.sweep(1, 0, context=1)
+    case.drain()
+    case.read(context_register(REG_SWEEP_STATUS, 1))
+    control(case, 0, SWEEP_RESUME)
+    case.command(0, True, 0, 0x14, 2, DUAL_SEED + 0xF0000)
+    case.drain()
+    context_checks(case, 0, 0)
+    case.read_back(0, 0, 0x1F)
+    case.drain()
+
+    # The refused resume set context 0's SWEEP_FAILED_LBA to its watermark,
+    # and the accepted resume writes it to word 3 as it found it.
+    expect_record(case, 0, 0, SWEEP_DONE, 0x20, 0x20, failed=0x0B)
+    expect_record(case, 1, 1, SWEEP_DONE, 0, 0, failed=None)
+    return case
+
+
+def case_dual_sweep_ecc_reread(variant="x"):
+    case = dual_case("dual_sweep_ecc_reread",
+                     "double-bit staging error on context 0's first sweep sector, read again, beside context 1",
+                     variant, sectors=0x10)
+
+    # DEBUG_INJECT names no sector. The error goes to the first staging word
+    # written, which is that of context 0's first sector as long as context 1
+    # starts after that sector's frame. check.py finds the aborted write of
+    # volume 0, LBA 0 and its later store in the log.
+    case.write(REG_STATUS, ST_ECC_UNCORRECTABLE | ST_SWEEP_HALTED)
+    case.write(REG_DEBUG_INJECT, INJECT_DOUBLE)
+    case.sweep(0, 0x10, context=0)
+    await_event(case, "insert", 1, 6000)
+    case.sweep(1, 0x50, context=1)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    case.read(REG_STATUS, ST_ECC_UNCORRECTABLE | ST_SWEEP_HALTED)
+    read_back_both(case, 0x10, 0x50)
+    case.drain()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Two contexts over whole volumes
 # ----------------------------------------------------------------------------
 # Sweep pace of each context while both run, used only to aim the host
@@ -3176,7 +3542,10 @@ DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sw
               case_dual_sweep_read_timeout_twice, case_dual_sweep_refused_start, case_dual_sweep_restore_refused,
               case_dual_sweep_first_stripe, case_dual_sweep_disruptions, case_dual_sweep_core_reset,
               case_dual_sweep_full_ci, case_dual_sweep_full, case_dual_rate_mixed, case_dual_rate_mixed_limits,
-              case_dual_rate_aimed]
+              case_dual_rate_aimed, case_dual_sweep_start_record_reset, case_dual_sweep_start_lent_slots,
+              case_dual_sweep_refused_resume, case_dual_sweep_resume_order, case_dual_sweep_shared_bucket,
+              case_dual_sweep_sram_reset_both, case_dual_sweep_taken_start, case_dual_sweep_taken_resume,
+              case_dual_sweep_restore_running, case_dual_sweep_ecc_reread]
 
 
 G_CASES = [

@@ -6,9 +6,10 @@ import os
 import sys
 
 from . import crypto
+from . import formats
 from . import logfile
 from .check import load, load_sram
-from .engine import Engine, Image, Observation, Observer
+from .engine import INJECT_DOUBLE, Engine, Image, Observation, Observer
 from .formats import OK, INVALID
 from .scenario import ScenarioError
 
@@ -46,6 +47,7 @@ class IdealLog(Observer):
         self.stored = {}
         self.counters = {}
         self.sealed = {}
+        self.swept = 0
 
     def tick(self, engine):
         self.time = max(self.time + 10, engine.time_floor)
@@ -86,6 +88,11 @@ class IdealLog(Observer):
         return crypto.g_sector(ref.key, ref.slot, ref.generation, volume, lba, 0, content.plain)
 
     def drain(self, engine):
+        for sweep in engine.sweep_history[self.swept:]:
+            if sweep.inject & INJECT_DOUBLE and sweep.inject_target is not None and not set(sweep.events) - {"host"}:
+                meta = bytes(formats.META_BYTES) if engine.variant == "g" else None
+                self.writer.media_write(self.tick(engine), sweep.volume, sweep.inject_target, 2, meta)
+        self.swept = len(engine.sweep_history)
         for (volume, lba), track in sorted(engine.tracks.items()):
             (branch,) = track.base
             writes = branch.stored - self.stored.get((volume, lba), 0)

@@ -8,6 +8,7 @@ import unittest
 from khice import check, logfile, simulate
 from khice import engine as model
 from khice import scenario as sc
+from khice.scenario import ScenarioError
 from khice.engine import (REG_STATUS, REG_SWEEP_FAILED_LBA, REG_SWEEP_STATUS, REG_VOLUME_WATERMARK, SWEEP_DONE,
                           SWEEP_HALT, SWEEP_HALTED, SWEEP_RESUME, SWEEP_START, sweep_address, sweep_register)
 from khice.scenarios import CONTEXT_BASE, KEY_A, KEY_B, RECORD_VALID, SECTOR_NS, control, dual_case, drop_frame
@@ -314,6 +315,64 @@ class BadLogs(unittest.TestCase):
         lines = ideal_lines(name)
         replace_register(lines, STATUS_1, SWEEP_HALTED)
         self.assertIn("reads 00000002", checked(name, lines))
+
+
+class HaltInSegment(unittest.TestCase):
+    def test_resume_after_s_continues_the_halted_pass(self):
+        case = dual_case("contexts", "test")
+        case.sweep(0, 0x20, context=0)
+        case.sweep(1, 0x60, context=1)
+        control(case, 1, SWEEP_HALT)
+        case.add(sc.ContextWait(1))
+        control(case, 1, SWEEP_RESUME)
+        case.drain()
+        case.read(STATUS_1)
+        _, reads = run(case)
+        self.assertEqual(exact(reads, STATUS_1), [SWEEP_DONE])
+
+    def test_resume_without_s_is_refused(self):
+        case = dual_case("contexts", "test")
+        case.sweep(1, 0x60, context=1)
+        control(case, 1, SWEEP_HALT)
+        case.add(sc.ContextWait(0))
+        control(case, 1, SWEEP_RESUME)
+        with self.assertRaises(model.Unpredictable):
+            run(case)
+
+    def test_s_and_i_lines_parse(self):
+        events = sc.parse_scenario("S 1\nI 0\nD\n")
+        self.assertEqual([sc.format_event(event) for event in events], ["S 1", "I 0", "D"])
+        with self.assertRaises(ScenarioError):
+            sc.parse_scenario("I 2\nD\n")
+
+
+class AimedInjection(unittest.TestCase):
+    name = "dual_sweep_ecc_reread"
+
+    def test_second_start_needs_an_a_line(self):
+        case = dual_case("contexts", "test", sectors=0x10)
+        case.write(model.REG_DEBUG_INJECT, model.INJECT_DOUBLE)
+        case.sweep(0, 0x10, context=0)
+        case.sweep(1, 0x50, context=1)
+        with self.assertRaises(model.Unpredictable):
+            run(case)
+
+    def test_error_taken_by_the_other_context(self):
+        lines = ideal_lines(self.name)
+        self.assertIsNone(checked(self.name, lines))
+        index = [number for number, line in enumerate(lines) if line.startswith("MWRITE ")
+                 and line.split()[4] == "2"][0]
+        fields = lines[index].split()
+        fields[2:4] = ["1", "40"]
+        lines[index] = " ".join(fields)
+        self.assertIn("left no aborted MWRITE of sector 0:0 (aborted: 1:40)", checked(self.name, lines))
+
+    def test_error_without_the_store_that_follows(self):
+        lines = ideal_lines(self.name)
+        stores = [number for number, line in enumerate(lines) if line.startswith("MWRITE ")
+                  and line.split()[2:5] == ["0", "0", "0"]]
+        del lines[stores[-1]]
+        self.assertIsNotNone(checked(self.name, lines))
 
 
 class Preset(unittest.TestCase):
