@@ -3062,6 +3062,7 @@ def case_dual_sweep_resume_order(variant="x"):
     # next free slot goes to context 1, which holds none, and the I line fails
     # the run if an insert of context 0 comes first.
     case.sweep(1, 0x60, context=1)
+    await_event(case, "insert", 2, 0)
     case.sweep(0, 0x40, context=0)
     await_event(case, "insert", 1, 5000)
     control(case, 1, SWEEP_HALT)
