@@ -84,7 +84,10 @@ class Generator(unittest.TestCase):
         dual = {"dual_sweep_collide", "dual_sweep_halt_resume", "dual_sweep_fail", "dual_sweep_read_timeout_twice",
                 "dual_sweep_refused_start", "dual_sweep_restore_refused", "dual_sweep_first_stripe",
                 "dual_sweep_disruptions", "dual_sweep_core_reset", "dual_sweep_full_ci", "dual_sweep_full",
-                "dual_rate_mixed", "dual_rate_mixed_limits", "dual_rate_aimed"}
+                "dual_rate_mixed", "dual_rate_mixed_limits", "dual_rate_aimed", "dual_sweep_start_record_reset",
+                "dual_sweep_start_lent_slots", "dual_sweep_refused_resume", "dual_sweep_resume_order",
+                "dual_sweep_shared_bucket", "dual_sweep_sram_reset_both", "dual_sweep_taken_start",
+                "dual_sweep_taken_resume", "dual_sweep_restore_running", "dual_sweep_ecc_reread"}
         expected |= dual | {"g_" + name for name in dual}
         self.assertEqual(names, expected)
 
