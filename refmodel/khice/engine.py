@@ -1785,8 +1785,11 @@ class Engine:
                 raise Unpredictable("no sweep sector takes the injected error")
             last.inject_target = target
             if last.inject & INJECT_DOUBLE:
-                # The aborted frame of the sector may be cut before its metadata.
+                # The aborted frame of the sector may be cut before its metadata, and in G it may
+                # already have taken a counter value of the new slot.
                 self.zero_nonce_sectors.add((last.volume, target))
+                if last.counter is not None:
+                    last.counter.high += 1
             if last.inject & INJECT_SINGLE:
                 self.status_pending |= ST_ECC_CORRECTED
                 self.count(COUNT_ECC_CORRECTED, 0 if set(last.events) - {"host"} else 1, 1)
