@@ -732,12 +732,11 @@ Specification as built with one context and the plan for two contexts, in
 the same way as the first review, and its rules were then checked in the
 message model with two contexts (Specification, section 10). Rows 13 to 19
 are the review's cases, numbered as in section 6. Rows 13 and 17 are faults
-of the single-context engine and are covered by cases of the current
-release, and row 16 is covered for context 0. The other rows need the
-second context. Rows 28 to 33 are the
-counterexamples of the two-context model, each from a variant with one rule
-removed. A case named "to be written" does not exist yet, and the scenario
-that it needs is given in the row.
+of the single-context engine, first covered by one-context cases and then on
+context 1 as well. Rows 28 to 33 are the counterexamples of the two-context
+model, each from a variant with one rule removed. Each two-context case of a
+row runs in variant X in CI (``tests/ctx2_cases.txt``) and in variant G with
+the ``g_`` prefix in the release runs (``tests/ctx2_release_cases_g.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -759,10 +758,14 @@ that it needs is given in the row.
        word 0 first (Specification, section 5.5). The records of both
        contexts share one client queue, and the words of a start go before
        those of any later start or resume.
-     - sweep_start_record_reset, g_sweep_start_record_reset. For context
-       1, a case that cuts context 1's start by a core reset, to be written.
+     - sweep_start_record_reset, g_sweep_start_record_reset, and
+       dual_sweep_start_record_reset, which cuts a start of context 1 at its
+       second record write by a core reset. Context 1 must then read idle
+       (a reset before the clear reads done, one after the valid mark
+       halted), and its record file checks both records.
      - X passed in the CI run of commit 83d5428, G passed alone on the
-       release RTL.
+       release RTL. dual_sweep_start_record_reset: X passed on commit 53efd4c,
+       G on a03073d.
    * - 14
      - The lock client forms a record address as 0x40010 plus the request
        id's two low bits, so context 1's watermark word lands on context
@@ -802,10 +805,11 @@ that it needs is given in the row.
      - high
      - The sweep pool is lent only while neither context runs
        (Specification, sections 5.1 and 5.9).
-     - sweep_start_lent_slots for context 0, and unit-command_scheduler for
-       the running flag of context 1. The same case for context 1 alone and
-       with context 0 halted, to be written.
+     - sweep_start_lent_slots for context 0, unit-command_scheduler for the
+       running flag of context 1, and dual_sweep_start_lent_slots for context
+       1 alone and with context 0 halted.
      - sweep_start_lent_slots passed in the CI run of commit 83d5428.
+       dual_sweep_start_lent_slots: X passed on commit 53efd4c, G on a03073d.
    * - 17
      - With one context, a start with SWEEP_END above VOLUME_SIZE is refused
        but has taken the volume and end and entered failed with the halted
@@ -813,10 +817,13 @@ that it needs is given in the row.
      - medium
      - As row 15, a refused start changes no context state but the status
        and the failed LBA (interface, section 6.3).
-     - sweep_refused_resume, g_sweep_refused_resume, and the same on
-       context 1, to be written.
+     - sweep_refused_resume, g_sweep_refused_resume, and
+       dual_sweep_refused_resume on context 1 beside context 0: resumes
+       after starts refused from idle for the end and for the keys (ignored),
+       and after one refused from failed (the sweep continues to done).
      - X passed in the CI run of commit 83d5428, G passed alone on the
-       release RTL.
+       release RTL. dual_sweep_refused_resume: X passed on commit 53efd4c, G on
+       a03073d.
    * - 18
      - The sweep region holds 3,528 LUTs in 3,648 sites (96.7 %), and the
        unit at the bound of a tenth more needs about 3,900.
@@ -849,10 +856,13 @@ that it needs is given in the row.
      - low
      - The fewer-slots rule decides before the tie rule (Specification,
        section 5.9).
-     - messages2_no_fewer_slots. A case in which context 1 is halted and
-       resumed while context 0 sweeps, to be written. Context 1's first
-       insert after the resume must come before context 0's next one.
-     - Counterexample in 10 steps.
+     - messages2_no_fewer_slots, and dual_sweep_resume_order: context 1
+       takes a slot, is halted and resumed while context 0 sweeps, and an
+       ``I`` line fails the run unless context 1's first insert after the
+       resume comes before context 0's next one. Context 0 takes the slot
+       freed at the halt, so the tie rule alone gives the same order there.
+     - Counterexample in 10 steps. dual_sweep_resume_order: X and G passed on
+       commit a03073d.
    * - 29
      - Model, two contexts. Stripe 0 of volume 0 (context 0) and stripe 0 of
        volume 1 (context 1) share bucket 0. Context 1 finishes first, and
@@ -863,12 +873,13 @@ that it needs is given in the row.
      - A lookup and a release find an entry by its volume and stripe, never
        by the stripe alone (Specification, section 5.4). The RTL compares
        the volume in both.
-     - messages2_no_release_by_volume. A case with context 0 on volume 0,
-       LBAs 0x2000 to 0x2007, and context 1 on volume 1, LBAs 0 to 7,
-       which share bucket 0x400. Context 1 finishes first, and a host write
-       to LBA 0x2003 of volume 0 must wait for context 0's release. To be
-       written.
-     - Counterexample in 18 steps.
+     - messages2_no_release_by_volume, and dual_sweep_shared_bucket with
+       context 0 on volume 0, LBAs 0x2000 to 0x2007, and context 1 on volume
+       1, LBAs 0 to 7, which share bucket 0x400. The sweep write of 0x2003
+       commits 250 us late, so context 1 finishes first, and a host write to
+       LBA 0x2003 of volume 0 must wait for context 0's release.
+     - Counterexample in 18 steps. dual_sweep_shared_bucket: X passed on commit
+       53efd4c, G on a03073d.
    * - 30
      - Model, two contexts. Both contexts hold a lock, and the lookup of a
        host read of context 1's locked stripe waits in the request queue.
@@ -878,20 +889,24 @@ that it needs is given in the row.
      - high
      - The write-back inserts every held stripe slot with the volume of the
        context that holds it (Specification, section 5.6).
-     - messages2_no_writeback_both. A case that resets the SRAM domain while
-       both contexts hold a lock, with a host write to each locked stripe
-       in the first cycle after the reset, to be written.
-     - Counterexample in 19 steps.
+     - messages2_no_writeback_both, and dual_sweep_sram_reset_both, which
+       resets the SRAM domain while both contexts hold a lock (each sweep
+       write of LBA 5 and 0x45 commits 40 us late), with a host write to
+       each locked stripe in the first cycle after the reset.
+     - Counterexample in 19 steps. dual_sweep_sram_reset_both: X passed on
+       commit 53efd4c, G on a03073d.
    * - 31
      - Model, two contexts. Context 0 sweeps volume 0 and holds stripe 0.
        Context 1 is started on volume 0 and inserts stripe 0 as well, and
        the client meets a live entry of its own volume and stripe.
      - high
      - As row 15.
-     - messages2_no_volume_refusal. A case that starts context 1 on the
-       volume of a running context 0 and checks SWEEP_STATUS 0x18 on
-       context 1 and an unchanged context 0, to be written.
-     - Counterexample in 5 steps.
+     - messages2_no_volume_refusal, dual_sweep_refused_start, and
+       dual_sweep_taken_start, which starts context 1 on the volume of a
+       running context 0 and checks SWEEP_STATUS 0x18 on context 1, context
+       0's status, watermark and record, and the end of its sweep.
+     - Counterexample in 5 steps. dual_sweep_taken_start: X passed on commit
+       53efd4c, G on a03073d.
    * - 32
      - Model, two contexts. A start of context 1 on volume 0, which context
        0 sweeps, is refused but takes the volume and enters failed, as in
@@ -900,9 +915,11 @@ that it needs is given in the row.
      - high
      - As row 15. With the resume refusal alone the same model passes
        (messages2_refused_kept), so either rule stops the case.
-     - messages2_no_resume_refusal, and the case of row 31 with a resume of
-       context 1 after the refusal, which must be ignored
-     - Counterexample in 6 steps.
+     - messages2_no_resume_refusal, and dual_sweep_taken_resume, the case of
+       row 31 with resumes of context 1 after the refusal, while context 0
+       runs and after it is done, both ignored.
+     - Counterexample in 6 steps. dual_sweep_taken_resume: X passed on commit
+       53efd4c, G on a03073d.
    * - 33
      - Model, two contexts. Context 1 is idle with a stale valid record
        that names volume 0 as running. A core reset restores context 0 on
@@ -911,7 +928,11 @@ that it needs is given in the row.
      - A restored record of context 1 whose volume is that of a restored
        context 0 that is not idle enters failed, and a resume of either is
        then refused (Specification, section 5.9.2).
-     - messages2_no_restore_refusal. A top-level case needs a record that
-       names context 0's volume, which a scenario file cannot preset, so
-       it is to be written with a way to preset the SRAM.
-     - Counterexample in 9 steps.
+     - messages2_no_restore_refusal, dual_sweep_restore_refused (records of
+       both contexts preset halted on volume 0 by its ``.sram`` file,
+       restored at power-up and again after a core reset), and
+       dual_sweep_restore_running, the same with both records showing
+       running and context 0's watermark inside a stripe, as a core reset
+       in mid-sweep leaves them.
+     - Counterexample in 9 steps. dual_sweep_restore_running: X passed on
+       commit 53efd4c, G on a03073d.
