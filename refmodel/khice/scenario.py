@@ -8,7 +8,7 @@ from . import formats
 
 DOMAINS = ("core", "sram", "host_rx", "host_tx", "media_rx", "media_tx", "qspi", "board", "power")
 LINKS = ("host", "media")
-ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt")
+ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt", "insert")
 BRIDGE_HOLDS = ("ready", "ack", "sweep_ready", "sweep_ack", "sweep_frame", "sweep_stale", "abort_ok")
 
 
@@ -146,6 +146,16 @@ class BridgeHold:
 
 
 @dataclasses.dataclass
+class ContextWait:
+    context: int
+
+
+@dataclasses.dataclass
+class InsertOrder:
+    context: int
+
+
+@dataclasses.dataclass
 class Drain:
     pass
 
@@ -198,6 +208,10 @@ def format_event(event):
         return "HR %x %d %d" % (event.tag, event.blocks, event.duration)
     if isinstance(event, Deadline):
         return "HD %d" % event.duration
+    if isinstance(event, ContextWait):
+        return "S %d" % event.context
+    if isinstance(event, InsertOrder):
+        return "I %d" % event.context
     if isinstance(event, Drain):
         return "D"
     raise TypeError("not a scenario event: %r" % (event,))
@@ -230,7 +244,7 @@ def _choice(text, choices, where):
 
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
-                "F": 1, "H": 2, "A": 3, "B": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1}
+                "F": 1, "H": 2, "A": 3, "B": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1, "S": 1, "I": 1}
 
 
 def parse_event(line, where):
@@ -300,6 +314,11 @@ def parse_event(line, where):
         return event
     if kind == "HD":
         return Deadline(_decimal(args[0], where))
+    if kind in ("S", "I"):
+        context = _decimal(args[0], where)
+        if context > 1:
+            raise ScenarioError("%s: %s names sweep context 0 or 1" % (where, kind))
+        return ContextWait(context) if kind == "S" else InsertOrder(context)
     return Drain()
 
 
