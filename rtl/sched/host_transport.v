@@ -716,11 +716,14 @@ module host_transport (
     wire        control_beat_ready;
     wire [63:0] control_beat_data;
 
+    // the scheduler's read-limit notice is taken and never sent
+    wire notice = (msg_data[95:88] == 8'h7E);
+
     control_packer u_control_packer (
         .clk         (clk_core),
         .rst_n       (rst_n),
         .flush       (link_lost),
-        .msg_valid   (msg_valid),
+        .msg_valid   (msg_valid && !notice),
         .msg_ready   (msg_ready),
         .msg_data    (msg_data),
         .block_ready (control_block_ready),
