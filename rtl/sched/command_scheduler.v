@@ -227,12 +227,13 @@ module command_scheduler #(
     localparam [3:0] PH_SENDING  = 4'd10;
     localparam [3:0] PH_COMPLETE = 4'd11;
 
-    localparam [2:0] ST_OK          = 3'd0;
-    localparam [2:0] ST_KEY_ERROR   = 3'd2;
-    localparam [2:0] ST_LINK_LOST   = 3'd4;
-    localparam [2:0] ST_NONCE       = 3'd5;
-    localparam [2:0] ST_MEDIA_ERROR = 3'd6;
-    localparam [2:0] ST_INVALID     = 3'd7;
+    localparam [3:0] ST_OK          = 4'd0;
+    localparam [3:0] ST_KEY_ERROR   = 4'd2;
+    localparam [3:0] ST_LINK_LOST   = 4'd4;
+    localparam [3:0] ST_NONCE       = 4'd5;
+    localparam [3:0] ST_MEDIA_ERROR = 4'd6;
+    localparam [3:0] ST_INVALID     = 4'd7;
+    localparam [3:0] ST_TIMEOUT     = 4'd8;
 
     // The host pool is slots 0 to 17. Slots 18 to 23 are the sweep pool,
     // which host commands borrow while the sweep is idle.
@@ -490,6 +491,37 @@ module command_scheduler #(
     reg        ctl_read_pending;
     reg  [2:0] ctl_read_field;
 
+    // wait limits in microseconds and their counts
+    reg  [15:0] host_write_limit;
+    reg  [15:0] host_read_limit;
+    reg  [15:0] media_read_limit;
+    reg  [15:0] media_write_limit;
+    reg  [15:0] write_timeouts;
+    reg  [15:0] read_timeouts;
+    reg  [15:0] request_restarts;
+    reg  [15:0] write_restarts;
+    reg         limit_notice;
+    reg         count_write_timeout;
+    reg         count_read_timeout;
+    reg         restart_now;
+    reg         restart_write;
+
+    wire ctl_limits         = (ctl_addr[7:5] == 3'd2);
+    wire read_limit_written = ctl_valid && ctl_write && ctl_limits && (ctl_addr[4:2] == 3'd1);
+    reg  [31:0] limit_rdata;
+
+    always @* begin
+        case (ctl_addr[4:2])
+            3'd0:    limit_rdata = {16'd0, host_write_limit};
+            3'd1:    limit_rdata = {16'd0, host_read_limit};
+            3'd2:    limit_rdata = {16'd0, media_read_limit};
+            3'd3:    limit_rdata = {16'd0, media_write_limit};
+            3'd4:    limit_rdata = {read_timeouts, write_timeouts};
+            3'd5:    limit_rdata = {write_restarts, request_restarts};
+            default: limit_rdata = 32'd0;
+        endcase
+    end
+
     // volumes of both sweep contexts
     wire ctl_locked   = sweep_running[0] && (volume_select == sweep_volume[5:0]) ||
                         sweep_running[1] && (volume_select == sweep_volume[11:6]);
@@ -534,6 +566,14 @@ module command_scheduler #(
             ctl_read_field   <= 3'd0;
             ctl_ack          <= 1'b0;
             ctl_rdata        <= 32'd0;
+            host_write_limit  <= 16'd1000;
+            host_read_limit   <= 16'd1000;
+            media_read_limit  <= 16'd10000;
+            media_write_limit <= 16'd10000;
+            write_timeouts    <= 16'd0;
+            read_timeouts     <= 16'd0;
+            request_restarts  <= 16'd0;
+            write_restarts    <= 16'd0;
         end else begin
             if (volume_clearing) begin
                 clear_volume <= clear_volume + 6'd1;
@@ -543,14 +583,35 @@ module command_scheduler #(
 
             ctl_ack   <= 1'b0;
             ctl_rdata <= 32'd0;
+            if (count_write_timeout)
+                write_timeouts <= write_timeouts + 16'd1;
+            if (count_read_timeout)
+                read_timeouts <= read_timeouts + 16'd1;
+            if (restart_now && !restart_write)
+                request_restarts <= request_restarts + 16'd1;
+            if (restart_now && restart_write)
+                write_restarts <= write_restarts + 16'd1;
+
             if (ctl_valid) begin
                 if (ctl_write) begin
                     ctl_ack <= 1'b1;
                     if (ctl_addr == 8'h00)
                         volume_select <= ctl_wdata[5:0];
+                    if (ctl_limits) begin
+                        case (ctl_addr[4:2])
+                            3'd0: host_write_limit  <= ctl_wdata[15:0];
+                            3'd1: host_read_limit   <= ctl_wdata[15:0];
+                            3'd2: media_read_limit  <= ctl_wdata[15:0];
+                            3'd3: media_write_limit <= ctl_wdata[15:0];
+                            default: ;
+                        endcase
+                    end
                 end else if (ctl_addr == 8'h00) begin
                     ctl_ack   <= 1'b1;
                     ctl_rdata <= {26'd0, volume_select};
+                end else if (ctl_limits) begin
+                    ctl_ack   <= 1'b1;
+                    ctl_rdata <= limit_rdata;
                 end else if (ctl_addr[7:5] == 3'd0 && ctl_addr[4:2] <= 3'd4) begin
                     ctl_read_pending <= 1'b1;
                     ctl_read_field   <= ctl_addr[4:2];
@@ -642,7 +703,7 @@ module command_scheduler #(
     // per-sector state: write {received, issued, framed, ended},
     // read {framed, checked, sent, unused}, then the first failure
     reg  [7:0]  sector_first [0:31];
-    reg  [30:0] sector_rest  [0:31];
+    reg  [31:0] sector_rest  [0:31];
 
     localparam CLASSES = 10;
     localparam CL_LIVE = 0, CL_ACTIVE = 1, CL_WAITING = 2, CL_ADMITTED = 3, CL_OVERLAP = 4,
@@ -782,8 +843,10 @@ module command_scheduler #(
     reg [2:0] session_next;
     reg       session_sent;
     reg       lost_remain;
+    reg       rx_drained;
 
-    wire media_loss = media_link_lost;
+    // A restart acts as a loss of the media link while the link stays up.
+    wire media_loss = media_link_lost || restart_now;
 
     always @* begin
         session_next = session_state;
@@ -791,7 +854,8 @@ module command_scheduler #(
             session_next = SESSION_CLOSED;
         end else begin
             case (session_state)
-                SESSION_CLOSED:  if (media_link_up && client_ready && !lost_remain) session_next = SESSION_EPOCH;
+                SESSION_CLOSED:  if (media_link_up && client_ready && !lost_remain && rx_drained)
+                                     session_next = SESSION_EPOCH;
                 SESSION_EPOCH:   if (epoch_valid) session_next = SESSION_SEND;
                 SESSION_SEND:    if (session_sent) session_next = SESSION_OPENING;
                 SESSION_OPENING: if (session_ready) session_next = SESSION_OPEN;
@@ -819,8 +883,8 @@ module command_scheduler #(
 
     // Frames of reads in flight at a link loss finish in the transport; once
     // it has been idle after the loss, no result of the old session is left.
-    reg rx_drained;
-
+    // After a restart the link still brings frames of the old session, so
+    // the next session also waits for the idle transport.
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n)
             rx_drained <= 1'b1;
@@ -828,6 +892,112 @@ module command_scheduler #(
             rx_drained <= 1'b0;
         else if (rx_idle)
             rx_drained <= 1'b1;
+    end
+
+    // ========================================================================
+    // Wait timers
+    // ========================================================================
+    // Each entry keeps two start stamps in LUT RAM, one for the host's write
+    // data and one for the bridge. A walk reads one entry a cycle, so every
+    // wait is tested once in 32 cycles. The bridge clock runs only while the
+    // session is open.
+    reg  [6:0]  tick_count;
+    reg         tick;
+    reg  [16:0] host_now;
+    reg  [16:0] media_now;
+
+    reg  [16:0] host_stamp  [0:31];
+    reg  [16:0] media_stamp [0:31];
+    reg  [31:0] data_wait;
+    reg  [31:0] media_wait;
+    reg  [31:0] credit_late;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            tick_count <= 7'd0;
+            tick       <= 1'b0;
+            host_now   <= 17'd0;
+            media_now  <= 17'd0;
+        end else begin
+            tick       <= (tick_count == 7'd88);
+            tick_count <= (tick_count == 7'd89) ? 7'd0 : tick_count + 7'd1;
+            if (tick)
+                host_now <= host_now + 17'd1;
+            if (tick && session_open)
+                media_now <= media_now + 17'd1;
+        end
+    end
+
+    // walk: read, subtract, compare, act
+    reg  [4:0]  walk_index;
+    reg  [16:0] walk_host_stamp;
+    reg  [16:0] walk_media_stamp;
+    reg  [4:0]  walk_tag;
+    reg         walk_data;
+    reg         walk_media;
+    reg         walk_write;
+    reg  [16:0] host_elapsed;
+    reg  [16:0] media_elapsed;
+    reg  [15:0] media_limit;
+    reg  [4:0]  elapsed_tag;
+    reg         elapsed_data;
+    reg         elapsed_media;
+    reg         elapsed_write;
+    reg         host_over;
+    reg         media_over;
+    reg  [4:0]  over_tag;
+    reg         over_write;
+    reg         expire_pending;
+    reg  [4:0]  expire_tag;
+
+    always @(posedge clk_core) begin
+        walk_host_stamp  <= host_stamp[walk_index];
+        walk_media_stamp <= media_stamp[walk_index];
+        host_elapsed     <= host_now - walk_host_stamp;
+        media_elapsed    <= media_now - walk_media_stamp;
+        media_limit      <= walk_write ? media_write_limit : media_read_limit;
+    end
+
+    // A wait is past its limit once more whole microseconds than the limit
+    // have been counted, so it never ends early by the part of a
+    // microsecond before its stamp.
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_index     <= 5'd0;
+            walk_tag       <= 5'd0;
+            walk_data      <= 1'b0;
+            walk_media     <= 1'b0;
+            walk_write     <= 1'b0;
+            elapsed_tag    <= 5'd0;
+            elapsed_data   <= 1'b0;
+            elapsed_media  <= 1'b0;
+            elapsed_write  <= 1'b0;
+            host_over      <= 1'b0;
+            media_over     <= 1'b0;
+            over_tag       <= 5'd0;
+            over_write     <= 1'b0;
+            restart_now    <= 1'b0;
+            restart_write  <= 1'b0;
+        end else begin
+            walk_index    <= walk_index + 5'd1;
+            walk_tag      <= walk_index;
+            walk_data     <= data_wait[walk_index];
+            walk_media    <= media_wait[walk_index];
+            walk_write    <= write_entries[walk_index];
+            elapsed_tag   <= walk_tag;
+            elapsed_data  <= walk_data;
+            elapsed_media <= walk_media;
+            elapsed_write <= walk_write;
+            host_over     <= elapsed_data && (host_write_limit != 16'd0) && (host_elapsed > {1'b0, host_write_limit});
+            media_over    <= elapsed_media && (media_limit != 16'd0) && (media_elapsed > {1'b0, media_limit});
+            over_tag      <= elapsed_tag;
+            over_write    <= elapsed_write;
+
+            // one restart at a time, and only of an open session
+            restart_now <= media_over && (session_state == SESSION_OPEN) && !media_link_lost && !restart_now;
+            if (media_over)
+                restart_write <= over_write;
+        end
     end
 
     // ========================================================================
@@ -1041,8 +1211,9 @@ module command_scheduler #(
     // between two reservation decisions, so a decision and its allocation
     // see one pool.
     reg                   lend_open;
+    reg  [POOL_SLOTS-1:0] held;
     wire [POOL_SLOTS-1:0] usable = {{POOL_SLOTS-HOST_SLOTS{lend_open}}, {HOST_SLOTS{1'b1}}};
-    wire [POOL_SLOTS-1:0] vacant = ~owned & usable;
+    wire [POOL_SLOTS-1:0] vacant = ~owned & ~held & usable;
 
     // free slots counted in four groups of six, then summed a cycle later
     reg  [2:0]            free_group [0:3];
@@ -1078,7 +1249,7 @@ module command_scheduler #(
     reg  [5:0]  issue_volume;
     reg  [31:0] issue_lba;
     reg  [6:0]  issue_key;
-    reg  [2:0]  issue_fail;
+    reg  [3:0]  issue_fail;
     reg  [1:0]  host_run;
     reg  [4:0]  issue_next;
     reg  [1:0]  issue_gq;
@@ -1086,8 +1257,8 @@ module command_scheduler #(
     reg  [7:0]  issue_old;
     reg  [7:0]  issue_new;
 
-    wire [38:0] issue_state_word = {sector_first[issue_tag], sector_rest[issue_tag]};
-    wire [7:0]  issue_open       = issue_state_word[38:31] & ~issue_state_word[30:23];
+    wire [39:0] issue_state_word = {sector_first[issue_tag], sector_rest[issue_tag]};
+    wire [7:0]  issue_open       = issue_state_word[39:32] & ~issue_state_word[31:24];
 
     assign issue_read_volume = issue_volume;
 
@@ -1137,6 +1308,7 @@ module command_scheduler #(
     localparam [3:0] ACT_SEND     = 4'd12;
     localparam [3:0] ACT_DATA     = 4'd13;
     localparam [3:0] ACT_SETTLE   = 4'd14;
+    localparam [3:0] ACT_EXPIRE   = 4'd15;
 
     localparam [2:0] STEP_SELECT = 3'd0;
     localparam [2:0] STEP_READ   = 3'd1;
@@ -1183,10 +1355,11 @@ module command_scheduler #(
 
     // The select is built as one-hot winners and an AND-OR tree rather than
     // a chain of muxes, to keep its path short. The first source wins.
-    localparam SOURCES = 13;
+    localparam SOURCES = 14;
 
     wire [SOURCES-1:0] want = {
         data_head_valid,
+        expire_pending,
         send_accepted,
         message_done,
         reserved_valid,
@@ -1202,12 +1375,12 @@ module command_scheduler #(
     };
 
     wire [4*SOURCES-1:0] want_action = {
-        ACT_DATA, ACT_SEND, ACT_MESSAGE, ACT_RESERVED, ACT_SENT, ACT_CHECKED, ACT_RESULT,
+        ACT_DATA, ACT_EXPIRE, ACT_SEND, ACT_MESSAGE, ACT_RESERVED, ACT_SENT, ACT_CHECKED, ACT_RESULT,
         ACT_CONTROL, ACT_OUTCOME, ACT_ISSUED, ACT_DECIDE, ACT_LOCKED, ACT_ENTER
     };
 
     wire [5*SOURCES-1:0] want_tag = {
-        data_head_tag, rs_tag, build_tag, alloc_tag, sent_head_tag, check_tag, result_head_tag,
+        data_head_tag, expire_tag, rs_tag, build_tag, alloc_tag, sent_head_tag, check_tag, result_head_tag,
         control_head_tag, outcome_head_tag, issue_tag, scan_subject, lock_head_tag, new_tag[4:0]
     };
 
@@ -1247,6 +1420,23 @@ module command_scheduler #(
     end
 
     wire act_apply_enter = applying && (action == ACT_ENTER);
+    wire expire_applied  = applying && (action == ACT_EXPIRE);
+
+    // A write past its data limit waits here for its action. Another one
+    // found meanwhile is taken on the next walk.
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            expire_pending <= 1'b0;
+            expire_tag     <= 5'd0;
+        end else begin
+            if (expire_applied)
+                expire_pending <= 1'b0;
+            if (host_over && !expire_pending) begin
+                expire_pending <= 1'b1;
+                expire_tag     <= over_tag;
+            end
+        end
+    end
 
     always @* begin
         outcome_head_pop = applying && (action == ACT_OUTCOME);
@@ -1263,7 +1453,7 @@ module command_scheduler #(
     // ------------------------------------------------------------------------
     // State of the acted-on entry
     // ------------------------------------------------------------------------
-    reg  [38:0] old_state;
+    reg  [39:0] old_state;
     reg  [3:0]  old_phase;
     reg         act_write;
     reg  [7:0]  act_mask;
@@ -1331,7 +1521,7 @@ module command_scheduler #(
     reg        set_c;
     reg        set_d;
     reg        note;
-    reg  [2:0] note_status;
+    reg  [3:0] note_status;
     reg        link_fail;
     reg  [3:0] new_phase;
     reg        free_all;
@@ -1343,6 +1533,14 @@ module command_scheduler #(
     reg        check_request;
     reg        stored_now;
     reg        unexpected;
+    reg  [3:0] link_status;
+    reg  [7:0] expire_bits;
+    reg  [2:0] expire_index;
+    reg        stamp_host;
+    reg        stamp_media;
+    reg        credit_now;
+    reg        count_read;
+    integer    e;
 
     reg        intent_clear;
     reg        intent_a;
@@ -1350,11 +1548,18 @@ module command_scheduler #(
     reg        intent_c;
     reg        intent_d;
     reg        intent_note;
-    reg  [2:0] intent_status;
+    reg  [3:0] intent_status;
     reg        intent_link;
     reg  [3:0] intent_phase;
     reg        intent_free_all;
     reg        intent_ended;
+    reg  [3:0] intent_link_status;
+    reg  [7:0] intent_expire;
+    reg  [2:0] intent_index;
+    reg        intent_stamp_host;
+    reg        intent_stamp_media;
+    reg        intent_credit;
+    reg        intent_count_read;
 
     reg  [7:0]  event_a;
     reg  [7:0]  event_b;
@@ -1362,7 +1567,7 @@ module command_scheduler #(
     reg  [7:0]  event_d;
     reg         event_fail;
     reg  [2:0]  event_index;
-    reg  [2:0]  event_status;
+    reg  [3:0]  event_status;
     reg  [3:0]  event_phase;
     reg         event_free_all;
     reg         event_ended;
@@ -1372,6 +1577,7 @@ module command_scheduler #(
     reg         event_a_open;
     reg         event_b_open;
     reg         event_b_unacked;
+    reg         event_c_unacked;
 
     // settled result
     reg  [7:0]  settle_a;
@@ -1380,7 +1586,7 @@ module command_scheduler #(
     reg  [7:0]  settle_d;
     reg         settle_fail;
     reg  [2:0]  settle_index;
-    reg  [2:0]  settle_status;
+    reg  [3:0]  settle_status;
     reg  [3:0]  settle_phase;
     reg         settle_free_all;
     reg         settle_ended;
@@ -1391,7 +1597,7 @@ module command_scheduler #(
     reg  [7:0]  done_d;
     reg         done_fail;
     reg  [2:0]  done_index;
-    reg  [2:0]  done_status;
+    reg  [3:0]  done_status;
     reg  [3:0]  done_phase;
     reg         done_free_all;
     reg         done_free_one;
@@ -1404,8 +1610,10 @@ module command_scheduler #(
     reg         done_check;
     reg         done_stored;
     reg         done_unexpected;
+    reg         done_data_wait;
+    reg         done_media_wait;
 
-    function [2:0] lane_status;
+    function [3:0] lane_status;
         input [2:0] code;
         begin
             case (code)
@@ -1417,13 +1625,13 @@ module command_scheduler #(
         end
     endfunction
 
-    wire [7:0] old_a      = old_state[38:31];
-    wire [7:0] old_b      = old_state[30:23];
-    wire [7:0] old_c      = old_state[22:15];
-    wire [7:0] old_d      = old_state[14:7];
-    wire       old_fail   = old_state[6];
-    wire [2:0] old_index  = old_state[5:3];
-    wire [2:0] old_status = old_state[2:0];
+    wire [7:0] old_a      = old_state[39:32];
+    wire [7:0] old_b      = old_state[31:24];
+    wire [7:0] old_c      = old_state[23:16];
+    wire [7:0] old_d      = old_state[15:8];
+    wire       old_fail   = old_state[7];
+    wire [2:0] old_index  = old_state[6:4];
+    wire [3:0] old_status = old_state[3:0];
 
     always @* begin
         set_a         = 1'b0;
@@ -1443,6 +1651,12 @@ module command_scheduler #(
         check_request = 1'b0;
         stored_now    = 1'b0;
         unexpected    = 1'b0;
+        link_status   = ST_LINK_LOST;
+        expire_bits   = 8'd0;
+        stamp_host    = 1'b0;
+        stamp_media   = 1'b0;
+        credit_now    = 1'b0;
+        count_read    = 1'b0;
 
         case (action)
             ACT_ENTER: begin
@@ -1491,7 +1705,8 @@ module command_scheduler #(
             ACT_OUTCOME: begin
                 free_one = 1'b1;
                 if (act_write && old_phase == PH_ACTIVE && (old_b & ~old_c & act_sel) != 8'd0) begin
-                    set_c = 1'b1;
+                    set_c       = 1'b1;
+                    stamp_media = 1'b1;
                     if (outcome_head_kind == 2'd2) begin
                         set_d = 1'b1;
                     end else if (outcome_head_kind == 2'd1) begin
@@ -1527,13 +1742,13 @@ module command_scheduler #(
             ACT_RESULT: begin
                 if (!act_write && old_phase == PH_ACTIVE && (old_a & act_sel) == 8'd0) begin
                     set_a = 1'b1;
-                    if (result_head_status == ST_OK && !act_lost) begin
+                    if ({1'b0, result_head_status} == ST_OK && !act_lost) begin
                         check_request = 1'b1;
                     end else begin
                         set_b = 1'b1;
-                        if (result_head_status != ST_OK) begin
+                        if ({1'b0, result_head_status} != ST_OK) begin
                             note        = 1'b1;
-                            note_status = result_head_status;
+                            note_status = {1'b0, result_head_status};
                         end
                     end
                 end
@@ -1549,11 +1764,20 @@ module command_scheduler #(
                 end
             end
 
+            // Index 1 of a dropped send is a read whose credit did not come
+            // before its first block, and index 2 one whose credit stopped
+            // after it. The second keeps its slots and goes on sending.
             ACT_SENT: begin
-                if (sent_head_dropped) begin
+                count_read = sent_head_dropped && sent_head_last &&
+                             (sent_head_index == 3'd1 || sent_head_index == 3'd2);
+                if (sent_head_dropped && sent_head_last && sent_head_index == 3'd2) begin
+                    credit_now = 1'b1;
+                end else if (sent_head_dropped) begin
                     free_all  = 1'b1;
                     new_phase = act_gone ? PH_FREE : PH_COMPLETE;
                     link_fail = !act_gone;
+                    if (sent_head_index == 3'd1 && !act_lost)
+                        link_status = ST_TIMEOUT;
                 end else begin
                     free_pair = 1'b1;
                     set_c     = 1'b1;
@@ -1570,6 +1794,8 @@ module command_scheduler #(
             end
 
             ACT_MESSAGE: begin
+                stamp_host  = act_write && old_phase == build_phase && old_phase == PH_GRANT;
+                stamp_media = old_phase == build_phase && old_phase == PH_REQUEST;
                 if (old_phase == build_phase)
                 case (old_phase)
                     PH_REQUEST:  new_phase = PH_READY;
@@ -1586,14 +1812,41 @@ module command_scheduler #(
                     new_phase = PH_SENDING;
             end
 
-            ACT_DATA: set_a = 1'b1;
+            // data for a tag without an open grant is ignored
+            ACT_DATA: set_a = act_write && old_phase == PH_ACTIVE;
+
+            // Sectors without data at the limit are marked received, issued,
+            // framed and ended at once, so they are never issued and the
+            // command completes after the WRITE_ACKs of the others.
+            ACT_EXPIRE: begin
+                if (act_write && old_phase == PH_ACTIVE && !act_gone && (old_a & act_mask) != act_mask) begin
+                    expire_bits = act_mask & ~old_a;
+                    note        = 1'b1;
+                    note_status = ST_TIMEOUT;
+                end
+            end
 
             default: ;
         endcase
     end
 
+    // lowest sector index without data
+    always @* begin
+        expire_index = 3'd0;
+        for (e = 0; e < 8; e = e + 1)
+            if (expire_bits[e])
+                expire_index = 3'd7 - e[2:0];
+    end
+
     always @(posedge clk_core) begin
         if (decoding) begin
+            intent_link_status <= link_status;
+            intent_expire      <= expire_bits;
+            intent_index       <= (action == ACT_EXPIRE) ? expire_index : act_index;
+            intent_stamp_host  <= stamp_host;
+            intent_stamp_media <= stamp_media;
+            intent_credit      <= credit_now;
+            intent_count_read  <= count_read;
             intent_clear    <= (action == ACT_ENTER);
             intent_a        <= set_a;
             intent_b        <= set_b;
@@ -1619,10 +1872,10 @@ module command_scheduler #(
 
     // the event applied to the sector bits, keeping the lowest failure, and
     // the tests of the settle step taken on the new bits
-    wire [7:0] merge_a = intent_clear ? 8'd0 : old_a | (intent_a ? act_sel : 8'd0);
-    wire [7:0] merge_b = intent_clear ? 8'd0 : old_b | (intent_b ? act_sel : 8'd0);
-    wire [7:0] merge_c = intent_clear ? 8'd0 : old_c | (intent_c ? act_sel : 8'd0);
-    wire [7:0] merge_d = intent_clear ? 8'd0 : old_d | (intent_d ? act_sel : 8'd0);
+    wire [7:0] merge_a = intent_clear ? 8'd0 : old_a | (intent_a ? act_sel : 8'd0) | intent_expire;
+    wire [7:0] merge_b = intent_clear ? 8'd0 : old_b | (intent_b ? act_sel : 8'd0) | intent_expire;
+    wire [7:0] merge_c = intent_clear ? 8'd0 : old_c | (intent_c ? act_sel : 8'd0) | intent_expire;
+    wire [7:0] merge_d = intent_clear ? 8'd0 : old_d | (intent_d ? act_sel : 8'd0) | intent_expire;
 
     always @(posedge clk_core) begin
         if (merging) begin
@@ -1636,6 +1889,7 @@ module command_scheduler #(
             event_a_open    <= (merge_a & ~merge_b) != 8'd0;
             event_b_open    <= (merge_b & ~merge_c) != 8'd0;
             event_b_unacked <= (merge_b & ~merge_d & act_mask) != 8'd0;
+            event_c_unacked <= (merge_c & ~merge_d & act_mask) != 8'd0;
             event_phase     <= intent_phase;
             event_free_all  <= intent_free_all;
             event_ended     <= intent_ended;
@@ -1646,10 +1900,10 @@ module command_scheduler #(
             end else if (intent_link) begin
                 event_fail   <= 1'b1;
                 event_index  <= 3'd0;
-                event_status <= ST_LINK_LOST;
-            end else if (intent_note && (!old_fail || act_index < old_index)) begin
+                event_status <= intent_link_status;
+            end else if (intent_note && (!old_fail || intent_index < old_index)) begin
                 event_fail   <= 1'b1;
-                event_index  <= act_index;
+                event_index  <= intent_index;
                 event_status <= intent_status;
             end else begin
                 event_fail   <= old_fail;
@@ -1792,6 +2046,12 @@ module command_scheduler #(
             done_free_all <= settle_free_all;
             done_ended    <= settle_ended;
             done_issue    <= act_write && settle_phase == PH_ACTIVE && !act_gone && !act_lost && event_a_open;
+
+            // A lost command no longer times out at the bridge, because its
+            // session has closed.
+            done_data_wait  <= act_write && settle_phase == PH_ACTIVE && !act_gone && !event_all_a;
+            done_media_wait <= !act_lost && (act_write ? settle_phase == PH_ACTIVE && event_c_unacked :
+                                                         settle_phase == PH_READY);
         end
     end
 
@@ -1806,6 +2066,10 @@ module command_scheduler #(
             sector_first[act_tag] <= done_a;
             sector_rest[act_tag]  <= {done_b, done_c, done_d, done_fail, done_index, done_status};
             open_bits[act_tag]    <= (action == ACT_ENTER) ? 8'hFF << (3'd7 - new_count[2:0]) : act_mask & ~done_a;
+            if (intent_stamp_host)
+                host_stamp[act_tag] <= host_now;
+            if (intent_stamp_media)
+                media_stamp[act_tag] <= media_now;
         end
         if (act_apply_enter) begin
             op_write[act_tag]     <= new_write;
@@ -1831,14 +2095,28 @@ module command_scheduler #(
             vf_req_slot        <= 5'd0;
             host_writes_stored <= 1'b0;
             media_error        <= 1'b0;
+            data_wait           <= 32'd0;
+            media_wait          <= 32'd0;
+            credit_late         <= 32'd0;
+            count_write_timeout <= 1'b0;
+            count_read_timeout  <= 1'b0;
         end else begin
             vf_req_valid       <= 1'b0;
             host_writes_stored <= 1'b0;
             media_error        <= 1'b0;
+            count_write_timeout <= expire_applied && (intent_expire != 8'd0);
+            count_read_timeout  <= applying && action == ACT_SENT && intent_count_read;
 
             if (applying) begin
                 if (action == ACT_SETTLE)
                     settle_next <= settle_next + 5'd1;
+
+                data_wait   <= (data_wait & ~act_bit) | (done_data_wait ? act_bit : 32'd0);
+                media_wait  <= (media_wait & ~act_bit) | (done_media_wait ? act_bit : 32'd0);
+                if (action == ACT_ENTER)
+                    credit_late <= credit_late & ~act_bit;
+                if (intent_credit)
+                    credit_late <= credit_late | act_bit;
 
                 for (m = 0; m < CLASSES; m = m + 1)
                     in_class[m] <= (in_class[m] & ~act_bit) | (new_classes[m] ? act_bit : 32'd0);
@@ -1875,13 +2153,13 @@ module command_scheduler #(
         if (!rst_n)
             lost_remain <= 1'b0;
         else
-            lost_remain <= media_loss || enter_lost || (lost & live) != 32'd0;
+            lost_remain <= media_loss || enter_lost || (lost & live & ~credit_late) != 32'd0;
     end
 
     // ========================================================================
     // Entry sequence
     // ========================================================================
-    reg [2:0] entry_status;
+    reg [3:0] entry_status;
 
     wire enter_in_flight = !selecting && (action == ACT_ENTER);
 
@@ -2190,15 +2468,41 @@ module command_scheduler #(
             lend_open     <= 1'b0;
             pool_returned <= 1'b0;
         end else begin
-            pool_returned <= !lend_open && !(|owned[POOL_SLOTS-1:HOST_SLOTS]);
+            pool_returned <= !lend_open && !(|(owned[POOL_SLOTS-1:HOST_SLOTS] | held[POOL_SLOTS-1:HOST_SLOTS]));
             if (find_state == FIND_IDLE && !alloc_busy && !reserved_valid)
                 lend_open <= !(|sweep_running);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slots of a write past its data limit
+    // ------------------------------------------------------------------------
+    // The scheduler does not see which WRITE_DATA header the host transport
+    // took, so every slot that a query has found since the last stored frame
+    // counts as written. A slot freed at the limit stays held while so
+    // marked, until a later frame is stored or the host link drops, because
+    // class 1 frames arrive one after another. Answers already on their way
+    // at the limit are waited for two cycles.
+    reg [POOL_SLOTS-1:0] queried;
+    reg [1:0]            expire_recent;
+
+    wire frame_boundary = (wd_done_valid && wd_done_ready) || host_link_lost;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            queried       <= {POOL_SLOTS{1'b0}};
+            expire_recent <= 2'd0;
+        end else begin
+            expire_recent <= {expire_recent[0], expire_applied};
+            for (p = 0; p < POOL_SLOTS; p = p + 1)
+                queried[p] <= (queried[p] && !frame_boundary) || (wd_query_ok && wd_query_slot == p[4:0]);
         end
     end
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             owned <= {POOL_SLOTS{1'b0}};
+            held  <= {POOL_SLOTS{1'b0}};
             for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 owner_tag[p]   <= 5'd0;
                 owner_index[p] <= 3'd0;
@@ -2210,6 +2514,12 @@ module command_scheduler #(
                     owned[p] <= 1'b0;
                 if (applying && done_free_one && done_free_slot == p[4:0])
                     owned[p] <= 1'b0;
+                if (held[p] && !queried[p] && expire_recent == 2'd0)
+                    held[p] <= 1'b0;
+                if (expire_applied && owned[p] && owner_tag[p] == act_tag && intent_expire[3'd7 - owner_index[p]]) begin
+                    owned[p] <= 1'b0;
+                    held[p]  <= 1'b1;
+                end
             end
             for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 if (alloc_busy && first_free[p]) begin
@@ -2497,7 +2807,7 @@ module command_scheduler #(
     // Messages
     // ========================================================================
     wire [4:0]  build_pick  = build_next;
-    wire [5:0]  build_state = sector_rest[build_tag][5:0];
+    wire [6:0]  build_state = sector_rest[build_tag][6:0];
     wire [31:0] build_lba   = entry_first[build_tag];
     wire [5:0]  build_vol   = entry_volume[build_tag];
     wire [7:0]  build_id    = {3'd0, build_tag};
@@ -2516,6 +2826,24 @@ module command_scheduler #(
     reg         mmsg_from_build;
     reg         hmsg_held;
     reg         mmsg_held;
+    reg         hmsg_notice;
+
+    // The read limit goes to the host transport as a message of its own,
+    // which the transport takes and never sends. A notice cut by a host
+    // link loss is sent again.
+    wire notice_load = !hmsg_valid && !(immediate_valid && !hmsg_held) && limit_notice && !hmsg_held;
+    wire notice_drop = hmsg_valid && hmsg_notice && !hmsg_ready && host_link_lost;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            limit_notice <= 1'b1;
+        end else begin
+            if (notice_load)
+                limit_notice <= 1'b0;
+            if (notice_drop || read_limit_written)
+                limit_notice <= 1'b1;
+        end
+    end
 
     wire host_kind = (build_phase == PH_COMPLETE) || (build_phase == PH_GRANT && build_write);
 
@@ -2531,6 +2859,7 @@ module command_scheduler #(
             hmsg_data         <= 96'd0;
             mmsg_from_build   <= 1'b0;
             hmsg_held         <= 1'b0;
+            hmsg_notice       <= 1'b0;
             mmsg_held         <= 1'b0;
             mmsg_valid        <= 1'b0;
             mmsg_data         <= 96'd0;
@@ -2556,7 +2885,7 @@ module command_scheduler #(
 
             if (reject_now) begin
                 immediate_valid   <= 1'b1;
-                immediate_message <= {8'h12, new_tag, 8'd0, 5'd0, entry_status, new_lba, new_volume, 16'd0};
+                immediate_message <= {8'h12, new_tag, 8'd0, 4'd0, entry_status, new_lba, new_volume, 16'd0};
             end
 
             // search one entry per cycle
@@ -2576,16 +2905,22 @@ module command_scheduler #(
                     hmsg_valid <= 1'b0;
             end else if (immediate_valid && !hmsg_held) begin
                 hmsg_valid      <= 1'b1;
+                hmsg_notice     <= 1'b0;
                 hmsg_data       <= immediate_message;
                 immediate_valid <= 1'b0;
+            end else if (notice_load) begin
+                hmsg_valid  <= 1'b1;
+                hmsg_notice <= 1'b1;
+                hmsg_data   <= {8'h7E, 24'd0, 16'd0, host_read_limit, 32'd0};
             end else if (build_busy && !build_loaded && !message_done && host_kind) begin
                 build_loaded    <= 1'b1;
                 hmsg_held       <= 1'b1;
+                hmsg_notice     <= 1'b0;
                 message_done    <= 1'b1;
                 if (build_phase == PH_GRANT)
                     hmsg_data <= {8'h11, build_id, build_less, 8'd0, build_lba, 10'd0, build_vol, 16'd0};
                 else
-                    hmsg_data <= {8'h12, build_id, 5'd0, build_state[5:3], 5'd0, build_state[2:0],
+                    hmsg_data <= {8'h12, build_id, 5'd0, build_state[6:4], 4'd0, build_state[3:0],
                                   build_lba, 10'd0, build_vol, 16'd0};
             end
 
@@ -2788,7 +3123,7 @@ module command_scheduler #(
     assign read_request[RD_CMD]   = (entry_state == ENTRY_READ);
     assign read_request[RD_SWEEP] = sv_valid && !sv_ready;
 
-    wire unused = &{1'b0, host_link_up, vf_req_ready, rr_kind, issue_state_word[22:0], issue_found[5], held_volume,
+    wire unused = &{1'b0, host_link_up, vf_req_ready, rr_kind, issue_state_word[23:0], issue_found[5], held_volume,
                     rs_found[5], wf_id[7:5], rr_id[7:5], ctl_id[7:5]};
 
 endmodule

@@ -9,6 +9,12 @@ module command_scheduler_tb;
     localparam KEY_OLD       = 8'h04;
     localparam KEY_NEW       = 8'h08;
     localparam VOLUME_SIZE   = 8'h0C;
+    localparam WRITE_LIMIT   = 8'h40;
+    localparam READ_LIMIT    = 8'h44;
+    localparam MEDIA_READ    = 8'h48;
+    localparam MEDIA_WRITE   = 8'h4C;
+    localparam HOST_COUNTS   = 8'h50;
+    localparam MEDIA_COUNTS  = 8'h54;
 
     // ------------------------------------------------------------------------
     // Clock and reset
@@ -626,6 +632,282 @@ module command_scheduler_tb;
         end
     endtask
 
+
+    // ------------------------------------------------------------------------
+    // Peers of the wait tests
+    // ------------------------------------------------------------------------
+    // Once peers_on is set, the session opens by itself, every lookup
+    // passes and every host and media message is logged.
+    reg         peers_on = 1'b0;
+    reg  [15:0] next_epoch = 16'd40;
+    reg  [95:0] host_log  [0:63];
+    reg  [31:0] host_when [0:63];
+    integer     host_count = 0;
+    reg  [95:0] media_log  [0:63];
+    reg  [31:0] media_when [0:63];
+    integer     media_count = 0;
+
+    always @(posedge clk) begin
+        if (peers_on) begin
+            epoch_valid   <= epoch_request;
+            session_ready <= session_opening;
+            if (epoch_request) begin
+                epoch_value <= next_epoch;
+                next_epoch  <= next_epoch + 16'd1;
+            end
+            if (lr_valid && lr_ready)
+                lr_valid <= 1'b0;
+            if (lk_valid && lk_ready) begin
+                lr_valid  <= 1'b1;
+                lr_insert <= 1'b0;
+                lr_tag    <= lk_tag;
+                lr_locked <= 1'b0;
+            end
+            if (hmsg_valid && hmsg_ready && host_count < 64) begin
+                host_log[host_count]  <= hmsg_data;
+                host_when[host_count] <= cycle;
+                host_count            <= host_count + 1;
+            end
+            if (mmsg_valid && mmsg_ready && media_count < 64) begin
+                media_log[media_count]  <= mmsg_data;
+                media_when[media_count] <= cycle;
+                media_count             <= media_count + 1;
+            end
+        end
+    end
+
+    // index of the first logged host message with this opcode and tag
+    function integer host_find;
+        input [7:0] opcode;
+        input [7:0] tag;
+        integer k;
+        begin
+            host_find = -1;
+            for (k = host_count - 1; k >= 0; k = k - 1)
+                if (host_log[k][95:88] == opcode && host_log[k][87:80] == tag)
+                    host_find = k;
+        end
+    endfunction
+
+    function integer media_find;
+        input [7:0] opcode;
+        input [7:0] tag;
+        integer k;
+        begin
+            media_find = -1;
+            for (k = media_count - 1; k >= 0; k = k - 1)
+                if (media_log[k][95:88] == opcode && media_log[k][87:80] == tag)
+                    media_find = k;
+        end
+    endfunction
+
+    task wait_host;
+        input [7:0]      opcode;
+        input [7:0]      tag;
+        input integer    limit;
+        input [8*80-1:0] message;
+        integer k;
+        begin
+            k = 0;
+            while (host_find(opcode, tag) < 0) begin
+                step;
+                k = k + 1;
+                if (k > limit)
+                    fail(message);
+            end
+        end
+    endtask
+
+    task wait_media;
+        input [7:0]      opcode;
+        input [7:0]      tag;
+        input integer    limit;
+        input [8*80-1:0] message;
+        integer k;
+        begin
+            k = 0;
+            while (media_find(opcode, tag) < 0) begin
+                step;
+                k = k + 1;
+                if (k > limit)
+                    fail(message);
+            end
+        end
+    endtask
+
+    task wait_session;
+        input            wanted;
+        input integer    limit;
+        input [8*80-1:0] message;
+        integer k;
+        begin
+            k = 0;
+            while (session_open !== wanted) begin
+                step;
+                k = k + 1;
+                if (k > limit)
+                    fail(message);
+            end
+        end
+    endtask
+
+    task command;
+        input       write;
+        input [7:0] tag;
+        input [7:0] count_less;
+        input [31:0] lba;
+        begin
+            cmd_valid  = 1'b1;
+            cmd_write  = write;
+            cmd_tag    = tag;
+            cmd_count  = count_less;
+            cmd_lba    = lba;
+            cmd_volume = 16'd1;
+            while (!cmd_ready)
+                step;
+            step;
+            cmd_valid = 1'b0;
+        end
+    endtask
+
+    // slot of a sector, from the table of owners
+    function integer slot_of;
+        input [4:0] tag;
+        input [2:0] index;
+        integer k;
+        begin
+            slot_of = -1;
+            for (k = 0; k < 24; k = k + 1)
+                if (dut.owned[k] && dut.owner_tag[k] == tag && dut.owner_index[k] == index)
+                    slot_of = k;
+        end
+    endfunction
+
+    task data_query;
+        input  [4:0] tag;
+        input  [2:0] index;
+        output       ok;
+        begin
+            wd_query_tag   = tag;
+            wd_query_index = index;
+            steps(3);
+            ok = wd_query_ok;
+            step;
+            wd_query_tag   = 5'd31;
+            wd_query_index = 3'd7;
+        end
+    endtask
+
+    task data_done;
+        input [4:0] tag;
+        input [2:0] index;
+        begin
+            wd_done_valid = 1'b1;
+            wd_done_tag   = tag;
+            wd_done_index = index;
+            while (!wd_done_ready)
+                step;
+            step;
+            wd_done_valid = 1'b0;
+        end
+    endtask
+
+    task frame_outcome;
+        input [4:0] tag;
+        input [2:0] index;
+        input [4:0] slot;
+        begin
+            hf_valid   = 1'b1;
+            wf_id      = {3'd0, tag};
+            wf_index   = index;
+            wf_slot    = slot;
+            wf_outcome = 2'd0;
+            while (!hf_ready)
+                step;
+            step;
+            hf_valid = 1'b0;
+        end
+    endtask
+
+    task control;
+        input       ack;
+        input [4:0] tag;
+        input [2:0] index;
+        begin
+            hc_valid      = 1'b1;
+            ctl_write_ack = ack;
+            ctl_id        = {3'd0, tag};
+            ctl_index     = index;
+            ctl_status    = 2'd0;
+            while (!hc_ready)
+                step;
+            step;
+            hc_valid = 1'b0;
+        end
+    endtask
+
+    task sent_event;
+        input [4:0] tag;
+        input [2:0] index;
+        input       last;
+        input       dropped;
+        begin
+            sent_valid   = 1'b1;
+            sent_tag     = tag;
+            sent_index   = index;
+            sent_last    = last;
+            sent_dropped = dropped;
+            while (!sent_ready)
+                step;
+            step;
+            sent_valid = 1'b0;
+        end
+    endtask
+
+    // a one-sector read brought to its READ_DATA send
+    task read_to_send;
+        input [4:0] tag;
+        integer slot;
+        begin
+            command(1'b0, {3'd0, tag}, 8'd0, 32'd20);
+            wait_media(8'h32, {3'd0, tag}, 2000, "READ_REQ not sent");
+            control(1'b0, tag, 3'd0);
+            wait_media(8'h33, {3'd0, tag}, 2000, "READ_GRANT not sent");
+            slot = slot_of(tag, 3'd0);
+            if (slot < 0)
+                fail("granted read owns no slot");
+            hr_valid  = 1'b1;
+            rr_id     = {3'd0, tag};
+            rr_index  = 3'd0;
+            rr_slot   = slot[4:0];
+            rr_status = 3'd0;
+            while (!hr_ready)
+                step;
+            step;
+            hr_valid = 1'b0;
+            while (!vf_req_valid)
+                step;
+            vf_rsp_valid = 1'b1;
+            vf_rsp_slot  = slot[4:0];
+            vf_rsp_error = 1'b0;
+            while (!vf_rsp_ready)
+                step;
+            step;
+            vf_rsp_valid = 1'b0;
+            while (!(rs_valid && rs_tag == tag))
+                step;
+            rs_ready = 1'b1;
+            step;
+            rs_ready = 1'b0;
+            steps(20);
+        end
+    endtask
+
+    // every wait of the sequence ends within the run
+    always @(posedge clk)
+        if (cycle == 32'd400000)
+            fail("sequence stalled");
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -803,6 +1085,182 @@ module command_scheduler_tb;
         expect_lending(1'b0, "pool lent while context 1 runs");
         sweep_running = 2'b00;
         expect_lending(1'b1, "pool not lent after context 1 stopped");
+
+
+        // wait limits and their counts
+        test_name = "limit registers";
+        begin : limits
+            reg [31:0] value;
+            bus_read(WRITE_LIMIT, value);
+            expect_bit(value == 32'd1000, 1'b1, "HOST_WRITE_LIMIT reset value");
+            bus_read(READ_LIMIT, value);
+            expect_bit(value == 32'd1000, 1'b1, "HOST_READ_LIMIT reset value");
+            bus_read(MEDIA_READ, value);
+            expect_bit(value == 32'd10000, 1'b1, "MEDIA_READ_LIMIT reset value");
+            bus_read(MEDIA_WRITE, value);
+            expect_bit(value == 32'd10000, 1'b1, "MEDIA_WRITE_LIMIT reset value");
+            bus_write(HOST_COUNTS, 32'hFFFF_FFFF);
+            bus_read(HOST_COUNTS, value);
+            expect_bit(value == 32'd0, 1'b1, "HOST_TIMEOUTS written");
+            bus_write(MEDIA_WRITE, 32'h0001_2345);
+            bus_read(MEDIA_WRITE, value);
+            expect_bit(value == 32'h0000_2345, 1'b1, "MEDIA_WRITE_LIMIT holds more than 16 bits");
+        end
+
+        // the read limit goes to the host transport after reset and writes
+        test_name = "read limit notice";
+        expect_bit(hmsg_valid, 1'b1, "no notice after reset");
+        expect_bit(hmsg_data[95:88] == 8'h7E && hmsg_data[63:32] == 32'd1000, 1'b1, "notice after reset");
+        peers_on   = 1'b1;
+        hmsg_ready = 1'b1;
+        mmsg_ready = 1'b1;
+        steps(4);
+        bus_write(READ_LIMIT, 32'd7);
+        steps(4);
+        expect_bit(host_count == 2, 1'b1, "not one notice after reset and one after the write");
+        expect_bit(host_log[1][95:88] == 8'h7E && host_log[1][63:32] == 32'd7, 1'b1, "notice of the write");
+
+        // session and volume for commands
+        test_name = "session";
+        set_key(6'd1, VOLUME_SIZE, 32'd1000);
+        set_key(6'd1, KEY_OLD, name(7'd5));
+        bus_write(WRITE_LIMIT, 32'd3);
+        bus_write(MEDIA_READ, 32'd3);
+        lk_ready      = 1'b1;
+        rx_idle       = 1'b1;
+        client_ready  = 1'b1;
+        media_link_up = 1'b1;
+        host_link_up  = 1'b1;
+        wait_media(8'h31, 8'd0, 2000, "no SESSION_OPEN");
+        wait_session(1'b1, 100, "session not open");
+
+        // a write whose data never comes
+        test_name = "write without data";
+        begin : no_data
+            integer granted;
+            integer completed;
+            command(1'b1, 8'd3, 8'd1, 32'd8);
+            wait_host(8'h11, 8'd3, 2000, "WRITE_GRANT not sent");
+            wait_host(8'h12, 8'd3, 2000, "no COMPLETION within 3 us and 16 us");
+            granted   = host_when[host_find(8'h11, 8'd3)];
+            completed = host_when[host_find(8'h12, 8'd3)];
+            $display("  write without data: COMPLETION %0d cycles after WRITE_GRANT", completed - granted);
+            expect_bit(completed - granted >= 3 * 90, 1'b1, "COMPLETION before the limit");
+            expect_bit(completed - granted <= 6 * 90, 1'b1, "COMPLETION more than 3 us after the limit");
+            expect_bit(host_log[host_find(8'h12, 8'd3)][79:64] == {8'd0, 8'd8}, 1'b1,
+                       "completion not TIMEOUT at index 0");
+            steps(4);
+            expect_bit(dut.owned == 24'd0 && dut.held == 24'd0, 1'b1, "slots not freed at the limit");
+            data_done(5'd3, 3'd2);
+            steps(20);
+            expect_bit(dut.sector_first[3] == 8'hC0, 1'b1, "data taken for a tag without an open grant");
+        end
+
+        // A write with sector 0 stored, sector 1 queried and sector 2
+        // without data. The completion waits for sector 0's WRITE_ACK.
+        test_name = "write with some data";
+        gq_loaded     = 1'b1;
+        enc_job_ready = 1'b1;
+        wj_ready      = 1'b1;
+        begin : some_data
+            reg     ok;
+            integer slot0;
+            integer slot1;
+            integer slot2;
+            command(1'b1, 8'd4, 8'd2, 32'd16);
+            wait_host(8'h11, 8'd4, 2000, "WRITE_GRANT not sent");
+            slot0 = slot_of(5'd4, 3'd0);
+            slot1 = slot_of(5'd4, 3'd1);
+            slot2 = slot_of(5'd4, 3'd2);
+            data_query(5'd4, 3'd0, ok);
+            expect_bit(ok, 1'b1, "query of a granted sector refused");
+            data_done(5'd4, 3'd0);
+            while (!(enc_job_valid && enc_job_tag == slot0))
+                step;
+            steps(30);
+            frame_outcome(5'd4, 3'd0, slot0[4:0]);
+            data_query(5'd4, 3'd1, ok);
+            expect_bit(ok, 1'b1, "query of a granted sector refused");
+            steps(6 * 90);
+            expect_bit(dut.owned[slot1] || dut.owned[slot2] || dut.held[slot2], 1'b0,
+                       "slots of the sectors without data not freed");
+            expect_bit(dut.held[slot1], 1'b1, "queried slot not held");
+            command(1'b1, 8'd10, 8'd1, 32'd40);
+            wait_host(8'h11, 8'd10, 2000, "WRITE_GRANT not sent");
+            expect_bit(slot_of(5'd10, 3'd0) != slot1 && slot_of(5'd10, 3'd1) != slot1, 1'b1,
+                       "held slot reserved again");
+            expect_bit(host_find(8'h12, 8'd4) < 0, 1'b1, "completion ahead of the WRITE_ACK");
+            data_query(5'd4, 3'd1, ok);
+            expect_bit(ok, 1'b0, "query of a timed-out sector answered");
+            data_done(5'd4, 3'd1);
+            steps(10);
+            expect_bit(dut.held[slot1], 1'b0, "held slot kept after a stored frame");
+            control(1'b1, 5'd4, 3'd0);
+            wait_host(8'h12, 8'd4, 200, "no COMPLETION after the WRITE_ACK");
+            expect_bit(host_log[host_find(8'h12, 8'd4)][79:64] == {8'd1, 8'd8}, 1'b1,
+                       "completion not TIMEOUT at index 1");
+            wait_host(8'h12, 8'd10, 2000, "no COMPLETION of the second write without data");
+        end
+        begin : host_counts
+            reg [31:0] value;
+            bus_read(HOST_COUNTS, value);
+            expect_bit(value == 32'd3, 1'b1, "HOST_TIMEOUTS not three writes");
+        end
+
+        // a read whose credit never comes before its first block
+        test_name = "read credit";
+        read_to_send(5'd6);
+        sent_event(5'd6, 3'd1, 1'b1, 1'b1);
+        wait_host(8'h12, 8'd6, 200, "no COMPLETION after the dropped send");
+        expect_bit(host_log[host_find(8'h12, 8'd6)][79:64] == {8'd0, 8'd8}, 1'b1, "read not TIMEOUT");
+        steps(4);
+        expect_bit(slot_of(5'd6, 3'd0) < 0, 1'b1, "read slot kept");
+
+        // A read past its limit after the first block, then a media link
+        // loss. The session opens again while the read is still sending.
+        test_name = "read credit after a block";
+        read_to_send(5'd7);
+        sent_event(5'd7, 3'd2, 1'b1, 1'b1);
+        steps(10);
+        expect_bit(dut.live[7] && slot_of(5'd7, 3'd0) >= 0, 1'b1, "late read ended at its notice");
+        media_link_lost = 1'b1;
+        step;
+        media_link_lost = 1'b0;
+        steps(10);
+        wait_session(1'b1, 200, "session held closed by a read past its credit limit");
+        expect_bit(dut.live[7], 1'b1, "late read gone before its frames");
+        sent_event(5'd7, 3'd0, 1'b1, 1'b0);
+        wait_host(8'h12, 8'd7, 200, "no COMPLETION after the last frame");
+        begin : read_counts
+            reg [31:0] value;
+            bus_read(HOST_COUNTS, value);
+            expect_bit(value == 32'h0002_0003, 1'b1, "HOST_TIMEOUTS not two reads");
+        end
+
+        // a READ_REQ without READ_READY restarts the session
+        test_name = "media restart";
+        begin : restart
+            integer requested;
+            integer closed;
+            integer opens;
+            reg [31:0] value;
+            opens = 0;
+            command(1'b0, 8'd9, 8'd0, 32'd30);
+            wait_media(8'h32, 8'd9, 2000, "READ_REQ not sent");
+            requested = media_when[media_find(8'h32, 8'd9)];
+            wait_session(1'b0, 2000, "no restart of the session");
+            closed = cycle;
+            $display("  media restart: session closed %0d cycles after READ_REQ", closed - requested);
+            expect_bit(closed - requested >= 3 * 90, 1'b1, "restart before the limit");
+            expect_bit(closed - requested <= 6 * 90, 1'b1, "restart more than 3 us after the limit");
+            wait_host(8'h12, 8'd9, 2000, "no COMPLETION of the restarted read");
+            expect_bit(host_log[host_find(8'h12, 8'd9)][79:64] == {8'd0, 8'd4}, 1'b1, "read not LINK_LOST");
+            wait_session(1'b1, 200, "session not open again after the restart");
+            expect_bit(media_log[media_count - 1][95:88] == 8'h31 &&
+                       media_log[media_count - 1][15:0] == next_epoch - 16'd1, 1'b1, "no SESSION_OPEN of a new epoch");
+            bus_read(MEDIA_COUNTS, value);
+            expect_bit(value == 32'd1, 1'b1, "MEDIA_TIMEOUTS not one READ_REQ");
+        end
 
         $display("command_scheduler: %0d checks", checks);
         $display("PASS command_scheduler");
