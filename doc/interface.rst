@@ -782,7 +782,8 @@ power reset.
      - MEDIA_WRITE_LIMIT
      - RW
      - 10,000
-     - [15:0] end of a host MEDIA_WRITE frame to its WRITE_ACK
+     - [15:0] end of a host write's latest MEDIA_WRITE frame to its last
+       WRITE_ACK
    * - 0x150
      - HOST_TIMEOUTS
      - RO

@@ -2434,7 +2434,7 @@ below.
      - MEDIA_READ_LIMIT, 10,000 us
      - media session restart
    * - Host media write
-     - end of the sector's MEDIA_WRITE frame, to its WRITE_ACK
+     - end of the command's latest MEDIA_WRITE frame, to its last WRITE_ACK
      - MEDIA_WRITE_LIMIT, 10,000 us
      - media session restart
    * - Sweep READ_REQ
@@ -2463,11 +2463,15 @@ A host write that times out completes with status TIMEOUT and, as field a,
 its lowest sector index whose data has not been stored, unless a lower index
 failed for another reason. Sectors whose WRITE_DATA frames had arrived are
 written as usual, and the COMPLETION waits for their WRITE_ACKs. Sectors
-without data are never written to the media. The command's remaining slots,
-its drain-set places and its place in the overlap order are freed at the
-limit. A WRITE_DATA frame that is being received at the limit is discarded.
-Its slot stays reserved until that frame ends or the next WRITE_DATA header
-arrives, because the frame's words still reach the slot. The grant number
+without data are never written to the media. Their slots are freed at the
+limit, and the command leaves the drain sets and the overlap order once the
+sectors that had data have their WRITE_ACKs, at once when none had. A
+WRITE_DATA frame that is being received at the limit is discarded. The
+scheduler does not see which header the host transport has taken, so the
+slot of every sector that a WRITE_DATA header has looked up since the last
+stored frame stays reserved until the next frame is stored or the host link
+drops, because the words of the frame being received still reach the slot.
+The grant number
 in WRITE_GRANT word 2, which every WRITE_DATA header echoes, makes a late
 frame of the timed-out grant harmless after the host has used the tag
 again. A frame whose number is not that of its tag's last WRITE_GRANT is
@@ -2498,9 +2502,12 @@ every earlier write and dropped every earlier read (section 2.7). A late
 store therefore lands before any later host write of its sector is sent, and
 a late READ_READY or frame of the old epoch is dropped. Frames that the
 engine is sending at the restart run to their end with the old epoch, and
-the bridge discards them. Only one restart runs at a time. The media waits
-do not count while the session is closed, so a restart does not time out
-the requests of the restart before it.
+the bridge discards them. Only one restart runs at a time, and it is counted
+once, in the field of the wait that the scheduler found past its limit. The
+next session opens only after the media transport has been idle since the
+restart, because the bridge can still be sending frames of the old session.
+The media waits do not count while the session is closed, so a restart does
+not time out the requests of the restart before it.
 
 A late sweep MEDIA_READ frame is taken only when its header's LBA and volume
 are those of the sector that its id and index name, so it can never fill a
