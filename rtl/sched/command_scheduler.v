@@ -802,7 +802,20 @@ module command_scheduler #(
     wire [31:0] write_open = in_class[CL_ACTIVE] & write_entries & ~abandoned;
     wire [31:0] read_open  = in_class[CL_ACTIVE] & ~write_entries & ~lost;
     wire [7:0]  wd_open    = open_bits[wd_tag_q];
-    wire [5:0]  wd_found   = find_slot(wd_tag_q, wd_index_q);
+
+    // the data query's owner match is kept per slot for the held slots
+    reg  [POOL_SLOTS-1:0] wd_match;
+    reg  [POOL_SLOTS-1:0] wd_matched;
+    reg  [5:0]            wd_found;
+    integer               w;
+
+    always @* begin
+        wd_found = 6'd0;
+        for (w = 0; w < POOL_SLOTS; w = w + 1) begin
+            wd_match[w] = owned[w] && owner_tag[w] == wd_tag_q && owner_index[w] == wd_index_q;
+            wd_found    = wd_found | ({6{wd_match[w]}} & {1'b1, w[4:0]});
+        end
+    end
     wire [4:0]  hq_tag     = rq_id_q[4:0];
     wire [7:0]  hq_open    = open_bits[hq_tag];
     wire [5:0]  hq_found   = find_slot(hq_tag, rq_index_q);
@@ -814,6 +827,7 @@ module command_scheduler #(
         if (!rst_n) begin
             wd_query_ok   <= 1'b0;
             wd_query_slot <= 5'd0;
+            wd_matched    <= {POOL_SLOTS{1'b0}};
             hq_ok         <= 1'b0;
             hq_slot       <= 5'd0;
             hq_lba        <= 32'd0;
@@ -822,6 +836,7 @@ module command_scheduler #(
         end else begin
             wd_query_ok   <= write_open[wd_tag_q] && wd_open[3'd7 - wd_index_q] && wd_found[5];
             wd_query_slot <= wd_found[4:0];
+            wd_matched    <= wd_match;
             hq_ok         <= (rq_id_q[7:5] == 3'd0) && read_open[hq_tag] && hq_open[3'd7 - rq_index_q] && hq_found[5];
             hq_slot       <= hq_found[4:0];
             hq_lba        <= entry_first[hq_tag] + {29'd0, rq_index_q};
@@ -908,8 +923,7 @@ module command_scheduler #(
 
     reg  [16:0] host_stamp  [0:31];
     reg  [16:0] media_stamp [0:31];
-    reg  [31:0] data_wait;
-    reg  [31:0] media_wait;
+    reg  [2:0]  wait_flags  [0:31];
     reg  [31:0] credit_late;
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -932,10 +946,11 @@ module command_scheduler #(
     reg  [4:0]  walk_index;
     reg  [16:0] walk_host_stamp;
     reg  [16:0] walk_media_stamp;
+    reg  [2:0]  walk_flags;
     reg  [4:0]  walk_tag;
-    reg         walk_data;
-    reg         walk_media;
-    reg         walk_write;
+    wire        walk_data  = walk_flags[2];
+    wire        walk_media = walk_flags[1];
+    wire        walk_write = walk_flags[0];
     reg  [16:0] host_elapsed;
     reg  [16:0] media_elapsed;
     reg  [15:0] media_limit;
@@ -953,6 +968,7 @@ module command_scheduler #(
     always @(posedge clk_core) begin
         walk_host_stamp  <= host_stamp[walk_index];
         walk_media_stamp <= media_stamp[walk_index];
+        walk_flags       <= wait_flags[walk_index];
         host_elapsed     <= host_now - walk_host_stamp;
         media_elapsed    <= media_now - walk_media_stamp;
         media_limit      <= walk_write ? media_write_limit : media_read_limit;
@@ -965,9 +981,6 @@ module command_scheduler #(
         if (!rst_n) begin
             walk_index     <= 5'd0;
             walk_tag       <= 5'd0;
-            walk_data      <= 1'b0;
-            walk_media     <= 1'b0;
-            walk_write     <= 1'b0;
             elapsed_tag    <= 5'd0;
             elapsed_data   <= 1'b0;
             elapsed_media  <= 1'b0;
@@ -981,9 +994,6 @@ module command_scheduler #(
         end else begin
             walk_index    <= walk_index + 5'd1;
             walk_tag      <= walk_index;
-            walk_data     <= data_wait[walk_index];
-            walk_media    <= media_wait[walk_index];
-            walk_write    <= write_entries[walk_index];
             elapsed_tag   <= walk_tag;
             elapsed_data  <= walk_data;
             elapsed_media <= walk_media;
@@ -2071,6 +2081,13 @@ module command_scheduler #(
             if (intent_stamp_media)
                 media_stamp[act_tag] <= media_now;
         end
+
+        // The flags are cleared with the volume registers after reset,
+        // because a random flag of a free entry could restart the session.
+        if (volume_clearing)
+            wait_flags[clear_volume[4:0]] <= 3'd0;
+        else if (applying)
+            wait_flags[act_tag] <= {done_data_wait, done_media_wait, act_write};
         if (act_apply_enter) begin
             op_write[act_tag]     <= new_write;
             count_less[act_tag]   <= new_count[2:0];
@@ -2095,8 +2112,6 @@ module command_scheduler #(
             vf_req_slot        <= 5'd0;
             host_writes_stored <= 1'b0;
             media_error        <= 1'b0;
-            data_wait           <= 32'd0;
-            media_wait          <= 32'd0;
             credit_late         <= 32'd0;
             count_write_timeout <= 1'b0;
             count_read_timeout  <= 1'b0;
@@ -2111,8 +2126,6 @@ module command_scheduler #(
                 if (action == ACT_SETTLE)
                     settle_next <= settle_next + 5'd1;
 
-                data_wait   <= (data_wait & ~act_bit) | (done_data_wait ? act_bit : 32'd0);
-                media_wait  <= (media_wait & ~act_bit) | (done_media_wait ? act_bit : 32'd0);
                 if (action == ACT_ENTER)
                     credit_late <= credit_late & ~act_bit;
                 if (intent_credit)
@@ -2495,7 +2508,7 @@ module command_scheduler #(
         end else begin
             expire_recent <= {expire_recent[0], expire_applied};
             for (p = 0; p < POOL_SLOTS; p = p + 1)
-                queried[p] <= (queried[p] && !frame_boundary) || (wd_query_ok && wd_query_slot == p[4:0]);
+                queried[p] <= (queried[p] && !frame_boundary) || (wd_query_ok && wd_matched[p]);
         end
     end
 
