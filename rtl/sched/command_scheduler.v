@@ -281,6 +281,7 @@ module command_scheduler #(
     wire [4:0]  control_head_tag;
     wire [2:0]  control_head_index;
     wire [1:0]  control_head_status;
+    wire        control_head_relay;
     wire        result_head_valid;
     wire [4:0]  result_head_tag;
     wire [2:0]  result_head_index;
@@ -351,16 +352,21 @@ module command_scheduler #(
                      outcome_head_code})
     );
 
-    scheduler_skid #(.WIDTH(11)) u_control_skid (
+    // The media transport passes the sweep's restart request as id 8'h7F,
+    // which no bridge message can carry on this port.
+    scheduler_skid #(.WIDTH(12)) u_control_skid (
         .clk       (clk_core),
         .rst_n     (rst_n),
         .in_valid  (hc_valid),
         .in_ready  (hc_ready),
-        .in_data   ({ctl_write_ack, ctl_id[4:0], ctl_index, ctl_status}),
+        .in_data   ({ctl_id == 8'h7F, ctl_write_ack, ctl_id[4:0], ctl_index, ctl_status}),
         .out_valid (control_head_valid),
         .out_pop   (control_head_pop),
-        .out_data  ({control_head_ack, control_head_tag, control_head_index, control_head_status})
+        .out_data  ({control_head_relay, control_head_ack, control_head_tag, control_head_index,
+                     control_head_status})
     );
+
+    wire sweep_restart = control_head_valid && control_head_relay;
 
     scheduler_skid #(.WIDTH(16)) u_result_skid (
         .clk       (clk_core),
@@ -505,6 +511,7 @@ module command_scheduler #(
     reg         count_read_timeout;
     reg         restart_now;
     reg         restart_write;
+    reg         restart_sweep;
 
     wire ctl_limits         = (ctl_addr[7:5] == 3'd2);
     wire read_limit_written = ctl_valid && ctl_write && ctl_limits && (ctl_addr[4:2] == 3'd1);
@@ -587,9 +594,9 @@ module command_scheduler #(
                 write_timeouts <= write_timeouts + 16'd1;
             if (count_read_timeout)
                 read_timeouts <= read_timeouts + 16'd1;
-            if (restart_now && !restart_write)
+            if (restart_now && !restart_sweep && !restart_write)
                 request_restarts <= request_restarts + 16'd1;
-            if (restart_now && restart_write)
+            if (restart_now && !restart_sweep && restart_write)
                 write_restarts <= write_restarts + 16'd1;
 
             if (ctl_valid) begin
@@ -991,6 +998,7 @@ module command_scheduler #(
             over_write     <= 1'b0;
             restart_now    <= 1'b0;
             restart_write  <= 1'b0;
+            restart_sweep  <= 1'b0;
         end else begin
             walk_index    <= walk_index + 5'd1;
             walk_tag      <= walk_index;
@@ -1004,9 +1012,12 @@ module command_scheduler #(
             over_write    <= elapsed_write;
 
             // one restart at a time, and only of an open session
-            restart_now <= media_over && (session_state == SESSION_OPEN) && !media_link_lost && !restart_now;
-            if (media_over)
+            restart_now <= (media_over || sweep_restart) && (session_state == SESSION_OPEN) && !media_link_lost &&
+                           !restart_now;
+            if (media_over || sweep_restart) begin
                 restart_write <= over_write;
+                restart_sweep <= !media_over;
+            end
         end
     end
 
@@ -1376,7 +1387,7 @@ module command_scheduler #(
         sent_head_valid,
         check_head_valid && check_stable,
         result_head_valid,
-        control_head_valid,
+        control_head_valid && !control_head_relay,
         outcome_head_valid,
         issue_state == ISSUE_DONE,
         decide_ready && !relook_blocked,
@@ -1450,7 +1461,7 @@ module command_scheduler #(
 
     always @* begin
         outcome_head_pop = applying && (action == ACT_OUTCOME);
-        control_head_pop = applying && (action == ACT_CONTROL);
+        control_head_pop = (applying && (action == ACT_CONTROL)) || (control_head_valid && control_head_relay);
         result_head_pop  = applying && (action == ACT_RESULT);
         check_head_pop   = applying && (action == ACT_CHECKED);
         sent_head_pop    = applying && (action == ACT_SENT);
