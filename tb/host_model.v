@@ -164,6 +164,7 @@ module host_model (
     reg  [15:0]     count_of   [0:255];
     reg  [31:0]     seed_of    [0:255];
     reg             granted    [0:255];
+    reg  [15:0]     grant_number_of [0:255];
     reg             completed  [0:255];
     reg             failed_read [0:255];
     reg  [7:0]      cpl_status [0:255];
@@ -291,7 +292,7 @@ module host_model (
                 case (send_index)
                     0: txf_data <= {OP_WRITE_DATA, send_tag, send_sector[7:0], 8'd0};
                     1: txf_data <= lba_of[send_tag] + send_sector;
-                    2: txf_data <= {volume_of[send_tag], 16'd0};
+                    2: txf_data <= {volume_of[send_tag], grant_number_of[send_tag]};
                     3: txf_data <= 32'd0;
                     default: begin
                         pattern_state = xorshift32(pattern_state);
@@ -528,8 +529,11 @@ module host_model (
                         violation($sformatf("control frame of %0d words", control_index));
                     frames_received = frames_received + 1;
                     for (m = 0; m < 7; m = m + 1)
-                        if (control_frame[4 * m][31:24] != 8'd0)
+                        if (control_frame[4 * m][31:24] != 8'd0) begin
+                            if (control_frame[4 * m][31:24] == OP_WRITE_GRANT)
+                                grant_number_of[control_frame[4 * m][23:16]] = control_frame[4 * m + 2][15:0];
                             take_message(control_frame[4 * m]);
+                        end
                     control_index = 0;
                 end else if (control_index == 29) begin
                     violation("control frame longer than one block");

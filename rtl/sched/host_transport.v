@@ -93,10 +93,12 @@ module host_transport (
     output reg          read_frame_sent
 );
 
-    localparam [7:0] OP_CMD_READ   = 8'h01;
-    localparam [7:0] OP_CMD_WRITE  = 8'h02;
-    localparam [7:0] OP_WRITE_DATA = 8'h21;
-    localparam [7:0] OP_READ_DATA  = 8'h22;
+    localparam [7:0] OP_CMD_READ    = 8'h01;
+    localparam [7:0] OP_CMD_WRITE   = 8'h02;
+    localparam [7:0] OP_WRITE_GRANT = 8'h11;
+    localparam [7:0] OP_WRITE_DATA  = 8'h21;
+    localparam [7:0] OP_READ_DATA   = 8'h22;
+    localparam [7:0] OP_READ_LIMIT  = 8'h7E;
 
     localparam [7:0] FLAG_SOF = 8'h01;
     localparam [7:0] FLAG_EOF = 8'h02;
@@ -261,11 +263,16 @@ module host_transport (
 
     reg [1:0] write_state;
     reg [4:0] write_slot;
-    reg [4:0] write_tag;
     reg [2:0] write_sector;
 
+    // grant number check
+    wire        grant_hit;
+    reg  [4:0]  frame_tag;
+    reg  [15:0] frame_number;
+    reg         frame_granted;
+
     wire header_ok = (item_data[127:120] == OP_WRITE_DATA) && (item_data[119:117] == 3'd0) &&
-                     (item_data[111:107] == 5'd0) && wd_query_ok;
+                     (item_data[111:107] == 5'd0) && wd_query_ok && frame_granted && !grant_hit;
 
     // The query is held for three cycles and its answer taken in the third,
     // because the scheduler registers both the request and the answer.
@@ -325,7 +332,6 @@ module host_transport (
         if (!rst_n) begin
             write_state   <= WRITE_IDLE;
             write_slot    <= 5'd0;
-            write_tag     <= 5'd0;
             write_sector  <= 3'd0;
             wd_done_valid <= 1'b0;
             wd_done_tag   <= 5'd0;
@@ -338,20 +344,70 @@ module host_transport (
 
             if (item_take) begin
                 if (item_end_ok || item_end_bad) begin
-                    if (storing && item_end_ok) begin
+                    // A frame whose tag has been granted again since its
+                    // header belongs to a timed-out grant, so it is not reported.
+                    if (storing && item_end_ok && frame_granted && !grant_hit) begin
                         wd_done_valid <= 1'b1;
-                        wd_done_tag   <= write_tag;
+                        wd_done_tag   <= frame_tag;
                         wd_done_index <= write_sector;
                     end
                     write_state <= WRITE_IDLE;
                 end else if (write_state == WRITE_IDLE && item_entry) begin
                     write_slot   <= wd_query_slot;
-                    write_tag    <= wd_query_tag;
                     write_sector <= wd_query_index;
                     write_state  <= header_ok ? WRITE_STORE : WRITE_DISCARD;
                     header_error <= !header_ok;
                 end
             end
+        end
+    end
+
+    // ========================================================================
+    // Grant numbers and the read limit
+    // ========================================================================
+    wire       message_take = msg_valid && msg_ready;
+    wire       is_grant     = (msg_data[95:88] == OP_WRITE_GRANT);
+    wire       is_limit     = (msg_data[95:88] == OP_READ_LIMIT);
+    wire       grant_take   = message_take && is_grant;
+    wire [4:0] grant_tag    = msg_data[84:80];
+
+    reg  [15:0] grant_next;
+    reg  [15:0] grant_number [0:31];
+    reg  [15:0] read_limit;
+
+    assign grant_hit = grant_take && (grant_tag == frame_tag);
+
+    always @(posedge clk_core) begin
+        if (grant_take)
+            grant_number[grant_tag] <= grant_next;
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            grant_next <= 16'd1;
+            read_limit <= 16'd1000;
+        end else begin
+            if (grant_take)
+                grant_next <= grant_next + 16'd1;
+            if (message_take && is_limit)
+                read_limit <= msg_data[47:32];
+        end
+    end
+
+    // The frame's tag and number follow the item while no frame is open and
+    // are held through the frame. A grant of the tag in the same cycle is
+    // not yet in the table, so it clears the match directly.
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_tag     <= 5'd0;
+            frame_number  <= 16'd0;
+            frame_granted <= 1'b0;
+        end else begin
+            if (write_state == WRITE_IDLE) begin
+                frame_tag    <= item_data[116:112];
+                frame_number <= item_data[47:32];
+            end
+            frame_granted <= (grant_number[frame_tag] == frame_number) && !grant_hit;
         end
     end
 
@@ -368,11 +424,12 @@ module host_transport (
     wire [63:0]  data_beat_data;
     wire         data_beat_last;
     wire [5:0]   data_frame_block;
+    wire         read_cut;
 
     frame_packer u_read_packer (
         .clk         (clk_core),
         .rst_n       (rst_n),
-        .flush       (link_lost),
+        .flush       (read_cut),
         .in_valid    (packer_in_valid),
         .in_ready    (packer_in_ready),
         .in_data     (packer_in_data),
@@ -407,6 +464,18 @@ module host_transport (
     reg [2:0]  purpose_check;
     reg        abort_pending;
 
+    // read credit limit
+    reg        wait_armed;
+    reg        wait_first;
+    reg        wait_over;
+    reg        notice_pending;
+    reg        notice_late;
+    wire       send_started = (send_state != SEND_HEADER) || (send_sector != 3'd0);
+    wire       send_drop    = wait_over && wait_first && !link_lost;
+    wire       send_late    = wait_over && !wait_first && !link_lost;
+
+    assign read_cut = link_lost || (send_drop && send_started);
+
     assign rs_query_tag   = send_tag;
     assign rs_query_index = send_sector;
 
@@ -421,7 +490,10 @@ module host_transport (
     wire        record_full;
     wire        record_empty;
     wire [8:0]  record_head;
-    wire        header_push = (send_state == SEND_HEADER) && send_answered && !record_full;
+    // The first frame of a send enters the packer only once the last send has
+    // left it, so a send dropped at its limit can be flushed alone.
+    wire        header_push = (send_state == SEND_HEADER) && send_answered && !record_full && !wait_over &&
+                              (send_sector != 3'd0 || record_empty);
     wire        pad_push    = (send_state == SEND_PAD) && (tx_in_flight == 3'd0) && !purpose_tx[2];
     wire        record_push = header_push && !tx_response && packer_in_ready;
     wire        pad_take    = pad_push && packer_in_ready;
@@ -430,7 +502,7 @@ module host_transport (
     sched_fifo #(.WIDTH(9), .ADDR_BITS(1)) u_records (
         .clk       (clk_core),
         .rst_n     (rst_n),
-        .flush     (link_lost),
+        .flush     (read_cut),
         .push      (record_push),
         .push_data ({send_tag, send_sector, send_sector == send_count}),
         .full      (record_full),
@@ -456,16 +528,23 @@ module host_transport (
         end
     end
 
-    // sent events, one per frame and one for a job cut by a link loss
+    // sent events, one per frame, one for a job cut by a link loss and one for
+    // a send past its limit
     wire       event_full;
     wire       event_empty;
     wire [9:0] event_head;
     wire       event_free;
+    wire [2:0] event_count;
     wire       frame_finished = data_beat_valid && data_beat_ready && data_beat_last &&
                                 (data_frame_block == 6'd35) && !record_empty;
     reg        frame_event;
     reg  [8:0] frame_record;
-    wire       abort_event    = abort_pending && !frame_event && !event_full;
+    wire       abort_event    = abort_pending && !frame_event && !event_full && !notice_pending;
+
+    // A notice leaves room for the frame event of a block still being sent.
+    wire       event_room     = !event_count[2] && (event_count[1:0] != 2'd3);
+    wire       notice_event   = notice_pending && !frame_event && event_room;
+    wire       notice_next    = send_drop || send_late || (notice_pending && !notice_event);
 
     // the frame event waits a cycle, so the beat path stops at a flop
     always @(posedge clk_core or negedge rst_n) begin
@@ -483,13 +562,14 @@ module host_transport (
         .clk       (clk_core),
         .rst_n     (rst_n),
         .flush     (1'b0),
-        .push      (frame_event || abort_event),
-        .push_data (abort_event ? {send_tag, 3'd0, 2'b11} : {frame_record, 1'b0}),
+        .push      (frame_event || abort_event || notice_event),
+        .push_data (frame_event ? {frame_record, 1'b0} :
+                                  {send_tag, 1'b0, notice_event && notice_late, notice_event && !notice_late, 2'b11}),
         .full      (event_full),
         .pop       (event_free),
         .head      (event_head),
         .empty     (event_empty),
-        .count     ()
+        .count     (event_count)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -516,6 +596,8 @@ module host_transport (
         if (link_lost && (send_state != SEND_IDLE || rs_take)) begin
             send_state_next = SEND_IDLE;
             abort_next      = 1'b1;
+        end else if (send_drop) begin
+            send_state_next = SEND_IDLE;
         end else begin
             case (send_state)
                 SEND_IDLE:   if (rs_take)         send_state_next = SEND_HEADER;
@@ -547,7 +629,7 @@ module host_transport (
         end else begin
             send_state    <= send_state_next;
             abort_pending <= abort_next;
-            rs_ready      <= (send_state_next == SEND_IDLE) && !abort_next;
+            rs_ready      <= (send_state_next == SEND_IDLE) && !abort_next && !notice_next && !wait_armed;
 
             if (rs_take) begin
                 send_tag      <= rs_tag;
@@ -693,18 +775,18 @@ module host_transport (
                 rb_req_valid  <= tx_read_load || check_load;
                 rb_req_slot   <= want_tx_read ? send_slot : check_slot;
                 rb_req_index  <= want_tx_read ? send_issued[7:0] : check_issued[7:0];
-                request_tx    <= tx_read_load && !link_lost;
+                request_tx    <= tx_read_load && !read_cut;
                 request_check <= check_load;
-            end else if (link_lost) begin
+            end else if (read_cut) begin
                 request_tx <= 1'b0;
             end
 
-            if (link_lost)
+            if (read_cut)
                 tx_in_flight <= 3'd0;
             else
                 tx_in_flight <= tx_in_flight + {2'd0, tx_read_load} - {2'd0, tx_response};
 
-            purpose_tx    <= {purpose_tx[1:0], request_take && request_tx} & (link_lost ? 3'd0 : 3'b111);
+            purpose_tx    <= {purpose_tx[1:0], request_take && request_tx} & (read_cut ? 3'd0 : 3'b111);
             purpose_check <= {purpose_check[1:0], request_take && request_check};
         end
     end
@@ -720,9 +802,9 @@ module host_transport (
         .clk         (clk_core),
         .rst_n       (rst_n),
         .flush       (link_lost),
-        .msg_valid   (msg_valid),
+        .msg_valid   (msg_valid && !is_limit),
         .msg_ready   (msg_ready),
-        .msg_data    (msg_data),
+        .msg_data    ({msg_data[95:16], is_grant ? grant_next : msg_data[15:0]}),
         .block_ready (control_block_ready),
         .beat_ready  (control_beat_ready),
         .beat_data   (control_beat_data)
@@ -743,7 +825,7 @@ module host_transport (
     wire        beat_ready;
 
     wire start_control = control_block_ready && tx_credit_ok[0];
-    wire start_data    = data_block_ready && tx_credit_ok[1] && !event_full;
+    wire start_data    = data_block_ready && tx_credit_ok[1] && !event_full && !wait_over && !notice_pending;
 
     always @* begin
         beat_valid = 1'b0;
@@ -806,6 +888,59 @@ module host_transport (
 
             if (link_lost && owner != OWNER_NONE && !(beat_take && beat_last))
                 owner <= (tx_beat == 4'd0 && !beat_take) ? OWNER_NONE : OWNER_PAD;
+        end
+    end
+
+    // ========================================================================
+    // Read credit limit
+    // ========================================================================
+    // A send is timed from its take to its first block and then from block
+    // to block, in whole microseconds, and is timed out between the limit
+    // and one microsecond after it. Before its first block the send is
+    // dropped, afterwards it is only reported late and goes on.
+    reg  [6:0]  tick_count;
+    reg  [15:0] wait_left;
+
+    wire microsecond = (tick_count == 7'd89);
+    wire block_start = (owner == OWNER_NONE) && !link_lost && !start_control && start_data && send_started;
+    wire last_block  = (data_frame_block == 6'd35) && record_head[0];
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            tick_count     <= 7'd0;
+            wait_left      <= 16'd0;
+            wait_armed     <= 1'b0;
+            wait_first     <= 1'b0;
+            wait_over      <= 1'b0;
+            notice_pending <= 1'b0;
+            notice_late    <= 1'b0;
+        end else begin
+            tick_count <= microsecond ? 7'd0 : tick_count + 7'd1;
+
+            if (link_lost || wait_over) begin
+                wait_armed <= 1'b0;
+                wait_over  <= 1'b0;
+            end else if (rs_take) begin
+                wait_armed <= (read_limit != 16'd0);
+                wait_first <= 1'b1;
+                wait_left  <= read_limit;
+            end else if (block_start) begin
+                wait_armed <= wait_armed && !last_block && (read_limit != 16'd0);
+                wait_first <= 1'b0;
+                wait_left  <= read_limit;
+            end else if (wait_armed && microsecond) begin
+                if (wait_left == 16'd0)
+                    wait_over <= 1'b1;
+                else
+                    wait_left <= wait_left - 16'd1;
+            end
+
+            if (notice_event)
+                notice_pending <= 1'b0;
+            if (send_drop || send_late) begin
+                notice_pending <= 1'b1;
+                notice_late    <= send_late;
+            end
         end
     end
 

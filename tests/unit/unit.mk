@@ -15,7 +15,7 @@ UNIT_VERILATOR := verilator --binary --timing -O3 -j $(UNIT_JOBS) -Wno-fatal -Wn
 UNIT_XRANDOM   := +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED)
 UNIT_ICARUS    := iverilog -g2012
 UNIT_TARGETS   := unit-cipher_xts unit-cipher_gcm unit-key_store unit-management_port unit-sector_staging unit-common \
-                  unit-frame_unpacker unit-command_scheduler
+                  unit-frame_unpacker unit-host_transport unit-command_scheduler
 
 .PHONY: unit $(UNIT_TARGETS) unit-cipher_gcm unit-cipher_gcm-four-state unit-cipher_xts-four-state unit-management_port-saturation
 
@@ -151,6 +151,27 @@ unit-frame_unpacker:
 	    tests/unit/frame_unpacker/frame_unpacker_tb.v $(UNIT_UNPACKER_RTL) > $(UNIT_UNPACKER)/build.log 2>&1 \
 	    || { cat $(UNIT_UNPACKER)/build.log; echo "unit-frame_unpacker: FAIL: build"; exit 1; }
 	$(UNIT_RUN) unit-frame_unpacker $(UNIT_UNPACKER)/run.log $(UNIT_TIMEOUT) vvp -n $(UNIT_UNPACKER)/frame_unpacker_tb.vvp
+
+# ----------------------------------------------------------------------------
+# host_transport
+# ----------------------------------------------------------------------------
+# The read limits are set to 4 us by message, except the first case, which
+# waits out the reset default of 1 ms.
+UNIT_HOST     := $(UNIT_BUILD)/host_transport
+UNIT_HOST_RTL := rtl/sched/host_transport.v rtl/sched/frame_unpacker.v rtl/sched/frame_packer.v \
+                 rtl/sched/control_packer.v rtl/sched/sched_fifo.v
+
+unit-host_transport:
+	@for file in $(UNIT_HOST_RTL); do \
+	    test -f $$file || { echo "unit-host_transport: FAIL: $$file missing"; exit 1; }; \
+	done
+	@mkdir -p $(UNIT_HOST)
+	$(UNIT_ICARUS) -o $(UNIT_HOST)/host_transport_tb.vvp -s host_transport_tb \
+	    tests/unit/host_transport/host_transport_tb.v $(UNIT_HOST_RTL) $(UNIT_COMMON) > $(UNIT_HOST)/build.log 2>&1 \
+	    || { cat $(UNIT_HOST)/build.log; echo "unit-host_transport: FAIL: build"; exit 1; }
+	$(UNIT_RUN) unit-host_transport $(UNIT_HOST)/run.log $(UNIT_TIMEOUT) vvp -n $(UNIT_HOST)/host_transport_tb.vvp
+
+# ----------------------------------------------------------------------------
 # command_scheduler
 # ----------------------------------------------------------------------------
 UNIT_SCHED     := $(UNIT_BUILD)/command_scheduler
