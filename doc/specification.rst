@@ -2472,6 +2472,9 @@ in WRITE_GRANT word 2, which every WRITE_DATA header echoes, makes a late
 frame of the timed-out grant harmless after the host has used the tag
 again. A frame whose number is not that of its tag's last WRITE_GRANT is
 dropped at its header and counted as a host protocol error (counter 10).
+A frame whose tag gets a new WRITE_GRANT while the frame arrives still
+reaches its slot, but its end is not reported to the scheduler and it is not
+counted.
 The number increments by one, modulo 65,536, with each WRITE_GRANT sent, and
 is 1 for the first grant after a core reset.
 
@@ -2486,6 +2489,14 @@ leaves the sweep's drain sets and no longer holds the media session closed,
 because all its media accesses have ended. Its frames and then its
 COMPLETION go out when the host gives credit again, or the host link loss
 rules end it. A completion is never sent ahead of its read's data.
+
+The host transport sends one read at a time and times it with one timer. It
+takes the next send only when the send before has passed its last block to
+the link or has passed its limit, and the first frame of a send enters the
+transmit queue only after the last block of the send before has gone, so a
+dropped send leaves nothing in the queue. A read that waits to be taken is
+not timed. The limit is loaded at the take and at each block, and a send
+taken while the limit is zero is not timed at all.
 
 A media session restart closes the session as a media link loss does while
 the link stays up. Every host command in the in-flight table completes
@@ -2521,8 +2532,10 @@ transport the read limit with a host message of opcode 8'h7E, w1 holding the
 limit, after every core reset and every write of HOST_READ_LIMIT. The host
 transport reports a send dropped at its limit as a sent event with index 1,
 and a read that passed its limit after its first block with index 2, each
-with both the last and dropped flags set. A send cut by a host link loss is
-reported with index 0, as before.
+with both the last and dropped flags set. The index 2 event comes before the
+sent event of the read's last frame, and the frames that end later have their
+sent events as usual. A send cut by a host link loss is reported with index
+0, as before.
 
 The counts of the waits are 16-bit fields of registers in the same windows,
 cleared by a core reset and wrapping modulo 65,536 (interface, section 6.5).
