@@ -39,7 +39,7 @@ redone when the content of its inputs changes.
 | `make test-flow` | implementation flow self-test, with the hold reading, the committed placement and its mismatch check, a unit placed again inside its region, regions, the boundary check's facing cases and the budget script |
 | `make gcm-maps` | the G cipher's generated round maps checked against their generator |
 | `make lint` | Verilator lint of the whole design in both variants |
-| `make unit` | unit testbenches, the scheduler, unpacker and cipher_gcm included |
+| `make unit` | unit testbenches, the scheduler, unpacker, host transport and cipher_gcm included |
 | `make link-unit` | link endpoint against the independent partner model |
 | `make tb-ci` | variant X top-level cases, each checked by the reference model, with the slot-ownership and progress checks |
 | `make tb-ci-g` | the variant G set (`tests/ci_cases_g.txt`) |
