@@ -68,4 +68,14 @@ so it has a 3 ms limit of its own that fails the run.
 
 The host model echoes the grant number in word 2 of every WRITE_DATA header.
 No top-level case reaches the default limits, and the cases that time out
-waits on peers are not part of this change.
+waits on peers are not part of this change. The variant X list ran on two
+cores.
+
+    make -j2 TB_JOBS=2 TB_BUILD_JOBS=2 tb-ci
+
+All 59 cases passed, with no listed miss, in 8,905 s of simulation CPU.
+`make tb-ctx2`, `make tb-ci-g` and the release rate cases were not run. The
+first frame of a send now waits for the last block of the send before, which
+leaves the host link's data class idle for about 20 core cycles between
+sends, and only the rate cases can show whether the link's transmit buffer
+covers that.
