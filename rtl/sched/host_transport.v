@@ -798,7 +798,6 @@ module host_transport (
     wire        control_beat_ready;
     wire [63:0] control_beat_data;
 
-
     control_packer u_control_packer (
         .clk         (clk_core),
         .rst_n       (rst_n),
