@@ -172,9 +172,13 @@ module sweep_engine #(
 
     localparam [4:0] FIRST_SWEEP_SLOT = 5'd18;
 
-    // read time limit, counted in microseconds of the 90 MHz core clock
-    localparam [6:0] TICK_LAST = 7'd89;
-    localparam [8:0] READ_WAIT = 9'd501;
+    // time limits, counted in microseconds of the 90 MHz core clock
+    localparam [6:0]  TICK_LAST         = 7'd89;
+    localparam [15:0] READ_LIMIT_RESET  = 16'd500;
+    localparam [15:0] MEDIA_LIMIT_RESET = 16'd10000;
+
+    // session restart, an internal message that never reaches the link
+    localparam [7:0]  OP_RESTART        = 8'h7F;
 
     wire rst_n;
 
@@ -189,6 +193,7 @@ module sweep_engine #(
     integer u;
     integer v;
     integer c;
+    integer m;
 
     // ========================================================================
     // Sweep contexts
@@ -295,7 +300,7 @@ module sweep_engine #(
     // has ended or the transport has been idle since the time-out, because
     // a frame whose header was taken just before still writes into it.
     reg  [5:0] slot_stale;
-    reg  [8:0] slot_wait   [0:5];
+    reg  [15:0] slot_wait  [0:5];
     reg  [2:0] stale_hold;
     reg  [6:0] tick_count;
     reg        tick;
@@ -335,6 +340,54 @@ module sweep_engine #(
     wire [1:0] reads_busy  = {|(is_req[15:8] | is_grant[15:8]), |(is_req[7:0] | is_grant[7:0])};
     wire [1:0] writes_busy = {|(is_write[15:8] | is_ack[15:8]), |(is_write[7:0] | is_ack[7:0])};
     wire [1:0] any_want    = {|is_want[15:8], |is_want[7:0]};
+
+    // ========================================================================
+    // Wait limits
+    // ========================================================================
+    // Registers 0x40 to 0x48 of the window are shared by both contexts. Each
+    // limit keeps the value written and its bound, the count at which a wait
+    // is past it: the limit and one more microsecond, because the first tick
+    // of a wait comes within a microsecond of its start.
+    wire limit_window = (ctl_addr[7:4] == 4'b0100);
+    wire limit_write  = ctl_valid && ctl_write && limit_window;
+
+    reg  [15:0] read_limit;
+    reg  [15:0] read_bound;
+    reg         read_limit_on;
+    reg  [15:0] media_limit;
+    reg  [15:0] media_bound;
+    reg         media_limit_on;
+    reg  [15:0] read_timeouts;
+    reg  [15:0] media_timeouts;
+    reg         restart_wanted;
+    reg         restart_sent;
+
+    wire [15:0] limit_value = ctl_wdata[15:0];
+    wire [15:0] bound_value = (&limit_value) ? limit_value : limit_value + 16'd1;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            read_limit     <= READ_LIMIT_RESET;
+            read_bound     <= READ_LIMIT_RESET + 16'd1;
+            read_limit_on  <= 1'b1;
+            media_limit    <= MEDIA_LIMIT_RESET;
+            media_bound    <= MEDIA_LIMIT_RESET + 16'd1;
+            media_limit_on <= 1'b1;
+        end else if (limit_write && ctl_addr[3:0] == 4'h0) begin
+            read_limit     <= limit_value;
+            read_bound     <= bound_value;
+            read_limit_on  <= (limit_value != 16'd0);
+        end else if (limit_write && ctl_addr[3:0] == 4'h4) begin
+            media_limit    <= limit_value;
+            media_bound    <= bound_value;
+            media_limit_on <= (limit_value != 16'd0);
+        end
+    end
+
+    // A session restart closes the session while the link stays up, and the
+    // engine takes it as a media link loss.
+    reg  session_was_open;
+    wire session_lost = media_link_lost || (session_was_open && !session_open);
 
     // ========================================================================
     // Queries of the media transport
@@ -697,7 +750,7 @@ module sweep_engine #(
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n)
             rx_drained <= 1'b1;
-        else if (media_link_lost)
+        else if (session_lost)
             rx_drained <= 1'b0;
         else if (rx_idle)
             rx_drained <= 1'b1;
@@ -808,7 +861,7 @@ module sweep_engine #(
         end else begin
             plain_plan       <= plain_found;
             plain_plan_entry <= plain_entry;
-            grant_plan       <= grant_found && !media_link_lost;
+            grant_plan       <= grant_found && !session_lost;
             grant_plan_entry <= grant_entry;
             run_plan         <= |run_ready;
             run_plan_stripe  <= !run_ready[0];
@@ -943,10 +996,10 @@ module sweep_engine #(
     // ------------------------------------------------------------------------
     // Read time limit
     // ------------------------------------------------------------------------
-    // A granted read whose result has not come 500 us after its grant is
-    // timed out. The count runs in whole microseconds while the session is
-    // open. The decision is registered, and in the next cycle it is dropped
-    // if the slot's result has just come.
+    // A granted read whose result has not come within SWEEP_READ_LIMIT of
+    // its grant is timed out. The count runs in whole microseconds while the
+    // session is open. The decision is registered, and in the next cycle it
+    // is dropped if the slot's result has just come.
     reg  [5:0]  slot_due;
     reg  [5:0]  slot_again;
     reg  [5:0]  slot_timeout;
@@ -961,7 +1014,7 @@ module sweep_engine #(
         sector_timeout = 16'd0;
         for (q = 5; q >= 0; q = q - 1) begin
             timeout_entry   = {slot_stripe[q], slot_index[q]};
-            slot_timeout[q] = slot_due[q] && slot_owned[q] && !slot_stale[q] && session_open && !media_link_lost &&
+            slot_timeout[q] = slot_due[q] && slot_owned[q] && !slot_stale[q] && session_open && !session_lost &&
                               !(event_read && rr_slot_at == q[2:0]);
             slot_context[q] = stripe_context[slot_stripe[q]];
             if (slot_timeout[q])
@@ -986,7 +1039,7 @@ module sweep_engine #(
             for (u = 0; u < 6; u = u + 1) begin
                 slot_due[u]   <= slot_owned[u] && !slot_stale[u] && !slot_timeout[u] &&
                                  is_grant[{slot_stripe[u], slot_index[u]}] && !recovering[slot_stripe[u]] &&
-                                 (slot_wait[u] == READ_WAIT) && !(event_read && rr_slot_at == u[2:0]);
+                                 read_limit_on && (slot_wait[u] >= read_bound) && !(event_read && rr_slot_at == u[2:0]);
                 slot_again[u] <= timed_out[slot_stripe[u]][slot_index[u]];
             end
         end
@@ -998,7 +1051,7 @@ module sweep_engine #(
             tick       <= 1'b0;
             stale_hold <= 3'd0;
             for (u = 0; u < 6; u = u + 1)
-                slot_wait[u] <= 9'd0;
+                slot_wait[u] <= 16'd0;
         end else begin
             tick       <= (tick_count == TICK_LAST);
             tick_count <= (tick_count == TICK_LAST) ? 7'd0 : tick_count + 7'd1;
@@ -1008,9 +1061,124 @@ module sweep_engine #(
                 stale_hold <= stale_hold - 3'd1;
             for (u = 0; u < 6; u = u + 1) begin
                 if (grant_go && free_slot == u[2:0])
-                    slot_wait[u] <= 9'd0;
-                else if (tick && session_open && slot_wait[u] != READ_WAIT)
-                    slot_wait[u] <= slot_wait[u] + 9'd1;
+                    slot_wait[u] <= 16'd0;
+                else if (tick && session_open && !(&slot_wait[u]))
+                    slot_wait[u] <= slot_wait[u] + 16'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Media waits
+    // ------------------------------------------------------------------------
+    // A READ_REQ waits for its READ_READY, timed per stripe, and a written
+    // sector for its WRITE_ACK, timed by a stamp of the session time taken
+    // at the end of its frame. The stamps sit in LUT RAM and one sector is
+    // checked each cycle. A wait past SWEEP_MEDIA_LIMIT is counted once and
+    // asks the scheduler for one session restart.
+    reg  [15:0] session_time;
+    reg  [15:0] request_wait [0:1];
+    reg  [1:0]  request_expired;
+    reg  [1:0]  request_past;
+    reg  [1:0]  request_timeout;
+
+    reg  [15:0] ack_stamp [0:15];
+    reg  [15:0] ack_expired;
+    reg  [3:0]  scan_entry;
+    reg  [3:0]  scan_at;
+    reg  [15:0] scan_elapsed;
+    reg         scan_fresh;
+    reg         scan_timeout;
+    reg  [3:0]  scan_timeout_at;
+    reg  [5:0]  slot_timed_out;
+
+    wire [3:0]  ack_written = {sf_stripe, sf_sector};
+    wire [15:0] ack_waiting = is_ack & ~ack_expired & {{8{!recovering[1]}}, {8{!recovering[0]}}};
+    wire        waits_live  = session_open && !session_lost;
+
+    always @* begin
+        for (m = 0; m < 2; m = m + 1)
+            request_past[m] = (request[m] == REQ_SENT) && !recovering[m] && !request_expired[m] &&
+                              media_limit_on && (request_wait[m] >= media_bound);
+    end
+
+    always @(posedge clk_core) begin
+        if (event_write)
+            ack_stamp[ack_written] <= session_time;
+    end
+
+    wire [2:0] read_timeout_step  = {2'd0, slot_timed_out[0]} + {2'd0, slot_timed_out[1]} +
+                                    {2'd0, slot_timed_out[2]} + {2'd0, slot_timed_out[3]} +
+                                    {2'd0, slot_timed_out[4]} + {2'd0, slot_timed_out[5]};
+    wire [1:0] media_timeout_step = {1'b0, request_timeout[0]} + {1'b0, request_timeout[1]} + {1'b0, scan_timeout};
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            session_was_open <= 1'b0;
+            session_time     <= 16'd0;
+            request_wait[0]  <= 16'd0;
+            request_wait[1]  <= 16'd0;
+            request_expired  <= 2'b00;
+            request_timeout  <= 2'b00;
+            ack_expired      <= 16'd0;
+            scan_entry       <= 4'd0;
+            scan_at          <= 4'd0;
+            scan_elapsed     <= 16'd0;
+            scan_fresh       <= 1'b0;
+            scan_timeout     <= 1'b0;
+            scan_timeout_at  <= 4'd0;
+            slot_timed_out   <= 6'd0;
+            read_timeouts    <= 16'd0;
+            media_timeouts   <= 16'd0;
+            restart_wanted   <= 1'b0;
+            restart_sent     <= 1'b0;
+        end else begin
+            session_was_open <= session_open;
+            if (tick && session_open)
+                session_time <= session_time + 16'd1;
+
+            // READ_REQ to READ_READY
+            request_timeout <= request_past & ~request_timeout & {2{waits_live}};
+            for (m = 0; m < 2; m = m + 1) begin
+                if (request_timeout[m])
+                    request_expired[m] <= 1'b1;
+                if (run_go && run_plan_stripe == m[0]) begin
+                    request_wait[m]    <= 16'd0;
+                    request_expired[m] <= 1'b0;
+                end else if (tick && session_open && !(&request_wait[m])) begin
+                    request_wait[m] <= request_wait[m] + 16'd1;
+                end
+            end
+
+            // End of a write frame to its WRITE_ACK. An entry stamped in the
+            // cycle of its read is skipped, because the read gave the old
+            // stamp.
+            scan_entry      <= scan_entry + 4'd1;
+            scan_at         <= scan_entry;
+            scan_elapsed    <= session_time - ack_stamp[scan_entry];
+            scan_fresh      <= !(event_write && ack_written == scan_entry);
+            scan_timeout    <= scan_fresh && ack_waiting[scan_at] && media_limit_on &&
+                               (scan_elapsed >= media_bound) && waits_live;
+            scan_timeout_at <= scan_at;
+            if (event_write)
+                ack_expired[ack_written] <= 1'b0;
+            if (scan_timeout)
+                ack_expired[scan_timeout_at] <= 1'b1;
+
+            // counts
+            slot_timed_out <= slot_timeout;
+            read_timeouts  <= read_timeouts + {13'd0, read_timeout_step};
+            media_timeouts <= media_timeouts + {14'd0, media_timeout_step};
+
+            // one restart message a session
+            if (session_lost) begin
+                restart_wanted <= 1'b0;
+                restart_sent   <= 1'b0;
+            end else if (restart_wanted && !grant_go && !run_go) begin
+                restart_wanted <= 1'b0;
+                restart_sent   <= 1'b1;
+            end else if (!restart_sent && media_timeout_step != 2'd0) begin
+                restart_wanted <= 1'b1;
             end
         end
     end
@@ -1192,6 +1360,7 @@ module sweep_engine #(
     reg        read_wait;
     reg  [4:0] read_addr;
     reg        read_window;
+    reg        read_limits;
 
     assign focus = focus_next_cycle;
 
@@ -1202,6 +1371,7 @@ module sweep_engine #(
             read_wait        <= 1'b0;
             read_addr        <= 5'd0;
             read_window      <= 1'b0;
+            read_limits      <= 1'b0;
         end else begin
             focus_turn       <= !focus_turn;
             focus_next_cycle <= LIVE[1] && ((ctl_valid && !ctl_write) ? ctl_context :
@@ -1209,6 +1379,7 @@ module sweep_engine #(
             read_wait        <= ctl_valid && !ctl_write;
             read_addr        <= ctl_addr[4:0];
             read_window      <= ctl_window;
+            read_limits      <= limit_window;
         end
     end
 
@@ -1252,8 +1423,8 @@ module sweep_engine #(
     // The testbench's slot owner check fails a stripe in drain or work
     // while its sector states are still to be set.
 
-    assign recover[0] = recovering[0] && rx_drained && !(|is_write[7:0]) && !media_link_lost;
-    assign recover[1] = recovering[1] && rx_drained && !(|is_write[15:8]) && !media_link_lost;
+    assign recover[0] = recovering[0] && rx_drained && !(|is_write[7:0]) && !session_lost;
+    assign recover[1] = recovering[1] && rx_drained && !(|is_write[15:8]) && !session_lost;
 
     reg [47:0] sector_next;
     reg        hit_own;
@@ -1646,6 +1817,14 @@ module sweep_engine #(
                     default: ctl_rdata <= 32'd0;
                 endcase
             end
+            if (read_wait && read_limits) begin
+                case (read_addr[3:0])
+                    4'h0:    ctl_rdata <= {16'd0, read_limit};
+                    4'h4:    ctl_rdata <= {16'd0, media_limit};
+                    4'h8:    ctl_rdata <= {media_timeouts, read_timeouts};
+                    default: ctl_rdata <= 32'd0;
+                endcase
+            end
 
             // A restored end and volume reach SWEEP_END and SWEEP_VOLUME
             // through the focus, unless the host writes them first.
@@ -1778,6 +1957,12 @@ module sweep_engine #(
                 epoch_flip[run_plan_stripe]  <= 1'b0;
                 request[run_plan_stripe]     <= REQ_SENT;
                 request_lba[run_plan_stripe] <= {stripe_number[run_plan_stripe], run_plan_first};
+            end else if (restart_wanted) begin
+                // A restart request takes the place of a message that the
+                // transport has not taken, because the restart makes that
+                // message stale.
+                smsg_valid <= 1'b1;
+                smsg_data  <= {OP_RESTART, 72'd0, session_epoch};
             end
             for (v = 0; v < 2; v = v + 1)
                 if (request[v] == REQ_OPEN && !reads_busy[v])
@@ -1848,7 +2033,7 @@ module sweep_engine #(
             // left the transport, every sector not yet acknowledged is read
             // again, and one already rewritten is then seen under the new key.
             for (v = 0; v < 2; v = v + 1) begin
-                if (media_link_lost && stripe_phase[v] == STRIPE_WORK) begin
+                if (session_lost && stripe_phase[v] == STRIPE_WORK) begin
                     recovering[v] <= 1'b1;
                     request[v]    <= REQ_NONE;
                 end

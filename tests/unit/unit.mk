@@ -15,7 +15,7 @@ UNIT_VERILATOR := verilator --binary --timing -O3 -j $(UNIT_JOBS) -Wno-fatal -Wn
 UNIT_XRANDOM   := +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED)
 UNIT_ICARUS    := iverilog -g2012
 UNIT_TARGETS   := unit-cipher_xts unit-cipher_gcm unit-key_store unit-management_port unit-sector_staging unit-common \
-                  unit-frame_unpacker unit-command_scheduler
+                  unit-frame_unpacker unit-command_scheduler unit-sweep_engine
 
 .PHONY: unit $(UNIT_TARGETS) unit-cipher_gcm unit-cipher_gcm-four-state unit-cipher_xts-four-state unit-management_port-saturation
 
@@ -168,6 +168,25 @@ unit-command_scheduler:
 	    tests/unit/command_scheduler/command_scheduler_tb.v $(UNIT_SCHED_RTL) $(UNIT_COMMON)
 	$(UNIT_RUN) unit-command_scheduler-four-state $(UNIT_SCHED)/four_state.log $(UNIT_TIMEOUT) \
 	    vvp -n $(UNIT_SCHED)/command_scheduler_tb.vvp
+
+# ----------------------------------------------------------------------------
+# sweep_engine
+# ----------------------------------------------------------------------------
+UNIT_SWEEP     := $(UNIT_BUILD)/sweep_engine
+UNIT_SWEEP_RTL := rtl/sweep/sweep_engine.v rtl/sched/sched_fifo.v
+
+unit-sweep_engine:
+	@test -f rtl/sweep/sweep_engine.v || { echo "unit-sweep_engine: FAIL: rtl/sweep/sweep_engine.v missing"; exit 1; }
+	@mkdir -p $(UNIT_SWEEP)
+	$(UNIT_VERILATOR) --top-module sweep_engine_tb -Mdir $(UNIT_SWEEP)/obj -o sweep_engine_tb \
+	    tests/unit/sweep_engine/sweep_engine_tb.v $(UNIT_SWEEP_RTL) $(UNIT_COMMON) > $(UNIT_SWEEP)/build.log 2>&1 \
+	    || { tail -n 30 $(UNIT_SWEEP)/build.log; echo "unit-sweep_engine: FAIL: build"; exit 1; }
+	$(UNIT_RUN) unit-sweep_engine $(UNIT_SWEEP)/run.log $(UNIT_TIMEOUT) $(UNIT_SWEEP)/obj/sweep_engine_tb $(UNIT_XRANDOM)
+	$(UNIT_ICARUS) -o $(UNIT_SWEEP)/sweep_engine_tb.vvp -s sweep_engine_tb \
+	    tests/unit/sweep_engine/sweep_engine_tb.v $(UNIT_SWEEP_RTL) $(UNIT_COMMON) > $(UNIT_SWEEP)/icarus.log 2>&1 \
+	    || { cat $(UNIT_SWEEP)/icarus.log; echo "unit-sweep_engine-four-state: FAIL: build"; exit 1; }
+	$(UNIT_RUN) unit-sweep_engine-four-state $(UNIT_SWEEP)/four_state.log $(UNIT_TIMEOUT) \
+	    vvp -n $(UNIT_SWEEP)/sweep_engine_tb.vvp
 
 # ----------------------------------------------------------------------------
 # common
