@@ -174,9 +174,24 @@ module media_transport #(
     localparam [1:0] KIND_NEW_KEY   = 2'd2;
     localparam [1:0] KIND_FAILED    = 2'd3;
 
+    localparam [7:0] OP_RESTART       = 8'h7F;
+
     wire rst_n;
 
     reset_sync u_reset (.clk(clk_core), .arst_n(arst_core_n), .rst_n(rst_n));
+
+    // A session restart closes the session while the link stays up. It
+    // drops what a link loss drops in this unit, but the link endpoint keeps
+    // its FIFOs, so frames that have begun on the link run to their end.
+    reg  session_was_open;
+    wire session_closed = session_was_open && !session_open;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            session_was_open <= 1'b0;
+        else
+            session_was_open <= session_open;
+    end
 
     // ========================================================================
     // Class 0 receive: control messages
@@ -228,14 +243,20 @@ module media_transport #(
 
     wire deliver_ready;
 
+    // The sweep engine's restart request reaches the scheduler on the host
+    // way as id 8'h7F, which no bridge message can carry there.
+    reg  relay_pending;
+    wire relay_valid = relay_pending && !deliver;
+
     skid_buffer #(.WIDTH(14), .WAYS(2)) u_control_output (
         .clk       (clk_core),
         .rst_n     (rst_n),
-        .flush     (link_lost),
-        .in_valid  (deliver),
+        .flush     (link_lost || session_closed),
+        .in_valid  (deliver || relay_valid),
         .in_ready  (deliver_ready),
-        .in_way    ({sweep_id, !sweep_id}),
-        .in_data   ({opcode == OP_WRITE_ACK, msg_id, msg_a[2:0], control_words[1:0]}),
+        .in_way    (deliver ? {sweep_id, !sweep_id} : 2'b01),
+        .in_data   (deliver ? {opcode == OP_WRITE_ACK, msg_id, msg_a[2:0], control_words[1:0]} :
+                              {1'b0, OP_RESTART, 3'd0, 2'd0}),
         .out_valid ({sc_valid, hc_valid}),
         .out_ready ({sc_ready, hc_ready}),
         .out_data  ({ctl_write_ack, ctl_id, ctl_index, ctl_status})
@@ -448,11 +469,26 @@ module media_transport #(
         end
     end
 
+    // A sweep frame must carry the LBA and volume of the sector that its id
+    // and index name, so a late frame never fills a slot of another stripe.
+    // The sweep answer stands from the second cycle of the query, and the
+    // compare is registered ahead of the third.
+    wire [31:0] header_lba    = item_data[95:64];
+    wire [15:0] header_volume = item_data[63:48];
+    reg         header_place;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            header_place <= 1'b0;
+        else
+            header_place <= (header_lba == sq_lba) && (header_volume == {10'd0, sq_volume});
+    end
+
     wire header_host  = (header_id[7:5] == 3'b000) && !read_class;
     wire header_sweep = (header_id[7:2] == 6'b010000) && read_class;
     wire header_known = session_open && (header_epoch == session_epoch);
     wire header_ok    = (header_op == OP_MEDIA_READ) && (header_index[7:3] == 5'd0) &&
-                        ((header_host && hq_ok) || (header_sweep && sq_ok));
+                        ((header_host && hq_ok) || (header_sweep && sq_ok && header_place));
 
     // metadata words, one per cycle
     wire [31:0] meta_input = item_data[127 - 32*meta_word -: 32];
@@ -657,7 +693,7 @@ module media_transport #(
                         check_waiting <= 1'b0;
                         read_status   <= checked_status;
                         read_kind     <= checked_kind;
-                        if (checked_kind == KIND_DECRYPTED)
+                        if (checked_kind == KIND_DECRYPTED && !frame_bad)
                             read_state <= READ_JOB;
                         else
                             read_state <= READ_DRAIN;
@@ -705,6 +741,11 @@ module media_transport #(
                         read_state <= READ_IDLE;
                 end
             endcase
+
+            // A frame of the closed session that has not ended is reported
+            // failed, as a frame cut by a link loss is.
+            if (session_closed && read_state != READ_IDLE && read_state != READ_REPORT)
+                frame_bad <= 1'b1;
         end
     end
 
@@ -1263,11 +1304,17 @@ module media_transport #(
     wire message_out   = message_valid && (queue_ready || !message_live);
     wire host_take     = hm_valid && hm_ready;
     wire sweep_take    = sm_valid && sm_ready;
-    wire message_next  = (message_valid && !message_out) || host_take || sweep_take;
+    wire sweep_restart = (sm_data[95:88] == OP_RESTART);
+    wire restart_take  = sweep_take && sweep_restart;
+    wire sweep_message = sweep_take && !sweep_restart;
+    wire message_next  = (message_valid && !message_out) || host_take || sweep_message;
     wire host_waiting  = hm_valid && !host_take;
     wire sweep_waiting = sm_valid && !sweep_take;
     wire give_sweep    = sweep_waiting && (!host_waiting || prefer_sweep);
 
+    // A restart request never waits behind a held message, which can stand
+    // for as long as the bridge holds back its credit. The sweep engine
+    // never replaces a restart request that it has offered.
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             message_valid <= 1'b0;
@@ -1276,16 +1323,28 @@ module media_transport #(
             hm_ready      <= 1'b0;
             sm_ready      <= 1'b0;
         end else begin
-            if (host_take || sweep_take) begin
+            if (host_take || sweep_message) begin
                 message_valid <= 1'b1;
-                message_data  <= sweep_take ? sm_data : hm_data;
+                message_data  <= sweep_message ? sm_data : hm_data;
                 prefer_sweep  <= host_take;
             end else if (message_out) begin
                 message_valid <= 1'b0;
             end
             hm_ready <= !message_next && !give_sweep;
-            sm_ready <= !message_next &&  give_sweep;
+            sm_ready <= (!message_next && give_sweep) || (sweep_waiting && sweep_restart);
         end
+    end
+
+    // a restart request of the open session only
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            relay_pending <= 1'b0;
+        else if (link_lost || session_closed)
+            relay_pending <= 1'b0;
+        else if (restart_take && session_open && sm_data[15:0] == session_epoch)
+            relay_pending <= 1'b1;
+        else if (relay_valid && deliver_ready)
+            relay_pending <= 1'b0;
     end
 
     wire        control_block_ready;

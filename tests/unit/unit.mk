@@ -15,7 +15,7 @@ UNIT_VERILATOR := verilator --binary --timing -O3 -j $(UNIT_JOBS) -Wno-fatal -Wn
 UNIT_XRANDOM   := +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED)
 UNIT_ICARUS    := iverilog -g2012
 UNIT_TARGETS   := unit-cipher_xts unit-cipher_gcm unit-key_store unit-management_port unit-sector_staging unit-common \
-                  unit-frame_unpacker unit-command_scheduler unit-sweep_engine
+                  unit-frame_unpacker unit-command_scheduler unit-sweep_engine unit-media_transport
 
 .PHONY: unit $(UNIT_TARGETS) unit-cipher_gcm unit-cipher_gcm-four-state unit-cipher_xts-four-state unit-management_port-saturation
 
@@ -187,6 +187,21 @@ unit-sweep_engine:
 	    || { cat $(UNIT_SWEEP)/icarus.log; echo "unit-sweep_engine-four-state: FAIL: build"; exit 1; }
 	$(UNIT_RUN) unit-sweep_engine-four-state $(UNIT_SWEEP)/four_state.log $(UNIT_TIMEOUT) \
 	    vvp -n $(UNIT_SWEEP)/sweep_engine_tb.vvp
+
+# ----------------------------------------------------------------------------
+# media_transport
+# ----------------------------------------------------------------------------
+UNIT_MEDIA     := $(UNIT_BUILD)/media_transport
+UNIT_MEDIA_RTL := rtl/sched/media_transport.v rtl/sched/frame_packer.v rtl/sched/frame_unpacker.v \
+                  rtl/sched/control_packer.v rtl/sched/sched_fifo.v
+
+unit-media_transport:
+	@test -f rtl/sched/media_transport.v || { echo "unit-media_transport: FAIL: rtl/sched/media_transport.v missing"; exit 1; }
+	@mkdir -p $(UNIT_MEDIA)
+	$(UNIT_VERILATOR) --top-module media_transport_tb -Mdir $(UNIT_MEDIA)/obj -o media_transport_tb \
+	    tests/unit/media_transport/media_transport_tb.v $(UNIT_MEDIA_RTL) $(UNIT_COMMON) > $(UNIT_MEDIA)/build.log 2>&1 \
+	    || { tail -n 30 $(UNIT_MEDIA)/build.log; echo "unit-media_transport: FAIL: build"; exit 1; }
+	$(UNIT_RUN) unit-media_transport $(UNIT_MEDIA)/run.log $(UNIT_TIMEOUT) $(UNIT_MEDIA)/obj/media_transport_tb $(UNIT_XRANDOM)
 
 # ----------------------------------------------------------------------------
 # common
