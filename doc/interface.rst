@@ -424,7 +424,9 @@ the end of that sector's media access.
 A message or frame of the current epoch that the engine does not expect is
 discarded and counted in counter 11. This covers a READ_READY or WRITE_ACK for
 an id with nothing outstanding, a MEDIA_READ without a grant, on the wrong
-class or for an index outside the grant, a frame not 36 blocks long or whose
+class or for an index outside the grant, a sweep MEDIA_READ whose LBA or
+volume is not that of the sector its id and index name, a frame not 36
+blocks long or whose
 words do not fill a whole number of 4-word entries, and an unknown opcode. A MEDIA_READ whose metadata fails its checks is not a protocol
 error. It fails the sector with the status of the Specification, section 3.2.
 
@@ -750,9 +752,10 @@ reset loads a value below 2^32.
 Each wait of the engine on a peer has a limit register and a count
 (Specification, section 5.10). The scheduler holds those of host commands
 and the sweep engine those of sweep requests, in the registers below. A
-limit is in microseconds, and zero turns its wait's limit off. Each count
-field holds 16 bits, wraps modulo 65,536 and is cleared by a core, board or
-power reset.
+limit is in microseconds, and zero turns its wait's limit off. A write of
+SWEEP_READ_LIMIT or SWEEP_MEDIA_LIMIT applies at once to the sweep waits in
+progress. Each count field holds 16 bits, wraps modulo 65,536 and is
+cleared by a core, board or power reset.
 
 .. list-table::
    :header-rows: 1

@@ -2498,7 +2498,13 @@ every earlier write and dropped every earlier read (section 2.7). A late
 store therefore lands before any later host write of its sector is sent, and
 a late READ_READY or frame of the old epoch is dropped. Frames that the
 engine is sending at the restart run to their end with the old epoch, and
-the bridge discards them. Only one restart runs at a time. The media waits
+the bridge discards them. Their ends are reported to the scheduler and the
+sweep as those of sent frames, and a write whose frame has not begun is
+reported discarded. A MEDIA_READ frame whose header was taken before the
+restart is received to its end, because the link keeps its blocks, and its
+sector is reported failed with MEDIA_ERROR, as for a frame cut by a link
+loss. The media transport reports itself idle only once every such frame
+has ended. Only one restart runs at a time. The media waits
 do not count while the session is closed, so a restart does not time out
 the requests of the restart before it.
 
@@ -2515,8 +2521,13 @@ its value, and the next write of the slot takes the next one.
 
 The units exchange two internal messages on their existing ports, which
 never reach a link. The sweep engine asks for a session restart with a
-message of opcode 8'h7F on its message port, which the scheduler takes and
-acts on only while the session is open. The scheduler gives the host
+message of opcode 8'h7F on its message port, w2[15:0] holding the epoch,
+and sends at most one such message in a session. That port ends in the media
+transport, which passes a request of the open session to the scheduler as a
+control event with id 8'h7F on the port that carries the scheduler's
+READ_READY and WRITE_ACK messages (``hc_valid``). No bridge message can
+carry that id there. The scheduler acts on it only while the session is
+open. The scheduler gives the host
 transport the read limit with a host message of opcode 8'h7E, w1 holding the
 limit, after every core reset and every write of HOST_READ_LIMIT. The host
 transport reports a send dropped at its limit as a sent event with index 1,
