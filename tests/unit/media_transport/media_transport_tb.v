@@ -245,7 +245,13 @@ module media_transport_tb;
     reg [1:0] last_kind;
     reg [2:0] last_status;
 
-    always @(posedge clk) begin
+    // outputs are watched from a few cycles after the reset
+    reg [3:0] settled = 0;
+
+    always @(posedge clk)
+        settled <= {settled[2:0], arst_core_n};
+
+    always @(posedge clk) if (settled[3]) begin
         if (tx_valid && tx_class == 2'd0 && tx_flags[0])
             control_blocks = control_blocks + 1;
         if (tx_valid && tx_class == 2'd0 && (tx_data[63:56] == OP_RESTART || tx_data[31:24] == OP_RESTART))
@@ -354,7 +360,7 @@ module media_transport_tb;
         repeat (10) @(posedge clk);
         arst_core_n  = 1'b1;
         repeat (10) @(posedge clk);
-        session_open = 1'b1;
+        session_open <= 1'b1;
         repeat (10) @(posedge clk);
 
         // Nine READ_REQs fill the queue of the control packer and the held

@@ -336,8 +336,14 @@ module sweep_engine_tb;
     reg [7:0] message_id;
     reg [2:0] message_a;
 
+    // outputs are watched from a few cycles after the reset
+    reg [3:0] settled = 0;
+
+    always @(posedge clk)
+        settled <= {settled[2:0], arst_core_n};
+
     always @(posedge clk) begin
-        if (smsg_valid) begin
+        if (smsg_valid && settled[3]) begin
             message_op = smsg_data[95:88];
             message_id = smsg_data[87:80];
             message_a  = smsg_data[74:72];
@@ -418,7 +424,7 @@ module sweep_engine_tb;
     // encrypted sectors end their frames 100 cycles after the request
     always @(posedge clk) begin
         sf_valid <= 1'b0;
-        if (se_valid) begin
+        if (se_valid && settled[3]) begin
             frame_due   = cycle + 100;
             frame_id    = {6'b010000, 1'b0, se_stripe[0]};
             frame_index = se_index;
@@ -466,8 +472,9 @@ module sweep_engine_tb;
             ctl_addr  <= address;
             @(posedge clk);
             ctl_valid <= 1'b0;
+            @(negedge clk);
             while (!ctl_ack)
-                @(posedge clk);
+                @(negedge clk);
             read_value = ctl_rdata;
         end
     endtask
@@ -500,7 +507,7 @@ module sweep_engine_tb;
     initial begin
         repeat (10) @(posedge clk);
         arst_core_n  = 1'b1;
-        session_open = 1'b1;
+        session_open  <= 1'b1;
         repeat (200) @(posedge clk);
 
         // registers and their reset values
@@ -532,11 +539,11 @@ module sweep_engine_tb;
 
         // The session restarts. Nothing is sent while it is closed, and the
         // stripe asks again in the next session.
-        session_open = 1'b0;
+        session_open  <= 1'b0;
         wait_us(5);
         answer_requests = 1;
-        session_epoch   = 16'h0006;
-        session_open    = 1'b1;
+        session_epoch <= 16'h0006;
+        session_open  <= 1'b1;
         wait (requests == 2);
 
         // sector 0 loses its first frame and times out, sector 1 is written
@@ -557,12 +564,12 @@ module sweep_engine_tb;
 
         // next session: the written sector is read again and found under
         // the new key, and the sweep ends
-        session_open = 1'b0;
+        session_open  <= 1'b0;
         wait_us(5);
         answer_writes  = 1;
         result_kind[1] = 8'd2;
-        session_epoch  = 16'h0007;
-        session_open   = 1'b1;
+        session_epoch <= 16'h0007;
+        session_open  <= 1'b1;
         mark_cycle = cycle;
         while (read_value[2:0] != 3'b100 && cycle < mark_cycle + 90 * 200) begin
             wait_us(5);
