@@ -143,3 +143,70 @@ reference model with the slot-ownership and progress checks.
 All 62 X cases passed in 82 min and all 9 G cases in 25 min, on a loaded
 machine with two cases at a time for X and one for G. No two-context case
 is in these lists, so the second context is not checked by them.
+
+## Size and timing with the wait limits
+
+The wait limits of the sweep (Specification, section 5.10) add to the
+engine the shared registers SWEEP_READ_LIMIT, SWEEP_MEDIA_LIMIT and
+SWEEP_TIMEOUTS, a microsecond clock of open-session time, 16-bit granted
+read timers in place of the 9-bit ones, a READ_REQ timer per stripe and a
+LUT-RAM stamp per sector for the WRITE_ACK wait, checked one sector a
+cycle (commit 0ce8fbe). The two commands of the method give the figures
+below, beside those of commit 242a629 before the change, built the same way.
+
+| Netlist                      | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD |
+|------------------------------|-------|-------|---------|-------|--------|
+| sweep, CONTEXTS = 1, 242a629 | 3,258 | 161   | 22      | 1,353 | 0      |
+| sweep, CONTEXTS = 2, 242a629 | 3,644 | 161   | 22      | 1,553 | 0      |
+| sweep, CONTEXTS = 1, 0ce8fbe | 3,565 | 310   | 26      | 1,603 | 0      |
+| sweep, CONTEXTS = 2, 0ce8fbe | 3,935 | 312   | 26      | 1,803 | 0      |
+
+With the lock client at 661 LUT4 (its source is that of commit 9bc2048),
+the unit takes 4,226 LUT4 with one context and 4,596 with two, 1.0876
+times, against the bound of 4,648. The new logic is shared by the
+contexts, so the ratio fell from 1.0985. No block RAM is used.
+
+Two earlier forms of the same logic were built and dropped. The first
+gave 3,943 and 3,525 LUT4 (1.0999, 0.6 LUT4 inside the bound). In the
+second the read data of the limit registers was registered a cycle ahead,
+which gave 3,981 and 3,545 LUT4 (1.1037) and missed the bound. The form
+kept loads the restart message only in a cycle without a grant or
+READ_REQ, and the failed-read check keeps its link-loss term, which leaves
+370 LUT4 between the two builds against 386 before. The margin of 52 LUT4
+is above the scatter of 33 LUT4 seen from edits that leave the logic alone.
+
+The two-context netlist of commit 0ce8fbe was placed and routed in its
+harness at 120 MHz on seeds 1 to 3, and the media transport of commit
+488b59a on seeds 1 and 2, each seed in its own flow folder.
+
+    make FLOW_DIR=build/flow-s<N>/x SEED=<N> build/flow-s<N>/x/ooc/sweep.routed.json
+    make FLOW_DIR=build/flow-s<N>/x SEED=<N> build/flow-s<N>/x/ooc/media_transport.routed.json
+
+| Netlist                  | Seed | MHz    | Setup slack, ns |
+|--------------------------|------|--------|-----------------|
+| sweep, 0ce8fbe           | 1    | 126.86 | 0.451           |
+| sweep, 0ce8fbe           | 2    | 125.74 | 0.380           |
+| sweep, 0ce8fbe           | 3    | 128.40 | 0.545           |
+| media_transport, 488b59a | 1    | 124.08 | 0.274           |
+| media_transport, 488b59a | 2    | 125.58 | 0.370           |
+
+Every run meets its harness clock. The worst paths of the sweep run
+through the insert decision and the focus on every seed, and those of the
+media transport through the write packer, logic that the change did not
+touch. The media transport grew from 3,723 to 3,771 LUT4, for the compare
+of the sweep header's LBA and volume, which is registered ahead of the
+header's take, the restart relay and the close of a session.
+
+The top-level cases were run on the RTL of commit ae20c74, where no case
+reaches a limit at the reset values, so they check that the change keeps
+every earlier outcome. The restart paths themselves are checked by the unit
+benches `unit-sweep_engine` and `unit-media_transport`.
+
+    make -j3 TB_JOBS=3 tb-ci
+    make TB_JOBS=2 tb-ctx2
+
+All 59 X cases and all 10 two-context cases passed (9,055 s and 2,393 s of
+simulation CPU). Of the G list only g_host_rw_sizes, g_tag_fail,
+g_sweep_read_timeout and g_media_loss_held_write_data were run, and they
+passed. A restart of the session at the top level was not run, because the
+scheduler's side of the restart is not in this commit.
