@@ -409,8 +409,6 @@ module command_scheduler #(
     // register reads, write issue, command checks and the sweep. Read data
     // comes two cycles after the grant. The second register keeps the slow
     // block RAM output off the paths that use the data.
-    reg [7:0]  volume_old  [0:63];
-    reg [7:0]  volume_new  [0:63];
     reg [31:0] volume_size [0:63];
     reg [31:0] volume_mark [0:63];
 
@@ -421,8 +419,8 @@ module command_scheduler #(
     reg  [4:0]  read_flight;
     reg  [4:0]  read_done;
     reg  [5:0]  read_address;
-    reg  [7:0]  raw_old;
-    reg  [7:0]  raw_new;
+    reg  [1:0]  raw_bank;
+    reg  [5:0]  volume_select;
     reg  [31:0] raw_size;
     reg  [31:0] raw_mark;
     reg  [7:0]  read_old;
@@ -456,19 +454,48 @@ module command_scheduler #(
     reg  [5:0]  write_volume;
     reg  [31:0] write_value;
 
+    // The key fields are kept in four banks of 16 volumes, each read into
+    // its own register, and the bank is chosen after that register. This
+    // keeps the bank select off the read address path, which is the
+    // slowest path of the unit.
+    wire [31:0] raw_old;
+    wire [31:0] raw_new;
+    wire [31:0] named_old;
+    wire [31:0] named_new;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_key_bank
+            reg  [7:0] old_store [0:15];
+            reg  [7:0] new_store [0:15];
+            reg  [7:0] old_word;
+            reg  [7:0] new_word;
+            wire       here = (write_volume[5:4] == b);
+
+            always @(posedge clk_core) begin
+                old_word <= old_store[read_address[3:0]];
+                new_word <= new_store[read_address[3:0]];
+                if (write_old && here)
+                    old_store[write_volume[3:0]] <= {write_value[31], write_value[6:0]};
+                if (write_new && here)
+                    new_store[write_volume[3:0]] <= {write_value[31], write_value[6:0]};
+            end
+
+            assign raw_old[8*b +: 8]   = old_word;
+            assign raw_new[8*b +: 8]   = new_word;
+            assign named_old[8*b +: 8] = old_store[volume_select[3:0]];
+            assign named_new[8*b +: 8] = new_store[volume_select[3:0]];
+        end
+    endgenerate
+
     always @(posedge clk_core) begin
-        raw_old   <= volume_old[read_address];
-        raw_new   <= volume_new[read_address];
+        raw_bank  <= read_address[5:4];
         raw_size  <= volume_size[read_address];
         raw_mark  <= volume_mark[read_address];
-        read_old  <= raw_old;
-        read_new  <= raw_new;
+        read_old  <= raw_old[8*raw_bank +: 8];
+        read_new  <= raw_new[8*raw_bank +: 8];
         read_size <= raw_size;
         read_mark <= raw_mark;
-        if (write_old)
-            volume_old[write_volume] <= {write_value[31], write_value[6:0]};
-        if (write_new)
-            volume_new[write_volume] <= {write_value[31], write_value[6:0]};
         if (write_size)
             volume_size[write_volume] <= write_value;
         if (write_mark)
@@ -493,7 +520,6 @@ module command_scheduler #(
     // ------------------------------------------------------------------------
     // Register bus
     // ------------------------------------------------------------------------
-    reg  [5:0] volume_select;
     reg        ctl_read_pending;
     reg  [2:0] ctl_read_field;
 
@@ -508,7 +534,7 @@ module command_scheduler #(
     reg  [15:0] write_restarts;
     reg         limit_notice;
     reg         count_write_timeout;
-    reg         count_read_timeout;
+    reg  [1:0]  count_read_timeout;
     reg         restart_now;
     reg         restart_write;
     reg         restart_sweep;
@@ -592,8 +618,7 @@ module command_scheduler #(
             ctl_rdata <= 32'd0;
             if (count_write_timeout)
                 write_timeouts <= write_timeouts + 16'd1;
-            if (count_read_timeout)
-                read_timeouts <= read_timeouts + 16'd1;
+            read_timeouts <= read_timeouts + {14'd0, count_read_timeout};
             if (restart_now && !restart_sweep && !restart_write)
                 request_restarts <= request_restarts + 16'd1;
             if (restart_now && !restart_sweep && restart_write)
@@ -919,10 +944,10 @@ module command_scheduler #(
     // ========================================================================
     // Wait timers
     // ========================================================================
-    // Each entry keeps two start stamps in LUT RAM, one for the host's write
-    // data and one for the bridge. A walk reads one entry a cycle, so every
-    // wait is tested once in 32 cycles. The bridge clock runs only while the
-    // session is open.
+    // Each entry keeps two start stamps in LUT RAM, one for a wait on the
+    // host (a write's data, or a read's send being taken) and one for the
+    // bridge. A walk reads one entry a cycle, so every wait is tested once
+    // in 32 cycles. The bridge clock runs only while the session is open.
     reg  [6:0]  tick_count;
     reg         tick;
     reg  [16:0] host_now;
@@ -961,6 +986,7 @@ module command_scheduler #(
     reg  [16:0] host_elapsed;
     reg  [16:0] media_elapsed;
     reg  [15:0] media_limit;
+    reg  [15:0] host_limit;
     reg  [4:0]  elapsed_tag;
     reg         elapsed_data;
     reg         elapsed_media;
@@ -979,6 +1005,7 @@ module command_scheduler #(
         host_elapsed     <= host_now - walk_host_stamp;
         media_elapsed    <= media_now - walk_media_stamp;
         media_limit      <= walk_write ? media_write_limit : media_read_limit;
+        host_limit       <= walk_write ? host_write_limit : host_read_limit;
     end
 
     // A wait is past its limit once more whole microseconds than the limit
@@ -1006,7 +1033,8 @@ module command_scheduler #(
             elapsed_data  <= walk_data;
             elapsed_media <= walk_media;
             elapsed_write <= walk_write;
-            host_over     <= elapsed_data && (host_write_limit != 16'd0) && (host_elapsed > {1'b0, host_write_limit});
+            host_over     <= elapsed_data && !volume_clearing && (host_limit != 16'd0) &&
+                             (host_elapsed > {1'b0, host_limit});
             media_over    <= elapsed_media && (media_limit != 16'd0) && (media_elapsed > {1'b0, media_limit});
             over_tag      <= elapsed_tag;
             over_write    <= elapsed_write;
@@ -1273,6 +1301,7 @@ module command_scheduler #(
     reg  [3:0]  issue_fail;
     reg  [1:0]  host_run;
     reg  [4:0]  issue_next;
+    reg  [31:0] issue_point;
     reg  [1:0]  issue_gq;
     reg         issue_below;
     reg  [7:0]  issue_old;
@@ -1452,7 +1481,7 @@ module command_scheduler #(
         end else begin
             if (expire_applied)
                 expire_pending <= 1'b0;
-            if (host_over && !expire_pending) begin
+            if (host_over && over_write && !expire_pending) begin
                 expire_pending <= 1'b1;
                 expire_tag     <= over_tag;
             end
@@ -1481,6 +1510,7 @@ module command_scheduler #(
     reg         act_gone;
     reg         act_lost;
     reg         act_ended;
+    reg         act_late;
     reg  [31:0] act_bit;
     reg         check_owned;
     reg  [2:0]  act_index;
@@ -1499,6 +1529,7 @@ module command_scheduler #(
             act_gone    <= abandoned[act_tag];
             act_lost    <= lost[act_tag];
             act_ended   <= media_ended[act_tag];
+            act_late    <= credit_late[act_tag];
             act_bit     <= 32'd1 << act_tag;
             check_owned <= owned[check_head_slot];
 
@@ -1674,7 +1705,7 @@ module command_scheduler #(
         unexpected    = 1'b0;
         link_status   = ST_LINK_LOST;
         expire_bits   = 8'd0;
-        stamp_host    = 1'b0;
+        stamp_host    = !act_write && old_phase != PH_SEND;
         stamp_media   = 1'b0;
         credit_now    = 1'b0;
         count_read    = 1'b0;
@@ -1789,7 +1820,7 @@ module command_scheduler #(
             // before its first block, and index 2 one whose credit stopped
             // after it. The second keeps its slots and goes on sending.
             ACT_SENT: begin
-                count_read = sent_head_dropped && sent_head_last &&
+                count_read = sent_head_dropped && sent_head_last && !act_late &&
                              (sent_head_index == 3'd1 || sent_head_index == 3'd2);
                 if (sent_head_dropped && sent_head_last && sent_head_index == 3'd2) begin
                     credit_now = 1'b1;
@@ -1815,7 +1846,8 @@ module command_scheduler #(
             end
 
             ACT_MESSAGE: begin
-                stamp_host  = act_write && old_phase == build_phase && old_phase == PH_GRANT;
+                if (act_write)
+                    stamp_host = old_phase == build_phase && old_phase == PH_GRANT;
                 stamp_media = old_phase == build_phase && old_phase == PH_REQUEST;
                 if (old_phase == build_phase)
                 case (old_phase)
@@ -2070,7 +2102,8 @@ module command_scheduler #(
 
             // A lost command no longer times out at the bridge, because its
             // session has closed.
-            done_data_wait  <= act_write && settle_phase == PH_ACTIVE && !act_gone && !event_all_a;
+            done_data_wait  <= act_write ? settle_phase == PH_ACTIVE && !act_gone && !event_all_a :
+                                           settle_phase == PH_SEND;
             done_media_wait <= !act_lost && (act_write ? settle_phase == PH_ACTIVE && event_c_unacked :
                                                          settle_phase == PH_READY);
         end
@@ -2123,24 +2156,16 @@ module command_scheduler #(
             vf_req_slot        <= 5'd0;
             host_writes_stored <= 1'b0;
             media_error        <= 1'b0;
-            credit_late         <= 32'd0;
             count_write_timeout <= 1'b0;
-            count_read_timeout  <= 1'b0;
         end else begin
             vf_req_valid       <= 1'b0;
             host_writes_stored <= 1'b0;
             media_error        <= 1'b0;
             count_write_timeout <= expire_applied && (intent_expire != 8'd0);
-            count_read_timeout  <= applying && action == ACT_SENT && intent_count_read;
 
             if (applying) begin
                 if (action == ACT_SETTLE)
                     settle_next <= settle_next + 5'd1;
-
-                if (action == ACT_ENTER)
-                    credit_late <= credit_late & ~act_bit;
-                if (intent_credit)
-                    credit_late <= credit_late | act_bit;
 
                 for (m = 0; m < CLASSES; m = m + 1)
                     in_class[m] <= (in_class[m] & ~act_bit) | (new_classes[m] ? act_bit : 32'd0);
@@ -2167,6 +2192,30 @@ module command_scheduler #(
                 abandoned <= abandoned | live | (act_apply_enter ? act_bit : 32'd0);
             if (media_loss)
                 lost <= lost | live | (act_apply_enter ? act_bit : 32'd0);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reads past the host read limit
+    // ------------------------------------------------------------------------
+    // A read whose credit stopped after its first block, or whose send has
+    // not been taken within the limit, no longer holds the session closed.
+    // The second case covers reads queued behind a stalled send, which the
+    // host transport does not time. Each read is counted once.
+    wire        send_over   = host_over && !over_write;
+    wire [31:0] late_clear  = act_apply_enter ? act_bit : 32'd0;
+    wire [31:0] late_set    = (applying && intent_credit ? act_bit : 32'd0) |
+                              (send_over ? 32'd1 << over_tag : 32'd0);
+    wire        sent_count  = applying && action == ACT_SENT && intent_count_read;
+    wire        walk_count  = send_over && !credit_late[over_tag];
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            credit_late        <= 32'd0;
+            count_read_timeout <= 2'd0;
+        end else begin
+            credit_late        <= (credit_late & ~late_clear) | late_set;
+            count_read_timeout <= {1'b0, sent_count} + {1'b0, walk_count};
         end
     end
 
@@ -2563,7 +2612,12 @@ module command_scheduler #(
     wire       issue_ready_now = session_open && !feed_full && wj_ready;
     wire [5:0] issue_found     = find_slot(issue_tag, issue_index);
     wire       job_taken       = enc_job_valid && enc_job_ready;
-    wire       sweep_choice    = se_valid && (!issue_pending[issue_next] || host_run >= HOST_ISSUES);
+    // The entry at the issue pointer is tested through a one-hot copy of
+    // the pointer, an AND-OR three levels deep where a mux of 32 would take
+    // five.
+    wire       next_pending    = |(issue_pending & issue_point);
+    wire       next_abandoned  = |(abandoned & issue_point);
+    wire       sweep_choice    = se_valid && (!next_pending || host_run >= HOST_ISSUES);
     wire [7:0] chosen_key      = issue_below ? issue_new : issue_old;
     wire       issue_ask       = (issue_state == ISSUE_KEY) && (issue_gq == 2'd0) && !kc_take;
 
@@ -2588,6 +2642,7 @@ module command_scheduler #(
             issue_fail         <= ST_OK;
             host_run           <= 2'd0;
             issue_next         <= 5'd0;
+            issue_point        <= 32'd1;
             issue_gq           <= 2'd0;
             issue_below        <= 1'b0;
             issue_old          <= 8'd0;
@@ -2618,14 +2673,15 @@ module command_scheduler #(
                             issue_key    <= se_key_slot;
                             host_run     <= 2'd0;
                             issue_state  <= ISSUE_KEY;
-                        end else if (issue_pending[issue_next] && !abandoned[issue_next]) begin
+                        end else if (next_pending && !next_abandoned) begin
                             issue_sweep <= 1'b0;
                             issue_tag   <= issue_next;
                             issue_state <= ISSUE_FIRST;
                             if (se_valid && host_run != 2'd3)
                                 host_run <= host_run + 2'd1;
                         end else begin
-                            issue_next <= issue_next + 5'd1;
+                            issue_next  <= issue_next + 5'd1;
+                            issue_point <= {issue_point[30:0], issue_point[31]};
                         end
                     end
                 end
@@ -2697,6 +2753,7 @@ module command_scheduler #(
                         issue_state <= ISSUE_IDLE;
                         issue_fail  <= ST_OK;
                         issue_next  <= issue_next + 5'd1;
+                        issue_point <= {issue_point[30:0], issue_point[31]};
                     end
                 end
             endcase
@@ -3046,7 +3103,7 @@ module command_scheduler #(
     // Renames, one count update a cycle. A write of the name a field
     // already holds adds it and drops it again, and the slot stays named.
     wire       renaming    = !volume_clearing && (write_old || write_new);
-    wire [7:0] name_before = write_old ? volume_old[volume_select] : volume_new[volume_select];
+    wire [7:0] name_before = write_old ? named_old[8*volume_select[5:4] +: 8] : named_new[8*volume_select[5:4] +: 8];
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin

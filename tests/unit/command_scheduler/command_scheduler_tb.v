@@ -864,8 +864,9 @@ module command_scheduler_tb;
         end
     endtask
 
-    // a one-sector read brought to its READ_DATA send
-    task read_to_send;
+    // a one-sector read brought to its READ_DATA send, which is offered
+    // to the host transport and not yet taken
+    task read_to_ready;
         input [4:0] tag;
         integer slot;
         begin
@@ -896,6 +897,13 @@ module command_scheduler_tb;
             vf_rsp_valid = 1'b0;
             while (!(rs_valid && rs_tag == tag))
                 step;
+        end
+    endtask
+
+    task read_to_send;
+        input [4:0] tag;
+        begin
+            read_to_ready(tag);
             rs_ready = 1'b1;
             step;
             rs_ready = 1'b0;
@@ -1235,6 +1243,39 @@ module command_scheduler_tb;
             reg [31:0] value;
             bus_read(HOST_COUNTS, value);
             expect_bit(value == 32'h0002_0003, 1'b1, "HOST_TIMEOUTS not two reads");
+        end
+
+        // A read whose send is not taken, because the host transport is
+        // busy with another one, then a media link loss. The read holds the
+        // session closed until it has waited HOST_READ_LIMIT (7 us here),
+        // and is sent and completed afterwards.
+        test_name = "read send not taken";
+        begin : send_wait
+            integer    offered;
+            integer    opened;
+            reg [31:0] value;
+            read_to_ready(5'd8);
+            offered = cycle;
+            media_link_lost = 1'b1;
+            step;
+            media_link_lost = 1'b0;
+            steps(5 * 90);
+            expect_bit(session_open, 1'b0, "session open before the read reached its limit");
+            wait_session(1'b1, 8 * 90, "session held closed by a read waiting for its send");
+            opened = cycle;
+            $display("  read send not taken: session open %0d cycles after the send was offered", opened - offered);
+            expect_bit(opened - offered >= 7 * 90 - 40, 1'b1, "read let the session open before its limit");
+            expect_bit(dut.live[8] && slot_of(5'd8, 3'd0) >= 0, 1'b1, "waiting read lost its slot at the limit");
+            expect_bit(rs_valid && rs_tag == 5'd8, 1'b1, "send of the waiting read withdrawn");
+            rs_ready = 1'b1;
+            step;
+            rs_ready = 1'b0;
+            steps(20);
+            expect_bit(host_find(8'h12, 8'd8) < 0, 1'b1, "completion ahead of the read's data");
+            sent_event(5'd8, 3'd0, 1'b1, 1'b0);
+            wait_host(8'h12, 8'd8, 200, "no COMPLETION after the last frame");
+            bus_read(HOST_COUNTS, value);
+            expect_bit(value == 32'h0003_0003, 1'b1, "HOST_TIMEOUTS not three reads");
         end
 
         // a READ_REQ without READ_READY restarts the session
