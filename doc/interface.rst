@@ -772,7 +772,8 @@ power reset.
      - HOST_READ_LIMIT
      - RW
      - 1,000
-     - [15:0] READ_DATA send to its first block, and between its blocks
+     - [15:0] READ_DATA send to its first block, between its blocks, and
+       a read's wait for its send to be taken
    * - 0x148
      - MEDIA_READ_LIMIT
      - RW
@@ -834,6 +835,9 @@ next epoch. In every case the limit, once past, is counted once.
    * - Read after its first READ_DATA block
      - its frames and then its COMPLETION go when the host gives credit
        again, and it no longer holds the sweep or the media session
+   * - Read whose READ_DATA send has not been taken
+     - it no longer holds the media session. Its frames and then its
+       COMPLETION go once the host transport takes the send.
    * - Host READ_REQ without READ_READY, host media write without WRITE_ACK
      - media session restart. The command completes LINK_LOST.
    * - Sweep READ_REQ without READ_READY, sweep write without WRITE_ACK

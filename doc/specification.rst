@@ -2221,7 +2221,8 @@ is set by the lost commands, as listed below.
 The last two wait on the host, and their limits bound them (section 5.10).
 A granted write whose data does not come completes at HOST_WRITE_LIMIT, and
 a read whose credit does not come completes at HOST_READ_LIMIT or, once its
-first block has gone, stops holding the session closed at that limit.
+first block has gone, stops holding the session closed at that limit. A read
+whose send waits behind another one stops holding it at the same limit.
 
 A command that arrives while no session is open, after a link loss or a core
 reset, passes its validity checks and then waits, ahead of every later
@@ -2431,6 +2432,11 @@ below.
      - each block passed to the link, to the next block of the same read
      - HOST_READ_LIMIT
      - the read leaves the drain sets and the session gate
+   * - Host read send
+     - read ready to be sent, to its READ_DATA send taken by the host
+       transport
+     - HOST_READ_LIMIT
+     - the read leaves the session gate
    * - Host READ_REQ
      - READ_REQ built, to its READ_READY
      - MEDIA_READ_LIMIT, 10,000 us
@@ -2500,9 +2506,19 @@ The host transport sends one read at a time and times it with one timer. It
 takes the next send only when the send before has passed its last block to
 the link or has passed its limit, and the first frame of a send enters the
 transmit queue only after the last block of the send before has gone, so a
-dropped send leaves nothing in the queue. A read that waits to be taken is
-not timed. The limit is loaded at the take and at each block, and a send
-taken while the limit is zero is not timed at all.
+dropped send leaves nothing in the queue. The limit is loaded at the take
+and at each block, and a send taken while the limit is zero is not timed at
+all.
+
+A read that waits for its send to be taken is timed by the scheduler, from
+the action that finds all its sectors checked. It waits there while the
+transport sends another read, for example one whose credit stopped after its
+first block. Past HOST_READ_LIMIT it no longer holds the media session
+closed, as a read past the limit after its first block does. It keeps its
+slots, and its frames and then its COMPLETION go once the transport takes
+its send. Its media accesses have ended, so it is already out of the drain
+sets. A read is counted once in HOST_TIMEOUTS, at the first of its limits
+that it passes.
 
 A media session restart closes the session as a media link loss does while
 the link stays up. Every host command in the in-flight table completes
