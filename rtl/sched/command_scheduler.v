@@ -2114,6 +2114,13 @@ module command_scheduler #(
     // ------------------------------------------------------------------------
     wire [CLASSES-1:0] new_classes = classes_of(done_phase);
 
+    // next state of the issue and abandon vectors
+    wire [31:0] pending_next   = applying ? (issue_pending & ~act_bit) | (done_issue ? act_bit : 32'd0) :
+                                            issue_pending;
+    wire [31:0] abandoned_next = host_link_lost  ? abandoned | live | (act_apply_enter ? act_bit : 32'd0) :
+                                 act_apply_enter ? (abandoned & ~act_bit) | (enter_abandon ? act_bit : 32'd0) :
+                                                   abandoned;
+
     always @(posedge clk_core) begin
         if (applying) begin
             phase_store[act_tag]  <= done_phase;
@@ -2170,7 +2177,7 @@ module command_scheduler #(
                 for (m = 0; m < CLASSES; m = m + 1)
                     in_class[m] <= (in_class[m] & ~act_bit) | (new_classes[m] ? act_bit : 32'd0);
                 media_ended   <= (media_ended & ~act_bit) | (done_ended ? act_bit : 32'd0);
-                issue_pending <= (issue_pending & ~act_bit) | (done_issue ? act_bit : 32'd0);
+                issue_pending <= pending_next;
 
                 if (done_check) begin
                     vf_req_valid <= 1'b1;
@@ -2184,12 +2191,9 @@ module command_scheduler #(
                 write_entries <= (write_entries & ~act_bit) | (new_write ? act_bit : 32'd0);
 
             // link losses mark every command in the table
-            if (act_apply_enter) begin
-                abandoned <= (abandoned & ~act_bit) | (enter_abandon ? act_bit : 32'd0);
-                lost      <= (lost & ~act_bit) | (enter_lost ? act_bit : 32'd0);
-            end
-            if (host_link_lost)
-                abandoned <= abandoned | live | (act_apply_enter ? act_bit : 32'd0);
+            abandoned <= abandoned_next;
+            if (act_apply_enter)
+                lost <= (lost & ~act_bit) | (enter_lost ? act_bit : 32'd0);
             if (media_loss)
                 lost <= lost | live | (act_apply_enter ? act_bit : 32'd0);
         end
@@ -2612,12 +2616,42 @@ module command_scheduler #(
     wire       issue_ready_now = session_open && !feed_full && wj_ready;
     wire [5:0] issue_found     = find_slot(issue_tag, issue_index);
     wire       job_taken       = enc_job_valid && enc_job_ready;
-    // The entry at the issue pointer is tested through a one-hot copy of
-    // the pointer, an AND-OR three levels deep where a mux of 32 would take
-    // five.
-    wire       next_pending    = |(issue_pending & issue_point);
-    wire       next_abandoned  = |(abandoned & issue_point);
-    wire       sweep_choice    = se_valid && (!next_pending || host_run >= HOST_ISSUES);
+    // The entry at the issue pointer is looked up a cycle ahead, from the
+    // next state of the vectors, at both the pointer and the entry after
+    // it. The decision then starts from flops, which it must, because the
+    // vectors sit beside the action sequence and the issue sequence far
+    // from it.
+    reg        here_pending;
+    reg        here_abandoned;
+    reg        after_pending;
+    reg        after_abandoned;
+    reg        issue_moved;
+    wire       issue_step;
+
+    wire [31:0] point_after    = {issue_point[30:0], issue_point[31]};
+    wire        next_pending   = issue_moved ? after_pending : here_pending;
+    wire        next_abandoned = issue_moved ? after_abandoned : here_abandoned;
+    wire        sweep_choice   = se_valid && (!next_pending || host_run >= HOST_ISSUES);
+
+    assign issue_step = (issue_state == ISSUE_IDLE) && issue_ready_now && !se_ready && !sweep_choice &&
+                        !(next_pending && !next_abandoned) ||
+                        (issue_state == ISSUE_DONE) && applying && (action == ACT_ISSUED);
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            here_pending    <= 1'b0;
+            here_abandoned  <= 1'b0;
+            after_pending   <= 1'b0;
+            after_abandoned <= 1'b0;
+            issue_moved     <= 1'b0;
+        end else begin
+            here_pending    <= |(pending_next & issue_point);
+            here_abandoned  <= |(abandoned_next & issue_point);
+            after_pending   <= |(pending_next & point_after);
+            after_abandoned <= |(abandoned_next & point_after);
+            issue_moved     <= issue_step;
+        end
+    end
     wire [7:0] chosen_key      = issue_below ? issue_new : issue_old;
     wire       issue_ask       = (issue_state == ISSUE_KEY) && (issue_gq == 2'd0) && !kc_take;
 
@@ -2681,7 +2715,7 @@ module command_scheduler #(
                                 host_run <= host_run + 2'd1;
                         end else begin
                             issue_next  <= issue_next + 5'd1;
-                            issue_point <= {issue_point[30:0], issue_point[31]};
+                            issue_point <= point_after;
                         end
                     end
                 end
@@ -2753,7 +2787,7 @@ module command_scheduler #(
                         issue_state <= ISSUE_IDLE;
                         issue_fail  <= ST_OK;
                         issue_next  <= issue_next + 5'd1;
-                        issue_point <= {issue_point[30:0], issue_point[31]};
+                        issue_point <= point_after;
                     end
                 end
             endcase
