@@ -771,7 +771,6 @@ module command_scheduler #(
     wire [31:0] in_reserve    = in_class[CL_RESERVE];
     wire [31:0] needs_send    = in_class[CL_SEND];
     wire [31:0] needs_message = in_class[CL_NOTIFY] | (session_open ? in_class[CL_REQUEST] : 32'd0);
-    wire [31:0] background    = in_class[CL_OVERLAP] | in_class[CL_LOCKED];
 
     function [3:0] phase_at;
         input [4:0] tag;
@@ -1108,6 +1107,10 @@ module command_scheduler #(
     reg         found_waiter;
     reg  [31:0] found_drain;
     reg  [4:0]  background_next;
+    reg  [31:0] background_point;
+    wire        background_hit;
+    wire        background_overlap;
+    wire        background_step;
 
     // table read
     wire [4:0]  scan_read_tag = scan_loaded ? scan_index : scan_subject;
@@ -2114,6 +2117,38 @@ module command_scheduler #(
     // ------------------------------------------------------------------------
     wire [CLASSES-1:0] new_classes = classes_of(done_phase);
 
+    // The background scan looks up its entry a cycle ahead in the same way
+    // as the issue sequence, from the next state of the two classes.
+    wire [31:0] overlap_next     = applying ? (in_class[CL_OVERLAP] & ~act_bit) |
+                                              (new_classes[CL_OVERLAP] ? act_bit : 32'd0) : in_class[CL_OVERLAP];
+    wire [31:0] locked_next      = applying ? (in_class[CL_LOCKED] & ~act_bit) |
+                                              (new_classes[CL_LOCKED] ? act_bit : 32'd0) : in_class[CL_LOCKED];
+    wire [31:0] background_after = {background_point[30:0], background_point[31]};
+    reg         here_background;
+    reg         here_overlap;
+    reg         after_background;
+    reg         after_overlap;
+    reg         background_moved;
+
+    assign background_hit     = background_moved ? after_background : here_background;
+    assign background_overlap = background_moved ? after_overlap : here_overlap;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            here_background  <= 1'b0;
+            here_overlap     <= 1'b0;
+            after_background <= 1'b0;
+            after_overlap    <= 1'b0;
+            background_moved <= 1'b0;
+        end else begin
+            here_background  <= |((overlap_next | locked_next) & background_point);
+            here_overlap     <= |(overlap_next & background_point);
+            after_background <= |((overlap_next | locked_next) & background_after);
+            after_overlap    <= |(overlap_next & background_after);
+            background_moved <= background_step;
+        end
+    end
+
     // next state of the issue and abandon vectors
     wire [31:0] pending_next   = applying ? (issue_pending & ~act_bit) | (done_issue ? act_bit : 32'd0) :
                                             issue_pending;
@@ -2348,6 +2383,8 @@ module command_scheduler #(
     wire response_waits = lock_head_valid && !lock_head_insert && !lock_head_locked;
     wire insert_waits   = lock_head_valid && lock_head_insert;
     wire scan_idle      = !scan_busy && !scan_done;
+    assign background_step = scan_idle && !insert_waits && !response_waits;
+
     wire scan_consumed  = (applying && action == ACT_DECIDE) || drain_taken;
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -2370,6 +2407,7 @@ module command_scheduler #(
             found_waiter    <= 1'b0;
             found_drain     <= 32'd0;
             background_next <= 5'd0;
+            background_point <= 32'd1;
             peer_valid      <= 1'b0;
             peer_subject    <= 1'b0;
             peer_final      <= 1'b0;
@@ -2406,11 +2444,12 @@ module command_scheduler #(
                     scan_loaded  <= 1'b0;
                     scan_subject <= lock_head_tag;
                 end else begin
-                    background_next <= background_next + 5'd1;
-                    if (background[background_next]) begin
+                    background_next  <= background_next + 5'd1;
+                    background_point <= {background_point[30:0], background_point[31]};
+                    if (background_hit) begin
                         scan_busy    <= 1'b1;
                         scan_walk    <= 1'b1;
-                        scan_purpose <= in_class[CL_OVERLAP][background_next] ? SCAN_OVERLAP : SCAN_RELOOK;
+                        scan_purpose <= background_overlap ? SCAN_OVERLAP : SCAN_RELOOK;
                         scan_loaded  <= 1'b0;
                         scan_subject <= background_next;
                     end
