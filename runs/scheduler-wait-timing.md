@@ -49,6 +49,9 @@ timing changes cost about 150.
 
 ## Not checked
 
-The variant X CI list ran on commit ebef3c4, before the background scan's
-look-ahead. The message builder's pointer mux is still a 32:1 mux of
+The variant X CI list (`make -j3 TB_JOBS=3 tb-ci`) ran on commit ebef3c4,
+before the background scan's look-ahead. All 59 earlier cases passed. Of the
+14 listed misses, `wait_host_under_limit`, `wait_read_credit_mid_frame` and
+`wait_write_data_media_loss` passed, so the run ends on unexpected results,
+and 11 still fail. `make lint` and `make unit` passed on 471c218. The message builder's pointer mux is still a 32:1 mux of
 flops and LUT RAM into the build decision.
