@@ -5606,17 +5606,30 @@ A ``#`` starts a comment. The lines are given below.
        transport accepts a read-data send), ``lookup`` (the lock client takes
        a lookup), ``request`` (READ_REQ leaves the scheduler) and
        ``encrypt`` (a sweep encrypt request has waited 32 core cycles
-       without the scheduler taking it up, counted once a request).
+       without the scheduler taking it up, counted once a request) and
+       ``begun`` (the media transport has held a beat of a MEDIA_READ
+       frame's first block for 32 core cycles in the read class that it is
+       not reading, counted once a wait).
+   * - ``M <event> <count decimal>``
+     - fail unless at least count media or host link losses of the run so
+       far found the engine inside the window of that event. The windows
+       are ``send`` (a host link loss while the host transport has taken a
+       read-data send whose SEND action is not yet applied), ``grant`` (a
+       media link loss while a built WRITE_GRANT is held for its MESSAGE
+       action), ``lookup`` (a media link loss with a lookup unanswered),
+       ``encrypt`` (a media link loss while a sweep encrypt request waits)
+       and ``begun`` (a media link loss while the wait of a ``begun`` event
+       holds).
 
 A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
-frame has ended. ``C``, ``E``, ``P``, ``G``, ``F`` and ``H`` lines do not
-block, ``D`` blocks until the drain is complete, and ``A`` blocks until its
-event and delay have passed. An ``A`` line therefore places the line after
-it at a fixed distance from an engine event. It needs the RTL, because it
-reads the engine's signals by hierarchical name, and it waits until the run
-time-out if its event never comes.
+frame has ended. ``C``, ``E``, ``P``, ``G``, ``F``, ``H`` and ``M`` lines do
+not block, ``D`` blocks until the drain is complete, and ``A`` blocks until
+its event and delay have passed. An ``A`` line therefore places the line after
+it at a fixed distance from an engine event. ``A`` and ``M`` lines need the
+RTL, because they read the engine's signals by hierarchical name, and an
+``A`` line waits until the run time-out if its event never comes.
 
 A bridge latency of zero (``G`` with 0 ns) answers READ_REQ or commits the
 write in the bridge cycle in which the last word of the request or frame

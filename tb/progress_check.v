@@ -26,11 +26,14 @@ module progress_check;
     // Both links up
     // ========================================================================
     // The bound runs only while both links are up in the engine and in both
-    // partners, and starts again each time they come up together.
+    // partners, and starts again each time they come up together. A link
+    // that stays down for the bound fails the run, so a command or stripe
+    // that met a disruption is timed across it.
     wire links_up = `SHELL.host_link_up && `SHELL.media_link_up && tb_top.host_up && tb_top.media_up;
 
-    real up_since = 0.0;
-    reg  was_up   = 1'b0;
+    real up_since   = 0.0;
+    real down_since = 0.0;
+    reg  was_up     = 1'b0;
 
     // ========================================================================
     // Host commands
@@ -41,14 +44,25 @@ module progress_check;
     integer t;
     integer s;
     integer k;
+    integer c;
     real    since;
 
     // ========================================================================
     // Sweep stripes
     // ========================================================================
-    reg [31:0] mark_seen;
     reg [31:0] stripe_seen  [0:1];
     real       stripe_moved [0:1];
+    reg [31:0] watermark_seen [0:1];
+
+    // ========================================================================
+    // Commands that met a host link disruption
+    // ========================================================================
+    // Such a command may have been abandoned, and then it is never answered.
+    // The engine takes no new host command until each abandoned one has left
+    // its table, so an answer to a command started after the disruption
+    // settles every older one. Until then the older one is timed.
+    reg        current     [0:TAGS-1];
+    integer    answered_downs = -1;
 
     function [31:0] stripe_state(input integer stripe);
         begin
@@ -62,18 +76,31 @@ module progress_check;
     initial begin
         for (t = 0; t < TAGS; t = t + 1)
             started[t] = 0.0;
-        mark_seen       = 32'd0;
+        for (t = 0; t < TAGS; t = t + 1)
+            current[t] = 1'b0;
         stripe_seen[0]  = 32'd0;
         stripe_seen[1]  = 32'd0;
         stripe_moved[0] = 0.0;
         stripe_moved[1] = 0.0;
+        watermark_seen[0] = 32'd0;
+        watermark_seen[1] = 32'd0;
 
         forever begin
             #(STEP_NS);
 
             if (links_up && !was_up)
                 up_since = $realtime;
+            if (!links_up && was_up)
+                down_since = $realtime;
             was_up = links_up;
+
+            // links back up
+            if (!links_up && $realtime - down_since > progress_ns) begin
+                $display("%0d ns FAIL: progress check: links not up again %0.0f ns after they went down (engine host %0b media %0b, partners host %0b media %0b)",
+                         $time, $realtime - down_since, `SHELL.host_link_up, `SHELL.media_link_up,
+                         tb_top.host_up, tb_top.media_up);
+                $fatal(1, "no progress");
+            end
 
             // commands started since the last step
             while (next_start < `HOST.queue_out) begin
@@ -81,34 +108,50 @@ module progress_check;
                 next_start = next_start + 1;
             end
 
-            // A command that met a host link disruption may have been lost,
-            // and the host gives it up in its drain, so it is not timed.
+            // answers to commands of the present host link session
+            for (t = 0; t < TAGS; t = t + 1) begin
+                if (`HOST.busy[t] && `HOST.downs_at_start[t] == `HOST.link_downs &&
+                    (`HOST.granted[t] || `HOST.completed[t]))
+                    answered_downs = `HOST.link_downs;
+                if (current[t] && !`HOST.busy[t])
+                    answered_downs = `HOST.link_downs;
+                current[t] = `HOST.busy[t] && `HOST.downs_at_start[t] == `HOST.link_downs;
+            end
+
+            // host commands
             if (links_up)
                 for (t = 0; t < TAGS; t = t + 1)
-                    if (`HOST.busy[t] && `HOST.downs_at_start[t] == `HOST.link_downs) begin
+                    if (`HOST.busy[t] && (`HOST.downs_at_start[t] == `HOST.link_downs ||
+                                          answered_downs != `HOST.link_downs)) begin
                         since = (started[t] > up_since) ? started[t] : up_since;
                         if ($realtime - since > progress_ns) begin
-                            $display("%0d ns FAIL: progress check: host command tag %0h (LBA %0h, %0d sectors) not complete after %0.0f ns with both links up",
-                                     $time, t, `HOST.lba_of[t], `HOST.count_of[t], $realtime - since);
+                            $display("%0d ns FAIL: progress check: host command tag %0h (LBA %0h, %0d sectors%0s) not complete after %0.0f ns with both links up",
+                                     $time, t, `HOST.lba_of[t], `HOST.count_of[t],
+                                     (`HOST.downs_at_start[t] == `HOST.link_downs) ? "" :
+                                     ", met a host link disruption and no later command answered",
+                                     $realtime - since);
                             $fatal(1, "no progress");
                         end
                     end
 
-            // stripes
+            // stripes, against the watermark of the context that holds each
             for (s = 0; s < 2; s = s + 1) begin
-                if (`SWEEP.mark != mark_seen || stripe_state(s) != stripe_seen[s] ||
+                c = `SWEEP.stripe_context[s];
+                if (`SWEEP.watermark[c] != watermark_seen[c] || stripe_state(s) != stripe_seen[s] ||
                     `SWEEP.stripe_phase[s] == STRIPE_FREE) begin
                     stripe_seen[s]  = stripe_state(s);
                     stripe_moved[s] = $realtime;
                 end
                 since = (stripe_moved[s] > up_since) ? stripe_moved[s] : up_since;
                 if (links_up && $realtime - since > progress_ns) begin
-                    $display("%0d ns FAIL: progress check: sweep stripe %0d (LBA %0h to %0h, watermark %0h) has not moved for %0.0f ns with both links up",
-                             $time, s, `SWEEP.stripe_first[s], `SWEEP.stripe_last[s], `SWEEP.mark, $realtime - since);
+                    $display("%0d ns FAIL: progress check: sweep stripe %0d of context %0d (LBA %0h to %0h, watermark %0h) has not moved for %0.0f ns with both links up",
+                             $time, s, c, `SWEEP.stripe_first[s], `SWEEP.stripe_last[s], `SWEEP.watermark[c],
+                             $realtime - since);
                     $fatal(1, "no progress");
                 end
             end
-            mark_seen = `SWEEP.mark;
+            watermark_seen[0] = `SWEEP.watermark[0];
+            watermark_seen[1] = `SWEEP.watermark[1];
         end
     end
 

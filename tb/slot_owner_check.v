@@ -7,6 +7,7 @@
 `define SCHEDULER tb_top.u_dut.u_shell.u_scheduler
 `define SWEEP     tb_top.u_dut.u_shell.u_sweep
 `define MEDIA     tb_top.u_dut.u_shell.u_media_transport
+`define HOST      tb_top.u_dut.u_shell.u_host_transport
 
 module slot_owner_check;
 
@@ -38,9 +39,12 @@ module slot_owner_check;
     // ========================================================================
     // Reservations and frees
     // ========================================================================
-    // Reservations are taken from the two allocators. A free is resolved
-    // against the shadow owners below, never against the allocator's own
-    // table, so a free that names the wrong owner is seen.
+    // Reservations are taken from the two allocators. A host free is
+    // resolved against the shadow owners below, never against the
+    // allocator's own table, so a free that names the wrong owner is seen.
+    // A sweep slot is freed by the end of its write frame, as the media
+    // transport reports it, or when it is given out again with nothing owed
+    // on it, so no free of the engine's own is believed.
     wire        alloc_busy    = `SCHEDULER.alloc_busy;
     wire [23:0] first_free    = `SCHEDULER.first_free;
     wire [4:0]  alloc_tag     = `SCHEDULER.alloc_tag;
@@ -61,18 +65,26 @@ module slot_owner_check;
     wire        grant_go      = `SWEEP.grant_go;
     wire [2:0]  grant_slot    = `SWEEP.free_slot;
     wire [3:0]  grant_entry   = `SWEEP.grant_plan_entry;
-    wire [5:0]  sweep_owned   = `SWEEP.slot_owned;
-    wire [5:0]  sweep_done    = `SWEEP.slot_done;
-    wire        read_event    = `SWEEP.event_read;
-    wire [2:0]  read_slot     = `SWEEP.rr_slot_at;
-    wire        read_keeps    = `SWEEP.read_keeps;
-    wire        frame_end     = `SWEEP.event_write;
-    wire [2:0]  frame_slot    = `SWEEP.sf_slot;
-    wire [3:0]  frame_entry   = {`SWEEP.sf_stripe, `SWEEP.sf_sector};
+    wire        frame_end     = `MEDIA.sf_valid && `SWEEP.sf_ready;
+    wire [4:0]  frame_pool    = `MEDIA.wf_slot - 5'd18;
+    wire [2:0]  frame_slot    = frame_pool[2:0];
+    wire [2:0]  frame_sector  = `MEDIA.wf_index + `SWEEP.stripe_first[`MEDIA.wf_id[0]][2:0];
+    wire [3:0]  frame_entry   = {`MEDIA.wf_id[0], frame_sector};
     wire        sweep_job     = `SWEEP.se_valid && `SWEEP.se_ready && !`SWEEP.se_refused;
     wire [4:0]  sweep_job_slot = `SWEEP.se_slot;
     wire [3:0]  sweep_job_entry = `SWEEP.se_entry;
     wire        sweep_request = `SWEEP.se_valid;
+
+    // ========================================================================
+    // Host write data frames
+    // ========================================================================
+    // The sector of a WRITE_DATA frame is taken from its header as the host
+    // transport unpacks it, apart from the scheduler's answer to the slot
+    // query, and every staging write up to the next header is its own.
+    wire        data_header   = `HOST.header_here && `HOST.item_take;
+    reg  [4:0]  data_tag;
+    reg  [2:0]  data_index;
+    reg         data_known;
 
     // ========================================================================
     // Media read frames
@@ -96,6 +108,7 @@ module slot_owner_check;
 
     reg        freed       [0:POOL_SLOTS-1];
     reg        taken       [0:POOL_SLOTS-1];
+    reg        owed        [0:POOL_SLOTS-1];
 
     // An encrypt request or an accepted job of the sweep keeps its slot until
     // the job's write frame ends, whatever the engine's own flags say.
@@ -132,16 +145,14 @@ module slot_owner_check;
             if (applying && free_one && free_slot == p)
                 freed[p] = 1'b1;
         end
-        for (q = 0; q < SWEEP_SLOTS; q = q + 1) begin
-            if (sweep_owned[q] && (sweep_done[q] || read_event && read_slot == q && !read_keeps))
-                freed[HOST_SLOTS + q] = 1'b1;
+        for (q = 0; q < SWEEP_SLOTS; q = q + 1)
             if (frame_end && frame_slot == q)
                 freed[HOST_SLOTS + q] = 1'b1;
-        end
         for (p = 0; p < POOL_SLOTS; p = p + 1) begin
             taken[p]     = (alloc_busy && first_free[p]) || (grant_go && HOST_SLOTS + grant_slot == p);
             job_names[p] = (sweep_request && sweep_job_slot == p) ||
                            (job_open[p] && !(frame_end && HOST_SLOTS + frame_slot == p));
+            owed[p]      = job_names[p] || owed_lane[p] || owed_host[p];
         end
     end
 
@@ -156,6 +167,7 @@ module slot_owner_check;
                 owed_host[p] <= 1'b0;
                 job_open[p]  <= 1'b0;
             end
+            data_known <= 1'b0;
         end else begin
             // frees
             for (p = 0; p < POOL_SLOTS; p = p + 1) begin
@@ -180,17 +192,26 @@ module slot_owner_check;
             // reservations
             for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 if (taken[p]) begin
-                    if (owned[p] && !freed[p])
+                    if (owned[p] && !freed[p] && !owner_sweep[p])
                         fail("slot reserved while it has an owner", p);
                     if (job_names[p])
                         fail("slot reserved while a sweep encrypt request or job names it", p);
+                    if (owned[p] && !freed[p] && owner_sweep[p] && (owed_lane[p] || owed_host[p]))
+                        fail("sweep slot reserved while its data is still owed", p);
                     if (p >= HOST_SLOTS && alloc_busy && first_free[p] && !lend_open)
                         fail("sweep slot reserved by the host while not lent", p);
                     for (q = 0; q < POOL_SLOTS; q = q + 1)
-                        if (q != p && owned[q] && !freed[q] &&
-                            (grant_go && HOST_SLOTS + grant_slot == p ? sweep_owns(q, grant_entry)
-                                                                      : host_owns(q, alloc_tag, alloc_index)))
-                            fail("sector reserved a second slot", p);
+                        if (q != p && owned[q] && !freed[q]) begin
+                            if (grant_go && HOST_SLOTS + grant_slot == p) begin
+                                // a sector read again leaves its old slot
+                                if (sweep_owns(q, grant_entry) && owed[q])
+                                    fail("sector granted a second slot while the first is still owed", p);
+                                else if (sweep_owns(q, grant_entry))
+                                    owned[q] <= 1'b0;
+                            end else if (host_owns(q, alloc_tag, alloc_index)) begin
+                                fail("sector reserved a second slot", p);
+                            end
+                        end
                     owned[p]       <= 1'b1;
                     owner_sweep[p] <= grant_go && HOST_SLOTS + grant_slot == p;
                     owner_tag[p]   <= alloc_tag;
@@ -201,8 +222,15 @@ module slot_owner_check;
                 fail("reservation with no free slot", 0);
 
             // writes
+            if (data_header) begin
+                data_tag   <= `HOST.item_data[116:112];
+                data_index <= `HOST.item_data[106:104];
+                data_known <= 1'b1;
+            end
             if (write_a && (write_a_slot >= POOL_SLOTS || !owned[write_a_slot]))
                 fail("host write data into a slot that has no owner", write_a_slot);
+            else if (write_a && (!data_known || !host_owns(write_a_slot, data_tag, data_index)))
+                fail("host write data into a slot that its frame's sector does not own", write_a_slot);
             if (write_b && (write_b_slot >= POOL_SLOTS || !owned[write_b_slot]))
                 fail("media read data into a slot that has no owner", write_b_slot);
             if (write_a && write_a_slot < POOL_SLOTS && (owed_lane[write_a_slot] || owed_host[write_a_slot]))
@@ -281,3 +309,4 @@ endmodule
 `undef SCHEDULER
 `undef SWEEP
 `undef MEDIA
+`undef HOST

@@ -289,12 +289,13 @@ module tb_top;
     // ========================================================================
     // Engine events for A lines, and window probes
     // ========================================================================
-    // Event numbers: 0 record, 1 grant, 2 send, 3 lookup, 4 request, 5 encrypt
-    localparam EVENTS = 6;
+    // Event numbers: 0 record, 1 grant, 2 send, 3 lookup, 4 request, 5 encrypt, 6 begun
+    localparam EVENTS = 7;
 
     integer event_count [0:EVENTS-1];
     integer line_base   [0:EVENTS-1];
     integer last_base   [0:EVENTS-1];
+    integer window_hits [0:EVENTS-1];
     integer e;
 
     initial
@@ -302,6 +303,7 @@ module tb_top;
             event_count[e] = 0;
             line_base[e]   = 0;
             last_base[e]   = 0;
+            window_hits[e] = 0;
         end
 
     // Each line's A counts from the start of the line before it
@@ -349,6 +351,9 @@ module tb_top;
     reg         host_lost_was = 1'b0;
     reg         media_lost_was = 1'b0;
     integer     encrypt_wait = 0;
+    integer     begun_wait = 0;
+    reg         begun_was = 1'b0;
+    reg         media_up_was = 1'b0;
     integer     request_cycle [0:31];
     reg         request_open  [0:31];
     reg         answer_seen   [0:31];
@@ -357,6 +362,22 @@ module tb_top;
     integer     answers_early = 0;
     integer     requests = 0;
     integer     gap;
+
+    // A built WRITE_GRANT is held in the scheduler until its MESSAGE action
+    // is applied, and it leaves only then.
+    wire grant_held = u_dut.u_shell.u_scheduler.message_done && u_dut.u_shell.u_scheduler.hmsg_held &&
+                      u_dut.u_shell.u_scheduler.hmsg_data[95:88] == 8'h11;
+
+    // The media transport holds a beat of a MEDIA_READ frame's first block,
+    // not the block's last, in the read class that it is not reading. The
+    // RX FIFO reads a begun block to its end after a link loss.
+    wire begun_held = u_dut.u_shell.u_media_transport.read_class ?
+                          (u_dut.u_shell.u_media_transport.read_valid[0] &&
+                           u_dut.u_shell.u_media_transport.host_flags[0] &&
+                           !u_dut.u_shell.u_media_transport.read_last[0]) :
+                          (u_dut.u_shell.u_media_transport.read_valid[1] &&
+                           u_dut.u_shell.u_media_transport.sweep_flags[0] &&
+                           !u_dut.u_shell.u_media_transport.read_last[1]);
 
     initial
         for (e = 0; e < 32; e = e + 1) begin
@@ -427,19 +448,47 @@ module tb_top;
                 event_count[5] = event_count[5] + 1;
         end
 
-        // link losses against the last events
-        if (u_dut.u_shell.host_link_lost && !host_lost_was)
+        // A begun first block counts once, when it has waited 32 cycles
+        if (!begun_held || !u_dut.u_shell.media_link_up) begin
+            begun_wait = 0;
+        end else begin
+            begun_wait = begun_wait + 1;
+            if (begun_wait == 32)
+                event_count[6] = event_count[6] + 1;
+        end
+
+        // link losses against the last events, and the windows they hit
+        if (u_dut.u_shell.host_link_lost && !host_lost_was) begin
             $display("%0d ns probe: host link lost %0d cycles after the last read send (send accepted %0b)",
                      $time, core_cycle - send_cycle, u_dut.u_shell.u_scheduler.send_accepted);
-        if (u_dut.u_shell.media_link_lost && !media_lost_was)
-            $display("%0d ns probe: media link lost %0d cycles after the last WRITE_GRANT (message action pending %0b), %0d cycles after the last lookup, %0d lookups unanswered",
-                     $time, core_cycle - grant_cycle, u_dut.u_shell.u_scheduler.message_done,
-                     core_cycle - lookup_cycle, lookups_open);
+            if (u_dut.u_shell.u_scheduler.send_accepted)
+                window_hits[2] = window_hits[2] + 1;
+        end
+        if (u_dut.u_shell.media_link_lost && !media_lost_was) begin
+            $display("%0d ns probe: media link lost %0d cycles after the last WRITE_GRANT (grant held for its MESSAGE action %0b), %0d cycles after the last lookup, %0d lookups unanswered",
+                     $time, core_cycle - grant_cycle, grant_held, core_cycle - lookup_cycle, lookups_open);
+            if (grant_held)
+                window_hits[1] = window_hits[1] + 1;
+            if (lookups_open > 0)
+                window_hits[3] = window_hits[3] + 1;
+        end
         if (u_dut.u_shell.media_link_lost && !media_lost_was && u_dut.u_shell.u_scheduler.se_valid &&
             !u_dut.u_shell.u_scheduler.se_ready &&
-            !(u_dut.u_shell.u_scheduler.issue_sweep && u_dut.u_shell.u_scheduler.issue_state != 3'd0))
+            !(u_dut.u_shell.u_scheduler.issue_sweep && u_dut.u_shell.u_scheduler.issue_state != 3'd0)) begin
             $display("%0d ns probe: media link lost with the sweep encrypt request of slot %0d waiting",
                      $time, u_dut.u_shell.u_scheduler.se_slot);
+            window_hits[5] = window_hits[5] + 1;
+        end
+        // The transport's inputs flush from the cycle the link leaves UP,
+        // which can be before the loss pulse, so the wait is taken from the
+        // last cycle with the link up.
+        if (!u_dut.u_shell.media_link_up && media_up_was && begun_was) begin
+            $display("%0d ns probe: media link lost with a begun first block of read class %0d waiting",
+                     $time, u_dut.u_shell.u_media_transport.read_class ? 1 : 2);
+            window_hits[6] = window_hits[6] + 1;
+        end
+        media_up_was = u_dut.u_shell.media_link_up;
+        begun_was    = begun_held;
         host_lost_was  = u_dut.u_shell.host_link_lost;
         media_lost_was = u_dut.u_shell.media_link_lost;
     end
@@ -475,6 +524,21 @@ module tb_top;
         end
     endtask
 
+    task check_windows;
+        input integer which;
+        input integer minimum;
+        begin
+`ifdef NETLIST_SIM
+            unparsed("M lines need the RTL");
+`endif
+            $display("%0d ns windows: %0d link losses in the %0s window, at least %0d asked", $time,
+                     window_hits[which], token[1], minimum);
+            if (window_hits[which] < minimum)
+                fail_run($sformatf("%0d link losses in the %0s window, fewer than the %0d the case needs",
+                                   window_hits[which], token[1], minimum));
+        end
+    endtask
+
     function integer event_number;
         input [8*40-1:0] name;
         begin
@@ -485,9 +549,17 @@ module tb_top;
                 "lookup":  event_number = 3;
                 "request": event_number = 4;
                 "encrypt": event_number = 5;
+                "begun":   event_number = 6;
                 default:   event_number = -1;
             endcase
         end
+    endfunction
+
+    // Events whose window a link loss can hit
+    function window_event;
+        input [8*40-1:0] name;
+        window_event = (name == "grant") || (name == "send") || (name == "lookup") || (name == "encrypt") ||
+                       (name == "begun");
     endfunction
 
     // ========================================================================
@@ -730,6 +802,7 @@ module tb_top;
                 "F":      value = number(1, 16, 0);
                 "H":      value = number(1, 16, 0) + number(2, 10, 0);
                 "A":      value = number(2, 10, 0) + number(3, 10, 0);
+                "M":      value = number(2, 10, 0);
                 default:  unparsed("unknown event");
             endcase
             if ((token[0] == "T" && tokens != 2) || (token[0] == "W" && tokens != 3) ||
@@ -738,10 +811,13 @@ module tb_top;
                 (token[0] == "X" && tokens != 3) || (token[0] == "L" && tokens != 3) ||
                 (token[0] == "P" && tokens != 3) || (token[0] == "G" && tokens != 3) ||
                 (token[0] == "D" && tokens != 1) || (token[0] == "F" && tokens != 2) ||
-                (token[0] == "H" && tokens != 3) || (token[0] == "A" && tokens != 4))
+                (token[0] == "H" && tokens != 3) || (token[0] == "A" && tokens != 4) ||
+                (token[0] == "M" && tokens != 3))
                 unparsed("wrong number of fields");
             if (token[0] == "A" && event_number(token[1]) < 0)
                 unparsed("unknown engine event");
+            if (token[0] == "M" && !window_event(token[1]))
+                unparsed("no window for that event");
             if (token[0] == "C" && token[2] != "R" && token[2] != "W")
                 unparsed("C needs R or W");
             if (token[0] == "E" && !((token[1] == "host" || token[1] == "media") &&
@@ -882,6 +958,11 @@ module tb_top;
                     if (tokens != 4) unparsed("A takes 3 fields");
                     if (event_number(token[1]) < 0) unparsed("unknown engine event");
                     await_event(event_number(token[1]), number(2, 10, 0), number(3, 10, 0));
+                end
+                "M": begin
+                    if (tokens != 3) unparsed("M takes 2 fields");
+                    if (!window_event(token[1])) unparsed("no window for that event");
+                    check_windows(event_number(token[1]), number(2, 10, 0));
                 end
                 default:
                     unparsed("unknown event");

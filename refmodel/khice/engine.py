@@ -7,7 +7,8 @@ from . import crypto
 from . import formats
 from .formats import OK, TAG_FAIL, KEY_ERROR, UNWRITTEN, LINK_LOST, NONCE_EXHAUSTED, MEDIA_ERROR
 from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Reset, LinkLoss, Drift,
-                       Latency, Drain, ScenarioError, FrameDrop, DataHold, Await)
+                       Latency, Drain, ScenarioError, FrameDrop, DataHold, Await,
+                       WindowCount)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -590,7 +591,7 @@ class Engine:
                 traffic = self.traffic_follows()
                 self.count(COUNT_HOST_CRC if event.link == "host" else COUNT_MEDIA_CRC,
                            event.count if traffic else 0, event.count)
-        elif isinstance(event, (Drift, Latency, DataHold)):
+        elif isinstance(event, (Drift, Latency, DataHold, WindowCount)):
             pass
         elif isinstance(event, FrameDrop):
             self.frame_drops[event.lba] = self.frame_drops.get(event.lba, 0) + 1

@@ -8,7 +8,8 @@ from . import formats
 
 DOMAINS = ("core", "sram", "host_rx", "host_tx", "media_rx", "media_tx", "qspi", "board", "power")
 LINKS = ("host", "media")
-ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt")
+ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt", "begun")
+WINDOW_EVENTS = ("grant", "send", "lookup", "encrypt", "begun")
 
 
 class ScenarioError(Exception):
@@ -106,6 +107,12 @@ class Await:
 
 
 @dataclasses.dataclass
+class WindowCount:
+    event: str
+    minimum: int
+
+
+@dataclasses.dataclass
 class Drain:
     pass
 
@@ -146,6 +153,8 @@ def format_event(event):
         return "H %x %d" % (event.tag, event.delay)
     if isinstance(event, Await):
         return "A %s %d %d" % (event.event, event.count, event.delay)
+    if isinstance(event, WindowCount):
+        return "M %s %d" % (event.event, event.minimum)
     if isinstance(event, Drain):
         return "D"
     raise TypeError("not a scenario event: %r" % (event,))
@@ -178,7 +187,7 @@ def _choice(text, choices, where):
 
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
-                "F": 1, "H": 2, "A": 3}
+                "F": 1, "H": 2, "A": 3, "M": 2}
 
 
 def parse_event(line, where):
@@ -226,6 +235,11 @@ def parse_event(line, where):
         event = Await(_choice(args[0], ENGINE_EVENTS, where), _decimal(args[1], where), _decimal(args[2], where))
         if event.count < 1:
             raise ScenarioError("%s: A waits for at least one event" % where)
+        return event
+    if kind == "M":
+        event = WindowCount(_choice(args[0], WINDOW_EVENTS, where), _decimal(args[1], where))
+        if event.minimum < 1:
+            raise ScenarioError("%s: M asks for at least one link loss in the window" % where)
         return event
     return Drain()
 

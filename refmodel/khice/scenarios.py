@@ -1845,7 +1845,7 @@ def refused_resume(case, old, new):
     return case
 
 
-def disruption_trials(name, title, offsets, event, disrupt, write, background=0):
+def disruption_trials(name, title, offsets, event, disrupt, write, minimum, background=0):
     case = Case(name, title)
     case.standard_setup()
     case.written(0, range(0, 8 * len(offsets)), KEY_A, TIMEOUT_SEED + 0xD00)
@@ -1867,22 +1867,27 @@ def disruption_trials(name, title, offsets, event, disrupt, write, background=0)
         case.drain()
     case.read_back(0, 0, 8 * len(offsets) - 1, tag=0x18)
     case.drain()
+    case.add(sc.WindowCount(event, minimum))
     return case
 
 
+# Each minimum is the number of trials that landed in the window when the
+# offsets were set (Specification, appendix A.1). A run with fewer means that
+# the window has moved, and the offsets must be set again before the case
+# shows anything.
 def case_sched_send_host_loss():
     return disruption_trials("sched_send_host_loss", "host link lost as a read's data send is accepted",
-                             SEND_OFFSETS, "send", "host_rx", write=False, background=3)
+                             SEND_OFFSETS, "send", "host_rx", write=False, minimum=2, background=3)
 
 
 def case_sched_grant_media_loss():
     return disruption_trials("sched_grant_media_loss", "media link lost as a WRITE_GRANT leaves",
-                             GRANT_OFFSETS, "grant", "media_rx", write=True)
+                             GRANT_OFFSETS, "grant", "media_rx", write=True, minimum=1)
 
 
 def case_media_loss_lookup():
     return disruption_trials("media_loss_lookup", "media link lost between a lookup and its answer",
-                             LOOKUP_OFFSETS, "lookup", "media_rx", write=True)
+                             LOOKUP_OFFSETS, "lookup", "media_rx", write=True, minimum=4)
 
 
 ENCRYPT_WAIT_SEED = 0xF800
@@ -1903,6 +1908,33 @@ def case_reset_media_tx_encrypt_wait():
     sweep_done_checks(case)
     case.read_back(0, 0, 0x3F)
     case.drain()
+
+    # Planted-fault row 11 is caught only when the loss finds the request
+    # still waiting, so a run that misses the window fails.
+    case.add(sc.WindowCount("encrypt", 1))
+    return case
+
+
+BEGUN_SEED = 0xF900
+
+
+def case_reset_media_tx_frame_begun():
+    # Host reads beside the sweep keep both read classes streaming, so the
+    # first block of one class's next frame waits, begun, while the other
+    # class is read. The reset lands in that wait, and the rest of the block
+    # must not open a frame after the loss.
+    case = sweep_case("reset_media_tx_frame_begun",
+                      "media TX reset while a begun first block of a read frame waits", range(0, 0x40))
+    case.sweep(0, 0x20)
+    for trial in range(4):
+        case.command(trial, False, 0, 0x20 + 8 * trial, 8)
+    await_event(case, "begun")
+    case.reset("media_tx", 2000)
+    case.drain()
+    sweep_done_checks(case)
+    case.read_back(0, 0, 0x3F, tag=4)
+    case.drain()
+    case.add(sc.WindowCount("begun", 1))
     return case
 
 
@@ -3276,6 +3308,7 @@ CASES = [
     case_sched_send_host_loss,
     case_sched_grant_media_loss,
     case_media_loss_lookup,
+    case_reset_media_tx_frame_begun,
     case_reset_media_tx_encrypt_wait,
 ] + G_CASES + DUAL_CASES + [lambda make=make: make("g") for make in DUAL_CASES]
 

@@ -78,7 +78,7 @@ class Generator(unittest.TestCase):
                      "g_rate_mixed_limits", "g_sweep_read_timeout", "g_sweep_read_timeout_twice",
                      "g_sweep_refused_resume", "g_sweep_start_record_reset", "g_media_loss_held_write_data"}
         expected |= {"g_rate_host_3g6_1s_short"}
-        expected |= {"reset_media_tx_encrypt_wait"}
+        expected |= {"reset_media_tx_encrypt_wait", "reset_media_tx_frame_begun"}
         expected |= {"sweep_shared_slots", "sweep_shared_slots_traffic", "sweep_shared_slots_unloaded",
                      "g_sweep_new_slot_unloaded"}
         dual = {"dual_sweep_collide", "dual_sweep_halt_resume", "dual_sweep_fail", "dual_sweep_read_timeout_twice",
