@@ -5607,9 +5607,9 @@ A ``#`` starts a comment. The lines are given below.
        a lookup), ``request`` (READ_REQ leaves the scheduler) and
        ``encrypt`` (a sweep encrypt request has waited 32 core cycles
        without the scheduler taking it up, counted once a request) and
-       ``begun`` (the media transport has held a beat of a MEDIA_READ
-       frame's first block for 32 core cycles in the read class that it is
-       not reading, counted once a wait).
+       ``begun`` (the media transport has held a beat of a sweep
+       MEDIA_READ frame's first block for 32 core cycles while it reads the
+       host class, counted once a wait).
    * - ``M <event> <count decimal>``
      - fail unless at least count media or host link losses of the run so
        far found the engine inside the window of that event. The windows

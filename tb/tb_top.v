@@ -368,16 +368,16 @@ module tb_top;
     wire grant_held = u_dut.u_shell.u_scheduler.message_done && u_dut.u_shell.u_scheduler.hmsg_held &&
                       u_dut.u_shell.u_scheduler.hmsg_data[95:88] == 8'h11;
 
-    // The media transport holds a beat of a MEDIA_READ frame's first block,
-    // not the block's last, in the read class that it is not reading. The
-    // RX FIFO reads a begun block to its end after a link loss.
-    wire begun_held = u_dut.u_shell.u_media_transport.read_class ?
-                          (u_dut.u_shell.u_media_transport.read_valid[0] &&
-                           u_dut.u_shell.u_media_transport.host_flags[0] &&
-                           !u_dut.u_shell.u_media_transport.read_last[0]) :
-                          (u_dut.u_shell.u_media_transport.read_valid[1] &&
-                           u_dut.u_shell.u_media_transport.sweep_flags[0] &&
-                           !u_dut.u_shell.u_media_transport.read_last[1]);
+    // The media transport holds a beat of a sweep MEDIA_READ frame's first
+    // block, not the block's last, while it reads the host class. The RX
+    // FIFO reads a begun block to its end after a link loss. Only the sweep
+    // class is watched, because after a loss the sweep reads again only once
+    // the transport is idle, while a new host read's frame ends a drain of
+    // the host class.
+    wire begun_held = !u_dut.u_shell.u_media_transport.read_class &&
+                      u_dut.u_shell.u_media_transport.read_valid[1] &&
+                      u_dut.u_shell.u_media_transport.sweep_flags[0] &&
+                      !u_dut.u_shell.u_media_transport.read_last[1];
 
     initial
         for (e = 0; e < 32; e = e + 1) begin
@@ -483,8 +483,8 @@ module tb_top;
         // which can be before the loss pulse, so the wait is taken from the
         // last cycle with the link up.
         if (!u_dut.u_shell.media_link_up && media_up_was && begun_was) begin
-            $display("%0d ns probe: media link lost with a begun first block of read class %0d waiting",
-                     $time, u_dut.u_shell.u_media_transport.read_class ? 1 : 2);
+            $display("%0d ns probe: media link lost with a begun first block of a sweep read frame waiting",
+                     $time);
             window_hits[6] = window_hits[6] + 1;
         end
         media_up_was = u_dut.u_shell.media_link_up;
