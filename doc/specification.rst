@@ -5237,9 +5237,16 @@ that show the window.
      - passes, with four trials in the window (link loss 7 to 16 cycles after
        the lookup, its answer still out)
 
-A trial that misses its window does not fail its case, so the probe lines
-of sched_send_host_loss, sched_grant_media_loss and media_loss_lookup are to
-be read again whenever the link-loss path or the action priorities change.
+Each of sched_send_host_loss, sched_grant_media_loss and media_loss_lookup
+ends with an ``M`` line that asks for as many trials in the window as
+reached it when the offsets were set (2, 1 and 4), so a change of the
+link-loss path or of the action priorities that moves the window fails the
+case. On the RTL of release 1.2 sched_send_host_loss reaches its window in
+two trials (7 and 9 cycles after the send was accepted) and
+media_loss_lookup in four. sched_grant_media_loss reaches it in none and is
+a listed miss. A built WRITE_GRANT is held in the scheduler until its
+MESSAGE action is applied (section 8.6) and leaves only then, so a loss timed
+from the grant leaving always comes after that action.
 The host RX and media RX resets reach the scheduler's link-loss inputs 7
 core cycles after they start. Variant G versions of the two sweep read
 time-out cases, the refused-start case, the record-write case and the held

@@ -60,9 +60,12 @@ module progress_check;
     // Such a command may have been abandoned, and then it is never answered.
     // The engine takes no new host command until each abandoned one has left
     // its table, so an answer to a command started after the disruption
-    // settles every older one. Until then the older one is timed.
+    // settles every older one. The older one is timed from the start of the
+    // first such command, because without one nothing can show it settled.
     reg        current     [0:TAGS-1];
     integer    answered_downs = -1;
+    integer    later_downs    = -1;
+    real       later_since    = 0.0;
 
     function [31:0] stripe_state(input integer stripe);
         begin
@@ -106,6 +109,10 @@ module progress_check;
             while (next_start < `HOST.queue_out) begin
                 started[`HOST.queue_tag[next_start % QUEUE]] = $realtime;
                 next_start = next_start + 1;
+                if (later_downs != `HOST.link_downs) begin
+                    later_downs = `HOST.link_downs;
+                    later_since = $realtime;
+                end
             end
 
             // answers to commands of the present host link session
@@ -122,13 +129,14 @@ module progress_check;
             if (links_up)
                 for (t = 0; t < TAGS; t = t + 1)
                     if (`HOST.busy[t] && (`HOST.downs_at_start[t] == `HOST.link_downs ||
-                                          answered_downs != `HOST.link_downs)) begin
-                        since = (started[t] > up_since) ? started[t] : up_since;
+                                          answered_downs != `HOST.link_downs && later_downs == `HOST.link_downs)) begin
+                        since = (`HOST.downs_at_start[t] == `HOST.link_downs) ? started[t] : later_since;
+                        since = (since > up_since) ? since : up_since;
                         if ($realtime - since > progress_ns) begin
                             $display("%0d ns FAIL: progress check: host command tag %0h (LBA %0h, %0d sectors%0s) not complete after %0.0f ns with both links up",
                                      $time, t, `HOST.lba_of[t], `HOST.count_of[t],
                                      (`HOST.downs_at_start[t] == `HOST.link_downs) ? "" :
-                                     ", met a host link disruption and no later command answered",
+                                     ", met a host link disruption, and no later command answered",
                                      $realtime - since);
                             $fatal(1, "no progress");
                         end

@@ -189,9 +189,14 @@ probe, a model or by reasoning.
    `message_answer_at_once` does not reach its window, because the bridge's
    round trip (about 117 cycles) is longer than the longest MESSAGE wait
    seen (31 cycles), so the message hold is shown only by the model. The
-   window cases (`sched_send_host_loss`, `sched_grant_media_loss`,
-   `media_loss_lookup`) print their trials but do not fail a trial that
-   misses its window. After a host link loss a sector that the issue
+   window cases `sched_send_host_loss` and `media_loss_lookup` fail when
+   fewer than 2 and 4 of their trials reach the window, the counts of the
+   RTL that their offsets were set on, and `reset_media_tx_encrypt_wait`
+   fails when its loss misses the waiting encrypt request.
+   `sched_grant_media_loss` reaches its window in no trial and is a listed
+   miss, because a WRITE_GRANT leaves only after its MESSAGE action, so the
+   grant window of the scheduler model has no case. `message_answer_at_once`
+   has no such minimum. After a host link loss a sector that the issue
    sequence already holds still goes to the lane and its frame is aborted.
 10. The sweep read time limit has no case with a frame that arrives after
     its read timed out, and no Murphi model. A READ_REQ that never gets its
