@@ -210,18 +210,32 @@ probe, a model or by reasoning.
     can be refused. The name counts are right only while volume-register
     writes are at least 2 cycles apart (the management port gives 3), and
     the reference model binds a slot by its names only.
-12. The slot-ownership checker still takes reservations from the
-    allocators' events and sweep frees other than the frame end from the
-    engine, does not check the writer of host write data, and checks sweep
-    read frames against the stripe only. The progress check reads the host
-    model's and the sweep engine's state and does not time a command that
-    met a host link disruption. No case shows it catching fault C. Planted-fault row 11 is caught by
+12. The slot-ownership checker checks every staging write of host data
+    against the sector named by its WRITE_DATA frame header, and frees a
+    sweep slot only by the end of its write frame as the media transport
+    reports it, or when the slot is given out again with nothing owed on
+    it, so no free of the sweep engine is believed. It still takes
+    reservations from the scheduler's allocator and the sweep engine's
+    grants and host frees from the scheduler, not from the staging ports
+    and link frames alone, and it checks sweep read frames against the
+    stripe only. A sweep frame that arrives after its read timed out would
+    now find its old slot free in the checker and fail the run, and no
+    case sends one (known issue 10). The progress check follows the
+    watermark of the context that holds each stripe, times a command that
+    met a host link disruption from the start of a later command until the
+    engine answers one, and fails a link that stays down for its bound of
+    4 ms, but it still reads the host model's and the sweep engine's
+    state. Fault C of the media TX reset stall was planted again (the
+    three input buffers of the media transport flushed by the loss pulse)
+    and `reset_media_tx_frame_begun` lands a media TX reset on a begun
+    first block of a sweep read frame, yet the run passed on the planted
+    copy, so no case shows the progress check catching fault C
+    (`runs/checks.md`). Planted-fault row 11 is caught by
     `reset_media_tx_encrypt_wait` only because `+media_stall=60` and the
     scheduler's present timing put a sweep encrypt request in the waiting
-    state at the link loss, which its probe line shows, and
-    `reset_media_tx_sweep_plain` no longer reaches the window it was
-    written for. The checker's new encrypt hold has not been seen failing on
-    its own, because the job check fires first.
+    state at the link loss. The case now fails when its loss misses that
+    window, and `reset_media_tx_sweep_plain` no longer reaches the window
+    it was written for.
 13. The reference model allows the previous record's state after a core
     reset that may land before a start's record writes, takes a resume's
     volume and end after a core reset from SWEEP_VOLUME and SWEEP_END, and
