@@ -5730,23 +5730,30 @@ staging slot, the command tag or the stripe.
 The progress check times each host command from its start, or from the last
 time both links came up if that is later, and fails the case when the
 command has not completed within the progress bound while both links stay
-up. A command that met a host link disruption is not timed, because the
-engine may have lost it and the host gives it up. A sweep stripe in use must
-change its phase, lock request, recovery flag, lock or a sector state, or
-the watermark must move, within the same bound. A case that needs longer
-gives the plusarg on its line of the case list.
+up. A command that met a host link disruption may have been abandoned and is
+then never answered, so it is timed from the start of the first command
+after the disruption until the engine answers a command of the new host
+link session, which it does only once every abandoned command has left its
+table (section 5.8). A sweep stripe in use must change its phase, lock
+request, recovery flag, lock or a sector state, or the watermark of the
+context that holds it must move, within the same bound. Links that stay
+down for the bound fail the case. A case that needs longer gives the
+plusarg on its line of the case list.
 
 The slot ownership check keeps its own owner for each of the 24 staging
-slots. A slot is taken by a host reservation or a sweep grant and given up
-by a free of the scheduler, which is resolved against this owner, by the end
-of a sweep write frame, or by the sweep's other frees. The slot's data is
-owed from the first read of a sector at a staging read port until the read
-of its word 255, and a loss of the link that would carry it ends the debt.
-A sweep encrypt request holds its slot from the request until it is
-refused or its job's write frame ends. The hold is kept apart from the
-sweep's frees,
-so a free that the engine makes under a waiting request is seen when the
-slot is given out again. The rules are given below.
+slots. A slot is taken by a host reservation or a sweep grant. A host slot
+is given up by a free of the scheduler, which is resolved against this
+owner. A sweep slot is given up only by the end of its write frame as the
+media transport reports it, or when it is granted or reserved again with
+nothing owed on it, so no free of the sweep engine is taken. The slot's
+data is owed from the first read of a sector at a staging read port until
+the read of its word 255, and a loss of the link that would carry it ends
+the debt. A sweep encrypt request holds its slot from the request until it
+is refused or its job's write frame ends, so a free that the engine makes
+under a waiting request is seen when the slot is given out again. Each
+staging write of host data belongs to the sector named by the header of its
+WRITE_DATA frame, taken as the host transport unpacks the frame. The rules
+are given below.
 
 .. list-table::
    :header-rows: 1
@@ -5755,13 +5762,17 @@ slot is given out again. The rules are given below.
    * - Event
      - Must find
    * - Reservation or grant
-     - the slot without an owner and without a sweep encrypt hold, and no
-       other slot owned by that sector
+     - the slot without a host owner, without a sweep encrypt hold and with
+       its data not owed, and no other slot owned by that host sector or
+       owed by that sweep sector
    * - Free
      - the slot owned, by the acting command for a single-slot free and by
        the frame's own sector at the end of a sweep write frame, and its
        data not owed
-   * - Staging write (host write data or decrypted media read data)
+   * - Staging write of host write data
+     - the slot owned by the sector of the WRITE_DATA frame, and its data
+       not owed
+   * - Staging write of decrypted media read data
      - the slot owned and its data not owed
    * - Media read frame header accepted
      - the slot owned by the frame's tag and index, or by a sector of the
