@@ -233,9 +233,10 @@ probe, a model or by reasoning.
     (`runs/checks.md`). Planted-fault row 11 is caught by
     `reset_media_tx_encrypt_wait` only because `+media_stall=60` and the
     scheduler's present timing put a sweep encrypt request in the waiting
-    state at the link loss. The case now fails when its loss misses that
-    window, and `reset_media_tx_sweep_plain` no longer reaches the window
-    it was written for.
+    state at the link loss, where the checker's encrypt hold stops the run
+    at the next grant of the freed slot. The case now fails when its loss
+    misses that window, and `reset_media_tx_sweep_plain` no longer reaches
+    the window it was written for.
 13. The reference model allows the previous record's state after a core
     reset that may land before a start's record writes, takes a resume's
     volume and end after a core reset from SWEEP_VOLUME and SWEEP_END, and

@@ -142,6 +142,17 @@ and at no other.
     FAIL: 1770921 ns: slot owner check: stripe in drain or work before its sector states are set, slot 0
 
 The two sweep checks fail at the same times as in the record Sweep Unit
-with Two Contexts, on the same faults. The new "sweep slot reserved while its data
+with Two Contexts, on the same faults.
+
+Planted-fault row 11 (fault B, the recovery frees the slot of a waiting
+encrypt request) was caught by `planted_faults.py run --only 3,4,11` in
+394 s by `reset_media_tx_encrypt_wait`. The checker used to stop that run at
+the encrypt job taken from the freed slot. It now keeps the slot owned,
+since it takes no free of the engine, and the encrypt hold stops the run
+when the slot is granted again under the waiting request, so the hold has
+now been seen failing on its own (row 11 planted in a copy, same case):
+
+    1854388 ns probe: media link lost with the sweep encrypt request of slot 21 waiting
+    FAIL: 2017388 ns: slot owner check: slot reserved while a sweep encrypt request or job names it, slot 21 The new "sweep slot reserved while its data
 is still owed" and "sector granted a second slot while the first is still
 owed" checks were not seen failing on a planted fault.
