@@ -5574,9 +5574,16 @@ that show the window.
      - passes, with four trials in the window (link loss 7 to 16 cycles after
        the lookup, its answer still out)
 
-A trial that misses its window does not fail its case, so the probe lines
-of sched_send_host_loss, sched_grant_media_loss and media_loss_lookup are to
-be read again whenever the link-loss path or the action priorities change.
+Each of sched_send_host_loss, sched_grant_media_loss and media_loss_lookup
+ends with an ``M`` line that asks for as many trials in the window as
+reached it when the offsets were set (2, 1 and 4), so a change of the
+link-loss path or of the action priorities that moves the window fails the
+case. On the RTL of release 1.2 sched_send_host_loss reaches its window in
+two trials (7 and 9 cycles after the send was accepted) and
+media_loss_lookup in four. sched_grant_media_loss reaches it in none and is
+a listed miss. A built WRITE_GRANT is held in the scheduler until its
+MESSAGE action is applied (section 8.6) and leaves only then, so a loss timed
+from the grant leaving always comes after that action.
 The host RX and media RX resets reach the scheduler's link-loss inputs 7
 core cycles after they start. Variant G versions of the two sweep read
 time-out cases, the refused-start case, the record-write case and the held
@@ -5947,7 +5954,10 @@ A ``#`` starts a comment. The lines are given below.
        a lookup), ``request`` (READ_REQ leaves the scheduler),
        ``encrypt`` (a sweep encrypt request has waited 32 core cycles
        without the scheduler taking it up, counted once a request) and
-       ``insert`` (the sweep engine sends a lock insert).
+       ``insert`` (the sweep engine sends a lock insert) and
+       ``begun`` (the media transport has held a beat of a sweep
+       MEDIA_READ frame's first block for 32 core cycles while it reads the
+       host class, counted once a wait).
    * - ``HW <tag> <frames decimal> <words decimal> <ns decimal>``
      - the host sends that many whole WRITE_DATA frames of the next
        WRITE_GRANT of the tag, then that many words of the next frame, and
@@ -5975,6 +5985,16 @@ A ``#`` starts a comment. The lines are given below.
        next shows running is one of that context. An insert in the cycle in
        which running rises is not checked, and a run that ends with the
        check still armed fails.
+   * - ``M <event> <count decimal>``
+     - fail unless at least count media or host link losses of the run so
+       far found the engine inside the window of that event. The windows
+       are ``send`` (a host link loss while the host transport has taken a
+       read-data send whose SEND action is not yet applied), ``grant`` (a
+       media link loss while a built WRITE_GRANT is held for its MESSAGE
+       action), ``lookup`` (a media link loss with a lookup unanswered),
+       ``encrypt`` (a media link loss while a sweep encrypt request waits)
+       and ``begun`` (a media link loss while the wait of a ``begun`` event
+       holds).
 
 The answers of a ``B`` line are given below. The hold of a message starts
 when its request or frame has reached the bridge, and that of a read frame at
@@ -6005,12 +6025,13 @@ A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
 frame has ended. ``B``, ``C``, ``E``, ``P``, ``G``, ``F``, ``H``, ``HW``, ``HS``,
-``HC``, ``HR``, ``HD`` and ``I`` lines do not block, ``D`` blocks until the drain
-is complete, ``S`` until its context has stopped, and ``A`` until its event and
-delay have passed. An ``A`` line therefore places the line after it at a fixed
-distance from an engine event. ``A`` and ``I`` lines need the RTL, because they
-read the engine's signals by hierarchical name, and an ``A`` line waits until
-the run time-out if its event never comes.
+``HC``, ``HR``, ``HD``, ``I`` and ``M`` lines do not block, ``D`` blocks until
+the drain is complete, ``S`` until its context has stopped, and ``A`` until
+its event and delay have passed. An ``A`` line therefore places the line
+after it at a fixed distance from an engine event. ``A``, ``I`` and ``M``
+lines need the RTL, because they read the engine's signals by hierarchical
+name, and an ``A`` line waits until the run time-out if its event never
+comes.
 
 A bridge latency of zero (``G`` with 0 ns) answers READ_REQ or commits the
 write in the bridge cycle in which the last word of the request or frame
@@ -6107,23 +6128,30 @@ staging slot, the command tag or the stripe.
 The progress check times each host command from its start, or from the last
 time both links came up if that is later, and fails the case when the
 command has not completed within the progress bound while both links stay
-up. A command that met a host link disruption is not timed, because the
-engine may have lost it and the host gives it up. A sweep stripe in use must
-change its phase, lock request, recovery flag, lock or a sector state, or
-the watermark must move, within the same bound. A case that needs longer
-gives the plusarg on its line of the case list.
+up. A command that met a host link disruption may have been abandoned and is
+then never answered, so it is timed from the start of the first command
+after the disruption until the engine answers a command of the new host
+link session, which it does only once every abandoned command has left its
+table (section 5.8). A sweep stripe in use must change its phase, lock
+request, recovery flag, lock or a sector state, or the watermark of the
+context that holds it must move, within the same bound. Links that stay
+down for the bound fail the case. A case that needs longer gives the
+plusarg on its line of the case list.
 
 The slot ownership check keeps its own owner for each of the 24 staging
-slots. A slot is taken by a host reservation or a sweep grant and given up
-by a free of the scheduler, which is resolved against this owner, by the end
-of a sweep write frame, or by the sweep's other frees. The slot's data is
-owed from the first read of a sector at a staging read port until the read
-of its word 255, and a loss of the link that would carry it ends the debt.
-A sweep encrypt request holds its slot from the request until it is
-refused or its job's write frame ends. The hold is kept apart from the
-sweep's frees,
-so a free that the engine makes under a waiting request is seen when the
-slot is given out again. The rules are given below.
+slots. A slot is taken by a host reservation or a sweep grant. A host slot
+is given up by a free of the scheduler, which is resolved against this
+owner. A sweep slot is given up only by the end of its write frame as the
+media transport reports it, or when it is granted or reserved again with
+nothing owed on it, so no free of the sweep engine is taken. The slot's
+data is owed from the first read of a sector at a staging read port until
+the read of its word 255, and a loss of the link that would carry it ends
+the debt. A sweep encrypt request holds its slot from the request until it
+is refused or its job's write frame ends, so a free that the engine makes
+under a waiting request is seen when the slot is given out again. Each
+staging write of host data belongs to the sector named by the header of its
+WRITE_DATA frame, taken as the host transport unpacks the frame. The rules
+are given below.
 
 .. list-table::
    :header-rows: 1
@@ -6132,13 +6160,17 @@ slot is given out again. The rules are given below.
    * - Event
      - Must find
    * - Reservation or grant
-     - the slot without an owner and without a sweep encrypt hold, and no
-       other slot owned by that sector
+     - the slot without a host owner, without a sweep encrypt hold and with
+       its data not owed, and no other slot owned by that host sector or
+       owed by that sweep sector
    * - Free
      - the slot owned, by the acting command for a single-slot free and by
        the frame's own sector at the end of a sweep write frame, and its
        data not owed
-   * - Staging write (host write data or decrypted media read data)
+   * - Staging write of host write data
+     - the slot owned by the sector of the WRITE_DATA frame, and its data
+       not owed
+   * - Staging write of decrypted media read data
      - the slot owned and its data not owed
    * - Media read frame header accepted
      - the slot owned by the frame's tag and index, or by a sector of the

@@ -9,7 +9,8 @@ from .formats import OK, TAG_FAIL, KEY_ERROR, UNWRITTEN, LINK_LOST, NONCE_EXHAUS
 from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Reset, LinkLoss, Drift,
                        Latency, Drain, ScenarioError, FrameDrop, DataHold, Await, BridgeHold, describe,
                        WriteStall, StaleResend, CreditHold, CreditStall, Deadline,
-                       ContextWait, InsertOrder)
+                       ContextWait, InsertOrder,
+                       WindowCount)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -709,7 +710,7 @@ class Engine:
                            event.count if traffic else 0, event.count)
         elif isinstance(event, (DataHold, WriteStall, StaleResend, CreditHold, CreditStall)):
             self.peer_behaviour(event)
-        elif isinstance(event, (Drift, Latency, Deadline)):
+        elif isinstance(event, (Drift, Latency, Deadline, WindowCount)):
             pass
         elif isinstance(event, FrameDrop):
             self.frame_drops[event.lba] = self.frame_drops.get(event.lba, 0) + 1

@@ -8,7 +8,8 @@ from . import formats
 
 DOMAINS = ("core", "sram", "host_rx", "host_tx", "media_rx", "media_tx", "qspi", "board", "power")
 LINKS = ("host", "media")
-ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt", "insert")
+ENGINE_EVENTS = ("record", "grant", "send", "lookup", "request", "encrypt", "insert", "begun")
+WINDOW_EVENTS = ("grant", "send", "lookup", "encrypt", "begun")
 BRIDGE_HOLDS = ("ready", "ack", "sweep_ready", "sweep_ack", "sweep_frame", "sweep_stale", "abort_ok")
 
 
@@ -156,6 +157,12 @@ class InsertOrder:
 
 
 @dataclasses.dataclass
+class WindowCount:
+    event: str
+    minimum: int
+
+
+@dataclasses.dataclass
 class Drain:
     pass
 
@@ -212,6 +219,8 @@ def format_event(event):
         return "S %d" % event.context
     if isinstance(event, InsertOrder):
         return "I %d" % event.context
+    if isinstance(event, WindowCount):
+        return "M %s %d" % (event.event, event.minimum)
     if isinstance(event, Drain):
         return "D"
     raise TypeError("not a scenario event: %r" % (event,))
@@ -244,7 +253,7 @@ def _choice(text, choices, where):
 
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
-                "F": 1, "H": 2, "A": 3, "B": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1, "S": 1, "I": 1}
+                "F": 1, "H": 2, "A": 3, "B": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1, "S": 1, "I": 1, "M": 2}
 
 
 def parse_event(line, where):
@@ -319,6 +328,11 @@ def parse_event(line, where):
         if context > 1:
             raise ScenarioError("%s: %s names sweep context 0 or 1" % (where, kind))
         return ContextWait(context) if kind == "S" else InsertOrder(context)
+    if kind == "M":
+        event = WindowCount(_choice(args[0], WINDOW_EVENTS, where), _decimal(args[1], where))
+        if event.minimum < 1:
+            raise ScenarioError("%s: M asks for at least one link loss in the window" % where)
+        return event
     return Drain()
 
 

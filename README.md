@@ -189,9 +189,14 @@ probe, a model or by reasoning.
    `message_answer_at_once` does not reach its window, because the bridge's
    round trip (about 117 cycles) is longer than the longest MESSAGE wait
    seen (31 cycles), so the message hold is shown only by the model. The
-   window cases (`sched_send_host_loss`, `sched_grant_media_loss`,
-   `media_loss_lookup`) print their trials but do not fail a trial that
-   misses its window. After a host link loss a sector that the issue
+   window cases `sched_send_host_loss` and `media_loss_lookup` fail when
+   fewer than 2 and 4 of their trials reach the window, the counts of the
+   RTL that their offsets were set on, and `reset_media_tx_encrypt_wait`
+   fails when its loss misses the waiting encrypt request.
+   `sched_grant_media_loss` reaches its window in no trial and is a listed
+   miss, because a WRITE_GRANT leaves only after its MESSAGE action, so the
+   grant window of the scheduler model has no case. `message_answer_at_once`
+   has no such minimum. After a host link loss a sector that the issue
    sequence already holds still goes to the lane and its frame is aborted.
 10. The sweep read time limit has no Murphi model, and a timed-out staging
     slot stays unused until its frame ends or the media transport reports
@@ -210,18 +215,33 @@ probe, a model or by reasoning.
     can be refused. The name counts are right only while volume-register
     writes are at least 2 cycles apart (the management port gives 3), and
     the reference model binds a slot by its names only.
-12. The slot-ownership checker still takes reservations from the
-    allocators' events and sweep frees other than the frame end from the
-    engine, does not check the writer of host write data, and checks sweep
-    read frames against the stripe only. The progress check reads the host
-    model's and the sweep engine's state and does not time a command that
-    met a host link disruption. No case shows it catching fault C. Planted-fault row 11 is caught by
+12. The slot-ownership checker checks every staging write of host data
+    against the sector named by its WRITE_DATA frame header, and frees a
+    sweep slot only by the end of its write frame as the media transport
+    reports it, or when the slot is given out again with nothing owed on
+    it, so no free of the sweep engine is believed. It still takes
+    reservations from the scheduler's allocator and the sweep engine's
+    grants and host frees from the scheduler, not from the staging ports
+    and link frames alone, and it checks sweep read frames against the
+    stripe only. A sweep frame that arrives after its read timed out would
+    now find its old slot free in the checker and fail the run, and no
+    case sends one (known issue 10). The progress check follows the
+    watermark of the context that holds each stripe, times a command that
+    met a host link disruption from the start of a later command until the
+    engine answers one, and fails a link that stays down for its bound of
+    4 ms, but it still reads the host model's and the sweep engine's
+    state. Fault C of the media TX reset stall was planted again (the
+    three input buffers of the media transport flushed by the loss pulse)
+    and `reset_media_tx_frame_begun` lands a media TX reset on a begun
+    first block of a sweep read frame, yet the run passed on the planted
+    copy, so no case shows the progress check catching fault C
+    (`runs/checks.md`). Planted-fault row 11 is caught by
     `reset_media_tx_encrypt_wait` only because `+media_stall=60` and the
     scheduler's present timing put a sweep encrypt request in the waiting
-    state at the link loss, which its probe line shows, and
-    `reset_media_tx_sweep_plain` no longer reaches the window it was
-    written for. The checker's new encrypt hold has not been seen failing on
-    its own, because the job check fires first.
+    state at the link loss, where the checker's encrypt hold stops the run
+    at the next grant of the freed slot. The case now fails when its loss
+    misses that window, and `reset_media_tx_sweep_plain` no longer reaches
+    the window it was written for.
 13. The reference model allows the previous record's state after a core
     reset that may land before a start's record writes, takes a resume's
     volume and end after a core reset from SWEEP_VOLUME and SWEEP_END, and
