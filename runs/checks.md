@@ -156,3 +156,32 @@ now been seen failing on its own (row 11 planted in a copy, same case):
     FAIL: 2017388 ns: slot owner check: slot reserved while a sweep encrypt request or job names it, slot 21 The new "sweep slot reserved while its data
 is still owed" and "sector granted a second slot while the first is still
 owed" checks were not seen failing on a planted fault.
+
+## 4 CI runs with the new checks
+
+The CI targets were run on the tree of commit 8090949 in this order, with
+at most four cores of a machine shared with other work (load average 22 to
+28 on 15 cores), so the wall times are longer than on an idle machine.
+
+| Target | Jobs | Result | Wall time |
+|---|---|---|---|
+| `make tb-ci` | 3 | 60 X cases passed, no listed miss | 3,572 s |
+| `make tb-ci-g`, G build included | 1 | 10 G cases passed | 1,969 s |
+| `make tb-ctx2` | 3 | 10 two-context cases passed | 872 s |
+| `make faults` | `FAULT_JOBS=1` | 10 planted faults caught | 1,734 s |
+| `make refmodel-test` | 1 | 145 unit tests, 219 scenario files up to date | 90 s |
+
+Row 10 is still caught by the progress check and row 11 by the slot
+checker. `reset_media_tx_frame_begun` passed in `make tb-ci` (177.7 s of
+cpu). `make tb-ctx2-g`, `make tb-release` (which holds the three window
+cases) and the rest of `make ci` were not run. The window cases were run
+alone, as in section 1.
+
+## 5 Not covered
+
+Reservations and host frees are still the allocators' events, and sweep
+read frames are checked against their stripe only. A late sweep frame
+after a read time-out would now fail the checker, and no case sends one.
+The progress check still reads the host model's and the sweep engine's
+state, and a command that met a host link disruption is timed only once a
+later command has started. Fault C is not shown caught.
