@@ -159,7 +159,7 @@ owed" checks were not seen failing on a planted fault.
 
 ## 4 CI runs with the new checks
 
-The CI targets were run on the tree of commit 8090949 in this order, with
+The CI targets were run with the testbench of commit 63f73f1, unchanged since, with
 at most four cores of a machine shared with other work (load average 22 to
 28 on 15 cores), so the wall times are longer than on an idle machine.
 
