@@ -56,6 +56,10 @@ module slot_owner_check;
     wire        free_pair     = `SCHEDULER.done_free_pair;
     wire [2:0]  free_index    = `SCHEDULER.done_free_index;
     wire        free_one      = `SCHEDULER.done_free_one;
+    wire        expire        = `SCHEDULER.expire_applied;
+    wire [7:0]  expire_bits   = `SCHEDULER.intent_expire;
+    wire        send_drop     = `HOST.send_drop;
+    wire [4:0]  send_slot     = `HOST.send_slot;
     wire [4:0]  free_slot     = `SCHEDULER.done_free_slot;
     wire        host_job      = `SCHEDULER.job_taken && !`SCHEDULER.issue_sweep;
     wire [4:0]  host_job_tag  = `SCHEDULER.issue_tag;
@@ -107,6 +111,11 @@ module slot_owner_check;
     reg        owed_host   [0:POOL_SLOTS-1];
 
     reg        freed       [0:POOL_SLOTS-1];
+    reg        expired     [0:POOL_SLOTS-1];
+
+    // A slot freed at a write's time limit keeps its old owner's names, so
+    // the words of a frame that was being received then may still reach it.
+    reg        stale       [0:POOL_SLOTS-1];
     reg        taken       [0:POOL_SLOTS-1];
     reg        owed        [0:POOL_SLOTS-1];
 
@@ -144,6 +153,10 @@ module slot_owner_check;
                 freed[p] = 1'b1;
             if (applying && free_one && free_slot == p)
                 freed[p] = 1'b1;
+            expired[p] = expire && owned[p] && !owner_sweep[p] && owner_tag[p] == act_tag &&
+                         expire_bits[3'd7 - owner_index[p][2:0]];
+            if (expired[p])
+                freed[p] = 1'b1;
         end
         for (q = 0; q < SWEEP_SLOTS; q = q + 1)
             if (frame_end && frame_slot == q)
@@ -166,6 +179,7 @@ module slot_owner_check;
                 owed_lane[p] <= 1'b0;
                 owed_host[p] <= 1'b0;
                 job_open[p]  <= 1'b0;
+                stale[p]     <= 1'b0;
             end
             data_known <= 1'b0;
         end else begin
@@ -186,6 +200,7 @@ module slot_owner_check;
                     owned[p]     <= 1'b0;
                     owed_lane[p] <= 1'b0;
                     owed_host[p] <= 1'b0;
+                    stale[p]     <= expired[p];
                 end
             end
 
@@ -194,6 +209,9 @@ module slot_owner_check;
                 if (taken[p]) begin
                     if (owned[p] && !freed[p] && !owner_sweep[p])
                         fail("slot reserved while it has an owner", p);
+                    if (stale[p] && data_known && data_tag == owner_tag[p] && data_index == owner_index[p][2:0])
+                        fail("slot reserved while the frame of its timed-out sector still writes it", p);
+                    stale[p] <= 1'b0;
                     if (job_names[p])
                         fail("slot reserved while a sweep encrypt request or job names it", p);
                     if (owned[p] && !freed[p] && owner_sweep[p] && (owed_lane[p] || owed_host[p]))
@@ -227,7 +245,10 @@ module slot_owner_check;
                 data_index <= `HOST.item_data[106:104];
                 data_known <= 1'b1;
             end
-            if (write_a && (write_a_slot >= POOL_SLOTS || !owned[write_a_slot]))
+            if (write_a && write_a_slot < POOL_SLOTS && !owned[write_a_slot] && stale[write_a_slot] &&
+                data_known && data_tag == owner_tag[write_a_slot] && data_index == owner_index[write_a_slot][2:0])
+                ;
+            else if (write_a && (write_a_slot >= POOL_SLOTS || !owned[write_a_slot]))
                 fail("host write data into a slot that has no owner", write_a_slot);
             else if (write_a && (!data_known || !host_owns(write_a_slot, data_tag, data_index)))
                 fail("host write data into a slot that its frame's sector does not own", write_a_slot);
@@ -285,6 +306,10 @@ module slot_owner_check;
                 owed_lane[read_a_slot] <= (read_a_word != LAST_WORD);
             if (read_b && read_b_slot < POOL_SLOTS && !freed[read_b_slot])
                 owed_host[read_b_slot] <= (read_b_word != LAST_WORD);
+
+            // a send dropped at its credit limit reads its slot no further
+            if (send_drop && send_slot < POOL_SLOTS)
+                owed_host[send_slot] <= 1'b0;
 
             // a lost link owes no frame
             for (p = 0; p < POOL_SLOTS; p = p + 1) begin

@@ -920,7 +920,7 @@ module tb_top;
                 (token[0] == "HW" && tokens != 5) || (token[0] == "HS" && tokens != 2) ||
                 (token[0] == "HC" && tokens != 2) || (token[0] == "HR" && tokens != 4) ||
                 (token[0] == "HD" && tokens != 2) ||
-                (token[0] == "S" && tokens != 2) || (token[0] == "I" && tokens != 2 ||
+                (token[0] == "S" && tokens != 2) || (token[0] == "I" && tokens != 2) ||
                 (token[0] == "M" && tokens != 3))
                 unparsed("wrong number of fields");
             if ((token[0] == "S" || token[0] == "I") && value > 1)
