@@ -86,6 +86,7 @@ module slot_owner_check;
     // transport unpacks it, apart from the scheduler's answer to the slot
     // query, and every staging write up to the next header is its own.
     wire        data_header   = `HOST.header_here && `HOST.item_take;
+    wire        data_end      = `HOST.item_take && (`HOST.item_end_ok || `HOST.item_end_bad);
     reg  [4:0]  data_tag;
     reg  [2:0]  data_index;
     reg         data_known;
@@ -244,6 +245,8 @@ module slot_owner_check;
                 data_tag   <= `HOST.item_data[116:112];
                 data_index <= `HOST.item_data[106:104];
                 data_known <= 1'b1;
+            end else if (data_end || !host_up) begin
+                data_known <= 1'b0;
             end
             if (write_a && write_a_slot < POOL_SLOTS && !owned[write_a_slot] && stale[write_a_slot] &&
                 data_known && data_tag == owner_tag[write_a_slot] && data_index == owner_index[write_a_slot][2:0])
