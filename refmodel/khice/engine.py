@@ -1832,9 +1832,9 @@ class Engine:
                 return
 
     def sweep_write_locks(self, command):
-        """(A request line, limit) for each held sweep write of the segment whose stripe is the first
-        of its pass and overlaps the command. The A line counts the pass's first READ_REQ, which
-        follows the stripe's lock, and the stripe stays locked until after the restart."""
+        """(A insert line, limit) for each held sweep write of the segment whose stripe is the first
+        of its pass and overlaps the command. The A line counts the pass's first lock insert, that
+        of the stripe, and the stripe stays locked until after the restart."""
         found = []
         for _, event, outcome, limit in self.segment_holds:
             if event.answer != "sweep_ack" or outcome != "restart":
@@ -1849,7 +1849,7 @@ class Engine:
                     other = self.events[line]
                     if isinstance(other, Command):
                         break
-                    if isinstance(other, Await) and other.event == "request":
+                    if isinstance(other, Await) and other.event == "insert":
                         found.append((line, limit))
                         break
         return found

@@ -3900,10 +3900,11 @@ def case_wait_write_ack_late(variant="x"):
     case.drain()
 
     # Sweep write S of LBA 805 held, host write D2 of the same sector after
-    # the stripe's READ_REQ
+    # the stripe's lock insert. The request event counts host READ_REQs
+    # only, so it cannot mark the sweep's own read.
     hold_answer(case, "sweep_ack", first + 5, HELD_NS)
     case.sweep(0, first + 0x10)
-    await_event(case, "request", 1, 20000)
+    await_event(case, "insert", 1, 20000)
     case.command(6, True, 0, first + 5, 1, WAIT_SEED + 0x700)
     case.media_busy += MEDIA_LIMIT_US * 1000
     case.drain()
