@@ -936,3 +936,95 @@ the ``g_`` prefix in the release runs (``tests/ctx2_release_cases_g.txt``).
        in mid-sweep leaves them.
      - Counterexample in 9 steps. dual_sweep_restore_running: X passed on
        commit 53efd4c, G on a03073d.
+
+8 Waits on peers
+================
+
+A third review read the plan for bounded waits (Specification, section
+5.10) against the engine as built, looking for a peer that keeps its link up
+and stops. Its cases are rows 20 to 24, numbered as in section 6. The
+message model then checked the media-side limit as a session restart
+(Specification, section 10). Each case runs in variant X in CI and in
+variant G with the ``g_`` prefix, in CI for the main ones
+(``tests/ci_cases_g.txt``) and in the release runs for the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 24 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 20
+     - Context 0 holds stripe 100 (LBA 800 to 807). Sweep write S of LBA
+       805 is sent and the bridge stalls. At a WRITE_ACK limit that frees
+       the request, the stripe is written again, the lock is released, a
+       host write of D2 to 805 completes, and the bridge then stores S over
+       D2. A timed-out READ_REQ that frees its id lets the old frame fail
+       the next read with that id.
+     - high
+     - A READ_READY or WRITE_ACK limit restarts the media session as a link
+       loss does, and the request keeps its id, order, drain-set place and
+       lock until SESSION_READY, which the bridge sends only after settling
+       every earlier write (Specification, section 5.10).
+     - messages_limit and the free variants ``_free_sweep_write``,
+       ``_free_host_write`` and ``_free_read``; wait_write_ack_late (a
+       sweep write and a host write held past the limit and stored late),
+       wait_read_ready_late, wait_media_under_limit, and their G forms.
+     - The model gives each counterexample in its free variant and passes
+       with the restart. The cases' status is in section 9.
+   * - 21
+     - CMD_WRITE tag 9 is granted two slots and the host stalls. At the
+       limit tag 9 completes, the host uses tag 9 again for volume 5, and
+       the old WRITE_DATA of tag 9 index 0 is stored as the new command's
+       sector 0.
+     - high
+     - WRITE_GRANT carries a grant number that every WRITE_DATA header
+       echoes. A frame with another number is dropped at its header and
+       counted, and a frame whose tag was granted again meanwhile is not
+       reported (interface, sections 2.3 and 2.4).
+     - wait_write_stale_grant and its G form; unit-host_transport.
+     - See section 9.
+   * - 22
+     - An 8-sector write is granted, index 0 arrives, and nothing more. The
+       drain set holds the write for good, and after a media link loss
+       SESSION_OPEN is never sent. A host that stops in the middle of a
+       frame does the same.
+     - medium
+     - HOST_WRITE_LIMIT runs from WRITE_GRANT to the end of the last
+       WRITE_DATA frame. At the limit the write completes TIMEOUT after the
+       WRITE_ACKs of its stored sectors, and the slot of a frame being
+       received stays held until that frame ends.
+     - wait_write_first_sector, wait_write_mid_frame,
+       wait_write_data_sweep, wait_write_data_media_loss and their G forms;
+       unit-command_scheduler.
+     - See section 9.
+   * - 23
+     - Read tag 5 has sent frames 0 and 1 and 10 blocks of frame 2 when
+       credits stop. At a limit that frees its slots, its COMPLETION goes
+       ahead of its data, and the next READ_READY fills frame 2's slot with
+       another volume's plaintext.
+     - medium
+     - Once its first block is sent a read keeps its slots until its frames
+       have passed to the link, and past HOST_READ_LIMIT it only stops
+       holding the session closed. The link endpoint cannot take its link
+       down without a change to its netlist, so the frame is not cut
+       (Specification, section 5.10). A send without a block is dropped and
+       completes TIMEOUT.
+     - wait_read_credit_first, wait_read_credit_mid_frame and their G
+       forms; unit-host_transport, unit-command_scheduler.
+     - See section 9.
+   * - 24
+     - New time-out counters in the management port, and their increments
+       in the shell glue, change netlists that keep their committed sites.
+     - low
+     - Limits and counts are in the register windows of the scheduler
+       (0x140 to 0x154) and the sweep engine (0x240 to 0x248), and the
+       units talk over their existing ports (Specification, section 5.10).
+     - Unit netlists of both link endpoints, the management port and the
+       glue synthesized from commit f149192 and from the new RTL, compared
+       by their SHA-256 in both variants.
+     - Byte-identical in X and G (``runs/bounded-waits.md``).

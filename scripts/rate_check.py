@@ -34,7 +34,7 @@ def read_log(path):
         kind = fields[0]
         if kind == "MEDIA":
             continue
-        if kind not in ("CPL", "RDATA", "GRANT", "REG", "MWRITE", "END"):
+        if kind not in ("CPL", "RDATA", "GRANT", "REG", "MWRITE", "END", "SESSION"):
             raise RateError(f"{path}:{number}: unknown line '{line[:60]}'")
         try:
             time = int(fields[1])
