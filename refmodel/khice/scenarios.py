@@ -2568,6 +2568,11 @@ def case_wait_write_mid_frame(variant="x"):
     case.command(2, True, 0, 0x08, 4, WAIT_SEED + 0x200)
     case.command(3, False, 0, 0x00, 4)
     case.command(4, False, 1, 0x00, 8)
+
+    # A read past the limit takes slots while the timed-out frame is still
+    # stopped, so a slot freed too early at the limit would be given to it.
+    case.after(WAIT_LIMIT_US * 1000 + 50000)
+    case.command(5, False, 1, 0x08, 8)
     case.host_in += WAIT_PAST_NS
     case.drain()
     wait_checks(case)

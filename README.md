@@ -179,10 +179,19 @@ probe, a model or by reasoning.
    read time limit cost the sweep engine more than its two reductions saved,
    and the 48-bit counters put the management port at 1,515 LUT positions
    against 1,200.
-8. After a media link loss a host that keeps its link up but never sends a
-   granted write's data, or withholds read credits, keeps the media session
-   closed, and all later commands and the sweep stop. Only the host's own
-   link drop ends it. No case probes this.
+8. The waits on a peer are bounded (Specification, section 5.10), so a host
+   that keeps its link up and stops no longer keeps the media session
+   closed: `wait_write_data_media_loss` reopens it once HOST_WRITE_LIMIT has
+   passed, and `wait_write_data_sweep` shows the sweep going on beside a
+   held write. What is still unbounded: a host that stops inside a
+   WRITE_DATA frame and never sends another frame keeps that one slot held
+   (the command itself completes); a read whose credit stops after its
+   first block is not cut, because the link endpoint has no input that
+   takes its link down and its netlist must stay qualified, so its frames
+   and COMPLETION wait for the host's credit while the media session and
+   the sweep go on; SESSION_READY has no limit; and a MEDIA_READ frame that
+   the bridge leaves unfinished with the link up holds the media
+   transport's idle report, and so the next session, without a limit.
 9. The scheduler model's liveness runs (`sched_pipe`, `media_loss_live`,
    `sweep`) ran past 300 s on a loaded machine with every state explored and
    no error, so liveness with the two holds is not shown.
@@ -200,15 +209,18 @@ probe, a model or by reasoning.
    sequence already holds still goes to the lane and its frame is aborted.
 10. The sweep read time limit has no Murphi model, and a timed-out staging
     slot stays unused until its frame ends or the media transport reports
-    idle. The RTL has none of the limits of the Specification, section 5.10,
-    yet. The cases of the waits on the bridge (`wait_read_ready_late`,
-    `wait_write_ack_late`, `wait_media_under_limit`, `sweep_read_late_frame`,
-    `sweep_abort_ack_late`, `sweep_abort_ack_status` and their G forms)
-    therefore fail and are listed misses. A held READ_READY or WRITE_ACK
-    stops the engine until the progress check ends the run, and every case
-    reads back limit registers that read zero. Whether a WRITE_ACK of status
-    0 for an aborted sweep write still ends that sector's wait is left open
-    by the Specification, and the model allows both.
+    idle. The waits on the bridge are timed (Specification, section 5.10),
+    and the cases `wait_read_ready_late`, `wait_write_ack_late`,
+    `wait_media_under_limit`, `sweep_read_late_frame`, `sweep_abort_ack_late`
+    and `sweep_abort_ack_status` pass with their G forms. Whether a WRITE_ACK
+    of status 0 for an aborted sweep write still ends that sector's wait is
+    left open by the Specification, and the model allows both. At a session
+    restart a WRITE_ACK of the old session that arrives before the new epoch
+    has been taken is accepted: in `wait_write_ack_late` the held sweep
+    write's acknowledgement came at the new SESSION_OPEN, its sector counted
+    as stored, which it was, and was not read again. Only the wait that
+    triggers a restart is counted, and a held READ_REQ is timed per stripe
+    slot, not per request run.
 11. Key slots: at a media link loss a LINK_LOST completion can come before
     the lane's outcome for a sector that it has taken, and the slot stays
     bound until that outcome, so a key load right after such a completion
