@@ -65,6 +65,31 @@ redone when the content of its inputs changes.
 
 ## Status
 
+Since release 1.2, main bounds every wait of the engine on a peer
+(Specification, section 5.10, interface, section 6.5). A granted write
+whose data does not come completes TIMEOUT at HOST_WRITE_LIMIT, WRITE_GRANT
+carries a grant number that WRITE_DATA must echo, a read whose credit does
+not come before its first block completes TIMEOUT and one stopped later no
+longer holds the media session closed, and a READ_REQ or media write that
+the bridge holds past its limit restarts the media session while the link
+stays up. The scheduler, the host transport, the media transport and the
+sweep engine changed, and the netlists of both link endpoints, the
+management port and the glue are byte-identical to those of commit f149192
+in both variants. The shell placement is not yet committed again, so no
+release run has been made of this RTL. The figures below are those of
+`runs/bounded-waits.md`, from commit 6e54e65 and the unit records it names.
+
+| Item | Result | Source |
+|---|---|---|
+| Wait cases, both variants | 15 X cases in CI (the 14 wait cases and `reset_media_tx_frame_begun`), their G forms in CI or `make release`, each checked by the model | `make tb-ci`, `runs/bounded-waits.md` |
+| Open review cases of the second context | rows 13, 16, 17 and 28 to 33 and a double-bit error read again, 10 X cases in CI and 10 G cases in `make release`; `dual_sweep_resume_order` is a listed miss | `make tb-ctx2`, `runs/ctx2-review-cases.md` |
+| Changed units out of context | scheduler 132.75 / 127.21 / 125.49 MHz, host transport 131.30 / 130.75, media transport 124.08 / 125.58, sweep engine 126.86 / 125.74 / 128.40, against the 120 MHz harness | `make ooc`, `runs/bounded-waits.md` |
+| Sweep unit size | 4,596 LUT4 with two contexts against 4,226 with one, 1.0876 times (bound 1.10), no block RAM | `runs/sweep-contexts.md` |
+| One-context rates | every rate case of X and G met, `rate_host_3g6` X 4.04 / 4.06 and G 3.76 / 3.80 | `make rates`, `runs/bounded-waits.md` |
+| Two-context rates of X | 1.76 Gb/s together beside 2.0 each way, 1.64 at the latency limits, aimed writes context 1 at 0.79 | `make tb-ctx2-release`, `runs/bounded-waits.md` |
+| Message model | the media-side limit as a session restart passes, and each variant that frees the request at the limit gives its counterexample | `make model`, `runs/murphi.md` |
+| CI | `.ci/run` of commit 6e54e65 ran 18 min 59 s beside the rate runs, with case runs started warm (`tb/README.rst`) | `runs/bounded-waits.md` |
+
 Release 1.2 adds a second concurrent sweep context, so that two volumes can
 be rotated at once. Its sweep engine is the RTL of commit 00c7f30
 (`rtl/sweep/sweep_engine.v`, parameter `CONTEXTS`, 2 by default), whose
@@ -113,9 +138,12 @@ proofs of the G write counters and counter select (`make formal-cipher_gcm`)
 and the scheduler model (`runs/murphi.md`).
 
 What is open is in the known issues below, among them the thin SRAM margins
-(1), the G cipher region's fill and its routing time (2, 3), the liveness
-runs of the scheduler model (9), the CI time (21), the lock client placed again rather than kept (24),
-the sweep unit's thin size margin (26) and G seed 3 (30).
+(1), the G cipher region's fill and its routing time (2, 3), the waits that
+stay unbounded (8, 33), the liveness runs of the scheduler model (9), the
+checks that still read the allocators (12), the lock client placed again
+rather than kept (24), G seed 3 (30), the stripe-slot hand-off (31) and the
+warm start of the case runs (32). The shell placement has not been committed
+again for the new RTL, and no release run of it has been made.
 
 ## Known issues
 
@@ -162,9 +190,11 @@ probe, a model or by reasoning.
 5. The link TX word clocks reach 177.9 to 183.0 MHz out of context against
    200 MHz, limited by the replay RAM's 4.26 ns clock-to-out. Out-of-context
    runs give setup only, because the harness clocks have no routed clock
-   nets, and the scheduler (120.76 MHz) meets its 120 MHz harness clock by
-   under 0.07 ns on one seed. The two-context sweep engine reaches 121.77 to
-   132.43 MHz on seeds 1 to 3 (`runs/sweep-contexts.md`).
+   nets. With the wait limits the scheduler reaches 125.49 to 132.75 MHz on
+   seeds 1 to 3, after three look-ahead changes to paths that the larger
+   unit's routes had pushed to 109.55 MHz (`runs/scheduler-wait-timing.md`),
+   and its message builder's pointer mux was at 119.86 MHz on seed 2 before
+   the last of them. The host and media transports ran seeds 1 and 2 only.
 6. nextpnr times neither into the gearing primitives nor the skew between
    the two edge-clock buffers of a side, and the CLKDIVF TX clocking has not
    been tried on hardware. The hold reading recomputes the analyser from the
@@ -293,7 +323,12 @@ probe, a model or by reasoning.
     files over the G CI cases, the shell is counted over the X cases, and no
     two-context case is in the coverage lists. Toggle coverage is not
     measured.
-21. CI time: `.ci/run` of commit cbf9a39 from a clean clone with an empty
+21. CI time: case runs now start warm (known issue 32), which took the
+    simulation CPU of the 59 X CI cases from 148 to 55 min, and `.ci/run` of
+    commit 6e54e65 ran 18 min 59 s with 195 min of CPU, 15 more X cases, 10
+    more two-context cases and 5 more G cases than before, and the
+    one-context rate runs of both variants on the same machine. Before that,
+    `.ci/run` of commit cbf9a39 from a clean clone with an empty
     HOME passed every check in 25 min 13 s, against the twenty minutes that
     CI aims at, with the last release checks (G coverage and the four-state
     runs) beside it for its first quarter hour, and in 25 min 18 s again
@@ -337,16 +372,16 @@ probe, a model or by reasoning.
     seeds 1 to 3. The report now notes the missing picture and keeps the
     run, and `units.png`, drawn from the maps, is the picture kept in
     `runs/`.
-26. The two-context sweep unit meets its size bound by 5 LUT4 (4,305
-    against 1.10 times 3,919), inside the 33 LUT4 that edits without a
-    change of logic have moved a netlist. Its out-of-context margin at
-    120 MHz is 0.12 ns on seed 3. The timing rework answers a register read
+26. The two-context sweep unit meets its size bound by 52 LUT4 (4,596
+    against 1.10 times 4,226, with the wait limits), where it had 5 LUT4 in
+    release 1.2. The timing rework answers a register read
     of the sweep window one cycle later and takes a failure one cycle after
     its event, and the new slot-owner checks that guard the delayed sector
-    update and the grant without a second look were seen failing only on
-    planted faults. When both contexts are busy, record writes, watermark
-    updates and inserts can wait a cycle for the shared focus, and context
-    1's record words wait behind context 0's (bounded, not measured).
+    update and the grant without a second look were seen failing on their
+    own on planted faults (`runs/checks.md`). When both contexts are busy,
+    record writes, watermark updates and inserts can wait a cycle for the
+    shared focus, and context 1's record words wait behind context 0's
+    (bounded, not measured).
 27. Two-context rules that users may trip over: after a refused restored
     record both contexts refuse a resume until context 1 is started on
     another volume, and a done context keeps its volume from the other
@@ -356,13 +391,15 @@ probe, a model or by reasoning.
     sweep frame delayed past two read time-outs of one stripe slot can
     match the slot's next id, which may belong to the other context, whose
     sweep then fails with KEY_ERROR.
-28. Two-context cases: no case uses a double-bit error read twice (the
-    one-shot DEBUG_INJECT can be taken by either context), the restore and
-    resume refusals are reached only through the SRAM preset file, the
-    progress check follows only context 0's watermark, the `A record` event
-    counts both records together, no case observes the hand-off order
-    directly, and eight of the ten G two-context cases run only in
-    `make release` (their X forms run in CI). The message
+28. Two-context cases: the double-bit error of `dual_sweep_ecc_reread` is
+    aimed at context 0 by timing, because the one-shot DEBUG_INJECT can be
+    taken by either context, and the case shows from the log which sector it
+    hit. The restore and resume refusals are reached only through the SRAM
+    preset file, the `A record` event counts both records together, the
+    insert order after a resume (`I` line) does not tell the fewer-slots
+    rule from the tie rule in `dual_sweep_resume_order`, and eighteen of the
+    twenty G two-context cases run only in `make release` (their X forms run
+    in CI). The message
     model leaves out lost record words, a done context, the order of
     SWEEP_CONTROL decisions, the staging pool, lending, credit class, lanes,
     volume table and watermark port, and two commands with a core reset;
@@ -386,3 +423,29 @@ probe, a model or by reasoning.
     constrains every cell of a replaced unit to its region, and X99/Y23 lies
     in none of the sweep region's rectangles, so the static placer left the
     constraint for this cell. Why was not traced.
+31. Stripe-slot hand-off (Specification 5.9.1, rule 2): in
+    `dual_sweep_resume_order` context 1 released a slot while context 0
+    held the other, and context 0 took the freed slot although context 1
+    still had a stripe to sweep and held fewer slots. Context 1 waited 13 us,
+    until context 0's next release, and the G run showed the same twice. A
+    release clears the releasing context's settled flag for a cycle, which
+    appears to let rule 1 decide. No case fails on it, and the RTL is not
+    changed (`runs/ctx2-review-cases.md`). The same case is a listed miss,
+    because the reference model bounds the stores of a sector at two where
+    a sweep pass ahead of a host write, a halt and a resume store it three
+    times.
+32. Case runs start warm (`+warm_start`, `tb/README.rst`): the SRAM model
+    holds a cleared lock table and the testbench forces the lock client's
+    clear request off during the power-up reset, so most cases no longer run
+    the 1.75 ms table clear or start from random SRAM contents. The clear is
+    run only by the netlist smoke test, the four-state run and every
+    `X power` line. The force names an internal flop of the lock client.
+33. Wait limits: the internal messages that carry the read limit (8'h7E) and
+    the sweep's restart request (8'h7F) use opcodes of the unit ports, not of
+    the links, and the scheduler's held-slot rule frees a slot held for a
+    frame cut at a write's limit only at the next stored frame or a host link
+    loss. The read-credit limit after a read's first block does not cut the
+    frame, because the link endpoint has no input that takes its link down
+    and its netlist is kept (known issue 8). A limit is between its value
+    and about 1 us plus 32 cycles above it, and the sweep's limits can fire
+    up to 1 us early at 65,535.

@@ -1,0 +1,91 @@
+# Bounded waits on peers
+
+Every wait of the engine on the host or the bridge now has a limit register,
+a default and an outcome (Specification, section 5.10, and interface,
+section 6.5). The scheduler times host writes from WRITE_GRANT to their last
+WRITE_DATA frame, reads waiting to be sent, and host READ_REQs and media
+writes with LUT-RAM time stamps checked by a walker, one entry a cycle. The
+host transport numbers every WRITE_GRANT, drops a WRITE_DATA frame with
+another number at its header and times each READ_DATA send. The sweep
+engine times its READ_REQs and media writes and asks for a session restart
+with an internal message, which the media transport passes to the scheduler
+as control id 8'h7F. A restart closes the session as a media link loss does
+while the link stays up.
+
+The unit records are `runs/scheduler-wait-timing.md`,
+`runs/host-transport-limits.md` and `runs/sweep-contexts.md`.
+
+## Units kept
+
+The netlists of both link endpoints, the management port and the shell glue
+were synthesized from commit f149192 and from commit 6e54e65 (the CI run
+below, X) and from the merged RTL of the same units (G), and compared by
+SHA-256.
+
+| Netlist | X | G |
+|---|---|---|
+| `units/link_host.json` | equal (0c985d846f4ccabe) | equal (0c985d846f4ccabe) |
+| `units/link_media.json` | equal (6b004aabbfe6bfcd) | equal (6b004aabbfe6bfcd) |
+| `units/mgmt.json` | equal (7f982e981bbcc165) | equal (7f982e981bbcc165) |
+| `glue.json` | equal (47fde75bbcb85da3) | equal (6b19824eba05ccae) |
+
+## Units changed
+
+Out-of-context runs against the 120 MHz harness clock, seeds run side by
+side, from the unit records. The RTL of each unit is that of the merged
+commit.
+
+| Unit | LUT4 before | LUT4 after | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| scheduler | 6,688 | 7,671 | 132.75 | 127.21 | 125.49 |
+| host transport | 1,549 | 1,658 | 131.30 | 130.75 | not run |
+| media transport | 3,723 | 3,771 | 124.08 | 125.58 | not run |
+| sweep engine, two contexts | 3,644 | 3,935 | 126.86 | 125.74 | 128.40 |
+
+The sweep unit with the lock client (661 LUT4) takes 4,596 LUT4 with two
+contexts against 4,226 with one, 1.0876 times (bound 1.10), with no block
+RAM. The scheduler's first form missed its harness on seed 1 (119.20 MHz):
+the longer routes of a larger unit, not new logic, set the volume-key read,
+the issue pointer and the background scan, each of which now looks its
+entry up a cycle ahead.
+
+## Cases
+
+The wait cases were written from the Specification before the RTL and
+failed on it, each listed as a miss, and each passes on the merged RTL.
+`wait_write_ack_late` first ran to the time-out, because its `A request`
+line waited for a host READ_REQ that the case never sends; it now waits for
+the sweep's lock insert. `wait_write_mid_frame` reads past the limit while
+the timed-out frame is stopped, and with the expire action planted to free
+the held slot at once the slot checker stopped the run at 341,555 ns.
+
+The `.ci/run` of commit 6e54e65 from a clean clone with an empty HOME ran
+18 min 59 s, with the one-context rate runs beside it, and failed one case:
+
+    dual_sweep_resume_order  FAIL  sector 1:4a was stored 3 times (MWRITE status 0), model expects 2
+
+Context 1 swept the sector before the host write reached it, the halt
+released the stripe, the host wrote it under the old key and the resumed
+sweep wrote it again. The model has no branch for that order, and the case
+is a listed miss. Every other list passed: 74 X CI cases, 15 G CI cases,
+10 X and 2 G two-context cases, and all 10 planted faults were caught.
+
+## Rates
+
+From a clean clone of commit c345ce8, with the rate check of commit
+1485927, which reads the bridge's new SESSION lines.
+
+| Case | Release 1.2 | Now |
+|---|---|---|
+| `rate_host_3g6` X, writes / reads beside each other | 4.04 / 4.06 | 4.04 / 4.06 |
+| `rate_host_3g6_1s` X | 4.05 / 3.95 | 4.05 / 3.95 |
+| `rate_host_3g6_1s_limits` X | 3.65 / 3.62 | 3.65 / 3.63 |
+| `rate_mixed` X, `_limits` sweep | 1.84, 1.98 | 1.85, 1.98 |
+| `rate_host_3g6` G | 3.75 / 3.80 | 3.76 / 3.80 |
+| `g_rate_mixed`, `_limits` sweep | 1.72, 1.62 | 1.72, 1.62 |
+| `dual_rate_mixed` X, both contexts | 1.73 | 1.76 |
+| `dual_rate_mixed_limits` X | 1.73 | 1.64 (0.94 and 0.87) |
+| `dual_rate_aimed` X, context 1 | 0.74 | 0.79 |
+
+Every rate case met its rates. The G two-context rate cases are in the
+table below once they end.
