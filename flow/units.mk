@@ -11,6 +11,13 @@
 # unit (flow/check_boundaries.py).
 
 TOP_MODULE     := khardung_top
+
+# Each unit reads only its own files and the modules that it instantiates,
+# because the text of another unit's file shifts the names that Yosys gives
+# a netlist's cells, and renamed cells no longer match the committed
+# placement. The transports share the frame packers and unpacker.
+SCHED_LINK_SOURCES := rtl/sched/control_packer.v rtl/sched/frame_packer.v rtl/sched/frame_unpacker.v \
+                      rtl/sched/sched_fifo.v
 COMMON_SOURCES := $(sort $(wildcard rtl/common/*.v))
 GLUE_SOURCES   := $(sort $(wildcard rtl/top/*.v)) $(COMMON_SOURCES)
 GLUE_DEFINES_x := -DVARIANT_X
@@ -74,7 +81,7 @@ host_transport.params   :=
 host_transport.mhz      := 90
 host_transport.boundary := --registered arst_core_n
 host_transport.ooc      := clk_core=120
-host_transport.sources  := $(sort $(wildcard rtl/sched/*.v)) $(COMMON_SOURCES)
+host_transport.sources  := rtl/sched/host_transport.v $(SCHED_LINK_SOURCES) $(COMMON_SOURCES)
 
 media_transport.module   := media_transport
 media_transport.stub     := rtl/sched/media_transport.v
@@ -83,7 +90,7 @@ media_transport.params   :=
 media_transport.mhz      := 90
 media_transport.boundary := --registered arst_core_n --facing "enc_out_* enc_sts_* dec_*"
 media_transport.ooc      := clk_core=120
-media_transport.sources  := $(sort $(wildcard rtl/sched/*.v)) $(COMMON_SOURCES)
+media_transport.sources  := rtl/sched/media_transport.v $(SCHED_LINK_SOURCES) $(COMMON_SOURCES)
 
 sweep.module        := sweep_engine
 sweep.stub          := rtl/sweep/sweep_engine.v
@@ -92,7 +99,7 @@ sweep.params        :=
 sweep.mhz           := 90
 sweep.boundary      := --registered arst_core_n
 sweep.ooc           := clk_core=120
-sweep.sources       := $(sort $(wildcard rtl/sweep/*.v)) rtl/sched/sched_fifo.v $(COMMON_SOURCES)
+sweep.sources       := rtl/sweep/sweep_engine.v rtl/sched/sched_fifo.v $(COMMON_SOURCES)
 
 lock_client.module   := lock_client
 lock_client.stub     := rtl/sweep/lock_client.v

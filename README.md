@@ -356,10 +356,9 @@ probe, a model or by reasoning.
     the lock client does not keep its committed sites as the plan asks. Its
     RTL is unchanged, but when the placement was committed its unit read
     every file of `rtl/sweep`, and the sweep engine's new text renamed and
-    remapped 804 of its cells. The unit now reads its own source only. The
-    host and media transports still read every file of `rtl/sched`, so a
-    change of the scheduler's text alone moves their names off the committed
-    placement too. The lock client fills 99.0 % of its region's free LUT
+    remapped 804 of its cells. The unit now reads its own source only, and so
+    do the host and media transports and the sweep engine, with the modules
+    that they instantiate (`runs/bounded-waits.md`). The lock client fills 99.0 % of its region's free LUT
     sites. The fit check counts sites, not the slices that kept cells share,
     and the cipher may take a region's free sites first. Registers that the
     packer pairs with kept LUTs are bound by the script, not by the placer,

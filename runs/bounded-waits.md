@@ -89,3 +89,26 @@ From a clean clone of commit c345ce8, with the rate check of commit
 
 Every rate case met its rates. The G two-context rate cases are in the
 table below once they end.
+
+## Unit sources
+
+The host and media transports read every file of `rtl/sched`, and the
+sweep unit both files of `rtl/sweep`. Each now reads its own file and the
+modules that it instantiates (`flow/units.mk`), so a change to the
+scheduler's or the lock client's text can no longer reach their netlists.
+The X shell units were synthesized three times with the new source lists:
+from the merged RTL, with a comment of `command_scheduler.v` edited, and
+with the scheduler's HOST_WRITE_LIMIT reset value changed from 1,000 to
+1,001.
+
+| Change | Scheduler | Every other shell unit |
+|---|---|---|
+| comment of `command_scheduler.v` | equal | equal, all nine |
+| reset value 1,000 to 1,001 | differs | host and media transports equal |
+
+With the old source lists the same value change also left the transports'
+netlists equal, so this change did not show the renaming that known issue
+24 describes for the lock client. The new lists close that path by
+construction. The transports' netlists under the new lists differ from
+those under the old ones, as their RTL does anyway, so they are placed
+again with the next committed shell placement.
