@@ -245,7 +245,7 @@ module slot_owner_check;
                 data_tag   <= `HOST.item_data[116:112];
                 data_index <= `HOST.item_data[106:104];
                 data_known <= 1'b1;
-            end else if (data_end || !host_up) begin
+            end else if (data_end) begin
                 data_known <= 1'b0;
             end
             if (write_a && write_a_slot < POOL_SLOTS && !owned[write_a_slot] && stale[write_a_slot] &&
