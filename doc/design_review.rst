@@ -975,7 +975,9 @@ variant G with the ``g_`` prefix, in CI for the main ones
        sweep write and a host write held past the limit and stored late),
        wait_read_ready_late, wait_media_under_limit, and their G forms.
      - The model gives each counterexample in its free variant and passes
-       with the restart. The cases' status is in section 9.
+       with the restart. The X cases and the G forms of the first two
+       passed in the CI run of commit 2292291, and the other G form in the
+       release-list run of commit 78a4292 (``runs/bounded-waits.md``).
    * - 21
      - CMD_WRITE tag 9 is granted two slots and the host stalls. At the
        limit tag 9 completes, the host uses tag 9 again for volume 5, and
@@ -987,7 +989,9 @@ variant G with the ``g_`` prefix, in CI for the main ones
        counted, and a frame whose tag was granted again meanwhile is not
        reported (interface, sections 2.3 and 2.4).
      - wait_write_stale_grant and its G form; unit-host_transport.
-     - See section 9.
+     - The X cases passed in the CI run of commit 2292291, and their G
+       forms there or in the release-list run of commit 78a4292
+       (``runs/bounded-waits.md``).
    * - 22
      - An 8-sector write is granted, index 0 arrives, and nothing more. The
        drain set holds the write for good, and after a media link loss
@@ -1001,7 +1005,9 @@ variant G with the ``g_`` prefix, in CI for the main ones
      - wait_write_first_sector, wait_write_mid_frame,
        wait_write_data_sweep, wait_write_data_media_loss and their G forms;
        unit-command_scheduler.
-     - See section 9.
+     - The X cases passed in the CI run of commit 2292291, and their G
+       forms there or in the release-list run of commit 78a4292
+       (``runs/bounded-waits.md``).
    * - 23
      - Read tag 5 has sent frames 0 and 1 and 10 blocks of frame 2 when
        credits stop. At a limit that frees its slots, its COMPLETION goes
@@ -1016,7 +1022,9 @@ variant G with the ``g_`` prefix, in CI for the main ones
        completes TIMEOUT.
      - wait_read_credit_first, wait_read_credit_mid_frame and their G
        forms; unit-host_transport, unit-command_scheduler.
-     - See section 9.
+     - The X cases passed in the CI run of commit 2292291, and their G
+       forms there or in the release-list run of commit 78a4292
+       (``runs/bounded-waits.md``).
    * - 24
      - New time-out counters in the management port, and their increments
        in the shell glue, change netlists that keep their committed sites.

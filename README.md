@@ -81,12 +81,14 @@ release run has been made of this RTL. The figures below are those of
 
 | Item | Result | Source |
 |---|---|---|
-| Wait cases, both variants | 15 X cases in CI (the 14 wait cases and `reset_media_tx_frame_begun`), their G forms in CI or `make release`, each checked by the model | `make tb-ci`, `runs/bounded-waits.md` |
+| Wait cases, both variants | 15 X cases in CI (the 14 wait cases and `reset_media_tx_frame_begun`), their G forms in CI or `make release`, each checked by the model and passing | `make tb-ci`, `runs/bounded-waits.md` |
 | Open review cases of the second context | rows 13, 16, 17 and 28 to 33 and a double-bit error read again, 10 X cases in CI and 10 G cases in `make release`; `dual_sweep_resume_order` is a listed miss | `make tb-ctx2`, `runs/ctx2-review-cases.md` |
 | Changed units out of context | scheduler 132.75 / 127.21 / 125.49 MHz, host transport 131.30 / 130.75, media transport 124.08 / 125.58, sweep engine 126.86 / 125.74 / 128.40, against the 120 MHz harness | `make ooc`, `runs/bounded-waits.md` |
 | Sweep unit size | 4,596 LUT4 with two contexts against 4,226 with one, 1.0876 times (bound 1.10), no block RAM | `runs/sweep-contexts.md` |
 | One-context rates | every rate case of X and G met, `rate_host_3g6` X 4.04 / 4.06 and G 3.76 / 3.80 | `make rates`, `runs/bounded-waits.md` |
-| Two-context rates of X | 1.76 Gb/s together beside 2.0 each way, 1.64 at the latency limits, aimed writes context 1 at 0.79 | `make tb-ctx2-release`, `runs/bounded-waits.md` |
+| Two-context rates | X 1.76 Gb/s together beside 2.0 each way, 1.64 at the latency limits, aimed writes context 1 at 0.79; G 1.65, 1.49 and 0.66 | `make tb-ctx2-release`, `runs/bounded-waits.md` |
+| Release lists | the 28 G two-context and wait cases of `make tb-ctx2-release` (without the whole-volume sweep and rates) passed; `make tb-release` of X passed 7 of 9 with two listed misses | `runs/bounded-waits.md` |
+| Line coverage, each variant on its whole RTL | X 97.4 % of 5,528 lines over 101 cases, G 96.9 % of 5,762 over 45 cases; scheduler 97.4 / 96.8 %, sweep engine 99.4 / 99.4 % | `make coverage`, `runs/bounded-waits.md` |
 | Message model | the media-side limit as a session restart passes, and each variant that frees the request at the limit gives its counterexample | `make model`, `runs/murphi.md` |
 | CI | `.ci/run` of commit 6e54e65 ran 18 min 59 s beside the rate runs, with case runs started warm (`tb/README.rst`) | `runs/bounded-waits.md` |
 

@@ -87,8 +87,41 @@ From a clean clone of commit c345ce8, with the rate check of commit
 | `dual_rate_mixed_limits` X | 1.73 | 1.64 (0.94 and 0.87) |
 | `dual_rate_aimed` X, context 1 | 0.74 | 0.79 |
 
-Every rate case met its rates. The G two-context rate cases are in the
-table below once they end.
+| `g_dual_rate_mixed`, both contexts | 1.66 | 1.65 (1.10 and 0.87) |
+| `g_dual_rate_mixed_limits` | 1.48 | 1.49 (0.98 and 0.80) |
+| `g_dual_rate_aimed`, context 1 | 0.72 | 0.66 |
+
+Every rate case met its rates. The aimed G case lost 0.06 Gb/s on context
+1, which the probe was not run to trace.
+
+## Release lists and coverage
+
+The release lists ran from a clean clone of commit 78a4292. All 28 G
+two-context and wait cases of `tests/ctx2_release_cases_g.txt` without the
+whole-volume sweep and the rates passed, `g_dual_sweep_resume_order`
+among them. `make tb-release` of X passed 7 of its 9 cases,
+`sched_grant_media_loss` is a listed miss, and `sched_send_host_loss` first
+stopped in the slot checker, whose frame tracking cleared a frame's sector
+at the host link loss while two of its words were still on their way. With
+that fixed (commit 0c85bec) the case reaches its send window in 1 of the 2
+trials that it needs and is a listed miss.
+
+Line coverage from a clean clone of commit 453ebea, each variant on its
+whole RTL over its CI, release and two-context lists without the
+whole-volume sweeps and the rates:
+
+| Figure | X | G |
+|---|---|---|
+| Cases | 101 | 45 |
+| Lines hit | 5,383 of 5,528, 97.4 % | 5,585 of 5,762, 96.9 % |
+| `command_scheduler.v` | 97.4 % | 96.8 % |
+| `host_transport.v` | 97.8 % | 96.8 % |
+| `media_transport.v` | 96.9 % | 97.1 % |
+| `sweep_engine.v` | 99.4 % | 99.4 % |
+
+The X run reported one problem, `sched_send_host_loss` failing in the
+slot checker as above, and so failed its target although its figure is
+above 90 %.
 
 ## Unit sources
 
