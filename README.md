@@ -90,7 +90,7 @@ release run has been made of this RTL. The figures below are those of
 | Release lists | the 28 G two-context and wait cases of `make tb-ctx2-release` (without the whole-volume sweep and rates) passed; `make tb-release` of X passed 7 of 9 with two listed misses | `runs/bounded-waits.md` |
 | Line coverage, each variant on its whole RTL | X 97.4 % of 5,528 lines over 101 cases, G 96.9 % of 5,762 over 45 cases; scheduler 97.4 / 96.8 %, sweep engine 99.4 / 99.4 % | `make coverage`, `runs/bounded-waits.md` |
 | Message model | the media-side limit as a session restart passes, and each variant that frees the request at the limit gives its counterexample | `make model`, `runs/murphi.md` |
-| CI | `.ci/run` of commit 6e54e65 ran 18 min 59 s beside the rate runs, with case runs started warm (`tb/README.rst`) | `runs/bounded-waits.md` |
+| CI | `.ci/run` of commit 0c85bec from a clean clone with an empty HOME passed every check in 15 min 53 s: 74 X and 15 G cases, 20 X and 2 G two-context cases (one listed miss), all 10 planted faults caught; case runs start warm (`tb/README.rst`) | `runs/bounded-waits.md` |
 
 Release 1.2 adds a second concurrent sweep context, so that two volumes can
 be rotated at once. Its sweep engine is the RTL of commit 00c7f30
@@ -326,10 +326,12 @@ probe, a model or by reasoning.
     two-context case is in the coverage lists. Toggle coverage is not
     measured.
 21. CI time: case runs now start warm (known issue 32), which took the
-    simulation CPU of the 59 X CI cases from 148 to 55 min, and `.ci/run` of
-    commit 6e54e65 ran 18 min 59 s with 195 min of CPU, 15 more X cases, 10
-    more two-context cases and 5 more G cases than before, and the
-    one-context rate runs of both variants on the same machine. Before that,
+    simulation CPU of the 59 X CI cases from 148 to 55 min. `.ci/run` of
+    commit 0c85bec passed every check in 15 min 53 s, with 15 more X cases,
+    10 more two-context cases and 5 more G cases than before, on a machine
+    that ran the tail of a coverage run for its first minutes, and
+    `.ci/run` of commit 6e54e65 ran 18 min 59 s with 195 min of CPU beside
+    the one-context rate runs of both variants. Before that,
     `.ci/run` of commit cbf9a39 from a clean clone with an empty
     HOME passed every check in 25 min 13 s, against the twenty minutes that
     CI aims at, with the last release checks (G coverage and the four-state

@@ -59,8 +59,11 @@ the sweep's lock insert. `wait_write_mid_frame` reads past the limit while
 the timed-out frame is stopped, and with the expire action planted to free
 the held slot at once the slot checker stopped the run at 341,555 ns.
 
-The `.ci/run` of commit 6e54e65 from a clean clone with an empty HOME ran
-18 min 59 s, with the one-context rate runs beside it, and failed one case:
+The `.ci/run` of commit 0c85bec from a clean clone with an empty HOME
+passed every check in 15 min 53 s, and that of commit 2292291 in 20 min
+52 s with the coverage and release runs beside it. The first, of commit
+6e54e65, ran 18 min 59 s, with the one-context rate runs beside it, and
+failed one case:
 
     dual_sweep_resume_order  FAIL  sector 1:4a was stored 3 times (MWRITE status 0), model expects 2
 
