@@ -77,7 +77,8 @@ sweep engine changed, and the netlists of both link endpoints, the
 management port and the glue are byte-identical to those of commit f149192
 in both variants. The shell placement is not yet committed again, so no
 release run has been made of this RTL. The figures below are those of
-`runs/bounded-waits.md`, from commit 6e54e65 and the unit records it names.
+`runs/bounded-waits.md`, which names the commit and run of each, on main at
+commit 0c85bec for the RTL and the testbench.
 
 | Item | Result | Source |
 |---|---|---|
