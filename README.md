@@ -78,7 +78,8 @@ management port and the glue are byte-identical to those of commit f149192
 in both variants. The shell placement is not yet committed again, so no
 release run has been made of this RTL. The figures below are those of
 `runs/bounded-waits.md`, which names the commit and run of each, on main at
-commit 0c85bec for the RTL and the testbench.
+commit 0c85bec for the RTL and the testbench. The four-state run, the netlist smoke test,
+the whole-volume sweeps and place and route were not run on this RTL.
 
 | Item | Result | Source |
 |---|---|---|
