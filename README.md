@@ -287,7 +287,11 @@ probe, a model or by reasoning.
     state at the link loss, where the checker's encrypt hold stops the run
     at the next grant of the freed slot. The case now fails when its loss
     misses that window, and `reset_media_tx_sweep_plain` no longer reaches
-    the window it was written for.
+    the window it was written for. Two sweep checks of the slot
+    checker, a sweep slot reserved while its data is still owed and a sector
+    granted a second slot while the first is still owed, have not been seen
+    failing. The stale-slot check of a write past its data limit was seen
+    failing on a planted fault (`runs/bounded-waits.md`).
 13. The reference model allows the previous record's state after a core
     reset that may land before a start's record writes, takes a resume's
     volume and end after a core reset from SWEEP_VOLUME and SWEEP_END, and
