@@ -438,8 +438,9 @@ access per cycle at most. The engine only makes single-word accesses, with
 ``sram_adv_ld`` low. An access is selected with ``sram_ce_n`` low at a rising
 edge n of ``sram_clk``, with ``sram_we_n`` low for a write. The SRAM drives
 read data after edge n+2, and the engine drives write data for edge n+2. The
-engine places two deselect cycles between a read and a following write, and
-none between a write and a following read. ``sram_oe_n`` is held low. While
+engine places at least three deselect cycles between a read and a following
+write, and between a write and a following read (the turnaround budget of
+Specification, section 9.1). ``sram_oe_n`` is held low. While
 the SRAM domain is in reset, ``sram_ce_n`` and ``sram_we_n`` are high and
 ``sram_dq`` is not driven, except that a write already started is completed
 with its data. The word layout is in the Specification, section 5.4, and the
@@ -718,7 +719,7 @@ registers read as given below.
      - Read
    * - 0x800
      - GCM_SLOT
-     - the selected slot in bits 6:0
+     - the selected slot in bits 6:0, 0 after a core reset
    * - 0x804
      - GCM_COUNTER_HIGH
      - bits 63:32 of the selected slot's live counter, zero while the
@@ -744,7 +745,8 @@ no read returns. The write of the matching LOW register
 loads {HIGH, LOW} for the selected slot, and a counter load also marks the
 counter valid. A core reset makes every counter not valid, every limit zero
 and both holding registers zero, so a LOW write with no HIGH write since the
-reset loads a value below 2^32.
+reset loads a value below 2^32. A LOW write leaves the holding register
+unchanged, so it serves later LOW writes.
 
 6.5 Wait limits
 ---------------
@@ -918,6 +920,8 @@ the testbench must accept each.
        VOLUME_NEW_KEY names a slot that is not loaded
      - accepted. The sweep fails at the first sector that needs the slot,
        SWEEP_STATUS 6'b001010 and SWEEP_FAILED_LBA at that sector.
+       SWEEP_FAILED_LBA is the first failure in time, and the watermark
+       stays at the lowest sector not acknowledged.
    * - Write to VOLUME_OLD_KEY, VOLUME_NEW_KEY, VOLUME_SIZE or
        VOLUME_WATERMARK of a volume that a running context sweeps
      - ignored. The register keeps the value in use.

@@ -268,7 +268,8 @@ The decrypt lane has the same ports with the prefix ``dec_``, without
 ``dec_in_error``, and with two more job inputs, ``dec_job_nonce[95:0]`` and
 ``dec_job_auth[127:0]``, taken from the sector's metadata and ignored in X.
 A 128-bit word j holds sector bytes 16j to 16j+15 with byte 16j in bits
-127:120. The status codes of both lanes are listed below.
+127:120. ``sts_nonce``, ``sts_auth``, ``dec_job_nonce``, ``dec_job_auth`` and
+``rk_rsp_data`` hold byte 0 in their top bits, as data words do. The status codes of both lanes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1135,6 +1136,7 @@ w1 holds the LBA of the frame's sector. The data frames are listed below.
      - 16 metadata words, then 1,024 data words, 36 blocks without padding
 
 Sector data word i holds sector bytes 4i to 4i+3 with byte 4i in bits 31:24.
+Metadata word j holds metadata bytes 4j to 4j+3, byte 4j in bits 31:24.
 
 2.7 Media session
 -----------------
@@ -1242,7 +1244,7 @@ that sector. For OK, a is zero.
      - the metadata names a slot and generation that is neither the volume's
        old nor its new key, the metadata CRC, version, volume or LBA is wrong,
        a round key has a parity error, or the key register that a write needs
-       is not valid
+       is not valid or names a slot that is not loaded
    * - 3
      - UNWRITTEN
      - a sector's metadata is all zero. No data is sent.
@@ -1421,8 +1423,8 @@ below. In X the window is unmapped and reads return zero.
    * - 0x804
      - GCM_COUNTER_HIGH
      - RW
-     - write: counter bits 63:32, held until GCM_COUNTER_LOW is written.
-       Read: bits 63:32 of the live counter.
+     - write: counter bits 63:32, into a holding register that each
+       GCM_COUNTER_LOW write uses. Read: bits 63:32 of the live counter.
    * - 0x808
      - GCM_COUNTER_LOW
      - RW
@@ -1431,8 +1433,8 @@ below. In X the window is unmapped and reads return zero.
    * - 0x80C
      - GCM_LIMIT_HIGH
      - RW
-     - write: limit bits 63:32, held until GCM_LIMIT_LOW is written.
-       Read: bits 63:32 of the live limit.
+     - write: limit bits 63:32, into a holding register that each
+       GCM_LIMIT_LOW write uses. Read: bits 63:32 of the live limit.
    * - 0x810
      - GCM_LIMIT_LOW
      - RW
@@ -1443,7 +1445,9 @@ below. In X the window is unmapped and reads return zero.
      - RO
      - [0] counter valid
 
-A core reset clears the two holding registers of the high halves. The rest
+A core reset clears the two holding registers of the high halves. A LOW
+write leaves the holding register unchanged, so it serves later LOW writes.
+GCM_SLOT reads 0 after a core reset. The rest
 of the window, 0x818 to 0x8FC, reads zero and ignores writes. The two halves
 of a counter read are consistent only while no write runs under the slot. The host keeps, for each slot, a durable checkpoint of the
 highest limit it has ever written. Each counter value used is below a limit
@@ -1883,8 +1887,9 @@ frame has come. A second double-bit error, a tag failure, a key parity error,
 a KEY_ERROR in the metadata, a media error, a committed write answered as
 discarded, an exhausted counter or a second read time-out fails the sweep. The
 other sectors of the context's in-flight stripes are finished and
-acknowledged, all its locks are released, its watermark stays at the failed
-LBA, its SWEEP_FAILED_LBA is set and its state becomes halted and failed.
+acknowledged, all its locks are released, its SWEEP_FAILED_LBA is set and
+its state becomes halted and failed. SWEEP_FAILED_LBA is the first failure in
+time, and the watermark stays at the lowest sector not acknowledged.
 
 A sweep write frame that ends with abort is answered by the bridge with a
 WRITE_ACK of status 2 (section 2.8), and the sweep engine expects it. The
@@ -3125,7 +3130,8 @@ same cycle as a write that clears its bit leaves the bit set.
      - the media link was lost
    * - 8
      - a sweep context entered halted or failed, or refused a start, a
-       resume or a restored record
+       resume or a restored record. A running record restored as halted
+       after a reset does not set it.
    * - 9
      - a G write counter was exhausted
    * - 10
@@ -3168,7 +3174,8 @@ years, so the host takes differences of successive reads modulo 2^48.
      - host write sectors stored (WRITE_ACK status 0)
    * - 2
      - sweep sectors of both contexts acknowledged, written or skipped
-       (section 5.6)
+       (section 5.6). Each acknowledgement counts, so a sector read again
+       after a halt and resume counts again.
    * - 3
      - staging ECC errors corrected
    * - 4
@@ -3184,7 +3191,8 @@ years, so the host takes differences of successive reads modulo 2^48.
    * - 9
      - media link losses
    * - 10
-     - host protocol errors (frames or messages discarded)
+     - host protocol errors (frames or messages discarded, a WRITE_DATA
+       frame cut by a host link loss counted)
    * - 11
      - media protocol errors (frames or messages discarded)
 
@@ -3852,8 +3860,9 @@ watermark writes. The loads are given below.
      - 0.37 %
 
 A full clear is 262,144 writes, 1.75 ms. The port has ample spare capacity,
-so the client can stall on a bucket conflict and insert two deselect cycles
-between a read and a following write (section 9.1) without a rate cost.
+so the client can stall on a bucket conflict and insert three deselect
+cycles between a read and a following write, and between a write and a
+following read (section 9.1), without a rate cost.
 
 8.9 Key-store read port
 -----------------------

@@ -89,7 +89,7 @@ the whole-volume sweeps and place and route were not run on this RTL.
 | Sweep unit size | 4,596 LUT4 with two contexts against 4,226 with one, 1.0876 times (bound 1.10), no block RAM | `runs/sweep-contexts.md` |
 | One-context rates | every rate case of X and G met, `rate_host_3g6` X 4.04 / 4.06 and G 3.76 / 3.80 | `make rates`, `runs/bounded-waits.md` |
 | Two-context rates | X 1.76 Gb/s together beside 2.0 each way, 1.64 at the latency limits, aimed writes context 1 at 0.79; G 1.65, 1.49 and 0.66 | `make tb-ctx2-release`, `runs/bounded-waits.md` |
-| Release lists | the 28 G two-context and wait cases of `make tb-ctx2-release` (without the whole-volume sweep and rates) passed; `make tb-release` of X passed 7 of 9 with two listed misses | `runs/bounded-waits.md` |
+| Release lists | the 28 G two-context and wait cases of `make tb-ctx2-release` (without the whole-volume sweep and rates) passed; `make tb-release` of X passed 5 of its 7 cases, and the other two, `sched_grant_media_loss` and `sched_send_host_loss`, are listed misses, so no passing case reaches a media link loss at a WRITE_GRANT or a host link loss during a READ_DATA send | `runs/bounded-waits.md` |
 | Line coverage, each variant on its whole RTL | X 97.4 % of 5,528 lines over 101 cases, G 96.9 % of 5,762 over 45 cases; scheduler 97.4 / 96.8 %, sweep engine 99.4 / 99.4 % | `make coverage`, `runs/bounded-waits.md` |
 | Message model | the media-side limit as a session restart passes, and each variant that frees the request at the limit gives its counterexample | `make model`, `runs/murphi.md` |
 | CI | `.ci/run` of commit 0c85bec from a clean clone with an empty HOME passed every check in 15 min 53 s: 74 X and 15 G cases, 20 X and 2 G two-context cases (one listed miss), all 10 planted faults caught; case runs start warm (`tb/README.rst`) | `runs/bounded-waits.md` |

@@ -102,12 +102,14 @@ Every rate case met its rates. The aimed G case lost 0.06 Gb/s on context
 The release lists ran from a clean clone of commit 78a4292. All 28 G
 two-context and wait cases of `tests/ctx2_release_cases_g.txt` without the
 whole-volume sweep and the rates passed, `g_dual_sweep_resume_order`
-among them. `make tb-release` of X passed 7 of its 9 cases,
+among them. `make tb-release` of X passed 5 of its 7 cases.
 `sched_grant_media_loss` is a listed miss, and `sched_send_host_loss` first
 stopped in the slot checker, whose frame tracking cleared a frame's sector
 at the host link loss while two of its words were still on their way. With
 that fixed (commit 0c85bec) the case reaches its send window in 1 of the 2
-trials that it needs and is a listed miss.
+trials that it needs and is a listed miss. No passing case therefore
+reaches a media link loss at a WRITE_GRANT or a host link loss during a
+READ_DATA send.
 
 Line coverage from a clean clone of commit 453ebea, each variant on its
 whole RTL over its CI, release and two-context lists without the
