@@ -2719,7 +2719,9 @@ the run on a slack of zero or less or on any difference.
 -------------------
 
 Each clock crossing is one of four kinds. A Gray-pointer FIFO (``async_fifo``)
-needs the skew between its pointer bits to stay below one destination period.
+needs the skew between its pointer bits to stay below the shorter of its two
+clock periods, because the pointer can move on successive source cycles and a
+later bit must not be sampled with an earlier one.
 A 2-flop level synchronizer (``sync_bit``, and ``pulse_sync`` built on it)
 needs the path into its first flop to stay below one destination period. A
 handshake (``bus_handshake``) needs its data bus to settle before the
@@ -2734,8 +2736,9 @@ The crossings are listed below. Each routed delay is read from the release
 place-and-route runs and checked against its bound. In run 3 of the
 place-and-route record (commit 997eab2, seeds 1 to 4) the longest routed
 path between two clocks was 4.16 ns (qspi_sck to clk_core, seed 1), and every
-other was at most 1.69 ns. The smallest bound of the table is 6.67 ns, so
-every crossing is within its bound in that run. The flow reports the
+other was at most 1.69 ns. The smallest bound of the table is 6.00 ns, so
+every crossing is within its bound in that run. ``flow/io_budget.py`` fails
+a table row whose bound is looser than its kind allows. The flow reports the
 longest path of each pair of clocks, not of each crossing.
 
 .. list-table::
@@ -2749,7 +2752,7 @@ longest path of each pair of clocks, not of each crossing.
    * - Host RX class FIFOs (0, 1)
      - host_rx_sclk, clk_core
      - async_fifo
-     - write-pointer skew below 11.11 ns, read-pointer skew below 6.67 ns
+     - pointer skews below 6.67 ns
    * - Media RX class FIFOs (0, 1, 2)
      - media_rx_sclk, clk_core
      - async_fifo
@@ -2757,7 +2760,7 @@ longest path of each pair of clocks, not of each crossing.
    * - Host TX FIFO
      - clk_core, host_tx_sclk
      - async_fifo
-     - write-pointer skew below 6.67 ns, read-pointer skew below 11.11 ns
+     - pointer skews below 6.67 ns
    * - Media TX FIFO
      - clk_core, media_tx_sclk
      - async_fifo
@@ -2794,11 +2797,11 @@ longest path of each pair of clocks, not of each crossing.
    * - SRAM client request FIFO
      - clk_core, clk_sram
      - async_fifo
-     - write-pointer skew below 6.67 ns, read-pointer skew below 11.11 ns
+     - pointer skews below 6.67 ns
    * - SRAM client response FIFO
      - clk_sram, clk_core
      - async_fifo
-     - write-pointer skew below 11.11 ns, read-pointer skew below 6.67 ns
+     - pointer skews below 6.67 ns
    * - SRAM client status (ready, restarted)
      - clk_sram, clk_core
      - sync_bit, pulse_sync
@@ -2806,7 +2809,7 @@ longest path of each pair of clocks, not of each crossing.
    * - QSPI request toggle
      - qspi_sck, clk_core
      - sync_bit
-     - below 11.11 ns
+     - below 6.00 ns (section 8.10)
    * - QSPI request registers (address, data, write)
      - qspi_sck, clk_core
      - held register, sampled after the synchronized toggle
@@ -2818,7 +2821,7 @@ longest path of each pair of clocks, not of each crossing.
    * - QSPI read answer register
      - clk_core, qspi_sck
      - held register, no synchronizer
-     - toggle and answer paths within the 160 ns of section 8.10
+     - below 20.00 ns (section 8.10)
    * - QSPI frame toggle and frame kind
      - qspi_sck, clk_core
      - sync_bit, kind held from the toggle
@@ -3880,8 +3883,8 @@ it, so the fetch overlaps easily.
 A read frame has 2 command and 4 address clocks. The SCK domain flips the
 request toggle at the sixth rising edge, and the first data nibble is
 launched at the fourteenth, 8 clocks or 160 ns later at 50 MHz. The worst
-case is given below, with the largest routed crossing delays of the
-out-of-context runs (section 6.2) and core cycles of 11.11 ns.
+case is given below, with the two crossing paths at their bounds of section
+6.2 and core cycles of 11.11 ns.
 
 .. list-table::
    :header-rows: 1
@@ -3890,23 +3893,26 @@ out-of-context runs (section 6.2) and core cycles of 11.11 ns.
    * - Step
      - Time (ns)
      - Total (ns)
-   * - Request toggle to the first synchronizer flop (routed)
-     - 4.09
-     - 4.09
+   * - Request toggle to the first synchronizer flop (bound)
+     - 6.00
+     - 6.00
    * - First core edge, second flop, take and bus request (3 cycles)
      - 33.33
-     - 37.42
+     - 39.33
    * - Target answer, at most 8 cycles after the request
      - 88.89
-     - 126.31
+     - 128.22
    * - Answer register loaded at the next edge
      - 11.11
-     - 137.42
-   * - Answer register to the output shifter (routed)
-     - 2.28
-     - 139.70
+     - 139.33
+   * - Answer register to the output shifter (bound)
+     - 20.00
+     - 159.33
 
-This leaves 20.3 ns before the launch edge at 160 ns. Seven dummy clocks
+This leaves 0.67 ns before the launch edge at 160 ns. The two bounds share
+the 26.67 ns that the 12 core cycles leave of the 8 dummy clocks. With the
+routed paths of the out-of-context runs (4.09 ns and 2.28 ns) the answer is
+at the shifter 20.3 ns before the launch edge, and seven dummy clocks
 (140 ns) would leave 0.3 ns, so 8 is the minimum at 50 MHz. In simulation
 without routing delays, 8 dummy clocks passed with targets answering in 8
 cycles and failed with 9. The answer register is cleared at the arrival of a

@@ -809,6 +809,26 @@ def lane_section(timing, link):
 # Clock crossings
 # ----------------------------------------------------------------------------
 
+def rule_bound(kind, measure, name, source_clock, target_clock, periods):
+    """Loosest bound that Specification section 6.2 allows a row, or None."""
+    target = periods.get(target_clock)
+    if target is None:
+        return None
+    if kind == "async_fifo" and measure == "skew":
+        # a pointer can move on successive source cycles
+        source = periods.get(source_clock)
+        return None if source is None else min(source, target)
+    if kind == "async_fifo":
+        return 2 * target
+    if kind == "bus_handshake":
+        return 2 * target if name.endswith("_bus") else target
+    if kind in ("sync_bit", "pulse_sync", "reset_sync"):
+        return target
+    if kind == "held" and target_clock == "core":
+        return 2 * target
+    return None
+
+
 def read_crossings(path, clocks):
     rows = []
     try:
@@ -816,6 +836,7 @@ def read_crossings(path, clocks):
     except OSError as error:
         raise BudgetError(f"cannot read crossing table {path}: {error.strerror}")
     known = {name for name, _ in clocks.values()}
+    periods = {name: period for name, period in clocks.values()}
     for number, line in enumerate(lines, 1):
         fields = line.split("#", 1)[0].split()
         if not fields:
@@ -834,6 +855,10 @@ def read_crossings(path, clocks):
                          "target": re.compile(target), "paths": []})
         except (ValueError, re.error) as error:
             raise BudgetError(f"{path}:{number}: bad bound or pattern: {error}")
+        rule = rule_bound(kind, measure, name, source_clock, target_clock, periods)
+        if rule is not None and float(bound) > rule + 0.005:
+            raise BudgetError(f"{path}:{number}: crossing {name} allows {float(bound):.2f} ns, above the "
+                              f"{rule:.2f} ns that a {kind} {measure} from {source_clock} to {target_clock} may have")
     if not rows:
         raise BudgetError(f"crossing table {path} is empty")
     return rows

@@ -139,9 +139,14 @@ expect_failure sram_no_pll "no PLL drives both clk_sram_forward and clk_sram" "$
 grep -v "^serving" "$cases/flow_io_crossings.tbl" > "$work/unlisted.tbl"
 expect_failure table_unlisted "crossing groups are not listed" "$work/good" --crossings "$work/unlisted.tbl"
 
-sed 's/^\(request_toggle .*\) 11\.11 /\1 0.50  /' "$cases/flow_io_crossings.tbl" > "$work/tight.tbl"
+sed 's/^\(request_toggle .*\) 6\.00 /\1 0.50 /' "$cases/flow_io_crossings.tbl" > "$work/tight.tbl"
 cmp -s "$work/tight.tbl" "$cases/flow_io_crossings.tbl" && fail "tight bound not written"
 expect_failure table_bound "crossing request_toggle: path" "$work/good" --crossings "$work/tight.tbl"
+
+# a pointer bound of one core period, looser than the 150 MHz source allows
+sed 's/^\(rx_write_pointer .*\) 6\.67 /\1 11.11/' "$cases/flow_io_crossings.tbl" > "$work/loose.tbl"
+cmp -s "$work/loose.tbl" "$cases/flow_io_crossings.tbl" && fail "loose bound not written"
+expect_failure table_loose "crossing rx_write_pointer allows 11.11 ns" "$work/good" --crossings "$work/loose.tbl"
 
 { cat "$cases/flow_io_crossings.tbl"; echo "ghost  sram  core  sync_bit  path  required  11.11  .->u_ghost"; } > "$work/ghost.tbl"
 expect_failure table_missing "crossing ghost has no path" "$work/good" --crossings "$work/ghost.tbl"
