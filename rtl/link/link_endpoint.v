@@ -320,6 +320,7 @@ module link_endpoint #(
         .tx_sclk_in  (tx_sclk_in),
         .tx_sclk     (tx_sclk),
         .tx_word     (tx_word),
+        .clock_run   (rst_tx_link_n),
         .tx_clk_pin  (tx_clk_pin),
         .tx_data_pin (tx_data_pin)
     );

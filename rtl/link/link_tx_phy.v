@@ -10,6 +10,7 @@ module link_tx_phy #(
     output wire        tx_sclk,
 
     input  wire [31:0] tx_word,
+    input  wire        clock_run,
 
     output wire        tx_clk_pin,
     output wire [7:0]  tx_data_pin
@@ -82,15 +83,16 @@ module link_tx_phy #(
     // ------------------------------------------------------------------------
     // Forwarded clock
     // ------------------------------------------------------------------------
-    // The constant 1010 puts a rising edge at the start of the first and the
-    // third bit of each lane nibble.
+    // The pattern 1010 puts a rising edge at the start of the first and the
+    // third bit of each lane nibble. clock_run comes from the same retimed TX
+    // reset as the data lanes, so the clock stops low with them in reset.
     ODDRX2F u_clock_lane (
         .SCLK (tx_sclk),
         .ECLK (tx_eclk),
         .RST  (1'b0),
-        .D0   (1'b1),
+        .D0   (clock_run),
         .D1   (1'b0),
-        .D2   (1'b1),
+        .D2   (clock_run),
         .D3   (1'b0),
         .Q    (tx_clk_pin)
     );

@@ -10,6 +10,7 @@ module core_sink #(
 ) (
     input  wire                     clk,
     input  wire                     in_reset,
+    input  wire                     link_up,
     input  wire [31:0]              loss_events,
     input  wire [7:0]               stall_percent,
     input  wire [NUM_CLASSES-1:0]    rx_valid,
@@ -77,7 +78,10 @@ module core_sink #(
                                        class_index, expected[class_index], current[class_index] - 1));
                     frames_lost = frames_lost + (current[class_index] - expected[class_index]);
                 end
-                losses_seen[class_index] = loss_events;
+                // A frame that begins while the link is down starts in the one
+                // block read out before the loss, so its cut and the frames
+                // lost after it are counted against that loss.
+                losses_seen[class_index] = link_up ? loss_events : loss_events - 1;
                 expected[class_index] = current[class_index] + 1;
                 length[class_index]   = frame_length(class_index, current[class_index]);
             end else if (index[class_index] < length[class_index]) begin

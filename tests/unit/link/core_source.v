@@ -68,15 +68,16 @@ module core_source #(
 
     always @(posedge clk) begin
         // A core reset loses the block in progress and every unfinished
-        // frame, as the engine's own core logic would
+        // frame, as the engine's own core logic would. A frame counts as
+        // begun once the first beat of its first block has been taken.
         if (!rst_n) begin
             tx_valid <= 1'b0;
-            beat = 0;
             for (c = 0; c < NUM_CLASSES; c = c + 1)
-                if (offset[c] != 0) begin
+                if (offset[c] != 0 || (beat != 0 && tx_class == c)) begin
                     frame[c]  = frame[c] + 1;
                     offset[c] = 0;
                 end
+            beat = 0;
         end else if (tx_valid && tx_ready) begin
             if (beat == 14) begin
                 c = {30'd0, tx_class};

@@ -169,7 +169,8 @@ module link_endpoint_bench #(
         .blocks_sent(core_blocks_sent), .frames_sent(core_frames_sent));
 
     core_sink #(.NAME({NAME, " core sink"}), .NUM_CLASSES(NUM_RX_CLASSES), .SEED(SEED + 200)) u_core_sink (
-        .clk(clk_core), .in_reset(!arst_core_n), .loss_events(losses), .stall_percent(core_stall),
+        .clk(clk_core), .in_reset(!arst_core_n), .link_up(endpoint_up), .loss_events(losses),
+        .stall_percent(core_stall),
         .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_last(rx_last), .rx_flags(rx_flags),
         .frames_checked(to_core_checked), .frames_lost(to_core_lost));
 
@@ -271,9 +272,14 @@ module link_endpoint_bench #(
             partner_position = (partner_position + 1) % 32;
         end
 
-        if (partner_was_up && !partner_up)
+        // Checking resumes at the endpoint's next UP, as on the transmit side,
+        // because a frame already at the core may still begin there while
+        // the endpoint is going down.
+        if (partner_was_up && !partner_up) begin
             for (j = 0; j < 3; j = j + 1)
                 rx_boundary[j] = partner_begun[j];
+            core_checking = 1'b0;
+        end
         partner_was_up = partner_up;
     end
 
