@@ -705,8 +705,8 @@ section 5.5).
 ID reads 32'h4B49_4358 ('KICX') in X and 32'h4B49_4347 ('KICG') in G. The
 management port takes the variant letter from a port, so the shell netlist is
 the same in both variants. In X the cipher window, 0x800 to 0x8FC, reads zero
-and ignores writes. In G the cipher unit answers a window access 2 to 7 core
-cycles after the request reaches it (Specification, section 1.5), and the
+and ignores writes. In G the cipher unit answers every window access in time
+for the read data of its frame (Specification, section 1.3), and the
 registers read as given below.
 
 .. list-table::

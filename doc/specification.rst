@@ -364,7 +364,7 @@ in X.
    * - ``creg_ack``
      - out
      - 1
-     - within 8 cycles of ``creg_valid``
+     - within 6 cycles of ``creg_valid``
    * - ``creg_rdata``
      - out
      - 32
@@ -428,9 +428,9 @@ and the window registers delay each access by one cycle as well, so jobs and
 window accesses reach the write counters in their order at the port. The
 points of sections 1.4 and 1.5 describe the lanes behind these registers.
 An X window access is acknowledged one cycle after ``creg_valid``, and a G
-access two cycles later than in section 1.5, within the 8 cycles above. The
-shell registers add two more cycles, well inside the 16-cycle time-out of
-the management port.
+access as section 1.5 gives, within the 6 cycles above. The shell registers
+add one cycle each way, so every answer reaches the management port within
+8 cycles of its request, the bound of the QSPI read (section 8.10).
 
 ``flow/check_boundaries.py`` holds the facing ports of both cipher units,
 of the media transport and of the key store to these rules
@@ -582,12 +582,15 @@ below.
        (decrypt). ``sts_auth`` is the tag that the lane computed, so on a
        tag failure it differs from ``dec_job_auth``.
    * - Register window
-     - the registers of section 4.4. Every access is acknowledged 2 to 7
-       cycles after ``creg_valid``, with read data in the same cycle, and
-       the next access must wait for the acknowledgement. GCM_SLOT reads
-       back the selected slot, and the counter and limit registers read the
-       live counter and limit of that slot. Window addresses 0x818 to 0x8FC
-       read zero and ignore writes.
+     - the registers of section 4.4. Every access is acknowledged at the
+       unit's ports 4 cycles after ``creg_valid``, or 5 or 6 cycles when it
+       meets an encrypt job's counter request, with read data in the same
+       cycle, and the next access must wait for the acknowledgement. An
+       access that meets a job is served in the job's last cycle and sees
+       its result. GCM_SLOT reads back the selected slot, and the counter
+       and limit registers read the live counter and limit of that slot,
+       from a copy of its entries that every table write to it updates.
+       Window addresses 0x818 to 0x8FC read zero and ignore writes.
    * - Reset
      - while ``rst_n`` is low, every valid and ready output and ``creg_ack``
        are low. The next rising edge clears the control state, the FIFOs,
@@ -616,13 +619,13 @@ Out-of-Context Runs, section 5).
      - 722.4 cycles
    * - Isolated sector, first input word to last output word
      - 858 cycles (encrypt), 855 cycles (decrypt)
-   * - Window acknowledgement
-     - at most 4 cycles in the bench, at most 7 by proof
 
 The unit testbench written from the specification (``make unit-cipher_gcm``)
 passed on the same commit and also measured 774.0 cycles per sector. The
 write counters are proved by ``make formal-cipher_gcm`` with two slots and
-full 64-bit counters, by k-induction at depth 10 on smtbmc with z3.
+full 64-bit counters, by k-induction at depth 10 on smtbmc with z3. The same
+proof bounds every window acknowledgement to 4 cycles after the access
+reaches ``gcm_nonce``, which is the 6 cycles at the unit's ports above.
 
 The unit of commit 591bb6d synthesizes to 30,338 LUT4, 216 CCU2C, 1,322
 DPR16X4, 12,439 flip-flops and 4 DP16KD, 39,164 TRELLIS_COMB when packed.
@@ -697,7 +700,7 @@ each of the ten round units. They are read through a registered address into
 a registered key, so the mapping changes no cycle of the unit, and it frees
 about 4,000 TRELLIS_COMB positions in the full G design, which at 90 % fill
 did not finish routing in about an hour with the shell bound to its committed sites (run 12 of the
-variant G record). The unit then takes 31,386 LUT4, 682 DPR16X4 and 44
+variant G record). The unit now takes 31,330 LUT4, 682 DPR16X4 and 44
 DP16KD, and G uses 152 of the 208 block RAMs against the 116 of the
 estimate.
 

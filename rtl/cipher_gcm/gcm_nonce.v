@@ -34,17 +34,19 @@ module gcm_nonce #(
     localparam [3:0] REG_SLOT_STATUS   = 4'd5;
 
     localparam [2:0] IDLE        = 3'd0;
-    localparam [2:0] REG_READ    = 3'd1;
+    localparam [2:0] SLOT_READ   = 3'd1;
     localparam [2:0] JOB_LOAD    = 3'd2;
     localparam [2:0] JOB_DECIDE  = 3'd3;
     localparam [2:0] REG_WRITE   = 3'd4;
-    localparam [2:0] REG_SELECT  = 3'd5;
+    localparam [2:0] SLOT_LOAD   = 3'd5;
 
     // ------------------------------------------------------------------------
     // Requests
     // ------------------------------------------------------------------------
     // Both kinds wait here and are served in arrival order, a job first when
     // both arrive in the same cycle, so a load applies to the jobs after it.
+    // A window access that waits behind a job is served in the job's decide
+    // cycle, so it is acknowledged at most two cycles later than alone.
 
     reg                 job_pending;
     reg [SLOT_BITS-1:0] job_slot;
@@ -57,7 +59,8 @@ module gcm_nonce #(
     reg [2:0]           state;
 
     wire idle      = (state == IDLE);
-    wire serve_reg = idle && reg_pending && (reg_older || !job_pending);
+    wire deciding  = (state == JOB_DECIDE);
+    wire serve_reg = reg_pending && ((idle && (reg_older || !job_pending)) || deciding);
     wire serve_job = idle && job_pending && !serve_reg;
 
     always @(posedge clk) begin
@@ -112,8 +115,9 @@ module gcm_nonce #(
     reg [63:0]          limit;
     reg                 current_valid;
 
-    wire [SLOT_BITS-1:0] read_slot = serve_reg ? slot_select : job_slot;
-    wire                 increment = (state == JOB_DECIDE) && current_valid && (current < limit);
+    wire [SLOT_BITS-1:0] read_slot    = (state == SLOT_READ) ? slot_select : job_slot;
+    wire                 increment    = deciding && current_valid && (current < limit);
+    wire [63:0]          next_counter = current + 64'd1;
 
     // Table loads take a cycle of their own, so the write ports are driven
     // from registers and never from the request choice.
@@ -168,12 +172,83 @@ module gcm_nonce #(
     wire job_limit_valid      = job_limit_group[job_low];
 
     // ------------------------------------------------------------------------
+    // Selected slot
+    // ------------------------------------------------------------------------
+    // The window reads a copy of the selected slot's entries, kept live by
+    // every table write to that slot, so a read needs no table access. A job
+    // that increments the selected slot in the cycle a read is served is
+    // passed to the read directly.
+
+    reg [63:0] window_counter;
+    reg [63:0] window_limit;
+    reg        window_counter_valid;
+    reg        window_limit_valid;
+    reg        job_selected;
+
+    wire        bump         = increment && job_selected;
+    wire [63:0] counter_live = bump ? next_counter : window_counter;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            window_counter_valid <= 1'b0;
+            window_limit_valid   <= 1'b0;
+        end else if (state == SLOT_LOAD) begin
+            window_counter_valid <= select_counter_valid;
+            window_limit_valid   <= select_limit_valid;
+        end else begin
+            if (load_counter)
+                window_counter_valid <= 1'b1;
+            if (load_limit)
+                window_limit_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == SLOT_LOAD) begin
+            window_counter <= counter_read;
+            window_limit   <= limit_read;
+        end else begin
+            if (bump)
+                window_counter <= next_counter;
+            if (load_counter)
+                window_counter <= {counter_high, reg_wdata};
+            if (load_limit)
+                window_limit <= {limit_high, reg_wdata};
+        end
+        if (state == JOB_LOAD)
+            job_selected <= (job_slot == slot_select);
+    end
+
+    reg [31:0] read_value;
+
+    always @(*) begin
+        read_value = 32'd0;
+        if (!reg_write && reg_mapped) begin
+            case (reg_index)
+                REG_SLOT:         read_value = {{(32-SLOT_BITS){1'b0}}, slot_select};
+                REG_COUNTER_HIGH: read_value = window_counter_valid ? counter_live[63:32] : 32'd0;
+                REG_COUNTER_LOW:  read_value = window_counter_valid ? counter_live[31:0] : 32'd0;
+                REG_LIMIT_HIGH:   read_value = window_limit_valid ? window_limit[63:32] : 32'd0;
+                REG_LIMIT_LOW:    read_value = window_limit_valid ? window_limit[31:0] : 32'd0;
+                default:          read_value = {31'd0, window_counter_valid};
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
+    // Every window access is acknowledged in the cycle after it is served.
+    // A table load then takes one more cycle, and a slot change two more to
+    // copy the new slot, before the next request is served.
 
     reg creg_ack_q;
 
     assign creg_ack = rst_n && creg_ack_q;
+
+    wire       reg_load   = reg_write && reg_mapped && (reg_index == REG_COUNTER_LOW || reg_index == REG_LIMIT_LOW);
+    wire       reg_select = reg_write && reg_mapped && (reg_index == REG_SLOT);
+    wire [2:0] reg_next   = reg_load ? REG_WRITE : reg_select ? SLOT_READ : IDLE;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -189,56 +264,25 @@ module gcm_nonce #(
             take_done  <= 1'b0;
             creg_ack_q <= 1'b0;
 
+            if (serve_reg) begin
+                creg_ack_q <= 1'b1;
+                creg_rdata <= read_value;
+                if (reg_write && reg_mapped) begin
+                    case (reg_index)
+                        REG_SLOT:         slot_select  <= reg_wdata[SLOT_BITS-1:0];
+                        REG_COUNTER_HIGH: counter_high <= reg_wdata;
+                        REG_LIMIT_HIGH:   limit_high   <= reg_wdata;
+                        default: ;
+                    endcase
+                end
+            end
+
             case (state)
                 IDLE: begin
-                    if (serve_reg) begin
-                        if (reg_write && reg_mapped) begin
-                            case (reg_index)
-                                REG_SLOT:         slot_select  <= reg_wdata[SLOT_BITS-1:0];
-                                REG_COUNTER_HIGH: counter_high <= reg_wdata;
-                                REG_LIMIT_HIGH:   limit_high   <= reg_wdata;
-                                default: ;
-                            endcase
-                        end
-                        if (reg_write && reg_mapped && (reg_index == REG_COUNTER_LOW || reg_index == REG_LIMIT_LOW)) begin
-                            state <= REG_WRITE;
-                        end else if (!reg_write && reg_mapped && (reg_index != REG_SLOT)) begin
-                            state <= REG_READ;
-                        end else begin
-                            creg_ack_q <= 1'b1;
-                            creg_rdata <= 32'd0;
-                            if (!reg_write && reg_mapped)
-                                creg_rdata <= {{(32-SLOT_BITS){1'b0}}, slot_select};
-                        end
-                    end else if (serve_job) begin
+                    if (serve_reg)
+                        state <= reg_next;
+                    else if (serve_job)
                         state <= JOB_LOAD;
-                    end
-                end
-
-                REG_READ: begin
-                    state <= REG_SELECT;
-                end
-
-                REG_SELECT: begin
-                    creg_ack_q <= 1'b1;
-                    case (reg_index)
-                        REG_COUNTER_HIGH: creg_rdata <= current_valid ? current[63:32] : 32'd0;
-                        REG_COUNTER_LOW:  creg_rdata <= current_valid ? current[31:0] : 32'd0;
-                        REG_LIMIT_HIGH:   creg_rdata <= limit[63:32];
-                        REG_LIMIT_LOW:    creg_rdata <= limit[31:0];
-                        default:          creg_rdata <= {31'd0, current_valid};
-                    endcase
-                    state <= IDLE;
-                end
-
-                REG_WRITE: begin
-                    creg_ack_q <= 1'b1;
-                    creg_rdata <= 32'd0;
-                    if (reg_index == REG_COUNTER_LOW)
-                        counter_valid[slot_select] <= 1'b1;
-                    else
-                        limit_valid[slot_select] <= 1'b1;
-                    state <= IDLE;
                 end
 
                 JOB_LOAD: begin
@@ -247,7 +291,19 @@ module gcm_nonce #(
 
                 JOB_DECIDE: begin
                     take_done <= 1'b1;
-                    state     <= IDLE;
+                    state     <= serve_reg ? reg_next : IDLE;
+                end
+
+                REG_WRITE: begin
+                    if (reg_index == REG_COUNTER_LOW)
+                        counter_valid[slot_select] <= 1'b1;
+                    else
+                        limit_valid[slot_select] <= 1'b1;
+                    state <= IDLE;
+                end
+
+                SLOT_READ: begin
+                    state <= SLOT_LOAD;
                 end
 
                 default: begin
@@ -257,18 +313,13 @@ module gcm_nonce #(
         end
     end
 
-    // The table outputs are registered before any select, for a window read
-    // as for a job, because the block RAM outputs are slow.
+    // A job's table outputs are registered before the compare because the
+    // block RAM outputs are slow.
     always @(posedge clk) begin
         if (state == JOB_LOAD) begin
             current       <= counter_read;
             limit         <= job_limit_valid ? limit_read : 64'd0;
             current_valid <= job_counter_valid;
-        end
-        if (state == REG_READ) begin
-            current       <= counter_read;
-            limit         <= select_limit_valid ? limit_read : 64'd0;
-            current_valid <= select_counter_valid;
         end
         if (state == JOB_DECIDE) begin
             take_ok      <= increment;

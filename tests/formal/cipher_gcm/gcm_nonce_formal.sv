@@ -49,7 +49,12 @@ module gcm_nonce_checker #(
     input wire [1:0]           select_counter_group,
     input wire [1:0]           select_limit_group,
     input wire [1:0]           job_counter_group,
-    input wire [1:0]           job_limit_group
+    input wire [1:0]           job_limit_group,
+    input wire [63:0]          window_counter,
+    input wire [63:0]          window_limit,
+    input wire                 window_counter_valid,
+    input wire                 window_limit_valid,
+    input wire                 job_selected
 );
 
     localparam SLOTS = 1 << SLOT_BITS;
@@ -134,6 +139,11 @@ module gcm_nonce_checker #(
     wire [63:0] job_limit  = ref_limit_valid[env_slot] ? ref_limit[env_slot] : 64'd0;
     wire        job_allow  = ref_valid[env_slot] && (ref_counter[env_slot] < job_limit);
 
+    // A read answered together with a job came after that job, and a window
+    // write answered together with a job applies after it.
+    wire        job_lands    = take_done && take_ok && (env_slot == ref_select);
+    wire [63:0] counter_seen = job_lands ? ref_counter[ref_select] + 64'd1 : ref_counter[ref_select];
+
     integer s;
 
     always @(posedge clk) begin
@@ -145,6 +155,11 @@ module gcm_nonce_checker #(
             ref_counter_high <= 32'd0;
             ref_limit_high   <= 32'd0;
         end else begin
+            if (take_done && take_ok) begin
+                ref_counter[env_slot] <= ref_counter[env_slot] + 64'd1;
+                last_issued[env_slot] <= take_counter;
+                issued[env_slot]      <= 1'b1;
+            end
             if (creg_ack && env_write && env_mapped) begin
                 case (env_index)
                     4'd0: ref_select       <= env_wdata[SLOT_BITS-1:0];
@@ -162,11 +177,6 @@ module gcm_nonce_checker #(
                     default: ;
                 endcase
             end
-            if (take_done && take_ok) begin
-                ref_counter[env_slot] <= ref_counter[env_slot] + 64'd1;
-                last_issued[env_slot] <= take_counter;
-                issued[env_slot]      <= 1'b1;
-            end
         end
     end
 
@@ -179,8 +189,8 @@ module gcm_nonce_checker #(
     always @(*) begin
         case (env_index)
             4'd0:    expected_read = {{(32-SLOT_BITS){1'b0}}, ref_select};
-            4'd1:    expected_read = ref_valid[ref_select] ? ref_counter[ref_select][63:32] : 32'd0;
-            4'd2:    expected_read = ref_valid[ref_select] ? ref_counter[ref_select][31:0] : 32'd0;
+            4'd1:    expected_read = ref_valid[ref_select] ? counter_seen[63:32] : 32'd0;
+            4'd2:    expected_read = ref_valid[ref_select] ? counter_seen[31:0] : 32'd0;
             4'd3:    expected_read = ref_limit_valid[ref_select] ? ref_limit[ref_select][63:32] : 32'd0;
             4'd4:    expected_read = ref_limit_valid[ref_select] ? ref_limit[ref_select][31:0] : 32'd0;
             default: expected_read = {31'd0, ref_valid[ref_select]};
@@ -195,7 +205,7 @@ module gcm_nonce_checker #(
             assert (!take_done || job_open);
             assert (!creg_ack || reg_open);
             assert (!(take_done && reg_open && reg_before_job));
-            assert (!(creg_ack && job_open && !reg_before_job));
+            assert (!(creg_ack && job_open && !take_done && !reg_before_job));
 
             // a job is granted exactly when its counter is valid and below
             // the limit, and it gets the counter itself
@@ -212,8 +222,8 @@ module gcm_nonce_checker #(
             if (creg_ack && !env_write)
                 assert (creg_rdata == expected_read);
 
-            // the window answers within 7 cycles, a job within 6
-            assert (!reg_open || reg_age <= 4'd6);
+            // the window answers within 4 cycles, a job within 6
+            assert (!reg_open || reg_age <= 4'd3);
             assert (!job_open || job_age <= 4'd5);
         end
     end
@@ -227,6 +237,7 @@ module gcm_nonce_checker #(
             cover (take_done && take_ok && issued[env_slot]);
             cover (take_done && !take_ok && ref_valid[env_slot]);
             cover (creg_ack && job_open && reg_before_job);
+            cover (creg_ack && !env_write && env_index == 4'd2 && job_lands);
         end
     end
 
@@ -236,11 +247,11 @@ module gcm_nonce_checker #(
     // ------------------------------------------------------------------------
 
     localparam [2:0] IDLE       = 3'd0;
-    localparam [2:0] REG_READ   = 3'd1;
+    localparam [2:0] SLOT_READ  = 3'd1;
     localparam [2:0] JOB_LOAD   = 3'd2;
     localparam [2:0] JOB_DECIDE = 3'd3;
     localparam [2:0] REG_WRITE  = 3'd4;
-    localparam [2:0] REG_SELECT = 3'd5;
+    localparam [2:0] SLOT_LOAD  = 3'd5;
 
     function automatic ack_of(input [3:0] index);
         ack_of = creg_ack && env_write && env_mapped && (env_index == index);
@@ -257,16 +268,19 @@ module gcm_nonce_checker #(
     always @(*) begin
         if (started && rst_n) begin
             assert ((job_open && !take_done) == (job_pending || state == JOB_LOAD || state == JOB_DECIDE));
-            assert ((reg_open && !creg_ack) == (reg_pending || state == REG_READ || state == REG_WRITE ||
-                                               state == REG_SELECT));
-            assert (state <= REG_SELECT);
+            assert ((reg_open && !creg_ack) == reg_pending);
+            assert (state <= SLOT_LOAD);
             if (state == REG_WRITE)
-                assert (!reg_pending && env_write && env_mapped && (env_index == 4'd2 || env_index == 4'd4));
-            assert (!take_done || (state == IDLE && !job_pending));
-            assert (!creg_ack || (state == IDLE && !reg_pending));
-            assert (!((state == REG_READ || state == REG_WRITE || state == REG_SELECT) && reg_pending));
-            if (state == REG_READ || state == REG_SELECT)
-                assert (!env_write && env_mapped && env_index != 4'd0);
+                assert (creg_ack && env_write && env_mapped && (env_index == 4'd2 || env_index == 4'd4));
+            if (state == SLOT_READ)
+                assert (creg_ack && env_write && env_mapped && env_index == 4'd0);
+            if (state == SLOT_LOAD)
+                assert (!reg_open && !reg_pending);
+            if (take_done)
+                assert (!job_pending && (state == IDLE || creg_ack) &&
+                        (state == IDLE || state == REG_WRITE || state == SLOT_READ));
+            if (creg_ack)
+                assert (!reg_pending && (state == IDLE || state == REG_WRITE || state == SLOT_READ));
             assert (!((state == JOB_LOAD || state == JOB_DECIDE) && job_pending));
             if (job_open)
                 assert (job_slot == env_slot);
@@ -283,15 +297,13 @@ module gcm_nonce_checker #(
             for (int i = 0; i < 2; i++) begin
                 if (issued[i])
                     assert (ref_valid[i] && last_issued[i] != {64{1'b1}} && ref_counter[i] == last_issued[i] + 64'd1);
-                assert (counter_valid[i] == (ref_valid[i] || (ack_of(4'd2) && ref_select == i)));
-                assert (limit_valid[i] == (ref_limit_valid[i] || (ack_of(4'd4) && ref_select == i)));
+                assert (counter_valid[i] == ref_valid[i]);
+                assert (limit_valid[i] == ref_limit_valid[i]);
                 if (counter_valid[i])
-                    assert (counter_entry[i] == ((ack_of(4'd2) && ref_select == i) ? {ref_counter_high, env_wdata} :
-                                                 (take_done && take_ok && env_slot == i) ? ref_counter[i] + 64'd1 :
+                    assert (counter_entry[i] == ((take_done && take_ok && env_slot == i) ? ref_counter[i] + 64'd1 :
                                                  ref_counter[i]));
                 if (limit_valid[i])
-                    assert (limit_entry[i] == ((ack_of(4'd4) && ref_select == i) ? {ref_limit_high, env_wdata} :
-                                               ref_limit[i]));
+                    assert (limit_entry[i] == ref_limit[i]);
             end
 
             if (state == JOB_LOAD)
@@ -303,14 +315,20 @@ module gcm_nonce_checker #(
                     assert (current == counter_entry[job_slot]);
                 assert (limit == (limit_valid[job_slot] ? limit_entry[job_slot] : 64'd0));
             end
-            if (state == REG_READ)
+            if (state == JOB_DECIDE)
+                assert (job_selected == (job_slot == slot_select));
+            if (state == SLOT_LOAD)
                 assert (counter_read == counter_entry[slot_select] && limit_read == limit_entry[slot_select] &&
                         select_counter_group == counter_valid && select_limit_group == limit_valid);
-            if (state == REG_SELECT) begin
-                assert (current_valid == counter_valid[slot_select]);
-                if (current_valid)
-                    assert (current == counter_entry[slot_select]);
-                assert (limit == (limit_valid[slot_select] ? limit_entry[slot_select] : 64'd0));
+
+            // the copy of the selected slot matches the tables
+            if (state != SLOT_READ && state != SLOT_LOAD) begin
+                assert (window_counter_valid == counter_valid[slot_select]);
+                assert (window_limit_valid == limit_valid[slot_select]);
+                if (window_counter_valid)
+                    assert (window_counter == counter_entry[slot_select]);
+                if (window_limit_valid)
+                    assert (window_limit == limit_entry[slot_select]);
             end
         end
     end
@@ -329,7 +347,9 @@ bind gcm_nonce gcm_nonce_checker #(.SLOT_BITS(SLOT_BITS)) u_checker (
     .counter_read (counter_read), .limit_read (limit_read), .current (current), .limit (limit),
     .current_valid (current_valid), .select_counter_group (select_counter_group),
     .select_limit_group (select_limit_group), .job_counter_group (job_counter_group),
-    .job_limit_group (job_limit_group)
+    .job_limit_group (job_limit_group), .window_counter (window_counter), .window_limit (window_limit),
+    .window_counter_valid (window_counter_valid), .window_limit_valid (window_limit_valid),
+    .job_selected (job_selected)
 );
 
 module gcm_nonce_formal #(

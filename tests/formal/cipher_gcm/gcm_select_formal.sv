@@ -47,7 +47,12 @@ module gcm_select_checker #(
     input wire [7:0]           select_counter_group,
     input wire [7:0]           select_limit_group,
     input wire [7:0]           job_counter_group,
-    input wire [7:0]           job_limit_group
+    input wire [7:0]           job_limit_group,
+    input wire [63:0]          window_counter,
+    input wire [63:0]          window_limit,
+    input wire                 window_counter_valid,
+    input wire                 window_limit_valid,
+    input wire                 job_selected
 );
 
     localparam GROUP = 8;
@@ -147,6 +152,8 @@ module gcm_select_checker #(
             ref_counter_high <= 32'd0;
             ref_limit_high   <= 32'd0;
         end else begin
+            if (take_done && take_ok && env_slot == watch)
+                ref_counter <= ref_counter + 64'd1;
             if (ack_of(4'd0))
                 ref_select <= env_wdata[SLOT_BITS-1:0];
             if (ack_of(4'd1))
@@ -161,8 +168,6 @@ module gcm_select_checker #(
                 ref_limit       <= {ref_limit_high, env_wdata};
                 ref_limit_valid <= 1'b1;
             end
-            if (take_done && take_ok && env_slot == watch)
-                ref_counter <= ref_counter + 64'd1;
         end
     end
 
@@ -170,12 +175,15 @@ module gcm_select_checker #(
     // Answers for the watched slot
     // ------------------------------------------------------------------------
 
+    // A read answered together with a job came after that job.
+    wire [63:0] counter_seen = (take_done && take_ok && env_slot == watch) ? ref_counter + 64'd1 : ref_counter;
+
     reg [31:0] expected_read;
 
     always @(*) begin
         case (env_index)
-            4'd1:    expected_read = ref_valid ? ref_counter[63:32] : 32'd0;
-            4'd2:    expected_read = ref_valid ? ref_counter[31:0] : 32'd0;
+            4'd1:    expected_read = ref_valid ? counter_seen[63:32] : 32'd0;
+            4'd2:    expected_read = ref_valid ? counter_seen[31:0] : 32'd0;
             4'd3:    expected_read = ref_limit_valid ? ref_limit[63:32] : 32'd0;
             4'd4:    expected_read = ref_limit_valid ? ref_limit[31:0] : 32'd0;
             default: expected_read = {31'd0, ref_valid};
@@ -236,11 +244,11 @@ module gcm_select_checker #(
     // ------------------------------------------------------------------------
 
     localparam [2:0] IDLE       = 3'd0;
-    localparam [2:0] REG_READ   = 3'd1;
+    localparam [2:0] SLOT_READ  = 3'd1;
     localparam [2:0] JOB_LOAD   = 3'd2;
     localparam [2:0] JOB_DECIDE = 3'd3;
     localparam [2:0] REG_WRITE  = 3'd4;
-    localparam [2:0] REG_SELECT = 3'd5;
+    localparam [2:0] SLOT_LOAD  = 3'd5;
 
     wire [SLOT_BITS-1:0] select_base = (slot_select >> 3) << 3;
     wire [SLOT_BITS-1:0] job_base    = (job_slot >> 3) << 3;
@@ -248,15 +256,20 @@ module gcm_select_checker #(
     always @(*) begin
         if (started && rst_n) begin
             assert ((job_open && !take_done) == (job_pending || state == JOB_LOAD || state == JOB_DECIDE));
-            assert ((reg_open && !creg_ack) == (reg_pending || state == REG_READ || state == REG_WRITE ||
-                                               state == REG_SELECT));
-            assert (state <= REG_SELECT);
+            assert ((reg_open && !creg_ack) == reg_pending);
+            assert (state <= SLOT_LOAD);
             if (state == REG_WRITE)
-                assert (!reg_pending && env_write && env_mapped && (env_index == 4'd2 || env_index == 4'd4));
-            assert (!take_done || (state == IDLE && !job_pending));
-            assert (!creg_ack || (state == IDLE && !reg_pending));
-            if (state == REG_READ || state == REG_SELECT)
-                assert (!env_write && env_mapped && env_index != 4'd0);
+                assert (creg_ack && env_write && env_mapped && (env_index == 4'd2 || env_index == 4'd4));
+            if (state == SLOT_READ)
+                assert (creg_ack && env_write && env_mapped && env_index == 4'd0);
+            if (state == SLOT_LOAD)
+                assert (!reg_open && !reg_pending);
+            if (take_done)
+                assert (!job_pending && (state == IDLE || creg_ack) &&
+                        (state == IDLE || state == REG_WRITE || state == SLOT_READ));
+            if (creg_ack)
+                assert (!reg_pending && (state == IDLE || state == REG_WRITE || state == SLOT_READ));
+            assert (!((state == JOB_LOAD || state == JOB_DECIDE) && job_pending));
             if (job_open)
                 assert (job_slot == env_slot);
             if (reg_open)
@@ -270,34 +283,44 @@ module gcm_select_checker #(
             assert (limit_high   == (ack_of(4'd3) ? env_wdata : ref_limit_high));
 
             // watched entries and flags against the model
-            assert (counter_valid[watch] == (ref_valid || (ack_of(4'd2) && ref_select == watch)));
-            assert (limit_valid[watch] == (ref_limit_valid || (ack_of(4'd4) && ref_select == watch)));
+            assert (counter_valid[watch] == ref_valid);
+            assert (limit_valid[watch] == ref_limit_valid);
             if (counter_valid[watch])
-                assert (counter_entry == ((ack_of(4'd2) && ref_select == watch) ? {ref_counter_high, env_wdata} :
-                                          (take_done && take_ok && env_slot == watch) ? ref_counter + 64'd1 :
+                assert (counter_entry == ((take_done && take_ok && env_slot == watch) ? ref_counter + 64'd1 :
                                           ref_counter));
             if (limit_valid[watch])
-                assert (limit_entry == ((ack_of(4'd4) && ref_select == watch) ? {ref_limit_high, env_wdata} :
-                                        ref_limit));
+                assert (limit_entry == ref_limit);
 
             // the group registers hold the group of the slot in service
             if (state == JOB_LOAD)
                 assert (job_counter_group == counter_valid[job_base +: GROUP] &&
                         job_limit_group == limit_valid[job_base +: GROUP]);
-            if (state == REG_READ)
+            if (state == SLOT_LOAD)
                 assert (select_counter_group == counter_valid[select_base +: GROUP] &&
                         select_limit_group == limit_valid[select_base +: GROUP]);
 
             // the pipeline of a request for the watched slot
             if (state == JOB_LOAD && job_slot == watch)
                 assert (counter_read == counter_entry && limit_read == limit_entry);
-            if (state == REG_READ && slot_select == watch)
+            if (state == SLOT_LOAD && slot_select == watch)
                 assert (counter_read == counter_entry && limit_read == limit_entry);
-            if ((state == JOB_DECIDE && job_slot == watch) || (state == REG_SELECT && slot_select == watch)) begin
+            if (state == JOB_DECIDE && job_slot == watch) begin
                 assert (current_valid == counter_valid[watch]);
                 if (current_valid)
                     assert (current == counter_entry);
                 assert (limit == (limit_valid[watch] ? limit_entry : 64'd0));
+            end
+            if (state == JOB_DECIDE)
+                assert (job_selected == (job_slot == slot_select));
+
+            // the copy of the selected slot, when that is the watched one
+            if (state != SLOT_READ && state != SLOT_LOAD && slot_select == watch) begin
+                assert (window_counter_valid == counter_valid[watch]);
+                assert (window_limit_valid == limit_valid[watch]);
+                if (window_counter_valid)
+                    assert (window_counter == counter_entry);
+                if (window_limit_valid)
+                    assert (window_limit == limit_entry);
             end
         end
     end
@@ -369,7 +392,10 @@ module gcm_select_formal #(
         .counter_read (dut.counter_read), .limit_read (dut.limit_read), .current (dut.current),
         .limit (dut.limit), .current_valid (dut.current_valid),
         .select_counter_group (dut.select_counter_group), .select_limit_group (dut.select_limit_group),
-        .job_counter_group (dut.job_counter_group), .job_limit_group (dut.job_limit_group)
+        .job_counter_group (dut.job_counter_group), .job_limit_group (dut.job_limit_group),
+        .window_counter (dut.window_counter), .window_limit (dut.window_limit),
+        .window_counter_valid (dut.window_counter_valid), .window_limit_valid (dut.window_limit_valid),
+        .job_selected (dut.job_selected)
     );
 
 endmodule

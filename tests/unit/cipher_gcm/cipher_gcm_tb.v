@@ -224,8 +224,8 @@ module cipher_gcm_tb;
                 creg_pending <= 1'b1;
                 creg_waited  <= 4'd0;
             end else if (creg_pending) begin
-                if (creg_waited == 4'd7)
-                    fail($sformatf("creg_ack later than 8 cycles after creg_valid (address %h)", creg_addr));
+                if (creg_waited == 4'd5)
+                    fail($sformatf("creg_ack later than 6 cycles after creg_valid (address %h)", creg_addr));
                 creg_waited <= creg_waited + 1;
             end
         end

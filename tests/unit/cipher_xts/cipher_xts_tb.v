@@ -205,8 +205,8 @@ module cipher_xts_tb;
                 creg_pending_write <= creg_write;
                 creg_waited        <= 4'd0;
             end else if (creg_pending) begin
-                if (creg_waited == 4'd7)
-                    fail("creg_ack later than 8 cycles after creg_valid");
+                if (creg_waited == 4'd5)
+                    fail("creg_ack later than 6 cycles after creg_valid");
                 creg_waited <= creg_waited + 1;
             end
         end

@@ -135,3 +135,29 @@ The write counters are proved by `make formal-cipher_gcm` (fragment `tests/forma
 * The four-state run of the unit (`unit-cipher_gcm-four-state`) was not run.
 * A key parity error and a missing round-key response were not exercised by the smoke bench. The unit testbench covers them.
 * `python3 rtl/cipher_gcm/gcm_aes_maps.py --check` passes but is not part of any make target.
+
+## 7 Window answer time
+
+A G window read could return zero when it met an encrypt job's counter request. The management port loads its answer register only from an answer within 9 cycles of the request's arrival (8 cycles after the bus request, the QSPI read budget of the Specification, section 8.10), and the G path answered up to 11 cycles after the bus request (10 were seen). `gcm_nonce` answered 2 to 7 cycles after its request, 7 when a read waited for a job's read, compare and write-back and then went through the table read and its two registers. The unit's request and answer registers added 2 cycles and the shell registers 2 more.
+
+The management port was left as it is. Taking answers up to 11 cycles after the bus request would move the last change of the answer register to 173.0 ns after the request toggle, past the launch of the first data nibble at 160 ns, so the read would need a ninth dummy clock. `gcm_nonce` now keeps a copy of the selected slot's counter, limit and valid flags, updated by every table write to that slot and reloaded from the tables after a GCM_SLOT write. Reads are answered from the copy in the cycle after they are served, and an access that arrives behind a job is served in the job's decide cycle, with the job's new counter passed straight to a read of the same slot. Table loads keep their own cycle after the acknowledgement, and a slot change takes two more cycles to reload the copy, which end before the next access can arrive.
+
+Every run below was made on the RTL of the commit that adds this section. The window answer time at the unit's ports, from the unit testbench with every access timed (a build copy of `make unit-cipher_gcm`, not kept), is given below.
+
+| Figure | c605e4b | After |
+|---|---|---|
+| Bench with a 6-cycle bound | failed on a GCM_COUNTER_LOW read in the race stage | passed, 2,016 accesses |
+| Accesses answered in 4, 5 and 6 cycles | not reached | 2,012, 1 and 3 |
+
+A top-level G scratch scenario (not kept) loaded slot 1, kept six 8-sector host writes under it in flight and read GCM_COUNTER_LOW, GCM_SLOT_STATUS and GCM_LIMIT_LOW back to back over QSPI at 50 MHz for 245 us. All 500 reads returned the live value (COUNTER_LOW rising from 0x1000 to 0x101C, never zero), and the reference model check passed.
+
+`make formal-cipher_gcm` passed with the checkers changed to the new pipeline. The two-slot proof now asserts an answer within 4 cycles of the request at `gcm_nonce`, and that a read answered together with a job sees its result. The k-induction passed at depth 10 in 72 s, and all five broken copies were caught.
+
+The unit synthesizes to 31,330 LUT4, 224 CCU2C, 682 DPR16X4, 14,348 flip-flops and 44 DP16KD. Out of context on seed 1 it reached 120.35 MHz against 120 MHz (slack 0.024 ns), on a path from a round-key block RAM of the decrypt lane through four LUTs into a round unit's state register.
+
+    clk-to-q  4.10 4.10 u_unit.u_dec.g_unit[0].u_round.key_ram.0.1.DOA2
+    routing   0.83 8.01 u_unit.u_dec.g_unit[0].u_round.key_ram.0.2_DOA3_LUT4_B_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_9_D[2]
+    setup     0.00 8.31 u_unit.u_dec.g_unit[0].u_round.state_a_TRELLIS_FF_Q_123.DI
+    5.00 ns logic, 3.31 ns routing
+
+Seeds 2 to 4 were not run, and no out-of-context figure of the unit at c605e4b with its round keys in block RAM is recorded, so the run gives no before-and-after comparison of Fmax. The full variant G flow was not run.

@@ -68,7 +68,7 @@ The 256 output words of the job are produced in every case. They are zero for co
 
 The reset `rst_n` is synchronous. While it is low, every valid and ready output and `creg_ack` are held low directly by `rst_n`, and the next rising edge clears the control state, the FIFOs, the blocks in flight and every valid flag of the counter and limit tables. The tables themselves are not cleared. A counter that is not valid reads as zero and refuses every job, and a limit that was never written reads as zero.
 
-The window registers are those of the Specification, section 4.4. GCM_LIMIT_HIGH and GCM_LIMIT_LOW read the live limit of the selected slot, GCM_SLOT reads back the selected slot, and the two holding registers are cleared by reset. Addresses 0x18 to 0xFC read zero and ignore writes. Every access is acknowledged 2 to 7 cycles after `creg_valid`.
+The window registers are those of the Specification, section 4.4. GCM_LIMIT_HIGH and GCM_LIMIT_LOW read the live limit of the selected slot, GCM_SLOT reads back the selected slot, and the two holding registers are cleared by reset. Addresses 0x18 to 0xFC read zero and ignore writes. Reads come from a copy of the selected slot's counter, limit and valid flags, which every table write to that slot updates, so they never wait for the tables. An access that meets an encrypt job's counter request is served in the job's last cycle and sees its result.
 
 ## 3 Interface behaviour
 
@@ -85,7 +85,7 @@ The points that the port list leaves open are fixed as below. They are the facts
 | Status precedence | encrypt lane 3, then 2, then 4. Decrypt lane 2, then 1. |
 | Status timing | the last output word of a job is offered only once the job's tag is known, and the status is valid in the cycle after that word was accepted. The last word of the next job is held until that status has been accepted. |
 | Status fields | `sts_nonce` is the nonce of the job (encrypt: the one issued, decrypt: `dec_job_nonce`). `sts_auth` is the tag that the lane computed, so on a decrypt tag failure it differs from `dec_job_auth`. |
-| Register window | every access is acknowledged 2 to 7 cycles after `creg_valid`, with read data valid in the same cycle as `creg_ack`. The next access must wait for the acknowledgement. |
+| Register window | every access is acknowledged 4 cycles after `creg_valid`, or 5 or 6 cycles when it meets an encrypt job's counter request, with read data valid in the same cycle as `creg_ack`. The next access must wait for the acknowledgement. |
 | Reset | while `rst_n` is low every valid and ready output and `creg_ack` are low. After reset every counter is invalid and every limit is zero. |
 
 ## 4 Performance

@@ -49,7 +49,7 @@ The checks are listed below with the document that fixes each. Where the Specifi
 | Counter taken at acceptance and incremented for status 0, 2 and 4, unchanged by a refusal | Specification, section 4.4 |
 | A load in the acceptance cycle or later applies to the next job | Specification, section 4.4, unit description |
 | Window read-back of GCM_SLOT, counters, limits and SLOT_STATUS, unmapped window addresses read zero | Specification, section 4.4, Interface, section 6.1 |
-| `creg_ack` within 8 cycles of every `creg_valid`, never without one | Specification, section 1.3 |
+| `creg_ack` within 6 cycles of every `creg_valid`, never without one | Specification, section 1.3 |
 | One cycle of `cipher_event[0]` per refused job, before its first output word is taken | Specification, section 1.3, unit description |
 | Status in the cycle after the last output word, last word of a job only after the previous status | Specification, section 1.4, unit description |
 | Round-key index 0 to 14 only, response taken exactly three cycles after the request | Specification, sections 1.3 and 5.7 |
