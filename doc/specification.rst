@@ -623,9 +623,10 @@ Out-of-Context Runs, section 5).
 The unit testbench written from the specification (``make unit-cipher_gcm``)
 passed on the same commit and also measured 774.0 cycles per sector. The
 write counters are proved by ``make formal-cipher_gcm`` with two slots and
-full 64-bit counters, by k-induction at depth 10 on smtbmc with z3. The same
-proof bounds every window acknowledgement to 4 cycles after the access
-reaches ``gcm_nonce``, which is the 6 cycles at the unit's ports above.
+full 64-bit counters, by k-induction at depth 10 on smtbmc with z3. On the
+current RTL the proof also bounds every window acknowledgement to 4 cycles
+after the access reaches ``gcm_nonce``, which is 6 cycles at the unit's
+ports.
 
 The unit of commit 591bb6d synthesizes to 30,338 LUT4, 216 CCU2C, 1,322
 DPR16X4, 12,439 flip-flops and 4 DP16KD, 39,164 TRELLIS_COMB when packed.

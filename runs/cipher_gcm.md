@@ -149,7 +149,7 @@ Every run below was made on the RTL of the commit that adds this section. The wi
 | Bench with a 6-cycle bound | failed on a GCM_COUNTER_LOW read in the race stage | passed, 2,016 accesses |
 | Accesses answered in 4, 5 and 6 cycles | not reached | 2,012, 1 and 3 |
 
-A top-level G scratch scenario (not kept) loaded slot 1, kept six 8-sector host writes under it in flight and read GCM_COUNTER_LOW, GCM_SLOT_STATUS and GCM_LIMIT_LOW back to back over QSPI at 50 MHz for 245 us. All 500 reads returned the live value (COUNTER_LOW rising from 0x1000 to 0x101C, never zero), and the reference model check passed.
+A top-level G scratch scenario (not kept) loaded slot 1, kept six 8-sector host writes under it in flight and read GCM_COUNTER_LOW, GCM_SLOT_STATUS and GCM_LIMIT_LOW back to back over QSPI at 50 MHz for 245 us. All 500 reads returned the live value (COUNTER_LOW rising from 0x1000 to 0x101C, never zero), and the reference model check passed. On c605e4b the same scenario returned zero for one GCM_COUNTER_LOW read, at 1,803 us.
 
 `make formal-cipher_gcm` passed with the checkers changed to the new pipeline. The two-slot proof now asserts an answer within 4 cycles of the request at `gcm_nonce`, and that a read answered together with a job sees its result. The k-induction passed at depth 10 in 72 s, and all five broken copies were caught.
 
