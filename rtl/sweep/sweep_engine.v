@@ -1074,8 +1074,8 @@ module sweep_engine #(
     // A READ_REQ waits for its READ_READY, timed per stripe, and a written
     // sector for its WRITE_ACK, timed by a stamp of the session time taken
     // at the end of its frame. The stamps sit in LUT RAM and one sector is
-    // checked each cycle. A wait past SWEEP_MEDIA_LIMIT is counted once and
-    // asks the scheduler for one session restart.
+    // checked each cycle. A wait past SWEEP_MEDIA_LIMIT asks the scheduler
+    // for a session restart.
     reg  [15:0] session_time;
     reg  [15:0] request_wait [0:1];
     reg  [1:0]  request_expired;
@@ -1110,7 +1110,8 @@ module sweep_engine #(
     wire [2:0] read_timeout_step  = {2'd0, slot_timed_out[0]} + {2'd0, slot_timed_out[1]} +
                                     {2'd0, slot_timed_out[2]} + {2'd0, slot_timed_out[3]} +
                                     {2'd0, slot_timed_out[4]} + {2'd0, slot_timed_out[5]};
-    wire [1:0] media_timeout_step = {1'b0, request_timeout[0]} + {1'b0, request_timeout[1]} + {1'b0, scan_timeout};
+    wire       media_timeout      = (request_timeout != 2'b00) || scan_timeout;
+    wire       restart_go         = restart_wanted && !grant_go && !run_go;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -1168,16 +1169,18 @@ module sweep_engine #(
             // counts
             slot_timed_out <= slot_timeout;
             read_timeouts  <= read_timeouts + {13'd0, read_timeout_step};
-            media_timeouts <= media_timeouts + {14'd0, media_timeout_step};
 
-            // one restart message a session
+            // One restart message a session, counted when it is sent. The
+            // waits found past their limit before the session closes are
+            // served by the same restart.
             if (session_lost) begin
                 restart_wanted <= 1'b0;
                 restart_sent   <= 1'b0;
-            end else if (restart_wanted && !grant_go && !run_go) begin
+            end else if (restart_go) begin
                 restart_wanted <= 1'b0;
                 restart_sent   <= 1'b1;
-            end else if (!restart_sent && media_timeout_step != 2'd0) begin
+                media_timeouts <= media_timeouts + 16'd1;
+            end else if (!restart_sent && media_timeout) begin
                 restart_wanted <= 1'b1;
             end
         end
@@ -1316,6 +1319,12 @@ module sweep_engine #(
             insert_want[c] = LIVE[c] && reading[c] && next_settled[c] && next_more[c] && !start_busy[c];
     end
 
+    // No insert is planned while a running context's next stripe is not
+    // settled, because its want is not yet known. A release or a start
+    // clears the flag for a few cycles, and the other context would take
+    // the slot by rule 1 in that time.
+    wire [1:0] next_unsettled = reading & ~next_settled;
+
     reg        insert_turn;
     wire       other_taken   = (stripe_phase[!free_stripe] != STRIPE_FREE);
     wire       fair_context  = other_taken ? !stripe_context[!free_stripe] : insert_turn;
@@ -1397,7 +1406,7 @@ module sweep_engine #(
         end else begin
             plan_release <= (releasable != 2'b00);
             plan_insert  <= (insert_want != 2'b00) && have_free_stripe &&
-                            (stripe_phase[!free_stripe] != STRIPE_INSERT);
+                            (stripe_phase[!free_stripe] != STRIPE_INSERT) && (next_unsettled == 2'b00);
             plan_stripe  <= (releasable != 2'b00) ? !releasable[0] : free_stripe;
             plan_context <= insert_choice;
             for (r = 0; r < 8; r = r + 1)
