@@ -1320,9 +1320,9 @@ module sweep_engine #(
     end
 
     // No insert is planned while a running context's next stripe is not
-    // settled, because its want is not yet known. A release or a start
-    // clears the flag for a few cycles, and the other context would take
-    // the slot by rule 1 in that time.
+    // settled, because its want is not yet known. A release, insert or start
+    // clears the flag until the focus comes back, and in that time the other
+    // context alone would want, and take, the slot that is due to this one.
     wire [1:0] next_unsettled = reading & ~next_settled;
 
     reg        insert_turn;

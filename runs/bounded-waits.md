@@ -148,3 +148,27 @@ netlists equal, so this change did not show the renaming that known issue
 construction. The transports' netlists under the new lists differ from
 those under the old ones, as their RTL does anyway, so they are placed
 again with the next committed shell placement.
+
+## Sweep restart count
+
+SWEEP_TIMEOUTS[31:16] rose by two for one restart when both stripe slots'
+READ_REQs passed SWEEP_MEDIA_LIMIT before the session closed, because the
+sweep engine added every wait found past its limit while it sends one
+restart request a session. Commit d80de9e counts the request in the cycle
+in which it is sent. A bench built from `tests/unit/sweep_engine` and not
+committed ran a 16-sector sweep four times with SWEEP_MEDIA_LIMIT at 20 and
+no READ_READY until the next session, in Icarus.
+
+| Round | Restart requests | SWEEP_TIMEOUTS, c605e4b | SWEEP_TIMEOUTS, d80de9e |
+|---|---|---|---|
+| 1 | 1 | 0x0002_0000 | 0x0001_0000 |
+| 2 | 2 | 0x0004_0000 | 0x0002_0000 |
+| 3 | 3 | 0x0006_0000 | 0x0003_0000 |
+| 4 | 4 | 0x0008_0000 | 0x0004_0000 |
+
+The unit bench has both READ_REQs pass their limit in one microsecond tick,
+so the old RTL counted two from the first round on. When a host wait and a
+sweep wait pass their limits within the few cycles that a restart takes to
+close the session, MEDIA_TIMEOUTS and SWEEP_TIMEOUTS both count the one
+restart, because the sweep engine does not see which request the scheduler
+acted on. That case was not run.

@@ -104,6 +104,18 @@ release, so for a few cycles only the other context wants a slot and takes
 it under rule 1. The same was seen twice in the first X run of the case. No
 case checks the hand-off at every release, so this is not caught.
 
+Commit d80de9e plans no insert while a running context's next stripe is
+not settled. On it, with warm starts, the X run of the case has context 1
+insert stripes 9, a and b into slot 0 while context 0 inserts stripes 2 and
+3 into slot 1, and the G run (`make VARIANT=g CASE=g_dual_sweep_resume_order
+tb-check`, passed) the same with context 0 on stripes 1 to 4 in slot 1.
+Each context takes back the slot that it released until context 1 has no
+stripe left, after which context 0 takes both.
+
+    540699 ns probe: sweep insert of context 1 into stripe slot 0, volume 1, stripe a
+    657177 ns probe: sweep insert of context 1 into stripe slot 0, volume 1, stripe b
+    670166 ns probe: sweep insert of context 0 into stripe slot 1, volume 0, stripe 3
+
 ## Checks seen to fail
 
 | Check | Bad input | Result |

@@ -210,3 +210,31 @@ simulation CPU). Of the G list only g_host_rw_sizes, g_tag_fail,
 g_sweep_read_timeout and g_media_loss_held_write_data were run, and they
 passed. A restart of the session at the top level was not run, because the
 scheduler's side of the restart is not in this commit.
+
+## Size and timing with the restart count and hand-off repairs
+
+Commit d80de9e counts a sweep session restart once, when its request is
+sent, in place of adding every wait found past SWEEP_MEDIA_LIMIT, and plans
+no stripe insert while a running context's next stripe is not settled. The
+two commands of the method give the figures below, beside those of commit
+c605e4b before the change, built the same way. The lock client was built
+again from its own source and gave 661 LUT4, as before.
+
+| Netlist                      | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD |
+|------------------------------|-------|-------|---------|-------|--------|
+| sweep, CONTEXTS = 1, c605e4b | 3,565 | 310   | 26      | 1,603 | 0      |
+| sweep, CONTEXTS = 2, c605e4b | 3,935 | 312   | 26      | 1,803 | 0      |
+| sweep, CONTEXTS = 1, d80de9e | 3,520 | 313   | 26      | 1,603 | 0      |
+| sweep, CONTEXTS = 2, d80de9e | 3,913 | 310   | 26      | 1,803 | 0      |
+
+The unit takes 4,181 LUT4 with one context and 4,574 with two, 1.0940
+times, against the bound of 4,599. The one-context netlist lost more than
+the two-context one (45 against 22 LUT4), so the ratio rose from 1.0876 and
+the margin fell from 52 to 25 LUT4. That is below the scatter of 33 LUT4
+seen from edits that leave the logic alone, so a later edit of the engine
+can miss the bound without adding logic. No block RAM is used.
+
+The two-context netlist was placed and routed in its harness at 120 MHz on
+seed 1 (`make JOBS=1 VARIANT=x UNITS=sweep flow-ooc`). It reached 128.07 MHz
+with 0.525 ns of setup slack, against 126.86 MHz for commit 0ce8fbe.
+Seeds 2 and 3 were not run.
