@@ -235,6 +235,20 @@ seen from edits that leave the logic alone, so a later edit of the engine
 can miss the bound without adding logic. No block RAM is used.
 
 The two-context netlist was placed and routed in its harness at 120 MHz on
-seed 1 (`make JOBS=1 VARIANT=x UNITS=sweep flow-ooc`). It reached 128.07 MHz
-with 0.525 ns of setup slack, against 126.86 MHz for commit 0ce8fbe.
-Seeds 2 and 3 were not run.
+seeds 1 to 3 (`make JOBS=1 VARIANT=x UNITS=sweep flow-ooc` for seed 1, and
+the seed commands of the section above), and that of c605e4b on seed 2.
+The netlist of commit b52cd7c, which changes only a comment, is the same
+file, so the flow did not run it again.
+
+| Netlist        | Seed | MHz    | Setup slack, ns |
+|----------------|------|--------|-----------------|
+| sweep, c605e4b | 2    | 125.74 | 0.380           |
+| sweep, d80de9e | 1    | 128.07 | 0.525           |
+| sweep, d80de9e | 2    | 118.61 | -0.098          |
+| sweep, d80de9e | 3    | 124.58 | 0.306           |
+
+Seed 2 misses the harness clock. Its worst path (8.43 ns, 1.84 ns of logic)
+runs from a registered read result through the read time-out of a sweep
+slot (`slot_timeout`) to the clock enable of a register whose mapped name
+comes from the `run_plan_first` logic. The change touched none of it, and
+the same netlist meets the clock on seeds 1 and 3.
