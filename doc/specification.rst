@@ -969,7 +969,11 @@ larger, and this table then changes with it. Section 8.7 derives the minimum.
 
 Host read data and sweep read data have separate classes on the media link,
 so a sweep sector never waits behind a host sector for FIFO space, and
-neither reaches the decrypt lane without a staging slot.
+neither reaches the decrypt lane without a staging slot. The engine passes
+one read frame at a time to the decrypt lane and changes class only between
+frames. While both classes have a frame waiting, two host frames
+(``HOST_FRAMES``) follow each sweep frame, so the sweep keeps its share of
+the lane while host reads continue.
 
 2.6 Frames and messages
 -----------------------

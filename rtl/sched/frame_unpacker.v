@@ -27,7 +27,8 @@ module frame_unpacker (
     output wire         item_end_bad,
 
     output reg          error,
-    output wire         busy
+    output wire         busy,
+    output wire         frame_open
 );
 
     reg         form_valid;
@@ -185,7 +186,8 @@ module frame_unpacker (
         end
     end
 
-    assign busy = form_valid;
+    assign busy       = form_valid;
+    assign frame_open = in_frame || pending_bad;
 
     // The items leave through a skid buffer, so the consumer's ready does
     // not reach back into the beat path.

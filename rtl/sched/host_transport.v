@@ -253,7 +253,8 @@ module host_transport (
         .item_end_ok  (item_end_ok),
         .item_end_bad (item_end_bad),
         .error        (unpack_error),
-        .busy         ()
+        .busy         (),
+        .frame_open   ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

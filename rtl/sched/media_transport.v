@@ -331,6 +331,8 @@ module media_transport #(
     wire         unpack_error;
     wire         unpack_ready;
     wire         unpack_busy;
+    wire         unpack_open;
+    wire         hold_frame;
     reg          read_class;
     reg          at_boundary;
     reg          turn_started;
@@ -379,7 +381,7 @@ module media_transport #(
         .clk          (clk_core),
         .rst_n        (rst_n),
         .flush        (link_lost),
-        .beat_valid   (class_valid),
+        .beat_valid   (class_valid && !hold_frame),
         .beat_ready   (unpack_ready),
         .beat_data    (class_beat),
         .beat_last    (class_last),
@@ -392,10 +394,11 @@ module media_transport #(
         .item_end_ok  (item_end_ok),
         .item_end_bad (item_end_bad),
         .error        (unpack_error),
-        .busy         (unpack_busy)
+        .busy         (unpack_busy),
+        .frame_open   (unpack_open)
     );
 
-    assign read_ready = {read_class && unpack_ready, !read_class && unpack_ready};
+    assign read_ready = {read_class && unpack_ready && !hold_frame, !read_class && unpack_ready && !hold_frame};
 
     // frame consumer
     localparam [2:0] READ_IDLE    = 3'd0;
@@ -749,12 +752,18 @@ module media_transport #(
         end
     end
 
-    // Class choice between frames. The boundary flag is a cycle old, so no
-    // switch is made in a cycle that takes a beat, which can be the first
-    // beat of the next frame of this class.
-    wire class_take = class_valid && unpack_ready;
-    wire can_switch = (read_state == READ_IDLE) && !item_valid && at_boundary && !class_take;
+    // Class choice between frames. A switch that is due holds back the
+    // first block of the next frame of this class, which the unpacker would
+    // otherwise take in the cycle after the last block of the frame before.
+    // The boundary flag is a cycle old, so no switch is made in a cycle that
+    // takes a beat.
+    wire switch_due = read_class ? read_valid[0] && (turn_started || !read_valid[1]) :
+                                   read_valid[1] && (host_turns >= HOST_FRAMES || !read_valid[0]);
+    wire class_take = class_valid && unpack_ready && !hold_frame;
+    wire can_switch = (read_state == READ_IDLE) && !item_valid && !unpack_busy && at_boundary && !class_take;
     wire header_taken = item_take && (read_state == READ_IDLE) && item_entry;
+
+    assign hold_frame = switch_due && at_boundary && !unpack_open;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -774,15 +783,11 @@ module media_transport #(
                     host_turns <= host_turns + 2'd1;
             end
 
-            if (can_switch) begin
-                if (!read_class && read_valid[1] && (host_turns >= HOST_FRAMES || !read_valid[0])) begin
-                    read_class   <= 1'b1;
-                    turn_started <= 1'b0;
-                end else if (read_class && read_valid[0] && (turn_started || !read_valid[1])) begin
-                    read_class   <= 1'b0;
-                    turn_started <= 1'b0;
-                    host_turns   <= 2'd0;
-                end
+            if (can_switch && switch_due) begin
+                read_class   <= !read_class;
+                turn_started <= 1'b0;
+                if (read_class)
+                    host_turns <= 2'd0;
             end
         end
     end

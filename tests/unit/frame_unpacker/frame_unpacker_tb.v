@@ -27,6 +27,7 @@ module frame_unpacker_tb;
     wire         item_end_bad;
     wire         error;
     wire         busy;
+    wire         frame_open;
 
     frame_unpacker u_unpacker (
         .clk(clk), .rst_n(rst_n), .flush(1'b0),
@@ -34,7 +35,7 @@ module frame_unpacker_tb;
         .beat_last(beat_last), .beat_flags(beat_flags),
         .item_valid(item_valid), .item_ready(item_ready), .item_data(item_data),
         .item_index(item_index), .item_entry(item_entry), .item_end_ok(item_end_ok),
-        .item_end_bad(item_end_bad), .error(error), .busy(busy)
+        .item_end_bad(item_end_bad), .error(error), .busy(busy), .frame_open(frame_open)
     );
 
     integer failures = 0;
@@ -156,6 +157,7 @@ module frame_unpacker_tb;
         check(entries == 260 && ends_ok == 0, "short frame: 260 entries and no end_ok expected");
         check(ends_bad == 1, "short frame: no end_bad item");
         check(errors == 1, "short frame: one protocol error expected");
+        check(!frame_open, "short frame: still open after its end");
 
         // whole frame after it
         start_count;
