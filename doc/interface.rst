@@ -303,8 +303,8 @@ The status codes are those of the Specification, section 3.2.
 ------------------------
 
 The engine's reaction to each host error is given below. A discarded frame or
-message is counted in counter 10 (host protocol errors) and changes nothing
-else.
+message is counted once in counter 10 (host protocol errors), however many of
+the errors below it shows, and changes nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +422,7 @@ the end of that sector's media access.
 -------------------------
 
 A message or frame of the current epoch that the engine does not expect is
-discarded and counted in counter 11. This covers a READ_READY or WRITE_ACK for
+discarded and counted once in counter 11. This covers a READ_READY or WRITE_ACK for
 an id with nothing outstanding, a MEDIA_READ without a grant, on the wrong
 class or for an index outside the grant, a sweep MEDIA_READ whose LBA or
 volume is not that of the sector its id and index name, a frame not 36

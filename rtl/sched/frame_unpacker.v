@@ -5,8 +5,11 @@
 // entries, the last marked end_ok. A frame cut by a new start of frame, an
 // early end of frame or a flush, and a frame whose last block leaves words
 // that fill no entry, end with an extra item that has only end_bad set. A
-// frame longer than 36 blocks has end_bad on its last entry. Blocks outside
-// a frame are dropped.
+// frame longer than 36 blocks has end_bad on its last entry. The consumer
+// counts each bad frame from its items. Blocks outside a frame are dropped,
+// and error marks the first block of each run of them. The blocks after the
+// 36th of a long frame, up to the next start of frame, are its tail and are
+// not marked.
 module frame_unpacker (
     input  wire         clk,
     input  wire         rst_n,
@@ -133,7 +136,6 @@ module frame_unpacker (
                     form_entry   <= 1'b0;
                     form_end_ok  <= 1'b0;
                     form_end_bad <= 1'b1;
-                    error        <= 1'b1;
                     pending_bad  <= 1'b0;
                 end
             end else if (beat_valid && cut_by_start) begin
@@ -168,7 +170,6 @@ module frame_unpacker (
                         form_entry   <= 1'b1;
                         form_end_ok  <= short_beat && last_block && eof;
                         form_end_bad <= short_beat && last_block && !eof;
-                        error        <= short_beat && last_block && !eof;
                         entries      <= (open_frame ? 9'd0 : entries) + 9'd1;
                     end
 
@@ -178,6 +179,8 @@ module frame_unpacker (
                             in_frame   <= 1'b0;
                             held_count <= 2'd0;
                         end
+                        if (last_block && !eof)
+                            stray_run <= 1'b1;
                         if ((!last_block && eof) || (last_block && !forms))
                             pending_bad <= 1'b1;
                     end

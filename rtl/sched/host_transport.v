@@ -328,6 +328,7 @@ module host_transport (
 
     wire item_take = item_valid && item_ready;
     reg  header_error;
+    reg  length_error;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -338,13 +339,17 @@ module host_transport (
             wd_done_tag   <= 5'd0;
             wd_done_index <= 3'd0;
             header_error  <= 1'b0;
+            length_error  <= 1'b0;
         end else begin
             header_error <= 1'b0;
+            length_error <= 1'b0;
             if (wd_done_valid && wd_done_ready)
                 wd_done_valid <= 1'b0;
 
             if (item_take) begin
                 if (item_end_ok || item_end_bad) begin
+                    // a frame refused at its header has been counted there
+                    length_error <= item_end_bad && (write_state != WRITE_DISCARD);
                     // A frame whose tag has been granted again since its
                     // header belongs to a timed-out grant, so it is not reported.
                     if (storing && item_end_ok && frame_granted && !grant_hit) begin
@@ -948,12 +953,21 @@ module host_transport (
     // ========================================================================
     // Events
     // ========================================================================
+    // Errors of the control class, the write frames and the unpacker can
+    // fall in one cycle. Each is owed a pulse, so none is lost to another.
+    reg  [1:0] errors_owed;
+    wire [2:0] errors_due  = {1'b0, errors_owed} + {2'd0, control_error} + {2'd0, header_error} +
+                             {2'd0, length_error} + {2'd0, unpack_error};
+    wire [2:0] errors_left = (errors_due == 3'd0) ? 3'd0 : errors_due - 3'd1;
+
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
+            errors_owed     <= 2'd0;
             protocol_error  <= 1'b0;
             read_frame_sent <= 1'b0;
         end else begin
-            protocol_error  <= control_error || header_error || unpack_error;
+            errors_owed     <= errors_left[2] ? 2'd3 : errors_left[1:0];
+            protocol_error  <= (errors_due != 3'd0);
             read_frame_sent <= frame_event;
         end
     end

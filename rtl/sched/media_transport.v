@@ -595,6 +595,8 @@ module media_transport #(
 
     wire item_take = item_valid && item_ready;
     reg  header_error;
+    reg  length_error;
+    reg  frame_quiet;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -626,9 +628,16 @@ module media_transport #(
             kc_volume        <= 6'd0;
             kc_slot          <= 7'd0;
             header_error     <= 1'b0;
+            length_error     <= 1'b0;
+            frame_quiet      <= 1'b0;
             job_request      <= 1'b0;
         end else begin
             header_error <= 1'b0;
+
+            // A frame of another epoch is never counted, and a frame refused
+            // at its header was counted there. An end with no header before
+            // it is of a frame cut ahead of its first entry.
+            length_error <= item_take && item_end_bad && (read_state == READ_IDLE || !frame_quiet);
 
             // each metadata word enters the CRC a cycle after it arrives
             crc_due <= 1'b0;
@@ -649,6 +658,7 @@ module media_transport #(
                         meta_nonzero     <= 1'b0;
                         frame_bad        <= 1'b0;
                         read_drop        <= !(header_known && header_ok);
+                        frame_quiet      <= !(header_known && header_ok);
                         read_state       <= (header_known && header_ok) ? READ_META : READ_DRAIN;
                         header_error     <= header_known && !header_ok;
                     end
@@ -1460,11 +1470,21 @@ module media_transport #(
     // ========================================================================
     // Events
     // ========================================================================
+    // Errors of the control class, the read frames and the unpacker can
+    // fall in one cycle. Each is owed a pulse, so none is lost to another.
+    reg  [1:0] errors_owed;
+    wire [2:0] errors_due  = {1'b0, errors_owed} + {2'd0, control_error} + {2'd0, header_error} +
+                             {2'd0, length_error} + {2'd0, unpack_error};
+    wire [2:0] errors_left = (errors_due == 3'd0) ? 3'd0 : errors_due - 3'd1;
+
     always @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            errors_owed    <= 2'd0;
             protocol_error <= 1'b0;
-        else
-            protocol_error <= control_error || header_error || unpack_error;
+        end else begin
+            errors_owed    <= errors_left[2] ? 2'd3 : errors_left[1:0];
+            protocol_error <= (errors_due != 3'd0);
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -97,16 +97,16 @@ module frame_unpacker_tb;
         end
     endtask
 
-    task send_frame(input integer short_block, input integer block_words);
+    task send_blocks(input integer blocks, input integer short_block, input integer block_words);
         integer block;
         integer words;
         integer word;
         reg [1:0] flags;
         begin
             next_word = 32'd0;
-            for (block = 0; block < BLOCKS; block = block + 1) begin
+            for (block = 0; block < blocks; block = block + 1) begin
                 words = (block == short_block) ? block_words : BLOCK_WORDS;
-                flags = {block == BLOCKS - 1, block == 0};
+                flags = {block == blocks - 1, block == 0};
                 for (word = 0; word + 1 < words; word = word + 2) begin
                     send_beat(next_word, next_word + 32'd1, 1'b0, flags);
                     next_word = next_word + 32'd2;
@@ -114,6 +114,20 @@ module frame_unpacker_tb;
                 send_beat(next_word, 32'd0, 1'b1, flags);
                 next_word = next_word + 32'd1;
             end
+        end
+    endtask
+
+    task send_frame(input integer short_block, input integer block_words);
+        send_blocks(BLOCKS, short_block, block_words);
+    endtask
+
+    // one block without start of frame
+    task send_stray(input [1:0] flags);
+        integer word;
+        begin
+            for (word = 0; word + 1 < BLOCK_WORDS; word = word + 2)
+                send_beat(32'hDEAD_0000 + word, 32'hDEAD_0001 + word, 1'b0, flags);
+            send_beat(32'hDEAD_00FF, 32'd0, 1'b1, flags);
         end
     endtask
 
@@ -156,7 +170,7 @@ module frame_unpacker_tb;
         $display("short frame: %0d entries, %0d end_ok, %0d end_bad, %0d errors", entries, ends_ok, ends_bad, errors);
         check(entries == 260 && ends_ok == 0, "short frame: 260 entries and no end_ok expected");
         check(ends_bad == 1, "short frame: no end_bad item");
-        check(errors == 1, "short frame: one protocol error expected");
+        check(errors == 0, "short frame: counted from its end_bad item, not marked");
         check(!frame_open, "short frame: still open after its end");
 
         // whole frame after it
@@ -173,7 +187,25 @@ module frame_unpacker_tb;
         $display("long frame: %0d entries, %0d end_ok, %0d end_bad, %0d errors", entries, ends_ok, ends_bad, errors);
         check(entries == 261 && ends_ok == 0, "long frame: 261 entries and no end_ok expected");
         check(ends_bad == 1, "long frame: no end_bad item");
-        check(errors == 1, "long frame: one protocol error expected");
+        check(errors == 0, "long frame: counted from its end_bad item, not marked");
+
+        // 37 blocks, closed bad at the 36th, the 37th its own tail
+        start_count;
+        send_blocks(BLOCKS + 1, -1, BLOCK_WORDS);
+        settle;
+        $display("37-block frame: %0d entries, %0d end_ok, %0d end_bad, %0d errors", entries, ends_ok, ends_bad, errors);
+        check(entries == 261 && ends_ok == 0 && ends_bad == 1, "37-block frame: 261 entries and one end_bad expected");
+        check(errors == 0, "37-block frame: its 37th block marked as a stray block");
+
+        // stray block after a good frame
+        start_count;
+        send_frame(-1, BLOCK_WORDS);
+        send_stray(2'b10);
+        settle;
+        check(ends_ok == 1 && errors == 1, "stray block: one mark expected");
+        send_stray(2'b00);
+        settle;
+        check(errors == 1, "stray run: one mark for the whole run expected");
 
         // consumer stalls
         start_count;
