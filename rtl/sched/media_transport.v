@@ -331,6 +331,8 @@ module media_transport #(
     wire         unpack_error;
     wire         unpack_ready;
     wire         unpack_busy;
+    wire         unpack_open;
+    wire         hold_frame;
     reg          read_class;
     reg          at_boundary;
     reg          turn_started;
@@ -379,7 +381,7 @@ module media_transport #(
         .clk          (clk_core),
         .rst_n        (rst_n),
         .flush        (link_lost),
-        .beat_valid   (class_valid),
+        .beat_valid   (class_valid && !hold_frame),
         .beat_ready   (unpack_ready),
         .beat_data    (class_beat),
         .beat_last    (class_last),
@@ -392,10 +394,11 @@ module media_transport #(
         .item_end_ok  (item_end_ok),
         .item_end_bad (item_end_bad),
         .error        (unpack_error),
-        .busy         (unpack_busy)
+        .busy         (unpack_busy),
+        .frame_open   (unpack_open)
     );
 
-    assign read_ready = {read_class && unpack_ready, !read_class && unpack_ready};
+    assign read_ready = {read_class && unpack_ready && !hold_frame, !read_class && unpack_ready && !hold_frame};
 
     // frame consumer
     localparam [2:0] READ_IDLE    = 3'd0;
@@ -592,6 +595,8 @@ module media_transport #(
 
     wire item_take = item_valid && item_ready;
     reg  header_error;
+    reg  length_error;
+    reg  frame_quiet;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -623,9 +628,16 @@ module media_transport #(
             kc_volume        <= 6'd0;
             kc_slot          <= 7'd0;
             header_error     <= 1'b0;
+            length_error     <= 1'b0;
+            frame_quiet      <= 1'b0;
             job_request      <= 1'b0;
         end else begin
             header_error <= 1'b0;
+
+            // A frame of another epoch is never counted, and a frame refused
+            // at its header was counted there. An end with no header before
+            // it is of a frame cut ahead of its first entry.
+            length_error <= item_take && item_end_bad && (read_state == READ_IDLE || !frame_quiet);
 
             // each metadata word enters the CRC a cycle after it arrives
             crc_due <= 1'b0;
@@ -646,6 +658,7 @@ module media_transport #(
                         meta_nonzero     <= 1'b0;
                         frame_bad        <= 1'b0;
                         read_drop        <= !(header_known && header_ok);
+                        frame_quiet      <= !(header_known && header_ok);
                         read_state       <= (header_known && header_ok) ? READ_META : READ_DRAIN;
                         header_error     <= header_known && !header_ok;
                     end
@@ -749,12 +762,18 @@ module media_transport #(
         end
     end
 
-    // Class choice between frames. The boundary flag is a cycle old, so no
-    // switch is made in a cycle that takes a beat, which can be the first
-    // beat of the next frame of this class.
-    wire class_take = class_valid && unpack_ready;
-    wire can_switch = (read_state == READ_IDLE) && !item_valid && at_boundary && !class_take;
+    // Class choice between frames. A switch that is due holds back the
+    // first block of the next frame of this class, which the unpacker would
+    // otherwise take in the cycle after the last block of the frame before.
+    // The boundary flag is a cycle old, so no switch is made in a cycle that
+    // takes a beat.
+    wire switch_due = read_class ? read_valid[0] && (turn_started || !read_valid[1]) :
+                                   read_valid[1] && (host_turns >= HOST_FRAMES || !read_valid[0]);
+    wire class_take = class_valid && unpack_ready && !hold_frame;
+    wire can_switch = (read_state == READ_IDLE) && !item_valid && !unpack_busy && at_boundary && !class_take;
     wire header_taken = item_take && (read_state == READ_IDLE) && item_entry;
+
+    assign hold_frame = switch_due && at_boundary && !unpack_open;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -774,15 +793,11 @@ module media_transport #(
                     host_turns <= host_turns + 2'd1;
             end
 
-            if (can_switch) begin
-                if (!read_class && read_valid[1] && (host_turns >= HOST_FRAMES || !read_valid[0])) begin
-                    read_class   <= 1'b1;
-                    turn_started <= 1'b0;
-                end else if (read_class && read_valid[0] && (turn_started || !read_valid[1])) begin
-                    read_class   <= 1'b0;
-                    turn_started <= 1'b0;
-                    host_turns   <= 2'd0;
-                end
+            if (can_switch && switch_due) begin
+                read_class   <= !read_class;
+                turn_started <= 1'b0;
+                if (read_class)
+                    host_turns <= 2'd0;
             end
         end
     end
@@ -1455,11 +1470,21 @@ module media_transport #(
     // ========================================================================
     // Events
     // ========================================================================
+    // Errors of the control class, the read frames and the unpacker can
+    // fall in one cycle. Each is owed a pulse, so none is lost to another.
+    reg  [1:0] errors_owed;
+    wire [2:0] errors_due  = {1'b0, errors_owed} + {2'd0, control_error} + {2'd0, header_error} +
+                             {2'd0, length_error} + {2'd0, unpack_error};
+    wire [2:0] errors_left = (errors_due == 3'd0) ? 3'd0 : errors_due - 3'd1;
+
     always @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            errors_owed    <= 2'd0;
             protocol_error <= 1'b0;
-        else
-            protocol_error <= control_error || header_error || unpack_error;
+        end else begin
+            errors_owed    <= errors_left[2] ? 2'd3 : errors_left[1:0];
+            protocol_error <= (errors_due != 3'd0);
+        end
     end
 
     // ------------------------------------------------------------------------
