@@ -2665,12 +2665,16 @@ module command_scheduler #(
     reg        after_pending;
     reg        after_abandoned;
     reg        issue_moved;
+    reg        host_waiting;
     wire       issue_step;
 
     wire [31:0] point_after    = {issue_point[30:0], issue_point[31]};
     wire        next_pending   = issue_moved ? after_pending : here_pending;
     wire        next_abandoned = issue_moved ? after_abandoned : here_abandoned;
-    wire        sweep_choice   = se_valid && (!next_pending || host_run >= HOST_ISSUES);
+    // The sweep waits while any host entry has a sector to issue, until
+    // HOST_ISSUES host sectors have gone since its last one, and the pointer
+    // moves on to that entry meanwhile.
+    wire        sweep_choice   = se_valid && (!host_waiting || host_run >= HOST_ISSUES);
 
     assign issue_step = (issue_state == ISSUE_IDLE) && issue_ready_now && !se_ready && !sweep_choice &&
                         !(next_pending && !next_abandoned) ||
@@ -2683,12 +2687,14 @@ module command_scheduler #(
             after_pending   <= 1'b0;
             after_abandoned <= 1'b0;
             issue_moved     <= 1'b0;
+            host_waiting    <= 1'b0;
         end else begin
             here_pending    <= |(pending_next & issue_point);
             here_abandoned  <= |(abandoned_next & issue_point);
             after_pending   <= |(pending_next & point_after);
             after_abandoned <= |(abandoned_next & point_after);
             issue_moved     <= issue_step;
+            host_waiting    <= |(pending_next & ~abandoned_next);
         end
     end
     wire [7:0] chosen_key      = issue_below ? issue_new : issue_old;
