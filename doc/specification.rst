@@ -2121,8 +2121,9 @@ write that removed the slot's last name, is therefore accepted. The
 exception is a LINK_LOST completion at a media link loss, which can come
 before the lane returns the outcome of a sector that it has taken, and the
 slot stays bound until that outcome. After a core reset the name counts are
-cleared with the volume registers, in 64 cycles during which the volume
-registers take no writes.
+cleared with the volume registers, one volume and one pair of counts a cycle.
+A volume or pair not yet cleared reads as zero and is written whole by its
+first write, so register accesses during the clear are served.
 
 5.8 Link loss
 -------------

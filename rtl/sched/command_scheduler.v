@@ -446,13 +446,21 @@ module command_scheduler #(
         endcase
     end
 
-    // write port: register writes first, then watermark updates of the sweep
+    // write port: register writes first, then the clear after reset, then
+    // watermark updates of the sweep
     reg         write_old;
     reg         write_new;
     reg         write_size;
     reg         write_mark;
     reg  [5:0]  write_volume;
     reg  [31:0] write_value;
+    reg  [3:0]  write_field;
+
+    // fields written with write_value, the others with zero
+    wire [7:0]  old_value  = write_field[3] ? {write_value[31], write_value[6:0]} : 8'd0;
+    wire [7:0]  new_value  = write_field[2] ? {write_value[31], write_value[6:0]} : 8'd0;
+    wire [31:0] size_value = write_field[1] ? write_value : 32'd0;
+    wire [31:0] mark_value = write_field[0] ? write_value : 32'd0;
 
     // The key fields are kept in four banks of 16 volumes, each read into
     // its own register, and the bank is chosen after that register. This
@@ -476,9 +484,9 @@ module command_scheduler #(
                 old_word <= old_store[read_address[3:0]];
                 new_word <= new_store[read_address[3:0]];
                 if (write_old && here)
-                    old_store[write_volume[3:0]] <= {write_value[31], write_value[6:0]};
+                    old_store[write_volume[3:0]] <= old_value;
                 if (write_new && here)
-                    new_store[write_volume[3:0]] <= {write_value[31], write_value[6:0]};
+                    new_store[write_volume[3:0]] <= new_value;
             end
 
             assign raw_old[8*b +: 8]   = old_word;
@@ -497,9 +505,9 @@ module command_scheduler #(
         read_size <= raw_size;
         read_mark <= raw_mark;
         if (write_size)
-            volume_size[write_volume] <= write_value;
+            volume_size[write_volume] <= size_value;
         if (write_mark)
-            volume_mark[write_volume] <= write_value;
+            volume_mark[write_volume] <= mark_value;
     end
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -513,15 +521,22 @@ module command_scheduler #(
     end
 
     // A core reset clears the volume registers. The RAM has no reset, so
-    // every volume is written once after reset before it is used.
-    reg       volume_clearing;
-    reg [5:0] clear_volume;
+    // every volume is written once after reset before it is used, by the
+    // clear or by a register write, which then writes all four fields. A
+    // volume not yet written reads as zero on the register bus, so register
+    // accesses are served during the clear.
+    reg        volume_clearing;
+    reg [5:0]  clear_volume;
+    reg [63:0] volume_stale;
+    wire       clear_step;
+    reg        count_update;
 
     // ------------------------------------------------------------------------
     // Register bus
     // ------------------------------------------------------------------------
     reg        ctl_read_pending;
     reg  [2:0] ctl_read_field;
+    reg        ctl_read_stale;
 
     // wait limits in microseconds and their counts
     reg  [15:0] host_write_limit;
@@ -559,6 +574,9 @@ module command_scheduler #(
     wire ctl_locked   = sweep_running[0] && (volume_select == sweep_volume[5:0]) ||
                         sweep_running[1] && (volume_select == sweep_volume[11:6]);
     wire ctl_to_field = ctl_valid && ctl_write && (ctl_addr[7:5] == 3'd0) && !ctl_locked;
+    wire [3:0] ctl_field = {ctl_addr[4:2] == 3'd1, ctl_addr[4:2] == 3'd2, ctl_addr[4:2] == 3'd3,
+                            ctl_addr[4:2] == 3'd4};
+    wire ctl_fill     = (|ctl_field) && volume_stale[volume_select];
 
     assign ctl_read_volume = volume_select;
 
@@ -569,25 +587,38 @@ module command_scheduler #(
         write_mark    = 1'b0;
         write_volume  = volume_select;
         write_value   = ctl_wdata;
+        write_field   = ctl_field;
         mark_head_pop = 1'b0;
-        if (volume_clearing) begin
-            write_old    = 1'b1;
-            write_new    = 1'b1;
-            write_size   = 1'b1;
-            write_mark   = 1'b1;
+        if (ctl_to_field) begin
+            write_old  = ctl_field[3] || ctl_fill;
+            write_new  = ctl_field[2] || ctl_fill;
+            write_size = ctl_field[1] || ctl_fill;
+            write_mark = ctl_field[0] || ctl_fill;
+        end else if (volume_clearing) begin
+            write_old    = clear_step && volume_stale[clear_volume];
+            write_new    = clear_step && volume_stale[clear_volume];
+            write_size   = clear_step && volume_stale[clear_volume];
+            write_mark   = clear_step && volume_stale[clear_volume];
             write_volume = clear_volume;
-            write_value  = 32'd0;
-        end else if (ctl_to_field) begin
-            write_old  = (ctl_addr[4:2] == 3'd1);
-            write_new  = (ctl_addr[4:2] == 3'd2);
-            write_size = (ctl_addr[4:2] == 3'd3);
-            write_mark = (ctl_addr[4:2] == 3'd4);
+            write_field  = 4'd0;
         end else if (mark_head_valid) begin
             write_mark    = 1'b1;
             write_volume  = mark_head_volume;
             write_value   = mark_head_value;
+            write_field   = 4'b0001;
             mark_head_pop = 1'b1;
         end
+    end
+
+    // The clear waits while a register write holds either write port.
+    assign clear_step = volume_clearing && !ctl_to_field && !count_update;
+
+    // Every write to a stale volume writes all four fields.
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            volume_stale <= {64{1'b1}};
+        else if (write_old || write_new || write_size || write_mark)
+            volume_stale[write_volume] <= 1'b0;
     end
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -597,6 +628,7 @@ module command_scheduler #(
             volume_select    <= 6'd0;
             ctl_read_pending <= 1'b0;
             ctl_read_field   <= 3'd0;
+            ctl_read_stale   <= 1'b0;
             ctl_ack          <= 1'b0;
             ctl_rdata        <= 32'd0;
             host_write_limit  <= 16'd1000;
@@ -608,7 +640,7 @@ module command_scheduler #(
             request_restarts  <= 16'd0;
             write_restarts    <= 16'd0;
         end else begin
-            if (volume_clearing) begin
+            if (clear_step) begin
                 clear_volume <= clear_volume + 6'd1;
                 if (clear_volume == 6'd63)
                     volume_clearing <= 1'b0;
@@ -647,6 +679,7 @@ module command_scheduler #(
                 end else if (ctl_addr[7:5] == 3'd0 && ctl_addr[4:2] <= 3'd4) begin
                     ctl_read_pending <= 1'b1;
                     ctl_read_field   <= ctl_addr[4:2];
+                    ctl_read_stale   <= volume_stale[volume_select];
                 end else begin
                     ctl_ack <= 1'b1;
                 end
@@ -654,12 +687,14 @@ module command_scheduler #(
             if (read_done[RD_CTL]) begin
                 ctl_read_pending <= 1'b0;
                 ctl_ack          <= 1'b1;
-                case (ctl_read_field)
-                    3'd1:    ctl_rdata <= {read_old[7], 24'd0, read_old[6:0]};
-                    3'd2:    ctl_rdata <= {read_new[7], 24'd0, read_new[6:0]};
-                    3'd3:    ctl_rdata <= read_size;
-                    default: ctl_rdata <= read_mark;
-                endcase
+                if (!ctl_read_stale) begin
+                    case (ctl_read_field)
+                        3'd1:    ctl_rdata <= {read_old[7], 24'd0, read_old[6:0]};
+                        3'd2:    ctl_rdata <= {read_new[7], 24'd0, read_new[6:0]};
+                        3'd3:    ctl_rdata <= read_size;
+                        default: ctl_rdata <= read_mark;
+                    endcase
+                end
             end
         end
     end
@@ -3175,14 +3210,14 @@ module command_scheduler #(
 
     reg        name_drop;
     reg  [6:0] name_drop_slot;
-    reg        count_update;
     reg        count_up;
     reg  [6:0] count_slot;
 
     // Renames, one count update a cycle. A write of the name a field
     // already holds adds it and drops it again, and the slot stays named.
-    wire       renaming    = !volume_clearing && (write_old || write_new);
-    wire [7:0] name_before = write_old ? named_old[8*volume_select[5:4] +: 8] : named_new[8*volume_select[5:4] +: 8];
+    // A stale volume names no slot.
+    wire       renaming    = ctl_to_field && (ctl_field[3] || ctl_field[2]);
+    wire [7:0] name_before = ctl_field[3] ? named_old[8*volume_select[5:4] +: 8] : named_new[8*volume_select[5:4] +: 8];
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -3192,7 +3227,7 @@ module command_scheduler #(
             count_up       <= 1'b0;
             count_slot     <= 7'd0;
         end else begin
-            name_drop      <= renaming && name_before[7];
+            name_drop      <= renaming && name_before[7] && !volume_stale[volume_select];
             name_drop_slot <= name_before[6:0];
             count_update   <= renaming && ctl_wdata[31] || name_drop;
             if (renaming && ctl_wdata[31]) begin
@@ -3206,25 +3241,40 @@ module command_scheduler #(
     end
 
     // Each half has its own adder, so the count read feeds the adder
-    // without a select. The counts are cleared with the volume registers.
+    // without a select. The counts are cleared with the volume registers,
+    // and in the same way a pair of counts not yet cleared reads as zero
+    // and is written whole by its first update.
+    reg  [63:0] count_stale;
+
+    wire       update_stale  = count_stale[count_slot[6:1]];
+    wire       clear_count   = clear_step && count_stale[clear_volume];
     wire [7:0] step_value    = {{7{!count_up}}, 1'b1};
-    wire [7:0] even_now      = name_count_even[count_slot[6:1]];
-    wire [7:0] odd_now       = name_count_odd[count_slot[6:1]];
+    wire [7:0] even_now      = update_stale ? 8'd0 : name_count_even[count_slot[6:1]];
+    wire [7:0] odd_now       = update_stale ? 8'd0 : name_count_odd[count_slot[6:1]];
     wire [7:0] even_next     = even_now + step_value;
     wire [7:0] odd_next      = odd_now + step_value;
-    wire [5:0] count_address = volume_clearing ? clear_volume : count_slot[6:1];
-    wire       count_even    = volume_clearing || count_update && !count_slot[0];
-    wire       count_odd     = volume_clearing || count_update && count_slot[0];
+    wire [5:0] count_address = count_update ? count_slot[6:1] : clear_volume;
+    wire       even_update   = count_update && !count_slot[0];
+    wire       odd_update    = count_update && count_slot[0];
+    wire       count_even    = clear_count || even_update || count_update && update_stale;
+    wire       count_odd     = clear_count || odd_update || count_update && update_stale;
 
     always @(posedge clk_core) begin
         if (count_even) begin
-            name_count_even[count_address] <= volume_clearing ? 8'd0 : even_next;
-            named_even[count_address]      <= !volume_clearing && (count_up || even_now != 8'd1);
+            name_count_even[count_address] <= even_update ? even_next : 8'd0;
+            named_even[count_address]      <= even_update && (count_up || even_now != 8'd1);
         end
         if (count_odd) begin
-            name_count_odd[count_address] <= volume_clearing ? 8'd0 : odd_next;
-            named_odd[count_address]      <= !volume_clearing && (count_up || odd_now != 8'd1);
+            name_count_odd[count_address] <= odd_update ? odd_next : 8'd0;
+            named_odd[count_address]      <= odd_update && (count_up || odd_now != 8'd1);
         end
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            count_stale <= {64{1'b1}};
+        else if (count_even || count_odd)
+            count_stale[count_address] <= 1'b0;
     end
 
     // key in use per staging slot
@@ -3271,7 +3321,7 @@ module command_scheduler #(
         if (!rst_n)
             bq_bound <= 1'b0;
         else
-            bq_bound <= query_named && !volume_clearing || query_used;
+            bq_bound <= query_named && !count_stale[bq_slot[6:1]] || query_used;
     end
 
     // ========================================================================
@@ -3281,7 +3331,7 @@ module command_scheduler #(
     assign read_request[RD_CTL]   = ctl_read_pending && !read_flight[RD_CTL] && !read_done[RD_CTL];
     assign read_request[RD_ISSUE] = (issue_state == ISSUE_VOLUME);
     assign read_request[RD_CMD]   = (entry_state == ENTRY_READ);
-    assign read_request[RD_SWEEP] = sv_valid && !sv_ready;
+    assign read_request[RD_SWEEP] = sv_valid && !sv_ready && !volume_clearing;
 
     wire unused = &{1'b0, host_link_up, vf_req_ready, rr_kind, issue_state_word[23:0], issue_found[5], held_volume,
                     rs_found[5], wf_id[7:5], rr_id[7:5], ctl_id[7:5]};
