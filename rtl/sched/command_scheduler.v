@@ -866,6 +866,15 @@ module command_scheduler #(
     end
 
     wire [31:0] write_open = in_class[CL_ACTIVE] & write_entries & ~abandoned;
+
+    // A stored frame closes its sector only when its data action is
+    // applied, so a header that meets the frame's event still at the head of
+    // the data skid finds it closed. The event reaches the head in the cycle
+    // after the transport reports it, ahead of any query of the next header.
+    // The skid's second entry never holds an event, because stored frames
+    // end at least 258 cycles apart and the data action, first of the
+    // sources, is applied within 12 cycles.
+    wire        wd_closing = data_head_valid && data_head_tag == wd_tag_q && data_head_index == wd_index_q;
     wire [31:0] read_open  = in_class[CL_ACTIVE] & ~write_entries & ~lost;
     wire [7:0]  wd_open    = open_bits[wd_tag_q];
 
@@ -900,7 +909,7 @@ module command_scheduler #(
             hq_volume     <= 6'd0;
             rs_query_slot <= 5'd0;
         end else begin
-            wd_query_ok   <= write_open[wd_tag_q] && wd_open[3'd7 - wd_index_q] && wd_found[5];
+            wd_query_ok   <= write_open[wd_tag_q] && wd_open[3'd7 - wd_index_q] && wd_found[5] && !wd_closing;
             wd_query_slot <= wd_found[4:0];
             wd_matched    <= wd_match;
             hq_ok         <= (rq_id_q[7:5] == 3'd0) && read_open[hq_tag] && hq_open[3'd7 - rq_index_q] && hq_found[5];
