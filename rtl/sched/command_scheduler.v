@@ -252,6 +252,7 @@ module command_scheduler #(
     integer q;
     integer n;
     integer t;
+    integer v;
 
     // ========================================================================
     // Input streams
@@ -528,6 +529,8 @@ module command_scheduler #(
     reg        volume_clearing;
     reg [5:0]  clear_volume;
     reg [63:0] volume_stale;
+    reg        select_stale;
+    reg        clear_stale;
     wire       clear_step;
     reg        count_update;
 
@@ -576,7 +579,7 @@ module command_scheduler #(
     wire ctl_to_field = ctl_valid && ctl_write && (ctl_addr[7:5] == 3'd0) && !ctl_locked;
     wire [3:0] ctl_field = {ctl_addr[4:2] == 3'd1, ctl_addr[4:2] == 3'd2, ctl_addr[4:2] == 3'd3,
                             ctl_addr[4:2] == 3'd4};
-    wire ctl_fill     = (|ctl_field) && volume_stale[volume_select];
+    wire ctl_fill     = (|ctl_field) && select_stale;
 
     assign ctl_read_volume = volume_select;
 
@@ -595,10 +598,10 @@ module command_scheduler #(
             write_size = ctl_field[1] || ctl_fill;
             write_mark = ctl_field[0] || ctl_fill;
         end else if (volume_clearing) begin
-            write_old    = clear_step && volume_stale[clear_volume];
-            write_new    = clear_step && volume_stale[clear_volume];
-            write_size   = clear_step && volume_stale[clear_volume];
-            write_mark   = clear_step && volume_stale[clear_volume];
+            write_old    = clear_step && clear_stale;
+            write_new    = clear_step && clear_stale;
+            write_size   = clear_step && clear_stale;
+            write_mark   = clear_step && clear_stale;
             write_volume = clear_volume;
             write_field  = 4'd0;
         end else if (mark_head_valid) begin
@@ -613,12 +616,34 @@ module command_scheduler #(
     // The clear waits while a register write holds either write port.
     assign clear_step = volume_clearing && !ctl_to_field && !count_update;
 
-    // Every write to a stale volume writes all four fields.
+    // Every write to a stale volume writes all four fields. The flags are
+    // cleared from the two write sources directly rather than through the
+    // write port's volume select, which is too slow for them.
+    wire ctl_fills = ctl_to_field && (|ctl_field);
+
+    // The flags of the selected volume and of the volume the clear writes
+    // next are registered, so no 64-way select feeds the write enables.
+    wire       select_write = ctl_valid && ctl_write && ctl_addr == 8'h00;
+    wire [5:0] clear_after  = clear_volume + 6'd1;
+
     always @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             volume_stale <= {64{1'b1}};
-        else if (write_old || write_new || write_size || write_mark)
-            volume_stale[write_volume] <= 1'b0;
+            select_stale <= 1'b1;
+            clear_stale  <= 1'b1;
+        end else begin
+            for (v = 0; v < 64; v = v + 1)
+                if (ctl_fills && volume_select == v[5:0] || clear_step && clear_volume == v[5:0])
+                    volume_stale[v] <= 1'b0;
+            if (select_write)
+                select_stale <= volume_stale[ctl_wdata[5:0]] && !(clear_step && clear_volume == ctl_wdata[5:0]);
+            else
+                select_stale <= select_stale && !ctl_fills && !(clear_step && clear_volume == volume_select);
+            if (clear_step)
+                clear_stale <= volume_stale[clear_after];
+            else
+                clear_stale <= clear_stale && !(ctl_fills && volume_select == clear_volume);
+        end
     end
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -679,7 +704,7 @@ module command_scheduler #(
                 end else if (ctl_addr[7:5] == 3'd0 && ctl_addr[4:2] <= 3'd4) begin
                     ctl_read_pending <= 1'b1;
                     ctl_read_field   <= ctl_addr[4:2];
-                    ctl_read_stale   <= volume_stale[volume_select];
+                    ctl_read_stale   <= select_stale;
                 end else begin
                     ctl_ack <= 1'b1;
                 end
@@ -2717,7 +2742,9 @@ module command_scheduler #(
     wire        next_abandoned = issue_moved ? after_abandoned : here_abandoned;
     // The sweep waits while any host entry has a sector to issue, until
     // HOST_ISSUES host sectors have gone since its last one, and the pointer
-    // moves on to that entry meanwhile.
+    // moves on to that entry meanwhile. host_waiting lags the vectors by a
+    // cycle, which costs at most one cycle of the choice and keeps the
+    // action apply off its path.
     wire        sweep_choice   = se_valid && (!host_waiting || host_run >= HOST_ISSUES);
 
     assign issue_step = (issue_state == ISSUE_IDLE) && issue_ready_now && !se_ready && !sweep_choice &&
@@ -2738,7 +2765,7 @@ module command_scheduler #(
             after_pending   <= |(pending_next & point_after);
             after_abandoned <= |(abandoned_next & point_after);
             issue_moved     <= issue_step;
-            host_waiting    <= |(pending_next & ~abandoned_next);
+            host_waiting    <= |(issue_pending & ~abandoned);
         end
     end
     wire [7:0] chosen_key      = issue_below ? issue_new : issue_old;
@@ -3221,12 +3248,21 @@ module command_scheduler #(
     reg  [6:0] name_drop_slot;
     reg        count_up;
     reg  [6:0] count_slot;
+    reg        update_stale;
+    reg        clear_count_stale;
+    reg  [63:0] count_stale;
+    wire [5:0] count_address;
+    wire       count_even;
+    wire       count_odd;
 
     // Renames, one count update a cycle. A write of the name a field
     // already holds adds it and drops it again, and the slot stays named.
-    // A stale volume names no slot.
+    // A stale volume names no slot. The stale flag of the pair of counts
+    // that the next update reads is registered with its slot, less a write
+    // to that pair in the same cycle.
     wire       renaming    = ctl_to_field && (ctl_field[3] || ctl_field[2]);
     wire [7:0] name_before = ctl_field[3] ? named_old[8*volume_select[5:4] +: 8] : named_new[8*volume_select[5:4] +: 8];
+    wire [5:0] pair_next   = (renaming && ctl_wdata[31]) ? ctl_wdata[6:1] : name_drop_slot[6:1];
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -3235,8 +3271,9 @@ module command_scheduler #(
             count_update   <= 1'b0;
             count_up       <= 1'b0;
             count_slot     <= 7'd0;
+            update_stale   <= 1'b0;
         end else begin
-            name_drop      <= renaming && name_before[7] && !volume_stale[volume_select];
+            name_drop      <= renaming && name_before[7] && !select_stale;
             name_drop_slot <= name_before[6:0];
             count_update   <= renaming && ctl_wdata[31] || name_drop;
             if (renaming && ctl_wdata[31]) begin
@@ -3246,6 +3283,7 @@ module command_scheduler #(
                 count_up   <= 1'b0;
                 count_slot <= name_drop_slot;
             end
+            update_stale <= count_stale[pair_next] && !((count_even || count_odd) && count_address == pair_next);
         end
     end
 
@@ -3253,20 +3291,17 @@ module command_scheduler #(
     // without a select. The counts are cleared with the volume registers,
     // and in the same way a pair of counts not yet cleared reads as zero
     // and is written whole by its first update.
-    reg  [63:0] count_stale;
-
-    wire       update_stale  = count_stale[count_slot[6:1]];
-    wire       clear_count   = clear_step && count_stale[clear_volume];
+    wire       clear_count   = clear_step && clear_count_stale;
     wire [7:0] step_value    = {{7{!count_up}}, 1'b1};
     wire [7:0] even_now      = update_stale ? 8'd0 : name_count_even[count_slot[6:1]];
     wire [7:0] odd_now       = update_stale ? 8'd0 : name_count_odd[count_slot[6:1]];
     wire [7:0] even_next     = even_now + step_value;
     wire [7:0] odd_next      = odd_now + step_value;
-    wire [5:0] count_address = count_update ? count_slot[6:1] : clear_volume;
+    assign     count_address = count_update ? count_slot[6:1] : clear_volume;
     wire       even_update   = count_update && !count_slot[0];
     wire       odd_update    = count_update && count_slot[0];
-    wire       count_even    = clear_count || even_update || count_update && update_stale;
-    wire       count_odd     = clear_count || odd_update || count_update && update_stale;
+    assign     count_even    = clear_count || even_update || count_update && update_stale;
+    assign     count_odd     = clear_count || odd_update || count_update && update_stale;
 
     always @(posedge clk_core) begin
         if (count_even) begin
@@ -3284,6 +3319,14 @@ module command_scheduler #(
             count_stale <= {64{1'b1}};
         else if (count_even || count_odd)
             count_stale[count_address] <= 1'b0;
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            clear_count_stale <= 1'b1;
+        else
+            clear_count_stale <= clear_step ? count_stale[clear_after] :
+                                              clear_count_stale && !(count_update && count_slot[6:1] == clear_volume);
     end
 
     // key in use per staging slot
