@@ -3737,6 +3737,11 @@ below, and no others.
    * - Message hold (``hmsg_held``, ``mmsg_held``)
      - a built message waits for its MESSAGE action to be applied before
        it is handed to its transport
+   * - Data query (``wd_closing``)
+     - a WRITE_DATA header query also refuses the sector of a data event
+       that its DATA action has not yet applied, at the head of the data
+       skid or held by the host transport. A data event enters the skid
+       only while the skid's head is empty.
 
 An entry that a bypass holds is never freed under it. The settle step keeps
 an abandoned read whose READ_REQ is being built, a lost write whose
@@ -3761,9 +3766,9 @@ that the host link loss abandons meanwhile is dropped, and a held media
 message keeps the epoch it was built under, so the media transport drops it
 once its session has ended.
 
-The pipeline also relies on the timing bounds below, which no stall
-enforces. The scheduler model (section 10) checks the first as an assumption
-and fails without it.
+The pipeline also relies on the timing bound below, which no stall enforces.
+The scheduler model (section 10) checks it as an assumption and fails
+without it.
 
 .. list-table::
    :header-rows: 1
@@ -3777,13 +3782,6 @@ and fails without it.
        most 77 cycles after the host transport takes the send. The first
        sent event follows the frame's last 64-bit beat (36 blocks of 16
        beats), at least 576 cycles later.
-   * - A WRITE_DATA header finds the data event of the frame before it at
-       the head of the data skid or already applied, so a duplicate of that
-       frame is discarded
-     - the data action is first of the sources and is applied at most 12
-       cycles after its event reaches the skid, and stored frames end at
-       least 258 cycles apart, so the skid's second entry never holds a
-       data event
 
 The media session reopens after a link loss only once the lost commands have
 left the table (section 5.8), which the session state enforces.

@@ -260,6 +260,7 @@ type
     issue_slot    : any_slot;
     issue_found   : boolean;
     host_run      : 0..3;
+    host_waiting  : boolean;
     issue_next    : tag_t;
     se_ready      : boolean;
 
@@ -1549,10 +1550,11 @@ begin
   -- encrypt issue
   -- ------------------------------------------------------------------------
   S.se_ready := false;
+  S.host_waiting := exists k : tag_t do o.issue_pending[k] & !o.abandoned[k] endexists;
   switch o.issue_state
   case ISSUE_IDLE:
     if o.session_open & lane_ready & !lane.valid & !o.se_ready then
-      if se_valid & (!o.issue_pending[o.issue_next] | o.host_run >= HOST_ISSUES) then
+      if se_valid & (!o.host_waiting | o.host_run >= HOST_ISSUES) then
         S.issue_sweep := true;
         S.issue_lock := se_lock;
         S.issue_slot := SWEEP_SLOT;
@@ -1754,7 +1756,8 @@ begin
     p_found := find_slot(o, o.wd_tag_q, o.wd_index_q);
     S.wd_ok := false;
     if write_open(o, o.wd_tag_q) then
-      S.wd_ok := o.entry[o.wd_tag_q].open[o.wd_index_q] & p_found != HOST_SLOTS;
+      S.wd_ok := o.entry[o.wd_tag_q].open[o.wd_index_q] & p_found != HOST_SLOTS &
+                 !(o.data_head.valid & o.data_head.tag = o.wd_tag_q & o.data_head.index = o.wd_index_q);
     endif;
     if p_found != HOST_SLOTS then S.wd_slot := p_found; else S.wd_slot := 0; endif;
   else
@@ -2358,6 +2361,7 @@ begin
   S.reserved_valid := false;
   S.issue_state := ISSUE_IDLE;
   S.host_run := 0;
+  S.host_waiting := false;
   S.issue_next := 0;
   S.se_ready := false;
   S.build_busy := false;

@@ -308,11 +308,17 @@ module command_scheduler #(
     reg lock_head_pop;
     reg mark_head_pop;
 
+    // A data event enters its skid only while the head is free, so an event
+    // not yet applied is either at the head or still held by the transport.
+    wire data_in_ready;
+
+    assign wd_done_ready = data_in_ready && !data_head_valid;
+
     scheduler_skid #(.WIDTH(8)) u_data_skid (
         .clk       (clk_core),
         .rst_n     (rst_n),
-        .in_valid  (wd_done_valid),
-        .in_ready  (wd_done_ready),
+        .in_valid  (wd_done_valid && !data_head_valid),
+        .in_ready  (data_in_ready),
         .in_data   ({wd_done_tag, wd_done_index}),
         .out_valid (data_head_valid),
         .out_pop   (data_head_pop),
@@ -893,13 +899,24 @@ module command_scheduler #(
     wire [31:0] write_open = in_class[CL_ACTIVE] & write_entries & ~abandoned;
 
     // A stored frame closes its sector only when its data action is
-    // applied, so a header that meets the frame's event still at the head of
-    // the data skid finds it closed. The event reaches the head in the cycle
-    // after the transport reports it, ahead of any query of the next header.
-    // The skid's second entry never holds an event, because stored frames
-    // end at least 258 cycles apart and the data action, first of the
-    // sources, is applied within 12 cycles.
-    wire        wd_closing = data_head_valid && data_head_tag == wd_tag_q && data_head_index == wd_index_q;
+    // applied, so a header also finds the sector closed while the frame's
+    // event waits at the head of the data skid or in the transport. The
+    // copy of a held event is a cycle late, which is safe because a header
+    // is queried two cycles after the frame before it ends.
+    reg         done_held;
+    reg  [7:0]  done_held_id;
+    wire        wd_closing = data_head_valid && data_head_tag == wd_tag_q && data_head_index == wd_index_q ||
+                             done_held && done_held_id == {wd_tag_q, wd_index_q};
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            done_held    <= 1'b0;
+            done_held_id <= 8'd0;
+        end else begin
+            done_held    <= wd_done_valid && !wd_done_ready;
+            done_held_id <= {wd_done_tag, wd_done_index};
+        end
+    end
     wire [31:0] read_open  = in_class[CL_ACTIVE] & ~write_entries & ~lost;
     wire [7:0]  wd_open    = open_bits[wd_tag_q];
 
