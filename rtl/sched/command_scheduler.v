@@ -622,13 +622,12 @@ module command_scheduler #(
     // The clear waits while a register write holds either write port.
     assign clear_step = volume_clearing && !ctl_to_field && !count_update;
 
-    // Every write to a stale volume writes all four fields. The flags are
-    // cleared from the two write sources directly rather than through the
-    // write port's volume select, which is too slow for them.
-    wire ctl_fills = ctl_to_field && (|ctl_field);
-
-    // The flags of the selected volume and of the volume the clear writes
-    // next are registered, so no 64-way select feeds the write enables.
+    // The stale flags are cleared by the clear and by a register write,
+    // which writes a stale volume whole, from their sources rather than
+    // through the slower volume select of the write port. The flags of the
+    // selected volume and of the volume that the clear writes next are
+    // registered, so no 64-way select feeds the write enables.
+    wire       ctl_fills    = ctl_to_field && (|ctl_field);
     wire       select_write = ctl_valid && ctl_write && ctl_addr == 8'h00;
     wire [5:0] clear_after  = clear_volume + 6'd1;
 
@@ -897,6 +896,8 @@ module command_scheduler #(
     end
 
     wire [31:0] write_open = in_class[CL_ACTIVE] & write_entries & ~abandoned;
+    wire [31:0] read_open  = in_class[CL_ACTIVE] & ~write_entries & ~lost;
+    wire [7:0]  wd_open    = open_bits[wd_tag_q];
 
     // A stored frame closes its sector only when its data action is
     // applied, so a header also finds the sector closed while the frame's
@@ -917,8 +918,6 @@ module command_scheduler #(
             done_held_id <= {wd_done_tag, wd_done_index};
         end
     end
-    wire [31:0] read_open  = in_class[CL_ACTIVE] & ~write_entries & ~lost;
-    wire [7:0]  wd_open    = open_bits[wd_tag_q];
 
     // the data query's owner match is kept per slot for the held slots
     reg  [POOL_SLOTS-1:0] wd_match;
