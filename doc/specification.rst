@@ -2134,8 +2134,9 @@ write that removed the slot's last name, is therefore accepted. The
 exception is a LINK_LOST completion at a media link loss, which can come
 before the lane returns the outcome of a sector that it has taken, and the
 slot stays bound until that outcome. After a core reset the name counts are
-cleared with the volume registers, in 64 cycles during which the volume
-registers take no writes.
+cleared with the volume registers, one volume and one pair of counts a cycle.
+A volume or pair not yet cleared reads as zero and is written whole by its
+first write, so register accesses during the clear are served.
 
 5.8 Link loss
 -------------
@@ -3755,6 +3756,11 @@ below, and no others.
    * - Message hold (``hmsg_held``, ``mmsg_held``)
      - a built message waits for its MESSAGE action to be applied before
        it is handed to its transport
+   * - Data query (``wd_closing``)
+     - a WRITE_DATA header query also refuses the sector of a data event
+       that its DATA action has not yet applied, at the head of the data
+       skid or held by the host transport. A data event enters the skid
+       only while the skid's head is empty.
 
 An entry that a bypass holds is never freed under it. The settle step keeps
 an abandoned read whose READ_REQ is being built, a lost write whose

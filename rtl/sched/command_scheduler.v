@@ -252,6 +252,7 @@ module command_scheduler #(
     integer q;
     integer n;
     integer t;
+    integer v;
 
     // ========================================================================
     // Input streams
@@ -307,11 +308,17 @@ module command_scheduler #(
     reg lock_head_pop;
     reg mark_head_pop;
 
+    // A data event enters its skid only while the head is free, so an event
+    // not yet applied is either at the head or still held by the transport.
+    wire data_in_ready;
+
+    assign wd_done_ready = data_in_ready && !data_head_valid;
+
     scheduler_skid #(.WIDTH(8)) u_data_skid (
         .clk       (clk_core),
         .rst_n     (rst_n),
-        .in_valid  (wd_done_valid),
-        .in_ready  (wd_done_ready),
+        .in_valid  (wd_done_valid && !data_head_valid),
+        .in_ready  (data_in_ready),
         .in_data   ({wd_done_tag, wd_done_index}),
         .out_valid (data_head_valid),
         .out_pop   (data_head_pop),
@@ -446,13 +453,21 @@ module command_scheduler #(
         endcase
     end
 
-    // write port: register writes first, then watermark updates of the sweep
+    // write port: register writes first, then the clear after reset, then
+    // watermark updates of the sweep
     reg         write_old;
     reg         write_new;
     reg         write_size;
     reg         write_mark;
     reg  [5:0]  write_volume;
     reg  [31:0] write_value;
+    reg  [3:0]  write_field;
+
+    // fields written with write_value, the others with zero
+    wire [7:0]  old_value  = write_field[3] ? {write_value[31], write_value[6:0]} : 8'd0;
+    wire [7:0]  new_value  = write_field[2] ? {write_value[31], write_value[6:0]} : 8'd0;
+    wire [31:0] size_value = write_field[1] ? write_value : 32'd0;
+    wire [31:0] mark_value = write_field[0] ? write_value : 32'd0;
 
     // The key fields are kept in four banks of 16 volumes, each read into
     // its own register, and the bank is chosen after that register. This
@@ -476,9 +491,9 @@ module command_scheduler #(
                 old_word <= old_store[read_address[3:0]];
                 new_word <= new_store[read_address[3:0]];
                 if (write_old && here)
-                    old_store[write_volume[3:0]] <= {write_value[31], write_value[6:0]};
+                    old_store[write_volume[3:0]] <= old_value;
                 if (write_new && here)
-                    new_store[write_volume[3:0]] <= {write_value[31], write_value[6:0]};
+                    new_store[write_volume[3:0]] <= new_value;
             end
 
             assign raw_old[8*b +: 8]   = old_word;
@@ -497,9 +512,9 @@ module command_scheduler #(
         read_size <= raw_size;
         read_mark <= raw_mark;
         if (write_size)
-            volume_size[write_volume] <= write_value;
+            volume_size[write_volume] <= size_value;
         if (write_mark)
-            volume_mark[write_volume] <= write_value;
+            volume_mark[write_volume] <= mark_value;
     end
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -513,15 +528,24 @@ module command_scheduler #(
     end
 
     // A core reset clears the volume registers. The RAM has no reset, so
-    // every volume is written once after reset before it is used.
-    reg       volume_clearing;
-    reg [5:0] clear_volume;
+    // every volume is written once after reset before it is used, by the
+    // clear or by a register write, which then writes all four fields. A
+    // volume not yet written reads as zero on the register bus, so register
+    // accesses are served during the clear.
+    reg        volume_clearing;
+    reg [5:0]  clear_volume;
+    reg [63:0] volume_stale;
+    reg        select_stale;
+    reg        clear_stale;
+    wire       clear_step;
+    reg        count_update;
 
     // ------------------------------------------------------------------------
     // Register bus
     // ------------------------------------------------------------------------
     reg        ctl_read_pending;
     reg  [2:0] ctl_read_field;
+    reg        ctl_read_stale;
 
     // wait limits in microseconds and their counts
     reg  [15:0] host_write_limit;
@@ -559,6 +583,9 @@ module command_scheduler #(
     wire ctl_locked   = sweep_running[0] && (volume_select == sweep_volume[5:0]) ||
                         sweep_running[1] && (volume_select == sweep_volume[11:6]);
     wire ctl_to_field = ctl_valid && ctl_write && (ctl_addr[7:5] == 3'd0) && !ctl_locked;
+    wire [3:0] ctl_field = {ctl_addr[4:2] == 3'd1, ctl_addr[4:2] == 3'd2, ctl_addr[4:2] == 3'd3,
+                            ctl_addr[4:2] == 3'd4};
+    wire ctl_fill     = (|ctl_field) && select_stale;
 
     assign ctl_read_volume = volume_select;
 
@@ -569,24 +596,58 @@ module command_scheduler #(
         write_mark    = 1'b0;
         write_volume  = volume_select;
         write_value   = ctl_wdata;
+        write_field   = ctl_field;
         mark_head_pop = 1'b0;
-        if (volume_clearing) begin
-            write_old    = 1'b1;
-            write_new    = 1'b1;
-            write_size   = 1'b1;
-            write_mark   = 1'b1;
+        if (ctl_to_field) begin
+            write_old  = ctl_field[3] || ctl_fill;
+            write_new  = ctl_field[2] || ctl_fill;
+            write_size = ctl_field[1] || ctl_fill;
+            write_mark = ctl_field[0] || ctl_fill;
+        end else if (volume_clearing) begin
+            write_old    = clear_step && clear_stale;
+            write_new    = clear_step && clear_stale;
+            write_size   = clear_step && clear_stale;
+            write_mark   = clear_step && clear_stale;
             write_volume = clear_volume;
-            write_value  = 32'd0;
-        end else if (ctl_to_field) begin
-            write_old  = (ctl_addr[4:2] == 3'd1);
-            write_new  = (ctl_addr[4:2] == 3'd2);
-            write_size = (ctl_addr[4:2] == 3'd3);
-            write_mark = (ctl_addr[4:2] == 3'd4);
+            write_field  = 4'd0;
         end else if (mark_head_valid) begin
             write_mark    = 1'b1;
             write_volume  = mark_head_volume;
             write_value   = mark_head_value;
+            write_field   = 4'b0001;
             mark_head_pop = 1'b1;
+        end
+    end
+
+    // The clear waits while a register write holds either write port.
+    assign clear_step = volume_clearing && !ctl_to_field && !count_update;
+
+    // The stale flags are cleared by the clear and by a register write,
+    // which writes a stale volume whole, from their sources rather than
+    // through the slower volume select of the write port. The flags of the
+    // selected volume and of the volume that the clear writes next are
+    // registered, so no 64-way select feeds the write enables.
+    wire       ctl_fills    = ctl_to_field && (|ctl_field);
+    wire       select_write = ctl_valid && ctl_write && ctl_addr == 8'h00;
+    wire [5:0] clear_after  = clear_volume + 6'd1;
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            volume_stale <= {64{1'b1}};
+            select_stale <= 1'b1;
+            clear_stale  <= 1'b1;
+        end else begin
+            for (v = 0; v < 64; v = v + 1)
+                if (ctl_fills && volume_select == v[5:0] || clear_step && clear_volume == v[5:0])
+                    volume_stale[v] <= 1'b0;
+            if (select_write)
+                select_stale <= volume_stale[ctl_wdata[5:0]] && !(clear_step && clear_volume == ctl_wdata[5:0]);
+            else
+                select_stale <= select_stale && !ctl_fills && !(clear_step && clear_volume == volume_select);
+            if (clear_step)
+                clear_stale <= volume_stale[clear_after];
+            else
+                clear_stale <= clear_stale && !(ctl_fills && volume_select == clear_volume);
         end
     end
 
@@ -597,6 +658,7 @@ module command_scheduler #(
             volume_select    <= 6'd0;
             ctl_read_pending <= 1'b0;
             ctl_read_field   <= 3'd0;
+            ctl_read_stale   <= 1'b0;
             ctl_ack          <= 1'b0;
             ctl_rdata        <= 32'd0;
             host_write_limit  <= 16'd1000;
@@ -608,7 +670,7 @@ module command_scheduler #(
             request_restarts  <= 16'd0;
             write_restarts    <= 16'd0;
         end else begin
-            if (volume_clearing) begin
+            if (clear_step) begin
                 clear_volume <= clear_volume + 6'd1;
                 if (clear_volume == 6'd63)
                     volume_clearing <= 1'b0;
@@ -647,6 +709,7 @@ module command_scheduler #(
                 end else if (ctl_addr[7:5] == 3'd0 && ctl_addr[4:2] <= 3'd4) begin
                     ctl_read_pending <= 1'b1;
                     ctl_read_field   <= ctl_addr[4:2];
+                    ctl_read_stale   <= select_stale;
                 end else begin
                     ctl_ack <= 1'b1;
                 end
@@ -654,12 +717,14 @@ module command_scheduler #(
             if (read_done[RD_CTL]) begin
                 ctl_read_pending <= 1'b0;
                 ctl_ack          <= 1'b1;
-                case (ctl_read_field)
-                    3'd1:    ctl_rdata <= {read_old[7], 24'd0, read_old[6:0]};
-                    3'd2:    ctl_rdata <= {read_new[7], 24'd0, read_new[6:0]};
-                    3'd3:    ctl_rdata <= read_size;
-                    default: ctl_rdata <= read_mark;
-                endcase
+                if (!ctl_read_stale) begin
+                    case (ctl_read_field)
+                        3'd1:    ctl_rdata <= {read_old[7], 24'd0, read_old[6:0]};
+                        3'd2:    ctl_rdata <= {read_new[7], 24'd0, read_new[6:0]};
+                        3'd3:    ctl_rdata <= read_size;
+                        default: ctl_rdata <= read_mark;
+                    endcase
+                end
             end
         end
     end
@@ -834,6 +899,26 @@ module command_scheduler #(
     wire [31:0] read_open  = in_class[CL_ACTIVE] & ~write_entries & ~lost;
     wire [7:0]  wd_open    = open_bits[wd_tag_q];
 
+    // A stored frame closes its sector only when its data action is
+    // applied, so a header also finds the sector closed while the frame's
+    // event waits at the head of the data skid or in the transport. The
+    // copy of a held event is a cycle late, which is safe because a header
+    // is queried two cycles after the frame before it ends.
+    reg         done_held;
+    reg  [7:0]  done_held_id;
+    wire        wd_closing = data_head_valid && data_head_tag == wd_tag_q && data_head_index == wd_index_q ||
+                             done_held && done_held_id == {wd_tag_q, wd_index_q};
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            done_held    <= 1'b0;
+            done_held_id <= 8'd0;
+        end else begin
+            done_held    <= wd_done_valid && !wd_done_ready;
+            done_held_id <= {wd_done_tag, wd_done_index};
+        end
+    end
+
     // the data query's owner match is kept per slot for the held slots
     reg  [POOL_SLOTS-1:0] wd_match;
     reg  [POOL_SLOTS-1:0] wd_matched;
@@ -865,7 +950,7 @@ module command_scheduler #(
             hq_volume     <= 6'd0;
             rs_query_slot <= 5'd0;
         end else begin
-            wd_query_ok   <= write_open[wd_tag_q] && wd_open[3'd7 - wd_index_q] && wd_found[5];
+            wd_query_ok   <= write_open[wd_tag_q] && wd_open[3'd7 - wd_index_q] && wd_found[5] && !wd_closing;
             wd_query_slot <= wd_found[4:0];
             wd_matched    <= wd_match;
             hq_ok         <= (rq_id_q[7:5] == 3'd0) && read_open[hq_tag] && hq_open[3'd7 - rq_index_q] && hq_found[5];
@@ -2665,12 +2750,18 @@ module command_scheduler #(
     reg        after_pending;
     reg        after_abandoned;
     reg        issue_moved;
+    reg        host_waiting;
     wire       issue_step;
 
     wire [31:0] point_after    = {issue_point[30:0], issue_point[31]};
     wire        next_pending   = issue_moved ? after_pending : here_pending;
     wire        next_abandoned = issue_moved ? after_abandoned : here_abandoned;
-    wire        sweep_choice   = se_valid && (!next_pending || host_run >= HOST_ISSUES);
+    // The sweep waits while any host entry has a sector to issue, until
+    // HOST_ISSUES host sectors have gone since its last one, and the pointer
+    // moves on to that entry meanwhile. host_waiting lags the vectors by a
+    // cycle, which costs at most one cycle of the choice and keeps the
+    // action apply off its path.
+    wire        sweep_choice   = se_valid && (!host_waiting || host_run >= HOST_ISSUES);
 
     assign issue_step = (issue_state == ISSUE_IDLE) && issue_ready_now && !se_ready && !sweep_choice &&
                         !(next_pending && !next_abandoned) ||
@@ -2683,12 +2774,14 @@ module command_scheduler #(
             after_pending   <= 1'b0;
             after_abandoned <= 1'b0;
             issue_moved     <= 1'b0;
+            host_waiting    <= 1'b0;
         end else begin
             here_pending    <= |(pending_next & issue_point);
             here_abandoned  <= |(abandoned_next & issue_point);
             after_pending   <= |(pending_next & point_after);
             after_abandoned <= |(abandoned_next & point_after);
             issue_moved     <= issue_step;
+            host_waiting    <= |(issue_pending & ~abandoned);
         end
     end
     wire [7:0] chosen_key      = issue_below ? issue_new : issue_old;
@@ -3169,14 +3262,23 @@ module command_scheduler #(
 
     reg        name_drop;
     reg  [6:0] name_drop_slot;
-    reg        count_update;
     reg        count_up;
     reg  [6:0] count_slot;
+    reg        update_stale;
+    reg        clear_count_stale;
+    reg  [63:0] count_stale;
+    wire [5:0] count_address;
+    wire       count_even;
+    wire       count_odd;
 
     // Renames, one count update a cycle. A write of the name a field
     // already holds adds it and drops it again, and the slot stays named.
-    wire       renaming    = !volume_clearing && (write_old || write_new);
-    wire [7:0] name_before = write_old ? named_old[8*volume_select[5:4] +: 8] : named_new[8*volume_select[5:4] +: 8];
+    // A stale volume names no slot. The stale flag of the pair of counts
+    // that the next update reads is registered with its slot, less a write
+    // to that pair in the same cycle.
+    wire       renaming    = ctl_to_field && (ctl_field[3] || ctl_field[2]);
+    wire [7:0] name_before = ctl_field[3] ? named_old[8*volume_select[5:4] +: 8] : named_new[8*volume_select[5:4] +: 8];
+    wire [5:0] pair_next   = (renaming && ctl_wdata[31]) ? ctl_wdata[6:1] : name_drop_slot[6:1];
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -3185,8 +3287,9 @@ module command_scheduler #(
             count_update   <= 1'b0;
             count_up       <= 1'b0;
             count_slot     <= 7'd0;
+            update_stale   <= 1'b0;
         end else begin
-            name_drop      <= renaming && name_before[7];
+            name_drop      <= renaming && name_before[7] && !select_stale;
             name_drop_slot <= name_before[6:0];
             count_update   <= renaming && ctl_wdata[31] || name_drop;
             if (renaming && ctl_wdata[31]) begin
@@ -3196,29 +3299,50 @@ module command_scheduler #(
                 count_up   <= 1'b0;
                 count_slot <= name_drop_slot;
             end
+            update_stale <= count_stale[pair_next] && !((count_even || count_odd) && count_address == pair_next);
         end
     end
 
     // Each half has its own adder, so the count read feeds the adder
-    // without a select. The counts are cleared with the volume registers.
+    // without a select. The counts are cleared with the volume registers,
+    // and in the same way a pair of counts not yet cleared reads as zero
+    // and is written whole by its first update.
+    wire       clear_count   = clear_step && clear_count_stale;
     wire [7:0] step_value    = {{7{!count_up}}, 1'b1};
-    wire [7:0] even_now      = name_count_even[count_slot[6:1]];
-    wire [7:0] odd_now       = name_count_odd[count_slot[6:1]];
+    wire [7:0] even_now      = update_stale ? 8'd0 : name_count_even[count_slot[6:1]];
+    wire [7:0] odd_now       = update_stale ? 8'd0 : name_count_odd[count_slot[6:1]];
     wire [7:0] even_next     = even_now + step_value;
     wire [7:0] odd_next      = odd_now + step_value;
-    wire [5:0] count_address = volume_clearing ? clear_volume : count_slot[6:1];
-    wire       count_even    = volume_clearing || count_update && !count_slot[0];
-    wire       count_odd     = volume_clearing || count_update && count_slot[0];
+    assign     count_address = count_update ? count_slot[6:1] : clear_volume;
+    wire       even_update   = count_update && !count_slot[0];
+    wire       odd_update    = count_update && count_slot[0];
+    assign     count_even    = clear_count || even_update || count_update && update_stale;
+    assign     count_odd     = clear_count || odd_update || count_update && update_stale;
 
     always @(posedge clk_core) begin
         if (count_even) begin
-            name_count_even[count_address] <= volume_clearing ? 8'd0 : even_next;
-            named_even[count_address]      <= !volume_clearing && (count_up || even_now != 8'd1);
+            name_count_even[count_address] <= even_update ? even_next : 8'd0;
+            named_even[count_address]      <= even_update && (count_up || even_now != 8'd1);
         end
         if (count_odd) begin
-            name_count_odd[count_address] <= volume_clearing ? 8'd0 : odd_next;
-            named_odd[count_address]      <= !volume_clearing && (count_up || odd_now != 8'd1);
+            name_count_odd[count_address] <= odd_update ? odd_next : 8'd0;
+            named_odd[count_address]      <= odd_update && (count_up || odd_now != 8'd1);
         end
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            count_stale <= {64{1'b1}};
+        else if (count_even || count_odd)
+            count_stale[count_address] <= 1'b0;
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n)
+            clear_count_stale <= 1'b1;
+        else
+            clear_count_stale <= clear_step ? count_stale[clear_after] :
+                                              clear_count_stale && !(count_update && count_slot[6:1] == clear_volume);
     end
 
     // key in use per staging slot
@@ -3265,7 +3389,7 @@ module command_scheduler #(
         if (!rst_n)
             bq_bound <= 1'b0;
         else
-            bq_bound <= query_named && !volume_clearing || query_used;
+            bq_bound <= query_named && !count_stale[bq_slot[6:1]] || query_used;
     end
 
     // ========================================================================
@@ -3275,7 +3399,7 @@ module command_scheduler #(
     assign read_request[RD_CTL]   = ctl_read_pending && !read_flight[RD_CTL] && !read_done[RD_CTL];
     assign read_request[RD_ISSUE] = (issue_state == ISSUE_VOLUME);
     assign read_request[RD_CMD]   = (entry_state == ENTRY_READ);
-    assign read_request[RD_SWEEP] = sv_valid && !sv_ready;
+    assign read_request[RD_SWEEP] = sv_valid && !sv_ready && !volume_clearing;
 
     wire unused = &{1'b0, host_link_up, vf_req_ready, rr_kind, issue_state_word[23:0], issue_found[5], held_volume,
                     rs_found[5], wf_id[7:5], rr_id[7:5], ctl_id[7:5]};
