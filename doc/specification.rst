@@ -5810,6 +5810,28 @@ where the row says so.
        cannot preset an SRAM word (Appendix A.1), so this
        case needs such a preset first.
 
+The cases below check what the Interface promises at the ports around a
+reset and in the G cipher window, with the result of each on commit c605e4b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Case
+     - Content
+     - Result on c605e4b
+   * - reset_first_register_write
+     - VOLUME_SIZE of volumes 0 and 0x32 is written, then a QSPI, a core
+       and a board reset of 2 us each. The first frame after each reset
+       writes VOLUME_SIZE of volume 0, which must read back, while volumes
+       0x31, 0x32 and 0x3F read their reset values (the written value
+       after the QSPI reset). After a second reset of the same domain the
+       first frame selects volume 0x32, and its VOLUME_SIZE read in the
+       next frame must give the reset value.
+     - fails as it must: after the core reset VOLUME_SIZE reads 0, not
+       1234, and STATUS[0] is clear. After the core and the board reset
+       the read in the second frame gives ABCD.
+
 11 Known limitations
 ====================
 

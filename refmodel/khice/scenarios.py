@@ -365,6 +365,40 @@ def reset_case(domain, title):
     return case
 
 
+def case_reset_first_register_write():
+    case = Case("reset_first_register_write",
+                "register write and read in the first QSPI frames after a QSPI, core and board reset")
+    case.standard_setup()
+
+    # QSPI reset first, because it keeps the registers, and the board reset
+    # last, so that no later reset meets its lock-table clear
+    for domain in ("qspi", "core", "board"):
+        for volume, size in ((0, 0x1111), (0x32, 0xABCD)):
+            case.select_volume(volume)
+            case.write(REG_VOLUME_SIZE, size)
+        case.select_volume(0)
+        case.write(REG_STATUS, FULL)
+        case.reset(domain, 2000)
+        case.write(REG_VOLUME_SIZE, 0x1234)
+        case.read(REG_VOLUME_SIZE)
+        case.read(REG_STATUS, ST_WRITE_DROPPED)
+        for volume in (0x31, 0x32, 0x3F):
+            case.select_volume(volume)
+            case.read(REG_VOLUME_SIZE)
+
+        # a read in the first frames, while a clear of the volume table may still run
+        case.select_volume(0x32)
+        case.write(REG_VOLUME_SIZE, 0xABCD)
+        case.select_volume(0)
+        case.reset(domain, 2000)
+        case.select_volume(0x32)
+        case.read(REG_VOLUME_SIZE)
+        case.read(REG_VOLUME_SELECT)
+        case.read(REG_STATUS, ST_WRITE_DROPPED)
+    case.drain()
+    return case
+
+
 def case_key_load_core_reset():
     case = Case("key_load_core_reset", "core reset inside a key load refuses the expand")
     for word, value in enumerate(KEY_A.words[:8]):
@@ -4119,6 +4153,7 @@ CASES = [
     lambda: reset_case("media_rx", "media RX domain reset alone in mid-traffic"),
     lambda: reset_case("media_tx", "media TX domain reset alone in mid-traffic"),
     lambda: reset_case("qspi", "QSPI domain reset alone in mid-traffic"),
+    case_reset_first_register_write,
     case_key_load_core_reset,
     case_key_load_cs_cut,
     case_read_slot_reservation,
