@@ -5831,6 +5831,17 @@ reset and in the G cipher window, with the result of each on commit c605e4b.
      - fails as it must: after the core reset VOLUME_SIZE reads 0, not
        1234, and STATUS[0] is clear. After the core and the board reset
        the read in the second frame gives ABCD.
+   * - g_window_reads_traffic
+     - slot 1 is loaded with counter 0410_0000, three 8-sector host writes
+       under it are kept in flight, and 2,000 cipher window reads follow
+       back to back at 50 MHz, mostly GCM_COUNTER_LOW of slot 1 and every
+       eighth read GCM_SLOT_STATUS or GCM_LIMIT_LOW. A counter read must
+       lie within the counter's bounds, and never below an earlier read
+       (Interface, section 6.4). The case takes about 1 ms of simulated
+       time, because a read meets a sector's counter request only about
+       once in 400 reads.
+     - fails as it must: GCM_COUNTER_LOW reads 0 at 266 us and again at
+       1,085 us, 2 of 1,751 counter reads
 
 11 Known limitations
 ====================

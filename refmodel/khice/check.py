@@ -10,8 +10,8 @@ import sys
 from . import crypto
 from . import formats
 from . import logfile
-from .engine import (COUNTER_COUNT, INJECT_DOUBLE, REG_COUNTERS, Engine, Image, Observation, Observer,
-                     disruption_kind, write_fate)
+from .engine import (COUNTER_COUNT, INJECT_DOUBLE, REG_COUNTERS, REG_GCM_COUNTER_LOW, Engine, Image, Observation,
+                     Observer, disruption_kind, write_fate)
 from .formats import OK, LINK_LOST, INVALID, TIMEOUT, status_name
 from .scenario import (RegWrite, Reset, ScenarioError, describe, media_path_for, read_media, read_scenario, read_sram,
                        sram_path_for)
@@ -190,6 +190,7 @@ class LogChecker(Observer):
         self.register_reads = 0
         self.host_writes = collections.defaultdict(list)
         self.counter_reads = {}
+        self.window_reads = {}
 
     def command(self, engine, command, prediction):
         self.commands += 1
@@ -253,6 +254,17 @@ class LogChecker(Observer):
                 raise CheckFailure("%s: log line %d reads %08x, below %08x read before on log line %d"
                                    % (where, record.line, record.data, last[1], last[2]))
             self.counter_reads[event.address] = (epoch, record.data, record.line)
+
+        # A G write counter never goes back under one load of its slot.
+        if engine.variant == "g" and event.address == REG_GCM_COUNTER_LOW:
+            slot = engine.gcm_slot
+            load = (engine.core_resets, len(engine.epochs.get(slot, [])))
+            low, high = engine.counter_bounds(slot)
+            last = self.window_reads.get(slot)
+            if last is not None and last[0] == load and low >> 32 == high >> 32 and record.data < last[1]:
+                raise CheckFailure("%s: log line %d reads GCM_COUNTER_LOW %08x of slot %d, below %08x read before "
+                                   "on log line %d" % (where, record.line, record.data, slot, last[1], last[2]))
+            self.window_reads[slot] = (load, record.data, record.line)
 
     def finish(self, engine):
         for tag, queue in sorted(self.episodes.items()):

@@ -469,6 +469,7 @@ class Counter:
         self.valid = False
         self.low = 0
         self.high = 0
+        self.floor = 0
         self.limit = 0
         self.staged_high = 0
         self.staged_limit_high = 0
@@ -1403,7 +1404,7 @@ class Engine:
                 if epoch.counter is counter and epoch.low is None:
                     epoch.low, epoch.high = counter.low, counter.high
             counter.valid = True
-            counter.low = counter.high = value
+            counter.low = counter.high = counter.floor = value
             self.epochs.setdefault(self.gcm_slot, []).append(Epoch(self.gcm_slot, value, counter))
             self.counter_floor[self.gcm_slot] = min(self.counter_floor.get(self.gcm_slot, value), value)
         elif address == REG_GCM_LIMIT_HIGH:
@@ -1501,16 +1502,34 @@ class Engine:
         value, known, self.register_choices = choose(context.failed_lbas, FULL)
         return value, known
 
+    def counter_bounds(self, slot):
+        """The live counter of a valid slot lies between the value that it had when the last write
+        ended or it was loaded, and the highest value that its writes or its limit allow."""
+        counter = self.counters[slot]
+        return counter.floor, max(counter.floor, counter.high, self.limit_ceiling.get(slot, 0))
+
     def read_counter_window(self, address):
         counter = self.counters[self.gcm_slot]
         quiet = not self.segment_commands and not self.active_passes()
         exact = quiet and counter.low == counter.high
         if address == REG_GCM_SLOT:
             return self.gcm_slot, FULL
+        if address in (REG_GCM_COUNTER_HIGH, REG_GCM_COUNTER_LOW) and not counter.valid:
+            return 0, FULL
+        if address in (REG_GCM_COUNTER_HIGH, REG_GCM_COUNTER_LOW) and not exact:
+            # Traffic moves the counter, so the read is held to the counter's bounds. A low word
+            # is checked only while the bounds share their high word.
+            low, high = self.counter_bounds(self.gcm_slot)
+            if address == REG_GCM_COUNTER_HIGH:
+                self.register_choices = CountRange(low >> 32, high >> 32)
+                return counter.low >> 32, 0
+            if low >> 32 == high >> 32:
+                self.register_choices = CountRange(low & FULL, high & FULL)
+            return counter.low & FULL, 0
         if address == REG_GCM_COUNTER_HIGH:
-            return counter.low >> 32, (FULL if exact else 0)
+            return counter.low >> 32, FULL
         if address == REG_GCM_COUNTER_LOW:
-            return counter.low & FULL, (FULL if exact else 0)
+            return counter.low & FULL, FULL
         if address == REG_GCM_LIMIT_HIGH:
             return counter.limit >> 32, FULL
         if address == REG_GCM_LIMIT_LOW:
@@ -2221,6 +2240,10 @@ class Engine:
                 # The sector that takes a double-bit error was encrypted before its frame was aborted.
                 sweep.counter.high += 1 if sweep.inject & INJECT_DOUBLE else 0
             self.settle_command_nonces(list(sweeps.values()))
+
+            # Every write has ended, so the live counter is at least its low bound from here on.
+            for counter in self.counters:
+                counter.floor = counter.low
 
         self.settle_counts()
         self.settle_timeouts()

@@ -2359,6 +2359,35 @@ def case_g_reset_core():
     return case
 
 
+WINDOW_COUNTER = 0x04100000
+
+
+def case_g_window_reads_traffic():
+    case = GCase("g_window_reads_traffic",
+                 "G cipher window reads of a slot back to back while writes under it are in flight")
+    case.setup(size=0x80)
+    case.reserve(GCM_KEY_A, WINDOW_COUNTER, WINDOW_COUNTER + GCM_RESERVATION)
+    for tag in range(3):
+        case.command(tag, True, 0, 8 * tag, 8, G_SEED + 0x6100 + 0x10 * tag)
+
+    # About 1 ms of reads, because only about one read in 400 meets a
+    # sector's counter request. A new write follows each 146 reads, about the
+    # time that the host link takes to carry one, so three stay in flight.
+    for index in range(2000):
+        if index and index % 146 == 0:
+            tag = 2 + index // 146
+            case.command(tag, True, 0, 8 * tag, 8, G_SEED + 0x6100 + 0x10 * tag)
+        if index % 16 == 7:
+            case.read(REG_GCM_SLOT_STATUS)
+        elif index % 16 == 15:
+            case.read(REG_GCM_LIMIT_LOW)
+        else:
+            case.read(REG_GCM_COUNTER_LOW, 0)
+    case.drain()
+    case.read_counter(GCM_KEY_A)
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Variant G release and fault cases
 # ----------------------------------------------------------------------------
@@ -4124,6 +4153,7 @@ G_CASES = [
     case_g_nonce_below_checkpoint,
     case_g_nonce_limit,
     case_g_reset_core,
+    case_g_window_reads_traffic,
     case_g_rate_host_3g6,
     case_g_rate_mixed,
     case_g_sweep_full,

@@ -494,6 +494,28 @@ class CounterTraffic(unittest.TestCase):
         self.assertIn("model predicts 00000000", run_check(self.name, self.lines, "x"))
 
 
+class WindowReadsTraffic(unittest.TestCase):
+    name = "g_window_reads_traffic"
+
+    def setUp(self):
+        self.lines = simulate.simulate(os.path.join(CASES, self.name + ".scn"), "g").splitlines()
+        self.assertIsNone(run_check(self.name, self.lines, "g"))
+
+    def test_counter_read_as_zero(self):
+        replace_register(self.lines, model.REG_GCM_COUNTER_LOW, 0, 40)
+        self.assertIn("model allows", run_check(self.name, self.lines, "g"))
+
+    def test_counter_going_back(self):
+        # Both reads inside the counter's bounds, the second below the first
+        replace_register(self.lines, model.REG_GCM_COUNTER_LOW, 0x04100020, 40)
+        replace_register(self.lines, model.REG_GCM_COUNTER_LOW, 0x04100019, 41)
+        self.assertIn("below 04100020", run_check(self.name, self.lines, "g"))
+
+    def test_limit_read_as_zero(self):
+        replace_register(self.lines, model.REG_GCM_LIMIT_LOW, 0, 3)
+        self.assertIn("reads 00000000, expected 04101000", run_check(self.name, self.lines, "g"))
+
+
 class CommandNonceLogs(unittest.TestCase):
     name = "g_nonce_limit"
 
