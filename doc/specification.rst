@@ -5820,6 +5820,18 @@ reset and in the G cipher window, with the result of each on commit c605e4b.
    * - Case
      - Content
      - Result on c605e4b
+   * - reset_board
+     - a board reset of 2 us with both links up, a read and a write in
+       flight, then the host set-up again. From 100 ns into the reset until
+       it ends, both forwarded clocks and all lanes must be low (Interface,
+       sections 2.1 and 8). The testbench checks the same in every case at
+       power-up and at each host TX, media TX, board and power reset, so
+       reset_host_tx and reset_media_tx check each TX domain alone.
+     - fails as it must: in every case host_tx_clk is 1 at 100 ns, in the
+       power-up reset. Without the power-up check, reset_board fails
+       100 ns into its board reset, reset_host_tx 100 ns into its host TX
+       reset and reset_media_tx 100 ns into its media TX reset, each with
+       the forwarded clock at 1 and the lanes low.
    * - reset_first_register_write
      - VOLUME_SIZE of volumes 0 and 0x32 is written, then a QSPI, a core
        and a board reset of 2 us each. The first frame after each reset

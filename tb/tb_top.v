@@ -740,6 +740,46 @@ module tb_top;
     endfunction
 
     // ========================================================================
+    // Transmit pins in reset
+    // ========================================================================
+    // From TX_QUIET_NS after a TX domain's reset asserts until it ends, the
+    // forwarded clock and lanes of that link must stay low. The delay leaves
+    // the reset synchronizer and the gearing a few word clocks to empty.
+    localparam real TX_QUIET_NS = 100.0;
+
+    reg host_tx_quiet  = 1'b0;
+    reg media_tx_quiet = 1'b0;
+
+    always @(host_tx_clk or host_tx_data or posedge host_tx_quiet)
+        if (host_tx_quiet && {host_tx_clk, host_tx_data} !== 9'd0)
+            fail_run($sformatf("host TX in reset, forwarded clock %b and lanes %h not held low",
+                               host_tx_clk, host_tx_data));
+
+    always @(media_tx_clk or media_tx_data or posedge media_tx_quiet)
+        if (media_tx_quiet && {media_tx_clk, media_tx_data} !== 9'd0)
+            fail_run($sformatf("media TX in reset, forwarded clock %b and lanes %h not held low",
+                               media_tx_clk, media_tx_data));
+
+    // Wait out a reset, with the check of each TX domain that it holds armed
+    task hold_tx_quiet;
+        input integer duration;
+        input         host;
+        input         media;
+        begin
+            if (duration > TX_QUIET_NS) begin
+                #(TX_QUIET_NS);
+                host_tx_quiet  = host;
+                media_tx_quiet = media;
+                #(duration - TX_QUIET_NS);
+                host_tx_quiet  = 1'b0;
+                media_tx_quiet = 1'b0;
+            end else begin
+                #(1.0 * duration);
+            end
+        end
+    endtask
+
+    // ========================================================================
     // Scenario actions
     // ========================================================================
     task qspi_access;
@@ -765,7 +805,7 @@ module tb_top;
                 core_lost = ~core_lost;
                 host_write_limit_us = 1000;
                 power_loss = (token[1] == "power");
-                #(1.0 * duration);
+                hold_tx_quiet(duration, 1'b1, 1'b1);
                 rst_n = 1'b1;
                 power_loss = 1'b0;
             end else if (token[1] == "core") begin
@@ -786,7 +826,7 @@ module tb_top;
             end else if (token[1] == "host_tx") begin
                 host_disruptions = host_disruptions + 1;
                 force u_dut.u_clock_reset.arst_host_tx_n = 1'b0;
-                #(1.0 * duration);
+                hold_tx_quiet(duration, 1'b1, 1'b0);
                 release u_dut.u_clock_reset.arst_host_tx_n;
             end else if (token[1] == "media_rx") begin
                 force u_dut.u_clock_reset.arst_media_rx_n = 1'b0;
@@ -794,7 +834,7 @@ module tb_top;
                 release u_dut.u_clock_reset.arst_media_rx_n;
             end else if (token[1] == "media_tx") begin
                 force u_dut.u_clock_reset.arst_media_tx_n = 1'b0;
-                #(1.0 * duration);
+                hold_tx_quiet(duration, 1'b0, 1'b1);
                 release u_dut.u_clock_reset.arst_media_tx_n;
             end else if (token[1] == "qspi") begin
                 force u_dut.u_clock_reset.arst_qspi_n = 1'b0;
@@ -1183,7 +1223,7 @@ module tb_top;
         if (warm_start)
             force u_dut.u_shell.u_lock_client.clear_needed = 1'b0;
 `endif
-        #(1.0 * board_reset_ns);
+        hold_tx_quiet(board_reset_ns, 1'b1, 1'b1);
         rst_n = 1'b1;
 `ifndef NETLIST_SIM
         if (warm_start) begin

@@ -365,6 +365,24 @@ def reset_case(domain, title):
     return case
 
 
+def case_reset_board():
+    case = Case("reset_board", "board reset with both links up and traffic in flight")
+    case.standard_setup()
+    case.written(0, range(0, 8), KEY_A, 0x5000)
+    case.command(0, True, 0, 8, 4, 0x5100)
+    case.drain()
+    case.command(1, False, 0, 0, 8)
+    case.command(2, True, 0, 0x0C, 4, 0x5200)
+    case.after(2 * SECTOR_NS)
+    case.reset("board", 2000)
+
+    # No command follows, because it would wait 1.75 ms for the lock-table clear.
+    case.write(REG_STATUS, FULL)
+    case.standard_setup()
+    case.drain()
+    return case
+
+
 def case_reset_first_register_write():
     case = Case("reset_first_register_write",
                 "register write and read in the first QSPI frames after a QSPI, core and board reset")
@@ -4183,6 +4201,7 @@ CASES = [
     lambda: reset_case("media_rx", "media RX domain reset alone in mid-traffic"),
     lambda: reset_case("media_tx", "media TX domain reset alone in mid-traffic"),
     lambda: reset_case("qspi", "QSPI domain reset alone in mid-traffic"),
+    case_reset_board,
     case_reset_first_register_write,
     case_key_load_core_reset,
     case_key_load_cs_cut,

@@ -96,7 +96,7 @@ class Generator(unittest.TestCase):
                  "wait_write_mid_frame", "wait_write_stale_grant", "wait_read_credit_first",
                  "wait_read_credit_mid_frame", "wait_host_under_limit"}
         expected |= waits | {"g_" + name for name in waits} | {"g_wait_write_nonce"}
-        expected |= {"reset_first_register_write", "g_window_reads_traffic"}
+        expected |= {"reset_first_register_write", "g_window_reads_traffic", "reset_board"}
         self.assertEqual(names, expected)
 
     def test_release_cases_of_both_variants(self):
