@@ -5839,6 +5839,51 @@ where the row says so.
        cannot preset an SRAM word (Appendix A.1), so this
        case needs such a preset first.
 
+The cases below check what the Interface promises at the ports around a
+reset and in the G cipher window, with the result of each on commit c605e4b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Case
+     - Content
+     - Result on c605e4b
+   * - reset_board
+     - a board reset of 2 us with both links up, a read and a write in
+       flight, then the host set-up again. From 100 ns into the reset until
+       it ends, both forwarded clocks and all lanes must be low (Interface,
+       sections 2.1 and 8). The testbench checks the same in every case at
+       power-up and at each host TX, media TX, board and power reset, so
+       reset_host_tx and reset_media_tx check each TX domain alone.
+     - fails as it must: in every case host_tx_clk is 1 at 100 ns, in the
+       power-up reset. Without the power-up check, reset_board fails
+       100 ns into its board reset, reset_host_tx 100 ns into its host TX
+       reset and reset_media_tx 100 ns into its media TX reset, each with
+       the forwarded clock at 1 and the lanes low.
+   * - reset_first_register_write
+     - VOLUME_SIZE of volumes 0 and 0x32 is written, then a QSPI, a core
+       and a board reset of 2 us each. The first frame after each reset
+       writes VOLUME_SIZE of volume 0, which must read back, while volumes
+       0x31, 0x32 and 0x3F read their reset values (the written value
+       after the QSPI reset). After a second reset of the same domain the
+       first frame selects volume 0x32, and its VOLUME_SIZE read in the
+       next frame must give the reset value.
+     - fails as it must: after the core reset VOLUME_SIZE reads 0, not
+       1234, and STATUS[0] is clear. After the core and the board reset
+       the read in the second frame gives ABCD.
+   * - g_window_reads_traffic
+     - slot 1 is loaded with counter 0410_0000, three 8-sector host writes
+       under it are kept in flight, and 2,000 cipher window reads follow
+       back to back at 50 MHz, mostly GCM_COUNTER_LOW of slot 1 and every
+       eighth read GCM_SLOT_STATUS or GCM_LIMIT_LOW. A counter read must
+       lie within the counter's bounds, and never below an earlier read
+       (Interface, section 6.4). The case takes about 1 ms of simulated
+       time, because a read meets a sector's counter request only about
+       once in 400 reads.
+     - fails as it must: GCM_COUNTER_LOW reads 0 at 266 us and again at
+       1,085 us, 2 of 1,751 counter reads
+
 11 Known limitations
 ====================
 

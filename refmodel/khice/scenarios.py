@@ -365,6 +365,58 @@ def reset_case(domain, title):
     return case
 
 
+def case_reset_board():
+    case = Case("reset_board", "board reset with both links up and traffic in flight")
+    case.standard_setup()
+    case.written(0, range(0, 8), KEY_A, 0x5000)
+    case.command(0, True, 0, 8, 4, 0x5100)
+    case.drain()
+    case.command(1, False, 0, 0, 8)
+    case.command(2, True, 0, 0x0C, 4, 0x5200)
+    case.after(2 * SECTOR_NS)
+    case.reset("board", 2000)
+
+    # No command follows, because it would wait 1.75 ms for the lock-table clear.
+    case.write(REG_STATUS, FULL)
+    case.standard_setup()
+    case.drain()
+    return case
+
+
+def case_reset_first_register_write():
+    case = Case("reset_first_register_write",
+                "register write and read in the first QSPI frames after a QSPI, core and board reset")
+    case.standard_setup()
+
+    # QSPI reset first, because it keeps the registers, and the board reset
+    # last, so that no later reset meets its lock-table clear
+    for domain in ("qspi", "core", "board"):
+        for volume, size in ((0, 0x1111), (0x32, 0xABCD)):
+            case.select_volume(volume)
+            case.write(REG_VOLUME_SIZE, size)
+        case.select_volume(0)
+        case.write(REG_STATUS, FULL)
+        case.reset(domain, 2000)
+        case.write(REG_VOLUME_SIZE, 0x1234)
+        case.read(REG_VOLUME_SIZE)
+        case.read(REG_STATUS, ST_WRITE_DROPPED)
+        for volume in (0x31, 0x32, 0x3F):
+            case.select_volume(volume)
+            case.read(REG_VOLUME_SIZE)
+
+        # a read in the first frames, while a clear of the volume table may still run
+        case.select_volume(0x32)
+        case.write(REG_VOLUME_SIZE, 0xABCD)
+        case.select_volume(0)
+        case.reset(domain, 2000)
+        case.select_volume(0x32)
+        case.read(REG_VOLUME_SIZE)
+        case.read(REG_VOLUME_SELECT)
+        case.read(REG_STATUS, ST_WRITE_DROPPED)
+    case.drain()
+    return case
+
+
 def case_key_load_core_reset():
     case = Case("key_load_core_reset", "core reset inside a key load refuses the expand")
     for word, value in enumerate(KEY_A.words[:8]):
@@ -2325,6 +2377,35 @@ def case_g_reset_core():
     return case
 
 
+WINDOW_COUNTER = 0x04100000
+
+
+def case_g_window_reads_traffic():
+    case = GCase("g_window_reads_traffic",
+                 "G cipher window reads of a slot back to back while writes under it are in flight")
+    case.setup(size=0x80)
+    case.reserve(GCM_KEY_A, WINDOW_COUNTER, WINDOW_COUNTER + GCM_RESERVATION)
+    for tag in range(3):
+        case.command(tag, True, 0, 8 * tag, 8, G_SEED + 0x6100 + 0x10 * tag)
+
+    # About 1 ms of reads, because only about one read in 400 meets a
+    # sector's counter request. A new write follows each 146 reads, about the
+    # time that the host link takes to carry one, so three stay in flight.
+    for index in range(2000):
+        if index and index % 146 == 0:
+            tag = 2 + index // 146
+            case.command(tag, True, 0, 8 * tag, 8, G_SEED + 0x6100 + 0x10 * tag)
+        if index % 16 == 7:
+            case.read(REG_GCM_SLOT_STATUS)
+        elif index % 16 == 15:
+            case.read(REG_GCM_LIMIT_LOW)
+        else:
+            case.read(REG_GCM_COUNTER_LOW, 0)
+    case.drain()
+    case.read_counter(GCM_KEY_A)
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Variant G release and fault cases
 # ----------------------------------------------------------------------------
@@ -4090,6 +4171,7 @@ G_CASES = [
     case_g_nonce_below_checkpoint,
     case_g_nonce_limit,
     case_g_reset_core,
+    case_g_window_reads_traffic,
     case_g_rate_host_3g6,
     case_g_rate_mixed,
     case_g_sweep_full,
@@ -4119,6 +4201,8 @@ CASES = [
     lambda: reset_case("media_rx", "media RX domain reset alone in mid-traffic"),
     lambda: reset_case("media_tx", "media TX domain reset alone in mid-traffic"),
     lambda: reset_case("qspi", "QSPI domain reset alone in mid-traffic"),
+    case_reset_board,
+    case_reset_first_register_write,
     case_key_load_core_reset,
     case_key_load_cs_cut,
     case_read_slot_reservation,
