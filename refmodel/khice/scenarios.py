@@ -3566,6 +3566,38 @@ def case_dual_sweep_ecc_reread(variant="x"):
     return case
 
 
+def case_dual_sweep_slot_return(variant="x"):
+    case = dual_case("dual_sweep_slot_return",
+                     "freed stripe slot back to the context that released it, in both directions", variant,
+                     sectors=0)
+    old, new = variant_keys(variant)
+    case.volume(0, old, new, 0x100, 0x40)
+    case.volume(1, old, new, 0x100, 0x08)
+    case.settle()
+    case.written(0, range(0x40, 0x70), old, DUAL_SEED + 0xB0000)
+    case.written(1, range(0x08, 0x38), old, DUAL_SEED + 0xB1000)
+
+    # Context 0 takes both slots, with stripes 40 and 48, and context 1
+    # starts behind it and takes 40's slot, because it holds none. From then
+    # on each context releases in turn the one slot that it holds, about a
+    # stripe after the other and with stripes left, so each free slot must go
+    # back to the context that released it: 48's to 0, 08's to 1 and 50's
+    # to 0.
+    case.sweep(0, 0x70, context=0)
+    await_event(case, "insert", 2, 0)
+    case.sweep(1, 0x38, context=1)
+    for context in (1, 0, 1, 0):
+        insert_order(case, context)
+        await_event(case, "insert", 1, 0)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    case.read_back(0, 0x40, 0x6F, tag=0x00)
+    case.read_back(1, 0x08, 0x37, tag=0x10)
+    case.drain()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Two contexts over whole volumes
 # ----------------------------------------------------------------------------
@@ -4076,7 +4108,7 @@ DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sw
               case_dual_rate_aimed, case_dual_sweep_start_record_reset, case_dual_sweep_start_lent_slots,
               case_dual_sweep_refused_resume, case_dual_sweep_resume_order, case_dual_sweep_shared_bucket,
               case_dual_sweep_sram_reset_both, case_dual_sweep_taken_start, case_dual_sweep_taken_resume,
-              case_dual_sweep_restore_running, case_dual_sweep_ecc_reread]
+              case_dual_sweep_restore_running, case_dual_sweep_ecc_reread, case_dual_sweep_slot_return]
 
 
 G_CASES = [
