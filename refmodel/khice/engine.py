@@ -174,6 +174,9 @@ LIMIT_SLACK_NS     = 4000
 MESSAGE_TRANSIT_NS = 5000
 FRAME_TRANSIT_NS   = 20000
 
+# Holds on the READ_REQs of the first two stripes of a pass meet one restart from this limit up.
+SHARED_RESTART_NS  = 20000
+
 # A held write has all its frames sent within this time of its C line, so each of its sectors is
 # stored, on time or at the next SESSION_OPEN.
 WRITE_FRAMES_NS = 100000
@@ -1855,8 +1858,33 @@ class Engine:
                         break
         return found
 
+    def shared_restarts(self):
+        """Indexes of the held sweep READ_READYs whose restart is that of an earlier hold. A pass that
+        starts alone in a segment without host commands sends the READ_REQs of its first two stripes
+        within a few microseconds, so with a limit of 20 us or more holds on both meet one restart,
+        which is counted once."""
+        passes = self.passes
+        info = self.segment_info[self.segment]
+        if len(passes) != 1 or info["tags"]:
+            return set()
+        sweep = passes[0]
+        first = sweep.low - sweep.low % formats.STRIPE_SECTORS
+        stripes = set()
+        shared = set()
+        for index, event, outcome, limit in self.segment_holds:
+            stripe = event.lba - event.lba % formats.STRIPE_SECTORS
+            if (event.answer != "sweep_ready" or outcome != "restart" or limit < SHARED_RESTART_NS
+                    or not sweep.low <= event.lba < sweep.high
+                    or stripe not in (first, first + formats.STRIPE_SECTORS) or stripe in stripes):
+                continue
+            if stripes:
+                shared.add(index)
+            stripes.add(stripe)
+        return shared
+
     def settle_holds(self):
         """Held sweep answers act on the one pass of the segment that covers their LBA."""
+        shared = self.shared_restarts()
         for index, event, outcome, limit in self.segment_holds:
             if event.answer in ("ready", "ack"):
                 # A restart for a host command stops every pass of the segment too.
@@ -1874,7 +1902,7 @@ class Engine:
                          for content in self.seen_contents(track, sweep.volume, event.lba)} if track else set()
                 if kinds != {"cipher"}:
                     raise ScenarioError("%s: the sweep may not write that sector" % describe(event))
-            if outcome == "restart":
+            if outcome == "restart" and index not in shared:
                 sweep.events.append("media")
                 self.count_wait("sweep_restart", 1)
                 self.note_restart(1)

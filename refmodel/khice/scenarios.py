@@ -4097,8 +4097,30 @@ def case_sweep_abort_ack_status(variant="x"):
     return case
 
 
+def case_sweep_restart_once(variant="x"):
+    case = media_wait_case("sweep_restart_once", "READ_READYs of both stripe slots held to the restart, four rounds",
+                           variant, range(0, 0x40))
+    case.write(REG_SWEEP_MEDIA_LIMIT, 20)
+    case.read(REG_SWEEP_MEDIA_LIMIT)
+
+    # Both READ_REQs of each 16-sector pass wait past the limit in one
+    # session, and the single restart must count once.
+    for first in range(0, 0x40, 0x10):
+        hold_answer(case, "sweep_ready", first, HELD_NS)
+        hold_answer(case, "sweep_ready", first + 8, HELD_NS)
+        case.sweep(0, first + 0x10)
+        case.media_busy += 40000
+        case.drain()
+        sweep_done_checks(case)
+        wait_counts(case)
+    case.read_back(0, 0, 0x3F)
+    case.drain()
+    return case
+
+
 WAIT_MEDIA_CASES = [case_wait_read_ready_late, case_wait_write_ack_late, case_wait_media_under_limit,
-                    case_sweep_read_late_frame, case_sweep_abort_ack_late, case_sweep_abort_ack_status]
+                    case_sweep_read_late_frame, case_sweep_abort_ack_late, case_sweep_abort_ack_status,
+                    case_sweep_restart_once]
 
 
 DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sweep_fail,

@@ -181,5 +181,35 @@ class SweepFrames(unittest.TestCase):
         self.assertEqual(protocol, [1])
 
 
+class SharedRestart(unittest.TestCase):
+    name = "sweep_restart_once"
+
+    @staticmethod
+    def restart_counts(case):
+        scenarios.build(case)
+        return [event.expect >> 16 for event in case.events
+                if isinstance(event, sc.RegRead) and event.address == model.REG_SWEEP_TIMEOUTS]
+
+    def test_both_first_stripes_count_one_restart(self):
+        self.assertEqual(self.restart_counts(scenarios.case_sweep_restart_once()), [1, 2, 3, 4])
+
+    def test_second_count_in_a_round_fails(self):
+        lines = simulate.simulate(case_path(self.name), "x").splitlines()
+        index = [number for number, line in enumerate(lines)
+                 if line.startswith("REG") and int(line.split()[2], 16) == model.REG_SWEEP_TIMEOUTS][1]
+        lines[index] = "REG %s 248 00030000" % lines[index].split()[1]
+        self.assertIn("248", failure(self.name, "\n".join(lines) + "\n"))
+
+    def test_hold_past_the_first_two_stripes_counts_alone(self):
+        case = scenarios.media_wait_case("shared_restart_apart", "holds on stripes 0 and 2", "x", range(0, 0x18))
+        case.write(model.REG_SWEEP_MEDIA_LIMIT, 20)
+        scenarios.hold_answer(case, "sweep_ready", 0x00, scenarios.HELD_NS)
+        scenarios.hold_answer(case, "sweep_ready", 0x10, scenarios.HELD_NS)
+        case.sweep(0, 0x18)
+        case.drain()
+        scenarios.wait_counts(case)
+        self.assertEqual(self.restart_counts(case)[0], 2)
+
+
 if __name__ == "__main__":
     unittest.main()

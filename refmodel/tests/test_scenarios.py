@@ -87,10 +87,12 @@ class Generator(unittest.TestCase):
                 "dual_rate_mixed", "dual_rate_mixed_limits", "dual_rate_aimed", "dual_sweep_start_record_reset",
                 "dual_sweep_start_lent_slots", "dual_sweep_refused_resume", "dual_sweep_resume_order",
                 "dual_sweep_shared_bucket", "dual_sweep_sram_reset_both", "dual_sweep_taken_start",
-                "dual_sweep_taken_resume", "dual_sweep_restore_running", "dual_sweep_ecc_reread"}
+                "dual_sweep_taken_resume", "dual_sweep_restore_running", "dual_sweep_ecc_reread",
+                "dual_sweep_slot_return"}
         expected |= dual | {"g_" + name for name in dual}
         media_waits = {"wait_read_ready_late", "wait_write_ack_late", "wait_media_under_limit",
-                       "sweep_read_late_frame", "sweep_abort_ack_late", "sweep_abort_ack_status"}
+                       "sweep_read_late_frame", "sweep_abort_ack_late", "sweep_abort_ack_status",
+                       "sweep_restart_once"}
         expected |= media_waits | {"g_" + name for name in media_waits}
         waits = {"wait_write_data_sweep", "wait_write_data_media_loss", "wait_write_first_sector",
                  "wait_write_mid_frame", "wait_write_stale_grant", "wait_read_credit_first",
