@@ -5985,6 +5985,13 @@ A ``#`` starts a comment. The lines are given below.
        next shows running is one of that context. An insert in the cycle in
        which running rises is not checked, and a run that ends with the
        check still armed fails.
+   * - ``IR <context decimal> <releases decimal>``
+     - fail the run unless, at each of the next that many releases in which
+       that context frees its only stripe slot while the other context
+       holds the other slot and its next stripe starts below its
+       SWEEP_END, the next sweep lock insert is one of that context. A
+       release of the other context before that insert voids the release,
+       and a run that ends with releases left to check fails.
    * - ``M <event> <count decimal>``
      - fail unless at least count media or host link losses of the run so
        far found the engine inside the window of that event. The windows
@@ -6025,11 +6032,11 @@ A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
 frame has ended. ``B``, ``C``, ``E``, ``P``, ``G``, ``F``, ``H``, ``HW``, ``HS``,
-``HC``, ``HR``, ``HD``, ``I`` and ``M`` lines do not block, ``D`` blocks until
+``HC``, ``HR``, ``HD``, ``I``, ``IR`` and ``M`` lines do not block, ``D`` blocks until
 the drain is complete, ``S`` until its context has stopped, and ``A`` until
 its event and delay have passed. An ``A`` line therefore places the line
-after it at a fixed distance from an engine event. ``A``, ``I`` and ``M``
-lines need the RTL, because they read the engine's signals by hierarchical
+after it at a fixed distance from an engine event. ``A``, ``I``, ``IR`` and
+``M`` lines need the RTL, because they read the engine's signals by hierarchical
 name, and an ``A`` line waits until the run time-out if its event never
 comes.
 

@@ -546,6 +546,67 @@ module tb_top;
             order_started = 1'b1;
     end
 
+    // Stripe-slot return. An IR line arms, for its number of releases, the
+    // check that a context which releases its only slot, with the other slot
+    // held by the other context and its next stripe below the SWEEP_END that
+    // the scenario wrote, makes the next insert. A release of the other
+    // context in between voids that release. The owner and stripe of each
+    // slot are taken from the inserts, so the check assumes no core reset,
+    // halt or failure while it is armed.
+    integer    return_left [0:1];
+    integer    return_line [0:1];
+    reg        return_open [0:1];
+    reg        slot_taken  [0:1];
+    integer    slot_owner  [0:1];
+    reg [28:0] slot_number [0:1];
+    reg [31:0] sweep_end_written [0:1];
+    integer    return_slot;
+    integer    return_owner;
+    integer    return_c;
+
+    initial
+        for (return_c = 0; return_c < 2; return_c = return_c + 1) begin
+            return_left[return_c]       = 0;
+            return_open[return_c]       = 1'b0;
+            slot_taken[return_c]        = 1'b0;
+            sweep_end_written[return_c] = 32'd0;
+        end
+
+`ifndef NETLIST_SIM
+    always @(posedge probe_clk) begin
+        if (u_dut.u_shell.u_sweep.release_go) begin
+            return_slot  = u_dut.u_shell.u_sweep.plan_stripe;
+            return_owner = slot_owner[return_slot];
+            slot_taken[return_slot] = 1'b0;
+            for (return_c = 0; return_c < 2; return_c = return_c + 1)
+                if (return_open[return_c]) begin
+                    $display("%0d ns probe: slot return of scenario line %0d void, context %0d released first",
+                             $time, return_line[return_c], return_owner);
+                    return_open[return_c] = 1'b0;
+                end
+            if (return_left[return_owner] > 0 && slot_taken[!return_slot] && slot_owner[!return_slot] != return_owner &&
+                u_dut.u_shell.u_sweep.running[return_owner] &&
+                {slot_number[return_slot] + 29'd1, 3'd0} < sweep_end_written[return_owner])
+                return_open[return_owner] = 1'b1;
+        end
+        if (u_dut.u_shell.u_sweep.insert_go) begin
+            for (return_c = 0; return_c < 2; return_c = return_c + 1)
+                if (return_open[return_c]) begin
+                    if (u_dut.u_shell.u_sweep.plan_context != return_c)
+                        fail_run($sformatf("slot return: context %0d released its only slot with stripes left and the next insert is of context %0d (IR of scenario line %0d)",
+                                           return_c, u_dut.u_shell.u_sweep.plan_context, return_line[return_c]));
+                    $display("%0d ns probe: slot return of scenario line %0d met by context %0d", $time,
+                             return_line[return_c], return_c);
+                    return_open[return_c] = 1'b0;
+                    return_left[return_c] = return_left[return_c] - 1;
+                end
+            slot_taken[u_dut.u_shell.u_sweep.plan_stripe]  = 1'b1;
+            slot_owner[u_dut.u_shell.u_sweep.plan_stripe]  = u_dut.u_shell.u_sweep.plan_context;
+            slot_number[u_dut.u_shell.u_sweep.plan_stripe] = u_dut.u_shell.u_sweep.focus_next[31:3];
+        end
+    end
+`endif
+
     // A write granted before a media link loss stays in the table until its
     // data has arrived or HOST_WRITE_LIMIT has passed, so no SESSION_OPEN may
     // reach the bridge before then while the host still holds that data. The
@@ -906,6 +967,7 @@ module tb_top;
                 "HC", "HD": value = number(1, 10, 0);
                 "HR":     value = number(1, 16, 0) + number(2, 10, 0) + number(3, 10, 0);
                 "S", "I": value = number(1, 10, 0);
+                "IR":     value = number(1, 10, 0) + number(2, 10, 0);
                 "M":      value = number(2, 10, 0);
                 default:  unparsed("unknown event");
             endcase
@@ -921,10 +983,13 @@ module tb_top;
                 (token[0] == "HC" && tokens != 2) || (token[0] == "HR" && tokens != 4) ||
                 (token[0] == "HD" && tokens != 2) ||
                 (token[0] == "S" && tokens != 2) || (token[0] == "I" && tokens != 2) ||
+                (token[0] == "IR" && tokens != 3) ||
                 (token[0] == "M" && tokens != 3))
                 unparsed("wrong number of fields");
             if ((token[0] == "S" || token[0] == "I") && value > 1)
                 unparsed("S and I name context 0 or 1");
+            if (token[0] == "IR" && number(1, 10, 0) > 1)
+                unparsed("IR names context 0 or 1");
             if (token[0] == "A" && event_number(token[1]) < 0)
                 unparsed("unknown engine event");
             if (token[0] == "B" && bridge_hold_number(token[1]) < 0)
@@ -957,6 +1022,8 @@ module tb_top;
                 "W": begin
                     if (tokens != 3) unparsed("W takes 2 fields");
                     qspi_access(2'd0, number(1, 16, 0), number(2, 16, 0), 8'd8);
+                    if (number(1, 16, 0) == 16'h0204 || number(1, 16, 0) == 16'h0224)
+                        sweep_end_written[number(1, 16, 0) == 16'h0224] = number(2, 16, 0);
                     if (number(1, 16, 0) == 16'h0140)
                         host_write_limit_us = number(2, 16, 0) & 32'hFFFF;
                 end
@@ -1134,6 +1201,18 @@ module tb_top;
                     order_armed   = 1'b1;
 `endif
                 end
+                "IR": begin
+                    if (tokens != 3) unparsed("IR takes 2 fields");
+                    value = number(1, 10, 0);
+                    if (value > 1) unparsed("IR names context 0 or 1");
+`ifdef NETLIST_SIM
+                    unparsed("IR lines need the RTL");
+`else
+                    if (return_left[value] > 0) unparsed("IR armed again before its releases were checked");
+                    return_line[value] = line_number;
+                    return_left[value] = number(2, 10, 0);
+`endif
+                end
                 "A": begin
                     if (tokens != 4) unparsed("A takes 3 fields");
                     if (event_number(token[1]) < 0) unparsed("unknown engine event");
@@ -1244,6 +1323,10 @@ module tb_top;
 `ifndef NETLIST_SIM
             if (order_armed)
                 $fatal(1, "FAIL: insert order: no sweep insert followed the I line of scenario line %0d", order_line);
+            for (return_c = 0; return_c < 2; return_c = return_c + 1)
+                if (return_left[return_c] > 0)
+                    $fatal(1, "FAIL: slot return: %0d releases of the IR line of scenario line %0d were not checked",
+                           return_left[return_c], return_line[return_c]);
 `endif
             if (sram_errors != 0 || register_unknowns != 0)
                 $fatal(1, "FAIL: %0d SRAM interface errors, %0d register reads with unknown bits",

@@ -10,7 +10,7 @@ from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Res
                        Latency, Drain, ScenarioError, FrameDrop, DataHold, Await, BridgeHold, describe,
                        WriteStall, StaleResend, CreditHold, CreditStall, Deadline,
                        ContextWait, InsertOrder,
-                       WindowCount)
+                       WindowCount, InsertReturn)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -730,7 +730,7 @@ class Engine:
             self.pass_time(QSPI_READ_NS)
             for sweep in self.active_passes(self.contexts[event.context]):
                 sweep.stopped = True
-        elif isinstance(event, InsertOrder):
+        elif isinstance(event, (InsertOrder, InsertReturn)):
             pass
         elif isinstance(event, Drain):
             self.drain()

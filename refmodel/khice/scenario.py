@@ -157,6 +157,12 @@ class InsertOrder:
 
 
 @dataclasses.dataclass
+class InsertReturn:
+    context: int
+    releases: int
+
+
+@dataclasses.dataclass
 class WindowCount:
     event: str
     minimum: int
@@ -219,6 +225,8 @@ def format_event(event):
         return "S %d" % event.context
     if isinstance(event, InsertOrder):
         return "I %d" % event.context
+    if isinstance(event, InsertReturn):
+        return "IR %d %d" % (event.context, event.releases)
     if isinstance(event, WindowCount):
         return "M %s %d" % (event.event, event.minimum)
     if isinstance(event, Drain):
@@ -253,7 +261,8 @@ def _choice(text, choices, where):
 
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
-                "F": 1, "H": 2, "A": 3, "B": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1, "S": 1, "I": 1, "M": 2}
+                "F": 1, "H": 2, "A": 3, "B": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1, "S": 1, "I": 1, "M": 2,
+                "IR": 2}
 
 
 def parse_event(line, where):
@@ -328,6 +337,11 @@ def parse_event(line, where):
         if context > 1:
             raise ScenarioError("%s: %s names sweep context 0 or 1" % (where, kind))
         return ContextWait(context) if kind == "S" else InsertOrder(context)
+    if kind == "IR":
+        event = InsertReturn(_decimal(args[0], where), _decimal(args[1], where))
+        if event.context > 1 or event.releases < 1:
+            raise ScenarioError("%s: IR names sweep context 0 or 1 and at least one release" % where)
+        return event
     if kind == "M":
         event = WindowCount(_choice(args[0], WINDOW_EVENTS, where), _decimal(args[1], where))
         if event.minimum < 1:

@@ -3212,6 +3212,10 @@ def insert_order(case, context):
     case.add(sc.InsertOrder(context))
 
 
+def slot_return(case, context, releases):
+    case.add(sc.InsertReturn(context, releases))
+
+
 def case_dual_sweep_start_record_reset(variant="x"):
     case = dual_case("dual_sweep_start_record_reset", "core reset between the record writes of a start of context 1",
                      variant, sectors=0x20)
@@ -3579,16 +3583,14 @@ def case_dual_sweep_slot_return(variant="x"):
 
     # Context 0 takes both slots, with stripes 40 and 48, and context 1
     # starts behind it and takes 40's slot, because it holds none. From then
-    # on each context releases in turn the one slot that it holds, about a
-    # stripe after the other and with stripes left, so each free slot must go
-    # back to the context that released it: 48's to 0, 08's to 1 and 50's
-    # to 0.
+    # on each context in turn releases the one slot that it holds while it
+    # has stripes left, and each such slot must go back to it.
     case.sweep(0, 0x70, context=0)
     await_event(case, "insert", 2, 0)
+    slot_return(case, 0, 2)
+    slot_return(case, 1, 2)
     case.sweep(1, 0x38, context=1)
-    for context in (1, 0, 1, 0):
-        insert_order(case, context)
-        await_event(case, "insert", 1, 0)
+    insert_order(case, 1)
     case.drain()
     context_checks(case, 0, 0)
     context_checks(case, 1, 1)

@@ -387,5 +387,18 @@ class Preset(unittest.TestCase):
                 sc.parse_sram(text)
 
 
+
+class SlotReturnLine(unittest.TestCase):
+    def test_round_trip(self):
+        event = sc.parse_event("IR 1 2", "test")
+        self.assertEqual(event, sc.InsertReturn(1, 2))
+        self.assertEqual(sc.format_event(event), "IR 1 2")
+
+    def test_bad_fields_are_refused(self):
+        for text in ("IR 2 1", "IR 0 0", "IR 0"):
+            with self.assertRaises(ScenarioError):
+                sc.parse_event(text, "test")
+
+
 if __name__ == "__main__":
     unittest.main()
