@@ -5976,6 +5976,11 @@ A ``#`` starts a comment. The lines are given below.
    * - ``HD <ns decimal>``
      - the next ``D`` must end within ns of this line, or the run fails
        when that time has passed
+   * - ``HA <tag> <index decimal> <ns decimal>``
+     - the host sends WRITE_DATA frame index of the next WRITE_GRANT of the
+       tag a second time, with the same header and the complement of its
+       data, ns after it has passed the first frame's last word to its
+       partner, and the next frame after that
 
    * - ``S <context decimal>``
      - wait until that sweep context is idle, halted or done, without
@@ -6032,13 +6037,12 @@ A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
 frame has ended. ``B``, ``C``, ``E``, ``P``, ``G``, ``F``, ``H``, ``HW``, ``HS``,
-``HC``, ``HR``, ``HD``, ``I``, ``IR`` and ``M`` lines do not block, ``D`` blocks until
-the drain is complete, ``S`` until its context has stopped, and ``A`` until
-its event and delay have passed. An ``A`` line therefore places the line
-after it at a fixed distance from an engine event. ``A``, ``I``, ``IR`` and
-``M`` lines need the RTL, because they read the engine's signals by hierarchical
-name, and an ``A`` line waits until the run time-out if its event never
-comes.
+``HC``, ``HR``, ``HD``, ``HA``, ``I``, ``IR`` and ``M`` lines do not block, ``D`` blocks until the drain is complete, ``S`` until its
+context has stopped, and ``A`` until its event and delay have passed. An
+``A`` line therefore places the line after it at a fixed distance from an
+engine event. ``A``, ``I``, ``IR`` and ``M`` lines need the RTL, because
+they read the engine's signals by hierarchical name, and an ``A`` line waits
+until the run time-out if its event never comes.
 
 A bridge latency of zero (``G`` with 0 ns) answers READ_REQ or commits the
 write in the bridge cycle in which the last word of the request or frame

@@ -22,7 +22,8 @@ module host_model (
     input  wire [31:0] hold_ns,
 
     // Peer behaviours at the host limits, taken on each change of behave:
-    // kind 1 write stall, 2 stale resend, 3 credit hold, 4 credit stall
+    // kind 1 write stall, 2 stale resend, 3 credit hold, 4 credit stall,
+    // 5 frame sent again
     input  wire        behave,
     input  wire [2:0]  behave_kind,
     input  wire [7:0]  behave_tag,
@@ -207,6 +208,12 @@ module host_model (
     real        credit_held_at;
     reg         behave_seen;
 
+    // Frame again_index of the next grant of a tag is sent a second time,
+    // with the complement of its data
+    reg         again_armed   [0:255];
+    integer     again_index   [0:255];
+    integer     again_gap     [0:255];
+
     initial begin
         for (h = 0; h < 256; h = h + 1) begin
             stall_armed[h]    = 1'b0;
@@ -218,6 +225,7 @@ module host_model (
             stale_armed[h]    = 1'b0;
             stale_ready[h]    = 1'b0;
             credit_armed[h]   = 1'b0;
+            again_armed[h]    = 1'b0;
         end
         credit_back_at = 0.0;
         credit_held_at = 0.0;
@@ -249,6 +257,11 @@ module host_model (
                 credit_armed[behave_tag]  = 1'b1;
                 credit_blocks[behave_tag] = behave_count;
                 credit_length[behave_tag] = behave_ns;
+            end
+            3'd5: begin
+                again_armed[behave_tag] = 1'b1;
+                again_index[behave_tag] = behave_count;
+                again_gap[behave_tag]   = behave_ns;
             end
             default: $fatal(1, "host: peer behaviour kind %0d", behave_kind);
         endcase
@@ -352,6 +365,9 @@ module host_model (
     integer     data_queue_serial [0:QUEUE-1];
     integer     data_queue_stop   [0:QUEUE-1];
     reg         data_queue_late   [0:QUEUE-1];
+    reg         data_queue_invert [0:QUEUE-1];
+    integer     data_queue_gap    [0:QUEUE-1];
+    real        data_end_at;
     integer     data_in;
     integer     data_out;
 
@@ -377,6 +393,7 @@ module host_model (
         send_index   = 0;
         send_entry   = 0;
         paused       = 1'b0;
+        data_end_at  = 0.0;
         txf_valid    = 1'b0;
         txf_class    = 2'd0;
         txf_data     = 32'd0;
@@ -425,7 +442,7 @@ module host_model (
                     3: txf_data <= 32'd0;
                     default: begin
                         pattern_state = xorshift32(pattern_state);
-                        txf_data <= pattern_state;
+                        txf_data <= pattern_state ^ {32{data_queue_invert[send_entry % QUEUE]}};
                     end
                 endcase
                 txf_last <= (send_index == 1027);
@@ -441,6 +458,7 @@ module host_model (
                     messages_out = messages_out + 1;
                 end else begin
                     data_out = data_out + 1;
+                    data_end_at = $realtime;
                     if (data_queue_serial[send_entry % QUEUE] == serial_of[send_tag]) begin
                         sent_of[send_tag] = sent_of[send_tag] + 1;
                         if (send_sector + 1 == count_of[send_tag])
@@ -490,7 +508,7 @@ module host_model (
                        !(busy[data_queue_tag[data_out % QUEUE]] &&
                          data_queue_serial[data_out % QUEUE] == serial_of[data_queue_tag[data_out % QUEUE]]))
                     data_out = data_out + 1;
-                if (data_out != data_in) begin
+                if (data_out != data_in && $realtime >= data_end_at + data_queue_gap[data_out % QUEUE]) begin
                     send_kind     = 2;
                     send_entry    = data_out;
                     send_tag      = data_queue_tag[data_out % QUEUE];
@@ -591,6 +609,8 @@ module host_model (
             data_queue_serial[data_in % QUEUE] = serial_of[tag_in];
             data_queue_stop[data_in % QUEUE]   = stop;
             data_queue_late[data_in % QUEUE]   = late;
+            data_queue_invert[data_in % QUEUE] = 1'b0;
+            data_queue_gap[data_in % QUEUE]    = 0;
             data_in = data_in + 1;
         end
     endtask
@@ -598,8 +618,17 @@ module host_model (
     task queue_data;
         input integer tag_in;
         begin
-            for (grant_index = 0; grant_index < count_of[tag_in]; grant_index = grant_index + 1)
+            for (grant_index = 0; grant_index < count_of[tag_in]; grant_index = grant_index + 1) begin
                 queue_frame(tag_in, grant_index, -1, 1'b0);
+                if (again_armed[tag_in] && again_index[tag_in] == grant_index) begin
+                    again_armed[tag_in] = 1'b0;
+                    queue_frame(tag_in, grant_index, -1, 1'b0);
+                    data_queue_invert[(data_in - 1) % QUEUE] = 1'b1;
+                    data_queue_gap[(data_in - 1) % QUEUE]    = again_gap[tag_in];
+                    $display("%0d ns host: WRITE_DATA of tag %0h sector %0d queued again %0d ns behind the first",
+                             $time, tag_in, grant_index, again_gap[tag_in]);
+                end
+            end
         end
     endtask
 

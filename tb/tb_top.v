@@ -966,6 +966,7 @@ module tb_top;
                 "HS":     value = number(1, 16, 0);
                 "HC", "HD": value = number(1, 10, 0);
                 "HR":     value = number(1, 16, 0) + number(2, 10, 0) + number(3, 10, 0);
+                "HA":     value = number(1, 16, 0) + number(2, 10, 0) + number(3, 10, 0);
                 "S", "I": value = number(1, 10, 0);
                 "IR":     value = number(1, 10, 0) + number(2, 10, 0);
                 "M":      value = number(2, 10, 0);
@@ -982,6 +983,7 @@ module tb_top;
                 (token[0] == "HW" && tokens != 5) || (token[0] == "HS" && tokens != 2) ||
                 (token[0] == "HC" && tokens != 2) || (token[0] == "HR" && tokens != 4) ||
                 (token[0] == "HD" && tokens != 2) ||
+                (token[0] == "HA" && tokens != 4) ||
                 (token[0] == "S" && tokens != 2) || (token[0] == "I" && tokens != 2) ||
                 (token[0] == "IR" && tokens != 3) ||
                 (token[0] == "M" && tokens != 3))
@@ -1174,6 +1176,17 @@ module tb_top;
                         behave_ns    = number(3, 10, 0);
                         if (behave_count < 1 || behave_count > 35) unparsed("HR stops inside the first frame");
                     end
+                    behave_push = ~behave_push;
+                    #1;
+                end
+                "HA": begin
+                    if (tokens != 4) unparsed("HA takes 3 fields");
+                    behave_kind  = 3'd5;
+                    behave_tag   = number(1, 16, 0);
+                    behave_count = number(2, 10, 0);
+                    behave_words = 0;
+                    behave_ns    = number(3, 10, 0);
+                    if (behave_count > 7) unparsed("HA names a frame outside a write");
                     behave_push = ~behave_push;
                     #1;
                 end

@@ -10,7 +10,7 @@ from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Res
                        Latency, Drain, ScenarioError, FrameDrop, DataHold, Await, BridgeHold, describe,
                        WriteStall, StaleResend, CreditHold, CreditStall, Deadline,
                        ContextWait, InsertOrder,
-                       WindowCount, InsertReturn)
+                       WindowCount, FrameAgain, InsertReturn)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -711,7 +711,7 @@ class Engine:
                 traffic = self.traffic_follows()
                 self.count(COUNT_HOST_CRC if event.link == "host" else COUNT_MEDIA_CRC,
                            event.count if traffic else 0, event.count)
-        elif isinstance(event, (DataHold, WriteStall, StaleResend, CreditHold, CreditStall)):
+        elif isinstance(event, (DataHold, WriteStall, StaleResend, CreditHold, CreditStall, FrameAgain)):
             self.peer_behaviour(event)
         elif isinstance(event, (Drift, Latency, Deadline, WindowCount)):
             pass
@@ -756,6 +756,7 @@ class Engine:
         self.write_stalls = {}
         self.stale_armed = set()
         self.stale_frames = {}
+        self.bad_frames = {}
         self.credit = None
         # [low, high] of the write and read fields of HOST_TIMEOUTS, settled and in the open segment
         self.timeouts = [[0, 0], [0, 0]]
@@ -791,6 +792,8 @@ class Engine:
             self.write_stalls[event.tag] = event
         elif isinstance(event, StaleResend):
             self.stale_armed.add(event.tag)
+        elif isinstance(event, FrameAgain):
+            self.bad_frames.setdefault(event.tag, []).append(event)
         elif isinstance(event, CreditHold):
             self.start_credit_hold(event, None)
         elif isinstance(event, CreditStall):
@@ -1659,6 +1662,11 @@ class Engine:
             prediction.options = [lost] * command.count
         if not prediction.invalid:
             self.meet_restart(command, prediction)
+        if command.write:
+            # Each frame sent again is discarded and counted, and changes nothing else.
+            frames = len(self.bad_frames.pop(command.tag, [])) if not prediction.invalid else 0
+            certain = not exposure and not self.restart_exposure()
+            self.count(COUNT_HOST_PROTOCOL, frames if certain else 0, frames)
         if not prediction.invalid and command.write:
             self.host_write_waits(command, prediction)
         elif command.write:

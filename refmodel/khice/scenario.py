@@ -128,6 +128,14 @@ class CreditStall:
 
 
 @dataclasses.dataclass
+class FrameAgain:
+    """Frame index of the tag's next grant is sent again, complemented, ns after the first."""
+    tag: int
+    index: int
+    delay: int
+
+
+@dataclasses.dataclass
 class Deadline:
     duration: int
 
@@ -221,6 +229,8 @@ def format_event(event):
         return "HR %x %d %d" % (event.tag, event.blocks, event.duration)
     if isinstance(event, Deadline):
         return "HD %d" % event.duration
+    if isinstance(event, FrameAgain):
+        return "HA %x %d %d" % (event.tag, event.index, event.delay)
     if isinstance(event, ContextWait):
         return "S %d" % event.context
     if isinstance(event, InsertOrder):
@@ -262,7 +272,7 @@ def _choice(text, choices, where):
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
                 "F": 1, "H": 2, "A": 3, "B": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1, "S": 1, "I": 1, "M": 2,
-                "IR": 2}
+                "HA": 3, "IR": 2}
 
 
 def parse_event(line, where):
@@ -332,6 +342,12 @@ def parse_event(line, where):
         return event
     if kind == "HD":
         return Deadline(_decimal(args[0], where))
+    if kind == "HA":
+        event = FrameAgain(_hex(args[0], where, 8), _decimal(args[1], where), _decimal(args[2], where))
+        if event.index >= formats.MAX_COUNT:
+            raise ScenarioError("%s: HA names a frame outside a write of at most %d frames"
+                                % (where, formats.MAX_COUNT))
+        return event
     if kind in ("S", "I"):
         context = _decimal(args[0], where)
         if context > 1:

@@ -2751,6 +2751,32 @@ def case_counter_reads_traffic():
     case.drain()
     return case
 
+def protocol_error_checks(case, counter):
+    # A D line does not wait for a frame that belongs to no command, and the
+    # clock of the case runs behind the simulation by up to about 30 us after
+    # a drain, so 60 us leaves the engine at least 30 us to count the frame.
+    case.after(60000)
+    case.read(REG_COUNTERS + 4 * counter)
+
+
+def case_host_write_data_twice():
+    case = Case("host_write_data_twice",
+                "WRITE_DATA index sent again, complemented, right behind the first and about 2 us later")
+    case.standard_setup()
+
+    # HA times its gap from the end of the first frame at the host, about
+    # 1 us ahead of its end on the link.
+    for tag, lba, gap in ((3, 0x10, 0), (4, 0x18, 3000)):
+        case.add(sc.FrameAgain(tag, 0, gap))
+        case.command(tag, True, 0, lba, 2, 0x7300 + 0x10 * tag)
+        case.drain()
+        protocol_error_checks(case, COUNT_HOST_PROTOCOL)
+    case.command(0x18, False, 0, 0x10, 2)
+    case.command(0x19, False, 0, 0x18, 2)
+    case.drain()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Two sweep contexts
 # ----------------------------------------------------------------------------
@@ -4222,6 +4248,7 @@ CASES = [
     case_murphi_sched_request_in_flight,
     case_murphi_sched_issue_after_abandon,
     case_counter_reads_traffic,
+    case_host_write_data_twice,
     case_sweep_read_timeout,
     case_sweep_read_timeout_twice,
     case_media_loss_held_write_data,
