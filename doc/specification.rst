@@ -5981,6 +5981,17 @@ A ``#`` starts a comment. The lines are given below.
        tag a second time, with the same header and the complement of its
        data, ns after it has passed the first frame's last word to its
        partner, and the next frame after that
+   * - ``HL <tag> <index decimal> <blocks decimal>``
+     - the host sends WRITE_DATA frame index of the next WRITE_GRANT of the
+       tag first as a frame of 37 to 64 blocks, with the complement of its
+       data and zero words after it, and then as a whole frame
+   * - ``HM <tag>``
+     - the host sends a CMD_READ of the tag, for one sector at LBA 0 of
+       volume 0, as a one-block frame on class 1
+   * - ``BS <id> <blocks decimal>``
+     - the bridge sends a MEDIA_READ frame of 1 to 64 blocks on class 2
+       for request id, index 0, LBA 0 and volume 0, under the current
+       epoch, with zero words after the header
 
    * - ``S <context decimal>``
      - wait until that sweep context is idle, halted or done, without
@@ -6037,7 +6048,8 @@ A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
 frame has ended. ``B``, ``C``, ``E``, ``P``, ``G``, ``F``, ``H``, ``HW``, ``HS``,
-``HC``, ``HR``, ``HD``, ``HA``, ``I``, ``IR`` and ``M`` lines do not block, ``D`` blocks until the drain is complete, ``S`` until its
+``HC``, ``HR``, ``HD``, ``HA``, ``HL``, ``HM``, ``BS``, ``I``, ``IR`` and ``M``
+lines do not block, ``D`` blocks until the drain is complete, ``S`` until its
 context has stopped, and ``A`` until its event and delay have passed. An
 ``A`` line therefore places the line after it at a fixed distance from an
 engine event. ``A``, ``I``, ``IR`` and ``M`` lines need the RTL, because

@@ -182,6 +182,7 @@ module bridge_model #(
     localparam HOLD_SWEEP_FRAME = 4'd4;
     localparam HOLD_SWEEP_STALE = 4'd5;
     localparam HOLD_ABORT_OK    = 4'd6;
+    localparam STRAY_FRAME      = 4'd7;
 
     reg  [3:0]  held_kind [0:OVERRIDES-1];
     reg  [31:0] held_lba  [0:OVERRIDES-1];
@@ -196,7 +197,21 @@ module bridge_model #(
         hold_seen = 1'b0;
     end
 
-    always @(hold) if (hold != hold_seen) begin
+    // A stray MEDIA_READ frame of the current epoch, for a request id that
+    // need not be outstanding, comes through the hold port with hold_lba as
+    // its id and hold_ns as its length in blocks
+    reg         stray_pending;
+    reg  [7:0]  stray_id;
+    integer     stray_blocks;
+
+    initial stray_pending = 1'b0;
+
+    always @(hold) if (hold != hold_seen && hold_kind == STRAY_FRAME) begin
+        hold_seen     = hold;
+        stray_pending = 1'b1;
+        stray_id      = hold_lba[7:0];
+        stray_blocks  = hold_ns;
+    end else if (hold != hold_seen) begin
         hold_seen = hold;
         if (holds == OVERRIDES)
             $fatal(1, "bridge: more than %0d held answers", OVERRIDES);
@@ -952,6 +967,14 @@ module bridge_model #(
                 txf_class <= 2'd0;
                 txf_data  <= (send_index < 4) ? message_queue[(4 * messages_out + send_index) % (4 * QUEUE)] : 32'd0;
                 txf_last  <= (send_index == 28);
+            end else if (send_kind == 3) begin
+                txf_class <= 2'd2;
+                case (send_index)
+                    0:       txf_data <= {OP_MEDIA_READ, stray_id, 16'd0};
+                    2:       txf_data <= {16'd0, epoch};
+                    default: txf_data <= 32'd0;
+                endcase
+                txf_last <= (send_index == 29 * stray_blocks - 1);
             end else begin
                 txf_class <= (send_late >= 0) ? late_class[send_late] : read_class[send_id];
                 case (send_index)
@@ -980,7 +1003,11 @@ module bridge_model #(
             if (txf_last) begin
                 if (send_kind == 1)
                     messages_out = messages_out + 1;
-                else if (send_late >= 0) begin
+                else if (send_kind == 3) begin
+                    stray_pending = 1'b0;
+                    $display("%0d ns bridge: stray MEDIA_READ frame of id %0h, %0d blocks, sent", $time, stray_id,
+                             stray_blocks);
+                end else if (send_late >= 0) begin
                     late_busy[send_late]  = 1'b0;
                     late_ready[send_late] = 1'b0;
                 end else begin
@@ -1005,6 +1032,8 @@ module bridge_model #(
                     late_pick = pick;
             if (messages_out != messages_in) begin
                 send_kind = 1;
+            end else if (stray_pending && session_open) begin
+                send_kind = 3;
             end else if (late_pick >= 0) begin
                 send_kind   = 2;
                 send_late   = late_pick;

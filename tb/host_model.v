@@ -23,7 +23,7 @@ module host_model (
 
     // Peer behaviours at the host limits, taken on each change of behave:
     // kind 1 write stall, 2 stale resend, 3 credit hold, 4 credit stall,
-    // 5 frame sent again
+    // 5 frame sent again, 6 over-long frame, 7 message on class 1
     input  wire        behave,
     input  wire [2:0]  behave_kind,
     input  wire [7:0]  behave_tag,
@@ -208,11 +208,15 @@ module host_model (
     real        credit_held_at;
     reg         behave_seen;
 
-    // Frame again_index of the next grant of a tag is sent a second time,
-    // with the complement of its data
+    // Malformed frames of the next grant of a tag: frame again_index sent a
+    // second time, and frame long_index sent first as a frame of long_blocks
+    // blocks, each with the complement of its data
     reg         again_armed   [0:255];
     integer     again_index   [0:255];
     integer     again_gap     [0:255];
+    reg         long_armed    [0:255];
+    integer     long_index    [0:255];
+    integer     long_blocks   [0:255];
 
     initial begin
         for (h = 0; h < 256; h = h + 1) begin
@@ -226,6 +230,7 @@ module host_model (
             stale_ready[h]    = 1'b0;
             credit_armed[h]   = 1'b0;
             again_armed[h]    = 1'b0;
+            long_armed[h]     = 1'b0;
         end
         credit_back_at = 0.0;
         credit_held_at = 0.0;
@@ -263,6 +268,12 @@ module host_model (
                 again_index[behave_tag] = behave_count;
                 again_gap[behave_tag]   = behave_ns;
             end
+            3'd6: begin
+                long_armed[behave_tag]  = 1'b1;
+                long_index[behave_tag]  = behave_count;
+                long_blocks[behave_tag] = behave_words;
+            end
+            3'd7: queue_message_frame(behave_tag);
             default: $fatal(1, "host: peer behaviour kind %0d", behave_kind);
         endcase
     end
@@ -365,8 +376,10 @@ module host_model (
     integer     data_queue_serial [0:QUEUE-1];
     integer     data_queue_stop   [0:QUEUE-1];
     reg         data_queue_late   [0:QUEUE-1];
+    integer     data_queue_words  [0:QUEUE-1];
     reg         data_queue_invert [0:QUEUE-1];
     integer     data_queue_gap    [0:QUEUE-1];
+    reg         data_queue_message [0:QUEUE-1];
     real        data_end_at;
     integer     data_in;
     integer     data_out;
@@ -435,17 +448,24 @@ module host_model (
                 txf_last  <= (send_index == 28);
             end else begin
                 txf_class <= 2'd1;
-                case (send_index)
-                    0: txf_data <= {OP_WRITE_DATA, send_tag, send_sector[7:0], 8'd0};
-                    1: txf_data <= data_queue_lba[send_entry % QUEUE] + send_sector;
-                    2: txf_data <= {data_queue_volume[send_entry % QUEUE], data_queue_grant[send_entry % QUEUE]};
-                    3: txf_data <= 32'd0;
-                    default: begin
-                        pattern_state = xorshift32(pattern_state);
-                        txf_data <= pattern_state ^ {32{data_queue_invert[send_entry % QUEUE]}};
-                    end
-                endcase
-                txf_last <= (send_index == 1027);
+                if (data_queue_message[send_entry % QUEUE])
+                    txf_data <= (send_index == 0) ? {OP_CMD_READ, send_tag, 16'd0} : 32'd0;
+                else
+                    case (send_index)
+                        0: txf_data <= {OP_WRITE_DATA, send_tag, send_sector[7:0], 8'd0};
+                        1: txf_data <= data_queue_lba[send_entry % QUEUE] + send_sector;
+                        2: txf_data <= {data_queue_volume[send_entry % QUEUE], data_queue_grant[send_entry % QUEUE]};
+                        3: txf_data <= 32'd0;
+                        default: begin
+                            if (send_index < 1028) begin
+                                pattern_state = xorshift32(pattern_state);
+                                txf_data <= pattern_state ^ {32{data_queue_invert[send_entry % QUEUE]}};
+                            end else begin
+                                txf_data <= 32'd0;
+                            end
+                        end
+                    endcase
+                txf_last <= (send_index == data_queue_words[send_entry % QUEUE] - 1);
             end
             txf_valid <= 1'b1;
         end
@@ -609,8 +629,10 @@ module host_model (
             data_queue_serial[data_in % QUEUE] = serial_of[tag_in];
             data_queue_stop[data_in % QUEUE]   = stop;
             data_queue_late[data_in % QUEUE]   = late;
+            data_queue_words[data_in % QUEUE]  = 1028;
             data_queue_invert[data_in % QUEUE] = 1'b0;
             data_queue_gap[data_in % QUEUE]    = 0;
+            data_queue_message[data_in % QUEUE] = 1'b0;
             data_in = data_in + 1;
         end
     endtask
@@ -619,6 +641,14 @@ module host_model (
         input integer tag_in;
         begin
             for (grant_index = 0; grant_index < count_of[tag_in]; grant_index = grant_index + 1) begin
+                if (long_armed[tag_in] && long_index[tag_in] == grant_index) begin
+                    long_armed[tag_in] = 1'b0;
+                    queue_frame(tag_in, grant_index, -1, 1'b0);
+                    data_queue_words[(data_in - 1) % QUEUE]  = 29 * long_blocks[tag_in];
+                    data_queue_invert[(data_in - 1) % QUEUE] = 1'b1;
+                    $display("%0d ns host: WRITE_DATA of tag %0h sector %0d queued first as a frame of %0d blocks",
+                             $time, tag_in, grant_index, long_blocks[tag_in]);
+                end
                 queue_frame(tag_in, grant_index, -1, 1'b0);
                 if (again_armed[tag_in] && again_index[tag_in] == grant_index) begin
                     again_armed[tag_in] = 1'b0;
@@ -629,6 +659,19 @@ module host_model (
                              $time, tag_in, grant_index, again_gap[tag_in]);
                 end
             end
+        end
+    endtask
+
+    // A CMD_READ message in a one-block frame on class 1, which the engine
+    // must discard. It belongs to no command, so it is sent as a late frame.
+    task queue_message_frame;
+        input integer tag_in;
+        begin
+            queue_frame(tag_in, 0, -1, 1'b1);
+            data_queue_serial[(data_in - 1) % QUEUE]  = -1;
+            data_queue_words[(data_in - 1) % QUEUE]   = 29;
+            data_queue_message[(data_in - 1) % QUEUE] = 1'b1;
+            $display("%0d ns host: CMD_READ of tag %0h queued as a class 1 frame", $time, tag_in);
         end
     endtask
 

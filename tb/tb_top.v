@@ -966,7 +966,9 @@ module tb_top;
                 "HS":     value = number(1, 16, 0);
                 "HC", "HD": value = number(1, 10, 0);
                 "HR":     value = number(1, 16, 0) + number(2, 10, 0) + number(3, 10, 0);
-                "HA":     value = number(1, 16, 0) + number(2, 10, 0) + number(3, 10, 0);
+                "HA", "HL": value = number(1, 16, 0) + number(2, 10, 0) + number(3, 10, 0);
+                "HM":     value = number(1, 16, 0);
+                "BS":     value = number(1, 16, 0) + number(2, 10, 0);
                 "S", "I": value = number(1, 10, 0);
                 "IR":     value = number(1, 10, 0) + number(2, 10, 0);
                 "M":      value = number(2, 10, 0);
@@ -983,7 +985,8 @@ module tb_top;
                 (token[0] == "HW" && tokens != 5) || (token[0] == "HS" && tokens != 2) ||
                 (token[0] == "HC" && tokens != 2) || (token[0] == "HR" && tokens != 4) ||
                 (token[0] == "HD" && tokens != 2) ||
-                (token[0] == "HA" && tokens != 4) ||
+                (token[0] == "HA" && tokens != 4) || (token[0] == "HL" && tokens != 4) ||
+                (token[0] == "HM" && tokens != 2) || (token[0] == "BS" && tokens != 3) ||
                 (token[0] == "S" && tokens != 2) || (token[0] == "I" && tokens != 2) ||
                 (token[0] == "IR" && tokens != 3) ||
                 (token[0] == "M" && tokens != 3))
@@ -1179,15 +1182,40 @@ module tb_top;
                     behave_push = ~behave_push;
                     #1;
                 end
-                "HA": begin
-                    if (tokens != 4) unparsed("HA takes 3 fields");
-                    behave_kind  = 3'd5;
+                "HA", "HL", "HM": begin
+                    if (token[0] == "HA" && tokens != 4) unparsed("HA takes 3 fields");
+                    if (token[0] == "HL" && tokens != 4) unparsed("HL takes 3 fields");
+                    if (token[0] == "HM" && tokens != 2) unparsed("HM takes 1 field");
                     behave_tag   = number(1, 16, 0);
-                    behave_count = number(2, 10, 0);
+                    behave_count = 0;
                     behave_words = 0;
-                    behave_ns    = number(3, 10, 0);
-                    if (behave_count > 7) unparsed("HA names a frame outside a write");
+                    behave_ns    = 0;
+                    if (token[0] == "HA") begin
+                        behave_kind  = 3'd5;
+                        behave_count = number(2, 10, 0);
+                        behave_ns    = number(3, 10, 0);
+                        if (behave_count > 7) unparsed("HA names a frame outside a write");
+                    end else if (token[0] == "HL") begin
+                        behave_kind  = 3'd6;
+                        behave_count = number(2, 10, 0);
+                        behave_words = number(3, 10, 0);
+                        if (behave_count > 7) unparsed("HL names a frame outside a write");
+                        if (behave_words < 37 || behave_words > 64) unparsed("HL sends 37 to 64 blocks");
+                    end else begin
+                        behave_kind = 3'd7;
+                    end
                     behave_push = ~behave_push;
+                    #1;
+                end
+                "BS": begin
+                    if (tokens != 3) unparsed("BS takes 2 fields");
+                    value = number(2, 10, 0);
+                    if (value < 1 || value > 64) unparsed("BS sends 1 to 64 blocks");
+                    // The frame goes through the hold port as its own kind.
+                    bridge_hold_kind = 4'd7;
+                    bridge_hold_lba  = number(1, 16, 0);
+                    bridge_hold_ns   = value;
+                    bridge_hold_push = ~bridge_hold_push;
                     #1;
                 end
                 "HD": begin

@@ -10,7 +10,7 @@ from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Res
                        Latency, Drain, ScenarioError, FrameDrop, DataHold, Await, BridgeHold, describe,
                        WriteStall, StaleResend, CreditHold, CreditStall, Deadline,
                        ContextWait, InsertOrder,
-                       WindowCount, FrameAgain, InsertReturn)
+                       WindowCount, FrameAgain, LongFrame, ClassMessage, StrayFrame, InsertReturn)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -711,8 +711,16 @@ class Engine:
                 traffic = self.traffic_follows()
                 self.count(COUNT_HOST_CRC if event.link == "host" else COUNT_MEDIA_CRC,
                            event.count if traffic else 0, event.count)
-        elif isinstance(event, (DataHold, WriteStall, StaleResend, CreditHold, CreditStall, FrameAgain)):
+        elif isinstance(event, (DataHold, WriteStall, StaleResend, CreditHold, CreditStall, FrameAgain,
+                                LongFrame)):
             self.peer_behaviour(event)
+        elif isinstance(event, ClassMessage):
+            self.count(COUNT_HOST_PROTOCOL, 0 if self._exposure() else 1, 1)
+        elif isinstance(event, StrayFrame):
+            if self.segment_commands or self.active_passes():
+                raise Unpredictable("%s: a command or sweep of the segment may hold the request id"
+                                    % describe(event))
+            self.count(COUNT_MEDIA_PROTOCOL, 0 if self._exposure() else 1, 1)
         elif isinstance(event, (Drift, Latency, Deadline, WindowCount)):
             pass
         elif isinstance(event, FrameDrop):
@@ -792,7 +800,7 @@ class Engine:
             self.write_stalls[event.tag] = event
         elif isinstance(event, StaleResend):
             self.stale_armed.add(event.tag)
-        elif isinstance(event, FrameAgain):
+        elif isinstance(event, (FrameAgain, LongFrame)):
             self.bad_frames.setdefault(event.tag, []).append(event)
         elif isinstance(event, CreditHold):
             self.start_credit_hold(event, None)
@@ -1663,7 +1671,7 @@ class Engine:
         if not prediction.invalid:
             self.meet_restart(command, prediction)
         if command.write:
-            # Each frame sent again is discarded and counted, and changes nothing else.
+            # Each malformed frame of the grant is discarded and counted, and changes nothing else.
             frames = len(self.bad_frames.pop(command.tag, [])) if not prediction.invalid else 0
             certain = not exposure and not self.restart_exposure()
             self.count(COUNT_HOST_PROTOCOL, frames if certain else 0, frames)

@@ -136,6 +136,25 @@ class FrameAgain:
 
 
 @dataclasses.dataclass
+class LongFrame:
+    """Frame index of the tag's next grant is sent first as a complemented frame of that many blocks."""
+    tag: int
+    index: int
+    blocks: int
+
+
+@dataclasses.dataclass
+class ClassMessage:
+    tag: int
+
+
+@dataclasses.dataclass
+class StrayFrame:
+    request: int
+    blocks: int
+
+
+@dataclasses.dataclass
 class Deadline:
     duration: int
 
@@ -231,6 +250,12 @@ def format_event(event):
         return "HD %d" % event.duration
     if isinstance(event, FrameAgain):
         return "HA %x %d %d" % (event.tag, event.index, event.delay)
+    if isinstance(event, LongFrame):
+        return "HL %x %d %d" % (event.tag, event.index, event.blocks)
+    if isinstance(event, ClassMessage):
+        return "HM %x" % event.tag
+    if isinstance(event, StrayFrame):
+        return "BS %x %d" % (event.request, event.blocks)
     if isinstance(event, ContextWait):
         return "S %d" % event.context
     if isinstance(event, InsertOrder):
@@ -272,7 +297,7 @@ def _choice(text, choices, where):
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
                 "F": 1, "H": 2, "A": 3, "B": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1, "S": 1, "I": 1, "M": 2,
-                "HA": 3, "IR": 2}
+                "HA": 3, "HL": 3, "HM": 1, "BS": 2, "IR": 2}
 
 
 def parse_event(line, where):
@@ -342,11 +367,22 @@ def parse_event(line, where):
         return event
     if kind == "HD":
         return Deadline(_decimal(args[0], where))
-    if kind == "HA":
-        event = FrameAgain(_hex(args[0], where, 8), _decimal(args[1], where), _decimal(args[2], where))
-        if event.index >= formats.MAX_COUNT:
-            raise ScenarioError("%s: HA names a frame outside a write of at most %d frames"
-                                % (where, formats.MAX_COUNT))
+    if kind in ("HA", "HL"):
+        tag, index, value = _hex(args[0], where, 8), _decimal(args[1], where), _decimal(args[2], where)
+        if index >= formats.MAX_COUNT:
+            raise ScenarioError("%s: %s names a frame outside a write of at most %d frames"
+                                % (where, kind, formats.MAX_COUNT))
+        if kind == "HA":
+            return FrameAgain(tag, index, value)
+        if not formats.FRAME_BLOCKS < value <= 64:
+            raise ScenarioError("%s: HL sends %d to 64 blocks" % (where, formats.FRAME_BLOCKS + 1))
+        return LongFrame(tag, index, value)
+    if kind == "HM":
+        return ClassMessage(_hex(args[0], where, 8))
+    if kind == "BS":
+        event = StrayFrame(_hex(args[0], where, 8), _decimal(args[1], where))
+        if not 1 <= event.blocks <= 64:
+            raise ScenarioError("%s: BS sends 1 to 64 blocks" % where)
         return event
     if kind in ("S", "I"):
         context = _decimal(args[0], where)

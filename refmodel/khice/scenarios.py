@@ -2751,10 +2751,12 @@ def case_counter_reads_traffic():
     case.drain()
     return case
 
+
 def protocol_error_checks(case, counter):
-    # A D line does not wait for a frame that belongs to no command, and the
-    # clock of the case runs behind the simulation by up to about 30 us after
-    # a drain, so 60 us leaves the engine at least 30 us to count the frame.
+    # A D line does not wait for a frame that belongs to no command, so the
+    # counter is read 60 us after the drain by the case's clock. That clock
+    # trails the simulation by about 25 us here, which leaves the engine at
+    # least 30 us to count the frame.
     case.after(60000)
     case.read(REG_COUNTERS + 4 * counter)
 
@@ -2764,8 +2766,8 @@ def case_host_write_data_twice():
                 "WRITE_DATA index sent again, complemented, right behind the first and about 2 us later")
     case.standard_setup()
 
-    # HA times its gap from the end of the first frame at the host, about
-    # 1 us ahead of its end on the link.
+    # HA times its gap at the host, which ends a frame about 0.8 us ahead of
+    # the link.
     for tag, lba, gap in ((3, 0x10, 0), (4, 0x18, 3000)):
         case.add(sc.FrameAgain(tag, 0, gap))
         case.command(tag, True, 0, lba, 2, 0x7300 + 0x10 * tag)
@@ -2773,6 +2775,32 @@ def case_host_write_data_twice():
         protocol_error_checks(case, COUNT_HOST_PROTOCOL)
     case.command(0x18, False, 0, 0x10, 2)
     case.command(0x19, False, 0, 0x18, 2)
+    case.drain()
+    return case
+
+
+def case_protocol_frames_malformed():
+    case = Case("protocol_frames_malformed", "over-long WRITE_DATA, CMD_READ on class 1 and short stray MEDIA_READ, "
+                "each counted once")
+    case.standard_setup()
+
+    # The engine discards the 37-block frame and keeps the grant open, so the
+    # host's whole frame that follows is stored.
+    case.add(sc.LongFrame(5, 0, 37))
+    case.command(5, True, 0, 0x20, 1, 0x7500)
+    case.drain()
+    protocol_error_checks(case, COUNT_HOST_PROTOCOL)
+
+    case.add(sc.ClassMessage(6))
+    case.drain()
+    protocol_error_checks(case, COUNT_HOST_PROTOCOL)
+
+    # Request id 40 has nothing outstanding, and the frame is 35 blocks long.
+    case.add(sc.StrayFrame(0x40, 35))
+    case.drain()
+    protocol_error_checks(case, COUNT_MEDIA_PROTOCOL)
+
+    case.command(6, False, 0, 0x20, 1)
     case.drain()
     return case
 
@@ -4249,6 +4277,7 @@ CASES = [
     case_murphi_sched_issue_after_abandon,
     case_counter_reads_traffic,
     case_host_write_data_twice,
+    case_protocol_frames_malformed,
     case_sweep_read_timeout,
     case_sweep_read_timeout_twice,
     case_media_loss_held_write_data,

@@ -65,7 +65,7 @@ class Generator(unittest.TestCase):
                     "murphi_sram_reset_stale_entry", "murphi_sram_reset_during_clear",
                     "murphi_sched_abandoned_read", "murphi_sched_request_in_flight",
                     "murphi_sched_issue_after_abandon"}
-        expected |= {"counter_reads_traffic", "host_write_data_twice"}
+        expected |= {"counter_reads_traffic", "host_write_data_twice", "protocol_frames_malformed"}
         expected |= {"g_host_rw_sizes", "g_tag_fail", "g_read_slot_reservation", "g_sweep_collide", "g_unwritten",
                      "g_sweep_tag_fail",
                      "g_nonce_power_loss", "g_nonce_below_checkpoint", "g_nonce_limit", "g_reset_core",
