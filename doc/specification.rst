@@ -6050,6 +6050,22 @@ A ``#`` starts a comment. The lines are given below.
    * - ``HD <ns decimal>``
      - the next ``D`` must end within ns of this line, or the run fails
        when that time has passed
+   * - ``HA <tag> <index decimal> <ns decimal>``
+     - the host sends WRITE_DATA frame index of the next WRITE_GRANT of the
+       tag a second time, with the same header and the complement of its
+       data, ns after it has passed the first frame's last word to its
+       partner, and the next frame after that
+   * - ``HL <tag> <index decimal> <blocks decimal>``
+     - the host sends WRITE_DATA frame index of the next WRITE_GRANT of the
+       tag first as a frame of 37 to 64 blocks, with the complement of its
+       data and zero words after it, and then as a whole frame
+   * - ``HM <tag>``
+     - the host sends a CMD_READ of the tag, for one sector at LBA 0 of
+       volume 0, as a one-block frame on class 1
+   * - ``BS <id> <blocks decimal>``
+     - the bridge sends a MEDIA_READ frame of 1 to 64 blocks on class 2
+       for request id, index 0, LBA 0 and volume 0, under the current
+       epoch, with zero words after the header
 
    * - ``S <context decimal>``
      - wait until that sweep context is idle, halted or done, without
@@ -6059,6 +6075,13 @@ A ``#`` starts a comment. The lines are given below.
        next shows running is one of that context. An insert in the cycle in
        which running rises is not checked, and a run that ends with the
        check still armed fails.
+   * - ``IR <context decimal> <releases decimal>``
+     - fail the run unless, at each of the next that many releases in which
+       that context frees its only stripe slot while the other context
+       holds the other slot and its next stripe starts below its
+       SWEEP_END, the next sweep lock insert is one of that context. A
+       release of the other context before that insert voids the release,
+       and a run that ends with releases left to check fails.
    * - ``M <event> <count decimal>``
      - fail unless at least count media or host link losses of the run so
        far found the engine inside the window of that event. The windows
@@ -6099,13 +6122,13 @@ A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
 frame has ended. ``B``, ``C``, ``E``, ``P``, ``G``, ``F``, ``H``, ``HW``, ``HS``,
-``HC``, ``HR``, ``HD``, ``I`` and ``M`` lines do not block, ``D`` blocks until
-the drain is complete, ``S`` until its context has stopped, and ``A`` until
-its event and delay have passed. An ``A`` line therefore places the line
-after it at a fixed distance from an engine event. ``A``, ``I`` and ``M``
-lines need the RTL, because they read the engine's signals by hierarchical
-name, and an ``A`` line waits until the run time-out if its event never
-comes.
+``HC``, ``HR``, ``HD``, ``HA``, ``HL``, ``HM``, ``BS``, ``I``, ``IR`` and ``M``
+lines do not block, ``D`` blocks until the drain is complete, ``S`` until its
+context has stopped, and ``A`` until its event and delay have passed. An
+``A`` line therefore places the line after it at a fixed distance from an
+engine event. ``A``, ``I``, ``IR`` and ``M`` lines need the RTL, because
+they read the engine's signals by hierarchical name, and an ``A`` line waits
+until the run time-out if its event never comes.
 
 A bridge latency of zero (``G`` with 0 ns) answers READ_REQ or commits the
 write in the bridge cycle in which the last word of the request or frame

@@ -10,7 +10,7 @@ from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Res
                        Latency, Drain, ScenarioError, FrameDrop, DataHold, Await, BridgeHold, describe,
                        WriteStall, StaleResend, CreditHold, CreditStall, Deadline,
                        ContextWait, InsertOrder,
-                       WindowCount)
+                       WindowCount, FrameAgain, LongFrame, ClassMessage, StrayFrame, InsertReturn)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -173,6 +173,9 @@ HOLD_LIMITS = {"ready": REG_MEDIA_READ_LIMIT, "ack": REG_MEDIA_WRITE_LIMIT, "swe
 LIMIT_SLACK_NS     = 4000
 MESSAGE_TRANSIT_NS = 5000
 FRAME_TRANSIT_NS   = 20000
+
+# Holds on the READ_REQs of the first two stripes of a pass meet one restart from this limit up.
+SHARED_RESTART_NS  = 20000
 
 # A held write has all its frames sent within this time of its C line, so each of its sectors is
 # stored, on time or at the next SESSION_OPEN.
@@ -709,8 +712,16 @@ class Engine:
                 traffic = self.traffic_follows()
                 self.count(COUNT_HOST_CRC if event.link == "host" else COUNT_MEDIA_CRC,
                            event.count if traffic else 0, event.count)
-        elif isinstance(event, (DataHold, WriteStall, StaleResend, CreditHold, CreditStall)):
+        elif isinstance(event, (DataHold, WriteStall, StaleResend, CreditHold, CreditStall, FrameAgain,
+                                LongFrame)):
             self.peer_behaviour(event)
+        elif isinstance(event, ClassMessage):
+            self.count(COUNT_HOST_PROTOCOL, 0 if self._exposure() else 1, 1)
+        elif isinstance(event, StrayFrame):
+            if self.segment_commands or self.active_passes():
+                raise Unpredictable("%s: a command or sweep of the segment may hold the request id"
+                                    % describe(event))
+            self.count(COUNT_MEDIA_PROTOCOL, 0 if self._exposure() else 1, 1)
         elif isinstance(event, (Drift, Latency, Deadline, WindowCount)):
             pass
         elif isinstance(event, FrameDrop):
@@ -728,7 +739,7 @@ class Engine:
             self.pass_time(QSPI_READ_NS)
             for sweep in self.active_passes(self.contexts[event.context]):
                 sweep.stopped = True
-        elif isinstance(event, InsertOrder):
+        elif isinstance(event, (InsertOrder, InsertReturn)):
             pass
         elif isinstance(event, Drain):
             self.drain()
@@ -754,6 +765,7 @@ class Engine:
         self.write_stalls = {}
         self.stale_armed = set()
         self.stale_frames = {}
+        self.bad_frames = {}
         self.credit = None
         # [low, high] of the write and read fields of HOST_TIMEOUTS, settled and in the open segment
         self.timeouts = [[0, 0], [0, 0]]
@@ -789,6 +801,8 @@ class Engine:
             self.write_stalls[event.tag] = event
         elif isinstance(event, StaleResend):
             self.stale_armed.add(event.tag)
+        elif isinstance(event, (FrameAgain, LongFrame)):
+            self.bad_frames.setdefault(event.tag, []).append(event)
         elif isinstance(event, CreditHold):
             self.start_credit_hold(event, None)
         elif isinstance(event, CreditStall):
@@ -1675,6 +1689,11 @@ class Engine:
             prediction.options = [lost] * command.count
         if not prediction.invalid:
             self.meet_restart(command, prediction)
+        if command.write:
+            # Each malformed frame of the grant is discarded and counted, and changes nothing else.
+            frames = len(self.bad_frames.pop(command.tag, [])) if not prediction.invalid else 0
+            certain = not exposure and not self.restart_exposure()
+            self.count(COUNT_HOST_PROTOCOL, frames if certain else 0, frames)
         if not prediction.invalid and command.write:
             self.host_write_waits(command, prediction)
         elif command.write:
@@ -1874,8 +1893,33 @@ class Engine:
                         break
         return found
 
+    def shared_restarts(self):
+        """Indexes of the held sweep READ_READYs whose restart is that of an earlier hold. A pass that
+        starts alone in a segment without host commands sends the READ_REQs of its first two stripes
+        within a few microseconds, so with a limit of 20 us or more holds on both meet one restart,
+        which is counted once."""
+        passes = self.passes
+        info = self.segment_info[self.segment]
+        if len(passes) != 1 or info["tags"]:
+            return set()
+        sweep = passes[0]
+        first = sweep.low - sweep.low % formats.STRIPE_SECTORS
+        stripes = set()
+        shared = set()
+        for index, event, outcome, limit in self.segment_holds:
+            stripe = event.lba - event.lba % formats.STRIPE_SECTORS
+            if (event.answer != "sweep_ready" or outcome != "restart" or limit < SHARED_RESTART_NS
+                    or not sweep.low <= event.lba < sweep.high
+                    or stripe not in (first, first + formats.STRIPE_SECTORS) or stripe in stripes):
+                continue
+            if stripes:
+                shared.add(index)
+            stripes.add(stripe)
+        return shared
+
     def settle_holds(self):
         """Held sweep answers act on the one pass of the segment that covers their LBA."""
+        shared = self.shared_restarts()
         for index, event, outcome, limit in self.segment_holds:
             if event.answer in ("ready", "ack"):
                 # A restart for a host command stops every pass of the segment too.
@@ -1893,7 +1937,7 @@ class Engine:
                          for content in self.seen_contents(track, sweep.volume, event.lba)} if track else set()
                 if kinds != {"cipher"}:
                     raise ScenarioError("%s: the sweep may not write that sector" % describe(event))
-            if outcome == "restart":
+            if outcome == "restart" and index not in shared:
                 sweep.events.append("media")
                 self.count_wait("sweep_restart", 1)
                 self.note_restart(1)

@@ -2832,6 +2832,60 @@ def case_counter_reads_traffic():
     case.drain()
     return case
 
+
+def protocol_error_checks(case, counter):
+    # A D line does not wait for a frame that belongs to no command, so the
+    # counter is read 60 us after the drain by the case's clock. That clock
+    # trails the simulation by about 25 us here, which leaves the engine at
+    # least 30 us to count the frame.
+    case.after(60000)
+    case.read(REG_COUNTERS + 4 * counter)
+
+
+def case_host_write_data_twice():
+    case = Case("host_write_data_twice",
+                "WRITE_DATA index sent again, complemented, right behind the first and about 2 us later")
+    case.standard_setup()
+
+    # HA times its gap at the host, which ends a frame about 0.8 us ahead of
+    # the link.
+    for tag, lba, gap in ((3, 0x10, 0), (4, 0x18, 3000)):
+        case.add(sc.FrameAgain(tag, 0, gap))
+        case.command(tag, True, 0, lba, 2, 0x7300 + 0x10 * tag)
+        case.drain()
+        protocol_error_checks(case, COUNT_HOST_PROTOCOL)
+    case.command(0x18, False, 0, 0x10, 2)
+    case.command(0x19, False, 0, 0x18, 2)
+    case.drain()
+    return case
+
+
+def case_protocol_frames_malformed():
+    case = Case("protocol_frames_malformed", "over-long WRITE_DATA, CMD_READ on class 1 and short stray MEDIA_READ, "
+                "each counted once")
+    case.standard_setup()
+
+    # The engine discards the 37-block frame and keeps the grant open, so the
+    # host's whole frame that follows is stored.
+    case.add(sc.LongFrame(5, 0, 37))
+    case.command(5, True, 0, 0x20, 1, 0x7500)
+    case.drain()
+    protocol_error_checks(case, COUNT_HOST_PROTOCOL)
+
+    case.add(sc.ClassMessage(6))
+    case.drain()
+    protocol_error_checks(case, COUNT_HOST_PROTOCOL)
+
+    # Request id 40 has nothing outstanding, and the frame is 35 blocks long.
+    case.add(sc.StrayFrame(0x40, 35))
+    case.drain()
+    protocol_error_checks(case, COUNT_MEDIA_PROTOCOL)
+
+    case.command(6, False, 0, 0x20, 1)
+    case.drain()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Two sweep contexts
 # ----------------------------------------------------------------------------
@@ -3293,6 +3347,10 @@ def insert_order(case, context):
     case.add(sc.InsertOrder(context))
 
 
+def slot_return(case, context, releases):
+    case.add(sc.InsertReturn(context, releases))
+
+
 def case_dual_sweep_start_record_reset(variant="x"):
     case = dual_case("dual_sweep_start_record_reset", "core reset between the record writes of a start of context 1",
                      variant, sectors=0x20)
@@ -3643,6 +3701,36 @@ def case_dual_sweep_ecc_reread(variant="x"):
     context_checks(case, 1, 1)
     case.read(REG_STATUS, ST_ECC_UNCORRECTABLE | ST_SWEEP_HALTED)
     read_back_both(case, 0x10, 0x50)
+    case.drain()
+    return case
+
+
+def case_dual_sweep_slot_return(variant="x"):
+    case = dual_case("dual_sweep_slot_return",
+                     "freed stripe slot back to the context that released it, in both directions", variant,
+                     sectors=0)
+    old, new = variant_keys(variant)
+    case.volume(0, old, new, 0x100, 0x40)
+    case.volume(1, old, new, 0x100, 0x08)
+    case.settle()
+    case.written(0, range(0x40, 0x70), old, DUAL_SEED + 0xB0000)
+    case.written(1, range(0x08, 0x38), old, DUAL_SEED + 0xB1000)
+
+    # Context 0 takes both slots, with stripes 40 and 48, and context 1
+    # starts behind it and takes 40's slot, because it holds none. From then
+    # on each context in turn releases the one slot that it holds while it
+    # has stripes left, and each such slot must go back to it.
+    case.sweep(0, 0x70, context=0)
+    await_event(case, "insert", 2, 0)
+    slot_return(case, 0, 2)
+    slot_return(case, 1, 2)
+    case.sweep(1, 0x38, context=1)
+    insert_order(case, 1)
+    case.drain()
+    context_checks(case, 0, 0)
+    context_checks(case, 1, 1)
+    case.read_back(0, 0x40, 0x6F, tag=0x00)
+    case.read_back(1, 0x08, 0x37, tag=0x10)
     case.drain()
     return case
 
@@ -4146,8 +4234,30 @@ def case_sweep_abort_ack_status(variant="x"):
     return case
 
 
+def case_sweep_restart_once(variant="x"):
+    case = media_wait_case("sweep_restart_once", "READ_READYs of both stripe slots held to the restart, four rounds",
+                           variant, range(0, 0x40))
+    case.write(REG_SWEEP_MEDIA_LIMIT, 20)
+    case.read(REG_SWEEP_MEDIA_LIMIT)
+
+    # Both READ_REQs of each 16-sector pass wait past the limit in one
+    # session, and the single restart must count once.
+    for first in range(0, 0x40, 0x10):
+        hold_answer(case, "sweep_ready", first, HELD_NS)
+        hold_answer(case, "sweep_ready", first + 8, HELD_NS)
+        case.sweep(0, first + 0x10)
+        case.media_busy += 40000
+        case.drain()
+        sweep_done_checks(case)
+        wait_counts(case)
+    case.read_back(0, 0, 0x3F)
+    case.drain()
+    return case
+
+
 WAIT_MEDIA_CASES = [case_wait_read_ready_late, case_wait_write_ack_late, case_wait_media_under_limit,
-                    case_sweep_read_late_frame, case_sweep_abort_ack_late, case_sweep_abort_ack_status]
+                    case_sweep_read_late_frame, case_sweep_abort_ack_late, case_sweep_abort_ack_status,
+                    case_sweep_restart_once]
 
 
 DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sweep_fail,
@@ -4157,7 +4267,7 @@ DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sw
               case_dual_rate_aimed, case_dual_sweep_start_record_reset, case_dual_sweep_start_lent_slots,
               case_dual_sweep_refused_resume, case_dual_sweep_resume_order, case_dual_sweep_shared_bucket,
               case_dual_sweep_sram_reset_both, case_dual_sweep_taken_start, case_dual_sweep_taken_resume,
-              case_dual_sweep_restore_running, case_dual_sweep_ecc_reread]
+              case_dual_sweep_restore_running, case_dual_sweep_ecc_reread, case_dual_sweep_slot_return]
 
 
 G_CASES = [
@@ -4250,6 +4360,8 @@ CASES = [
     case_murphi_sched_request_in_flight,
     case_murphi_sched_issue_after_abandon,
     case_counter_reads_traffic,
+    case_host_write_data_twice,
+    case_protocol_frames_malformed,
     case_sweep_read_timeout,
     case_sweep_read_timeout_twice,
     case_media_loss_held_write_data,
