@@ -5592,6 +5592,19 @@ write data case are listed with the G cases below. key_slot_rebind loads
 message_answer_at_once time their windows from X traffic, so they have no G
 version.
 
+The case sweep_host_read_turns checks that the sweep keeps its turns on
+the media read path while host reads fill the host link (section 2.5).
+Volume 7 (size 1,024, watermark 200) holds LBAs 120 to 159 and 200 to 223
+under the old key. The host keeps four 4-sector reads of random LBAs in 120
+to 159 in flight, 3.8 to 3.9 Gb/s of read data for about 1.6 ms, and
+100 us after the first READ_REQ the sweep is started to SWEEP_END 224. The
+sweep must stop within 1 ms (an ``HD`` line ahead of an ``S`` line), and
+SWEEP_TIMEOUTS[15:0] must then read zero. The bridge answers each READ_REQ
+after 2 to 6 us (``+media_read_min_ns`` and ``+media_read_max_ns``), and
+the case list names the latency seed. A sweep that kept its turns beside
+the same reads stopped about 530 us after its start.
+g_sweep_host_read_turns is the same case in variant G.
+
 The release case ``sweep_full`` (``make sweep-full``, part of ``make
 release``) writes volume 0 of 1,024 sectors in 8-sector writes and sweeps it
 from key slot 1 to slot 2. During the sweep the host reads and writes 1 to 8
@@ -5974,8 +5987,8 @@ A ``#`` starts a comment. The lines are given below.
      - the same, once the host has taken that many blocks of the first
        READ_DATA frame of the tag's next read
    * - ``HD <ns decimal>``
-     - the next ``D`` must end within ns of this line, or the run fails
-       when that time has passed
+     - the next ``D`` or ``S`` line must end within ns of this line, or
+       the run fails when that time has passed
 
    * - ``S <context decimal>``
      - wait until that sweep context is idle, halted or done, without

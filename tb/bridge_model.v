@@ -76,6 +76,8 @@ module bridge_model #(
     // Latency settings
     // ========================================================================
     integer read_ns;
+    integer read_min_ns;
+    integer read_max_ns;
     integer write_min_ns;
     integer write_max_ns;
     integer random_state;
@@ -86,6 +88,12 @@ module bridge_model #(
         write_max_ns = 3000;
         random_state = 32'h0B1D_6E05;
         if ($value$plusargs("media_read_ns=%d", read_ns)) ;
+        read_min_ns = read_ns;
+        read_max_ns = read_ns;
+        if ($value$plusargs("media_read_min_ns=%d", read_min_ns)) ;
+        if ($value$plusargs("media_read_max_ns=%d", read_max_ns)) ;
+        if (read_max_ns < read_min_ns)
+            $fatal(1, "bridge: media_read_max_ns is below media_read_min_ns");
         if ($value$plusargs("media_write_min_ns=%d", write_min_ns)) ;
         if ($value$plusargs("media_write_max_ns=%d", write_max_ns)) ;
         if ($value$plusargs("seed=%d", random_state)) ;
@@ -681,7 +689,12 @@ module bridge_model #(
                                 write_lba[wslot] < w1 + read_count[id])
                                 violation($sformatf("sweep READ_REQ id %0h for LBA %0h while the WRITE_ACK of its write is held",
                                                     id, write_lba[wslot]));
-                    read_due[id] = $realtime + ((worst >= 0) ? worst : read_ns);
+                    // A fixed latency draws nothing, so the write latencies
+                    // of a case keep their sequence
+                    if (worst < 0)
+                        worst = (read_max_ns > read_min_ns) ? read_min_ns + next_random(read_max_ns - read_min_ns + 1)
+                                                            : read_min_ns;
+                    read_due[id] = $realtime + worst;
                     if (read_due[id] < next_due)
                         next_due = read_due[id];
 

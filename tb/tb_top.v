@@ -298,7 +298,7 @@ module tb_top;
     // one that has not ended by the deadline of an HD line has failed
     always #1000.0 begin
         if (drain_deadline >= 0.0 && $realtime > drain_deadline)
-            fail_run("the deadline of the HD line passed before its drain ended");
+            fail_run("the deadline of the HD line passed before its D or S line ended");
         progress_now = host_frames + media_frames + u_host_link.rx_blocks + u_media_link.rx_blocks;
         if (!in_drain || progress_now != progress_mark) begin
             progress_mark = progress_now;
@@ -847,6 +847,11 @@ module tb_top;
                 sweep_status = qspi_read_data;
                 if (sweep_status[0] && !sweep_status[1])
                     #2000.0;
+            end
+            if (drain_deadline >= 0.0) begin
+                $display("%0d ns context %0d stopped %0d ns ahead of its HD deadline", $time, which,
+                         $rtoi(drain_deadline - $realtime));
+                drain_deadline = -1.0;
             end
         end
     endtask

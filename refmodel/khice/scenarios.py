@@ -4065,6 +4065,161 @@ def case_sweep_abort_ack_status(variant="x"):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Sweep beside host reads and writes at the link rates
+# ----------------------------------------------------------------------------
+def keyed_volume_case(name, title, variant, volume, size, watermark, release=False):
+    """One volume under the old and new keys of the variant, with both G counters loaded."""
+    if variant == "x":
+        case = Case(name, title, release)
+        keys = (KEY_A, KEY_B)
+    else:
+        case = GCase(name, "G " + title, release)
+        keys = (GCM_KEY_A, GCM_KEY_B)
+    for key in keys:
+        case.load_key(key)
+    if variant == "g":
+        for key in keys:
+            case.reserve(key, GCM_COUNTER_BASE, GCM_COUNTER_BASE + GCM_RESERVATION)
+    case.volume(volume, keys[0], keys[1], size, watermark)
+    case.settle()
+    return case, keys
+
+
+# Four 4-sector reads stay in flight, 3.8 to 3.9 Gb/s of read data, and go
+# on for about 1.6 ms, past the sweep's deadline. A sweep that keeps its
+# turns took about 530 us beside them. Only the sectors that the reads and
+# the sweep touch are in the image.
+TURN_VOLUME      = 7
+TURN_WATERMARK   = 200
+TURN_END         = 224
+TURN_READS       = 48
+TURN_TAGS        = 4
+TURN_LEAD_NS     = 100000
+TURN_DEADLINE_NS = 1000000
+TURN_SEED        = 0x00300000
+TURN_LBA_SEED    = 0x7075
+
+
+def case_sweep_host_read_turns(variant="x"):
+    case, keys = keyed_volume_case(wait_name("sweep_host_read_turns", variant),
+                                   "sweep beside four 4-sector host reads kept in flight", variant,
+                                   TURN_VOLUME, 0x400, TURN_WATERMARK)
+    case.written(TURN_VOLUME, list(range(120, 160)) + list(range(TURN_WATERMARK, TURN_END)), keys[0],
+                 TURN_SEED)
+    choice = random.Random(TURN_LBA_SEED)
+    for number in range(TURN_READS):
+        case.command(number % TURN_TAGS, False, TURN_VOLUME, choice.randint(120, 156), 4)
+
+    # The sweep must end while the reads go on, with no granted read timed out
+    await_event(case, "request", 1, TURN_LEAD_NS)
+    case.sweep(TURN_VOLUME, TURN_END)
+    deadline(case, TURN_DEADLINE_NS)
+    context_wait(case, 0)
+    case.read(REG_SWEEP_TIMEOUTS, 0xFFFF)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.select_volume(TURN_VOLUME)
+    case.read(REG_VOLUME_WATERMARK)
+    case.read_back(TURN_VOLUME, TURN_WATERMARK, TURN_END - 1)
+    case.drain()
+    return case
+
+
+def case_g_sweep_host_read_turns():
+    return case_sweep_host_read_turns("g")
+
+
+TURN_CASES = [case_sweep_host_read_turns, case_g_sweep_host_read_turns]
+
+
+# One 8-sector read and one 8-sector write every 131 us, 2.0 Gb/s each way,
+# for 600 us beside a sweep of 200 sectors, which outlasts the host traffic
+# at any sweep rate up to 10 Gb/s. No command meets the swept range or
+# another command. Only the sectors that the reads touch are in the image
+# beside the swept range. A warm start begins the scenario about 156 us
+# after time 0, and the first period is placed 200 us after the sweep start
+# in the scenario's own time, so every T line still lies ahead when it is
+# reached.
+SHARE_VOLUME    = 5
+SHARE_WATERMARK = 0x800
+SHARE_END       = 0x8C8
+SHARE_PERIOD_NS = 131000
+SHARE_PERIODS   = 5
+SHARE_LEAD_NS   = 200000
+SHARE_SEED      = 0x00500000
+
+
+def case_rate_sweep_share(variant="x"):
+    case, keys = keyed_volume_case(wait_name("rate_sweep_share", variant),
+                                   "2.0 Gb/s host reads and writes for 600 us beside a sweep", variant,
+                                   SHARE_VOLUME, 0x1000, SHARE_WATERMARK, release=True)
+    reads = [(8 * number) % 504 for number in range(SHARE_PERIODS)]
+    case.written(SHARE_VOLUME, sorted({lba + index for lba in reads for index in range(8)}), keys[0], SHARE_SEED)
+    case.written(SHARE_VOLUME, range(SHARE_WATERMARK, SHARE_END), keys[0], SHARE_SEED + 0x10000)
+    case.sweep(SHARE_VOLUME, SHARE_END)
+    start = case.clock + SHARE_LEAD_NS
+    for number in range(SHARE_PERIODS):
+        case.at(start + number * SHARE_PERIOD_NS)
+        case.command(number, False, SHARE_VOLUME, reads[number], 8)
+        case.command(16 + number, True, SHARE_VOLUME, 0x400 + (8 * number) % 0x3F8, 8,
+                     SHARE_SEED + 0x20000 + 8 * number)
+    case.drain()
+    case.read(REG_SWEEP_STATUS, 0xF)
+    case.select_volume(SHARE_VOLUME)
+    case.read(REG_VOLUME_WATERMARK)
+    case.drain()
+    return case
+
+
+def case_g_rate_sweep_share():
+    return case_rate_sweep_share("g")
+
+
+SHARE_CASES = [case_rate_sweep_share, case_g_rate_sweep_share]
+
+
+# ----------------------------------------------------------------------------
+# Host rate at a fixed queue depth
+# ----------------------------------------------------------------------------
+# The read range is written first, one 8-sector write per range of a read
+# tag. Then reads and writes alternate, each kind on tags of its own, so a
+# command waits for the one of its kind that is DEPTH commands ahead of it.
+# The host starts commands in order, so a command waiting for its tag also
+# holds back the command of the other kind behind it. Each kind offers 16
+# commands, which last 0.98 ms even at 4.27 Gb/s, against the 550 us of
+# warm-up and measurement.
+DEPTH_COMMANDS = 16
+DEPTH_WRITE_TAG = 16
+DEPTH_WRITE_BASE = 0x100
+DEPTH_SEED = 0x00400000
+
+
+def case_rate_depth(depth, variant="x"):
+    name = "rate_depth_%d" % depth
+    case, keys = keyed_volume_case(name if variant == "x" else "g_" + name,
+                                   "%d 8-sector host reads and %d writes kept in flight" % (depth, depth),
+                                   variant, 0, 0x400, 0, release=True)
+    for number in range(depth):
+        case.command(number, True, 0, 8 * number, 8, DEPTH_SEED + 8 * number)
+    case.drain()
+    for number in range(DEPTH_COMMANDS):
+        case.command(number % depth, False, 0, 8 * (number % depth), 8)
+        lba = DEPTH_WRITE_BASE + 8 * (number % (2 * depth))
+        case.command(DEPTH_WRITE_TAG + number % depth, True, 0, lba, 8, DEPTH_SEED + 0x1000 + 8 * number)
+    case.drain()
+    return case
+
+
+def depth_case(depth, variant, limits):
+    make = lambda: case_rate_depth(depth, variant)
+    return at_latency_limits(make) if limits else make()
+
+
+DEPTH_CASES = [lambda depth=depth, variant=variant, limits=limits: depth_case(depth, variant, limits)
+               for depth in range(3, 9) for variant in ("x", "g") for limits in (False, True)]
+
+
 WAIT_MEDIA_CASES = [case_wait_read_ready_late, case_wait_write_ack_late, case_wait_media_under_limit,
                     case_sweep_read_late_frame, case_sweep_abort_ack_late, case_sweep_abort_ack_status]
 
@@ -4180,7 +4335,7 @@ CASES = [
     case_reset_media_tx_encrypt_wait,
 ] + G_CASES + DUAL_CASES + [lambda make=make: make("g") for make in DUAL_CASES] + WAIT_MEDIA_CASES + [
     lambda make=make: make("g") for make in WAIT_MEDIA_CASES] + WAIT_CASES + \
-    [lambda make=make: make("g") for make in WAIT_CASES] + [case_g_wait_write_nonce]
+    [lambda make=make: make("g") for make in WAIT_CASES] + [case_g_wait_write_nonce] + TURN_CASES + SHARE_CASES + DEPTH_CASES
 
 
 # ----------------------------------------------------------------------------

@@ -96,6 +96,9 @@ class Generator(unittest.TestCase):
                  "wait_write_mid_frame", "wait_write_stale_grant", "wait_read_credit_first",
                  "wait_read_credit_mid_frame", "wait_host_under_limit"}
         expected |= waits | {"g_" + name for name in waits} | {"g_wait_write_nonce"}
+        shares = {"sweep_host_read_turns", "rate_sweep_share"}
+        shares |= {"rate_depth_%d%s" % (depth, suffix) for depth in range(3, 9) for suffix in ("", "_limits")}
+        expected |= shares | {"g_" + name for name in shares}
         self.assertEqual(names, expected)
 
     def test_release_cases_of_both_variants(self):
