@@ -5686,8 +5686,18 @@ rate check fails it if that rate is below the requirement.
        of 131 us, with a sweep of 256 sectors of volume 0 started in the third
        period, so the host traffic outlasts a sweep at 1.2 Gb/s by about
        0.9 ms and the sweep rate is taken inside it
+   * - rate_sweep_share
+     - one 8-sector read of LBAs 0 up and one 8-sector write of LBAs 0x400
+       up of volume 5 every 131 us for 600 us, 2.0 Gb/s each way, beside a
+       sweep of the 200 sectors above the watermark 0x800, with READ_READY
+       after 2 to 6 us. A host stream is taken over the three periods
+       (393 us) that end at its last sector, which holds the 24 sectors of
+       the last three commands when the stream keeps pace. That sector must
+       come within two periods of the last command's T line. The sweep is
+       taken over the last 400 us of the offer.
    * - g_rate_host_3g6, g_rate_host_3g6_limits, g_rate_host_3g6_1s,
-       g_rate_host_3g6_1s_limits, g_rate_mixed, g_rate_mixed_limits
+       g_rate_host_3g6_1s_limits, g_rate_mixed, g_rate_mixed_limits,
+       g_rate_sweep_share
      - the traffic of the X case of the same name in variant G
        (``make VARIANT=g rates``)
 

@@ -13,8 +13,15 @@ import argparse
 import os
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SECTOR_BITS = 4096 * 8
 CORE_MHZ = 90.0
+
+SHARE_PERIOD_NS  = 131000
+SHARE_PERIODS    = 5
+SHARE_OFFER_NS   = 600000
+SHARE_WINDOW_NS  = 400000
+SHARE_SWEEP_BASE = 0x800
 
 
 class RateError(Exception):
@@ -181,6 +188,70 @@ def check_dual_aimed(events, phases=None):
     return (results, [("context 1", share[2], share[3], 96, 224)]), []
 
 
+def offer_times(scenario):
+    """The T line ahead of each C line of a scenario, in ns."""
+    times = []
+    clock = None
+    try:
+        lines = open(scenario).read().splitlines()
+    except OSError as error:
+        raise RateError(f"cannot read {scenario}: {error}")
+    for line in lines:
+        fields = line.split("#", 1)[0].split()
+        if fields and fields[0] == "T":
+            clock = int(fields[1])
+        elif fields and fields[0] == "C" and clock is not None:
+            times.append(clock)
+            clock = None
+    return times
+
+
+def check_sweep_share(events, phases=None, scenario=None):
+    """Host traffic offered at 2.0 Gb/s each way in five periods of 131 us,
+    from the T lines of the scenario, beside a sweep of LBAs 0x800 up. A host
+    stream is taken over the three whole periods that end at its last sector,
+    which hold the 24 sectors of the last three commands when it keeps pace.
+    That sector must come within two periods of the last command, or the
+    stream has fallen behind and fails. The sweep is taken over the last
+    400 us of the offer."""
+    offers = offer_times(scenario)
+    if len(offers) != SHARE_PERIODS:
+        raise RateError("%d timed commands in %s, %d expected" % (len(offers), scenario, SHARE_PERIODS))
+    start = offers[0]
+    last_command = offers[-1]
+    offer_end = start + SHARE_OFFER_NS
+    grants = [time for kind, time, _ in events if kind == "GRANT"]
+    if not grants or min(grants) < start:
+        raise RateError("a host write was granted before the first T line of the offer")
+    stored = [(time, int(fields[1], 16)) for kind, time, fields in events if kind == "MWRITE" and fields[2] == "0"]
+    streams = (
+        ("host writes beside the sweep", [time for time, lba in stored if lba < SHARE_SWEEP_BASE]),
+        ("host reads beside the sweep", [time for kind, time, _ in events if kind == "RDATA"]),
+    )
+    results = []
+    problems = []
+    span = 3 * SHARE_PERIOD_NS
+    for name, stream in streams:
+        if not stream:
+            raise RateError("no %s" % name)
+        end = max(stream)
+        first = end - span
+        if end > last_command + 2 * SHARE_PERIOD_NS:
+            # A stream that fell behind is given its plain rate over the
+            # last 400 us of the offer
+            problems.append("the last of the %s came at %.1f us, %.1f us after the last command"
+                            % (name, end / 1000, (end - last_command) / 1000))
+            first, end = offer_end - SHARE_WINDOW_NS, offer_end
+        served = [time for time in stream if first < time <= end]
+        results.append((name, (len(served) * SECTOR_BITS / (end - first), len(served), first, end), 2.0))
+    sweep = [time for time, lba in stored if lba >= SHARE_SWEEP_BASE]
+    window = [time for time in sweep if offer_end - SHARE_WINDOW_NS <= time <= offer_end]
+    if not sweep or max(sweep) < offer_end:
+        problems.append("the sweep ended before the host traffic")
+    results.insert(0, ("sweep", rate(window, "sweep in the last 400 us"), 1.2))
+    return (results, [("last 400 us", offer_end - SHARE_WINDOW_NS, offer_end, 0, 2 * SHARE_PERIODS)]), problems
+
+
 # A case at the latency limits is checked as its base case.
 CASES = {
     "rate_host_3g6": check_host_3g6,
@@ -203,6 +274,9 @@ CASES = {
     "g_dual_rate_mixed_limits": check_dual_mixed,
     "g_dual_rate_aimed": check_dual_aimed,
 }
+CASES["rate_sweep_share"] = check_sweep_share
+CASES["g_rate_sweep_share"] = check_sweep_share
+TIMED_CHECKS = (check_sweep_share,)
 
 
 # ----------------------------------------------------------------------------
@@ -371,6 +445,7 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--probe", help="probe file, by default the log's name with .probe added if it exists")
     parser.add_argument("--phases", help="commands in each phase, comma-separated, for a shortened copy of the case")
+    parser.add_argument("--scenario", help="scenario of a case timed by its T lines, by default tests/cases/<case>.scn")
     args = parser.parse_args()
     try:
         phases = tuple(int(size) for size in args.phases.split(",")) if args.phases else None
@@ -378,7 +453,12 @@ def main():
         print(f"rate_check: {args.case}: FAIL, bad --phases '{args.phases}'", file=sys.stderr)
         return 1
     try:
-        (results, spans), problems = CASES[args.case](read_log(args.log), phases)
+        check = CASES[args.case]
+        if check in TIMED_CHECKS:
+            scenario = args.scenario or os.path.join(ROOT, "tests", "cases", args.case + ".scn")
+            (results, spans), problems = check(read_log(args.log), phases, scenario)
+        else:
+            (results, spans), problems = check(read_log(args.log), phases)
     except (RateError, ValueError) as error:
         print(f"rate_check: {args.case}: FAIL, {error}", file=sys.stderr)
         return 1

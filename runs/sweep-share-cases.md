@@ -41,3 +41,47 @@ Both CI lists run the case with seed 4. A first form of the case, with 96
 reads and a deadline of 1.5 ms, failed in the same way on seeds 1 and 3 and
 took 280 s of CPU where it passed, so the reads were cut to 48 and the
 deadline to 1 ms, about twice the time of the passing sweep.
+
+## Host traffic at 2.0 Gb/s beside a sweep
+
+`rate_sweep_share` ran on the rate probe binary and `g_rate_sweep_share` on
+the G testbench, both on the RTL of commit c605e4b with the plusargs of
+their rate list lines. Both logs passed the model check, and
+`scripts/rate_check.py` failed both.
+
+    build/tb/rates_probe_x/tb_top +scenario=tests/cases/rate_sweep_share.scn +log=<log> \
+        +media=tests/cases/rate_sweep_share.media +warm_start +timeout_ns=50000000 \
+        +media_read_min_ns=2000 +media_read_max_ns=6000
+    python3 scripts/rate_check.py rate_sweep_share <log>
+
+The host offer starts at 220.5 us (the first T line), and the first
+WRITE_GRANT came at 380.2 us, so the first host write waited 160 us behind
+the sweep for its grant. The last command went at 744.5 us, and its last
+sector came 319 us (write) and 396 us (read) later in X.
+
+| Stream | X (Gb/s) | G (Gb/s) | Needed |
+|---|---|---|---|
+| sweep, last 400 us of the offer | 1.79 | 1.74 | 1.2 |
+| host writes, last 400 us | 2.05 | 2.05 | 2.0 |
+| host reads, last 400 us | 1.31 | 1.97 | 2.0 |
+| last host write sector after the last command (us) | 319.2 | 291.2 | 262 at most |
+| last host read sector after the last command (us) | 396.2 | 341.4 | 262 at most |
+
+Both streams fell behind in both variants, so each is given its plain rate
+over the last 400 us of the offer and fails. In X the probe showed the
+encrypt lane 93.6 % busy and 4.06 Gb/s of media data beats over that
+window against 1.38 Gb/s of host data beats.
+
+The first form of the check took the offer's start from the first
+WRITE_GRANT of the log. On c605e4b that grant is itself 160 us late, so the
+window slid with the fault, and with the two-period limit the G log passed
+both host rates. The check now reads
+the offer times from the T lines of the scenario, and the scenario places
+them 200 us after the sweep start so that a warm start, which begins the
+scenario about 156 us after time 0, reaches them ahead of time.
+
+A shorter CI form was not made. A deadline on a drain needs the sweep
+stopped first, and a halt after the host offer also ends the sweep's claim
+on the lanes, so the host backlog drains about as fast as a passing run
+finishes, and the margin left between the two was below the spread of the
+bridge latencies.
