@@ -5695,9 +5695,18 @@ rate check fails it if that rate is below the requirement.
        the last three commands when the stream keeps pace. That sector must
        come within two periods of the last command's T line. The sweep is
        taken over the last 400 us of the offer.
+   * - rate_depth_3 to rate_depth_8, each with a _limits form
+     - N 8-sector reads and N 8-sector writes kept in flight, N = 3 to 8,
+       each kind on N tags of its own and on ranges that never overlap,
+       after N writes that fill the read range. With ``+host_any_order`` a
+       command waiting for its tag does not hold back the other kind. The
+       rates are taken over 350 us after 200 us of warm-up. The bridge
+       answers a READ_REQ after 2 to 6 us and a write after 1 to 4 us, or at
+       the limits as above.
    * - g_rate_host_3g6, g_rate_host_3g6_limits, g_rate_host_3g6_1s,
        g_rate_host_3g6_1s_limits, g_rate_mixed, g_rate_mixed_limits,
-       g_rate_sweep_share
+       g_rate_sweep_share, g_rate_depth_3 to g_rate_depth_8 and their
+       _limits forms
      - the traffic of the X case of the same name in variant G
        (``make VARIANT=g rates``)
 

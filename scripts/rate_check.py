@@ -17,6 +17,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SECTOR_BITS = 4096 * 8
 CORE_MHZ = 90.0
 
+DEPTH_WARM_UP_NS = 200000
+DEPTH_WINDOW_NS  = 350000
+DEPTH_COMMANDS   = 16
+
 SHARE_PERIOD_NS  = 131000
 SHARE_PERIODS    = 5
 SHARE_OFFER_NS   = 600000
@@ -188,6 +192,28 @@ def check_dual_aimed(events, phases=None):
     return (results, [("context 1", share[2], share[3], 96, 224)]), []
 
 
+def check_depth(depth, events, phases=None):
+    """The read range is written by depth commands first. From the end of that
+    set-up, 200 us of warm-up pass and the rates are taken over the next 350 us,
+    over which both streams must still be running."""
+    setup = phases[0] if phases else depth
+    start = phase_bounds(events, (setup,))[0] + DEPTH_WARM_UP_NS
+    end = start + DEPTH_WINDOW_NS
+    writes = [time for kind, time, fields in events if kind == "MWRITE" and fields[2] == "0"]
+    reads = [time for kind, time, _ in events if kind == "RDATA"]
+    problems = []
+    for name, stream in (("host writes", writes), ("host reads", reads)):
+        if not stream or max(stream) < end:
+            problems.append("the %s ended before the end of the window at %.1f us" % (name, end / 1000))
+    window_writes = rate([t for t in writes if start <= t <= end], "writes in the window")
+    window_reads = rate([t for t in reads if start <= t <= end], "reads in the window")
+    results = [
+        ("host writes at depth %d" % depth, window_writes, 3.6),
+        ("host reads at depth %d" % depth, window_reads, 3.6),
+    ]
+    return (results, [("window", start, end, setup, setup + 2 * DEPTH_COMMANDS)]), problems
+
+
 def offer_times(scenario):
     """The T line ahead of each C line of a scenario, in ns."""
     times = []
@@ -277,6 +303,11 @@ CASES = {
 CASES["rate_sweep_share"] = check_sweep_share
 CASES["g_rate_sweep_share"] = check_sweep_share
 TIMED_CHECKS = (check_sweep_share,)
+for depth in range(3, 9):
+    for prefix in ("", "g_"):
+        for suffix in ("", "_limits"):
+            CASES["%srate_depth_%d%s" % (prefix, depth, suffix)] = \
+                lambda events, phases=None, depth=depth: check_depth(depth, events, phases)
 
 
 # ----------------------------------------------------------------------------

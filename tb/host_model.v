@@ -78,11 +78,13 @@ module host_model (
 
     integer quiet_ns;
     reg     closed_loop;
+    reg     any_order;
 
     initial begin
         quiet_ns = 100000;
         if ($value$plusargs("drain_quiet_ns=%d", quiet_ns)) ;
         closed_loop = $test$plusargs("host_closed_loop");
+        any_order   = $test$plusargs("host_any_order");
     end
 
     task violation;
@@ -512,10 +514,73 @@ module host_model (
     integer head;
     reg [15:0] count_field;
 
+    // Queue moves of +host_any_order
+    integer pick;
+    integer passed;
+    reg     pick_found;
+    reg     overlaps;
+    reg [7:0]  moved_tag;
+    reg        moved_write;
+    reg [15:0] moved_volume;
+    reg [31:0] moved_lba;
+    reg [15:0] moved_count;
+    reg [31:0] moved_seed;
+
+    function same_range;
+        input integer a;
+        input integer b;
+        begin
+            same_range = queue_volume[a] == queue_volume[b] &&
+                         queue_lba[a] < queue_lba[b] + queue_count[b] &&
+                         queue_lba[b] < queue_lba[a] + queue_count[a];
+        end
+    endfunction
+
+    // The first queued command whose tag is free and whose range meets none
+    // of the commands ahead of it moves to the head. The commands it passes
+    // all have busy tags, so no two commands of one tag change places.
+    task bring_forward;
+        begin
+            pick_found = 1'b0;
+            for (pick = queue_out + 1; pick < queue_in && !pick_found; pick = pick + 1)
+                if (!busy[queue_tag[pick % QUEUE]]) begin
+                    overlaps = 1'b0;
+                    for (passed = queue_out; passed < pick; passed = passed + 1)
+                        if (same_range(pick % QUEUE, passed % QUEUE))
+                            overlaps = 1'b1;
+                    if (!overlaps) begin
+                        pick_found   = 1'b1;
+                        moved_tag    = queue_tag[pick % QUEUE];
+                        moved_write  = queue_write[pick % QUEUE];
+                        moved_volume = queue_volume[pick % QUEUE];
+                        moved_lba    = queue_lba[pick % QUEUE];
+                        moved_count  = queue_count[pick % QUEUE];
+                        moved_seed   = queue_seed[pick % QUEUE];
+                        for (passed = pick; passed > queue_out; passed = passed - 1) begin
+                            queue_tag[passed % QUEUE]    = queue_tag[(passed - 1) % QUEUE];
+                            queue_write[passed % QUEUE]  = queue_write[(passed - 1) % QUEUE];
+                            queue_volume[passed % QUEUE] = queue_volume[(passed - 1) % QUEUE];
+                            queue_lba[passed % QUEUE]    = queue_lba[(passed - 1) % QUEUE];
+                            queue_count[passed % QUEUE]  = queue_count[(passed - 1) % QUEUE];
+                            queue_seed[passed % QUEUE]   = queue_seed[(passed - 1) % QUEUE];
+                        end
+                        queue_tag[queue_out % QUEUE]    = moved_tag;
+                        queue_write[queue_out % QUEUE]  = moved_write;
+                        queue_volume[queue_out % QUEUE] = moved_volume;
+                        queue_lba[queue_out % QUEUE]    = moved_lba;
+                        queue_count[queue_out % QUEUE]  = moved_count;
+                        queue_seed[queue_out % QUEUE]   = moved_seed;
+                    end
+                end
+        end
+    endtask
+
     task start_command;
         begin
         if (queue_out != queue_in) begin
             head = queue_out % QUEUE;
+            if (any_order && busy[queue_tag[head]])
+                bring_forward;
             if (!busy[queue_tag[head]]) begin
                 t = queue_tag[head];
                 busy[t]       = 1'b1;

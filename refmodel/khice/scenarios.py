@@ -4184,11 +4184,11 @@ SHARE_CASES = [case_rate_sweep_share, case_g_rate_sweep_share]
 # ----------------------------------------------------------------------------
 # The read range is written first, one 8-sector write per range of a read
 # tag. Then reads and writes alternate, each kind on tags of its own, so a
-# command waits for the one of its kind that is DEPTH commands ahead of it.
-# The host starts commands in order, so a command waiting for its tag also
-# holds back the command of the other kind behind it. Each kind offers 16
-# commands, which last 0.98 ms even at 4.27 Gb/s, against the 550 us of
-# warm-up and measurement.
+# command waits for the one of its kind that is depth commands ahead of it.
+# The case list runs them with +host_any_order, because a host that starts
+# commands strictly in order lets a read waiting for its tag hold back the
+# write behind it. Each kind offers 16 commands, which last 0.98 ms even at
+# 4.27 Gb/s, against the 550 us of warm-up and measurement.
 DEPTH_COMMANDS = 16
 DEPTH_WRITE_TAG = 16
 DEPTH_WRITE_BASE = 0x100

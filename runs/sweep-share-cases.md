@@ -85,3 +85,37 @@ stopped first, and a halt after the host offer also ends the sweep's claim
 on the lanes, so the host backlog drains about as fast as a passing run
 finishes, and the margin left between the two was below the spread of the
 bridge latencies.
+
+## Host rate at queue depths 3 to 8
+
+The depth cases ran on the RTL of commit c605e4b with the plusargs of their
+rate list lines, X on the rate probe binary and G on the G testbench. Every
+log passed the model check. The rates are those of `scripts/rate_check.py`
+over 350 us after 200 us of warm-up.
+
+| Case | Bridge | Written (Gb/s) | Read (Gb/s) | Result |
+|---|---|---|---|---|
+| rate_depth_3 | 2 to 6 us, 1 to 4 us | 3.89 | 3.87 | pass |
+| rate_depth_5 | 2 to 6 us, 1 to 4 us | 2.96 | 3.43 | FAIL |
+| rate_depth_4_limits | 80 us, 50 us | 3.13 | 3.51 | FAIL |
+| rate_depth_8_limits | 80 us, 50 us | 2.29 | 4.03 | FAIL |
+| g_rate_depth_5 | 2 to 6 us, 1 to 4 us | 2.77 | 3.81 | FAIL |
+| g_rate_depth_8_limits | 80 us, 50 us | 2.13 | 3.84 | FAIL |
+
+In rate_depth_5 the host pool held 20.6 of its 24 slots on average with
+6.4 commands waiting for slots, and the mean command spent about 205 us
+(write) and 203 us (read) waiting for slots, against 112 and 85 us active.
+At depth 8 with the latency limits the slot wait grew to 381 and 328 us.
+
+The first runs started the host commands strictly in order. A read whose
+tag was still in flight then held back the write queued behind it, and
+rate_depth_3 and rate_depth_5 read 2.88 and 2.84 Gb/s written with the
+reads at 4.00 Gb/s, a limit of the host model rather than of the engine.
+The host model now takes `+host_any_order`, with which the first queued
+command whose tag is free, and whose range meets no command ahead of it,
+starts first. With it rate_depth_3 passes and rate_depth_5 fails on both
+ways, as in the defect report (3.46 and 2.90 Gb/s). g_rate_depth_8_limits
+gave the same figures with and without it.
+
+Not run on c605e4b: depths 4, 6, 7 and 8 at the default latencies, depths
+3, 5, 6 and 7 at the limits, and the G cases other than the two above.
