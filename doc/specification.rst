@@ -5710,13 +5710,15 @@ rate check fails it if that rate is below the requirement.
      - the traffic of the X case of the same name in variant G
        (``make VARIANT=g rates``)
 
-Every X rate case met its rates on the RTL of commit 8c87b13 (section 8.6),
-and g_rate_host_3g6 and g_rate_mixed met theirs on the probe binary of
+Every X rate case from rate_host_3g6 to rate_mixed_limits met its rates on
+the RTL of commit 8c87b13 (section 8.6), and g_rate_host_3g6 and g_rate_mixed met theirs on the probe binary of
 commit 8b52863 (run record Rate Runs). On the RTL of commit 781142a both
 1-sector G cases met theirs with the closed loop, at 3.76 Gb/s written and
 3.80 to 3.81 read in every phase, and g_rate_mixed, g_rate_mixed_limits and
 rate_mixed_limits met theirs with the traffic above (run record Rate Runs,
-section Variant G with 1-sector commands and the mixed window).
+section Variant G with 1-sector commands and the mixed window). The runs of
+rate_sweep_share, the depth cases and their G forms are given in the run
+record Sweep Share Cases.
 
 The variant G cases are listed below with the binary commit of each result
 in the testbench record, section Variant G cases, or of the run named in the
