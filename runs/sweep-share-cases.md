@@ -37,7 +37,12 @@ does not stall.
 | G | 1 | FAIL at the HD deadline (1,277,000 ns) | 6 | 93 |
 | G | 4 | FAIL at the HD deadline (1,277,000 ns) | 6 | 96 |
 
-Both CI lists run the case with seed 4. A first form of the case, with 96
+Both CI lists run the case with seed 4. `make TB_JOBS=3 tb-ci` on the
+testbench of this change and the RTL of c605e4b passed 74 cases and failed
+sweep_host_read_turns alone, at its HD deadline in 118 s of CPU, with
+4,728 s of simulation CPU in all. `make TB_JOBS=3 tb-ci-g` passed 15 cases
+and failed g_sweep_host_read_turns alone, at its HD deadline in 112 s of
+CPU. `make refmodel-test`, `make lint` and `make docs-check` passed. A first form of the case, with 96
 reads and a deadline of 1.5 ms, failed in the same way on seeds 1 and 3 and
 took 280 s of CPU where it passed, so the reads were cut to 48 and the
 deadline to 1 ms, about twice the time of the passing sweep.
