@@ -98,17 +98,24 @@ rate list lines, X on the rate probe binary and G on the G testbench. Every
 log passed the model check. The rates are those of `scripts/rate_check.py`
 over 350 us after 200 us of warm-up.
 
-| Case | Bridge | Written (Gb/s) | Read (Gb/s) | Result |
-|---|---|---|---|---|
-| rate_depth_3 | 2 to 6 us, 1 to 4 us | 3.89 | 3.87 | pass |
-| rate_depth_5 | 2 to 6 us, 1 to 4 us | 2.96 | 3.43 | FAIL |
-| rate_depth_4_limits | 80 us, 50 us | 3.13 | 3.51 | FAIL |
-| rate_depth_8_limits | 80 us, 50 us | 2.29 | 4.03 | FAIL |
-| g_rate_depth_5 | 2 to 6 us, 1 to 4 us | 2.77 | 3.81 | FAIL |
-| g_rate_depth_8_limits | 80 us, 50 us | 2.13 | 3.84 | FAIL |
+Each cell gives the written and read rate in Gb/s. The default lines answer
+READ_READY after 2 to 6 us and WRITE_ACK after 1 to 4 us, the limit lines
+at 80 and 50 us. Each run took 137 to 204 s of CPU.
 
-In rate_depth_5 the host pool held 20.6 of its 24 slots on average with
-6.4 commands waiting for slots, and the mean command spent about 205 us
+| Depth | X default | X limits | G default | G limits |
+|---|---|---|---|---|
+| 3 | 3.89 / 3.87 pass | 3.83 / 3.27 FAIL | 3.64 / 3.60 pass | 3.64 / 3.03 FAIL |
+| 4 | 3.14 / 3.46 FAIL | 3.13 / 3.51 FAIL | 2.92 / 3.31 FAIL | 2.89 / 3.87 FAIL |
+| 5 | 2.96 / 3.43 FAIL | 2.36 / 4.08 FAIL | 2.77 / 3.81 FAIL | 2.13 / 3.84 FAIL |
+| 6 | 2.93 / 4.03 FAIL | 2.29 / 4.03 FAIL | 2.75 / 3.77 FAIL | 2.13 / 3.85 FAIL |
+| 7 | 2.86 / 4.00 FAIL | 2.28 / 4.03 FAIL | 2.65 / 3.77 FAIL | 2.13 / 3.84 FAIL |
+| 8 | 2.85 / 4.00 FAIL | 2.29 / 4.03 FAIL | 2.66 / 3.77 FAIL | 2.13 / 3.84 FAIL |
+
+Only depth 3 at the default latencies meets 3.6 Gb/s each way, in both
+variants, and the G read rate there is 3.60 Gb/s, no margin at all.
+
+In rate_depth_5 the host pool held 20.6 of its 24 slots on average with 6.4
+commands waiting for slots, and the mean command spent about 205 us
 (write) and 203 us (read) waiting for slots, against 112 and 85 us active.
 At depth 8 with the latency limits the slot wait grew to 381 and 328 us.
 
@@ -121,6 +128,3 @@ command whose tag is free, and whose range meets no command ahead of it,
 starts first. With it rate_depth_3 passes and rate_depth_5 fails on both
 ways, as in the defect report (3.46 and 2.90 Gb/s). g_rate_depth_8_limits
 gave the same figures with and without it.
-
-Not run on c605e4b: depths 4, 6, 7 and 8 at the default latencies, depths
-3, 5, 6 and 7 at the limits, and the G cases other than the two above.
