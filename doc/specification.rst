@@ -5621,6 +5621,19 @@ write data case are listed with the G cases below. key_slot_rebind loads
 message_answer_at_once time their windows from X traffic, so they have no G
 version.
 
+The case sweep_host_read_turns checks that the sweep keeps its turns on
+the media read path while host reads fill the host link (section 2.5).
+Volume 7 (size 1,024, watermark 200) holds LBAs 120 to 159 and 200 to 223
+under the old key. The host keeps four 4-sector reads of random LBAs in 120
+to 159 in flight, 3.8 to 3.9 Gb/s of read data for about 1.6 ms, and
+100 us after the first READ_REQ the sweep is started to SWEEP_END 224. The
+sweep must stop within 1 ms (an ``HD`` line ahead of an ``S`` line), and
+SWEEP_TIMEOUTS[15:0] must then read zero. The bridge answers each READ_REQ
+after 2 to 6 us (``+media_read_min_ns`` and ``+media_read_max_ns``), and
+the case list names the latency seed. A sweep that kept its turns beside
+the same reads stopped about 530 us after its start.
+g_sweep_host_read_turns is the same case in variant G.
+
 The release case ``sweep_full`` (``make sweep-full``, part of ``make
 release``) writes volume 0 of 1,024 sectors in 8-sector writes and sweeps it
 from key slot 1 to slot 2. During the sweep the host reads and writes 1 to 8
@@ -5702,18 +5715,39 @@ rate check fails it if that rate is below the requirement.
        of 131 us, with a sweep of 256 sectors of volume 0 started in the third
        period, so the host traffic outlasts a sweep at 1.2 Gb/s by about
        0.9 ms and the sweep rate is taken inside it
+   * - rate_sweep_share
+     - one 8-sector read of LBAs 0 up and one 8-sector write of LBAs 0x400
+       up of volume 5 every 131 us for 600 us, 2.0 Gb/s each way, beside a
+       sweep of the 200 sectors above the watermark 0x800, with READ_READY
+       after 2 to 6 us. A host stream is taken over the three periods
+       (393 us) that end at its last sector, which holds the 24 sectors of
+       the last three commands when the stream keeps pace. That sector must
+       come within two periods of the last command's T line. The sweep is
+       taken over the last 400 us of the offer.
+   * - rate_depth_3 to rate_depth_8, each with a _limits form
+     - N 8-sector reads and N 8-sector writes kept in flight, N = 3 to 8,
+       each kind on N tags of its own and on ranges that never overlap,
+       after N writes that fill the read range. With ``+host_any_order`` a
+       command waiting for its tag does not hold back the other kind. The
+       rates are taken over 350 us after 200 us of warm-up. The bridge
+       answers a READ_REQ after 2 to 6 us and a write after 1 to 4 us, or at
+       the limits as above.
    * - g_rate_host_3g6, g_rate_host_3g6_limits, g_rate_host_3g6_1s,
-       g_rate_host_3g6_1s_limits, g_rate_mixed, g_rate_mixed_limits
+       g_rate_host_3g6_1s_limits, g_rate_mixed, g_rate_mixed_limits,
+       g_rate_sweep_share, g_rate_depth_3 to g_rate_depth_8 and their
+       _limits forms
      - the traffic of the X case of the same name in variant G
        (``make VARIANT=g rates``)
 
-Every X rate case met its rates on the RTL of commit 8c87b13 (section 8.6),
-and g_rate_host_3g6 and g_rate_mixed met theirs on the probe binary of
+Every X rate case from rate_host_3g6 to rate_mixed_limits met its rates on
+the RTL of commit 8c87b13 (section 8.6), and g_rate_host_3g6 and g_rate_mixed met theirs on the probe binary of
 commit 8b52863 (run record Rate Runs). On the RTL of commit 781142a both
 1-sector G cases met theirs with the closed loop, at 3.76 Gb/s written and
 3.80 to 3.81 read in every phase, and g_rate_mixed, g_rate_mixed_limits and
 rate_mixed_limits met theirs with the traffic above (run record Rate Runs,
-section Variant G with 1-sector commands and the mixed window).
+section Variant G with 1-sector commands and the mixed window). The runs of
+rate_sweep_share, the depth cases and their G forms are given in the run
+record Sweep Share Cases.
 
 The variant G cases are listed below with the binary commit of each result
 in the testbench record, section Variant G cases, or of the run named in the
@@ -6048,8 +6082,8 @@ A ``#`` starts a comment. The lines are given below.
      - the same, once the host has taken that many blocks of the first
        READ_DATA frame of the tag's next read
    * - ``HD <ns decimal>``
-     - the next ``D`` must end within ns of this line, or the run fails
-       when that time has passed
+     - the next ``D`` or ``S`` line must end within ns of this line, or
+       the run fails when that time has passed
    * - ``HA <tag> <index decimal> <ns decimal>``
      - the host sends WRITE_DATA frame index of the next WRITE_GRANT of the
        tag a second time, with the same header and the complement of its
