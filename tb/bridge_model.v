@@ -734,10 +734,14 @@ module bridge_model #(
                             late_class[late]  = read_class[id];
                             if (late_found == 1 && late_due[late] < next_due)
                                 next_due = late_due[late];
-                            $display("%0d ns bridge: sweep read frame of LBA %0h (id %0h index %0d) held %0s", $time,
-                                     read_lba[id] + k, id, k,
-                                     (late_found == 2) ? "until the next grant of its id and index"
-                                                       : $sformatf("%0d ns", delay));
+                            // One display per branch, because Icarus refuses a ternary of a
+                            // literal and a string, and prints a ternary of two strings empty.
+                            if (late_found == 2)
+                                $display("%0d ns bridge: sweep read frame of LBA %0h (id %0h index %0d) held until the next grant of its id and index",
+                                         $time, read_lba[id] + k, id, k);
+                            else
+                                $display("%0d ns bridge: sweep read frame of LBA %0h (id %0h index %0d) held %0d ns", $time,
+                                         read_lba[id] + k, id, k, delay);
                             read_sent_count[id] = read_sent_count[id] + 1;
                             if (read_sent_count[id] == read_count[id]) begin
                                 read_busy[id] = 1'b0;

@@ -588,11 +588,13 @@ module tb_top;
 `ifdef NETLIST_SIM
             unparsed("M lines need the RTL");
 `endif
+            // The token array is declared further down, and Icarus binds a memory
+            // used before its declaration only through its full path.
             $display("%0d ns windows: %0d link losses in the %0s window, at least %0d asked", $time,
-                     window_hits[which], token[1], minimum);
+                     window_hits[which], tb_top.token[1], minimum);
             if (window_hits[which] < minimum)
                 fail_run($sformatf("%0d link losses in the %0s window, fewer than the %0d the case needs",
-                                   window_hits[which], token[1], minimum));
+                                   window_hits[which], tb_top.token[1], minimum));
         end
     endtask
 
