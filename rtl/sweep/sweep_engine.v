@@ -694,7 +694,7 @@ module sweep_engine #(
     reg        sr_stripe;
     reg        sr_current;
     reg  [2:0] sr_sector;
-    reg  [2:0] rr_slot_at;
+    reg  [5:0] read_slot;
     reg  [1:0] sr_kind;
     reg        event_write;
     reg        sf_stripe;
@@ -714,7 +714,7 @@ module sweep_engine #(
             sr_stripe        <= 1'b0;
             sr_current       <= 1'b0;
             sr_sector        <= 3'd0;
-            rr_slot_at       <= 3'd0;
+            read_slot        <= 6'd0;
             sr_kind          <= 2'd0;
             event_write      <= 1'b0;
             sf_stripe        <= 1'b0;
@@ -733,7 +733,8 @@ module sweep_engine #(
             sr_current       <= (rr_id[1] == read_epoch[rr_id[0]]) &&
                                 !slot_stale[rr_slot[2:0] - FIRST_SWEEP_SLOT[2:0]];
             sr_sector        <= request_lba[rr_id[0]][2:0] + rr_index;
-            rr_slot_at       <= rr_slot[2:0] - FIRST_SWEEP_SLOT[2:0];
+            for (u = 0; u < 6; u = u + 1)
+                read_slot[u] <= sr_valid && alive && (rr_slot[2:0] - FIRST_SWEEP_SLOT[2:0] == u[2:0]);
             sr_kind          <= rr_kind;
             event_write      <= sf_valid && alive;
             sf_stripe        <= wf_id[0];
@@ -915,6 +916,7 @@ module sweep_engine #(
     reg  [2:0]  next_last    [0:1];
     reg  [2:0]  next_first   [0:1];
     reg  [1:0]  next_settled;
+    wire        next_change;
 
     // The watermark stands still from a halt on, because a stripe released
     // during the halt may already carry host writes under the old key. The
@@ -1010,15 +1012,21 @@ module sweep_engine #(
 
     reg  [5:0]  slot_context;
 
+    // The close term of session_lost is always false while session_open is
+    // set, so only the link loss is tested here, one LUT level earlier.
     always @* begin
-        sector_timeout = 16'd0;
         for (q = 5; q >= 0; q = q - 1) begin
-            timeout_entry   = {slot_stripe[q], slot_index[q]};
-            slot_timeout[q] = slot_due[q] && slot_owned[q] && !slot_stale[q] && session_open && !session_lost &&
-                              !(event_read && rr_slot_at == q[2:0]);
+            slot_timeout[q] = slot_due[q] && slot_owned[q] && !slot_stale[q] && session_open && !media_link_lost &&
+                              !read_slot[q];
             slot_context[q] = stripe_context[slot_stripe[q]];
-            if (slot_timeout[q])
-                sector_timeout[timeout_entry] = 1'b1;
+        end
+        for (k = 0; k < 16; k = k + 1) begin
+            sector_timeout[k] = 1'b0;
+            for (q = 0; q < 6; q = q + 1) begin
+                timeout_entry = {slot_stripe[q], slot_index[q]};
+                if (slot_timeout[q] && timeout_entry == k[3:0])
+                    sector_timeout[k] = 1'b1;
+            end
         end
         for (c = 0; c < 2; c = c + 1) begin
             timeout_place[c] = 4'd0;
@@ -1039,7 +1047,7 @@ module sweep_engine #(
             for (u = 0; u < 6; u = u + 1) begin
                 slot_due[u]   <= slot_owned[u] && !slot_stale[u] && !slot_timeout[u] &&
                                  is_grant[{slot_stripe[u], slot_index[u]}] && !recovering[slot_stripe[u]] &&
-                                 read_limit_on && (slot_wait[u] >= read_bound) && !(event_read && rr_slot_at == u[2:0]);
+                                 read_limit_on && (slot_wait[u] >= read_bound) && !read_slot[u];
                 slot_again[u] <= timed_out[slot_stripe[u]][slot_index[u]];
             end
         end
@@ -1269,7 +1277,7 @@ module sweep_engine #(
                 if (slot_done[u]) begin
                     slot_owned[u] <= 1'b0;
                     slot_stale[u] <= 1'b0;
-                end else if (event_read && rr_slot_at == u[2:0]) begin
+                end else if (read_slot[u]) begin
                     slot_owned[u] <= read_keeps;
                     slot_stale[u] <= 1'b0;
                 end else if (slot_timeout[u]) begin
@@ -1579,27 +1587,48 @@ module sweep_engine #(
     // are taken in LBA order and released only behind the watermark. The
     // choice is wrong only while the context holds both stripes, when no
     // stripe can be inserted, and a release clears the settled flag.
-    wire [1:0] focus_holds = {(stripe_phase[1] != STRIPE_FREE) && (stripe_context[1] == focus),
-                              (stripe_phase[0] != STRIPE_FREE) && (stripe_context[0] == focus)};
+    // stripe_held is set exactly while the stripe is not STRIPE_FREE
+    wire [1:0] focus_holds = {stripe_held[1] && (stripe_context[1] == focus),
+                              stripe_held[0] && (stripe_context[0] == focus)};
     wire [28:0] focus_after_held = focus_holds[0] ? stripe_after[0] : stripe_after[1];
 
     assign focus_next = (focus_holds != 2'b00) ? {focus_after_held, 3'b000} : focus_watermark;
 
     // The next stripe's range is compared with the end of the context in
-    // focus and kept per context until its stripes or its end change.
+    // focus and kept per context until its stripes or its end change. The
+    // start and end are registered first and compared a cycle later, so the
+    // flag settles two cycles after the focus. A copy taken in the cycle of
+    // a change (next_change) may be stale and settles nothing.
     wire [31:0] focus_end_last = focus_end - 32'd1;
+
+    reg         next_context;
+    reg         next_fresh;
+    reg  [31:0] next_start;
+    reg  [31:0] next_end;
+    reg  [31:0] next_end_last;
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
+            next_context  <= 1'b0;
+            next_fresh    <= 1'b0;
+            next_start    <= 32'd0;
+            next_end      <= 32'd0;
+            next_end_last <= 32'd0;
             next_more     <= 2'b00;
             next_last[0]  <= 3'd0;
             next_last[1]  <= 3'd0;
             next_first[0] <= 3'd0;
             next_first[1] <= 3'd0;
         end else begin
-            next_more[focus]  <= (focus_next < focus_end);
-            next_last[focus]  <= (focus_next[31:3] < focus_end_last[31:3]) ? 3'b111 : focus_end_last[2:0];
-            next_first[focus] <= focus_next[2:0];
+            next_context  <= focus;
+            next_fresh    <= !next_change;
+            next_start    <= focus_next;
+            next_end      <= focus_end;
+            next_end_last <= focus_end_last;
+
+            next_more[next_context]  <= (next_start < next_end);
+            next_last[next_context]  <= (next_start[31:3] < next_end_last[31:3]) ? 3'b111 : next_end_last[2:0];
+            next_first[next_context] <= next_start[2:0];
         end
     end
 
@@ -1681,6 +1710,11 @@ module sweep_engine #(
     wire start_accepted = start_answer && !start_refused;
     wire start_new      = start_accepted && (start_step == 2'd1);
     wire record_here    = lc_rsp_data[35:28] == 8'h5A;
+
+    // A restored end, a start, a release or an insert changes a next
+    // stripe or an end, and clears the context's settled flag.
+    assign next_change = (restore_answer && restore_word == 2'd2 && record_valid[restore_context]) ||
+                         start_accepted || release_go || insert_go;
 
     reg  [1:0]  watermark_load;
     reg  [1:0]  end_load;
@@ -1802,7 +1836,8 @@ module sweep_engine #(
             sector_acked     <= 1'b0;
             halted           <= 1'b0;
             protocol_error   <= 1'b0;
-            next_settled[focus] <= 1'b1;
+            if (next_fresh)
+                next_settled[next_context] <= 1'b1;
             client_was_ready <= client_ready;
 
             if (own_take)
