@@ -3949,6 +3949,10 @@ assumed media latencies.
    * - Stripe time T
      - 353 us
 
+The insert and release steps include a few core cycles of the engine's own
+planning, among them the two cycles in which a context's next stripe is
+compared with its sweep end.
+
 At 1.2 Gb/s the sweep needs 1.2 Gb/s x 353 us / 262,144 bits = 1.62 stripes
 in flight, and the window allows 2, so two stripes sustain
 2 x 262,144 bits / 353 us = 1.49 Gb/s, a margin of 24 %. The lanes have

@@ -252,3 +252,76 @@ runs from a registered read result through the read time-out of a sweep
 slot (`slot_timeout`) to the clock enable of a register whose mapped name
 comes from the `run_plan_first` logic. The change touched none of it, and
 the same netlist meets the clock on seeds 1 and 3.
+
+## Timing repair of the read time-out and the next-stripe compare
+
+Commit 84372c4 mends the seed-2 miss of d80de9e. The worst paths of the
+three seeds of d80de9e were read from their nextpnr logs.
+
+| Seed | MHz    | Worst path                                                                      |
+|------|--------|---------------------------------------------------------------------------------|
+| 1    | 128.07 | a slot's stripe and index through the sector_timeout decode into a sector state |
+| 2    | 118.61 | registered read result, slot_timeout, sector_timeout, clock enable of timed_out  |
+| 3    | 124.58 | sweep_running through mark_step and the message choice into a clock enable      |
+
+Yosys built the write of `sector_timeout` at a variable index as a shifter
+with a carry chain, and the slot compare of the read result sat in front of
+`slot_timeout`. The read result's slot is now registered one-hot
+(`read_slot`), `sector_timeout` is an explicit compare of each slot's place,
+and `slot_timeout` tests `media_link_lost` in place of `session_lost`, whose
+close term is false while `session_open` is set. With only these changes the
+three seeds gave 120.76, 114.74 and 116.75 MHz, every one limited by the
+same path:
+
+    routing  1.01  5.94 Net u_unit.focus_next[5]
+    logic    0.35  6.30 ... CCU2C ...  (next_more, focus_next < focus_end)
+    setup    0.00  8.72 ... plan_mask ...
+
+It takes four to five LUT levels from the stripe phases to `focus_next`
+and then a 32-bit carry chain. The next stripe's start and the end of the
+context in focus are now registered and compared a cycle later, and a copy
+taken in a cycle of a restored end, start, release or insert settles
+nothing, so `next_settled` rises one core cycle later than before and never
+stands on a range from before a change. `focus_holds` reads `stripe_held`,
+which is set exactly while a stripe is not STRIPE_FREE. The only change at
+the ports is that an insert planned after a release, and the end of a
+sweep, come one core cycle later. The Specification's stated steps (insert
+and release each about 1 us in section 8.11, `held_valid` low for at least
+one cycle in section 5.9.1) do not change. Section 8.11 now says that those
+steps include the two compare cycles.
+
+The flow was run as before, each seed in its own folder, three side by
+side, on the same netlist.
+
+| Netlist        | Seed | MHz    | Setup slack, ns |
+|----------------|------|--------|-----------------|
+| sweep, d80de9e | 1    | 128.07 | 0.525           |
+| sweep, d80de9e | 2    | 118.61 | -0.098          |
+| sweep, d80de9e | 3    | 124.58 | 0.306           |
+| sweep, 84372c4 | 1    | 129.07 | 0.586           |
+| sweep, 84372c4 | 2    | 125.16 | 0.344           |
+| sweep, 84372c4 | 3    | 130.46 | 0.668           |
+
+The worst path of seed 2 (7.99 ns, 8 LUT levels) now runs from the
+harness's `media_link_lost` through `slot_timeout` and `sector_timeout` into
+a sector state, and those of seeds 1 and 3 (7.75 and 7.66 ns) from sector
+and message state into a clock enable and a sector state.
+
+The two commands of the method give the sizes below.
+
+| Netlist                      | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD |
+|------------------------------|-------|-------|---------|-------|--------|
+| sweep, CONTEXTS = 1, d80de9e | 3,520 | 313   | 26      | 1,603 | 0      |
+| sweep, CONTEXTS = 2, d80de9e | 3,913 | 310   | 26      | 1,803 | 0      |
+| sweep, CONTEXTS = 1, 84372c4 | 3,578 | 295   | 26      | 1,703 | 0      |
+| sweep, CONTEXTS = 2, 84372c4 | 3,957 | 295   | 26      | 1,904 | 0      |
+
+With the lock client at 661 LUT4 the unit takes 4,239 LUT4 with one context
+and 4,618 with two, 1.0894 times, against the bound of 4,663. A form that
+cleared only the changed context's copy, with a per-context change term,
+gave 3,552 and 3,989 LUT4 (1.1037) and missed the bound. The form kept
+drops the copy on a change to either context, which delays the other
+context's flag by a cycle at most. No block RAM is used.
+
+`make UNIT_JOBS=1 unit-sweep_engine` passed, Verilator and four-state, and
+`make lint` was clean in both variants.
