@@ -1272,6 +1272,28 @@ module command_scheduler #(
     reg  [4:0]            free_count;
     reg  [POOL_SLOTS-1:0] first_free;
 
+    // Lane backlog of the pool. A read is ready to reserve only while at
+    // most READ_AHEAD sectors of granted host reads have not left the
+    // decrypt lane, and a write only while host writes hold at most
+    // WRITE_AHEAD slots. A command granted earlier would wait in its lane
+    // behind the others and hold slots that the other direction needs.
+    localparam READ_AHEAD  = 2;
+    localparam WRITE_AHEAD = 3;
+
+    reg  [POOL_SLOTS-1:0] read_slot;
+    reg  [POOL_SLOTS-1:0] decrypted;
+    wire [POOL_SLOTS-1:0] read_waiting  = owned & read_slot & ~decrypted;
+    wire [POOL_SLOTS-1:0] write_waiting = owned & ~read_slot;
+    reg  [2:0]            read_group  [0:3];
+    reg  [2:0]            write_group [0:3];
+    reg  [4:0]            read_backlog;
+    reg  [4:0]            write_backlog;
+    reg                   best_write;
+    reg                   alloc_write;
+
+    wire read_room  = (read_backlog <= READ_AHEAD);
+    wire write_room = (write_backlog <= WRITE_AHEAD);
+
     always @* begin
         for (i = 0; i < POOL_SLOTS; i = i + 1) begin
             first_free[i] = vacant[i];
@@ -2507,8 +2529,15 @@ module command_scheduler #(
             best_ready      <= 1'b0;
             best_less       <= 3'd0;
             free_count      <= 5'd0;
-            for (t = 0; t < 4; t = t + 1)
-                free_group[t] <= 3'd0;
+            for (t = 0; t < 4; t = t + 1) begin
+                free_group[t]  <= 3'd0;
+                read_group[t]  <= 3'd0;
+                write_group[t] <= 3'd0;
+            end
+            read_backlog    <= 5'd0;
+            write_backlog   <= 5'd0;
+            best_write      <= 1'b0;
+            alloc_write     <= 1'b0;
             alloc_busy      <= 1'b0;
             alloc_tag       <= 5'd0;
             alloc_index     <= 3'd0;
@@ -2520,7 +2549,20 @@ module command_scheduler #(
                                  {2'd0, vacant[6*t+3]} + {2'd0, vacant[6*t+4]} + {2'd0, vacant[6*t+5]};
             free_count      <= {2'd0, free_group[0]} + {2'd0, free_group[1]} + {2'd0, free_group[2]} +
                                {2'd0, free_group[3]};
-            candidate_valid <= (find_state == FIND_WALK) && in_reserve[find_index] && !lost[find_index];
+            for (t = 0; t < 4; t = t + 1) begin
+                read_group[t]  <= {2'd0, read_waiting[6*t]} + {2'd0, read_waiting[6*t+1]} +
+                                  {2'd0, read_waiting[6*t+2]} + {2'd0, read_waiting[6*t+3]} +
+                                  {2'd0, read_waiting[6*t+4]} + {2'd0, read_waiting[6*t+5]};
+                write_group[t] <= {2'd0, write_waiting[6*t]} + {2'd0, write_waiting[6*t+1]} +
+                                  {2'd0, write_waiting[6*t+2]} + {2'd0, write_waiting[6*t+3]} +
+                                  {2'd0, write_waiting[6*t+4]} + {2'd0, write_waiting[6*t+5]};
+            end
+            read_backlog    <= {2'd0, read_group[0]} + {2'd0, read_group[1]} + {2'd0, read_group[2]} +
+                               {2'd0, read_group[3]};
+            write_backlog   <= {2'd0, write_group[0]} + {2'd0, write_group[1]} + {2'd0, write_group[2]} +
+                               {2'd0, write_group[3]};
+            candidate_valid <= (find_state == FIND_WALK) && in_reserve[find_index] && !lost[find_index] &&
+                               (write_entries[find_index] ? write_room : read_room);
 
             if (applying && action == ACT_RESERVED)
                 reserved_valid <= 1'b0;
@@ -2548,6 +2590,7 @@ module command_scheduler #(
                 FIND_CHECK: begin
                     best_ready <= find_have && in_reserve[find_best];
                     best_less  <= count_less[find_best];
+                    best_write <= write_entries[find_best];
                     find_state <= FIND_DECIDE;
                 end
                 default: begin
@@ -2555,6 +2598,7 @@ module command_scheduler #(
                     if (best_ready && free_count > {2'd0, best_less}) begin
                         alloc_busy  <= 1'b1;
                         alloc_tag   <= find_best;
+                        alloc_write <= best_write;
                         alloc_index <= 3'd0;
                         alloc_last  <= best_less;
                     end
@@ -2617,8 +2661,10 @@ module command_scheduler #(
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-            owned <= {POOL_SLOTS{1'b0}};
-            held  <= {POOL_SLOTS{1'b0}};
+            owned     <= {POOL_SLOTS{1'b0}};
+            held      <= {POOL_SLOTS{1'b0}};
+            read_slot <= {POOL_SLOTS{1'b0}};
+            decrypted <= {POOL_SLOTS{1'b0}};
             for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 owner_tag[p]   <= 5'd0;
                 owner_index[p] <= 3'd0;
@@ -2636,12 +2682,16 @@ module command_scheduler #(
                     owned[p] <= 1'b0;
                     held[p]  <= 1'b1;
                 end
+                if (applying && action == ACT_RESULT && result_head_slot == p[4:0])
+                    decrypted[p] <= 1'b1;
             end
             for (p = 0; p < POOL_SLOTS; p = p + 1) begin
                 if (alloc_busy && first_free[p]) begin
                     owned[p]       <= 1'b1;
                     owner_tag[p]   <= alloc_tag;
                     owner_index[p] <= alloc_index;
+                    read_slot[p]   <= !alloc_write;
+                    decrypted[p]   <= 1'b0;
                 end
             end
         end
