@@ -1547,11 +1547,18 @@ The storage is built as below.
 
 A frame that has been passed to the link is held by the replay buffer, so
 staging needs no copy of it. Host pool reservations are served in command
-arrival order among the commands that are ready to reserve. A command that
-cannot get all its slots holds back all younger ones, so a large read is
-not starved by smaller writes. No command waits for another command while
-it holds slots. A granted write waits only for the host's data, and a granted
-read only for the bridge's data.
+arrival order among the commands that are ready to reserve. A write is ready
+once it has passed the lock and overlap checks and its own sectors and the
+slots held by host writes number at most 11. A read is ready once its
+READ_READY has arrived and its own sectors and those of granted host reads
+that have not yet left the decrypt lane number at most 10. A command that
+cannot get all its slots holds back all younger ones, so a large read is not
+starved by smaller writes. No command waits for another command while it holds
+slots. A granted write waits only for the host's data, and a granted read only
+for the bridge's data. Note that a write whose data the host holds back can
+keep later writes from being ready until its data has arrived or its data
+limit has passed (section 5.10). The reasons for the limits and the host loads
+at which the rate is met are given in section 8.5.
 
 The sweep pool is lent to host commands only while neither sweep context
 runs. Lending shuts when either context starts or resumes, and opens again
@@ -3573,8 +3580,32 @@ are given below.
      - 0.7 to 1.4
      - 18 + 6
 
-Media latency does not enter the slot budget, because read slots are taken on
-READ_READY and write slots are freed when the frame is passed to the link.
+Media latency does not enter the slot budget, because read slots are taken
+after READ_READY and write slots are freed when the frame is passed to the
+link.
+
+The holds above assume that each sector finds its lane free. A command
+granted while its lane still has k sectors of earlier commands of its
+direction to pass would wait k t_l longer with all its slots held, and a read
+keeps every slot until its last sector has passed the lane. Reservations are
+therefore paced by the lanes (section 5.1), so that a command waits for its
+lane before it reserves and not after. The limits of 10 read sectors and 11
+write sectors are set for 8-sector commands. An 8-sector read is reserved
+while at most 2 sectors of host reads have not left the decrypt lane, which
+leaves 1 to 2 t_l of work in the lane. Its first word reaches the lane
+t_g + t_t + t_b = 2.6 us after its READ_GRANT has been built, and the search,
+the allocation and the actions before that take at most 180 core cycles
+(2.0 us, section 8.6). An 8-sector write is reserved while host writes hold
+at most 3 slots, which leaves 2 to 3 t_l of work, against
+t_g + t_t + t_f = 10.1 us to its first whole sector plus the same 2.0 us. The
+lanes therefore stay busy. The lead is spent with the slots held, so a mean
+hold grows by the work left less the lead, about 1.5 t_l - 3.6 = 8.8 us for a
+read and 2.5 t_l - 11.1 = 9.6 us for a write in X (9.3 and 10.4 us in G).
+Smaller commands are reserved further ahead, because each sector of wait
+costs them fewer slots, while the limits still bound the sectors that wait
+in each lane. The time in flight of a 1-sector read, which bounds the read
+rate at the latency limits (section 8.6), then does not grow by the lead of
+its reservation.
 
 The figures above are means. A command of n sectors reserves its n slots at
 once, so the oldest waiting command stands while 1 to n-1 slots are free,
@@ -3584,8 +3615,10 @@ case is 3.6 Gb/s of 8-sector commands in both directions at once, which
 needs 16.6 + 3.5 = 20.1 slots in X and 17.0 + 3.5 = 20.5 in G, more than
 the 18 of the host pool. While the sweep is idle the host also reserves the
 6 slots of the sweep pool (section 5.1), 24 in all, which leaves 3.9 slots
-(X) and 3.5 slots (G) over the need. Beside a sweep, 2.0 Gb/s of host
-traffic each way needs 9.2 + 3.5 = 12.7 slots (X) and 13.0 (G) of the 18.
+(X) and 3.5 slots (G) over the need. The growth of the holds under pacing
+takes 8 x (8.8 + 9.6) us x 13,733 commands/s = 2.0 of them in X and 2.2 in
+G. Beside a sweep, 2.0 Gb/s of host traffic each way needs 9.2 + 3.5 = 12.7
+slots (X) and 13.0 (G) of the 18.
 The sweep pool has more than four times what the sweep needs. The release
 rate runs use 8-sector commands to measure the tightest case and 1-sector
 commands to load the ports below.
@@ -3648,6 +3681,30 @@ directions at once, against 3.07 and 3.56 Gb/s before these two changes
 
 On the RTL of commit 8c87b13 the last case reached 3.67 Gb/s written and
 3.64 read, with the two read paths 93.0 % busy.
+
+The rate also needs enough commands in flight. By Little's law a host needs
+rate x time in the table / command size of each kind, with the times of
+section 8.6. At 3.6 Gb/s of 8-sector commands these are 2.9 reads
+(211.7 us) and 1.8 writes (128.0 us) at the latency limits, and 1.8 reads
+(133.7 us) and 1.1 writes (81.0 us) with READ_READY after 2 us and WRITE_ACK
+after at most 3 us. A host that issues 8-sector reads and writes in turn,
+with N of each in flight, therefore meets the rate from N = 2 with a fast
+bridge and from N = 4 at the latency limits. At N = 3 the reads carry at
+most 3 x 262,144 bits / 209.3 us = 3.76 Gb/s at the limits in X, which leaves
+no margin for the writes that wait behind them in the host's queue. The runs
+below gave the rates each way over 350 us after 200 us of such traffic
+(run record Rate Runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - N
+     - X, bridge defaults
+     - X, latency limits
+     - G, bridge defaults
+     - G, latency limits
+@@DEPTHS@@
 
 8.6 In-flight table
 -------------------

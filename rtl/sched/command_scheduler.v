@@ -1272,13 +1272,14 @@ module command_scheduler #(
     reg  [4:0]            free_count;
     reg  [POOL_SLOTS-1:0] first_free;
 
-    // Lane backlog of the pool. A read is ready to reserve only while at
-    // most READ_AHEAD sectors of granted host reads have not left the
-    // decrypt lane, and a write only while host writes hold at most
-    // WRITE_AHEAD slots. A command granted earlier would wait in its lane
-    // behind the others and hold slots that the other direction needs.
-    localparam READ_AHEAD  = 2;
-    localparam WRITE_AHEAD = 3;
+    // Lane backlog of the pool. A read is ready to reserve only while its
+    // sectors and those of granted host reads that have not left the
+    // decrypt lane are at most READ_AHEAD, and a write only while its
+    // sectors and the slots that host writes hold are at most WRITE_AHEAD.
+    // A command granted earlier would wait in its lane behind the others
+    // and hold slots that the other direction needs.
+    localparam READ_AHEAD  = 10;
+    localparam WRITE_AHEAD = 11;
 
     reg  [POOL_SLOTS-1:0] read_slot;
     reg  [POOL_SLOTS-1:0] decrypted;
@@ -1291,8 +1292,9 @@ module command_scheduler #(
     reg                   best_write;
     reg                   alloc_write;
 
-    wire read_room  = (read_backlog <= READ_AHEAD);
-    wire write_room = (write_backlog <= WRITE_AHEAD);
+    // bit c is set while a command of c+1 sectors fits
+    reg  [7:0]            read_room;
+    reg  [7:0]            write_room;
 
     always @* begin
         for (i = 0; i < POOL_SLOTS; i = i + 1) begin
@@ -2536,6 +2538,8 @@ module command_scheduler #(
             end
             read_backlog    <= 5'd0;
             write_backlog   <= 5'd0;
+            read_room       <= 8'd0;
+            write_room      <= 8'd0;
             best_write      <= 1'b0;
             alloc_write     <= 1'b0;
             alloc_busy      <= 1'b0;
@@ -2561,8 +2565,13 @@ module command_scheduler #(
                                {2'd0, read_group[3]};
             write_backlog   <= {2'd0, write_group[0]} + {2'd0, write_group[1]} + {2'd0, write_group[2]} +
                                {2'd0, write_group[3]};
+            for (t = 0; t < 8; t = t + 1) begin
+                read_room[t]  <= {1'b0, read_backlog} + t[5:0] < READ_AHEAD;
+                write_room[t] <= {1'b0, write_backlog} + t[5:0] < WRITE_AHEAD;
+            end
             candidate_valid <= (find_state == FIND_WALK) && in_reserve[find_index] && !lost[find_index] &&
-                               (write_entries[find_index] ? write_room : read_room);
+                               (write_entries[find_index] ? write_room[count_less[find_index]] :
+                                                            read_room[count_less[find_index]]);
 
             if (applying && action == ACT_RESERVED)
                 reserved_valid <= 1'b0;
