@@ -582,7 +582,8 @@ module command_scheduler #(
     // volumes of both sweep contexts
     wire ctl_locked   = sweep_running[0] && (volume_select == sweep_volume[5:0]) ||
                         sweep_running[1] && (volume_select == sweep_volume[11:6]);
-    wire ctl_to_field = ctl_valid && ctl_write && (ctl_addr[7:5] == 3'd0) && !ctl_locked;
+    wire ctl_to_bank  = ctl_valid && ctl_write && (ctl_addr[7:5] == 3'd0);
+    wire ctl_to_field = ctl_to_bank && !ctl_locked;
     wire [3:0] ctl_field = {ctl_addr[4:2] == 3'd1, ctl_addr[4:2] == 3'd2, ctl_addr[4:2] == 3'd3,
                             ctl_addr[4:2] == 3'd4};
     wire ctl_fill     = (|ctl_field) && select_stale;
@@ -598,11 +599,11 @@ module command_scheduler #(
         write_value   = ctl_wdata;
         write_field   = ctl_field;
         mark_head_pop = 1'b0;
-        if (ctl_to_field) begin
-            write_old  = ctl_field[3] || ctl_fill;
-            write_new  = ctl_field[2] || ctl_fill;
-            write_size = ctl_field[1] || ctl_fill;
-            write_mark = ctl_field[0] || ctl_fill;
+        if (ctl_to_bank) begin
+            write_old  = !ctl_locked && (ctl_field[3] || ctl_fill);
+            write_new  = !ctl_locked && (ctl_field[2] || ctl_fill);
+            write_size = !ctl_locked && (ctl_field[1] || ctl_fill);
+            write_mark = !ctl_locked && (ctl_field[0] || ctl_fill);
         end else if (volume_clearing) begin
             write_old    = clear_step && clear_stale;
             write_new    = clear_step && clear_stale;
@@ -619,8 +620,9 @@ module command_scheduler #(
         end
     end
 
-    // The clear waits while a register write holds either write port.
-    assign clear_step = volume_clearing && !ctl_to_field && !count_update;
+    // A register write holds the write port even when the volume is locked,
+    // so the sweep lock compare reaches only the write enables.
+    assign clear_step = volume_clearing && !ctl_to_bank && !count_update;
 
     // The stale flags are cleared by the clear and by a register write,
     // which writes a stale volume whole, from their sources rather than
@@ -3336,8 +3338,18 @@ module command_scheduler #(
     // that the next update reads is registered with its slot, less a write
     // to that pair in the same cycle.
     wire       renaming    = ctl_to_field && (ctl_field[3] || ctl_field[2]);
+    wire       name_add    = renaming && ctl_wdata[31];
     wire [7:0] name_before = ctl_field[3] ? named_old[8*volume_select[5:4] +: 8] : named_new[8*volume_select[5:4] +: 8];
-    wire [5:0] pair_next   = (renaming && ctl_wdata[31]) ? ctl_wdata[6:1] : name_drop_slot[6:1];
+
+    // Both candidate pairs are looked up and the late rename decision
+    // picks one. An added name comes with a register write, which stops
+    // the clear, so only the dropped pair can meet a clear write.
+    wire       clear_count = clear_step && clear_count_stale;
+    wire [5:0] add_pair    = ctl_wdata[6:1];
+    wire [5:0] drop_pair   = name_drop_slot[6:1];
+    wire       add_stale   = count_stale[add_pair] && !(count_update && count_slot[6:1] == add_pair);
+    wire       drop_stale  = count_stale[drop_pair] && !(count_update && count_slot[6:1] == drop_pair) &&
+                             !(clear_count && clear_volume == drop_pair);
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -3350,15 +3362,15 @@ module command_scheduler #(
         end else begin
             name_drop      <= renaming && name_before[7] && !select_stale;
             name_drop_slot <= name_before[6:0];
-            count_update   <= renaming && ctl_wdata[31] || name_drop;
-            if (renaming && ctl_wdata[31]) begin
+            count_update   <= name_add || name_drop;
+            if (name_add) begin
                 count_up   <= 1'b1;
                 count_slot <= ctl_wdata[6:0];
             end else begin
                 count_up   <= 1'b0;
                 count_slot <= name_drop_slot;
             end
-            update_stale <= count_stale[pair_next] && !((count_even || count_odd) && count_address == pair_next);
+            update_stale <= name_add ? add_stale : drop_stale;
         end
     end
 
@@ -3366,7 +3378,6 @@ module command_scheduler #(
     // without a select. The counts are cleared with the volume registers,
     // and in the same way a pair of counts not yet cleared reads as zero
     // and is written whole by its first update.
-    wire       clear_count   = clear_step && clear_count_stale;
     wire [7:0] step_value    = {{7{!count_up}}, 1'b1};
     wire [7:0] even_now      = update_stale ? 8'd0 : name_count_even[count_slot[6:1]];
     wire [7:0] odd_now       = update_stale ? 8'd0 : name_count_odd[count_slot[6:1]];
