@@ -3341,15 +3341,12 @@ module command_scheduler #(
     wire       name_add    = renaming && ctl_wdata[31];
     wire [7:0] name_before = ctl_field[3] ? named_old[8*volume_select[5:4] +: 8] : named_new[8*volume_select[5:4] +: 8];
 
-    // Both candidate pairs are looked up and the late rename decision
-    // picks one. An added name comes with a register write, which stops
-    // the clear, so only the dropped pair can meet a clear write.
+    // The next pair is chosen by name_drop, a flop, rather than by the
+    // rename decision behind the sweep lock compare. A drop comes only in
+    // the cycle after a rename, and register writes are two or more cycles
+    // apart, so no rename meets it. The flag is read only with an update.
     wire       clear_count = clear_step && clear_count_stale;
-    wire [5:0] add_pair    = ctl_wdata[6:1];
-    wire [5:0] drop_pair   = name_drop_slot[6:1];
-    wire       add_stale   = count_stale[add_pair] && !(count_update && count_slot[6:1] == add_pair);
-    wire       drop_stale  = count_stale[drop_pair] && !(count_update && count_slot[6:1] == drop_pair) &&
-                             !(clear_count && clear_volume == drop_pair);
+    wire [5:0] pair_next   = name_drop ? name_drop_slot[6:1] : ctl_wdata[6:1];
 
     always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -3370,7 +3367,8 @@ module command_scheduler #(
                 count_up   <= 1'b0;
                 count_slot <= name_drop_slot;
             end
-            update_stale <= name_add ? add_stale : drop_stale;
+            update_stale <= count_stale[pair_next] && !(count_update && count_slot[6:1] == pair_next) &&
+                            !(clear_count && clear_volume == pair_next);
         end
     end
 
