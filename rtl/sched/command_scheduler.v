@@ -2824,6 +2824,21 @@ module command_scheduler #(
     // action apply off its path.
     wire        sweep_choice   = se_valid && (!host_waiting || host_run >= HOST_ISSUES);
 
+    // The pointer is the one-hot form of issue_next, so the acted-on entry
+    // lies under it exactly when the tags match. The vectors are reduced
+    // from flops and the late action terms join after the reduce.
+    wire [4:0]  next_after     = issue_next + 5'd1;
+    wire        act_here       = (act_tag == issue_next);
+    wire        act_after      = (act_tag == next_after);
+    wire        entered_here   = act_apply_enter && act_here;
+    wire        entered_after  = act_apply_enter && act_after;
+    wire        pending_here   = |(issue_pending & issue_point);
+    wire        pending_after  = |(issue_pending & point_after);
+    wire        gone_here      = |(abandoned & issue_point);
+    wire        gone_after     = |(abandoned & point_after);
+    wire        live_here      = |(live & issue_point);
+    wire        live_after     = |(live & point_after);
+
     assign issue_step = (issue_state == ISSUE_IDLE) && issue_ready_now && !se_ready && !sweep_choice &&
                         !(next_pending && !next_abandoned) ||
                         (issue_state == ISSUE_DONE) && applying && (action == ACT_ISSUED);
@@ -2837,10 +2852,15 @@ module command_scheduler #(
             issue_moved     <= 1'b0;
             host_waiting    <= 1'b0;
         end else begin
-            here_pending    <= |(pending_next & issue_point);
-            here_abandoned  <= |(abandoned_next & issue_point);
-            after_pending   <= |(pending_next & point_after);
-            after_abandoned <= |(abandoned_next & point_after);
+            here_pending    <= (applying && act_here) ? done_issue : pending_here;
+            after_pending   <= (applying && act_after) ? done_issue : pending_after;
+            if (host_link_lost) begin
+                here_abandoned  <= gone_here || live_here || entered_here;
+                after_abandoned <= gone_after || live_after || entered_after;
+            end else begin
+                here_abandoned  <= entered_here ? enter_abandon : gone_here;
+                after_abandoned <= entered_after ? enter_abandon : gone_after;
+            end
             issue_moved     <= issue_step;
             host_waiting    <= |(issue_pending & ~abandoned);
         end
