@@ -6078,7 +6078,7 @@ A ``#`` starts a comment. The lines are given below.
    * - Line
      - Meaning
    * - ``T <ns decimal>``
-     - wait until this absolute simulation time
+     - wait until this time, counted from the ``START`` line of the log
    * - ``W <addr> <data>``
      - QSPI register write
    * - ``R <addr> <expect> <mask>``
@@ -6270,6 +6270,10 @@ given below.
        field.
    * - ``SESSION <t> <epoch>``
      - the bridge received SESSION_OPEN with that epoch
+   * - ``START <t>``
+     - the engine is ready (both links up, media session open, SRAM client
+       ready) and the scenario starts. A warm start reaches it about
+       156 us after time 0.
    * - ``END <t>``
      - end of the scenario
    * - ``MEDIA <volume> <lba> <128 hex metadata> <8192 hex data>``

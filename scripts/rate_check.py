@@ -45,7 +45,7 @@ def read_log(path):
         kind = fields[0]
         if kind == "MEDIA":
             continue
-        if kind not in ("CPL", "RDATA", "GRANT", "REG", "MWRITE", "END", "SESSION"):
+        if kind not in ("CPL", "RDATA", "GRANT", "REG", "MWRITE", "END", "SESSION", "START"):
             raise RateError(f"{path}:{number}: unknown line '{line[:60]}'")
         try:
             time = int(fields[1])
@@ -215,7 +215,8 @@ def check_depth(depth, events, phases=None):
 
 
 def offer_times(scenario):
-    """The T line ahead of each C line of a scenario, in ns."""
+    """The T line ahead of each C line of a scenario, in ns from the start of
+    the scenario."""
     times = []
     clock = None
     try:
@@ -243,6 +244,13 @@ def check_sweep_share(events, phases=None, scenario=None):
     offers = offer_times(scenario)
     if len(offers) != SHARE_PERIODS:
         raise RateError("%d timed commands in %s, %d expected" % (len(offers), scenario, SHARE_PERIODS))
+
+    # T lines count from the START line, which a warm start places about
+    # 156 us after time 0 and a cold start about 1.75 ms after it.
+    starts = [time for kind, time, _ in events if kind == "START"]
+    if len(starts) != 1:
+        raise RateError("%d START lines in the log, 1 expected" % len(starts))
+    offers = [starts[0] + offer for offer in offers]
     start = offers[0]
     last_command = offers[-1]
     offer_end = start + SHARE_OFFER_NS

@@ -1374,6 +1374,7 @@ module tb_top;
                        u_dut.u_shell.link_state);
             scenario_origin = $time;
             $display("%0d ns engine ready, scenario starts", $time);
+            $fdisplay(log_fd, "START %0d", $time);
         end
 
         while (!$feof(scenario_fd)) begin

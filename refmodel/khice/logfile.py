@@ -80,12 +80,14 @@ class Log:
     media: dict
     end_time: int
     sessions: list = dataclasses.field(default_factory=list)
+    start_time: int = None
 
 
 # ----------------------------------------------------------------------------
 # Reader
 # ----------------------------------------------------------------------------
-FIELD_COUNTS = {"CPL": 4, "RDATA": 4, "GRANT": 2, "REG": 3, "MWRITE": 4, "END": 1, "MEDIA": 4, "SESSION": 2}
+FIELD_COUNTS = {"CPL": 4, "RDATA": 4, "GRANT": 2, "REG": 3, "MWRITE": 4, "END": 1, "MEDIA": 4, "SESSION": 2,
+                "START": 1}
 
 
 def _number(text, where, base):
@@ -164,6 +166,10 @@ def parse_log(text, name="log"):
                                                _number(args[2], where, 16), _number(args[3], where, 16), meta))
         elif kind == "SESSION":
             log.sessions.append(Session(number, time, _number(args[1], where, 16)))
+        elif kind == "START":
+            if log.start_time is not None:
+                raise LogError("%s: START listed twice" % where)
+            log.start_time = time
         else:
             log.end_time = time
     if log.end_time is None:

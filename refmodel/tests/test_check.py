@@ -138,6 +138,13 @@ class CorruptedLogs(unittest.TestCase):
         index = first(self.lines, "END")
         self.assertIn("no END", self.check(self.lines[:index]))
 
+    def test_start_line(self):
+        time = self.lines[0].split()[1]
+        self.lines.insert(0, "START %s" % time)
+        self.assertIsNone(self.check(self.lines))
+        self.lines.insert(1, "START %s" % time)
+        self.assertIn("START listed twice", self.check(self.lines))
+
     def test_empty_log(self):
         self.assertIn("empty", self.check([]))
 
