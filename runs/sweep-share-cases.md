@@ -128,3 +128,62 @@ command whose tag is free, and whose range meets no command ahead of it,
 starts first. With it rate_depth_3 passes and rate_depth_5 fails on both
 ways, as in the defect report (3.46 and 2.90 Gb/s). g_rate_depth_8_limits
 gave the same figures with and without it.
+
+## Offer times of rate_sweep_share and the 1-sector two-way rate
+
+### rate_sweep_share
+
+The T lines of a scenario count from the moment the engine is ready, which
+a warm start reaches at 156.2 us, but `scripts/rate_check.py` read them as
+absolute times. The first command of the case therefore entered the
+scheduler at 377.5 us and was granted at 379.3 us, not 160 us after an offer
+at 220.5 us. Every command entered 157 us after its T line. The testbench
+now logs `START <t>` at that moment, and the check places the offers from it
+and fails on a log without one (seen on the log of cd13e8b).
+
+    rate_check: rate_sweep_share: FAIL, 0 START lines in the log, 1 expected
+
+The rate binary of commit 420dd66 (RTL of 5a00a79) ran the case with the
+plusargs of its list line and `+warm_start`. The model check passed
+(10 commands, 280 media sectors). The event times equal those of cd13e8b.
+
+| Figure | cd13e8b, old check | 420dd66 | Needed |
+|---|---|---|---|
+| sweep, last 400 us of the offer (Gb/s) | 1.82 | 1.80 | 1.2 |
+| host writes (Gb/s) | 2.05 | 2.08 | 2.0 |
+| host reads (Gb/s) | 1.47 | 2.00 | 2.0 |
+| last write sector after the last command (us) | 269.3 | 113.1 | 262 |
+| last read sector after the last command (us) | 378.7 | 222.5 | 262 |
+
+The reads take 212 to 215 us in flight from the third command on and do not
+fall further behind. The read figure is 24 sectors over three periods,
+which any stream that keeps pace gives, so the margin of the case is the
+39.5 us under the two-period bound.
+
+### rate_host_3g6_1s_limits
+
+The case ran from a cold start (no `+warm_start`) on archived trees of each
+commit, so the rows below compare with each other and not with `make rates`.
+
+| RTL | Written (Gb/s) | Read (Gb/s) |
+|---|---|---|
+| 80f2568 | 3.63 | 3.62 |
+| 3ceaa02 (issue choice, volume clear, data query) | 3.63 | 3.62 |
+| e2dd76f (all but the reservation pacing) | 3.63 | 3.62 |
+| 5a00a79 | 3.59 | 3.58 |
+| 5a00a79 with 1-sector commands never paced (private) | 3.63 | 3.62 |
+
+The logs of 80f2568 and 3ceaa02 are identical, and so are those of e2dd76f
+and the private copy, so the issue choice moves nothing here and the
+pacing of f15a509 and 4c922a4 takes the 1 %. With pacing, 5 writes wait 14
+to 42 us and 6 reads 2 to 36 us for slots at the start of the two-way
+phase (10,204 and 10,288 us), where none waited more than 2 us before.
+From there the completions differ by up to 33 us either way and the phase
+ends 33 us later. The mean read stays 136.4 to 136.7 us in flight, so the
+case stays bound by 16 reads in flight at about 94 % of
+16 x 32,768 bits / 136.7 us = 3.83 Gb/s. A warm start on 5a00a79 gave
+3.58 and 3.57.
+
+Not run: the private copy with `+warm_start`, the depth and mixed cases on
+it, `make lint`, the unit tests, `tb-ci` and the whole rate list. No RTL
+was changed, so no out-of-context run was made.
