@@ -3712,8 +3712,9 @@ with N of each in flight, therefore meets the rate from N = 2 with a fast
 bridge and from N = 4 at the latency limits. At N = 3 the reads carry at
 most 3 x 262,144 bits / 209.3 us = 3.76 Gb/s at the limits in X, which leaves
 no margin for the writes that wait behind them in the host's queue. The runs
-below gave the rates each way over 350 us after 200 us of such traffic
-(run record Rate Runs).
+below gave the rates written / read over 350 us after 200 us of such traffic
+(`make rates`, X on commit cd13e8b and G on fc5de8c). G at N = 3 with the
+latency limits reads 3.56 Gb/s and misses the rate.
 
 .. list-table::
    :header-rows: 1
@@ -3724,7 +3725,36 @@ below gave the rates each way over 350 us after 200 us of such traffic
      - X, latency limits
      - G, bridge defaults
      - G, latency limits
-@@DEPTHS@@
+   * - 3
+     - 4.10 / 4.02
+     - 3.98 / 3.71
+     - 3.76 / 3.75
+     - 3.76 / 3.56
+   * - 4
+     - 4.09 / 4.02
+     - 4.05 / 4.06
+     - 3.75 / 3.76
+     - 3.76 / 3.75
+   * - 5
+     - 4.09 / 4.03
+     - 4.09 / 4.06
+     - 3.76 / 3.75
+     - 3.76 / 3.76
+   * - 6
+     - 4.09 / 4.03
+     - 4.09 / 4.06
+     - 3.77 / 3.75
+     - 3.76 / 3.75
+   * - 7
+     - 4.11 / 4.02
+     - 4.09 / 4.06
+     - 3.78 / 3.76
+     - 3.76 / 3.76
+   * - 8
+     - 4.10 / 4.02
+     - 4.09 / 4.06
+     - 3.78 / 3.75
+     - 3.76 / 3.75
 
 8.6 In-flight table
 -------------------

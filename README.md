@@ -65,7 +65,31 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Since release 1.2, main bounds every wait of the engine on a peer
+Main at commit {C} mends the defects seen at the engine's ports of commit
+c605e4b: host reads that stopped the sweep, the sweep taking the encrypt
+lane from host writes, the host rate at queue depths 3 to 8, forwarded
+clocks running in TX reset, late G window reads, a register write lost in
+the first QSPI frame after a reset, a duplicate WRITE_DATA frame stored,
+malformed frames counted twice, a session restart counted twice, a freed
+stripe slot given to the wrong context, and crossing bounds looser than
+Specification 6.2 allows. Each has a case that failed on c605e4b and passes
+now (`runs/sweep-share-cases.md`, `runs/reset-port-cases.md`,
+`runs/scheduler-issue-clear-query.md`, `runs/sweep-contexts.md`). The shell
+placement has not been committed again for this RTL, so no locked or
+release run of it has been made, and the routed crossing bounds and
+external budgets have not been recomputed.
+
+| Item | Result | Source |
+|---|---|---|
+| CI lists on commit fc5de8c's RTL | `make tb-ci` 80 X cases, `make tb-ci-g` 17 G cases, `make tb-ctx2` 21 cases with the listed miss `dual_sweep_resume_order`, `make tb-ctx2-g` 2 cases; `make faults` 10 of 10 caught; `make unit`, `make link-unit`, `make test-flow` (with the loose crossing row seen failing), `make pins`, `make refmodel-test` pass | `make ci` targets run one by one |
+| Units out of context, 120 MHz harness, seeds 1 / 2 / 3 | scheduler 129.82 / 122.44 / 122.31 MHz (commit 5a00a79), sweep engine 129.07 / 125.16 / 130.46, media transport 125.99 / 126.98 / 125.02, host transport 137.10 / 134.34 / 132.05, G cipher 120.35 / 121.91 / 120.39 | `make ooc`, `runs/scheduler-issue-clear-query.md`, `runs/sweep-contexts.md` |
+| Free G placement of commit fc5de8c (no regions, no lock) | seeds 1, 2 and 3 met every clock, setup and hold: core 99.71 / 102.15 / 101.43 MHz of 90, SRAM 212.7 / 231.2 / 208.8 of 150, worst hold slack 0.327 ns (seed 2) | `make flow-reference`, not committed |
+| Rates, X (RTL of cd13e8b, logic of fc5de8c) | every case met but `rate_host_3g6_1s_limits` (3.58 written, 3.57 read); depth cases 3 to 8 at 3.71 to 4.11 Gb/s each way; `rate_mixed` 2.01 / 2.01 beside the sweep at 1.87, `_limits` 2.01 / 2.02 at 1.97 | `make rates` |
+| Rates, G (fc5de8c) | every case met but `g_rate_depth_3_limits` (3.56 read) and `g_rate_sweep_share`, which was judged by the check before its offer-time fix (below); depth 4 to 8 at 3.75 to 3.78 | `make rates` |
+| `rate_sweep_share` (X) | with the offer placed from the log's START line: sweep 1.80, host 2.08 written and 2.00 read, last sectors 113 and 223 us after the last command (bound 262) | `runs/sweep-share-cases.md` |
+| Four-state runs | PASS in X and G | `make four-state` |
+
+Before these mends, main at commit c605e4b bounded every wait of the engine on a peer
 (Specification, section 5.10, interface, section 6.5). A granted write
 whose data does not come completes TIMEOUT at HOST_WRITE_LIMIT, WRITE_GRANT
 carries a grant number that WRITE_DATA must echo, a read whose credit does
@@ -458,3 +482,31 @@ probe, a model or by reasoning.
     and its netlist is kept (known issue 8). A limit is between its value
     and about 1 us plus 32 cycles above it, and the sweep's limits can fire
     up to 1 us early at 65,535.
+34. `rate_host_3g6_1s_limits` misses 3.6 Gb/s (3.58 / 3.57) since the host
+    pool reservations are paced by the lane backlog. Exempting 1-sector
+    commands restored 3.63 / 3.62 on a private copy, which was not run on
+    the other cases and is not in the RTL. `g_rate_depth_3_limits` reads
+    3.56 Gb/s, and `g_rate_sweep_share` was not run again with the START
+    line. Both sweep-share figures run on three periods of 8-sector
+    commands, so a stream at pace always reads 2.00.
+35. A host wait and a sweep wait that pass their limits within a few cycles
+    of each other are counted in both MEDIA_TIMEOUTS and SWEEP_TIMEOUTS.
+    Counter 11 is the OR of the media transport, scheduler and sweep error
+    pulses, so two in one cycle count once.
+36. The scheduler meets its out-of-context clock by 0.16 ns on seeds 2 and 3,
+    and its count-pair choice relies on register accesses at least two
+    cycles apart, which nothing in the unit asserts. No top-level case renames
+    a key field during the volume clear after a core reset. The G cipher
+    meets 120 MHz by 0.024 to 0.131 ns.
+37. In Icarus `board_rst_n` never falls (the reset pin and the PLL lock both
+    start at 0), so a whole Icarus case fails with unknown SRAM control and
+    unreset QSPI synchronizers, and the four-state run, a 60 us cold start
+    in which no register read completes, does not see it
+    (`runs/icarus-tb.md`). `g_window_reads_traffic` reaches its window in
+    only 2 of 2,000 reads.
+38. The new RTL has no committed shell placement: the link endpoints' netlists
+    changed with the forwarded-clock fix, and their clock primitives cannot be
+    placed again inside a region, so the release flow's partial re-placement
+    does not apply. The free G runs above were not committed, X was not
+    placed, and the crossing bounds, budgets, coverage and netlist smoke test
+    were not run on this RTL.
