@@ -65,7 +65,7 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Main at commit {C} mends the defects seen at the engine's ports of commit
+Main, with the RTL of commit fc5de8c, mends the defects seen at the engine's ports of commit
 c605e4b: host reads that stopped the sweep, the sweep taking the encrypt
 lane from host writes, the host rate at queue depths 3 to 8, forwarded
 clocks running in TX reset, late G window reads, a register write lost in
@@ -456,17 +456,11 @@ probe, a model or by reasoning.
     constrains every cell of a replaced unit to its region, and X99/Y23 lies
     in none of the sweep region's rectangles, so the static placer left the
     constraint for this cell. Why was not traced.
-31. Stripe-slot hand-off (Specification 5.9.1, rule 2): in
-    `dual_sweep_resume_order` context 1 released a slot while context 0
-    held the other, and context 0 took the freed slot although context 1
-    still had a stripe to sweep and held fewer slots. Context 1 waited 13 us,
-    until context 0's next release, and the G run showed the same twice. A
-    release clears the releasing context's settled flag for a cycle, which
-    appears to let rule 1 decide. No case fails on it, and the RTL is not
-    changed (`runs/ctx2-review-cases.md`). The same case is a listed miss,
-    because the reference model bounds the stores of a sector at two where
-    a sweep pass ahead of a host write, a halt and a resume store it three
-    times.
+31. `dual_sweep_resume_order` is a listed miss, because the reference model
+    bounds the stores of a sector at two where a sweep pass ahead of a host
+    write, a halt and a resume store it three times. The stripe-slot
+    hand-off of Specification 5.9.1, rule 2, is checked by
+    `dual_sweep_slot_return`.
 32. Case runs start warm (`+warm_start`, `tb/README.rst`): the SRAM model
     holds a cleared lock table and the testbench forces the lock client's
     clear request off during the power-up reset, so most cases no longer run
