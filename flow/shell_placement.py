@@ -16,6 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from placement_maps import top_cells, unit_cells  # noqa: E402
 
 RUN_FIELDS = ("variant", "seed", "commit", "nextpnr", "placer")
+RUN_OPTIONAL = ("router",)
 LUT_SITE = re.compile(r"X\d+/Y\d+/SLICE[A-D]\.K[01]$")
 SITE = re.compile(r"X\d+/Y\d+/[A-Z0-9_.]+$")
 
@@ -48,7 +49,7 @@ def read(path):
             where = f"{path}:{number}"
             if not fields or fields[0].startswith("#"):
                 continue
-            if fields[0] == "run" and len(fields) >= 3 and fields[1] in RUN_FIELDS:
+            if fields[0] == "run" and len(fields) >= 3 and fields[1] in RUN_FIELDS + RUN_OPTIONAL:
                 placement.run[fields[1]] = " ".join(fields[2:])
             elif fields[0] == "cipher" and len(fields) == 3 and fields[2].isdigit():
                 placement.ciphers[fields[1]] = int(fields[2])
@@ -106,7 +107,7 @@ def read_run(path):
     run = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         name, _, value = line.partition(" ")
-        if name not in RUN_FIELDS or not value.strip():
+        if name not in RUN_FIELDS + RUN_OPTIONAL or not value.strip() or name in run:
             raise ValueError(f"{path}:{number}: unparsed line '{line}'")
         run[name] = value.strip()
     missing = [field for field in RUN_FIELDS if field not in run]
@@ -174,7 +175,7 @@ def write(args):
         "# the cell, the variants that do.",
         "",
     ]
-    lines += [f"run       {field:<8}  {run[field]}" for field in RUN_FIELDS]
+    lines += [f"run       {field:<8}  {run[field]}" for field in RUN_FIELDS + RUN_OPTIONAL if field in run]
     lines += [f"cipher    {name:<12}  {luts}" for name, luts in ciphers.items()]
     lines += [f"variants  {' '.join(variants)}", ""]
 
@@ -228,7 +229,8 @@ def main():
     try:
         if args.summary:
             placement = read(args.maps)
-            print(" ".join(f"{field} {placement.run[field]}" for field in RUN_FIELDS))
+            print(" ".join(f"{field} {placement.run[field]}" for field in RUN_FIELDS + RUN_OPTIONAL
+                           if field in placement.run))
             for unit, sites in placement.units.items():
                 print(f"{unit:<16}  {len(sites):6d}  {placement.hashes[unit]}")
             return 0

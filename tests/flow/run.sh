@@ -176,13 +176,18 @@ commit_placement() {
         --out "$out"
 }
 printf '%s\n' "variant t" "seed 1" "commit $(printf '0%.0s' {1..40})" "nextpnr test" "placer static" \
-    > "$work/reference.run"
+    "router router1" > "$work/reference.run"
 commit_placement "$work/reference.maps" "$work/reference.tbl" > "$work/commit.out" 2>&1 \
     || { cat "$work/commit.out" >&2; fail "no committed placement from the reference maps"; }
 sed 's/^commit .*/commit 1234567-modified/' "$work/reference.run" > "$work/modified.run"
 expect_failure placement_modified "not from a committed tree" \
     python3 flow/shell_placement.py "$work/reference.maps" --run "$work/modified.run" --shell left right \
     --cipher cipher_test --out "$work/modified.tbl"
+grep -q '^run  *router  *router1$' "$work/reference.tbl" || fail "the committed placement lacks the reference run's router"
+sed 's/^router .*/route router1/' "$work/reference.run" > "$work/unknown.run"
+expect_failure placement_run_field "unparsed line 'route router1'" \
+    python3 flow/shell_placement.py "$work/reference.maps" --run "$work/unknown.run" --shell left right \
+    --cipher cipher_test --out "$work/unknown.tbl"
 sed '$d' "$work/reference.tbl" > "$work/truncated.tbl"
 expect_failure placement_truncated "cell count differs" python3 flow/shell_placement.py --summary "$work/truncated.tbl"
 
