@@ -221,13 +221,10 @@ rates: $(RATE_BINARY)
 RELEASE_SEED  ?= 1
 RELEASE_SEEDS ?= 1 2 3 4
 
-# The sweep engine with its second context is placed again inside its region
-# on every release seed, and every other shell and glue cell keeps its
-# committed site (RELEASE_REPLACE empty binds every shell cell). The lock
-# client is placed again inside its region too: its unit read the sweep
-# engine's source as well when the placement was committed, and its netlist
-# changed with that text, though not its own.
-RELEASE_REPLACE ?= sweep lock_client
+# Every shell and glue cell keeps its committed site on every release seed.
+# RELEASE_REPLACE names shell units to place again inside their regions
+# instead (flow-replaced), for a unit whose netlist changed alone.
+RELEASE_REPLACE ?=
 RELEASE_TARGET   = $(if $(RELEASE_REPLACE),flow-replaced,flow-locked)
 RELEASE_FOLDER   = build/flow/$*-$(if $(RELEASE_REPLACE),replaced,locked)
 RELEASE_SETTINGS = $(if $(RELEASE_REPLACE),REGIONS=flow/regions.tbl REPLACE="$(RELEASE_REPLACE)",REGIONS=)

@@ -267,8 +267,10 @@ def main():
         for _ in range(4096):
             if demand[grown] + growth <= args.room_fill * free_sites(grown):
                 break
+            # a shell region gives a tile only while it stays within its fill
             neighbours = set(units) - {grown} - placed
-            candidates = [tile for tile in border(grown, True, neighbours) if tile in logic]
+            candidates = [tile for tile in border(grown, True, neighbours) if tile in logic
+                          and (owner[tile] == cipher or demand[owner[tile]] <= args.fill * (sites(owner[tile]) - 8))]
             if not candidates:
                 print(f"draw_regions: no tile left beside {grown} for its room", file=sys.stderr)
                 return 1
@@ -281,6 +283,11 @@ def main():
         else:
             print(f"draw_regions: {grown} does not reach its room after 4096 tiles", file=sys.stderr)
             return 1
+
+    over = [unit for unit in args.shell if demand[unit] > args.fill * sites(unit)]
+    if over:
+        print(f"draw_regions: {', '.join(over)} above {args.fill:.0%} fill after the room", file=sys.stderr)
+        return 1
 
     # Block RAM sites follow the reference run, except in a placed unit
     for tile, unit in rams.items():

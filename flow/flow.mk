@@ -219,13 +219,11 @@ flow-commit-placement: flow-reference
 # ----------------------------------------------------------------------------
 # Regions and picture from the committed placement
 # ----------------------------------------------------------------------------
-# The sweep engine's region keeps room for a second sweep context, which may
-# add a tenth of the sweep engine and lock client to the sweep engine alone,
-# at no more than 90 % fill. flow-regions fails when the committed table is
-# not the one drawn from the committed placement.
+# The sweep engine's second context is in the placed netlist, so no region
+# keeps room for growth. flow-regions fails when the committed table is not
+# the one drawn from the committed placement.
 FLOORPLAN_DIR := build/flow/floorplan
-REGION_DRAW    = python3 flow/draw_regions.py $(PLACEMENT) --shell $(SHELL_NAMES) --fill 1.0 \
-                 --room sweep 0.10 --room-base sweep lock_client --room-fill 0.90
+REGION_DRAW    = python3 flow/draw_regions.py $(PLACEMENT) --shell $(SHELL_NAMES) --fill 1.0
 
 flow-floorplan:
 	$(REGION_DRAW) --out flow/regions.tbl
