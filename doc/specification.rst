@@ -3268,23 +3268,17 @@ port keeps its counters in registers and needs no RAM.
 
 The unit figures as built are given below beside the estimates of the
 requirements. Each comes from the synthesis of the unit's own netlist (Yosys
-0.69, ``synth_ecp5 -nowidelut``) at the commit named, the last commit that
-changed the unit and has a recorded synthesis. The link endpoints and
-transports are from the run record Shell Area by Function (sections 3.3,
-4.5 and 6), staging and the scheduler from the run record Rate Runs, the sweep
-engine and lock client from section 2 of the shell area record, the key
-store and management port from the variant G pack record (pack 1), and the
-cipher units from their own records. A dash marks a figure that the record
-does not give. A CCU2C occupies two LUT positions and a DPR16X4 six. The
-transports are counted against the scheduler's estimate and the lock client
-against the sweep engine's.
+0.69, ``synth_ecp5 -nowidelut``, ``flow/synth_unit.tcl``) in the flow of
+commit b72b28d, the G reference run of the committed placement and the X
+netlist packed beside it. A CCU2C occupies two LUT positions and a DPR16X4
+six. The transports are counted against the scheduler's estimate and the
+lock client against the sweep engine's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 11 10 8 10 9 8 22
+   :widths: 30 12 9 10 10 9 20
 
    * - Unit
-     - Commit
      - LUT4
      - CCU2C
      - DPR16X4
@@ -3292,124 +3286,102 @@ against the sweep engine's.
      - DP16KD
      - Estimate (LUTs, RAMs)
    * - ``link_endpoint``, host
-     - 1374108
-     - 2,954
+     - 2,965
      - 277
      - 54
      - 2,432
      - 10
      - 3,000, 8
    * - ``link_endpoint``, media
-     - 1374108
-     - 3,010
+     - 3,016
      - 310
      - 73
      - 2,668
      - 12
      - 3,000, 8
    * - ``sector_staging``
-     - 851a5df
      - 2,493
-     - \-
-     - \-
+     - 0
+     - 0
      - 1,160
      - 52
      - 1,800, 50
    * - ``command_scheduler``
-     - 851a5df
-     - 7,030
-     - 242
-     - \-
-     - 3,799
+     - 8,428
+     - 413
+     - 315
+     - 4,386
      - 2
      - 2,000, 8
    * - ``host_transport``
-     - 552b78f
-     - 1,552
-     - 67
-     - 62
-     - 1,579
+     - 1,664
+     - 87
+     - 70
+     - 1,659
      - 0
      - (scheduler)
    * - ``media_transport``
-     - 552b78f
-     - 3,386
+     - 3,766
      - 44
      - 92
-     - 3,156
+     - 3,896
      - 0
      - (scheduler)
    * - ``sweep_engine``
-     - a561a34
-     - 3,024
-     - 141
-     - 29
-     - 1,132
+     - 3,957
+     - 295
+     - 26
+     - 1,904
      - 0
      - 2,500, 4
    * - ``lock_client``
-     - a561a34
-     - 720
-     - 35
-     - 67
-     - 615
+     - 661
+     - 50
+     - 53
+     - 616
      - 0
      - (sweep engine)
    * - ``key_store``
-     - 5bf45fa
-     - 2,406
-     - \-
+     - 2,302
+     - 3
      - 64
-     - 1,918
+     - 1,917
      - 32
      - 2,500, 32
    * - ``management_port``
-     - 5bf45fa
-     - 860
-     - \-
+     - 909
+     - 303
      - 0
-     - 731
+     - 939
      - 0
      - 1,200, 2
    * - ``cipher_xts``
-     - 997eab2
-     - 22,706
-     - 118
+     - 23,346
+     - 126
      - 933
-     - 11,017
+     - 12,336
      - 0
      - 27,500, 0
    * - ``cipher_gcm``
-     - 591bb6d
-     - 30,338
-     - 216
-     - 1,322
-     - 12,439
-     - 4
+     - 31,330
+     - 224
+     - 682
+     - 14,348
+     - 44
      - 34,000, 4
 
-The sweep engine has changed once since commit a561a34 (commit 0962993, a
-read failure counted only outside link-loss recovery), and that version has
-not been synthesized alone. The shell units add up to 27,435 LUT4 against
-the 16,000 of the estimate, 11,435 over. The scheduler with both transports
-takes 11,968 LUT4 against 2,000, the sweep engine with its lock client 3,744
-against 2,500, staging 2,493 against 1,800, and the media endpoint 3,010
-against 3,000. The host endpoint, the key store and the management port are
-within their lines. The shell takes 10 + 12 + 52 + 2 + 32 = 108 RAMs against
-112. The unit boundaries of section 1.1 cost about 1,700 LUT4 and 6,000
-flip-flops in skid buffers and registered outputs. With the shell as built,
-X adds up to 50,141 LUT4 and G to 57,773 LUT4, against 43,500 and 50,000.
+The shell units add up to 30,161 LUT4 against the 16,000 of the estimate,
+14,161 over. The scheduler with both transports takes 13,858 LUT4 against
+2,000, the sweep engine with its lock client 4,618 against 2,500, staging
+2,493 against 1,800, and the media endpoint 3,016 against 3,000. The host
+endpoint, the key store and the management port are within their lines. The
+shell takes 10 + 12 + 52 + 2 + 32 = 108 RAMs against 112. With the shell as
+built, X adds up to 53,507 LUT4 and G to 61,491 LUT4, against 43,500 and
+50,000. The G cipher's 44 RAMs are the round keys of its ten round units
+(40) and its four of the estimate.
 
-No whole design with every unit of the table has been built. The whole X
-design of commit 552b78f, with the link endpoints and transports of the
-table but the staging and scheduler of commit a561a34, placed and routed on
-seed 1 in 62,123 TRELLIS_COMB and 108 DP16KD (shell area record, section
-3.4). The whole G design of commit 5bf45fa, whose shell is that of commit
-a561a34 apart from the key store and management port of the table (28,306
-LUT4 in the shell units), packs to 73,707 TRELLIS_COMB, 88 % of the device,
-and 112 DP16KD. The G design of release 1.1, with the round keys in block
-RAM, routes in 71,544 TRELLIS_COMB (85.5 %) and 152 DP16KD on the committed
-shell placement (run 12 of the variant G record).
+The G design of that commit routes in 74,871 TRELLIS_COMB (89.5 %) and 152
+DP16KD in its reference run (section 8.12).
 
 8.2 Link payload rate
 ---------------------
@@ -4092,8 +4064,8 @@ of the other context stay with the other context while it holds fewer.
 --------------
 
 The shell is placed once, by a reference run of variant G, and both variants
-keep that placement. G is the larger variant: with the shell it takes 75,625
-of the 83,640 LUT sites (90.4 %) in its reference run. The
+keep that placement. G is the larger variant: with the shell it takes 74,871
+of the 83,640 LUT sites (89.5 %) in its reference run. The
 reference run places G without regions, and its unit maps
 (``flow/placement_maps.py``) are turned into one committed constraint,
 ``constraints/shell_placement.tbl``, by ``flow/shell_placement.py``. The file
@@ -4119,7 +4091,7 @@ Every locked run (``make flow-locked``, ``make release``) binds each shell
 and glue cell to its committed site before placement (``LOCK=<placement>``,
 ``flow/floorplan.py``), so only the cipher is placed, and it may use every
 site that the shell leaves free. No reference run is made in a release. The
-X netlist lacks 1,140 shell cells of G (999 in the media transport, 135 in
+X netlist lacks 1,141 shell cells of G (1,000 in the media transport, 135 in
 the glue and 6 in the scheduler), the registers and their logic whose only
 loads are G cipher inputs (the decrypt tag and nonce and the volume of a
 job, now held in the boundary buffers as well), which synthesis removes.
@@ -4166,16 +4138,15 @@ variant's cipher and the variants, and a ``unit`` line gives each unit's
 cell count and the SHA-256 of its reference map. Each cell line gives the
 length of the name prefix shared with the line above, the rest of the name,
 the site and, for a cell that not every variant holds, those variants. The
-shared prefixes keep the 57,008 cells of the present file at 1.6 MB. The
+shared prefixes keep the 62,065 cells of the present file at 1.8 MB. The
 reader checks every line and each unit's cell count.
 
-The present placement is that of seed 2 of run 11 of G (commit 781142a),
-which met every clock, setup and hold, at 90.4 % of the LUT sites. Any change to a shell
+The present placement is that of seed 2 of the G reference run of commit
+b72b28d, which met every clock, setup and hold, at 89.5 % of the LUT sites. Any change to a shell
 unit's netlist makes locked runs stop until the placement is made again by
 the two commands above.
 
-A shell unit whose netlist changes alone, such as the sweep engine with its
-second context, is placed again without a new reference run
+A shell unit whose netlist changes alone is placed again without a new reference run
 (``make VARIANT=g REPLACE=sweep flow-replaced``, into
 ``build/flow/<variant>-replaced``). Only the committed sites of the named
 units are freed, and their cells are constrained to their regions of
@@ -4193,14 +4164,8 @@ check fails a replaced cell outside its region, and the seed report also
 fails when the map hash of a kept unit differs between seeds. The setting is
 stamped into the run's inputs and its ``run.txt``.
 
-Release runs place the sweep engine and the lock client again
-(``RELEASE_REPLACE`` of the Makefile). The lock client's RTL is that of the
-committed placement, but its unit read every source file of ``rtl/sweep``
-then, and Yosys named and mapped its cells differently once the sweep
-engine's text changed (804 of its committed cells were missing from the
-netlist). The unit now reads its own source only, so its netlist no longer
-follows another unit's text; the transports still read every file of
-``rtl/sched``, the scheduler's source among them.
+Release runs bind every shell and glue cell to its committed site
+(``RELEASE_REPLACE`` of the Makefile is empty).
 
 The regions below are drawn from the committed placement by
 ``flow/draw_regions.py``. Each logic tile goes to the unit with the most LUTs
@@ -4224,118 +4189,85 @@ LUT positions of a RAMW slice to cells of its own, so a RAMW adds no LUT.
      - Fill
      - Inside
    * - link_host
-     - 4,304
-     - 4,068
-     - 94.5 %
-     - 96.5 %
+     - 4,424
+     - 4,069
+     - 92.0 %
+     - 95.7 %
    * - link_media
-     - 4,104
-     - 4,282
-     - 104.3 %
-     - 85.5 %
+     - 5,056
+     - 4,286
+     - 84.8 %
+     - 97.6 %
    * - staging
-     - 2,512
+     - 2,488
      - 2,306
-     - 91.8 %
-     - 71.0 %
+     - 92.7 %
+     - 66.3 %
    * - scheduler
-     - 9,824
-     - 8,922
-     - 90.8 %
-     - 89.5 %
+     - 12,112
+     - 11,288
+     - 93.2 %
+     - 88.2 %
    * - host_transport
-     - 2,760
-     - 2,112
-     - 76.5 %
-     - 87.0 %
+     - 2,888
+     - 2,327
+     - 80.6 %
+     - 76.0 %
    * - media_transport
-     - 5,648
-     - 4,375
-     - 77.5 %
-     - 71.2 %
+     - 6,128
+     - 4,420
+     - 72.1 %
+     - 82.2 %
    * - sweep
-     - 6,480
-     - 4,082
-     - 63.0 %
-     - 92.9 %
+     - 4,888
+     - 4,831
+     - 98.8 %
+     - 91.5 %
    * - lock_client
-     - 1,128
-     - 1,096
-     - 97.2 %
-     - 90.8 %
+     - 1,368
+     - 1,099
+     - 80.3 %
+     - 95.1 %
    * - keystore
-     - 3,232
+     - 3,768
      - 2,696
-     - 83.4 %
-     - 81.7 %
+     - 71.5 %
+     - 78.1 %
    * - mgmt
-     - 1,888
+     - 1,968
      - 1,587
-     - 84.1 %
-     - 92.8 %
+     - 80.6 %
+     - 90.5 %
    * - shell with glue
-     - 41,880
-     - 35,782
-     - 85.4 %
+     - 45,088
+     - 39,165
+     - 86.9 %
      - -
    * - cipher (G)
-     - 41,760
-     - 39,843
-     - 95.4 %
+     - 38,552
+     - 35,706
+     - 92.6 %
      - -
    * - cipher (X)
-     - 41,760
+     - 38,552
      - 29,314
-     - 70.2 %
+     - 76.0 %
      - -
 
-The sweep engine's region keeps room for a second sweep context, which may
-add a tenth of the sweep engine and lock client (518 LUTs) to the sweep
-engine alone. Sites that other shell units or the glue hold stay taken when
-the sweep engine is placed again, so only the free LUT sites of its region
-count. The region grows one tile at a time from the tiles at its border
-that hold the fewest committed LUTs, cipher tiles first, until the grown
-unit fills no more than 90 % of those sites.
+No region keeps room for growth, because the sweep engine's second context
+is in the placed netlist. The sweep engine fills 98.8 % of its region, so a
+sweep engine that grows cannot be placed again in it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 16 16 16 18
-
-   * - Sweep region
-     - LUT sites
-     - Free LUT sites
-     - LUTs
-     - Fill of free sites
-   * - as drawn from the placement
-     - 4,312
-     - -
-     - 4,082
-     - 94.7 % of all sites
-   * - with room, one context
-     - 6,480
-     - 5,112
-     - 4,082
-     - 79.9 %
-   * - with room, two contexts
-     - 6,480
-     - 5,112
-     - 4,600
-     - 90.0 %
-
-In this placement the sweep engine lies in the top band beside the lock
-client, enclosed by the scheduler, staging and media transport, whose tiles
-are nearly full. The room is therefore taken mostly through scheduler tiles
-towards free sites further down, which brings the scheduler region from 86.8 to 90.8 %
-and the G cipher from 93.0 to 95.4 % of its region. The link
-endpoints lie along the left and right edges, the sweep engine, lock client
-and scheduler fill the top band under banks 0 and 1, the transports and
-staging the middle band, and the key store and the management port lie
-inside the cipher's part of the die. The host link's receive side and the
-management port therefore do not sit beside their banks, as the
-architecture places them.
+In this placement the scheduler fills the top band under banks 0 and 1,
+with the lock client and the sweep engine at its right end. The host link
+lies along the left edge beside its banks and the media link along the right
+edge, with the host transport, staging and the media transport in the band
+below the scheduler. The key store and the management port lie inside the
+cipher's part of the die, right of centre, so the management port does not
+sit beside its bank, as the architecture places it.
 
 The architecture asks for the cipher to be sized for G at no more than 75 %
-fill, which needs 53,124 LUT sites and leaves 30,516 for the 35,782 LUTs of
+fill, which needs 47,608 LUT sites and leaves 36,032 for the 39,165 LUTs of
 the shell and glue, so it cannot be met at the present shell size
 (section 8.1).
 
@@ -6045,8 +5977,8 @@ The limitations below are known in the design as built.
        so a host that loads a key right after such a completion can see the
        expansion refused
    * - Shell size
-     - the shell units take 27,774 LUT4 at commit 781142a against the
-       16,000 of the estimate, and G with the shell takes 90.4 % of the
+     - the shell units take 30,161 LUT4 at commit b72b28d against the
+       16,000 of the estimate, and G with the shell takes 89.5 % of the
        device's LUT sites (section 8.1)
    * - Floorplan regions
      - placement constrained by the regions of section 8.12 does not

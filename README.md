@@ -228,11 +228,11 @@ probe, a model or by reasoning.
    been tried on hardware. The hold reading recomputes the analyser from the
    SDF, because nextpnr-ecp5 0.11 reports no hold slack.
 7. The design is larger than the estimates (Specification, section 8.1). At
-   commit 781142a the shell units take 27,774 LUT4: scheduler 6,688,
-   media transport 3,723, sweep engine 3,476, link endpoints 2,964 and 3,012,
-   staging 2,493, key store 2,302, host transport 1,549, management port 909
-   and lock client 658. The G cipher takes 31,386 (with 44 block RAMs) and
-   the X cipher 23,346.
+   commit b72b28d the shell units take 30,161 LUT4: scheduler 8,428,
+   sweep engine 3,957, media transport 3,766, link endpoints 2,965 and
+   3,016, staging 2,493, key store 2,302, host transport 1,664, management
+   port 909 and lock client 661. The G cipher takes 31,330 (with 44 block
+   RAMs) and the X cipher 23,346.
    The link endpoints use 10 and 12 block RAMs against 8 each. The sweep
    read time limit cost the sweep engine more than its two reductions saved,
    and the 48-bit counters put the management port at 1,515 LUT positions

@@ -283,3 +283,37 @@ the run's 146 minutes, about 7,000 s on seed 1, beside the simulation
 checks of the release. The budget script passed on seed 1 with the SRAM
 margins of release 1.1 (0.428 ns and 0.435 ns) and every crossing within its
 bound. `pnr-g-run13-seed1-units.png` colours each tile by unit.
+
+## Run 14: reference of the port-mend RTL, without regions
+
+The RTL of commit fc5de8c (the mends of `runs/sweep-share-cases.md`,
+`runs/reset-port-cases.md` and `runs/scheduler-issue-clear-query.md`) was
+placed without regions and without the shell placement on seeds 1 to 3,
+side by side on a shared machine:
+
+    make VARIANT=g FLOW_DIR=build/flow/reference REGIONS= LOCK= SEEDS="1 2 3" -j3 flow-seeds
+
+Every seed met every clock, setup and hold, at 74,871 TRELLIS_COMB (89.5 %)
+and 152 DP16KD, with no hold violation printed by nextpnr.
+
+| Seed | Core (MHz; setup ns) | SRAM   | Host RX word | Host TX word | Media RX word | Media TX word | QSPI   | Worst hold (ns) | Router1 (s) |
+|------|----------------------|--------|--------------|--------------|---------------|---------------|--------|-----------------|-------------|
+| 1    | 99.71; 1.082         | 212.68 | 203.67       | 186.05       | 188.68        | 195.08        | 170.10 | 0.408           | 2,330       |
+| 2    | 102.15; 1.322        | 231.21 | 202.22       | 190.84       | 201.98        | 183.69        | 162.34 | 0.327           | 3,929       |
+| 3    | 101.43; 1.252        | 208.81 | 197.98       | 180.83       | 202.80        | 176.21        | 155.93 | 0.408           | 2,871       |
+
+Seed 2's first nextpnr log was overwritten by a later start of the same run
+that was stopped in routing; its report, maps and routed netlist are those of
+the finished run, and the routing time is that of the run below. The worst
+core path of seed 2 runs from the host transport's read request slot into a
+staging bank RAM, 9.79 ns with 7.69 ns of routing, no longer the scheduler's
+slot-bound answer into the key store of runs 11 to 13.
+
+Seed 2 became the shell placement. The same seed was run again from the
+committed tree of commit b72b28d, whose top.json is byte-identical
+(`make REF_SEED=2 flow-reference`, 3,929 s of router1 beside the release
+runs). Every unit map of that run, the cipher's included, equals the first
+run's byte for byte, every clock figure is the same, and
+`make REF_SEED=2 flow-commit-placement` on that tree wrote a placement file
+byte-identical to the committed one (`runs/shell-placement.md`).
+`pnr-g-run14-seed2-units.png` colours each tile by unit.

@@ -649,3 +649,33 @@ The lock client's region holds its 1,099 LUTs in 1,110 free sites. The
 budget script passed on seed 1 with the SRAM margins of release 1.1 (0.428 ns
 write setup at the SRAM, 0.435 ns read setup at the FPGA) and every crossing
 within its bound. `pnr-x-run13-seed1-units.png` colours each tile by unit.
+
+## Run 14: the port-mend RTL on the committed shell placement
+
+The RTL of the port mends (that of commit fc5de8c, unchanged to b72b28d)
+was placed by the release target in a checkout of commit 353418f with an
+empty build folder, every shell and glue cell bound to the placement file of
+that commit (seed 2 of run 14 of G) and only the cipher placed:
+
+    make -k -j8 release-flow
+
+Every seed met every clock, setup and hold. The maps check found 0 kept
+cells moved and 0 absent, and the map hash of every unit that X holds whole
+equals that of the placement file on every seed. The scheduler, media
+transport and glue hashes differ from the file's, since X lacks their
+G-only cells.
+
+| Seed | Core (MHz; ns) | SRAM   | Host RX word | Host TX word | Media RX word | Media TX word | QSPI   | Hold  | Router1 (s) | Bitstream (bytes) |
+|------|----------------|--------|--------------|--------------|---------------|---------------|--------|-------|-------------|-------------------|
+| 1    | 102.61; 1.365  | 232.34 | 208.29       | 189.90       | 207.43        | 185.67        | 162.60 | 0.408 | 1,012       | 1,576,817         |
+| 2    | 101.91; 1.299  | 239.35 | 201.17       | 191.20       | 207.81        | 185.67        | 162.63 | 0.408 | 1,230       | 1,584,858         |
+| 3    | 100.88; 1.198  | 219.97 | 201.13       | 193.91       | 210.39        | 185.67        | 162.07 | 0.408 | 1,052       | 1,578,289         |
+| 4    | 102.38; 1.344  | 228.05 | 204.62       | 193.84       | 199.48        | 185.67        | 162.60 | 0.408 | 1,472       | 1,584,770         |
+
+The design takes 68,183 TRELLIS_COMB (81.5 %) and 108 DP16KD. The worst
+core path of seed 1 is the shell path of the G reference, from the host
+transport's read request slot into a staging bank RAM (9.75 ns, 7.64 ns of
+routing). The budget script passed on seed 1 with SRAM margins of 0.428 ns
+(write setup at the SRAM) and 0.435 ns (read setup at the FPGA) and every
+crossing within its bound; the two optional credit rows have no path, as
+before. `pnr-x-run14-seed1-units.png` colours each tile by unit.

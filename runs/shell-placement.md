@@ -226,3 +226,54 @@ figure, bitstream or seed report for it. The sweep placement of such a run
 differs between seeds and variants, and `flow/shell_placement.py` does not
 yet accept its run record, so the new sweep sites cannot be committed from
 it.
+
+## Placement file of the port-mend RTL
+
+The link endpoints' netlists changed with the forwarded-clock fix of the
+port mends, and most of their cells were renamed, so no unit could be placed
+again against the release 1.2 placement (`flow/floorplan.py` also refuses to
+place again a unit that holds CLKDIVF, ECLKSYNCB or TRELLIS_ECLKBUF cells).
+The placement file was written again from seed 2 of run 14 of G
+(`runs/pnr-g.md`), with the packed X netlist of the same commit:
+
+    make REF_SEED=2 flow-reference
+    make REF_SEED=2 flow-commit-placement
+
+The second command first failed in the writer, because the run record
+gained a `router` line when the full runs moved to router1 and
+`flow/shell_placement.py` rejected it. The writer now accepts the line and
+carries it into the file, and the flow self-test rejects an unknown field
+(`placement_run_field`).
+
+The writer's first output came from the maps of the first seed 2 run, whose
+run record had been overwritten; the run of commit b72b28d repeated it, and
+the command above on that tree wrote a byte-identical file. It holds 62,065
+cells in 1,794,713 bytes. The X netlist lacks 1,141 of them.
+
+| Unit            | Cells  | Only in G |
+|-----------------|--------|-----------|
+| link_host       | 6,556  | -         |
+| link_media      | 7,023  | -         |
+| staging         | 3,390  | -         |
+| scheduler       | 15,883 | 6         |
+| host_transport  | 4,050  | -         |
+| media_transport | 8,368  | 1,000     |
+| sweep           | 6,761  | -         |
+| lock_client     | 1,768  | -         |
+| keystore        | 4,709  | -         |
+| mgmt            | 2,520  | -         |
+| glue            | 1,037  | 135       |
+
+The free placement mixes the units more than run 11 did. With the room of
+10 % of the sweep engine and lock client at 90 % fill, the region drawing
+took tiles of full neighbours and left the scheduler region at 197.6 %, the
+lock client at 183.2 % and the host link at 133.5 % of their LUT sites, with
+only 45.4 % of the scheduler's LUTs inside its region, while the table's
+header said that no shell region was above 100 %. The room step now takes a
+tile from a shell region only while that region stays within its fill, and
+the script fails on any region above it after the room. On this placement it
+then fails (`no tile left beside sweep for its room`). The second context is
+in the placed netlist, so the region table is now drawn without a room
+(Specification 8.12): every region is within 100 %, the sweep engine at
+98.8 %. Regions matter only to `flow-replaced`; the release binds every
+shell and glue cell.
