@@ -1074,8 +1074,10 @@ module tb_top;
                 "W": begin
                     if (tokens != 3) unparsed("W takes 2 fields");
                     qspi_access(2'd0, number(1, 16, 0), number(2, 16, 0), 8'd8);
+`ifndef NETLIST_SIM
                     if (number(1, 16, 0) == 16'h0204 || number(1, 16, 0) == 16'h0224)
                         sweep_end_written[number(1, 16, 0) == 16'h0224] = number(2, 16, 0);
+`endif
                     if (number(1, 16, 0) == 16'h0140)
                         host_write_limit_us = number(2, 16, 0) & 32'hFFFF;
                 end
