@@ -212,17 +212,17 @@ The findings of the review are given below.
        region.
      - per-unit map hashes recorded by each place-and-route run and
        compared with the variant X run
-     - The shell placement of release 1.1 is committed in
-       constraints/shell_placement.tbl, drawn from run 11 of G (seed 2,
-       commit 781142a), and every locked run binds each shell and glue cell
-       to it. X met every clock on seeds 1 to 4 (run 11 of X) and G on
-       seeds 1 to 4 (run 12 of G), with no shell or glue cell off its
-       committed site and the shell map hashes of every seed equal to those
-       of the committed placement. X lacks 1,140 cells that only G holds
-       (media transport 999, glue 135, scheduler 6). Placement constrained
-       to unit regions did not complete (runs 4 and 8), so the region table
-       is drawn from the committed placement (Specification, section
-       8.12).
+     - The shell placement is committed in constraints/shell_placement.tbl,
+       drawn from seed 2 of the G reference run of commit b72b28d, and every
+       locked run binds each shell and glue cell to it. Release 1.3 met
+       every clock with X on seeds 1 to 4 (run 14 of X) and G on the seeds
+       of run 15 of G, with no shell or glue cell off its committed site
+       and the shell map hashes of every seed equal to those of the
+       committed placement for each unit that the variant holds whole. X
+       lacks 1,141 cells that only G holds (media transport 1,000, glue
+       135, scheduler 6). Placement constrained to unit regions did not
+       complete (runs 4 and 8), so the region table is drawn from the
+       committed placement (Specification, section 8.12).
    * - 12
      - Keying the decrypt lane from the metadata header puts the key fetch
        and the tweak before each sector's first block, which lowers the X

@@ -53,7 +53,7 @@ redone when the content of its inputs changes.
 | `make flow-locked` | `VARIANT` on `SEEDS` with every shell and glue cell on its committed site (`constraints/shell_placement.tbl`), stopping before placement on any cell that differs |
 | `make flow-replaced REPLACE=sweep` | the same with the named shell units placed again inside their regions of `flow/regions.tbl` |
 | `make flow-regions` | the committed region table compared with the one drawn from the committed placement |
-| `make release` | `release-flow` (X and G on seeds 1 to 4 with the sweep engine and the lock client placed again inside their regions and every other shell cell on its committed site, bitstreams, the seed report and the budget script of each variant, the region check) and `release-checks` (below, for both variants, with `tb-release` and `tb-ctx2-release`) |
+| `make release` | `release-flow` (X and G on seeds 1 to 4 with every shell and glue cell on its committed site, bitstreams, the seed report and the budget script of each variant, the region check) and `release-checks` (below, for both variants, with `tb-release` and `tb-ctx2-release`) |
 | `make tb-release` | the long X cases kept out of CI (`tests/release_cases.txt`) |
 | `make tb-ctx2-release` | the two-context whole-volume sweep and rate cases of the variant, and for G the two-context cases kept out of CI |
 | `make rates` | the full-length rate cases, checked by the model and for their sector rates (`VARIANT=g` for G, `RATE_JOBS` at once) |
@@ -65,113 +65,58 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Main, with the RTL of commit fc5de8c, mends the defects seen at the engine's ports of commit
-c605e4b: host reads that stopped the sweep, the sweep taking the encrypt
-lane from host writes, the host rate at queue depths 3 to 8, forwarded
-clocks running in TX reset, late G window reads, a register write lost in
-the first QSPI frame after a reset, a duplicate WRITE_DATA frame stored,
-malformed frames counted twice, a session restart counted twice, a freed
-stripe slot given to the wrong context, and crossing bounds looser than
-Specification 6.2 allows. Each has a case that failed on c605e4b and passes
-now (`runs/sweep-share-cases.md`, `runs/reset-port-cases.md`,
+Release 1.3 is the implementation of main's RTL, that of commit fc5de8c,
+unchanged up to commit b72b28d. It mends the defects seen at the engine's
+ports of commit c605e4b: host reads that stopped the sweep, the sweep taking
+the encrypt lane from host writes, the host rate at queue depths 3 to 8,
+forwarded clocks running in TX reset, late G window reads, a register write
+lost in the first QSPI frame after a reset, a duplicate WRITE_DATA frame
+stored, malformed frames counted twice, a session restart counted twice, a
+freed stripe slot given to the wrong context, and crossing bounds looser
+than Specification 6.2 allows. Each has a case that failed on c605e4b and
+passes now (`runs/sweep-share-cases.md`, `runs/reset-port-cases.md`,
 `runs/scheduler-issue-clear-query.md`, `runs/sweep-contexts.md`). The shell
-placement has not been committed again for this RTL, so no locked or
-release run of it has been made, and the routed crossing bounds and
-external budgets have not been recomputed.
+placement was made again from seed 2 of a G reference run of commit b72b28d
+and committed (`constraints/shell_placement.tbl`), and both variants are
+placed with every shell and glue cell on its committed site. The release
+targets ran in checkouts of commits 353418f (place and route), b72b28d
+(simulation checks), 34df44e (netlist smoke test) with empty build folders
+(`runs/release-1.3.md`). Every figure below names the run that made it.
+
+What is met in release 1.3:
 
 | Item | Result | Source |
 |---|---|---|
-| CI lists on commit fc5de8c's RTL | `make tb-ci` 80 X cases, `make tb-ci-g` 17 G cases, `make tb-ctx2` 21 cases with the listed miss `dual_sweep_resume_order`, `make tb-ctx2-g` 2 cases; `make faults` 10 of 10 caught; `make unit`, `make link-unit`, `make test-flow` (with the loose crossing row seen failing), `make pins`, `make refmodel-test` pass | `make ci` targets run one by one |
-| Units out of context, 120 MHz harness, seeds 1 / 2 / 3 | scheduler 129.82 / 122.44 / 122.31 MHz (commit 5a00a79), sweep engine 129.07 / 125.16 / 130.46, media transport 125.99 / 126.98 / 125.02, host transport 137.10 / 134.34 / 132.05, G cipher 120.35 / 121.91 / 120.39 | `make ooc`, `runs/scheduler-issue-clear-query.md`, `runs/sweep-contexts.md` |
-| Free G placement of commit fc5de8c (no regions, no lock) | seeds 1, 2 and 3 met every clock, setup and hold: core 99.71 / 102.15 / 101.43 MHz of 90, SRAM 212.7 / 231.2 / 208.8 of 150, worst hold slack 0.327 ns (seed 2) | `make flow-reference`, not committed |
-| Rates, X (RTL of cd13e8b, logic of fc5de8c) | every case met but `rate_host_3g6_1s_limits` (3.58 written, 3.57 read); depth cases 3 to 8 at 3.71 to 4.11 Gb/s each way; `rate_mixed` 2.01 / 2.01 beside the sweep at 1.87, `_limits` 2.01 / 2.02 at 1.97 | `make rates` |
-| Rates, G (fc5de8c) | every case met but `g_rate_depth_3_limits` (3.56 read) and `g_rate_sweep_share`, which was judged by the check before its offer-time fix (below); depth 4 to 8 at 3.75 to 3.78 | `make rates` |
-| `rate_sweep_share` (X) | with the offer placed from the log's START line: sweep 1.80, host 2.08 written and 2.00 read, last sectors 113 and 223 us after the last command (bound 262) | `runs/sweep-share-cases.md` |
-| Four-state runs | PASS in X and G | `make four-state` |
+| Shell placement | G reference of b72b28d, seed 2: every clock met, setup and hold, core 102.15 MHz, 74,871 TRELLIS_COMB (89.5 %); seeds 1 and 3 of the same netlist met too (99.71 and 101.43 MHz) | `make flow-reference REF_SEED=2`, `make flow-commit-placement REF_SEED=2`, `runs/pnr-g.md` run 14 |
+| Every clock of variant X, setup and hold | seeds 1 (committed) to 4 met every clock, worst hold slack 0.408 ns; core 100.88 to 102.61 MHz of 90, SRAM 219.97 to 239.35 of 150, link word clocks 185.67 to 210.39 of 150, QSPI 162.07 to 162.63 of 50; 0 shell cells moved or absent; bitstreams packed | `make release-flow`, `runs/pnr-x.md` run 14 |
+| Every clock of variant G, setup and hold | seeds 1 (committed), 2 and 3 met every clock, worst hold slack 0.408 ns; core 99.72 to 102.16 MHz, SRAM 228.31 to 235.02, link word clocks 183.69 to 213.95, QSPI 161.50 to 163.45; 0 shell cells moved or absent, every unit's map hash equal to the placement file's; bitstreams packed. Seed 4 was stopped in routing after 8,299 s with about 4,000 to 6,000 arcs left and counts as not met |  `make release-flow`, `runs/pnr-g.md` run 15 |
+| External budgets and crossings | recomputed on seed 1 of each variant: SRAM write setup 0.428 ns, read setup 0.435 ns, every clock crossing within its bound | `make flow-io-budget` within `make release-flow` |
+| Rates, X | every case met but `rate_host_3g6_1s_limits` (3.58 written, 3.57 read, known issue 34); `rate_host_3g6` 4.04 / 4.05; depth 3 to 8 at 3.71 to 4.11 each way; `rate_mixed` 2.01 / 2.01 beside the sweep at 1.87, `_limits` 1.97; `rate_sweep_share` sweep 1.80 beside 2.08 / 2.00 | `make rates`, `runs/release-1.3.md` |
+| Rates, G | every case met but `g_rate_depth_3_limits` (3.56 read, known issue 34); `g_rate_host_3g6` 3.76 / 3.80; depth 3 to 8 at 3.75 to 3.78 otherwise; `g_rate_mixed` sweep 1.67, `_limits` 1.66; `g_rate_sweep_share` sweep 1.59 beside 2.00 / 2.17 | `make rates` |
+| Two-context rates | X 1.82 Gb/s together beside 2.09 / 2.11, 1.73 at the latency limits, aimed writes context 1 at 1.22; G 1.58, 1.51 and 1.07 | `make tb-ctx2-release` |
+| Full sweeps | `sweep_full`, `g_sweep_full`, `dual_sweep_full` and `g_dual_sweep_full` passed under the model, each with 1,024 media sectors | `make sweep-full`, `make tb-ctx2-release` |
+| Release lists | the 30 G two-context and wait cases kept out of CI passed; `make tb-release` of X passed 5 of its 7 cases, and `sched_grant_media_loss` and `sched_send_host_loss` are listed misses (known issue 33) | `make tb-ctx2-release`, `make tb-release` |
+| Line coverage | X 97.7 % of 5,638 RTL lines over 108 cases, G 97.1 % of 5,889 over 49 (limit 90 %) | `make coverage` |
+| Four-state runs | PASS in X and G, 54,801 samples after reset | `make four-state` |
+| Netlist smoke test | `host_rw_sizes` and `g_host_rw_sizes` pass on the synthesized netlists of X and G (checkout of 34df44e), and the DP16KD model check passes in both | `make netlist-smoke` |
+| G counter proofs | the write-counter and counter-select proofs pass, and every broken copy is caught | `make formal-cipher_gcm` |
+| CI lists on fc5de8c's RTL | `make tb-ci` 80 X cases, `make tb-ci-g` 17 G cases, `make tb-ctx2` 21 cases with the listed miss `dual_sweep_resume_order`, `make tb-ctx2-g` 2 cases; `make faults` 10 of 10 caught; unit, link-unit, flow self-test, pins and reference model checks pass | `make ci` targets one by one, and `.ci/run` of the landed commit |
+| Units out of context, 120 MHz harness, seeds 1 / 2 / 3 | scheduler 129.82 / 122.44 / 122.31 MHz (commit 5a00a79), sweep engine 129.07 / 125.16 / 130.46, media transport 125.99 / 126.98 / 125.02, host transport 137.10 / 134.34 / 132.05, G cipher 120.35 / 121.91 / 120.39 | `make ooc`, `runs/scheduler-issue-clear-query.md` |
 
-Before these mends, main at commit c605e4b bounded every wait of the engine on a peer
-(Specification, section 5.10, interface, section 6.5). A granted write
-whose data does not come completes TIMEOUT at HOST_WRITE_LIMIT, WRITE_GRANT
-carries a grant number that WRITE_DATA must echo, a read whose credit does
-not come before its first block completes TIMEOUT and one stopped later no
-longer holds the media session closed, and a READ_REQ or media write that
-the bridge holds past its limit restarts the media session while the link
-stays up. The scheduler, the host transport, the media transport and the
-sweep engine changed, and the netlists of both link endpoints, the
-management port and the glue are byte-identical to those of commit f149192
-in both variants. The shell placement is not yet committed again, so no
-release run has been made of this RTL. The figures below are those of
-`runs/bounded-waits.md`, which names the commit and run of each, on main at
-commit 0c85bec for the RTL and the testbench. The four-state run, the netlist smoke test,
-the whole-volume sweeps and place and route were not run on this RTL.
-
-| Item | Result | Source |
-|---|---|---|
-| Wait cases, both variants | 15 X cases in CI (the 14 wait cases and `reset_media_tx_frame_begun`), their G forms in CI or `make release`, each checked by the model and passing | `make tb-ci`, `runs/bounded-waits.md` |
-| Open review cases of the second context | rows 13, 16, 17 and 28 to 33 and a double-bit error read again, 10 X cases in CI and 10 G cases in `make release`; `dual_sweep_resume_order` is a listed miss | `make tb-ctx2`, `runs/ctx2-review-cases.md` |
-| Changed units out of context | scheduler 132.75 / 127.21 / 125.49 MHz, host transport 131.30 / 130.75, media transport 124.08 / 125.58, sweep engine 126.86 / 125.74 / 128.40, against the 120 MHz harness | `make ooc`, `runs/bounded-waits.md` |
-| Sweep unit size | 4,596 LUT4 with two contexts against 4,226 with one, 1.0876 times (bound 1.10), no block RAM | `runs/sweep-contexts.md` |
-| One-context rates | every rate case of X and G met, `rate_host_3g6` X 4.04 / 4.06 and G 3.76 / 3.80 | `make rates`, `runs/bounded-waits.md` |
-| Two-context rates | X 1.76 Gb/s together beside 2.0 each way, 1.64 at the latency limits, aimed writes context 1 at 0.79; G 1.65, 1.49 and 0.66 | `make tb-ctx2-release`, `runs/bounded-waits.md` |
-| Release lists | the 28 G two-context and wait cases of `make tb-ctx2-release` (without the whole-volume sweep and rates) passed; `make tb-release` of X passed 5 of its 7 cases, and the other two, `sched_grant_media_loss` and `sched_send_host_loss`, are listed misses, so no passing case reaches a media link loss at a WRITE_GRANT or a host link loss during a READ_DATA send | `runs/bounded-waits.md` |
-| Line coverage, each variant on its whole RTL | X 97.4 % of 5,528 lines over 101 cases, G 96.9 % of 5,762 over 45 cases; scheduler 97.4 / 96.8 %, sweep engine 99.4 / 99.4 % | `make coverage`, `runs/bounded-waits.md` |
-| Message model | the media-side limit as a session restart passes, and each variant that frees the request at the limit gives its counterexample | `make model`, `runs/murphi.md` |
-| CI | `.ci/run` of commit 0c85bec from a clean clone with an empty HOME passed every check in 15 min 53 s: 74 X and 15 G cases, 20 X and 2 G two-context cases (one listed miss), all 10 planted faults caught; case runs start warm (`tb/README.rst`) | `runs/bounded-waits.md` |
-
-Release 1.2 adds a second concurrent sweep context, so that two volumes can
-be rotated at once. Its sweep engine is the RTL of commit 00c7f30
-(`rtl/sweep/sweep_engine.v`, parameter `CONTEXTS`, 2 by default), whose
-registers and rules are in Specification 5.9 and interface 6.3, and commit
-cbf9a39 only moves two declarations for Icarus. Every other shell unit and
-both ciphers are those of release 1.1. The sweep engine and the lock client
-are placed again inside their regions, and every other shell and glue cell
-keeps its site of the shell placement committed in commit 83d5428
-(`constraints/shell_placement.tbl`). The release targets ran from clean
-clones (`runs/release-1.2.md`): place and route from commit 633df49, the
-simulation checks from db323ec, the four-state runs from cbf9a39 and the
-netlist smoke tests from 4b9fe2b and 9820dc1, whose RTL is the same for
-every tool but Icarus. Every figure below names the run
-that made it.
-
-What is met in release 1.2:
-
-| Item | Result | Source |
-|---|---|---|
-| Every clock of variant X, setup and hold, sweep engine and lock client placed again | release run of 633df49: seeds 1 to 4 met every clock, worst hold slack 0.408 ns; core 93.87 to 97.06 MHz of 90, SRAM 204.5 to 243.7 of 150, link word clocks 179.5 to 201.3 of 150, QSPI 170.5 to 173.7 of 50; 0 kept cells moved, kept map hashes equal on every seed; bitstreams packed | `make release-flow`, `runs/pnr-x.md` run 13 |
-| Every clock of variant G, setup and hold, sweep engine and lock client placed again | release run of 633df49: seeds 1 (committed), 2 and 4 met every clock, worst hold slack 0.408 ns; core 96.43 to 96.86 MHz, SRAM 222.6 to 233.9, link word clocks 179.8 to 204.0, QSPI 169.5 to 174.7; bitstreams packed. Seed 3 failed the maps check with one sweep LUT outside its region (known issue 30) | `make release-flow`, `runs/pnr-g.md` run 13 |
-| Sweep region at two contexts | the sweep engine fills 80.1 % (X) and 80.2 % (G) of its region's free LUT sites, the lock client 99.0 % of its own | `runs/release-1.2.md` |
-| External budgets and crossings | recomputed on seed 1 of each variant: SRAM write setup 0.428 ns, read setup 0.435 ns, every clock crossing within its bound | `make flow-io-budget`, `runs/io-budgets.md` |
-| Sweep unit size | 4,305 LUT4 with two contexts against 3,919 with one, 1.0985 times (bound 1.10), no block RAM, same commit and flow; 1.041 times the release 1.1 unit | `runs/sweep-contexts.md` |
-| Sweep engine out of context | 132.43, 129.45 and 121.77 MHz on seeds 1 to 3 against the 120 MHz harness clock (116.2 to 118.2 before the rework) | `make ooc`, `runs/sweep-contexts.md` |
-| Two-context rates | X: contexts 1.15 and 0.91 Gb/s, 1.73 together beside host 2.09 / 2.12; at the latency limits 0.97 and 0.92, 1.73 together. G: 1.07 and 0.87, 1.66 together; at the limits 0.95 and 0.80, 1.48 together. Aimed writes: context 1 at 0.74 (X) and 0.72 (G) | `make tb-ctx2-release`, `runs/release-1.2.md` |
-| Two-context full sweep under the model | `dual_sweep_full` and `g_dual_sweep_full` (two volumes of 1,024 sectors together, colliding host traffic, each link dropped once and each domain reset once) passed, with every host read bit-exact and every sector swept once or superseded | `make tb-ctx2-release` |
-| Two-context cases | the 10 X cases and the 2 G cases of CI passed in the `.ci/run` of cbf9a39, and the 8 other G cases in the release run, each checked by the model | `make tb-ctx2`, `make tb-ctx2-g`, `make tb-ctx2-release`, `runs/ctx2-cases.md` |
-| One context | `rate_host_3g6` gives the figures of release 1.1 in both variants (X 4.04 / 4.06, G 3.75 / 3.80); the sweep beside 2.0 Gb/s of host traffic reaches X 1.84 and 1.98 Gb/s at the limits, G 1.72 and 1.62; every one-context rate case met | `make rates`, `runs/release-1.2.md` |
-| Full sweep, one context | `sweep_full` and `g_sweep_full` passed (397 commands, 1,024 media sectors each) | `make sweep-full` |
-| Line coverage | X 97.1 % of 5,135 RTL lines over its 63 CI and release cases, G 98.9 % of the G cipher's 563 lines over its 9 CI cases (limit 90 %) | `make coverage` |
-| Four-state run | 54,801 samples after reset without an unknown control output, in X and in G | `make four-state` |
-| Netlist smoke test | `host_rw_sizes` and `g_host_rw_sizes` pass on the synthesized netlists of X and G, and the DP16KD model check passes in both | `make netlist-smoke`, `runs/release-1.2.md` |
-| Message model | two contexts sharing the stripe slots, per-volume lock entries in shared buckets, one link loss and one SRAM-domain reset: 19 runs pass within 300 s, and each of six variants without one rule gives its counterexample | `make model`, `runs/murphi.md` |
-| Key slots shared by two volumes | a sweep of volume 0 with volume 1 on the same loaded slots runs as alone; the reference model now accepts a start whose named slot is not loaded, as the RTL and Specification 5.6 do | `sweep_shared_slots*`, `runs/key-slot-sharing.md` |
-| CI | `.ci/run` of commit cbf9a39 from a clean clone with an empty HOME passed every check in 25 min 13 s: 59 X, 10 G and 12 two-context cases, each checked by the model with the slot-ownership and progress checks, and all 10 active planted faults caught | `make ci`, `runs/ci-time.md` |
-
-Carried from release 1.1 unchanged: the committed shell placement and region
-table (`runs/shell-placement.md`, `runs/floorplan-regions.png`), the cipher
-boundary registered on both sides and its check (`make pack`, `make
-test-flow`), the second-context shell interfaces (Specification 5.1, 5.4,
-5.5), the shell reductions (`runs/shell-area.md`), the SRAM read capture
-with the forwarded clock's lead (`runs/io-budgets.md` section 7), the G
-round keys in block RAM (run 12 of `runs/pnr-g.md`), the counters, the
-proofs of the G write counters and counter select (`make formal-cipher_gcm`)
-and the scheduler model (`runs/murphi.md`).
+Carried from earlier releases unchanged: the pin plan, the SRAM read
+capture with the forwarded clock's lead (`runs/io-budgets.md` section 7),
+the G round keys in block RAM (run 12 of `runs/pnr-g.md`), the message and
+scheduler models (`make model`, `runs/murphi.md`) and the key slots shared
+by two volumes (`runs/key-slot-sharing.md`). Earlier releases and their
+figures are in `runs/release-1.0.md` to `runs/release-1.2.md` and
+`runs/bounded-waits.md`; they describe earlier RTL and placements.
 
 What is open is in the known issues below, among them the thin SRAM margins
-(1), the G cipher region's fill and its routing time (2, 3), the waits that
-stay unbounded (8, 33), the liveness runs of the scheduler model (9), the
-checks that still read the allocators (12), the lock client placed again
-rather than kept (24), G seed 3 (30), the stripe-slot hand-off (31) and the
-warm start of the case runs (32). The shell placement has not been committed
-again for the new RTL, and no release run of it has been made.
+(1), the G cipher region's fill and its routing time (2, 3), the two rate
+misses (34), the waits that stay unbounded (8, 33), the liveness runs of the
+scheduler model (9), the stripe-slot listed miss (31), the warm start of the
+case runs (32), the thin scheduler margin out of context (36), the Icarus
+reset (37) and the region table of the new placement (38).
 
 ## Known issues
 
@@ -187,42 +132,33 @@ probe, a model or by reasoning.
    document.
 2. Placement with unit regions does not complete in nextpnr's static placer
    (runs 4 and 8), so the regions of `flow/regions.tbl` describe the
-   committed placement and the lock fixes the shell. The sweep region's room
-   for a second context is taken through scheduler tiles, since too few free
-   sites lie at its border. The host link's receive side and the management
-   port are not beside their banks. The G cipher holds 95.4 % of its
-   region (39,843 LUTs in 41,760 sites) against the 75 % of the
-   architecture.
+   committed placement and the lock fixes the shell. The management port is
+   not beside its bank. The G cipher holds 92.6 % of its region (35,706 LUTs
+   in 38,552 sites) against the 75 % of the architecture.
 3. G closes on the committed placement only with the round keys of its ten
    round units in block RAM (run 12 of `runs/pnr-g.md`). With them in LUT
    RAM the design filled 90.4 % of the TRELLIS_COMB sites, and neither
-   router1 (over 3,300 s on two seeds, 33,000 to 42,000 arcs left) nor
-   router2 (overuse rising again after pass 11) finished. At 85.5 % router1
-   still needs 3,700 to 6,200 s per seed on a loaded machine. G now uses
-   152 block RAMs against the 116 of the estimate. The G rates hold
-   4.4 % (writes, 3.76 Gb/s) and 5.8 % (reads, 3.81 Gb/s) over 3.6 Gb/s,
-   the lane's own limit. The 1-sector host cases reach their two-way phase
-   with a backlog of about 270 to 300 commands, because their scenario
-   times assume 7.7 us a sector against the 8.6 us of a G lane, and the
-   closed host loop hides when the host paused. The mixed cases offer
-   exactly 2.0 Gb/s each way, so their host rates read about 2.01 Gb/s, and
-   the 1.5 ms lead of their host phase is an estimate that no check
-   watches.
-4. Rate margins are thin in places: `rate_host_3g6_1s_limits` reads at 3.61
-   Gb/s and writes at 3.63 (3.64 and 3.67 in release 1.0). The message
-   hold, which adds up to 0.8 us to each message, is the likeliest cause of
-   the drop, which was not traced. Its earlier moves come from the order in
-   which two streams reach a shared resource (`runs/rates.md`), and the
-   likeliest mechanism, the scheduler's encrypt scan pointer, is not
-   recorded by the probe.
+   router1 nor router2 finished. At 89.5 % router1 needs 5,200 to 6,500 s
+   per seed on a loaded machine (release 1.3). G uses 152 block RAMs
+   against the 116 of the estimate. The G rates hold 4.4 % (writes,
+   3.76 Gb/s) and 5.8 % (reads, 3.81 Gb/s) over 3.6 Gb/s, the lane's own
+   limit. The 1-sector host cases reach their two-way phase with a backlog
+   of a few hundred commands, because their scenario times assume 7.7 us a
+   sector against the 8.6 us of a G lane, and the closed host loop hides
+   when the host paused. The mixed cases offer exactly 2.0 Gb/s each way,
+   so their host rates read about 2.01 Gb/s.
+4. Rate margins are thin in places (release 1.3): `rate_depth_3_limits`
+   reads at 3.71 Gb/s and `rate_host_3g6_1s` at 3.94 in X, and the G host
+   cases at 3.72 to 3.81. Earlier moves of these figures came from the order
+   in which two streams reach a shared resource (`runs/rates.md`).
 5. The link TX word clocks reach 177.9 to 183.0 MHz out of context against
    200 MHz, limited by the replay RAM's 4.26 ns clock-to-out. Out-of-context
    runs give setup only, because the harness clocks have no routed clock
-   nets. With the wait limits the scheduler reaches 125.49 to 132.75 MHz on
-   seeds 1 to 3, after three look-ahead changes to paths that the larger
-   unit's routes had pushed to 109.55 MHz (`runs/scheduler-wait-timing.md`),
-   and its message builder's pointer mux was at 119.86 MHz on seed 2 before
-   the last of them. The host and media transports ran seeds 1 and 2 only.
+   nets. On the RTL of commit 5a00a79, seeds 1 to 3, the scheduler reaches
+   122.31 to 129.82 MHz, the sweep engine 125.16 to 130.46, the media
+   transport 125.02 to 126.98, the host transport 132.05 to 137.10 and the
+   G cipher 120.35 to 121.91, against the 120 MHz harness
+   (`runs/scheduler-issue-clear-query.md`, known issue 36).
 6. nextpnr times neither into the gearing primitives nor the skew between
    the two edge-clock buffers of a side, and the CLKDIVF TX clocking has not
    been tried on hardware. The hold reading recomputes the analyser from the
@@ -385,20 +321,19 @@ probe, a model or by reasoning.
 23. The release case runners start their own parallel processes outside
     make's job count, and each new committed placement adds about 1.6 MB to
     the history.
-24. Release 1.2 places the sweep engine and the lock client again inside
-    their regions (`make flow-replaced`, `REPLACE="sweep lock_client"`), so
-    the lock client does not keep its committed sites as the plan asks. Its
-    RTL is unchanged, but when the placement was committed its unit read
-    every file of `rtl/sweep`, and the sweep engine's new text renamed and
-    remapped 804 of its cells. The unit now reads its own source only, and so
-    do the host and media transports and the sweep engine, with the modules
-    that they instantiate (`runs/bounded-waits.md`). The lock client fills 99.0 % of its region's free LUT
-    sites. The fit check counts sites, not the slices that kept cells share,
-    and the cipher may take a region's free sites first. Registers that the
-    packer pairs with kept LUTs are bound by the script, not by the placer,
-    and the placement of a replaced unit differs between seeds and variants
-    and cannot yet be committed (`flow/shell_placement.py` refuses a run
-    with a replaced unit).
+24. Release 1.2 (place and route of commit 633df49) placed the sweep engine
+    and the lock client again inside their regions
+    (`RELEASE_REPLACE="sweep lock_client"`); release 1.3 binds every shell
+    and glue cell. The `flow-replaced` path stays in the tree and in the
+    flow self-test for a unit whose netlist changes alone, with these
+    limits: the fit check counts sites, not the slices that kept cells
+    share; the cipher may take a region's free sites first; registers that
+    the packer pairs with kept LUTs are bound by the script, not by the
+    placer; the placement of a replaced unit differs between seeds and
+    variants and cannot be committed (`flow/shell_placement.py` refuses a run
+    record with a replaced unit); and a unit that holds CLKDIVF, ECLKSYNCB
+    or TRELLIS_ECLKBUF cells, a link endpoint, cannot be placed again, so a
+    change to one needs a new reference run.
 25. The converted placement picture of a routed run (`placed.png`) can run
     past its 300 s limit on a loaded machine. In the first release run of
     commit ad8c879 that failed the report, which discarded the routed X
@@ -455,7 +390,8 @@ probe, a model or by reasoning.
     bitstream, although nextpnr's figures met every clock. `flow/floorplan.py`
     constrains every cell of a replaced unit to its region, and X99/Y23 lies
     in none of the sweep region's rectangles, so the static placer left the
-    constraint for this cell. Why was not traced.
+    constraint for this cell. Why was not traced. Release 1.3 places no unit
+    again, so this concerns `make flow-replaced` only.
 31. `dual_sweep_resume_order` is a listed miss, because the reference model
     bounds the stores of a sector at two where a sweep pass ahead of a host
     write, a halt and a resume store it three times. The stripe-slot
@@ -476,13 +412,21 @@ probe, a model or by reasoning.
     and its netlist is kept (known issue 8). A limit is between its value
     and about 1 us plus 32 cycles above it, and the sweep's limits can fire
     up to 1 us early at 65,535.
-34. `rate_host_3g6_1s_limits` misses 3.6 Gb/s (3.58 / 3.57) since the host
-    pool reservations are paced by the lane backlog. Exempting 1-sector
-    commands restored 3.63 / 3.62 on a private copy, which was not run on
-    the other cases and is not in the RTL. `g_rate_depth_3_limits` reads
-    3.56 Gb/s, and `g_rate_sweep_share` was not run again with the START
-    line. Both sweep-share figures run on three periods of 8-sector
-    commands, so a stream at pace always reads 2.00.
+34. Two rates miss 3.6 Gb/s in release 1.3: `rate_host_3g6_1s_limits` in X
+    (3.58 written, 3.57 read) and `g_rate_depth_3_limits` reads in G (3.56).
+    The host pool reservations are paced by the lane backlog
+    (Specification 5.1), which mends the host reads that stopped the sweep,
+    and the X case lost its margin with it (3.65 written and 3.62 read in
+    release 1.2). Exempting
+    1-sector commands from the pacing gave 3.63 / 3.62 on a private copy;
+    it was not adopted, because 1-sector host reads would then reserve past
+    the backlog bound that keeps the sweep going, and no case was run to
+    show that they do not. In `g_rate_depth_3_limits` a read takes 230 us
+    from command to completion (82 us to READ_READY at the latency limit,
+    16 slot wait, 75 in the lane, 55 to the host) against 201 us in
+    `g_rate_depth_3`, and only three reads are in flight; the decrypt lane
+    idles 18.2 % for lack of an input word. The sweep-share cases run on three periods of
+    8-sector commands, so a stream at pace always reads 2.00.
 35. A host wait and a sweep wait that pass their limits within a few cycles
     of each other are counted in both MEDIA_TIMEOUTS and SWEEP_TIMEOUTS.
     Counter 11 is the OR of the media transport, scheduler and sweep error
@@ -498,9 +442,11 @@ probe, a model or by reasoning.
     in which no register read completes, does not see it
     (`runs/icarus-tb.md`). `g_window_reads_traffic` reaches its window in
     only 2 of 2,000 reads.
-38. The new RTL has no committed shell placement: the link endpoints' netlists
-    changed with the forwarded-clock fix, and their clock primitives cannot be
-    placed again inside a region, so the release flow's partial re-placement
-    does not apply. The free G runs above were not committed, X was not
-    placed, and the crossing bounds, budgets, coverage and netlist smoke test
-    were not run on this RTL.
+38. The region table of the present placement keeps no room: the free
+    reference run mixes the units, so with the former room of 10 % for the
+    sweep engine the drawing took tiles of full neighbours (the scheduler
+    region at 197.6 %), and with the guard against that it finds no tile
+    for the room. The sweep engine fills 98.8 % of its region, only 66.3 %
+    of staging's LUTs lie inside its region, and a shell unit that grows
+    needs a new reference run rather than `make flow-replaced`
+    (`runs/shell-placement.md`).

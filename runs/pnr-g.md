@@ -317,3 +317,29 @@ run's byte for byte, every clock figure is the same, and
 `make REF_SEED=2 flow-commit-placement` on that tree wrote a placement file
 byte-identical to the committed one (`runs/shell-placement.md`).
 `pnr-g-run14-seed2-units.png` colours each tile by unit.
+
+## Run 15: release 1.3, the port-mend RTL on the committed shell placement
+
+The release target placed G in a checkout of commit 353418f with an empty
+build folder, every shell and glue cell bound to the placement file of run
+14 and only the cipher placed (`make -k -j8 release-flow`, beside the X
+seeds and the simulation checks of the release).
+
+| Seed | Core (MHz; ns) | SRAM   | Host RX word | Host TX word | Media RX word | Media TX word | QSPI   | Hold  | Router1 (s) | Bitstream (bytes) |
+|------|----------------|--------|--------------|--------------|---------------|---------------|--------|-------|-------------|-------------------|
+| 1    | 102.16; 1.323  | 228.31 | 209.82       | 191.20       | 206.74        | 183.69        | 161.50 | 0.408 | 6,492       | 1,790,769         |
+| 2    | 100.88; 1.198  | 230.95 | 207.77       | 192.90       | 213.95        | 186.29        | 163.45 | 0.408 | 5,909       | 1,789,694         |
+| 3    | 99.72; 1.083   | 235.02 | 198.61       | 189.29       | 205.00        | 185.67        | 163.45 | 0.408 | 5,184       | 1,787,917         |
+| 4    | stopped        | -      | -            | -            | -             | -             | -      | -     | over 8,299  | none              |
+
+Seeds 1 to 3 met every clock, setup and hold, with 0 kept cells moved, 0
+absent and every unit's map hash equal to the placement file's. Seed 4 still
+had 3,700 to 6,100 arcs to route after 8,299 s of router1, falling by about
+25 a minute, and was stopped so that the release could be reported; the seed
+report then counts it as not met, and G passes on the committed seed 1 with
+seeds 2 and 3. The design takes 74,871 TRELLIS_COMB (89.5 %) and 152 DP16KD,
+as in the reference. The worst core path of each seed is the reference's,
+from the host transport's read request slot into a staging bank RAM (9.79 ns
+on seed 1, 7.68 ns of routing). The budget script passed on seed 1 with the
+SRAM margins of 0.428 and 0.435 ns and every crossing within its bound.
+`pnr-g-run15-seed1-units.png` colours each tile by unit.
