@@ -215,8 +215,8 @@ The findings of the review are given below.
      - The shell placement is committed in constraints/shell_placement.tbl,
        drawn from seed 2 of the G reference run of commit b72b28d, and every
        locked run binds each shell and glue cell to it. Release 1.3 met
-       every clock with X on seeds 1 to 4 (run 14 of X) and G on the seeds
-       of run 15 of G, with no shell or glue cell off its committed site
+       every clock with X on seeds 1 to 4 (run 14 of X) and G on seeds 1
+       to 3 (run 15 of G), with no shell or glue cell off its committed site
        and the shell map hashes of every seed equal to those of the
        committed placement for each unit that the variant holds whole. X
        lacks 1,141 cells that only G holds (media transport 1,000, glue

@@ -75,7 +75,9 @@ stored, malformed frames counted twice, a session restart counted twice, a
 freed stripe slot given to the wrong context, and crossing bounds looser
 than Specification 6.2 allows. Each has a case that failed on c605e4b and
 passes now (`runs/sweep-share-cases.md`, `runs/reset-port-cases.md`,
-`runs/scheduler-issue-clear-query.md`, `runs/sweep-contexts.md`). The shell
+`runs/scheduler-issue-clear-query.md`, `runs/sweep-contexts.md`), except the
+G depth-3 reads at the media latency limits, which read 3.56 Gb/s (known
+issue 34). The shell
 placement was made again from seed 2 of a G reference run of commit b72b28d
 and committed (`constraints/shell_placement.tbl`), and both variants are
 placed with every shell and glue cell on its committed site. The release
