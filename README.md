@@ -102,7 +102,7 @@ What is met in release 1.3:
 | Four-state runs | PASS in X and G, 54,801 samples after reset | `make four-state` |
 | Netlist smoke test | `host_rw_sizes` and `g_host_rw_sizes` pass on the synthesized netlists of X and G (checkout of 34df44e), and the DP16KD model check passes in both | `make netlist-smoke` |
 | G counter proofs | the write-counter and counter-select proofs pass, and every broken copy is caught | `make formal-cipher_gcm` |
-| CI lists on fc5de8c's RTL | `make tb-ci` 80 X cases, `make tb-ci-g` 17 G cases, `make tb-ctx2` 21 cases with the listed miss `dual_sweep_resume_order`, `make tb-ctx2-g` 2 cases; `make faults` 10 of 10 caught; unit, link-unit, flow self-test, pins and reference model checks pass | `make ci` targets one by one, and `.ci/run` of the landed commit |
+| CI lists on fc5de8c's RTL | `make tb-ci` 80 X cases, `make tb-ci-g` 17 G cases, `make tb-ctx2` 21 cases with the listed miss `dual_sweep_resume_order`, `make tb-ctx2-g` 2 cases; `make faults` 10 of 10 caught; unit, link-unit, flow self-test, pins and reference model checks pass | `make ci` targets one by one; `.ci/run` of commit 150fce0 from a clean clone with an empty HOME passed every check in 22 min 44 s (80 X, 17 G, 21 + 2 two-context cases, 10 of 10 faults) |
 | Units out of context, 120 MHz harness, seeds 1 / 2 / 3 | scheduler 129.82 / 122.44 / 122.31 MHz (commit 5a00a79), sweep engine 129.07 / 125.16 / 130.46, media transport 125.99 / 126.98 / 125.02, host transport 137.10 / 134.34 / 132.05, G cipher 120.35 / 121.91 / 120.39 | `make ooc`, `runs/scheduler-issue-clear-query.md` |
 
 Carried from earlier releases unchanged: the pin plan, the SRAM read
