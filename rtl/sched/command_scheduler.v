@@ -65,6 +65,7 @@ module command_scheduler #(
     output reg          session_opening,
     output reg  [15:0]  session_epoch,
     input  wire         session_ready,
+    output wire         sweep_restarted,
     output reg          mmsg_valid,
     input  wire         mmsg_ready,
     output reg  [95:0]  mmsg_data,
@@ -1134,6 +1135,10 @@ module command_scheduler #(
             end
         end
     end
+
+    // The sweep engine counts a restart only when its own request started
+    // it, because a request that meets a host wait's restart starts none.
+    assign sweep_restarted = restart_now && restart_sweep;
 
     // ========================================================================
     // Command entry

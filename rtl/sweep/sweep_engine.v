@@ -18,6 +18,7 @@ module sweep_engine #(
     input  wire         media_link_lost,
     input  wire         session_open,
     input  wire [15:0]  session_epoch,
+    input  wire         sweep_restarted,
 
     // volume registers in the scheduler
     output reg          sv_valid,
@@ -1178,19 +1179,21 @@ module sweep_engine #(
             slot_timed_out <= slot_timeout;
             read_timeouts  <= read_timeouts + {13'd0, read_timeout_step};
 
-            // One restart message a session, counted when it is sent. The
-            // waits found past their limit before the session closes are
-            // served by the same restart.
+            // One restart message a session. The waits found past their
+            // limit before the session closes are served by the same
+            // restart, and it is counted when the scheduler starts it for
+            // this request.
             if (session_lost) begin
                 restart_wanted <= 1'b0;
                 restart_sent   <= 1'b0;
             end else if (restart_go) begin
                 restart_wanted <= 1'b0;
                 restart_sent   <= 1'b1;
-                media_timeouts <= media_timeouts + 16'd1;
             end else if (!restart_sent && media_timeout) begin
                 restart_wanted <= 1'b1;
             end
+            if (sweep_restarted)
+                media_timeouts <= media_timeouts + 16'd1;
         end
     end
 

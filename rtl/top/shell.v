@@ -620,6 +620,7 @@ module shell (
     wire         session_opening;
     wire [15:0]  session_epoch;
     wire         session_ready;
+    wire         sweep_restarted;
     wire         mmsg_valid;
     wire         mmsg_ready;
     wire [95:0]  mmsg_data;
@@ -907,6 +908,7 @@ module shell (
         .session_opening    (session_opening),
         .session_epoch      (session_epoch),
         .session_ready      (session_ready),
+        .sweep_restarted    (sweep_restarted),
         .mmsg_valid         (mmsg_valid),
         .mmsg_ready         (mmsg_ready),
         .mmsg_data          (mmsg_data),
@@ -1074,6 +1076,7 @@ module shell (
         .media_link_lost     (media_link_lost),
         .session_open        (session_open),
         .session_epoch       (session_epoch),
+        .sweep_restarted     (sweep_restarted),
         .sv_valid            (sv_valid),
         .sv_ready            (sv_ready),
         .sv_volume           (sv_volume),

@@ -51,6 +51,7 @@ module sweep_engine_tb;
     reg          media_link_lost = 0;
     reg          session_open = 0;
     reg  [15:0]  session_epoch = 16'h0005;
+    reg          sweep_restarted = 0;
     wire         sv_valid;
     reg          sv_ready = 1;
     wire [5:0]   sv_volume;
@@ -130,6 +131,7 @@ module sweep_engine_tb;
         .media_link_lost     (media_link_lost),
         .session_open        (session_open),
         .session_epoch       (session_epoch),
+        .sweep_restarted     (sweep_restarted),
         .sv_valid            (sv_valid),
         .sv_ready            (sv_ready),
         .sv_volume           (sv_volume),
@@ -342,7 +344,9 @@ module sweep_engine_tb;
     always @(posedge clk)
         settled <= {settled[2:0], arst_core_n};
 
+    // the scheduler starts a restart for each request of the open session
     always @(posedge clk) begin
+        sweep_restarted <= 1'b0;
         if (smsg_valid && settled[3]) begin
             message_op = smsg_data[95:88];
             message_id = smsg_data[87:80];
@@ -361,8 +365,9 @@ module sweep_engine_tb;
                 else
                     add_result(message_id, message_a, smsg_data[63:32] + {29'd0, message_a}, cycle + 50);
             end else if (message_op == OP_RESTART) begin
-                restarts     = restarts + 1;
-                restart_time = cycle;
+                restarts        = restarts + 1;
+                restart_time    = cycle;
+                sweep_restarted <= session_open;
                 if (smsg_data[15:0] != session_epoch)
                     fail("restart request without the session epoch");
             end
