@@ -644,7 +644,8 @@ other.
 Start acts when bit 0 is clear, halt when it is set, and resume when bit 1
 is set. A write to SWEEP_CONTROL acts only when exactly one bit is set and
 the state allows it, and is ignored otherwise. STATUS[8] is set on each entry
-into halted or failed and on each refusal.
+into halted or failed, except a running record restored as halted after a
+reset, and on each refusal.
 
 A start or resume that acts can still be refused by the checks of
 Specification sections 5.6 and 5.9 (keys of the volume, SWEEP_END or the
