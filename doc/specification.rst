@@ -2561,8 +2561,12 @@ loss. The media transport reports itself idle only once every such frame
 has ended, and the next session opens only after that, because the bridge
 can still be sending frames of the old session. Only one restart runs at a
 time, and it is counted once, in the field of the wait that was found past
-its limit. The media waits do not count while the session is closed, so a
-restart does not time out the requests of the restart before it.
+its limit. The count is taken where the scheduler starts the restart. A host
+wait that passes its limit in the cycle in which a sweep request arrives
+takes the restart, and a sweep request that arrives after the session has
+closed starts none, so neither is counted in SWEEP_TIMEOUTS. The media
+waits do not count while the session is closed, so a restart does not time
+out the requests of the restart before it.
 
 A late sweep MEDIA_READ frame is taken only when its header's LBA and volume
 are those of the sector that its id and index name, so it can never fill a
@@ -2583,7 +2587,9 @@ transport, which passes a request of the open session to the scheduler as a
 control event with id 8'h7F on the port that carries the scheduler's
 READ_READY and WRITE_ACK messages (``hc_valid``). No bridge message can
 carry that id there. The scheduler acts on it only while the session is
-open. The scheduler gives the host
+open, and it marks a restart that such a request starts with a one-cycle
+pulse to the sweep engine (``sweep_restarted``), which counts the restart on
+that pulse. The scheduler gives the host
 transport the read limit with a host message of opcode 8'h7E, w1 holding the
 limit, after every core reset and every write of HOST_READ_LIMIT. The host
 transport reports a send dropped at its limit as a sent event with index 1,

@@ -429,9 +429,7 @@ probe, a model or by reasoning.
     `g_rate_depth_3`, and only three reads are in flight; the decrypt lane
     idles 18.2 % for lack of an input word. The sweep-share cases run on three periods of
     8-sector commands, so a stream at pace always reads 2.00.
-35. A host wait and a sweep wait that pass their limits within a few cycles
-    of each other are counted in both MEDIA_TIMEOUTS and SWEEP_TIMEOUTS.
-    Counter 11 is the OR of the media transport, scheduler and sweep error
+35. Counter 11 is the OR of the media transport, scheduler and sweep error
     pulses, so two in one cycle count once.
 36. The scheduler meets its out-of-context clock by 0.16 ns on seeds 2 and 3,
     and its count-pair choice relies on register accesses at least two
