@@ -6155,6 +6155,14 @@ A ``#`` starts a comment. The lines are given below.
        ``encrypt`` (a media link loss while a sweep encrypt request waits)
        and ``begun`` (a media link loss while the wait of a ``begun`` event
        holds).
+   * - ``RC <restarts decimal>``
+     - fail unless the bridge saw exactly that many media session restarts
+       (each a SESSION_OPEN with no new media link-up since the one before)
+       since the last ``RC`` line, and MEDIA_TIMEOUTS[15:0] +
+       MEDIA_TIMEOUTS[31:16] + SWEEP_TIMEOUTS[31:16] rose by as many. The
+       sum is taken from the last ``R`` lines of the two registers, which
+       must both come after the last ``RC`` line, and no core or board
+       reset may come before the line.
 
 The answers of a ``B`` line are given below. The hold of a message starts
 when its request or frame has reached the bridge, and that of a read frame at
@@ -6185,8 +6193,8 @@ A line starts when the line before it has finished. ``X`` and ``L`` lines
 block until the reset or the clock stop has ended, so the next line starts in
 the first cycle after it. ``W``, ``R`` and ``K`` lines block until their QSPI
 frame has ended. ``B``, ``C``, ``E``, ``P``, ``G``, ``F``, ``H``, ``HW``, ``HS``,
-``HC``, ``HR``, ``HD``, ``HA``, ``HL``, ``HM``, ``BS``, ``I``, ``IR`` and ``M``
-lines do not block, ``D`` blocks until the drain is complete, ``S`` until its
+``HC``, ``HR``, ``HD``, ``HA``, ``HL``, ``HM``, ``BS``, ``I``, ``IR``, ``M`` and
+``RC`` lines do not block, ``D`` blocks until the drain is complete, ``S`` until its
 context has stopped, and ``A`` until its event and delay have passed. An
 ``A`` line therefore places the line after it at a fixed distance from an
 engine event. ``A``, ``I``, ``IR`` and ``M`` lines need the RTL, because

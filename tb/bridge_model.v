@@ -403,6 +403,7 @@ module bridge_model #(
     // ========================================================================
     reg         session_open;
     reg  [15:0] epoch;
+    integer     sessions;
 
     reg         read_busy   [0:255];
     reg         read_ready  [0:255];
@@ -462,6 +463,7 @@ module bridge_model #(
     initial begin
         session_open    = 1'b0;
         epoch           = 16'd0;
+        sessions        = 0;
         write_word      = 0;
         write_open      = 1'b0;
         next_due        = 1.0e30;
@@ -654,6 +656,7 @@ module bridge_model #(
                 had_session  = session_open;
                 epoch        = message_epoch;
                 session_open = 1'b1;
+                sessions     = sessions + 1;
                 queue_message({OP_SESSION_READY, 24'd0}, 32'd0, {16'd0, epoch});
             end else if (opcode == OP_READ_REQ || opcode == OP_READ_GRANT) begin
                 if (!session_open)

@@ -843,6 +843,56 @@ module tb_top;
     endtask
 
     // ========================================================================
+    // Media session restarts for RC lines
+    // ========================================================================
+    // A SESSION_OPEN is a restart when the media link has not come up again
+    // since the SESSION_OPEN before it.
+    integer    restarts         = 0;
+    integer    restart_ups      = 0;
+    integer    restart_mark     = 0;
+    integer    restart_sum_mark = 0;
+    integer    restart_sum;
+    reg        restart_reset    = 1'b0;
+    reg [1:0]  restart_read     = 2'b00;
+    reg [31:0] restart_media_timeouts;
+    reg [31:0] restart_sweep_timeouts;
+
+    always @(u_bridge.sessions) begin
+        if (u_bridge.sessions > 1 && media_ups == restart_ups)
+            restarts = restarts + 1;
+        restart_ups = media_ups;
+    end
+
+    // The last reads of MEDIA_TIMEOUTS and SWEEP_TIMEOUTS since the last RC
+    // line must count the restarts since then once each, in any field.
+    task check_restarts;
+        input integer expected;
+        begin
+            if (restart_reset)
+                fail_run("restart count after a core or board reset, which clears the counters");
+            if (restart_read != 2'b11)
+                fail_run($sformatf("restart count without %0s since the last RC line",
+                                   (restart_read == 2'b00) ? "reads of MEDIA_TIMEOUTS and SWEEP_TIMEOUTS" :
+                                   (restart_read[0] ? "a read of SWEEP_TIMEOUTS" : "a read of MEDIA_TIMEOUTS")));
+            restart_sum = restart_media_timeouts[15:0] + restart_media_timeouts[31:16] +
+                          restart_sweep_timeouts[31:16];
+            $display("%0d ns restarts: %0d seen by the bridge, %0d asked, timeout fields up by %0d (MEDIA_TIMEOUTS %08h, SWEEP_TIMEOUTS %08h)",
+                     $time, restarts - restart_mark, expected, restart_sum - restart_sum_mark,
+                     restart_media_timeouts, restart_sweep_timeouts);
+            if (restarts - restart_mark != expected)
+                fail_run($sformatf("restart count: the bridge saw %0d media session restarts since the last RC line, the case needs %0d",
+                                   restarts - restart_mark, expected));
+            if (restart_sum - restart_sum_mark != expected)
+                fail_run($sformatf("restart count: MEDIA_TIMEOUTS[15:0] + MEDIA_TIMEOUTS[31:16] + SWEEP_TIMEOUTS[31:16] rose by %0d for %0d restarts (MEDIA_TIMEOUTS %08h, SWEEP_TIMEOUTS %08h)",
+                                   restart_sum - restart_sum_mark, expected, restart_media_timeouts,
+                                   restart_sweep_timeouts));
+            restart_mark     = restarts;
+            restart_sum_mark = restart_sum;
+            restart_read     = 2'b00;
+        end
+    endtask
+
+    // ========================================================================
     // Scenario actions
     // ========================================================================
     task qspi_access;
@@ -866,6 +916,7 @@ module tb_top;
             if (token[1] == "board" || token[1] == "power") begin
                 rst_n = 1'b0;
                 core_lost = ~core_lost;
+                restart_reset = 1'b1;
                 host_write_limit_us = 1000;
                 power_loss = (token[1] == "power");
                 hold_tx_quiet(duration, 1'b1, 1'b1);
@@ -874,6 +925,7 @@ module tb_top;
             end else if (token[1] == "core") begin
                 force u_dut.u_clock_reset.arst_core_n = 1'b0;
                 core_lost = ~core_lost;
+                restart_reset = 1'b1;
                 host_write_limit_us = 1000;
                 #(1.0 * duration);
                 release u_dut.u_clock_reset.arst_core_n;
@@ -1019,6 +1071,7 @@ module tb_top;
                 "S", "I": value = number(1, 10, 0);
                 "IR":     value = number(1, 10, 0) + number(2, 10, 0);
                 "M":      value = number(2, 10, 0);
+                "RC":     value = number(1, 10, 0);
                 default:  unparsed("unknown event");
             endcase
             if ((token[0] == "T" && tokens != 2) || (token[0] == "W" && tokens != 3) ||
@@ -1035,13 +1088,15 @@ module tb_top;
                 (token[0] == "HA" && tokens != 4) || (token[0] == "HL" && tokens != 4) ||
                 (token[0] == "HM" && tokens != 2) || (token[0] == "BS" && tokens != 3) ||
                 (token[0] == "S" && tokens != 2) || (token[0] == "I" && tokens != 2) ||
-                (token[0] == "IR" && tokens != 3) ||
+                (token[0] == "IR" && tokens != 3) || (token[0] == "RC" && tokens != 2) ||
                 (token[0] == "M" && tokens != 3))
                 unparsed("wrong number of fields");
             if ((token[0] == "S" || token[0] == "I") && value > 1)
                 unparsed("S and I name context 0 or 1");
             if (token[0] == "IR" && number(1, 10, 0) > 1)
                 unparsed("IR names context 0 or 1");
+            if (token[0] == "RC" && value < 1)
+                unparsed("RC checks at least one restart");
             if (token[0] == "A" && event_number(token[1]) < 0)
                 unparsed("unknown engine event");
             if (token[0] == "B" && bridge_hold_number(token[1]) < 0)
@@ -1095,6 +1150,14 @@ module tb_top;
                                  $time, qspi_address, qspi_read_data);
                     end
                     $fdisplay(log_fd, "REG %0d %0h %08h", $time, qspi_address, known_bits(qspi_read_data));
+                    if (number(1, 16, 0) == 16'h0154) begin
+                        restart_media_timeouts = qspi_read_data;
+                        restart_read[0]        = !qspi_read_unknown;
+                    end
+                    if (number(1, 16, 0) == 16'h0248) begin
+                        restart_sweep_timeouts = qspi_read_data;
+                        restart_read[1]        = !qspi_read_unknown;
+                    end
                 end
                 "K": begin
                     if (tokens != 4) unparsed("K takes 3 fields");
@@ -1307,6 +1370,12 @@ module tb_top;
                     if (tokens != 4) unparsed("A takes 3 fields");
                     if (event_number(token[1]) < 0) unparsed("unknown engine event");
                     await_event(event_number(token[1]), number(2, 10, 0), number(3, 10, 0));
+                end
+                "RC": begin
+                    if (tokens != 2) unparsed("RC takes 1 field");
+                    value = number(1, 10, 0);
+                    if (value < 1) unparsed("RC checks at least one restart");
+                    check_restarts(value);
                 end
                 "M": begin
                     if (tokens != 3) unparsed("M takes 2 fields");

@@ -10,7 +10,8 @@ from .scenario import (Wait, RegWrite, RegRead, RegCut, Command, BlockError, Res
                        Latency, Drain, ScenarioError, FrameDrop, DataHold, Await, BridgeHold, describe,
                        WriteStall, StaleResend, CreditHold, CreditStall, Deadline,
                        ContextWait, InsertOrder,
-                       WindowCount, FrameAgain, LongFrame, ClassMessage, StrayFrame, InsertReturn)
+                       WindowCount, FrameAgain, LongFrame, ClassMessage, StrayFrame, InsertReturn,
+                       RestartCount)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -176,6 +177,13 @@ FRAME_TRANSIT_NS   = 20000
 
 # Holds on the READ_REQs of the first two stripes of a pass meet one restart from this limit up.
 SHARED_RESTART_NS  = 20000
+
+# A host read placed by an A line after a pass's first lock insert sends its READ_REQ within
+# HOST_REQUEST_NS of that line's end. Its held READ_READY meets the restart of the pass's held
+# READ_READYs when both limits are SHARED_LIMIT_NS or more and the host READ_REQ goes out before the
+# sweep's limit passes.
+HOST_REQUEST_NS    = 5000
+SHARED_LIMIT_NS    = 10000
 
 # A held write has all its frames sent within this time of its C line, so each of its sectors is
 # stored, on time or at the next SESSION_OPEN.
@@ -557,6 +565,8 @@ class Engine:
         self.core_resets = 0
         self.clear_waits()
         self.restart_bounds = [0, 0]
+        self.restart_mark = [0, 0]
+        self.host_shared = set()
 
         # host wait limits and the peer behaviours of the scenario
         self.reset_host_waits()
@@ -741,6 +751,8 @@ class Engine:
                 sweep.stopped = True
         elif isinstance(event, (InsertOrder, InsertReturn)):
             pass
+        elif isinstance(event, RestartCount):
+            self.restart_count(event)
         elif isinstance(event, Drain):
             self.drain()
         else:
@@ -1829,6 +1841,45 @@ class Engine:
         self.status_maybe |= ST_MEDIA_LINK_LOST
         self.count(COUNT_MEDIA_LOSS, 0, high)
 
+    def restart_count(self, event):
+        """An RC line must name the restarts since the last one, which the model must know exactly."""
+        if self.core_resets:
+            raise ScenarioError("%s: the counters of an RC line restart at a core reset" % describe(event))
+        low = self.restart_bounds[0] - self.restart_mark[0]
+        high = self.restart_bounds[1] - self.restart_mark[1]
+        if low != event.restarts or high != event.restarts:
+            raise ScenarioError("%s: the model expects %s media session restarts since the last RC line"
+                                % (describe(event), "%d" % low if low == high else "%d to %d" % (low, high)))
+        self.restart_mark = list(self.restart_bounds)
+
+    def host_shares_restart(self, command, limit):
+        """Indexes of the held sweep READ_READYs whose restart the held READ_READY of this host read
+        shares. The read is the only command of a segment with one pass, and follows the pass's start
+        by A lines of lock inserts, B and G lines alone, so both requests wait at once. Which of the two waits is
+        found past its limit first is a race of a few cycles, so the restart is counted in either
+        field."""
+        info = self.segment_info[self.segment]
+        if command.write or len(self.passes) != 1 or len(info["tags"]) != 1 or limit < SHARED_LIMIT_NS:
+            return set()
+        sweep = self.passes[0]
+        lead = 0
+        for event in self.events[sweep.start + 1:self.index]:
+            if isinstance(event, Await) and event.event == "insert":
+                lead += event.delay
+            elif not isinstance(event, (BridgeHold, Latency)):
+                return set()
+        if not lead:
+            return set()
+        first = sweep.low - sweep.low % formats.STRIPE_SECTORS
+        shared = set()
+        for index, event, outcome, sweep_limit in self.segment_holds:
+            stripe = event.lba - event.lba % formats.STRIPE_SECTORS
+            if (event.answer == "sweep_ready" and outcome == "restart" and sweep_limit >= SHARED_LIMIT_NS
+                    and lead + HOST_REQUEST_NS < sweep_limit and sweep.low <= event.lba < sweep.high
+                    and stripe in (first, first + formats.STRIPE_SECTORS)):
+                shared.add(index)
+        return shared
+
     def arrives_before(self, line, limit):
         """True when the command of this line reaches the table less than limit ns after line."""
         high = 0
@@ -1856,7 +1907,13 @@ class Engine:
             if command.write:
                 prediction.stored_late = frozenset(range(command.count))
             self.segment_triggers.append((self.index, limit))
-            self.count_wait("write" if command.write else "read", 1)
+            shared = self.host_shares_restart(command, limit)
+            if shared:
+                self.host_shared |= shared
+                self.count_wait("read", 0, 1)
+                self.count_wait("sweep_restart", 0, 1)
+            else:
+                self.count_wait("write" if command.write else "read", 1)
             self.note_restart(1)
             return
         for trigger, limit in self.segment_triggers:
@@ -1937,7 +1994,7 @@ class Engine:
                          for content in self.seen_contents(track, sweep.volume, event.lba)} if track else set()
                 if kinds != {"cipher"}:
                     raise ScenarioError("%s: the sweep may not write that sector" % describe(event))
-            if outcome == "restart" and index not in shared:
+            if outcome == "restart" and index not in shared and index not in self.host_shared:
                 sweep.events.append("media")
                 self.count_wait("sweep_restart", 1)
                 self.note_restart(1)
@@ -1957,6 +2014,7 @@ class Engine:
                     self.note_restart(0, 1)
         self.segment_holds = []
         self.segment_triggers = []
+        self.host_shared = set()
         self.settle_waits()
 
     @staticmethod

@@ -196,6 +196,11 @@ class WindowCount:
 
 
 @dataclasses.dataclass
+class RestartCount:
+    restarts: int
+
+
+@dataclasses.dataclass
 class Drain:
     pass
 
@@ -264,6 +269,8 @@ def format_event(event):
         return "IR %d %d" % (event.context, event.releases)
     if isinstance(event, WindowCount):
         return "M %s %d" % (event.event, event.minimum)
+    if isinstance(event, RestartCount):
+        return "RC %d" % event.restarts
     if isinstance(event, Drain):
         return "D"
     raise TypeError("not a scenario event: %r" % (event,))
@@ -297,7 +304,7 @@ def _choice(text, choices, where):
 
 FIELD_COUNTS = {"T": 1, "W": 2, "R": 3, "K": 3, "C": 6, "E": 3, "X": 2, "L": 2, "P": 2, "G": 2, "D": 0,
                 "F": 1, "H": 2, "A": 3, "B": 3, "HW": 4, "HS": 1, "HC": 1, "HR": 3, "HD": 1, "S": 1, "I": 1, "M": 2,
-                "HA": 3, "HL": 3, "HM": 1, "BS": 2, "IR": 2}
+                "HA": 3, "HL": 3, "HM": 1, "BS": 2, "IR": 2, "RC": 1}
 
 
 def parse_event(line, where):
@@ -398,6 +405,11 @@ def parse_event(line, where):
         event = WindowCount(_choice(args[0], WINDOW_EVENTS, where), _decimal(args[1], where))
         if event.minimum < 1:
             raise ScenarioError("%s: M asks for at least one link loss in the window" % where)
+        return event
+    if kind == "RC":
+        event = RestartCount(_decimal(args[0], where))
+        if event.restarts < 1:
+            raise ScenarioError("%s: RC checks at least one restart" % where)
         return event
     return Drain()
 

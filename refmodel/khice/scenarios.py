@@ -4255,6 +4255,48 @@ def case_sweep_restart_once(variant="x"):
     return case
 
 
+# A host READ_REQ that reaches the bridge about 3 us after a sweep READ_REQ,
+# under limits 3 us shorter, passes its limit within a few cycles of the
+# sweep's. Each round holds both READ_READYs of a one-stripe pass and a
+# one-sector read placed by the pass's lock insert, a little later each
+# round, so the host READ_REQ reaches the bridge 2.3 to 3.2 us after the
+# sweep's. The field that counts a round's restart is left open, and the RC
+# line checks their sum against the restarts that the bridge saw.
+RESTART_ROUNDS   = 16
+RESTART_FIRST    = 0x10
+RESTART_HOST_LBA = 0x190
+RESTART_LEAD_NS  = 1500
+RESTART_STEP_NS  = 40
+
+
+def case_restart_count_once(variant="x"):
+    stripes = range(RESTART_FIRST, RESTART_FIRST + formats.STRIPE_SECTORS * RESTART_ROUNDS)
+    case = media_wait_case("restart_count_once", "host and sweep READ_READYs held past limits 3 us apart, one restart a round",
+                           variant, list(stripes) + [RESTART_HOST_LBA], size=0x400, watermark=RESTART_FIRST)
+    case.write(REG_SWEEP_MEDIA_LIMIT, 20)
+    case.write(REG_MEDIA_READ_LIMIT, 17)
+    case.read(REG_SWEEP_MEDIA_LIMIT)
+    case.read(REG_MEDIA_READ_LIMIT)
+
+    for number in range(RESTART_ROUNDS):
+        first = RESTART_FIRST + formats.STRIPE_SECTORS * number
+        hold_answer(case, "sweep_ready", first, HELD_NS)
+        hold_answer(case, "ready", RESTART_HOST_LBA, HELD_NS)
+        case.sweep(0, first + formats.STRIPE_SECTORS)
+        await_event(case, "insert", 1, RESTART_LEAD_NS + RESTART_STEP_NS * number)
+        case.command(5, False, 0, RESTART_HOST_LBA, 1)
+        case.media_busy += 40000
+        case.drain()
+        sweep_done_checks(case)
+        case.read(REG_MEDIA_TIMEOUTS, 0xFFFF0000)
+        case.read(REG_SWEEP_TIMEOUTS, 0x0000FFFF)
+        case.add(sc.RestartCount(1))
+    case.read_back(0, RESTART_FIRST, stripes[-1])
+    case.command(5, False, 0, RESTART_HOST_LBA, 1)
+    case.drain()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Sweep beside host reads and writes at the link rates
 # ----------------------------------------------------------------------------
@@ -4412,7 +4454,7 @@ DEPTH_CASES = [lambda depth=depth, variant=variant, limits=limits: depth_case(de
 
 WAIT_MEDIA_CASES = [case_wait_read_ready_late, case_wait_write_ack_late, case_wait_media_under_limit,
                     case_sweep_read_late_frame, case_sweep_abort_ack_late, case_sweep_abort_ack_status,
-                    case_sweep_restart_once]
+                    case_sweep_restart_once, case_restart_count_once]
 
 
 DUAL_CASES = [case_dual_sweep_collide, case_dual_sweep_halt_resume, case_dual_sweep_fail,

@@ -211,5 +211,54 @@ class SharedRestart(unittest.TestCase):
         self.assertEqual(self.restart_counts(case)[0], 2)
 
 
+
+class HostSharedRestart(unittest.TestCase):
+    name = "restart_count_once"
+
+    def test_round_trip(self):
+        event = sc.parse_event("RC 2", "test")
+        self.assertEqual(event, sc.RestartCount(2))
+        self.assertEqual(sc.format_event(event), "RC 2")
+        for text in ("RC 0", "RC", "RC 1 2"):
+            with self.assertRaises(sc.ScenarioError):
+                sc.parse_event(text, "test")
+
+    def test_host_and_sweep_holds_meet_one_restart(self):
+        case = scenarios.case_restart_count_once()
+        scenarios.build(case)
+        reads = [event for event in case.events if isinstance(event, sc.RegRead)
+                 and event.address in (model.REG_MEDIA_TIMEOUTS, model.REG_SWEEP_TIMEOUTS)]
+        self.assertEqual({(event.address, event.mask) for event in reads},
+                         {(model.REG_MEDIA_TIMEOUTS, 0xFFFF0000), (model.REG_SWEEP_TIMEOUTS, 0x0000FFFF)})
+        counts = [event for event in case.events if isinstance(event, sc.RestartCount)]
+        self.assertEqual(len(counts), scenarios.RESTART_ROUNDS)
+
+    def test_ideal_log_passes(self):
+        self.assertIsNone(failure(self.name, simulate.simulate(case_path(self.name), "x")))
+
+    def test_wrong_restart_count_is_refused(self):
+        case = scenarios.case_restart_count_once()
+        line = [index for index, event in enumerate(case.events) if isinstance(event, sc.RestartCount)][0]
+        case.events[line] = sc.RestartCount(2)
+        with self.assertRaisesRegex(sc.ScenarioError, "expects 1 media session restarts"):
+            scenarios.build(case)
+
+    def test_host_read_after_a_wait_counts_alone(self):
+        # A read sent 30 us after the pass's start waits in the next session and restarts it again
+        case = scenarios.media_wait_case("host_restart_apart", "host hold after a wait", "x", range(0x10, 0x18),
+                                         size=0x400, watermark=0x10)
+        case.write(model.REG_SWEEP_MEDIA_LIMIT, 20)
+        case.write(model.REG_MEDIA_READ_LIMIT, 17)
+        scenarios.hold_answer(case, "sweep_ready", 0x10, scenarios.HELD_NS)
+        scenarios.hold_answer(case, "ready", 0x190, scenarios.HELD_NS)
+        case.sweep(0, 0x18)
+        case.after(30000)
+        case.command(5, False, 0, 0x190, 1)
+        case.drain()
+        case.add(sc.RestartCount(1))
+        with self.assertRaisesRegex(sc.ScenarioError, "expects 2 media session restarts"):
+            scenarios.build(case)
+
+
 if __name__ == "__main__":
     unittest.main()

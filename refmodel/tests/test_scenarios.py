@@ -92,7 +92,7 @@ class Generator(unittest.TestCase):
         expected |= dual | {"g_" + name for name in dual}
         media_waits = {"wait_read_ready_late", "wait_write_ack_late", "wait_media_under_limit",
                        "sweep_read_late_frame", "sweep_abort_ack_late", "sweep_abort_ack_status",
-                       "sweep_restart_once"}
+                       "sweep_restart_once", "restart_count_once"}
         expected |= media_waits | {"g_" + name for name in media_waits}
         waits = {"wait_write_data_sweep", "wait_write_data_media_loss", "wait_write_first_sector",
                  "wait_write_mid_frame", "wait_write_stale_grant", "wait_read_credit_first",
