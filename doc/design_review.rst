@@ -213,12 +213,9 @@ The findings of the review are given below.
      - per-unit map hashes recorded by each place-and-route run and
        compared with the variant X run
      - The shell placement is committed in constraints/shell_placement.tbl,
-       drawn from seed 2 of the G reference run of commit b72b28d, and every
-       locked run binds each shell and glue cell to it. Release 1.3 met
-       every clock with X on seeds 1 to 4 (run 14 of X) and G on seeds 1
-       to 3 (run 15 of G), with no shell or glue cell off its committed site
-       and the shell map hashes of every seed equal to those of the
-       committed placement for each unit that the variant holds whole. X
+       drawn from seed 1 of the G reference run of commit cf86489, and every
+       locked run binds each shell and glue cell to it. Seeds 1, 2 and 4 of
+       that reference met every clock, setup and hold (run 16 of G). X
        lacks 1,141 cells that only G holds (media transport 1,000, glue
        135, scheduler 6). Placement constrained to unit regions did not
        complete (runs 4 and 8), so the region table is drawn from the

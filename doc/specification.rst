@@ -3275,7 +3275,7 @@ port keeps its counters in registers and needs no RAM.
 The unit figures as built are given below beside the estimates of the
 requirements. Each comes from the synthesis of the unit's own netlist (Yosys
 0.69, ``synth_ecp5 -nowidelut``, ``flow/synth_unit.tcl``) in the flow of
-commit b72b28d, the G reference run of the committed placement and the X
+commit cf86489, the G reference run of the committed placement and the X
 netlist packed beside it. A CCU2C occupies two LUT positions and a DPR16X4
 six. The transports are counted against the scheduler's estimate and the
 lock client against the sweep engine's.
@@ -3313,7 +3313,7 @@ lock client against the sweep engine's.
      - 52
      - 1,800, 50
    * - ``command_scheduler``
-     - 8,428
+     - 8,496
      - 413
      - 315
      - 4,386
@@ -3334,7 +3334,7 @@ lock client against the sweep engine's.
      - 0
      - (scheduler)
    * - ``sweep_engine``
-     - 3,957
+     - 3,984
      - 295
      - 26
      - 1,904
@@ -3376,17 +3376,17 @@ lock client against the sweep engine's.
      - 44
      - 34,000, 4
 
-The shell units add up to 30,161 LUT4 against the 16,000 of the estimate,
-14,161 over. The scheduler with both transports takes 13,858 LUT4 against
-2,000, the sweep engine with its lock client 4,618 against 2,500, staging
+The shell units add up to 30,256 LUT4 against the 16,000 of the estimate,
+14,256 over. The scheduler with both transports takes 13,926 LUT4 against
+2,000, the sweep engine with its lock client 4,645 against 2,500, staging
 2,493 against 1,800, and the media endpoint 3,016 against 3,000. The host
 endpoint, the key store and the management port are within their lines. The
 shell takes 10 + 12 + 52 + 2 + 32 = 108 RAMs against 112. With the shell as
-built, X adds up to 53,507 LUT4 and G to 61,491 LUT4, against 43,500 and
+built, X adds up to 53,602 LUT4 and G to 61,586 LUT4, against 43,500 and
 50,000. The G cipher's 44 RAMs are the round keys of its ten round units
 (40) and its four of the estimate.
 
-The G design of that commit routes in 74,871 TRELLIS_COMB (89.5 %) and 152
+The G design of that commit routes in 74,966 TRELLIS_COMB (89.6 %) and 152
 DP16KD in its reference run (section 8.12).
 
 8.2 Link payload rate
@@ -4070,8 +4070,8 @@ of the other context stay with the other context while it holds fewer.
 --------------
 
 The shell is placed once, by a reference run of variant G, and both variants
-keep that placement. G is the larger variant: with the shell it takes 74,871
-of the 83,640 LUT sites (89.5 %) in its reference run. The
+keep that placement. G is the larger variant: with the shell it takes 74,966
+of the 83,640 LUT sites (89.6 %) in its reference run. The
 reference run places G without regions, and its unit maps
 (``flow/placement_maps.py``) are turned into one committed constraint,
 ``constraints/shell_placement.tbl``, by ``flow/shell_placement.py``. The file
@@ -4144,11 +4144,12 @@ variant's cipher and the variants, and a ``unit`` line gives each unit's
 cell count and the SHA-256 of its reference map. Each cell line gives the
 length of the name prefix shared with the line above, the rest of the name,
 the site and, for a cell that not every variant holds, those variants. The
-shared prefixes keep the 62,065 cells of the present file at 1.8 MB. The
+shared prefixes keep the 62,160 cells of the present file at 1.8 MB. The
 reader checks every line and each unit's cell count.
 
-The present placement is that of seed 2 of the G reference run of commit
-b72b28d, which met every clock, setup and hold, at 89.5 % of the LUT sites. Any change to a shell
+The present placement is that of seed 1 of the G reference run of commit
+cf86489, which met every clock, setup and hold, at 89.6 % of the LUT sites.
+Any change to a shell
 unit's netlist makes locked runs stop until the placement is made again by
 the two commands above.
 
@@ -4195,85 +4196,86 @@ LUT positions of a RAMW slice to cells of its own, so a RAMW adds no LUT.
      - Fill
      - Inside
    * - link_host
-     - 4,424
+     - 4,464
      - 4,069
-     - 92.0 %
-     - 95.7 %
+     - 91.2 %
+     - 97.4 %
    * - link_media
-     - 5,056
+     - 4,512
      - 4,286
-     - 84.8 %
-     - 97.6 %
+     - 95.0 %
+     - 92.5 %
    * - staging
-     - 2,488
+     - 3,072
      - 2,306
-     - 92.7 %
-     - 66.3 %
+     - 75.1 %
+     - 81.9 %
    * - scheduler
-     - 12,112
-     - 11,288
-     - 93.2 %
-     - 88.2 %
+     - 12,376
+     - 11,356
+     - 91.8 %
+     - 90.0 %
    * - host_transport
-     - 2,888
+     - 3,200
      - 2,327
-     - 80.6 %
-     - 76.0 %
+     - 72.7 %
+     - 69.6 %
    * - media_transport
-     - 6,128
+     - 5,992
      - 4,420
-     - 72.1 %
-     - 82.2 %
+     - 73.8 %
+     - 78.3 %
    * - sweep
-     - 4,888
-     - 4,831
-     - 98.8 %
-     - 91.5 %
+     - 5,120
+     - 4,858
+     - 94.9 %
+     - 89.9 %
    * - lock_client
-     - 1,368
+     - 1,752
      - 1,099
-     - 80.3 %
-     - 95.1 %
+     - 62.7 %
+     - 97.1 %
    * - keystore
-     - 3,768
+     - 3,176
      - 2,696
-     - 71.5 %
-     - 78.1 %
+     - 84.9 %
+     - 87.9 %
    * - mgmt
-     - 1,968
+     - 2,120
      - 1,587
-     - 80.6 %
-     - 90.5 %
+     - 74.9 %
+     - 92.9 %
    * - shell with glue
-     - 45,088
-     - 39,165
-     - 86.9 %
+     - 45,784
+     - 39,260
+     - 85.8 %
      - -
    * - cipher (G)
-     - 38,552
+     - 37,856
      - 35,706
-     - 92.6 %
+     - 94.3 %
      - -
    * - cipher (X)
-     - 38,552
+     - 37,856
      - 29,314
-     - 76.0 %
+     - 77.4 %
      - -
 
 No region keeps room for growth, because the sweep engine's second context
-is in the placed netlist. The sweep engine fills 98.8 % of its region, so a
-sweep engine that grows cannot be placed again in it.
+is in the placed netlist. The sweep engine fills 94.9 % of its region, so a
+sweep engine that grows by more than about 5 % cannot be placed again in it.
 
-In this placement the scheduler fills the top band under banks 0 and 1,
-with the lock client and the sweep engine at its right end. The host link
-lies along the left edge beside its banks and the media link along the right
-edge, with the host transport, staging and the media transport in the band
-below the scheduler. The key store and the management port lie inside the
-cipher's part of the die, right of centre, so the management port does not
-sit beside its bank, as the architecture places it.
+In this placement the sweep engine and the lock client fill the top band
+under banks 0 and 1, with the scheduler below them across the right half.
+The host link lies along the left edge beside its banks and the media link
+along the right edge, with the host transport, staging and the media
+transport in the band left of centre. The key store and the management port
+lie below centre, right of it, inside the cipher's part of the die, so the
+management port does not sit beside its bank, as the architecture places
+it.
 
 The architecture asks for the cipher to be sized for G at no more than 75 %
-fill, which needs 47,608 LUT sites and leaves 36,032 for the 39,165 LUTs of
+fill, which needs 47,608 LUT sites and leaves 36,032 for the 39,260 LUTs of
 the shell and glue, so it cannot be met at the present shell size
 (section 8.1).
 
@@ -5983,8 +5985,8 @@ The limitations below are known in the design as built.
        so a host that loads a key right after such a completion can see the
        expansion refused
    * - Shell size
-     - the shell units take 30,161 LUT4 at commit b72b28d against the
-       16,000 of the estimate, and G with the shell takes 89.5 % of the
+     - the shell units take 30,256 LUT4 at commit cf86489 against the
+       16,000 of the estimate, and G with the shell takes 89.6 % of the
        device's LUT sites (section 8.1)
    * - Floorplan regions
      - placement constrained by the regions of section 8.12 does not

@@ -65,52 +65,45 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.3 is the implementation of main's RTL, that of commit fc5de8c,
-unchanged up to commit b72b28d. It mends the defects seen at the engine's
-ports of commit c605e4b: host reads that stopped the sweep, the sweep taking
-the encrypt lane from host writes, the host rate at queue depths 3 to 8,
-forwarded clocks running in TX reset, late G window reads, a register write
-lost in the first QSPI frame after a reset, a duplicate WRITE_DATA frame
-stored, malformed frames counted twice, a session restart counted twice, a
-freed stripe slot given to the wrong context, and crossing bounds looser
-than Specification 6.2 allows. Each has a case that failed on c605e4b and
-passes now (`runs/sweep-share-cases.md`, `runs/reset-port-cases.md`,
-`runs/scheduler-issue-clear-query.md`, `runs/sweep-contexts.md`), except the
-G depth-3 reads at the media latency limits, which read 3.56 Gb/s (known
-issue 34). The shell
-placement was made again from seed 2 of a G reference run of commit b72b28d
-and committed (`constraints/shell_placement.tbl`), and both variants are
-placed with every shell and glue cell on its committed site. The release
-targets ran in checkouts of commits 353418f (place and route), b72b28d
-(simulation checks), 34df44e (netlist smoke test) with empty build folders
-(`runs/release-1.3.md`). Every figure below names the run that made it.
+Release 1.4 is the implementation of main's RTL at commit cf86489. It adds
+to release 1.3 the restart count: a media session restart is counted once,
+where the scheduler starts it, in the field of the wait that started it
+(`runs/restart-count.md`), with the case `restart_count_once` that failed on
+commit 3ec9b8e and passes now. The scheduler and the sweep engine changed,
+so the shell was placed again from seed 1 of a G reference run of cf86489
+and committed (`constraints/shell_placement.tbl`, commit f9c98dc). The
+simulation checks of the release ran in a checkout of commit ed37e9e, whose
+RTL is that of cf86489, and place and route in a checkout of f9c98dc,
+each with an empty build folder (`runs/release-1.4.md`). The locked G runs
+of the release had not finished when this README was written, so G is
+signed off on its reference run, whose seed 1 is the committed placement.
+Every figure below names the run that made it.
 
-What is met in release 1.3:
+What is met in release 1.4:
 
 | Item | Result | Source |
 |---|---|---|
-| Shell placement | G reference of b72b28d, seed 2: every clock met, setup and hold, core 102.15 MHz, 74,871 TRELLIS_COMB (89.5 %); seeds 1 and 3 of the same netlist met too (99.71 and 101.43 MHz) | `make flow-reference REF_SEED=2`, `make flow-commit-placement REF_SEED=2`, `runs/pnr-g.md` run 14 |
-| Every clock of variant X, setup and hold | seeds 1 (committed) to 4 met every clock, worst hold slack 0.408 ns; core 100.88 to 102.61 MHz of 90, SRAM 219.97 to 239.35 of 150, link word clocks 185.67 to 210.39 of 150, QSPI 162.07 to 162.63 of 50; 0 shell cells moved or absent; bitstreams packed | `make release-flow`, `runs/pnr-x.md` run 14 |
-| Every clock of variant G, setup and hold | seeds 1 (committed), 2 and 3 met every clock, worst hold slack 0.408 ns; core 99.72 to 102.16 MHz, SRAM 228.31 to 235.02, link word clocks 183.69 to 213.95, QSPI 161.50 to 163.45; 0 shell cells moved or absent, every unit's map hash equal to the placement file's; bitstreams packed. Seed 4 was stopped in routing after 8,299 s with about 4,000 to 6,000 arcs left and counts as not met |  `make release-flow`, `runs/pnr-g.md` run 15 |
-| External budgets and crossings | recomputed on seed 1 of each variant: SRAM write setup 0.428 ns, read setup 0.435 ns, every clock crossing within its bound | `make flow-io-budget` within `make release-flow` |
-| Rates, X | every case met but `rate_host_3g6_1s_limits` (3.58 written, 3.57 read, known issue 34); `rate_host_3g6` 4.04 / 4.05; depth 3 to 8 at 3.71 to 4.11 each way; `rate_mixed` 2.01 / 2.01 beside the sweep at 1.87, `_limits` 1.97; `rate_sweep_share` sweep 1.80 beside 2.08 / 2.00 | `make rates`, `runs/release-1.3.md` |
-| Rates, G | every case met but `g_rate_depth_3_limits` (3.56 read, known issue 34); `g_rate_host_3g6` 3.76 / 3.80; depth 3 to 8 at 3.75 to 3.78 otherwise; `g_rate_mixed` sweep 1.67, `_limits` 1.66; `g_rate_sweep_share` sweep 1.59 beside 2.00 / 2.17 | `make rates` |
-| Two-context rates | X 1.82 Gb/s together beside 2.09 / 2.11, 1.73 at the latency limits, aimed writes context 1 at 1.22; G 1.58, 1.51 and 1.07 | `make tb-ctx2-release` |
+| Shell placement and G | G reference of cf86489: seeds 1, 2 and 4 met every clock, setup and hold, worst hold slack 0.327 ns; core 96.97 to 103.58 MHz of 90 (seed 1, committed, 103.58), SRAM 208.42 to 215.01 of 150, link word clocks 167.08 to 205.85 of 150, QSPI 175.07 to 180.28 of 50; 74,966 TRELLIS_COMB (89.6 %), 152 DP16KD. Seed 3 missed the media TX word clock by 0.057 ns | `make VARIANT=g FLOW_DIR=build/flow/reference REGIONS= LOCK= SEEDS="1 2 3 4" flow-seeds`, `make REF_SEED=1 flow-commit-placement`, `runs/pnr-g.md` run 16 |
+| Every clock of variant X, setup and hold | seeds 1 (committed) to 4 met every clock, worst hold slack 0.408 ns; core 93.33 to 103.69 MHz of 90, SRAM 207.13 to 214.32 of 150, link word clocks 180.21 to 201.53 of 150, QSPI 170.24 to 175.84 of 50; 68,278 TRELLIS_COMB (81.6 %); 0 shell cells moved or absent; bitstreams packed | `make release-flow`, `runs/pnr-x.md` run 15 |
+| Locked G runs of the release | started with the X seeds in the checkout of f9c98dc; not finished when the release was recorded, so no locked G seed is counted (known issue 39) | `make release-flow`, `runs/pnr-g.md` run 17 |
+| External budgets and crossings | G reference seed 1: SRAM write setup 0.428 ns, read setup 0.435 ns, every clock crossing within its bound; X seed 1 the same margins, every crossing within its bound; `make flow-regions` passed | `make flow-io-budget` |
+| Rates, X | every case met but `rate_host_3g6_1s_limits` (3.58 written, 3.57 read, known issue 34) | `make rates`, `runs/release-1.4.md` |
+| Rates, G | every case met but `g_rate_depth_3_limits` (3.56 read, known issue 34) | `make rates` |
+| Two-context rates | `dual_rate_mixed`, `_limits` and `dual_rate_aimed` met in X and G | `make tb-ctx2-release` |
 | Full sweeps | `sweep_full`, `g_sweep_full`, `dual_sweep_full` and `g_dual_sweep_full` passed under the model, each with 1,024 media sectors | `make sweep-full`, `make tb-ctx2-release` |
-| Release lists | the 30 G two-context and wait cases kept out of CI passed; `make tb-release` of X passed 5 of its 7 cases, and `sched_grant_media_loss` and `sched_send_host_loss` are listed misses (known issue 33) | `make tb-ctx2-release`, `make tb-release` |
-| Line coverage | X 97.7 % of 5,638 RTL lines over 108 cases, G 97.1 % of 5,889 over 49 (limit 90 %) | `make coverage` |
+| Release lists | the 34 G cases of `make tb-ctx2-release` passed; `make tb-release` of X passed 5 of its 7 cases, and `sched_grant_media_loss` and `sched_send_host_loss` are listed misses (known issue 33); `g_restart_count_once` passed on the RTL of cf86489 by itself | `make tb-ctx2-release`, `make tb-release`, `runs/restart-count.md` |
+| Line coverage | X 97.7 % of 5,639 RTL lines, G 97.1 % of 5,890 (limit 90 %), without the new restart cases | `make coverage` |
 | Four-state runs | PASS in X and G, 54,801 samples after reset | `make four-state` |
-| Netlist smoke test | `host_rw_sizes` and `g_host_rw_sizes` pass on the synthesized netlists of X and G (checkout of 34df44e), and the DP16KD model check passes in both | `make netlist-smoke` |
-| G counter proofs | the write-counter and counter-select proofs pass, and every broken copy is caught | `make formal-cipher_gcm` |
-| CI lists on fc5de8c's RTL | `make tb-ci` 80 X cases, `make tb-ci-g` 17 G cases, `make tb-ctx2` 21 cases with the listed miss `dual_sweep_resume_order`, `make tb-ctx2-g` 2 cases; `make faults` 10 of 10 caught; unit, link-unit, flow self-test, pins and reference model checks pass | `make ci` targets one by one; `.ci/run` of commit 150fce0 from a clean clone with an empty HOME passed every check in 22 min 44 s (80 X, 17 G, 21 + 2 two-context cases, 10 of 10 faults) |
-| Units out of context, 120 MHz harness, seeds 1 / 2 / 3 | scheduler 129.82 / 122.44 / 122.31 MHz (commit 5a00a79), sweep engine 129.07 / 125.16 / 130.46, media transport 125.99 / 126.98 / 125.02, host transport 137.10 / 134.34 / 132.05, G cipher 120.35 / 121.91 / 120.39 | `make ooc`, `runs/scheduler-issue-clear-query.md` |
+| Netlist smoke test | `host_rw_sizes` and `g_host_rw_sizes` pass on the synthesized netlists of X and G | `make netlist-smoke` |
+| CI lists | `make ci` of commit 891a441 passed every check, with 81 X cases; the `.ci/run` of the landed commit is the last word | `make ci` |
+| Units out of context, 120 MHz harness, seeds 1 / 2 / 3 | scheduler 129.82 / 122.44 / 122.31 MHz (commit 5a00a79), sweep engine 129.07 / 125.16 / 130.46, media transport 125.99 / 126.98 / 125.02, host transport 137.10 / 134.34 / 132.05, G cipher 120.35 / 121.91 / 120.39; the scheduler and sweep engine of cf86489 were not run out of context | `make ooc`, `runs/scheduler-issue-clear-query.md` |
 
 Carried from earlier releases unchanged: the pin plan, the SRAM read
 capture with the forwarded clock's lead (`runs/io-budgets.md` section 7),
 the G round keys in block RAM (run 12 of `runs/pnr-g.md`), the message and
 scheduler models (`make model`, `runs/murphi.md`) and the key slots shared
 by two volumes (`runs/key-slot-sharing.md`). Earlier releases and their
-figures are in `runs/release-1.0.md` to `runs/release-1.2.md` and
+figures are in `runs/release-1.0.md` to `runs/release-1.3.md` and
 `runs/bounded-waits.md`; they describe earlier RTL and placements.
 
 What is open is in the known issues below, among them the thin SRAM margins
@@ -118,7 +111,8 @@ What is open is in the known issues below, among them the thin SRAM margins
 misses (34), the waits that stay unbounded (8, 33), the liveness runs of the
 scheduler model (9), the stripe-slot listed miss (31), the warm start of the
 case runs (32), the thin scheduler margin out of context (36), the Icarus
-reset (37) and the region table of the new placement (38).
+reset (37), the region table of the new placement (38) and the locked G
+runs of release 1.4 (39).
 
 ## Known issues
 
@@ -135,13 +129,14 @@ probe, a model or by reasoning.
 2. Placement with unit regions does not complete in nextpnr's static placer
    (runs 4 and 8), so the regions of `flow/regions.tbl` describe the
    committed placement and the lock fixes the shell. The management port is
-   not beside its bank. The G cipher holds 92.6 % of its region (35,706 LUTs
-   in 38,552 sites) against the 75 % of the architecture.
+   not beside its bank. The G cipher holds 94.3 % of its region (35,706 LUTs
+   in 37,856 sites) against the 75 % of the architecture.
 3. G closes on the committed placement only with the round keys of its ten
    round units in block RAM (run 12 of `runs/pnr-g.md`). With them in LUT
    RAM the design filled 90.4 % of the TRELLIS_COMB sites, and neither
-   router1 nor router2 finished. At 89.5 % router1 needs 5,200 to 6,500 s
-   per seed on a loaded machine (release 1.3). G uses 152 block RAMs
+   router1 nor router2 finished. At 89.5 % router1 needed 5,200 to 6,500 s
+   per locked seed on a loaded machine (release 1.3), and the reference run
+   of cf86489 at 89.6 % 3,286 to 8,526 s. G uses 152 block RAMs
    against the 116 of the estimate. The G rates hold 4.4 % (writes,
    3.76 Gb/s) and 5.8 % (reads, 3.81 Gb/s) over 3.6 Gb/s, the lane's own
    limit. The 1-sector host cases reach their two-way phase with a backlog
@@ -166,8 +161,8 @@ probe, a model or by reasoning.
    been tried on hardware. The hold reading recomputes the analyser from the
    SDF, because nextpnr-ecp5 0.11 reports no hold slack.
 7. The design is larger than the estimates (Specification, section 8.1). At
-   commit b72b28d the shell units take 30,161 LUT4: scheduler 8,428,
-   sweep engine 3,957, media transport 3,766, link endpoints 2,965 and
+   commit cf86489 the shell units take 30,256 LUT4: scheduler 8,496,
+   sweep engine 3,984, media transport 3,766, link endpoints 2,965 and
    3,016, staging 2,493, key store 2,302, host transport 1,664, management
    port 909 and lock client 661. The G cipher takes 31,330 (with 44 block
    RAMs) and the X cipher 23,346.
@@ -414,8 +409,9 @@ probe, a model or by reasoning.
     and its netlist is kept (known issue 8). A limit is between its value
     and about 1 us plus 32 cycles above it, and the sweep's limits can fire
     up to 1 us early at 65,535.
-34. Two rates miss 3.6 Gb/s in release 1.3: `rate_host_3g6_1s_limits` in X
-    (3.58 written, 3.57 read) and `g_rate_depth_3_limits` reads in G (3.56).
+34. Two rates miss 3.6 Gb/s in releases 1.3 and 1.4: `rate_host_3g6_1s_limits`
+    in X (3.58 written, 3.57 read) and `g_rate_depth_3_limits` reads in G
+    (3.56).
     The host pool reservations are paced by the lane backlog
     (Specification 5.1), which mends the host reads that stopped the sweep,
     and the X case lost its margin with it (3.65 written and 3.62 read in
@@ -446,7 +442,14 @@ probe, a model or by reasoning.
     reference run mixes the units, so with the former room of 10 % for the
     sweep engine the drawing took tiles of full neighbours (the scheduler
     region at 197.6 %), and with the guard against that it finds no tile
-    for the room. The sweep engine fills 98.8 % of its region, only 66.3 %
-    of staging's LUTs lie inside its region, and a shell unit that grows
-    needs a new reference run rather than `make flow-replaced`
-    (`runs/shell-placement.md`).
+    for the room. In the placement of cf86489 the sweep engine fills 94.9 %
+    of its region, only 69.6 % of the host transport's LUTs lie inside its
+    region, and a shell unit that grows needs a new reference run rather
+    than `make flow-replaced` (`runs/shell-placement.md`).
+39. The locked G runs of release 1.4 (`make release-flow` in a checkout of
+    f9c98dc) had not finished routing when the release was recorded, so G
+    is signed off on its reference run alone: seeds 1 (the committed
+    placement), 2 and 4 of run 16 of `runs/pnr-g.md` met every clock, setup
+    and hold, and seed 3 missed the media TX word clock by 0.057 ns. No G
+    bitstream of the locked flow exists for this release, and the G budget
+    script ran on reference seed 1.

@@ -343,3 +343,39 @@ from the host transport's read request slot into a staging bank RAM (9.79 ns
 on seed 1, 7.68 ns of routing). The budget script passed on seed 1 with the
 SRAM margins of 0.428 and 0.435 ns and every crossing within its bound.
 `pnr-g-run15-seed1-units.png` colours each tile by unit.
+
+## Run 16: reference of the restart-count RTL, without regions
+
+The RTL of commit cf86489 (the restart count of `runs/restart-count.md`)
+changes the scheduler and the sweep engine, so locked runs stop on it, and
+the shell was placed again by a reference run on seeds 1 to 4, side by side:
+
+    make VARIANT=g FLOW_DIR=build/flow/reference REGIONS= LOCK= SEEDS="1 2 3 4" -j4 flow-seeds
+
+The design takes 74,966 TRELLIS_COMB (89.6 %) and 152 DP16KD.
+
+| Seed | Core (MHz; setup ns) | SRAM   | Host RX word | Host TX word | Media RX word | Media TX word | QSPI   | Worst hold (ns) | Router1 (s) |
+|------|----------------------|--------|--------------|--------------|---------------|---------------|--------|-----------------|-------------|
+| 1    | 103.58; 1.457        | 214.32 | 191.68       | 182.98       | 202.72        | 190.69        | 175.99 | 0.408           | 3,901       |
+| 2    | 96.97; 0.799         | 208.42 | 201.78       | 184.77       | 189.11        | 192.27        | 175.07 | 0.327           | 3,286       |
+| 3    | 97.78; 0.884         | 221.09 | 152.00       | 166.56       | 194.78        | **148.74**    | 163.48 | 0.408           | 8,526       |
+| 4    | 101.64; 1.272        | 215.01 | 205.85       | 167.08       | 203.83        | 186.46        | 180.28 | 0.327           | 5,386       |
+
+Seeds 1, 2 and 4 met every clock, setup and hold. Seed 3 missed the media
+TX word clock by 0.057 ns (148.74 MHz against 150.01) after 8,526 s of
+router1, and nextpnr stopped with its frequency error:
+
+    ERROR: Max frequency for clock '$glbnet$u_shell.u_media_link.tx_sclk': 148.74 MHz (FAIL at 150.01 MHz)
+
+Seed 1, with the most core slack, became the shell placement
+(`make REF_SEED=1 flow-commit-placement`, `runs/shell-placement.md`).
+`pnr-g-run16-seed1-units.png` colours each tile by unit.
+
+## Run 17: release 1.4, the restart-count RTL on the committed shell placement
+
+The release target placed G in a checkout of commit f9c98dc with an empty
+build folder, every shell and glue cell bound to the placement file of run
+16 (`make -k -j8 release-flow`, beside the X seeds). The lock bound every
+shell and glue cell. The four seeds were still in placement and routing
+when the release was recorded, so this run gives no figure, and G is signed
+off on run 16 (README known issue 39).

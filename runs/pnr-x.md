@@ -679,3 +679,28 @@ routing). The budget script passed on seed 1 with SRAM margins of 0.428 ns
 (write setup at the SRAM) and 0.435 ns (read setup at the FPGA) and every
 crossing within its bound; the two optional credit rows have no path, as
 before. `pnr-x-run14-seed1-units.png` colours each tile by unit.
+
+## Run 15: release 1.4, the restart-count RTL on the committed shell placement
+
+The release target placed X in a checkout of commit f9c98dc with an empty
+build folder, every shell and glue cell bound to the placement file of run
+16 of G and only the cipher placed (`make -k -j8 release-flow`).
+
+| Seed | Core (MHz; ns) | SRAM   | Host RX word | Host TX word | Media RX word | Media TX word | QSPI   | Hold  | Router1 (s) | Bitstream (bytes) |
+|------|----------------|--------|--------------|--------------|---------------|---------------|--------|-------|-------------|-------------------|
+| 1    | 103.69; 1.467  | 207.13 | 186.67       | 187.83       | 199.32        | 190.80        | 170.24 | 0.408 | 839         | 1,584,582         |
+| 2    | 102.43; 1.348  | 207.13 | 183.62       | 180.90       | 201.53        | 190.80        | 172.77 | 0.408 | 776         | 1,584,761         |
+| 3    | 102.43; 1.348  | 214.32 | 192.46       | 186.29       | 200.04        | 190.80        | 170.56 | 0.408 | 909         | 1,583,796         |
+| 4    | 93.33; 0.396   | 211.91 | 194.02       | 180.21       | 200.92        | 190.80        | 175.84 | 0.408 | 814         | 1,584,319         |
+
+Every seed met every clock, setup and hold, with 0 kept cells moved and 0
+absent:
+
+    seed_report: variant x passes: committed seed 1 and seeds 2 3 4 meet every clock, setup and hold
+
+The design takes 68,278 TRELLIS_COMB (81.6 %) and 108 DP16KD. Seed 4 keeps
+only 0.396 ns of core slack, against 1.35 to 1.47 ns on the others; its
+worst path was not read. The budget script passed on seed 1 with SRAM
+margins of 0.428 ns (write setup at the SRAM) and 0.435 ns (read setup at
+the FPGA) and every crossing within its bound. `make flow-regions` passed.
+`pnr-x-run15-seed1-units.png` colours each tile by unit.

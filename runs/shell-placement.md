@@ -277,3 +277,34 @@ in the placed netlist, so the region table is now drawn without a room
 (Specification 8.12): every region is within 100 %, the sweep engine at
 98.8 %. Regions matter only to `flow-replaced`; the release binds every
 shell and glue cell.
+
+## Placement file of the restart-count RTL
+
+The restart count (`runs/restart-count.md`) changed the scheduler and the
+sweep engine, and with them most of their cell names, so the placement file
+was written again from seed 1 of run 16 of G (`runs/pnr-g.md`), with the
+packed X netlist of the same commit (cf86489):
+
+    make VARIANT=g FLOW_DIR=build/flow/reference REGIONS= LOCK= SEEDS="1 2 3 4" -j4 flow-seeds
+    make REF_SEED=1 flow-commit-placement
+
+The file holds 62,160 cells in 1,801,005 bytes. The X netlist lacks 1,141 of
+them, as before.
+
+| Unit            | Cells  | Only in G |
+|-----------------|--------|-----------|
+| link_host       | 6,556  | -         |
+| link_media      | 7,023  | -         |
+| staging         | 3,390  | -         |
+| scheduler       | 15,951 | 6         |
+| host_transport  | 4,050  | -         |
+| media_transport | 8,368  | 1,000     |
+| sweep           | 6,788  | -         |
+| lock_client     | 1,768  | -         |
+| keystore        | 4,709  | -         |
+| mgmt            | 2,520  | -         |
+| glue            | 1,037  | 135       |
+
+The region table was drawn from it without a room. Every shell region is
+within its LUT sites, the sweep engine at 94.9 % and the scheduler at
+91.8 %, with 89.9 % and 90.0 % of their LUTs inside their regions.
