@@ -95,7 +95,7 @@ What is met in release 1.4:
 | Line coverage | X 97.7 % of 5,639 RTL lines, G 97.1 % of 5,890 (limit 90 %), without the new restart cases | `make coverage` |
 | Four-state runs | PASS in X and G, 54,801 samples after reset | `make four-state` |
 | Netlist smoke test | `host_rw_sizes` and `g_host_rw_sizes` pass on the synthesized netlists of X and G | `make netlist-smoke` |
-| CI lists | `make ci` of commit 891a441 passed every check, with 81 X cases; the `.ci/run` of the landed commit is the last word | `make ci` |
+| CI lists | `make ci` of commit 891a441 passed every check, with 81 X cases; `.ci/run` of commit 1bf688a from a clean clone with an empty HOME passed every check in about 24 min | `make ci`, `.ci/run` |
 | Units out of context, 120 MHz harness, seeds 1 / 2 / 3 | scheduler 129.82 / 122.44 / 122.31 MHz (commit 5a00a79), sweep engine 129.07 / 125.16 / 130.46, media transport 125.99 / 126.98 / 125.02, host transport 137.10 / 134.34 / 132.05, G cipher 120.35 / 121.91 / 120.39; the scheduler and sweep engine of cf86489 were not run out of context | `make ooc`, `runs/scheduler-issue-clear-query.md` |
 
 Carried from earlier releases unchanged: the pin plan, the SRAM read
