@@ -375,7 +375,8 @@ Seed 1, with the most core slack, became the shell placement
 
 The release target placed G in a checkout of commit f9c98dc with an empty
 build folder, every shell and glue cell bound to the placement file of run
-16 (`make -k -j8 release-flow`, beside the X seeds). The lock bound every
-shell and glue cell. The four seeds were still in placement and routing
-when the release was recorded, so this run gives no figure, and G is signed
-off on run 16 (README known issue 39).
+16 (`make -k -j8 release-flow`, beside the X seeds). The four seeds were
+stopped so that the release could land, after about 2,400 s of router1 with
+9,700 to 13,600 arcs still to route (at 02:47 UTC, the last reading), so this
+run gives no timing figure, and G is signed off on run 16 (README known
+issue 39).
